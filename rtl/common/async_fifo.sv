@@ -1,0 +1,138 @@
+// Dual-clock FIFO with Gray-coded pointers and the reset handshake.
+// Valid-ready on both sides. Neither side transfers while the link is not
+// ready, and a reset on either side empties the FIFO on both sides.
+module async_fifo #(
+  parameter int WIDTH = 32,
+  parameter int ADDR_W = 4
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst,
+  input  logic             wr_valid,
+  output logic             wr_ready,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic [ADDR_W:0]  wr_level,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst,
+  output logic             rd_valid,
+  input  logic             rd_ready,
+  output logic [WIDTH-1:0] rd_data,
+  output logic             link_up_wr,
+  output logic             link_up_rd
+);
+
+  localparam int DEPTH = 1 << ADDR_W;
+
+  logic link_ready_wr, link_clear_wr, link_ready_rd, link_clear_rd;
+
+  xdom_link link (
+    .clk_a(wr_clk), .rst_a(wr_rst), .ready_a(link_ready_wr), .clear_a(link_clear_wr),
+    .clk_b(rd_clk), .rst_b(rd_rst), .ready_b(link_ready_rd), .clear_b(link_clear_rd)
+  );
+
+  assign link_up_wr = link_ready_wr;
+  assign link_up_rd = link_ready_rd;
+
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  function automatic logic [ADDR_W:0] bin2gray(input logic [ADDR_W:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [ADDR_W:0] gray2bin(input logic [ADDR_W:0] g);
+    logic [ADDR_W:0] b;
+    b[ADDR_W] = g[ADDR_W];
+    for (int i = ADDR_W - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  // write side
+  logic [ADDR_W:0] wr_ptr, wr_gray, rd_gray_at_wr, rd_ptr_at_wr;
+  logic [ADDR_W:0] rd_gray_sync [2];
+
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) begin
+      rd_gray_sync[0] <= '0;
+      rd_gray_sync[1] <= '0;
+    end else if (link_clear_wr) begin
+      rd_gray_sync[0] <= '0;
+      rd_gray_sync[1] <= '0;
+    end else begin
+      rd_gray_sync[0] <= rd_gray;
+      rd_gray_sync[1] <= rd_gray_sync[0];
+    end
+  end
+
+  assign rd_gray_at_wr = rd_gray_sync[1];
+  assign rd_ptr_at_wr  = gray2bin(rd_gray_at_wr);
+  assign wr_level      = wr_ptr - rd_ptr_at_wr;
+  assign wr_ready      = link_ready_wr && wr_level != DEPTH[ADDR_W:0];
+
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) begin
+      wr_ptr  <= '0;
+      wr_gray <= '0;
+    end else if (link_clear_wr) begin
+      wr_ptr  <= '0;
+      wr_gray <= '0;
+    end else if (wr_valid && wr_ready) begin
+      wr_ptr  <= wr_ptr + 1'b1;
+      wr_gray <= bin2gray(wr_ptr + 1'b1);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_valid && wr_ready) mem[wr_ptr[ADDR_W-1:0]] <= wr_data;
+  end
+
+  // read side
+  logic [ADDR_W:0] rd_ptr, rd_gray, wr_ptr_at_rd;
+  logic [ADDR_W:0] wr_gray_sync [2];
+
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst) begin
+      wr_gray_sync[0] <= '0;
+      wr_gray_sync[1] <= '0;
+    end else if (link_clear_rd) begin
+      wr_gray_sync[0] <= '0;
+      wr_gray_sync[1] <= '0;
+    end else begin
+      wr_gray_sync[0] <= wr_gray;
+      wr_gray_sync[1] <= wr_gray_sync[0];
+    end
+  end
+
+  assign wr_ptr_at_rd = gray2bin(wr_gray_sync[1]);
+
+  // one output register in front of the synchronous memory read
+  logic mem_has_data, fetch;
+
+  assign mem_has_data = link_ready_rd && rd_ptr != wr_ptr_at_rd;
+  assign fetch        = mem_has_data && (!rd_valid || rd_ready);
+
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst) begin
+      rd_ptr   <= '0;
+      rd_gray  <= '0;
+      rd_valid <= 1'b0;
+    end else if (link_clear_rd || !link_ready_rd) begin
+      if (link_clear_rd) begin
+        rd_ptr  <= '0;
+        rd_gray <= '0;
+      end
+      rd_valid <= 1'b0;
+    end else begin
+      if (fetch) begin
+        rd_ptr  <= rd_ptr + 1'b1;
+        rd_gray <= bin2gray(rd_ptr + 1'b1);
+      end
+      if (fetch) rd_valid <= 1'b1;
+      else if (rd_ready) rd_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (fetch) rd_data <= mem[rd_ptr[ADDR_W-1:0]];
+  end
+
+endmodule
