@@ -46,8 +46,10 @@ module async_fifo #(
     return b;
   endfunction
 
-  // write side
   logic [ADDR_W:0] wr_ptr, wr_gray, rd_gray_at_wr, rd_ptr_at_wr;
+  logic [ADDR_W:0] rd_ptr, rd_gray, wr_ptr_at_rd;
+
+  // write side
   logic [ADDR_W:0] rd_gray_sync [2];
 
   always_ff @(posedge wr_clk or posedge wr_rst) begin
@@ -86,7 +88,6 @@ module async_fifo #(
   end
 
   // read side
-  logic [ADDR_W:0] rd_ptr, rd_gray, wr_ptr_at_rd;
   logic [ADDR_W:0] wr_gray_sync [2];
 
   always_ff @(posedge rd_clk or posedge rd_rst) begin

@@ -118,6 +118,7 @@ package jcr_pkg;
 
   // Line and channel map. The channel is the parity of the line number, so
   // consecutive lines alternate and power-of-two strides spread over both.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic addr_channel(input logic [BYTE_ADDR_W-1:0] byte_addr);
     return ^byte_addr[BYTE_ADDR_W-1:6];
   endfunction
@@ -127,6 +128,7 @@ package jcr_pkg;
   function automatic logic [CHAN_WORD_W-1:0] addr_chan_word(input logic [BYTE_ADDR_W-1:0] byte_addr);
     return {byte_addr[26:14], byte_addr[13:12], byte_addr[11:7], byte_addr[5:2]};
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // register bus, one per domain after the host crossing
   typedef struct packed {

@@ -1,0 +1,48 @@
+# jacinth-pcr build and test targets
+SHELL := /bin/bash
+BUILD := build
+TOP   := jcr_top
+SOURCES = $(shell sed -e 's/\#.*//' -e '/^\s*$$/d' flow/units/top.f)
+
+.PHONY: ci test lint pytest unit tb synth pack planted model full pnr docs clean
+
+ci: lint docs pytest unit tb synth pack planted
+
+test: ci
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME $(SOURCES) --top-module $(TOP)
+
+docs:
+	python3 tools/doccheck.py doc
+
+pytest:
+	python3 -m pytest -q tests/python
+
+unit:
+	set -e; for script in tb/unit/*/run.sh; do echo "== $$script"; bash $$script; done
+
+tb:
+	bash tb/top/run.sh smoke
+
+synth: $(BUILD)/synth/$(TOP).json
+
+$(BUILD)/synth/$(TOP).json: $(SOURCES) flow/synth.sh
+	bash flow/synth.sh $(BUILD)/synth
+
+pack: $(BUILD)/synth/$(TOP).json constr/jacinth.lpf
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --lpf constr/jacinth.lpf \
+	  --pack-only --log $(BUILD)/synth/pack.log > /dev/null
+	grep -A40 "Device utilisation" $(BUILD)/synth/pack.log | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO"
+
+planted:
+	python3 tools/plant.py run
+
+model:
+	$(MAKE) -C formal/murphi model
+
+full: synth
+	bash flow/full.sh $(BUILD)/full
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,3 @@
+rtl/pkg/jcr_pkg.sv
+rtl/common/ddr_in.sv
+rtl/rx/rx_port.sv
