@@ -106,29 +106,32 @@ module async_fifo #(
   assign wr_ptr_at_rd = gray2bin(wr_gray_sync[1]);
 
   // one output register in front of the synchronous memory read
-  logic mem_has_data, fetch;
+  // The held word is hidden as soon as the link drops, because it may predate
+  // a reset of the write side.
+  logic mem_has_data, fetch, held;
 
   assign mem_has_data = link_ready_rd && rd_ptr != wr_ptr_at_rd;
-  assign fetch        = mem_has_data && (!rd_valid || rd_ready);
+  assign fetch        = mem_has_data && (!held || rd_ready);
+  assign rd_valid     = held && link_ready_rd;
 
   always_ff @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst) begin
       rd_ptr   <= '0;
       rd_gray  <= '0;
-      rd_valid <= 1'b0;
+      held     <= 1'b0;
     end else if (link_clear_rd || !link_ready_rd) begin
       if (link_clear_rd) begin
         rd_ptr  <= '0;
         rd_gray <= '0;
       end
-      rd_valid <= 1'b0;
+      held <= 1'b0;
     end else begin
       if (fetch) begin
         rd_ptr  <= rd_ptr + 1'b1;
         rd_gray <= bin2gray(rd_ptr + 1'b1);
       end
-      if (fetch) rd_valid <= 1'b1;
-      else if (rd_ready) rd_valid <= 1'b0;
+      if (fetch) held <= 1'b1;
+      else if (rd_ready) held <= 1'b0;
     end
   end
 

@@ -117,7 +117,7 @@ package jcr_pkg;
   } mem_rdata_t;
 
   // Line and channel map. The channel is the parity of the line number, so
-  // consecutive lines alternate and power-of-two strides spread over both.
+  // every aligned pair of lines and every power-of-two stride spreads over both.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic addr_channel(input logic [BYTE_ADDR_W-1:0] byte_addr);
     return ^byte_addr[BYTE_ADDR_W-1:6];

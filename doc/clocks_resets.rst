@@ -1,0 +1,379 @@
+============================
+Clocks, resets and crossings
+============================
+
+jacinth-pcr runs in nine clock domains. Three PLLs make the internal clocks from
+the 25 MHz oscillator, and the receive and bridge clocks come in on pins. Each
+domain has a separate reset, and a crossing between two domains clears on both
+sides when either side is reset.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 40
+
+   * - Clock
+     - Frequency
+     - Source
+     - Users
+   * - ref
+     - 25 MHz
+     - oscillator on LLC_GPLL0T_IN
+     - PLL input, reset controller, clock monitors
+   * - tx
+     - 125 MHz
+     - PLL, VCO 625 MHz divided by 5
+     - time base, rings (read side), refill DMA, transmit buffers (read side),
+       launch arbiter, stamper, TX MACs
+   * - mem
+     - 133.33 MHz
+     - PLL, 25 x 16 / 3, VCO 666.7 MHz divided by 5
+     - SDRAM controllers, arbiter, transmit buffers (write side). A second,
+       phase-shifted output (``clk_mem_shift``) drives the SDRAM clock pins
+       through an ODDRX1F, with the shift given in :doc:`budgets`.
+   * - sched
+     - 85 MHz
+     - PLL, 25 x 17 / 5, VCO 510 MHz divided by 6
+     - stream table, heaps, rate scaling, slip loop, descriptor fetch, rings
+       (write side)
+   * - rx0 to rx3
+     - 125 or 25 MHz
+     - PHY RXC on PCLKT6_0, PCLKT6_1, PCLKT3_0 and PCLKT3_1
+     - RX MAC, error classes, match rules, counters, latency histogram
+   * - host
+     - 60 MHz
+     - bridge CLKOUT on PCLKT2_0
+     - bridge interface, register bus master, loader front end, global
+       registers, MDIO
+
+No VCO in the PLL's range divides to two of 125, 133.33 and 85 MHz, and the
+three clocks take three of the four PLLs.
+
+A port at 100 Mb/s does not get a divided clock. Its transmitter stays on tx
+and receives a one-in-five enable at its boundary, high in the tx cycles whose
+time base is a multiple of 40 ns. The enable is shared by all ports and locked to
+the time base, and the 25 MHz TXC is made as data by the ODDRX1F. All of its
+paths are therefore timed as ordinary tx paths. The receiver at 100 Mb/s runs on
+the PHY's 25 MHz RXC.
+
+Time base
+---------
+
+The time base is a 61-bit count of tx cycles (ns = count x 8), which wraps after
+584 years. It is cleared only at power-up and when the tx PLL loses lock, not by
+a soft reset of tx. The count and the Gray register that carries it out of tx
+therefore take a separate reset, not ``rst_tx``. A ``gray_count_sync`` carries
+it to sched, host and each rx domain. A Gray code only works while the count
+steps by one, and a jump is covered by a time-valid level.
+
+TIME_CTRL loads a new value only while no stream is armed or active and no ring
+or launch register holds an entry. Time valid is taken low 32 tx cycles before
+the jump and raised 32 tx cycles after it. The slowest destination (rx at
+25 MHz) needs 15 tx cycles to see a level change through three stages. Each
+domain therefore sees the level low before its first sample of the jumped count
+and high only after the count has settled. A destination leaving reset sees the
+right count after three of its cycles (two synchronizer stages and the decode
+register), and time valid must pass at least three stages in each destination
+to match.
+
+
+Resets
+======
+
+A domain reset is asserted asynchronously and released synchronously by a
+``reset_sync`` in the domain's clock. The reset controller runs on ref and
+holds each reset for at least 32 ref cycles (1.28 us). A clock counts as stopped
+when the ref domain sees no toggle from it for 2 us (50 ref cycles). A domain
+whose clock has stopped stays in reset until the clock returns and the hold has
+passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Domain
+     - Reset
+     - Sources
+   * - ref
+     - ``rst_ref``
+     - power-up
+   * - tx
+     - ``rst_tx``
+     - power-up, tx PLL lock lost, SOFT_RESET bit 0
+   * - sched
+     - ``rst_sched``
+     - power-up, sched PLL lock lost, SOFT_RESET bit 1
+   * - mem
+     - ``rst_mem``
+     - power-up, mem PLL lock lost, SOFT_RESET bit 2
+   * - rx p
+     - ``rst_rx[p]``
+     - power-up, SOFT_RESET bit 3 + p, RXC of port p stopped
+   * - host
+     - ``rst_host``
+     - power-up, ``usb_clk`` stopped
+
+A reset of one domain alone does the following. "Cleared" for a crossing means
+that both sides drop what they hold and neither side transfers until both are
+out of reset and the handshake below has completed.
+
+tx
+--
+
+All ports count as down. Nothing leaves, and a frame already leaving is cut
+short. The rings, launch posts, watermarks, launch reports and line requests are
+cleared. The link and pause crossings from the rx domains are cleared as well,
+and a pause in transit is lost. The scheduler cannot write the rings and its
+heaps stop. The memory unit drops queued line requests of the tx side, lets the
+reads already issued finish into the buffers, and then restarts the
+retired-line count of each port from zero. The domain 1 registers return to
+their reset values, which clears transmit enable in PORT_CFG, and the host must
+enable the ports again. The time base keeps counting. After the reset the heaps
+pop their backlog, and all streams are in the dropping state until their next
+first-of-set entries.
+
+sched
+-----
+
+All streams stop, and the rings, launch registers, transmit buffers and pending
+descriptor fetches are flushed. Late descriptor returns are discarded by the
+memory unit. A frame already leaving completes. The domain 2 registers, the
+stream table and the slip statistics return to their reset values. The
+clear of the stream table takes 1,024 sched cycles after the release.
+GROUP_MAP and RATE return to their defaults, and tx sees them through its
+static synchronizers. The descriptor, ring, post, watermark and report
+crossings are cleared.
+
+mem
+---
+
+A mem reset acts on traffic as a sched reset does, because it is ORed into the
+stream flush of sched and tx. SDRAM content is lost, because refresh stops, so
+RESET_STATUS bit 16 (MEM_LOST) is set and stays set until the host clears it.
+After the release the controllers run the power-up sequence again (100 us) and
+MEM_STATUS shows when each channel is ready. The domain 3 counters are cleared.
+The descriptor, line request, loader and retired-line crossings are cleared.
+Loader commands in progress end with status 1.
+
+rx p
+----
+
+Frames being received are lost without being counted. Port p counts as down for
+the transmitter until its link state has crossed again. Its entries are dropped
+meanwhile, and its group peers are not held. A pause already applied runs to its
+end. The counters and the histogram are cleared by a pass of 256 rx cycles after
+the release, and LAT_CTRL and the match rules return to their reset values, so
+the host must write them again. The link, pause, time-base and register
+crossings of port p are cleared. The other ports are not affected.
+
+host
+----
+
+Traffic continues. The domain 0 registers return to their reset values, which
+releases any domain that SOFT_RESET was holding and any PHY that PHY_RESET was
+holding, aborts an MDIO transfer, and clears BUS_ERRORS and MEM_LOST. The
+register and loader crossings are cleared. An access in flight is lost with its
+reply, and a loader command stops after its current line. The command decoder
+starts again at a command byte, and the host must resend the command it was
+sending.
+
+Reset handshake
+---------------
+
+Each crossing uses ``xdom_link``, directly or inside ``async_fifo``. Each side
+has an epoch bit, which toggles when the side leaves reset, and an
+acknowledge, which holds the last partner epoch it has cleared for. When a side
+sees the partner's epoch change, it pulses ``clear``, drops its crossing state
+and acknowledges the new epoch. A side becomes up once its partner has
+acknowledged its current epoch. ``ready`` needs both sides up, the latest
+partner epoch acknowledged and no clear in progress, and only a ready side
+transfers.
+
+The epoch bits have no reset, because a reset shorter than the partner's
+synchronizer would otherwise go unseen. With the 1.28 us hold, an epoch cannot
+toggle twice between two samples of the slowest partner. The synchronizers that
+carry the partner's epoch, up and acknowledge must not be cleared by the reset
+of the side they feed. Cleared to zero, they could show the side's new epoch as
+already acknowledged, and the side would become ready before the partner has
+cleared its pointers. For the same reason a side acknowledges a new partner
+epoch only once its crossing state has been cleared, and the partner waits two
+more of its cycles after seeing the acknowledge, until the cleared pointers have
+passed its synchronizers.
+
+
+Clock crossings
+===============
+
+Each crossing must meet a bound on its routed delay, which the release runs
+check. The bound depends on the synchronizer:
+
+- A Gray-coded pointer or count must have the delay of each bit, from its source
+  register to the first synchronizer flop, below one source period. The skew
+  between bits is then below one source period, and a sample is off by at most
+  one step.
+- Data qualified by a synchronized pointer, flag or toggle must settle at its
+  destination register within two destination periods, the time the qualifier
+  spends in the two synchronizer stages.
+- A single-bit level or toggle must reach its first synchronizer flop within one
+  destination period.
+
+Data held in a dual-clock EBR has no routed path between the write and the read.
+There, the write must complete in the cycle before the pointer or count that
+covers it moves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 26 24 24
+
+   * - From
+     - To
+     - What
+     - Synchronizer
+     - Bound
+   * - tx
+     - sched, host, rx p
+     - time base count
+     - ``gray_count_sync``, 61 bits
+     - 8 ns per bit
+   * - tx
+     - sched, host, rx p
+     - time valid
+     - ``sync_bits``, 3 stages
+     - one destination period
+   * - sched
+     - tx
+     - ring entries, per port
+     - dual-clock EBR, Gray pointers, ``xdom_link``
+     - write pointer 11.7 ns, read pointer 8 ns
+   * - sched
+     - tx
+     - watermark with ring index, per port
+     - ``async_fifo``
+     - pointers as above, data 16 ns
+   * - sched
+     - tx
+     - posted launch times, per port
+     - ``async_fifo``
+     - pointers as above, data 16 ns
+   * - tx
+     - sched
+     - launch reports
+     - ``async_fifo``
+     - pointers 8 and 11.7 ns, data 23.5 ns
+   * - sched
+     - tx
+     - ``any_enabled``, ``group_map``
+     - ``sync_bits``, static while streams run
+     - 16 ns
+   * - tx
+     - sched
+     - ``port_gigabit``
+     - ``sync_bits``, static while streams run
+     - 23.5 ns
+   * - tx
+     - rx p
+     - PORT_CFG speed bit, for the speed check
+     - ``sync_bits``
+     - one rx period (8 ns)
+   * - sched
+     - mem
+     - descriptor requests
+     - ``async_fifo``
+     - pointers 11.7 and 7.5 ns, data 15 ns
+   * - mem
+     - sched
+     - descriptor returns
+     - ``async_fifo``
+     - pointers 7.5 and 11.7 ns, data 23.5 ns
+   * - tx
+     - mem
+     - line requests, per port
+     - ``async_fifo``
+     - pointers 8 and 7.5 ns, data 15 ns
+   * - mem
+     - tx
+     - frame data, per port
+     - dual-clock EBR
+     - write done before the retire count moves
+   * - mem
+     - tx
+     - retired-line count, per port
+     - Gray count with ``xdom_link``
+     - 7.5 ns per bit
+   * - rx p
+     - tx
+     - link state
+     - ``sync_bits`` with ``xdom_link``
+     - 8 ns
+   * - rx p
+     - tx
+     - pause request and quanta
+     - toggle handshake, quanta held
+     - toggle 8 ns, data 16 ns
+   * - rx p, host
+     - ref
+     - clock activity
+     - toggle synchronizer
+     - 40 ns
+   * - ref
+     - tx
+     - receive clock present
+     - ``sync_bits``
+     - 8 ns
+   * - ref
+     - sched, tx
+     - stream flush (mem reset)
+     - ``sync_bits``
+     - one destination period
+   * - ref
+     - every domain
+     - reset release
+     - ``reset_sync``
+     - one destination period
+   * - host
+     - tx, sched, mem, rx p
+     - register requests
+     - ``reg_xdom``, tag in 3 stages, request held
+     - tag one destination period, data two
+   * - tx, sched, mem, rx p
+     - host
+     - register responses
+     - ``reg_xdom``, tag in 2 stages, response held
+     - tag 16.7 ns, data 33.3 ns
+   * - host
+     - mem
+     - loader commands and write data
+     - ``async_fifo``
+     - pointers 16.7 and 7.5 ns, data 15 ns
+   * - mem
+     - host
+     - loader read data and done tokens
+     - ``async_fifo``
+     - pointers 7.5 and 16.7 ns, data 33.3 ns
+   * - host
+     - ref
+     - SOFT_RESET bits
+     - ``sync_bits``
+     - 40 ns
+   * - ref
+     - host
+     - reset status, clock present, PLL locks, MEM_LOST
+     - ``sync_bits``
+     - 16.7 ns
+   * - PLLs
+     - ref
+     - lock outputs
+     - ``sync_bits``
+     - 40 ns
+   * - pins
+     - host
+     - ``phy_int_n``
+     - ``sync_bits``
+     - 16.7 ns
+
+The rx bounds are given for 125 MHz, which also covers 25 MHz. The handshake
+bits inside each ``xdom_link`` are single-bit levels and take the single-bit
+bound of their destination.

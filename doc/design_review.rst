@@ -1,0 +1,181 @@
+=============
+Design review
+=============
+
+Before design work started, the requirements and the proposed architecture were
+reviewed by reviewers who had no part in writing them. They worked concrete
+cases through the design step by step, recomputed its budgets, and reported
+only faults they could show with a failing case. R1 to R10 are the faults of
+that review. R11 to R15 come from a second review of the launch, memory-return
+and reset rules that the first fixes introduced. The fixes are part of
+:doc:`specification`. Any later change to the architecture, such as the
+per-stream MAC and VLAN rewrite, gets the same review and adds its rows here.
+
+A row stays "planned" until the test or run that covers it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - Ring space was the only brake on the heap. A two-port tap capture with
+       one start time, enabled by two register writes, had its second stream
+       refused because the heap was already 344 us ahead. A 1 ms cyclic stream
+       on a port that was down for 1 s ran 1,000 s ahead or spent its loops, and
+       did not rejoin. A 512-entry ring kept a 1 ms stream 512 ms ahead.
+     - high
+     - A heap pops only keys up to now + H (100 us). Streams are armed and then
+       released together by GO, and a start before now + H at the go is refused
+       and counted. The heap of a down port keeps popping on time.
+     - ``tap_go``, ``link_drop_rejoin``, ``late_start_refused``
+     - planned
+   * - R2
+     - The slip loop posted one frame ahead and waited for the launch report,
+       which hid a peer for 120 to 140 ns after each launch. With ports 0 and 1
+       in one group and a 51.2 us pause on port 1, B1 (s = 100,700) left before
+       A2 (s = 100,672), and about 76 frames per port left one place early
+       while catching up.
+     - high
+     - The launch side enforces rules 2 to 4 itself, from the port's frame end,
+       its pause timer, the peers' unlaunched keys and their watermarks. The
+       loop posts two entries ahead as a lower bound and rebases on reports.
+     - ``group_pause_order``, ``formal/murphi/slip_pipeline.m``
+     - planned
+   * - R3
+     - Streams parked while a ring was full broke order or flooded the heap.
+       With X at 1,000 and 1,200 and Y at 1,500 on a paused port, putting them
+       back one at a time gave the ring 1,000, 1,500, 1,200. Putting all back
+       cost 8 cycles per stream per freed slot, 96 us per frame with 1,024
+       streams on one port.
+     - high
+     - One heap of 1,024 entries per port, all four on one pipeline. A full or
+       paused port stops popping its heap, and nothing is parked.
+     - ``max_pause_interleaved``, ``rate_1024_streams_one_port``
+     - planned
+   * - R4
+     - Reading whole 64-byte lines made a 65-byte frame cost 128 bytes. Four
+       ports at line rate then needed 809 MB/s against the 747 MB/s of two
+       channels at 70%, and an 81-byte frame could touch three lines.
+     - high
+     - Reads fetch only the 16-byte units a frame covers (80 bytes for 65). The
+       worst length needs 539 MB/s, and the budget is derived per channel for
+       every length from 60 to 1,514 bytes.
+     - ``rate_65_4port``, ``rate_64_4port``
+     - planned
+   * - R5
+     - With the channel chosen by address bit 6, four one-frame cyclic sets at
+       128-byte-aligned addresses all fell into channel A, which needed 143% of
+       its cycles when the sets shared a bank.
+     - high
+     - The channel is the parity of the line number. The image builder balances
+       each port over both channels and starts concurrent streams in different
+       banks. Sets of one or two descriptors are not fetched again.
+     - ``rate_aligned_sets``, ``tests/python/test_image_*.py``
+     - planned
+   * - R6
+     - The receivers widened a short Gray count to 64 bits themselves. After a
+       cable pull, an rx reset or a time-base set the upper bits were wrong and
+       latencies read about -12.5 s.
+     - high
+     - The whole 61-bit count crosses in Gray code. The time base is set only
+       while no stream is enabled, with time valid held low around the jump.
+     - ``rx_reset_latency``, ``time_set``
+     - planned
+   * - R7
+     - A reset on one side of a dual-clock ring left the pointers apart. After a
+       sched reset with pointers at 300 and 290, tx saw 734 entries and sent
+       stale departures back to back.
+     - high
+     - Each crossing carries a reset handshake that clears both sides. The
+       effect of each domain's reset is specified. The time base is cleared
+       only at power-up and tx PLL lock loss.
+     - ``reset_tx``, ``reset_sched``, ``reset_mem``, ``reset_host``,
+       ``reset_rx``, ``formal/murphi/launch_messages.m``
+     - planned
+   * - R8
+     - The time base counts a free-running 25 MHz oscillator. At 20 ppm a 1 ms
+       gap is 20 ns off in absolute time, beyond the 16 ns bound, and no rate
+       factor can correct it.
+     - high
+     - None in logic. The bound holds in time-base units, as for any instrument
+       on its own clock, and :doc:`budgets` marks the oscillator tolerance as
+       assumed. REF_IN is kept free for an external reference.
+     - ``smoke`` (gaps measured in time-base units)
+     - planned
+   * - R9
+     - With 16-byte frame alignment a quarter second of 65-byte frames on four
+       ports needed 1.404 M x 96 B = 134.8 MB, more than the 134.2 MB fitted.
+     - high
+     - Frames start on 8-byte boundaries, and frames of 64 bytes or less do not
+       cross a line. The same case needs 123.6 MB.
+     - ``tests/python/test_image_*.py``, ``rate_quarter_second_65``
+     - planned
+   * - R10
+     - The later MAC and VLAN rewrite needs about 115 bits for each of 1,024
+       streams (7 EBR), more than a tenth of the stamper's 32 EBR. The
+       scheduler's 24 EBR estimate left out the heaps.
+     - medium
+     - The rewrite fields live in the stream table and travel in ring entries,
+       so the stamper gains only logic. The scheduler estimate is about 40 EBR,
+       47 after the change, and the design about 156 of 208.
+     - synthesis utilization in CI, and the later change's LUT increase
+       against the stamper's
+     - planned
+   * - R11
+     - Four gigabit ports of one group had frames at s = 1,001, 1,002, 1,003
+       and 1,004. Each launch register waited until the peers with a smaller s
+       had visibly left. They left at 1,008, 1,016, 1,024 and 1,032, and the
+       last slipped 28 ns.
+     - high
+     - The ordering key is (s, k), and one per-cycle decision lets a frame
+       leave in the same cycle as peers with a smaller s. All four leave at
+       1,008.
+     - ``group_near_simultaneous``
+     - planned
+   * - R12
+     - A 128-byte frame on port 0 spanned lines on channels A and B. Channel A
+       was refreshing, so the B line returned first, and a count of returned
+       lines let the frame launch with its A line missing once a later frame's
+       line came back.
+     - high
+     - Line reads carry slot tags, and each port's lines retire in request
+       order across both channels. A frame launches only when all of its lines
+       have retired, otherwise it waits, counts as late data and holds its
+       group.
+     - ``return_order_two_channels``
+     - planned
+   * - R13
+     - A host read of an rx counter while that port's RXC had stopped got no
+       acknowledge. The bridge did not reply, and all later commands waited
+       behind it.
+     - high
+     - The register master ends an access with status 1 when the domain is in
+       reset or its link is not ready, and with status 2 after 4,096 host cycles
+       (68.3 us). A toggle tag discards a late acknowledge.
+     - ``reg_access_rx_clock_stopped``, ``reset_rx``
+     - planned
+   * - R14
+     - A mem reset during replay left the streams running. Refresh had stopped,
+       refills read lost data, and descriptor fetches in flight did not return.
+       Line reads issued before the reset did not retire, and the frame waiting
+       for them held its group for good.
+     - high
+     - A mem reset is ORed into the stream flush and acts as a sched reset. It
+       sets the sticky MEM_LOST bit, and the host reloads SDRAM.
+     - ``reset_mem``
+     - planned
+   * - R15
+     - Two gigabit ports of one group had frames at s = 1,000, and port 1 was
+       held by its minimum gap until 1,096. Only frames with a smaller s held a
+       peer. Port 0 left at 1,000 and port 1 at 1,096, 96 ns apart.
+     - high
+     - Frames with equal keys launch together, and both leave at 1,096. Port
+       0's slip of 96 ns is reported in its slip statistics.
+     - ``group_equal_s_held``
+     - planned

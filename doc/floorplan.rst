@@ -1,0 +1,53 @@
+=========
+Floorplan
+=========
+
+The floorplan follows the pins. Each port's logic sits next to its PHY bank, the
+memory controllers sit in the top corners next to their channels, and the logic
+shared by all ports sits on the vertical centre line between them. Pins and
+banks are in :doc:`pins`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Region
+     - Units
+     - Reason
+   * - left, lower (bank 6)
+     - ports 0 and 1: RX MAC, classifier, counters, histogram, TX MAC,
+       stamper, transmit buffer, refill DMA, ring
+     - the RGMII DDR cells are in bank 6, and the receive clocks enter on
+       PCLKT6_0 and PCLKT6_1
+   * - right, lower (bank 3)
+     - ports 2 and 3, as for ports 0 and 1
+     - RGMII in bank 3, receive clocks on PCLKT3_0 and PCLKT3_1
+   * - top left (banks 7 and 0)
+     - channel A controller and its side of the arbiter
+     - channel A pins
+   * - top right (banks 1 and 2, upper part)
+     - channel B controller and its side of the arbiter
+     - channel B pins
+   * - right, middle (bank 2, lower part)
+     - bridge interface, command decoder, register master, loader front end
+     - bridge pins and CLKOUT on PCLKT2_0
+   * - top centre
+     - stream table, heaps, rate scaling, slip loop
+     - descriptor fetches come in from both corners, and the launch posts and
+       ring writes fan out to both port halves over similar distances
+   * - bottom centre
+     - launch arbiter, time base and its Gray register
+     - equal pipelines to the MACs on both sides, and each time-base
+       destination within half the die
+
+The launch arbiter's decisions must reach all four MACs in the same cycle, so
+its pipeline registers are split evenly between the left and right halves. The
+Gray register of the time base feeds six domains with a bound of 8 ns per bit
+(see :doc:`clocks_resets`), and placing it at the centre keeps its longest route
+to about half the die width. The ring writes are the longest sched paths, from
+the top centre down to each port region, and they get a pipeline register on
+the way. Block RAM and multiplier rows run across the whole die, which gives
+each region EBR nearby (the scheduler needs about 40 and each port about 26).
+
+The regions guide the placer. They are given to nextpnr as placement regions
+only where a timing run shows that free placement misses timing.

@@ -1,0 +1,647 @@
+=============================
+jacinth-pcr specification
+=============================
+
+jacinth-pcr replays stored Ethernet traffic on four RGMII ports and classifies
+what comes back. It keeps the captured gaps on each port and the captured order
+across the ports of an ordering group. Up to 1,024 streams are loaded into two
+SDR SDRAM channels of 64 MiB each over a USB FIFO bridge, and each port sends
+and receives at 1000 or 100 Mb/s. The image targets the LFE5U-85F in the
+CABGA381 package at speed grade 8.
+
+All times in this document are in ns on the design's 64-bit time base. It is
+kept in the tx domain as a 61-bit count of 8 ns cycles, and its values are
+multiples of 8. Pins are listed in :doc:`pins`, the timing and memory budgets
+in :doc:`budgets`, what is seen at the ports and registers in :doc:`interface`
+and the clocks, resets and crossings in :doc:`clocks_resets`.
+
+
+Units and data flow
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Unit
+     - Clock
+     - Job
+   * - host (``rtl/host``)
+     - host, 60 MHz
+     - USB FIFO bridge, command decoder, register bus master, loader front end,
+       global registers, MDIO
+   * - sched_top (``rtl/sched``)
+     - sched, 85 MHz
+     - stream table, descriptor prefetch, rate scaling, four heaps, ring writes,
+       watermarks
+   * - slip_loop (``rtl/sched``)
+     - sched
+     - posted launch times, slip statistics
+   * - mem_top (``rtl/mem``)
+     - mem, 133.33 MHz
+     - two SDRAM controllers, arbiter, return ordering, transmit buffer writes
+   * - tx_top (``rtl/tx``)
+     - tx, 125 MHz
+     - time base, rings, refill DMA, transmit buffers, launch arbiter, stamper,
+       four TX MACs
+   * - rx_port (``rtl/rx``), four
+     - rx0 to rx3
+     - RGMII receive, error classes, match rules, 256 counters, latency
+       histogram, pause detection
+
+A replay starts with the host writing frames and descriptors into SDRAM, the
+stream table, the port settings and the time base. It then arms the streams and
+writes GO. From then on the host only watches.
+
+For each port the scheduler keeps a heap of the streams that play on it, keyed
+by the scheduled time of each stream's next frame. When the top of a heap is due
+within the lookahead it is popped. The pop writes a departure into the port's
+ring (``ring_entry_t``) and puts the stream back with the time of its following
+frame. The tx side reads ring entries well ahead of time and asks the memory
+unit for the frame's data, which lands in the port's transmit buffer. The launch
+arbiter then picks the cycle in which each frame leaves, and the stamper writes
+the sequence number and launch time into the frame on its way to the pins. Each
+departure, sent or dropped, goes back to the slip loop as a launch report.
+
+The receive side of each port decodes RGMII, sorts each frame into one of the
+error classes or counts it as good, runs the match rules, and feeds stamped
+frames into the latency histogram. Good pause frames are handed to the
+transmitter of the same port.
+
+
+Stored format
+=============
+
+Descriptors
+-----------
+
+A stream is a list of 16-byte descriptors in SDRAM, each a little-endian 128-bit
+word. It follows the timed transmission queue of the network agent reference
+(FPGA network agent for industrial Ethernet), section 5.3, with one change. The
+delay in descriptor i is the gap from frame i to frame i+1, not from the frame
+before. This lets the scheduler put a stream back into its heap the moment it is
+popped, before the next descriptor has arrived. On the descriptor flagged last of
+set the delay reaches the first frame of the next pass, which makes the period
+of a cyclic set exact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 25 63
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 23:0
+     - frame address
+     - byte address of the frame divided by 8
+   * - 34:24
+     - length
+     - frame bytes without FCS
+   * - 42:35
+     - flags
+     - bit 0 stamp sequence, 1 stamp time, 2 FCS kept as stored, 3 first of
+       set, 4 last of set, 5 to 7 zero
+   * - 90:43
+     - delay
+     - ns from this frame to the next frame of the stream, before rate scaling
+   * - 127:91
+     - reserved
+     - zero
+
+For example a 60-byte frame at byte address 0x1000, flagged stamp sequence, first
+and last of set, and repeated every 1 ms, is stored as the bytes
+``00 02 00 3C C8 00 12 7A 00 00 00 00 00 00 00 00``.
+
+A stream's descriptors are contiguous, from its first descriptor to the one
+flagged last of set, and then wrap back to the first. One pass over them is one
+loop. A capture span is usually played once, and a cyclic frame set loops with
+the period its delays add up to. The first descriptor of a stream is flagged
+first of set, which also marks where a port may rejoin after a link drop (see
+`Link down and rejoin`_).
+
+
+Frames and memory layout
+------------------------
+
+SDRAM is one 128 MiB byte space. Byte b of memory is byte lane b mod 4 of 32-bit
+word b/4. Frames start on 8-byte boundaries and are read in 16-byte units, and a
+read fetches only the units the frame covers. A frame of L bytes at byte address
+a therefore reads units a/16 to (a + L' - 1)/16 (integer division), where L' is
+L, or L + 4 when the FCS is kept as stored. A 65-byte frame at an aligned
+address reads 80 bytes. The image builder places frames of 64 bytes or less
+within one 64-byte line.
+
+The space is split into 64-byte lines, line n holding bytes 64n to 64n + 63. The
+channel of a line is the parity of its line number (the XOR of byte address bits
+26:6), 0 for channel A and 1 for channel B. Lines whose numbers differ in one bit
+are on opposite channels, which spreads any power-of-two stride of lines over
+both. Within a channel the 32-bit word address is
+{row = a[26:14], bank = a[13:12], column = {a[11:7], a[5:2]}}. Address bit 6 is
+dropped because the channel already tells the two lines of an aligned pair apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte address
+     - Line
+     - Channel
+     - Row
+     - Bank
+     - Column
+   * - 0x0000
+     - 0
+     - A
+     - 0
+     - 0
+     - 0
+   * - 0x0040
+     - 1
+     - B
+     - 0
+     - 0
+     - 0
+   * - 0x0080
+     - 2
+     - B
+     - 0
+     - 0
+     - 16
+   * - 0x00C0
+     - 3
+     - A
+     - 0
+     - 0
+     - 16
+   * - 0x1000
+     - 64
+     - B
+     - 0
+     - 1
+     - 0
+
+An earlier form of the map chose the channel by bit 6 alone. Four one-frame
+cyclic sets at 0x000, 0x080, 0x100 and 0x180 then all fell into channel A. With
+the parity they fall into A, B, B and A. The image builder balances each port's
+bytes over both channels and starts concurrent streams in different banks. The
+bandwidth for each frame length is derived in :doc:`budgets`.
+
+
+Stream table
+============
+
+The stream table lives in the scheduler and holds 1,024 entries, written through
+the registers of domain 2 (listed in :doc:`interface`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Field
+     - Meaning
+   * - port
+     - transmit port 0 to 3
+   * - checksum kind
+     - ``CSUM_NONE``, ``CSUM_UDP`` or ``CSUM_IPID_UDP`` (see `Stamper`_)
+   * - first descriptor
+     - descriptor byte address divided by 16
+   * - loops
+     - passes to play, 0 plays until stopped
+   * - start
+     - absolute start time in 64.16 fixed point (integer ns and 16 fraction
+       bits)
+   * - stamp offsets
+     - byte offsets of the sequence stamp, the time stamp and the IPv4 header,
+       counted from the first byte of the destination address
+   * - armed
+     - set by the host, cleared when the stream finishes, is stopped or refused
+
+A stream is idle, armed, active, finished or refused. The host fills an idle
+entry and sets armed. Arming also starts the prefetch of the stream's first two
+descriptors, so SDRAM must hold the image before a stream is armed. A GO write
+releases the streams armed at that moment. A released stream whose start is
+earlier than now + H (H = 100 us) is refused and counted in REFUSED, and the
+others become active. All streams of one go are judged against the same time,
+the time base at the cycle in which the GO write reaches the scheduler. An
+active stream finishes after the departure of the last-of-set descriptor of its
+last loop. Writes to an armed or active entry are refused, except a CTRL write
+with armed clear, which stops the stream at its next pop. A stop-all (GO bit 1)
+disarms all armed streams and stops all active ones in the same way. Entries
+already in a ring still leave, and a stop takes effect within H.
+
+Sequence numbers count per stream, starting at 0 with the first departure after
+the go and adding 1 for each departure, dropped ones included.
+
+
+Schedule
+========
+
+Scheduled time and rate scaling
+-------------------------------
+
+The scheduled time of a frame is s = floor(start + r x D), where D is the sum of
+the stream's delays before that frame and r is the rate of the port's group, a
+16.16 value (0x00010000 is 1.0). The rate scales time. 0x00020000 doubles each
+gap and 0x00008000 halves it. The scheduler carries the full 64.16 value for
+each stream and adds delay x r for each frame (a 48-bit by 32-bit product, exact
+in 64.16), and the sum does not drift. Only the integer part is used as s.
+
+For example a stream starting at 200,000.0 with r = 0x00008000 and delays of
+1,001 ns has s = 200,000, then 200,500 (200,500.5 carried), then 201,001.
+
+Heap scheduler
+--------------
+
+There are four binary heaps, one per port, each of 1,024 entries because all
+streams may play on one port. They share one pipeline through a port tag, and
+each level of all four heaps shares one memory. The key is {time[63:0],
+stream[9:0]}. Equal times are ordered by stream number, which keeps the order
+deterministic. The pipeline accepts one replace-top or insert per four cycles,
+21.25 million operations per second against at most 5.95 million departures
+(four gigabit ports of 64-byte frames). A departure costs one operation.
+
+A port's heap is popped while its ring has space and its top key is at or below
+now + H. The lookahead keeps a stopped or slow port from running ahead. At line
+rate a gigabit port has at most 149 departures within H (100 us / 672 ns), so
+the 512-entry ring is not the brake in normal operation. A full ring or a paused
+port simply stops popping its heap, and nothing leaves a heap out of order.
+A stream that has played its loops, or was stopped, is removed at its pop.
+
+For each stream the scheduler holds the next two descriptors, the descriptor
+pointer, the remaining loops, the 16 carried fraction bits and the sequence
+number. A set of one or two descriptors is not fetched again after its first
+pass. Descriptor fetches have the top priority at the memory arbiter. A go
+inserts at most 1,024 streams, which takes 4,096 sched cycles (48.2 us), less
+than H. A stream released with a start of now + H is therefore in its heap in
+time.
+
+After each heap operation the scheduler publishes a watermark for the port, the
+smaller of the heap's top time and now + H. All later departures of that port
+have s at or above the watermark. The watermark crosses to tx together with the
+ring write index it belongs to, and tx applies it only once its copy of the
+write pointer has reached that index. A stale watermark can only hold a frame
+longer.
+
+
+Launch rule
+===========
+
+Grids, byte times and ends
+--------------------------
+
+A frame can leave only on its port's launch grid. At 1000 Mb/s the grid is each
+tx cycle. At 100 Mb/s all ports use one common grid, the tx cycles whose time
+base is a multiple of 40. An earlier form of the design gave each 100 Mb/s port
+the phase of its 25 MHz clock. The transmitter runs on tx with a one-in-five
+enable, though, and one common grid lets equal-time frames of two 100 Mb/s ports
+leave together.
+
+A byte time is 8 ns at 1000 Mb/s and 80 ns at 100 Mb/s. A frame that launches at
+T ends at T + (8 + W + 4) byte times, where W is the number of frame bytes sent
+before the FCS, max(L, 60) normally and L with the FCS kept as stored (the
+stored FCS is then the last 4 bytes). The minimum gap is 12 byte times.
+
+Ordering groups and the key
+---------------------------
+
+GROUP_MAP puts each port into one of four groups, by default port p into group
+p. All frames on the ports of a group form one ordering group. The ordering key
+of a frame is (s, k), where k counts the earlier frames of the same port with
+the same s (0 for the first). Keys compare by s, then k.
+
+The rule
+--------
+
+Frame f on port p has an earliest time E_f, the first grid point of p at or
+after the latest of:
+
+1. its scheduled time s_f,
+2. the end of the previous frame sent on p plus 12 byte times,
+3. the end of any pause on p.
+
+Rule 4 is the group rule. Frame f launches at the first grid point T at or after
+E_f at which all frames g on other ports of its group, with key(g) at or below
+key(f), have launched at or before T. Ports that are down or dropping take no
+part (see `Link down and rejoin`_). Frames of a group with equal keys
+therefore leave in the same cycle, and a frame may leave in the same cycle as
+peers with a smaller s.
+
+The tx side makes this decision one cycle at a time. For cycle T and group G:
+
+- cand_p holds when port p has a head frame with E at or before T, T is on p's
+  grid, and the frame's data is retired.
+- block_q is the smaller of (watermark_q, 0) and either the key of q's second
+  frame when cand_q holds or the key of q's head frame when it does not. A
+  missing frame, and a port that is down or dropping, count as infinity.
+- launch_p holds when cand_p holds and block_q is above key(head_p) for all
+  other ports q of G.
+
+An earlier form of rule 4 let a frame leave only after all frames of the group
+with an earlier s had left. Four gigabit ports with s = 1,001, 1,002, 1,003 and
+1,004 then left one cycle apart. Now all four leave at 1,008. Two gigabit ports
+with s = 1,000, one of them held by its minimum gap until 1,096, both leave at
+1,096. A gigabit port and a 100 Mb/s port with equal keys both leave on the
+next point of the 40 ns grid.
+
+Slip is the launch time minus s. A late frame leaves as early as the rules allow,
+so a port returns to schedule at the first idle time the capture gives. The time
+base counts the 25 MHz oscillator, and the 16 ns bound of the specification (160
+ns at 100 Mb/s) holds in time-base units. The oscillator tolerance is an assumed
+board figure in :doc:`budgets`.
+
+Short gaps
+----------
+
+A frame is counted in SHORT_GAPS when rule 2 sets its E, that is when the end of
+the previous frame plus 12 byte times is later than both s and the end of any
+pause. Such a frame had a captured gap shorter than the link allows. The count
+is reported, and the frame is not dropped for it.
+
+Pause
+-----
+
+A good pause frame received on a port (destination 01-80-C2-00-00-01, EtherType
+0x8808, opcode 0x0001) stops that port's transmitter. The pause reaches the
+transmitter within 64 byte times after the end of the pause frame has been
+received. It takes effect there if the transmitter is idle, or else at the end
+of the frame being sent, and lasts quanta x 512 bit times from that point. A
+pause received during a pause replaces the time left, and quanta 0 ends it. A
+paused port still holds its group, and peers with larger keys wait for it. The
+delay a pause adds is the pause plus at most one frame in progress.
+
+Link down and rejoin
+--------------------
+
+A port is down while any of these hold: the PHY's in-band status shows no link,
+its receive clock has stopped for 2 us, PORT_CFG has transmit enable clear, the
+PHY reports a speed other than the one PORT_CFG selects, or the tx domain is in
+reset. The heap of a down port keeps popping on time and its ring keeps filling.
+Each entry is dropped at its E, which is at or after s, without being sent. It
+is counted in DROPPED and reported with the dropped flag. A dropped entry takes
+no wire time. Rule 2 then refers to the last frame sent, and a port drops at
+most one entry per grid point.
+
+When the port comes up again all of its streams are in the dropping state. A
+stream leaves that state at its next entry flagged first of set, which plays on
+its original schedule. The port counts as dropping (PORT_STATUS bit 3) until
+the last of its streams has left that state. A port that is down or dropping
+does not hold a peer, and frames of streams that have already rejoined are sent
+but hold no peer until the whole port has rejoined.
+For example a 1 ms cyclic set on port 2 whose link is down from 10.2 ms to
+15.2 ms drops its entries from 10.2 ms on, keeps dropping the rest of the pass
+that began at 15 ms, and plays again from 16 ms. A span played once has only one
+first of set and stays silent after a link drop until it ends.
+
+Slip-correction loop and launch arbiter
+---------------------------------------
+
+One launch arbiter in the tx domain makes the per-cycle decision for all four
+ports. It decides a fixed number of cycles ahead, and each decision reaches the
+four MACs through pipelines of equal length. Frames decided for one cycle leave
+in that cycle on all ports. The 64-bit compares are kept out of the single-cycle
+loop. Heads change at most once per frame, and the pairwise key relations and
+the E compares are computed ahead in pipelined form.
+
+The slip-correction loop runs in the sched domain. For each port it computes
+posted launch times for the next two unlaunched entries from rules 1, 2 and 4,
+with predicted ends rebased on the launch reports, and posts them to the port's
+launch register. A posted time is a lower bound that the launch register also
+waits for. It must not exceed the launch time the rule gives, which the
+testbench asserts. The loop can speed up the decision but not delay a frame.
+
+The loop also keeps each port's slip statistics (SLIP_MAX, SLIP_SUM, SLIP_COUNT
+and a 16-bin histogram). With q = floor(slip / 8), bin 0 counts q = 0, bin b
+from 1 to 14 counts q from 2^(b-1) to 2^b - 1, and bin 15 counts q of 2^14 and
+above. The protocol between the loop and the arbiter, and what the Murphi models
+check of it, is in :doc:`launch_protocol`.
+
+
+Stamper
+=======
+
+Stamps are written as the bytes leave, using the entry's flags and stamp fields.
+Offsets count from the first byte after the SFD.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stamp
+     - What is sent
+   * - sequence (flag bit 0)
+     - the stream's 32-bit sequence number, big-endian, at the sequence offset
+   * - launch time (flag bit 1)
+     - the 64-bit launch time in ns, big-endian, at the time offset. It is the
+       time base of the cycle in which the first preamble byte leaves the MAC.
+   * - IPv4 identification (``CSUM_IPID_UDP``)
+     - sequence bits 15:0 at IP offset + 4, and the header checksum at IP offset
+       + 10 adjusted for it
+   * - UDP checksum (``CSUM_UDP``, ``CSUM_IPID_UDP``)
+     - adjusted for the stamp words, at IP offset + 4 x IHL + 6
+   * - FCS
+     - CRC-32 over the bytes sent, after padding to 60 bytes
+
+The image builder stores zeros at the stamp positions and computes the stored
+checksums with those zeros. The stamper adds the stamp words into the UDP
+checksum in ones' complement, and a result of 0x0000 is sent as 0xFFFF. A stored
+UDP checksum of 0 means that the frame carries none, and it stays 0. Stamps
+must lie inside the frame, and with a checksum kind other than ``CSUM_NONE``
+they must lie in the UDP payload at an even distance from the IP offset. The
+image builder refuses other offsets.
+
+With the FCS kept as stored, L + 4 bytes are read and sent as they are, with no
+padding and no FCS added. Stamps are still written if flagged, and the FCS
+is then wrong on purpose. This is how test traffic with CRC errors or runts is
+made.
+
+
+Memory reads and return order
+=============================
+
+The refill DMA of each port reads ring entries ahead of their launch, allocates
+units in the port's transmit buffer (16 KiB, 1,024 units of 16 bytes, used as a
+ring) and splits each frame into line requests, one per 64-byte line, each
+covering only the units the frame needs. A frame starts at a unit boundary in
+the buffer and carries its start offset in the first unit (0 or 8). A port has
+at most 32 lines outstanding, each with a slot tag.
+
+The two channels return data in any order, for example when one of them is busy
+with a refresh (R12 in :doc:`design_review`). The memory unit writes returned
+data straight into the port's buffer and retires each port's lines in request
+order across both channels, at most one line per mem cycle. The retired-line
+count crosses to tx in Gray code, and tx launches a frame only when all of its
+lines are retired. A frame whose data is not retired at its launch point waits,
+counts in LATE_DATA and keeps holding its group as any unlaunched frame does.
+Late data must not occur at the specified rates.
+
+The buffer holds ten 1,518-byte frames (96 units each at offset 8, 123 us of
+gigabit wire time) or 204 64-byte frames, well beyond the memory latency.
+
+
+Receive side
+============
+
+Frames and in-band status
+-------------------------
+
+The receiver runs on the PHY's RXC and follows the speed the PHY reports. At
+1000 Mb/s each RXC cycle carries one byte, low nibble on the rising edge. At
+100 Mb/s each cycle carries one nibble and a byte is two nibbles, low nibble
+first. RX_CTL gives RX_DV on the rising edge and RX_DV XOR RX_ER on the falling
+edge. Between frames the PHY's in-band status gives link, speed and duplex
+(RX_STATUS), which we assume the PHYs are set up to send.
+
+A frame starts with the SFD (0xD5) after a run of preamble bytes (0x55) while
+RX_DV is asserted, and ends when RX_DV falls. Its size N counts the bytes from
+the destination address through the FCS. A carrier event without an SFD is not
+a frame and is not counted.
+
+Error classes
+-------------
+
+The six classes follow the error conditions of the network agent reference,
+section 6. A frame is checked in the order of the table and only the first class
+that applies is counted. A frame with none of them is good and counts in
+counter 0, so each frame increments one of counters 0 and 2 to 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 68
+
+   * - Order
+     - Class
+     - Counter
+     - Condition
+   * - 1
+     - symbol
+     - 4
+     - RX_ER asserted in any cycle with RX_DV asserted after the SFD
+   * - 2
+     - dribble
+     - 5
+     - at 100 Mb/s an odd number of nibbles after the SFD, and a good FCS over
+       the whole bytes
+   * - 3
+     - alignment
+     - 3
+     - at 100 Mb/s an odd number of nibbles after the SFD, and a bad FCS over
+       the whole bytes
+   * - 4
+     - runt
+     - 6
+     - N below 64
+   * - 5
+     - oversized
+     - 7
+     - N above 1,518, or above 1,522 with EtherType 0x8100
+   * - 6
+     - CRC
+     - 2
+     - bad FCS
+
+At 1000 Mb/s RGMII carries whole bytes. Dribble and alignment cannot occur
+there, and their counters stay at zero. Symbol comes first because the PHY has
+already marked the data as damaged, and the odd-nibble classes come before the
+size checks because the byte count of such a frame is not meaningful. A runt
+with a bad FCS counts as a runt.
+
+Counters
+--------
+
+Each port has 256 counters of 64 bits. They are cleared by a reset of the rx
+domain, which runs a clear pass of 256 rx cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Index
+     - Counts
+   * - 0
+     - good frames
+   * - 1
+     - bytes of good frames (N)
+   * - 2 to 7
+     - CRC, alignment, symbol, dribble, runt, oversized
+   * - 8
+     - good pause frames (also counted as good frames)
+   * - 9
+     - stamped frames (good frames hit by the latency rule)
+   * - 10 to 255
+     - match-rule counters
+
+Match rules
+-----------
+
+Each port has 16 match rules, which run on good frames. A rule holds a byte
+offset (counted from the first byte of the destination address), a 32-bit value,
+a 32-bit mask and a counter index. It hits when the four frame bytes at the
+offset, taken big-endian, equal the value in each bit set in the mask. A frame
+too short to hold all four bytes before its FCS does not hit. A rule with the
+chain bit set hits only when the rule before it hits as well, which builds AND
+conditions (rule 0 ignores the bit). A hit increments the counter at the rule's
+index. Rules with the same index increment it once per frame, which builds OR
+conditions. An index below 10 counts nothing, for a rule that serves only as the
+first link of a chain.
+
+For example, rule 0 with offset 12, value 0x08000000 and mask 0xFFFF0000
+matches IPv4 frames, and rule 1 chained to it with offset 36, value 0x13880000,
+mask 0xFFFF0000 and index 20 counts IPv4 frames to UDP or TCP destination port
+5000 (with a 20-byte IPv4 header) in counter 20.
+
+
+Latency histogram
+-----------------
+
+The latency rule (LAT_CTRL) names one match rule and the offset of the launch
+stamp. A good frame hit by that rule (with its chain), long enough to hold 8
+bytes at the offset before its FCS, is a stamped frame. It is counted in counter
+9 and its latency L = t_rx - stamp is entered into the histogram. The stamp is
+read big-endian, and t_rx is the rx-domain time base in the cycle in which the
+SFD was recognised, less 8 byte times. Both ends then refer to the first
+preamble byte. L includes the PHY and cable delays and the lag of a few rx
+cycles of the rx-domain time base, which are not corrected.
+
+The histogram has 32 bins of 64 bits. With q = floor(L / 8), bin 0 counts q = 0,
+bin b from 1 to 30 counts q from 2^(b-1) up to 2^b - 1, and bin 31 counts q of
+2^30 and above (8.6 s). A frame whose L is negative, or that arrives while the
+time base is not valid in the rx domain, is counted in LAT_REJECTED instead. A
+stamp can come from any port, since all ports share the time base.
+
+
+Host bridge
+===========
+
+The host talks to the FPGA through an FT245-style synchronous FIFO bridge at
+60 MHz. Each command from the host gets one reply, and commands are served one
+at a time in the order received. Register commands reach the target domain over
+the register bus. An access to a domain that is in reset, has lost its clock or
+does not answer ends with an error status rather than waiting, and a stopped
+domain cannot hang the bridge (R13 in :doc:`design_review`). Memory commands go
+to the loader, which the arbiter serves after descriptor fetches and port reads.
+The commands, replies, status codes and examples are in :doc:`interface`.
+
+
+Speed change
+============
+
+The transmit speed of a port is set by PORT_CFG bit 0 and can change only while
+no stream is armed or active, because the grid and byte time of queued frames
+depend on it. A write that would change it at another time is refused. The
+receiver follows the speed in the PHY's in-band status by itself. While the PHY
+reports a speed other than PORT_CFG, the port counts as down and PORT_STATUS bit
+4 is set. Its entries are then dropped and counted rather than sent at the wrong
+rate. Once the speeds agree again the port rejoins as after any link drop.
+A change of the PHY's speed always passes through link down, and the receive
+clock may stop for a while. A frame being received at that moment is lost
+without being counted, and a clock stop of 2 us resets the rx domain (see
+:doc:`clocks_resets`).
+
+
+Resets
+======
+
+Each clock domain has a reset of its own, and a reset of one domain alone has a
+defined effect on traffic, registers and crossings. In short, a sched or mem
+reset stops all streams and empties the rings and buffers, a tx reset takes all
+ports down, an rx reset takes its port down and clears its counters, and a host
+reset leaves traffic running. The full account is in :doc:`clocks_resets`.
