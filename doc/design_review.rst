@@ -6,8 +6,8 @@ Before design work started, the requirements and the proposed architecture were
 reviewed by reviewers who had no part in writing them. They worked concrete
 cases through the design step by step, recomputed its budgets, and reported
 only faults they could show with a failing case. R1 to R10 are the faults of
-that review. R11 to R15 come from a second review of the launch, memory-return
-and reset rules that the first fixes introduced. The fixes are part of
+that review. R11 to R15 come from a second review of the same
+requirements and architecture, done the same way by reading alone. The fixes are part of
 :doc:`specification`. Any later change to the architecture, such as the
 per-stream MAC and VLAN rewrite, gets the same review and adds its rows here.
 

@@ -1,0 +1,279 @@
+Budgets
+=======
+
+This document derives the memory bandwidth and capacity, the scheduler load, the resource
+estimates and the I/O timing of each external interface. The tables between the ``generated``
+comments come from ``tools/membudget.py``. ``--write`` refreshes them and ``--check`` fails when
+they no longer match the generator, which the Python tests run.
+
+Figures marked as assumed come from no datasheet of a chosen part. They stand until the board
+parts are fixed.
+
+.. table:: Assumed figures
+
+   ===============================  ==========================================================
+   Item                             Assumed value
+   ===============================  ==========================================================
+   SDRAM timing at 133.33 MHz       CAS 3, tRCD 3, tRP 3, tRC 9, tRAS 6, tWR 2 cycles,
+                                    refresh every 7.8 us taking tRC
+   SDRAM output                     tAC 5.4 ns at CAS 3, tOH 2.5 ns
+   SDRAM input                      tIS 1.5 ns, tIH 0.8 ns
+   Board trace                      0.5 ns each way for SDRAM and bridge signals
+   RGMII PHY                        adds 2.0 ns clock delay on RXC and TXC, drives receive
+                                    data at least 1.2 ns before and after each RXC edge,
+                                    needs 1.0 ns setup and hold on transmit data
+   RGMII board and FPGA skew        0.1 ns trace mismatch, 0.5 ns between TXD and TXC outputs
+   Bridge (FT245-style, 60 MHz)     data valid 7.15 ns after CLKOUT, no hold after CLKOUT,
+                                    needs 8 ns setup and 0 ns hold to CLKOUT
+   Oscillator                       25 MHz, 20 ppm
+   ===============================  ==========================================================
+
+Memory bandwidth
+----------------
+
+Every departure reads the 16-byte units that its frame covers and one 16-byte descriptor. A
+frame that crosses a 64-byte line becomes one request per line, and each request goes to the
+channel of its line. The image builder packs a stream's frames at 8-byte alignment, so the
+generator lays out 256 frames of each length the same way and counts units and requests per
+channel from them. Descriptors sit four to a line, so each channel serves half of them.
+
+We count channel cycles as follows:
+
+* 4 cycles per unit on the 32-bit bus, with reads to open rows issued back to back;
+* 9 cycles (tRP + tRCD + CAS) for every row opened, with no credit for hiding it behind
+  another bank's transfer;
+* one row per channel for every 4 KiB that a reader moves through, because a 4 KiB block holds
+  one row of one bank in each channel and the next block is in the next bank;
+* eight readers (four ports and their descriptor tables), each reopening its row after every
+  refresh;
+* 12 cycles (tRP + tRC) per refresh, every 7.8 us.
+
+The "Planned" column assumes that readers stay in different banks of a channel, which is what
+the start-bank rotation of the image builder aims at. The "All misses" column charges 9 cycles
+to every request, as if two readers kept closing each other's row in one bank. That column also
+covers tRC, because 9 cycles per request is exactly one activate per tRC.
+
+For example, 65-byte frames leave each port 125 M / 89 = 1.404 M times a second. Stored at a
+72-byte pitch, a frame touches 5 units and always spans two lines, so each departure makes three
+requests (two frame pieces and a descriptor) and reads 96 bytes. That is the worst length,
+because 65 bytes is the shortest frame that needs a second line and a fifth unit.
+
+.. generated bandwidth begin
+
+.. table:: Channel load at four gigabit ports line rate
+
+   ======  ==  ==============  =========  ============  =============  =====  =======  ==========
+   Length  Ch  Departures M/s  Read MB/s  Requests M/s  Row opens k/s  Data   Planned  All misses
+   ======  ==  ==============  =========  ============  =============  =====  =======  ==========
+   60      A   5.952           238        5.95          1142           44.6%  53.5%    86.0%
+   60      B   5.952           238        5.95          1142           44.6%  53.5%    86.0%
+   64      A   5.682           227        5.68          1137           42.6%  51.4%    82.1%
+   64      B   5.682           227        5.68          1137           42.6%  51.4%    82.1%
+   65      A   5.618           268        8.27          1146           50.2%  59.1%    107.2%
+   65      B   5.618           271        8.58          1146           50.9%  59.8%    110.0%
+   72      A   5.208           248        7.67          1138           46.6%  55.4%    99.5%
+   72      B   5.208           252        7.95          1138           47.2%  56.0%    102.0%
+   73      A   5.155           247        7.63          1146           46.4%  55.3%    99.1%
+   73      B   5.155           247        7.83          1146           46.4%  55.3%    100.4%
+   128     A   3.289           237        4.93          1141           44.4%  53.3%    78.9%
+   128     B   3.289           237        4.93          1141           44.4%  53.3%    78.9%
+   129     A   3.268           263        6.52          1147           49.3%  58.2%    94.5%
+   129     B   3.268           260        6.55          1147           48.7%  57.6%    94.1%
+   256     A   1.786           243        4.46          1144           45.5%  54.4%    76.8%
+   256     B   1.786           243        4.46          1144           45.5%  54.4%    76.8%
+   512     A   0.933           246        4.20          1146           46.2%  55.1%    75.7%
+   512     B   0.933           246        4.20          1146           46.2%  55.1%    75.7%
+   1024    A   0.477           248        4.06          1147           46.5%  55.4%    75.0%
+   1024    B   0.477           248        4.06          1147           46.5%  55.4%    75.0%
+   1514    A   0.325           250        4.14          1148           46.8%  55.7%    75.9%
+   1514    B   0.325           250        4.15          1148           46.8%  55.7%    76.0%
+   ======  ==  ==============  =========  ============  =============  =====  =======  ==========
+
+.. generated bandwidth end
+
+The worst case of each column over every stored length from 60 to 1,514 bytes is below. The
+margin is taken against 70% of the 533 MB/s peak of one channel, the efficiency that the
+specification's bandwidth figure assumes.
+
+.. generated worst begin
+
+.. table:: Worst lengths from 60 to 1,514 bytes
+
+   ========================  ======  =======  ===============  =============
+   Case                      Length  Channel  Share of cycles  Margin to 70%
+   ========================  ======  =======  ===============  =============
+   Data transfer only        65      B        50.9%            19.1%
+   Planned placement         65      B        59.8%            10.2%
+   Every request a row miss  65      B        110.0%           -40.0%
+   ========================  ======  =======  ===============  =============
+
+.. generated worst end
+
+With the planned placement the worst length keeps about a tenth of the cycles in hand. If two
+short-frame readers share a bank in one channel and the controller cannot overlap their
+activates with other traffic, the channel runs out of cycles, so the controller must look ahead
+at least one request and open the next bank's row during the current transfer. The full-length
+run ``rate_65_4port`` measures the real figure through the ACTIVATES and READ_WORDS counters.
+Loader writes (tWR) do not overlap playback and are left out.
+
+Capacity
+--------
+
+A stored frame takes its length rounded up to 8 bytes, plus its 16-byte descriptor. The
+generator places both cases with the image builder's own placement, so the image bytes include
+the gaps that the builder leaves for bank rotation.
+
+.. generated capacity begin
+
+.. table:: SDRAM capacity
+
+   ==============================================  =========  ===============================  ===========  ==========
+   Case                                            Frames     Bytes per frame with descriptor  Image bytes  Free bytes
+   ==============================================  =========  ===============================  ===========  ==========
+   1,514-byte frames                               87,000     1536                             133,631,994  585,734
+   65-byte frames, a quarter second on four ports  1,404,496  88                               123,605,401  10,612,327
+   ==============================================  =========  ===============================  ===========  ==========
+
+.. generated capacity end
+
+A quarter second of 65-byte frames on four gigabit ports is 4 x 0.25 s x 1.404 M/s frames, and
+it would not fit with 16-byte alignment (96 bytes each). The 1,514-byte case leaves about half
+a megabyte.
+
+Scheduler load
+--------------
+
+With the lookahead rule a port's heap pops only keys within 100 us of the time base, so every
+departure costs exactly one replace-top and no entry is parked. The heap pipeline accepts one
+operation every four sched cycles.
+
+.. generated heap begin
+
+.. table:: Scheduler load
+
+   ========================================================  ==========
+   Figure                                                    Value
+   ========================================================  ==========
+   Departures, four ports of 60-byte frames                  5.95 M/s
+   Heap operations per departure (replace-top)               1
+   Heap pipeline capacity, one operation per 4 sched cycles  21.25 M/s
+   Heap pipeline load                                        28%
+   Descriptor fetches per departure, sets of three or more   1
+   Ring entries within the 100 us lookahead, one port        149 of 512
+   ========================================================  ==========
+
+.. generated heap end
+
+Gap accuracy and the oscillator
+-------------------------------
+
+The time base counts the 25 MHz oscillator, so every gap is exact in time-base units and the
+16 ns bound (160 ns at 100 Mb/s) is checked in those units. In absolute time a gap G is off by
+up to G x 20 ppm. Gaps up to 800 us stay within 16 ns, and a 1 ms gap can be 20 ns long or
+short. No rate factor can correct this, because the error belongs to the instrument's own clock.
+The ``ref_in`` pin is reserved for an external frequency reference in a later release.
+
+Resources
+---------
+
+The plan columns are the specification's table. The estimates come from the memory sizes of the
+stored formats and the widths of the main datapaths. The LUT estimates are coarse and will be
+replaced by the measured columns from each release's synthesis.
+
+.. generated resources begin
+
+.. table:: Resources per unit (all instances)
+
+   ===============================================  =====  ========  ========  =========  ========  ========  =========  =========  =========  ==========
+   Unit                                             Count  LUT plan  LUT est.  LUT meas.  EBR plan  EBR est.  EBR meas.  Mult plan  Mult est.  Mult meas.
+   ===============================================  =====  ========  ========  =========  ========  ========  =========  =========  =========  ==========
+   MAC with RGMII, FIFOs, counters                  4      8,000     6,400                8         8                    0          0
+   Transmit buffer and stamper                      4      10,000    8,800                32        32                   0          0
+   Descriptor ring and refill DMA                   4      4,800     4,400                32        24                   0          0
+   Heap scheduler, slip correction, rate scaling    1      5,500     7,000                16        40                   8          6
+   Receive classifier, counters, latency histogram  4      16,000    16,000               32        32                   0          0
+   SDRAM controllers and arbiter                    2      3,000     3,200                8         4                    0          0
+   Host bridge, register bus, loader, time base     1      3,000     3,000                4         2                    0          0
+   Total                                                   50,300    48,800               132       142                  8          6
+   ===============================================  =====  ========  ========  =========  ========  ========  =========  =========  =========  ==========
+
+.. generated resources end
+
+.. generated basis begin
+
+.. table:: Basis of the estimates
+
+   ===============================================  ========================================================================
+   Unit                                             Basis
+   ===============================================  ========================================================================
+   MAC with RGMII, FIFOs, counters                  receive FIFO 2 EBR per port, CRC-32 both ways, pause and link logic
+   Transmit buffer and stamper                      16 KiB buffer per port (8 EBR), checksum and CRC fix-up on a byte stream
+   Descriptor ring and refill DMA                   512 x 184-bit ring per port, 6 EBR wide at 512 x 36
+   Heap scheduler, slip correction, rate scaling    stream table 19 EBR, four heaps 21 EBR, 48 x 32 multiply in six 18 x 18
+   Receive classifier, counters, latency histogram  256 x 64-bit counters 2 EBR per port, match rules and histogram
+   SDRAM controllers and arbiter                    crossing FIFOs in EBR for descriptor returns and the loader
+   Host bridge, register bus, loader, time base     loader FIFOs, 61-bit time base and its Gray crossings
+   ===============================================  ========================================================================
+
+.. generated basis end
+
+The scheduler needs about 40 EBR against 16 planned. The stream table alone is about 330 bits
+for each of 1,024 streams, and the four heaps hold 1,024 keys of 74 bits each. The device has
+208 EBR, so the total stays well inside it.
+
+I/O timing
+----------
+
+nextpnr does not time paths against external parts, so each budget below ends in what is left
+for the FPGA's own delays. Those delays must be read from the routed design (clock insertion
+to the I/O registers and pin-to-register delays) and compared with the figures here.
+
+RGMII transmit data and TXC leave the ODDRX1F cells on the same clock edge. The PHY delays TXC
+by 2 ns, so the data has 2 ns on either side of the capture edge less skew and the PHY's own
+setup or hold. At 100 Mb/s the half period is 20 ns, so only the setup side stays tight.
+
+RGMII receive data arrives with RXC already delayed by the PHY, so the data is valid 1.2 ns
+either side of each RXC edge at the PHY pins. RXC reaches the IDDRX1F cells through a PCLK pin
+and the clock network, which adds more delay than the data path sees. That offset must stay
+inside the receive window at 1000 Mb/s, so the data inputs may need a DELAYG that matches the
+measured clock insertion. At 100 Mb/s the window after the edge is wide enough for any
+insertion delay.
+
+For the SDRAM read, the data at the FPGA pins is valid from 6.4 ns to 11.0 ns after the SDRAM
+clock edge at the pins (trace, tAC and trace, then the next edge plus tOH and both traces). We
+shift the SDRAM clock ahead of ``clk_mem`` at the pins by half the difference between the two
+sides, which centres that window on the next ``clk_mem`` edge. The command and write budget
+uses the same shift, and its upper limit is the one that matters.
+
+The bridge drives read data within 7.15 ns of CLKOUT, and hold is the risk on that path. The
+bridge may change data right after CLKOUT, so the FPGA's data path from pin to register must not
+be shorter than the clock path from the PCLKT2_0 pin. Write outputs must reach the bridge pins
+early enough to leave its 8 ns setup before the next edge.
+
+.. generated io begin
+
+.. table:: I/O timing budgets
+
+   =======================  =======================================  =====
+   Interface                Figure                                   ns
+   =======================  =======================================  =====
+   RGMII 1000 transmit      setup at PHY                             0.40
+   RGMII 1000 transmit      hold at PHY                              0.40
+   RGMII 1000 receive       window before RXC edge at FPGA pins      1.10
+   RGMII 1000 receive       window after RXC edge at FPGA pins       1.10
+   RGMII 100 transmit       setup at PHY                             0.40
+   RGMII 100 transmit       hold at PHY                              16.40
+   RGMII 100 receive        window before RXC edge at FPGA pins      1.10
+   RGMII 100 receive        window after RXC edge at FPGA pins       17.10
+   SDRAM read               SDRAM clock shift at the pins            -1.20
+   SDRAM read               setup left for the FPGA input register   2.30
+   SDRAM read               hold left for the FPGA input register    2.30
+   SDRAM command and write  largest clk_mem to pin delay             4.80
+   SDRAM command and write  smallest clk_mem to pin delay            -0.40
+   Bridge read              setup left after data valid              9.52
+   Bridge read              hold left after CLKOUT                   0.00
+   Bridge write             largest CLKOUT pin to output pin delay   7.67
+   Bridge write             smallest CLKOUT pin to output pin delay  -1.00
+   =======================  =======================================  =====
+
+.. generated io end

@@ -1,0 +1,429 @@
+"""Replay of a scenario to per-port departures.
+
+Every port keeps a heap of its streams keyed by (s, stream), so popping it gives
+the ring order, and we walk the tx cycles in which something can change: a head
+frame becomes ready, a peer launches or an event takes effect. At each such
+cycle the group decision is made exactly as the launch arbiter makes it, from
+the head and second entries of every port.
+
+Decisions
+---------
+- Rings and watermarks are never behind. Every entry is in its ring by the time
+  it is needed, so no watermark ever holds a frame and no frame waits for data.
+  LATE_DATA is therefore always zero here.
+- Event tx cycles are time base cycle counts, so an event takes effect at
+  time base tx_cycle x 8 ns. Events of one cycle are applied in file order,
+  before that cycle's launch decision.
+- A port decides at most one entry per grid point. A dropped entry leaves at
+  the first grid point at or after its E, which counts the gap from the last
+  frame actually sent and any pause, and it never waits for peers.
+- The dropping state after link-up covers the streams of the port that have
+  already had an entry and still have entries to come. A stream leaves it when
+  its first-of-set entry launches, and the port holds peers again once no
+  stream is left in it. A port with transmit enable off is down for the whole
+  run and link events on it are ignored.
+- A frame launched before a link-down is counted as sent in full. Pauses run
+  on while a port is down, and a pause of 0 quanta ends the running one.
+- A frame is short-gapped when the first grid point at or after s that lies
+  outside every pause is earlier than the end of the previous frame plus the
+  minimum gap.
+- Slip statistics count sent frames only. The histogram bin is the bit length
+  of slip / 8 (floor), saturated at 15, so bin 0 holds slips below 8 ns.
+- The UDP header is found from the IHL of the stored IPv4 header. The IPv4
+  header checksum is adjusted without the 0 to 0xFFFF rule, and CSUM_IPID_UDP
+  writes the identification field on every frame of the stream.
+- The stop time (from --until, else stop_time_ns) ends every stream before its
+  first entry with s at or after it. A stream that loops forever needs one.
+- A frame shorter than 60 bytes is padded with zeros to 60 before the FCS,
+  unless its FCS is kept as stored, and BYTES_SENT counts the bytes after the
+  SFD.
+- The command line refuses a scenario whose registers.txt sets up other streams,
+  port settings, groups or rates than streams.json. Without registers.txt the
+  table in streams.json is used alone.
+- Every departure carries holds_peers, false when its port was down or dropping
+  at any time from s to launch, because such a frame could not hold its group.
+"""
+
+import heapq
+from bisect import bisect_right
+from collections import deque
+
+from .scenario import (FLAG_FIRST, FLAG_KEEP_FCS, FLAG_LAST, LOOKAHEAD_NS, MEMORY_BYTES,
+                       NUM_PORTS, ScenarioError, unpack_descriptor)
+from .stamp import stamp_frame
+
+TICK_NS = 8
+PREAMBLE_BYTES = 8
+GAP_BYTES = 12
+SLIP_BINS = 16
+FIXED_MASK = (1 << 80) - 1
+NO_KEY = (1 << 80, 0)
+
+
+def read_descriptor_set(memory, first_desc):
+    descriptors = []
+    addr = first_desc * 16
+    while True:
+        if addr + 16 > MEMORY_BYTES:
+            raise ScenarioError(f"descriptors from {first_desc * 16:#x} run off the end of memory")
+        descriptor = unpack_descriptor(memory.read(addr, 16))
+        descriptors.append(descriptor)
+        if descriptor.flags & FLAG_LAST:
+            return descriptors
+        addr += 16
+
+
+class Entry:
+    __slots__ = ("port", "stream", "seq", "s", "k", "descriptor", "final")
+
+    def __init__(self, port, stream, seq, s, descriptor, final):
+        self.port = port
+        self.stream = stream
+        self.seq = seq
+        self.s = s
+        self.k = 0
+        self.descriptor = descriptor
+        self.final = final
+
+    @property
+    def key(self):
+        return (self.s, self.k)
+
+    @property
+    def first(self):
+        return bool(self.descriptor.flags & FLAG_FIRST)
+
+
+class StreamPlayer:
+    def __init__(self, row, descriptors, rate, until):
+        self.row = row
+        self.id = row["id"]
+        self.port = row["port"]
+        self.descriptors = descriptors
+        self.rate = rate
+        self.until = until
+        self.cursor = row["start_ns"] << 16 | row["start_frac"]
+        self.index = 0
+        self.loops_left = row["loops"] or None
+        self.seq = 0
+        self.state = "active"
+        self.more = until is None or self.s < until
+
+    @property
+    def s(self):
+        return self.cursor >> 16
+
+    def take(self):
+        descriptor = self.descriptors[self.index]
+        entry = Entry(self.port, self.id, self.seq, self.s, descriptor, False)
+        self.seq = (self.seq + 1) & 0xFFFFFFFF
+
+        # 48 x 32 product added in 64.16, truncated like the scheduler
+        self.cursor = (self.cursor + descriptor.delay * self.rate) & FIXED_MASK
+
+        self.index += 1
+        if self.index == len(self.descriptors):
+            self.index = 0
+            if self.loops_left is not None:
+                self.loops_left -= 1
+                if self.loops_left == 0:
+                    self.more = False
+                    self.state = "finished"
+        if self.more and self.until is not None and self.s >= self.until:
+            self.more = False
+        entry.final = not self.more
+        return entry
+
+
+class PortQueue:
+    def __init__(self, players):
+        self.heap = [(player.s, player.id, player) for player in players if player.more]
+        heapq.heapify(self.heap)
+        self.buffer = deque()
+        self.last_s = None
+        self.last_k = 0
+
+    def _fill(self, count):
+        while len(self.buffer) < count and self.heap:
+            _, stream, player = self.heap[0]
+            entry = player.take()
+            if player.more:
+                heapq.heapreplace(self.heap, (player.s, stream, player))
+            else:
+                heapq.heappop(self.heap)
+            if entry.s == self.last_s:
+                self.last_k += 1
+            else:
+                self.last_s = entry.s
+                self.last_k = 0
+            entry.k = self.last_k
+            self.buffer.append(entry)
+
+    def head(self):
+        if not self.buffer:
+            self._fill(1)
+        return self.buffer[0] if self.buffer else None
+
+    def second(self):
+        self._fill(2)
+        return self.buffer[1] if len(self.buffer) > 1 else None
+
+    def pop(self):
+        return self.buffer.popleft()
+
+
+class PortState:
+    def __init__(self, number, config, queue):
+        self.number = number
+        self.gigabit = config["speed"] == 1000
+        self.byte_ns = 8 if self.gigabit else 80
+        self.bit_ns = self.byte_ns // 8
+        self.grid = 8 if self.gigabit else 40
+        self.group = config["group"]
+        self.enabled = config["tx_enable"]
+        self.queue = queue
+
+        self.down = not self.enabled
+        self.gap_ready = 0
+        self.next_slot = 0
+        self.pause_end = 0
+        self.pause_starts = []
+        self.pause_ends = []
+        self.marked = set()
+        self.seen = set()
+        self.holding_since = 0
+        self.was_holding = self.holding
+
+        self.frames_sent = 0
+        self.bytes_sent = 0
+        self.short_gaps = 0
+        self.dropped = 0
+        self.pauses = 0
+        self.slip_max = 0
+        self.slip_sum = 0
+        self.slip_count = 0
+        self.slip_hist = [0] * SLIP_BINS
+
+    @property
+    def holding(self):
+        return not self.down and not self.marked
+
+    def ceil_grid(self, time):
+        return -(-time // self.grid) * self.grid
+
+    def ready_time(self, entry, floor):
+        time = self.ceil_grid(max(floor, entry.s, self.gap_ready, self.next_slot))
+        if time < self.pause_end:
+            time = self.ceil_grid(self.pause_end)
+        return time
+
+    def first_unpaused(self, time):
+        time = self.ceil_grid(time)
+        while True:
+            index = bisect_right(self.pause_starts, time) - 1
+            if index < 0 or time >= self.pause_ends[index]:
+                return time
+            time = self.ceil_grid(self.pause_ends[index])
+
+    def apply(self, event, now):
+        kind = event["kind"]
+        if kind == "pause":
+            # A new pause replaces whatever is left of the current one.
+            if self.pause_end > now:
+                self.pause_ends[-1] = now
+            end = now + event["quanta"] * 512 * self.bit_ns
+            self.pause_starts.append(now)
+            self.pause_ends.append(end)
+            self.pause_end = end
+            self.pauses += 1
+        elif not self.enabled:
+            return
+        elif kind == "link_down":
+            self.down = True
+        elif kind == "link_up" and self.down:
+            self.down = False
+            self.marked |= self.seen
+
+    def retire(self, entry):
+        if entry.final:
+            self.seen.discard(entry.stream)
+            self.marked.discard(entry.stream)
+        else:
+            self.seen.add(entry.stream)
+        if entry.stream in self.marked and entry.first and not self.down:
+            self.marked.discard(entry.stream)
+
+    def note_holding(self, now):
+        if self.holding and not self.was_holding:
+            self.holding_since = now
+        self.was_holding = self.holding
+
+
+class Replay:
+    def __init__(self, scenario, until=None, sink=None):
+        self.scenario = scenario
+        config = scenario.config
+        self.until = until if until is not None else config["stop_time_ns"]
+        self.go_time = config["go_time_ns"]
+        self.refused = []
+        self.players = []
+        self.departures = []
+        self.emit = sink or self.departures.append
+
+        by_port = [[] for _ in range(NUM_PORTS)]
+        for row in sorted(config["streams"], key=lambda item: item["id"]):
+            if row["start_ns"] < self.go_time + LOOKAHEAD_NS:
+                self.refused.append(row["id"])
+                continue
+            if row["loops"] == 0 and self.until is None:
+                raise ScenarioError(f"stream {row['id']} plays until stopped, so a stop time is needed")
+            group = config["ports"][row["port"]]["group"]
+            player = StreamPlayer(row, read_descriptor_set(scenario.memory, row["first_desc"]),
+                                  config["rates"][group], self.until)
+            self.players.append(player)
+            by_port[row["port"]].append(player)
+
+        self.rows = {player.id: player.row for player in self.players}
+        self.ports = [PortState(number, config["ports"][number], PortQueue(by_port[number]))
+                      for number in range(NUM_PORTS)]
+        self.groups = {}
+        for port in self.ports:
+            self.groups.setdefault(port.group, []).append(port)
+        self.events = sorted(((event["tx_cycle"] * TICK_NS, order, event)
+                              for order, event in enumerate(scenario.events)),
+                             key=lambda item: item[:2])
+
+    def run(self):
+        event_index = 0
+        floor = 0
+        blocked = set()
+        while True:
+
+            # next cycle where anything can change
+            times = []
+            if event_index < len(self.events):
+                times.append(self.events[event_index][0])
+            for port in self.ports:
+                head = port.queue.head()
+                if head is not None and port.number not in blocked:
+                    times.append(port.ready_time(head, floor))
+            if not times:
+                break
+            now = min(times)
+
+            while event_index < len(self.events) and self.events[event_index][0] <= now:
+                _, _, event = self.events[event_index]
+                target = self.ports[event["port"]]
+                target.apply(event, now)
+                target.note_holding(now)
+                event_index += 1
+
+            # own readiness of every head
+            drops = []
+            candidates = []
+            for port in self.ports:
+                head = port.queue.head()
+                if head is None or port.ready_time(head, now) != now:
+                    continue
+                if port.down or (head.stream in port.marked and not head.first):
+                    drops.append(port)
+                else:
+                    candidates.append(port)
+
+            # group decision
+            launches = []
+            for port in candidates:
+                key = port.queue.head().key
+                for peer in self.groups[port.group]:
+                    if peer is port or not peer.holding:
+                        continue
+                    peer_head = peer.queue.head()
+                    if peer_head is None:
+                        continue
+                    if peer in candidates:
+                        second = peer.queue.second()
+                        block = second.key if second is not None else NO_KEY
+                    else:
+                        block = peer_head.key
+                    if block <= key:
+                        break
+                else:
+                    launches.append(port)
+
+            for port in drops:
+                self._drop(port, now)
+            for port in launches:
+                self._launch(port, now)
+
+            changed = bool(drops or launches)
+            blocked = set() if changed else {port.number for port in candidates}
+            floor = now + TICK_NS
+
+        return self.departures
+
+    def _drop(self, port, now):
+        entry = port.queue.pop()
+        port.next_slot = now + port.grid
+        port.dropped += 1
+        self.emit(self._record(entry, now, True, False, b"", False))
+        port.retire(entry)
+        port.note_holding(now)
+
+    def _launch(self, port, now):
+        entry = port.queue.pop()
+        descriptor = entry.descriptor
+        holds = port.holding and port.holding_since <= entry.s
+        short_gap = port.first_unpaused(entry.s) < port.gap_ready
+
+        row = self.rows[entry.stream]
+        stored_length = descriptor.length + (4 if descriptor.flags & FLAG_KEEP_FCS else 0)
+        stored = self.scenario.memory.read(descriptor.byte_addr, stored_length)
+        frame = stamp_frame(stored, descriptor.flags, entry.seq, now, row["seq_offset"],
+                            row["time_offset"], row["ip_offset"], row["csum_kind"])
+
+        end = now + (PREAMBLE_BYTES + len(frame)) * port.byte_ns
+        port.gap_ready = end + GAP_BYTES * port.byte_ns
+        port.frames_sent += 1
+        port.bytes_sent += len(frame)
+        port.short_gaps += short_gap
+
+        slip = now - entry.s
+        port.slip_max = max(port.slip_max, slip)
+        port.slip_sum += slip
+        port.slip_count += 1
+        port.slip_hist[min(SLIP_BINS - 1, (slip >> 3).bit_length())] += 1
+
+        self.emit(self._record(entry, now, False, short_gap, frame, holds))
+        port.retire(entry)
+        port.note_holding(now)
+
+    @staticmethod
+    def _record(entry, now, dropped, short_gap, frame, holds):
+        return {"port": entry.port, "stream": entry.stream, "seq": entry.seq,
+                "sched_time": entry.s, "launch_time": now, "dropped": dropped,
+                "short_gap": short_gap, "length": entry.descriptor.length,
+                "frame": frame.hex(), "holds_peers": holds}
+
+    def summary(self):
+        ports = []
+        for port in self.ports:
+            ports.append({"FRAMES_SENT": port.frames_sent, "BYTES_SENT": port.bytes_sent,
+                          "SHORT_GAPS": port.short_gaps, "DROPPED": port.dropped,
+                          "PAUSES": port.pauses, "LATE_DATA": 0, "SLIP_MAX": port.slip_max,
+                          "SLIP_SUM": port.slip_sum, "SLIP_COUNT": port.slip_count,
+                          "SLIP_HIST": list(port.slip_hist)})
+        streams = []
+        for player in self.players:
+            streams.append({"id": player.id, "state": player.state, "seq": player.seq,
+                            "loops_left": player.loops_left})
+        for stream in self.refused:
+            streams.append({"id": stream, "state": "refused", "seq": 0, "loops_left": None})
+        streams.sort(key=lambda item: item["id"])
+        return {"refused": len(self.refused), "ports": ports, "streams": streams}
+
+
+def replay(scenario, until=None, sink=None):
+    """Run a scenario. Departures go to sink one by one if given, else into the returned list."""
+    engine = Replay(scenario, until, sink)
+    departures = engine.run()
+    return departures, engine.summary()
