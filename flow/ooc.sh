@@ -6,8 +6,9 @@ clocks=${6:+--pre-pack $6}
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$out"
 
+cells="$(yosys-config --datdir)/ecp5/cells_bb.v $root/flow/ecp5_cells.sv"
 files=$(sed -e 's/#.*//' -e '/^\s*$/d' -e "s|^|$root/|" "$filelist" | tr '\n' ' ')
-yosys -q -l "$out/synth.log" -p "read_verilog -lib +/ecp5/cells_bb.v; read_slang -D SYNTHESIS $files --top $top; synth_ecp5 -nowidelut -top $top -json $out/$top.json; stat" >/dev/null
+yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS --empty-blackboxes $cells $files --top $top; synth_ecp5 -nowidelut -top $top -json $out/$top.json; stat" >/dev/null
 
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
   --json "$out/$top.json" --freq "$mhz" --placer static --seed "$seed" $clocks \

@@ -5,11 +5,11 @@ out=$1
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$out"
 
+cells="$(yosys-config --datdir)/ecp5/cells_bb.v $root/flow/ecp5_cells.sv"
 files=$(sed -e 's/#.*//' -e '/^\s*$/d' -e "s|^|$root/|" "$root/flow/units/top.f" | tr '\n' ' ')
 
 yosys -l "$out/synth.log" -p "
-  read_verilog -lib +/ecp5/cells_bb.v
-  read_slang -D SYNTHESIS -D IO_CELLS $files --top jcr_top
+  read_slang -D SYNTHESIS -D IO_CELLS --empty-blackboxes $cells $files --top jcr_top
   synth_ecp5 -nowidelut -top jcr_top -json $out/jcr_top.json
   tee -o $out/stat.txt stat
 " > /dev/null

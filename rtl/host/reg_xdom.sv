@@ -1,0 +1,106 @@
+// Register bus crossing from the host clock to one target domain.
+// A request is a toggle of req_tag with the request held steady beside it, and the
+// target answers by copying the tag it served into ack_tag next to the held
+// response. The host treats an acknowledge as the answer only while the request is
+// still pending, so a late acknowledge after an abort just makes the crossing idle.
+module reg_xdom
+  import jcr_pkg::*;
+(
+  input  logic      host_clk,
+  input  logic      host_rst,
+  input  logic      host_req_valid,
+  input  reg_req_t  host_req,
+  input  logic      host_abort,
+  output logic      host_idle,
+  output logic      host_link_ready,
+  output logic      host_resp_valid,
+  output reg_resp_t host_resp,
+
+  input  logic      clk,
+  input  logic      rst,
+  output logic      reg_valid,
+  output reg_req_t  reg_req,
+  input  logic      reg_resp_valid,
+  input  reg_resp_t reg_resp
+);
+
+  logic host_ready, host_clear, target_ready, target_clear;
+
+  xdom_link link (
+    .clk_a(host_clk), .rst_a(host_rst), .ready_a(host_ready), .clear_a(host_clear),
+    .clk_b(clk),      .rst_b(rst),      .ready_b(target_ready), .clear_b(target_clear)
+  );
+
+  assign host_link_ready = host_ready;
+
+  // host side
+  logic      req_tag, pending, ack_at_host;
+  reg_req_t  req_hold;
+  logic      ack_tag;
+  reg_resp_t resp_hold;
+
+  sync_bits sync_ack (.clk(host_clk), .rst(host_rst), .d(ack_tag), .q(ack_at_host));
+
+  assign host_idle       = ack_at_host == req_tag;
+  assign host_resp_valid = pending && host_ready && ack_at_host == req_tag;
+  assign host_resp       = resp_hold;
+
+  // The tag returns to zero whenever the link is down, which is also what a
+  // reset target expects when it comes back.
+  always_ff @(posedge host_clk or posedge host_rst) begin
+    if (host_rst) begin
+      req_tag  <= 1'b0;
+      pending  <= 1'b0;
+      req_hold <= '0;
+    end else if (!host_ready || host_clear) begin
+      req_tag  <= 1'b0;
+      pending  <= 1'b0;
+    end else if (host_req_valid) begin
+      req_tag  <= ~req_tag;
+      pending  <= 1'b1;
+      req_hold <= host_req;
+    end else if (host_resp_valid || host_abort) begin
+      pending  <= 1'b0;
+    end
+  end
+
+  // target side
+  logic req_at_target, served_tag, busy, drop;
+
+  sync_bits sync_req (.clk(clk), .rst(rst), .d(req_tag), .q(req_at_target));
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      served_tag <= 1'b0;
+      ack_tag    <= 1'b0;
+      busy       <= 1'b0;
+      drop       <= 1'b0;
+      reg_valid  <= 1'b0;
+      reg_req    <= '0;
+      resp_hold  <= '0;
+    end else begin
+      reg_valid <= 1'b0;
+
+      if (!target_ready || target_clear) begin
+        served_tag <= 1'b0;
+        ack_tag    <= 1'b0;
+        if (busy && !reg_resp_valid) drop <= 1'b1;
+      end else if (!busy && req_at_target != served_tag) begin
+        served_tag <= req_at_target;
+        reg_valid  <= 1'b1;
+        reg_req    <= req_hold;
+        busy       <= 1'b1;
+      end
+
+      if (busy && reg_resp_valid) begin
+        busy <= 1'b0;
+        drop <= 1'b0;
+        if (!drop && target_ready && !target_clear) begin
+          resp_hold <= reg_resp;
+          ack_tag   <= served_tag;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Lint and unit tests of the host side and reset controller; "run.sh top" lints jcr_top instead
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/unit/host
+mkdir -p "$out"
+cd "$root"
+
+list() { sed -e 's/#.*//' -e '/^\s*$/d' "$1" | tr '\n' ' '; }
+
+if [ "${1:-}" = top ]; then
+  verilator --lint-only -Wall --timing --top-module jcr_top tb/unit/host/lint.vlt $(list flow/units/top.f) \
+    > "$out/lint_jcr_top.log" 2>&1 || { grep "^%" "$out/lint_jcr_top.log"; exit 1; }
+  echo "PASS lint jcr_top"
+  exit 0
+fi
+
+# lint
+for top in host_top reset_ctrl clocks; do
+  verilator --lint-only -Wall --timing --top-module $top tb/unit/host/lint.vlt \
+    $(list flow/units/host.f) rtl/top/clocks.sv rtl/top/reset_ctrl.sv > "$out/lint_$top.log" 2>&1 \
+    || { grep "^%" "$out/lint_$top.log"; exit 1; }
+done
+echo "PASS lint host"
+
+# host_tb
+verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal --top-module host_tb \
+  -Mdir "$out/host_obj" -o host_tb tb/unit/host/lint.vlt $(list flow/units/host.f) \
+  tb/unit/host/host_tb.sv > "$out/host_build.log" 2>&1 || { tail -20 "$out/host_build.log"; exit 1; }
+"$out/host_obj/host_tb" > "$out/host_run.log" 2>&1 || true
+grep -E "PASS|FAIL" "$out/host_run.log" | head -20
+
+# reset_tb
+verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal --top-module reset_tb \
+  -Mdir "$out/reset_obj" -o reset_tb tb/unit/host/lint.vlt rtl/pkg/jcr_pkg.sv \
+  rtl/common/reset_sync.sv rtl/common/sync_bits.sv rtl/top/reset_ctrl.sv \
+  tb/unit/host/reset_tb.sv > "$out/reset_build.log" 2>&1 || { tail -20 "$out/reset_build.log"; exit 1; }
+"$out/reset_obj/reset_tb" > "$out/reset_run.log" 2>&1 || true
+grep -E "PASS|FAIL" "$out/reset_run.log" | head -20
+
+grep -q "^PASS host_tb" "$out/host_run.log"
+grep -q "^PASS reset_tb" "$out/reset_run.log"
