@@ -46,40 +46,54 @@ module async_fifo #(
     return b;
   endfunction
 
-  logic [ADDR_W:0] wr_ptr, wr_gray, rd_gray_at_wr, rd_ptr_at_wr;
+  logic [ADDR_W:0] wr_ptr, wr_gray, rd_ptr_at_wr;
   logic [ADDR_W:0] rd_ptr, rd_gray, wr_ptr_at_rd;
 
   // write side
+  // The decoded read pointer and the full flag are registered to keep the
+  // Gray decode off the requester's path. Both only lag, which is safe.
   logic [ADDR_W:0] rd_gray_sync [2];
+  logic [ADDR_W:0] wr_ptr_next, level_q, distance;
+  logic            full_q, push;
 
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
       rd_gray_sync[0] <= '0;
       rd_gray_sync[1] <= '0;
+      rd_ptr_at_wr    <= '0;
     end else if (link_clear_wr) begin
       rd_gray_sync[0] <= '0;
       rd_gray_sync[1] <= '0;
+      rd_ptr_at_wr    <= '0;
     end else begin
       rd_gray_sync[0] <= rd_gray;
       rd_gray_sync[1] <= rd_gray_sync[0];
+      rd_ptr_at_wr    <= gray2bin(rd_gray_sync[1]);
     end
   end
 
-  assign rd_gray_at_wr = rd_gray_sync[1];
-  assign rd_ptr_at_wr  = gray2bin(rd_gray_at_wr);
-  assign wr_level      = wr_ptr - rd_ptr_at_wr;
-  assign wr_ready      = link_ready_wr && wr_level != DEPTH[ADDR_W:0];
+  assign push          = wr_valid && wr_ready;
+  assign wr_ptr_next   = wr_ptr + {{ADDR_W{1'b0}}, push};
+  assign distance      = wr_ptr - rd_ptr_at_wr;
+  assign wr_level      = level_q;
+  assign wr_ready      = link_ready_wr && !full_q;
 
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
       wr_ptr  <= '0;
       wr_gray <= '0;
+      level_q <= '0;
+      full_q  <= 1'b0;
     end else if (link_clear_wr) begin
       wr_ptr  <= '0;
       wr_gray <= '0;
-    end else if (wr_valid && wr_ready) begin
-      wr_ptr  <= wr_ptr + 1'b1;
-      wr_gray <= bin2gray(wr_ptr + 1'b1);
+      level_q <= '0;
+      full_q  <= 1'b0;
+    end else begin
+      wr_ptr  <= wr_ptr_next;
+      wr_gray <= bin2gray(wr_ptr_next);
+      level_q <= distance + {{ADDR_W{1'b0}}, push};
+      full_q  <= push ? distance == DEPTH[ADDR_W:0] - 1'b1 : distance == DEPTH[ADDR_W:0];
     end
   end
 
@@ -94,16 +108,17 @@ module async_fifo #(
     if (rd_rst) begin
       wr_gray_sync[0] <= '0;
       wr_gray_sync[1] <= '0;
+      wr_ptr_at_rd    <= '0;
     end else if (link_clear_rd) begin
       wr_gray_sync[0] <= '0;
       wr_gray_sync[1] <= '0;
+      wr_ptr_at_rd    <= '0;
     end else begin
       wr_gray_sync[0] <= wr_gray;
       wr_gray_sync[1] <= wr_gray_sync[0];
+      wr_ptr_at_rd    <= gray2bin(wr_gray_sync[1]);
     end
   end
-
-  assign wr_ptr_at_rd = gray2bin(wr_gray_sync[1]);
 
   // one output register in front of the synchronous memory read
   // The held word is hidden as soon as the link drops, because it may predate

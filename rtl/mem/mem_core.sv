@@ -1,0 +1,523 @@
+// Memory unit logic without the I/O cells, so it can be timed out of context.
+// Every request source carries an epoch bit that flips when its crossing goes
+// down. Words still in flight for an older epoch are dropped on return, so a
+// reset on the requesting side never receives data or retires meant for the
+// previous run.
+module mem_core
+  import jcr_pkg::*;
+  import mem_pkg::*;
+#(
+  parameter int INIT_CYCLES    = 13400,
+  parameter int REFRESH_CYCLES = 1024
+) (
+  input  logic         clk_mem,
+  input  logic         rst_mem,
+
+  input  logic         reg_valid,
+  input  reg_req_t     reg_req,
+  output logic         reg_resp_valid,
+  output reg_resp_t    reg_resp,
+
+  input  logic         clk_sched,
+  input  logic         rst_sched,
+  input  logic         desc_req_valid,
+  output logic         desc_req_ready,
+  input  logic [22:0]  desc_req_addr,
+  input  logic [15:0]  desc_req_tag,
+  output logic         desc_rsp_valid,
+  input  logic         desc_rsp_ready,
+  output logic [15:0]  desc_rsp_tag,
+  output logic [127:0] desc_rsp_data,
+
+  input  logic         clk_tx,
+  input  logic         rst_tx,
+  input  logic         line_req_valid      [NUM_PORTS],
+  output logic         line_req_ready      [NUM_PORTS],
+  input  logic [20:0]  line_req_line       [NUM_PORTS],
+  input  logic [1:0]   line_req_first_unit [NUM_PORTS],
+  input  logic [1:0]   line_req_unit_count [NUM_PORTS],
+  input  logic [9:0]   line_req_buf_unit   [NUM_PORTS],
+  input  logic [4:0]   line_req_slot       [NUM_PORTS],
+
+  output logic         buf_wr_en           [NUM_PORTS],
+  output logic [11:0]  buf_wr_addr         [NUM_PORTS],
+  output logic [31:0]  buf_wr_data         [NUM_PORTS],
+  output logic         line_retired        [NUM_PORTS],
+
+  input  logic         clk_host,
+  input  logic         rst_host,
+  input  logic         loader_cmd_valid,
+  output logic         loader_cmd_ready,
+  input  logic         loader_cmd_write,
+  input  logic [24:0]  loader_cmd_word_addr,
+  input  logic [15:0]  loader_cmd_words,
+  input  logic         loader_wdata_valid,
+  output logic         loader_wdata_ready,
+  input  logic [31:0]  loader_wdata,
+  output logic         loader_rdata_valid,
+  input  logic         loader_rdata_ready,
+  output logic [31:0]  loader_rdata,
+  output logic         loader_done_valid,
+  input  logic         loader_done_ready,
+
+  output sdram_out_t   pins_out            [2],
+  input  logic [31:0]  dq_in               [2]
+);
+
+  localparam int SOURCES    = 6;
+  localparam int SRC_DESC   = int'(REQ_DESC);
+  localparam int SRC_PORT0  = int'(REQ_PORT0);
+  localparam int SRC_LOADER = int'(REQ_LOADER);
+
+  // crossings
+  // verilator lint_off PINCONNECTEMPTY
+  logic        desc_valid, desc_pop;
+  logic [38:0] desc_head;
+  logic        desc_req_link, desc_rsp_link, desc_rsp_push, desc_rsp_space;
+  logic [143:0] desc_rsp_word;
+
+  async_fifo #(.WIDTH(39), .ADDR_W(4)) desc_req_fifo (
+    .wr_clk(clk_sched), .wr_rst(rst_sched),
+    .wr_valid(desc_req_valid), .wr_ready(desc_req_ready), .wr_data({desc_req_addr, desc_req_tag}),
+    .wr_level(),
+    .rd_clk(clk_mem), .rd_rst(rst_mem),
+    .rd_valid(desc_valid), .rd_ready(desc_pop), .rd_data(desc_head),
+    .link_up_wr(), .link_up_rd(desc_req_link)
+  );
+
+  async_fifo #(.WIDTH(144), .ADDR_W(4)) desc_rsp_fifo (
+    .wr_clk(clk_mem), .wr_rst(rst_mem),
+    .wr_valid(desc_rsp_push), .wr_ready(desc_rsp_space), .wr_data(desc_rsp_word),
+    .wr_level(),
+    .rd_clk(clk_sched), .rd_rst(rst_sched),
+    .rd_valid(desc_rsp_valid), .rd_ready(desc_rsp_ready), .rd_data({desc_rsp_tag, desc_rsp_data}),
+    .link_up_wr(desc_rsp_link), .link_up_rd()
+  );
+
+  logic        port_valid [NUM_PORTS];
+  logic        port_pop   [NUM_PORTS];
+  logic [39:0] port_head  [NUM_PORTS];
+  logic        port_link  [NUM_PORTS];
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_line_fifo
+    async_fifo #(.WIDTH(40), .ADDR_W(4)) line_fifo (
+      .wr_clk(clk_tx), .wr_rst(rst_tx),
+      .wr_valid(line_req_valid[p]), .wr_ready(line_req_ready[p]),
+      .wr_data({line_req_line[p], line_req_first_unit[p], line_req_unit_count[p],
+                line_req_buf_unit[p], line_req_slot[p]}),
+      .wr_level(),
+      .rd_clk(clk_mem), .rd_rst(rst_mem),
+      .rd_valid(port_valid[p]), .rd_ready(port_pop[p]), .rd_data(port_head[p]),
+      .link_up_wr(), .link_up_rd(port_link[p])
+    );
+  end
+
+  logic        cmd_valid, cmd_ready, cmd_write, cmd_link;
+  logic [24:0] cmd_word_addr;
+  logic [15:0] cmd_words;
+  logic        wdata_valid, wdata_ready, wdata_link;
+  logic [31:0] wdata;
+  logic        rdata_push, rdata_link;
+  logic [31:0] rdata_word;
+  logic [5:0]  rdata_level;
+  logic        done_push, done_space, done_link;
+
+  async_fifo #(.WIDTH(42), .ADDR_W(2)) loader_cmd_fifo (
+    .wr_clk(clk_host), .wr_rst(rst_host),
+    .wr_valid(loader_cmd_valid), .wr_ready(loader_cmd_ready),
+    .wr_data({loader_cmd_write, loader_cmd_word_addr, loader_cmd_words}),
+    .wr_level(),
+    .rd_clk(clk_mem), .rd_rst(rst_mem),
+    .rd_valid(cmd_valid), .rd_ready(cmd_ready), .rd_data({cmd_write, cmd_word_addr, cmd_words}),
+    .link_up_wr(), .link_up_rd(cmd_link)
+  );
+
+  async_fifo #(.WIDTH(32), .ADDR_W(4)) loader_wdata_fifo (
+    .wr_clk(clk_host), .wr_rst(rst_host),
+    .wr_valid(loader_wdata_valid), .wr_ready(loader_wdata_ready), .wr_data(loader_wdata),
+    .wr_level(),
+    .rd_clk(clk_mem), .rd_rst(rst_mem),
+    .rd_valid(wdata_valid), .rd_ready(wdata_ready), .rd_data(wdata),
+    .link_up_wr(), .link_up_rd(wdata_link)
+  );
+
+  async_fifo #(.WIDTH(32), .ADDR_W(5)) loader_rdata_fifo (
+    .wr_clk(clk_mem), .wr_rst(rst_mem),
+    .wr_valid(rdata_push), .wr_ready(), .wr_data(rdata_word),
+    .wr_level(rdata_level),
+    .rd_clk(clk_host), .rd_rst(rst_host),
+    .rd_valid(loader_rdata_valid), .rd_ready(loader_rdata_ready), .rd_data(loader_rdata),
+    .link_up_wr(rdata_link), .link_up_rd()
+  );
+
+  async_fifo #(.WIDTH(1), .ADDR_W(2)) loader_done_fifo (
+    .wr_clk(clk_mem), .wr_rst(rst_mem),
+    .wr_valid(done_push), .wr_ready(done_space), .wr_data(1'b0),
+    .wr_level(),
+    .rd_clk(clk_host), .rd_rst(rst_host),
+    .rd_valid(loader_done_valid), .rd_ready(loader_done_ready), .rd_data(),
+    .link_up_wr(done_link), .link_up_rd()
+  );
+
+  // verilator lint_on PINCONNECTEMPTY
+
+  // source epochs
+  logic [SOURCES-1:0] source_link, source_link_q, epoch;
+
+  always_comb begin
+    source_link[SRC_DESC]   = desc_req_link && desc_rsp_link;
+    source_link[SRC_LOADER] = cmd_link && wdata_link && rdata_link && done_link;
+    for (int p = 0; p < NUM_PORTS; p++) source_link[SRC_PORT0 + p] = port_link[p];
+  end
+
+  always_ff @(posedge clk_mem or posedge rst_mem) begin
+    if (rst_mem) begin
+      source_link_q <= '0;
+      epoch         <= '0;
+    end else begin
+      source_link_q <= source_link;
+      epoch         <= epoch ^ (source_link_q & ~source_link);
+    end
+  end
+
+  // Requests in channel form. Each FIFO head is converted and held in a
+  // register with its channel, which keeps the parity and the FIFO read
+  // logic out of the arbiter. A source can then issue every other cycle,
+  // and no request is shorter than four cycles of data.
+  chan_req_t          fifo_req       [SOURCES];
+  logic [SOURCES-1:0] fifo_valid;
+  logic [SOURCES-1:0] fifo_channel;
+  chan_req_t          source_req     [SOURCES];
+  logic [SOURCES-1:0] source_valid;
+  logic [SOURCES-1:0] source_channel;
+  logic [SOURCES-1:0] grant_any;
+  logic               loader_valid, loader_channel;
+  chan_req_t          loader_req;
+
+  always_comb begin
+    logic [22:0] desc_addr;
+    desc_addr = desc_head[38:16];
+    fifo_valid[SRC_DESC]   = desc_valid;
+    fifo_channel[SRC_DESC] = ^desc_addr[22:2];
+    fifo_req[SRC_DESC]     = '{write: 1'b0, source: REQ_DESC, epoch: epoch[SRC_DESC],
+                               tag: desc_head[15:0], row: desc_addr[22:10], bank: desc_addr[9:8],
+                               column: {desc_addr[7:3], desc_addr[1:0], 2'b00}, last_word: 4'd3};
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic [20:0] line;
+      logic [1:0]  first_unit, unit_count;
+      logic [9:0]  buf_unit;
+      logic [4:0]  slot;
+      {line, first_unit, unit_count, buf_unit, slot} = port_head[p];
+      fifo_valid[SRC_PORT0 + p]   = port_valid[p];
+      fifo_channel[SRC_PORT0 + p] = ^line;
+      fifo_req[SRC_PORT0 + p]     = '{write: 1'b0, source: 3'(SRC_PORT0 + p), epoch: epoch[SRC_PORT0 + p],
+                                      tag: {1'b0, slot, buf_unit}, row: line[20:8], bank: line[7:6],
+                                      column: {line[5:1], first_unit, 2'b00},
+                                      last_word: {unit_count, 2'b11}};
+    end
+
+    // the loader drives registers already and is not held again
+    fifo_valid[SRC_LOADER]   = loader_valid;
+    fifo_channel[SRC_LOADER] = loader_channel;
+    fifo_req[SRC_LOADER]     = loader_req;
+  end
+
+  assign desc_pop = fifo_valid[SRC_DESC] && !source_valid[SRC_DESC];
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) port_pop[p] = fifo_valid[SRC_PORT0 + p] && !source_valid[SRC_PORT0 + p];
+  end
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_hold
+    if (s == SRC_LOADER) begin : g_loader
+      assign source_valid[s]   = fifo_valid[s];
+      assign source_channel[s] = fifo_channel[s];
+      assign source_req[s]     = fifo_req[s];
+    end else begin : g_fifo
+      always_ff @(posedge clk_mem or posedge rst_mem) begin
+        if (rst_mem) begin
+          source_valid[s] <= 1'b0;
+        end else if (!source_link_q[s]) begin
+          source_valid[s] <= 1'b0;
+        end else if (!source_valid[s]) begin
+          source_valid[s] <= fifo_valid[s];
+        end else if (grant_any[s]) begin
+          source_valid[s] <= 1'b0;
+        end
+      end
+
+      always_ff @(posedge clk_mem) begin
+        if (!source_valid[s]) begin
+          source_req[s]     <= fifo_req[s];
+          source_channel[s] <= fifo_channel[s];
+        end
+      end
+    end
+  end
+
+  // arbitration per channel
+  logic               chan_req_valid [2];
+  logic               chan_req_ready [2];
+  chan_req_t          chan_req       [2];
+  logic [SOURCES-1:0] grant          [2];
+  logic [1:0]         port_turn      [2];
+
+  for (genvar c = 0; c < 2; c++) begin : g_arbiter
+    logic [SOURCES-1:0]   wanted;
+    logic [SOURCES-1:0]   chosen;
+    chan_req_t            selected;
+    logic [NUM_PORTS-1:0] ports, upper, ports_pick, upper_pick;
+    logic [NUM_PORTS-1:0] at_or_after_turn;
+
+    // round robin as two priority picks: ports at or after the turn first,
+    // then any port
+    always_comb begin
+      wanted = source_valid & (c == 0 ? ~source_channel : source_channel);
+      ports  = wanted[SRC_PORT0 +: NUM_PORTS];
+      for (int p = 0; p < NUM_PORTS; p++) at_or_after_turn[p] = 2'(p) >= port_turn[c];
+      upper      = ports & at_or_after_turn;
+      upper_pick = upper & ~(upper << 1) & ~(upper << 2) & ~(upper << 3);
+      ports_pick = ports & ~(ports << 1) & ~(ports << 2) & ~(ports << 3);
+
+      chosen = '0;
+      if (chan_req_ready[c]) begin
+        if (wanted[SRC_DESC])      chosen[SRC_DESC] = 1'b1;
+        else if (upper != '0)      chosen[SRC_PORT0 +: NUM_PORTS] = upper_pick;
+        else if (ports != '0)      chosen[SRC_PORT0 +: NUM_PORTS] = ports_pick;
+        else if (wanted[SRC_LOADER]) chosen[SRC_LOADER] = 1'b1;
+      end
+
+      selected = '0;
+      for (int s = 0; s < SOURCES; s++) begin
+        if (chosen[s]) selected = source_req[s];
+      end
+    end
+
+    assign grant[c]          = chosen;
+    assign chan_req_valid[c] = chosen != '0;
+    assign chan_req[c]       = selected;
+
+    always_ff @(posedge clk_mem or posedge rst_mem) begin
+      if (rst_mem) begin
+        port_turn[c] <= '0;
+      end else begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (chosen[SRC_PORT0 + p]) port_turn[c] <= 2'(p + 1);
+        end
+      end
+    end
+  end
+
+  logic loader_granted;
+
+  assign grant_any      = grant[0] | grant[1];
+  assign loader_granted = grant_any[SRC_LOADER];
+
+  // channels
+  logic [3:0]  write_beat [2];
+  logic [31:0] write_word;
+  logic        write_done [2];
+  logic        ret_valid  [2];
+  logic        ret_ready  [2];
+  chan_ret_t   ret        [2];
+  logic        init_done  [2];
+  logic [4:0]  stat_read_words  [2];
+  logic [4:0]  stat_write_words [2];
+  logic        stat_activate    [2];
+  logic        stat_refresh     [2];
+
+  for (genvar c = 0; c < 2; c++) begin : g_channel
+    sdram_ctrl #(
+      .INIT_CYCLES(INIT_CYCLES),
+      .REFRESH_CYCLES(REFRESH_CYCLES)
+    ) ctrl (
+      .clk(clk_mem), .rst(rst_mem),
+      .req_valid(chan_req_valid[c]), .req_ready(chan_req_ready[c]), .req(chan_req[c]),
+      .write_beat(write_beat[c]), .write_word(write_word), .write_done(write_done[c]),
+      .ret_valid(ret_valid[c]), .ret_ready(ret_ready[c]), .ret(ret[c]),
+      .init_done(init_done[c]),
+      .stat_read_words(stat_read_words[c]), .stat_write_words(stat_write_words[c]),
+      .stat_activate(stat_activate[c]), .stat_refresh(stat_refresh[c]),
+      .pins_out(pins_out[c]), .dq_in(dq_in[c])
+    );
+  end
+
+  // loader
+  logic loader_read_done;
+
+  mem_loader loader (
+    .clk(clk_mem), .rst(rst_mem),
+    .link_up(source_link[SRC_LOADER]), .epoch(epoch[SRC_LOADER]),
+    .cmd_valid, .cmd_ready, .cmd_write, .cmd_word_addr, .cmd_words,
+    .wdata_valid, .wdata_ready, .wdata,
+    .rdata_space(6'd32 - rdata_level), .rdata_empty(rdata_level == '0),
+    .req_valid(loader_valid), .req_ready(loader_granted), .req(loader_req), .req_channel(loader_channel),
+    .write_beat(write_beat[0] | write_beat[1]), .write_word,
+    .write_done(write_done[0] || write_done[1]), .read_done(loader_read_done),
+    .done_valid(done_push), .done_ready(done_space)
+  );
+
+  // Return routing. A port can get a word from both channels in one cycle,
+  // and its buffer takes one. Channel A then writes and channel B's word
+  // waits in a holding register, which is written next while both channels
+  // hold off that port. The holding flag is registered, so the ready to each
+  // channel never depends on what the other channel offers.
+  logic                 ret_stale   [2];
+  logic [SOURCES-1:0]   ret_source  [2];
+  logic                 port_take   [2][NUM_PORTS];
+  logic [NUM_PORTS-1:0] hold_full;
+  logic                 desc_full   [2];
+  logic                 loader_take [2];
+
+  // buffer word address of each channel's head, ahead of the port choice
+  logic [11:0] ret_buf_addr [2];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      ret_buf_addr[c] = {ret[c].tag[9:0], 2'b00} + {8'd0, ret[c].beat};
+      ret_stale[c]  = ret[c].epoch != epoch[ret[c].source] || !source_link_q[ret[c].source];
+      ret_source[c] = ret_valid[c] ? SOURCES'(1) << ret[c].source : '0;
+
+      // room in the read FIFO was reserved before the burst was requested
+      loader_take[c] = ret_source[c][SRC_LOADER];
+      ret_ready[c]   = ret_stale[c]
+                    || (ret_source[c][SRC_DESC] && !desc_full[c])
+                    || loader_take[c];
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        port_take[c][p] = ret_source[c][SRC_PORT0 + p] && !ret_stale[c] && !hold_full[p];
+        ret_ready[c]    = ret_ready[c] || (ret_source[c][SRC_PORT0 + p] && !hold_full[p]);
+      end
+    end
+  end
+
+  assign rdata_push = (loader_take[0] && !ret_stale[0]) || (loader_take[1] && !ret_stale[1]);
+  assign rdata_word = loader_take[0] ? ret[0].data : ret[1].data;
+
+  assign loader_read_done = (loader_take[0] && ret[0].last) || (loader_take[1] && ret[1].last);
+
+  // transmit buffer writes and retire scoreboards
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+    logic        write_any;
+    logic [4:0]  write_slot;
+    logic [11:0] write_addr;
+    logic [31:0] write_data;
+    logic        write_last;
+    logic [4:0]  hold_slot;
+    logic [11:0] hold_addr;
+    logic [31:0] hold_data;
+    logic        hold_last;
+    logic        line_done;
+    logic [4:0]  line_slot;
+
+    always_comb begin
+      write_any = hold_full[p] || port_take[0][p] || port_take[1][p];
+      if (hold_full[p]) begin
+        write_slot = hold_slot;
+        write_addr = hold_addr;
+        write_data = hold_data;
+        write_last = hold_last;
+      end else if (port_take[0][p]) begin
+        write_slot = ret[0].tag[14:10];
+        write_addr = ret_buf_addr[0];
+        write_data = ret[0].data;
+        write_last = ret[0].last;
+      end else begin
+        write_slot = ret[1].tag[14:10];
+        write_addr = ret_buf_addr[1];
+        write_data = ret[1].data;
+        write_last = ret[1].last;
+      end
+    end
+
+    always_ff @(posedge clk_mem) begin
+      if (port_take[0][p] && port_take[1][p]) begin
+        hold_slot <= ret[1].tag[14:10];
+        hold_addr <= ret_buf_addr[1];
+        hold_data <= ret[1].data;
+        hold_last <= ret[1].last;
+      end
+    end
+
+    always_ff @(posedge clk_mem or posedge rst_mem) begin
+      if (rst_mem) begin
+        buf_wr_en[p]   <= 1'b0;
+        buf_wr_addr[p] <= '0;
+        buf_wr_data[p] <= '0;
+        hold_full[p]   <= 1'b0;
+        line_done      <= 1'b0;
+        line_slot      <= '0;
+      end else begin
+        buf_wr_en[p] <= write_any;
+        if (write_any) begin
+          buf_wr_addr[p] <= write_addr;
+          buf_wr_data[p] <= write_data;
+        end
+        hold_full[p] <= port_take[0][p] && port_take[1][p];
+        line_done    <= write_any && write_last;
+        line_slot    <= write_slot;
+      end
+    end
+
+    // The done mark follows the buffer write of the last word, so the
+    // retire pulse always leaves after the data is in the buffer.
+    mem_retire #(.SLOTS(32)) retire (
+      .clk(clk_mem), .rst(rst_mem), .flush(!port_link[p]),
+      .accept(grant_any[SRC_PORT0 + p]), .accept_slot(source_req[SRC_PORT0 + p].tag[14:10]),
+      .done(line_done), .done_slot(line_slot),
+      .retired(line_retired[p])
+    );
+  end
+
+  // Descriptor assembly, one per channel, merged through a register into
+  // the response FIFO. The register only refills when empty, which keeps the
+  // FIFO's ready flag out of our logic and still passes one descriptor every
+  // two cycles.
+  logic [127:0] desc_data [2];
+  logic [15:0]  desc_tag  [2];
+  logic         desc_send [2];
+
+  assign desc_send[0] = desc_full[0] && !desc_rsp_push;
+  assign desc_send[1] = desc_full[1] && !desc_rsp_push && !desc_full[0];
+
+  always_ff @(posedge clk_mem or posedge rst_mem) begin
+    if (rst_mem)                             desc_rsp_push <= 1'b0;
+    else if (desc_send[0] || desc_send[1])   desc_rsp_push <= 1'b1;
+    else if (desc_rsp_space || !source_link_q[SRC_DESC]) desc_rsp_push <= 1'b0;
+  end
+
+  always_ff @(posedge clk_mem) begin
+    if (desc_send[0])      desc_rsp_word <= {desc_tag[0], desc_data[0]};
+    else if (desc_send[1]) desc_rsp_word <= {desc_tag[1], desc_data[1]};
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_desc
+    logic word_in;
+
+    assign word_in = ret_source[c][SRC_DESC] && !ret_stale[c] && !desc_full[c];
+
+    always_ff @(posedge clk_mem) begin
+      if (word_in) begin
+        desc_data[c][32 * ret[c].beat[1:0] +: 32] <= ret[c].data;
+        desc_tag[c] <= ret[c].tag;
+      end
+    end
+
+    always_ff @(posedge clk_mem or posedge rst_mem) begin
+      if (rst_mem) begin
+        desc_full[c] <= 1'b0;
+      end else begin
+        if (word_in && ret[c].last) desc_full[c] <= 1'b1;
+        else if (desc_send[c] || !source_link_q[SRC_DESC]) desc_full[c] <= 1'b0;
+      end
+    end
+  end
+
+  // registers
+  mem_regs regs (
+    .clk(clk_mem), .rst(rst_mem),
+    .reg_valid, .reg_req, .reg_resp_valid, .reg_resp,
+    .init_done, .stat_read_words, .stat_write_words, .stat_activate, .stat_refresh
+  );
+
+endmodule

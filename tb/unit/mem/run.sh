@@ -1,0 +1,17 @@
+#!/usr/bin/env bash
+# Build and run the memory unit testbench; extra arguments go to the simulation
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/unit/mem
+mkdir -p "$out"
+
+sources=$(sed -e 's/#.*//' -e '/^\s*$/d' -e "s|^|$root/|" "$root/flow/units/mem.f" | tr '\n' ' ')
+
+verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  --top-module tb_mem -Mdir "$out/obj" -o tb_mem $sources \
+  "$root/tb/unit/mem/sdram_model.sv" "$root/tb/unit/mem/tb_mem.sv" > "$out/build.log" 2>&1 \
+  || { tail -30 "$out/build.log"; exit 1; }
+
+"$out/obj/tb_mem" "$@" > "$out/run.log" 2>&1 || true
+grep -E "ERROR|PASS|FAIL|done at|registers:" "$out/run.log" | head -40
+grep -q "^PASS tb_mem" "$out/run.log"
