@@ -1,0 +1,62 @@
+# Murphi models of the launch-order protocol
+
+BUILD ?= ../../build/murphi/model
+RUMUR ?= rumur
+CC ?= cc
+TIME_LIMIT ?= 300
+
+MODELS := launch_messages slip_pipeline
+
+# Each planted bug is a model name and the constant that switches it on.
+PLANTED := \
+  launch_messages:PLANT_MARK_EARLY \
+  launch_messages:!MARK_BEYOND_VISIBLE \
+  launch_messages:!POINTER_CLEAR_AT_RELEASE \
+  launch_messages:!ACK_AFTER_POINTERS \
+  slip_pipeline:PLANT_POST_OFF_BY_ONE
+
+# The end state stutters at the time bound, so progress is checked by the
+# liveness properties instead of the stuttering deadlock check.
+RUMUR_FLAGS := --colour off --deadlock-detection off --threads 2
+
+.PHONY: model planted clean
+
+model: $(MODELS:%=$(BUILD)/%.log)
+
+$(BUILD)/%: %.m | $(BUILD)
+	$(RUMUR) $(RUMUR_FLAGS) $< -o $@.c
+	$(CC) -O2 -mcx16 -o $@ $@.c -lpthread
+
+# A run passes only with exit status 0 and the checker's own verdict.
+$(BUILD)/%.log: $(BUILD)/%
+	@rm -f $@
+	timeout $(TIME_LIMIT) $< > $@.tmp; status=$$?; \
+	grep -E "^\s+[0-9]+ states, [0-9]+ rules fired" $@.tmp; \
+	if [ $$status -ne 0 ] || ! grep -q "No error found" $@.tmp; then \
+	  echo "$*: FAILED (exit $$status)"; grep -A3 "error trace for" $@.tmp; exit 1; fi
+	@mv $@.tmp $@
+	@echo "$*: no error"
+
+# Every planted variant must end with an error trace.
+planted: | $(BUILD)
+	@fail=0; \
+	for item in $(PLANTED); do \
+	  model=$${item%%:*}; flag=$${item#*:}; name=$$model-$$(echo $$flag | tr -d '!' | tr 'A-Z_' 'a-z-'); \
+	  case $$flag in \
+	    !*) sed "s/^\(  $${flag#!}:\) true;/\1 false;/" $$model.m > $(BUILD)/$$name.m ;; \
+	    *)  sed "s/^\(  $$flag:\) false;/\1 true;/" $$model.m > $(BUILD)/$$name.m ;; \
+	  esac; \
+	  if cmp -s $$model.m $(BUILD)/$$name.m; then echo "$$name: constant not found"; fail=1; continue; fi; \
+	  $(RUMUR) $(RUMUR_FLAGS) $(BUILD)/$$name.m -o $(BUILD)/$$name.c && \
+	  $(CC) -O2 -mcx16 -o $(BUILD)/$$name $(BUILD)/$$name.c -lpthread || { echo "$$name: build failed"; fail=1; continue; }; \
+	  timeout $(TIME_LIMIT) $(BUILD)/$$name > $(BUILD)/$$name.log; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "error(s) found" $(BUILD)/$$name.log; then \
+	    echo "$$name: caught: $$(grep -A2 'error trace for' $(BUILD)/$$name.log | tail -1 | sed 's/^\s*//')"; \
+	  else echo "$$name: NOT caught (exit $$status)"; fail=1; fi; \
+	done; exit $$fail
+
+$(BUILD):
+	mkdir -p $@
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,594 @@
+// Slip-correction loop: launch lower bounds for each port's next two unlaunched entries
+//
+// We snoop the scheduled time and length of every ring write into a per-port FIFO, and
+// post each entry's bound as the first grid point at or after its scheduled time, the
+// predicted end of the previous frame plus the gap, and the bounds of the peers' frames
+// with an earlier scheduled time. Launch reports replace a prediction by the real launch,
+// which rebases the entry behind it, and feed the slip statistics. One sequential engine
+// serves all four ports, so every 64-bit add or compare has a cycle of its own and no
+// table is read while another operation is writing it.
+module slip_loop
+  import jcr_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [TIME_W-1:0]    now_ns,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic                 ring_wr_valid [NUM_PORTS],
+  input  logic                 ring_wr_ready [NUM_PORTS],
+  input  ring_entry_t          ring_wr_entry [NUM_PORTS],
+
+  // These default to idle, so an instance that leaves them open still elaborates.
+  input  logic                 wm_valid      [NUM_PORTS] = '{default: 1'b0},
+  input  logic [TIME_W-1:0]    wm_value      [NUM_PORTS] = '{default: '0},
+  input  logic [NUM_PORTS-1:0] ring_clear = '0,
+
+  input  logic                 rep_valid,
+  output logic                 rep_ready,
+  input  launch_report_t       rep,
+
+  input  logic [7:0]           group_map,
+  input  logic [NUM_PORTS-1:0] port_gigabit,
+
+  output logic                 post_valid [NUM_PORTS],
+  input  logic                 post_ready [NUM_PORTS],
+  output launch_post_t         post       [NUM_PORTS],
+
+  input  logic                 reg_valid,
+  input  reg_req_t             reg_req,
+  output logic                 reg_resp_valid,
+  output reg_resp_t            reg_resp
+);
+
+  localparam int ENTRY_W = TIME_W + LEN_W;
+  localparam int DUR_W   = 18;
+  localparam int PORT_W  = $clog2(NUM_PORTS);
+
+  typedef logic [TIME_W-1:0] time_t;
+  typedef logic [DUR_W-1:0]  dur_t;
+
+  // preamble, FCS and gap around the bytes sent before the FCS, in byte times
+  function automatic dur_t frame_span(input logic [LEN_W-1:0] sent, input logic gigabit);
+    dur_t bytes;
+    bytes = DUR_W'(sent) + DUR_W'(PREAMBLE_BYTES + 4 + IFG_BYTES);
+    return gigabit ? bytes << 3 : (bytes << 6) + (bytes << 4);
+  endfunction
+
+  function automatic time_t time_max(input time_t a, input time_t b);
+    return a > b ? a : b;
+  endfunction
+
+  // ns to add to reach the next multiple of 40, from the residues mod 5 and mod 8
+  function automatic logic [5:0] slow_grid_pad(input logic [2:0] residue5, input logic [2:0] residue8);
+    logic [5:0] pad;
+    pad = '0;
+    for (int m = 1; m < 40; m++)
+      if (m % 5 == int'(residue5) && m % 8 == int'(residue8)) pad = 6'(40 - m);
+    return pad;
+  endfunction
+
+  // 16 == 1 mod 5, so the residue of a value is the residue of its nibble sum.
+  // The sum is a balanced tree to keep the carry chains short.
+  function automatic logic [7:0] nibble_sum(input time_t t);
+    logic [7:0] level [16];
+    for (int i = 0; i < 16; i++) level[i] = 8'(t[4*i +: 4]);
+    for (int width = 8; width >= 1; width = width / 2)
+      for (int i = 0; i < width; i++) level[i] = level[2*i] + level[2*i+1];
+    return level[0];
+  endfunction
+
+  // residue mod 5 as a table, folding the upper nibble in first
+  function automatic logic [2:0] mod5(input logic [7:0] x);
+    logic [4:0] folded;
+    logic [2:0] residue;
+    folded = 5'(x[7:4]) + 5'(x[3:0]);
+    residue = '0;
+    for (int v = 0; v < 32; v++)
+      if (folded == 5'(v)) residue = 3'(v % 5);
+    return residue;
+  endfunction
+
+  // slip in units of 8 ns
+  function automatic logic [3:0] hist_bin(input logic [TIME_W-4:0] units);
+    logic [3:0] bin;
+    bin = '0;
+    for (int b = 1; b < 15; b++)
+      if (units[b-1]) bin = 4'(b);
+    if (|units[TIME_W-4:14]) bin = 4'd15;
+    return bin;
+  endfunction
+
+  // ring snoop
+
+  logic [ENTRY_W-1:0]    entry_q     [NUM_PORTS];
+  logic [RING_PTR_W:0]   fifo_wr     [NUM_PORTS];
+  logic [RING_PTR_W:0]   fifo_rd     [NUM_PORTS];
+  logic [RING_PTR_W:0]   fifo_level  [NUM_PORTS];
+  logic                  snoop       [NUM_PORTS];
+  logic                  fifo_pop    [NUM_PORTS];
+
+  // Short frames are padded to 60 bytes unless the stored FCS is sent as it is.
+  logic [LEN_W-1:0] sent_bytes [NUM_PORTS];
+
+  always_comb
+    for (int p = 0; p < NUM_PORTS; p++)
+      sent_bytes[p] = ring_wr_entry[p].flags[FLAG_KEEP_FCS] || ring_wr_entry[p].length >= LEN_W'(60)
+                      ? ring_wr_entry[p].length : LEN_W'(60);
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_fifo
+    logic [ENTRY_W-1:0] entries [RING_DEPTH];
+    logic [ENTRY_W-1:0] read_data;
+    logic [RING_PTR_W-1:0] write_addr, read_addr;
+
+    assign write_addr = fifo_wr[p][RING_PTR_W-1:0];
+    assign read_addr  = fifo_rd[p][RING_PTR_W-1:0];
+
+    assign fifo_level[p] = fifo_wr[p] - fifo_rd[p];
+    assign snoop[p] = ring_wr_valid[p] && ring_wr_ready[p] && !ring_clear[p]
+                      && fifo_level[p] != (RING_PTR_W+1)'(RING_DEPTH);
+
+    always_ff @(posedge clk) begin
+      if (snoop[p]) entries[write_addr] <= {ring_wr_entry[p].sched_time, sent_bytes[p]};
+      read_data  <= entries[read_addr];
+      entry_q[p] <= read_data;
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        fifo_wr[p] <= '0;
+        fifo_rd[p] <= '0;
+      end else if (ring_clear[p]) begin
+        fifo_wr[p] <= '0;
+        fifo_rd[p] <= '0;
+      end else begin
+        if (snoop[p]) fifo_wr[p] <= fifo_wr[p] + 1'b1;
+        if (fifo_pop[p]) fifo_rd[p] <= fifo_rd[p] + 1'b1;
+      end
+    end
+  end
+
+  // engine
+
+  typedef enum logic [3:0] {
+    S_CLEAR, S_IDLE,
+    S_REP_WAIT, S_REP_SPAN, S_REP_CALC, S_REP_APPLY,
+    S_POST_READ, S_POST_MASK, S_POST_PICK, S_POST_MAX1, S_POST_MAX2, S_POST_MAX3,
+    S_POST_GRID, S_POST_PAD, S_POST_WRITE
+  } stage_e;
+
+  stage_e stage;
+  logic   abort;             // the port's ring was cleared during the operation
+
+  // per-port tables: up to two posted entries waiting for their report, and the last report
+  logic [1:0]       out_count [NUM_PORTS];
+  time_t            out_s     [NUM_PORTS][2];
+  time_t            out_bound [NUM_PORTS][2];
+  dur_t             out_span  [NUM_PORTS][2];
+  logic             last_sent [NUM_PORTS];
+  time_t            last_s    [NUM_PORTS];
+  time_t            last_time [NUM_PORTS];
+  dur_t             last_span [NUM_PORTS];
+  logic [9:0]       ring_level [NUM_PORTS];
+  time_t            watermark [NUM_PORTS];
+
+  // statistics
+  logic [31:0]      slip_max   [NUM_PORTS];
+  time_t            slip_sum   [NUM_PORTS];
+  logic [31:0]      slip_count [NUM_PORTS];
+
+  // report in work
+  /* verilator lint_off UNUSEDSIGNAL */
+  launch_report_t   rep_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+  time_t            rep_slip;
+  time_t            rep_end;
+  dur_t             rep_span;
+  time_t            rep_next_s, rep_next_bound, rep_old_sum;
+  logic [31:0]      rep_old_max;
+  logic             rep_unposted;     // the reported entry left before its post
+
+  // post in work
+  logic [PORT_W-1:0] work_port;
+  logic [PORT_W-1:0] rr_next;
+  time_t            prev_time, prev_end;
+  dur_t             prev_span;
+  logic [ENTRY_W-1:0] work_entry;
+  time_t            work_s;
+  dur_t             work_span;
+  time_t            own_bound;
+  logic [2:0]       peer_mask  [NUM_PORTS];
+  time_t            peer_bound [NUM_PORTS];
+  time_t            max_a, max_b, max_c, work_time;
+  logic [5:0]       grid_pad;
+  logic [7:0]       grid_nibbles;
+  logic             work_gigabit;
+
+  // histogram counters, one word per port and bin
+  logic [31:0]      hist [NUM_PORTS * 16];
+  logic [PORT_W+3:0] hist_waddr, hist_raddr, hist_rmw_addr, clear_addr;
+  logic [31:0]      hist_q;
+  logic             hist_read, hist_write;
+  logic [31:0]      hist_count;
+  logic [1:0]       hist_rmw;         // 1: read, 2: increment, 3: write back
+  logic             reg_hist_wait, reg_hist_read;
+
+  // ports other than the one being posted that share its group
+  logic [NUM_PORTS-1:0] peer;
+
+  always_comb
+    for (int q = 0; q < NUM_PORTS; q++)
+      peer[q] = PORT_W'(q) != work_port && group_map[2*q +: 2] == group_map[2*work_port +: 2];
+
+  // Port choice for the next post, round robin. The choice is registered, so a post
+  // starts only in the second IDLE cycle, when it reflects the last operation.
+  logic                 can_post [NUM_PORTS];
+  logic                 any_post, any_post_q, idle_before;
+  logic [PORT_W-1:0]    post_pick, post_pick_q;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++)
+      can_post[p] = out_count[p] != 2'd2 && fifo_level[p] != '0 && !post_valid[p] && !ring_clear[p];
+    any_post  = 1'b0;
+    post_pick = rr_next;
+    for (int i = NUM_PORTS - 1; i >= 0; i--) begin
+      if (can_post[rr_next + PORT_W'(i)]) begin
+        any_post  = 1'b1;
+        post_pick = rr_next + PORT_W'(i);
+      end
+    end
+  end
+
+  assign rep_ready = stage == S_IDLE;
+
+  logic level_down [NUM_PORTS];
+
+  always_comb
+    for (int p = 0; p < NUM_PORTS; p++)
+      level_down[p] = stage == S_REP_APPLY && rep_q.port == PORT_W'(p) && ring_level[p] != '0;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      fifo_pop[p] = 1'b0;
+      if (stage == S_POST_WRITE && work_port == PORT_W'(p) && !abort) fifo_pop[p] = 1'b1;
+      if (stage == S_REP_APPLY && rep_q.port == PORT_W'(p) && !abort && rep_unposted)
+        fifo_pop[p] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stage        <= S_CLEAR;
+      rr_next      <= '0;
+      any_post_q   <= 1'b0;
+      post_pick_q  <= '0;
+      idle_before  <= 1'b0;
+      abort        <= 1'b0;
+      rep_q        <= '0;
+      rep_slip     <= '0;
+      rep_end      <= '0;
+      rep_span     <= '0;
+      rep_next_s   <= '0;
+      rep_next_bound <= '0;
+      rep_old_sum  <= '0;
+      rep_old_max  <= '0;
+      rep_unposted <= 1'b0;
+      hist_count   <= '0;
+      work_port    <= '0;
+      prev_time    <= '0;
+      prev_span    <= '0;
+      prev_end     <= '0;
+      work_entry   <= '0;
+      work_s       <= '0;
+      work_span    <= '0;
+      own_bound    <= '0;
+      max_a        <= '0;
+      max_b        <= '0;
+      max_c        <= '0;
+      work_time    <= '0;
+      grid_pad     <= '0;
+      grid_nibbles <= '0;
+      work_gigabit <= 1'b0;
+      clear_addr   <= '0;
+      hist_rmw     <= '0;
+      hist_rmw_addr <= '0;
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        peer_mask[q]  <= '0;
+        peer_bound[q] <= '0;
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        out_count[p]  <= '0;
+        out_s[p]      <= '{default: '0};
+        out_bound[p]  <= '{default: '0};
+        out_span[p]   <= '{default: '0};
+        last_sent[p]  <= 1'b0;
+        last_s[p]     <= '0;
+        last_time[p]  <= '0;
+        last_span[p]  <= '0;
+        ring_level[p] <= '0;
+        watermark[p]  <= '0;
+        slip_max[p]   <= '0;
+        slip_sum[p]   <= '0;
+        slip_count[p] <= '0;
+        post_valid[p] <= 1'b0;
+        post[p]       <= '0;
+      end
+    end else begin
+
+      // snooped levels and marks
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (wm_valid[p]) watermark[p] <= wm_value[p];
+        if (post_valid[p] && post_ready[p]) post_valid[p] <= 1'b0;
+        if (ring_clear[p]) begin
+          ring_level[p] <= '0;
+          out_count[p]  <= '0;
+          last_sent[p]  <= 1'b0;
+          post_valid[p] <= 1'b0;
+        end else if (snoop[p] && !level_down[p]) begin
+          ring_level[p] <= ring_level[p] + 1'b1;
+        end else if (!snoop[p] && level_down[p]) begin
+          ring_level[p] <= ring_level[p] - 1'b1;
+        end
+      end
+
+      any_post_q  <= any_post;
+      post_pick_q <= post_pick;
+
+      // launch bound and span of the frame before the next post, picked ahead
+      if (out_count[post_pick_q] != 2'd0) begin
+        prev_time <= out_bound[post_pick_q][out_count[post_pick_q][1]];
+        prev_span <= out_span[post_pick_q][out_count[post_pick_q][1]];
+      end else if (last_sent[post_pick_q]) begin
+        prev_time <= last_time[post_pick_q];
+        prev_span <= last_span[post_pick_q];
+      end else begin
+        prev_time <= '0;
+        prev_span <= '0;
+      end
+      idle_before <= stage == S_IDLE;
+      if (stage == S_IDLE) abort <= 1'b0;
+      else if (ring_clear[stage >= S_POST_READ ? work_port : rep_q.port]) abort <= 1'b1;
+
+      // histogram read-modify-write runs beside the engine
+      if (hist_rmw != 2'd0) hist_rmw <= hist_rmw + 1'b1;
+      if (hist_rmw == 2'd2) hist_count <= hist_q + 1'b1;
+
+      case (stage)
+        S_CLEAR: begin
+          clear_addr <= clear_addr + 1'b1;
+          if (&clear_addr) stage <= S_IDLE;
+        end
+
+        S_IDLE: begin
+          if (rep_valid) begin
+            rep_q <= rep;
+            stage <= S_REP_WAIT;
+          end else if (any_post_q && idle_before && !ring_clear[post_pick_q]) begin
+            work_port    <= post_pick_q;
+            rr_next      <= post_pick_q + 1'b1;
+            work_gigabit <= port_gigabit[post_pick_q];
+            stage        <= S_POST_READ;
+          end
+        end
+
+        // The FIFO head may have moved in the cycle before IDLE, and its registered
+        // copy is valid two cycles later.
+        S_REP_WAIT: stage <= S_REP_SPAN;
+
+        // The report carries the stored length only, so the span comes from our own
+        // copy of the entry.
+        S_REP_SPAN: begin
+          rep_span <= out_count[rep_q.port] != 2'd0 ? out_span[rep_q.port][0]
+                      : frame_span(entry_q[rep_q.port][LEN_W-1:0], port_gigabit[rep_q.port]);
+          stage    <= S_REP_CALC;
+        end
+
+        // report: slip and end of frame, then the tables
+        S_REP_CALC: begin
+          rep_slip       <= rep_q.launch_time >= rep_q.sched_time ? rep_q.launch_time - rep_q.sched_time : '0;
+          rep_end        <= rep_q.launch_time + TIME_W'(rep_span);
+          rep_next_s     <= out_s[rep_q.port][1];
+          rep_next_bound <= out_bound[rep_q.port][1];
+          rep_old_max    <= slip_max[rep_q.port];
+          rep_old_sum    <= slip_sum[rep_q.port];
+          rep_unposted   <= out_count[rep_q.port] == 2'd0 && fifo_level[rep_q.port] != '0;
+          stage          <= S_REP_APPLY;
+        end
+
+        S_REP_APPLY: begin
+          if (!ring_clear[rep_q.port] && !abort) begin
+            if (out_count[rep_q.port] != 2'd0) begin
+              out_count[rep_q.port]    <= out_count[rep_q.port] - 1'b1;
+              out_s[rep_q.port][0]     <= out_s[rep_q.port][1];
+              out_span[rep_q.port][0]  <= out_span[rep_q.port][1];
+              out_bound[rep_q.port][0] <= rep_q.dropped ? rep_next_s : time_max(rep_next_bound, rep_end);
+            end
+            last_sent[rep_q.port] <= !rep_q.dropped;
+            last_s[rep_q.port]    <= rep_q.sched_time;
+            last_time[rep_q.port] <= rep_q.launch_time;
+            last_span[rep_q.port] <= rep_span;
+          end
+
+          if (!rep_q.dropped) begin
+            slip_max[rep_q.port]   <= rep_slip > TIME_W'(rep_old_max)
+                                      ? (|rep_slip[TIME_W-1:32] ? '1 : rep_slip[31:0]) : rep_old_max;
+            slip_sum[rep_q.port]   <= rep_old_sum + rep_slip;
+            slip_count[rep_q.port] <= slip_count[rep_q.port] + 1'b1;
+            hist_rmw_addr          <= {rep_q.port, hist_bin(rep_slip[TIME_W-1:3])};
+            hist_rmw               <= 2'd1;
+          end
+          stage <= S_IDLE;
+        end
+
+        // post: previous end, own bound and peer masks, peer pick, maximum, grid
+        S_POST_READ: begin
+          prev_end   <= prev_time + TIME_W'(prev_span);
+          work_entry <= entry_q[work_port];
+          stage      <= S_POST_MASK;
+        end
+
+        S_POST_MASK: begin
+          work_s    <= work_entry[ENTRY_W-1:LEN_W];
+          work_span <= frame_span(work_entry[LEN_W-1:0], work_gigabit);
+          own_bound <= time_max(work_entry[ENTRY_W-1:LEN_W], prev_end);
+          for (int q = 0; q < NUM_PORTS; q++) begin
+            peer_mask[q][0] <= peer[q] && last_sent[q]
+                               && last_s[q] < work_entry[ENTRY_W-1:LEN_W];
+            peer_mask[q][1] <= peer[q] && out_count[q] != 2'd0
+                               && out_s[q][0] < work_entry[ENTRY_W-1:LEN_W];
+            peer_mask[q][2] <= peer[q] && out_count[q] == 2'd2
+                               && out_s[q][1] < work_entry[ENTRY_W-1:LEN_W];
+          end
+          stage <= S_POST_PICK;
+        end
+
+        // bounds rise with the ring index, so the latest qualifying entry is the largest
+        S_POST_PICK: begin
+          for (int q = 0; q < NUM_PORTS; q++) begin
+            if (peer_mask[q][2])      peer_bound[q] <= out_bound[q][1];
+            else if (peer_mask[q][1]) peer_bound[q] <= out_bound[q][0];
+            else if (peer_mask[q][0]) peer_bound[q] <= last_time[q];
+            else                      peer_bound[q] <= '0;
+          end
+          stage <= S_POST_MAX1;
+        end
+
+        S_POST_MAX1: begin
+          max_a <= time_max(own_bound, peer_bound[0]);
+          max_b <= time_max(peer_bound[1], peer_bound[2]);
+          max_c <= peer_bound[3];
+          stage <= S_POST_MAX2;
+        end
+
+        S_POST_MAX2: begin
+          max_a <= time_max(max_a, max_b);
+          stage <= S_POST_MAX3;
+        end
+
+        S_POST_MAX3: begin
+          work_time <= time_max(max_a, max_c);
+          stage     <= S_POST_GRID;
+        end
+
+        S_POST_GRID: begin
+          grid_nibbles <= nibble_sum(work_time);
+          grid_pad     <= {3'b0, 3'd0 - work_time[2:0]};
+          stage        <= S_POST_PAD;
+        end
+
+        S_POST_PAD: begin
+          if (!work_gigabit) grid_pad <= slow_grid_pad(mod5(grid_nibbles), work_time[2:0]);
+          stage <= S_POST_WRITE;
+        end
+
+        S_POST_WRITE: begin
+          if (!ring_clear[work_port] && !abort) begin
+            post_valid[work_port]               <= 1'b1;
+            post[work_port].ring_index          <= fifo_rd[work_port][RING_PTR_W-1:0];
+            post[work_port].posted_time         <= work_time + TIME_W'(grid_pad);
+            out_s[work_port][out_count[work_port][0]]     <= work_s;
+            out_bound[work_port][out_count[work_port][0]] <= work_time + TIME_W'(grid_pad);
+            out_span[work_port][out_count[work_port][0]]  <= work_span;
+            out_count[work_port]                <= out_count[work_port] + 1'b1;
+          end
+          stage <= S_IDLE;
+        end
+
+        default: stage <= S_IDLE;
+      endcase
+    end
+  end
+
+  // histogram memory, shared between the counter updates and register reads
+
+  logic [PORT_W-1:0] reg_req_port;
+  logic [3:0]        reg_req_bin;
+
+  assign hist_read  = hist_rmw == 2'd1 || reg_hist_read;
+  assign hist_raddr = hist_rmw == 2'd1 ? hist_rmw_addr : {reg_req_port, reg_req_bin};
+  assign hist_write = stage == S_CLEAR || hist_rmw == 2'd3;
+  assign hist_waddr = stage == S_CLEAR ? clear_addr : hist_rmw_addr;
+
+  always_ff @(posedge clk) begin
+    if (hist_write) hist[hist_waddr] <= stage == S_CLEAR ? '0 : hist_count;
+    if (hist_read) hist_q <= hist[hist_raddr];
+  end
+
+  // register window
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  reg_req_t    req_q;             // every register here is read-only
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        req_pending;
+  logic [31:0] hi_latch;
+
+  logic        is_port_reg, is_hist_reg;
+  logic [PORT_W-1:0] req_port;
+  logic [5:0]  req_offset;
+
+  assign is_port_reg  = req_q.addr[19:8] == 12'h101;
+  assign is_hist_reg  = req_q.addr[19:8] == 12'h110;
+  assign req_port     = req_q.addr[7:6];
+  assign req_offset   = req_q.addr[5:0];
+  assign reg_req_port = req_port;
+  assign reg_req_bin  = req_q.addr[5:2];
+
+  // A histogram read waits for a cycle in which the counter update is not reading.
+  assign reg_hist_read = req_pending && !reg_hist_wait && !req_q.write && is_hist_reg
+                         && stage != S_CLEAR && hist_rmw != 2'd1;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      req_q          <= '0;
+      req_pending    <= 1'b0;
+      reg_hist_wait  <= 1'b0;
+      hi_latch       <= '0;
+      reg_resp_valid <= 1'b0;
+      reg_resp       <= '0;
+    end else begin
+      reg_resp_valid <= 1'b0;
+
+      if (reg_valid) begin
+        req_q       <= reg_req;
+        req_pending <= 1'b1;
+      end
+
+      if (reg_hist_read) reg_hist_wait <= 1'b1;
+
+      if (req_pending && reg_hist_wait) begin
+        reg_resp_valid <= 1'b1;
+        reg_resp.error <= 1'b0;
+        reg_resp.rdata <= hist_q;
+        req_pending    <= 1'b0;
+        reg_hist_wait  <= 1'b0;
+      end else if (req_pending && (req_q.write || !is_hist_reg)) begin
+        reg_resp_valid <= 1'b1;
+        reg_resp.error <= 1'b0;
+        reg_resp.rdata <= '0;
+        req_pending    <= 1'b0;
+        if (req_q.write || !is_port_reg) begin
+          reg_resp.error <= 1'b1;
+        end else begin
+          case (req_offset)
+            6'h00: reg_resp.rdata <= 32'(ring_level[req_port]);
+            6'h08: begin
+              reg_resp.rdata <= watermark[req_port][31:0];
+              hi_latch       <= watermark[req_port][63:32];
+            end
+            6'h0C: reg_resp.rdata <= hi_latch;
+            6'h10: reg_resp.rdata <= slip_max[req_port];
+            6'h18: begin
+              reg_resp.rdata <= slip_sum[req_port][31:0];
+              hi_latch       <= slip_sum[req_port][63:32];
+            end
+            6'h1C: reg_resp.rdata <= hi_latch;
+            6'h20: reg_resp.rdata <= slip_count[req_port];
+            default: reg_resp.error <= 1'b1;
+          endcase
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,435 @@
+// Unit test of the slip loop against a behavioural launch rule
+`timescale 1ns/1ps
+module tb_slip_loop;
+  import jcr_pkg::*;
+
+  logic clk = 1'b0, clk_tx = 1'b0, rst = 1'b1;
+  always #5.882 clk = ~clk;
+  always #4 clk_tx = ~clk_tx;
+
+  logic                 ring_wr_valid [NUM_PORTS];
+  logic                 ring_wr_ready [NUM_PORTS];
+  ring_entry_t          ring_wr_entry [NUM_PORTS];
+  logic                 wm_valid [NUM_PORTS];
+  logic [TIME_W-1:0]    wm_value [NUM_PORTS];
+  logic [NUM_PORTS-1:0] ring_clear;
+  logic                 rep_valid, rep_ready;
+  launch_report_t       rep;
+  logic [7:0]           group_map;
+  logic [NUM_PORTS-1:0] port_gigabit;
+  logic                 post_valid [NUM_PORTS];
+  logic                 post_ready [NUM_PORTS];
+  launch_post_t         post [NUM_PORTS];
+  logic                 reg_valid, reg_resp_valid;
+  reg_req_t             reg_req;
+  reg_resp_t            reg_resp;
+
+  slip_loop dut (
+    .clk(clk), .rst(rst), .now_ns('0),
+    .ring_wr_valid(ring_wr_valid), .ring_wr_ready(ring_wr_ready), .ring_wr_entry(ring_wr_entry),
+    .wm_valid(wm_valid), .wm_value(wm_value), .ring_clear(ring_clear),
+    .rep_valid(rep_valid), .rep_ready(rep_ready), .rep(rep),
+    .group_map(group_map), .port_gigabit(port_gigabit),
+    .post_valid(post_valid), .post_ready(post_ready), .post(post),
+    .reg_valid(reg_valid), .reg_req(reg_req), .reg_resp_valid(reg_resp_valid), .reg_resp(reg_resp)
+  );
+
+  // frames of the current phase
+
+  typedef struct {
+    longint s;
+    int     length;
+    bit     keep_fcs;
+    int     k;
+    longint launch;
+    bit     launched;
+    longint posted;
+    bit     has_post;
+  } frame_t;
+
+  frame_t frames [NUM_PORTS][$];
+  int     written [NUM_PORTS];
+  int     launched [NUM_PORTS];
+  int     delivered [NUM_PORTS];
+  int     last_post [NUM_PORTS];
+  longint busy_until [NUM_PORTS];
+  longint pause_until [NUM_PORTS];
+  longint tx_time;
+  bit     running, exact, pauses, posts_held;
+  int     errors, checks, posts_checked;
+  int     port_mask;
+
+  typedef struct {
+    launch_report_t r;
+    realtime        due;
+  } pending_t;
+  pending_t reports [$];
+
+  function automatic longint span_ns(frame_t f, bit gigabit);
+    int sent = f.keep_fcs || f.length >= 60 ? f.length : 60;
+    return longint'(sent + 24) * (gigabit ? 8 : 80);
+  endfunction
+
+  function automatic longint grid_up(longint t, bit gigabit);
+    longint g = gigabit ? 8 : 40;
+    return (t + g - 1) / g * g;
+  endfunction
+
+  function automatic bit same_group(int a, int b);
+    return group_map[2*a +: 2] == group_map[2*b +: 2];
+  endfunction
+
+  function automatic bit key_le(int p, int f, int q, int g);
+    frame_t a = frames[p][f];
+    frame_t b = frames[q][g];
+    return b.s < a.s || (b.s == a.s && b.k <= a.k);
+  endfunction
+
+  task automatic fail(string what);
+    errors++;
+    if (errors <= 20) $display("%0t ERROR %s", $time, what);
+  endtask
+
+  // tx side: the launch rule, one decision per 8 ns cycle
+
+  always @(posedge clk_tx) begin
+    if (running) begin
+      bit due [NUM_PORTS];
+      bit go [NUM_PORTS];
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        due[p] = 1'b0;
+        if (launched[p] < written[p]) begin
+          automatic frame_t f = frames[p][launched[p]];
+          automatic longint e = f.s;
+          if (busy_until[p] > e) e = busy_until[p];
+          if (pause_until[p] > e) e = pause_until[p];
+          e = grid_up(e, port_gigabit[p]);
+          due[p] = tx_time >= e && (port_gigabit[p] || tx_time % 40 == 0);
+        end
+        go[p] = due[p];
+      end
+
+      // every peer frame with a smaller or equal key leaves at or before this cycle
+      for (int round = 0; round < NUM_PORTS; round++)
+        for (int p = 0; p < NUM_PORTS; p++)
+          if (go[p])
+            for (int q = 0; q < NUM_PORTS; q++)
+              if (q != p && same_group(p, q))
+                for (int g = launched[q]; g < frames[q].size(); g++)
+                  if (key_le(p, launched[p], q, g) && !(g == launched[q] && go[q])) go[p] = 1'b0;
+
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (go[p]) begin
+          pending_t item;
+          automatic frame_t f = frames[p][launched[p]];
+          f.launch   = tx_time;
+          f.launched = 1'b1;
+          if (f.has_post) begin
+            checks++;
+            if (f.posted > tx_time)
+              fail($sformatf("port %0d entry %0d posted %0d after its launch %0d", p, launched[p], f.posted, tx_time));
+            if (exact && f.posted != tx_time)
+              fail($sformatf("port %0d entry %0d posted %0d, launched %0d", p, launched[p], f.posted, tx_time));
+          end
+          frames[p][launched[p]] = f;
+          busy_until[p] = tx_time + span_ns(f, port_gigabit[p]);
+          item.r = '0;
+          item.r.port        = 2'(p);
+          item.r.sched_time  = f.s;
+          item.r.launch_time = tx_time;
+          item.r.length      = 11'(f.length);
+          item.due           = $realtime + 8.0 * $urandom_range(3, 12);
+          reports.push_back(item);
+          launched[p]++;
+        end else if (pauses && $urandom_range(0, 999) == 0) begin
+          automatic longint start = busy_until[p] > tx_time ? busy_until[p] : tx_time;
+          pause_until[p] = start + 512 * $urandom_range(1, 8) * (port_gigabit[p] ? 1 : 10);
+        end
+      end
+      tx_time += 8;
+    end
+  end
+
+  // sched side: ring writes, posts and reports
+
+  always @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (ring_wr_valid[p] && ring_wr_ready[p]) written[p]++;
+      if (post_valid[p] && post_ready[p]) check_post(p, post[p]);
+    end
+    if (rep_valid && rep_ready) begin
+      delivered[rep.port]++;
+      void'(reports.pop_front());
+    end
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      ring_wr_valid[p] <= 1'b0;
+      ring_wr_ready[p] <= $urandom_range(0, 3) != 0;
+      post_ready[p]    <= posts_held ? $urandom_range(0, 250) == 0 : $urandom_range(0, 4) != 0;
+      if (running && written[p] < frames[p].size() && written[p] - launched[p] < 12) begin
+        automatic int f = written[p];
+        ring_wr_valid[p] <= 1'b1;
+        ring_wr_entry[p] <= '0;
+        ring_wr_entry[p].sched_time <= frames[p][f].s;
+        ring_wr_entry[p].length     <= 11'(frames[p][f].length);
+        ring_wr_entry[p].flags      <= frames[p][f].keep_fcs ? 8'(1 << FLAG_KEEP_FCS) : 8'h0;
+        ring_wr_entry[p].seq        <= f;
+      end
+    end
+
+    rep_valid <= 1'b0;
+    if (reports.size() > 0 && $urandom_range(0, 3) != 0) begin
+      automatic pending_t item = reports[0];
+      if (item.due <= $realtime) begin
+        rep_valid <= 1'b1;
+        rep       <= item.r;
+      end
+    end
+  end
+
+  task automatic check_post(int p, launch_post_t value);
+    int index = int'(value.ring_index);
+    posts_checked++;
+    if (index <= last_post[p] || index >= frames[p].size()) begin
+      fail($sformatf("port %0d post for entry %0d after entry %0d", p, index, last_post[p]));
+      return;
+    end
+    if (index > delivered[p] + 1)
+      fail($sformatf("port %0d post for entry %0d with only %0d reports in", p, index, delivered[p]));
+    if (value.posted_time % (port_gigabit[p] ? 8 : 40) != 0)
+      fail($sformatf("port %0d post %0d off the grid", p, value.posted_time));
+    last_post[p] = index;
+    if (frames[p][index].launched) begin
+      checks++;
+      if (value.posted_time > frames[p][index].launch)
+        fail($sformatf("port %0d entry %0d posted %0d after its launch %0d", p, index, value.posted_time,
+                       frames[p][index].launch));
+    end else begin
+      frames[p][index].posted   = value.posted_time;
+      frames[p][index].has_post = 1'b1;
+    end
+  endtask
+
+  // register access
+
+  task automatic reg_access(bit write, logic [19:0] addr, output logic [31:0] data, output bit error);
+    @(posedge clk);
+    reg_valid <= 1'b1;
+    reg_req.write <= write;
+    reg_req.addr  <= addr;
+    reg_req.wdata <= 32'h1234;
+    @(posedge clk);
+    reg_valid <= 1'b0;
+    while (!reg_resp_valid) @(posedge clk);
+    data  = reg_resp.rdata;
+    error = reg_resp.error;
+  endtask
+
+  task automatic expect_reg(logic [19:0] addr, logic [31:0] value, string name);
+    logic [31:0] data;
+    bit error;
+    reg_access(1'b0, addr, data, error);
+    checks++;
+    if (error || data !== value)
+      fail($sformatf("%s at %05h read %08h error %0d, expected %08h", name, addr, data, error, value));
+  endtask
+
+  // statistics from the launches, compared with the registers
+
+  // totals carried over a ring clear, which keeps the statistics
+  longint carry_max [NUM_PORTS], carry_sum [NUM_PORTS];
+  int     carry_count [NUM_PORTS];
+  int     carry_hist [NUM_PORTS][16];
+
+  task automatic statistics(int p, output longint max_slip, output longint sum, output int count,
+                            output int hist [16]);
+    max_slip = carry_max[p];
+    sum      = carry_sum[p];
+    count    = carry_count[p];
+    for (int b = 0; b < 16; b++) hist[b] = carry_hist[p][b];
+    foreach (frames[p][f]) begin
+      longint slip = frames[p][f].launch - frames[p][f].s;
+      longint units = slip / 8;
+      int bin = 0;
+      if (slip > max_slip) max_slip = slip;
+      sum += slip;
+      count++;
+      for (int b = 1; b < 15; b++) if (units >= (longint'(1) << (b - 1))) bin = b;
+      if (units >= (longint'(1) << 14)) bin = 15;
+      hist[bin]++;
+    end
+  endtask
+
+  task automatic check_statistics();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      longint max_slip, sum;
+      int     hist [16];
+      int     count;
+      statistics(p, max_slip, sum, count, hist);
+      expect_reg(20'h10110 + 20'(p * 'h40), 32'(max_slip), "SLIP_MAX");
+      expect_reg(20'h10118 + 20'(p * 'h40), sum[31:0], "SLIP_SUM_LO");
+      expect_reg(20'h1011C + 20'(p * 'h40), sum[63:32], "SLIP_SUM_HI");
+      expect_reg(20'h10120 + 20'(p * 'h40), 32'(count), "SLIP_COUNT");
+      expect_reg(20'h10100 + 20'(p * 'h40), 32'(0), "RING_LEVEL");
+      for (int b = 0; b < 16; b++)
+        expect_reg(20'h11000 + 20'(p * 'h40 + b * 4), 32'(hist[b]), $sformatf("SLIP_HIST %0d", b));
+    end
+  endtask
+
+  // one phase: frames on the ports in port_mask, then wait until all have left
+
+  task automatic run_phase(string name, int count, int spacing, bit with_exact, bit with_pauses,
+                           logic [NUM_PORTS-1:0] gigabit, logic [7:0] groups, int mask,
+                           bit by_clear = 1'b0);
+    int errors_at_start = errors;
+    running = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      longint max_slip, sum;
+      int     hist [16];
+      int     total;
+      statistics(p, max_slip, sum, total, hist);
+      carry_max[p]   = by_clear ? max_slip : 0;
+      carry_sum[p]   = by_clear ? sum : 0;
+      carry_count[p] = by_clear ? total : 0;
+      for (int b = 0; b < 16; b++) carry_hist[p][b] = by_clear ? hist[b] : 0;
+    end
+    if (by_clear) ring_clear <= '1;
+    else rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    port_gigabit = gigabit;
+    group_map    = groups;
+    exact        = with_exact;
+    pauses       = with_pauses;
+    port_mask    = mask;
+    reports.delete();
+    tx_time = 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      longint s = 2000 + $urandom_range(0, 400);
+      frames[p].delete();
+      written[p] = 0;
+      launched[p] = 0;
+      delivered[p] = 0;
+      last_post[p] = -1;
+      busy_until[p] = 0;
+      pause_until[p] = 0;
+      if (mask[p]) begin
+        for (int f = 0; f < count; f++) begin
+          frame_t fr;
+          fr = '{default: 0};
+          fr.s = s;
+          case ($urandom_range(0, 7))
+            0, 1:    fr.length = $urandom_range(60, 1514);
+            2:       fr.length = $urandom_range(40, 59);
+            default: fr.length = 60;
+          endcase
+          fr.keep_fcs = $urandom_range(0, 5) == 0;
+          fr.k = (f > 0 && frames[p][f-1].s == s) ? frames[p][f-1].k + 1 : 0;
+          frames[p].push_back(fr);
+          // equal times on several ports are common in tap captures
+          case ($urandom_range(0, 3))
+            0: s += 0;
+            1: s += $urandom_range(1, spacing);
+            2: s = ((s + spacing) / 100) * 100;
+            default: s += spacing * 4;
+          endcase
+        end
+      end
+    end
+    @(posedge clk);
+    rst <= 1'b0;
+    ring_clear <= '0;
+    repeat (80) @(posedge clk);   // histogram clear after reset
+    running = 1'b1;
+
+    fork
+      begin
+        bit done = 1'b0;
+        while (!done) begin
+          @(posedge clk);
+          done = reports.size() == 0;
+          for (int p = 0; p < NUM_PORTS; p++)
+            if (launched[p] != frames[p].size()) done = 1'b0;
+        end
+      end
+      begin
+        #(10ms);
+        fail($sformatf("%s timed out", name));
+      end
+    join_any
+    disable fork;
+    repeat (20) @(posedge clk);
+    running = 1'b0;
+    check_statistics();
+    $display("%s: %0d frames, %0d posts, %s", name, count * $countones(mask), posts_checked,
+             errors == errors_at_start ? "pass" : "FAIL");
+  endtask
+
+  // register map edges
+
+  task automatic check_registers();
+    logic [31:0] data;
+    bit error;
+    reg_access(1'b1, 20'h10110, data, error);
+    checks++;
+    if (!error) fail("write to SLIP_MAX accepted");
+    reg_access(1'b0, 20'h10114, data, error);
+    checks++;
+    if (!error) fail("read of an unused offset accepted");
+    reg_access(1'b0, 20'h11200, data, error);
+    checks++;
+    if (!error) fail("read outside the histogram accepted");
+
+    @(posedge clk);
+    wm_valid[2] <= 1'b1;
+    wm_value[2] <= 64'h0000_0123_4567_89A8;
+    @(posedge clk);
+    wm_valid[2] <= 1'b0;
+    expect_reg(20'h10188, 32'h4567_89A8, "WATERMARK_LO");
+    expect_reg(20'h1018C, 32'h0000_0123, "WATERMARK_HI");
+    $display("registers: %s", errors == 0 ? "pass" : "FAIL");
+  endtask
+
+  initial begin
+    errors = 0;
+    checks = 0;
+    posts_checked = 0;
+    reg_valid = 1'b0;
+    reg_req = '0;
+    rep_valid = 1'b0;
+    rep = '0;
+    ring_clear = '0;
+    group_map = 8'b11_10_01_00;
+    port_gigabit = '1;
+    running = 1'b0;
+    posts_held = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      ring_wr_valid[p] = 1'b0;
+      ring_wr_ready[p] = 1'b1;
+      ring_wr_entry[p] = '0;
+      post_ready[p] = 1'b1;
+      wm_valid[p] = 1'b0;
+      wm_value[p] = '0;
+    end
+
+    run_phase("single_port_exact", 60, 3000, 1'b1, 1'b0, 4'b1111, 8'b11_10_01_00, 4'b0001);
+    run_phase("one_group", 80, 900, 1'b0, 1'b0, 4'b1111, 8'b00_00_00_00, 4'b1111);
+    run_phase("one_group_pauses", 80, 900, 1'b0, 1'b1, 4'b1111, 8'b00_00_00_00, 4'b1111);
+    run_phase("two_groups_mixed_speed", 40, 9000, 1'b0, 1'b1, 4'b0101, 8'b01_01_00_00, 4'b1111);
+    run_phase("slow_single_exact", 30, 30000, 1'b1, 1'b0, 4'b0000, 8'b11_10_01_00, 4'b0010);
+
+    // entries leave before their posts, so reports arrive for entries never posted
+    posts_held = 1'b1;
+    run_phase("posts_held", 60, 300, 1'b0, 1'b0, 4'b1111, 8'b00_00_00_00, 4'b1111);
+    posts_held = 1'b0;
+
+    // a ring clear keeps the statistics and restarts the ring indexes
+    run_phase("after_ring_clear", 40, 900, 1'b0, 1'b0, 4'b1111, 8'b00_00_00_00, 4'b1111, 1'b1);
+    check_registers();
+
+    $display("tb_slip_loop: %0d checks, %0d posts, %0d errors", checks, posts_checked, errors);
+    if (errors == 0 && checks > 0 && posts_checked > 0) $display("tb_slip_loop: PASS");
+    else $display("tb_slip_loop: FAIL");
+    $finish;
+  end
+
+endmodule
