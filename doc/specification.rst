@@ -329,9 +329,16 @@ The tx side makes this decision one cycle at a time. For cycle T and group G:
 
 - cand_p holds when port p has a head frame with E at or before T, T is on p's
   grid, and the frame's data is retired.
-- block_q is the smaller of (watermark_q, 0) and either the key of q's second
-  frame when cand_q holds or the key of q's head frame when it does not. A
-  missing frame, and a port that is down or dropping, count as infinity.
+- block_q bounds the keys that port q may still hold back. When cand_q holds
+  and q's second frame is visible, it is that frame's key. When cand_q holds
+  and only the head is visible, it is the larger of (watermark_q, 0) and
+  (s, k + 1) of the head. When cand_q does not hold, it is the key of q's head,
+  or (watermark_q, 0) when q shows no frame. A port that is down or dropping
+  counts as infinity.
+- The watermark term keeps a peer from passing a frame of q that has not
+  crossed yet. It is never taken below the head's own key, because a stale
+  watermark must not hold a peer back while q itself leaves (the Murphi models
+  found that case, see :doc:`launch_protocol`).
 - launch_p holds when cand_p holds and block_q is above key(head_p) for all
   other ports q of G.
 
