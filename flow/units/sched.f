@@ -1,0 +1,9 @@
+rtl/pkg/jcr_pkg.sv
+rtl/common/reset_sync.sv
+rtl/common/sync_bits.sv
+rtl/common/xdom_link.sv
+rtl/common/async_fifo.sv
+rtl/common/gray_count_sync.sv
+rtl/sched/sched_heap.sv
+rtl/sched/sched_rate.sv
+rtl/sched/sched_top.sv

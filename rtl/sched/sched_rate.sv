@@ -1,0 +1,111 @@
+// Next scheduled time of a stream: {s, fraction} + delay x rate, fixed latency of seven cycles
+module sched_rate
+  import jcr_pkg::*;
+#(
+  parameter int TAG_W = 1
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+
+  input  logic                    in_valid,
+  input  logic                    in_scale,       // 0 passes the base through
+  input  logic [TAG_W-1:0]        in_tag,
+  input  logic [TIME_W+FRAC_W-1:0] in_base,       // 64.16
+  input  logic [DELAY_W-1:0]      in_delay,       // ns
+  input  logic [RATE_W-1:0]       in_rate,        // 16.16
+
+  output logic                    out_valid,
+  output logic [TAG_W-1:0]        out_tag,
+  output logic [TIME_W+FRAC_W-1:0] out_time
+);
+
+  localparam int ACC_W = TIME_W + FRAC_W;
+  localparam int DEPTH = 7;
+
+  // valid, tag and base follow the arithmetic
+  logic             valid_pipe [DEPTH];
+  logic             scale_pipe [DEPTH];
+  logic [TAG_W-1:0] tag_pipe   [DEPTH];
+  logic [ACC_W-1:0] base_pipe  [4];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int i = 0; i < DEPTH; i++) valid_pipe[i] <= 1'b0;
+    end else begin
+      valid_pipe[0] <= in_valid;
+      for (int i = 1; i < DEPTH; i++) valid_pipe[i] <= valid_pipe[i-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scale_pipe[0] <= in_scale;
+    tag_pipe[0]   <= in_tag;
+    base_pipe[0]  <= in_base;
+    for (int i = 1; i < DEPTH; i++) begin
+      scale_pipe[i] <= scale_pipe[i-1];
+      tag_pipe[i]   <= tag_pipe[i-1];
+    end
+    for (int i = 1; i < 4; i++) base_pipe[i] <= base_pipe[i-1];
+  end
+
+  // operand registers
+  logic [15:0] delay_part [3];
+  logic [15:0] rate_part  [2];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) delay_part[i] <= in_scale ? in_delay[16*i +: 16] : 16'd0;
+    for (int j = 0; j < 2; j++) rate_part[j]  <= in_rate[16*j +: 16];
+  end
+
+  // six 16 x 16 partial products, one multiplier each
+  logic [31:0] part [3][2];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++)
+      for (int j = 0; j < 2; j++)
+        part[i][j] <= delay_part[i] * rate_part[j];
+  end
+
+  // two rows by rate half
+  logic [63:0] row_low, row_high;
+
+  always_ff @(posedge clk) begin
+    row_low  <= {part[2][0], part[0][0]} + {16'd0, part[1][0], 16'd0};
+    row_high <= {part[2][1], part[0][1]} + {16'd0, part[1][1], 16'd0};
+  end
+
+  // Both additions are split into 40-bit halves with a registered carry, to keep
+  // the carry chains short.
+  logic [40:0]      first_low;
+  logic [ACC_W-1:0] first_sum;
+  logic [63:0]      row_high_d1, row_high_d2;
+  logic [63:40]     row_low_d1;
+  logic [40:0]      second_low;
+  logic [79:40]     second_sum;
+
+  always_ff @(posedge clk) begin
+    first_low   <= {1'b0, base_pipe[2][39:0]} + {1'b0, row_low[39:0]};
+    row_low_d1  <= row_low[63:40];
+    row_high_d1 <= row_high;
+
+    first_sum   <= {base_pipe[3][79:40] + {16'd0, row_low_d1[63:40]} + {39'd0, first_low[40]},
+                    first_low[39:0]};
+    row_high_d2 <= row_high_d1;
+
+    second_low  <= {1'b0, first_sum[39:0]} + {1'b0, row_high_d2[23:0], 16'd0};
+    second_sum  <= first_sum[79:40];
+  end
+
+  logic [ACC_W-1:0] result;
+  logic [63:24]     row_high_d3;
+
+  always_ff @(posedge clk) begin
+    row_high_d3 <= row_high_d2[63:24];
+    result      <= {second_sum[79:40] + row_high_d3[63:24] + {39'd0, second_low[40]}, second_low[39:0]};
+  end
+
+  assign out_valid = valid_pipe[DEPTH-1];
+  assign out_tag   = tag_pipe[DEPTH-1];
+  assign out_time  = result;
+
+endmodule

@@ -1,0 +1,1034 @@
+// Heap scheduler: stream table, descriptor prefetch, rate scaling and the four port heaps
+//
+// One slot engine takes an event every four cycles (a pop, a descriptor return, a go
+// step or a register access) and does the stream's read, decision and write-back inside
+// its slot, so events never race on a stream. A pop writes the departure into its port's
+// ring and, after the seven-cycle rate pipeline, replaces the heap top with the stream's
+// next time. A stopped or finished stream is replaced by +infinity instead, which sinks
+// like any other key, so a removal never lets a key leave its heap out of order.
+module sched_top
+  import jcr_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                flush,
+  input  logic [TIME_W-1:0]   now_ns,
+  input  logic                time_valid,
+
+  input  logic                reg_valid,
+  input  reg_req_t            reg_req,
+  output logic                reg_resp_valid,
+  output reg_resp_t           reg_resp,
+
+  output logic                slip_reg_valid,
+  output reg_req_t            slip_reg_req,
+  input  logic                slip_reg_resp_valid,
+  input  reg_resp_t           slip_reg_resp,
+
+  output logic                desc_req_valid,
+  input  logic                desc_req_ready,
+  output logic [22:0]         desc_req_addr,
+  output logic [15:0]         desc_req_tag,
+  input  logic                desc_rsp_valid,
+  output logic                desc_rsp_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]         desc_rsp_tag,     // stream in the low bits
+  input  logic [127:0]        desc_rsp_data,    // reserved bits not kept
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic                ring_wr_valid [NUM_PORTS],
+  input  logic                ring_wr_ready [NUM_PORTS],
+  output ring_entry_t         ring_wr_entry [NUM_PORTS],
+
+  output logic                wm_valid [NUM_PORTS],
+  output logic [TIME_W-1:0]   wm_value [NUM_PORTS],
+
+  output logic                any_enabled,
+  output logic [7:0]          group_map
+);
+
+  localparam int KEY_W      = TIME_W + STREAM_W;
+  localparam int ACC_W      = TIME_W + FRAC_W;
+  localparam int REQ_DEPTH  = 16;
+  localparam logic [KEY_W-1:0] INF = '1;
+
+  // descriptor slot states
+  localparam logic [1:0] SLOT_NONE    = 2'd0;
+  localparam logic [1:0] SLOT_PENDING = 2'd1;
+  localparam logic [1:0] SLOT_FULL    = 2'd2;
+  localparam logic [1:0] SLOT_USED    = 2'd3;
+
+  typedef struct packed {
+    logic [1:0]              port;
+    logic [1:0]              csum_kind;
+    logic [DESC_ADDR_W-1:0]  first_desc;
+    logic [31:0]             loops;
+    logic [FRAC_W-1:0]       start_frac;
+    logic [TIME_W-1:0]       start;
+    logic [OFFSET_W-1:0]     seq_offset;
+    logic [OFFSET_W-1:0]     time_offset;
+    logic [OFFSET_W-1:0]     ip_offset;
+  } stream_cfg_t;
+
+  typedef struct packed {
+    logic [DESC_ADDR_W-1:0]  ptr;
+    logic [1:0]              state;
+    logic                    deferred;   // waits for the other slot to learn its successor
+  } slot_t;
+
+  typedef struct packed {
+    logic                    armed;
+    logic                    active;
+    logic                    finished;
+    logic                    refused;
+    logic                    stop;
+    logic [SEQ_W-1:0]        seq;
+    logic [31:0]             loops_left;
+    logic                    cur;
+    slot_t [1:0]             slot;
+  } stream_dyn_t;
+
+  typedef struct packed {
+    logic [DELAY_W-1:0]      delay;
+    logic [7:0]              flags;
+    logic [LEN_W-1:0]        length;
+    logic [FRAME_ADDR_W-1:0] frame_addr;
+  } desc_t;
+
+  typedef enum logic [2:0] {
+    EV_NONE, EV_RSP, EV_REG, EV_POP, EV_GO
+  } event_e;
+
+  // slot phase and clear
+  //
+  // A flush, a stop-all or the reset sweeps the stream table and the heap levels in
+  // 1,024 cycles (12 us). Nothing is popped while the sweep runs, so no ring write
+  // happens during it.
+
+  logic [1:0] phase;
+  logic       flush_q, clear_req, clear_keep_pending, clear_reset;
+  logic       clearing, heap_clear_busy;
+  logic [10:0] clear_index;
+  logic       clear_wr;
+  logic [9:0] clear_wr_index;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) phase <= '0;
+    else     phase <= phase + 2'd1;
+  end
+
+  logic stop_all_req;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      flush_q            <= 1'b0;
+      clearing           <= 1'b1;
+      clear_reset        <= 1'b1;
+      clear_keep_pending <= 1'b0;
+      clear_index        <= '0;
+      clear_wr           <= 1'b0;
+      clear_wr_index     <= '0;
+    end else begin
+      flush_q        <= flush;
+      clear_wr       <= clearing && !clear_index[10];
+      clear_wr_index <= clear_index[9:0];
+      if (clear_req) begin
+        clearing           <= 1'b1;
+        clear_keep_pending <= !flush;
+        clear_index        <= '0;
+      end else if (clearing) begin
+        if (!clear_index[10]) begin
+          clear_index <= clear_index + 11'd1;
+        end else if (!clear_wr && !heap_clear_busy && !flush) begin
+          clearing    <= 1'b0;
+          clear_reset <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // flush restarts the sweep for as long as it is held
+  assign clear_req = (flush && !flush_q) || stop_all_req || (flush && clearing && clear_index[10]);
+
+  // stream memories
+
+  stream_cfg_t cfg_mem   [NUM_STREAMS];
+  stream_dyn_t dyn_mem   [NUM_STREAMS];
+  desc_t       desc0_mem [NUM_STREAMS];
+  desc_t       desc1_mem [NUM_STREAMS];
+  logic [FRAC_W-1:0] frac_mem [NUM_STREAMS];
+
+  logic [STREAM_W-1:0] rd_stream;
+  stream_cfg_t cfg_rd, cfg_q;
+  stream_dyn_t dyn_rd, dyn_q;
+  desc_t       desc0_rd, desc1_rd, desc0_q, desc1_q;
+  logic [FRAC_W-1:0] frac_rd, frac_q;
+
+  logic        cfg_we, dyn_we, desc0_we, desc1_we, frac_we;
+  logic [STREAM_W-1:0] cfg_wa, dyn_wa, desc_wa, frac_wa;
+  stream_cfg_t cfg_wd;
+  stream_dyn_t dyn_wd;
+  desc_t       desc_wd;
+  logic [FRAC_W-1:0] frac_wd;
+
+  always_ff @(posedge clk) begin
+    if (cfg_we) cfg_mem[cfg_wa] <= cfg_wd;
+    cfg_rd <= cfg_mem[rd_stream];
+  end
+
+  always_ff @(posedge clk) begin
+    if (dyn_we) dyn_mem[dyn_wa] <= dyn_wd;
+    dyn_rd <= dyn_mem[rd_stream];
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc0_we) desc0_mem[desc_wa] <= desc_wd;
+    desc0_rd <= desc0_mem[rd_stream];
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc1_we) desc1_mem[desc_wa] <= desc_wd;
+    desc1_rd <= desc1_mem[rd_stream];
+  end
+
+  always_ff @(posedge clk) begin
+    if (frac_we) frac_mem[frac_wa] <= frac_wd;
+    frac_rd <= frac_mem[rd_stream];
+  end
+
+  // The block RAM outputs are slow, so they are registered before the decision,
+  // together with the sums and compares that need only one stream word.
+  logic [TIME_W-1:0]      go_limit;
+  logic [DESC_ADDR_W-1:0] slot_next [2];
+  logic [SEQ_W-1:0]       seq_next;
+  logic [31:0]            loops_next;
+  logic                   loops_finite, last_loop, start_high_lt, start_high_eq, start_low_lt;
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd1) begin
+      cfg_q         <= cfg_rd;
+      dyn_q         <= dyn_rd;
+      desc0_q       <= desc0_rd;
+      desc1_q       <= desc1_rd;
+      frac_q        <= frac_rd;
+      slot_next[0]  <= dyn_rd.slot[0].ptr + 1'b1;
+      slot_next[1]  <= dyn_rd.slot[1].ptr + 1'b1;
+      seq_next      <= dyn_rd.seq + 1'b1;
+      loops_next    <= dyn_rd.loops_left - 1'b1;
+      loops_finite  <= cfg_rd.loops != '0;
+      last_loop     <= dyn_rd.loops_left == 32'd1;
+      start_high_lt <= cfg_rd.start[63:32] < go_limit[63:32];
+      start_high_eq <= cfg_rd.start[63:32] == go_limit[63:32];
+      start_low_lt  <= cfg_rd.start[31:0] < go_limit[31:0];
+    end
+  end
+
+  // heap
+
+  logic             heap_op_valid, heap_op_insert;
+  logic [1:0]       heap_op_port;
+  logic [KEY_W-1:0] heap_op_key;
+  logic [KEY_W-1:0] top_key [NUM_PORTS];
+
+  sched_heap u_heap (
+    .clk        (clk),
+    .rst        (rst),
+    .clear      (clear_req),
+    .clear_busy (heap_clear_busy),
+    .op_valid   (heap_op_valid),
+    .op_insert  (heap_op_insert),
+    .op_port    (heap_op_port),
+    .op_key     (heap_op_key),
+    .top_key    (top_key)
+  );
+
+  // global registers
+
+  logic [7:0]          group_map_q;
+  logic [RATE_W-1:0]   rate_q [NUM_GROUPS];
+  logic [31:0]         refused_count, desc_wait_count;
+  logic [10:0]         armed_count, active_count;
+  logic [TIME_W-1:0]   limit;           // now + H
+  logic                go_active;
+  logic [10:0]         go_index;
+  logic [2:0]          go_drain;
+  logic                prev_insert;
+  logic [1:0]          prev_insert_port;
+
+  assign group_map   = group_map_q;
+  assign any_enabled = armed_count != '0 || active_count != '0 || go_active;
+
+  always_ff @(posedge clk) limit <= now_ns + LOOKAHEAD_NS;
+
+  // descriptor request queue
+
+  logic [DESC_ADDR_W+STREAM_W-1:0] req_fifo [REQ_DEPTH];
+  logic [4:0] req_wr_ptr, req_rd_ptr;
+  logic       req_push;
+  logic [DESC_ADDR_W-1:0] req_push_addr;
+  logic [STREAM_W-1:0]    req_push_stream;
+  logic       req_pop;
+  logic [4:0] credits;
+
+  assign desc_req_valid = req_wr_ptr != req_rd_ptr && !flush;
+  assign {desc_req_addr, desc_req_tag[STREAM_W-1:0]} = req_fifo[req_rd_ptr[3:0]];
+  assign desc_req_tag[15:STREAM_W] = '0;
+  assign req_pop = desc_req_valid && desc_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (req_push) req_fifo[req_wr_ptr[3:0]] <= {req_push_addr, req_push_stream};
+  end
+
+  // descriptor return holding register
+  logic                rsp_valid;
+  logic [STREAM_W-1:0] rsp_stream;
+  desc_t               rsp_desc;
+  logic                rsp_take;
+
+  assign desc_rsp_ready = !rsp_valid || flush;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      rsp_valid <= 1'b0;
+    end else if (flush) begin
+      rsp_valid <= 1'b0;
+    end else if (desc_rsp_valid && desc_rsp_ready) begin
+      rsp_valid <= 1'b1;
+    end else if (rsp_take) begin
+      rsp_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_rsp_valid && desc_rsp_ready) begin
+      rsp_stream <= desc_rsp_tag[STREAM_W-1:0];
+      rsp_desc   <= desc_rsp_data[90:0];
+    end
+  end
+
+  // register front end
+
+  typedef enum logic [2:0] {
+    REG_IDLE, REG_LOCAL, REG_STREAM, REG_SLIP, REG_DONE
+  } reg_state_e;
+
+  reg_state_e  reg_state;
+  reg_req_t    req_q;
+  reg_resp_t   resp_q;
+  logic        reg_stream_done;
+  reg_resp_t   reg_stream_resp;
+
+  logic req_is_cfg, req_is_state, req_is_slip;
+  assign req_is_cfg   = reg_req.addr < 20'h08000;
+  assign req_is_state = reg_req.addr >= 20'h08000 && reg_req.addr < 20'h0C000;
+  assign req_is_slip  = reg_req.addr >= 20'h10100 && reg_req.addr < 20'h12000;
+
+  logic go_request, stop_request;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      reg_state      <= REG_IDLE;
+      reg_resp_valid <= 1'b0;
+      slip_reg_valid <= 1'b0;
+    end else begin
+      reg_resp_valid <= 1'b0;
+      slip_reg_valid <= 1'b0;
+      case (reg_state)
+        REG_IDLE: if (reg_valid) begin
+          if (req_is_cfg || req_is_state) begin
+            reg_state <= REG_STREAM;
+          end else if (req_is_slip) begin
+            reg_state      <= REG_SLIP;
+            slip_reg_valid <= 1'b1;
+          end else begin
+            reg_state <= REG_LOCAL;
+          end
+        end
+        REG_LOCAL:  reg_state <= REG_DONE;
+        REG_STREAM: if (reg_stream_done) reg_state <= REG_DONE;
+        REG_SLIP:   if (slip_reg_resp_valid) reg_state <= REG_DONE;
+        default: begin
+          reg_state      <= REG_IDLE;
+          reg_resp_valid <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_state == REG_IDLE && reg_valid) req_q <= reg_req;
+  end
+
+  assign slip_reg_req = req_q;
+  assign reg_resp     = resp_q;
+
+  // local registers
+  logic      local_write, local_known, local_refused;
+  logic [31:0] local_rdata;
+
+  always_comb begin
+    local_known   = 1'b1;
+    local_refused = 1'b0;
+    local_rdata   = '0;
+    local_write   = req_q.write;
+    case (req_q.addr)
+      20'h10000: local_refused = local_write && req_q.wdata[0] && !req_q.wdata[1] && (go_active || clearing);
+      20'h10004: begin
+        local_rdata   = {29'd0, clearing, go_active, active_count != '0};
+        local_refused = local_write;
+      end
+      20'h10008: begin
+        local_rdata   = refused_count;
+        local_refused = local_write;
+      end
+      20'h1000C: begin
+        local_rdata   = desc_wait_count;
+        local_refused = local_write;
+      end
+      20'h10010: begin
+        local_rdata   = {24'd0, group_map_q};
+        local_refused = local_write && (active_count != '0 || go_active);
+      end
+      20'h10020, 20'h10024, 20'h10028, 20'h1002C: begin
+        local_rdata   = rate_q[req_q.addr[3:2]];
+        local_refused = local_write && (active_count != '0 || go_active);
+      end
+      default: local_known = 1'b0;
+    endcase
+  end
+
+  assign go_request   = reg_state == REG_LOCAL && local_write && req_q.addr == 20'h10000
+                        && !local_refused && req_q.wdata[0] && !req_q.wdata[1];
+  assign stop_request = reg_state == REG_LOCAL && local_write && req_q.addr == 20'h10000
+                        && req_q.wdata[1] && !clearing;
+  assign stop_all_req = stop_request;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      group_map_q <= 8'b11_10_01_00;
+      for (int g = 0; g < NUM_GROUPS; g++) rate_q[g] <= 32'h0001_0000;
+    end else if (reg_state == REG_LOCAL && local_write && local_known && !local_refused) begin
+      if (req_q.addr == 20'h10010) group_map_q <= req_q.wdata[7:0];
+      if (req_q.addr[19:4] == 16'h1002) rate_q[req_q.addr[3:2]] <= req_q.wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (reg_state)
+      REG_LOCAL:  resp_q <= '{rdata: local_write ? 32'd0 : local_rdata,
+                              error: !local_known || local_refused};
+      REG_STREAM: resp_q <= reg_stream_resp;
+      REG_SLIP:   resp_q <= slip_reg_resp;
+      default:    ;
+    endcase
+  end
+
+  // pop eligibility
+
+  logic [NUM_PORTS-1:0] due, pop_ok, waiting;
+  logic [2:0]           busy [NUM_PORTS];
+  logic [1:0]           pop_rr;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) due[p] <= top_key[p][KEY_W-1 -: TIME_W] <= limit && !(&top_key[p]);
+  end
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++)
+      pop_ok[p] = due[p] && busy[p] == '0 && !waiting[p] && !ring_wr_valid[p] && ring_wr_ready[p];
+  end
+
+  logic       pop_any;
+  logic [1:0] pop_port;
+
+  always_comb begin
+    pop_any  = 1'b0;
+    pop_port = pop_rr;
+    for (int i = 1; i <= NUM_PORTS; i++) begin
+      if (!pop_any && pop_ok[2'(pop_rr + 2'(i))]) begin
+        pop_any  = 1'b1;
+        pop_port = 2'(pop_rr + 2'(i));
+      end
+    end
+  end
+
+  // slot engine: choose in the last cycle of a slot
+
+  event_e              ev_kind;
+  logic [STREAM_W-1:0] ev_stream;
+  logic [1:0]          ev_port;
+  logic [TIME_W-1:0]   ev_time;
+  logic [STREAM_W-1:0] reg_stream;
+  logic                reg_taken;
+  logic                choose;
+  event_e              next_kind;
+
+  assign reg_stream = req_q.addr < 20'h08000 ? req_q.addr[14:5] : req_q.addr[13:4];
+  assign choose     = phase == 2'd3;
+
+  always_comb begin
+    next_kind = EV_NONE;
+    if (clearing) begin
+      next_kind = EV_NONE;
+    end else if (rsp_valid && !rsp_take) begin
+      next_kind = EV_RSP;
+    end else if (credits >= 5'd2 && reg_state == REG_STREAM && !reg_taken) begin
+      next_kind = EV_REG;
+    end else if (go_active && go_drain == '0) begin
+      next_kind = EV_GO;
+    end else if (credits >= 5'd2 && pop_any && !go_active && time_valid) begin
+      next_kind = EV_POP;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ev_kind <= EV_NONE;
+      pop_rr  <= '0;
+      for (int p = 0; p < NUM_PORTS; p++) busy[p] <= '0;
+    end else if (choose) begin
+      ev_kind <= next_kind;
+      for (int p = 0; p < NUM_PORTS; p++) if (busy[p] != '0) busy[p] <= busy[p] - 3'd1;
+      if (next_kind == EV_POP) begin
+        busy[pop_port] <= 3'd4;
+        pop_rr         <= pop_port;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (choose) begin
+      case (next_kind)
+        EV_RSP:  ev_stream <= rsp_stream;
+        EV_REG:  ev_stream <= reg_stream;
+        EV_GO:   ev_stream <= go_index[9:0];
+        default: ev_stream <= top_key[pop_port][STREAM_W-1:0];
+      endcase
+      ev_port <= pop_port;
+      ev_time <= top_key[pop_port][KEY_W-1 -: TIME_W];
+    end
+  end
+
+  assign rd_stream = clearing ? clear_index[9:0] : ev_stream;
+
+  // slot engine: decide in the third cycle
+
+  stream_cfg_t cfg_n;
+  stream_dyn_t dyn_n;
+  logic        dec_cfg_we, dec_dyn_we, dec_desc_we, dec_desc_slot;
+  logic        dec_ring, dec_heap, dec_insert, dec_scale, dec_remove, dec_push;
+  logic [DESC_ADDR_W-1:0] dec_push_addr;
+  logic [2:0]  dec_credit_back;
+  logic        dec_wait, dec_refused;
+  logic signed [2:0] dec_armed_delta, dec_active_delta;
+  reg_resp_t   dec_resp;
+  logic        dec_go_next;
+  desc_t       cur_desc;
+  logic        other_last;
+  logic [1:0]  cur_state, other_state;
+  logic [DESC_ADDR_W-1:0] cur_ptr;
+  logic [DESC_ADDR_W-1:0] other_succ, rsp_succ;
+  logic        rsp_slot;
+  logic        rsp_slot_found;
+  logic        final_pop;
+  logic [2:0]  field;
+
+  always_comb begin
+    cur_state   = dyn_q.slot[dyn_q.cur].state;
+    cur_ptr     = dyn_q.slot[dyn_q.cur].ptr;
+    other_state = dyn_q.slot[!dyn_q.cur].state;
+    cur_desc    = dyn_q.cur ? desc1_q : desc0_q;
+    other_last  = dyn_q.cur ? desc0_q.flags[FLAG_LAST] : desc1_q.flags[FLAG_LAST];
+    other_succ  = other_last ? cfg_q.first_desc : slot_next[!dyn_q.cur];
+    final_pop   = cur_desc.flags[FLAG_LAST] && loops_finite && last_loop;
+
+    rsp_slot_found = dyn_q.slot[0].state == SLOT_PENDING || dyn_q.slot[1].state == SLOT_PENDING;
+    rsp_slot       = dyn_q.slot[1].state == SLOT_PENDING;
+    rsp_succ       = rsp_desc.flags[FLAG_LAST] ? cfg_q.first_desc : slot_next[rsp_slot];
+    field          = ev_kind == EV_REG && req_q.addr >= 20'h08000 ? {1'b0, req_q.addr[3:2]} : req_q.addr[4:2];
+
+    cfg_n            = cfg_q;
+    dyn_n            = dyn_q;
+    dec_cfg_we       = 1'b0;
+    dec_dyn_we       = 1'b0;
+    dec_desc_we      = 1'b0;
+    dec_desc_slot    = 1'b0;
+    dec_ring         = 1'b0;
+    dec_heap         = 1'b0;
+    dec_insert       = 1'b0;
+    dec_scale        = 1'b0;
+    dec_remove       = 1'b0;
+    dec_push         = 1'b0;
+    dec_push_addr    = '0;
+    dec_credit_back  = 3'd0;
+    dec_wait         = 1'b0;
+    dec_refused      = 1'b0;
+    dec_armed_delta  = '0;
+    dec_active_delta = '0;
+    dec_resp         = '{rdata: 32'd0, error: 1'b0};
+    dec_go_next      = 1'b0;
+
+    case (ev_kind)
+      EV_POP: begin
+        dec_credit_back = 3'd2;
+        if (!dyn_q.active || dyn_q.stop) begin
+          // stopped: replace the top with +infinity and write nothing
+          dec_heap          = 1'b1;
+          dec_remove        = 1'b1;
+          dyn_n.active      = 1'b0;
+          dyn_n.stop        = 1'b0;
+          dec_dyn_we        = 1'b1;
+          dec_active_delta  = -3'sd1;
+        end else if (cur_state != SLOT_FULL) begin
+          dec_wait = 1'b1;
+        end else begin
+          dec_ring   = 1'b1;
+          dec_heap   = 1'b1;
+          dec_dyn_we = 1'b1;
+          dyn_n.seq  = seq_next;
+          if (cur_desc.flags[FLAG_LAST] && loops_finite) dyn_n.loops_left = loops_next;
+          if (final_pop) begin
+            dec_remove       = 1'b1;
+            dyn_n.active     = 1'b0;
+            dyn_n.finished   = 1'b1;
+            dec_active_delta = -3'sd1;
+          end else begin
+            dec_scale = 1'b1;
+          end
+
+          // free the current slot and refill it with the successor of the other one
+          dyn_n.cur                       = !dyn_q.cur;
+          dyn_n.slot[dyn_q.cur].state     = SLOT_USED;
+          if (!final_pop) begin
+            if (other_state == SLOT_FULL) begin
+              if (other_succ == cur_ptr) begin
+                dyn_n.slot[dyn_q.cur].state = SLOT_FULL;
+              end else begin
+                dyn_n.slot[dyn_q.cur].state = SLOT_PENDING;
+                dyn_n.slot[dyn_q.cur].ptr   = other_succ;
+                dec_push                    = 1'b1;
+                dec_push_addr               = other_succ;
+                dec_credit_back             = 3'd1;
+              end
+            end else begin
+              dyn_n.slot[dyn_q.cur].deferred = 1'b1;
+              dec_credit_back                = 3'd1;
+            end
+          end
+        end
+      end
+
+      EV_RSP: begin
+        if (rsp_slot_found) begin
+          dec_dyn_we                       = 1'b1;
+          dec_desc_we                      = 1'b1;
+          dec_desc_slot                    = rsp_slot;
+          dyn_n.slot[rsp_slot].state       = SLOT_FULL;
+          if (dyn_q.slot[!rsp_slot].deferred) begin
+            dyn_n.slot[!rsp_slot].deferred = 1'b0;
+            if (!dyn_q.active && !dyn_q.armed) begin
+              dec_credit_back = 3'd1;
+            end else if (dyn_q.slot[!rsp_slot].state == SLOT_USED && dyn_q.slot[!rsp_slot].ptr == rsp_succ) begin
+              dyn_n.slot[!rsp_slot].state = SLOT_FULL;
+              dec_credit_back             = 3'd1;
+            end else begin
+              dyn_n.slot[!rsp_slot].state = SLOT_PENDING;
+              dyn_n.slot[!rsp_slot].ptr   = rsp_succ;
+              dec_push                    = 1'b1;
+              dec_push_addr               = rsp_succ;
+            end
+          end
+        end
+      end
+
+      EV_GO: begin
+        dec_go_next = 1'b1;
+        if (dyn_q.armed) begin
+          if (prev_insert && prev_insert_port == cfg_q.port) begin
+            // two inserts on one port must be a slot apart
+            dec_go_next = 1'b0;
+          end else if (start_high_lt || (start_high_eq && start_low_lt)) begin
+            dec_dyn_we      = 1'b1;
+            dec_refused     = 1'b1;
+            dyn_n.armed     = 1'b0;
+            dyn_n.refused   = 1'b1;
+            dyn_n.finished  = 1'b0;
+            dec_armed_delta = -3'sd1;
+          end else begin
+            dec_dyn_we       = 1'b1;
+            dec_heap         = 1'b1;
+            dec_insert       = 1'b1;
+            dyn_n.armed      = 1'b0;
+            dyn_n.active     = 1'b1;
+            dyn_n.finished   = 1'b0;
+            dyn_n.refused    = 1'b0;
+            dyn_n.stop       = 1'b0;
+            dyn_n.seq        = '0;
+            dyn_n.loops_left = cfg_q.loops;
+            dec_armed_delta  = -3'sd1;
+            dec_active_delta = 3'sd1;
+          end
+        end
+      end
+
+      EV_REG: begin
+        dec_credit_back = 3'd2;
+        if (req_q.addr >= 20'h08000) begin
+          dec_resp.error = req_q.write || field == 3'd3;
+          case (field[1:0])
+            2'd0:    dec_resp.rdata = {29'd0, dyn_q.refused, dyn_q.finished, dyn_q.active};
+            2'd1:    dec_resp.rdata = dyn_q.seq;
+            2'd2:    dec_resp.rdata = dyn_q.loops_left;
+            default: dec_resp.rdata = '0;
+          endcase
+        end else if (!req_q.write) begin
+          case (field)
+            3'd0: dec_resp.rdata = {22'd0, cfg_q.csum_kind, 3'd0, dyn_q.armed, 2'd0, cfg_q.port};
+            3'd1: dec_resp.rdata = {9'd0, cfg_q.first_desc};
+            3'd2: dec_resp.rdata = cfg_q.loops;
+            3'd3: dec_resp.rdata = {16'd0, cfg_q.start_frac};
+            3'd4: dec_resp.rdata = cfg_q.start[31:0];
+            3'd5: dec_resp.rdata = cfg_q.start[63:32];
+            3'd6: dec_resp.rdata = {5'd0, cfg_q.time_offset, 5'd0, cfg_q.seq_offset};
+            default: dec_resp.rdata = {21'd0, cfg_q.ip_offset};
+          endcase
+        end else if (dyn_q.active) begin
+          // only a disarm is taken, and it stops the stream at its next pop
+          if (field == 3'd0 && !req_q.wdata[4]) begin
+            dyn_n.stop = 1'b1;
+            dec_dyn_we = 1'b1;
+          end else begin
+            dec_resp.error = 1'b1;
+          end
+        end else if (dyn_q.armed && !(field == 3'd0 && !req_q.wdata[4])) begin
+          dec_resp.error = 1'b1;
+        end else if (field == 3'd0 && req_q.wdata[4]
+                     && (dyn_q.slot[0].state == SLOT_PENDING || dyn_q.slot[1].state == SLOT_PENDING)) begin
+          // a descriptor of the stream's previous run is still on its way
+          dec_resp.error = 1'b1;
+        end else begin
+          dec_cfg_we = 1'b1;
+          case (field)
+            3'd0: begin
+              cfg_n.port      = req_q.wdata[1:0];
+              cfg_n.csum_kind = req_q.wdata[9:8];
+              dyn_n.armed     = req_q.wdata[4];
+              dec_dyn_we      = 1'b1;
+              if (!req_q.wdata[4] && dyn_q.armed) dec_armed_delta = -3'sd1;
+
+              // Arming fetches the first descriptor, and its return fetches the
+              // second, so the go itself needs no memory traffic.
+              if (req_q.wdata[4]) begin
+                dec_armed_delta = 3'sd1;
+                dyn_n.cur       = 1'b0;
+                dyn_n.slot[0]   = '{ptr: cfg_q.first_desc, state: SLOT_PENDING, deferred: 1'b0};
+                dyn_n.slot[1]   = '{ptr: cfg_q.first_desc, state: SLOT_NONE, deferred: 1'b1};
+                dec_push        = 1'b1;
+                dec_push_addr   = cfg_q.first_desc;
+                dec_credit_back = 3'd0;
+              end
+            end
+            3'd1: cfg_n.first_desc = req_q.wdata[22:0];
+            3'd2: cfg_n.loops      = req_q.wdata;
+            3'd3: cfg_n.start_frac = req_q.wdata[15:0];
+            3'd4: cfg_n.start[31:0]  = req_q.wdata;
+            3'd5: cfg_n.start[63:32] = req_q.wdata;
+            3'd6: begin
+              cfg_n.seq_offset  = req_q.wdata[10:0];
+              cfg_n.time_offset = req_q.wdata[26:16];
+            end
+            default: cfg_n.ip_offset = req_q.wdata[10:0];
+          endcase
+        end
+      end
+
+      default: ;
+    endcase
+  end
+
+  // decision registers, written back in the last cycle of the slot
+  stream_cfg_t cfg_r;
+  stream_dyn_t dyn_r;
+  logic        wb_cfg, wb_dyn, wb_desc, wb_desc_slot, wb_ring, wb_heap, wb_push;
+  logic        wb_insert, wb_scale, wb_remove;
+  logic [DESC_ADDR_W-1:0] wb_push_addr;
+  logic [STREAM_W-1:0] wb_stream;
+  logic [1:0]  wb_port;
+  logic [2:0]  wb_credit_back;
+  logic        wb_wait, wb_refused;
+  logic signed [2:0] wb_armed_delta, wb_active_delta;
+  ring_entry_t wb_entry;
+  logic [ACC_W-1:0] wb_base;
+  logic [DELAY_W-1:0] wb_delay;
+  logic        wb_phase;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      wb_phase <= 1'b0;
+    end else begin
+      wb_phase <= phase == 2'd2 && ev_kind != EV_NONE && !clearing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd2) begin
+      cfg_r          <= cfg_n;
+      dyn_r          <= dyn_n;
+      wb_cfg         <= dec_cfg_we;
+      wb_dyn         <= dec_dyn_we;
+      wb_desc        <= dec_desc_we;
+      wb_desc_slot   <= dec_desc_slot;
+      wb_ring        <= dec_ring;
+      wb_heap        <= dec_heap;
+      wb_insert      <= dec_insert;
+      wb_scale       <= dec_scale;
+      wb_remove      <= dec_remove;
+      wb_push        <= dec_push;
+      wb_push_addr   <= dec_push_addr;
+      wb_credit_back  <= dec_credit_back;
+      wb_wait         <= dec_wait;
+      wb_refused      <= dec_refused;
+      wb_armed_delta  <= dec_armed_delta;
+      wb_active_delta <= dec_active_delta;
+      wb_stream      <= ev_stream;
+      wb_port        <= ev_kind == EV_POP ? ev_port : cfg_q.port;
+      wb_entry       <= '{sched_time: ev_time, stream: ev_stream, frame_addr: cur_desc.frame_addr,
+                          length: cur_desc.length, flags: cur_desc.flags, seq: dyn_q.seq,
+                          stamp: '{seq_offset: cfg_q.seq_offset, time_offset: cfg_q.time_offset,
+                                   ip_offset: cfg_q.ip_offset, csum_kind: csum_kind_e'(cfg_q.csum_kind)}};
+      wb_base        <= ev_kind == EV_GO ? {cfg_q.start, cfg_q.start_frac} : {ev_time, frac_q};
+      wb_delay       <= cur_desc.delay;
+    end
+  end
+
+  // port of an insert in the slot before
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      prev_insert      <= 1'b0;
+      prev_insert_port <= '0;
+    end else if (phase == 2'd3) begin
+      prev_insert      <= wb_phase && wb_heap && wb_insert;
+      prev_insert_port <= wb_port;
+    end
+  end
+
+  // counters and the go sweep, updated from the decision
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      refused_count   <= '0;
+      desc_wait_count <= '0;
+      armed_count     <= '0;
+      active_count    <= '0;
+      go_active       <= 1'b0;
+      go_index        <= '0;
+      go_drain        <= '0;
+      go_limit        <= '0;
+      waiting         <= '0;
+      reg_taken       <= 1'b0;
+    end else begin
+      if (wb_phase) begin
+        armed_count  <= armed_count + 11'(signed'(wb_armed_delta));
+        active_count <= active_count + 11'(signed'(wb_active_delta));
+        if (wb_refused) refused_count <= refused_count + 1'b1;
+        if (wb_wait) begin
+          desc_wait_count  <= desc_wait_count + 1'b1;
+          waiting[wb_port] <= 1'b1;
+        end
+        if (ev_kind == EV_RSP) waiting <= '0;
+      end
+
+      if (phase == 2'd2 && !clearing && ev_kind != EV_NONE) begin
+        if (dec_go_next) begin
+          go_index <= go_index + 1'b1;
+          if (go_index == 11'd1023) go_drain <= 3'd5;
+        end
+      end
+
+      // let the last inserts pass the top before pops resume
+      if (choose && go_drain != '0) begin
+        go_drain <= go_drain - 3'd1;
+        if (go_drain == 3'd1) go_active <= 1'b0;
+      end
+
+      if (choose && next_kind == EV_REG) reg_taken <= 1'b1;
+      if (reg_state != REG_STREAM || clearing) reg_taken <= 1'b0;
+
+      if (go_request) begin
+        go_active <= 1'b1;
+        go_index  <= '0;
+        go_drain  <= '0;
+        go_limit  <= limit;
+      end
+
+      if (clearing) begin
+        armed_count  <= '0;
+        active_count <= '0;
+        go_active    <= 1'b0;
+        go_drain     <= '0;
+        waiting      <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd2 && ev_kind == EV_REG) reg_stream_resp <= dec_resp;
+  end
+
+  assign reg_stream_done = wb_phase && ev_kind == EV_REG && reg_taken;
+  assign rsp_take        = wb_phase && ev_kind == EV_RSP;
+
+  // write back
+
+  always_comb begin
+    cfg_we   = 1'b0;
+    dyn_we   = 1'b0;
+    desc0_we = 1'b0;
+    desc1_we = 1'b0;
+    cfg_wa   = wb_stream;
+    dyn_wa   = wb_stream;
+    desc_wa  = wb_stream;
+    cfg_wd   = cfg_r;
+    dyn_wd   = dyn_r;
+    desc_wd  = rsp_desc;
+    if (clearing) begin
+      // the sweep rewrites every stream one cycle behind its read
+      dyn_we = clear_wr;
+      dyn_wa = clear_wr_index;
+      dyn_wd = dyn_rd;
+      dyn_wd.armed  = 1'b0;
+      dyn_wd.active = 1'b0;
+      dyn_wd.stop   = 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        dyn_wd.slot[s].deferred = 1'b0;
+        if (!(clear_keep_pending && dyn_rd.slot[s].state == SLOT_PENDING)) dyn_wd.slot[s].state = SLOT_NONE;
+      end
+      if (clear_reset) begin
+        dyn_wd = '0;
+        cfg_we = clear_wr;
+        cfg_wa = clear_wr_index;
+        cfg_wd = '0;
+      end
+    end else if (wb_phase) begin
+      cfg_we   = wb_cfg;
+      dyn_we   = wb_dyn;
+      desc0_we = wb_desc && !wb_desc_slot;
+      desc1_we = wb_desc && wb_desc_slot;
+    end
+  end
+
+  // ring entries
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int p = 0; p < NUM_PORTS; p++) ring_wr_valid[p] <= 1'b0;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (flush || clear_req) ring_wr_valid[p] <= 1'b0;
+        else if (wb_phase && wb_ring && wb_port == 2'(p) && !clearing) ring_wr_valid[p] <= 1'b1;
+        else if (ring_wr_ready[p]) ring_wr_valid[p] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (wb_phase && wb_ring && wb_port == 2'(p)) ring_wr_entry[p] <= wb_entry;
+  end
+
+  // descriptor requests and credits
+  assign req_push        = wb_phase && wb_push && !clearing;
+  assign req_push_addr   = wb_push_addr;
+  assign req_push_stream = wb_stream;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      req_wr_ptr <= '0;
+      req_rd_ptr <= '0;
+      credits    <= 5'(REQ_DEPTH);
+    end else if (flush) begin
+      req_wr_ptr <= '0;
+      req_rd_ptr <= '0;
+      credits    <= 5'(REQ_DEPTH);
+    end else if (clearing) begin
+      // deferred refills are forgotten, so only queued requests hold credits
+      if (req_pop) req_rd_ptr <= req_rd_ptr + 1'b1;
+      credits <= 5'(REQ_DEPTH) - (req_wr_ptr - req_rd_ptr) + 5'(req_pop);
+    end else begin
+      if (req_push) req_wr_ptr <= req_wr_ptr + 1'b1;
+      if (req_pop)  req_rd_ptr <= req_rd_ptr + 1'b1;
+      credits <= credits
+                 - ((choose && (next_kind == EV_POP || next_kind == EV_REG)) ? 5'd2 : 5'd0)
+                 + (wb_phase ? 5'(wb_credit_back) : 5'd0)
+                 + 5'(req_pop);
+    end
+  end
+
+  // next time and the heap op
+
+  logic [ACC_W-1:0] next_time;
+  logic             next_valid;
+  logic [1+1+2+STREAM_W-1:0] next_tag;
+  logic [1:0]       wb_group;
+
+  assign wb_group = group_map_q[2*wb_port +: 2];
+
+  sched_rate #(.TAG_W(1+1+2+STREAM_W)) u_rate (
+    .clk      (clk),
+    .rst      (rst),
+    .in_valid (wb_phase && wb_heap && !clearing),
+    .in_scale (wb_scale),
+    .in_tag   ({wb_insert, wb_remove, wb_port, wb_stream}),
+    .in_base  (wb_base),
+    .in_delay (wb_delay),
+    .in_rate  (rate_q[wb_group]),
+    .out_valid(next_valid),
+    .out_tag  (next_tag),
+    .out_time (next_time)
+  );
+
+  assign heap_op_valid  = next_valid && !clearing;
+  assign heap_op_insert = next_tag[STREAM_W+3];
+  assign heap_op_port   = next_tag[STREAM_W +: 2];
+  assign heap_op_key    = next_tag[STREAM_W+2] ? INF : {next_time[ACC_W-1 -: TIME_W], next_tag[STREAM_W-1:0]};
+
+  assign frac_we = next_valid && !next_tag[STREAM_W+2] && !clearing;
+  assign frac_wa = next_tag[STREAM_W-1:0];
+  assign frac_wd = next_time[FRAC_W-1:0];
+
+  // watermarks
+
+  logic [TIME_W-1:0] wm_candidate [NUM_PORTS];
+  logic [TIME_W-1:0] wm_sent      [NUM_PORTS];
+  logic [2:0]        wm_turn;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (top_key[p][KEY_W-1 -: TIME_W] < limit) wm_candidate[p] <= top_key[p][KEY_W-1 -: TIME_W];
+      else                                       wm_candidate[p] <= limit;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      wm_turn <= '0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        wm_valid[p] <= 1'b0;
+        wm_sent[p]  <= '0;
+        wm_value[p] <= '0;
+      end
+    end else begin
+      wm_turn <= wm_turn + 1'b1;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        wm_valid[p] <= 1'b0;
+        if (clearing) begin
+          wm_sent[p] <= '0;
+        end else if (wm_turn == 3'(2*p) && !go_active && time_valid && busy[p] == '0
+                     && !ring_wr_valid[p] && wm_candidate[p] > wm_sent[p]) begin
+          wm_valid[p] <= 1'b1;
+          wm_value[p] <= wm_candidate[p];
+          wm_sent[p]  <= wm_candidate[p];
+        end
+      end
+    end
+  end
+
+endmodule

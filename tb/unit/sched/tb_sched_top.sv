@@ -1,0 +1,512 @@
+// sched_top against a per-stream reference: order, times, sequence numbers and fields
+module tb_sched_top;
+  import jcr_pkg::*;
+
+  localparam logic [19:0] STREAM_BASE = 20'h00000;
+  localparam logic [19:0] STATE_BASE  = 20'h08000;
+  localparam logic [19:0] GO          = 20'h10000;
+  localparam logic [19:0] STATUS      = 20'h10004;
+  localparam logic [19:0] REFUSED     = 20'h10008;
+  localparam logic [19:0] DESC_WAITS  = 20'h1000C;
+  localparam logic [19:0] GROUP_MAP   = 20'h10010;
+  localparam logic [19:0] RATE        = 20'h10020;
+  localparam int MAX_STREAMS = 16;
+
+  // clocks and time base
+  logic clk;
+  logic rst;
+  logic [TIME_W-1:0] tick_ns;
+  logic [TIME_W-1:0] now_ns;
+  logic time_valid;
+  longint cycle = 0;
+
+  initial begin
+    clk = 0;
+    forever #5.882 clk = ~clk;
+  end
+
+  initial begin
+    tick_ns = 64'h0000_0123_00F9_0000;
+    forever #8 tick_ns = tick_ns + 64'd8;
+  end
+
+  always @(posedge clk) begin
+    now_ns <= tick_ns;
+    cycle  <= cycle + 1;
+  end
+
+  // DUT
+  logic        flush;
+  logic        reg_valid;
+  reg_req_t    reg_req;
+  logic        reg_resp_valid;
+  reg_resp_t   reg_resp;
+  logic        slip_reg_valid;
+  reg_req_t    slip_reg_req;
+  logic        slip_reg_resp_valid = 0;
+  reg_resp_t   slip_reg_resp;
+  logic        desc_req_valid, desc_req_ready;
+  logic [22:0] desc_req_addr;
+  logic [15:0] desc_req_tag;
+  logic        desc_rsp_valid = 0;
+  logic        desc_rsp_ready;
+  logic [15:0] desc_rsp_tag;
+  logic [127:0] desc_rsp_data;
+  logic        ring_wr_valid [NUM_PORTS];
+  logic        ring_wr_ready [NUM_PORTS];
+  ring_entry_t ring_wr_entry [NUM_PORTS];
+  logic        wm_valid [NUM_PORTS];
+  logic [TIME_W-1:0] wm_value [NUM_PORTS];
+  logic        any_enabled;
+  logic [7:0]  group_map;
+
+  sched_top dut (.*);
+
+  int errors = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 30) $display("ERROR [%0t] %s", $time, text);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // register access
+
+  task automatic reg_access(input bit write, input logic [19:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error);
+    @(posedge clk);
+    #1;
+    reg_valid     = 1;
+    reg_req.write = write;
+    reg_req.addr  = addr;
+    reg_req.wdata = wdata;
+    @(posedge clk);
+    #1;
+    reg_valid = 0;
+    while (!reg_resp_valid) begin
+      @(posedge clk);
+      #1;
+    end
+    rdata = reg_resp.rdata;
+    error = reg_resp.error;
+  endtask
+
+  task automatic reg_write(logic [19:0] addr, logic [31:0] data, bit expect_error = 0);
+    logic [31:0] rdata;
+    logic error;
+    reg_access(1, addr, data, rdata, error);
+    if (error !== expect_error) fail($sformatf("write %h = %h: error %b, expected %b", addr, data, error, expect_error));
+  endtask
+
+  task automatic reg_read(logic [19:0] addr, output logic [31:0] data, input bit expect_error = 0);
+    logic error;
+    reg_access(0, addr, 32'd0, data, error);
+    if (error !== expect_error) fail($sformatf("read %h: error %b, expected %b", addr, error, expect_error));
+  endtask
+
+  function automatic logic [19:0] stream_reg(int n, int offset);
+    return STREAM_BASE + 20'(32 * n + offset);
+  endfunction
+
+  function automatic logic [19:0] state_reg(int n, int offset);
+    return STATE_BASE + 20'(16 * n + offset);
+  endfunction
+
+  // slip window stub
+  always @(posedge clk) begin
+    slip_reg_resp_valid <= 0;
+    if (slip_reg_valid) begin
+      slip_reg_resp_valid <= 1;
+      slip_reg_resp       <= '{rdata: {12'h511, slip_reg_req.addr}, error: 1'b0};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // descriptors in memory, returned out of order after a random delay
+
+  logic [127:0] desc_store [int];
+  logic [22:0]  pending_addr [$];
+  logic [15:0]  pending_tag  [$];
+  longint       pending_due  [$];
+  int           fetches;
+  int           fetch_count [1024];
+
+  always @(posedge clk) begin
+    desc_req_ready <= ($urandom_range(0, 9) < 8);
+    if (desc_req_valid && desc_req_ready) begin
+      pending_addr.push_back(desc_req_addr);
+      pending_tag.push_back(desc_req_tag);
+      pending_due.push_back(cycle + longint'($urandom_range(12, 70)));
+      fetches++;
+      fetch_count[desc_req_tag[9:0]]++;
+    end
+    if (desc_rsp_valid && desc_rsp_ready) desc_rsp_valid <= 0;
+    if (!desc_rsp_valid || desc_rsp_ready) begin
+      desc_rsp_valid <= 0;
+      for (int i = 0; i < pending_due.size(); i++) begin
+        if (pending_due[i] <= cycle && $urandom_range(0, 2) != 0) begin
+          desc_rsp_valid <= 1;
+          desc_rsp_tag   <= pending_tag[i];
+          desc_rsp_data  <= desc_store.exists(int'(pending_addr[i])) ? desc_store[int'(pending_addr[i])] : 128'd0;
+          pending_addr.delete(i);
+          pending_tag.delete(i);
+          pending_due.delete(i);
+          break;
+        end
+      end
+    end
+    if (flush) begin
+      pending_addr.delete();
+      pending_tag.delete();
+      pending_due.delete();
+      desc_rsp_valid <= 0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // streams and the reference
+
+  typedef struct {
+    int          port;
+    int          first;
+    int          count;        // descriptors in the set
+    int          loops;
+    longint unsigned start;
+    int          frac;
+    int          csum;
+    int          seq_offset, time_offset, ip_offset;
+    logic [23:0] frame_addr [8];
+    int          length [8];
+    logic [7:0]  flags [8];
+    longint unsigned delay [8];
+  } stream_t;
+
+  stream_t     streams [MAX_STREAMS];
+  bit          used [MAX_STREAMS];
+  int          stream_id [MAX_STREAMS];
+  logic [31:0] rate [4];
+  logic [7:0]  map;
+
+  ring_entry_t expected [MAX_STREAMS][$];
+
+  function automatic void build_expected(int k, longint unsigned last_time);
+    logic [79:0] acc;
+    int          d = 0;
+    int          loop = 0;
+    logic [31:0] r = rate[map[2*streams[k].port +: 2]];
+    expected[k].delete();
+    acc = {streams[k].start, 16'(streams[k].frac)};
+    for (int i = 0; i < 5000; i++) begin
+      ring_entry_t e;
+      if (acc[79:16] > last_time) break;
+      e.sched_time        = acc[79:16];
+      e.stream            = 10'(stream_id[k]);
+      e.frame_addr        = streams[k].frame_addr[d];
+      e.length            = 11'(streams[k].length[d]);
+      e.flags             = streams[k].flags[d];
+      e.seq               = 32'(i);
+      e.stamp.seq_offset  = 11'(streams[k].seq_offset);
+      e.stamp.time_offset = 11'(streams[k].time_offset);
+      e.stamp.ip_offset   = 11'(streams[k].ip_offset);
+      e.stamp.csum_kind   = csum_kind_e'(streams[k].csum);
+      expected[k].push_back(e);
+      acc = acc + 80'(streams[k].delay[d]) * 80'(r);
+      d++;
+      if (d == streams[k].count) begin
+        d = 0;
+        loop++;
+        if (streams[k].loops != 0 && loop == streams[k].loops) break;
+      end
+    end
+  endfunction
+
+  function automatic void define_stream(int k, int id, int port, int first, int count, int loops,
+                                        longint unsigned start, int frac, longint unsigned base_delay,
+                                        bit spread = 1);
+    used[k]      = 1;
+    stream_id[k] = id;
+    fetch_count[id] = 0;
+    streams[k].port  = port;
+    streams[k].first = first;
+    streams[k].count = count;
+    streams[k].loops = loops;
+    streams[k].start = start;
+    streams[k].frac  = frac;
+    streams[k].csum  = (id % 3);
+    streams[k].seq_offset  = 42 + id;
+    streams[k].time_offset = 50 + id;
+    streams[k].ip_offset   = 14;
+    for (int i = 0; i < count; i++) begin
+      logic [127:0] word = '0;
+      streams[k].frame_addr[i] = 24'(id * 4096 + i * 200);
+      streams[k].length[i]     = 60 + 37 * i + id;
+      streams[k].flags[i]      = 8'((i == 0 ? 8 : 0) | (i == count - 1 ? 16 : 0) | (id & 3));
+      streams[k].delay[i]      = base_delay + (spread ? longint'(i * 1373 + id * 17) : 0);
+      word[23:0]  = streams[k].frame_addr[i];
+      word[34:24] = 11'(streams[k].length[i]);
+      word[42:35] = streams[k].flags[i];
+      word[90:43] = 48'(streams[k].delay[i]);
+      desc_store[first + i] = word;
+    end
+  endfunction
+
+  task automatic program_stream(int k, bit arm);
+    int n = stream_id[k];
+    logic [19:0] base = stream_reg(n, 0);
+    reg_write(base + 4,  32'(streams[k].first));
+    reg_write(base + 8,  32'(streams[k].loops));
+    reg_write(base + 12, 32'(streams[k].frac));
+    reg_write(base + 16, streams[k].start[31:0]);
+    reg_write(base + 20, streams[k].start[63:32]);
+    reg_write(base + 24, 32'(streams[k].seq_offset | (streams[k].time_offset << 16)));
+    reg_write(base + 28, 32'(streams[k].ip_offset));
+    reg_write(base + 0,  32'(streams[k].port | (arm ? 16 : 0) | (streams[k].csum << 8)));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ring and watermark monitors
+
+  ring_entry_t got [NUM_PORTS][$];
+  logic [TIME_W-1:0] last_wm [NUM_PORTS];
+  bit          writes_forbidden;
+  int          ring_stall_port;
+
+  always @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      ring_wr_ready[p] <= (p == ring_stall_port) ? ($urandom_range(0, 9) == 0) : ($urandom_range(0, 9) < 9);
+      if (ring_wr_valid[p] && ring_wr_ready[p]) begin
+        got[p].push_back(ring_wr_entry[p]);
+        if (writes_forbidden) fail($sformatf("port %0d ring write during flush or after stop", p));
+        if (ring_wr_entry[p].sched_time < last_wm[p])
+          fail($sformatf("port %0d entry s=%0d below watermark %0d", p, ring_wr_entry[p].sched_time, last_wm[p]));
+      end
+      if (wm_valid[p]) begin
+        if (wm_value[p] < last_wm[p]) fail($sformatf("port %0d watermark went back", p));
+        if (wm_value[p] > now_ns + LOOKAHEAD_NS) fail($sformatf("port %0d watermark beyond now + H", p));
+        last_wm[p] <= wm_value[p];
+      end
+    end
+  end
+
+  // Every port's departures must come in key order, each stream's own ones must
+  // be the head of its reference list, and no stream may lag behind its port.
+  task automatic check_ports(string where, bit [MAX_STREAMS-1:0] stopped, bit exact_end);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int taken [MAX_STREAMS];
+      logic [TIME_W+STREAM_W-1:0] last_key = '0;
+      for (int k = 0; k < MAX_STREAMS; k++) taken[k] = 0;
+      foreach (got[p][i]) begin
+        automatic ring_entry_t e = got[p][i];
+        automatic logic [TIME_W+STREAM_W-1:0] key = {e.sched_time, e.stream};
+        automatic int k = -1;
+        for (int j = 0; j < MAX_STREAMS; j++) if (used[j] && stream_id[j] == int'(e.stream) && streams[j].port == p) k = j;
+        if (i > 0 && key <= last_key) fail($sformatf("%s: port %0d out of order at %0d (s=%0d stream %0d)", where, p, i, e.sched_time, e.stream));
+        last_key = key;
+        if (k < 0) begin
+          fail($sformatf("%s: port %0d unknown stream %0d", where, p, e.stream));
+        end else if (taken[k] >= expected[k].size()) begin
+          fail($sformatf("%s: port %0d stream %0d has more departures than expected", where, p, e.stream));
+        end else begin
+          if (e !== expected[k][taken[k]])
+            fail($sformatf("%s: port %0d stream %0d departure %0d got s=%0d seq=%0d len=%0d, expected s=%0d seq=%0d len=%0d",
+                           where, p, e.stream, taken[k], e.sched_time, e.seq, e.length,
+                           expected[k][taken[k]].sched_time, expected[k][taken[k]].seq, expected[k][taken[k]].length));
+          taken[k]++;
+        end
+      end
+      for (int k = 0; k < MAX_STREAMS; k++) begin
+        if (!used[k] || streams[k].port != p || stopped[k]) continue;
+        if (taken[k] < expected[k].size() && got[p].size() > 0
+            && {expected[k][taken[k]].sched_time, 10'(stream_id[k])} < last_key)
+          fail($sformatf("%s: stream %0d skipped departure %0d (s=%0d)", where, stream_id[k], taken[k], expected[k][taken[k]].sched_time));
+        if (streams[k].count <= 2 && fetch_count[stream_id[k]] != 2)
+          fail($sformatf("%s: stream %0d with a set of %0d took %0d fetches", where, stream_id[k], streams[k].count, fetch_count[stream_id[k]]));
+        if (exact_end && streams[k].loops != 0 && taken[k] != expected[k].size())
+          fail($sformatf("%s: stream %0d finished with %0d of %0d departures", where, stream_id[k], taken[k], expected[k].size()));
+      end
+      $display("%s: port %0d, %0d departures", where, p, got[p].size());
+    end
+  endtask
+
+  task automatic wait_ns(longint unsigned ns);
+    longint unsigned target = now_ns + ns;
+    while (now_ns < target) @(posedge clk);
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    do reg_read(STATUS, status); while (status[2:1] != 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    logic [31:0] data;
+    logic [31:0] waits_after_fill;
+    longint unsigned go_time;
+    bit [MAX_STREAMS-1:0] stopped;
+
+    stopped = '0;
+    rst = 1;
+    flush = 0;
+    time_valid = 1;
+    reg_valid = 0;
+    reg_req = '0;
+    writes_forbidden = 0;
+    ring_stall_port = 3;
+    for (int p = 0; p < NUM_PORTS; p++) last_wm[p] = '0;
+    rate[0] = 32'h0001_0000;
+    rate[1] = 32'h0001_8000;
+    rate[2] = 32'h0000_B333;
+    rate[3] = 32'h0002_0001;
+    map     = 8'b11_10_01_00;
+
+    repeat (5) @(posedge clk);
+    rst = 0;
+    wait_idle();
+
+    // identity and forwarding
+    reg_read(GROUP_MAP, data);
+    if (data != 32'h0000_00E4) fail($sformatf("GROUP_MAP reset value %h", data));
+    reg_read(20'h10120, data);
+    if (data != 32'h5111_0120) fail($sformatf("slip window read %h", data));
+    reg_read(20'h12000, data, 1);
+    reg_write(STATUS, 32'd1, 1);
+    reg_read(state_reg(0, 12), data, 1);
+
+    for (int g = 0; g < 4; g++) reg_write(RATE + 20'(4 * g), rate[g]);
+    reg_write(GROUP_MAP, {24'd0, map});
+
+    // first run
+    go_time = now_ns;
+    define_stream(0, 3,   0, 100, 3, 0, go_time + 150_000, 0,      5_000);
+    define_stream(1, 17,  0, 200, 1, 0, go_time + 151_500, 'h8000, 3_000);
+    define_stream(2, 40,  1, 300, 5, 2, go_time + 160_000, 'h1234, 9_000);
+    define_stream(3, 41,  1, 400, 2, 3, go_time + 160_000, 'h1234, 11_000);
+    define_stream(4, 600, 2, 500, 4, 0, go_time + 170_000, 0,      6_000);
+    define_stream(5, 601, 2, 600, 1, 0, go_time + 170_000, 0,      6_000);
+    define_stream(6, 900, 3, 700, 2, 0, go_time + 80_000,  0,      4_000);
+    define_stream(7, 1023, 3, 800, 3, 1, go_time + 180_000, 'hFFFF, 7_000);
+    for (int k = 0; k < 8; k++) program_stream(k, 1);
+    reg_read(stream_reg(3, 0), data);
+    if (data != 32'h0000_0010) fail($sformatf("CTRL readback %h", data));
+
+    // a stream entry is refused while armed
+    reg_write(stream_reg(3, 8), 32'd7, 1);
+    if (!any_enabled) fail("any_enabled low with armed streams");
+
+    reg_write(GO, 32'd1);
+    reg_write(GO, 32'd1, 1);
+    wait_idle();
+    reg_read(REFUSED, data);
+    if (data != 1) fail($sformatf("REFUSED = %0d, expected 1", data));
+    reg_read(state_reg(900, 0), data);
+    if (data != 32'd4) fail($sformatf("stream 900 STATE %h, expected refused", data));
+    reg_read(state_reg(3, 0), data);
+    if (data != 32'd1) fail($sformatf("stream 3 STATE %h, expected active", data));
+    used[6] = 0;
+
+    // refused while streams are active
+    reg_write(GROUP_MAP, 32'h0000_00E4, 1);
+    reg_write(RATE + 20'd4, 32'h0001_0000, 1);
+    reg_write(stream_reg(3, 8), 32'd7, 1);
+    reg_write(stream_reg(3, 0), 32'h0000_0010, 1);
+
+    wait_ns(250_000);
+    reg_read(DESC_WAITS, waits_after_fill);
+    $display("descriptor waits during the first fill: %0d", waits_after_fill);
+    wait_ns(650_000);
+    for (int k = 0; k < 8; k++) build_expected(k, 64'hFFFF_FFFF_FFFF_FFFF);
+    check_ports("run", stopped, 0);
+
+    // the looped streams are done
+    reg_read(state_reg(40, 0), data);
+    if (data != 32'd2) fail($sformatf("stream 40 STATE %h, expected finished", data));
+    reg_read(state_reg(41, 4), data);
+    if (data != 32'd6) fail($sformatf("stream 41 SEQ %0d, expected 6", data));
+    reg_read(state_reg(3, 8), data);
+    if (data != 32'd0) fail($sformatf("stream 3 LOOPS_LEFT %0d", data));
+    reg_read(DESC_WAITS, data);
+    if (data != waits_after_fill) fail($sformatf("descriptor waits rose in steady state, %0d to %0d", waits_after_fill, data));
+
+    // stop one stream, it goes at its next pop
+    reg_write(stream_reg(17, 0), 32'd0);
+    stopped[1] = 1;
+    wait_ns(120_000);
+    reg_read(state_reg(17, 0), data);
+    if (data != 32'd0) fail($sformatf("stream 17 STATE %h after stop", data));
+    check_ports("stop one", stopped, 0);
+
+    // stop all
+    reg_write(GO, 32'd2);
+    wait_idle();
+    repeat (4) @(posedge clk);
+    writes_forbidden = 1;
+    wait_ns(50_000);
+    writes_forbidden = 0;
+    reg_read(STATUS, data);
+    if (data[0] != 0 || any_enabled) fail("streams still active after stop all");
+    stopped = '1;
+    check_ports("stop all", stopped, 0);
+
+    // second run on clean heaps, then flush in the middle of it
+    for (int p = 0; p < NUM_PORTS; p++) got[p].delete();
+    for (int k = 0; k < MAX_STREAMS; k++) used[k] = 0;
+    stopped = '0;
+    ring_stall_port = 0;
+    go_time = now_ns;
+    define_stream(8,  3,   1, 1000, 3, 0, go_time + 120_000, 'h4000, 2_500);
+    define_stream(9,  5,   1, 1100, 2, 4, go_time + 120_000, 'h4000, 2_500);
+    define_stream(10, 6,   2, 1200, 1, 0, go_time + 130_001, 0,        1_999);
+    define_stream(11, 900, 3, 1300, 6, 2, go_time + 125_000, 'h0001, 3_100);
+    for (int k = 8; k < 12; k++) program_stream(k, 1);
+    reg_write(GO, 32'd1);
+    wait_idle();
+    wait_ns(300_000);
+    for (int k = 8; k < 12; k++) build_expected(k, 64'hFFFF_FFFF_FFFF_FFFF);
+    check_ports("second run", stopped, 0);
+
+    @(posedge clk);
+    #1 flush = 1;
+    repeat (2) @(posedge clk);
+    writes_forbidden = 1;
+    repeat (200) @(posedge clk);
+    #1 flush = 0;
+    wait_idle();
+    writes_forbidden = 0;
+    reg_read(STATUS, data);
+    if (data[0] != 0 || any_enabled) fail("streams still active after flush");
+
+    // third run after the flush
+    for (int p = 0; p < NUM_PORTS; p++) got[p].delete();
+    for (int k = 0; k < MAX_STREAMS; k++) used[k] = 0;
+    ring_stall_port = -1;
+    go_time = now_ns;
+    define_stream(0, 3,  0, 2000, 4, 3, go_time + 135_000, 0, 1_000);
+    define_stream(1, 4,  0, 2100, 4, 3, go_time + 135_000, 0, 1_000);
+    define_stream(2, 77, 3, 2200, 2, 0, go_time + 140_000, 'h7FFF, 800);
+    // a run of neighbours on one port with equal times, so inserts meet in the pipeline
+    for (int k = 3; k < 13; k++) define_stream(k, 17 + k, 1, 2300 + 8 * k, 1, 0, go_time + 137_000, 0, 2_000, 0);
+    for (int k = 0; k < 13; k++) program_stream(k, 1);
+    reg_write(GO, 32'd1);
+    wait_idle();
+    wait_ns(250_000);
+    for (int k = 0; k < 13; k++) build_expected(k, 64'hFFFF_FFFF_FFFF_FFFF);
+    check_ports("after flush", stopped, 1);
+
+    reg_read(DESC_WAITS, data);
+    $display("descriptor fetches %0d, waits %0d", fetches, data);
+    if (errors != 0) begin
+      $display("tb_sched_top FAILED with %0d errors", errors);
+      $fatal(1);
+    end
+    $display("tb_sched_top PASSED");
+    $finish;
+  end
+
+  initial begin
+    #30ms;
+    $display("tb_sched_top time-out");
+    $fatal(1);
+  end
+endmodule
