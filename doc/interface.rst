@@ -438,12 +438,18 @@ the clear is done.
      - SCHED_STATUS
      - RO
      - 0
-     - 0 some stream active
+     - 0 some stream active, 1 go in progress, 2 clear in progress
    * - 0x210008
      - REFUSED
      - RO
      - 0
-     - starts refused at a go, since reset
+     - starts refused at a go, since reset, final once bit 1 of SCHED_STATUS
+       is clear
+   * - 0x21000C
+     - DESC_WAITS
+     - RO
+     - 0
+     - pops that waited for a descriptor
    * - 0x210010
      - GROUP_MAP
      - RW
@@ -714,6 +720,16 @@ Requests that meet
    * - A second GO while the first go's streams are still being inserted
      - The second go is applied after the first. Streams that the first
        released are not released again.
+   * - Reading REFUSED or popping during a go
+     - The GO write is answered at once. The go sweeps all 1,024 entries in
+       at least 48 us (96 us with 1,024 armed streams on one port) and no
+       port pops during the sweep, so REFUSED is final once SCHED_STATUS bit 1
+       clears. Arming fetches a stream's first descriptors, so SDRAM must be
+       loaded before CTRL is written with armed set.
+   * - Stop all while streams run
+     - The heaps and stream states are cleared in a sweep of 1,024 sched
+       cycles (12 us). A ring entry already in the ring's write register is
+       dropped.
    * - GO with both bits set
      - The stop is applied first, and nothing is released.
    * - A time-base set
