@@ -1,0 +1,390 @@
+// Stamper and transmit MAC of one port.
+// We send the preamble from the cycle after start and read the frame a few bytes
+// ahead of the wire into a small queue, where the stamps go in and the IPv4 and
+// UDP checksums are fixed up. The FCS covers the bytes as sent. At 100 Mb/s a
+// byte takes ten cycles on the shared one-in-five grid, low nibble first.
+module tx_mac
+  import jcr_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              gigabit,
+  input  logic [2:0]        phase,
+
+  input  logic              start,
+  input  logic [TIME_W-1:0] launch_time,
+  input  logic [SEQ_W-1:0]  seq,
+  input  logic [LEN_W-1:0]  length,
+  input  logic [7:0]        flags,
+  input  stamp_cfg_t        stamp,
+  input  logic [13:0]       start_byte,
+
+  output logic [11:0]       buf_addr,
+  input  logic [31:0]       buf_data,
+
+  output logic              done,
+  output logic              busy,
+
+  output logic              rgmii_txc,
+  output logic              rgmii_tx_ctl,
+  output logic [3:0]        rgmii_txd
+);
+
+  function automatic logic [15:0] fold_add(input logic [15:0] a, input logic [15:0] b);
+    logic [16:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    return sum[15:0] + {15'd0, sum[16]};
+  endfunction
+
+  function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
+    logic [31:0] c;
+    c = crc;
+    for (int i = 0; i < 8; i++) c = (c[0] ^ data[i]) ? (c >> 1) ^ 32'hEDB88320 : c >> 1;
+    return c;
+  endfunction
+
+  // frame fields
+  logic [TIME_W-1:0] stamp_time;
+  logic [SEQ_W-1:0]  stamp_seq;
+  logic [LEN_W-1:0]  frame_length;
+  logic [7:0]        frame_flags;
+  stamp_cfg_t        cfg;
+  logic [13:0]       base_byte;
+  logic [LEN_W:0]    read_length, data_length;
+  logic              keep_fcs;
+
+  assign keep_fcs    = frame_flags[FLAG_KEEP_FCS];
+  assign read_length = {1'b0, frame_length} + (keep_fcs ? 12'd4 : 12'd0);
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      stamp_time   <= launch_time;
+      stamp_seq    <= seq;
+      frame_length <= length;
+      frame_flags  <= flags;
+      cfg          <= stamp;
+      base_byte    <= start_byte;
+      if (flags[FLAG_KEEP_FCS])  data_length <= {1'b0, length} + 12'd4;
+      else if (length < 11'd60)  data_length <= 12'd60;
+      else                       data_length <= {1'b0, length};
+    end
+  end
+
+  // checksum adjustments, ready well before the headers arrive
+  logic [15:0] seq_sum, time_sum_hi, time_sum_lo, time_sum, seq_word, time_word, udp_adjust;
+  logic        seq_odd, time_odd;
+
+  assign seq_odd  = cfg.seq_offset[0] ^ cfg.ip_offset[0];
+  assign time_odd = cfg.time_offset[0] ^ cfg.ip_offset[0];
+
+  always_ff @(posedge clk) begin
+    seq_sum     <= fold_add(stamp_seq[31:16], stamp_seq[15:0]);
+    time_sum_hi <= fold_add(stamp_time[63:48], stamp_time[47:32]);
+    time_sum_lo <= fold_add(stamp_time[31:16], stamp_time[15:0]);
+    time_sum    <= fold_add(time_sum_hi, time_sum_lo);
+    seq_word    <= seq_odd ? {seq_sum[7:0], seq_sum[15:8]} : seq_sum;
+    time_word   <= time_odd ? {time_sum[7:0], time_sum[15:8]} : time_sum;
+    udp_adjust  <= fold_add(frame_flags[FLAG_STAMP_SEQ] ? seq_word : 16'd0,
+                            frame_flags[FLAG_STAMP_TIME] ? time_word : 16'd0);
+  end
+
+  // fetch with credits so the queue never overflows
+  localparam int QUEUE_DEPTH = 8;
+
+  typedef enum logic [2:0] {TAG_DATA, TAG_IP_HI, TAG_IP_LO, TAG_UDP_HI, TAG_UDP_LO} tag_e;
+
+  logic [LEN_W:0] fetch_index;
+  logic           fetching;
+  logic [3:0]     queue_count;
+  logic [1:0]     in_flight;
+  logic           fetch;
+
+  assign fetch    = fetching && fetch_index < read_length && 4'(queue_count) + 4'(in_flight) < 4'(QUEUE_DEPTH);
+  assign buf_addr = 12'((base_byte + 14'(fetch_index)) >> 2);
+
+  logic           read_valid, lane_valid;
+  logic [LEN_W:0] read_index, lane_index;
+  logic [1:0]     read_lane;
+  logic [7:0]     lane_byte;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+      lane_valid <= 1'b0;
+    end else begin
+      read_valid <= fetch;
+      lane_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_index <= fetch_index;
+    read_lane  <= 2'(base_byte + 14'(fetch_index));
+    lane_index <= read_index;
+    lane_byte  <= buf_data[8*read_lane +: 8];
+  end
+
+  // stamps
+  logic [LEN_W-1:0] udp_position, seq_rel, time_rel;
+  logic [LEN_W:0]   ip_rel;
+  logic             csum_udp, csum_ip, udp_known;
+  logic [7:0]       stamped_byte;
+  tag_e             stamped_tag;
+
+  assign csum_udp = cfg.csum_kind == CSUM_UDP || cfg.csum_kind == CSUM_IPID_UDP;
+  assign csum_ip  = cfg.csum_kind == CSUM_IPID_UDP;
+  assign seq_rel  = LEN_W'(lane_index) - cfg.seq_offset;
+  assign time_rel = LEN_W'(lane_index) - cfg.time_offset;
+  assign ip_rel   = lane_index - {1'b0, cfg.ip_offset};
+
+  always_comb begin
+    stamped_byte = lane_byte;
+    stamped_tag  = TAG_DATA;
+    if (frame_flags[FLAG_STAMP_TIME] && time_rel < 11'd8) begin
+      stamped_byte = stamp_time[{~time_rel[2:0], 3'b000} +: 8];
+    end else if (frame_flags[FLAG_STAMP_SEQ] && seq_rel < 11'd4) begin
+      stamped_byte = stamp_seq[{~seq_rel[1:0], 3'b000} +: 8];
+    end else if (csum_ip && ip_rel == 12'd4) begin
+      stamped_byte = stamp_seq[15:8];
+    end else if (csum_ip && ip_rel == 12'd5) begin
+      stamped_byte = stamp_seq[7:0];
+    end else if (csum_ip && ip_rel == 12'd10) begin
+      stamped_tag = TAG_IP_HI;
+    end else if (csum_ip && ip_rel == 12'd11) begin
+      stamped_tag = TAG_IP_LO;
+    end else if (csum_udp && udp_known && LEN_W'(lane_index) == udp_position) begin
+      stamped_tag = TAG_UDP_HI;
+    end else if (csum_udp && udp_known && LEN_W'(lane_index) == udp_position + 11'd1) begin
+      stamped_tag = TAG_UDP_LO;
+    end
+  end
+
+  // The UDP header follows the IPv4 header, whose length is taken from the frame.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      udp_known <= 1'b0;
+    end else if (lane_valid && ip_rel == 12'd0) begin
+      udp_known    <= 1'b1;
+      udp_position <= cfg.ip_offset + {5'd0, lane_byte[3:0], 2'b00} + 11'd6;
+    end
+  end
+
+  // new checksums from the stored pair, done two bytes after its low byte
+  logic [7:0]  previous_byte;
+  logic [15:0] ip_stored, udp_stored, ip_checksum, udp_checksum, udp_sum;
+  logic        ip_seen, udp_seen;
+
+  always_ff @(posedge clk) begin
+    if (lane_valid) previous_byte <= lane_byte;
+    ip_seen  <= lane_valid && stamped_tag == TAG_IP_LO;
+    udp_seen <= lane_valid && stamped_tag == TAG_UDP_LO;
+    if (lane_valid && stamped_tag == TAG_IP_LO)  ip_stored  <= {previous_byte, lane_byte};
+    if (lane_valid && stamped_tag == TAG_UDP_LO) udp_stored <= {previous_byte, lane_byte};
+    if (ip_seen)  ip_checksum <= ~fold_add(~ip_stored, stamp_seq[15:0]);
+    if (udp_seen) udp_sum     <= ~fold_add(~udp_stored, udp_adjust);
+  end
+
+  always_comb begin
+    if (udp_stored == 16'd0)   udp_checksum = 16'd0;
+    else if (udp_sum == 16'd0) udp_checksum = 16'hFFFF;
+    else                       udp_checksum = udp_sum;
+  end
+
+  // byte queue
+  logic [7:0] queue_byte [QUEUE_DEPTH];
+  tag_e       queue_tag  [QUEUE_DEPTH];
+  logic       pop;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      queue_count <= '0;
+      in_flight   <= '0;
+    end else begin
+      queue_count <= queue_count + 4'(lane_valid) - 4'(pop);
+      in_flight   <= in_flight + 2'(fetch) - 2'(lane_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      logic [3:0] fill;
+      fill = queue_count - 4'(pop);
+      if (pop && i < QUEUE_DEPTH - 1) begin
+        queue_byte[i] <= queue_byte[i+1];
+        queue_tag[i]  <= queue_tag[i+1];
+      end
+      if (lane_valid && 4'(i) == fill) begin
+        queue_byte[i] <= stamped_byte;
+        queue_tag[i]  <= stamped_tag;
+      end
+    end
+  end
+
+  // Wire sequence in segments, each with a count of bytes left, so that the byte
+  // strobe only meets registered state.
+  typedef enum logic [2:0] {SEG_PREAMBLE, SEG_SFD, SEG_DATA, SEG_PAD, SEG_FCS, SEG_END} segment_e;
+
+  segment_e       segment;
+  logic [LEN_W:0] left;
+  logic           last_of_segment;
+  logic           strobe, high_nibble, active, four_now;
+  logic [7:0]     send_byte;
+  logic [31:0]    crc;
+  logic [1:0]     fcs_index;
+  logic [LEN_W:0] pad_length;
+
+  always_ff @(posedge clk) begin
+    four_now   <= phase == 3'd3;
+    pad_length <= data_length - read_length;
+  end
+
+  always_comb begin
+    if (gigabit) strobe = active || start;
+    else         strobe = four_now && (start || (active && high_nibble));
+  end
+
+  always_comb begin
+    case (segment)
+      SEG_PREAMBLE: send_byte = 8'h55;
+      SEG_SFD:      send_byte = 8'hD5;
+      SEG_DATA: case (queue_tag[0])
+        TAG_IP_HI:  send_byte = ip_checksum[15:8];
+        TAG_IP_LO:  send_byte = ip_checksum[7:0];
+        TAG_UDP_HI: send_byte = udp_checksum[15:8];
+        TAG_UDP_LO: send_byte = udp_checksum[7:0];
+        default:    send_byte = queue_byte[0];
+      endcase
+      SEG_FCS:      send_byte = ~crc[8*fcs_index +: 8];
+      default:      send_byte = 8'h00;
+    endcase
+  end
+
+  assign pop  = strobe && active && segment == SEG_DATA;
+  assign busy = active || fetching;
+
+  // segment after the current one, skipping empty ones
+  segment_e       following;
+  logic [LEN_W:0] following_length;
+
+  always_comb begin
+    following        = SEG_END;
+    following_length = '0;
+    if (segment == SEG_PREAMBLE) begin
+      following        = SEG_SFD;
+      following_length = 12'd1;
+    end else if (segment == SEG_SFD && read_length != 0) begin
+      following        = SEG_DATA;
+      following_length = read_length;
+    end else if (segment <= SEG_DATA && pad_length != 0) begin
+      following        = SEG_PAD;
+      following_length = pad_length;
+    end else if (segment <= SEG_PAD && !keep_fcs) begin
+      following        = SEG_FCS;
+      following_length = 12'd4;
+    end
+  end
+
+  // output registers feed the DDR cells
+  logic [3:0] txd_rise, txd_fall;
+  logic       ctl_out, txc_rise, txc_fall;
+  logic [2:0] next_phase;
+  logic [3:0] txd_fall_high;
+
+  assign next_phase = phase == 3'd4 ? 3'd0 : phase + 3'd1;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      active          <= 1'b0;
+      fetching        <= 1'b0;
+      fetch_index     <= '0;
+      segment         <= SEG_END;
+      left            <= '0;
+      last_of_segment <= 1'b0;
+      fcs_index       <= '0;
+      high_nibble     <= 1'b0;
+      done            <= 1'b0;
+      crc             <= '1;
+      txd_rise        <= '0;
+      txd_fall        <= '0;
+      ctl_out         <= 1'b0;
+      txc_rise        <= 1'b0;
+      txc_fall        <= 1'b0;
+    end else begin
+      done <= 1'b0;
+
+      if (start) begin
+        fetching    <= 1'b1;
+        fetch_index <= '0;
+      end else if (fetch) begin
+        fetch_index <= fetch_index + 1'b1;
+      end
+
+      // nibble half at 100 Mb/s
+      if (!gigabit && four_now) begin
+        if (start) high_nibble <= 1'b0;
+        else if (active) high_nibble <= !high_nibble;
+      end
+
+      if (strobe) begin
+        if (start) begin
+          active          <= 1'b1;
+          crc             <= '1;
+          segment         <= SEG_PREAMBLE;
+          left            <= 12'd6;
+          last_of_segment <= 1'b0;
+          txd_rise        <= 4'h5;
+          txd_fall        <= 4'h5;
+          ctl_out         <= 1'b1;
+        end else if (segment != SEG_END) begin
+          txd_rise <= send_byte[3:0];
+          txd_fall <= gigabit ? send_byte[7:4] : send_byte[3:0];
+          ctl_out  <= 1'b1;
+          if (segment == SEG_DATA || segment == SEG_PAD) crc <= crc_byte(crc, send_byte);
+          if (segment == SEG_FCS) fcs_index <= fcs_index + 1'b1;
+          if (last_of_segment) begin
+            segment         <= following;
+            left            <= following_length;
+            last_of_segment <= following_length == 12'd1;
+            fcs_index       <= '0;
+            if (following == SEG_END) begin
+              done     <= 1'b1;
+              fetching <= 1'b0;
+            end
+          end else begin
+            left            <= left - 1'b1;
+            last_of_segment <= left == 12'd2;
+          end
+        end else begin
+          active   <= 1'b0;
+          txd_rise <= 4'h0;
+          txd_fall <= 4'h0;
+          ctl_out  <= 1'b0;
+        end
+      end else if (!gigabit && four_now && active && !high_nibble) begin
+        txd_rise <= txd_fall_high;
+        txd_fall <= txd_fall_high;
+      end
+
+      if (gigabit) begin
+        txc_rise <= 1'b1;
+        txc_fall <= 1'b0;
+      end else begin
+        txc_rise <= next_phase == 3'd1 || next_phase == 3'd2 || next_phase == 3'd3;
+        txc_fall <= next_phase == 3'd1 || next_phase == 3'd2;
+      end
+    end
+  end
+
+  // high nibble of the byte in flight at 100 Mb/s
+  always_ff @(posedge clk) begin
+    if (strobe) txd_fall_high <= start ? 4'h5 : send_byte[7:4];
+  end
+
+  ddr_out txc_cell (.clk(clk), .d_rise(txc_rise), .d_fall(txc_fall), .q(rgmii_txc));
+  ddr_out ctl_cell (.clk(clk), .d_rise(ctl_out), .d_fall(ctl_out), .q(rgmii_tx_ctl));
+
+  for (genvar i = 0; i < 4; i++) begin : g_txd
+    ddr_out txd_cell (.clk(clk), .d_rise(txd_rise[i]), .d_fall(txd_fall[i]), .q(rgmii_txd[i]));
+  end
+
+endmodule

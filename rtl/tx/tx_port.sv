@@ -1,0 +1,728 @@
+// One transmit port with its ring, refill DMA, transmit buffer, head queue, timers and MAC.
+// We read each ring entry twice, once for the refill DMA that fetches frame data
+// far ahead and once into a three-entry head queue for the launch arbiter. The
+// port decides locally whether its head is due at the next decision time, and
+// drops it unsent when the port is down or the stream is still dropping.
+module tx_port
+  import jcr_pkg::*;
+#(
+  parameter logic [1:0] PORT = 2'd0,
+  parameter int         KEY_W = 74
+) (
+  input  logic                  clk_sched,
+  input  logic                  rst_sched,
+  input  logic                  ring_wr_valid,
+  output logic                  ring_wr_ready,
+  input  ring_entry_t           ring_wr_entry,
+  input  logic                  wm_valid,
+  input  logic [TIME_W-1:0]     wm_value,
+  input  logic                  post_valid,
+  output logic                  post_ready,
+  input  launch_post_t          post,
+
+  input  logic                  clk_tx,
+  input  logic                  rst_tx,
+  input  logic                  flush,
+  input  logic [TIME_W-1:0]     decide_time,
+  input  logic [TIME_W-1:0]     decide_next,
+  input  logic [TIME_W-1:0]     decide_far,
+  input  logic                  next_on_grid,
+  input  logic                  time_valid,
+  input  logic [2:0]            phase,
+  input  logic                  gigabit,
+  input  logic                  tx_enable,
+
+  input  logic                  clk_rx,
+  input  logic                  rst_rx,
+  input  logic                  link_up_rx,
+  input  logic                  pause_valid_rx,
+  input  logic [15:0]           pause_quanta_rx,
+  input  logic                  rx_clock_present,
+
+  output logic                  line_req_valid,
+  input  logic                  line_req_ready,
+  output logic [20:0]           line_req_line,
+  output logic [1:0]            line_req_first_unit,
+  output logic [1:0]            line_req_unit_count,
+  output logic [9:0]            line_req_buf_unit,
+  output logic [4:0]            line_req_slot,
+
+  input  logic                  clk_mem,
+  input  logic                  rst_mem,
+  input  logic                  buf_wr_en,
+  input  logic [11:0]           buf_wr_addr,
+  input  logic [31:0]           buf_wr_data,
+  input  logic                  line_retired,
+
+  output logic [KEY_W-1:0]      head_key,
+  output logic [KEY_W-1:0]      block_key0,
+  output logic [KEY_W-1:0]      block_key1,
+  output logic [2:0]            version_now,
+  output logic [2:0]            version_keys,
+  output logic                  candidate,
+  output logic                  dropping_head,
+  output logic                  down,
+  input  logic                  launch,          // decided in the cycle before
+
+  output logic                  rep_valid,
+  input  logic                  rep_ready,
+  output launch_report_t        rep,
+
+  output logic                  sent_event,
+  output logic [11:0]           sent_bytes,
+  output logic                  short_gap_event,
+  output logic                  dropped_event,
+  output logic                  pause_event,
+  output logic                  late_event,
+  output logic [3:0]            status,
+  output logic                  link_event,
+
+  output logic                  rgmii_txc,
+  output logic                  rgmii_tx_ctl,
+  output logic [3:0]            rgmii_txd
+);
+
+  localparam int PW = RING_PTR_W + 1;
+  localparam int K_W = KEY_W - TIME_W;
+
+  // A flush resets the ring, and the rest of the port also restarts whenever
+  // the ring's link to the scheduler is down. The resets drive reset pins only,
+  // and flush_seen and restart are their copies for logic.
+  logic rst_ring, rst_port, flush_seen, restart, ring_ready;
+
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
+      rst_ring   <= 1'b1;
+      rst_port   <= 1'b1;
+      flush_seen <= 1'b1;
+      restart    <= 1'b1;
+    end else begin
+      rst_ring   <= flush;
+      flush_seen <= flush;
+      rst_port   <= flush_seen || !ring_ready;
+      restart    <= flush_seen || !ring_ready;
+    end
+  end
+
+  // ring
+  logic [RING_PTR_W-1:0] ring_rd_index;
+  ring_entry_t           ring_rd_entry;
+  logic [PW-1:0]         ring_wr_ptr, ring_free_ptr, load_ptr, load_done_ptr, fetch_ptr;
+  logic [TIME_W-1:0]     watermark;
+
+  tx_ring ring (
+    .clk_sched(clk_sched), .rst_sched(rst_sched),
+    .wr_valid(ring_wr_valid), .wr_ready(ring_wr_ready), .wr_entry(ring_wr_entry),
+    .wm_valid(wm_valid), .wm_value(wm_value),
+    .clk_tx(clk_tx), .rst_tx(rst_ring),
+    .rd_index(ring_rd_index), .rd_entry(ring_rd_entry),
+    .wr_ptr_tx(ring_wr_ptr), .free_ptr(ring_free_ptr), .load_ptr(load_done_ptr),
+    .watermark(watermark), .link_ready(ring_ready)
+  );
+
+  logic [PW-1:0] fetch_lead;
+  assign fetch_lead    = fetch_ptr - load_ptr;
+  assign ring_free_ptr = fetch_lead[PW-1] ? fetch_ptr : load_ptr;
+
+  // link state
+  logic link_up_tx, rx_clock_tx;
+
+  sync_bits #(.WIDTH(2)) link_sync (
+    .clk(clk_tx), .rst(rst_tx), .d({link_up_rx, rx_clock_present}), .q({link_up_tx, rx_clock_tx})
+  );
+
+  // Every stream is marked dropping by a sweep of the bitmap after the port goes
+  // down, and the port stays down until the sweep has finished.
+  logic        phys_up, phys_up_q, sweeping, up;
+  logic [9:0]  sweep_addr;
+  logic        bitmap [NUM_STREAMS];
+  logic        bitmap_bit;
+  logic [9:0]  bitmap_read;
+  logic        clear_valid, clear_valid_q;
+  logic [9:0]  clear_stream, clear_stream_q;
+
+  assign phys_up = link_up_tx && rx_clock_tx && tx_enable;
+
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
+      phys_up_q  <= 1'b0;
+      sweeping   <= 1'b1;
+      sweep_addr <= '0;
+      up         <= 1'b0;
+      link_event <= 1'b0;
+    end else begin
+      phys_up_q <= phys_up;
+      if (phys_up_q && !phys_up) begin
+        sweeping   <= 1'b1;
+        sweep_addr <= '0;
+      end else if (sweeping) begin
+        sweep_addr <= sweep_addr + 1'b1;
+        if (sweep_addr == 10'd1023) sweeping <= 1'b0;
+      end
+      up         <= phys_up && !sweeping;
+      link_event <= up != (phys_up && !sweeping);
+    end
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (sweeping)         bitmap[sweep_addr] <= 1'b1;
+    else if (clear_valid) bitmap[clear_stream] <= 1'b0;
+    bitmap_bit <= bitmap[bitmap_read];
+  end
+
+  always_ff @(posedge clk_tx) begin
+    clear_valid_q  <= clear_valid;
+    clear_stream_q <= clear_stream;
+  end
+
+  // ring reads, head queue first
+  localparam int QUEUE_DEPTH = 3;
+
+  typedef struct packed {
+    logic [TIME_W-1:0]     sched_time;
+    logic [K_W-1:0]        rank;
+    logic [STREAM_W-1:0]   stream;
+    logic                  odd_half;
+    logic [LEN_W-1:0]      length;
+    logic [7:0]            flags;
+    logic [SEQ_W-1:0]      seq;
+    stamp_cfg_t            stamp;
+    logic [5:0]            lines;
+    logic [6:0]            units;
+    logic [11:0]           wire_bytes;
+    logic [RING_PTR_W-1:0] ring_index;
+    logic                  drop;
+  } head_t;
+
+  head_t      queue [QUEUE_DEPTH];
+  logic [2:0] queue_count;
+  logic [2:0] loads_in_flight;
+  logic       load_issue, fetch_issue, leave, drop_now;
+  logic       leave_q, launched_q, dropped_q;
+  logic       refill_ready;
+  logic       fetch_busy;
+
+  assign load_issue  = ring_ready && 3'(queue_count + loads_in_flight) < 3'(QUEUE_DEPTH) && load_ptr != ring_wr_ptr;
+  assign fetch_issue = ring_ready && !load_issue && !fetch_busy && refill_ready && fetch_ptr != ring_wr_ptr;
+  assign ring_rd_index = load_issue ? load_ptr[RING_PTR_W-1:0] : fetch_ptr[RING_PTR_W-1:0];
+
+  logic        read_load, read_fetch, got_load, got_fetch, sized_valid;
+  ring_entry_t got;
+  head_t       sized;
+  logic [TIME_W-1:0] last_time;
+  logic [K_W-1:0]    last_rank, got_rank;
+  logic              last_seen;
+  logic [RING_PTR_W-1:0] read_index, got_index;
+
+  always_ff @(posedge clk_tx or posedge rst_port) begin
+    if (rst_port) begin
+      load_ptr        <= '0;
+      fetch_ptr       <= '0;
+      load_done_ptr   <= '0;
+      loads_in_flight <= '0;
+      fetch_busy      <= 1'b0;
+      read_load       <= 1'b0;
+      read_fetch      <= 1'b0;
+      got_load        <= 1'b0;
+      got_fetch       <= 1'b0;
+      sized_valid     <= 1'b0;
+      last_seen       <= 1'b0;
+      last_time       <= '0;
+      last_rank       <= '0;
+    end else begin
+      read_load   <= load_issue;
+      read_fetch  <= fetch_issue;
+      got_load    <= read_load;
+      got_fetch   <= read_fetch;
+      sized_valid <= got_load;
+      if (load_issue) load_ptr <= load_ptr + 1'b1;
+      if (fetch_issue) begin
+        fetch_ptr  <= fetch_ptr + 1'b1;
+        fetch_busy <= 1'b1;
+      end else if (got_fetch) begin
+        fetch_busy <= 1'b0;
+      end
+      loads_in_flight <= loads_in_flight + 3'(load_issue) - 3'(sized_valid);
+      if (sized_valid) load_done_ptr <= load_done_ptr + 1'b1;
+      if (got_load) begin
+        last_seen <= 1'b1;
+        last_time <= got.sched_time;
+        last_rank <= got_rank;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_tx) begin
+    read_index <= ring_rd_index;
+    got_index  <= read_index;
+    if (read_load || read_fetch) got <= ring_rd_entry;
+  end
+
+  // frame extent, key rank and wire length of a loaded entry
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [BYTE_ADDR_W-1:0] got_start, got_end;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [LEN_W:0]         got_read;
+  logic [11:0]            got_data;
+
+  assign got_start   = {got.frame_addr, 3'b000};
+  assign got_read    = {1'b0, got.length} + (got.flags[FLAG_KEEP_FCS] ? 12'd4 : 12'd0);
+  assign got_end     = got_start + BYTE_ADDR_W'(got_read) - BYTE_ADDR_W'(got_read != 0);
+  assign got_data    = got.flags[FLAG_KEEP_FCS] ? got_read : (got.length < 11'd60 ? 12'd60 : {1'b0, got.length});
+  assign bitmap_read = got.stream;
+  assign got_rank    = (last_seen && last_time == got.sched_time) ?
+                       (last_rank == '1 ? last_rank : last_rank + 1'b1) : '0;
+
+  always_ff @(posedge clk_tx) begin
+    if (got_load) begin
+      sized.sched_time <= got.sched_time;
+      sized.rank       <= got_rank;
+      sized.stream     <= got.stream;
+      sized.odd_half   <= got.frame_addr[0];
+      sized.length     <= got.length;
+      sized.flags      <= got.flags;
+      sized.seq        <= got.seq;
+      sized.stamp      <= got.stamp;
+      sized.lines      <= 6'(got_end[BYTE_ADDR_W-1:6] - got_start[BYTE_ADDR_W-1:6]) + 6'd1;
+      sized.units      <= 7'(got_end[BYTE_ADDR_W-1:4] - got_start[BYTE_ADDR_W-1:4]) + 7'd1;
+      sized.wire_bytes <= got_data + (got.flags[FLAG_KEEP_FCS] ? 12'd0 : 12'd4);
+      sized.ring_index <= got_index;
+      sized.drop       <= 1'b0;
+    end
+  end
+
+  logic push_drop;
+  assign push_drop = !up || (bitmap_bit
+                     && !(clear_valid && clear_stream == sized.stream)
+                     && !(clear_valid_q && clear_stream_q == sized.stream));
+
+  // Head queue. A leaving head is taken out one cycle after its leave, which
+  // keeps the decision off the queue's wide enables. version_now counts head
+  // changes from the leave on, version_keys from the shift on.
+  logic [1:0] head_age;
+  logic       head_changed, filled_empty;
+
+  assign leave        = launch || drop_now;
+  assign filled_empty = sized_valid && queue_count == 0;
+  assign head_changed = leave_q || filled_empty;
+
+  always_ff @(posedge clk_tx or posedge rst_port) begin
+    if (rst_port) begin
+      queue_count  <= '0;
+      version_now  <= '0;
+      version_keys <= '0;
+      head_age     <= '0;
+      leave_q      <= 1'b0;
+      launched_q   <= 1'b0;
+      dropped_q    <= 1'b0;
+    end else begin
+      leave_q    <= leave;
+      launched_q <= launch;
+      dropped_q  <= drop_now;
+      queue_count <= queue_count + 3'(sized_valid) - 3'(leave_q);
+      if (leave || filled_empty) version_now <= version_now + 1'b1;
+      if (head_changed) begin
+        version_keys <= version_keys + 1'b1;
+        head_age     <= '0;
+      end else if (head_age != 2'd3) begin
+        head_age <= head_age + 1'b1;
+      end
+    end
+  end
+
+  head_t      queue_next [QUEUE_DEPTH];
+  logic [2:0] queue_fill;
+
+  assign queue_fill = queue_count - 3'(leave_q);
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_next[i] = (leave_q && i < QUEUE_DEPTH - 1) ? queue[i+1] : queue[i];
+      if (!up) queue_next[i].drop = 1'b1;
+      else if (clear_valid && queue_next[i].stream == clear_stream) queue_next[i].drop = 1'b0;
+      if (sized_valid && 3'(i) == queue_fill) begin
+        queue_next[i]      = sized;
+        queue_next[i].drop = push_drop;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_tx) queue <= queue_next;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  head_t head, second;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic  head_valid, second_valid;
+
+  assign head         = queue[0];
+  assign second       = queue[1];
+  assign head_valid   = queue_count != 0;
+  assign second_valid = queue_count > 3'd1;
+
+  // refill DMA
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] lines_issued;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] lines_retired_tx, retired_base, lines_retired;
+  logic [10:0] units_freed;
+
+  tx_refill refill (
+    .clk(clk_tx), .rst(rst_port),
+    .entry_valid(got_fetch), .entry_ready(refill_ready),
+    .entry_frame_addr(got.frame_addr), .entry_length(got.length),
+    .entry_keep_fcs(got.flags[FLAG_KEEP_FCS]),
+    .line_req_valid(line_req_valid), .line_req_ready(line_req_ready),
+    .line_req_line(line_req_line), .line_req_first_unit(line_req_first_unit),
+    .line_req_unit_count(line_req_unit_count), .line_req_buf_unit(line_req_buf_unit),
+    .line_req_slot(line_req_slot),
+    .lines_retired(lines_retired), .lines_issued(lines_issued), .units_freed(units_freed)
+  );
+
+  // retired lines, counted in mem and carried over in Gray code
+  logic [15:0] retired_mem;
+
+  always_ff @(posedge clk_mem or posedge rst_mem) begin
+    if (rst_mem) retired_mem <= '0;
+    else if (line_retired) retired_mem <= retired_mem + 1'b1;
+  end
+
+  gray_count_sync #(.WIDTH(16)) retired_sync (
+    .src_clk(clk_mem), .src_rst(rst_mem), .src_count(retired_mem),
+    .dst_clk(clk_tx), .dst_rst(rst_tx), .dst_count(lines_retired_tx)
+  );
+
+  // Lines still in flight at a flush may retire afterwards, so the count restarts
+  // from whatever the mem side shows when the flush ends.
+  always_ff @(posedge clk_tx) begin
+    if (restart || !ring_ready) retired_base <= lines_retired_tx;
+  end
+
+  assign lines_retired = lines_retired_tx - retired_base;
+
+  // transmit buffer
+  logic [11:0] buf_rd_addr;
+  logic [31:0] buf_rd_data;
+
+  tx_buffer buffer (
+    .clk_mem(clk_mem), .wr_en(buf_wr_en), .wr_addr(buf_wr_addr), .wr_data(buf_wr_data),
+    .clk_tx(clk_tx), .rd_addr(buf_rd_addr), .rd_data(buf_rd_data)
+  );
+
+  // data of the head retired
+  logic [15:0] lines_taken, lines_ahead;
+  logic        data_ready;
+
+  assign lines_ahead = lines_retired - lines_taken;
+
+  always_ff @(posedge clk_tx) data_ready <= lines_ahead >= 16'(head.lines);
+
+  // pause requests from rx
+  logic        pause_pop;
+  logic [15:0] pause_quanta;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  async_fifo #(.WIDTH(16), .ADDR_W(2)) pause_fifo (
+    .wr_clk(clk_rx), .wr_rst(rst_rx),
+    .wr_valid(pause_valid_rx), .wr_ready(), .wr_data(pause_quanta_rx), .wr_level(),
+    .rd_clk(clk_tx), .rd_rst(rst_tx),
+    .rd_valid(pause_pop), .rd_ready(1'b1), .rd_data(pause_quanta),
+    .link_up_wr(), .link_up_rd()
+  );
+
+  // posted launch times, two slots by ring index parity
+  launch_post_t post_tx;
+  logic         post_pop;
+  logic [1:0]   post_slot_valid;
+  launch_post_t post_slot [2];
+  logic [TIME_W-1:0] head_posted;
+
+  async_fifo #(.WIDTH($bits(launch_post_t)), .ADDR_W(3)) post_fifo (
+    .wr_clk(clk_sched), .wr_rst(rst_sched),
+    .wr_valid(post_valid), .wr_ready(post_ready), .wr_data(post), .wr_level(),
+    .rd_clk(clk_tx), .rd_rst(rst_port),
+    .rd_valid(post_pop), .rd_ready(1'b1), .rd_data(post_tx),
+    .link_up_wr(), .link_up_rd()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  always_ff @(posedge clk_tx or posedge rst_port) begin
+    if (rst_port) begin
+      post_slot_valid <= '0;
+      post_slot[0]    <= '0;
+      post_slot[1]    <= '0;
+    end else begin
+      if (leave_q && post_slot[head.ring_index[0]].ring_index == head.ring_index)
+        post_slot_valid[head.ring_index[0]] <= 1'b0;
+      if (post_pop) begin
+        post_slot_valid[post_tx.ring_index[0]] <= 1'b1;
+        post_slot[post_tx.ring_index[0]]       <= post_tx;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (post_slot_valid[head.ring_index[0]] && post_slot[head.ring_index[0]].ring_index == head.ring_index)
+      head_posted <= post_slot[head.ring_index[0]].posted_time;
+    else
+      head_posted <= '0;
+  end
+
+  // frame length on the wire and the times it sets
+  logic [16:0]       head_duration, head_span;
+  logic [12:0]       head_wire, head_wire_gap;
+  logic [TIME_W-1:0] end_if_launched, gap_if_launched, last_end, gap_end;
+  logic [TIME_W-1:0] decide_time_q, end_before, gap_before, last_end_q, leave_time, leave_time_q;
+
+  // Durations are registered from the head, which is steady long before a launch.
+  assign head_wire     = 13'(head.wire_bytes) + 13'(PREAMBLE_BYTES);
+  assign head_wire_gap = 13'(head.wire_bytes) + 13'(PREAMBLE_BYTES + IFG_BYTES);
+
+  always_ff @(posedge clk_tx) begin
+    head_duration   <= gigabit ? 17'(head_wire) << 3 : (17'(head_wire) << 6) + (17'(head_wire) << 4);
+    head_span       <= gigabit ? 17'(head_wire_gap) << 3 : (17'(head_wire_gap) << 6) + (17'(head_wire_gap) << 4);
+    end_if_launched <= decide_next + TIME_W'(head_duration);
+    gap_if_launched <= decide_next + TIME_W'(head_span);
+    end_before      <= end_if_launched;
+    gap_before      <= gap_if_launched;
+    decide_time_q   <= decide_time;
+    leave_time_q    <= leave_time;
+  end
+
+  // A launch arrives a cycle after its decision, a drop in the decision cycle.
+  assign leave_time = launch ? decide_time_q : decide_time;
+
+  // A time-base load leaves the stored end times meaningless, so they are cleared.
+  always_ff @(posedge clk_tx or posedge rst_port) begin
+    if (rst_port) begin
+      last_end_q <= '0;
+      gap_end    <= '0;
+    end else if (!time_valid) begin
+      last_end_q <= '0;
+      gap_end    <= '0;
+    end else if (launch) begin
+      last_end_q <= end_before;
+      gap_end    <= gap_before;
+    end
+  end
+
+  assign last_end = launch ? end_before : last_end_q;
+
+  // A pause starts at the end of the frame on the wire or at the first undecided
+  // slot, and holds the port until its end time has been compared.
+  logic [4:0]        pause_pending;
+  logic              pause_after_frame;
+  logic [TIME_W-1:0] pause_start, pause_end, pause_decide;
+  logic [15:0]       pause_length;
+  logic [28:0]       pause_ns;
+
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
+      pause_pending     <= '0;
+      pause_length      <= '0;
+      pause_ns          <= '0;
+      pause_after_frame <= 1'b0;
+      pause_start       <= '0;
+      pause_decide      <= '0;
+      pause_end         <= '0;
+      pause_event       <= 1'b0;
+    end else begin
+      pause_pending <= {pause_pending[3:0], pause_pop};
+      pause_event   <= pause_pop;
+      if (pause_pop) pause_length <= pause_quanta;
+      if (pause_pending[0]) begin
+        pause_start  <= last_end;
+        pause_decide <= decide_time;
+        pause_ns     <= gigabit ? 29'(pause_length) << 9 : (29'(pause_length) << 12) + (29'(pause_length) << 10);
+      end
+      if (pause_pending[1]) pause_after_frame <= pause_start > pause_decide;
+      if (!time_valid) pause_end <= '0;
+      else if (pause_pending[2]) pause_end <= (pause_after_frame ? pause_start : pause_decide) + TIME_W'(pause_ns);
+    end
+  end
+
+  // pipelined compares against the decision time
+  logic head_due, gap_due, pause_due, posted_due, gap_sets_start, gap_after_pause;
+
+  tx_time_le due_head   (.clk(clk_tx), .a(head.sched_time), .b(decide_far), .le(head_due));
+  tx_time_le due_gap    (.clk(clk_tx), .a(gap_end),         .b(decide_far), .le(gap_due));
+  tx_time_le due_pause  (.clk(clk_tx), .a(pause_end),       .b(decide_far), .le(pause_due));
+  tx_time_le due_posted (.clk(clk_tx), .a(head_posted),     .b(decide_far), .le(posted_due));
+  tx_time_le gap_head   (.clk(clk_tx), .a(gap_end),         .b(head.sched_time), .le(gap_sets_start));
+  tx_time_le gap_pause  (.clk(clk_tx), .a(gap_end),         .b(pause_end),       .le(gap_after_pause));
+
+  // The pending cycles cover the start, the end and its compare.
+  logic pause_busy;
+  assign pause_busy = pause_pending != 5'd0 || pause_pop;
+
+  // reports leave through one holding register per port
+  logic report_free;
+  assign report_free = !rep_valid;
+
+  // Whether the head is due is registered a cycle ahead from compares against
+  // the next decision time, and held off in the cycle after a leave. The link
+  // state is applied in the decision cycle itself.
+  logic due, due_q, posted_q, head_dropping;
+
+  assign head_dropping = head.drop && !head.flags[FLAG_FIRST];
+  assign due = head_valid && head_age == 2'd3 && head_due && gap_due && pause_due && !pause_busy
+               && next_on_grid && data_ready && report_free && !leave_q;
+
+  always_ff @(posedge clk_tx or posedge rst_port) begin
+    if (rst_port) begin
+      due_q    <= 1'b0;
+      posted_q <= 1'b0;
+    end else begin
+      due_q    <= due;
+      posted_q <= posted_due;
+    end
+  end
+
+  assign drop_now      = due_q && !leave_q && !launch && (!up || head_dropping);
+  assign candidate     = due_q && !leave_q && up && !head_dropping && posted_q;
+  assign dropping_head = head_valid && head_dropping && !leave_q;
+  assign down          = !up;
+
+  // keys for the arbiter
+  logic [KEY_W-1:0] watermark_key;
+  assign watermark_key = {watermark, {K_W{1'b0}}};
+  assign head_key      = {head.sched_time, head.rank};
+  assign block_key0    = head_valid ? {head.sched_time, head.rank} : watermark_key;
+  assign block_key1    = second_valid ? {second.sched_time, second.rank} : watermark_key;
+
+  // late data, counted once per head
+  logic late_counted;
+
+  always_ff @(posedge clk_tx or posedge rst_port) begin
+    if (rst_port) begin
+      late_counted <= 1'b0;
+      late_event   <= 1'b0;
+    end else begin
+      late_event <= 1'b0;
+      if (head_changed) begin
+        late_counted <= 1'b0;
+      end else if (head_valid && head_age == 2'd3 && head_due && gap_due && pause_due
+                   && up && !head_dropping && !data_ready && !late_counted) begin
+        late_counted <= 1'b1;
+        late_event   <= 1'b1;
+      end
+    end
+  end
+
+  // leaving frames
+  logic [9:0]  unit_ptr;
+  logic        frame_on_wire;
+  logic [6:0]  wire_units;
+  logic [10:0] waiting_units;
+  logic        mac_done;
+  logic        short_gap;
+
+  assign short_gap    = !gap_sets_start && !gap_after_pause;
+  assign clear_valid  = leave_q && up && head.flags[FLAG_FIRST];
+  assign clear_stream = head.stream;
+
+  always_ff @(posedge clk_tx or posedge rst_port) begin
+    if (rst_port) begin
+      lines_taken   <= '0;
+      unit_ptr      <= '0;
+      frame_on_wire <= 1'b0;
+      wire_units    <= '0;
+      waiting_units <= '0;
+      units_freed   <= '0;
+    end else begin
+      units_freed <= '0;
+      if (leave_q) begin
+        lines_taken <= lines_taken + 16'(head.lines);
+        unit_ptr    <= unit_ptr + 10'(head.units);
+      end
+
+      // Units of a dropped frame are freed behind those of the frame on the wire.
+      if (launched_q) begin
+        frame_on_wire <= 1'b1;
+        wire_units    <= head.units;
+        waiting_units <= '0;
+      end else if (mac_done) begin
+        frame_on_wire <= 1'b0;
+        units_freed   <= 11'(wire_units) + waiting_units + (dropped_q ? 11'(head.units) : 11'd0);
+        waiting_units <= '0;
+      end else if (dropped_q) begin
+        if (frame_on_wire) waiting_units <= waiting_units + 11'(head.units);
+        else               units_freed   <= 11'(head.units);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_tx or posedge rst_port) begin
+    if (rst_port) begin
+      rep_valid       <= 1'b0;
+      rep             <= '0;
+      sent_event      <= 1'b0;
+      sent_bytes      <= '0;
+      short_gap_event <= 1'b0;
+      dropped_event   <= 1'b0;
+    end else begin
+      if (rep_ready) rep_valid <= 1'b0;
+      if (leave_q) begin
+        rep_valid        <= 1'b1;
+        rep.port         <= PORT;
+        rep.stream       <= head.stream;
+        rep.sched_time   <= head.sched_time;
+        rep.launch_time  <= leave_time_q;
+        rep.length       <= head.length;
+        rep.dropped      <= dropped_q;
+        rep.short_gap    <= launched_q && short_gap;
+      end
+      sent_event      <= launched_q;
+      sent_bytes      <= head.wire_bytes;
+      short_gap_event <= launched_q && short_gap;
+      dropped_event   <= dropped_q;
+    end
+  end
+
+  // launch pipeline to the MAC, the same length on every port
+  localparam int MAC_STAGES = 2;
+
+  typedef struct packed {
+    logic [TIME_W-1:0] launch_time;
+    logic [SEQ_W-1:0]  seq;
+    logic [LEN_W-1:0]  length;
+    logic [7:0]        flags;
+    stamp_cfg_t        stamp;
+    logic [13:0]       start_byte;
+  } mac_cmd_t;
+
+  logic [MAC_STAGES-1:0] cmd_valid;
+  mac_cmd_t              cmd [MAC_STAGES];
+
+  always_ff @(posedge clk_tx or posedge rst_port) begin
+    if (rst_port) cmd_valid <= '0;
+    else          cmd_valid <= {cmd_valid[MAC_STAGES-2:0], launch};
+  end
+
+  always_ff @(posedge clk_tx) begin
+    cmd[0].launch_time <= decide_time_q;
+    cmd[0].seq         <= head.seq;
+    cmd[0].length      <= head.length;
+    cmd[0].flags       <= head.flags;
+    cmd[0].stamp       <= head.stamp;
+    cmd[0].start_byte  <= {unit_ptr, head.odd_half, 3'b000};
+    for (int i = 1; i < MAC_STAGES; i++) cmd[i] <= cmd[i-1];
+  end
+
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tx_mac mac (
+    .clk(clk_tx), .rst(rst_port), .gigabit(gigabit), .phase(phase),
+    .start(cmd_valid[MAC_STAGES-1]),
+    .launch_time(cmd[MAC_STAGES-1].launch_time), .seq(cmd[MAC_STAGES-1].seq),
+    .length(cmd[MAC_STAGES-1].length), .flags(cmd[MAC_STAGES-1].flags),
+    .stamp(cmd[MAC_STAGES-1].stamp), .start_byte(cmd[MAC_STAGES-1].start_byte),
+    .buf_addr(buf_rd_addr), .buf_data(buf_rd_data),
+    .done(mac_done), .busy(),
+    .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // status
+  assign status = {dropping_head && up, !pause_due, rx_clock_tx, link_up_tx};
+
+endmodule

@@ -1,0 +1,18 @@
+// a <= b on 64-bit times in two stages, compared in 32-bit halves
+module tx_time_le (
+  input  logic        clk,
+  input  logic [63:0] a,
+  input  logic [63:0] b,
+  output logic        le
+);
+
+  logic high_lt, high_eq, low_le;
+
+  always_ff @(posedge clk) begin
+    high_lt <= a[63:32] < b[63:32];
+    high_eq <= a[63:32] == b[63:32];
+    low_le  <= a[31:0] <= b[31:0];
+    le      <= high_lt || (high_eq && low_le);
+  end
+
+endmodule

@@ -1,0 +1,315 @@
+// Transmit side of the tester: time base, launch arbiter and four ports.
+// We take each decision LEAD cycles ahead of its launch time, and every port's
+// launch command passes the same number of registers to its MAC, so launches
+// decided together leave together.
+module tx_top
+  import jcr_pkg::*;
+(
+  input  logic                  clk_tx,
+  input  logic                  rst_tx,
+
+  input  logic                  reg_valid,
+  input  reg_req_t              reg_req,
+  output logic                  reg_resp_valid,
+  output reg_resp_t             reg_resp,
+
+  output logic [TICK_W-1:0]     tick,
+  output logic                  time_valid,
+
+  input  logic                  clk_sched,
+  input  logic                  rst_sched,
+  input  logic                  ring_wr_valid   [NUM_PORTS],
+  output logic                  ring_wr_ready   [NUM_PORTS],
+  input  ring_entry_t           ring_wr_entry   [NUM_PORTS],
+  input  logic                  wm_valid        [NUM_PORTS],
+  input  logic [TIME_W-1:0]     wm_value        [NUM_PORTS],
+  input  logic                  post_valid      [NUM_PORTS],
+  output logic                  post_ready      [NUM_PORTS],
+  input  launch_post_t          post            [NUM_PORTS],
+  output logic                  rep_valid,
+  input  logic                  rep_ready,
+  output launch_report_t        rep,
+  input  logic                  any_enabled,
+  input  logic [7:0]            group_map,
+
+  input  logic                  flush,
+
+  output logic                  line_req_valid      [NUM_PORTS],
+  input  logic                  line_req_ready      [NUM_PORTS],
+  output logic [20:0]           line_req_line       [NUM_PORTS],
+  output logic [1:0]            line_req_first_unit [NUM_PORTS],
+  output logic [1:0]            line_req_unit_count [NUM_PORTS],
+  output logic [9:0]            line_req_buf_unit   [NUM_PORTS],
+  output logic [4:0]            line_req_slot       [NUM_PORTS],
+
+  input  logic                  clk_mem,
+  input  logic                  rst_mem,
+  input  logic                  buf_wr_en       [NUM_PORTS],
+  input  logic [11:0]           buf_wr_addr     [NUM_PORTS],
+  input  logic [31:0]           buf_wr_data     [NUM_PORTS],
+  input  logic                  line_retired    [NUM_PORTS],
+
+  input  logic                  clk_rx          [NUM_PORTS],
+  input  logic                  rst_rx          [NUM_PORTS],
+  input  logic                  link_up         [NUM_PORTS],
+  input  logic                  pause_valid     [NUM_PORTS],
+  input  logic [15:0]           pause_quanta    [NUM_PORTS],
+  input  logic                  rx_clock_present [NUM_PORTS],
+
+  output logic                  rgmii_txc       [NUM_PORTS],
+  output logic                  rgmii_tx_ctl    [NUM_PORTS],
+  output logic [3:0]            rgmii_txd       [NUM_PORTS],
+
+  output logic [NUM_PORTS-1:0]  port_gigabit,
+
+  output logic                  launch_pulse    [NUM_PORTS],
+  output logic                  pause_applied   [NUM_PORTS],
+  output logic                  link_event      [NUM_PORTS]
+);
+
+  localparam int LEAD  = 4;
+  localparam int KEY_W = TIME_W + 10;
+
+  // static configuration from sched
+  logic       any_enabled_tx;
+  logic [7:0] group_map_tx;
+
+  sync_bits #(.WIDTH(9)) config_sync (
+    .clk(clk_tx), .rst(rst_tx), .d({any_enabled, group_map}), .q({any_enabled_tx, group_map_tx})
+  );
+
+  logic flush_tx;
+  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) flush_sync (.clk(clk_tx), .rst(rst_tx), .d(flush), .q(flush_tx));
+
+  // Time base. It has no reset so that a tx soft reset leaves it running; it
+  // starts from zero at configuration.
+  logic              time_load;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [TIME_W-1:0] time_set;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [TIME_W-1:0] now_ns;
+  logic [1:0]        freeze;
+  logic [5:0]        settle;
+  logic [7:0]        digit_sum;
+  logic [4:0]        digit_fold;
+  logic [2:0]        phase;
+  logic [TICK_W-1:0] tick_next;
+  logic [TIME_W-1:0] decide_time, decide_next, decide_far;
+
+  // verilator lint_off PROCASSINIT
+  initial begin
+    tick         = '0;
+    time_valid   = 1'b1;
+    freeze       = '0;
+    settle       = '0;
+    phase        = '0;
+    decide_time  = TIME_W'(LEAD * 8);
+    decide_next  = TIME_W'(LEAD * 8 + 8);
+    decide_far   = TIME_W'(LEAD * 8 + 24);
+  end
+  // verilator lint_on PROCASSINIT
+
+  always_comb begin
+    if (time_load)       tick_next = time_set[TIME_W-1:3];
+    else if (freeze != 0) tick_next = tick;
+    else                 tick_next = tick + 1'b1;
+  end
+
+  // The phase within the 40 ns grid is tick mod 5, and 16 mod 5 is 1, so the
+  // hex digits of a loaded value are summed while the count is held.
+  always_comb begin
+    digit_sum = 8'(tick[TICK_W-1:60]);
+    for (int i = 0; i < 15; i++) digit_sum = digit_sum + 8'(tick[4*i +: 4]);
+  end
+
+  always_ff @(posedge clk_tx) digit_fold <= 5'(digit_sum[7:4]) + 5'(digit_sum[3:0]);
+
+  // The decision times step with the count, each from its own register.
+  always_ff @(posedge clk_tx) begin
+    tick <= tick_next;
+    if (time_load) begin
+      decide_time <= {time_set[TIME_W-1:3] + TICK_W'(LEAD), 3'b000};
+      decide_next <= {time_set[TIME_W-1:3] + TICK_W'(LEAD + 1), 3'b000};
+      decide_far  <= {time_set[TIME_W-1:3] + TICK_W'(LEAD + 3), 3'b000};
+    end else if (freeze == 0) begin
+      decide_time <= decide_time + 64'd8;
+      decide_next <= decide_next + 64'd8;
+      decide_far  <= decide_far + 64'd8;
+    end
+
+    if (time_load) begin
+      freeze     <= 2'd3;
+      settle     <= '1;
+      time_valid <= 1'b0;
+    end else if (freeze != 0) begin
+      freeze <= freeze - 1'b1;
+    end else if (settle != 0) begin
+      settle <= settle - 1'b1;
+    end else begin
+      time_valid <= 1'b1;
+    end
+
+    if (freeze == 2'd1) phase <= 3'(digit_fold % 5'd5);
+    else if (freeze == 0) phase <= phase == 3'd4 ? 3'd0 : phase + 3'd1;
+  end
+
+  // Each port gets its own copy of the phase to keep the fan-out local. The next
+  // decision time is a 100 Mb/s grid point when tick + LEAD + 1 is a multiple of 5.
+  (* keep *) logic [2:0] port_phase [NUM_PORTS];
+
+  // verilator lint_off PROCASSINIT
+  initial for (int p = 0; p < NUM_PORTS; p++) port_phase[p] = '0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk_tx) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (freeze == 2'd1) port_phase[p] <= 3'(digit_fold % 5'd5);
+      else if (freeze == 0) port_phase[p] <= port_phase[p] == 3'd4 ? 3'd0 : port_phase[p] + 3'd1;
+    end
+  end
+
+  assign now_ns = {tick, 3'b000};
+
+
+  // registers
+  logic [NUM_PORTS-1:0] gigabit, tx_enable;
+  logic [NUM_PORTS-1:0] sent_event, short_gap_event, dropped_event, pause_event, late_event;
+  logic [11:0]          sent_bytes [NUM_PORTS];
+  logic [3:0]           status [NUM_PORTS];
+
+  tx_regs regs (
+    .clk(clk_tx), .rst(rst_tx),
+    .reg_valid(reg_valid), .reg_req(reg_req), .reg_resp_valid(reg_resp_valid), .reg_resp(reg_resp),
+    .now_ns(now_ns), .time_valid(time_valid), .any_enabled(any_enabled_tx),
+    .time_load(time_load), .time_set(time_set),
+    .gigabit(gigabit), .tx_enable(tx_enable),
+    .sent_event(sent_event), .sent_bytes(sent_bytes), .short_gap_event(short_gap_event),
+    .dropped_event(dropped_event), .pause_event(pause_event), .late_event(late_event),
+    .status(status)
+  );
+
+  assign port_gigabit = gigabit;
+
+  // ports and arbiter
+  logic [KEY_W-1:0]     head_key [NUM_PORTS], block_key0 [NUM_PORTS], block_key1 [NUM_PORTS];
+  logic [2:0]           version_now [NUM_PORTS], version_keys [NUM_PORTS];
+  logic [NUM_PORTS-1:0] candidate, dropping_head, down, launch, launched;
+  logic                 port_rep_valid [NUM_PORTS];
+  logic [NUM_PORTS-1:0] port_rep_ready;
+  launch_report_t       port_rep [NUM_PORTS];
+
+  tx_arbiter #(.KEY_W(KEY_W)) arbiter (
+    .clk(clk_tx), .rst(rst_tx), .group_map(group_map_tx),
+    .head_key(head_key), .block_key0(block_key0), .block_key1(block_key1),
+    .version_now(version_now), .version_keys(version_keys),
+    .candidate(candidate), .dropping_head(dropping_head), .down(down),
+    .launch(launch), .launched(launched)
+  );
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+    tx_port #(.PORT(2'(p)), .KEY_W(KEY_W)) port (
+      .clk_sched(clk_sched), .rst_sched(rst_sched),
+      .ring_wr_valid(ring_wr_valid[p]), .ring_wr_ready(ring_wr_ready[p]), .ring_wr_entry(ring_wr_entry[p]),
+      .wm_valid(wm_valid[p]), .wm_value(wm_value[p]),
+      .post_valid(post_valid[p]), .post_ready(post_ready[p]), .post(post[p]),
+      .clk_tx(clk_tx), .rst_tx(rst_tx), .flush(flush_tx),
+      .decide_time(decide_time), .decide_next(decide_next), .decide_far(decide_far),
+      .next_on_grid(gigabit[p] || port_phase[p] == 3'((9 - LEAD % 5) % 5)),
+      .time_valid(time_valid), .phase(port_phase[p]),
+      .gigabit(gigabit[p]), .tx_enable(tx_enable[p]),
+      .clk_rx(clk_rx[p]), .rst_rx(rst_rx[p]), .link_up_rx(link_up[p]),
+      .pause_valid_rx(pause_valid[p]), .pause_quanta_rx(pause_quanta[p]),
+      .rx_clock_present(rx_clock_present[p]),
+      .line_req_valid(line_req_valid[p]), .line_req_ready(line_req_ready[p]),
+      .line_req_line(line_req_line[p]), .line_req_first_unit(line_req_first_unit[p]),
+      .line_req_unit_count(line_req_unit_count[p]), .line_req_buf_unit(line_req_buf_unit[p]),
+      .line_req_slot(line_req_slot[p]),
+      .clk_mem(clk_mem), .rst_mem(rst_mem),
+      .buf_wr_en(buf_wr_en[p]), .buf_wr_addr(buf_wr_addr[p]), .buf_wr_data(buf_wr_data[p]),
+      .line_retired(line_retired[p]),
+      .head_key(head_key[p]), .block_key0(block_key0[p]), .block_key1(block_key1[p]),
+      .version_now(version_now[p]), .version_keys(version_keys[p]), .candidate(candidate[p]), .dropping_head(dropping_head[p]),
+      .down(down[p]), .launch(launched[p]),
+      .rep_valid(port_rep_valid[p]), .rep_ready(port_rep_ready[p]), .rep(port_rep[p]),
+      .sent_event(sent_event[p]), .sent_bytes(sent_bytes[p]), .short_gap_event(short_gap_event[p]),
+      .dropped_event(dropped_event[p]), .pause_event(pause_event[p]), .late_event(late_event[p]),
+      .status(status[p]), .link_event(link_event[p]),
+      .rgmii_txc(rgmii_txc[p]), .rgmii_tx_ctl(rgmii_tx_ctl[p]), .rgmii_txd(rgmii_txd[p])
+    );
+
+    assign launch_pulse[p]  = launch[p];
+    assign pause_applied[p] = pause_event[p];
+  end
+
+  // Launch reports are granted round robin from registers, one port a cycle, into
+  // a two-entry queue in front of the crossing, so no ready path runs between the
+  // ports and the crossing.
+  logic                 report_ready, report_pop, report_moved;
+  logic [NUM_PORTS-1:0] report_grant, report_next;
+  logic [1:0]           report_turn, report_count, report_after;
+  logic                 report_head, report_tail;
+  launch_report_t       report_data;
+  launch_report_t       report_queue [2];
+
+  always_comb begin
+    report_moved = 1'b0;
+    report_data  = '0;
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      port_rep_ready[i] = report_grant[i];
+      if (report_grant[i] && port_rep_valid[i]) begin
+        report_moved = 1'b1;
+        report_data  = report_data | port_rep[i];
+      end
+    end
+  end
+
+  assign report_pop   = report_count != 2'd0 && report_ready;
+  assign report_after = report_count + 2'(report_moved) - 2'(report_pop);
+
+  // The granted port is skipped, its report is being taken now. A grant waits
+  // for room without counting this cycle's pop, to keep the crossing's ready
+  // off this path.
+  always_comb begin
+    report_next = '0;
+    for (int i = NUM_PORTS - 1; i >= 0; i--) begin
+      logic [1:0] p;
+      p = report_turn + 2'(i);
+      if (report_count + 2'(report_moved) < 2'd2 && port_rep_valid[p] && !report_grant[p]) begin
+        report_next    = '0;
+        report_next[p] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
+      report_grant <= '0;
+      report_turn  <= '0;
+      report_count <= '0;
+      report_head  <= 1'b0;
+      report_tail  <= 1'b0;
+    end else begin
+      report_grant <= report_next;
+      report_count <= report_after;
+      if (report_pop) report_head <= !report_head;
+      if (report_moved) report_tail <= !report_tail;
+      for (int i = 0; i < NUM_PORTS; i++) if (report_next[i]) report_turn <= 2'(i + 1);
+    end
+  end
+
+  // the queue is circular, so a pop moves one pointer and no data
+  always_ff @(posedge clk_tx) begin
+    if (report_moved) report_queue[report_tail] <= report_data;
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  async_fifo #(.WIDTH($bits(launch_report_t)), .ADDR_W(4)) report_fifo (
+    .wr_clk(clk_tx), .wr_rst(rst_tx),
+    .wr_valid(report_count != 2'd0), .wr_ready(report_ready), .wr_data(report_queue[report_head]), .wr_level(),
+    .rd_clk(clk_sched), .rd_rst(rst_sched),
+    .rd_valid(rep_valid), .rd_ready(rep_ready), .rd_data(rep),
+    .link_up_wr(), .link_up_rd()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule

@@ -1,0 +1,645 @@
+// Unit testbench of tx_top: ring entries in, frames decoded back from RGMII
+`timescale 1ns/1ps
+module tb_tx;
+  import jcr_pkg::*;
+
+  localparam int P = NUM_PORTS;
+
+  // clocks
+  logic clk_tx = 0, clk_sched = 0, clk_mem = 0, clk_rx_common = 0;
+  always #4     clk_tx = ~clk_tx;
+  always #5.882 clk_sched = ~clk_sched;
+  always #3.75  clk_mem = ~clk_mem;
+  always #4.1   clk_rx_common = ~clk_rx_common;
+
+  logic rst_tx = 1, rst_sched = 1, rst_mem = 1, rst_rx_common = 1;
+
+  // dut
+  logic                 reg_valid = 0;
+  reg_req_t             reg_req;
+  logic                 reg_resp_valid;
+  reg_resp_t            reg_resp;
+  logic [TICK_W-1:0]    tick;
+  logic                 time_valid;
+  logic                 ring_wr_valid [P];
+  logic                 ring_wr_ready [P];
+  ring_entry_t          ring_wr_entry [P];
+  logic                 wm_valid [P];
+  logic [TIME_W-1:0]    wm_value [P];
+  logic                 post_valid [P];
+  logic                 post_ready [P];
+  launch_post_t         post [P];
+  logic                 rep_valid;
+  logic                 rep_ready = 1;
+  launch_report_t       rep;
+  logic                 any_enabled = 0;
+  logic [7:0]           group_map = 8'h00;
+  logic                 flush = 0;
+  logic                 line_req_valid [P];
+  logic                 line_req_ready [P];
+  logic [20:0]          line_req_line [P];
+  logic [1:0]           line_req_first_unit [P];
+  logic [1:0]           line_req_unit_count [P];
+  logic [9:0]           line_req_buf_unit [P];
+  logic [4:0]           line_req_slot [P];
+  logic                 buf_wr_en [P];
+  logic [11:0]          buf_wr_addr [P];
+  logic [31:0]          buf_wr_data [P];
+  logic                 line_retired [P];
+  logic                 clk_rx [P];
+  logic                 rst_rx [P];
+  logic                 link_up [P];
+  logic                 pause_valid [P];
+  logic [15:0]          pause_quanta [P];
+  logic                 rx_clock_present [P];
+  logic                 rgmii_txc [P];
+  logic                 rgmii_tx_ctl [P];
+  logic [3:0]           rgmii_txd [P];
+  logic [P-1:0]         port_gigabit;
+  logic                 launch_pulse [P];
+  logic                 pause_applied [P];
+  logic                 link_event [P];
+
+  for (genvar p = 0; p < P; p++) begin : g_rx
+    assign clk_rx[p] = clk_rx_common;
+    assign rst_rx[p] = rst_rx_common;
+  end
+
+  tx_top dut (.*);
+
+  int errors = 0;
+
+  task automatic fail(input string msg);
+    errors++;
+    $display("%0t ERROR %s", $time, msg);
+  endtask
+
+  // stored image
+  localparam int MEM_BYTES = 1 << 20;
+  logic [7:0] image [MEM_BYTES];
+
+  function automatic logic [31:0] crc32(input logic [7:0] data [$]);
+    logic [31:0] c = '1;
+    foreach (data[i])
+      for (int b = 0; b < 8; b++) c = (c[0] ^ data[i][b]) ? (c >> 1) ^ 32'hEDB88320 : c >> 1;
+    return ~c;
+  endfunction
+
+  function automatic logic [15:0] ones_sum(input logic [7:0] data [$], input int from, input int count,
+                                           input logic [31:0] start);
+    logic [31:0] sum = start;
+    for (int i = 0; i < count; i += 2) begin
+      logic [7:0] high, low;
+      high = data[from+i];
+      low  = (i + 1 < count) ? data[from+i+1] : 8'h00;
+      sum += {high, low};
+    end
+    while (sum[31:16] != 0) sum = sum[15:0] + sum[31:16];
+    return sum[15:0];
+  endfunction
+
+  // IPv4 header checksum and UDP checksum written from scratch
+  function automatic void fix_checksums(inout logic [7:0] f [$], input int ip, input bit zero_udp_stays);
+    int ihl, udp, udp_len;
+    logic [15:0] s;
+    ihl = f[ip][3:0] * 4;
+    f[ip+10] = 0; f[ip+11] = 0;
+    s = ~ones_sum(f, ip, ihl, 0);
+    f[ip+10] = s[15:8]; f[ip+11] = s[7:0];
+    udp = ip + ihl;
+    if (zero_udp_stays && f[udp+6] == 0 && f[udp+7] == 0) return;
+    udp_len = {f[udp+4], f[udp+5]};
+    f[udp+6] = 0; f[udp+7] = 0;
+    s = ones_sum(f, ip + 12, 8, {16'd0, 8'd0, f[ip+9]} + 32'(udp_len));
+    s = ~ones_sum(f, udp, udp_len, {16'd0, s});
+    if (s == 0) s = 16'hFFFF;
+    f[udp+6] = s[15:8]; f[udp+7] = s[7:0];
+  endfunction
+
+  // An Ethernet, IPv4 and UDP frame of the given length with the IPv4 header at ip;
+  // byte i of the payload is a pattern.
+  function automatic void make_udp(output logic [7:0] f [$], input int length, input int salt, input int ip = 14);
+    int udp;
+    f = {};
+    for (int i = 0; i < length; i++) f.push_back(8'((i * 7 + salt) ^ (i >> 3)));
+    udp = ip + 20;
+    f[12] = 8'h08; f[13] = 8'h00;
+    f[ip] = 8'h45; f[ip+1] = 0; f[ip+2] = 8'((length - ip) >> 8); f[ip+3] = 8'(length - ip);
+    f[ip+4] = 0; f[ip+5] = 0; f[ip+6] = 8'h40; f[ip+7] = 0; f[ip+8] = 64; f[ip+9] = 17;
+    f[udp] = 8'h30; f[udp+1] = 8'h39; f[udp+2] = 8'h30; f[udp+3] = 8'h3A;
+    f[udp+4] = 8'((length - udp) >> 8); f[udp+5] = 8'(length - udp);
+    for (int i = 0; i < 14; i++) f[udp+8+i] = 0;
+  endfunction
+
+  // expectations
+  typedef struct {
+    int          port;
+    int          stream;
+    longint      sched;
+    longint      launch;
+    int          length;
+    logic [7:0]  flags;
+    logic [31:0] seq;
+    stamp_cfg_t  stamp;
+    int          addr;
+    bit          dropped;
+    bit          short_gap;
+    bit          check_time;
+    logic [7:0]  stored [$];
+  } frame_t;
+
+  frame_t expected [P][$];
+  frame_t reports_expected [$];
+
+  ring_entry_t pending [P][$];
+  int next_addr = 'h1000;
+
+  task automatic add_frame(input int port, input int stream, input longint sched, input longint launch,
+                           input logic [7:0] data [$], input logic [7:0] flags, input logic [31:0] seq,
+                           input stamp_cfg_t stamp, input bit dropped, input bit short_gap,
+                           input bit check_time = 1);
+    frame_t f;
+    ring_entry_t e;
+    int stored_length;
+    logic [7:0] with_fcs [$];
+    logic [31:0] fcs;
+
+    with_fcs = data;
+    if (flags[FLAG_KEEP_FCS]) begin
+      fcs = crc32(data);
+      for (int i = 0; i < 4; i++) with_fcs.push_back(fcs[8*i +: 8]);
+    end
+    stored_length = with_fcs.size();
+    foreach (with_fcs[i]) image[next_addr + i] = with_fcs[i];
+
+    f = '{port: port, stream: stream, sched: sched, launch: launch, length: data.size(), flags: flags,
+          seq: seq, stamp: stamp, addr: next_addr, dropped: dropped, short_gap: short_gap,
+          check_time: check_time, stored: with_fcs};
+    if (!dropped) expected[port].push_back(f);
+    reports_expected.push_back(f);
+
+    e.sched_time = sched;
+    e.stream     = STREAM_W'(stream);
+    e.frame_addr = FRAME_ADDR_W'(next_addr / 8);
+    e.length     = LEN_W'(data.size());
+    e.flags      = flags;
+    e.seq        = seq;
+    e.stamp      = stamp;
+    pending[port].push_back(e);
+
+    // alternate between the two 8-byte phases of a unit
+    next_addr = ((next_addr + stored_length + 7) / 8) * 8 + ((next_addr / 8) % 2 == 0 ? 8 : 16);
+  endtask
+
+  // expected bytes after the SFD, given the observed launch time
+  function automatic void wire_bytes(input frame_t f, input longint launch, output logic [7:0] w [$]);
+    logic [7:0] d [$];
+    logic [31:0] fcs;
+    int seq_at, time_at, ip_at;
+    seq_at  = int'(f.stamp.seq_offset);
+    time_at = int'(f.stamp.time_offset);
+    ip_at   = int'(f.stamp.ip_offset);
+    d = f.stored[0:f.length-1];
+    if (f.flags[FLAG_STAMP_SEQ])
+      for (int i = 0; i < 4; i++) d[seq_at + i] = f.seq[8*(3-i) +: 8];
+    if (f.flags[FLAG_STAMP_TIME])
+      for (int i = 0; i < 8; i++) d[time_at + i] = 8'(launch >> (8*(7-i)));
+    if (f.stamp.csum_kind == CSUM_IPID_UDP) begin
+      d[ip_at + 4] = f.seq[15:8];
+      d[ip_at + 5] = f.seq[7:0];
+    end
+    if (f.stamp.csum_kind != CSUM_NONE) begin
+      logic [7:0] ip_high, ip_low;
+      ip_high = d[ip_at + 10];
+      ip_low  = d[ip_at + 11];
+      fix_checksums(d, ip_at, 1);
+      if (f.stamp.csum_kind == CSUM_UDP) begin
+        d[ip_at + 10] = ip_high;
+        d[ip_at + 11] = ip_low;
+      end
+    end
+    if (f.flags[FLAG_KEEP_FCS]) begin
+      for (int i = 0; i < 4; i++) d.push_back(f.stored[f.length + i]);
+    end else begin
+      while (d.size() < 60) d.push_back(8'h00);
+      fcs = crc32(d);
+      for (int i = 0; i < 4; i++) d.push_back(fcs[8*i +: 8]);
+    end
+    w = d;
+  endfunction
+
+  // ring writes and watermarks
+  logic [TIME_W-1:0] watermark_level = 64'd0;
+
+  for (genvar p = 0; p < P; p++) begin : g_sched
+    initial begin
+      ring_wr_valid[p] = 0;
+      wm_valid[p] = 0;
+      wm_value[p] = 0;
+      post_valid[p] = 0;
+      post[p] = '0;
+    end
+
+    always @(posedge clk_sched) begin
+      if (ring_wr_valid[p] && ring_wr_ready[p]) void'(pending[p].pop_front());
+      ring_wr_valid[p] <= pending[p].size() > 0;
+      if (pending[p].size() > 0) ring_wr_entry[p] <= pending[p][0];
+      wm_valid[p] <= !wm_valid[p];
+      wm_value[p] <= watermark_level;
+    end
+  end
+
+  // memory responder: requests taken in tx, served in mem, retired in order
+  typedef struct {
+    logic [20:0] line;
+    logic [1:0]  first;
+    logic [1:0]  count;
+    logic [9:0]  buf_unit;
+  } line_t;
+
+  line_t  lines [P][$];
+  longint hold_from_addr [P];
+  longint hold_until [P];
+
+  for (genvar p = 0; p < P; p++) begin : g_mem
+    assign line_req_ready[p] = 1'b1;
+
+    always @(posedge clk_tx) begin
+      if (line_req_valid[p])
+        lines[p].push_back('{line: line_req_line[p], first: line_req_first_unit[p],
+                             count: line_req_unit_count[p], buf_unit: line_req_buf_unit[p]});
+    end
+
+    initial begin
+      buf_wr_en[p] = 0;
+      line_retired[p] = 0;
+      hold_from_addr[p] = -1;
+      hold_until[p] = 0;
+      forever begin
+        line_t l;
+        int words;
+        @(posedge clk_mem);
+        buf_wr_en[p] <= 0;
+        line_retired[p] <= 0;
+        if (lines[p].size() == 0 || rst_mem) continue;
+        l = lines[p][0];
+        if (hold_from_addr[p] >= 0 && longint'(l.line) * 64 >= hold_from_addr[p]
+            && longint'(tick) * 8 < hold_until[p]) continue;
+        void'(lines[p].pop_front());
+        repeat (6) @(posedge clk_mem);
+        words = (int'(l.count) + 1) * 4;
+        for (int w = 0; w < words; w++) begin
+          int byte_addr;
+          byte_addr = int'(l.line) * 64 + int'(l.first) * 16 + w * 4;
+          buf_wr_en[p]   <= 1;
+          buf_wr_addr[p] <= 12'({l.buf_unit, 2'b00} + 12'(w));
+          buf_wr_data[p] <= {image[byte_addr+3], image[byte_addr+2], image[byte_addr+1], image[byte_addr]};
+          @(posedge clk_mem);
+        end
+        buf_wr_en[p] <= 0;
+        line_retired[p] <= 1;
+      end
+    end
+  end
+
+  // RGMII decoder
+  logic [7:0] frame_bytes [P][$];
+  longint     frame_start [P];
+  longint     last_end_ns [P];
+  bit         in_frame [P];
+  bit         gigabit_tb [P];
+  int         frames_seen [P];
+  logic [3:0] low_nibble [P];
+  bit         have_low [P];
+  bit         txc_last [P];
+
+  task automatic finish_frame(input int p);
+    frame_t f;
+    logic [7:0] w [$];
+    longint launch, stamp;
+    string where;
+    where = $sformatf("port %0d frame %0d", p, frames_seen[p]);
+    frames_seen[p]++;
+    if (expected[p].size() == 0) begin
+      fail($sformatf("%s: unexpected frame of %0d bytes", where, frame_bytes[p].size()));
+      return;
+    end
+    f = expected[p].pop_front();
+    launch = (frame_start[p] - 1) * 8;
+    for (int i = 0; i < 7; i++)
+      if (frame_bytes[p][i] != 8'h55) fail($sformatf("%s: preamble byte %0d is %h", where, i, frame_bytes[p][i]));
+    if (frame_bytes[p][7] != 8'hD5) fail($sformatf("%s: SFD is %h", where, frame_bytes[p][7]));
+    if (f.check_time && launch != f.launch)
+      fail($sformatf("%s: launched at %0d, expected %0d", where, launch, f.launch));
+    if (!f.check_time && f.launch > 0 && (launch < f.launch || launch > f.launch + 1000))
+      fail($sformatf("%s: launched at %0d, expected within 1000 ns after %0d", where, launch, f.launch));
+    if (f.flags[FLAG_STAMP_TIME]) begin
+      int at;
+      stamp = 0;
+      at = 8 + int'(f.stamp.time_offset);
+      for (int i = 0; i < 8; i++) begin
+        logic [7:0] b;
+        b = frame_bytes[p][at + i];
+        stamp = (stamp << 8) | longint'(b);
+      end
+      if (stamp != launch) fail($sformatf("%s: time stamp %0d, first preamble byte at %0d", where, stamp, launch));
+    end
+    wire_bytes(f, launch, w);
+    if (frame_bytes[p].size() - 8 != w.size()) begin
+      fail($sformatf("%s: %0d bytes after the SFD, expected %0d", where, frame_bytes[p].size() - 8, w.size()));
+    end else begin
+      for (int i = 0; i < w.size(); i++)
+        if (frame_bytes[p][8+i] != w[i]) begin
+          fail($sformatf("%s: byte %0d is %h, expected %h (next %h %h %h, expected %h %h %h)", where, i,
+                         frame_bytes[p][8+i], w[i], frame_bytes[p][9+i], frame_bytes[p][10+i], frame_bytes[p][11+i],
+                         w[i+1], w[i+2], w[i+3]));
+          break;
+        end
+    end
+    $display("%0t port %0d stream %0d launched at %0d (s %0d), %0d bytes", $time, p, f.stream, launch, f.sched,
+             frame_bytes[p].size() - 8);
+  endtask
+
+  task automatic frame_edge(input int p, input bit ctl);
+    if (ctl && !in_frame[p]) begin
+      in_frame[p] = 1;
+      frame_start[p] = longint'(tick);
+      frame_bytes[p] = {};
+      if (last_end_ns[p] > 0 && longint'(tick) * 8 - last_end_ns[p] < (gigabit_tb[p] ? 96 : 960))
+        fail($sformatf("port %0d: gap of %0d ns", p, longint'(tick) * 8 - last_end_ns[p]));
+    end else if (!ctl && in_frame[p]) begin
+      in_frame[p] = 0;
+      last_end_ns[p] = longint'(tick) * 8;
+      finish_frame(p);
+    end
+  endtask
+
+  for (genvar p = 0; p < P; p++) begin : g_decode
+    initial begin
+      logic [3:0] low;
+      in_frame[p] = 0;
+      last_end_ns[p] = 0;
+      frames_seen[p] = 0;
+      have_low[p] = 0;
+      txc_last[p] = 0;
+      forever begin
+        @(posedge clk_tx);
+        #2;
+        if (gigabit_tb[p]) begin
+          frame_edge(p, rgmii_tx_ctl[p]);
+          low = rgmii_txd[p];
+          #4;
+          if (in_frame[p]) frame_bytes[p].push_back({rgmii_txd[p], low});
+        end else begin
+          frame_edge(p, rgmii_tx_ctl[p]);
+          for (int half = 0; half < 2; half++) begin
+            if (rgmii_txc[p] && !txc_last[p] && in_frame[p]) begin
+              if (!have_low[p]) begin
+                low_nibble[p] = rgmii_txd[p];
+                have_low[p] = 1;
+              end else begin
+                frame_bytes[p].push_back({rgmii_txd[p], low_nibble[p]});
+                have_low[p] = 0;
+              end
+            end
+            if (!in_frame[p]) have_low[p] = 0;
+            txc_last[p] = rgmii_txc[p];
+            if (half == 0) #4;
+          end
+        end
+      end
+    end
+  end
+
+  // launch reports
+  always @(posedge clk_sched) begin
+    if (rep_valid && rep_ready) begin
+      frame_t f;
+      int found;
+      found = -1;
+      foreach (reports_expected[i])
+        if (found < 0 && reports_expected[i].port == int'(rep.port)) found = i;
+      if (found < 0) begin
+        fail($sformatf("unexpected report from port %0d", rep.port));
+      end else begin
+        f = reports_expected[found];
+        reports_expected.delete(found);
+        if (int'(rep.stream) != f.stream || longint'(rep.sched_time) != f.sched || rep.dropped != f.dropped
+            || int'(rep.length) != f.length || rep.short_gap != f.short_gap
+            || (f.check_time && longint'(rep.launch_time) != f.launch))
+          fail($sformatf("report port %0d stream %0d s %0d launch %0d dropped %0d short %0d, expected stream %0d s %0d launch %0d dropped %0d short %0d",
+                         rep.port, rep.stream, rep.sched_time, rep.launch_time, rep.dropped, rep.short_gap,
+                         f.stream, f.sched, f.launch, f.dropped, f.short_gap));
+      end
+    end
+  end
+
+  // register access
+  task automatic reg_access(input bit write, input logic [19:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error);
+    @(posedge clk_tx);
+    reg_valid <= 1;
+    reg_req   <= '{write: write, addr: addr, wdata: wdata};
+    @(posedge clk_tx);
+    reg_valid <= 0;
+    while (!reg_resp_valid) @(posedge clk_tx);
+    rdata = reg_resp.rdata;
+    error = reg_resp.error;
+  endtask
+
+  task automatic reg_write(input logic [19:0] addr, input logic [31:0] wdata);
+    logic [31:0] unused;
+    bit error;
+    reg_access(1, addr, wdata, unused, error);
+    if (error) fail($sformatf("write to %h refused", addr));
+  endtask
+
+  task automatic check_counter(input int p, input int offset, input longint want, input string name);
+    logic [31:0] low, high;
+    bit error;
+    reg_access(0, 20'h01000 + 20'(p * 'h100 + offset), 0, low, error);
+    reg_access(0, 20'h01000 + 20'(p * 'h100 + offset + 4), 0, high, error);
+    if ({high, low} != want) fail($sformatf("port %0d %s is %0d, expected %0d", p, name, {high, low}, want));
+  endtask
+
+  task automatic wait_until(input longint ns);
+    while (longint'(tick) * 8 < ns) @(posedge clk_tx);
+  endtask
+
+  // scenarios
+  stamp_cfg_t udp_ipid = '{seq_offset: 11'd42, time_offset: 11'd46, ip_offset: 11'd14, csum_kind: CSUM_IPID_UDP};
+  stamp_cfg_t udp_odd  = '{seq_offset: 11'd43, time_offset: 11'd47, ip_offset: 11'd14, csum_kind: CSUM_UDP};
+  stamp_cfg_t plain    = '{seq_offset: 11'd42, time_offset: 11'd46, ip_offset: 11'd14, csum_kind: CSUM_NONE};
+
+  localparam logic [7:0] FIRST = 8'h08, SEQ = 8'h01, TIME = 8'h02, KEEP = 8'h04;
+
+  initial begin
+    logic [7:0] f [$];
+    logic [31:0] rdata;
+    bit error;
+
+    for (int p = 0; p < P; p++) begin
+      link_up[p] = 1;
+      rx_clock_present[p] = 1;
+      pause_valid[p] = 0;
+      pause_quanta[p] = 0;
+      gigabit_tb[p] = 1;
+    end
+    foreach (image[i]) image[i] = 8'(i * 13);
+
+    // near-simultaneous group: 20001..20004 all leave at 20008
+    make_udp(f, 128, 1);  fix_checksums(f, 14, 0);
+    add_frame(0, 1, 20001, 20008, f, FIRST | SEQ | TIME, 32'h01020304, udp_ipid, 0, 0);
+    make_udp(f, 200, 2);  fix_checksums(f, 14, 0);
+    add_frame(1, 2, 20002, 20008, f, FIRST | SEQ | TIME, 32'hA0B0C0D0, udp_odd, 0, 0);
+    make_udp(f, 50, 3);
+    add_frame(2, 3, 20003, 20008, f, FIRST, 32'd0, plain, 0, 0);
+    make_udp(f, 96, 4);   fix_checksums(f, 14, 0);
+    add_frame(3, 4, 20004, 20008, f, FIRST | SEQ | TIME | KEEP, 32'd77, udp_ipid, 0, 0);
+
+    // equal s, port 0 held by its gap: both leave when port 0 may
+    make_udp(f, 1000, 5); fix_checksums(f, 14, 0);
+    add_frame(0, 1, 30000, 30000, f, SEQ | TIME, 32'h01020305, udp_ipid, 0, 0);
+    make_udp(f, 64, 6);   fix_checksums(f, 14, 0);
+    add_frame(0, 1, 31000, 38192, f, SEQ, 32'h01020306, udp_ipid, 0, 1);
+    make_udp(f, 64, 7);   fix_checksums(f, 14, 0);
+    add_frame(1, 2, 31000, 38192, f, TIME, 32'h0, udp_odd, 0, 0);
+
+    // pause on port 2 during a frame, then a frame held by the gap
+    make_udp(f, 1000, 8); fix_checksums(f, 14, 0);
+    add_frame(2, 3, 60000, 60000, f, TIME, 32'd1, udp_ipid, 0, 0);
+    make_udp(f, 64, 9);   fix_checksums(f, 14, 0);
+    add_frame(2, 3, 61000, 70144, f, TIME, 32'd2, udp_ipid, 0, 0);
+    make_udp(f, 64, 10);  fix_checksums(f, 14, 0);
+    add_frame(2, 3, 70200, 70848, f, TIME, 32'd3, udp_ipid, 0, 1);
+
+    // a posted time later than the rule holds the frame until then
+    make_udp(f, 64, 15);  fix_checksums(f, 14, 0);
+    add_frame(2, 3, 110000, 110400, f, TIME, 32'd4, udp_ipid, 0, 0);
+
+    // IPv4 header at an odd offset, so every stamp is byte-swapped in the UDP sum
+    make_udp(f, 90, 16, 15);  fix_checksums(f, 15, 0);
+    add_frame(0, 1, 100000, 100000, f, SEQ | TIME, 32'h89ABCDEF,
+              '{seq_offset: 11'd44, time_offset: 11'd49, ip_offset: 11'd15, csum_kind: CSUM_IPID_UDP}, 0, 0);
+
+    // Ports 1 and 3 have nothing queued, so their watermarks hold this frame of
+    // the group until they rise past it.
+    make_udp(f, 64, 17);  fix_checksums(f, 14, 0);
+    add_frame(2, 3, 116000, 117000, f, TIME, 32'd5, udp_ipid, 0, 0, 0);
+
+    // link down on port 3: dropped while down and until the stream's next first of set
+    make_udp(f, 64, 11);
+    add_frame(3, 4, 80000, 80000, f, FIRST, 32'd10, plain, 1, 0);
+    add_frame(3, 4, 81000, 81000, f, 0, 32'd11, plain, 1, 0);
+    add_frame(3, 5, 84000, 84000, f, FIRST, 32'd0, plain, 1, 0);
+    add_frame(3, 4, 90000, 90000, f, FIRST, 32'd12, plain, 0, 0);
+    add_frame(3, 4, 91000, 91000, f, 0, 32'd13, plain, 0, 0);
+    add_frame(3, 5, 92000, 92000, f, 0, 32'd1, plain, 1, 0);
+
+    // 100 Mb/s on port 1: grid points are multiples of 40 ns
+    make_udp(f, 64, 12);  fix_checksums(f, 14, 0);
+    add_frame(1, 2, 100003, 100040, f, SEQ | TIME, 32'h5, udp_odd, 0, 0);
+    make_udp(f, 70, 13);  fix_checksums(f, 14, 0);
+    add_frame(1, 2, 100050, 100040 + (8 + 68 + 12) * 80, f, SEQ | TIME, 32'h6, udp_ipid, 0, 1);
+
+    // late data on port 0
+    make_udp(f, 300, 14); fix_checksums(f, 14, 0);
+    hold_from_addr[0] = next_addr - 64;
+    hold_until[0] = 121000;
+    add_frame(0, 1, 120000, 0, f, SEQ | TIME, 32'h01020307, udp_ipid, 0, 0, 0);
+
+    watermark_level = 64'd115000;
+
+    #100;
+    rst_tx = 0; rst_sched = 0; rst_mem = 0; rst_rx_common = 0;
+
+    wait_until(10000);
+    for (int p = 0; p < P; p++) begin
+      reg_access(0, 20'h01000 + 20'(p * 'h100), 0, rdata, error);
+      if (rdata != 32'h1) fail($sformatf("PORT_CFG %0d resets to %h", p, rdata));
+      reg_write(20'h01000 + 20'(p * 'h100), 32'h101);
+    end
+
+    wait_until(40000);
+    group_map = 8'b11_10_01_00;
+    wait_until(50000);
+    reg_write(20'h01100, 32'h00000100);
+    gigabit_tb[1] = 0;
+
+    // pause of 4 quanta while port 2 sends its 1000-byte frame
+    wait_until(62000);
+    @(posedge clk_rx_common);
+    pause_quanta[2] <= 16'd4;
+    pause_valid[2] <= 1;
+    @(posedge clk_rx_common);
+    pause_valid[2] <= 0;
+
+    @(posedge clk_sched);
+    post[2] <= '{ring_index: 9'd4, posted_time: 64'd110400};
+    post_valid[2] <= 1;
+    @(posedge clk_sched);
+    while (!post_ready[2]) @(posedge clk_sched);
+    post_valid[2] <= 0;
+
+    wait_until(79000);
+    link_up[3] = 0;
+    wait_until(81500);
+    link_up[3] = 1;
+
+    wait_until(114000);
+    group_map = 8'b00_00_00_00;
+    wait_until(117000);
+    watermark_level = 64'd200000;
+    wait_until(119000);
+    group_map = 8'b11_10_01_00;
+
+    wait_until(125000);
+
+    for (int p = 0; p < P; p++)
+      if (expected[p].size() != 0) fail($sformatf("port %0d: %0d frames not seen", p, expected[p].size()));
+    if (reports_expected.size() != 0) fail($sformatf("%0d reports missing", reports_expected.size()));
+
+    check_counter(0, 'h08, 5, "FRAMES_SENT");
+    check_counter(0, 'h18, 1, "SHORT_GAPS");
+    check_counter(0, 'h30, 1, "LATE_DATA");
+    check_counter(1, 'h08, 4, "FRAMES_SENT");
+    check_counter(2, 'h28, 1, "PAUSES");
+    check_counter(2, 'h18, 1, "SHORT_GAPS");
+    check_counter(3, 'h08, 3, "FRAMES_SENT");
+    check_counter(3, 'h20, 4, "DROPPED");
+    check_counter(3, 'h10, 100 + 68 + 68, "BYTES_SENT");
+
+    // time base load is refused while a stream is enabled
+    any_enabled = 1;
+    repeat (4) @(posedge clk_tx);
+    reg_access(1, 20'h01000, 32'h100, rdata, error);
+    if (!error) fail("speed change accepted while a stream is enabled");
+    reg_write(20'h00008, 32'd1_000_000);
+    reg_write(20'h0000C, 32'd0);
+    reg_access(1, 20'h00010, 1, rdata, error);
+    if (!error) fail("time load accepted while a stream is enabled");
+    any_enabled = 0;
+    repeat (4) @(posedge clk_tx);
+    reg_access(1, 20'h00010, 1, rdata, error);
+    if (error) fail("time load refused");
+    @(posedge clk_tx);
+    #1;
+    if (time_valid) fail("time valid during a load");
+    repeat (100) @(posedge clk_tx);
+    if (!time_valid) fail("time not valid after a load");
+    reg_access(0, 20'h00000, 0, rdata, error);
+    if (rdata < 32'd1_000_000 || rdata > 32'd1_002_000) fail($sformatf("time after load is %0d", rdata));
+
+    if (errors == 0) $display("PASS tx unit testbench");
+    else $display("FAIL tx unit testbench: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #2_000_000;
+    fail("time-out");
+    $display("FAIL tx unit testbench: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
