@@ -1,3 +1,12 @@
 rtl/pkg/jcr_pkg.sv
+rtl/common/reset_sync.sv
+rtl/common/sync_bits.sv
+rtl/common/xdom_link_side.sv
+rtl/common/xdom_link.sv
+rtl/common/async_fifo.sv
+rtl/common/gray_count_sync.sv
 rtl/common/ddr_in.sv
+rtl/rx/rx_match.sv
+rtl/rx/rx_latency.sv
+rtl/rx/rx_counters.sv
 rtl/rx/rx_port.sv

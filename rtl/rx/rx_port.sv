@@ -1,8 +1,8 @@
 // Receive side of one port, clocked by the PHY's RXC.
 // RGMII is sampled by DDR input cells and turned into bytes at either speed, the
-// in-band status gives link and speed between frames, and every frame is checked
-// for the receive error classes and counted. Good pause frames are passed to the
-// transmitter of the same port with their quanta.
+// in-band status gives link and speed between frames, and every frame is sorted into
+// one error class or counted as good. Good frames then run through the match rules
+// and the latency rule, and good pause frames go to the transmitter of the same port.
 module rx_port
   import jcr_pkg::*;
 (
@@ -12,12 +12,11 @@ module rx_port
   input  logic        rgmii_rx_ctl,
   input  logic [3:0]  rgmii_rxd,
 
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] now_ns,
+  input  logic        time_valid,
 
   input  logic        reg_valid,
   input  reg_req_t    reg_req,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic        reg_resp_valid,
   output reg_resp_t   reg_resp,
 
@@ -73,12 +72,15 @@ module rx_port
     end else begin
       byte_strobe <= 1'b0;
       in_burst    <= data_valid;
+      // The nibble phase is kept after RX_DV falls, because the frame end looks at it
+      // for a dribble or alignment error. A new burst always starts on a low nibble.
       if (data_valid) begin
         if (gigabit) begin
-          byte_strobe <= 1'b1;
-          byte_data   <= {data_fall, data_rise};
-          byte_error  <= data_error;
-        end else if (!nibble_phase) begin
+          byte_strobe  <= 1'b1;
+          byte_data    <= {data_fall, data_rise};
+          byte_error   <= data_error;
+          nibble_phase <= 1'b0;
+        end else if (!nibble_phase || !in_burst) begin
           low_nibble   <= data_rise;
           nibble_phase <= 1'b1;
           byte_error   <= data_error;
@@ -88,8 +90,6 @@ module rx_port
           byte_error   <= byte_error | data_error;
           nibble_phase <= 1'b0;
         end
-      end else begin
-        nibble_phase <= 1'b0;
       end
     end
   end
@@ -102,7 +102,7 @@ module rx_port
 
   logic [31:0] crc;
   logic [10:0] byte_count;
-  logic        symbol_seen, vlan_tagged, frame_done, frame_odd;
+  logic        symbol_seen, vlan_tagged, frame_done, frame_odd, sfd;
   logic [47:0] destination;
   logic [15:0] ether_type, opcode, quanta_field;
 
@@ -168,22 +168,33 @@ module rx_port
     end
   end
 
+  assign sfd = byte_strobe && byte_data == 8'hD5 && (state == IDLE || state == PREAMBLE);
+
+  // byte window for the rules
+  // The rules compare the byte position one cycle ahead, so the window and the
+  // position match arrive together.
+  logic        body_byte;
+  logic [95:0] window_bytes;
+
+  assign body_byte = state == BODY && byte_strobe;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)            window_bytes <= '0;
+    else if (body_byte) window_bytes <= {window_bytes[87:0], byte_data};
+  end
+
   // error classes, one per frame in this order of precedence
   // A frame that ends on a half byte is a dribble frame when the CRC over its
   // whole bytes is good and an alignment error otherwise.
-  localparam int COUNT_GOOD_FRAMES = 0;
-  localparam int COUNT_GOOD_BYTES  = 1;
-  localparam int COUNT_CRC         = 2;
-  localparam int COUNT_ALIGNMENT   = 3;
-  localparam int COUNT_SYMBOL      = 4;
-  localparam int COUNT_DRIBBLE     = 5;
-  localparam int COUNT_RUNT        = 6;
-  localparam int COUNT_OVERSIZED   = 7;
-  localparam int COUNT_PAUSE       = 8;
+  localparam logic [2:0] COUNT_CRC       = 3'd2;
+  localparam logic [2:0] COUNT_ALIGNMENT = 3'd3;
+  localparam logic [2:0] COUNT_SYMBOL    = 3'd4;
+  localparam logic [2:0] COUNT_DRIBBLE   = 3'd5;
+  localparam logic [2:0] COUNT_RUNT      = 3'd6;
+  localparam logic [2:0] COUNT_OVERSIZED = 3'd7;
 
-  logic        crc_good, is_runt, is_oversized, is_good, is_pause;
-  logic [7:0]  error_index;
-  logic        has_error;
+  logic       crc_good, is_runt, is_oversized, is_good, is_pause;
+  logic [2:0] error_index;
 
   assign crc_good     = crc == 32'hDEBB20E3;
   assign is_runt      = byte_count < 11'd64;
@@ -191,18 +202,16 @@ module rx_port
   assign is_pause     = destination == 48'h0180C2000001 && ether_type == 16'h8808 && opcode == 16'h0001;
 
   always_comb begin
-    has_error   = 1'b1;
-    error_index = 8'(COUNT_CRC);
-    if (symbol_seen)                 error_index = 8'(COUNT_SYMBOL);
-    else if (frame_odd && crc_good)  error_index = 8'(COUNT_DRIBBLE);
-    else if (frame_odd)              error_index = 8'(COUNT_ALIGNMENT);
-    else if (is_runt)                error_index = 8'(COUNT_RUNT);
-    else if (is_oversized)           error_index = 8'(COUNT_OVERSIZED);
-    else if (!crc_good)              error_index = 8'(COUNT_CRC);
-    else                             has_error   = 1'b0;
+    is_good     = 1'b0;
+    error_index = COUNT_CRC;
+    if (symbol_seen)                 error_index = COUNT_SYMBOL;
+    else if (frame_odd && crc_good)  error_index = COUNT_DRIBBLE;
+    else if (frame_odd)              error_index = COUNT_ALIGNMENT;
+    else if (is_runt)                error_index = COUNT_RUNT;
+    else if (is_oversized)           error_index = COUNT_OVERSIZED;
+    else if (!crc_good)              error_index = COUNT_CRC;
+    else                             is_good     = 1'b1;
   end
-
-  assign is_good = !has_error;
 
   // pause hand-off
   always_ff @(posedge clk or posedge rst) begin
@@ -215,171 +224,152 @@ module rx_port
     end
   end
 
-  // counter increments, queued and applied by read-modify-write
-  localparam int QUEUE_DEPTH = 4;
+  // frame result
+  // Frames that end during the clear pass after a reset are not counted.
+  logic        clearing, frame_accept;
+  logic        frame_valid, frame_good, frame_pause;
+  logic [2:0]  frame_class;
+  logic [10:0] frame_bytes;
 
-  logic [7:0]  queue_index  [QUEUE_DEPTH];
-  logic [15:0] queue_amount [QUEUE_DEPTH];
-  logic [2:0]  queue_count;
-  logic        pop;
-
-  logic        push_frame;
-  logic [7:0]  push_index [3];
-  logic [15:0] push_amount [3];
-  logic [1:0]  push_count;
-
-  always_comb begin
-    push_frame     = frame_done;
-    push_index[0]  = error_index;
-    push_amount[0] = 16'd1;
-    push_index[1]  = 8'(COUNT_GOOD_BYTES);
-    push_amount[1] = {5'd0, byte_count};
-    push_index[2]  = 8'(COUNT_PAUSE);
-    push_amount[2] = 16'd1;
-    push_count     = 2'd1;
-    if (is_good) begin
-      push_index[0] = 8'(COUNT_GOOD_FRAMES);
-      push_count    = is_pause ? 2'd3 : 2'd2;
-    end
-  end
+  assign frame_accept = frame_done && !clearing;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      queue_count <= '0;
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue_index[i]  <= '0;
-        queue_amount[i] <= '0;
-      end
+      frame_valid <= 1'b0;
+      frame_good  <= 1'b0;
+      frame_pause <= 1'b0;
+      frame_class <= '0;
+      frame_bytes <= '0;
     end else begin
-      logic [2:0] count;
-      count = queue_count;
-      if (pop) begin
-        for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
-          queue_index[i]  <= queue_index[i+1];
-          queue_amount[i] <= queue_amount[i+1];
-        end
-        count = count - 1'b1;
-      end
-      // A minimum frame is at least 72 byte times long, so the queue always drains first.
-      if (push_frame && count <= 3'(QUEUE_DEPTH - 3)) begin
-        for (int j = 0; j < 3; j++) begin
-          if (2'(j) < push_count) begin
-            queue_index[2'(count + 3'(j))]  <= push_index[j];
-            queue_amount[2'(count + 3'(j))] <= push_amount[j];
-          end
-        end
-        count = count + {1'b0, push_count};
-      end
-      queue_count <= count;
+      frame_valid <= frame_accept;
+      frame_good  <= is_good;
+      frame_pause <= is_good && is_pause;
+      frame_class <= error_index;
+      frame_bytes <= byte_count;
     end
   end
 
-  // The memory output and the 64-bit add each get a cycle of their own.
-  typedef enum logic [2:0] {
-    COUNTER_IDLE, COUNTER_READ, COUNTER_HOLD, COUNTER_LOW, COUNTER_HIGH, HOST_HOLD, HOST_ANSWER
-  } counter_state_e;
-  counter_state_e counter_state;
+  // rules, latency and counters
+  logic        match_write, latency_write;
+  logic [5:0]  match_addr;
+  logic [31:0] config_data, match_rdata, latency_rdata;
+  logic        snapshot, walk_done, match_push;
+  logic [7:0]  match_index;
+  logic [15:0] rule_hits;
+  logic        stamped, rejected, bin_push;
+  logic [4:0]  bin;
+  logic        host_read, host_done;
+  logic [8:0]  host_index;
+  logic [63:0] host_value;
 
-  logic [63:0] counters [256];
-  logic [7:0]  counter_addr;
-  logic [63:0] counter_read, counter_value;
-  logic [32:0] low_sum;
-  logic        counter_write;
-  logic [63:0] counter_write_data;
-  logic [7:0]  write_index;
-  logic        host_read_pending;
-  logic [7:0]  host_read_index;
-  logic        host_answer;
+  rx_match rule_check (
+    .clk, .rst,
+    .cfg_write(match_write), .cfg_addr(match_addr), .cfg_wdata(config_data), .cfg_rdata(match_rdata),
+    .sfd, .byte_valid(body_byte), .byte_position(byte_count), .window_bytes(window_bytes[63:32]),
+    .frame_done(frame_accept), .frame_good, .snapshot,
+    .push_valid(match_push), .push_index(match_index), .walk_done, .rule_hits
+  );
 
-  assign pop         = counter_state == COUNTER_HIGH;
-  assign host_answer = counter_state == HOST_ANSWER;
+  rx_latency latency_rule (
+    .clk, .rst,
+    .cfg_write(latency_write), .cfg_wdata(config_data), .cfg_rdata(latency_rdata),
+    .now_ns, .time_valid, .gigabit,
+    .sfd, .byte_valid(body_byte), .byte_position(byte_count), .window_bytes(window_bytes[95:32]),
+    .snapshot, .walk_done, .rule_hits,
+    .stamped, .rejected, .push_valid(bin_push), .push_bin(bin)
+  );
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      counter_state <= COUNTER_IDLE;
-      counter_write <= 1'b0;
-    end else begin
-      counter_write <= pop;
-      case (counter_state)
-        COUNTER_IDLE: begin
-          if (host_read_pending) counter_state <= HOST_HOLD;
-          else if (queue_count != 0) counter_state <= COUNTER_READ;
-        end
-        COUNTER_READ:  counter_state <= COUNTER_HOLD;
-        COUNTER_HOLD:  counter_state <= COUNTER_LOW;
-        COUNTER_LOW:   counter_state <= COUNTER_HIGH;
-        HOST_HOLD:     counter_state <= HOST_ANSWER;
-        default:       counter_state <= COUNTER_IDLE;
-      endcase
-    end
-  end
-
-  assign counter_addr = host_read_pending && counter_state == COUNTER_IDLE ? host_read_index : queue_index[0];
-
-  always_ff @(posedge clk) begin
-    counter_read  <= counters[counter_addr];
-    counter_value <= counter_read;
-    low_sum       <= {1'b0, counter_value[31:0]} + {17'd0, queue_amount[0]};
-    if (pop) begin
-      counter_write_data <= {counter_value[63:32] + {31'd0, low_sum[32]}, low_sum[31:0]};
-      write_index        <= queue_index[0];
-    end
-  end
-
-  // Counters start at zero after a reset of this domain.
-  logic       clearing;
-  logic [7:0] clear_index;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      clearing    <= 1'b1;
-      clear_index <= '0;
-    end else if (clearing) begin
-      clear_index <= clear_index + 1'b1;
-      if (clear_index == 8'hFF) clearing <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (clearing)           counters[clear_index] <= '0;
-    else if (counter_write) counters[write_index] <= counter_write_data;
-  end
+  // The walker pushes its last increment in the cycle of walk_done and the bin comes
+  // one cycle later, so the two pushes never meet.
+  rx_counters counter_memory (
+    .clk, .rst,
+    .frame_valid, .frame_good, .frame_class, .frame_bytes, .frame_pause,
+    .stamped, .rejected,
+    .push_valid(match_push || bin_push),
+    .push_index(bin_push ? {4'b1000, bin} : {1'b0, match_index}),
+    .host_read, .host_index, .host_done, .host_value,
+    .clearing
+  );
 
   // register slave
+  logic [19:0] addr;
+  logic        is_status, is_latency_ctrl, is_rejected, is_counter, is_rule, is_bin;
+  logic        match_read, match_read_held, latency_read;
   logic [31:0] high_latch;
+
+  assign addr            = reg_req.addr;
+  assign is_status       = addr == 20'h000;
+  assign is_latency_ctrl = addr == 20'h004;
+  assign is_rejected     = addr[19:3] == 17'h1;
+  assign is_counter      = addr >= 20'h100 && addr < 20'h900;
+  assign is_rule         = addr[19:8] == 12'h009 && addr[3:2] != 2'b11;
+  assign is_bin          = addr[19:8] == 12'h00A;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      reg_resp_valid    <= 1'b0;
-      reg_resp          <= '0;
-      host_read_pending <= 1'b0;
-      host_read_index   <= '0;
-      high_latch        <= '0;
+      reg_resp_valid  <= 1'b0;
+      reg_resp        <= '0;
+      match_write     <= 1'b0;
+      latency_write   <= 1'b0;
+      match_read      <= 1'b0;
+      match_read_held <= 1'b0;
+      latency_read    <= 1'b0;
+      match_addr      <= '0;
+      config_data     <= '0;
+      host_read       <= 1'b0;
+      host_index      <= '0;
+      high_latch      <= '0;
     end else begin
-      reg_resp_valid <= 1'b0;
+      reg_resp_valid  <= 1'b0;
+      match_write     <= 1'b0;
+      latency_write   <= 1'b0;
+      match_read      <= 1'b0;
+      latency_read    <= 1'b0;
+      host_read       <= 1'b0;
 
       if (reg_valid) begin
-        if (!reg_req.write && reg_req.addr == 20'h0) begin
+        match_addr  <= {addr[7:4], addr[3:2]};
+        config_data <= reg_req.wdata;
+        reg_resp    <= '{rdata: 32'd0, error: 1'b1};
+
+        if (addr[1:0] != 2'b00) begin
+          reg_resp_valid <= 1'b1;
+        end else if (is_status && !reg_req.write) begin
           reg_resp_valid <= 1'b1;
           reg_resp       <= '{rdata: {29'd0, full_duplex, gigabit, link_up}, error: 1'b0};
-        end else if (!reg_req.write && reg_req.addr >= 20'h100 && reg_req.addr < 20'h900
-                     && reg_req.addr[2] == 1'b0 && !clearing) begin
-          host_read_pending <= 1'b1;
-          host_read_index   <= reg_req.addr[10:3] - 8'h20;
-        end else if (!reg_req.write && reg_req.addr >= 20'h100 && reg_req.addr < 20'h900) begin
-          reg_resp_valid <= 1'b1;
-          reg_resp       <= '{rdata: high_latch, error: clearing};
+        end else if (is_latency_ctrl || is_rule) begin
+          match_write    <= is_rule && reg_req.write;
+          latency_write  <= is_latency_ctrl && reg_req.write;
+          match_read     <= is_rule && !reg_req.write;
+          latency_read   <= is_latency_ctrl && !reg_req.write;
+          reg_resp_valid <= reg_req.write;
+          reg_resp.error <= 1'b0;
+        end else if ((is_rejected || is_counter || is_bin) && !reg_req.write) begin
+          if (clearing) begin
+            reg_resp_valid <= 1'b1;
+          end else if (addr[2]) begin
+            reg_resp_valid <= 1'b1;
+            reg_resp       <= '{rdata: high_latch, error: 1'b0};
+          end else begin
+            host_read  <= 1'b1;
+            host_index <= is_rejected ? 9'd288 : is_bin ? {4'b1000, addr[7:3]} : {1'b0, addr[10:3] - 8'h20};
+          end
         end else begin
           reg_resp_valid <= 1'b1;
-          reg_resp       <= '{rdata: 32'd0, error: 1'b1};
         end
       end
 
-      if (host_answer) begin
-        host_read_pending <= 1'b0;
-        reg_resp_valid    <= 1'b1;
-        reg_resp          <= '{rdata: counter_value[31:0], error: 1'b0};
-        high_latch        <= counter_value[63:32];
+      match_read_held <= match_read;
+
+      if (match_read_held || latency_read) begin
+        reg_resp_valid <= 1'b1;
+        reg_resp       <= '{rdata: match_read_held ? match_rdata : latency_rdata, error: 1'b0};
+      end
+
+      if (host_done) begin
+        reg_resp_valid <= 1'b1;
+        reg_resp       <= '{rdata: host_value[31:0], error: 1'b0};
+        high_latch     <= host_value[63:32];
       end
     end
   end
