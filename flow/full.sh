@@ -1,18 +1,78 @@
 #!/usr/bin/env bash
-# Release runs outside CI: place and route on four seeds, timing and crossing checks, bitstream
+# Release runs outside CI: full.sh OUTDIR
 set -uo pipefail
+if [ $# -ne 1 ]; then
+  echo "usage: flow/full.sh OUTDIR" >&2
+  exit 2
+fi
 out=$1
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+failed=0
+
+# Runs one step with its output in OUTDIR/NAME.log and adds a line to the summary.
+step() {
+  local name=$1
+  shift
+  local start result
+  start=$(date +%s)
+  echo "== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    result=pass
+  else
+    result=FAIL
+    failed=1
+  fi
+  tail -5 "$out/$name.log"
+  printf '%-28s %-5s %6d s  %s\n' "$name" "$result" $(( $(date +%s) - start )) "$out/$name.log" >> "$summary"
+}
+
+missing() {
+  echo "$1"
+  return 1
+}
+
+step synth make -C "$root" synth
 netlist=$root/build/synth/jcr_top.json
 committed_seed=$(cat "$root/flow/seed")
+seeds="$committed_seed $(printf '%s\n' 1 2 3 4 5 | grep -vx "$committed_seed" | head -3 | tr '\n' ' ')"
 
-# four seeds side by side
-for seed in $committed_seed 2 3 4; do
-  bash "$root/flow/pnr.sh" "$netlist" "$out/seed$seed" "$seed" > "$out/seed$seed.summary" 2>&1 &
+# Four seeds, two at a time, because the machine is shared.
+pnr_seed() {
+  bash "$root/flow/pnr.sh" "$netlist" "$out/seed$1" "$1"
+}
+set -- $seeds
+for pair in "$1 $2" "$3 $4"; do
+  for seed in $pair; do
+    step "pnr_seed$seed" pnr_seed "$seed" &
+  done
+  wait
 done
-wait
+# The steps above ran in subshells, so their failures are read back from the summary.
+grep -q " FAIL " "$summary" && failed=1
 
-python3 "$root/tools/timing_summary.py" "$out"/seed*/pnr.log | tee "$out/timing.txt"
-python3 "$root/tools/crossings.py" "$out/seed$committed_seed/report.json" | tee "$out/crossings.txt"
-ecppack --compress "$out/seed$committed_seed/jcr_top.config" "$out/jcr_top.bit"
+logs=""
+for seed in $seeds; do
+  logs="$logs $out/seed$seed/pnr.log"
+done
+step timing python3 "$root/tools/timing_summary.py" $logs
+step crossings python3 "$root/tools/crossings.py" "$out/seed$committed_seed/report.json" "$netlist"
+step bitstream ecppack --compress "$out/seed$committed_seed/jcr_top.config" "$out/jcr_top.bit"
+
+step coverage bash "$root/flow/coverage.sh" "$out/coverage"
+step netlist_smoke bash "$root/flow/netlist_sim.sh" "$out/netlist"
+step fourstate bash "$root/flow/fourstate.sh" "$out/fourstate"
+
+for name in rate_64_4port rate_65_4port rate_1024_streams_one_port rate_aligned_sets rate_quarter_second_65; do
+  if [ -f "$root/tests/cases/top/$name.toml" ]; then
+    step "$name" env TB_TIME_LIMIT=14400 bash "$root/tb/top/run.sh" "$name"
+  else
+    step "$name" missing "no scenario tests/cases/top/$name.toml"
+  fi
+done
+
+echo "== summary ($summary)"
+cat "$summary"
+exit $failed

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# Line coverage of rtl/ over the top-level scenarios: coverage.sh OUTDIR [SCENARIO...]
+set -uo pipefail
+if [ $# -lt 1 ]; then
+  echo "usage: flow/coverage.sh OUTDIR [SCENARIO...]" >&2
+  exit 2
+fi
+out=$1
+shift
+root=$(cd "$(dirname "$0")/.." && pwd)
+cases=$root/tests/cases/top
+mkdir -p "$out"
+
+# build with line coverage, same sources and flags as tb/top/run.sh
+sources=$(sed -e 's/#.*//' -e '/^\s*$/d' -e "s|^|$root/|" "$root/flow/units/top.f" | tr '\n' ' ')
+sources="$sources $root/tb/models/sdram_model.sv $root/tb/models/rgmii_phy.sv"
+sources="$sources $root/tb/models/usb_bridge.sv $root/tb/top/tb_top.sv"
+echo "coverage: building into $out/obj"
+if ! verilator --binary --timing --timescale 1ns/1ps -j 2 --coverage-line \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_top -I"$root/tb/top" \
+    -Mdir "$out/obj" -o tb_top $sources > "$out/build.log" 2>&1; then
+  grep -E "%Error" "$out/build.log" | head -20
+  echo "coverage: build failed, see $out/build.log"
+  exit 1
+fi
+
+names=("$@")
+if [ ${#names[@]} -eq 0 ]; then
+  for file in "$cases"/*.toml; do
+    names+=("$(basename "$file" .toml)")
+  done
+fi
+
+# Each scenario writes its own data, so a crash leaves the others usable.
+failed=0
+rm -f "$out"/*/coverage.dat
+for name in "${names[@]}"; do
+  folder=$out/$name
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  if ! python3 "$root/tools/scenario_prepare.py" "$cases/$name.toml" "$folder" > "$folder/prepare.log" 2>&1; then
+    echo "coverage: $name: scenario preparation failed, see $folder/prepare.log"
+    failed=1
+    continue
+  fi
+  start=$(date +%s)
+  timeout "${TB_TIME_LIMIT:-1800}" "$out/obj/tb_top" +scenario="$folder" \
+    +verilator+coverage+file+"$folder/coverage.dat" > "$folder/sim.log" 2>&1
+  status=$?
+  if [ $status -ne 0 ] || ! grep -q "^tb: simulation passed" "$folder/sim.log"; then
+    echo "coverage: $name: simulation failed (status $status), see $folder/sim.log"
+    failed=1
+  else
+    echo "coverage: $name simulated in $(( $(date +%s) - start )) s"
+  fi
+done
+
+data=$(ls "$out"/*/coverage.dat 2>/dev/null)
+if [ -z "$data" ]; then
+  echo "coverage: no scenario wrote coverage data"
+  exit 1
+fi
+verilator_coverage --write "$out/merged.dat" $data > "$out/merge.log" 2>&1 || { cat "$out/merge.log"; exit 1; }
+
+python3 "$root/tools/coverage.py" "$out/merged.dat" | tee "$out/coverage.txt"
+result=${PIPESTATUS[0]}
+[ $failed -eq 0 ] && [ $result -eq 0 ]

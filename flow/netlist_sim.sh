@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# Smoke scenario on the synthesized netlist: netlist_sim.sh OUTDIR
+set -uo pipefail
+if [ $# -ne 1 ]; then
+  echo "usage: flow/netlist_sim.sh OUTDIR" >&2
+  exit 2
+fi
+out=$1
+root=$(cd "$(dirname "$0")/.." && pwd)
+netlist=$root/build/synth/jcr_top.json
+mkdir -p "$out"
+if [ ! -f "$netlist" ]; then
+  echo "netlist_sim: $netlist is missing, run make synth first"
+  exit 1
+fi
+
+# The yosys cell models are read where they are installed.
+cells=$(yosys-config --datdir)/ecp5
+models="$cells/common_sim.vh $cells/ccu2c_sim.vh $root/tb/gate/ecp5_models.v"
+
+# netlist as Verilog
+if ! yosys -q -l "$out/write.log" -p "read_json $netlist; delete t:\$scopeinfo; write_verilog -noattr $out/jcr_top_netlist.v" \
+    > /dev/null 2>&1; then
+  tail -5 "$out/write.log"
+  echo "netlist_sim: yosys could not write the netlist"
+  exit 1
+fi
+
+# smoke scenario
+# The testbench watches internal nets through tb_probes.svh, so the netlist gets
+# its own copy of that header, and every probe point has to survive synthesis.
+if ! python3 "$root/tb/gate/gate_probes.py" "$netlist" "$root/tb/top/tb_probes.svh" "$out/probes"; then
+  echo "netlist_sim: smoke not run"
+  exit 1
+fi
+
+sources="$models $out/jcr_top_netlist.v $root/tb/models/sdram_model.sv $root/tb/models/rgmii_phy.sv"
+sources="$sources $root/tb/models/usb_bridge.sv $root/tb/top/tb_top.sv"
+if ! verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    --top-module tb_top -I"$out/probes" -I"$root/tb/top" -I"$cells" -Mdir "$out/obj" -o tb_top $sources > "$out/build.log" 2>&1; then
+  grep -E "%Error" "$out/build.log" | head -20
+  echo "netlist_sim: build failed, see $out/build.log"
+  exit 1
+fi
+
+folder=$out/smoke
+rm -rf "$folder"
+mkdir -p "$folder"
+python3 "$root/tools/scenario_prepare.py" "$root/tests/cases/top/smoke.toml" "$folder" > "$folder/prepare.log" 2>&1 \
+  || { cat "$folder/prepare.log"; exit 1; }
+timeout 14400 "$out/obj/tb_top" +scenario="$folder" > "$folder/sim.log" 2>&1
+status=$?
+grep -E "ERROR|tb: " "$folder/sim.log" | head -40
+if [ $status -ne 0 ] || ! grep -q "^tb: simulation passed" "$folder/sim.log"; then
+  echo "netlist_sim: smoke simulation failed (status $status)"
+  exit 1
+fi
+
+# model and comparison, as tb/top/run.sh does them
+python3 "$root/tools/scenario_check.py" model-input "$folder" || exit 1
+PYTHONPATH=$root/model python3 -m jcrmodel "$folder/model" -o "$folder/departures.jsonl" \
+  --summary "$folder/model_summary.json" > "$folder/model.log" 2>&1 || { cat "$folder/model.log"; exit 1; }
+python3 "$root/tools/scenario_check.py" cut "$folder" || exit 1
+PYTHONPATH=$root/model python3 -m jcrmodel.compare "$folder/compared_departures.jsonl" \
+  "$folder/compared_observed.jsonl" --groups "$folder/model/streams.json" | tee "$folder/compare.log"
+failed=${PIPESTATUS[0]}
+python3 "$root/tools/scenario_check.py" counters "$folder" || failed=1
+[ $failed -eq 0 ] && echo "netlist_sim: smoke passed on the netlist"
+exit $failed

@@ -1,0 +1,38 @@
+# Run records
+
+This folder keeps a short record of every release run that decided something, failed runs included, with the fix that followed. The runs themselves come from `make full`, which writes one line per step to `build/full/summary.txt` and leaves each step's log beside it. Logs, netlists and bitstreams are not committed, so a record quotes the lines it needs.
+
+## Writing a record
+
+A record is a Markdown file named after the step and its subject, for example `crossings-ring-pointer.md` or `pnr_seed3-sched-hold.md`. It contains:
+
+- the command that was run and the commit it ran on,
+- a few short paragraphs on the cause and the fix,
+- the report lines that show it, quoted exactly,
+- a before-and-after table of the figures that changed,
+- whatever failed or went unchecked in that run.
+
+A step that could not run (a missing scenario, tool or report) is recorded as failed, never as passed.
+
+## Steps and their reports
+
+| Step | Command | Report |
+|---|---|---|
+| synth | `make synth` | `build/synth/stat.txt` |
+| pnr_seedN | `flow/pnr.sh` on four seeds, the committed one first | `build/full/seedN/pnr.log`, `report.json` |
+| timing | `tools/timing_summary.py` | `build/full/timing.log` |
+| crossings | `tools/crossings.py` on the committed seed | `build/full/crossings.log` |
+| bitstream | `ecppack --compress` | `build/full/jcr_top.bit` |
+| coverage | `flow/coverage.sh` over every top-level scenario | `build/full/coverage/coverage.txt` |
+| netlist_smoke | `flow/netlist_sim.sh` | `build/full/netlist_smoke.log` |
+| fourstate | `flow/fourstate.sh` | `build/full/fourstate/fourstate.log` |
+| rate_* | `tb/top/run.sh` with the full-length scenarios | `build/tb/<scenario>/compare.log` |
+
+The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails on a routed delay or Gray-code skew above its bound, on a table row it cannot find in the netlist, and on a crossing that no row covers. Note that data held in a dual-clock RAM has no routed path, so the check lists those RAMs without a delay. Coverage counts a line as covered only when every coverage point on it was reached, and the target is 90% of the lines in `rtl/`.
+
+## Index
+
+| Record | Step | Outcome |
+|---|---|---|
+
+No record has been written yet.
