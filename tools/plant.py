@@ -100,7 +100,7 @@ def draw(args):
     rng = random.Random(args.seed)
     next_id = max([int(r["id"][1:]) for r in rows], default=0) + 1
     for spec in args.draw:
-        file, check = spec.split(":")
+        file, check = spec.split(":", 1)
         lines = (ROOT / file).read_text().splitlines(keepends=True)
         operators = [op for op in OPERATORS]
         candidates = [(i, op) for i, line in enumerate(lines) for op in operators
@@ -152,12 +152,18 @@ def run(args):
             continue
         lines[index] = mutated
         path.write_text("".join(lines))
-        command = CHECKS[row["check"]]
+        if row["check"].startswith("unit:"):
+            command = ["bash", f"tb/unit/{row['check'][5:]}/run.sh"]
+        else:
+            command = CHECKS[row["check"]]
         log = copy / "build" / "check.log"
         with log.open("w") as handle:
-            status = subprocess.run(command, cwd=copy, stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=args.timeout).returncode
-        verdict = "caught" if status != 0 else "missed"
+            try:
+                status = subprocess.run(command, cwd=copy, stdout=handle, stderr=subprocess.STDOUT,
+                                        timeout=args.timeout).returncode
+            except subprocess.TimeoutExpired:
+                status = "timed out"
+        verdict = "missed" if status == 0 else "caught"
         results.append((row, verdict))
         print(f"{row['id']} {row['file']}:{index + 1} {row['operator']} [{row['check']}]: {verdict}",
               flush=True)
@@ -174,10 +180,10 @@ def main():
     sub = parser.add_subparsers(dest="command", required=True)
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("--seed", type=int, required=True)
-    draw_parser.add_argument("draw", nargs="+", help="FILE:CHECK, one fault each")
+    draw_parser.add_argument("draw", nargs="+", help="FILE:CHECK, one fault each (CHECK is tb, pins, pack, lint or unit:NAME)")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--only", nargs="*")
-    run_parser.add_argument("--timeout", type=int, default=3600)
+    run_parser.add_argument("--timeout", type=int, default=1200)
     args = parser.parse_args()
     draw(args) if args.command == "draw" else run(args)
 
