@@ -69,6 +69,18 @@ module tb_sched_top;
     if (errors <= 30) $display("ERROR [%0t] %s", $time, text);
   endfunction
 
+  // heap clear sweep, 1,024 cycles after its last request
+  int clear_cycles = 0;
+
+  always @(posedge clk) begin
+    if (dut.rst || dut.u_heap.clear) clear_cycles <= 0;
+    else if (dut.u_heap.clear_busy) clear_cycles <= clear_cycles + 1;
+    else if (clear_cycles != 0) begin
+      if (clear_cycles != 1024) fail($sformatf("heap clear lasted %0d cycles, not 1,024", clear_cycles));
+      clear_cycles <= 0;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // register access
 
