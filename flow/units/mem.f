@@ -6,7 +6,6 @@ rtl/common/xdom_link.sv
 rtl/common/async_fifo.sv
 rtl/common/gray_count_sync.sv
 rtl/mem/mem_pkg.sv
-rtl/mem/sdram_io_cells.sv
 rtl/mem/sdram_io.sv
 rtl/mem/sdram_ctrl.sv
 rtl/mem/mem_retire.sv

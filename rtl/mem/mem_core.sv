@@ -189,7 +189,6 @@ module mem_core
   logic [SOURCES-1:0] fifo_channel;
   chan_req_t          source_req     [SOURCES];
   logic [SOURCES-1:0] source_valid;
-  logic [SOURCES-1:0] source_channel;
   logic [SOURCES-1:0] grant_any;
   logic               loader_valid, loader_channel;
   chan_req_t          loader_req;
@@ -229,29 +228,39 @@ module mem_core
     for (int p = 0; p < NUM_PORTS; p++) port_pop[p] = fifo_valid[SRC_PORT0 + p] && !source_valid[SRC_PORT0 + p];
   end
 
+  // wanted[c] is source_valid split by channel, kept as its own register so
+  // the arbiters start from flags
+  logic [SOURCES-1:0] wanted [2];
+
   for (genvar s = 0; s < SOURCES; s++) begin : g_hold
     if (s == SRC_LOADER) begin : g_loader
-      assign source_valid[s]   = fifo_valid[s];
-      assign source_channel[s] = fifo_channel[s];
-      assign source_req[s]     = fifo_req[s];
+      assign source_valid[s] = fifo_valid[s];
+      assign source_req[s]   = fifo_req[s];
+      assign wanted[0][s]    = fifo_valid[s] && !fifo_channel[s];
+      assign wanted[1][s]    = fifo_valid[s] && fifo_channel[s];
     end else begin : g_fifo
       always_ff @(posedge clk_mem or posedge rst_mem) begin
         if (rst_mem) begin
           source_valid[s] <= 1'b0;
+          wanted[0][s]    <= 1'b0;
+          wanted[1][s]    <= 1'b0;
         end else if (!source_link_q[s]) begin
           source_valid[s] <= 1'b0;
+          wanted[0][s]    <= 1'b0;
+          wanted[1][s]    <= 1'b0;
         end else if (!source_valid[s]) begin
           source_valid[s] <= fifo_valid[s];
+          wanted[0][s]    <= fifo_valid[s] && !fifo_channel[s];
+          wanted[1][s]    <= fifo_valid[s] && fifo_channel[s];
         end else if (grant_any[s]) begin
           source_valid[s] <= 1'b0;
+          wanted[0][s]    <= 1'b0;
+          wanted[1][s]    <= 1'b0;
         end
       end
 
       always_ff @(posedge clk_mem) begin
-        if (!source_valid[s]) begin
-          source_req[s]     <= fifo_req[s];
-          source_channel[s] <= fifo_channel[s];
-        end
+        if (!source_valid[s]) source_req[s] <= fifo_req[s];
       end
     end
   end
@@ -261,37 +270,33 @@ module mem_core
   logic               chan_req_ready [2];
   chan_req_t          chan_req       [2];
   logic [SOURCES-1:0] grant          [2];
-  logic [1:0]         port_turn      [2];
 
   for (genvar c = 0; c < 2; c++) begin : g_arbiter
-    logic [SOURCES-1:0]   wanted;
+    logic [SOURCES-1:0]   pick;
     logic [SOURCES-1:0]   chosen;
     chan_req_t            selected;
     logic [NUM_PORTS-1:0] ports, upper, ports_pick, upper_pick;
     logic [NUM_PORTS-1:0] at_or_after_turn;
 
-    // round robin as two priority picks: ports at or after the turn first,
-    // then any port
+    // Round robin as two priority picks: ports at or after the turn first,
+    // then any port. The data is selected by the pick alone, and the
+    // channel's ready only gates the grant.
     always_comb begin
-      wanted = source_valid & (c == 0 ? ~source_channel : source_channel);
-      ports  = wanted[SRC_PORT0 +: NUM_PORTS];
-      for (int p = 0; p < NUM_PORTS; p++) at_or_after_turn[p] = 2'(p) >= port_turn[c];
+      ports      = wanted[c][SRC_PORT0 +: NUM_PORTS];
       upper      = ports & at_or_after_turn;
       upper_pick = upper & ~(upper << 1) & ~(upper << 2) & ~(upper << 3);
       ports_pick = ports & ~(ports << 1) & ~(ports << 2) & ~(ports << 3);
 
-      chosen = '0;
-      if (chan_req_ready[c]) begin
-        if (wanted[SRC_DESC])      chosen[SRC_DESC] = 1'b1;
-        else if (upper != '0)      chosen[SRC_PORT0 +: NUM_PORTS] = upper_pick;
-        else if (ports != '0)      chosen[SRC_PORT0 +: NUM_PORTS] = ports_pick;
-        else if (wanted[SRC_LOADER]) chosen[SRC_LOADER] = 1'b1;
-      end
+      pick = '0;
+      if (wanted[c][SRC_DESC])     pick[SRC_DESC] = 1'b1;
+      else if (upper != '0)        pick[SRC_PORT0 +: NUM_PORTS] = upper_pick;
+      else if (ports != '0)        pick[SRC_PORT0 +: NUM_PORTS] = ports_pick;
+      else if (wanted[c][SRC_LOADER]) pick[SRC_LOADER] = 1'b1;
+
+      chosen = chan_req_ready[c] ? pick : '0;
 
       selected = '0;
-      for (int s = 0; s < SOURCES; s++) begin
-        if (chosen[s]) selected = source_req[s];
-      end
+      for (int s = 0; s < SOURCES; s++) selected = selected | (pick[s] ? source_req[s] : '0);
     end
 
     assign grant[c]          = chosen;
@@ -300,10 +305,12 @@ module mem_core
 
     always_ff @(posedge clk_mem or posedge rst_mem) begin
       if (rst_mem) begin
-        port_turn[c] <= '0;
+        at_or_after_turn <= '1;
       end else begin
         for (int p = 0; p < NUM_PORTS; p++) begin
-          if (chosen[SRC_PORT0 + p]) port_turn[c] <= 2'(p + 1);
+          if (chosen[SRC_PORT0 + p]) begin
+            at_or_after_turn <= p == NUM_PORTS - 1 ? '1 : NUM_PORTS'('1) << (p + 1);
+          end
         end
       end
     end
@@ -336,6 +343,7 @@ module mem_core
       .req_valid(chan_req_valid[c]), .req_ready(chan_req_ready[c]), .req(chan_req[c]),
       .write_beat(write_beat[c]), .write_word(write_word), .write_done(write_done[c]),
       .ret_valid(ret_valid[c]), .ret_ready(ret_ready[c]), .ret(ret[c]),
+      .source_epoch(8'(epoch)), .source_up(8'(source_link_q)),
       .init_done(init_done[c]),
       .stat_read_words(stat_read_words[c]), .stat_write_words(stat_write_words[c]),
       .stat_activate(stat_activate[c]), .stat_refresh(stat_refresh[c]),
@@ -362,9 +370,13 @@ module mem_core
   // and its buffer takes one. Channel A then writes and channel B's word
   // waits in a holding register, which is written next while both channels
   // hold off that port. The holding flag is registered, so the ready to each
-  // channel never depends on what the other channel offers.
+  // channel never depends on what the other channel offers. Stale words are
+  // routed like the others and only lose their write enable, which keeps
+  // the link check off the ready and the data path. A stale word on channel
+  // A still takes that cycle's slot.
   logic                 ret_stale   [2];
   logic [SOURCES-1:0]   ret_source  [2];
+  logic                 port_route  [2][NUM_PORTS];
   logic                 port_take   [2][NUM_PORTS];
   logic [NUM_PORTS-1:0] hold_full;
   logic                 desc_full   [2];
@@ -376,25 +388,34 @@ module mem_core
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       ret_buf_addr[c] = {ret[c].tag[9:0], 2'b00} + {8'd0, ret[c].beat};
-      ret_stale[c]  = ret[c].epoch != epoch[ret[c].source] || !source_link_q[ret[c].source];
+      ret_stale[c]  = ret[c].stale || !source_link_q[ret[c].source];
       ret_source[c] = ret_valid[c] ? SOURCES'(1) << ret[c].source : '0;
 
       // room in the read FIFO was reserved before the burst was requested
       loader_take[c] = ret_source[c][SRC_LOADER];
-      ret_ready[c]   = ret_stale[c]
-                    || (ret_source[c][SRC_DESC] && !desc_full[c])
-                    || loader_take[c];
+      ret_ready[c]   = (ret_source[c][SRC_DESC] && !desc_full[c]) || loader_take[c];
       for (int p = 0; p < NUM_PORTS; p++) begin
-        port_take[c][p] = ret_source[c][SRC_PORT0 + p] && !ret_stale[c] && !hold_full[p];
-        ret_ready[c]    = ret_ready[c] || (ret_source[c][SRC_PORT0 + p] && !hold_full[p]);
+        port_route[c][p] = ret_source[c][SRC_PORT0 + p] && !hold_full[p];
+        port_take[c][p]  = port_route[c][p] && !ret_stale[c];
+        ret_ready[c]     = ret_ready[c] || port_route[c][p];
       end
     end
   end
 
-  assign rdata_push = (loader_take[0] && !ret_stale[0]) || (loader_take[1] && !ret_stale[1]);
-  assign rdata_word = loader_take[0] ? ret[0].data : ret[1].data;
+  // Loader words are registered before the read FIFO, and the burst's done
+  // mark is delayed with them, so the loader still sees its last word pushed
+  // before it looks at the FIFO level.
+  always_ff @(posedge clk_mem or posedge rst_mem) begin
+    if (rst_mem) begin
+      rdata_push       <= 1'b0;
+      loader_read_done <= 1'b0;
+    end else begin
+      rdata_push       <= (loader_take[0] && !ret_stale[0]) || (loader_take[1] && !ret_stale[1]);
+      loader_read_done <= (loader_take[0] && ret[0].last) || (loader_take[1] && ret[1].last);
+    end
+  end
 
-  assign loader_read_done = (loader_take[0] && ret[0].last) || (loader_take[1] && ret[1].last);
+  always_ff @(posedge clk_mem) rdata_word <= loader_take[0] ? ret[0].data : ret[1].data;
 
   // transmit buffer writes and retire scoreboards
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
@@ -411,13 +432,13 @@ module mem_core
     logic [4:0]  line_slot;
 
     always_comb begin
-      write_any = hold_full[p] || port_take[0][p] || port_take[1][p];
+      write_any = hold_full[p] || port_take[0][p] || (port_take[1][p] && !port_route[0][p]);
       if (hold_full[p]) begin
         write_slot = hold_slot;
         write_addr = hold_addr;
         write_data = hold_data;
         write_last = hold_last;
-      end else if (port_take[0][p]) begin
+      end else if (port_route[0][p]) begin
         write_slot = ret[0].tag[14:10];
         write_addr = ret_buf_addr[0];
         write_data = ret[0].data;
@@ -431,7 +452,7 @@ module mem_core
     end
 
     always_ff @(posedge clk_mem) begin
-      if (port_take[0][p] && port_take[1][p]) begin
+      if (port_route[0][p] && port_route[1][p]) begin
         hold_slot <= ret[1].tag[14:10];
         hold_addr <= ret_buf_addr[1];
         hold_data <= ret[1].data;
@@ -448,12 +469,10 @@ module mem_core
         line_done      <= 1'b0;
         line_slot      <= '0;
       end else begin
-        buf_wr_en[p] <= write_any;
-        if (write_any) begin
-          buf_wr_addr[p] <= write_addr;
-          buf_wr_data[p] <= write_data;
-        end
-        hold_full[p] <= port_take[0][p] && port_take[1][p];
+        buf_wr_en[p]   <= write_any;
+        buf_wr_addr[p] <= write_addr;
+        buf_wr_data[p] <= write_data;
+        hold_full[p]   <= port_route[0][p] && port_take[1][p];
         line_done    <= write_any && write_last;
         line_slot    <= write_slot;
       end

@@ -14,9 +14,12 @@ package mem_pkg;
     logic [3:0]  last_word;   // words - 1
   } chan_req_t;
 
+  // stale is set as the word enters the return register, when its
+  // requester has been reset since the request was accepted
   typedef struct packed {
     logic [2:0]  source;
     logic        epoch;
+    logic        stale;
     logic [15:0] tag;
     logic [3:0]  beat;        // word index from the first word read
     logic        last;

@@ -26,10 +26,14 @@ module mem_retire #(
   logic [SLOT_W-1:0] head_slot;
   logic              head_load, retire_now;
 
-  // The oldest slot waits in a register, so a retire takes two cycles per
-  // line. That is still several times the fastest line rate of a port.
+  // The oldest slot waits in a register, and its finished bit is looked up
+  // a cycle before use, so a retire takes three cycles per line. That is
+  // still many times the fastest line rate of a port. The lookup only counts
+  // when the head was already loaded in the cycle it was made.
+  logic head_settled, head_finished;
+
   assign head_load  = !head_valid && order_wr != order_rd;
-  assign retire_now = head_valid && finished[head_slot];
+  assign retire_now = head_valid && head_settled && head_finished;
 
   // accepts are registered too, to keep the arbiter away from the slot RAM
   logic              accept_q;
@@ -44,25 +48,31 @@ module mem_retire #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      order_wr   <= '0;
-      order_rd   <= '0;
-      finished   <= '0;
-      done_q     <= 1'b0;
-      accept_q   <= 1'b0;
-      head_valid <= 1'b0;
-      retired    <= 1'b0;
+      order_wr      <= '0;
+      order_rd      <= '0;
+      finished      <= '0;
+      done_q        <= 1'b0;
+      accept_q      <= 1'b0;
+      head_valid    <= 1'b0;
+      retired       <= 1'b0;
+      head_settled  <= 1'b0;
+      head_finished <= 1'b0;
     end else if (flush) begin
-      order_wr   <= '0;
-      order_rd   <= '0;
-      finished   <= '0;
-      done_q     <= 1'b0;
-      accept_q   <= 1'b0;
-      head_valid <= 1'b0;
-      retired    <= 1'b0;
+      order_wr      <= '0;
+      order_rd      <= '0;
+      finished      <= '0;
+      done_q        <= 1'b0;
+      accept_q      <= 1'b0;
+      head_valid    <= 1'b0;
+      retired       <= 1'b0;
+      head_settled  <= 1'b0;
+      head_finished <= 1'b0;
     end else begin
-      done_q   <= done;
-      accept_q <= accept;
-      retired  <= retire_now;
+      head_settled  <= head_valid && !retire_now;
+      head_finished <= finished[head_slot];
+      done_q        <= done;
+      accept_q      <= accept;
+      retired       <= retire_now;
       if (accept_q)  order_wr <= order_wr + 1'b1;
       if (head_load) order_rd <= order_rd + 1'b1;
 

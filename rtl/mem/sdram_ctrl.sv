@@ -26,6 +26,8 @@ module sdram_ctrl
   output logic        ret_valid,
   input  logic        ret_ready,
   output chan_ret_t   ret,
+  input  logic [7:0]  source_epoch,
+  input  logic [7:0]  source_up,
 
   output logic        init_done,
   output logic [4:0]  stat_read_words,
@@ -59,10 +61,6 @@ module sdram_ctrl
   localparam int RET_AW      = $clog2(RETURN_DEPTH);
 
   typedef enum logic [2:0] {
-    CMD_NOP, CMD_ACTIVATE, CMD_READ, CMD_WRITE, CMD_TERMINATE, CMD_PRECHARGE, CMD_REFRESH, CMD_MODE
-  } command_e;
-
-  typedef enum logic [2:0] {
     INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH, INIT_MODE, INIT_SETTLE, RUN
   } init_state_e;
 
@@ -76,21 +74,20 @@ module sdram_ctrl
 
   // One register stage in front of the queue cuts the path from the
   // arbiter. A request is granted only while the queue and the stage hold
-  // three or fewer, so the staged request always finds room.
+  // three or fewer, so the staged request always finds room. The queue
+  // fills from the front, so that count is read off two valid bits, and
+  // the ready flag is registered from next cycle's state.
   chan_req_t stage;
   logic      stage_valid;
-  logic [2:0] occupancy;
-
-  always_comb begin
-    occupancy = {2'b00, stage_valid};
-    for (int i = 0; i < QUEUE_DEPTH; i++) occupancy = occupancy + {2'b00, queue_valid[i]};
-  end
-
-  assign req_ready = occupancy <= 3'd3;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) stage_valid <= 1'b0;
-    else     stage_valid <= req_valid && req_ready;
+    if (rst) begin
+      stage_valid <= 1'b0;
+      req_ready   <= 1'b1;
+    end else begin
+      stage_valid <= req_valid && req_ready;
+      req_ready   <= req_valid && req_ready ? !valid_next[QUEUE_DEPTH-2] : !valid_next[QUEUE_DEPTH-1];
+    end
   end
 
   always_ff @(posedge clk) stage <= req;
@@ -121,6 +118,21 @@ module sdram_ctrl
 
   always_ff @(posedge clk) queue <= queue_next;
 
+  // How long each entry's bank must stay open after its READ/WRITE, kept
+  // beside the queue so the precharge timer update needs no adder
+  logic [4:0] queue_hold [QUEUE_DEPTH];
+  logic [4:0] stage_hold;
+
+  assign stage_hold = stage.write ? {1'b0, stage.last_word} + 5'(T_WR - 1) : {1'b0, stage.last_word};
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_pop) queue_hold[i] <= insert_if_pop[i] || i == QUEUE_DEPTH - 1 ? stage_hold
+                                    : queue_hold[i < QUEUE_DEPTH - 1 ? i + 1 : i];
+      else           queue_hold[i] <= insert_if_keep[i] ? stage_hold : queue_hold[i];
+    end
+  end
+
   // bank state
   logic        bank_open    [4];
   logic [12:0] bank_row     [4];
@@ -150,11 +162,13 @@ module sdram_ctrl
   logic [10:0] refresh_timer;
   logic        refresh_due;
 
-  command_e    command;
-  logic        precharge_all;
-  logic [1:0]  command_bank;
-  logic [12:0] command_row;
+  // One-hot command of this cycle. The take_* terms are mutually exclusive
+  // while running, and the init sequence only issues while run is low.
+  logic        take_rw, take_terminate, take_plan, take_precharge_all, take_refresh;
+  logic        init_fire;
+  logic        cmd_activate, cmd_precharge, cmd_precharge_all, cmd_refresh, cmd_mode;
   logic        issue_read, issue_write;
+  logic [3:0]  head_select, activate_bank, precharge_bank, burst_bank;
 
   // Queue entry status. Each cycle we compare every entry with the bank
   // table and register the result, so the command choice only sees flags.
@@ -163,13 +177,42 @@ module sdram_ctrl
   // tRCD and tRP keep the next command to that bank three cycles away.
   logic [QUEUE_DEPTH-1:0] entry_hit, entry_open, entry_first;
   logic [QUEUE_DEPTH-1:0] calc_hit, calc_open, first_keep, first_pop;
-  logic                   stage_hit, stage_open, stage_first_keep, stage_first_pop;
-  logic                   touched, touched_all;
-  logic [1:0]             touched_bank;
+  logic                   stage_open;
+  logic [3:0]             touched;   // banks that took ACTIVATE, PRECHARGE or REFRESH last cycle
+  logic [3:0]             blocked;   // touched, or the bank of last cycle's READ/WRITE
+
+  // Row compares run a cycle ahead into match, one bit per entry and bank,
+  // which moves with the queue. An ACTIVATE in that cycle loads the row of
+  // its bank's first entry, so that entry matches and the others of the bank
+  // are cleared until the next compare. They cannot go before the first
+  // entry anyway. An entry from the stage starts without a hit, and as not
+  // first in its bank so the plan leaves it alone, until its compare is in.
+  // That delays it by a cycle, which shows only when the queue was empty.
+  logic [3:0] match [QUEUE_DEPTH];
+  logic [3:0] match_next [QUEUE_DEPTH];
+  logic [3:0] stage_match;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        match_next[i][b] = activate_bank[b] ? queue_valid[i] && entry_first[i] && queue[i].bank == 2'(b)
+                                            : bank_row[b] == queue[i].row;
+      end
+      stage_match[b] = !activate_bank[b] && bank_row[b] == stage.row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_pop) match[i] <= insert_if_pop[i] || i == QUEUE_DEPTH - 1 ? stage_match
+                               : match_next[i < QUEUE_DEPTH - 1 ? i + 1 : i];
+      else           match[i] <= insert_if_keep[i] ? stage_match : match_next[i];
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      calc_hit[i]   = bank_open[queue[i].bank] && bank_row[queue[i].bank] == queue[i].row;
+      calc_hit[i]   = bank_open[queue[i].bank] && match[i][queue[i].bank];
       calc_open[i]  = bank_open[queue[i].bank];
       first_keep[i] = 1'b1;
       first_pop[i]  = 1'b1;
@@ -181,24 +224,15 @@ module sdram_ctrl
       end
     end
 
-    stage_hit        = bank_open[stage.bank] && bank_row[stage.bank] == stage.row;
-    stage_open       = bank_open[stage.bank];
-    stage_first_keep = 1'b1;
-    stage_first_pop  = 1'b1;
-    for (int j = 0; j < QUEUE_DEPTH; j++) begin
-      if (queue_valid[j] && queue[j].bank == stage.bank) begin
-        stage_first_keep = 1'b0;
-        if (j > 0) stage_first_pop = 1'b0;
-      end
-    end
+    stage_open = bank_open[stage.bank];
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (queue_pop ? insert_if_pop[i] : insert_if_keep[i]) begin
-        entry_hit[i]   <= stage_hit;
+        entry_hit[i]   <= 1'b0;
         entry_open[i]  <= stage_open;
-        entry_first[i] <= queue_pop ? stage_first_pop : stage_first_keep;
+        entry_first[i] <= 1'b0;
       end else if (queue_pop && i < QUEUE_DEPTH - 1) begin
         entry_hit[i]   <= calc_hit[i < QUEUE_DEPTH - 1 ? i + 1 : i];
         entry_open[i]  <= calc_open[i < QUEUE_DEPTH - 1 ? i + 1 : i];
@@ -218,73 +252,87 @@ module sdram_ctrl
   assign head_bank  = queue[0].bank;
   assign head_words = {1'b0, queue[0].last_word} + 5'd1;
 
-  // Readiness of the head and the ACTIVATE/PRECHARGE plan are both worked out
-  // a cycle ahead and registered, so the command choice itself is a few
-  // gates. Neither sees the command issued while it is worked out, so both
-  // are dropped for a cycle when that command touched their bank.
-  logic        burst_q;
-  logic [1:0]  burst_bank_q;
-  logic        take_rw, take_terminate, take_plan, take_precharge_all, take_refresh;
-  logic        head_ready;
+  // head_go says the head may take READ/WRITE now. It is worked out a cycle
+  // ahead for both outcomes of the current choice, so the choice only picks
+  // one of two registered answers. The plan is registered the same way but
+  // does not see the command issued while it is worked out, so blocked drops
+  // it for a cycle when that command touched its bank.
+  logic        head_go;
   logic        refresh_soon;
-  logic        turn_ok_next, credit_ok_next;
   logic        plan_valid;
   logic        plan_activate;
   logic [1:0]  plan_bank;
+  logic [3:0]  plan_select;
   logic [12:0] plan_row;
-  logic        plan_ready;
   logic        rrd_ok;
 
-  function automatic logic excluded(input logic [1:0] bank);
-    return touched && (touched_all || touched_bank == bank);
+  function automatic logic ready_as_head(input logic [1:0] bank, input logic write, input logic hit,
+                                         input logic read_now);
+    logic turn_ok, credit_ready;
+    turn_ok      = wait_turn <= 3'd1 && !read_now && !(burst_active && burst_read);
+    credit_ready = credit_ok && !read_q && !read_now;
+    return hit && !touched[bank] && wait_rw[bank] <= 2'd1 && !refresh_soon
+        && (write ? turn_ok : credit_ready);
   endfunction
 
-  function automatic logic ready_as_head(input logic [1:0] bank, input logic write, input logic hit);
-    logic ready;
-    ready = hit && !excluded(bank) && wait_rw[bank] <= 2'd1 && !refresh_soon;
-    return ready && (write ? turn_ok_next : credit_ok_next);
-  endfunction
+  assign refresh_soon = refresh_due || refresh_timer == '0;
 
-  assign refresh_soon   = refresh_due || refresh_timer == '0;
-  assign turn_ok_next   = wait_turn <= 3'd1 && !issue_read && !(burst_active && burst_read);
-  assign credit_ok_next = credit_ok && !read_q && !issue_read;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      head_ready <= 1'b0;
-    end else if (queue_pop) begin
-      head_ready <= queue_valid[1] ? ready_as_head(queue[1].bank, queue[1].write, entry_hit[1])
-                                   : stage_valid && ready_as_head(stage.bank, stage.write, stage_hit);
-    end else begin
-      head_ready <= queue_valid[0] ? ready_as_head(queue[0].bank, queue[0].write, entry_hit[0])
-                                   : stage_valid && ready_as_head(stage.bank, stage.write, stage_hit);
-    end
-  end
-
-  logic        plan_valid_next;
-  logic        plan_activate_next;
-  logic [1:0]  plan_bank_next;
-  logic [12:0] plan_row_next;
+  // Only queue entries are candidates, and a new entry has no hit until its
+  // compare is in, so the stage stays out of head_go. A plan for the head's
+  // bank holds the head whether or not it is taken, which only matters for
+  // stale flags.
+  logic ready_keep, ready_pop;
 
   always_comb begin
+    ready_keep = queue_valid[0] && ready_as_head(queue[0].bank, queue[0].write, entry_hit[0], 1'b0)
+              && !(plan_valid && plan_select[queue[0].bank]);
+    ready_pop  = queue_valid[1] && ready_as_head(queue[1].bank, queue[1].write, entry_hit[1], !queue[0].write);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) head_go <= 1'b0;
+    else     head_go <= run && (take_rw ? ready_pop : ready_keep);
+  end
+
+  // The plan takes the oldest entry that is first in its bank and whose
+  // bank can take PRECHARGE or ACTIVATE next cycle. Timer checks come from
+  // registered per-bank flags. The row to open is kept per bank, since the
+  // first entry of a bank that needs ACTIVATE cannot leave the queue before
+  // the ACTIVATE is issued.
+  logic [3:0]             pre_ok, act_ok;
+  logic [12:0]            act_row [4];
+  logic [12:0]            act_row_next [4];
+  logic [QUEUE_DEPTH-1:0] go_precharge, go_activate;
+  logic                   plan_valid_next;
+  logic                   plan_activate_next;
+  logic [1:0]             plan_bank_next;
+  logic [3:0]             plan_select_next;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      act_row_next[b] = '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (queue_valid[i] && entry_first[i] && queue[i].bank == 2'(b)) act_row_next[b] = act_row_next[b] | queue[i].row;
+      end
+    end
+
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      logic usable;
+      usable          = queue_valid[i] && entry_first[i] && !refresh_soon && run;
+      go_precharge[i] = usable && entry_open[i] && !entry_hit[i] && pre_ok[queue[i].bank];
+      go_activate[i]  = usable && !entry_open[i] && act_ok[queue[i].bank];
+    end
+
     plan_valid_next    = 1'b0;
     plan_activate_next = 1'b0;
     plan_bank_next     = '0;
-    plan_row_next      = plan_row;
+    plan_select_next   = '0;
     for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
-      logic [1:0] bank;
-      logic       usable;
-      bank   = queue[i].bank;
-      usable = queue_valid[i] && entry_first[i] && !excluded(bank) && !refresh_soon && run;
-      if (usable && entry_open[i] && !entry_hit[i] && wait_pre[bank] <= 5'd1) begin
+      if (go_precharge[i] || go_activate[i]) begin
         plan_valid_next    = 1'b1;
-        plan_activate_next = 1'b0;
-        plan_bank_next     = bank;
-      end else if (usable && !entry_open[i] && wait_act[bank] <= 4'd1) begin
-        plan_valid_next    = 1'b1;
-        plan_activate_next = 1'b1;
-        plan_bank_next     = bank;
-        plan_row_next      = queue[i].row;
+        plan_activate_next = go_activate[i];
+        plan_bank_next     = queue[i].bank;
+        plan_select_next   = 4'b0001 << queue[i].bank;
       end
     end
   end
@@ -294,76 +342,73 @@ module sdram_ctrl
       plan_valid    <= 1'b0;
       plan_activate <= 1'b0;
       plan_bank     <= '0;
-      plan_row      <= '0;
+      plan_select   <= '0;
       rrd_ok        <= 1'b1;
+      for (int b = 0; b < 4; b++) act_row[b] <= '0;
     end else begin
       // tRRD is two cycles, so an ACTIVATE only blocks the next cycle
-      rrd_ok        <= !(take_plan && plan_activate);
+      rrd_ok        <= !cmd_activate;
       plan_valid    <= plan_valid_next;
       plan_activate <= plan_activate_next;
       plan_bank     <= plan_bank_next;
-      plan_row      <= plan_row_next;
+      plan_select   <= plan_select_next;
+      act_row       <= act_row_next;
     end
   end
-
-  assign plan_ready = plan_valid && !refresh_due && (rrd_ok || !plan_activate) && !excluded(plan_bank)
-                   && !(burst_q && burst_bank_q == plan_bank);
-
-  // command choice
-  logic any_open;
-  logic all_pre_ok;
-  logic all_act_ok;
 
   always_comb begin
-    any_open   = 1'b0;
-    all_pre_ok = 1'b1;
-    all_act_ok = 1'b1;
+    plan_row = '0;
     for (int b = 0; b < 4; b++) begin
-      any_open   = any_open || bank_open[b];
-      all_pre_ok = all_pre_ok && wait_pre[b] == 5'd0;
-      all_act_ok = all_act_ok && wait_act[b] == 4'd0;
+      if (plan_select[b]) plan_row = plan_row | act_row[b];
     end
   end
 
-  // The choice is written as parallel terms rather than a priority chain
-  // to keep it shallow. In order: the end of a burst must be filled with
-  // READ/WRITE or TERMINATE, ACTIVATE and PRECHARGE may run under a burst,
-  // refresh waits for the bus to go idle, then the head burst, then the plan.
+  // Refresh readiness from last cycle's bank state. A quiet cycle before it
+  // means no command has moved a timer or opened a bank since, so a timer at
+  // one then is at zero now.
+  logic quiet, any_open_q, pre_idle_q, act_idle_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      quiet      <= 1'b0;
+      any_open_q <= 1'b0;
+      pre_idle_q <= 1'b0;
+      act_idle_q <= 1'b0;
+    end else begin
+      quiet      <= !(take_rw || take_plan || take_precharge_all || take_refresh);
+      any_open_q <= bank_open[0] || bank_open[1] || bank_open[2] || bank_open[3];
+      pre_idle_q <= wait_pre[0] <= 5'd1 && wait_pre[1] <= 5'd1 && wait_pre[2] <= 5'd1 && wait_pre[3] <= 5'd1;
+      act_idle_q <= wait_act[0] <= 4'd1 && wait_act[1] <= 4'd1 && wait_act[2] <= 4'd1 && wait_act[3] <= 4'd1;
+    end
+  end
+
+  // command choice
+  // In order of need: the end of a burst must be filled with READ/WRITE or
+  // TERMINATE, ACTIVATE and PRECHARGE may run under a burst, refresh waits
+  // for the bus to go idle, then the head burst, then the plan.
   logic idle_bus;
 
   always_comb begin
     idle_bus           = !burst_active;
-    take_rw            = run && head_ready && !excluded(head_bank) && (burst_end || idle_bus);
-    take_terminate     = run && burst_end && !(head_ready && !excluded(head_bank));
-    take_plan          = run && plan_ready && !burst_end && !(idle_bus && head_ready && !excluded(head_bank));
-    take_precharge_all = run && idle_bus && refresh_due && any_open && all_pre_ok;
-    take_refresh       = run && idle_bus && refresh_due && !any_open && all_act_ok;
+    take_rw            = head_go && (burst_end || idle_bus);
+    take_terminate     = burst_end && !head_go;
+    take_plan          = plan_valid && (rrd_ok || !plan_activate) && (plan_select & blocked) == '0
+                      && !burst_end && !(idle_bus && head_go);
+    take_precharge_all = run && idle_bus && refresh_due && quiet && any_open_q && pre_idle_q;
+    take_refresh       = run && idle_bus && refresh_due && quiet && !any_open_q && act_idle_q;
 
-    command       = CMD_NOP;
-    precharge_all = 1'b0;
-    command_bank  = take_plan ? plan_bank : head_bank;
-    command_row   = plan_row;
+    init_fire         = !run && init_wait == '0;
+    cmd_activate      = take_plan && plan_activate;
+    cmd_precharge     = take_plan && !plan_activate;
+    cmd_precharge_all = take_precharge_all || (init_fire && init_state == INIT_PRECHARGE);
+    cmd_refresh       = take_refresh || (init_fire && init_state == INIT_REFRESH);
+    cmd_mode          = init_fire && init_state == INIT_MODE;
 
-    if (take_rw)        command = queue[0].write ? CMD_WRITE : CMD_READ;
-    if (take_terminate) command = CMD_TERMINATE;
-    if (take_plan)      command = plan_activate ? CMD_ACTIVATE : CMD_PRECHARGE;
-    if (take_refresh)   command = CMD_REFRESH;
-    if (take_precharge_all) begin
-      command       = CMD_PRECHARGE;
-      precharge_all = 1'b1;
-    end
-
-
-    if (!run && init_wait == '0) begin
-      case (init_state)
-        INIT_PRECHARGE: begin
-          command       = CMD_PRECHARGE;
-          precharge_all = 1'b1;
-        end
-        INIT_REFRESH: command = CMD_REFRESH;
-        INIT_MODE:    command = CMD_MODE;
-        default: ;
-      endcase
+    for (int b = 0; b < 4; b++) begin
+      head_select[b]    = head_bank == 2'(b);
+      activate_bank[b]  = cmd_activate && plan_select[b];
+      precharge_bank[b] = (cmd_precharge && plan_select[b]) || cmd_precharge_all;
+      burst_bank[b]     = take_rw && head_select[b];
     end
   end
 
@@ -373,17 +418,11 @@ module sdram_ctrl
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      touched      <= 1'b0;
-      touched_all  <= 1'b0;
-      touched_bank <= '0;
-      burst_q      <= 1'b0;
-      burst_bank_q <= '0;
+      touched <= '0;
+      blocked <= '0;
     end else begin
-      burst_q      <= take_rw;
-      burst_bank_q <= head_bank;
-      touched      <= command == CMD_ACTIVATE || command == CMD_PRECHARGE || command == CMD_REFRESH;
-      touched_all  <= precharge_all || command == CMD_REFRESH;
-      touched_bank <= command_bank;
+      touched <= activate_bank | precharge_bank | {4{cmd_refresh}};
+      blocked <= activate_bank | precharge_bank | {4{cmd_refresh}} | burst_bank;
     end
   end
 
@@ -419,8 +458,8 @@ module sdram_ctrl
 
       if (run) begin
         refresh_timer <= refresh_timer == '0 ? 11'(REFRESH_CYCLES - 1) : refresh_timer - 1'b1;
-        if (refresh_timer == '0)           refresh_due <= 1'b1;
-        else if (command == CMD_REFRESH)   refresh_due <= 1'b0;
+        if (refresh_timer == '0) refresh_due <= 1'b1;
+        else if (take_refresh)   refresh_due <= 1'b0;
       end
     end
   end
@@ -433,15 +472,15 @@ module sdram_ctrl
   assign init_done = run;
 
   // bank and bus timers
-  logic [3:0] bank_selected;
+  // precharge wait after a READ/WRITE of the head, the larger of the
+  // running count and the head's hold time
+  logic [4:0] pre_after_burst [4];
 
   always_comb begin
-    for (int b = 0; b < 4; b++) bank_selected[b] = precharge_all || command_bank == 2'(b);
+    for (int b = 0; b < 4; b++) begin
+      pre_after_burst[b] = wait_pre[b] > queue_hold[0] ? wait_pre[b] - 1'b1 : queue_hold[0];
+    end
   end
-
-  function automatic logic [4:0] at_least(input logic [4:0] current, input logic [4:0] wanted);
-    return current > wanted ? current : wanted;
-  endfunction
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -451,6 +490,8 @@ module sdram_ctrl
         wait_act[b]  <= '0;
         wait_rw[b]   <= '0;
         wait_pre[b]  <= '0;
+        pre_ok[b]    <= 1'b1;
+        act_ok[b]    <= 1'b1;
       end
       wait_turn    <= '0;
       burst_active <= 1'b0;
@@ -459,29 +500,32 @@ module sdram_ctrl
       burst_end    <= 1'b0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (wait_act[b] != '0) wait_act[b] <= wait_act[b] - 1'b1;
-        if (wait_rw[b] != '0)  wait_rw[b]  <= wait_rw[b] - 1'b1;
-        if (wait_pre[b] != '0) wait_pre[b] <= wait_pre[b] - 1'b1;
+        if (activate_bank[b]) begin
+          bank_open[b] <= 1'b1;
+          bank_row[b]  <= act_row[b];
+          wait_act[b]  <= 4'(T_RC - 1);
+          wait_rw[b]   <= 2'(T_RCD - 1);
+          wait_pre[b]  <= 5'(T_RAS - 1);
+          pre_ok[b]    <= 1'b0;
+          act_ok[b]    <= 1'b0;
+        end else begin
+          if (wait_rw[b] != '0) wait_rw[b] <= wait_rw[b] - 1'b1;
 
-        case (command)
-          CMD_ACTIVATE: if (bank_selected[b]) begin
-            bank_open[b] <= 1'b1;
-            bank_row[b]  <= command_row;
-            wait_act[b]  <= 4'(T_RC - 1);
-            wait_rw[b]   <= 2'(T_RCD - 1);
-            wait_pre[b]  <= 5'(T_RAS - 1);
-          end
-          CMD_PRECHARGE: if (bank_selected[b]) begin
-            bank_open[b] <= 1'b0;
-            if (wait_act[b] < 4'(T_RP)) wait_act[b] <= 4'(T_RP - 1);
-          end
-          CMD_REFRESH: wait_act[b] <= 4'(T_RFC - 1);
-          CMD_READ: if (bank_selected[b]) wait_pre[b] <= at_least(wait_pre[b] - 5'(wait_pre[b] != '0), {1'b0, queue[0].last_word});
-          CMD_WRITE: if (bank_selected[b]) wait_pre[b] <= at_least(wait_pre[b] - 5'(wait_pre[b] != '0), head_words + 5'(T_WR - 2));
-          default: ;
-        endcase
+          if (cmd_refresh)                                    wait_act[b] <= 4'(T_RFC - 1);
+          else if (precharge_bank[b] && wait_act[b] < 4'(T_RP)) wait_act[b] <= 4'(T_RP - 1);
+          else if (wait_act[b] != '0)                         wait_act[b] <= wait_act[b] - 1'b1;
+
+          if (precharge_bank[b]) bank_open[b] <= 1'b0;
+
+          if (burst_bank[b])          wait_pre[b] <= pre_after_burst[b];
+          else if (wait_pre[b] != '0) wait_pre[b] <= wait_pre[b] - 1'b1;
+
+          // timers at one or below, and the bank untouched this cycle
+          act_ok[b] <= !(precharge_bank[b] || cmd_refresh) && wait_act[b] <= 4'd2;
+          pre_ok[b] <= !(precharge_bank[b] || cmd_refresh)
+                    && (burst_bank[b] ? pre_after_burst[b] <= 5'd1 : wait_pre[b] <= 5'd2);
+        end
       end
-
 
       if (wait_turn != '0) wait_turn <= wait_turn - 1'b1;
       if (issue_read || (burst_active && burst_read)) wait_turn <= 3'(READ_TO_WRITE - 1);
@@ -493,7 +537,7 @@ module sdram_ctrl
         burst_read   <= issue_read;
         burst_left   <= queue[0].last_word;
         burst_end    <= queue[0].last_word == '0;
-      end else if (command == CMD_TERMINATE) begin
+      end else if (take_terminate) begin
         burst_active <= 1'b0;
         burst_end    <= 1'b0;
       end
@@ -524,22 +568,15 @@ module sdram_ctrl
       pin_dqm <= run ? 4'b0000 : 4'b1111;
 
       // address and bank are don't-care under NOP, so they load every cycle
-      pin_ba <= command == CMD_MODE ? 2'b00 : command_bank;
-      pin_a  <= take_plan && plan_activate ? plan_row
-              : take_rw                   ? {4'b0000, queue[0].column}
-              : command == CMD_MODE       ? MODE_WORD
-              : {2'b00, precharge_all, 10'd0};
+      pin_ba <= cmd_mode ? 2'b00 : take_plan ? plan_bank : head_bank;
+      pin_a  <= cmd_activate      ? plan_row
+              : take_rw           ? {4'b0000, queue[0].column}
+              : cmd_mode          ? MODE_WORD
+              : {2'b00, cmd_precharge_all, 10'd0};
 
-      case (command)
-        CMD_ACTIVATE:  {pin_ras_n, pin_cas_n, pin_we_n} <= 3'b011;
-        CMD_READ:      {pin_ras_n, pin_cas_n, pin_we_n} <= 3'b101;
-        CMD_WRITE:     {pin_ras_n, pin_cas_n, pin_we_n} <= 3'b100;
-        CMD_TERMINATE: {pin_ras_n, pin_cas_n, pin_we_n} <= 3'b110;
-        CMD_PRECHARGE: {pin_ras_n, pin_cas_n, pin_we_n} <= 3'b010;
-        CMD_REFRESH:   {pin_ras_n, pin_cas_n, pin_we_n} <= 3'b001;
-        CMD_MODE:      {pin_ras_n, pin_cas_n, pin_we_n} <= 3'b000;
-        default:       {pin_ras_n, pin_cas_n, pin_we_n} <= 3'b111;
-      endcase
+      pin_ras_n <= !(cmd_activate || cmd_precharge || cmd_precharge_all || cmd_refresh || cmd_mode);
+      pin_cas_n <= !(take_rw || cmd_refresh || cmd_mode);
+      pin_we_n  <= !(issue_write || take_terminate || cmd_precharge || cmd_precharge_all || cmd_mode);
     end
   end
 
@@ -642,15 +679,25 @@ module sdram_ctrl
   assign captured     = beat_pipe[PIPE_LEN-1];
   assign ret_push     = captured.valid;
   assign ret_load     = ret_wr_ptr != ret_rd_ptr && (!ret_valid || ret_ready);
+
+  // The epoch compare is done as a word enters the return register. A
+  // requester reset while the word waits there also drops its link, which
+  // the consumer checks again on delivery.
+  chan_ret_t ret_head;
+
+  always_comb begin
+    ret_head       = ret_mem[ret_rd_ptr[RET_AW-1:0]];
+    ret_head.stale = ret_head.epoch != source_epoch[ret_head.source] || !source_up[ret_head.source];
+  end
   assign credits_next = credits + (RET_AW + 1)'(ret_load_q) - (read_q ? (RET_AW + 1)'(read_words_q) : '0);
 
   always_ff @(posedge clk) begin
     if (ret_push) begin
-      ret_mem[ret_wr_ptr[RET_AW-1:0]] <= '{source: captured.source, epoch: captured.epoch,
+      ret_mem[ret_wr_ptr[RET_AW-1:0]] <= '{source: captured.source, epoch: captured.epoch, stale: 1'b0,
                                           tag: captured.tag, beat: captured.beat,
                                           last: captured.last, data: dq_capture};
     end
-    if (ret_load) ret <= ret_mem[ret_rd_ptr[RET_AW-1:0]];
+    if (ret_load) ret <= ret_head;
     read_words_q <= head_words;
   end
 
@@ -685,8 +732,8 @@ module sdram_ctrl
     end else begin
       stat_read_words  <= issue_read  ? head_words : '0;
       stat_write_words <= issue_write ? head_words : '0;
-      stat_activate    <= command == CMD_ACTIVATE;
-      stat_refresh     <= command == CMD_REFRESH;
+      stat_activate    <= cmd_activate;
+      stat_refresh     <= cmd_refresh;
     end
   end
 

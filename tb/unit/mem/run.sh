@@ -13,5 +13,5 @@ verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-s
   || { tail -30 "$out/build.log"; exit 1; }
 
 "$out/obj/tb_mem" "$@" > "$out/run.log" 2>&1 || true
-grep -E "ERROR|PASS|FAIL|done at|registers:" "$out/run.log" | head -40
+grep -E "ERROR|PASS|FAIL|done at|registers:|efficiency" "$out/run.log" | head -40
 grep -q "^PASS tb_mem" "$out/run.log"

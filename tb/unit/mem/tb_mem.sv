@@ -401,6 +401,60 @@ module tb_mem;
     if (dut.core.hold_full != '0) port_collisions++;
   end
 
+  // Line read efficiency: every port streams frames of one length out of its
+  // own loaded row, and each channel's words are counted against the cycles
+  // from the first request to the last retire.
+  logic   measuring = 1'b0;
+  longint measure_cycles = 0;
+  longint measure_words [2] = '{0, 0};
+
+  always @(posedge clk_mem) begin
+    if (measuring) begin
+      measure_cycles++;
+      for (int c = 0; c < 2; c++) measure_words[c] += longint'(dut.core.stat_read_words[c]);
+    end
+  end
+
+  task automatic frame_stream(input int p, input int length, input int frames);
+    int stride, per_row;
+    stride  = (length + 7) / 8 * 8;
+    per_row = ROW_WORDS * 4 / stride;
+    for (int k = 0; k < frames; k++) begin
+      int first_byte, last_byte;
+      first_byte = int'(loaded_rows[p]) * ROW_WORDS * 4 + (k % per_row) * stride;
+      last_byte  = first_byte + length - 1;
+      for (int line = first_byte / 64; line <= last_byte / 64; line++) begin
+        int first_unit, last_unit;
+        first_unit = line == first_byte / 64 ? (first_byte % 64) / 16 : 0;
+        last_unit  = line == last_byte / 64 ? (last_byte % 64) / 16 : 3;
+        port_send(p, 21'(line), 2'(first_unit), 2'(last_unit - first_unit));
+        words_read_expected += 4 * (longint'(last_unit - first_unit) + 1);
+      end
+    end
+  endtask
+
+  task automatic measure_efficiency(input int length, input int frames);
+    real channel_a, channel_b;
+    measure_cycles = 0;
+    measure_words  = '{0, 0};
+    @(posedge clk_mem);
+    measuring = 1'b1;
+    fork
+      frame_stream(0, length, frames);
+      frame_stream(1, length, frames);
+      frame_stream(2, length, frames);
+      frame_stream(3, length, frames);
+    join
+    wait_ports_idle(200);
+    @(posedge clk_mem);
+    measuring = 1'b0;
+    channel_a = real'(measure_words[0]) / real'(measure_cycles);
+    channel_b = real'(measure_words[1]) / real'(measure_cycles);
+    $display("efficiency of %0d-byte frames: channel A %0.3f, channel B %0.3f, both %0.3f (%0d words in %0d cycles), errors %0d",
+             length, channel_a, channel_b, (channel_a + channel_b) / 2.0, measure_words[0] + measure_words[1],
+             measure_cycles, errors);
+  endtask
+
   initial begin
     logic [31:0] data;
     logic        error;
@@ -501,6 +555,10 @@ module tb_mem;
     words_read_expected += 2000;
     $display("writes among reads done at %0t, errors %0d", $time, errors);
 
+    // four ports of short and long frames
+    measure_efficiency(65, 300);
+    measure_efficiency(1514, 20);
+
     // registers
     reg_read_words = 0;
     reg_write_words = 0;
@@ -561,6 +619,34 @@ module tb_mem;
     wait_ports_idle(50);
     if (stale_drops == 0) fail("no read in flight was dropped after the tx reset");
     $display("tx reset done at %0t, errors %0d, stale words dropped %0d", $time, errors, stale_drops);
+
+    // A short tx reset brings the link back while words of the old requests
+    // are still queued in the channels. Only their epoch marks them, and any
+    // that reached a buffer would show up as an unexpected write.
+    stale_drops = 0;
+    fork
+      for (int i = 0; i < 32; i++) port_send(0, random_line(1'(i % 2)), 2'd0, 2'd3);
+      for (int i = 0; i < 32; i++) port_send(1, random_line(1'(i % 2)), 2'd0, 2'd3);
+    join_none
+    wait (port_issued[0].size() - port_retired[0] >= 16);
+    rst_tx = 1'b1;
+    wait (dut.core.port_link[0] == 1'b0);
+    disable fork;
+    line_req_valid = '{default: 1'b0};
+    repeat (3) @(negedge clk_mem);
+    for (int p = 0; p < NUM_PORTS; p++) clear_port(p);
+    rst_tx = 1'b0;
+    wait (dut.core.port_link[0] == 1'b1);
+    begin
+      int dropped_before_link;
+      dropped_before_link = stale_drops;
+      #3000;
+      if (stale_drops == dropped_before_link) fail("no word of the old epoch arrived after the short tx reset");
+    end
+    port_stream(0, 8);
+    port_stream(1, 8);
+    wait_ports_idle(50);
+    $display("short tx reset done at %0t, errors %0d, stale words dropped %0d", $time, errors, stale_drops);
 
     // sched reset with descriptor fetches in flight
     fork
