@@ -24,9 +24,9 @@ Decisions
   run and link events on it are ignored.
 - A frame launched before a link-down is counted as sent in full. Pauses run
   on while a port is down, and a pause of 0 quanta ends the running one.
-- A frame is short-gapped when the first grid point at or after s that lies
-  outside every pause is earlier than the end of the previous frame plus the
-  minimum gap.
+- A frame is short-gapped when the end of the previous frame plus the minimum
+  gap is later than s and later than the end of any pause that covers s, both
+  taken as they are, not rounded to the grid.
 - Slip statistics count sent frames only. The histogram bin is the bit length
   of slip / 8 (floor), saturated at 15, so bin 0 holds slips below 8 ns.
 - The UDP header is found from the IHL of the stored IPv4 header. The IPv4
@@ -217,13 +217,13 @@ class PortState:
             time = self.ceil_grid(self.pause_end)
         return time
 
-    def first_unpaused(self, time):
-        time = self.ceil_grid(time)
+    def pause_release(self, time):
+        """End of the pauses that cover time, or time itself when none does."""
         while True:
             index = bisect_right(self.pause_starts, time) - 1
             if index < 0 or time >= self.pause_ends[index]:
                 return time
-            time = self.ceil_grid(self.pause_ends[index])
+            time = self.pause_ends[index]
 
     def apply(self, event, now):
         kind = event["kind"]
@@ -373,7 +373,7 @@ class Replay:
         entry = port.queue.pop()
         descriptor = entry.descriptor
         holds = port.holding and port.holding_since <= entry.s
-        short_gap = port.first_unpaused(entry.s) < port.gap_ready
+        short_gap = port.gap_ready > port.pause_release(entry.s)
 
         row = self.rows[entry.stream]
         stored_length = descriptor.length + (4 if descriptor.flags & FLAG_KEEP_FCS else 0)

@@ -9,7 +9,7 @@ module sdram_ctrl
 #(
   parameter int INIT_CYCLES    = 13400,   // 100 us at 133.33 MHz, rounded up
   parameter int REFRESH_CYCLES = 1024,    // 7.68 us
-  parameter int READ_CAPTURE   = 5,
+  parameter int READ_CAPTURE   = 4,
   parameter int RETURN_DEPTH   = 32
 ) (
   input  logic        clk,
@@ -618,14 +618,15 @@ module sdram_ctrl
   always_ff @(posedge clk) pin_dq <= write_word;
 
   // Read capture. A READ chosen in cycle n is in the fabric pin register in
-  // n+1 and leaves the I/O register at the edge that starts n+2. The SDRAM
-  // samples it on the next clk_mem_shift edge and drives the first word CL = 3
-  // of its cycles later, tAC after its edge. With clk_mem_shift lagging clk_mem
-  // by about 2.25 ns, 4 ns output delay and 0.5 ns of trace each way, the word
-  // is valid at the pins from 5.15 ns to 9.75 ns after the fourth clk_mem edge
-  // (tAC 5.4, tOH 2.5), so the IFS1P3DX registers it on the fifth clk_mem rising
-  // edge after the one that launched the READ (READ_CAPTURE), which starts
-  // cycle n+7. One fabric register follows, so beat 0 is in dq_capture in n+8.
+  // n+1 and leaves the I/O register at the edge that starts n+2. With
+  // clk_mem_shift lagging by 2.25 ns, the same 4 ns output delay on the clock
+  // and command pins and 0.5 ns of trace each way, the part samples the READ
+  // 6.75 ns after that edge and drives the first word tAC after its edge
+  // CL - 1 = 2 cycles later. The word is valid at the FPGA pins from 27.65 ns
+  // to 32.25 ns after the launching edge (tAC 5.4, tOH 2.5), so the IFS1P3DX
+  // registers it on the fourth clk_mem rising edge after it (READ_CAPTURE),
+  // which starts cycle n+6, with 2.35 ns of setup and 2.25 ns of hold. One
+  // fabric register follows, so beat 0 is in dq_capture in n+7.
   logic [31:0] dq_capture;
 
   always_ff @(posedge clk) dq_capture <= dq_in;

@@ -48,6 +48,18 @@ def first_allowed(time, grid, intervals):
     return time
 
 
+def pause_release(time, intervals):
+    """The specification's short-gap reference: s, or the end of the pauses covering it."""
+    moved = True
+    while moved:
+        moved = False
+        for start, end in intervals:
+            if start <= time < end:
+                time = end
+                moved = True
+    return time
+
+
 @pytest.mark.parametrize("seed", range(40))
 def test_launch_rule_fixed_point(run_case, seed):
     case = random_case(seed)
@@ -78,6 +90,6 @@ def test_launch_rule_fixed_point(run_case, seed):
                          default=0)
             expected = first_allowed(max(record["sched_time"], gap_ready, waited), grid, intervals)
             assert record["launch_time"] == expected, (port, record["stream"], record["seq"])
-            short = first_allowed(record["sched_time"], grid, intervals) < gap_ready
+            short = gap_ready > pause_release(record["sched_time"], intervals)
             assert record["short_gap"] == short, (port, record["stream"], record["seq"])
             gap_ready = record["launch_time"] + (8 + record["length"] + 4 + 12) * byte_ns

@@ -46,8 +46,8 @@ module sdram_model #(
   logic [8:0]  burst_column;
 
   // read pipeline, CAS latency 3
-  logic        pipe_valid [3] = '{default: 1'b0};
-  logic [31:0] pipe_data  [3];
+  logic        pipe_valid [2] = '{default: 1'b0};
+  logic [31:0] pipe_data  [2];
 
   logic [31:0] dq_drive = '0;
   logic        dq_enable = 1'b0;
@@ -76,11 +76,10 @@ module sdram_model #(
     if (trace && command != 3'b111)
       $display("%s: cycle %0d command %b ba %0d a %h dq %h dqm %b", NAME, cycle, command, ba, a, dq, dqm);
 
-    // data out, registered CL cycles ago
-    drive_word = pipe_valid[2];
-    word       = pipe_data[2];
-    pipe_valid[2] = pipe_valid[1];
-    pipe_data[2]  = pipe_data[1];
+    // The word of a READ at edge c leaves tAC after edge c + CL - 1, so it can
+    // be sampled at edge c + CL.
+    drive_word = pipe_valid[1];
+    word       = pipe_data[1];
     pipe_valid[1] = pipe_valid[0];
     pipe_data[1]  = pipe_data[0];
     pipe_valid[0] = 1'b0;

@@ -1,0 +1,567 @@
+// Top-level testbench of jcr_top with SDRAM, PHY and bridge models.
+// The host program, the PHY timeline and the SDRAM image come from a prepared
+// scenario folder (+scenario=DIR). Every launch is logged with the time base
+// of its decision cycle, matched to its launch report and to the frame seen on
+// the pins, and written as observed.jsonl for the comparison with the model.
+`timescale 1ns/1ps
+`include "tb_probes.svh"
+module tb_top;
+  import jcr_pkg::*;
+
+  // The arbiter decides LAUNCH_LEAD tx cycles ahead of the launch, and
+  // launch_pulse, link_event and the launch report belong to that decision.
+  localparam int LAUNCH_LEAD = 4;
+
+  // The first preamble nibble reaches the pins one output register after the
+  // launch cycle. At 100 Mb/s TXC rises one tx cycle after the nibble is set.
+  localparam int PIN_CYCLES_1000 = LAUNCH_LEAD + 1;
+  localparam int PIN_CYCLES_100  = LAUNCH_LEAD + 2;
+
+  // pins
+  logic        clk_ref = 1'b0;
+  logic        ref_in  = 1'b0;
+  wire         usb_clk;
+  wire  [7:0]  usb_d;
+  wire         usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n;
+  wire         sdr_a_clk, sdr_a_cke, sdr_a_ras_n, sdr_a_cas_n, sdr_a_we_n;
+  wire  [1:0]  sdr_a_ba;
+  wire  [12:0] sdr_a_a;
+  wire  [3:0]  sdr_a_dqm;
+  wire  [31:0] sdr_a_dq;
+  wire         sdr_b_clk, sdr_b_cke, sdr_b_ras_n, sdr_b_cas_n, sdr_b_we_n;
+  wire  [1:0]  sdr_b_ba;
+  wire  [12:0] sdr_b_a;
+  wire  [3:0]  sdr_b_dqm;
+  wire  [31:0] sdr_b_dq;
+  wire  [3:0]  rgmii_txc, rgmii_tx_ctl, rgmii_rxc, rgmii_rx_ctl;
+  wire  [15:0] rgmii_txd, rgmii_rxd;
+  wire  [3:0]  phy_reset_n;
+  logic [3:0]  phy_int_n = 4'hF;
+  wire  [1:0]  mdc, mdio;
+
+  always #20 clk_ref = !clk_ref;
+
+  jcr_top dut (
+    .clk_ref(clk_ref), .ref_in(ref_in),
+    .usb_clk(usb_clk), .usb_d(usb_d), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
+    .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n),
+    .sdr_a_clk(sdr_a_clk), .sdr_a_cke(sdr_a_cke), .sdr_a_ras_n(sdr_a_ras_n), .sdr_a_cas_n(sdr_a_cas_n),
+    .sdr_a_we_n(sdr_a_we_n), .sdr_a_ba(sdr_a_ba), .sdr_a_a(sdr_a_a), .sdr_a_dqm(sdr_a_dqm), .sdr_a_dq(sdr_a_dq),
+    .sdr_b_clk(sdr_b_clk), .sdr_b_cke(sdr_b_cke), .sdr_b_ras_n(sdr_b_ras_n), .sdr_b_cas_n(sdr_b_cas_n),
+    .sdr_b_we_n(sdr_b_we_n), .sdr_b_ba(sdr_b_ba), .sdr_b_a(sdr_b_a), .sdr_b_dqm(sdr_b_dqm), .sdr_b_dq(sdr_b_dq),
+    .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
+    .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
+    .phy_reset_n(phy_reset_n), .phy_int_n(phy_int_n), .mdc(mdc), .mdio(mdio)
+  );
+
+  // memory
+  sdram_model #(.NAME("sdram_a"), .CHANNEL(1'b0)) sdram_a (
+    .clk(sdr_a_clk), .cke_pin(sdr_a_cke), .ras_n_pin(sdr_a_ras_n), .cas_n_pin(sdr_a_cas_n),
+    .we_n_pin(sdr_a_we_n), .ba_pin(sdr_a_ba), .a_pin(sdr_a_a), .dqm_pin(sdr_a_dqm), .dq(sdr_a_dq)
+  );
+
+  sdram_model #(.NAME("sdram_b"), .CHANNEL(1'b1)) sdram_b (
+    .clk(sdr_b_clk), .cke_pin(sdr_b_cke), .ras_n_pin(sdr_b_ras_n), .cas_n_pin(sdr_b_cas_n),
+    .we_n_pin(sdr_b_we_n), .ba_pin(sdr_b_ba), .a_pin(sdr_b_a), .dqm_pin(sdr_b_dqm), .dq(sdr_b_dq)
+  );
+
+  // time base, read where the design keeps it
+  logic [63:0] now_ns;
+  assign now_ns = {`PROBE_TICK, 3'b000};
+
+  // host
+  usb_bridge bridge (
+    .usb_clk(usb_clk), .usb_d(usb_d), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
+    .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .now_ns(now_ns)
+  );
+
+  // PHY actions, queued per port by the timeline below
+  typedef struct {
+    string action;
+    longint value;
+    longint count;
+  } phy_action_t;
+
+  phy_action_t phy_actions [NUM_PORTS][$];
+  int          errors = 0;
+
+  function automatic void fail(string text);
+    $display("tb: ERROR at %0.3f us: %s", $realtime / 1000.0, text);
+    errors++;
+  endfunction
+
+  // launch records per port
+  typedef struct {
+    longint tick;
+    real    sim_ns;
+  } stamp_t;
+
+  typedef struct {
+    longint start_ns;
+    longint end_ns;
+  } wire_t;
+
+  stamp_t         launches [NUM_PORTS][$];
+  launch_report_t reports  [NUM_PORTS][$];
+  longint         departure_seq [NUM_PORTS][$];
+  longint         departure_posted [NUM_PORTS][$];
+  string          event_lines[$];
+  longint         go_time_ns = -1;
+  int             pin_cycles [2] = '{-1, -1};
+  bit             gigabit [NUM_PORTS];
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_phy
+    rgmii_phy #(.PORT(p)) phy (
+      .txc(rgmii_txc[p]), .tx_ctl(rgmii_tx_ctl[p]), .txd(rgmii_txd[4*p +: 4]),
+      .rxc(rgmii_rxc[p]), .rx_ctl(rgmii_rx_ctl[p]), .rxd(rgmii_rxd[4*p +: 4]), .now_ns(now_ns)
+    );
+
+    // actions on this port, in order
+    initial forever begin
+      phy_action_t item;
+      wait (phy_actions[p].size() != 0);
+      item = phy_actions[p].pop_front();
+      case (item.action)
+        "good", "crc", "alignment", "symbol", "dribble", "runt", "oversized":
+                     repeat (item.count) phy.receive_frame(item.action, int'(item.value));
+        "pause":     repeat (item.count) phy.receive_frame("pause", 64, int'(item.value));
+        "link":      phy.link = item.value != 0;
+        "loopback":  phy.loopback = item.value != 0;
+        "ppm":       phy.ppm = real'(item.value);
+        "speed":     begin
+                       phy.gigabit = item.value == 1000;
+                       gigabit[p]  = item.value == 1000;
+                     end
+        "clockstop": begin
+                       phy.clock_run = 1'b0;
+                       #(real'(item.value));
+                       phy.clock_run = 1'b1;
+                     end
+        default:     fail($sformatf("unknown PHY action %s", item.action));
+      endcase
+    end
+
+    // launches and reports
+    always @(posedge `PROBE_CLK_TX) begin
+      if (`PROBE_LAUNCH(p)) launches[p].push_back('{tick: longint'(`PROBE_TICK), sim_ns: $realtime});
+      if (`PROBE_REPORT_VALID(p) && `PROBE_REPORT_READY(p)) reports[p].push_back(launch_report_t'(`PROBE_REPORT(p)));
+      if (`PROBE_LEAVE(p)) departure_seq[p].push_back(longint'(`PROBE_HEAD_SEQ(p)));
+    end
+
+    // Posted launch times are kept with their departures and checked against
+    // the model's launch times after the run.
+    longint posted [int];
+
+    always @(posedge `PROBE_CLK_SCHED) begin
+      launch_post_t post;
+      post = launch_post_t'(`PROBE_POST(p));
+      if (`PROBE_POST_VALID(p) && `PROBE_POST_READY(p)) posted[int'(post.ring_index)] = longint'(post.posted_time);
+    end
+
+    always @(posedge `PROBE_CLK_TX) begin
+      if (`PROBE_LEAVE(p)) begin
+        int index;
+        index = int'(`PROBE_HEAD_INDEX(p));
+        departure_posted[p].push_back(posted.exists(index) ? posted[index] : -1);
+        posted.delete(index);
+      end
+    end
+
+    // crossing hooks
+    initial begin
+      wait (configured);
+      if (hold_watermark_to[p] != 0) begin
+        while (now_ns < 64'(hold_watermark_from[p])) #8;
+        force `PROBE_WM_READY(p) = 1'b0;
+        while (now_ns < 64'(hold_watermark_to[p])) #8;
+        release `PROBE_WM_READY(p);
+      end
+    end
+
+    logic [RING_PTR_W:0] held_pointer;
+
+    initial begin
+      wait (configured);
+      if (hold_pointer_to[p] != 0) begin
+        while (now_ns < 64'(hold_pointer_from[p])) #8;
+        held_pointer = `PROBE_WR_PTR_TX(p);
+        force `PROBE_WR_PTR_TX(p) = held_pointer;
+        while (now_ns < 64'(hold_pointer_to[p])) #8;
+        release `PROBE_WR_PTR_TX(p);
+      end
+    end
+
+    // Frames on the wire as launch and end times, for the pause response
+    wire_t  wire_frames[$];
+    longint last_end_seen = 0;
+
+    always @(posedge `PROBE_CLK_TX) begin
+      if (longint'(`PROBE_LAST_END(p)) != last_end_seen && launches[p].size() != 0) begin
+        last_end_seen = longint'(`PROBE_LAST_END(p));
+        wire_frames.push_back('{start_ns: (launches[p][$].tick + LAUNCH_LEAD) * 8, end_ns: last_end_seen});
+      end
+    end
+
+    // The tx copy of the ring's write pointer lags one more tx cycle. The
+    // value the register would take is worked out from its own inputs.
+    logic [RING_PTR_W:0] pointer_now, pointer_before;
+    bit                  pointer_forced = 1'b0;
+
+    always @(posedge `PROBE_CLK_TX) begin
+      if (configured && delay_pointer_to[p] != 0) begin
+        logic [RING_PTR_W:0] gray, next;
+        gray = `PROBE_WR_GRAY_SYNC(p);
+        next[RING_PTR_W] = gray[RING_PTR_W];
+        for (int i = RING_PTR_W - 1; i >= 0; i--) next[i] = next[i+1] ^ gray[i];
+        if (`PROBE_RING_CLEAR(p) || !`PROBE_RING_READY(p)) next = '0;
+        pointer_before = pointer_now;
+        pointer_now    = next;
+        if (!pointer_forced && now_ns >= 64'(delay_pointer_from[p]) && now_ns < 64'(delay_pointer_to[p])) begin
+          force `PROBE_WR_PTR_TX(p) = pointer_before;
+          pointer_forced = 1'b1;
+          $display("tb: port %0d: copy of the ring write pointer delayed from %0d ns", p, now_ns);
+        end else if (pointer_forced && now_ns >= 64'(delay_pointer_to[p])) begin
+          release `PROBE_WR_PTR_TX(p);
+          pointer_forced = 1'b0;
+        end
+      end
+    end
+
+    // The tx copy of the scheduler's up bit falls one tx cycle late.
+    always @(negedge `PROBE_SCHED_UP(p)) begin
+      if (configured && delay_up[p] && go_time_ns >= 0) begin
+        force `PROBE_UP_COPY(p) = 2'b11;
+        $display("tb: port %0d: copy of the scheduler's up held at %0d ns", p, now_ns);
+        @(posedge `PROBE_CLK_TX);
+        #1;
+        release `PROBE_UP_COPY(p);
+      end
+    end
+
+    // Pause and link events, at the time base they take effect. A pause
+    // starts at the decision time or at the end of the frame on the wire.
+    always @(posedge `PROBE_CLK_TX) begin
+      longint effect, tick;
+      tick = longint'(`PROBE_TICK);
+      if (`PROBE_PAUSE_APPLIED(p)) begin
+        effect = (tick + LAUNCH_LEAD) * 8;
+        if (longint'(`PROBE_LAST_END(p)) > effect) effect = longint'(`PROBE_LAST_END(p));
+        if (phy.rx_pause_quanta.size() == 0) fail($sformatf("port %0d applied a pause it never received", p));
+        else begin
+          longint received;
+          int     quanta;
+          received = phy.rx_pause_end_tb.pop_front();
+          quanta   = phy.rx_pause_quanta.pop_front();
+          check_pause_response(p, received, effect, wire_frames);
+          event_lines.push_back($sformatf("{\"port\": %0d, \"tx_cycle\": %0d, \"kind\": \"pause\", \"quanta\": %0d}",
+                                          p, effect / 8, quanta));
+        end
+      end
+      if (`PROBE_LINK_EVENT(p)) begin
+        string kind;
+        kind = `PROBE_PORT_UP(p) ? "link_up" : "link_down";
+        event_lines.push_back($sformatf("{\"port\": %0d, \"tx_cycle\": %0d, \"kind\": \"%s\"}",
+                                        p, tick + LAUNCH_LEAD, kind));
+      end
+    end
+
+    // Reports give stream, s and flags, the departing head its sequence
+    // number, pulses the launch time and the PHY the bytes.
+    always @(collect) begin
+      int     sent_index;
+      longint launch_time;
+      string  frame;
+      sent_index = 0;
+      foreach (reports[p][i]) begin
+        launch_report_t report;
+        report      = reports[p][i];
+        frame       = "";
+        launch_time = longint'(report.launch_time);
+        if (report.port != 2'(p)) fail($sformatf("port %0d carries a report of port %0d", p, report.port));
+        if (!report.dropped) begin
+          if (sent_index >= launches[p].size()) begin
+            fail($sformatf("port %0d: report of stream %0d without a launch pulse", p, report.stream));
+            break;
+          end
+          launch_time = (launches[p][sent_index].tick + LAUNCH_LEAD) * 8;
+          if (launch_time != longint'(report.launch_time))
+            fail($sformatf("port %0d: launch at %0d reported as %0d", p, launch_time, report.launch_time));
+          if (sent_index < phy.sent.size()) begin
+            frame = hex_string(phy.sent[sent_index].data);
+            check_pin_delay(p, launches[p][sent_index].sim_ns, phy.sent[sent_index].start_ns);
+          end else begin
+            fail($sformatf("port %0d: launch at %0d never reached the pins", p, launch_time));
+          end
+          sent_index++;
+        end
+        if (i >= departure_seq[p].size()) begin
+          fail($sformatf("port %0d: more reports than departures", p));
+          break;
+        end
+        observed_lines[p].push_back(observed_line(p, report, departure_seq[p][i], launch_time, frame,
+                                                  departure_posted[p][i]));
+      end
+      if (launches[p].size() != sent_index)
+        fail($sformatf("port %0d: %0d launch pulses, %0d reports of sent frames", p, launches[p].size(), sent_index));
+      if (phy.looped != 0) $display("tb: port %0d looped %0d frames back", p, phy.looped);
+      if (phy.sent.size() != sent_index)
+        fail($sformatf("port %0d: %0d frames on the pins, %0d launches", p, phy.sent.size(), sent_index));
+      collected++;
+    end
+  end
+
+  // Reset edges in time base units. A tx reset takes every port down without
+  // a link event, so the events are added here.
+  string reset_lines[$];
+
+  logic  reset_level [8];
+  string reset_names [8] = '{"tx", "sched", "mem", "host", "rx0", "rx1", "rx2", "rx3"};
+
+  assign reset_level[0] = `PROBE_RST_TX;
+  assign reset_level[1] = `PROBE_RST_SCHED;
+  assign reset_level[2] = `PROBE_RST_MEM;
+  assign reset_level[3] = `PROBE_RST_HOST;
+  assign reset_level[4] = `PROBE_RST_RX(0);
+  assign reset_level[5] = `PROBE_RST_RX(1);
+  assign reset_level[6] = `PROBE_RST_RX(2);
+  assign reset_level[7] = `PROBE_RST_RX(3);
+
+  for (genvar r = 0; r < 8; r++) begin : g_reset
+    always @(posedge reset_level[r]) begin
+      if (go_time_ns >= 0) begin
+        reset_lines.push_back($sformatf("%s assert %0d", reset_names[r], now_ns));
+        if (r == 0)
+          for (int p = 0; p < NUM_PORTS; p++)
+            event_lines.push_back($sformatf("{\"port\": %0d, \"tx_cycle\": %0d, \"kind\": \"link_down\"}",
+                                            p, (now_ns >> 3) + LAUNCH_LEAD));
+      end
+    end
+
+    always @(negedge reset_level[r])
+      if (go_time_ns >= 0) reset_lines.push_back($sformatf("%s release %0d", reset_names[r], now_ns));
+  end
+
+  // A pause must take effect within 64 byte times of the end of the pause
+  // frame, or at the end of the frame on the wire at that point.
+
+  function automatic void check_pause_response(int port, longint received, longint effect, ref wire_t frames[$]);
+    longint limit, allowed;
+    limit   = received + (gigabit[port] ? 64 * 8 : 64 * 80);
+    allowed = limit;
+    foreach (frames[i])
+      if (frames[i].start_ns <= limit && frames[i].end_ns > allowed) allowed = frames[i].end_ns;
+    if (effect > allowed)
+      fail($sformatf("port %0d: pause received at %0d took effect at %0d, limit %0d", port, received, effect, allowed));
+  endfunction
+
+  // go time, as the scheduler judged the starts
+  logic go_active_q = 1'b0;
+  always @(posedge `PROBE_CLK_SCHED) begin
+    if (`PROBE_GO_ACTIVE && !go_active_q) begin
+      if (go_time_ns >= 0) fail("second go seen");
+      go_time_ns = longint'(`PROBE_GO_LIMIT) - 100_000;
+    end
+    go_active_q <= `PROBE_GO_ACTIVE;
+  end
+
+  // Hooks force a crossing to lag, as synchronizer skew could. The
+  // simulation has no such skew of its own.
+  longint hold_watermark_from [NUM_PORTS], hold_watermark_to [NUM_PORTS];
+  longint hold_pointer_from [NUM_PORTS], hold_pointer_to [NUM_PORTS];
+  bit     delay_up [NUM_PORTS];
+  longint delay_pointer_from [NUM_PORTS], delay_pointer_to [NUM_PORTS];
+  bit     configured = 1'b0;
+
+  // scenario
+  string  folder;
+  longint end_ns;
+  longint limit_ns = 0;
+
+  task automatic read_config(string path);
+    int     fd, port;
+    string  line, keyword, action;
+    longint at_ns, value, count;
+    real    ppm;
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "tb: cannot open %s", path);
+    while (!$feof(fd)) begin
+      line = "";
+      if ($fgets(line, fd) == 0) break;
+      keyword = "";
+      if ($sscanf(line, "%s", keyword) != 1 || keyword.substr(0, 0) == "#") continue;
+      case (keyword)
+        "END_NS": void'($sscanf(line, "END_NS %d", end_ns));
+        "LIMIT_NS": void'($sscanf(line, "LIMIT_NS %d", limit_ns));
+        "SPEED": begin
+          void'($sscanf(line, "SPEED %d %d", port, value));
+          gigabit[port] = value == 1000;
+        end
+        "HOOK": begin
+          longint from_ns, to_ns;
+          if ($sscanf(line, "HOOK %d %d %s %d", from_ns, to_ns, action, port) != 4)
+            $fatal(1, "tb: %s: bad line %s", path, line);
+          if (action == "hold_watermark") begin
+            hold_watermark_from[port] = from_ns;
+            hold_watermark_to[port]   = to_ns;
+          end else if (action == "delay_pointer") begin
+            delay_pointer_from[port] = from_ns;
+            delay_pointer_to[port]   = to_ns;
+          end else if (action == "delay_up") begin
+            delay_up[port] = 1'b1;
+          end else if (action == "hold_pointer") begin
+            hold_pointer_from[port] = from_ns;
+            hold_pointer_to[port]   = to_ns;
+          end else $fatal(1, "tb: %s: unknown hook %s", path, action);
+        end
+        "PPM": begin
+          void'($sscanf(line, "PPM %d %f", port, ppm));
+          set_ppm(port, ppm);
+        end
+        "PHY": begin
+          count = 1;
+          if ($sscanf(line, "PHY %d %d %s %d %d", at_ns, port, action, value, count) < 4)
+            $fatal(1, "tb: %s: bad line %s", path, line);
+          fork
+            automatic longint at = at_ns;
+            automatic int     target = port;
+            automatic phy_action_t item = '{action: action, value: value, count: count};
+            begin
+              while (now_ns < 64'(at)) #8;
+              phy_actions[target].push_back(item);
+            end
+          join_none
+        end
+        default: $fatal(1, "tb: %s: unknown line %s", path, line);
+      endcase
+    end
+    $fclose(fd);
+  endtask
+
+  function automatic void set_ppm(int port, real ppm);
+    case (port)
+      0: g_phy[0].phy.ppm = ppm;
+      1: g_phy[1].phy.ppm = ppm;
+      2: g_phy[2].phy.ppm = ppm;
+      default: g_phy[3].phy.ppm = ppm;
+    endcase
+  endfunction
+
+  function automatic void set_gigabit(int port, bit value);
+    case (port)
+      0: g_phy[0].phy.gigabit = value;
+      1: g_phy[1].phy.gigabit = value;
+      2: g_phy[2].phy.gigabit = value;
+      default: g_phy[3].phy.gigabit = value;
+    endcase
+  endfunction
+
+  // observed departures, assembled by each port's block
+  event   collect;
+  int     collected = 0;
+  string  observed_lines [NUM_PORTS][$];
+
+  function automatic string hex_string(byte data[$]);
+    string text;
+    text = "";
+    foreach (data[i]) text = {text, $sformatf("%02x", data[i])};
+    return text;
+  endfunction
+
+  function automatic string observed_line(int port, launch_report_t report, longint number, longint launch_time,
+                                          string frame, longint posted);
+    string dropped, short_gap;
+    dropped   = report.dropped ? "true" : "false";
+    short_gap = report.short_gap ? "true" : "false";
+    return $sformatf("{\"port\": %0d, \"stream\": %0d, \"seq\": %0d, \"sched_time\": %0d, \"launch_time\": %0d, \"dropped\": %s, \"short_gap\": %s, \"length\": %0d, \"frame\": \"%s\", \"posted\": %0d}",
+                     port, report.stream, number, report.sched_time, launch_time, dropped, short_gap,
+                     report.length, frame, posted);
+  endfunction
+
+  // The first preamble nibble must reach the pins a fixed number of tx cycles
+  // after the decision, the same for every frame at a speed.
+  function automatic void check_pin_delay(int port, real pulse_ns, real pin_ns);
+    int cycles, speed;
+    cycles = int'((pin_ns - pulse_ns) / 8.0 + 0.5);
+    speed  = gigabit[port] ? 1 : 0;
+    if (pin_cycles[speed] < 0) pin_cycles[speed] = cycles;
+    if (cycles != (gigabit[port] ? PIN_CYCLES_1000 : PIN_CYCLES_100))
+      fail($sformatf("port %0d: preamble reached the pins %0d cycles after the decision, expected %0d",
+                     port, cycles, gigabit[port] ? PIN_CYCLES_1000 : PIN_CYCLES_100));
+  endfunction
+
+  task automatic write_events(string path);
+    int fd;
+    fd = $fopen(path, "w");
+    $fdisplay(fd, "{\"events\": [");
+    foreach (event_lines[i]) $fdisplay(fd, "  %s%s", event_lines[i], i + 1 < event_lines.size() ? "," : "");
+    $fdisplay(fd, "]}");
+    $fclose(fd);
+  endtask
+
+  // run
+  initial begin
+    int words_a, words_b;
+    if (!$value$plusargs("scenario=%s", folder)) $fatal(1, "tb: +scenario=DIR is required");
+
+    // settings go in after every model's own defaults
+    #0.5;
+    end_ns = 0;
+    foreach (gigabit[p]) gigabit[p] = 1'b1;
+    foreach (hold_watermark_to[p]) begin
+      delay_up[p]          = 1'b0;
+      delay_pointer_to[p]  = 0;
+      hold_watermark_to[p] = 0;
+      hold_pointer_to[p]   = 0;
+    end
+    read_config({folder, "/tb_config.txt"});
+    configured = 1'b1;
+    if (limit_ns == 0) limit_ns = end_ns + 2_000_000;
+    for (int p = 0; p < NUM_PORTS; p++) set_gigabit(p, gigabit[p]);
+
+    sdram_a.load_segments({folder, "/scenario/memory.seg"}, words_a);
+    sdram_b.load_segments({folder, "/scenario/memory.seg"}, words_b);
+    $display("tb: image loaded, %0d words in channel A, %0d in channel B", words_a, words_b);
+
+    fork
+      bridge.run({folder, "/host.txt"}, {folder, "/reads.txt"});
+    join_none
+
+    while (!(bridge.done && now_ns >= 64'(end_ns))) begin
+      #1000;
+      if ($realtime > real'(limit_ns)) begin
+        fail($sformatf("time-out: host program at command %0d, time base %0d ns", bridge.commands, now_ns));
+        break;
+      end
+    end
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int fd, total;
+    -> collect;
+    wait (collected == NUM_PORTS);
+    fd = $fopen({folder, "/observed.jsonl"}, "w");
+    for (int p = 0; p < NUM_PORTS; p++) foreach (observed_lines[p][i]) $fdisplay(fd, "%s", observed_lines[p][i]);
+    $fclose(fd);
+    write_events({folder, "/events.json"});
+    total = errors + bridge.errors + g_phy[0].phy.errors + g_phy[1].phy.errors + g_phy[2].phy.errors
+            + g_phy[3].phy.errors;
+    fd = $fopen({folder, "/tb_summary.txt"}, "w");
+    $fdisplay(fd, "go_time_ns %0d", go_time_ns);
+    $fdisplay(fd, "pin_cycles_1000 %0d", pin_cycles[1]);
+    $fdisplay(fd, "pin_cycles_100 %0d", pin_cycles[0]);
+    $fdisplay(fd, "host_commands %0d", bridge.commands);
+    $fdisplay(fd, "unwritten_reads %0d", sdram_a.reads_unwritten + sdram_b.reads_unwritten);
+    $fdisplay(fd, "errors %0d", total);
+    $fclose(fd);
+    fd = $fopen({folder, "/resets.txt"}, "w");
+    foreach (reset_lines[i]) $fdisplay(fd, "%s", reset_lines[i]);
+    $fclose(fd);
+    if (go_time_ns < 0) $display("tb: ERROR: no go seen");
+    $display("tb: %0d errors, go at %0d ns, preamble %0d cycles after the decision, end at %0d ns",
+             total, go_time_ns, pin_cycles[1], now_ns);
+    $display("tb: simulation %s", total == 0 && go_time_ns >= 0 ? "passed" : "failed");
+    $finish;
+  endtask
+
+endmodule

@@ -1,0 +1,265 @@
+#!/usr/bin/env python3
+"""Steps of a top-level run around the simulation: model input, counter checks, corruption."""
+
+import argparse
+import json
+import shutil
+import sys
+import tomllib
+from pathlib import Path
+
+NUM_PORTS = 4
+LOOKAHEAD_NS = 100_000
+FIRST_ANSWER_NS = 2_500
+COUNTERS = ("FRAMES_SENT", "SHORT_GAPS", "DROPPED", "PAUSES", "LATE_DATA", "SLIP_MAX", "SLIP_COUNT")
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_summary(folder):
+    path = folder / "tb_summary.txt"
+    if not path.is_file():
+        raise CheckError(f"{path} is missing, the simulation did not finish")
+    values = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 2:
+            raise CheckError(f"{path}:{number}: cannot read {line!r}")
+        values[fields[0]] = int(fields[1])
+    for key in ("go_time_ns", "errors"):
+        if key not in values:
+            raise CheckError(f"{path}: {key} is missing")
+    return values
+
+
+def case_options(folder):
+    with open(folder / "case.toml", "rb") as handle:
+        return tomllib.load(handle).get("compare", {})
+
+
+def model_input(folder):
+    """Copy the scenario for the model with the go time and events the design gave."""
+    summary = read_summary(folder)
+    if summary["go_time_ns"] < 0:
+        raise CheckError("the design never started a go")
+    target = folder / "model"
+    if target.exists():
+        shutil.rmtree(target)
+    shutil.copytree(folder / "scenario", target)
+    streams = json.loads((target / "streams.json").read_text())
+    streams["go_time_ns"] = summary["go_time_ns"]
+    options = case_options(folder)
+    if "stop_time_ns" in options:
+        streams["stop_time_ns"] = options["stop_time_ns"]
+    (target / "streams.json").write_text(json.dumps(streams, indent=1) + "\n")
+    events = folder / "events.json"
+    if not events.is_file():
+        raise CheckError(f"{events} is missing")
+    document = json.loads(events.read_text())
+    if options.get("rejoin_after_lookahead", False):
+        rejoin_after_tx_reset(folder, document["events"])
+    extra = options.get("events", [])
+    document["events"] = sorted(document["events"] + extra, key=lambda item: item["tx_cycle"])
+    (target / "events.json").write_text(json.dumps(document, indent=1) + "\n")
+    print(f"model input: go at {summary['go_time_ns']} ns, {len(document['events'])} events")
+
+
+def rejoin_after_tx_reset(folder, events):
+    """A tx reset clears the rings, which hold every entry up to the lookahead.
+
+    The model has no rings, so a port's return after a tx reset is moved to
+    the end of the lookahead from the reset, the first point at which the
+    scheduler can hand tx a first-of-set entry again.
+    """
+    path = folder / "resets.txt"
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    asserts = [int(line.split()[2]) for line in path.read_text().splitlines()
+               if line.startswith("tx assert")]
+    if not asserts:
+        raise CheckError("the case expects a tx reset and none was seen")
+    for event in events:
+        if event["kind"] != "link_up":
+            continue
+        for reset_ns in asserts:
+            if event["tx_cycle"] * 8 > reset_ns:
+                event["tx_cycle"] = max(event["tx_cycle"], (reset_ns + LOOKAHEAD_NS) // 8 + 1)
+
+
+def cut_departures(folder):
+    """Keep the departures that the case compares (all, or those launched before a cut)."""
+    options = case_options(folder)
+    cut = options.get("launched_before_ns")
+    sent_only = options.get("sent_only", False)
+    for name in ("departures.jsonl", "observed.jsonl"):
+        source = folder / name
+        if not source.is_file():
+            raise CheckError(f"{source} is missing")
+        kept = []
+        for line in source.read_text().splitlines():
+            record = json.loads(line)
+            if cut is not None and record["launch_time"] >= cut:
+                continue
+            if sent_only and record["dropped"]:
+                continue
+            kept.append(line)
+        (folder / ("compared_" + name)).write_text("".join(item + "\n" for item in kept))
+
+
+def check_order_only(folder):
+    """Cases whose hooks delay launches on purpose are held to the group order
+    and to the model's departures per port, not to its launch times."""
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+    from jcrmodel.compare import check_order, read_departures, split_ports
+    groups = [port["group"] for port in json.loads((folder / "model" / "streams.json").read_text())["ports"]]
+    observed = read_departures(folder / "observed.jsonl")
+    expected = read_departures(folder / "departures.jsonl")
+    problems = check_order(observed, groups)
+    for port, (wanted, seen) in enumerate(zip(split_ports(expected), split_ports(observed))):
+        if [(item.stream, item.seq, item.dropped) for item in wanted] != \
+           [(item.stream, item.seq, item.dropped) for item in seen]:
+            problems.append(f"port {port}: departures differ from the model's in stream, seq or dropped")
+    for line in problems:
+        print(f"  order: {line}")
+    print(f"order only: {len(observed)} observed departures, {len(problems)} problems")
+    return 1 if problems else 0
+
+
+def check_posts(folder):
+    """A posted launch time is a lower bound that must never exceed the launch
+    time the rule gives, which is the model's launch time of that departure."""
+    expected = [json.loads(line) for line in (folder / "departures.jsonl").read_text().splitlines()]
+    observed = [json.loads(line) for line in (folder / "observed.jsonl").read_text().splitlines()]
+    problems = []
+    checked = 0
+    for port in range(NUM_PORTS):
+        wanted = [record for record in expected if record["port"] == port]
+        seen = [record for record in observed if record["port"] == port]
+        for model, record in zip(wanted, seen):
+            if (model["stream"], model["seq"]) != (record["stream"], record["seq"]) or model["dropped"]:
+                continue
+            if "posted" not in record:
+                raise CheckError("observed.jsonl carries no posted times")
+            if record["posted"] < 0:
+                continue
+            checked += 1
+            if record["posted"] > model["launch_time"]:
+                problems.append(f"port {port} stream {record['stream']} seq {record['seq']}: posted "
+                                f"{record['posted']}, launch by the rule {model['launch_time']}")
+    for line in problems[:10]:
+        print(f"  posted: {line}")
+    print(f"posted times: {checked} checked, {len(problems)} later than the rule")
+    return 1 if problems else 0
+
+
+def check_first_answers(folder):
+    """An access refused around a reset must be served within 1 us of the
+    release, plus the time the access takes over the bridge. Counters of an rx
+    domain answer only after their clear pass of 256 rx cycles."""
+    reads = folder / "reads.txt"
+    resets = folder / "resets.txt"
+    answers = [line.split() for line in reads.read_text().splitlines() if line.startswith("first_answer")]
+    if not answers:
+        return 0
+    releases = [int(line.split()[2]) for line in resets.read_text().splitlines() if " release " in line]
+    ports = json.loads((folder / "scenario" / "streams.json").read_text())["ports"]
+    speeds = [port["speed"] for port in ports]
+    problems = 0
+    for _, address, _, refusals, answered in answers:
+        before = [release for release in releases if release <= int(answered)]
+        if not before:
+            print(f"  first answer: {address} answered at {answered} ns with no reset released before it")
+            problems += 1
+            continue
+        delay = int(answered) - max(before)
+        print(f"first answer: {address} answered {delay} ns after the release, after {refusals} refusals")
+        limit = FIRST_ANSWER_NS
+        domain = int(address, 16) >> 20
+        if domain >= 4:
+            limit += 256 * (8 if speeds[domain - 4] == 1000 else 40)
+        if int(refusals) and delay > limit:
+            print(f"  first answer: later than {limit} ns")
+            problems += 1
+    return 1 if problems else 0
+
+
+def check_counters(folder):
+    """Counters the host logged at the end against the model's summary."""
+    failed = check_first_answers(folder) | check_posts(folder)
+    if not case_options(folder).get("counters", True):
+        print("counters: not compared in this case")
+        return failed
+    model = json.loads((folder / "model_summary.json").read_text())
+    reads = {}
+    path = folder / "reads.txt"
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 5:
+            raise CheckError(f"{path}:{number}: cannot read {line!r}")
+        if fields[0] != "first_answer":
+            reads[fields[0]] = int(fields[2], 16)
+    problems = []
+    for port in range(NUM_PORTS):
+        for name in COUNTERS:
+            key = f"{name}.{port}"
+            if key not in reads:
+                problems.append(f"{key} was not read")
+                continue
+            wanted = model["ports"][port][name] & 0xFFFFFFFF
+            if reads[key] != wanted:
+                problems.append(f"{key} is {reads[key]}, model {wanted}")
+    if reads.get("REFUSED") != model["refused"]:
+        problems.append(f"REFUSED is {reads.get('REFUSED')}, model {model['refused']}")
+    for line in problems:
+        print(f"  counter: {line}")
+    print(f"counters: {len(problems)} differences")
+    return 1 if problems or failed else 0
+
+
+def corrupt(folder):
+    """Flip one bit in the first sent frame of observed.jsonl."""
+    path = folder / "observed.jsonl"
+    lines = path.read_text().splitlines()
+    for index, line in enumerate(lines):
+        record = json.loads(line)
+        if record["frame"]:
+            frame = bytearray.fromhex(record["frame"])
+            frame[len(frame) // 2] ^= 0x10
+            record["frame"] = frame.hex()
+            lines[index] = json.dumps(record, separators=(",", ":"))
+            path.write_text("\n".join(lines) + "\n")
+            print(f"corrupted byte {len(frame) // 2} of port {record['port']} stream {record['stream']} "
+                  f"seq {record['seq']}")
+            return 0
+    raise CheckError("no sent frame to corrupt")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("step", choices=("model-input", "cut", "counters", "corrupt", "order"))
+    parser.add_argument("folder")
+    arguments = parser.parse_args(argv)
+    folder = Path(arguments.folder)
+    try:
+        if arguments.step == "model-input":
+            model_input(folder)
+        elif arguments.step == "cut":
+            cut_departures(folder)
+        elif arguments.step == "counters":
+            return check_counters(folder)
+        elif arguments.step == "order":
+            return check_order_only(folder) if case_options(folder).get("order_only", False) else 2
+        else:
+            return corrupt(folder)
+    except (CheckError, OSError, ValueError, KeyError) as error:
+        print(f"scenario_check: error: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

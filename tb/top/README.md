@@ -1,0 +1,132 @@
+# Top-level testbench
+
+The bench runs the whole of `jcr_top` in Verilator against models of its
+neighbours: two SDR SDRAM channels, four RGMII PHYs and the host side of the USB
+bridge. A scenario is a stream definition plus a timeline of host commands and
+PHY actions. The image builder turns it into an SDRAM image and register writes,
+the image is loaded into the SDRAM models through the back door, and the host
+model writes the registers and the go. Every departure the design makes is
+logged and compared frame for frame with the bit-exact model.
+
+```sh
+tb/top/run.sh smoke              # one scenario, as CI runs it
+tb/top/run.sh all                # every file in tests/cases/top
+tb/top/run.sh selftest           # the models on their own, with planted faults
+```
+
+The design is built once into `build/tb/obj` from `flow/units/top.f` and
+rebuilt only when a source, the probe list or the flags change. `TB_SIM`
+names a simulator built elsewhere (a copy of the design with a planted fault,
+for example) and skips the build. Each scenario runs in `build/tb/NAME`. The last line is `tb: N passed, M failed`, and the
+script exits non-zero on any failure.
+
+## What a run checks
+
+A departure is taken from three places. The launch report of the port gives
+stream, scheduled time, length and the dropped and short-gap flags, the
+departing head gives the sequence number, the time base in the cycle of
+`launch_pulse` gives the launch time, and the PHY model gives the bytes after
+the SFD. These go to `observed.jsonl` in the model's format. Pause and link
+events go to `events.json` at the tx cycle where they take effect, and the model
+is then run with them and with the go time that the scheduler used.
+
+| Check | Where | Fails on |
+|---|---|---|
+| Frame for frame | `jcrmodel.compare` | any field of any departure, or a missing or extra one |
+| Group order | `jcrmodel.compare` | a frame leaving before a peer with a smaller or equal key |
+| Counters | `tools/scenario_check.py` | FRAMES_SENT, SHORT_GAPS, DROPPED, PAUSES, LATE_DATA, SLIP_MAX, SLIP_COUNT or REFUSED differing from the model |
+| Pin delay | `tb_top.sv` | first preamble nibble not exactly 5 tx cycles (6 at 100 Mb/s) after `launch_pulse` |
+| Launch report | `tb_top.sv` | reported launch time not the time base of the pulse plus the 4-cycle decision lead |
+| Posted time | `tools/scenario_check.py` | a posted launch time later than the model's launch time of its departure |
+| Pause response | `tb_top.sv` | a pause taking effect later than 64 byte times after the pause frame, unless at the end of the frame on the wire |
+| Wire format | `rgmii_phy.sv` | preamble, TX_ER, odd nibbles, gaps below 12 byte times, frames slower than the byte rate |
+| SDRAM protocol | `sdram_model.sv` | timing, initialisation, refresh rate, setup and hold, unexpected commands |
+| Host replies | `usb_bridge.sv` | reply code, status, read data, time-out |
+| Access after a reset | `tools/scenario_check.py` | an access refused around a reset and not served within 1 us of the release plus its own bridge time |
+
+A check that cannot run fails. A missing output file, a simulation that does
+not print its summary, or a time-out counts as a failure. `TB_CORRUPT=1` flips
+one bit of the first observed frame before the comparison, which must then fail.
+
+## Models
+
+The SDRAM model is one 16M x 32 part with CAS 3 and the assumed timing of the
+memory budget (tRCD 3, tRP 3, tRC 9, tRAS 6, tWR 2, tMRD 2, tIS 1.5 ns, tIH 0.8
+ns, tAC 5.4 ns, tOH 2.5 ns). It stops the simulation on a violation. Refresh may
+fall at most two intervals of 7.8125 us behind the average rate. A CKE low after
+initialisation wipes the content and requires the power-up sequence again.
+
+Note that the board between the FPGA and the part is modelled too. Every SDRAM
+input arrives at the part 0.5 ns of trace plus the clock-to-pin delay of the
+FPGA output register after `clk_mem`, and that delay is not known before
+routing. It is 4.0 ns by default, the figure `sdram_ctrl` is written for, and
+`TB_SDRAM_OUT_NS` overrides it.
+
+The PHY model samples TXD 2 ns after each TXC edge and ignores narrower TXC
+pulses. Its receive side drives in-band status between frames, frames of each
+error class (`good`, `crc`, `alignment`, `symbol`, `dribble`, `runt`,
+`oversized`), pause frames, link loss, a stopped RXC and a clock offset in ppm.
+In loopback it returns every frame it logs.
+
+The bridge model is the FT245 side at 60 MHz, with random flag stalls.
+
+## Scenario files
+
+A scenario is `tests/cases/top/NAME.toml`. Times are time-base values in ns.
+
+| Key | Meaning |
+|---|---|
+| `end_ns` | time base at which the run ends, after the last departure |
+| `limit_ns` | simulated time after which the run has timed out (default `end_ns` + 2 ms) |
+| `stall_percent` | chance of a bridge flag stall in each cycle |
+| `check_rx` | read the receive counters after the run and expect what the PHY sent (default true) |
+| `captures.NAME` | a generated capture: `lengths`, `gaps_ns` (start to start, both cycled) and `count` |
+| `image` | the image builder's definition (`scenario`, `ports`, `groups`, `streams`), captures by name |
+| `ports.N` | PHY settings: `ppm` |
+| `phy` | list of actions: `at_ns`, `port`, `action`, `value`, `count` |
+| `host` | extra host lines: `before` the image, `at_go` before the go, `after` the go, `end` after the final reads |
+| `hook` | list of crossing hooks: `kind`, `port`, and `from_ns`, `to_ns` where the kind needs them |
+| `compare` | `launched_before_ns` cut, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead`, extra `events` |
+
+Host lines are bridge commands:
+
+| Command | Action |
+|---|---|
+| `W addr data [status]` | register write with its expected status |
+| `R addr value mask [status]` | register read, compared under the mask |
+| `P addr value mask limit_ns` | read repeated until it matches |
+| `RR addr value mask limit_ns [statuses]` | read repeated through a reset, refusals allowed as a bit mask of statuses |
+| `NZ addr` | read that must not return zero |
+| `L addr name` | read logged to `reads.txt` |
+| `MR` / `MW addr count word...` | memory read compared word for word, memory write |
+| `AT ns`, `DELAY ns`, `CLOCKSTOP ns`, `STALL percent` | timing and stalls |
+
+## Crossing hooks
+
+Verilator shows no synchronizer skew, so the scenarios taken from the launch
+protocol's counterexamples force it with hooks. The fifth counterexample
+(`post_index_off_by_one`) is a unit test of the launch register and has no
+scenario here.
+
+| Hook | Effect | Scenario |
+|---|---|---|
+| `hold_watermark` | holds the read side of a port's watermark FIFO in tx | `group_stale_mark_candidate` |
+| `hold_pointer` | freezes the tx copy of a port's ring write pointer | `mark_before_index` |
+| `delay_up` | lets the tx copy of the scheduler's up bit fall one tx cycle late | `reset_sched_stale_pointer` |
+| `delay_pointer` | makes the tx copy of a port's ring write pointer lag one more tx cycle | `reset_tx_ack_before_pointer` |
+
+A hook delays launches on purpose, so these cases are held to the group order
+and to the model's departures per port (`order_only`) rather than to its launch
+times.
+
+## Reset scenarios
+
+The model knows no resets, so each reset case says how the model's departures
+are cut. A sched or mem reset ends the traffic, so only departures launched
+before the reset are compared. After a tx reset only frames actually sent are
+compared, and each port's return is moved to one lookahead (100 us) after the
+reset, because the cleared rings held every entry up to that point. An rx reset
+and a stopped receive clock show up as link events and need no cut. The access
+right after a reset ends is a read repeated from inside the reset until the
+domain answers. The repeated reads land about every microsecond, so the first
+one after the release is not exactly in the first cycle.
