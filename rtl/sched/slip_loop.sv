@@ -5,8 +5,8 @@
 // predicted end of the previous frame plus the gap, and the bounds of the peers' frames
 // with an earlier scheduled time. Launch reports replace a prediction by the real launch,
 // which rebases the entry behind it, and feed the slip statistics. One sequential engine
-// serves all four ports, so every 64-bit add or compare has a cycle of its own and no
-// table is read while another operation is writing it.
+// serves all four ports and scans the peers one per cycle, so the per-port tables sit in
+// LUT RAM with a single read address each.
 module slip_loop
   import jcr_pkg::*;
 (
@@ -102,7 +102,7 @@ module slip_loop
 
   // ring snoop
 
-  logic [ENTRY_W-1:0]    entry_q     [NUM_PORTS];
+  logic [ENTRY_W-1:0]    read_data   [NUM_PORTS];
   logic [RING_PTR_W:0]   fifo_wr     [NUM_PORTS];
   logic [RING_PTR_W:0]   fifo_rd     [NUM_PORTS];
   logic [RING_PTR_W:0]   fifo_level  [NUM_PORTS];
@@ -118,12 +118,15 @@ module slip_loop
                       ? ring_wr_entry[p].length : LEN_W'(60);
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_fifo
-    logic [ENTRY_W-1:0] entries [RING_DEPTH];
-    logic [ENTRY_W-1:0] read_data;
+    // A read of the slot being written may return either value. That happens only
+    // while the FIFO is empty and its head holds no entry, so no bypass is built.
+    (* no_rw_check *) logic [ENTRY_W-1:0] entries [RING_DEPTH];
     logic [RING_PTR_W-1:0] write_addr, read_addr;
+    logic [ENTRY_W-1:0] read_word;
 
     assign write_addr = fifo_wr[p][RING_PTR_W-1:0];
     assign read_addr  = fifo_rd[p][RING_PTR_W-1:0];
+    assign read_data[p] = read_word;
 
     assign fifo_level[p] = fifo_wr[p] - fifo_rd[p];
     assign snoop[p] = ring_wr_valid[p] && ring_wr_ready[p] && !ring_clear[p]
@@ -131,8 +134,7 @@ module slip_loop
 
     always_ff @(posedge clk) begin
       if (snoop[p]) entries[write_addr] <= {ring_wr_entry[p].sched_time, sent_bytes[p]};
-      read_data  <= entries[read_addr];
-      entry_q[p] <= read_data;
+      read_word <= entries[read_addr];
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -161,22 +163,11 @@ module slip_loop
   stage_e stage;
   logic   abort;             // the port's ring was cleared during the operation
 
-  // per-port tables: up to two posted entries waiting for their report, and the last report
+  // per-port flags: posted entries waiting for their report, and a sent last report
   logic [1:0]       out_count [NUM_PORTS];
-  time_t            out_s     [NUM_PORTS][2];
-  time_t            out_bound [NUM_PORTS][2];
-  dur_t             out_span  [NUM_PORTS][2];
   logic             last_sent [NUM_PORTS];
-  time_t            last_s    [NUM_PORTS];
-  time_t            last_time [NUM_PORTS];
-  dur_t             last_span [NUM_PORTS];
   logic [9:0]       ring_level [NUM_PORTS];
   time_t            watermark [NUM_PORTS];
-
-  // statistics
-  logic [31:0]      slip_max   [NUM_PORTS];
-  time_t            slip_sum   [NUM_PORTS];
-  logic [31:0]      slip_count [NUM_PORTS];
 
   // report in work
   /* verilator lint_off UNUSEDSIGNAL */
@@ -192,15 +183,19 @@ module slip_loop
   // post in work
   logic [PORT_W-1:0] work_port;
   logic [PORT_W-1:0] rr_next;
-  time_t            prev_time, prev_end;
+  logic              can_post [NUM_PORTS];
+  logic              any_post, any_post_q, idle_before;
+  logic [PORT_W-1:0] post_pick, post_pick_q;
+  time_t            prev_time;
   dur_t             prev_span;
   logic [ENTRY_W-1:0] work_entry;
   time_t            work_s;
   dur_t             work_span;
-  time_t            own_bound;
-  logic [2:0]       peer_mask  [NUM_PORTS];
-  time_t            peer_bound [NUM_PORTS];
-  time_t            max_a, max_b, max_c, work_time;
+  logic [2:0]       peer_compare;
+  logic [2:0]       peer_flags      [NUM_PORTS];
+  logic [2:0]       peer_flags_held [NUM_PORTS];
+  time_t            peer_bound;
+  time_t            work_time;
   logic [5:0]       grid_pad;
   logic [7:0]       grid_nibbles;
   logic             work_gigabit;
@@ -214,6 +209,106 @@ module slip_loop
   logic [1:0]       hist_rmw;         // 1: read, 2: increment, 3: write back
   logic             reg_hist_wait, reg_hist_read;
 
+  // Port tables in LUT RAM. Slot 0 holds the oldest posted entry still waiting for its
+  // report, slot 1 the one behind it, and last the most recent report. Each field has
+  // its own memory because its read address follows a different step of the engine.
+  (* ram_style = "distributed" *) time_t slot0_s     [NUM_PORTS];
+  (* ram_style = "distributed" *) time_t slot1_s     [NUM_PORTS];
+  (* ram_style = "distributed" *) time_t last_s      [NUM_PORTS];
+  (* ram_style = "distributed" *) time_t slot0_bound [NUM_PORTS];
+  (* ram_style = "distributed" *) time_t slot1_bound [NUM_PORTS];
+  (* ram_style = "distributed" *) time_t last_time   [NUM_PORTS];
+  (* ram_style = "distributed" *) dur_t  slot0_span  [NUM_PORTS];
+  (* ram_style = "distributed" *) dur_t  slot1_span  [NUM_PORTS];
+  (* ram_style = "distributed" *) dur_t  last_span   [NUM_PORTS];
+
+  logic [PORT_W-1:0] bound_addr, span_addr;
+  logic [PORT_W-1:0] compare_port, pick_port;
+  logic              slot0_we, slot1_we, last_we;
+  logic [PORT_W-1:0] slot0_waddr;
+  time_t             slot0_s_wdata, slot0_bound_wdata, posted_time;
+  dur_t              slot0_span_wdata;
+  logic              rep_ok, post_ok;
+
+  // Peers are compared one per cycle from READ and picked one cycle later. Both port
+  // numbers are registered ahead, as the table reads lead into 64-bit compares.
+  assign bound_addr = stage == S_IDLE ? post_pick_q : pick_port;
+  assign span_addr  = stage == S_IDLE ? post_pick_q : rep_q.port;
+
+  assign rep_ok      = !ring_clear[rep_q.port] && !abort;
+  assign post_ok     = !ring_clear[work_port] && !abort;
+  assign posted_time = work_time + TIME_W'(grid_pad);
+
+  always_comb begin
+    slot0_we = stage == S_REP_APPLY ? rep_ok && out_count[rep_q.port] != 2'd0
+                                    : stage == S_POST_WRITE && post_ok && !out_count[work_port][0];
+    slot1_we = stage == S_POST_WRITE && post_ok && out_count[work_port][0];
+    last_we  = stage == S_REP_APPLY && rep_ok;
+    if (stage == S_REP_APPLY) begin
+      slot0_waddr       = rep_q.port;
+      slot0_s_wdata     = rep_next_s;
+      slot0_bound_wdata = rep_q.dropped ? rep_next_s : time_max(rep_next_bound, rep_end);
+      slot0_span_wdata  = slot1_span[span_addr];
+    end else begin
+      slot0_waddr       = work_port;
+      slot0_s_wdata     = work_s;
+      slot0_bound_wdata = posted_time;
+      slot0_span_wdata  = work_span;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot0_we) begin
+      slot0_s[slot0_waddr]     <= slot0_s_wdata;
+      slot0_bound[slot0_waddr] <= slot0_bound_wdata;
+      slot0_span[slot0_waddr]  <= slot0_span_wdata;
+    end
+    if (slot1_we) begin
+      slot1_s[work_port]     <= work_s;
+      slot1_bound[work_port] <= posted_time;
+      slot1_span[work_port]  <= work_span;
+    end
+    if (last_we) begin
+      last_s[rep_q.port]    <= rep_q.sched_time;
+      last_time[rep_q.port] <= rep_q.launch_time;
+      last_span[rep_q.port] <= rep_span;
+    end
+  end
+
+  // Slip statistics per port, {SLIP_MAX, SLIP_SUM, SLIP_COUNT}, in LUT RAM. The clear
+  // after reset writes the update of a report that is still all zero, with the count
+  // increment held off, and register reads return zero until the clear is done.
+  // The single read port goes to a register read in the cycle it answers, and the
+  // engine takes its copy in one of the three cycles before APPLY. Responses are at
+  // least two cycles apart, so one of them is always free.
+  localparam int STATS_W = 32 + TIME_W + 32;
+
+  (* ram_style = "distributed" *) logic [STATS_W-1:0] stats [NUM_PORTS];
+  logic [STATS_W-1:0] stats_read;
+  logic [PORT_W-1:0]  stats_raddr;
+  logic               reg_stats_read, rep_stats_held;
+  logic [31:0]        rep_old_count;
+  logic               stats_we;
+  logic [PORT_W-1:0]  stats_waddr;
+  logic [STATS_W-1:0] stats_wdata;
+  logic [PORT_W-1:0]  req_port;
+  logic               stats_clear;
+
+  assign stats_read  = stats[stats_raddr];
+  assign stats_clear = stage == S_CLEAR;
+
+  always_comb begin
+    stats_we    = stats_clear || (stage == S_REP_APPLY && !rep_q.dropped);
+    stats_waddr = stats_clear ? clear_addr[PORT_W-1:0] : rep_q.port;
+    stats_wdata[STATS_W-1 -: 32] = |rep_slip[TIME_W-1:32] ? '1
+                                   : rep_slip[31:0] > rep_old_max ? rep_slip[31:0] : rep_old_max;
+    stats_wdata[32 +: TIME_W]    = rep_old_sum + rep_slip;
+    stats_wdata[31:0]            = rep_old_count + 32'(!stats_clear);
+  end
+
+  always_ff @(posedge clk)
+    if (stats_we) stats[stats_waddr] <= stats_wdata;
+
   // ports other than the one being posted that share its group
   logic [NUM_PORTS-1:0] peer;
 
@@ -221,12 +316,13 @@ module slip_loop
     for (int q = 0; q < NUM_PORTS; q++)
       peer[q] = PORT_W'(q) != work_port && group_map[2*q +: 2] == group_map[2*work_port +: 2];
 
+  always_comb
+    for (int q = 0; q < NUM_PORTS; q++)
+      peer_flags[q] = {peer[q] && out_count[q] == 2'd2, peer[q] && out_count[q] != 2'd0,
+                       peer[q] && last_sent[q]};
+
   // Port choice for the next post, round robin. The choice is registered, so a post
   // starts only in the second IDLE cycle, when it reflects the last operation.
-  logic                 can_post [NUM_PORTS];
-  logic                 any_post, any_post_q, idle_before;
-  logic [PORT_W-1:0]    post_pick, post_pick_q;
-
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++)
       can_post[p] = out_count[p] != 2'd2 && fifo_level[p] != '0 && !post_valid[p] && !ring_clear[p];
@@ -257,6 +353,39 @@ module slip_loop
     end
   end
 
+  // FIFO head of the port to post, taken in IDLE, or of the reported port, taken in WAIT
+  logic [ENTRY_W-1:0] head_q;
+  time_t              head_s;
+
+  always_ff @(posedge clk)
+    if (stage == S_IDLE || stage == S_REP_WAIT)
+      head_q <= read_data[stage == S_REP_WAIT ? rep_q.port : post_pick_q];
+
+  assign head_s = head_q[ENTRY_W-1:LEN_W];
+
+  // The flags are taken in MASK for every peer, as the peer scan reaches the later
+  // ones only after a ring clear may have changed them.
+  logic [2:0] pick_flags, pick_mask;
+
+  assign pick_flags = stage == S_POST_MASK ? peer_flags[0] : peer_flags_held[pick_port];
+  assign pick_mask  = pick_flags & peer_compare;
+
+  // One selector serves the previous frame of the port to post, in IDLE, and the peers.
+  // The latest valid entry wins, from slot 1 down to the last report.
+  logic [2:0] bound_mask;
+  time_t      bound_pick;
+  dur_t       span_pick;
+
+  always_comb begin
+    bound_mask = stage == S_IDLE ? {out_count[post_pick_q][1], out_count[post_pick_q] != 2'd0,
+                                    last_sent[post_pick_q]}
+                                 : pick_mask;
+    bound_pick = bound_mask[2] ? slot1_bound[bound_addr] : bound_mask[1] ? slot0_bound[bound_addr]
+               : bound_mask[0] ? last_time[bound_addr] : '0;
+    span_pick  = bound_mask[2] ? slot1_span[span_addr] : bound_mask[1] ? slot0_span[span_addr]
+               : bound_mask[0] ? last_span[span_addr] : '0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       stage        <= S_CLEAR;
@@ -273,19 +402,20 @@ module slip_loop
       rep_next_bound <= '0;
       rep_old_sum  <= '0;
       rep_old_max  <= '0;
+      rep_old_count <= '0;
+      rep_stats_held <= 1'b0;
       rep_unposted <= 1'b0;
       hist_count   <= '0;
       work_port    <= '0;
       prev_time    <= '0;
       prev_span    <= '0;
-      prev_end     <= '0;
       work_entry   <= '0;
       work_s       <= '0;
       work_span    <= '0;
-      own_bound    <= '0;
-      max_a        <= '0;
-      max_b        <= '0;
-      max_c        <= '0;
+      peer_compare <= '0;
+      compare_port <= '0;
+      pick_port    <= '0;
+      peer_bound   <= '0;
       work_time    <= '0;
       grid_pad     <= '0;
       grid_nibbles <= '0;
@@ -293,24 +423,12 @@ module slip_loop
       clear_addr   <= '0;
       hist_rmw     <= '0;
       hist_rmw_addr <= '0;
-      for (int q = 0; q < NUM_PORTS; q++) begin
-        peer_mask[q]  <= '0;
-        peer_bound[q] <= '0;
-      end
       for (int p = 0; p < NUM_PORTS; p++) begin
+        peer_flags_held[p] <= '0;
         out_count[p]  <= '0;
-        out_s[p]      <= '{default: '0};
-        out_bound[p]  <= '{default: '0};
-        out_span[p]   <= '{default: '0};
         last_sent[p]  <= 1'b0;
-        last_s[p]     <= '0;
-        last_time[p]  <= '0;
-        last_span[p]  <= '0;
         ring_level[p] <= '0;
         watermark[p]  <= '0;
-        slip_max[p]   <= '0;
-        slip_sum[p]   <= '0;
-        slip_count[p] <= '0;
         post_valid[p] <= 1'b0;
         post[p]       <= '0;
       end
@@ -335,17 +453,10 @@ module slip_loop
       any_post_q  <= any_post;
       post_pick_q <= post_pick;
 
-      // launch bound and span of the frame before the next post, picked ahead
-      if (out_count[post_pick_q] != 2'd0) begin
-        prev_time <= out_bound[post_pick_q][out_count[post_pick_q][1]];
-        prev_span <= out_span[post_pick_q][out_count[post_pick_q][1]];
-      end else if (last_sent[post_pick_q]) begin
-        prev_time <= last_time[post_pick_q];
-        prev_span <= last_span[post_pick_q];
-      end else begin
-        prev_time <= '0;
-        prev_span <= '0;
-      end
+      // launch bound and span of the frame before the next post, read in IDLE
+      prev_time <= bound_pick;
+      prev_span <= span_pick;
+
       idle_before <= stage == S_IDLE;
       if (stage == S_IDLE) abort <= 1'b0;
       else if (ring_clear[stage >= S_POST_READ ? work_port : rep_q.port]) abort <= 1'b1;
@@ -353,6 +464,23 @@ module slip_loop
       // histogram read-modify-write runs beside the engine
       if (hist_rmw != 2'd0) hist_rmw <= hist_rmw + 1'b1;
       if (hist_rmw == 2'd2) hist_count <= hist_q + 1'b1;
+
+      // statistics copy for the report
+      if (stage == S_IDLE) rep_stats_held <= 1'b0;
+      if ((stage == S_REP_WAIT || stage == S_REP_SPAN || stage == S_REP_CALC)
+          && !rep_stats_held && !reg_stats_read) begin
+        rep_old_max    <= stats_read[STATS_W-1 -: 32];
+        rep_old_sum    <= stats_read[32 +: TIME_W];
+        rep_old_count  <= stats_read[31:0];
+        rep_stats_held <= 1'b1;
+      end
+
+      // peer scan, which starts from the end of the previous frame
+      compare_port <= stage == S_IDLE ? '0 : stage == S_REP_SPAN ? rep_q.port : compare_port + 1'b1;
+      pick_port    <= stage == S_POST_READ ? '0 : stage == S_REP_SPAN ? rep_q.port : pick_port + 1'b1;
+      peer_compare <= {slot1_s[compare_port] < head_s, slot0_s[compare_port] < head_s,
+                       last_s[compare_port] < head_s};
+      peer_bound <= stage == S_POST_READ ? prev_time + TIME_W'(prev_span) : bound_pick;
 
       case (stage)
         S_CLEAR: begin
@@ -372,15 +500,15 @@ module slip_loop
           end
         end
 
-        // The FIFO head may have moved in the cycle before IDLE, and its registered
-        // copy is valid two cycles later.
+        // The FIFO read of IDLE sees a pop made in the cycle before, and its data is
+        // copied to the head register here.
         S_REP_WAIT: stage <= S_REP_SPAN;
 
         // The report carries the stored length only, so the span comes from our own
         // copy of the entry.
         S_REP_SPAN: begin
-          rep_span <= out_count[rep_q.port] != 2'd0 ? out_span[rep_q.port][0]
-                      : frame_span(entry_q[rep_q.port][LEN_W-1:0], port_gigabit[rep_q.port]);
+          rep_span <= out_count[rep_q.port] != 2'd0 ? slot0_span[span_addr]
+                      : frame_span(head_q[LEN_W-1:0], port_gigabit[rep_q.port]);
           stage    <= S_REP_CALC;
         end
 
@@ -388,87 +516,43 @@ module slip_loop
         S_REP_CALC: begin
           rep_slip       <= rep_q.launch_time >= rep_q.sched_time ? rep_q.launch_time - rep_q.sched_time : '0;
           rep_end        <= rep_q.launch_time + TIME_W'(rep_span);
-          rep_next_s     <= out_s[rep_q.port][1];
-          rep_next_bound <= out_bound[rep_q.port][1];
-          rep_old_max    <= slip_max[rep_q.port];
-          rep_old_sum    <= slip_sum[rep_q.port];
+          rep_next_s     <= slot1_s[compare_port];
+          rep_next_bound <= slot1_bound[bound_addr];
           rep_unposted   <= out_count[rep_q.port] == 2'd0 && fifo_level[rep_q.port] != '0;
           stage          <= S_REP_APPLY;
         end
 
         S_REP_APPLY: begin
-          if (!ring_clear[rep_q.port] && !abort) begin
-            if (out_count[rep_q.port] != 2'd0) begin
-              out_count[rep_q.port]    <= out_count[rep_q.port] - 1'b1;
-              out_s[rep_q.port][0]     <= out_s[rep_q.port][1];
-              out_span[rep_q.port][0]  <= out_span[rep_q.port][1];
-              out_bound[rep_q.port][0] <= rep_q.dropped ? rep_next_s : time_max(rep_next_bound, rep_end);
-            end
+          if (rep_ok) begin
+            if (out_count[rep_q.port] != 2'd0) out_count[rep_q.port] <= out_count[rep_q.port] - 1'b1;
             last_sent[rep_q.port] <= !rep_q.dropped;
-            last_s[rep_q.port]    <= rep_q.sched_time;
-            last_time[rep_q.port] <= rep_q.launch_time;
-            last_span[rep_q.port] <= rep_span;
           end
 
           if (!rep_q.dropped) begin
-            slip_max[rep_q.port]   <= rep_slip > TIME_W'(rep_old_max)
-                                      ? (|rep_slip[TIME_W-1:32] ? '1 : rep_slip[31:0]) : rep_old_max;
-            slip_sum[rep_q.port]   <= rep_old_sum + rep_slip;
-            slip_count[rep_q.port] <= slip_count[rep_q.port] + 1'b1;
-            hist_rmw_addr          <= {rep_q.port, hist_bin(rep_slip[TIME_W-1:3])};
-            hist_rmw               <= 2'd1;
+            hist_rmw_addr <= {rep_q.port, hist_bin(rep_slip[TIME_W-1:3])};
+            hist_rmw      <= 2'd1;
           end
           stage <= S_IDLE;
         end
 
-        // post: previous end, own bound and peer masks, peer pick, maximum, grid
+        // post: the entry, then the previous end and one peer per cycle into the maximum
         S_POST_READ: begin
-          prev_end   <= prev_time + TIME_W'(prev_span);
-          work_entry <= entry_q[work_port];
+          work_entry <= head_q;
+          work_time  <= head_s;
           stage      <= S_POST_MASK;
         end
 
         S_POST_MASK: begin
-          work_s    <= work_entry[ENTRY_W-1:LEN_W];
-          work_span <= frame_span(work_entry[LEN_W-1:0], work_gigabit);
-          own_bound <= time_max(work_entry[ENTRY_W-1:LEN_W], prev_end);
-          for (int q = 0; q < NUM_PORTS; q++) begin
-            peer_mask[q][0] <= peer[q] && last_sent[q]
-                               && last_s[q] < work_entry[ENTRY_W-1:LEN_W];
-            peer_mask[q][1] <= peer[q] && out_count[q] != 2'd0
-                               && out_s[q][0] < work_entry[ENTRY_W-1:LEN_W];
-            peer_mask[q][2] <= peer[q] && out_count[q] == 2'd2
-                               && out_s[q][1] < work_entry[ENTRY_W-1:LEN_W];
-          end
-          stage <= S_POST_PICK;
+          work_s          <= work_entry[ENTRY_W-1:LEN_W];
+          work_span       <= frame_span(work_entry[LEN_W-1:0], work_gigabit);
+          work_time       <= time_max(work_time, peer_bound);
+          peer_flags_held <= peer_flags;
+          stage           <= S_POST_PICK;
         end
 
-        // bounds rise with the ring index, so the latest qualifying entry is the largest
-        S_POST_PICK: begin
-          for (int q = 0; q < NUM_PORTS; q++) begin
-            if (peer_mask[q][2])      peer_bound[q] <= out_bound[q][1];
-            else if (peer_mask[q][1]) peer_bound[q] <= out_bound[q][0];
-            else if (peer_mask[q][0]) peer_bound[q] <= last_time[q];
-            else                      peer_bound[q] <= '0;
-          end
-          stage <= S_POST_MAX1;
-        end
-
-        S_POST_MAX1: begin
-          max_a <= time_max(own_bound, peer_bound[0]);
-          max_b <= time_max(peer_bound[1], peer_bound[2]);
-          max_c <= peer_bound[3];
-          stage <= S_POST_MAX2;
-        end
-
-        S_POST_MAX2: begin
-          max_a <= time_max(max_a, max_b);
-          stage <= S_POST_MAX3;
-        end
-
-        S_POST_MAX3: begin
-          work_time <= time_max(max_a, max_c);
-          stage     <= S_POST_GRID;
+        S_POST_PICK, S_POST_MAX1, S_POST_MAX2, S_POST_MAX3: begin
+          work_time <= time_max(work_time, peer_bound);
+          stage     <= stage_e'(stage + 1'b1);
         end
 
         S_POST_GRID: begin
@@ -483,14 +567,11 @@ module slip_loop
         end
 
         S_POST_WRITE: begin
-          if (!ring_clear[work_port] && !abort) begin
-            post_valid[work_port]               <= 1'b1;
-            post[work_port].ring_index          <= fifo_rd[work_port][RING_PTR_W-1:0];
-            post[work_port].posted_time         <= work_time + TIME_W'(grid_pad);
-            out_s[work_port][out_count[work_port][0]]     <= work_s;
-            out_bound[work_port][out_count[work_port][0]] <= work_time + TIME_W'(grid_pad);
-            out_span[work_port][out_count[work_port][0]]  <= work_span;
-            out_count[work_port]                <= out_count[work_port] + 1'b1;
+          if (post_ok) begin
+            post_valid[work_port]       <= 1'b1;
+            post[work_port].ring_index  <= fifo_rd[work_port][RING_PTR_W-1:0];
+            post[work_port].posted_time <= posted_time;
+            out_count[work_port]        <= out_count[work_port] + 1'b1;
           end
           stage <= S_IDLE;
         end
@@ -524,7 +605,6 @@ module slip_loop
   logic [31:0] hi_latch;
 
   logic        is_port_reg, is_hist_reg;
-  logic [PORT_W-1:0] req_port;
   logic [5:0]  req_offset;
 
   assign is_port_reg  = req_q.addr[19:8] == 12'h101;
@@ -533,6 +613,9 @@ module slip_loop
   assign req_offset   = req_q.addr[5:0];
   assign reg_req_port = req_port;
   assign reg_req_bin  = req_q.addr[5:2];
+
+  assign reg_stats_read = req_pending && !reg_hist_wait && !req_q.write && is_port_reg;
+  assign stats_raddr    = reg_stats_read ? req_port : rep_q.port;
 
   // A histogram read waits for a cycle in which the counter update is not reading.
   assign reg_hist_read = req_pending && !reg_hist_wait && !req_q.write && is_hist_reg
@@ -577,13 +660,13 @@ module slip_loop
               hi_latch       <= watermark[req_port][63:32];
             end
             6'h0C: reg_resp.rdata <= hi_latch;
-            6'h10: reg_resp.rdata <= slip_max[req_port];
+            6'h10: if (!stats_clear) reg_resp.rdata <= stats_read[STATS_W-1 -: 32];
             6'h18: begin
-              reg_resp.rdata <= slip_sum[req_port][31:0];
-              hi_latch       <= slip_sum[req_port][63:32];
+              if (!stats_clear) reg_resp.rdata <= stats_read[32 +: 32];
+              hi_latch <= stats_clear ? '0 : stats_read[64 +: 32];
             end
             6'h1C: reg_resp.rdata <= hi_latch;
-            6'h20: reg_resp.rdata <= slip_count[req_port];
+            6'h20: if (!stats_clear) reg_resp.rdata <= stats_read[31:0];
             default: reg_resp.error <= 1'b1;
           endcase
         end

@@ -3,7 +3,8 @@
 module tb_slip_loop;
   import jcr_pkg::*;
 
-  logic clk = 1'b0, clk_tx = 1'b0, rst = 1'b1;
+  // Reset rises at time zero, so the asynchronous reset acts before the first clock edge.
+  logic clk = 1'b0, clk_tx = 1'b0, rst = 1'b0;
   always #5.882 clk = ~clk;
   always #4 clk_tx = ~clk_tx;
 
@@ -234,6 +235,40 @@ module tb_slip_loop;
       fail($sformatf("%s at %05h read %08h error %0d, expected %08h", name, addr, data, error, value));
   endtask
 
+  // Register reads while frames flow, so that they meet the report updates. A count
+  // read in mid-phase never exceeds the frames launched so far or falls back.
+  bit          reader_on, reader_busy;
+  int unsigned count_seen [NUM_PORTS];
+
+  task automatic traffic_reads();
+    while (reader_on) begin
+      logic [31:0] data;
+      bit          error;
+      int          p = $urandom_range(0, NUM_PORTS - 1);
+      int          kind = $urandom_range(0, 4);
+      logic [19:0] addr;
+      case (kind)
+        0:       addr = 20'h10120 + 20'(p * 'h40);
+        1:       addr = 20'h10110 + 20'(p * 'h40);
+        2:       addr = 20'h10118 + 20'(p * 'h40);
+        3:       addr = 20'h1011C + 20'(p * 'h40);
+        default: addr = 20'h11000 + 20'(p * 'h40 + $urandom_range(0, 15) * 4);
+      endcase
+      reader_busy = 1'b1;
+      reg_access(1'b0, addr, data, error);
+      reader_busy = 1'b0;
+      checks++;
+      if (error) fail($sformatf("read of %05h in traffic failed", addr));
+      if (kind == 0) begin
+        if (data < count_seen[p] || data > 32'(carry_count[p] + launched[p]))
+          fail($sformatf("port %0d SLIP_COUNT %0d in traffic, seen %0d, launched %0d", p, data,
+                         count_seen[p], carry_count[p] + launched[p]));
+        count_seen[p] = data;
+      end
+      repeat ($urandom_range(0, 5)) @(posedge clk);
+    end
+  endtask
+
   // statistics from the launches, compared with the registers
 
   // totals carried over a ring clear, which keeps the statistics
@@ -340,6 +375,8 @@ module tb_slip_loop;
     ring_clear <= '0;
     repeat (80) @(posedge clk);   // histogram clear after reset
     running = 1'b1;
+    for (int p = 0; p < NUM_PORTS; p++) count_seen[p] = carry_count[p];
+    reader_on = 1'b1;
 
     fork
       begin
@@ -355,7 +392,10 @@ module tb_slip_loop;
         #(10ms);
         fail($sformatf("%s timed out", name));
       end
+      traffic_reads();
     join_any
+    reader_on = 1'b0;
+    wait (!reader_busy);
     disable fork;
     repeat (20) @(posedge clk);
     running = 1'b0;
@@ -402,6 +442,8 @@ module tb_slip_loop;
     port_gigabit = '1;
     running = 1'b0;
     posts_held = 1'b0;
+    reader_on = 1'b0;
+    reader_busy = 1'b0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       ring_wr_valid[p] = 1'b0;
       ring_wr_ready[p] = 1'b1;
