@@ -1,9 +1,10 @@
 // Launch arbiter for the four ports.
 // A head launches when it is a candidate and every other port of its group blocks
-// only keys above its (s, k) key. A port blocks with its head, with its second
-// entry when the head is leaving or dropped, or with its watermark where the queue
-// runs out. We compare these keys in a three-stage pipeline tagged with head
-// versions, and use a stale relation only where it can hold a frame back.
+// only keys above its (s, k) key. Every 64-bit compare runs in a three-stage
+// pipeline over the head, second, third and watermark keys of each port, tagged
+// with the head version it saw. The decision itself picks one of four registered
+// answers per port pair by how far that port has moved on since, and whether its
+// head is leaving, so only a few LUT levels remain in the single-cycle loop.
 module tx_arbiter
   import jcr_pkg::*;
 #(
@@ -14,19 +15,26 @@ module tx_arbiter
   input  logic [7:0]       group_map,
 
   input  logic [KEY_W-1:0] head_key   [NUM_PORTS],
-  input  logic [KEY_W-1:0] block_key0 [NUM_PORTS],
-  input  logic [KEY_W-1:0] block_key1 [NUM_PORTS],
+  input  logic [KEY_W-1:0] second_key [NUM_PORTS],
+  input  logic [KEY_W-1:0] third_key  [NUM_PORTS],
+  input  logic [KEY_W-1:0] mark_key   [NUM_PORTS],
+  input  logic [2:0]       queue_count  [NUM_PORTS],
   input  logic [2:0]       version_now  [NUM_PORTS],
   input  logic [2:0]       version_keys [NUM_PORTS],
+  input  logic [NUM_PORTS-1:0] version_step,
   input  logic [NUM_PORTS-1:0] candidate,
   input  logic [NUM_PORTS-1:0] dropping_head,
   input  logic [NUM_PORTS-1:0] down,
+  input  logic [NUM_PORTS-1:0] report_room,
+  input  logic [NUM_PORTS-1:0] dropped,
 
+  output logic [NUM_PORTS-1:0] ignore_posts,
   output logic [NUM_PORTS-1:0] launch,
   output logic [NUM_PORTS-1:0] launched
 );
 
   localparam int SPLIT = 32;
+  localparam int LOW_W = KEY_W - SPLIT;
 
   // same-group pairs
   logic [NUM_PORTS-1:0] same_group [NUM_PORTS];
@@ -42,87 +50,141 @@ module tx_arbiter
   end
 
   // stage 1: sample keys and versions
-  logic [KEY_W-1:0] head_a [NUM_PORTS];
-  logic [KEY_W-1:0] key0_a [NUM_PORTS];
-  logic [KEY_W-1:0] key1_a [NUM_PORTS];
+  localparam int KEYS = 4;
+  localparam int HEAD = 0, SECOND = 1, THIRD = 2, MARK = 3;
+
+  logic [KEY_W-1:0] key_a [NUM_PORTS][KEYS];
+  logic [2:0]       count_a [NUM_PORTS];
   logic [2:0]       version_a [NUM_PORTS];
 
   always_ff @(posedge clk) begin
-    head_a    <= head_key;
-    key0_a    <= block_key0;
-    key1_a    <= block_key1;
+    for (int q = 0; q < NUM_PORTS; q++) begin
+      key_a[q][HEAD]   <= head_key[q];
+      key_a[q][SECOND] <= second_key[q];
+      key_a[q][THIRD]  <= third_key[q];
+      key_a[q][MARK]   <= mark_key[q];
+    end
+    count_a   <= queue_count;
     version_a <= version_keys;
   end
 
-  // stage 2: compare in two slices
-  logic [NUM_PORTS-1:0] gt0_high [NUM_PORTS], eq0_high [NUM_PORTS], gt0_low [NUM_PORTS];
-  logic [NUM_PORTS-1:0] gt1_high [NUM_PORTS], eq1_high [NUM_PORTS], gt1_low [NUM_PORTS];
+  // stage 2: every key of q against the head of p, in two slices
+  logic [NUM_PORTS-1:0] gt_high [NUM_PORTS][KEYS];
+  logic [NUM_PORTS-1:0] eq_high [NUM_PORTS][KEYS];
+  logic [NUM_PORTS-1:0] gt_low  [NUM_PORTS][KEYS];
+  logic [2:0]           count_b [NUM_PORTS];
   logic [2:0]           version_b [NUM_PORTS];
 
   always_ff @(posedge clk) begin
+    count_b   <= count_a;
     version_b <= version_a;
-    for (int q = 0; q < NUM_PORTS; q++) begin
+    for (int q = 0; q < NUM_PORTS; q++)
+      for (int k = 0; k < KEYS; k++)
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          gt_high[q][k][p] <= key_a[q][k][KEY_W-1:LOW_W] >  key_a[p][HEAD][KEY_W-1:LOW_W];
+          eq_high[q][k][p] <= key_a[q][k][KEY_W-1:LOW_W] == key_a[p][HEAD][KEY_W-1:LOW_W];
+          gt_low[q][k][p]  <= key_a[q][k][LOW_W-1:0]     >  key_a[p][HEAD][LOW_W-1:0];
+        end
+  end
+
+  // stage 3: whether q clears p, for q unmoved or moved on by one head, with
+  // its head staying or leaving
+  logic [NUM_PORTS-1:0] above [NUM_PORTS][KEYS];
+  logic [NUM_PORTS-1:0] stay0 [NUM_PORTS], leave0 [NUM_PORTS];
+  logic [NUM_PORTS-1:0] stay1 [NUM_PORTS], leave1 [NUM_PORTS];
+
+  always_comb
+    for (int q = 0; q < NUM_PORTS; q++)
+      for (int k = 0; k < KEYS; k++)
+        above[q][k] = gt_high[q][k] | (eq_high[q][k] & gt_low[q][k]);
+
+  // A candidate with only its head visible blocks at the larger of its
+  // watermark and (s, k + 1) of the head. Key q >= key p is the inverse of
+  // p above q, which stage 2 has as the head pair the other way round.
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < NUM_PORTS; q++)
       for (int p = 0; p < NUM_PORTS; p++) begin
-        gt0_high[q][p] <= key0_a[q][KEY_W-1:KEY_W-SPLIT] >  head_a[p][KEY_W-1:KEY_W-SPLIT];
-        eq0_high[q][p] <= key0_a[q][KEY_W-1:KEY_W-SPLIT] == head_a[p][KEY_W-1:KEY_W-SPLIT];
-        gt0_low[q][p]  <= key0_a[q][KEY_W-SPLIT-1:0]     >  head_a[p][KEY_W-SPLIT-1:0];
-        gt1_high[q][p] <= key1_a[q][KEY_W-1:KEY_W-SPLIT] >  head_a[p][KEY_W-1:KEY_W-SPLIT];
-        eq1_high[q][p] <= key1_a[q][KEY_W-1:KEY_W-SPLIT] == head_a[p][KEY_W-1:KEY_W-SPLIT];
-        gt1_low[q][p]  <= key1_a[q][KEY_W-SPLIT-1:0]     >  head_a[p][KEY_W-SPLIT-1:0];
+        stay0[q][p]  <= count_b[q] != 0 ? above[q][HEAD][p] : above[q][MARK][p];
+        leave0[q][p] <= count_b[q] > 1 ? above[q][SECOND][p]
+                      : above[q][MARK][p] || !above[p][HEAD][q];
+        stay1[q][p]  <= count_b[q] > 1 ? above[q][SECOND][p] : above[q][MARK][p];
+        leave1[q][p] <= count_b[q] > 2 ? above[q][THIRD][p] : above[q][MARK][p];
+      end
+  end
+
+  // How far each port will have moved on from its sampled keys in the next
+  // cycle. version_step is the port's own count of a leave or of a fill of an
+  // empty queue in this cycle, and this cycle's launch adds one more.
+  logic [2:0]           ahead [NUM_PORTS];
+  logic [NUM_PORTS-1:0] moved0, moved1;
+
+  always_comb
+    for (int q = 0; q < NUM_PORTS; q++)
+      ahead[q] = version_now[q] + 3'(version_step[q]) - version_b[q];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      launched <= '0;
+      moved0   <= '0;
+      moved1   <= '0;
+    end else begin
+      launched <= launch;
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        moved0[q] <= !launch[q] && ahead[q] == 3'd0;
+        moved1[q] <= launch[q] ? ahead[q] == 3'd0 : ahead[q] == 3'd1;
       end
     end
   end
 
-  // stage 3: relations
-  logic [NUM_PORTS-1:0] above0 [NUM_PORTS], above1 [NUM_PORTS];
-  logic [2:0]           sampled [NUM_PORTS];
+  // report room and posts
+  logic [NUM_PORTS-1:0] group_room, unsettled;
+  logic [1:0]           skip [NUM_PORTS];
 
-  always_ff @(posedge clk) begin
-    sampled <= version_b;
-    for (int q = 0; q < NUM_PORTS; q++) begin
-      above0[q] <= gt0_high[q] | (eq0_high[q] & gt0_low[q]);
-      above1[q] <= gt1_high[q] | (eq1_high[q] & gt1_low[q]);
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      group_room   <= '0;
+      unsettled    <= '1;
+      ignore_posts <= '1;
+      for (int p = 0; p < NUM_PORTS; p++) skip[p] <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        logic room, quiet, drop_seen;
+        room      = report_room[p];
+        quiet     = !down[p] && !dropping_head[p];
+        drop_seen = dropped[p];
+        for (int q = 0; q < NUM_PORTS; q++)
+          if (same_group[q][p]) begin
+            room      = room && (report_room[q] || down[q] || dropping_head[q]);
+            quiet     = quiet && !down[q] && !dropping_head[q];
+            drop_seen = drop_seen || dropped[q];
+          end
+        group_room[p] <= room;
+        unsettled[p]  <= !quiet;
+
+        // A drop in the group sets the count, each own leave takes one off.
+        if (drop_seen)                         skip[p] <= 2'd2;
+        else if (launched[p] && skip[p] != 0)  skip[p] <= skip[p] - 1'b1;
+      end
+      for (int p = 0; p < NUM_PORTS; p++) ignore_posts[p] <= unsettled[p] || skip[p] != 0;
     end
   end
 
-  // Ports see a launch one cycle after the decision, so the arbiter counts it in
-  // their head version itself for that cycle.
-  logic [2:0] version_seen [NUM_PORTS];
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) launched <= '0;
-    else     launched <= launch;
-  end
-
-  always_comb
-    for (int q = 0; q < NUM_PORTS; q++) version_seen[q] = version_now[q] + 3'(launched[q]);
-
   // decision
-  logic [NUM_PORTS-1:0] current, leaving, clear [NUM_PORTS];
+  logic [NUM_PORTS-1:0] leaving, when_leaving [NUM_PORTS], when_staying [NUM_PORTS], clear [NUM_PORTS];
 
   always_comb begin
     for (int q = 0; q < NUM_PORTS; q++) begin
-      current[q] = sampled[q] == version_seen[q];
-      leaving[q] = (candidate[q] && current[q]) || dropping_head[q];
-    end
-
-    for (int q = 0; q < NUM_PORTS; q++) begin
+      leaving[q] = (candidate[q] && moved0[q]) || dropping_head[q];
       for (int p = 0; p < NUM_PORTS; p++) begin
-        logic [2:0] age;
-        age = version_seen[q] - sampled[q];
-        if (!same_group[q][p] || down[q])
-          clear[q][p] = 1'b1;
-        else if (age == 3'd0)
-          clear[q][p] = leaving[q] ? above1[q][p] : above0[q][p];
-        else if (age == 3'd1 && !leaving[q])
-          clear[q][p] = above1[q][p];
-        else
-          clear[q][p] = 1'b0;
+        when_leaving[q][p] = (moved0[q] && leave0[q][p]) || (moved1[q] && leave1[q][p]);
+        when_staying[q][p] = (moved0[q] && stay0[q][p])  || (moved1[q] && stay1[q][p]);
+        clear[q][p] = !same_group[q][p] || down[q]
+                      || (leaving[q] ? when_leaving[q][p] : when_staying[q][p]);
       end
     end
 
     for (int p = 0; p < NUM_PORTS; p++) begin
-      launch[p] = candidate[p] && current[p];
+      launch[p] = candidate[p] && moved0[p] && group_room[p];
       for (int q = 0; q < NUM_PORTS; q++) launch[p] = launch[p] && clear[q][p];
     end
   end

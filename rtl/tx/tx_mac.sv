@@ -43,6 +43,12 @@ module tx_mac
     return c;
   endfunction
 
+  // A local copy of the speed bit, kept apart from the shared one so that the
+  // wire side does not wait on a long route. The bit changes only while idle.
+  (* keep *) logic gigabit_copy;
+
+  always_ff @(posedge clk) gigabit_copy <= gigabit;
+
   // frame fields
   logic [TIME_W-1:0] stamp_time;
   logic [SEQ_W-1:0]  stamp_seq;
@@ -97,13 +103,13 @@ module tx_mac
   logic           fetching;
   logic [3:0]     queue_count;
   logic [1:0]     in_flight;
-  logic           fetch;
+  logic           fetch, fetch_more;
 
-  assign fetch    = fetching && fetch_index < read_length && 4'(queue_count) + 4'(in_flight) < 4'(QUEUE_DEPTH);
+  assign fetch    = fetching && fetch_more && 4'(queue_count) + 4'(in_flight) < 4'(QUEUE_DEPTH);
   assign buf_addr = 12'((base_byte + 14'(fetch_index)) >> 2);
 
   logic           read_valid, lane_valid;
-  logic [LEN_W:0] read_index, lane_index;
+  logic [LEN_W:0] read_index;
   logic [1:0]     read_lane;
   logic [7:0]     lane_byte;
 
@@ -120,50 +126,58 @@ module tx_mac
   always_ff @(posedge clk) begin
     read_index <= fetch_index;
     read_lane  <= 2'(base_byte + 14'(fetch_index));
-    lane_index <= read_index;
     lane_byte  <= buf_data[8*read_lane +: 8];
   end
 
-  // stamps
+  // Stamp and checksum positions are found a stage early from read_index and
+  // registered next to the byte they apply to.
   logic [LEN_W-1:0] udp_position, seq_rel, time_rel;
   logic [LEN_W:0]   ip_rel;
   logic             csum_udp, csum_ip, udp_known;
+  logic             at_time, at_seq, at_id_hi, at_id_lo, at_ip_hi, at_ip_lo, at_udp_hi, at_udp_lo, at_ihl;
+  logic [2:0]       time_pos;
+  logic [1:0]       seq_pos;
   logic [7:0]       stamped_byte;
   tag_e             stamped_tag;
 
   assign csum_udp = cfg.csum_kind == CSUM_UDP || cfg.csum_kind == CSUM_IPID_UDP;
   assign csum_ip  = cfg.csum_kind == CSUM_IPID_UDP;
-  assign seq_rel  = LEN_W'(lane_index) - cfg.seq_offset;
-  assign time_rel = LEN_W'(lane_index) - cfg.time_offset;
-  assign ip_rel   = lane_index - {1'b0, cfg.ip_offset};
+  assign seq_rel  = LEN_W'(read_index) - cfg.seq_offset;
+  assign time_rel = LEN_W'(read_index) - cfg.time_offset;
+  assign ip_rel   = read_index - {1'b0, cfg.ip_offset};
+
+  always_ff @(posedge clk) begin
+    at_time   <= frame_flags[FLAG_STAMP_TIME] && time_rel < 11'd8;
+    at_seq    <= frame_flags[FLAG_STAMP_SEQ] && seq_rel < 11'd4;
+    at_id_hi  <= csum_ip && ip_rel == 12'd4;
+    at_id_lo  <= csum_ip && ip_rel == 12'd5;
+    at_ip_hi  <= csum_ip && ip_rel == 12'd10;
+    at_ip_lo  <= csum_ip && ip_rel == 12'd11;
+    at_udp_hi <= csum_udp && udp_known && LEN_W'(read_index) == udp_position;
+    at_udp_lo <= csum_udp && udp_known && LEN_W'(read_index) == udp_position + 11'd1;
+    at_ihl    <= ip_rel == 12'd0;
+    time_pos  <= ~time_rel[2:0];
+    seq_pos   <= ~seq_rel[1:0];
+  end
 
   always_comb begin
     stamped_byte = lane_byte;
     stamped_tag  = TAG_DATA;
-    if (frame_flags[FLAG_STAMP_TIME] && time_rel < 11'd8) begin
-      stamped_byte = stamp_time[{~time_rel[2:0], 3'b000} +: 8];
-    end else if (frame_flags[FLAG_STAMP_SEQ] && seq_rel < 11'd4) begin
-      stamped_byte = stamp_seq[{~seq_rel[1:0], 3'b000} +: 8];
-    end else if (csum_ip && ip_rel == 12'd4) begin
-      stamped_byte = stamp_seq[15:8];
-    end else if (csum_ip && ip_rel == 12'd5) begin
-      stamped_byte = stamp_seq[7:0];
-    end else if (csum_ip && ip_rel == 12'd10) begin
-      stamped_tag = TAG_IP_HI;
-    end else if (csum_ip && ip_rel == 12'd11) begin
-      stamped_tag = TAG_IP_LO;
-    end else if (csum_udp && udp_known && LEN_W'(lane_index) == udp_position) begin
-      stamped_tag = TAG_UDP_HI;
-    end else if (csum_udp && udp_known && LEN_W'(lane_index) == udp_position + 11'd1) begin
-      stamped_tag = TAG_UDP_LO;
-    end
+    if (at_time)        stamped_byte = stamp_time[{time_pos, 3'b000} +: 8];
+    else if (at_seq)    stamped_byte = stamp_seq[{seq_pos, 3'b000} +: 8];
+    else if (at_id_hi)  stamped_byte = stamp_seq[15:8];
+    else if (at_id_lo)  stamped_byte = stamp_seq[7:0];
+    else if (at_ip_hi)  stamped_tag  = TAG_IP_HI;
+    else if (at_ip_lo)  stamped_tag  = TAG_IP_LO;
+    else if (at_udp_hi) stamped_tag  = TAG_UDP_HI;
+    else if (at_udp_lo) stamped_tag  = TAG_UDP_LO;
   end
 
   // The UDP header follows the IPv4 header, whose length is taken from the frame.
   always_ff @(posedge clk) begin
     if (start) begin
       udp_known <= 1'b0;
-    end else if (lane_valid && ip_rel == 12'd0) begin
+    end else if (lane_valid && at_ihl) begin
       udp_known    <= 1'b1;
       udp_position <= cfg.ip_offset + {5'd0, lane_byte[3:0], 2'b00} + 11'd6;
     end
@@ -184,39 +198,55 @@ module tx_mac
     if (udp_seen) udp_sum     <= ~fold_add(~udp_stored, udp_adjust);
   end
 
-  always_comb begin
-    if (udp_stored == 16'd0)   udp_checksum = 16'd0;
-    else if (udp_sum == 16'd0) udp_checksum = 16'hFFFF;
-    else                       udp_checksum = udp_sum;
+  always_ff @(posedge clk) begin
+    if (udp_stored == 16'd0)   udp_checksum <= 16'd0;
+    else if (udp_sum == 16'd0) udp_checksum <= 16'hFFFF;
+    else                       udp_checksum <= udp_sum;
   end
 
-  // byte queue
-  logic [7:0] queue_byte [QUEUE_DEPTH];
-  tag_e       queue_tag  [QUEUE_DEPTH];
+  // Byte queue, circular, with the entry at the read pointer registered as the
+  // head. Writes decode only the write pointer, and the byte taken off moves the
+  // read pointer, so no enable of the queue depends on the wire side.
+  // The queue is kept as flat vectors so that it stays in registers with the
+  // head register after the read mux, not in a LUT RAM read from a registered
+  // address.
+  localparam int TAG_W = $bits(tag_e);
+
+  logic [8*QUEUE_DEPTH-1:0]     queue_byte;
+  logic [TAG_W*QUEUE_DEPTH-1:0] queue_tag;
+  logic [2:0] write_ptr, read_ptr, read_next;
+  logic [7:0] head_byte;
+  tag_e       head_tag;
   logic       pop;
+
+  assign read_next = read_ptr + 3'(pop);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       queue_count <= '0;
       in_flight   <= '0;
+      write_ptr   <= '0;
+      read_ptr    <= '0;
     end else begin
       queue_count <= queue_count + 4'(lane_valid) - 4'(pop);
       in_flight   <= in_flight + 2'(fetch) - 2'(lane_valid);
+      write_ptr   <= write_ptr + 3'(lane_valid);
+      read_ptr    <= read_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      logic [3:0] fill;
-      fill = queue_count - 4'(pop);
-      if (pop && i < QUEUE_DEPTH - 1) begin
-        queue_byte[i] <= queue_byte[i+1];
-        queue_tag[i]  <= queue_tag[i+1];
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      if (lane_valid && write_ptr == 3'(i)) begin
+        queue_byte[8*i +: 8]        <= stamped_byte;
+        queue_tag[TAG_W*i +: TAG_W] <= stamped_tag;
       end
-      if (lane_valid && 4'(i) == fill) begin
-        queue_byte[i] <= stamped_byte;
-        queue_tag[i]  <= stamped_tag;
-      end
+    if (lane_valid && write_ptr == read_next) begin
+      head_byte <= stamped_byte;
+      head_tag  <= stamped_tag;
+    end else begin
+      head_byte <= queue_byte[8*read_next +: 8];
+      head_tag  <= tag_e'(queue_tag[TAG_W*read_next +: TAG_W]);
     end
   end
 
@@ -227,7 +257,7 @@ module tx_mac
   segment_e       segment;
   logic [LEN_W:0] left;
   logic           last_of_segment;
-  logic           strobe, high_nibble, active, four_now;
+  logic           strobe, high_nibble, active, four_now, in_data;
   logic [7:0]     send_byte;
   logic [31:0]    crc;
   logic [1:0]     fcs_index;
@@ -239,7 +269,7 @@ module tx_mac
   end
 
   always_comb begin
-    if (gigabit) strobe = active || start;
+    if (gigabit_copy) strobe = active || start;
     else         strobe = four_now && (start || (active && high_nibble));
   end
 
@@ -247,19 +277,21 @@ module tx_mac
     case (segment)
       SEG_PREAMBLE: send_byte = 8'h55;
       SEG_SFD:      send_byte = 8'hD5;
-      SEG_DATA: case (queue_tag[0])
+      SEG_DATA: case (head_tag)
         TAG_IP_HI:  send_byte = ip_checksum[15:8];
         TAG_IP_LO:  send_byte = ip_checksum[7:0];
         TAG_UDP_HI: send_byte = udp_checksum[15:8];
         TAG_UDP_LO: send_byte = udp_checksum[7:0];
-        default:    send_byte = queue_byte[0];
+        default:    send_byte = head_byte;
       endcase
       SEG_FCS:      send_byte = ~crc[8*fcs_index +: 8];
       default:      send_byte = 8'h00;
     endcase
   end
 
-  assign pop  = strobe && active && segment == SEG_DATA;
+  // in_data mirrors active && segment == SEG_DATA in its own register, which
+  // keeps the queue enables off the segment decode.
+  assign pop  = in_data && (gigabit_copy || (four_now && high_nibble));
   assign busy = active || fetching;
 
   // segment after the current one, skipping empty ones
@@ -297,7 +329,9 @@ module tx_mac
       active          <= 1'b0;
       fetching        <= 1'b0;
       fetch_index     <= '0;
+      fetch_more      <= 1'b0;
       segment         <= SEG_END;
+      in_data         <= 1'b0;
       left            <= '0;
       last_of_segment <= 1'b0;
       fcs_index       <= '0;
@@ -315,12 +349,14 @@ module tx_mac
       if (start) begin
         fetching    <= 1'b1;
         fetch_index <= '0;
+        fetch_more  <= length != 0 || flags[FLAG_KEEP_FCS];
       end else if (fetch) begin
         fetch_index <= fetch_index + 1'b1;
+        fetch_more  <= fetch_index + 1'b1 < read_length;
       end
 
       // nibble half at 100 Mb/s
-      if (!gigabit && four_now) begin
+      if (!gigabit_copy && four_now) begin
         if (start) high_nibble <= 1'b0;
         else if (active) high_nibble <= !high_nibble;
       end
@@ -330,6 +366,7 @@ module tx_mac
           active          <= 1'b1;
           crc             <= '1;
           segment         <= SEG_PREAMBLE;
+          in_data         <= 1'b0;
           left            <= 12'd6;
           last_of_segment <= 1'b0;
           txd_rise        <= 4'h5;
@@ -337,12 +374,13 @@ module tx_mac
           ctl_out         <= 1'b1;
         end else if (segment != SEG_END) begin
           txd_rise <= send_byte[3:0];
-          txd_fall <= gigabit ? send_byte[7:4] : send_byte[3:0];
+          txd_fall <= gigabit_copy ? send_byte[7:4] : send_byte[3:0];
           ctl_out  <= 1'b1;
           if (segment == SEG_DATA || segment == SEG_PAD) crc <= crc_byte(crc, send_byte);
           if (segment == SEG_FCS) fcs_index <= fcs_index + 1'b1;
           if (last_of_segment) begin
             segment         <= following;
+            in_data         <= following == SEG_DATA;
             left            <= following_length;
             last_of_segment <= following_length == 12'd1;
             fcs_index       <= '0;
@@ -356,16 +394,17 @@ module tx_mac
           end
         end else begin
           active   <= 1'b0;
+          in_data  <= 1'b0;
           txd_rise <= 4'h0;
           txd_fall <= 4'h0;
           ctl_out  <= 1'b0;
         end
-      end else if (!gigabit && four_now && active && !high_nibble) begin
+      end else if (!gigabit_copy && four_now && active && !high_nibble) begin
         txd_rise <= txd_fall_high;
         txd_fall <= txd_fall_high;
       end
 
-      if (gigabit) begin
+      if (gigabit_copy) begin
         txc_rise <= 1'b1;
         txc_fall <= 1'b0;
       end else begin

@@ -55,13 +55,19 @@ module tx_port
   input  logic                  line_retired,
 
   output logic [KEY_W-1:0]      head_key,
-  output logic [KEY_W-1:0]      block_key0,
-  output logic [KEY_W-1:0]      block_key1,
+  output logic [KEY_W-1:0]      second_key,
+  output logic [KEY_W-1:0]      third_key,
+  output logic [KEY_W-1:0]      mark_key,
+  output logic [2:0]            queue_count,
   output logic [2:0]            version_now,
   output logic [2:0]            version_keys,
+  output logic                  version_step,
   output logic                  candidate,
   output logic                  dropping_head,
   output logic                  down,
+  output logic                  report_room,
+  output logic                  drop_now,
+  input  logic                  ignore_posts,
   input  logic                  launch,          // decided in the cycle before
 
   output logic                  rep_valid,
@@ -195,9 +201,8 @@ module tx_port
   } head_t;
 
   head_t      queue [QUEUE_DEPTH];
-  logic [2:0] queue_count;
   logic [2:0] loads_in_flight;
-  logic       load_issue, fetch_issue, leave, drop_now;
+  logic       load_issue, fetch_issue, leave;
   logic       leave_q, launched_q, dropped_q;
   logic       refill_ready;
   logic       fetch_busy;
@@ -206,7 +211,7 @@ module tx_port
   assign fetch_issue = ring_ready && !load_issue && !fetch_busy && refill_ready && fetch_ptr != ring_wr_ptr;
   assign ring_rd_index = load_issue ? load_ptr[RING_PTR_W-1:0] : fetch_ptr[RING_PTR_W-1:0];
 
-  logic        read_load, read_fetch, got_load, got_fetch, sized_valid;
+  logic        read_load, read_fetch, got_load, got_fetch, measured_valid, sized_valid;
   ring_entry_t got;
   head_t       sized;
   logic [TIME_W-1:0] last_time;
@@ -225,6 +230,7 @@ module tx_port
       read_fetch      <= 1'b0;
       got_load        <= 1'b0;
       got_fetch       <= 1'b0;
+      measured_valid  <= 1'b0;
       sized_valid     <= 1'b0;
       last_seen       <= 1'b0;
       last_time       <= '0;
@@ -233,8 +239,9 @@ module tx_port
       read_load   <= load_issue;
       read_fetch  <= fetch_issue;
       got_load    <= read_load;
-      got_fetch   <= read_fetch;
-      sized_valid <= got_load;
+      got_fetch      <= read_fetch;
+      measured_valid <= got_load;
+      sized_valid    <= measured_valid;
       if (load_issue) load_ptr <= load_ptr + 1'b1;
       if (fetch_issue) begin
         fetch_ptr  <= fetch_ptr + 1'b1;
@@ -258,36 +265,52 @@ module tx_port
     if (read_load || read_fetch) got <= ring_rd_entry;
   end
 
-  // frame extent, key rank and wire length of a loaded entry
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [BYTE_ADDR_W-1:0] got_start, got_end;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [LEN_W:0]         got_read;
-  logic [11:0]            got_data;
+  // Rank and byte counts of a loaded entry, then its lines and units from the
+  // offset of its last byte. Only adders as wide as the length are used.
+  logic [11:0] got_data;
 
-  assign got_start   = {got.frame_addr, 3'b000};
-  assign got_read    = {1'b0, got.length} + (got.flags[FLAG_KEEP_FCS] ? 12'd4 : 12'd0);
-  assign got_end     = got_start + BYTE_ADDR_W'(got_read) - BYTE_ADDR_W'(got_read != 0);
-  assign got_data    = got.flags[FLAG_KEEP_FCS] ? got_read : (got.length < 11'd60 ? 12'd60 : {1'b0, got.length});
-  assign bitmap_read = got.stream;
-  assign got_rank    = (last_seen && last_time == got.sched_time) ?
-                       (last_rank == '1 ? last_rank : last_rank + 1'b1) : '0;
+  assign got_data = got.flags[FLAG_KEEP_FCS] ? {1'b0, got.length} + 12'd4
+                  : (got.length < 11'd60 ? 12'd60 : {1'b0, got.length});
+  assign got_rank = (last_seen && last_time == got.sched_time) ?
+                    (last_rank == '1 ? last_rank : last_rank + 1'b1) : '0;
+
+  head_t       measured;
+  logic [11:0] measured_last;
+  logic [2:0]  measured_start;
 
   always_ff @(posedge clk_tx) begin
     if (got_load) begin
-      sized.sched_time <= got.sched_time;
-      sized.rank       <= got_rank;
-      sized.stream     <= got.stream;
-      sized.odd_half   <= got.frame_addr[0];
-      sized.length     <= got.length;
-      sized.flags      <= got.flags;
-      sized.seq        <= got.seq;
-      sized.stamp      <= got.stamp;
-      sized.lines      <= 6'(got_end[BYTE_ADDR_W-1:6] - got_start[BYTE_ADDR_W-1:6]) + 6'd1;
-      sized.units      <= 7'(got_end[BYTE_ADDR_W-1:4] - got_start[BYTE_ADDR_W-1:4]) + 7'd1;
-      sized.wire_bytes <= got_data + (got.flags[FLAG_KEEP_FCS] ? 12'd0 : 12'd4);
-      sized.ring_index <= got_index;
-      sized.drop       <= 1'b0;
+      measured.sched_time <= got.sched_time;
+      measured.rank       <= got_rank;
+      measured.stream     <= got.stream;
+      measured.odd_half   <= got.frame_addr[0];
+      measured.length     <= got.length;
+      measured.flags      <= got.flags;
+      measured.seq        <= got.seq;
+      measured.stamp      <= got.stamp;
+      measured.lines      <= '0;
+      measured.units      <= '0;
+      measured.wire_bytes <= got_data + (got.flags[FLAG_KEEP_FCS] ? 12'd0 : 12'd4);
+      measured.ring_index <= got_index;
+      measured.drop       <= 1'b0;
+      measured_last       <= {1'b0, got.length} + (got.flags[FLAG_KEEP_FCS] ? 12'd3 : 12'hFFF);
+      measured_start      <= got.frame_addr[2:0];
+    end
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] line_last, unit_last;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign bitmap_read = measured.stream;
+  assign line_last   = {6'd0, measured_start, 3'b000} + measured_last;
+  assign unit_last   = {8'd0, measured_start[0], 3'b000} + measured_last;
+
+  always_ff @(posedge clk_tx) begin
+    if (measured_valid) begin
+      sized       <= measured;
+      sized.lines <= 6'(line_last[11:6]) + 6'd1;
+      sized.units <= 7'(unit_last[11:4]) + 7'd1;
     end
   end
 
@@ -305,6 +328,7 @@ module tx_port
   assign leave        = launch || drop_now;
   assign filled_empty = sized_valid && queue_count == 0;
   assign head_changed = leave_q || filled_empty;
+  assign version_step = leave || filled_empty;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
@@ -320,7 +344,7 @@ module tx_port
       launched_q <= launch;
       dropped_q  <= drop_now;
       queue_count <= queue_count + 3'(sized_valid) - 3'(leave_q);
-      if (leave || filled_empty) version_now <= version_now + 1'b1;
+      if (version_step) version_now <= version_now + 1'b1;
       if (head_changed) begin
         version_keys <= version_keys + 1'b1;
         head_age     <= '0;
@@ -349,15 +373,19 @@ module tx_port
 
   always_ff @(posedge clk_tx) queue <= queue_next;
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  head_t head, second;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic  head_valid, second_valid;
+  // The post slots match a copy of the head's ring index of their own, placed
+  // next to them rather than at the wide head queue.
+  (* keep *) logic [RING_PTR_W-1:0] head_index;
 
-  assign head         = queue[0];
-  assign second       = queue[1];
-  assign head_valid   = queue_count != 0;
-  assign second_valid = queue_count > 3'd1;
+  always_ff @(posedge clk_tx) head_index <= queue_next[0].ring_index;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  head_t head;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic  head_valid;
+
+  assign head       = queue[0];
+  assign head_valid = queue_count != 0;
 
   // refill DMA
   /* verilator lint_off UNUSEDSIGNAL */
@@ -397,7 +425,7 @@ module tx_port
     if (restart || !ring_ready) retired_base <= lines_retired_tx;
   end
 
-  assign lines_retired = lines_retired_tx - retired_base;
+  always_ff @(posedge clk_tx) lines_retired <= lines_retired_tx - retired_base;
 
   // transmit buffer
   logic [11:0] buf_rd_addr;
@@ -445,14 +473,22 @@ module tx_port
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // Slot s only ever holds an index of parity s, so both slots are matched
+  // against the head at once and no slot select comes before the compare.
+  logic [1:0] slot_match;
+
+  always_comb
+    for (int i = 0; i < 2; i++)
+      slot_match[i] = post_slot_valid[i] && post_slot[i].ring_index == head_index;
+
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
       post_slot_valid <= '0;
       post_slot[0]    <= '0;
       post_slot[1]    <= '0;
     end else begin
-      if (leave_q && post_slot[head.ring_index[0]].ring_index == head.ring_index)
-        post_slot_valid[head.ring_index[0]] <= 1'b0;
+      for (int i = 0; i < 2; i++)
+        if (leave_q && slot_match[i]) post_slot_valid[i] <= 1'b0;
       if (post_pop) begin
         post_slot_valid[post_tx.ring_index[0]] <= 1'b1;
         post_slot[post_tx.ring_index[0]]       <= post_tx;
@@ -460,12 +496,8 @@ module tx_port
     end
   end
 
-  always_ff @(posedge clk_tx) begin
-    if (post_slot_valid[head.ring_index[0]] && post_slot[head.ring_index[0]].ring_index == head.ring_index)
-      head_posted <= post_slot[head.ring_index[0]].posted_time;
-    else
-      head_posted <= '0;
-  end
+  always_ff @(posedge clk_tx)
+    head_posted <= (slot_match[0] ? post_slot[0].posted_time : '0) | (slot_match[1] ? post_slot[1].posted_time : '0);
 
   // frame length on the wire and the times it sets
   logic [16:0]       head_duration, head_span;
@@ -578,16 +610,21 @@ module tx_port
   end
 
   assign drop_now      = due_q && !leave_q && !launch && (!up || head_dropping);
-  assign candidate     = due_q && !leave_q && up && !head_dropping && posted_q;
-  assign dropping_head = head_valid && head_dropping && !leave_q;
+  assign candidate     = due_q && !leave_q && up && !head_dropping && (posted_q || ignore_posts);
+
+  // While a head leaves, the arbiter already sees whether the entry behind it
+  // will be dropped, so a peer is not held by a queue that is still shifting.
+  logic next_dropping;
+  assign next_dropping = queue_count > 3'd1 && queue[1].drop && !queue[1].flags[FLAG_FIRST];
+  assign dropping_head = (launch || leave_q) ? next_dropping : head_valid && head_dropping;
   assign down          = !up;
+  assign report_room   = !rep_valid;
 
   // keys for the arbiter
-  logic [KEY_W-1:0] watermark_key;
-  assign watermark_key = {watermark, {K_W{1'b0}}};
-  assign head_key      = {head.sched_time, head.rank};
-  assign block_key0    = head_valid ? {head.sched_time, head.rank} : watermark_key;
-  assign block_key1    = second_valid ? {second.sched_time, second.rank} : watermark_key;
+  assign head_key   = {queue[0].sched_time, queue[0].rank};
+  assign second_key = {queue[1].sched_time, queue[1].rank};
+  assign third_key  = {queue[2].sched_time, queue[2].rank};
+  assign mark_key   = {watermark, {K_W{1'b0}}};
 
   // late data, counted once per head
   logic late_counted;
@@ -723,6 +760,6 @@ module tx_port
   /* verilator lint_on PINCONNECTEMPTY */
 
   // status
-  assign status = {dropping_head && up, !pause_due, rx_clock_tx, link_up_tx};
+  always_ff @(posedge clk_tx) status <= {dropping_head && up, !pause_due, rx_clock_tx, link_up_tx};
 
 endmodule

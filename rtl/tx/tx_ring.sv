@@ -75,8 +75,18 @@ module tx_ring
     end
   end
 
-  assign level    = wr_ptr - free_sched;
-  assign wr_ready = ready_s && level != PW'(RING_DEPTH);
+  // The room check is registered and keeps one entry spare, so a write in the
+  // cycle it is computed cannot fill the ring behind it.
+  logic room;
+
+  assign level = wr_ptr - free_sched;
+
+  always_ff @(posedge clk_sched or posedge rst_sched) begin
+    if (rst_sched) room <= 1'b0;
+    else           room <= level < PW'(RING_DEPTH - 1);
+  end
+
+  assign wr_ready = ready_s && room;
 
   always_ff @(posedge clk_sched or posedge rst_sched) begin
     if (rst_sched) begin

@@ -90,8 +90,6 @@ module tx_top
   logic [TIME_W-1:0] now_ns;
   logic [1:0]        freeze;
   logic [5:0]        settle;
-  logic [7:0]        digit_sum;
-  logic [4:0]        digit_fold;
   logic [2:0]        phase;
   logic [TICK_W-1:0] tick_next;
   logic [TIME_W-1:0] decide_time, decide_next, decide_far;
@@ -116,13 +114,33 @@ module tx_top
   end
 
   // The phase within the 40 ns grid is tick mod 5, and 16 mod 5 is 1, so the
-  // hex digits of a loaded value are summed while the count is held.
+  // hex digits of a loaded value are summed while the count is held. The sum
+  // is reduced mod 5 by table in two registered steps, which the three frozen
+  // cycles allow.
+  function automatic logic [191:0] mod5_table();
+    for (int i = 0; i < 64; i++) mod5_table[3*i +: 3] = 3'(i % 5);
+  endfunction
+
+  localparam logic [191:0] MOD5 = mod5_table();
+
+  logic [5:0] digit_part [4];
+  logic [2:0] digit_mod [4];
+  logic [5:0] digit_total;
+  logic [2:0] digit_phase;
+
   always_comb begin
-    digit_sum = 8'(tick[TICK_W-1:60]);
-    for (int i = 0; i < 15; i++) digit_sum = digit_sum + 8'(tick[4*i +: 4]);
+    for (int g = 0; g < 3; g++)
+      digit_part[g] = 6'(tick[16*g +: 4]) + 6'(tick[16*g+4 +: 4]) + 6'(tick[16*g+8 +: 4]) + 6'(tick[16*g+12 +: 4]);
+    digit_part[3] = 6'(tick[48 +: 4]) + 6'(tick[52 +: 4]) + 6'(tick[56 +: 4]) + 6'(tick[TICK_W-1:60]);
   end
 
-  always_ff @(posedge clk_tx) digit_fold <= 5'(digit_sum[7:4]) + 5'(digit_sum[3:0]);
+  always_ff @(posedge clk_tx) begin
+    for (int g = 0; g < 4; g++) digit_mod[g] <= MOD5[3*digit_part[g] +: 3];
+  end
+
+  assign digit_total = 6'(digit_mod[0]) + 6'(digit_mod[1]) + 6'(digit_mod[2]) + 6'(digit_mod[3]);
+
+  always_ff @(posedge clk_tx) digit_phase <= MOD5[3*digit_total +: 3];
 
   // The decision times step with the count, each from its own register.
   always_ff @(posedge clk_tx) begin
@@ -149,7 +167,7 @@ module tx_top
       time_valid <= 1'b1;
     end
 
-    if (freeze == 2'd1) phase <= 3'(digit_fold % 5'd5);
+    if (freeze == 2'd1) phase <= digit_phase;
     else if (freeze == 0) phase <= phase == 3'd4 ? 3'd0 : phase + 3'd1;
   end
 
@@ -163,7 +181,7 @@ module tx_top
 
   always_ff @(posedge clk_tx) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (freeze == 2'd1) port_phase[p] <= 3'(digit_fold % 5'd5);
+      if (freeze == 2'd1) port_phase[p] <= digit_phase;
       else if (freeze == 0) port_phase[p] <= port_phase[p] == 3'd4 ? 3'd0 : port_phase[p] + 3'd1;
     end
   end
@@ -191,19 +209,22 @@ module tx_top
   assign port_gigabit = gigabit;
 
   // ports and arbiter
-  logic [KEY_W-1:0]     head_key [NUM_PORTS], block_key0 [NUM_PORTS], block_key1 [NUM_PORTS];
-  logic [2:0]           version_now [NUM_PORTS], version_keys [NUM_PORTS];
-  logic [NUM_PORTS-1:0] candidate, dropping_head, down, launch, launched;
+  logic [KEY_W-1:0]     head_key [NUM_PORTS], second_key [NUM_PORTS], third_key [NUM_PORTS];
+  logic [KEY_W-1:0]     mark_key [NUM_PORTS];
+  logic [2:0]           queue_count [NUM_PORTS], version_now [NUM_PORTS], version_keys [NUM_PORTS];
+  logic [NUM_PORTS-1:0] version_step, candidate, dropping_head, down, report_room, dropped;
+  logic [NUM_PORTS-1:0] ignore_posts, launch, launched;
   logic                 port_rep_valid [NUM_PORTS];
-  logic [NUM_PORTS-1:0] port_rep_ready;
+  logic [NUM_PORTS-1:0] port_rep_valid_bits, port_rep_ready;
   launch_report_t       port_rep [NUM_PORTS];
 
   tx_arbiter #(.KEY_W(KEY_W)) arbiter (
     .clk(clk_tx), .rst(rst_tx), .group_map(group_map_tx),
-    .head_key(head_key), .block_key0(block_key0), .block_key1(block_key1),
-    .version_now(version_now), .version_keys(version_keys),
-    .candidate(candidate), .dropping_head(dropping_head), .down(down),
-    .launch(launch), .launched(launched)
+    .head_key(head_key), .second_key(second_key), .third_key(third_key), .mark_key(mark_key),
+    .queue_count(queue_count), .version_now(version_now), .version_keys(version_keys),
+    .version_step(version_step), .candidate(candidate), .dropping_head(dropping_head), .down(down),
+    .report_room(report_room), .dropped(dropped),
+    .ignore_posts(ignore_posts), .launch(launch), .launched(launched)
   );
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
@@ -227,9 +248,11 @@ module tx_top
       .clk_mem(clk_mem), .rst_mem(rst_mem),
       .buf_wr_en(buf_wr_en[p]), .buf_wr_addr(buf_wr_addr[p]), .buf_wr_data(buf_wr_data[p]),
       .line_retired(line_retired[p]),
-      .head_key(head_key[p]), .block_key0(block_key0[p]), .block_key1(block_key1[p]),
-      .version_now(version_now[p]), .version_keys(version_keys[p]), .candidate(candidate[p]), .dropping_head(dropping_head[p]),
-      .down(down[p]), .launch(launched[p]),
+      .head_key(head_key[p]), .second_key(second_key[p]), .third_key(third_key[p]), .mark_key(mark_key[p]),
+      .queue_count(queue_count[p]), .version_now(version_now[p]), .version_keys(version_keys[p]),
+      .version_step(version_step[p]), .candidate(candidate[p]), .dropping_head(dropping_head[p]),
+      .down(down[p]), .report_room(report_room[p]), .drop_now(dropped[p]),
+      .ignore_posts(ignore_posts[p]), .launch(launched[p]),
       .rep_valid(port_rep_valid[p]), .rep_ready(port_rep_ready[p]), .rep(port_rep[p]),
       .sent_event(sent_event[p]), .sent_bytes(sent_bytes[p]), .short_gap_event(short_gap_event[p]),
       .dropped_event(dropped_event[p]), .pause_event(pause_event[p]), .late_event(late_event[p]),
@@ -237,75 +260,52 @@ module tx_top
       .rgmii_txc(rgmii_txc[p]), .rgmii_tx_ctl(rgmii_tx_ctl[p]), .rgmii_txd(rgmii_txd[p])
     );
 
+    assign port_rep_valid_bits[p] = port_rep_valid[p];
     assign launch_pulse[p]  = launch[p];
     assign pause_applied[p] = pause_event[p];
   end
 
-  // Launch reports are granted round robin from registers, one port a cycle, into
-  // a two-entry queue in front of the crossing, so no ready path runs between the
-  // ports and the crossing.
+  // Launch reports are collected by a turn that visits one port a cycle, into a
+  // four-entry queue in front of the crossing. A grant is given only while two
+  // entries are free without this cycle's pop, so neither the crossing's ready
+  // nor a priority search across the ports lies on the path.
   logic                 report_ready, report_pop, report_moved;
-  logic [NUM_PORTS-1:0] report_grant, report_next;
-  logic [1:0]           report_turn, report_count, report_after;
-  logic                 report_head, report_tail;
-  launch_report_t       report_data;
-  launch_report_t       report_queue [2];
+  logic [NUM_PORTS-1:0] report_grant;
+  logic [1:0]           report_turn, report_taken, report_head, report_tail;
+  logic [2:0]           report_count;
+  launch_report_t       report_queue [4];
 
-  always_comb begin
-    report_moved = 1'b0;
-    report_data  = '0;
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      port_rep_ready[i] = report_grant[i];
-      if (report_grant[i] && port_rep_valid[i]) begin
-        report_moved = 1'b1;
-        report_data  = report_data | port_rep[i];
-      end
-    end
-  end
-
-  assign report_pop   = report_count != 2'd0 && report_ready;
-  assign report_after = report_count + 2'(report_moved) - 2'(report_pop);
-
-  // The granted port is skipped, its report is being taken now. A grant waits
-  // for room without counting this cycle's pop, to keep the crossing's ready
-  // off this path.
-  always_comb begin
-    report_next = '0;
-    for (int i = NUM_PORTS - 1; i >= 0; i--) begin
-      logic [1:0] p;
-      p = report_turn + 2'(i);
-      if (report_count + 2'(report_moved) < 2'd2 && port_rep_valid[p] && !report_grant[p]) begin
-        report_next    = '0;
-        report_next[p] = 1'b1;
-      end
-    end
-  end
+  assign port_rep_ready = report_grant;
+  assign report_moved   = |(report_grant & port_rep_valid_bits);
+  assign report_pop     = report_count != 3'd0 && report_ready;
 
   always_ff @(posedge clk_tx or posedge rst_tx) begin
     if (rst_tx) begin
       report_grant <= '0;
       report_turn  <= '0;
+      report_taken <= '0;
       report_count <= '0;
-      report_head  <= 1'b0;
-      report_tail  <= 1'b0;
+      report_head  <= '0;
+      report_tail  <= '0;
     end else begin
-      report_grant <= report_next;
-      report_count <= report_after;
-      if (report_pop) report_head <= !report_head;
-      if (report_moved) report_tail <= !report_tail;
-      for (int i = 0; i < NUM_PORTS; i++) if (report_next[i]) report_turn <= 2'(i + 1);
+      report_turn  <= report_turn + 1'b1;
+      report_taken <= report_turn;
+      report_grant <= report_count + 3'(report_moved) < 3'd3 ? NUM_PORTS'(1) << report_turn : '0;
+      report_count <= report_count + 3'(report_moved) - 3'(report_pop);
+      if (report_pop) report_head <= report_head + 1'b1;
+      if (report_moved) report_tail <= report_tail + 1'b1;
     end
   end
 
   // the queue is circular, so a pop moves one pointer and no data
   always_ff @(posedge clk_tx) begin
-    if (report_moved) report_queue[report_tail] <= report_data;
+    if (report_moved) report_queue[report_tail] <= port_rep[report_taken];
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH($bits(launch_report_t)), .ADDR_W(4)) report_fifo (
     .wr_clk(clk_tx), .wr_rst(rst_tx),
-    .wr_valid(report_count != 2'd0), .wr_ready(report_ready), .wr_data(report_queue[report_head]), .wr_level(),
+    .wr_valid(report_count != 3'd0), .wr_ready(report_ready), .wr_data(report_queue[report_head]), .wr_level(),
     .rd_clk(clk_sched), .rd_rst(rst_sched),
     .rd_valid(rep_valid), .rd_ready(rep_ready), .rd_data(rep),
     .link_up_wr(), .link_up_rd()

@@ -153,6 +153,8 @@ module tb_tx;
 
   ring_entry_t pending [P][$];
   int next_addr = 'h1000;
+  int ring_count [P] = '{0, 0, 0, 0};
+  int last_index;
 
   task automatic add_frame(input int port, input int stream, input longint sched, input longint launch,
                            input logic [7:0] data [$], input logic [7:0] flags, input logic [31:0] seq,
@@ -186,6 +188,7 @@ module tb_tx;
     e.seq        = seq;
     e.stamp      = stamp;
     pending[port].push_back(e);
+    last_index = ring_count[port]++;
 
     // alternate between the two 8-byte phases of a unit
     next_addr = ((next_addr + stored_length + 7) / 8) * 8 + ((next_addr / 8) % 2 == 0 ? 8 : 16);
@@ -228,8 +231,18 @@ module tb_tx;
     w = d;
   endfunction
 
-  // ring writes and watermarks
-  logic [TIME_W-1:0] watermark_level = 64'd0;
+  // ring writes and watermarks, with a hold per port that keeps its last mark
+  logic [TIME_W-1:0] mark_level [P] = '{default: 64'd0};
+  bit                mark_hold [P] = '{default: 0};
+
+  task automatic set_marks(input longint level);
+    for (int p = 0; p < P; p++) mark_level[p] = level;
+  endtask
+
+  task automatic wait_written(input int port);
+    while (pending[port].size() != 0) @(posedge clk_sched);
+    repeat (4) @(posedge clk_sched);
+  endtask
 
   for (genvar p = 0; p < P; p++) begin : g_sched
     initial begin
@@ -244,8 +257,8 @@ module tb_tx;
       if (ring_wr_valid[p] && ring_wr_ready[p]) void'(pending[p].pop_front());
       ring_wr_valid[p] <= pending[p].size() > 0;
       if (pending[p].size() > 0) ring_wr_entry[p] <= pending[p][0];
-      wm_valid[p] <= !wm_valid[p];
-      wm_value[p] <= watermark_level;
+      wm_valid[p] <= !wm_valid[p] && !mark_hold[p];
+      wm_value[p] <= mark_level[p];
     end
   end
 
@@ -313,6 +326,8 @@ module tb_tx;
   bit         have_low [P];
   bit         txc_last [P];
 
+  longint launched_at [logic [63:0]];
+
   task automatic finish_frame(input int p);
     frame_t f;
     logic [7:0] w [$];
@@ -356,6 +371,7 @@ module tb_tx;
           break;
         end
     end
+    launched_at[{32'(p), f.seq}] = launch;
     $display("%0t port %0d stream %0d launched at %0d (s %0d), %0d bytes", $time, p, f.stream, launch, f.sched,
              frame_bytes[p].size() - 8);
   endtask
@@ -466,6 +482,33 @@ module tb_tx;
     while (longint'(tick) * 8 < ns) @(posedge clk_tx);
   endtask
 
+  task automatic send_post(input int port, input int index, input longint bound);
+    @(posedge clk_sched);
+    post[port] <= '{ring_index: RING_PTR_W'(index), posted_time: bound};
+    post_valid[port] <= 1;
+    @(posedge clk_sched);
+    while (!post_ready[port]) @(posedge clk_sched);
+    post_valid[port] <= 0;
+  endtask
+
+  function automatic longint launch_of(input int port, input logic [31:0] seq);
+    if (!launched_at.exists({32'(port), seq})) return -1;
+    return launched_at[{32'(port), seq}];
+  endfunction
+
+  task automatic expect_launch(input string name, input int port, input logic [31:0] seq, input longint want);
+    if (launch_of(port, seq) != want)
+      fail($sformatf("%s: port %0d seq %h launched at %0d, expected %0d", name, port, seq,
+                     launch_of(port, seq), want));
+  endtask
+
+  task automatic expect_together(input string name, input int port_a, input logic [31:0] seq_a,
+                                 input int port_b, input logic [31:0] seq_b);
+    if (launch_of(port_a, seq_a) < 0 || launch_of(port_a, seq_a) != launch_of(port_b, seq_b))
+      fail($sformatf("%s: port %0d left at %0d and port %0d at %0d, expected the same cycle", name,
+                     port_a, launch_of(port_a, seq_a), port_b, launch_of(port_b, seq_b)));
+  endtask
+
   // scenarios
   stamp_cfg_t udp_ipid = '{seq_offset: 11'd42, time_offset: 11'd46, ip_offset: 11'd14, csum_kind: CSUM_IPID_UDP};
   stamp_cfg_t udp_odd  = '{seq_offset: 11'd43, time_offset: 11'd47, ip_offset: 11'd14, csum_kind: CSUM_UDP};
@@ -548,7 +591,7 @@ module tb_tx;
     hold_until[0] = 121000;
     add_frame(0, 1, 120000, 0, f, SEQ | TIME, 32'h01020307, udp_ipid, 0, 0, 0);
 
-    watermark_level = 64'd115000;
+    set_marks(115000);
 
     #100;
     rst_tx = 0; rst_sched = 0; rst_mem = 0; rst_rx_common = 0;
@@ -589,7 +632,7 @@ module tb_tx;
     wait_until(114000);
     group_map = 8'b00_00_00_00;
     wait_until(117000);
-    watermark_level = 64'd200000;
+    set_marks(200000);
     wait_until(119000);
     group_map = 8'b11_10_01_00;
 
@@ -609,12 +652,132 @@ module tb_tx;
     check_counter(3, 'h20, 4, "DROPPED");
     check_counter(3, 'h10, 100 + 68 + 68, "BYTES_SENT");
 
+    // Back to gigabit on port 1 for the group cases below.
+    reg_write(20'h01100, 32'h00000101);
+    gigabit_tb[1] = 1;
+
+    // group_stale_mark_candidate: port 0 keeps a stale mark of 200000 while
+    // its last frame is the only one visible. Both (301000, 0) frames must
+    // leave together.
+    group_map = 8'b11_10_00_00;
+    mark_hold[0] = 1;
+    make_udp(f, 64, 20);
+    add_frame(0, 1, 300000, 300000, f, 0, 32'h7000_0001, plain, 0, 0);
+    add_frame(0, 1, 301000, 301000, f, 0, 32'h7000_0002, plain, 0, 0);
+    add_frame(1, 2, 301000, 301000, f, 0, 32'h7000_0003, plain, 0, 0);
+    add_frame(1, 2, 301000, 301704, f, 0, 32'h7000_0004, plain, 0, 1);
+    wait_written(1);
+    mark_level[1] = 340000;
+    mark_level[2] = 340000;
+    mark_level[3] = 340000;
+    wait_until(301300);
+    mark_level[0] = 340000;
+    mark_hold[0] = 0;
+    wait_until(303000);
+    expect_together("group_stale_mark_candidate", 0, 32'h7000_0002, 1, 32'h7000_0003);
+
+    // Report FIFO without room: port 3 drops enough entries to fill the report
+    // path, so port 0's report of C0 waits in its port. The whole group is
+    // then held, also port 1's frame with the smaller key, until room returns.
+    rep_ready = 0;
+    link_up[3] = 0;
+    make_udp(f, 64, 21);
+    for (int i = 0; i < 24; i++)
+      add_frame(3, 4, 345000 + 40 * i, 0, f, 0, 32'h7100_0000 + i, plain, 1, 0, 0);
+    add_frame(0, 1, 350000, 350000, f, 0, 32'h7100_0100, plain, 0, 0);
+    add_frame(0, 1, 351000, 353000, f, 0, 32'h7100_0101, plain, 0, 0, 0);
+    add_frame(1, 2, 350960, 353000, f, 0, 32'h7100_0102, plain, 0, 0, 0);
+    for (int p = 0; p < P; p++) wait_written(p);
+    set_marks(370000);
+    wait_until(353000);
+    rep_ready = 1;
+    wait_until(356000);
+    if (launch_of(1, 32'h7100_0102) < 353000)
+      fail($sformatf("report room: port 1 left at %0d while the report path was full",
+                     launch_of(1, 32'h7100_0102)));
+    if (launch_of(0, 32'h7100_0101) < launch_of(1, 32'h7100_0102))
+      fail("report room: port 0 left before the smaller key of port 1");
+    wait_until(360000);
+    link_up[3] = 1;
+
+    // Posts are ignored while a peer of the group is down. Port 2's post of
+    // 380400 is later than the rule gives.
+    group_map = 8'b10_10_00_00;
+    wait_until(372000);
+    link_up[3] = 0;
+    make_udp(f, 64, 22);
+    add_frame(2, 3, 380000, 380000, f, 0, 32'h7200_0001, plain, 0, 0);
+    send_post(2, last_index, 380400);
+    wait_until(384000);
+    link_up[3] = 1;
+
+    // Posts are ignored for the two entries after a dropped one, and the
+    // third takes its post again.
+    wait_until(388000);
+    link_up[2] = 0;
+    add_frame(2, 3, 390000, 0, f, 0, 32'h7200_0002, plain, 1, 0, 0);
+    add_frame(2, 3, 400000, 400000, f, FIRST, 32'h7200_0003, plain, 0, 0);
+    add_frame(2, 3, 410000, 410000, f, 0, 32'h7200_0004, plain, 0, 0);
+    add_frame(2, 3, 420000, 420400, f, 0, 32'h7200_0005, plain, 0, 0);
+    wait_written(2);
+    set_marks(430000);
+    wait_until(392000);
+    link_up[2] = 1;
+    wait_until(397000);
+    send_post(2, last_index - 2, 400400);
+    send_post(2, last_index - 1, 410400);
+    wait_until(405000);
+    send_post(2, last_index, 420400);
+
+    // A candidate's visible second entry blocks, not its watermark. Port 1's
+    // B0 is held by its gap until 438192, and its B1 (431008) must keep
+    // port 0's 438000 frame back until B1 leaves at 438896.
+    wait_until(425000);
+    group_map = 8'b11_10_00_00;
+    make_udp(f, 1000, 23);
+    add_frame(1, 2, 430000, 430000, f, 0, 32'h7300_0001, plain, 0, 0);
+    make_udp(f, 64, 24);
+    add_frame(1, 2, 431000, 438192, f, 0, 32'h7300_0002, plain, 0, 1);
+    add_frame(1, 2, 431008, 438896, f, 0, 32'h7300_0003, plain, 0, 1);
+    add_frame(0, 1, 438000, 438896, f, 0, 32'h7300_0004, plain, 0, 0);
+    wait_written(0);
+    wait_written(1);
+    set_marks(450000);
+
+    // Port 1 launches H1 while the entry behind it will be dropped (its stream
+    // is dropping after a link drop). From the next cycle on port 1 blocks with
+    // its third entry, so port 0's frame leaves at its own time.
+    wait_until(445000);
+    group_map = 8'b11_00_00_00;
+    wait_until(450000);
+    link_up[1] = 0;
+    make_udp(f, 64, 25);
+    add_frame(1, 2, 470000, 470000, f, FIRST, 32'h7400_0001, plain, 0, 0);
+    add_frame(1, 7, 470000, 0, f, 0, 32'h7400_0002, plain, 1, 0, 0);
+    add_frame(1, 2, 471000, 471000, f, 0, 32'h7400_0003, plain, 0, 0);
+    add_frame(0, 1, 470008, 470008, f, 0, 32'h7400_0004, plain, 0, 0);
+    for (int p = 0; p < P; p++) wait_written(p);
+    set_marks(500000);
+    wait_until(458000);
+    link_up[1] = 1;
+
+    wait_until(480000);
+    expect_launch("posts with a peer down", 2, 32'h7200_0001, 380000);
+    expect_launch("first post after a drop", 2, 32'h7200_0003, 400000);
+    expect_launch("second post after a drop", 2, 32'h7200_0004, 410000);
+    expect_launch("third post after a drop", 2, 32'h7200_0005, 420400);
+    expect_together("second entry blocks", 0, 32'h7300_0004, 1, 32'h7300_0003);
+    expect_launch("shifting peer", 0, 32'h7400_0004, 470008);
+    for (int p = 0; p < P; p++)
+      if (expected[p].size() != 0) fail($sformatf("port %0d: %0d frames not seen", p, expected[p].size()));
+    if (reports_expected.size() != 0) fail($sformatf("%0d reports missing", reports_expected.size()));
+
     // time base load is refused while a stream is enabled
     any_enabled = 1;
     repeat (4) @(posedge clk_tx);
     reg_access(1, 20'h01000, 32'h100, rdata, error);
     if (!error) fail("speed change accepted while a stream is enabled");
-    reg_write(20'h00008, 32'd1_000_000);
+    reg_write(20'h00008, 32'h0FED_CBA8);
     reg_write(20'h0000C, 32'd0);
     reg_access(1, 20'h00010, 1, rdata, error);
     if (!error) fail("time load accepted while a stream is enabled");
@@ -628,7 +791,11 @@ module tb_tx;
     repeat (100) @(posedge clk_tx);
     if (!time_valid) fail("time not valid after a load");
     reg_access(0, 20'h00000, 0, rdata, error);
-    if (rdata < 32'd1_000_000 || rdata > 32'd1_002_000) fail($sformatf("time after load is %0d", rdata));
+    if (rdata < 32'h0FED_CBA8 || rdata > 32'h0FED_CBA8 + 2000) fail($sformatf("time after load is %0d", rdata));
+    @(posedge clk_tx);
+    #1;
+    if (dut.phase != 3'(tick % 5) || dut.port_phase[2] != 3'(tick % 5))
+      fail($sformatf("grid phase %0d after a load, tick %0d", dut.phase, tick));
 
     if (errors == 0) $display("PASS tx unit testbench");
     else $display("FAIL tx unit testbench: %0d errors", errors);
