@@ -23,7 +23,7 @@ unit:
 	set -e; for script in tb/unit/*/run.sh; do echo "== $$script"; bash $$script; done
 
 tb:
-	bash tb/top/run.sh smoke
+	python3 tools/known_miss.py smoke
 
 synth: $(BUILD)/synth/$(TOP).json
 

@@ -179,3 +179,51 @@ A row stays "planned" until the test or run that covers it has passed.
        0's slip of 96 ns is reported in its slip statistics.
      - ``group_equal_s_held``
      - planned
+   * - R16
+     - Found by the message model. Ports 0 and 1 of one group each had two
+       frames, port 0 at s = 0 and 1, port 1 at s = 1 and 1. Port 0's
+       watermark for index 2 had not crossed, so tx still held its initial
+       watermark of 0. At time 2 port 1 was blocked by that watermark while
+       port 0 compared with port 1's second frame and left alone, splitting the
+       equal keys (1, 0).
+     - high
+     - A candidate port whose second frame is not visible blocks with the
+       larger of its watermark and its head's key plus one.
+     - ``formal/murphi/launch_messages.m``, ``group_stale_mark_candidate``
+     - planned
+   * - R17
+     - Found while writing the reset plan and by the FIFO unit test. The
+       reset handshake's synchronizers were reset with their own side, so after
+       a reset that toggled the epoch back to 0 a side saw its own epoch as
+       acknowledged and came up before the partner had cleared. The FIFO also
+       handed out its held word for a cycle after a reset of the write side.
+     - high
+     - Synchronizers carry no reset, the acknowledge leaves two cycles after
+       the clear, up waits for three matching cycles, a partner reset clears
+       the copy of its up flag asynchronously, and the held word is hidden as
+       soon as the link drops.
+     - ``tb/unit/common`` (40 one-sided resets), ``reset_sched_stale_pointer``,
+       ``reset_tx_ack_before_pointer``
+     - planned
+   * - R18
+     - Found by the top-level testbench. The memory unit's SDRAM model drove
+       read data one cycle late, CAS latency 4 in effect, and the controller's
+       capture edge was set to match it. Against a model that follows the part,
+       every descriptor read back wrong and every entry was dropped.
+     - high
+     - Both SDRAM models drive a word tAC after edge c + CL - 1 and delay the
+       clock pin like the command pins. The controller captures on the fourth
+       clk_mem edge after the READ leaves, as the 1.2 ns clock lead of the I/O
+       budget implies.
+     - ``tb/unit/mem``, ``smoke``
+     - planned
+   * - R19
+     - Found by the first placement. The whole design takes 80,000 to 83,000
+       of the device's 83,640 LUT cells against 50,300 estimated, and no placer
+       finds a legal placement.
+     - high
+     - The same function in less logic: heap compares spread over the four
+       cycles each stage has, the slip loop's arithmetic and tables shared, and
+       the receive port's rule settings in LUT RAM. The target is not eased.
+     - ``runs/2026-12-21-first-place.md`` and the next placement
+     - planned
