@@ -567,8 +567,10 @@ module sdram_ctrl
       pin_cke <= 1'b1;
       pin_dqm <= run ? 4'b0000 : 4'b1111;
 
-      // address and bank are don't-care under NOP, so they load every cycle
-      pin_ba <= cmd_mode ? 2'b00 : take_plan ? plan_bank : head_bank;
+      // The bank loads only with a command that uses it, so an empty queue's
+      // undefined bank never reaches the pins after reset.
+      if (cmd_mode || cmd_activate || cmd_precharge || take_rw)
+        pin_ba <= cmd_mode ? 2'b00 : take_plan ? plan_bank : head_bank;
       pin_a  <= cmd_activate      ? plan_row
               : take_rw           ? {4'b0000, queue[0].column}
               : cmd_mode          ? MODE_WORD
