@@ -1,4 +1,4 @@
-// Counter and histogram memory of one port.
+// Counter and histogram memory of one port, one block RAM pair for all 289 entries.
 // Each update is a read-modify-write through a six-stage pipeline that takes one
 // request per cycle: host reads first, then single increments queued by the match
 // walker and the histogram, then the per-frame counters 0 to 9 and LAT_REJECTED.
@@ -31,13 +31,19 @@ module rx_counters (
   localparam int SLOTS = 11;
   localparam logic [8:0] REJECTED_INDEX = 9'd288;
 
+  logic memory_clearing;
+
   function automatic logic [8:0] slot_index(input logic [3:0] slot);
     return slot == 4'd10 ? REJECTED_INDEX : {5'd0, slot};
   endfunction
 
   // pending per-frame counts
-  // A slot waits a few tens of cycles at most before it is drained, so 16 bits are
-  // ample even for the byte count.
+  // A slot waits a few tens of cycles at most before it is drained, so the frame
+  // counts are kept in 8 bits and only the byte count (slot 1) in 16.
+  function automatic logic [15:0] slot_width(input int slot, input logic [15:0] value);
+    return slot == 1 ? value : {8'd0, value[7:0]};
+  endfunction
+
   logic [15:0] slot_add [SLOTS];
 
   always_comb begin
@@ -63,11 +69,11 @@ module rx_counters (
   // A slot stays in use from its pick until its write, so it is never read while an
   // older update of the same counter is still in the pipeline. The pick is refilled
   // only when empty, which keeps the issue decision out of the pending adders.
-  assign load      = clearing || pick_valid ? '0 : scan & pending_nonzero & ~in_use;
+  assign load      = memory_clearing || pick_valid ? '0 : scan & pending_nonzero & ~in_use;
   assign load_pick = |load;
 
   always_comb begin
-    for (int k = 0; k < SLOTS; k++) pending_sum[k] = pending[k] + slot_add[k];
+    for (int k = 0; k < SLOTS; k++) pending_sum[k] = slot_width(k, pending[k] + slot_add[k]);
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -148,7 +154,7 @@ module rx_counters (
     issue_slot   = '0;
     queue_taken  = 1'b0;
     pick_taken   = 1'b0;
-    if (!clearing) begin
+    if (!memory_clearing) begin
       if (host_pending) begin
         issue_valid = 1'b1;
         issue_host  = 1'b1;
@@ -179,9 +185,8 @@ module rx_counters (
   end
 
   // read-modify-write pipeline
-  logic [63:0] counters [256];
-  logic [63:0] histogram [64];
-  logic [63:0] counter_q, histogram_q, counter_held, histogram_held, stage_value;
+  logic [63:0] counters [512];
+  logic [63:0] counter_q, stage_value;
 
   logic             s0_valid, s1_valid, s2_valid, s3_valid, s4_valid;
   logic             s0_host, s1_host, s2_host, s3_host;
@@ -195,13 +200,9 @@ module rx_counters (
   assign retire = s4_valid ? s4_slot : '0;
 
   always_ff @(posedge clk) begin
-    counter_q      <= counters[s0_index[7:0]];
-    histogram_q    <= histogram[s0_index[5:0]];
-    counter_held   <= counter_q;
-    histogram_held <= histogram_q;
+    counter_q   <= counters[s0_index];
+    stage_value <= counter_q;
   end
-
-  assign stage_value = s2_index[8] ? histogram_held : counter_held;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -257,26 +258,27 @@ module rx_counters (
   end
 
   // clear pass after reset
-  logic [7:0] clear_index;
+  // The memory clear runs on past the 256 cycles in which reads are refused, through
+  // the histogram and LAT_REJECTED. Host reads and updates simply wait for its end.
+  localparam logic [8:0] CLEAR_LAST = REJECTED_INDEX;
+
+  logic [8:0] clear_index;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      clearing    <= 1'b1;
-      clear_index <= '0;
-    end else if (clearing) begin
+      clearing        <= 1'b1;
+      memory_clearing <= 1'b1;
+      clear_index     <= '0;
+    end else if (memory_clearing) begin
       clear_index <= clear_index + 1'b1;
-      if (clear_index == 8'hFF) clearing <= 1'b0;
+      if (clear_index == 9'd255) clearing <= 1'b0;
+      if (clear_index == CLEAR_LAST) memory_clearing <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (clearing)                                 counters[clear_index] <= '0;
-    else if (s4_valid && !s4_index[8]) counters[s4_index[7:0]] <= write_data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (clearing)                                histogram[clear_index[5:0]] <= '0;
-    else if (s4_valid && s4_index[8]) histogram[s4_index[5:0]] <= write_data;
+    if (memory_clearing)  counters[clear_index] <= '0;
+    else if (s4_valid)    counters[s4_index]    <= write_data;
   end
 
 endmodule

@@ -1,8 +1,8 @@
-// Latency rule of one port: launch stamp capture, arrival time and histogram bin.
-// The arrival time is the rx time base at the SFD less 8 byte times, and the stamp is
-// the 8 bytes at the LAT_CTRL offset, taken once 4 more bytes show they precede the
-// FCS. The 64-bit subtractions run in 32-bit halves over two cycles. The frame counts
-// as stamped once the match walker reports that the named rule hit.
+// Latency rule of one port: arrival time, latency and histogram bin.
+// The arrival time is the rx time base at the SFD, held from the frame end until the
+// match walker has read the 8 stamp bytes. The 64-bit latency is then formed from the
+// two stamp halves over four cycles, and the frame counts as stamped once the walker
+// reports that the named rule hit.
 module rx_latency (
   input  logic        clk,
   input  logic        rst,
@@ -18,9 +18,11 @@ module rx_latency (
   input  logic        gigabit,
 
   input  logic        sfd,
-  input  logic        byte_valid,
-  input  logic [10:0] byte_position,
-  input  logic [63:0] window_bytes,
+  output logic [10:0] stamp_offset,
+  input  logic        stamp_fits,
+  input  logic        stamp_high_valid,
+  input  logic        stamp_low_valid,
+  input  logic [31:0] stamp_half,
 
   input  logic        snapshot,
   input  logic        walk_done,
@@ -33,22 +35,18 @@ module rx_latency (
 );
 
   // LAT_CTRL
-  logic [10:0] stamp_offset;
-  logic [11:0] stamp_trigger;
-  logic [3:0]  stamp_rule;
-  logic        stamp_enable;
+  logic [3:0] stamp_rule;
+  logic       stamp_enable;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      stamp_offset  <= '0;
-      stamp_trigger <= 12'd11;
-      stamp_rule    <= '0;
-      stamp_enable  <= 1'b0;
+      stamp_offset <= '0;
+      stamp_rule   <= '0;
+      stamp_enable <= 1'b0;
     end else if (cfg_write) begin
-      stamp_offset  <= cfg_wdata[10:0];
-      stamp_trigger <= {1'b0, cfg_wdata[10:0]} + 12'd11;
-      stamp_rule    <= cfg_wdata[19:16];
-      stamp_enable  <= cfg_wdata[31];
+      stamp_offset <= cfg_wdata[10:0];
+      stamp_rule   <= cfg_wdata[19:16];
+      stamp_enable <= cfg_wdata[31];
     end
   end
 
@@ -57,11 +55,9 @@ module rx_latency (
   // arrival time
   // The time base is delayed by one cycle to meet the registered SFD, which keeps the
   // SFD decode off the enables of the 64 capture flip-flops.
-  logic [63:0] now_delayed, arrival_now, arrival;
+  logic [63:0] now_delayed, arrival_now, held_arrival;
   logic        valid_delayed, gigabit_delayed, sfd_delayed;
   logic        arrival_valid, arrival_gigabit;
-  logic [32:0] arrival_low;
-  logic [31:0] arrival_high;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -72,9 +68,6 @@ module rx_latency (
       arrival_now     <= '0;
       arrival_valid   <= 1'b0;
       arrival_gigabit <= 1'b0;
-      arrival_low     <= '0;
-      arrival_high    <= '0;
-      arrival         <= '0;
     end else begin
       now_delayed     <= now_ns;
       valid_delayed   <= time_valid;
@@ -85,42 +78,17 @@ module rx_latency (
         arrival_valid   <= valid_delayed;
         arrival_gigabit <= gigabit_delayed;
       end
-      arrival_low  <= {1'b0, arrival_now[31:0]} - (arrival_gigabit ? 33'd64 : 33'd640);
-      arrival_high <= arrival_now[63:32];
-      arrival      <= {arrival_high - {31'd0, arrival_low[32]}, arrival_low[31:0]};
     end
   end
 
-  // stamp capture
-  logic [63:0] stamp;
-  logic        stamp_closes, stamp_seen;
-  logic [3:0]  stamp_seen_rule;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) stamp_closes <= 1'b0;
-    else     stamp_closes <= byte_valid && {1'b0, byte_position} == stamp_trigger;
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      stamp           <= '0;
-      stamp_seen      <= 1'b0;
-      stamp_seen_rule <= '0;
-    end else begin
-      if (sfd) stamp_seen <= 1'b0;
-      if (stamp_closes) begin
-        stamp           <= window_bytes;
-        stamp_seen      <= stamp_enable;
-        stamp_seen_rule <= stamp_rule;
-      end
-    end
-  end
-
-  // latency and bin, held from the frame end until the walker is done
-  logic [32:0] difference_low;
-  logic [31:0] difference_high;
-  logic        held_seen, held_time_valid;
+  // latency in halves
+  // L = arrival - stamp first, then less 8 byte times, so that both ends refer to
+  // the first preamble byte.
+  logic        held_enable, held_time_valid, held_gigabit;
   logic [3:0]  held_rule;
+  logic [32:0] difference_low, latency_low;
+  logic [31:0] difference_high;
+  logic [1:0]  borrows;
   // The low three bits of the latency fall inside bin 0 and are not looked at.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] latency;
@@ -131,31 +99,46 @@ module rx_latency (
   logic [1:0]  group_position [8];
   logic [4:0]  bin;
 
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      held_arrival    <= '0;
+      held_enable     <= 1'b0;
+      held_time_valid <= 1'b0;
+      held_gigabit    <= 1'b0;
+      held_rule       <= '0;
+      difference_low  <= '0;
+      difference_high <= '0;
+      latency_low     <= '0;
+    end else begin
+      if (snapshot) begin
+        held_arrival    <= arrival_now;
+        held_enable     <= stamp_enable;
+        held_time_valid <= arrival_valid;
+        held_gigabit    <= arrival_gigabit;
+        held_rule       <= stamp_rule;
+      end
+      if (stamp_high_valid) difference_high <= held_arrival[63:32] - stamp_half;
+      if (stamp_low_valid)  difference_low  <= {1'b0, held_arrival[31:0]} - {1'b0, stamp_half};
+      latency_low <= {1'b0, difference_low[31:0]} - (held_gigabit ? 33'd64 : 33'd640);
+    end
+  end
+
+  // The halves only change at the stamp strobes, so the latency below is steady
+  // from two cycles after the low half until the next walk.
+  assign borrows = {1'b0, difference_low[32]} + {1'b0, latency_low[32]};
+  assign latency = {difference_high - {30'd0, borrows}, latency_low[31:0]};
+
   // bin = position of the highest set bit of latency / 8, plus one, found four bits at a time
   assign quotient = {2'b00, latency[32:3]};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      difference_low  <= '0;
-      difference_high <= '0;
-      held_seen       <= 1'b0;
-      held_time_valid <= 1'b0;
-      held_rule       <= '0;
-      latency         <= '0;
-      negative        <= 1'b0;
-      overflow        <= 1'b0;
-      group_any       <= '0;
+      negative  <= 1'b0;
+      overflow  <= 1'b0;
+      group_any <= '0;
       for (int g = 0; g < 8; g++) group_position[g] <= '0;
-      bin             <= '0;
+      bin       <= '0;
     end else begin
-      if (snapshot) begin
-        difference_low  <= {1'b0, arrival[31:0]} - {1'b0, stamp[31:0]};
-        difference_high <= arrival[63:32] - stamp[63:32];
-        held_seen       <= stamp_seen;
-        held_time_valid <= arrival_valid;
-        held_rule       <= stamp_seen_rule;
-      end
-      latency  <= {difference_high - {31'd0, difference_low[32]}, difference_low[31:0]};
       negative <= latency[63];
       overflow <= |latency[62:33];
       for (int g = 0; g < 8; g++) begin
@@ -170,7 +153,7 @@ module rx_latency (
 
   // result
   logic stamp_hit;
-  assign stamp_hit = held_seen && rule_hits[held_rule];
+  assign stamp_hit = held_enable && stamp_fits && rule_hits[held_rule];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

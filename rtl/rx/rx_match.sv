@@ -1,25 +1,34 @@
-// Sixteen match rules of one port.
-// Each rule judges the four bytes at its offset once four further bytes have arrived,
-// so a window that reaches into the FCS never hits. At the end of a good frame a
-// walker visits the rules in order, one per cycle, applies the chain bits and pushes
-// one increment for each counter index hit, however many rules share it.
+// Sixteen match rules and the stamp read of one port.
+// Frame bytes are written to a two-half block RAM as they arrive, and after a good
+// frame a walker reads the rule settings from LUT RAM one rule every two cycles,
+// fetches the two words under each window and applies the chain bits. It pushes one
+// increment per counter index hit and finally reads the 8 stamp bytes for the latency rule.
 module rx_match (
   input  logic        clk,
   input  logic        rst,
 
   input  logic        cfg_write,
+  input  logic        cfg_read,
   input  logic [5:0]  cfg_addr,
   input  logic [31:0] cfg_wdata,
+  output logic        cfg_done,
+  output logic        rules_ready,
   output logic [31:0] cfg_rdata,
 
   input  logic        sfd,
   input  logic        byte_valid,
   input  logic [10:0] byte_position,
-  input  logic [31:0] window_bytes,
+  input  logic [7:0]  byte_data,
 
   input  logic        frame_done,
   input  logic        frame_good,
   output logic        snapshot,
+
+  input  logic [10:0] stamp_offset,
+  output logic        stamp_fits,
+  output logic        stamp_low_valid,
+  output logic        stamp_high_valid,
+  output logic [31:0] stamp_half,
 
   output logic        push_valid,
   output logic [7:0]  push_index,
@@ -29,104 +38,295 @@ module rx_match (
 
   localparam int RULES = 16;
 
-  // rule registers
-  logic [10:0] offset  [RULES];
-  logic [11:0] trigger [RULES];
-  logic [7:0]  index   [RULES];
-  logic        chain   [RULES];
-  logic        enable  [RULES];
-  logic [31:0] value   [RULES];
-  logic [31:0] mask    [RULES];
+  // Cycles of one walk, counted from the cycle after the snapshot. Rules take two
+  // cycles each and the stamp halves are ready at 37 and 38. The latency rule needs
+  // until 42 for its bin, which fixes walk_done.
+  localparam logic [5:0] STAMP_READ = 6'd33;
+  localparam logic [5:0] WALK_LAST  = 6'd42;
 
-  logic [3:0] cfg_rule;
-  assign cfg_rule = cfg_addr[5:2];
+  // rule settings
+  // The memories have no reset, so a clear pass writes zeros after every reset and
+  // holds back host accesses until it ends.
+  logic [20:0] control_ram [RULES];
+  logic [31:0] value_ram   [RULES];
+  logic [31:0] mask_ram    [RULES];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      for (int r = 0; r < RULES; r++) begin
-        offset[r]  <= '0;
-        trigger[r] <= 12'd7;
-        index[r]   <= '0;
-        chain[r]   <= 1'b0;
-        enable[r]  <= 1'b0;
-        value[r]   <= '0;
-        mask[r]    <= '0;
-      end
-    end else if (cfg_write) begin
-      case (cfg_addr[1:0])
-        2'd0: begin
-          offset[cfg_rule]  <= cfg_wdata[10:0];
-          trigger[cfg_rule] <= {1'b0, cfg_wdata[10:0]} + 12'd7;
-          index[cfg_rule]   <= cfg_wdata[23:16];
-          chain[cfg_rule]   <= cfg_wdata[24];
-          enable[cfg_rule]  <= cfg_wdata[31];
-        end
-        2'd1:    value[cfg_rule] <= cfg_wdata;
-        default: mask[cfg_rule]  <= cfg_wdata;
-      endcase
-    end
-  end
+  logic       rule_clear, write_pending, read_pending, write_now, read_now;
+  logic [3:0] clear_rule, cfg_rule, write_rule;
+  logic       walking;
 
-  // read back, one cycle after the address
-  logic [31:0] read_ctrl, read_value, read_mask;
-  logic [1:0]  read_select;
+  assign cfg_rule    = cfg_addr[5:2];
+  assign rules_ready = !rule_clear;
+  assign write_now   = (cfg_write || write_pending) && !rule_clear;
+  assign read_now    = (cfg_read || read_pending) && !rule_clear && !walking;
+  assign write_rule  = rule_clear ? clear_rule : cfg_rule;
+
+  logic [20:0] write_control;
+  logic [31:0] write_word;
+
+  assign write_control = rule_clear ? '0 : {cfg_wdata[31], cfg_wdata[24:16], cfg_wdata[10:0]};
+  assign write_word    = rule_clear ? '0 : cfg_wdata;
 
   always_ff @(posedge clk) begin
-    read_ctrl   <= {enable[cfg_rule], 6'd0, chain[cfg_rule], index[cfg_rule], 5'd0, offset[cfg_rule]};
-    read_value  <= value[cfg_rule];
-    read_mask   <= mask[cfg_rule];
-    read_select <= cfg_addr[1:0];
-  end
-
-  always_comb begin
-    case (read_select)
-      2'd0:    cfg_rdata = read_ctrl;
-      2'd1:    cfg_rdata = read_value;
-      default: cfg_rdata = read_mask;
-    endcase
-  end
-
-  // window compare
-  // Index and chain are kept with the compare result, so each rule is judged wholly by
-  // the setting it had when its window closed, even if the host rewrites it later.
-  logic [RULES-1:0] window_closes, hit_raw, hit_chain;
-  logic [7:0]       hit_index [RULES];
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) window_closes <= '0;
-    else for (int r = 0; r < RULES; r++) window_closes[r] <= byte_valid && {1'b0, byte_position} == trigger[r];
+    if (rule_clear || (write_now && cfg_addr[1:0] == 2'd0)) control_ram[write_rule] <= write_control;
+    if (rule_clear || (write_now && cfg_addr[1:0] == 2'd1)) value_ram[write_rule]   <= write_word;
+    if (rule_clear || (write_now && cfg_addr[1:0] == 2'd2)) mask_ram[write_rule]    <= write_word;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      hit_raw   <= '0;
-      hit_chain <= '0;
-      for (int r = 0; r < RULES; r++) hit_index[r] <= '0;
+      rule_clear <= 1'b1;
+      clear_rule <= '0;
+    end else if (rule_clear) begin
+      clear_rule <= clear_rule + 1'b1;
+      if (clear_rule == 4'(RULES - 1)) rule_clear <= 1'b0;
+    end
+  end
+
+  // read ports
+  // The control memory is read at the rule fetch and the value and mask memories
+  // five cycles later. Host reads wait for the end of a walk.
+  logic [5:0]  walk_count;
+  logic [3:0]  fetch_rule, compare_rule, rule_number, compare_number, candidate_rule;
+  logic [20:0] read_control;
+  logic [31:0] read_value, read_mask;
+
+  assign fetch_rule   = walking ? walk_count[4:1] : cfg_rule;
+  assign compare_rule = walking ? candidate_rule : cfg_rule;
+  assign read_control = control_ram[fetch_rule];
+  assign read_value   = value_ram[compare_rule];
+  assign read_mask    = mask_ram[compare_rule];
+
+  // host access
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_pending <= 1'b0;
+      read_pending  <= 1'b0;
+      cfg_done      <= 1'b0;
+      cfg_rdata     <= '0;
     end else begin
-      if (sfd) hit_raw <= '0;
-      for (int r = 0; r < RULES; r++) begin
-        if (window_closes[r]) begin
-          hit_raw[r]   <= enable[r] && ((window_bytes ^ value[r]) & mask[r]) == 32'd0;
-          hit_chain[r] <= chain[r];
-          hit_index[r] <= index[r];
+      cfg_done      <= (write_pending && write_now) || read_now;
+      write_pending <= (cfg_write || write_pending) && !write_now;
+      read_pending  <= (cfg_read || read_pending) && !read_now;
+      if (read_now) begin
+        case (cfg_addr[1:0])
+          2'd0:    cfg_rdata <= {read_control[20], 6'd0, read_control[19:11], 5'd0, read_control[10:0]};
+          2'd1:    cfg_rdata <= read_value;
+          default: cfg_rdata <= read_mask;
+        endcase
+      end
+    end
+  end
+
+  // frame buffer
+  // Only whole words are written. The partial word at the end of a frame holds FCS
+  // bytes, which no rule window or stamp that fits can reach. The buffer is kept as
+  // two 16-bit halves so that each maps onto one block RAM without an output mux, and
+  // its output is registered once more in the fabric for timing. The walker never
+  // reads the half being written, so no read-during-write logic is built.
+  (* no_rw_check *) logic [15:0] frame_high [1024];
+  (* no_rw_check *) logic [15:0] frame_low  [1024];
+  logic        write_half, walk_half;
+  logic [23:0] assembly;
+  logic [9:0]  buffer_address, word_address;
+  logic [31:0] buffer_q, buffer_data;
+
+  assign word_address = {write_half, byte_position[10:2]};
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)             assembly <= '0;
+    else if (byte_valid) assembly <= {assembly[15:0], byte_data};
+  end
+
+  always_ff @(posedge clk) begin
+    if (byte_valid && byte_position[1:0] == 2'd3) begin
+      frame_high[word_address] <= assembly[23:8];
+      frame_low[word_address]  <= {assembly[7:0], byte_data};
+    end
+    buffer_q <= {frame_high[buffer_address], frame_low[buffer_address]};
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) buffer_data <= '0;
+    else     buffer_data <= buffer_q;
+  end
+
+  // A new frame always goes to the half the walker does not own.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_half <= 1'b1;
+      walk_half  <= 1'b0;
+    end else begin
+      if (sfd) write_half <= snapshot ? !write_half : !walk_half;
+      if (snapshot) walk_half <= write_half;
+    end
+  end
+
+  // walk control
+  logic        busy, armed;
+  logic [10:0] frame_length, walk_stamp_offset;
+
+  assign snapshot = frame_done && !busy;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      busy              <= 1'b0;
+      armed             <= 1'b0;
+      walking           <= 1'b0;
+      walk_count        <= '0;
+      frame_length      <= '0;
+      walk_stamp_offset <= '0;
+      walk_done         <= 1'b0;
+    end else begin
+      walk_done <= 1'b0;
+      if (snapshot) begin
+        busy              <= 1'b1;
+        armed             <= 1'b1;
+        frame_length      <= byte_position;
+        walk_stamp_offset <= stamp_offset;
+      end
+      if (armed) begin
+        armed      <= 1'b0;
+        walking    <= frame_good;
+        busy       <= frame_good;
+        walk_count <= '0;
+      end
+      if (walking) begin
+        walk_count <= walk_count + 1'b1;
+        if (walk_count == WALK_LAST) begin
+          walking   <= 1'b0;
+          busy      <= 1'b0;
+          walk_done <= 1'b1;
         end
       end
     end
   end
 
-  // walker
-  logic             busy, armed, walking, candidate_valid, candidate_last;
-  logic [3:0]       step;
-  logic [RULES-1:0] walk_raw, walk_chain;
-  logic [7:0]       walk_index [RULES];
-  logic             previous_hit, this_hit;
-  logic             candidate_hit;
+  // rule fetch, one rule per two cycles
+  logic [10:0] rule_offset;
+  logic [7:0]  rule_index, compare_index;
+  logic        rule_chain, rule_enable, compare_chain, compare_enable;
+  logic        fetch_now, copy_now, compare_now;
+
+  assign fetch_now   = walking && !walk_count[0] && walk_count <= 6'd30;
+  assign copy_now    = walking && !walk_count[0] && walk_count >= 6'd2 && walk_count <= 6'd32;
+  assign compare_now = walking && !walk_count[0] && walk_count >= 6'd4 && walk_count <= 6'd34;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      rule_offset    <= '0;
+      rule_index     <= '0;
+      rule_chain     <= 1'b0;
+      rule_enable    <= 1'b0;
+      rule_number    <= '0;
+      compare_index  <= '0;
+      compare_chain  <= 1'b0;
+      compare_enable <= 1'b0;
+      compare_number <= '0;
+    end else begin
+      if (fetch_now) begin
+        rule_offset <= read_control[10:0];
+        rule_index  <= read_control[18:11];
+        rule_chain  <= read_control[19];
+        rule_enable <= read_control[20];
+        rule_number <= walk_count[4:1];
+      end
+      if (copy_now) begin
+        compare_index  <= rule_index;
+        compare_chain  <= rule_chain;
+        compare_enable <= rule_enable && {1'b0, rule_offset} + 12'd8 <= {1'b0, frame_length};
+        compare_number <= rule_number;
+      end
+    end
+  end
+
+  // Odd cycles read the first word of a window and even cycles the second. The three
+  // stamp words follow the last rule.
+  logic       stamp_reading;
+  logic [1:0] stamp_step;
+  logic [8:0] base_word;
+  logic [1:0] word_step;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stamp_reading <= 1'b0;
+      stamp_step    <= '0;
+    end else begin
+      if (armed) stamp_reading <= 1'b0;
+      else if (walking && walk_count == STAMP_READ - 6'd1) stamp_reading <= 1'b1;
+      stamp_step <= stamp_reading ? stamp_step + 1'b1 : 2'd0;
+    end
+  end
+
+  assign base_word      = stamp_reading ? walk_stamp_offset[10:2] : rule_offset[10:2];
+  assign word_step      = stamp_reading ? stamp_step : {1'b0, !walk_count[0]};
+  assign buffer_address = {walk_half, base_word + {7'd0, word_step}};
+
+  // byte alignment, shared by the rule windows and the stamp halves
+  logic [31:0] first_word, window, window_q;
+  logic [63:0] word_pair;
+  logic [1:0]  window_shift;
+
+  assign word_pair = {first_word, buffer_data};
+  assign window    = word_pair[63 - 8 * window_shift -: 32];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      first_word   <= '0;
+      window_q     <= '0;
+      window_shift <= '0;
+    end else begin
+      first_word <= buffer_data;
+      window_q   <= window;
+      if (walk_count >= 6'd35) window_shift <= walk_stamp_offset[1:0];
+      else if (copy_now)       window_shift <= rule_offset[1:0];
+    end
+  end
+
+  // masked compare, registered before the reduction for timing
+  logic        match_now, reduce_now;
+  logic        masked_enable, masked_chain, check_enable, check_chain;
+  logic [7:0]  masked_index, check_index;
+  logic [31:0] mismatch;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      match_now      <= 1'b0;
+      reduce_now     <= 1'b0;
+      masked_enable  <= 1'b0;
+      masked_chain   <= 1'b0;
+      masked_index   <= '0;
+      candidate_rule <= '0;
+      check_enable   <= 1'b0;
+      check_chain    <= 1'b0;
+      check_index    <= '0;
+      mismatch       <= '0;
+    end else begin
+      match_now  <= compare_now;
+      reduce_now <= match_now;
+      if (compare_now) begin
+        masked_enable  <= compare_enable;
+        masked_chain   <= compare_chain;
+        masked_index   <= compare_index;
+        candidate_rule <= compare_number;
+      end
+      if (match_now) begin
+        mismatch     <= (window_q ^ read_value) & read_mask;
+        check_enable <= masked_enable;
+        check_chain  <= masked_chain;
+        check_index  <= masked_index;
+      end
+    end
+  end
+
+  // chain and one increment per index
+  logic             candidate_valid, candidate_raw, candidate_chain;
   logic [7:0]       candidate_index;
+  logic             previous_hit, this_hit;
   logic [7:0]       counted [RULES];
   logic [RULES-1:0] counted_valid, counted_same;
 
-  assign snapshot = frame_done && !busy;
-  assign this_hit = walk_raw[0] && (!walk_chain[0] || previous_hit);
+  assign this_hit = candidate_raw && (!candidate_chain || previous_hit);
 
   always_comb begin
     for (int k = 0; k < RULES; k++) counted_same[k] = counted_valid[k] && counted[k] == candidate_index;
@@ -134,78 +334,56 @@ module rx_match (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      busy            <= 1'b0;
-      armed           <= 1'b0;
-      walking         <= 1'b0;
-      step            <= '0;
-      walk_raw        <= '0;
-      walk_chain      <= '0;
-      for (int r = 0; r < RULES; r++) begin
-        walk_index[r] <= '0;
-        counted[r]    <= '0;
-      end
+      candidate_valid <= 1'b0;
+      candidate_raw   <= 1'b0;
+      candidate_chain <= 1'b0;
+      candidate_index <= '0;
       previous_hit    <= 1'b1;
       rule_hits       <= '0;
-      candidate_valid <= 1'b0;
-      candidate_last  <= 1'b0;
-      candidate_hit   <= 1'b0;
-      candidate_index <= '0;
       counted_valid   <= '0;
+      for (int k = 0; k < RULES; k++) counted[k] <= '0;
       push_valid      <= 1'b0;
       push_index      <= '0;
-      walk_done       <= 1'b0;
     end else begin
-      push_valid <= 1'b0;
-      walk_done  <= 1'b0;
-
-      // The frame is taken before we know it is good, because the next SFD may clear
-      // the compare results in the cycle after frame_done.
-      if (snapshot) begin
-        busy       <= 1'b1;
-        armed      <= 1'b1;
-        walk_raw   <= hit_raw;
-        walk_chain <= hit_chain;
-        walk_index <= hit_index;
+      push_valid      <= 1'b0;
+      candidate_valid <= reduce_now;
+      if (reduce_now) begin
+        candidate_raw   <= check_enable && mismatch == 32'd0;
+        candidate_chain <= check_chain;
+        candidate_index <= check_index;
       end
 
       if (armed) begin
-        armed         <= 1'b0;
-        walking       <= frame_good;
-        busy          <= frame_good;
-        step          <= '0;
         previous_hit  <= 1'b1;
         counted_valid <= '0;
       end
 
-      // chain, one rule per cycle
-      if (walking) begin
+      if (candidate_valid) begin
         previous_hit <= this_hit;
         rule_hits    <= {this_hit, rule_hits[RULES-1:1]};
-        walk_raw     <= walk_raw >> 1;
-        walk_chain   <= walk_chain >> 1;
-        for (int r = 0; r < RULES - 1; r++) walk_index[r] <= walk_index[r+1];
-        step <= step + 1'b1;
-        if (step == 4'(RULES - 1)) walking <= 1'b0;
-      end
-      candidate_valid <= walking;
-      candidate_last  <= walking && step == 4'(RULES - 1);
-      candidate_hit   <= this_hit;
-      candidate_index <= walk_index[0];
-
-      // one increment per index
-      if (candidate_valid) begin
-        push_valid <= candidate_hit && !(|counted_same) && candidate_index >= 8'd10;
-        push_index <= candidate_index;
-        if (candidate_hit) begin
+        push_valid   <= this_hit && !(|counted_same) && candidate_index >= 8'd10;
+        push_index   <= candidate_index;
+        if (this_hit) begin
           for (int k = 1; k < RULES; k++) counted[k] <= counted[k-1];
           counted[0]    <= candidate_index;
           counted_valid <= {counted_valid[RULES-2:0], 1'b1};
         end
       end
-      if (candidate_last) begin
-        walk_done <= 1'b1;
-        busy      <= 1'b0;
-      end
+    end
+  end
+
+  // stamp halves, high first
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stamp_high_valid <= 1'b0;
+      stamp_low_valid  <= 1'b0;
+      stamp_half       <= '0;
+      stamp_fits       <= 1'b0;
+    end else begin
+      stamp_high_valid <= walking && walk_count == STAMP_READ + 6'd3;
+      stamp_low_valid  <= walking && walk_count == STAMP_READ + 6'd4;
+      if (walking) stamp_half <= window;
+      if (armed) stamp_fits <= {1'b0, walk_stamp_offset} + 12'd12 <= {1'b0, frame_length};
     end
   end
 

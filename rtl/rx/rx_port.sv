@@ -170,18 +170,8 @@ module rx_port
 
   assign sfd = byte_strobe && byte_data == 8'hD5 && (state == IDLE || state == PREAMBLE);
 
-  // byte window for the rules
-  // The rules compare the byte position one cycle ahead, so the window and the
-  // position match arrive together.
-  logic        body_byte;
-  logic [95:0] window_bytes;
-
+  logic body_byte;
   assign body_byte = state == BODY && byte_strobe;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)            window_bytes <= '0;
-    else if (body_byte) window_bytes <= {window_bytes[87:0], byte_data};
-  end
 
   // error classes, one per frame in this order of precedence
   // A frame that ends on a half byte is a dribble frame when the CRC over its
@@ -250,10 +240,13 @@ module rx_port
   end
 
   // rules, latency and counters
-  logic        match_write, latency_write;
+  logic        match_write, latency_write, match_read, latency_read, match_done, rules_ready;
   logic [5:0]  match_addr;
   logic [31:0] config_data, match_rdata, latency_rdata;
   logic        snapshot, walk_done, match_push;
+  logic [10:0] stamp_offset;
+  logic        stamp_fits, stamp_low_valid, stamp_high_valid;
+  logic [31:0] stamp_half;
   logic [7:0]  match_index;
   logic [15:0] rule_hits;
   logic        stamped, rejected, bin_push;
@@ -264,9 +257,11 @@ module rx_port
 
   rx_match rule_check (
     .clk, .rst,
-    .cfg_write(match_write), .cfg_addr(match_addr), .cfg_wdata(config_data), .cfg_rdata(match_rdata),
-    .sfd, .byte_valid(body_byte), .byte_position(byte_count), .window_bytes(window_bytes[63:32]),
+    .cfg_write(match_write), .cfg_read(match_read), .cfg_addr(match_addr), .cfg_wdata(config_data),
+    .cfg_done(match_done), .rules_ready, .cfg_rdata(match_rdata),
+    .sfd, .byte_valid(body_byte), .byte_position(byte_count), .byte_data,
     .frame_done(frame_accept), .frame_good, .snapshot,
+    .stamp_offset, .stamp_fits, .stamp_low_valid, .stamp_high_valid, .stamp_half,
     .push_valid(match_push), .push_index(match_index), .walk_done, .rule_hits
   );
 
@@ -274,13 +269,13 @@ module rx_port
     .clk, .rst,
     .cfg_write(latency_write), .cfg_wdata(config_data), .cfg_rdata(latency_rdata),
     .now_ns, .time_valid, .gigabit,
-    .sfd, .byte_valid(body_byte), .byte_position(byte_count), .window_bytes(window_bytes[95:32]),
+    .sfd, .stamp_offset, .stamp_fits, .stamp_low_valid, .stamp_high_valid, .stamp_half,
     .snapshot, .walk_done, .rule_hits,
     .stamped, .rejected, .push_valid(bin_push), .push_bin(bin)
   );
 
-  // The walker pushes its last increment in the cycle of walk_done and the bin comes
-  // one cycle later, so the two pushes never meet.
+  // The walker pushes its last increment several cycles before walk_done and the bin
+  // comes one cycle after it, so the two pushes never meet.
   rx_counters counter_memory (
     .clk, .rst,
     .frame_valid, .frame_good, .frame_class, .frame_bytes, .frame_pause,
@@ -293,8 +288,7 @@ module rx_port
 
   // register slave
   logic [19:0] addr;
-  logic        is_status, is_latency_ctrl, is_rejected, is_counter, is_rule, is_bin;
-  logic        match_read, match_read_held, latency_read;
+  logic        is_status, is_latency_ctrl, is_rejected, is_counter, is_rule, is_bin, match_read_open;
   logic [31:0] high_latch;
 
   assign addr            = reg_req.addr;
@@ -312,8 +306,8 @@ module rx_port
       match_write     <= 1'b0;
       latency_write   <= 1'b0;
       match_read      <= 1'b0;
-      match_read_held <= 1'b0;
       latency_read    <= 1'b0;
+      match_read_open <= 1'b0;
       match_addr      <= '0;
       config_data     <= '0;
       host_read       <= 1'b0;
@@ -342,7 +336,8 @@ module rx_port
           latency_write  <= is_latency_ctrl && reg_req.write;
           match_read     <= is_rule && !reg_req.write;
           latency_read   <= is_latency_ctrl && !reg_req.write;
-          reg_resp_valid <= reg_req.write;
+          // Rule writes in the clear pass after a reset are answered once they land.
+          reg_resp_valid <= reg_req.write && (is_latency_ctrl || rules_ready);
           reg_resp.error <= 1'b0;
         end else if ((is_rejected || is_counter || is_bin) && !reg_req.write) begin
           if (clearing) begin
@@ -359,11 +354,12 @@ module rx_port
         end
       end
 
-      match_read_held <= match_read;
+      if (match_read) match_read_open <= 1'b1;
+      if (match_done) match_read_open <= 1'b0;
 
-      if (match_read_held || latency_read) begin
+      if (match_done || latency_read) begin
         reg_resp_valid <= 1'b1;
-        reg_resp       <= '{rdata: match_read_held ? match_rdata : latency_rdata, error: 1'b0};
+        reg_resp       <= '{rdata: latency_read ? latency_rdata : match_read_open ? match_rdata : 32'd0, error: 1'b0};
       end
 
       if (host_done) begin

@@ -528,6 +528,39 @@ module tb_rx;
     end
   endtask
 
+  // Rules spread over long frames at every byte alignment, each value planted in about
+  // half the frames, and a stamp at each alignment behind a rule near the frame end.
+  task automatic long_rule_frames(input int count);
+    int          offsets [16];
+    logic [31:0] values  [16];
+    logic [31:0] masks   [4];
+    masks = '{32'hFFFF_FFFF, 32'hFFFF_0000, 32'h00FF_00FF, 32'h0000_0000};
+    for (int r = 0; r < 16; r++) begin
+      offsets[r] = r == 0 ? 1508 : $urandom_range(0, 1510);
+      values[r]  = $urandom();
+      set_rule(r, 1, offsets[r], values[r], masks[$urandom_range(0, 3)], 60 + r % 12, r % 5 == 4);
+    end
+    for (int n = 0; n < count; n++) begin
+      set_latency(1, 0, 1400 + n % 4);
+      build_udp(n % 2 == 1 ? $urandom_range(1510, 1514) : $urandom_range(60, 1514), 16'd5000);
+      for (int r = 0; r < 16; r++)
+        if ((r == 0 || $urandom_range(0, 1) == 1) && offsets[r] + 4 <= frame.size()) put_32(offsets[r], values[r]);
+      send(.stamp(1), .latency(longint'(n) * 1000), .bad_fcs($urandom_range(0, 15) == 0));
+    end
+    set_latency(0, 0, 0);
+  endtask
+
+  // Run from its own process, which keeps the main sequence small enough for the
+  // simulator's code generation.
+  event long_start;
+  bit   long_finished = 1'b0;
+
+  initial begin
+    @(long_start);
+    long_rule_frames(60);
+    long_finished = 1'b1;
+  end
+
   // exact bin edges and rejections at the current speed
   task automatic latency_frames();
     longint edges [$];
@@ -607,13 +640,21 @@ module tb_rx;
   endtask
 
   // A read of counter 0 during the burst must never go back and never pass the frames sent.
+  // Rule reads in between meet the rule walks and must still return the settings.
   task automatic read_during_burst();
     logic [63:0] value, previous;
+    logic [31:0] data;
     bit          error;
-    int          reads;
+    int          reads, r;
     previous = 0;
     reads    = 0;
     while (burst_running) begin
+      r = reads % 16;
+      reg_access(1'b0, 20'h900 + 20'(16 * r), 0, data, error);
+      check(!error && data == {rule_enable[r], 6'd0, rule_chain[r], rule_index[r], 5'd0, rule_offset[r]},
+            $sformatf("MATCH_CTRL %0d reads 0x%08x during the burst", r, data));
+      reg_access(1'b0, 20'h908 + 20'(16 * r), 0, data, error);
+      check(!error && data == rule_mask[r], $sformatf("MATCH_MASK %0d reads 0x%08x during the burst", r, data));
       read_64(20'h100, value, error);
       check(!error && value >= previous && value <= longint'(frames_sent),
             $sformatf("counter 0 read %0d during the burst, previous %0d", value, previous));
@@ -624,23 +665,36 @@ module tb_rx;
   endtask
 
   // reset in mid-frame, then the clear pass
+  // The reset and the rule access in the first cycle after it run in their own
+  // process while the frame is sent.
+  event reset_start;
+  bit   reset_finished = 1'b0;
+
+  initial begin
+    logic [31:0] data;
+    bit          error;
+    @(reset_start);
+    repeat (100) @(posedge clk);
+    rst = 1'b1;
+    repeat (3) @(posedge clk);
+    #1;
+    rst = 1'b0;
+    reg_access(1'b1, 20'h928, 32'hA5A5_0F0F, data, error);
+    check(!error, "rule write in the first cycle after a reset");
+    reg_access(1'b0, 20'h928, 0, data, error);
+    check(!error && data == 32'hA5A5_0F0F, $sformatf("rule write after a reset reads back 0x%08x", data));
+    reg_write(20'h928, 32'h0);
+    reset_finished = 1'b1;
+  end
+
   task automatic reset_checks();
     logic [31:0] data;
     bit          error;
     clear_rules();
-    fork
-      begin
-        build_udp(200, 16'd5000);
-        send();
-      end
-      begin
-        repeat (100) @(posedge clk);
-        rst = 1'b1;
-        repeat (3) @(posedge clk);
-        #1;
-        rst = 1'b0;
-      end
-    join
+    -> reset_start;
+    build_udp(200, 16'd5000);
+    send();
+    wait (reset_finished);
     clear_expected();
     frames_sent = 0;
     reg_access(1'b0, 20'h100, 0, data, error);
@@ -679,6 +733,10 @@ module tb_rx;
 
     random_rule_frames(120);
     check_all("random rules at 1000 Mb/s");
+
+    -> long_start;
+    wait (long_finished);
+    check_all("long frames at 1000 Mb/s");
 
     latency_frames();
     check_all("latency at 1000 Mb/s");
