@@ -761,7 +761,15 @@ Requests that meet
      - Refused with status 3.
    * - A match rule written while a frame is being received
      - The frame is judged by the old or the new rule. The order is free. The
-       next frame uses the new rule.
+       next frame uses the new rule. Rules and LAT_CTRL are applied when the
+       rules are walked after the frame ends.
+   * - A match-rule read while the rules are being walked
+     - The read is answered when the walk ends, at most about 45 rx cycles
+       later.
+   * - A rule write in the first 16 rx cycles after an rx reset, or a counter
+       read between rx cycles 256 and 288 after it
+     - Answered once the clear of that memory has finished. Counter reads in
+       the first 256 cycles are refused with status 3.
    * - A MDIO_CTRL or MDIO_DATA write while MDIO is busy
      - Refused with status 3.
    * - A pause received while a frame is leaving
