@@ -1,11 +1,12 @@
 // Four pipelined min-heaps of 1,024 keys, one per port, sharing one pipeline
 //
-// Every operation walks from the top down, one level per four-cycle stage: read both
-// children, register them, compare, then write the node and hand the carried key to
-// the next level. A removed stream is a replace-top with +infinity, which sinks like
-// any key, and every node counts the +infinity nodes below it so an insert can follow
-// a path that still has room. Ops on one port must be eight cycles apart, so an op
-// never reads a level before the op ahead of it on that port has written it.
+// Every operation walks from the top down, one level per four-cycle stage. A stage
+// compares the two children in its second cycle, the key against the smaller child (or
+// against the node, for an insert) in its third, and writes the node in its fourth. A
+// removed stream is a replace-top with +infinity, which sinks like any key, and every
+// node counts the +infinity nodes below it so an insert can follow a path that still has
+// room. Ops on one port must be eight cycles apart, so an op never reads a level before
+// the op ahead of it on that port has written it.
 module sched_heap
   import jcr_pkg::*;
 #(
@@ -33,16 +34,18 @@ module sched_heap
 
   typedef struct packed {
     logic [KEY_W-1:0] key;
+    logic             inf;                    // key is +infinity
     logic [CNT_W-1:0] count;                  // +infinity nodes in the subtree
   } node_t;
 
   // stage inputs, one entry per level 0..10
-  logic              st_valid  [LEVELS+1];
-  logic              st_insert [LEVELS+1];
-  logic [1:0]        st_port   [LEVELS+1];
-  logic [IDX_W-1:0]  st_idx    [LEVELS+1];
-  logic [KEY_W-1:0]  st_key    [LEVELS+1];
-  node_t             st_node   [LEVELS+1];
+  logic              st_valid   [LEVELS+1];
+  logic              st_insert  [LEVELS+1];
+  logic [1:0]        st_port    [LEVELS+1];
+  logic [IDX_W-1:0]  st_idx     [LEVELS+1];
+  logic [KEY_W-1:0]  st_key     [LEVELS+1];
+  logic              st_key_inf [LEVELS+1];
+  node_t             st_node    [LEVELS+1];
 
   // stage cycle flags
   logic              st_c1 [LEVELS+1];
@@ -79,13 +82,15 @@ module sched_heap
   assign clear_busy = clearing;
 
   // top registers
+  localparam node_t TOP_EMPTY = '{key: INF, inf: 1'b1, count: CNT_W'(1024)};
+
   node_t top [NUM_PORTS];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      for (int p = 0; p < NUM_PORTS; p++) top[p] <= '{key: INF, count: CNT_W'(1024)};
+      for (int p = 0; p < NUM_PORTS; p++) top[p] <= TOP_EMPTY;
     end else if (clearing) begin
-      for (int p = 0; p < NUM_PORTS; p++) top[p] <= '{key: INF, count: CNT_W'(1024)};
+      for (int p = 0; p < NUM_PORTS; p++) top[p] <= TOP_EMPTY;
     end else if (wr_valid[0]) begin
       top[wr_port[0]] <= wr_node[0];
     end
@@ -106,11 +111,12 @@ module sched_heap
 
   always_ff @(posedge clk) begin
     if (op_valid) begin
-      st_insert[0] <= op_insert;
-      st_port[0]   <= op_port;
-      st_idx[0]    <= '0;
-      st_key[0]    <= op_key;
-      st_node[0]   <= '0;
+      st_insert[0]  <= op_insert;
+      st_port[0]    <= op_port;
+      st_idx[0]     <= '0;
+      st_key[0]     <= op_key;
+      st_key_inf[0] <= &op_key;
+      st_node[0]    <= '0;
     end
   end
 
@@ -118,10 +124,12 @@ module sched_heap
   for (genvar level = 1; level <= LEVELS; level++) begin : g_level
     localparam int AW    = (level == 1) ? 2 : level;
     localparam int CW    = CNT_W - level;
-    localparam int W     = KEY_W + CW;
+    localparam int W     = KEY_W + 1 + CW;
     localparam int DEPTH = 1 << AW;
 
-    logic [W-1:0]  mem_left [DEPTH];
+    // Levels 4 and up go to block RAM, because LUT RAM of this width costs more
+    // logic than the device can spare.
+    (* ram_style = (level >= 4) ? "block" : "distributed" *) logic [W-1:0] mem_left [DEPTH];
     logic [W-1:0]  q_left;
     logic [AW-1:0] rd_addr, wr_addr;
     logic          wr_side;
@@ -142,10 +150,9 @@ module sched_heap
       assign wr_side = 1'b0;
     end
 
-    // leaves keep a one-bit count too, to spare a 74-input AND after the read
-    assign wr_data    = {wr_node[level].key, wr_node[level].count[CW-1:0]};
-    assign clear_data = {INF, CW'((1 << (CNT_W - level)) - 1)};
-    assign rd_left[level-1] = '{key: q_left[W-1 -: KEY_W], count: CNT_W'(q_left[CW-1:0])};
+    assign wr_data    = {wr_node[level].key, wr_node[level].inf, wr_node[level].count[CW-1:0]};
+    assign clear_data = {INF, 1'b1, CW'((1 << (CNT_W - level)) - 1)};
+    assign rd_left[level-1] = '{key: q_left[W-1 -: KEY_W], inf: q_left[CW], count: CNT_W'(q_left[CW-1:0])};
 
     always_ff @(posedge clk) begin
       if (clearing) begin
@@ -158,9 +165,9 @@ module sched_heap
 
     // the root has one child, so its right one reads as full
     if (level == 1) begin : g_right_none
-      assign rd_right[0] = '{key: INF, count: '0};
+      assign rd_right[0] = '{key: INF, inf: 1'b1, count: '0};
     end else begin : g_right
-      logic [W-1:0] mem_right [DEPTH];
+      (* ram_style = (level >= 4) ? "block" : "distributed" *) logic [W-1:0] mem_right [DEPTH];
       logic [W-1:0] q_right;
 
       always_ff @(posedge clk) begin
@@ -172,7 +179,7 @@ module sched_heap
         q_right <= mem_right[rd_addr];
       end
 
-      assign rd_right[level-1] = '{key: q_right[W-1 -: KEY_W], count: CNT_W'(q_right[CW-1:0])};
+      assign rd_right[level-1] = '{key: q_right[W-1 -: KEY_W], inf: q_right[CW], count: CNT_W'(q_right[CW-1:0])};
     end
   end
 
@@ -198,13 +205,16 @@ module sched_heap
     assign wr_idx[level]   = st_idx[level];
 
     if (level == LEVELS) begin : g_leaf
-      assign wr_node[level] = '{key: st_key[level], count: CNT_W'(&st_key[level])};
+      assign wr_node[level] = '{key: st_key[level], inf: st_key_inf[level], count: CNT_W'(st_key_inf[level])};
     end else begin : g_inner
-      node_t child_left, child_right;
-      node_t node;
-      logic  key_lt_node, left_first, key_le_left, key_le_right, left_full;
-      logic  key_inf, node_inf;
-      logic [CNT_W-1:0] count_up, count_down;
+      node_t left, right, node, chosen;
+      logic [KEY_W-1:0] other_key;
+      logic  other_inf;
+      logic  insert, pick_right, left_first, left_full, key_wins;
+      logic [KEY_W+1:0] key_sum;
+      logic [CNT_W-1:0] count_next;
+
+      assign insert = st_insert[level];
 
       if (level == 0) begin : g_top_node
         assign node = top[st_port[0]];
@@ -212,56 +222,47 @@ module sched_heap
         assign node = st_node[level];
       end
 
-      // children and the insert compare
+      // The block RAM output is slow, so only the child compare works on it directly
+      // and everything later uses the registered children. The compare is written
+      // as a sum so that it maps onto a carry chain: its carry out is left <= right.
+      logic [KEY_W:0] child_sum;
+
+      assign child_sum = {1'b0, rd_right[level].key} + {1'b0, ~rd_left[level].key} + 1'b1;
+
       always_ff @(posedge clk) begin
         if (st_c1[level]) begin
-          child_left  <= rd_left[level];
-          child_right <= rd_right[level];
-          key_lt_node <= st_key[level] < node.key;
-          key_inf     <= &st_key[level];
-          node_inf    <= &node.key;
+          left       <= rd_left[level];
+          right      <= rd_right[level];
+          left_first <= child_sum[KEY_W];
+          left_full  <= rd_left[level].count == '0;
         end
       end
 
-      // the three key compares get a cycle of their own
+      // key against the smaller child, or against the node for an insert
+      assign pick_right = insert ? left_full : !left_first;
+      assign chosen     = pick_right ? right : left;
+      assign other_key  = insert ? node.key : chosen.key;
+      assign other_inf  = insert ? node.inf : chosen.inf;
+
+      // One carry chain gives key < other with the carry in set and key <= other without it.
+      assign key_sum = {1'b0, st_key[level], 1'b1} + {1'b0, ~other_key, insert};
+
       always_ff @(posedge clk) begin
         if (st_c2[level]) begin
-          left_first   <= child_left.key <= child_right.key;
-          key_le_left  <= st_key[level] <= child_left.key;
-          key_le_right <= st_key[level] <= child_right.key;
-          left_full    <= child_left.count == '0;
-          count_up     <= node.count + CNT_W'(key_inf);
-          count_down   <= node.count - CNT_W'(1);
+          key_wins   <= !key_sum[KEY_W+1];
+          count_next <= node.count + (insert ? '1 : CNT_W'(st_key_inf[level]));
         end
       end
 
       // write and hand on
-      node_t smaller, next_write, next_child;
-      logic  key_first, descend, go_right;
-      logic [KEY_W-1:0] next_key;
+      logic take_key, descend, lift_node;
 
-      always_comb begin
-        smaller   = left_first ? child_left : child_right;
-        key_first = left_first ? key_le_left : key_le_right;
+      assign take_key  = key_wins || (insert && node.inf);
+      assign descend   = insert ? !node.inf : !key_wins;
+      assign lift_node = insert && key_wins;
 
-        if (!st_insert[level]) begin
-          descend    = !key_first;
-          next_write = '{key: key_first ? st_key[level] : smaller.key,
-                         count: count_up};
-          next_key   = st_key[level];
-          go_right   = !left_first;
-          next_child = smaller;
-        end else begin
-          descend    = !node_inf;
-          next_write = '{key: (node_inf || key_lt_node) ? st_key[level] : node.key,
-                         count: count_down};
-          next_key   = key_lt_node ? node.key : st_key[level];
-          go_right   = left_full;
-          next_child = left_full ? child_right : child_left;
-        end
-      end
-
-      assign wr_node[level] = next_write;
+      assign wr_node[level] = take_key ? '{key: st_key[level], inf: st_key_inf[level], count: count_next}
+                                       : '{key: other_key, inf: other_inf, count: count_next};
 
       always_ff @(posedge clk or posedge rst) begin
         if (rst) st_valid[level+1] <= 1'b0;
@@ -270,11 +271,12 @@ module sched_heap
 
       always_ff @(posedge clk) begin
         if (st_c3[level]) begin
-          st_insert[level+1] <= st_insert[level];
-          st_port[level+1]   <= st_port[level];
-          st_idx[level+1]    <= (level == 0) ? '0 : {st_idx[level][IDX_W-2:0], go_right};
-          st_key[level+1]    <= next_key;
-          st_node[level+1]   <= next_child;
+          st_insert[level+1]  <= insert;
+          st_port[level+1]    <= st_port[level];
+          st_idx[level+1]     <= (level == 0) ? '0 : {st_idx[level][IDX_W-2:0], pick_right};
+          st_key[level+1]     <= lift_node ? node.key : st_key[level];
+          st_key_inf[level+1] <= lift_node ? node.inf : st_key_inf[level];
+          st_node[level+1]    <= chosen;
         end
       end
     end

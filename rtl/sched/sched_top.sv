@@ -770,9 +770,15 @@ module sched_top
     end
   end
 
+  // The reset sweep writes its zeros from cfg_r itself, to spare a gate on each write
+  // data bit of the configuration table.
+  always_ff @(posedge clk) begin
+    if (clear_reset)        cfg_r <= '0;
+    else if (phase == 2'd2) cfg_r <= cfg_n;
+  end
+
   always_ff @(posedge clk) begin
     if (phase == 2'd2) begin
-      cfg_r          <= cfg_n;
       dyn_r          <= dyn_n;
       wb_cfg         <= dec_cfg_we;
       wb_dyn         <= dec_dyn_we;
@@ -906,7 +912,6 @@ module sched_top
         dyn_wd = '0;
         cfg_we = clear_wr;
         cfg_wa = clear_wr_index;
-        cfg_wd = '0;
       end
     end else if (wb_phase) begin
       cfg_we   = wb_cfg;
