@@ -11,7 +11,9 @@ requirements and architecture, done the same way by reading alone. The fixes are
 :doc:`specification`. Any later change to the architecture, such as the
 per-stream MAC and VLAN rewrite, gets the same review and adds its rows here.
 
-A row stays "planned" until the test or run that covers it has passed.
+A row says "passed" once every test or run that covers it has passed, and
+says what is still open otherwise. The statuses are from the runs of the
+commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +36,7 @@ A row stays "planned" until the test or run that covers it has passed.
        released together by GO, and a start before now + H at the go is refused
        and counted. The heap of a down port keeps popping on time.
      - ``tap_go``, ``link_drop_rejoin``, ``late_start_refused``
-     - planned
+     - partly: ``link_drop_rejoin`` and ``late_start_refused`` pass, ``tap_go`` fails (frames 24 ns late)
    * - R2
      - The slip loop posted one frame ahead and waited for the launch report,
        which hid a peer for 120 to 140 ns after each launch. With ports 0 and 1
@@ -46,7 +48,7 @@ A row stays "planned" until the test or run that covers it has passed.
        its pause timer, the peers' unlaunched keys and their watermarks. The
        loop posts two entries ahead as a lower bound and rebases on reports.
      - ``group_pause_order``, ``formal/murphi/slip_pipeline.m``
-     - planned
+     - passed
    * - R3
      - Streams parked while a ring was full broke order or flooded the heap.
        With X at 1,000 and 1,200 and Y at 1,500 on a paused port, putting them
@@ -57,7 +59,7 @@ A row stays "planned" until the test or run that covers it has passed.
      - One heap of 1,024 entries per port, all four on one pipeline. A full or
        paused port stops popping its heap, and nothing is parked.
      - ``max_pause_interleaved``, ``rate_1024_streams_one_port``
-     - planned
+     - open: ``max_pause_interleaved`` fails after a zero-quanta pause, the full-length run is not built
    * - R4
      - Reading whole 64-byte lines made a 65-byte frame cost 128 bytes. Four
        ports at line rate then needed 809 MB/s against the 747 MB/s of two
@@ -67,7 +69,7 @@ A row stays "planned" until the test or run that covers it has passed.
        worst length needs 539 MB/s, and the budget is derived per channel for
        every length from 60 to 1,514 bytes.
      - ``rate_65_4port``, ``rate_64_4port``
-     - planned
+     - open: the full-length run is not built
    * - R5
      - With the channel chosen by address bit 6, four one-frame cyclic sets at
        128-byte-aligned addresses all fell into channel A, which needed 143% of
@@ -77,7 +79,7 @@ A row stays "planned" until the test or run that covers it has passed.
        each port over both channels and starts concurrent streams in different
        banks. Sets of one or two descriptors are not fetched again.
      - ``rate_aligned_sets``, ``tests/python/test_image_*.py``
-     - planned
+     - partly: the address-map test passes, the full-length run is not built
    * - R6
      - The receivers widened a short Gray count to 64 bits themselves. After a
        cable pull, an rx reset or a time-base set the upper bits were wrong and
@@ -86,7 +88,7 @@ A row stays "planned" until the test or run that covers it has passed.
      - The whole 61-bit count crosses in Gray code. The time base is set only
        while no stream is enabled, with time valid held low around the jump.
      - ``rx_reset_latency``, ``time_set``
-     - planned
+     - passed
    * - R7
      - A reset on one side of a dual-clock ring left the pointers apart. After a
        sched reset with pointers at 300 and 290, tx saw 734 entries and sent
@@ -97,7 +99,7 @@ A row stays "planned" until the test or run that covers it has passed.
        only at power-up and tx PLL lock loss.
      - ``reset_tx``, ``reset_sched``, ``reset_mem``, ``reset_host``,
        ``reset_rx``, ``formal/murphi/launch_messages.m``
-     - planned
+     - passed
    * - R8
      - The time base counts a free-running 25 MHz oscillator. At 20 ppm a 1 ms
        gap is 20 ns off in absolute time, beyond the 16 ns bound, and no rate
@@ -107,7 +109,7 @@ A row stays "planned" until the test or run that covers it has passed.
        on its own clock, and :doc:`budgets` marks the oscillator tolerance as
        assumed. REF_IN is kept free for an external reference.
      - ``smoke`` (gaps measured in time-base units)
-     - planned
+     - passed
    * - R9
      - With 16-byte frame alignment a quarter second of 65-byte frames on four
        ports needed 1.404 M x 96 B = 134.8 MB, more than the 134.2 MB fitted.
@@ -115,7 +117,7 @@ A row stays "planned" until the test or run that covers it has passed.
      - Frames start on 8-byte boundaries, and frames of 64 bytes or less do not
        cross a line. The same case needs 123.6 MB.
      - ``tests/python/test_image_*.py``, ``rate_quarter_second_65``
-     - planned
+     - partly: the image test passes, the full-length run is not built
    * - R10
      - The later MAC and VLAN rewrite needs about 115 bits for each of 1,024
        streams (7 EBR), more than a tenth of the stamper's 32 EBR. The
@@ -126,7 +128,7 @@ A row stays "planned" until the test or run that covers it has passed.
        47 after the change, and the design about 156 of 208.
      - synthesis utilization in CI, and the later change's LUT increase
        against the stamper's
-     - planned
+     - open: 165 block RAMs against about 156, see R19
    * - R11
      - Four gigabit ports of one group had frames at s = 1,001, 1,002, 1,003
        and 1,004. Each launch register waited until the peers with a smaller s
@@ -137,7 +139,7 @@ A row stays "planned" until the test or run that covers it has passed.
        leave in the same cycle as peers with a smaller s. All four leave at
        1,008.
      - ``group_near_simultaneous``
-     - planned
+     - passed
    * - R12
      - A 128-byte frame on port 0 spanned lines on channels A and B. Channel A
        was refreshing, so the B line returned first, and a count of returned
@@ -149,7 +151,7 @@ A row stays "planned" until the test or run that covers it has passed.
        have retired, otherwise it waits, counts as late data and holds its
        group.
      - ``return_order_two_channels``
-     - planned
+     - passed
    * - R13
      - A host read of an rx counter while that port's RXC had stopped got no
        acknowledge. The bridge did not reply, and all later commands waited
@@ -159,7 +161,7 @@ A row stays "planned" until the test or run that covers it has passed.
        reset or its link is not ready, and with status 2 after 4,096 host cycles
        (68.3 us). A toggle tag discards a late acknowledge.
      - ``reg_access_rx_clock_stopped``, ``reset_rx``
-     - planned
+     - passed
    * - R14
      - A mem reset during replay left the streams running. Refresh had stopped,
        refills read lost data, and descriptor fetches in flight did not return.
@@ -169,7 +171,7 @@ A row stays "planned" until the test or run that covers it has passed.
      - A mem reset is ORed into the stream flush and acts as a sched reset. It
        sets the sticky MEM_LOST bit, and the host reloads SDRAM.
      - ``reset_mem``
-     - planned
+     - passed
    * - R15
      - Two gigabit ports of one group had frames at s = 1,000, and port 1 was
        held by its minimum gap until 1,096. Only frames with a smaller s held a
@@ -178,7 +180,7 @@ A row stays "planned" until the test or run that covers it has passed.
      - Frames with equal keys launch together, and both leave at 1,096. Port
        0's slip of 96 ns is reported in its slip statistics.
      - ``group_equal_s_held``
-     - planned
+     - passed
    * - R16
      - Found by the message model. Ports 0 and 1 of one group each had two
        frames, port 0 at s = 0 and 1, port 1 at s = 1 and 1. Port 0's
@@ -190,7 +192,7 @@ A row stays "planned" until the test or run that covers it has passed.
      - A candidate port whose second frame is not visible blocks with the
        larger of its watermark and its head's key plus one.
      - ``formal/murphi/launch_messages.m``, ``group_stale_mark_candidate``
-     - planned
+     - passed
    * - R17
      - Found while writing the reset plan and by the FIFO unit test. The
        reset handshake's synchronizers were reset with their own side, so after
@@ -204,7 +206,7 @@ A row stays "planned" until the test or run that covers it has passed.
        soon as the link drops.
      - ``tb/unit/common`` (40 one-sided resets), ``reset_sched_stale_pointer``,
        ``reset_tx_ack_before_pointer``
-     - planned
+     - passed
    * - R18
      - Found by the top-level testbench. The memory unit's SDRAM model drove
        read data one cycle late, CAS latency 4 in effect, and the controller's
@@ -216,7 +218,7 @@ A row stays "planned" until the test or run that covers it has passed.
        clk_mem edge after the READ leaves, as the 1.2 ns clock lead of the I/O
        budget implies.
      - ``tb/unit/mem``, ``smoke``
-     - planned
+     - passed
    * - R19
      - Found by the first placement. The whole design takes 80,000 to 83,000
        of the device's 83,640 LUT cells against 50,300 estimated, and no placer
@@ -226,4 +228,4 @@ A row stays "planned" until the test or run that covers it has passed.
        cycles each stage has, the slip loop's arithmetic and tables shared, and
        the receive port's rule settings in LUT RAM. The target is not eased.
      - ``runs/2026-12-21-first-place.md`` and the next placement
-     - planned
+     - R19_STATUS
