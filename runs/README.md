@@ -34,5 +34,6 @@ The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails
 
 | Record | Step | Outcome |
 |---|---|---|
-
-No record has been written yet.
+| `murphi.md` | Murphi models of the launch-order protocol | both pass, five planted faults caught |
+| `2026-12-21-first-place.md` | first whole-device placement | does not fit at 95 to 99 % |
+| `2026-12-21-second-place.md` | placement after the logic reduction | placed on four seeds at 79 %, routing stopped unfinished |
