@@ -25,13 +25,12 @@ unit:
 tb:
 	python3 tools/known_miss.py smoke
 
-synth: $(BUILD)/synth/$(TOP).json
-
-$(BUILD)/synth/$(TOP).json: $(SOURCES) flow/synth.sh
+# synth.sh decides from the content of its inputs whether the netlist must be made again
+synth:
 	bash flow/synth.sh $(BUILD)/synth
 
-pack: $(BUILD)/synth/$(TOP).json constr/jacinth.lpf
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --lpf constr/jacinth.lpf \
+pack: synth
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/synth/$(TOP).json --lpf constr/jacinth.lpf \
 	  --pack-only --log $(BUILD)/synth/pack.log > /dev/null
 	grep -A40 "Device utilisation" $(BUILD)/synth/pack.log | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO"
 

@@ -5,11 +5,25 @@ netlist=$1; out=$2; seed=$3
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$out"
 
+# A run is repeated only when the netlist, the constraints, this script, the tool or the seed
+# changes. Its exit status is kept with it, so a failed run is reported again, never passed.
+digest=$( (nextpnr-ecp5 --version 2>&1; echo "seed $seed"; cat "$0" "$netlist" "$root/constr/jacinth.lpf") \
+  | sha256sum | cut -d' ' -f1)
+if [ -f "$out/status" ] && [ "$(cat "$out/digest" 2>/dev/null)" = "$digest" ]; then
+  echo "pnr: seed $seed is up to date ($out)"
+  grep -E "Max frequency for clock|ERROR" "$out/pnr.log" | tail -20
+  exit "$(cat "$out/status")"
+fi
+rm -f "$out/digest" "$out/status"
+
+# router2 because router1 left about 180,000 wires overused after 1,000 s at this fill
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf "$root/constr/jacinth.lpf" \
-  --placer static --seed "$seed" \
+  --placer static --router router2 --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/jcr_top.config" --log "$out/pnr.log" > /dev/null 2>&1 && status=0 || status=$?
+echo "$status" > "$out/status"
+echo "$digest" > "$out/digest"
 
 grep -E "Max frequency for clock|ERROR" "$out/pnr.log" | tail -20
 exit $status

@@ -2,7 +2,7 @@
 # Top-level testbench: run.sh SCENARIO... | all | selftest
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/tb
+out=${TB_OUT:-$root/build/tb}
 cases=$root/tests/cases/top
 mkdir -p "$out"
 
@@ -29,11 +29,11 @@ build() {
   if [ -x "$out/obj/tb_top" ] && [ "$(cat "$out/obj/digest" 2>/dev/null)" = "$digest" ]; then
     return 0
   fi
-  echo "tb: building into build/tb/obj"
+  echo "tb: building into $out/obj"
   rm -f "$out/obj/digest"
   if ! verilator $flags -Mdir "$out/obj" -o tb_top $sources > "$out/build.log" 2>&1; then
     grep -E "%Error" "$out/build.log" | head -20
-    echo "tb: build failed, see build/tb/build.log" >&2
+    echo "tb: build failed, see $out/build.log" >&2
     return 1
   fi
   echo "$digest" > "$out/obj/digest"
