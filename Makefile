@@ -29,9 +29,12 @@ tb:
 synth:
 	bash flow/synth.sh $(BUILD)/synth
 
+# The global check stops nextpnr after packing, before placement
 pack: synth
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/synth/$(TOP).json --lpf constr/jacinth.lpf \
-	  --pack-only --log $(BUILD)/synth/pack.log > /dev/null
+	  --pre-place tools/global_check.py --log $(BUILD)/synth/pack.log > $(BUILD)/synth/pack.out 2>&1 \
+	  || { grep "global_check" $(BUILD)/synth/pack.out; exit 1; }
+	grep "global_check" $(BUILD)/synth/pack.out
 	grep -A40 "Device utilisation" $(BUILD)/synth/pack.log | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO"
 
 planted:

@@ -4,8 +4,10 @@ import re
 import sys
 from pathlib import Path
 
-FMAX = re.compile(r"Max frequency for clock '([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+FMAX = re.compile(r"Max frequency for clock +'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 HOLD = re.compile(r"(\d+) Hold/min time violations")
+PROMOTED = re.compile(r"promoting clock net (\S+) to global network")
+ON_GLOBAL = re.compile(r"routing clock net \$glbnet\$(\S+) using global \d+")
 
 
 def summarize(log_path):
@@ -17,7 +19,14 @@ def summarize(log_path):
         raise ValueError(f"{log_path}: no routed clock figures")
     routed = "Routing complete" in text or "Program finished normally" in text
     holds = sum(int(n) for n in HOLD.findall(text))
-    return final, holds, routed
+    # nextpnr leaves a promoted clock off the globals without a warning when
+    # the eight that reach fabric are taken, and routes it on fabric
+    promoted = PROMOTED.findall(text)
+    if not promoted:
+        raise ValueError(f"{log_path}: no clock promotion lines")
+    on_global = set(ON_GLOBAL.findall(text))
+    off_global = [net for net in promoted if net not in on_global]
+    return final, holds, routed, off_global
 
 
 def main():
@@ -33,13 +42,13 @@ def main():
         except ValueError as problem:
             sys.exit(f"timing_summary: {problem}")
 
-    clocks = sorted({c for final, _, _ in results.values() for c in final})
-    print("| seed | " + " | ".join(clocks) + " | hold violations | routed |")
-    print("|---" * (len(clocks) + 3) + "|")
+    clocks = sorted({c for final, *_ in results.values() for c in final})
+    print("| seed | " + " | ".join(clocks) + " | hold violations | routed | clocks off the globals |")
+    print("|---" * (len(clocks) + 4) + "|")
     passing = []
-    for log, (final, holds, routed) in results.items():
+    for log, (final, holds, routed, off_global) in results.items():
         cells = []
-        ok = routed and holds == 0
+        ok = routed and holds == 0 and not off_global
         for clock in clocks:
             if clock in final:
                 achieved, target, verdict = final[clock]
@@ -48,7 +57,8 @@ def main():
             else:
                 cells.append("missing")
                 ok = False
-        print(f"| {log.parent.name} | " + " | ".join(cells) + f" | {holds} | {'yes' if routed else 'no'} |")
+        off = ", ".join(off_global) if off_global else "none"
+        print(f"| {log.parent.name} | " + " | ".join(cells) + f" | {holds} | {'yes' if routed else 'no'} | {off} |")
         passing.append(ok)
     committed_ok = passing[0]
     others_ok = any(passing[1:])

@@ -15,14 +15,18 @@ module clocks
   output logic [2:0] pll_locked
 );
 
-  // pin clocks
-  assign clk_host = usb_clk;
-
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_rx
     assign clk_rx[p] = rgmii_rxc[p];
   end
 
 `ifdef SYNTHESIS
+  // nextpnr gives a global that also reaches block RAM or PLL inputs only from
+  // the first eight, and takes them in reverse order of promotion, so the two
+  // clocks that reach flip-flops and I/O registers alone would use two of those
+  // eight and leave clk_tx and clk_sched on fabric routing. Explicit buffers on
+  // these two are routed after every promoted clock, on the upper eight.
+  DCCA host_buffer (.CLKI(usb_clk), .CE(1'b1), .CLKO(clk_host));
+
   // tx: 25 x 5 / 1 = 125 MHz, VCO 625 MHz
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
@@ -37,6 +41,8 @@ module clocks
     .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
     .CLKOS(), .CLKOS2(), .CLKOS3(), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
+
+  logic mem_shift_pll;
 
   // mem: 25 x 16 / 3 = 133.33 MHz, VCO 666.7 MHz
   // CLKOS lags CLKOP by 2.25 ns (108 degrees, one VCO cycle and 4/8 of one),
@@ -53,12 +59,14 @@ module clocks
     .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"), .PLLRST_ENA("DISABLED"),
     .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"), .DPHASE_SOURCE("DISABLED")
   ) pll_mem (
-    .CLKI(clk_ref), .CLKFB(clk_mem), .CLKOP(clk_mem), .CLKOS(clk_mem_shift), .LOCK(pll_locked[1]),
+    .CLKI(clk_ref), .CLKFB(clk_mem), .CLKOP(clk_mem), .CLKOS(mem_shift_pll), .LOCK(pll_locked[1]),
     .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1),
     .PHASESTEP(1'b1), .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0),
     .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
     .CLKOS2(), .CLKOS3(), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
+
+  DCCA mem_shift_buffer (.CLKI(mem_shift_pll), .CE(1'b1), .CLKO(clk_mem_shift));
 
   // sched: 25 x 17 / 5 = 85 MHz, VCO 510 MHz
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
@@ -75,6 +83,8 @@ module clocks
     .CLKOS(), .CLKOS2(), .CLKOS3(), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 `else
+  assign clk_host = usb_clk;
+
   // Simulation stands in for the PLLs with free-running clocks of the same
   // frequency and phase that lock after 100 reference cycles.
   logic       tx_model, mem_model, mem_shift_model, sched_model;
