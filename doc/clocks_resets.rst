@@ -52,6 +52,20 @@ Clocks
 No VCO in the PLL's range divides to two of 125, 133.33 and 85 MHz, and the
 three clocks take three of the four PLLs.
 
+Global clock lines
+------------------
+
+Every clock runs on a global line. nextpnr lets a clock that reaches block RAM,
+multiplier or PLL inputs use only globals 0 to 7, and it hands out globals in
+reverse order of promotion. Eight clocks need those lines (ref for the PLL
+inputs, tx, mem, sched and the four rx clocks for block RAM). The host clock and
+``clk_mem_shift`` reach only flip-flop and I/O register clock pins, and they
+pass through explicit DCCA buffers in ``clocks`` so that they are routed last and
+take globals 8 and 9. Without the buffers they took two of the first eight and
+nextpnr left tx and sched on fabric routing without a warning. ``make pack``
+replays the assignment after packing (tools/global_check.py), and the routed
+logs are checked for a promoted clock that got no global.
+
 A port at 100 Mb/s does not get a divided clock. Its transmitter stays on tx
 and receives a one-in-five enable at its boundary, high in the tx cycles whose
 time base is a multiple of 40 ns. The enable is shared by all ports and locked to
