@@ -26,8 +26,11 @@ fi
 
 names=("$@")
 if [ ${#names[@]} -eq 0 ]; then
+  # The full-length rate runs take hours each and run by name in flow/full.sh
   for file in "$cases"/*.toml; do
-    names+=("$(basename "$file" .toml)")
+    name=$(basename "$file" .toml)
+    case $name in rate_*) continue ;; esac
+    names+=("$name")
   done
 fi
 

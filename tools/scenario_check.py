@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import shutil
 import sys
 import tomllib
@@ -12,6 +13,8 @@ NUM_PORTS = 4
 LOOKAHEAD_NS = 100_000
 FIRST_ANSWER_NS = 2_500
 COUNTERS = ("FRAMES_SENT", "SHORT_GAPS", "DROPPED", "PAUSES", "LATE_DATA", "SLIP_MAX", "SLIP_COUNT")
+CHANNELS = "AB"
+SLIP_BINS = 16
 
 
 class CheckError(Exception):
@@ -220,6 +223,173 @@ def check_counters(folder):
     return 1 if problems or failed else 0
 
 
+def read_words(folder):
+    """Per channel, SDRAM words read and written on the pins and rows
+    activated, sampled from the go. Each sample is (time, [A counts], [B counts])."""
+    path = folder / "sdram_words.txt"
+    if not path.is_file():
+        raise CheckError(f"{path} is missing, the SDRAM words were not sampled")
+    samples = []
+    previous = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 1 + 3 * len(CHANNELS) or not all(field.isdigit() for field in fields):
+            raise CheckError(f"{path}:{number}: cannot read {line!r}")
+        values = [int(field) for field in fields]
+        if any(now < before for now, before in zip(values, previous)):
+            raise CheckError(f"{path}:{number}: time or a count goes backwards")
+        previous = values
+        samples.append((values[0], values[1:4], values[4:7]))
+    if len(samples) < 2:
+        raise CheckError(f"{path}: fewer than two samples")
+    return samples
+
+
+def read_logged(folder):
+    """Values of the L lines in reads.txt by name, the 64-bit ones joined."""
+    values = {}
+    path = folder / "reads.txt"
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 5:
+            raise CheckError(f"{path}:{number}: cannot read {line!r}")
+        if fields[0] != "first_answer":
+            values[fields[0]] = int(fields[2], 16)
+    for name in [name for name in values if name.endswith(".HI")]:
+        low = name[:-3]
+        if low in values:
+            values[low] |= values.pop(name) << 32
+    return values
+
+
+def wall_time(folder):
+    """Wall time of the simulation from the simulator's closing report."""
+    match = re.search(r"\$finish at \S+; walltime ([0-9.]+) s", (folder / "sim.log").read_text())
+    if not match:
+        raise CheckError(f"{folder / 'sim.log'} gives no wall time")
+    return float(match.group(1))
+
+
+def slip_histogram(slips):
+    histogram = [0] * SLIP_BINS
+    for slip in slips:
+        histogram[min(SLIP_BINS - 1, (max(slip, 0) >> 3).bit_length())] += 1
+    return histogram
+
+
+def check_rates(folder):
+    """Departures, SDRAM bandwidth and slip of a full-length run, measured over
+    a window that leaves out the start and end of the traffic."""
+    with open(folder / "case.toml", "rb") as handle:
+        case = tomllib.load(handle)
+    if "rates" not in case:
+        return 0
+    margin = case["rates"].get("margin_ns", LOOKAHEAD_NS)
+    streams = json.loads((folder / "scenario" / "streams.json").read_text())["streams"]
+    active = sorted({row["port"] for row in streams})
+    observed = [json.loads(line) for line in (folder / "observed.jsonl").read_text().splitlines()]
+    sent = [record for record in observed if not record["dropped"]]
+    samples = read_words(folder)
+    logged = read_logged(folder)
+    simulated = read_summary(folder).get("simulated_ns")
+    if simulated is None:
+        raise CheckError("tb_summary.txt gives no simulated time")
+    wall = wall_time(folder)
+    problems = []
+
+    # window
+    launches = {port: sorted(record["launch_time"] for record in sent if record["port"] == port)
+                for port in active}
+    for port in active:
+        if not launches[port]:
+            raise CheckError(f"port {port} carries streams and sent no frame")
+    start = max(times[0] for times in launches.values()) + margin
+    end = min(times[-1] for times in launches.values()) - margin
+    inside = [sample for sample in samples if start <= sample[0] <= end]
+    if len(inside) < 2 or inside[-1][0] - inside[0][0] < margin:
+        raise CheckError(f"no window of {margin} ns between {start} and {end} ns holds SDRAM samples")
+    first, last = inside[0], inside[-1]
+    seconds = (last[0] - first[0]) / 1e9
+
+    # departures
+    counts = {port: sum(1 for time in launches[port] if first[0] <= time < last[0]) for port in active}
+    for port in active:
+        if counts[port] == 0:
+            problems.append(f"port {port} sent nothing in the window")
+    total = sum(counts.values())
+
+    # SDRAM per channel, against the design's counters
+    channel_lines = []
+    window_read = 0
+    for channel, name in enumerate(CHANNELS):
+        read, written, opened = (after - before for after, before in
+                                 zip(last[1 + channel], first[1 + channel]))
+        window_read += 4 * read
+        if read == 0 and total:
+            problems.append(f"channel {name} transferred no read word while {total} frames left")
+        channel_lines.append(f"{name:>7}  {4 * read / seconds / 1e6:>9.1f}  {4 * written / seconds / 1e6:>10.1f}  "
+                             f"{opened / seconds / 1e6:>12.3f}  {read:>10}  {written:>11}  {opened:>9}")
+        for counter, column in (("READ_WORDS", 0), ("WRITE_WORDS", 1), ("ACTIVATES", 2)):
+            key = f"{counter}.{name}"
+            if key not in logged:
+                problems.append(f"{key} was not read")
+            elif logged[key] != samples[-1][1 + channel][column]:
+                problems.append(f"{key} is {logged[key]}, the model of channel {name} counted "
+                                f"{samples[-1][1 + channel][column]}")
+        if f"REFRESHES.{name}" not in logged:
+            problems.append(f"REFRESHES.{name} was not read")
+    read_bytes = 4 * (samples[-1][1][0] + samples[-1][2][0])
+    frame_bytes = sum(record["length"] for record in sent)
+    if read_bytes < frame_bytes:
+        problems.append(f"both channels read {read_bytes} bytes, less than the {frame_bytes} bytes of frames sent")
+
+    # slip per port, against the design's own histogram
+    slip_lines = []
+    for port in range(NUM_PORTS):
+        slips = [record["launch_time"] - record["sched_time"] for record in sent if record["port"] == port]
+        if not slips:
+            continue
+        histogram = slip_histogram(slips)
+        design = [logged.get(f"SLIP_HIST.{port}.{index}") for index in range(SLIP_BINS)]
+        if None in design:
+            problems.append(f"SLIP_HIST of port {port} was not read")
+        elif design != histogram:
+            problems.append(f"port {port}: SLIP_HIST {design} differs from the slips seen {histogram}")
+        bins = " ".join(f"{index}:{count}" for index, count in enumerate(histogram) if count)
+        slip_lines.append(f"{port:>4}  {len(slips):>6}  {max(slips):>8}  {sum(slips) / len(slips):>9.1f}  {bins}")
+
+    report = [f"window {first[0]} to {last[0]} ns ({seconds * 1e6:.1f} us) of a run of "
+              f"{simulated / 1e6:.3f} ms simulated in {wall:.0f} s",
+              "",
+              "departures a second",
+              "   port  frames in window  M/s",
+              *(f"{port:>7}  {counts[port]:>16}  {counts[port] / seconds / 1e6:.4f}" for port in active),
+              f"    all  {total:>16}  {total / seconds / 1e6:.4f}",
+              "",
+              "SDRAM per channel in the window (MB of 10^6 bytes)",
+              "channel  read MB/s  write MB/s  activates M/s  read words  write words  activates",
+              *channel_lines,
+              "refreshes over the run: " + ", ".join(f"{name} {logged.get('REFRESHES.' + name, 'missing')}"
+                                                     for name in CHANNELS),
+              f"read bytes per departure in the window: {window_read / total:.1f}" if total else
+              "read bytes per departure in the window: no departure",
+              "",
+              "slip per port (bin 0 is 0 ns, bin b holds [2^(b-1), 2^b) x 8 ns)",
+              "port  frames  slip max  slip mean  histogram (bin:count)",
+              *slip_lines]
+    (folder / "rates.txt").write_text("\n".join(report + [""] + problems + [f"{len(problems)} problems"]) + "\n")
+    for line in report:
+        print(f"rates: {line}" if line else "rates:")
+    for line in problems:
+        print(f"  rates: {line}")
+    print(f"rates: {len(problems)} problems")
+    return 1 if problems else 0
+
+
 def corrupt(folder):
     """Flip one bit in the first sent frame of observed.jsonl."""
     path = folder / "observed.jsonl"
@@ -240,7 +410,7 @@ def corrupt(folder):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("step", choices=("model-input", "cut", "counters", "corrupt", "order"))
+    parser.add_argument("step", choices=("model-input", "cut", "counters", "corrupt", "order", "rates"))
     parser.add_argument("folder")
     arguments = parser.parse_args(argv)
     folder = Path(arguments.folder)
@@ -251,6 +421,8 @@ def main(argv=None):
             cut_departures(folder)
         elif arguments.step == "counters":
             return check_counters(folder)
+        elif arguments.step == "rates":
+            return check_rates(folder)
         elif arguments.step == "order":
             return check_order_only(folder) if case_options(folder).get("order_only", False) else 2
         else:

@@ -109,6 +109,11 @@ module sdram_model #(
   logic [31:0] storage [int unsigned];
   longint      reads_unwritten;
 
+  // Words that crossed the data pins and rows opened, for the bandwidth
+  // figures. A masked read word is never driven and a fully masked write
+  // word stores nothing, so neither counts.
+  longint      words_read, words_written, activates;
+
   // bank state
   bit          bank_open      [4];
   int unsigned bank_row       [4];
@@ -149,6 +154,9 @@ module sdram_model #(
     cycle           = 0;
     clock_start_ns  = -1.0;
     reads_unwritten = 0;
+    words_read      = 0;
+    words_written   = 0;
+    activates       = 0;
     reset_state();
   end
 
@@ -313,6 +321,7 @@ module sdram_model #(
         if (!dqm[lane]) word[8*lane +: 8] = dq_sample[8*lane +: 8];
       storage[index]               = word;
       bank_last_write[burst_bank]  = cycle;
+      if (dqm != 4'hF) words_written++;
     end else begin
       if (!storage.exists(index)) reads_unwritten++;
       out_valid[cycle + CAS] = 1'b1;
@@ -335,6 +344,7 @@ module sdram_model #(
     if (!out_valid.exists(at_cycle)) return;
     dq_drive  = data;
     dq_enable = 1'b1;
+    words_read++;
     @(part_edge);
     out_valid.delete(at_cycle);
     out_data.delete(at_cycle);
@@ -412,6 +422,7 @@ module sdram_model #(
         bank_open[bank]      = 1'b1;
         bank_row[bank]       = a;
         bank_activated[bank] = cycle;
+        activates++;
       end
 
       CMD_READ:  start_burst(1'b0);

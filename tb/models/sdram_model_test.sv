@@ -22,8 +22,14 @@ module sdram_model_test;
     .ba_pin(ba), .a_pin(a), .dqm_pin(dqm), .dq(dq)
   );
 
+  localparam logic [2:0] ACTIVE = 3'b011, READ = 3'b101, WRITE = 3'b100, PRECHARGE = 3'b010,
+                         REFRESH = 3'b001, MODE = 3'b000;
+
+  // The planted setup fault moves each ACTIVE to 1 ns before the rising edge.
+  // Clock and command share the board delay, so the part also sees 1 ns, under tIS.
   task automatic issue(logic [2:0] command, logic [1:0] bank = '0, logic [12:0] address = '0);
     @(negedge clk);
+    if (plant == "setup" && command == ACTIVE) #2.75;
     {ras_n, cas_n, we_n} = command;
     ba = bank;
     a  = address;
@@ -32,9 +38,6 @@ module sdram_model_test;
   task automatic nop(int cycles = 1);
     repeat (cycles) issue(3'b111);
   endtask
-
-  localparam logic [2:0] ACTIVE = 3'b011, READ = 3'b101, WRITE = 3'b100, PRECHARGE = 3'b010,
-                         REFRESH = 3'b001, MODE = 3'b000;
 
   logic [31:0] captured [8];
 

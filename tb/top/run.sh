@@ -84,6 +84,7 @@ run_case() {
     *) failed=1 ;;
   esac
   python3 "$root/tools/scenario_check.py" counters "$folder" || failed=1
+  python3 "$root/tools/scenario_check.py" rates "$folder" || failed=1
   return $failed
 }
 
@@ -107,9 +108,7 @@ selftest() {
                command:"no open row" setup:"tIS"; do
     expected=${plant#*:}
     plant=${plant%%:*}
-    local delay=0
-    [ $plant = setup ] && delay=3
-    if "$folder/sdram/sim" +plant=$plant +sdram_out_ns=$delay > "$folder/$plant.log" 2>&1; then
+    if "$folder/sdram/sim" +plant=$plant +sdram_out_ns=0 > "$folder/$plant.log" 2>&1; then
       echo "selftest: planted $plant was not caught"
       failed=1
     elif ! grep -q "ERROR.*$expected" "$folder/$plant.log"; then
@@ -130,12 +129,16 @@ if [ "$1" = selftest ]; then
   exit 1
 fi
 
+# The full-length rate_* runs take from minutes to hours, so they run by name only.
 names=("$@")
 if [ "$1" = all ]; then
   names=(smoke)
   for file in "$cases"/*.toml; do
     name=$(basename "$file" .toml)
-    [ "$name" = smoke ] || names+=("$name")
+    case $name in
+      smoke | rate_*) ;;
+      *) names+=("$name") ;;
+    esac
   done
 fi
 

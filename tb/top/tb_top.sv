@@ -364,6 +364,18 @@ module tb_top;
     go_active_q <= `PROBE_GO_ACTIVE;
   end
 
+  // SDRAM words and activates, sampled every microsecond of time base from the go
+  string word_lines[$];
+
+  function automatic string word_sample();
+    return $sformatf("%0d %0d %0d %0d %0d %0d %0d", now_ns,
+                     sdram_a.words_read, sdram_a.words_written, sdram_a.activates,
+                     sdram_b.words_read, sdram_b.words_written, sdram_b.activates);
+  endfunction
+
+  always @(posedge `PROBE_CLK_TX)
+    if (go_time_ns >= 0 && now_ns % 1000 == 0) word_lines.push_back(word_sample());
+
   // Hooks force a crossing to lag, as synchronizer skew could. The
   // simulation has no such skew of its own.
   longint hold_watermark_from [NUM_PORTS], hold_watermark_to [NUM_PORTS];
@@ -553,6 +565,12 @@ module tb_top;
     $fdisplay(fd, "host_commands %0d", bridge.commands);
     $fdisplay(fd, "unwritten_reads %0d", sdram_a.reads_unwritten + sdram_b.reads_unwritten);
     $fdisplay(fd, "errors %0d", total);
+    $fdisplay(fd, "simulated_ns %0d", longint'($realtime));
+    $fclose(fd);
+    fd = $fopen({folder, "/sdram_words.txt"}, "w");
+    $fdisplay(fd, "# time_ns a_read a_written a_activates b_read b_written b_activates");
+    foreach (word_lines[i]) $fdisplay(fd, "%s", word_lines[i]);
+    $fdisplay(fd, "%s", word_sample());
     $fclose(fd);
     fd = $fopen({folder, "/resets.txt"}, "w");
     foreach (reset_lines[i]) $fdisplay(fd, "%s", reset_lines[i]);

@@ -15,10 +15,14 @@ tb/top/run.sh selftest           # the models on their own, with planted faults
 ```
 
 The design is built once into `build/tb/obj` from `flow/units/top.f` and
-rebuilt only when a source, the probe list or the flags change. `TB_SIM`
-names a simulator built elsewhere (a copy of the design with a planted fault,
-for example) and skips the build. Each scenario runs in `build/tb/NAME`. The last line is `tb: N passed, M failed`, and the
-script exits non-zero on any failure.
+rebuilt only when a source, the probe list or the flags change. `TB_OUT`
+moves the build and run folders elsewhere, and `TB_SIM` names a simulator
+built elsewhere (a copy of the design with a planted fault, for example) and
+skips the build. Each scenario runs in its own folder `NAME` beside `obj`. The last line is
+`tb: N passed, M failed`, and the script exits non-zero on any failure.
+
+`all` leaves out the full-length `rate_*` scenarios, which take from minutes
+to hours and are run by name (`make full` runs them with a four-hour limit).
 
 ## What a run checks
 
@@ -87,6 +91,12 @@ A scenario is `tests/cases/top/NAME.toml`. Times are time-base values in ns.
 | `host` | extra host lines: `before` the image, `at_go` before the go, `after` the go, `end` after the final reads |
 | `hook` | list of crossing hooks: `kind`, `port`, and `from_ns`, `to_ns` where the kind needs them |
 | `compare` | `launched_before_ns` cut, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead`, extra `events` |
+| `rates` | measure the run's rates (see below), optional `margin_ns` |
+
+A stream table may carry `repeat = N` to stand for N streams. Copy i adds i
+times each value of its `step` table to the same key, for example
+`step = { start_ns = 1_408, first = 3 }`, and to every item of a list such as
+`frames`.
 
 Host lines are bridge commands:
 
@@ -130,3 +140,33 @@ and a stopped receive clock show up as link events and need no cut. The access
 right after a reset ends is a read repeated from inside the reset until the
 domain answers. The repeated reads land about every microsecond, so the first
 one after the release is not exactly in the first cycle.
+
+## Full-length runs
+
+A scenario with a `rates` table also reports the figures of the run in
+`rates.txt` and on the console. They are measured over one window, which
+starts `margin_ns` (default 100 us, one lookahead) after the last port has
+started and ends as long before the first port stops, so the filling of
+rings and buffers at the start and their draining at the end are left out.
+
+| Figure | Taken from |
+|---|---|
+| departures a second, per port and in all | launches in the window, from `observed.jsonl` |
+| SDRAM read and write MB/s per channel | words that crossed the data pins of each SDRAM model, sampled every microsecond of time base from the go (`sdram_words.txt`) |
+| activates a second per channel | ACTIVE commands seen by each SDRAM model, sampled with the words |
+| refreshes per channel | REFRESHES read at the end of the run |
+| slip per port | launch minus scheduled time of every frame sent, in the bins of SLIP_HIST |
+| simulated and wall time | `tb_summary.txt` and the simulator's closing report |
+
+A read word counts when the model drives it, so a word masked by DQM or cut
+off by a WRITE does not. A write word counts when at least one byte lane
+is written. The step fails when a figure is missing and in these cases:
+
+* a port that carries streams sends nothing in the window;
+* a channel reads no word in the window while frames leave;
+* both channels together read fewer bytes over the run than the frames sent
+  hold;
+* READ_WORDS, WRITE_WORDS or ACTIVATES of a channel, read at the end,
+  differs from what its SDRAM model counted;
+* a port's SLIP_HIST differs from the slips of the frames it sent.
+
