@@ -270,8 +270,9 @@ For each stream the scheduler holds the next two descriptors, the descriptor
 pointer, the remaining loops, the 16 carried fraction bits and the sequence
 number. A set of one or two descriptors is not fetched again after its first
 pass. Descriptor fetches have the top priority at the memory arbiter. A go
-inserts at most 1,024 streams, which takes 4,096 sched cycles (48.2 us), less
-than H. A stream released with a start of now + H is therefore in its heap in
+sweeps all 1,024 entries in 4,096 sched cycles (48.2 us), or in up to 8,192
+(96.4 us) when consecutive armed streams belong to one port, because such an entry
+takes eight cycles instead of four. Both are less than H. A stream released with a start of now + H is therefore in its heap in
 time.
 
 After each heap operation the scheduler publishes a watermark for the port, the

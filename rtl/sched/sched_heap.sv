@@ -1,12 +1,12 @@
 // Four pipelined min-heaps of 1,024 keys, one per port, sharing one pipeline
 //
 // Every operation walks from the top down, one level per four-cycle stage. A stage
-// compares the two children in its second cycle, the key against the smaller child (or
-// against the node, for an insert) in its third, and writes the node in its fourth. A
-// removed stream is a replace-top with +infinity, which sinks like any key, and every
-// node counts the +infinity nodes below it so an insert can follow a path that still has
-// room. Ops on one port must be eight cycles apart, so an op never reads a level before
-// the op ahead of it on that port has written it.
+// registers the two children in its second cycle, compares them and the key in its
+// third, and picks the child, decides and writes the node in its fourth. A removed
+// stream is a replace-top with +infinity, which sinks like any key, and every node
+// counts the +infinity nodes below it so an insert can follow a path that still has
+// room. Ops on one port must be eight cycles apart, so an op never reads a level
+// before the op ahead of it on that port has written it.
 module sched_heap
   import jcr_pkg::*;
 #(
@@ -45,6 +45,7 @@ module sched_heap
   logic [IDX_W-1:0]  st_idx     [LEVELS+1];
   logic [KEY_W-1:0]  st_key     [LEVELS+1];
   logic              st_key_inf [LEVELS+1];
+  logic              st_key_first [LEVELS+1];  // insert key is at or below the node
   node_t             st_node    [LEVELS+1];
 
   // stage cycle flags
@@ -116,7 +117,6 @@ module sched_heap
       st_idx[0]     <= '0;
       st_key[0]     <= op_key;
       st_key_inf[0] <= &op_key;
-      st_node[0]    <= '0;
     end
   end
 
@@ -208,61 +208,68 @@ module sched_heap
       assign wr_node[level] = '{key: st_key[level], inf: st_key_inf[level], count: CNT_W'(st_key_inf[level])};
     end else begin : g_inner
       node_t left, right, node, chosen;
-      logic [KEY_W-1:0] other_key;
-      logic  other_inf;
-      logic  insert, pick_right, left_first, left_full, key_wins;
-      logic [KEY_W+1:0] key_sum;
+      logic  insert, pick_right, key_wins, key_first;
+      logic  left_first, left_full, left_below, right_below, chosen_below;
       logic [CNT_W-1:0] count_next;
 
       assign insert = st_insert[level];
 
+      // The top node is copied in the first cycle so that the later cycles see a
+      // register rather than the port mux.
       if (level == 0) begin : g_top_node
-        assign node = top[st_port[0]];
+        always_ff @(posedge clk) begin
+          if (st_valid[0]) node <= top[st_port[0]];
+        end
       end else begin : g_node
         assign node = st_node[level];
       end
 
-      // The block RAM output is slow, so only the child compare works on it directly
-      // and everything later uses the registered children. The compare is written
-      // as a sum so that it maps onto a carry chain: its carry out is left <= right.
-      logic [KEY_W:0] child_sum;
-
-      assign child_sum = {1'b0, rd_right[level].key} + {1'b0, ~rd_left[level].key} + 1'b1;
-
+      // children straight from the level memory
       always_ff @(posedge clk) begin
         if (st_c1[level]) begin
-          left       <= rd_left[level];
-          right      <= rd_right[level];
-          left_first <= child_sum[KEY_W];
-          left_full  <= rd_left[level].count == '0;
+          left  <= rd_left[level];
+          right <= rd_right[level];
         end
       end
 
-      // key against the smaller child, or against the node for an insert
-      assign pick_right = insert ? left_full : !left_first;
-      assign chosen     = pick_right ? right : left;
-      assign other_key  = insert ? node.key : chosen.key;
-      assign other_inf  = insert ? node.inf : chosen.inf;
-
-      // One carry chain gives key < other with the carry in set and key <= other without it.
-      assign key_sum = {1'b0, st_key[level], 1'b1} + {1'b0, ~other_key, insert};
-
+      // All compares run in parallel on registered words, so no compare waits for
+      // another. A replace needs the key against both children because the smaller
+      // child is known only at the end of this cycle.
       always_ff @(posedge clk) begin
         if (st_c2[level]) begin
-          key_wins   <= !key_sum[KEY_W+1];
-          count_next <= node.count + (insert ? '1 : CNT_W'(st_key_inf[level]));
+          left_first  <= !(right.key < left.key);
+          left_full   <= left.count == '0;
+          left_below  <= left.key < st_key[level];
+          right_below <= right.key < st_key[level];
+          count_next  <= node.count + (insert ? '1 : CNT_W'(st_key_inf[level]));
         end
       end
 
-      // write and hand on
+      // An insert below the top takes its compare against the node from the stage
+      // above, which compared the same key with the child that became this node.
+      // A node lifted by that stage is at or below the child, so its key wins.
+      if (level == 0) begin : g_top_first
+        always_ff @(posedge clk) begin
+          if (st_c2[0]) key_first <= st_key[0] < node.key;
+        end
+      end else begin : g_passed_first
+        assign key_first = st_key_first[level];
+      end
+
+      // pick, decide and write
       logic take_key, descend, lift_node;
 
-      assign take_key  = key_wins || (insert && node.inf);
-      assign descend   = insert ? !node.inf : !key_wins;
-      assign lift_node = insert && key_wins;
+      assign pick_right   = insert ? left_full : !left_first;
+      assign chosen       = pick_right ? right : left;
+      assign chosen_below = pick_right ? right_below : left_below;
+      assign key_wins     = insert ? key_first : !chosen_below;
+      assign take_key     = key_wins || (insert && node.inf);
+      assign descend      = insert ? !node.inf : !key_wins;
+      assign lift_node    = insert && key_wins;
 
       assign wr_node[level] = take_key ? '{key: st_key[level], inf: st_key_inf[level], count: count_next}
-                                       : '{key: other_key, inf: other_inf, count: count_next};
+                                       : (insert ? '{key: node.key, inf: node.inf, count: count_next}
+                                                 : '{key: chosen.key, inf: chosen.inf, count: count_next});
 
       always_ff @(posedge clk or posedge rst) begin
         if (rst) st_valid[level+1] <= 1'b0;
@@ -271,12 +278,13 @@ module sched_heap
 
       always_ff @(posedge clk) begin
         if (st_c3[level]) begin
-          st_insert[level+1]  <= insert;
-          st_port[level+1]    <= st_port[level];
-          st_idx[level+1]     <= (level == 0) ? '0 : {st_idx[level][IDX_W-2:0], pick_right};
-          st_key[level+1]     <= lift_node ? node.key : st_key[level];
-          st_key_inf[level+1] <= lift_node ? node.inf : st_key_inf[level];
-          st_node[level+1]    <= chosen;
+          st_insert[level+1]    <= insert;
+          st_port[level+1]      <= st_port[level];
+          st_idx[level+1]       <= (level == 0) ? '0 : {st_idx[level][IDX_W-2:0], pick_right};
+          st_key[level+1]       <= lift_node ? node.key : st_key[level];
+          st_key_inf[level+1]   <= lift_node ? node.inf : st_key_inf[level];
+          st_key_first[level+1] <= lift_node || !chosen_below;
+          st_node[level+1]      <= chosen;
         end
       end
     end

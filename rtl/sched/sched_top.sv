@@ -1,11 +1,12 @@
 // Heap scheduler: stream table, descriptor prefetch, rate scaling and the four port heaps
 //
 // One slot engine takes an event every four cycles (a pop, a descriptor return, a go
-// step or a register access) and does the stream's read, decision and write-back inside
-// its slot, so events never race on a stream. A pop writes the departure into its port's
-// ring and, after the seven-cycle rate pipeline, replaces the heap top with the stream's
-// next time. A stopped or finished stream is replaced by +infinity instead, which sinks
-// like any other key, so a removal never lets a key leave its heap out of order.
+// step or a register access), decides it from registered conditions and writes the
+// stream back in the first cycle of the next slot, and no event is chosen for a stream
+// whose write-back is still pending. A pop writes the departure into its port's ring
+// and, after the seven-cycle rate pipeline, replaces the heap top with the stream's next
+// time. A stopped or finished stream is replaced by +infinity instead, which sinks like
+// any other key, so a removal never lets a key leave its heap out of order.
 module sched_top
   import jcr_pkg::*;
 (
@@ -63,6 +64,7 @@ module sched_top
     logic [1:0]              csum_kind;
     logic [DESC_ADDR_W-1:0]  first_desc;
     logic [31:0]             loops;
+    logic                    finite;     // loops != 0, kept beside it for the pop decision
     logic [FRAC_W-1:0]       start_frac;
     logic [TIME_W-1:0]       start;
     logic [OFFSET_W-1:0]     seq_offset;
@@ -84,6 +86,7 @@ module sched_top
     logic                    stop;
     logic [SEQ_W-1:0]        seq;
     logic [31:0]             loops_left;
+    logic                    last_loop;  // loops_left == 1
     logic                    cur;
     slot_t [1:0]             slot;
   } stream_dyn_t;
@@ -109,8 +112,8 @@ module sched_top
   logic       flush_q, clear_req, clear_keep_pending, clear_reset;
   logic       clearing, heap_clear_busy;
   logic [10:0] clear_index;
-  logic       clear_wr;
-  logic [9:0] clear_wr_index;
+  logic       clear_wr, clear_swept;
+  logic [9:0] clear_wr_index, clear_swept_index;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) phase <= '0;
@@ -128,10 +131,14 @@ module sched_top
       clear_index        <= '0;
       clear_wr           <= 1'b0;
       clear_wr_index     <= '0;
+      clear_swept        <= 1'b0;
+      clear_swept_index  <= '0;
     end else begin
-      flush_q        <= flush;
-      clear_wr       <= clearing && !clear_index[10];
-      clear_wr_index <= clear_index[9:0];
+      flush_q           <= flush;
+      clear_wr          <= clearing && !clear_index[10];
+      clear_wr_index    <= clear_index[9:0];
+      clear_swept       <= clear_wr;
+      clear_swept_index <= clear_wr_index;
       if (clear_req) begin
         clearing           <= 1'b1;
         clear_keep_pending <= !flush;
@@ -139,7 +146,7 @@ module sched_top
       end else if (clearing) begin
         if (!clear_index[10]) begin
           clear_index <= clear_index + 11'd1;
-        end else if (!clear_wr && !heap_clear_busy && !flush) begin
+        end else if (!clear_wr && !clear_swept && !heap_clear_busy && !flush) begin
           clearing    <= 1'b0;
           clear_reset <= 1'b0;
         end
@@ -196,13 +203,12 @@ module sched_top
     frac_rd <= frac_mem[rd_stream];
   end
 
-  // The block RAM outputs are slow, so they are registered before the decision,
-  // together with the sums and compares that need only one stream word.
+  // The block RAM outputs are slow, so they are only registered before the
+  // decision. Flags that the decision needs early are stored beside their fields.
   logic [TIME_W-1:0]      go_limit;
-  logic [DESC_ADDR_W-1:0] slot_next [2];
   logic [SEQ_W-1:0]       seq_next;
   logic [31:0]            loops_next;
-  logic                   loops_finite, last_loop, start_high_lt, start_high_eq, start_low_lt;
+  logic                   start_late;
 
   always_ff @(posedge clk) begin
     if (phase == 2'd1) begin
@@ -211,17 +217,10 @@ module sched_top
       desc0_q       <= desc0_rd;
       desc1_q       <= desc1_rd;
       frac_q        <= frac_rd;
-      slot_next[0]  <= dyn_rd.slot[0].ptr + 1'b1;
-      slot_next[1]  <= dyn_rd.slot[1].ptr + 1'b1;
-      seq_next      <= dyn_rd.seq + 1'b1;
-      loops_next    <= dyn_rd.loops_left - 1'b1;
-      loops_finite  <= cfg_rd.loops != '0;
-      last_loop     <= dyn_rd.loops_left == 32'd1;
-      start_high_lt <= cfg_rd.start[63:32] < go_limit[63:32];
-      start_high_eq <= cfg_rd.start[63:32] == go_limit[63:32];
-      start_low_lt  <= cfg_rd.start[31:0] < go_limit[31:0];
     end
   end
+
+  assign start_late = cfg_q.start < go_limit;
 
   // heap
 
@@ -401,7 +400,12 @@ module sched_top
                         && !local_refused && req_q.wdata[0] && !req_q.wdata[1];
   assign stop_request = reg_state == REG_LOCAL && local_write && req_q.addr == 20'h10000
                         && req_q.wdata[1] && !clearing;
-  assign stop_all_req = stop_request;
+
+  // The stop is registered before it starts the sweep, which reaches every table.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) stop_all_req <= 1'b0;
+    else     stop_all_req <= stop_request;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -425,17 +429,12 @@ module sched_top
 
   // pop eligibility
 
-  logic [NUM_PORTS-1:0] due, pop_ok, waiting;
+  logic [NUM_PORTS-1:0] due, pop_ok, waiting, top_pending;
   logic [2:0]           busy [NUM_PORTS];
   logic [1:0]           pop_rr;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) due[p] <= top_key[p][KEY_W-1 -: TIME_W] <= limit && !(&top_key[p]);
-  end
-
-  always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++)
-      pop_ok[p] = due[p] && busy[p] == '0 && !waiting[p] && !ring_wr_valid[p] && ring_wr_ready[p];
   end
 
   logic       pop_any;
@@ -461,22 +460,64 @@ module sched_top
   logic [STREAM_W-1:0] reg_stream;
   logic                reg_taken;
   logic                choose;
+  logic                go_next;
   event_e              next_kind;
 
   assign reg_stream = req_q.addr < 20'h08000 ? req_q.addr[14:5] : req_q.addr[13:4];
   assign choose     = phase == 2'd3;
 
+  // The event in its decision cycle writes back while the next one reads, so a
+  // candidate on the same stream waits a slot. A go step that was held writes
+  // nothing and may follow itself.
+  logic ev_writes, rsp_pending, reg_pending, go_pending, go_last;
+
+  assign ev_writes   = ev_kind != EV_NONE;
+  assign rsp_pending = ev_writes && rsp_stream == ev_stream;
+  assign reg_pending = ev_writes && reg_stream == ev_stream;
+  assign go_pending  = ev_writes && ev_kind != EV_GO && go_index[9:0] == ev_stream;
+  assign go_last     = go_next && go_index == 11'd1023;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      top_pending[p] = ev_writes && top_key[p][STREAM_W-1:0] == ev_stream;
+      pop_ok[p]      = due[p] && busy[p] == '0 && !waiting[p] && !ring_wr_valid[p] && ring_wr_ready[p]
+                       && !top_pending[p];
+    end
+  end
+
+  // Candidates are judged one cycle before the choice, from values that cannot
+  // change in that cycle or only in the safe direction. A descriptor or access
+  // that arrives in that cycle waits for the next slot.
+  logic       rsp_ready, reg_ready, go_ready, pop_ready;
+  logic [1:0] pop_port_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      rsp_ready  <= 1'b0;
+      reg_ready  <= 1'b0;
+      go_ready   <= 1'b0;
+      pop_ready  <= 1'b0;
+      pop_port_q <= '0;
+    end else if (phase == 2'd2) begin
+      rsp_ready  <= rsp_valid && !rsp_pending;
+      reg_ready  <= credits >= 5'd2 && reg_state == REG_STREAM && !reg_taken && !reg_pending;
+      go_ready   <= go_active && go_drain == '0 && !go_pending && !go_last;
+      pop_ready  <= credits >= 5'd2 && pop_any && time_valid;
+      pop_port_q <= pop_port;
+    end
+  end
+
   always_comb begin
     next_kind = EV_NONE;
     if (clearing) begin
       next_kind = EV_NONE;
-    end else if (rsp_valid && !rsp_take) begin
+    end else if (rsp_ready) begin
       next_kind = EV_RSP;
-    end else if (credits >= 5'd2 && reg_state == REG_STREAM && !reg_taken) begin
+    end else if (reg_ready) begin
       next_kind = EV_REG;
-    end else if (go_active && go_drain == '0) begin
+    end else if (go_ready) begin
       next_kind = EV_GO;
-    end else if (credits >= 5'd2 && pop_any && !go_active && time_valid) begin
+    end else if (pop_ready && !go_active) begin
       next_kind = EV_POP;
     end
   end
@@ -490,8 +531,8 @@ module sched_top
       ev_kind <= next_kind;
       for (int p = 0; p < NUM_PORTS; p++) if (busy[p] != '0) busy[p] <= busy[p] - 3'd1;
       if (next_kind == EV_POP) begin
-        busy[pop_port] <= 3'd4;
-        pop_rr         <= pop_port;
+        busy[pop_port_q] <= 3'd4;
+        pop_rr           <= pop_port_q;
       end
     end
   end
@@ -502,16 +543,16 @@ module sched_top
         EV_RSP:  ev_stream <= rsp_stream;
         EV_REG:  ev_stream <= reg_stream;
         EV_GO:   ev_stream <= go_index[9:0];
-        default: ev_stream <= top_key[pop_port][STREAM_W-1:0];
+        default: ev_stream <= top_key[pop_port_q][STREAM_W-1:0];
       endcase
-      ev_port <= pop_port;
-      ev_time <= top_key[pop_port][KEY_W-1 -: TIME_W];
+      ev_port <= pop_port_q;
+      ev_time <= top_key[pop_port_q][KEY_W-1 -: TIME_W];
     end
   end
 
   assign rd_stream = clearing ? clear_index[9:0] : ev_stream;
 
-  // slot engine: decide in the third cycle
+  // slot engine: conditions in the third cycle, decision in the fourth
 
   stream_cfg_t cfg_n;
   stream_dyn_t dyn_n;
@@ -522,31 +563,82 @@ module sched_top
   logic        dec_wait, dec_refused;
   logic signed [2:0] dec_armed_delta, dec_active_delta;
   reg_resp_t   dec_resp;
-  logic        dec_go_next;
   desc_t       cur_desc;
   logic        other_last;
   logic [1:0]  cur_state, other_state;
-  logic [DESC_ADDR_W-1:0] cur_ptr;
   logic [DESC_ADDR_W-1:0] other_succ, rsp_succ;
   logic        rsp_slot;
   logic        rsp_slot_found;
   logic        final_pop;
   logic [2:0]  field;
+  logic [DESC_ADDR_W-1:0] slot_next [2];
+  logic [1:0]  next_meets, first_meets;
+
+  // Each slot's successor is compared with the other slot before either is
+  // picked as current, so the compares do not wait for the pick.
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      slot_next[n]   = dyn_q.slot[n].ptr + 1'b1;
+      next_meets[n]  = slot_next[n] == dyn_q.slot[1-n].ptr;
+      first_meets[n] = cfg_q.first_desc == dyn_q.slot[n].ptr;
+    end
+  end
 
   always_comb begin
     cur_state   = dyn_q.slot[dyn_q.cur].state;
-    cur_ptr     = dyn_q.slot[dyn_q.cur].ptr;
     other_state = dyn_q.slot[!dyn_q.cur].state;
     cur_desc    = dyn_q.cur ? desc1_q : desc0_q;
     other_last  = dyn_q.cur ? desc0_q.flags[FLAG_LAST] : desc1_q.flags[FLAG_LAST];
     other_succ  = other_last ? cfg_q.first_desc : slot_next[!dyn_q.cur];
-    final_pop   = cur_desc.flags[FLAG_LAST] && loops_finite && last_loop;
+    final_pop   = cur_desc.flags[FLAG_LAST] && cfg_q.finite && dyn_q.last_loop;
 
     rsp_slot_found = dyn_q.slot[0].state == SLOT_PENDING || dyn_q.slot[1].state == SLOT_PENDING;
     rsp_slot       = dyn_q.slot[1].state == SLOT_PENDING;
     rsp_succ       = rsp_desc.flags[FLAG_LAST] ? cfg_q.first_desc : slot_next[rsp_slot];
     field          = ev_kind == EV_REG && req_q.addr >= 20'h08000 ? {1'b0, req_q.addr[3:2]} : req_q.addr[4:2];
+  end
 
+  // conditions, registered so that the decision starts from single bits
+  logic        cond_cur_full, cond_other_full, cond_final, cond_same;
+  logic        cond_rsp_found, cond_rsp_slot, cond_rsp_same, cond_late, cond_go_hold;
+  logic        cond_state_read, cond_reg_stop, cond_reg_refuse;
+  logic [2:0]  cond_field;
+  logic        reg_disarm, reg_arm;
+  logic [DESC_ADDR_W-1:0] other_succ_q, rsp_succ_q;
+
+  // A CTRL write to an active stream is taken only as a disarm. Otherwise a write
+  // is refused while the stream is armed, unless it disarms, and an arm is refused
+  // while a descriptor of the previous run is still on its way.
+  assign reg_disarm = field == 3'd0 && !req_q.wdata[4];
+  assign reg_arm    = field == 3'd0 && req_q.wdata[4];
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd2) begin
+      cond_cur_full   <= cur_state == SLOT_FULL;
+      cond_other_full <= other_state == SLOT_FULL;
+      cond_final      <= final_pop;
+      cond_same       <= other_last ? first_meets[dyn_q.cur] : next_meets[!dyn_q.cur];
+      cond_rsp_found  <= rsp_slot_found;
+      cond_rsp_slot   <= rsp_slot;
+      cond_rsp_same   <= dyn_q.slot[!rsp_slot].state == SLOT_USED
+                         && (rsp_desc.flags[FLAG_LAST] ? first_meets[!rsp_slot] : next_meets[rsp_slot]);
+      cond_late       <= start_late;
+      cond_go_hold    <= prev_insert && prev_insert_port == cfg_q.port;
+      cond_state_read <= req_q.addr >= 20'h08000;
+      cond_field      <= field;
+      cond_reg_stop   <= dyn_q.active && reg_disarm;
+      cond_reg_refuse <= dyn_q.active ? !reg_disarm : (dyn_q.armed && !reg_disarm) || (reg_arm && rsp_slot_found);
+      other_succ_q    <= other_succ;
+      rsp_succ_q      <= rsp_succ;
+      seq_next        <= dyn_q.seq + 1'b1;
+      loops_next      <= dyn_q.loops_left - 1'b1;
+    end
+  end
+
+  // two inserts on one port must be a slot apart
+  assign go_next = ev_kind == EV_GO && !(dyn_q.armed && prev_insert && prev_insert_port == cfg_q.port);
+
+  always_comb begin
     cfg_n            = cfg_q;
     dyn_n            = dyn_q;
     dec_cfg_we       = 1'b0;
@@ -566,7 +658,6 @@ module sched_top
     dec_armed_delta  = '0;
     dec_active_delta = '0;
     dec_resp         = '{rdata: 32'd0, error: 1'b0};
-    dec_go_next      = 1'b0;
 
     case (ev_kind)
       EV_POP: begin
@@ -579,15 +670,15 @@ module sched_top
           dyn_n.stop        = 1'b0;
           dec_dyn_we        = 1'b1;
           dec_active_delta  = -3'sd1;
-        end else if (cur_state != SLOT_FULL) begin
+        end else if (!cond_cur_full) begin
           dec_wait = 1'b1;
         end else begin
           dec_ring   = 1'b1;
           dec_heap   = 1'b1;
           dec_dyn_we = 1'b1;
           dyn_n.seq  = seq_next;
-          if (cur_desc.flags[FLAG_LAST] && loops_finite) dyn_n.loops_left = loops_next;
-          if (final_pop) begin
+          if (cur_desc.flags[FLAG_LAST] && cfg_q.finite) dyn_n.loops_left = loops_next;
+          if (cond_final) begin
             dec_remove       = 1'b1;
             dyn_n.active     = 1'b0;
             dyn_n.finished   = 1'b1;
@@ -599,15 +690,15 @@ module sched_top
           // free the current slot and refill it with the successor of the other one
           dyn_n.cur                       = !dyn_q.cur;
           dyn_n.slot[dyn_q.cur].state     = SLOT_USED;
-          if (!final_pop) begin
-            if (other_state == SLOT_FULL) begin
-              if (other_succ == cur_ptr) begin
+          if (!cond_final) begin
+            if (cond_other_full) begin
+              if (cond_same) begin
                 dyn_n.slot[dyn_q.cur].state = SLOT_FULL;
               end else begin
                 dyn_n.slot[dyn_q.cur].state = SLOT_PENDING;
-                dyn_n.slot[dyn_q.cur].ptr   = other_succ;
+                dyn_n.slot[dyn_q.cur].ptr   = other_succ_q;
                 dec_push                    = 1'b1;
-                dec_push_addr               = other_succ;
+                dec_push_addr               = other_succ_q;
                 dec_credit_back             = 3'd1;
               end
             end else begin
@@ -619,35 +710,31 @@ module sched_top
       end
 
       EV_RSP: begin
-        if (rsp_slot_found) begin
-          dec_dyn_we                       = 1'b1;
-          dec_desc_we                      = 1'b1;
-          dec_desc_slot                    = rsp_slot;
-          dyn_n.slot[rsp_slot].state       = SLOT_FULL;
-          if (dyn_q.slot[!rsp_slot].deferred) begin
-            dyn_n.slot[!rsp_slot].deferred = 1'b0;
+        if (cond_rsp_found) begin
+          dec_dyn_we                            = 1'b1;
+          dec_desc_we                           = 1'b1;
+          dec_desc_slot                         = cond_rsp_slot;
+          dyn_n.slot[cond_rsp_slot].state       = SLOT_FULL;
+          if (dyn_q.slot[!cond_rsp_slot].deferred) begin
+            dyn_n.slot[!cond_rsp_slot].deferred = 1'b0;
             if (!dyn_q.active && !dyn_q.armed) begin
               dec_credit_back = 3'd1;
-            end else if (dyn_q.slot[!rsp_slot].state == SLOT_USED && dyn_q.slot[!rsp_slot].ptr == rsp_succ) begin
-              dyn_n.slot[!rsp_slot].state = SLOT_FULL;
-              dec_credit_back             = 3'd1;
+            end else if (cond_rsp_same) begin
+              dyn_n.slot[!cond_rsp_slot].state = SLOT_FULL;
+              dec_credit_back                  = 3'd1;
             end else begin
-              dyn_n.slot[!rsp_slot].state = SLOT_PENDING;
-              dyn_n.slot[!rsp_slot].ptr   = rsp_succ;
-              dec_push                    = 1'b1;
-              dec_push_addr               = rsp_succ;
+              dyn_n.slot[!cond_rsp_slot].state = SLOT_PENDING;
+              dyn_n.slot[!cond_rsp_slot].ptr   = rsp_succ_q;
+              dec_push                         = 1'b1;
+              dec_push_addr                    = rsp_succ_q;
             end
           end
         end
       end
 
       EV_GO: begin
-        dec_go_next = 1'b1;
-        if (dyn_q.armed) begin
-          if (prev_insert && prev_insert_port == cfg_q.port) begin
-            // two inserts on one port must be a slot apart
-            dec_go_next = 1'b0;
-          end else if (start_high_lt || (start_high_eq && start_low_lt)) begin
+        if (dyn_q.armed && !cond_go_hold) begin
+          if (cond_late) begin
             dec_dyn_we      = 1'b1;
             dec_refused     = 1'b1;
             dyn_n.armed     = 1'b0;
@@ -673,16 +760,16 @@ module sched_top
 
       EV_REG: begin
         dec_credit_back = 3'd2;
-        if (req_q.addr >= 20'h08000) begin
-          dec_resp.error = req_q.write || field == 3'd3;
-          case (field[1:0])
+        if (cond_state_read) begin
+          dec_resp.error = req_q.write || cond_field == 3'd3;
+          case (cond_field[1:0])
             2'd0:    dec_resp.rdata = {29'd0, dyn_q.refused, dyn_q.finished, dyn_q.active};
             2'd1:    dec_resp.rdata = dyn_q.seq;
             2'd2:    dec_resp.rdata = dyn_q.loops_left;
             default: dec_resp.rdata = '0;
           endcase
         end else if (!req_q.write) begin
-          case (field)
+          case (cond_field)
             3'd0: dec_resp.rdata = {22'd0, cfg_q.csum_kind, 3'd0, dyn_q.armed, 2'd0, cfg_q.port};
             3'd1: dec_resp.rdata = {9'd0, cfg_q.first_desc};
             3'd2: dec_resp.rdata = cfg_q.loops;
@@ -692,23 +779,15 @@ module sched_top
             3'd6: dec_resp.rdata = {5'd0, cfg_q.time_offset, 5'd0, cfg_q.seq_offset};
             default: dec_resp.rdata = {21'd0, cfg_q.ip_offset};
           endcase
-        end else if (dyn_q.active) begin
+        end else if (cond_reg_stop) begin
           // only a disarm is taken, and it stops the stream at its next pop
-          if (field == 3'd0 && !req_q.wdata[4]) begin
-            dyn_n.stop = 1'b1;
-            dec_dyn_we = 1'b1;
-          end else begin
-            dec_resp.error = 1'b1;
-          end
-        end else if (dyn_q.armed && !(field == 3'd0 && !req_q.wdata[4])) begin
-          dec_resp.error = 1'b1;
-        end else if (field == 3'd0 && req_q.wdata[4]
-                     && (dyn_q.slot[0].state == SLOT_PENDING || dyn_q.slot[1].state == SLOT_PENDING)) begin
-          // a descriptor of the stream's previous run is still on its way
+          dyn_n.stop = 1'b1;
+          dec_dyn_we = 1'b1;
+        end else if (cond_reg_refuse) begin
           dec_resp.error = 1'b1;
         end else begin
           dec_cfg_we = 1'b1;
-          case (field)
+          case (cond_field)
             3'd0: begin
               cfg_n.port      = req_q.wdata[1:0];
               cfg_n.csum_kind = req_q.wdata[9:8];
@@ -746,7 +825,7 @@ module sched_top
     endcase
   end
 
-  // decision registers, written back in the last cycle of the slot
+  // decision registers, written back in the first cycle of the next slot
   stream_cfg_t cfg_r;
   stream_dyn_t dyn_r;
   logic        wb_cfg, wb_dyn, wb_desc, wb_desc_slot, wb_ring, wb_heap, wb_push;
@@ -761,12 +840,13 @@ module sched_top
   logic [ACC_W-1:0] wb_base;
   logic [DELAY_W-1:0] wb_delay;
   logic        wb_phase;
+  event_e      wb_kind;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       wb_phase <= 1'b0;
     end else begin
-      wb_phase <= phase == 2'd2 && ev_kind != EV_NONE && !clearing;
+      wb_phase <= phase == 2'd3 && ev_kind != EV_NONE && !clearing;
     end
   end
 
@@ -774,11 +854,12 @@ module sched_top
   // data bit of the configuration table.
   always_ff @(posedge clk) begin
     if (clear_reset)        cfg_r <= '0;
-    else if (phase == 2'd2) cfg_r <= cfg_n;
+    else if (phase == 2'd3) cfg_r <= cfg_n;
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd2) begin
+    if (phase == 2'd3) begin
+      wb_kind        <= ev_kind;
       dyn_r          <= dyn_n;
       wb_cfg         <= dec_cfg_we;
       wb_dyn         <= dec_dyn_we;
@@ -812,7 +893,7 @@ module sched_top
     if (rst) begin
       prev_insert      <= 1'b0;
       prev_insert_port <= '0;
-    end else if (phase == 2'd3) begin
+    end else if (phase == 2'd0) begin
       prev_insert      <= wb_phase && wb_heap && wb_insert;
       prev_insert_port <= wb_port;
     end
@@ -840,11 +921,11 @@ module sched_top
           desc_wait_count  <= desc_wait_count + 1'b1;
           waiting[wb_port] <= 1'b1;
         end
-        if (ev_kind == EV_RSP) waiting <= '0;
+        if (wb_kind == EV_RSP) waiting <= '0;
       end
 
       if (phase == 2'd2 && !clearing && ev_kind != EV_NONE) begin
-        if (dec_go_next) begin
+        if (go_next) begin
           go_index <= go_index + 1'b1;
           if (go_index == 11'd1023) go_drain <= 3'd5;
         end
@@ -877,11 +958,28 @@ module sched_top
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd2 && ev_kind == EV_REG) reg_stream_resp <= dec_resp;
+    if (phase == 2'd3 && ev_kind == EV_REG) reg_stream_resp <= dec_resp;
   end
 
-  assign reg_stream_done = wb_phase && ev_kind == EV_REG && reg_taken;
-  assign rsp_take        = wb_phase && ev_kind == EV_RSP;
+  // A write-back cut off by a sweep leaves its access and its descriptor waiting,
+  // so both are taken again once the sweep is done.
+  assign reg_stream_done = wb_phase && wb_kind == EV_REG && reg_taken && !clearing;
+  assign rsp_take        = wb_phase && wb_kind == EV_RSP && !clearing;
+
+  // The sweep rewrites every stream two cycles behind its read, with the cleared
+  // word registered so that the table output does not run straight into its input.
+  stream_dyn_t dyn_swept;
+
+  always_ff @(posedge clk) begin
+    dyn_swept        <= dyn_rd;
+    dyn_swept.armed  <= 1'b0;
+    dyn_swept.active <= 1'b0;
+    dyn_swept.stop   <= 1'b0;
+    for (int s = 0; s < 2; s++) begin
+      dyn_swept.slot[s].deferred <= 1'b0;
+      if (!(clear_keep_pending && dyn_rd.slot[s].state == SLOT_PENDING)) dyn_swept.slot[s].state <= SLOT_NONE;
+    end
+  end
 
   // write back
 
@@ -896,22 +994,16 @@ module sched_top
     cfg_wd   = cfg_r;
     dyn_wd   = dyn_r;
     desc_wd  = rsp_desc;
+    cfg_wd.finite    = cfg_r.loops != '0;
+    dyn_wd.last_loop = dyn_r.loops_left == 32'd1;
     if (clearing) begin
-      // the sweep rewrites every stream one cycle behind its read
-      dyn_we = clear_wr;
-      dyn_wa = clear_wr_index;
-      dyn_wd = dyn_rd;
-      dyn_wd.armed  = 1'b0;
-      dyn_wd.active = 1'b0;
-      dyn_wd.stop   = 1'b0;
-      for (int s = 0; s < 2; s++) begin
-        dyn_wd.slot[s].deferred = 1'b0;
-        if (!(clear_keep_pending && dyn_rd.slot[s].state == SLOT_PENDING)) dyn_wd.slot[s].state = SLOT_NONE;
-      end
+      dyn_we = clear_swept;
+      dyn_wa = clear_swept_index;
+      dyn_wd = dyn_swept;
       if (clear_reset) begin
         dyn_wd = '0;
-        cfg_we = clear_wr;
-        cfg_wa = clear_wr_index;
+        cfg_we = clear_swept;
+        cfg_wa = clear_swept_index;
       end
     end else if (wb_phase) begin
       cfg_we   = wb_cfg;

@@ -81,6 +81,15 @@ module tb_sched_top;
     end
   end
 
+  // The stream tables are written back while the next event reads them, so the two
+  // must never be the same stream.
+  always @(posedge clk) begin
+    if (!dut.rst && !dut.clearing && dut.wb_phase && dut.ev_kind != dut.EV_NONE
+        && (dut.wb_cfg || dut.wb_dyn || dut.wb_desc) && dut.rd_stream == dut.wb_stream) begin
+      fail($sformatf("stream %0d read in the cycle of its own write-back", dut.wb_stream));
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // register access
 
