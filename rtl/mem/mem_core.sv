@@ -73,8 +73,13 @@ module mem_core
   // verilator lint_off PINCONNECTEMPTY
   logic        desc_valid, desc_pop;
   logic [38:0] desc_head;
-  logic        desc_req_link, desc_rsp_link, desc_rsp_push, desc_rsp_space;
+  logic        desc_req_link, desc_rsp_link, desc_rsp_push;
+  logic [4:0]  desc_rsp_level;
   logic [143:0] desc_rsp_word;
+  logic        desc_rsp_high;
+  logic        half_valid, half_ready, half_link, low_valid;
+  logic [79:0] half_data;
+  logic [63:0] low_data;
 
   async_fifo #(.WIDTH(39), .ADDR_W(4)) desc_req_fifo (
     .wr_clk(clk_sched), .wr_rst(rst_sched),
@@ -85,14 +90,35 @@ module mem_core
     .link_up_wr(), .link_up_rd(desc_req_link)
   );
 
-  async_fifo #(.WIDTH(144), .ADDR_W(4)) desc_rsp_fifo (
+  // A descriptor crosses as two halves, {tag, data[63:0]} and then
+  // {tag, data[127:64]}, which keeps the crossing memory and its write
+  // enable fanout to 80 bits. The sched side holds the low half and hands
+  // the descriptor on with the high half still in the FIFO's output register.
+  async_fifo #(.WIDTH(80), .ADDR_W(4)) desc_rsp_fifo (
     .wr_clk(clk_mem), .wr_rst(rst_mem),
-    .wr_valid(desc_rsp_push), .wr_ready(desc_rsp_space), .wr_data(desc_rsp_word),
-    .wr_level(),
+    .wr_valid(desc_rsp_push), .wr_ready(),
+    .wr_data({desc_rsp_word[143:128], desc_rsp_high ? desc_rsp_word[127:64] : desc_rsp_word[63:0]}),
+    .wr_level(desc_rsp_level),
     .rd_clk(clk_sched), .rd_rst(rst_sched),
-    .rd_valid(desc_rsp_valid), .rd_ready(desc_rsp_ready), .rd_data({desc_rsp_tag, desc_rsp_data}),
-    .link_up_wr(desc_rsp_link), .link_up_rd()
+    .rd_valid(half_valid), .rd_ready(half_ready), .rd_data(half_data),
+    .link_up_wr(desc_rsp_link), .link_up_rd(half_link)
   );
+
+  always_ff @(posedge clk_sched or posedge rst_sched) begin
+    if (rst_sched)                             low_valid <= 1'b0;
+    else if (!half_link)                       low_valid <= 1'b0;
+    else if (half_valid && !low_valid)         low_valid <= 1'b1;
+    else if (desc_rsp_valid && desc_rsp_ready) low_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk_sched) begin
+    if (half_valid && !low_valid) low_data <= half_data[63:0];
+  end
+
+  assign half_ready     = !low_valid || desc_rsp_ready;
+  assign desc_rsp_valid = half_valid && low_valid;
+  assign desc_rsp_tag   = half_data[79:64];
+  assign desc_rsp_data  = {half_data[63:0], low_data};
 
   logic        port_valid [NUM_PORTS];
   logic        port_pop   [NUM_PORTS];
@@ -161,8 +187,10 @@ module mem_core
 
   // verilator lint_on PINCONNECTEMPTY
 
-  // source epochs
-  logic [SOURCES-1:0] source_link, source_link_q, epoch;
+  // Source epochs. The link AND is kept as a net of its own, so synthesis
+  // leaves each FIFO's link logic with the FIFO that uses it.
+  (* keep *) logic [SOURCES-1:0] source_link;
+  logic [SOURCES-1:0] source_link_q, epoch;
 
   always_comb begin
     source_link[SRC_DESC]   = desc_req_link && desc_rsp_link;
@@ -182,8 +210,7 @@ module mem_core
 
   // Requests in channel form. Each FIFO head is converted and held in a
   // register with its channel, which keeps the parity and the FIFO read
-  // logic out of the arbiter. A source can then issue every other cycle,
-  // and no request is shorter than four cycles of data.
+  // logic out of the arbiter.
   chan_req_t          fifo_req       [SOURCES];
   logic [SOURCES-1:0] fifo_valid;
   logic [SOURCES-1:0] fifo_channel;
@@ -222,10 +249,12 @@ module mem_core
     fifo_req[SRC_LOADER]     = loader_req;
   end
 
-  assign desc_pop = fifo_valid[SRC_DESC] && !source_valid[SRC_DESC];
+  // A FIFO only looks at its ready while it holds a word and its link is up,
+  // so the pops leave the link out.
+  assign desc_pop = source_link_q[SRC_DESC] && !source_valid[SRC_DESC];
 
   always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) port_pop[p] = fifo_valid[SRC_PORT0 + p] && !source_valid[SRC_PORT0 + p];
+    for (int p = 0; p < NUM_PORTS; p++) port_pop[p] = source_link_q[SRC_PORT0 + p] && !source_valid[SRC_PORT0 + p];
   end
 
   // wanted[c] is source_valid split by channel, kept as its own register so
@@ -272,16 +301,27 @@ module mem_core
   logic [SOURCES-1:0] grant          [2];
 
   for (genvar c = 0; c < 2; c++) begin : g_arbiter
-    logic [SOURCES-1:0]   pick;
-    logic [SOURCES-1:0]   chosen;
+    logic [SOURCES-1:0]   pick, pick_q;
+    logic [SOURCES-1:0]   chosen, live;
+    logic                 issue;
     chan_req_t            selected;
     logic [NUM_PORTS-1:0] ports, upper, ports_pick, upper_pick;
     logic [NUM_PORTS-1:0] at_or_after_turn;
 
     // Round robin as two priority picks: ports at or after the turn first,
-    // then any port. The data is selected by the pick alone, and the
-    // channel's ready only gates the grant.
+    // then any port. Each channel picks in one cycle and grants in the next,
+    // so the pick is a register by the time it selects data and clears its
+    // source. That allows one request every two cycles, half the rate of the
+    // shortest read (one 16-byte unit), and a source granted in the issue
+    // cycle is already gone from wanted in the next pick. A held request can
+    // only go away between pick and grant when its link drops, and granting
+    // it then is harmless because its epoch is already old and its retire
+    // scoreboard is being flushed. The loader is checked again, because it
+    // withdraws its request when the host is reset.
     always_comb begin
+      live             = '1;
+      live[SRC_LOADER] = loader_valid;
+
       ports      = wanted[c][SRC_PORT0 +: NUM_PORTS];
       upper      = ports & at_or_after_turn;
       upper_pick = upper & ~(upper << 1) & ~(upper << 2) & ~(upper << 3);
@@ -293,10 +333,20 @@ module mem_core
       else if (ports != '0)        pick[SRC_PORT0 +: NUM_PORTS] = ports_pick;
       else if (wanted[c][SRC_LOADER]) pick[SRC_LOADER] = 1'b1;
 
-      chosen = chan_req_ready[c] ? pick : '0;
+      chosen = chan_req_ready[c] ? pick_q & live : '0;
 
       selected = '0;
-      for (int s = 0; s < SOURCES; s++) selected = selected | (pick[s] ? source_req[s] : '0);
+      for (int s = 0; s < SOURCES; s++) selected = selected | (pick_q[s] ? source_req[s] : '0);
+    end
+
+    always_ff @(posedge clk_mem or posedge rst_mem) begin
+      if (rst_mem) begin
+        issue  <= 1'b0;
+        pick_q <= '0;
+      end else begin
+        issue  <= !issue;
+        pick_q <= issue ? '0 : pick;
+      end
     end
 
     assign grant[c]          = chosen;
@@ -326,7 +376,8 @@ module mem_core
   logic [31:0] write_word;
   logic        write_done [2];
   logic        ret_valid  [2];
-  logic        ret_ready  [2];
+  logic [7:0]  source_busy [2];
+  logic [7:0]  ret_onehot  [2];
   chan_ret_t   ret        [2];
   logic        init_done  [2];
   logic [4:0]  stat_read_words  [2];
@@ -342,8 +393,7 @@ module mem_core
       .clk(clk_mem), .rst(rst_mem),
       .req_valid(chan_req_valid[c]), .req_ready(chan_req_ready[c]), .req(chan_req[c]),
       .write_beat(write_beat[c]), .write_word(write_word), .write_done(write_done[c]),
-      .ret_valid(ret_valid[c]), .ret_ready(ret_ready[c]), .ret(ret[c]),
-      .source_epoch(8'(epoch)), .source_up(8'(source_link_q)),
+      .ret_valid(ret_valid[c]), .ret_onehot(ret_onehot[c]), .source_busy(source_busy[c]), .ret(ret[c]),
       .init_done(init_done[c]),
       .stat_read_words(stat_read_words[c]), .stat_write_words(stat_write_words[c]),
       .stat_activate(stat_activate[c]), .stat_refresh(stat_refresh[c]),
@@ -356,7 +406,7 @@ module mem_core
 
   mem_loader loader (
     .clk(clk_mem), .rst(rst_mem),
-    .link_up(source_link[SRC_LOADER]), .epoch(epoch[SRC_LOADER]),
+    .link_up(source_link_q[SRC_LOADER]), .epoch(epoch[SRC_LOADER]),
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_word_addr, .cmd_words,
     .wdata_valid, .wdata_ready, .wdata,
     .rdata_space(6'd32 - rdata_level), .rdata_empty(rdata_level == '0),
@@ -372,8 +422,9 @@ module mem_core
   // hold off that port. The holding flag is registered, so the ready to each
   // channel never depends on what the other channel offers. Stale words are
   // routed like the others and only lose their write enable, which keeps
-  // the link check off the ready and the data path. A stale word on channel
-  // A still takes that cycle's slot.
+  // the epoch check off the ready and the data path. A stale word on channel
+  // A still takes that cycle's slot. Each consumer compares the word's epoch
+  // and its own link with fixed bits, so no source multiplexer is needed.
   logic                 ret_stale   [2];
   logic [SOURCES-1:0]   ret_source  [2];
   logic                 port_route  [2][NUM_PORTS];
@@ -388,17 +439,20 @@ module mem_core
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       ret_buf_addr[c] = {ret[c].tag[9:0], 2'b00} + {8'd0, ret[c].beat};
-      ret_stale[c]  = ret[c].stale || !source_link_q[ret[c].source];
-      ret_source[c] = ret_valid[c] ? SOURCES'(1) << ret[c].source : '0;
+      ret_stale[c]  = ret[c].epoch != epoch[ret[c].source] || !source_link_q[ret[c].source];
+      ret_source[c] = ret_valid[c] ? ret_onehot[c][SOURCES-1:0] : '0;
 
       // room in the read FIFO was reserved before the burst was requested
       loader_take[c] = ret_source[c][SRC_LOADER];
-      ret_ready[c]   = (ret_source[c][SRC_DESC] && !desc_full[c]) || loader_take[c];
       for (int p = 0; p < NUM_PORTS; p++) begin
         port_route[c][p] = ret_source[c][SRC_PORT0 + p] && !hold_full[p];
-        port_take[c][p]  = port_route[c][p] && !ret_stale[c];
-        ret_ready[c]     = ret_ready[c] || port_route[c][p];
+        port_take[c][p]  = port_route[c][p] && ret[c].epoch == epoch[SRC_PORT0 + p] && source_link_q[SRC_PORT0 + p];
       end
+
+      // the channel holds its word while the consumer of its source is busy
+      source_busy[c]           = '0;
+      source_busy[c][SRC_DESC] = desc_full[c];
+      for (int p = 0; p < NUM_PORTS; p++) source_busy[c][SRC_PORT0 + p] = hold_full[p];
     end
   end
 
@@ -410,7 +464,8 @@ module mem_core
       rdata_push       <= 1'b0;
       loader_read_done <= 1'b0;
     end else begin
-      rdata_push       <= (loader_take[0] && !ret_stale[0]) || (loader_take[1] && !ret_stale[1]);
+      rdata_push       <= source_link_q[SRC_LOADER]
+                       && ((loader_take[0] && !ret_stale[0]) || (loader_take[1] && !ret_stale[1]));
       loader_read_done <= (loader_take[0] && ret[0].last) || (loader_take[1] && ret[1].last);
     end
   end
@@ -431,8 +486,11 @@ module mem_core
     logic        line_done;
     logic [4:0]  line_slot;
 
+    // A held word is checked against the link once more, since the link
+    // may drop in the cycle it waits.
     always_comb begin
-      write_any = hold_full[p] || port_take[0][p] || (port_take[1][p] && !port_route[0][p]);
+      write_any = (hold_full[p] && source_link_q[SRC_PORT0 + p]) || port_take[0][p]
+               || (port_take[1][p] && !port_route[0][p]);
       if (hold_full[p]) begin
         write_slot = hold_slot;
         write_addr = hold_addr;
@@ -479,30 +537,62 @@ module mem_core
     end
 
     // The done mark follows the buffer write of the last word, so the
-    // retire pulse always leaves after the data is in the buffer.
+    // retire pulse always leaves after the data is in the buffer. The flush
+    // is the registered link, and the link bit masks the pulse of the cycle
+    // in which the flush starts.
+    logic retired;
+
     mem_retire #(.SLOTS(32)) retire (
-      .clk(clk_mem), .rst(rst_mem), .flush(!port_link[p]),
+      .clk(clk_mem), .rst(rst_mem), .flush(!source_link_q[SRC_PORT0 + p]),
       .accept(grant_any[SRC_PORT0 + p]), .accept_slot(source_req[SRC_PORT0 + p].tag[14:10]),
       .done(line_done), .done_slot(line_slot),
-      .retired(line_retired[p])
+      .retired(retired)
     );
+
+    assign line_retired[p] = retired && source_link_q[SRC_PORT0 + p];
   end
 
   // Descriptor assembly, one per channel, merged through a register into
-  // the response FIFO. The register only refills when empty, which keeps the
-  // FIFO's ready flag out of our logic and still passes one descriptor every
-  // two cycles.
+  // the response FIFO, low half first. The halves are written only while
+  // the FIFO's registered level shows room for four, which is never full
+  // even though the level lags two writes, so the FIFO's ready flag and its
+  // link logic stay out of our logic. A write lost to a link that has just
+  // dropped goes with the rest of the flushed FIFO.
   logic [127:0] desc_data [2];
   logic [15:0]  desc_tag  [2];
   logic         desc_send [2];
+  logic         desc_pending, pending_next, high_next, room_next;
 
-  assign desc_send[0] = desc_full[0] && !desc_rsp_push;
-  assign desc_send[1] = desc_full[1] && !desc_rsp_push && !desc_full[0];
+  assign desc_send[0] = desc_full[0] && !desc_pending;
+  assign desc_send[1] = desc_full[1] && !desc_pending && !desc_full[0];
+
+  // the write strobe is a register of its own, worked out from next
+  // cycle's state
+  always_comb begin
+    pending_next = desc_pending;
+    high_next    = desc_rsp_high;
+    room_next    = desc_rsp_level <= 5'd12;
+    if (!source_link_q[SRC_DESC]) begin
+      pending_next = 1'b0;
+      high_next    = 1'b0;
+    end else if (desc_send[0] || desc_send[1]) begin
+      pending_next = 1'b1;
+    end else if (desc_rsp_push) begin
+      pending_next = !desc_rsp_high;
+      high_next    = !desc_rsp_high;
+    end
+  end
 
   always_ff @(posedge clk_mem or posedge rst_mem) begin
-    if (rst_mem)                             desc_rsp_push <= 1'b0;
-    else if (desc_send[0] || desc_send[1])   desc_rsp_push <= 1'b1;
-    else if (desc_rsp_space || !source_link_q[SRC_DESC]) desc_rsp_push <= 1'b0;
+    if (rst_mem) begin
+      desc_pending  <= 1'b0;
+      desc_rsp_high <= 1'b0;
+      desc_rsp_push <= 1'b0;
+    end else begin
+      desc_pending  <= pending_next;
+      desc_rsp_high <= high_next;
+      desc_rsp_push <= pending_next && room_next;
+    end
   end
 
   always_ff @(posedge clk_mem) begin
@@ -513,10 +603,13 @@ module mem_core
   for (genvar c = 0; c < 2; c++) begin : g_desc
     logic word_in;
 
-    assign word_in = ret_source[c][SRC_DESC] && !ret_stale[c] && !desc_full[c];
+    assign word_in = ret_source[c][SRC_DESC] && !desc_full[c] && ret[c].epoch == epoch[SRC_DESC]
+                  && source_link_q[SRC_DESC];
 
+    // Stale words may land in the assembly register, because every
+    // descriptor writes all four of its words before it is sent.
     always_ff @(posedge clk_mem) begin
-      if (word_in) begin
+      if (ret_source[c][SRC_DESC] && !desc_full[c]) begin
         desc_data[c][32 * ret[c].beat[1:0] +: 32] <= ret[c].data;
         desc_tag[c] <= ret[c].tag;
       end

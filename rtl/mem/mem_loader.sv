@@ -46,6 +46,7 @@ module mem_loader
   logic [15:0] words_left;
   logic [4:0]  chunk;
   logic [4:0]  filled;
+  logic        filling;    // FILL with words still to take, kept as a flag for the FIFO's ready
   logic [15:0] count;
   logic [31:0] stage [16];
   logic        channel;
@@ -68,7 +69,7 @@ module mem_loader
   assign line_room = 5'd16 - {1'b0, word_addr[3:0]};
 
   assign cmd_ready   = state == IDLE && link_up;
-  assign wdata_ready = state == FILL && filled != chunk;
+  assign wdata_ready = filling;
   assign req_valid   = state == ISSUE && (write_mode || space_ok);
   assign done_valid  = state == FINISH && (write_mode || drained);
   assign write_word  = stage[write_beat];
@@ -96,6 +97,7 @@ module mem_loader
       chunk      <= '0;
       channel    <= 1'b0;
       filled     <= '0;
+      filling    <= 1'b0;
       count      <= '0;
     end else begin
       case (state)
@@ -109,13 +111,17 @@ module mem_loader
         PLAN: begin
           channel <= ^word_addr[24:4];
           chunk   <= {11'd0, line_room} < words_left ? line_room : words_left[4:0];
-          filled <= '0;
+          filled  <= '0;
+          filling <= write_mode && words_left != '0;
           if (words_left == '0) state <= FINISH;
           else                  state <= write_mode ? FILL : ISSUE;
         end
 
         FILL: begin
-          if (wdata_valid && wdata_ready) filled <= filled + 1'b1;
+          if (wdata_valid && wdata_ready) begin
+            filled  <= filled + 1'b1;
+            filling <= filled + 1'b1 != chunk;
+          end
           if (filled == chunk)            state <= ISSUE;
         end
 
@@ -138,7 +144,10 @@ module mem_loader
 
       // A host reset drops the command, except for a burst already handed to
       // a channel, which we wait for so its words cannot reach a later command.
-      if (!link_up && state != WAIT) state <= IDLE;
+      if (!link_up && state != WAIT) begin
+        state   <= IDLE;
+        filling <= 1'b0;
+      end
     end
   end
 

@@ -14,12 +14,11 @@ package mem_pkg;
     logic [3:0]  last_word;   // words - 1
   } chan_req_t;
 
-  // stale is set as the word enters the return register, when its
-  // requester has been reset since the request was accepted
+  // The consumer compares epoch with its source's current epoch and drops
+  // the word when its requester has been reset since the request
   typedef struct packed {
     logic [2:0]  source;
     logic        epoch;
-    logic        stale;
     logic [15:0] tag;
     logic [3:0]  beat;        // word index from the first word read
     logic        last;

@@ -2,8 +2,9 @@
 // leave a four-entry queue in order and rows stay open, while the entries
 // behind the running burst precharge and activate their own banks. The mode
 // register sets full-page bursts, which we cut to length with the next
-// READ/WRITE or a BURST TERMINATE, so the command bus stays free during every
-// transfer (a burst length of 1 would fill it with one READ per word).
+// READ/WRITE, a BURST TERMINATE or, for a read followed by a row miss in the
+// same bank, its PRECHARGE. The command bus stays free during every transfer
+// (a burst length of 1 would fill it with one READ per word).
 module sdram_ctrl
   import mem_pkg::*;
 #(
@@ -24,10 +25,9 @@ module sdram_ctrl
   output logic        write_done,
 
   output logic        ret_valid,
-  input  logic        ret_ready,
+  output logic [7:0]  ret_onehot,
+  input  logic [7:0]  source_busy,
   output chan_ret_t   ret,
-  input  logic [7:0]  source_epoch,
-  input  logic [7:0]  source_up,
 
   output logic        init_done,
   output logic [4:0]  stat_read_words,
@@ -92,6 +92,31 @@ module sdram_ctrl
 
   always_ff @(posedge clk) stage <= req;
 
+  // Source, epoch and tag are only needed when the head issues, so they wait
+  // in a small memory in request order instead of moving down the queue.
+  // The queue and the stage hold at most five requests.
+  logic [19:0] info_mem [8];
+  logic [2:0]  info_wr, info_rd;
+  logic [2:0]  head_source;
+  logic        head_epoch;
+  logic [15:0] head_tag;
+
+  always_ff @(posedge clk) begin
+    if (req_valid && req_ready) info_mem[info_wr] <= {req.source, req.epoch, req.tag};
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      info_wr <= '0;
+      info_rd <= '0;
+    end else begin
+      if (req_valid && req_ready) info_wr <= info_wr + 1'b1;
+      if (queue_pop)              info_rd <= info_rd + 1'b1;
+    end
+  end
+
+  assign {head_source, head_epoch, head_tag} = info_mem[info_rd];
+
   // Where the staged request lands, worked out for both outcomes of this
   // cycle, so the pop only drives the last multiplexer.
   logic [QUEUE_DEPTH-1:0] insert_if_pop, insert_if_keep;
@@ -141,10 +166,12 @@ module sdram_ctrl
   logic [4:0]  wait_pre     [4];   // until PRECHARGE (tRAS, burst end, tWR)
   logic [2:0]  wait_turn;          // until WRITE after a read
 
-  // burst in progress: it must be cut with READ/WRITE or TERMINATE in the
-  // cycle where burst_end is set
+  // burst in progress: it must be cut with READ/WRITE, TERMINATE or a
+  // PRECHARGE of its bank in the cycle where burst_end is set
   logic       burst_active;
   logic       burst_read;
+  logic [3:0] burst_select;
+  logic       idle_bus, slot_free, read_cut, burst_cut;
   logic [3:0] burst_left;
   logic       burst_end;
 
@@ -160,12 +187,13 @@ module sdram_ctrl
   logic [13:0] init_wait;
   logic        init_second;
   logic [10:0] refresh_timer;
+  logic        refresh_zero;   // refresh_timer is zero
   logic        refresh_due;
 
   // One-hot command of this cycle. The take_* terms are mutually exclusive
   // while running, and the init sequence only issues while run is low.
-  logic        take_rw, take_terminate, take_plan, take_precharge_all, take_refresh;
-  logic        init_fire;
+  logic        take_rw, take_plan, take_precharge_all, take_refresh;
+  logic        init_fire, init_precharge, init_refresh, init_mode;
   logic        cmd_activate, cmd_precharge, cmd_precharge_all, cmd_refresh, cmd_mode;
   logic        issue_read, issue_write;
   logic [3:0]  head_select, activate_bank, precharge_bank, burst_bank;
@@ -175,44 +203,61 @@ module sdram_ctrl
   // The flags lag the bank table, so a bank that took an ACTIVATE or
   // PRECHARGE in the last two cycles is skipped. That costs nothing, because
   // tRCD and tRP keep the next command to that bank three cycles away.
-  logic [QUEUE_DEPTH-1:0] entry_hit, entry_open, entry_first;
+  logic [1:0]             entry_hit;            // head and the entry behind it
+  logic [QUEUE_DEPTH-1:0] entry_first;
+  logic [QUEUE_DEPTH-1:0] need_pre, need_act;   // first in its bank and needing PRECHARGE or ACTIVATE
+  logic [QUEUE_DEPTH-1:0] hit_next, open_next, first_next;
   logic [QUEUE_DEPTH-1:0] calc_hit, calc_open, first_keep, first_pop;
   logic                   stage_open;
-  logic [3:0]             touched;   // banks that took ACTIVATE, PRECHARGE or REFRESH last cycle
-  logic [3:0]             blocked;   // touched, or the bank of last cycle's READ/WRITE
+  logic [3:0]             rw_ready;  // untouched last cycle and past tRCD next cycle
+  logic [3:0]             blocked;   // banks that took any command last cycle
 
   // Row compares run a cycle ahead into match, one bit per entry and bank,
-  // which moves with the queue. An ACTIVATE in that cycle loads the row of
-  // its bank's first entry, so that entry matches and the others of the bank
-  // are cleared until the next compare. They cannot go before the first
-  // entry anyway. An entry from the stage starts without a hit, and as not
-  // first in its bank so the plan leaves it alone, until its compare is in.
-  // That delays it by a cycle, which shows only when the queue was empty.
-  logic [3:0] match [QUEUE_DEPTH];
-  logic [3:0] match_next [QUEUE_DEPTH];
-  logic [3:0] stage_match;
+  // which moves with the queue. After an ACTIVATE, match still holds the old
+  // row for a cycle, so act_last marks the bank and the hit is taken from
+  // the bank's first entry instead, which is the entry the row was opened
+  // for. The other entries of that bank may show the old row for that cycle,
+  // which is harmless, because they cannot go before the first entry and
+  // tRCD keeps the bank from any READ or WRITE for two more cycles. An entry
+  // from the stage starts with no match and is young for a cycle, so it has
+  // no hit and is not first in its bank until its own compare is in. That
+  // delays it by two cycles, which shows only when the queue was empty, and
+  // keeps the compare off the insert multiplexer.
+  logic [3:0]             match [QUEUE_DEPTH];
+  logic [3:0]             match_next [QUEUE_DEPTH];
+  logic [3:0]             act_last;
+  logic [QUEUE_DEPTH-1:0] young;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        match_next[i][b] = activate_bank[b] ? queue_valid[i] && entry_first[i] && queue[i].bank == 2'(b)
-                                            : bank_row[b] == queue[i].row;
-      end
-      stage_match[b] = !activate_bank[b] && bank_row[b] == stage.row;
+      for (int i = 0; i < QUEUE_DEPTH; i++) match_next[i][b] = queue_valid[i] && bank_row[b] == queue[i].row;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) act_last <= '0;
+    else     act_last <= activate_bank;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      young <= '0;
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) young[i] <= queue_pop ? insert_if_pop[i] : insert_if_keep[i];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (queue_pop) match[i] <= insert_if_pop[i] || i == QUEUE_DEPTH - 1 ? stage_match
-                               : match_next[i < QUEUE_DEPTH - 1 ? i + 1 : i];
-      else           match[i] <= insert_if_keep[i] ? stage_match : match_next[i];
+      if (queue_pop) match[i] <= i < QUEUE_DEPTH - 1 ? match_next[i < QUEUE_DEPTH - 1 ? i + 1 : i] : 4'b0000;
+      else           match[i] <= match_next[i];
     end
   end
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      calc_hit[i]   = bank_open[queue[i].bank] && match[i][queue[i].bank];
+      calc_hit[i]   = bank_open[queue[i].bank]
+                   && (match[i][queue[i].bank] || act_last[queue[i].bank] && entry_first[i]);
       calc_open[i]  = bank_open[queue[i].bank];
       first_keep[i] = 1'b1;
       first_pop[i]  = 1'b1;
@@ -227,21 +272,44 @@ module sdram_ctrl
     stage_open = bank_open[stage.bank];
   end
 
-  always_ff @(posedge clk) begin
+  // First is only ever set on a valid, settled entry, so the plan needs no
+  // other qualifier, and the plan's two cases are registered here as well.
+  always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (queue_pop ? insert_if_pop[i] : insert_if_keep[i]) begin
-        entry_hit[i]   <= 1'b0;
-        entry_open[i]  <= stage_open;
-        entry_first[i] <= 1'b0;
-      end else if (queue_pop && i < QUEUE_DEPTH - 1) begin
-        entry_hit[i]   <= calc_hit[i < QUEUE_DEPTH - 1 ? i + 1 : i];
-        entry_open[i]  <= calc_open[i < QUEUE_DEPTH - 1 ? i + 1 : i];
-        entry_first[i] <= first_pop[i < QUEUE_DEPTH - 1 ? i + 1 : i];
+        hit_next[i]   = 1'b0;
+        open_next[i]  = stage_open;
+        first_next[i] = 1'b0;
+      end else if (queue_pop) begin
+        if (i < QUEUE_DEPTH - 1) begin
+          hit_next[i]   = calc_hit[i < QUEUE_DEPTH - 1 ? i + 1 : i] && !young[i < QUEUE_DEPTH - 1 ? i + 1 : i];
+          open_next[i]  = calc_open[i < QUEUE_DEPTH - 1 ? i + 1 : i];
+          first_next[i] = first_pop[i < QUEUE_DEPTH - 1 ? i + 1 : i] && queue_valid[i < QUEUE_DEPTH - 1 ? i + 1 : i]
+                       && !young[i < QUEUE_DEPTH - 1 ? i + 1 : i];
+        end else begin
+          hit_next[i]   = 1'b0;
+          open_next[i]  = 1'b0;
+          first_next[i] = 1'b0;
+        end
       end else begin
-        entry_hit[i]   <= calc_hit[i];
-        entry_open[i]  <= calc_open[i];
-        entry_first[i] <= first_keep[i];
+        hit_next[i]   = calc_hit[i] && !young[i];
+        open_next[i]  = calc_open[i];
+        first_next[i] = first_keep[i] && queue_valid[i] && !young[i];
       end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      entry_hit   <= '0;
+      entry_first <= '0;
+      need_pre    <= '0;
+      need_act    <= '0;
+    end else begin
+      entry_hit   <= hit_next[1:0];
+      entry_first <= first_next;
+      need_pre    <= first_next & open_next & ~hit_next;
+      need_act    <= first_next & ~open_next;
     end
   end
 
@@ -260,9 +328,9 @@ module sdram_ctrl
   logic        head_go;
   logic        refresh_soon;
   logic        plan_valid;
-  logic        plan_activate;
   logic [1:0]  plan_bank;
   logic [3:0]  plan_select;
+  logic [3:0]  plan_act_sel, plan_pre_sel;
   logic [12:0] plan_row;
   logic        rrd_ok;
 
@@ -271,11 +339,19 @@ module sdram_ctrl
     logic turn_ok, credit_ready;
     turn_ok      = wait_turn <= 3'd1 && !read_now && !(burst_active && burst_read);
     credit_ready = credit_ok && !read_q && !read_now;
-    return hit && !touched[bank] && wait_rw[bank] <= 2'd1 && !refresh_soon
+    return hit && rw_ready[bank] && !refresh_soon
         && (write ? turn_ok : credit_ready);
   endfunction
 
-  assign refresh_soon = refresh_due || refresh_timer == '0;
+  assign refresh_soon = refresh_due || refresh_zero;
+
+  // plan_enable is run and no refresh due, a cycle ahead
+  logic plan_enable;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) plan_enable <= 1'b0;
+    else     plan_enable <= run && !(refresh_zero || refresh_due && !take_refresh) && refresh_timer != 11'd1;
+  end
 
   // Only queue entries are candidates, and a new entry has no hit until its
   // compare is in, so the stage stays out of head_go. A plan for the head's
@@ -303,63 +379,59 @@ module sdram_ctrl
   logic [12:0]            act_row [4];
   logic [12:0]            act_row_next [4];
   logic [QUEUE_DEPTH-1:0] go_precharge, go_activate;
-  logic                   plan_valid_next;
-  logic                   plan_activate_next;
   logic [1:0]             plan_bank_next;
-  logic [3:0]             plan_select_next;
+  logic [3:0]             plan_act_next, plan_pre_next;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       act_row_next[b] = '0;
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (queue_valid[i] && entry_first[i] && queue[i].bank == 2'(b)) act_row_next[b] = act_row_next[b] | queue[i].row;
+        if (entry_first[i] && queue[i].bank == 2'(b)) act_row_next[b] = act_row_next[b] | queue[i].row;
       end
     end
 
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      logic usable;
-      usable          = queue_valid[i] && entry_first[i] && !refresh_soon && run;
-      go_precharge[i] = usable && entry_open[i] && !entry_hit[i] && pre_ok[queue[i].bank];
-      go_activate[i]  = usable && !entry_open[i] && act_ok[queue[i].bank];
+      go_precharge[i] = need_pre[i] && plan_enable && pre_ok[queue[i].bank];
+      go_activate[i]  = need_act[i] && plan_enable && act_ok[queue[i].bank];
     end
 
-    plan_valid_next    = 1'b0;
-    plan_activate_next = 1'b0;
-    plan_bank_next     = '0;
-    plan_select_next   = '0;
+    plan_bank_next = '0;
+    plan_act_next  = '0;
+    plan_pre_next  = '0;
     for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
       if (go_precharge[i] || go_activate[i]) begin
-        plan_valid_next    = 1'b1;
-        plan_activate_next = go_activate[i];
-        plan_bank_next     = queue[i].bank;
-        plan_select_next   = 4'b0001 << queue[i].bank;
+        plan_bank_next = queue[i].bank;
+        plan_act_next  = go_activate[i] ? 4'b0001 << queue[i].bank : 4'b0000;
+        plan_pre_next  = go_activate[i] ? 4'b0000 : 4'b0001 << queue[i].bank;
       end
     end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      plan_valid    <= 1'b0;
-      plan_activate <= 1'b0;
       plan_bank     <= '0;
-      plan_select   <= '0;
+      plan_act_sel  <= '0;
+      plan_pre_sel  <= '0;
       rrd_ok        <= 1'b1;
       for (int b = 0; b < 4; b++) act_row[b] <= '0;
     end else begin
       // tRRD is two cycles, so an ACTIVATE only blocks the next cycle
       rrd_ok        <= !cmd_activate;
-      plan_valid    <= plan_valid_next;
-      plan_activate <= plan_activate_next;
       plan_bank     <= plan_bank_next;
-      plan_select   <= plan_select_next;
+      plan_act_sel  <= plan_act_next;
+      plan_pre_sel  <= plan_pre_next;
       act_row       <= act_row_next;
     end
   end
 
+  assign plan_select = plan_act_sel | plan_pre_sel;
+  assign plan_valid  = plan_select != '0;
+
+  // Only an ACTIVATE plan drives its row, so a PRECHARGE plan leaves A10 low
   always_comb begin
     plan_row = '0;
     for (int b = 0; b < 4; b++) begin
-      if (plan_select[b]) plan_row = plan_row | act_row[b];
+      if (plan_act_sel[b]) plan_row = plan_row | act_row[b];
     end
   end
 
@@ -383,31 +455,41 @@ module sdram_ctrl
   end
 
   // command choice
-  // In order of need: the end of a burst must be filled with READ/WRITE or
-  // TERMINATE, ACTIVATE and PRECHARGE may run under a burst, refresh waits
-  // for the bus to go idle, then the head burst, then the plan.
-  logic idle_bus;
+  // In order of need: the end of a burst must be filled with READ/WRITE,
+  // TERMINATE or PRECHARGE, ACTIVATE and PRECHARGE may run under a burst,
+  // refresh waits for the bus to go idle, then the head burst, then the plan.
+  // The plan is held per bank and command, so each bank's ACTIVATE and
+  // PRECHARGE enable is two levels from registers. The bank, row and address
+  // multiplexers only see the OR of them. A read burst's last slot can carry
+  // the PRECHARGE of its own bank, because a PRECHARGE ends a read burst
+  // exactly like a BURST TERMINATE (CAS latency less one before the last
+  // word). That saves a cycle on every row miss behind a read in one bank.
+  logic [3:0] plan_act_go, plan_pre_go, pre_slots;
 
   always_comb begin
     idle_bus           = !burst_active;
+    slot_free          = !burst_end && !(idle_bus && head_go);
+    read_cut           = burst_end && burst_read && !head_go;
+    burst_cut          = burst_end && !head_go;
+    pre_slots          = slot_free ? 4'b1111 : read_cut ? burst_select : 4'b0000;
     take_rw            = head_go && (burst_end || idle_bus);
-    take_terminate     = burst_end && !head_go;
-    take_plan          = plan_valid && (rrd_ok || !plan_activate) && (plan_select & blocked) == '0
-                      && !burst_end && !(idle_bus && head_go);
-    take_precharge_all = run && idle_bus && refresh_due && quiet && any_open_q && pre_idle_q;
-    take_refresh       = run && idle_bus && refresh_due && quiet && !any_open_q && act_idle_q;
+    plan_act_go        = rrd_ok && slot_free ? plan_act_sel & ~blocked : 4'b0000;
+    plan_pre_go        = plan_pre_sel & ~blocked & pre_slots;
+    take_plan          = (plan_act_go | plan_pre_go) != '0;
+    take_precharge_all = idle_bus && refresh_due && quiet && any_open_q && pre_idle_q;
+    take_refresh       = idle_bus && refresh_due && quiet && !any_open_q && act_idle_q;
 
     init_fire         = !run && init_wait == '0;
-    cmd_activate      = take_plan && plan_activate;
-    cmd_precharge     = take_plan && !plan_activate;
-    cmd_precharge_all = take_precharge_all || (init_fire && init_state == INIT_PRECHARGE);
-    cmd_refresh       = take_refresh || (init_fire && init_state == INIT_REFRESH);
-    cmd_mode          = init_fire && init_state == INIT_MODE;
+    cmd_activate      = plan_act_go != '0;
+    cmd_precharge     = plan_pre_go != '0;
+    cmd_precharge_all = take_precharge_all || init_precharge;
+    cmd_refresh       = take_refresh || init_refresh;
+    cmd_mode          = init_mode;
 
     for (int b = 0; b < 4; b++) begin
       head_select[b]    = head_bank == 2'(b);
-      activate_bank[b]  = cmd_activate && plan_select[b];
-      precharge_bank[b] = (cmd_precharge && plan_select[b]) || cmd_precharge_all;
+      activate_bank[b]  = plan_act_go[b];
+      precharge_bank[b] = plan_pre_go[b] || cmd_precharge_all;
       burst_bank[b]     = take_rw && head_select[b];
     end
   end
@@ -418,21 +500,39 @@ module sdram_ctrl
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      touched <= '0;
+      rw_ready <= '0;
       blocked <= '0;
     end else begin
-      touched <= activate_bank | precharge_bank | {4{cmd_refresh}};
+      for (int b = 0; b < 4; b++) begin
+        rw_ready[b] <= !(activate_bank[b] || precharge_bank[b] || cmd_refresh) && wait_rw[b] <= 2'd2;
+      end
       blocked <= activate_bank | precharge_bank | {4{cmd_refresh}} | burst_bank;
     end
   end
 
-  // init sequence and refresh timer
+  // Init sequence and refresh timer. The init commands leave a cycle after
+  // the sequence fires them, which keeps the wait counter off the command
+  // path. Every gap of the sequence shifts with them, and the last one still
+  // gives tMRD before the first command of normal operation.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      init_precharge <= 1'b0;
+      init_refresh   <= 1'b0;
+      init_mode      <= 1'b0;
+    end else begin
+      init_precharge <= init_fire && init_state == INIT_PRECHARGE;
+      init_refresh   <= init_fire && init_state == INIT_REFRESH;
+      init_mode      <= init_fire && init_state == INIT_MODE;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       init_state    <= INIT_WAIT;
       init_wait     <= 14'(INIT_CYCLES - 1);
       init_second   <= 1'b0;
       refresh_timer <= 11'(REFRESH_CYCLES - 1);
+      refresh_zero  <= 1'b0;
       refresh_due   <= 1'b0;
     end else begin
       if (init_wait != '0) init_wait <= init_wait - 1'b1;
@@ -457,8 +557,9 @@ module sdram_ctrl
       endcase
 
       if (run) begin
-        refresh_timer <= refresh_timer == '0 ? 11'(REFRESH_CYCLES - 1) : refresh_timer - 1'b1;
-        if (refresh_timer == '0) refresh_due <= 1'b1;
+        refresh_timer <= refresh_zero ? 11'(REFRESH_CYCLES - 1) : refresh_timer - 1'b1;
+        refresh_zero  <= refresh_timer == 11'd1;
+        if (refresh_zero)      refresh_due <= 1'b1;
         else if (take_refresh)   refresh_due <= 1'b0;
       end
     end
@@ -496,6 +597,7 @@ module sdram_ctrl
       wait_turn    <= '0;
       burst_active <= 1'b0;
       burst_read   <= 1'b0;
+      burst_select <= '0;
       burst_left   <= '0;
       burst_end    <= 1'b0;
     end else begin
@@ -532,12 +634,13 @@ module sdram_ctrl
 
       if (burst_left != '0) burst_left <= burst_left - 1'b1;
       burst_end <= burst_active && burst_left == 4'd1;
-      if (queue_pop) begin
+      if (take_rw) begin
         burst_active <= 1'b1;
         burst_read   <= issue_read;
+        burst_select <= head_select;
         burst_left   <= queue[0].last_word;
         burst_end    <= queue[0].last_word == '0;
-      end else if (take_terminate) begin
+      end else if (burst_cut) begin
         burst_active <= 1'b0;
         burst_end    <= 1'b0;
       end
@@ -567,18 +670,23 @@ module sdram_ctrl
       pin_cke <= 1'b1;
       pin_dqm <= run ? 4'b0000 : 4'b1111;
 
-      // The bank loads only with a command that uses it, so an empty queue's
-      // undefined bank never reaches the pins after reset.
-      if (cmd_mode || cmd_activate || cmd_precharge || take_rw)
-        pin_ba <= cmd_mode ? 2'b00 : take_plan ? plan_bank : head_bank;
-      pin_a  <= cmd_activate      ? plan_row
-              : take_rw           ? {4'b0000, queue[0].column}
-              : cmd_mode          ? MODE_WORD
-              : {2'b00, cmd_precharge_all, 10'd0};
+      // Bank and address follow the head's burst or else the plan, whether
+      // or not a command goes with them, which keeps the command choice off
+      // these multiplexers. The bank loads only from a valid head or plan,
+      // so an empty queue's undefined bank never reaches the pins after
+      // reset, and it stays at zero through the init sequence.
+      if (take_rw)         pin_ba <= head_bank;
+      else if (plan_valid) pin_ba <= plan_bank;
+      pin_a  <= take_rw           ? {4'b0000, queue[0].column}
+              : cmd_precharge_all ? 13'h0400
+              : init_mode         ? MODE_WORD
+              : plan_row;
 
       pin_ras_n <= !(cmd_activate || cmd_precharge || cmd_precharge_all || cmd_refresh || cmd_mode);
       pin_cas_n <= !(take_rw || cmd_refresh || cmd_mode);
-      pin_we_n  <= !(issue_write || take_terminate || cmd_precharge || cmd_precharge_all || cmd_mode);
+      // a TERMINATE and a PRECHARGE both drive WE low, so the cut of a burst
+      // needs no look at which of them fills its slot
+      pin_we_n  <= !(issue_write || burst_cut || cmd_precharge || cmd_precharge_all || cmd_mode);
     end
   end
 
@@ -653,10 +761,10 @@ module sdram_ctrl
       for (int i = 0; i < PIPE_LEN; i++) beat_pipe[i] <= '0;
     end else begin
       if (issue_read) begin
-        beat_pipe[0] <= '{valid: 1'b1, source: queue[0].source, epoch: queue[0].epoch, tag: queue[0].tag,
+        beat_pipe[0] <= '{valid: 1'b1, source: head_source, epoch: head_epoch, tag: head_tag,
                           beat: 4'd0, last: queue[0].last_word == '0};
-        read_run     <= '{valid: queue[0].last_word != '0, source: queue[0].source, epoch: queue[0].epoch,
-                          tag: queue[0].tag, beat: 4'd1, last: queue[0].last_word == 4'd1};
+        read_run     <= '{valid: queue[0].last_word != '0, source: head_source, epoch: head_epoch,
+                          tag: head_tag, beat: 4'd1, last: queue[0].last_word == 4'd1};
         read_last    <= queue[0].last_word;
       end else begin
         beat_pipe[0] <= read_run;
@@ -670,58 +778,78 @@ module sdram_ctrl
     end
   end
 
-  // Return FIFO with a registered head. Credits count the FIFO entries and
-  // are taken a cycle after the READ is issued, so no READ may follow within
-  // two cycles. A READ always waits for room for a full 16-word burst, which
-  // keeps the check to a registered flag.
+  // Return FIFO with a two-word head and the output register behind it.
+  // The head fills whenever it has room, by its registered count, so only
+  // the output register waits for the consumer's ready. Credits count the
+  // FIFO entries and are taken a cycle after the READ is issued, so no READ
+  // may follow within two cycles. A READ always waits for room for a full
+  // 16-word burst, which keeps the check to a registered flag.
   chan_ret_t       ret_mem [RETURN_DEPTH];
   logic [RET_AW:0] ret_wr_ptr, ret_rd_ptr;
-  logic            ret_push, ret_load, ret_load_q;
+  logic            ret_push, ret_load, head_load, head_load_q;
   beat_info_t      captured;
+  chan_ret_t       head_word [2];
+  logic [7:0]      head_onehot [2];
+  chan_ret_t       head;
+  logic [1:0]      head_count;
+  logic            head_in, head_out;
 
-  assign captured     = beat_pipe[PIPE_LEN-1];
-  assign ret_push     = captured.valid;
-  assign ret_load     = ret_wr_ptr != ret_rd_ptr && (!ret_valid || ret_ready);
+  assign captured  = beat_pipe[PIPE_LEN-1];
+  assign ret_push  = captured.valid;
+  assign head      = head_word[head_out];
 
-  // The epoch compare is done as a word enters the return register. A
-  // requester reset while the word waits there also drops its link, which
-  // the consumer checks again on delivery.
-  chan_ret_t ret_head;
+  // The consumer takes the word unless its source is busy. The output keeps
+  // its source one-hot beside it, so the take is two levels from registers.
+  // The take is kept as a net of its own, because synthesis otherwise built
+  // it four levels deep out of the consumer's routing logic.
+  (* keep *) logic ret_take;
 
-  always_comb begin
-    ret_head       = ret_mem[ret_rd_ptr[RET_AW-1:0]];
-    ret_head.stale = ret_head.epoch != source_epoch[ret_head.source] || !source_up[ret_head.source];
-  end
-  assign credits_next = credits + (RET_AW + 1)'(ret_load_q) - (read_q ? (RET_AW + 1)'(read_words_q) : '0);
+  assign ret_take  = ret_valid && (ret_onehot & source_busy) == '0;
+  assign ret_load  = head_count != '0 && (!ret_valid || ret_take);
+  assign head_load = ret_wr_ptr != ret_rd_ptr && head_count != 2'd2;
+
+  assign credits_next = credits + (RET_AW + 1)'(head_load_q) - (read_q ? (RET_AW + 1)'(read_words_q) : '0);
 
   always_ff @(posedge clk) begin
     if (ret_push) begin
-      ret_mem[ret_wr_ptr[RET_AW-1:0]] <= '{source: captured.source, epoch: captured.epoch, stale: 1'b0,
-                                          tag: captured.tag, beat: captured.beat,
-                                          last: captured.last, data: dq_capture};
+      ret_mem[ret_wr_ptr[RET_AW-1:0]] <= '{source: captured.source, epoch: captured.epoch, tag: captured.tag,
+                                          beat: captured.beat, last: captured.last, data: dq_capture};
     end
-    if (ret_load) ret <= ret_head;
+    if (head_load) begin
+      head_word[head_in]   <= ret_mem[ret_rd_ptr[RET_AW-1:0]];
+      head_onehot[head_in] <= 8'b0000_0001 << ret_mem[ret_rd_ptr[RET_AW-1:0]].source;
+    end
+    if (ret_load) begin
+      ret        <= head;
+      ret_onehot <= head_onehot[head_out];
+    end
     read_words_q <= head_words;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      ret_wr_ptr <= '0;
-      ret_rd_ptr <= '0;
-      ret_valid  <= 1'b0;
-      ret_load_q <= 1'b0;
-      read_q     <= 1'b0;
-      credits    <= (RET_AW + 1)'(RETURN_DEPTH);
-      credit_ok  <= 1'b1;
+      ret_wr_ptr  <= '0;
+      ret_rd_ptr  <= '0;
+      head_count  <= '0;
+      head_in     <= 1'b0;
+      head_out    <= 1'b0;
+      ret_valid   <= 1'b0;
+      head_load_q <= 1'b0;
+      read_q      <= 1'b0;
+      credits     <= (RET_AW + 1)'(RETURN_DEPTH);
+      credit_ok   <= 1'b1;
     end else begin
-      if (ret_push) ret_wr_ptr <= ret_wr_ptr + 1'b1;
-      if (ret_load) ret_rd_ptr <= ret_rd_ptr + 1'b1;
-      if (ret_load)       ret_valid <= 1'b1;
-      else if (ret_ready) ret_valid <= 1'b0;
-      ret_load_q <= ret_load;
-      read_q     <= issue_read;
-      credits    <= credits_next;
-      credit_ok  <= credits_next >= (RET_AW + 1)'(16);
+      if (ret_push)  ret_wr_ptr <= ret_wr_ptr + 1'b1;
+      if (head_load) ret_rd_ptr <= ret_rd_ptr + 1'b1;
+      head_count <= head_count + 2'(head_load) - 2'(ret_load);
+      if (head_load) head_in  <= !head_in;
+      if (ret_load)  head_out <= !head_out;
+      if (ret_load)      ret_valid <= 1'b1;
+      else if (ret_take) ret_valid <= 1'b0;
+      head_load_q <= head_load;
+      read_q      <= issue_read;
+      credits     <= credits_next;
+      credit_ok   <= credits_next >= (RET_AW + 1)'(16);
     end
   end
 

@@ -2,7 +2,7 @@
 # Build and run the memory unit testbench; extra arguments go to the simulation
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/unit/mem
+out=${TB_OUT:-$root/build/unit/mem}
 mkdir -p "$out"
 
 sources=$(sed -e 's/#.*//' -e '/^\s*$/d' -e "s|^|$root/|" "$root/flow/units/mem.f" | tr '\n' ' ')

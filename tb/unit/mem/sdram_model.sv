@@ -128,7 +128,12 @@ module sdram_model #(
             if (a[10] || ba == 2'(b)) begin
               if (bank_open[b] && cycle - last_act[b] < T_RAS) fail($sformatf("tRAS violated on bank %0d", b));
               if (bank_open[b] && cycle - last_write_data[b] < T_WR) fail($sformatf("tWR violated on bank %0d", b));
-              if ((reading || writing) && burst_bank == 2'(b)) fail("PRECHARGE cuts a running burst");
+              // A PRECHARGE ends a burst of its bank as a BURST TERMINATE
+              // does. A write burst cut this way must still meet tWR.
+              if ((reading || writing) && burst_bank == 2'(b)) begin
+                reading = 1'b0;
+                writing = 1'b0;
+              end
               bank_open[b] = 1'b0;
               last_pre[b]  = cycle;
             end

@@ -395,15 +395,17 @@ module tb_mem;
   int port_collisions = 0;
 
   always @(negedge clk_mem) begin
-    for (int c = 0; c < 2; c++) begin
-      if (dut.core.ret_valid[c] && dut.core.ret_ready[c] && dut.core.ret_stale[c]) stale_drops++;
-    end
+    if (dut.core.g_channel[0].ctrl.ret_take && dut.core.ret_stale[0]) stale_drops++;
+    if (dut.core.g_channel[1].ctrl.ret_take && dut.core.ret_stale[1]) stale_drops++;
     if (dut.core.hold_full != '0) port_collisions++;
   end
 
   // Line read efficiency: every port streams frames of one length out of its
   // own loaded row, and each channel's words are counted against the cycles
-  // from the first request to the last retire.
+  // from the first request to the last retire. In the conflict layout every
+  // port starts at bank 0, so the four ports keep closing each other's rows
+  // in one bank. In the spread layout port p starts at bank p, as the image
+  // builder places concurrent streams.
   logic   measuring = 1'b0;
   longint measure_cycles = 0;
   longint measure_words [2] = '{0, 0};
@@ -415,13 +417,14 @@ module tb_mem;
     end
   end
 
-  task automatic frame_stream(input int p, input int length, input int frames);
-    int stride, per_row;
+  task automatic frame_stream(input int p, input int length, input int frames, input bit spread);
+    int stride, per_row, start;
     stride  = (length + 7) / 8 * 8;
     per_row = ROW_WORDS * 4 / stride;
+    start   = spread ? (p * ROW_WORDS + stride - 1) / stride : 0;
     for (int k = 0; k < frames; k++) begin
       int first_byte, last_byte;
-      first_byte = int'(loaded_rows[p]) * ROW_WORDS * 4 + (k % per_row) * stride;
+      first_byte = int'(loaded_rows[p]) * ROW_WORDS * 4 + ((start + k) % per_row) * stride;
       last_byte  = first_byte + length - 1;
       for (int line = first_byte / 64; line <= last_byte / 64; line++) begin
         int first_unit, last_unit;
@@ -433,26 +436,34 @@ module tb_mem;
     end
   endtask
 
-  task automatic measure_efficiency(input int length, input int frames);
+  task automatic measure_efficiency(input int length, input int frames, input bit spread, input real required);
     real channel_a, channel_b;
     measure_cycles = 0;
     measure_words  = '{0, 0};
     @(posedge clk_mem);
     measuring = 1'b1;
     fork
-      frame_stream(0, length, frames);
-      frame_stream(1, length, frames);
-      frame_stream(2, length, frames);
-      frame_stream(3, length, frames);
+      frame_stream(0, length, frames, spread);
+      frame_stream(1, length, frames, spread);
+      frame_stream(2, length, frames, spread);
+      frame_stream(3, length, frames, spread);
     join
     wait_ports_idle(200);
     @(posedge clk_mem);
     measuring = 1'b0;
     channel_a = real'(measure_words[0]) / real'(measure_cycles);
     channel_b = real'(measure_words[1]) / real'(measure_cycles);
-    $display("efficiency of %0d-byte frames: channel A %0.3f, channel B %0.3f, both %0.3f (%0d words in %0d cycles), errors %0d",
-             length, channel_a, channel_b, (channel_a + channel_b) / 2.0, measure_words[0] + measure_words[1],
-             measure_cycles, errors);
+    $display("efficiency of %0d-byte frames, %0s layout: channel A %0.3f, channel B %0.3f, both %0.3f (%0d words in %0d cycles), errors %0d",
+             length, spread ? "spread" : "conflict", channel_a, channel_b, (channel_a + channel_b) / 2.0,
+             measure_words[0] + measure_words[1], measure_cycles, errors);
+
+    // The spread layout must reach the specification's 70 %. In the conflict
+    // layout every burst is a row miss in one bank, which in request order
+    // caps a channel at n / (n + 6) for n words a burst (tRCD and tRP), 62.5 %
+    // for 65-byte frames and 72.7 % for full lines, less about 1 % of refresh.
+    if (channel_a < required || channel_b < required)
+      fail($sformatf("%0d-byte frames, %0s layout: efficiency below %0.2f", length,
+                     spread ? "spread" : "conflict", required));
   endtask
 
   initial begin
@@ -556,8 +567,10 @@ module tb_mem;
     $display("writes among reads done at %0t, errors %0d", $time, errors);
 
     // four ports of short and long frames
-    measure_efficiency(65, 300);
-    measure_efficiency(1514, 20);
+    measure_efficiency(65, 300, 1'b0, 0.60);
+    measure_efficiency(1514, 20, 1'b0, 0.70);
+    measure_efficiency(65, 300, 1'b1, 0.70);
+    measure_efficiency(1514, 20, 1'b1, 0.70);
 
     // registers
     reg_read_words = 0;
