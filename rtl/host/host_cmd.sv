@@ -90,14 +90,11 @@ module host_cmd (
     if (rst) begin
       state            <= OPCODE;
       opcode           <= '0;
-      fields           <= '0;
       field_index      <= '0;
       field_count      <= '0;
-      reply            <= '0;
       reply_left       <= '0;
       words_left       <= '0;
       byte_index       <= '0;
-      word             <= '0;
       word_full        <= 1'b0;
       read_after_reply <= 1'b0;
       acc_valid        <= 1'b0;
@@ -117,7 +114,6 @@ module host_cmd (
             if (field_count_of(rx_data) != 0) begin
               state <= FIELDS;
             end else begin
-              reply      <= {32'd0, rx_data, REPLY_UNKNOWN};
               reply_left <= 3'd2;
               state      <= REPLY;
             end
@@ -126,7 +122,6 @@ module host_cmd (
 
         FIELDS: begin
           if (rx_valid) begin
-            fields[8 * field_index +: 8] <= rx_data;
             field_index <= field_index + 1'b1;
             if (field_index == field_count - 1'b1) begin
               if (opcode == CMD_REG_WRITE || opcode == CMD_REG_READ) begin
@@ -143,7 +138,6 @@ module host_cmd (
 
         REG_WAIT: begin
           if (acc_done) begin
-            reply      <= {acc_rdata, 6'd0, acc_status, opcode | 8'h80};
             reply_left <= opcode == CMD_REG_READ ? 3'd6 : 3'd2;
             state      <= REPLY;
           end
@@ -153,7 +147,6 @@ module host_cmd (
         MEM_WRITE_DATA: begin
           if (word_full && wword_ready) word_full <= 1'b0;
           if (rx_valid && rx_ready) begin
-            word[8 * byte_index +: 8] <= rx_data;
             byte_index <= byte_index + 1'b1;
             if (byte_index == 2'd3) begin
               word_full  <= 1'b1;
@@ -161,7 +154,6 @@ module host_cmd (
             end
           end
           if (mem_status_valid) begin
-            reply      <= {32'd0, 6'd0, mem_status, CMD_MEM_WRITE | 8'h80};
             reply_left <= 3'd2;
             state      <= REPLY;
           end
@@ -169,7 +161,6 @@ module host_cmd (
 
         MEM_WAIT: begin
           if (mem_status_valid) begin
-            reply            <= {32'd0, 6'd0, mem_status, CMD_MEM_READ | 8'h80};
             reply_left       <= 3'd2;
             read_after_reply <= mem_status == 2'd0;
             state            <= REPLY;
@@ -178,7 +169,6 @@ module host_cmd (
 
         REPLY: begin
           if (tx_ready) begin
-            reply      <= reply >> 8;
             reply_left <= reply_left - 1'b1;
             if (reply_left == 3'd1) state <= read_after_reply ? MEM_READ_DATA : OPCODE;
           end
@@ -197,6 +187,22 @@ module host_cmd (
         default: state <= OPCODE;
       endcase
     end
+  end
+
+  // command fields, write word and reply bytes
+  always_ff @(posedge clk) begin
+    case (state)
+      OPCODE:         if (rx_valid) reply <= {32'd0, rx_data, REPLY_UNKNOWN};
+      FIELDS:         if (rx_valid) fields[8 * field_index +: 8] <= rx_data;
+      REG_WAIT:       if (acc_done) reply <= {acc_rdata, 6'd0, acc_status, opcode | 8'h80};
+      MEM_WRITE_DATA: begin
+        if (rx_valid && rx_ready) word[8 * byte_index +: 8] <= rx_data;
+        if (mem_status_valid) reply <= {32'd0, 6'd0, mem_status, CMD_MEM_WRITE | 8'h80};
+      end
+      MEM_WAIT:       if (mem_status_valid) reply <= {32'd0, 6'd0, mem_status, CMD_MEM_READ | 8'h80};
+      REPLY:          if (tx_ready) reply <= reply >> 8;
+      default: ;
+    endcase
   end
 
 endmodule

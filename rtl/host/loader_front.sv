@@ -86,9 +86,6 @@ module loader_front
       status_valid         <= 1'b0;
       status               <= STATUS_OK;
       loader_cmd_valid     <= 1'b0;
-      loader_cmd_write     <= 1'b0;
-      loader_cmd_word_addr <= '0;
-      loader_cmd_words     <= '0;
     end else begin
       status_valid <= 1'b0;
       timer        <= timer + 1'b1;
@@ -98,11 +95,8 @@ module loader_front
           timer   <= '0;
           padding <= 1'b0;
           if (cmd_valid) begin
-            write_mode           <= cmd_write;
-            remaining            <= cmd_words;
-            loader_cmd_write     <= cmd_write;
-            loader_cmd_word_addr <= cmd_byte_addr[26:2];
-            loader_cmd_words     <= cmd_words;
+            write_mode <= cmd_write;
+            remaining  <= cmd_words;
             if (cmd_words == 0 || cmd_byte_addr[1:0] != 2'b00 || end_addr > 34'h0800_0000) begin
               final_status <= STATUS_REFUSED;
               state        <= cmd_write && cmd_words != 0 ? DISCARD : IDLE;
@@ -203,6 +197,14 @@ module loader_front
 
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && cmd_valid) begin
+      loader_cmd_write     <= cmd_write;
+      loader_cmd_word_addr <= cmd_byte_addr[26:2];
+      loader_cmd_words     <= cmd_words;
     end
   end
 

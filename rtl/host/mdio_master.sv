@@ -54,7 +54,6 @@ module mdio_master (
     if (rst) begin
       busy         <= 1'b0;
       rdata        <= '0;
-      frame        <= '0;
       bit_index    <= '0;
       tick         <= '0;
       selected_bus <= 1'b0;
@@ -66,8 +65,6 @@ module mdio_master (
         busy         <= 1'b1;
         selected_bus <= bus;
         reading      <= !write;
-        frame        <= {32'hFFFF_FFFF, 2'b01, write ? 2'b01 : 2'b10, phy_addr, reg_addr,
-                         write ? 2'b10 : 2'b11, write ? wdata : 16'hFFFF};
         bit_index    <= '0;
         tick         <= 5'(HALF_PERIOD);
         clock_high   <= 1'b0;
@@ -86,13 +83,21 @@ module mdio_master (
 
       if (tick == 5'(HALF_PERIOD - 1) && clock_high) begin
         bit_index <= bit_index + 1'b1;
-        frame     <= {frame[FRAME_BITS-2:0], 1'b1};
         if (reading && bit_index + 1'b1 == 7'(READ_RELEASE)) drive <= 1'b0;
         if (bit_index + 1'b1 == 7'(FRAME_BITS)) begin
           busy  <= 1'b0;
           drive <= 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!busy && start) begin
+      frame <= {32'hFFFF_FFFF, 2'b01, write ? 2'b01 : 2'b10, phy_addr, reg_addr,
+                write ? 2'b10 : 2'b11, write ? wdata : 16'hFFFF};
+    end else if (busy && tick == 5'(HALF_PERIOD - 1) && clock_high) begin
+      frame <= {frame[FRAME_BITS-2:0], 1'b1};
     end
   end
 

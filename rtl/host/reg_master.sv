@@ -61,8 +61,6 @@ module reg_master
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state        <= IDLE;
-      domain       <= '0;
-      request      <= '0;
       timer        <= '0;
       local_valid  <= 1'b0;
       remote_valid <= '0;
@@ -81,11 +79,7 @@ module reg_master
 
       case (state)
         IDLE: begin
-          timer         <= '0;
-          domain        <= acc_addr[23:20];
-          request.write <= acc_write;
-          request.addr  <= acc_addr[19:0];
-          request.wdata <= acc_wdata;
+          timer <= '0;
           if (acc_valid) begin
             acc_rdata <= '0;
             if (acc_addr[1:0] != 2'b00 || acc_addr[23] != 1'b0) begin
@@ -143,6 +137,16 @@ module reg_master
 
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // The request is taken in every idle cycle and read only after the state leaves idle.
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      domain        <= acc_addr[23:20];
+      request.write <= acc_write;
+      request.addr  <= acc_addr[19:0];
+      request.wdata <= acc_wdata;
     end
   end
 

@@ -51,17 +51,21 @@ module reg_xdom
     if (host_rst) begin
       req_tag  <= 1'b0;
       pending  <= 1'b0;
-      req_hold <= '0;
     end else if (!host_ready || host_clear) begin
       req_tag  <= 1'b0;
       pending  <= 1'b0;
     end else if (host_req_valid) begin
       req_tag  <= ~req_tag;
       pending  <= 1'b1;
-      req_hold <= host_req;
     end else if (host_resp_valid || host_abort) begin
       pending  <= 1'b0;
     end
+  end
+
+  // Held data is only looked at after a tag change, which this side makes with
+  // the request and the target with the response, so neither hold has a reset.
+  always_ff @(posedge host_clk) begin
+    if (host_ready && !host_clear && host_req_valid) req_hold <= host_req;
   end
 
   // target side
@@ -76,8 +80,6 @@ module reg_xdom
       busy       <= 1'b0;
       drop       <= 1'b0;
       reg_valid  <= 1'b0;
-      reg_req    <= '0;
-      resp_hold  <= '0;
     end else begin
       reg_valid <= 1'b0;
 
@@ -88,19 +90,20 @@ module reg_xdom
       end else if (!busy && req_at_target != served_tag) begin
         served_tag <= req_at_target;
         reg_valid  <= 1'b1;
-        reg_req    <= req_hold;
         busy       <= 1'b1;
       end
 
       if (busy && reg_resp_valid) begin
         busy <= 1'b0;
         drop <= 1'b0;
-        if (!drop && target_ready && !target_clear) begin
-          resp_hold <= reg_resp;
-          ack_tag   <= served_tag;
-        end
+        if (!drop && target_ready && !target_clear) ack_tag <= served_tag;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (target_ready && !target_clear && !busy && req_at_target != served_tag) reg_req <= req_hold;
+    if (busy && reg_resp_valid && !drop && target_ready && !target_clear) resp_hold <= reg_resp;
   end
 
 endmodule

@@ -52,14 +52,16 @@ module usb_fifo_bridge (
       txe_n_q        <= 1'b1;
       read_strobe_q  <= 1'b0;
       write_strobe_q <= 1'b0;
-      d_in_q         <= '0;
     end else begin
       rxf_n_q        <= usb_rxf_n;
       txe_n_q        <= usb_txe_n;
       read_strobe_q  <= !usb_rd_n;
       write_strobe_q <= !usb_wr_n;
-      d_in_q         <= d_in;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    d_in_q <= d_in;
   end
 
   logic byte_received, byte_sent;

@@ -84,8 +84,6 @@ module rx_counters (
       scan            <= SLOTS'(1);
       scan_slot       <= '0;
       pick_valid      <= 1'b0;
-      pick_slot       <= '0;
-      pick_amount     <= '0;
     end else begin
       for (int k = 0; k < SLOTS; k++) begin
         if (load[k]) begin
@@ -102,13 +100,15 @@ module rx_counters (
       scan      <= {scan[SLOTS-2:0], scan[SLOTS-1]};
       scan_slot <= scan_slot == 4'(SLOTS - 1) ? 4'd0 : scan_slot + 1'b1;
 
-      if (load_pick) begin
-        pick_valid  <= 1'b1;
-        pick_slot   <= scan_slot;
-        pick_amount <= pending[scan_slot];
-      end else if (pick_taken) begin
-        pick_valid  <= 1'b0;
-      end
+      if (load_pick)       pick_valid <= 1'b1;
+      else if (pick_taken) pick_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_pick) begin
+      pick_slot   <= scan_slot;
+      pick_amount <= pending[scan_slot];
     end
   end
 
@@ -173,15 +173,13 @@ module rx_counters (
   end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      host_pending       <= 1'b0;
-      host_pending_index <= '0;
-    end else if (host_read) begin
-      host_pending       <= 1'b1;
-      host_pending_index <= host_index;
-    end else if (issue_host) begin
-      host_pending <= 1'b0;
-    end
+    if (rst)             host_pending <= 1'b0;
+    else if (host_read)  host_pending <= 1'b1;
+    else if (issue_host) host_pending <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_read) host_pending_index <= host_index;
   end
 
   // read-modify-write pipeline
@@ -208,53 +206,43 @@ module rx_counters (
     if (rst) begin
       {s0_valid, s1_valid, s2_valid, s3_valid, s4_valid} <= '0;
       {s0_host, s1_host, s2_host, s3_host}               <= '0;
-      {s0_slot, s1_slot, s2_slot, s3_slot, s4_slot}      <= '0;
-      s0_index   <= '0;
-      s1_index   <= '0;
-      s2_index   <= '0;
-      s3_index   <= '0;
-      s4_index   <= '0;
-      s0_amount  <= '0;
-      s1_amount  <= '0;
-      s2_amount  <= '0;
-      low_sum    <= '0;
-      high_part  <= '0;
-      write_data <= '0;
-      host_done  <= 1'b0;
-      host_value <= '0;
+      host_done <= 1'b0;
     end else begin
       s0_valid  <= issue_valid;
       s0_host   <= issue_host;
-      s0_index  <= issue_index;
-      s0_amount <= issue_amount;
-      s0_slot   <= issue_slot;
-
       s1_valid  <= s0_valid;
       s1_host   <= s0_host;
-      s1_index  <= s0_index;
-      s1_amount <= s0_amount;
-      s1_slot   <= s0_slot;
-
       s2_valid  <= s1_valid;
       s2_host   <= s1_host;
-      s2_index  <= s1_index;
-      s2_amount <= s1_amount;
-      s2_slot   <= s1_slot;
-
       s3_valid  <= s2_valid;
       s3_host   <= s2_host;
-      s3_index  <= s2_index;
-      s3_slot   <= s2_slot;
-      low_sum   <= {1'b0, stage_value[31:0]} + {17'd0, s2_amount};
-      high_part <= stage_value[63:32];
       host_done <= s2_valid && s2_host;
-      if (s2_valid && s2_host) host_value <= stage_value;
-
-      s4_valid   <= s3_valid && !s3_host;
-      s4_index   <= s3_index;
-      s4_slot    <= s3_slot;
-      write_data <= {high_part + {31'd0, low_sum[32]}, low_sum[31:0]};
+      s4_valid  <= s3_valid && !s3_host;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    s0_index  <= issue_index;
+    s0_amount <= issue_amount;
+    s0_slot   <= issue_slot;
+
+    s1_index  <= s0_index;
+    s1_amount <= s0_amount;
+    s1_slot   <= s0_slot;
+
+    s2_index  <= s1_index;
+    s2_amount <= s1_amount;
+    s2_slot   <= s1_slot;
+
+    s3_index  <= s2_index;
+    s3_slot   <= s2_slot;
+    low_sum   <= {1'b0, stage_value[31:0]} + {17'd0, s2_amount};
+    high_part <= stage_value[63:32];
+    if (s2_valid && s2_host) host_value <= stage_value;
+
+    s4_index   <= s3_index;
+    s4_slot    <= s3_slot;
+    write_data <= {high_part + {31'd0, low_sum[32]}, low_sum[31:0]};
   end
 
   // clear pass after reset

@@ -61,23 +61,21 @@ module rx_latency (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      now_delayed     <= '0;
-      valid_delayed   <= 1'b0;
-      gigabit_delayed <= 1'b0;
-      sfd_delayed     <= 1'b0;
-      arrival_now     <= '0;
-      arrival_valid   <= 1'b0;
-      arrival_gigabit <= 1'b0;
+      sfd_delayed   <= 1'b0;
+      arrival_valid <= 1'b0;
     end else begin
-      now_delayed     <= now_ns;
-      valid_delayed   <= time_valid;
-      gigabit_delayed <= gigabit;
-      sfd_delayed     <= sfd;
-      if (sfd_delayed) begin
-        arrival_now     <= now_delayed;
-        arrival_valid   <= valid_delayed;
-        arrival_gigabit <= gigabit_delayed;
-      end
+      sfd_delayed <= sfd;
+      if (sfd_delayed) arrival_valid <= valid_delayed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    now_delayed     <= now_ns;
+    valid_delayed   <= time_valid;
+    gigabit_delayed <= gigabit;
+    if (sfd_delayed) begin
+      arrival_now     <= now_delayed;
+      arrival_gigabit <= gigabit_delayed;
     end
   end
 
@@ -101,26 +99,23 @@ module rx_latency (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      held_arrival    <= '0;
       held_enable     <= 1'b0;
       held_time_valid <= 1'b0;
-      held_gigabit    <= 1'b0;
-      held_rule       <= '0;
-      difference_low  <= '0;
-      difference_high <= '0;
-      latency_low     <= '0;
-    end else begin
-      if (snapshot) begin
-        held_arrival    <= arrival_now;
-        held_enable     <= stamp_enable;
-        held_time_valid <= arrival_valid;
-        held_gigabit    <= arrival_gigabit;
-        held_rule       <= stamp_rule;
-      end
-      if (stamp_high_valid) difference_high <= held_arrival[63:32] - stamp_half;
-      if (stamp_low_valid)  difference_low  <= {1'b0, held_arrival[31:0]} - {1'b0, stamp_half};
-      latency_low <= {1'b0, difference_low[31:0]} - (held_gigabit ? 33'd64 : 33'd640);
+    end else if (snapshot) begin
+      held_enable     <= stamp_enable;
+      held_time_valid <= arrival_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snapshot) begin
+      held_arrival <= arrival_now;
+      held_gigabit <= arrival_gigabit;
+      held_rule    <= stamp_rule;
+    end
+    if (stamp_high_valid) difference_high <= held_arrival[63:32] - stamp_half;
+    if (stamp_low_valid)  difference_low  <= {1'b0, held_arrival[31:0]} - {1'b0, stamp_half};
+    latency_low <= {1'b0, difference_low[31:0]} - (held_gigabit ? 33'd64 : 33'd640);
   end
 
   // The halves only change at the stamp strobes, so the latency below is steady
@@ -131,24 +126,16 @@ module rx_latency (
   // bin = position of the highest set bit of latency / 8, plus one, found four bits at a time
   assign quotient = {2'b00, latency[32:3]};
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      negative  <= 1'b0;
-      overflow  <= 1'b0;
-      group_any <= '0;
-      for (int g = 0; g < 8; g++) group_position[g] <= '0;
-      bin       <= '0;
-    end else begin
-      negative <= latency[63];
-      overflow <= |latency[62:33];
-      for (int g = 0; g < 8; g++) begin
-        group_any[g]      <= |quotient[4*g +: 4];
-        group_position[g] <= quotient[4*g+3] ? 2'd3 : quotient[4*g+2] ? 2'd2 : quotient[4*g+1] ? 2'd1 : 2'd0;
-      end
-      bin <= 5'd0;
-      for (int g = 0; g < 8; g++) if (group_any[g]) bin <= 5'(4 * g) + 5'(group_position[g]) + 5'd1;
-      if (overflow) bin <= 5'd31;
+  always_ff @(posedge clk) begin
+    negative <= latency[63];
+    overflow <= |latency[62:33];
+    for (int g = 0; g < 8; g++) begin
+      group_any[g]      <= |quotient[4*g +: 4];
+      group_position[g] <= quotient[4*g+3] ? 2'd3 : quotient[4*g+2] ? 2'd2 : quotient[4*g+1] ? 2'd1 : 2'd0;
     end
+    bin <= 5'd0;
+    for (int g = 0; g < 8; g++) if (group_any[g]) bin <= 5'(4 * g) + 5'(group_position[g]) + 5'd1;
+    if (overflow) bin <= 5'd31;
   end
 
   // result
@@ -160,13 +147,15 @@ module rx_latency (
       stamped    <= 1'b0;
       rejected   <= 1'b0;
       push_valid <= 1'b0;
-      push_bin   <= '0;
     end else begin
       stamped    <= walk_done && stamp_hit;
       rejected   <= walk_done && stamp_hit && (negative || !held_time_valid);
       push_valid <= walk_done && stamp_hit && !negative && held_time_valid;
-      push_bin   <= bin;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    push_bin <= bin;
   end
 
 endmodule

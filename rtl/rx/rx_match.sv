@@ -103,18 +103,20 @@ module rx_match (
       write_pending <= 1'b0;
       read_pending  <= 1'b0;
       cfg_done      <= 1'b0;
-      cfg_rdata     <= '0;
     end else begin
       cfg_done      <= (write_pending && write_now) || read_now;
       write_pending <= (cfg_write || write_pending) && !write_now;
       read_pending  <= (cfg_read || read_pending) && !read_now;
-      if (read_now) begin
-        case (cfg_addr[1:0])
-          2'd0:    cfg_rdata <= {read_control[20], 6'd0, read_control[19:11], 5'd0, read_control[10:0]};
-          2'd1:    cfg_rdata <= read_value;
-          default: cfg_rdata <= read_mask;
-        endcase
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_now) begin
+      case (cfg_addr[1:0])
+        2'd0:    cfg_rdata <= {read_control[20], 6'd0, read_control[19:11], 5'd0, read_control[10:0]};
+        2'd1:    cfg_rdata <= read_value;
+        default: cfg_rdata <= read_mask;
+      endcase
     end
   end
 
@@ -133,9 +135,8 @@ module rx_match (
 
   assign word_address = {write_half, byte_position[10:2]};
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)             assembly <= '0;
-    else if (byte_valid) assembly <= {assembly[15:0], byte_data};
+  always_ff @(posedge clk) begin
+    if (byte_valid) assembly <= {assembly[15:0], byte_data};
   end
 
   always_ff @(posedge clk) begin
@@ -143,12 +144,8 @@ module rx_match (
       frame_high[word_address] <= assembly[23:8];
       frame_low[word_address]  <= {assembly[7:0], byte_data};
     end
-    buffer_q <= {frame_high[buffer_address], frame_low[buffer_address]};
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) buffer_data <= '0;
-    else     buffer_data <= buffer_q;
+    buffer_q    <= {frame_high[buffer_address], frame_low[buffer_address]};
+    buffer_data <= buffer_q;
   end
 
   // A new frame always goes to the half the walker does not own.
@@ -174,16 +171,12 @@ module rx_match (
       armed             <= 1'b0;
       walking           <= 1'b0;
       walk_count        <= '0;
-      frame_length      <= '0;
-      walk_stamp_offset <= '0;
       walk_done         <= 1'b0;
     end else begin
       walk_done <= 1'b0;
       if (snapshot) begin
-        busy              <= 1'b1;
-        armed             <= 1'b1;
-        frame_length      <= byte_position;
-        walk_stamp_offset <= stamp_offset;
+        busy  <= 1'b1;
+        armed <= 1'b1;
       end
       if (armed) begin
         armed      <= 1'b0;
@@ -202,6 +195,13 @@ module rx_match (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (snapshot) begin
+      frame_length      <= byte_position;
+      walk_stamp_offset <= stamp_offset;
+    end
+  end
+
   // rule fetch, one rule per two cycles
   logic [10:0] rule_offset;
   logic [7:0]  rule_index, compare_index;
@@ -212,31 +212,19 @@ module rx_match (
   assign copy_now    = walking && !walk_count[0] && walk_count >= 6'd2 && walk_count <= 6'd32;
   assign compare_now = walking && !walk_count[0] && walk_count >= 6'd4 && walk_count <= 6'd34;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      rule_offset    <= '0;
-      rule_index     <= '0;
-      rule_chain     <= 1'b0;
-      rule_enable    <= 1'b0;
-      rule_number    <= '0;
-      compare_index  <= '0;
-      compare_chain  <= 1'b0;
-      compare_enable <= 1'b0;
-      compare_number <= '0;
-    end else begin
-      if (fetch_now) begin
-        rule_offset <= read_control[10:0];
-        rule_index  <= read_control[18:11];
-        rule_chain  <= read_control[19];
-        rule_enable <= read_control[20];
-        rule_number <= walk_count[4:1];
-      end
-      if (copy_now) begin
-        compare_index  <= rule_index;
-        compare_chain  <= rule_chain;
-        compare_enable <= rule_enable && {1'b0, rule_offset} + 12'd8 <= {1'b0, frame_length};
-        compare_number <= rule_number;
-      end
+  always_ff @(posedge clk) begin
+    if (fetch_now) begin
+      rule_offset <= read_control[10:0];
+      rule_index  <= read_control[18:11];
+      rule_chain  <= read_control[19];
+      rule_enable <= read_control[20];
+      rule_number <= walk_count[4:1];
+    end
+    if (copy_now) begin
+      compare_index  <= rule_index;
+      compare_chain  <= rule_chain;
+      compare_enable <= rule_enable && {1'b0, rule_offset} + 12'd8 <= {1'b0, frame_length};
+      compare_number <= rule_number;
     end
   end
 
@@ -270,17 +258,11 @@ module rx_match (
   assign word_pair = {first_word, buffer_data};
   assign window    = word_pair[63 - 8 * window_shift -: 32];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      first_word   <= '0;
-      window_q     <= '0;
-      window_shift <= '0;
-    end else begin
-      first_word <= buffer_data;
-      window_q   <= window;
-      if (walk_count >= 6'd35) window_shift <= walk_stamp_offset[1:0];
-      else if (copy_now)       window_shift <= rule_offset[1:0];
-    end
+  always_ff @(posedge clk) begin
+    first_word <= buffer_data;
+    window_q   <= window;
+    if (walk_count >= 6'd35) window_shift <= walk_stamp_offset[1:0];
+    else if (copy_now)       window_shift <= rule_offset[1:0];
   end
 
   // masked compare, registered before the reduction for timing
@@ -291,31 +273,26 @@ module rx_match (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      match_now      <= 1'b0;
-      reduce_now     <= 1'b0;
-      masked_enable  <= 1'b0;
-      masked_chain   <= 1'b0;
-      masked_index   <= '0;
-      candidate_rule <= '0;
-      check_enable   <= 1'b0;
-      check_chain    <= 1'b0;
-      check_index    <= '0;
-      mismatch       <= '0;
+      match_now  <= 1'b0;
+      reduce_now <= 1'b0;
     end else begin
       match_now  <= compare_now;
       reduce_now <= match_now;
-      if (compare_now) begin
-        masked_enable  <= compare_enable;
-        masked_chain   <= compare_chain;
-        masked_index   <= compare_index;
-        candidate_rule <= compare_number;
-      end
-      if (match_now) begin
-        mismatch     <= (window_q ^ read_value) & read_mask;
-        check_enable <= masked_enable;
-        check_chain  <= masked_chain;
-        check_index  <= masked_index;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare_now) begin
+      masked_enable  <= compare_enable;
+      masked_chain   <= compare_chain;
+      masked_index   <= compare_index;
+      candidate_rule <= compare_number;
+    end
+    if (match_now) begin
+      mismatch     <= (window_q ^ read_value) & read_mask;
+      check_enable <= masked_enable;
+      check_chain  <= masked_chain;
+      check_index  <= masked_index;
     end
   end
 
@@ -335,23 +312,13 @@ module rx_match (
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       candidate_valid <= 1'b0;
-      candidate_raw   <= 1'b0;
-      candidate_chain <= 1'b0;
-      candidate_index <= '0;
       previous_hit    <= 1'b1;
       rule_hits       <= '0;
       counted_valid   <= '0;
-      for (int k = 0; k < RULES; k++) counted[k] <= '0;
       push_valid      <= 1'b0;
-      push_index      <= '0;
     end else begin
       push_valid      <= 1'b0;
       candidate_valid <= reduce_now;
-      if (reduce_now) begin
-        candidate_raw   <= check_enable && mismatch == 32'd0;
-        candidate_chain <= check_chain;
-        candidate_index <= check_index;
-      end
 
       if (armed) begin
         previous_hit  <= 1'b1;
@@ -362,12 +329,23 @@ module rx_match (
         previous_hit <= this_hit;
         rule_hits    <= {this_hit, rule_hits[RULES-1:1]};
         push_valid   <= this_hit && !(|counted_same) && candidate_index >= 8'd10;
-        push_index   <= candidate_index;
-        if (this_hit) begin
-          for (int k = 1; k < RULES; k++) counted[k] <= counted[k-1];
-          counted[0]    <= candidate_index;
-          counted_valid <= {counted_valid[RULES-2:0], 1'b1};
-        end
+        if (this_hit) counted_valid <= {counted_valid[RULES-2:0], 1'b1};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reduce_now) begin
+      candidate_raw   <= check_enable && mismatch == 32'd0;
+      candidate_chain <= check_chain;
+      candidate_index <= check_index;
+    end
+
+    if (candidate_valid) begin
+      push_index <= candidate_index;
+      if (this_hit) begin
+        for (int k = 1; k < RULES; k++) counted[k] <= counted[k-1];
+        counted[0] <= candidate_index;
       end
     end
   end
@@ -377,14 +355,16 @@ module rx_match (
     if (rst) begin
       stamp_high_valid <= 1'b0;
       stamp_low_valid  <= 1'b0;
-      stamp_half       <= '0;
       stamp_fits       <= 1'b0;
     end else begin
       stamp_high_valid <= walking && walk_count == STAMP_READ + 6'd3;
       stamp_low_valid  <= walking && walk_count == STAMP_READ + 6'd4;
-      if (walking) stamp_half <= window;
       if (armed) stamp_fits <= {1'b0, walk_stamp_offset} + 12'd12 <= {1'b0, frame_length};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walking) stamp_half <= window;
   end
 
 endmodule

@@ -64,11 +64,8 @@ module rx_port
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       byte_strobe  <= 1'b0;
-      byte_error   <= 1'b0;
-      byte_data    <= '0;
       in_burst     <= 1'b0;
       nibble_phase <= 1'b0;
-      low_nibble   <= '0;
     end else begin
       byte_strobe <= 1'b0;
       in_burst    <= data_valid;
@@ -77,19 +74,28 @@ module rx_port
       if (data_valid) begin
         if (gigabit) begin
           byte_strobe  <= 1'b1;
-          byte_data    <= {data_fall, data_rise};
-          byte_error   <= data_error;
           nibble_phase <= 1'b0;
         end else if (!nibble_phase || !in_burst) begin
-          low_nibble   <= data_rise;
           nibble_phase <= 1'b1;
-          byte_error   <= data_error;
         end else begin
           byte_strobe  <= 1'b1;
-          byte_data    <= {data_rise, low_nibble};
-          byte_error   <= byte_error | data_error;
           nibble_phase <= 1'b0;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_valid) begin
+      if (gigabit) begin
+        byte_data  <= {data_fall, data_rise};
+        byte_error <= data_error;
+      end else if (!nibble_phase || !in_burst) begin
+        low_nibble <= data_rise;
+        byte_error <= data_error;
+      end else begin
+        byte_data  <= {data_rise, low_nibble};
+        byte_error <= byte_error | data_error;
       end
     end
   end
@@ -115,17 +121,10 @@ module rx_port
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state           <= IDLE;
-      crc             <= '1;
-      byte_count      <= '0;
-      symbol_seen     <= 1'b0;
-      vlan_tagged     <= 1'b0;
-      frame_done      <= 1'b0;
-      frame_odd       <= 1'b0;
-      destination     <= '0;
-      ether_type      <= '0;
-      opcode          <= '0;
-      quanta_field    <= '0;
+      state       <= IDLE;
+      byte_count  <= '0;
+      symbol_seen <= 1'b0;
+      frame_done  <= 1'b0;
     end else begin
       frame_done <= 1'b0;
 
@@ -140,17 +139,10 @@ module rx_port
 
         BODY: begin
           if (byte_strobe) begin
-            crc             <= crc_step(crc, byte_data);
             if (byte_count != 11'h7FF) byte_count <= byte_count + 1'b1;
             if (byte_error) symbol_seen <= 1'b1;
-            if (byte_count < 11'd6) destination <= {destination[39:0], byte_data};
-            if (byte_count == 11'd12 || byte_count == 11'd13) ether_type <= {ether_type[7:0], byte_data};
-            if (byte_count == 11'd14 || byte_count == 11'd15) opcode <= {opcode[7:0], byte_data};
-            if (byte_count == 11'd16 || byte_count == 11'd17) quanta_field <= {quanta_field[7:0], byte_data};
           end else if (!in_burst) begin
             frame_done <= 1'b1;
-            frame_odd  <= odd_nibble;
-            vlan_tagged <= ether_type == 16'h8100;
             state      <= IDLE;
           end
         end
@@ -161,11 +153,30 @@ module rx_port
       endcase
 
       if (state != BODY && byte_strobe && byte_data == 8'hD5) begin
-        crc         <= '1;
         byte_count  <= '0;
         symbol_seen <= 1'b0;
       end
     end
+  end
+
+  // frame contents
+  // These are written from the SFD on and read only at the frame end, which always
+  // follows an SFD, so they need no reset.
+  always_ff @(posedge clk) begin
+    if (state == BODY && byte_strobe) begin
+      crc <= crc_step(crc, byte_data);
+      if (byte_count < 11'd6) destination <= {destination[39:0], byte_data};
+      if (byte_count == 11'd12 || byte_count == 11'd13) ether_type <= {ether_type[7:0], byte_data};
+      if (byte_count == 11'd14 || byte_count == 11'd15) opcode <= {opcode[7:0], byte_data};
+      if (byte_count == 11'd16 || byte_count == 11'd17) quanta_field <= {quanta_field[7:0], byte_data};
+    end
+
+    if (state == BODY && !byte_strobe && !in_burst) begin
+      frame_odd   <= odd_nibble;
+      vlan_tagged <= ether_type == 16'h8100;
+    end
+
+    if (state != BODY && byte_strobe && byte_data == 8'hD5) crc <= '1;
   end
 
   assign sfd = byte_strobe && byte_data == 8'hD5 && (state == IDLE || state == PREAMBLE);
@@ -224,19 +235,15 @@ module rx_port
   assign frame_accept = frame_done && !clearing;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      frame_valid <= 1'b0;
-      frame_good  <= 1'b0;
-      frame_pause <= 1'b0;
-      frame_class <= '0;
-      frame_bytes <= '0;
-    end else begin
-      frame_valid <= frame_accept;
-      frame_good  <= is_good;
-      frame_pause <= is_good && is_pause;
-      frame_class <= error_index;
-      frame_bytes <= byte_count;
-    end
+    if (rst) frame_valid <= 1'b0;
+    else     frame_valid <= frame_accept;
+  end
+
+  always_ff @(posedge clk) begin
+    frame_good  <= is_good;
+    frame_pause <= is_good && is_pause;
+    frame_class <= error_index;
+    frame_bytes <= byte_count;
   end
 
   // rules, latency and counters
@@ -308,10 +315,7 @@ module rx_port
       match_read      <= 1'b0;
       latency_read    <= 1'b0;
       match_read_open <= 1'b0;
-      match_addr      <= '0;
-      config_data     <= '0;
       host_read       <= 1'b0;
-      host_index      <= '0;
       high_latch      <= '0;
     end else begin
       reg_resp_valid  <= 1'b0;
@@ -322,9 +326,7 @@ module rx_port
       host_read       <= 1'b0;
 
       if (reg_valid) begin
-        match_addr  <= {addr[7:4], addr[3:2]};
-        config_data <= reg_req.wdata;
-        reg_resp    <= '{rdata: 32'd0, error: 1'b1};
+        reg_resp <= '{rdata: 32'd0, error: 1'b1};
 
         if (addr[1:0] != 2'b00) begin
           reg_resp_valid <= 1'b1;
@@ -346,8 +348,7 @@ module rx_port
             reg_resp_valid <= 1'b1;
             reg_resp       <= '{rdata: high_latch, error: 1'b0};
           end else begin
-            host_read  <= 1'b1;
-            host_index <= is_rejected ? 9'd288 : is_bin ? {4'b1000, addr[7:3]} : {1'b0, addr[10:3] - 8'h20};
+            host_read <= 1'b1;
           end
         end else begin
           reg_resp_valid <= 1'b1;
@@ -367,6 +368,14 @@ module rx_port
         reg_resp       <= '{rdata: host_value[31:0], error: 1'b0};
         high_latch     <= host_value[63:32];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_valid) begin
+      match_addr  <= {addr[7:4], addr[3:2]};
+      config_data <= reg_req.wdata;
+      host_index  <= is_rejected ? 9'd288 : is_bin ? {4'b1000, addr[7:3]} : {1'b0, addr[10:3] - 8'h20};
     end
   end
 

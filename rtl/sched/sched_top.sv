@@ -497,14 +497,16 @@ module sched_top
       reg_ready  <= 1'b0;
       go_ready   <= 1'b0;
       pop_ready  <= 1'b0;
-      pop_port_q <= '0;
     end else if (phase == 2'd2) begin
       rsp_ready  <= rsp_valid && !rsp_pending;
       reg_ready  <= credits >= 5'd2 && reg_state == REG_STREAM && !reg_taken && !reg_pending;
       go_ready   <= go_active && go_drain == '0 && !go_pending && !go_last;
       pop_ready  <= credits >= 5'd2 && pop_any && time_valid;
-      pop_port_q <= pop_port;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd2) pop_port_q <= pop_port;
   end
 
   always_comb begin
@@ -909,7 +911,6 @@ module sched_top
       go_active       <= 1'b0;
       go_index        <= '0;
       go_drain        <= '0;
-      go_limit        <= '0;
       waiting         <= '0;
       reg_taken       <= 1'b0;
     end else begin
@@ -944,7 +945,6 @@ module sched_top
         go_active <= 1'b1;
         go_index  <= '0;
         go_drain  <= '0;
-        go_limit  <= limit;
       end
 
       if (clearing) begin
@@ -959,6 +959,7 @@ module sched_top
 
   always_ff @(posedge clk) begin
     if (phase == 2'd3 && ev_kind == EV_REG) reg_stream_resp <= dec_resp;
+    if (go_request) go_limit <= limit;
   end
 
   // A write-back cut off by a sweep leaves its access and its descriptor waiting,
@@ -1096,6 +1097,13 @@ module sched_top
   logic [TIME_W-1:0] wm_candidate [NUM_PORTS];
   logic [TIME_W-1:0] wm_sent      [NUM_PORTS];
   logic [2:0]        wm_turn;
+  logic [NUM_PORTS-1:0] wm_send;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++)
+      wm_send[p] = wm_turn == 3'(2*p) && !go_active && time_valid && busy[p] == '0
+                   && !ring_wr_valid[p] && wm_candidate[p] > wm_sent[p];
+  end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -1110,7 +1118,6 @@ module sched_top
       for (int p = 0; p < NUM_PORTS; p++) begin
         wm_valid[p] <= 1'b0;
         wm_sent[p]  <= '0;
-        wm_value[p] <= '0;
       end
     end else begin
       wm_turn <= wm_turn + 1'b1;
@@ -1118,14 +1125,16 @@ module sched_top
         wm_valid[p] <= 1'b0;
         if (clearing) begin
           wm_sent[p] <= '0;
-        end else if (wm_turn == 3'(2*p) && !go_active && time_valid && busy[p] == '0
-                     && !ring_wr_valid[p] && wm_candidate[p] > wm_sent[p]) begin
+        end else if (wm_send[p]) begin
           wm_valid[p] <= 1'b1;
-          wm_value[p] <= wm_candidate[p];
           wm_sent[p]  <= wm_candidate[p];
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) if (!clearing && wm_send[p]) wm_value[p] <= wm_candidate[p];
   end
 
 endmodule

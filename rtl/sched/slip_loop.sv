@@ -394,43 +394,21 @@ module slip_loop
       post_pick_q  <= '0;
       idle_before  <= 1'b0;
       abort        <= 1'b0;
-      rep_q        <= '0;
+      // The statistics clear writes an update built from these, so they must start at zero.
       rep_slip     <= '0;
-      rep_end      <= '0;
-      rep_span     <= '0;
-      rep_next_s   <= '0;
-      rep_next_bound <= '0;
       rep_old_sum  <= '0;
       rep_old_max  <= '0;
       rep_old_count <= '0;
       rep_stats_held <= 1'b0;
       rep_unposted <= 1'b0;
-      hist_count   <= '0;
-      work_port    <= '0;
-      prev_time    <= '0;
-      prev_span    <= '0;
-      work_entry   <= '0;
-      work_s       <= '0;
-      work_span    <= '0;
-      peer_compare <= '0;
-      compare_port <= '0;
-      pick_port    <= '0;
-      peer_bound   <= '0;
-      work_time    <= '0;
-      grid_pad     <= '0;
-      grid_nibbles <= '0;
-      work_gigabit <= 1'b0;
       clear_addr   <= '0;
       hist_rmw     <= '0;
-      hist_rmw_addr <= '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        peer_flags_held[p] <= '0;
         out_count[p]  <= '0;
         last_sent[p]  <= 1'b0;
         ring_level[p] <= '0;
         watermark[p]  <= '0;
         post_valid[p] <= 1'b0;
-        post[p]       <= '0;
       end
     end else begin
 
@@ -453,17 +431,12 @@ module slip_loop
       any_post_q  <= any_post;
       post_pick_q <= post_pick;
 
-      // launch bound and span of the frame before the next post, read in IDLE
-      prev_time <= bound_pick;
-      prev_span <= span_pick;
-
       idle_before <= stage == S_IDLE;
       if (stage == S_IDLE) abort <= 1'b0;
       else if (ring_clear[stage >= S_POST_READ ? work_port : rep_q.port]) abort <= 1'b1;
 
       // histogram read-modify-write runs beside the engine
       if (hist_rmw != 2'd0) hist_rmw <= hist_rmw + 1'b1;
-      if (hist_rmw == 2'd2) hist_count <= hist_q + 1'b1;
 
       // statistics copy for the report
       if (stage == S_IDLE) rep_stats_held <= 1'b0;
@@ -475,13 +448,6 @@ module slip_loop
         rep_stats_held <= 1'b1;
       end
 
-      // peer scan, which starts from the end of the previous frame
-      compare_port <= stage == S_IDLE ? '0 : stage == S_REP_SPAN ? rep_q.port : compare_port + 1'b1;
-      pick_port    <= stage == S_POST_READ ? '0 : stage == S_REP_SPAN ? rep_q.port : pick_port + 1'b1;
-      peer_compare <= {slot1_s[compare_port] < head_s, slot0_s[compare_port] < head_s,
-                       last_s[compare_port] < head_s};
-      peer_bound <= stage == S_POST_READ ? prev_time + TIME_W'(prev_span) : bound_pick;
-
       case (stage)
         S_CLEAR: begin
           clear_addr <= clear_addr + 1'b1;
@@ -490,13 +456,10 @@ module slip_loop
 
         S_IDLE: begin
           if (rep_valid) begin
-            rep_q <= rep;
             stage <= S_REP_WAIT;
           end else if (any_post_q && idle_before && !ring_clear[post_pick_q]) begin
-            work_port    <= post_pick_q;
-            rr_next      <= post_pick_q + 1'b1;
-            work_gigabit <= port_gigabit[post_pick_q];
-            stage        <= S_POST_READ;
+            rr_next <= post_pick_q + 1'b1;
+            stage   <= S_POST_READ;
           end
         end
 
@@ -504,20 +467,10 @@ module slip_loop
         // copied to the head register here.
         S_REP_WAIT: stage <= S_REP_SPAN;
 
-        // The report carries the stored length only, so the span comes from our own
-        // copy of the entry.
-        S_REP_SPAN: begin
-          rep_span <= out_count[rep_q.port] != 2'd0 ? slot0_span[span_addr]
-                      : frame_span(head_q[LEN_W-1:0], port_gigabit[rep_q.port]);
-          stage    <= S_REP_CALC;
-        end
+        S_REP_SPAN: stage <= S_REP_CALC;
 
-        // report: slip and end of frame, then the tables
         S_REP_CALC: begin
           rep_slip       <= rep_q.launch_time >= rep_q.sched_time ? rep_q.launch_time - rep_q.sched_time : '0;
-          rep_end        <= rep_q.launch_time + TIME_W'(rep_span);
-          rep_next_s     <= slot1_s[compare_port];
-          rep_next_bound <= slot1_bound[bound_addr];
           rep_unposted   <= out_count[rep_q.port] == 2'd0 && fifo_level[rep_q.port] != '0;
           stage          <= S_REP_APPLY;
         end
@@ -528,50 +481,22 @@ module slip_loop
             last_sent[rep_q.port] <= !rep_q.dropped;
           end
 
-          if (!rep_q.dropped) begin
-            hist_rmw_addr <= {rep_q.port, hist_bin(rep_slip[TIME_W-1:3])};
-            hist_rmw      <= 2'd1;
-          end
+          if (!rep_q.dropped) hist_rmw <= 2'd1;
           stage <= S_IDLE;
         end
 
-        // post: the entry, then the previous end and one peer per cycle into the maximum
-        S_POST_READ: begin
-          work_entry <= head_q;
-          work_time  <= head_s;
-          stage      <= S_POST_MASK;
-        end
+        S_POST_READ:  stage <= S_POST_MASK;
+        S_POST_MASK:  stage <= S_POST_PICK;
 
-        S_POST_MASK: begin
-          work_s          <= work_entry[ENTRY_W-1:LEN_W];
-          work_span       <= frame_span(work_entry[LEN_W-1:0], work_gigabit);
-          work_time       <= time_max(work_time, peer_bound);
-          peer_flags_held <= peer_flags;
-          stage           <= S_POST_PICK;
-        end
+        S_POST_PICK, S_POST_MAX1, S_POST_MAX2, S_POST_MAX3: stage <= stage_e'(stage + 1'b1);
 
-        S_POST_PICK, S_POST_MAX1, S_POST_MAX2, S_POST_MAX3: begin
-          work_time <= time_max(work_time, peer_bound);
-          stage     <= stage_e'(stage + 1'b1);
-        end
-
-        S_POST_GRID: begin
-          grid_nibbles <= nibble_sum(work_time);
-          grid_pad     <= {3'b0, 3'd0 - work_time[2:0]};
-          stage        <= S_POST_PAD;
-        end
-
-        S_POST_PAD: begin
-          if (!work_gigabit) grid_pad <= slow_grid_pad(mod5(grid_nibbles), work_time[2:0]);
-          stage <= S_POST_WRITE;
-        end
+        S_POST_GRID:  stage <= S_POST_PAD;
+        S_POST_PAD:   stage <= S_POST_WRITE;
 
         S_POST_WRITE: begin
           if (post_ok) begin
-            post_valid[work_port]       <= 1'b1;
-            post[work_port].ring_index  <= fifo_rd[work_port][RING_PTR_W-1:0];
-            post[work_port].posted_time <= posted_time;
-            out_count[work_port]        <= out_count[work_port] + 1'b1;
+            post_valid[work_port] <= 1'b1;
+            out_count[work_port]  <= out_count[work_port] + 1'b1;
           end
           stage <= S_IDLE;
         end
@@ -579,6 +504,79 @@ module slip_loop
         default: stage <= S_IDLE;
       endcase
     end
+  end
+
+  // Engine data path. Each register here is written by an earlier step of the same
+  // report or post before it is read, so it carries no reset.
+  always_ff @(posedge clk) begin
+    // launch bound and span of the frame before the next post, read in IDLE
+    prev_time <= bound_pick;
+    prev_span <= span_pick;
+
+    if (hist_rmw == 2'd2) hist_count <= hist_q + 1'b1;
+
+    // peer scan, which starts from the end of the previous frame
+    compare_port <= stage == S_IDLE ? '0 : stage == S_REP_SPAN ? rep_q.port : compare_port + 1'b1;
+    pick_port    <= stage == S_POST_READ ? '0 : stage == S_REP_SPAN ? rep_q.port : pick_port + 1'b1;
+    peer_compare <= {slot1_s[compare_port] < head_s, slot0_s[compare_port] < head_s,
+                     last_s[compare_port] < head_s};
+    peer_bound   <= stage == S_POST_READ ? prev_time + TIME_W'(prev_span) : bound_pick;
+
+    case (stage)
+      S_IDLE: begin
+        if (rep_valid) begin
+          rep_q <= rep;
+        end else if (any_post_q && idle_before && !ring_clear[post_pick_q]) begin
+          work_port    <= post_pick_q;
+          work_gigabit <= port_gigabit[post_pick_q];
+        end
+      end
+
+      // The report carries the stored length only, so the span comes from our own
+      // copy of the entry.
+      S_REP_SPAN: rep_span <= out_count[rep_q.port] != 2'd0 ? slot0_span[span_addr]
+                              : frame_span(head_q[LEN_W-1:0], port_gigabit[rep_q.port]);
+
+      // report: end of frame, then the tables
+      S_REP_CALC: begin
+        rep_end        <= rep_q.launch_time + TIME_W'(rep_span);
+        rep_next_s     <= slot1_s[compare_port];
+        rep_next_bound <= slot1_bound[bound_addr];
+      end
+
+      S_REP_APPLY: if (!rep_q.dropped) hist_rmw_addr <= {rep_q.port, hist_bin(rep_slip[TIME_W-1:3])};
+
+      // post: the entry, then the previous end and one peer per cycle into the maximum
+      S_POST_READ: begin
+        work_entry <= head_q;
+        work_time  <= head_s;
+      end
+
+      S_POST_MASK: begin
+        work_s          <= work_entry[ENTRY_W-1:LEN_W];
+        work_span       <= frame_span(work_entry[LEN_W-1:0], work_gigabit);
+        work_time       <= time_max(work_time, peer_bound);
+        peer_flags_held <= peer_flags;
+      end
+
+      S_POST_PICK, S_POST_MAX1, S_POST_MAX2, S_POST_MAX3: work_time <= time_max(work_time, peer_bound);
+
+      S_POST_GRID: begin
+        grid_nibbles <= nibble_sum(work_time);
+        grid_pad     <= {3'b0, 3'd0 - work_time[2:0]};
+      end
+
+      S_POST_PAD: if (!work_gigabit) grid_pad <= slow_grid_pad(mod5(grid_nibbles), work_time[2:0]);
+
+      S_POST_WRITE: begin
+        if (post_ok) begin
+          post[work_port].ring_index  <= fifo_rd[work_port][RING_PTR_W-1:0];
+          post[work_port].posted_time <= posted_time;
+        end
+      end
+
+      default: ;
+    endcase
   end
 
   // histogram memory, shared between the counter updates and register reads
@@ -623,7 +621,6 @@ module slip_loop
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      req_q          <= '0;
       req_pending    <= 1'b0;
       reg_hist_wait  <= 1'b0;
       hi_latch       <= '0;
@@ -632,10 +629,7 @@ module slip_loop
     end else begin
       reg_resp_valid <= 1'b0;
 
-      if (reg_valid) begin
-        req_q       <= reg_req;
-        req_pending <= 1'b1;
-      end
+      if (reg_valid) req_pending <= 1'b1;
 
       if (reg_hist_read) reg_hist_wait <= 1'b1;
 
@@ -672,6 +666,10 @@ module slip_loop
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_valid) req_q <= reg_req;
   end
 
 endmodule

@@ -2,7 +2,7 @@
 # Lint and unit tests of the host side and reset controller; "run.sh top" lints jcr_top instead
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/unit/host
+out=${HOST_TB_OUT:-$root/build/unit/host}
 mkdir -p "$out"
 cd "$root"
 

@@ -7,15 +7,31 @@ mkdir -p "$out"
 
 sources=$(sed -e 's/#.*//' -e '/^\s*$/d' -e "s|^|$root/|" "$root/flow/units/rx.f" | tr '\n' ' ')
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_rx \
+# Registers without a reset start from zero in the first run and from random values in
+# the second, which catches a register that needs its reset and has lost it.
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --top-module tb_rx \
   -Mdir "$out/obj" -o tb_rx $sources "$root/tb/unit/rx/tb_rx.sv" > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 
-status=0
-timeout 600 "$out/obj/tb_rx" > "$out/run.log" 2>&1 || status=$?
-grep -E "^FAIL" "$out/run.log" | head -40 || true
-grep -E "frames sent|^tb_rx:" "$out/run.log" || true
+failed=0
+for start in zero random; do
+  case $start in
+    zero)   options="" ;;
+    random) options="+verilator+rand+reset+2 +verilator+seed+7" ;;
+  esac
+  log=$out/run_$start.log
+  status=0
+  timeout 600 "$out/obj/tb_rx" $options > "$log" 2>&1 || status=$?
+  echo "== power-up values: $start"
+  grep -E "^FAIL" "$log" | head -40 || true
+  grep -E "frames sent|^tb_rx:" "$log" || true
 
-# A run that stops early or never prints its summary counts as failed.
-[ "$status" -eq 0 ] || { echo "tb_rx exited with status $status"; exit 1; }
-grep -qE "^tb_rx: [0-9]+ passed, 0 failed$" "$out/run.log"
+  # A run that stops early or never prints its summary counts as failed.
+  if [ "$status" -ne 0 ]; then
+    echo "tb_rx exited with status $status"
+    failed=1
+  elif ! grep -qE "^tb_rx: [0-9]+ passed, 0 failed$" "$log"; then
+    failed=1
+  fi
+done
+exit $failed

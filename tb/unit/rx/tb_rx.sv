@@ -54,8 +54,9 @@ module tb_rx;
   int          pauses_seen = 0;
   logic [15:0] last_quanta = '0;
 
+  // The first edge runs with the power-up values, before the reset has acted.
   always @(posedge clk) begin
-    if (pause_valid) begin
+    if (pause_valid && !rst) begin
       pauses_seen++;
       last_quanta = pause_quanta;
     end

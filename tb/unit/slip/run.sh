@@ -2,7 +2,7 @@
 # Unit test of the slip loop
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/unit/slip
+out=${SLIP_TB_OUT:-$root/build/unit/slip}
 rm -rf "$out/obj" "$out/run.log"
 mkdir -p "$out"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 1 --top-module tb_slip_loop \
