@@ -1,8 +1,8 @@
 // Launch arbiter for the four ports.
 // A head launches when it is a candidate and every other port of its group blocks
 // only keys above its (s, k) key. Every 64-bit compare runs in a three-stage
-// pipeline over the head, second, third and watermark keys of each port, tagged
-// with the head version it saw. The decision itself picks one of four registered
+// pipeline over the head, second and watermark keys of each port, tagged
+// with the head version it saw. The decision itself picks one of three registered
 // answers per port pair by how far that port has moved on since, and whether its
 // head is leaving, so only a few LUT levels remain in the single-cycle loop.
 module tx_arbiter
@@ -16,14 +16,13 @@ module tx_arbiter
 
   input  logic [KEY_W-1:0] head_key   [NUM_PORTS],
   input  logic [KEY_W-1:0] second_key [NUM_PORTS],
-  input  logic [KEY_W-1:0] third_key  [NUM_PORTS],
   input  logic [KEY_W-1:0] mark_key   [NUM_PORTS],
   input  logic [2:0]       queue_count  [NUM_PORTS],
   input  logic [2:0]       version_now  [NUM_PORTS],
   input  logic [2:0]       version_keys [NUM_PORTS],
   input  logic [NUM_PORTS-1:0] version_step,
   input  logic [NUM_PORTS-1:0] candidate,
-  input  logic [NUM_PORTS-1:0] dropping_head,
+  input  logic [NUM_PORTS-1:0] dropping,
   input  logic [NUM_PORTS-1:0] down,
   input  logic [NUM_PORTS-1:0] report_room,
   input  logic [NUM_PORTS-1:0] dropped,
@@ -50,8 +49,8 @@ module tx_arbiter
   end
 
   // stage 1: sample keys and versions
-  localparam int KEYS = 4;
-  localparam int HEAD = 0, SECOND = 1, THIRD = 2, MARK = 3;
+  localparam int KEYS = 3;
+  localparam int HEAD = 0, SECOND = 1, MARK = 2;
 
   logic [KEY_W-1:0] key_a [NUM_PORTS][KEYS];
   logic [2:0]       count_a [NUM_PORTS];
@@ -61,7 +60,6 @@ module tx_arbiter
     for (int q = 0; q < NUM_PORTS; q++) begin
       key_a[q][HEAD]   <= head_key[q];
       key_a[q][SECOND] <= second_key[q];
-      key_a[q][THIRD]  <= third_key[q];
       key_a[q][MARK]   <= mark_key[q];
     end
     count_a   <= queue_count;
@@ -91,7 +89,7 @@ module tx_arbiter
   // its head staying or leaving
   logic [NUM_PORTS-1:0] above [NUM_PORTS][KEYS];
   logic [NUM_PORTS-1:0] stay0 [NUM_PORTS], leave0 [NUM_PORTS];
-  logic [NUM_PORTS-1:0] stay1 [NUM_PORTS], leave1 [NUM_PORTS];
+  logic [NUM_PORTS-1:0] stay1 [NUM_PORTS];
 
   always_comb
     for (int q = 0; q < NUM_PORTS; q++)
@@ -108,7 +106,6 @@ module tx_arbiter
         leave0[q][p] <= count_b[q] > 1 ? above[q][SECOND][p]
                       : above[q][MARK][p] || !above[p][HEAD][q];
         stay1[q][p]  <= count_b[q] > 1 ? above[q][SECOND][p] : above[q][MARK][p];
-        leave1[q][p] <= count_b[q] > 2 ? above[q][THIRD][p] : above[q][MARK][p];
       end
   end
 
@@ -150,12 +147,12 @@ module tx_arbiter
       for (int p = 0; p < NUM_PORTS; p++) begin
         logic room, quiet, drop_seen;
         room      = report_room[p];
-        quiet     = !down[p] && !dropping_head[p];
+        quiet     = !down[p] && !dropping[p];
         drop_seen = dropped[p];
         for (int q = 0; q < NUM_PORTS; q++)
           if (same_group[q][p]) begin
-            room      = room && (report_room[q] || down[q] || dropping_head[q]);
-            quiet     = quiet && !down[q] && !dropping_head[q];
+            room      = room && (report_room[q] || down[q] || dropping[q]);
+            quiet     = quiet && !down[q] && !dropping[q];
             drop_seen = drop_seen || dropped[q];
           end
         group_room[p] <= room;
@@ -169,17 +166,18 @@ module tx_arbiter
     end
   end
 
-  // decision
-  logic [NUM_PORTS-1:0] leaving, when_leaving [NUM_PORTS], when_staying [NUM_PORTS], clear [NUM_PORTS];
+  // Decision. Each pair's answer is worked out for a peer that leaves and for
+  // one that stays, and the peer's candidate and dropping state pick in the
+  // last LUT, as those two arrive late. A peer can leave only unmoved.
+  logic [NUM_PORTS-1:0] when_leaving [NUM_PORTS], when_staying [NUM_PORTS], clear [NUM_PORTS];
 
   always_comb begin
     for (int q = 0; q < NUM_PORTS; q++) begin
-      leaving[q] = (candidate[q] && moved0[q]) || dropping_head[q];
       for (int p = 0; p < NUM_PORTS; p++) begin
-        when_leaving[q][p] = (moved0[q] && leave0[q][p]) || (moved1[q] && leave1[q][p]);
-        when_staying[q][p] = (moved0[q] && stay0[q][p])  || (moved1[q] && stay1[q][p]);
-        clear[q][p] = !same_group[q][p] || down[q]
-                      || (leaving[q] ? when_leaving[q][p] : when_staying[q][p]);
+        when_staying[q][p] = !same_group[q][p] || down[q]
+                             || (moved0[q] && stay0[q][p]) || (moved1[q] && stay1[q][p]);
+        when_leaving[q][p] = moved0[q] ? !same_group[q][p] || down[q] || leave0[q][p] : when_staying[q][p];
+        clear[q][p] = dropping[q] || (candidate[q] ? when_leaving[q][p] : when_staying[q][p]);
       end
     end
 

@@ -56,14 +56,13 @@ module tx_port
 
   output logic [KEY_W-1:0]      head_key,
   output logic [KEY_W-1:0]      second_key,
-  output logic [KEY_W-1:0]      third_key,
   output logic [KEY_W-1:0]      mark_key,
   output logic [2:0]            queue_count,
   output logic [2:0]            version_now,
   output logic [2:0]            version_keys,
   output logic                  version_step,
   output logic                  candidate,
-  output logic                  dropping_head,
+  output logic                  dropping,
   output logic                  down,
   output logic                  report_room,
   output logic                  drop_now,
@@ -92,9 +91,10 @@ module tx_port
   localparam int K_W = KEY_W - TIME_W;
 
   // A flush resets the ring, and the rest of the port also restarts whenever
-  // the ring's link to the scheduler is down. The resets drive reset pins only,
-  // and flush_seen and restart are their copies for logic.
-  logic rst_ring, rst_port, flush_seen, restart, ring_ready;
+  // the ring's link to the scheduler is down or the seen streams are being
+  // forgotten. The resets drive reset pins only, and flush_seen and restart are
+  // their copies for logic.
+  logic rst_ring, rst_port, flush_seen, restart, ring_ready, forgetting;
 
   always_ff @(posedge clk_tx or posedge rst_tx) begin
     if (rst_tx) begin
@@ -105,13 +105,13 @@ module tx_port
     end else begin
       rst_ring   <= flush;
       flush_seen <= flush;
-      rst_port   <= flush_seen || !ring_ready;
-      restart    <= flush_seen || !ring_ready;
+      rst_port   <= flush_seen || !ring_ready || forgetting;
+      restart    <= flush_seen || !ring_ready || forgetting;
     end
   end
 
   // ring
-  logic [RING_PTR_W-1:0] ring_rd_index;
+  logic [RING_PTR_W-1:0] ring_rd_index, ring_read_index;
   ring_entry_t           ring_rd_entry;
   logic [PW-1:0]         ring_wr_ptr, ring_free_ptr, load_ptr, load_done_ptr, fetch_ptr;
   logic [TIME_W-1:0]     watermark;
@@ -121,7 +121,7 @@ module tx_port
     .wr_valid(ring_wr_valid), .wr_ready(ring_wr_ready), .wr_entry(ring_wr_entry),
     .wm_valid(wm_valid), .wm_value(wm_value),
     .clk_tx(clk_tx), .rst_tx(rst_ring),
-    .rd_index(ring_rd_index), .rd_entry(ring_rd_entry),
+    .rd_index(ring_read_index), .rd_entry(ring_rd_entry),
     .wr_ptr_tx(ring_wr_ptr), .free_ptr(ring_free_ptr), .load_ptr(load_done_ptr),
     .watermark(watermark), .link_ready(ring_ready)
   );
@@ -142,9 +142,9 @@ module tx_port
   logic        phys_up, phys_up_q, sweeping, up;
   logic [9:0]  sweep_addr;
   logic        bitmap [NUM_STREAMS];
-  logic        bitmap_bit;
+  logic        bitmap_bit, bitmap_held;
   logic [9:0]  bitmap_read;
-  logic        clear_valid, clear_valid_q;
+  logic        clear_valid, clear_valid_q, cleared_since;
   logic [9:0]  clear_stream, clear_stream_q;
 
   assign phys_up = link_up_tx && rx_clock_tx && tx_enable;
@@ -173,7 +173,8 @@ module tx_port
   always_ff @(posedge clk_tx) begin
     if (sweeping)         bitmap[sweep_addr] <= 1'b1;
     else if (clear_valid) bitmap[clear_stream] <= 1'b0;
-    bitmap_bit <= bitmap[bitmap_read];
+    bitmap_bit  <= bitmap[bitmap_read];
+    bitmap_held <= bitmap_bit;
   end
 
   always_ff @(posedge clk_tx) begin
@@ -211,12 +212,16 @@ module tx_port
   assign fetch_issue = ring_ready && !load_issue && !fetch_busy && refill_ready && fetch_ptr != ring_wr_ptr;
   assign ring_rd_index = load_issue ? load_ptr[RING_PTR_W-1:0] : fetch_ptr[RING_PTR_W-1:0];
 
-  logic        read_load, read_fetch, got_load, got_fetch, measured_valid, sized_valid;
+  // The ring takes the index a cycle after the issue, registered, because the
+  // issue comes from pointer compares at the far side of the port.
+
+  logic        issued_load, issued_fetch, read_load, read_fetch, got_load, got_fetch;
+  logic        measured_valid, sized_valid;
   ring_entry_t got;
   head_t       sized;
   logic [TIME_W-1:0] last_time;
-  logic [K_W-1:0]    last_rank, got_rank;
-  logic              last_seen;
+  logic [K_W-1:0]    last_rank, measured_rank;
+  logic              last_seen, got_same, measured_same;
   logic [RING_PTR_W-1:0] read_index, got_index;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
@@ -226,6 +231,8 @@ module tx_port
       load_done_ptr   <= '0;
       loads_in_flight <= '0;
       fetch_busy      <= 1'b0;
+      issued_load     <= 1'b0;
+      issued_fetch    <= 1'b0;
       read_load       <= 1'b0;
       read_fetch      <= 1'b0;
       got_load        <= 1'b0;
@@ -236,8 +243,10 @@ module tx_port
       last_time       <= '0;
       last_rank       <= '0;
     end else begin
-      read_load   <= load_issue;
-      read_fetch  <= fetch_issue;
+      issued_load  <= load_issue;
+      issued_fetch <= fetch_issue;
+      read_load    <= issued_load;
+      read_fetch   <= issued_fetch;
       got_load    <= read_load;
       got_fetch      <= read_fetch;
       measured_valid <= got_load;
@@ -254,25 +263,26 @@ module tx_port
       if (got_load) begin
         last_seen <= 1'b1;
         last_time <= got.sched_time;
-        last_rank <= got_rank;
       end
+      if (measured_valid) last_rank <= measured_rank;
     end
   end
 
   always_ff @(posedge clk_tx) begin
-    read_index <= ring_rd_index;
+    ring_read_index <= ring_rd_index;
+    read_index      <= ring_read_index;
     got_index  <= read_index;
     if (read_load || read_fetch) got <= ring_rd_entry;
   end
 
-  // Rank and byte counts of a loaded entry, then its lines and units from the
-  // offset of its last byte. Only adders as wide as the length are used.
+  // Byte counts of a loaded entry and whether its time equals the entry's
+  // before, then its rank and its lines and units from the offset of its last
+  // byte. Only adders as wide as the length are used.
   logic [11:0] got_data;
 
   assign got_data = got.flags[FLAG_KEEP_FCS] ? {1'b0, got.length} + 12'd4
                   : (got.length < 11'd60 ? 12'd60 : {1'b0, got.length});
-  assign got_rank = (last_seen && last_time == got.sched_time) ?
-                    (last_rank == '1 ? last_rank : last_rank + 1'b1) : '0;
+  assign got_same = last_seen && last_time == got.sched_time;
 
   head_t       measured;
   logic [11:0] measured_last;
@@ -281,7 +291,7 @@ module tx_port
   always_ff @(posedge clk_tx) begin
     if (got_load) begin
       measured.sched_time <= got.sched_time;
-      measured.rank       <= got_rank;
+      measured.rank       <= '0;
       measured.stream     <= got.stream;
       measured.odd_half   <= got.frame_addr[0];
       measured.length     <= got.length;
@@ -295,6 +305,7 @@ module tx_port
       measured.drop       <= 1'b0;
       measured_last       <= {1'b0, got.length} + (got.flags[FLAG_KEEP_FCS] ? 12'd3 : 12'hFFF);
       measured_start      <= got.frame_addr[2:0];
+      measured_same       <= got_same;
     end
   end
 
@@ -302,22 +313,27 @@ module tx_port
   logic [11:0] line_last, unit_last;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign bitmap_read = measured.stream;
+  // The bitmap is read from the loaded entry and its bit held once more, as
+  // the block RAM output is slow. Clears since the read are applied at the push.
+  assign bitmap_read = got.stream;
   assign line_last   = {6'd0, measured_start, 3'b000} + measured_last;
   assign unit_last   = {8'd0, measured_start[0], 3'b000} + measured_last;
 
+  assign measured_rank = !measured_same ? '0 : last_rank == '1 ? last_rank : last_rank + 1'b1;
+
   always_ff @(posedge clk_tx) begin
+    cleared_since <= (clear_valid && clear_stream == measured.stream)
+                     || (clear_valid_q && clear_stream_q == measured.stream);
     if (measured_valid) begin
       sized       <= measured;
+      sized.rank  <= measured_rank;
       sized.lines <= 6'(line_last[11:6]) + 6'd1;
       sized.units <= 7'(unit_last[11:4]) + 7'd1;
     end
   end
 
   logic push_drop;
-  assign push_drop = !up || (bitmap_bit
-                     && !(clear_valid && clear_stream == sized.stream)
-                     && !(clear_valid_q && clear_stream_q == sized.stream));
+  assign push_drop = !up || (bitmap_held && !cleared_since && !(clear_valid && clear_stream == sized.stream));
 
   // Head queue. A leaving head is taken out one cycle after its leave, which
   // keeps the decision off the queue's wide enables. version_now counts head
@@ -386,6 +402,87 @@ module tx_port
 
   assign head       = queue[0];
   assign head_valid = queue_count != 0;
+
+  // Streams seen on the port, from the first entry that leaves until an entry
+  // flagged last of set leaves. When the link comes back, the seen streams are
+  // the ones in the dropping state, and the port counts as dropping until each
+  // has rejoined or ended. The set lives through a tx reset, because the
+  // scheduler's streams run on, and a flush clears it.
+  logic        seen [NUM_STREAMS];
+  logic        seen_read, head_seen, stream_joins, stream_ends, marked_last, marked_first;
+  logic        leaves_marked;
+  logic [10:0] seen_count, seen_next, marked_count;
+  logic        marked_any, marked_many, rejoin_dropping;
+  logic [2:0]  flush_age;
+  logic [9:0]  forget_addr;
+
+  // verilator lint_off PROCASSINIT
+  initial begin
+    for (int i = 0; i < NUM_STREAMS; i++) seen[i] = 1'b0;
+    seen_count   = '0;
+    marked_count = '0;
+    marked_any   = 1'b0;
+    marked_many  = 1'b0;
+    forgetting   = 1'b0;
+    forget_addr  = '0;
+  end
+  // verilator lint_on PROCASSINIT
+
+  // A tx reset shows flush for a few cycles, so only a longer one forgets. The
+  // sweep itself runs on through a tx reset to keep the counts consistent.
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) flush_age <= '0;
+    else        flush_age <= !flush_seen ? 3'd0 : flush_age == 3'd7 ? flush_age : flush_age + 1'b1;
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (flush_age == 3'd4) begin
+      forgetting  <= 1'b1;
+      forget_addr <= '0;
+    end else if (forgetting) begin
+      forget_addr <= forget_addr + 1'b1;
+      if (forget_addr == 10'd1023) forgetting <= 1'b0;
+    end
+  end
+
+  // What the head's leave will do to the counts, registered while it waits
+  always_ff @(posedge clk_tx) begin
+    stream_joins <= !head_seen && !head.flags[FLAG_LAST];
+    stream_ends  <= head_seen && head.flags[FLAG_LAST];
+    marked_last  <= head_seen && head.drop && head.flags[FLAG_LAST];
+    marked_first <= head_seen && head.drop && head.flags[FLAG_FIRST];
+  end
+
+  assign leaves_marked = marked_last || (marked_first && up);
+  assign seen_next     = leave_q && stream_joins ? seen_count + 1'b1
+                       : leave_q && stream_ends  ? seen_count - 1'b1 : seen_count;
+
+  always_ff @(posedge clk_tx) begin
+    if (forgetting)                                 seen[forget_addr] <= 1'b0;
+    else if (leave_q && (stream_joins || stream_ends)) seen[head.stream] <= stream_joins;
+    seen_read <= seen[head.stream];
+    head_seen <= seen_read;
+  end
+
+  // While the port is down every seen stream is marked, so the marked count
+  // follows the seen count and is taken as it stands when the link returns.
+  // Its compares lag the count by a cycle.
+  always_ff @(posedge clk_tx) begin
+    if (forgetting) begin
+      seen_count   <= '0;
+      marked_count <= '0;
+    end else begin
+      seen_count   <= seen_next;
+      marked_count <= !up ? seen_next : leave_q && leaves_marked ? marked_count - 1'b1 : marked_count;
+    end
+    marked_any  <= marked_count != 11'd0;
+    marked_many <= marked_count > 11'd1;
+  end
+
+  // The port stops dropping in the cycle after the last marked stream leaves,
+  // before the compares have caught up. Leaves are at least five cycles apart,
+  // so the count is steady from the decision to the leave.
+  always_ff @(posedge clk_tx) rejoin_dropping <= leaves_marked ? marked_many : marked_any;
 
   // refill DMA
   /* verilator lint_off UNUSEDSIGNAL */
@@ -540,8 +637,12 @@ module tx_port
   assign last_end = launch ? end_before : last_end_q;
 
   // A pause starts at the end of the frame on the wire or at the first undecided
-  // slot, and holds the port until its end time has been compared.
-  logic [4:0]        pause_pending;
+  // slot, and holds the port until its end time has been compared. The request
+  // passes two registers first, because the crossing is often placed far from
+  // the launch logic.
+  logic              pause_arrive, pause_take, pause_take_zero, pause_length_zero;
+  logic [15:0]       pause_arrive_quanta, pause_take_quanta;
+  logic [3:0]        pause_pending;
   logic              pause_after_frame;
   logic [TIME_W-1:0] pause_start, pause_end, pause_decide;
   logic [15:0]       pause_length;
@@ -549,18 +650,32 @@ module tx_port
 
   always_ff @(posedge clk_tx or posedge rst_tx) begin
     if (rst_tx) begin
-      pause_pending     <= '0;
-      pause_length      <= '0;
-      pause_ns          <= '0;
-      pause_after_frame <= 1'b0;
-      pause_start       <= '0;
-      pause_decide      <= '0;
-      pause_end         <= '0;
-      pause_event       <= 1'b0;
+      pause_arrive        <= 1'b0;
+      pause_arrive_quanta <= '0;
+      pause_take          <= 1'b0;
+      pause_take_zero     <= 1'b0;
+      pause_take_quanta   <= '0;
+      pause_length_zero   <= 1'b1;
+      pause_pending       <= '0;
+      pause_length        <= '0;
+      pause_ns            <= '0;
+      pause_after_frame   <= 1'b0;
+      pause_start         <= '0;
+      pause_decide        <= '0;
+      pause_end           <= '0;
+      pause_event         <= 1'b0;
     end else begin
-      pause_pending <= {pause_pending[3:0], pause_pop};
-      pause_event   <= pause_pop;
-      if (pause_pop) pause_length <= pause_quanta;
+      pause_arrive        <= pause_pop;
+      pause_arrive_quanta <= pause_quanta;
+      pause_take          <= pause_arrive;
+      pause_take_zero     <= pause_arrive_quanta == 16'd0;
+      pause_take_quanta   <= pause_arrive_quanta;
+      pause_pending       <= {pause_pending[2:0], pause_take};
+      pause_event         <= pause_take;
+      if (pause_take) begin
+        pause_length      <= pause_take_quanta;
+        pause_length_zero <= pause_take_zero;
+      end
       if (pause_pending[0]) begin
         pause_start  <= last_end;
         pause_decide <= decide_time;
@@ -582,48 +697,73 @@ module tx_port
   tx_time_le gap_head   (.clk(clk_tx), .a(gap_end),         .b(head.sched_time), .le(gap_sets_start));
   tx_time_le gap_pause  (.clk(clk_tx), .a(gap_end),         .b(pause_end),       .le(gap_after_pause));
 
-  // The pending cycles cover the start, the end and its compare.
-  logic pause_busy;
-  assign pause_busy = pause_pending != 5'd0 || pause_pop;
+  // The pending cycles cover the start, the end and its compare, and hold the
+  // port meanwhile. A pause of zero quanta ends any running pause at once, so
+  // it releases the port in those cycles instead. Both are registered from the
+  // cycle before.
+  logic pause_busy, pause_zero, pause_ok;
 
-  // reports leave through one holding register per port
-  logic report_free;
-  assign report_free = !rep_valid;
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
+      pause_busy <= 1'b0;
+      pause_zero <= 1'b1;
+    end else begin
+      pause_busy <= pause_arrive || pause_take || pause_pending != 4'd0;
+      pause_zero <= pause_arrive ? pause_arrive_quanta == 16'd0 : pause_take ? pause_take_zero : pause_length_zero;
+    end
+  end
+
+  assign pause_ok = pause_busy ? pause_zero : pause_due;
+
+  // Reports wait in a queue of four until the collecting turn visits the port.
+  // One launch can be decided while the count is registered, so two entries
+  // are kept free and a launch is never held in normal traffic.
+  localparam int REPORT_DEPTH = 4;
+
+  launch_report_t report_queue [REPORT_DEPTH];
+  launch_report_t report_new;
+  logic [1:0]     report_head, report_tail;
+  logic [2:0]     report_count;
+  logic           report_free;
+
+  assign rep_valid = report_count != 3'd0;
+  assign rep       = report_queue[report_head];
 
   // Whether the head is due is registered a cycle ahead from compares against
-  // the next decision time, and held off in the cycle after a leave. The link
-  // state is applied in the decision cycle itself.
-  logic due, due_q, posted_q, head_dropping;
+  // the next decision time, and held off in the cycle after a leave. Whether
+  // the port is up and the head is sent rather than dropped is registered from
+  // the next state of the link and the queue, so the candidate is one LUT.
+  logic due, due_q, posted_q, head_dropping, head_sent, leave_recent;
 
-  assign head_dropping = head.drop && !head.flags[FLAG_FIRST];
-  assign due = head_valid && head_age == 2'd3 && head_due && gap_due && pause_due && !pause_busy
+  assign head_dropping = head.drop && head_seen && !head.flags[FLAG_FIRST];
+  assign due = head_valid && head_age == 2'd3 && head_due && gap_due && pause_ok
                && next_on_grid && data_ready && report_free && !leave_q;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
-      due_q    <= 1'b0;
-      posted_q <= 1'b0;
+      due_q        <= 1'b0;
+      posted_q     <= 1'b0;
+      head_sent    <= 1'b0;
+      leave_recent <= 1'b0;
     end else begin
-      due_q    <= due;
-      posted_q <= posted_due;
+      due_q        <= due && !leave;
+      posted_q     <= posted_due;
+      head_sent    <= phys_up && !sweeping
+                      && !(queue_next[0].drop && seen_read && !queue_next[0].flags[FLAG_FIRST]);
+      leave_recent <= leave || leave_q;
     end
   end
 
-  assign drop_now      = due_q && !leave_q && !launch && (!up || head_dropping);
-  assign candidate     = due_q && !leave_q && up && !head_dropping && (posted_q || ignore_posts);
+  assign drop_now      = due_q && !launch && !head_sent;
+  assign candidate     = due_q && head_sent && (posted_q || ignore_posts);
 
-  // While a head leaves, the arbiter already sees whether the entry behind it
-  // will be dropped, so a peer is not held by a queue that is still shifting.
-  logic next_dropping;
-  assign next_dropping = queue_count > 3'd1 && queue[1].drop && !queue[1].flags[FLAG_FIRST];
-  assign dropping_head = (launch || leave_q) ? next_dropping : head_valid && head_dropping;
+  assign dropping      = (launch || leave_recent) ? rejoin_dropping : marked_any;
   assign down          = !up;
-  assign report_room   = !rep_valid;
+  assign report_room   = report_free;
 
   // keys for the arbiter
   assign head_key   = {queue[0].sched_time, queue[0].rank};
   assign second_key = {queue[1].sched_time, queue[1].rank};
-  assign third_key  = {queue[2].sched_time, queue[2].rank};
   assign mark_key   = {watermark, {K_W{1'b0}}};
 
   // late data, counted once per head
@@ -637,7 +777,7 @@ module tx_port
       late_event <= 1'b0;
       if (head_changed) begin
         late_counted <= 1'b0;
-      end else if (head_valid && head_age == 2'd3 && head_due && gap_due && pause_due
+      end else if (head_valid && head_age == 2'd3 && head_due && gap_due && pause_ok
                    && up && !head_dropping && !data_ready && !late_counted) begin
         late_counted <= 1'b1;
         late_event   <= 1'b1;
@@ -654,7 +794,7 @@ module tx_port
   logic        short_gap;
 
   assign short_gap    = !gap_sets_start && !gap_after_pause;
-  assign clear_valid  = leave_q && up && head.flags[FLAG_FIRST];
+  assign clear_valid  = leave_q && up && (head.flags[FLAG_FIRST] || !head_seen);
   assign clear_stream = head.stream;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
@@ -688,26 +828,29 @@ module tx_port
     end
   end
 
+  assign report_new = '{port: PORT, stream: head.stream, sched_time: head.sched_time,
+                        launch_time: leave_time_q, length: head.length, dropped: dropped_q,
+                        short_gap: launched_q && short_gap};
+
+  always_ff @(posedge clk_tx) begin
+    if (leave_q) report_queue[report_tail] <= report_new;
+  end
+
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
-      rep_valid       <= 1'b0;
-      rep             <= '0;
+      report_head     <= '0;
+      report_tail     <= '0;
+      report_count    <= '0;
+      report_free     <= 1'b1;
       sent_event      <= 1'b0;
       sent_bytes      <= '0;
       short_gap_event <= 1'b0;
       dropped_event   <= 1'b0;
     end else begin
-      if (rep_ready) rep_valid <= 1'b0;
-      if (leave_q) begin
-        rep_valid        <= 1'b1;
-        rep.port         <= PORT;
-        rep.stream       <= head.stream;
-        rep.sched_time   <= head.sched_time;
-        rep.launch_time  <= leave_time_q;
-        rep.length       <= head.length;
-        rep.dropped      <= dropped_q;
-        rep.short_gap    <= launched_q && short_gap;
-      end
+      if (rep_valid && rep_ready) report_head <= report_head + 1'b1;
+      if (leave_q) report_tail <= report_tail + 1'b1;
+      report_count <= report_count + 3'(leave_q) - 3'(rep_valid && rep_ready);
+      report_free  <= report_count + 3'(leave_q) - 3'(rep_valid && rep_ready) <= 3'(REPORT_DEPTH - 2);
       sent_event      <= launched_q;
       sent_bytes      <= head.wire_bytes;
       short_gap_event <= launched_q && short_gap;
@@ -760,6 +903,6 @@ module tx_port
   /* verilator lint_on PINCONNECTEMPTY */
 
   // status
-  always_ff @(posedge clk_tx) status <= {dropping_head && up, !pause_due, rx_clock_tx, link_up_tx};
+  always_ff @(posedge clk_tx) status <= {dropping && up, !pause_due, rx_clock_tx, link_up_tx};
 
 endmodule

@@ -32,15 +32,26 @@ module tx_regs
   localparam int NUM_COUNTERS = NUM_PORTS * NUM_KINDS;
 
   // Events collect in small pending counts, and a sweep folds one counter per
-  // cycle into block RAM, so every counter is brought up to date within 24
+  // cycle into block RAM, so every counter is brought up to date within 26
   // cycles. A read returns the RAM value, which can lag by that much.
   // Kinds: 0 frames, 1 bytes, 2 short gaps, 3 dropped, 4 pauses, 5 late data.
   logic [15:0] pending [NUM_COUNTERS];
   logic [63:0] counter_ram [32];
   logic [4:0]  sweep_index, fold_index;
-  logic        fold_valid, clearing, clearing_q;
-  logic [15:0] fold_amount;
-  logic [63:0] ram_data;
+
+  // The sweep index is kept in one-hot form as well, so that each pending
+  // count sees its turn from one register and not from a far compare.
+  logic [NUM_COUNTERS-1:0] sweep_hit;
+
+  // A swept count is first captured next to its port, then taken to the fold
+  // a cycle later, because the ports sit far apart. The fold waits for it with
+  // the RAM data held, so a host read can still take the RAM in between.
+  logic [15:0]          captured [NUM_PORTS];
+  logic [NUM_PORTS-1:0] fold_port;
+  logic                 fold_valid, fold_valid_q, clearing, clearing_q, clearing_qq;
+  logic [4:0]           fold_index_q;
+  logic [15:0]          fold_amount;
+  logic [63:0]          ram_data, ram_data_q;
   logic        host_read, host_read_q, pending_read;
   logic [4:0]  host_index;
 
@@ -48,22 +59,43 @@ module tx_regs
     if (rst) begin
       for (int i = 0; i < NUM_COUNTERS; i++) pending[i] <= '0;
       sweep_index <= '0;
-      fold_index  <= '0;
-      fold_valid  <= 1'b0;
-      fold_amount <= '0;
-      clearing    <= 1'b1;
-      clearing_q  <= 1'b1;
-      host_read_q <= 1'b0;
+      sweep_hit   <= NUM_COUNTERS'(1);
+      for (int p = 0; p < NUM_PORTS; p++) captured[p] <= '0;
+      fold_port    <= '0;
+      fold_index   <= '0;
+      fold_index_q <= '0;
+      fold_valid   <= 1'b0;
+      fold_valid_q <= 1'b0;
+      fold_amount  <= '0;
+      clearing     <= 1'b1;
+      clearing_q   <= 1'b1;
+      clearing_qq  <= 1'b1;
+      host_read_q  <= 1'b0;
     end else begin
-      host_read_q <= host_read;
-      clearing_q  <= clearing;
-      fold_valid  <= !host_read;
-      fold_index  <= sweep_index;
+      host_read_q  <= host_read;
+      clearing_q   <= clearing;
+      clearing_qq  <= clearing_q;
+      fold_valid   <= !host_read;
+      fold_valid_q <= fold_valid;
+      fold_index   <= sweep_index;
+      fold_index_q <= fold_index;
       if (!host_read) begin
         sweep_index <= sweep_index == 5'(NUM_COUNTERS - 1) ? '0 : sweep_index + 1'b1;
+        sweep_hit   <= {sweep_hit[NUM_COUNTERS-2:0], sweep_hit[NUM_COUNTERS-1]};
         if (sweep_index == 5'(NUM_COUNTERS - 1)) clearing <= 1'b0;
-        fold_amount <= clearing ? 16'd0 : pending[sweep_index];
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          logic [15:0] swept;
+          swept = '0;
+          for (int k = 0; k < NUM_KINDS; k++)
+            if (sweep_hit[p * NUM_KINDS + k]) swept = swept | pending[p * NUM_KINDS + k];
+          captured[p]  <= swept;
+          fold_port[p] <= |sweep_hit[p * NUM_KINDS +: NUM_KINDS];
+        end
       end
+
+      fold_amount <= '0;
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (fold_port[p]) fold_amount <= captured[p];
 
       for (int p = 0; p < NUM_PORTS; p++) begin
         logic [15:0] add [NUM_KINDS];
@@ -74,7 +106,7 @@ module tx_regs
         add[4] = 16'(pause_event[p]);
         add[5] = 16'(late_event[p]);
         for (int k = 0; k < NUM_KINDS; k++) begin
-          if (!host_read && !clearing && 5'(p * NUM_KINDS + k) == sweep_index)
+          if (!host_read && !clearing && sweep_hit[p * NUM_KINDS + k])
             pending[p * NUM_KINDS + k] <= add[k];
           else
             pending[p * NUM_KINDS + k] <= pending[p * NUM_KINDS + k] + add[k];
@@ -84,52 +116,79 @@ module tx_regs
   end
 
   always_ff @(posedge clk) begin
-    ram_data <= counter_ram[host_read ? host_index : sweep_index];
-    if (fold_valid) counter_ram[fold_index] <= clearing_q ? 64'd0 : ram_data + 64'(fold_amount);
+    ram_data   <= counter_ram[host_read ? host_index : sweep_index];
+    ram_data_q <= ram_data;
+    if (fold_valid_q) counter_ram[fold_index_q] <= clearing_qq ? 64'd0 : ram_data_q + 64'(fold_amount);
   end
 
-  // decode
-  logic        reg_valid_q, write;
-  logic [19:0] addr;
+  // Decode. The kind of access is worked out as the request is taken, so the
+  // answer is a short mux.
+  typedef enum logic [3:0] {
+    ACCESS_NOW, ACCESS_HIGH, ACCESS_SET_LO, ACCESS_SET_HI, ACCESS_CTRL,
+    ACCESS_WRITE_LO, ACCESS_WRITE_HI, ACCESS_LOAD, ACCESS_CONFIG, ACCESS_STATUS,
+    ACCESS_COUNTER, ACCESS_BAD
+  } access_e;
+
+  function automatic access_e access_kind(input logic write, input logic [19:0] address);
+    logic [7:0] offset;
+    offset = address[7:0];
+    if (address[19:10] == 10'h004) begin
+      if (offset == 8'h00)                                 return ACCESS_CONFIG;
+      if (offset == 8'h04 && !write)                       return ACCESS_STATUS;
+      if (offset >= 8'h08 && offset <= 8'h34 && !write)    return ACCESS_COUNTER;
+      return ACCESS_BAD;
+    end
+    case ({write, address})
+      {1'b0, 20'h00000}: return ACCESS_NOW;
+      {1'b0, 20'h00004}: return ACCESS_HIGH;
+      {1'b0, 20'h00008}: return ACCESS_SET_LO;
+      {1'b0, 20'h0000C}: return ACCESS_SET_HI;
+      {1'b0, 20'h00010}: return ACCESS_CTRL;
+      {1'b1, 20'h00008}: return ACCESS_WRITE_LO;
+      {1'b1, 20'h0000C}: return ACCESS_WRITE_HI;
+      {1'b1, 20'h00010}: return ACCESS_LOAD;
+      default:           return ACCESS_BAD;
+    endcase
+  endfunction
+
+  logic        reg_valid_q, write, high_word;
+  access_e     access;
   logic [31:0] wdata;
   logic [1:0]  port;
-  logic [7:0]  offset;
-  logic        port_space;
-
-  assign port       = addr[9:8];
-  assign offset     = addr[7:0];
-  assign port_space = addr[19:10] == 10'h004;
+  logic [2:0]  counter_kind;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      reg_valid_q <= 1'b0;
-      write   <= 1'b0;
-      addr    <= '0;
-      wdata   <= '0;
+      reg_valid_q  <= 1'b0;
+      write        <= 1'b0;
+      high_word    <= 1'b0;
+      access       <= ACCESS_BAD;
+      wdata        <= '0;
+      port         <= '0;
+      counter_kind <= '0;
     end else begin
       reg_valid_q <= reg_valid;
       if (reg_valid) begin
-        write <= reg_req.write;
-        addr  <= reg_req.addr;
-        wdata <= reg_req.wdata;
+        write        <= reg_req.write;
+        high_word    <= reg_req.addr[2];
+        access       <= access_kind(reg_req.write, reg_req.addr);
+        wdata        <= reg_req.wdata;
+        port         <= reg_req.addr[9:8];
+        counter_kind <= 3'(reg_req.addr[7:3] - 5'd1);
       end
     end
   end
 
   // access
   logic [31:0] high_latch;
-  logic [2:0]  counter_kind;
-  logic        counter_space;
 
-  assign counter_kind  = 3'(offset[7:3] - 5'd1);
-  assign counter_space = port_space && offset >= 8'h08 && offset <= 8'h34 && !write;
-  assign host_read     = pending_read;
-  assign host_index    = {1'b0, port, 2'b00} + {2'b00, port, 1'b0} + 5'(counter_kind);
+  assign host_read  = pending_read;
+  assign host_index = {1'b0, port, 2'b00} + {2'b00, port, 1'b0} + 5'(counter_kind);
 
   // A counter read waits one cycle for the RAM, the other accesses answer at once.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) pending_read <= 1'b0;
-    else     pending_read <= reg_valid_q && counter_space;
+    else     pending_read <= reg_valid_q && access == ACCESS_COUNTER;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -147,47 +206,43 @@ module tx_regs
       if (host_read_q) begin
         reg_resp_valid <= 1'b1;
         reg_resp       <= '{rdata: 32'd0, error: 1'b0};
-        if (offset[2]) begin
+        if (high_word) begin
           reg_resp.rdata <= high_latch;
         end else begin
           reg_resp.rdata <= ram_data[31:0];
           high_latch     <= ram_data[63:32];
         end
-      end else if (reg_valid_q && !counter_space) begin
+      end else if (reg_valid_q && access != ACCESS_COUNTER) begin
         reg_resp_valid <= 1'b1;
         reg_resp       <= '{rdata: 32'd0, error: 1'b0};
-        if (!port_space) begin
-          case ({write, addr})
-            {1'b0, 20'h00000}: begin
-              reg_resp.rdata <= now_ns[31:0];
-              high_latch     <= now_ns[63:32];
-            end
-            {1'b0, 20'h00004}: reg_resp.rdata <= high_latch;
-            {1'b0, 20'h00008}: reg_resp.rdata <= time_set[31:0];
-            {1'b0, 20'h0000C}: reg_resp.rdata <= time_set[63:32];
-            {1'b0, 20'h00010}: reg_resp.rdata <= {30'd0, time_valid, 1'b0};
-            {1'b1, 20'h00008}: time_set[31:0]  <= wdata;
-            {1'b1, 20'h0000C}: time_set[63:32] <= wdata;
-            {1'b1, 20'h00010}: begin
-              if (wdata[0] && any_enabled) reg_resp.error <= 1'b1;
-              else                         time_load      <= wdata[0];
-            end
-            default: reg_resp.error <= 1'b1;
-          endcase
-        end else if (offset == 8'h00) begin
-          if (write && wdata[0] != gigabit[port] && any_enabled) begin
-            reg_resp.error <= 1'b1;
-          end else if (write) begin
-            gigabit[port]   <= wdata[0];
-            tx_enable[port] <= wdata[8];
-          end else begin
-            reg_resp.rdata <= {23'd0, tx_enable[port], 7'd0, gigabit[port]};
+        case (access)
+          ACCESS_NOW: begin
+            reg_resp.rdata <= now_ns[31:0];
+            high_latch     <= now_ns[63:32];
           end
-        end else if (offset == 8'h04 && !write) begin
-          reg_resp.rdata <= {28'd0, status[port]};
-        end else begin
-          reg_resp.error <= 1'b1;
-        end
+          ACCESS_HIGH:     reg_resp.rdata <= high_latch;
+          ACCESS_SET_LO:   reg_resp.rdata <= time_set[31:0];
+          ACCESS_SET_HI:   reg_resp.rdata <= time_set[63:32];
+          ACCESS_CTRL:     reg_resp.rdata <= {30'd0, time_valid, 1'b0};
+          ACCESS_WRITE_LO: time_set[31:0]  <= wdata;
+          ACCESS_WRITE_HI: time_set[63:32] <= wdata;
+          ACCESS_LOAD: begin
+            if (wdata[0] && any_enabled) reg_resp.error <= 1'b1;
+            else                         time_load      <= wdata[0];
+          end
+          ACCESS_CONFIG: begin
+            if (write && wdata[0] != gigabit[port] && any_enabled) begin
+              reg_resp.error <= 1'b1;
+            end else if (write) begin
+              gigabit[port]   <= wdata[0];
+              tx_enable[port] <= wdata[8];
+            end else begin
+              reg_resp.rdata <= {23'd0, tx_enable[port], 7'd0, gigabit[port]};
+            end
+          end
+          ACCESS_STATUS:   reg_resp.rdata <= {28'd0, status[port]};
+          default:         reg_resp.error <= 1'b1;
+        endcase
       end
     end
   end

@@ -209,10 +209,10 @@ module tx_top
   assign port_gigabit = gigabit;
 
   // ports and arbiter
-  logic [KEY_W-1:0]     head_key [NUM_PORTS], second_key [NUM_PORTS], third_key [NUM_PORTS];
+  logic [KEY_W-1:0]     head_key [NUM_PORTS], second_key [NUM_PORTS];
   logic [KEY_W-1:0]     mark_key [NUM_PORTS];
   logic [2:0]           queue_count [NUM_PORTS], version_now [NUM_PORTS], version_keys [NUM_PORTS];
-  logic [NUM_PORTS-1:0] version_step, candidate, dropping_head, down, report_room, dropped;
+  logic [NUM_PORTS-1:0] version_step, candidate, dropping, down, report_room, dropped;
   logic [NUM_PORTS-1:0] ignore_posts, launch, launched;
   logic                 port_rep_valid [NUM_PORTS];
   logic [NUM_PORTS-1:0] port_rep_valid_bits, port_rep_ready;
@@ -220,9 +220,9 @@ module tx_top
 
   tx_arbiter #(.KEY_W(KEY_W)) arbiter (
     .clk(clk_tx), .rst(rst_tx), .group_map(group_map_tx),
-    .head_key(head_key), .second_key(second_key), .third_key(third_key), .mark_key(mark_key),
+    .head_key(head_key), .second_key(second_key), .mark_key(mark_key),
     .queue_count(queue_count), .version_now(version_now), .version_keys(version_keys),
-    .version_step(version_step), .candidate(candidate), .dropping_head(dropping_head), .down(down),
+    .version_step(version_step), .candidate(candidate), .dropping(dropping), .down(down),
     .report_room(report_room), .dropped(dropped),
     .ignore_posts(ignore_posts), .launch(launch), .launched(launched)
   );
@@ -248,9 +248,9 @@ module tx_top
       .clk_mem(clk_mem), .rst_mem(rst_mem),
       .buf_wr_en(buf_wr_en[p]), .buf_wr_addr(buf_wr_addr[p]), .buf_wr_data(buf_wr_data[p]),
       .line_retired(line_retired[p]),
-      .head_key(head_key[p]), .second_key(second_key[p]), .third_key(third_key[p]), .mark_key(mark_key[p]),
+      .head_key(head_key[p]), .second_key(second_key[p]), .mark_key(mark_key[p]),
       .queue_count(queue_count[p]), .version_now(version_now[p]), .version_keys(version_keys[p]),
-      .version_step(version_step[p]), .candidate(candidate[p]), .dropping_head(dropping_head[p]),
+      .version_step(version_step[p]), .candidate(candidate[p]), .dropping(dropping[p]),
       .down(down[p]), .report_room(report_room[p]), .drop_now(dropped[p]),
       .ignore_posts(ignore_posts[p]), .launch(launched[p]),
       .rep_valid(port_rep_valid[p]), .rep_ready(port_rep_ready[p]), .rep(port_rep[p]),

@@ -2,7 +2,7 @@
 # Build and run the tx unit testbench; exits non-zero unless it prints PASS
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/unit/tx
+out=${TB_UNIT_OUT:-$root/build/unit/tx}
 mkdir -p "$out"
 
 sources=$(sed -e 's/#.*//' -e '/^\s*$/d' -e "s|^|$root/|" "$root/flow/units/tx.f" | tr '\n' ' ')

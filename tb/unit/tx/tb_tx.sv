@@ -509,6 +509,26 @@ module tb_tx;
                      port_a, launch_of(port_a, seq_a), port_b, launch_of(port_b, seq_b)));
   endtask
 
+  // pause requests and the time each one takes effect
+  longint pause_effect [P][$];
+
+  task automatic send_pause(input int port, input logic [15:0] quanta);
+    @(posedge clk_rx_common);
+    pause_quanta[port] <= quanta;
+    pause_valid[port] <= 1;
+    @(posedge clk_rx_common);
+    pause_valid[port] <= 0;
+  endtask
+
+  for (genvar p = 0; p < P; p++) begin : g_pause
+    always @(posedge clk_tx)
+      if (pause_applied[p])
+        pause_effect[p].push_back((longint'(tick) + dut.LEAD) * 8 > dut.g_port[p].port.last_end
+                                  ? (longint'(tick) + dut.LEAD) * 8 : longint'(dut.g_port[p].port.last_end));
+  end
+
+  int report_lags [4] = '{24, 32, 40, 48};
+
   // scenarios
   stamp_cfg_t udp_ipid = '{seq_offset: 11'd42, time_offset: 11'd46, ip_offset: 11'd14, csum_kind: CSUM_IPID_UDP};
   stamp_cfg_t udp_odd  = '{seq_offset: 11'd43, time_offset: 11'd47, ip_offset: 11'd14, csum_kind: CSUM_UDP};
@@ -676,14 +696,17 @@ module tb_tx;
     wait_until(303000);
     expect_together("group_stale_mark_candidate", 0, 32'h7000_0002, 1, 32'h7000_0003);
 
-    // Report FIFO without room: port 3 drops enough entries to fill the report
-    // path, so port 0's report of C0 waits in its port. The whole group is
-    // then held, also port 1's frame with the smaller key, until room returns.
+    // Report path without room: port 3 drops enough entries to fill the path
+    // to the scheduler, and port 0's reports of its first three frames then
+    // fill its own queue. The whole group is held, also port 1's frame with the
+    // smaller key, until room returns.
     rep_ready = 0;
     link_up[3] = 0;
     make_udp(f, 64, 21);
-    for (int i = 0; i < 24; i++)
+    for (int i = 0; i < 30; i++)
       add_frame(3, 4, 345000 + 40 * i, 0, f, 0, 32'h7100_0000 + i, plain, 1, 0, 0);
+    add_frame(0, 1, 348400, 348400, f, 0, 32'h7100_0103, plain, 0, 0);
+    add_frame(0, 1, 349200, 349200, f, 0, 32'h7100_0104, plain, 0, 0);
     add_frame(0, 1, 350000, 350000, f, 0, 32'h7100_0100, plain, 0, 0);
     add_frame(0, 1, 351000, 353000, f, 0, 32'h7100_0101, plain, 0, 0, 0);
     add_frame(1, 2, 350960, 353000, f, 0, 32'h7100_0102, plain, 0, 0, 0);
@@ -710,6 +733,10 @@ module tb_tx;
     send_post(2, last_index, 380400);
     wait_until(384000);
     link_up[3] = 1;
+
+    // Port 3 comes back dropping its streams, which would also make port 2
+    // ignore posts, so it leaves port 2's group for the cases below.
+    group_map = 8'b11_10_00_00;
 
     // Posts are ignored for the two entries after a dropped one, and the
     // third takes its post again.
@@ -744,9 +771,11 @@ module tb_tx;
     wait_written(1);
     set_marks(450000);
 
-    // Port 1 launches H1 while the entry behind it will be dropped (its stream
-    // is dropping after a link drop). From the next cycle on port 1 blocks with
-    // its third entry, so port 0's frame leaves at its own time.
+    // Port 1 launches H1 while stream 7, seen before the link drop, is still
+    // dropping. Port 1 then holds no peer, so port 0's frame leaves at its own
+    // time although the entry behind H1 has a smaller key.
+    add_frame(1, 7, 442000, 442000, f, FIRST, 32'h7400_0000, plain, 0, 0);
+    wait_written(1);
     wait_until(445000);
     group_map = 8'b11_00_00_00;
     wait_until(450000);
@@ -768,6 +797,69 @@ module tb_tx;
     expect_launch("third post after a drop", 2, 32'h7200_0005, 420400);
     expect_together("second entry blocks", 0, 32'h7300_0004, 1, 32'h7300_0003);
     expect_launch("shifting peer", 0, 32'h7400_0004, 470008);
+    for (int p = 0; p < P; p++)
+      if (expected[p].size() != 0) fail($sformatf("port %0d: %0d frames not seen", p, expected[p].size()));
+    if (reports_expected.size() != 0) fail($sformatf("%0d reports missing", reports_expected.size()));
+
+    // A peer's report waits a few cycles for the turn that collects it. Port 1
+    // must still leave at its own time, 3 to 6 cycles after port 0.
+    group_map = 8'b11_10_00_00;
+    make_udp(f, 64, 26);
+    foreach (report_lags[i]) begin
+      add_frame(0, 1, 500000 + 2000 * i, 500000 + 2000 * i, f, 0, 32'h7500_0000 + i, plain, 0, 0);
+      add_frame(1, 2, 500000 + 2000 * i + report_lags[i], 500000 + 2000 * i + report_lags[i], f, 0,
+                32'h7500_0100 + i, plain, 0, 0);
+    end
+    wait_written(0);
+    wait_written(1);
+    set_marks(700000);
+
+    // A zero-quanta pause ends the running pause, and port 2's frame leaves in
+    // the cycle the second pause takes effect.
+    add_frame(2, 3, 530000, 0, f, 0, 32'h7600_0001, plain, 0, 0, 0);
+    wait_until(525000);
+    send_pause(2, 16'd100);
+    wait_until(540000);
+    send_pause(2, 16'd0);
+
+    // Port 1 keeps dropping stream 7 after its link returns, so it holds no
+    // peer while stream 2's first-of-set entry waits out a pause. Port 0
+    // leaves at its own time, and port 1 holds again once stream 7 rejoins.
+    wait_until(546000);
+    add_frame(1, 2, 550000, 550000, f, 0, 32'h7700_0001, plain, 0, 0);
+    add_frame(1, 7, 554000, 0, f, 0, 32'h7700_0002, plain, 1, 0, 0);
+    add_frame(1, 2, 580000, 0, f, FIRST, 32'h7700_0003, plain, 0, 0, 0);
+    add_frame(1, 7, 590000, 0, f, 0, 32'h7700_0004, plain, 1, 0, 0);
+    add_frame(1, 7, 600000, 600000, f, FIRST, 32'h7700_0005, plain, 0, 0);
+    add_frame(1, 2, 610000, 0, f, 0, 32'h7700_0006, plain, 0, 0, 0);
+    add_frame(0, 1, 582000, 582000, f, 0, 32'h7700_0101, plain, 0, 0);
+    add_frame(0, 1, 612000, 0, f, 0, 32'h7700_0102, plain, 0, 0, 0);
+    wait_until(552000);
+    link_up[1] = 0;
+    wait_until(556000);
+    link_up[1] = 1;
+    wait_until(575000);
+    send_pause(1, 16'd40);
+    wait_until(585000);
+    reg_access(0, 20'h01104, 0, rdata, error);
+    if (rdata[3:2] != 2'b11) fail($sformatf("port 1 status %b while paused and dropping", rdata[3:0]));
+    wait_until(603000);
+    reg_access(0, 20'h01104, 0, rdata, error);
+    if (rdata[3]) fail("port 1 still dropping after its last stream rejoined");
+    wait_until(606000);
+    send_pause(1, 16'd20);
+
+    wait_until(625000);
+    foreach (report_lags[i])
+      expect_launch($sformatf("report waiting, lag %0d", report_lags[i]), 1, 32'h7500_0100 + i,
+                    500000 + 2000 * i + report_lags[i]);
+    if (pause_effect[2].size() != 3) begin
+      fail($sformatf("port 2 applied %0d pauses, expected 3", pause_effect[2].size()));
+    end else begin
+      expect_launch("zero-quanta pause", 2, 32'h7600_0001, pause_effect[2][2]);
+    end
+    expect_launch("peer dropping", 0, 32'h7700_0101, 582000);
+    expect_together("peer rejoined", 0, 32'h7700_0102, 1, 32'h7700_0006);
     for (int p = 0; p < P; p++)
       if (expected[p].size() != 0) fail($sformatf("port %0d: %0d frames not seen", p, expected[p].size()));
     if (reports_expected.size() != 0) fail($sformatf("%0d reports missing", reports_expected.size()));
