@@ -11,12 +11,12 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cases=$root/tests/cases/top
 mkdir -p "$out"
 
-# build with line coverage, same sources and flags as tb/top/run.sh
+# build with line coverage, same sources and flags as tb/top/run.sh (JOBS sets the build jobs, 2 by default)
 sources=$(sed -e 's/#.*//' -e '/^\s*$/d' -e "s|^|$root/|" "$root/flow/units/top.f" | tr '\n' ' ')
 sources="$sources $root/tb/models/sdram_model.sv $root/tb/models/rgmii_phy.sv"
 sources="$sources $root/tb/models/usb_bridge.sv $root/tb/top/tb_top.sv"
 echo "coverage: building into $out/obj"
-if ! verilator --binary --timing --timescale 1ns/1ps -j 2 --coverage-line \
+if ! verilator --binary --timing --timescale 1ns/1ps -j "${JOBS:-2}" --coverage-line \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_top -I"$root/tb/top" \
     -Mdir "$out/obj" -o tb_top $sources > "$out/build.log" 2>&1; then
   grep -E "%Error" "$out/build.log" | head -20
@@ -64,6 +64,11 @@ if [ -z "$data" ]; then
   exit 1
 fi
 verilator_coverage --write "$out/merged.dat" $data > "$out/merge.log" 2>&1 || { cat "$out/merge.log"; exit 1; }
+
+# Sources with their counts, missed lines marked with %000000
+rm -rf "$out/annotated"
+verilator_coverage --annotate "$out/annotated" --annotate-min 1 "$out/merged.dat" > "$out/annotate.log" 2>&1 \
+  || { cat "$out/annotate.log"; exit 1; }
 
 python3 "$root/tools/coverage.py" "$out/merged.dat" | tee "$out/coverage.txt"
 result=${PIPESTATUS[0]}

@@ -18,26 +18,34 @@ fi
 cells=$(yosys-config --datdir)/ecp5
 models="$cells/common_sim.vh $cells/ccu2c_sim.vh $root/tb/gate/ecp5_models.v"
 
-# netlist as Verilog
+# netlist as Verilog, with the pads on the model of ecp5_models.v
 if ! yosys -q -l "$out/write.log" -p "read_json $netlist; delete t:\$scopeinfo; write_verilog -noattr $out/jcr_top_netlist.v" \
     > /dev/null 2>&1; then
   tail -5 "$out/write.log"
   echo "netlist_sim: yosys could not write the netlist"
   exit 1
 fi
+sed -i 's/^  TRELLIS_IO #(/  TRELLIS_IO_SIM #(/' "$out/jcr_top_netlist.v"
 
 # smoke scenario
-# The testbench watches internal nets through tb_probes.svh, so the netlist gets
-# its own copy of that header, and every probe point has to survive synthesis.
+# The testbench watches internal nets through tb_probes.svh. The netlist build
+# sets GATE_NETLIST, which swaps in probes that survive synthesis, and gets its
+# own copy of the header with their flattened names.
 if ! python3 "$root/tb/gate/gate_probes.py" "$netlist" "$root/tb/top/tb_probes.svh" "$out/probes"; then
   echo "netlist_sim: smoke not run"
   exit 1
 fi
 
-sources="$models $out/jcr_top_netlist.v $root/tb/models/sdram_model.sv $root/tb/models/rgmii_phy.sv"
+# The testbench takes its types from jcr_pkg, which holds no logic of the design.
+sources="$root/rtl/pkg/jcr_pkg.sv $models $out/jcr_top_netlist.v $root/tb/models/sdram_model.sv"
+sources="$sources $root/tb/models/rgmii_phy.sv"
 sources="$sources $root/tb/models/usb_bridge.sv $root/tb/top/tb_top.sv"
+# The C++ is compiled without optimization. At -Os one compile unit of the
+# flattened netlist takes about 45 minutes, at -O0 the whole build about 12
+# and the smoke run about 7.
 if ! verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-    --top-module tb_top -I"$out/probes" -I"$root/tb/top" -I"$cells" -Mdir "$out/obj" -o tb_top $sources > "$out/build.log" 2>&1; then
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" +define+GATE_NETLIST --top-module tb_top \
+    -I"$out/probes" -I"$root/tb/top" -I"$cells" -Mdir "$out/obj" -o tb_top $sources > "$out/build.log" 2>&1; then
   grep -E "%Error" "$out/build.log" | head -20
   echo "netlist_sim: build failed, see $out/build.log"
   exit 1

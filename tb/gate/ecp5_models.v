@@ -310,3 +310,19 @@ module MULT18X18D #(
           SROB3, SROB2, SROB1, SROB0} = b;
 
 endmodule
+
+// I/O pad. The library model compares T with z, which Verilator takes for a
+// tristate port of the top level, so netlist_sim.sh maps TRELLIS_IO to this.
+module TRELLIS_IO_SIM #(parameter DIR = "INPUT") (inout B, input I, input T, output O);
+  generate
+    if (DIR == "INPUT") begin : g_input
+      assign O = B;
+    end else if (DIR == "OUTPUT") begin : g_output
+      assign B = T ? 1'bz : I;
+      assign O = 1'b0;
+    end else begin : g_bidir
+      assign B = T ? 1'bz : I;
+      assign O = B;
+    end
+  endgenerate
+endmodule

@@ -6,24 +6,39 @@
 `define PROBE_TICK               `PROBE_TX.tick
 `define PROBE_LAUNCH(p)          `PROBE_TX.launch_pulse[p]
 `define PROBE_PAUSE_APPLIED(p)   `PROBE_TX.pause_applied[p]
-`define PROBE_LINK_EVENT(p)      `PROBE_TX.link_event[p]
-`define PROBE_PORT_UP(p)         `PROBE_TX.g_port[p].port.up
 `define PROBE_LAST_END(p)        `PROBE_TX.g_port[p].port.last_end
-`define PROBE_REPORT_VALID(p)    `PROBE_TX.port_rep_valid[p]
-`define PROBE_REPORT_READY(p)    `PROBE_TX.port_rep_ready[p]
-`define PROBE_REPORT(p)          `PROBE_TX.port_rep[p]
-`define PROBE_GO_ACTIVE          `PROBE_SCHED.go_active
-`define PROBE_GO_LIMIT           `PROBE_SCHED.go_limit
 `define PROBE_LEAVE(p)           `PROBE_TX.g_port[p].port.leave
-`define PROBE_HEAD_SEQ(p)        `PROBE_TX.g_port[p].port.head.seq
 `define PROBE_RST_TX             tb_top.dut.rst_tx
 `define PROBE_RST_SCHED          tb_top.dut.rst_sched
 `define PROBE_RST_MEM            tb_top.dut.rst_mem
 `define PROBE_RST_HOST           tb_top.dut.rst_host
 `define PROBE_RST_RX(p)          tb_top.dut.rst_rx[p]
+`define PROBE_POST(p)            `PROBE_TX.post[p]
+
+`ifdef GATE_NETLIST
+// Synthesis folds the strobes and the head fields of the RTL build into other
+// logic, and the report FIFO keeps only the report bits the slip loop reads.
+`define PROBE_REPORT_PUSH        `PROBE_TX.report_fifo.push
+`define PROBE_SCHED_REQUEST      `PROBE_SCHED.req_q
+`define PROBE_SCHED_LIMIT        `PROBE_SCHED.limit
+`define PROBE_REPORT_IN          `PROBE_TX.report_fifo.wr_data
+`define PROBE_RING_WRITE(p)      tb_top.dut.slip.snoop[p]
+`define PROBE_RING_ENTRY(p)      tb_top.dut.ring_wr_entry[p]
+`define PROBE_POST_PUSH(p)       `PROBE_TX.g_port[p].port.post_fifo.push
+`define PROBE_HEAD_INDEX(p)      `PROBE_TX.g_port[p].port.head_index
+`define PROBE_PHYS_UP(p)         `PROBE_TX.g_port[p].port.phys_up
+`define PROBE_SWEEPING(p)        `PROBE_TX.g_port[p].port.sweeping
+`else
+`define PROBE_LINK_EVENT(p)      `PROBE_TX.link_event[p]
+`define PROBE_PORT_UP(p)         `PROBE_TX.g_port[p].port.up
+`define PROBE_REPORT_VALID(p)    `PROBE_TX.port_rep_valid[p]
+`define PROBE_REPORT_READY(p)    `PROBE_TX.port_rep_ready[p]
+`define PROBE_REPORT(p)          `PROBE_TX.port_rep[p]
+`define PROBE_GO_ACTIVE          `PROBE_SCHED.go_active
+`define PROBE_GO_LIMIT           `PROBE_SCHED.go_limit
+`define PROBE_HEAD_SEQ(p)        `PROBE_TX.g_port[p].port.head.seq
 `define PROBE_POST_VALID(p)      `PROBE_TX.post_valid[p]
 `define PROBE_POST_READY(p)      `PROBE_TX.post_ready[p]
-`define PROBE_POST(p)            `PROBE_TX.post[p]
 `define PROBE_HEAD_INDEX(p)      `PROBE_TX.g_port[p].port.head.ring_index
 `define PROBE_LAUNCH_NOW(p)      `PROBE_TX.g_port[p].port.launch
 `define PROBE_WM_READY(p)        `PROBE_TX.g_port[p].port.ring.wm_rd_ready
@@ -33,3 +48,4 @@
 `define PROBE_RING_CLEAR(p)      `PROBE_TX.g_port[p].port.ring.clear_t
 `define PROBE_RING_READY(p)      `PROBE_TX.g_port[p].port.ring.ready_t
 `define PROBE_WR_GRAY_SYNC(p)    `PROBE_TX.g_port[p].port.ring.wr_gray_sync[1]
+`endif

@@ -36,7 +36,7 @@ module tb_top;
   wire  [3:0]  rgmii_txc, rgmii_tx_ctl, rgmii_rxc, rgmii_rx_ctl;
   wire  [15:0] rgmii_txd, rgmii_rxd;
   wire  [3:0]  phy_reset_n;
-  logic [3:0]  phy_int_n = 4'hF;
+  logic [3:0]  phy_int_n;
   wire  [1:0]  mdc, mdio;
 
   always #20 clk_ref = !clk_ref;
@@ -75,6 +75,68 @@ module tb_top;
     .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .now_ns(now_ns)
   );
 
+  // PHY management registers
+  // Each bus carries the PHYs of its two ports at addresses 0 and 1. A PHY
+  // answers clause 22 reads and writes, loses its registers while RESET_N is
+  // low, and asserts INT_N while bit 15 of its register 31 is set.
+  logic [15:0] phy_registers [NUM_PORTS][32];
+  logic [1:0]  mdio_drive = 2'b00;
+  logic [1:0]  mdio_out = 2'b11;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_phy_management
+    assign phy_int_n[p] = !phy_registers[p][31][15];
+
+    always @(phy_reset_n[p])
+      if (!phy_reset_n[p]) foreach (phy_registers[p][r]) phy_registers[p][r] = '0;
+
+    initial foreach (phy_registers[p][r]) phy_registers[p][r] = '0;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_mdio
+    assign mdio[b] = mdio_drive[b] ? mdio_out[b] : 1'bz;
+
+    // frame bit position of the bit just sampled, -1 in the preamble
+    int          ones = 0;
+    int          position = -1;
+    logic [12:0] header;
+    logic [15:0] data;
+    int          target;
+    bit          reading;
+
+    always @(posedge mdc[b]) begin
+      if (position < 0) begin
+        if (mdio[b] === 1'b0 && ones >= 32) position = 32;
+        else ones = mdio[b] === 1'b1 ? ones + 1 : 0;
+      end else begin
+        position++;
+        if (position <= 45) header = {header[11:0], mdio[b] === 1'b1};
+        if (position == 45) begin
+          target  = header[9:5] < 2 ? 2 * b + int'(header[9:5]) : -1;
+          reading = header[11:10] == 2'b10 && target >= 0 && phy_reset_n[target];
+          if (header[12] !== 1'b1 || header[11:10] inside {2'b00, 2'b11})
+            fail($sformatf("MDIO bus %0d: bad start or opcode %b", b, header[12:10]));
+          if (reading) data = phy_registers[target][header[4:0]];
+        end
+        if (!reading && position >= 48) data = {data[14:0], mdio[b] === 1'b1};
+
+        // The PHY's read data changes 10 ns after the rising edge.
+        if (reading && position >= 46 && position < 63) begin
+          #10;
+          mdio_drive[b] = 1'b1;
+          mdio_out[b]   = position == 46 ? 1'b0 : data[62 - position];
+        end
+        if (position == 63) begin
+          #10;
+          mdio_drive[b] = 1'b0;
+          if (!reading && header[11:10] == 2'b01 && target >= 0 && phy_reset_n[target])
+            phy_registers[target][header[4:0]] = data;
+          position = -1;
+          ones     = 0;
+        end
+      end
+    end
+  end
+
   // PHY actions, queued per port by the timeline below
   typedef struct {
     string action;
@@ -105,6 +167,7 @@ module tb_top;
   launch_report_t reports  [NUM_PORTS][$];
   longint         departure_seq [NUM_PORTS][$];
   longint         departure_posted [NUM_PORTS][$];
+  ring_entry_t    ring_entries [NUM_PORTS][$];
   string          event_lines[$];
   longint         go_time_ns = -1;
   int             pin_cycles [2] = '{-1, -1};
@@ -142,10 +205,37 @@ module tb_top;
     end
 
     // launches and reports
+    logic           report_taken, post_taken;
+    launch_report_t report_seen;
+
+`ifdef GATE_NETLIST
+    assign report_seen  = `PROBE_REPORT_IN;
+    assign report_taken = `PROBE_REPORT_PUSH && report_seen.port == 2'(p);
+    assign post_taken   = `PROBE_POST_PUSH(p);
+
+    // The netlist drops the report bits that the slip loop does not read, so
+    // stream, length and sequence number come from the ring entries, which
+    // leave each port in the order they were written.
+    always @(posedge `PROBE_CLK_SCHED) begin
+      if (`PROBE_RING_WRITE(p)) begin
+        ring_entry_t entry;
+        entry = `PROBE_RING_ENTRY(p);
+        ring_entries[p].push_back(entry);
+        departure_seq[p].push_back(longint'(entry.seq));
+      end
+    end
+`else
+    assign report_seen  = `PROBE_REPORT(p);
+    assign report_taken = `PROBE_REPORT_VALID(p) && `PROBE_REPORT_READY(p);
+    assign post_taken   = `PROBE_POST_VALID(p) && `PROBE_POST_READY(p);
+
+    always @(posedge `PROBE_CLK_TX)
+      if (`PROBE_LEAVE(p)) departure_seq[p].push_back(longint'(`PROBE_HEAD_SEQ(p)));
+`endif
+
     always @(posedge `PROBE_CLK_TX) begin
       if (`PROBE_LAUNCH(p)) launches[p].push_back('{tick: longint'(`PROBE_TICK), sim_ns: $realtime});
-      if (`PROBE_REPORT_VALID(p) && `PROBE_REPORT_READY(p)) reports[p].push_back(launch_report_t'(`PROBE_REPORT(p)));
-      if (`PROBE_LEAVE(p)) departure_seq[p].push_back(longint'(`PROBE_HEAD_SEQ(p)));
+      if (report_taken) reports[p].push_back(report_seen);
     end
 
     // Posted launch times are kept with their departures and checked against
@@ -155,7 +245,7 @@ module tb_top;
     always @(posedge `PROBE_CLK_SCHED) begin
       launch_post_t post;
       post = launch_post_t'(`PROBE_POST(p));
-      if (`PROBE_POST_VALID(p) && `PROBE_POST_READY(p)) posted[int'(post.ring_index)] = longint'(post.posted_time);
+      if (post_taken) posted[int'(post.ring_index)] = longint'(post.posted_time);
     end
 
     always @(posedge `PROBE_CLK_TX) begin
@@ -168,6 +258,13 @@ module tb_top;
     end
 
     // crossing hooks
+`ifdef GATE_NETLIST
+    initial begin
+      wait (configured);
+      if (hold_watermark_to[p] != 0 || hold_pointer_to[p] != 0 || delay_pointer_to[p] != 0 || delay_up[p])
+        fail($sformatf("port %0d: crossing hooks need the RTL build", p));
+    end
+`else
     initial begin
       wait (configured);
       if (hold_watermark_to[p] != 0) begin
@@ -188,17 +285,6 @@ module tb_top;
         force `PROBE_WR_PTR_TX(p) = held_pointer;
         while (now_ns < 64'(hold_pointer_to[p])) #8;
         release `PROBE_WR_PTR_TX(p);
-      end
-    end
-
-    // Frames on the wire as launch and end times, for the pause response
-    wire_t  wire_frames[$];
-    longint last_end_seen = 0;
-
-    always @(posedge `PROBE_CLK_TX) begin
-      if (longint'(`PROBE_LAST_END(p)) != last_end_seen && launches[p].size() != 0) begin
-        last_end_seen = longint'(`PROBE_LAST_END(p));
-        wire_frames.push_back('{start_ns: (launches[p][$].tick + LAUNCH_LEAD) * 8, end_ns: last_end_seen});
       end
     end
 
@@ -237,6 +323,38 @@ module tb_top;
         release `PROBE_UP_COPY(p);
       end
     end
+`endif
+
+    // Frames on the wire as launch and end times, for the pause response
+    wire_t  wire_frames[$];
+    longint last_end_seen = 0;
+
+    always @(posedge `PROBE_CLK_TX) begin
+      if (longint'(`PROBE_LAST_END(p)) != last_end_seen && launches[p].size() != 0) begin
+        last_end_seen = longint'(`PROBE_LAST_END(p));
+        wire_frames.push_back('{start_ns: (launches[p][$].tick + LAUNCH_LEAD) * 8, end_ns: last_end_seen});
+      end
+    end
+
+    // link state of the port
+    logic port_up, link_event;
+
+`ifdef GATE_NETLIST
+    // The port's up and link_event registers are removed by synthesis, so
+    // they are rebuilt here from the same inputs and in the same cycle.
+    always @(posedge `PROBE_CLK_TX or posedge `PROBE_RST_TX) begin
+      if (`PROBE_RST_TX) begin
+        port_up    <= 1'b0;
+        link_event <= 1'b0;
+      end else begin
+        port_up    <= `PROBE_PHYS_UP(p) && !`PROBE_SWEEPING(p);
+        link_event <= port_up != (`PROBE_PHYS_UP(p) && !`PROBE_SWEEPING(p));
+      end
+    end
+`else
+    assign port_up    = `PROBE_PORT_UP(p);
+    assign link_event = `PROBE_LINK_EVENT(p);
+`endif
 
     // Pause and link events, at the time base they take effect. A pause
     // starts at the decision time or at the end of the frame on the wire.
@@ -257,9 +375,9 @@ module tb_top;
                                           p, effect / 8, quanta));
         end
       end
-      if (`PROBE_LINK_EVENT(p)) begin
+      if (link_event) begin
         string kind;
-        kind = `PROBE_PORT_UP(p) ? "link_up" : "link_down";
+        kind = port_up ? "link_up" : "link_down";
         event_lines.push_back($sformatf("{\"port\": %0d, \"tx_cycle\": %0d, \"kind\": \"%s\"}",
                                         p, tick + LAUNCH_LEAD, kind));
       end
@@ -276,6 +394,17 @@ module tb_top;
         launch_report_t report;
         report      = reports[p][i];
         frame       = "";
+`ifdef GATE_NETLIST
+        if (i >= ring_entries[p].size()) begin
+          fail($sformatf("port %0d: report %0d without a ring entry", p, i));
+          break;
+        end
+        if (ring_entries[p][i].sched_time != report.sched_time)
+          fail($sformatf("port %0d: report %0d has s %0d, its ring entry %0d", p, i, report.sched_time,
+                         ring_entries[p][i].sched_time));
+        report.stream = ring_entries[p][i].stream;
+        report.length = ring_entries[p][i].length;
+`endif
         launch_time = longint'(report.launch_time);
         if (report.port != 2'(p)) fail($sformatf("port %0d carries a report of port %0d", p, report.port));
         if (!report.dropped) begin
@@ -355,13 +484,33 @@ module tb_top;
   endfunction
 
   // go time, as the scheduler judged the starts
+  logic        go_started;
+  logic [63:0] go_limit;
+
+`ifdef GATE_NETLIST
+  // The netlist has no driven go_limit. It takes limit in the cycle after the
+  // GO write enters the scheduler's request register, which is where the
+  // write is seen here. A refused GO write is taken for a go as well.
+  reg_req_t request_seen, request_q = '0;
+
+  assign request_seen = `PROBE_SCHED_REQUEST;
+  assign go_limit     = `PROBE_SCHED_LIMIT;
+  always @(posedge `PROBE_CLK_SCHED) request_q <= request_seen;
+  assign go_started = request_seen != request_q && request_seen.write && request_seen.addr == 20'h10000
+                      && request_seen.wdata[0] && !request_seen.wdata[1];
+`else
   logic go_active_q = 1'b0;
+
+  assign go_limit = `PROBE_GO_LIMIT;
+  always @(posedge `PROBE_CLK_SCHED) go_active_q <= `PROBE_GO_ACTIVE;
+  assign go_started = `PROBE_GO_ACTIVE && !go_active_q;
+`endif
+
   always @(posedge `PROBE_CLK_SCHED) begin
-    if (`PROBE_GO_ACTIVE && !go_active_q) begin
+    if (go_started) begin
       if (go_time_ns >= 0) fail("second go seen");
-      go_time_ns = longint'(`PROBE_GO_LIMIT) - 100_000;
+      go_time_ns = longint'(go_limit) - 100_000;
     end
-    go_active_q <= `PROBE_GO_ACTIVE;
   end
 
   // SDRAM words and activates, sampled every microsecond of time base from the go

@@ -74,6 +74,12 @@ In loopback it returns every frame it logs.
 
 The bridge model is the FT245 side at 60 MHz, with random flag stalls.
 
+The PHYs' management side lives in `tb_top.sv`. Each MDIO bus carries the PHYs
+of its two ports at addresses 0 and 1 (port 2 is bus 1, address 0). A PHY
+answers clause 22 reads and writes to its 32 registers, clears them while its
+`phy_reset_n` is low, and pulls its `phy_int_n` low while bit 15 of its
+register 31 is set. A frame with a bad start or opcode fails the run.
+
 ## Scenario files
 
 A scenario is `tests/cases/top/NAME.toml`. Times are time-base values in ns.
@@ -140,6 +146,54 @@ and a stopped receive clock show up as link events and need no cut. The access
 right after a reset ends is a read repeated from inside the reset until the
 domain answers. The repeated reads land about every microsecond, so the first
 one after the release is not exactly in the first cycle.
+
+## Line coverage
+
+`flow/coverage.sh OUTDIR` builds the bench with `--coverage-line`, runs every
+scenario except `rate_*`, and prints the covered lines of each file of `rtl/`
+against the 90 % target. A line counts only when every point on it was hit.
+`OUTDIR/annotated` holds the sources with their counts, missed lines marked
+`%000000`, and `JOBS` sets the build jobs (2 by default).
+
+The lines that stay uncovered fall into these groups.
+
+| Lines | Why no scenario reaches them |
+|---|---|
+| unknown command byte, refused memory commands, a loader command met by a mem reset or time-out (`host_cmd`, `loader_front`) | the bridge model sends only well-formed commands and expects status 0 from memory commands |
+| register time-out, status 2 (`reg_master`) | every domain whose link is ready answers within a few cycles |
+| unaligned address in `rx_port` | `reg_master` refuses unaligned addresses before they reach a domain |
+| carrier without an SFD (`rx_port`) | the PHY model always sends an SFD |
+| `default` arms of state machines | defensive, the state register takes no other value |
+| bodies of functions (`tx_regs`, `host_cmd`, `tx_top`) | Verilator reports no hit inside them although their callers run |
+| stop of an active stream by CTRL, pops that wait for a descriptor, frames with the FCS kept as stored | reachable, with no scenario yet |
+
+## Netlist build
+
+`flow/netlist_sim.sh OUTDIR` runs `smoke` on the synthesized netlist
+(`build/synth/jcr_top.json`) with the same models, host program and
+comparison. It builds with `GATE_NETLIST` set, and `tb/gate/gate_probes.py`
+maps the probes of that branch of `tb_probes.svh` onto the flattened net
+names. It fails when a probe is missing from the netlist or has no driven bit.
+
+Synthesis keeps few of the nets that the RTL build watches, so the netlist
+build takes its records from these instead.
+
+| Record | RTL build | Netlist build |
+|---|---|---|
+| launch report | each port's report strobe | write side of the report FIFO, sorted by the report's port |
+| stream, length, sequence number | report and departing head | ring entries in write order (`slip.snoop`, `ring_wr_entry`), whose s must equal the report's |
+| posted time | post strobes, head's ring index | post FIFO write, `head_index` |
+| link events | `up`, `link_event` | rebuilt in the testbench from `phys_up` and `sweeping` |
+| go time | rise of `go_active`, then `go_limit` | GO write reaching `req_q`, then `limit` |
+
+The netlist keeps only the report bits that the slip loop reads, which is why
+stream and length come from the ring. Taking them in write order assumes that
+every ring entry leaves, so the netlist build is meant for scenarios without a
+sched, mem or tx reset and with a single go, and the crossing hooks fail there.
+Names of nets whose driver synthesis removed stay in the netlist (`go_limit`
+is one), which is why `gate_probes.py` checks the drivers. The same branch
+also builds on the RTL (`+define+GATE_NETLIST`), which checks it in minutes
+rather than the 20 that a netlist run takes.
 
 ## Full-length runs
 
