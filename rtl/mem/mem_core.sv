@@ -520,20 +520,21 @@ module mem_core
 
     always_ff @(posedge clk_mem or posedge rst_mem) begin
       if (rst_mem) begin
-        buf_wr_en[p]   <= 1'b0;
-        buf_wr_addr[p] <= '0;
-        buf_wr_data[p] <= '0;
-        hold_full[p]   <= 1'b0;
-        line_done      <= 1'b0;
-        line_slot      <= '0;
+        buf_wr_en[p] <= 1'b0;
+        hold_full[p] <= 1'b0;
+        line_done    <= 1'b0;
       end else begin
-        buf_wr_en[p]   <= write_any;
-        buf_wr_addr[p] <= write_addr;
-        buf_wr_data[p] <= write_data;
-        hold_full[p]   <= port_route[0][p] && port_take[1][p];
+        buf_wr_en[p] <= write_any;
+        hold_full[p] <= port_route[0][p] && port_take[1][p];
         line_done    <= write_any && write_last;
-        line_slot    <= write_slot;
       end
+    end
+
+    // address, data and slot only count under the write enable or done mark
+    always_ff @(posedge clk_mem) begin
+      buf_wr_addr[p] <= write_addr;
+      buf_wr_data[p] <= write_data;
+      line_slot      <= write_slot;
     end
 
     // The done mark follows the buffer write of the last word, so the

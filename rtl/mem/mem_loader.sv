@@ -88,14 +88,32 @@ module mem_loader
     if (wdata_valid && wdata_ready) stage[filled[3:0]] <= wdata;
   end
 
+  // command position, read only outside IDLE
+  always_ff @(posedge clk) begin
+    case (state)
+      IDLE: if (cmd_valid && cmd_ready) begin
+        word_addr  <= cmd_word_addr;
+        words_left <= cmd_words;
+      end
+
+      PLAN: begin
+        channel <= ^word_addr[24:4];
+        chunk   <= {11'd0, line_room} < words_left ? line_room : words_left[4:0];
+      end
+
+      WAIT: if (write_mode ? write_done : read_done) begin
+        word_addr  <= word_addr + {20'd0, chunk};
+        words_left <= words_left - {11'd0, chunk};
+      end
+
+      default: ;
+    endcase
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state      <= IDLE;
       write_mode <= 1'b0;
-      word_addr  <= '0;
-      words_left <= '0;
-      chunk      <= '0;
-      channel    <= 1'b0;
       filled     <= '0;
       filling    <= 1'b0;
       count      <= '0;
@@ -103,14 +121,10 @@ module mem_loader
       case (state)
         IDLE: if (cmd_valid && cmd_ready) begin
           write_mode <= cmd_write;
-          word_addr  <= cmd_word_addr;
-          words_left <= cmd_words;
           state      <= PLAN;
         end
 
         PLAN: begin
-          channel <= ^word_addr[24:4];
-          chunk   <= {11'd0, line_room} < words_left ? line_room : words_left[4:0];
           filled  <= '0;
           filling <= write_mode && words_left != '0;
           if (words_left == '0) state <= FINISH;
@@ -131,9 +145,7 @@ module mem_loader
         end
 
         WAIT: if (write_mode ? write_done : read_done) begin
-          word_addr  <= word_addr + {20'd0, chunk};
-          words_left <= words_left - {11'd0, chunk};
-          state      <= words_left == {11'd0, chunk} ? FINISH : PLAN;
+          state <= words_left == {11'd0, chunk} ? FINISH : PLAN;
         end
 
         // a read's token waits until the host has taken every word

@@ -409,19 +409,21 @@ module sdram_ctrl
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      plan_bank     <= '0;
       plan_act_sel  <= '0;
       plan_pre_sel  <= '0;
       rrd_ok        <= 1'b1;
-      for (int b = 0; b < 4; b++) act_row[b] <= '0;
     end else begin
       // tRRD is two cycles, so an ACTIVATE only blocks the next cycle
       rrd_ok        <= !cmd_activate;
-      plan_bank     <= plan_bank_next;
       plan_act_sel  <= plan_act_next;
       plan_pre_sel  <= plan_pre_next;
-      act_row       <= act_row_next;
     end
+  end
+
+  // bank and row are read only under a plan select
+  always_ff @(posedge clk) begin
+    plan_bank <= plan_bank_next;
+    act_row   <= act_row_next;
   end
 
   assign plan_select = plan_act_sel | plan_pre_sel;
@@ -587,7 +589,6 @@ module sdram_ctrl
     if (rst) begin
       for (int b = 0; b < 4; b++) begin
         bank_open[b] <= 1'b0;
-        bank_row[b]  <= '0;
         wait_act[b]  <= '0;
         wait_rw[b]   <= '0;
         wait_pre[b]  <= '0;
@@ -604,7 +605,6 @@ module sdram_ctrl
       for (int b = 0; b < 4; b++) begin
         if (activate_bank[b]) begin
           bank_open[b] <= 1'b1;
-          bank_row[b]  <= act_row[b];
           wait_act[b]  <= 4'(T_RC - 1);
           wait_rw[b]   <= 2'(T_RCD - 1);
           wait_pre[b]  <= 5'(T_RAS - 1);
@@ -644,6 +644,13 @@ module sdram_ctrl
         burst_active <= 1'b0;
         burst_end    <= 1'b0;
       end
+    end
+  end
+
+  // a row compare only counts while its bank is open
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (activate_bank[b]) bank_row[b] <= act_row[b];
     end
   end
 
@@ -699,14 +706,12 @@ module sdram_ctrl
     if (rst) begin
       write_run       <= 1'b0;
       write_beat      <= '0;
-      write_last      <= '0;
       write_done      <= 1'b0;
       pin_dq_oe  <= 1'b0;
     end else begin
       write_done     <= 1'b0;
       pin_dq_oe <= issue_write || write_run;
       if (issue_write) begin
-        write_last <= queue[0].last_word;
         if (queue[0].last_word == '0) begin
           write_done <= 1'b1;
         end else begin
@@ -723,6 +728,10 @@ module sdram_ctrl
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_write) write_last <= queue[0].last_word;
   end
 
   always_ff @(posedge clk) pin_dq <= write_word;
@@ -742,7 +751,6 @@ module sdram_ctrl
   always_ff @(posedge clk) dq_capture <= dq_in;
 
   typedef struct packed {
-    logic        valid;
     logic [2:0]  source;
     logic        epoch;
     logic [15:0] tag;
@@ -750,32 +758,44 @@ module sdram_ctrl
     logic        last;
   } beat_info_t;
 
-  beat_info_t beat_pipe [PIPE_LEN];
-  beat_info_t read_run;
-  logic [3:0] read_last;
+  // only the valid bits are reset, the beat information travels beside them
+  logic [PIPE_LEN-1:0] pipe_valid;
+  logic                run_valid;
+  beat_info_t          beat_pipe [PIPE_LEN];
+  beat_info_t          read_run;
+  logic [3:0]          read_last;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      read_run  <= '0;
-      read_last <= '0;
-      for (int i = 0; i < PIPE_LEN; i++) beat_pipe[i] <= '0;
+      run_valid  <= 1'b0;
+      pipe_valid <= '0;
     end else begin
       if (issue_read) begin
-        beat_pipe[0] <= '{valid: 1'b1, source: head_source, epoch: head_epoch, tag: head_tag,
-                          beat: 4'd0, last: queue[0].last_word == '0};
-        read_run     <= '{valid: queue[0].last_word != '0, source: head_source, epoch: head_epoch,
-                          tag: head_tag, beat: 4'd1, last: queue[0].last_word == 4'd1};
-        read_last    <= queue[0].last_word;
+        pipe_valid[0] <= 1'b1;
+        run_valid     <= queue[0].last_word != '0;
       end else begin
-        beat_pipe[0] <= read_run;
-        if (read_run.valid) begin
-          read_run.valid <= !read_run.last;
-          read_run.beat  <= read_run.beat + 1'b1;
-          read_run.last  <= read_run.beat + 1'b1 == read_last;
-        end
+        pipe_valid[0] <= run_valid;
+        if (run_valid) run_valid <= !read_run.last;
       end
-      for (int i = 1; i < PIPE_LEN; i++) beat_pipe[i] <= beat_pipe[i-1];
+      pipe_valid[PIPE_LEN-1:1] <= pipe_valid[PIPE_LEN-2:0];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_read) begin
+      beat_pipe[0] <= '{source: head_source, epoch: head_epoch, tag: head_tag,
+                        beat: 4'd0, last: queue[0].last_word == '0};
+      read_run     <= '{source: head_source, epoch: head_epoch,
+                        tag: head_tag, beat: 4'd1, last: queue[0].last_word == 4'd1};
+      read_last    <= queue[0].last_word;
+    end else begin
+      beat_pipe[0] <= read_run;
+      if (run_valid) begin
+        read_run.beat <= read_run.beat + 1'b1;
+        read_run.last <= read_run.beat + 1'b1 == read_last;
+      end
+    end
+    for (int i = 1; i < PIPE_LEN; i++) beat_pipe[i] <= beat_pipe[i-1];
   end
 
   // Return FIFO with a two-word head and the output register behind it.
@@ -795,7 +815,7 @@ module sdram_ctrl
   logic            head_in, head_out;
 
   assign captured  = beat_pipe[PIPE_LEN-1];
-  assign ret_push  = captured.valid;
+  assign ret_push  = pipe_valid[PIPE_LEN-1];
   assign head      = head_word[head_out];
 
   // The consumer takes the word unless its source is busy. The output keeps
