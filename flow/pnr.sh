@@ -16,10 +16,11 @@ if [ -f "$out/status" ] && [ "$(cat "$out/digest" 2>/dev/null)" = "$digest" ]; t
 fi
 rm -f "$out/digest" "$out/status"
 
-# router2 because router1 left about 180,000 wires overused after 1,000 s at this fill
+# router2 because router1 left about 180,000 wires overused after 1,000 s at this fill, and
+# its alternative weights because the default ones lose ground after the ninth iteration
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf "$root/constr/jacinth.lpf" \
-  --placer static --router router2 --seed "$seed" \
+  --placer static --router router2 --router2-alt-weights --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/jcr_top.config" --log "$out/pnr.log" > /dev/null 2>&1 && status=0 || status=$?
 echo "$status" > "$out/status"
