@@ -42,16 +42,15 @@ module sdram_io
   end
 
   // Data, with the output enable registered in each pad so the bus turns
-  // around on the same edge as the data. Only the enable is reset, the data
-  // registers carry no LSR because a word is driven or captured only under
-  // the enable or a read's valid bit.
+  // around on the same edge as the data. The data registers keep the
+  // enable's reset because the pad's IOLOGIC has one LSR for all of them.
   for (genvar i = 0; i < 32; i++) begin : g_dq
     logic out_bit, tristate, pad_in;
 
-    OFS1P3DX out_reg (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(pins_out.dq[i]), .Q(out_bit));
+    OFS1P3DX out_reg (.SCLK(clk), .SP(1'b1), .CD(rst), .D(pins_out.dq[i]), .Q(out_bit));
     OFS1P3BX oe_reg  (.SCLK(clk), .SP(1'b1), .PD(rst), .D(~pins_out.dq_oe), .Q(tristate));
     BB       pad     (.I(out_bit), .T(tristate), .O(pad_in), .B(sdr_dq[i]));
-    IFS1P3DX in_reg  (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(pad_in), .Q(dq_in[i]));
+    IFS1P3DX in_reg  (.SCLK(clk), .SP(1'b1), .CD(rst), .D(pad_in), .Q(dq_in[i]));
   end
 `else
   // behavioural model of the same registers
@@ -68,7 +67,7 @@ module sdram_io
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      {sdr_cke, sdr_ba, sdr_a, dq_drive} <= '0;
+      {sdr_cke, sdr_ba, sdr_a, dq_out, dq_drive, dq_in} <= '0;
       {sdr_ras_n, sdr_cas_n, sdr_we_n, sdr_dqm}         <= '1;
     end else begin
       sdr_cke   <= pins_out.cke;
@@ -78,13 +77,10 @@ module sdram_io
       sdr_ba    <= pins_out.ba;
       sdr_a     <= pins_out.a;
       sdr_dqm   <= pins_out.dqm;
+      dq_out    <= pins_out.dq;
       dq_drive  <= pins_out.dq_oe;
+      dq_in     <= sdr_dq;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    dq_out <= pins_out.dq;
-    dq_in  <= sdr_dq;
   end
 
   assign sdr_dq = dq_drive ? dq_out : 32'bz;
