@@ -464,7 +464,9 @@ the clear is done.
      - RING_LEVEL
      - RO
      - 0
-     - entries in port p's ring
+     - entries written to port p's ring whose launch report has not come
+       back, at most 540 (the ring's 512 and what tx holds as loaded heads
+       and queued reports)
    * - slip + 0x08, 0x0C
      - WATERMARK
      - RO 64

@@ -317,7 +317,7 @@ after the latest of:
 
 1. its scheduled time s_f,
 2. the end of the previous frame sent on p plus 12 byte times,
-3. the end of any pause on p.
+3. the end of the last pause that took effect on p before the frame launches.
 
 Rule 4 is the group rule. Frame f launches at the first grid point T at or after
 E_f at which all frames g on other ports of its group, with key(g) at or below
@@ -360,8 +360,8 @@ Short gaps
 ----------
 
 A frame is counted in SHORT_GAPS when rule 2 sets its E, that is when the end of
-the previous frame plus 12 byte times is later than both s and the end of any
-pause. Such a frame had a captured gap shorter than the link allows. The count
+the previous frame plus 12 byte times is later than both s and the end of the
+last pause that took effect on p before the frame launches. Such a frame had a captured gap shorter than the link allows. The count
 is reported, and the frame is not dropped for it.
 
 Pause

@@ -25,8 +25,10 @@ Decisions
 - A frame launched before a link-down is counted as sent in full. Pauses run
   on while a port is down, and a pause of 0 quanta ends the running one.
 - A frame is short-gapped when the end of the previous frame plus the minimum
-  gap is later than s and later than the end of any pause that covers s, both
-  taken as they are, not rounded to the grid.
+  gap is later than s and later than the end of the last pause that took effect
+  before its launch, both taken as they are, not rounded to the grid. A pause
+  that starts after s but while the gap still holds the frame sets E, so such a
+  frame is not counted.
 - Slip statistics count sent frames only. The histogram bin is the bit length
   of slip / 8 (floor), saturated at 15, so bin 0 holds slips below 8 ns.
 - The UDP header is found from the IHL of the stored IPv4 header. The IPv4
@@ -45,7 +47,6 @@ Decisions
 """
 
 import heapq
-from bisect import bisect_right
 from collections import deque
 
 from .scenario import (FLAG_FIRST, FLAG_KEEP_FCS, FLAG_LAST, LOOKAHEAD_NS, MEMORY_BYTES,
@@ -187,8 +188,6 @@ class PortState:
         self.gap_ready = 0
         self.next_slot = 0
         self.pause_end = 0
-        self.pause_starts = []
-        self.pause_ends = []
         self.marked = set()
         self.seen = set()
         self.holding_since = 0
@@ -217,24 +216,11 @@ class PortState:
             time = self.ceil_grid(self.pause_end)
         return time
 
-    def pause_release(self, time):
-        """End of the pauses that cover time, or time itself when none does."""
-        while True:
-            index = bisect_right(self.pause_starts, time) - 1
-            if index < 0 or time >= self.pause_ends[index]:
-                return time
-            time = self.pause_ends[index]
-
     def apply(self, event, now):
         kind = event["kind"]
         if kind == "pause":
             # A new pause replaces whatever is left of the current one.
-            if self.pause_end > now:
-                self.pause_ends[-1] = now
-            end = now + event["quanta"] * 512 * self.bit_ns
-            self.pause_starts.append(now)
-            self.pause_ends.append(end)
-            self.pause_end = end
+            self.pause_end = now + event["quanta"] * 512 * self.bit_ns
             self.pauses += 1
         elif not self.enabled:
             return
@@ -373,7 +359,7 @@ class Replay:
         entry = port.queue.pop()
         descriptor = entry.descriptor
         holds = port.holding and port.holding_since <= entry.s
-        short_gap = port.gap_ready > port.pause_release(entry.s)
+        short_gap = port.gap_ready > max(entry.s, port.pause_end)
 
         row = self.rows[entry.stream]
         stored_length = descriptor.length + (4 if descriptor.flags & FLAG_KEEP_FCS else 0)

@@ -46,6 +46,15 @@ module slip_loop
   localparam int DUR_W   = 18;
   localparam int PORT_W  = $clog2(NUM_PORTS);
 
+  // The snoop FIFO is twice the ring depth because tx frees a ring slot when it
+  // loads the entry, long before its report gets back here. At most 540 entries
+  // of a port are then outstanding: 512 in the ring, 3 loaded heads, 24 reports
+  // queued in tx (4 in the port, 4 in the collecting queue and 16 in the report
+  // FIFO, behind which the arbiter holds launches) and 1 in this engine. A lost
+  // snoop would move every later post onto the wrong entry.
+  localparam int SNOOP_DEPTH = 2 * RING_DEPTH;
+  localparam int SNOOP_PTR_W = RING_PTR_W + 1;
+
   typedef logic [TIME_W-1:0] time_t;
   typedef logic [DUR_W-1:0]  dur_t;
 
@@ -103,9 +112,9 @@ module slip_loop
   // ring snoop
 
   logic [ENTRY_W-1:0]    read_data   [NUM_PORTS];
-  logic [RING_PTR_W:0]   fifo_wr     [NUM_PORTS];
-  logic [RING_PTR_W:0]   fifo_rd     [NUM_PORTS];
-  logic [RING_PTR_W:0]   fifo_level  [NUM_PORTS];
+  logic [SNOOP_PTR_W:0]  fifo_wr     [NUM_PORTS];
+  logic [SNOOP_PTR_W:0]  fifo_rd     [NUM_PORTS];
+  logic [SNOOP_PTR_W:0]  fifo_level  [NUM_PORTS];
   logic                  snoop       [NUM_PORTS];
   logic                  fifo_pop    [NUM_PORTS];
 
@@ -120,17 +129,16 @@ module slip_loop
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_fifo
     // A read of the slot being written may return either value. That happens only
     // while the FIFO is empty and its head holds no entry, so no bypass is built.
-    (* no_rw_check *) logic [ENTRY_W-1:0] entries [RING_DEPTH];
-    logic [RING_PTR_W-1:0] write_addr, read_addr;
+    (* no_rw_check *) logic [ENTRY_W-1:0] entries [SNOOP_DEPTH];
+    logic [SNOOP_PTR_W-1:0] write_addr, read_addr;
     logic [ENTRY_W-1:0] read_word;
 
-    assign write_addr = fifo_wr[p][RING_PTR_W-1:0];
-    assign read_addr  = fifo_rd[p][RING_PTR_W-1:0];
+    assign write_addr = fifo_wr[p][SNOOP_PTR_W-1:0];
+    assign read_addr  = fifo_rd[p][SNOOP_PTR_W-1:0];
     assign read_data[p] = read_word;
 
     assign fifo_level[p] = fifo_wr[p] - fifo_rd[p];
-    assign snoop[p] = ring_wr_valid[p] && ring_wr_ready[p] && !ring_clear[p]
-                      && fifo_level[p] != (RING_PTR_W+1)'(RING_DEPTH);
+    assign snoop[p] = ring_wr_valid[p] && ring_wr_ready[p] && !ring_clear[p];
 
     always_ff @(posedge clk) begin
       if (snoop[p]) entries[write_addr] <= {ring_wr_entry[p].sched_time, sent_bytes[p]};
@@ -149,6 +157,12 @@ module slip_loop
         if (fifo_pop[p]) fifo_rd[p] <= fifo_rd[p] + 1'b1;
       end
     end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (snoop[p] && fifo_level[p] == (SNOOP_PTR_W+1)'(SNOOP_DEPTH))
+        $error("slip_loop: port %0d snoop FIFO overflow", p);
+`endif
   end
 
   // engine

@@ -59,6 +59,7 @@ module tb_slip_loop;
   bit     running, exact, pauses, posts_held;
   int     errors, checks, posts_checked;
   int     port_mask;
+  int     ring_lead, deepest;
 
   typedef struct {
     launch_report_t r;
@@ -162,12 +163,14 @@ module tb_slip_loop;
       delivered[rep.port]++;
       void'(reports.pop_front());
     end
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (written[p] - delivered[p] > deepest) deepest = written[p] - delivered[p];
 
     for (int p = 0; p < NUM_PORTS; p++) begin
       ring_wr_valid[p] <= 1'b0;
       ring_wr_ready[p] <= $urandom_range(0, 3) != 0;
       post_ready[p]    <= posts_held ? $urandom_range(0, 250) == 0 : $urandom_range(0, 4) != 0;
-      if (running && written[p] < frames[p].size() && written[p] - launched[p] < 12) begin
+      if (running && written[p] < frames[p].size() && written[p] - launched[p] < ring_lead) begin
         automatic int f = written[p];
         ring_wr_valid[p] <= 1'b1;
         ring_wr_entry[p] <= '0;
@@ -188,8 +191,10 @@ module tb_slip_loop;
     end
   end
 
+  // The ring index wraps at the ring depth, so it names the first entry after the
+  // last post that has that index.
   task automatic check_post(int p, launch_post_t value);
-    int index = int'(value.ring_index);
+    int index = last_post[p] + 1 + ((int'(value.ring_index) - last_post[p] - 1) & (RING_DEPTH - 1));
     posts_checked++;
     if (index <= last_post[p] || index >= frames[p].size()) begin
       fail($sformatf("port %0d post for entry %0d after entry %0d", p, index, last_post[p]));
@@ -315,7 +320,7 @@ module tb_slip_loop;
 
   task automatic run_phase(string name, int count, int spacing, bit with_exact, bit with_pauses,
                            logic [NUM_PORTS-1:0] gigabit, logic [7:0] groups, int mask,
-                           bit by_clear = 1'b0);
+                           bit by_clear = 1'b0, int lead = 12, longint hold = 0, int reach = 0);
     int errors_at_start = errors;
     running = 1'b0;
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -338,6 +343,8 @@ module tb_slip_loop;
     port_mask    = mask;
     reports.delete();
     tx_time = 0;
+    ring_lead = lead;
+    deepest = 0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       longint s = 2000 + $urandom_range(0, 400);
       frames[p].delete();
@@ -346,7 +353,7 @@ module tb_slip_loop;
       delivered[p] = 0;
       last_post[p] = -1;
       busy_until[p] = 0;
-      pause_until[p] = 0;
+      pause_until[p] = hold;
       if (mask[p]) begin
         for (int f = 0; f < count; f++) begin
           frame_t fr;
@@ -400,8 +407,9 @@ module tb_slip_loop;
     repeat (20) @(posedge clk);
     running = 1'b0;
     check_statistics();
-    $display("%s: %0d frames, %0d posts, %s", name, count * $countones(mask), posts_checked,
-             errors == errors_at_start ? "pass" : "FAIL");
+    if (deepest < reach) fail($sformatf("%s reached %0d outstanding entries, not %0d", name, deepest, reach));
+    $display("%s: %0d frames, %0d posts, %0d outstanding at most, %s", name, count * $countones(mask),
+             posts_checked, deepest, errors == errors_at_start ? "pass" : "FAIL");
   endtask
 
   // register map edges
@@ -463,6 +471,12 @@ module tb_slip_loop;
     posts_held = 1'b1;
     run_phase("posts_held", 60, 300, 1'b0, 1'b0, 4'b1111, 8'b00_00_00_00, 4'b1111);
     posts_held = 1'b0;
+
+    // A pause holds the ports while their rings fill. tx frees a ring slot when it loads
+    // the entry, so 512 ring entries, 3 loaded heads and the queued reports are
+    // outstanding at once, more than the ring holds.
+    run_phase("ring_full_paused", 600, 300, 1'b0, 1'b0, 4'b1111, 8'b00_00_00_00, 4'b0011, 1'b0,
+              540, 40000, 530);
 
     // a ring clear keeps the statistics and restarts the ring indexes
     run_phase("after_ring_clear", 40, 900, 1'b0, 1'b0, 4'b1111, 8'b00_00_00_00, 4'b1111, 1'b1);
