@@ -36,7 +36,7 @@ commit named in the README.
        released together by GO, and a start before now + H at the go is refused
        and counted. The heap of a down port keeps popping on time.
      - ``tap_go``, ``link_drop_rejoin``, ``late_start_refused``
-     - partly: ``link_drop_rejoin`` and ``late_start_refused`` pass, ``tap_go`` fails (frames 24 ns late)
+     - passed
    * - R2
      - The slip loop posted one frame ahead and waited for the launch report,
        which hid a peer for 120 to 140 ns after each launch. With ports 0 and 1
@@ -59,7 +59,7 @@ commit named in the README.
      - One heap of 1,024 entries per port, all four on one pipeline. A full or
        paused port stops popping its heap, and nothing is parked.
      - ``max_pause_interleaved``, ``rate_1024_streams_one_port``
-     - open: ``max_pause_interleaved`` fails after a zero-quanta pause, the full-length run is not built
+     - passed
    * - R4
      - Reading whole 64-byte lines made a 65-byte frame cost 128 bytes. Four
        ports at line rate then needed 809 MB/s against the 747 MB/s of two
@@ -69,7 +69,7 @@ commit named in the README.
        worst length needs 539 MB/s, and the budget is derived per channel for
        every length from 60 to 1,514 bytes.
      - ``rate_65_4port``, ``rate_64_4port``
-     - open: the full-length run is not built
+     - passed
    * - R5
      - With the channel chosen by address bit 6, four one-frame cyclic sets at
        128-byte-aligned addresses all fell into channel A, which needed 143% of
@@ -79,7 +79,7 @@ commit named in the README.
        each port over both channels and starts concurrent streams in different
        banks. Sets of one or two descriptors are not fetched again.
      - ``rate_aligned_sets``, ``tests/python/test_image_*.py``
-     - partly: the address-map test passes, the full-length run is not built
+     - passed
    * - R6
      - The receivers widened a short Gray count to 64 bits themselves. After a
        cable pull, an rx reset or a time-base set the upper bits were wrong and
@@ -117,7 +117,7 @@ commit named in the README.
      - Frames start on 8-byte boundaries, and frames of 64 bytes or less do not
        cross a line. The same case needs 123.6 MB.
      - ``tests/python/test_image_*.py``, ``rate_quarter_second_65``
-     - partly: the image test passes, the full-length run is not built
+     - partly: the image test passes, ``rate_quarter_second_65`` is prepared but not simulated (about three hours)
    * - R10
      - The later MAC and VLAN rewrite needs about 115 bits for each of 1,024
        streams (7 EBR), more than a tenth of the stamper's 32 EBR. The
@@ -228,4 +228,4 @@ commit named in the README.
        cycles each stage has, the slip loop's arithmetic and tables shared, and
        the receive port's rule settings in LUT RAM. The target is not eased.
      - ``runs/2026-12-21-first-place.md`` and the next placement
-     - R19_STATUS
+     - partly: the design places at 79 % on four seeds but does not route (``runs/2026-12-21-third-place.md``)
