@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Draw the used tiles of a routed ECP5 design from its text configuration as a small PNG."""
+"""Draw an ECP5 placement as a small PNG, from a routed text configuration (tiles in use) or
+from a placed nextpnr netlist (cells coloured by unit)."""
+import json
 import re
 import struct
 import sys
@@ -56,9 +58,58 @@ def write_png(path, pixels, width, height):
         handle.write(chunk(b"IEND", b""))
 
 
+# First instance name of a cell's path, by unit
+UNITS = {
+    "transmit": (0, 90, 220),
+    "scheduler": (220, 140, 0),
+    "slip": (240, 200, 0),
+    "memory": (0, 160, 60),
+    "host": (150, 60, 200),
+    "g_port": (200, 30, 30),
+}
+OTHER = (120, 120, 120)
+BEL = re.compile(r"^X(\d+)/Y(\d+)/")
+
+
+def read_placed(path):
+    with open(path) as handle:
+        design = json.load(handle)
+    counts = {}
+    for module in design["modules"].values():
+        for name, cell in module.get("cells", {}).items():
+            bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+            if not bel:
+                continue
+            match = BEL.match(bel)
+            if not match:
+                continue
+            unit = name.split(".")[0].split("[")[0]
+            site = (int(match.group(2)), int(match.group(1)))
+            counts.setdefault(site, Counter())[unit] += 1
+    if not counts:
+        raise SystemExit(f"placement_png: no placed cells in {path}")
+    return counts
+
+
+def draw_placed(path, out):
+    counts = read_placed(path)
+    rows = max(r for r, _ in counts) + 1
+    columns = max(c for _, c in counts) + 1
+    scale = 4
+    grid = [[(255, 255, 255)] * columns for _ in range(rows)]
+    for site, units in counts.items():
+        unit = units.most_common(1)[0][0]
+        grid[site[0]][site[1]] = UNITS.get(unit, OTHER)
+    pixels = [[grid[r // scale][c // scale] for c in range(columns * scale)] for r in range(rows * scale)]
+    write_png(out, pixels, columns * scale, rows * scale)
+
+
 def main():
     if len(sys.argv) != 3:
-        raise SystemExit("usage: placement_png.py DESIGN.config OUT.png")
+        raise SystemExit("usage: placement_png.py DESIGN.config|PLACED.json OUT.png")
+    if sys.argv[1].endswith(".json"):
+        draw_placed(sys.argv[1], sys.argv[2])
+        return
     usage, kinds = read_config(sys.argv[1])
     rows = max(r for r, _ in kinds) + 1
     columns = max(c for _, c in kinds) + 1

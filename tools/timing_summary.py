@@ -7,7 +7,7 @@ from pathlib import Path
 FMAX = re.compile(r"Max frequency for clock +'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 HOLD = re.compile(r"(\d+) Hold/min time violations")
 PROMOTED = re.compile(r"promoting clock net (\S+) to global network")
-ON_GLOBAL = re.compile(r"routing clock net \$glbnet\$(\S+) using global \d+")
+ON_GLOBAL = re.compile(r"routing clock net (?:\$glbnet\$)?(\S+) using global \d+")
 
 
 def summarize(log_path):

@@ -37,6 +37,15 @@ def test_two_clean_seeds_pass(tmp_path):
     assert "130.0 / 125 PASS" in result.stdout
 
 
+def test_clock_on_an_explicit_buffer_counts_as_global(tmp_path):
+    # an instantiated DCCA keeps its own net name, without the $glbnet$ prefix
+    promotion = PROMOTION + "Info:     promoting clock net clk_host to global network\n"
+    routing = GLOBALS + "Info:     routing clock net clk_host using global 9\n"
+    result = run(tmp_path, promotion + routing + ROUTED, promotion + routing + ROUTED)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "| none |" in result.stdout
+
+
 def test_clock_left_off_the_globals_fails(tmp_path):
     # the second promoted clock never gets a global, as nextpnr does silently
     bad = PROMOTION + GLOBALS.replace("Info:     routing clock net $glbnet$clk_tx using global 1\n", "") + ROUTED
