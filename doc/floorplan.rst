@@ -49,5 +49,8 @@ the top centre down to each port region, and they get a pipeline register on
 the way. Block RAM and multiplier rows run across the whole die, which gives
 each region EBR nearby (the scheduler needs about 40 and each port about 26).
 
-The regions guide the placer. They are given to nextpnr as placement regions
-only where a timing run shows that free placement misses timing.
+The regions guide the placer. ``flow/floorplan.py`` gives them to nextpnr as
+placement regions and checks each region's fill against its logic slots. Free
+placement does not follow this plan (each transmit port spreads over most of the
+die width), but in the first try with the regions both placers stalled, so the
+flow does not use them yet.
