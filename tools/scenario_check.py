@@ -195,16 +195,7 @@ def check_counters(folder):
         print("counters: not compared in this case")
         return failed
     model = json.loads((folder / "model_summary.json").read_text())
-    reads = {}
-    path = folder / "reads.txt"
-    if not path.is_file():
-        raise CheckError(f"{path} is missing")
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        fields = line.split()
-        if len(fields) != 5:
-            raise CheckError(f"{path}:{number}: cannot read {line!r}")
-        if fields[0] != "first_answer":
-            reads[fields[0]] = int(fields[2], 16)
+    reads = read_registers(folder)
     problems = []
     for port in range(NUM_PORTS):
         for name in COUNTERS:
@@ -247,8 +238,8 @@ def read_words(folder):
     return samples
 
 
-def read_logged(folder):
-    """Values of the L lines in reads.txt by name, the 64-bit ones joined."""
+def read_registers(folder):
+    """Values of the L lines in reads.txt by name."""
     values = {}
     path = folder / "reads.txt"
     if not path.is_file():
@@ -259,6 +250,12 @@ def read_logged(folder):
             raise CheckError(f"{path}:{number}: cannot read {line!r}")
         if fields[0] != "first_answer":
             values[fields[0]] = int(fields[2], 16)
+    return values
+
+
+def read_logged(folder):
+    """Values of the L lines in reads.txt by name, the 64-bit ones joined."""
+    values = read_registers(folder)
     for name in [name for name in values if name.endswith(".HI")]:
         low = name[:-3]
         if low in values:
