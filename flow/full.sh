@@ -40,8 +40,10 @@ committed_seed=$(cat "$root/flow/seed")
 seeds="$committed_seed $(printf '%s\n' 1 2 3 4 5 | grep -vx "$committed_seed" | head -3 | tr '\n' ' ')"
 
 # Four seeds, two at a time, because the machine is shared.
+# A router that does not converge would run on, so each seed gets three hours and a
+# time-out fails the step.
 pnr_seed() {
-  bash "$root/flow/pnr.sh" "$netlist" "$out/seed$1" "$1"
+  timeout 10800 bash "$root/flow/pnr.sh" "$netlist" "$out/seed$1" "$1"
 }
 set -- $seeds
 for pair in "$1 $2" "$3 $4"; do
