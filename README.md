@@ -85,9 +85,10 @@ names another run. Targets are the specification's and have not been eased.
 6. SDRAM efficiency: in the memory unit test, with four ports missing in one bank on every request,
    a channel reaches 62.9 % for 65-byte and 71.3 % for 1,514-byte frames; kept in the specified order,
    such a channel cannot pass n/(n+6) of its cycles for n-word bursts. With each port in its own bank
-   it reaches 83.5 %. The image builder does not yet place concurrent streams in separate banks, and
-   the rate runs open a row for nearly every line read (5.7 M activates a second per channel at 64
-   bytes, where the memory budget planned 1.14 M), so the budget's row-hit figure must be revised.
+   it reaches 83.5 %, so the assumed 70 % rests on concurrent streams starting in different banks,
+   as the image builder places them. Even so the rate runs open a row for nearly every line read
+   (5.7 M activates a second per channel at 64 bytes, where the memory budget planned 1.14 M), so
+   the budget's row-hit figure must be revised.
 7. I/O timing rests on assumed figures: the PHY clock delay, the SDRAM part timing, the bridge timing,
    equal output delays of the SDRAM clock and command pins, and the pairing of IDDRX1F outputs in the
    behavioural DDR model. The RGMII receive path may need input delays once the clock insertion is
