@@ -91,17 +91,21 @@ def read_placed(path):
     return counts
 
 
+def write_map(path, colours, sites, scale=4):
+    """Colours by (row, column) on a white grid that spans every site, each site scale pixels wide."""
+    rows = max(r for r, _ in sites) + 1
+    columns = max(c for _, c in sites) + 1
+    grid = [[(255, 255, 255)] * columns for _ in range(rows)]
+    for (row, column), value in colours.items():
+        grid[row][column] = value
+    pixels = [[grid[r // scale][c // scale] for c in range(columns * scale)] for r in range(rows * scale)]
+    write_png(path, pixels, columns * scale, rows * scale)
+
+
 def draw_placed(path, out):
     counts = read_placed(path)
-    rows = max(r for r, _ in counts) + 1
-    columns = max(c for _, c in counts) + 1
-    scale = 4
-    grid = [[(255, 255, 255)] * columns for _ in range(rows)]
-    for site, units in counts.items():
-        unit = units.most_common(1)[0][0]
-        grid[site[0]][site[1]] = UNITS.get(unit, OTHER)
-    pixels = [[grid[r // scale][c // scale] for c in range(columns * scale)] for r in range(rows * scale)]
-    write_png(out, pixels, columns * scale, rows * scale)
+    colours = {site: UNITS.get(units.most_common(1)[0][0], OTHER) for site, units in counts.items()}
+    write_map(out, colours, counts)
 
 
 def main():
@@ -111,15 +115,8 @@ def main():
         draw_placed(sys.argv[1], sys.argv[2])
         return
     usage, kinds = read_config(sys.argv[1])
-    rows = max(r for r, _ in kinds) + 1
-    columns = max(c for _, c in kinds) + 1
-    scale = 4
-    grid = [[(255, 255, 255)] * columns for _ in range(rows)]
-    for (row, column), kind in kinds.items():
-        if usage[(row, column)]:
-            grid[row][column] = colour(kind, usage[(row, column)])
-    pixels = [[grid[r // scale][c // scale] for c in range(columns * scale)] for r in range(rows * scale)]
-    write_png(sys.argv[2], pixels, columns * scale, rows * scale)
+    colours = {site: colour(kind, usage[site]) for site, kind in kinds.items() if usage[site]}
+    write_map(sys.argv[2], colours, kinds)
 
 
 if __name__ == "__main__":
