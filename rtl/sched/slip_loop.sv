@@ -88,14 +88,20 @@ module slip_loop
     return level[0];
   endfunction
 
-  // residue mod 5 as a table, folding the upper nibble in first
+  // residue mod 5 from the residues of the two nibbles, by table so that PAD has no
+  // carry chain
   function automatic logic [2:0] mod5(input logic [7:0] x);
-    logic [4:0] folded;
-    logic [2:0] residue;
-    folded = 5'(x[7:4]) + 5'(x[3:0]);
+    logic [2:0] high, low, residue;
+    high    = '0;
+    low     = '0;
     residue = '0;
-    for (int v = 0; v < 32; v++)
-      if (folded == 5'(v)) residue = 3'(v % 5);
+    for (int v = 0; v < 16; v++) begin
+      if (x[7:4] == 4'(v)) high = 3'(v % 5);
+      if (x[3:0] == 4'(v)) low  = 3'(v % 5);
+    end
+    for (int a = 0; a < 5; a++)
+      for (int b = 0; b < 5; b++)
+        if (high == 3'(a) && low == 3'(b)) residue = 3'((a + b) % 5);
     return residue;
   endfunction
 
@@ -114,17 +120,21 @@ module slip_loop
   logic [ENTRY_W-1:0]    read_data   [NUM_PORTS];
   logic [SNOOP_PTR_W:0]  fifo_wr     [NUM_PORTS];
   logic [SNOOP_PTR_W:0]  fifo_rd     [NUM_PORTS];
-  logic [SNOOP_PTR_W:0]  fifo_level  [NUM_PORTS];
+  logic                  fifo_filled [NUM_PORTS];
   logic                  snoop       [NUM_PORTS];
   logic                  fifo_pop    [NUM_PORTS];
 
-  // Short frames are padded to 60 bytes unless the stored FCS is sent as it is.
+  // Short frames are padded to 60 bytes unless the stored FCS is sent as it is. The
+  // length test is written out by bits (60 is 6'b111100) to keep it off a carry chain.
   logic [LEN_W-1:0] sent_bytes [NUM_PORTS];
+  logic             min_length [NUM_PORTS];
 
   always_comb
-    for (int p = 0; p < NUM_PORTS; p++)
-      sent_bytes[p] = ring_wr_entry[p].flags[FLAG_KEEP_FCS] || ring_wr_entry[p].length >= LEN_W'(60)
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      min_length[p] = |ring_wr_entry[p].length[LEN_W-1:6] || &ring_wr_entry[p].length[5:2];
+      sent_bytes[p] = ring_wr_entry[p].flags[FLAG_KEEP_FCS] || min_length[p]
                       ? ring_wr_entry[p].length : LEN_W'(60);
+    end
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_fifo
     // A read of the slot being written may return either value. That happens only
@@ -137,7 +147,7 @@ module slip_loop
     assign read_addr  = fifo_rd[p][SNOOP_PTR_W-1:0];
     assign read_data[p] = read_word;
 
-    assign fifo_level[p] = fifo_wr[p] - fifo_rd[p];
+    assign fifo_filled[p] = fifo_wr[p] != fifo_rd[p];
     assign snoop[p] = ring_wr_valid[p] && ring_wr_ready[p] && !ring_clear[p];
 
     always_ff @(posedge clk) begin
@@ -160,7 +170,7 @@ module slip_loop
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk)
-      if (snoop[p] && fifo_level[p] == (SNOOP_PTR_W+1)'(SNOOP_DEPTH))
+      if (snoop[p] && fifo_wr[p] - fifo_rd[p] == (SNOOP_PTR_W+1)'(SNOOP_DEPTH))
         $error("slip_loop: port %0d snoop FIFO overflow", p);
 `endif
   end
@@ -188,9 +198,10 @@ module slip_loop
   launch_report_t   rep_q;
   /* verilator lint_on UNUSEDSIGNAL */
   time_t            rep_slip;
+  logic [TIME_W:0]  rep_diff;
   time_t            rep_end;
   dur_t             rep_span;
-  time_t            rep_next_s, rep_next_bound, rep_old_sum;
+  time_t            rep_next_bound, rep_old_sum;
   logic [31:0]      rep_old_max;
   logic             rep_unposted;     // the reported entry left before its post
 
@@ -200,15 +211,14 @@ module slip_loop
   logic              can_post [NUM_PORTS];
   logic              any_post, any_post_q, idle_before;
   logic [PORT_W-1:0] post_pick, post_pick_q;
-  time_t            prev_time;
   dur_t             prev_span;
-  logic [ENTRY_W-1:0] work_entry;
-  time_t            work_s;
-  dur_t             work_span;
+  dur_t             head_span;        // of the FIFO head, posted or reported unposted
   logic [2:0]       peer_compare;
   logic [2:0]       peer_flags      [NUM_PORTS];
   logic [2:0]       peer_flags_held [NUM_PORTS];
   time_t            peer_bound;
+  logic [ENTRY_W-1:0] head_q;       // FIFO head, held from READ to WRITE of a post
+  time_t            head_s;
   time_t            work_time;
   logic [5:0]       grid_pad;
   logic [7:0]       grid_nibbles;
@@ -224,32 +234,39 @@ module slip_loop
   logic             reg_hist_wait, reg_hist_read;
 
   // Port tables in LUT RAM. Slot 0 holds the oldest posted entry still waiting for its
-  // report, slot 1 the one behind it, and last the most recent report. Each field has
-  // its own memory because its read address follows a different step of the engine.
+  // report, slot 1 the one behind it, and last the most recent report. The scheduled
+  // times have a memory each because the peer scan compares all three in one cycle.
+  // Bounds and spans are read one row at a time, so they keep every kind of row of a
+  // port in one memory, with a fourth row of zeros written in CLEAR.
+  typedef enum logic [1:0] {ROW_SLOT0, ROW_SLOT1, ROW_LAST, ROW_NONE} row_e;
+
   (* ram_style = "distributed" *) time_t slot0_s     [NUM_PORTS];
   (* ram_style = "distributed" *) time_t slot1_s     [NUM_PORTS];
   (* ram_style = "distributed" *) time_t last_s      [NUM_PORTS];
-  (* ram_style = "distributed" *) time_t slot0_bound [NUM_PORTS];
-  (* ram_style = "distributed" *) time_t slot1_bound [NUM_PORTS];
-  (* ram_style = "distributed" *) time_t last_time   [NUM_PORTS];
-  (* ram_style = "distributed" *) dur_t  slot0_span  [NUM_PORTS];
-  (* ram_style = "distributed" *) dur_t  slot1_span  [NUM_PORTS];
-  (* ram_style = "distributed" *) dur_t  last_span   [NUM_PORTS];
+  (* ram_style = "distributed" *) time_t bound_table [4 * NUM_PORTS];
+  (* ram_style = "distributed" *) dur_t  span_table  [4 * NUM_PORTS];
 
   logic [PORT_W-1:0] bound_addr, span_addr;
   logic [PORT_W-1:0] compare_port, pick_port;
+  row_e              bound_row, span_row, table_row;
+  logic [PORT_W-1:0] table_waddr;
+  logic              table_we;
+  time_t             bound_read, bound_wdata;
+  dur_t              span_read, span_wdata;
   logic              slot0_we, slot1_we, last_we;
   logic [PORT_W-1:0] slot0_waddr;
-  time_t             slot0_s_wdata, slot0_bound_wdata, posted_time;
-  dur_t              slot0_span_wdata;
+  time_t             slot0_s_wdata, posted_time;
   logic              rep_ok, post_ok;
 
   // Peers are compared one per cycle from READ and picked one cycle later. Both port
   // numbers are registered ahead, as the table reads lead into 64-bit compares.
   assign bound_addr = stage == S_IDLE ? post_pick_q : pick_port;
   assign span_addr  = stage == S_IDLE ? post_pick_q : rep_q.port;
+  assign bound_read = bound_table[{bound_row, bound_addr}];
+  assign span_read  = span_table[{span_row, span_addr}];
 
   assign rep_ok      = !ring_clear[rep_q.port] && !abort;
+  assign rep_diff    = {1'b0, rep_q.launch_time} - {1'b0, rep_q.sched_time};
   assign post_ok     = !ring_clear[work_port] && !abort;
   assign posted_time = work_time + TIME_W'(grid_pad);
 
@@ -258,40 +275,59 @@ module slip_loop
                                     : stage == S_POST_WRITE && post_ok && !out_count[work_port][0];
     slot1_we = stage == S_POST_WRITE && post_ok && out_count[work_port][0];
     last_we  = stage == S_REP_APPLY && rep_ok;
-    if (stage == S_REP_APPLY) begin
-      slot0_waddr       = rep_q.port;
-      slot0_s_wdata     = rep_next_s;
-      slot0_bound_wdata = rep_q.dropped ? rep_next_s : time_max(rep_next_bound, rep_end);
-      slot0_span_wdata  = slot1_span[span_addr];
-    end else begin
-      slot0_waddr       = work_port;
-      slot0_s_wdata     = work_s;
-      slot0_bound_wdata = posted_time;
-      slot0_span_wdata  = work_span;
-    end
+    slot0_waddr   = stage == S_REP_APPLY ? rep_q.port : work_port;
+    slot0_s_wdata = stage == S_REP_APPLY ? slot1_s[compare_port] : head_s;
+  end
+
+  // One bound and span row is written per cycle. The last report's row goes in CALC,
+  // a cycle early, so that APPLY is free to move slot 1 down. A ring clear in APPLY
+  // also clears last_sent, which hides the early row.
+  always_comb begin
+    table_we    = 1'b0;
+    table_row   = ROW_NONE;
+    table_waddr = clear_addr[PORT_W-1:0];
+    bound_wdata = '0;
+    span_wdata  = '0;
+    case (stage)
+      S_CLEAR: table_we = 1'b1;
+      S_REP_CALC: begin
+        table_we    = rep_ok;
+        table_row   = ROW_LAST;
+        table_waddr = rep_q.port;
+        bound_wdata = rep_q.launch_time;
+        span_wdata  = rep_span;
+      end
+      S_REP_APPLY: begin
+        table_we    = slot0_we;
+        table_row   = ROW_SLOT0;
+        table_waddr = rep_q.port;
+        bound_wdata = rep_q.dropped ? slot0_s_wdata : time_max(rep_next_bound, rep_end);
+        span_wdata  = span_read;
+      end
+      S_POST_WRITE: begin
+        table_we    = post_ok;
+        table_row   = out_count[work_port][0] ? ROW_SLOT1 : ROW_SLOT0;
+        table_waddr = work_port;
+        bound_wdata = posted_time;
+        span_wdata  = head_span;
+      end
+      default: ;
+    endcase
   end
 
   always_ff @(posedge clk) begin
-    if (slot0_we) begin
-      slot0_s[slot0_waddr]     <= slot0_s_wdata;
-      slot0_bound[slot0_waddr] <= slot0_bound_wdata;
-      slot0_span[slot0_waddr]  <= slot0_span_wdata;
-    end
-    if (slot1_we) begin
-      slot1_s[work_port]     <= work_s;
-      slot1_bound[work_port] <= posted_time;
-      slot1_span[work_port]  <= work_span;
-    end
-    if (last_we) begin
-      last_s[rep_q.port]    <= rep_q.sched_time;
-      last_time[rep_q.port] <= rep_q.launch_time;
-      last_span[rep_q.port] <= rep_span;
+    if (slot0_we) slot0_s[slot0_waddr] <= slot0_s_wdata;
+    if (slot1_we) slot1_s[work_port] <= head_s;
+    if (last_we)  last_s[rep_q.port] <= rep_q.sched_time;
+    if (table_we) begin
+      bound_table[{table_row, table_waddr}] <= bound_wdata;
+      span_table[{table_row, table_waddr}]  <= span_wdata;
     end
   end
 
-  // Slip statistics per port, {SLIP_MAX, SLIP_SUM, SLIP_COUNT}, in LUT RAM. The clear
-  // after reset writes the update of a report that is still all zero, with the count
-  // increment held off, and register reads return zero until the clear is done.
+  // Slip statistics per port, {SLIP_MAX, SLIP_SUM, SLIP_COUNT}, in LUT RAM. CLEAR writes
+  // every row 16 times with the update of an all-zero report, with the count increment
+  // held off, and register reads return zero until it is done.
   // The single read port goes to a register read in the cycle it answers, and the
   // engine takes its copy in one of the three cycles before APPLY. Responses are at
   // least two cycles apart, so one of them is always free.
@@ -300,7 +336,7 @@ module slip_loop
   (* ram_style = "distributed" *) logic [STATS_W-1:0] stats [NUM_PORTS];
   logic [STATS_W-1:0] stats_read;
   logic [PORT_W-1:0]  stats_raddr;
-  logic               reg_stats_read, rep_stats_held;
+  logic               reg_stats_read, rep_stats_held, stats_copy;
   logic [31:0]        rep_old_count;
   logic               stats_we;
   logic [PORT_W-1:0]  stats_waddr;
@@ -310,6 +346,14 @@ module slip_loop
 
   assign stats_read  = stats[stats_raddr];
   assign stats_clear = stage == S_CLEAR;
+  assign stats_copy  = (stage == S_REP_WAIT || stage == S_REP_SPAN || stage == S_REP_CALC)
+                       && !rep_stats_held && !reg_stats_read;
+
+  logic stats_zero;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) stats_zero <= 1'b1;
+    else     stats_zero <= stats_clear;
 
   always_comb begin
     stats_we    = stats_clear || (stage == S_REP_APPLY && !rep_q.dropped);
@@ -323,12 +367,13 @@ module slip_loop
   always_ff @(posedge clk)
     if (stats_we) stats[stats_waddr] <= stats_wdata;
 
-  // ports other than the one being posted that share its group
+  // ports other than the one being posted that share its group, taken with the port
   logic [NUM_PORTS-1:0] peer;
 
-  always_comb
-    for (int q = 0; q < NUM_PORTS; q++)
-      peer[q] = PORT_W'(q) != work_port && group_map[2*q +: 2] == group_map[2*work_port +: 2];
+  always_ff @(posedge clk)
+    if (stage == S_IDLE)
+      for (int q = 0; q < NUM_PORTS; q++)
+        peer[q] <= PORT_W'(q) != post_pick_q && group_map[2*q +: 2] == group_map[2*post_pick_q +: 2];
 
   always_comb
     for (int q = 0; q < NUM_PORTS; q++)
@@ -339,7 +384,7 @@ module slip_loop
   // starts only in the second IDLE cycle, when it reflects the last operation.
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++)
-      can_post[p] = out_count[p] != 2'd2 && fifo_level[p] != '0 && !post_valid[p] && !ring_clear[p];
+      can_post[p] = out_count[p] != 2'd2 && fifo_filled[p] && !post_valid[p] && !ring_clear[p];
     any_post  = 1'b0;
     post_pick = rr_next;
     for (int i = NUM_PORTS - 1; i >= 0; i--) begin
@@ -368,14 +413,13 @@ module slip_loop
   end
 
   // FIFO head of the port to post, taken in IDLE, or of the reported port, taken in WAIT
-  logic [ENTRY_W-1:0] head_q;
-  time_t              head_s;
-
   always_ff @(posedge clk)
     if (stage == S_IDLE || stage == S_REP_WAIT)
       head_q <= read_data[stage == S_REP_WAIT ? rep_q.port : post_pick_q];
 
-  assign head_s = head_q[ENTRY_W-1:LEN_W];
+  assign head_s    = head_q[ENTRY_W-1:LEN_W];
+  assign head_span = frame_span(head_q[LEN_W-1:0], stage == S_REP_SPAN ? port_gigabit[rep_q.port]
+                                                                       : work_gigabit);
 
   // The flags are taken in MASK for every peer, as the peer scan reaches the later
   // ones only after a ring clear may have changed them.
@@ -385,19 +429,19 @@ module slip_loop
   assign pick_mask  = pick_flags & peer_compare;
 
   // One selector serves the previous frame of the port to post, in IDLE, and the peers.
-  // The latest valid entry wins, from slot 1 down to the last report.
-  logic [2:0] bound_mask;
-  time_t      bound_pick;
-  dur_t       span_pick;
+  // The latest valid entry wins, from slot 1 down to the last report. The report steps
+  // read fixed rows instead.
+  function automatic row_e latest_row(input logic [2:0] mask);
+    return mask[2] ? ROW_SLOT1 : mask[1] ? ROW_SLOT0 : mask[0] ? ROW_LAST : ROW_NONE;
+  endfunction
+
+  row_e previous_row;
 
   always_comb begin
-    bound_mask = stage == S_IDLE ? {out_count[post_pick_q][1], out_count[post_pick_q] != 2'd0,
-                                    last_sent[post_pick_q]}
-                                 : pick_mask;
-    bound_pick = bound_mask[2] ? slot1_bound[bound_addr] : bound_mask[1] ? slot0_bound[bound_addr]
-               : bound_mask[0] ? last_time[bound_addr] : '0;
-    span_pick  = bound_mask[2] ? slot1_span[span_addr] : bound_mask[1] ? slot0_span[span_addr]
-               : bound_mask[0] ? last_span[span_addr] : '0;
+    previous_row = latest_row({out_count[post_pick_q][1], out_count[post_pick_q] != 2'd0,
+                               last_sent[post_pick_q]});
+    bound_row = stage == S_IDLE ? previous_row : stage == S_REP_CALC ? ROW_SLOT1 : latest_row(pick_mask);
+    span_row  = stage == S_REP_SPAN ? ROW_SLOT0 : stage == S_REP_APPLY ? ROW_SLOT1 : previous_row;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -408,11 +452,6 @@ module slip_loop
       post_pick_q  <= '0;
       idle_before  <= 1'b0;
       abort        <= 1'b0;
-      // The statistics clear writes an update built from these, so they must start at zero.
-      rep_slip     <= '0;
-      rep_old_sum  <= '0;
-      rep_old_max  <= '0;
-      rep_old_count <= '0;
       rep_stats_held <= 1'b0;
       rep_unposted <= 1'b0;
       clear_addr   <= '0;
@@ -454,13 +493,7 @@ module slip_loop
 
       // statistics copy for the report
       if (stage == S_IDLE) rep_stats_held <= 1'b0;
-      if ((stage == S_REP_WAIT || stage == S_REP_SPAN || stage == S_REP_CALC)
-          && !rep_stats_held && !reg_stats_read) begin
-        rep_old_max    <= stats_read[STATS_W-1 -: 32];
-        rep_old_sum    <= stats_read[32 +: TIME_W];
-        rep_old_count  <= stats_read[31:0];
-        rep_stats_held <= 1'b1;
-      end
+      if (stats_copy) rep_stats_held <= 1'b1;
 
       case (stage)
         S_CLEAR: begin
@@ -484,8 +517,7 @@ module slip_loop
         S_REP_SPAN: stage <= S_REP_CALC;
 
         S_REP_CALC: begin
-          rep_slip       <= rep_q.launch_time >= rep_q.sched_time ? rep_q.launch_time - rep_q.sched_time : '0;
-          rep_unposted   <= out_count[rep_q.port] == 2'd0 && fifo_level[rep_q.port] != '0;
+          rep_unposted   <= out_count[rep_q.port] == 2'd0 && fifo_filled[rep_q.port];
           stage          <= S_REP_APPLY;
         end
 
@@ -523,18 +555,38 @@ module slip_loop
   // Engine data path. Each register here is written by an earlier step of the same
   // report or post before it is read, so it carries no reset.
   always_ff @(posedge clk) begin
-    // launch bound and span of the frame before the next post, read in IDLE
-    prev_time <= bound_pick;
-    prev_span <= span_pick;
+    // span of the frame before the next post, read in IDLE with its bound
+    prev_span <= span_read;
 
     if (hist_rmw == 2'd2) hist_count <= hist_q + 1'b1;
 
     // peer scan, which starts from the end of the previous frame
-    compare_port <= stage == S_IDLE ? '0 : stage == S_REP_SPAN ? rep_q.port : compare_port + 1'b1;
+    compare_port <= stage == S_IDLE ? '0
+                  : stage == S_REP_SPAN || stage == S_REP_CALC ? rep_q.port : compare_port + 1'b1;
     pick_port    <= stage == S_POST_READ ? '0 : stage == S_REP_SPAN ? rep_q.port : pick_port + 1'b1;
     peer_compare <= {slot1_s[compare_port] < head_s, slot0_s[compare_port] < head_s,
                      last_s[compare_port] < head_s};
-    peer_bound   <= stage == S_POST_READ ? prev_time + TIME_W'(prev_span) : bound_pick;
+    peer_bound   <= stage == S_POST_READ ? peer_bound + TIME_W'(prev_span) : bound_read;
+
+    // report: end of frame and the next entry's bound, both taken in CALC
+    rep_end        <= rep_q.launch_time + TIME_W'(rep_span);
+    rep_next_bound <= bound_read;
+
+    // CLEAR zeroes these instead of the domain reset, one cycle late from a registered
+    // copy, so only the first writes to a statistics row see older values.
+    if (stats_zero) begin
+      rep_slip      <= '0;
+      rep_old_sum   <= '0;
+      rep_old_max   <= '0;
+      rep_old_count <= '0;
+    end else begin
+      if (stage == S_REP_CALC) rep_slip <= rep_diff[TIME_W] ? '0 : rep_diff[TIME_W-1:0];
+      if (stats_copy) begin
+        rep_old_max   <= stats_read[STATS_W-1 -: 32];
+        rep_old_sum   <= stats_read[32 +: TIME_W];
+        rep_old_count <= stats_read[31:0];
+      end
+    end
 
     case (stage)
       S_IDLE: begin
@@ -548,27 +600,15 @@ module slip_loop
 
       // The report carries the stored length only, so the span comes from our own
       // copy of the entry.
-      S_REP_SPAN: rep_span <= out_count[rep_q.port] != 2'd0 ? slot0_span[span_addr]
-                              : frame_span(head_q[LEN_W-1:0], port_gigabit[rep_q.port]);
-
-      // report: end of frame, then the tables
-      S_REP_CALC: begin
-        rep_end        <= rep_q.launch_time + TIME_W'(rep_span);
-        rep_next_s     <= slot1_s[compare_port];
-        rep_next_bound <= slot1_bound[bound_addr];
-      end
+      S_REP_SPAN: rep_span <= out_count[rep_q.port] != 2'd0 ? span_read
+                              : head_span;
 
       S_REP_APPLY: if (!rep_q.dropped) hist_rmw_addr <= {rep_q.port, hist_bin(rep_slip[TIME_W-1:3])};
 
       // post: the entry, then the previous end and one peer per cycle into the maximum
-      S_POST_READ: begin
-        work_entry <= head_q;
-        work_time  <= head_s;
-      end
+      S_POST_READ: work_time <= head_s;
 
       S_POST_MASK: begin
-        work_s          <= work_entry[ENTRY_W-1:LEN_W];
-        work_span       <= frame_span(work_entry[LEN_W-1:0], work_gigabit);
         work_time       <= time_max(work_time, peer_bound);
         peer_flags_held <= peer_flags;
       end
@@ -616,21 +656,19 @@ module slip_loop
   logic        req_pending;
   logic [31:0] hi_latch;
 
-  logic        is_port_reg, is_hist_reg;
+  logic        port_read, hist_read_req;   // decoded as the request is taken
   logic [5:0]  req_offset;
 
-  assign is_port_reg  = req_q.addr[19:8] == 12'h101;
-  assign is_hist_reg  = req_q.addr[19:8] == 12'h110;
   assign req_port     = req_q.addr[7:6];
   assign req_offset   = req_q.addr[5:0];
   assign reg_req_port = req_port;
   assign reg_req_bin  = req_q.addr[5:2];
 
-  assign reg_stats_read = req_pending && !reg_hist_wait && !req_q.write && is_port_reg;
+  assign reg_stats_read = req_pending && !reg_hist_wait && port_read;
   assign stats_raddr    = reg_stats_read ? req_port : rep_q.port;
 
   // A histogram read waits for a cycle in which the counter update is not reading.
-  assign reg_hist_read = req_pending && !reg_hist_wait && !req_q.write && is_hist_reg
+  assign reg_hist_read = req_pending && !reg_hist_wait && hist_read_req
                          && stage != S_CLEAR && hist_rmw != 2'd1;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -653,12 +691,12 @@ module slip_loop
         reg_resp.rdata <= hist_q;
         req_pending    <= 1'b0;
         reg_hist_wait  <= 1'b0;
-      end else if (req_pending && (req_q.write || !is_hist_reg)) begin
+      end else if (req_pending && !hist_read_req) begin
         reg_resp_valid <= 1'b1;
         reg_resp.error <= 1'b0;
         reg_resp.rdata <= '0;
         req_pending    <= 1'b0;
-        if (req_q.write || !is_port_reg) begin
+        if (!port_read) begin
           reg_resp.error <= 1'b1;
         end else begin
           case (req_offset)
@@ -683,7 +721,11 @@ module slip_loop
   end
 
   always_ff @(posedge clk) begin
-    if (reg_valid) req_q <= reg_req;
+    if (reg_valid) begin
+      req_q         <= reg_req;
+      port_read     <= !reg_req.write && reg_req.addr[19:8] == 12'h101;
+      hist_read_req <= !reg_req.write && reg_req.addr[19:8] == 12'h110;
+    end
   end
 
 endmodule
