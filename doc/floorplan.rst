@@ -50,7 +50,19 @@ the way. Block RAM and multiplier rows run across the whole die, which gives
 each region EBR nearby (the scheduler needs about 40 and each port about 26).
 
 The regions guide the placer. ``flow/floorplan.py`` gives them to nextpnr as
-placement regions and checks each region's fill against its logic slots. Free
-placement does not follow this plan (each transmit port spreads over most of the
-die width), but in the first try with the regions both placers stalled, so the
-flow does not use them yet.
+placement regions for slice cells only (LUTs, flip-flops and LUT RAM) and checks
+each region's fill against its logic slots. Block RAM, multipliers and the I/O
+registers are left to the placer, because the EBR and multiplier rows do not
+reach every region and the I/O registers are already fixed at their pads. The
+regions overlap by 15 columns or 8 rows at each border, which the table above
+does not show. nextpnr places a carry chain, a LUT with the flip-flops it feeds
+and a LUT RAM with its write port as one cluster, so the script gives every cell
+of such a group the region of most of its named cells.
+
+Both rules come from runs that stalled. With I/O registers held to a region
+that does not contain their pads, or with one cluster split between two
+regions, the cell has no legal place and the placer retries it without end.
+With the rules the whole design places inside the regions, but the first
+routing iteration needs as many wires as free placement does (about 1.33
+million, 62,000 of them overused), so the regions alone do not make the design
+routable and ``flow/pnr.sh`` does not use them.

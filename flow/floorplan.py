@@ -4,17 +4,19 @@
 # region against the logic slots inside it and stops before placement when a
 # region would be fuller than the limit, because the placer then fails late.
 import sys
+from collections import Counter
 
 LIMIT = 0.88
 
-# name: (x0, y0, x1, y1), inclusive, in nextpnr tile coordinates (y grows downwards)
+# name: (x0, y0, x1, y1), inclusive, in nextpnr tile coordinates (y grows downwards).
+# Neighbouring regions overlap, because the legaliser stalls when a region is nearly full.
 REGIONS = {
-    "ports_left": (1, 45, 51, 93),
-    "ports_right": (74, 45, 124, 93),
-    "memory": (1, 1, 124, 14),
-    "sched": (18, 15, 111, 44),
-    "launch": (52, 45, 73, 93),
-    "host": (112, 15, 124, 44),
+    "ports_left": (1, 40, 70, 93),
+    "ports_right": (55, 40, 124, 93),
+    "memory": (1, 1, 124, 20),
+    "sched": (1, 12, 124, 52),
+    "launch": (40, 36, 85, 93),
+    "host": (96, 10, 124, 52),
 }
 
 
@@ -52,13 +54,79 @@ for bel in ctx.getBels():
 for region, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
-demand = {region: 0 for region in REGIONS}
+# Only slice cells are held. The I/O registers already carry the location of
+# their pad, and block RAM and multipliers lie in rows across the whole die
+# that not every region reaches, so either kind inside a region stalls the
+# placer's legaliser.
+HELD = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+
+# The packer places a carry chain, a LUT with the flip-flops it feeds and a LUT
+# RAM with its write port as one cluster, and renames some of their cells, so the cells
+# of one cluster can fall to different regions or none. A cluster split that
+# way has no legal place and the placer retries it without end. The cells
+# joined by those connections are grouped, and each group takes the region
+# most of its named cells have.
+parent = {}
+
+
+def find(name):
+    parent.setdefault(name, name)
+    while parent[name] != name:
+        parent[name] = parent[parent[name]]
+        name = parent[name]
+    return name
+
+
+def join(a, b):
+    parent[find(a)] = find(b)
+
+
+def port_net(cell, port):
+    try:
+        return cell.ports[port].net
+    except Exception:
+        return None
+
+
+held = {}
 for name, cell in ctx.cells:
+    if str(cell.type) not in HELD or "BEL" in cell.attrs:
+        continue
     if cell.bel is not None and str(cell.bel) != "":
         continue
+    held[name] = cell
+
+for name, cell in held.items():
+    kind = str(cell.type)
+    if kind == "TRELLIS_COMB":
+        links = [port_net(cell, "FCO"), port_net(cell, "F")]
+    elif kind == "TRELLIS_RAMW":
+        links = [port_net(cell, port) for port in ("WDO0", "WDO1", "WDO2", "WDO3", "WADO0", "WADO1", "WADO2", "WADO3", "WCKO", "WREO")]
+    else:
+        links = []
+    for net in links:
+        if net is None:
+            continue
+        for user in net.users:
+            other = user.cell.name
+            if other not in held:
+                continue
+            if kind == "TRELLIS_COMB" and str(user.port) not in ("FCI", "DI"):
+                continue
+            join(name, other)
+
+votes = {}
+for name in held:
     region = region_of(name)
-    if region is None:
+    if region is not None:
+        votes.setdefault(find(name), Counter())[region] += 1
+
+demand = {region: 0 for region in REGIONS}
+for name, cell in held.items():
+    group = votes.get(find(name))
+    if not group:
         continue
+    region = group.most_common(1)[0][0]
     ctx.constrainCellToRegion(name, region)
     if str(cell.type) == "TRELLIS_COMB":
         demand[region] += 1

@@ -17,10 +17,13 @@ fi
 rm -f "$out/digest" "$out/status"
 
 # router2 because router1 left about 180,000 wires overused after 1,000 s at this fill, and
-# its alternative weights because the default ones lose ground after the ninth iteration
+# its alternative weights because the default ones lose ground after the ninth iteration.
+# Its congestion maps of every iteration go to heat/ for tools/congestion.py.
+mkdir -p "$out/heat"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf "$root/constr/jacinth.lpf" \
-  --placer static --router router2 --router2-alt-weights --seed "$seed" \
+  --placer static --router router2 --router2-alt-weights --seed "$seed" --threads 2 \
+  --router2-heatmap "$out/heat/route" \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/jcr_top.config" --log "$out/pnr.log" > /dev/null 2>&1 && status=0 || status=$?
 echo "$status" > "$out/status"
