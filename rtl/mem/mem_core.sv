@@ -75,11 +75,11 @@ module mem_core
   logic [38:0] desc_head;
   logic        desc_req_link, desc_rsp_link, desc_rsp_push;
   logic [4:0]  desc_rsp_level;
-  logic [143:0] desc_rsp_word;
-  logic        desc_rsp_high;
-  logic        half_valid, half_ready, half_link, low_valid;
-  logic [79:0] half_data;
-  logic [63:0] low_data;
+  logic [47:0] desc_rsp_word;
+  logic        word_valid, word_ready, word_link;
+  logic [47:0] word_data;
+  logic [1:0]  word_count;
+  logic [95:0] held_words;
 
   async_fifo #(.WIDTH(39), .ADDR_W(4)) desc_req_fifo (
     .wr_clk(clk_sched), .wr_rst(rst_sched),
@@ -90,35 +90,32 @@ module mem_core
     .link_up_wr(), .link_up_rd(desc_req_link)
   );
 
-  // A descriptor crosses as two halves, {tag, data[63:0]} and then
-  // {tag, data[127:64]}, which keeps the crossing memory and its write
-  // enable fanout to 80 bits. The sched side holds the low half and hands
-  // the descriptor on with the high half still in the FIFO's output register.
-  async_fifo #(.WIDTH(80), .ADDR_W(4)) desc_rsp_fifo (
+  // A descriptor crosses as its four words, each with the tag, in beat
+  // order. The sched side shifts in the first three and hands the descriptor
+  // on with the fourth still in the FIFO's output register.
+  async_fifo #(.WIDTH(48), .ADDR_W(4)) desc_rsp_fifo (
     .wr_clk(clk_mem), .wr_rst(rst_mem),
-    .wr_valid(desc_rsp_push), .wr_ready(),
-    .wr_data({desc_rsp_word[143:128], desc_rsp_high ? desc_rsp_word[127:64] : desc_rsp_word[63:0]}),
+    .wr_valid(desc_rsp_push), .wr_ready(), .wr_data(desc_rsp_word),
     .wr_level(desc_rsp_level),
     .rd_clk(clk_sched), .rd_rst(rst_sched),
-    .rd_valid(half_valid), .rd_ready(half_ready), .rd_data(half_data),
-    .link_up_wr(desc_rsp_link), .link_up_rd(half_link)
+    .rd_valid(word_valid), .rd_ready(word_ready), .rd_data(word_data),
+    .link_up_wr(desc_rsp_link), .link_up_rd(word_link)
   );
 
   always_ff @(posedge clk_sched or posedge rst_sched) begin
-    if (rst_sched)                             low_valid <= 1'b0;
-    else if (!half_link)                       low_valid <= 1'b0;
-    else if (half_valid && !low_valid)         low_valid <= 1'b1;
-    else if (desc_rsp_valid && desc_rsp_ready) low_valid <= 1'b0;
+    if (rst_sched)                     word_count <= '0;
+    else if (!word_link)               word_count <= '0;
+    else if (word_valid && word_ready) word_count <= word_count + 1'b1;
   end
 
   always_ff @(posedge clk_sched) begin
-    if (half_valid && !low_valid) low_data <= half_data[63:0];
+    if (word_valid && word_count != 2'd3) held_words <= {word_data[31:0], held_words[95:32]};
   end
 
-  assign half_ready     = !low_valid || desc_rsp_ready;
-  assign desc_rsp_valid = half_valid && low_valid;
-  assign desc_rsp_tag   = half_data[79:64];
-  assign desc_rsp_data  = {half_data[63:0], low_data};
+  assign word_ready     = word_count != 2'd3 || desc_rsp_ready;
+  assign desc_rsp_valid = word_valid && word_count == 2'd3;
+  assign desc_rsp_tag   = word_data[47:32];
+  assign desc_rsp_data  = {word_data[31:0], held_words};
 
   logic        port_valid [NUM_PORTS];
   logic        port_pop   [NUM_PORTS];
@@ -143,10 +140,11 @@ module mem_core
   logic [15:0] cmd_words;
   logic        wdata_valid, wdata_ready, wdata_link;
   logic [31:0] wdata;
-  logic        rdata_push, rdata_link;
+  logic        rdata_push, rdata_link, rdata_room;
   logic [31:0] rdata_word;
   logic [5:0]  rdata_level;
-  logic        done_push, done_space, done_link;
+  logic        done_push, done_space;
+  logic        return_valid, return_done;
 
   async_fifo #(.WIDTH(42), .ADDR_W(2)) loader_cmd_fifo (
     .wr_clk(clk_host), .wr_rst(rst_host),
@@ -167,23 +165,25 @@ module mem_core
     .link_up_wr(), .link_up_rd(wdata_link)
   );
 
-  async_fifo #(.WIDTH(32), .ADDR_W(5)) loader_rdata_fifo (
+  // Read words and done tokens share one crossing, a token flagged by bit 32.
+  // A token only follows the words of its own command, and the host takes
+  // both kinds in order.
+  async_fifo #(.WIDTH(33), .ADDR_W(5)) loader_rdata_fifo (
     .wr_clk(clk_mem), .wr_rst(rst_mem),
-    .wr_valid(rdata_push), .wr_ready(), .wr_data(rdata_word),
+    .wr_valid(rdata_push || done_push), .wr_ready(rdata_room),
+    .wr_data({!rdata_push, rdata_word}),
     .wr_level(rdata_level),
     .rd_clk(clk_host), .rd_rst(rst_host),
-    .rd_valid(loader_rdata_valid), .rd_ready(loader_rdata_ready), .rd_data(loader_rdata),
+    .rd_valid(return_valid), .rd_ready(return_done ? loader_done_ready : loader_rdata_ready),
+    .rd_data({return_done, loader_rdata}),
     .link_up_wr(rdata_link), .link_up_rd()
   );
 
-  async_fifo #(.WIDTH(1), .ADDR_W(2)) loader_done_fifo (
-    .wr_clk(clk_mem), .wr_rst(rst_mem),
-    .wr_valid(done_push), .wr_ready(done_space), .wr_data(1'b0),
-    .wr_level(),
-    .rd_clk(clk_host), .rd_rst(rst_host),
-    .rd_valid(loader_done_valid), .rd_ready(loader_done_ready), .rd_data(),
-    .link_up_wr(done_link), .link_up_rd()
-  );
+  assign loader_rdata_valid = return_valid && !return_done;
+  assign loader_done_valid  = return_valid && return_done;
+
+  // room for loader words was reserved before their burst was requested
+  assign done_space = rdata_room && !rdata_push;
 
   // verilator lint_on PINCONNECTEMPTY
 
@@ -194,7 +194,7 @@ module mem_core
 
   always_comb begin
     source_link[SRC_DESC]   = desc_req_link && desc_rsp_link;
-    source_link[SRC_LOADER] = cmd_link && wdata_link && rdata_link && done_link;
+    source_link[SRC_LOADER] = cmd_link && wdata_link && rdata_link;
     for (int p = 0; p < NUM_PORTS; p++) source_link[SRC_PORT0 + p] = port_link[p];
   end
 
@@ -430,7 +430,7 @@ module mem_core
   logic                 port_route  [2][NUM_PORTS];
   logic                 port_take   [2][NUM_PORTS];
   logic [NUM_PORTS-1:0] hold_full;
-  logic                 desc_full   [2];
+  logic                 desc_open   [2];
   logic                 loader_take [2];
 
   // buffer word address of each channel's head, ahead of the port choice
@@ -451,7 +451,7 @@ module mem_core
 
       // the channel holds its word while the consumer of its source is busy
       source_busy[c]           = '0;
-      source_busy[c][SRC_DESC] = desc_full[c];
+      source_busy[c][SRC_DESC] = !desc_open[c];
       for (int p = 0; p < NUM_PORTS; p++) source_busy[c][SRC_PORT0 + p] = hold_full[p];
     end
   end
@@ -473,16 +473,27 @@ module mem_core
   always_ff @(posedge clk_mem) rdata_word <= loader_take[0] ? ret[0].data : ret[1].data;
 
   // transmit buffer writes and retire scoreboards
+  // Channel B's word of the last cycle, for the port that got words from
+  // both channels then. Channel B serves one port a cycle and a port holds
+  // for one cycle only, so one copy serves all four ports.
+  logic [4:0]  second_slot;
+  logic [11:0] second_addr;
+  logic [31:0] second_data;
+  logic        second_last;
+
+  always_ff @(posedge clk_mem) begin
+    second_slot <= ret[1].tag[14:10];
+    second_addr <= ret_buf_addr[1];
+    second_data <= ret[1].data;
+    second_last <= ret[1].last;
+  end
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     logic        write_any;
     logic [4:0]  write_slot;
     logic [11:0] write_addr;
     logic [31:0] write_data;
     logic        write_last;
-    logic [4:0]  hold_slot;
-    logic [11:0] hold_addr;
-    logic [31:0] hold_data;
-    logic        hold_last;
     logic        line_done;
     logic [4:0]  line_slot;
 
@@ -492,10 +503,10 @@ module mem_core
       write_any = (hold_full[p] && source_link_q[SRC_PORT0 + p]) || port_take[0][p]
                || (port_take[1][p] && !port_route[0][p]);
       if (hold_full[p]) begin
-        write_slot = hold_slot;
-        write_addr = hold_addr;
-        write_data = hold_data;
-        write_last = hold_last;
+        write_slot = second_slot;
+        write_addr = second_addr;
+        write_data = second_data;
+        write_last = second_last;
       end else if (port_route[0][p]) begin
         write_slot = ret[0].tag[14:10];
         write_addr = ret_buf_addr[0];
@@ -506,15 +517,6 @@ module mem_core
         write_addr = ret_buf_addr[1];
         write_data = ret[1].data;
         write_last = ret[1].last;
-      end
-    end
-
-    always_ff @(posedge clk_mem) begin
-      if (port_route[0][p] && port_route[1][p]) begin
-        hold_slot <= ret[1].tag[14:10];
-        hold_addr <= ret_buf_addr[1];
-        hold_data <= ret[1].data;
-        hold_last <= ret[1].last;
       end
     end
 
@@ -553,77 +555,56 @@ module mem_core
     assign line_retired[p] = retired && source_link_q[SRC_PORT0 + p];
   end
 
-  // Descriptor assembly, one per channel, merged through a register into
-  // the response FIFO, low half first. The halves are written only while
-  // the FIFO's registered level shows room for four, which is never full
-  // even though the level lags two writes, so the FIFO's ready flag and its
-  // link logic stay out of our logic. A write lost to a link that has just
-  // dropped goes with the rest of the flushed FIFO.
-  logic [127:0] desc_data [2];
-  logic [15:0]  desc_tag  [2];
-  logic         desc_send [2];
-  logic         desc_pending, pending_next, high_next, room_next;
+  // Descriptor words go straight into the response FIFO, one descriptor at
+  // a time. A channel owns the FIFO from a descriptor's first word to its
+  // last, and while neither does, the two channels take turns cycle by
+  // cycle, so desc_open is a register and never depends on what a channel
+  // offers. A descriptor starts only while the FIFO's registered level shows
+  // room for its four words plus the two the level may lag. Stale words are
+  // taken and dropped, and a write lost to a link that has just dropped goes
+  // with the rest of the flushed FIFO.
+  logic desc_take [2];
+  logic desc_fresh [2];
+  logic desc_owned, desc_owner, desc_turn;
+  logic owned_next, owner_next;
 
-  assign desc_send[0] = desc_full[0] && !desc_pending;
-  assign desc_send[1] = desc_full[1] && !desc_pending && !desc_full[0];
-
-  // the write strobe is a register of its own, worked out from next
-  // cycle's state
   always_comb begin
-    pending_next = desc_pending;
-    high_next    = desc_rsp_high;
-    room_next    = desc_rsp_level <= 5'd12;
-    if (!source_link_q[SRC_DESC]) begin
-      pending_next = 1'b0;
-      high_next    = 1'b0;
-    end else if (desc_send[0] || desc_send[1]) begin
-      pending_next = 1'b1;
-    end else if (desc_rsp_push) begin
-      pending_next = !desc_rsp_high;
-      high_next    = !desc_rsp_high;
+    for (int c = 0; c < 2; c++) begin
+      desc_take[c]  = ret_source[c][SRC_DESC] && desc_open[c];
+      desc_fresh[c] = desc_take[c] && ret[c].epoch == epoch[SRC_DESC] && source_link_q[SRC_DESC];
     end
+
+    // at most one channel is open
+    owned_next = desc_owned;
+    owner_next = desc_owner;
+    if (desc_take[0] || desc_take[1]) begin
+      owned_next = !(desc_take[1] ? ret[1].last : ret[0].last);
+      owner_next = desc_take[1];
+    end
+    if (!source_link_q[SRC_DESC]) owned_next = 1'b0;
   end
 
   always_ff @(posedge clk_mem or posedge rst_mem) begin
     if (rst_mem) begin
-      desc_pending  <= 1'b0;
-      desc_rsp_high <= 1'b0;
+      desc_owned    <= 1'b0;
+      desc_owner    <= 1'b0;
+      desc_turn     <= 1'b0;
+      desc_open[0]  <= 1'b0;
+      desc_open[1]  <= 1'b0;
       desc_rsp_push <= 1'b0;
     end else begin
-      desc_pending  <= pending_next;
-      desc_rsp_high <= high_next;
-      desc_rsp_push <= pending_next && room_next;
+      desc_owned    <= owned_next;
+      desc_owner    <= owner_next;
+      desc_turn     <= !desc_turn;
+      for (int c = 0; c < 2; c++) begin
+        desc_open[c] <= owned_next ? owner_next == 1'(c) : !desc_turn == 1'(c) && desc_rsp_level <= 5'd10;
+      end
+      desc_rsp_push <= desc_fresh[0] || desc_fresh[1];
     end
   end
 
   always_ff @(posedge clk_mem) begin
-    if (desc_send[0])      desc_rsp_word <= {desc_tag[0], desc_data[0]};
-    else if (desc_send[1]) desc_rsp_word <= {desc_tag[1], desc_data[1]};
-  end
-
-  for (genvar c = 0; c < 2; c++) begin : g_desc
-    logic word_in;
-
-    assign word_in = ret_source[c][SRC_DESC] && !desc_full[c] && ret[c].epoch == epoch[SRC_DESC]
-                  && source_link_q[SRC_DESC];
-
-    // Stale words may land in the assembly register, because every
-    // descriptor writes all four of its words before it is sent.
-    always_ff @(posedge clk_mem) begin
-      if (ret_source[c][SRC_DESC] && !desc_full[c]) begin
-        desc_data[c][32 * ret[c].beat[1:0] +: 32] <= ret[c].data;
-        desc_tag[c] <= ret[c].tag;
-      end
-    end
-
-    always_ff @(posedge clk_mem or posedge rst_mem) begin
-      if (rst_mem) begin
-        desc_full[c] <= 1'b0;
-      end else begin
-        if (word_in && ret[c].last) desc_full[c] <= 1'b1;
-        else if (desc_send[c] || !source_link_q[SRC_DESC]) desc_full[c] <= 1'b0;
-      end
-    end
+    desc_rsp_word <= desc_open[1] ? {ret[1].tag, ret[1].data} : {ret[0].tag, ret[0].data};
   end
 
   // registers

@@ -184,10 +184,10 @@ module sdram_ctrl
   // init and refresh
   logic        run;
   init_state_e init_state;
-  logic [13:0] init_wait;
   logic        init_second;
-  logic [10:0] refresh_timer;
-  logic        refresh_zero;   // refresh_timer is zero
+  logic [13:0] timer;          // init waits, then the refresh interval
+  logic        refresh_zero;   // timer is zero while running
+  logic        refresh_one;    // timer is one while running
   logic        refresh_due;
 
   // One-hot command of this cycle. The take_* terms are mutually exclusive
@@ -345,13 +345,12 @@ module sdram_ctrl
 
   assign refresh_soon = refresh_due || refresh_zero;
 
-  // plan_enable is run and no refresh due, a cycle ahead
+  // A plan may be made next cycle while running with no refresh due. The
+  // flag goes into each bank's registered pre_ok and act_ok, which keeps it
+  // off the plan chain.
   logic plan_enable;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) plan_enable <= 1'b0;
-    else     plan_enable <= run && !(refresh_zero || refresh_due && !take_refresh) && refresh_timer != 11'd1;
-  end
+  assign plan_enable = run && !(refresh_zero || refresh_due && !take_refresh) && !refresh_one;
 
   // Only queue entries are candidates, and a new entry has no hit until its
   // compare is in, so the stage stays out of head_go. A plan for the head's
@@ -391,8 +390,8 @@ module sdram_ctrl
     end
 
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      go_precharge[i] = need_pre[i] && plan_enable && pre_ok[queue[i].bank];
-      go_activate[i]  = need_act[i] && plan_enable && act_ok[queue[i].bank];
+      go_precharge[i] = need_pre[i] && pre_ok[queue[i].bank];
+      go_activate[i]  = need_act[i] && act_ok[queue[i].bank];
     end
 
     plan_bank_next = '0;
@@ -405,6 +404,7 @@ module sdram_ctrl
         plan_pre_next  = go_activate[i] ? 4'b0000 : 4'b0001 << queue[i].bank;
       end
     end
+
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -481,7 +481,7 @@ module sdram_ctrl
     take_precharge_all = idle_bus && refresh_due && quiet && any_open_q && pre_idle_q;
     take_refresh       = idle_bus && refresh_due && quiet && !any_open_q && act_idle_q;
 
-    init_fire         = !run && init_wait == '0;
+    init_fire         = !run && timer == '0;
     cmd_activate      = plan_act_go != '0;
     cmd_precharge     = plan_pre_go != '0;
     cmd_precharge_all = take_precharge_all || init_precharge;
@@ -531,45 +531,48 @@ module sdram_ctrl
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       init_state    <= INIT_WAIT;
-      init_wait     <= 14'(INIT_CYCLES - 1);
+      timer         <= 14'(INIT_CYCLES - 1);
       init_second   <= 1'b0;
-      refresh_timer <= 11'(REFRESH_CYCLES - 1);
       refresh_zero  <= 1'b0;
+      refresh_one   <= 1'b0;
       refresh_due   <= 1'b0;
-    end else begin
-      if (init_wait != '0) init_wait <= init_wait - 1'b1;
+    end else if (!run) begin
+      if (timer != '0) timer <= timer - 1'b1;
+      refresh_one <= init_state == INIT_SETTLE && timer == '0 && REFRESH_CYCLES == 2;
 
       case (init_state)
-        INIT_WAIT: if (init_wait == '0) init_state <= INIT_PRECHARGE;
-        INIT_PRECHARGE: if (init_wait == '0) begin
+        INIT_WAIT: if (timer == '0) init_state <= INIT_PRECHARGE;
+        INIT_PRECHARGE: if (timer == '0) begin
           init_state <= INIT_REFRESH;
-          init_wait  <= 14'(T_RP - 1);
+          timer      <= 14'(T_RP - 1);
         end
-        INIT_REFRESH: if (init_wait == '0) begin
+        INIT_REFRESH: if (timer == '0) begin
           init_second <= 1'b1;
-          init_wait   <= 14'(T_RFC - 1);
+          timer       <= 14'(T_RFC - 1);
           if (init_second) init_state <= INIT_MODE;
         end
-        INIT_MODE: if (init_wait == '0) begin
+        INIT_MODE: if (timer == '0) begin
           init_state <= INIT_SETTLE;
-          init_wait  <= 14'(T_MRD - 1);
+          timer      <= 14'(T_MRD - 1);
         end
-        INIT_SETTLE: if (init_wait == '0) init_state <= RUN;
+        INIT_SETTLE: if (timer == '0) begin
+          init_state <= RUN;
+          timer      <= 14'(REFRESH_CYCLES - 1);
+        end
         default: ;
       endcase
-
-      if (run) begin
-        refresh_timer <= refresh_zero ? 11'(REFRESH_CYCLES - 1) : refresh_timer - 1'b1;
-        refresh_zero  <= refresh_timer == 11'd1;
-        if (refresh_zero)      refresh_due <= 1'b1;
-        else if (take_refresh)   refresh_due <= 1'b0;
-      end
+    end else begin
+      timer        <= refresh_zero ? 14'(REFRESH_CYCLES - 1) : timer - 1'b1;
+      refresh_zero <= timer == 14'd1;
+      refresh_one  <= refresh_zero ? REFRESH_CYCLES == 2 : timer == 14'd2;
+      if (refresh_zero)      refresh_due <= 1'b1;
+      else if (take_refresh) refresh_due <= 1'b0;
     end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) run <= 1'b0;
-    else     run <= run || (init_state == INIT_SETTLE && init_wait == '0);
+    else     run <= run || (init_state == INIT_SETTLE && timer == '0);
   end
 
   assign init_done = run;
@@ -592,8 +595,8 @@ module sdram_ctrl
         wait_act[b]  <= '0;
         wait_rw[b]   <= '0;
         wait_pre[b]  <= '0;
-        pre_ok[b]    <= 1'b1;
-        act_ok[b]    <= 1'b1;
+        pre_ok[b]    <= 1'b0;
+        act_ok[b]    <= 1'b0;
       end
       wait_turn    <= '0;
       burst_active <= 1'b0;
@@ -623,8 +626,8 @@ module sdram_ctrl
           else if (wait_pre[b] != '0) wait_pre[b] <= wait_pre[b] - 1'b1;
 
           // timers at one or below, and the bank untouched this cycle
-          act_ok[b] <= !(precharge_bank[b] || cmd_refresh) && wait_act[b] <= 4'd2;
-          pre_ok[b] <= !(precharge_bank[b] || cmd_refresh)
+          act_ok[b] <= plan_enable && !(precharge_bank[b] || cmd_refresh) && wait_act[b] <= 4'd2;
+          pre_ok[b] <= plan_enable && !(precharge_bank[b] || cmd_refresh)
                     && (burst_bank[b] ? pre_after_burst[b] <= 5'd1 : wait_pre[b] <= 5'd2);
         end
       end
@@ -750,32 +753,29 @@ module sdram_ctrl
 
   always_ff @(posedge clk) dq_capture <= dq_in;
 
-  typedef struct packed {
-    logic [2:0]  source;
-    logic        epoch;
-    logic [15:0] tag;
-    logic [3:0]  beat;
-    logic        last;
-  } beat_info_t;
-
-  // only the valid bits are reset, the beat information travels beside them
-  logic [PIPE_LEN-1:0] pipe_valid;
-  logic                run_valid;
-  beat_info_t          beat_pipe [PIPE_LEN];
-  beat_info_t          read_run;
-  logic [3:0]          read_last;
+  // Source, epoch and tag of each READ wait in a small memory until its last
+  // word is captured, so only the valid and last bits travel down the capture
+  // pipe. READs are at least three cycles apart, which keeps fewer than nine
+  // bursts in flight.
+  logic [PIPE_LEN-1:0] pipe_valid, pipe_last;
+  logic                run_valid, run_last;
+  logic [3:0]          run_beat, read_last;
+  logic [19:0]         flight_mem [16];
+  logic [3:0]          flight_wr;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       run_valid  <= 1'b0;
       pipe_valid <= '0;
+      flight_wr  <= '0;
     end else begin
       if (issue_read) begin
         pipe_valid[0] <= 1'b1;
         run_valid     <= queue[0].last_word != '0;
+        flight_wr     <= flight_wr + 1'b1;
       end else begin
         pipe_valid[0] <= run_valid;
-        if (run_valid) run_valid <= !read_run.last;
+        if (run_valid) run_valid <= !run_last;
       end
       pipe_valid[PIPE_LEN-1:1] <= pipe_valid[PIPE_LEN-2:0];
     end
@@ -783,90 +783,85 @@ module sdram_ctrl
 
   always_ff @(posedge clk) begin
     if (issue_read) begin
-      beat_pipe[0] <= '{source: head_source, epoch: head_epoch, tag: head_tag,
-                        beat: 4'd0, last: queue[0].last_word == '0};
-      read_run     <= '{source: head_source, epoch: head_epoch,
-                        tag: head_tag, beat: 4'd1, last: queue[0].last_word == 4'd1};
+      flight_mem[flight_wr] <= {head_source, head_epoch, head_tag};
+      pipe_last[0] <= queue[0].last_word == '0;
+      run_beat     <= 4'd1;
+      run_last     <= queue[0].last_word == 4'd1;
       read_last    <= queue[0].last_word;
     end else begin
-      beat_pipe[0] <= read_run;
+      pipe_last[0] <= run_last;
       if (run_valid) begin
-        read_run.beat <= read_run.beat + 1'b1;
-        read_run.last <= read_run.beat + 1'b1 == read_last;
+        run_beat <= run_beat + 1'b1;
+        run_last <= run_beat + 1'b1 == read_last;
       end
     end
-    for (int i = 1; i < PIPE_LEN; i++) beat_pipe[i] <= beat_pipe[i-1];
+    pipe_last[PIPE_LEN-1:1] <= pipe_last[PIPE_LEN-2:0];
   end
 
-  // Return FIFO with a two-word head and the output register behind it.
-  // The head fills whenever it has room, by its registered count, so only
-  // the output register waits for the consumer's ready. Credits count the
-  // FIFO entries and are taken a cycle after the READ is issued, so no READ
-  // may follow within two cycles. A READ always waits for room for a full
-  // 16-word burst, which keeps the check to a registered flag.
-  chan_ret_t       ret_mem [RETURN_DEPTH];
-  logic [RET_AW:0] ret_wr_ptr, ret_rd_ptr;
-  logic            ret_push, ret_load, head_load, head_load_q;
-  beat_info_t      captured;
-  chan_ret_t       head_word [2];
-  logic [7:0]      head_onehot [2];
-  chan_ret_t       head;
-  logic [1:0]      head_count;
-  logic            head_in, head_out;
+  // Return FIFO with the output register behind it. The RAM is read
+  // asynchronously, so the output register loads straight from it and is the
+  // only stage that waits for the consumer's ready. Credits count the FIFO
+  // entries and are taken a cycle after the READ is issued, so no READ may
+  // follow within two cycles. A READ always waits for room for a full
+  // 16-word burst, which keeps the check to a registered flag. Each entry
+  // keeps its source one-hot beside the word (mem_source_e has six values).
+  localparam int RET_W = $bits(chan_ret_t);
 
-  assign captured  = beat_pipe[PIPE_LEN-1];
-  assign ret_push  = pipe_valid[PIPE_LEN-1];
-  assign head      = head_word[head_out];
+  logic [RET_W+5:0] ret_mem [RETURN_DEPTH];
+  logic [RET_AW:0]  ret_wr_ptr, ret_rd_ptr;
+  logic             ret_push, ret_load, ret_load_q;
+  logic [3:0]       flight_rd, captured_beat;
+  logic [2:0]       captured_source;
+  logic             captured_epoch, captured_last;
+  logic [15:0]      captured_tag;
+  logic [5:0]       out_onehot;
 
-  // The consumer takes the word unless its source is busy. The output keeps
-  // its source one-hot beside it, so the take is two levels from registers.
-  // The take is kept as a net of its own, because synthesis otherwise built
-  // it four levels deep out of the consumer's routing logic.
+  assign {captured_source, captured_epoch, captured_tag} = flight_mem[flight_rd];
+  assign captured_last = pipe_last[PIPE_LEN-1];
+  assign ret_push      = pipe_valid[PIPE_LEN-1];
+  assign ret_onehot    = {2'b00, out_onehot};
+
+  // The consumer takes the word unless its source is busy, two levels from
+  // registers. The take is kept as a net of its own, because synthesis
+  // otherwise built it four levels deep out of the consumer's routing logic.
   (* keep *) logic ret_take;
 
-  assign ret_take  = ret_valid && (ret_onehot & source_busy) == '0;
-  assign ret_load  = head_count != '0 && (!ret_valid || ret_take);
-  assign head_load = ret_wr_ptr != ret_rd_ptr && head_count != 2'd2;
+  assign ret_take = ret_valid && (ret_onehot & source_busy) == '0;
+  assign ret_load = ret_wr_ptr != ret_rd_ptr && (!ret_valid || ret_take);
 
-  assign credits_next = credits + (RET_AW + 1)'(head_load_q) - (read_q ? (RET_AW + 1)'(read_words_q) : '0);
+  assign credits_next = credits + (RET_AW + 1)'(ret_load_q) - (read_q ? (RET_AW + 1)'(read_words_q) : '0);
 
   always_ff @(posedge clk) begin
     if (ret_push) begin
-      ret_mem[ret_wr_ptr[RET_AW-1:0]] <= '{source: captured.source, epoch: captured.epoch, tag: captured.tag,
-                                          beat: captured.beat, last: captured.last, data: dq_capture};
+      ret_mem[ret_wr_ptr[RET_AW-1:0]] <= {6'(1) << captured_source,
+                                          captured_source, captured_epoch, captured_tag,
+                                          captured_beat, captured_last, dq_capture};
     end
-    if (head_load) begin
-      head_word[head_in]   <= ret_mem[ret_rd_ptr[RET_AW-1:0]];
-      head_onehot[head_in] <= 8'b0000_0001 << ret_mem[ret_rd_ptr[RET_AW-1:0]].source;
-    end
-    if (ret_load) begin
-      ret        <= head;
-      ret_onehot <= head_onehot[head_out];
-    end
+    if (ret_load) {out_onehot, ret} <= ret_mem[ret_rd_ptr[RET_AW-1:0]];
     read_words_q <= head_words;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      ret_wr_ptr  <= '0;
-      ret_rd_ptr  <= '0;
-      head_count  <= '0;
-      head_in     <= 1'b0;
-      head_out    <= 1'b0;
-      ret_valid   <= 1'b0;
-      head_load_q <= 1'b0;
-      read_q      <= 1'b0;
-      credits     <= (RET_AW + 1)'(RETURN_DEPTH);
-      credit_ok   <= 1'b1;
+      ret_wr_ptr    <= '0;
+      ret_rd_ptr    <= '0;
+      flight_rd     <= '0;
+      captured_beat <= '0;
+      ret_valid     <= 1'b0;
+      ret_load_q    <= 1'b0;
+      read_q        <= 1'b0;
+      credits       <= (RET_AW + 1)'(RETURN_DEPTH);
+      credit_ok     <= 1'b1;
     end else begin
-      if (ret_push)  ret_wr_ptr <= ret_wr_ptr + 1'b1;
-      if (head_load) ret_rd_ptr <= ret_rd_ptr + 1'b1;
-      head_count <= head_count + 2'(head_load) - 2'(ret_load);
-      if (head_load) head_in  <= !head_in;
-      if (ret_load)  head_out <= !head_out;
+      if (ret_push) begin
+        ret_wr_ptr    <= ret_wr_ptr + 1'b1;
+        captured_beat <= captured_last ? 4'd0 : captured_beat + 1'b1;
+        if (captured_last) flight_rd <= flight_rd + 1'b1;
+      end
+      if (ret_load)      ret_rd_ptr <= ret_rd_ptr + 1'b1;
       if (ret_load)      ret_valid <= 1'b1;
       else if (ret_take) ret_valid <= 1'b0;
-      head_load_q <= head_load;
+      ret_load_q  <= ret_load;
       read_q      <= issue_read;
       credits     <= credits_next;
       credit_ok   <= credits_next >= (RET_AW + 1)'(16);

@@ -21,6 +21,6 @@ for start in zero random; do
   esac
   echo "== power-up values: $start"
   "$out/obj/tb_mem" $options "$@" > "$out/run_$start.log" 2>&1 || true
-  grep -E "ERROR|PASS|FAIL|done at|registers:|efficiency" "$out/run_$start.log" | head -40
+  grep -E "ERROR|PASS|FAIL|done at|registers:|carry:|efficiency" "$out/run_$start.log" | head -40
   grep -q "^PASS tb_mem" "$out/run_$start.log"
 done

@@ -608,6 +608,27 @@ module tb_mem;
     $display("registers: read words %0d, write words %0d, activates %0d, refreshes %0d",
              reg_read_words, reg_write_words, reg_activates, reg_refreshes);
 
+    // Carry into a counter's high half. Channel A's READ_WORDS low half is
+    // set just below 2^32 in the counter RAM, then 64 words are read there.
+    begin
+      logic [31:0] high_before, low_after, high_after;
+      reg_read(20'h00010, data, error);
+      reg_read(20'h00014, high_before, error);
+      @(negedge clk_mem);
+      dut.core.regs.low_mem[0] = 32'hFFFF_FFF0;
+      for (int i = 0; i < 4; i++) begin
+        port_send(0, line_on_channel(i * 13, 1'b0), 2'd0, 2'd3);
+        words_read_expected += 16;
+      end
+      wait_ports_idle(100);
+      reg_read(20'h00010, low_after, error);
+      reg_read(20'h00014, high_after, error);
+      if (low_after != 32'h30 || high_after != high_before + 1)
+        fail($sformatf("READ_WORDS after the carry %h_%h, expected %h_00000030", high_after, low_after,
+                       high_before + 1));
+      $display("counter carry: READ_WORDS %h_%h", high_after, low_after);
+    end
+
     // tx reset with port reads in flight: nothing from before may arrive
     // after the mem side has seen the reset, and the first request after it works
     stale_drops = 0;
