@@ -1,8 +1,8 @@
 // Four pipelined min-heaps of 1,024 keys, one per port, sharing one pipeline
 //
 // Every operation walks from the top down, one level per four-cycle stage. A stage
-// registers the two children in its second cycle, compares them and the key in its
-// third, and picks the child, decides and writes the node in its fourth. A removed
+// reads the two children in its first cycle, compares them and the key in its second
+// and third, and picks the child, decides and writes the node in its fourth. A removed
 // stream is a replace-top with +infinity, which sinks like any key, and every node
 // counts the +infinity nodes below it so an insert can follow a path that still has
 // room. Ops on one port must be eight cycles apart, so an op never reads a level
@@ -87,10 +87,10 @@ module sched_heap
 
   node_t top [NUM_PORTS];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      for (int p = 0; p < NUM_PORTS; p++) top[p] <= TOP_EMPTY;
-    end else if (clearing) begin
+  // A reset starts the clear, which empties the tops in its first cycle, so the
+  // tops need no reset of their own.
+  always_ff @(posedge clk) begin
+    if (clearing) begin
       for (int p = 0; p < NUM_PORTS; p++) top[p] <= TOP_EMPTY;
     end else if (wr_valid[0]) begin
       top[wr_port[0]] <= wr_node[0];
@@ -128,8 +128,9 @@ module sched_heap
     localparam int DEPTH = 1 << AW;
 
     // Levels 4 and up go to block RAM, because LUT RAM of this width costs more
-    // logic than the device can spare.
-    (* ram_style = (level >= 4) ? "block" : "distributed" *) logic [W-1:0] mem_left [DEPTH];
+    // logic than the device can spare. A word read on the edge that writes its own
+    // address is never used, so no_rw_check drops the collision logic yosys adds.
+    (* ram_style = (level >= 4) ? "block" : "distributed", no_rw_check *) logic [W-1:0] mem_left [DEPTH];
     logic [W-1:0]  q_left;
     logic [AW-1:0] rd_addr, wr_addr;
     logic          wr_side;
@@ -167,7 +168,7 @@ module sched_heap
     if (level == 1) begin : g_right_none
       assign rd_right[0] = '{key: INF, inf: 1'b1, count: '0};
     end else begin : g_right
-      (* ram_style = (level >= 4) ? "block" : "distributed" *) logic [W-1:0] mem_right [DEPTH];
+      (* ram_style = (level >= 4) ? "block" : "distributed", no_rw_check *) logic [W-1:0] mem_right [DEPTH];
       logic [W-1:0] q_right;
 
       always_ff @(posedge clk) begin
@@ -181,6 +182,17 @@ module sched_heap
 
       assign rd_right[level-1] = '{key: q_right[W-1 -: KEY_W], inf: q_right[CW], count: CNT_W'(q_right[CW-1:0])};
     end
+
+`ifndef SYNTHESIS
+    // a word read on the edge that writes its own address is never used
+    logic read_clash;
+
+    always_ff @(posedge clk) begin
+      read_clash <= !clearing && wr_valid[level] && wr_addr == rd_addr;
+      if (read_clash && !clearing && (st_c1[level-1] || st_c2[level-1] || st_c3[level-1]))
+        $error("sched_heap: level %0d read a word in the cycle it was written", level);
+    end
+`endif
   end
 
   assign rd_left[LEVELS]  = '0;
@@ -209,7 +221,7 @@ module sched_heap
     end else begin : g_inner
       node_t left, right, node, chosen;
       logic  insert, pick_right, key_wins, key_first;
-      logic  left_first, left_full, left_below, right_below, chosen_below;
+      logic  chosen_below;
       logic [CNT_W-1:0] count_next;
 
       assign insert = st_insert[level];
@@ -224,25 +236,44 @@ module sched_heap
         assign node = st_node[level];
       end
 
-      // children straight from the level memory
-      always_ff @(posedge clk) begin
-        if (st_c1[level]) begin
-          left  <= rd_left[level];
-          right <= rd_right[level];
-        end
-      end
+      // Levels 1 to 3 are LUT RAM read into registers, which hold the children from
+      // the second cycle to the fourth, so the pick is compared first and the key
+      // against the picked child after it. Block RAM outputs are too slow to compare
+      // straight away, so deeper stages register the children and compare the key
+      // against both of them while the pick is being compared.
+      if (level < 3) begin : g_held
+        assign left  = rd_left[level];
+        assign right = rd_right[level];
 
-      // All compares run in parallel on registered words, so no compare waits for
-      // another. A replace needs the key against both children because the smaller
-      // child is known only at the end of this cycle.
-      always_ff @(posedge clk) begin
-        if (st_c2[level]) begin
-          left_first  <= !(right.key < left.key);
-          left_full   <= left.count == '0;
-          left_below  <= left.key < st_key[level];
-          right_below <= right.key < st_key[level];
-          count_next  <= node.count + (insert ? '1 : CNT_W'(st_key_inf[level]));
+        always_ff @(posedge clk) begin
+          if (st_c1[level]) begin
+            pick_right <= insert ? left.count == '0 : right.key < left.key;
+            count_next <= node.count + (insert ? '1 : CNT_W'(st_key_inf[level]));
+          end
+          if (st_c2[level]) chosen_below <= chosen.key < st_key[level];
         end
+      end else begin : g_copied
+        logic left_first, left_full, left_below, right_below;
+
+        always_ff @(posedge clk) begin
+          if (st_c1[level]) begin
+            left  <= rd_left[level];
+            right <= rd_right[level];
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          if (st_c2[level]) begin
+            left_first  <= !(right.key < left.key);
+            left_full   <= left.count == '0;
+            left_below  <= left.key < st_key[level];
+            right_below <= right.key < st_key[level];
+            count_next  <= node.count + (insert ? '1 : CNT_W'(st_key_inf[level]));
+          end
+        end
+
+        assign pick_right   = insert ? left_full : !left_first;
+        assign chosen_below = pick_right ? right_below : left_below;
       end
 
       // An insert below the top takes its compare against the node from the stage
@@ -250,7 +281,7 @@ module sched_heap
       // A node lifted by that stage is at or below the child, so its key wins.
       if (level == 0) begin : g_top_first
         always_ff @(posedge clk) begin
-          if (st_c2[0]) key_first <= st_key[0] < node.key;
+          if (st_c1[0]) key_first <= st_key[0] < node.key;
         end
       end else begin : g_passed_first
         assign key_first = st_key_first[level];
@@ -259,9 +290,7 @@ module sched_heap
       // pick, decide and write
       logic take_key, descend, lift_node;
 
-      assign pick_right   = insert ? left_full : !left_first;
       assign chosen       = pick_right ? right : left;
-      assign chosen_below = pick_right ? right_below : left_below;
       assign key_wins     = insert ? key_first : !chosen_below;
       assign take_key     = key_wins || (insert && node.inf);
       assign descend      = insert ? !node.inf : !key_wins;

@@ -1,4 +1,5 @@
-// Next scheduled time of a stream: {s, fraction} + delay x rate, fixed latency of seven cycles
+// Next scheduled time of a stream: {s, fraction} + delay x rate, fixed latency of seven cycles,
+// at most one operation every four cycles
 module sched_rate
   import jcr_pkg::*;
 #(
@@ -22,11 +23,12 @@ module sched_rate
   localparam int ACC_W = TIME_W + FRAC_W;
   localparam int DEPTH = 7;
 
-  // valid, tag and base follow the arithmetic
+  // An operation comes at most once every four cycles, so each operand is held in
+  // one register until the next, and later steps read it there instead of from a
+  // chain of copies.
   logic             valid_pipe [DEPTH];
-  logic             scale_pipe [DEPTH];
-  logic [TAG_W-1:0] tag_pipe   [DEPTH];
-  logic [ACC_W-1:0] base_pipe  [4];
+  logic [TAG_W-1:0] tag_hold, tag_late;
+  logic [ACC_W-1:0] base_hold;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -37,24 +39,18 @@ module sched_rate
     end
   end
 
-  always_ff @(posedge clk) begin
-    scale_pipe[0] <= in_scale;
-    tag_pipe[0]   <= in_tag;
-    base_pipe[0]  <= in_base;
-    for (int i = 1; i < DEPTH; i++) begin
-      scale_pipe[i] <= scale_pipe[i-1];
-      tag_pipe[i]   <= tag_pipe[i-1];
-    end
-    for (int i = 1; i < 4; i++) base_pipe[i] <= base_pipe[i-1];
-  end
-
   // operand registers
   logic [15:0] delay_part [3];
   logic [15:0] rate_part  [2];
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) delay_part[i] <= in_scale ? in_delay[16*i +: 16] : 16'd0;
-    for (int j = 0; j < 2; j++) rate_part[j]  <= in_rate[16*j +: 16];
+    if (in_valid) begin
+      tag_hold  <= in_tag;
+      base_hold <= in_base;
+      for (int i = 0; i < 3; i++) delay_part[i] <= in_scale ? in_delay[16*i +: 16] : 16'd0;
+      for (int j = 0; j < 2; j++) rate_part[j]  <= in_rate[16*j +: 16];
+    end
+    if (valid_pipe[2]) tag_late <= tag_hold;
   end
 
   // six 16 x 16 partial products, one multiplier each
@@ -66,7 +62,7 @@ module sched_rate
         part[i][j] <= delay_part[i] * rate_part[j];
   end
 
-  // two rows by rate half
+  // two rows by rate half, steady from the third cycle to the sixth
   logic [63:0] row_low, row_high;
 
   always_ff @(posedge clk) begin
@@ -78,34 +74,34 @@ module sched_rate
   // the carry chains short.
   logic [40:0]      first_low;
   logic [ACC_W-1:0] first_sum;
-  logic [63:0]      row_high_d1, row_high_d2;
-  logic [63:40]     row_low_d1;
   logic [40:0]      second_low;
   logic [79:40]     second_sum;
-
-  always_ff @(posedge clk) begin
-    first_low   <= {1'b0, base_pipe[2][39:0]} + {1'b0, row_low[39:0]};
-    row_low_d1  <= row_low[63:40];
-    row_high_d1 <= row_high;
-
-    first_sum   <= {base_pipe[3][79:40] + {16'd0, row_low_d1[63:40]} + {39'd0, first_low[40]},
-                    first_low[39:0]};
-    row_high_d2 <= row_high_d1;
-
-    second_low  <= {1'b0, first_sum[39:0]} + {1'b0, row_high_d2[23:0], 16'd0};
-    second_sum  <= first_sum[79:40];
-  end
-
   logic [ACC_W-1:0] result;
-  logic [63:24]     row_high_d3;
 
   always_ff @(posedge clk) begin
-    row_high_d3 <= row_high_d2[63:24];
-    result      <= {second_sum[79:40] + row_high_d3[63:24] + {39'd0, second_low[40]}, second_low[39:0]};
+    first_low  <= {1'b0, base_hold[39:0]} + {1'b0, row_low[39:0]};
+    first_sum  <= {base_hold[79:40] + {16'd0, row_low[63:40]} + {39'd0, first_low[40]}, first_low[39:0]};
+    second_low <= {1'b0, first_sum[39:0]} + {1'b0, row_high[23:0], 16'd0};
+    second_sum <= first_sum[79:40];
+    result     <= {second_sum[79:40] + row_high[63:24] + {39'd0, second_low[40]}, second_low[39:0]};
   end
 
   assign out_valid = valid_pipe[DEPTH-1];
-  assign out_tag   = tag_pipe[DEPTH-1];
+  assign out_tag   = tag_late;
   assign out_time  = result;
+
+`ifndef SYNTHESIS
+  // operations at least four cycles apart
+  logic [2:0] since_last;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      since_last <= 3'd4;
+    end else begin
+      if (in_valid && since_last < 3'd4) $error("sched_rate: operations %0d cycles apart", since_last);
+      since_last <= in_valid ? 3'd1 : (since_last == 3'd4 ? 3'd4 : since_last + 3'd1);
+    end
+  end
+`endif
 
 endmodule

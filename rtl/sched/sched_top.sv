@@ -120,6 +120,23 @@ module sched_top
     else     phase <= phase + 2'd1;
   end
 
+  // The second and the last cycle of a slot load several hundred registers. Each
+  // group of them takes its enable from its own one-hot ring, so that no single
+  // net spans the unit, and separate rings keep synthesis from merging the copies.
+  logic [3:0] slot_ring [3];
+  logic       end_decide, end_rate, end_event, load_cfg, load_dyn;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) for (int i = 0; i < 3; i++) slot_ring[i] <= 4'b0001;
+    else     for (int i = 0; i < 3; i++) slot_ring[i] <= {slot_ring[i][2:0], slot_ring[i][3]};
+  end
+
+  assign end_decide = slot_ring[0][3];
+  assign end_rate   = slot_ring[1][3];
+  assign end_event  = slot_ring[2][3];
+  assign load_cfg   = slot_ring[1][1];
+  assign load_dyn   = slot_ring[2][1];
+
   logic stop_all_req;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -159,17 +176,19 @@ module sched_top
 
   // stream memories
 
-  stream_cfg_t cfg_mem   [NUM_STREAMS];
-  stream_dyn_t dyn_mem   [NUM_STREAMS];
-  desc_t       desc0_mem [NUM_STREAMS];
-  desc_t       desc1_mem [NUM_STREAMS];
-  logic [FRAC_W-1:0] frac_mem [NUM_STREAMS];
+  // A word read on the edge that writes the same stream is never used, so the
+  // tables need no read-write collision logic.
+  (* no_rw_check *) stream_cfg_t cfg_mem   [NUM_STREAMS];
+  (* no_rw_check *) stream_dyn_t dyn_mem   [NUM_STREAMS];
+  (* no_rw_check *) desc_t       desc0_mem [NUM_STREAMS];
+  (* no_rw_check *) desc_t       desc1_mem [NUM_STREAMS];
+  (* no_rw_check *) logic [FRAC_W-1:0] frac_mem [NUM_STREAMS];
 
   logic [STREAM_W-1:0] rd_stream;
   stream_cfg_t cfg_rd, cfg_q;
   stream_dyn_t dyn_rd, dyn_q;
-  desc_t       desc0_rd, desc1_rd, desc0_q, desc1_q;
-  logic [FRAC_W-1:0] frac_rd, frac_q;
+  desc_t       desc0_q, desc1_q;
+  logic [FRAC_W-1:0] frac_q;
 
   logic        cfg_we, dyn_we, desc0_we, desc1_we, frac_we;
   logic [STREAM_W-1:0] cfg_wa, dyn_wa, desc_wa, frac_wa;
@@ -188,36 +207,41 @@ module sched_top
     dyn_rd <= dyn_mem[rd_stream];
   end
 
+  // Descriptors and fractions are read once a slot and held in the block RAM
+  // output, because only a mux stands between them and a register.
   always_ff @(posedge clk) begin
     if (desc0_we) desc0_mem[desc_wa] <= desc_wd;
-    desc0_rd <= desc0_mem[rd_stream];
+    if (phase == 2'd0) desc0_q <= desc0_mem[rd_stream];
   end
 
   always_ff @(posedge clk) begin
     if (desc1_we) desc1_mem[desc_wa] <= desc_wd;
-    desc1_rd <= desc1_mem[rd_stream];
+    if (phase == 2'd0) desc1_q <= desc1_mem[rd_stream];
   end
 
   always_ff @(posedge clk) begin
     if (frac_we) frac_mem[frac_wa] <= frac_wd;
-    frac_rd <= frac_mem[rd_stream];
+    if (phase == 2'd0) frac_q <= frac_mem[rd_stream];
   end
 
-  // The block RAM outputs are slow, so they are only registered before the
-  // decision. Flags that the decision needs early are stored beside their fields.
+  // the last-of-set flags feed the conditions, so they get a register of their own
+  logic [1:0] last_q;
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd1) last_q <= {desc1_q.flags[FLAG_LAST], desc0_q.flags[FLAG_LAST]};
+  end
+
+  // The configuration and state outputs feed compares, so they are registered
+  // before the decision. Flags that the decision needs early are stored beside
+  // their fields.
   logic [TIME_W-1:0]      go_limit;
   logic [SEQ_W-1:0]       seq_next;
   logic [31:0]            loops_next;
   logic                   start_late;
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
-      cfg_q         <= cfg_rd;
-      dyn_q         <= dyn_rd;
-      desc0_q       <= desc0_rd;
-      desc1_q       <= desc1_rd;
-      frac_q        <= frac_rd;
-    end
+    if (load_cfg) cfg_q <= cfg_rd;
+    if (load_dyn) dyn_q <= dyn_rd;
   end
 
   assign start_late = cfg_q.start < go_limit;
@@ -317,10 +341,11 @@ module sched_top
   logic        reg_stream_done;
   reg_resp_t   reg_stream_resp;
 
+  // address ranges as bit patterns, to keep them off carry chains
   logic req_is_cfg, req_is_state, req_is_slip;
-  assign req_is_cfg   = reg_req.addr < 20'h08000;
-  assign req_is_state = reg_req.addr >= 20'h08000 && reg_req.addr < 20'h0C000;
-  assign req_is_slip  = reg_req.addr >= 20'h10100 && reg_req.addr < 20'h12000;
+  assign req_is_cfg   = reg_req.addr[19:15] == 5'b00000;                               // below 0x08000
+  assign req_is_state = reg_req.addr[19:14] == 6'b000010;                              // 0x08000 to 0x0BFFF
+  assign req_is_slip  = reg_req.addr[19:13] == 7'b0001000 && reg_req.addr[12:8] != '0;  // 0x10100 to 0x11FFF
 
   logic go_request, stop_request;
 
@@ -354,8 +379,16 @@ module sched_top
     end
   end
 
+  // A go write and a nonzero loop count are decoded as the access arrives, to keep
+  // wide compares out of the go path and the table write.
+  logic go_write, req_nonzero;
+
   always_ff @(posedge clk) begin
-    if (reg_state == REG_IDLE && reg_valid) req_q <= reg_req;
+    if (reg_state == REG_IDLE && reg_valid) begin
+      req_q       <= reg_req;
+      go_write    <= reg_req.write && reg_req.addr == 20'h10000 && reg_req.wdata[0] && !reg_req.wdata[1];
+      req_nonzero <= reg_req.wdata != '0;
+    end
   end
 
   assign slip_reg_req = req_q;
@@ -396,8 +429,7 @@ module sched_top
     endcase
   end
 
-  assign go_request   = reg_state == REG_LOCAL && local_write && req_q.addr == 20'h10000
-                        && !local_refused && req_q.wdata[0] && !req_q.wdata[1];
+  assign go_request   = reg_state == REG_LOCAL && go_write && !go_active && !clearing;
   assign stop_request = reg_state == REG_LOCAL && local_write && req_q.addr == 20'h10000
                         && req_q.wdata[1] && !clearing;
 
@@ -433,8 +465,15 @@ module sched_top
   logic [2:0]           busy [NUM_PORTS];
   logic [1:0]           pop_rr;
 
+  // one compare per port serves the pop and the watermark
+  logic [NUM_PORTS-1:0] top_within;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) top_within[p] = top_key[p][KEY_W-1 -: TIME_W] <= limit;
+  end
+
   always_ff @(posedge clk) begin
-    for (int p = 0; p < NUM_PORTS; p++) due[p] <= top_key[p][KEY_W-1 -: TIME_W] <= limit && !(&top_key[p]);
+    for (int p = 0; p < NUM_PORTS; p++) due[p] <= top_within[p] && !(&top_key[p]);
   end
 
   logic       pop_any;
@@ -463,7 +502,8 @@ module sched_top
   logic                go_next;
   event_e              next_kind;
 
-  assign reg_stream = req_q.addr < 20'h08000 ? req_q.addr[14:5] : req_q.addr[13:4];
+  // Stream accesses are below 0x0C000, so bit 15 alone tells a state read.
+  assign reg_stream = req_q.addr[15] ? req_q.addr[13:4] : req_q.addr[14:5];
   assign choose     = phase == 2'd3;
 
   // The event in its decision cycle writes back while the next one reads, so a
@@ -540,7 +580,7 @@ module sched_top
   end
 
   always_ff @(posedge clk) begin
-    if (choose) begin
+    if (end_event) begin
       case (next_kind)
         EV_RSP:  ev_stream <= rsp_stream;
         EV_REG:  ev_stream <= reg_stream;
@@ -556,7 +596,6 @@ module sched_top
 
   // slot engine: conditions in the third cycle, decision in the fourth
 
-  stream_cfg_t cfg_n;
   stream_dyn_t dyn_n;
   logic        dec_cfg_we, dec_dyn_we, dec_desc_we, dec_desc_slot;
   logic        dec_ring, dec_heap, dec_insert, dec_scale, dec_remove, dec_push;
@@ -566,7 +605,7 @@ module sched_top
   logic signed [2:0] dec_armed_delta, dec_active_delta;
   reg_resp_t   dec_resp;
   desc_t       cur_desc;
-  logic        other_last;
+  logic        cur_last, other_last, cond_other_last;
   logic [1:0]  cur_state, other_state;
   logic [DESC_ADDR_W-1:0] other_succ, rsp_succ;
   logic        rsp_slot;
@@ -590,23 +629,25 @@ module sched_top
     cur_state   = dyn_q.slot[dyn_q.cur].state;
     other_state = dyn_q.slot[!dyn_q.cur].state;
     cur_desc    = dyn_q.cur ? desc1_q : desc0_q;
-    other_last  = dyn_q.cur ? desc0_q.flags[FLAG_LAST] : desc1_q.flags[FLAG_LAST];
-    other_succ  = other_last ? cfg_q.first_desc : slot_next[!dyn_q.cur];
-    final_pop   = cur_desc.flags[FLAG_LAST] && cfg_q.finite && dyn_q.last_loop;
+    cur_last    = last_q[dyn_q.cur];
+    other_last  = last_q[!dyn_q.cur];
+    other_succ  = cond_other_last ? cfg_q.first_desc : slot_next[!dyn_q.cur];
+    final_pop   = cur_last && cfg_q.finite && dyn_q.last_loop;
 
     rsp_slot_found = dyn_q.slot[0].state == SLOT_PENDING || dyn_q.slot[1].state == SLOT_PENDING;
     rsp_slot       = dyn_q.slot[1].state == SLOT_PENDING;
     rsp_succ       = rsp_desc.flags[FLAG_LAST] ? cfg_q.first_desc : slot_next[rsp_slot];
-    field          = ev_kind == EV_REG && req_q.addr >= 20'h08000 ? {1'b0, req_q.addr[3:2]} : req_q.addr[4:2];
+    field          = ev_kind == EV_REG && req_q.addr[15] ? {1'b0, req_q.addr[3:2]} : req_q.addr[4:2];
   end
 
   // conditions, registered so that the decision starts from single bits
-  logic        cond_cur_full, cond_other_full, cond_final, cond_same;
+  logic        cond_cur_full, cond_other_full, cond_final, cond_loop_end, cond_same;
   logic        cond_rsp_found, cond_rsp_slot, cond_rsp_same, cond_late, cond_go_hold;
-  logic        cond_state_read, cond_reg_stop, cond_reg_refuse;
+  logic        cond_state_read, cond_reg_stop, cond_reg_refuse, cond_ring_held;
   logic [2:0]  cond_field;
+  logic [7:0]  cond_field_hot;
   logic        reg_disarm, reg_arm;
-  logic [DESC_ADDR_W-1:0] other_succ_q, rsp_succ_q;
+  logic [DESC_ADDR_W-1:0] rsp_succ_q;
 
   // A CTRL write to an active stream is taken only as a disarm. Otherwise a write
   // is refused while the stream is armed, unless it disarms, and an arm is refused
@@ -619,6 +660,7 @@ module sched_top
       cond_cur_full   <= cur_state == SLOT_FULL;
       cond_other_full <= other_state == SLOT_FULL;
       cond_final      <= final_pop;
+      cond_loop_end   <= cur_last && cfg_q.finite;
       cond_same       <= other_last ? first_meets[dyn_q.cur] : next_meets[!dyn_q.cur];
       cond_rsp_found  <= rsp_slot_found;
       cond_rsp_slot   <= rsp_slot;
@@ -626,11 +668,13 @@ module sched_top
                          && (rsp_desc.flags[FLAG_LAST] ? first_meets[!rsp_slot] : next_meets[rsp_slot]);
       cond_late       <= start_late;
       cond_go_hold    <= prev_insert && prev_insert_port == cfg_q.port;
-      cond_state_read <= req_q.addr >= 20'h08000;
+      cond_state_read <= req_q.addr[15];
+      cond_ring_held  <= ring_wr_valid[0] || ring_wr_valid[1] || ring_wr_valid[2] || ring_wr_valid[3];
       cond_field      <= field;
+      cond_field_hot  <= 8'(1) << field;
       cond_reg_stop   <= dyn_q.active && reg_disarm;
       cond_reg_refuse <= dyn_q.active ? !reg_disarm : (dyn_q.armed && !reg_disarm) || (reg_arm && rsp_slot_found);
-      other_succ_q    <= other_succ;
+      cond_other_last <= other_last;
       rsp_succ_q      <= rsp_succ;
       seq_next        <= dyn_q.seq + 1'b1;
       loops_next      <= dyn_q.loops_left - 1'b1;
@@ -641,7 +685,6 @@ module sched_top
   assign go_next = ev_kind == EV_GO && !(dyn_q.armed && prev_insert && prev_insert_port == cfg_q.port);
 
   always_comb begin
-    cfg_n            = cfg_q;
     dyn_n            = dyn_q;
     dec_cfg_we       = 1'b0;
     dec_dyn_we       = 1'b0;
@@ -664,7 +707,9 @@ module sched_top
     case (ev_kind)
       EV_POP: begin
         dec_credit_back = 3'd2;
-        if (!dyn_q.active || dyn_q.stop) begin
+        if (cond_ring_held) begin
+          // held while a ring write waits on the shared entry register
+        end else if (!dyn_q.active || dyn_q.stop) begin
           // stopped: replace the top with +infinity and write nothing
           dec_heap          = 1'b1;
           dec_remove        = 1'b1;
@@ -679,7 +724,7 @@ module sched_top
           dec_heap   = 1'b1;
           dec_dyn_we = 1'b1;
           dyn_n.seq  = seq_next;
-          if (cur_desc.flags[FLAG_LAST] && cfg_q.finite) dyn_n.loops_left = loops_next;
+          if (cond_loop_end) dyn_n.loops_left = loops_next;
           if (cond_final) begin
             dec_remove       = 1'b1;
             dyn_n.active     = 1'b0;
@@ -698,9 +743,9 @@ module sched_top
                 dyn_n.slot[dyn_q.cur].state = SLOT_FULL;
               end else begin
                 dyn_n.slot[dyn_q.cur].state = SLOT_PENDING;
-                dyn_n.slot[dyn_q.cur].ptr   = other_succ_q;
+                dyn_n.slot[dyn_q.cur].ptr   = other_succ;
                 dec_push                    = 1'b1;
-                dec_push_addr               = other_succ_q;
+                dec_push_addr               = other_succ;
                 dec_credit_back             = 3'd1;
               end
             end else begin
@@ -791,8 +836,6 @@ module sched_top
           dec_cfg_we = 1'b1;
           case (cond_field)
             3'd0: begin
-              cfg_n.port      = req_q.wdata[1:0];
-              cfg_n.csum_kind = req_q.wdata[9:8];
               dyn_n.armed     = req_q.wdata[4];
               dec_dyn_we      = 1'b1;
               if (!req_q.wdata[4] && dyn_q.armed) dec_armed_delta = -3'sd1;
@@ -809,16 +852,7 @@ module sched_top
                 dec_credit_back = 3'd0;
               end
             end
-            3'd1: cfg_n.first_desc = req_q.wdata[22:0];
-            3'd2: cfg_n.loops      = req_q.wdata;
-            3'd3: cfg_n.start_frac = req_q.wdata[15:0];
-            3'd4: cfg_n.start[31:0]  = req_q.wdata;
-            3'd5: cfg_n.start[63:32] = req_q.wdata;
-            3'd6: begin
-              cfg_n.seq_offset  = req_q.wdata[10:0];
-              cfg_n.time_offset = req_q.wdata[26:16];
-            end
-            default: cfg_n.ip_offset = req_q.wdata[10:0];
+            default: ;
           endcase
         end
       end
@@ -828,7 +862,6 @@ module sched_top
   end
 
   // decision registers, written back in the first cycle of the next slot
-  stream_cfg_t cfg_r;
   stream_dyn_t dyn_r;
   logic        wb_cfg, wb_dyn, wb_desc, wb_desc_slot, wb_ring, wb_heap, wb_push;
   logic        wb_insert, wb_scale, wb_remove;
@@ -838,7 +871,6 @@ module sched_top
   logic [2:0]  wb_credit_back;
   logic        wb_wait, wb_refused;
   logic signed [2:0] wb_armed_delta, wb_active_delta;
-  ring_entry_t wb_entry;
   logic [ACC_W-1:0] wb_base;
   logic [DELAY_W-1:0] wb_delay;
   logic        wb_phase;
@@ -852,15 +884,8 @@ module sched_top
     end
   end
 
-  // The reset sweep writes its zeros from cfg_r itself, to spare a gate on each write
-  // data bit of the configuration table.
   always_ff @(posedge clk) begin
-    if (clear_reset)        cfg_r <= '0;
-    else if (phase == 2'd3) cfg_r <= cfg_n;
-  end
-
-  always_ff @(posedge clk) begin
-    if (phase == 2'd3) begin
+    if (end_decide) begin
       wb_kind        <= ev_kind;
       dyn_r          <= dyn_n;
       wb_cfg         <= dec_cfg_we;
@@ -881,12 +906,13 @@ module sched_top
       wb_active_delta <= dec_active_delta;
       wb_stream      <= ev_stream;
       wb_port        <= ev_kind == EV_POP ? ev_port : cfg_q.port;
-      wb_entry       <= '{sched_time: ev_time, stream: ev_stream, frame_addr: cur_desc.frame_addr,
-                          length: cur_desc.length, flags: cur_desc.flags, seq: dyn_q.seq,
-                          stamp: '{seq_offset: cfg_q.seq_offset, time_offset: cfg_q.time_offset,
-                                   ip_offset: cfg_q.ip_offset, csum_kind: csum_kind_e'(cfg_q.csum_kind)}};
-      wb_base        <= ev_kind == EV_GO ? {cfg_q.start, cfg_q.start_frac} : {ev_time, frac_q};
-      wb_delay       <= cur_desc.delay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_rate) begin
+      wb_base  <= ev_kind == EV_GO ? {cfg_q.start, cfg_q.start_frac} : {ev_time, frac_q};
+      wb_delay <= cur_desc.delay;
     end
   end
 
@@ -958,7 +984,7 @@ module sched_top
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd3 && ev_kind == EV_REG) reg_stream_resp <= dec_resp;
+    if (end_decide && ev_kind == EV_REG) reg_stream_resp <= dec_resp;
     if (go_request) go_limit <= limit;
   end
 
@@ -982,6 +1008,33 @@ module sched_top
     end
   end
 
+  // The configuration word is merged at write-back from cfg_q, which still holds
+  // the written stream in the first cycle of the next slot, and from the access
+  // that is still waiting for its response.
+  stream_cfg_t cfg_merge;
+
+  always_comb begin
+    cfg_merge = cfg_q;
+    if (cond_field_hot[0]) begin
+      cfg_merge.port      = req_q.wdata[1:0];
+      cfg_merge.csum_kind = req_q.wdata[9:8];
+    end
+    if (cond_field_hot[1]) cfg_merge.first_desc   = req_q.wdata[22:0];
+    if (cond_field_hot[2]) begin
+      cfg_merge.loops  = req_q.wdata;
+      cfg_merge.finite = req_nonzero;
+    end
+    if (cond_field_hot[3]) cfg_merge.start_frac   = req_q.wdata[15:0];
+    if (cond_field_hot[4]) cfg_merge.start[31:0]  = req_q.wdata;
+    if (cond_field_hot[5]) cfg_merge.start[63:32] = req_q.wdata;
+    if (cond_field_hot[6]) begin
+      cfg_merge.seq_offset  = req_q.wdata[10:0];
+      cfg_merge.time_offset = req_q.wdata[26:16];
+    end
+    if (cond_field_hot[7]) cfg_merge.ip_offset = req_q.wdata[10:0];
+    if (clear_reset) cfg_merge = '0;
+  end
+
   // write back
 
   always_comb begin
@@ -992,10 +1045,9 @@ module sched_top
     cfg_wa   = wb_stream;
     dyn_wa   = wb_stream;
     desc_wa  = wb_stream;
-    cfg_wd   = cfg_r;
+    cfg_wd   = cfg_merge;
     dyn_wd   = dyn_r;
     desc_wd  = rsp_desc;
-    cfg_wd.finite    = cfg_r.loops != '0;
     dyn_wd.last_loop = dyn_r.loops_left == 32'd1;
     if (clearing) begin
       dyn_we = clear_swept;
@@ -1027,9 +1079,21 @@ module sched_top
     end
   end
 
+  // All four ports share one entry register. A ring write waits past its first
+  // cycle only while the tx side is in reset, and a pop decided while one waits is
+  // held and chosen again later, so the register never changes under a waiting write.
+  ring_entry_t ring_entry;
+
   always_ff @(posedge clk) begin
-    for (int p = 0; p < NUM_PORTS; p++)
-      if (wb_phase && wb_ring && wb_port == 2'(p)) ring_wr_entry[p] <= wb_entry;
+    if (phase == 2'd3 && ev_kind == EV_POP && !cond_ring_held)
+      ring_entry <= '{sched_time: ev_time, stream: ev_stream, frame_addr: cur_desc.frame_addr,
+                      length: cur_desc.length, flags: cur_desc.flags, seq: dyn_q.seq,
+                      stamp: '{seq_offset: cfg_q.seq_offset, time_offset: cfg_q.time_offset,
+                               ip_offset: cfg_q.ip_offset, csum_kind: csum_kind_e'(cfg_q.csum_kind)}};
+  end
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) ring_wr_entry[p] = ring_entry;
   end
 
   // descriptor requests and credits
@@ -1093,48 +1157,68 @@ module sched_top
   assign frac_wd = next_time[FRAC_W-1:0];
 
   // watermarks
+  //
+  // A port has its turn every eighth cycle and the ports follow each other two
+  // cycles apart. Its candidate and the value it last sent are registered in the
+  // cycle before its turn, so one compare serves every port. The candidate then
+  // holds until the cycle after the turn, so it is also the wm_value of every port.
 
-  logic [TIME_W-1:0] wm_candidate [NUM_PORTS];
-  logic [TIME_W-1:0] wm_sent      [NUM_PORTS];
+  logic [TIME_W-1:0] wm_candidate, wm_last;
+  logic [TIME_W-1:0] wm_sent [NUM_PORTS];
+  logic [NUM_PORTS-1:0] wm_cleared;
   logic [2:0]        wm_turn;
+  logic [1:0]        wm_next;
   logic [NUM_PORTS-1:0] wm_send;
 
-  always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++)
-      wm_send[p] = wm_turn == 3'(2*p) && !go_active && time_valid && busy[p] == '0
-                   && !ring_wr_valid[p] && wm_candidate[p] > wm_sent[p];
+  assign wm_next = 2'((wm_turn + 3'd1) >> 1);
+
+  // a top equal to the limit gives the same candidate either way
+  always_ff @(posedge clk) begin
+    if (wm_turn[0]) begin
+      wm_candidate <= top_within[wm_next] ? top_key[wm_next][KEY_W-1 -: TIME_W] : limit;
+      wm_last      <= wm_cleared[wm_next] ? '0 : wm_sent[wm_next];
+    end
   end
 
-  always_ff @(posedge clk) begin
+  // everything but the compare is settled early, so the compare meets one gate
+  logic [NUM_PORTS-1:0] wm_gate;
+  logic                 wm_ahead;
+
+  assign wm_ahead = wm_candidate > wm_last;
+
+  always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (top_key[p][KEY_W-1 -: TIME_W] < limit) wm_candidate[p] <= top_key[p][KEY_W-1 -: TIME_W];
-      else                                       wm_candidate[p] <= limit;
+      wm_gate[p] = wm_turn == 3'(2*p) && !go_active && time_valid && busy[p] == '0
+                   && !ring_wr_valid[p] && !clearing;
+      wm_send[p] = wm_gate[p] && wm_ahead;
     end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       wm_turn <= '0;
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        wm_valid[p] <= 1'b0;
-        wm_sent[p]  <= '0;
-      end
+      for (int p = 0; p < NUM_PORTS; p++) wm_valid[p] <= 1'b0;
     end else begin
       wm_turn <= wm_turn + 1'b1;
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        wm_valid[p] <= 1'b0;
-        if (clearing) begin
-          wm_sent[p] <= '0;
-        end else if (wm_send[p]) begin
-          wm_valid[p] <= 1'b1;
-          wm_sent[p]  <= wm_candidate[p];
-        end
+      for (int p = 0; p < NUM_PORTS; p++) wm_valid[p] <= wm_send[p];
+    end
+  end
+
+  // A sweep marks the sent values as zero rather than clearing 256 flip-flops, and
+  // a reset starts the sweep, so the marks need no reset of their own.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (clearing) begin
+        wm_cleared[p] <= 1'b1;
+      end else if (wm_send[p]) begin
+        wm_cleared[p] <= 1'b0;
+        wm_sent[p]    <= wm_candidate;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < NUM_PORTS; p++) if (!clearing && wm_send[p]) wm_value[p] <= wm_candidate[p];
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) wm_value[p] = wm_candidate;
   end
 
 endmodule

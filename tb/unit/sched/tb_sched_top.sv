@@ -82,12 +82,15 @@ module tb_sched_top;
   end
 
   // The stream tables are written back while the next event reads them, so the two
-  // must never be the same stream.
+  // must never be the same stream. Fractions come from the rate pipeline and must
+  // never be written in the cycle the tables are read.
   always @(posedge clk) begin
     if (!dut.rst && !dut.clearing && dut.wb_phase && dut.ev_kind != dut.EV_NONE
         && (dut.wb_cfg || dut.wb_dyn || dut.wb_desc) && dut.rd_stream == dut.wb_stream) begin
       fail($sformatf("stream %0d read in the cycle of its own write-back", dut.wb_stream));
     end
+    if (!dut.rst && dut.frac_we && dut.phase == 2'd0)
+      fail($sformatf("stream %0d fraction written in the cycle the table is read", dut.frac_wa));
   end
 
   // ---------------------------------------------------------------------------
