@@ -20,16 +20,19 @@ module tx_arbiter
   input  logic [2:0]       queue_count  [NUM_PORTS],
   input  logic [2:0]       version_now  [NUM_PORTS],
   input  logic [2:0]       version_keys [NUM_PORTS],
-  input  logic [NUM_PORTS-1:0] version_step,
-  input  logic [NUM_PORTS-1:0] candidate,
-  input  logic [NUM_PORTS-1:0] dropping,
+  input  logic [NUM_PORTS-1:0] filled_empty,
+  input  logic [NUM_PORTS-1:0] due_sent,
+  input  logic [NUM_PORTS-1:0] posted,
+  input  logic [NUM_PORTS-1:0] leave_recent,
+  input  logic [NUM_PORTS-1:0] rejoin_dropping,
+  input  logic [NUM_PORTS-1:0] marked_any,
   input  logic [NUM_PORTS-1:0] down,
   input  logic [NUM_PORTS-1:0] report_room,
-  input  logic [NUM_PORTS-1:0] dropped,
+  input  logic [NUM_PORTS-1:0] drop_ready,
 
-  output logic [NUM_PORTS-1:0] ignore_posts,
   output logic [NUM_PORTS-1:0] launch,
-  output logic [NUM_PORTS-1:0] launched
+  output logic [NUM_PORTS-1:0] port_launch,
+  output logic [NUM_PORTS-1:0] port_launch_wide
 );
 
   localparam int SPLIT = 32;
@@ -73,16 +76,30 @@ module tx_arbiter
   logic [2:0]           count_b [NUM_PORTS];
   logic [2:0]           version_b [NUM_PORTS];
 
+  // Every "greater" is written as the other key "less", because synthesis builds
+  // > from the carry and an equality tree, and < from the carry alone. A port's
+  // keys against its own head are never used. The rank bits of a watermark key
+  // are zero, so its low slice compares the time bits alone.
+  localparam int RANK_W = KEY_W - TIME_W;
+
   always_ff @(posedge clk) begin
     count_b   <= count_a;
     version_b <= version_a;
     for (int q = 0; q < NUM_PORTS; q++)
       for (int k = 0; k < KEYS; k++)
-        for (int p = 0; p < NUM_PORTS; p++) begin
-          gt_high[q][k][p] <= key_a[q][k][KEY_W-1:LOW_W] >  key_a[p][HEAD][KEY_W-1:LOW_W];
-          eq_high[q][k][p] <= key_a[q][k][KEY_W-1:LOW_W] == key_a[p][HEAD][KEY_W-1:LOW_W];
-          gt_low[q][k][p]  <= key_a[q][k][LOW_W-1:0]     >  key_a[p][HEAD][LOW_W-1:0];
-        end
+        for (int p = 0; p < NUM_PORTS; p++)
+          if (q == p) begin
+            gt_high[q][k][p] <= 1'b0;
+            eq_high[q][k][p] <= 1'b0;
+            gt_low[q][k][p]  <= 1'b0;
+          end else begin
+            gt_high[q][k][p] <= key_a[p][HEAD][KEY_W-1:LOW_W] <  key_a[q][k][KEY_W-1:LOW_W];
+            eq_high[q][k][p] <= key_a[q][k][KEY_W-1:LOW_W]    == key_a[p][HEAD][KEY_W-1:LOW_W];
+            if (k == MARK)
+              gt_low[q][k][p] <= key_a[p][HEAD][LOW_W-1:RANK_W] < key_a[q][k][LOW_W-1:RANK_W];
+            else
+              gt_low[q][k][p] <= key_a[p][HEAD][LOW_W-1:0] < key_a[q][k][LOW_W-1:0];
+          end
   end
 
   // stage 3: whether q clears p, for q unmoved or moved on by one head, with
@@ -109,9 +126,22 @@ module tx_arbiter
       end
   end
 
+  // Candidate, dropping state, drop and head step of each port, formed here
+  // from the port's registers so that the decision loop stays inside the
+  // arbiter.
+  logic [NUM_PORTS-1:0] launched, ignore_posts, candidate, dropping, dropped, version_step;
+
+  assign candidate    = due_sent & (posted | ignore_posts);
+  assign dropped      = drop_ready & ~launched;
+  assign version_step = launched | drop_ready | filled_empty;
+
+  always_comb
+    for (int q = 0; q < NUM_PORTS; q++)
+      dropping[q] = (launched[q] || leave_recent[q]) ? rejoin_dropping[q] : marked_any[q];
+
   // How far each port will have moved on from its sampled keys in the next
-  // cycle. version_step is the port's own count of a leave or of a fill of an
-  // empty queue in this cycle, and this cycle's launch adds one more.
+  // cycle. version_step counts a leave or a fill of an empty queue in this
+  // cycle, and this cycle's launch adds one more.
   logic [2:0]           ahead [NUM_PORTS];
   logic [NUM_PORTS-1:0] moved0, moved1;
 
@@ -132,6 +162,17 @@ module tx_arbiter
       end
     end
   end
+
+  // The ports get copies of launched of their own, one for their control
+  // logic and one for the 64-bit selects and enables, so that the copy in the
+  // decision loop stays small and close.
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) port_launch <= '0;
+    else     port_launch <= launch;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) port_launch_wide <= '0;
+    else     port_launch_wide <= launch;
 
   // report room and posts
   logic [NUM_PORTS-1:0] group_room, unsettled;

@@ -24,7 +24,6 @@ module tx_port
   input  logic                  rst_tx,
   input  logic                  flush,
   input  logic [TIME_W-1:0]     decide_time,
-  input  logic [TIME_W-1:0]     decide_next,
   input  logic [TIME_W-1:0]     decide_far,
   input  logic                  next_on_grid,
   input  logic                  time_valid,
@@ -60,14 +59,17 @@ module tx_port
   output logic [2:0]            queue_count,
   output logic [2:0]            version_now,
   output logic [2:0]            version_keys,
-  output logic                  version_step,
-  output logic                  candidate,
-  output logic                  dropping,
+  output logic                  filled_empty,
+  output logic                  due_sent,
+  output logic                  posted,
+  output logic                  leave_recent,
+  output logic                  rejoin_dropping,
+  output logic                  marked_any,
   output logic                  down,
   output logic                  report_room,
-  output logic                  drop_now,
-  input  logic                  ignore_posts,
+  output logic                  drop_ready,
   input  logic                  launch,          // decided in the cycle before
+  input  logic                  launch_wide,     // the same, for the 64-bit selects
 
   output logic                  rep_valid,
   input  logic                  rep_ready,
@@ -93,22 +95,40 @@ module tx_port
   // A flush resets the ring, and the rest of the port also restarts whenever
   // the ring's link to the scheduler is down or the seen streams are being
   // forgotten. The resets drive reset pins only, and flush_seen and restart are
-  // their copies for logic.
-  logic rst_ring, rst_port, flush_seen, restart, ring_ready, forgetting;
+  // their copies for logic. The port reset is built three times, for the ring
+  // reads, the head queue and the MAC side, so that no one net spans the port.
+  // Each copy has a block of its own marked keep, because synthesis merges
+  // equal registers otherwise.
+  logic rst_ring, flush_seen, restart, ring_ready, forgetting;
+  logic rst_port, rst_load, rst_mac, restart_source;
+
+  assign restart_source = flush_seen || !ring_ready || forgetting;
 
   always_ff @(posedge clk_tx or posedge rst_tx) begin
     if (rst_tx) begin
       rst_ring   <= 1'b1;
-      rst_port   <= 1'b1;
       flush_seen <= 1'b1;
-      restart    <= 1'b1;
     end else begin
       rst_ring   <= flush;
       flush_seen <= flush;
-      rst_port   <= flush_seen || !ring_ready || forgetting;
-      restart    <= flush_seen || !ring_ready || forgetting;
     end
   end
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) rst_port <= 1'b1;
+    else        rst_port <= restart_source;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) rst_load <= 1'b1;
+    else        rst_load <= restart_source;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) rst_mac <= 1'b1;
+    else        rst_mac <= restart_source;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) restart <= 1'b1;
+    else        restart <= restart_source;
 
   // ring
   logic [RING_PTR_W-1:0] ring_rd_index, ring_read_index;
@@ -201,7 +221,34 @@ module tx_port
     logic                  drop;
   } head_t;
 
-  head_t      queue [QUEUE_DEPTH];
+  // The head queue holds what the arbiter, the timers and the drop logic look
+  // at. The rest of each entry is needed only when it leaves, so it is kept in
+  // a small LUT RAM that never shifts.
+  typedef struct packed {
+    logic [TIME_W-1:0]     sched_time;
+    logic [K_W-1:0]        rank;
+    logic [STREAM_W-1:0]   stream;
+    logic [7:0]            flags;
+    logic [RING_PTR_W-1:0] ring_index;
+    logic                  drop;
+  } queue_entry_t;
+
+  typedef struct packed {
+    logic                  odd_half;
+    logic [LEN_W-1:0]      length;
+    logic [SEQ_W-1:0]      seq;
+    stamp_cfg_t            stamp;
+  } payload_t;
+
+  typedef struct packed {
+    logic [5:0]            lines;
+    logic [6:0]            units;
+    logic [11:0]           wire_bytes;
+    logic [12:0]           with_preamble;
+    logic [12:0]           with_gap;
+  } frame_size_t;
+
+  queue_entry_t queue [QUEUE_DEPTH];
   logic [2:0] loads_in_flight;
   logic       load_issue, fetch_issue, leave;
   logic       leave_q, launched_q, dropped_q;
@@ -218,14 +265,13 @@ module tx_port
   logic        issued_load, issued_fetch, read_load, read_fetch, got_load, got_fetch;
   logic        measured_valid, sized_valid;
   ring_entry_t got;
-  head_t       sized;
   logic [TIME_W-1:0] last_time;
   logic [K_W-1:0]    last_rank, measured_rank;
   logic              last_seen, got_same, measured_same;
   logic [RING_PTR_W-1:0] read_index, got_index;
 
-  always_ff @(posedge clk_tx or posedge rst_port) begin
-    if (rst_port) begin
+  always_ff @(posedge clk_tx or posedge rst_load) begin
+    if (rst_load) begin
       load_ptr        <= '0;
       fetch_ptr       <= '0;
       load_done_ptr   <= '0;
@@ -247,7 +293,7 @@ module tx_port
       issued_fetch <= fetch_issue;
       read_load    <= issued_load;
       read_fetch   <= issued_fetch;
-      got_load    <= read_load;
+      got_load       <= read_load;
       got_fetch      <= read_fetch;
       measured_valid <= got_load;
       sized_valid    <= measured_valid;
@@ -268,11 +314,14 @@ module tx_port
     end
   end
 
+  // The entry registers load every cycle, because each stage is read only
+  // in the cycle its valid bit marks. That keeps the valid bits off their
+  // wide enables.
   always_ff @(posedge clk_tx) begin
     ring_read_index <= ring_rd_index;
     read_index      <= ring_read_index;
-    got_index  <= read_index;
-    if (read_load || read_fetch) got <= ring_rd_entry;
+    got_index       <= read_index;
+    got             <= ring_rd_entry;
   end
 
   // Byte counts of a loaded entry and whether its time equals the entry's
@@ -280,33 +329,35 @@ module tx_port
   // byte. Only adders as wide as the length are used.
   logic [11:0] got_data;
 
-  assign got_data = got.flags[FLAG_KEEP_FCS] ? {1'b0, got.length} + 12'd4
-                  : (got.length < 11'd60 ? 12'd60 : {1'b0, got.length});
+  // A length below 60 has bits 10:6 clear and bits 5:2 not all set, which
+  // takes a few LUTs instead of a carry chain on constants.
+  logic got_short;
+
+  assign got_short = got.length[10:6] == 5'd0 && got.length[5:2] != 4'hF;
+  assign got_data  = got.flags[FLAG_KEEP_FCS] ? {1'b0, got.length} + 12'd4
+                   : (got_short ? 12'd60 : {1'b0, got.length});
   assign got_same = last_seen && last_time == got.sched_time;
 
-  head_t       measured;
-  logic [11:0] measured_last;
-  logic [2:0]  measured_start;
+  /* verilator lint_off UNUSEDSIGNAL */
+  queue_entry_t measured, sized;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [11:0]  measured_wire, measured_last, sized_wire;
+  logic [12:0]  sized_wire_preamble, sized_wire_gap;
+  logic [2:0]   measured_start;
+  logic [5:0]   sized_lines;
+  logic [6:0]   sized_units;
 
   always_ff @(posedge clk_tx) begin
-    if (got_load) begin
-      measured.sched_time <= got.sched_time;
-      measured.rank       <= '0;
-      measured.stream     <= got.stream;
-      measured.odd_half   <= got.frame_addr[0];
-      measured.length     <= got.length;
-      measured.flags      <= got.flags;
-      measured.seq        <= got.seq;
-      measured.stamp      <= got.stamp;
-      measured.lines      <= '0;
-      measured.units      <= '0;
-      measured.wire_bytes <= got_data + (got.flags[FLAG_KEEP_FCS] ? 12'd0 : 12'd4);
-      measured.ring_index <= got_index;
-      measured.drop       <= 1'b0;
-      measured_last       <= {1'b0, got.length} + (got.flags[FLAG_KEEP_FCS] ? 12'd3 : 12'hFFF);
-      measured_start      <= got.frame_addr[2:0];
-      measured_same       <= got_same;
-    end
+    measured.sched_time <= got.sched_time;
+    measured.rank       <= '0;
+    measured.stream     <= got.stream;
+    measured.flags      <= got.flags;
+    measured.ring_index <= got_index;
+    measured.drop       <= 1'b0;
+    measured_wire       <= got_data + (got.flags[FLAG_KEEP_FCS] ? 12'd0 : 12'd4);
+    measured_last       <= {1'b0, got.length} + (got.flags[FLAG_KEEP_FCS] ? 12'd3 : 12'hFFF);
+    measured_start      <= got.frame_addr[2:0];
+    measured_same       <= got_same;
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -324,12 +375,13 @@ module tx_port
   always_ff @(posedge clk_tx) begin
     cleared_since <= (clear_valid && clear_stream == measured.stream)
                      || (clear_valid_q && clear_stream_q == measured.stream);
-    if (measured_valid) begin
-      sized       <= measured;
-      sized.rank  <= measured_rank;
-      sized.lines <= 6'(line_last[11:6]) + 6'd1;
-      sized.units <= 7'(unit_last[11:4]) + 7'd1;
-    end
+    sized               <= measured;
+    sized.rank          <= measured_rank;
+    sized_wire          <= measured_wire;
+    sized_wire_preamble <= 13'(measured_wire) + 13'(PREAMBLE_BYTES);
+    sized_wire_gap      <= 13'(measured_wire) + 13'(PREAMBLE_BYTES + IFG_BYTES);
+    sized_lines         <= 6'(line_last[11:6]) + 6'd1;
+    sized_units         <= 7'(unit_last[11:4]) + 7'd1;
   end
 
   logic push_drop;
@@ -339,7 +391,7 @@ module tx_port
   // keeps the decision off the queue's wide enables. version_now counts head
   // changes from the leave on, version_keys from the shift on.
   logic [1:0] head_age;
-  logic       head_changed, filled_empty;
+  logic       head_changed, version_step, drop_now;
 
   assign leave        = launch || drop_now;
   assign filled_empty = sized_valid && queue_count == 0;
@@ -370,24 +422,66 @@ module tx_port
     end
   end
 
-  head_t      queue_next [QUEUE_DEPTH];
-  logic [2:0] queue_fill;
+  queue_entry_t queue_next [QUEUE_DEPTH];
+  queue_entry_t sized_entry;
+  logic [2:0]   queue_fill;
 
-  assign queue_fill = queue_count - 3'(leave_q);
+  // Copies of leave_q drive the shift, one for each slot that takes the
+  // next one's entry.
+  logic [QUEUE_DEPTH-2:0] queue_shift;
+
+  for (genvar i = 0; i < QUEUE_DEPTH - 1; i++) begin : g_shift
+    (* keep *) always_ff @(posedge clk_tx or posedge rst_port)
+      if (rst_port) queue_shift[i] <= 1'b0;
+      else          queue_shift[i] <= leave;
+  end
+
+  assign queue_fill  = queue_count - 3'(leave_q);
+  assign sized_entry = '{sched_time: sized.sched_time, rank: sized.rank, stream: sized.stream,
+                         flags: sized.flags, ring_index: sized.ring_index, drop: push_drop};
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      queue_next[i] = (leave_q && i < QUEUE_DEPTH - 1) ? queue[i+1] : queue[i];
+      queue_next[i] = (i < QUEUE_DEPTH - 1 && queue_shift[i]) ? queue[i+1] : queue[i];
       if (!up) queue_next[i].drop = 1'b1;
       else if (clear_valid && queue_next[i].stream == clear_stream) queue_next[i].drop = 1'b0;
-      if (sized_valid && 3'(i) == queue_fill) begin
-        queue_next[i]      = sized;
-        queue_next[i].drop = push_drop;
-      end
+      if (sized_valid && 3'(i) == queue_fill) queue_next[i] = sized_entry;
     end
   end
 
   always_ff @(posedge clk_tx) queue <= queue_next;
+
+  // Payload rings of four slots for at most three entries, counting the
+  // loads still in the pipeline. The stamp fields are written straight from
+  // the ring read and the sizes when they are known, both in load order.
+  payload_t    payload [4];
+  frame_size_t sizes [4];
+  payload_t    head_payload;
+  frame_size_t head_size;
+  logic [1:0]  payload_write, size_write, payload_read;
+
+  always_ff @(posedge clk_tx or posedge rst_port) begin
+    if (rst_port) begin
+      payload_write <= '0;
+      size_write    <= '0;
+      payload_read  <= '0;
+    end else begin
+      if (got_load)    payload_write <= payload_write + 1'b1;
+      if (sized_valid) size_write    <= size_write + 1'b1;
+      if (leave_q)     payload_read  <= payload_read + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (got_load)
+      payload[payload_write] <= '{odd_half: got.frame_addr[0], length: got.length, seq: got.seq, stamp: got.stamp};
+    if (sized_valid)
+      sizes[size_write] <= '{lines: sized_lines, units: sized_units, wire_bytes: sized_wire,
+                             with_preamble: sized_wire_preamble, with_gap: sized_wire_gap};
+  end
+
+  assign head_payload = payload[payload_read];
+  assign head_size    = sizes[payload_read];
 
   // The post slots match a copy of the head's ring index of their own, placed
   // next to them rather than at the wide head queue.
@@ -400,7 +494,12 @@ module tx_port
   /* verilator lint_on UNUSEDSIGNAL */
   logic  head_valid;
 
-  assign head       = queue[0];
+  assign head = '{sched_time: queue[0].sched_time, rank: queue[0].rank, stream: queue[0].stream,
+                  odd_half: head_payload.odd_half, length: head_payload.length,
+                  flags: queue[0].flags, seq: head_payload.seq, stamp: head_payload.stamp,
+                  lines: head_size.lines, units: head_size.units,
+                  wire_bytes: head_size.wire_bytes, ring_index: queue[0].ring_index,
+                  drop: queue[0].drop};
   assign head_valid = queue_count != 0;
 
   // Streams seen on the port, from the first entry that leaves until an entry
@@ -412,7 +511,7 @@ module tx_port
   logic        seen_read, head_seen, stream_joins, stream_ends, marked_last, marked_first;
   logic        leaves_marked;
   logic [10:0] seen_count, seen_next, marked_count;
-  logic        marked_any, marked_many, rejoin_dropping;
+  logic        marked_many;
   logic [2:0]  flush_age;
   logic [9:0]  forget_addr;
 
@@ -476,7 +575,7 @@ module tx_port
       marked_count <= !up ? seen_next : leave_q && leaves_marked ? marked_count - 1'b1 : marked_count;
     end
     marked_any  <= marked_count != 11'd0;
-    marked_many <= marked_count > 11'd1;
+    marked_many <= |marked_count[10:1];
   end
 
   // The port stops dropping in the cycle after the last marked stream leaves,
@@ -492,7 +591,7 @@ module tx_port
   logic [10:0] units_freed;
 
   tx_refill refill (
-    .clk(clk_tx), .rst(rst_port),
+    .clk(clk_tx), .rst(rst_load),
     .entry_valid(got_fetch), .entry_ready(refill_ready),
     .entry_frame_addr(got.frame_addr), .entry_length(got.length),
     .entry_keep_fcs(got.flags[FLAG_KEEP_FCS]),
@@ -564,7 +663,7 @@ module tx_port
   async_fifo #(.WIDTH($bits(launch_post_t)), .ADDR_W(3)) post_fifo (
     .wr_clk(clk_sched), .wr_rst(rst_sched),
     .wr_valid(post_valid), .wr_ready(post_ready), .wr_data(post), .wr_level(),
-    .rd_clk(clk_tx), .rd_rst(rst_port),
+    .rd_clk(clk_tx), .rd_rst(rst_mac),
     .rd_valid(post_pop), .rd_ready(1'b1), .rd_data(post_tx),
     .link_up_wr(), .link_up_rd()
   );
@@ -578,8 +677,8 @@ module tx_port
     for (int i = 0; i < 2; i++)
       slot_match[i] = post_slot_valid[i] && post_slot[i].ring_index == head_index;
 
-  always_ff @(posedge clk_tx or posedge rst_port) begin
-    if (rst_port) begin
+  always_ff @(posedge clk_tx or posedge rst_mac) begin
+    if (rst_mac) begin
       post_slot_valid <= '0;
       post_slot[0]    <= '0;
       post_slot[1]    <= '0;
@@ -597,44 +696,50 @@ module tx_port
     head_posted <= (slot_match[0] ? post_slot[0].posted_time : '0) | (slot_match[1] ? post_slot[1].posted_time : '0);
 
   // frame length on the wire and the times it sets
-  logic [16:0]       head_duration, head_span;
+  logic [13:0]       duration_units, span_units, end_units, gap_units;
   logic [12:0]       head_wire, head_wire_gap;
-  logic [TIME_W-1:0] end_if_launched, gap_if_launched, last_end, gap_end;
+  logic [TIME_W-1:0] last_end, gap_end;
   logic [TIME_W-1:0] decide_time_q, end_before, gap_before, last_end_q, leave_time, leave_time_q;
 
   // Durations are registered from the head, which is steady long before a launch.
-  assign head_wire     = 13'(head.wire_bytes) + 13'(PREAMBLE_BYTES);
-  assign head_wire_gap = 13'(head.wire_bytes) + 13'(PREAMBLE_BYTES + IFG_BYTES);
+  // The byte counts with preamble and gap are summed before the LUT RAM, which
+  // keeps the adders off its read path.
+  assign head_wire     = head_size.with_preamble;
+  assign head_wire_gap = head_size.with_gap;
 
+  // They are counted in 8 ns units, as every time here is a multiple of
+  // 8 ns. The ends of a launch are summed from decide_time_q, which always
+  // equals the next decision time of the cycle before less 8 ns, so the sums
+  // carry in one more unit.
   always_ff @(posedge clk_tx) begin
-    head_duration   <= gigabit ? 17'(head_wire) << 3 : (17'(head_wire) << 6) + (17'(head_wire) << 4);
-    head_span       <= gigabit ? 17'(head_wire_gap) << 3 : (17'(head_wire_gap) << 6) + (17'(head_wire_gap) << 4);
-    end_if_launched <= decide_next + TIME_W'(head_duration);
-    gap_if_launched <= decide_next + TIME_W'(head_span);
-    end_before      <= end_if_launched;
-    gap_before      <= gap_if_launched;
-    decide_time_q   <= decide_time;
-    leave_time_q    <= leave_time;
+    duration_units <= gigabit ? 14'(head_wire) : (14'(head_wire) << 3) + (14'(head_wire) << 1);
+    span_units     <= gigabit ? 14'(head_wire_gap) : (14'(head_wire_gap) << 3) + (14'(head_wire_gap) << 1);
+    end_units      <= duration_units;
+    gap_units      <= span_units;
+    end_before     <= {decide_time_q[TIME_W-1:3] + (TIME_W-3)'(end_units) + 1'b1, 3'b000};
+    gap_before     <= {decide_time_q[TIME_W-1:3] + (TIME_W-3)'(gap_units) + 1'b1, 3'b000};
+    decide_time_q  <= decide_time;
+    leave_time_q   <= leave_time;
   end
 
   // A launch arrives a cycle after its decision, a drop in the decision cycle.
-  assign leave_time = launch ? decide_time_q : decide_time;
+  assign leave_time = launch_wide ? decide_time_q : decide_time;
 
   // A time-base load leaves the stored end times meaningless, so they are cleared.
-  always_ff @(posedge clk_tx or posedge rst_port) begin
-    if (rst_port) begin
+  always_ff @(posedge clk_tx or posedge rst_mac) begin
+    if (rst_mac) begin
       last_end_q <= '0;
       gap_end    <= '0;
     end else if (!time_valid) begin
       last_end_q <= '0;
       gap_end    <= '0;
-    end else if (launch) begin
+    end else if (launch_wide) begin
       last_end_q <= end_before;
       gap_end    <= gap_before;
     end
   end
 
-  assign last_end = launch ? end_before : last_end_q;
+  assign last_end = launch_wide ? end_before : last_end_q;
 
   // A pause starts at the end of the frame on the wire or at the first undecided
   // slot, and holds the port until its end time has been compared. The request
@@ -681,7 +786,7 @@ module tx_port
         pause_decide <= decide_time;
         pause_ns     <= gigabit ? 29'(pause_length) << 9 : (29'(pause_length) << 12) + (29'(pause_length) << 10);
       end
-      if (pause_pending[1]) pause_after_frame <= pause_start > pause_decide;
+      if (pause_pending[1]) pause_after_frame <= pause_decide < pause_start;
       if (!time_valid) pause_end <= '0;
       else if (pause_pending[2]) pause_end <= (pause_after_frame ? pause_start : pause_decide) + TIME_W'(pause_ns);
     end
@@ -732,8 +837,10 @@ module tx_port
   // Whether the head is due is registered a cycle ahead from compares against
   // the next decision time, and held off in the cycle after a leave. Whether
   // the port is up and the head is sent rather than dropped is registered from
-  // the next state of the link and the queue, so the candidate is one LUT.
-  logic due, due_q, posted_q, head_dropping, head_sent, leave_recent;
+  // the next state of the link and the queue. The arbiter forms the candidate
+  // and the dropping state from these registers and its own, so its decision
+  // loop does not pass through the port.
+  logic due, due_q, posted_q, head_dropping, head_sent, dropping;
 
   assign head_dropping = head.drop && head_seen && !head.flags[FLAG_FIRST];
   assign due = head_valid && head_age == 2'd3 && head_due && gap_due && pause_ok
@@ -754,8 +861,10 @@ module tx_port
     end
   end
 
-  assign drop_now      = due_q && !launch && !head_sent;
-  assign candidate     = due_q && head_sent && (posted_q || ignore_posts);
+  assign drop_ready    = due_q && !head_sent;
+  assign drop_now      = drop_ready && !launch;
+  assign due_sent      = due_q && head_sent;
+  assign posted        = posted_q;
 
   assign dropping      = (launch || leave_recent) ? rejoin_dropping : marked_any;
   assign down          = !up;
@@ -858,9 +967,9 @@ module tx_port
     end
   end
 
-  // launch pipeline to the MAC, the same length on every port
-  localparam int MAC_STAGES = 2;
-
+  // Launch pipeline to the MAC, the same length on every port. The command is
+  // taken in the second cycle only, because the head and leave_time_q still
+  // hold the launched frame then.
   typedef struct packed {
     logic [TIME_W-1:0] launch_time;
     logic [SEQ_W-1:0]  seq;
@@ -870,32 +979,30 @@ module tx_port
     logic [13:0]       start_byte;
   } mac_cmd_t;
 
-  logic [MAC_STAGES-1:0] cmd_valid;
-  mac_cmd_t              cmd [MAC_STAGES];
+  logic [1:0] cmd_valid;
+  mac_cmd_t   cmd;
 
-  always_ff @(posedge clk_tx or posedge rst_port) begin
-    if (rst_port) cmd_valid <= '0;
-    else          cmd_valid <= {cmd_valid[MAC_STAGES-2:0], launch};
+  always_ff @(posedge clk_tx or posedge rst_mac) begin
+    if (rst_mac) cmd_valid <= '0;
+    else         cmd_valid <= {cmd_valid[0], launch};
   end
 
   always_ff @(posedge clk_tx) begin
-    cmd[0].launch_time <= decide_time_q;
-    cmd[0].seq         <= head.seq;
-    cmd[0].length      <= head.length;
-    cmd[0].flags       <= head.flags;
-    cmd[0].stamp       <= head.stamp;
-    cmd[0].start_byte  <= {unit_ptr, head.odd_half, 3'b000};
-    for (int i = 1; i < MAC_STAGES; i++) cmd[i] <= cmd[i-1];
+    cmd.launch_time <= leave_time_q;
+    cmd.seq         <= head.seq;
+    cmd.length      <= head.length;
+    cmd.flags       <= head.flags;
+    cmd.stamp       <= head.stamp;
+    cmd.start_byte  <= {unit_ptr, head.odd_half, 3'b000};
   end
-
 
   /* verilator lint_off PINCONNECTEMPTY */
   tx_mac mac (
-    .clk(clk_tx), .rst(rst_port), .gigabit(gigabit), .phase(phase),
-    .start(cmd_valid[MAC_STAGES-1]),
-    .launch_time(cmd[MAC_STAGES-1].launch_time), .seq(cmd[MAC_STAGES-1].seq),
-    .length(cmd[MAC_STAGES-1].length), .flags(cmd[MAC_STAGES-1].flags),
-    .stamp(cmd[MAC_STAGES-1].stamp), .start_byte(cmd[MAC_STAGES-1].start_byte),
+    .clk(clk_tx), .rst(rst_mac), .gigabit(gigabit), .phase(phase),
+    .start(cmd_valid[1]),
+    .launch_time(cmd.launch_time), .seq(cmd.seq),
+    .length(cmd.length), .flags(cmd.flags),
+    .stamp(cmd.stamp), .start_byte(cmd.start_byte),
     .buf_addr(buf_rd_addr), .buf_data(buf_rd_data),
     .done(mac_done), .busy(),
     .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd)

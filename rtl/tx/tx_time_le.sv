@@ -8,10 +8,12 @@ module tx_time_le (
 
   logic high_lt, high_eq, low_le;
 
+  // The low half is written as "not b < a", because synthesis builds <= and >
+  // from the carry and an equality tree, and < and >= from the carry alone.
   always_ff @(posedge clk) begin
     high_lt <= a[63:32] < b[63:32];
     high_eq <= a[63:32] == b[63:32];
-    low_le  <= a[31:0] <= b[31:0];
+    low_le  <= !(b[31:0] < a[31:0]);
     le      <= high_lt || (high_eq && low_le);
   end
 

@@ -92,7 +92,7 @@ module tx_top
   logic [5:0]        settle;
   logic [2:0]        phase;
   logic [TICK_W-1:0] tick_next;
-  logic [TIME_W-1:0] decide_time, decide_next, decide_far;
+  logic [TIME_W-1:0] decide_time, decide_far;
 
   // verilator lint_off PROCASSINIT
   initial begin
@@ -102,7 +102,6 @@ module tx_top
     settle       = '0;
     phase        = '0;
     decide_time  = TIME_W'(LEAD * 8);
-    decide_next  = TIME_W'(LEAD * 8 + 8);
     decide_far   = TIME_W'(LEAD * 8 + 24);
   end
   // verilator lint_on PROCASSINIT
@@ -147,11 +146,9 @@ module tx_top
     tick <= tick_next;
     if (time_load) begin
       decide_time <= {time_set[TIME_W-1:3] + TICK_W'(LEAD), 3'b000};
-      decide_next <= {time_set[TIME_W-1:3] + TICK_W'(LEAD + 1), 3'b000};
       decide_far  <= {time_set[TIME_W-1:3] + TICK_W'(LEAD + 3), 3'b000};
     end else if (freeze == 0) begin
       decide_time <= decide_time + 64'd8;
-      decide_next <= decide_next + 64'd8;
       decide_far  <= decide_far + 64'd8;
     end
 
@@ -173,17 +170,18 @@ module tx_top
 
   // Each port gets its own copy of the phase to keep the fan-out local. The next
   // decision time is a 100 Mb/s grid point when tick + LEAD + 1 is a multiple of 5.
-  (* keep *) logic [2:0] port_phase [NUM_PORTS];
+  // The copies are marked keep on their blocks, since equal registers are
+  // merged otherwise.
+  logic [2:0] port_phase [NUM_PORTS];
 
   // verilator lint_off PROCASSINIT
   initial for (int p = 0; p < NUM_PORTS; p++) port_phase[p] = '0;
   // verilator lint_on PROCASSINIT
 
-  always_ff @(posedge clk_tx) begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_phase
+    (* keep *) always_ff @(posedge clk_tx)
       if (freeze == 2'd1) port_phase[p] <= digit_phase;
       else if (freeze == 0) port_phase[p] <= port_phase[p] == 3'd4 ? 3'd0 : port_phase[p] + 3'd1;
-    end
   end
 
   assign now_ns = {tick, 3'b000};
@@ -212,8 +210,8 @@ module tx_top
   logic [KEY_W-1:0]     head_key [NUM_PORTS], second_key [NUM_PORTS];
   logic [KEY_W-1:0]     mark_key [NUM_PORTS];
   logic [2:0]           queue_count [NUM_PORTS], version_now [NUM_PORTS], version_keys [NUM_PORTS];
-  logic [NUM_PORTS-1:0] version_step, candidate, dropping, down, report_room, dropped;
-  logic [NUM_PORTS-1:0] ignore_posts, launch, launched;
+  logic [NUM_PORTS-1:0] filled_empty, due_sent, posted, leave_recent, rejoin_dropping, marked_any;
+  logic [NUM_PORTS-1:0] down, report_room, drop_ready, launch, port_launch, port_launch_wide;
   logic                 port_rep_valid [NUM_PORTS];
   logic [NUM_PORTS-1:0] port_rep_valid_bits, port_rep_ready;
   launch_report_t       port_rep [NUM_PORTS];
@@ -222,9 +220,10 @@ module tx_top
     .clk(clk_tx), .rst(rst_tx), .group_map(group_map_tx),
     .head_key(head_key), .second_key(second_key), .mark_key(mark_key),
     .queue_count(queue_count), .version_now(version_now), .version_keys(version_keys),
-    .version_step(version_step), .candidate(candidate), .dropping(dropping), .down(down),
-    .report_room(report_room), .dropped(dropped),
-    .ignore_posts(ignore_posts), .launch(launch), .launched(launched)
+    .filled_empty(filled_empty), .due_sent(due_sent), .posted(posted),
+    .leave_recent(leave_recent), .rejoin_dropping(rejoin_dropping), .marked_any(marked_any),
+    .down(down), .report_room(report_room), .drop_ready(drop_ready),
+    .launch(launch), .port_launch(port_launch), .port_launch_wide(port_launch_wide)
   );
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
@@ -234,7 +233,7 @@ module tx_top
       .wm_valid(wm_valid[p]), .wm_value(wm_value[p]),
       .post_valid(post_valid[p]), .post_ready(post_ready[p]), .post(post[p]),
       .clk_tx(clk_tx), .rst_tx(rst_tx), .flush(flush_tx),
-      .decide_time(decide_time), .decide_next(decide_next), .decide_far(decide_far),
+      .decide_time(decide_time), .decide_far(decide_far),
       .next_on_grid(gigabit[p] || port_phase[p] == 3'((9 - LEAD % 5) % 5)),
       .time_valid(time_valid), .phase(port_phase[p]),
       .gigabit(gigabit[p]), .tx_enable(tx_enable[p]),
@@ -250,9 +249,10 @@ module tx_top
       .line_retired(line_retired[p]),
       .head_key(head_key[p]), .second_key(second_key[p]), .mark_key(mark_key[p]),
       .queue_count(queue_count[p]), .version_now(version_now[p]), .version_keys(version_keys[p]),
-      .version_step(version_step[p]), .candidate(candidate[p]), .dropping(dropping[p]),
-      .down(down[p]), .report_room(report_room[p]), .drop_now(dropped[p]),
-      .ignore_posts(ignore_posts[p]), .launch(launched[p]),
+      .filled_empty(filled_empty[p]), .due_sent(due_sent[p]), .posted(posted[p]),
+      .leave_recent(leave_recent[p]), .rejoin_dropping(rejoin_dropping[p]), .marked_any(marked_any[p]),
+      .down(down[p]), .report_room(report_room[p]), .drop_ready(drop_ready[p]),
+      .launch(port_launch[p]), .launch_wide(port_launch_wide[p]),
       .rep_valid(port_rep_valid[p]), .rep_ready(port_rep_ready[p]), .rep(port_rep[p]),
       .sent_event(sent_event[p]), .sent_bytes(sent_bytes[p]), .short_gap_event(short_gap_event[p]),
       .dropped_event(dropped_event[p]), .pause_event(pause_event[p]), .late_event(late_event[p]),
@@ -271,7 +271,7 @@ module tx_top
   // nor a priority search across the ports lies on the path.
   logic                 report_ready, report_pop, report_moved;
   logic [NUM_PORTS-1:0] report_grant;
-  logic [1:0]           report_turn, report_taken, report_head, report_tail;
+  logic [1:0]           report_turn, report_head, report_tail;
   logic [2:0]           report_count;
   launch_report_t       report_queue [4];
 
@@ -283,13 +283,11 @@ module tx_top
     if (rst_tx) begin
       report_grant <= '0;
       report_turn  <= '0;
-      report_taken <= '0;
       report_count <= '0;
       report_head  <= '0;
       report_tail  <= '0;
     end else begin
       report_turn  <= report_turn + 1'b1;
-      report_taken <= report_turn;
       report_grant <= report_count + 3'(report_moved) < 3'd3 ? NUM_PORTS'(1) << report_turn : '0;
       report_count <= report_count + 3'(report_moved) - 3'(report_pop);
       if (report_pop) report_head <= report_head + 1'b1;
@@ -297,9 +295,29 @@ module tx_top
     end
   end
 
+  // Five copies of the turn select the report, each for about thirty bits,
+  // because a single select would reach every bit of all four ports.
+  logic [1:0]     report_select [5];
+  launch_report_t report_in;
+
+  for (genvar i = 0; i < 5; i++) begin : g_select
+    (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
+      if (rst_tx) report_select[i] <= '0;
+      else        report_select[i] <= report_turn;
+  end
+
+  launch_report_t report_part [5];
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) report_part[i] = port_rep[report_select[i]];
+    report_in             = report_part[0];
+    report_in.sched_time  = {report_part[2].sched_time[63:32], report_part[1].sched_time[31:0]};
+    report_in.launch_time = {report_part[4].launch_time[63:32], report_part[3].launch_time[31:0]};
+  end
+
   // the queue is circular, so a pop moves one pointer and no data
   always_ff @(posedge clk_tx) begin
-    if (report_moved) report_queue[report_tail] <= port_rep[report_taken];
+    if (report_moved) report_queue[report_tail] <= report_in;
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
