@@ -1,8 +1,9 @@
 // Stamper and transmit MAC of one port.
 // We send the preamble from the cycle after start and read the frame a few bytes
 // ahead of the wire into a small queue, where the stamps go in and the IPv4 and
-// UDP checksums are fixed up. The FCS covers the bytes as sent. At 100 Mb/s a
-// byte takes ten cycles on the shared one-in-five grid, low nibble first.
+// UDP checksums are fixed up. The UDP adjustment for the stamps is summed one
+// byte a cycle while the preamble goes out. The FCS covers the bytes as sent.
+// At 100 Mb/s a byte takes ten cycles on the shared one-in-five grid.
 module tx_mac
   import jcr_pkg::*;
 (
@@ -52,46 +53,26 @@ module tx_mac
   // frame fields
   logic [TIME_W-1:0] stamp_time;
   logic [SEQ_W-1:0]  stamp_seq;
-  logic [LEN_W-1:0]  frame_length;
   logic [7:0]        frame_flags;
   stamp_cfg_t        cfg;
   logic [13:0]       base_byte;
-  logic [LEN_W:0]    read_length, data_length;
+  logic [LEN_W:0]    read_length;
+  logic [5:0]        pad_length;
   logic              keep_fcs;
 
-  assign keep_fcs    = frame_flags[FLAG_KEEP_FCS];
-  assign read_length = {1'b0, frame_length} + (keep_fcs ? 12'd4 : 12'd0);
+  assign keep_fcs = frame_flags[FLAG_KEEP_FCS];
 
+  // Padding is needed only below 60 bytes, so it fits in six bits.
   always_ff @(posedge clk) begin
     if (start) begin
-      stamp_time   <= launch_time;
-      stamp_seq    <= seq;
-      frame_length <= length;
-      frame_flags  <= flags;
-      cfg          <= stamp;
-      base_byte    <= start_byte;
-      if (flags[FLAG_KEEP_FCS])  data_length <= {1'b0, length} + 12'd4;
-      else if (length < 11'd60)  data_length <= 12'd60;
-      else                       data_length <= {1'b0, length};
+      stamp_time  <= launch_time;
+      stamp_seq   <= seq;
+      frame_flags <= flags;
+      cfg         <= stamp;
+      base_byte   <= start_byte;
+      read_length <= {1'b0, length} + (flags[FLAG_KEEP_FCS] ? 12'd4 : 12'd0);
+      pad_length  <= !flags[FLAG_KEEP_FCS] && length[10:6] == '0 && length[5:2] != 4'hF ? 6'd60 - length[5:0] : 6'd0;
     end
-  end
-
-  // checksum adjustments, ready well before the headers arrive
-  logic [15:0] seq_sum, time_sum_hi, time_sum_lo, time_sum, seq_word, time_word, udp_adjust;
-  logic        seq_odd, time_odd;
-
-  assign seq_odd  = cfg.seq_offset[0] ^ cfg.ip_offset[0];
-  assign time_odd = cfg.time_offset[0] ^ cfg.ip_offset[0];
-
-  always_ff @(posedge clk) begin
-    seq_sum     <= fold_add(stamp_seq[31:16], stamp_seq[15:0]);
-    time_sum_hi <= fold_add(stamp_time[63:48], stamp_time[47:32]);
-    time_sum_lo <= fold_add(stamp_time[31:16], stamp_time[15:0]);
-    time_sum    <= fold_add(time_sum_hi, time_sum_lo);
-    seq_word    <= seq_odd ? {seq_sum[7:0], seq_sum[15:8]} : seq_sum;
-    time_word   <= time_odd ? {time_sum[7:0], time_sum[15:8]} : time_sum;
-    udp_adjust  <= fold_add(frame_flags[FLAG_STAMP_SEQ] ? seq_word : 16'd0,
-                            frame_flags[FLAG_STAMP_TIME] ? time_word : 16'd0);
   end
 
   // fetch with credits so the queue never overflows
@@ -99,13 +80,14 @@ module tx_mac
 
   typedef enum logic [2:0] {TAG_DATA, TAG_IP_HI, TAG_IP_LO, TAG_UDP_HI, TAG_UDP_LO} tag_e;
 
+  // Credits count the bytes queued and in flight, at most QUEUE_DEPTH (8), so
+  // bit 3 marks the queue full.
   logic [LEN_W:0] fetch_index;
   logic           fetching;
-  logic [3:0]     queue_count;
-  logic [1:0]     in_flight;
+  logic [3:0]     credits;
   logic           fetch, fetch_more;
 
-  assign fetch    = fetching && fetch_more && 4'(queue_count) + 4'(in_flight) < 4'(QUEUE_DEPTH);
+  assign fetch    = fetching && fetch_more && !credits[3];
   assign buf_addr = 12'((base_byte + 14'(fetch_index)) >> 2);
 
   logic           read_valid, lane_valid;
@@ -131,12 +113,13 @@ module tx_mac
 
   // Stamp and checksum positions are found a stage early from read_index and
   // registered next to the byte they apply to.
-  logic [LEN_W-1:0] udp_position, seq_rel, time_rel;
+  logic [LEN_W-1:0] seq_rel, time_rel;
   logic [LEN_W:0]   ip_rel;
+  logic [4:0]       udp_word;
   logic             csum_udp, csum_ip, udp_known;
   logic             at_time, at_seq, at_id_hi, at_id_lo, at_ip_hi, at_ip_lo, at_udp_hi, at_udp_lo, at_ihl;
-  logic [2:0]       time_pos;
-  logic [1:0]       seq_pos;
+  logic [3:0]       stamp_pos;
+  logic             time_hit, seq_hit;
   logic [7:0]       stamped_byte;
   tag_e             stamped_tag;
 
@@ -145,26 +128,44 @@ module tx_mac
   assign seq_rel  = LEN_W'(read_index) - cfg.seq_offset;
   assign time_rel = LEN_W'(read_index) - cfg.time_offset;
   assign ip_rel   = read_index - {1'b0, cfg.ip_offset};
+  assign time_hit = frame_flags[FLAG_STAMP_TIME] && time_rel[LEN_W-1:3] == '0;
+  assign seq_hit  = frame_flags[FLAG_STAMP_SEQ] && seq_rel[LEN_W-1:2] == '0;
 
+  // The UDP checksum sits at 4 x IHL + 6 from the IPv4 header, so the word
+  // number IHL + 1 with the byte in the word is compared, not a full position.
   always_ff @(posedge clk) begin
-    at_time   <= frame_flags[FLAG_STAMP_TIME] && time_rel < 11'd8;
-    at_seq    <= frame_flags[FLAG_STAMP_SEQ] && seq_rel < 11'd4;
+    at_time   <= time_hit;
+    at_seq    <= seq_hit;
+    stamp_pos <= time_hit ? {1'b1, ~time_rel[2:0]} : {2'b00, ~seq_rel[1:0]};
     at_id_hi  <= csum_ip && ip_rel == 12'd4;
     at_id_lo  <= csum_ip && ip_rel == 12'd5;
     at_ip_hi  <= csum_ip && ip_rel == 12'd10;
     at_ip_lo  <= csum_ip && ip_rel == 12'd11;
-    at_udp_hi <= csum_udp && udp_known && LEN_W'(read_index) == udp_position;
-    at_udp_lo <= csum_udp && udp_known && LEN_W'(read_index) == udp_position + 11'd1;
+    at_udp_hi <= csum_udp && udp_known && ip_rel == {5'd0, udp_word, 2'd2};
+    at_udp_lo <= csum_udp && udp_known && ip_rel == {5'd0, udp_word, 2'd3};
     at_ihl    <= ip_rel == 12'd0;
-    time_pos  <= ~time_rel[2:0];
-    seq_pos   <= ~seq_rel[1:0];
   end
+
+  // The UDP adjustment adds the stamp bytes one at a time into the high or low
+  // half of the sum by their distance from the IPv4 header. Index bit 3 picks
+  // the time, bits 2:0 the byte from the low end. The stamps have their own
+  // byte select, which keeps the sum off the path into the queue.
+  logic [3:0] sum_index;
+  logic [7:0] stamp_byte, sum_byte;
+  logic       summing, stamp_now, sum_now, seq_odd, time_odd, sum_high, sum_taken;
+
+  assign seq_odd    = cfg.seq_offset[0] ^ cfg.ip_offset[0];
+  assign time_odd   = cfg.time_offset[0] ^ cfg.ip_offset[0];
+  assign stamp_now  = at_time || at_seq;
+  assign stamp_byte = stamp_pos[3] ? stamp_time[{stamp_pos[2:0], 3'b000} +: 8]
+                                   : stamp_seq[{stamp_pos[1:0], 3'b000} +: 8];
+  assign sum_byte   = sum_index[3] ? stamp_time[{sum_index[2:0], 3'b000} +: 8]
+                                   : stamp_seq[{sum_index[1:0], 3'b000} +: 8];
 
   always_comb begin
     stamped_byte = lane_byte;
     stamped_tag  = TAG_DATA;
-    if (at_time)        stamped_byte = stamp_time[{time_pos, 3'b000} +: 8];
-    else if (at_seq)    stamped_byte = stamp_seq[{seq_pos, 3'b000} +: 8];
+    if (at_time || at_seq) stamped_byte = stamp_byte;
     else if (at_id_hi)  stamped_byte = stamp_seq[15:8];
     else if (at_id_lo)  stamped_byte = stamp_seq[7:0];
     else if (at_ip_hi)  stamped_tag  = TAG_IP_HI;
@@ -173,48 +174,86 @@ module tx_mac
     else if (at_udp_lo) stamped_tag  = TAG_UDP_LO;
   end
 
-  // The UDP header follows the IPv4 header, whose length is taken from the frame.
+  // IHL + 1 as a table, to keep it off a carry chain
+  function automatic logic [4:0] next_word(input logic [3:0] ihl);
+    case (ihl)
+      4'd0: return 5'd1;    4'd1: return 5'd2;    4'd2: return 5'd3;    4'd3: return 5'd4;
+      4'd4: return 5'd5;    4'd5: return 5'd6;    4'd6: return 5'd7;    4'd7: return 5'd8;
+      4'd8: return 5'd9;    4'd9: return 5'd10;   4'd10: return 5'd11;  4'd11: return 5'd12;
+      4'd12: return 5'd13;  4'd13: return 5'd14;  4'd14: return 5'd15;  default: return 5'd16;
+    endcase
+  endfunction
+
   always_ff @(posedge clk) begin
     if (start) begin
       udp_known <= 1'b0;
     end else if (lane_valid && at_ihl) begin
-      udp_known    <= 1'b1;
-      udp_position <= cfg.ip_offset + {5'd0, lane_byte[3:0], 2'b00} + 11'd6;
+      udp_known <= 1'b1;
+      udp_word  <= next_word(lane_byte[3:0]);
     end
   end
 
-  // new checksums from the stored pair, done two bytes after its low byte
+  // Checksums. The stored UDP checksum joins the stamp bytes in one end-around
+  // accumulator, so the sum is complete two cycles after its low byte, and the
+  // idle cycles before fold the carry. The stamp bytes are in about 20 cycles after
+  // start, before the UDP checksum of any IPv4 header of at least 20 bytes is
+  // read, because that lies 27 bytes or more into the frame.
   logic [7:0]  previous_byte;
-  logic [15:0] ip_stored, udp_stored, ip_checksum, udp_checksum, udp_sum;
-  logic        ip_seen, udp_seen;
+  logic [15:0] stored_pair, udp_acc, sum_operand, ip_checksum, udp_checksum;
+  logic        udp_carry, udp_none, ip_low, udp_low;
+
+  assign stored_pair = {previous_byte, lane_byte};
+  assign ip_low      = lane_valid && stamped_tag == TAG_IP_LO;
+  assign udp_low     = lane_valid && stamped_tag == TAG_UDP_LO;
+
+  // A stamp or the stored checksum holds the sum for a cycle.
+  assign sum_now   = summing && !stamp_now && !udp_low;
+  assign sum_high  = sum_index[0] ^ (sum_index[3] ? time_odd : seq_odd);
+  assign sum_taken = sum_index[3] ? frame_flags[FLAG_STAMP_TIME] : frame_flags[FLAG_STAMP_SEQ] && !sum_index[2];
+
+  // The stamp byte is registered before the add to keep the byte select and
+  // the carry chain in separate cycles. It waits there while the stored
+  // checksum is added.
+  logic [15:0] stamp_operand;
+
+  always_ff @(posedge clk) begin
+    if (start)
+      stamp_operand <= 16'd0;
+    else if (!udp_low)
+      stamp_operand <= !(sum_now && sum_taken) ? 16'd0 : sum_high ? {sum_byte, 8'h00} : {8'h00, sum_byte};
+  end
+
+  assign sum_operand = udp_low ? ~stored_pair : stamp_operand;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      summing   <= 1'b0;
+      sum_index <= '0;
+    end else if (start) begin
+      summing   <= 1'b1;
+      sum_index <= '0;
+    end else if (sum_now) begin
+      summing   <= sum_index != 4'hF;
+      sum_index <= sum_index + 4'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (lane_valid) previous_byte <= lane_byte;
-    ip_seen  <= lane_valid && stamped_tag == TAG_IP_LO;
-    udp_seen <= lane_valid && stamped_tag == TAG_UDP_LO;
-    if (lane_valid && stamped_tag == TAG_IP_LO)  ip_stored  <= {previous_byte, lane_byte};
-    if (lane_valid && stamped_tag == TAG_UDP_LO) udp_stored <= {previous_byte, lane_byte};
-    if (ip_seen)  ip_checksum <= ~fold_add(~ip_stored, stamp_seq[15:0]);
-    if (udp_seen) udp_sum     <= ~fold_add(~udp_stored, udp_adjust);
-  end
-
-  always_ff @(posedge clk) begin
-    if (udp_stored == 16'd0)   udp_checksum <= 16'd0;
-    else if (udp_sum == 16'd0) udp_checksum <= 16'hFFFF;
-    else                       udp_checksum <= udp_sum;
+    if (ip_low)  ip_checksum <= ~fold_add(~stored_pair, stamp_seq[15:0]);
+    if (udp_low) udp_none    <= stored_pair == 16'd0;
+    if (start) {udp_carry, udp_acc} <= '0;
+    else       {udp_carry, udp_acc} <= {1'b0, udp_acc} + {1'b0, sum_operand} + {16'd0, udp_carry};
+    udp_checksum <= udp_none ? 16'd0 : ~udp_acc | {16{udp_acc == 16'hFFFF}};
   end
 
   // Byte queue, circular, with the entry at the read pointer registered as the
-  // head. Writes decode only the write pointer, and the byte taken off moves the
-  // read pointer, so no enable of the queue depends on the wire side.
-  // The queue is kept as flat vectors so that it stays in registers with the
-  // head register after the read mux, not in a LUT RAM read from a registered
-  // address.
+  // head. The queue is a LUT RAM read at the registered address after the head,
+  // so the byte taken off only picks between it and the held head.
   localparam int TAG_W = $bits(tag_e);
 
-  logic [8*QUEUE_DEPTH-1:0]     queue_byte;
-  logic [TAG_W*QUEUE_DEPTH-1:0] queue_tag;
-  logic [2:0] write_ptr, read_ptr, read_next;
+  logic [TAG_W+7:0] queue [QUEUE_DEPTH];
+  logic [2:0] write_ptr, read_ptr, read_after, read_next;
   logic [7:0] head_byte;
   tag_e       head_tag;
   logic       pop;
@@ -223,30 +262,26 @@ module tx_mac
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      queue_count <= '0;
-      in_flight   <= '0;
+      credits     <= '0;
       write_ptr   <= '0;
       read_ptr    <= '0;
+      read_after  <= 3'd1;
     end else begin
-      queue_count <= queue_count + 4'(lane_valid) - 4'(pop);
-      in_flight   <= in_flight + 2'(fetch) - 2'(lane_valid);
+      credits     <= credits + 4'(fetch) - 4'(pop);
       write_ptr   <= write_ptr + 3'(lane_valid);
       read_ptr    <= read_next;
+      read_after  <= read_next + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++)
-      if (lane_valid && write_ptr == 3'(i)) begin
-        queue_byte[8*i +: 8]        <= stamped_byte;
-        queue_tag[TAG_W*i +: TAG_W] <= stamped_tag;
-      end
+    if (lane_valid) queue[write_ptr] <= {stamped_tag, stamped_byte};
     if (lane_valid && write_ptr == read_next) begin
       head_byte <= stamped_byte;
       head_tag  <= stamped_tag;
-    end else begin
-      head_byte <= queue_byte[8*read_next +: 8];
-      head_tag  <= tag_e'(queue_tag[TAG_W*read_next +: TAG_W]);
+    end else if (pop) begin
+      head_byte <= queue[read_after][7:0];
+      head_tag  <= tag_e'(queue[read_after][TAG_W+7:8]);
     end
   end
 
@@ -261,12 +296,8 @@ module tx_mac
   logic [7:0]     send_byte;
   logic [31:0]    crc;
   logic [1:0]     fcs_index;
-  logic [LEN_W:0] pad_length;
 
-  always_ff @(posedge clk) begin
-    four_now   <= phase == 3'd3;
-    pad_length <= data_length - read_length;
-  end
+  always_ff @(posedge clk) four_now <= phase == 3'd3;
 
   always_comb begin
     if (gigabit_copy) strobe = active || start;
@@ -309,7 +340,7 @@ module tx_mac
       following_length = read_length;
     end else if (segment <= SEG_DATA && pad_length != 0) begin
       following        = SEG_PAD;
-      following_length = pad_length;
+      following_length = 12'(pad_length);
     end else if (segment <= SEG_PAD && !keep_fcs) begin
       following        = SEG_FCS;
       following_length = 12'd4;
@@ -351,8 +382,9 @@ module tx_mac
         fetch_index <= '0;
         fetch_more  <= length != 0 || flags[FLAG_KEEP_FCS];
       end else if (fetch) begin
+        // the index stops at the read length, so equality ends the fetch
         fetch_index <= fetch_index + 1'b1;
-        fetch_more  <= fetch_index + 1'b1 < read_length;
+        fetch_more  <= fetch_index + 1'b1 != read_length;
       end
 
       // nibble half at 100 Mb/s

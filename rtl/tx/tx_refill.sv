@@ -19,7 +19,9 @@ module tx_refill
   output logic [9:0]              line_req_buf_unit,
   output logic [4:0]              line_req_slot,
 
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]             lines_retired,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]             lines_issued,
   input  logic [10:0]             units_freed
 );
@@ -28,46 +30,82 @@ module tx_refill
   state_e state;
 
   // The frame is sized from its offset in the first unit and its last byte,
-  // so no adder is wider than the length.
+  // so no adder is wider than the length. The end offset is that of the last
+  // byte plus one unit, so its unit number is the unit count. A frame of at
+  // most 2,051 bytes from offset 8 covers at most 129 units, which eight bits
+  // hold.
   logic [22:0] next_unit;
-  logic        odd_half;
-  logic [11:0] last_byte;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [11:0] last_offset;
+  logic [11:0] end_offset;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [10:0] unit_count, units_left;
+  logic [7:0]  unit_count, units_left;
   logic [10:0] alloc_ptr, free_ptr, units_room;
   logic [9:0]  buf_unit;
 
   assign entry_ready = state == IDLE;
 
-  // allocation, with the free space registered
+  // Allocation, with the free space registered. The pointers run modulo
+  // 2,048 and stay within 1,024 of each other, so the room is the free pointer
+  // less the allocation pointer with its top bit flipped.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       free_ptr   <= '0;
       units_room <= '0;
     end else begin
       free_ptr   <= free_ptr + units_freed;
-      units_room <= 11'd1024 - (alloc_ptr - free_ptr);
+      units_room <= free_ptr - (alloc_ptr ^ 11'h400);
     end
   end
 
   // Line split. The size and last flag of the next request are registered,
   // from the first unit's offset before the first request and from the units
   // left after each one.
-  logic        last_line;
-  logic [1:0]  request_units;
-  logic [10:0] units_after;
-  logic [15:0] outstanding;
-  logic        below_limit;
+  logic       last_line;
+  logic [1:0] request_units;
+  logic [7:0] units_after;
+  logic [5:0] outstanding;
+  logic       below_limit;
 
-  assign units_after = units_left - 11'(request_units) - 11'd1;
-  assign outstanding = lines_issued - lines_retired;
+  // whether the units left, from the given first unit, end within this line
+  function automatic logic fits_line(input logic [7:0] units, input logic [1:0] first);
+    logic fits;
+    case (first)
+      2'd0:    fits = !units[2] || units[1:0] == 2'd0;
+      2'd1:    fits = !units[2];
+      2'd2:    fits = !units[2] && !(units[1] && units[0]);
+      default: fits = !units[2] && !units[1];
+    endcase
+    return units[7:3] == 5'd0 && fits;
+  endfunction
+
+  function automatic logic [1:0] less_one(input logic [1:0] count);
+    return {count[1] ~^ count[0], ~count[0]};
+  endfunction
+
+  // 8 x odd half + 4 x keep FCS - 1 + 16, as bits: 15, 19, 23 or 27
+  function automatic logic [4:0] end_extra(input logic odd_half, input logic keep_fcs);
+    return {odd_half | keep_fcs, odd_half ~^ keep_fcs, ~keep_fcs, 2'b11};
+  endfunction
+
+  function automatic logic [2:0] units_taken(input logic [1:0] count);
+    case (count)
+      2'd0:    return 3'd1;
+      2'd1:    return 3'd2;
+      2'd2:    return 3'd3;
+      default: return 3'd4;
+    endcase
+  endfunction
+
+  // units_left - request_units - 1 in one adder
+  assign units_after = units_left + {6'h3F, ~request_units};
+
+  // At most 32 lines are outstanding, so six bits of the difference are enough.
+  assign outstanding = 6'(lines_issued) - 6'(lines_retired);
 
   // One line may issue while the count is registered, so the limit is 31.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) below_limit <= 1'b0;
-    else     below_limit <= outstanding < 16'd31;
+    else     below_limit <= !outstanding[5] && outstanding[4:0] != 5'h1F;
   end
 
   assign line_req_valid      = state == ISSUE && below_limit;
@@ -81,9 +119,7 @@ module tx_refill
     if (rst) begin
       state         <= IDLE;
       next_unit     <= '0;
-      odd_half      <= 1'b0;
-      last_byte     <= '0;
-      last_offset   <= '0;
+      end_offset    <= '0;
       unit_count    <= '0;
       units_left    <= '0;
       last_line     <= 1'b0;
@@ -94,40 +130,39 @@ module tx_refill
     end else begin
       case (state)
         IDLE: if (entry_valid) begin
-          next_unit <= entry_frame_addr[FRAME_ADDR_W-1:1];
-          odd_half  <= entry_frame_addr[0];
-          last_byte <= {1'b0, entry_length} + (entry_keep_fcs ? 12'd3 : 12'hFFF);
-          state     <= MEASURE;
+          next_unit  <= entry_frame_addr[FRAME_ADDR_W-1:1];
+          end_offset <= {1'b0, entry_length} + {7'd0, end_extra(entry_frame_addr[0], entry_keep_fcs)};
+          state      <= MEASURE;
         end
 
-        MEASURE: begin
-          last_offset <= {8'd0, odd_half, 3'b000} + last_byte;
-          state       <= SIZE;
-        end
+        MEASURE: state <= SIZE;
 
         SIZE: begin
-          unit_count <= 11'(last_offset[11:4]) + 11'd1;
-          units_left <= 11'(last_offset[11:4]) + 11'd1;
+          unit_count <= end_offset[11:4];
+          units_left <= end_offset[11:4];
           state      <= ALLOCATE;
         end
 
+        // A frame of no bytes covers no unit at an even half and is skipped.
         ALLOCATE: begin
-          last_line     <= units_left <= 11'd4 - 11'(next_unit[1:0]);
-          request_units <= units_left <= 11'd4 - 11'(next_unit[1:0]) ? 2'(units_left - 11'd1) : 2'd3 - next_unit[1:0];
-          if (units_room >= unit_count) begin
+          last_line     <= fits_line(units_left, next_unit[1:0]);
+          request_units <= fits_line(units_left, next_unit[1:0]) ? less_one(units_left[1:0]) : ~next_unit[1:0];
+          if (unit_count == 8'd0) begin
+            state <= IDLE;
+          end else if (units_room >= 11'(unit_count)) begin
             buf_unit  <= alloc_ptr[9:0];
-            alloc_ptr <= alloc_ptr + unit_count;
+            alloc_ptr <= alloc_ptr + 11'(unit_count);
             state     <= ISSUE;
           end
         end
 
         ISSUE: if (line_req_valid && line_req_ready) begin
-          lines_issued <= lines_issued + 1'b1;
-          next_unit    <= {next_unit[22:2] + 21'd1, 2'b00};
-          buf_unit     <= buf_unit + 10'(line_req_unit_count) + 10'd1;
+          lines_issued  <= lines_issued + 1'b1;
+          next_unit     <= {next_unit[22:2] + 21'd1, 2'b00};
+          buf_unit      <= buf_unit + 10'(units_taken(request_units));
           units_left    <= units_after;
-          last_line     <= units_after <= 11'd4;
-          request_units <= units_after <= 11'd4 ? 2'(units_after - 11'd1) : 2'd3;
+          last_line     <= fits_line(units_after, 2'd0);
+          request_units <= fits_line(units_after, 2'd0) ? less_one(units_after[1:0]) : 2'd3;
           if (last_line) state <= IDLE;
         end
 

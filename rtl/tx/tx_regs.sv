@@ -35,6 +35,12 @@ module tx_regs
   // cycle into block RAM, so every counter is brought up to date within 26
   // cycles. A read returns the RAM value, which can lag by that much.
   // Kinds: 0 frames, 1 bytes, 2 short gaps, 3 dropped, 4 pauses, 5 late data.
+  // Every kind but bytes counts at most one event a cycle, and a host read
+  // holds the sweep one cycle in five at most, so a visit comes within 32
+  // cycles and those counts fit in EVENT_W bits.
+  localparam int KIND_BYTES = 1;
+  localparam int EVENT_W    = 8;
+
   logic [15:0] pending [NUM_COUNTERS];
   logic [63:0] counter_ram [32];
   logic [4:0]  sweep_index, fold_index;
@@ -48,7 +54,7 @@ module tx_regs
   // the RAM data held, so a host read can still take the RAM in between.
   logic [15:0]          captured [NUM_PORTS];
   logic [NUM_PORTS-1:0] fold_port;
-  logic                 fold_valid, fold_valid_q, clearing, clearing_q, clearing_qq;
+  logic                 fold_valid, fold_valid_q, clearing, clearing_q;
   logic [4:0]           fold_index_q;
   logic [15:0]          fold_amount;
   logic [63:0]          ram_data, ram_data_q;
@@ -69,12 +75,10 @@ module tx_regs
       fold_amount  <= '0;
       clearing     <= 1'b1;
       clearing_q   <= 1'b1;
-      clearing_qq  <= 1'b1;
       host_read_q  <= 1'b0;
     end else begin
       host_read_q  <= host_read;
       clearing_q   <= clearing;
-      clearing_qq  <= clearing_q;
       fold_valid   <= !host_read;
       fold_valid_q <= fold_valid;
       fold_index   <= sweep_index;
@@ -94,8 +98,9 @@ module tx_regs
       end
 
       fold_amount <= '0;
+      // a fold of zero onto zero clears the RAM after reset
       for (int p = 0; p < NUM_PORTS; p++)
-        if (fold_port[p]) fold_amount <= captured[p];
+        if (fold_port[p] && !clearing_q) fold_amount <= captured[p];
 
       for (int p = 0; p < NUM_PORTS; p++) begin
         logic [15:0] add [NUM_KINDS];
@@ -108,8 +113,10 @@ module tx_regs
         for (int k = 0; k < NUM_KINDS; k++) begin
           if (!host_read && !clearing && sweep_hit[p * NUM_KINDS + k])
             pending[p * NUM_KINDS + k] <= add[k];
-          else
+          else if (k == KIND_BYTES)
             pending[p * NUM_KINDS + k] <= pending[p * NUM_KINDS + k] + add[k];
+          else
+            pending[p * NUM_KINDS + k] <= 16'(pending[p * NUM_KINDS + k][EVENT_W-1:0] + add[k][EVENT_W-1:0]);
         end
       end
     end
@@ -117,8 +124,8 @@ module tx_regs
 
   always_ff @(posedge clk) begin
     ram_data   <= counter_ram[host_read ? host_index : sweep_index];
-    ram_data_q <= ram_data;
-    if (fold_valid_q) counter_ram[fold_index_q] <= clearing_qq ? 64'd0 : ram_data_q + 64'(fold_amount);
+    ram_data_q <= clearing_q ? 64'd0 : ram_data;
+    if (fold_valid_q) counter_ram[fold_index_q] <= ram_data_q + 64'(fold_amount);
   end
 
   // Decode. The kind of access is worked out as the request is taken, so the
