@@ -37,3 +37,6 @@ The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails
 | `murphi.md` | Murphi models of the launch-order protocol | both pass, five planted faults caught |
 | `2026-12-21-first-place.md` | first whole-device placement | does not fit at 95 to 99 % |
 | `2026-12-21-second-place.md` | placement after the logic reduction | placed on four seeds at 79 %, routing stopped unfinished |
+| `2026-12-21-third-place.md` | third placement, router2 | placed, routing levelled out near 13,000 overused wires |
+| `2026-12-21-fourth-place.md` | fourth placement, globals fixed | placed on four seeds, routing stopped at 25,550 to 32,614 overused wires |
+| `2026-12-21-rates.md` | 2.5 ms rate runs | 64- and 65-byte four-port runs and two more match the model |
