@@ -30,7 +30,7 @@ Synthesis and place and route are repeated only when the content of their inputs
 
 ## Status
 
-The figures below come from commit b178849 (its RTL, synthesis and testbench runs) unless a row
+The figures below come from commit ede3bd9 (its RTL, synthesis and testbench runs) unless a row
 names another run. Targets are the specification's and have not been eased.
 
 | Item | Target | State |
@@ -42,39 +42,42 @@ names another run. Targets are the specification's and have not been eased.
 | Unit testbenches (common, host, mem, rx, sched, slip, tx) | pass | met |
 | Top-level `smoke` against the model, in CI | pass | met |
 | All 26 top-level scenarios | pass | met, 26 of 26 |
-| Full-length rate runs | line rate, frame for frame | met for four: `rate_64_4port` 5.68 M and `rate_65_4port` 5.62 M departures a second, `rate_aligned_sets` and `rate_1024_streams_one_port` all match the model frame for frame (`runs/2026-12-21-rates.md`); `rate_quarter_second_65` not run (about three hours) |
-| Line coverage of `rtl/` over the scenarios | 90 % | met, 92.9 % of 1,591 lines (`flow/coverage.sh`) |
+| Full-length rate runs | line rate, frame for frame | met for four: `rate_64_4port` 5.68 M and `rate_65_4port` 5.62 M departures a second, `rate_aligned_sets` and `rate_1024_streams_one_port` all match the model frame for frame, with the same figures as on commit b178849 (`runs/2026-12-21-rates.md`); `rate_quarter_second_65` not run (about three hours) |
+| Line coverage of `rtl/` over the scenarios | 90 % | met, 92.5 % of 1,681 lines (`flow/coverage.sh`) |
 | Smoke on the synthesized netlist | pass | met, 119 of 119 departures match the model (`flow/netlist_sim.sh`, about 20 minutes) |
-| Four-state run after reset (Icarus) | no unknown control output | met on commit 4a8868e, on the RTL as elaborated by yosys |
+| Four-state run after reset (Icarus) | no unknown control output | met, on the RTL as elaborated by yosys |
 | Planted faults | each caught | 4 of 4 |
-| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 66,242 of 83,640 LUT cells (79 %), 48,975 FF, 177 of 208 EBR, 6 multipliers, 188 I/O |
-| Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | sched 130 to 144, slip loop 116, rx 182 (met); tx 133.4 and 136.6, mem 165.7 to 174.6 (clocks met, margin not); host 142 on an older tree |
-| Whole-device place and route, every clock and hold on four seeds | met on the committed seed and one other | not met: places at 79 % on four seeds, routing stopped with 25,550 to 32,614 overused wires (13,000 at best on the third placement); estimates after placement miss every clock but clk_ref and, on three seeds, clk_host (`runs/2026-12-21-fourth-place.md`) |
+| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 58,497 of 83,640 LUT cells (70 %), 38,229 FF, 177 of 208 EBR, 6 multipliers, 188 I/O |
+| Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | sched 122.0 and 129.3, slip loop 125.6 and 123.6 (met); rx 182 and host 142 on older trees (met); tx 127.8 and 135.4, mem 178.5 and 175.5 (clocks met, margin met on one seed of mem and none of tx); seeds 1 and 2 |
+| Whole-device place and route, every clock and hold on four seeds | met on the committed seed and one other | not met: places at 70 % on four seeds; router2 levels out at 6,616 to 12,611 overused wires at best on four seeds after 38 to 69 iterations (about 26,000 on the fourth placement); estimates after placement miss every clock but clk_ref and, on three seeds, clk_host (`runs/2026-12-22-fifth-place.md`) |
 | Crossing delays, hold, bitstream | release checks | not run, because no run has routed |
 | Per-stream MAC and VLAN rewrite | later change | not started |
 
 ## Known issues
 
-1. The whole device does not route. With every clock on a global line, router2 with its alternative
-   weights reached about 13,000 overused wires on the third placement (seed 2) and 25,550 to 32,614
-   on the fourth (commit b178849) when the runs were stopped, falling by a few hundred an iteration.
-   Three routing attempts have missed, each after a different cause was found and fixed (router1's
-   slow negotiation, two clocks left off the globals, router2's default weights turning back). The
-   placement pictures show the cause that remains: each transmit port spreads over most of the die
-   width, the right-hand receive ports sit at the bottom centre, and the scheduler is split, so wires
-   cross the die everywhere. Placement regions from `doc/floorplan.rst` (`flow/floorplan.py`) stalled
-   both placers and are untried. nextpnr's estimates after placement miss every clock but clk_ref and,
-   on three seeds, clk_host, so there are no routed timing, hold or crossing figures and no bitstream
-   (`runs/2026-12-21-third-place.md`, `runs/2026-12-21-fourth-place.md`).
-2. The design is larger than the unit estimates: 66,242 LUT cells against 50,300, and 177 block RAMs
-   against 132 (8 of them for the slip loop's 1,024-entry snoop FIFO). The transmit side (about
-   27,000 LUT cells with the launch arbiter) and the memory unit (8,650 against 3,000) are the largest
-   overruns.
-3. Out-of-context timing margins missed: the transmit side routes at 136.6 and 133.4 MHz against the
-   167 MHz margin target (its 125 MHz clock is met), limited by the shared decision time fanning out to
-   every port's compares and by the MAC's byte select; the memory core routes at 165.7 to 174.6 MHz
-   against 178, limited by the controller's one-cycle decision loop and the crossing FIFOs' combinational
-   link ready (`xdom_link_side`).
+1. The whole device does not route. After the logic cut of the fifth placement (58,497 LUT cells,
+   70 %), router2 with its alternative weights comes down to 6,616 overused wires at best (seed 2,
+   iteration 69) and 7,500 to 7,800 on seeds 1 and 4, and levels out there, where the fourth placement
+   levelled out near 26,000. Four attempts have missed, each after a cause was found and fixed (router1's slow
+   negotiation, two clocks left off the globals, router2's default weights turning back, the total
+   wiring demand). The overuse that remains lies mostly in the scheduler, around the heap's block RAM
+   row (rows 16 to 31): the heap stages' infinity flags and insert enables, the configuration write
+   address, the pop port and `clearing`. Placement regions now place (`flow/floorplan.py`) but need as
+   many wires. There are therefore no routed timing, hold or crossing figures and no bitstream, and
+   nextpnr's estimates after placement miss every clock but clk_ref and, on three seeds, clk_host,
+   clk_sched by about a quarter (`runs/2026-12-22-fifth-place.md`).
+2. The design is larger than the unit estimates: 58,497 LUT cells against 50,300, although the receive
+   classifier is far below its own estimate, and 177 block RAMs against 132 (20 of them for the slip
+   loop's four 1,024-entry snoop FIFOs). Against the estimates the transmit side (22,800 LUT cells
+   with the launch arbiter, 18,800 estimated), the memory unit (6,650 against 3,000) and the
+   scheduler with its slip loop (13,700 against 5,500) are the overruns.
+3. Out-of-context timing margins missed: the transmit side routes at 127.8 and 135.4 MHz against the
+   167 MHz margin target (its 125 MHz clock is met), limited on seed 1 by the head queue's fill
+   (`sized_valid`) and on seed 2 by the head version step into the pause crossing's link; runs of
+   the same unit during the cut were limited by the time base's 100 Mb/s phase sum, the ring link
+   into the load issue and the transmit buffer's block RAM output into the MAC's byte select. The
+   memory core routes at 178.5 and 175.5 MHz against 178 (met on seed 1), limited on seed 2 by the
+   controller's queue match into its next-request choice (seven to eight LUT levels).
 4. The transmit side ends a stream's dropping mark at a last-of-set entry, because it cannot tell a
    stream's final pass, while the model ends it at the final departure. A cyclic stream that is between
    passes when its link returns is therefore not marked by the RTL. A final-departure flag from the
@@ -93,7 +96,7 @@ names another run. Targets are the specification's and have not been eased.
    equal output delays of the SDRAM clock and command pins, and the pairing of IDDRX1F outputs in the
    behavioural DDR model. The RGMII receive path may need input delays once the clock insertion is
    measured, and the bridge read hold margin is 0 ns.
-8. The slip loop needs 16 scheduler cycles per frame per port, so at line rate with four ports only
+8. The slip loop needs about 17 scheduler cycles per frame per port, so at line rate with four ports only
    76 to 79 % of departures get a posted time (harmless, since posts are only lower bounds). A go
    sweeps for up to 96.4 us with all 1,024 streams on one port, close to the 100 us lookahead.
 9. Receive side: a cable pull that stops the receive clock clears that port's counters and rules, and
@@ -101,18 +104,31 @@ names another run. Targets are the specification's and have not been eased.
    classifier, counters and histogram are reduced to what the replay path needs.
 10. The netlist smoke run covers `smoke` only, as a zero-delay simulation; the launch reports' stream
     and length bits do not survive synthesis, so the netlist build takes them from the ring entries.
-11. Icarus rejects some constructs in the memory and receive RTL, so the four-state run uses the
+11. Icarus rejects some constructs in the memory, receive and scheduler RTL, so the four-state run uses the
     RTL as elaborated by yosys, where a mux with an unknown select gives an unknown output.
 12. Only the receive and memory unit testbenches also start from random power-up values, so in other
     units a register that lost a reset it needs would go unseen (in the memory test, `pipe_valid`
     without reset is not caught either).
-13. Lines left uncovered are listed in `tb/top/README.md`: malformed host commands and refused memory
+13. Lines left uncovered are listed in `tb/top/README.md` as of commit b178849 (the list has not been
+    redone for the 1,681 lines of this tree): malformed host commands and refused memory
     commands (the bridge model sends only well-formed ones), the register time-out, unaligned
     receive accesses, carrier without SFD, defensive defaults, and three reachable cases not yet
     driven (stopping an active stream, pops waiting for a descriptor, FCS kept as stored).
 14. PORT_CFG speed, GROUP_MAP and RATE changes are refused only while a stream is armed or active,
     while the rings may still hold up to 100 us of entries. MEM_LOST reads 1 after power-up.
 15. tx_ring carries its own copy of the Gray pointer crossing that async_fifo has.
+16. The transmit side relies on the image builder's 1,518-byte limit: the head queue keeps a frame's
+    16-byte units in 7 bits, which wrap above about 2,024 bytes, and the frame duration's 17 bits
+    overflow at 100 Mb/s above about 1,618 bytes. A descriptor written by hand with a longer length
+    (the field allows 2,047) would be sent wrongly.
+17. The transmit unit testbench does not check each frame's line requests against its 16-byte units:
+    an off-by-one planted in the refill DMA (a frame with exactly four units left from unit 0) passed it.
+18. yosys merges registers of equal inputs even when the declaration carries keep, so a register
+    copied to split a wide fan-out must carry keep on its own always block (the transmit side's
+    copies do). Copies elsewhere that rely on the declaration alone may have been merged.
+19. The scheduler's heap stages 3 to 9 still copy their block RAM outputs into registers and run three
+    74-bit compares each, because the gate-level models in `tb/gate/ecp5_models.v` do not model the
+    DP16KD output register; its `clearing` signal drives about 300 pins.
 
 ## Layout
 

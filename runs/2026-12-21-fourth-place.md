@@ -55,9 +55,8 @@ clock off the globals, and "routed: no" for each seed.
 
 ## Where the cells went
 
-`placement.png` is seed 1's placement of this commit, drawn from the placed
-netlist by `tools/placement_png.py` (blue transmit, orange scheduler, yellow
-slip loop, green memory, violet host side, red receive ports, grey other).
+Seed 1's placement of this commit was drawn from the placed netlist by
+`tools/placement_png.py` (`placement.png` now shows the fifth placement).
 The placer follows the pins only loosely. In this placement each transmit
 port's cells spread over most of the die width (the middle 80 % of port 0 lie
 between columns 7 and 96 of 126), receive ports 2 and 3 sit along the bottom

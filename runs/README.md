@@ -40,3 +40,4 @@ The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails
 | `2026-12-21-third-place.md` | third placement, router2 | placed, routing levelled out near 13,000 overused wires |
 | `2026-12-21-fourth-place.md` | fourth placement, globals fixed | placed on four seeds, routing stopped at 25,550 to 32,614 overused wires |
 | `2026-12-21-rates.md` | 2.5 ms rate runs | 64- and 65-byte four-port runs and two more match the model |
+| `2026-12-22-fifth-place.md` | fifth placement, 12 % fewer LUT cells | placed at 70 % on four seeds, routing levelled out at 6,616 to 12,611 overused wires |
