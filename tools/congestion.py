@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
 """Summary of router2 congestion heatmaps: congestion.py PREFIX ITERATION."""
+import ast
 import csv
 import sys
+from pathlib import Path
 
-# floorplan regions, as in flow/floorplan.py
-REGIONS = {
-    "ports_left": (1, 40, 70, 93),
-    "ports_right": (55, 40, 124, 93),
-    "memory": (1, 1, 124, 20),
-    "sched": (1, 12, 124, 52),
-    "launch": (40, 36, 85, 93),
-    "host": (96, 10, 124, 52),
-}
+
+def floorplan_regions():
+    # The regions are read from the floorplan script, which runs inside nextpnr and can't be imported
+    path = Path(__file__).resolve().parent.parent / "flow" / "floorplan.py"
+    for node in ast.parse(path.read_text()).body:
+        if isinstance(node, ast.Assign) and any(getattr(target, "id", "") == "REGIONS" for target in node.targets):
+            return ast.literal_eval(node.value)
+    raise SystemExit(f"congestion: no REGIONS in {path}")
+
+
 GENERAL = ("H00", "V00", "H01", "V01", "H02", "V02", "H06", "V06")
 
 
@@ -61,7 +64,7 @@ def main():
         print(f"  {kind}  {used:7d} of {wires:7d} ({100 * used / wires:4.1f} %), {over:6d} overused")
 
     print("overuse by region (regions overlap):")
-    for name, (x0, y0, x1, y1) in REGIONS.items():
+    for name, (x0, y0, x1, y1) in floorplan_regions().items():
         inside = sum(grid[x][y] for x in range(x0, min(x1 + 1, len(grid)))
                      for y in range(y0, min(y1 + 1, len(grid[x]))))
         print(f"  {name:12s} {inside:7d} ({100 * inside / max(total, 1):4.1f} %)")
