@@ -7,7 +7,7 @@ if [ $# -ne 1 ]; then
 fi
 out=$1
 root=$(cd "$(dirname "$0")/.." && pwd)
-netlist=$root/build/synth/jcr_top.json
+netlist=${NETLIST:-$root/build/synth/jcr_top.json}
 mkdir -p "$out"
 if [ ! -f "$netlist" ]; then
   echo "netlist_sim: $netlist is missing, run make synth first"

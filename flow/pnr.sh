@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
-# Place and route of the whole device: pnr.sh NETLIST OUTDIR SEED
+# Place and route of the whole device: pnr.sh NETLIST OUTDIR SEED [PLACER OPTIONS]
 set -euo pipefail
 netlist=$1; out=$2; seed=$3
+placer=${4:---placer static}
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$out"
 
 # A run is repeated only when the netlist, the constraints, this script, the tool or the seed
 # changes. Its exit status is kept with it, so a failed run is reported again, never passed.
-digest=$( (nextpnr-ecp5 --version 2>&1; echo "seed $seed"; cat "$0" "$netlist" "$root/constr/jacinth.lpf") \
+digest=$( (nextpnr-ecp5 --version 2>&1; echo "seed $seed $placer"; cat "$0" "$netlist" "$root/constr/jacinth.lpf") \
   | sha256sum | cut -d' ' -f1)
 if [ -f "$out/status" ] && [ "$(cat "$out/digest" 2>/dev/null)" = "$digest" ]; then
   echo "pnr: seed $seed is up to date ($out)"
@@ -22,7 +23,7 @@ rm -f "$out/digest" "$out/status"
 mkdir -p "$out/heat"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf "$root/constr/jacinth.lpf" \
-  --placer static --router router2 --router2-alt-weights --seed "$seed" --threads 2 \
+  $placer --router router2 --router2-alt-weights --seed "$seed" --threads 2 \
   --router2-heatmap "$out/heat/route" \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/jcr_top.config" --log "$out/pnr.log" > /dev/null 2>&1 && status=0 || status=$?

@@ -43,5 +43,26 @@ elif missing:
     print(f"global_check: FAIL, {len(missing)} clocks without a global")
 else:
     print(f"global_check: pass, {buffers} clocks on globals")
+
+# LUT RAM address pins on the constant nets
+# Each of them is routed from one chip-wide driver, and flow/lutram_ties.v should have left none.
+# A RAM write port's address is on A0 to D0 of its RAMW cell, a read port's on A to D of its LUTs.
+ADDRESS_PINS = {("TRELLIS_RAMW", port) for port in ("A0", "B0", "C0", "D0")}
+tied = 0
+constant_pins = 0
+for name in ("$PACKER_GND_NET", "$PACKER_VCC_NET"):
+    if name not in ctx.nets:
+        continue
+    for user in ctx.nets[name].users:
+        constant_pins += 1
+        ram_read = "$DPRAM_COMB" in user.cell.name and user.port in ("A", "B", "C", "D")
+        if ram_read or (user.cell.type, user.port) in ADDRESS_PINS:
+            tied += 1
+            if tied <= 10:
+                print(f"global_check: {user.cell.name} {user.port} on {name}")
+if tied:
+    print(f"global_check: FAIL, {tied} LUT RAM address pins on a constant net ({constant_pins} constant pins in all)")
+else:
+    print(f"global_check: pass, no LUT RAM address pin on a constant net ({constant_pins} constant pins in all)")
 sys.stdout.flush()
-sys.exit(0 if buffers and not missing else 1)
+sys.exit(0 if buffers and not missing and not tied else 1)
