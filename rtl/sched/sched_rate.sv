@@ -1,5 +1,5 @@
 // Next scheduled time of a stream: {s, fraction} + delay x rate, fixed latency of seven cycles,
-// at most one operation every four cycles
+// at most one operation every four cycles, every operand held for four cycles from in_valid
 module sched_rate
   import jcr_pkg::*;
 #(
@@ -23,12 +23,14 @@ module sched_rate
   localparam int ACC_W = TIME_W + FRAC_W;
   localparam int DEPTH = 7;
 
-  // An operation comes at most once every four cycles, so each operand is held in
-  // one register until the next, and later steps read it there instead of from a
-  // chain of copies.
+  // The caller holds every operand for the four cycles from in_valid. The tag and
+  // the low half of the base are last read in the fourth of them, straight from the
+  // input. The other operands are registered every cycle without an enable, which
+  // keeps in_valid off their 120 flip-flops. Their last read is in the fifth cycle,
+  // when each register still holds the value of the fourth.
   logic             valid_pipe [DEPTH];
-  logic [TAG_W-1:0] tag_hold, tag_late;
-  logic [ACC_W-1:0] base_hold;
+  logic [TAG_W-1:0] tag_late;
+  logic [ACC_W-1:40] base_high;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -44,13 +46,10 @@ module sched_rate
   logic [15:0] rate_part  [2];
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      tag_hold  <= in_tag;
-      base_hold <= in_base;
-      for (int i = 0; i < 3; i++) delay_part[i] <= in_scale ? in_delay[16*i +: 16] : 16'd0;
-      for (int j = 0; j < 2; j++) rate_part[j]  <= in_rate[16*j +: 16];
-    end
-    if (valid_pipe[2]) tag_late <= tag_hold;
+    base_high <= in_base[ACC_W-1:40];
+    for (int i = 0; i < 3; i++) delay_part[i] <= in_scale ? in_delay[16*i +: 16] : 16'd0;
+    for (int j = 0; j < 2; j++) rate_part[j]  <= in_rate[16*j +: 16];
+    if (valid_pipe[2]) tag_late <= in_tag;
   end
 
   // six 16 x 16 partial products, one multiplier each
@@ -79,8 +78,8 @@ module sched_rate
   logic [ACC_W-1:0] result;
 
   always_ff @(posedge clk) begin
-    first_low  <= {1'b0, base_hold[39:0]} + {1'b0, row_low[39:0]};
-    first_sum  <= {base_hold[79:40] + {16'd0, row_low[63:40]} + {39'd0, first_low[40]}, first_low[39:0]};
+    first_low  <= {1'b0, in_base[39:0]} + {1'b0, row_low[39:0]};
+    first_sum  <= {base_high[79:40] + {16'd0, row_low[63:40]} + {39'd0, first_low[40]}, first_low[39:0]};
     second_low <= {1'b0, first_sum[39:0]} + {1'b0, row_high[23:0], 16'd0};
     second_sum <= first_sum[79:40];
     result     <= {second_sum[79:40] + row_high[63:24] + {39'd0, second_low[40]}, second_low[39:0]};
@@ -101,6 +100,29 @@ module sched_rate
       if (in_valid && since_last < 3'd4) $error("sched_rate: operations %0d cycles apart", since_last);
       since_last <= in_valid ? 3'd1 : (since_last == 3'd4 ? 3'd4 : since_last + 3'd1);
     end
+  end
+
+  // operands held for four cycles, delay and rate only where they are multiplied
+  logic [TAG_W-1:0]   tag_seen;
+  logic [ACC_W-1:0]   base_seen;
+  logic               scale_seen;
+  logic [DELAY_W-1:0] delay_seen;
+  logic [RATE_W-1:0]  rate_seen;
+  logic               held;
+
+  assign held = in_tag == tag_seen && in_base == base_seen && in_scale == scale_seen
+                && (!in_scale || (in_delay == delay_seen && in_rate == rate_seen));
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      tag_seen   <= in_tag;
+      base_seen  <= in_base;
+      scale_seen <= in_scale;
+      delay_seen <= in_delay;
+      rate_seen  <= in_rate;
+    end
+    if ((valid_pipe[0] || valid_pipe[1] || valid_pipe[2]) && !held)
+      $error("sched_rate: operand changed within four cycles of in_valid");
   end
 `endif
 

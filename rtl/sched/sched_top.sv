@@ -109,10 +109,10 @@ module sched_top
   // happens during it.
 
   logic [1:0] phase;
-  logic       flush_q, clear_req, clear_keep_pending, clear_reset;
+  logic       flush_q, clear_req, clear_keep_pending;
   logic       clearing, heap_clear_busy;
   logic [10:0] clear_index;
-  logic       clear_wr, clear_swept;
+  logic       clear_wr, clear_swept, clear_done;
   logic [9:0] clear_wr_index, clear_swept_index;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -120,22 +120,33 @@ module sched_top
     else     phase <= phase + 2'd1;
   end
 
-  // The second and the last cycle of a slot load several hundred registers. Each
-  // group of them takes its enable from its own one-hot ring, so that no single
-  // net spans the unit, and separate rings keep synthesis from merging the copies.
-  logic [3:0] slot_ring [3];
-  logic       end_decide, end_rate, end_event, load_cfg, load_dyn;
+  // The second, third and last cycle of a slot load several hundred registers. Each
+  // group of about a hundred takes its enable from its own one-hot ring, so that no
+  // single net spans the unit. Keep sits on the always block because synthesis
+  // merges equal registers otherwise.
+  localparam int RINGS = 10;
+  logic [3:0] slot_ring [RINGS];
+  logic       end_decide, end_decide_low, end_decide_high, end_rate_base, end_rate_delay, end_event;
+  logic       load_cfg_low, load_cfg_high, load_dyn_low, load_dyn_high, load_cond, load_cond_count;
 
+  (* keep *)
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) for (int i = 0; i < 3; i++) slot_ring[i] <= 4'b0001;
-    else     for (int i = 0; i < 3; i++) slot_ring[i] <= {slot_ring[i][2:0], slot_ring[i][3]};
+    if (rst) for (int i = 0; i < RINGS; i++) slot_ring[i] <= 4'b0001;
+    else     for (int i = 0; i < RINGS; i++) slot_ring[i] <= {slot_ring[i][2:0], slot_ring[i][3]};
   end
 
-  assign end_decide = slot_ring[0][3];
-  assign end_rate   = slot_ring[1][3];
-  assign end_event  = slot_ring[2][3];
-  assign load_cfg   = slot_ring[1][1];
-  assign load_dyn   = slot_ring[2][1];
+  assign load_cfg_low    = slot_ring[0][1];
+  assign load_cfg_high   = slot_ring[1][1];
+  assign load_dyn_low    = slot_ring[2][1];
+  assign load_dyn_high   = slot_ring[3][1];
+  assign load_cond       = slot_ring[4][2];
+  assign load_cond_count = slot_ring[5][2];
+  assign end_decide      = slot_ring[6][3];
+  assign end_decide_low  = slot_ring[7][3];
+  assign end_decide_high = slot_ring[8][3];
+  assign end_rate_base   = slot_ring[9][3];
+  assign end_rate_delay  = slot_ring[0][3];
+  assign end_event       = slot_ring[1][3];
 
   logic stop_all_req;
 
@@ -143,7 +154,6 @@ module sched_top
     if (rst) begin
       flush_q            <= 1'b0;
       clearing           <= 1'b1;
-      clear_reset        <= 1'b1;
       clear_keep_pending <= 1'b0;
       clear_index        <= '0;
       clear_wr           <= 1'b0;
@@ -163,9 +173,8 @@ module sched_top
       end else if (clearing) begin
         if (!clear_index[10]) begin
           clear_index <= clear_index + 11'd1;
-        end else if (!clear_wr && !clear_swept && !heap_clear_busy && !flush) begin
+        end else if (clear_done) begin
           clearing    <= 1'b0;
-          clear_reset <= 1'b0;
         end
       end
     end
@@ -173,6 +182,28 @@ module sched_top
 
   // flush restarts the sweep for as long as it is held
   assign clear_req = (flush && !flush_q) || stop_all_req || (flush && clearing && clear_index[10]);
+
+  // The sweep after a reset also zeroes the configuration. That flag and a copy of
+  // clearing steer the write data of every table word, so each slice of the words
+  // gets a copy of its own.
+  logic clear_reset [5];
+  logic clearing_write [2];
+
+  assign clear_done = !clear_req && clearing && clear_index[10] && !clear_wr && !clear_swept
+                      && !heap_clear_busy && !flush;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int i = 0; i < 5; i++) clear_reset[i] <= 1'b1;
+      for (int i = 0; i < 2; i++) clearing_write[i] <= 1'b1;
+    end else if (clear_req) begin
+      for (int i = 0; i < 2; i++) clearing_write[i] <= 1'b1;
+    end else if (clear_done) begin
+      for (int i = 0; i < 5; i++) clear_reset[i] <= 1'b0;
+      for (int i = 0; i < 2; i++) clearing_write[i] <= 1'b0;
+    end
+  end
 
   // stream memories
 
@@ -239,10 +270,26 @@ module sched_top
   logic [31:0]            loops_next;
   logic                   start_late;
 
+  localparam int CFG_W   = $bits(stream_cfg_t);
+  localparam int CFG_LOW = CFG_W / 2;
+  localparam int DYN_W   = $bits(stream_dyn_t);
+  localparam int DYN_LOW = DYN_W / 2;
+
   always_ff @(posedge clk) begin
-    if (load_cfg) cfg_q <= cfg_rd;
-    if (load_dyn) dyn_q <= dyn_rd;
+    if (load_cfg_low)  cfg_q[CFG_LOW-1:0]     <= cfg_rd[CFG_LOW-1:0];
+    if (load_cfg_high) cfg_q[CFG_W-1:CFG_LOW] <= cfg_rd[CFG_W-1:CFG_LOW];
+    if (load_dyn_low)  dyn_q[DYN_LOW-1:0]     <= dyn_rd[DYN_LOW-1:0];
+    if (load_dyn_high) dyn_q[DYN_W-1:DYN_LOW] <= dyn_rd[DYN_W-1:DYN_LOW];
   end
+
+  // copies of the current slot bit for the descriptor selects
+  logic cur_for_delay, cur_for_ring;
+
+  (* keep *) always_ff @(posedge clk)
+    if (load_dyn_low) cur_for_delay <= dyn_rd.cur;
+
+  (* keep *) always_ff @(posedge clk)
+    if (load_dyn_low) cur_for_ring <= dyn_rd.cur;
 
   assign start_late = cfg_q.start < go_limit;
 
@@ -322,11 +369,30 @@ module sched_top
     end
   end
 
+  // The holding register loads whenever it is empty, from two copies of that
+  // state, each for half of the word. A word loaded without a transfer stays
+  // unused because rsp_valid remains low, and a flush clears rsp_valid whatever
+  // arrives with it.
+  logic rsp_empty_low, rsp_empty_high;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst)                                     rsp_empty_low <= 1'b1;
+    else if (flush)                              rsp_empty_low <= 1'b1;
+    else if (desc_rsp_valid && desc_rsp_ready)   rsp_empty_low <= 1'b0;
+    else if (rsp_take)                           rsp_empty_low <= 1'b1;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst)                                     rsp_empty_high <= 1'b1;
+    else if (flush)                              rsp_empty_high <= 1'b1;
+    else if (desc_rsp_valid && desc_rsp_ready)   rsp_empty_high <= 1'b0;
+    else if (rsp_take)                           rsp_empty_high <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (desc_rsp_valid && desc_rsp_ready) begin
-      rsp_stream <= desc_rsp_tag[STREAM_W-1:0];
-      rsp_desc   <= desc_rsp_data[90:0];
+    if (rsp_empty_low) begin
+      rsp_stream     <= desc_rsp_tag[STREAM_W-1:0];
+      rsp_desc[40:0] <= desc_rsp_data[40:0];
     end
+    if (rsp_empty_high) rsp_desc[90:41] <= desc_rsp_data[90:41];
   end
 
   // register front end
@@ -545,8 +611,19 @@ module sched_top
     end
   end
 
+  // The popped port selects 74 bits of top key and a busy counter, so each group
+  // of those gets its own copy of it.
+  logic [1:0]           pop_port_low, pop_port_high;
+  logic [NUM_PORTS-1:0] pop_hot;
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (phase == 2'd2) pop_port_q <= pop_port;
+    if (phase == 2'd2) begin
+      pop_port_q    <= pop_port;
+      pop_port_low  <= pop_port;
+      pop_port_high <= pop_port;
+      pop_hot       <= NUM_PORTS'(1) << pop_port;
+    end
   end
 
   always_comb begin
@@ -571,11 +648,11 @@ module sched_top
       for (int p = 0; p < NUM_PORTS; p++) busy[p] <= '0;
     end else if (choose) begin
       ev_kind <= next_kind;
-      for (int p = 0; p < NUM_PORTS; p++) if (busy[p] != '0) busy[p] <= busy[p] - 3'd1;
-      if (next_kind == EV_POP) begin
-        busy[pop_port_q] <= 3'd4;
-        pop_rr           <= pop_port_q;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (next_kind == EV_POP && pop_hot[p]) busy[p] <= 3'd4;
+        else if (busy[p] != '0)                busy[p] <= busy[p] - 3'd1;
       end
+      if (next_kind == EV_POP) pop_rr <= pop_port_q;
     end
   end
 
@@ -588,7 +665,8 @@ module sched_top
         default: ev_stream <= top_key[pop_port_q][STREAM_W-1:0];
       endcase
       ev_port <= pop_port_q;
-      ev_time <= top_key[pop_port_q][KEY_W-1 -: TIME_W];
+      ev_time[TIME_W-1:TIME_W/2] <= top_key[pop_port_high][KEY_W-1 -: TIME_W/2];
+      ev_time[TIME_W/2-1:0]      <= top_key[pop_port_low][KEY_W-TIME_W/2-1 -: TIME_W/2];
     end
   end
 
@@ -628,7 +706,8 @@ module sched_top
   always_comb begin
     cur_state   = dyn_q.slot[dyn_q.cur].state;
     other_state = dyn_q.slot[!dyn_q.cur].state;
-    cur_desc    = dyn_q.cur ? desc1_q : desc0_q;
+    cur_desc       = cur_for_ring ? desc1_q : desc0_q;
+    cur_desc.delay = cur_for_delay ? desc1_q.delay : desc0_q.delay;
     cur_last    = last_q[dyn_q.cur];
     other_last  = last_q[!dyn_q.cur];
     other_succ  = cond_other_last ? cfg_q.first_desc : slot_next[!dyn_q.cur];
@@ -639,6 +718,10 @@ module sched_top
     rsp_succ       = rsp_desc.flags[FLAG_LAST] ? cfg_q.first_desc : slot_next[rsp_slot];
     field          = ev_kind == EV_REG && req_q.addr[15] ? {1'b0, req_q.addr[3:2]} : req_q.addr[4:2];
   end
+
+  logic        ring_busy;
+
+  assign ring_busy = ring_wr_valid[0] || ring_wr_valid[1] || ring_wr_valid[2] || ring_wr_valid[3];
 
   // conditions, registered so that the decision starts from single bits
   logic        cond_cur_full, cond_other_full, cond_final, cond_loop_end, cond_same;
@@ -656,7 +739,7 @@ module sched_top
   assign reg_arm    = field == 3'd0 && req_q.wdata[4];
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd2) begin
+    if (load_cond) begin
       cond_cur_full   <= cur_state == SLOT_FULL;
       cond_other_full <= other_state == SLOT_FULL;
       cond_final      <= final_pop;
@@ -669,15 +752,17 @@ module sched_top
       cond_late       <= start_late;
       cond_go_hold    <= prev_insert && prev_insert_port == cfg_q.port;
       cond_state_read <= req_q.addr[15];
-      cond_ring_held  <= ring_wr_valid[0] || ring_wr_valid[1] || ring_wr_valid[2] || ring_wr_valid[3];
+      cond_ring_held  <= ring_busy;
       cond_field      <= field;
       cond_field_hot  <= 8'(1) << field;
       cond_reg_stop   <= dyn_q.active && reg_disarm;
       cond_reg_refuse <= dyn_q.active ? !reg_disarm : (dyn_q.armed && !reg_disarm) || (reg_arm && rsp_slot_found);
       cond_other_last <= other_last;
       rsp_succ_q      <= rsp_succ;
-      seq_next        <= dyn_q.seq + 1'b1;
-      loops_next      <= dyn_q.loops_left - 1'b1;
+    end
+    if (load_cond_count) begin
+      seq_next   <= dyn_q.seq + 1'b1;
+      loops_next <= dyn_q.loops_left - 1'b1;
     end
   end
 
@@ -885,9 +970,10 @@ module sched_top
   end
 
   always_ff @(posedge clk) begin
+    if (end_decide_low)  dyn_r[DYN_LOW-1:0]     <= dyn_n[DYN_LOW-1:0];
+    if (end_decide_high) dyn_r[DYN_W-1:DYN_LOW] <= dyn_n[DYN_W-1:DYN_LOW];
     if (end_decide) begin
       wb_kind        <= ev_kind;
-      dyn_r          <= dyn_n;
       wb_cfg         <= dec_cfg_we;
       wb_dyn         <= dec_dyn_we;
       wb_desc        <= dec_desc_we;
@@ -909,11 +995,11 @@ module sched_top
     end
   end
 
+  // The rate pipeline takes these in the first cycle of the next slot and reads
+  // them until its last, so they change only at the end of a slot.
   always_ff @(posedge clk) begin
-    if (end_rate) begin
-      wb_base  <= ev_kind == EV_GO ? {cfg_q.start, cfg_q.start_frac} : {ev_time, frac_q};
-      wb_delay <= cur_desc.delay;
-    end
+    if (end_rate_base)  wb_base  <= ev_kind == EV_GO ? {cfg_q.start, cfg_q.start_frac} : {ev_time, frac_q};
+    if (end_rate_delay) wb_delay <= cur_desc.delay;
   end
 
   // port of an insert in the slot before
@@ -1032,7 +1118,7 @@ module sched_top
       cfg_merge.time_offset = req_q.wdata[26:16];
     end
     if (cond_field_hot[7]) cfg_merge.ip_offset = req_q.wdata[10:0];
-    if (clear_reset) cfg_merge = '0;
+    for (int i = 0; i < CFG_W; i++) if (clear_reset[i * 3 / CFG_W]) cfg_merge[i] = 1'b0;
   end
 
   // write back
@@ -1049,12 +1135,14 @@ module sched_top
     dyn_wd   = dyn_r;
     desc_wd  = rsp_desc;
     dyn_wd.last_loop = dyn_r.loops_left == 32'd1;
-    if (clearing) begin
+    for (int i = 0; i < DYN_W; i++) begin
+      if (clearing_write[i * 2 / DYN_W]) dyn_wd[i] = !clear_reset[3 + i * 2 / DYN_W] && dyn_swept[i];
+    end
+
+    if (clearing_write[0]) begin
       dyn_we = clear_swept;
       dyn_wa = clear_swept_index;
-      dyn_wd = dyn_swept;
-      if (clear_reset) begin
-        dyn_wd = '0;
+      if (clear_reset[3]) begin
         cfg_we = clear_swept;
         cfg_wa = clear_swept_index;
       end
@@ -1082,14 +1170,27 @@ module sched_top
   // All four ports share one entry register. A ring write waits past its first
   // cycle only while the tx side is in reset, and a pop decided while one waits is
   // held and chosen again later, so the register never changes under a waiting write.
-  ring_entry_t ring_entry;
+  ring_entry_t ring_entry, ring_next;
+  logic        ring_load [2];
+
+  // the load is decided in the third cycle from the same terms as cond_ring_held
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) for (int i = 0; i < 2; i++) ring_load[i] <= 1'b0;
+    else     for (int i = 0; i < 2; i++) ring_load[i] <= phase == 2'd2 && ev_kind == EV_POP && !ring_busy;
+  end
+
+  assign ring_next = '{sched_time: ev_time, stream: ev_stream, frame_addr: cur_desc.frame_addr,
+                       length: cur_desc.length, flags: cur_desc.flags, seq: dyn_q.seq,
+                       stamp: '{seq_offset: cfg_q.seq_offset, time_offset: cfg_q.time_offset,
+                                ip_offset: cfg_q.ip_offset, csum_kind: csum_kind_e'(cfg_q.csum_kind)}};
+
+  localparam int RING_W   = $bits(ring_entry_t);
+  localparam int RING_LOW = RING_W / 2;
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd3 && ev_kind == EV_POP && !cond_ring_held)
-      ring_entry <= '{sched_time: ev_time, stream: ev_stream, frame_addr: cur_desc.frame_addr,
-                      length: cur_desc.length, flags: cur_desc.flags, seq: dyn_q.seq,
-                      stamp: '{seq_offset: cfg_q.seq_offset, time_offset: cfg_q.time_offset,
-                               ip_offset: cfg_q.ip_offset, csum_kind: csum_kind_e'(cfg_q.csum_kind)}};
+    if (ring_load[0]) ring_entry[RING_LOW-1:0]      <= ring_next[RING_LOW-1:0];
+    if (ring_load[1]) ring_entry[RING_W-1:RING_LOW] <= ring_next[RING_W-1:RING_LOW];
   end
 
   always_comb begin
@@ -1167,17 +1268,40 @@ module sched_top
   logic [TIME_W-1:0] wm_sent [NUM_PORTS];
   logic [NUM_PORTS-1:0] wm_cleared;
   logic [2:0]        wm_turn;
-  logic [1:0]        wm_next;
   logic [NUM_PORTS-1:0] wm_send;
 
-  assign wm_next = 2'((wm_turn + 3'd1) >> 1);
+  // The port whose turn comes next and the load enable are registered a cycle
+  // ahead, one copy for each half of the candidate and of the sent value, to keep
+  // the 64-bit selects off one net.
+  localparam int HALF = TIME_W / 2;
+  logic [1:0] wm_next [4];
+  logic       wm_load [4];
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int i = 0; i < 4; i++) begin
+        wm_next[i] <= '0;
+        wm_load[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        wm_next[i] <= 2'((wm_turn + 3'd2) >> 1);
+        wm_load[i] <= !wm_turn[0];
+      end
+    end
+  end
 
   // a top equal to the limit gives the same candidate either way
   always_ff @(posedge clk) begin
-    if (wm_turn[0]) begin
-      wm_candidate <= top_within[wm_next] ? top_key[wm_next][KEY_W-1 -: TIME_W] : limit;
-      wm_last      <= wm_cleared[wm_next] ? '0 : wm_sent[wm_next];
-    end
+    if (wm_load[0])
+      wm_candidate[HALF-1:0] <= top_within[wm_next[0]] ? top_key[wm_next[0]][KEY_W-HALF-1 -: HALF] : limit[HALF-1:0];
+    if (wm_load[1])
+      wm_candidate[TIME_W-1:HALF] <= top_within[wm_next[1]] ? top_key[wm_next[1]][KEY_W-1 -: HALF] : limit[TIME_W-1:HALF];
+    if (wm_load[2])
+      wm_last[HALF-1:0] <= wm_cleared[wm_next[2]] ? '0 : wm_sent[wm_next[2]][HALF-1:0];
+    if (wm_load[3])
+      wm_last[TIME_W-1:HALF] <= wm_cleared[wm_next[3]] ? '0 : wm_sent[wm_next[3]][TIME_W-1:HALF];
   end
 
   // everything but the compare is settled early, so the compare meets one gate
