@@ -66,3 +66,39 @@ With the rules the whole design places inside the regions, but the first
 routing iteration needs as many wires as free placement does (about 1.33
 million, 62,000 of them overused), so the regions alone do not make the design
 routable and ``flow/pnr.sh`` does not use them.
+
+Block RAM plan
+==============
+
+Left to itself the placer scattered the EBRs of one memory along a whole row and
+over several rows. In the fifth placement the heap's level 4 sat at columns 44 to
+114 of the upper row, and transmit port 0's sixteen EBRs spread over three rows
+from column 4 to 96, so each memory's 36-bit buses crossed the die.
+``flow/ebr_plan.py`` therefore fixes every EBR before placement, each memory's
+EBRs side by side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Row
+     - EBRs
+     - Placed from
+   * - 22
+     - heap levels 4 to 10 (46)
+     - the right end, level 4 first, so that each stage sits between the two
+       levels it reads and writes
+   * - 46
+     - receive ports (16), scheduler tables (30)
+     - ports 0 and 1 at the left end and ports 2 and 3 at the right end, next to
+       their receive pins in rows 47 to 53, the tables in the middle
+   * - 70
+     - transmit ports 0 and 2 (32), slip loop FIFOs (20)
+     - port 0 at the left end, port 2 at the right end, the FIFOs between them
+   * - 82
+     - transmit ports 1 and 3 (32), slip loop histogram (1)
+     - as row 70
+
+``flow/pnr.sh`` runs the plan in every placement. In the sixth placement it cut
+the wires in use by 2 to 3 % at the first routing iteration and by 3 to 4 % at
+the last, and it let router2 finish where free placement levelled out.

@@ -22,7 +22,8 @@ iteration 18: 53233 overused wire uses
 
 The overuse lay over the whole die, most of it in rows 56 to 79 where the
 transmit ports sit, and the nets with the most overused wires were the
-domain resets, the constant-0 net (6,635 pins, mostly carry inputs tied to 0)
+domain resets, the constant-0 net (6,635 pins; this record first called them mostly carry
+inputs, but the sixth placement's check found them to be LUT RAM address pins)
 and wide registers' load enables and LUT RAM write addresses in the transmit
 ports, the slip loop and the scheduler. The design needed too many wires, not
 just wires in the wrong place.
