@@ -234,9 +234,10 @@ check. The bound depends on the synchronizer:
 - A single-bit level or toggle must reach its first synchronizer flop within one
   destination period.
 
-Data held in a dual-clock EBR has no routed path between the write and the read.
-There, the write must complete in the cycle before the pointer or count that
-covers it moves.
+Data held in a dual-clock RAM (block RAM or LUT RAM) has no routed path between
+the write and the read. There, the write must complete in the cycle before the
+pointer or count that covers it moves, so the paths into the RAM's write data,
+address and enable must arrive within one write-clock period.
 
 .. list-table::
    :header-rows: 1
@@ -248,12 +249,12 @@ covers it moves.
      - Synchronizer
      - Bound
    * - tx
-     - sched, host, rx p
+     - sched, rx p
      - time base count
      - ``gray_count_sync``, 61 bits
      - 8 ns per bit
    * - tx
-     - sched, host, rx p
+     - sched, rx p
      - time valid
      - ``sync_bits``, 3 stages
      - one destination period
@@ -287,11 +288,6 @@ covers it moves.
      - ``port_gigabit``
      - ``sync_bits``, static while streams run
      - 23.5 ns
-   * - tx
-     - rx p
-     - PORT_CFG speed bit, for the speed check
-     - ``sync_bits``
-     - one rx period (8 ns)
    * - sched
      - mem
      - descriptor requests
@@ -325,8 +321,8 @@ covers it moves.
    * - rx p
      - tx
      - pause request and quanta
-     - toggle handshake, quanta held
-     - toggle 8 ns, data 16 ns
+     - ``async_fifo``
+     - pointers 8 and 8 ns, data 16 ns
    * - rx p, host
      - ref
      - clock activity
@@ -374,7 +370,12 @@ covers it moves.
      - 40 ns
    * - ref
      - host
-     - reset status, clock present, PLL locks, MEM_LOST
+     - reset status, clock present, MEM_LOST
+     - ``sync_bits``
+     - 16.7 ns
+   * - PLLs
+     - host
+     - PLL locks
      - ``sync_bits``
      - 16.7 ns
    * - PLLs

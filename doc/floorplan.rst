@@ -42,7 +42,7 @@ banks are in :doc:`pins`.
 
 The launch arbiter's decisions must reach all four MACs in the same cycle, so
 its pipeline registers are split evenly between the left and right halves. The
-Gray register of the time base feeds six domains with a bound of 8 ns per bit
+Gray register of the time base feeds five domains (sched and the four receive clocks) with a bound of 8 ns per bit
 (see :doc:`clocks_resets`), and placing it at the centre keeps its longest route
 to about half the die width. The ring writes are the longest sched paths, from
 the top centre down to each port region, and they get a pipeline register on

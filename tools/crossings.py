@@ -42,7 +42,7 @@ RETURN_ROLES = ("read pointer", "handshake")
 # belong to the crossing that contains them.
 SITES = {
     "time base count": [("gray_count_sync", r"time_to_(sched|rx|host)")],
-    "time valid": [("sync_bits", r"sched_levels|time_valid")],
+    "time valid": [("sync_bits", r"sched_levels|valid_to_rx")],
     "ring entries, per port": [("", r"\.ring$")],
     "watermark with ring index, per port": [("", r"wm_fifo")],
     "posted launch times, per port": [("", r"post_fifo")],
@@ -65,7 +65,8 @@ SITES = {
     "loader commands and write data": [("", r"loader_(cmd|wdata)_fifo")],
     "loader read data and done tokens": [("", r"loader_(rdata|done)_fifo")],
     "SOFT_RESET bits": [("sync_bits", r"sync_requests")],
-    "reset status, clock present, PLL locks, MEM_LOST": [("sync_bits", r"sync_(in_reset|status)")],
+    "reset status, clock present, MEM_LOST": [("sync_bits", r"sync_(in_reset|status)")],
+    "PLL locks": [("sync_bits", r"sync_status")],
     "lock outputs": [("sync_bits", r"sync_requests")],
     "phy_int_n": [("sync_bits", r"sync_status")],
 }
@@ -87,7 +88,7 @@ def domain_of_net(name, overrides):
     if name in overrides:
         return overrides[name]
     for pattern, domain in CLOCK_NETS:
-        match = re.search(rf"(?:^|\.){pattern}(?:\$.*)?$", name)
+        match = re.search(rf"(?:^|\.|\$glbnet\$){pattern}(?:\$.*)?$", name)
         if match:
             return domain + (match.group(1) if match.groups() else "")
     return None
@@ -354,7 +355,10 @@ class Netlist:
 
     def net_domain(self, name):
         """Domain of a clock net named in the report."""
-        for candidate in (name, name.split("$")[0]):
+        # nextpnr renames a promoted clock to $glbnet$<net>, and a clock from a pad
+        # keeps the pad's suffix ($glbnet$clk_ref$TRELLIS_IO_IN).
+        base = re.sub(r"^\$glbnet\$", "", name)
+        for candidate in (base, base.split("$")[0]):
             match = re.fullmatch(r"(.*)\[(\d+)\]", candidate)
             if candidate in self.netnames:
                 return self.clock_domain(self.netnames[candidate]["bits"][0])
@@ -471,7 +475,7 @@ def identify(netlist, sources, name):
     src = netlist.cells[name].get("attributes", {}).get("src", "").split("|")[0]
     module, registers = sources.block_at(src)
     if module is None:
-        return "?", "?", "?"
+        return identify_by_name(netlist, sources, name)
     instances = sources.instances(module, netlist)
     register = instance = None
     q_bits = netlist.cells[name]["connections"].get("Q", [])
@@ -494,6 +498,26 @@ def identify(netlist, sources, name):
                 instance = votes.most_common(1)[0][0]
                 break
     return module, register or "?", instance or "?"
+
+
+def identify_by_name(netlist, sources, name):
+    """Module, register and instance of a register whose src names no RTL line.
+
+    yosys keeps no source line for registers that it maps from a memory, such as
+    an unpacked array of synchronizer stages, so a synchronizer stage is found
+    by the instance and register that its cell and output names carry."""
+    q_bits = netlist.cells[name]["connections"].get("Q", [])
+    names = [name] + [alias for bit in q_bits for alias in netlist.names.get(bit, [])]
+    for module, register in STAGES:
+        instances = sources.instances(module, netlist)
+        for candidate in names:
+            match = re.match(rf"(.+)\.{register}(?:\[|_TRELLIS_|$)", candidate)
+            if match and match.group(1) in instances:
+                return module, register, match.group(1)
+    if "." in name:
+        instance, local = name.rsplit(".", 1)
+        return "?", re.match(r"\w*?(?=\[|_TRELLIS_|$)", local).group(0) or "?", instance
+    return "?", "?", "?"
 
 
 def longest_instance(name, instances):
@@ -542,16 +566,32 @@ def crossing_delay(capture, launches, foreign):
     return (min(d[0] for _, d in launches), max(d[1] for _, d in launches)), False
 
 
+def capture_points(netlist, name, cell):
+    """Clocked inputs of a cell as (port, sources, report keys that may time it)."""
+    if cell["type"] == "TRELLIS_DPR16X4":
+        # Each LUT RAM write bit is timed at one of the four slices nextpnr makes.
+        for port in ("DI", "WAD", "WRE"):
+            for index, bit in enumerate(cell["connections"].get(port, [])):
+                if port == "DI":
+                    keys = [(f"{name}$DPRAM_COMB{index}", "WD")]
+                else:
+                    suffix = str(index) if port == "WAD" else ""
+                    keys = [(f"{name}$DPRAM_COMB{slice_}", f"{port}{suffix}") for slice_ in range(4)]
+                yield f"{port}[{index}]", netlist.sources(bit), keys
+        return
+    for port in sorted(cell["connections"]):
+        if cell["port_directions"].get(port) != "input" or port in ("CLK", "CLKA", "CLKB", "CLKW", "CLKR"):
+            continue
+        yield port, netlist.input_sources(name, port), [(name, port), (name, "M")]
+
+
 def find_crossings(netlist, sources, endpoints):
     records, problems = [], []
     for name, cell in sorted(netlist.cells.items()):
-        if cell["type"] not in ("TRELLIS_FF", "DP16KD", "PDPW16KD"):
+        if cell["type"] not in ("TRELLIS_FF", "DP16KD", "PDPW16KD", "TRELLIS_DPR16X4"):
             continue
-        for port, bits in sorted(cell["connections"].items()):
-            if cell["port_directions"].get(port) != "input" or port in ("CLK", "CLKA", "CLKB", "CLKW", "CLKR"):
-                continue
+        for port, cone, keys in capture_points(netlist, name, cell):
             capture = netlist.cell_domain(name, port)
-            cone = netlist.input_sources(name, port)
             foreign = {domain for domain, _, ram in cone if domain != capture and not ram}
             if port in ("LSR", "CE"):
                 foreign -= {"pins"}
@@ -562,31 +602,34 @@ def find_crossings(netlist, sources, endpoints):
             role = STAGES.get((module, register), "data")
             if foreign <= UNTIMED_SOURCES and role == "data":
                 continue
-            key = (name, port) if (name, port) in endpoints else (name, "M")
+            key = next((key for key in keys if key in endpoints), None)
             where = f"{name}.{port} ({module}.{register} in {instance})"
-            if key not in endpoints:
-                problems.append(f"{where}: crossing from {sorted(foreign)} has no routed delay in the report")
-                continue
-            reported_capture, launches = endpoints[key]
-            if reported_capture != capture:
-                problems.append(f"{where}: the report clocks it by {reported_capture}, the netlist by {capture}")
-                continue
-            if len(launches) == 1 and launches[0][0] == capture:
-                problems.append(f"{where}: the report times it only from {capture}, the netlist also from "
-                                f"{sorted(foreign)}")
-                continue
-            delay, exact = crossing_delay(capture, launches, foreign)
             launch_cell = sorted(c for d, c, ram in cone if d in foreign and not ram)[0]
             source = identify(netlist, sources, launch_cell) if launch_cell in netlist.cells \
                 and netlist.cells[launch_cell]["type"] == "TRELLIS_FF" else ("", "", launch_cell)
-            source = (source[0], source[1], owner_of(source[2]))
-            records.append({"where": where, "capture": capture, "launch": foreign, "module": module,
-                            "register": register, "owner": owner_of(instance), "role": role,
-                            "delay": delay, "exact": exact, "source": source[2]})
+            record = {"where": where, "capture": capture, "launch": foreign, "module": module,
+                      "register": register, "owner": owner_of(instance), "role": role,
+                      "delay": None, "exact": False, "source": owner_of(source[2]), "unmeasured": None}
+            records.append(record)
+
+            # A crossing that the report does not time stays in its row as unmeasured.
+            if key is None:
+                record["unmeasured"] = f"crossing from {sorted(foreign)} has no routed delay in the report"
+                continue
+            reported_capture, launches = endpoints[key]
+            if reported_capture != capture:
+                record["unmeasured"] = f"the report clocks it by {reported_capture}, the netlist by {capture}"
+                continue
+            if len(launches) == 1 and launches[0][0] == capture:
+                record["unmeasured"] = f"the report times it only from {capture}, the netlist also from " \
+                                       f"{sorted(foreign)}"
+                continue
+            record["delay"], record["exact"] = crossing_delay(capture, launches, foreign)
     return records, problems
 
 
 def ram_crossings(netlist):
+    """Dual-clock RAMs as (cell, write domain, read domain)."""
     found = []
     for name, cell in netlist.cells.items():
         kind = cell["type"]
@@ -595,14 +638,97 @@ def ram_crossings(netlist):
         elif kind == "PDPW16KD":
             write, reads = netlist.cell_domain(name, "DI0"), {netlist.cell_domain(name, "DO0")}
         elif kind == "TRELLIS_DPR16X4":
+            # The read of a LUT RAM is combinational, so its domain is that of the
+            # registers behind the read address and of the flops that take its output.
             write = netlist.cell_domain(name)
-            reads = {netlist.cell_domain(sink) for bit in cell["connections"].get("DO", [])
-                     for sink, _ in netlist.sinks.get(bit, [])
-                     if netlist.cells[sink]["type"] == "TRELLIS_FF"}
+            reads = {domain for bit in cell["connections"].get("RAD", [])
+                     for domain, _, ram in netlist.sources(bit) if not ram}
+            reads |= {netlist.cell_domain(sink) for bit in cell["connections"].get("DO", [])
+                      for sink, _ in netlist.sinks.get(bit, [])
+                      if netlist.cells[sink]["type"] == "TRELLIS_FF"}
         else:
             continue
-        found += [(name, write, read) for read in reads if read != write]
+        found += [(name, write, read) for read in sorted(reads - UNTIMED_SOURCES) if read != write]
     return found
+
+
+def ram_write_ports(netlist, name, write):
+    """Report ports that carry the write data, address and enable of a RAM cell.
+
+    nextpnr splits a TRELLIS_DPR16X4 into four $DPRAM_COMB slices, each with the
+    write address and enable and one data bit, so the netlist ports map to those."""
+    cell = netlist.cells[name]
+    wanted = []
+    for port, bits in cell["connections"].items():
+        if cell["port_directions"].get(port) != "input" or port.startswith("CLK") or port == "WCK":
+            continue
+        if cell["type"] != "TRELLIS_DPR16X4" and netlist.cell_domain(name, port) != write:
+            continue
+        if cell["type"] == "TRELLIS_DPR16X4" and port == "RAD":
+            continue
+        for index, bit in enumerate(bits):
+            if not isinstance(bit, int) or netlist.driver.get(bit) is None:
+                continue
+            if cell["type"] != "TRELLIS_DPR16X4":
+                wanted.append([(name, port if len(bits) == 1 else f"{port}{index}")])
+            elif port == "DI":
+                wanted.append([(f"{name}$DPRAM_COMB{index}", "WD")])
+            elif port == "WAD":
+                wanted.append([(f"{name}$DPRAM_COMB{slice_}", f"WAD{index}") for slice_ in range(4)])
+            else:
+                wanted.append([(f"{name}$DPRAM_COMB{slice_}", port) for slice_ in range(4)])
+    return wanted
+
+
+def measure_ram(netlist, endpoints, name, write):
+    """Worst routed arrival at the write side of a RAM, and what the report lacks."""
+    worst, count, missing = 0.0, 0, []
+    for choices in ram_write_ports(netlist, name, write):
+        seen = [endpoints[key] for key in choices if key in endpoints]
+        if not seen:
+            missing.append(f"{choices[0][0]}.{choices[0][1]}")
+            continue
+        for capture, launches in seen:
+            if capture != write:
+                missing.append(f"{choices[0][0]}.{choices[0][1]} (clocked by {capture})")
+                continue
+            count += 1
+            worst = max([worst] + [delay[1] for _, delay in launches])
+    return worst, count, missing
+
+
+def ram_instance(name):
+    return re.sub(r"(\.\d+)+$", "", name)
+
+
+def ram_rows(rams, table):
+    """Table row of each dual-clock RAM, by the most specific site that names it."""
+    rows, problems = {}, []
+    for name, write, read in rams:
+        parts = ram_instance(name).split(".")
+        best, matches = 0, []
+        for index, row in enumerate(table):
+            if write not in row["from"] or read not in row["to"]:
+                continue
+            patterns = [pattern for _, pattern in SITES.get(row["what"], [])]
+            if row["what"] in RAM_SITES:
+                patterns.append(RAM_SITES[row["what"]])
+            for size in range(len(parts), 0, -1):
+                prefix = ".".join(parts[:size])
+                if any(re.search(pattern, prefix) for pattern in patterns):
+                    if size > best:
+                        best, matches = size, [index]
+                    elif size == best:
+                        matches.append(index)
+                    break
+        if len(set(matches)) == 1:
+            rows[(name, read)] = matches[0]
+        elif not matches:
+            problems.append(f"dual-clock RAM {name} ({write} -> {read}) is covered by no table row")
+        else:
+            labels = "; ".join(table[i]["label"] for i in sorted(set(matches)))
+            problems.append(f"dual-clock RAM {name} ({write} -> {read}) matches several rows: {labels}")
+    return rows, problems
 
 
 def assign_rows(records, table):
@@ -668,9 +794,12 @@ def main():
     records, problems = find_crossings(netlist, sources, endpoints)
     problems += assign_rows(records, table)
     rams = ram_crossings(netlist)
+    ram_row, ram_problems = ram_rows(rams, table)
+    problems += ram_problems
 
     # bounds, and skew across each Gray-coded register
-    results = defaultdict(lambda: {"count": 0, "worst": 0.0, "bound": None, "skew": None, "approximate": 0})
+    results = defaultdict(lambda: {"count": 0, "worst": 0.0, "bound": None, "skew": None, "approximate": 0,
+                                   "unmeasured": 0})
     gray = defaultdict(list)
     for record in records:
         if record["row"] is None:
@@ -680,8 +809,12 @@ def main():
         key = (record["row"], record["owner"], record["role"], record["capture"])
         entry = results[key]
         entry["count"] += 1
-        entry["worst"] = max(entry["worst"], record["delay"][1])
         entry["bound"] = bound
+        if record["unmeasured"]:
+            entry["unmeasured"] += 1
+            problems.append(f"{row['label']}: {record['where']} cannot be checked, {record['unmeasured']}")
+            continue
+        entry["worst"] = max(entry["worst"], record["delay"][1])
         entry["approximate"] += not record["exact"]
         if bound is None:
             problems.append(f"{row['label']}: the table gives no {record['role']} bound for {record['where']}")
@@ -698,19 +831,41 @@ def main():
             problems.append(f"{table[key[0]]['label']}: skew across {key[1]}.{register} is {skew:.2f} ns, "
                             f"bound {entry['bound']:.2f} ns")
 
+    # dual-clock RAMs, write side within one write period
+    for name, write, read in rams:
+        index = ram_row.get((name, read))
+        if index is None:
+            continue
+        row = table[index]
+        worst, count, missing = measure_ram(netlist, endpoints, name, write)
+        entry = results[(index, ram_instance(name), "RAM write", write)]
+        entry["bound"] = periods.get(write)
+        entry["count"] += count + len(missing)
+        entry["worst"] = max(entry["worst"], worst)
+        entry["unmeasured"] += len(missing)
+        if entry["bound"] is None:
+            problems.append(f"{row['label']}: no period for the write clock {write} of {name}")
+        elif worst > entry["bound"]:
+            problems.append(f"{row['label']}: write side of {name} arrives after {worst:.2f} ns, "
+                            f"bound {entry['bound']:.2f} ns")
+        if missing:
+            problems.append(f"{row['label']}: {name} cannot be checked, the report has no write-side "
+                            f"arrival at {', '.join(missing[:4])}")
+        elif not count:
+            problems.append(f"{row['label']}: {name} cannot be checked, the netlist gives it no write port")
+
     # every row must be found, with every domain it names
     pairs = defaultdict(set)
     for record in records:
         if record["row"] is not None:
             pairs[record["row"]] |= {(launch, record["capture"]) for launch in record["launch"]}
+    for name, write, read in rams:
+        if (name, read) in ram_row:
+            pairs[ram_row[(name, read)]].add((write, read))
     for index, row in enumerate(table):
-        if row["what"] in RAM_SITES:
-            if not any(w in row["from"] and r in row["to"] and re.search(RAM_SITES[row["what"]], n)
-                       for n, w, r in rams):
-                problems.append(f"{row['label']}: no dual-clock RAM found")
-            continue
         if not pairs[index]:
-            problems.append(f"{row['label']}: not found in the netlist")
+            kind = "dual-clock RAM" if row["what"] in RAM_SITES else "crossing"
+            problems.append(f"{row['label']}: no {kind} of this row found in the netlist")
             continue
         seen_from = {a for a, b in pairs[index] if b in row["to"]} | {b for a, b in pairs[index] if a in row["to"]}
         seen_to = {b for a, b in pairs[index] if b in row["to"]} | {a for a, b in pairs[index] if b in row["from"]}
@@ -721,17 +876,23 @@ def main():
 
     print("| Crossing | Instance | Kind | Into | Endpoints | Worst ns | Skew ns | Bound ns | Result |")
     print("|---|---|---|---|---|---|---|---|---|")
+    passed = failed = 0
     for (index, owner, role, capture), entry in sorted(results.items()):
         bound = "none" if entry["bound"] is None else f"{entry['bound']:.2f}"
         skew = "" if entry["skew"] is None else f"{entry['skew']:.2f}"
-        ok = entry["bound"] is not None and max(entry["worst"], entry["skew"] or 0.0) <= entry["bound"]
-        note = f", {entry['approximate']} taken at the worst launch" if entry["approximate"] else ""
+        ok = entry["bound"] is not None and not entry["unmeasured"] \
+            and max(entry["worst"], entry["skew"] or 0.0) <= entry["bound"]
+        passed, failed = passed + ok, failed + (not ok)
+        notes = []
+        if entry["approximate"]:
+            notes.append(f"{entry['approximate']} taken at the worst launch")
+        if entry["unmeasured"]:
+            notes.append(f"{entry['unmeasured']} not in the report")
+        note = "".join(f", {n}" for n in notes)
         print(f"| {table[index]['label']} | {owner} | {role} | {capture} | {entry['count']} | "
               f"{entry['worst']:.2f} | {skew} | {bound} | {'pass' if ok else 'FAIL'}{note} |")
-    for name, write, read in sorted(rams):
-        print(f"| dual-clock RAM, {write} -> {read} | {name} | data | {read} | | | | | no routed path |")
-    print(f"crossings: {len(records)} endpoints in {len(results)} groups, {len(rams)} dual-clock RAMs, "
-          f"{len(table)} table rows, {len(problems)} problems")
+    print(f"crossings: {len(records)} endpoints and {len(rams)} dual-clock RAMs in {len(results)} groups, "
+          f"{passed} pass, {failed} fail, {len(table)} table rows, {len(problems)} problems")
     for problem in problems:
         print(f"FAIL {problem}")
     sys.exit(1 if problems else 0)
