@@ -152,20 +152,38 @@ one after the release is not exactly in the first cycle.
 `flow/coverage.sh OUTDIR` builds the bench with `--coverage-line`, runs every
 scenario except `rate_*`, and prints the covered lines of each file of `rtl/`
 against the 90 % target. A line counts only when every point on it was hit.
-`OUTDIR/annotated` holds the sources with their counts, missed lines marked
-`%000000`, and `JOBS` sets the build jobs (2 by default).
+Points are summed over the instances of one parameter set, but the four
+`tx_port` instances differ in `PORT` and keep their own, so a branch that one
+port misses leaves its line uncovered. `OUTDIR/annotated` holds the
+sources with their counts, missed lines marked `%000000`, and `JOBS` sets the
+build jobs (2 by default).
 
-The lines that stay uncovered fall into these groups.
+On the RTL of commit 2e2fccf the 26 scenarios cover 92.7 % of 1,748 lines
+(1,621). The 127 missed lines fall into the groups below, each line in exactly
+one group. Line numbers are those of the sources at that commit (the annotated
+copies carry one extra line at the top).
 
-| Lines | Why no scenario reaches them |
-|---|---|
-| unknown command byte, refused memory commands, a loader command met by a mem reset or time-out (`host_cmd`, `loader_front`) | the bridge model sends only well-formed commands and expects status 0 from memory commands |
-| register time-out, status 2 (`reg_master`) | every domain whose link is ready answers within a few cycles |
-| unaligned address in `rx_port` | `reg_master` refuses unaligned addresses before they reach a domain |
-| carrier without an SFD (`rx_port`) | the PHY model always sends an SFD |
-| `default` arms of state machines | defensive, the state register takes no other value |
-| bodies of functions (`tx_regs`, `host_cmd`, `tx_top`) | Verilator reports no hit inside them although their callers run |
-| stop of an active stream by CTRL, pops that wait for a descriptor, frames with the FCS kept as stored | reachable, with no scenario yet |
+| Group | Lines | Count | Why no scenario reaches them | New scenario |
+|---|---|---|---|---|
+| branches ending in `return` | `host_cmd` 65-68, `tx_mac` 180-183, `tx_refill` 92-95, `tx_regs` 142-145 and 149-157, `tx_top` 119-120, `clocks` 105 | 28 | Verilator counts no hit on a branch of a function that ends in `return`, although the callers run and the fall-through points count. `mod5_table` runs only at elaboration, and the initial block of the simulated PLL's shifted clock, which loops for ever, shows no hit. | no |
+| `default` arms | `host_cmd` 187, `loader_front` 198, `reg_master` 138, `usb_fifo_bridge` 190, `mem_loader` 154, `sdram_ctrl` 562, `rx_port` 152, `slip_loop` 550, `tx_refill` 169 | 9 | The state register takes no other value. | no |
+| inputs refused upstream | `rx_port` 331, `mem_loader` 130, `tx_refill` 150, `tx_mac` 74 and 341, `slip_loop` 583 | 6 | `reg_master` refuses unaligned addresses and `loader_front` commands of zero words. The image builder pads frames shorter than 60 bytes itself unless the FCS is kept, so the MAC has nothing to pad and every frame has bytes to read. No frame launches before its scheduled time, so the slip cannot be negative. | no |
+| constant or saturating terms | `async_fifo` 149, `sdram_ctrl` 545, `loader_front` 195, `tx_port` 373, `slip_loop` 361 | 5 | `tx_port` ties `rd_ready` of its pause and post FIFOs high, and the start-up precharge of `sdram_ctrl` begins with its timer at zero. A read's done token follows its last word through the same crossing, so it is always waiting. The same-time rank stops at 1,023 frames and SLIP_MAX at 2^32 ns. | no |
+| host commands outside the bridge model | `host_cmd` 114, 171, 203, `usb_fifo_bridge` 149, `loader_front` 100, 102, 158, 159, 161 | 9 | The model sends only the four commands, waits for each reply before the next command, and expects status 0 from memory commands. So no unknown byte or refused memory command arrives, and the reply FIFO does not fill or hold a reply when a read burst ends. | needs a bridge model that sends raw bytes and queues commands |
+| loader command met by a mem reset or time-out | `loader_front` 72, 105, 107, 122, 124, 125, 129, 140, 141, 151, 153, 175, 177, 188, 189 | 15 | `reset_mem` sends no memory command across the reset, and a time-out needs the memory side to stall for 4,096 host cycles, which does not happen in the bench. | the reset arms, with MW and MR across a mem reset. Lines 124, 129, 141, 153 and 177 also hold the time-out arm. |
+| register access abandoned or timed out | `reg_master` 111, 114, 125, 127, `reg_xdom` 89, 99 | 6 | Every access is issued while its domain is up or already known to be down, and the host side is not reset while one is outstanding, so none is cut off in flight. A time-out (status 2) needs a domain that is up and silent for 4,096 host cycles, and line 114 waits for the late acknowledge that follows a time-out. | 125 only, by reading port 2's receive registers just after its clock stops and before the loss is detected |
+| receive framing outside the PHY model | `rx_port` 132, 135, 137, 142, 150, `rx_match` 157 | 6 | The PHY model always sends seven 0x55 bytes and the SFD, and its oversized frame is far below the 2,047 bytes at which the byte count stops. | needs PHY actions for a short or broken preamble and a frame over 2,047 bytes |
+| deep heap stages | `sched_heap` 242, 243, 349, 361, 362, 449 | 6 | No scenario has more than two streams active on one port, so no operation gets past stage 1. A third stream reaches stage 2 and a fifth the block RAM stages. | yes (`rate_1024_streams_one_port` runs them, outside coverage) |
+| transmit cases on some ports only | `tx_port` 181, 575, 584, 780, 784, 787, 789, 791, 817, 821, 889, 933 | 12 | Port 3 keeps its link, ports 1 and 3 drop no frame and rejoin with no marked stream, port 2 receives no pause, and only port 0 takes a pause at 100 Mb/s or holds a frame for late data. | yes |
+| stream stop and descriptor waits | `sched_top` 852, 854, 914, 926, 930, 1033, 1093, 1216 | 8 | No scenario writes CTRL with armed clear or GO bit 1 (stop all), and every descriptor returns before the pop that needs it. | yes for the stop lines. 1033 probably with three frames of one stream inside one descriptor round trip (three at one s, for example). For 854 we have not found a case. |
+| resets that meet work in flight | `slip_loop` 489, 525, 526, 543, 626, 709, 711, 712, 715, `sched_top` 795 | 10 | No tx or mem reset lands in the few sched cycles in which the slip loop applies a report or writes a post, and no pop is decided while a ring write waits out a tx reset. No slip register read falls in the 64 sched cycles in which the loop clears its statistics after a sched reset. | yes, with a reset timed to a launch and a SLIP_MAX read right after a sched reset |
+| slip loop under load | `slip_loop` 410, 603, `tx_top` 291 | 3 | At these rates the loop posts every entry before it launches and takes each report at once, so no report finds its entry unposted and the report queue in `tx_top` stays below three entries. | probably, at line rate on four ports (not checked) |
+| frame options with no scenario | `tx_port` 337 and 934, `tx_mac` 247, `sdram_ctrl` 718 | 4 | No scenario keeps the stored FCS or drops a frame while another is on the wire, no generated capture has a UDP checksum of 0, and no loader write is one word long. | yes (the zero checksum needs an option in `tools/scenario_prepare.py`) |
+
+Up to 54 of the lines can be reached by scenarios that are not written yet
+(for a few the case is still open, as the table says), 15 more need a new
+action in the PHY or bridge model, and the other 58 cannot be reached in
+simulation.
 
 ## Netlist build
 
