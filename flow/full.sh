@@ -37,31 +37,38 @@ missing() {
 step synth make -C "$root" synth
 netlist=$root/build/synth/jcr_top.json
 committed_seed=$(cat "$root/flow/seed")
-seeds="$committed_seed $(printf '%s\n' 1 2 3 4 5 | grep -vx "$committed_seed" | head -3 | tr '\n' ' ')"
+other_seed=$(printf '%s\n' 1 2 3 4 5 | grep -vx "$committed_seed" | head -1)
 
-# Four seeds, two at a time, because the machine is shared.
-# A router that does not converge would run on, so each seed gets three hours and a
-# time-out fails the step.
-pnr_seed() {
-  timeout 10800 bash "$root/flow/pnr.sh" "$netlist" "$out/seed$1" "$1"
+# Each of two seeds is placed and routed twice: timing-driven, and with timing-driven placement
+# and routing turned off, which is the run that has routed so far. The four run side by side.
+# A router that does not converge would run on, so each run gets three hours and a time-out
+# fails the step.
+pnr_run() {
+  timeout 10800 bash "$root/flow/pnr.sh" "$netlist" "$out/$1" "$2" "${3:-}"
 }
-set -- $seeds
-for pair in "$1 $2" "$3 $4"; do
-  for seed in $pair; do
-    step "pnr_seed$seed" pnr_seed "$seed" &
-  done
-  wait
+runs=""
+for seed in $committed_seed $other_seed; do
+  step "pnr_seed$seed" pnr_run "seed$seed" "$seed" &
+  step "pnr_seed${seed}_untimed" pnr_run "seed${seed}_untimed" "$seed" --no-tmdriv &
+  runs="$runs seed$seed seed${seed}_untimed"
 done
+wait
 # The steps above ran in subshells, so their failures are read back from the summary.
 grep -q " FAIL " "$summary" && failed=1
 
 logs=""
-for seed in $seeds; do
-  logs="$logs $out/seed$seed/pnr.log"
+for run in $runs; do
+  logs="$logs $out/$run/pnr.log"
 done
 step timing python3 "$root/tools/timing_summary.py" $logs
-step crossings python3 "$root/tools/crossings.py" "$out/seed$committed_seed/report.json" "$netlist"
-step bitstream ecppack --compress "$out/seed$committed_seed/jcr_top.config" "$out/jcr_top.bit"
+
+# Crossings and bitstream come from the committed seed's timing-driven run if it routed,
+# otherwise from its untimed run.
+chosen=seed$committed_seed
+grep -q "Routing complete" "$out/$chosen/pnr.log" 2>/dev/null || chosen=seed${committed_seed}_untimed
+echo "crossings and bitstream from $chosen" >> "$summary"
+step crossings python3 "$root/tools/crossings.py" "$out/$chosen/report.json" "$netlist"
+step bitstream ecppack --compress "$out/$chosen/jcr_top.config" "$out/jcr_top.bit"
 
 step coverage bash "$root/flow/coverage.sh" "$out/coverage"
 step netlist_smoke bash "$root/flow/netlist_sim.sh" "$out/netlist"

@@ -19,9 +19,9 @@ A step that could not run (a missing scenario, tool or report) is recorded as fa
 | Step | Command | Report |
 |---|---|---|
 | synth | `make synth` | `build/synth/stat.txt` |
-| pnr_seedN | `flow/pnr.sh` on four seeds, the committed one first | `build/full/seedN/pnr.log`, `report.json` |
+| pnr_seedN, pnr_seedN_untimed | `flow/pnr.sh` on the committed seed and one other, each timing-driven and with `--no-tmdriv` | `build/full/seedN/pnr.log`, `build/full/seedN_untimed/pnr.log`, `report.json` |
 | timing | `tools/timing_summary.py` | `build/full/timing.log` |
-| crossings | `tools/crossings.py` on the committed seed | `build/full/crossings.log` |
+| crossings | `tools/crossings.py` on the committed seed, its timing-driven run if that routed | `build/full/crossings.log` |
 | bitstream | `ecppack --compress` | `build/full/jcr_top.bit` |
 | coverage | `flow/coverage.sh` over every top-level scenario | `build/full/coverage/coverage.txt` |
 | netlist_smoke | `flow/netlist_sim.sh` | `build/full/netlist_smoke.log` |
@@ -41,3 +41,4 @@ The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails
 | `2026-12-21-fourth-place.md` | fourth placement, globals fixed | placed on four seeds, routing stopped at 25,550 to 32,614 overused wires |
 | `2026-12-21-rates.md` | 2.5 ms rate runs | 64- and 65-byte four-port runs and two more match the model |
 | `2026-12-22-fifth-place.md` | fifth placement, 12 % fewer LUT cells | placed at 70 % on four seeds, routing levelled out at 6,616 to 12,611 overused wires |
+| `2026-12-22-sixth-place.md` | sixth placement, EBR plan, untimed placement and routing | routed on two seeds, every clock but clk_ref and clk_host misses; crossings 207 of 213 groups pass |
