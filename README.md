@@ -24,13 +24,14 @@ takes about 24 minutes on this 15-core machine, from a fresh clone.
 
 Outside CI, `make model` runs the two Murphi models (rumur from Debian, compiled with
 `-O2 -mcx16`), `bash tb/top/run.sh all` runs every top-level scenario, and `make full` runs the
-release checks: place and route on four seeds, timing summary, crossing delays, line coverage,
-the netlist smoke run, the four-state run, the bitstream and the full-length rate runs.
+release checks: place and route of two seeds, each timing-driven and untimed, timing summary,
+crossing delays, line coverage, the netlist smoke run, the four-state run, the bitstream and the
+full-length rate runs.
 Synthesis and place and route are repeated only when the content of their inputs changes.
 
 ## Status
 
-The figures below come from commit ede3bd9 (its RTL, synthesis and testbench runs) unless a row
+The figures below come from commit 2e2fccf (its RTL, synthesis and testbench runs) unless a row
 names another run. Targets are the specification's and have not been eased.
 
 | Item | Target | State |
@@ -41,36 +42,39 @@ names another run. Targets are the specification's and have not been eased.
 | Lint of the whole design | clean | met |
 | Unit testbenches (common, host, mem, rx, sched, slip, tx) | pass | met |
 | Top-level `smoke` against the model, in CI | pass | met |
-| All 26 top-level scenarios | pass | met, 26 of 26 |
-| Full-length rate runs | line rate, frame for frame | met for four: `rate_64_4port` 5.68 M and `rate_65_4port` 5.62 M departures a second, `rate_aligned_sets` and `rate_1024_streams_one_port` all match the model frame for frame, with the same figures as on commit b178849 (`runs/2026-12-21-rates.md`); `rate_quarter_second_65` not run (about three hours) |
-| Line coverage of `rtl/` over the scenarios | 90 % | met, 92.5 % of 1,681 lines (`flow/coverage.sh`) |
+| All 26 top-level scenarios | pass | met, 26 of 26 (with the heap and with the scheduler changes of 2e2fccf, each run on its own change) |
+| Full-length rate runs | line rate, frame for frame | met for four: `rate_64_4port` 5.68 M and `rate_65_4port` 5.62 M departures a second, `rate_aligned_sets` and `rate_1024_streams_one_port` all match the model frame for frame, with the figures of `runs/2026-12-21-rates.md`; `rate_quarter_second_65` not run (about three hours) |
+| Line coverage of `rtl/` over the scenarios | 90 % | met, 92.7 % of 1,748 lines (`flow/coverage.sh`), missed lines listed in `tb/top/README.md` |
 | Smoke on the synthesized netlist | pass | met, 119 of 119 departures match the model (`flow/netlist_sim.sh`, about 20 minutes) |
-| Four-state run after reset (Icarus) | no unknown control output | met, on the RTL as elaborated by yosys |
+| Four-state run after reset (Icarus) | no unknown control output | met, on the RTL as elaborated by yosys (run on the heap and scheduler changes) |
 | Planted faults | each caught | 4 of 4 |
-| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 58,497 of 83,640 LUT cells (70 %), 38,229 FF, 177 of 208 EBR, 6 multipliers, 188 I/O |
-| Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | sched 122.0 and 129.3, slip loop 125.6 and 123.6 (met); rx 182 and host 142 on older trees (met); tx 127.8 and 135.4, mem 178.5 and 175.5 (clocks met, margin met on one seed of mem and none of tx); seeds 1 and 2 |
-| Whole-device place and route, every clock and hold on four seeds | met on the committed seed and one other | not met: places at 70 % on four seeds; router2 levels out at 6,616 to 12,611 overused wires at best on four seeds after 38 to 69 iterations (about 26,000 on the fourth placement); estimates after placement miss every clock but clk_ref and, on three seeds, clk_host (`runs/2026-12-22-fifth-place.md`) |
-| Crossing delays, hold, bitstream | release checks | not run, because no run has routed |
+| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 57,638 of 83,640 LUT cells (69 %), 38,327 FF, 177 of 208 EBR, 6 multipliers, 188 I/O |
+| Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | sched 122.5 and 126.4 (met), slip loop 125.6 and 123.6 (ede3bd9, met), rx 185.9 (met), host 142 on an older tree (met); tx 127.8 and 135.4, mem 178.5 and 175.5 on ede3bd9 (clocks met, margin met on one seed of mem and none of tx) |
+| Whole-device place and route, every clock and hold | met on the committed seed and one other | routed, timing not met: untimed placement and routing with the EBR plan routed 2e2fccf on seed 1 (clk_tx 75.3, clk_mem 113.5, clk_sched 65.2, receive 47.3 to 55.8 MHz; clk_host 73.0 and clk_ref 207.2 met), no hold violation; timing-driven runs have not finished routing (`runs/2026-12-22-sixth-place.md`) |
+| Crossing delays | every crossing within its bound | not met: 206 of 213 groups pass on 2e2fccf seed 1; the ring and line request RAM write sides miss by up to 0.84 and 0.65 ns, and the PLL lock crossings cannot be measured from the report |
+| Bitstream | built from the routed design | built by `ecppack` from a routed run (not committed) |
 | Per-stream MAC and VLAN rewrite | later change | not started |
 
 ## Known issues
 
-1. The whole device does not route. After the logic cut of the fifth placement (58,497 LUT cells,
-   70 %), router2 with its alternative weights comes down to 6,616 overused wires at best (seed 2,
-   iteration 69) and 7,500 to 7,800 on seeds 1 and 4, and levels out there, where the fourth placement
-   levelled out near 26,000. Four attempts have missed, each after a cause was found and fixed (router1's slow
-   negotiation, two clocks left off the globals, router2's default weights turning back, the total
-   wiring demand). The overuse that remains lies mostly in the scheduler, around the heap's block RAM
-   row (rows 16 to 31): the heap stages' infinity flags and insert enables, the configuration write
-   address, the pop port and `clearing`. Placement regions now place (`flow/floorplan.py`) but need as
-   many wires. There are therefore no routed timing, hold or crossing figures and no bitstream, and
-   nextpnr's estimates after placement miss every clock but clk_ref and, on three seeds, clk_host,
-   clk_sched by about a quarter (`runs/2026-12-22-fifth-place.md`).
-2. The design is larger than the unit estimates: 58,497 LUT cells against 50,300, although the receive
+1. The whole device routes only with timing-driven placement and routing turned off, and then misses
+   every clock but clk_ref and clk_host. Commit 2e2fccf routed on seed 1 (clk_tx 75.3, clk_mem
+   113.5, clk_sched 65.2 and the receive clocks 47.3 to 55.8 MHz against 125, 133.33, 85 and 125),
+   while seed 2 came down to 22 overused wires and did not finish. Timing-driven
+   runs with the EBR plan come down to a few hundred overused wires and stop falling (197 at best on
+   84ff110 seed 2). Three causes of the congestion were found and fixed in this placement: LUT RAM
+   address pins on the chip-wide constant net, block RAMs of one memory scattered over the die, and
+   timing-driven weights on a design that misses every clock. The worst routed paths cross the die:
+   the launch arbiter to each port's head, a port's ring link to the scheduler's pop select, and
+   the 61-bit Gray decode of the time base for each receive clock, which runs in one cycle between
+   the middle of the die and the port (`runs/2026-12-22-sixth-place.md`). nextpnr names a receive
+   clock `$glbnet$clk_rx[k]` by the flattened bit, so `clk_rx[3]` is port 0's clock.
+2. The design is larger than the unit estimates: 57,638 LUT cells against 50,300, although the receive
    classifier is far below its own estimate, and 177 block RAMs against 132 (20 of them for the slip
    loop's four 1,024-entry snoop FIFOs). Against the estimates the transmit side (22,800 LUT cells
    with the launch arbiter, 18,800 estimated), the memory unit (6,650 against 3,000) and the
-   scheduler with its slip loop (13,700 against 5,500) are the overruns.
+   scheduler with its slip loop (13,700 against 5,500 on ede3bd9, about 940 fewer since) are the
+   overruns.
 3. Out-of-context timing margins missed: the transmit side routes at 127.8 and 135.4 MHz against the
    167 MHz margin target (its 125 MHz clock is met), limited on seed 1 by the head queue's fill
    (`sized_valid`) and on seed 2 by the head version step into the pause crossing's link; runs of
@@ -109,11 +113,10 @@ names another run. Targets are the specification's and have not been eased.
 12. Only the receive and memory unit testbenches also start from random power-up values, so in other
     units a register that lost a reset it needs would go unseen (in the memory test, `pipe_valid`
     without reset is not caught either).
-13. Lines left uncovered are listed in `tb/top/README.md` as of commit b178849 (the list has not been
-    redone for the 1,681 lines of this tree): malformed host commands and refused memory
-    commands (the bridge model sends only well-formed ones), the register time-out, unaligned
-    receive accesses, carrier without SFD, defensive defaults, and three reachable cases not yet
-    driven (stopping an active stream, pops waiting for a descriptor, FCS kept as stored).
+13. The 127 lines left uncovered on commit 2e2fccf are listed by group in `tb/top/README.md`: 54
+    could be reached by scenarios not yet written, 15 more need a new action in the PHY or bridge
+    model, and 58 cannot be reached in simulation (28 of them are function branches ending in
+    `return`, which Verilator never counts as hit).
 14. PORT_CFG speed, GROUP_MAP and RATE changes are refused only while a stream is armed or active,
     while the rings may still hold up to 100 us of entries. MEM_LOST reads 1 after power-up.
 15. tx_ring carries its own copy of the Gray pointer crossing that async_fifo has.
@@ -124,11 +127,28 @@ names another run. Targets are the specification's and have not been eased.
 17. The transmit unit testbench does not check each frame's line requests against its 16-byte units:
     an off-by-one planted in the refill DMA (a frame with exactly four units left from unit 0) passed it.
 18. yosys merges registers of equal inputs even when the declaration carries keep, so a register
-    copied to split a wide fan-out must carry keep on its own always block (the transmit side's
-    copies do). Copies elsewhere that rely on the declaration alone may have been merged.
+    copied to split a wide fan-out must carry keep on its own always block and be a variable or
+    array element of its own (the transmit side's and the scheduler's copies are). A replicated
+    vector such as `{2{x}}` in a keep block is still merged.
 19. The scheduler's heap stages 3 to 9 still copy their block RAM outputs into registers and run three
-    74-bit compares each, because the gate-level models in `tb/gate/ecp5_models.v` do not model the
-    DP16KD output register; its `clearing` signal drives about 300 pins.
+    74-bit compares each. The DP16KD output register was tried in place of the copies and dropped,
+    because a child then goes from one level's block RAM through the write multiplexer into the next
+    level's in one cycle (118.2 and 108.1 MHz out of context against 113).
+20. Routed crossings (2e2fccf, seed 1, untimed): 206 of 213 groups pass. The ring RAM write side of
+    ports 1 and 3 misses its 11.76 ns bound by up to 0.84 ns, through the byte-enable address pins,
+    and the write side of port 2's line request FIFO misses 8 ns by up to 0.65 ns. The PLL lock
+    crossings into ref and host cannot be measured, because nextpnr does not time paths from a PLL
+    output, so the check fails them as unchecked. The check compares arrival times only, without the
+    capture register's setup time.
+21. `sched_rate` reads its operands for four cycles after `in_valid` and relies on the caller to
+    hold them, which only a simulation assertion checks; RATE writes are refused while any stream is
+    active, which is what keeps the rate stable.
+22. Gaps in the top-level scenarios (from the coverage list): no scenario has more than two streams
+    active on one port, so the heap's block RAM stages run only in `rate_1024_streams_one_port`;
+    nothing stops or disarms a stream; no scenario keeps the stored FCS or sends a zero UDP checksum;
+    port 3 never loses its link and port 2 never receives a pause; no slip register is read in the
+    64 sched cycles after a sched reset. The MAC's padding path cannot be reached from any image,
+    because the image builder pads short frames itself.
 
 ## Layout
 

@@ -125,7 +125,7 @@ copies (which needs a DP16KD output register in the gate-level models).
 
 ## Where the cells went
 
-`placement.png` is seed 2's placement of this commit, drawn from the placed
+Seed 2's placement of this commit was drawn (`placement.png` now shows the sixth placement) from the placed
 netlist of a `--no-route` run with the same seed and settings (its timing
 estimate is the same to the last digit) by `tools/placement_png.py` (blue
 transmit, orange scheduler, yellow slip loop, green memory, violet host side,
