@@ -42,11 +42,11 @@ names another run. Targets are the specification's and have not been eased.
 | Lint of the whole design | clean | met |
 | Unit testbenches (common, host, mem, rx, sched, slip, tx) | pass | met |
 | Top-level `smoke` against the model, in CI | pass | met |
-| All 26 top-level scenarios | pass | met, 26 of 26 (with the heap and with the scheduler changes of 2e2fccf, each run on its own change) |
+| All 26 top-level scenarios | pass | met, 26 of 26 |
 | Full-length rate runs | line rate, frame for frame | met for four: `rate_64_4port` 5.68 M and `rate_65_4port` 5.62 M departures a second, `rate_aligned_sets` and `rate_1024_streams_one_port` all match the model frame for frame, with the figures of `runs/2026-12-21-rates.md`; `rate_quarter_second_65` not run (about three hours) |
 | Line coverage of `rtl/` over the scenarios | 90 % | met, 92.7 % of 1,748 lines (`flow/coverage.sh`), missed lines listed in `tb/top/README.md` |
 | Smoke on the synthesized netlist | pass | met, 119 of 119 departures match the model (`flow/netlist_sim.sh`, about 20 minutes) |
-| Four-state run after reset (Icarus) | no unknown control output | met, on the RTL as elaborated by yosys (run on the heap and scheduler changes) |
+| Four-state run after reset (Icarus) | no unknown control output | met, on the RTL as elaborated by yosys |
 | Planted faults | each caught | 4 of 4 |
 | Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 57,638 of 83,640 LUT cells (69 %), 38,327 FF, 177 of 208 EBR, 6 multipliers, 188 I/O |
 | Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | sched 122.5 and 126.4 (met), slip loop 125.6 and 123.6 (ede3bd9, met), rx 185.9 (met), host 142 on an older tree (met); tx 127.8 and 135.4, mem 178.5 and 175.5 on ede3bd9 (clocks met, margin met on one seed of mem and none of tx) |
