@@ -42,7 +42,7 @@ names another run. Targets are the specification's and have not been eased.
 | Lint of the whole design | clean | met |
 | Unit testbenches (common, host, mem, rx, sched, slip, tx) | pass | met |
 | Top-level `smoke` against the model, in CI | pass | met |
-| All 26 top-level scenarios | pass | met, 26 of 26 |
+| All top-level scenarios but the full-length ones | pass | met, 29 of 29 (26 on 2e2fccf, and again with `heap_deep_one_port`, `stream_stop` and `fcs_kept` added on the same RTL) |
 | Full-length rate runs | line rate, frame for frame | met for four: `rate_64_4port` 5.68 M and `rate_65_4port` 5.62 M departures a second, `rate_aligned_sets` and `rate_1024_streams_one_port` all match the model frame for frame, with the figures of `runs/2026-12-21-rates.md`; `rate_quarter_second_65` not run (about three hours) |
 | Line coverage of `rtl/` over the scenarios | 90 % | met, 92.7 % of 1,748 lines (`flow/coverage.sh`), missed lines listed in `tb/top/README.md` |
 | Smoke on the synthesized netlist | pass | met, 119 of 119 departures match the model (`flow/netlist_sim.sh`, about 20 minutes) |
@@ -143,12 +143,15 @@ names another run. Targets are the specification's and have not been eased.
 21. `sched_rate` reads its operands for four cycles after `in_valid` and relies on the caller to
     hold them, which only a simulation assertion checks; RATE writes are refused while any stream is
     active, which is what keeps the rate stable.
-22. Gaps in the top-level scenarios (from the coverage list): no scenario has more than two streams
-    active on one port, so the heap's block RAM stages run only in `rate_1024_streams_one_port`;
-    nothing stops or disarms a stream; no scenario keeps the stored FCS or sends a zero UDP checksum;
-    port 3 never loses its link and port 2 never receives a pause; no slip register is read in the
-    64 sched cycles after a sched reset. The MAC's padding path cannot be reached from any image,
-    because the image builder pads short frames itself.
+22. Gaps in the top-level scenarios: the model has one stop time for all streams, so stopping one
+    stream while another on the same port plays on cannot be compared frame for frame
+    (`stream_stop` stands in a link drop on a port of its own); a stored FCS that is wrong for its
+    bytes cannot be written, because the scenario captures carry no FCS, so `fcs_kept` covers only a
+    stale FCS after stamping; a second go or GO with both bits set is refused by the bench; port 3
+    never loses its link and port 2 never receives a pause; no slip register is read in the 64 sched
+    cycles after a sched reset. The MAC's padding path cannot be reached from any image, because the
+    image builder pads short frames itself. The specification leaves open whether the entry taken
+    at the next pop after a stop is sent, and what STATE, CTRL and LOOPS_LEFT read after a stop.
 
 ## Layout
 

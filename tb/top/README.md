@@ -180,7 +180,10 @@ copies carry one extra line at the top).
 | slip loop under load | `slip_loop` 410, 603, `tx_top` 291 | 3 | At these rates the loop posts every entry before it launches and takes each report at once, so no report finds its entry unposted and the report queue in `tx_top` stays below three entries. | probably, at line rate on four ports (not checked) |
 | frame options with no scenario | `tx_port` 337 and 934, `tx_mac` 247, `sdram_ctrl` 718 | 4 | No scenario keeps the stored FCS or drops a frame while another is on the wire, no generated capture has a UDP checksum of 0, and no loader write is one word long. | yes (the zero checksum needs an option in `tools/scenario_prepare.py`) |
 
-Up to 54 of the lines can be reached by scenarios that are not written yet
+`heap_deep_one_port`, `stream_stop` and `fcs_kept`, written after that run,
+reach all of `sched_heap`, `sched_top` 914, 926, 930 and 1033, and `tx_port` 337
+on every port (coverage run of those three alone). Up to 54 of the lines could be
+reached by scenarios that were not written at the time
 (for a few the case is still open, as the table says), 15 more need a new
 action in the PHY or bridge model, and the other 58 cannot be reached in
 simulation.
