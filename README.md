@@ -50,7 +50,7 @@ names another run. Targets are the specification's and have not been eased.
 | Planted faults | each caught | 4 of 4 |
 | Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 57,638 of 83,640 LUT cells (69 %), 38,327 FF, 177 of 208 EBR, 6 multipliers, 188 I/O |
 | Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | sched 122.5 and 126.4 (met), slip loop 125.6 and 123.6 (ede3bd9, met), rx 185.9 (met), host 142 on an older tree (met); tx 127.8 and 135.4, mem 178.5 and 175.5 on ede3bd9 (clocks met, margin met on one seed of mem and none of tx) |
-| Whole-device place and route, every clock and hold | met on the committed seed and one other | routed, timing not met: untimed placement and routing with the EBR plan routed 2e2fccf on seed 1 (clk_tx 75.3, clk_mem 113.5, clk_sched 65.2, receive 47.3 to 55.8 MHz; clk_host 73.0 and clk_ref 207.2 met), no hold violation; timing-driven runs have not finished routing (`runs/2026-12-22-sixth-place.md`) |
+| Whole-device place and route, every clock and hold | met on the committed seed and one other | routed, timing not met: untimed placement and routing with the EBR plan routed 2e2fccf on seed 1 (clk_tx 75.3, clk_mem 113.5, clk_sched 65.2, receive 47.3 to 55.8 MHz; clk_host 73.0 and clk_ref 207.2 met), no hold violation; timing-driven runs came down to 178 overused wires at best and did not finish (`runs/2026-12-22-sixth-place.md`) |
 | Crossing delays | every crossing within its bound | not met: 206 of 213 groups pass on 2e2fccf seed 1; the ring and line request RAM write sides miss by up to 0.84 and 0.65 ns, and the PLL lock crossings cannot be measured from the report |
 | Bitstream | built from the routed design | built by `ecppack` from a routed run (not committed) |
 | Per-stream MAC and VLAN rewrite | later change | not started |
@@ -60,15 +60,16 @@ names another run. Targets are the specification's and have not been eased.
 1. The whole device routes only with timing-driven placement and routing turned off, and then misses
    every clock but clk_ref and clk_host. Commit 2e2fccf routed on seed 1 (clk_tx 75.3, clk_mem
    113.5, clk_sched 65.2 and the receive clocks 47.3 to 55.8 MHz against 125, 133.33, 85 and 125),
-   while seed 2 came down to 22 overused wires and did not finish. Timing-driven
-   runs with the EBR plan come down to a few hundred overused wires and stop falling (197 at best on
-   84ff110 seed 2). Three causes of the congestion were found and fixed in this placement: LUT RAM
-   address pins on the chip-wide constant net, block RAMs of one memory scattered over the die, and
-   timing-driven weights on a design that misses every clock. The worst routed paths cross the die:
-   the launch arbiter to each port's head, a port's ring link to the scheduler's pop select, and
-   the 61-bit Gray decode of the time base for each receive clock, which runs in one cycle between
-   the middle of the die and the port (`runs/2026-12-22-sixth-place.md`). nextpnr names a receive
-   clock `$glbnet$clk_rx[k]` by the flattened bit, so `clk_rx[3]` is port 0's clock.
+   while seed 2 came down to 22 overused wires and did not finish. Timing-driven runs with the EBR
+   plan come down to a few hundred overused wires and stop falling (178 at best, 2e2fccf seed 1,
+   most of the rest in the right-hand transmit ports). Three causes of the congestion were found
+   and fixed in this placement: LUT RAM address pins on the chip-wide constant net, block RAMs of
+   one memory scattered over the die, and timing-driven weights on a design that misses every
+   clock. The worst routed paths cross the die: the launch arbiter to each port's head, a port's
+   ring link to the scheduler's pop select, and the 61-bit Gray decode of the time base for each
+   receive clock, which runs in one cycle between the middle of the die and the port
+   (`runs/2026-12-22-sixth-place.md`). nextpnr names a receive clock `$glbnet$clk_rx[k]` by the
+   flattened bit, so `clk_rx[3]` is port 0's clock.
 2. The design is larger than the unit estimates: 57,638 LUT cells against 50,300, although the receive
    classifier is far below its own estimate, and 177 block RAMs against 132 (20 of them for the slip
    loop's four 1,024-entry snoop FIFOs). Against the estimates the transmit side (22,800 LUT cells

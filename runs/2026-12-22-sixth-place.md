@@ -107,7 +107,11 @@ die and the receive ports at its edges.
 
 Timing-driven runs with the EBR plan came close but did not finish. On the
 84ff110 netlist seed 2 reached 197 overused wires at iteration 288 and then
-moved between about 300 and 800, and seed 1 stayed above 900. Seeds 1 to 4 of 2e2fccf were still routing when this record was written.
+moved between about 300 and 800, and seed 1 stayed above 900. On 2e2fccf the
+four timing-driven seeds came down to 178 (seed 1, iteration 509), 548, 1,012
+and 922 overused wires and were stopped at iterations 606, 326, 208 and 230
+still above those. At seed 1's iteration 440 the remaining overuse lay mostly
+in the right-hand transmit ports (rows 56 to 87), with the scheduler next.
 
 ## Crossings
 
