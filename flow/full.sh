@@ -39,10 +39,12 @@ netlist=$root/build/synth/jcr_top.json
 committed_seed=$(cat "$root/flow/seed")
 other_seed=$(printf '%s\n' 1 2 3 4 5 | grep -vx "$committed_seed" | head -1)
 
-# Each of two seeds is placed and routed twice: timing-driven, and with timing-driven placement
-# and routing turned off, which is the run that has routed so far. The four run side by side.
-# A router that does not converge would run on, so each run gets three hours and a time-out
-# fails the step.
+# Everything after synthesis runs side by side: each of two seeds placed and routed twice
+# (timing-driven, and with timing-driven placement and routing turned off, which is the run that
+# has routed so far), coverage, the netlist smoke run, the four-state run and the full-length rate
+# runs, each rate run in a build folder of its own. The longest are the place-and-route runs and
+# rate_quarter_second_65, about three hours each. A router that does not converge would run on,
+# so each place-and-route run gets three hours and a time-out fails the step.
 pnr_run() {
   timeout 10800 bash "$root/flow/pnr.sh" "$netlist" "$out/$1" "$2" "${3:-}"
 }
@@ -51,6 +53,18 @@ for seed in $committed_seed $other_seed; do
   step "pnr_seed$seed" pnr_run "seed$seed" "$seed" &
   step "pnr_seed${seed}_untimed" pnr_run "seed${seed}_untimed" "$seed" --no-tmdriv &
   runs="$runs seed$seed seed${seed}_untimed"
+done
+
+step coverage bash "$root/flow/coverage.sh" "$out/coverage" &
+step netlist_smoke bash "$root/flow/netlist_sim.sh" "$out/netlist" &
+step fourstate bash "$root/flow/fourstate.sh" "$out/fourstate" &
+
+for name in rate_64_4port rate_65_4port rate_1024_streams_one_port rate_aligned_sets rate_quarter_second_65; do
+  if [ -f "$root/tests/cases/top/$name.toml" ]; then
+    step "$name" env TB_TIME_LIMIT=14400 TB_OUT="$out/rates/$name" bash "$root/tb/top/run.sh" "$name" &
+  else
+    step "$name" missing "no scenario tests/cases/top/$name.toml"
+  fi
 done
 wait
 # The steps above ran in subshells, so their failures are read back from the summary.
@@ -69,18 +83,6 @@ grep -q "Routing complete" "$out/$chosen/pnr.log" 2>/dev/null || chosen=seed${co
 echo "crossings and bitstream from $chosen" >> "$summary"
 step crossings python3 "$root/tools/crossings.py" "$out/$chosen/report.json" "$netlist"
 step bitstream ecppack --compress "$out/$chosen/jcr_top.config" "$out/jcr_top.bit"
-
-step coverage bash "$root/flow/coverage.sh" "$out/coverage"
-step netlist_smoke bash "$root/flow/netlist_sim.sh" "$out/netlist"
-step fourstate bash "$root/flow/fourstate.sh" "$out/fourstate"
-
-for name in rate_64_4port rate_65_4port rate_1024_streams_one_port rate_aligned_sets rate_quarter_second_65; do
-  if [ -f "$root/tests/cases/top/$name.toml" ]; then
-    step "$name" env TB_TIME_LIMIT=14400 bash "$root/tb/top/run.sh" "$name"
-  else
-    step "$name" missing "no scenario tests/cases/top/$name.toml"
-  fi
-done
 
 echo "== summary ($summary)"
 cat "$summary"

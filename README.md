@@ -24,9 +24,10 @@ takes about 24 minutes on this 15-core machine, from a fresh clone.
 
 Outside CI, `make model` runs the two Murphi models (rumur from Debian, compiled with
 `-O2 -mcx16`), `bash tb/top/run.sh all` runs every top-level scenario, and `make full` runs the
-release checks: place and route of two seeds, each timing-driven and untimed, timing summary,
-crossing delays, line coverage, the netlist smoke run, the four-state run, the bitstream and the
-full-length rate runs.
+release checks side by side: place and route of two seeds, each timing-driven and untimed, line
+coverage, the netlist smoke run, the four-state run and the full-length rate runs, then the timing
+summary, crossing delays and the bitstream. It takes a little over three hours, set by the longest
+place-and-route run and `rate_quarter_second_65`.
 Synthesis and place and route are repeated only when the content of their inputs changes.
 
 ## Status
