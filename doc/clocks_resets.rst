@@ -85,13 +85,20 @@ steps by one, and a jump is covered by a time-valid level.
 
 TIME_CTRL loads a new value only while no stream is armed or active and no ring
 or launch register holds an entry. Time valid is taken low 32 tx cycles before
-the jump and raised 32 tx cycles after it. The slowest destination (rx at
-25 MHz) needs 15 tx cycles to see a level change through three stages. Each
-domain therefore sees the level low before its first sample of the jumped count
-and high only after the count has settled. A destination leaving reset sees the
-right count after three of its cycles (two synchronizer stages and the decode
-register), and time valid must pass at least three stages in each destination
-to match.
+the jump and raised 32 tx cycles after it. The count reaches a destination
+through four of its registers (two synchronizer stages and a decode of two
+stages) and the level through two, after the tx register of each, so the
+slowest destination (rx at 25 MHz) sees either within 25 tx cycles. Each domain
+therefore sees the level low before its first sample of the jumped count and
+high only after the count has settled. The count registers of a destination
+carry no reset and follow the count whenever the destination's clock runs, and
+a destination whose clock stopped stays in reset until the clock has been seen
+again, longer than the four cycles the count needs to settle.
+
+The decode splits the 61 bits into 16-bit chunks: the first stage decodes each
+chunk on its own, the second adds the parity of the chunks above. Each stage is
+then two LUT levels deep, where a one-cycle decode of the whole count puts a
+61-input XOR, and the wires from the synchronizer to every bit, in one cycle.
 
 
 Resets

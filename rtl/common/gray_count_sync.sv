@@ -13,16 +13,20 @@ module gray_count_sync #(
   output logic [WIDTH-1:0] dst_count
 );
 
+  localparam int CHUNK  = 16;
+  localparam int CHUNKS = (WIDTH + CHUNK - 1) / CHUNK;
+
   (* keep *) logic [WIDTH-1:0] src_gray;
   (* keep *) logic [WIDTH-1:0] dst_gray [2];
+  logic [WIDTH-1:0] local_bin, local_next;
   logic [WIDTH-1:0] decoded;
 
   // The Gray copies and the decoded count carry no reset, and the reset
   // ports stay only for the callers. The registers just follow the source
   // count, which runs on or is held at zero by its own reset, and a domain
   // whose clock stopped stays in reset until the clock has been seen again,
-  // far longer than the three edges these registers need. A reset here would
-  // only show a false zero for three cycles after release.
+  // far longer than the four edges these registers need. A reset here would
+  // only show a false zero for four cycles after release.
   always_ff @(posedge src_clk) src_gray <= src_count ^ (src_count >> 1);
 
   always_ff @(posedge dst_clk) begin
@@ -30,9 +34,34 @@ module gray_count_sync #(
     dst_gray[1] <= dst_gray[0];
   end
 
+  // The decode takes two cycles. The first decodes each 16-bit chunk on its
+  // own (bit i is the XOR of the chunk's Gray bits from its top down to i), so
+  // the chunk's lowest bit is the parity of the whole chunk. The second XORs
+  // each bit with the parities of the chunks above it. Bit i of the result is
+  // then the XOR of all Gray bits from the top down to i, the binary count.
   always_comb begin
-    decoded[WIDTH-1] = dst_gray[1][WIDTH-1];
-    for (int i = WIDTH - 2; i >= 0; i--) decoded[i] = decoded[i+1] ^ dst_gray[1][i];
+    for (int c = 0; c < CHUNKS; c++) begin
+      for (int i = CHUNK - 1; i >= 0; i--) begin
+        if (c * CHUNK + i < WIDTH) begin
+          if (i == CHUNK - 1 || c * CHUNK + i == WIDTH - 1)
+            local_next[c * CHUNK + i] = dst_gray[1][c * CHUNK + i];
+          else
+            local_next[c * CHUNK + i] = local_next[c * CHUNK + i + 1] ^ dst_gray[1][c * CHUNK + i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge dst_clk) local_bin <= local_next;
+
+  always_comb begin
+    logic above;
+    above = 1'b0;
+    for (int c = CHUNKS - 1; c >= 0; c--) begin
+      for (int i = 0; i < CHUNK; i++)
+        if (c * CHUNK + i < WIDTH) decoded[c * CHUNK + i] = local_bin[c * CHUNK + i] ^ above;
+      above = above ^ local_bin[c * CHUNK];
+    end
   end
 
   always_ff @(posedge dst_clk) dst_count <= decoded;

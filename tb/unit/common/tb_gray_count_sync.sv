@@ -15,9 +15,13 @@ module tb_gray_count_sync;
   always #4.0   src_clk = ~src_clk;
   always #5.882 dst_clk = ~dst_clk;
 
-  // source count starts far from zero so a false zero stands out
+  // The source count starts far from zero, so that a false zero stands out, and
+  // 3,000 steps below a carry into bit 32, so that the run crosses the decode's
+  // 16-bit chunk boundaries with set bits in every chunk above.
+  localparam logic [WIDTH-1:0] START = 61'h0AAA_AAAA_FFFF_F448;
+
   always_ff @(posedge src_clk or posedge src_rst) begin
-    if (src_rst) src_count <= '0;
+    if (src_rst) src_count <= START;
     else         src_count <= src_count + 1'b1;
   end
 
@@ -26,7 +30,7 @@ module tb_gray_count_sync;
   // and for LAG far cycles after it.
   logic [WIDTH-1:0] history [LAG];
   int quiet = LAG;
-  int checks = 0, errors = 0;
+  int checks = 0, errors = 0, past_carry = 0;
 
   always @(posedge dst_clk) begin
     if (src_rst) quiet = LAG;
@@ -34,6 +38,7 @@ module tb_gray_count_sync;
 
     if (!dst_rst && quiet == 0) begin
       checks++;
+      if (dst_count[32]) past_carry++;
       if (dst_count < history[LAG-1] || dst_count > src_count) begin
         errors++;
         if (errors <= 10) $display("ERROR %0t: far count %0d outside [%0d, %0d]", $time, dst_count,
@@ -87,9 +92,9 @@ module tb_gray_count_sync;
       far_reset_check(45);
     join
     repeat (500) @(posedge dst_clk);
-    if (src_count == '0 || dst_count == '0) begin
+    if (src_count <= START || dst_count <= START || past_carry < 1000) begin
       errors++;
-      $display("ERROR: counts did not run after the resets");
+      $display("ERROR: counts did not run after the resets, or %0d checks past the carry into bit 32", past_carry);
     end
 
     $display("tb_gray_count_sync: %0d checks, %0d after far resets, %0d errors", checks, released_checks, errors);
