@@ -151,6 +151,14 @@ module tb_tx;
   frame_t expected [P][$];
   frame_t reports_expected [$];
 
+  // frames in the order the refill DMA reads them
+  typedef struct {
+    int addr;
+    int stored_length;
+  } refill_t;
+
+  refill_t refill_frames [P][$];
+
   ring_entry_t pending [P][$];
   int next_addr = 'h1000;
   int ring_count [P] = '{0, 0, 0, 0};
@@ -173,6 +181,7 @@ module tb_tx;
     end
     stored_length = with_fcs.size();
     foreach (with_fcs[i]) image[next_addr + i] = with_fcs[i];
+    refill_frames[port].push_back('{addr: next_addr, stored_length: stored_length});
 
     f = '{port: port, stream: stream, sched: sched, launch: launch, length: data.size(), flags: flags,
           seq: seq, stamp: stamp, addr: next_addr, dropped: dropped, short_gap: short_gap,
@@ -312,6 +321,98 @@ module tb_tx;
         buf_wr_en[p] <= 0;
         line_retired[p] <= 1;
       end
+    end
+  end
+
+  // line request check
+  line_t refill_lines [P][$];
+  refill_t refill_frame [P];
+  bit refill_started [P] = '{default: 0};
+  int refill_request [P];
+  int refill_next_buf [P];
+  int frames_checked = 0;
+  int requests_checked = 0;
+
+  // Walk the units from the first byte to the last stored byte and open a new
+  // request at the first unit and at every line boundary. The count field is
+  // the number of units less one, as the memory unit reads it.
+  function automatic void expected_lines(input refill_t frame, output line_t want [$]);
+    int first_unit, last_unit;
+    want = {};
+    if (frame.stored_length <= 0) return;
+    first_unit = frame.addr / 16;
+    last_unit  = (frame.addr + frame.stored_length - 1) / 16;
+    for (int unit = first_unit; unit <= last_unit; unit++) begin
+      if (unit == first_unit || unit % 4 == 0)
+        want.push_back('{line: 21'(unit / 4), first: 2'(unit % 4), count: 2'd0, buf_unit: 10'd0});
+      else
+        want[want.size() - 1].count = want[want.size() - 1].count + 2'd1;
+    end
+  endfunction
+
+  function automatic string refill_name(input int p);
+    return $sformatf("port %0d frame at %h of %0d stored bytes", p, refill_frame[p].addr,
+                     refill_frame[p].stored_length);
+  endfunction
+
+  task automatic check_frame_done(input int p);
+    if (refill_started[p] && refill_lines[p].size() != 0)
+      fail($sformatf("%s: %0d line requests missing from line %0d", refill_name(p), refill_lines[p].size(),
+                     refill_lines[p][0].line));
+    refill_lines[p] = {};
+  endtask
+
+  // The refill's entry handshake marks where one frame's requests end, so an
+  // extra or missing request is charged to its own frame and the frames
+  // behind it are still checked.
+  task automatic start_refill(input int p, input int addr);
+    check_frame_done(p);
+    if (refill_frames[p].size() == 0) begin
+      fail($sformatf("port %0d: refill took an entry at %h that was never written", p, addr));
+      refill_started[p] = 0;
+      return;
+    end
+    refill_frame[p] = refill_frames[p].pop_front();
+    refill_started[p] = 1;
+    refill_request[p] = 0;
+    if (refill_frame[p].addr != addr) fail($sformatf("%s: refill took the entry at %h", refill_name(p), addr));
+    expected_lines(refill_frame[p], refill_lines[p]);
+    if (refill_lines[p].size() == 0) frames_checked++;
+  endtask
+
+  task automatic check_request(input int p);
+    line_t want;
+    string where;
+
+    if (refill_lines[p].size() == 0) begin
+      fail($sformatf("%s: extra line request for line %0d first unit %0d unit count %0d",
+                     refill_started[p] ? refill_name(p) : $sformatf("port %0d before any frame", p),
+                     line_req_line[p], line_req_first_unit[p], line_req_unit_count[p]));
+      return;
+    end
+
+    want = refill_lines[p].pop_front();
+    where = $sformatf("%s, request %0d", refill_name(p), refill_request[p]);
+    if (line_req_line[p] != want.line || line_req_first_unit[p] != want.first || line_req_unit_count[p] != want.count)
+      fail($sformatf("%s: line %0d first unit %0d unit count %0d, expected line %0d first unit %0d unit count %0d",
+                     where, line_req_line[p], line_req_first_unit[p], line_req_unit_count[p],
+                     want.line, want.first, want.count));
+
+    // the frame's units are contiguous in the buffer from its first request
+    if (refill_request[p] != 0 && int'(line_req_buf_unit[p]) != refill_next_buf[p])
+      fail($sformatf("%s: buffer unit %0d, expected %0d", where, line_req_buf_unit[p], refill_next_buf[p]));
+    refill_next_buf[p] = (int'(line_req_buf_unit[p]) + int'(want.count) + 1) % 1024;
+
+    requests_checked++;
+    refill_request[p]++;
+    if (refill_lines[p].size() == 0) frames_checked++;
+  endtask
+
+  for (genvar p = 0; p < P; p++) begin : g_refill_check
+    always @(posedge clk_tx) begin
+      if (line_req_valid[p] && line_req_ready[p]) check_request(p);
+      if (dut.g_port[p].port.refill.entry_valid && dut.g_port[p].port.refill.entry_ready)
+        start_refill(p, int'(dut.g_port[p].port.refill.entry_frame_addr) * 8);
     end
   end
 
@@ -888,6 +989,15 @@ module tb_tx;
     #1;
     if (dut.phase != 3'(tick % 5) || dut.port_phase[2] != 3'(tick % 5))
       fail($sformatf("grid phase %0d after a load, tick %0d", dut.phase, tick));
+
+    // refill of every frame finished
+    for (int p = 0; p < P; p++) begin
+      check_frame_done(p);
+      if (refill_frames[p].size() != 0)
+        fail($sformatf("port %0d: %0d frames never taken by the refill", p, refill_frames[p].size()));
+    end
+    if (frames_checked == 0) fail("no frame's line requests were checked");
+    $display("line requests: %0d frames, %0d requests checked", frames_checked, requests_checked);
 
     if (errors == 0) $display("PASS tx unit testbench");
     else $display("FAIL tx unit testbench: %0d errors", errors);
