@@ -10,7 +10,7 @@ back. The design is described in `doc/specification.rst`, its ports and register
 ## Running the tests
 
 The test command is `make ci`, which `.ci/run` calls after installing pytest and docutils. It
-takes about 24 minutes on this 15-core machine, from a fresh clone.
+takes about 14 minutes on this 15-core machine, from a fresh clone (commit 699a540).
 
 | Target | What it runs |
 |---|---|
@@ -32,8 +32,9 @@ Synthesis and place and route are repeated only when the content of their inputs
 
 ## Status
 
-The figures below come from commit 2e2fccf (its RTL, synthesis and testbench runs) unless a row
-names another run. Targets are the specification's and have not been eased.
+The figures below come from commit 48f4871 (its RTL, synthesis, testbench and place-and-route
+runs) unless a row names another run. Commit 8f095aa has the RTL of 2e2fccf, and its `make full`
+run is recorded in `runs/2026-12-22-seventh-place.md`. Targets are the specification's and have not been eased.
 
 | Item | Target | State |
 |---|---|---|
@@ -41,37 +42,36 @@ names another run. Targets are the specification's and have not been eased.
 | Bit-exact model, image builder, their tests | in CI | met, 201 pytest tests |
 | Murphi models of the launch-order protocol | pass, under 5 minutes each | met, 68 s and 41 s (`runs/murphi.md`) |
 | Lint of the whole design | clean | met |
-| Unit testbenches (common, host, mem, rx, sched, slip, tx) | pass | met |
+| Unit testbenches (common, host, mem, rx, sched, slip, tx) | pass | met (tx with its line-request check, commit 699a540) |
 | Top-level `smoke` against the model, in CI | pass | met |
-| All top-level scenarios but the full-length ones | pass | met, 29 of 29 (26 on 2e2fccf, and again with `heap_deep_one_port`, `stream_stop` and `fcs_kept` added on the same RTL) |
-| Full-length rate runs | line rate, frame for frame | met for four: `rate_64_4port` 5.68 M and `rate_65_4port` 5.62 M departures a second, `rate_aligned_sets` and `rate_1024_streams_one_port` all match the model frame for frame, with the figures of `runs/2026-12-21-rates.md`; `rate_quarter_second_65` not run (about three hours) |
-| Line coverage of `rtl/` over the scenarios | 90 % | met, 92.7 % of 1,748 lines (`flow/coverage.sh`), missed lines listed in `tb/top/README.md` |
+| All top-level scenarios but the full-length ones | pass | met, 29 of 29 |
+| Full-length rate runs | line rate, frame for frame | met: `rate_64_4port` 5.68 M and `rate_65_4port` 5.62 M departures a second, `rate_aligned_sets` and `rate_1024_streams_one_port` all match the model frame for frame, with the figures of `runs/2026-12-21-rates.md`; `rate_quarter_second_65` matches for 1,404,496 departures at 5.62 M a second on 8f095aa (`make full`, 70 minutes) |
+| Line coverage of `rtl/` over the scenarios | 90 % | met, 93.6 % of 1,756 lines (`flow/coverage.sh`), missed lines listed in `tb/top/README.md` (from 2e2fccf) |
 | Smoke on the synthesized netlist | pass | met, 119 of 119 departures match the model (`flow/netlist_sim.sh`, about 20 minutes) |
 | Four-state run after reset (Icarus) | no unknown control output | met, on the RTL as elaborated by yosys |
 | Planted faults | each caught | 4 of 4 |
-| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 57,638 of 83,640 LUT cells (69 %), 38,327 FF, 177 of 208 EBR, 6 multipliers, 188 I/O |
+| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 57,931 of 83,640 LUT cells (69 %), 38,696 FF, 177 of 208 EBR, 6 multipliers, 188 I/O |
 | Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | sched 122.5 and 126.4 (met), slip loop 125.6 and 123.6 (ede3bd9, met), rx 185.9 (met), host 142 on an older tree (met); tx 127.8 and 135.4, mem 178.5 and 175.5 on ede3bd9 (clocks met, margin met on one seed of mem and none of tx) |
-| Whole-device place and route, every clock and hold | met on the committed seed and one other | routed, timing not met: untimed placement and routing with the EBR plan routed 2e2fccf on seed 1 (clk_tx 75.3, clk_mem 113.5, clk_sched 65.2, receive 47.3 to 55.8 MHz; clk_host 73.0 and clk_ref 207.2 met), no hold violation; timing-driven runs came down to 178 overused wires at best and did not finish (`runs/2026-12-22-sixth-place.md`) |
-| Crossing delays | every crossing within its bound | not met: 206 of 213 groups pass on 2e2fccf seed 1; the ring and line request RAM write sides miss by up to 0.84 and 0.65 ns, and the PLL lock crossings cannot be measured from the report |
-| Bitstream | built from the routed design | built by `ecppack` from a routed run (not committed) |
+| Whole-device place and route, every clock and hold | met on the committed seed and one other | routed, timing not met: untimed placement and routing with the EBR plan routes 48f4871 on seeds 1 and 2 (clk_tx 68.1 and 72.7, clk_mem 114.7 and 114.3, clk_sched 64.5 and 69.8, receive 96.6 to 111.8 MHz; clk_host and clk_ref met), no hold violation; timing-driven runs have not finished (`runs/2026-12-22-seventh-place.md`) |
+| Crossing delays | every crossing within its bound | not met: 209 of 213 groups pass on 48f4871 seeds 1 and 2; the ring RAM write side misses by up to 2.02 ns, and the PLL lock crossings cannot be measured from the report |
+| Bitstream | built from the routed design | built by `ecppack` from 48f4871 seed 1 (not committed) |
 | Per-stream MAC and VLAN rewrite | later change | not started |
 
 ## Known issues
 
 1. The whole device routes only with timing-driven placement and routing turned off, and then misses
-   every clock but clk_ref and clk_host. Commit 2e2fccf routed on seed 1 (clk_tx 75.3, clk_mem
-   113.5, clk_sched 65.2 and the receive clocks 47.3 to 55.8 MHz against 125, 133.33, 85 and 125),
-   while seed 2 came down to 22 overused wires and did not finish. Timing-driven runs with the EBR
-   plan come down to a few hundred overused wires and stop falling (178 at best, 2e2fccf seed 1,
-   most of the rest in the right-hand transmit ports). Three causes of the congestion were found
-   and fixed in this placement: LUT RAM address pins on the chip-wide constant net, block RAMs of
-   one memory scattered over the die, and timing-driven weights on a design that misses every
-   clock. The worst routed paths cross the die: the launch arbiter to each port's head, a port's
-   ring link to the scheduler's pop select, and the 61-bit Gray decode of the time base for each
-   receive clock, which runs in one cycle between the middle of the die and the port
-   (`runs/2026-12-22-sixth-place.md`). nextpnr names a receive clock `$glbnet$clk_rx[k]` by the
-   flattened bit, so `clk_rx[3]` is port 0's clock.
-2. The design is larger than the unit estimates: 57,638 LUT cells against 50,300, although the receive
+   every clock but clk_ref and clk_host. Commit 48f4871 routes on seeds 1 and 2 (clk_tx 68.1 and
+   72.7, clk_mem 114.7 and 114.3, clk_sched 64.5 and 69.8, the receive clocks 96.6 to 111.8 MHz
+   against 125, 133.33, 85 and 125). Timing-driven runs come down to a few hundred overused wires
+   and stop falling. The two-stage time base decode doubled the receive clocks, whose worst paths
+   are now the register bus reads from the host crossing's request register. The other worst
+   routed paths cross the die: the launch arbiter through one port's rejoin logic and another
+   port's posted-time compare back into the launch and each port's head (rule 4 needs every peer
+   in the cycle of a launch), a port's ring link to the scheduler's pop select, and the memory
+   controller's return into the line buffer write (`runs/2026-12-22-seventh-place.md`). nextpnr
+   names a receive clock `$glbnet$clk_rx[k]` by the flattened bit, so `clk_rx[3]` is port 0's
+   clock.
+2. The design is larger than the unit estimates: 57,931 LUT cells against 50,300, although the receive
    classifier is far below its own estimate, and 177 block RAMs against 132 (20 of them for the slip
    loop's four 1,024-entry snoop FIFOs). Against the estimates the transmit side (22,800 LUT cells
    with the launch arbiter, 18,800 estimated), the memory unit (6,650 against 3,000) and the
@@ -115,7 +115,7 @@ names another run. Targets are the specification's and have not been eased.
 12. Only the receive and memory unit testbenches also start from random power-up values, so in other
     units a register that lost a reset it needs would go unseen (in the memory test, `pipe_valid`
     without reset is not caught either).
-13. The 127 lines left uncovered on commit 2e2fccf are listed by group in `tb/top/README.md`: 54
+13. The 127 lines left uncovered on commit 2e2fccf (112 of 1,756 on 48f4871, not yet grouped) are listed by group in `tb/top/README.md`: 54
     could be reached by scenarios not yet written, 15 more need a new action in the PHY or bridge
     model, and 58 cannot be reached in simulation (28 of them are function branches ending in
     `return`, which Verilator never counts as hit).
@@ -126,26 +126,23 @@ names another run. Targets are the specification's and have not been eased.
     16-byte units in 7 bits, which wrap above about 2,024 bytes, and the frame duration's 17 bits
     overflow at 100 Mb/s above about 1,618 bytes. A descriptor written by hand with a longer length
     (the field allows 2,047) would be sent wrongly.
-17. The transmit unit testbench does not check each frame's line requests against its 16-byte units:
-    an off-by-one planted in the refill DMA (a frame with exactly four units left from unit 0) passed it.
-18. yosys merges registers of equal inputs even when the declaration carries keep, so a register
+17. yosys merges registers of equal inputs even when the declaration carries keep, so a register
     copied to split a wide fan-out must carry keep on its own always block and be a variable or
     array element of its own (the transmit side's and the scheduler's copies are). A replicated
     vector such as `{2{x}}` in a keep block is still merged.
-19. The scheduler's heap stages 3 to 9 still copy their block RAM outputs into registers and run three
+18. The scheduler's heap stages 3 to 9 still copy their block RAM outputs into registers and run three
     74-bit compares each. The DP16KD output register was tried in place of the copies and dropped,
     because a child then goes from one level's block RAM through the write multiplexer into the next
     level's in one cycle (118.2 and 108.1 MHz out of context against 113).
-20. Routed crossings (2e2fccf, seed 1, untimed): 206 of 213 groups pass. The ring RAM write side of
-    ports 1 and 3 misses its 11.76 ns bound by up to 0.84 ns, through the byte-enable address pins,
-    and the write side of port 2's line request FIFO misses 8 ns by up to 0.65 ns. The PLL lock
-    crossings into ref and host cannot be measured, because nextpnr does not time paths from a PLL
-    output, so the check fails them as unchecked. The check compares arrival times only, without the
-    capture register's setup time.
-21. `sched_rate` reads its operands for four cycles after `in_valid` and relies on the caller to
+19. Routed crossings (48f4871, seeds 1 and 2, untimed): 209 of 213 groups pass. The ring RAM write
+    side misses its 11.76 ns bound on two ports of each seed, by up to 2.02 ns, through the
+    byte-enable address pins. The PLL lock crossings into ref and host cannot be measured, because
+    nextpnr does not time paths from a PLL output, so the check fails them as unchecked. The check
+    compares arrival times only, without the capture register's setup time.
+20. `sched_rate` reads its operands for four cycles after `in_valid` and relies on the caller to
     hold them, which only a simulation assertion checks; RATE writes are refused while any stream is
     active, which is what keeps the rate stable.
-22. Gaps in the top-level scenarios: the model has one stop time for all streams, so stopping one
+21. Gaps in the top-level scenarios: the model has one stop time for all streams, so stopping one
     stream while another on the same port plays on cannot be compared frame for frame
     (`stream_stop` stands in a link drop on a port of its own); a stored FCS that is wrong for its
     bytes cannot be written, because the scenario captures carry no FCS, so `fcs_kept` covers only a

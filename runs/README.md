@@ -26,7 +26,7 @@ A step that could not run (a missing scenario, tool or report) is recorded as fa
 | coverage | `flow/coverage.sh` over every top-level scenario | `build/full/coverage/coverage.txt` |
 | netlist_smoke | `flow/netlist_sim.sh` | `build/full/netlist_smoke.log` |
 | fourstate | `flow/fourstate.sh` | `build/full/fourstate/fourstate.log` |
-| rate_* | `tb/top/run.sh` with the full-length scenarios | `build/tb/<scenario>/compare.log` |
+| rate_* | `tb/top/run.sh` with the full-length scenarios, each in a build folder of its own | `build/full/rates/<scenario>/<scenario>/compare.log` |
 
 The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails on a routed delay or Gray-code skew above its bound, on a table row it cannot find in the netlist, and on a crossing that no row covers. Note that data held in a dual-clock RAM has no routed path, so the check lists those RAMs without a delay. Coverage counts a line as covered only when every coverage point on it was reached, and the target is 90% of the lines in `rtl/`.
 
