@@ -42,9 +42,10 @@ other_seed=$(printf '%s\n' 1 2 3 4 5 | grep -vx "$committed_seed" | head -1)
 # Everything after synthesis runs side by side: each of two seeds placed and routed twice
 # (timing-driven, and with timing-driven placement and routing turned off, which is the run that
 # has routed so far), coverage, the netlist smoke run, the four-state run and the full-length rate
-# runs, each rate run in a build folder of its own. The longest are the place-and-route runs and
-# rate_quarter_second_65, about three hours each. A router that does not converge would run on,
-# so each place-and-route run gets three hours and a time-out fails the step.
+# runs, each rate run in a build folder of its own. A router that does not converge would run on,
+# so each place-and-route run gets three hours and a time-out fails the step. That limit, reached
+# so far by the timing-driven runs, sets the whole step's time; rate_quarter_second_65 takes
+# about 70 minutes.
 pnr_run() {
   timeout 10800 bash "$root/flow/pnr.sh" "$netlist" "$out/$1" "$2" "${3:-}"
 }

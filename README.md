@@ -26,8 +26,8 @@ Outside CI, `make model` runs the two Murphi models (rumur from Debian, compiled
 `-O2 -mcx16`), `bash tb/top/run.sh all` runs every top-level scenario, and `make full` runs the
 release checks side by side: place and route of two seeds, each timing-driven and untimed, line
 coverage, the netlist smoke run, the four-state run and the full-length rate runs, then the timing
-summary, crossing delays and the bitstream. It takes a little over three hours, set by the longest
-place-and-route run and `rate_quarter_second_65`.
+summary, crossing delays and the bitstream. It takes up to a little over three hours, set by the
+three-hour limit on each place-and-route run, which the timing-driven runs have so far reached.
 Synthesis and place and route are repeated only when the content of their inputs changes.
 
 ## Status
