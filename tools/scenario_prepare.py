@@ -7,6 +7,7 @@ import struct
 import subprocess
 import sys
 import tomllib
+import zlib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -41,10 +42,20 @@ def ones_sum(data):
     return ~total & 0xFFFF
 
 
+def short_frame(number, length, port_tag):
+    """A frame below 60 bytes carries no IP header, only a numbered payload."""
+    if length < 18:
+        raise CaseError(f"frame length {length} is below 18")
+    payload = bytearray(struct.pack(">I", 0xA0000000 | number))
+    while len(payload) < length - 14:
+        payload.append((len(payload) * 11 + number) & 0xFF)
+    return bytes([2, 0, 0, 0, port_tag, 2, 2, 0, 0, 0, port_tag, 1, 0x88, 0xB5]) + bytes(payload)
+
+
 def udp_frame(number, length, port_tag):
     """An IPv4 UDP frame of length bytes without FCS, payload numbered."""
     if length < 60:
-        raise CaseError(f"frame length {length} is below 60")
+        return short_frame(number, length, port_tag)
     payload = bytearray(length - 42)
     payload[0:4] = struct.pack(">I", 0xA0000000 | number)
     payload[12:12 + len(NOTE)] = NOTE[:max(0, len(payload) - 12)]
@@ -66,10 +77,21 @@ def write_capture(path, table, tag):
     lengths = table.get("lengths", [60])
     gaps = table.get("gaps_ns", [1000])
     count = table.get("count", len(lengths))
+    with_fcs = table.get("fcs", False)
+    bad = set(table.get("bad_fcs", []))
+    if bad and not with_fcs:
+        raise CaseError("bad_fcs needs fcs = true")
+    if not bad <= set(range(count)):
+        raise CaseError(f"bad_fcs names frames outside 0 to {count - 1}")
+
+    # Link-type word bit 28 with 2 in bits 31:29 marks a 4-byte FCS after every frame.
+    network = 1 | (1 << 28 | 2 << 29 if with_fcs else 0)
     time_ns = 1_000_000_000
-    blob = bytearray(struct.pack("<IHHiIII", 0xA1B23C4D, 2, 4, 0, 0, 65535, 1))
+    blob = bytearray(struct.pack("<IHHiIII", 0xA1B23C4D, 2, 4, 0, 0, 65535, network))
     for number in range(count):
         frame = udp_frame(number, lengths[number % len(lengths)], tag)
+        if with_fcs:
+            frame += struct.pack("<I", zlib.crc32(frame) ^ (0x00000100 if number in bad else 0))
         seconds, fraction = divmod(time_ns, 1_000_000_000)
         blob += struct.pack("<IIII", seconds, fraction, len(frame), len(frame)) + frame
         time_ns += gaps[number % len(gaps)]
@@ -246,7 +268,7 @@ def prepare(case_path, folder):
     }
     tables = {"": case, "image.": case["image"], "rates.": case.get("rates", {})}
     for name, table in sorted(case.get("captures", {}).items()):
-        known[f"captures.{name}."] = {"lengths", "gaps_ns", "count"}
+        known[f"captures.{name}."] = {"lengths", "gaps_ns", "count", "fcs", "bad_fcs"}
         tables[f"captures.{name}."] = table
     for prefix, table in tables.items():
         unknown = set(table) - known[prefix]
