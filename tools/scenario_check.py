@@ -53,6 +53,7 @@ def model_input(folder):
     shutil.copytree(folder / "scenario", target)
     streams = json.loads((target / "streams.json").read_text())
     streams["go_time_ns"] = summary["go_time_ns"]
+    apply_later_gos(folder, summary, target, streams)
     options = case_options(folder)
     if "stop_time_ns" in options:
         streams["stop_time_ns"] = options["stop_time_ns"]
@@ -67,6 +68,56 @@ def model_input(folder):
     document["events"] = sorted(document["events"] + extra, key=lambda item: item["tx_cycle"])
     (target / "events.json").write_text(json.dumps(document, indent=1) + "\n")
     print(f"model input: go at {summary['go_time_ns']} ns, {len(document['events'])} events")
+
+
+def later_go_table(folder):
+    with open(folder / "case.toml", "rb") as handle:
+        return tomllib.load(handle).get("later_go", [])
+
+
+def apply_later_gos(folder, summary, target, streams):
+    """The model knows one go. A stream that a later go releases plays as if the
+    first go had released it, unless its start is earlier than that go's time
+    plus H, and then it is refused there. Streams that no go releases (a GO with
+    bit 1 set or a refused GO write) and refused ones leave the model's table
+    and registers, and the refusals are added to the model's REFUSED."""
+    table = later_go_table(folder)
+    releasing = [go for go in table if go.get("value", 1) == 1 and go.get("status", 0) == 0]
+    if "go_count" not in summary:
+        raise CheckError("tb_summary.txt gives no go_count")
+    started = summary["go_count"]
+    go_times = [summary["go_time_ns"]] + [summary[f"go_time_ns_{number}"] for number in range(2, started + 1)]
+
+    removed = set()
+    refused = 0
+    for go in table:
+        if go in releasing:
+            # A go the design did not start is played as the case expects it, with no refusal.
+            index = 1 + releasing.index(go)
+            go_time = go_times[index] if index < len(go_times) else 0
+            for row in streams["streams"]:
+                if row["id"] in go.get("streams", []) and row["start_ns"] < go_time + LOOKAHEAD_NS:
+                    removed.add(row["id"])
+                    refused += 1
+        else:
+            removed.update(go.get("streams", []))
+    streams["streams"] = [row for row in streams["streams"] if row["id"] not in removed]
+
+    # The model checks that the register writes arm exactly its streams.
+    path = target / "registers.txt"
+    kept = []
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        address = int(fields[1], 16)
+        if 0x200000 <= address < 0x208000 and (address - 0x200000) // 0x20 in removed:
+            continue
+        kept.append(line)
+    path.write_text("\n".join(kept) + "\n")
+    (folder / "later_go.json").write_text(json.dumps({"go_times_ns": go_times, "refused": refused,
+                                                      "not_played": sorted(removed),
+                                                      "expected_gos": 1 + len(releasing)}) + "\n")
+    if table:
+        print(f"later gos: judged at {go_times[1:]} ns, {refused} refused, streams {sorted(removed)} not played")
 
 
 def rejoin_after_tx_reset(folder, events):
@@ -188,9 +239,40 @@ def check_first_answers(folder):
     return 1 if problems else 0
 
 
+def check_later_gos(folder):
+    """Every later GO write must end with the status the case gives (0 unless
+    said otherwise), and the design must start one go for each that releases."""
+    table = later_go_table(folder)
+    if not table:
+        return 0
+    reads = folder / "reads.txt"
+    statuses = {}
+    for line in reads.read_text().splitlines():
+        fields = line.split()
+        if fields[0].startswith("GO."):
+            statuses[fields[0]] = int(fields[3])
+    problems = []
+    for number, go in enumerate(table, 2):
+        name = f"GO.{number}"
+        wanted = go.get("status", 0)
+        if name not in statuses:
+            problems.append(f"{name} write was not logged")
+        elif statuses[name] != wanted:
+            problems.append(f"{name} write of {go.get('value', 1)} ended with status {statuses[name]}, "
+                            f"expected {wanted}")
+    expected = json.loads((folder / "later_go.json").read_text())["expected_gos"]
+    started = read_summary(folder)["go_count"]
+    if started != expected:
+        problems.append(f"the design started {started} gos, the case expects {expected}")
+    for line in problems:
+        print(f"  counter: {line}")
+    print(f"later gos: {len(table)} written, {started} gos started, {len(problems)} problems")
+    return 1 if problems else 0
+
+
 def check_counters(folder):
     """Counters the host logged at the end against the model's summary."""
-    failed = check_first_answers(folder) | check_posts(folder)
+    failed = check_first_answers(folder) | check_posts(folder) | check_later_gos(folder)
     if not case_options(folder).get("counters", True):
         print("counters: not compared in this case")
         return failed
@@ -206,12 +288,20 @@ def check_counters(folder):
             wanted = model["ports"][port][name] & 0xFFFFFFFF
             if reads[key] != wanted:
                 problems.append(f"{key} is {reads[key]}, model {wanted}")
-    if reads.get("REFUSED") != model["refused"]:
-        problems.append(f"REFUSED is {reads.get('REFUSED')}, model {model['refused']}")
+    refused = model["refused"] + later_refusals(folder)
+    if reads.get("REFUSED") != refused:
+        problems.append(f"REFUSED is {reads.get('REFUSED')}, model {refused}")
     for line in problems:
         print(f"  counter: {line}")
     print(f"counters: {len(problems)} differences")
     return 1 if problems or failed else 0
+
+
+def later_refusals(folder):
+    path = folder / "later_go.json"
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    return json.loads(path.read_text())["refused"]
 
 
 def read_words(folder):

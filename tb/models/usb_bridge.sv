@@ -115,6 +115,19 @@ module usb_bridge (
       fail($sformatf("write %06x = %08x: status %0d, expected %0d", addr, value, reply[1], expect_status));
   endtask
 
+  task automatic reg_write_logged(int unsigned addr, int unsigned value, output int status);
+    byte command[$], reply[$];
+    command = '{8'h01};
+    command = {command, le_bytes(addr, 3)};
+    command = {command, le_bytes(value, 4)};
+    send(command);
+    receive(2, reply);
+    status = -1;
+    if (reply.size() < 2) return;
+    if (reply[0] != 8'h81) fail($sformatf("write %06x: reply code %02x", addr, reply[0]));
+    else status = reply[1];
+  endtask
+
   task automatic reg_read(int unsigned addr, output int unsigned value, output int status);
     byte command[$], reply[$];
     command = '{8'h02};
@@ -184,6 +197,7 @@ module usb_bridge (
   //                                  allowed before that given as a bit mask (default 1)
   //   NZ addr                        register read that must not return zero
   //   L addr name                    register read, logged for the checks after the run
+  //   WL addr data name              register write, its status logged for the checks after the run
   //   MR addr count word...          memory read, checked word for word
   //   MW addr count word...          memory write
   //   AT ns                          wait until the time base reaches ns
@@ -320,6 +334,14 @@ module usb_bridge (
             end
           end
           $fdisplay(log_fd, "first_answer %06x %08x %0d %0d", addr, value, refusals, longint'(now_ns));
+        end
+
+        "WL": begin
+          if (fields.size() < 4) fail($sformatf("%s:%0d: bad line", path, line_number));
+          addr  = fields[1].atohex();
+          value = fields[2].atohex();
+          reg_write_logged(addr, value, status);
+          $fdisplay(log_fd, "%s %06x %08x %0d %0d", fields[3], addr, value, status, longint'(now_ns));
         end
 
         "NZ": begin

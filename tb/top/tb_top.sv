@@ -506,10 +506,14 @@ module tb_top;
   assign go_started = `PROBE_GO_ACTIVE && !go_active_q;
 `endif
 
+  // Later gos are kept for the model, which judges their starts against them.
+  longint go_times[$];
+
   always @(posedge `PROBE_CLK_SCHED) begin
     if (go_started) begin
-      if (go_time_ns >= 0) fail("second go seen");
-      go_time_ns = longint'(go_limit) - 100_000;
+      go_times.push_back(longint'(go_limit) - 100_000);
+      if (go_time_ns < 0) go_time_ns = go_times[0];
+      else $display("tb: go %0d started, judged at %0d ns", go_times.size(), go_times[$]);
     end
   end
 
@@ -709,6 +713,8 @@ module tb_top;
             + g_phy[3].phy.errors;
     fd = $fopen({folder, "/tb_summary.txt"}, "w");
     $fdisplay(fd, "go_time_ns %0d", go_time_ns);
+    $fdisplay(fd, "go_count %0d", go_times.size());
+    foreach (go_times[i]) if (i > 0) $fdisplay(fd, "go_time_ns_%0d %0d", i + 1, go_times[i]);
     $fdisplay(fd, "pin_cycles_1000 %0d", pin_cycles[1]);
     $fdisplay(fd, "pin_cycles_100 %0d", pin_cycles[0]);
     $fdisplay(fd, "host_commands %0d", bridge.commands);
