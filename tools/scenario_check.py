@@ -270,9 +270,46 @@ def check_later_gos(folder):
     return 1 if problems else 0
 
 
+def check_slip_reads(folder):
+    """With slip_read_within_cycles, every sched reset release must be followed by
+    a slip register access that the slip loop takes within that many sched cycles."""
+    within = case_options(folder).get("slip_read_within_cycles")
+    if within is None:
+        return 0
+    path = folder / "slip_accesses.txt"
+    if not path.is_file():
+        raise CheckError(f"{path} is missing, slip register accesses were not logged")
+    accesses = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 3:
+            raise CheckError(f"{path}:{number}: cannot read {line!r}")
+        accesses.append((int(fields[0], 16), int(fields[1]), int(fields[2])))
+    releases = [int(line.split()[2]) for line in (folder / "resets.txt").read_text().splitlines()
+                if line.startswith("sched release")]
+    if not releases:
+        raise CheckError("the case reads slip registers after a sched reset and none was released")
+    problems = 0
+    for release in releases:
+        after = [item for item in accesses if item[2] >= release]
+        if not after:
+            print(f"  counter: no slip register access after the sched release at {release} ns")
+            problems += 1
+            continue
+        address, cycles, _ = after[0]
+        print(f"slip reads: first access ({address:05x}) {cycles} sched cycles after the release at {release} ns")
+        if cycles > within:
+            print(f"  counter: first slip register access {cycles} sched cycles after the release, "
+                  f"later than {within}")
+            problems += 1
+    return 1 if problems else 0
+
+
 def check_counters(folder):
     """Counters the host logged at the end against the model's summary."""
-    failed = check_first_answers(folder) | check_posts(folder) | check_later_gos(folder)
+    failed = check_first_answers(folder) | check_posts(folder) | check_later_gos(folder) | check_slip_reads(folder)
     if not case_options(folder).get("counters", True):
         print("counters: not compared in this case")
         return failed

@@ -36,6 +36,8 @@
 `define PROBE_REPORT(p)          `PROBE_TX.port_rep[p]
 `define PROBE_GO_ACTIVE          `PROBE_SCHED.go_active
 `define PROBE_GO_LIMIT           `PROBE_SCHED.go_limit
+`define PROBE_SLIP_REQ_VALID     `PROBE_SCHED.slip_reg_valid
+`define PROBE_SLIP_REQ           `PROBE_SCHED.req_q
 `define PROBE_HEAD_SEQ(p)        `PROBE_TX.g_port[p].port.head.seq
 `define PROBE_POST_VALID(p)      `PROBE_TX.post_valid[p]
 `define PROBE_POST_READY(p)      `PROBE_TX.post_ready[p]

@@ -470,6 +470,25 @@ module tb_top;
       if (go_time_ns >= 0) reset_lines.push_back($sformatf("%s release %0d", reset_names[r], now_ns));
   end
 
+  // Slip register accesses as the slip loop takes them, in sched cycles from
+  // the last release of the sched reset (-1 before any)
+  string  slip_access_lines[$];
+  longint sched_cycles = -1;
+
+  always @(posedge `PROBE_CLK_SCHED) begin
+    if (`PROBE_RST_SCHED) sched_cycles = 0;
+    else if (sched_cycles >= 0) sched_cycles++;
+  end
+
+`ifndef GATE_NETLIST
+  always @(posedge `PROBE_CLK_SCHED) begin
+    reg_req_t request;
+    request = `PROBE_SLIP_REQ;
+    if (`PROBE_SLIP_REQ_VALID && go_time_ns >= 0)
+      slip_access_lines.push_back($sformatf("%05x %0d %0d", request.addr, sched_cycles, now_ns));
+  end
+`endif
+
   // A pause must take effect within 64 byte times of the end of the pause
   // frame, or at the end of the frame on the wire at that point.
 
@@ -726,6 +745,10 @@ module tb_top;
     $fdisplay(fd, "# time_ns a_read a_written a_activates b_read b_written b_activates");
     foreach (word_lines[i]) $fdisplay(fd, "%s", word_lines[i]);
     $fdisplay(fd, "%s", word_sample());
+    $fclose(fd);
+    fd = $fopen({folder, "/slip_accesses.txt"}, "w");
+    $fdisplay(fd, "# address sched_cycles_after_release time_ns");
+    foreach (slip_access_lines[i]) $fdisplay(fd, "%s", slip_access_lines[i]);
     $fclose(fd);
     fd = $fopen({folder, "/resets.txt"}, "w");
     foreach (reset_lines[i]) $fdisplay(fd, "%s", reset_lines[i]);
