@@ -13,7 +13,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "known_misses.tsv"
-DETAIL = re.compile(r"^  (mismatch|counter|posted): ")
+# Model and counter differences, and the errors that the bench models print
+DETAIL = re.compile(r"^(  (mismatch|counter|posted): |(phy\d|bridge|tb): ERROR )")
 
 
 def read_table():
