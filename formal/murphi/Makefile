@@ -5,7 +5,9 @@ RUMUR ?= rumur
 CC ?= cc
 TIME_LIMIT ?= 300
 
-MODELS := launch_messages slip_pipeline
+# launch_messages and slip_pipeline describe the launch arbiter of the current
+# RTL, planner_messages and planner_pipeline the launch planner that replaces it.
+MODELS := launch_messages slip_pipeline planner_messages planner_pipeline
 
 # Each planted bug is a model name and the constant that switches it on.
 PLANTED := \
@@ -13,7 +15,12 @@ PLANTED := \
   launch_messages:!MARK_BEYOND_VISIBLE \
   launch_messages:!POINTER_CLEAR_AT_RELEASE \
   launch_messages:!ACK_AFTER_POINTERS \
-  slip_pipeline:PLANT_POST_OFF_BY_ONE
+  slip_pipeline:PLANT_POST_OFF_BY_ONE \
+  planner_messages:PLANT_OLD_CREDIT \
+  planner_messages:PLANT_DECISION_SURVIVES \
+  planner_messages:PLANT_OLD_POST \
+  planner_pipeline:PLANT_STALE_POST \
+  planner_pipeline:PLANT_TIME_NO_DEPTH
 
 # The end state stutters at the time bound, so progress is checked by the
 # liveness properties instead of the stuttering deadlock check.
