@@ -12,10 +12,12 @@ domains carries the xdom_link reset handshake, so a reset of either side clears
 both. The launch rule itself is in :doc:`specification`.
 
 We checked this protocol with two Murphi models before the tx and slip-loop RTL
-was written. ``make -C formal/murphi model`` builds and runs both and fails
-unless both end with no error. ``make -C formal/murphi planted`` runs the
-rejected variants and the planted bugs below and fails unless each of them ends
-with an error trace.
+was written. They describe the RTL as it stands. The launch planner that is to
+replace the arbiter has two models of its own, described in `Launch planner`_.
+``make -C formal/murphi model`` builds and runs all four and fails unless each
+ends with no error. ``make -C formal/murphi planted`` runs the rejected variants
+and the planted bugs of both protocols and fails unless each of them ends with
+an error trace.
 
 
 Message model
@@ -290,3 +292,484 @@ its bound is later than that frame's launch.
 Scenario: unit test of the launch register with two posts queued for entries
 n and n + 1 while entry n - 1 is in the register. The register must take
 neither, and must take post n when entry n arrives.
+
+
+Launch planner
+==============
+
+The launch planner is the next revision of the launch path. It is specified
+here and model-checked, and its RTL is not yet written, so the design still
+launches through the arbiter above. The arbiter's single-cycle decision reads
+the head registers of all four ports, which sit a die width apart, and the
+routed design reaches only 68 to 73 MHz on tx against 125. The planner keeps
+that decision inside one region.
+
+The planner is one block in the tx domain at the bottom centre. For each port
+it holds its own copy of the head and second entries (key, scheduled time,
+length and flags), the end of the last frame it decided, the pause end, the
+link and dropping state and the watermark. It decides the launches of cycle T
+in cycle T - 6, and it updates its copy from those decisions in the same cycle,
+so the next cycle's decision already sees them. A decision names the port, the
+ring index, the launch cycle T and the flush epoch. Every MAC keeps its own
+copy of the time base and starts the frame when that copy reaches T. Frames
+decided for one cycle therefore leave in that cycle on every port, whatever the
+length of the path to each MAC.
+
+For example, frames with s = 1,000 on ports 0 and 3 of one gigabit group are
+decided in the cycle whose time base reads 952. The decisions reach both MACs
+at 976, and both frames start at 1,000 and are stamped 1,000.
+
+The launch rule is unchanged, and so are the departures it gives. What changes
+is the point at which a pause or link event starts to count, described under
+`Events inside the lead`_.
+
+Links and their depth
+---------------------
+
+Every link between regions has a register at each end and one more for each
+half die it crosses, at every clock. It carries data and flow control only, no
+decision reads its far end, and flow control is by credits counted at the
+sender. A word computed by the source logic in cycle t is used by the
+destination logic in cycle t + h + 2, where h is the number of half dies
+crossed. A dual-clock FIFO sits beside its consumer, so each crossing adds its
+synchronizer to the link on the consumer's side.
+
+The seventh placement measured 13.33 to 13.78 ns of routing on the full-height
+ring links, or about 6.9 ns per half die. With a stage per half die that leaves
+about 4.9 ns of the 11.76 ns period at 85 MHz and about 1.1 ns of the 8 ns
+period at 125 MHz for clock-to-out and setup, so a tx link has no logic between
+its registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 26 26 6 10
+
+   * - Link
+     - Clock
+     - From
+     - To
+     - h
+     - Delay (cycles)
+   * - ring writes
+     - sched
+     - scheduler (top centre)
+     - ring write register (port region)
+     - 2
+     - 4
+   * - ring credits
+     - sched
+     - ring write side
+     - scheduler pop choice
+     - 2
+     - 4
+   * - posts, post credits
+     - sched
+     - slip loop (top centre)
+     - post FIFO beside the planner, and back
+     - 2
+     - 4
+   * - watermarks
+     - sched
+     - scheduler
+     - watermark FIFO beside the planner
+     - 2
+     - 4
+   * - entries, entry credits
+     - tx
+     - ring read side (port region)
+     - planner, and back
+     - 1
+     - 3
+   * - data retired, pause, link state
+     - tx
+     - port region
+     - planner
+     - 1
+     - 3
+   * - decisions
+     - tx
+     - planner
+     - MAC
+     - 1
+     - 3
+   * - time base load
+     - tx
+     - time base (bottom centre)
+     - MAC time copy
+     - 1
+     - 3
+   * - reports, report credits
+     - tx
+     - planner
+     - report FIFO beside the slip loop, and back
+     - 2
+     - 4
+
+The planner holds up to 8 entries of each port. An entry credit goes back to
+the port when an entry is decided and the next entry arrives 6 cycles later,
+so 8 entries let a down port drop one entry per grid point without running
+dry.
+
+The lead of 6 cycles (48 ns) covers the 3 cycles of the decision link, one
+cycle in which the MAC holds the decision before its launch cycle, and two
+cycles of slack for a port region that needs one more stage on its decision
+and time links after placement. A MAC holds one decision at a time. That is
+enough as long as the lead less the decision delay is shorter than a minimum
+frame with its gap (3 against 84 cycles at 1000 Mb/s).
+
+Time copies
+-----------
+
+Each MAC's time copy is a counter. It is loaded from the time base through its
+link with the link's depth added, so a copy 3 cycles from the time base is
+loaded with the sent value plus 24 ns and reads the time base in every cycle
+after. It is loaded at power-up, at tx PLL lock and at every time set, and a
+tx soft reset does not clear it. Without the added depth a copy reads 3 cycles
+late, and a frame named for 1,000,000 leaves at 1,000,024 while it is stamped
+1,000,000. The stamp is the launch cycle T of the decision.
+
+Inputs of the planner
+---------------------
+
+Ring entries, data-retired status, pause requests, link state and watermarks
+reach the planner through the links above, with fixed delays. An entry arrives
+3 cycles after the port reads it from the ring, which happens long before its
+launch because the heap runs up to H = 100 us ahead. Data-retired status is 3
+cycles late, which can only hold a frame longer and counts as late data. A
+watermark is applied once the planner has received the entries up to the
+mark's ring index, so the planner's own entry count takes the place of the
+arbiter's copy of the write pointer. None of these inputs can reorder a frame.
+
+Events inside the lead
+----------------------
+
+The port logs a pause request or a change of its link state in tx cycle t,
+the cycle whose time base the testbench records for the event. The planner
+applies it in cycle t + 3, so it counts for launch cycles from t + 9 on.
+Counted from the same logging register, that is 5 cycles later than with the
+arbiter. The Python model takes each event at the launch cycle the testbench
+records, so its departures stay valid.
+
+- A pause starts at t + 9 or at the end of the last frame already decided,
+  whichever is later, and lasts quanta x 512 bit times from there. A frame
+  decided before t + 9 leaves as the frame in progress. A pause of zero quanta,
+  or a new pause that ends earlier than the running one, ends the pause at
+  that point.
+- A link drop makes the port's entries due from t + 9 on dropped, and its peers
+  stop waiting for it from t + 9. A frame decided earlier still leaves and is
+  counted as sent. A link coming up makes the port dropping from t + 9, as
+  before.
+- A tx reset resets the planner and the MACs, so a decided frame is lost with
+  the frame on the wire. The time copies keep counting.
+- A sched or mem flush reaches the planner, which steps the flush epoch and
+  empties its copy. Each MAC discards a held or arriving decision of an older
+  flush epoch without a report, and the flush is acknowledged only after the
+  decision link and the MAC's held decision have drained.
+
+The planner's part of the pause response is the 9 cycles (72 ns) from the
+logging register on, within the 64 byte times of the specification.
+
+Epochs
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Epoch
+     - Steps
+     - Carried by
+   * - link epoch
+     - at every clear of its side of a crossing, after its own reset or its
+       partner's
+     - ring writes, ring credits, posts, post credits and watermarks on the
+       sched side, dropped on arrival when older
+   * - flush epoch
+     - at every clear of the tx side, that is at every flush
+     - entries, entry credits, decisions and reports, and the report credits
+       that return to the planner
+   * - group epoch
+     - for each group, on a peer's link drop or rejoin, a pause ended or
+       shortened, a dropping state ended and a reset
+     - reports to the slip loop, and posts back to the planner
+
+A post is a lower bound that the planner waits for only while it names the
+head, carries the group's current epoch and no port of the group is down or
+dropping. The slip loop tags a post with the group epoch of the newest report
+it rebased on, never a newer epoch that reached it another way, because a post
+computed before the loop has seen an event's reports must not pass as current.
+
+Planner message model
+---------------------
+
+``formal/murphi/planner_messages.m`` follows one port's entries from the
+scheduler through the ring, the planner's copy and the decision link to the
+MAC, with the launch reports back to the slip loop and one post per entry.
+There are 4 frames, a ring of 2, a copy of 2 and a link stage for every
+register of each link, two each here. Every word takes one step for each
+stage, and the ring, copy and report credits go back through links of their
+own, so every ordering of the crossings is explored. Each run has one
+one-sided reset, of sched or of tx, chosen at the start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Property
+     - Check
+   * - Ring ownership
+     - The ring write never lands on an unread entry, and tx never reads a
+       slot that holds none.
+   * - Credits
+     - No credit return raises a count above its depth, and the planner never
+       receives an entry beyond its copy.
+   * - Flush
+     - A MAC never starts a frame whose buffer was flushed.
+   * - Messages
+     - Entries reach the planner and reports reach the slip loop in ring
+       order, and a post is applied only to the entry it was made for.
+   * - Progress
+     - Both sides come up again, and every frame is sent or lost to the reset.
+
+Planner pipeline model
+----------------------
+
+``formal/murphi/planner_pipeline.m`` runs the planner cycle by cycle with two
+gigabit ports of one group and two frames each. The start state picks each
+port's first s (10, 11 or 12 cycles) and whether its second frame follows 4
+cycles later or has the same s. It also picks the event script of port 1: none,
+one pause, a pause and then a pause of zero quanta, or a link drop, each logged
+in any cycle up to 12. Frames take 3 cycles on the wire and 4 with the gap, and
+a pause 5 cycles. The lead, the event link and the links of port 0 have their
+real depths of 6 and 3 cycles, and port 1's decision and time links are 2
+cycles deep so that the two copies load through links of unequal depth.
+
+The planner's tables are its copy (head index, gap end, end of the last
+decided frame, pause end and link state of each port), the group epoch and one
+held post per port. A second copy runs the same decision without posts. The
+slip loop is abstract: at any time it may post a port's next entry with the
+launch that rule gives if nothing else happens, tagged with the current group
+epoch, and the post reaches the planner 2 cycles later. There are no stalls or
+bypasses beyond these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Property
+     - Check
+   * - Decision
+     - In every cycle the planner launches exactly the heads that the launch
+       rule launches, computed as a fixed point over every unlaunched frame.
+   * - Posts
+     - A post never holds a frame that the rule launches.
+   * - Named cycle
+     - Every decision reaches its MAC before its launch cycle, and the MAC
+       starts it in that cycle by the time base.
+   * - Progress
+     - At the end of the run every frame has been decided and started.
+
+Planner results
+---------------
+
+Both planner models run with two threads and rumur's stuttering deadlock
+check off, as the arbiter's models do. The figures are recorded in
+``runs/murphi.md``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 12 24
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - planner_messages
+     - 5,833,370
+     - 30,401,674
+     - 90 s
+     - no error
+   * - planner_pipeline
+     - 8,771,001
+     - 15,682,663
+     - 100 s
+     - no error
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Planted bug
+     - Change
+     - Error trace ends with
+   * - planner_messages-plant-old-credit
+     - credit returns of an older epoch are counted
+     - ring credit returned beyond the ring depth
+   * - planner_messages-plant-decision-survives
+     - the MAC ignores the flush epoch
+     - MAC starts a frame whose buffer was flushed
+   * - planner_messages-plant-old-post
+     - posts of an older link epoch are accepted
+     - planner applies a post to another entry
+   * - planner_pipeline-plant-stale-post
+     - the planner ignores the group epoch of a post
+     - a post holds a frame that the launch rule launches
+   * - planner_pipeline-plant-time-no-depth
+     - the time copy is loaded without its link depth
+     - decision reaches a MAC still holding one
+
+With the time copy loaded without its depth, the MAC's copy runs 3 cycles
+behind, its first frame is still held when the next decision arrives, and the
+run stops there before the late start is checked.
+
+What the planner models leave out
+---------------------------------
+
+- More than one port in the message model, and more than two ports or one
+  group in the pipeline model. Group order across ports is checked in the
+  pipeline model only.
+- The real link depths in the message model, which has two stages per link.
+  Three sched stages per link, as the table above gives, passed 38 million
+  states without ending in five minutes. Two stages already hold two words in
+  flight, which is what the credit and flush cases need.
+- Report credits in the message model. Its report FIFO holds every frame. Ring
+  and copy credits use the same epoch rule.
+- Watermarks, data-retired status, late data and the 100 Mb/s grid in both
+  models.
+- Resets in the pipeline model, and with them a time copy across a tx soft
+  reset or a time set. The message model has the resets but no time.
+- Link rejoin and the dropping state in the pipeline model. They can only make
+  a port hold its peers again, which delays launches and leaves a post a valid
+  bound.
+- The slip loop's own arithmetic, which ``slip_pipeline.m`` covers for the
+  arbiter. The pipeline model's loop posts the rule's own prediction, which is
+  later than the real loop's bound and the harder case for a stale post.
+- Frames as long as real ones. Frames of 4 cycles with the gap are shorter
+  than the lead, so two decisions of one port can be in flight at once.
+
+Planner decisions
+-----------------
+
+These choices came out of writing the planner models. They are part of the
+specification.
+
+1. A side of a crossing takes steps of its partner's pointer, and returns
+   credits for them, only while it is ready. After a clear it must wait for
+   the handshake, or it counts a step of a pointer that the partner has not
+   cleared yet (counterexample ``planner_credit_after_clear``).
+2. Every word in a link between regions carries the epoch of its side, and its
+   destination drops a word of an older epoch. A link's stages have no reset
+   of their own, so a partner's clear cannot empty them.
+3. The MAC compares a decision's flush epoch in its launch cycle, not on
+   arrival, because the flush can reach it between the two.
+4. The planner ignores posts while any port of the group is down or dropping,
+   and posts of an older group epoch at any time. The first rule is decision 9
+   of the arbiter carried over, and the second covers a pause that ends early,
+   where no port is down.
+5. An event steps the group epoch only when it can bring a launch earlier. A
+   pause that starts or grows, and a link coming up, only hold frames longer
+   and leave posts valid.
+
+Planner counterexamples and scenarios
+-------------------------------------
+
+Each counterexample below is a rumur error trace, from the first form of a
+model or from a planted bug, and each is to become a top-level scenario under
+the name given. Times in the models are tx cycles, and the scenarios give them
+in ns.
+
+planner_credit_after_clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the first form of the message model. The scheduler writes one entry, and
+tx reads it, so tx's read pointer is 1. A sched reset is asserted and
+released, and the sched side clears its copy of the read pointer to 0 and its
+credits to 2. Before tx has cleared its own read pointer, the sched side syncs
+it, steps its copy to 1 and returns a credit in the new epoch, which raises the
+count to 3 against a ring of 2.
+
+Scenario: sched soft reset in mid-traffic on port 0 after its ring has been
+read past index 0, with a testbench hook that delays the tx-side clear of the
+ring by 4 sched cycles against the sched release. The testbench asserts that
+the scheduler's credit count for each port never exceeds 512.
+
+planner_old_credit
+~~~~~~~~~~~~~~~~~~
+
+From the planted bug of credits counted whatever their epoch (case C4 of
+:doc:`design_review`). Port 0 writes one entry, tx reads it and its credit
+return enters the first link stage. A sched reset follows, the sched side
+clears with 2 credits, and the return of the older epoch then arrives and
+would raise the count to 3. With the event fixed to a tx reset the trace is the
+same up to the reset, after which the sched side clears for the new tx epoch
+before the return arrives, as in case C4.
+
+Scenario: tx soft reset while port 0 has ring credit returns in flight (port 0
+at line rate with 64-byte frames, reset at 200 us), followed by a 33.6 ms pause
+on its group peer port 1 so that port 0's ring fills. No ring entry may be
+overwritten, and every entry written after the reset must leave or be dropped
+in order.
+
+planner_decision_after_flush
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the planted bug of a MAC that ignores the flush epoch (case C3). The
+planner decides port 0's entry, and the decision enters the decision link. A
+sched reset follows, and the tx side flushes its copy and the transmit buffer.
+The decision then reaches the MAC, which starts a frame whose buffer was
+flushed.
+
+Scenario: sched soft reset and, separately, mem soft reset on each port, each
+timed 2 tx cycles after a decision for that port (4 cycles before its launch
+cycle, with the lead of 6). No frame may start after the flush, no report may
+reach the slip loop for it, and the first frame after the reset must be the
+first frame written after it.
+
+planner_post_across_reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the planted bug of posts accepted whatever their link epoch. Port 0
+writes entry 0 and the slip loop posts it. A tx reset clears both sides while
+the post is in the post link. The post then enters the planner, the scheduler
+writes a new entry 0, and the planner applies the old post to it.
+
+Scenario: tx soft reset on port 0 with a post in flight (a stream whose frames
+are 1 us apart, reset 200 ns after a ring write), and a first frame after the
+reset whose s lies before the old post's bound. That frame must leave at its
+own launch time.
+
+planner_stale_post_zero_quanta
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the planted bug of posts used whatever their group epoch (case C1). Ports
+0 and 1 form a gigabit group, and each has two frames with s = 10 cycles. Port
+1 logs a pause in cycle -1, which applies from launch cycle 8 and ends at 13,
+so by the rule all four frames wait for 13. The slip loop posts 13 for port
+0's first frame. Port 1 then logs a pause of zero quanta in cycle 2, which ends
+the pause at launch cycle 11. The rule now launches both first frames at 11,
+but the old post holds port 0's frame until 13, and port 1's frame waits with
+it because port 0's head still blocks its key.
+
+Scenario: ports 0 and 1 in group 0 at 1000 Mb/s, each with two 60-byte frames
+at s = 400,000 ns. Port 1 receives a pause of 100 quanta whose frame ends at
+399,000 ns and a pause of 0 quanta whose frame ends at 420,000 ns. Both first
+frames must leave together at the launch cycle the testbench records for the
+zero-quanta pause. The RTL slip loop leaves rule 3 out, so its own post cannot
+carry the pause, and a testbench hook must inject a post of 451,200 ns for
+port 0's first frame in the group epoch before the zero-quanta pause. The same
+scenario with a link drop of port 1 instead of the second pause is case C1 of
+:doc:`design_review`.
+
+planner_copy_without_depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the planted bug of a time copy loaded without its depth (case C2). Both
+ports have frames at s = 10 and 14 cycles. Port 0's copy, loaded through 3
+stages, reads 3 cycles late. Its frame named for 10 is still held at 12, when
+the decision for 14 arrives.
+
+Scenario: every port checks that each frame starts in its named cycle by the
+testbench's own time base, with a tx soft reset in mid-traffic and a time-base
+set before the go, and with the decision and time links of ports 0 and 2 given
+one stage more than those of ports 1 and 3 by a build parameter.
