@@ -667,9 +667,12 @@ specification.
    and posts of an older group epoch at any time. The first rule is decision 9
    of the arbiter carried over, and the second covers a pause that ends early,
    where no port is down.
-5. An event steps the group epoch only when it can bring a launch earlier. A
-   pause that starts or grows, and a link coming up, only hold frames longer
-   and leave posts valid.
+5. The group epoch must step on every event that can bring a launch earlier,
+   which are a link drop and a pause ended or shortened. A pause that starts or
+   grows only holds frames longer, and the pipeline model shows that posts stay
+   valid across it without a step. A rejoin and the end of a dropping state
+   step the epoch too, which costs only the posts in flight. The pipeline model
+   has neither.
 
 Planner counterexamples and scenarios
 -------------------------------------
