@@ -8,7 +8,10 @@ cases through the design step by step, recomputed its budgets, and reported
 only faults they could show with a failing case. R1 to R10 are the faults of
 that review. R11 to R15 come from a second review of the same
 requirements and architecture, done the same way by reading alone. The fixes are part of
-:doc:`specification`. Any later change to the architecture, such as the
+:doc:`specification`. C1 to C5 come from a review of the launch planner and the
+registered links between regions, which replace the launch arbiter to close
+timing. Their fixes are in the planner part of :doc:`launch_protocol`, which is
+model-checked, while the RTL still uses the arbiter. Any later change to the architecture, such as the
 per-stream MAC and VLAN rewrite, gets the same review and adds its rows here.
 
 A row says "passed" once every test or run that covers it has passed, and
@@ -229,3 +232,74 @@ commit named in the README.
        the receive port's rule settings in LUT RAM. The target is not eased.
      - ``runs/2026-12-21-first-place.md`` and the next placement
      - partly: the design places at 79 % on four seeds but does not route (``runs/2026-12-21-third-place.md``)
+   * - C1
+     - A post is a bound that the planner waits for. Ports 0 and 1 form a
+       gigabit group. Port 1's frame B (s = 10,000) is held by its minimum gap
+       until 21,304, so the slip loop posts 21,304 for port 0's frame f
+       (s = 10,004). Port 1's link drops at 9,990, B is dropped, and f is due
+       at 10,008, but the old post holds it until 21,304, 11.3 us late. A pause
+       cut short by zero quanta can leave a post stale in the same way.
+     - high
+     - Each group has an epoch that steps on a link drop or rejoin, a pause
+       ended or shortened, the end of a dropping state and a reset. Reports
+       carry it to the loop, each post carries the epoch of the newest report
+       it rests on, and the planner ignores a post of another epoch and every
+       post while a port of the group is down or dropping.
+     - ``formal/murphi/planner_pipeline.m`` (planted stale post), scenarios
+       ``planner_link_drop_post`` (this case) and
+       ``planner_stale_post_zero_quanta``
+     - model-checked, scenarios not yet written, RTL not yet built
+   * - C2
+     - The MACs' copies of the time base drift from the planner's. A copy
+       registered through three stages reads 3 cycles late, so a frame named
+       for 1,000,000 ns leaves at 1,000,024 but is stamped 1,000,000, and a
+       port with one stage fewer leaves 8 ns early. A counter cleared by a tx
+       soft reset while the time base runs stays behind for good.
+     - high
+     - Each MAC's copy is a counter loaded through a link of known depth with
+       that depth added, at power-up, tx PLL lock and every time set. A soft
+       reset never clears it.
+     - ``formal/murphi/planner_pipeline.m`` (links of 3 and 2 stages, planted
+       copy without depth), scenario ``planner_copy_without_depth``
+     - model-checked without resets, scenario not yet written, RTL not yet
+       built
+   * - C3
+     - A decided launch survives a flush. With a lead of 6 cycles, port 2's
+       frame is decided at 1,000 for 1,006, a sched reset empties its buffer at
+       1,002, and at 1,006 the MAC sends stale bytes with a good FCS. Its
+       report then reaches the loop in the new epoch.
+     - medium
+     - Every decision carries the flush epoch, and the MAC discards one of an
+       older epoch in its launch cycle, without a report. Reports of an older
+       epoch are dropped at the report FIFO, and a flush is acknowledged only
+       once the decision link has drained.
+     - ``formal/murphi/planner_messages.m`` (planted decision that survives),
+       scenario ``planner_decision_after_flush``
+     - model-checked, scenario not yet written, RTL not yet built
+   * - C4
+     - Credits in flight are counted twice. After a tx soft reset the handshake
+       sets port 0's ring credits back to 512 while two returns from before
+       the reset are still in the sched-side stages, and the count reaches
+       514. A 33.6 ms pause on a group peer then fills the ring, and the
+       scheduler overwrites two unlaunched entries.
+     - high
+     - Every credit return, and every other word on a link, carries the epoch
+       of its side, and a word of an older epoch is dropped. A side counts
+       steps of its partner's pointer only while it is ready.
+     - ``formal/murphi/planner_messages.m`` (planted old credit, one-sided
+       resets), scenarios ``planner_old_credit`` and
+       ``planner_credit_after_clear``
+     - model-checked, scenarios not yet written, RTL not yet built
+   * - C5
+     - The 85 MHz links had no extra stage, but posts, watermarks, reports and
+       ring writes run the full height between the scheduler at the top and
+       the planner at the bottom. The seventh placement measured 13.49 ns of
+       routing on the ring link into the pop choice and 13.33 to 13.78 ns on
+       the ring RAM writes, against 11.76 ns.
+     - medium
+     - One more stage for each half die at every clock, 85 MHz included, and
+       each dual-clock FIFO beside its consumer. The depths are listed in
+       :doc:`launch_protocol`, counted in the credits, and used as the models'
+       delays (the message model with two stages a link).
+     - routed crossing and clock figures of the whole device on four seeds
+     - specified, RTL not yet built, not run

@@ -764,6 +764,17 @@ port 0's first frame in the group epoch before the zero-quanta pause. The same
 scenario with a link drop of port 1 instead of the second pause is case C1 of
 :doc:`design_review`.
 
+planner_link_drop_post
+~~~~~~~~~~~~~~~~~~~~~~
+
+Case C1 of :doc:`design_review`, which both decision 4 and the group epoch
+cover. Ports 0 and 1 form a gigabit group. Port 1 has a 1,514-byte frame at
+s = 409,000 ns, which ends with its gap at 421,304, and a 60-byte frame B at
+s = 410,000. Port 0 has a 60-byte frame f at s = 410,004. The slip loop posts
+421,304 for f. Port 1's link drops so that the port logs it at 409,992 ns. B
+is dropped, and f must leave at the first launch cycle of the rule after the
+link drop counts (410,064 by the rule above), not at 421,304.
+
 planner_copy_without_depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

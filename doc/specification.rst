@@ -372,7 +372,11 @@ A good pause frame received on a port (destination 01-80-C2-00-00-01, EtherType
 transmitter within 64 byte times after the end of the pause frame has been
 received. It takes effect there if the transmitter is idle, or else at the end
 of the frame being sent, and lasts quanta x 512 bit times from that point. A
-pause received during a pause replaces the time left, and quanta 0 ends it. A
+pause received during a pause replaces the time left, and quanta 0 ends it.
+With the launch planner (see `Slip-correction loop and launch arbiter`_) a
+pause counts for launch cycles from 9 tx cycles after the port logs it, and a
+frame the planner decided before then leaves as the frame in progress. Those 9
+cycles lie within the 64 byte times. A
 paused port still holds its group, and peers with larger keys wait for it. The
 delay a pause adds is the pause plus at most one frame in progress.
 
@@ -394,6 +398,9 @@ its original schedule. The port counts as dropping (PORT_STATUS bit 3) until
 the last of its streams has left that state. A port that is down or dropping
 does not hold a peer, and frames of streams that have already rejoined are sent
 but hold no peer until the whole port has rejoined.
+With the launch planner a link change counts for launch cycles from 9 tx
+cycles after the port logs it. A frame decided before then is sent, and its
+peers wait for the port until then.
 For example a 1 ms cyclic set on port 2 whose link is down from 10.2 ms to
 15.2 ms drops its entries from 10.2 ms on, keeps dropping the rest of the pass
 that began at 15 ms, and plays again from 16 ms. A span played once has only one
@@ -404,7 +411,17 @@ Slip-correction loop and launch arbiter
 
 One launch arbiter in the tx domain makes the per-cycle decision for all four
 ports. It decides a fixed number of cycles ahead, and each decision reaches the
-four MACs through pipelines of equal length. Frames decided for one cycle leave
+four MACs through pipelines of equal length. The arbiter reads every port's
+head registers in its single-cycle loop, across the die, and the routed design
+misses tx for that reason. Its replacement, the launch planner, is specified
+and model-checked in :doc:`launch_protocol` but not yet built, and the RTL
+still uses the arbiter. The planner keeps its own copy of every port's head
+and second entries, decides each launch 6 tx cycles ahead, and names the
+launch cycle, which each MAC meets with its own copy of the time base. It
+gives the departures of the launch rule, as the arbiter does. Only the point at which a pause or a
+link change starts to count moves, as stated under `Pause`_ and
+`Link down and rejoin`_, and a post counts only while it carries its group's
+current epoch. Frames decided for one cycle leave
 in that cycle on all ports. The 64-bit compares are kept out of the single-cycle
 loop. Heads change at most once per frame, and the pairwise key relations and
 the E compares are computed ahead in pipelined form.
