@@ -588,12 +588,12 @@ check off, as the arbiter's models do. The figures are recorded in
    * - planner_messages
      - 5,833,370
      - 30,401,674
-     - 90 s
+     - 68 s
      - no error
    * - planner_pipeline
      - 8,771,001
      - 15,682,663
-     - 100 s
+     - 78 s
      - no error
 
 .. list-table::

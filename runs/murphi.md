@@ -44,6 +44,67 @@ post, it did not catch the off-by-one post either, because every post then
 arrived after its frame had left. We shortened the engine to 3 cycles and
 lengthened the frames to 5 and 7 cycles.
 
+## Launch planner models
+
+`make -C formal/murphi model` on commit 0b6483a's models, rumur v2025.02.02-1,
+two threads, stuttering deadlock check off. The four models took 3 min 48 s
+together, compilation included:
+
+```
+launch_messages:   2250217 states, 11577585 rules fired in 45s.   no error
+slip_pipeline:     3471296 states,  5351183 rules fired in 24s.   no error
+planner_messages:  5833370 states, 30401674 rules fired in 68s.   no error
+planner_pipeline:  8771001 states, 15682663 rules fired in 78s.   no error
+```
+
+The arbiter's two models are unchanged and ran faster than in the first record
+above on the same machine.
+
+The first form of the message model had 5 frames and three stages on each sched
+link. It was stopped at five minutes with 38.7 million states explored and 1.2
+million still queued. With 4 frames and two stages a link it explored 11.3
+million states in 83 s, but rumur then proved the two liveness properties at
+about 15,000 states a second. Taking the report credits out (the report FIFO
+now holds every frame, and the ring and copy credits keep the same epoch rule)
+brought it to 5.8 million states and 68 s with both properties.
+
+Before that cut, the message model found one fault in the protocol as first
+written. The sched side took steps of the tx read pointer as soon as its own
+clear was done, so after a sched reset it synced tx's read pointer of 1 before
+tx had cleared it and returned a credit in the new epoch, reaching 3 credits
+for a ring of 2. A side now takes partner pointer steps only while it is ready
+(decision 1 of the planner in doc/launch_protocol.rst, scenario
+`planner_credit_after_clear`).
+
+The pipeline model ended in two errors of the model itself while it was
+written: its decision links shifted in the wrong order, and its MAC took a new
+decision before starting the one it held. Neither is in the planner. The
+second showed that one held decision per MAC needs the lead, less the decision
+delay, to be shorter than a minimum frame, which the specification now states.
+
+`make -C formal/murphi planted` passed all ten variants. The five new ones:
+
+| Run | Change | Normal run | Planted run |
+|---|---|---|---|
+| planner_messages-plant-old-credit | credit returns of an older epoch counted | no error | 1,790 states, ring credit returned beyond the ring depth |
+| planner_messages-plant-decision-survives | MAC ignores the flush epoch | no error | 10,681 states, MAC starts a frame whose buffer was flushed |
+| planner_messages-plant-old-post | posts of an older link epoch accepted | no error | 115,984 states, planner applies a post to another entry |
+| planner_pipeline-plant-stale-post | group epoch of a post ignored | no error | 192,265 states, a post holds a frame that the launch rule launches |
+| planner_pipeline-plant-time-no-depth | time copy loaded without its depth | no error | 256,005 states, decision reaches a MAC still holding one |
+
+The old-credit variant fails first with a sched reset. Run with the event fixed
+to a tx reset it fails in 2,011 states in the same way, which is case C4 of the
+review table. The time-copy variant stops at the held decision before the late
+start itself is checked.
+
+### Not checked
+
+- The planner RTL does not exist, so none of this has run in simulation and
+  no scenario of the planner counterexamples has been written.
+- The message model has two stages a link where the sched links need three,
+  and one port. The pipeline model has no resets, no rejoin and no watermark.
+- The time copy across a tx soft reset or a time set is in neither model.
+
 ## slip_loop
 
 Unit testbench, `tb/unit/slip/run.sh` (Verilator 5.046), post counts
