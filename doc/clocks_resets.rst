@@ -241,6 +241,17 @@ check. The bound depends on the synchronizer:
 - A single-bit level or toggle must reach its first synchronizer flop within one
   destination period.
 
+A delay here is the routed arrival at the capturing pin plus that pin's setup
+time from the Trellis timing database for speed grade 8. The database gives the
+slice data inputs a setup of zero and a hold of 0.20 to 0.23 ns, so we take the
+larger of the two figures for every pin, which can only tighten the check.
+
+nextpnr does not time a path that starts at a PLL output, so the PLL lock rows
+are checked by structure instead of delay. Each LOCK pin must drive the data
+input of a first synchronizer register with no logic in front, and that
+register must drive only the data input of a second register on the same clock.
+A lock is a level that changes rarely, so the two stages alone make it safe.
+
 Data held in a dual-clock RAM (block RAM or LUT RAM) has no routed path between
 the write and the read. There, the write must complete in the cycle before the
 pointer or count that covers it moves, so the paths into the RAM's write data,

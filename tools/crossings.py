@@ -79,9 +79,53 @@ COMBINATIONAL = {"LUT4", "LUT2", "PFUMX", "L6MUX21", "CCU2C", "INV", "TRELLIS_CO
 PADS = {"TRELLIS_IO", "BB", "IB"}
 UNTIMED_SOURCES = {"pins", "pll"}
 
+# Setup times come from the Trellis timing database of the speed grade we build for.
+TIMING_DB = Path("/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json")
+SETUP_CELLS = {"TRELLIS_FF": "SLOGICB", "TRELLIS_DPR16X4": "SDPRAME",
+               "DP16KD": "DP16KD:REGMODE_A=NOREG,REGMODE_B=NOREG",
+               "PDPW16KD": "DP16KD:REGMODE_A=NOREG,REGMODE_B=NOREG"}
+
 
 def stop(message):
     sys.exit(f"crossings: {message}")
+
+
+class SetupTimes:
+    """Worst setup time in ns of a clocked input, by netlist cell type and port.
+
+    The database gives the slice data inputs (DI, M) a setup of 0 and a hold of
+    0.21 to 0.23 ns, so for every pin we take the larger of the two, which can
+    only make a bound harder to meet. A PDPW16KD writes through the pins that a
+    DP16KD has on port A, and its byte enables through the port A write enable."""
+
+    def __init__(self, path):
+        if not path.exists():
+            stop(f"{path} is missing, so no setup time can be added")
+        data = json.loads(path.read_text())
+        self.pins = {}
+        for kind, entry in SETUP_CELLS.items():
+            if entry not in data:
+                stop(f"{path} has no {entry}")
+            self.pins[kind] = {e["pin"]: max(max(e["setup"]), max(e["hold"])) / 1000.0
+                               for e in data[entry] if e.get("type") == "SetupHold"}
+
+    def of(self, kind, port):
+        pins = self.pins.get(kind)
+        if pins is None:
+            stop(f"no setup time for cell type {kind}")
+        base = re.sub(r"\[\d+\]$", "", port)
+        if kind == "TRELLIS_FF":
+            name = {"DI": "DI0", "M": "M0"}.get(base, base)
+        elif kind == "TRELLIS_DPR16X4":
+            name = {"DI": "WD0", "WD": "WD0", "WAD": "WAD1", "WRE": "WRE"}.get(re.sub(r"\d+$", "", base), base)
+        else:
+            stem = re.sub(r"\d+$", "", base)
+            name = {"DI": "DIA0", "DIA": "DIA0", "DIB": "DIB0", "ADW": "ADA0", "ADA": "ADA0", "ADB": "ADB0",
+                    "BE": "WEA", "CEW": "CEA", "CEA": "CEA", "CEB": "CEB", "WEA": "WEA", "WEB": "WEB",
+                    "CSW": "CSA0", "CSA": "CSA0", "CSB": "CSB0"}.get(stem, base)
+        if name not in pins:
+            stop(f"no setup time for {kind}.{port} (looked for {name})")
+        return pins[name]
 
 
 def domain_of_net(name, overrides):
@@ -585,7 +629,40 @@ def capture_points(netlist, name, cell):
         yield port, netlist.input_sources(name, port), [(name, port), (name, "M")]
 
 
-def find_crossings(netlist, sources, endpoints):
+def level_structure(netlist, name, port):
+    """Why a PLL lock capture is not a plain two-register synchronizer, or None.
+
+    nextpnr does not time a path from a PLL output, so a lock bit is checked by
+    structure instead: the LOCK pin drives the first register's data input with
+    no logic in front, and that register drives only the data input of a second
+    register on the same clock."""
+    cell = netlist.cells[name]
+    if cell["type"] != "TRELLIS_FF" or port not in ("DI", "M"):
+        return f"the lock reaches {cell['type']}.{port}, not a register's data input"
+    bits = cell["connections"].get(port, [])
+    if len(bits) != 1 or not isinstance(bits[0], int):
+        return f"{port} is not one driven bit"
+    driver = netlist.driver.get(bits[0])
+    if driver is None or driver[0] == "<pin>" or netlist.cells[driver[0]]["type"] != "EHXPLLL" \
+            or driver[1] != "LOCK":
+        return f"{port} is driven by {driver}, not straight from a PLL's LOCK pin"
+    for control in ("CE", "LSR"):
+        for bit in cell["connections"].get(control, []):
+            if isinstance(bit, int) and any(d == "pll" for d, _, _ in netlist.sources(bit)):
+                return f"the lock also reaches {control}"
+    q_bits = cell["connections"].get("Q", [])
+    sinks = [sink for bit in q_bits for sink in netlist.sinks.get(bit, [])]
+    if len(sinks) != 1:
+        return f"the first register drives {len(sinks)} inputs, not one"
+    second, second_port = sinks[0]
+    if netlist.cells[second]["type"] != "TRELLIS_FF" or second_port not in ("DI", "M"):
+        return f"the first register drives {netlist.cells[second]['type']}.{second_port}, not a register"
+    if netlist.cell_domain(second) != netlist.cell_domain(name):
+        return "the second register is on another clock"
+    return None
+
+
+def find_crossings(netlist, sources, endpoints, setup):
     records, problems = [], []
     for name, cell in sorted(netlist.cells.items()):
         if cell["type"] not in ("TRELLIS_FF", "DP16KD", "PDPW16KD", "TRELLIS_DPR16X4"):
@@ -611,8 +688,18 @@ def find_crossings(netlist, sources, endpoints):
                       "register": register, "owner": owner_of(instance), "role": role,
                       "delay": None, "exact": False, "source": owner_of(source[2]), "unmeasured": None}
             records.append(record)
+            record["setup"] = setup.of(cell["type"], port)
 
-            # A crossing that the report does not time stays in its row as unmeasured.
+            # A lock level from a PLL is checked by its structure, every other
+            # crossing that the report does not time stays in its row as unmeasured.
+            if "pll" in foreign:
+                fault = level_structure(netlist, name, port)
+                if fault is None and foreign == {"pll"}:
+                    record["structure"] = True
+                else:
+                    record["unmeasured"] = f"PLL lock without a plain synchronizer: {fault or 'other launches too'}"
+                    problems.append(f"{where}: {record['unmeasured']}")
+                continue
             if key is None:
                 record["unmeasured"] = f"crossing from {sorted(foreign)} has no routed delay in the report"
                 continue
@@ -680,8 +767,8 @@ def ram_write_ports(netlist, name, write):
     return wanted
 
 
-def measure_ram(netlist, endpoints, name, write):
-    """Worst routed arrival at the write side of a RAM, and what the report lacks."""
+def measure_ram(netlist, endpoints, name, write, setup):
+    """Worst routed arrival at the write side of a RAM with its setup time, and what the report lacks."""
     worst, count, missing = 0.0, 0, []
     for choices in ram_write_ports(netlist, name, write):
         seen = [endpoints[key] for key in choices if key in endpoints]
@@ -693,7 +780,8 @@ def measure_ram(netlist, endpoints, name, write):
                 missing.append(f"{choices[0][0]}.{choices[0][1]} (clocked by {capture})")
                 continue
             count += 1
-            worst = max([worst] + [delay[1] for _, delay in launches])
+            kind = netlist.cells[name]["type"]
+            worst = max([worst] + [delay[1] + setup.of(kind, choices[0][1]) for _, delay in launches])
     return worst, count, missing
 
 
@@ -765,6 +853,7 @@ def main():
     parser.add_argument("netlist", type=Path, nargs="?", default=ROOT / "build/synth/jcr_top.json")
     parser.add_argument("--table", type=Path, default=ROOT / "doc/clocks_resets.rst")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl")
+    parser.add_argument("--timing", type=Path, default=TIMING_DB, help="Trellis cells.json of the speed grade")
     parser.add_argument("--clock", action="append", default=[], metavar="NET=DOMAIN",
                         help="domain of a clock net that the built-in patterns miss")
     args = parser.parse_args()
@@ -781,6 +870,7 @@ def main():
         stop(f"{args.report}: {error}")
     netlist = Netlist(args.netlist, overrides)
     sources = Sources(args.rtl)
+    setup = SetupTimes(args.timing)
 
     # Registers are placed by the source lines that yosys recorded, so every
     # RTL file named in the netlist must be older than the netlist.
@@ -791,7 +881,7 @@ def main():
             stop(f"{args.netlist} is older than {sources.files[name]}, synthesize again")
 
     endpoints = report_endpoints(report, netlist)
-    records, problems = find_crossings(netlist, sources, endpoints)
+    records, problems = find_crossings(netlist, sources, endpoints, setup)
     problems += assign_rows(records, table)
     rams = ram_crossings(netlist)
     ram_row, ram_problems = ram_rows(rams, table)
@@ -814,17 +904,21 @@ def main():
             entry["unmeasured"] += 1
             problems.append(f"{row['label']}: {record['where']} cannot be checked, {record['unmeasured']}")
             continue
-        entry["worst"] = max(entry["worst"], record["delay"][1])
+        if record.get("structure"):
+            entry["structure"] = entry.get("structure", 0) + 1
+            continue
+        arrival = record["delay"][1] + record["setup"]
+        entry["worst"] = max(entry["worst"], arrival)
         entry["approximate"] += not record["exact"]
         if bound is None:
             problems.append(f"{row['label']}: the table gives no {record['role']} bound for {record['where']}")
-        elif record["delay"][1] > bound:
-            problems.append(f"{row['label']}: {record['where']} arrives after {record['delay'][1]:.2f} ns, "
+        elif arrival > bound:
+            problems.append(f"{row['label']}: {record['where']} arrives after {arrival:.2f} ns with its setup, "
                             f"bound {bound:.2f} ns")
         if record["role"] in GRAY_ROLES:
             gray[(key, record["register"])].append(record)
     for (key, register), group in gray.items():
-        skew = max(r["delay"][1] for r in group) - min(r["delay"][0] for r in group)
+        skew = max(r["delay"][1] + r["setup"] for r in group) - min(r["delay"][0] for r in group)
         entry = results[key]
         entry["skew"] = max(entry["skew"] or 0.0, skew)
         if entry["bound"] is not None and skew > entry["bound"]:
@@ -837,7 +931,7 @@ def main():
         if index is None:
             continue
         row = table[index]
-        worst, count, missing = measure_ram(netlist, endpoints, name, write)
+        worst, count, missing = measure_ram(netlist, endpoints, name, write, setup)
         entry = results[(index, ram_instance(name), "RAM write", write)]
         entry["bound"] = periods.get(write)
         entry["count"] += count + len(missing)
@@ -874,7 +968,7 @@ def main():
         for missing in sorted(row["from"] - seen_from):
             problems.append(f"{row['label']}: no crossing from {missing} found")
 
-    print("| Crossing | Instance | Kind | Into | Endpoints | Worst ns | Skew ns | Bound ns | Result |")
+    print("| Crossing | Instance | Kind | Into | Endpoints | Worst ns with setup | Skew ns | Bound ns | Result |")
     print("|---|---|---|---|---|---|---|---|---|")
     passed = failed = 0
     for (index, owner, role, capture), entry in sorted(results.items()):
@@ -888,6 +982,8 @@ def main():
             notes.append(f"{entry['approximate']} taken at the worst launch")
         if entry["unmeasured"]:
             notes.append(f"{entry['unmeasured']} not in the report")
+        if entry.get("structure"):
+            notes.append(f"{entry['structure']} checked by structure, untimed")
         note = "".join(f", {n}" for n in notes)
         print(f"| {table[index]['label']} | {owner} | {role} | {capture} | {entry['count']} | "
               f"{entry['worst']:.2f} | {skew} | {bound} | {'pass' if ok else 'FAIL'}{note} |")

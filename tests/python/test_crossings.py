@@ -216,10 +216,10 @@ def test_good_design_passes(tmp_path):
     result = run(tmp_path)
     assert result.returncode == 0, result.stdout + result.stderr
     assert "4 pass, 0 fail" in result.stdout
-    assert "| time_to_sched | count | sched | 1 | 2.40 | 1.60 | 8.00 | pass |" in result.stdout
-    assert "| gigabit_to_sched | level | sched | 1 | 3.10 |  | 23.50 | pass |" in result.stdout
-    assert "| transmit.report_fifo | write pointer | sched | 1 | 1.60 | 0.70 | 8.00 | pass |" in result.stdout
-    assert "| transmit.report_fifo.mem | RAM write | tx | 3 | 4.10 |  | 8.00 | pass |" in result.stdout
+    assert "| time_to_sched | count | sched | 1 | 2.63 | 1.83 | 8.00 | pass |" in result.stdout
+    assert "| gigabit_to_sched | level | sched | 1 | 3.33 |  | 23.50 | pass |" in result.stdout
+    assert "| transmit.report_fifo | write pointer | sched | 1 | 1.83 | 0.93 | 8.00 | pass |" in result.stdout
+    assert "| transmit.report_fifo.mem | RAM write | tx | 3 | 4.37 |  | 8.00 | pass |" in result.stdout
 
 
 def test_slow_synchronizer_input_fails(tmp_path):
@@ -227,7 +227,7 @@ def test_slow_synchronizer_input_fails(tmp_path):
     endpoint_of(routed, "gigabit_to_sched.stage_TRELLIS_FF_Q", "DI")["delay"] = [1.2, 24.0]
     result = run(tmp_path, routed=routed)
     assert result.returncode == 1
-    assert "arrives after 24.00 ns, bound 23.50 ns" in result.stdout
+    assert "arrives after 24.23 ns with its setup, bound 23.50 ns" in result.stdout
     assert "3 pass, 1 fail" in result.stdout
 
 
@@ -236,7 +236,7 @@ def test_slow_gray_pointer_fails(tmp_path):
     endpoint_of(routed, "transmit.report_fifo.wr_gray_sync_TRELLIS_FF_Q", "DI")["delay"] = [0.9, 8.2]
     result = run(tmp_path, routed=routed)
     assert result.returncode == 1
-    assert "arrives after 8.20 ns, bound 8.00 ns" in result.stdout
+    assert "arrives after 8.43 ns with its setup, bound 8.00 ns" in result.stdout
 
 
 def test_missing_synchronizer_fails(tmp_path):
@@ -262,7 +262,7 @@ def test_late_ram_write_fails(tmp_path):
     endpoint_of(routed, "transmit.report_fifo.mem.0.0$DPRAM_COMB0", "WRE")["delay"] = [2.0, 8.5]
     result = run(tmp_path, routed=routed)
     assert result.returncode == 1
-    assert "write side of transmit.report_fifo.mem.0.0 arrives after 8.50 ns, bound 8.00 ns" in result.stdout
+    assert "write side of transmit.report_fifo.mem.0.0 arrives after 8.77 ns, bound 8.00 ns" in result.stdout
 
 
 def test_unmeasured_ram_write_fails(tmp_path):
@@ -272,7 +272,7 @@ def test_unmeasured_ram_write_fails(tmp_path):
     result = run(tmp_path, routed=routed)
     assert result.returncode == 1
     assert "transmit.report_fifo.mem.0.0 cannot be checked" in result.stdout
-    assert "| transmit.report_fifo.mem | RAM write | tx | 3 | 4.10 |  | 8.00 | FAIL, 1 not in the report |" \
+    assert "| transmit.report_fifo.mem | RAM write | tx | 3 | 4.37 |  | 8.00 | FAIL, 1 not in the report |" \
         in result.stdout
 
 
@@ -302,3 +302,72 @@ def test_ram_written_from_other_domain_fails(tmp_path):
     result = run(tmp_path, design=design)
     assert result.returncode == 1
     assert "crossing sched -> tx at transmit.report_fifo.mem.0.0.DI[0]" in result.stdout
+
+
+def test_setup_time_makes_an_arrival_late(tmp_path):
+    routed = report()
+    endpoint_of(routed, "gigabit_to_sched.stage_TRELLIS_FF_Q", "DI")["delay"] = [1.2, 23.4]
+    result = run(tmp_path, routed=routed)
+    assert result.returncode == 1
+    assert "arrives after 23.63 ns with its setup, bound 23.50 ns" in result.stdout
+
+
+PLL_ROW = """   * - PLLs
+     - sched
+     - PLL locks
+     - ``sync_bits``
+     - 11.7 ns
+"""
+
+
+def with_lock(extra_logic=False, second_sink=False):
+    """The sched PLL's LOCK pin into a two-register synchronizer in sched."""
+    design = netlist()
+    top = design["modules"]["jcr_top"]
+    cells = top["cells"]
+    cells["clock_gen.pll_sched"] = {"type": "EHXPLLL", "attributes": {},
+                                    "port_directions": {"CLKI": "input", "CLKOP": "output", "LOCK": "output"},
+                                    "connections": {"CLKI": [2], "CLKOP": [3], "LOCK": [60]}}
+    first_input = 60
+    if extra_logic:
+        cells["lock_gate"] = {"type": "LUT4", "attributes": {},
+                              "port_directions": {"A": "input", "B": "input", "Z": "output"},
+                              "connections": {"A": [60], "B": [10], "Z": [63]}}
+        first_input = 63
+    cells["regs.sync_status.stage_TRELLIS_FF_Q"] = flop(3, first_input, 61, "sync_bits.sv:8.3-11.6")
+    cells["regs.sync_status.stage_1_TRELLIS_FF_Q"] = flop(3, 61, 62, "sync_bits.sv:8.3-11.6")
+    if second_sink:
+        cells["lock_user_TRELLIS_FF_Q"] = flop(3, 61, 64)
+    top["netnames"].update({"clock_gen.pll_locked": {"hide_name": 0, "bits": [60]},
+                            "regs.sync_status.stage": {"hide_name": 0, "bits": [61]},
+                            "regs.sync_status.q": {"hide_name": 0, "bits": [62]},
+                            "regs.sync_status.clk": {"hide_name": 0, "bits": [3]},
+                            "regs.sync_status.d": {"hide_name": 0, "bits": [first_input]}})
+    return design
+
+
+def run_with_lock(tmp_path, design):
+    result = run(tmp_path, design=design)
+    table = tmp_path / "clocks_resets.rst"
+    table.write_text(TABLE + PLL_ROW)
+    return subprocess.run([sys.executable, str(TOOL), str(tmp_path / "report.json"), str(tmp_path / "jcr_top.json"),
+                           "--rtl", str(tmp_path / "rtl"), "--table", str(table)], capture_output=True, text=True)
+
+
+def test_pll_lock_synchronizer_passes_by_structure(tmp_path):
+    result = run_with_lock(tmp_path, with_lock())
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PLLs -> sched: PLL locks" in result.stdout or "PLL locks" in result.stdout
+    assert "1 checked by structure, untimed" in result.stdout
+
+
+def test_pll_lock_through_logic_fails(tmp_path):
+    result = run_with_lock(tmp_path, with_lock(extra_logic=True))
+    assert result.returncode == 1
+    assert "not straight from a PLL's LOCK pin" in result.stdout
+
+
+def test_pll_lock_register_with_two_loads_fails(tmp_path):
+    result = run_with_lock(tmp_path, with_lock(second_sink=True))
+    assert result.returncode == 1
+    assert "the first register drives 2 inputs, not one" in result.stdout
