@@ -412,8 +412,8 @@ dry.
 
 The lead of 6 cycles (48 ns) covers the 3 cycles of the decision link, one
 cycle in which the MAC holds the decision before its launch cycle, and two
-cycles of slack for a port region that needs one more stage on its decision
-and time links after placement. A MAC holds one decision at a time. That is
+cycles of slack, so a port region can take up to two more stages on its
+decision link after placement without a change of the lead. A MAC holds one decision at a time. That is
 enough as long as the lead less the decision delay is shorter than a minimum
 frame with its gap (3 against 84 cycles at 1000 Mb/s).
 
@@ -443,12 +443,11 @@ arbiter's copy of the write pointer. None of these inputs can reorder a frame.
 Events inside the lead
 ----------------------
 
-The port logs a pause request or a change of its link state in tx cycle t,
-the cycle whose time base the testbench records for the event. The planner
-applies it in cycle t + 3, so it counts for launch cycles from t + 9 on.
-Counted from the same logging register, that is 5 cycles later than with the
-arbiter. The Python model takes each event at the launch cycle the testbench
-records, so its departures stay valid.
+The port logs a pause request or a change of its link state in tx cycle t.
+The planner applies it in cycle t + 3, so it counts for launch cycles from
+t + 9 on. Counted from the same logging register, that is 5 cycles later than
+with the arbiter. The testbench records t + 9 as the event's cycle, and the
+Python model takes the event there, so its departures stay valid.
 
 - A pause starts at t + 9 or at the end of the last frame already decided,
   whichever is later, and lasts quanta x 512 bit times from there. A frame
@@ -463,8 +462,11 @@ records, so its departures stay valid.
   the frame on the wire. The time copies keep counting.
 - A sched or mem flush reaches the planner, which steps the flush epoch and
   empties its copy. Each MAC discards a held or arriving decision of an older
-  flush epoch without a report, and the flush is acknowledged only after the
-  decision link and the MAC's held decision have drained.
+  flush epoch, and the flush is acknowledged only after the decision link and
+  the MAC's held decision have drained. The planner makes a report with each
+  decision, so a report of an older flush epoch is dropped at the report
+  FIFO's write side, and the flush clears the FIFO itself. No report of a
+  discarded frame reaches the slip loop.
 
 The planner's part of the pause response is the 9 cycles (72 ns) from the
 logging register on, within the 64 byte times of the specification.
