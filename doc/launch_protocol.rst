@@ -424,7 +424,9 @@ Each MAC's time copy is a counter. It is loaded from the time base through its
 link with the link's depth added, so a copy 3 cycles from the time base is
 loaded with the sent value plus 24 ns and reads the time base in every cycle
 after. It is loaded at power-up, at tx PLL lock and at every time set, and a
-tx soft reset does not clear it. Without the added depth a copy reads 3 cycles
+tx soft reset does not clear it. The load must be sent in a cycle after which
+the time base steps. After a time set that is the first running cycle, not the
+last frozen one, or every copy reads one cycle ahead. Without the added depth a copy reads 3 cycles
 late, and a frame named for 1,000,000 leaves at 1,000,024 while it is stamped
 1,000,000. The stamp is the launch cycle T of the decision.
 
