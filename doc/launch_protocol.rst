@@ -677,6 +677,10 @@ specification.
    valid across it without a step. A rejoin and the end of a dropping state
    step the epoch too, which costs only the posts in flight. The pipeline model
    has neither.
+6. A sender sends nothing in the cycle in which its side clears. A word sent
+   then would carry the new epoch without having taken a credit. The message
+   model sends only while the side is ready, and the first unit test of the
+   credit count showed the overflow when the clear cycle was allowed.
 
 Planner counterexamples and scenarios
 -------------------------------------
