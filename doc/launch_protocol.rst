@@ -678,9 +678,9 @@ specification.
    step the epoch too, which costs only the posts in flight. The pipeline model
    has neither.
 6. A sender sends nothing in the cycle in which its side clears. A word sent
-   then would carry the new epoch without having taken a credit. The message
-   model sends only while the side is ready, and the first unit test of the
-   credit count showed the overflow when the clear cycle was allowed.
+   then would carry the new epoch without having taken a credit, and the
+   receiver would count one word more than its depth. The message model sends
+   only while the side is ready.
 
 Planner counterexamples and scenarios
 -------------------------------------
