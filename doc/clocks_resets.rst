@@ -79,7 +79,12 @@ Time base
 The time base is a 61-bit count of tx cycles (ns = count x 8), which wraps after
 584 years. It is cleared only at power-up and when the tx PLL loses lock, not by
 a soft reset of tx. The count and the Gray register that carries it out of tx
-therefore take a separate reset, not ``rst_tx``. A ``gray_count_sync`` carries
+therefore take a separate reset, ``rst_time``, not ``rst_tx``. While
+``rst_time`` is asserted the count is 0, time valid is low and the 100 Mb/s grid
+phase is 0. After the release the count runs from 0, and time valid rises 32 tx
+cycles later, as after a load. The destinations see the jump to 0 as they see a
+load, with time valid low first. A PLL relock also resets tx itself, so every
+port is down meanwhile and all streams are dropping afterwards. A ``gray_count_sync`` carries
 it to sched, host and each rx domain. A Gray code only works while the count
 steps by one, and a jump is covered by a time-valid level.
 
@@ -124,6 +129,9 @@ passed.
    * - tx
      - ``rst_tx``
      - power-up, tx PLL lock lost, SOFT_RESET bit 0
+   * - tx (time base)
+     - ``rst_time``
+     - power-up, tx PLL lock lost
    * - sched
      - ``rst_sched``
      - power-up, sched PLL lock lost, SOFT_RESET bit 1
@@ -324,6 +332,11 @@ address and enable must arrive within one write-clock period.
      - tx
      - link state
      - ``sync_bits`` with ``xdom_link``
+     - 8 ns
+   * - rx p
+     - tx
+     - in-band speed
+     - ``sync_bits`` beside the link state, taken when steady for two cycles
      - 8 ns
    * - rx p
      - tx

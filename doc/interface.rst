@@ -327,7 +327,8 @@ counters are cleared by a tx reset.
      - PORT_STATUS
      - RO
      - live
-     - 0 link up, 1 rx clock present, 2 paused, 3 dropping, 4 speed mismatch
+     - 0 link up, 1 rx clock present, 2 paused, 3 dropping, 4 speed
+       mismatch (in-band link up at the speed PORT_CFG does not select)
    * - port + 0x08, 0x0C
      - FRAMES_SENT
      - RO 64
@@ -778,3 +779,9 @@ Requests that meet
      - The frame completes, and the pause starts at its end.
    * - Link loss while a frame is leaving
      - The frame is sent to its end, and later entries are dropped.
+   * - The PHY comes up at the other speed while streams run
+     - The port stays down and PORT_STATUS bit 4 is set. Entries are dropped
+       and counted in DROPPED until the speeds agree.
+   * - A descriptor length above 1,518 or below 60
+     - Sent, as the specification's frame lengths section states. No length
+       is refused.

@@ -96,11 +96,11 @@ of a cyclic set exact.
      - byte address of the frame divided by 8
    * - 34:24
      - length
-     - frame bytes without FCS
+     - frame bytes without FCS, 0 to 2,047 (see `Frame lengths`_)
    * - 42:35
      - flags
      - bit 0 stamp sequence, 1 stamp time, 2 FCS kept as stored, 3 first of
-       set, 4 last of set, 5 to 7 zero
+       set, 4 last of set, 5 to 7 reserved (zero)
    * - 90:43
      - delay
      - ns from this frame to the next frame of the stream, before rate scaling
@@ -118,6 +118,10 @@ loop. A capture span is usually played once, and a cyclic frame set loops with
 the period its delays add up to. The first descriptor of a stream is flagged
 first of set, which also marks where a port may rejoin after a link drop (see
 `Link down and rejoin`_).
+
+A ring entry carries the descriptor's flags, except that the scheduler writes
+bit 5 itself, whatever the descriptor holds there. Bit 5 of a ring entry is
+FINAL, set on the stream's final departure (see `Stream table`_).
 
 
 Frames and memory layout
@@ -186,6 +190,66 @@ bytes over both channels and starts concurrent streams in different banks. The
 bandwidth for each frame length is derived in :doc:`budgets`.
 
 
+Frame lengths
+-------------
+
+Every length that the field can hold is sent, and none is refused. A frame of
+length L goes out as its L stored bytes, padded with zero bytes to 60 when L is
+below 60, and followed by an FCS computed over the bytes sent. L = 0 therefore
+sends 60 zero bytes and an FCS. With the FCS kept as stored, the L + 4 stored
+bytes go out as they are, without padding, so L = 0 sends just the 4 stored
+bytes. A stamp must still lie within the L bytes.
+
+Lengths above 1,518 are sent in full, because a tester is also used to send
+oversized frames to a device under test. The image builder refuses them in
+captures, so such frames come from descriptors written by the host. The largest
+case, 2,047 bytes with the FCS kept and a start at offset 8 of a unit, needs 129
+units (2,064 bytes) of the 1,024-unit transmit buffer and 33 line reads.
+
+The wire time of a frame is its preamble, the bytes after the SFD and the
+minimum gap, (8 + W + 4 + 12) byte times with W as in `Grids, byte times and
+ends`_. The lengths below are those the unit tests use, each without a kept FCS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - Bytes after the SFD
+     - Units at offset 0 and 8
+     - Wire time at 1000 Mb/s (ns)
+     - Wire time at 100 Mb/s (ns)
+   * - 1,518
+     - 1,522
+     - 95, 96
+     - 12,336
+     - 123,360
+   * - 1,519
+     - 1,523
+     - 95, 96
+     - 12,344
+     - 123,440
+   * - 1,618
+     - 1,622
+     - 102, 102
+     - 13,136
+     - 131,360
+   * - 1,619
+     - 1,623
+     - 102, 102
+     - 13,144
+     - 131,440
+   * - 2,024
+     - 2,028
+     - 127, 127
+     - 16,384
+     - 163,840
+   * - 2,047
+     - 2,051
+     - 128, 129
+     - 16,568
+     - 165,680
+
+
 Stream table
 ============
 
@@ -223,7 +287,10 @@ earlier than now + H (H = 100 us) is refused and counted in REFUSED, and the
 others become active. All streams of one go are judged against the same time,
 the time base at the cycle in which the GO write reaches the scheduler. An
 active stream finishes after the departure of the last-of-set descriptor of its
-last loop. Writes to an armed or active entry are refused, except a CTRL write
+last loop. That departure is the stream's final one, and its ring entry carries
+FINAL (flag bit 5). A capture span played once has its final departure at its
+last descriptor. A stream with LOOPS at 0, or one that is stopped, has no final
+departure. Writes to an armed or active entry are refused, except a CTRL write
 with armed clear, which stops the stream at its next pop. A stop-all (GO bit 1)
 disarms all armed streams and stops all active ones in the same way. Entries
 already in a ring still leave, and a stop takes effect within H.
@@ -388,16 +455,33 @@ is counted in DROPPED and reported with the dropped flag. A dropped entry takes
 no wire time. Rule 2 then refers to the last frame sent, and a port drops at
 most one entry per grid point.
 
-When the port comes up again all of its streams are in the dropping state. A
-stream leaves that state at its next entry flagged first of set, which plays on
-its original schedule. The port counts as dropping (PORT_STATUS bit 3) until
-the last of its streams has left that state. A port that is down or dropping
-does not hold a peer, and frames of streams that have already rejoined are sent
-but hold no peer until the whole port has rejoined.
+The transmitter keeps, for each port, the set of streams that are under way on
+it. An entry that leaves, sent or dropped, adds its stream to the set, unless
+the entry carries FINAL, which takes the stream out. A stream is therefore in
+the set from its first departure until its final one, and between two passes of
+a cyclic set it stays in.
+
+When the port comes up again every stream in the set is in the dropping state.
+A stream leaves that state at its next entry flagged first of set, which plays
+on its original schedule, or at its final departure, which is dropped unless it
+is also first of set. Streams that join the set after the link has returned are
+not dropping. The port counts as dropping (PORT_STATUS bit 3) until the last of
+its streams has left that state. A port that is down or dropping does not hold a
+peer, and frames of streams that have already rejoined are sent but hold no peer
+until the whole port has rejoined.
+
 For example a 1 ms cyclic set on port 2 whose link is down from 10.2 ms to
 15.2 ms drops its entries from 10.2 ms on, keeps dropping the rest of the pass
-that began at 15 ms, and plays again from 16 ms. A span played once has only one
-first of set and stays silent after a link drop until it ends.
+that began at 15 ms, and plays again from 16 ms. If the same set has a pass that
+ends at 10.4 ms and the link is down only from 10.5 ms to 10.7 ms, between two
+passes, the stream is still dropping when the link returns. It rejoins at
+11 ms, and until then port 2 holds no peer. A span played once has only one
+first of set and stays silent after a link drop until its final departure.
+
+A stream that is stopped, by CTRL or a stop-all, never has a final departure, so
+it stays in the set until a sched or mem reset clears it. If the port's link
+then drops and returns, that stream keeps the port dropping until such a reset,
+and the port holds no peer meanwhile. Its other streams rejoin as usual.
 
 Slip-correction loop and launch arbiter
 ---------------------------------------
@@ -635,14 +719,21 @@ Speed change
 The transmit speed of a port is set by PORT_CFG bit 0 and can change only while
 no stream is armed or active, because the grid and byte time of queued frames
 depend on it. A write that would change it at another time is refused. The
-receiver follows the speed in the PHY's in-band status by itself. While the PHY
-reports a speed other than PORT_CFG, the port counts as down and PORT_STATUS bit
-4 is set. Its entries are then dropped and counted rather than sent at the wrong
-rate. Once the speeds agree again the port rejoins as after any link drop.
-A change of the PHY's speed always passes through link down, and the receive
-clock may stop for a while. A frame being received at that moment is lost
-without being counted, and a clock stop of 2 us resets the rx domain (see
-:doc:`clocks_resets`).
+receiver follows the speed in the PHY's in-band status by itself. While the
+in-band status shows the link up at a speed other than PORT_CFG bit 0, the port
+counts as down and PORT_STATUS bit 4 is set. Its entries are then dropped and
+counted rather than sent at the wrong rate. Once the speeds agree again the port
+rejoins as after any link drop. While the in-band status shows no link, bit 4 is
+clear and the port is down for that reason alone. A change of the PHY's speed
+always passes through link down, and the receive clock may stop for a while. A
+frame being received at that moment is lost without being counted, and a clock
+stop of 2 us resets the rx domain (see :doc:`clocks_resets`).
+
+The in-band link and speed bits cross from the rx domain to tx through one
+synchronizer, and the transmitter takes a new pair only when it has read the
+same pair in two tx cycles in a row. The two bits change together when the link
+comes up at a new speed, and one of them may arrive a cycle before the other.
+Without the check the port could see a mismatch for one cycle and go down.
 
 
 Resets

@@ -55,6 +55,7 @@ SITES = {
     "line requests, per port": [("", r"line_fifo")],
     "retired-line count, per port": [("gray_count_sync", r"retired_sync")],
     "link state": [("sync_bits", r"link_sync")],
+    "in-band speed": [("sync_bits", r"link_sync")],
     "pause request and quanta": [("", r"pause")],
     "clock activity": [("sync_bits", r"sync_divided")],
     "receive clock present": [("sync_bits", r"link_sync")],
