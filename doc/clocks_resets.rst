@@ -79,14 +79,17 @@ Time base
 The time base is a 61-bit count of tx cycles (ns = count x 8), which wraps after
 584 years. It is cleared only at power-up and when the tx PLL loses lock, not by
 a soft reset of tx. The count and the Gray register that carries it out of tx
-therefore take a separate reset, ``rst_time``, not ``rst_tx``. While
-``rst_time`` is asserted the count is 0, time valid is low and the 100 Mb/s grid
-phase is 0. After the release the count runs from 0, and time valid rises 32 tx
-cycles later, as after a load. The destinations see the jump to 0 as they see a
+therefore take a separate reset, ``rst_time``, not ``rst_tx``. A
+``gray_count_sync`` carries it to sched, host and each rx domain. A Gray code
+only works while the count steps by one, and a jump is covered by a time-valid
+level.
+
+While ``rst_time`` is asserted the count is 0, time valid is low and the
+100 Mb/s grid phase is 0. After the release the count starts as after a load of
+0. It is held for 3 tx cycles while the grid phase is worked out, and time valid
+rises 63 tx cycles after that. The destinations see the jump to 0 as they see a
 load, with time valid low first. A PLL relock also resets tx itself, so every
-port is down meanwhile and all streams are dropping afterwards. A ``gray_count_sync`` carries
-it to sched, host and each rx domain. A Gray code only works while the count
-steps by one, and a jump is covered by a time-valid level.
+port is down meanwhile and all streams are dropping afterwards.
 
 TIME_CTRL loads a new value only while no stream is armed or active and no ring
 or launch register holds an entry. Time valid is taken low 32 tx cycles before

@@ -32,6 +32,7 @@ package jcr_pkg;
   localparam int FLAG_KEEP_FCS   = 2;
   localparam int FLAG_FIRST      = 3;
   localparam int FLAG_LAST       = 4;
+  localparam int FLAG_FINAL      = 5;   // ring entries only, set by the scheduler
 
   // checksum kinds
   typedef enum logic [1:0] {

@@ -1180,8 +1180,16 @@ module sched_top
     else     for (int i = 0; i < 2; i++) ring_load[i] <= phase == 2'd2 && ev_kind == EV_POP && !ring_busy;
   end
 
+  // Flag bit 5 of a ring entry is ours, whatever the descriptor holds there.
+  logic [7:0] ring_flags;
+
+  always_comb begin
+    ring_flags             = cur_desc.flags;
+    ring_flags[FLAG_FINAL] = cond_final;
+  end
+
   assign ring_next = '{sched_time: ev_time, stream: ev_stream, frame_addr: cur_desc.frame_addr,
-                       length: cur_desc.length, flags: cur_desc.flags, seq: dyn_q.seq,
+                       length: cur_desc.length, flags: ring_flags, seq: dyn_q.seq,
                        stamp: '{seq_offset: cfg_q.seq_offset, time_offset: cfg_q.time_offset,
                                 ip_offset: cfg_q.ip_offset, csum_kind: csum_kind_e'(cfg_q.csum_kind)}};
 

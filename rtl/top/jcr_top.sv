@@ -280,16 +280,17 @@ module jcr_top
   logic        tx_ctl [NUM_PORTS];
   logic [3:0]  txd [NUM_PORTS];
 
-  // The top-level testbench probes these and the receive speed by hierarchy.
+  logic        rx_gigabit [NUM_PORTS];
+
+  // The top-level testbench probes these by hierarchy.
   // verilator lint_off UNUSEDSIGNAL
   logic        launch_pulse [NUM_PORTS];
   logic        pause_applied [NUM_PORTS];
   logic        link_event [NUM_PORTS];
-  logic        rx_gigabit [NUM_PORTS];
   // verilator lint_on UNUSEDSIGNAL
 
   tx_top transmit (
-    .clk_tx(clk_tx), .rst_tx(rst_tx),
+    .clk_tx(clk_tx), .rst_tx(rst_tx), .rst_time(rst_time),
     .reg_valid(domain_reg_valid[DOMAIN_TX]), .reg_req(domain_reg_req[DOMAIN_TX]),
     .reg_resp_valid(domain_reg_resp_valid[DOMAIN_TX]), .reg_resp(domain_reg_resp[DOMAIN_TX]),
     .tick(tick), .time_valid(time_valid_tx),
@@ -308,7 +309,7 @@ module jcr_top
     .buf_wr_en(buf_wr_en), .buf_wr_addr(buf_wr_addr), .buf_wr_data(buf_wr_data),
     .line_retired(line_retired),
     .clk_rx(clk_rx), .rst_rx(rst_rx),
-    .link_up(link_up), .pause_valid(pause_valid), .pause_quanta(pause_quanta),
+    .link_up(link_up), .rx_gigabit(rx_gigabit), .pause_valid(pause_valid), .pause_quanta(pause_quanta),
     .rx_clock_present(rx_present),
     .rgmii_txc(txc), .rgmii_tx_ctl(tx_ctl), .rgmii_txd(txd),
     .port_gigabit(port_gigabit_tx),

@@ -128,8 +128,10 @@ module tx_mac
   assign seq_rel  = LEN_W'(read_index) - cfg.seq_offset;
   assign time_rel = LEN_W'(read_index) - cfg.time_offset;
   assign ip_rel   = read_index - {1'b0, cfg.ip_offset};
-  assign time_hit = frame_flags[FLAG_STAMP_TIME] && time_rel[LEN_W-1:3] == '0;
-  assign seq_hit  = frame_flags[FLAG_STAMP_SEQ] && seq_rel[LEN_W-1:2] == '0;
+  // A kept FCS of a frame near 2,047 bytes reaches index 2,048 and up, where
+  // the relative positions wrap, so those bytes are never stamped.
+  assign time_hit = frame_flags[FLAG_STAMP_TIME] && !read_index[LEN_W] && time_rel[LEN_W-1:3] == '0;
+  assign seq_hit  = frame_flags[FLAG_STAMP_SEQ] && !read_index[LEN_W] && seq_rel[LEN_W-1:2] == '0;
 
   // The UDP checksum sits at 4 x IHL + 6 from the IPv4 header, so the word
   // number IHL + 1 with the byte in the word is compared, not a full position.

@@ -34,6 +34,7 @@ module tx_port
   input  logic                  clk_rx,
   input  logic                  rst_rx,
   input  logic                  link_up_rx,
+  input  logic                  gigabit_rx,
   input  logic                  pause_valid_rx,
   input  logic [15:0]           pause_quanta_rx,
   input  logic                  rx_clock_present,
@@ -81,7 +82,7 @@ module tx_port
   output logic                  dropped_event,
   output logic                  pause_event,
   output logic                  late_event,
-  output logic [3:0]            status,
+  output logic [4:0]            status,
   output logic                  link_event,
 
   output logic                  rgmii_txc,
@@ -151,11 +152,34 @@ module tx_port
   assign ring_free_ptr = fetch_lead[PW-1] ? fetch_ptr : load_ptr;
 
   // link state
-  logic link_up_tx, rx_clock_tx;
+  logic       link_up_sync, gigabit_sync, rx_clock_tx;
+  logic       link_up_tx, gigabit_tx, speed_differs;
+  logic [1:0] in_band_q;
 
-  sync_bits #(.WIDTH(2)) link_sync (
-    .clk(clk_tx), .rst(rst_tx), .d({link_up_rx, rx_clock_present}), .q({link_up_tx, rx_clock_tx})
+  sync_bits #(.WIDTH(3)) link_sync (
+    .clk(clk_tx), .rst(rst_tx), .d({link_up_rx, gigabit_rx, rx_clock_present}),
+    .q({link_up_sync, gigabit_sync, rx_clock_tx})
   );
+
+  // The in-band link and speed bits change together, but either may come out
+  // of the synchronizer a cycle before the other. A pair is taken only once it
+  // reads the same twice, so a link that comes up at a new speed never shows a
+  // one-cycle mismatch that would take the port down.
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
+      in_band_q  <= '0;
+      link_up_tx <= 1'b0;
+      gigabit_tx <= 1'b0;
+    end else begin
+      in_band_q <= {link_up_sync, gigabit_sync};
+      if (in_band_q == {link_up_sync, gigabit_sync}) begin
+        link_up_tx <= link_up_sync;
+        gigabit_tx <= gigabit_sync;
+      end
+    end
+  end
+
+  assign speed_differs = link_up_tx && gigabit_tx != gigabit;
 
   // Every stream is marked dropping by a sweep of the bitmap after the port goes
   // down, and the port stays down until the sweep has finished.
@@ -167,7 +191,7 @@ module tx_port
   logic        clear_valid, clear_valid_q, cleared_since;
   logic [9:0]  clear_stream, clear_stream_q;
 
-  assign phys_up = link_up_tx && rx_clock_tx && tx_enable;
+  assign phys_up = link_up_tx && rx_clock_tx && tx_enable && !speed_differs;
 
   always_ff @(posedge clk_tx or posedge rst_tx) begin
     if (rst_tx) begin
@@ -215,7 +239,7 @@ module tx_port
     logic [SEQ_W-1:0]      seq;
     stamp_cfg_t            stamp;
     logic [5:0]            lines;
-    logic [6:0]            units;
+    logic [7:0]            units;
     logic [11:0]           wire_bytes;
     logic [RING_PTR_W-1:0] ring_index;
     logic                  drop;
@@ -242,7 +266,7 @@ module tx_port
 
   typedef struct packed {
     logic [5:0]            lines;
-    logic [6:0]            units;
+    logic [7:0]            units;
     logic [11:0]           wire_bytes;
     logic [12:0]           with_preamble;
     logic [12:0]           with_gap;
@@ -345,7 +369,8 @@ module tx_port
   logic [12:0]  sized_wire_preamble, sized_wire_gap;
   logic [2:0]   measured_start;
   logic [5:0]   sized_lines;
-  logic [6:0]   sized_units;
+  logic [7:0]   sized_units;
+  logic         measured_empty;
 
   always_ff @(posedge clk_tx) begin
     measured.sched_time <= got.sched_time;
@@ -358,6 +383,7 @@ module tx_port
     measured_last       <= {1'b0, got.length} + (got.flags[FLAG_KEEP_FCS] ? 12'd3 : 12'hFFF);
     measured_start      <= got.frame_addr[2:0];
     measured_same       <= got_same;
+    measured_empty      <= got.length == '0 && !got.flags[FLAG_KEEP_FCS] && !got.frame_addr[0];
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -380,8 +406,8 @@ module tx_port
     sized_wire          <= measured_wire;
     sized_wire_preamble <= 13'(measured_wire) + 13'(PREAMBLE_BYTES);
     sized_wire_gap      <= 13'(measured_wire) + 13'(PREAMBLE_BYTES + IFG_BYTES);
-    sized_lines         <= 6'(line_last[11:6]) + 6'd1;
-    sized_units         <= 7'(unit_last[11:4]) + 7'd1;
+    sized_lines         <= measured_empty ? 6'd0 : 6'(line_last[11:6]) + 6'd1;
+    sized_units         <= 8'(unit_last[11:4]) + 8'd1;
   end
 
   logic push_drop;
@@ -502,13 +528,13 @@ module tx_port
                   drop: queue[0].drop};
   assign head_valid = queue_count != 0;
 
-  // Streams seen on the port, from the first entry that leaves until an entry
-  // flagged last of set leaves. When the link comes back, the seen streams are
+  // Streams seen on the port, from the first entry that leaves until the
+  // entry flagged final leaves. When the link comes back, the seen streams are
   // the ones in the dropping state, and the port counts as dropping until each
   // has rejoined or ended. The set lives through a tx reset, because the
   // scheduler's streams run on, and a flush clears it.
   logic        seen [NUM_STREAMS];
-  logic        seen_read, head_seen, stream_joins, stream_ends, marked_last, marked_first;
+  logic        seen_read, head_seen, stream_joins, stream_ends, marked_final, marked_first;
   logic        leaves_marked;
   logic [10:0] seen_count, seen_next, marked_count;
   logic        marked_many;
@@ -546,13 +572,13 @@ module tx_port
 
   // What the head's leave will do to the counts, registered while it waits
   always_ff @(posedge clk_tx) begin
-    stream_joins <= !head_seen && !head.flags[FLAG_LAST];
-    stream_ends  <= head_seen && head.flags[FLAG_LAST];
-    marked_last  <= head_seen && head.drop && head.flags[FLAG_LAST];
+    stream_joins <= !head_seen && !head.flags[FLAG_FINAL];
+    stream_ends  <= head_seen && head.flags[FLAG_FINAL];
+    marked_final <= head_seen && head.drop && head.flags[FLAG_FINAL];
     marked_first <= head_seen && head.drop && head.flags[FLAG_FIRST];
   end
 
-  assign leaves_marked = marked_last || (marked_first && up);
+  assign leaves_marked = marked_final || (marked_first && up);
   assign seen_next     = leave_q && stream_joins ? seen_count + 1'b1
                        : leave_q && stream_ends  ? seen_count - 1'b1 : seen_count;
 
@@ -696,7 +722,7 @@ module tx_port
     head_posted <= (slot_match[0] ? post_slot[0].posted_time : '0) | (slot_match[1] ? post_slot[1].posted_time : '0);
 
   // frame length on the wire and the times it sets
-  logic [13:0]       duration_units, span_units, end_units, gap_units;
+  logic [14:0]       duration_units, span_units, end_units, gap_units;
   logic [12:0]       head_wire, head_wire_gap;
   logic [TIME_W-1:0] last_end, gap_end;
   logic [TIME_W-1:0] decide_time_q, end_before, gap_before, last_end_q, leave_time, leave_time_q;
@@ -712,8 +738,8 @@ module tx_port
   // equals the next decision time of the cycle before less 8 ns, so the sums
   // carry in one more unit.
   always_ff @(posedge clk_tx) begin
-    duration_units <= gigabit ? 14'(head_wire) : (14'(head_wire) << 3) + (14'(head_wire) << 1);
-    span_units     <= gigabit ? 14'(head_wire_gap) : (14'(head_wire_gap) << 3) + (14'(head_wire_gap) << 1);
+    duration_units <= gigabit ? 15'(head_wire) : (15'(head_wire) << 3) + (15'(head_wire) << 1);
+    span_units     <= gigabit ? 15'(head_wire_gap) : (15'(head_wire_gap) << 3) + (15'(head_wire_gap) << 1);
     end_units      <= duration_units;
     gap_units      <= span_units;
     end_before     <= {decide_time_q[TIME_W-1:3] + (TIME_W-3)'(end_units) + 1'b1, 3'b000};
@@ -897,7 +923,7 @@ module tx_port
   // leaving frames
   logic [9:0]  unit_ptr;
   logic        frame_on_wire;
-  logic [6:0]  wire_units;
+  logic [7:0]  wire_units;
   logic [10:0] waiting_units;
   logic        mac_done;
   logic        short_gap;
@@ -1010,6 +1036,6 @@ module tx_port
   /* verilator lint_on PINCONNECTEMPTY */
 
   // status
-  always_ff @(posedge clk_tx) status <= {dropping && up, !pause_due, rx_clock_tx, link_up_tx};
+  always_ff @(posedge clk_tx) status <= {speed_differs, dropping && up, !pause_due, rx_clock_tx, link_up_tx};
 
 endmodule

@@ -25,7 +25,7 @@ module tx_regs
   input  logic [NUM_PORTS-1:0] dropped_event,
   input  logic [NUM_PORTS-1:0] pause_event,
   input  logic [NUM_PORTS-1:0] late_event,
-  input  logic [3:0]           status [NUM_PORTS]
+  input  logic [4:0]           status [NUM_PORTS]
 );
 
   localparam int NUM_KINDS    = 6;
@@ -247,7 +247,7 @@ module tx_regs
               reg_resp.rdata <= {23'd0, tx_enable[port], 7'd0, gigabit[port]};
             end
           end
-          ACCESS_STATUS:   reg_resp.rdata <= {28'd0, status[port]};
+          ACCESS_STATUS:   reg_resp.rdata <= {27'd0, status[port]};
           default:         reg_resp.error <= 1'b1;
         endcase
       end

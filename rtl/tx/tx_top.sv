@@ -7,6 +7,7 @@ module tx_top
 (
   input  logic                  clk_tx,
   input  logic                  rst_tx,
+  input  logic                  rst_time,
 
   input  logic                  reg_valid,
   input  reg_req_t              reg_req,
@@ -52,6 +53,7 @@ module tx_top
   input  logic                  clk_rx          [NUM_PORTS],
   input  logic                  rst_rx          [NUM_PORTS],
   input  logic                  link_up         [NUM_PORTS],
+  input  logic                  rx_gigabit      [NUM_PORTS],
   input  logic                  pause_valid     [NUM_PORTS],
   input  logic [15:0]           pause_quanta    [NUM_PORTS],
   input  logic                  rx_clock_present [NUM_PORTS],
@@ -81,8 +83,8 @@ module tx_top
   logic flush_tx;
   sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) flush_sync (.clk(clk_tx), .rst(rst_tx), .d(flush), .q(flush_tx));
 
-  // Time base. It has no reset so that a tx soft reset leaves it running; it
-  // starts from zero at configuration.
+  // Time base. It takes rst_time, asserted only at power-up and PLL lock, so a
+  // tx soft reset leaves it running. Leaving reset is handled as a load of 0.
   logic              time_load;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [TIME_W-1:0] time_set;
@@ -93,18 +95,6 @@ module tx_top
   logic [2:0]        phase;
   logic [TICK_W-1:0] tick_next;
   logic [TIME_W-1:0] decide_time, decide_far;
-
-  // verilator lint_off PROCASSINIT
-  initial begin
-    tick         = '0;
-    time_valid   = 1'b1;
-    freeze       = '0;
-    settle       = '0;
-    phase        = '0;
-    decide_time  = TIME_W'(LEAD * 8);
-    decide_far   = TIME_W'(LEAD * 8 + 24);
-  end
-  // verilator lint_on PROCASSINIT
 
   always_comb begin
     if (time_load)       tick_next = time_set[TIME_W-1:3];
@@ -142,30 +132,40 @@ module tx_top
   always_ff @(posedge clk_tx) digit_phase <= MOD5[3*digit_total +: 3];
 
   // The decision times step with the count, each from its own register.
-  always_ff @(posedge clk_tx) begin
-    tick <= tick_next;
-    if (time_load) begin
-      decide_time <= {time_set[TIME_W-1:3] + TICK_W'(LEAD), 3'b000};
-      decide_far  <= {time_set[TIME_W-1:3] + TICK_W'(LEAD + 3), 3'b000};
-    end else if (freeze == 0) begin
-      decide_time <= decide_time + 64'd8;
-      decide_far  <= decide_far + 64'd8;
-    end
-
-    if (time_load) begin
-      freeze     <= 2'd3;
-      settle     <= '1;
-      time_valid <= 1'b0;
-    end else if (freeze != 0) begin
-      freeze <= freeze - 1'b1;
-    end else if (settle != 0) begin
-      settle <= settle - 1'b1;
+  always_ff @(posedge clk_tx or posedge rst_time) begin
+    if (rst_time) begin
+      tick        <= '0;
+      decide_time <= TIME_W'(LEAD * 8);
+      decide_far  <= TIME_W'(LEAD * 8 + 24);
+      freeze      <= 2'd3;
+      settle      <= '1;
+      time_valid  <= 1'b0;
+      phase       <= '0;
     end else begin
-      time_valid <= 1'b1;
-    end
+      tick <= tick_next;
+      if (time_load) begin
+        decide_time <= {time_set[TIME_W-1:3] + TICK_W'(LEAD), 3'b000};
+        decide_far  <= {time_set[TIME_W-1:3] + TICK_W'(LEAD + 3), 3'b000};
+      end else if (freeze == 0) begin
+        decide_time <= decide_time + 64'd8;
+        decide_far  <= decide_far + 64'd8;
+      end
 
-    if (freeze == 2'd1) phase <= digit_phase;
-    else if (freeze == 0) phase <= phase == 3'd4 ? 3'd0 : phase + 3'd1;
+      if (time_load) begin
+        freeze     <= 2'd3;
+        settle     <= '1;
+        time_valid <= 1'b0;
+      end else if (freeze != 0) begin
+        freeze <= freeze - 1'b1;
+      end else if (settle != 0) begin
+        settle <= settle - 1'b1;
+      end else begin
+        time_valid <= 1'b1;
+      end
+
+      if (freeze == 2'd1) phase <= digit_phase;
+      else if (freeze == 0) phase <= phase == 3'd4 ? 3'd0 : phase + 3'd1;
+    end
   end
 
   // Each port gets its own copy of the phase to keep the fan-out local. The next
@@ -174,13 +174,10 @@ module tx_top
   // merged otherwise.
   logic [2:0] port_phase [NUM_PORTS];
 
-  // verilator lint_off PROCASSINIT
-  initial for (int p = 0; p < NUM_PORTS; p++) port_phase[p] = '0;
-  // verilator lint_on PROCASSINIT
-
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_phase
-    (* keep *) always_ff @(posedge clk_tx)
-      if (freeze == 2'd1) port_phase[p] <= digit_phase;
+    (* keep *) always_ff @(posedge clk_tx or posedge rst_time)
+      if (rst_time) port_phase[p] <= '0;
+      else if (freeze == 2'd1) port_phase[p] <= digit_phase;
       else if (freeze == 0) port_phase[p] <= port_phase[p] == 3'd4 ? 3'd0 : port_phase[p] + 3'd1;
   end
 
@@ -191,7 +188,7 @@ module tx_top
   logic [NUM_PORTS-1:0] gigabit, tx_enable;
   logic [NUM_PORTS-1:0] sent_event, short_gap_event, dropped_event, pause_event, late_event;
   logic [11:0]          sent_bytes [NUM_PORTS];
-  logic [3:0]           status [NUM_PORTS];
+  logic [4:0]           status [NUM_PORTS];
 
   tx_regs regs (
     .clk(clk_tx), .rst(rst_tx),
@@ -237,7 +234,7 @@ module tx_top
       .next_on_grid(gigabit[p] || port_phase[p] == 3'((9 - LEAD % 5) % 5)),
       .time_valid(time_valid), .phase(port_phase[p]),
       .gigabit(gigabit[p]), .tx_enable(tx_enable[p]),
-      .clk_rx(clk_rx[p]), .rst_rx(rst_rx[p]), .link_up_rx(link_up[p]),
+      .clk_rx(clk_rx[p]), .rst_rx(rst_rx[p]), .link_up_rx(link_up[p]), .gigabit_rx(rx_gigabit[p]),
       .pause_valid_rx(pause_valid[p]), .pause_quanta_rx(pause_quanta[p]),
       .rx_clock_present(rx_clock_present[p]),
       .line_req_valid(line_req_valid[p]), .line_req_ready(line_req_ready[p]),

@@ -12,7 +12,7 @@ module tb_tx;
   always #3.75  clk_mem = ~clk_mem;
   always #4.1   clk_rx_common = ~clk_rx_common;
 
-  logic rst_tx = 1, rst_sched = 1, rst_mem = 1, rst_rx_common = 1;
+  logic rst_tx = 1, rst_time = 1, rst_sched = 1, rst_mem = 1, rst_rx_common = 1;
 
   // dut
   logic                 reg_valid = 0;
@@ -49,6 +49,7 @@ module tb_tx;
   logic                 clk_rx [P];
   logic                 rst_rx [P];
   logic                 link_up [P];
+  logic                 rx_gigabit [P];
   logic                 pause_valid [P];
   logic [15:0]          pause_quanta [P];
   logic                 rx_clock_present [P];
@@ -211,7 +212,8 @@ module tb_tx;
     seq_at  = int'(f.stamp.seq_offset);
     time_at = int'(f.stamp.time_offset);
     ip_at   = int'(f.stamp.ip_offset);
-    d = f.stored[0:f.length-1];
+    d = {};
+    for (int i = 0; i < f.length; i++) d.push_back(f.stored[i]);
     if (f.flags[FLAG_STAMP_SEQ])
       for (int i = 0; i < 4; i++) d[seq_at + i] = f.seq[8*(3-i) +: 8];
     if (f.flags[FLAG_STAMP_TIME])
@@ -339,7 +341,8 @@ module tb_tx;
   function automatic void expected_lines(input refill_t frame, output line_t want [$]);
     int first_unit, last_unit;
     want = {};
-    if (frame.stored_length <= 0) return;
+    // no stored bytes at an even half reads nothing, at an odd half one unit
+    if (frame.stored_length <= 0 && frame.addr % 16 == 0) return;
     first_unit = frame.addr / 16;
     last_unit  = (frame.addr + frame.stored_length - 1) / 16;
     for (int unit = first_unit; unit <= last_unit; unit++) begin
@@ -630,12 +633,51 @@ module tb_tx;
 
   int report_lags [4] = '{24, 32, 40, 48};
 
+
+  // chains of frames held by the minimum gap, one per port
+  longint chain_launch [P] = '{default: 0};
+  longint chain_bytes [P] = '{default: 0};
+  longint chain_frames [P] = '{default: 0};
+  logic [31:0] chain_seq [P] = '{default: 32'h7900_0000};
+  longint bytes_before [P], frames_before [P];
+
+  int long_lengths [6] = '{1518, 1519, 1618, 1619, 2024, 2047};
+  int short_lengths [6] = '{0, 0, 1, 59, 60, 0};
+  bit short_keep [6] = '{0, 0, 0, 0, 0, 1};
+
+  task automatic read_counter(input int p, input int offset, output longint value);
+    logic [31:0] low, high;
+    bit error;
+    reg_access(0, 20'h01000 + 20'(p * 'h100 + offset), 0, low, error);
+    reg_access(0, 20'h01000 + 20'(p * 'h100 + offset + 4), 0, high, error);
+    value = longint'({high, low});
+  endtask
+
+  // The first frame of a chain leaves at 740000 and every later one at the
+  // end of the one before plus the minimum gap, its own s being earlier.
+  task automatic chain_frame(input int port, input int stream, input logic [7:0] data [$],
+                             input logic [7:0] flags, input stamp_cfg_t stamp, input bit dropped);
+    longint sched, launch, byte_ns, sent;
+    bit first;
+    first   = chain_launch[port] == 0;
+    byte_ns = gigabit_tb[port] ? 8 : 80;
+    sent    = flags[2] ? data.size() + 4 : (data.size() < 60 ? 60 : data.size()) + 4;
+    launch  = first ? 740000 : chain_launch[port];
+    sched   = first ? 740000 : launch - 1000;
+    add_frame(port, stream, sched, launch, data, flags, chain_seq[port], stamp, dropped, !first);
+    chain_seq[port]++;
+    chain_launch[port] = launch + (8 + sent + 12) * byte_ns;
+    chain_bytes[port] += sent;
+    chain_frames[port]++;
+  endtask
+
   // scenarios
   stamp_cfg_t udp_ipid = '{seq_offset: 11'd42, time_offset: 11'd46, ip_offset: 11'd14, csum_kind: CSUM_IPID_UDP};
   stamp_cfg_t udp_odd  = '{seq_offset: 11'd43, time_offset: 11'd47, ip_offset: 11'd14, csum_kind: CSUM_UDP};
   stamp_cfg_t plain    = '{seq_offset: 11'd42, time_offset: 11'd46, ip_offset: 11'd14, csum_kind: CSUM_NONE};
+  stamp_cfg_t stamp_at_zero = '{seq_offset: 11'd0, time_offset: 11'd4, ip_offset: 11'd14, csum_kind: CSUM_NONE};
 
-  localparam logic [7:0] FIRST = 8'h08, SEQ = 8'h01, TIME = 8'h02, KEEP = 8'h04;
+  localparam logic [7:0] FIRST = 8'h08, SEQ = 8'h01, TIME = 8'h02, KEEP = 8'h04, LAST = 8'h10, FINAL = 8'h20;
 
   initial begin
     logic [7:0] f [$];
@@ -644,6 +686,7 @@ module tb_tx;
 
     for (int p = 0; p < P; p++) begin
       link_up[p] = 1;
+      rx_gigabit[p] = 1;
       rx_clock_present[p] = 1;
       pause_valid[p] = 0;
       pause_quanta[p] = 0;
@@ -667,7 +710,7 @@ module tb_tx;
     make_udp(f, 64, 6);   fix_checksums(f, 14, 0);
     add_frame(0, 1, 31000, 38192, f, SEQ, 32'h01020306, udp_ipid, 0, 1);
     make_udp(f, 64, 7);   fix_checksums(f, 14, 0);
-    add_frame(1, 2, 31000, 38192, f, TIME, 32'h0, udp_odd, 0, 0);
+    add_frame(1, 2, 31000, 38192, f, TIME | FINAL, 32'h0, udp_odd, 0, 0);
 
     // pause on port 2 during a frame, then a frame held by the gap
     make_udp(f, 1000, 8); fix_checksums(f, 14, 0);
@@ -704,7 +747,7 @@ module tb_tx;
     make_udp(f, 64, 12);  fix_checksums(f, 14, 0);
     add_frame(1, 2, 100003, 100040, f, SEQ | TIME, 32'h5, udp_odd, 0, 0);
     make_udp(f, 70, 13);  fix_checksums(f, 14, 0);
-    add_frame(1, 2, 100050, 100040 + (8 + 68 + 12) * 80, f, SEQ | TIME, 32'h6, udp_ipid, 0, 1);
+    add_frame(1, 2, 100050, 100040 + (8 + 68 + 12) * 80, f, SEQ | TIME | FINAL, 32'h6, udp_ipid, 0, 1);
 
     // late data on port 0
     make_udp(f, 300, 14); fix_checksums(f, 14, 0);
@@ -715,7 +758,7 @@ module tb_tx;
     set_marks(115000);
 
     #100;
-    rst_tx = 0; rst_sched = 0; rst_mem = 0; rst_rx_common = 0;
+    rst_tx = 0; rst_time = 0; rst_sched = 0; rst_mem = 0; rst_rx_common = 0;
 
     wait_until(10000);
     for (int p = 0; p < P; p++) begin
@@ -727,6 +770,7 @@ module tb_tx;
     wait_until(40000);
     group_map = 8'b11_10_01_00;
     wait_until(50000);
+    rx_gigabit[1] = 0;
     reg_write(20'h01100, 32'h00000100);
     gigabit_tb[1] = 0;
 
@@ -774,6 +818,7 @@ module tb_tx;
     check_counter(3, 'h10, 100 + 68 + 68, "BYTES_SENT");
 
     // Back to gigabit on port 1 for the group cases below.
+    rx_gigabit[1] = 1;
     reg_write(20'h01100, 32'h00000101);
     gigabit_tb[1] = 1;
 
@@ -917,7 +962,7 @@ module tb_tx;
 
     // A zero-quanta pause ends the running pause, and port 2's frame leaves in
     // the cycle the second pause takes effect.
-    add_frame(2, 3, 530000, 0, f, 0, 32'h7600_0001, plain, 0, 0, 0);
+    add_frame(2, 3, 530000, 0, f, FINAL, 32'h7600_0001, plain, 0, 0, 0);
     wait_until(525000);
     send_pause(2, 16'd100);
     wait_until(540000);
@@ -964,6 +1009,108 @@ module tb_tx;
     for (int p = 0; p < P; p++)
       if (expected[p].size() != 0) fail($sformatf("port %0d: %0d frames not seen", p, expected[p].size()));
     if (reports_expected.size() != 0) fail($sformatf("%0d reports missing", reports_expected.size()));
+    // Final departures on port 2. Stream 9 ends a pass just before the link
+    // drops and stays under way, so the port is dropping until its next pass.
+    // Stream 10 had its final departure and is not waited for.
+    make_udp(f, 64, 27);
+    add_frame(2, 9, 630000, 630000, f, FIRST | LAST, 32'h7800_0001, plain, 0, 0);
+    add_frame(2, 10, 631000, 631000, f, FIRST | LAST | FINAL, 32'h7800_0002, plain, 0, 0);
+    add_frame(2, 9, 660000, 660000, f, FIRST | LAST | FINAL, 32'h7800_0003, plain, 0, 0);
+    wait_written(2);
+    set_marks(10_000_000);
+    wait_until(633000);
+    link_up[2] = 0;
+    wait_until(634000);
+    link_up[2] = 1;
+    wait_until(650000);
+    reg_access(0, 20'h01204, 0, rdata, error);
+    if (!rdata[3]) fail("port 2 not dropping after its link returned between two passes");
+    wait_until(665000);
+    reg_access(0, 20'h01204, 0, rdata, error);
+    if (rdata[3]) fail("port 2 still dropping after its stream rejoined");
+
+    // Stream 11 is cut by a link drop. Its last-of-set entry does not end the
+    // dropping state, and its final entry, dropped, does.
+    add_frame(2, 11, 680000, 680000, f, FIRST, 32'h7800_0004, plain, 0, 0);
+    add_frame(2, 11, 700000, 0, f, LAST, 32'h7800_0005, plain, 1, 0, 0);
+    add_frame(2, 11, 710000, 0, f, FINAL, 32'h7800_0006, plain, 1, 0, 0);
+    wait_written(2);
+    wait_until(683000);
+    link_up[2] = 0;
+    wait_until(684000);
+    link_up[2] = 1;
+    wait_until(705000);
+    reg_access(0, 20'h01204, 0, rdata, error);
+    if (!rdata[3]) fail("port 2 stopped dropping at a last-of-set entry that was not final");
+    wait_until(715000);
+    reg_access(0, 20'h01204, 0, rdata, error);
+    if (rdata[3]) fail("port 2 still dropping after a dropped final entry");
+
+    // Frame lengths. Each chain of frames is held by its minimum gap, so every
+    // launch follows from the wire time of the frame before. Port 0 runs at
+    // 1000 Mb/s and port 3 at 100 Mb/s.
+    rx_gigabit[3] = 0;
+    reg_write(20'h01300, 32'h00000100);
+    gigabit_tb[3] = 0;
+    read_counter(0, 'h10, bytes_before[0]);
+    read_counter(3, 'h10, bytes_before[3]);
+    read_counter(0, 'h08, frames_before[0]);
+    read_counter(3, 'h08, frames_before[3]);
+    wait_until(730000);
+
+    foreach (long_lengths[i]) begin
+      make_udp(f, long_lengths[i], 40 + i); fix_checksums(f, 14, 0);
+      chain_frame(0, 14, f, SEQ | TIME, udp_ipid, 0);
+      make_udp(f, long_lengths[i], 50 + i); fix_checksums(f, 14, 0);
+      chain_frame(3, 13, f, SEQ | TIME, udp_ipid, 0);
+    end
+
+    // Kept FCS of the longest frame, 129 units from offset 8. A sequence stamp
+    // at offset 0 must not reach the FCS bytes past index 2,047.
+    next_addr = ((next_addr + 15) / 16) * 16 + 8;
+    make_udp(f, 2047, 60); fix_checksums(f, 14, 0);
+    chain_frame(0, 14, f, KEEP | SEQ | TIME, stamp_at_zero, 0);
+
+    // Short frames, padded unless the FCS is kept. A frame of no bytes is
+    // placed at both halves of a unit.
+    foreach (short_lengths[i]) begin
+      f = {};
+      for (int b = 0; b < short_lengths[i]; b++) f.push_back(8'(b * 29 + i));
+      if (short_lengths[i] == 0) next_addr = ((next_addr + 15) / 16) * 16 + 8 * (i % 2);
+      chain_frame(0, 14, f, short_keep[i] ? KEEP : 8'h00, plain, 0);
+    end
+    f = {};
+    chain_frame(3, 13, f, FINAL, plain, 0);
+    chain_frame(0, 14, f, FINAL, plain, 0);
+
+    wait_until(chain_launch[3] + 20000);
+    for (int p = 0; p < P; p++)
+      if (expected[p].size() != 0) fail($sformatf("port %0d: %0d frames not seen", p, expected[p].size()));
+    if (reports_expected.size() != 0) fail($sformatf("%0d reports missing", reports_expected.size()));
+    foreach (chain_bytes[p])
+      if (p == 0 || p == 3) begin
+        check_counter(p, 'h10, bytes_before[p] + chain_bytes[p], "BYTES_SENT");
+        check_counter(p, 'h08, frames_before[p] + chain_frames[p], "FRAMES_SENT");
+        check_counter(p, 'h30, p == 0 ? 1 : 0, "LATE_DATA");
+      end
+
+    // PHY speed against PORT_CFG
+    rx_gigabit[0] = 0;
+    repeat (20) @(posedge clk_tx);
+    reg_access(0, 20'h01004, 0, rdata, error);
+    if (rdata[4] != 1'b1 || rdata[0] != 1'b1)
+      fail($sformatf("port 0 status %b with the PHY at the other speed", rdata[4:0]));
+    if (dut.g_port[0].port.up) fail("port 0 up with the PHY at the other speed");
+    link_up[0] = 0;
+    repeat (20) @(posedge clk_tx);
+    reg_access(0, 20'h01004, 0, rdata, error);
+    if (rdata[4] != 1'b0) fail($sformatf("port 0 status %b with the link down", rdata[4:0]));
+    link_up[0] = 1;
+    rx_gigabit[0] = 1;
+    repeat (1100) @(posedge clk_tx);
+    reg_access(0, 20'h01004, 0, rdata, error);
+    if (rdata[4] != 1'b0 || !dut.g_port[0].port.up)
+      fail($sformatf("port 0 status %b after the speeds agree again", rdata[4:0]));
 
     // time base load is refused while a stream is enabled
     any_enabled = 1;
@@ -999,13 +1146,44 @@ module tb_tx;
     if (frames_checked == 0) fail("no frame's line requests were checked");
     $display("line requests: %0d frames, %0d requests checked", frames_checked, requests_checked);
 
+    // A tx soft reset leaves the time base running.
+    begin
+      longint tick_before;
+      tick_before = longint'(tick);
+      rst_tx = 1;
+      repeat (50) @(posedge clk_tx);
+      #1;
+      if (!time_valid || longint'(tick) < tick_before + 50)
+        fail($sformatf("time base at %0d, valid %0d, during a tx reset from %0d", tick, time_valid, tick_before));
+      rst_tx = 0;
+    end
+
+    // A PLL relock clears it, and it runs again from 0 after the release.
+    repeat (20) @(posedge clk_tx);
+    rst_tx = 1;
+    rst_time = 1;
+    repeat (20) @(posedge clk_tx);
+    #1;
+    if (tick != 0 || time_valid) fail($sformatf("time base at %0d, valid %0d, in its reset", tick, time_valid));
+    @(negedge clk_tx);
+    rst_time = 0;
+    rst_tx = 0;
+    repeat (200) @(posedge clk_tx);
+    #1;
+    if (!time_valid) fail("time not valid 200 cycles after its reset");
+    if (tick < 190 || tick > 200) fail($sformatf("time base at %0d 200 cycles after its reset", tick));
+    if (dut.phase != 3'(tick % 5) || dut.port_phase[1] != 3'(tick % 5))
+      fail($sformatf("grid phase %0d after a relock, tick %0d", dut.phase, tick));
+    reg_access(0, 20'h00000, 0, rdata, error);
+    if (error || rdata > 32'd4000) fail($sformatf("TIME_NOW_LO reads %0d after a relock", rdata));
+
     if (errors == 0) $display("PASS tx unit testbench");
     else $display("FAIL tx unit testbench: %0d errors", errors);
     $finish;
   end
 
   initial begin
-    #2_000_000;
+    #4_000_000;
     fail("time-out");
     $display("FAIL tx unit testbench: %0d errors", errors);
     $finish;
