@@ -1076,7 +1076,7 @@ module tb_tx;
     foreach (short_lengths[i]) begin
       f = {};
       for (int b = 0; b < short_lengths[i]; b++) f.push_back(8'(b * 29 + i));
-      if (short_lengths[i] == 0) next_addr = ((next_addr + 15) / 16) * 16 + 8 * (i % 2);
+      if (short_lengths[i] == 0) next_addr = ((next_addr + 63) / 64) * 64 + 16 + 8 * (i % 2);
       chain_frame(0, 14, f, short_keep[i] ? KEEP : 8'h00, plain, 0);
     end
     f = {};
