@@ -18,10 +18,13 @@ Decisions
   the first grid point at or after its E, which counts the gap from the last
   frame actually sent and any pause, and it never waits for peers.
 - The dropping state after link-up covers the streams of the port that have
-  already had an entry and still have entries to come. A stream leaves it when
-  its first-of-set entry launches, and the port holds peers again once no
-  stream is left in it. A port with transmit enable off is down for the whole
-  run and link events on it are ignored.
+  had an entry but not their final one, the last-of-set entry of the last loop
+  that the scheduler flags FINAL. A stream leaves it when its first-of-set entry
+  launches or its final entry leaves, and the port holds peers again once no
+  stream is left in it. A stream cut by the stop time has no final entry, as a
+  stopped or endless stream has none in the design, so it stays under way. A
+  port with transmit enable off is down for the whole run and link events on it
+  are ignored.
 - A frame launched before a link-down is counted as sent in full. Pauses run
   on while a port is down, and a pause of 0 quanta ends the running one.
 - A frame is short-gapped when the end of the previous frame plus the minimum
@@ -36,9 +39,9 @@ Decisions
   writes the identification field on every frame of the stream.
 - The stop time (from --until, else stop_time_ns) ends every stream before its
   first entry with s at or after it. A stream that loops forever needs one.
-- A frame shorter than 60 bytes is padded with zeros to 60 before the FCS,
-  unless its FCS is kept as stored, and BYTES_SENT counts the bytes after the
-  SFD.
+- Every length from 0 to 2,047 is sent. A frame shorter than 60 bytes is
+  padded with zeros to 60 before the FCS, unless its FCS is kept as stored, and
+  BYTES_SENT counts the bytes after the SFD.
 - The command line refuses a scenario whose registers.txt sets up other streams,
   port settings, groups or rates than streams.json. Without registers.txt the
   table in streams.json is used alone.
@@ -130,9 +133,9 @@ class StreamPlayer:
                 if self.loops_left == 0:
                     self.more = False
                     self.state = "finished"
+                    entry.final = True
         if self.more and self.until is not None and self.s >= self.until:
             self.more = False
-        entry.final = not self.more
         return entry
 
 

@@ -1,0 +1,100 @@
+"""The dropping state after a link drop ends at a first-of-set entry or a stream's final one."""
+
+GIGABIT_GROUP = [{"speed": 1000, "group": 0, "tx_enable": True},
+                 {"speed": 1000, "group": 0, "tx_enable": True},
+                 {"speed": 1000, "group": 2, "tx_enable": True},
+                 {"speed": 1000, "group": 3, "tx_enable": True}]
+
+
+def by_time(departures, port):
+    return {record["sched_time"]: record for record in departures if record["port"] == port}
+
+
+# Stream 0 on port 0 plays three passes of two frames, at 200,000 and 201,000
+# and then every 10 us. Port 0 is down from 202,000 to 204,000, between two
+# passes, so stream 0 is dropping until 210,000. A pause of 12 quanta from
+# 209,000 holds that frame to 215,144. Port 1's frame at 212,000 does not wait
+# for it, because port 0 holds no peer while it is dropping.
+BETWEEN_PASSES = {
+    "ports": GIGABIT_GROUP,
+    "streams": [
+        {"id": 0, "port": 0, "start_ns": 200000, "loops": 3,
+         "frames": [{"length": 60, "delay": 1000}, {"length": 60, "delay": 9000}]},
+        {"id": 1, "port": 1, "start_ns": 212000, "loops": 1,
+         "frames": [{"length": 60, "delay": 1000}]},
+    ],
+    "events": [{"port": 0, "tx_cycle": 25250, "kind": "link_down"},
+               {"port": 0, "tx_cycle": 25500, "kind": "link_up"},
+               {"port": 0, "tx_cycle": 26125, "kind": "pause", "quanta": 12}],
+}
+
+
+def test_link_return_between_passes_keeps_stream_dropping(run_case):
+    departures, summary = run_case(BETWEEN_PASSES)
+    port0 = by_time(departures, 0)
+    port1 = by_time(departures, 1)
+    assert not any(record["dropped"] for record in departures)
+    assert port0[210000]["launch_time"] == 215144
+    assert not port0[210000]["holds_peers"]
+    assert port0[220000]["holds_peers"]
+    assert port1[212000]["launch_time"] == 212000
+    assert summary["ports"][0]["FRAMES_SENT"] == 6
+
+
+# Stream 0 is a span of three frames at 200,000, 205,000 and 230,000, cut by a
+# link drop from 201,000 to 202,000. Its last two entries are dropped, and the
+# final one ends the dropping state. Stream 2 then starts at 235,000 and is
+# held by a pause to 245,144, and port 1's frame at 240,000 waits for it.
+FINAL_DROPPED = {
+    "ports": GIGABIT_GROUP,
+    "streams": [
+        {"id": 0, "port": 0, "start_ns": 200000, "loops": 1,
+         "frames": [{"length": 60, "delay": 5000}, {"length": 60, "delay": 25000},
+                    {"length": 60, "delay": 1000}]},
+        {"id": 1, "port": 1, "start_ns": 240000, "loops": 1,
+         "frames": [{"length": 60, "delay": 1000}]},
+        {"id": 2, "port": 0, "start_ns": 235000, "loops": 1,
+         "frames": [{"length": 60, "delay": 1000}]},
+    ],
+    "events": [{"port": 0, "tx_cycle": 25125, "kind": "link_down"},
+               {"port": 0, "tx_cycle": 25250, "kind": "link_up"},
+               {"port": 0, "tx_cycle": 29125, "kind": "pause", "quanta": 20}],
+}
+
+
+def test_dropped_final_entry_ends_dropping(run_case):
+    departures, summary = run_case(FINAL_DROPPED)
+    port0 = by_time(departures, 0)
+    port1 = by_time(departures, 1)
+    assert [port0[s]["dropped"] for s in (200000, 205000, 230000)] == [False, True, True]
+    assert port0[235000]["launch_time"] == 243240
+    assert port0[235000]["holds_peers"]
+    assert port1[240000]["launch_time"] == 243240
+    assert summary["ports"][0]["DROPPED"] == 2
+
+
+# An endless stream cut by the stop time has no final entry, as a stopped or
+# endless stream has none in the design, so it stays under way on its port. A
+# span's last entry is final and takes it out.
+STOPPED_STREAM = {
+    "ports": GIGABIT_GROUP,
+    "until": 225000,
+    "streams": [
+        {"id": 0, "port": 0, "start_ns": 200000, "loops": 0,
+         "frames": [{"length": 60, "delay": 10000}]},
+        {"id": 1, "port": 0, "start_ns": 205000, "loops": 1,
+         "frames": [{"length": 60, "delay": 1000}, {"length": 60, "delay": 1000}]},
+    ],
+}
+
+
+def test_stopped_stream_stays_under_way(tmp_path):
+    from conftest import build_scenario
+    from jcrmodel import Scenario
+    from jcrmodel.replay import Replay
+
+    folder = build_scenario(STOPPED_STREAM, str(tmp_path / "scenario"))
+    engine = Replay(Scenario.load(folder), STOPPED_STREAM["until"])
+    departures = engine.run()
+    assert [record["sched_time"] for record in departures] == [200000, 205000, 206000, 210000, 220000]
+    assert engine.ports[0].seen == {0}
