@@ -164,8 +164,8 @@ reads already issued finish into the buffers, and then restarts the
 retired-line count of each port from zero. The domain 1 registers return to
 their reset values, which clears transmit enable in PORT_CFG, and the host must
 enable the ports again. The time base keeps counting. After the reset the heaps
-pop their backlog, and all streams are in the dropping state until their next
-first-of-set entries.
+pop their backlog, and all streams under way are in the dropping state until
+their next first-of-set entries or their final departures.
 
 sched
 -----

@@ -227,7 +227,9 @@ module tb_sched_top;
       e.stream            = 10'(stream_id[k]);
       e.frame_addr        = streams[k].frame_addr[d];
       e.length            = 11'(streams[k].length[d]);
+      // the scheduler writes FINAL itself, whatever the descriptor holds
       e.flags             = streams[k].flags[d];
+      e.flags[FLAG_FINAL] = streams[k].loops != 0 && loop == streams[k].loops - 1 && d == streams[k].count - 1;
       e.seq               = 32'(i);
       e.stamp.seq_offset  = 11'(streams[k].seq_offset);
       e.stamp.time_offset = 11'(streams[k].time_offset);
@@ -264,7 +266,7 @@ module tb_sched_top;
       logic [127:0] word = '0;
       streams[k].frame_addr[i] = 24'(id * 4096 + i * 200);
       streams[k].length[i]     = 60 + 37 * i + id;
-      streams[k].flags[i]      = 8'((i == 0 ? 8 : 0) | (i == count - 1 ? 16 : 0) | (id & 3));
+      streams[k].flags[i]      = 8'((i == 0 ? 8 : 0) | (i == count - 1 ? 16 : 0) | (id & 3) | ((id & 4) != 0 ? 32 : 0));
       streams[k].delay[i]      = base_delay + (spread ? longint'(i * 1373 + id * 17) : 0);
       word[23:0]  = streams[k].frame_addr[i];
       word[34:24] = 11'(streams[k].length[i]);
