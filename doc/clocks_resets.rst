@@ -195,7 +195,7 @@ host
 
 Traffic continues. The domain 0 registers return to their reset values, which
 releases any domain that SOFT_RESET was holding and any PHY that PHY_RESET was
-holding, aborts an MDIO transfer, and clears BUS_ERRORS and MEM_LOST. The
+holding, aborts an MDIO transfer, clears BUS_ERRORS and sets MEM_LOST. The
 register and loader crossings are cleared. An access in flight is lost with its
 reply, and a loader command stops after its current line. The command decoder
 starts again at a command byte, and the host must resend the command it was

@@ -238,7 +238,7 @@ Domain 0, global (host clock)
    * - 0x00000C
      - RESET_STATUS
      - RO, bit 16 W1C
-     - live
+     - live, bit 16 set
      - 0 to 6 domain in reset (order as SOFT_RESET), 8 to 11 rx clock present,
        12 tx PLL lock, 13 mem PLL lock, 14 sched PLL lock, 16 MEM_LOST (sticky)
    * - 0x000010
@@ -327,7 +327,8 @@ counters are cleared by a tx reset.
      - PORT_STATUS
      - RO
      - live
-     - 0 link up, 1 rx clock present, 2 paused, 3 dropping, 4 speed mismatch
+     - 0 link up, 1 rx clock present, 2 paused, 3 dropping, 4 speed mismatch,
+       5 speed locked
    * - port + 0x08, 0x0C
      - FRAMES_SENT
      - RO 64
@@ -438,7 +439,8 @@ the clear is done.
      - SCHED_STATUS
      - RO
      - 0
-     - 0 some stream active, 1 go in progress, 2 clear in progress
+     - 0 some stream active, 1 go in progress, 2 clear in progress, 3 entries
+       in flight, 4 configuration locked
    * - 0x210008
      - REFUSED
      - RO
@@ -494,8 +496,20 @@ the clear is done.
      - port p, bin b = 0 to 15
 
 Writes to a stream entry while it is armed or active are refused, except a CTRL
-write with armed clear, which stops the stream at its next pop. GROUP_MAP and
-RATE writes are refused while any stream is active.
+write with armed clear, which disarms an armed stream and stops an active one.
+SCHED_STATUS bit 3 is set while a ring write waits or any port's RING_LEVEL is
+not 0. Bit 4 is set while a stream is armed or any of bits 0 to 3 is set.
+GROUP_MAP and RATE writes are refused while bit 4 is set. PORT_STATUS bit 5 is
+set while the tx copy of SCHED_STATUS bit 4 is set or a frame of the port is on
+the wire, and a PORT_CFG write that changes bit 0 is refused while it is set.
+The rules are explained in :doc:`specification`, under Configuration changes
+and Stopping a stream.
+
+MEM_LOST reads 1 after power-up and after a host reset, because SDRAM holds no
+image then that the host has loaded, and it is set again whenever the mem
+domain is in reset. The host writes 1 to bit 16 to clear it before it loads the
+image. If the bit reads 1 after the load, a mem reset has come in between and
+the image must be loaded again.
 
 Domain 3, mem
 -------------
@@ -679,9 +693,9 @@ Examples, host bytes then reply bytes:
    * - read rx2 counter 0 with rx2's clock stopped
      - ``02 00 01 60``
      - ``82 01 00 00 00 00``
-   * - write CTRL of an armed stream 5 (0x2000A0)
+   * - write CTRL of an active stream 5 (0x2000A0)
      - ``01 A0 00 20 00 00 00 00``
-     - ``81 00``, the stream stops at its next pop
+     - ``81 00``, the stream stops after its entries up to s = t + H
    * - unknown command 0x55
      - ``55``
      - ``FF 55``
@@ -714,7 +728,14 @@ Requests that meet
        the new data.
    * - A register write to an armed or active stream
      - Refused with status 3, except a CTRL write with armed clear, which
-       stops the stream at its next pop. Its other CTRL bits are ignored.
+       disarms an armed stream and stops an active one. Its other CTRL bits
+       are ignored.
+   * - A stop of one stream while another of the same port plays
+     - The stopped stream sends its entries with s up to L = t + H, t being
+       the scheduler's time base when it takes the write, and none after. The
+       other stream is not affected. A second stop keeps the first L.
+   * - A stop while the stream's entries up to L wait behind a paused port
+     - They are popped after the stop and still sent, in order.
    * - Arm during a go
      - The register bus carries one access at a time. The go releases the
        streams armed when the GO write reaches the scheduler. A stream armed by
@@ -735,8 +756,9 @@ Requests that meet
    * - GO with both bits set
      - The stop is applied first, and nothing is released.
    * - A time-base set
-     - TIME_CTRL bit 0 is refused while any stream is armed or active, or any
-       ring or launch register still holds an entry. Otherwise the time base
+     - TIME_CTRL bit 0 is refused while the tx copy of SCHED_STATUS bit 4 is
+       set, that is while any stream is armed or active or any entry has not
+       been launched or dropped and reported. Otherwise the time base
        takes TIME_SET (bits 2:0 cleared) and time valid is low in every domain
        around the jump. TIME_NOW reads the new time once the reply has come.
    * - Two ports of a group with equal s
@@ -759,8 +781,15 @@ Requests that meet
        already on the wire completes. MEM_LOST is set, loader commands end with
        status 1, and SDRAM content must be reloaded before streams are armed
        again.
-   * - GROUP_MAP, RATE or a PORT_CFG speed change while streams are enabled
-     - Refused with status 3.
+   * - GROUP_MAP or RATE written while entries are in flight
+     - Refused with status 3 while SCHED_STATUS bit 4 is set, also after the
+       last stream has finished. Accepted from the first sched cycle in which
+       bit 4 is clear.
+   * - A PORT_CFG speed change while entries are in flight or a frame is on
+       the wire
+     - Refused with status 3 while PORT_STATUS bit 5 of the port is set.
+       Accepted from the first tx cycle in which it is clear. The other ports
+       do not lock it, except through SCHED_STATUS bit 4.
    * - A match rule written while a frame is being received
      - The frame is judged by the old or the new rule. The order is free. The
        next frame uses the new rule. Rules and LAT_CTRL are applied when the

@@ -224,12 +224,65 @@ others become active. All streams of one go are judged against the same time,
 the time base at the cycle in which the GO write reaches the scheduler. An
 active stream finishes after the departure of the last-of-set descriptor of its
 last loop. Writes to an armed or active entry are refused, except a CTRL write
-with armed clear, which stops the stream at its next pop. A stop-all (GO bit 1)
-disarms all armed streams and stops all active ones in the same way. Entries
-already in a ring still leave, and a stop takes effect within H.
+with armed clear, which disarms an armed stream and stops an active one (see
+`Stopping a stream`_).
 
 Sequence numbers count per stream, starting at 0 with the first departure after
 the go and adding 1 for each departure, dropped ones included.
+
+Stopping a stream
+-----------------
+
+A CTRL write with bit 4 clear to an active stream stops it. The scheduler takes
+the write in one sched cycle and records the stop limit L = t + H, where t is
+its copy of the time base in that cycle. Every entry of the stream with s at or
+below L still departs, and the stream ends before its first entry with s above
+L. Entries up to L may already be in the ring at the stop or may be popped
+after it (for example on a paused port whose ring is full), and both are sent,
+or dropped if the port is down, as usual. The first entry above L is not
+written to a ring. Its pop removes the stream from its heap instead, and no
+sequence number is spent on it.
+
+Nothing is popped above now + H, so the boundary does not depend on how far
+the heap has run. For example, a stream with a frame every 20 us from
+s = 400,000 that is stopped when the scheduler's time base reads 450,000 gets
+L = 550,000. Its frames up to s = 540,000 leave and the frame at 560,000 is the
+first one not sent. A second stop write to a stream that is already stopping is
+answered with status 0 and keeps the first L. The other streams of the port
+play on.
+
+After a stop the stream's registers read as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Register
+     - Reads
+   * - STATE
+     - 0x1 (active) until the pop that removes the stream, then 0x0. That pop
+       comes when the first entry above L is due, H before its s, so a stream
+       with a long gap stays active that long. If the stream plays its last
+       loop to the end with every entry at or below L, it finishes as usual and
+       STATE reads 0x2.
+   * - CTRL
+     - bit 4 clear from the stop write on, with port and checksum kind as
+       before. The write's other bits are ignored.
+   * - SEQ
+     - the number of departures of the stream, sent and dropped, which is the
+       sequence number the first unsent entry would have had
+   * - LOOPS_LEFT
+     - the value after the last entry that departed. The pass that the stop
+       cut short is still counted, so a stream with LOOPS = 3 stopped in its
+       second pass reads 2. A stream that plays until stopped reads 0.
+
+A stop-all (GO bit 1) works differently. It disarms all armed streams and
+clears the stream states and heaps in one sweep of 1,024 sched cycles, which
+ends every stream at once. Entries already written to a ring still leave, and
+entries not yet popped are never sent, whatever their s. The entry waiting in
+the ring's write register at the sweep is dropped. In normal operation (ring
+not full, port not paused) the last entry sent has s close to t + H, but the
+boundary depends on the pop timing, so scenarios keep every s clear of it.
 
 
 Schedule
@@ -629,19 +682,64 @@ to the loader, which the arbiter serves after descriptor fetches and port reads.
 The commands, replies, status codes and examples are in :doc:`interface`.
 
 
-Speed change
-============
+Configuration changes
+=====================
 
-The transmit speed of a port is set by PORT_CFG bit 0 and can change only while
-no stream is armed or active, because the grid and byte time of queued frames
-depend on it. A write that would change it at another time is refused. The
-receiver follows the speed in the PHY's in-band status by itself. While the PHY
-reports a speed other than PORT_CFG, the port counts as down and PORT_STATUS bit
-4 is set. Its entries are then dropped and counted rather than sent at the wrong
-rate. Once the speeds agree again the port rejoins as after any link drop.
-A change of the PHY's speed always passes through link down, and the receive
-clock may stop for a while. A frame being received at that moment is lost
-without being counted, and a clock stop of 2 us resets the rx domain (see
+The speed in PORT_CFG bit 0, GROUP_MAP and the RATE registers shape the
+schedule and the launch of every entry already handed to the tx side. The grid,
+the byte time and the group rule of a queued frame depend on them, and a speed
+change under a frame on the wire would corrupt it. We therefore refuse such a
+write with status 3 until nothing is left that it could affect. BUS_ERRORS
+counts the refusal and BUS_ERROR_ADDR keeps its address, as for any other
+refused access.
+
+We refuse rather than flush the rings. A flush would silently drop entries that
+the host has already committed to sending, and the model and the host's own
+counts would then disagree about what left. A host that wants its change at
+once writes a stop-all first and waits for the drain.
+
+The scheduler shows the state in SCHED_STATUS bit 4 (configuration locked),
+which is set while any of these hold:
+
+- a stream is armed or active, or a go or a clear is in progress,
+- a pop has written an entry that still waits in the ring's write register,
+- some port has entries in its ring, its heads or its report path whose launch
+  reports have not come back (RING_LEVEL of that port is not 0).
+
+An entry counts until its report reaches the scheduler, and a dropped entry is
+reported like a sent one, so bit 4 clears once every entry has been launched or
+dropped. A GROUP_MAP or RATE write is accepted exactly when bit 4 is clear in
+the sched cycle that decides the write. Only the host can set bit 4 again, by
+arming a stream or writing GO, so a host that reads SCHED_STATUS with bit 4
+clear and then writes GROUP_MAP or RATE is accepted. To test a change in the
+first cycle it is allowed, the host polls SCHED_STATUS until bit 4 reads 0 and
+writes at once.
+
+The tx side keeps a copy of bit 4, which follows it within 3 tx cycles, and adds
+the port's own frame on the wire. PORT_STATUS bit 5 (speed locked) is set while
+the copy is set or a frame of that port is between its launch decision and its
+last byte. A PORT_CFG write that changes bit 0 is accepted exactly when bit 5 of
+that port is clear in the tx cycle that decides the write, so a host that reads
+bit 5 clear and then writes PORT_CFG is accepted. A PORT_CFG write that leaves
+bit 0 as it is (transmit enable only) is never refused. A load of the time base
+through TIME_CTRL bit 0 is refused while the copy of bit 4 is set.
+
+How long the drain takes depends on the ports. After the last stream has
+finished, its entries leave within about H of the finish, plus the slip of the
+port. A pause extends this by up to its length (33.6 ms at 1000 Mb/s), and a
+port that is down drops its entries on schedule. A stopped stream counts as
+active until the pop that removes it.
+
+Speed and the receiver
+----------------------
+
+The receiver follows the speed in the PHY's in-band status by itself. While the
+PHY reports a speed other than PORT_CFG, the port counts as down and PORT_STATUS
+bit 4 is set. Its entries are then dropped and counted rather than sent at the
+wrong rate. Once the speeds agree again the port rejoins as after any link
+drop. A change of the PHY's speed always passes through link down, and the
+receive clock may stop for a while. A frame being received at that moment is
+lost without being counted, and a clock stop of 2 us resets the rx domain (see
 :doc:`clocks_resets`).
 
 
