@@ -69,10 +69,12 @@ module global_regs
   assign reset_status = {15'd0, mem_lost, 1'b0, pll_locked[2], pll_locked[1], pll_locked[0],
                          rx_clock_present, 1'b0, domain_in_reset};
 
+  // MEM_LOST comes out of reset set, because SDRAM holds no loaded image at
+  // power-up and a host reset cannot tell whether a mem reset went unread.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       soft_reset        <= '0;
-      mem_lost          <= 1'b0;
+      mem_lost          <= 1'b1;
       bus_errors        <= '0;
       last_error_addr   <= '0;
       scratch           <= '0;

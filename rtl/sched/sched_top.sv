@@ -43,8 +43,9 @@ module sched_top
 
   output logic                wm_valid [NUM_PORTS],
   output logic [TIME_W-1:0]   wm_value [NUM_PORTS],
+  input  logic [NUM_PORTS-1:0] ring_idle,
 
-  output logic                any_enabled,
+  output logic                config_locked,
   output logic [7:0]          group_map
 );
 
@@ -220,6 +221,8 @@ module sched_top
   stream_dyn_t dyn_rd, dyn_q;
   desc_t       desc0_q, desc1_q;
   logic [FRAC_W-1:0] frac_q;
+  logic [TIME_W-1:0] stop_q;
+  logic              stop_we;
 
   logic        cfg_we, dyn_we, desc0_we, desc1_we, frac_we;
   logic [STREAM_W-1:0] cfg_wa, dyn_wa, desc_wa, frac_wa;
@@ -325,8 +328,7 @@ module sched_top
   logic                prev_insert;
   logic [1:0]          prev_insert_port;
 
-  assign group_map   = group_map_q;
-  assign any_enabled = armed_count != '0 || active_count != '0 || go_active;
+  assign group_map = group_map_q;
 
   always_ff @(posedge clk) limit <= now_ns + LOOKAHEAD_NS;
 
@@ -414,6 +416,8 @@ module sched_top
   assign req_is_slip  = reg_req.addr[19:13] == 7'b0001000 && reg_req.addr[12:8] != '0;  // 0x10100 to 0x11FFF
 
   logic go_request, stop_request;
+  logic in_flight, config_locked_q;
+
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -472,7 +476,7 @@ module sched_top
     case (req_q.addr)
       20'h10000: local_refused = local_write && req_q.wdata[0] && !req_q.wdata[1] && (go_active || clearing);
       20'h10004: begin
-        local_rdata   = {29'd0, clearing, go_active, active_count != '0};
+        local_rdata   = {27'd0, config_locked_q, in_flight, clearing, go_active, active_count != '0};
         local_refused = local_write;
       end
       20'h10008: begin
@@ -485,11 +489,11 @@ module sched_top
       end
       20'h10010: begin
         local_rdata   = {24'd0, group_map_q};
-        local_refused = local_write && (active_count != '0 || go_active);
+        local_refused = local_write && config_locked_q;
       end
       20'h10020, 20'h10024, 20'h10028, 20'h1002C: begin
         local_rdata   = rate_q[req_q.addr[3:2]];
-        local_refused = local_write && (active_count != '0 || go_active);
+        local_refused = local_write && config_locked_q;
       end
       default: local_known = 1'b0;
     endcase
@@ -679,7 +683,7 @@ module sched_top
   logic        dec_ring, dec_heap, dec_insert, dec_scale, dec_remove, dec_push;
   logic [DESC_ADDR_W-1:0] dec_push_addr;
   logic [2:0]  dec_credit_back;
-  logic        dec_wait, dec_refused;
+  logic        dec_wait, dec_refused, dec_stop;
   logic signed [2:0] dec_armed_delta, dec_active_delta;
   reg_resp_t   dec_resp;
   desc_t       cur_desc;
@@ -723,10 +727,25 @@ module sched_top
 
   assign ring_busy = ring_wr_valid[0] || ring_wr_valid[1] || ring_wr_valid[2] || ring_wr_valid[3];
 
+  // Configuration stays locked until every entry handed to a ring has been
+  // reported back. The read of SCHED_STATUS and the refusal use this one register.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      in_flight       <= 1'b1;
+      config_locked_q <= 1'b1;
+    end else begin
+      in_flight       <= ring_busy || !(&ring_idle);
+      config_locked_q <= ring_busy || !(&ring_idle) || armed_count != '0 || active_count != '0
+                         || go_active || clearing;
+    end
+  end
+
+  assign config_locked = config_locked_q;
+
   // conditions, registered so that the decision starts from single bits
   logic        cond_cur_full, cond_other_full, cond_final, cond_loop_end, cond_same;
   logic        cond_rsp_found, cond_rsp_slot, cond_rsp_same, cond_late, cond_go_hold;
-  logic        cond_state_read, cond_reg_stop, cond_reg_refuse, cond_ring_held;
+  logic        cond_state_read, cond_reg_stop, cond_reg_refuse, cond_ring_held, cond_stop_sent;
   logic [2:0]  cond_field;
   logic [7:0]  cond_field_hot;
   logic        reg_disarm, reg_arm;
@@ -753,6 +772,7 @@ module sched_top
       cond_go_hold    <= prev_insert && prev_insert_port == cfg_q.port;
       cond_state_read <= req_q.addr[15];
       cond_ring_held  <= ring_busy;
+      cond_stop_sent  <= ev_time <= stop_q;
       cond_field      <= field;
       cond_field_hot  <= 8'(1) << field;
       cond_reg_stop   <= dyn_q.active && reg_disarm;
@@ -785,6 +805,7 @@ module sched_top
     dec_credit_back  = 3'd0;
     dec_wait         = 1'b0;
     dec_refused      = 1'b0;
+    dec_stop         = 1'b0;
     dec_armed_delta  = '0;
     dec_active_delta = '0;
     dec_resp         = '{rdata: 32'd0, error: 1'b0};
@@ -794,8 +815,8 @@ module sched_top
         dec_credit_back = 3'd2;
         if (cond_ring_held) begin
           // held while a ring write waits on the shared entry register
-        end else if (!dyn_q.active || dyn_q.stop) begin
-          // stopped: replace the top with +infinity and write nothing
+        end else if (!dyn_q.active || (dyn_q.stop && !cond_stop_sent)) begin
+          // first entry past the stop limit: replace the top with +infinity and write nothing
           dec_heap          = 1'b1;
           dec_remove        = 1'b1;
           dyn_n.active      = 1'b0;
@@ -814,6 +835,7 @@ module sched_top
             dec_remove       = 1'b1;
             dyn_n.active     = 1'b0;
             dyn_n.finished   = 1'b1;
+            dyn_n.stop       = 1'b0;
             dec_active_delta = -3'sd1;
           end else begin
             dec_scale = 1'b1;
@@ -912,9 +934,10 @@ module sched_top
             default: dec_resp.rdata = {21'd0, cfg_q.ip_offset};
           endcase
         end else if (cond_reg_stop) begin
-          // only a disarm is taken, and it stops the stream at its next pop
+          // only a disarm is taken, and a repeated stop keeps the first limit
           dyn_n.stop = 1'b1;
           dec_dyn_we = 1'b1;
+          dec_stop   = !dyn_q.stop;
         end else if (cond_reg_refuse) begin
           dec_resp.error = 1'b1;
         end else begin
@@ -954,8 +977,9 @@ module sched_top
   logic [STREAM_W-1:0] wb_stream;
   logic [1:0]  wb_port;
   logic [2:0]  wb_credit_back;
-  logic        wb_wait, wb_refused;
+  logic        wb_wait, wb_refused, wb_stop;
   logic signed [2:0] wb_armed_delta, wb_active_delta;
+  logic [TIME_W-1:0] wb_stop_limit;
   logic [ACC_W-1:0] wb_base;
   logic [DELAY_W-1:0] wb_delay;
   logic        wb_phase;
@@ -988,6 +1012,8 @@ module sched_top
       wb_credit_back  <= dec_credit_back;
       wb_wait         <= dec_wait;
       wb_refused      <= dec_refused;
+      wb_stop         <= dec_stop;
+      wb_stop_limit   <= limit;
       wb_armed_delta  <= dec_armed_delta;
       wb_active_delta <= dec_active_delta;
       wb_stream      <= ev_stream;
@@ -1120,6 +1146,16 @@ module sched_top
     if (cond_field_hot[7]) cfg_merge.ip_offset = req_q.wdata[10:0];
     for (int i = 0; i < CFG_W; i++) if (clear_reset[i * 3 / CFG_W]) cfg_merge[i] = 1'b0;
   end
+
+  // stop limits, valid only while the stream's stop flag is set
+  (* no_rw_check *) logic [TIME_W-1:0] stop_mem [NUM_STREAMS];
+
+  always_ff @(posedge clk) begin
+    if (stop_we) stop_mem[wb_stream] <= wb_stop_limit;
+    if (phase == 2'd0) stop_q <= stop_mem[rd_stream];
+  end
+
+  assign stop_we = wb_phase && wb_stop && !clearing;
 
   // write back
 

@@ -39,7 +39,9 @@ module slip_loop
   input  logic                 reg_valid,
   input  reg_req_t             reg_req,
   output logic                 reg_resp_valid,
-  output reg_resp_t            reg_resp
+  output reg_resp_t            reg_resp,
+
+  output logic [NUM_PORTS-1:0] ring_idle
 );
 
   localparam int ENTRY_W = TIME_W + LEN_W;
@@ -396,6 +398,9 @@ module slip_loop
   end
 
   assign rep_ready = stage == S_IDLE;
+
+  always_comb
+    for (int p = 0; p < NUM_PORTS; p++) ring_idle[p] = ring_level[p] == '0;
 
   logic level_down [NUM_PORTS];
 

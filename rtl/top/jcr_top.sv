@@ -190,7 +190,8 @@ module jcr_top
   ring_entry_t  ring_wr_entry [NUM_PORTS];
   logic         wm_valid [NUM_PORTS];
   logic [TIME_W-1:0] wm_value [NUM_PORTS];
-  logic         any_enabled;
+  logic         config_locked;
+  logic [NUM_PORTS-1:0] ring_idle;
   logic [7:0]   group_map;
   logic         post_valid [NUM_PORTS];
   logic         post_ready [NUM_PORTS];
@@ -210,8 +211,8 @@ module jcr_top
     .desc_rsp_valid(desc_rsp_valid), .desc_rsp_ready(desc_rsp_ready),
     .desc_rsp_tag(desc_rsp_tag), .desc_rsp_data(desc_rsp_data),
     .ring_wr_valid(ring_wr_valid), .ring_wr_ready(ring_wr_ready), .ring_wr_entry(ring_wr_entry),
-    .wm_valid(wm_valid), .wm_value(wm_value),
-    .any_enabled(any_enabled), .group_map(group_map)
+    .wm_valid(wm_valid), .wm_value(wm_value), .ring_idle(ring_idle),
+    .config_locked(config_locked), .group_map(group_map)
   );
 
   slip_loop slip (
@@ -222,7 +223,8 @@ module jcr_top
     .group_map(group_map), .port_gigabit(port_gigabit_sched),
     .post_valid(post_valid), .post_ready(post_ready), .post(post),
     .reg_valid(slip_reg_valid), .reg_req(slip_reg_req),
-    .reg_resp_valid(slip_reg_resp_valid), .reg_resp(slip_reg_resp)
+    .reg_resp_valid(slip_reg_resp_valid), .reg_resp(slip_reg_resp),
+    .ring_idle(ring_idle)
   );
 
   // memory
@@ -298,7 +300,7 @@ module jcr_top
     .wm_valid(wm_valid), .wm_value(wm_value),
     .post_valid(post_valid), .post_ready(post_ready), .post(post),
     .rep_valid(rep_valid), .rep_ready(rep_ready), .rep(rep),
-    .any_enabled(any_enabled), .group_map(group_map),
+    .any_enabled(config_locked), .group_map(group_map),
     .flush(flush_tx),
     .line_req_valid(line_req_valid), .line_req_ready(line_req_ready),
     .line_req_line(line_req_line), .line_req_first_unit(line_req_first_unit),

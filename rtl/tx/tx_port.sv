@@ -82,6 +82,7 @@ module tx_port
   output logic                  pause_event,
   output logic                  late_event,
   output logic [3:0]            status,
+  output logic                  sending,
   output logic                  link_event,
 
   output logic                  rgmii_txc,
@@ -903,6 +904,7 @@ module tx_port
   logic        short_gap;
 
   assign short_gap    = !gap_sets_start && !gap_after_pause;
+  assign sending      = frame_on_wire;
   assign clear_valid  = leave_q && up && (head.flags[FLAG_FIRST] || !head_seen);
   assign clear_stream = head.stream;
 

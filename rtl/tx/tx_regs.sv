@@ -25,7 +25,8 @@ module tx_regs
   input  logic [NUM_PORTS-1:0] dropped_event,
   input  logic [NUM_PORTS-1:0] pause_event,
   input  logic [NUM_PORTS-1:0] late_event,
-  input  logic [3:0]           status [NUM_PORTS]
+  input  logic [3:0]           status [NUM_PORTS],
+  input  logic [NUM_PORTS-1:0] sending
 );
 
   localparam int NUM_KINDS    = 6;
@@ -186,6 +187,15 @@ module tx_regs
     end
   end
 
+  // A speed change waits until no entry is in flight and the port's own frame has
+  // left. The same register answers PORT_STATUS bit 5 and decides the write.
+  logic [NUM_PORTS-1:0] speed_locked;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) speed_locked <= '1;
+    else     for (int p = 0; p < NUM_PORTS; p++) speed_locked[p] <= any_enabled || sending[p];
+  end
+
   // access
   logic [31:0] high_latch;
 
@@ -238,7 +248,7 @@ module tx_regs
             else                         time_load      <= wdata[0];
           end
           ACCESS_CONFIG: begin
-            if (write && wdata[0] != gigabit[port] && any_enabled) begin
+            if (write && wdata[0] != gigabit[port] && speed_locked[port]) begin
               reg_resp.error <= 1'b1;
             end else if (write) begin
               gigabit[port]   <= wdata[0];
@@ -247,7 +257,7 @@ module tx_regs
               reg_resp.rdata <= {23'd0, tx_enable[port], 7'd0, gigabit[port]};
             end
           end
-          ACCESS_STATUS:   reg_resp.rdata <= {28'd0, status[port]};
+          ACCESS_STATUS:   reg_resp.rdata <= {26'd0, speed_locked[port], 1'b0, status[port]};
           default:         reg_resp.error <= 1'b1;
         endcase
       end

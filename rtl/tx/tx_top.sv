@@ -192,6 +192,7 @@ module tx_top
   logic [NUM_PORTS-1:0] sent_event, short_gap_event, dropped_event, pause_event, late_event;
   logic [11:0]          sent_bytes [NUM_PORTS];
   logic [3:0]           status [NUM_PORTS];
+  logic [NUM_PORTS-1:0] sending;
 
   tx_regs regs (
     .clk(clk_tx), .rst(rst_tx),
@@ -201,7 +202,7 @@ module tx_top
     .gigabit(gigabit), .tx_enable(tx_enable),
     .sent_event(sent_event), .sent_bytes(sent_bytes), .short_gap_event(short_gap_event),
     .dropped_event(dropped_event), .pause_event(pause_event), .late_event(late_event),
-    .status(status)
+    .status(status), .sending(sending)
   );
 
   assign port_gigabit = gigabit;
@@ -256,7 +257,7 @@ module tx_top
       .rep_valid(port_rep_valid[p]), .rep_ready(port_rep_ready[p]), .rep(port_rep[p]),
       .sent_event(sent_event[p]), .sent_bytes(sent_bytes[p]), .short_gap_event(short_gap_event[p]),
       .dropped_event(dropped_event[p]), .pause_event(pause_event[p]), .late_event(late_event[p]),
-      .status(status[p]), .link_event(link_event[p]),
+      .status(status[p]), .sending(sending[p]), .link_event(link_event[p]),
       .rgmii_txc(rgmii_txc[p]), .rgmii_tx_ctl(rgmii_tx_ctl[p]), .rgmii_txd(rgmii_txd[p])
     );
 

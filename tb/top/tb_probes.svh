@@ -36,6 +36,10 @@
 `define PROBE_REPORT(p)          `PROBE_TX.port_rep[p]
 `define PROBE_GO_ACTIVE          `PROBE_SCHED.go_active
 `define PROBE_GO_LIMIT           `PROBE_SCHED.go_limit
+`define PROBE_STOP_WRITE         `PROBE_SCHED.stop_we
+`define PROBE_STOP_STREAM        `PROBE_SCHED.wb_stream
+`define PROBE_STOP_PORT          `PROBE_SCHED.wb_port
+`define PROBE_STOP_LIMIT         `PROBE_SCHED.wb_stop_limit
 `define PROBE_HEAD_SEQ(p)        `PROBE_TX.g_port[p].port.head.seq
 `define PROBE_POST_VALID(p)      `PROBE_TX.post_valid[p]
 `define PROBE_POST_READY(p)      `PROBE_TX.post_ready[p]

@@ -513,6 +513,16 @@ module tb_top;
     end
   end
 
+`ifndef GATE_NETLIST
+  // A stream stop, at the time base from which the scheduler took its limit
+  always @(posedge `PROBE_CLK_SCHED) begin
+    if (`PROBE_STOP_WRITE && go_time_ns >= 0)
+      event_lines.push_back($sformatf("{\"port\": %0d, \"tx_cycle\": %0d, \"kind\": \"stop\", \"stream\": %0d}",
+                                      `PROBE_STOP_PORT, (longint'(`PROBE_STOP_LIMIT) - 100_000) / 8,
+                                      `PROBE_STOP_STREAM));
+  end
+`endif
+
   // SDRAM words and activates, sampled every microsecond of time base from the go
   string word_lines[$];
 
