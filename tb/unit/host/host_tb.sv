@@ -488,6 +488,17 @@ module host_tb;
     repeat (200) @(posedge usb_clk);
     reg_check(24'h700004, 32'h7000_0001);
 
+    $display("host reset alone sets MEM_LOST");
+    reg_write(24'h00000C, 32'h0001_0000, 0);
+    reg_check(24'h00000C, 32'h0000_7500);
+    rst_host = 1'b1;
+    #200ns;
+    rst_host = 1'b0;
+    repeat (200) @(posedge usb_clk);
+    reg_check(24'h00000C, 32'h0001_7500);
+    reg_write(24'h00000C, 32'h0001_0000, 0);
+    reg_check(24'h00000C, 32'h0000_7500);
+
     repeat (50) @(posedge usb_clk);
     $display("late acknowledges %0d, bytes refused by TXE_N %0d", late_acks, refused_bytes);
     if (errors == 0) $display("PASS host_tb");

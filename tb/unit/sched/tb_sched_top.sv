@@ -57,8 +57,9 @@ module tb_sched_top;
   ring_entry_t ring_wr_entry [NUM_PORTS];
   logic        wm_valid [NUM_PORTS];
   logic [TIME_W-1:0] wm_value [NUM_PORTS];
-  logic        any_enabled;
+  logic        config_locked;
   logic [7:0]  group_map;
+  logic [NUM_PORTS-1:0] ring_idle;
 
   sched_top dut (.*);
 
@@ -294,10 +295,27 @@ module tb_sched_top;
   logic [TIME_W-1:0] last_wm [NUM_PORTS];
   bit          writes_forbidden;
   int          ring_stall_port;
+  int          ring_block_port = -1;
+
+  // Entries written and not yet reported, as the slip loop counts them. Reports
+  // come back at random while report_hold is clear.
+  int          outstanding [NUM_PORTS];
+  bit          report_hold = 0;
+
+  always_comb for (int p = 0; p < NUM_PORTS; p++) ring_idle[p] = outstanding[p] == 0;
 
   always @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      ring_wr_ready[p] <= (p == ring_stall_port) ? ($urandom_range(0, 9) == 0) : ($urandom_range(0, 9) < 9);
+      if (flush) outstanding[p] <= 0;
+      else outstanding[p] <= outstanding[p] + int'(ring_wr_valid[p] && ring_wr_ready[p])
+                            - int'(!report_hold && outstanding[p] > 0 && $urandom_range(0, 3) == 0);
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      ring_wr_ready[p] <= p == ring_block_port ? 1'b0 :
+                          (p == ring_stall_port) ? ($urandom_range(0, 9) == 0) : ($urandom_range(0, 9) < 9);
       if (ring_wr_valid[p] && ring_wr_ready[p]) begin
         got[p].push_back(ring_wr_entry[p]);
         if (writes_forbidden) fail($sformatf("port %0d ring write during flush or after stop", p));
@@ -352,6 +370,24 @@ module tb_sched_top;
     end
   endtask
 
+  // stop limits as the scheduler records them
+  longint unsigned stop_limit [1024];
+
+  always @(posedge clk)
+    if (!rst && dut.stop_we) stop_limit[dut.wb_stream] = dut.wb_stop_limit;
+
+  // A stopped stream must have sent exactly its entries up to the stop limit.
+  task automatic check_stopped(string where, int k);
+    int n = stream_id[k];
+    int sent = 0;
+    int port = streams[k].port;
+    build_expected(k, stop_limit[n]);
+    foreach (got[port][i]) if (int'(got[port][i].stream) == n) sent++;
+    if (sent != expected[k].size())
+      fail($sformatf("%s: stream %0d sent %0d entries, %0d lie at or below its stop limit %0d",
+                     where, n, sent, expected[k].size(), stop_limit[n]));
+  endtask
+
   task automatic wait_ns(longint unsigned ns);
     longint unsigned target = now_ns + ns;
     while (now_ns < target) @(posedge clk);
@@ -369,6 +405,7 @@ module tb_sched_top;
     logic [31:0] waits_after_fill;
     longint unsigned go_time;
     bit [MAX_STREAMS-1:0] stopped;
+    int written_at_stop;
 
     stopped = '0;
     rst = 1;
@@ -417,7 +454,7 @@ module tb_sched_top;
 
     // a stream entry is refused while armed
     reg_write(stream_reg(3, 8), 32'd7, 1);
-    if (!any_enabled) fail("any_enabled low with armed streams");
+    if (!config_locked) fail("configuration unlocked with armed streams");
 
     reg_write(GO, 32'd1);
     reg_write(GO, 32'd1, 1);
@@ -453,13 +490,26 @@ module tb_sched_top;
     reg_read(DESC_WAITS, data);
     if (data != waits_after_fill) fail($sformatf("descriptor waits rose in steady state, %0d to %0d", waits_after_fill, data));
 
-    // stop one stream, it goes at its next pop
+    // stop one stream while stream 3 plays on in the same port, and stop it again
+    stop_limit[17] = 0;
     reg_write(stream_reg(17, 0), 32'd0);
     stopped[1] = 1;
+    if (stop_limit[17] == 0) fail("stop of stream 17 recorded no limit");
+    begin
+      automatic longint unsigned first_limit = stop_limit[17];
+      wait_ns(5_000);
+      reg_write(stream_reg(17, 0), 32'd0);
+      if (stop_limit[17] != first_limit) fail("a second stop moved the stop limit");
+    end
+    reg_read(stream_reg(17, 0), data);
+    if (data != 32'd0) fail($sformatf("stream 17 CTRL %h after stop", data));
     wait_ns(120_000);
     reg_read(state_reg(17, 0), data);
     if (data != 32'd0) fail($sformatf("stream 17 STATE %h after stop", data));
     check_ports("stop one", stopped, 0);
+    check_stopped("stop one", 1);
+    reg_read(state_reg(17, 4), data);
+    if (data != 32'(expected[1].size())) fail($sformatf("stream 17 SEQ %0d, expected %0d", data, expected[1].size()));
 
     // stop all
     reg_write(GO, 32'd2);
@@ -469,9 +519,25 @@ module tb_sched_top;
     wait_ns(50_000);
     writes_forbidden = 0;
     reg_read(STATUS, data);
-    if (data[0] != 0 || any_enabled) fail("streams still active after stop all");
+    if (data[0] != 0) fail("streams still active after stop all");
     stopped = '1;
     check_ports("stop all", stopped, 0);
+
+    // With no stream left, entries not yet reported keep the configuration locked.
+    report_hold = 1;
+    outstanding[2] = outstanding[2] + 1;
+    wait_ns(1_000);
+    reg_read(STATUS, data);
+    if (data[4:3] != 2'b11) fail($sformatf("SCHED_STATUS %h with an entry in flight", data));
+    reg_write(GROUP_MAP, 32'h0000_001B, 1);
+    reg_write(RATE + 20'd8, 32'h0001_0000, 1);
+    reg_read(GROUP_MAP, data);
+    if (data != {24'd0, map}) fail($sformatf("refused GROUP_MAP write changed it to %h", data));
+    report_hold = 0;
+    do reg_read(STATUS, data); while (data[4]);
+    if (data[3] || !(&ring_idle)) fail($sformatf("SCHED_STATUS %h while entries are in flight", data));
+    reg_write(GROUP_MAP, {24'd0, map});
+    reg_write(RATE + 20'd8, rate[2]);
 
     // second run on clean heaps, then flush in the middle of it
     for (int p = 0; p < NUM_PORTS; p++) got[p].delete();
@@ -499,7 +565,7 @@ module tb_sched_top;
     wait_idle();
     writes_forbidden = 0;
     reg_read(STATUS, data);
-    if (data[0] != 0 || any_enabled) fail("streams still active after flush");
+    if (data[0] != 0) fail("streams still active after flush");
 
     // third run after the flush
     for (int p = 0; p < NUM_PORTS; p++) got[p].delete();
@@ -514,9 +580,31 @@ module tb_sched_top;
     for (int k = 0; k < 13; k++) program_stream(k, 1);
     reg_write(GO, 32'd1);
     wait_idle();
-    wait_ns(250_000);
+    wait_ns(120_000);
+
+    // Stream 77 is stopped while its ring takes nothing, so its entries up to the
+    // stop limit are popped after the stop and must still be written.
+    ring_block_port = 3;
+    wait_ns(20_000);
+    reg_write(stream_reg(77, 0), 32'd3);
+    written_at_stop = got[3].size();
+    stopped[2] = 1;
+    wait_ns(10_000);
+    ring_block_port = -1;
+    wait_ns(130_000);
+    reg_read(state_reg(77, 0), data);
+    if (data != 32'd0) fail($sformatf("stream 77 STATE %h after stop", data));
+    reg_read(stream_reg(77, 0), data);
+    if (data != 32'h0000_0203) fail($sformatf("stream 77 CTRL %h after stop", data));
     for (int k = 0; k < 13; k++) build_expected(k, 64'hFFFF_FFFF_FFFF_FFFF);
     check_ports("after flush", stopped, 1);
+    check_stopped("stop behind a blocked ring", 2);
+    begin
+      automatic int late = 0;
+      for (int i = written_at_stop; i < got[3].size(); i++) if (got[3][i].stream == 10'd77) late++;
+      $display("stream 77: %0d entries up to the stop limit written after the stop", late);
+      if (late == 0) fail("no entry of stream 77 was popped after its stop, the case tests nothing");
+    end
 
     reg_read(DESC_WAITS, data);
     $display("descriptor fetches %0d, waits %0d", fetches, data);
