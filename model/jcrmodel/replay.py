@@ -35,7 +35,14 @@ Decisions
   header checksum is adjusted without the 0 to 0xFFFF rule, and CSUM_IPID_UDP
   writes the identification field on every frame of the stream.
 - The stop time (from --until, else stop_time_ns) ends every stream before its
-  first entry with s at or after it. A stream that loops forever needs one.
+  first entry with s at or after it. A stream that loops forever needs one or
+  a stop event.
+- A stop event of a stream at tx cycle c sets its stop limit L = 8c + H. The
+  stream keeps every entry with s at or below L and ends before its first entry
+  above L, whenever the walk reaches that entry, because the scheduler cannot
+  have popped anything above L by the stop. The first stop of a stream counts,
+  and a stop of a stream that the port does not carry is an error. A stream
+  ended this way reports the state "stopped".
 - A frame shorter than 60 bytes is padded with zeros to 60 before the FCS,
   unless its FCS is kept as stored, and BYTES_SENT counts the bytes after the
   SFD.
@@ -96,19 +103,21 @@ class Entry:
 
 
 class StreamPlayer:
-    def __init__(self, row, descriptors, rate, until):
+    def __init__(self, row, descriptors, rate, until, stop_limit=None):
         self.row = row
         self.id = row["id"]
         self.port = row["port"]
         self.descriptors = descriptors
         self.rate = rate
         self.until = until
+        self.stop_limit = stop_limit
         self.cursor = row["start_ns"] << 16 | row["start_frac"]
         self.index = 0
         self.loops_left = row["loops"] or None
         self.seq = 0
         self.state = "active"
-        self.more = until is None or self.s < until
+        self.more = True
+        self._check_end()
 
     @property
     def s(self):
@@ -130,10 +139,18 @@ class StreamPlayer:
                 if self.loops_left == 0:
                     self.more = False
                     self.state = "finished"
-        if self.more and self.until is not None and self.s >= self.until:
-            self.more = False
+        self._check_end()
         entry.final = not self.more
         return entry
+
+    def _check_end(self):
+        if not self.more:
+            return
+        if self.stop_limit is not None and self.s > self.stop_limit:
+            self.more = False
+            self.state = "stopped"
+        elif self.until is not None and self.s >= self.until:
+            self.more = False
 
 
 class PortQueue:
@@ -256,19 +273,32 @@ class Replay:
         self.departures = []
         self.emit = sink or self.departures.append
 
+        stop_limits = {}
+        for event in sorted(scenario.events, key=lambda item: item["tx_cycle"]):
+            if event["kind"] == "stop":
+                stop_limits.setdefault(event["stream"], (event["port"], event["tx_cycle"] * TICK_NS + LOOKAHEAD_NS))
+
         by_port = [[] for _ in range(NUM_PORTS)]
         for row in sorted(config["streams"], key=lambda item: item["id"]):
+            stop = stop_limits.pop(row["id"], None)
             if row["start_ns"] < self.go_time + LOOKAHEAD_NS:
+                if stop is not None:
+                    raise ScenarioError(f"stream {row['id']} was refused at the go and cannot be stopped")
                 self.refused.append(row["id"])
                 continue
-            if row["loops"] == 0 and self.until is None:
+            if stop is not None and stop[0] != row["port"]:
+                raise ScenarioError(f"stop of stream {row['id']} names port {stop[0]}, the stream plays on {row['port']}")
+            stop_limit = stop[1] if stop is not None else None
+            if row["loops"] == 0 and self.until is None and stop_limit is None:
                 raise ScenarioError(f"stream {row['id']} plays until stopped, so a stop time is needed")
             group = config["ports"][row["port"]]["group"]
             player = StreamPlayer(row, read_descriptor_set(scenario.memory, row["first_desc"]),
-                                  config["rates"][group], self.until)
+                                  config["rates"][group], self.until, stop_limit)
             self.players.append(player)
             by_port[row["port"]].append(player)
 
+        if stop_limits:
+            raise ScenarioError(f"stop of stream {min(stop_limits)}, which is not in the table")
         self.rows = {player.id: player.row for player in self.players}
         self.ports = [PortState(number, config["ports"][number], PortQueue(by_port[number]))
                       for number in range(NUM_PORTS)]
@@ -276,7 +306,7 @@ class Replay:
         for port in self.ports:
             self.groups.setdefault(port.group, []).append(port)
         self.events = sorted(((event["tx_cycle"] * TICK_NS, order, event)
-                              for order, event in enumerate(scenario.events)),
+                              for order, event in enumerate(scenario.events) if event["kind"] != "stop"),
                              key=lambda item: item[:2])
 
     def run(self):

@@ -22,7 +22,7 @@ CSUM_NONE = 0
 CSUM_UDP = 1
 CSUM_IPID_UDP = 2
 
-EVENT_KINDS = ("pause", "link_down", "link_up")
+EVENT_KINDS = ("pause", "link_down", "link_up", "stop")
 
 
 class ScenarioError(Exception):
@@ -232,7 +232,7 @@ def write_streams(path, config):
         handle.write("\n")
 
 
-# Link and pause events
+# Link, pause and stop events
 
 def validate_events(document):
     if not isinstance(document, dict) or not isinstance(document.get("events"), list):
@@ -250,6 +250,9 @@ def validate_events(document):
         if event["kind"] == "pause":
             _check_int(where, "quanta", event.get("quanta"), 0, 0xFFFF)
             entry["quanta"] = event["quanta"]
+        elif event["kind"] == "stop":
+            _check_int(where, "stream", event.get("stream"), 0, NUM_STREAMS - 1)
+            entry["stream"] = event["stream"]
         checked.append(entry)
     return checked
 
