@@ -12,6 +12,8 @@ from pathlib import Path
 NUM_PORTS = 4
 LOOKAHEAD_NS = 100_000
 FIRST_ANSWER_NS = 2_500
+# A stop write reaches the scheduler within this time of its AT, bridge stalls included
+STOP_TAKEN_NS = 20_000
 COUNTERS = ("FRAMES_SENT", "SHORT_GAPS", "DROPPED", "PAUSES", "LATE_DATA", "SLIP_MAX", "SLIP_COUNT")
 CHANNELS = "AB"
 SLIP_BINS = 16
@@ -63,10 +65,32 @@ def model_input(folder):
     document = json.loads(events.read_text())
     if options.get("rejoin_after_lookahead", False):
         rejoin_after_tx_reset(folder, document["events"])
+    check_stop_events(folder, document["events"])
     extra = options.get("events", [])
     document["events"] = sorted(document["events"] + extra, key=lambda item: item["tx_cycle"])
     (target / "events.json").write_text(json.dumps(document, indent=1) + "\n")
     print(f"model input: go at {summary['go_time_ns']} ns, {len(document['events'])} events")
+
+
+def check_stop_events(folder, events):
+    """Every stop the case writes must appear once in the design's events, taken by
+    the scheduler between its AT and STOP_TAKEN_NS later, and no other stop."""
+    with open(folder / "case.toml", "rb") as handle:
+        stops = {stop["stream"]: stop["at_ns"] for stop in tomllib.load(handle).get("stops", [])}
+    logged = {}
+    for event in events:
+        if event["kind"] != "stop":
+            continue
+        if event["stream"] in logged:
+            raise CheckError(f"stream {event['stream']} was stopped twice")
+        logged[event["stream"]] = event["tx_cycle"] * 8
+    if set(logged) != set(stops):
+        raise CheckError(f"the design stopped streams {sorted(logged)}, the case stops {sorted(stops)}")
+    for stream, taken in sorted(logged.items()):
+        if not stops[stream] <= taken <= stops[stream] + STOP_TAKEN_NS:
+            raise CheckError(f"stream {stream}: stop written at {stops[stream]} ns was taken at {taken} ns")
+        print(f"stop of stream {stream}: written at {stops[stream]} ns, taken at {taken} ns, "
+              f"limit {taken + LOOKAHEAD_NS} ns")
 
 
 def rejoin_after_tx_reset(folder, events):

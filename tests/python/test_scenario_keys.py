@@ -31,3 +31,21 @@ def test_mistyped_capture_key_is_refused(tmp_path):
     result = prepare(tmp_path, text.replace("\nlengths", "\nlenghts", 1))
     assert result.returncode == 1
     assert "unknown key captures." in result.stderr
+
+
+def test_stop_goes_in_time_order(tmp_path):
+    text = SMOKE.read_text().replace("end_ns =", "stops = [{ stream = 2, at_ns = 300_000 }]\nend_ns =", 1)
+    result = prepare(tmp_path, text)
+    assert result.returncode == 0, result.stdout + result.stderr
+    lines = (tmp_path / "out" / "host.txt").read_text().splitlines()
+    index = lines.index("W 200040 00000000")
+    assert lines[index - 1] == "AT 300000"
+    times = [int(line.split()[1]) for line in lines if line.startswith("AT ")]
+    assert times == sorted(times)
+
+
+def test_stop_without_time_is_refused(tmp_path):
+    text = SMOKE.read_text().replace("end_ns =", "stops = [{ stream = 2 }]\nend_ns =", 1)
+    result = prepare(tmp_path, text)
+    assert result.returncode == 1
+    assert "needs exactly stream and at_ns" in result.stderr

@@ -96,6 +96,7 @@ A scenario is `tests/cases/top/NAME.toml`. Times are time-base values in ns.
 | `phy` | list of actions: `at_ns`, `port`, `action`, `value`, `count` |
 | `host` | extra host lines: `before` the image, `at_go` before the go, `after` the go, `end` after the final reads |
 | `hook` | list of crossing hooks: `kind`, `port`, and `from_ns`, `to_ns` where the kind needs them |
+| `stops` | list of single-stream stops: `stream` and `at_ns`, written as a CTRL write of zero after the host lines of that time. The testbench logs the cycle in which the scheduler takes each stop, the model ends the stream at its stop limit, and the run fails unless exactly these streams were stopped, each within 20 us of its time |
 | `compare` | `launched_before_ns` cut, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead`, extra `events` |
 | `rates` | measure the run's rates (see below), optional `margin_ns` |
 
