@@ -418,7 +418,6 @@ module sched_top
   logic go_request, stop_request;
   logic in_flight, config_locked_q;
 
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       reg_state      <= REG_IDLE;
