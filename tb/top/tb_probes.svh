@@ -38,6 +38,10 @@
 `define PROBE_GO_LIMIT           `PROBE_SCHED.go_limit
 `define PROBE_SLIP_REQ_VALID     `PROBE_SCHED.slip_reg_valid
 `define PROBE_SLIP_REQ           `PROBE_SCHED.req_q
+`define PROBE_STOP_WRITE         `PROBE_SCHED.stop_we
+`define PROBE_STOP_STREAM        `PROBE_SCHED.wb_stream
+`define PROBE_STOP_PORT          `PROBE_SCHED.wb_port
+`define PROBE_STOP_LIMIT         `PROBE_SCHED.wb_stop_limit
 `define PROBE_HEAD_SEQ(p)        `PROBE_TX.g_port[p].port.head.seq
 `define PROBE_POST_VALID(p)      `PROBE_TX.post_valid[p]
 `define PROBE_POST_READY(p)      `PROBE_TX.post_ready[p]
