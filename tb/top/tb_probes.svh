@@ -9,6 +9,7 @@
 `define PROBE_LAST_END(p)        `PROBE_TX.g_port[p].port.last_end
 `define PROBE_LEAVE(p)           `PROBE_TX.g_port[p].port.leave
 `define PROBE_RST_TX             tb_top.dut.rst_tx
+`define PROBE_PLL_LOCKED         tb_top.dut.pll_locked
 `define PROBE_RST_SCHED          tb_top.dut.rst_sched
 `define PROBE_RST_MEM            tb_top.dut.rst_mem
 `define PROBE_RST_HOST           tb_top.dut.rst_host

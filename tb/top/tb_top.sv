@@ -566,6 +566,33 @@ module tb_top;
   longint delay_pointer_from [NUM_PORTS], delay_pointer_to [NUM_PORTS];
   bit     configured = 1'b0;
 
+  // A PLL loses lock at a time base value and regains it after a span of
+  // simulated time, because a tx relock restarts the time base from zero.
+  longint pll_unlock_from = 0, pll_unlock_ns = 0;
+  int     pll_unlock_index = 0;
+
+`ifdef GATE_NETLIST
+  initial begin
+    wait (configured);
+    if (pll_unlock_ns != 0) fail("the PLL hook needs the RTL build");
+  end
+`else
+  initial begin
+    wait (configured);
+    if (pll_unlock_ns != 0) begin
+      logic [2:0] locked;
+      while (now_ns < 64'(pll_unlock_from)) #8;
+      locked = `PROBE_PLL_LOCKED;
+      locked[pll_unlock_index] = 1'b0;
+      force `PROBE_PLL_LOCKED = locked;
+      $display("tb: PLL %0d unlocked at time base %0d ns for %0d ns", pll_unlock_index, now_ns, pll_unlock_ns);
+      #(real'(pll_unlock_ns));
+      release `PROBE_PLL_LOCKED;
+      $display("tb: PLL %0d locked again", pll_unlock_index);
+    end
+  end
+`endif
+
   // scenario
   string  folder;
   longint end_ns;
@@ -602,6 +629,10 @@ module tb_top;
             delay_pointer_to[port]   = to_ns;
           end else if (action == "delay_up") begin
             delay_up[port] = 1'b1;
+          end else if (action == "pll_unlock") begin
+            pll_unlock_from  = from_ns;
+            pll_unlock_ns    = to_ns - from_ns;
+            pll_unlock_index = port;
           end else if (action == "hold_pointer") begin
             hold_pointer_from[port] = from_ns;
             hold_pointer_to[port]   = to_ns;
