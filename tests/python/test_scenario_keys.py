@@ -1,5 +1,7 @@
+import struct
 import subprocess
 import sys
+import zlib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
@@ -49,3 +51,113 @@ def test_stop_without_time_is_refused(tmp_path):
     result = prepare(tmp_path, text)
     assert result.returncode == 1
     assert "needs exactly stream and at_ns" in result.stderr
+
+
+def read_pcap(path):
+    blob = path.read_bytes()
+    network = struct.unpack_from("<I", blob, 20)[0]
+    frames, offset = [], 24
+    while offset < len(blob):
+        captured = struct.unpack_from("<IIII", blob, offset)[2]
+        frames.append(blob[offset + 16:offset + 16 + captured])
+        offset += 16 + captured
+    return network, frames
+
+
+FCS_CASE = """end_ns = 500_000
+
+[captures.stored]
+lengths = [60, 40]
+count = 4
+fcs = true
+bad_fcs = [1]
+
+[[image.streams]]
+port = 0
+kind = "span"
+capture = "stored"
+start_ns = 400_000
+keep_fcs = true
+"""
+
+
+def test_capture_carries_fcs_and_wrong_ones(tmp_path):
+    result = prepare(tmp_path, FCS_CASE)
+    assert result.returncode == 0, result.stdout + result.stderr
+    network, frames = read_pcap(tmp_path / "out" / "captures" / "stored.pcap")
+    assert network == 0x50000001
+    assert [len(frame) for frame in frames] == [64, 44, 64, 44]
+    good = [struct.pack("<I", zlib.crc32(frame[:-4])) == frame[-4:] for frame in frames]
+    assert good == [True, False, True, True]
+
+
+def test_bad_fcs_without_fcs_is_refused(tmp_path):
+    result = prepare(tmp_path, FCS_CASE.replace("\nfcs = true\n", "\n"))
+    assert result.returncode == 1
+    assert "bad_fcs needs fcs = true" in result.stderr
+
+
+LATER_GO_CASE = FCS_CASE + """
+[[image.streams]]
+port = 1
+kind = "span"
+capture = "stored"
+start_ns = 600_000
+
+[[later_go]]
+at_ns = 450_000
+lines = ["R 000018 00000000 ffffffff"]
+streams = [1]
+"""
+
+
+def test_later_go_holds_back_its_arm_write(tmp_path):
+    result = prepare(tmp_path, LATER_GO_CASE)
+    assert result.returncode == 0, result.stdout + result.stderr
+    host = (tmp_path / "out" / "host.txt").read_text().splitlines()
+    first_go = host.index("W 210000 00000001")
+    arm = [number for number, line in enumerate(host) if line.startswith("W 200020 ")]
+    assert len(arm) == 1 and arm[0] > first_go
+    assert host[first_go + 1:arm[0]] == ["AT 450000", "R 000018 00000000 ffffffff"]
+    assert host[arm[0] + 1] == "WL 210000 00000001 GO.2"
+
+
+def test_later_go_of_a_stream_not_in_the_image_is_refused(tmp_path):
+    result = prepare(tmp_path, LATER_GO_CASE.replace("streams = [1]", "streams = [5]"))
+    assert result.returncode == 1
+    assert "stream 5 is not armed by the image" in result.stderr
+
+
+HAND_CASE = FCS_CASE + """
+[initial]
+group_map = 0xE0
+
+[[hand_streams]]
+port = 2
+start_ns = 420_000
+lengths = [2047, 1519]
+delays_ns = [20_000, 20_000]
+keep_fcs = true
+"""
+
+
+def test_hand_stream_is_in_image_table_and_registers(tmp_path):
+    result = prepare(tmp_path, HAND_CASE)
+    assert result.returncode == 0, result.stdout + result.stderr
+    folder = tmp_path / "out" / "scenario"
+    sys.path.insert(0, str(ROOT / "model"))
+    from jcrmodel.replay import replay
+    from jcrmodel.scenario import Scenario, registers_disagree
+    scenario = Scenario.load(folder)
+    assert registers_disagree(scenario.config, scenario.registers) == []
+    departures, _ = replay(scenario)
+    sent = [len(bytes.fromhex(item["frame"])) for item in departures if item["port"] == 2]
+    assert sent == [2051, 1523]
+    host = (tmp_path / "out" / "host.txt").read_text().splitlines()
+    assert "W 210010 000000e0" in host and "W 210010 000000e4" not in host
+
+
+def test_mistyped_hand_stream_key_is_refused(tmp_path):
+    result = prepare(tmp_path, HAND_CASE.replace("delays_ns", "delay_ns"))
+    assert result.returncode == 1
+    assert "unknown key hand_streams[0].delay_ns" in result.stderr

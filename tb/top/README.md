@@ -90,14 +90,17 @@ A scenario is `tests/cases/top/NAME.toml`. Times are time-base values in ns.
 | `limit_ns` | simulated time after which the run has timed out (default `end_ns` + 2 ms) |
 | `stall_percent` | chance of a bridge flag stall in each cycle |
 | `check_rx` | read the receive counters after the run and expect what the PHY sent (default true) |
-| `captures.NAME` | a generated capture: `lengths`, `gaps_ns` (start to start, both cycled) and `count` |
+| `captures.NAME` | a generated capture: `lengths`, `gaps_ns` (start to start, both cycled) and `count`. `fcs = true` puts a 4-byte FCS after every frame, and `bad_fcs` lists the frames whose FCS is wrong. Lengths below 60 give frames without an IP header |
 | `image` | the image builder's definition (`scenario`, `ports`, `groups`, `streams`), captures by name |
 | `ports.N` | PHY settings: `ppm` |
 | `phy` | list of actions: `at_ns`, `port`, `action`, `value`, `count` |
 | `host` | extra host lines: `before` the image, `at_go` before the go, `after` the go, `end` after the final reads |
 | `hook` | list of crossing hooks: `kind`, `port`, and `from_ns`, `to_ns` where the kind needs them |
 | `stops` | list of single-stream stops: `stream` and `at_ns`, written as a CTRL write of zero after the host lines of that time. The testbench logs the cycle in which the scheduler takes each stop, the model ends the stream at its stop limit, and the run fails unless exactly these streams were stopped, each within 20 us of its time |
-| `compare` | `launched_before_ns` cut, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead`, extra `events` |
+| `later_go` | list of later gos: `streams` whose arm writes are held back from the image, `at_ns`, host `lines` before the arm writes, `value` of the GO write (default 1) and its expected `status` (default 0) |
+| `hand_streams` | streams of hand-written descriptors placed above the image: `port`, `start_ns`, `loops`, `lengths`, `delays_ns`, `keep_fcs`, `seq_offset` |
+| `initial` | PORT_CFG (`port_cfg` by port), `group_map` and `rates` (by group) written in place of the image's, for a case that changes them later. The image and the model hold the values after the change |
+| `compare` | `launched_before_ns` cut, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead`, extra `events`, `slip_read_within_cycles` |
 | `rates` | measure the run's rates (see below), optional `margin_ns` |
 
 A stream table may carry `repeat = N` to stand for N streams. Copy i adds i
@@ -115,6 +118,7 @@ Host lines are bridge commands:
 | `RR addr value mask limit_ns [statuses]` | read repeated through a reset, refusals allowed as a bit mask of statuses |
 | `NZ addr` | read that must not return zero |
 | `L addr name` | read logged to `reads.txt` |
+| `WL addr data name` | write whose status is logged to `reads.txt` |
 | `MR` / `MW addr count word...` | memory read compared word for word, memory write |
 | `AT ns`, `DELAY ns`, `CLOCKSTOP ns`, `STALL percent` | timing and stalls |
 
@@ -136,6 +140,22 @@ A hook delays launches on purpose, so these cases are held to the group order
 and to the model's departures per port (`order_only`) rather than to its launch
 times.
 
+One more hook, `pll_unlock`, is not a crossing. It holds PLL `port` (0 tx, 1
+mem, 2 sched) unlocked from the time base `from_ns` for `to_ns - from_ns` of
+simulated time, since a tx relock restarts the time base from zero
+(`time_base_relock`).
+
+## Later gos
+
+The model knows one go. The testbench logs every go the scheduler starts and the
+time against which it judged the starts, and the model input plays a stream
+released by a later go as if the first go had released it, except that a start
+earlier than that go's time plus H is refused there and counted with REFUSED.
+Streams that no go releases, such as those armed before a GO with both bits
+set, are left out of the model. The check fails unless each later GO write ended
+with its expected status and the design started one go for each write of 1 that
+it accepted.
+
 ## Reset scenarios
 
 The model knows no resets, so each reset case says how the model's departures
@@ -147,6 +167,13 @@ and a stopped receive clock show up as link events and need no cut. The access
 right after a reset ends is a read repeated from inside the reset until the
 domain answers. The repeated reads land about every microsecond, so the first
 one after the release is not exactly in the first cycle.
+
+The slip loop clears its statistics in the first 64 sched cycles after a sched
+reset, and `reset_sched_slip_read` reads the slip registers in that window. The
+testbench logs every slip register access with the sched cycles since the last
+release (`slip_accesses.txt`), and with `slip_read_within_cycles` the run fails
+unless an access follows each release within that many cycles. On commit
+aca28ef the first read arrived 34 cycles after the release.
 
 ## Line coverage
 
