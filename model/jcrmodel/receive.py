@@ -1,0 +1,280 @@
+"""Receive side of one port: error classes, match rules, counters and the latency histogram."""
+
+import zlib
+from dataclasses import dataclass, field
+
+PREAMBLE = 0x55
+SFD = 0xD5
+NUM_RULES = 16
+NUM_COUNTERS = 256
+NUM_BINS = 32
+FIRST_RULE_COUNTER = 10
+COUNTER_MASK = (1 << 64) - 1
+
+GOOD, GOOD_BYTES, CRC, ALIGNMENT, SYMBOL, DRIBBLE, RUNT, OVERSIZED, PAUSES, STAMPED = range(10)
+CLASS_COUNTER = {"good": GOOD, "crc": CRC, "alignment": ALIGNMENT, "symbol": SYMBOL, "dribble": DRIBBLE,
+                 "runt": RUNT, "oversized": OVERSIZED}
+
+MIN_FRAME = 64
+MAX_FRAME = 1518
+MAX_TAGGED = 1522
+ETHERTYPE_VLAN = 0x8100
+ETHERTYPE_MAC_CONTROL = 0x8808
+OPCODE_PAUSE = 0x0001
+
+REG_LAT_CTRL = 0x004
+REG_RULES = 0x900
+
+
+class ReceiveError(Exception):
+    pass
+
+
+@dataclass
+class Burst:
+    """One carrier event as the PHY drives it, RX_DV asserted throughout.
+
+    data holds the whole bytes from the first preamble byte on. odd_nibble adds
+    one more nibble after them (100 Mb/s only). error_at lists the byte indices
+    whose cycles carry RX_ER, len(data) naming the odd nibble. start_ns is the
+    time base at the first preamble byte.
+    """
+    data: bytes
+    gigabit: bool = True
+    odd_nibble: bool = False
+    error_at: tuple = ()
+    start_ns: int = 0
+    end_ns: int = 0
+    time_valid: bool = True
+
+
+@dataclass
+class Rule:
+    offset: int = 0
+    value: int = 0
+    mask: int = 0
+    index: int = 0
+    chain: bool = False
+    enable: bool = False
+
+    def control(self):
+        return ((self.offset & 0x7FF) | (self.index & 0xFF) << 16 | int(self.chain) << 24
+                | int(self.enable) << 31)
+
+    def set_control(self, word):
+        self.offset = word & 0x7FF
+        self.index = (word >> 16) & 0xFF
+        self.chain = bool(word >> 24 & 1)
+        self.enable = bool(word >> 31 & 1)
+
+
+@dataclass
+class LatencyRule:
+    offset: int = 0
+    rule: int = 0
+    enable: bool = False
+
+    def control(self):
+        return (self.offset & 0x7FF) | (self.rule & 0xF) << 16 | int(self.enable) << 31
+
+    def set_control(self, word):
+        self.offset = word & 0x7FF
+        self.rule = (word >> 16) & 0xF
+        self.enable = bool(word >> 31 & 1)
+
+
+def frame_start(data):
+    """Index of the first byte after the SFD, or None for a carrier event without one."""
+    index = 0
+    while index < len(data) and data[index] == PREAMBLE:
+        index += 1
+    if index == 0 or index >= len(data) or data[index] != SFD:
+        return None
+    return index + 1
+
+
+def fcs_good(frame):
+    return len(frame) >= 4 and zlib.crc32(frame[:-4]) == int.from_bytes(frame[-4:], "little")
+
+
+def ethertype(frame):
+    return int.from_bytes(frame[12:14], "big") if len(frame) >= 14 else None
+
+
+def classify(burst):
+    """Class of a burst and its frame bytes (destination address through FCS).
+
+    The class is None for a carrier event without an SFD, which is no frame.
+    """
+    if burst.gigabit and burst.odd_nibble:
+        raise ReceiveError("an odd nibble cannot be received at 1000 Mb/s")
+    start = frame_start(burst.data)
+    if start is None:
+        return None, b""
+    frame = bytes(burst.data[start:])
+    size = len(frame)
+
+    if any(index >= start for index in burst.error_at):
+        return "symbol", frame
+    if burst.odd_nibble:
+        return ("dribble" if fcs_good(frame) else "alignment"), frame
+    if size < MIN_FRAME:
+        return "runt", frame
+    if size > (MAX_TAGGED if ethertype(frame) == ETHERTYPE_VLAN else MAX_FRAME):
+        return "oversized", frame
+    if not fcs_good(frame):
+        return "crc", frame
+    return "good", frame
+
+
+def is_pause(frame):
+    return ethertype(frame) == ETHERTYPE_MAC_CONTROL and int.from_bytes(frame[14:16], "big") == OPCODE_PAUSE
+
+
+def rule_hits(rules, frame):
+    """Hit of every rule on a good frame, its chain included."""
+    hits = []
+    usable = len(frame) - 4
+    for number, rule in enumerate(rules):
+        hit = rule.enable and rule.offset + 4 <= usable
+        if hit:
+            word = int.from_bytes(frame[rule.offset:rule.offset + 4], "big")
+            hit = (word ^ rule.value) & rule.mask == 0
+        if hit and rule.chain and number > 0:
+            hit = hits[number - 1]
+        hits.append(hit)
+    return hits
+
+
+def latency_bin(latency_ns):
+    """Histogram bin of a latency of zero or more."""
+    if latency_ns < 0:
+        raise ReceiveError(f"latency {latency_ns} ns is negative")
+    return min(NUM_BINS - 1, (latency_ns // 8).bit_length())
+
+
+@dataclass
+class FrameResult:
+    """What one burst did to the port, for reads taken while frames arrive."""
+    start_ns: int
+    end_ns: int
+    kind: str
+    size: int
+    counters: dict = field(default_factory=dict)
+    bins: tuple = ()
+    rejected: int = 0
+    latency_ns: int = None
+
+
+class ReceivePort:
+    """Counters, rules and histogram of one port.
+
+    The design's rx-domain time base lags a few rx cycles behind the time
+    base, and its SFD is seen a few cycles after the pins. Neither is
+    specified, so a latency is known only to within lag_ns either side, and
+    a stamped frame whose window spans two bins (or zero) is listed in
+    ambiguous rather than counted.
+    """
+
+    def __init__(self, lag_ns=0):
+        self.rules = [Rule() for _ in range(NUM_RULES)]
+        self.latency = LatencyRule()
+        self.lag_ns = lag_ns
+        self.counters = [0] * NUM_COUNTERS
+        self.histogram = [0] * NUM_BINS
+        self.lat_rejected = 0
+        self.results = []
+        self.ambiguous = []
+
+    def write(self, offset, value):
+        """A register write at an rx domain offset."""
+        if offset == REG_LAT_CTRL:
+            self.latency.set_control(value)
+            return
+        rule, field_offset = divmod(offset - REG_RULES, 0x10)
+        if not 0 <= rule < NUM_RULES or field_offset not in (0, 4, 8):
+            raise ReceiveError(f"offset {offset:#x} is no writable receive register")
+        if field_offset == 0:
+            self.rules[rule].set_control(value)
+        elif field_offset == 4:
+            self.rules[rule].value = value
+        else:
+            self.rules[rule].mask = value
+
+    def _count(self, result, index, amount=1):
+        self.counters[index] = (self.counters[index] + amount) & COUNTER_MASK
+        result.counters[index] = result.counters.get(index, 0) + amount
+
+    def receive(self, burst):
+        kind, frame = classify(burst)
+        if kind is None:
+            return None
+        result = FrameResult(burst.start_ns, burst.end_ns, kind, len(frame))
+        self.results.append(result)
+        self._count(result, CLASS_COUNTER[kind])
+        if kind != "good":
+            return result
+
+        self._count(result, GOOD_BYTES, len(frame))
+        if is_pause(frame):
+            self._count(result, PAUSES)
+        hits = rule_hits(self.rules, frame)
+        for index in sorted({rule.index for rule, hit in zip(self.rules, hits) if hit}):
+            if index >= FIRST_RULE_COUNTER:
+                self._count(result, index)
+
+        rule = self.latency
+        if not (rule.enable and hits[rule.rule] and rule.offset + 8 <= len(frame) - 4):
+            return result
+        self._count(result, STAMPED)
+        stamp = int.from_bytes(frame[rule.offset:rule.offset + 8], "big")
+        latency = burst.start_ns - stamp
+        result.latency_ns = latency
+        low, high = latency - self.lag_ns, latency + self.lag_ns
+        if not burst.time_valid or high < 0:
+            result.rejected = 1
+            self.lat_rejected += 1
+        elif low < 0 or latency_bin(low) != latency_bin(high):
+            self.ambiguous.append(result)
+        else:
+            result.bins = (latency_bin(latency),)
+            self.histogram[result.bins[0]] += 1
+        return result
+
+    def value(self, name):
+        """Value of COUNTER.i, HIST.b or LAT_REJECTED after every burst so far."""
+        kind, _, number = name.partition(".")
+        if kind == "COUNTER":
+            return self.counters[int(number)]
+        if kind == "HIST":
+            return self.histogram[int(number)]
+        if kind == "LAT_REJECTED":
+            return self.lat_rejected
+        raise ReceiveError(f"unknown receive register {name}")
+
+    def bounds(self, name, settled_ns, until_ns):
+        """Least and greatest value a register may read at an instant between
+        settled_ns and until_ns. A frame counts for certain once it has ended
+        before settled_ns and may count once it has ended before until_ns."""
+        low = high = 0
+        for result in self.results:
+            amount = result_amount(result, name)
+            if not amount:
+                continue
+            if result.end_ns < settled_ns:
+                low += amount
+            if result.end_ns <= until_ns:
+                high += amount
+        return low, high
+
+
+def result_amount(result, name):
+    """Increment that a frame gave to COUNTER.i, HIST.b or LAT_REJECTED."""
+    kind, _, number = name.partition(".")
+    if kind == "COUNTER":
+        return result.counters.get(int(number), 0)
+    if kind == "HIST":
+        return result.bins.count(int(number))
+    if kind == "LAT_REJECTED":
+        return result.rejected
+    raise ReceiveError(f"unknown receive register {name}")
