@@ -16,6 +16,12 @@ COUNTERS = ("FRAMES_SENT", "SHORT_GAPS", "DROPPED", "PAUSES", "LATE_DATA", "SLIP
 CHANNELS = "AB"
 SLIP_BINS = 16
 
+# The rx-domain time base lags the tx one and the SFD is seen a few cycles
+# after the pins, neither by a specified amount, so a latency is judged to
+# within this many rx cycles. A count is certain this long after its frame ends.
+RX_LAG_CYCLES = 12
+RX_SETTLE_CYCLES = 64
+
 
 class CheckError(Exception):
     pass
@@ -387,6 +393,151 @@ def check_rates(folder):
     return 1 if problems else 0
 
 
+def receive_model(folder, bursts):
+    """One receive model per port, with the rule writes of the host program."""
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+    from jcrmodel.receive import Burst, ReceivePort
+    ports = [ReceivePort() for _ in range(NUM_PORTS)]
+    started = False
+    for number, line in enumerate((folder / "host.txt").read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0] not in ("W", "AT"):
+            continue
+        if fields[0] == "AT":
+            started = True
+            continue
+        address = int(fields[1], 16)
+        domain = address >> 20
+        if 4 <= domain < 4 + NUM_PORTS:
+            if started:
+                raise CheckError(f"host.txt:{number}: a receive register written after the start is not modelled")
+            ports[domain - 4].write(address & 0xFFFFF, int(fields[2], 16))
+    for record in bursts:
+        model = ports[record["port"]]
+        model.lag_ns = RX_LAG_CYCLES * (8 if record["gigabit"] else 40)
+        result = model.receive(Burst(bytes.fromhex(record["data"]), record["gigabit"], record["odd"],
+                                     () if record["error_at"] < 0 else (record["error_at"],),
+                                     record["start_ns"], record["end_ns"]))
+        record["class"] = result.kind if result else "none"
+    return ports
+
+
+def read_timed(folder):
+    """Reads of reads.txt in order, each as (name, value, status, reply time)."""
+    reads = []
+    for number, line in enumerate((folder / "reads.txt").read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 5:
+            raise CheckError(f"reads.txt:{number}: cannot read {line!r}")
+        if fields[0] != "first_answer":
+            reads.append((fields[0], int(fields[2], 16), int(fields[3]), int(fields[4])))
+    return reads
+
+
+def check_receive(folder, changed=None):
+    """Every receive counter, bin and LAT_REJECTED the host read, against the
+    receive model fed with the bursts the PHY models drove."""
+    with open(folder / "case.toml", "rb") as handle:
+        case = tomllib.load(handle)
+    if not any(key in case for key in ("rx", "rx_forward", "rx_rules", "rx_latency")):
+        print("receive: not in this case")
+        return 0
+    path = folder / "rx_frames.jsonl"
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    bursts = [json.loads(line) for line in path.read_text().splitlines()]
+    prepared = {item["id"]: item for item in json.loads((folder / "rx_prepared.json").read_text())}
+    problems = []
+
+    # the bursts the bench drove are those the case asked for
+    go_time = read_summary(folder)["go_time_ns"]
+    sent = {}
+    for record in bursts:
+        if record["start_ns"] < go_time and (record["id"] >= 0 or record["id"] <= -2):
+            problems.append(f"port {record['port']}: burst {record['id']} started at {record['start_ns']} ns, "
+                            f"before the go at {go_time} ns")
+        if record["id"] < 0:
+            continue
+        item = prepared.get(record["id"])
+        if item is None or (item["port"], item["data"], item["error_at"], item["odd"]) != \
+                (record["port"], record["data"], record["error_at"], record["odd"]):
+            problems.append(f"port {record['port']}: burst {record['id']} is not the one prepared")
+        sent[item["entry"]] = sent.get(item["entry"], 0) + 1
+    for number, entry in enumerate(case.get("rx", [])):
+        if sent.get(number, 0) != entry.get("count", 1):
+            problems.append(f"rx[{number}]: {sent.get(number, 0)} bursts driven, {entry.get('count', 1)} asked for")
+
+    ports = receive_model(folder, bursts)
+
+    # classes worked by hand in the case
+    for record in bursts:
+        if record["id"] >= 0 and record["class"] != prepared[record["id"]]["expect"]:
+            problems.append(f"port {record['port']}: burst {record['id']} is {record['class']} by the model, "
+                            f"the case expects {prepared[record['id']]['expect']}")
+    for port, model in enumerate(ports):
+        for result in model.ambiguous:
+            problems.append(f"port {port}: latency {result.latency_ns} ns of the frame at {result.start_ns} ns "
+                            f"lies within {model.lag_ns} ns of a bin edge")
+
+    # final reads
+    reads = read_timed(folder)
+    values = {}
+    for name, value, status, _ in reads:
+        if status != 0:
+            problems.append(f"{name} read with status {status}")
+        values[name] = value
+    compared = 0
+    for name in [name for name in values if name.startswith("RX.") and not name.endswith(".HI")]:
+        _, port, register = name.split(".", 2)
+        if name + ".HI" not in values:
+            problems.append(f"{name}.HI was not read")
+            continue
+        seen = values[name] | values[name + ".HI"] << 32
+        wanted = ports[int(port)].value(register)
+        if name == changed:
+            wanted += 1
+        compared += 1
+        if seen != wanted:
+            problems.append(f"{name} is {seen}, model {wanted}")
+    if compared == 0:
+        problems.append("no receive register was read at the end")
+
+    # reads while frames arrive, each bounded by its group's mark and its own reply
+    live = 0
+    mark = None
+    for index, (name, value, status, reply) in enumerate(reads):
+        if name.startswith("RXMARK."):
+            mark = reply
+        if not name.startswith("RXLIVE.") or name.endswith(".HI"):
+            continue
+        _, group, time, port, register = name.split(".", 4)
+        high_word = reads[index + 1] if index + 1 < len(reads) else None
+        if high_word is None or high_word[0] != name + ".HI":
+            problems.append(f"{name}.HI was not read after {name}")
+            continue
+        if mark is None:
+            raise CheckError(f"{name} has no mark read before it")
+        port = int(port)
+        settle = RX_SETTLE_CYCLES * (8 if case["image"].get("ports", {}).get(str(port), {}).get("speed", 1000)
+                                     == 1000 else 40)
+        low, high = ports[port].bounds(register, mark - settle, reply)
+        seen = value | high_word[1] << 32
+        live += 1
+        if not low <= seen <= high:
+            problems.append(f"{name} read {seen} between {mark} and {reply} ns, model {low} to {high}")
+
+    classes = {}
+    for record in bursts:
+        classes[record["class"]] = classes.get(record["class"], 0) + 1
+    stamped = sum(len([result for result in model.results if result.latency_ns is not None]) for model in ports)
+    print(f"receive: {len(bursts)} bursts (" + ", ".join(f"{count} {name}" for name, count in sorted(classes.items()))
+          + f"), {stamped} stamped, {compared} registers compared at the end, {live} read while counting")
+    for line in problems[:40]:
+        print(f"  receive: {line}")
+    print(f"receive: {len(problems)} differences")
+    return 1 if problems else 0
+
+
 def corrupt(folder):
     """Flip one bit in the first sent frame of observed.jsonl."""
     path = folder / "observed.jsonl"
@@ -407,8 +558,10 @@ def corrupt(folder):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("step", choices=("model-input", "cut", "counters", "corrupt", "order", "rates"))
+    parser.add_argument("step", choices=("model-input", "cut", "counters", "corrupt", "order", "rates", "receive"))
     parser.add_argument("folder")
+    parser.add_argument("--change", metavar="RX.P.NAME",
+                        help="receive step: expect one more in this register, which must then fail")
     arguments = parser.parse_args(argv)
     folder = Path(arguments.folder)
     try:
@@ -420,6 +573,8 @@ def main(argv=None):
             return check_counters(folder)
         elif arguments.step == "rates":
             return check_rates(folder)
+        elif arguments.step == "receive":
+            return check_receive(folder, arguments.change)
         elif arguments.step == "order":
             return check_order_only(folder) if case_options(folder).get("order_only", False) else 2
         else:

@@ -127,6 +127,13 @@ def classify(burst):
     return "good", frame
 
 
+def receive_time(burst):
+    """t_rx on the pins: the SFD's byte time less 7 byte times, which is the
+    first preamble byte when the preamble is the usual seven bytes."""
+    byte_ns = 8 if burst.gigabit else 80
+    return burst.start_ns + (frame_start(burst.data) - 8) * byte_ns
+
+
 def is_pause(frame):
     return ethertype(frame) == ETHERTYPE_MAC_CONTROL and int.from_bytes(frame[14:16], "big") == OPCODE_PAUSE
 
@@ -228,7 +235,7 @@ class ReceivePort:
             return result
         self._count(result, STAMPED)
         stamp = int.from_bytes(frame[rule.offset:rule.offset + 8], "big")
-        latency = burst.start_ns - stamp
+        latency = receive_time(burst) - stamp
         result.latency_ns = latency
         low, high = latency - self.lag_ns, latency + self.lag_ns
         if not burst.time_valid or high < 0:

@@ -37,6 +37,8 @@ module rgmii_phy #(
 
   // receive stream, one entry per RXC cycle
   typedef struct packed {
+    logic       first;
+    logic       tail;
     logic       pause;
     logic       last;
     logic       dv;
@@ -47,6 +49,23 @@ module rgmii_phy #(
 
   rx_cycle_t rx_queue[$];
   int        pause_queued[$];
+
+  // Every burst driven on the receive side, for the receive model. error_at is
+  // a byte index counted from the first preamble byte, -1 for none, and the
+  // times are the time base at the first and the last cycle on the pins.
+  typedef struct {
+    int     id;
+    byte    data[$];
+    bit     odd;
+    int     error_at;
+    bit     gigabit;
+    longint start_ns;
+    longint end_ns;
+  } rx_burst_t;
+
+  rx_burst_t rx_pending[$];
+  rx_burst_t rx_driven[$];
+  event      rx_popped;
 
   initial begin
     rxc    = 1'b0;
@@ -79,7 +98,16 @@ module rgmii_phy #(
 
       half = period_ns() / 2.0;
       if (rx_queue.size() != 0) current = rx_queue.pop_front();
-      else current = '{pause: 1'b0, last: 1'b0, dv: 1'b0, er: 1'b0, rise: status_nibble(), fall: status_nibble()};
+      else current = '{first: 1'b0, tail: 1'b0, pause: 1'b0, last: 1'b0, dv: 1'b0, er: 1'b0,
+                       rise: status_nibble(), fall: status_nibble()};
+      -> rx_popped;
+      if (current.first && rx_pending.size() != 0) rx_pending[0].start_ns = longint'(now_ns);
+      if (current.tail && rx_pending.size() != 0) begin
+        rx_burst_t finished;
+        finished = rx_pending.pop_front();
+        finished.end_ns = longint'(now_ns);
+        rx_driven.push_back(finished);
+      end
 
       rx_ctl = current.dv;
       rxd    = current.rise;
@@ -99,20 +127,27 @@ module rgmii_phy #(
   end
 
   // frame bytes to RXC cycles
-  function automatic void queue_bytes(byte data[$], int symbol_at, bit extra_nibble, bit pause = 1'b0);
+  // symbol_at counts cycles from the first preamble byte, nibbles at 100 Mb/s,
+  // and may name the extra nibble.
+  function automatic void queue_bytes(byte data[$], int symbol_at, bit extra_nibble, bit pause = 1'b0,
+                                      int id = -1);
     rx_cycle_t entry;
+    rx_burst_t record;
     int        index;
     index = 0;
     foreach (data[i]) begin
       if (gigabit) begin
-        entry = '{pause: 1'b0, last: 1'b0, dv: 1'b1, er: index == symbol_at, rise: data[i][3:0], fall: data[i][7:4]};
+        entry = '{first: i == 0, tail: 1'b0, pause: 1'b0, last: 1'b0, dv: 1'b1, er: index == symbol_at,
+                  rise: data[i][3:0], fall: data[i][7:4]};
         rx_queue.push_back(entry);
         index++;
       end else begin
-        entry = '{pause: 1'b0, last: 1'b0, dv: 1'b1, er: index == symbol_at, rise: data[i][3:0], fall: data[i][3:0]};
+        entry = '{first: i == 0, tail: 1'b0, pause: 1'b0, last: 1'b0, dv: 1'b1, er: index == symbol_at,
+                  rise: data[i][3:0], fall: data[i][3:0]};
         rx_queue.push_back(entry);
         index++;
-        entry = '{pause: 1'b0, last: 1'b0, dv: 1'b1, er: index == symbol_at, rise: data[i][7:4], fall: data[i][7:4]};
+        entry = '{first: 1'b0, tail: 1'b0, pause: 1'b0, last: 1'b0, dv: 1'b1, er: index == symbol_at,
+                  rise: data[i][7:4], fall: data[i][7:4]};
         rx_queue.push_back(entry);
         index++;
       end
@@ -120,16 +155,43 @@ module rgmii_phy #(
     rx_queue[rx_queue.size() - 1].last  = 1'b1;
     rx_queue[rx_queue.size() - 1].pause = pause;
     if (extra_nibble) begin
-      entry = '{pause: 1'b0, last: 1'b0, dv: 1'b1, er: 1'b0, rise: 4'hA, fall: 4'hA};
+      entry = '{first: 1'b0, tail: 1'b0, pause: 1'b0, last: 1'b0, dv: 1'b1, er: index == symbol_at,
+                rise: 4'hA, fall: 4'hA};
       rx_queue.push_back(entry);
     end
+    rx_queue[rx_queue.size() - 1].tail = 1'b1;
+
+    record = '{id: id, data: data, odd: extra_nibble, error_at: -1, gigabit: gigabit, start_ns: -1, end_ns: -1};
+    if (symbol_at >= 0) record.error_at = gigabit ? symbol_at : symbol_at / 2;
+    rx_pending.push_back(record);
 
     // gap of 12 byte times with in-band status
     for (int i = 0; i < (gigabit ? 12 : 24); i++) begin
-      entry = '{pause: 1'b0, last: 1'b0, dv: 1'b0, er: 1'b0, rise: status_nibble(), fall: status_nibble()};
+      entry = '{first: 1'b0, tail: 1'b0, pause: 1'b0, last: 1'b0, dv: 1'b0, er: 1'b0,
+                rise: status_nibble(), fall: status_nibble()};
       rx_queue.push_back(entry);
     end
   endfunction
+
+  // A burst given byte for byte, preamble included. It is queued while the
+  // gap after the previous burst is still being driven, so bursts follow at
+  // exactly the minimum gap. error_at is a byte index, and a value of the
+  // byte count puts RX_ER on the odd nibble.
+  task automatic receive_bytes(byte data[$], int error_at, bit odd, int id);
+    int symbol_at;
+    bit pause;
+    if (gigabit && odd) $fatal(1, "phy%0d: odd nibbles cannot be sent at 1000 Mb/s", PORT);
+    while (rx_queue.size() > 4) @(rx_popped);
+    symbol_at = error_at < 0 ? -1 : gigabit ? error_at : 2 * error_at;
+
+    // The testbench checks every pause that the transmitter applies against
+    // the pauses logged here, so a clean pause frame behind the usual
+    // preamble is logged as one. Its FCS is taken to be good.
+    pause = data.size() >= 72 && {data[20], data[21], data[22], data[23]} == 32'h8808_0001 && error_at < 0
+            && !odd;
+    if (pause) pause_queued.push_back({data[24], data[25]});
+    queue_bytes(data, symbol_at, odd, pause, id);
+  endtask
 
   function automatic logic [31:0] crc32(byte data[$]);
     logic [31:0] crc;

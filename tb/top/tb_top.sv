@@ -142,10 +142,25 @@ module tb_top;
     string action;
     longint value;
     longint count;
+    longint period;
   } phy_action_t;
 
   phy_action_t phy_actions [NUM_PORTS][$];
   int          errors = 0;
+
+  // Received frames given byte for byte by the scenario, and each port's
+  // transmit copied into another port's receive
+  typedef struct {
+    byte data[$];
+    int  error_at;
+    bit  odd;
+  } rx_frame_t;
+
+  rx_frame_t rx_frames[$];
+  int        forward_to [NUM_PORTS] = '{-1, -1, -1, -1};
+  longint    forward_delay [NUM_PORTS];
+  string     rx_lines [NUM_PORTS][$];
+  int        rx_collected = 0;
 
   function automatic void fail(string text);
     $display("tb: ERROR at %0.3f us: %s", $realtime / 1000.0, text);
@@ -188,6 +203,11 @@ module tb_top;
         "good", "crc", "alignment", "symbol", "dribble", "runt", "oversized":
                      repeat (item.count) phy.receive_frame(item.action, int'(item.value));
         "pause":     repeat (item.count) phy.receive_frame("pause", 64, int'(item.value));
+        "send":      for (longint i = 0; i < item.count; i++) begin
+                       int id;
+                       id = int'(item.value + i % item.period);
+                       phy.receive_bytes(rx_frames[id].data, rx_frames[id].error_at, rx_frames[id].odd, id);
+                     end
         "link":      phy.link = item.value != 0;
         "loopback":  phy.loopback = item.value != 0;
         "ppm":       phy.ppm = real'(item.value);
@@ -202,6 +222,41 @@ module tb_top;
                      end
         default:     fail($sformatf("unknown PHY action %s", item.action));
       endcase
+    end
+
+    // transmit copied to another port's receive
+    int forwarded = 0;
+
+    always @(posedge `PROBE_CLK_TX) begin
+      while (forwarded < phy.sent.size()) begin
+        if (forward_to[p] >= 0) begin
+          fork
+            automatic byte    burst[$] = phy.sent[forwarded].data;
+            automatic int     target = forward_to[p];
+            automatic longint delay = forward_delay[p];
+            begin
+              burst.push_front(8'hD5);
+              repeat (7) burst.push_front(8'h55);
+              #(real'(delay));
+              deliver(target, burst, -2 - p);
+            end
+          join_none
+        end
+        forwarded++;
+      end
+    end
+
+    // bursts driven on the receive side, for the receive model
+    always @(collect) begin
+      foreach (phy.rx_driven[i])
+        rx_lines[p].push_back($sformatf("{\"port\": %0d, \"id\": %0d, \"data\": \"%s\", \"odd\": %s, \"error_at\": %0d, \"gigabit\": %s, \"start_ns\": %0d, \"end_ns\": %0d}",
+                                        p, phy.rx_driven[i].id, hex_string(phy.rx_driven[i].data),
+                                        phy.rx_driven[i].odd ? "true" : "false", phy.rx_driven[i].error_at,
+                                        phy.rx_driven[i].gigabit ? "true" : "false", phy.rx_driven[i].start_ns,
+                                        phy.rx_driven[i].end_ns));
+      if (phy.rx_pending.size() != 0)
+        $display("tb: port %0d: %0d received bursts not yet driven at the end", p, phy.rx_pending.size());
+      rx_collected++;
     end
 
     // launches and reports
@@ -585,12 +640,42 @@ module tb_top;
           fork
             automatic longint at = at_ns;
             automatic int     target = port;
-            automatic phy_action_t item = '{action: action, value: value, count: count};
+            automatic phy_action_t item = '{action: action, value: value, count: count, period: 1};
             begin
               while (now_ns < 64'(at)) #8;
               phy_actions[target].push_back(item);
             end
           join_none
+        end
+        "RXFRAME": begin
+          int    id, error_at, odd;
+          string text;
+          if ($sscanf(line, "RXFRAME %d %d %d %s", id, error_at, odd, text) != 4 || id != rx_frames.size()
+              || text.len() % 2 != 0)
+            $fatal(1, "tb: %s: bad line %s", path, line);
+          rx_frames.push_back('{data: '{}, error_at: error_at, odd: odd != 0});
+          for (int i = 0; i < text.len(); i += 2) rx_frames[id].data.push_back(byte'(text.substr(i, i + 1).atohex()));
+        end
+        "RXSEND": begin
+          longint first, period;
+          if ($sscanf(line, "RXSEND %d %d %d %d %d", at_ns, port, first, period, count) != 5
+              || first + period > rx_frames.size() || period < 1)
+            $fatal(1, "tb: %s: bad line %s", path, line);
+          fork
+            automatic longint at = at_ns;
+            automatic int     target = port;
+            automatic phy_action_t item = '{action: "send", value: first, count: count, period: period};
+            begin
+              while (now_ns < 64'(at)) #8;
+              phy_actions[target].push_back(item);
+            end
+          join_none
+        end
+        "FORWARD": begin
+          int target;
+          if ($sscanf(line, "FORWARD %d %d %d", port, target, value) != 3) $fatal(1, "tb: %s: bad line %s", path, line);
+          forward_to[port]    = target;
+          forward_delay[port] = value;
         end
         default: $fatal(1, "tb: %s: unknown line %s", path, line);
       endcase
@@ -606,6 +691,15 @@ module tb_top;
       default: g_phy[3].phy.ppm = ppm;
     endcase
   endfunction
+
+  task automatic deliver(int port, byte data[$], int id);
+    case (port)
+      0: g_phy[0].phy.receive_bytes(data, -1, 1'b0, id);
+      1: g_phy[1].phy.receive_bytes(data, -1, 1'b0, id);
+      2: g_phy[2].phy.receive_bytes(data, -1, 1'b0, id);
+      default: g_phy[3].phy.receive_bytes(data, -1, 1'b0, id);
+    endcase
+  endtask
 
   function automatic void set_gigabit(int port, bit value);
     case (port)
@@ -700,11 +794,14 @@ module tb_top;
   task automatic finish_run();
     int fd, total;
     -> collect;
-    wait (collected == NUM_PORTS);
+    wait (collected == NUM_PORTS && rx_collected == NUM_PORTS);
     fd = $fopen({folder, "/observed.jsonl"}, "w");
     for (int p = 0; p < NUM_PORTS; p++) foreach (observed_lines[p][i]) $fdisplay(fd, "%s", observed_lines[p][i]);
     $fclose(fd);
     write_events({folder, "/events.json"});
+    fd = $fopen({folder, "/rx_frames.jsonl"}, "w");
+    for (int p = 0; p < NUM_PORTS; p++) foreach (rx_lines[p][i]) $fdisplay(fd, "%s", rx_lines[p][i]);
+    $fclose(fd);
     total = errors + bridge.errors + g_phy[0].phy.errors + g_phy[1].phy.errors + g_phy[2].phy.errors
             + g_phy[3].phy.errors;
     fd = $fopen({folder, "/tb_summary.txt"}, "w");
