@@ -30,7 +30,8 @@ REG_RX = 0x400000
 RX_DOMAIN = 0x100000
 
 RX_KEYS = {"at_ns", "port", "count", "expect", "length", "template", "fcs", "odd_nibble", "error_at", "preamble",
-           "sfd", "fill", "udp_port", "vlan_id", "quanta", "stamp_ns", "latency_ns", "stamp_offset"}
+           "sfd", "fill", "udp_port", "protocol", "vlan_id", "quanta", "stamp_ns", "latency_ns", "stamp_offset",
+           "stamp_spacing_ns"}
 RX_VARYING = ("fill", "udp_port", "stamp_ns", "latency_ns")
 RX_TEMPLATES = ("plain", "udp", "vlan", "pause")
 RX_EXPECT = ("good", "crc", "alignment", "symbol", "dribble", "runt", "oversized", "none")
@@ -170,7 +171,7 @@ def rx_body(entry, copy):
                                                                           0x0800)
     elif template == "udp":
         head = (bytes([2, 0, 0, 0, 0x20 + port, 2]) + source + b"\x08\x00"
-                + bytes([0x45, 0, 0, 0, 0, 0, 0x40, 0, 64, 17, 0, 0, 10, 0, port, 1, 10, 0, port, 2])
+                + bytes([0x45, 0, 0, 0, 0, 0, 0x40, 0, 64, entry.get("protocol", 17), 0, 0, 10, 0, port, 1, 10, 0, port, 2])
                 + struct.pack(">HHHH", 4000, pick("udp_port", 5000), 0, 0))
     elif template == "plain":
         head = bytes([2, 0, 0, 0, 0x20 + port, 2]) + source + b"\x88\xb5"
@@ -183,7 +184,7 @@ def rx_body(entry, copy):
     stamp = pick("stamp_ns", None)
     latency = pick("latency_ns", None)
     if latency is not None:
-        stamp = entry["at_ns"] - latency
+        stamp = entry["at_ns"] + copy * entry.get("stamp_spacing_ns", 0) - latency
     if stamp is not None:
         offset = entry.get("stamp_offset", 46)
         if offset + 8 > len(body):
@@ -211,6 +212,10 @@ def rx_burst(entry, copy):
 
 
 def rx_variants(entry):
+    """Distinct frames of an entry. With a stamp spacing every copy has its own
+    stamp, as back-to-back frames arrive that much later each."""
+    if "stamp_spacing_ns" in entry:
+        return entry.get("count", 1)
     lengths = [len(entry[key]) for key in RX_VARYING if isinstance(entry.get(key), list)]
     return max(lengths, default=1)
 
