@@ -34,10 +34,11 @@ class ReceiveError(Exception):
 class Burst:
     """One carrier event as the PHY drives it, RX_DV asserted throughout.
 
-    data holds the whole bytes from the first preamble byte on. odd_nibble adds
-    one more nibble after them (100 Mb/s only). error_at lists the byte indices
-    whose cycles carry RX_ER, len(data) naming the odd nibble. start_ns is the
-    time base at the first preamble byte.
+    data holds the whole bytes from the first preamble byte on. At 100 Mb/s
+    lead_nibble puts one 0x5 nibble before them and odd_nibble one more nibble
+    after them. error_at lists the byte indices of data whose cycles carry
+    RX_ER, len(data) naming the odd nibble. start_ns is the time base at the
+    first cycle on the pins.
     """
     data: bytes
     gigabit: bool = True
@@ -46,6 +47,7 @@ class Burst:
     start_ns: int = 0
     end_ns: int = 0
     time_valid: bool = True
+    lead_nibble: bool = False
 
 
 @dataclass
@@ -93,6 +95,52 @@ def frame_start(data):
     return index + 1
 
 
+def nibbles(burst):
+    """The nibbles of a 100 Mb/s burst in wire order, low nibble first."""
+    values = [PREAMBLE & 0xF] if burst.lead_nibble else []
+    for value in burst.data:
+        values += [value & 0xF, value >> 4]
+    return values + ([0xA] if burst.odd_nibble else [])
+
+
+def nibble_start(values):
+    """Index of the first nibble after the SFD at 100 Mb/s, which is found
+    nibble by nibble as a 0xD right after preamble nibbles of 0x5."""
+    index = 0
+    while index < len(values) and values[index] == PREAMBLE & 0xF:
+        index += 1
+    if index == 0 or index >= len(values) or values[index] != SFD >> 4:
+        return None
+    return index + 1
+
+
+def split_burst(burst):
+    """Frame bytes after the SFD, whether a half byte trails them, whether
+    RX_ER came after the SFD, and the SFD's position in byte times from the
+    first cycle on the pins."""
+    if burst.gigabit:
+        if burst.odd_nibble or burst.lead_nibble:
+            raise ReceiveError("a half byte cannot be received at 1000 Mb/s")
+        start = frame_start(burst.data)
+        if start is None:
+            return None
+        symbol = any(index >= start for index in burst.error_at)
+        return bytes(burst.data[start:]), False, symbol, start - 1
+    values = nibbles(burst)
+    start = nibble_start(values)
+    if start is None:
+        return None
+    lead = int(burst.lead_nibble)
+    symbol = False
+    for index in burst.error_at:
+        # RX_ER of byte i is driven with its low nibble, or with the odd nibble
+        position = lead + (2 * index if index < len(burst.data) else 2 * len(burst.data))
+        symbol |= position >= start
+    body = values[start:]
+    frame = bytes(body[2 * index] | body[2 * index + 1] << 4 for index in range(len(body) // 2))
+    return frame, len(body) % 2 == 1, symbol, (start - 2) / 2
+
+
 def fcs_good(frame):
     return len(frame) >= 4 and zlib.crc32(frame[:-4]) == int.from_bytes(frame[-4:], "little")
 
@@ -106,17 +154,15 @@ def classify(burst):
 
     The class is None for a carrier event without an SFD, which is no frame.
     """
-    if burst.gigabit and burst.odd_nibble:
-        raise ReceiveError("an odd nibble cannot be received at 1000 Mb/s")
-    start = frame_start(burst.data)
-    if start is None:
+    split = split_burst(burst)
+    if split is None:
         return None, b""
-    frame = bytes(burst.data[start:])
+    frame, odd, symbol, _ = split
     size = len(frame)
 
-    if any(index >= start for index in burst.error_at):
+    if symbol:
         return "symbol", frame
-    if burst.odd_nibble:
+    if odd:
         return ("dribble" if fcs_good(frame) else "alignment"), frame
     if size < MIN_FRAME:
         return "runt", frame
@@ -131,7 +177,7 @@ def receive_time(burst):
     """t_rx on the pins: the SFD's byte time less 7 byte times, which is the
     first preamble byte when the preamble is the usual seven bytes."""
     byte_ns = 8 if burst.gigabit else 80
-    return burst.start_ns + (frame_start(burst.data) - 8) * byte_ns
+    return burst.start_ns + round((split_burst(burst)[3] - 7) * byte_ns)
 
 
 def is_pause(frame):

@@ -73,6 +73,24 @@ def test_odd_nibble_classes_at_100():
     assert kind(data, gigabit=False, odd_nibble=True, error_at=(8 + len(data),)) == "symbol"
 
 
+def test_preamble_of_odd_nibbles_at_100():
+    # One more 0x5 nibble ahead of the preamble moves the byte boundaries,
+    # which the receiver takes from the SFD nibble
+    assert kind(frame(64), gigabit=False, lead_nibble=True) == "good"
+    assert kind(frame(64), gigabit=False, lead_nibble=True, odd_nibble=True) == "dribble"
+    assert kind(frame(64, fcs="bad"), gigabit=False, lead_nibble=True) == "crc"
+    # Only 0x5 nibbles may come before the 0xD
+    assert classify(Burst(bytes([0x55, 0x45, 0x55, 0xD5]) + frame(64), gigabit=False))[0] is None
+
+
+def test_receive_time_refers_to_the_first_preamble_byte():
+    port = latency_port()
+    port.receive(burst(stamped(1000), start_ns=5000, gigabit=False, lead_nibble=True))
+    port.receive(Burst(bytes([0x55, 0x55, 0xD5]) + stamped(1000), start_ns=5000))
+    # 40 ns for the half byte, 5 bytes of 8 ns for the short preamble
+    assert [result.latency_ns for result in port.results] == [4040, 3960]
+
+
 def test_odd_nibble_cannot_arrive_at_1000():
     with pytest.raises(ReceiveError):
         classify(burst(frame(64), odd_nibble=True))
