@@ -18,9 +18,10 @@ SLIP_BINS = 16
 
 # The rx-domain time base lags the tx one and the SFD is seen a few cycles
 # after the pins, neither by a specified amount, so a latency is judged to
-# within this many rx cycles. A count is certain this long after its frame ends.
+# within this many rx cycles. A frame is in the counters 128 rx cycles after
+# RX_DV falls at the latest.
 RX_LAG_CYCLES = 12
-RX_SETTLE_CYCLES = 64
+RX_SETTLE_CYCLES = 128
 
 
 class CheckError(Exception):
@@ -417,7 +418,7 @@ def receive_model(folder, bursts):
         model.lag_ns = RX_LAG_CYCLES * (8 if record["gigabit"] else 40)
         result = model.receive(Burst(bytes.fromhex(record["data"]), record["gigabit"], record["odd"],
                                      () if record["error_at"] < 0 else (record["error_at"],),
-                                     record["start_ns"], record["end_ns"]))
+                                     record["start_ns"], record["end_ns"], lead_nibble=record["lead"]))
         record["class"] = result.kind if result else "none"
     return ports
 
@@ -459,8 +460,8 @@ def check_receive(folder, changed=None):
         if record["id"] < 0:
             continue
         item = prepared.get(record["id"])
-        if item is None or (item["port"], item["data"], item["error_at"], item["odd"]) != \
-                (record["port"], record["data"], record["error_at"], record["odd"]):
+        if item is None or (item["port"], item["data"], item["error_at"], item["odd"], item["lead"]) != \
+                (record["port"], record["data"], record["error_at"], record["odd"], record["lead"]):
             problems.append(f"port {record['port']}: burst {record['id']} is not the one prepared")
         sent[item["entry"]] = sent.get(item["entry"], 0) + 1
     for number, entry in enumerate(case.get("rx", [])):
@@ -501,6 +502,14 @@ def check_receive(folder, changed=None):
             problems.append(f"{name} is {seen}, model {wanted}")
     if compared == 0:
         problems.append("no receive register was read at the end")
+
+    # counter 9 is the bins and LAT_REJECTED together, in the design's own reads
+    for port in range(NUM_PORTS):
+        names = [f"RX.{port}.COUNTER.9", f"RX.{port}.LAT_REJECTED"] + [f"RX.{port}.HIST.{index}" for index in range(32)]
+        if all(name in values for name in names):
+            stamped_frames, *parts = [values[name] | values.get(name + ".HI", 0) << 32 for name in names]
+            if stamped_frames != sum(parts):
+                problems.append(f"port {port}: counter 9 is {stamped_frames}, the bins and LAT_REJECTED {sum(parts)}")
 
     # reads while frames arrive, each bounded by its group's mark and its own reply
     live = 0

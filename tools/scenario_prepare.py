@@ -30,7 +30,7 @@ REG_RX = 0x400000
 RX_DOMAIN = 0x100000
 
 RX_KEYS = {"at_ns", "port", "count", "expect", "length", "template", "fcs", "odd_nibble", "error_at", "preamble",
-           "sfd", "fill", "udp_port", "protocol", "vlan_id", "quanta", "stamp_ns", "latency_ns", "stamp_offset",
+           "sfd", "lead_nibble", "fill", "udp_port", "udp_source", "protocol", "ethertype", "vlan_id", "quanta", "stamp_ns", "latency_ns", "stamp_offset",
            "stamp_spacing_ns"}
 RX_VARYING = ("fill", "udp_port", "stamp_ns", "latency_ns")
 RX_TEMPLATES = ("plain", "udp", "vlan", "pause")
@@ -172,9 +172,9 @@ def rx_body(entry, copy):
     elif template == "udp":
         head = (bytes([2, 0, 0, 0, 0x20 + port, 2]) + source + b"\x08\x00"
                 + bytes([0x45, 0, 0, 0, 0, 0, 0x40, 0, 64, entry.get("protocol", 17), 0, 0, 10, 0, port, 1, 10, 0, port, 2])
-                + struct.pack(">HHHH", 4000, pick("udp_port", 5000), 0, 0))
+                + struct.pack(">HHHH", entry.get("udp_source", 4000), pick("udp_port", 5000), 0, 0))
     elif template == "plain":
-        head = bytes([2, 0, 0, 0, 0x20 + port, 2]) + source + b"\x88\xb5"
+        head = bytes([2, 0, 0, 0, 0x20 + port, 2]) + source + struct.pack(">H", entry.get("ethertype", 0x88B5))
     else:
         raise CaseError(f"rx template {template!r} is not one of {', '.join(RX_TEMPLATES)}")
     body = bytearray(head[:max(0, size - 4)])
@@ -230,9 +230,10 @@ def rx_bench_lines(case):
         first = len(prepared)
         for copy in range(rx_variants(entry)):
             data, error_at, odd = rx_burst(entry, copy)
-            lines.append(f"RXFRAME {len(prepared)} {error_at} {int(odd)} {data.hex()}")
+            lead = entry.get("lead_nibble", False)
+            lines.append(f"RXFRAME {len(prepared)} {error_at} {int(odd)} {int(lead)} {data.hex()}")
             prepared.append({"id": len(prepared), "entry": number, "port": entry["port"], "data": data.hex(),
-                             "error_at": error_at, "odd": odd, "expect": entry.get("expect", "good")})
+                             "error_at": error_at, "odd": odd, "lead": lead, "expect": entry.get("expect", "good")})
         lines.append(f"RXSEND {entry['at_ns']} {entry['port']} {first} {len(prepared) - first} "
                      f"{entry.get('count', 1)}")
     for number, forward in enumerate(case.get("rx_forward", [])):

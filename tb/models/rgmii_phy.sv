@@ -57,6 +57,7 @@ module rgmii_phy #(
     int     id;
     byte    data[$];
     bit     odd;
+    bit     lead;
     int     error_at;
     bit     gigabit;
     longint start_ns;
@@ -130,11 +131,15 @@ module rgmii_phy #(
   // symbol_at counts cycles from the first preamble byte, nibbles at 100 Mb/s,
   // and may name the extra nibble.
   function automatic void queue_bytes(byte data[$], int symbol_at, bit extra_nibble, bit pause = 1'b0,
-                                      int id = -1);
+                                      int id = -1, bit lead = 1'b0);
     rx_cycle_t entry;
     rx_burst_t record;
     int        index;
     index = 0;
+    if (lead) begin
+      entry = '{first: 1'b1, tail: 1'b0, pause: 1'b0, last: 1'b0, dv: 1'b1, er: 1'b0, rise: 4'h5, fall: 4'h5};
+      rx_queue.push_back(entry);
+    end
     foreach (data[i]) begin
       if (gigabit) begin
         entry = '{first: i == 0, tail: 1'b0, pause: 1'b0, last: 1'b0, dv: 1'b1, er: index == symbol_at,
@@ -142,7 +147,7 @@ module rgmii_phy #(
         rx_queue.push_back(entry);
         index++;
       end else begin
-        entry = '{first: i == 0, tail: 1'b0, pause: 1'b0, last: 1'b0, dv: 1'b1, er: index == symbol_at,
+        entry = '{first: i == 0 && !lead, tail: 1'b0, pause: 1'b0, last: 1'b0, dv: 1'b1, er: index == symbol_at,
                   rise: data[i][3:0], fall: data[i][3:0]};
         rx_queue.push_back(entry);
         index++;
@@ -161,7 +166,7 @@ module rgmii_phy #(
     end
     rx_queue[rx_queue.size() - 1].tail = 1'b1;
 
-    record = '{id: id, data: data, odd: extra_nibble, error_at: -1, gigabit: gigabit, start_ns: -1, end_ns: -1};
+    record = '{id: id, data: data, odd: extra_nibble, lead: lead, error_at: -1, gigabit: gigabit, start_ns: -1, end_ns: -1};
     if (symbol_at >= 0) record.error_at = gigabit ? symbol_at : symbol_at / 2;
     rx_pending.push_back(record);
 
@@ -176,11 +181,11 @@ module rgmii_phy #(
   // A burst given byte for byte, preamble included. It is queued while the
   // gap after the previous burst is still being driven, so bursts follow at
   // exactly the minimum gap. error_at is a byte index, and a value of the
-  // byte count puts RX_ER on the odd nibble.
-  task automatic receive_bytes(byte data[$], int error_at, bit odd, int id);
+  // byte count puts RX_ER on the odd nibble. lead sends one 0x5 nibble ahead.
+  task automatic receive_bytes(byte data[$], int error_at, bit odd, int id, bit lead = 1'b0);
     int symbol_at;
     bit pause;
-    if (gigabit && odd) $fatal(1, "phy%0d: odd nibbles cannot be sent at 1000 Mb/s", PORT);
+    if (gigabit && (odd || lead)) $fatal(1, "phy%0d: odd nibbles cannot be sent at 1000 Mb/s", PORT);
     while (rx_queue.size() > 4) @(rx_popped);
     symbol_at = error_at < 0 ? -1 : gigabit ? error_at : 2 * error_at;
 
@@ -190,7 +195,7 @@ module rgmii_phy #(
     pause = data.size() >= 72 && {data[20], data[21], data[22], data[23]} == 32'h8808_0001 && error_at < 0
             && !odd;
     if (pause) pause_queued.push_back({data[24], data[25]});
-    queue_bytes(data, symbol_at, odd, pause, id);
+    queue_bytes(data, symbol_at, odd, pause && !lead, id, lead);
   endtask
 
   function automatic logic [31:0] crc32(byte data[$]);

@@ -154,6 +154,7 @@ module tb_top;
     byte data[$];
     int  error_at;
     bit  odd;
+    bit  lead;
   } rx_frame_t;
 
   rx_frame_t rx_frames[$];
@@ -206,7 +207,8 @@ module tb_top;
         "send":      for (longint i = 0; i < item.count; i++) begin
                        int id;
                        id = int'(item.value + i % item.period);
-                       phy.receive_bytes(rx_frames[id].data, rx_frames[id].error_at, rx_frames[id].odd, id);
+                       phy.receive_bytes(rx_frames[id].data, rx_frames[id].error_at, rx_frames[id].odd, id,
+                                         rx_frames[id].lead);
                      end
         "link":      phy.link = item.value != 0;
         "loopback":  phy.loopback = item.value != 0;
@@ -249,9 +251,10 @@ module tb_top;
     // bursts driven on the receive side, for the receive model
     always @(collect) begin
       foreach (phy.rx_driven[i])
-        rx_lines[p].push_back($sformatf("{\"port\": %0d, \"id\": %0d, \"data\": \"%s\", \"odd\": %s, \"error_at\": %0d, \"gigabit\": %s, \"start_ns\": %0d, \"end_ns\": %0d}",
+        rx_lines[p].push_back($sformatf("{\"port\": %0d, \"id\": %0d, \"data\": \"%s\", \"odd\": %s, \"lead\": %s, \"error_at\": %0d, \"gigabit\": %s, \"start_ns\": %0d, \"end_ns\": %0d}",
                                         p, phy.rx_driven[i].id, hex_string(phy.rx_driven[i].data),
-                                        phy.rx_driven[i].odd ? "true" : "false", phy.rx_driven[i].error_at,
+                                        phy.rx_driven[i].odd ? "true" : "false",
+                                        phy.rx_driven[i].lead ? "true" : "false", phy.rx_driven[i].error_at,
                                         phy.rx_driven[i].gigabit ? "true" : "false", phy.rx_driven[i].start_ns,
                                         phy.rx_driven[i].end_ns));
       if (phy.rx_pending.size() != 0)
@@ -648,12 +651,12 @@ module tb_top;
           join_none
         end
         "RXFRAME": begin
-          int    id, error_at, odd;
+          int    id, error_at, odd, lead;
           string text;
-          if ($sscanf(line, "RXFRAME %d %d %d %s", id, error_at, odd, text) != 4 || id != rx_frames.size()
+          if ($sscanf(line, "RXFRAME %d %d %d %d %s", id, error_at, odd, lead, text) != 5 || id != rx_frames.size()
               || text.len() % 2 != 0)
             $fatal(1, "tb: %s: bad line %s", path, line);
-          rx_frames.push_back('{data: '{}, error_at: error_at, odd: odd != 0});
+          rx_frames.push_back('{data: '{}, error_at: error_at, odd: odd != 0, lead: lead != 0});
           for (int i = 0; i < text.len(); i += 2) rx_frames[id].data.push_back(byte'(text.substr(i, i + 1).atohex()));
         end
         "RXSEND": begin

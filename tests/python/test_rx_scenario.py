@@ -115,7 +115,7 @@ names = ["COUNTER.0"]
     for item, copy in ((prepared[0], 0), (prepared[0], 1), (prepared[1], 0)):
         end = start + 8 * len(item["data"]) // 2 - 8
         bursts.append({"port": 1, "id": item["id"], "data": item["data"], "odd": item["odd"],
-                       "error_at": item["error_at"], "gigabit": True, "start_ns": start, "end_ns": end})
+                       "error_at": item["error_at"], "lead": False, "gigabit": True, "start_ns": start, "end_ns": end})
         start = end + 104
     (folder / "rx_frames.jsonl").write_text("".join(json.dumps(burst) + "\n" for burst in bursts))
     (folder / "tb_summary.txt").write_text("go_time_ns 120000\nerrors 0\n")

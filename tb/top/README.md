@@ -47,6 +47,7 @@ is then run with them and with the go time that the scheduler used.
 | SDRAM protocol | `sdram_model.sv` | timing, initialisation, refresh rate, setup and hold, unexpected commands |
 | Host replies | `usb_bridge.sv` | reply code, status, read data, time-out |
 | Access after a reset | `tools/scenario_check.py` | an access refused around a reset and not served within 1 us of the release plus its own bridge time |
+| Receive side | `tools/scenario_check.py` | a receive counter, bin or LAT_REJECTED read by the host differing from the receive model (see below) |
 
 A check that cannot run fails. A missing output file, a simulation that does
 not print its summary, or a time-out counts as a failure. `TB_CORRUPT=1` flips
@@ -70,7 +71,10 @@ The PHY model samples TXD 2 ns after each TXC edge and ignores narrower TXC
 pulses. Its receive side drives in-band status between frames, frames of each
 error class (`good`, `crc`, `alignment`, `symbol`, `dribble`, `runt`,
 `oversized`), pause frames, link loss, a stopped RXC and a clock offset in ppm.
-In loopback it returns every frame it logs.
+It also drives frames given byte for byte by the scenario, queued while the gap
+after the previous burst is still on the pins, so they follow at exactly the
+minimum gap. In loopback it returns every frame it logs, and `tb_top.sv` can
+copy one port's transmit into another port's receive.
 
 The bridge model is the FT245 side at 60 MHz, with random flag stalls.
 
@@ -98,6 +102,11 @@ A scenario is `tests/cases/top/NAME.toml`. Times are time-base values in ns.
 | `hook` | list of crossing hooks: `kind`, `port`, and `from_ns`, `to_ns` where the kind needs them |
 | `compare` | `launched_before_ns` cut, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead`, extra `events` |
 | `rates` | measure the run's rates (see below), optional `margin_ns` |
+| `rx` | received frames given byte for byte (see Receive side) |
+| `rx_rules` | match rules: `port`, `rule`, `offset`, `value`, `mask`, `index`, `chain`, `enable` (default true) |
+| `rx_latency.N` | LAT_CTRL of port N: `rule`, `offset` (default 46), `enable` (default true) |
+| `rx_forward` | each frame that port `from` sends is received on port `to`, `delay_ns` after it ends |
+| `rx_reads` | reads while frames arrive: `port`, `from_ns`, `every_ns`, `times`, `names` such as `COUNTER.20` or `HIST.9` |
 
 A stream table may carry `repeat = N` to stand for N streams. Copy i adds i
 times each value of its `step` table to the same key, for example
@@ -146,6 +155,61 @@ and a stopped receive clock show up as link events and need no cut. The access
 right after a reset ends is a read repeated from inside the reset until the
 domain answers. The repeated reads land about every microsecond, so the first
 one after the release is not exactly in the first cycle.
+
+## Receive side
+
+A case that has any of the `rx` keys is checked against `jcrmodel.receive`, a
+model written from the receive sections of the specification. The PHY models
+log every burst they drive on RX_CTL and RXD to `rx_frames.jsonl`: its bytes
+from the first preamble byte, the byte that carries RX_ER, whether a half byte
+leads or trails, and the time base at its first and last cycle on the pins. The
+check feeds these bursts, and the rule and LAT_CTRL writes of the host program,
+into one model per port. Frames made by the PHY model's own actions (`phy`) and
+frames returned in loopback are in the log too, so they are counted as well.
+
+Each `rx` entry is one frame, sent `count` times back to back at the minimum gap
+of 12 byte times.
+
+| Key | Meaning |
+|---|---|
+| `at_ns`, `port`, `count` | when and where, and how many copies |
+| `template` | `plain` (EtherType `ethertype`, default 0x88B5), `udp` (IPv4 and UDP, `udp_source`, `udp_port`, `protocol`), `vlan` (tag `vlan_id`) or `pause` (`quanta`) |
+| `length` | N, destination address through FCS (default 64) |
+| `expect` | the class worked out by hand, `none` for a carrier event without SFD. It also sets the fault: a bad FCS for `crc` and `alignment`, a trailing half byte for `dribble` and `alignment`, RX_ER mid-frame for `symbol` |
+| `fcs`, `odd_nibble`, `error_at` | the faults set directly. `error_at` counts bytes from the first byte after the SFD, a negative value lies in the preamble and the value N names the trailing half byte |
+| `preamble`, `sfd`, `lead_nibble` | preamble bytes (default 7), no SFD, one 0x5 nibble ahead of the preamble at 100 Mb/s |
+| `stamp_ns`, `latency_ns`, `stamp_offset` | a launch stamp at the offset (default 46), given directly or as `at_ns` less the latency |
+| `stamp_spacing_ns` | copy i is stamped i spacings later, which gives back-to-back copies one latency each |
+
+`fill`, `udp_port`, `stamp_ns` and `latency_ns` may be lists, which copy i
+takes item i of, cycled.
+
+The check fails when a burst the case asked for was not driven or was changed,
+when the model's class of a frame is not the one the case expects, and when any
+receive register the host read differs from the model. At the end of every case
+the host reads all 256 counters, the 32 bins and LAT_REJECTED of each port that
+receives, both halves of each, and counter 9 must equal the bins and
+LAT_REJECTED together. A read taken while frames arrive (`rx_reads`) must lie
+between the count of the frames that ended 128 rx cycles before the group's
+first read (a read of RX_STATUS) and the count of those that ended before its
+own reply. `scenario_check.py receive DIR --change RX.1.COUNTER.20` expects one
+more in that register and must then fail.
+
+The specification leaves the lag of the rx-domain time base and of SFD
+recognition at "a few rx cycles". We judge each latency to within 12 rx cycles
+either way (96 ns at 1000 Mb/s, 480 ns at 100 Mb/s). A stamped frame whose window
+spans a bin edge fails the check rather than being guessed, so the cases place
+their latencies well inside a bin. Bins 0 to 6 are narrower than that window
+(bin 6 only barely wider) and are not used. The model never sees an invalid
+time in the rx domain, because no case sets the time base while frames arrive.
+
+| Scenario | What it shows |
+|---|---|
+| `rx_classes_1000` | every class that can occur at 1000 Mb/s: CRC, symbol (first, last and middle byte, on a runt), runts, oversized with and without a VLAN tag, 1,522-byte VLAN frames as good, an 802.1ad tag held to 1,518, RX_ER in the preamble, a short preamble, no SFD, a pause frame |
+| `rx_classes_100` | the same at 100 Mb/s plus dribble and alignment, each before the size checks, RX_ER on the trailing half byte, a preamble of an odd number of nibbles |
+| `rx_rules` | all 16 rules of port 1: a chain of three, an index below 10, shared indices, a disabled link, rules that need a longer frame, a masked value, rules skipped on bad frames. Port 2 counts a UDP port as source or destination once per frame |
+| `rx_latency` | port 0 looped to port 1 at 1000 Mb/s (bin 9) and port 2 to port 3 at 100 Mb/s with a chained latency rule (bin 12), injected stamps in bins 7 to 15, negative latencies in LAT_REJECTED, frames that are not stamped |
+| `rx_back_to_back` | 1,500 frames of 64 bytes at the minimum gap (1.008 ms) into all four ports at once, with rules, latencies in four bins and LAT_REJECTED, read while they count |
 
 ## Line coverage
 
