@@ -49,7 +49,12 @@ frame. `rx_port` pairs nibbles from the start of the burst, never sees a 0xD5
 byte and takes the burst for a carrier event without SFD. The specification
 requires the byte boundaries to follow the SFD nibble.
 
-Both are listed in `tests/known_misses.tsv`. The comparison was seen to fail on
+Both are listed in `tests/known_misses.tsv`. The receive RTL of commit
+84274a2, which searches for the SFD nibble by nibble, was built with this bench
+and passes all five `rx_*` scenarios, `rx_classes_100` with no difference, so
+the two rows can go once that RTL is merged. On that commit `register_map`
+fails (`write 400000 = 00000000: status 0, expected 3`), because RX_STATUS
+gained bits that a write clears and is no longer read-only. The comparison was seen to fail on
 a bad input: `scenario_check.py receive build/tb2/rx_back_to_back --change
 RX.3.COUNTER.21` reports `RX.3.COUNTER.21 is 750, model 751` and exits 1.
 
