@@ -9,7 +9,8 @@ also counts rejected frames), let the PHY models drive frames byte for byte and
 log every burst, and compared every receive register the host reads with the
 model. The five `rx_*` scenarios below were run with
 `TB_OUT=build/tb2 bash tb/top/run.sh NAME` on commit 09f2408, alongside the 29
-scenarios that were there before, which all still pass.
+scenarios that were there before, which all still pass. The same 34 scenarios
+were run again on the merge commit cab854e with the same results.
 
 | Scenario | Bursts | Registers compared | Simulated, wall time | Result |
 |---|---|---|---|---|
