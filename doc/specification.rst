@@ -289,8 +289,10 @@ the time base at the cycle in which the GO write reaches the scheduler. An
 active stream finishes after the departure of the last-of-set descriptor of its
 last loop. That departure is the stream's final one, and its ring entry carries
 FINAL (flag bit 5). A capture span played once has its final departure at its
-last descriptor. A stream with LOOPS at 0, or one that is stopped, has no final
-departure. Writes to an armed or active entry are refused, except a CTRL write
+last descriptor. A stream with LOOPS at 0 has no final departure, and neither
+has a stopped stream unless it plays its last loop to the end before its stop
+limit, because the scheduler learns that an entry was the last only at the pop
+after it. Writes to an armed or active entry are refused, except a CTRL write
 with armed clear, which disarms an armed stream and stops an active one (see
 `Stopping a stream`_).
 
@@ -538,8 +540,9 @@ passes, the stream is still dropping when the link returns. It rejoins at
 11 ms, and until then port 2 holds no peer. A span played once has only one
 first of set and stays silent after a link drop until its final departure.
 
-A stream that is stopped, by CTRL or a stop-all, never has a final departure, so
-it stays in the set until a sched or mem reset clears it. If the port's link
+A stream that is stopped, by CTRL or a stop-all, has no final departure unless
+its last loop ends at or below its stop limit, so it normally stays in the set
+until a sched or mem reset clears it. If the port's link
 then drops and returns, that stream keeps the port dropping until such a reset,
 and the port holds no peer meanwhile. Its other streams rejoin as usual.
 

@@ -21,10 +21,10 @@ Decisions
   had an entry but not their final one, the last-of-set entry of the last loop
   that the scheduler flags FINAL. A stream leaves it when its first-of-set entry
   launches or its final entry leaves, and the port holds peers again once no
-  stream is left in it. A stream cut by the stop time has no final entry, as a
-  stopped or endless stream has none in the design, so it stays under way. A
-  port with transmit enable off is down for the whole run and link events on it
-  are ignored.
+  stream is left in it. A stream cut by the stop time or a stop event has no
+  final entry, as a stopped or endless stream has none in the design, so it
+  stays under way. A port with transmit enable off is down for the whole run
+  and link events on it are ignored.
 - A frame launched before a link-down is counted as sent in full. Pauses run
   on while a port is down, and a pause of 0 quanta ends the running one.
 - A frame is short-gapped when the end of the previous frame plus the minimum
