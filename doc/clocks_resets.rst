@@ -92,13 +92,15 @@ load, with time valid low first. A PLL relock also resets tx itself, so every
 port is down meanwhile and all streams are dropping afterwards.
 
 TIME_CTRL loads a new value only while no stream is armed or active and no ring
-or launch register holds an entry. Time valid is taken low 32 tx cycles before
-the jump and raised 32 tx cycles after it. The count reaches a destination
-through four of its registers (two synchronizer stages and a decode of two
-stages) and the level through two, after the tx register of each, so the
-slowest destination (rx at 25 MHz) sees either within 25 tx cycles. Each domain
-therefore sees the level low before its first sample of the jumped count and
-high only after the count has settled. The count registers of a destination
+or launch register holds an entry. Time valid is taken low in the tx cycle of
+the jump and raised 66 tx cycles after it (3 frozen cycles and 63 more). The
+count reaches a destination through four of its registers (two synchronizer
+stages and a decode of two stages) and the level through two, after the tx
+register of each. A synchronizer can add one destination cycle, so the level
+arrives at least one destination cycle before the jumped count. The slowest
+destination (rx at 25 MHz) has taken both within 25 tx cycles, so each domain
+sees the level low before its first sample of the jumped count and high only
+after the count has settled. The count registers of a destination
 carry no reset and follow the count whenever the destination's clock runs, and
 a destination whose clock stopped stays in reset until the clock has been seen
 again, longer than the four cycles the count needs to settle.
