@@ -55,7 +55,9 @@ module tb_async_fifo;
     rd_ready = 0;
     #100 wr_rst = 0; rd_rst = 0;
     for (int round = 0; round < 40; round++) begin
-      #($urandom_range(2000, 9000));
+      // Every clock edge falls on a multiple of 0.25 ns. A reset that starts
+      // on an edge races the read check there, so we start it 0.1 ns off.
+      #($urandom_range(2000, 9000) + 0.1);
       wr_half = $urandom_range(0, 1) ? 3.75 : 20.0;
       rd_half = $urandom_range(0, 1) ? 4.0 : 20.0;
       pulse_reset($urandom_range(0, 1), 1300);

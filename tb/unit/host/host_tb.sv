@@ -72,10 +72,12 @@ module host_tb;
     end
   end
 
-  // resets
-  logic       rst_host;
-  logic       domain_rst [NUM_REMOTE];
-  logic [6:0] hold_reset;
+  // Resets start low and rise at time zero. A reset that is high from the
+  // start has no edge, so it would act only at the first clock edge and leave
+  // the registers on their power-up values until then.
+  logic       rst_host = 1'b0;
+  logic       domain_rst [NUM_REMOTE] = '{default: 1'b0};
+  logic [6:0] hold_reset = '0;
   int         latency [NUM_REMOTE];
 
   for (genvar d = 0; d < NUM_REMOTE; d++) begin : g_reset
@@ -327,6 +329,12 @@ module host_tb;
     mdio_bits++;
   end
 
+  // MDC can rise at time zero from power-up values, before the reset acts
+  always @(negedge rst_host) begin
+    phy_edges = 0;
+    mdio_bits = 0;
+  end
+
   // event counts that show the scenarios reached their cases
   int late_acks = 0;
   int refused_bytes = 0;
@@ -343,6 +351,8 @@ module host_tb;
   initial begin
     logic [31:0] data, words [], back [], few [];
     int          domain_errors;
+    logic [23:0] reset_zero [] = '{24'h000008, 24'h000010, 24'h000014, 24'h000018, 24'h000020, 24'h000024,
+                                   24'h000028};
 
     hold_reset = '0;
     foreach (latency[d]) latency[d] = 3;
@@ -353,6 +363,10 @@ module host_tb;
     #2us;
     hold_reset = 7'b0000100;
     repeat (200) @(posedge usb_clk);
+
+    $display("reset values");
+    if (soft_reset !== '0 || phy_reset_n !== 4'b1111) fail("SOFT_RESET or PHY_RESET driven after reset");
+    foreach (reset_zero[i]) reg_check(reset_zero[i], 32'h0);
 
     $display("global registers");
     reg_check(24'h000000, 32'h4A43_5231);

@@ -24,19 +24,27 @@ done
 echo "PASS lint host"
 
 # host_tb
-verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal --top-module host_tb \
+verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal --x-initial unique --top-module host_tb \
   -Mdir "$out/host_obj" -o host_tb tb/unit/host/lint.vlt $(list flow/units/host.f) \
   tb/unit/host/host_tb.sv > "$out/host_build.log" 2>&1 || { tail -20 "$out/host_build.log"; exit 1; }
-"$out/host_obj/host_tb" > "$out/host_run.log" 2>&1 || true
-grep -E "PASS|FAIL" "$out/host_run.log" | head -20
 
 # reset_tb
-verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal --top-module reset_tb \
+verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal --x-initial unique --top-module reset_tb \
   -Mdir "$out/reset_obj" -o reset_tb tb/unit/host/lint.vlt rtl/pkg/jcr_pkg.sv \
   rtl/common/reset_sync.sv rtl/common/sync_bits.sv rtl/top/reset_ctrl.sv \
   tb/unit/host/reset_tb.sv > "$out/reset_build.log" 2>&1 || { tail -20 "$out/reset_build.log"; exit 1; }
-"$out/reset_obj/reset_tb" > "$out/reset_run.log" 2>&1 || true
-grep -E "PASS|FAIL" "$out/reset_run.log" | head -20
 
-grep -q "^PASS host_tb" "$out/host_run.log"
-grep -q "^PASS reset_tb" "$out/reset_run.log"
+# Registers without a reset start from random values, a different set for
+# each seed, so a register that has lost a reset it needs shows up.
+failed=0
+for seed in ${UNIT_SEEDS:-1 2}; do
+  echo "== power-up seed $seed"
+  options="+verilator+rand+reset+2 +verilator+seed+$seed"
+  "$out/host_obj/host_tb" $options > "$out/host_run_$seed.log" 2>&1 || true
+  grep -E "PASS|FAIL" "$out/host_run_$seed.log" | head -20 || true
+  "$out/reset_obj/reset_tb" $options > "$out/reset_run_$seed.log" 2>&1 || true
+  grep -E "PASS|FAIL" "$out/reset_run_$seed.log" | head -20 || true
+  grep -q "^PASS host_tb" "$out/host_run_$seed.log" || failed=1
+  grep -q "^PASS reset_tb" "$out/reset_run_$seed.log" || failed=1
+done
+exit $failed

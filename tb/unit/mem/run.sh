@@ -12,15 +12,13 @@ verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-s
   "$root/tb/unit/mem/sdram_model.sv" "$root/tb/unit/mem/tb_mem.sv" > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 
-# Registers without a reset start from zero in the first run and from random
-# values in the second, which must not change any result.
-for start in zero random; do
-  case $start in
-    zero)   options="" ;;
-    random) options="+verilator+rand+reset+2 +verilator+seed+11" ;;
-  esac
-  echo "== power-up values: $start"
-  "$out/obj/tb_mem" $options "$@" > "$out/run_$start.log" 2>&1 || true
-  grep -E "ERROR|PASS|FAIL|done at|registers:|carry:|efficiency" "$out/run_$start.log" | head -40
-  grep -q "^PASS tb_mem" "$out/run_$start.log"
+# Registers without a reset start from random values, a different set for
+# each seed, so a register that has lost a reset it needs shows up.
+failed=0
+for seed in ${UNIT_SEEDS:-1 2}; do
+  echo "== power-up seed $seed"
+  "$out/obj/tb_mem" +verilator+rand+reset+2 +verilator+seed+$seed "$@" > "$out/run_$seed.log" 2>&1 || true
+  grep -E "ERROR|PASS|FAIL|done at|registers:|carry:|efficiency" "$out/run_$seed.log" | head -40
+  grep -q "^PASS tb_mem" "$out/run_$seed.log" || failed=1
 done
+exit $failed

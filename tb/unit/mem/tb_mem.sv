@@ -79,11 +79,17 @@ module tb_mem;
     .sdr_b_we_n(sdr_we_n[1]), .sdr_b_ba(sdr_ba[1]), .sdr_b_a(sdr_a[1]), .sdr_b_dqm(sdr_dqm[1]), .sdr_b_dq
   );
 
-  // SDRAM side of the board
-  logic        chip_clk [2], chip_cke [2], chip_ras_n [2], chip_cas_n [2], chip_we_n [2];
-  logic [1:0]  chip_ba  [2];
-  logic [12:0] chip_a   [2];
-  logic [3:0]  chip_dqm [2];
+  // SDRAM side of the board. The copies below only follow a change, so each
+  // starts at the reset value of its pin, which a pin that powers up there
+  // never changes from.
+  logic        chip_clk   [2];
+  logic        chip_cke   [2] = '{default: 1'b0};
+  logic        chip_ras_n [2] = '{default: 1'b1};
+  logic        chip_cas_n [2] = '{default: 1'b1};
+  logic        chip_we_n  [2] = '{default: 1'b1};
+  logic [1:0]  chip_ba    [2] = '{default: '0};
+  logic [12:0] chip_a     [2] = '{default: '0};
+  logic [3:0]  chip_dqm   [2] = '{default: '1};
 
   // Transport delays. The clock toggles faster than T_OUT, and the simulator
   // keeps only one pending update per signal, so we delay its inverse by
@@ -399,6 +405,36 @@ module tb_mem;
     if (dut.core.g_channel[1].ctrl.ret_take && dut.core.ret_stale[1]) stale_drops++;
     if (dut.core.hold_full != '0) port_collisions++;
   end
+
+  // Every word that a controller puts into its return FIFO must belong to a
+  // READ it issued. A capture pipe that powers up with set bits pushes words
+  // before any READ, which the later data checks can miss when the word has
+  // no live requester, so we count both sides from each mem reset.
+  longint words_issued [2] = '{0, 0};
+  longint words_pushed [2] = '{0, 0};
+
+  for (genvar c = 0; c < 2; c++) begin : g_return_count
+    always @(posedge clk_mem) begin
+      if (rst_mem) begin
+        words_issued[c] = 0;
+        words_pushed[c] = 0;
+      end else begin
+        words_issued[c] += longint'(dut.core.g_channel[c].ctrl.stat_read_words);
+        if (dut.core.g_channel[c].ctrl.ret_push) begin
+          words_pushed[c]++;
+          if (words_pushed[c] > words_issued[c])
+            fail($sformatf("channel %0d returned word %0d with only %0d words read", c, words_pushed[c],
+                           words_issued[c]));
+        end
+      end
+    end
+  end
+
+  task automatic check_returns(input string step);
+    for (int c = 0; c < 2; c++)
+      if (words_pushed[c] != words_issued[c])
+        fail($sformatf("%s: channel %0d returned %0d words for %0d read", step, c, words_pushed[c], words_issued[c]));
+  endtask
 
   // Line read efficiency: every port streams frames of one length out of its
   // own loaded row, and each channel's words are counted against the cycles
@@ -734,6 +770,7 @@ module tb_mem;
       reg_read(20'h00038, channel_b, error);
       if (data + channel_b != ROW_WORDS) fail($sformatf("WRITE_WORDS after mem reset: %0d + %0d", data, channel_b));
     end
+    check_returns("after mem reset");
     $display("mem reset done at %0t, errors %0d", $time, errors);
 
     errors += chip_a_model.errors + chip_b_model.errors;
