@@ -7,22 +7,19 @@ mkdir -p "$out"
 
 sources=$(sed -e 's/#.*//' -e '/^\s*$/d' -e "s|^|$root/|" "$root/flow/units/rx.f" | tr '\n' ' ')
 
-# Registers without a reset start from zero in the first run and from random values in
-# the second, which catches a register that needs its reset and has lost it.
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --top-module tb_rx \
   -Mdir "$out/obj" -o tb_rx $sources "$root/tb/unit/rx/tb_rx.sv" > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 
+# Registers without a reset start from random values, a different set for
+# each seed, so a register that has lost a reset it needs shows up.
 failed=0
-for start in zero random; do
-  case $start in
-    zero)   options="" ;;
-    random) options="+verilator+rand+reset+2 +verilator+seed+7" ;;
-  esac
-  log=$out/run_$start.log
+for seed in ${UNIT_SEEDS:-1 2}; do
+  options="+verilator+rand+reset+2 +verilator+seed+$seed"
+  log=$out/run_$seed.log
   status=0
   timeout 600 "$out/obj/tb_rx" $options > "$log" 2>&1 || status=$?
-  echo "== power-up values: $start"
+  echo "== power-up seed $seed"
   grep -E "^FAIL" "$log" | head -40 || true
   grep -E "frames sent|^tb_rx:" "$log" || true
 

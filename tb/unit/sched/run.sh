@@ -10,13 +10,24 @@ waiver=$root/tb/unit/sched/lint.vlt
 
 verilator --lint-only -Wall "$waiver" $rtl --top-module sched_top
 
-verilator --binary --timing --timescale 1ns/1ps -j 1 --top-module tb_sched_heap -Mdir "$out/heap" \
+verilator --binary --timing --timescale 1ns/1ps -j 1 --x-initial unique --top-module tb_sched_heap -Mdir "$out/heap" \
   "$waiver" $root/rtl/pkg/jcr_pkg.sv $root/rtl/sched/sched_heap.sv \
   $root/tb/unit/sched/tb_sched_heap.sv -o tb_sched_heap > "$out/heap.build.log"
-"$out/heap/tb_sched_heap" | tee "$out/heap.log" | grep -E "PASSED|FAILED|ERROR|time-out"
-grep -q "tb_sched_heap PASSED" "$out/heap.log"
 
-verilator --binary --timing --timescale 1ns/1ps -j 1 --top-module tb_sched_top -Mdir "$out/top" \
+verilator --binary --timing --timescale 1ns/1ps -j 1 --x-initial unique --top-module tb_sched_top -Mdir "$out/top" \
   "$waiver" $rtl $root/tb/unit/sched/tb_sched_top.sv -o tb_sched_top > "$out/top.build.log"
-"$out/top/tb_sched_top" | tee "$out/top.log" | grep -E "PASSED|FAILED|ERROR|time-out|departures"
-grep -q "tb_sched_top PASSED" "$out/top.log"
+
+# Registers without a reset start from random values, a different set for
+# each seed, so a register that has lost a reset it needs shows up.
+failed=0
+for seed in ${UNIT_SEEDS:-1 2}; do
+  echo "== power-up seed $seed"
+  options="+verilator+rand+reset+2 +verilator+seed+$seed"
+  "$out/heap/tb_sched_heap" $options > "$out/heap_$seed.log" 2>&1 || true
+  grep -E "PASSED|FAILED|ERROR|time-out" "$out/heap_$seed.log" | head -20 || true
+  "$out/top/tb_sched_top" $options > "$out/top_$seed.log" 2>&1 || true
+  grep -E "PASSED|FAILED|ERROR|time-out|departures" "$out/top_$seed.log" | head -20 || true
+  grep -q "tb_sched_heap PASSED" "$out/heap_$seed.log" || failed=1
+  grep -q "tb_sched_top PASSED" "$out/top_$seed.log" || failed=1
+done
+exit $failed

@@ -6,8 +6,11 @@ module tb_sched_heap;
   localparam int KEY_W = TIME_W + STREAM_W;
   localparam logic [KEY_W-1:0] INF = '1;
 
+  // Reset rises at time zero, so the asynchronous reset acts before the first clock edge
   logic clk;
-  logic rst = 1;
+  logic rst = 1'b0;
+
+  initial rst = 1'b1;
 
   initial begin
     clk = 0;

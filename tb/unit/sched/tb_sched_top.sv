@@ -13,8 +13,9 @@ module tb_sched_top;
   localparam int MAX_STREAMS = 16;
 
   // clocks and time base
+  // Reset rises at time zero, so the asynchronous reset acts before the first clock edge
   logic clk;
-  logic rst;
+  logic rst = 1'b0;
   logic [TIME_W-1:0] tick_ns;
   logic [TIME_W-1:0] now_ns;
   logic time_valid;

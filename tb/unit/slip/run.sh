@@ -3,14 +3,23 @@
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${SLIP_TB_OUT:-$root/build/unit/slip}
-rm -rf "$out/obj" "$out/run.log"
+rm -rf "$out/obj" "$out"/run*.log
 mkdir -p "$out"
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 1 --top-module tb_slip_loop \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 1 --x-initial unique --top-module tb_slip_loop \
     -Mdir "$out/obj" -o tb "$root/rtl/pkg/jcr_pkg.sv" "$root/rtl/sched/slip_loop.sv" \
     "$root/tb/unit/slip/tb_slip_loop.sv" > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "tb_slip_loop: build failed"
   exit 1
 fi
-"$out/obj/tb" | tee "$out/run.log" | tail -12
-grep -q "tb_slip_loop: PASS" "$out/run.log"
+
+# Registers without a reset start from random values, a different set for
+# each seed, so a register that has lost a reset it needs shows up.
+failed=0
+for seed in ${UNIT_SEEDS:-1 2}; do
+  echo "== power-up seed $seed"
+  "$out/obj/tb" +verilator+rand+reset+2 +verilator+seed+$seed > "$out/run_$seed.log" 2>&1 || true
+  tail -12 "$out/run_$seed.log"
+  grep -q "tb_slip_loop: PASS" "$out/run_$seed.log" || failed=1
+done
+exit $failed

@@ -13,11 +13,18 @@ case " $sources " in
   *) echo "run.sh: $refill_source is not in the source list" >&2; exit 1 ;;
 esac
 
-verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_tx \
+verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --x-initial unique --top-module tb_tx \
   -Mdir "$out/obj" -o tb_tx $sources "$root/tb/unit/tx/tb_tx.sv" > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 
-"$out/obj/tb_tx" > "$out/run.log" 2>&1 || true
-grep "ERROR" "$out/run.log" | head -40 || true
-grep -E "^line requests|^PASS|^FAIL" "$out/run.log" || true
-grep -q "^PASS" "$out/run.log"
+# Registers without a reset start from random values, a different set for
+# each seed, so a register that has lost a reset it needs shows up.
+failed=0
+for seed in ${UNIT_SEEDS:-1 2}; do
+  echo "== power-up seed $seed"
+  "$out/obj/tb_tx" +verilator+rand+reset+2 +verilator+seed+$seed > "$out/run_$seed.log" 2>&1 || true
+  grep "ERROR" "$out/run_$seed.log" | head -40 || true
+  grep -E "^line requests|^PASS|^FAIL" "$out/run_$seed.log" || true
+  grep -q "^PASS" "$out/run_$seed.log" || failed=1
+done
+exit $failed

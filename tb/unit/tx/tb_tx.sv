@@ -12,7 +12,10 @@ module tb_tx;
   always #3.75  clk_mem = ~clk_mem;
   always #4.1   clk_rx_common = ~clk_rx_common;
 
-  logic rst_tx = 1, rst_sched = 1, rst_mem = 1, rst_rx_common = 1;
+  // Resets rise at time zero, so the asynchronous resets act before the first clock edges
+  logic rst_tx = 0, rst_sched = 0, rst_mem = 0, rst_rx_common = 0;
+
+  initial {rst_tx, rst_sched, rst_mem, rst_rx_common} = '1;
 
   // dut
   logic                 reg_valid = 0;
@@ -499,6 +502,11 @@ module tb_tx;
       frames_seen[p] = 0;
       have_low[p] = 0;
       txc_last[p] = 0;
+
+      // A reset copy such as rst_mac can power up high, so the simulator sees no
+      // edge on it and the MAC resets only at the first clock edge. The output
+      // cells hold a power-up value until then, so we skip the first two cycles.
+      repeat (2) @(posedge clk_tx);
       forever begin
         @(posedge clk_tx);
         #2;
