@@ -16,7 +16,7 @@ Nothing is written when the input is bad. The builder prints one line starting w
 Stream definitions
 ------------------
 
-A definition is a TOML file with five tables. Paths of captures are relative to the definition.
+A definition is a TOML file with five tables, and a sixth (``[layout]``, below) for measurements. Paths of captures are relative to the definition.
 
 .. code-block:: toml
 
@@ -166,6 +166,12 @@ when that skips at most a sixteenth of its size. The builder never spends more o
 the image could spare if it were packed densely, so any set of frames that fits densely still
 fits. For example, four one-frame sets on four ports start in four different banks and on both
 channels.
+
+A definition may force the opposite for measurements. With a ``[layout]`` table holding
+``bank = N`` (0 to 3), every frame of every stream is placed whole inside a 4 KiB block of bank
+N, and the blocks of the other banks are skipped. All concurrent streams then share one bank in
+each channel, which makes every change of reader a row miss in that bank. Only a quarter of the
+SDRAM is usable this way, and a real image never needs it.
 
 Scenario folder
 ---------------

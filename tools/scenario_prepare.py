@@ -122,6 +122,9 @@ def write_definition(path, image, captures):
     lines += ["", "[captures]"]
     for name in captures:
         lines.append(f'{name} = "captures/{name}.pcap"')
+    if "layout" in image:
+        lines += ["", "[layout]"]
+        lines += [f"{key} = {toml_value(value)}" for key, value in image["layout"].items()]
     for kind in ("ports", "groups"):
         for number, table in sorted(image.get(kind, {}).items()):
             lines += ["", f"[{kind}.{number}]"]
@@ -241,7 +244,7 @@ def prepare(case_path, folder):
     # A mistyped key would otherwise leave the scenario running without it
     known = {
         "": set(CASE_KEYS),
-        "image.": {"scenario", "ports", "groups", "streams"},
+        "image.": {"scenario", "ports", "groups", "streams", "layout"},
         "rates.": {"margin_ns"},
     }
     tables = {"": case, "image.": case["image"], "rates.": case.get("rates", {})}

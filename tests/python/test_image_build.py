@@ -250,3 +250,30 @@ keep_fcs = true
     scenario = build_scenario(definition)
     stored = scenario.images[0].frames[0]
     assert struct.unpack("<I", stored[-4:])[0] == zlib.crc32(stored[:-4])
+
+
+def layout_definition(tmp_path, layout):
+    streams = "".join(f'[[streams]]\nport = {port}\nkind = "span"\ncapture = "tap"\nstart_ns = 200000\n'
+                      for port in range(4))
+    return write_definition(tmp_path, f'{layout}\n[captures]\ntap = "{CASES / "udp_le_us.pcap"}"\n' + streams)
+
+
+def test_layout_bank_places_every_frame_in_that_bank(tmp_path):
+    result = run_builder(layout_definition(tmp_path, "[layout]\nbank = 3"), tmp_path / "out")
+    assert result.returncode == 0, result.stderr
+    memory = memory_of(read_memory_seg(tmp_path / "out" / "memory.seg"))
+    rows = json.loads((tmp_path / "out" / "streams.json").read_text())["streams"]
+    frames = [entry for row in rows for entry in descriptors(memory, row)]
+    assert len(frames) > 4
+    for entry in frames:
+        first, last = entry["frame_address"], entry["frame_address"] + entry["length"] - 1
+        assert (first >> 12) & 3 == 3 and first >> 12 == last >> 12
+
+
+@pytest.mark.parametrize("layout, message", [("[layout]\nbank = 4", "layout.bank"),
+                                             ("[layout]\nbanks = 0", "unknown key")])
+def test_layout_errors_refused(tmp_path, layout, message):
+    result = run_builder(layout_definition(tmp_path, layout), tmp_path / "out")
+    assert result.returncode != 0
+    assert message in result.stderr
+    assert not (tmp_path / "out").exists()

@@ -10,7 +10,8 @@ from jcrimage import ImageError  # noqa: E402
 from jcrimage.layout import (IMAGE_BYTES, Request, address_bank, channel_bytes, channel_word,  # noqa: E402
                              frame_positions, line_channel, place)
 
-# A quarter second of 65-byte frames at gigabit line rate: 0.25 s / ((8 + 65 + 4 + 12) x 8 ns)
+# A quarter second of 69-byte frames (65 stored bytes) at gigabit line rate:
+# 0.25 s / ((8 + 65 + 4 + 12) x 8 ns)
 QUARTER_SECOND_65 = 351_124
 
 
@@ -99,3 +100,32 @@ def test_image_over_128_mib_is_refused():
 
 def test_channel_bytes_split_at_line():
     assert channel_bytes([56], [16]) == [8, 8]
+
+
+@pytest.mark.parametrize("bank", range(4))
+@pytest.mark.parametrize("size", [60, 65, 72, 700, 1514])
+def test_forced_bank_keeps_every_frame_in_its_bank(bank, size):
+    requests = [Request(port, [size] * 200) for port in range(4)]
+    placement = place(requests, bank)
+    assert placement.start_banks == [bank] * 4
+    for positions in placement.positions:
+        for position in positions:
+            assert address_bank(position) == bank
+            assert address_bank(position + size - 1) == bank
+            assert position >> 12 == (position + size - 1) >> 12
+            assert position % 8 == 0
+            if size <= 64:
+                assert position >> 6 == (position + size - 1) >> 6
+
+
+def test_forced_bank_moves_the_default_layout():
+    requests = [Request(port, [65] * 100) for port in range(4)]
+    spread = place(requests)
+    assert len(set(spread.start_banks)) > 1
+    forced = place(requests, 2)
+    assert {address_bank(position) for positions in forced.positions for position in positions} == {2}
+
+
+def test_forced_bank_refuses_a_bank_that_does_not_exist():
+    with pytest.raises(ImageError, match="bank 4"):
+        place([Request(0, [64])], 4)

@@ -191,7 +191,7 @@ def build_scenario(definition_path):
         end = float("inf") if stream.loops == 0 else stream.start_ns + max(length_ns, 1)
         requests.append(Request(stream.port, [len(data) for data in image.frames],
                                 stream.start_ns, end))
-    placement = place(requests)
+    placement = place(requests, definition.bank)
 
     records = []
     table = bytearray()

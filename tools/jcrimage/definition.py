@@ -65,6 +65,7 @@ class Definition:
     go_time_ns: int = 0
     stop_time_ns: int | None = None
     source: Path = field(default_factory=Path)
+    bank: int | None = None
 
 
 STREAM_KEYS = {"port", "kind", "capture", "loops", "start_ns", "first", "count", "interface",
@@ -187,7 +188,7 @@ def load_definition(path):
     except tomllib.TOMLDecodeError as exc:
         raise ImageError(f"{path}: {exc}") from None
 
-    _check_keys(document, {"scenario", "captures", "ports", "groups", "streams"}, str(path))
+    _check_keys(document, {"scenario", "captures", "ports", "groups", "streams", "layout"}, str(path))
 
     scenario = document.get("scenario", {})
     _check_keys(scenario, {"go_time_ns", "stop_time_ns"}, "scenario")
@@ -231,4 +232,11 @@ def load_definition(path):
     if not streams:
         raise ImageError(f"{path}: no streams defined")
 
-    return Definition(captures, ports, rates, streams, go_time_ns, stop_time_ns, path)
+    # Forcing one bank is for measuring the controller at its worst, never for a real image
+    layout = document.get("layout", {})
+    _check_keys(layout, {"bank"}, "layout")
+    bank = None
+    if "bank" in layout:
+        bank = _integer(layout["bank"], "layout.bank", 0, 3)
+
+    return Definition(captures, ports, rates, streams, go_time_ns, stop_time_ns, path, bank)

@@ -33,14 +33,30 @@ def channel_word(address):
     return (address_row(address) << 11) | (address_bank(address) << 9) | column
 
 
-def frame_positions(start, sizes):
-    """Place frames one after another from start, returning their addresses and the end."""
+def _into_bank(position, size, bank):
+    """First address from position where a frame of size lies whole in a block of bank."""
+    if size > BANK_BYTES:
+        raise ImageError(f"a frame of {size} bytes does not fit one {BANK_BYTES}-byte bank block")
+    block = position >> 12
+    if address_bank(position) == bank and (position & (BANK_BYTES - 1)) + size <= BANK_BYTES:
+        return position
+    block += 1
+    while block & 3 != bank:
+        block += 1
+    return block << 12
+
+
+def frame_positions(start, sizes, bank=None):
+    """Place frames one after another from start, returning their addresses and the end.
+    With bank set, every frame lies whole in a 4 KiB block of that bank."""
     positions = []
     position = start
     for size in sizes:
         position = (position + FRAME_ALIGN - 1) & -FRAME_ALIGN
         if size <= LINE_BYTES and (position & (LINE_BYTES - 1)) + size > LINE_BYTES:
             position = (position | (LINE_BYTES - 1)) + 1
+        if bank is not None:
+            position = _into_bank(position, size, bank)
         positions.append(position)
         position += size
     return positions, position
@@ -111,7 +127,11 @@ def _candidates(cursor, small, bank_usable):
     return sorted(set(starts))
 
 
-def place(requests):
+def place(requests, bank=None):
+    """Place descriptor tables, then each stream's frames. bank forces every frame into
+    that one bank of both channels, the worst case for row conflicts."""
+    if bank is not None and bank not in range(4):
+        raise ImageError(f"bank {bank} does not exist, a channel has banks 0 to 3")
     placement = Placement()
 
     # Descriptor tables first, one contiguous table per stream
@@ -127,6 +147,18 @@ def place(requests):
     placed = []
 
     for index, request in enumerate(requests):
+        if bank is not None:
+            positions, end = frame_positions(cursor, request.sizes, bank)
+            split = channel_bytes(positions, request.sizes)
+            aligned = sum((size + FRAME_ALIGN - 1) & -FRAME_ALIGN for size in request.sizes)
+            placement.skipped_bytes += end - cursor - aligned
+            placement.positions.append(positions)
+            placement.start_banks.append(bank)
+            for channel in (0, 1):
+                placement.port_channel_bytes[request.port][channel] += split[channel]
+            cursor = end
+            continue
+
         total = sum(request.sizes)
         small = total <= SMALL_STREAM_BYTES
         own = placement.port_channel_bytes[request.port]
