@@ -61,14 +61,14 @@ commit named in the README.
      - ``max_pause_interleaved``, ``rate_1024_streams_one_port``
      - passed
    * - R4
-     - Reading whole 64-byte lines made a 65-byte frame cost 128 bytes. Four
+     - Reading whole 64-byte lines made a 65-byte stored frame cost 128 bytes. Four
        ports at line rate then needed 809 MB/s against the 747 MB/s of two
        channels at 70%, and an 81-byte frame could touch three lines.
      - high
      - Reads fetch only the 16-byte units a frame covers (80 bytes for 65). The
        worst length needs 539 MB/s, and the budget is derived per channel for
        every length from 60 to 1,514 bytes.
-     - ``rate_65_4port``, ``rate_64_4port``
+     - ``rate_69_4port``, ``rate_69_4port_one_bank``, ``rate_64_4port``
      - passed
    * - R5
      - With the channel chosen by address bit 6, four one-frame cyclic sets at
@@ -111,13 +111,13 @@ commit named in the README.
      - ``smoke`` (gaps measured in time-base units)
      - passed
    * - R9
-     - With 16-byte frame alignment a quarter second of 65-byte frames on four
+     - With 16-byte frame alignment a quarter second of 65-byte stored frames on four
        ports needed 1.404 M x 96 B = 134.8 MB, more than the 134.2 MB fitted.
      - high
      - Frames start on 8-byte boundaries, and frames of 64 bytes or less do not
        cross a line. The same case needs 123.6 MB.
-     - ``tests/python/test_image_*.py``, ``rate_quarter_second_65``
-     - partly: the image test passes, ``rate_quarter_second_65`` is prepared but not simulated (about three hours)
+     - ``tests/python/test_image_*.py``, ``rate_quarter_second_69``
+     - passed, the quarter second matched the model for 1,404,496 departures on commit 8f095aa
    * - R10
      - The later MAC and VLAN rewrite needs about 115 bits for each of 1,024
        streams (7 EBR), more than a tenth of the stamper's 32 EBR. The

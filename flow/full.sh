@@ -44,7 +44,7 @@ other_seed=$(printf '%s\n' 1 2 3 4 5 | grep -vx "$committed_seed" | head -1)
 # has routed so far), coverage, the netlist smoke run, the four-state run and the full-length rate
 # runs, each rate run in a build folder of its own. A router that does not converge would run on,
 # so each place-and-route run gets three hours and a time-out fails the step. That limit, reached
-# so far by the timing-driven runs, sets the whole step's time; rate_quarter_second_65 takes
+# so far by the timing-driven runs, sets the whole step's time; rate_quarter_second_69 takes
 # about 70 minutes.
 pnr_run() {
   timeout 10800 bash "$root/flow/pnr.sh" "$netlist" "$out/$1" "$2" "${3:-}"
@@ -60,7 +60,8 @@ step coverage bash "$root/flow/coverage.sh" "$out/coverage" &
 step netlist_smoke bash "$root/flow/netlist_sim.sh" "$out/netlist" &
 step fourstate bash "$root/flow/fourstate.sh" "$out/fourstate" &
 
-for name in rate_64_4port rate_65_4port rate_1024_streams_one_port rate_aligned_sets rate_quarter_second_65; do
+for name in rate_64_4port rate_68_4port rate_69_4port rate_69_4port_one_bank rate_1024_streams_one_port \
+    rate_aligned_sets rate_quarter_second_69; do
   if [ -f "$root/tests/cases/top/$name.toml" ]; then
     step "$name" env TB_TIME_LIMIT=14400 TB_OUT="$out/rates/$name" bash "$root/tb/top/run.sh" "$name" &
   else
