@@ -31,90 +31,128 @@ parts are fixed.
 Memory bandwidth
 ----------------
 
+Lengths in this section are stored lengths, without the FCS, because the FCS is never read from
+the SDRAM. A 64-byte frame is stored as 60 bytes, so four gigabit ports of 64-byte frames give
+4 x 125 M / 84 = 5.95 M departures a second.
+
 Every departure reads the 16-byte units that its frame covers and one 16-byte descriptor. A
 frame that crosses a 64-byte line becomes one request per line, and each request goes to the
 channel of its line. The image builder packs a stream's frames at 8-byte alignment, so the
 generator lays out 256 frames of each length the same way and counts units and requests per
 channel from them. Descriptors sit four to a line, so each channel serves half of them.
 
-We count channel cycles as follows:
+The full-length rate runs show that the controller opens a row for nearly every request (see the
+measured table below), because 16 concurrent streams share four banks in each channel. We
+therefore charge every request its data words plus a fixed loss, and no longer count on row
+hits:
 
-* 4 cycles per unit on the 32-bit bus, with reads to open rows issued back to back;
-* 9 cycles (tRP + tRCD + CAS) for every row opened, with no credit for hiding it behind
-  another bank's transfer;
-* one row per channel for every 4 KiB that a reader moves through, because a 4 KiB block holds
-  one row of one bank in each channel and the next block is in the next bank;
-* eight readers (four ports and their descriptor tables), each reopening its row after every
-  refresh;
+* 4 cycles per unit on the 32-bit bus;
+* 3 cycles per request when neighbouring requests go to different banks, which is what the
+  image builder aims at. The ACTIVATE and PRECHARGE of the next bank then run under the current
+  transfer, and the memory unit test loses 2.2 to 3.1 cycles a request in this layout;
+* 6 cycles (tRCD + tRP) per request when every request misses in one bank. The memory unit test
+  loses 5.8 to 6.3 cycles a request in this layout;
 * 12 cycles (tRP + tRC) per refresh, every 7.8 us.
 
-The "Planned" column assumes that readers stay in different banks of a channel, which is what
-the start-bank rotation of the image builder aims at. The "All misses" column charges 9 cycles
-to every request, as if two readers kept closing each other's row in one bank. That column also
-covers tRC, because 9 cycles per request is exactly one activate per tRC.
-
-For example, 65-byte frames leave each port 125 M / 89 = 1.404 M times a second. Stored at a
+For example, 65 stored bytes leave each port 125 M / 89 = 1.404 M times a second. Stored at a
 72-byte pitch, a frame touches 5 units and always spans two lines, so each departure makes three
 requests (two frame pieces and a descriptor) and reads 96 bytes. That is the worst length,
-because 65 bytes is the shortest frame that needs a second line and a fifth unit.
+because 65 bytes is the shortest frame that needs a second line and a fifth unit. Channel B
+then moves 67.9 M words a second in 8.58 M requests, which takes 50.9 % of its cycles for data,
+71.4 % with the spread loss and 90.7 % with the one-bank loss.
 
 .. generated bandwidth begin
 
 .. table:: Channel load at four gigabit ports line rate
 
-   ======  ==  ==============  =========  ============  =============  =====  =======  ==========
-   Length  Ch  Departures M/s  Read MB/s  Requests M/s  Row opens k/s  Data   Planned  All misses
-   ======  ==  ==============  =========  ============  =============  =====  =======  ==========
-   60      A   5.952           238        5.95          1142           44.6%  53.5%    86.0%
-   60      B   5.952           238        5.95          1142           44.6%  53.5%    86.0%
-   64      A   5.682           227        5.68          1137           42.6%  51.4%    82.1%
-   64      B   5.682           227        5.68          1137           42.6%  51.4%    82.1%
-   65      A   5.618           268        8.27          1146           50.2%  59.1%    107.2%
-   65      B   5.618           271        8.58          1146           50.9%  59.8%    110.0%
-   72      A   5.208           248        7.67          1138           46.6%  55.4%    99.5%
-   72      B   5.208           252        7.95          1138           47.2%  56.0%    102.0%
-   73      A   5.155           247        7.63          1146           46.4%  55.3%    99.1%
-   73      B   5.155           247        7.83          1146           46.4%  55.3%    100.4%
-   128     A   3.289           237        4.93          1141           44.4%  53.3%    78.9%
-   128     B   3.289           237        4.93          1141           44.4%  53.3%    78.9%
-   129     A   3.268           263        6.52          1147           49.3%  58.2%    94.5%
-   129     B   3.268           260        6.55          1147           48.7%  57.6%    94.1%
-   256     A   1.786           243        4.46          1144           45.5%  54.4%    76.8%
-   256     B   1.786           243        4.46          1144           45.5%  54.4%    76.8%
-   512     A   0.933           246        4.20          1146           46.2%  55.1%    75.7%
-   512     B   0.933           246        4.20          1146           46.2%  55.1%    75.7%
-   1024    A   0.477           248        4.06          1147           46.5%  55.4%    75.0%
-   1024    B   0.477           248        4.06          1147           46.5%  55.4%    75.0%
-   1514    A   0.325           250        4.14          1148           46.8%  55.7%    75.9%
-   1514    B   0.325           250        4.15          1148           46.8%  55.7%    76.0%
-   ======  ==  ==============  =========  ============  =============  =====  =======  ==========
+   ======  =====  ==  ==============  =========  ============  =====  ============  ========
+   Stored  Frame  Ch  Departures M/s  Read MB/s  Requests M/s  Data   Spread banks  One bank
+   ======  =====  ==  ==============  =========  ============  =====  ============  ========
+   60      64     A   5.952           238        5.95          44.6%  59.2%         72.6%
+   60      64     B   5.952           238        5.95          44.6%  59.2%         72.6%
+   64      68     A   5.682           227        5.68          42.6%  56.6%         69.3%
+   64      68     B   5.682           227        5.68          42.6%  56.6%         69.3%
+   65      69     A   5.618           268        8.27          50.2%  70.0%         88.6%
+   65      69     B   5.618           271        8.58          50.9%  71.4%         90.7%
+   72      76     A   5.208           248        7.67          46.6%  65.0%         82.2%
+   72      76     B   5.208           252        7.95          47.2%  66.2%         84.1%
+   73      77     A   5.155           247        7.63          46.4%  64.7%         81.9%
+   73      77     B   5.155           247        7.83          46.4%  65.2%         82.8%
+   128     132    A   3.289           237        4.93          44.4%  56.7%         67.8%
+   128     132    B   3.289           237        4.93          44.4%  56.7%         67.8%
+   129     133    A   3.268           263        6.52          49.3%  65.2%         79.8%
+   129     133    B   3.268           260        6.55          48.7%  64.6%         79.3%
+   256     260    A   1.786           243        4.46          45.5%  56.7%         66.8%
+   256     260    B   1.786           243        4.46          45.5%  56.7%         66.8%
+   512     516    A   0.933           246        4.20          46.2%  56.8%         66.2%
+   512     516    B   0.933           246        4.20          46.2%  56.8%         66.2%
+   1024    1028   A   0.477           248        4.06          46.5%  56.8%         65.9%
+   1024    1028   B   0.477           248        4.06          46.5%  56.8%         65.9%
+   1514    1518   A   0.325           250        4.14          46.8%  57.3%         66.6%
+   1514    1518   B   0.325           250        4.15          46.8%  57.3%         66.6%
+   ======  =====  ==  ==============  =========  ============  =====  ============  ========
 
 .. generated bandwidth end
 
 The worst case of each column over every stored length from 60 to 1,514 bytes is below. The
-margin is taken against 70% of the 533 MB/s peak of one channel, the efficiency that the
-specification's bandwidth figure assumes.
+last column is the efficiency in the sense of the specification, the share of used cycles that
+carry data.
 
 .. generated worst begin
 
-.. table:: Worst lengths from 60 to 1,514 bytes
+.. table:: Worst stored lengths from 60 to 1,514 bytes
 
-   ========================  ======  =======  ===============  =============
-   Case                      Length  Channel  Share of cycles  Margin to 70%
-   ========================  ======  =======  ===============  =============
-   Data transfer only        65      B        50.9%            19.1%
-   Planned placement         65      B        59.8%            10.2%
-   Every request a row miss  65      B        110.0%           -40.0%
-   ========================  ======  =======  ===============  =============
+   ======================================  ======  =======  ===============  ===========  =========================
+   Case                                    Stored  Channel  Share of cycles  Cycles left  Data share of used cycles
+   ======================================  ======  =======  ===============  ===========  =========================
+   Data transfer only                      65      B        50.9%            49.1%        100.0%
+   Every request a row miss, banks spread  65      B        71.4%            28.6%        71.3%
+   Every request a row miss in one bank    65      B        90.7%            9.3%         56.1%
+   ======================================  ======  =======  ===============  ===========  =========================
 
 .. generated worst end
 
-With the planned placement the worst length keeps about a tenth of the cycles in hand. If two
-short-frame readers share a bank in one channel and the controller cannot overlap their
-activates with other traffic, the channel runs out of cycles, so the controller must look ahead
-at least one request and open the next bank's row during the current transfer. The full-length
-run ``rate_65_4port`` measures the real figure through the ACTIVATES and READ_WORDS counters.
-Loader writes (tWR) do not overlap playback and are left out.
+The specification assumes 70 % efficiency, and we keep that figure as the target. Its arithmetic
+still holds where it matters. Four ports at the worst length need 50.9 % of a channel's cycles
+for data, so the needed bandwidth stays 19.1 % below 70 % of the peak. With the banks spread, a
+channel at that length spends 71.4 % of its cycles and 71.3 % of those carry data, just above the
+70 %. With every frame in one bank the efficiency drops to 56.1 % (63.2 % in the saturated
+memory unit test, with its longer requests), below the specification's figure, yet the
+channel still has 9.3 % of its cycles left. The 70 % is therefore met only when concurrent
+streams are spread over the banks, and line rate also holds without that.
+
+Measured rate runs
+------------------
+
+The rate runs count READ words and ACTIVATEs in the controller (the READ_WORDS and ACTIVATES
+registers) over a window from 501 us to the last departure. Every run below is four gigabit
+ports of back-to-back frames of one stored length, four streams a port, and each matched the
+model frame for frame at line rate. The figures come from branch ``tbmem`` at commit 8dbd4cb,
+whose RTL is that of commit 18be0be, and agree with the earlier runs on commit b178849.
+``rate_69_4port_one_bank`` is ``rate_69_4port`` with the image builder's ``[layout] bank = 0``,
+which places every frame in bank 0 of each channel (the descriptor tables stay where they are).
+
+.. generated measured begin
+
+.. table:: Rate runs against the model, per channel
+
+   ======================  ======  ========  ==============  =========  ===============  =============  ==================  =====================  =====================
+   Run                     Stored  Layout    Departures M/s  Read MB/s  Model read MB/s  ACTIVATEs M/s  Model requests M/s  ACTIVATEs per request  Model share of cycles
+   ======================  ======  ========  ==============  =========  ===============  =============  ==================  =====================  =====================
+   rate_64_4port           60      spread    5.952           238.1      238.1            5.957          5.952               1.00                   59.2%
+   rate_68_4port           64      spread    5.682           227.2      227.3            5.690          5.682               1.00                   56.6%
+   rate_69_4port           65      spread    5.618           269.6      269.7            7.581          8.427               0.90                   70.7%
+   rate_69_4port_one_bank  65      one bank  5.618           269.6      269.7            7.457          8.427               0.88                   89.6%
+   ======================  ======  ========  ==============  =========  ===============  =============  ==================  =====================  =====================
+
+.. generated measured end
+
+Read bandwidth agrees with the model within 0.1 %. ACTIVATEs come to one per request for frames
+of one line and to 0.88 to 0.90 per request at 65 stored bytes, so the model's charge of a row
+per request is slightly pessimistic. The one-bank run keeps line rate, as the model's 89.6 % of
+cycles predicts, although every reader shares a bank. Loader writes (tWR) do not overlap
+playback and are left out. The quarter second of 65 stored bytes (``rate_quarter_second_69``,
+commit 8f095aa) gave the same 269.7 MB/s and 7.615 M ACTIVATEs a second on channel A.
 
 Capacity
 --------
@@ -127,18 +165,18 @@ the gaps that the builder leaves for bank rotation.
 
 .. table:: SDRAM capacity
 
-   ==============================================  =========  ===============================  ===========  ==========
-   Case                                            Frames     Bytes per frame with descriptor  Image bytes  Free bytes
-   ==============================================  =========  ===============================  ===========  ==========
-   1,514-byte frames                               87,000     1536                             133,631,994  585,734
-   65-byte frames, a quarter second on four ports  1,404,496  88                               123,605,401  10,612,327
-   ==============================================  =========  ===============================  ===========  ==========
+   ===============================================  =========  ===============================  ===========  ==========
+   Case                                             Frames     Bytes per frame with descriptor  Image bytes  Free bytes
+   ===============================================  =========  ===============================  ===========  ==========
+   1,514 stored bytes (1,518-byte frames)           87,000     1536                             133,631,994  585,734
+   65 stored bytes, a quarter second on four ports  1,404,496  88                               123,605,401  10,612,327
+   ===============================================  =========  ===============================  ===========  ==========
 
 .. generated capacity end
 
-A quarter second of 65-byte frames on four gigabit ports is 4 x 0.25 s x 1.404 M/s frames, and
-it would not fit with 16-byte alignment (96 bytes each). The 1,514-byte case leaves about half
-a megabyte.
+A quarter second of 65 stored bytes (69-byte frames) on four gigabit ports is 4 x 0.25 s x
+1.404 M/s frames, and it would not fit with 16-byte alignment (96 bytes each). The case of
+1,514 stored bytes leaves about half a megabyte.
 
 Scheduler load
 --------------
@@ -154,7 +192,7 @@ operation every four sched cycles.
    ========================================================  ==========
    Figure                                                    Value
    ========================================================  ==========
-   Departures, four ports of 60-byte frames                  5.95 M/s
+   Departures, four ports of 64-byte frames                  5.95 M/s
    Heap operations per departure (replace-top)               1
    Heap pipeline capacity, one operation per 4 sched cycles  21.25 M/s
    Heap pipeline load                                        28%

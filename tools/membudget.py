@@ -27,7 +27,6 @@ REFRESH_INTERVAL_NS = 7800
 BUS_BYTES = 4
 PEAK_MBPS = MEM_MHZ * BUS_BYTES
 EFFICIENCY = 0.70
-ROW_SPAN_BYTES = 4096
 
 PORTS = 4
 GIGABIT_BYTE_NS = 8
@@ -39,12 +38,23 @@ HEAP_CYCLES_PER_OP = 4
 LOOKAHEAD_NS = 100_000
 RING_DEPTH = 512
 
-# Each open row is lost at a refresh and reopened by every reader: four ports and
-# their four descriptor tables.
-READERS = 8
-
-MISS_CYCLES = T_RP + T_RCD + CAS
+# The rate runs open a row for nearly every request, so each request is charged
+# its data words plus a loss. When neighbouring requests go to different banks,
+# the ACTIVATE and PRECHARGE run under the other transfers and the memory unit
+# test loses 2.2 to 3.1 cycles a request. When they all miss in one bank, tRCD
+# and tRP are exposed and it loses 5.8 to 6.3.
+SPREAD_LOSS = 3
+ONE_BANK_LOSS = T_RCD + T_RP
 REFRESH_CYCLES = T_RP + T_RC
+
+# Rate runs, per channel A and B: departures M/s, read MB/s, ACTIVATEs M/s, all
+# four-port spans of one stored length (tb/top, window from 501 us)
+MEASURED = [
+    ("rate_64_4port", 60, "spread", 5.9516, (238.0, 238.1), (5.952, 5.961)),
+    ("rate_68_4port", 64, "spread", 5.6822, (227.4, 227.1), (5.691, 5.689)),
+    ("rate_69_4port", 65, "spread", 5.6183, (269.9, 269.4), (7.597, 7.565)),
+    ("rate_69_4port_one_bank", 65, "one bank", 5.6183, (269.7, 269.6), (7.456, 7.459)),
+]
 
 
 def departures_per_port(length):
@@ -71,7 +81,7 @@ def frame_pattern(length, frames=256):
 
 def bandwidth(length):
     departures = PORTS * departures_per_port(length)
-    units, requests, pitch = frame_pattern(length)
+    units, requests, _ = frame_pattern(length)
     refreshes = 1e9 / REFRESH_INTERVAL_NS
     available = MEM_MHZ * 1e6
     rows = []
@@ -81,19 +91,31 @@ def bandwidth(length):
         channel_units = departures * (units[channel] + 0.5)
         channel_requests = departures * (requests[channel] + 0.5)
         data_cycles = channel_units * UNIT_BYTES / BUS_BYTES
-        row_opens = departures * (pitch + DESCRIPTOR_BYTES) / ROW_SPAN_BYTES + READERS * refreshes
-        planned = data_cycles + row_opens * MISS_CYCLES + refreshes * REFRESH_CYCLES
-        conflicted = data_cycles + channel_requests * MISS_CYCLES + refreshes * REFRESH_CYCLES
+        fixed = data_cycles + refreshes * REFRESH_CYCLES
         rows.append({
             "length": length,
             "channel": "AB"[channel],
             "departures": departures,
             "read_mbps": channel_units * UNIT_BYTES / 1e6,
             "requests": channel_requests,
-            "row_opens": row_opens,
             "data_share": data_cycles / available,
-            "planned_share": planned / available,
-            "conflict_share": conflicted / available,
+            "spread_share": (fixed + channel_requests * SPREAD_LOSS) / available,
+            "one_bank_share": (fixed + channel_requests * ONE_BANK_LOSS) / available,
+        })
+    return rows
+
+
+def measured():
+    """Each rate run beside the model of its length, both averaged over the two channels."""
+    rows = []
+    for run, length, layout, departures, read, activates in MEASURED:
+        model = bandwidth(length)
+        rows.append({
+            "run": run, "length": length, "layout": layout, "departures": departures,
+            "read": sum(read) / 2, "model_read": sum(row["read_mbps"] for row in model) / 2,
+            "activates": sum(activates) / 2, "model_requests": sum(row["requests"] for row in model) / 2e6,
+            "model_share": sum(row["one_bank_share" if layout == "one bank" else "spread_share"]
+                               for row in model) / 2,
         })
     return rows
 
@@ -108,8 +130,8 @@ def worst(sweep, key):
 
 def capacity():
     quarter_second = int(0.25 * departures_per_port(65)) + 1
-    cases = [("1,514-byte frames", [Request(0, [1514] * 87_000)]),
-             ("65-byte frames, a quarter second on four ports",
+    cases = [("1,514 stored bytes (1,518-byte frames)", [Request(0, [1514] * 87_000)]),
+             ("65 stored bytes, a quarter second on four ports",
               [Request(port, [65] * quarter_second) for port in range(PORTS)])]
     rows = []
     for name, requests in cases:
@@ -127,7 +149,7 @@ def heap():
     operations = SCHED_MHZ * 1e6 / HEAP_CYCLES_PER_OP
     per_port = departures_per_port(MIN_LENGTH)
     return [
-        ("Departures, four ports of 60-byte frames", f"{departures / 1e6:.2f} M/s"),
+        ("Departures, four ports of 64-byte frames", f"{departures / 1e6:.2f} M/s"),
         ("Heap operations per departure (replace-top)", "1"),
         ("Heap pipeline capacity, one operation per 4 sched cycles", f"{operations / 1e6:.2f} M/s"),
         ("Heap pipeline load", f"{departures / operations:.0%}"),
@@ -222,29 +244,39 @@ def render(results):
     blocks = {}
 
     picked = sorted({MIN_LENGTH, 64, 65, 72, 73, 128, 129, 256, 512, 1024, MAX_LENGTH,
-                     results["worst_planned"]["length"], results["worst_conflict"]["length"]})
+                     results["worst_spread"]["length"], results["worst_one_bank"]["length"]})
     rows = []
     for row in sweep:
         if row["length"] in picked:
-            rows.append((row["length"], row["channel"], f"{row['departures'] / 1e6:.3f}",
-                         f"{row['read_mbps']:.0f}", f"{row['requests'] / 1e6:.2f}",
-                         f"{row['row_opens'] / 1e3:.0f}", percent(row["data_share"]),
-                         percent(row["planned_share"]), percent(row["conflict_share"])))
+            rows.append((row["length"], row["length"] + FCS, row["channel"], f"{row['departures'] / 1e6:.3f}",
+                         f"{row['read_mbps']:.0f}", f"{row['requests'] / 1e6:.2f}", percent(row["data_share"]),
+                         percent(row["spread_share"]), percent(row["one_bank_share"])))
     blocks["bandwidth"] = simple_table(
         "Channel load at four gigabit ports line rate",
-        ["Length", "Ch", "Departures M/s", "Read MB/s", "Requests M/s", "Row opens k/s",
-         "Data", "Planned", "All misses"], rows)
+        ["Stored", "Frame", "Ch", "Departures M/s", "Read MB/s", "Requests M/s", "Data", "Spread banks",
+         "One bank"], rows)
 
-    planned, conflict, data = results["worst_planned"], results["worst_conflict"], results["worst_data"]
+    data, spread, one_bank = results["worst_data"], results["worst_spread"], results["worst_one_bank"]
     blocks["worst"] = simple_table(
-        "Worst lengths from 60 to 1,514 bytes",
-        ["Case", "Length", "Channel", "Share of cycles", "Margin to 70%"],
+        "Worst stored lengths from 60 to 1,514 bytes",
+        ["Case", "Stored", "Channel", "Share of cycles", "Cycles left", "Data share of used cycles"],
         [("Data transfer only", data["length"], data["channel"], percent(data["data_share"]),
-          percent(EFFICIENCY - data["data_share"])),
-         ("Planned placement", planned["length"], planned["channel"], percent(planned["planned_share"]),
-          percent(EFFICIENCY - planned["planned_share"])),
-         ("Every request a row miss", conflict["length"], conflict["channel"],
-          percent(conflict["conflict_share"]), percent(EFFICIENCY - conflict["conflict_share"]))])
+          percent(1 - data["data_share"]), "100.0%"),
+         ("Every request a row miss, banks spread", spread["length"], spread["channel"],
+          percent(spread["spread_share"]), percent(1 - spread["spread_share"]),
+          percent(spread["data_share"] / spread["spread_share"])),
+         ("Every request a row miss in one bank", one_bank["length"], one_bank["channel"],
+          percent(one_bank["one_bank_share"]), percent(1 - one_bank["one_bank_share"]),
+          percent(one_bank["data_share"] / one_bank["one_bank_share"]))])
+
+    blocks["measured"] = simple_table(
+        "Rate runs against the model, per channel",
+        ["Run", "Stored", "Layout", "Departures M/s", "Read MB/s", "Model read MB/s", "ACTIVATEs M/s",
+         "Model requests M/s", "ACTIVATEs per request", "Model share of cycles"],
+        [(row["run"], row["length"], row["layout"], f"{row['departures']:.3f}", f"{row['read']:.1f}",
+          f"{row['model_read']:.1f}", f"{row['activates']:.3f}", f"{row['model_requests']:.3f}",
+          f"{row['activates'] / row['model_requests']:.2f}", percent(row["model_share"]))
+         for row in results["measured"]])
 
     blocks["capacity"] = simple_table(
         "SDRAM capacity",
@@ -278,9 +310,10 @@ def compute():
     sweep = bandwidth_sweep()
     return {
         "sweep": sweep,
-        "worst_planned": worst(sweep, "planned_share"),
-        "worst_conflict": worst(sweep, "conflict_share"),
+        "worst_spread": worst(sweep, "spread_share"),
+        "worst_one_bank": worst(sweep, "one_bank_share"),
         "worst_data": worst(sweep, "data_share"),
+        "measured": measured(),
         "capacity": capacity(),
         "heap": heap(),
         "io": io_budgets(),
@@ -312,10 +345,12 @@ def main():
     text = arguments.doc.read_text()
     updated = apply(text, render(results))
 
-    planned = results["worst_planned"]
-    print(f"worst planned load {planned['length']} bytes on channel {planned['channel']}: "
-          f"{percent(planned['planned_share'])} of cycles, margin {percent(EFFICIENCY - planned['planned_share'])} "
+    data, one_bank = results["worst_data"], results["worst_one_bank"]
+    print(f"worst data share {data['length']} stored bytes on channel {data['channel']}: "
+          f"{percent(data['data_share'])} of cycles, margin {percent(EFFICIENCY - data['data_share'])} "
           f"to {EFFICIENCY:.0%}")
+    print(f"worst one-bank load {one_bank['length']} stored bytes on channel {one_bank['channel']}: "
+          f"{percent(one_bank['one_bank_share'])} of cycles, {percent(1 - one_bank['one_bank_share'])} left")
 
     if arguments.write:
         arguments.doc.write_text(updated)

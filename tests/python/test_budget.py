@@ -12,8 +12,10 @@ sys.path.insert(0, str(ROOT / "tools"))
 
 import membudget  # noqa: E402
 
-SUMMARY = re.compile(r"worst planned load (\d+) bytes on channel ([AB]): ([\d.]+)% of cycles, "
+SUMMARY = re.compile(r"worst data share (\d+) stored bytes on channel ([AB]): ([\d.]+)% of cycles, "
                      r"margin ([\d.-]+)% to 70%")
+ONE_BANK = re.compile(r"worst one-bank load (\d+) stored bytes on channel ([AB]): ([\d.]+)% of cycles, "
+                      r"([\d.-]+)% left")
 
 
 def run(*arguments):
@@ -26,26 +28,54 @@ def summary():
     result = run("--check")
     assert result.returncode == 0, result.stderr
     match = SUMMARY.search(result.stdout)
-    assert match, result.stdout
-    return match.groups()
+    one_bank = ONE_BANK.search(result.stdout)
+    assert match and one_bank, result.stdout
+    return match.groups() + one_bank.groups()
 
 
 def test_document_matches_generator(summary):
-    length, channel, share, margin = summary
+    length, channel, share, _, one_length, one_channel, one_share, left = summary
     text = DOC.read_text()
-    row = re.search(r"Planned placement\s+(\d+)\s+([AB])\s+([\d.]+)%\s+([\d.-]+)%", text)
+    row = re.search(r"Data transfer only\s+(\d+)\s+([AB])\s+([\d.]+)%", text)
     assert row, "worst-case table missing from the document"
-    assert row.groups() == (length, channel, share, margin)
+    assert row.groups() == (length, channel, share)
+    row = re.search(r"Every request a row miss in one bank\s+(\d+)\s+([AB])\s+([\d.]+)%\s+([\d.-]+)%", text)
+    assert row, "one-bank row missing from the document"
+    assert row.groups() == (one_length, one_channel, one_share, left)
 
 
 def test_worst_length_named_in_text(summary):
-    assert summary[0] == "65"
-    assert "For example, 65-byte frames" in DOC.read_text()
-    assert "That is the worst length" in DOC.read_text()
+    text = DOC.read_text()
+    assert summary[0] == summary[4] == "65"
+    assert "For example, 65 stored bytes" in text
+    assert "That is the worst length" in text
+
+    # the prose quotes the generated shares of the worst length
+    for figure in (summary[2], summary[6], summary[7], summary[3]):
+        assert f"{figure} %" in text, figure
 
 
-def test_planned_load_within_efficiency(summary):
+def test_data_share_within_specified_efficiency(summary):
     assert float(summary[3]) > 0
+
+
+def test_one_bank_load_within_channel(summary):
+    assert float(summary[7]) > 0
+
+
+def test_model_follows_rate_runs():
+    rows = membudget.measured()
+    assert [row["run"] for row in rows] == ["rate_64_4port", "rate_68_4port", "rate_69_4port",
+                                            "rate_69_4port_one_bank"]
+    for row in rows:
+        assert row["read"] == pytest.approx(row["model_read"], rel=2e-3), row["run"]
+        assert row["departures"] == pytest.approx(4 * membudget.departures_per_port(row["length"]) / 1e6,
+                                                  rel=1e-3), row["run"]
+
+        # the model charges a row for every request, never fewer than the runs opened
+        assert row["activates"] <= row["model_requests"] * 1.002, row["run"]
+        assert row["activates"] >= 0.85 * row["model_requests"], row["run"]
+        assert row["model_share"] < 1, row["run"]
 
 
 def test_check_fails_on_edited_table(tmp_path, summary):
