@@ -26,7 +26,7 @@ A step that could not run (a missing scenario, tool or report) is recorded as fa
 | coverage | `flow/coverage.sh` over every top-level scenario | `build/full/coverage/coverage.txt` |
 | netlist_smoke | `flow/netlist_sim.sh` | `build/full/netlist_smoke.log` |
 | fourstate | `flow/fourstate.sh` | `build/full/fourstate/fourstate.log` |
-| rate_* | `tb/top/run.sh` with the full-length scenarios, each in a build folder of its own | `build/full/rates/<scenario>/<scenario>/compare.log` |
+| rate_* | `tb/top/run.sh` with the full-length scenarios, each in a build folder of its own. A run is named by its frame length with the FCS, so `rate_64_4port` stores 60 bytes a frame | `build/full/rates/<scenario>/<scenario>/compare.log` |
 
 The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails on a routed delay or Gray-code skew above its bound, on a table row it cannot find in the netlist, and on a crossing that no row covers. Note that data held in a dual-clock RAM has no routed path, so the check lists those RAMs without a delay. Coverage counts a line as covered only when every coverage point on it was reached, and the target is 90% of the lines in `rtl/`.
 
@@ -39,6 +39,7 @@ The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails
 | `2026-12-21-second-place.md` | placement after the logic reduction | placed on four seeds at 79 %, routing stopped unfinished |
 | `2026-12-21-third-place.md` | third placement, router2 | placed, routing levelled out near 13,000 overused wires |
 | `2026-12-21-fourth-place.md` | fourth placement, globals fixed | placed on four seeds, routing stopped at 25,550 to 32,614 overused wires |
-| `2026-12-21-rates.md` | 2.5 ms rate runs | 64- and 65-byte four-port runs and two more match the model |
+| `2026-12-21-rates.md` | 2.5 ms rate runs | four-port runs of 64 and 65 stored bytes (now `rate_68_4port` and `rate_69_4port`) and two more match the model |
 | `2026-12-22-fifth-place.md` | fifth placement, 12 % fewer LUT cells | placed at 70 % on four seeds, routing levelled out at 6,616 to 12,611 overused wires |
 | `2026-12-22-sixth-place.md` | sixth placement, EBR plan, untimed placement and routing | routed on two seeds, every clock but clk_ref and clk_host misses; crossings 207 of 213 groups pass |
+| `2026-12-22-rate-names-one-bank.md` | rate runs named by frame length, one-bank layout | true 64-byte frames at 5.95 M a second and 69-byte frames with every frame in one bank both match the model at line rate |
