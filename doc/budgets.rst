@@ -129,6 +129,8 @@ registers) over a window from 501 us to the last departure. Every run below is f
 ports of back-to-back frames of one stored length, four streams a port, and each matched the
 model frame for frame at line rate. The figures come from branch ``tbmem`` at commit 8dbd4cb,
 whose RTL is that of commit 18be0be, and agree with the earlier runs on commit b178849.
+``rate_64_4port`` and ``rate_69_4port_one_bank`` gave the same counts again on merge commit
+b38c914.
 ``rate_69_4port_one_bank`` is ``rate_69_4port`` with the image builder's ``[layout] bank = 0``,
 which places every frame in bank 0 of each channel (the descriptor tables stay where they are).
 

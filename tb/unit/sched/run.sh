@@ -26,7 +26,8 @@ for seed in ${UNIT_SEEDS:-1 2}; do
   "$out/heap/tb_sched_heap" $options > "$out/heap_$seed.log" 2>&1 || true
   grep -E "PASSED|FAILED|ERROR|time-out" "$out/heap_$seed.log" | head -20 || true
   "$out/top/tb_sched_top" $options > "$out/top_$seed.log" 2>&1 || true
-  grep -E "PASSED|FAILED|ERROR|time-out|departures" "$out/top_$seed.log" | head -20 || true
+  grep -E "ERROR|time-out" "$out/top_$seed.log" | head -20 || true
+  grep -E "PASSED|FAILED" "$out/top_$seed.log" || true
   grep -q "tb_sched_heap PASSED" "$out/heap_$seed.log" || failed=1
   grep -q "tb_sched_top PASSED" "$out/top_$seed.log" || failed=1
 done

@@ -45,5 +45,9 @@ rates:       B      269.6         0.0         7.459      123063            0    
 0.2 %. Port 3 of the 69-byte runs slips 4 ns on every frame, because it starts off the 8 ns grid,
 and the model gives the same. The memory budget now takes these counts as its measured figures.
 
+After merging main (commit b38c914, which changes the scheduler and transmit RTL) we repeated
+`rate_64_4port` and `rate_69_4port_one_bank` and got the same counts to the last word and
+ACTIVATE. `rate_68_4port` and `rate_69_4port` were not repeated on that commit.
+
 Not run here: `rate_quarter_second_69`, whose scenario only changed its comments and which last
 matched the model on commit 8f095aa.
