@@ -79,18 +79,28 @@ Time base
 The time base is a 61-bit count of tx cycles (ns = count x 8), which wraps after
 584 years. It is cleared only at power-up and when the tx PLL loses lock, not by
 a soft reset of tx. The count and the Gray register that carries it out of tx
-therefore take a separate reset, not ``rst_tx``. A ``gray_count_sync`` carries
-it to sched, host and each rx domain. A Gray code only works while the count
-steps by one, and a jump is covered by a time-valid level.
+therefore take a separate reset, ``rst_time``, not ``rst_tx``. A
+``gray_count_sync`` carries it to sched, host and each rx domain. A Gray code
+only works while the count steps by one, and a jump is covered by a time-valid
+level.
+
+While ``rst_time`` is asserted the count is 0, time valid is low and the
+100 Mb/s grid phase is 0. After the release the count starts as after a load of
+0. It is held for 3 tx cycles while the grid phase is worked out, and time valid
+rises 63 tx cycles after that. The destinations see the jump to 0 as they see a
+load, with time valid low first. A PLL relock also resets tx itself, so every
+port is down meanwhile and all streams are dropping afterwards.
 
 TIME_CTRL loads a new value only while no stream is armed or active and no ring
-or launch register holds an entry. Time valid is taken low 32 tx cycles before
-the jump and raised 32 tx cycles after it. The count reaches a destination
-through four of its registers (two synchronizer stages and a decode of two
-stages) and the level through two, after the tx register of each, so the
-slowest destination (rx at 25 MHz) sees either within 25 tx cycles. Each domain
-therefore sees the level low before its first sample of the jumped count and
-high only after the count has settled. The count registers of a destination
+or launch register holds an entry. Time valid is taken low in the tx cycle of
+the jump and raised 66 tx cycles after it (3 frozen cycles and 63 more). The
+count reaches a destination through four of its registers (two synchronizer
+stages and a decode of two stages) and the level through two, after the tx
+register of each. A synchronizer can add one destination cycle, so the level
+arrives at least one destination cycle before the jumped count. The slowest
+destination (rx at 25 MHz) has taken both within 25 tx cycles, so each domain
+sees the level low before its first sample of the jumped count and high only
+after the count has settled. The count registers of a destination
 carry no reset and follow the count whenever the destination's clock runs, and
 a destination whose clock stopped stays in reset until the clock has been seen
 again, longer than the four cycles the count needs to settle.
@@ -124,6 +134,9 @@ passed.
    * - tx
      - ``rst_tx``
      - power-up, tx PLL lock lost, SOFT_RESET bit 0
+   * - tx (time base)
+     - ``rst_time``
+     - power-up, tx PLL lock lost
    * - sched
      - ``rst_sched``
      - power-up, sched PLL lock lost, SOFT_RESET bit 1
@@ -153,8 +166,8 @@ reads already issued finish into the buffers, and then restarts the
 retired-line count of each port from zero. The domain 1 registers return to
 their reset values, which clears transmit enable in PORT_CFG, and the host must
 enable the ports again. The time base keeps counting. After the reset the heaps
-pop their backlog, and all streams are in the dropping state until their next
-first-of-set entries.
+pop their backlog, and all streams under way are in the dropping state until
+their next first-of-set entries or their final departures.
 
 sched
 -----
@@ -335,6 +348,11 @@ address and enable must arrive within one write-clock period.
      - tx
      - link state
      - ``sync_bits`` with ``xdom_link``
+     - 8 ns
+   * - rx p
+     - tx
+     - in-band speed
+     - ``sync_bits`` beside the link state, taken when steady for two cycles
      - 8 ns
    * - rx p
      - tx
