@@ -35,42 +35,26 @@ module async_fifo #(
 
   logic [WIDTH-1:0] mem [DEPTH];
 
-  function automatic logic [ADDR_W:0] bin2gray(input logic [ADDR_W:0] b);
-    return b ^ (b >> 1);
-  endfunction
+  logic [ADDR_W:0] wr_ptr, rd_ptr_at_wr;
+  logic [ADDR_W:0] rd_ptr, rd_ptr_next, wr_ptr_at_rd;
 
-  function automatic logic [ADDR_W:0] gray2bin(input logic [ADDR_W:0] g);
-    logic [ADDR_W:0] b;
-    b[ADDR_W] = g[ADDR_W];
-    for (int i = ADDR_W - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
-    return b;
-  endfunction
+  // pointer crossings
+  // The decoded pointers only lag, which is safe for both the full and the
+  // empty test.
+  gray_pointer_sync #(.WIDTH(ADDR_W + 1)) write_pointer (
+    .src_clk(wr_clk), .src_rst(wr_rst), .src_clear(link_clear_wr), .src_ptr(wr_ptr_next),
+    .dst_clk(rd_clk), .dst_rst(rd_rst), .dst_clear(link_clear_rd), .dst_ptr(wr_ptr_at_rd)
+  );
 
-  logic [ADDR_W:0] wr_ptr, wr_gray, rd_ptr_at_wr;
-  logic [ADDR_W:0] rd_ptr, rd_gray, wr_ptr_at_rd;
+  gray_pointer_sync #(.WIDTH(ADDR_W + 1)) read_pointer (
+    .src_clk(rd_clk), .src_rst(rd_rst), .src_clear(link_clear_rd), .src_ptr(rd_ptr_next),
+    .dst_clk(wr_clk), .dst_rst(wr_rst), .dst_clear(link_clear_wr), .dst_ptr(rd_ptr_at_wr)
+  );
 
   // write side
-  // The decoded read pointer and the full flag are registered to keep the
-  // Gray decode off the requester's path. Both only lag, which is safe.
-  logic [ADDR_W:0] rd_gray_sync [2];
+  // The full flag is registered to keep the distance off the requester's path.
   logic [ADDR_W:0] wr_ptr_next, level_q, distance;
   logic            full_q, push;
-
-  always_ff @(posedge wr_clk or posedge wr_rst) begin
-    if (wr_rst) begin
-      rd_gray_sync[0] <= '0;
-      rd_gray_sync[1] <= '0;
-      rd_ptr_at_wr    <= '0;
-    end else if (link_clear_wr) begin
-      rd_gray_sync[0] <= '0;
-      rd_gray_sync[1] <= '0;
-      rd_ptr_at_wr    <= '0;
-    end else begin
-      rd_gray_sync[0] <= rd_gray;
-      rd_gray_sync[1] <= rd_gray_sync[0];
-      rd_ptr_at_wr    <= gray2bin(rd_gray_sync[1]);
-    end
-  end
 
   assign push          = wr_valid && wr_ready;
   assign wr_ptr_next   = wr_ptr + {{ADDR_W{1'b0}}, push};
@@ -81,17 +65,14 @@ module async_fifo #(
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
       wr_ptr  <= '0;
-      wr_gray <= '0;
       level_q <= '0;
       full_q  <= 1'b0;
     end else if (link_clear_wr) begin
       wr_ptr  <= '0;
-      wr_gray <= '0;
       level_q <= '0;
       full_q  <= 1'b0;
     end else begin
       wr_ptr  <= wr_ptr_next;
-      wr_gray <= bin2gray(wr_ptr_next);
       level_q <= distance + {{ADDR_W{1'b0}}, push};
       full_q  <= push ? distance == DEPTH[ADDR_W:0] - 1'b1 : distance == DEPTH[ADDR_W:0];
     end
@@ -99,25 +80,6 @@ module async_fifo #(
 
   always_ff @(posedge wr_clk) begin
     if (wr_valid && wr_ready) mem[wr_ptr[ADDR_W-1:0]] <= wr_data;
-  end
-
-  // read side
-  logic [ADDR_W:0] wr_gray_sync [2];
-
-  always_ff @(posedge rd_clk or posedge rd_rst) begin
-    if (rd_rst) begin
-      wr_gray_sync[0] <= '0;
-      wr_gray_sync[1] <= '0;
-      wr_ptr_at_rd    <= '0;
-    end else if (link_clear_rd) begin
-      wr_gray_sync[0] <= '0;
-      wr_gray_sync[1] <= '0;
-      wr_ptr_at_rd    <= '0;
-    end else begin
-      wr_gray_sync[0] <= wr_gray;
-      wr_gray_sync[1] <= wr_gray_sync[0];
-      wr_ptr_at_rd    <= gray2bin(wr_gray_sync[1]);
-    end
   end
 
   // one output register in front of the synchronous memory read
@@ -128,23 +90,17 @@ module async_fifo #(
   assign mem_has_data = link_ready_rd && rd_ptr != wr_ptr_at_rd;
   assign fetch        = mem_has_data && (!held || rd_ready);
   assign rd_valid     = held && link_ready_rd;
+  assign rd_ptr_next  = rd_ptr + {{ADDR_W{1'b0}}, fetch};
 
   always_ff @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst) begin
-      rd_ptr   <= '0;
-      rd_gray  <= '0;
-      held     <= 1'b0;
+      rd_ptr <= '0;
+      held   <= 1'b0;
     end else if (link_clear_rd || !link_ready_rd) begin
-      if (link_clear_rd) begin
-        rd_ptr  <= '0;
-        rd_gray <= '0;
-      end
+      if (link_clear_rd) rd_ptr <= '0;
       held <= 1'b0;
     end else begin
-      if (fetch) begin
-        rd_ptr  <= rd_ptr + 1'b1;
-        rd_gray <= bin2gray(rd_ptr + 1'b1);
-      end
+      rd_ptr <= rd_ptr_next;
       if (fetch) held <= 1'b1;
       else if (rd_ready) held <= 1'b0;
     end

@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module tb_async_fifo \
   -Mdir "$out/obj" -o tb "$root/rtl/common/sync_bits.sv" "$root/rtl/common/xdom_link_side.sv" \
-  "$root/rtl/common/xdom_link.sv" "$root/rtl/common/async_fifo.sv" "$root/tb/unit/common/tb_async_fifo.sv" > "$out/build.log"
+  "$root/rtl/common/xdom_link.sv" "$root/rtl/common/gray_pointer_sync.sv" "$root/rtl/common/async_fifo.sv" "$root/tb/unit/common/tb_async_fifo.sv" > "$out/build.log"
 "$out/obj/tb" | tee "$out/run.log" | tail -3
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module tb_gray_count_sync \
