@@ -38,8 +38,12 @@ module sched_top
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic                ring_wr_valid [NUM_PORTS],
-  input  logic                ring_wr_ready [NUM_PORTS],
+  output logic                ring_wr_epoch [NUM_PORTS],
   output ring_entry_t         ring_wr_entry [NUM_PORTS],
+  output logic                ring_wr_up    [NUM_PORTS],
+  input  logic                ring_up       [NUM_PORTS],
+  input  logic                ring_epoch    [NUM_PORTS],
+  input  logic [RING_PTR_W:0] ring_freed    [NUM_PORTS],
 
   output logic                wm_valid [NUM_PORTS],
   output logic [TIME_W-1:0]   wm_value [NUM_PORTS],
@@ -527,7 +531,7 @@ module sched_top
 
   // pop eligibility
 
-  logic [NUM_PORTS-1:0] due, pop_ok, waiting, top_pending;
+  logic [NUM_PORTS-1:0] due, pop_ok, waiting, top_pending, ring_room;
   logic [2:0]           busy [NUM_PORTS];
   logic [1:0]           pop_rr;
 
@@ -586,7 +590,7 @@ module sched_top
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       top_pending[p] = ev_writes && top_key[p][STREAM_W-1:0] == ev_stream;
-      pop_ok[p]      = due[p] && busy[p] == '0 && !waiting[p] && !ring_wr_valid[p] && ring_wr_ready[p]
+      pop_ok[p]      = due[p] && busy[p] == '0 && !waiting[p] && !ring_wr_valid[p] && ring_room[p]
                        && !top_pending[p];
     end
   end
@@ -1159,17 +1163,70 @@ module sched_top
     if (rst) begin
       for (int p = 0; p < NUM_PORTS; p++) ring_wr_valid[p] <= 1'b0;
     end else begin
+      for (int p = 0; p < NUM_PORTS; p++)
+        ring_wr_valid[p] <= !flush && !clear_req && !clearing && wb_phase && wb_ring && wb_port == 2'(p);
+    end
+  end
+
+  // ring credits
+  //
+  // Each ring reports its link state, session epoch and freed pointer through
+  // registers, and we count the entries sent in the session here. A session
+  // starts when the link is seen up again, from zero, and a report that carries
+  // another epoch is ignored, so frees that were in flight across a tx reset are
+  // not counted twice. The room flag keeps one entry spare because it lags the
+  // count by a cycle.
+  localparam int PW = RING_PTR_W + 1;
+
+  logic          status_up    [NUM_PORTS];
+  logic          status_epoch [NUM_PORTS];
+  logic [PW-1:0] status_freed [NUM_PORTS];
+  logic          session_epoch [NUM_PORTS];
+  logic [PW-1:0] sent [NUM_PORTS];
+  logic [PW-1:0] freed [NUM_PORTS];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (flush || clear_req) ring_wr_valid[p] <= 1'b0;
-        else if (wb_phase && wb_ring && wb_port == 2'(p) && !clearing) ring_wr_valid[p] <= 1'b1;
-        else if (ring_wr_ready[p]) ring_wr_valid[p] <= 1'b0;
+        status_up[p]     <= 1'b0;
+        status_epoch[p]  <= 1'b0;
+        status_freed[p]  <= '0;
+        ring_wr_up[p]    <= 1'b0;
+        session_epoch[p] <= 1'b0;
+        sent[p]          <= '0;
+        freed[p]         <= '0;
+        ring_room[p]     <= 1'b0;
+      end
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        status_up[p]    <= ring_up[p];
+        status_epoch[p] <= ring_epoch[p];
+        status_freed[p] <= ring_freed[p];
+
+        if (!status_up[p]) begin
+          ring_wr_up[p] <= 1'b0;
+        end else if (!ring_wr_up[p]) begin
+          ring_wr_up[p]    <= 1'b1;
+          session_epoch[p] <= status_epoch[p];
+          sent[p]          <= '0;
+          freed[p]         <= status_freed[p];
+        end else begin
+          if (status_epoch[p] == session_epoch[p]) freed[p] <= status_freed[p];
+          if (ring_wr_valid[p]) sent[p] <= sent[p] + 1'b1;
+        end
+
+        ring_room[p] <= ring_wr_up[p] && status_up[p] && status_epoch[p] == session_epoch[p]
+                        && PW'(sent[p] - freed[p]) < PW'(RING_DEPTH - 1);
       end
     end
   end
 
-  // All four ports share one entry register. A ring write waits past its first
-  // cycle only while the tx side is in reset, and a pop decided while one waits is
-  // held and chosen again later, so the register never changes under a waiting write.
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) ring_wr_epoch[p] = session_epoch[p];
+  end
+
+  // All four ports share one entry register. A write is sent in a single cycle,
+  // and a pop decided while one is sent is held and chosen again later.
   ring_entry_t ring_entry, ring_next;
   logic        ring_load [2];
 

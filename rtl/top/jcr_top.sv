@@ -186,8 +186,12 @@ module jcr_top
   logic [15:0]  desc_req_tag, desc_rsp_tag;
   logic [127:0] desc_rsp_data;
   logic         ring_wr_valid [NUM_PORTS];
-  logic         ring_wr_ready [NUM_PORTS];
+  logic         ring_wr_epoch [NUM_PORTS];
+  logic         ring_wr_up [NUM_PORTS];
   ring_entry_t  ring_wr_entry [NUM_PORTS];
+  logic         ring_up [NUM_PORTS];
+  logic         ring_epoch [NUM_PORTS];
+  logic [RING_PTR_W:0] ring_freed [NUM_PORTS];
   logic         wm_valid [NUM_PORTS];
   logic [TIME_W-1:0] wm_value [NUM_PORTS];
   logic         any_enabled;
@@ -209,14 +213,15 @@ module jcr_top
     .desc_req_addr(desc_req_addr), .desc_req_tag(desc_req_tag),
     .desc_rsp_valid(desc_rsp_valid), .desc_rsp_ready(desc_rsp_ready),
     .desc_rsp_tag(desc_rsp_tag), .desc_rsp_data(desc_rsp_data),
-    .ring_wr_valid(ring_wr_valid), .ring_wr_ready(ring_wr_ready), .ring_wr_entry(ring_wr_entry),
+    .ring_wr_valid(ring_wr_valid), .ring_wr_epoch(ring_wr_epoch), .ring_wr_entry(ring_wr_entry),
+    .ring_wr_up(ring_wr_up), .ring_up(ring_up), .ring_epoch(ring_epoch), .ring_freed(ring_freed),
     .wm_valid(wm_valid), .wm_value(wm_value),
     .any_enabled(any_enabled), .group_map(group_map)
   );
 
   slip_loop slip (
     .clk(clk_sched), .rst(rst_sched), .now_ns(now_sched),
-    .ring_wr_valid(ring_wr_valid), .ring_wr_ready(ring_wr_ready), .ring_wr_entry(ring_wr_entry),
+    .ring_wr_valid(ring_wr_valid), .ring_wr_ready(ring_wr_up), .ring_wr_entry(ring_wr_entry),
     .wm_valid(wm_valid), .wm_value(wm_value), .ring_clear({NUM_PORTS{rings_cleared}}),
     .rep_valid(rep_valid), .rep_ready(rep_ready), .rep(rep),
     .group_map(group_map), .port_gigabit(port_gigabit_sched),
@@ -294,7 +299,8 @@ module jcr_top
     .reg_resp_valid(domain_reg_resp_valid[DOMAIN_TX]), .reg_resp(domain_reg_resp[DOMAIN_TX]),
     .tick(tick), .time_valid(time_valid_tx),
     .clk_sched(clk_sched), .rst_sched(rst_sched),
-    .ring_wr_valid(ring_wr_valid), .ring_wr_ready(ring_wr_ready), .ring_wr_entry(ring_wr_entry),
+    .ring_wr_valid(ring_wr_valid), .ring_wr_epoch(ring_wr_epoch), .ring_wr_entry(ring_wr_entry),
+    .ring_up(ring_up), .ring_epoch(ring_epoch), .ring_freed(ring_freed),
     .wm_valid(wm_valid), .wm_value(wm_value),
     .post_valid(post_valid), .post_ready(post_ready), .post(post),
     .rep_valid(rep_valid), .rep_ready(rep_ready), .rep(rep),

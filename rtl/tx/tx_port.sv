@@ -12,8 +12,11 @@ module tx_port
   input  logic                  clk_sched,
   input  logic                  rst_sched,
   input  logic                  ring_wr_valid,
-  output logic                  ring_wr_ready,
+  input  logic                  ring_wr_epoch,
   input  ring_entry_t           ring_wr_entry,
+  output logic                  ring_up,
+  output logic                  ring_epoch,
+  output logic [RING_PTR_W:0]   ring_freed,
   input  logic                  wm_valid,
   input  logic [TIME_W-1:0]     wm_value,
   input  logic                  post_valid,
@@ -138,8 +141,9 @@ module tx_port
 
   tx_ring ring (
     .clk_sched(clk_sched), .rst_sched(rst_sched),
-    .wr_valid(ring_wr_valid), .wr_ready(ring_wr_ready), .wr_entry(ring_wr_entry),
+    .wr_valid(ring_wr_valid), .wr_epoch(ring_wr_epoch), .wr_entry(ring_wr_entry),
     .wm_valid(wm_valid), .wm_value(wm_value),
+    .sched_up(ring_up), .sched_epoch(ring_epoch), .sched_freed(ring_freed),
     .clk_tx(clk_tx), .rst_tx(rst_ring),
     .rd_index(ring_read_index), .rd_entry(ring_rd_entry),
     .wr_ptr_tx(ring_wr_ptr), .free_ptr(ring_free_ptr), .load_ptr(load_done_ptr),

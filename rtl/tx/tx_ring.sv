@@ -1,14 +1,21 @@
-// Descriptor ring of one port: written by the scheduler, read at random in tx
+// Descriptor ring of one port: written by the scheduler, read at random in tx.
+// Writes reach the ring memory through two sched-domain stages, with the watermarks
+// beside them so both keep their order, and the sched side learns the freed
+// pointer through two stages back. Each link session has an epoch bit that steps
+// when the link comes up, and a write tagged with another epoch is dropped.
 module tx_ring
   import jcr_pkg::*;
 (
   input  logic                  clk_sched,
   input  logic                  rst_sched,
   input  logic                  wr_valid,
-  output logic                  wr_ready,
+  input  logic                  wr_epoch,
   input  ring_entry_t           wr_entry,
   input  logic                  wm_valid,
   input  logic [TIME_W-1:0]     wm_value,
+  output logic                  sched_up,
+  output logic                  sched_epoch,
+  output logic [RING_PTR_W:0]   sched_freed,
 
   input  logic                  clk_tx,
   input  logic                  rst_tx,
@@ -23,17 +30,6 @@ module tx_ring
 
   localparam int PW = RING_PTR_W + 1;
 
-  function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] b);
-    return b ^ (b >> 1);
-  endfunction
-
-  function automatic logic [PW-1:0] from_gray(input logic [PW-1:0] g);
-    logic [PW-1:0] b;
-    b[PW-1] = g[PW-1];
-    for (int i = PW - 2; i >= 0; i--) b[i] = b[i+1] ^ g[i];
-    return b;
-  endfunction
-
   logic ready_s, clear_s, ready_t, clear_t;
 
   xdom_link link (
@@ -43,63 +39,111 @@ module tx_ring
 
   assign link_ready = ready_t;
 
-  // storage
-  ring_entry_t entries [RING_DEPTH];
-  logic [PW-1:0] wr_ptr;
+  // write link from the scheduler
+  typedef struct packed {
+    logic              valid;
+    logic              epoch;
+    logic              wm_valid;
+    logic [TIME_W-1:0] wm_value;
+  } write_ctrl_t;
+
+  write_ctrl_t ctrl_mid, ctrl_near;
+  ring_entry_t entry_mid, entry_near;
+
+  always_ff @(posedge clk_sched or posedge rst_sched) begin
+    if (rst_sched) begin
+      ctrl_mid.valid     <= 1'b0;
+      ctrl_mid.wm_valid  <= 1'b0;
+      ctrl_near.valid    <= 1'b0;
+      ctrl_near.wm_valid <= 1'b0;
+    end else begin
+      ctrl_mid.valid     <= wr_valid;
+      ctrl_mid.wm_valid  <= wm_valid;
+      ctrl_near.valid    <= ctrl_mid.valid;
+      ctrl_near.wm_valid <= ctrl_mid.wm_valid;
+    end
+  end
 
   always_ff @(posedge clk_sched) begin
-    if (wr_valid && wr_ready) entries[wr_ptr[RING_PTR_W-1:0]] <= wr_entry;
+    ctrl_mid.epoch     <= wr_epoch;
+    ctrl_mid.wm_value  <= wm_value;
+    entry_mid          <= wr_entry;
+    ctrl_near.epoch    <= ctrl_mid.epoch;
+    ctrl_near.wm_value <= ctrl_mid.wm_value;
+    entry_near         <= entry_mid;
+  end
+
+  // link sessions
+  logic epoch, ready_q;
+
+  always_ff @(posedge clk_sched or posedge rst_sched) begin
+    if (rst_sched) begin
+      epoch   <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_s;
+      if (ready_s && !ready_q) epoch <= !epoch;
+    end
+  end
+
+  // storage
+  ring_entry_t entries [RING_DEPTH];
+  logic [PW-1:0] wr_ptr, wr_ptr_next;
+  logic          write;
+
+  assign write       = ctrl_near.valid && ctrl_near.epoch == epoch && ready_s && ready_q;
+  assign wr_ptr_next = wr_ptr + PW'(write);
+
+  always_ff @(posedge clk_sched) begin
+    if (write) entries[wr_ptr[RING_PTR_W-1:0]] <= entry_near;
   end
 
   always_ff @(posedge clk_tx) rd_entry <= entries[rd_index];
 
-  // sched side, with the returned pointer decoded into a register to keep the
-  // Gray decode off the write path
-  logic [PW-1:0] wr_gray, free_gray, free_sched;
-  (* keep *) logic [PW-1:0] free_gray_sync [2];
-  logic [PW-1:0] level;
+  always_ff @(posedge clk_sched or posedge rst_sched) begin
+    if (rst_sched)    wr_ptr <= '0;
+    else if (clear_s) wr_ptr <= '0;
+    else              wr_ptr <= wr_ptr_next;
+  end
+
+  // pointer crossings
+  logic [PW-1:0] free_sched;
+
+  gray_pointer_sync #(.WIDTH(PW)) write_pointer (
+    .src_clk(clk_sched), .src_rst(rst_sched), .src_clear(clear_s), .src_ptr(wr_ptr_next),
+    .dst_clk(clk_tx), .dst_rst(rst_tx), .dst_clear(clear_t || !ready_t), .dst_ptr(wr_ptr_tx)
+  );
+
+  gray_pointer_sync #(.WIDTH(PW)) read_pointer (
+    .src_clk(clk_tx), .src_rst(rst_tx), .src_clear(clear_t || !ready_t), .src_ptr(free_ptr),
+    .dst_clk(clk_sched), .dst_rst(rst_sched), .dst_clear(clear_s), .dst_ptr(free_sched)
+  );
+
+  // status link back to the scheduler, with the same two stages
+  logic          up_near, up_mid, epoch_near, epoch_mid;
+  logic [PW-1:0] freed_near, freed_mid;
 
   always_ff @(posedge clk_sched or posedge rst_sched) begin
     if (rst_sched) begin
-      free_gray_sync[0] <= '0;
-      free_gray_sync[1] <= '0;
-      free_sched        <= '0;
-    end else if (clear_s) begin
-      free_gray_sync[0] <= '0;
-      free_gray_sync[1] <= '0;
-      free_sched        <= '0;
+      up_near    <= 1'b0;
+      up_mid     <= 1'b0;
+      epoch_near <= 1'b0;
+      epoch_mid  <= 1'b0;
+      freed_near <= '0;
+      freed_mid  <= '0;
     end else begin
-      free_gray_sync[0] <= free_gray;
-      free_gray_sync[1] <= free_gray_sync[0];
-      free_sched        <= from_gray(free_gray_sync[1]);
+      up_near    <= ready_s && ready_q;
+      epoch_near <= epoch;
+      freed_near <= free_sched;
+      up_mid     <= up_near;
+      epoch_mid  <= epoch_near;
+      freed_mid  <= freed_near;
     end
   end
 
-  // The room check is registered and keeps one entry spare, so a write in the
-  // cycle it is computed cannot fill the ring behind it.
-  logic room;
-
-  assign level = wr_ptr - free_sched;
-
-  always_ff @(posedge clk_sched or posedge rst_sched) begin
-    if (rst_sched) room <= 1'b0;
-    else           room <= level < PW'(RING_DEPTH - 1);
-  end
-
-  assign wr_ready = ready_s && room;
-
-  always_ff @(posedge clk_sched or posedge rst_sched) begin
-    if (rst_sched) begin
-      wr_ptr  <= '0;
-      wr_gray <= '0;
-    end else if (clear_s) begin
-      wr_ptr  <= '0;
-      wr_gray <= '0;
-    end else if (wr_valid && wr_ready) begin
-      wr_ptr  <= wr_ptr + 1'b1;
-      wr_gray <= to_gray(wr_ptr + 1'b1);
-    end
-  end
+  assign sched_up    = up_mid;
+  assign sched_epoch = epoch_mid;
+  assign sched_freed = freed_mid;
 
   // Watermarks keep only the newest value with the write index that follows it.
   // A value sent while the FIFO is full waits in wm_hold, so none is lost for long.
@@ -115,9 +159,9 @@ module tx_ring
       wm_hold       <= '0;
     end else if (clear_s) begin
       wm_hold_valid <= 1'b0;
-    end else if (wm_valid) begin
+    end else if (ctrl_near.wm_valid) begin
       wm_hold_valid <= 1'b1;
-      wm_hold       <= {wm_value, wr_ptr + PW'(wr_valid && wr_ready)};
+      wm_hold       <= {ctrl_near.wm_value, wr_ptr_next};
     end else if (wm_fifo_ready) begin
       wm_hold_valid <= 1'b0;
     end
@@ -135,28 +179,6 @@ module tx_ring
     .link_up_wr(), .link_up_rd()
   );
   /* verilator lint_on PINCONNECTEMPTY */
-
-  // tx side
-  (* keep *) logic [PW-1:0] wr_gray_sync [2];
-
-  always_ff @(posedge clk_tx or posedge rst_tx) begin
-    if (rst_tx) begin
-      wr_gray_sync[0] <= '0;
-      wr_gray_sync[1] <= '0;
-      wr_ptr_tx       <= '0;
-      free_gray       <= '0;
-    end else if (clear_t || !ready_t) begin
-      wr_gray_sync[0] <= '0;
-      wr_gray_sync[1] <= '0;
-      wr_ptr_tx       <= '0;
-      free_gray       <= '0;
-    end else begin
-      wr_gray_sync[0] <= wr_gray;
-      wr_gray_sync[1] <= wr_gray_sync[0];
-      wr_ptr_tx       <= from_gray(wr_gray_sync[1]);
-      free_gray       <= to_gray(free_ptr);
-    end
-  end
 
   // A watermark applies once the loader has taken every entry written before it.
   logic [PW-1:0] wm_distance;

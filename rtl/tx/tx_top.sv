@@ -19,8 +19,11 @@ module tx_top
   input  logic                  clk_sched,
   input  logic                  rst_sched,
   input  logic                  ring_wr_valid   [NUM_PORTS],
-  output logic                  ring_wr_ready   [NUM_PORTS],
+  input  logic                  ring_wr_epoch   [NUM_PORTS],
   input  ring_entry_t           ring_wr_entry   [NUM_PORTS],
+  output logic                  ring_up         [NUM_PORTS],
+  output logic                  ring_epoch      [NUM_PORTS],
+  output logic [RING_PTR_W:0]   ring_freed      [NUM_PORTS],
   input  logic                  wm_valid        [NUM_PORTS],
   input  logic [TIME_W-1:0]     wm_value        [NUM_PORTS],
   input  logic                  post_valid      [NUM_PORTS],
@@ -229,7 +232,8 @@ module tx_top
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     tx_port #(.PORT(2'(p)), .KEY_W(KEY_W)) port (
       .clk_sched(clk_sched), .rst_sched(rst_sched),
-      .ring_wr_valid(ring_wr_valid[p]), .ring_wr_ready(ring_wr_ready[p]), .ring_wr_entry(ring_wr_entry[p]),
+      .ring_wr_valid(ring_wr_valid[p]), .ring_wr_epoch(ring_wr_epoch[p]), .ring_wr_entry(ring_wr_entry[p]),
+      .ring_up(ring_up[p]), .ring_epoch(ring_epoch[p]), .ring_freed(ring_freed[p]),
       .wm_valid(wm_valid[p]), .wm_value(wm_value[p]),
       .post_valid(post_valid[p]), .post_ready(post_ready[p]), .post(post[p]),
       .clk_tx(clk_tx), .rst_tx(rst_tx), .flush(flush_tx),

@@ -53,8 +53,12 @@ module tb_sched_top;
   logic [15:0] desc_rsp_tag;
   logic [127:0] desc_rsp_data;
   logic        ring_wr_valid [NUM_PORTS];
-  logic        ring_wr_ready [NUM_PORTS];
+  logic        ring_wr_epoch [NUM_PORTS];
   ring_entry_t ring_wr_entry [NUM_PORTS];
+  logic        ring_wr_up    [NUM_PORTS];
+  logic        ring_up       [NUM_PORTS];
+  logic        ring_epoch    [NUM_PORTS];
+  logic [RING_PTR_W:0] ring_freed [NUM_PORTS];
   logic        wm_valid [NUM_PORTS];
   logic [TIME_W-1:0] wm_value [NUM_PORTS];
   logic        any_enabled;
@@ -295,15 +299,55 @@ module tb_sched_top;
   bit          writes_forbidden;
   int          ring_stall_port;
 
+  // Ring model: entries are freed at random, and the link state, epoch and freed
+  // pointer reach the scheduler through two stages, as from tx_ring. A restart
+  // takes the link down, empties the ring and starts a new epoch, and can then
+  // send reports of the old epoch with a freed pointer far ahead.
+  int                  ring_level [NUM_PORTS];
+  logic                model_up [NUM_PORTS];
+  logic                model_epoch [NUM_PORTS];
+  logic [RING_PTR_W:0] model_freed [NUM_PORTS];
+  int                  stale_cycles [NUM_PORTS];
+  logic [RING_PTR_W+2:0] status_stage [NUM_PORTS][2];
+
+  initial begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      ring_level[p]   = 0;
+      model_up[p]     = 1'b1;
+      model_epoch[p]  = 1'b0;
+      model_freed[p]  = '0;
+      stale_cycles[p] = 0;
+    end
+  end
+
   always @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      ring_wr_ready[p] <= (p == ring_stall_port) ? ($urandom_range(0, 9) == 0) : ($urandom_range(0, 9) < 9);
-      if (ring_wr_valid[p] && ring_wr_ready[p]) begin
+      if (ring_level[p] > 0 && ((p == ring_stall_port) ? ($urandom_range(0, 9) == 0) : ($urandom_range(0, 9) < 9))) begin
+        ring_level[p]  -= 1;
+        model_freed[p] += 1'b1;
+      end
+
+      if (ring_wr_valid[p] && model_up[p] && ring_wr_epoch[p] == model_epoch[p]) begin
         got[p].push_back(ring_wr_entry[p]);
+        ring_level[p] += 1;
+        if (ring_level[p] > RING_DEPTH - 1) fail($sformatf("port %0d ring holds %0d entries", p, ring_level[p]));
         if (writes_forbidden) fail($sformatf("port %0d ring write during flush or after stop", p));
         if (ring_wr_entry[p].sched_time < last_wm[p])
           fail($sformatf("port %0d entry s=%0d below watermark %0d", p, ring_wr_entry[p].sched_time, last_wm[p]));
+      end else if (ring_wr_valid[p]) begin
+        fail($sformatf("port %0d ring write while the link is down or from another epoch", p));
       end
+
+      // the scheduler must never count frees beyond the real ones of its session
+      if (!rst && dut.ring_wr_up[p] && dut.session_epoch[p] == model_epoch[p]
+          && (RING_PTR_W+1)'(model_freed[p] - dut.freed[p]) >= (RING_PTR_W+1)'(RING_DEPTH))
+        fail($sformatf("port %0d counts freed %0d, the ring has freed %0d", p, dut.freed[p], model_freed[p]));
+
+      status_stage[p][0] <= stale_cycles[p] > 0 ? {1'b1, !model_epoch[p], model_freed[p] + 10'd300}
+                                                : {model_up[p], model_epoch[p], model_freed[p]};
+      status_stage[p][1] <= status_stage[p][0];
+      if (stale_cycles[p] > 0) stale_cycles[p] -= 1;
+
       if (wm_valid[p]) begin
         if (wm_value[p] < last_wm[p]) fail($sformatf("port %0d watermark went back", p));
         if (wm_value[p] > now_ns + LOOKAHEAD_NS) fail($sformatf("port %0d watermark beyond now + H", p));
@@ -311,6 +355,23 @@ module tb_sched_top;
       end
     end
   end
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) {ring_up[p], ring_epoch[p], ring_freed[p]} = status_stage[p][1];
+  end
+
+  task automatic ring_restart(input int port, input bit stale);
+    model_up[port] = 1'b0;
+    repeat (40) @(posedge clk);
+    ring_level[port]  = 0;
+    model_freed[port] = '0;
+    model_epoch[port] = !model_epoch[port];
+    model_up[port]    = 1'b1;
+    if (stale) begin
+      repeat (8) @(posedge clk);
+      stale_cycles[port] = 30;
+    end
+  endtask
 
   // Every port's departures must come in key order, each stream's own ones must
   // be the head of its reference list, and no stream may lag behind its port.
@@ -472,6 +533,11 @@ module tb_sched_top;
     if (data[0] != 0 || any_enabled) fail("streams still active after stop all");
     stopped = '1;
     check_ports("stop all", stopped, 0);
+
+    // A tx reset on every ring, with reports of the old epoch still arriving
+    // after the new session has started.
+    for (int p = 0; p < NUM_PORTS; p++) ring_restart(p, 1);
+    repeat (60) @(posedge clk);
 
     // second run on clean heaps, then flush in the middle of it
     for (int p = 0; p < NUM_PORTS; p++) got[p].delete();

@@ -22,8 +22,11 @@ module tb_tx;
   logic [TICK_W-1:0]    tick;
   logic                 time_valid;
   logic                 ring_wr_valid [P];
-  logic                 ring_wr_ready [P];
+  logic                 ring_wr_epoch [P];
   ring_entry_t          ring_wr_entry [P];
+  logic                 ring_up [P];
+  logic                 ring_epoch [P];
+  logic [RING_PTR_W:0]  ring_freed [P];
   logic                 wm_valid [P];
   logic [TIME_W-1:0]    wm_value [P];
   logic                 post_valid [P];
@@ -256,16 +259,32 @@ module tb_tx;
   for (genvar p = 0; p < P; p++) begin : g_sched
     initial begin
       ring_wr_valid[p] = 0;
+      ring_wr_epoch[p] = 0;
       wm_valid[p] = 0;
       wm_value[p] = 0;
       post_valid[p] = 0;
       post[p] = '0;
     end
 
+    // Entries are sent on credits, counted from the ring's freed pointer as the
+    // scheduler does.
+    logic                session_up = 0;
+    logic [RING_PTR_W:0] sent = '0;
+
     always @(posedge clk_sched) begin
-      if (ring_wr_valid[p] && ring_wr_ready[p]) void'(pending[p].pop_front());
-      ring_wr_valid[p] <= pending[p].size() > 0;
-      if (pending[p].size() > 0) ring_wr_entry[p] <= pending[p][0];
+      ring_wr_valid[p] <= 1'b0;
+      if (!ring_up[p]) begin
+        session_up <= 1'b0;
+      end else if (!session_up) begin
+        session_up       <= 1'b1;
+        ring_wr_epoch[p] <= ring_epoch[p];
+        sent             <= '0;
+      end else if (ring_epoch[p] == ring_wr_epoch[p] && !ring_wr_valid[p] && pending[p].size() > 0
+                   && (RING_PTR_W+1)'(sent - ring_freed[p]) < (RING_PTR_W+1)'(RING_DEPTH - 1)) begin
+        ring_wr_valid[p] <= 1'b1;
+        ring_wr_entry[p] <= pending[p].pop_front();
+        sent             <= sent + 1'b1;
+      end
       wm_valid[p] <= !wm_valid[p] && !mark_hold[p];
       wm_value[p] <= mark_level[p];
     end
