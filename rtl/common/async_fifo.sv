@@ -35,25 +35,25 @@ module async_fifo #(
 
   logic [WIDTH-1:0] mem [DEPTH];
 
-  logic [ADDR_W:0] wr_ptr, rd_ptr_at_wr;
+  logic [ADDR_W:0] wr_ptr, wr_ptr_next, rd_ptr_at_wr;
   logic [ADDR_W:0] rd_ptr, rd_ptr_next, wr_ptr_at_rd;
 
   // pointer crossings
   // The decoded pointers only lag, which is safe for both the full and the
   // empty test.
   gray_pointer_sync #(.WIDTH(ADDR_W + 1)) write_pointer (
-    .src_clk(wr_clk), .src_rst(wr_rst), .src_clear(link_clear_wr), .src_ptr(wr_ptr_next),
-    .dst_clk(rd_clk), .dst_rst(rd_rst), .dst_clear(link_clear_rd), .dst_ptr(wr_ptr_at_rd)
+    .from_clk(wr_clk), .from_rst(wr_rst), .from_clear(link_clear_wr), .from_ptr(wr_ptr_next),
+    .to_clk(rd_clk), .to_rst(rd_rst), .to_clear(link_clear_rd), .to_ptr(wr_ptr_at_rd)
   );
 
   gray_pointer_sync #(.WIDTH(ADDR_W + 1)) read_pointer (
-    .src_clk(rd_clk), .src_rst(rd_rst), .src_clear(link_clear_rd), .src_ptr(rd_ptr_next),
-    .dst_clk(wr_clk), .dst_rst(wr_rst), .dst_clear(link_clear_wr), .dst_ptr(rd_ptr_at_wr)
+    .from_clk(rd_clk), .from_rst(rd_rst), .from_clear(link_clear_rd), .from_ptr(rd_ptr_next),
+    .to_clk(wr_clk), .to_rst(wr_rst), .to_clear(link_clear_wr), .to_ptr(rd_ptr_at_wr)
   );
 
   // write side
   // The full flag is registered to keep the distance off the requester's path.
-  logic [ADDR_W:0] wr_ptr_next, level_q, distance;
+  logic [ADDR_W:0] level_q, distance;
   logic            full_q, push;
 
   assign push          = wr_valid && wr_ready;

@@ -110,13 +110,13 @@ module tx_ring
   logic [PW-1:0] free_sched;
 
   gray_pointer_sync #(.WIDTH(PW)) write_pointer (
-    .src_clk(clk_sched), .src_rst(rst_sched), .src_clear(clear_s), .src_ptr(wr_ptr_next),
-    .dst_clk(clk_tx), .dst_rst(rst_tx), .dst_clear(clear_t || !ready_t), .dst_ptr(wr_ptr_tx)
+    .from_clk(clk_sched), .from_rst(rst_sched), .from_clear(clear_s), .from_ptr(wr_ptr_next),
+    .to_clk(clk_tx), .to_rst(rst_tx), .to_clear(clear_t || !ready_t), .to_ptr(wr_ptr_tx)
   );
 
   gray_pointer_sync #(.WIDTH(PW)) read_pointer (
-    .src_clk(clk_tx), .src_rst(rst_tx), .src_clear(clear_t || !ready_t), .src_ptr(free_ptr),
-    .dst_clk(clk_sched), .dst_rst(rst_sched), .dst_clear(clear_s), .dst_ptr(free_sched)
+    .from_clk(clk_tx), .from_rst(rst_tx), .from_clear(clear_t || !ready_t), .from_ptr(free_ptr),
+    .to_clk(clk_sched), .to_rst(rst_sched), .to_clear(clear_s), .to_ptr(free_sched)
   );
 
   // status link back to the scheduler, with the same two stages

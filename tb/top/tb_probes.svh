@@ -42,10 +42,10 @@
 `define PROBE_HEAD_INDEX(p)      `PROBE_TX.g_port[p].port.head.ring_index
 `define PROBE_LAUNCH_NOW(p)      `PROBE_TX.g_port[p].port.launch
 `define PROBE_WM_READY(p)        `PROBE_TX.g_port[p].port.ring.wm_rd_ready
-`define PROBE_WR_PTR_TX(p)       `PROBE_TX.g_port[p].port.ring.write_pointer.dst_ptr
+`define PROBE_WR_PTR_TX(p)       `PROBE_TX.g_port[p].port.ring.write_pointer.to_ptr
 `define PROBE_SCHED_UP(p)        `PROBE_TX.g_port[p].port.ring.link.up_a
 `define PROBE_UP_COPY(p)         `PROBE_TX.g_port[p].port.ring.link.side_b.up_sync
 `define PROBE_RING_CLEAR(p)      `PROBE_TX.g_port[p].port.ring.clear_t
 `define PROBE_RING_READY(p)      `PROBE_TX.g_port[p].port.ring.ready_t
-`define PROBE_WR_GRAY_SYNC(p)    `PROBE_TX.g_port[p].port.ring.write_pointer.dst_gray[1]
+`define PROBE_WR_GRAY_SYNC(p)    `PROBE_TX.g_port[p].port.ring.write_pointer.to_gray[1]
 `endif
