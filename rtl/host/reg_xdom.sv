@@ -3,9 +3,14 @@
 // target answers by copying the tag it served into ack_tag next to the held
 // response. The host treats an acknowledge as the answer only while the request is
 // still pending, so a late acknowledge after an abort just makes the crossing idle.
+// On the target side the request and the response each pass LINK_STAGES registers
+// between the crossing and the target, so neither end reads the other's logic in
+// the cycle it is launched.
 module reg_xdom
   import jcr_pkg::*;
-(
+#(
+  parameter int LINK_STAGES = 2
+) (
   input  logic      host_clk,
   input  logic      host_rst,
   input  logic      host_req_valid,
@@ -69,7 +74,10 @@ module reg_xdom
   end
 
   // target side
-  logic req_at_target, served_tag, busy, drop;
+  logic      req_at_target, served_tag, busy, drop;
+  logic      req_launch, resp_arrived;
+  reg_req_t  req_launch_data;
+  reg_resp_t resp_arrived_data;
 
   sync_bits sync_req (.clk(clk), .rst(rst), .d(req_tag), .q(req_at_target));
 
@@ -79,21 +87,21 @@ module reg_xdom
       ack_tag    <= 1'b0;
       busy       <= 1'b0;
       drop       <= 1'b0;
-      reg_valid  <= 1'b0;
+      req_launch <= 1'b0;
     end else begin
-      reg_valid <= 1'b0;
+      req_launch <= 1'b0;
 
       if (!target_ready || target_clear) begin
         served_tag <= 1'b0;
         ack_tag    <= 1'b0;
-        if (busy && !reg_resp_valid) drop <= 1'b1;
+        if (busy && !resp_arrived) drop <= 1'b1;
       end else if (!busy && req_at_target != served_tag) begin
         served_tag <= req_at_target;
-        reg_valid  <= 1'b1;
+        req_launch <= 1'b1;
         busy       <= 1'b1;
       end
 
-      if (busy && reg_resp_valid) begin
+      if (busy && resp_arrived) begin
         busy <= 1'b0;
         drop <= 1'b0;
         if (!drop && target_ready && !target_clear) ack_tag <= served_tag;
@@ -102,8 +110,44 @@ module reg_xdom
   end
 
   always_ff @(posedge clk) begin
-    if (target_ready && !target_clear && !busy && req_at_target != served_tag) reg_req <= req_hold;
-    if (busy && reg_resp_valid && !drop && target_ready && !target_clear) resp_hold <= reg_resp;
+    if (target_ready && !target_clear && !busy && req_at_target != served_tag) req_launch_data <= req_hold;
+    if (busy && resp_arrived && !drop && target_ready && !target_clear) resp_hold <= resp_arrived_data;
   end
+
+  // links to and from the target
+  logic      req_valid_stage  [LINK_STAGES];
+  reg_req_t  req_data_stage   [LINK_STAGES];
+  logic      resp_valid_stage [LINK_STAGES];
+  reg_resp_t resp_data_stage  [LINK_STAGES];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int i = 0; i < LINK_STAGES; i++) begin
+        req_valid_stage[i]  <= 1'b0;
+        resp_valid_stage[i] <= 1'b0;
+      end
+    end else begin
+      req_valid_stage[0]  <= req_launch;
+      resp_valid_stage[0] <= reg_resp_valid;
+      for (int i = 1; i < LINK_STAGES; i++) begin
+        req_valid_stage[i]  <= req_valid_stage[i-1];
+        resp_valid_stage[i] <= resp_valid_stage[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    req_data_stage[0]  <= req_launch_data;
+    resp_data_stage[0] <= reg_resp;
+    for (int i = 1; i < LINK_STAGES; i++) begin
+      req_data_stage[i]  <= req_data_stage[i-1];
+      resp_data_stage[i] <= resp_data_stage[i-1];
+    end
+  end
+
+  assign reg_valid         = req_valid_stage[LINK_STAGES-1];
+  assign reg_req           = req_data_stage[LINK_STAGES-1];
+  assign resp_arrived      = resp_valid_stage[LINK_STAGES-1];
+  assign resp_arrived_data = resp_data_stage[LINK_STAGES-1];
 
 endmodule
