@@ -416,43 +416,46 @@ module mem_core
     .done_valid(done_push), .done_ready(done_space)
   );
 
-  // Return routing. A port can get a word from both channels in one cycle,
-  // and its buffer takes one. Channel A then writes and channel B's word
-  // waits in a holding register, which is written next while both channels
-  // hold off that port. The holding flag is registered, so the ready to each
-  // channel never depends on what the other channel offers. Stale words are
-  // routed like the others and only lose their write enable, which keeps
-  // the epoch check off the ready and the data path. A stale word on channel
-  // A still takes that cycle's slot. Each consumer compares the word's epoch
-  // and its own link with fixed bits, so no source multiplexer is needed.
+  // Return routing. Descriptor and loader words are taken at the channel
+  // output as before. Port words leave each channel through a register in its
+  // corner and reach the port through two more stages, with no ready on the way.
+  // A channel sends a port word only on a credit for its own landing FIFO at
+  // that port, and the port returns the credit through the same number of
+  // stages when it writes the word into its buffer. Stale words travel like
+  // the others and lose their write enable at the port.
+  localparam int LAND_DEPTH = 16;
+  localparam int LAND_AW    = $clog2(LAND_DEPTH);
+
+  typedef struct packed {
+    logic [4:0]  slot;
+    logic [11:0] addr;
+    logic        last;
+    logic        epoch;
+    logic [31:0] data;
+  } port_word_t;
+
   logic                 ret_stale   [2];
   logic [SOURCES-1:0]   ret_source  [2];
-  logic                 port_route  [2][NUM_PORTS];
-  logic                 port_take   [2][NUM_PORTS];
-  logic [NUM_PORTS-1:0] hold_full;
   logic                 desc_open   [2];
   logic                 loader_take [2];
+  logic [NUM_PORTS-1:0] port_credit_ok [2];
 
-  // buffer word address of each channel's head, ahead of the port choice
+  // buffer word address of each channel's head
   logic [11:0] ret_buf_addr [2];
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       ret_buf_addr[c] = {ret[c].tag[9:0], 2'b00} + {8'd0, ret[c].beat};
-      ret_stale[c]  = ret[c].epoch != epoch[ret[c].source] || !source_link_q[ret[c].source];
-      ret_source[c] = ret_valid[c] ? ret_onehot[c][SOURCES-1:0] : '0;
+      ret_stale[c]    = ret[c].epoch != epoch[ret[c].source] || !source_link_q[ret[c].source];
+      ret_source[c]   = ret_valid[c] ? ret_onehot[c][SOURCES-1:0] : '0;
 
       // room in the read FIFO was reserved before the burst was requested
       loader_take[c] = ret_source[c][SRC_LOADER];
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        port_route[c][p] = ret_source[c][SRC_PORT0 + p] && !hold_full[p];
-        port_take[c][p]  = port_route[c][p] && ret[c].epoch == epoch[SRC_PORT0 + p] && source_link_q[SRC_PORT0 + p];
-      end
 
       // the channel holds its word while the consumer of its source is busy
       source_busy[c]           = '0;
       source_busy[c][SRC_DESC] = !desc_open[c];
-      for (int p = 0; p < NUM_PORTS; p++) source_busy[c][SRC_PORT0 + p] = hold_full[p];
+      for (int p = 0; p < NUM_PORTS; p++) source_busy[c][SRC_PORT0 + p] = !port_credit_ok[c][p];
     end
   end
 
@@ -472,87 +475,165 @@ module mem_core
 
   always_ff @(posedge clk_mem) rdata_word <= loader_take[0] ? ret[0].data : ret[1].data;
 
-  // transmit buffer writes and retire scoreboards
-  // Channel B's word of the last cycle, for the port that got words from
-  // both channels then. Channel B serves one port a cycle and a port holds
-  // for one cycle only, so one copy serves all four ports.
-  logic [4:0]  second_slot;
-  logic [11:0] second_addr;
-  logic [31:0] second_data;
-  logic        second_last;
+  // port word links
+  localparam int LINK_STAGES = 3;
 
-  always_ff @(posedge clk_mem) begin
-    second_slot <= ret[1].tag[14:10];
-    second_addr <= ret_buf_addr[1];
-    second_data <= ret[1].data;
-    second_last <= ret[1].last;
-  end
+  logic [NUM_PORTS-1:0] word_valid_stage [2][LINK_STAGES];
+  port_word_t           word_stage       [2][LINK_STAGES];
+  logic [NUM_PORTS-1:0] credit_stage     [2][LINK_STAGES];
+  logic                 credit_return    [2][NUM_PORTS];
+  logic [LAND_AW:0]     port_credit      [2][NUM_PORTS];
 
-  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
-    logic        write_any;
-    logic [4:0]  write_slot;
-    logic [11:0] write_addr;
-    logic [31:0] write_data;
-    logic        write_last;
-    logic        line_done;
-    logic [4:0]  line_slot;
+  for (genvar c = 0; c < 2; c++) begin : g_corner
+    logic [NUM_PORTS-1:0] send;
 
-    // A held word is checked against the link once more, since the link
-    // may drop in the cycle it waits.
     always_comb begin
-      write_any = (hold_full[p] && source_link_q[SRC_PORT0 + p]) || port_take[0][p]
-               || (port_take[1][p] && !port_route[0][p]);
-      if (hold_full[p]) begin
-        write_slot = second_slot;
-        write_addr = second_addr;
-        write_data = second_data;
-        write_last = second_last;
-      end else if (port_route[0][p]) begin
-        write_slot = ret[0].tag[14:10];
-        write_addr = ret_buf_addr[0];
-        write_data = ret[0].data;
-        write_last = ret[0].last;
-      end else begin
-        write_slot = ret[1].tag[14:10];
-        write_addr = ret_buf_addr[1];
-        write_data = ret[1].data;
-        write_last = ret[1].last;
-      end
+      for (int p = 0; p < NUM_PORTS; p++) send[p] = ret_source[c][SRC_PORT0 + p] && port_credit_ok[c][p];
     end
 
     always_ff @(posedge clk_mem or posedge rst_mem) begin
       if (rst_mem) begin
+        for (int i = 0; i < LINK_STAGES; i++) begin
+          word_valid_stage[c][i] <= '0;
+          credit_stage[c][i]     <= '0;
+        end
+        for (int p = 0; p < NUM_PORTS; p++) port_credit[c][p] <= (LAND_AW + 1)'(LAND_DEPTH);
+        port_credit_ok[c] <= '1;
+      end else begin
+        word_valid_stage[c][0] <= send;
+        for (int p = 0; p < NUM_PORTS; p++) credit_stage[c][0][p] <= credit_return[c][p];
+        for (int i = 1; i < LINK_STAGES; i++) begin
+          word_valid_stage[c][i] <= word_valid_stage[c][i-1];
+          credit_stage[c][i]     <= credit_stage[c][i-1];
+        end
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          logic [LAND_AW:0] next;
+          next = port_credit[c][p] - (LAND_AW + 1)'(send[p]) + (LAND_AW + 1)'(credit_stage[c][LINK_STAGES-1][p]);
+          port_credit[c][p]    <= next;
+          port_credit_ok[c][p] <= next != '0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk_mem) begin
+      word_stage[c][0] <= '{slot: ret[c].tag[14:10], addr: ret_buf_addr[c], last: ret[c].last,
+                            epoch: ret[c].epoch, data: ret[c].data};
+      for (int i = 1; i < LINK_STAGES; i++) word_stage[c][i] <= word_stage[c][i-1];
+    end
+  end
+
+  // The arbiter's accepts reach each retire scoreboard through two registers,
+  // and each port keeps its own registered copy of its link and epoch.
+  logic [NUM_PORTS-1:0] accept_stage [2];
+  logic [4:0]           accept_slot_stage [2][NUM_PORTS];
+
+  always_ff @(posedge clk_mem or posedge rst_mem) begin
+    if (rst_mem) begin
+      accept_stage[0] <= '0;
+      accept_stage[1] <= '0;
+    end else begin
+      accept_stage[0] <= grant_any[SRC_PORT0 +: NUM_PORTS];
+      accept_stage[1] <= accept_stage[0];
+    end
+  end
+
+  always_ff @(posedge clk_mem) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      accept_slot_stage[0][p] <= source_req[SRC_PORT0 + p].tag[14:10];
+      accept_slot_stage[1][p] <= accept_slot_stage[0][p];
+    end
+  end
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+    logic link_local, epoch_local;
+
+    always_ff @(posedge clk_mem or posedge rst_mem) begin
+      if (rst_mem) begin
+        link_local  <= 1'b0;
+        epoch_local <= 1'b0;
+      end else begin
+        link_local  <= source_link_q[SRC_PORT0 + p];
+        epoch_local <= epoch[SRC_PORT0 + p];
+      end
+    end
+
+    // landing FIFOs, one per channel
+    port_word_t        land_mem [2][LAND_DEPTH];
+    logic [LAND_AW:0]  land_wr [2], land_rd [2];
+    logic [1:0]        land_ready, pop;
+    logic              arrive [2];
+    port_word_t        arrive_word [2];
+    logic              last_from_b;
+
+    for (genvar c = 0; c < 2; c++) begin : g_land
+      always_ff @(posedge clk_mem or posedge rst_mem) begin
+        if (rst_mem) arrive[c] <= 1'b0;
+        else         arrive[c] <= word_valid_stage[c][LINK_STAGES-1][p];
+      end
+
+      always_ff @(posedge clk_mem) begin
+        arrive_word[c] <= word_stage[c][LINK_STAGES-1];
+        if (arrive[c]) land_mem[c][land_wr[c][LAND_AW-1:0]] <= arrive_word[c];
+      end
+
+      assign land_ready[c] = land_wr[c] != land_rd[c];
+    end
+
+    // the channels take turns while both have words
+    assign pop[1] = land_ready[1] && (!land_ready[0] || !last_from_b);
+    assign pop[0] = land_ready[0] && !pop[1];
+
+    port_word_t word;
+    logic       fresh;
+
+    assign word  = pop[1] ? land_mem[1][land_rd[1][LAND_AW-1:0]] : land_mem[0][land_rd[0][LAND_AW-1:0]];
+    assign fresh = pop != '0 && word.epoch == epoch_local && link_local;
+
+    logic line_done;
+    logic [4:0] line_slot;
+
+    always_ff @(posedge clk_mem or posedge rst_mem) begin
+      if (rst_mem) begin
+        for (int c = 0; c < 2; c++) begin
+          land_wr[c] <= '0;
+          land_rd[c] <= '0;
+          credit_return[c][p] <= 1'b0;
+        end
+        last_from_b  <= 1'b0;
         buf_wr_en[p] <= 1'b0;
-        hold_full[p] <= 1'b0;
         line_done    <= 1'b0;
       end else begin
-        buf_wr_en[p] <= write_any;
-        hold_full[p] <= port_route[0][p] && port_take[1][p];
-        line_done    <= write_any && write_last;
+        for (int c = 0; c < 2; c++) begin
+          if (arrive[c]) land_wr[c] <= land_wr[c] + 1'b1;
+          if (pop[c])    land_rd[c] <= land_rd[c] + 1'b1;
+          credit_return[c][p] <= pop[c];
+        end
+        if (pop != '0) last_from_b <= pop[1];
+        buf_wr_en[p] <= fresh;
+        line_done    <= fresh && word.last;
       end
     end
 
     // address, data and slot only count under the write enable or done mark
     always_ff @(posedge clk_mem) begin
-      buf_wr_addr[p] <= write_addr;
-      buf_wr_data[p] <= write_data;
-      line_slot      <= write_slot;
+      buf_wr_addr[p] <= word.addr;
+      buf_wr_data[p] <= word.data;
+      line_slot      <= word.slot;
     end
 
     // The done mark follows the buffer write of the last word, so the
-    // retire pulse always leaves after the data is in the buffer. The flush
-    // is the registered link, and the link bit masks the pulse of the cycle
-    // in which the flush starts.
+    // retire pulse always leaves after the data is in the buffer. The link
+    // bit masks the pulse of the cycle in which the flush starts.
     logic retired;
 
     mem_retire #(.SLOTS(32)) retire (
-      .clk(clk_mem), .rst(rst_mem), .flush(!source_link_q[SRC_PORT0 + p]),
-      .accept(grant_any[SRC_PORT0 + p]), .accept_slot(source_req[SRC_PORT0 + p].tag[14:10]),
+      .clk(clk_mem), .rst(rst_mem), .flush(!link_local),
+      .accept(accept_stage[1][p]), .accept_slot(accept_slot_stage[1][p]),
       .done(line_done), .done_slot(line_slot),
       .retired(retired)
     );
 
-    assign line_retired[p] = retired && source_link_q[SRC_PORT0 + p];
+    assign line_retired[p] = retired && link_local;
   end
 
   // Descriptor words go straight into the response FIFO, one descriptor at

@@ -390,14 +390,15 @@ module tb_mem;
   longint words_written_expected = 0;
 
   // words that the unit dropped because their requester was reset meanwhile,
-  // and cycles where both channels delivered to one port
+  // and cycles where words of both channels waited at one port
   int stale_drops = 0;
   int port_collisions = 0;
 
   always @(negedge clk_mem) begin
     if (dut.core.g_channel[0].ctrl.ret_take && dut.core.ret_stale[0]) stale_drops++;
     if (dut.core.g_channel[1].ctrl.ret_take && dut.core.ret_stale[1]) stale_drops++;
-    if (dut.core.hold_full != '0) port_collisions++;
+    if (dut.core.g_port[0].land_ready == 2'b11 || dut.core.g_port[1].land_ready == 2'b11
+        || dut.core.g_port[2].land_ready == 2'b11 || dut.core.g_port[3].land_ready == 2'b11) port_collisions++;
   end
 
   // Line read efficiency: every port streams frames of one length out of its
@@ -643,8 +644,9 @@ module tb_mem;
     wait (dut.core.port_link[3] == 1'b0);
     disable fork;
     line_req_valid = '{default: 1'b0};
-    // the registered buffer write of the cycle before may still land
-    repeat (3) @(negedge clk_mem);
+    // A port sees its link through two registers after the FIFO, and its
+    // buffer write is registered, so writes may land for four more cycles.
+    repeat (5) @(negedge clk_mem);
     for (int p = 0; p < NUM_PORTS; p++) clear_port(p);
     #2000;
     rst_tx = 1'b0;
@@ -667,7 +669,7 @@ module tb_mem;
     wait (dut.core.port_link[0] == 1'b0);
     disable fork;
     line_req_valid = '{default: 1'b0};
-    repeat (3) @(negedge clk_mem);
+    repeat (5) @(negedge clk_mem);
     for (int p = 0; p < NUM_PORTS; p++) clear_port(p);
     rst_tx = 1'b0;
     wait (dut.core.port_link[0] == 1'b1);
