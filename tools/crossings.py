@@ -27,12 +27,11 @@ STAGES = {
     ("xdom_link_side", "epoch_sync"): "handshake",
     ("xdom_link_side", "ack_sync"): "handshake",
     ("xdom_link_side", "up_sync"): "handshake",
-    ("async_fifo", "rd_gray_sync"): "read pointer",
-    ("async_fifo", "wr_gray_sync"): "write pointer",
+    ("gray_pointer_sync", "to_gray"): "pointer",
     ("gray_count_sync", "dst_gray"): "count",
-    ("tx_ring", "free_gray_sync"): "read pointer",
-    ("tx_ring", "wr_gray_sync"): "write pointer",
 }
+# A pointer crossing carries the write or the read pointer by its instance name.
+POINTER_INSTANCES = {"write_pointer": "write pointer", "read_pointer": "read pointer"}
 GRAY_ROLES = ("count", "read pointer", "write pointer")
 RETURN_ROLES = ("read pointer", "handshake")
 
@@ -530,7 +529,16 @@ def longest_instance(name, instances):
 
 
 def owner_of(instance):
-    return re.sub(r"\.link\.side_[ab]$", "", instance)
+    return re.sub(r"\.(link\.side_[ab]|write_pointer|read_pointer)$", "", instance)
+
+
+def stage_role(module, register, instance):
+    role = STAGES.get((module, register), "data")
+    if role == "pointer":
+        role = POINTER_INSTANCES.get(instance.rsplit(".", 1)[-1])
+        if role is None:
+            stop(f"pointer crossing {instance}.{register} is neither a write_pointer nor a read_pointer")
+    return role
 
 
 # report
@@ -599,7 +607,7 @@ def find_crossings(netlist, sources, endpoints):
                 continue
             module, register, instance = identify(netlist, sources, name) if cell["type"] == "TRELLIS_FF" \
                 else (cell["type"], port, name)
-            role = STAGES.get((module, register), "data")
+            role = stage_role(module, register, instance)
             if foreign <= UNTIMED_SOURCES and role == "data":
                 continue
             key = next((key for key in keys if key in endpoints), None)

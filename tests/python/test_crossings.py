@@ -94,10 +94,20 @@ ASYNC_FIFO = """module async_fifo (
   input  logic wr_data,
   output logic rd_data
 );
-  logic wr_gray, wr_gray_sync;
+endmodule
+"""
 
-  always_ff @(posedge rd_clk) begin
-    wr_gray_sync <= wr_gray;
+GRAY_POINTER_SYNC = """module gray_pointer_sync (
+  input  logic from_clk,
+  input  logic from_ptr,
+  input  logic to_clk,
+  output logic to_ptr
+);
+  logic from_gray;
+  logic to_gray [2];
+
+  always_ff @(posedge to_clk) begin
+    to_gray[0] <= from_gray;
   end
 endmodule
 """
@@ -128,8 +138,8 @@ def netlist():
         "gigabit_to_sched.stage_TRELLIS_FF_Q": flop(3, 10, 11, "sync_bits.sv:8.3-11.6"),
         "time_to_sched.src_gray_TRELLIS_FF_Q": flop(2, "0", 50),
         "time_to_sched.dst_gray[0]_TRELLIS_FF_Q": flop(3, 50, 51, "/usr/share/yosys/lattice/cells_map_trellis.v:16.1-16.9"),
-        "transmit.report_fifo.wr_gray_TRELLIS_FF_Q": flop(2, "0", 20),
-        "transmit.report_fifo.wr_gray_sync_TRELLIS_FF_Q": flop(3, 20, 21, "async_fifo.sv:9.3-11.6"),
+        "transmit.report_fifo.write_pointer.from_gray_TRELLIS_FF_Q": flop(2, "0", 20),
+        "transmit.report_fifo.write_pointer.to_gray[0]_TRELLIS_FF_Q": flop(3, 20, 21, "gray_pointer_sync.sv:10.3-12.6"),
         "transmit.report_fifo.wr_data_TRELLIS_FF_Q": flop(2, "0", 30),
         "transmit.report_fifo.wr_addr_TRELLIS_FF_Q": flop(2, "0", 31),
         "transmit.report_fifo.push_TRELLIS_FF_Q": flop(2, "0", 32),
@@ -148,7 +158,8 @@ def netlist():
         "gigabit_to_sched.stage": [11],
         "transmit.report_fifo.wr_clk": [2], "transmit.report_fifo.rd_clk": [3],
         "transmit.report_fifo.wr_data": [30], "transmit.report_fifo.rd_data": [35],
-        "transmit.report_fifo.wr_gray": [20], "transmit.report_fifo.wr_gray_sync": [21],
+        "transmit.report_fifo.write_pointer.from_gray": [20], "transmit.report_fifo.write_pointer.to_gray[0]": [21],
+        "transmit.report_fifo.write_pointer.from_clk": [2], "transmit.report_fifo.write_pointer.to_clk": [3],
         "transmit.report_fifo.wr_addr": [31], "transmit.report_fifo.push": [32],
         "transmit.report_fifo.rd_addr": [33],
         "time_to_sched.src_clk": [2], "time_to_sched.dst_clk": [3], "time_to_sched.src_gray": [50],
@@ -173,8 +184,8 @@ def report():
          [endpoint("gigabit_to_sched.stage_TRELLIS_FF_Q", "DI", "clk_sched", (1.2, 3.1))]),
         ("time_to_sched.src_gray", "time_to_sched.src_gray_TRELLIS_FF_Q",
          [endpoint("time_to_sched.dst_gray[0]_TRELLIS_FF_Q", "DI", "clk_sched", (0.8, 2.4))]),
-        ("transmit.report_fifo.wr_gray", "transmit.report_fifo.wr_gray_TRELLIS_FF_Q",
-         [endpoint("transmit.report_fifo.wr_gray_sync_TRELLIS_FF_Q", "DI", "clk_sched", (0.9, 1.6))]),
+        ("transmit.report_fifo.write_pointer.from_gray", "transmit.report_fifo.write_pointer.from_gray_TRELLIS_FF_Q",
+         [endpoint("transmit.report_fifo.write_pointer.to_gray[0]_TRELLIS_FF_Q", "DI", "clk_sched", (0.9, 1.6))]),
         ("transmit.report_fifo.wr_data", "transmit.report_fifo.wr_data_TRELLIS_FF_Q",
          [endpoint(ram, "WD", "clk_tx", (1.4, 2.5))]),
         ("transmit.report_fifo.wr_addr", "transmit.report_fifo.wr_addr_TRELLIS_FF_Q",
@@ -191,6 +202,7 @@ def run(tmp_path, design=None, routed=None):
     rtl.mkdir(exist_ok=True)
     (rtl / "sync_bits.sv").write_text(SYNC_BITS)
     (rtl / "async_fifo.sv").write_text(ASYNC_FIFO)
+    (rtl / "gray_pointer_sync.sv").write_text(GRAY_POINTER_SYNC)
     (rtl / "gray_count_sync.sv").write_text(GRAY_COUNT_SYNC)
     table = tmp_path / "clocks_resets.rst"
     table.write_text(TABLE)
@@ -233,7 +245,7 @@ def test_slow_synchronizer_input_fails(tmp_path):
 
 def test_slow_gray_pointer_fails(tmp_path):
     routed = report()
-    endpoint_of(routed, "transmit.report_fifo.wr_gray_sync_TRELLIS_FF_Q", "DI")["delay"] = [0.9, 8.2]
+    endpoint_of(routed, "transmit.report_fifo.write_pointer.to_gray[0]_TRELLIS_FF_Q", "DI")["delay"] = [0.9, 8.2]
     result = run(tmp_path, routed=routed)
     assert result.returncode == 1
     assert "arrives after 8.20 ns, bound 8.00 ns" in result.stdout
