@@ -204,7 +204,8 @@ sending.
 Reset handshake
 ---------------
 
-Each crossing uses ``xdom_link``, directly or inside ``async_fifo``. Each side
+Each crossing uses ``xdom_link``, directly or inside ``async_fifo`` and
+``tx_ring``. Each side
 has an epoch bit, which toggles when the side leaves reset, and an
 acknowledge, which holds the last partner epoch it has cleared for. When a side
 sees the partner's epoch change, it pulses ``clear``, drops its crossing state
@@ -231,7 +232,8 @@ Clock crossings
 Each crossing must meet a bound on its routed delay, which the release runs
 check. The bound depends on the synchronizer:
 
-- A Gray-coded pointer or count must have the delay of each bit, from its source
+- A Gray-coded pointer (``gray_pointer_sync``, used by ``async_fifo`` and
+  ``tx_ring``) or count must have the delay of each bit, from its source
   register to the first synchronizer flop, below one source period. The skew
   between bits is then below one source period, and a sample is off by at most
   one step.
@@ -268,7 +270,7 @@ address and enable must arrive within one write-clock period.
    * - sched
      - tx
      - ring entries, per port
-     - dual-clock EBR, Gray pointers, ``xdom_link``
+     - dual-clock EBR, ``gray_pointer_sync``, ``xdom_link``
      - write pointer 11.7 ns, read pointer 8 ns
    * - sched
      - tx

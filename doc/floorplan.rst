@@ -45,9 +45,104 @@ its pipeline registers are split evenly between the left and right halves. The
 Gray register of the time base feeds five domains (sched and the four receive clocks) with a bound of 8 ns per bit
 (see :doc:`clocks_resets`), and placing it at the centre keeps its longest route
 to about half the die width. The ring writes are the longest sched paths, from
-the top centre down to each port region, and they get a pipeline register on
-the way. Block RAM and multiplier rows run across the whole die, which gives
+the top centre down to each port region, and they cross on a registered link
+(below). Block RAM and multiplier rows run across the whole die, which gives
 each region EBR nearby (the scheduler needs about 40 and each port about 26).
+
+Links between regions
+=====================
+
+A route across the LFE5U-85F takes about as long as a 125 MHz cycle, so no
+signal that leaves one region may reach another region's decision logic in the
+same cycle. A link between regions therefore leaves from a register and arrives
+in a register, with a middle register for each half of the die it crosses, and
+it carries data and flow control only. Where the receiver cannot always take a
+word, the sender counts credits, and the receiver returns them over a link of
+the same depth. The table counts the registers in each direction, launch and
+arrival included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 24 24
+
+   * - Link
+     - Clock
+     - Registers
+     - Flow control
+     - Added latency
+   * - ring entries and watermarks, scheduler to each port's ring
+     - sched
+     - 3
+     - 511 credits a port, counted in the scheduler
+     - 2 cycles before the ring write
+   * - ring link state, epoch and freed pointer, ring to scheduler
+     - sched
+     - 3
+     - none, the freed pointer is sent every cycle
+     - 3 cycles before the room flag, which adds one
+   * - port words, each memory channel to each port
+     - mem
+     - 4
+     - 16 credits for each channel and port
+     - 5 cycles before the buffer write
+   * - credit returns, each port to each channel
+     - mem
+     - 4
+     - none
+     - a credit is away for at least 9 cycles
+   * - line accepts, arbiter to each port's retire scoreboard
+     - mem
+     - 3
+     - none
+     - 2 cycles
+   * - register requests and responses, each crossing to its target
+     - target
+     - 3 each way
+     - one access at a time
+     - 4 target cycles an access
+
+Ring credits
+------------
+
+The scheduler counts the entries it has sent to each ring in the current link
+session, and a port pops only while that count less the freed pointer that the
+ring reported is below 511. The room flag is a register, so it lags the count
+by a cycle, and we keep one entry of the 512 spare for that. A port cannot pop
+twice within four slots (16 cycles), and the first pop's write has reached the
+count long before then.
+
+The ring sends its link state, its session epoch and the pointer that tx has
+freed through two registers on the sched side of the ring memory, and the
+scheduler registers them once more before use. The epoch bit steps each time
+the ring's link comes up. A session starts when the scheduler sees the link up
+after it was down, from a count of zero, and a report that carries another
+epoch is ignored. Writes carry the scheduler's epoch too, and the ring drops a
+write of another session. For example, after a tx soft reset the new session
+starts at a count of zero, and a freed pointer of 300 that was still on the way
+from before the reset cannot lower the new count. The sched unit testbench
+sends such reports after a reset of every ring and checks that the scheduler
+never counts more freed entries than the ring has freed.
+
+Memory return
+-------------
+
+Each channel's return register sits in its corner, and a port word leaves it
+only on a credit for the channel's own landing FIFO at that port (16 words of
+LUT RAM). From the send to the credit coming back, a credit is away for at
+least 9 mem cycles, so 16 credits let one channel deliver a word every cycle to
+one port.
+The port takes one word a cycle from its two FIFOs, in turn while both hold
+words, writes its transmit buffer from a register, and returns one credit for
+each word it takes. A word whose epoch differs from the port's registered copy
+of its source epoch, or that arrives while the port's registered link bit is
+low, is taken without a buffer write. The port's copies lag the arbiter's by a
+cycle, so the buffer can be written for up to four cycles after the line
+request FIFO's link has dropped, long before the link can come back. The retire
+scoreboard of each port takes the accepts of the arbiter through two registers
+and its own, and the done mark of a line from the port's buffer write.
+
+Descriptor and loader words are still taken straight from the channel's return
+register, by the descriptor response FIFO and the loader's read FIFO.
 
 The regions guide the placer. ``flow/floorplan.py`` gives them to nextpnr as
 placement regions for slice cells only (LUTs, flip-flops and LUT RAM) and checks
