@@ -57,7 +57,7 @@ module async_fifo #(
   logic            full_q, push;
 
   assign push          = wr_valid && wr_ready;
-  assign wr_ptr_next   = wr_ptr + {{ADDR_W{1'b0}}, push};
+  assign wr_ptr_next   = push ? wr_ptr + 1'b1 : wr_ptr;
   assign distance      = wr_ptr - rd_ptr_at_wr;
   assign wr_level      = level_q;
   assign wr_ready      = link_ready_wr && !full_q;
@@ -90,7 +90,7 @@ module async_fifo #(
   assign mem_has_data = link_ready_rd && rd_ptr != wr_ptr_at_rd;
   assign fetch        = mem_has_data && (!held || rd_ready);
   assign rd_valid     = held && link_ready_rd;
-  assign rd_ptr_next  = rd_ptr + {{ADDR_W{1'b0}}, fetch};
+  assign rd_ptr_next  = fetch ? rd_ptr + 1'b1 : rd_ptr;
 
   always_ff @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst) begin

@@ -92,7 +92,7 @@ module tx_ring
   logic          write;
 
   assign write       = ctrl_near.valid && ctrl_near.epoch == epoch && ready_s && ready_q;
-  assign wr_ptr_next = wr_ptr + PW'(write);
+  assign wr_ptr_next = write ? wr_ptr + 1'b1 : wr_ptr;
 
   always_ff @(posedge clk_sched) begin
     if (write) entries[wr_ptr[RING_PTR_W-1:0]] <= entry_near;
