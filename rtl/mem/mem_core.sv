@@ -558,14 +558,16 @@ module mem_core
     end
 
     // landing FIFOs, one per channel
-    port_word_t        land_mem [2][LAND_DEPTH];
     logic [LAND_AW:0]  land_wr [2], land_rd [2];
     logic [1:0]        land_ready, pop;
     logic              arrive [2];
     port_word_t        arrive_word [2];
+    port_word_t        land_head [2];
     logic              last_from_b;
 
     for (genvar c = 0; c < 2; c++) begin : g_land
+      port_word_t land_mem [LAND_DEPTH];
+
       always_ff @(posedge clk_mem or posedge rst_mem) begin
         if (rst_mem) arrive[c] <= 1'b0;
         else         arrive[c] <= word_valid_stage[c][LINK_STAGES-1][p];
@@ -573,9 +575,10 @@ module mem_core
 
       always_ff @(posedge clk_mem) begin
         arrive_word[c] <= word_stage[c][LINK_STAGES-1];
-        if (arrive[c]) land_mem[c][land_wr[c][LAND_AW-1:0]] <= arrive_word[c];
+        if (arrive[c]) land_mem[land_wr[c][LAND_AW-1:0]] <= arrive_word[c];
       end
 
+      assign land_head[c]  = land_mem[land_rd[c][LAND_AW-1:0]];
       assign land_ready[c] = land_wr[c] != land_rd[c];
     end
 
@@ -586,7 +589,7 @@ module mem_core
     port_word_t word;
     logic       fresh;
 
-    assign word  = pop[1] ? land_mem[1][land_rd[1][LAND_AW-1:0]] : land_mem[0][land_rd[0][LAND_AW-1:0]];
+    assign word  = pop[1] ? land_head[1] : land_head[0];
     assign fresh = pop != '0 && word.epoch == epoch_local && link_local;
 
     logic line_done;
