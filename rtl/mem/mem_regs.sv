@@ -2,7 +2,8 @@
 // live in LUT RAM and share one adder. Each cycle one counter takes the
 // increments it gathered over the last eight cycles, its low half first and
 // its high half with the carry a cycle later. A counter read waits for that
-// counter's turn and answers with the sum, so LO and HI come from one update.
+// counter's turn and answers with the registered sum, so LO and HI come from
+// one update.
 module mem_regs
   import jcr_pkg::*;
 (
@@ -89,10 +90,16 @@ module mem_regs
   assign low_sum  = {1'b0, clear_low ? 32'd0 : low_mem[turn_low]} + {25'd0, taken};
   assign high_sum = (clear_high ? 32'd0 : high_mem[turn_high]) + {31'd0, carry_q};
 
+  // The sums are registered for the register reads, so the adders end in
+  // flip-flops and not in the response multiplexer.
+  logic [31:0] low_result, high_result;
+
   always_ff @(posedge clk) begin
     low_mem[turn_low]   <= low_sum[31:0];
     high_mem[turn_high] <= high_sum;
     carry_q             <= low_sum[32];
+    low_result          <= low_sum[31:0];
+    high_result         <= high_sum;
   end
 
   // Register access. Channel A's counters sit at 0x10..0x2F and channel B's
@@ -143,8 +150,8 @@ module mem_regs
         end
       end
 
-      if (wait_low && turn_low == wanted) begin
-        reg_resp.rdata <= low_sum[31:0];
+      if (wait_low && turn_high == wanted) begin
+        reg_resp.rdata <= low_result;
         wait_low       <= 1'b0;
         wait_high      <= 1'b1;
       end
@@ -152,7 +159,7 @@ module mem_regs
       if (wait_high) begin
         wait_high      <= 1'b0;
         reg_resp_valid <= 1'b1;
-        if (latch_high) high_latch <= high_sum;
+        if (latch_high) high_latch <= high_result;
       end
     end
   end
