@@ -251,6 +251,14 @@ def test_slow_gray_pointer_fails(tmp_path):
     assert "arrives after 8.43 ns with its setup, bound 8.00 ns" in result.stdout
 
 
+def test_pointer_of_unknown_role_stops(tmp_path):
+    text = json.dumps(netlist()).replace("report_fifo.write_pointer", "report_fifo.pointer")
+    routed = json.loads(json.dumps(report()).replace("report_fifo.write_pointer", "report_fifo.pointer"))
+    result = run(tmp_path, design=json.loads(text), routed=routed)
+    assert result.returncode != 0
+    assert "is neither a write_pointer nor a read_pointer" in result.stderr
+
+
 def test_missing_synchronizer_fails(tmp_path):
     design = netlist()
     del design["modules"]["jcr_top"]["cells"]["gigabit_to_sched.stage_TRELLIS_FF_Q"]
