@@ -57,16 +57,23 @@ The other units, against the figures that the README gives for older trees
 |---|---|---|---|---|---|
 | `sched_top` | clk_sched | 113 | 122.5, 126.4 | 132.01 | 124.16 |
 | `host_top` | clk_host | 80 | 142 | 146.97 | 147.30 |
-| `tx_top` | clk_tx | 167 | 127.8, 135.4 | 114.16 | not run |
-| `tx_top` | clk_sched | 113 | | 140.71 | not run |
+| `tx_top` | clk_tx | 167 | 127.8, 135.4 | 114.16 | 124.83 |
+| `tx_top` | clk_sched | 113 | | 140.71 | 156.72 |
 
 The scheduler's worst path on seed 1 runs from `ev_stream` through the
 top-pending compare and the pop choice into `pop_hot`, inside the scheduler.
 The ring link into the pop choice is gone from it. The worst clk_tx path of
-`tx_top` is the launch arbiter's loop through port 0's rejoin logic and port
-2's head, which the links do not touch.
+`tx_top` on seed 1 is the launch arbiter's loop through port 0's rejoin logic
+and port 2's head, which the links do not touch. Main at 0ced846 gives 126.61
+(clk_tx) and 141.34 (clk_sched) on seed 1 with the same script, so the spread
+between seeds is as large as the difference. The ring links add about 2,000
+sched flip-flops to the transmit side (two stages of entry, watermark and
+epoch for each port). The middle stage could be shared by the two ports of a
+side, since all four ports get the same entry and watermark.
 
 ## Not run
 
-The slip loop was not timed again, since it did not change. `tx_top` ran on
-seed 1 only, and no whole-device placement was made with the links.
+The slip loop was not timed again, since it did not change, and no
+whole-device placement was made with the links. Whole-design synthesis and
+packing passed (41,385 flip-flops, 58,870 LUT cells, 181 EBR after packing,
+with main merged at 0ced846).
