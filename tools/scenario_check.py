@@ -7,6 +7,7 @@ import re
 import shutil
 import sys
 import tomllib
+import zlib
 from pathlib import Path
 
 NUM_PORTS = 4
@@ -148,6 +149,10 @@ def check_posts(folder):
             if record["posted"] < 0:
                 continue
             checked += 1
+            if record["posted"] > model["launch_time"] and ignored_after_drop(folder, model, record):
+                print(f"  posted: port {port} stream {record['stream']} seq {record['seq']}: stale post "
+                      f"{record['posted']} after a peer's link drop, ignored")
+                continue
             if record["posted"] > model["launch_time"]:
                 problems.append(f"port {port} stream {record['stream']} seq {record['seq']}: posted "
                                 f"{record['posted']}, launch by the rule {model['launch_time']}")
@@ -155,6 +160,19 @@ def check_posts(folder):
         print(f"  posted: {line}")
     print(f"posted times: {checked} checked, {len(problems)} later than the rule")
     return 1 if problems else 0
+
+
+def ignored_after_drop(folder, model, record):
+    """A post made before a peer of the group went down can be later than the rule, and the
+    launch side must then ignore it. It passes only if a peer's link drop was logged by the
+    model's launch and the frame still left at the model's launch time."""
+    ports = json.loads((folder / "model" / "streams.json").read_text())["ports"]
+    events = json.loads((folder / "model" / "events.json").read_text())["events"]
+    group = ports[model["port"]]["group"]
+    dropped = any(event["kind"] == "link_down" and event["port"] != model["port"]
+                  and ports[event["port"]]["group"] == group and event["tx_cycle"] * 8 <= model["launch_time"]
+                  for event in events)
+    return dropped and record["launch_time"] == model["launch_time"]
 
 
 def check_first_answers(folder):
@@ -387,6 +405,118 @@ def check_rates(folder):
     return 1 if problems else 0
 
 
+def read_records(path):
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    return [json.loads(line) for line in path.read_text().splitlines()]
+
+
+def departure_key(record):
+    return (record["port"], record["stream"], record["seq"], record["sched_time"])
+
+
+def model_by_key(records):
+    table = {}
+    for record in records:
+        if departure_key(record) in table:
+            raise CheckError(f"the model gives two departures for {departure_key(record)}")
+        table[departure_key(record)] = record
+    return table
+
+
+def describe_key(record):
+    return f"port {record['port']} stream {record['stream']} seq {record['seq']} s {record['sched_time']}"
+
+
+def check_late_launches(folder):
+    """No frame may leave later than the launch rule, which is the model's launch time.
+    Each compared frame sent by both is checked at its decision and on the pins."""
+    model = model_by_key(read_records(folder / "compared_departures.jsonl"))
+    problems = []
+    checked = 0
+    for record in read_records(folder / "compared_observed.jsonl"):
+        wanted = model.get(departure_key(record))
+        if record["dropped"] or wanted is None or wanted["dropped"]:
+            continue
+        checked += 1
+        latest = max(record["launch_time"], record.get("wire_time", -1))
+        if latest > wanted["launch_time"]:
+            problems.append(f"{describe_key(record)} leaves at {latest}, later than the rule's "
+                            f"{wanted['launch_time']}")
+    if not checked:
+        raise CheckError("no frame sent by both the design and the model to check for a late launch")
+    return checked, problems
+
+
+def check_wire_cycles(folder):
+    """Every compared frame must start on the pins in the cycle the rule names, by the
+    time base, neither earlier nor later."""
+    model = model_by_key(read_records(folder / "compared_departures.jsonl"))
+    problems = []
+    checked = 0
+    for record in read_records(folder / "compared_observed.jsonl"):
+        if record["dropped"]:
+            continue
+        if record.get("wire_time", -1) < 0:
+            problems.append(f"{describe_key(record)} has no start on the pins")
+            continue
+        wanted = model.get(departure_key(record))
+        if wanted is None or wanted["dropped"]:
+            continue
+        checked += 1
+        if record["wire_time"] != wanted["launch_time"]:
+            problems.append(f"{describe_key(record)} starts on the pins at {record['wire_time']}, "
+                            f"named cycle {wanted['launch_time']}")
+    if not checked:
+        raise CheckError("no frame sent by both the design and the model to check its launch cycle")
+    return checked, problems
+
+
+def fcs_good(frame):
+    return len(frame) > 4 and (zlib.crc32(frame[:-4]) & 0xFFFFFFFF).to_bytes(4, "little") == frame[-4:]
+
+
+def check_wire_frames(folder):
+    """Every frame the pins carried over the whole run, cut or not, must be a frame the
+    model sends at that place, byte for byte, with a good FCS."""
+    model = model_by_key(read_records(folder / "departures.jsonl"))
+    problems = []
+    checked = 0
+    for record in read_records(folder / "observed.jsonl"):
+        if record["dropped"]:
+            continue
+        checked += 1
+        frame = bytes.fromhex(record["frame"])
+        if not fcs_good(frame):
+            problems.append(f"{describe_key(record)} left at {record['launch_time']} with a bad FCS")
+        wanted = model.get(departure_key(record))
+        if wanted is None or wanted["dropped"]:
+            problems.append(f"{describe_key(record)} left at {record['launch_time']}, a frame the model "
+                            "does not send")
+        elif bytes.fromhex(wanted["frame"]) != frame:
+            problems.append(f"{describe_key(record)} left at {record['launch_time']} with other bytes "
+                            "than the model's frame")
+    return checked, problems
+
+
+def check_launches(folder):
+    """The launch checks a case asks for: late_launch, wire_cycle and wire_frames."""
+    options = case_options(folder)
+    steps = (("late_launch", "later than the rule", check_late_launches),
+             ("wire_cycle", "not in the named cycle", check_wire_cycles),
+             ("wire_frames", "not the model's frame", check_wire_frames))
+    failed = 0
+    for key, label, step in steps:
+        if not options.get(key, False):
+            continue
+        checked, problems = step(folder)
+        for line in problems[:10]:
+            print(f"  mismatch: {line}")
+        print(f"{key}: {checked} frames checked, {len(problems)} {label}")
+        failed |= bool(problems)
+    return 1 if failed else 0
+
+
 def corrupt(folder):
     """Flip one bit in the first sent frame of observed.jsonl."""
     path = folder / "observed.jsonl"
@@ -407,7 +537,8 @@ def corrupt(folder):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("step", choices=("model-input", "cut", "counters", "corrupt", "order", "rates"))
+    parser.add_argument("step", choices=("model-input", "cut", "counters", "corrupt", "order", "rates",
+                                         "launches"))
     parser.add_argument("folder")
     arguments = parser.parse_args(argv)
     folder = Path(arguments.folder)
@@ -420,6 +551,8 @@ def main(argv=None):
             return check_counters(folder)
         elif arguments.step == "rates":
             return check_rates(folder)
+        elif arguments.step == "launches":
+            return check_launches(folder)
         elif arguments.step == "order":
             return check_order_only(folder) if case_options(folder).get("order_only", False) else 2
         else:

@@ -221,6 +221,9 @@ def tb_config(case, speeds):
         ppm = case.get("ports", {}).get(str(port), {}).get("ppm", 0)
         lines.append(f"PPM {port} {ppm}")
     for hook in case.get("hook", []):
+        if hook["kind"] == "stale_post":
+            lines.append(stale_post_line(hook))
+            continue
         if hook["kind"] not in ("hold_watermark", "hold_pointer", "delay_up", "delay_pointer"):
             raise CaseError(f"unknown hook {hook['kind']!r}")
         lines.append(f"HOOK {hook.get('from_ns', 0)} {hook.get('to_ns', 0)} {hook['kind']} {hook['port']}")
@@ -230,6 +233,16 @@ def tb_config(case, speeds):
         lines.append(f"PHY {action['at_ns']} {action['port']} {action['action']} "
                      f"{action.get('value', 64)} {action.get('count', 1)}")
     return lines
+
+
+def stale_post_line(hook):
+    """A post of posted_ns held on the port's head from from_ns until that head leaves."""
+    for key in ("port", "from_ns", "posted_ns"):
+        if not isinstance(hook.get(key), int) or isinstance(hook.get(key), bool) or hook[key] < 0:
+            raise CaseError(f"hook stale_post needs a whole number {key}")
+    if hook["posted_ns"] == 0:
+        raise CaseError("hook stale_post needs a posted_ns above zero")
+    return f"HOOK {hook['from_ns']} 0 stale_post {hook['port']} {hook['posted_ns']}"
 
 
 def prepare(case_path, folder):

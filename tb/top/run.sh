@@ -85,6 +85,7 @@ run_case() {
   esac
   python3 "$root/tools/scenario_check.py" counters "$folder" || failed=1
   python3 "$root/tools/scenario_check.py" rates "$folder" || failed=1
+  python3 "$root/tools/scenario_check.py" launches "$folder" || failed=1
   return $failed
 }
 

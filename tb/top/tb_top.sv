@@ -261,7 +261,8 @@ module tb_top;
 `ifdef GATE_NETLIST
     initial begin
       wait (configured);
-      if (hold_watermark_to[p] != 0 || hold_pointer_to[p] != 0 || delay_pointer_to[p] != 0 || delay_up[p])
+      if (hold_watermark_to[p] != 0 || hold_pointer_to[p] != 0 || delay_pointer_to[p] != 0 || delay_up[p]
+          || stale_post_value[p] != 0)
         fail($sformatf("port %0d: crossing hooks need the RTL build", p));
     end
 `else
@@ -285,6 +286,20 @@ module tb_top;
         force `PROBE_WR_PTR_TX(p) = held_pointer;
         while (now_ns < 64'(hold_pointer_to[p])) #8;
         release `PROBE_WR_PTR_TX(p);
+      end
+    end
+
+    // A post for the head is injected from from_ns and held until the head
+    // leaves, standing for a bound the slip loop made before a group event.
+    initial begin
+      wait (configured);
+      if (stale_post_value[p] != 0) begin
+        while (now_ns < 64'(stale_post_from[p])) #8;
+        force `PROBE_HEAD_POSTED(p) = 64'(stale_post_value[p]);
+        $display("tb: port %0d: post of %0d ns injected at %0d ns", p, stale_post_value[p], now_ns);
+        @(posedge `PROBE_CLK_TX iff `PROBE_LEAVE(p));
+        #1;
+        release `PROBE_HEAD_POSTED(p);
       end
     end
 
@@ -324,6 +339,21 @@ module tb_top;
       end
     end
 `endif
+
+    // Time base at the first preamble nibble on the pins, sampled where the
+    // PHY samples it. The output register adds one tx cycle, and at 100 Mb/s
+    // TXC rises one more cycle after the nibble is set, so these are taken off.
+    longint wire_starts[$];
+    bit     wire_busy = 1'b0;
+
+    always @(posedge rgmii_txc[p]) begin
+      #2;
+      if (rgmii_txc[p]) begin
+        if (rgmii_tx_ctl[p] && !wire_busy)
+          wire_starts.push_back(longint'(now_ns) - (gigabit[p] ? 8 : 16));
+        wire_busy = rgmii_tx_ctl[p];
+      end
+    end
 
     // Frames on the wire as launch and end times, for the pause response
     wire_t  wire_frames[$];
@@ -387,7 +417,7 @@ module tb_top;
     // number, pulses the launch time and the PHY the bytes.
     always @(collect) begin
       int     sent_index;
-      longint launch_time;
+      longint launch_time, wire_time;
       string  frame;
       sent_index = 0;
       foreach (reports[p][i]) begin
@@ -406,6 +436,7 @@ module tb_top;
         report.length = ring_entries[p][i].length;
 `endif
         launch_time = longint'(report.launch_time);
+        wire_time   = -1;
         if (report.port != 2'(p)) fail($sformatf("port %0d carries a report of port %0d", p, report.port));
         if (!report.dropped) begin
           if (sent_index >= launches[p].size()) begin
@@ -415,6 +446,7 @@ module tb_top;
           launch_time = (launches[p][sent_index].tick + LAUNCH_LEAD) * 8;
           if (launch_time != longint'(report.launch_time))
             fail($sformatf("port %0d: launch at %0d reported as %0d", p, launch_time, report.launch_time));
+          if (sent_index < wire_starts.size()) wire_time = wire_starts[sent_index];
           if (sent_index < phy.sent.size()) begin
             frame = hex_string(phy.sent[sent_index].data);
             check_pin_delay(p, launches[p][sent_index].sim_ns, phy.sent[sent_index].start_ns);
@@ -428,13 +460,16 @@ module tb_top;
           break;
         end
         observed_lines[p].push_back(observed_line(p, report, departure_seq[p][i], launch_time, frame,
-                                                  departure_posted[p][i]));
+                                                  departure_posted[p][i], wire_time));
       end
       if (launches[p].size() != sent_index)
         fail($sformatf("port %0d: %0d launch pulses, %0d reports of sent frames", p, launches[p].size(), sent_index));
       if (phy.looped != 0) $display("tb: port %0d looped %0d frames back", p, phy.looped);
       if (phy.sent.size() != sent_index)
         fail($sformatf("port %0d: %0d frames on the pins, %0d launches", p, phy.sent.size(), sent_index));
+      if (wire_starts.size() != phy.sent.size())
+        fail($sformatf("port %0d: %0d frame starts seen on the pins, %0d frames logged by the PHY", p,
+                       wire_starts.size(), phy.sent.size()));
       collected++;
     end
   end
@@ -531,6 +566,7 @@ module tb_top;
   longint hold_pointer_from [NUM_PORTS], hold_pointer_to [NUM_PORTS];
   bit     delay_up [NUM_PORTS];
   longint delay_pointer_from [NUM_PORTS], delay_pointer_to [NUM_PORTS];
+  longint stale_post_from [NUM_PORTS], stale_post_value [NUM_PORTS];
   bit     configured = 1'b0;
 
   // scenario
@@ -559,7 +595,8 @@ module tb_top;
         end
         "HOOK": begin
           longint from_ns, to_ns;
-          if ($sscanf(line, "HOOK %d %d %s %d", from_ns, to_ns, action, port) != 4)
+          value = 0;
+          if ($sscanf(line, "HOOK %d %d %s %d %d", from_ns, to_ns, action, port, value) < 4)
             $fatal(1, "tb: %s: bad line %s", path, line);
           if (action == "hold_watermark") begin
             hold_watermark_from[port] = from_ns;
@@ -569,6 +606,10 @@ module tb_top;
             delay_pointer_to[port]   = to_ns;
           end else if (action == "delay_up") begin
             delay_up[port] = 1'b1;
+          end else if (action == "stale_post") begin
+            if (value <= 0) $fatal(1, "tb: %s: stale_post needs a posted time", path);
+            stale_post_from[port]  = from_ns;
+            stale_post_value[port] = value;
           end else if (action == "hold_pointer") begin
             hold_pointer_from[port] = from_ns;
             hold_pointer_to[port]   = to_ns;
@@ -629,13 +670,13 @@ module tb_top;
   endfunction
 
   function automatic string observed_line(int port, launch_report_t report, longint number, longint launch_time,
-                                          string frame, longint posted);
+                                          string frame, longint posted, longint wire_time);
     string dropped, short_gap;
     dropped   = report.dropped ? "true" : "false";
     short_gap = report.short_gap ? "true" : "false";
-    return $sformatf("{\"port\": %0d, \"stream\": %0d, \"seq\": %0d, \"sched_time\": %0d, \"launch_time\": %0d, \"dropped\": %s, \"short_gap\": %s, \"length\": %0d, \"frame\": \"%s\", \"posted\": %0d}",
+    return $sformatf("{\"port\": %0d, \"stream\": %0d, \"seq\": %0d, \"sched_time\": %0d, \"launch_time\": %0d, \"dropped\": %s, \"short_gap\": %s, \"length\": %0d, \"frame\": \"%s\", \"posted\": %0d, \"wire_time\": %0d}",
                      port, report.stream, number, report.sched_time, launch_time, dropped, short_gap,
-                     report.length, frame, posted);
+                     report.length, frame, posted, wire_time);
   endfunction
 
   // The first preamble nibble must reach the pins a fixed number of tx cycles
@@ -673,6 +714,7 @@ module tb_top;
       delay_pointer_to[p]  = 0;
       hold_watermark_to[p] = 0;
       hold_pointer_to[p]   = 0;
+      stale_post_value[p]  = 0;
     end
     read_config({folder, "/tb_config.txt"});
     configured = 1'b1;
