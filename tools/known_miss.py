@@ -13,7 +13,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "known_misses.tsv"
-DETAIL = re.compile(r"^  (mismatch|counter|posted): ")
+DETAIL = re.compile(r"^(  (mismatch|counter|posted): |phy[0-3]: ERROR )")
 
 
 def read_table():

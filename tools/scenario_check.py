@@ -16,6 +16,7 @@ FIRST_ANSWER_NS = 2_500
 COUNTERS = ("FRAMES_SENT", "SHORT_GAPS", "DROPPED", "PAUSES", "LATE_DATA", "SLIP_MAX", "SLIP_COUNT")
 CHANNELS = "AB"
 SLIP_BINS = 16
+RING_DEPTH = 512
 
 
 class CheckError(Exception):
@@ -499,8 +500,23 @@ def check_wire_frames(folder):
     return checked, problems
 
 
+def check_ring_full(folder, port):
+    """A case meant to fill a ring must have filled it: the scheduler side of the ring must
+    have seen the level at which it stops writing (one entry is kept spare)."""
+    summary = read_summary(folder)
+    key = f"ring_level_max_{port}"
+    if key not in summary:
+        raise CheckError(f"tb_summary.txt gives no {key}")
+    level = summary[key]
+    print(f"ring_full: port {port} reached {level} of {RING_DEPTH} entries")
+    if level < RING_DEPTH - 1:
+        print(f"  mismatch: the ring of port {port} never filled, the case does not test a full ring")
+        return 1
+    return 0
+
+
 def check_launches(folder):
-    """The launch checks a case asks for: late_launch, wire_cycle and wire_frames."""
+    """The launch checks a case asks for: late_launch, wire_cycle, wire_frames and ring_full_port."""
     options = case_options(folder)
     steps = (("late_launch", "later than the rule", check_late_launches),
              ("wire_cycle", "not in the named cycle", check_wire_cycles),
@@ -514,6 +530,8 @@ def check_launches(folder):
             print(f"  mismatch: {line}")
         print(f"{key}: {checked} frames checked, {len(problems)} {label}")
         failed |= bool(problems)
+    if "ring_full_port" in options:
+        failed |= check_ring_full(folder, options["ring_full_port"])
     return 1 if failed else 0
 
 

@@ -289,6 +289,12 @@ module tb_top;
       end
     end
 
+    // highest ring level the scheduler side saw
+    int ring_level_max = 0;
+
+    always @(posedge `PROBE_CLK_SCHED)
+      if (int'(`PROBE_RING_LEVEL(p)) > ring_level_max) ring_level_max = int'(`PROBE_RING_LEVEL(p));
+
     // A post for the head is injected from from_ns and held until the head
     // leaves, standing for a bound the slip loop made before a group event.
     initial begin
@@ -420,6 +426,25 @@ module tb_top;
       longint launch_time, wire_time;
       string  frame;
       sent_index = 0;
+
+      // decisions discarded by a flush
+      begin
+        stamp_t kept[$];
+        foreach (launches[p][i]) begin
+          bit reported;
+          reported = 1'b0;
+          foreach (reports[p][j])
+            if (!reports[p][j].dropped && longint'(reports[p][j].launch_time) == (launches[p][i].tick + LAUNCH_LEAD) * 8)
+              reported = 1'b1;
+          if (!reported && flushed_decision(launches[p][i].tick))
+            $display("tb: port %0d: decision for %0d discarded by a flush, no report", p,
+                     (launches[p][i].tick + LAUNCH_LEAD) * 8);
+          else
+            kept.push_back(launches[p][i]);
+        end
+        launches[p] = kept;
+      end
+
       foreach (reports[p][i]) begin
         launch_report_t report;
         report      = reports[p][i];
@@ -477,6 +502,35 @@ module tb_top;
   // Reset edges in time base units. A tx reset takes every port down without
   // a link event, so the events are added here.
   string reset_lines[$];
+  longint flush_asserts[$];
+
+`ifndef GATE_NETLIST
+  // Ring slots freed on the tx side that the scheduler side has not seen yet
+  function automatic void show_returns_in_flight();
+    int freed [NUM_PORTS];
+    freed[0] = int'(`PROBE_FREE_TX(0) - `PROBE_FREE_SCHED(0));
+    freed[1] = int'(`PROBE_FREE_TX(1) - `PROBE_FREE_SCHED(1));
+    freed[2] = int'(`PROBE_FREE_TX(2) - `PROBE_FREE_SCHED(2));
+    freed[3] = int'(`PROBE_FREE_TX(3) - `PROBE_FREE_SCHED(3));
+    foreach (freed[p])
+      $display("tb: tx reset at %0d ns: port %0d has %0d ring returns in flight", now_ns, p, freed[p]);
+  endfunction
+`endif
+
+  // A decision that a sched or mem flush reaches before its launch cycle is
+  // discarded with no report and no frame, so its pulse is taken out before
+  // pulses and reports are paired. Only a pulse from the lead before a flush
+  // to the few cycles the flush takes to reach tx qualifies.
+  localparam int FLUSH_REACH_CYCLES = 4;
+
+  function automatic bit flushed_decision(longint tick);
+    longint decided;
+    decided = tick * 8;
+    foreach (flush_asserts[f])
+      if (decided >= flush_asserts[f] - 8 * LAUNCH_LEAD && decided <= flush_asserts[f] + 8 * FLUSH_REACH_CYCLES)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   logic  reset_level [8];
   string reset_names [8] = '{"tx", "sched", "mem", "host", "rx0", "rx1", "rx2", "rx3"};
@@ -494,6 +548,10 @@ module tb_top;
     always @(posedge reset_level[r]) begin
       if (go_time_ns >= 0) begin
         reset_lines.push_back($sformatf("%s assert %0d", reset_names[r], now_ns));
+        if (r == 1 || r == 2) flush_asserts.push_back(longint'(now_ns));
+`ifndef GATE_NETLIST
+        if (r == 0) show_returns_in_flight();
+`endif
         if (r == 0)
           for (int p = 0; p < NUM_PORTS; p++)
             event_lines.push_back($sformatf("{\"port\": %0d, \"tx_cycle\": %0d, \"kind\": \"link_down\"}",
@@ -757,6 +815,12 @@ module tb_top;
     $fdisplay(fd, "unwritten_reads %0d", sdram_a.reads_unwritten + sdram_b.reads_unwritten);
     $fdisplay(fd, "errors %0d", total);
     $fdisplay(fd, "simulated_ns %0d", longint'($realtime));
+`ifndef GATE_NETLIST
+    $fdisplay(fd, "ring_level_max_0 %0d", g_phy[0].ring_level_max);
+    $fdisplay(fd, "ring_level_max_1 %0d", g_phy[1].ring_level_max);
+    $fdisplay(fd, "ring_level_max_2 %0d", g_phy[2].ring_level_max);
+    $fdisplay(fd, "ring_level_max_3 %0d", g_phy[3].ring_level_max);
+`endif
     $fclose(fd);
     fd = $fopen({folder, "/sdram_words.txt"}, "w");
     $fdisplay(fd, "# time_ns a_read a_written a_activates b_read b_written b_activates");
