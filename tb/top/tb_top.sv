@@ -721,8 +721,7 @@ module tb_top;
         end
         "HOOK": begin
           longint from_ns, to_ns;
-          value = 0;
-          if ($sscanf(line, "HOOK %d %d %s %d %d", from_ns, to_ns, action, port, value) < 4)
+          if ($sscanf(line, "HOOK %d %d %s %d", from_ns, to_ns, action, port) != 4)
             $fatal(1, "tb: %s: bad line %s", path, line);
           if (action == "hold_watermark") begin
             hold_watermark_from[port] = from_ns;
@@ -733,7 +732,8 @@ module tb_top;
           end else if (action == "delay_up") begin
             delay_up[port] = 1'b1;
           end else if (action == "stale_post") begin
-            if (value <= 0) $fatal(1, "tb: %s: stale_post needs a posted time", path);
+            if ($sscanf(line, "HOOK %d %d %s %d %d", from_ns, to_ns, action, port, value) != 5 || value <= 0)
+              $fatal(1, "tb: %s: stale_post needs a posted time", path);
             stale_post_from[port]  = from_ns;
             stale_post_value[port] = value;
           end else if (action == "hold_pointer") begin
