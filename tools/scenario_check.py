@@ -685,8 +685,9 @@ def check_wire_frames(folder):
 
 
 def check_ring_full(folder, port):
-    """A case meant to fill a ring must have filled it: the scheduler side of the ring must
-    have seen the level at which it stops writing (one entry is kept spare)."""
+    """A case meant to fill a ring must have filled it, to the level at which the scheduler
+    stops writing (one entry is kept spare), and never past its depth. The level is the
+    ring's write pointer less the pointer of the slots tx has freed."""
     summary = read_summary(folder)
     key = f"ring_level_max_{port}"
     if key not in summary:
@@ -695,6 +696,9 @@ def check_ring_full(folder, port):
     print(f"ring_full: port {port} reached {level} of {RING_DEPTH} entries")
     if level < RING_DEPTH - 1:
         print(f"  mismatch: the ring of port {port} never filled, the case does not test a full ring")
+        return 1
+    if level > RING_DEPTH:
+        print(f"  mismatch: the ring of port {port} held {level} entries, so unlaunched ones were overwritten")
         return 1
     return 0
 

@@ -46,7 +46,7 @@
 `define PROBE_HEAD_INDEX(p)      `PROBE_TX.g_port[p].port.head.ring_index
 `define PROBE_LAUNCH_NOW(p)      `PROBE_TX.g_port[p].port.launch
 `define PROBE_HEAD_POSTED(p)     `PROBE_TX.g_port[p].port.head_posted
-`define PROBE_RING_LEVEL(p)      `PROBE_TX.g_port[p].port.ring.level
+`define PROBE_RING_LEVEL(p)      (`PROBE_TX.g_port[p].port.ring.wr_ptr - `PROBE_TX.g_port[p].port.ring.free_ptr)
 `define PROBE_FREE_TX(p)         `PROBE_TX.g_port[p].port.ring.free_ptr
 `define PROBE_FREE_SCHED(p)      `PROBE_TX.g_port[p].port.ring.free_sched
 `define PROBE_WM_READY(p)        `PROBE_TX.g_port[p].port.ring.wm_rd_ready
