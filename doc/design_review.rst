@@ -246,9 +246,15 @@ commit named in the README.
        it rests on, and the planner ignores a post of another epoch and every
        post while a port of the group is down or dropping.
      - ``formal/murphi/planner_pipeline.m`` (planted stale post), scenarios
-       ``planner_link_drop_post`` (this case) and
-       ``planner_stale_post_zero_quanta``
-     - model-checked, scenarios not yet written, RTL not yet built
+       ``review_link_drop_post`` (this case, drop logged at 409,992),
+       ``review_zero_quanta`` and ``review_zero_quanta_stale_post`` (the
+       second with the stale bound injected on port 0's head), each with the
+       check that no frame leaves later than the model
+     - On the arbiter (c80a7ab) f leaves at 410,008 and the stale post of
+       421,304 is ignored, and the zero-quanta case passes. With the injected
+       bound it fails as a listed miss, because the arbiter keeps a post
+       across a pause that ends early. Our slip loop never posts a pause, so
+       only the hook reaches it. Planner RTL not yet built.
    * - C2
      - The MACs' copies of the time base drift from the planner's. A copy
        registered through three stages reads 3 cycles late, so a frame named
@@ -260,9 +266,13 @@ commit named in the README.
        that depth added, at power-up, tx PLL lock and every time set. A soft
        reset never clears it.
      - ``formal/murphi/planner_pipeline.m`` (links of 3 and 2 stages, planted
-       copy without depth), scenario ``planner_copy_without_depth``
-     - model-checked without resets, scenario not yet written, RTL not yet
-       built
+       copy without depth), scenario ``review_time_copy`` (time set to 10 s
+       and a tx soft reset, every frame's first nibble on the pins checked
+       against the model's launch time)
+     - model-checked without resets. The scenario passes on the arbiter
+       (c80a7ab, 84 frames on four ports, each in its cycle). Ports of unequal
+       link depth need the planner's build parameter, and its RTL is not yet
+       built.
    * - C3
      - A decided launch survives a flush. With a lead of 6 cycles, port 2's
        frame is decided at 1,000 for 1,006, a sched reset empties its buffer at
@@ -274,8 +284,15 @@ commit named in the README.
        epoch are dropped at the report FIFO, and a flush is acknowledged only
        once the decision link has drained.
      - ``formal/murphi/planner_messages.m`` (planted decision that survives),
-       scenario ``planner_decision_after_flush``
-     - model-checked, scenario not yet written, RTL not yet built
+       scenarios ``review_sched_flush_lead`` and ``review_mem_flush_lead``
+       (every port launches 1 to 6 cycles after the reset) and
+       ``review_sched_flush_on_wire``, each checking every frame on the pins
+       against the model's frames and its FCS
+     - On the arbiter (c80a7ab) a sched reset discards the decisions in its
+       lead with no frame and no report, and passes. A mem reset reaches tx
+       later, so frames launched 1 to 4 cycles after it start and are cut
+       after a few bytes, and a sched reset cuts a frame already on the wire.
+       Both are listed misses. Planner RTL not yet built.
    * - C4
      - Credits in flight are counted twice. After a tx soft reset the handshake
        sets port 0's ring credits back to 512 while two returns from before
@@ -287,9 +304,13 @@ commit named in the README.
        of its side, and a word of an older epoch is dropped. A side counts
        steps of its partner's pointer only while it is ready.
      - ``formal/murphi/planner_messages.m`` (planted old credit, one-sided
-       resets), scenarios ``planner_old_credit`` and
-       ``planner_credit_after_clear``
-     - model-checked, scenarios not yet written, RTL not yet built
+       resets), scenario ``review_ring_full_after_tx_reset`` (tx reset with
+       a ring return of port 0 in flight, then a 512 us pause on port 1 that
+       fills port 0's ring), with the check that the ring reaches 511 entries
+       and never passes 512
+     - The scenario passes on the Gray-pointer ring (c80a7ab, 2,854
+       departures in order) and with the ring credit links merged in.
+       ``planner_credit_after_clear`` is not yet written.
    * - C5
      - The 85 MHz links had no extra stage, but posts, watermarks, reports and
        ring writes run the full height between the scheduler at the top and

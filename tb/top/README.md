@@ -47,6 +47,10 @@ is then run with them and with the go time that the scheduler used.
 | SDRAM protocol | `sdram_model.sv` | timing, initialisation, refresh rate, setup and hold, unexpected commands |
 | Host replies | `usb_bridge.sv` | reply code, status, read data, time-out |
 | Access after a reset | `tools/scenario_check.py` | an access refused around a reset and not served within 1 us of the release plus its own bridge time |
+| Late launch (`late_launch`) | `tools/scenario_check.py` | a compared frame leaving, at its decision or on the pins, later than the model's launch time |
+| Named cycle (`wire_cycle`) | `tools/scenario_check.py` | a compared frame whose first preamble nibble, by the time base less the output register, is not at the model's launch time |
+| Wire frames (`wire_frames`) | `tools/scenario_check.py` | any frame on the pins over the whole run, cut or not, with a bad FCS or other bytes than the model's frame at that place |
+| Full ring (`ring_full_port`) | `tools/scenario_check.py` | that port's ring never reaching 511 entries (the scheduler keeps one spare), or passing 512 |
 | Receive side | `tools/scenario_check.py` | a receive counter, bin or LAT_REJECTED read by the host differing from the receive model (see below) |
 
 A check that cannot run fails. A missing output file, a simulation that does
@@ -101,7 +105,7 @@ A scenario is `tests/cases/top/NAME.toml`. Times are time-base values in ns.
 | `host` | extra host lines: `before` the image, `at_go` before the go, `after` the go, `end` after the final reads |
 | `hook` | list of crossing hooks: `kind`, `port`, and `from_ns`, `to_ns` where the kind needs them |
 | `stops` | list of single-stream stops: `stream` and `at_ns`, written as a CTRL write of zero after the host lines of that time. The testbench logs the cycle in which the scheduler takes each stop, the model ends the stream at its stop limit, and the run fails unless exactly these streams were stopped, each within 20 us of its time |
-| `compare` | `launched_before_ns` cut, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead`, extra `events` |
+| `compare` | `launched_before_ns` cut, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead`, extra `events`, and the checks `late_launch`, `wire_cycle`, `wire_frames` and `ring_full_port = N` |
 | `rates` | measure the run's rates (see below), optional `margin_ns` |
 | `rx` | received frames given byte for byte (see Receive side) |
 | `rx_rules` | match rules: `port`, `rule`, `offset`, `value`, `mask`, `index`, `chain`, `enable` (default true) |
@@ -140,8 +144,9 @@ scenario here.
 | `hold_pointer` | freezes the tx copy of a port's ring write pointer | `mark_before_index` |
 | `delay_up` | lets the tx copy of the scheduler's up bit fall one tx cycle late | `reset_sched_stale_pointer` |
 | `delay_pointer` | makes the tx copy of a port's ring write pointer lag one more tx cycle | `reset_tx_ack_before_pointer` |
+| `stale_post` | holds a post of `posted_ns` on a port's head from `from_ns` until that head leaves | `review_zero_quanta_stale_post` |
 
-A hook delays launches on purpose, so these cases are held to the group order
+The `stale_post` hook stands for a bound that a slip loop made before a group event, which our loop never does for a pause, and its case is compared in full. A hook delays launches on purpose, so these cases are held to the group order
 and to the model's departures per port (`order_only`) rather than to its launch
 times.
 
@@ -152,7 +157,10 @@ are cut. A sched or mem reset ends the traffic, so only departures launched
 before the reset are compared. After a tx reset only frames actually sent are
 compared, and each port's return is moved to one lookahead (100 us) after the
 reset, because the cleared rings held every entry up to that point. An rx reset
-and a stopped receive clock show up as link events and need no cut. The access
+and a stopped receive clock show up as link events and need no cut. A decision that a sched or mem flush reaches before its launch is discarded
+with no report and no frame, so a launch pulse without a report is accepted when it lies
+between four tx cycles before the reset and four after it. At a tx reset the bench prints
+the ring slots freed in tx that the scheduler has not yet seen. The access
 right after a reset ends is a read repeated from inside the reset until the
 domain answers. The repeated reads land about every microsecond, so the first
 one after the release is not exactly in the first cycle.
