@@ -703,8 +703,39 @@ def check_ring_full(folder, port):
     return 0
 
 
+def check_reset_time(folder, wanted):
+    """A case timed against a reset holds only while the reset is asserted where it was timed."""
+    path = folder / "resets.txt"
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    asserts = [int(line.split()[2]) for line in path.read_text().splitlines()
+               if line.split()[1:2] == ["assert"] and line.split()[0] in ("sched", "mem", "tx")]
+    if not asserts:
+        raise CheckError("the case is timed against a reset and none was seen")
+    print(f"reset_at_ns: first reset asserted at {asserts[0]}, timed for {wanted}")
+    if asserts[0] != wanted:
+        print(f"  mismatch: the reset was asserted at {asserts[0]}, not at {wanted}, so the case must be retimed")
+        return 1
+    return 0
+
+
+def check_link_drop_time(folder, wanted):
+    """A case timed against a link drop holds only while the port logs the drop where it was timed."""
+    port, time_ns = wanted
+    events = json.loads((folder / "events.json").read_text())["events"]
+    drops = [event["tx_cycle"] * 8 for event in events if event["kind"] == "link_down" and event["port"] == port]
+    if not drops:
+        raise CheckError(f"the case is timed against a link drop of port {port} and none was logged")
+    print(f"link_down_at_ns: port {port} logged its drop at {drops[0]}, timed for {time_ns}")
+    if drops[0] != time_ns:
+        print(f"  mismatch: port {port} logged its link drop at {drops[0]}, not at {time_ns}, so the case must be retimed")
+        return 1
+    return 0
+
+
 def check_launches(folder):
-    """The launch checks a case asks for: late_launch, wire_cycle, wire_frames and ring_full_port."""
+    """The launch checks a case asks for: late_launch, wire_cycle, wire_frames, link_down_at_ns,
+    reset_at_ns and ring_full_port."""
     options = case_options(folder)
     steps = (("late_launch", "later than the rule", check_late_launches),
              ("wire_cycle", "not in the named cycle", check_wire_cycles),
@@ -718,6 +749,10 @@ def check_launches(folder):
             print(f"  mismatch: {line}")
         print(f"{key}: {checked} frames checked, {len(problems)} {label}")
         failed |= bool(problems)
+    if "link_down_at_ns" in options:
+        failed |= check_link_drop_time(folder, options["link_down_at_ns"])
+    if "reset_at_ns" in options:
+        failed |= check_reset_time(folder, options["reset_at_ns"])
     if "ring_full_port" in options:
         failed |= check_ring_full(folder, options["ring_full_port"])
     return 1 if failed else 0

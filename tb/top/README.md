@@ -50,6 +50,7 @@ is then run with them and with the go time that the scheduler used.
 | Late launch (`late_launch`) | `tools/scenario_check.py` | a compared frame leaving, at its decision or on the pins, later than the model's launch time |
 | Named cycle (`wire_cycle`) | `tools/scenario_check.py` | a compared frame whose first preamble nibble, by the time base less the output register, is not at the model's launch time |
 | Wire frames (`wire_frames`) | `tools/scenario_check.py` | any frame on the pins over the whole run, cut or not, with a bad FCS or other bytes than the model's frame at that place |
+| Event timing (`reset_at_ns`, `link_down_at_ns = [port, ns]`) | `tools/scenario_check.py` | the first sched, mem or tx reset, or the port's first logged link drop, away from the time the case was timed for |
 | Full ring (`ring_full_port`) | `tools/scenario_check.py` | that port's ring never reaching 511 entries (the scheduler keeps one spare), or passing 512 |
 | Receive side | `tools/scenario_check.py` | a receive counter, bin or LAT_REJECTED read by the host differing from the receive model (see below) |
 
@@ -144,7 +145,7 @@ scenario here.
 | `hold_pointer` | freezes the tx copy of a port's ring write pointer | `mark_before_index` |
 | `delay_up` | lets the tx copy of the scheduler's up bit fall one tx cycle late | `reset_sched_stale_pointer` |
 | `delay_pointer` | makes the tx copy of a port's ring write pointer lag one more tx cycle | `reset_tx_ack_before_pointer` |
-| `stale_post` | holds a post of `posted_ns` on a port's head from `from_ns` until that head leaves | `review_zero_quanta_stale_post` |
+| `stale_post` | holds a post of `posted_ns` on a port's head from `from_ns` until that head leaves | `review_link_drop_post`, `review_zero_quanta_stale_post` |
 
 The `stale_post` hook stands for a bound that a slip loop made before a group event, which our loop never does for a pause, and its case is compared in full. A hook delays launches on purpose, so these cases are held to the group order
 and to the model's departures per port (`order_only`) rather than to its launch
