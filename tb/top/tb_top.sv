@@ -347,7 +347,7 @@ module tb_top;
       end
     end
 
-    // highest ring level the scheduler side saw
+    // highest ring occupancy, written entries less the slots tx has freed
     int ring_level_max = 0;
 
     always @(posedge `PROBE_CLK_SCHED)
