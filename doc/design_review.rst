@@ -250,8 +250,8 @@ commit named in the README.
        ``review_zero_quanta`` and ``review_zero_quanta_stale_post`` (the first
        and last with the stale bound injected on port 0's head), each with the
        check that no frame leaves later than the model
-     - On the arbiter f leaves at 410,008 with a post of 421,304 held on its
-       head, and the zero-quanta case passes. With the injected
+     - On the arbiter (125c210) f leaves at 410,008 with a post of 421,304
+       held on its head, and the zero-quanta case passes. With the injected
        bound it fails as a listed miss, because the arbiter keeps a post
        across a pause that ends early. Our slip loop never posts a pause, so
        only the hook reaches it. Planner RTL not yet built.
@@ -270,7 +270,7 @@ commit named in the README.
        and a tx soft reset, every frame's first nibble on the pins checked
        against the model's launch time)
      - model-checked without resets. The scenario passes on the arbiter
-       (84 frames on four ports, each in its cycle). Ports of unequal
+       (125c210, 84 frames on four ports, each in its cycle). Ports of unequal
        link depth need the planner's build parameter, and its RTL is not yet
        built.
    * - C3
@@ -288,7 +288,7 @@ commit named in the README.
        (every port launches 1 to 6 cycles after the reset) and
        ``review_sched_flush_on_wire``, each checking every frame on the pins
        against the model's frames and its FCS
-     - On the arbiter a sched reset discards the decisions in its
+     - On the arbiter (125c210) a sched reset discards the decisions in its
        lead with no frame and no report, and passes. A mem reset reaches tx
        later, so frames launched 1 to 4 cycles after it start and are cut
        after a few bytes, and a sched reset cuts a frame already on the wire.
@@ -308,8 +308,9 @@ commit named in the README.
        a ring return of port 0 in flight, then a 512 us pause on port 1 that
        fills port 0's ring), with the check that the ring reaches 511 entries
        and never passes 512
-     - The scenario passes on the Gray-pointer ring (2,854
-       departures in order) and with the ring credit links merged in.
+     - The scenario passes on the Gray-pointer ring (125c210, 2,854
+       departures in order, one return in flight at the reset) and with the
+       ring credit links of ee32fcc merged in.
        ``planner_credit_after_clear`` is not yet written.
    * - C5
      - The 85 MHz links had no extra stage, but posts, watermarks, reports and
