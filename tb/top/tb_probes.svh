@@ -9,6 +9,7 @@
 `define PROBE_LAST_END(p)        `PROBE_TX.g_port[p].port.last_end
 `define PROBE_LEAVE(p)           `PROBE_TX.g_port[p].port.leave
 `define PROBE_RST_TX             tb_top.dut.rst_tx
+`define PROBE_PLL_LOCKED         tb_top.dut.pll_locked
 `define PROBE_RST_SCHED          tb_top.dut.rst_sched
 `define PROBE_RST_MEM            tb_top.dut.rst_mem
 `define PROBE_RST_HOST           tb_top.dut.rst_host
@@ -36,6 +37,8 @@
 `define PROBE_REPORT(p)          `PROBE_TX.port_rep[p]
 `define PROBE_GO_ACTIVE          `PROBE_SCHED.go_active
 `define PROBE_GO_LIMIT           `PROBE_SCHED.go_limit
+`define PROBE_SLIP_REQ_VALID     `PROBE_SCHED.slip_reg_valid
+`define PROBE_SLIP_REQ           `PROBE_SCHED.req_q
 `define PROBE_STOP_WRITE         `PROBE_SCHED.stop_we
 `define PROBE_STOP_STREAM        `PROBE_SCHED.wb_stream
 `define PROBE_STOP_PORT          `PROBE_SCHED.wb_port

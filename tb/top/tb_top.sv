@@ -621,6 +621,25 @@ module tb_top;
       if (go_time_ns >= 0) reset_lines.push_back($sformatf("%s release %0d", reset_names[r], now_ns));
   end
 
+  // Slip register accesses as the slip loop takes them, in sched cycles from
+  // the last release of the sched reset (-1 before any)
+  string  slip_access_lines[$];
+  longint sched_cycles = -1;
+
+  always @(posedge `PROBE_CLK_SCHED) begin
+    if (`PROBE_RST_SCHED) sched_cycles = 0;
+    else if (sched_cycles >= 0) sched_cycles++;
+  end
+
+`ifndef GATE_NETLIST
+  always @(posedge `PROBE_CLK_SCHED) begin
+    reg_req_t request;
+    request = `PROBE_SLIP_REQ;
+    if (`PROBE_SLIP_REQ_VALID && go_time_ns >= 0)
+      slip_access_lines.push_back($sformatf("%05x %0d %0d", request.addr, sched_cycles, now_ns));
+  end
+`endif
+
   // A pause must take effect within 64 byte times of the end of the pause
   // frame, or at the end of the frame on the wire at that point.
 
@@ -657,10 +676,14 @@ module tb_top;
   assign go_started = `PROBE_GO_ACTIVE && !go_active_q;
 `endif
 
+  // Later gos are kept for the model, which judges their starts against them.
+  longint go_times[$];
+
   always @(posedge `PROBE_CLK_SCHED) begin
     if (go_started) begin
-      if (go_time_ns >= 0) fail("second go seen");
-      go_time_ns = longint'(go_limit) - 100_000;
+      go_times.push_back(longint'(go_limit) - 100_000);
+      if (go_time_ns < 0) go_time_ns = go_times[0];
+      else $display("tb: go %0d started, judged at %0d ns", go_times.size(), go_times[$]);
     end
   end
 
@@ -694,6 +717,33 @@ module tb_top;
   longint delay_pointer_from [NUM_PORTS], delay_pointer_to [NUM_PORTS];
   longint stale_post_from [NUM_PORTS], stale_post_value [NUM_PORTS];
   bit     configured = 1'b0;
+
+  // A PLL loses lock at a time base value and regains it after a span of
+  // simulated time, because a tx relock restarts the time base from zero.
+  longint pll_unlock_from = 0, pll_unlock_ns = 0;
+  int     pll_unlock_index = 0;
+
+`ifdef GATE_NETLIST
+  initial begin
+    wait (configured);
+    if (pll_unlock_ns != 0) fail("the PLL hook needs the RTL build");
+  end
+`else
+  initial begin
+    wait (configured);
+    if (pll_unlock_ns != 0) begin
+      logic [2:0] locked;
+      while (now_ns < 64'(pll_unlock_from)) #8;
+      locked = `PROBE_PLL_LOCKED;
+      locked[pll_unlock_index] = 1'b0;
+      force `PROBE_PLL_LOCKED = locked;
+      $display("tb: PLL %0d unlocked at time base %0d ns for %0d ns", pll_unlock_index, now_ns, pll_unlock_ns);
+      #(real'(pll_unlock_ns));
+      release `PROBE_PLL_LOCKED;
+      $display("tb: PLL %0d locked again", pll_unlock_index);
+    end
+  end
+`endif
 
   // scenario
   string  folder;
@@ -736,6 +786,10 @@ module tb_top;
               $fatal(1, "tb: %s: stale_post needs a posted time", path);
             stale_post_from[port]  = from_ns;
             stale_post_value[port] = value;
+          end else if (action == "pll_unlock") begin
+            pll_unlock_from  = from_ns;
+            pll_unlock_ns    = to_ns - from_ns;
+            pll_unlock_index = port;
           end else if (action == "hold_pointer") begin
             hold_pointer_from[port] = from_ns;
             hold_pointer_to[port]   = to_ns;
@@ -919,6 +973,8 @@ module tb_top;
             + g_phy[3].phy.errors;
     fd = $fopen({folder, "/tb_summary.txt"}, "w");
     $fdisplay(fd, "go_time_ns %0d", go_time_ns);
+    $fdisplay(fd, "go_count %0d", go_times.size());
+    foreach (go_times[i]) if (i > 0) $fdisplay(fd, "go_time_ns_%0d %0d", i + 1, go_times[i]);
     $fdisplay(fd, "pin_cycles_1000 %0d", pin_cycles[1]);
     $fdisplay(fd, "pin_cycles_100 %0d", pin_cycles[0]);
     $fdisplay(fd, "host_commands %0d", bridge.commands);
@@ -936,6 +992,10 @@ module tb_top;
     $fdisplay(fd, "# time_ns a_read a_written a_activates b_read b_written b_activates");
     foreach (word_lines[i]) $fdisplay(fd, "%s", word_lines[i]);
     $fdisplay(fd, "%s", word_sample());
+    $fclose(fd);
+    fd = $fopen({folder, "/slip_accesses.txt"}, "w");
+    $fdisplay(fd, "# address sched_cycles_after_release time_ns");
+    foreach (slip_access_lines[i]) $fdisplay(fd, "%s", slip_access_lines[i]);
     $fclose(fd);
     fd = $fopen({folder, "/resets.txt"}, "w");
     foreach (reset_lines[i]) $fdisplay(fd, "%s", reset_lines[i]);
