@@ -47,6 +47,11 @@ is then run with them and with the go time that the scheduler used.
 | SDRAM protocol | `sdram_model.sv` | timing, initialisation, refresh rate, setup and hold, unexpected commands |
 | Host replies | `usb_bridge.sv` | reply code, status, read data, time-out |
 | Access after a reset | `tools/scenario_check.py` | an access refused around a reset and not served within 1 us of the release plus its own bridge time |
+| Late launch (`late_launch`) | `tools/scenario_check.py` | a compared frame leaving, at its decision or on the pins, later than the model's launch time |
+| Named cycle (`wire_cycle`) | `tools/scenario_check.py` | a compared frame whose first preamble nibble, by the time base less the output register, is not at the model's launch time |
+| Wire frames (`wire_frames`) | `tools/scenario_check.py` | any frame on the pins over the whole run, cut or not, with a bad FCS or other bytes than the model's frame at that place |
+| Event timing (`reset_at_ns`, `link_down_at_ns = [port, ns]`) | `tools/scenario_check.py` | the first sched, mem or tx reset, or the port's first logged link drop, away from the time the case was timed for |
+| Full ring (`ring_full_port`) | `tools/scenario_check.py` | that port's ring never reaching 511 entries (the scheduler keeps one spare), or passing 512 |
 | Receive side | `tools/scenario_check.py` | a receive counter, bin or LAT_REJECTED read by the host differing from the receive model (see below) |
 
 A check that cannot run fails. A missing output file, a simulation that does
@@ -104,7 +109,7 @@ A scenario is `tests/cases/top/NAME.toml`. Times are time-base values in ns.
 | `later_go` | list of later gos: `streams` whose arm writes are held back from the image, `at_ns`, host `lines` before the arm writes, `value` of the GO write (default 1) and its expected `status` (default 0) |
 | `hand_streams` | streams of hand-written descriptors placed above the image: `port`, `start_ns`, `loops`, `lengths`, `delays_ns`, `keep_fcs`, `seq_offset` |
 | `initial` | PORT_CFG (`port_cfg` by port), `group_map` and `rates` (by group) written in place of the image's, for a case that changes them later. The image and the model hold the values after the change |
-| `compare` | `launched_before_ns` cut, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead`, extra `events`, `slip_read_within_cycles` |
+| `compare` | `launched_before_ns` cut, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead`, extra `events`, `slip_read_within_cycles`, and the checks `late_launch`, `wire_cycle`, `wire_frames`, `reset_at_ns`, `link_down_at_ns` and `ring_full_port = N` |
 | `rates` | measure the run's rates (see below), optional `margin_ns` |
 | `rx` | received frames given byte for byte (see Receive side) |
 | `rx_rules` | match rules: `port`, `rule`, `offset`, `value`, `mask`, `index`, `chain`, `enable` (default true) |
@@ -144,8 +149,9 @@ scenario here.
 | `hold_pointer` | freezes the tx copy of a port's ring write pointer | `mark_before_index` |
 | `delay_up` | lets the tx copy of the scheduler's up bit fall one tx cycle late | `reset_sched_stale_pointer` |
 | `delay_pointer` | makes the tx copy of a port's ring write pointer lag one more tx cycle | `reset_tx_ack_before_pointer` |
+| `stale_post` | holds a post of `posted_ns` on a port's head from `from_ns` until that head leaves | `review_link_drop_post`, `review_zero_quanta_stale_post` |
 
-A hook delays launches on purpose, so these cases are held to the group order
+The `stale_post` hook stands for a bound that a slip loop made before a group event, which our loop never does for a pause, and its case is compared in full. A hook delays launches on purpose, so these cases are held to the group order
 and to the model's departures per port (`order_only`) rather than to its launch
 times.
 
@@ -172,7 +178,10 @@ are cut. A sched or mem reset ends the traffic, so only departures launched
 before the reset are compared. After a tx reset only frames actually sent are
 compared, and each port's return is moved to one lookahead (100 us) after the
 reset, because the cleared rings held every entry up to that point. An rx reset
-and a stopped receive clock show up as link events and need no cut. The access
+and a stopped receive clock show up as link events and need no cut. A decision that a sched or mem flush reaches before its launch is discarded
+with no report and no frame, so a launch pulse without a report is accepted when it lies
+between four tx cycles before the reset and four after it. At a tx reset the bench prints
+the ring slots freed in tx that the scheduler has not yet seen. The access
 right after a reset ends is a read repeated from inside the reset until the
 domain answers. The repeated reads land about every microsecond, so the first
 one after the release is not exactly in the first cycle.
