@@ -2,8 +2,8 @@
 """Run top-level scenarios and accept only failures listed in tests/known_misses.tsv.
 
 A listed miss names the scenario and a pattern that each of its failing lines must match. Any
-other failing line, a simulation error or a failure without detail lines fails the run, so a
-known miss can't hide a new fault.
+other failing line, a simulation error, a failure without detail lines or a run whose checks did
+not all run fails, so a known miss can't hide a new fault.
 """
 import csv
 import re
@@ -46,10 +46,13 @@ def main():
         details = [line for line in result.stdout.splitlines() if DETAIL.match(line)]
         patterns = [re.compile(row["pattern"]) for row in table if row["scenario"] == name]
         unlisted = [line for line in details if not any(p.search(line) for p in patterns)]
-        if not details or unlisted or not patterns:
+        complete = f"tb: {name}: every check ran" in result.stdout.splitlines()
+        if not details or unlisted or not patterns or not complete:
             failed += 1
             for line in unlisted:
                 print(f"known_miss: not listed: {line.strip()}")
+            if not complete:
+                print(f"known_miss: {name} stopped before every check ran, so it is not a listed miss")
             continue
         known += 1
         for row in table:

@@ -64,7 +64,11 @@ run_case() {
     echo "tb: $name: simulation exited with status $status"
     return 1
   fi
-  grep -q "^tb: simulation passed" "$folder/sim.log" || return 1
+  # A run that logged errors but reached its end is still compared, so that a
+  # listed miss can be told from a run whose comparison never happened.
+  local failed=0
+  grep -q "^tb: simulation \(passed\|failed\)" "$folder/sim.log" || return 1
+  grep -q "^tb: simulation passed" "$folder/sim.log" || failed=1
 
   python3 "$root/tools/scenario_check.py" model-input "$folder" || return 1
   PYTHONPATH=$root/model python3 -m jcrmodel "$folder/model" -o "$folder/departures.jsonl" \
@@ -74,7 +78,6 @@ run_case() {
     python3 "$root/tools/scenario_check.py" corrupt "$folder" || return 1
   fi
   python3 "$root/tools/scenario_check.py" cut "$folder" || return 1
-  local failed=0
   python3 "$root/tools/scenario_check.py" order "$folder"
   case $? in
     0) ;;
@@ -87,6 +90,7 @@ run_case() {
   python3 "$root/tools/scenario_check.py" rates "$folder" || failed=1
   python3 "$root/tools/scenario_check.py" receive "$folder" || failed=1
   python3 "$root/tools/scenario_check.py" launches "$folder" || failed=1
+  echo "tb: $name: every check ran"
   return $failed
 }
 
