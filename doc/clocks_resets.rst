@@ -185,10 +185,17 @@ rx p
 Frames being received are lost without being counted. Port p counts as down for
 the transmitter until its link state has crossed again. Its entries are dropped
 meanwhile, and its group peers are not held. A pause already applied runs to its
-end. The counters and the histogram are cleared by a pass of 256 rx cycles after
-the release, and LAT_CTRL and the match rules return to their reset values, so
-the host must write them again. The link, pause, time-base and register
-crossings of port p are cleared. The other ports are not affected.
+end. The link, pause, time-base and register crossings of port p are cleared.
+The other ports are not affected.
+
+What happens to the counters depends on the cause. After power-up or SOFT_RESET
+bit 3 + p, the counters, the histogram and LAT_REJECTED are cleared by a pass of
+289 rx cycles after the release, and LAT_CTRL and the match rules return to
+their reset values, so the host must write them again. After a reset caused
+only by the stopped receive clock, all of them keep their values, and only the
+counts of frames that ended in the last 128 rx cycles before the reset can be
+lost. The ref domain records the cause (``rx_reset_kind``), and the port reads
+it through a synchronizer 8 rx cycles after the release.
 
 host
 ----
@@ -340,6 +347,11 @@ address and enable must arrive within one write-clock period.
      - receive clock present
      - ``sync_bits``
      - 8 ns
+   * - ref
+     - rx p
+     - rx reset kind
+     - ``sync_bits``
+     - one destination period
    * - ref
      - sched, tx
      - stream flush (mem reset)

@@ -541,9 +541,12 @@ Domains 4 to 7, rx0 to rx3
 --------------------------
 
 Port p is domain 4 + p, at 0x400000 + 0x100000 p. Counter i is at 0x100 + 8 i,
-match rule r at 0x900 + 0x10 r and histogram bin b at 0xA00 + 8 b. The counters
-and histogram are cleared by an rx reset, and reads of them return status 3
-during the 256-cycle clear pass that follows it.
+match rule r at 0x900 + 0x10 r and histogram bin b at 0xA00 + 8 b. The counters,
+the bins and LAT_REJECTED are cleared at power-up, by SOFT_RESET bit 3 + p and by
+RX_CTRL bit 0, and reads of them return status 3 during the first 256 cycles of
+the clear pass. A reset caused by a stopped receive clock keeps them, and keeps
+the match rules and LAT_CTRL as well (see :doc:`specification`, Counters). The
+reset column gives the value after power-up.
 
 .. list-table::
    :header-rows: 1
@@ -556,9 +559,10 @@ during the 256-cycle clear pass that follows it.
      - Bits
    * - 0x000
      - RX_STATUS
-     - RO
-     - 0
-     - from in-band status: 0 link up, 1 gigabit, 2 full duplex
+     - RO, bits 3 and 4 W1C
+     - live
+     - from in-band status: 0 link up, 1 gigabit, 2 full duplex, 3 link lost
+       (sticky), 4 half duplex seen (sticky)
    * - 0x004
      - LAT_CTRL
      - RW
@@ -569,6 +573,12 @@ during the 256-cycle clear pass that follows it.
      - RO 64
      - 0
      - stamped frames with negative latency or no valid time
+   * - 0x010
+     - RX_CTRL
+     - RW
+     - 0
+     - 0 clear counters, bins and LAT_REJECTED (write 1, reads 1 while the
+       clear pass runs, and a write of 1 during a pass starts it again)
    * - 0x100 + 8 i, + 4
      - COUNTER i
      - RO 64
@@ -768,10 +778,21 @@ Requests that meet
    * - A match-rule read while the rules are being walked
      - The read is answered when the walk ends, at most about 45 rx cycles
        later.
-   * - A rule write in the first 16 rx cycles after an rx reset, or a counter
-       read between rx cycles 256 and 288 after it
-     - Answered once the clear of that memory has finished. Counter reads in
-       the first 256 cycles are refused with status 3.
+   * - A rule write in the first 24 rx cycles after an rx reset, or a counter
+       read between rx cycles 256 and 288 of a clear pass
+     - Answered once the port has read the reset kind (8 rx cycles) and, if
+       it clears, once the clear of that memory has finished. Counter reads in
+       the first 256 cycles of a clear pass are refused with status 3.
+   * - RX_CTRL bit 0 written while frames arrive
+     - Frames that end before the clear pass ends are not counted, frames
+       that end after it are. A frame whose counts are still being written
+       when the pass starts is not counted at all.
+   * - The receive clock stops while frames arrive
+     - The frame being received and the frames that ended in the last 128 rx
+       cycles may be missing from the counters. Every earlier count is kept.
+   * - RX_STATUS written while the link drops
+     - A write of 1 clears a sticky bit that was set before the write reached
+       the port. A link loss seen in the same rx cycle keeps the bit set.
    * - A MDIO_CTRL or MDIO_DATA write while MDIO is busy
      - Refused with status 3.
    * - A pause received while a frame is leaving

@@ -499,9 +499,21 @@ edge. Between frames the PHY's in-band status gives link, speed and duplex
 (RX_STATUS), which we assume the PHYs are set up to send.
 
 A frame starts with the SFD (0xD5) after a run of preamble bytes (0x55) while
-RX_DV is asserted, and ends when RX_DV falls. Its size N counts the bytes from
-the destination address through the FCS. A carrier event without an SFD is not
-a frame and is not counted.
+RX_DV is asserted, and ends when RX_DV falls. At 100 Mb/s we look for the SFD
+nibble by nibble, as a 0xD nibble right after a 0x5 nibble, and take the byte
+boundaries of the frame from it. A preamble with an odd number of nibbles is
+therefore received normally. The size N of a frame counts the bytes from the
+destination address through the FCS. A carrier event without an SFD is not a
+frame and is not counted.
+
+The tester works in full duplex only. On a half-duplex link the transmitter
+would neither defer to the partner's carrier nor notice a collision, so the host
+must not replay onto one. RX_STATUS shows the duplex that the PHY reports, and
+two sticky bits record what the host may have missed between two reads: bit 3
+is set when the in-band status reports the link down and when the port comes
+out of a reset caused by its stopped receive clock, and bit 4 is set whenever
+the PHY reports a link up in half duplex. Both stay set until the host writes 1
+to them.
 
 Error classes
 -------------
@@ -509,7 +521,7 @@ Error classes
 The six classes follow the error conditions of the network agent reference,
 section 6. A frame is checked in the order of the table and only the first class
 that applies is counted. A frame with none of them is good and counts in
-counter 0, so each frame increments one of counters 0 and 2 to 7.
+counter 0, so each frame increments exactly one of counters 0 and 2 to 7.
 
 .. list-table::
    :header-rows: 1
@@ -522,7 +534,8 @@ counter 0, so each frame increments one of counters 0 and 2 to 7.
    * - 1
      - symbol
      - 4
-     - RX_ER asserted in any cycle with RX_DV asserted after the SFD
+     - RX_ER asserted in any cycle with RX_DV asserted after the SFD,
+       including a trailing half byte
    * - 2
      - dribble
      - 5
@@ -550,13 +563,16 @@ At 1000 Mb/s RGMII carries whole bytes. Dribble and alignment cannot occur
 there, and their counters stay at zero. Symbol comes first because the PHY has
 already marked the data as damaged, and the odd-nibble classes come before the
 size checks because the byte count of such a frame is not meaningful. A runt
-with a bad FCS counts as a runt.
+with a bad FCS counts as a runt. A VLAN-tagged frame of 1,522 bytes is good and
+one of 1,523 bytes is oversized, while an untagged frame is oversized from
+1,519 bytes. Only the EtherType right after the source address is looked at, so
+a frame with an 802.1ad outer tag (0x88A8) is held to 1,518 bytes.
 
 Counters
 --------
 
-Each port has 256 counters of 64 bits. They are cleared by a reset of the rx
-domain, which runs a clear pass of 256 rx cycles.
+Each port has 256 counters of 64 bits, which the host can read while they
+count.
 
 .. list-table::
    :header-rows: 1
@@ -573,29 +589,81 @@ domain, which runs a clear pass of 256 rx cycles.
    * - 8
      - good pause frames (also counted as good frames)
    * - 9
-     - stamped frames (good frames hit by the latency rule)
+     - stamped frames, including those counted in LAT_REJECTED
    * - 10 to 255
      - match-rule counters
+
+A frame is in the counters, and its latency in the histogram, 128 rx cycles
+after RX_DV falls at the latest. A counter read that reaches the port later
+sees it.
+
+The counters and the histogram bins share one block RAM per port, and every
+increment is a read-modify-write of the whole 64-bit word in one pipeline. A
+host read of a counter's LO half takes its place in that same pipeline and reads
+all 64 bits at once. The HI half goes into the domain's latch, where the
+following HI read finds it. The two halves therefore always come from one
+instant between two increments, and no increment is lost to a read. For
+example, if counter 1 holds 0x0000_0000_FFFF_FFC0 when a 64-byte good frame is
+counted during the read, the host gets that value or 0x0000_0001_0000_0000,
+never 0x0000_0000_0000_0000 or 0x0000_0001_FFFF_FFC0.
+
+Counters are cleared as the table below shows. A user expects counts to
+survive a cable pull, as they do on other testers, so a reset caused by a
+stopped receive clock keeps the counters and the rule settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event
+     - Counters, bins, LAT_REJECTED
+     - Match rules, LAT_CTRL
+   * - power-up
+     - cleared
+     - cleared
+   * - SOFT_RESET bit 3 + p
+     - cleared
+     - cleared
+   * - RXC of port p stopped for 2 us (cable pull, speed change)
+     - kept
+     - kept
+   * - RX_CTRL bit 0 written with 1
+     - cleared
+     - kept
+
+A clear is a pass of 289 rx cycles over the counter memory. Counter, bin and
+LAT_REJECTED reads are refused (status 3) during its first 256 cycles and
+answered after its end. Frames that end before the pass ends are not counted,
+and every frame that ends after it is counted. A reset that keeps the counters
+loses the counts of the frame being received and of frames that ended up to
+128 rx cycles before the reset started.
 
 Match rules
 -----------
 
 Each port has 16 match rules, which run on good frames. A rule holds a byte
 offset (counted from the first byte of the destination address), a 32-bit value,
-a 32-bit mask and a counter index. It hits when the four frame bytes at the
-offset, taken big-endian, equal the value in each bit set in the mask. A frame
-too short to hold all four bytes before its FCS does not hit. A rule with the
-chain bit set hits only when the rule before it hits as well, which builds AND
-conditions (rule 0 ignores the bit). A hit increments the counter at the rule's
-index. Rules with the same index increment it once per frame, which builds OR
-conditions. An index below 10 counts nothing, for a rule that serves only as the
-first link of a chain.
+a 32-bit mask, a counter index, a chain bit and an enable bit. An enabled rule
+matches when the four frame bytes at the offset, taken big-endian, equal the
+value in each bit set in the mask. A frame too short to hold all four bytes
+before its FCS does not match.
+
+A rule hits when it matches and, if its chain bit is set, the rule before it
+hits as well, which builds AND conditions over any run of consecutive rules.
+Rule 0 ignores its chain bit. A disabled rule never hits, so every rule chained
+behind it never hits either. A hit increments the counter at the rule's index.
+Rules with the same index increment it once per frame, which builds OR
+conditions. An index below 10 counts nothing, for a rule that serves only as a
+link of a chain or as the latency rule's selector.
 
 For example, rule 0 with offset 12, value 0x08000000 and mask 0xFFFF0000
 matches IPv4 frames, and rule 1 chained to it with offset 36, value 0x13880000,
 mask 0xFFFF0000 and index 20 counts IPv4 frames to UDP or TCP destination port
-5000 (with a 20-byte IPv4 header) in counter 20.
-
+5000 (with a 20-byte IPv4 header) in counter 20. Rules 2 and 3 can add the
+source port. Rule 2 repeats rule 0 with index 0, and rule 3 is chained to it
+with offset 34, the value and mask of rule 1 and index 20. Counter 20 then
+counts IPv4 frames with port 5000 as source or destination, once for a frame
+that has both.
 
 Latency histogram
 -----------------
@@ -603,7 +671,7 @@ Latency histogram
 The latency rule (LAT_CTRL) names one match rule and the offset of the launch
 stamp. A good frame hit by that rule (with its chain), long enough to hold 8
 bytes at the offset before its FCS, is a stamped frame. It is counted in counter
-9 and its latency L = t_rx - stamp is entered into the histogram. The stamp is
+9, and its latency L = t_rx - stamp is entered into the histogram. The stamp is
 read big-endian, and t_rx is the rx-domain time base in the cycle in which the
 SFD was recognised, less 8 byte times. Both ends then refer to the first
 preamble byte. L includes the PHY and cable delays and the lag of a few rx
@@ -611,9 +679,15 @@ cycles of the rx-domain time base, which are not corrected.
 
 The histogram has 32 bins of 64 bits. With q = floor(L / 8), bin 0 counts q = 0,
 bin b from 1 to 30 counts q from 2^(b-1) up to 2^b - 1, and bin 31 counts q of
-2^30 and above (8.6 s). A frame whose L is negative, or that arrives while the
-time base is not valid in the rx domain, is counted in LAT_REJECTED instead. A
-stamp can come from any port, since all ports share the time base.
+2^30 and above (8.6 s). A stamped frame whose L is negative, or that arrives
+while the time base is not valid in the rx domain, goes into LAT_REJECTED
+instead of a bin. Counter 9 therefore equals the sum of the bins and
+LAT_REJECTED whenever no clear has cut a frame in two.
+
+All ports share the time base, so a stamp can come from any port. For example,
+a stream on port 0 stamps its launch time at offset 46, the device under test
+forwards the frames to port 2, and port 2's latency rule names a rule that
+matches the stream's UDP port and offset 46.
 
 
 Host bridge
@@ -642,7 +716,7 @@ rate. Once the speeds agree again the port rejoins as after any link drop.
 A change of the PHY's speed always passes through link down, and the receive
 clock may stop for a while. A frame being received at that moment is lost
 without being counted, and a clock stop of 2 us resets the rx domain (see
-:doc:`clocks_resets`).
+:doc:`clocks_resets`), which keeps its counters and match rules.
 
 
 Resets
@@ -651,5 +725,6 @@ Resets
 Each clock domain has a reset of its own, and a reset of one domain alone has a
 defined effect on traffic, registers and crossings. In short, a sched or mem
 reset stops all streams and empties the rings and buffers, a tx reset takes all
-ports down, an rx reset takes its port down and clears its counters, and a host
-reset leaves traffic running. The full account is in :doc:`clocks_resets`.
+ports down, an rx reset takes its port down and clears its counters unless the
+receive clock had stopped, and a host reset leaves traffic running. The full
+account is in :doc:`clocks_resets`.

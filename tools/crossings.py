@@ -58,6 +58,7 @@ SITES = {
     "pause request and quanta": [("", r"pause")],
     "clock activity": [("sync_bits", r"sync_divided")],
     "receive clock present": [("sync_bits", r"link_sync")],
+    "rx reset kind": [("sync_bits", r"kind_sync")],
     "stream flush (mem reset)": [("sync_bits", r"sched_levels|tx_levels")],
     "reset release": [("reset_sync", r"_reset$")],
     "register requests": [("", r"crossing")],
