@@ -10,3 +10,4 @@ rtl/rx/rx_match.sv
 rtl/rx/rx_latency.sv
 rtl/rx/rx_counters.sv
 rtl/rx/rx_port.sv
+rtl/rx/rx_reset_kind.sv

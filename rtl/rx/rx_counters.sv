@@ -3,10 +3,12 @@
 // request per cycle: host reads first, then single increments queued by the match
 // walker and the histogram, then the per-frame counters 0 to 9 and LAT_REJECTED.
 // The per-frame counts are summed in pending registers and drained a slot at a time,
-// so a burst of short error frames is never lost.
+// so a burst of short error frames is never lost. The memory is cleared only on
+// request, and an rx reset leaves its contents alone.
 module rx_counters (
   input  logic        clk,
   input  logic        rst,
+  input  logic        clear_start,
 
   input  logic        frame_valid,
   input  logic        frame_good,
@@ -24,7 +26,8 @@ module rx_counters (
   output logic        host_done,
   output logic [63:0] host_value,
 
-  output logic        clearing
+  output logic        clearing,
+  output logic        clear_busy
 );
 
   // Index 0 to 255 are the counters, 256 + b the histogram bins and 288 LAT_REJECTED.
@@ -46,6 +49,7 @@ module rx_counters (
 
   logic [15:0] slot_add [SLOTS];
 
+  // Nothing is added during a clear pass, so a frame is either cleared or counted whole.
   always_comb begin
     for (int k = 0; k < SLOTS; k++) slot_add[k] = '0;
     if (frame_valid && frame_good) begin
@@ -56,6 +60,7 @@ module rx_counters (
     if (frame_valid && !frame_good) slot_add[4'(frame_class)] = 16'd1;
     slot_add[9]  = {15'd0, stamped};
     slot_add[10] = {15'd0, rejected};
+    if (memory_clearing) for (int k = 0; k < SLOTS; k++) slot_add[k] = '0;
   end
 
   logic [15:0]      pending [SLOTS];
@@ -83,6 +88,11 @@ module rx_counters (
       in_use          <= '0;
       scan            <= SLOTS'(1);
       scan_slot       <= '0;
+      pick_valid      <= 1'b0;
+    end else if (clear_start) begin
+      for (int k = 0; k < SLOTS; k++) pending[k] <= '0;
+      pending_nonzero <= '0;
+      in_use          <= '0;
       pick_valid      <= 1'b0;
     end else begin
       for (int k = 0; k < SLOTS; k++) begin
@@ -128,6 +138,10 @@ module rx_counters (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_empty <= 1'b1;
+    end else if (clear_start || memory_clearing) begin
       queue_write <= '0;
       queue_read  <= '0;
       queue_empty <= 1'b1;
@@ -245,15 +259,20 @@ module rx_counters (
     write_data <= {high_part + {31'd0, low_sum[32]}, low_sum[31:0]};
   end
 
-  // clear pass after reset
+  // clear pass
   // The memory clear runs on past the 256 cycles in which reads are refused, through
-  // the histogram and LAT_REJECTED. Host reads and updates simply wait for its end.
+  // the histogram and LAT_REJECTED. Host reads and updates simply wait for its end,
+  // and a write still in the pipeline when it starts is dropped.
   localparam logic [8:0] CLEAR_LAST = REJECTED_INDEX;
 
   logic [8:0] clear_index;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      clearing        <= 1'b0;
+      memory_clearing <= 1'b0;
+      clear_index     <= '0;
+    end else if (clear_start) begin
       clearing        <= 1'b1;
       memory_clearing <= 1'b1;
       clear_index     <= '0;
@@ -263,6 +282,8 @@ module rx_counters (
       if (clear_index == CLEAR_LAST) memory_clearing <= 1'b0;
     end
   end
+
+  assign clear_busy = memory_clearing;
 
   always_ff @(posedge clk) begin
     if (memory_clearing)  counters[clear_index] <= '0;

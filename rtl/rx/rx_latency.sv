@@ -6,6 +6,7 @@
 module rx_latency (
   input  logic        clk,
   input  logic        rst,
+  input  logic        wipe,
 
   input  logic        cfg_write,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -35,11 +36,13 @@ module rx_latency (
 );
 
   // LAT_CTRL
+  // No reset, so the setting survives a cable pull. The port wipes it before it
+  // takes any frame after power-up.
   logic [3:0] stamp_rule;
   logic       stamp_enable;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk) begin
+    if (wipe) begin
       stamp_offset <= '0;
       stamp_rule   <= '0;
       stamp_enable <= 1'b0;

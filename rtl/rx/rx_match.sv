@@ -6,6 +6,7 @@
 module rx_match (
   input  logic        clk,
   input  logic        rst,
+  input  logic        wipe,
 
   input  logic        cfg_write,
   input  logic        cfg_read,
@@ -45,8 +46,8 @@ module rx_match (
   localparam logic [5:0] WALK_LAST  = 6'd42;
 
   // rule settings
-  // The memories have no reset, so a clear pass writes zeros after every reset and
-  // holds back host accesses until it ends.
+  // The memories have no reset and keep their contents through an rx reset. A clear
+  // pass writes zeros when the port is wiped and holds back host accesses until it ends.
   logic [20:0] control_ram [RULES];
   logic [31:0] value_ram   [RULES];
   logic [31:0] mask_ram    [RULES];
@@ -75,6 +76,9 @@ module rx_match (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      rule_clear <= 1'b0;
+      clear_rule <= '0;
+    end else if (wipe) begin
       rule_clear <= 1'b1;
       clear_rule <= '0;
     end else if (rule_clear) begin

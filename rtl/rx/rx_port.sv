@@ -1,13 +1,15 @@
 // Receive side of one port, clocked by the PHY's RXC.
-// RGMII is sampled by DDR input cells and turned into bytes at either speed, the
-// in-band status gives link and speed between frames, and every frame is sorted into
-// one error class or counted as good. Good frames then run through the match rules
-// and the latency rule, and good pause frames go to the transmitter of the same port.
+// RGMII is turned into bytes at either speed, the in-band status gives link, speed
+// and duplex, and every frame is sorted into one error class or counted as good.
+// Good frames run through the match rules and the latency rule, and good pause frames
+// go to the transmitter. Counters and rules survive an rx reset unless it was meant
+// to clear them, which the port looks up after every release.
 module rx_port
   import jcr_pkg::*;
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        reset_clears,
 
   input  logic        rgmii_rx_ctl,
   input  logic [3:0]  rgmii_rxd,
@@ -41,14 +43,16 @@ module rx_port
   assign data_error = ctl_rise ^ ctl_fall;
 
   // in-band status between frames
-  logic full_duplex;
+  logic full_duplex, status_update;
+
+  assign status_update = !data_valid && !data_error;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       link_up     <= 1'b0;
       gigabit     <= 1'b0;
       full_duplex <= 1'b0;
-    end else if (!data_valid && !data_error) begin
+    end else if (status_update) begin
       link_up     <= data_rise[0];
       gigabit     <= data_rise[2:1] == 2'b10;
       full_duplex <= data_rise[3];
@@ -56,8 +60,9 @@ module rx_port
   end
 
   // byte assembly
-  // At 100 Mb/s one nibble arrives per RXC cycle, low nibble first.
-  logic       byte_strobe, byte_error, in_burst, nibble_phase, odd_nibble;
+  // At 100 Mb/s one nibble arrives per RXC cycle, low nibble first. Until the SFD every
+  // nibble closes a byte with the one before, so 0xD5 is found after a preamble of either parity.
+  logic       byte_strobe, byte_error, in_burst, nibble_phase, odd_nibble, hunting;
   logic [7:0] byte_data;
   logic [3:0] low_nibble;
 
@@ -66,20 +71,29 @@ module rx_port
       byte_strobe  <= 1'b0;
       in_burst     <= 1'b0;
       nibble_phase <= 1'b0;
+      hunting      <= 1'b1;
     end else begin
       byte_strobe <= 1'b0;
       in_burst    <= data_valid;
       // The nibble phase is kept after RX_DV falls, because the frame end looks at it
-      // for a dribble or alignment error. A new burst always starts on a low nibble.
+      // for a dribble or alignment error.
       if (data_valid) begin
         if (gigabit) begin
+          byte_strobe <= 1'b1;
+        end else if (!in_burst) begin
+          hunting      <= 1'b1;
+          nibble_phase <= 1'b1;
+        end else if (!hunting && nibble_phase) begin
           byte_strobe  <= 1'b1;
           nibble_phase <= 1'b0;
-        end else if (!nibble_phase || !in_burst) begin
+        end else if (!hunting) begin
           nibble_phase <= 1'b1;
         end else begin
-          byte_strobe  <= 1'b1;
-          nibble_phase <= 1'b0;
+          byte_strobe <= 1'b1;
+          if (data_rise == 4'hD && low_nibble == 4'h5) begin
+            hunting      <= 1'b0;
+            nibble_phase <= 1'b0;
+          end
         end
       end
     end
@@ -90,7 +104,8 @@ module rx_port
       if (gigabit) begin
         byte_data  <= {data_fall, data_rise};
         byte_error <= data_error;
-      end else if (!nibble_phase || !in_burst) begin
+      end else if (!in_burst || hunting || !nibble_phase) begin
+        byte_data  <= {data_rise, low_nibble};
         low_nibble <= data_rise;
         byte_error <= data_error;
       end else begin
@@ -100,7 +115,7 @@ module rx_port
     end
   end
 
-  assign odd_nibble = nibble_phase;
+  assign odd_nibble = nibble_phase && !gigabit;
 
   // frame parse
   typedef enum logic [1:0] {IDLE, PREAMBLE, BODY, DRAIN} parse_state_e;
@@ -108,7 +123,7 @@ module rx_port
 
   logic [31:0] crc;
   logic [10:0] byte_count;
-  logic        symbol_seen, vlan_tagged, frame_done, frame_odd, sfd;
+  logic        symbol_seen, vlan_tagged, frame_done, frame_odd, odd_error, sfd;
   logic [47:0] destination;
   logic [15:0] ether_type, opcode, quanta_field;
 
@@ -173,6 +188,7 @@ module rx_port
 
     if (state == BODY && !byte_strobe && !in_burst) begin
       frame_odd   <= odd_nibble;
+      odd_error   <= odd_nibble && byte_error;
       vlan_tagged <= ether_type == 16'h8100;
     end
 
@@ -186,7 +202,8 @@ module rx_port
 
   // error classes, one per frame in this order of precedence
   // A frame that ends on a half byte is a dribble frame when the CRC over its
-  // whole bytes is good and an alignment error otherwise.
+  // whole bytes is good and an alignment error otherwise. RX_ER on that half byte
+  // still makes it a symbol error.
   localparam logic [2:0] COUNT_CRC       = 3'd2;
   localparam logic [2:0] COUNT_ALIGNMENT = 3'd3;
   localparam logic [2:0] COUNT_SYMBOL    = 3'd4;
@@ -205,7 +222,7 @@ module rx_port
   always_comb begin
     is_good     = 1'b0;
     error_index = COUNT_CRC;
-    if (symbol_seen)                 error_index = COUNT_SYMBOL;
+    if (symbol_seen || odd_error)    error_index = COUNT_SYMBOL;
     else if (frame_odd && crc_good)  error_index = COUNT_DRIBBLE;
     else if (frame_odd)              error_index = COUNT_ALIGNMENT;
     else if (is_runt)                error_index = COUNT_RUNT;
@@ -225,14 +242,37 @@ module rx_port
     end
   end
 
+  // reset kind
+  // The kind crosses from the ref domain as a level that is steady from well before
+  // the release, so after 8 cycles the synchronized copy is settled. Until then no
+  // frame is counted and register requests wait in the request register.
+  logic       clears_now, settling, settle_end, wipe, kept;
+  logic [2:0] settle_count;
+
+  sync_bits kind_sync (.clk, .rst, .d(reset_clears), .q(clears_now));
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      settling     <= 1'b1;
+      settle_count <= '0;
+    end else if (settling) begin
+      settle_count <= settle_count + 1'b1;
+      if (settle_count == 3'd7) settling <= 1'b0;
+    end
+  end
+
+  assign settle_end = settling && settle_count == 3'd7;
+  assign wipe       = settle_end && clears_now;
+  assign kept       = settle_end && !clears_now;
+
   // frame result
-  // Frames that end during the clear pass after a reset are not counted.
-  logic        clearing, frame_accept;
+  // Frames that end during a clear pass are not counted.
+  logic        clearing, clear_busy, clear_request, frame_accept;
   logic        frame_valid, frame_good, frame_pause;
   logic [2:0]  frame_class;
   logic [10:0] frame_bytes;
 
-  assign frame_accept = frame_done && !clearing;
+  assign frame_accept = frame_done && !settling && !clear_busy;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) frame_valid <= 1'b0;
@@ -263,7 +303,7 @@ module rx_port
   logic [63:0] host_value;
 
   rx_match rule_check (
-    .clk, .rst,
+    .clk, .rst, .wipe,
     .cfg_write(match_write), .cfg_read(match_read), .cfg_addr(match_addr), .cfg_wdata(config_data),
     .cfg_done(match_done), .rules_ready, .cfg_rdata(match_rdata),
     .sfd, .byte_valid(body_byte), .byte_position(byte_count), .byte_data,
@@ -273,7 +313,7 @@ module rx_port
   );
 
   rx_latency latency_rule (
-    .clk, .rst,
+    .clk, .rst, .wipe,
     .cfg_write(latency_write), .cfg_wdata(config_data), .cfg_rdata(latency_rdata),
     .now_ns, .time_valid, .gigabit,
     .sfd, .stamp_offset, .stamp_fits, .stamp_low_valid, .stamp_high_valid, .stamp_half,
@@ -285,73 +325,121 @@ module rx_port
   // comes one cycle after it, so the two pushes never meet.
   rx_counters counter_memory (
     .clk, .rst,
+    .clear_start(wipe || clear_request),
     .frame_valid, .frame_good, .frame_class, .frame_bytes, .frame_pause,
     .stamped, .rejected,
     .push_valid(match_push || bin_push),
     .push_index(bin_push ? {4'b1000, bin} : {1'b0, match_index}),
     .host_read, .host_index, .host_done, .host_value,
-    .clearing
+    .clearing, .clear_busy
   );
+
+  // request register
+  // The request is taken from the crossing into a plain register before any decode,
+  // because the crossing sits near the host side and its register is a die away.
+  logic     request_valid, take;
+  reg_req_t request;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)            request_valid <= 1'b0;
+    else if (reg_valid) request_valid <= 1'b1;
+    else if (!settling) request_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_valid) request <= reg_req;
+  end
+
+  assign take = request_valid && !settling;
 
   // register slave
   logic [19:0] addr;
-  logic        is_status, is_latency_ctrl, is_rejected, is_counter, is_rule, is_bin, match_read_open;
+  logic        is_status, is_latency_ctrl, is_rejected, is_control, is_counter, is_rule, is_bin;
+  logic        match_read_open, link_lost, half_duplex_seen, response_valid;
   logic [31:0] high_latch;
+  reg_resp_t   response;
 
-  assign addr            = reg_req.addr;
+  assign addr            = request.addr;
   assign is_status       = addr == 20'h000;
   assign is_latency_ctrl = addr == 20'h004;
   assign is_rejected     = addr[19:3] == 17'h1;
+  assign is_control      = addr == 20'h010;
   assign is_counter      = addr >= 20'h100 && addr < 20'h900;
   assign is_rule         = addr[19:8] == 12'h009 && addr[3:2] != 2'b11;
   assign is_bin          = addr[19:8] == 12'h00A;
 
+  // sticky status
+  logic link_falls, half_reported, status_write;
+
+  assign link_falls    = status_update && link_up && !data_rise[0];
+  assign half_reported = status_update && data_rise[0] && !data_rise[3];
+  assign status_write  = take && is_status && request.write;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      reg_resp_valid  <= 1'b0;
-      reg_resp        <= '0;
+      link_lost        <= 1'b0;
+      half_duplex_seen <= 1'b0;
+    end else begin
+      if (status_write && request.wdata[3]) link_lost <= 1'b0;
+      if (link_falls || kept) link_lost <= 1'b1;
+      if (status_write && request.wdata[4]) half_duplex_seen <= 1'b0;
+      if (half_reported) half_duplex_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      response_valid  <= 1'b0;
+      response        <= '0;
       match_write     <= 1'b0;
       latency_write   <= 1'b0;
       match_read      <= 1'b0;
       latency_read    <= 1'b0;
       match_read_open <= 1'b0;
       host_read       <= 1'b0;
+      clear_request   <= 1'b0;
       high_latch      <= '0;
     end else begin
-      reg_resp_valid  <= 1'b0;
-      match_write     <= 1'b0;
-      latency_write   <= 1'b0;
-      match_read      <= 1'b0;
-      latency_read    <= 1'b0;
-      host_read       <= 1'b0;
+      response_valid <= 1'b0;
+      match_write    <= 1'b0;
+      latency_write  <= 1'b0;
+      match_read     <= 1'b0;
+      latency_read   <= 1'b0;
+      host_read      <= 1'b0;
+      clear_request  <= 1'b0;
 
-      if (reg_valid) begin
-        reg_resp <= '{rdata: 32'd0, error: 1'b1};
+      if (take) begin
+        response <= '{rdata: 32'd0, error: 1'b1};
 
         if (addr[1:0] != 2'b00) begin
-          reg_resp_valid <= 1'b1;
-        end else if (is_status && !reg_req.write) begin
-          reg_resp_valid <= 1'b1;
-          reg_resp       <= '{rdata: {29'd0, full_duplex, gigabit, link_up}, error: 1'b0};
+          response_valid <= 1'b1;
+        end else if (is_status) begin
+          response_valid <= 1'b1;
+          response       <= '{rdata: {27'd0, half_duplex_seen, link_lost, full_duplex, gigabit, link_up},
+                              error: 1'b0};
+        end else if (is_control) begin
+          response_valid <= 1'b1;
+          response       <= '{rdata: {31'd0, clear_busy}, error: 1'b0};
+          clear_request  <= request.write && request.wdata[0];
         end else if (is_latency_ctrl || is_rule) begin
-          match_write    <= is_rule && reg_req.write;
-          latency_write  <= is_latency_ctrl && reg_req.write;
-          match_read     <= is_rule && !reg_req.write;
-          latency_read   <= is_latency_ctrl && !reg_req.write;
-          // Rule writes in the clear pass after a reset are answered once they land.
-          reg_resp_valid <= reg_req.write && (is_latency_ctrl || rules_ready);
-          reg_resp.error <= 1'b0;
-        end else if ((is_rejected || is_counter || is_bin) && !reg_req.write) begin
+          match_write    <= is_rule && request.write;
+          latency_write  <= is_latency_ctrl && request.write;
+          match_read     <= is_rule && !request.write;
+          latency_read   <= is_latency_ctrl && !request.write;
+          // Rule writes in a clear pass are answered once they land.
+          response_valid <= request.write && (is_latency_ctrl || rules_ready);
+          response.error <= 1'b0;
+        end else if ((is_rejected || is_counter || is_bin) && !request.write) begin
           if (clearing) begin
-            reg_resp_valid <= 1'b1;
+            response_valid <= 1'b1;
           end else if (addr[2]) begin
-            reg_resp_valid <= 1'b1;
-            reg_resp       <= '{rdata: high_latch, error: 1'b0};
+            response_valid <= 1'b1;
+            response       <= '{rdata: high_latch, error: 1'b0};
           end else begin
             host_read <= 1'b1;
           end
         end else begin
-          reg_resp_valid <= 1'b1;
+          response_valid <= 1'b1;
         end
       end
 
@@ -359,23 +447,35 @@ module rx_port
       if (match_done) match_read_open <= 1'b0;
 
       if (match_done || latency_read) begin
-        reg_resp_valid <= 1'b1;
-        reg_resp       <= '{rdata: latency_read ? latency_rdata : match_read_open ? match_rdata : 32'd0, error: 1'b0};
+        response_valid <= 1'b1;
+        response       <= '{rdata: latency_read ? latency_rdata : match_read_open ? match_rdata : 32'd0, error: 1'b0};
       end
 
       if (host_done) begin
-        reg_resp_valid <= 1'b1;
-        reg_resp       <= '{rdata: host_value[31:0], error: 1'b0};
+        response_valid <= 1'b1;
+        response       <= '{rdata: host_value[31:0], error: 1'b0};
         high_latch     <= host_value[63:32];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reg_valid) begin
+    if (take) begin
       match_addr  <= {addr[7:4], addr[3:2]};
-      config_data <= reg_req.wdata;
+      config_data <= request.wdata;
       host_index  <= is_rejected ? 9'd288 : is_bin ? {4'b1000, addr[7:3]} : {1'b0, addr[10:3] - 8'h20};
+    end
+  end
+
+  // response register
+  // The response leaves from a plain register as well, for the same reason.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      reg_resp_valid <= 1'b0;
+      reg_resp       <= '0;
+    end else begin
+      reg_resp_valid <= response_valid;
+      reg_resp       <= response;
     end
   end
 

@@ -83,6 +83,13 @@ module jcr_top
     .flush_sched(flush_sched_ref), .flush_tx(flush_tx_ref)
   );
 
+  logic [NUM_PORTS-1:0] rx_reset_clears;
+
+  rx_reset_kind rx_kind (
+    .clk_ref(clk_ref), .soft_reset(soft_reset[DOMAIN_RX0 +: NUM_PORTS]),
+    .port_in_reset(domain_in_reset[DOMAIN_RX0 +: NUM_PORTS]), .clears(rx_reset_clears)
+  );
+
   // time base crossings
   logic [TICK_W-1:0] tick, tick_sched;
   logic [TICK_W-1:0] tick_rx [NUM_PORTS];
@@ -322,7 +329,7 @@ module jcr_top
     assign rgmii_txd[4*p +: 4]   = txd[p];
 
     rx_port receive (
-      .clk(clk_rx[p]), .rst(rst_rx[p]),
+      .clk(clk_rx[p]), .rst(rst_rx[p]), .reset_clears(rx_reset_clears[p]),
       .rgmii_rx_ctl(rgmii_rx_ctl[p]), .rgmii_rxd(rgmii_rxd[4*p +: 4]),
       .now_ns(now_rx[p]), .time_valid(time_valid_rx[p]),
       .reg_valid(domain_reg_valid[DOMAIN_RX0+p]), .reg_req(domain_reg_req[DOMAIN_RX0+p]),

@@ -9,10 +9,11 @@ module tb_rx;
 
   logic clk = 1'b0;
   real  half_period = 4.0;
+  bit   clock_run = 1'b1;
 
   always begin
     #(half_period);
-    clk = ~clk;
+    if (clock_run) clk = ~clk;
   end
 
   logic [63:0] now_ns = TIME_BASE;
@@ -20,6 +21,7 @@ module tb_rx;
 
   // dut
   logic        rst = 1'b1;
+  logic        reset_clears = 1'b1;
   logic        rx_ctl = 1'b0;
   logic [3:0]  rxd = 4'h0;
   logic        time_valid = 1'b1;
@@ -31,7 +33,7 @@ module tb_rx;
   logic [15:0] pause_quanta;
 
   rx_port dut (
-    .clk, .rst,
+    .clk, .rst, .reset_clears,
     .rgmii_rx_ctl(rx_ctl), .rgmii_rxd(rxd),
     .now_ns, .time_valid,
     .reg_valid, .reg_req, .reg_resp_valid, .reg_resp,
@@ -105,10 +107,12 @@ module tb_rx;
 
   // line driver
   bit  speed_gigabit = 1'b1;
+  bit  status_link = 1'b1;
+  bit  status_full_duplex = 1'b1;
   time last_rise_time;
 
   function automatic logic [3:0] status_nibble();
-    return speed_gigabit ? 4'b1101 : 4'b1011;
+    return {status_full_duplex, speed_gigabit ? 2'b10 : 2'b01, status_link};
   endfunction
 
   // The rising half is sampled at the next posedge and the falling half at the negedge after it.
@@ -194,10 +198,14 @@ module tb_rx;
   logic [3:0]  stamp_rule;
   bit          stamp_enable;
 
-  function automatic void clear_expected();
+  function automatic void clear_counts();
     foreach (expected[i]) expected[i] = 0;
     foreach (expected_bin[i]) expected_bin[i] = 0;
     expected_rejected = 0;
+  endfunction
+
+  function automatic void clear_expected();
+    clear_counts();
     for (int r = 0; r < 16; r++) begin
       rule_offset[r] = '0;
       rule_value[r]  = '0;
@@ -305,13 +313,15 @@ module tb_rx;
   // the wanted latency is written at the LAT_CTRL offset once the SFD time is known.
   task automatic send(input bit bad_fcs = 0, input int symbol_at = -1, input bit extra_nibble = 0,
                       input bit stamp = 0, input longint latency = 0, input int gap = 12,
-                      input int preamble = 7);
+                      input int preamble = 7, input bit odd_preamble = 0, input bit nibble_error = 0,
+                      input bit counted = 1);
     logic [31:0] crc;
     logic [63:0] arrival, launch;
     bit          time_ok;
     int          byte_ns;
     int          period_ns;
 
+    if (odd_preamble) drive_cycle(1'b1, 1'b0, 4'h5, 4'h5);
     for (int i = 0; i < preamble; i++) drive_byte(8'h55, 1'b0);
     drive_byte(8'hD5, 1'b0);
 
@@ -337,11 +347,13 @@ module tb_rx;
     crc = ~crc;
     if (bad_fcs) crc ^= 32'h0000_0100;
     for (int i = 0; i < 4; i++) drive_byte(crc[8*i +: 8], 1'b0);
-    if (extra_nibble) drive_cycle(1'b1, 1'b0, 4'hA, 4'hA);
+    if (extra_nibble) drive_cycle(1'b1, nibble_error, 4'hA, 4'hA);
     idle(gap);
 
-    frames_sent++;
-    expect_frame(frame.size(), bad_fcs, symbol_at >= 0, extra_nibble, time_ok, latency, stamp);
+    if (counted) begin
+      frames_sent++;
+      expect_frame(frame.size(), bad_fcs, symbol_at >= 0 || nibble_error, extra_nibble, time_ok, latency, stamp);
+    end
   endtask
 
   // compare every counter, bin and LAT_REJECTED with the expected values
@@ -389,9 +401,13 @@ module tb_rx;
     bit          error;
 
     reg_access(1'b0, 20'h000, 0, data, error);
-    check(!error && data[2:0] == 3'b111, $sformatf("RX_STATUS 0x%0x", data));
-    reg_access(1'b1, 20'h000, 0, data, error);
-    check(error, "write to RX_STATUS refused");
+    check(!error && data == 32'h7, $sformatf("RX_STATUS 0x%0x", data));
+    reg_access(1'b1, 20'h000, 32'hFFFF_FFFF, data, error);
+    check(!error, "write to RX_STATUS accepted");
+    reg_access(1'b0, 20'h000, 0, data, error);
+    check(!error && data == 32'h7, $sformatf("RX_STATUS 0x%0x after a write", data));
+    reg_access(1'b0, 20'h010, 0, data, error);
+    check(!error && data == 32'h0, $sformatf("RX_CTRL reads 0x%0x when idle", data));
 
     reg_write(20'h004, 32'hFFFF_FFFF);
     reg_access(1'b0, 20'h004, 0, data, error);
@@ -419,7 +435,7 @@ module tb_rx;
     check(error, "write to a bin refused");
     reg_access(1'b1, 20'h008, 1, data, error);
     check(error, "write to LAT_REJECTED refused");
-    reg_access(1'b0, 20'h010, 0, data, error);
+    reg_access(1'b0, 20'h014, 0, data, error);
     check(error, "unknown address refused");
     reg_access(1'b0, 20'hB00, 0, data, error);
     check(error, "address past the bins refused");
@@ -463,6 +479,14 @@ module tb_rx;
       send(.extra_nibble(1), .bad_fcs(1));
       build_udp(40, 16'd1000);
       send(.extra_nibble(1));
+      build_udp(80, 16'd1000);
+      send(.extra_nibble(1), .nibble_error(1));
+      build_udp(80, 16'd1000);
+      send(.odd_preamble(1));
+      build_udp(80, 16'd1000);
+      send(.odd_preamble(1), .preamble(0));
+      build_udp(1514, 16'd1000);
+      send(.odd_preamble(1), .extra_nibble(1));
     end
   endtask
 
@@ -665,6 +689,252 @@ module tb_rx;
     check(reads > 20, $sformatf("%0d reads during the burst", reads));
   endtask
 
+  // Every count of a frame must be readable by a request that reaches the port 128 rx
+  // cycles after RX_DV falls. Each measured frame follows two back-to-back frames.
+  task automatic counting_delay();
+    logic [19:0] addresses [5];
+    logic [63:0] value, wanted;
+    bit          error;
+    burst_rules();
+    addresses = '{20'h100, 20'h148, 20'h100 + 20'(8 * 45), 20'hA00 + 20'(8 * latency_bin(1000)), 20'h008};
+    foreach (addresses[k]) begin
+      build_udp(60, 16'd5000);
+      send(.stamp(1), .latency(1000));
+      send(.stamp(1), .latency(1000));
+      send(.stamp(1), .latency(k == 4 ? -8 : 1000), .gap(0));
+      idle(1);
+      repeat (126) @(posedge clk);
+      read_64(addresses[k], value, error);
+      wanted = addresses[k] == 20'h008 ? expected_rejected
+             : addresses[k] >= 20'hA00 ? expected_bin[(addresses[k] - 20'hA00) / 8]
+             : expected[(addresses[k] - 20'h100) / 8];
+      check(!error && value == wanted,
+            $sformatf("0x%03x reads %0d 128 cycles after the frame, expected %0d", addresses[k], value, wanted));
+    end
+  endtask
+
+  // Counter 1 starts just below a carry into its high word. Every read during the burst
+  // must be the start plus 64 bytes for a whole number of frames, so a pair of halves
+  // from two instants shows up as a value off that grid or out of range.
+  longint unsigned wide_start, wide_last;
+  int              wide_reads;
+
+  task automatic wide_frames();
+    for (int n = 0; n < 80; n++) begin
+      build_udp(60, 16'd1000);
+      send();
+    end
+    burst_running = 1'b0;
+  endtask
+
+  task automatic wide_reader();
+    logic [63:0] value;
+    bit          error;
+    while (burst_running) begin
+      read_64(20'h108, value, error);
+      check(!error && value >= wide_last && (value - wide_start) % 64 == 0
+            && value - wide_start <= 64 * 80,
+            $sformatf("counter 1 read 0x%016x while counting from 0x%016x", value, wide_start));
+      wide_last = value;
+      wide_reads++;
+    end
+  endtask
+
+  event wide_reader_start;
+  bit   wide_reading = 1'b0;
+
+  initial forever begin
+    @(wide_reader_start);
+    wide_reading = 1'b1;
+    wide_reader();
+    wide_reading = 1'b0;
+  end
+
+  task automatic wide_counter_reads();
+    clear_rules();
+    idle(200);
+    wide_start = 64'h0000_0000_FFFF_F800 + 64'(expected[1] & 64'hFF);
+    dut.counter_memory.counters[1] = wide_start;
+    expected[1] = wide_start;
+    burst_running = 1'b1;
+    wide_reads = 0;
+    wide_last = wide_start;
+    -> wide_reader_start;
+    wide_frames();
+    wait (!wide_reading);
+    check(wide_reads > 100 && wide_last > 64'hFFFF_FFFF,
+          $sformatf("%0d reads of counter 1 across its carry, last 0x%016x", wide_reads, wide_last));
+  endtask
+
+  // RX_CTRL clear with a frame ending during the pass
+  task automatic control_clear();
+    logic [31:0] data;
+    logic [63:0] value;
+    bit          error;
+    build_udp(100, 16'd5000);
+    send();
+    idle(150);
+    reg_write(20'h010, 32'h1);
+    reg_access(1'b0, 20'h010, 0, data, error);
+    check(!error && data == 32'h1, $sformatf("RX_CTRL reads 0x%0x during the clear pass", data));
+    reg_access(1'b0, 20'h100, 0, data, error);
+    check(error, "counter read refused during an RX_CTRL clear");
+    build_udp(60, 16'd5000);
+    send(.counted(0));
+    idle(300);
+    clear_counts();
+    reg_access(1'b0, 20'h010, 0, data, error);
+    check(!error && data == 32'h0, $sformatf("RX_CTRL reads 0x%0x after the clear pass", data));
+    for (int r = 0; r < 16; r++) begin
+      reg_access(1'b0, 20'h900 + 20'(16 * r), 0, data, error);
+      check(!error && data == {rule_enable[r], 6'd0, rule_chain[r], rule_index[r], 5'd0, rule_offset[r]},
+            $sformatf("MATCH_CTRL %0d kept by RX_CTRL clear, reads 0x%08x", r, data));
+    end
+    read_64(20'h100, value, error);
+    check(!error && value == 0, $sformatf("counter 0 reads %0d after the clear", value));
+    build_udp(100, 16'd5000);
+    send(.stamp(1), .latency(500));
+  endtask
+
+  // sticky link-lost and half-duplex bits
+  task automatic status_bits();
+    logic [31:0] data;
+    bit          error;
+    idle(4);
+    status_full_duplex = 1'b0;
+    idle(8);
+    reg_access(1'b0, 20'h000, 0, data, error);
+    check(!error && data[4:2] == 3'b100, $sformatf("RX_STATUS 0x%0x in half duplex", data));
+    reg_write(20'h000, 32'h10);
+    reg_access(1'b0, 20'h000, 0, data, error);
+    check(!error && data[4], "half duplex seen set again while the PHY reports it");
+    status_full_duplex = 1'b1;
+    idle(8);
+    reg_write(20'h000, 32'h10);
+    reg_access(1'b0, 20'h000, 0, data, error);
+    check(!error && data == 32'h7, $sformatf("RX_STATUS 0x%0x back in full duplex", data));
+
+    status_link = 1'b0;
+    idle(8);
+    reg_access(1'b0, 20'h000, 0, data, error);
+    check(!error && data[3] && !data[0], $sformatf("RX_STATUS 0x%0x with the link down", data));
+    status_link = 1'b1;
+    idle(8);
+    reg_access(1'b0, 20'h000, 0, data, error);
+    check(!error && data == 32'hF, $sformatf("RX_STATUS 0x%0x with the link back", data));
+    reg_write(20'h000, 32'h8);
+    reg_access(1'b0, 20'h000, 0, data, error);
+    check(!error && data == 32'h7, $sformatf("RX_STATUS 0x%0x after clearing link lost", data));
+  endtask
+
+  task automatic cut_frame();
+    build_udp(400, 16'd5000);
+    send(.counted(0));
+  endtask
+
+  task automatic pull_clock();
+    logic [63:0] value;
+    bit          error;
+    repeat (150) @(posedge clk);
+    reset_clears = 1'b0;
+    clock_run    = 1'b0;
+    #1;
+    rst = 1'b1;
+    #3000;
+    clock_run = 1'b1;
+    repeat (4) @(posedge clk);
+    #1;
+    rst = 1'b0;
+    read_64(20'h100, value, error);
+    check(!error && value == expected[0],
+          $sformatf("counter 0 reads %0d (error %0d) right after a cable pull, expected %0d",
+                    value, error, expected[0]));
+  endtask
+
+  event pull_clock_start;
+  bit   pull_done = 1'b0;
+
+  initial begin
+    @(pull_clock_start);
+    pull_clock();
+    pull_done = 1'b1;
+  end
+
+  // Cable pull: the receive clock stops in mid-frame and the reset that follows keeps
+  // the counters and the rules. A counter read in the first cycle after the release
+  // must be answered with the kept value.
+  task automatic cable_pull();
+    logic [31:0] data;
+    bit          error;
+    burst_rules();
+    for (int n = 0; n < 6; n++) begin
+      build_udp(60 + 40 * n, 16'd5000);
+      send(.stamp(1), .latency(longint'(n) * 300));
+    end
+    idle(200);
+    -> pull_clock_start;
+    cut_frame();
+    wait (pull_done);
+    reset_clears = 1'b1;
+    idle(20);
+
+    reg_access(1'b0, 20'h000, 0, data, error);
+    check(!error && data == 32'hF, $sformatf("RX_STATUS 0x%0x after a cable pull", data));
+    reg_write(20'h000, 32'h8);
+    reg_access(1'b0, 20'h004, 0, data, error);
+    check(!error && data == {stamp_enable, 11'd0, stamp_rule, 5'd0, stamp_offset},
+          $sformatf("LAT_CTRL kept, reads 0x%08x", data));
+    for (int r = 0; r < 16; r++) begin
+      reg_access(1'b0, 20'h900 + 20'(16 * r), 0, data, error);
+      check(!error && data == {rule_enable[r], 6'd0, rule_chain[r], rule_index[r], 5'd0, rule_offset[r]},
+            $sformatf("MATCH_CTRL %0d kept, reads 0x%08x", r, data));
+      reg_access(1'b0, 20'h904 + 20'(16 * r), 0, data, error);
+      check(!error && data == rule_value[r], $sformatf("MATCH_VALUE %0d kept", r));
+    end
+    check_all("after a cable pull");
+
+    for (int n = 0; n < 6; n++) begin
+      build_udp(60 + 40 * n, 16'd5000);
+      send(.stamp(1), .latency(longint'(n) * 300));
+    end
+  endtask
+
+  // These also run from processes of their own.
+  event burst_start;
+  bit   burst_finished = 1'b0;
+
+  initial begin
+    @(burst_start);
+    fork
+      burst(300);
+      read_during_burst();
+    join
+    burst_finished = 1'b1;
+  end
+
+  event counting_start, pull_start;
+  bit   counting_finished = 1'b0;
+  bit   pull_finished = 1'b0;
+
+  initial begin
+    @(counting_start);
+    counting_delay();
+    check_all("counts within 128 cycles");
+    wide_counter_reads();
+    check_all("counter 1 across its carry");
+    control_clear();
+    check_all("after an RX_CTRL clear");
+    status_bits();
+    counting_finished = 1'b1;
+  end
+
+  initial begin
+    @(pull_start);
+    cable_pull();
+    check_all("frames after a cable pull");
+    pull_finished = 1'b1;
+  end
+
   // reset in mid-frame, then the clear pass
   // The reset and the rule access in the first cycle after it run in their own
   // process while the frame is sent.
@@ -744,14 +1014,15 @@ module tb_rx;
 
     burst_rules();
     burst_running = 1'b1;
-    fork
-      burst(300);
-      read_during_burst();
-    join
+    -> burst_start;
+    wait (burst_finished);
     check_all("back-to-back minimum frames");
 
     short_error_frames(40);
     check_all("runts close behind good frames");
+
+    -> counting_start;
+    wait (counting_finished);
 
     set_speed(1'b0);
     class_frames();
@@ -767,6 +1038,9 @@ module tb_rx;
     set_speed(1'b1);
     reset_checks();
     check_all("after a reset in mid-frame");
+
+    -> pull_start;
+    wait (pull_finished);
 
     $display("tb_rx: %0d passed, %0d failed", passed, failed);
     $finish;
