@@ -559,10 +559,9 @@ reset column gives the value after power-up.
      - Bits
    * - 0x000
      - RX_STATUS
-     - RO, bits 3 and 4 W1C
-     - live
-     - from in-band status: 0 link up, 1 gigabit, 2 full duplex, 3 link lost
-       (sticky), 4 half duplex seen (sticky)
+     - RO
+     - 0
+     - from in-band status: 0 link up, 1 gigabit, 2 full duplex
    * - 0x004
      - LAT_CTRL
      - RW
@@ -579,6 +578,11 @@ reset column gives the value after power-up.
      - 0
      - 0 clear counters, bins and LAT_REJECTED (write 1, reads 1 while the
        clear pass runs, and a write of 1 during a pass starts it again)
+   * - 0x014
+     - RX_EVENTS
+     - RO, W1C
+     - 0
+     - sticky: 0 link lost, 1 half duplex seen
    * - 0x100 + 8 i, + 4
      - COUNTER i
      - RO 64
@@ -790,7 +794,7 @@ Requests that meet
    * - The receive clock stops while frames arrive
      - The frame being received and the frames that ended in the last 128 rx
        cycles may be missing from the counters. Every earlier count is kept.
-   * - RX_STATUS written while the link drops
+   * - RX_EVENTS written while the link drops
      - A write of 1 clears a sticky bit that was set before the write reached
        the port. A link loss seen in the same rx cycle keeps the bit set.
    * - A MDIO_CTRL or MDIO_DATA write while MDIO is busy

@@ -509,11 +509,11 @@ frame and is not counted.
 The tester works in full duplex only. On a half-duplex link the transmitter
 would neither defer to the partner's carrier nor notice a collision, so the host
 must not replay onto one. RX_STATUS shows the duplex that the PHY reports, and
-two sticky bits record what the host may have missed between two reads: bit 3
-is set when the in-band status reports the link down and when the port comes
-out of a reset caused by its stopped receive clock, and bit 4 is set whenever
-the PHY reports a link up in half duplex. Both stay set until the host writes 1
-to them.
+two sticky bits in RX_EVENTS record what the host may have missed between two
+reads. Bit 0 is set when the link reported in the in-band status goes from up to
+down, and when the port comes out of a reset caused by its stopped receive
+clock. Bit 1 is set whenever the PHY reports a link up in half duplex. Both stay
+set until the host writes 1 to them.
 
 Error classes
 -------------

@@ -354,7 +354,7 @@ module rx_port
 
   // register slave
   logic [19:0] addr;
-  logic        is_status, is_latency_ctrl, is_rejected, is_control, is_counter, is_rule, is_bin;
+  logic        is_status, is_latency_ctrl, is_rejected, is_control, is_events, is_counter, is_rule, is_bin;
   logic        match_read_open, link_lost, half_duplex_seen, response_valid;
   logic [31:0] high_latch;
   reg_resp_t   response;
@@ -364,25 +364,26 @@ module rx_port
   assign is_latency_ctrl = addr == 20'h004;
   assign is_rejected     = addr[19:3] == 17'h1;
   assign is_control      = addr == 20'h010;
+  assign is_events       = addr == 20'h014;
   assign is_counter      = addr >= 20'h100 && addr < 20'h900;
   assign is_rule         = addr[19:8] == 12'h009 && addr[3:2] != 2'b11;
   assign is_bin          = addr[19:8] == 12'h00A;
 
-  // sticky status
-  logic link_falls, half_reported, status_write;
+  // sticky events
+  logic link_falls, half_reported, events_write;
 
   assign link_falls    = status_update && link_up && !data_rise[0];
   assign half_reported = status_update && data_rise[0] && !data_rise[3];
-  assign status_write  = take && is_status && request.write;
+  assign events_write  = take && is_events && request.write;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       link_lost        <= 1'b0;
       half_duplex_seen <= 1'b0;
     end else begin
-      if (status_write && request.wdata[3]) link_lost <= 1'b0;
+      if (events_write && request.wdata[0]) link_lost <= 1'b0;
       if (link_falls || kept) link_lost <= 1'b1;
-      if (status_write && request.wdata[4]) half_duplex_seen <= 1'b0;
+      if (events_write && request.wdata[1]) half_duplex_seen <= 1'b0;
       if (half_reported) half_duplex_seen <= 1'b1;
     end
   end
@@ -413,10 +414,12 @@ module rx_port
 
         if (addr[1:0] != 2'b00) begin
           response_valid <= 1'b1;
-        end else if (is_status) begin
+        end else if (is_status && !request.write) begin
           response_valid <= 1'b1;
-          response       <= '{rdata: {27'd0, half_duplex_seen, link_lost, full_duplex, gigabit, link_up},
-                              error: 1'b0};
+          response       <= '{rdata: {29'd0, full_duplex, gigabit, link_up}, error: 1'b0};
+        end else if (is_events) begin
+          response_valid <= 1'b1;
+          response       <= '{rdata: {30'd0, half_duplex_seen, link_lost}, error: 1'b0};
         end else if (is_control) begin
           response_valid <= 1'b1;
           response       <= '{rdata: {31'd0, clear_busy}, error: 1'b0};

@@ -402,10 +402,10 @@ module tb_rx;
 
     reg_access(1'b0, 20'h000, 0, data, error);
     check(!error && data == 32'h7, $sformatf("RX_STATUS 0x%0x", data));
-    reg_access(1'b1, 20'h000, 32'hFFFF_FFFF, data, error);
-    check(!error, "write to RX_STATUS accepted");
-    reg_access(1'b0, 20'h000, 0, data, error);
-    check(!error && data == 32'h7, $sformatf("RX_STATUS 0x%0x after a write", data));
+    reg_access(1'b1, 20'h000, 0, data, error);
+    check(error, "write to RX_STATUS refused");
+    reg_access(1'b0, 20'h014, 0, data, error);
+    check(!error && data == 32'h0, $sformatf("RX_EVENTS reads 0x%0x after power-up", data));
     reg_access(1'b0, 20'h010, 0, data, error);
     check(!error && data == 32'h0, $sformatf("RX_CTRL reads 0x%0x when idle", data));
 
@@ -435,7 +435,7 @@ module tb_rx;
     check(error, "write to a bin refused");
     reg_access(1'b1, 20'h008, 1, data, error);
     check(error, "write to LAT_REJECTED refused");
-    reg_access(1'b0, 20'h014, 0, data, error);
+    reg_access(1'b0, 20'h018, 0, data, error);
     check(error, "unknown address refused");
     reg_access(1'b0, 20'hB00, 0, data, error);
     check(error, "address past the bins refused");
@@ -804,27 +804,27 @@ module tb_rx;
     status_full_duplex = 1'b0;
     idle(8);
     reg_access(1'b0, 20'h000, 0, data, error);
-    check(!error && data[4:2] == 3'b100, $sformatf("RX_STATUS 0x%0x in half duplex", data));
-    reg_write(20'h000, 32'h10);
-    reg_access(1'b0, 20'h000, 0, data, error);
-    check(!error && data[4], "half duplex seen set again while the PHY reports it");
+    check(!error && data == 32'h3, $sformatf("RX_STATUS 0x%0x in half duplex", data));
+    reg_write(20'h014, 32'h2);
+    reg_access(1'b0, 20'h014, 0, data, error);
+    check(!error && data == 32'h2, $sformatf("RX_EVENTS 0x%0x, half duplex seen set again", data));
     status_full_duplex = 1'b1;
     idle(8);
-    reg_write(20'h000, 32'h10);
-    reg_access(1'b0, 20'h000, 0, data, error);
-    check(!error && data == 32'h7, $sformatf("RX_STATUS 0x%0x back in full duplex", data));
+    reg_write(20'h014, 32'h2);
+    reg_access(1'b0, 20'h014, 0, data, error);
+    check(!error && data == 32'h0, $sformatf("RX_EVENTS 0x%0x back in full duplex", data));
 
     status_link = 1'b0;
     idle(8);
     reg_access(1'b0, 20'h000, 0, data, error);
-    check(!error && data[3] && !data[0], $sformatf("RX_STATUS 0x%0x with the link down", data));
+    check(!error && data == 32'h6, $sformatf("RX_STATUS 0x%0x with the link down", data));
     status_link = 1'b1;
     idle(8);
-    reg_access(1'b0, 20'h000, 0, data, error);
-    check(!error && data == 32'hF, $sformatf("RX_STATUS 0x%0x with the link back", data));
-    reg_write(20'h000, 32'h8);
-    reg_access(1'b0, 20'h000, 0, data, error);
-    check(!error && data == 32'h7, $sformatf("RX_STATUS 0x%0x after clearing link lost", data));
+    reg_access(1'b0, 20'h014, 0, data, error);
+    check(!error && data == 32'h1, $sformatf("RX_EVENTS 0x%0x with the link back", data));
+    reg_write(20'h014, 32'h1);
+    reg_access(1'b0, 20'h014, 0, data, error);
+    check(!error && data == 32'h0, $sformatf("RX_EVENTS 0x%0x after clearing link lost", data));
   endtask
 
   task automatic cut_frame();
@@ -878,9 +878,9 @@ module tb_rx;
     reset_clears = 1'b1;
     idle(20);
 
-    reg_access(1'b0, 20'h000, 0, data, error);
-    check(!error && data == 32'hF, $sformatf("RX_STATUS 0x%0x after a cable pull", data));
-    reg_write(20'h000, 32'h8);
+    reg_access(1'b0, 20'h014, 0, data, error);
+    check(!error && data == 32'h1, $sformatf("RX_EVENTS 0x%0x after a cable pull", data));
+    reg_write(20'h014, 32'h1);
     reg_access(1'b0, 20'h004, 0, data, error);
     check(!error && data == {stamp_enable, 11'd0, stamp_rule, 5'd0, stamp_offset},
           $sformatf("LAT_CTRL kept, reads 0x%08x", data));
