@@ -40,6 +40,16 @@ module tb_rx;
     .link_up, .gigabit, .pause_valid, .pause_quanta
   );
 
+  // reset kind on a 25 MHz reference, checked alone at the start of the run
+  logic       clk_ref = 1'b0;
+  logic [3:0] soft_reset = '0;
+  logic [3:0] port_in_reset = '1;
+  logic [3:0] clears;
+
+  always #20 clk_ref = ~clk_ref;
+
+  rx_reset_kind kind (.clk_ref, .soft_reset, .port_in_reset, .clears);
+
   // results
   int passed = 0;
   int failed = 0;
@@ -898,6 +908,44 @@ module tb_rx;
       send(.stamp(1), .latency(longint'(n) * 300));
     end
   endtask
+
+  // Port 0 is pulled, port 1 soft reset, port 2 pulled with SOFT_RESET set during the
+  // hold, port 3 pulled after a soft reset.
+  task automatic reset_kind_checks();
+    repeat (4) @(posedge clk_ref);
+    check(clears == 4'b1111, $sformatf("reset kind 0x%0x at power-up", clears));
+    port_in_reset = '0;
+    repeat (4) @(posedge clk_ref);
+    check(clears == 4'b1111, "reset kind kept after the power-up release");
+
+    soft_reset[1] = 1'b1;
+    soft_reset[3] = 1'b1;
+    repeat (3) @(posedge clk_ref);
+    port_in_reset[1] = 1'b1;
+    port_in_reset[3] = 1'b1;
+    repeat (4) @(posedge clk_ref);
+    soft_reset[1] = 1'b0;
+    soft_reset[3] = 1'b0;
+    repeat (4) @(posedge clk_ref);
+    port_in_reset[1] = 1'b0;
+    port_in_reset[3] = 1'b0;
+    repeat (4) @(posedge clk_ref);
+
+    port_in_reset[0] = 1'b1;
+    port_in_reset[2] = 1'b1;
+    port_in_reset[3] = 1'b1;
+    repeat (4) @(posedge clk_ref);
+    soft_reset[2] = 1'b1;
+    repeat (4) @(posedge clk_ref);
+    soft_reset[2] = 1'b0;
+    repeat (4) @(posedge clk_ref);
+    check(clears == 4'b0110, $sformatf("reset kind 0x%0x during the holds", clears));
+    port_in_reset = '0;
+    repeat (8) @(posedge clk_ref);
+    check(clears == 4'b0110, $sformatf("reset kind 0x%0x after the releases", clears));
+  endtask
+
+  initial reset_kind_checks();
 
   // These also run from processes of their own.
   event burst_start;
