@@ -49,7 +49,6 @@ module rx_counters (
 
   logic [15:0] slot_add [SLOTS];
 
-  // Nothing is added during a clear pass, so a frame is either cleared or counted whole.
   always_comb begin
     for (int k = 0; k < SLOTS; k++) slot_add[k] = '0;
     if (frame_valid && frame_good) begin
@@ -60,7 +59,6 @@ module rx_counters (
     if (frame_valid && !frame_good) slot_add[4'(frame_class)] = 16'd1;
     slot_add[9]  = {15'd0, stamped};
     slot_add[10] = {15'd0, rejected};
-    if (memory_clearing) for (int k = 0; k < SLOTS; k++) slot_add[k] = '0;
   end
 
   logic [15:0]      pending [SLOTS];
@@ -73,8 +71,10 @@ module rx_counters (
 
   // A slot stays in use from its pick until its write, so it is never read while an
   // older update of the same counter is still in the pipeline. The pick is refilled
-  // only when empty, which keeps the issue decision out of the pending adders.
-  assign load      = memory_clearing || pick_valid ? '0 : scan & pending_nonzero & ~in_use;
+  // only when empty, which keeps the issue decision out of the pending adders. A clear
+  // pass empties the slots in every cycle, so a frame that ends before the pass ends
+  // is not counted.
+  assign load      = pick_valid ? '0 : scan & pending_nonzero & ~in_use;
   assign load_pick = |load;
 
   always_comb begin
@@ -89,7 +89,7 @@ module rx_counters (
       scan            <= SLOTS'(1);
       scan_slot       <= '0;
       pick_valid      <= 1'b0;
-    end else if (clear_start) begin
+    end else if (memory_clearing) begin
       for (int k = 0; k < SLOTS; k++) pending[k] <= '0;
       pending_nonzero <= '0;
       in_use          <= '0;
@@ -141,7 +141,7 @@ module rx_counters (
       queue_write <= '0;
       queue_read  <= '0;
       queue_empty <= 1'b1;
-    end else if (clear_start || memory_clearing) begin
+    end else if (memory_clearing) begin
       queue_write <= '0;
       queue_read  <= '0;
       queue_empty <= 1'b1;

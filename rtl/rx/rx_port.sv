@@ -123,7 +123,8 @@ module rx_port
 
   logic [31:0] crc;
   logic [10:0] byte_count;
-  logic        symbol_seen, vlan_tagged, frame_done, frame_odd, odd_error, sfd;
+  logic        symbol_seen, frame_done, frame_odd, odd_error, sfd;
+  logic        crc_good, is_runt, is_oversized, is_pause;
   logic [47:0] destination;
   logic [15:0] ether_type, opcode, quanta_field;
 
@@ -176,7 +177,8 @@ module rx_port
 
   // frame contents
   // These are written from the SFD on and read only at the frame end, which always
-  // follows an SFD, so they need no reset.
+  // follows an SFD, so they need no reset. The size, FCS and pause checks are
+  // registered as RX_DV falls, a cycle ahead of the frame end that reads them.
   always_ff @(posedge clk) begin
     if (state == BODY && byte_strobe) begin
       crc <= crc_step(crc, byte_data);
@@ -187,9 +189,12 @@ module rx_port
     end
 
     if (state == BODY && !byte_strobe && !in_burst) begin
-      frame_odd   <= odd_nibble;
-      odd_error   <= odd_nibble && byte_error;
-      vlan_tagged <= ether_type == 16'h8100;
+      frame_odd    <= odd_nibble;
+      odd_error    <= odd_nibble && byte_error;
+      crc_good     <= crc == 32'hDEBB20E3;
+      is_runt      <= byte_count < 11'd64;
+      is_oversized <= byte_count > (ether_type == 16'h8100 ? 11'd1522 : 11'd1518);
+      is_pause     <= destination == 48'h0180C2000001 && ether_type == 16'h8808 && opcode == 16'h0001;
     end
 
     if (state != BODY && byte_strobe && byte_data == 8'hD5) crc <= '1;
@@ -211,13 +216,8 @@ module rx_port
   localparam logic [2:0] COUNT_RUNT      = 3'd6;
   localparam logic [2:0] COUNT_OVERSIZED = 3'd7;
 
-  logic       crc_good, is_runt, is_oversized, is_good, is_pause;
+  logic       is_good;
   logic [2:0] error_index;
-
-  assign crc_good     = crc == 32'hDEBB20E3;
-  assign is_runt      = byte_count < 11'd64;
-  assign is_oversized = byte_count > (vlan_tagged ? 11'd1522 : 11'd1518);
-  assign is_pause     = destination == 48'h0180C2000001 && ether_type == 16'h8808 && opcode == 16'h0001;
 
   always_comb begin
     is_good     = 1'b0;
@@ -246,7 +246,7 @@ module rx_port
   // The kind crosses from the ref domain as a level that is steady from well before
   // the release, so after 8 cycles the synchronized copy is settled. Until then no
   // frame is counted and register requests wait in the request register.
-  logic       clears_now, settling, settle_end, wipe, kept;
+  logic       clears_now, settling, wipe, kept;
   logic [2:0] settle_count;
 
   sync_bits kind_sync (.clk, .rst, .d(reset_clears), .q(clears_now));
@@ -255,15 +255,17 @@ module rx_port
     if (rst) begin
       settling     <= 1'b1;
       settle_count <= '0;
-    end else if (settling) begin
-      settle_count <= settle_count + 1'b1;
-      if (settle_count == 3'd7) settling <= 1'b0;
+      wipe         <= 1'b0;
+      kept         <= 1'b0;
+    end else begin
+      wipe <= settling && settle_count == 3'd6 && clears_now;
+      kept <= settling && settle_count == 3'd6 && !clears_now;
+      if (settling) begin
+        settle_count <= settle_count + 1'b1;
+        if (settle_count == 3'd7) settling <= 1'b0;
+      end
     end
   end
-
-  assign settle_end = settling && settle_count == 3'd7;
-  assign wipe       = settle_end && clears_now;
-  assign kept       = settle_end && !clears_now;
 
   // frame result
   // Frames that end during a clear pass are not counted.
@@ -352,38 +354,55 @@ module rx_port
 
   assign take = request_valid && !settling;
 
-  // register slave
+  // address decode
+  // The decode is registered as well, so the access below starts from flags.
   logic [19:0] addr;
+  logic        command_valid, unaligned;
   logic        is_status, is_latency_ctrl, is_rejected, is_control, is_events, is_counter, is_rule, is_bin;
+  reg_req_t    command;
+
+  assign addr = request.addr;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) command_valid <= 1'b0;
+    else     command_valid <= take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      command         <= request;
+      unaligned       <= addr[1:0] != 2'b00;
+      is_status       <= addr == 20'h000;
+      is_latency_ctrl <= addr == 20'h004;
+      is_rejected     <= addr[19:3] == 17'h1;
+      is_control      <= addr == 20'h010;
+      is_events       <= addr == 20'h014;
+      is_counter      <= addr >= 20'h100 && addr < 20'h900;
+      is_rule         <= addr[19:8] == 12'h009 && addr[3:2] != 2'b11;
+      is_bin          <= addr[19:8] == 12'h00A;
+    end
+  end
+
+  // register slave
   logic        match_read_open, link_lost, half_duplex_seen, response_valid;
   logic [31:0] high_latch;
   reg_resp_t   response;
-
-  assign addr            = request.addr;
-  assign is_status       = addr == 20'h000;
-  assign is_latency_ctrl = addr == 20'h004;
-  assign is_rejected     = addr[19:3] == 17'h1;
-  assign is_control      = addr == 20'h010;
-  assign is_events       = addr == 20'h014;
-  assign is_counter      = addr >= 20'h100 && addr < 20'h900;
-  assign is_rule         = addr[19:8] == 12'h009 && addr[3:2] != 2'b11;
-  assign is_bin          = addr[19:8] == 12'h00A;
 
   // sticky events
   logic link_falls, half_reported, events_write;
 
   assign link_falls    = status_update && link_up && !data_rise[0];
   assign half_reported = status_update && data_rise[0] && !data_rise[3];
-  assign events_write  = take && is_events && request.write;
+  assign events_write  = command_valid && is_events && command.write;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       link_lost        <= 1'b0;
       half_duplex_seen <= 1'b0;
     end else begin
-      if (events_write && request.wdata[0]) link_lost <= 1'b0;
+      if (events_write && command.wdata[0]) link_lost <= 1'b0;
       if (link_falls || kept) link_lost <= 1'b1;
-      if (events_write && request.wdata[1]) half_duplex_seen <= 1'b0;
+      if (events_write && command.wdata[1]) half_duplex_seen <= 1'b0;
       if (half_reported) half_duplex_seen <= 1'b1;
     end
   end
@@ -409,12 +428,12 @@ module rx_port
       host_read      <= 1'b0;
       clear_request  <= 1'b0;
 
-      if (take) begin
+      if (command_valid) begin
         response <= '{rdata: 32'd0, error: 1'b1};
 
-        if (addr[1:0] != 2'b00) begin
+        if (unaligned) begin
           response_valid <= 1'b1;
-        end else if (is_status && !request.write) begin
+        end else if (is_status && !command.write) begin
           response_valid <= 1'b1;
           response       <= '{rdata: {29'd0, full_duplex, gigabit, link_up}, error: 1'b0};
         end else if (is_events) begin
@@ -423,19 +442,19 @@ module rx_port
         end else if (is_control) begin
           response_valid <= 1'b1;
           response       <= '{rdata: {31'd0, clear_busy}, error: 1'b0};
-          clear_request  <= request.write && request.wdata[0];
+          clear_request  <= command.write && command.wdata[0];
         end else if (is_latency_ctrl || is_rule) begin
-          match_write    <= is_rule && request.write;
-          latency_write  <= is_latency_ctrl && request.write;
-          match_read     <= is_rule && !request.write;
-          latency_read   <= is_latency_ctrl && !request.write;
+          match_write    <= is_rule && command.write;
+          latency_write  <= is_latency_ctrl && command.write;
+          match_read     <= is_rule && !command.write;
+          latency_read   <= is_latency_ctrl && !command.write;
           // Rule writes in a clear pass are answered once they land.
-          response_valid <= request.write && (is_latency_ctrl || rules_ready);
+          response_valid <= command.write && (is_latency_ctrl || rules_ready);
           response.error <= 1'b0;
-        end else if ((is_rejected || is_counter || is_bin) && !request.write) begin
+        end else if ((is_rejected || is_counter || is_bin) && !command.write) begin
           if (clearing) begin
             response_valid <= 1'b1;
-          end else if (addr[2]) begin
+          end else if (command.addr[2]) begin
             response_valid <= 1'b1;
             response       <= '{rdata: high_latch, error: 1'b0};
           end else begin
@@ -463,10 +482,10 @@ module rx_port
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      match_addr  <= {addr[7:4], addr[3:2]};
-      config_data <= request.wdata;
-      host_index  <= is_rejected ? 9'd288 : is_bin ? {4'b1000, addr[7:3]} : {1'b0, addr[10:3] - 8'h20};
+    if (command_valid) begin
+      match_addr  <= {command.addr[7:4], command.addr[3:2]};
+      config_data <= command.wdata;
+      host_index  <= is_rejected ? 9'd288 : is_bin ? {4'b1000, command.addr[7:3]} : {1'b0, command.addr[10:3] - 8'h20};
     end
   end
 
