@@ -42,3 +42,4 @@ The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails
 | `2026-12-21-rates.md` | 2.5 ms rate runs | 64- and 65-byte four-port runs and two more match the model |
 | `2026-12-22-fifth-place.md` | fifth placement, 12 % fewer LUT cells | placed at 70 % on four seeds, routing levelled out at 6,616 to 12,611 overused wires |
 | `2026-12-22-sixth-place.md` | sixth placement, EBR plan, untimed placement and routing | routed on two seeds, every clock but clk_ref and clk_host misses; crossings 207 of 213 groups pass |
+| `2026-12-22-rx-out-of-context.md` | rx_port out of context after the full receive side | 184.7 and 181.4 MHz against 167 on seeds 1 and 2 |
