@@ -12,9 +12,18 @@ from pathlib import Path
 NUM_PORTS = 4
 LOOKAHEAD_NS = 100_000
 FIRST_ANSWER_NS = 2_500
+# A stop write reaches the scheduler within this time of its AT, bridge stalls included
+STOP_TAKEN_NS = 20_000
 COUNTERS = ("FRAMES_SENT", "SHORT_GAPS", "DROPPED", "PAUSES", "LATE_DATA", "SLIP_MAX", "SLIP_COUNT")
 CHANNELS = "AB"
 SLIP_BINS = 16
+
+# The rx-domain time base lags the tx one and the SFD is seen a few cycles
+# after the pins, neither by a specified amount, so a latency is judged to
+# within this many rx cycles. A frame is in the counters 128 rx cycles after
+# RX_DV falls at the latest.
+RX_LAG_CYCLES = 12
+RX_SETTLE_CYCLES = 128
 
 
 class CheckError(Exception):
@@ -53,6 +62,7 @@ def model_input(folder):
     shutil.copytree(folder / "scenario", target)
     streams = json.loads((target / "streams.json").read_text())
     streams["go_time_ns"] = summary["go_time_ns"]
+    apply_later_gos(folder, summary, target, streams)
     options = case_options(folder)
     if "stop_time_ns" in options:
         streams["stop_time_ns"] = options["stop_time_ns"]
@@ -63,10 +73,82 @@ def model_input(folder):
     document = json.loads(events.read_text())
     if options.get("rejoin_after_lookahead", False):
         rejoin_after_tx_reset(folder, document["events"])
+    check_stop_events(folder, document["events"])
     extra = options.get("events", [])
     document["events"] = sorted(document["events"] + extra, key=lambda item: item["tx_cycle"])
     (target / "events.json").write_text(json.dumps(document, indent=1) + "\n")
     print(f"model input: go at {summary['go_time_ns']} ns, {len(document['events'])} events")
+
+
+def later_go_table(folder):
+    with open(folder / "case.toml", "rb") as handle:
+        return tomllib.load(handle).get("later_go", [])
+
+
+def apply_later_gos(folder, summary, target, streams):
+    """The model knows one go. A stream that a later go releases plays as if the
+    first go had released it, unless its start is earlier than that go's time
+    plus H, and then it is refused there. Streams that no go releases (a GO with
+    bit 1 set or a refused GO write) and refused ones leave the model's table
+    and registers, and the refusals are added to the model's REFUSED."""
+    table = later_go_table(folder)
+    releasing = [go for go in table if go.get("value", 1) == 1 and go.get("status", 0) == 0]
+    if "go_count" not in summary:
+        raise CheckError("tb_summary.txt gives no go_count")
+    started = summary["go_count"]
+    go_times = [summary["go_time_ns"]] + [summary[f"go_time_ns_{number}"] for number in range(2, started + 1)]
+
+    removed = set()
+    refused = 0
+    for go in table:
+        if go in releasing:
+            # A go the design did not start is played as the case expects it, with no refusal.
+            index = 1 + releasing.index(go)
+            go_time = go_times[index] if index < len(go_times) else 0
+            for row in streams["streams"]:
+                if row["id"] in go.get("streams", []) and row["start_ns"] < go_time + LOOKAHEAD_NS:
+                    removed.add(row["id"])
+                    refused += 1
+        else:
+            removed.update(go.get("streams", []))
+    streams["streams"] = [row for row in streams["streams"] if row["id"] not in removed]
+
+    # The model checks that the register writes arm exactly its streams.
+    path = target / "registers.txt"
+    kept = []
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        address = int(fields[1], 16)
+        if 0x200000 <= address < 0x208000 and (address - 0x200000) // 0x20 in removed:
+            continue
+        kept.append(line)
+    path.write_text("\n".join(kept) + "\n")
+    (folder / "later_go.json").write_text(json.dumps({"go_times_ns": go_times, "refused": refused,
+                                                      "not_played": sorted(removed),
+                                                      "expected_gos": 1 + len(releasing)}) + "\n")
+    if table:
+        print(f"later gos: judged at {go_times[1:]} ns, {refused} refused, streams {sorted(removed)} not played")
+
+
+def check_stop_events(folder, events):
+    """Every stop the case writes must appear once in the design's events, taken by
+    the scheduler between its AT and STOP_TAKEN_NS later, and no other stop."""
+    with open(folder / "case.toml", "rb") as handle:
+        stops = {stop["stream"]: stop["at_ns"] for stop in tomllib.load(handle).get("stops", [])}
+    logged = {}
+    for event in events:
+        if event["kind"] != "stop":
+            continue
+        if event["stream"] in logged:
+            raise CheckError(f"stream {event['stream']} was stopped twice")
+        logged[event["stream"]] = event["tx_cycle"] * 8
+    if set(logged) != set(stops):
+        raise CheckError(f"the design stopped streams {sorted(logged)}, the case stops {sorted(stops)}")
+    for stream, taken in sorted(logged.items()):
+        if not stops[stream] <= taken <= stops[stream] + STOP_TAKEN_NS:
+            raise CheckError(f"stream {stream}: stop written at {stops[stream]} ns was taken at {taken} ns")
+        print(f"stop of stream {stream}: written at {stops[stream]} ns, taken at {taken} ns, "
+              f"limit {taken + LOOKAHEAD_NS} ns")
 
 
 def rejoin_after_tx_reset(folder, events):
@@ -188,9 +270,77 @@ def check_first_answers(folder):
     return 1 if problems else 0
 
 
+def check_later_gos(folder):
+    """Every later GO write must end with the status the case gives (0 unless
+    said otherwise), and the design must start one go for each that releases."""
+    table = later_go_table(folder)
+    if not table:
+        return 0
+    reads = folder / "reads.txt"
+    statuses = {}
+    for line in reads.read_text().splitlines():
+        fields = line.split()
+        if fields[0].startswith("GO."):
+            statuses[fields[0]] = int(fields[3])
+    problems = []
+    for number, go in enumerate(table, 2):
+        name = f"GO.{number}"
+        wanted = go.get("status", 0)
+        if name not in statuses:
+            problems.append(f"{name} write was not logged")
+        elif statuses[name] != wanted:
+            problems.append(f"{name} write of {go.get('value', 1)} ended with status {statuses[name]}, "
+                            f"expected {wanted}")
+    expected = json.loads((folder / "later_go.json").read_text())["expected_gos"]
+    started = read_summary(folder)["go_count"]
+    if started != expected:
+        problems.append(f"the design started {started} gos, the case expects {expected}")
+    for line in problems:
+        print(f"  counter: {line}")
+    print(f"later gos: {len(table)} written, {started} gos started, {len(problems)} problems")
+    return 1 if problems else 0
+
+
+def check_slip_reads(folder):
+    """With slip_read_within_cycles, every sched reset release must be followed by
+    a slip register access that the slip loop takes within that many sched cycles."""
+    within = case_options(folder).get("slip_read_within_cycles")
+    if within is None:
+        return 0
+    path = folder / "slip_accesses.txt"
+    if not path.is_file():
+        raise CheckError(f"{path} is missing, slip register accesses were not logged")
+    accesses = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 3:
+            raise CheckError(f"{path}:{number}: cannot read {line!r}")
+        accesses.append((int(fields[0], 16), int(fields[1]), int(fields[2])))
+    releases = [int(line.split()[2]) for line in (folder / "resets.txt").read_text().splitlines()
+                if line.startswith("sched release")]
+    if not releases:
+        raise CheckError("the case reads slip registers after a sched reset and none was released")
+    problems = 0
+    for release in releases:
+        after = [item for item in accesses if item[2] >= release]
+        if not after:
+            print(f"  counter: no slip register access after the sched release at {release} ns")
+            problems += 1
+            continue
+        address, cycles, _ = after[0]
+        print(f"slip reads: first access ({address:05x}) {cycles} sched cycles after the release at {release} ns")
+        if cycles > within:
+            print(f"  counter: first slip register access {cycles} sched cycles after the release, "
+                  f"later than {within}")
+            problems += 1
+    return 1 if problems else 0
+
+
 def check_counters(folder):
     """Counters the host logged at the end against the model's summary."""
-    failed = check_first_answers(folder) | check_posts(folder)
+    failed = check_first_answers(folder) | check_posts(folder) | check_later_gos(folder) | check_slip_reads(folder)
     if not case_options(folder).get("counters", True):
         print("counters: not compared in this case")
         return failed
@@ -206,12 +356,20 @@ def check_counters(folder):
             wanted = model["ports"][port][name] & 0xFFFFFFFF
             if reads[key] != wanted:
                 problems.append(f"{key} is {reads[key]}, model {wanted}")
-    if reads.get("REFUSED") != model["refused"]:
-        problems.append(f"REFUSED is {reads.get('REFUSED')}, model {model['refused']}")
+    refused = model["refused"] + later_refusals(folder)
+    if reads.get("REFUSED") != refused:
+        problems.append(f"REFUSED is {reads.get('REFUSED')}, model {refused}")
     for line in problems:
         print(f"  counter: {line}")
     print(f"counters: {len(problems)} differences")
     return 1 if problems or failed else 0
+
+
+def later_refusals(folder):
+    path = folder / "later_go.json"
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    return json.loads(path.read_text())["refused"]
 
 
 def read_words(folder):
@@ -387,6 +545,159 @@ def check_rates(folder):
     return 1 if problems else 0
 
 
+def receive_model(folder, bursts):
+    """One receive model per port, with the rule writes of the host program."""
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+    from jcrmodel.receive import Burst, ReceivePort
+    ports = [ReceivePort() for _ in range(NUM_PORTS)]
+    started = False
+    for number, line in enumerate((folder / "host.txt").read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0] not in ("W", "AT"):
+            continue
+        if fields[0] == "AT":
+            started = True
+            continue
+        address = int(fields[1], 16)
+        domain = address >> 20
+        if 4 <= domain < 4 + NUM_PORTS:
+            if started:
+                raise CheckError(f"host.txt:{number}: a receive register written after the start is not modelled")
+            ports[domain - 4].write(address & 0xFFFFF, int(fields[2], 16))
+    for record in bursts:
+        model = ports[record["port"]]
+        model.lag_ns = RX_LAG_CYCLES * (8 if record["gigabit"] else 40)
+        result = model.receive(Burst(bytes.fromhex(record["data"]), record["gigabit"], record["odd"],
+                                     () if record["error_at"] < 0 else (record["error_at"],),
+                                     record["start_ns"], record["end_ns"], lead_nibble=record["lead"]))
+        record["class"] = result.kind if result else "none"
+    return ports
+
+
+def read_timed(folder):
+    """Reads of reads.txt in order, each as (name, value, status, reply time)."""
+    reads = []
+    for number, line in enumerate((folder / "reads.txt").read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 5:
+            raise CheckError(f"reads.txt:{number}: cannot read {line!r}")
+        if fields[0] != "first_answer":
+            reads.append((fields[0], int(fields[2], 16), int(fields[3]), int(fields[4])))
+    return reads
+
+
+def check_receive(folder, changed=None):
+    """Every receive counter, bin and LAT_REJECTED the host read, against the
+    receive model fed with the bursts the PHY models drove."""
+    with open(folder / "case.toml", "rb") as handle:
+        case = tomllib.load(handle)
+    if not any(key in case for key in ("rx", "rx_forward", "rx_rules", "rx_latency")):
+        print("receive: not in this case")
+        return 0
+    path = folder / "rx_frames.jsonl"
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    bursts = [json.loads(line) for line in path.read_text().splitlines()]
+    prepared = {item["id"]: item for item in json.loads((folder / "rx_prepared.json").read_text())}
+    problems = []
+
+    # the bursts the bench drove are those the case asked for
+    go_time = read_summary(folder)["go_time_ns"]
+    sent = {}
+    for record in bursts:
+        if record["start_ns"] < go_time and (record["id"] >= 0 or record["id"] <= -2):
+            problems.append(f"port {record['port']}: burst {record['id']} started at {record['start_ns']} ns, "
+                            f"before the go at {go_time} ns")
+        if record["id"] < 0:
+            continue
+        item = prepared.get(record["id"])
+        if item is None or (item["port"], item["data"], item["error_at"], item["odd"], item["lead"]) != \
+                (record["port"], record["data"], record["error_at"], record["odd"], record["lead"]):
+            problems.append(f"port {record['port']}: burst {record['id']} is not the one prepared")
+        sent[item["entry"]] = sent.get(item["entry"], 0) + 1
+    for number, entry in enumerate(case.get("rx", [])):
+        if sent.get(number, 0) != entry.get("count", 1):
+            problems.append(f"rx[{number}]: {sent.get(number, 0)} bursts driven, {entry.get('count', 1)} asked for")
+
+    ports = receive_model(folder, bursts)
+
+    # classes worked by hand in the case
+    for record in bursts:
+        if record["id"] >= 0 and record["class"] != prepared[record["id"]]["expect"]:
+            problems.append(f"port {record['port']}: burst {record['id']} is {record['class']} by the model, "
+                            f"the case expects {prepared[record['id']]['expect']}")
+    for port, model in enumerate(ports):
+        for result in model.ambiguous:
+            problems.append(f"port {port}: latency {result.latency_ns} ns of the frame at {result.start_ns} ns "
+                            f"lies within {model.lag_ns} ns of a bin edge")
+
+    # final reads
+    reads = read_timed(folder)
+    values = {}
+    for name, value, status, _ in reads:
+        if status != 0:
+            problems.append(f"{name} read with status {status}")
+        values[name] = value
+    compared = 0
+    for name in [name for name in values if name.startswith("RX.") and not name.endswith(".HI")]:
+        _, port, register = name.split(".", 2)
+        if name + ".HI" not in values:
+            problems.append(f"{name}.HI was not read")
+            continue
+        seen = values[name] | values[name + ".HI"] << 32
+        wanted = ports[int(port)].value(register)
+        if name == changed:
+            wanted += 1
+        compared += 1
+        if seen != wanted:
+            problems.append(f"{name} is {seen}, model {wanted}")
+    if compared == 0:
+        problems.append("no receive register was read at the end")
+
+    # counter 9 is the bins and LAT_REJECTED together, in the design's own reads
+    for port in range(NUM_PORTS):
+        names = [f"RX.{port}.COUNTER.9", f"RX.{port}.LAT_REJECTED"] + [f"RX.{port}.HIST.{index}" for index in range(32)]
+        if all(name in values for name in names):
+            stamped_frames, *parts = [values[name] | values.get(name + ".HI", 0) << 32 for name in names]
+            if stamped_frames != sum(parts):
+                problems.append(f"port {port}: counter 9 is {stamped_frames}, the bins and LAT_REJECTED {sum(parts)}")
+
+    # reads while frames arrive, each bounded by its group's mark and its own reply
+    live = 0
+    mark = None
+    for index, (name, value, status, reply) in enumerate(reads):
+        if name.startswith("RXMARK."):
+            mark = reply
+        if not name.startswith("RXLIVE.") or name.endswith(".HI"):
+            continue
+        _, group, time, port, register = name.split(".", 4)
+        high_word = reads[index + 1] if index + 1 < len(reads) else None
+        if high_word is None or high_word[0] != name + ".HI":
+            problems.append(f"{name}.HI was not read after {name}")
+            continue
+        if mark is None:
+            raise CheckError(f"{name} has no mark read before it")
+        port = int(port)
+        settle = RX_SETTLE_CYCLES * (8 if case["image"].get("ports", {}).get(str(port), {}).get("speed", 1000)
+                                     == 1000 else 40)
+        low, high = ports[port].bounds(register, mark - settle, reply)
+        seen = value | high_word[1] << 32
+        live += 1
+        if not low <= seen <= high:
+            problems.append(f"{name} read {seen} between {mark} and {reply} ns, model {low} to {high}")
+
+    classes = {}
+    for record in bursts:
+        classes[record["class"]] = classes.get(record["class"], 0) + 1
+    stamped = sum(len([result for result in model.results if result.latency_ns is not None]) for model in ports)
+    print(f"receive: {len(bursts)} bursts (" + ", ".join(f"{count} {name}" for name, count in sorted(classes.items()))
+          + f"), {stamped} stamped, {compared} registers compared at the end, {live} read while counting")
+    for line in problems[:40]:
+        print(f"  receive: {line}")
+    print(f"receive: {len(problems)} differences")
+    return 1 if problems else 0
+
+
 def corrupt(folder):
     """Flip one bit in the first sent frame of observed.jsonl."""
     path = folder / "observed.jsonl"
@@ -407,8 +718,10 @@ def corrupt(folder):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("step", choices=("model-input", "cut", "counters", "corrupt", "order", "rates"))
+    parser.add_argument("step", choices=("model-input", "cut", "counters", "corrupt", "order", "rates", "receive"))
     parser.add_argument("folder")
+    parser.add_argument("--change", metavar="RX.P.NAME",
+                        help="receive step: expect one more in this register, which must then fail")
     arguments = parser.parse_args(argv)
     folder = Path(arguments.folder)
     try:
@@ -420,6 +733,8 @@ def main(argv=None):
             return check_counters(folder)
         elif arguments.step == "rates":
             return check_rates(folder)
+        elif arguments.step == "receive":
+            return check_receive(folder, arguments.change)
         elif arguments.step == "order":
             return check_order_only(folder) if case_options(folder).get("order_only", False) else 2
         else:

@@ -197,7 +197,8 @@ module jcr_top
   ring_entry_t  ring_wr_entry [NUM_PORTS];
   logic         wm_valid [NUM_PORTS];
   logic [TIME_W-1:0] wm_value [NUM_PORTS];
-  logic         any_enabled;
+  logic         config_locked;
+  logic [NUM_PORTS-1:0] ring_idle;
   logic [7:0]   group_map;
   logic         post_valid [NUM_PORTS];
   logic         post_ready [NUM_PORTS];
@@ -217,8 +218,8 @@ module jcr_top
     .desc_rsp_valid(desc_rsp_valid), .desc_rsp_ready(desc_rsp_ready),
     .desc_rsp_tag(desc_rsp_tag), .desc_rsp_data(desc_rsp_data),
     .ring_wr_valid(ring_wr_valid), .ring_wr_ready(ring_wr_ready), .ring_wr_entry(ring_wr_entry),
-    .wm_valid(wm_valid), .wm_value(wm_value),
-    .any_enabled(any_enabled), .group_map(group_map)
+    .wm_valid(wm_valid), .wm_value(wm_value), .ring_idle(ring_idle),
+    .config_locked(config_locked), .group_map(group_map)
   );
 
   slip_loop slip (
@@ -229,7 +230,8 @@ module jcr_top
     .group_map(group_map), .port_gigabit(port_gigabit_sched),
     .post_valid(post_valid), .post_ready(post_ready), .post(post),
     .reg_valid(slip_reg_valid), .reg_req(slip_reg_req),
-    .reg_resp_valid(slip_reg_resp_valid), .reg_resp(slip_reg_resp)
+    .reg_resp_valid(slip_reg_resp_valid), .reg_resp(slip_reg_resp),
+    .ring_idle(ring_idle)
   );
 
   // memory
@@ -287,16 +289,17 @@ module jcr_top
   logic        tx_ctl [NUM_PORTS];
   logic [3:0]  txd [NUM_PORTS];
 
-  // The top-level testbench probes these and the receive speed by hierarchy.
+  logic        rx_gigabit [NUM_PORTS];
+
+  // The top-level testbench probes these by hierarchy.
   // verilator lint_off UNUSEDSIGNAL
   logic        launch_pulse [NUM_PORTS];
   logic        pause_applied [NUM_PORTS];
   logic        link_event [NUM_PORTS];
-  logic        rx_gigabit [NUM_PORTS];
   // verilator lint_on UNUSEDSIGNAL
 
   tx_top transmit (
-    .clk_tx(clk_tx), .rst_tx(rst_tx),
+    .clk_tx(clk_tx), .rst_tx(rst_tx), .rst_time(rst_time),
     .reg_valid(domain_reg_valid[DOMAIN_TX]), .reg_req(domain_reg_req[DOMAIN_TX]),
     .reg_resp_valid(domain_reg_resp_valid[DOMAIN_TX]), .reg_resp(domain_reg_resp[DOMAIN_TX]),
     .tick(tick), .time_valid(time_valid_tx),
@@ -305,7 +308,7 @@ module jcr_top
     .wm_valid(wm_valid), .wm_value(wm_value),
     .post_valid(post_valid), .post_ready(post_ready), .post(post),
     .rep_valid(rep_valid), .rep_ready(rep_ready), .rep(rep),
-    .any_enabled(any_enabled), .group_map(group_map),
+    .any_enabled(config_locked), .group_map(group_map),
     .flush(flush_tx),
     .line_req_valid(line_req_valid), .line_req_ready(line_req_ready),
     .line_req_line(line_req_line), .line_req_first_unit(line_req_first_unit),
@@ -315,7 +318,7 @@ module jcr_top
     .buf_wr_en(buf_wr_en), .buf_wr_addr(buf_wr_addr), .buf_wr_data(buf_wr_data),
     .line_retired(line_retired),
     .clk_rx(clk_rx), .rst_rx(rst_rx),
-    .link_up(link_up), .pause_valid(pause_valid), .pause_quanta(pause_quanta),
+    .link_up(link_up), .rx_gigabit(rx_gigabit), .pause_valid(pause_valid), .pause_quanta(pause_quanta),
     .rx_clock_present(rx_present),
     .rgmii_txc(txc), .rgmii_tx_ctl(tx_ctl), .rgmii_txd(txd),
     .port_gigabit(port_gigabit_tx),

@@ -142,10 +142,26 @@ module tb_top;
     string action;
     longint value;
     longint count;
+    longint period;
   } phy_action_t;
 
   phy_action_t phy_actions [NUM_PORTS][$];
   int          errors = 0;
+
+  // Received frames given byte for byte by the scenario, and each port's
+  // transmit copied into another port's receive
+  typedef struct {
+    byte data[$];
+    int  error_at;
+    bit  odd;
+    bit  lead;
+  } rx_frame_t;
+
+  rx_frame_t rx_frames[$];
+  int        forward_to [NUM_PORTS] = '{-1, -1, -1, -1};
+  longint    forward_delay [NUM_PORTS];
+  string     rx_lines [NUM_PORTS][$];
+  int        rx_collected = 0;
 
   function automatic void fail(string text);
     $display("tb: ERROR at %0.3f us: %s", $realtime / 1000.0, text);
@@ -188,6 +204,12 @@ module tb_top;
         "good", "crc", "alignment", "symbol", "dribble", "runt", "oversized":
                      repeat (item.count) phy.receive_frame(item.action, int'(item.value));
         "pause":     repeat (item.count) phy.receive_frame("pause", 64, int'(item.value));
+        "send":      for (longint i = 0; i < item.count; i++) begin
+                       int id;
+                       id = int'(item.value + i % item.period);
+                       phy.receive_bytes(rx_frames[id].data, rx_frames[id].error_at, rx_frames[id].odd, id,
+                                         rx_frames[id].lead);
+                     end
         "link":      phy.link = item.value != 0;
         "loopback":  phy.loopback = item.value != 0;
         "ppm":       phy.ppm = real'(item.value);
@@ -202,6 +224,42 @@ module tb_top;
                      end
         default:     fail($sformatf("unknown PHY action %s", item.action));
       endcase
+    end
+
+    // transmit copied to another port's receive
+    int forwarded = 0;
+
+    always @(posedge `PROBE_CLK_TX) begin
+      while (forwarded < phy.sent.size()) begin
+        if (forward_to[p] >= 0) begin
+          fork
+            automatic byte    burst[$] = phy.sent[forwarded].data;
+            automatic int     target = forward_to[p];
+            automatic longint delay = forward_delay[p];
+            begin
+              burst.push_front(8'hD5);
+              repeat (7) burst.push_front(8'h55);
+              #(real'(delay));
+              deliver(target, burst, -2 - p);
+            end
+          join_none
+        end
+        forwarded++;
+      end
+    end
+
+    // bursts driven on the receive side, for the receive model
+    always @(collect) begin
+      foreach (phy.rx_driven[i])
+        rx_lines[p].push_back($sformatf("{\"port\": %0d, \"id\": %0d, \"data\": \"%s\", \"odd\": %s, \"lead\": %s, \"error_at\": %0d, \"gigabit\": %s, \"start_ns\": %0d, \"end_ns\": %0d}",
+                                        p, phy.rx_driven[i].id, hex_string(phy.rx_driven[i].data),
+                                        phy.rx_driven[i].odd ? "true" : "false",
+                                        phy.rx_driven[i].lead ? "true" : "false", phy.rx_driven[i].error_at,
+                                        phy.rx_driven[i].gigabit ? "true" : "false", phy.rx_driven[i].start_ns,
+                                        phy.rx_driven[i].end_ns));
+      if (phy.rx_pending.size() != 0)
+        $display("tb: port %0d: %0d received bursts not yet driven at the end", p, phy.rx_pending.size());
+      rx_collected++;
     end
 
     // launches and reports
@@ -470,6 +528,25 @@ module tb_top;
       if (go_time_ns >= 0) reset_lines.push_back($sformatf("%s release %0d", reset_names[r], now_ns));
   end
 
+  // Slip register accesses as the slip loop takes them, in sched cycles from
+  // the last release of the sched reset (-1 before any)
+  string  slip_access_lines[$];
+  longint sched_cycles = -1;
+
+  always @(posedge `PROBE_CLK_SCHED) begin
+    if (`PROBE_RST_SCHED) sched_cycles = 0;
+    else if (sched_cycles >= 0) sched_cycles++;
+  end
+
+`ifndef GATE_NETLIST
+  always @(posedge `PROBE_CLK_SCHED) begin
+    reg_req_t request;
+    request = `PROBE_SLIP_REQ;
+    if (`PROBE_SLIP_REQ_VALID && go_time_ns >= 0)
+      slip_access_lines.push_back($sformatf("%05x %0d %0d", request.addr, sched_cycles, now_ns));
+  end
+`endif
+
   // A pause must take effect within 64 byte times of the end of the pause
   // frame, or at the end of the frame on the wire at that point.
 
@@ -506,12 +583,26 @@ module tb_top;
   assign go_started = `PROBE_GO_ACTIVE && !go_active_q;
 `endif
 
+  // Later gos are kept for the model, which judges their starts against them.
+  longint go_times[$];
+
   always @(posedge `PROBE_CLK_SCHED) begin
     if (go_started) begin
-      if (go_time_ns >= 0) fail("second go seen");
-      go_time_ns = longint'(go_limit) - 100_000;
+      go_times.push_back(longint'(go_limit) - 100_000);
+      if (go_time_ns < 0) go_time_ns = go_times[0];
+      else $display("tb: go %0d started, judged at %0d ns", go_times.size(), go_times[$]);
     end
   end
+
+`ifndef GATE_NETLIST
+  // A stream stop, at the time base from which the scheduler took its limit
+  always @(posedge `PROBE_CLK_SCHED) begin
+    if (`PROBE_STOP_WRITE && go_time_ns >= 0)
+      event_lines.push_back($sformatf("{\"port\": %0d, \"tx_cycle\": %0d, \"kind\": \"stop\", \"stream\": %0d}",
+                                      `PROBE_STOP_PORT, (longint'(`PROBE_STOP_LIMIT) - 100_000) / 8,
+                                      `PROBE_STOP_STREAM));
+  end
+`endif
 
   // SDRAM words and activates, sampled every microsecond of time base from the go
   string word_lines[$];
@@ -532,6 +623,33 @@ module tb_top;
   bit     delay_up [NUM_PORTS];
   longint delay_pointer_from [NUM_PORTS], delay_pointer_to [NUM_PORTS];
   bit     configured = 1'b0;
+
+  // A PLL loses lock at a time base value and regains it after a span of
+  // simulated time, because a tx relock restarts the time base from zero.
+  longint pll_unlock_from = 0, pll_unlock_ns = 0;
+  int     pll_unlock_index = 0;
+
+`ifdef GATE_NETLIST
+  initial begin
+    wait (configured);
+    if (pll_unlock_ns != 0) fail("the PLL hook needs the RTL build");
+  end
+`else
+  initial begin
+    wait (configured);
+    if (pll_unlock_ns != 0) begin
+      logic [2:0] locked;
+      while (now_ns < 64'(pll_unlock_from)) #8;
+      locked = `PROBE_PLL_LOCKED;
+      locked[pll_unlock_index] = 1'b0;
+      force `PROBE_PLL_LOCKED = locked;
+      $display("tb: PLL %0d unlocked at time base %0d ns for %0d ns", pll_unlock_index, now_ns, pll_unlock_ns);
+      #(real'(pll_unlock_ns));
+      release `PROBE_PLL_LOCKED;
+      $display("tb: PLL %0d locked again", pll_unlock_index);
+    end
+  end
+`endif
 
   // scenario
   string  folder;
@@ -569,6 +687,10 @@ module tb_top;
             delay_pointer_to[port]   = to_ns;
           end else if (action == "delay_up") begin
             delay_up[port] = 1'b1;
+          end else if (action == "pll_unlock") begin
+            pll_unlock_from  = from_ns;
+            pll_unlock_ns    = to_ns - from_ns;
+            pll_unlock_index = port;
           end else if (action == "hold_pointer") begin
             hold_pointer_from[port] = from_ns;
             hold_pointer_to[port]   = to_ns;
@@ -585,12 +707,42 @@ module tb_top;
           fork
             automatic longint at = at_ns;
             automatic int     target = port;
-            automatic phy_action_t item = '{action: action, value: value, count: count};
+            automatic phy_action_t item = '{action: action, value: value, count: count, period: 1};
             begin
               while (now_ns < 64'(at)) #8;
               phy_actions[target].push_back(item);
             end
           join_none
+        end
+        "RXFRAME": begin
+          int    id, error_at, odd, lead;
+          string text;
+          if ($sscanf(line, "RXFRAME %d %d %d %d %s", id, error_at, odd, lead, text) != 5 || id != rx_frames.size()
+              || text.len() % 2 != 0)
+            $fatal(1, "tb: %s: bad line %s", path, line);
+          rx_frames.push_back('{data: '{}, error_at: error_at, odd: odd != 0, lead: lead != 0});
+          for (int i = 0; i < text.len(); i += 2) rx_frames[id].data.push_back(byte'(text.substr(i, i + 1).atohex()));
+        end
+        "RXSEND": begin
+          longint first, period;
+          if ($sscanf(line, "RXSEND %d %d %d %d %d", at_ns, port, first, period, count) != 5
+              || first + period > rx_frames.size() || period < 1)
+            $fatal(1, "tb: %s: bad line %s", path, line);
+          fork
+            automatic longint at = at_ns;
+            automatic int     target = port;
+            automatic phy_action_t item = '{action: "send", value: first, count: count, period: period};
+            begin
+              while (now_ns < 64'(at)) #8;
+              phy_actions[target].push_back(item);
+            end
+          join_none
+        end
+        "FORWARD": begin
+          int target;
+          if ($sscanf(line, "FORWARD %d %d %d", port, target, value) != 3) $fatal(1, "tb: %s: bad line %s", path, line);
+          forward_to[port]    = target;
+          forward_delay[port] = value;
         end
         default: $fatal(1, "tb: %s: unknown line %s", path, line);
       endcase
@@ -606,6 +758,15 @@ module tb_top;
       default: g_phy[3].phy.ppm = ppm;
     endcase
   endfunction
+
+  task automatic deliver(int port, byte data[$], int id);
+    case (port)
+      0: g_phy[0].phy.receive_bytes(data, -1, 1'b0, id);
+      1: g_phy[1].phy.receive_bytes(data, -1, 1'b0, id);
+      2: g_phy[2].phy.receive_bytes(data, -1, 1'b0, id);
+      default: g_phy[3].phy.receive_bytes(data, -1, 1'b0, id);
+    endcase
+  endtask
 
   function automatic void set_gigabit(int port, bit value);
     case (port)
@@ -700,15 +861,20 @@ module tb_top;
   task automatic finish_run();
     int fd, total;
     -> collect;
-    wait (collected == NUM_PORTS);
+    wait (collected == NUM_PORTS && rx_collected == NUM_PORTS);
     fd = $fopen({folder, "/observed.jsonl"}, "w");
     for (int p = 0; p < NUM_PORTS; p++) foreach (observed_lines[p][i]) $fdisplay(fd, "%s", observed_lines[p][i]);
     $fclose(fd);
     write_events({folder, "/events.json"});
+    fd = $fopen({folder, "/rx_frames.jsonl"}, "w");
+    for (int p = 0; p < NUM_PORTS; p++) foreach (rx_lines[p][i]) $fdisplay(fd, "%s", rx_lines[p][i]);
+    $fclose(fd);
     total = errors + bridge.errors + g_phy[0].phy.errors + g_phy[1].phy.errors + g_phy[2].phy.errors
             + g_phy[3].phy.errors;
     fd = $fopen({folder, "/tb_summary.txt"}, "w");
     $fdisplay(fd, "go_time_ns %0d", go_time_ns);
+    $fdisplay(fd, "go_count %0d", go_times.size());
+    foreach (go_times[i]) if (i > 0) $fdisplay(fd, "go_time_ns_%0d %0d", i + 1, go_times[i]);
     $fdisplay(fd, "pin_cycles_1000 %0d", pin_cycles[1]);
     $fdisplay(fd, "pin_cycles_100 %0d", pin_cycles[0]);
     $fdisplay(fd, "host_commands %0d", bridge.commands);
@@ -720,6 +886,10 @@ module tb_top;
     $fdisplay(fd, "# time_ns a_read a_written a_activates b_read b_written b_activates");
     foreach (word_lines[i]) $fdisplay(fd, "%s", word_lines[i]);
     $fdisplay(fd, "%s", word_sample());
+    $fclose(fd);
+    fd = $fopen({folder, "/slip_accesses.txt"}, "w");
+    $fdisplay(fd, "# address sched_cycles_after_release time_ns");
+    foreach (slip_access_lines[i]) $fdisplay(fd, "%s", slip_access_lines[i]);
     $fclose(fd);
     fd = $fopen({folder, "/resets.txt"}, "w");
     foreach (reset_lines[i]) $fdisplay(fd, "%s", reset_lines[i]);
