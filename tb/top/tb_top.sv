@@ -319,7 +319,8 @@ module tb_top;
 `ifdef GATE_NETLIST
     initial begin
       wait (configured);
-      if (hold_watermark_to[p] != 0 || hold_pointer_to[p] != 0 || delay_pointer_to[p] != 0 || delay_up[p])
+      if (hold_watermark_to[p] != 0 || hold_pointer_to[p] != 0 || delay_pointer_to[p] != 0 || delay_up[p]
+          || stale_post_value[p] != 0)
         fail($sformatf("port %0d: crossing hooks need the RTL build", p));
     end
 `else
@@ -343,6 +344,26 @@ module tb_top;
         force `PROBE_WR_PTR_TX(p) = held_pointer;
         while (now_ns < 64'(hold_pointer_to[p])) #8;
         release `PROBE_WR_PTR_TX(p);
+      end
+    end
+
+    // highest ring occupancy, written entries less the slots tx has freed
+    int ring_level_max = 0;
+
+    always @(posedge `PROBE_CLK_SCHED)
+      if (int'(`PROBE_RING_LEVEL(p)) > ring_level_max) ring_level_max = int'(`PROBE_RING_LEVEL(p));
+
+    // A post for the head is injected from from_ns and held until the head
+    // leaves, standing for a bound the slip loop made before a group event.
+    initial begin
+      wait (configured);
+      if (stale_post_value[p] != 0) begin
+        while (now_ns < 64'(stale_post_from[p])) #8;
+        force `PROBE_HEAD_POSTED(p) = 64'(stale_post_value[p]);
+        $display("tb: port %0d: post of %0d ns injected at %0d ns", p, stale_post_value[p], now_ns);
+        @(posedge `PROBE_CLK_TX iff `PROBE_LEAVE(p));
+        #1;
+        release `PROBE_HEAD_POSTED(p);
       end
     end
 
@@ -382,6 +403,21 @@ module tb_top;
       end
     end
 `endif
+
+    // Time base at the first preamble nibble on the pins, sampled where the
+    // PHY samples it. The output register adds one tx cycle, and at 100 Mb/s
+    // TXC rises one more cycle after the nibble is set, so these are taken off.
+    longint wire_starts[$];
+    bit     wire_busy = 1'b0;
+
+    always @(posedge rgmii_txc[p]) begin
+      #2;
+      if (rgmii_txc[p]) begin
+        if (rgmii_tx_ctl[p] && !wire_busy)
+          wire_starts.push_back(longint'(now_ns) - (gigabit[p] ? 8 : 16));
+        wire_busy = rgmii_tx_ctl[p];
+      end
+    end
 
     // Frames on the wire as launch and end times, for the pause response
     wire_t  wire_frames[$];
@@ -445,9 +481,28 @@ module tb_top;
     // number, pulses the launch time and the PHY the bytes.
     always @(collect) begin
       int     sent_index;
-      longint launch_time;
+      longint launch_time, wire_time;
       string  frame;
       sent_index = 0;
+
+      // decisions discarded by a flush
+      begin
+        stamp_t kept[$];
+        foreach (launches[p][i]) begin
+          bit reported;
+          reported = 1'b0;
+          foreach (reports[p][j])
+            if (!reports[p][j].dropped && longint'(reports[p][j].launch_time) == (launches[p][i].tick + LAUNCH_LEAD) * 8)
+              reported = 1'b1;
+          if (!reported && flushed_decision(launches[p][i].tick))
+            $display("tb: port %0d: decision for %0d discarded by a flush, no report", p,
+                     (launches[p][i].tick + LAUNCH_LEAD) * 8);
+          else
+            kept.push_back(launches[p][i]);
+        end
+        launches[p] = kept;
+      end
+
       foreach (reports[p][i]) begin
         launch_report_t report;
         report      = reports[p][i];
@@ -464,6 +519,7 @@ module tb_top;
         report.length = ring_entries[p][i].length;
 `endif
         launch_time = longint'(report.launch_time);
+        wire_time   = -1;
         if (report.port != 2'(p)) fail($sformatf("port %0d carries a report of port %0d", p, report.port));
         if (!report.dropped) begin
           if (sent_index >= launches[p].size()) begin
@@ -473,6 +529,7 @@ module tb_top;
           launch_time = (launches[p][sent_index].tick + LAUNCH_LEAD) * 8;
           if (launch_time != longint'(report.launch_time))
             fail($sformatf("port %0d: launch at %0d reported as %0d", p, launch_time, report.launch_time));
+          if (sent_index < wire_starts.size()) wire_time = wire_starts[sent_index];
           if (sent_index < phy.sent.size()) begin
             frame = hex_string(phy.sent[sent_index].data);
             check_pin_delay(p, launches[p][sent_index].sim_ns, phy.sent[sent_index].start_ns);
@@ -486,13 +543,16 @@ module tb_top;
           break;
         end
         observed_lines[p].push_back(observed_line(p, report, departure_seq[p][i], launch_time, frame,
-                                                  departure_posted[p][i]));
+                                                  departure_posted[p][i], wire_time));
       end
       if (launches[p].size() != sent_index)
         fail($sformatf("port %0d: %0d launch pulses, %0d reports of sent frames", p, launches[p].size(), sent_index));
       if (phy.looped != 0) $display("tb: port %0d looped %0d frames back", p, phy.looped);
       if (phy.sent.size() != sent_index)
         fail($sformatf("port %0d: %0d frames on the pins, %0d launches", p, phy.sent.size(), sent_index));
+      if (wire_starts.size() != phy.sent.size())
+        fail($sformatf("port %0d: %0d frame starts seen on the pins, %0d frames logged by the PHY", p,
+                       wire_starts.size(), phy.sent.size()));
       collected++;
     end
   end
@@ -500,6 +560,35 @@ module tb_top;
   // Reset edges in time base units. A tx reset takes every port down without
   // a link event, so the events are added here.
   string reset_lines[$];
+  longint flush_asserts[$];
+
+`ifndef GATE_NETLIST
+  // Ring slots freed on the tx side that the scheduler side has not seen yet
+  function automatic void show_returns_in_flight();
+    int freed [NUM_PORTS];
+    freed[0] = int'(`PROBE_FREE_TX(0) - `PROBE_FREE_SCHED(0));
+    freed[1] = int'(`PROBE_FREE_TX(1) - `PROBE_FREE_SCHED(1));
+    freed[2] = int'(`PROBE_FREE_TX(2) - `PROBE_FREE_SCHED(2));
+    freed[3] = int'(`PROBE_FREE_TX(3) - `PROBE_FREE_SCHED(3));
+    foreach (freed[p])
+      $display("tb: tx reset at %0d ns: port %0d has %0d ring returns in flight", now_ns, p, freed[p]);
+  endfunction
+`endif
+
+  // A decision that a sched or mem flush reaches before its launch cycle is
+  // discarded with no report and no frame, so its pulse is taken out before
+  // pulses and reports are paired. Only a pulse from the lead before a flush
+  // to the few cycles the flush takes to reach tx qualifies.
+  localparam int FLUSH_REACH_CYCLES = 4;
+
+  function automatic bit flushed_decision(longint tick);
+    longint decided;
+    decided = tick * 8;
+    foreach (flush_asserts[f])
+      if (decided >= flush_asserts[f] - 8 * LAUNCH_LEAD && decided <= flush_asserts[f] + 8 * FLUSH_REACH_CYCLES)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   logic  reset_level [8];
   string reset_names [8] = '{"tx", "sched", "mem", "host", "rx0", "rx1", "rx2", "rx3"};
@@ -517,6 +606,10 @@ module tb_top;
     always @(posedge reset_level[r]) begin
       if (go_time_ns >= 0) begin
         reset_lines.push_back($sformatf("%s assert %0d", reset_names[r], now_ns));
+        if (r == 1 || r == 2) flush_asserts.push_back(longint'(now_ns));
+`ifndef GATE_NETLIST
+        if (r == 0) show_returns_in_flight();
+`endif
         if (r == 0)
           for (int p = 0; p < NUM_PORTS; p++)
             event_lines.push_back($sformatf("{\"port\": %0d, \"tx_cycle\": %0d, \"kind\": \"link_down\"}",
@@ -622,6 +715,7 @@ module tb_top;
   longint hold_pointer_from [NUM_PORTS], hold_pointer_to [NUM_PORTS];
   bit     delay_up [NUM_PORTS];
   longint delay_pointer_from [NUM_PORTS], delay_pointer_to [NUM_PORTS];
+  longint stale_post_from [NUM_PORTS], stale_post_value [NUM_PORTS];
   bit     configured = 1'b0;
 
   // A PLL loses lock at a time base value and regains it after a span of
@@ -687,6 +781,11 @@ module tb_top;
             delay_pointer_to[port]   = to_ns;
           end else if (action == "delay_up") begin
             delay_up[port] = 1'b1;
+          end else if (action == "stale_post") begin
+            if ($sscanf(line, "HOOK %d %d %s %d %d", from_ns, to_ns, action, port, value) != 5 || value <= 0)
+              $fatal(1, "tb: %s: stale_post needs a posted time", path);
+            stale_post_from[port]  = from_ns;
+            stale_post_value[port] = value;
           end else if (action == "pll_unlock") begin
             pll_unlock_from  = from_ns;
             pll_unlock_ns    = to_ns - from_ns;
@@ -790,13 +889,13 @@ module tb_top;
   endfunction
 
   function automatic string observed_line(int port, launch_report_t report, longint number, longint launch_time,
-                                          string frame, longint posted);
+                                          string frame, longint posted, longint wire_time);
     string dropped, short_gap;
     dropped   = report.dropped ? "true" : "false";
     short_gap = report.short_gap ? "true" : "false";
-    return $sformatf("{\"port\": %0d, \"stream\": %0d, \"seq\": %0d, \"sched_time\": %0d, \"launch_time\": %0d, \"dropped\": %s, \"short_gap\": %s, \"length\": %0d, \"frame\": \"%s\", \"posted\": %0d}",
+    return $sformatf("{\"port\": %0d, \"stream\": %0d, \"seq\": %0d, \"sched_time\": %0d, \"launch_time\": %0d, \"dropped\": %s, \"short_gap\": %s, \"length\": %0d, \"frame\": \"%s\", \"posted\": %0d, \"wire_time\": %0d}",
                      port, report.stream, number, report.sched_time, launch_time, dropped, short_gap,
-                     report.length, frame, posted);
+                     report.length, frame, posted, wire_time);
   endfunction
 
   // The first preamble nibble must reach the pins a fixed number of tx cycles
@@ -834,6 +933,7 @@ module tb_top;
       delay_pointer_to[p]  = 0;
       hold_watermark_to[p] = 0;
       hold_pointer_to[p]   = 0;
+      stale_post_value[p]  = 0;
     end
     read_config({folder, "/tb_config.txt"});
     configured = 1'b1;
@@ -881,6 +981,12 @@ module tb_top;
     $fdisplay(fd, "unwritten_reads %0d", sdram_a.reads_unwritten + sdram_b.reads_unwritten);
     $fdisplay(fd, "errors %0d", total);
     $fdisplay(fd, "simulated_ns %0d", longint'($realtime));
+`ifndef GATE_NETLIST
+    $fdisplay(fd, "ring_level_max_0 %0d", g_phy[0].ring_level_max);
+    $fdisplay(fd, "ring_level_max_1 %0d", g_phy[1].ring_level_max);
+    $fdisplay(fd, "ring_level_max_2 %0d", g_phy[2].ring_level_max);
+    $fdisplay(fd, "ring_level_max_3 %0d", g_phy[3].ring_level_max);
+`endif
     $fclose(fd);
     fd = $fopen({folder, "/sdram_words.txt"}, "w");
     $fdisplay(fd, "# time_ns a_read a_written a_activates b_read b_written b_activates");
