@@ -34,7 +34,20 @@ module xdom_link_side (
   always_ff @(posedge clk) begin
     epoch_sync <= {epoch_sync[0], epoch_in};
     ack_sync   <= {ack_sync[0], ack_in};
+  end
+
+  // Every link of one domain has the same reset, so without keep yosys merges
+  // their pending and epoch registers into one, which then drives links on
+  // both sides of the die in one cycle.
+  (* keep *)
+  always_ff @(posedge clk) begin
     if (!rst && pending) epoch <= ~epoch;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) pending <= 1'b1;
+    else     pending <= 1'b0;
   end
 
   // The acknowledge leaves two cycles after the clear, once the cleared
@@ -42,14 +55,12 @@ module xdom_link_side (
   // acknowledge so that our copies of the partner's pointers are cleared too.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      pending    <= 1'b1;
       seen       <= 1'b0;
       seen_delay <= '0;
       clear      <= 1'b1;
       confirm    <= '0;
       up_out     <= 1'b0;
     end else begin
-      pending    <= 1'b0;
       clear      <= epoch_sync[1] != seen;
       seen       <= epoch_sync[1];
       seen_delay <= {seen_delay[0], seen};
