@@ -19,26 +19,40 @@ module sdram_io
   inout  wire  [31:0] sdr_dq
 );
 
+  // The I/O registers of the two channels sit in opposite corners, so each
+  // channel takes the reset through two registers of its own, which the placer
+  // puts near its pins, instead of one net across the die. The controller's own
+  // reset values reach the pins through the data inputs a cycle after the
+  // reset, so the registers' late reset changes nothing on the pins.
+  (* keep *) logic [1:0] rst_near;
+  logic                  rst_io;
+
+  // verilator lint_off SYNCASYNCNET
+  always_ff @(posedge clk) rst_near <= {rst_near[0], rst};
+  // verilator lint_on SYNCASYNCNET
+
+  assign rst_io = rst_near[1];
+
 `ifdef IO_CELLS
   // SDRAM clock
   ODDRX1F clock_out (.SCLK(clk_shift), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdr_clk));
 
   // command and address
-  OFS1P3DX cke_reg (.SCLK(clk), .SP(1'b1), .CD(rst), .D(pins_out.cke), .Q(sdr_cke));
-  OFS1P3BX ras_reg (.SCLK(clk), .SP(1'b1), .PD(rst), .D(pins_out.ras_n), .Q(sdr_ras_n));
-  OFS1P3BX cas_reg (.SCLK(clk), .SP(1'b1), .PD(rst), .D(pins_out.cas_n), .Q(sdr_cas_n));
-  OFS1P3BX we_reg  (.SCLK(clk), .SP(1'b1), .PD(rst), .D(pins_out.we_n), .Q(sdr_we_n));
+  OFS1P3DX cke_reg (.SCLK(clk), .SP(1'b1), .CD(rst_io), .D(pins_out.cke), .Q(sdr_cke));
+  OFS1P3BX ras_reg (.SCLK(clk), .SP(1'b1), .PD(rst_io), .D(pins_out.ras_n), .Q(sdr_ras_n));
+  OFS1P3BX cas_reg (.SCLK(clk), .SP(1'b1), .PD(rst_io), .D(pins_out.cas_n), .Q(sdr_cas_n));
+  OFS1P3BX we_reg  (.SCLK(clk), .SP(1'b1), .PD(rst_io), .D(pins_out.we_n), .Q(sdr_we_n));
 
   for (genvar i = 0; i < 2; i++) begin : g_ba
-    OFS1P3DX ba_reg (.SCLK(clk), .SP(1'b1), .CD(rst), .D(pins_out.ba[i]), .Q(sdr_ba[i]));
+    OFS1P3DX ba_reg (.SCLK(clk), .SP(1'b1), .CD(rst_io), .D(pins_out.ba[i]), .Q(sdr_ba[i]));
   end
 
   for (genvar i = 0; i < 13; i++) begin : g_a
-    OFS1P3DX a_reg (.SCLK(clk), .SP(1'b1), .CD(rst), .D(pins_out.a[i]), .Q(sdr_a[i]));
+    OFS1P3DX a_reg (.SCLK(clk), .SP(1'b1), .CD(rst_io), .D(pins_out.a[i]), .Q(sdr_a[i]));
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_dqm
-    OFS1P3BX dqm_reg (.SCLK(clk), .SP(1'b1), .PD(rst), .D(pins_out.dqm[i]), .Q(sdr_dqm[i]));
+    OFS1P3BX dqm_reg (.SCLK(clk), .SP(1'b1), .PD(rst_io), .D(pins_out.dqm[i]), .Q(sdr_dqm[i]));
   end
 
   // Data, with the output enable registered in each pad so the bus turns
@@ -47,10 +61,10 @@ module sdram_io
   for (genvar i = 0; i < 32; i++) begin : g_dq
     logic out_bit, tristate, pad_in;
 
-    OFS1P3DX out_reg (.SCLK(clk), .SP(1'b1), .CD(rst), .D(pins_out.dq[i]), .Q(out_bit));
-    OFS1P3BX oe_reg  (.SCLK(clk), .SP(1'b1), .PD(rst), .D(~pins_out.dq_oe), .Q(tristate));
+    OFS1P3DX out_reg (.SCLK(clk), .SP(1'b1), .CD(rst_io), .D(pins_out.dq[i]), .Q(out_bit));
+    OFS1P3BX oe_reg  (.SCLK(clk), .SP(1'b1), .PD(rst_io), .D(~pins_out.dq_oe), .Q(tristate));
     BB       pad     (.I(out_bit), .T(tristate), .O(pad_in), .B(sdr_dq[i]));
-    IFS1P3DX in_reg  (.SCLK(clk), .SP(1'b1), .CD(rst), .D(pad_in), .Q(dq_in[i]));
+    IFS1P3DX in_reg  (.SCLK(clk), .SP(1'b1), .CD(rst_io), .D(pad_in), .Q(dq_in[i]));
   end
 `else
   // behavioural model of the same registers
@@ -65,8 +79,8 @@ module sdram_io
 
   assign sdr_clk = clk_shift ? clock_rise : clock_fall;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_io) begin
+    if (rst_io) begin
       {sdr_cke, sdr_ba, sdr_a, dq_out, dq_drive, dq_in} <= '0;
       {sdr_ras_n, sdr_cas_n, sdr_we_n, sdr_dqm}         <= '1;
     end else begin
