@@ -355,13 +355,8 @@ address and enable must arrive within one write-clock period.
      - 7.5 ns per bit
    * - rx p
      - tx
-     - link state
-     - ``sync_bits`` with ``xdom_link``
-     - 8 ns
-   * - rx p
-     - tx
-     - in-band speed
-     - ``sync_bits`` beside the link state, taken when steady for two cycles
+     - link state and in-band speed
+     - ``sync_bits`` with ``xdom_link``, the pair taken when steady for two cycles
      - 8 ns
    * - rx p
      - tx
