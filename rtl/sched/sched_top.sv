@@ -88,6 +88,7 @@ module sched_top
     logic [SEQ_W-1:0]        seq;
     logic [31:0]             loops_left;
     logic                    last_loop;  // loops_left == 1
+    logic                    go_parity;  // arm_parity when armed
     logic                    cur;
     slot_t [1:0]             slot;
   } stream_dyn_t;
@@ -268,7 +269,7 @@ module sched_top
   // The configuration and state outputs feed compares, so they are registered
   // before the decision. Flags that the decision needs early are stored beside
   // their fields.
-  logic [TIME_W-1:0]      go_limit;
+  logic [TIME_W-1:0]      go_limit, go_queued_limit;
   logic [SEQ_W-1:0]       seq_next;
   logic [31:0]            loops_next;
   logic                   start_late;
@@ -322,7 +323,8 @@ module sched_top
   logic [31:0]         refused_count, desc_wait_count;
   logic [10:0]         armed_count, active_count;
   logic [TIME_W-1:0]   limit;           // now + H
-  logic                go_active;
+  logic                go_active, go_queued, go_busy;
+  logic                arm_parity, sweep_parity;
   logic [10:0]         go_index;
   logic [2:0]          go_drain;
   logic                prev_insert;
@@ -473,9 +475,9 @@ module sched_top
     local_rdata   = '0;
     local_write   = req_q.write;
     case (req_q.addr)
-      20'h10000: local_refused = local_write && req_q.wdata[0] && !req_q.wdata[1] && (go_active || clearing);
+      20'h10000: local_refused = local_write && req_q.wdata[0] && !req_q.wdata[1] && (go_queued || clearing);
       20'h10004: begin
-        local_rdata   = {27'd0, config_locked_q, in_flight, clearing, go_active, active_count != '0};
+        local_rdata   = {27'd0, config_locked_q, in_flight, clearing, go_busy, active_count != '0};
         local_refused = local_write;
       end
       20'h10008: begin
@@ -498,7 +500,7 @@ module sched_top
     endcase
   end
 
-  assign go_request   = reg_state == REG_LOCAL && go_write && !go_active && !clearing;
+  assign go_request   = reg_state == REG_LOCAL && go_write && !go_queued && !clearing;
   assign stop_request = reg_state == REG_LOCAL && local_write && req_q.addr == 20'h10000
                         && req_q.wdata[1] && !clearing;
 
@@ -639,7 +641,7 @@ module sched_top
       next_kind = EV_REG;
     end else if (go_ready) begin
       next_kind = EV_GO;
-    end else if (pop_ready && !go_active) begin
+    end else if (pop_ready && !go_busy) begin
       next_kind = EV_POP;
     end
   end
@@ -735,7 +737,7 @@ module sched_top
     end else begin
       in_flight       <= ring_busy || !(&ring_idle);
       config_locked_q <= ring_busy || !(&ring_idle) || armed_count != '0 || active_count != '0
-                         || go_active || clearing;
+                         || go_busy || clearing;
     end
   end
 
@@ -743,7 +745,7 @@ module sched_top
 
   // conditions, registered so that the decision starts from single bits
   logic        cond_cur_full, cond_other_full, cond_final, cond_loop_end, cond_same;
-  logic        cond_rsp_found, cond_rsp_slot, cond_rsp_same, cond_late, cond_go_hold;
+  logic        cond_rsp_found, cond_rsp_slot, cond_rsp_same, cond_late, cond_go_hold, cond_go_take;
   logic        cond_state_read, cond_reg_stop, cond_reg_refuse, cond_ring_held, cond_stop_sent;
   logic [2:0]  cond_field;
   logic [7:0]  cond_field_hot;
@@ -769,6 +771,7 @@ module sched_top
                          && (rsp_desc.flags[FLAG_LAST] ? first_meets[!rsp_slot] : next_meets[rsp_slot]);
       cond_late       <= start_late;
       cond_go_hold    <= prev_insert && prev_insert_port == cfg_q.port;
+      cond_go_take    <= dyn_q.armed && dyn_q.go_parity == sweep_parity;
       cond_state_read <= req_q.addr[15];
       cond_ring_held  <= ring_busy;
       cond_stop_sent  <= ev_time <= stop_q;
@@ -886,7 +889,7 @@ module sched_top
       end
 
       EV_GO: begin
-        if (dyn_q.armed && !cond_go_hold) begin
+        if (cond_go_take && !cond_go_hold) begin
           if (cond_late) begin
             dec_dyn_we      = 1'b1;
             dec_refused     = 1'b1;
@@ -951,6 +954,7 @@ module sched_top
               // second, so the go itself needs no memory traffic.
               if (req_q.wdata[4]) begin
                 dec_armed_delta = 3'sd1;
+                dyn_n.go_parity = arm_parity;
                 dyn_n.cur       = 1'b0;
                 dyn_n.slot[0]   = '{ptr: cfg_q.first_desc, state: SLOT_PENDING, deferred: 1'b0};
                 dyn_n.slot[1]   = '{ptr: cfg_q.first_desc, state: SLOT_NONE, deferred: 1'b1};
@@ -1046,6 +1050,10 @@ module sched_top
       armed_count     <= '0;
       active_count    <= '0;
       go_active       <= 1'b0;
+      go_queued       <= 1'b0;
+      go_busy         <= 1'b0;
+      arm_parity      <= 1'b0;
+      sweep_parity    <= 1'b0;
       go_index        <= '0;
       go_drain        <= '0;
       waiting         <= '0;
@@ -1072,22 +1080,49 @@ module sched_top
       // let the last inserts pass the top before pops resume
       if (choose && go_drain != '0) begin
         go_drain <= go_drain - 3'd1;
-        if (go_drain == 3'd1) go_active <= 1'b0;
+        if (go_drain == 3'd1) begin
+          go_active <= 1'b0;
+          go_busy   <= go_queued;
+        end
+      end
+
+      // A go written during a sweep starts its own sweep one cycle after the first
+      // ends. go_active is low for that cycle, which the top-level testbench counts
+      // as the second go. go_busy stays set through it to keep pops and watermarks
+      // out, because a watermark sent then could pass a start the second go inserts.
+      if (go_queued && !go_active) begin
+        go_active    <= 1'b1;
+        go_queued    <= 1'b0;
+        sweep_parity <= !sweep_parity;
+        go_index     <= '0;
+        go_drain     <= '0;
       end
 
       if (choose && next_kind == EV_REG) reg_taken <= 1'b1;
       if (reg_state != REG_STREAM || clearing) reg_taken <= 1'b0;
 
+      // Each go releases only the streams armed before its write, which carry the
+      // arm parity of that moment. A stream armed during a sweep carries the other
+      // parity and waits for the next go, even where the sweep has yet to reach it.
       if (go_request) begin
-        go_active <= 1'b1;
-        go_index  <= '0;
-        go_drain  <= '0;
+        arm_parity <= !arm_parity;
+        go_busy    <= 1'b1;
+        if (go_active) begin
+          go_queued <= 1'b1;
+        end else begin
+          go_active    <= 1'b1;
+          sweep_parity <= arm_parity;
+          go_index     <= '0;
+          go_drain     <= '0;
+        end
       end
 
       if (clearing) begin
         armed_count  <= '0;
         active_count <= '0;
         go_active    <= 1'b0;
+        go_queued    <= 1'b0;
+        go_busy      <= 1'b0;
         go_drain     <= '0;
         waiting      <= '0;
       end
@@ -1096,7 +1131,9 @@ module sched_top
 
   always_ff @(posedge clk) begin
     if (end_decide && ev_kind == EV_REG) reg_stream_resp <= dec_resp;
-    if (go_request) go_limit <= limit;
+    if (go_request && !go_active)  go_limit <= limit;
+    if (go_request && go_active)   go_queued_limit <= limit;
+    if (go_queued && !go_active)   go_limit <= go_queued_limit;
   end
 
   // A write-back cut off by a sweep leaves its access and its descriptor waiting,
@@ -1355,7 +1392,7 @@ module sched_top
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      wm_gate[p] = wm_turn == 3'(2*p) && !go_active && time_valid && busy[p] == '0
+      wm_gate[p] = wm_turn == 3'(2*p) && !go_busy && time_valid && busy[p] == '0
                    && !ring_wr_valid[p] && !clearing;
       wm_send[p] = wm_gate[p] && wm_ahead;
     end

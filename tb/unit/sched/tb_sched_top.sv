@@ -390,6 +390,15 @@ module tb_sched_top;
                      where, n, sent, expected[k].size(), stop_limit[n]));
   endtask
 
+  // go starts as the top-level testbench sees them, with the limit each was judged at
+  longint unsigned go_limits [$];
+  bit              go_active_q = 0;
+
+  always @(posedge clk) begin
+    go_active_q <= dut.go_active;
+    if (!rst && dut.go_active && !go_active_q) go_limits.push_back(dut.go_limit);
+  end
+
   task automatic wait_ns(longint unsigned ns);
     longint unsigned target = now_ns + ns;
     while (now_ns < target) @(posedge clk);
@@ -405,7 +414,7 @@ module tb_sched_top;
   initial begin
     logic [31:0] data;
     logic [31:0] waits_after_fill;
-    longint unsigned go_time;
+    longint unsigned go_time, late_start;
     bit [MAX_STREAMS-1:0] stopped;
     int written_at_stop;
 
@@ -458,16 +467,47 @@ module tb_sched_top;
     reg_write(stream_reg(3, 8), 32'd7, 1);
     if (!config_locked) fail("configuration unlocked with armed streams");
 
+    go_limits.delete();
+    reg_write(GO, 32'd1);
+
+    // Streams armed during the sweep wait for a second GO, which is taken and
+    // judged at its own time. Stream 2 lies behind the sweep and stream 1000
+    // ahead of it. Both start after the first go's limit but before the second's,
+    // so both must be refused. Streams 12 and 5 start just after the second go's
+    // limit and play. The cycle between the two sweeps falls on the watermark turn
+    // of port 0 or 2, so a watermark sent in it would lie above their first entries.
+    late_start = now_ns + LOOKAHEAD_NS + 200;
+    define_stream(8, 12,   2, 900, 3, 2, now_ns + LOOKAHEAD_NS + 6_000, 'h0100, 5_500);
+    define_stream(11, 5,   0, 970, 3, 1, now_ns + LOOKAHEAD_NS + 6_000, 0, 2_500);
+    define_stream(9, 2,    0, 950, 2, 1, late_start, 0, 4_000);
+    define_stream(10, 1000, 2, 960, 2, 1, late_start, 0, 4_000);
+    for (int k = 8; k < 12; k++) program_stream(k, 1);
+    if (!dut.go_active || dut.go_index <= 2 || dut.go_index >= 1000)
+      fail($sformatf("late arms done at sweep index %0d, the case tests nothing", dut.go_index));
     reg_write(GO, 32'd1);
     reg_write(GO, 32'd1, 1);
     wait_idle();
+    if (go_limits.size() != 2) fail($sformatf("%0d gos started, expected 2", go_limits.size()));
+    else if (go_limits[1] <= late_start) fail("second go judged before the late starts");
     reg_read(REFUSED, data);
-    if (data != 1) fail($sformatf("REFUSED = %0d, expected 1", data));
+    if (data != 3) fail($sformatf("REFUSED = %0d, expected 3", data));
     reg_read(state_reg(900, 0), data);
     if (data != 32'd4) fail($sformatf("stream 900 STATE %h, expected refused", data));
+    reg_read(state_reg(1000, 0), data);
+    if (data != 32'd4) fail($sformatf("stream 1000 STATE %h, expected refused", data));
+    reg_read(state_reg(2, 0), data);
+    if (data != 32'd4) fail($sformatf("stream 2 STATE %h, expected refused", data));
     reg_read(state_reg(3, 0), data);
     if (data != 32'd1) fail($sformatf("stream 3 STATE %h, expected active", data));
-    used[6] = 0;
+    foreach (stream_id[k]) begin
+      if (k != 8 && k != 11) continue;
+      reg_read(state_reg(stream_id[k], 0), data);
+      if (data != 32'd1 && data != 32'd2)
+        fail($sformatf("stream %0d STATE %h, expected active or finished", stream_id[k], data));
+    end
+    used[6]  = 0;
+    used[9]  = 0;
+    used[10] = 0;
 
     // refused while streams are active
     reg_write(GROUP_MAP, 32'h0000_00E4, 1);
@@ -479,7 +519,7 @@ module tb_sched_top;
     reg_read(DESC_WAITS, waits_after_fill);
     $display("descriptor waits during the first fill: %0d", waits_after_fill);
     wait_ns(650_000);
-    for (int k = 0; k < 8; k++) build_expected(k, 64'hFFFF_FFFF_FFFF_FFFF);
+    for (int k = 0; k < 12; k++) if (used[k]) build_expected(k, 64'hFFFF_FFFF_FFFF_FFFF);
     check_ports("run", stopped, 0);
 
     // the looped streams are done
