@@ -742,8 +742,12 @@ Requests that meet
        streams armed when the GO write reaches the scheduler. A stream armed by
        a later write waits for the next go.
    * - A second GO while the first go's streams are still being inserted
-     - The second go is applied after the first. Streams that the first
-       released are not released again.
+     - The second go is applied after the first, with status 0. Streams that
+       the first released are not released again. Its starts are judged
+       against the time base in the cycle in which its sweep starts, one sched
+       cycle after the first sweep ends, and SCHED_STATUS bit 1 stays set until
+       its sweep ends. A further GO written before its sweep starts is refused
+       with status 3.
    * - Reading REFUSED or popping during a go
      - The GO write is answered at once. The go sweeps all 1,024 entries in
        at least 48 us (96 us with 1,024 armed streams on one port) and no

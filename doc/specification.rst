@@ -285,7 +285,8 @@ descriptors, so SDRAM must hold the image before a stream is armed. A GO write
 releases the streams armed at that moment. A released stream whose start is
 earlier than now + H (H = 100 us) is refused and counted in REFUSED, and the
 others become active. All streams of one go are judged against the same time,
-the time base at the cycle in which the GO write reaches the scheduler. An
+the time base at the cycle in which the GO write reaches the scheduler, or for
+a GO that has to wait, the cycle in which its sweep starts. An
 active stream finishes after the departure of the last-of-set descriptor of its
 last loop. That departure is the stream's final one, and its ring entry carries
 FINAL (flag bit 5). A capture span played once has its final departure at its
@@ -295,6 +296,15 @@ limit, because the scheduler learns that an entry was the last only at the pop
 after it. Writes to an armed or active entry are refused, except a CTRL write
 with armed clear, which disarms an armed stream and stops an active one (see
 `Stopping a stream`_).
+
+A GO written while another go still sweeps waits for that sweep to end, and its
+own sweep starts one sched cycle later. It releases the streams armed before
+its write, including those armed during the first sweep, and none that the
+first go released. It is judged when its sweep starts rather than at its write,
+because from the write its last insert could come up to two sweeps (192.8 us)
+later, and a stream starting at the limit would then be inserted after its own
+time. One GO can wait in this way, and another GO write in that time is refused
+with status 3.
 
 Sequence numbers count per stream, starting at 0 with the first departure after
 the go and adding 1 for each departure, dropped ones included.

@@ -269,7 +269,7 @@ module sched_top
   // The configuration and state outputs feed compares, so they are registered
   // before the decision. Flags that the decision needs early are stored beside
   // their fields.
-  logic [TIME_W-1:0]      go_limit, go_queued_limit;
+  logic [TIME_W-1:0]      go_limit;
   logic [SEQ_W-1:0]       seq_next;
   logic [31:0]            loops_next;
   logic                   start_late;
@@ -1086,10 +1086,11 @@ module sched_top
         end
       end
 
-      // A go written during a sweep starts its own sweep one cycle after the first
-      // ends. go_active is low for that cycle, which the top-level testbench counts
-      // as the second go. go_busy stays set through it to keep pops and watermarks
-      // out, because a watermark sent then could pass a start the second go inserts.
+      // A go written during a sweep starts its own sweep, and takes its limit, one
+      // cycle after the first ends. Judging it at its write instead could leave up
+      // to two sweeps between the limit and the last insert, more than H. go_active
+      // is low for that cycle, which the top-level testbench counts as the second
+      // go, and go_busy stays set through it.
       if (go_queued && !go_active) begin
         go_active    <= 1'b1;
         go_queued    <= 1'b0;
@@ -1131,9 +1132,7 @@ module sched_top
 
   always_ff @(posedge clk) begin
     if (end_decide && ev_kind == EV_REG) reg_stream_resp <= dec_resp;
-    if (go_request && !go_active)  go_limit <= limit;
-    if (go_request && go_active)   go_queued_limit <= limit;
-    if (go_queued && !go_active)   go_limit <= go_queued_limit;
+    if ((go_request || go_queued) && !go_active) go_limit <= limit;
   end
 
   // A write-back cut off by a sweep leaves its access and its descriptor waiting,

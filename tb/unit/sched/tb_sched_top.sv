@@ -471,26 +471,28 @@ module tb_sched_top;
     reg_write(GO, 32'd1);
 
     // Streams armed during the sweep wait for a second GO, which is taken and
-    // judged at its own time. Stream 2 lies behind the sweep and stream 1000
-    // ahead of it. Both start after the first go's limit but before the second's,
-    // so both must be refused. Streams 12 and 5 start just after the second go's
-    // limit and play. The cycle between the two sweeps falls on the watermark turn
-    // of port 0 or 2, so a watermark sent in it would lie above their first entries.
+    // judged when its own sweep starts. Streams 2 (behind the sweep) and 1000
+    // (ahead of it) start after the first go's limit, and stream 12 after the
+    // limit at the second GO write, but all three before the limit at the end of
+    // the first sweep, so all three are refused. Stream 5 starts later and plays.
     late_start = now_ns + LOOKAHEAD_NS + 200;
-    define_stream(8, 12,   2, 900, 3, 2, now_ns + LOOKAHEAD_NS + 6_000, 'h0100, 5_500);
-    define_stream(11, 5,   0, 970, 3, 1, now_ns + LOOKAHEAD_NS + 6_000, 0, 2_500);
+    define_stream(8, 12,   2, 900, 3, 2, now_ns + LOOKAHEAD_NS + 10_000, 'h0100, 5_500);
+    define_stream(11, 5,   0, 970, 3, 1, go_time + LOOKAHEAD_NS + 70_000, 0, 2_500);
     define_stream(9, 2,    0, 950, 2, 1, late_start, 0, 4_000);
     define_stream(10, 1000, 2, 960, 2, 1, late_start, 0, 4_000);
     for (int k = 8; k < 12; k++) program_stream(k, 1);
     if (!dut.go_active || dut.go_index <= 2 || dut.go_index >= 1000)
       fail($sformatf("late arms done at sweep index %0d, the case tests nothing", dut.go_index));
+    if (now_ns + LOOKAHEAD_NS + 100 >= streams[8].start)
+      fail("stream 12 starts before the limit at the second GO write, the case tests nothing");
     reg_write(GO, 32'd1);
     reg_write(GO, 32'd1, 1);
     wait_idle();
     if (go_limits.size() != 2) fail($sformatf("%0d gos started, expected 2", go_limits.size()));
-    else if (go_limits[1] <= late_start) fail("second go judged before the late starts");
+    else if (go_limits[1] < go_limits[0] + 48_000) fail($sformatf("second go judged %0d ns after the first, before the first sweep ended",
+                                                                 go_limits[1] - go_limits[0]));
     reg_read(REFUSED, data);
-    if (data != 3) fail($sformatf("REFUSED = %0d, expected 3", data));
+    if (data != 4) fail($sformatf("REFUSED = %0d, expected 4", data));
     reg_read(state_reg(900, 0), data);
     if (data != 32'd4) fail($sformatf("stream 900 STATE %h, expected refused", data));
     reg_read(state_reg(1000, 0), data);
@@ -499,13 +501,12 @@ module tb_sched_top;
     if (data != 32'd4) fail($sformatf("stream 2 STATE %h, expected refused", data));
     reg_read(state_reg(3, 0), data);
     if (data != 32'd1) fail($sformatf("stream 3 STATE %h, expected active", data));
-    foreach (stream_id[k]) begin
-      if (k != 8 && k != 11) continue;
-      reg_read(state_reg(stream_id[k], 0), data);
-      if (data != 32'd1 && data != 32'd2)
-        fail($sformatf("stream %0d STATE %h, expected active or finished", stream_id[k], data));
-    end
+    reg_read(state_reg(12, 0), data);
+    if (data != 32'd4) fail($sformatf("stream 12 STATE %h, expected refused", data));
+    reg_read(state_reg(5, 0), data);
+    if (data != 32'd1) fail($sformatf("stream 5 STATE %h, expected active", data));
     used[6]  = 0;
+    used[8]  = 0;
     used[9]  = 0;
     used[10] = 0;
 
