@@ -560,6 +560,8 @@ module tb_sched_top;
     if (now_ns + LOOKAHEAD_NS + 100 >= streams[8].start)
       fail("stream 12 starts before the limit at the second GO write, the case tests nothing");
     reg_write(GO, 32'd1);
+
+    // a third GO while the second waits
     reg_write(GO, 32'd1, 1);
     wait_idle();
     if (go_limits.size() != 2) fail($sformatf("%0d gos started, expected 2", go_limits.size()));
