@@ -42,4 +42,5 @@ The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails
 | `2026-12-21-rates.md` | 2.5 ms rate runs | four-port runs of 64 and 65 stored bytes (now `rate_68_4port` and `rate_69_4port`) and two more match the model |
 | `2026-12-22-fifth-place.md` | fifth placement, 12 % fewer LUT cells | placed at 70 % on four seeds, routing levelled out at 6,616 to 12,611 overused wires |
 | `2026-12-22-sixth-place.md` | sixth placement, EBR plan, untimed placement and routing | routed on two seeds, every clock but clk_ref and clk_host misses; crossings 207 of 213 groups pass |
+| `2026-12-22-rx-out-of-context.md` | rx_port out of context after the full receive side | 184.7 and 181.4 MHz against 167 on seeds 1 and 2 |
 | `2026-12-22-rate-names-one-bank.md` | rate runs named by frame length, one-bank layout | true 64-byte frames at 5.95 M a second and 69-byte frames with every frame in one bank both match the model at line rate |
