@@ -464,6 +464,15 @@ module tb_sched_top;
                      where, n, sent, expected[k].size(), stop_limit[n]));
   endtask
 
+  // go starts as the top-level testbench sees them, with the limit each was judged at
+  longint unsigned go_limits [$];
+  bit              go_active_q = 0;
+
+  always @(posedge clk) begin
+    go_active_q <= dut.go_active;
+    if (!rst && dut.go_active && !go_active_q) go_limits.push_back(dut.go_limit);
+  end
+
   task automatic wait_ns(longint unsigned ns);
     longint unsigned target = now_ns + ns;
     while (now_ns < target) @(posedge clk);
@@ -479,7 +488,7 @@ module tb_sched_top;
   initial begin
     logic [31:0] data;
     logic [31:0] waits_after_fill;
-    longint unsigned go_time;
+    longint unsigned go_time, late_start;
     bit [MAX_STREAMS-1:0] stopped;
     int written_at_stop;
 
@@ -532,16 +541,50 @@ module tb_sched_top;
     reg_write(stream_reg(3, 8), 32'd7, 1);
     if (!config_locked) fail("configuration unlocked with armed streams");
 
+    go_limits.delete();
     reg_write(GO, 32'd1);
+
+    // Streams armed during the sweep wait for a second GO, which is taken and
+    // judged when its own sweep starts. Streams 2 (behind the sweep) and 1000
+    // (ahead of it) start after the first go's limit, and stream 12 after the
+    // limit at the second GO write, but all three before the limit at the end of
+    // the first sweep, so all three are refused. Stream 5 starts later and plays.
+    late_start = now_ns + LOOKAHEAD_NS + 200;
+    define_stream(8, 12,   2, 900, 3, 2, now_ns + LOOKAHEAD_NS + 10_000, 'h0100, 5_500);
+    define_stream(11, 5,   0, 970, 3, 1, go_time + LOOKAHEAD_NS + 70_000, 0, 2_500);
+    define_stream(9, 2,    0, 950, 2, 1, late_start, 0, 4_000);
+    define_stream(10, 1000, 2, 960, 2, 1, late_start, 0, 4_000);
+    for (int k = 8; k < 12; k++) program_stream(k, 1);
+    if (!dut.go_active || dut.go_index <= 2 || dut.go_index >= 1000)
+      fail($sformatf("late arms done at sweep index %0d, the case tests nothing", dut.go_index));
+    if (now_ns + LOOKAHEAD_NS + 100 >= streams[8].start)
+      fail("stream 12 starts before the limit at the second GO write, the case tests nothing");
+    reg_write(GO, 32'd1);
+
+    // a third GO while the second waits
     reg_write(GO, 32'd1, 1);
     wait_idle();
+    if (go_limits.size() != 2) fail($sformatf("%0d gos started, expected 2", go_limits.size()));
+    else if (go_limits[1] < go_limits[0] + 48_000) fail($sformatf("second go judged %0d ns after the first, before the first sweep ended",
+                                                                 go_limits[1] - go_limits[0]));
     reg_read(REFUSED, data);
-    if (data != 1) fail($sformatf("REFUSED = %0d, expected 1", data));
+    if (data != 4) fail($sformatf("REFUSED = %0d, expected 4", data));
     reg_read(state_reg(900, 0), data);
     if (data != 32'd4) fail($sformatf("stream 900 STATE %h, expected refused", data));
+    reg_read(state_reg(1000, 0), data);
+    if (data != 32'd4) fail($sformatf("stream 1000 STATE %h, expected refused", data));
+    reg_read(state_reg(2, 0), data);
+    if (data != 32'd4) fail($sformatf("stream 2 STATE %h, expected refused", data));
     reg_read(state_reg(3, 0), data);
     if (data != 32'd1) fail($sformatf("stream 3 STATE %h, expected active", data));
-    used[6] = 0;
+    reg_read(state_reg(12, 0), data);
+    if (data != 32'd4) fail($sformatf("stream 12 STATE %h, expected refused", data));
+    reg_read(state_reg(5, 0), data);
+    if (data != 32'd1) fail($sformatf("stream 5 STATE %h, expected active", data));
+    used[6]  = 0;
+    used[8]  = 0;
+    used[9]  = 0;
+    used[10] = 0;
 
     // refused while streams are active
     reg_write(GROUP_MAP, 32'h0000_00E4, 1);
@@ -553,7 +596,7 @@ module tb_sched_top;
     reg_read(DESC_WAITS, waits_after_fill);
     $display("descriptor waits during the first fill: %0d", waits_after_fill);
     wait_ns(650_000);
-    for (int k = 0; k < 8; k++) build_expected(k, 64'hFFFF_FFFF_FFFF_FFFF);
+    for (int k = 0; k < 12; k++) if (used[k]) build_expected(k, 64'hFFFF_FFFF_FFFF_FFFF);
     check_ports("run", stopped, 0);
 
     // the looped streams are done
