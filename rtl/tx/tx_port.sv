@@ -96,15 +96,18 @@ module tx_port
 
   // A flush resets the ring, and the rest of the port also restarts whenever
   // the ring's link to the scheduler is down or the seen streams are being
-  // forgotten. The resets drive reset pins only, and flush_seen and restart are
-  // their copies for logic. The port reset is built three times, for the ring
+  // forgotten. A restart is held until the MAC has finished the frame it was
+  // sending, because a refill after the restart would write over that frame's
+  // units in the buffer. The resets drive reset pins only, and flush_seen and
+  // restart are their copies for logic. The port reset is built three times, for the ring
   // reads, the head queue and the MAC side, so that no one net spans the port.
   // Each copy has a block of its own marked keep, because synthesis merges
   // equal registers otherwise.
   logic rst_ring, flush_seen, restart, ring_ready, forgetting;
   logic rst_port, rst_load, rst_mac, restart_source;
+  logic mac_busy;
 
-  assign restart_source = flush_seen || !ring_ready || forgetting;
+  assign restart_source = flush_seen || !ring_ready || forgetting || (restart && mac_busy);
 
   always_ff @(posedge clk_tx or posedge rst_tx) begin
     if (rst_tx) begin
@@ -753,8 +756,9 @@ module tx_port
   assign leave_time = launch_wide ? decide_time_q : decide_time;
 
   // A time-base load leaves the stored end times meaningless, so they are cleared.
-  always_ff @(posedge clk_tx or posedge rst_mac) begin
-    if (rst_mac) begin
+  // A flush keeps them, as the frame on the wire still sets the next gap.
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
       last_end_q <= '0;
       gap_end    <= '0;
     end else if (!time_valid) begin
@@ -930,7 +934,7 @@ module tx_port
   logic        short_gap;
 
   assign short_gap    = !gap_sets_start && !gap_after_pause;
-  assign sending      = frame_on_wire;
+  assign sending      = frame_on_wire || mac_busy;
   assign clear_valid  = leave_q && up && (head.flags[FLAG_FIRST] || !head_seen);
   assign clear_stream = head.stream;
 
@@ -997,7 +1001,8 @@ module tx_port
 
   // Launch pipeline to the MAC, the same length on every port. The command is
   // taken in the second cycle only, because the head and leave_time_q still
-  // hold the launched frame then.
+  // hold the launched frame then. A restart empties the pipeline, so a launch
+  // decided before a flush never starts.
   typedef struct packed {
     logic [TIME_W-1:0] launch_time;
     logic [SEQ_W-1:0]  seq;
@@ -1024,18 +1029,18 @@ module tx_port
     cmd.start_byte  <= {unit_ptr, head.odd_half, 3'b000};
   end
 
-  /* verilator lint_off PINCONNECTEMPTY */
+  // The MAC takes the tx reset only, so a frame already leaving at a flush
+  // completes with its own bytes and FCS.
   tx_mac mac (
-    .clk(clk_tx), .rst(rst_mac), .gigabit(gigabit), .phase(phase),
+    .clk(clk_tx), .rst(rst_tx), .gigabit(gigabit), .phase(phase),
     .start(cmd_valid[1]),
     .launch_time(cmd.launch_time), .seq(cmd.seq),
     .length(cmd.length), .flags(cmd.flags),
     .stamp(cmd.stamp), .start_byte(cmd.start_byte),
     .buf_addr(buf_rd_addr), .buf_data(buf_rd_data),
-    .done(mac_done), .busy(),
+    .done(mac_done), .busy(mac_busy),
     .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // status
   always_ff @(posedge clk_tx) status <= {speed_differs, dropping && up, !pause_due, rx_clock_tx, link_up_tx};

@@ -1094,6 +1094,39 @@ module tb_tx;
         check_counter(p, 'h30, p == 0 ? 1 : 0, "LATE_DATA");
       end
 
+    // A sched reset while a frame is leaving on ports 0 (1000 Mb/s) and 3
+    // (100 Mb/s). Each frame completes with its own bytes and FCS, and the
+    // frame queued behind it, fetched before the flush, never leaves.
+    begin
+      longint start;
+      start = ((chain_launch[3] + 40000) / 1000) * 1000;
+      make_udp(f, 1500, 70); fix_checksums(f, 14, 0);
+      add_frame(0, 14, start, start, f, FIRST | SEQ | TIME, 32'h7A00_0001, udp_ipid, 0, 0);
+      make_udp(f, 1000, 71); fix_checksums(f, 14, 0);
+      add_frame(3, 13, start, start, f, FIRST | SEQ | TIME, 32'h7A00_0002, udp_ipid, 0, 0);
+      make_udp(f, 64, 72);
+      for (int p = 0; p < P; p += 3) begin
+        add_frame(p, p == 0 ? 14 : 13, start + 20000, 0, f, 0, 32'h7A00_0010 + p, plain, 0, 0, 0);
+        void'(expected[p].pop_back());
+        void'(reports_expected.pop_back());
+      end
+      wait_written(0);
+      wait_written(3);
+
+      wait_until(start + 6000);
+      if (!in_frame[0] || !in_frame[3]) fail("sched reset: ports 0 and 3 not sending when the flush starts");
+      flush = 1;
+      rst_sched = 1;
+      repeat (400) @(posedge clk_tx);
+      rst_sched = 0;
+      flush = 0;
+
+      wait_until(start + 120000);
+      for (int p = 0; p < P; p++)
+        if (expected[p].size() != 0) fail($sformatf("sched reset: port %0d: %0d frames not seen", p, expected[p].size()));
+      if (reports_expected.size() != 0) fail($sformatf("sched reset: %0d reports missing", reports_expected.size()));
+    end
+
     // PHY speed against PORT_CFG
     rx_gigabit[0] = 0;
     repeat (20) @(posedge clk_tx);
