@@ -308,10 +308,13 @@ module tb_tx;
   longint hold_until [P];
 
   for (genvar p = 0; p < P; p++) begin : g_mem
-    assign line_req_ready[p] = 1'b1;
+    // The line FIFO takes nothing while tx is in reset. A reset flop that
+    // powers up set sees no edge, so the refill's outputs are random until
+    // the first clock.
+    assign line_req_ready[p] = !rst_tx;
 
     always @(posedge clk_tx) begin
-      if (line_req_valid[p])
+      if (line_req_valid[p] && line_req_ready[p])
         lines[p].push_back('{line: line_req_line[p], first: line_req_first_unit[p],
                              count: line_req_unit_count[p], buf_unit: line_req_buf_unit[p]});
     end
@@ -436,7 +439,7 @@ module tb_tx;
   for (genvar p = 0; p < P; p++) begin : g_refill_check
     always @(posedge clk_tx) begin
       if (line_req_valid[p] && line_req_ready[p]) check_request(p);
-      if (dut.g_port[p].port.refill.entry_valid && dut.g_port[p].port.refill.entry_ready)
+      if (dut.g_port[p].port.refill.entry_valid && dut.g_port[p].port.refill.entry_ready && !rst_tx)
         start_refill(p, int'(dut.g_port[p].port.refill.entry_frame_addr) * 8);
     end
   end
