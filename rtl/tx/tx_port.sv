@@ -108,9 +108,9 @@ module tx_port
   // equal registers otherwise.
   logic rst_ring, flush_seen, restart, ring_ready, forgetting;
   logic rst_port, rst_load, rst_mac, restart_source;
-  logic mac_busy;
+  logic mac_busy, mac_pending;
 
-  assign restart_source = flush_seen || !ring_ready || forgetting || (restart && mac_busy);
+  assign restart_source = flush_seen || !ring_ready || forgetting || (restart && (mac_busy || mac_pending));
 
   always_ff @(posedge clk_tx or posedge rst_tx) begin
     if (rst_tx) begin
@@ -981,8 +981,10 @@ module tx_port
     if (leave_q) report_queue[report_tail] <= report_new;
   end
 
-  always_ff @(posedge clk_tx or posedge rst_port) begin
-    if (rst_port) begin
+  // Reports take the tx reset only. A launch that has reached leave_q also
+  // reaches the MAC, so its frame leaves after a flush and keeps its report.
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
       report_head     <= '0;
       report_tail     <= '0;
       report_count    <= '0;
@@ -1005,8 +1007,8 @@ module tx_port
 
   // Launch pipeline to the MAC, the same length on every port. The command is
   // taken in the second cycle only, because the head and leave_time_q still
-  // hold the launched frame then. A restart empties the pipeline, so a launch
-  // decided before a flush never starts.
+  // hold the launched frame then. A launch is taken only while the port is
+  // not restarting, which is also when leave_q and its report survive.
   typedef struct packed {
     logic [TIME_W-1:0] launch_time;
     logic [SEQ_W-1:0]  seq;
@@ -1019,10 +1021,12 @@ module tx_port
   logic [1:0] cmd_valid;
   mac_cmd_t   cmd;
 
-  always_ff @(posedge clk_tx or posedge rst_mac) begin
-    if (rst_mac) cmd_valid <= '0;
-    else         cmd_valid <= {cmd_valid[0], launch};
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) cmd_valid <= '0;
+    else        cmd_valid <= {cmd_valid[0], launch && !restart && !restart_source};
   end
+
+  assign mac_pending = |cmd_valid;
 
   always_ff @(posedge clk_tx) begin
     cmd.launch_time <= leave_time_q;
