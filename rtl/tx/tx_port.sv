@@ -99,15 +99,18 @@ module tx_port
 
   // A flush resets the ring, and the rest of the port also restarts whenever
   // the ring's link to the scheduler is down or the seen streams are being
-  // forgotten. The resets drive reset pins only, and flush_seen and restart are
-  // their copies for logic. The port reset is built three times, for the ring
+  // forgotten. A restart is held until the MAC has finished the frame it was
+  // sending, because a refill after the restart would write over that frame's
+  // units in the buffer. The resets drive reset pins only, and flush_seen and
+  // restart are their copies for logic. The port reset is built three times, for the ring
   // reads, the head queue and the MAC side, so that no one net spans the port.
   // Each copy has a block of its own marked keep, because synthesis merges
   // equal registers otherwise.
   logic rst_ring, flush_seen, restart, ring_ready, forgetting;
   logic rst_port, rst_load, rst_mac, restart_source;
+  logic mac_busy, mac_pending;
 
-  assign restart_source = flush_seen || !ring_ready || forgetting;
+  assign restart_source = flush_seen || !ring_ready || forgetting || (restart && (mac_busy || mac_pending));
 
   always_ff @(posedge clk_tx or posedge rst_tx) begin
     if (rst_tx) begin
@@ -757,8 +760,9 @@ module tx_port
   assign leave_time = launch_wide ? decide_time_q : decide_time;
 
   // A time-base load leaves the stored end times meaningless, so they are cleared.
-  always_ff @(posedge clk_tx or posedge rst_mac) begin
-    if (rst_mac) begin
+  // A flush keeps them, as the frame on the wire still sets the next gap.
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
       last_end_q <= '0;
       gap_end    <= '0;
     end else if (!time_valid) begin
@@ -934,7 +938,7 @@ module tx_port
   logic        short_gap;
 
   assign short_gap    = !gap_sets_start && !gap_after_pause;
-  assign sending      = frame_on_wire;
+  assign sending      = frame_on_wire || mac_busy;
   assign clear_valid  = leave_q && up && (head.flags[FLAG_FIRST] || !head_seen);
   assign clear_stream = head.stream;
 
@@ -977,8 +981,10 @@ module tx_port
     if (leave_q) report_queue[report_tail] <= report_new;
   end
 
-  always_ff @(posedge clk_tx or posedge rst_port) begin
-    if (rst_port) begin
+  // Reports take the tx reset only. A launch that has reached leave_q also
+  // reaches the MAC, so its frame leaves after a flush and keeps its report.
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
       report_head     <= '0;
       report_tail     <= '0;
       report_count    <= '0;
@@ -1001,7 +1007,8 @@ module tx_port
 
   // Launch pipeline to the MAC, the same length on every port. The command is
   // taken in the second cycle only, because the head and leave_time_q still
-  // hold the launched frame then.
+  // hold the launched frame then. A launch is taken only while the port is
+  // not restarting, which is also when leave_q and its report survive.
   typedef struct packed {
     logic [TIME_W-1:0] launch_time;
     logic [SEQ_W-1:0]  seq;
@@ -1014,10 +1021,12 @@ module tx_port
   logic [1:0] cmd_valid;
   mac_cmd_t   cmd;
 
-  always_ff @(posedge clk_tx or posedge rst_mac) begin
-    if (rst_mac) cmd_valid <= '0;
-    else         cmd_valid <= {cmd_valid[0], launch};
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) cmd_valid <= '0;
+    else        cmd_valid <= {cmd_valid[0], launch && !restart && !restart_source};
   end
+
+  assign mac_pending = |cmd_valid;
 
   always_ff @(posedge clk_tx) begin
     cmd.launch_time <= leave_time_q;
@@ -1028,18 +1037,18 @@ module tx_port
     cmd.start_byte  <= {unit_ptr, head.odd_half, 3'b000};
   end
 
-  /* verilator lint_off PINCONNECTEMPTY */
+  // The MAC takes the tx reset only, so a frame already leaving at a flush
+  // completes with its own bytes and FCS.
   tx_mac mac (
-    .clk(clk_tx), .rst(rst_mac), .gigabit(gigabit), .phase(phase),
+    .clk(clk_tx), .rst(rst_tx), .gigabit(gigabit), .phase(phase),
     .start(cmd_valid[1]),
     .launch_time(cmd.launch_time), .seq(cmd.seq),
     .length(cmd.length), .flags(cmd.flags),
     .stamp(cmd.stamp), .start_byte(cmd.start_byte),
     .buf_addr(buf_rd_addr), .buf_data(buf_rd_data),
-    .done(mac_done), .busy(),
+    .done(mac_done), .busy(mac_busy),
     .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // status
   always_ff @(posedge clk_tx) status <= {speed_differs, dropping && up, !pause_due, rx_clock_tx, link_up_tx};
