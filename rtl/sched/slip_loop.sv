@@ -125,6 +125,7 @@ module slip_loop
   logic                  fifo_filled [NUM_PORTS];
   logic                  snoop       [NUM_PORTS];
   logic                  fifo_pop    [NUM_PORTS];
+  logic [1:0]            rewind      [NUM_PORTS];
 
   // Short frames are padded to 60 bytes unless the stored FCS is sent as it is. The
   // length test is written out by bits (60 is 6'b111100) to keep it off a carry chain.
@@ -166,7 +167,7 @@ module slip_loop
         fifo_rd[p] <= '0;
       end else begin
         if (snoop[p]) fifo_wr[p] <= fifo_wr[p] + 1'b1;
-        if (fifo_pop[p]) fifo_rd[p] <= fifo_rd[p] + 1'b1;
+        fifo_rd[p] <= fifo_rd[p] + (SNOOP_PTR_W+1)'(fifo_pop[p]) - (SNOOP_PTR_W+1)'(rewind[p]);
       end
     end
 
@@ -189,9 +190,11 @@ module slip_loop
   stage_e stage;
   logic   abort;             // the port's ring was cleared during the operation
 
-  // per-port flags: posted entries waiting for their report, and a sent last report
+  // per-port flags: posted entries waiting for their report, a sent last report and a
+  // dropped one
   logic [1:0]       out_count [NUM_PORTS];
   logic             last_sent [NUM_PORTS];
+  logic             dropping  [NUM_PORTS];
   logic [9:0]       ring_level [NUM_PORTS];
   time_t            watermark [NUM_PORTS];
 
@@ -379,8 +382,8 @@ module slip_loop
 
   always_comb
     for (int q = 0; q < NUM_PORTS; q++)
-      peer_flags[q] = {peer[q] && out_count[q] == 2'd2, peer[q] && out_count[q] != 2'd0,
-                       peer[q] && last_sent[q]};
+      peer_flags[q] = {peer[q] && !dropping[q] && out_count[q] == 2'd2,
+                       peer[q] && !dropping[q] && out_count[q] != 2'd0, peer[q] && last_sent[q]};
 
   // Port choice for the next post, round robin. The choice is registered, so a post
   // starts only in the second IDLE cycle, when it reflects the last operation.
@@ -407,6 +410,22 @@ module slip_loop
   always_comb
     for (int p = 0; p < NUM_PORTS; p++)
       level_down[p] = stage == S_REP_APPLY && rep_q.port == PORT_W'(p) && ring_level[p] != '0;
+
+  // A dropped report means the port is down or dropping, which the rule lets no peer
+  // wait for. The first one after a sent frame therefore takes back every post of the
+  // group still waiting for its report, as each may count that port's unsent entries,
+  // and the entries are posted again. Until the port reports a sent frame its posted
+  // entries count neither as previous frame nor as peer.
+  logic rewind_group;
+
+  assign rewind_group = stage == S_REP_APPLY && rep_ok && rep_q.dropped && !dropping[rep_q.port];
+
+  always_comb
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      rewind[p] = '0;
+      if (rewind_group && group_map[2*p +: 2] == group_map[2*rep_q.port +: 2])
+        rewind[p] = PORT_W'(p) == rep_q.port ? {1'b0, out_count[p][1]} : out_count[p];
+    end
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -443,7 +462,8 @@ module slip_loop
   row_e previous_row;
 
   always_comb begin
-    previous_row = latest_row({out_count[post_pick_q][1], out_count[post_pick_q] != 2'd0,
+    previous_row = latest_row({out_count[post_pick_q][1] && !dropping[post_pick_q],
+                               out_count[post_pick_q] != 2'd0 && !dropping[post_pick_q],
                                last_sent[post_pick_q]});
     bound_row = stage == S_IDLE ? previous_row : stage == S_REP_CALC ? ROW_SLOT1 : latest_row(pick_mask);
     span_row  = stage == S_REP_SPAN ? ROW_SLOT0 : stage == S_REP_APPLY ? ROW_SLOT1 : previous_row;
@@ -464,6 +484,7 @@ module slip_loop
       for (int p = 0; p < NUM_PORTS; p++) begin
         out_count[p]  <= '0;
         last_sent[p]  <= 1'b0;
+        dropping[p]   <= 1'b0;
         ring_level[p] <= '0;
         watermark[p]  <= '0;
         post_valid[p] <= 1'b0;
@@ -478,6 +499,7 @@ module slip_loop
           ring_level[p] <= '0;
           out_count[p]  <= '0;
           last_sent[p]  <= 1'b0;
+          dropping[p]   <= 1'b0;
           post_valid[p] <= 1'b0;
         end else if (snoop[p] && !level_down[p]) begin
           ring_level[p] <= ring_level[p] + 1'b1;
@@ -530,6 +552,7 @@ module slip_loop
           if (rep_ok) begin
             if (out_count[rep_q.port] != 2'd0) out_count[rep_q.port] <= out_count[rep_q.port] - 1'b1;
             last_sent[rep_q.port] <= !rep_q.dropped;
+            dropping[rep_q.port]  <= rep_q.dropped;
           end
 
           if (!rep_q.dropped) hist_rmw <= 2'd1;
@@ -554,6 +577,9 @@ module slip_loop
 
         default: stage <= S_IDLE;
       endcase
+
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (rewind[p] != 2'd0 && !ring_clear[p]) out_count[p] <= '0;
     end
   end
 
