@@ -46,6 +46,7 @@ module tb_slip_loop;
     bit     launched;
     longint posted;
     bit     has_post;
+    bit     drop;
   } frame_t;
 
   frame_t frames [NUM_PORTS][$];
@@ -57,7 +58,7 @@ module tb_slip_loop;
   longint pause_until [NUM_PORTS];
   longint tx_time;
   bit     running, exact, pauses, posts_held;
-  int     errors, checks, posts_checked;
+  int     errors, checks, posts_checked, reposts;
   int     port_mask;
   int     ring_lead, deepest;
 
@@ -98,8 +99,10 @@ module tb_slip_loop;
     if (running) begin
       bit due [NUM_PORTS];
       bit go [NUM_PORTS];
+      bit down [NUM_PORTS];
       for (int p = 0; p < NUM_PORTS; p++) begin
         due[p] = 1'b0;
+        down[p] = launched[p] < frames[p].size() && frames[p][launched[p]].drop;
         if (launched[p] < written[p]) begin
           automatic frame_t f = frames[p][launched[p]];
           automatic longint e = f.s;
@@ -111,12 +114,14 @@ module tb_slip_loop;
         go[p] = due[p];
       end
 
-      // every peer frame with a smaller or equal key leaves at or before this cycle
+      // Every peer frame with a smaller or equal key leaves at or before this cycle. A
+      // port whose head is to be dropped stands for a port that is down, so it neither
+      // waits nor holds a peer.
       for (int round = 0; round < NUM_PORTS; round++)
         for (int p = 0; p < NUM_PORTS; p++)
-          if (go[p])
+          if (go[p] && !down[p])
             for (int q = 0; q < NUM_PORTS; q++)
-              if (q != p && same_group(p, q))
+              if (q != p && same_group(p, q) && !down[q])
                 for (int g = launched[q]; g < frames[q].size(); g++)
                   if (key_le(p, launched[p], q, g) && !(g == launched[q] && go[q])) go[p] = 1'b0;
 
@@ -126,7 +131,7 @@ module tb_slip_loop;
           automatic frame_t f = frames[p][launched[p]];
           f.launch   = tx_time;
           f.launched = 1'b1;
-          if (f.has_post) begin
+          if (f.has_post && !f.drop) begin
             checks++;
             if (f.posted > tx_time)
               fail($sformatf("port %0d entry %0d posted %0d after its launch %0d", p, launched[p], f.posted, tx_time));
@@ -134,12 +139,13 @@ module tb_slip_loop;
               fail($sformatf("port %0d entry %0d posted %0d, launched %0d", p, launched[p], f.posted, tx_time));
           end
           frames[p][launched[p]] = f;
-          busy_until[p] = tx_time + span_ns(f, port_gigabit[p]);
+          if (!f.drop) busy_until[p] = tx_time + span_ns(f, port_gigabit[p]);
           item.r = '0;
           item.r.port        = 2'(p);
           item.r.sched_time  = f.s;
           item.r.launch_time = tx_time;
           item.r.length      = 11'(f.length);
+          item.r.dropped     = f.drop;
           item.due           = $realtime + 8.0 * $urandom_range(3, 12);
           reports.push_back(item);
           launched[p]++;
@@ -191,20 +197,24 @@ module tb_slip_loop;
     end
   end
 
-  // The ring index wraps at the ring depth, so it names the first entry after the
-  // last post that has that index.
+  // The ring index wraps at the ring depth. After a dropped report the loop may post
+  // the last two entries again, so the index names the first entry from the one before
+  // the last post that has that index.
   task automatic check_post(int p, launch_post_t value);
-    int index = last_post[p] + 1 + ((int'(value.ring_index) - last_post[p] - 1) & (RING_DEPTH - 1));
+    int base = last_post[p] - 1;
+    int index = base + ((int'(value.ring_index) - base) & (RING_DEPTH - 1));
     posts_checked++;
-    if (index <= last_post[p] || index >= frames[p].size()) begin
+    if (index < 0 || index >= frames[p].size()) begin
       fail($sformatf("port %0d post for entry %0d after entry %0d", p, index, last_post[p]));
       return;
     end
+    if (index <= last_post[p]) reposts++;
     if (index > delivered[p] + 1)
       fail($sformatf("port %0d post for entry %0d with only %0d reports in", p, index, delivered[p]));
     if (value.posted_time % (port_gigabit[p] ? 8 : 40) != 0)
       fail($sformatf("port %0d post %0d off the grid", p, value.posted_time));
     last_post[p] = index;
+    if (frames[p][index].drop) return;
     if (frames[p][index].launched) begin
       checks++;
       if (value.posted_time > frames[p][index].launch)
@@ -291,6 +301,7 @@ module tb_slip_loop;
       longint slip = frames[p][f].launch - frames[p][f].s;
       longint units = slip / 8;
       int bin = 0;
+      if (frames[p][f].drop) continue;
       if (slip > max_slip) max_slip = slip;
       sum += slip;
       count++;
@@ -320,8 +331,10 @@ module tb_slip_loop;
 
   task automatic run_phase(string name, int count, int spacing, bit with_exact, bit with_pauses,
                            logic [NUM_PORTS-1:0] gigabit, logic [7:0] groups, int mask,
-                           bit by_clear = 1'b0, int lead = 12, longint hold = 0, int reach = 0);
+                           bit by_clear = 1'b0, int lead = 12, longint hold = 0, int reach = 0,
+                           int drop_mask = 0, int follow_mask = 0);
     int errors_at_start = errors;
+    int reposts_at_start = reposts;
     running = 1'b0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       longint max_slip, sum;
@@ -354,7 +367,11 @@ module tb_slip_loop;
       last_post[p] = -1;
       busy_until[p] = 0;
       pause_until[p] = hold;
-      if (mask[p]) begin
+      if (mask[p] && follow_mask[p]) begin
+        follow_frames(p);
+      end else if (mask[p] && drop_mask != 0) begin
+        drop_frames(p, count, drop_mask[p]);
+      end else if (mask[p]) begin
         for (int f = 0; f < count; f++) begin
           frame_t fr;
           fr = '{default: 0};
@@ -408,8 +425,49 @@ module tb_slip_loop;
     running = 1'b0;
     check_statistics();
     if (deepest < reach) fail($sformatf("%s reached %0d outstanding entries, not %0d", name, deepest, reach));
-    $display("%s: %0d frames, %0d posts, %0d outstanding at most, %s", name, count * $countones(mask),
-             posts_checked, deepest, errors == errors_at_start ? "pass" : "FAIL");
+    $display("%s: %0d frames, %0d posts (%0d again), %0d outstanding at most, %s", name,
+             count * $countones(mask), posts_checked, reposts - reposts_at_start, deepest,
+             errors == errors_at_start ? "pass" : "FAIL");
+  endtask
+
+  // Sparse gigabit frames, so that every sent frame leaves at its own s. On a dropping
+  // port runs of long frames are dropped, each followed within 2 to 4 us by the next
+  // entry, well inside the end the dropped frame would have had. A post that counts the
+  // dropped frame as sent then lies past that entry's launch, and the gap leaves room
+  // for the report of the drop to come back and the entry to be posted again.
+  task automatic drop_frames(int p, int count, bit dropping);
+    longint s = 2000 + $urandom_range(0, 400);
+    int run = 0;
+    for (int f = 0; f < count; f++) begin
+      frame_t fr;
+      fr = '{default: 0};
+      fr.s = s;
+      if (dropping && run == 0 && $urandom_range(0, 4) == 0) run = $urandom_range(1, 3);
+      fr.drop = run != 0;
+      fr.length = fr.drop ? $urandom_range(600, 1514) : $urandom_range(60, 1514);
+      fr.keep_fcs = !fr.drop && $urandom_range(0, 5) == 0;
+      frames[p].push_back(fr);
+      if (run != 0) begin
+        run--;
+        s += $urandom_range(2000, 4000);
+      end else begin
+        s += span_ns(fr, port_gigabit[p]) + $urandom_range(100, 3000);
+      end
+    end
+  endtask
+
+  // Short frames 4 ns after each frame of port 0, so that they wait for port 0 while it
+  // is up and not while it drops. The first drop of a run is followed 1 us later
+  // instead, because a post made before its report comes back cannot know of it.
+  task automatic follow_frames(int p);
+    foreach (frames[0][f]) begin
+      frame_t fr;
+      bit first_drop = frames[0][f].drop && (f == 0 || !frames[0][f-1].drop);
+      fr = '{default: 0};
+      fr.s = frames[0][f].s + (first_drop ? 1000 : 4);
+      fr.length = 60;
+      frames[p].push_back(fr);
+    end
   endtask
 
   // register map edges
@@ -441,6 +499,7 @@ module tb_slip_loop;
     errors = 0;
     checks = 0;
     posts_checked = 0;
+    reposts = 0;
     reg_valid = 1'b0;
     reg_req = '0;
     rep_valid = 1'b0;
@@ -477,6 +536,16 @@ module tb_slip_loop;
     // outstanding at once, more than the ring holds.
     run_phase("ring_full_paused", 600, 300, 1'b0, 1'b0, 4'b1111, 8'b00_00_00_00, 4'b0011, 1'b0,
               540, 40000, 530);
+
+    // Drops on ports 0 and 2 in one group. Each run's first drop takes back the posts
+    // of the whole group, which may count the dropped entries, and the loop posts them
+    // again before they leave.
+    run_phase("drops_one_port", 120, 0, 1'b0, 1'b0, 4'b1111, 8'b11_10_01_00, 4'b0001, 1'b0,
+              12, 0, 0, 4'b0001);
+    run_phase("drops_in_group", 120, 0, 1'b0, 1'b0, 4'b1111, 8'b00_00_00_00, 4'b1111, 1'b0,
+              12, 0, 0, 4'b0101);
+    run_phase("drops_mixed_speed", 120, 0, 1'b0, 1'b0, 4'b1110, 8'b11_10_00_00, 4'b0011, 1'b0,
+              12, 0, 0, 4'b0001, 4'b0010);
 
     // a ring clear keeps the statistics and restarts the ring indexes
     run_phase("after_ring_clear", 40, 900, 1'b0, 1'b0, 4'b1111, 8'b00_00_00_00, 4'b1111, 1'b1);
