@@ -166,6 +166,9 @@ def write_definition(path, image, captures):
     lines += ["", "[captures]"]
     for name in captures:
         lines.append(f'{name} = "captures/{name}.pcap"')
+    if "layout" in image:
+        lines += ["", "[layout]"]
+        lines += [f"{key} = {toml_value(value)}" for key, value in image["layout"].items()]
     for kind in ("ports", "groups"):
         for number, table in sorted(image.get(kind, {}).items()):
             lines += ["", f"[{kind}.{number}]"]
@@ -591,6 +594,9 @@ def tb_config(case, speeds):
         ppm = case.get("ports", {}).get(str(port), {}).get("ppm", 0)
         lines.append(f"PPM {port} {ppm}")
     for hook in case.get("hook", []):
+        if hook["kind"] == "stale_post":
+            lines.append(stale_post_line(hook))
+            continue
         if hook["kind"] not in ("hold_watermark", "hold_pointer", "delay_up", "delay_pointer", "pll_unlock"):
             raise CaseError(f"unknown hook {hook['kind']!r}")
         lines.append(f"HOOK {hook.get('from_ns', 0)} {hook.get('to_ns', 0)} {hook['kind']} {hook['port']}")
@@ -603,6 +609,16 @@ def tb_config(case, speeds):
     return lines
 
 
+def stale_post_line(hook):
+    """A post of posted_ns held on the port's head from from_ns until that head leaves."""
+    for key in ("port", "from_ns", "posted_ns"):
+        if not isinstance(hook.get(key), int) or isinstance(hook.get(key), bool) or hook[key] < 0:
+            raise CaseError(f"hook stale_post needs a whole number {key}")
+    if hook["posted_ns"] == 0:
+        raise CaseError("hook stale_post needs a posted_ns above zero")
+    return f"HOOK {hook['from_ns']} 0 stale_post {hook['port']} {hook['posted_ns']}"
+
+
 def prepare(case_path, folder):
     with open(case_path, "rb") as handle:
         case = tomllib.load(handle)
@@ -612,7 +628,7 @@ def prepare(case_path, folder):
     # A mistyped key would otherwise leave the scenario running without it
     known = {
         "": set(CASE_KEYS),
-        "image.": {"scenario", "ports", "groups", "streams"},
+        "image.": {"scenario", "ports", "groups", "streams", "layout"},
         "rates.": {"margin_ns"},
     }
     tables = {"": case, "image.": case["image"], "rates.": case.get("rates", {})}
