@@ -415,7 +415,8 @@ module slip_loop
   // wait for. The first one after a sent frame therefore takes back every post of the
   // group still waiting for its report, as each may count that port's unsent entries,
   // and the entries are posted again. Until the port reports a sent frame its posted
-  // entries count neither as previous frame nor as peer.
+  // entries count neither as previous frame nor as peer. The entries taken back are
+  // still in the snoop FIFO, which holds twice the entries that can be outstanding.
   logic rewind_group;
 
   assign rewind_group = stage == S_REP_APPLY && rep_ok && rep_q.dropped && !dropping[rep_q.port];
