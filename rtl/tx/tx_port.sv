@@ -6,8 +6,10 @@
 module tx_port
   import jcr_pkg::*;
 #(
-  parameter logic [1:0] PORT = 2'd0,
-  parameter int         KEY_W = 74
+  parameter logic [1:0]        PORT  = 2'd0,
+  parameter int                KEY_W = 74,
+  parameter logic [TICK_W-1:0] DECIDE_START = TICK_W'(4),
+  parameter logic [TICK_W-1:0] FAR_START    = TICK_W'(7)
 ) (
   input  logic                  clk_sched,
   input  logic                  rst_sched,
@@ -23,8 +25,10 @@ module tx_port
   input  logic                  clk_tx,
   input  logic                  rst_tx,
   input  logic                  flush,
-  input  logic [TIME_W-1:0]     decide_time,
-  input  logic [TIME_W-1:0]     decide_far,
+  input  logic                  rst_time,
+  input  logic                  time_load,
+  input  logic [TICK_W-1:0]     decide_load,
+  input  logic [TICK_W-1:0]     far_load,
   input  logic                  next_on_grid,
   input  logic                  time_valid,
   input  logic [2:0]            phase,
@@ -721,6 +725,33 @@ module tx_port
 
   always_ff @(posedge clk_tx)
     head_posted <= (slot_match[0] ? post_slot[0].posted_time : '0) | (slot_match[1] ? post_slot[1].posted_time : '0);
+
+  // The decision times are this port's own copies of counters that would
+  // otherwise reach every port's compares from the centre of the die. They are
+  // loaded and stepped exactly as the time base, held for the three cycles after
+  // a load, and cleared only by rst_time. Each copy has a keep block of its own,
+  // because synthesis merges the four ports' copies otherwise.
+  logic [1:0]        decide_hold;
+  logic [TICK_W-1:0] decide_tick, far_tick;
+  logic [TIME_W-1:0] decide_time, decide_far;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_time)
+    if (rst_time)              decide_hold <= 2'd3;
+    else if (time_load)        decide_hold <= 2'd3;
+    else if (decide_hold != 0) decide_hold <= decide_hold - 1'b1;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_time)
+    if (rst_time)              decide_tick <= DECIDE_START;
+    else if (time_load)        decide_tick <= decide_load;
+    else if (decide_hold == 0) decide_tick <= decide_tick + 1'b1;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_time)
+    if (rst_time)              far_tick <= FAR_START;
+    else if (time_load)        far_tick <= far_load;
+    else if (decide_hold == 0) far_tick <= far_tick + 1'b1;
+
+  assign decide_time = {decide_tick, 3'b000};
+  assign decide_far  = {far_tick, 3'b000};
 
   // frame length on the wire and the times it sets
   logic [14:0]       duration_units, span_units, end_units, gap_units;

@@ -94,7 +94,6 @@ module tx_top
   logic [5:0]        settle;
   logic [2:0]        phase;
   logic [TICK_W-1:0] tick_next;
-  logic [TIME_W-1:0] decide_time, decide_far;
 
   always_comb begin
     if (time_load)       tick_next = time_set[TIME_W-1:3];
@@ -131,25 +130,15 @@ module tx_top
 
   always_ff @(posedge clk_tx) digit_phase <= MOD5[3*digit_total +: 3];
 
-  // The decision times step with the count, each from its own register.
   always_ff @(posedge clk_tx or posedge rst_time) begin
     if (rst_time) begin
-      tick        <= '0;
-      decide_time <= TIME_W'(LEAD * 8);
-      decide_far  <= TIME_W'(LEAD * 8 + 24);
-      freeze      <= 2'd3;
-      settle      <= '1;
-      time_valid  <= 1'b0;
-      phase       <= '0;
+      tick       <= '0;
+      freeze     <= 2'd3;
+      settle     <= '1;
+      time_valid <= 1'b0;
+      phase      <= '0;
     end else begin
       tick <= tick_next;
-      if (time_load) begin
-        decide_time <= {time_set[TIME_W-1:3] + TICK_W'(LEAD), 3'b000};
-        decide_far  <= {time_set[TIME_W-1:3] + TICK_W'(LEAD + 3), 3'b000};
-      end else if (freeze == 0) begin
-        decide_time <= decide_time + 64'd8;
-        decide_far  <= decide_far + 64'd8;
-      end
 
       if (time_load) begin
         freeze     <= 2'd3;
@@ -182,6 +171,20 @@ module tx_top
   end
 
   assign now_ns = {tick, 3'b000};
+
+  // Every port counts its own decision times (decide_time is LEAD cycles and
+  // decide_far LEAD + 3 cycles ahead of the count), so only the load is
+  // broadcast. The load values are summed a cycle ahead, which is safe because
+  // time_set is written by an access of its own before the one that loads it.
+  localparam logic [TICK_W-1:0] DECIDE_AHEAD = TICK_W'(LEAD);
+  localparam logic [TICK_W-1:0] FAR_AHEAD    = TICK_W'(LEAD + 3);
+
+  logic [TICK_W-1:0] decide_load, far_load;
+
+  always_ff @(posedge clk_tx) begin
+    decide_load <= time_set[TIME_W-1:3] + DECIDE_AHEAD;
+    far_load    <= time_set[TIME_W-1:3] + FAR_AHEAD;
+  end
 
 
   // registers
@@ -225,13 +228,13 @@ module tx_top
   );
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
-    tx_port #(.PORT(2'(p)), .KEY_W(KEY_W)) port (
+    tx_port #(.PORT(2'(p)), .KEY_W(KEY_W), .DECIDE_START(DECIDE_AHEAD), .FAR_START(FAR_AHEAD)) port (
       .clk_sched(clk_sched), .rst_sched(rst_sched),
       .ring_wr_valid(ring_wr_valid[p]), .ring_wr_ready(ring_wr_ready[p]), .ring_wr_entry(ring_wr_entry[p]),
       .wm_valid(wm_valid[p]), .wm_value(wm_value[p]),
       .post_valid(post_valid[p]), .post_ready(post_ready[p]), .post(post[p]),
       .clk_tx(clk_tx), .rst_tx(rst_tx), .flush(flush_tx),
-      .decide_time(decide_time), .decide_far(decide_far),
+      .rst_time(rst_time), .time_load(time_load), .decide_load(decide_load), .far_load(far_load),
       .next_on_grid(gigabit[p] || port_phase[p] == 3'((9 - LEAD % 5) % 5)),
       .time_valid(time_valid), .phase(port_phase[p]),
       .gigabit(gigabit[p]), .tx_enable(tx_enable[p]),

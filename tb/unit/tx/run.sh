@@ -19,5 +19,5 @@ verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
 
 "$out/obj/tb_tx" > "$out/run.log" 2>&1 || true
 grep "ERROR" "$out/run.log" | head -40 || true
-grep -E "^line requests|^PASS|^FAIL" "$out/run.log" || true
+grep -E "^line requests|^decision times|^PASS|^FAIL" "$out/run.log" || true
 grep -q "^PASS" "$out/run.log"

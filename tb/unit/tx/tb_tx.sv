@@ -75,6 +75,40 @@ module tb_tx;
     $display("%0t ERROR %s", $time, msg);
   endtask
 
+  // decision-time copies
+  // Every port's copy must equal, in every cycle, the shared counter that the
+  // ports used to read. That counter is rebuilt here from the time base's own
+  // load and hold signals.
+  logic [TIME_W-1:0] shared_decide, shared_far;
+  int decide_checks = 0, decide_loads = 0, decide_misses = 0;
+
+  always @(posedge clk_tx or posedge rst_time)
+    if (rst_time) begin
+      shared_decide <= TIME_W'(dut.LEAD * 8);
+      shared_far    <= TIME_W'(dut.LEAD * 8 + 24);
+    end else if (dut.time_load) begin
+      shared_decide <= {dut.time_set[TIME_W-1:3] + TICK_W'(dut.LEAD), 3'b000};
+      shared_far    <= {dut.time_set[TIME_W-1:3] + TICK_W'(dut.LEAD + 3), 3'b000};
+    end else if (dut.freeze == 0) begin
+      shared_decide <= shared_decide + 64'd8;
+      shared_far    <= shared_far + 64'd8;
+    end
+
+  always @(posedge clk_tx) begin
+    decide_checks <= decide_checks + 1;
+    if (dut.time_load) decide_loads <= decide_loads + 1;
+  end
+
+  for (genvar p = 0; p < P; p++) begin : g_decide_check
+    always @(posedge clk_tx)
+      if (dut.g_port[p].port.decide_time != shared_decide || dut.g_port[p].port.decide_far != shared_far) begin
+        decide_misses++;
+        if (decide_misses <= 8)
+          fail($sformatf("port %0d decision times %0d and %0d, shared %0d and %0d", p,
+                         dut.g_port[p].port.decide_time, dut.g_port[p].port.decide_far, shared_decide, shared_far));
+      end
+  end
+
   // stored image
   localparam int MEM_BYTES = 1 << 20;
   logic [7:0] image [MEM_BYTES];
@@ -1176,6 +1210,11 @@ module tb_tx;
       fail($sformatf("grid phase %0d after a relock, tick %0d", dut.phase, tick));
     reg_access(0, 20'h00000, 0, rdata, error);
     if (error || rdata > 32'd4000) fail($sformatf("TIME_NOW_LO reads %0d after a relock", rdata));
+
+    if (decide_misses > 8) fail($sformatf("%0d more decision-time mismatches", decide_misses - 8));
+    if (decide_loads == 0 || decide_checks < 10000)
+      fail($sformatf("decision-time copies checked in %0d cycles over %0d loads", decide_checks, decide_loads));
+    $display("decision times: %0d cycles checked, %0d loads", decide_checks, decide_loads);
 
     if (errors == 0) $display("PASS tx unit testbench");
     else $display("FAIL tx unit testbench: %0d errors", errors);
