@@ -776,7 +776,6 @@ module sched_top
       cond_state_read <= req_q.addr[15];
       cond_ring_held  <= ring_busy;
       cond_stop_sent  <= ev_time <= stop_q;
-      cond_field      <= field;
       cond_field_hot  <= 8'(1) << field;
       cond_reg_stop   <= dyn_q.active && reg_disarm;
       cond_reg_refuse <= dyn_q.active ? !reg_disarm : (dyn_q.armed && !reg_disarm) || (reg_arm && rsp_slot_found);
@@ -790,9 +789,11 @@ module sched_top
   end
 
   // The register read-back mux takes a copy of the field of its own, because
-  // it selects 32 bits from the whole configuration word. The copy is loaded
-  // exactly as cond_field and carries keep, since equal registers are merged
-  // otherwise.
+  // it selects 32 bits from the whole configuration word. Both registers need
+  // keep on a block of their own, or synthesis merges them into one.
+  (* keep *) always_ff @(posedge clk)
+    if (load_cond) cond_field <= field;
+
   (* keep *) always_ff @(posedge clk)
     if (load_cond) cond_field_read <= field;
 
