@@ -749,7 +749,7 @@ module sched_top
   logic        cond_cur_full, cond_other_full, cond_final, cond_loop_end, cond_same;
   logic        cond_rsp_found, cond_rsp_slot, cond_rsp_same, cond_late, cond_go_hold;
   logic        cond_state_read, cond_reg_stop, cond_reg_refuse, cond_ring_held, cond_stop_sent;
-  logic [2:0]  cond_field, cond_field_read;
+  logic [2:0]  cond_field;
   logic [7:0]  cond_field_hot;
   logic        reg_disarm, reg_arm;
   logic [DESC_ADDR_W-1:0] rsp_succ_q;
@@ -776,6 +776,7 @@ module sched_top
       cond_state_read <= req_q.addr[15];
       cond_ring_held  <= ring_busy;
       cond_stop_sent  <= ev_time <= stop_q;
+      cond_field      <= field;
       cond_field_hot  <= 8'(1) << field;
       cond_reg_stop   <= dyn_q.active && reg_disarm;
       cond_reg_refuse <= dyn_q.active ? !reg_disarm : (dyn_q.armed && !reg_disarm) || (reg_arm && rsp_slot_found);
@@ -787,15 +788,6 @@ module sched_top
       loops_next <= dyn_q.loops_left - 1'b1;
     end
   end
-
-  // The register read-back mux takes a copy of the field of its own, because
-  // it selects 32 bits from the whole configuration word. Both registers need
-  // keep on a block of their own, or synthesis merges them into one.
-  (* keep *) always_ff @(posedge clk)
-    if (load_cond) cond_field <= field;
-
-  (* keep *) always_ff @(posedge clk)
-    if (load_cond) cond_field_read <= field;
 
   // two inserts on one port must be a slot apart
   assign go_next = ev_kind == EV_GO && !(dyn_q.armed && prev_insert && prev_insert_port == cfg_q.port);
@@ -926,15 +918,15 @@ module sched_top
       EV_REG: begin
         dec_credit_back = 3'd2;
         if (cond_state_read) begin
-          dec_resp.error = req_q.write || cond_field_read == 3'd3;
-          case (cond_field_read[1:0])
+          dec_resp.error = req_q.write || cond_field == 3'd3;
+          case (cond_field[1:0])
             2'd0:    dec_resp.rdata = {29'd0, dyn_q.refused, dyn_q.finished, dyn_q.active};
             2'd1:    dec_resp.rdata = dyn_q.seq;
             2'd2:    dec_resp.rdata = dyn_q.loops_left;
             default: dec_resp.rdata = '0;
           endcase
         end else if (!req_q.write) begin
-          case (cond_field_read)
+          case (cond_field)
             3'd0: dec_resp.rdata = {22'd0, cfg_q.csum_kind, 3'd0, dyn_q.armed, 2'd0, cfg_q.port};
             3'd1: dec_resp.rdata = {9'd0, cfg_q.first_desc};
             3'd2: dec_resp.rdata = cfg_q.loops;
