@@ -43,3 +43,4 @@ The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails
 | `2026-12-22-fifth-place.md` | fifth placement, 12 % fewer LUT cells | placed at 70 % on four seeds, routing levelled out at 6,616 to 12,611 overused wires |
 | `2026-12-22-sixth-place.md` | sixth placement, EBR plan, untimed placement and routing | routed on two seeds, every clock but clk_ref and clk_host misses; crossings 207 of 213 groups pass |
 | `2026-12-22-rate-names-one-bank.md` | rate runs named by frame length, one-bank layout | true 64-byte frames at 5.95 M a second and 69-byte frames with every frame in one bank both match the model at line rate |
+| `ooc-decision-copies.md` | transmit unit out of context and whole device untimed, with per-port decision times | clk_tx 119.2 to 134.5 MHz out of context on seed 1 (target 167), the whole device still routes untimed |

@@ -1,0 +1,113 @@
+# Decision-time copies in the transmit ports
+
+The timing-driven place and route of commit 18be0be (`flow/pnr.sh`, seed 1,
+router2) stopped falling at about 1,100 overused wires after 400 iterations.
+Its last heatmap (iteration 436, summed with `tools/congestion.py`) put 66 to
+70 % of the overuse in the right-hand port region, and the largest single net
+group was `transmit.decide_far`, with 120 overused wire uses on 37 of its bits.
+In that netlist `decide_far` left one register in `tx_top` for the sixteen
+`tx_time_le` compares of the four ports, on both halves of the die, with 33 to
+45 sinks on each upper bit. `decide_time` went the same way to three loads in
+every port.
+
+## Changes
+
+Each port now counts its own decision times (commit 33a135e). The copies are
+loaded, held for three cycles and stepped exactly as the time base, and only
+`rst_time` clears them. `tx_top` sums the two load values (`decide_load`,
+`far_load`) a cycle ahead, so the only nets that still leave it for the ports
+are these and `time_load`, and they change only at a time load. Every copy has
+a keep block of its own (known issue on keep). The netlist keeps all four: each
+load bit now has exactly four sinks, one per port.
+
+The tx unit testbench rebuilds the shared counter from `time_load`, `time_set`
+and `freeze` and compares every port's two copies with it in every cycle. It
+checks 202,375 cycles in each of its two power-up seeds, across one time load
+and one relock. We saw it fail on two planted faults, both in a copy of
+`tx_port.sv` outside the tree:
+
+| Fault | First report |
+|---|---|
+| `far_tick` also steps in the last hold cycle | `124000 ERROR port 0 decision times 32 and 64, shared 32 and 56`, on all four ports |
+| port 3 loads `decide_load + 1` | `1615828000 ERROR port 3 decision times 267242448 and 267242464, shared 267242440 and 267242464`, port 3 only |
+
+One more wide fan-out was cut with a kept register copy. `rst_tx` reached
+about 390 flip-flops in every port, 2,084 sinks in all. Each port now takes it
+through one register (`rst_local`, commit 04a159c) and leaves reset a cycle
+after the rest of the domain, which is harmless because `restart` holds the
+port until its ring link is up. `rst_tx` is left with 838 sinks.
+
+A copy of the scheduler's `cond_field` for the register read-back mux was
+tried and dropped again (commits 04a159c to b169231). yosys first merged it
+back into one register, because only the copy had a keep block. With both kept,
+the netlist showed that the read-back mux was the whole fan-out (42 sinks on
+each of two bits) and the decision logic a single sink, so the copy moved the
+load without splitting it.
+
+## Out-of-context timing
+
+`flow/ooc.sh tx_top flow/units/tx.f 167 OUT 1 flow/units/tx_clocks.py`, seed 1
+only. Figures in MHz against the 167 MHz margin target.
+
+| Commit | Content | clk_tx | Worst clk_tx path |
+|---|---|---|---|
+| a24f8cf | main before the change | 119.16 | launch arbiter through port 2's rejoin logic and back to port 0's `due_posted` compare (1.48 ns logic, 6.92 ns routing) |
+| 33a135e | decision-time copies | 134.50 | port 3's buffer EBR output into the MAC's `lane_byte` (4.62 ns logic, 2.81 ns routing) |
+| 04a159c | and the port reset register | 130.36 | port 1's ring read index into `load_issue` and back (1.48 ns logic, 6.20 ns routing) |
+| 70bb593 | main with the registered links | 132.40 | port 1's `leave_q` through the stream bitmap into the head queue (1.48 ns logic, 6.08 ns routing) |
+| 15b06a3 | this change merged with main | 110.91 | port 1's `sized_valid` into the head queue's enables (1.12 ns logic, 7.90 ns routing) |
+
+```
+ERROR: Max frequency for clock    'clk_tx': 119.16 MHz (FAIL at 167.00 MHz)
+ERROR: Max frequency for clock    'clk_tx': 134.50 MHz (FAIL at 167.00 MHz)
+```
+
+The margin target is still missed. Earlier runs of this unit differed by about
+8 MHz between seeds, so one seed cannot show how much of the gain is the
+change. The decision-time nets are on none of the three worst paths after it.
+
+## Whole device, untimed
+
+`bash flow/synth.sh build/synth && bash flow/pnr.sh build/synth/jcr_top.json
+build/pnr_u1 1 --no-tmdriv` on commit 04a159c (34,162 LUT4, 39,751 flip-flops,
+181 DP16KD). It routed in 587 router2 iterations.
+
+| Clock | Target | 48f4871 seed 1 | 04a159c seed 1 |
+|---|---|---|---|
+| clk_tx | 125 | 68.1 | 64.6 |
+| clk_mem | 133.33 | 114.7 | 80.5 |
+| clk_sched | 85.01 | 64.5 | 60.7 |
+| receive clocks | 125 | 96.6 to 106.4 | 98.8 to 111.5 |
+| clk_host | 60 | 73.3 | 71.9 |
+| clk_ref | 25 | 213.3 | 186.3 |
+
+The 48f4871 column is the untimed seed-1 run of that RTL (the README's
+figures). The RTL of main changed in nine files between it and a24f8cf, so
+the columns differ by more than this change. The clk_mem figure fell because its worst path is now
+the mem reset, from its synchronizer near the host to port 3's retired-line
+counter, with 11.73 ns of routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source host.g_domain[2].crossing.link.rst_b_TRELLIS_FF_Q.Q
+Info:    routing 11.73 12.13 Net domain_rst[4] (55,24) -> (124,57)
+Info:      setup  0.29 12.42 Source transmit.g_port[3].port.retired_mem_TRELLIS_FF_Q.LSR
+```
+
+The untimed placer does not shorten the new load buses, so in this run they
+take over the congestion that `decide_far` had. Overused wire uses by group
+against the same 48f4871 run, from the router's heatmaps:
+
+| Iteration | 48f4871 all | 48f4871 `decide_far` and `decide_time` | 04a159c all | 04a159c copies and load buses |
+|---|---|---|---|---|
+| 1 | 90,698 | 1,660 | 93,964 | 1,602 |
+| 10 | 11,360 | 167 | 12,864 | 434 |
+| 50 | 2,274 | 32 | 1,928 | 35 |
+| 100 | 896 | 34 | 960 | 25 |
+
+## Not run
+
+The timing-driven whole-device run, which is where the old broadcast sat on
+critical compares, was not repeated, so the effect on the stalled route is not
+measured. No second seed was run out of context or for the whole device. The
+untimed run is of 04a159c, whose scheduler copy yosys had merged away, so its
+scheduler matches main, and it predates the merge of the registered links. The mem reset path above is not addressed here.
