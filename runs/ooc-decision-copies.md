@@ -18,7 +18,7 @@ loaded, held for three cycles and stepped exactly as the time base, and only
 `far_load`) a cycle ahead, so the only nets that still leave it for the ports
 are these and `time_load`, and they change only at a time load. Every copy has
 a keep block of its own (known issue on keep). The netlist keeps all four: each
-load bit now has exactly four sinks, one per port.
+load bit now has four sinks, one per port.
 
 The tx unit testbench rebuilds the shared counter from `time_load`, `time_set`
 and `freeze` and compares every port's two copies with it in every cycle. It
@@ -46,25 +46,36 @@ load without splitting it.
 
 ## Out-of-context timing
 
-`flow/ooc.sh tx_top flow/units/tx.f 167 OUT 1 flow/units/tx_clocks.py`, seed 1
-only. Figures in MHz against the 167 MHz margin target.
+`flow/ooc.sh tx_top flow/units/tx.f 167 OUT SEED flow/units/tx_clocks.py`.
+clk_tx in MHz against the 167 MHz margin target. The seed 1 run of b169231 was
+made on 15b06a3, whose transmit files are the same.
 
-| Commit | Content | clk_tx | Worst clk_tx path |
+| Commit | Content | Seed 1 | Seed 2 |
 |---|---|---|---|
-| a24f8cf | main before the change | 119.16 | launch arbiter through port 2's rejoin logic and back to port 0's `due_posted` compare (1.48 ns logic, 6.92 ns routing) |
-| 33a135e | decision-time copies | 134.50 | port 3's buffer EBR output into the MAC's `lane_byte` (4.62 ns logic, 2.81 ns routing) |
-| 04a159c | and the port reset register | 130.36 | port 1's ring read index into `load_issue` and back (1.48 ns logic, 6.20 ns routing) |
-| 70bb593 | main with the registered links | 132.40 | port 1's `leave_q` through the stream bitmap into the head queue (1.48 ns logic, 6.08 ns routing) |
-| 15b06a3 | this change merged with main | 110.91 | port 1's `sized_valid` into the head queue's enables (1.12 ns logic, 7.90 ns routing) |
+| a24f8cf | main before the change | 119.16 | not run |
+| 33a135e | decision-time copies | 134.50 | not run |
+| 04a159c | and the port reset register | 130.36 | not run |
+| 70bb593 | main with the registered links | 132.40 | 122.16 |
+| b169231 | this change merged with that main | 110.91 | 124.61 |
 
 ```
-ERROR: Max frequency for clock    'clk_tx': 119.16 MHz (FAIL at 167.00 MHz)
-ERROR: Max frequency for clock    'clk_tx': 134.50 MHz (FAIL at 167.00 MHz)
+ERROR: Max frequency for clock    'clk_tx': 132.40 MHz (FAIL at 167.00 MHz)
+ERROR: Max frequency for clock    'clk_tx': 110.91 MHz (FAIL at 167.00 MHz)
 ```
 
-The margin target is still missed. Earlier runs of this unit differed by about
-8 MHz between seeds, so one seed cannot show how much of the gain is the
-change. The decision-time nets are on none of the three worst paths after it.
+Only on a24f8cf does the worst path touch the launch logic (the arbiter's
+launch through port 2's rejoin logic to port 0's `due_posted` compare, 1.48 ns
+logic and 6.92 ns routing). Every other worst path lies inside one port, with
+6 to 8 ns of routing across its placement: the head queue fill
+(`sized_valid`), the ring read index into `load_issue`, the stream bitmap into
+the head queue, or the buffer EBR into the MAC's byte select. The decision-time
+nets are on none of them. Over the two seeds of the merged pair the change
+moves clk_tx by -21.5 and +2.5 MHz, which is within the spread between seeds,
+so these runs show no gain out of context, and the margin target stays missed.
+
+On seed 2, b169231 also misses the 113 MHz margin on clk_sched (110.90 MHz).
+That path runs through handshake registers that yosys had merged between port
+1's ring link and the report FIFO, which commit a76b35d on main keeps apart.
 
 ## Whole device, untimed
 
@@ -82,10 +93,11 @@ build/pnr_u1 1 --no-tmdriv` on commit 04a159c (34,162 LUT4, 39,751 flip-flops,
 | clk_ref | 25 | 213.3 | 186.3 |
 
 The 48f4871 column is the untimed seed-1 run of that RTL (the README's
-figures). The RTL of main changed in nine files between it and a24f8cf, so
-the columns differ by more than this change. The clk_mem figure fell because its worst path is now
-the mem reset, from its synchronizer near the host to port 3's retired-line
-counter, with 11.73 ns of routing:
+figures). The RTL of main changed in nine files between it and a24f8cf, so the
+columns differ by more than this change. The worst clk_mem path is now the mem
+reset, from its synchronizer near the host to port 3's retired-line counter,
+with 11.73 ns of routing (nextpnr names the flattened bit, so `domain_rst[4]`
+is `rst_mem`):
 
 ```
 Info:   clk-to-q  0.40  0.40 Source host.g_domain[2].crossing.link.rst_b_TRELLIS_FF_Q.Q
@@ -106,8 +118,9 @@ against the same 48f4871 run, from the router's heatmaps:
 
 ## Not run
 
-The timing-driven whole-device run, which is where the old broadcast sat on
-critical compares, was not repeated, so the effect on the stalled route is not
-measured. No second seed was run out of context or for the whole device. The
-untimed run is of 04a159c, whose scheduler copy yosys had merged away, so its
-scheduler matches main, and it predates the merge of the registered links. The mem reset path above is not addressed here.
+The timing-driven whole-device run, where the old broadcast sat on critical
+compares, was not repeated, so the effect on the stalled route is not measured.
+No second seed was run for the whole device, and out of context only the merged
+pair has two. The untimed run is of 04a159c, whose scheduler copy yosys had
+merged away, so its scheduler is that of main, and it predates the merge of the
+registered links. The mem reset path above is not addressed here.
