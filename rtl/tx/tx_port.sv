@@ -101,16 +101,6 @@ module tx_port
   localparam int PW = RING_PTR_W + 1;
   localparam int K_W = KEY_W - TIME_W;
 
-  // The domain reset enters the port through one register of its own, so that
-  // rst_tx reaches four flip-flops and not every port's few hundred. The port
-  // leaves reset a cycle after the rest of the domain, which does no harm
-  // because restart holds it until the ring's link is up again.
-  logic rst_local;
-
-  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
-    if (rst_tx) rst_local <= 1'b1;
-    else        rst_local <= 1'b0;
-
   // A flush resets the ring, and the rest of the port also restarts whenever
   // the ring's link to the scheduler is down or the seen streams are being
   // forgotten. The resets drive reset pins only, and flush_seen and restart are
@@ -123,8 +113,8 @@ module tx_port
 
   assign restart_source = flush_seen || !ring_ready || forgetting;
 
-  always_ff @(posedge clk_tx or posedge rst_local) begin
-    if (rst_local) begin
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
       rst_ring   <= 1'b1;
       flush_seen <= 1'b1;
     end else begin
@@ -133,20 +123,20 @@ module tx_port
     end
   end
 
-  (* keep *) always_ff @(posedge clk_tx or posedge rst_local)
-    if (rst_local) rst_port <= 1'b1;
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) rst_port <= 1'b1;
     else        rst_port <= restart_source;
 
-  (* keep *) always_ff @(posedge clk_tx or posedge rst_local)
-    if (rst_local) rst_load <= 1'b1;
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) rst_load <= 1'b1;
     else        rst_load <= restart_source;
 
-  (* keep *) always_ff @(posedge clk_tx or posedge rst_local)
-    if (rst_local) rst_mac <= 1'b1;
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) rst_mac <= 1'b1;
     else        rst_mac <= restart_source;
 
-  (* keep *) always_ff @(posedge clk_tx or posedge rst_local)
-    if (rst_local) restart <= 1'b1;
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) restart <= 1'b1;
     else        restart <= restart_source;
 
   // ring
@@ -176,7 +166,7 @@ module tx_port
   logic [1:0] in_band_q;
 
   sync_bits #(.WIDTH(3)) link_sync (
-    .clk(clk_tx), .rst(rst_local), .d({link_up_rx, gigabit_rx, rx_clock_present}),
+    .clk(clk_tx), .rst(rst_tx), .d({link_up_rx, gigabit_rx, rx_clock_present}),
     .q({link_up_sync, gigabit_sync, rx_clock_tx})
   );
 
@@ -184,8 +174,8 @@ module tx_port
   // of the synchronizer a cycle before the other. A pair is taken only once it
   // reads the same twice, so a link that comes up at a new speed never shows a
   // one-cycle mismatch that would take the port down.
-  always_ff @(posedge clk_tx or posedge rst_local) begin
-    if (rst_local) begin
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
       in_band_q  <= '0;
       link_up_tx <= 1'b0;
       gigabit_tx <= 1'b0;
@@ -212,8 +202,8 @@ module tx_port
 
   assign phys_up = link_up_tx && rx_clock_tx && tx_enable && !speed_differs;
 
-  always_ff @(posedge clk_tx or posedge rst_local) begin
-    if (rst_local) begin
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
       phys_up_q  <= 1'b0;
       sweeping   <= 1'b1;
       sweep_addr <= '0;
@@ -574,8 +564,8 @@ module tx_port
 
   // A tx reset shows flush for a few cycles, so only a longer one forgets. The
   // sweep itself runs on through a tx reset to keep the counts consistent.
-  always_ff @(posedge clk_tx or posedge rst_local) begin
-    if (rst_local) flush_age <= '0;
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) flush_age <= '0;
     else        flush_age <= !flush_seen ? 3'd0 : flush_age == 3'd7 ? flush_age : flush_age + 1'b1;
   end
 
@@ -657,7 +647,7 @@ module tx_port
 
   gray_count_sync #(.WIDTH(16)) retired_sync (
     .src_clk(clk_mem), .src_rst(rst_mem), .src_count(retired_mem),
-    .dst_clk(clk_tx), .dst_rst(rst_local), .dst_count(lines_retired_tx)
+    .dst_clk(clk_tx), .dst_rst(rst_tx), .dst_count(lines_retired_tx)
   );
 
   // Lines still in flight at a flush may retire afterwards, so the count restarts
@@ -693,7 +683,7 @@ module tx_port
   async_fifo #(.WIDTH(16), .ADDR_W(2)) pause_fifo (
     .wr_clk(clk_rx), .wr_rst(rst_rx),
     .wr_valid(pause_valid_rx), .wr_ready(), .wr_data(pause_quanta_rx), .wr_level(),
-    .rd_clk(clk_tx), .rd_rst(rst_local),
+    .rd_clk(clk_tx), .rd_rst(rst_tx),
     .rd_valid(pause_pop), .rd_ready(1'b1), .rd_data(pause_quanta),
     .link_up_wr(), .link_up_rd()
   );
@@ -825,8 +815,8 @@ module tx_port
   logic [15:0]       pause_length;
   logic [28:0]       pause_ns;
 
-  always_ff @(posedge clk_tx or posedge rst_local) begin
-    if (rst_local) begin
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
       pause_arrive        <= 1'b0;
       pause_arrive_quanta <= '0;
       pause_take          <= 1'b0;
@@ -880,8 +870,8 @@ module tx_port
   // cycle before.
   logic pause_busy, pause_zero, pause_ok;
 
-  always_ff @(posedge clk_tx or posedge rst_local) begin
-    if (rst_local) begin
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
       pause_busy <= 1'b0;
       pause_zero <= 1'b1;
     end else begin
