@@ -31,11 +31,20 @@ and one relock. We saw it fail on two planted faults, both in a copy of
 | `far_tick` also steps in the last hold cycle | `124000 ERROR port 0 decision times 32 and 64, shared 32 and 56`, on all four ports |
 | port 3 loads `decide_load + 1` | `1615828000 ERROR port 3 decision times 267242448 and 267242464, shared 267242440 and 267242464`, port 3 only |
 
-One more wide fan-out was cut with a kept register copy. `rst_tx` reached
-about 390 flip-flops in every port, 2,084 sinks in all. Each port now takes it
-through one register (`rst_local`, commit 04a159c) and leaves reset a cycle
-after the rest of the domain, which is harmless because `restart` holds the
-port until its ring link is up. `rst_tx` is left with 838 sinks.
+Each port also took `rst_tx`, which reached about 390 flip-flops in every port
+(2,084 sinks in all), through one kept register of its own (`rst_local`,
+commit 04a159c), which left `rst_tx` with 838 sinks. It was dropped again
+before the last merge, because the tx unit testbench failed on its second
+power-up seed (70 errors). Port 0 issued a line request at the first clock
+edge, while `rst_tx` was still high, and the ports then lost their first
+frames. The same tree with `rst_tx` in place of `rst_local` passes. We
+suspected the first edge, before `rst_local` is set, but an initial value of 1
+on the register did not cure it, and the cause was not found in the time left.
+
+```
+4000 ERROR port 0 before any frame: extra line request for line 572205 first unit 1 unit count 1
+FAIL tx unit testbench: 70 errors
+```
 
 A copy of the scheduler's `cond_field` for the register read-back mux was
 tried and dropped again (commits 04a159c to b169231). yosys first merged it
@@ -54,9 +63,9 @@ made on 15b06a3, whose transmit files are the same.
 |---|---|---|---|
 | a24f8cf | main before the change | 119.16 | not run |
 | 33a135e | decision-time copies | 134.50 | not run |
-| 04a159c | and the port reset register | 130.36 | not run |
+| 04a159c | and the port reset register, since dropped | 130.36 | not run |
 | 70bb593 | main with the registered links | 132.40 | 122.16 |
-| b169231 | this change merged with that main | 110.91 | 124.61 |
+| b169231 | this change merged with that main, with the port reset register | 110.91 | 124.61 |
 
 ```
 ERROR: Max frequency for clock    'clk_tx': 132.40 MHz (FAIL at 167.00 MHz)
@@ -121,6 +130,7 @@ against the same 48f4871 run, from the router's heatmaps:
 The timing-driven whole-device run, where the old broadcast sat on critical
 compares, was not repeated, so the effect on the stalled route is not measured.
 No second seed was run for the whole device, and out of context only the merged
-pair has two. The untimed run is of 04a159c, whose scheduler copy yosys had
-merged away, so its scheduler is that of main, and it predates the merge of the
-registered links. The mem reset path above is not addressed here.
+pair has two. The untimed run and the merged pair out of context include the
+port reset register that the final tree no longer has. The untimed run is of
+04a159c, whose scheduler copy yosys had merged away, so its scheduler is that
+of main, and it predates the merge of the registered links. The mem reset path above is not addressed here.
