@@ -288,11 +288,12 @@ commit named in the README.
        (every port launches 1 to 6 cycles after the reset) and
        ``review_sched_flush_on_wire``, each checking every frame on the pins
        against the model's frames and its FCS
-     - On the arbiter (125c210) a sched reset discards the decisions in its
-       lead with no frame and no report, and passes. A mem reset reaches tx
-       later, so frames launched 1 to 4 cycles after it start and are cut
-       after a few bytes, and a sched reset cuts a frame already on the wire.
-       Both are listed misses. Planner RTL not yet built.
+     - On the arbiter a sched reset discards the decisions in its lead with
+       no frame and no report. A frame already on the wire, or launched 1 to
+       4 cycles before a mem reset reaches tx, now completes with its own
+       bytes and FCS, because the MAC takes only the tx reset and the port
+       holds its restart until the MAC is idle. All three scenarios pass.
+       Planner RTL not yet built.
    * - C4
      - Credits in flight are counted twice. After a tx soft reset the handshake
        sets port 0's ring credits back to 512 while two returns from before

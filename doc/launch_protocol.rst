@@ -198,8 +198,11 @@ specification.
 9. The bound of a post assumes that the entries before it are sent. After a
    dropped entry, the posts of the next two entries can be later than the
    rule. The launch register ignores posts while any port of its group is
-   down or dropping, and for the two entries after a dropped one. The models
-   do not cover this decision.
+   down or dropping, and for the two entries after a dropped one. The first
+   dropped report after a sent one makes the loop take back and post again
+   every entry of the group still waiting for its report, and until the port
+   reports a sent frame its entries count neither as its previous frame nor as
+   a peer. The models do not cover this decision.
 10. The loop takes peer bounds only from peer frames with a smaller s. The k
     of a key is not kept in the loop, and a peer frame with equal s and a
     larger k would otherwise raise the bound above the rule.
