@@ -37,9 +37,9 @@ missing() {
 step synth make -C "$root" synth
 netlist=$root/build/synth/jcr_top.json
 committed_seed=$(cat "$root/flow/seed")
-other_seed=$(printf '%s\n' 1 2 3 4 5 | grep -vx "$committed_seed" | head -1)
+other_seeds=$(printf '%s\n' 1 2 3 4 5 | grep -vx "$committed_seed" | head -3 | tr '\n' ' ')
 
-# Everything after synthesis runs side by side: each of two seeds placed and routed twice
+# Everything after synthesis runs side by side: each of four seeds placed and routed twice
 # (timing-driven, and with timing-driven placement and routing turned off, which is the run that
 # has routed so far), coverage, the netlist smoke run, the four-state run and the full-length rate
 # runs, each rate run in a build folder of its own. A router that does not converge would run on,
@@ -50,7 +50,7 @@ pnr_run() {
   timeout 10800 bash "$root/flow/pnr.sh" "$netlist" "$out/$1" "$2" "${3:-}"
 }
 runs=""
-for seed in $committed_seed $other_seed; do
+for seed in $committed_seed $other_seeds; do
   step "pnr_seed$seed" pnr_run "seed$seed" "$seed" &
   step "pnr_seed${seed}_untimed" pnr_run "seed${seed}_untimed" "$seed" --no-tmdriv &
   runs="$runs seed$seed seed${seed}_untimed"
