@@ -19,7 +19,7 @@ A step that could not run (a missing scenario, tool or report) is recorded as fa
 | Step | Command | Report |
 |---|---|---|
 | synth | `make synth` | `build/synth/stat.txt` |
-| pnr_seedN, pnr_seedN_untimed | `flow/pnr.sh` on the committed seed and one other, each timing-driven and with `--no-tmdriv` | `build/full/seedN/pnr.log`, `build/full/seedN_untimed/pnr.log`, `report.json` |
+| pnr_seedN, pnr_seedN_untimed | `flow/pnr.sh` on the committed seed and three others, each timing-driven and with `--no-tmdriv` | `build/full/seedN/pnr.log`, `build/full/seedN_untimed/pnr.log`, `report.json` |
 | timing | `tools/timing_summary.py` | `build/full/timing.log` |
 | crossings | `tools/crossings.py` on the committed seed, its timing-driven run if that routed | `build/full/crossings.log` |
 | bitstream | `ecppack --compress` | `build/full/jcr_top.bit` |
