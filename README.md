@@ -70,7 +70,7 @@ place-and-route runs) unless a row names another run. The whole-device runs are 
    each port's retired-line counter (mem), the ring link's epoch step into the pop choice and the
    stop limit into the watermark candidate (sched), and the time base decode, the latency rule and
    the register response in rx (`runs/2026-12-22-eighth-place.md`). The timing-driven router stalls
-   near 1,100 overused wires (18be0be seed 1, 437 iterations in 100 minutes), two thirds of them in
+   near 1,100 overused wires (18be0be seed 1, 437 iterations in about two hours), two thirds of them in
    the right-hand ports' region and in the scheduler's heap, where the launch arbiter's loop pulls
    the ports' logic together.
 2. The launch planner that replaces the launch arbiter to close tx is specified and model-checked in

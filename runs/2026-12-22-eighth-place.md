@@ -82,7 +82,7 @@ crossings: 1379 endpoints and 357 dual-clock RAMs in 218 groups, 217 pass, 1 fai
 
 The timing-driven router still does not finish. On 18be0be seed 1 it came down
 to about 1,100 overused wires by iteration 250 and stayed there until it was
-stopped at iteration 437 after 100 minutes of routing. Its congestion map put
+stopped at iteration 437, about two hours after it started. Its congestion map put
 70 % of the overuse in the right-hand ports' region and 37 % in the
 scheduler's, with the transmit ports' internals, the heap, the shared
 decision time and the arbiter's compare pipeline as the worst net groups:
@@ -94,12 +94,13 @@ iteration 436: 2307 overused wire uses
   launch           691 (30.0 %)
 ```
 
-The decision time is now counted in each port. The two timing-driven runs of
-70bb593 had 334 and 309 overused wires at iterations 464 and 583 when their
-two-hour limit ended them, fewer than any earlier timing-driven run at that
-point, and were not run to an end. The launch arbiter, which pulls the four
-ports together, is the cause that remains, and the launch planner of
-`doc/launch_protocol.rst` is the fix, not yet built.
+The two timing-driven runs of 70bb593 (with the registered links, before the
+decision time was counted in each port) went lower, to 132 and 138 overused
+wires at iterations 497 and 673, then rose again to about 800 at iterations
+642 and 775 when their two-hour limit ended them. No timing-driven run of
+b4c1552 was made. The launch arbiter, which pulls the four ports together, is
+the cause that remains, and the launch planner of `doc/launch_protocol.rst` is
+the fix, not yet built.
 
 ## Not run
 
