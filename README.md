@@ -72,7 +72,8 @@ place-and-route runs) unless a row names another run. The whole-device runs are 
    the register response in rx (`runs/2026-12-22-eighth-place.md`). The timing-driven router stalls
    near 1,100 overused wires (18be0be seed 1, 437 iterations in about two hours), two thirds of them in
    the right-hand ports' region and in the scheduler's heap, where the launch arbiter's loop pulls
-   the ports' logic together.
+   the ports' logic together. With the registered links (70bb593, seeds 1 and 2) it came down to
+   132 and 138 overused wires and then rose again to about 800 by its two-hour limit.
 2. The launch planner that replaces the launch arbiter to close tx is specified and model-checked in
    `doc/launch_protocol.rst`, but its RTL is not built, so the design still launches through the
    arbiter, whose single-cycle loop reads every port's head across the die (clk_tx 61.9 to 72.7 MHz
