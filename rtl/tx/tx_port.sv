@@ -107,7 +107,8 @@ module tx_port
   // sending, because a refill after the restart would write over that frame's
   // units in the buffer. The resets drive reset pins only, and flush_seen and
   // restart are their copies for logic. The port reset is built three times, for the ring
-  // reads, the head queue and the MAC side, so that no one net spans the port.
+  // reads, the head queue and the posts, so that no one net spans the port. The MAC
+  // takes the tx reset alone.
   // Each copy has a block of its own marked keep, because synthesis merges
   // equal registers otherwise.
   logic rst_ring, flush_seen, restart, ring_ready, forgetting;
