@@ -197,7 +197,7 @@ def report():
                                       "endpoints": endpoints} for net, driver, endpoints in nets]}
 
 
-def run(tmp_path, design=None, routed=None):
+def run(tmp_path, design=None, routed=None, table_text=TABLE):
     rtl = tmp_path / "rtl"
     rtl.mkdir(exist_ok=True)
     (rtl / "sync_bits.sv").write_text(SYNC_BITS)
@@ -205,7 +205,7 @@ def run(tmp_path, design=None, routed=None):
     (rtl / "gray_pointer_sync.sv").write_text(GRAY_POINTER_SYNC)
     (rtl / "gray_count_sync.sv").write_text(GRAY_COUNT_SYNC)
     table = tmp_path / "clocks_resets.rst"
-    table.write_text(TABLE)
+    table.write_text(table_text)
     netlist_path = tmp_path / "jcr_top.json"
     netlist_path.write_text(json.dumps(design or netlist()))
     report_path = tmp_path / "report.json"
@@ -367,18 +367,14 @@ def with_lock(extra_logic=False, second_sink=False):
 
 
 def run_with_lock(tmp_path, design):
-    result = run(tmp_path, design=design)
-    table = tmp_path / "clocks_resets.rst"
-    table.write_text(TABLE + PLL_ROW)
-    return subprocess.run([sys.executable, str(TOOL), str(tmp_path / "report.json"), str(tmp_path / "jcr_top.json"),
-                           "--rtl", str(tmp_path / "rtl"), "--table", str(table)], capture_output=True, text=True)
+    return run(tmp_path, design=design, table_text=TABLE + PLL_ROW)
 
 
 def test_pll_lock_synchronizer_passes_by_structure(tmp_path):
     result = run_with_lock(tmp_path, with_lock())
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "PLLs -> sched: PLL locks" in result.stdout or "PLL locks" in result.stdout
-    assert "1 checked by structure, untimed" in result.stdout
+    assert "| PLLs -> sched: PLL locks | regs.sync_status | level | sched | 1 | 0.00 |  | 11.70 | " \
+        "pass, 1 checked by structure, untimed |" in result.stdout
 
 
 def test_pll_lock_through_logic_fails(tmp_path):
