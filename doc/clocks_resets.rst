@@ -27,7 +27,7 @@ Clocks
      - 125 MHz
      - PLL, VCO 625 MHz divided by 5
      - time base, rings (read side), refill DMA, transmit buffers (read side),
-       launch arbiter, stamper, TX MACs
+       launch planner, stamper, TX MACs
    * - mem
      - 133.33 MHz
      - PLL, 25 x 16 / 3, VCO 666.7 MHz divided by 5

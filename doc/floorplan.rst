@@ -36,12 +36,16 @@ banks are in :doc:`pins`.
      - descriptor fetches come in from both corners, and the launch posts and
        ring writes fan out to both port halves over similar distances
    * - bottom centre
-     - launch arbiter, time base and its Gray register
-     - equal pipelines to the MACs on both sides, and each time-base
-       destination within half the die
+     - launch planner (the arbiter and every port's launch state), time base
+       and its Gray register
+     - the arbiter's loop stays inside one region, and each port and each
+       time-base destination lies within half the die
 
-The launch arbiter's decisions must reach all four MACs in the same cycle, so
-its pipeline registers are split evenly between the left and right halves. The
+The planner's decisions reach each port through a link of three registers,
+and each MAC starts its frame when its own time copy reaches the named cycle,
+so the links need not be of equal length. The link stages and the time copies'
+first stages are left out of the regions, so the placer spreads them along
+their routes. The
 Gray register of the time base feeds five domains (sched and the four receive clocks) with a bound of 8 ns per bit
 (see :doc:`clocks_resets`), and placing it at the centre keeps its longest route
 to about half the die width. The ring writes are the longest sched paths, from

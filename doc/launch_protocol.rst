@@ -12,8 +12,9 @@ domains carries the xdom_link reset handshake, so a reset of either side clears
 both. The launch rule itself is in :doc:`specification`.
 
 We checked this protocol with two Murphi models before the tx and slip-loop RTL
-was written. They describe the RTL as it stands. The launch planner that is to
-replace the arbiter has two models of its own, described in `Launch planner`_.
+was written. The launch planner, which keeps the arbiter's decision inside one
+region, has two models of its own, written before its RTL and described in
+`Planner message model`_ and `Planner pipeline model`_.
 ``make -C formal/murphi model`` builds and runs all four and fails unless each
 ends with no error. ``make -C formal/murphi planted`` runs the rejected variants
 and the planted bugs of both protocols and fails unless each of them ends with
@@ -300,27 +301,27 @@ neither, and must take post n when entry n arrives.
 Launch planner
 ==============
 
-The launch planner is the next revision of the launch path. It is specified
-here and model-checked, and its RTL is not yet written, so the design still
-launches through the arbiter above. The arbiter's single-cycle decision reads
-the head registers of all four ports, which sit a die width apart, and the
-routed design reaches only 68 to 73 MHz on tx against 125. The planner keeps
-that decision inside one region.
+The launch planner replaces the arbiter's reach across the die. The arbiter
+itself is unchanged, but it now sits in one block, ``tx_planner`` at the
+bottom centre, beside a copy of every port's launch state (``tx_plan_port``).
+Each copy holds the port's head queue of three entries and its entry FIFO of
+eight, the end of the last frame it decided, the pause end, the link, sweep and
+dropping state, the seen-stream set, the posts and the watermark. The copy is
+updated from the planner's own decisions in the cycle they are made, so the
+arbiter's single-cycle loop never leaves the block. What stays in the port
+region (``tx_port``) is the ring, its reads and sizing, the refill DMA, the
+transmit buffer, the MAC and a time copy.
 
-The planner is one block in the tx domain at the bottom centre. For each port
-it holds its own copy of the head and second entries (key, scheduled time,
-length and flags), the end of the last frame it decided, the pause end, the
-link and dropping state and the watermark. It decides the launches of cycle T
-in cycle T - 6, and it updates its copy from those decisions in the same cycle,
-so the next cycle's decision already sees them. A decision names the port, the
-ring index, the launch cycle T and the flush epoch. Every MAC keeps its own
-copy of the time base and starts the frame when that copy reaches T. Frames
-decided for one cycle therefore leave in that cycle on every port, whatever the
-length of the path to each MAC.
+The arbiter decides the launches of cycle T in cycle T - 7 and each decision
+names T. The decision reaches the port three registers later, and the port
+starts its MAC when its own copy of the time base reaches T, so frames decided
+for one cycle leave in that cycle on every port whatever the length of each
+port's link.
 
 For example, frames with s = 1,000 on ports 0 and 3 of one gigabit group are
-decided in the cycle whose time base reads 952. The decisions reach both MACs
-at 976, and both frames start at 1,000 and are stamped 1,000.
+decided in the cycle whose time base reads 944. The launch registers hold
+them at 952, both ports take them into their hold registers at 984, both MACs
+start at 992, and both frames leave at 1,000 and are stamped 1,000.
 
 The launch rule is unchanged, and so are the departures it gives. What changes
 is the point at which a pause or link event starts to count, described under
@@ -329,182 +330,126 @@ is the point at which a pause or link event starts to count, described under
 Links and their depth
 ---------------------
 
-Every link between regions has a register at each end and one more for each
-half die it crosses, at every clock. It carries data and flow control only, no
-decision reads its far end, and flow control is by credits counted at the
-sender. A word computed by the source logic in cycle t is used by the
-destination logic in cycle t + h + 2, where h is the number of half dies
-crossed. A dual-clock FIFO sits beside its consumer, so each crossing adds its
-synchronizer to the link on the consumer's side.
-
-The seventh placement measured 13.33 to 13.78 ns of routing on the full-height
-ring links, or about 6.9 ns per half die. With a stage per half die that leaves
-about 4.9 ns of the 11.76 ns period at 85 MHz and about 1.1 ns of the 8 ns
-period at 125 MHz for clock-to-out and setup, so a tx link has no logic between
-its registers.
+Every link between the planner and a port is three registers, the sender's
+own, one midway and one at the receiver, all on tx, with no logic between them.
+``tx_top`` takes a parameter that gives any port one more stage in both
+directions and on its time link, for a port region that needs it after
+placement. The lead of 7 cycles has one cycle of slack for that stage.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 8 26 26 6 10
+   :widths: 30 22 48
 
    * - Link
-     - Clock
-     - From
-     - To
-     - h
-     - Delay (cycles)
-   * - ring writes
-     - sched
-     - scheduler (top centre)
-     - ring write register (port region)
-     - 2
-     - 4
-   * - ring credits
-     - sched
-     - ring write side
-     - scheduler pop choice
-     - 2
-     - 4
-   * - posts, post credits
-     - sched
-     - slip loop (top centre)
-     - post FIFO beside the planner, and back
-     - 2
-     - 4
-   * - watermarks
-     - sched
-     - scheduler
-     - watermark FIFO beside the planner
-     - 2
-     - 4
-   * - entries, entry credits
-     - tx
-     - ring read side (port region)
-     - planner, and back
-     - 1
-     - 3
-   * - data retired, pause, link state
-     - tx
-     - port region
-     - planner
-     - 1
-     - 3
-   * - decisions
-     - tx
-     - planner
-     - MAC
-     - 1
-     - 3
-   * - time base load
-     - tx
-     - time base (bottom centre)
-     - MAC time copy
-     - 1
-     - 3
-   * - reports, report credits
-     - tx
-     - planner
-     - report FIFO beside the slip loop, and back
-     - 2
-     - 4
+     - Registers
+     - Carries
+   * - port to planner
+     - 3 (4)
+     - sized entries with their credits taken, the watermark, restart
+       request, link state, retired lines and pause requests
+   * - planner to port
+     - 3 (4)
+     - decisions (launch or drop, the low 8 bits of T), which are also the
+       entry credits, and the planner's restart
+   * - time base to port
+     - 3 (4)
+     - the time copy's load and the tick it loads
 
-The planner holds up to 8 entries of each port. An entry credit goes back to
-the port when an entry is decided and the next entry arrives 6 cycles later,
-so 8 entries let a down port drop one entry per grid point without running
-dry.
+The lead of 7 cycles is one cycle from the arbiter to its launch register,
+one to the planner's decision register, two more to the port's register, one
+into the port's hold register, one of slack and the MAC's start cycle.
+A MAC holds one decision at a time, which is enough while the lead is shorter
+than a minimum frame with its gap (84 cycles at 1000 Mb/s).
 
-The lead of 6 cycles (48 ns) covers the 3 cycles of the decision link, one
-cycle in which the MAC holds the decision before its launch cycle, and two
-cycles of slack, so a port region can take up to two more stages on its
-decision link after placement without a change of the lead. A MAC holds one decision at a time. That is
-enough as long as the lead less the decision delay is shorter than a minimum
-frame with its gap (3 against 84 cycles at 1000 Mb/s).
+The port reads an entry for the planner only with a credit. It starts with
+eight, one for each place of the planner's FIFO, and gets one back with every
+decision, so no entry ever waits on the planner. Posts cross from the slip loop
+into a dual-clock FIFO beside the planner, and reports leave the planner
+through another to the slip loop, as before.
 
 Time copies
 -----------
 
-Each MAC's time copy is a counter. It is loaded from the time base through its
-link with the link's depth added, so a copy 3 cycles from the time base is
-loaded with the sent value plus 24 ns and reads the time base in every cycle
-after. It is loaded at power-up, at tx PLL lock and at every time set, and a
-tx soft reset does not clear it. The load must be sent in a cycle after which
-the time base steps. After a time set that is the first running cycle, not the
-last frozen one, or every copy reads one cycle ahead. Without the added depth a copy reads 3 cycles
-late, and a frame named for 1,000,000 leaves at 1,000,024 while it is stamped
-1,000,000. The stamp is the launch cycle T of the decision.
+Each port's time copy is a counter without a reset. The time base sends it its
+tick in the first cycle in which the count steps after a load, that is after
+power-up, PLL lock and every time set, and the copy adds the link's depth and
+one more. The copy therefore reads one cycle ahead of the time base, the MAC
+starts when it equals T, and the stamp is the copy's value. A tx soft reset
+does not touch it. Without the added depth a copy would read 3 cycles late, a
+frame named for 1,000,000 would leave at 1,000,024 and be stamped 1,000,000.
 
 Inputs of the planner
 ---------------------
 
-Ring entries, data-retired status, pause requests, link state and watermarks
-reach the planner through the links above, with fixed delays. An entry arrives
-3 cycles after the port reads it from the ring, which happens long before its
-launch because the heap runs up to H = 100 us ahead. Data-retired status is 3
-cycles late, which can only hold a frame longer and counts as late data. A
-watermark is applied once the planner has received the entries up to the
-mark's ring index, so the planner's own entry count takes the place of the
-arbiter's copy of the write pointer. None of these inputs can reorder a frame.
+Entries, retired lines, pause requests, link state and watermarks reach the
+planner 3 cycles after the port's register. An entry is read from the ring
+long before its launch, because the heap runs up to H = 100 us ahead. Retired
+lines that arrive late can only hold a frame longer, which counts as late data.
+A watermark is applied once every entry that arrived before it has reached the
+head queue. It travels in the same words as the entries, so it never passes an
+entry loaded before it. None of these inputs can reorder a frame.
 
 Events inside the lead
 ----------------------
 
-The port logs a pause request or a change of its link state in tx cycle t.
-The planner applies it in cycle t + 3, so it counts for launch cycles from
-t + 9 on. Counted from the same logging register, that is 5 cycles later than
-with the arbiter. The testbench records t + 9 as the event's cycle, and the
-Python model takes the event there, so its departures stay valid.
+A port reads a pause request from its crossing FIFO, or takes a change of its
+in-band link state, in tx cycle t. The planner takes the pause at t + 6 and the
+link change at t + 4, and each counts for the decisions it makes from then on,
+that is for launch cycles from t + 13 and t + 11. That is 6 cycles later than
+with the arbiter alone. The testbench records the cycle in which the planner
+takes the event plus the lead, and the Python model takes the event there, so
+its departures stay valid.
 
-- A pause starts at t + 9 or at the end of the last frame already decided,
-  whichever is later, and lasts quanta x 512 bit times from there. A frame
-  decided before t + 9 leaves as the frame in progress. A pause of zero quanta,
-  or a new pause that ends earlier than the running one, ends the pause at
-  that point.
-- A link drop makes the port's entries due from t + 9 on dropped, and its peers
-  stop waiting for it from t + 9. A frame decided earlier still leaves and is
-  counted as sent. A link coming up makes the port dropping from t + 9, as
-  before.
-- A tx reset resets the planner and the MACs, so a decided frame is lost with
-  the frame on the wire. The time copies keep counting.
-- A sched or mem flush reaches the planner, which steps the flush epoch and
-  empties its copy. Each MAC discards a held or arriving decision of an older
-  flush epoch, and the flush is acknowledged only after the decision link and
-  the MAC's held decision have drained. The planner makes a report with each
-  decision, so a report of an older flush epoch is dropped at the report
-  FIFO's write side, and the flush clears the FIFO itself. No report of a
-  discarded frame reaches the slip loop.
+- A pause starts at the end of the last frame already decided or at the first
+  undecided launch cycle, whichever is later, and lasts quanta x 512 bit times
+  from there. A frame decided earlier leaves as the frame in progress. A pause
+  of zero quanta ends the pause at that point.
+- A link drop makes the port's entries dropped from that cycle on, and its
+  peers stop waiting for it in the same cycle, posts included. A frame decided
+  earlier still leaves and is counted as sent. A link coming up makes the port
+  dropping, as before.
+- A tx reset resets the planner and the ports together, so a decided frame is
+  lost with the frame on the wire. The time copies keep counting.
 
-The planner's part of the pause response is the 9 cycles (72 ns) from the
-logging register on, within the 64 byte times of the specification.
+The planner's part of the pause response is the 13 cycles (104 ns) from the
+FIFO read, within the 64 byte times of the specification.
 
-Epochs
-------
+Flush and restart
+-----------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 40 42
+A sched or mem flush, or a ring link that is down, makes the port ask the
+planner for a restart and stop reading its ring. The planner empties its copy
+when the request arrives and stays in restart for at least 24 cycles, which
+covers the port's load pipeline and both links, so every entry the port sent
+before the request is dropped on arrival. The restart goes back to the port
+behind every decision made before it. The port sends each of those decisions
+first, a launch in its named cycle, and restarts only then. It keeps the
+restart until its MAC has finished the frame on the wire, because a refill
+after the restart would write over that frame's units.
 
-   * - Epoch
-     - Steps
-     - Carried by
-   * - link epoch
-     - at every clear of its side of a crossing, after its own reset or its
-       partner's
-     - ring writes, ring credits, posts, post credits and watermarks on the
-       sched side, dropped on arrival when older
-   * - flush epoch
-     - at every clear of the tx side, that is at every flush
-     - entries, entry credits, decisions and reports, and the report credits
-       that return to the planner
-   * - group epoch
-     - for each group, on a peer's link drop or rejoin, a pause ended or
-       shortened, a dropping state ended and a reset
-     - reports to the slip loop, and posts back to the planner
+A decision therefore never meets an emptied buffer, and no decision is
+discarded on the way. Every decided frame leaves with its data and keeps its
+report. Only a decision that the arbiter makes in the cycle in which the
+planner's restart begins is dropped at the planner, with no report, because
+its head is gone. The seen-stream set is forgotten after a flush longer than 4
+cycles, as before, and the planner restarts while it is forgotten.
 
-A post is a lower bound that the planner waits for only while it names the
-head, carries the group's current epoch and no port of the group is down or
-dropping. The slip loop tags a post with the group epoch of the newest report
-it rebased on, never a newer epoch that reached it another way, because a post
-computed before the loop has seen an event's reports must not pass as current.
+This replaces the flush epoch of the specified planner. An epoch would discard
+the decisions in flight and their reports. Holding the port's restart until
+they are sent keeps them, and keeps the order of the reports without an epoch.
+
+Epochs and posts
+----------------
+
+The ring writes and ring credits carry the link epoch of the sched side, as in
+the registered links before the planner. The planner has no flush epoch (see
+above) and no group epoch. A post is a lower bound that the planner waits for
+only while it names the head and no port of the group is down, dropping or
+has dropped an entry in the last two leaves. A peer that goes down counts in
+the cycle its clear does, so a post made before a link drop never holds the
+head. A post made before a pause of zero quanta that ends an earlier pause is
+not caught, because that needs the group epoch, and our slip loop never posts
+a pause bound. That case is a listed miss.
 
 Planner message model
 ---------------------

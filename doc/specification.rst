@@ -42,7 +42,7 @@ Units and data flow
      - two SDRAM controllers, arbiter, return ordering, transmit buffer writes
    * - tx_top (``rtl/tx``)
      - tx, 125 MHz
-     - time base, rings, refill DMA, transmit buffers, launch arbiter, stamper,
+     - time base, rings, refill DMA, transmit buffers, launch planner, stamper,
        four TX MACs
    * - rx_port (``rtl/rx``), four
      - rx0 to rx3
@@ -59,7 +59,7 @@ within the lookahead it is popped. The pop writes a departure into the port's
 ring (``ring_entry_t``) and puts the stream back with the time of its following
 frame. The tx side reads ring entries well ahead of time and asks the memory
 unit for the frame's data, which lands in the port's transmit buffer. The launch
-arbiter then picks the cycle in which each frame leaves, and the stamper writes
+planner then picks the cycle in which each frame leaves, and the stamper writes
 the sequence number and launch time into the frame on its way to the pins. Each
 departure, sent or dropped, goes back to the slip loop as a launch report.
 
@@ -505,9 +505,9 @@ transmitter within 64 byte times after the end of the pause frame has been
 received. It takes effect there if the transmitter is idle, or else at the end
 of the frame being sent, and lasts quanta x 512 bit times from that point. A
 pause received during a pause replaces the time left, and quanta 0 ends it.
-With the launch planner (see `Slip-correction loop and launch arbiter`_) a
-pause counts for launch cycles from 9 tx cycles after the port logs it, and a
-frame the planner decided before then leaves as the frame in progress. Those 9
+A pause counts for launch cycles from 13 tx cycles after the port reads it from
+its crossing FIFO (see `Slip-correction loop and launch planner`_), and a frame
+the planner decided before then leaves as the frame in progress. Those 13
 cycles lie within the 64 byte times. A
 paused port still holds its group, and peers with larger keys wait for it. The
 delay a pause adds is the pause plus at most one frame in progress.
@@ -538,9 +538,9 @@ not dropping. The port counts as dropping (PORT_STATUS bit 3) until the last of
 its streams has left that state. A port that is down or dropping does not hold a
 peer, and frames of streams that have already rejoined are sent but hold no peer
 until the whole port has rejoined.
-With the launch planner a link change counts for launch cycles from 9 tx
-cycles after the port logs it. A frame decided before then is sent, and its
-peers wait for the port until then.
+A link change counts for launch cycles from 11 tx cycles after the port's
+in-band link state changes. A frame decided before then is sent, and its peers
+wait for the port until then.
 
 For example a 1 ms cyclic set on port 2 whose link is down from 10.2 ms to
 15.2 ms drops its entries from 10.2 ms on, keeps dropping the rest of the pass
@@ -556,25 +556,19 @@ until a sched or mem reset clears it. If the port's link
 then drops and returns, that stream keeps the port dropping until such a reset,
 and the port holds no peer meanwhile. Its other streams rejoin as usual.
 
-Slip-correction loop and launch arbiter
+Slip-correction loop and launch planner
 ---------------------------------------
 
-One launch arbiter in the tx domain makes the per-cycle decision for all four
-ports. It decides a fixed number of cycles ahead, and each decision reaches the
-four MACs through pipelines of equal length. The arbiter reads every port's
-head registers in its single-cycle loop, across the die, and the routed design
-misses tx for that reason. Its replacement, the launch planner, is specified
-and model-checked in :doc:`launch_protocol` but not yet built, and the RTL
-still uses the arbiter. The planner keeps its own copy of every port's head
-and second entries, decides each launch 6 tx cycles ahead, and names the
-launch cycle, which each MAC meets with its own copy of the time base. It
-gives the departures of the launch rule, as the arbiter does. Only the point at which a pause or a
-link change starts to count moves, as stated under `Pause`_ and
-`Link down and rejoin`_, and a post counts only while it carries its group's
-current epoch. Frames decided for one cycle leave
-in that cycle on all ports. The 64-bit compares are kept out of the single-cycle
-loop. Heads change at most once per frame, and the pairwise key relations and
-the E compares are computed ahead in pipelined form.
+One launch planner in the tx domain makes the per-cycle decision for all four
+ports. It keeps its own copy of every port's head and second entries, pause,
+link and dropping state and watermark, beside the arbiter that applies the
+rule, and updates that copy from its own decisions. It decides each launch 7 tx
+cycles ahead and names the launch cycle, which each MAC meets with its own copy
+of the time base. Frames decided for one cycle leave in that cycle on all
+ports. The 64-bit compares are kept out of the single-cycle loop. Heads change
+at most once per frame, and the pairwise key relations and the E compares are
+computed ahead in pipelined form. The planner's links, restart and event timing
+are in :doc:`launch_protocol`.
 
 The slip-correction loop runs in the sched domain. For each port it computes
 posted launch times for the next two unlaunched entries from rules 1, 2 and 4,
@@ -586,7 +580,7 @@ testbench asserts. The loop can speed up the decision but not delay a frame.
 The loop also keeps each port's slip statistics (SLIP_MAX, SLIP_SUM, SLIP_COUNT
 and a 16-bin histogram). With q = floor(slip / 8), bin 0 counts q = 0, bin b
 from 1 to 14 counts q from 2^(b-1) to 2^b - 1, and bin 15 counts q of 2^14 and
-above. The protocol between the loop and the arbiter, and what the Murphi models
+above. The protocol between the loop and the planner, and what the Murphi models
 check of it, is in :doc:`launch_protocol`.
 
 

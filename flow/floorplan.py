@@ -28,6 +28,10 @@ def region_of(name):
         return "ports_right"
     if top == "transmit":
         second = name.split(".")[1] if "." in name else ""
+        # Link stages between the planner and the ports, and the time copies'
+        # stages, are left free so that the placer spreads them along the route.
+        if second.startswith("g_link") or ".time_copy.stage" in name:
+            return None
         if second in ("g_port[0]", "g_port[1]"):
             return "ports_left"
         if second in ("g_port[2]", "g_port[3]"):

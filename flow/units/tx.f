@@ -13,6 +13,9 @@ rtl/tx/tx_buffer.sv
 rtl/tx/tx_refill.sv
 rtl/tx/tx_mac.sv
 rtl/tx/tx_arbiter.sv
+rtl/tx/tx_plan_port.sv
+rtl/tx/tx_planner.sv
+rtl/tx/tx_time_copy.sv
 rtl/tx/tx_port.sv
 rtl/tx/tx_regs.sv
 rtl/tx/tx_top.sv

@@ -82,6 +82,41 @@ package jcr_pkg;
     logic                short_gap;    // held by the minimum gap
   } launch_report_t;
 
+  // ring entry as the launch planner keeps it, sent by the port after sizing
+  localparam int RANK_W = 10;
+
+  typedef struct packed {
+    logic [TIME_W-1:0]     sched_time;
+    logic [RANK_W-1:0]     rank;
+    logic [STREAM_W-1:0]   stream;
+    logic [7:0]            flags;
+    logic [RING_PTR_W-1:0] ring_index;
+    logic [5:0]            lines;
+    logic [11:0]           wire_bytes;
+    logic [LEN_W-1:0]      length;
+  } plan_entry_t;
+
+  // port to planner, one word a cycle
+  typedef struct packed {
+    logic                  entry_valid;
+    plan_entry_t           entry;
+    logic                  mark_valid;
+    logic [TIME_W-1:0]     mark;
+    logic                  restart;
+    logic                  phys_up;
+    logic [15:0]           lines_retired;
+    logic                  pause_valid;
+    logic [15:0]           pause_quanta;
+  } port_word_t;
+
+  // planner to port: a launch or a drop of the next entry, in ring order
+  typedef struct packed {
+    logic                  valid;
+    logic                  launch;
+    logic [7:0]            cycle;        // low bits of the launch cycle
+    logic                  restart;
+  } decision_t;
+
   // posted launch time, sched -> tx, per port
   typedef struct packed {
     logic [RING_PTR_W-1:0] ring_index;

@@ -1,7 +1,9 @@
 // Top level of the capture-replay tester
 module jcr_top
   import jcr_pkg::*;
-(
+#(
+  parameter logic [NUM_PORTS-1:0] TX_EXTRA_STAGE = '0
+) (
   input  logic        clk_ref,
   // verilator lint_off UNUSEDSIGNAL
   input  logic        ref_in,
@@ -303,7 +305,7 @@ module jcr_top
   logic        link_event [NUM_PORTS];
   // verilator lint_on UNUSEDSIGNAL
 
-  tx_top transmit (
+  tx_top #(.EXTRA_STAGE(TX_EXTRA_STAGE)) transmit (
     .clk_tx(clk_tx), .rst_tx(rst_tx), .rst_time(rst_time),
     .reg_valid(domain_reg_valid[DOMAIN_TX]), .reg_req(domain_reg_req[DOMAIN_TX]),
     .reg_resp_valid(domain_reg_resp_valid[DOMAIN_TX]), .reg_resp(domain_reg_resp[DOMAIN_TX]),

@@ -80,7 +80,7 @@ module tx_arbiter
   // > from the carry and an equality tree, and < from the carry alone. A port's
   // keys against its own head are never used. The rank bits of a watermark key
   // are zero, so its low slice compares the time bits alone.
-  localparam int RANK_W = KEY_W - TIME_W;
+  localparam int KEY_RANK_W = KEY_W - TIME_W;
 
   always_ff @(posedge clk) begin
     count_b   <= count_a;
@@ -96,7 +96,7 @@ module tx_arbiter
             gt_high[q][k][p] <= key_a[p][HEAD][KEY_W-1:LOW_W] <  key_a[q][k][KEY_W-1:LOW_W];
             eq_high[q][k][p] <= key_a[q][k][KEY_W-1:LOW_W]    == key_a[p][HEAD][KEY_W-1:LOW_W];
             if (k == MARK)
-              gt_low[q][k][p] <= key_a[p][HEAD][LOW_W-1:RANK_W] < key_a[q][k][LOW_W-1:RANK_W];
+              gt_low[q][k][p] <= key_a[p][HEAD][LOW_W-1:KEY_RANK_W] < key_a[q][k][LOW_W-1:KEY_RANK_W];
             else
               gt_low[q][k][p] <= key_a[p][HEAD][LOW_W-1:0] < key_a[q][k][LOW_W-1:0];
           end
@@ -131,7 +131,17 @@ module tx_arbiter
   // arbiter.
   logic [NUM_PORTS-1:0] launched, ignore_posts, candidate, dropping, dropped, version_step;
 
-  assign candidate    = due_sent & (posted | ignore_posts);
+  // A peer that is down already counts in this cycle, because the peer's
+  // clear does, and a post made before its drop must not hold the head longer.
+  logic [NUM_PORTS-1:0] peer_down;
+
+  always_comb
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      peer_down[p] = 1'b0;
+      for (int q = 0; q < NUM_PORTS; q++) peer_down[p] = peer_down[p] || (same_group[q][p] && down[q]);
+    end
+
+  assign candidate    = due_sent & (posted | ignore_posts | peer_down);
   assign dropped      = drop_ready & ~launched;
   assign version_step = launched | drop_ready | filled_empty;
 

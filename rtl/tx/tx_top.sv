@@ -1,10 +1,13 @@
-// Transmit side of the tester: time base, launch arbiter and four ports.
-// We take each decision LEAD cycles ahead of its launch time, and every port's
-// launch command passes the same number of registers to its MAC, so launches
-// decided together leave together.
+// Transmit side of the tester: time base, launch planner and four ports.
+// The planner, which is the arbiter with each port's copy beside it, takes each
+// decision LEAD cycles ahead of its launch cycle and names that cycle. Every
+// port starts the frame when its own time copy reaches it, so launches decided
+// together leave together whatever the length of each port's link.
 module tx_top
   import jcr_pkg::*;
-(
+#(
+  parameter logic [NUM_PORTS-1:0] EXTRA_STAGE = '0
+) (
   input  logic                  clk_tx,
   input  logic                  rst_tx,
   input  logic                  rst_time,
@@ -72,8 +75,8 @@ module tx_top
   output logic                  link_event      [NUM_PORTS]
 );
 
-  localparam int LEAD  = 4;
-  localparam int KEY_W = TIME_W + 10;
+  localparam int LEAD  = 7;
+  localparam int KEY_W = TIME_W + RANK_W;
 
   // static configuration from sched
   logic       any_enabled_tx;
@@ -160,20 +163,33 @@ module tx_top
     end
   end
 
-  // Each port gets its own copy of the phase to keep the fan-out local. The next
-  // decision time is a 100 Mb/s grid point when tick + LEAD + 1 is a multiple of 5.
-  // The copies are marked keep on their blocks, since equal registers are
-  // merged otherwise.
-  logic [2:0] port_phase [NUM_PORTS];
+  assign now_ns = {tick, 3'b000};
+
+  // Each port and each planner copy gets its own copy of the phase to keep
+  // the fan-out local. The next decision time is a 100 Mb/s grid point when
+  // tick + LEAD + 1 is a multiple of 5. The copies are marked keep on their
+  // blocks, since equal registers are merged otherwise.
+  logic [2:0] port_phase [NUM_PORTS], plan_phase [NUM_PORTS];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_phase
     (* keep *) always_ff @(posedge clk_tx or posedge rst_time)
       if (rst_time) port_phase[p] <= '0;
       else if (freeze == 2'd1) port_phase[p] <= digit_phase;
       else if (freeze == 0) port_phase[p] <= port_phase[p] == 3'd4 ? 3'd0 : port_phase[p] + 3'd1;
+
+    (* keep *) always_ff @(posedge clk_tx or posedge rst_time)
+      if (rst_time) plan_phase[p] <= '0;
+      else if (freeze == 2'd1) plan_phase[p] <= digit_phase;
+      else if (freeze == 0) plan_phase[p] <= plan_phase[p] == 3'd4 ? 3'd0 : plan_phase[p] + 3'd1;
   end
 
-  assign now_ns = {tick, 3'b000};
+  // The ports' time copies are loaded in the first cycle after a load or a
+  // reset in which the count steps, with the tick it holds then.
+  logic copy_load;
+
+  always_ff @(posedge clk_tx or posedge rst_time)
+    if (rst_time) copy_load <= 1'b0;
+    else          copy_load <= freeze == 2'd1 && !time_load;
 
   // Every port counts its own decision times (decide_time is LEAD cycles and
   // decide_far LEAD + 3 cycles ahead of the count), so only the load is
@@ -210,38 +226,90 @@ module tx_top
 
   assign port_gigabit = gigabit;
 
-  // ports and arbiter
-  logic [KEY_W-1:0]     head_key [NUM_PORTS], second_key [NUM_PORTS];
-  logic [KEY_W-1:0]     mark_key [NUM_PORTS];
-  logic [2:0]           queue_count [NUM_PORTS], version_now [NUM_PORTS], version_keys [NUM_PORTS];
-  logic [NUM_PORTS-1:0] filled_empty, due_sent, posted, leave_recent, rejoin_dropping, marked_any;
-  logic [NUM_PORTS-1:0] down, report_room, drop_ready, launch, port_launch, port_launch_wide;
-  logic                 port_rep_valid [NUM_PORTS];
-  logic [NUM_PORTS-1:0] port_rep_valid_bits, port_rep_ready;
-  launch_report_t       port_rep [NUM_PORTS];
+  // planner
+  port_word_t           port_out [NUM_PORTS], port_in [NUM_PORTS];
+  decision_t            decision_out [NUM_PORTS], decision_in [NUM_PORTS];
+  logic [1:0]           plan_status [NUM_PORTS];
+  logic [2:0]           port_status [NUM_PORTS];
+  logic [NUM_PORTS-1:0] next_on_grid, launch, link_changed;
 
-  tx_arbiter #(.KEY_W(KEY_W)) arbiter (
-    .clk(clk_tx), .rst(rst_tx), .group_map(group_map_tx),
-    .head_key(head_key), .second_key(second_key), .mark_key(mark_key),
-    .queue_count(queue_count), .version_now(version_now), .version_keys(version_keys),
-    .filled_empty(filled_empty), .due_sent(due_sent), .posted(posted),
-    .leave_recent(leave_recent), .rejoin_dropping(rejoin_dropping), .marked_any(marked_any),
-    .down(down), .report_room(report_room), .drop_ready(drop_ready),
-    .launch(launch), .port_launch(port_launch), .port_launch_wide(port_launch_wide)
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_grid
+    assign next_on_grid[p] = gigabit[p] || plan_phase[p] == 3'((9 - LEAD % 5) % 5);
+  end
+
+  tx_planner #(.KEY_W(KEY_W), .DECIDE_START(DECIDE_AHEAD), .FAR_START(FAR_AHEAD)) planner (
+    .clk_sched(clk_sched), .rst_sched(rst_sched),
+    .post_valid(post_valid), .post_ready(post_ready), .post(post),
+    .rep_valid(rep_valid), .rep_ready(rep_ready), .rep(rep),
+    .clk_tx(clk_tx), .rst_tx(rst_tx), .rst_time(rst_time), .flush(flush_tx), .group_map(group_map_tx),
+    .time_load(time_load), .decide_load(decide_load), .far_load(far_load), .time_valid(time_valid),
+    .next_on_grid(next_on_grid), .gigabit(gigabit),
+    .port_in(port_in), .decision(decision_out),
+    .launch_pulse(launch), .sent_event(sent_event), .sent_bytes(sent_bytes),
+    .short_gap_event(short_gap_event), .dropped_event(dropped_event), .pause_event(pause_event),
+    .late_event(late_event), .status(plan_status), .link_event(link_changed)
   );
 
+  // Links between the planner and each port, three registers each way: the
+  // sender's own, one midway and one at the receiver, and one more on a port
+  // given an extra stage. Only the valid and restart bits take the reset. The
+  // lead covers one extra stage, and the port's time copy takes the same depth.
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_link
+    localparam int STAGES = EXTRA_STAGE[p] ? 3 : 2;
+
+    logic [3:0] port_control [STAGES];
+    logic [1:0] decision_control [STAGES];
+    port_word_t port_data [STAGES];
+    decision_t  decision_data [STAGES];
+
+    always_ff @(posedge clk_tx or posedge rst_tx) begin
+      if (rst_tx) begin
+        for (int i = 0; i < STAGES; i++) begin
+          port_control[i]     <= 4'b0010;
+          decision_control[i] <= 2'b01;
+        end
+      end else begin
+        port_control[0]     <= {port_out[p].entry_valid, port_out[p].mark_valid, port_out[p].restart,
+                                port_out[p].pause_valid};
+        decision_control[0] <= {decision_out[p].valid, decision_out[p].restart};
+        for (int i = 1; i < STAGES; i++) begin
+          port_control[i]     <= port_control[i-1];
+          decision_control[i] <= decision_control[i-1];
+        end
+      end
+    end
+
+    always_ff @(posedge clk_tx) begin
+      port_data[0]     <= port_out[p];
+      decision_data[0] <= decision_out[p];
+      for (int i = 1; i < STAGES; i++) begin
+        port_data[i]     <= port_data[i-1];
+        decision_data[i] <= decision_data[i-1];
+      end
+    end
+
+    always_comb begin
+      port_in[p]             = port_data[STAGES-1];
+      port_in[p].entry_valid = port_control[STAGES-1][3];
+      port_in[p].mark_valid  = port_control[STAGES-1][2];
+      port_in[p].restart     = port_control[STAGES-1][1];
+      port_in[p].pause_valid = port_control[STAGES-1][0];
+      decision_in[p]         = decision_data[STAGES-1];
+      decision_in[p].valid   = decision_control[STAGES-1][1];
+      decision_in[p].restart = decision_control[STAGES-1][0];
+    end
+  end
+
+  // ports
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
-    tx_port #(.PORT(2'(p)), .KEY_W(KEY_W), .DECIDE_START(DECIDE_AHEAD), .FAR_START(FAR_AHEAD)) port (
+    tx_port #(.TIME_DEPTH(EXTRA_STAGE[p] ? 4 : 3)) port (
       .clk_sched(clk_sched), .rst_sched(rst_sched),
       .ring_wr_valid(ring_wr_valid[p]), .ring_wr_epoch(ring_wr_epoch[p]), .ring_wr_entry(ring_wr_entry[p]),
       .ring_up(ring_up[p]), .ring_epoch(ring_epoch[p]), .ring_freed(ring_freed[p]),
       .wm_valid(wm_valid[p]), .wm_value(wm_value[p]),
-      .post_valid(post_valid[p]), .post_ready(post_ready[p]), .post(post[p]),
       .clk_tx(clk_tx), .rst_tx(rst_tx), .flush(flush_tx),
-      .rst_time(rst_time), .time_load(time_load), .decide_load(decide_load), .far_load(far_load),
-      .next_on_grid(gigabit[p] || port_phase[p] == 3'((9 - LEAD % 5) % 5)),
-      .time_valid(time_valid), .phase(port_phase[p]),
-      .gigabit(gigabit[p]), .tx_enable(tx_enable[p]),
+      .time_copy_load(copy_load), .time_copy_tick(tick),
+      .phase(port_phase[p]), .gigabit(gigabit[p]), .tx_enable(tx_enable[p]),
       .clk_rx(clk_rx[p]), .rst_rx(rst_rx[p]), .link_up_rx(link_up[p]), .gigabit_rx(rx_gigabit[p]),
       .pause_valid_rx(pause_valid[p]), .pause_quanta_rx(pause_quanta[p]),
       .rx_clock_present(rx_clock_present[p]),
@@ -252,87 +320,15 @@ module tx_top
       .clk_mem(clk_mem), .rst_mem(rst_mem),
       .buf_wr_en(buf_wr_en[p]), .buf_wr_addr(buf_wr_addr[p]), .buf_wr_data(buf_wr_data[p]),
       .line_retired(line_retired[p]),
-      .head_key(head_key[p]), .second_key(second_key[p]), .mark_key(mark_key[p]),
-      .queue_count(queue_count[p]), .version_now(version_now[p]), .version_keys(version_keys[p]),
-      .filled_empty(filled_empty[p]), .due_sent(due_sent[p]), .posted(posted[p]),
-      .leave_recent(leave_recent[p]), .rejoin_dropping(rejoin_dropping[p]), .marked_any(marked_any[p]),
-      .down(down[p]), .report_room(report_room[p]), .drop_ready(drop_ready[p]),
-      .launch(port_launch[p]), .launch_wide(port_launch_wide[p]),
-      .rep_valid(port_rep_valid[p]), .rep_ready(port_rep_ready[p]), .rep(port_rep[p]),
-      .sent_event(sent_event[p]), .sent_bytes(sent_bytes[p]), .short_gap_event(short_gap_event[p]),
-      .dropped_event(dropped_event[p]), .pause_event(pause_event[p]), .late_event(late_event[p]),
-      .status(status[p]), .sending(sending[p]), .link_event(link_event[p]),
+      .plan_out(port_out[p]), .decision(decision_in[p]),
+      .status(port_status[p]), .sending(sending[p]),
       .rgmii_txc(rgmii_txc[p]), .rgmii_tx_ctl(rgmii_tx_ctl[p]), .rgmii_txd(rgmii_txd[p])
     );
 
-    assign port_rep_valid_bits[p] = port_rep_valid[p];
+    assign status[p]        = {port_status[p][2], plan_status[p], port_status[p][1:0]};
     assign launch_pulse[p]  = launch[p];
     assign pause_applied[p] = pause_event[p];
+    assign link_event[p]    = link_changed[p];
   end
-
-  // Launch reports are collected by a turn that visits one port a cycle, into a
-  // four-entry queue in front of the crossing. A grant is given only while two
-  // entries are free without this cycle's pop, so neither the crossing's ready
-  // nor a priority search across the ports lies on the path.
-  logic                 report_ready, report_pop, report_moved;
-  logic [NUM_PORTS-1:0] report_grant;
-  logic [1:0]           report_turn, report_head, report_tail;
-  logic [2:0]           report_count;
-  launch_report_t       report_queue [4];
-
-  assign port_rep_ready = report_grant;
-  assign report_moved   = |(report_grant & port_rep_valid_bits);
-  assign report_pop     = report_count != 3'd0 && report_ready;
-
-  always_ff @(posedge clk_tx or posedge rst_tx) begin
-    if (rst_tx) begin
-      report_grant <= '0;
-      report_turn  <= '0;
-      report_count <= '0;
-      report_head  <= '0;
-      report_tail  <= '0;
-    end else begin
-      report_turn  <= report_turn + 1'b1;
-      report_grant <= report_count + 3'(report_moved) < 3'd3 ? NUM_PORTS'(1) << report_turn : '0;
-      report_count <= report_count + 3'(report_moved) - 3'(report_pop);
-      if (report_pop) report_head <= report_head + 1'b1;
-      if (report_moved) report_tail <= report_tail + 1'b1;
-    end
-  end
-
-  // Five copies of the turn select the report, each for about thirty bits,
-  // because a single select would reach every bit of all four ports.
-  logic [1:0]     report_select [5];
-  launch_report_t report_in;
-
-  for (genvar i = 0; i < 5; i++) begin : g_select
-    (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
-      if (rst_tx) report_select[i] <= '0;
-      else        report_select[i] <= report_turn;
-  end
-
-  launch_report_t report_part [5];
-
-  always_comb begin
-    for (int i = 0; i < 5; i++) report_part[i] = port_rep[report_select[i]];
-    report_in             = report_part[0];
-    report_in.sched_time  = {report_part[2].sched_time[63:32], report_part[1].sched_time[31:0]};
-    report_in.launch_time = {report_part[4].launch_time[63:32], report_part[3].launch_time[31:0]};
-  end
-
-  // the queue is circular, so a pop moves one pointer and no data
-  always_ff @(posedge clk_tx) begin
-    if (report_moved) report_queue[report_tail] <= report_in;
-  end
-
-  /* verilator lint_off PINCONNECTEMPTY */
-  async_fifo #(.WIDTH($bits(launch_report_t)), .ADDR_W(4)) report_fifo (
-    .wr_clk(clk_tx), .wr_rst(rst_tx),
-    .wr_valid(report_count != 3'd0), .wr_ready(report_ready), .wr_data(report_queue[report_head]), .wr_level(),
-    .rd_clk(clk_sched), .rd_rst(rst_sched),
-    .rd_valid(rep_valid), .rd_ready(rep_ready), .rd_data(rep),
-    .link_up_wr(), .link_up_rd()
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

@@ -6,8 +6,8 @@
 `define PROBE_TICK               `PROBE_TX.tick
 `define PROBE_LAUNCH(p)          `PROBE_TX.launch_pulse[p]
 `define PROBE_PAUSE_APPLIED(p)   `PROBE_TX.pause_applied[p]
-`define PROBE_LAST_END(p)        `PROBE_TX.g_port[p].port.last_end
-`define PROBE_LEAVE(p)           `PROBE_TX.g_port[p].port.leave
+`define PROBE_LAST_END(p)        `PROBE_TX.planner.g_plan[p].plan.last_end
+`define PROBE_LEAVE(p)           `PROBE_TX.planner.g_plan[p].plan.leave
 `define PROBE_RST_TX             tb_top.dut.rst_tx
 `define PROBE_PLL_LOCKED         tb_top.dut.pll_locked
 `define PROBE_RST_SCHED          tb_top.dut.rst_sched
@@ -19,22 +19,22 @@
 `ifdef GATE_NETLIST
 // Synthesis folds the strobes and the head fields of the RTL build into other
 // logic, and the report FIFO keeps only the report bits the slip loop reads.
-`define PROBE_REPORT_PUSH        `PROBE_TX.report_fifo.push
+`define PROBE_REPORT_PUSH        `PROBE_TX.planner.report_fifo.push
 `define PROBE_SCHED_REQUEST      `PROBE_SCHED.req_q
 `define PROBE_SCHED_LIMIT        `PROBE_SCHED.limit
-`define PROBE_REPORT_IN          `PROBE_TX.report_fifo.wr_data
+`define PROBE_REPORT_IN          `PROBE_TX.planner.report_fifo.wr_data
 `define PROBE_RING_WRITE(p)      tb_top.dut.slip.snoop[p]
 `define PROBE_RING_ENTRY(p)      tb_top.dut.ring_wr_entry[p]
-`define PROBE_POST_PUSH(p)       `PROBE_TX.g_port[p].port.post_fifo.push
-`define PROBE_HEAD_INDEX(p)      `PROBE_TX.g_port[p].port.head_index
-`define PROBE_PHYS_UP(p)         `PROBE_TX.g_port[p].port.phys_up
-`define PROBE_SWEEPING(p)        `PROBE_TX.g_port[p].port.sweeping
+`define PROBE_POST_PUSH(p)       `PROBE_TX.planner.g_plan[p].plan.post_fifo.push
+`define PROBE_HEAD_INDEX(p)      `PROBE_TX.planner.g_plan[p].plan.head_index
+`define PROBE_PHYS_UP(p)         `PROBE_TX.planner.g_plan[p].plan.phys_up
+`define PROBE_SWEEPING(p)        `PROBE_TX.planner.g_plan[p].plan.sweeping
 `else
 `define PROBE_LINK_EVENT(p)      `PROBE_TX.link_event[p]
-`define PROBE_PORT_UP(p)         `PROBE_TX.g_port[p].port.up
-`define PROBE_REPORT_VALID(p)    `PROBE_TX.port_rep_valid[p]
-`define PROBE_REPORT_READY(p)    `PROBE_TX.port_rep_ready[p]
-`define PROBE_REPORT(p)          `PROBE_TX.port_rep[p]
+`define PROBE_PORT_UP(p)         `PROBE_TX.planner.g_plan[p].plan.up
+`define PROBE_REPORT_VALID(p)    `PROBE_TX.planner.port_rep_valid[p]
+`define PROBE_REPORT_READY(p)    `PROBE_TX.planner.port_rep_ready[p]
+`define PROBE_REPORT(p)          `PROBE_TX.planner.port_rep[p]
 `define PROBE_GO_ACTIVE          `PROBE_SCHED.go_active
 `define PROBE_GO_LIMIT           `PROBE_SCHED.go_limit
 `define PROBE_SLIP_REQ_VALID     `PROBE_SCHED.slip_reg_valid
@@ -43,12 +43,13 @@
 `define PROBE_STOP_STREAM        `PROBE_SCHED.wb_stream
 `define PROBE_STOP_PORT          `PROBE_SCHED.wb_port
 `define PROBE_STOP_LIMIT         `PROBE_SCHED.wb_stop_limit
-`define PROBE_HEAD_SEQ(p)        `PROBE_TX.g_port[p].port.head.seq
+`define PROBE_DEPART(p)          `PROBE_TX.g_port[p].port.decision.valid
+`define PROBE_DEPART_SEQ(p)      `PROBE_TX.g_port[p].port.next_payload.seq
 `define PROBE_POST_VALID(p)      `PROBE_TX.post_valid[p]
 `define PROBE_POST_READY(p)      `PROBE_TX.post_ready[p]
-`define PROBE_HEAD_INDEX(p)      `PROBE_TX.g_port[p].port.head.ring_index
-`define PROBE_LAUNCH_NOW(p)      `PROBE_TX.g_port[p].port.launch
-`define PROBE_HEAD_POSTED(p)     `PROBE_TX.g_port[p].port.head_posted
+`define PROBE_HEAD_INDEX(p)      `PROBE_TX.planner.g_plan[p].plan.head.ring_index
+`define PROBE_LAUNCH_NOW(p)      `PROBE_TX.planner.g_plan[p].plan.launch
+`define PROBE_HEAD_POSTED(p)     `PROBE_TX.planner.g_plan[p].plan.head_posted
 `define PROBE_RING_LEVEL(p)      (`PROBE_TX.g_port[p].port.ring.wr_ptr - `PROBE_TX.g_port[p].port.ring.free_ptr)
 `define PROBE_FREE_TX(p)         `PROBE_TX.g_port[p].port.ring.free_ptr
 `define PROBE_FREE_SCHED(p)      `PROBE_TX.g_port[p].port.ring.free_sched

@@ -5,12 +5,14 @@
 // the pins, and written as observed.jsonl for the comparison with the model.
 `timescale 1ns/1ps
 `include "tb_probes.svh"
-module tb_top;
+module tb_top #(
+  parameter logic [3:0] TX_EXTRA_STAGE = '0
+);
   import jcr_pkg::*;
 
-  // The arbiter decides LAUNCH_LEAD tx cycles ahead of the launch, and
+  // The planner decides LAUNCH_LEAD tx cycles ahead of the launch, and
   // launch_pulse, link_event and the launch report belong to that decision.
-  localparam int LAUNCH_LEAD = 4;
+  localparam int LAUNCH_LEAD = 7;
 
   // The first preamble nibble reaches the pins one output register after the
   // launch cycle. At 100 Mb/s TXC rises one tx cycle after the nibble is set.
@@ -41,7 +43,7 @@ module tb_top;
 
   always #20 clk_ref = !clk_ref;
 
-  jcr_top dut (
+  jcr_top #(.TX_EXTRA_STAGE(TX_EXTRA_STAGE)) dut (
     .clk_ref(clk_ref), .ref_in(ref_in),
     .usb_clk(usb_clk), .usb_d(usb_d), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
     .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n),
@@ -288,7 +290,7 @@ module tb_top;
     assign post_taken   = `PROBE_POST_VALID(p) && `PROBE_POST_READY(p);
 
     always @(posedge `PROBE_CLK_TX)
-      if (`PROBE_LEAVE(p)) departure_seq[p].push_back(longint'(`PROBE_HEAD_SEQ(p)));
+      if (`PROBE_DEPART(p)) departure_seq[p].push_back(longint'(`PROBE_DEPART_SEQ(p)));
 `endif
 
     always @(posedge `PROBE_CLK_TX) begin
@@ -579,7 +581,7 @@ module tb_top;
   // discarded with no report and no frame, so its pulse is taken out before
   // pulses and reports are paired. Only a pulse from the lead before a flush
   // to the few cycles the flush takes to reach tx qualifies.
-  localparam int FLUSH_REACH_CYCLES = 4;
+  localparam int FLUSH_REACH_CYCLES = 9;
 
   function automatic bit flushed_decision(longint tick);
     longint decided;

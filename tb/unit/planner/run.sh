@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unit tests of the launch planner's parts
+# Unit test of the ports' time copy
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${TB_OUT:-$root/build/unit/planner}
@@ -10,10 +10,4 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_time
   "$root/tb/unit/planner/tb_time_copy.sv" > "$out/build.log"
 "$out/obj/tb" | tee "$out/run.log" | tail -3
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_credit_link \
-  -Mdir "$out/obj_credit" -o tb ${TB_DEFINES_CREDIT:-} "$root/rtl/common/region_link.sv" \
-  "$root/rtl/common/credit_count.sv" "$root/tb/unit/planner/tb_credit_link.sv" > "$out/build_credit.log"
-"$out/obj_credit/tb" | tee "$out/run_credit.log" | grep "^tb_credit_link\|ERROR" | head -6
-
 grep -q "^tb_time_copy: 1 passed, 0 failed" "$out/run.log"
-grep -q "^tb_credit_link: 1 passed, 0 failed" "$out/run_credit.log"

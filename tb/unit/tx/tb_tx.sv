@@ -107,11 +107,11 @@ module tb_tx;
 
   for (genvar p = 0; p < P; p++) begin : g_decide_check
     always @(posedge clk_tx)
-      if (dut.g_port[p].port.decide_time != shared_decide || dut.g_port[p].port.decide_far != shared_far) begin
+      if (dut.planner.g_plan[p].plan.decide_time != shared_decide || dut.planner.g_plan[p].plan.decide_far != shared_far) begin
         decide_misses++;
         if (decide_misses <= 8)
           fail($sformatf("port %0d decision times %0d and %0d, shared %0d and %0d", p,
-                         dut.g_port[p].port.decide_time, dut.g_port[p].port.decide_far, shared_decide, shared_far));
+                         dut.planner.g_plan[p].plan.decide_time, dut.planner.g_plan[p].plan.decide_far, shared_decide, shared_far));
       end
   end
 
@@ -691,8 +691,8 @@ module tb_tx;
   for (genvar p = 0; p < P; p++) begin : g_pause
     always @(posedge clk_tx)
       if (pause_applied[p])
-        pause_effect[p].push_back((longint'(tick) + dut.LEAD) * 8 > dut.g_port[p].port.last_end
-                                  ? (longint'(tick) + dut.LEAD) * 8 : longint'(dut.g_port[p].port.last_end));
+        pause_effect[p].push_back((longint'(tick) + dut.LEAD) * 8 > dut.planner.g_plan[p].plan.last_end
+                                  ? (longint'(tick) + dut.LEAD) * 8 : longint'(dut.planner.g_plan[p].plan.last_end));
   end
 
   int report_lags [4] = '{24, 32, 40, 48};
@@ -1197,7 +1197,7 @@ module tb_tx;
     reg_access(0, 20'h01004, 0, rdata, error);
     if (rdata[4] != 1'b1 || rdata[0] != 1'b1)
       fail($sformatf("port 0 status %b with the PHY at the other speed", rdata[4:0]));
-    if (dut.g_port[0].port.up) fail("port 0 up with the PHY at the other speed");
+    if (dut.planner.g_plan[0].plan.up) fail("port 0 up with the PHY at the other speed");
     link_up[0] = 0;
     repeat (20) @(posedge clk_tx);
     reg_access(0, 20'h01004, 0, rdata, error);
@@ -1206,7 +1206,7 @@ module tb_tx;
     rx_gigabit[0] = 1;
     repeat (1100) @(posedge clk_tx);
     reg_access(0, 20'h01004, 0, rdata, error);
-    if (rdata[4] != 1'b0 || !dut.g_port[0].port.up)
+    if (rdata[4] != 1'b0 || !dut.planner.g_plan[0].plan.up)
       fail($sformatf("port 0 status %b after the speeds agree again", rdata[4:0]));
 
     // time base load is refused while a stream is enabled

@@ -1,0 +1,22 @@
+rtl/pkg/jcr_pkg.sv
+rtl/common/reset_sync.sv
+rtl/common/sync_bits.sv
+rtl/common/xdom_link_side.sv
+rtl/common/xdom_link.sv
+rtl/common/gray_pointer_sync.sv
+rtl/common/async_fifo.sv
+rtl/common/gray_count_sync.sv
+rtl/common/ddr_in.sv
+rtl/common/ddr_out.sv
+rtl/rx/rx_match.sv
+rtl/rx/rx_latency.sv
+rtl/rx/rx_counters.sv
+rtl/rx/rx_port.sv
+rtl/rx/rx_reset_kind.sv
+rtl/tx/tx_ring.sv
+rtl/tx/tx_buffer.sv
+rtl/tx/tx_refill.sv
+rtl/tx/tx_mac.sv
+rtl/tx/tx_time_copy.sv
+rtl/tx/tx_port.sv
+flow/units/port_unit.sv

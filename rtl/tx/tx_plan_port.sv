@@ -1,0 +1,797 @@
+// The launch planner's copy of one port: head queue, timers, posts, dropping state and reports.
+// We take the port's sized ring entries, link state, pause requests and retired
+// lines through a link of fixed depth, and decide each head a lead of LEAD
+// cycles before its launch cycle together with the arbiter beside us. Our own
+// decisions update the copy in the cycle they are made, and each decision goes
+// back to the port, which starts the frame when its own time copy reaches the
+// named cycle.
+module tx_plan_port
+  import jcr_pkg::*;
+#(
+  parameter logic [1:0]        PORT  = 2'd0,
+  parameter int                KEY_W = TIME_W + RANK_W,
+  parameter logic [TICK_W-1:0] DECIDE_START = TICK_W'(6),
+  parameter logic [TICK_W-1:0] FAR_START    = TICK_W'(9),
+  parameter int                MIN_RESTART  = 24
+) (
+  input  logic                  clk_sched,
+  input  logic                  rst_sched,
+  input  logic                  post_valid,
+  output logic                  post_ready,
+  input  launch_post_t          post,
+
+  input  logic                  clk_tx,
+  input  logic                  rst_tx,
+  input  logic                  flush,
+  input  logic                  rst_time,
+  input  logic                  time_load,
+  input  logic [TICK_W-1:0]     decide_load,
+  input  logic [TICK_W-1:0]     far_load,
+  input  logic                  next_on_grid,
+  input  logic                  time_valid,
+  input  logic                  gigabit,
+
+  input  port_word_t            port_in,
+  output decision_t             decision,
+
+  output logic [KEY_W-1:0]      head_key,
+  output logic [KEY_W-1:0]      second_key,
+  output logic [KEY_W-1:0]      mark_key,
+  output logic [2:0]            queue_count,
+  output logic [2:0]            version_now,
+  output logic [2:0]            version_keys,
+  output logic                  filled_empty,
+  output logic                  due_sent,
+  output logic                  posted,
+  output logic                  leave_recent,
+  output logic                  rejoin_dropping,
+  output logic                  marked_any,
+  output logic                  down,
+  output logic                  report_room,
+  output logic                  drop_ready,
+  input  logic                  launch,          // decided in the cycle before
+  input  logic                  launch_wide,     // the same, for the 64-bit selects
+
+  output logic                  rep_valid,
+  input  logic                  rep_ready,
+  output launch_report_t        rep,
+
+  output logic                  sent_event,
+  output logic [11:0]           sent_bytes,
+  output logic                  short_gap_event,
+  output logic                  dropped_event,
+  output logic                  pause_event,
+  output logic                  late_event,
+  output logic [1:0]            status,
+  output logic                  link_event
+);
+
+  localparam int PW = RING_PTR_W + 1;
+
+  // Restart. The port asks for one while its ring is flushed or its link to
+  // the scheduler is down, and we add our own while the seen streams are
+  // forgotten. A restart lasts at least MIN_RESTART cycles, which covers the
+  // port's load pipeline and both links, so every entry the port sent before
+  // it saw our restart arrives while we still drop them. The resets drive reset
+  // pins only, and restart is their copy for logic. Each copy has a block of its
+  // own marked keep, because synthesis merges equal registers otherwise.
+  logic restart_source, restart, forgetting, flush_seen;
+  logic rst_port, rst_load, rst_post;
+  logic [4:0] restart_age;
+
+  assign restart_source = port_in.restart || forgetting || restart_age != 0;
+
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
+      restart_age <= 5'(MIN_RESTART - 1);
+      flush_seen  <= 1'b1;
+    end else begin
+      flush_seen <= flush;
+      if (port_in.restart || forgetting) restart_age <= 5'(MIN_RESTART - 1);
+      else if (restart_age != 0)         restart_age <= restart_age - 1'b1;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) rst_port <= 1'b1;
+    else        rst_port <= restart_source;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) rst_load <= 1'b1;
+    else        rst_load <= restart_source;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) rst_post <= 1'b1;
+    else        rst_post <= restart_source;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) restart <= 1'b1;
+    else        restart <= restart_source;
+
+  // link state
+  logic phys_up, phys_up_q, sweeping, up;
+  logic [9:0] sweep_addr;
+
+  assign phys_up = port_in.phys_up;
+
+  // Every stream is marked dropping by a sweep of the bitmap after the port goes
+  // down, and the port stays down until the sweep has finished.
+  logic        bitmap [NUM_STREAMS];
+  logic        bitmap_bit, bitmap_held;
+  logic [9:0]  bitmap_read;
+  logic        clear_valid, clear_valid_q, cleared_since;
+  logic [9:0]  clear_stream, clear_stream_q;
+
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
+      phys_up_q  <= 1'b0;
+      sweeping   <= 1'b1;
+      sweep_addr <= '0;
+      up         <= 1'b0;
+      link_event <= 1'b0;
+    end else begin
+      phys_up_q <= phys_up;
+      if (phys_up_q && !phys_up) begin
+        sweeping   <= 1'b1;
+        sweep_addr <= '0;
+      end else if (sweeping) begin
+        sweep_addr <= sweep_addr + 1'b1;
+        if (sweep_addr == 10'd1023) sweeping <= 1'b0;
+      end
+      up         <= phys_up && !sweeping;
+      link_event <= up != (phys_up && !sweeping);
+    end
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (sweeping)         bitmap[sweep_addr] <= 1'b1;
+    else if (clear_valid) bitmap[clear_stream] <= 1'b0;
+    bitmap_bit  <= bitmap[bitmap_read];
+    bitmap_held <= bitmap_bit;
+  end
+
+  always_ff @(posedge clk_tx) begin
+    clear_valid_q  <= clear_valid;
+    clear_stream_q <= clear_stream;
+  end
+
+  // entries from the port
+  localparam int FIFO_DEPTH = 8;
+
+  plan_entry_t           fifo [FIFO_DEPTH];
+  logic [3:0]            fifo_wr, fifo_rd;
+  logic [PW-1:0]         arrived, pushed;
+  logic                  fifo_pop;
+
+  always_ff @(posedge clk_tx) begin
+    if (port_in.entry_valid) fifo[fifo_wr[2:0]] <= port_in.entry;
+  end
+
+  always_ff @(posedge clk_tx or posedge rst_load) begin
+    if (rst_load) begin
+      fifo_wr <= '0;
+      arrived <= '0;
+    end else if (port_in.entry_valid) begin
+      fifo_wr <= fifo_wr + 1'b1;
+      arrived <= arrived + 1'b1;
+    end
+  end
+
+  // A watermark applies once every entry that arrived before it has reached
+  // the head queue. Only the newest one waits.
+  logic              mark_waiting;
+  logic [TIME_W-1:0] mark_value, watermark;
+  logic [PW-1:0]     mark_after, mark_distance;
+
+  assign mark_distance = pushed - mark_after;
+
+  always_ff @(posedge clk_tx or posedge rst_load) begin
+    if (rst_load) begin
+      mark_waiting <= 1'b0;
+      mark_value   <= '0;
+      mark_after   <= '0;
+      watermark    <= '0;
+    end else begin
+      if (port_in.mark_valid) begin
+        mark_waiting <= 1'b1;
+        mark_value   <= port_in.mark;
+        mark_after   <= arrived;
+      end else if (mark_waiting && !mark_distance[PW-1]) begin
+        mark_waiting <= 1'b0;
+        watermark    <= mark_value;
+      end
+    end
+  end
+
+  // head queue loads, through the bitmap read
+  localparam int QUEUE_DEPTH = 3;
+
+  typedef struct packed {
+    logic [TIME_W-1:0]     sched_time;
+    logic [RANK_W-1:0]     rank;
+    logic [STREAM_W-1:0]   stream;
+    logic [7:0]            flags;
+    logic [RING_PTR_W-1:0] ring_index;
+    logic                  drop;
+  } queue_entry_t;
+
+  typedef struct packed {
+    logic [LEN_W-1:0]      length;
+    logic [5:0]            lines;
+    logic [11:0]           wire_bytes;
+    logic [12:0]           with_preamble;
+    logic [12:0]           with_gap;
+  } frame_size_t;
+
+  queue_entry_t queue [QUEUE_DEPTH];
+  logic [2:0]   loads_in_flight;
+  logic         leave, leave_q, launched_q, dropped_q;
+  logic         got_load, measured_valid, sized_valid;
+  plan_entry_t  got, measured, sized;
+
+  assign fifo_pop = fifo_rd != fifo_wr && 3'(queue_count + loads_in_flight) < 3'(QUEUE_DEPTH);
+
+  always_ff @(posedge clk_tx or posedge rst_load) begin
+    if (rst_load) begin
+      fifo_rd         <= '0;
+      pushed          <= '0;
+      loads_in_flight <= '0;
+      got_load        <= 1'b0;
+      measured_valid  <= 1'b0;
+      sized_valid     <= 1'b0;
+    end else begin
+      got_load       <= fifo_pop;
+      measured_valid <= got_load;
+      sized_valid    <= measured_valid;
+      if (fifo_pop) fifo_rd <= fifo_rd + 1'b1;
+      if (sized_valid) pushed <= pushed + 1'b1;
+      loads_in_flight <= loads_in_flight + 3'(fifo_pop) - 3'(sized_valid);
+    end
+  end
+
+  always_ff @(posedge clk_tx) begin
+    got      <= fifo[fifo_rd[2:0]];
+    measured <= got;
+    sized    <= measured;
+  end
+
+  // The bitmap is read from the loaded entry and its bit held once more, as
+  // the block RAM output is slow. Clears since the read are applied at the push.
+  assign bitmap_read = got.stream;
+
+  always_ff @(posedge clk_tx) begin
+    cleared_since <= (clear_valid && clear_stream == measured.stream)
+                     || (clear_valid_q && clear_stream_q == measured.stream);
+  end
+
+  logic push_drop;
+  assign push_drop = !up || (bitmap_held && !cleared_since && !(clear_valid && clear_stream == sized.stream));
+
+  // Head queue. A leaving head is taken out one cycle after its leave, which
+  // keeps the decision off the queue's wide enables. version_now counts head
+  // changes from the leave on, version_keys from the shift on.
+  logic [1:0] head_age;
+  logic       head_changed, version_step, drop_now;
+
+  assign leave        = launch || drop_now;
+  assign filled_empty = sized_valid && queue_count == 0;
+  assign head_changed = leave_q || filled_empty;
+  assign version_step = leave || filled_empty;
+
+  always_ff @(posedge clk_tx or posedge rst_port) begin
+    if (rst_port) begin
+      queue_count  <= '0;
+      version_now  <= '0;
+      version_keys <= '0;
+      head_age     <= '0;
+      leave_q      <= 1'b0;
+      launched_q   <= 1'b0;
+      dropped_q    <= 1'b0;
+    end else begin
+      leave_q    <= leave;
+      launched_q <= launch;
+      dropped_q  <= drop_now;
+      queue_count <= queue_count + 3'(sized_valid) - 3'(leave_q);
+      if (version_step) version_now <= version_now + 1'b1;
+      if (head_changed) begin
+        version_keys <= version_keys + 1'b1;
+        head_age     <= '0;
+      end else if (head_age != 2'd3) begin
+        head_age <= head_age + 1'b1;
+      end
+    end
+  end
+
+  queue_entry_t queue_next [QUEUE_DEPTH];
+  queue_entry_t sized_entry;
+  logic [2:0]   queue_fill;
+
+  // Copies of leave_q drive the shift, one for each slot that takes the
+  // next one's entry.
+  logic [QUEUE_DEPTH-2:0] queue_shift;
+
+  for (genvar i = 0; i < QUEUE_DEPTH - 1; i++) begin : g_shift
+    (* keep *) always_ff @(posedge clk_tx or posedge rst_port)
+      if (rst_port) queue_shift[i] <= 1'b0;
+      else          queue_shift[i] <= leave;
+  end
+
+  assign queue_fill  = queue_count - 3'(leave_q);
+  assign sized_entry = '{sched_time: sized.sched_time, rank: sized.rank, stream: sized.stream,
+                         flags: sized.flags, ring_index: sized.ring_index, drop: push_drop};
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_next[i] = (i < QUEUE_DEPTH - 1 && queue_shift[i]) ? queue[i+1] : queue[i];
+      if (!up) queue_next[i].drop = 1'b1;
+      else if (clear_valid && queue_next[i].stream == clear_stream) queue_next[i].drop = 1'b0;
+      if (sized_valid && 3'(i) == queue_fill) queue_next[i] = sized_entry;
+    end
+  end
+
+  always_ff @(posedge clk_tx) queue <= queue_next;
+
+  // Sizes ring of four slots for at most three entries, in load order
+  frame_size_t sizes [4];
+  frame_size_t head_size;
+  logic [1:0]  size_write, size_read;
+
+  always_ff @(posedge clk_tx or posedge rst_port) begin
+    if (rst_port) begin
+      size_write <= '0;
+      size_read  <= '0;
+    end else begin
+      if (sized_valid) size_write <= size_write + 1'b1;
+      if (leave_q)     size_read  <= size_read + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (sized_valid)
+      sizes[size_write] <= '{length: sized.length, lines: sized.lines, wire_bytes: sized.wire_bytes,
+                             with_preamble: 13'(sized.wire_bytes) + 13'(PREAMBLE_BYTES),
+                             with_gap: 13'(sized.wire_bytes) + 13'(PREAMBLE_BYTES + IFG_BYTES)};
+  end
+
+  assign head_size = sizes[size_read];
+
+  // The post slots match a copy of the head's ring index of their own, placed
+  // next to them rather than at the wide head queue.
+  (* keep *) logic [RING_PTR_W-1:0] head_index;
+
+  always_ff @(posedge clk_tx) head_index <= queue_next[0].ring_index;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  queue_entry_t head;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic         head_valid;
+
+  assign head       = queue[0];
+  assign head_valid = queue_count != 0;
+
+  // Streams seen on the port, from the first entry that leaves until the
+  // entry flagged final leaves. When the link comes back, the seen streams are
+  // the ones in the dropping state, and the port counts as dropping until each
+  // has rejoined or ended. The set lives through a tx reset, because the
+  // scheduler's streams run on, and a flush clears it.
+  logic        seen [NUM_STREAMS];
+  logic        seen_read, head_seen, stream_joins, stream_ends, marked_final, marked_first;
+  logic        leaves_marked;
+  logic [10:0] seen_count, seen_next, marked_count;
+  logic        marked_many;
+  logic [2:0]  flush_age;
+  logic [9:0]  forget_addr;
+
+  // verilator lint_off PROCASSINIT
+  initial begin
+    for (int i = 0; i < NUM_STREAMS; i++) seen[i] = 1'b0;
+    seen_count   = '0;
+    marked_count = '0;
+    marked_any   = 1'b0;
+    marked_many  = 1'b0;
+    forgetting   = 1'b0;
+    forget_addr  = '0;
+  end
+  // verilator lint_on PROCASSINIT
+
+  // A tx reset shows flush for a few cycles, so only a longer one forgets. The
+  // sweep itself runs on through a tx reset to keep the counts consistent.
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) flush_age <= '0;
+    else        flush_age <= !flush_seen ? 3'd0 : flush_age == 3'd7 ? flush_age : flush_age + 1'b1;
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (flush_age == 3'd4) begin
+      forgetting  <= 1'b1;
+      forget_addr <= '0;
+    end else if (forgetting) begin
+      forget_addr <= forget_addr + 1'b1;
+      if (forget_addr == 10'd1023) forgetting <= 1'b0;
+    end
+  end
+
+  // What the head's leave will do to the counts, registered while it waits
+  always_ff @(posedge clk_tx) begin
+    stream_joins <= !head_seen && !head.flags[FLAG_FINAL];
+    stream_ends  <= head_seen && head.flags[FLAG_FINAL];
+    marked_final <= head_seen && head.drop && head.flags[FLAG_FINAL];
+    marked_first <= head_seen && head.drop && head.flags[FLAG_FIRST];
+  end
+
+  // The counts take a leave only outside a restart. A reset copy that
+  // powers up asserted gives the simulator no reset edge, and the first
+  // cycle's leave_q would otherwise be counted from its power-up value.
+  logic counted_leave;
+
+  assign counted_leave = leave_q && !restart;
+  assign leaves_marked = marked_final || (marked_first && up);
+  assign seen_next     = counted_leave && stream_joins ? seen_count + 1'b1
+                       : counted_leave && stream_ends  ? seen_count - 1'b1 : seen_count;
+
+  always_ff @(posedge clk_tx) begin
+    if (forgetting)                                          seen[forget_addr] <= 1'b0;
+    else if (counted_leave && (stream_joins || stream_ends)) seen[head.stream] <= stream_joins;
+    seen_read <= seen[head.stream];
+    head_seen <= seen_read;
+  end
+
+  // While the port is down every seen stream is marked, so the marked count
+  // follows the seen count and is taken as it stands when the link returns.
+  // Its compares lag the count by a cycle.
+  always_ff @(posedge clk_tx) begin
+    if (forgetting) begin
+      seen_count   <= '0;
+      marked_count <= '0;
+    end else begin
+      seen_count   <= seen_next;
+      marked_count <= !up ? seen_next : counted_leave && leaves_marked ? marked_count - 1'b1 : marked_count;
+    end
+    marked_any  <= marked_count != 11'd0;
+    marked_many <= |marked_count[10:1];
+  end
+
+  // The port stops dropping in the cycle after the last marked stream leaves,
+  // before the compares have caught up. Leaves are at least five cycles apart,
+  // so the count is steady from the decision to the leave.
+  always_ff @(posedge clk_tx) rejoin_dropping <= leaves_marked ? marked_many : marked_any;
+
+  // data of the head retired
+  logic [15:0] lines_taken, lines_ahead;
+  logic        data_ready;
+
+  assign lines_ahead = port_in.lines_retired - lines_taken;
+
+  always_ff @(posedge clk_tx) data_ready <= lines_ahead >= 16'(head_size.lines);
+
+  // posted launch times, two slots by ring index parity
+  launch_post_t post_tx;
+  logic         post_pop;
+  logic [1:0]   post_slot_valid;
+  launch_post_t post_slot [2];
+  logic [TIME_W-1:0] head_posted;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  async_fifo #(.WIDTH($bits(launch_post_t)), .ADDR_W(3)) post_fifo (
+    .wr_clk(clk_sched), .wr_rst(rst_sched),
+    .wr_valid(post_valid), .wr_ready(post_ready), .wr_data(post), .wr_level(),
+    .rd_clk(clk_tx), .rd_rst(rst_post),
+    .rd_valid(post_pop), .rd_ready(1'b1), .rd_data(post_tx),
+    .link_up_wr(), .link_up_rd()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Slot s only ever holds an index of parity s, so both slots are matched
+  // against the head at once and no slot select comes before the compare.
+  logic [1:0] slot_match;
+
+  always_comb
+    for (int i = 0; i < 2; i++)
+      slot_match[i] = post_slot_valid[i] && post_slot[i].ring_index == head_index;
+
+  always_ff @(posedge clk_tx or posedge rst_post) begin
+    if (rst_post) begin
+      post_slot_valid <= '0;
+      post_slot[0]    <= '0;
+      post_slot[1]    <= '0;
+    end else begin
+      for (int i = 0; i < 2; i++)
+        if (leave_q && slot_match[i]) post_slot_valid[i] <= 1'b0;
+      if (post_pop) begin
+        post_slot_valid[post_tx.ring_index[0]] <= 1'b1;
+        post_slot[post_tx.ring_index[0]]       <= post_tx;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_tx)
+    head_posted <= (slot_match[0] ? post_slot[0].posted_time : '0) | (slot_match[1] ? post_slot[1].posted_time : '0);
+
+  // The decision times are our own copies of counters that would otherwise
+  // reach every port's compares from one place. They are loaded and stepped
+  // exactly as the time base, held for the three cycles after a load, and
+  // cleared only by rst_time. Each copy has a keep block of its own, because
+  // synthesis merges the four ports' copies otherwise.
+  logic [1:0]        decide_hold;
+  logic [TICK_W-1:0] decide_tick, far_tick;
+  logic [TIME_W-1:0] decide_time, decide_far;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_time)
+    if (rst_time)              decide_hold <= 2'd3;
+    else if (time_load)        decide_hold <= 2'd3;
+    else if (decide_hold != 0) decide_hold <= decide_hold - 1'b1;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_time)
+    if (rst_time)              decide_tick <= DECIDE_START;
+    else if (time_load)        decide_tick <= decide_load;
+    else if (decide_hold == 0) decide_tick <= decide_tick + 1'b1;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_time)
+    if (rst_time)              far_tick <= FAR_START;
+    else if (time_load)        far_tick <= far_load;
+    else if (decide_hold == 0) far_tick <= far_tick + 1'b1;
+
+  assign decide_time = {decide_tick, 3'b000};
+  assign decide_far  = {far_tick, 3'b000};
+
+  // frame length on the wire and the times it sets
+  logic [14:0]       duration_units, span_units, end_units, gap_units;
+  logic [12:0]       head_wire, head_wire_gap;
+  logic [TIME_W-1:0] last_end, gap_end;
+  logic [TIME_W-1:0] decide_time_q, end_before, gap_before, last_end_q, leave_time, leave_time_q;
+
+  // Durations are registered from the head, which is steady long before a launch.
+  // The byte counts with preamble and gap are summed before the LUT RAM, which
+  // keeps the adders off its read path.
+  assign head_wire     = head_size.with_preamble;
+  assign head_wire_gap = head_size.with_gap;
+
+  // They are counted in 8 ns units, as every time here is a multiple of
+  // 8 ns. The ends of a launch are summed from decide_time_q, which always
+  // equals the next decision time of the cycle before less 8 ns, so the sums
+  // carry in one more unit.
+  always_ff @(posedge clk_tx) begin
+    duration_units <= gigabit ? 15'(head_wire) : (15'(head_wire) << 3) + (15'(head_wire) << 1);
+    span_units     <= gigabit ? 15'(head_wire_gap) : (15'(head_wire_gap) << 3) + (15'(head_wire_gap) << 1);
+    end_units      <= duration_units;
+    gap_units      <= span_units;
+    end_before     <= {decide_time_q[TIME_W-1:3] + (TIME_W-3)'(end_units) + 1'b1, 3'b000};
+    gap_before     <= {decide_time_q[TIME_W-1:3] + (TIME_W-3)'(gap_units) + 1'b1, 3'b000};
+    decide_time_q  <= decide_time;
+    leave_time_q   <= leave_time;
+  end
+
+  // A launch arrives a cycle after its decision, a drop in the decision cycle.
+  assign leave_time = launch_wide ? decide_time_q : decide_time;
+
+  // A time-base load leaves the stored end times meaningless, so they are cleared.
+  // A flush keeps them, as the frame on the wire still sets the next gap.
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
+      last_end_q <= '0;
+      gap_end    <= '0;
+    end else if (!time_valid) begin
+      last_end_q <= '0;
+      gap_end    <= '0;
+    end else if (launch_wide) begin
+      last_end_q <= end_before;
+      gap_end    <= gap_before;
+    end
+  end
+
+  assign last_end = launch_wide ? end_before : last_end_q;
+
+  // A pause starts at the end of the frame last decided or at the first
+  // undecided slot, and holds the port until its end time has been compared.
+  logic              pause_arrive, pause_take, pause_take_zero, pause_length_zero;
+  logic [15:0]       pause_arrive_quanta, pause_take_quanta;
+  logic [3:0]        pause_pending;
+  logic              pause_after_frame;
+  logic [TIME_W-1:0] pause_start, pause_end, pause_decide;
+  logic [15:0]       pause_length;
+  logic [28:0]       pause_ns;
+
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
+      pause_arrive        <= 1'b0;
+      pause_arrive_quanta <= '0;
+      pause_take          <= 1'b0;
+      pause_take_zero     <= 1'b0;
+      pause_take_quanta   <= '0;
+      pause_length_zero   <= 1'b1;
+      pause_pending       <= '0;
+      pause_length        <= '0;
+      pause_ns            <= '0;
+      pause_after_frame   <= 1'b0;
+      pause_start         <= '0;
+      pause_decide        <= '0;
+      pause_end           <= '0;
+      pause_event         <= 1'b0;
+    end else begin
+      pause_arrive        <= port_in.pause_valid;
+      pause_arrive_quanta <= port_in.pause_quanta;
+      pause_take          <= pause_arrive;
+      pause_take_zero     <= pause_arrive_quanta == 16'd0;
+      pause_take_quanta   <= pause_arrive_quanta;
+      pause_pending       <= {pause_pending[2:0], pause_take};
+      pause_event         <= pause_take;
+      if (pause_take) begin
+        pause_length      <= pause_take_quanta;
+        pause_length_zero <= pause_take_zero;
+      end
+      if (pause_pending[0]) begin
+        pause_start  <= last_end;
+        pause_decide <= decide_time;
+        pause_ns     <= gigabit ? 29'(pause_length) << 9 : (29'(pause_length) << 12) + (29'(pause_length) << 10);
+      end
+      if (pause_pending[1]) pause_after_frame <= pause_decide < pause_start;
+      if (!time_valid) pause_end <= '0;
+      else if (pause_pending[2]) pause_end <= (pause_after_frame ? pause_start : pause_decide) + TIME_W'(pause_ns);
+    end
+  end
+
+  // pipelined compares against the decision time
+  logic head_due, gap_due, pause_due, posted_due, gap_sets_start, gap_after_pause;
+
+  tx_time_le due_head   (.clk(clk_tx), .a(head.sched_time), .b(decide_far), .le(head_due));
+  tx_time_le due_gap    (.clk(clk_tx), .a(gap_end),         .b(decide_far), .le(gap_due));
+  tx_time_le due_pause  (.clk(clk_tx), .a(pause_end),       .b(decide_far), .le(pause_due));
+  tx_time_le due_posted (.clk(clk_tx), .a(head_posted),     .b(decide_far), .le(posted_due));
+  tx_time_le gap_head   (.clk(clk_tx), .a(gap_end),         .b(head.sched_time), .le(gap_sets_start));
+  tx_time_le gap_pause  (.clk(clk_tx), .a(gap_end),         .b(pause_end),       .le(gap_after_pause));
+
+  // The pending cycles cover the start, the end and its compare, and hold the
+  // port meanwhile. A pause of zero quanta ends any running pause at once, so
+  // it releases the port in those cycles instead. Both are registered from the
+  // cycle before.
+  logic pause_busy, pause_zero, pause_ok;
+
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
+      pause_busy <= 1'b0;
+      pause_zero <= 1'b1;
+    end else begin
+      pause_busy <= pause_arrive || pause_take || pause_pending != 4'd0;
+      pause_zero <= pause_arrive ? pause_arrive_quanta == 16'd0 : pause_take ? pause_take_zero : pause_length_zero;
+    end
+  end
+
+  assign pause_ok = pause_busy ? pause_zero : pause_due;
+
+  // Reports wait in a queue of four until the collecting turn visits the port.
+  // One launch can be decided while the count is registered, so two entries
+  // are kept free and a launch is never held in normal traffic.
+  localparam int REPORT_DEPTH = 4;
+
+  launch_report_t report_queue [REPORT_DEPTH];
+  launch_report_t report_new;
+  logic [1:0]     report_head, report_tail;
+  logic [2:0]     report_count;
+  logic           report_free;
+
+  assign rep_valid = report_count != 3'd0;
+  assign rep       = report_queue[report_head];
+
+  // Whether the head is due is registered a cycle ahead from compares against
+  // the next decision time, and held off in the cycle after a leave. Whether
+  // the port is up and the head is sent rather than dropped is registered from
+  // the next state of the link and the queue. The arbiter forms the candidate
+  // and the dropping state from these registers and its own.
+  logic due, due_q, posted_q, head_dropping, head_sent, dropping;
+
+  assign head_dropping = head.drop && head_seen && !head.flags[FLAG_FIRST];
+  assign due = head_valid && head_age == 2'd3 && head_due && gap_due && pause_ok
+               && next_on_grid && data_ready && report_free && !leave_q;
+
+  always_ff @(posedge clk_tx or posedge rst_port) begin
+    if (rst_port) begin
+      due_q        <= 1'b0;
+      posted_q     <= 1'b0;
+      head_sent    <= 1'b0;
+      leave_recent <= 1'b0;
+    end else begin
+      due_q        <= due && !leave;
+      posted_q     <= posted_due;
+      head_sent    <= phys_up && !sweeping
+                      && !(queue_next[0].drop && seen_read && !queue_next[0].flags[FLAG_FIRST]);
+      leave_recent <= leave || leave_q;
+    end
+  end
+
+  assign drop_ready    = due_q && !head_sent;
+  assign drop_now      = drop_ready && !launch;
+  assign due_sent      = due_q && head_sent;
+  assign posted        = posted_q;
+
+  assign dropping      = (launch || leave_recent) ? rejoin_dropping : marked_any;
+  assign down          = !up;
+  assign report_room   = report_free;
+
+  // keys for the arbiter
+  assign head_key   = {queue[0].sched_time, queue[0].rank};
+  assign second_key = {queue[1].sched_time, queue[1].rank};
+  assign mark_key   = {watermark, {RANK_W{1'b0}}};
+
+  // late data, counted once per head
+  logic late_counted;
+
+  always_ff @(posedge clk_tx or posedge rst_port) begin
+    if (rst_port) begin
+      late_counted <= 1'b0;
+      late_event   <= 1'b0;
+    end else begin
+      late_event <= 1'b0;
+      if (head_changed) begin
+        late_counted <= 1'b0;
+      end else if (head_valid && head_age == 2'd3 && head_due && gap_due && pause_ok
+                   && up && !head_dropping && !data_ready && !late_counted) begin
+        late_counted <= 1'b1;
+        late_event   <= 1'b1;
+      end
+    end
+  end
+
+  // leaving heads
+  logic short_gap;
+
+  assign short_gap    = !gap_sets_start && !gap_after_pause;
+  assign clear_valid  = leave_q && up && (head.flags[FLAG_FIRST] || !head_seen);
+  assign clear_stream = head.stream;
+
+  always_ff @(posedge clk_tx or posedge rst_port) begin
+    if (rst_port) lines_taken <= '0;
+    else if (leave_q) lines_taken <= lines_taken + 16'(head_size.lines);
+  end
+
+  assign report_new = '{port: PORT, stream: head.stream, sched_time: head.sched_time,
+                        launch_time: leave_time_q, length: head_size.length, dropped: dropped_q,
+                        short_gap: launched_q && short_gap};
+
+  always_ff @(posedge clk_tx) begin
+    if (leave_q) report_queue[report_tail] <= report_new;
+  end
+
+  // Reports take the tx reset only. Every decision reaches the port, which
+  // sends a launched frame before it restarts, so each decision keeps its report.
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) begin
+      report_head     <= '0;
+      report_tail     <= '0;
+      report_count    <= '0;
+      report_free     <= 1'b1;
+      sent_event      <= 1'b0;
+      sent_bytes      <= '0;
+      short_gap_event <= 1'b0;
+      dropped_event   <= 1'b0;
+    end else begin
+      if (rep_valid && rep_ready) report_head <= report_head + 1'b1;
+      if (leave_q) report_tail <= report_tail + 1'b1;
+      report_count <= report_count + 3'(leave_q) - 3'(rep_valid && rep_ready);
+      report_free  <= report_count + 3'(leave_q) - 3'(rep_valid && rep_ready) <= 3'(REPORT_DEPTH - 2);
+      sent_event      <= launched_q;
+      sent_bytes      <= head_size.wire_bytes;
+      short_gap_event <= launched_q && short_gap;
+      dropped_event   <= dropped_q;
+    end
+  end
+
+  // Decisions to the port, one register here as the link's first stage. A
+  // launch names the cycle of its first preamble nibble. A decision in the
+  // first restart cycle is dropped here with its report, as its head is gone.
+  logic [2:0] decision_control;
+  logic [7:0] decision_cycle;
+
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) decision_control <= 3'b001;
+    else        decision_control <= {leave && !restart, launch, restart};
+  end
+
+  always_ff @(posedge clk_tx) decision_cycle <= leave_time[10:3];
+
+  assign decision = '{valid: decision_control[2], launch: decision_control[1], cycle: decision_cycle,
+                      restart: decision_control[0]};
+
+  // status
+  always_ff @(posedge clk_tx) status <= {dropping && up, !pause_due};
+
+endmodule
