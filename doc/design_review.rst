@@ -9,9 +9,10 @@ only faults they could show with a failing case. R1 to R10 are the faults of
 that review. R11 to R15 come from a second review of the same
 requirements and architecture, done the same way by reading alone. The fixes are part of
 :doc:`specification`. C1 to C5 come from a review of the launch planner and the
-registered links between regions, which replace the launch arbiter to close
-timing. Their fixes are in the planner part of :doc:`launch_protocol`, which is
-model-checked, while the RTL still uses the arbiter. Any later change to the architecture, such as the
+registered links between regions, which keep the launch arbiter's decision
+inside one region to close timing. Their fixes are in the planner part of
+:doc:`launch_protocol`, which was model-checked before the planner's RTL was
+written, and that part says where the RTL took another way. Any later change to the architecture, such as the
 per-stream MAC and VLAN rewrite, gets the same review and adds its rows here.
 
 A row says "passed" once every test or run that covers it has passed, and

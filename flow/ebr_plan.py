@@ -25,7 +25,7 @@ PLAN = [
     (70, "middle", [r"^slip\.g_fifo\[0\]", r"^slip\.g_fifo\[1\]", r"^slip\.g_fifo\[2\]", r"^slip\.g_fifo\[3\]"]),
     (82, "left", [r"^transmit\.g_port\[1\]\."]),
     (82, "right", [r"^transmit\.g_port\[3\]\."]),
-    (82, "middle", [r"^slip\.hist"]),
+    (82, "middle", [r"^slip\.hist", r"^transmit\.planner\."]),
 ]
 
 

@@ -22,11 +22,12 @@ module tx_arbiter
   input  logic [2:0]       version_keys [NUM_PORTS],
   input  logic [NUM_PORTS-1:0] filled_empty,
   input  logic [NUM_PORTS-1:0] due_sent,
-  input  logic [NUM_PORTS-1:0] posted,
+  input  logic [NUM_PORTS-1:0] posted_next,
   input  logic [NUM_PORTS-1:0] leave_recent,
   input  logic [NUM_PORTS-1:0] rejoin_dropping,
   input  logic [NUM_PORTS-1:0] marked_any,
   input  logic [NUM_PORTS-1:0] down,
+  input  logic [NUM_PORTS-1:0] down_next,
   input  logic [NUM_PORTS-1:0] report_room,
   input  logic [NUM_PORTS-1:0] drop_ready,
 
@@ -129,19 +130,9 @@ module tx_arbiter
   // Candidate, dropping state, drop and head step of each port, formed here
   // from the port's registers so that the decision loop stays inside the
   // arbiter.
-  logic [NUM_PORTS-1:0] launched, ignore_posts, candidate, dropping, dropped, version_step;
+  logic [NUM_PORTS-1:0] launched, free, candidate, dropping, dropped, version_step;
 
-  // A peer that is down already counts in this cycle, because the peer's
-  // clear does, and a post made before its drop must not hold the head longer.
-  logic [NUM_PORTS-1:0] peer_down;
-
-  always_comb
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      peer_down[p] = 1'b0;
-      for (int q = 0; q < NUM_PORTS; q++) peer_down[p] = peer_down[p] || (same_group[q][p] && down[q]);
-    end
-
-  assign candidate    = due_sent & (posted | ignore_posts | peer_down);
+  assign candidate    = due_sent & free;
   assign dropped      = drop_ready & ~launched;
   assign version_step = launched | drop_ready | filled_empty;
 
@@ -184,51 +175,63 @@ module tx_arbiter
     if (rst) port_launch_wide <= '0;
     else     port_launch_wide <= launch;
 
-  // report room and posts
+  // Report room and posts. A head is free of its post when the post is due,
+  // when its group is unsettled or has just dropped an entry, or when a peer
+  // is down. A peer that goes down counts in the cycle its clear does, so a
+  // post made before its drop never holds the head longer. Both this and
+  // whether a peer is apart, in another group or down, are registered from
+  // the next state of their inputs, which keeps them one LUT from the decision.
   logic [NUM_PORTS-1:0] group_room, unsettled;
+  logic [NUM_PORTS-1:0] apart [NUM_PORTS];
   logic [1:0]           skip [NUM_PORTS];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      group_room   <= '0;
-      unsettled    <= '1;
-      ignore_posts <= '1;
-      for (int p = 0; p < NUM_PORTS; p++) skip[p] <= '0;
+      group_room <= '0;
+      unsettled  <= '1;
+      free       <= '1;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        skip[p]  <= '0;
+        apart[p] <= '1;
+      end
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        logic room, quiet, drop_seen;
+        logic room, quiet, drop_seen, peer_down;
         room      = report_room[p];
         quiet     = !down[p] && !dropping[p];
         drop_seen = dropped[p];
+        peer_down = 1'b0;
         for (int q = 0; q < NUM_PORTS; q++)
           if (same_group[q][p]) begin
             room      = room && (report_room[q] || down[q] || dropping[q]);
             quiet     = quiet && !down[q] && !dropping[q];
             drop_seen = drop_seen || dropped[q];
+            peer_down = peer_down || down_next[q];
           end
         group_room[p] <= room;
         unsettled[p]  <= !quiet;
+        free[p]       <= posted_next[p] || unsettled[p] || skip[p] != 0 || peer_down;
 
         // A drop in the group sets the count, each own leave takes one off.
         if (drop_seen)                         skip[p] <= 2'd2;
         else if (launched[p] && skip[p] != 0)  skip[p] <= skip[p] - 1'b1;
       end
-      for (int p = 0; p < NUM_PORTS; p++) ignore_posts[p] <= unsettled[p] || skip[p] != 0;
+      for (int q = 0; q < NUM_PORTS; q++)
+        for (int p = 0; p < NUM_PORTS; p++) apart[q][p] <= !same_group[q][p] || down_next[q];
     end
   end
 
   // Decision. Each pair's answer is worked out for a peer that leaves and for
   // one that stays, and the peer's candidate and dropping state pick in the
-  // last LUT, as those two arrive late. A peer can leave only unmoved.
+  // last LUTs, as those two arrive late. A peer can leave only unmoved.
   logic [NUM_PORTS-1:0] when_leaving [NUM_PORTS], when_staying [NUM_PORTS], clear [NUM_PORTS];
 
   always_comb begin
     for (int q = 0; q < NUM_PORTS; q++) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        when_staying[q][p] = !same_group[q][p] || down[q]
-                             || (moved0[q] && stay0[q][p]) || (moved1[q] && stay1[q][p]);
-        when_leaving[q][p] = moved0[q] ? !same_group[q][p] || down[q] || leave0[q][p] : when_staying[q][p];
-        clear[q][p] = dropping[q] || (candidate[q] ? when_leaving[q][p] : when_staying[q][p]);
+        when_staying[q][p] = (moved0[q] && stay0[q][p]) || (moved1[q] && stay1[q][p]);
+        when_leaving[q][p] = moved0[q] ? leave0[q][p] : moved1[q] && stay1[q][p];
+        clear[q][p] = apart[q][p] || dropping[q] || (candidate[q] ? when_leaving[q][p] : when_staying[q][p]);
       end
     end
 

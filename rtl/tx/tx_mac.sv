@@ -90,25 +90,33 @@ module tx_mac
   assign fetch    = fetching && fetch_more && !credits[3];
   assign buf_addr = 12'((base_byte + 14'(fetch_index)) >> 2);
 
-  logic           read_valid, lane_valid;
-  logic [LEN_W:0] read_index;
-  logic [1:0]     read_lane;
+  // The buffer word is registered once before the lane select, because the
+  // block RAM's output without its register takes about 4.3 ns.
+  logic           fetched, read_valid, lane_valid;
+  logic [LEN_W:0] fetched_index, read_index;
+  logic [1:0]     fetched_lane, read_lane;
+  logic [31:0]    read_word;
   logic [7:0]     lane_byte;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      fetched    <= 1'b0;
       read_valid <= 1'b0;
       lane_valid <= 1'b0;
     end else begin
-      read_valid <= fetch;
+      fetched    <= fetch;
+      read_valid <= fetched;
       lane_valid <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_index <= fetch_index;
-    read_lane  <= 2'(base_byte + 14'(fetch_index));
-    lane_byte  <= buf_data[8*read_lane +: 8];
+    fetched_index <= fetch_index;
+    fetched_lane  <= 2'(base_byte + 14'(fetch_index));
+    read_index    <= fetched_index;
+    read_lane     <= fetched_lane;
+    read_word     <= buf_data;
+    lane_byte     <= read_word[8*read_lane +: 8];
   end
 
   // Stamp and checksum positions are found a stage early from read_index and
@@ -117,7 +125,7 @@ module tx_mac
   logic [LEN_W:0]   ip_rel;
   logic [4:0]       udp_word;
   logic             csum_udp, csum_ip, udp_known;
-  logic             at_time, at_seq, at_id_hi, at_id_lo, at_ip_hi, at_ip_lo, at_udp_hi, at_udp_lo, at_ihl;
+  logic             at_time, at_seq, at_id_hi, at_id_lo, at_ihl;
   logic [3:0]       stamp_pos;
   logic             time_hit, seq_hit;
   logic [7:0]       stamped_byte;
@@ -135,17 +143,32 @@ module tx_mac
 
   // The UDP checksum sits at 4 x IHL + 6 from the IPv4 header, so the word
   // number IHL + 1 with the byte in the word is compared, not a full position.
+  // The tag of the byte is resolved here too, so the checksum adder that
+  // follows it reads one register instead of the whole priority.
+  tag_e stamped_tag_ahead;
+
   always_ff @(posedge clk) begin
+    logic id_hi, id_lo, ip_hi, ip_lo, udp_hi, udp_lo;
+    id_hi  = csum_ip && ip_rel == 12'd4;
+    id_lo  = csum_ip && ip_rel == 12'd5;
+    ip_hi  = csum_ip && ip_rel == 12'd10;
+    ip_lo  = csum_ip && ip_rel == 12'd11;
+    udp_hi = csum_udp && udp_known && ip_rel == {5'd0, udp_word, 2'd2};
+    udp_lo = csum_udp && udp_known && ip_rel == {5'd0, udp_word, 2'd3};
+
     at_time   <= time_hit;
     at_seq    <= seq_hit;
     stamp_pos <= time_hit ? {1'b1, ~time_rel[2:0]} : {2'b00, ~seq_rel[1:0]};
-    at_id_hi  <= csum_ip && ip_rel == 12'd4;
-    at_id_lo  <= csum_ip && ip_rel == 12'd5;
-    at_ip_hi  <= csum_ip && ip_rel == 12'd10;
-    at_ip_lo  <= csum_ip && ip_rel == 12'd11;
-    at_udp_hi <= csum_udp && udp_known && ip_rel == {5'd0, udp_word, 2'd2};
-    at_udp_lo <= csum_udp && udp_known && ip_rel == {5'd0, udp_word, 2'd3};
+    at_id_hi  <= id_hi;
+    at_id_lo  <= id_lo;
     at_ihl    <= ip_rel == 12'd0;
+
+    if (time_hit || seq_hit || id_hi || id_lo) stamped_tag_ahead <= TAG_DATA;
+    else if (ip_hi)                            stamped_tag_ahead <= TAG_IP_HI;
+    else if (ip_lo)                            stamped_tag_ahead <= TAG_IP_LO;
+    else if (udp_hi)                           stamped_tag_ahead <= TAG_UDP_HI;
+    else if (udp_lo)                           stamped_tag_ahead <= TAG_UDP_LO;
+    else                                       stamped_tag_ahead <= TAG_DATA;
   end
 
   // The UDP adjustment adds the stamp bytes one at a time into the high or low
@@ -166,15 +189,12 @@ module tx_mac
 
   always_comb begin
     stamped_byte = lane_byte;
-    stamped_tag  = TAG_DATA;
     if (at_time || at_seq) stamped_byte = stamp_byte;
     else if (at_id_hi)  stamped_byte = stamp_seq[15:8];
     else if (at_id_lo)  stamped_byte = stamp_seq[7:0];
-    else if (at_ip_hi)  stamped_tag  = TAG_IP_HI;
-    else if (at_ip_lo)  stamped_tag  = TAG_IP_LO;
-    else if (at_udp_hi) stamped_tag  = TAG_UDP_HI;
-    else if (at_udp_lo) stamped_tag  = TAG_UDP_LO;
   end
+
+  assign stamped_tag = stamped_tag_ahead;
 
   // IHL + 1 as a table, to keep it off a carry chain
   function automatic logic [4:0] next_word(input logic [3:0] ihl);

@@ -42,11 +42,12 @@ module tx_plan_port
   output logic [2:0]            version_keys,
   output logic                  filled_empty,
   output logic                  due_sent,
-  output logic                  posted,
+  output logic                  posted_next,
   output logic                  leave_recent,
   output logic                  rejoin_dropping,
   output logic                  marked_any,
   output logic                  down,
+  output logic                  down_next,
   output logic                  report_room,
   output logic                  drop_ready,
   input  logic                  launch,          // decided in the cycle before
@@ -116,7 +117,10 @@ module tx_plan_port
 
   // Every stream is marked dropping by a sweep of the bitmap after the port goes
   // down, and the port stays down until the sweep has finished.
-  logic        bitmap [NUM_STREAMS];
+  // A read that meets a write of the same address in one cycle may return
+  // either value. Both memories are read again in every cycle, and the clears
+  // since a bitmap read are applied at the push, so no bypass is built.
+  (* no_rw_check *) logic bitmap [NUM_STREAMS];
   logic        bitmap_bit, bitmap_held;
   logic [9:0]  bitmap_read;
   logic        clear_valid, clear_valid_q, cleared_since;
@@ -374,7 +378,7 @@ module tx_plan_port
   // the ones in the dropping state, and the port counts as dropping until each
   // has rejoined or ended. The set lives through a tx reset, because the
   // scheduler's streams run on, and a flush clears it.
-  logic        seen [NUM_STREAMS];
+  (* no_rw_check *) logic seen [NUM_STREAMS];
   logic        seen_read, head_seen, stream_joins, stream_ends, marked_final, marked_first;
   logic        leaves_marked;
   logic [10:0] seen_count, seen_next, marked_count;
@@ -677,7 +681,7 @@ module tx_plan_port
   // the port is up and the head is sent rather than dropped is registered from
   // the next state of the link and the queue. The arbiter forms the candidate
   // and the dropping state from these registers and its own.
-  logic due, due_q, posted_q, head_dropping, head_sent, dropping;
+  logic due, due_q, head_dropping, head_sent, dropping;
 
   assign head_dropping = head.drop && head_seen && !head.flags[FLAG_FIRST];
   assign due = head_valid && head_age == 2'd3 && head_due && gap_due && pause_ok
@@ -686,12 +690,10 @@ module tx_plan_port
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
       due_q        <= 1'b0;
-      posted_q     <= 1'b0;
       head_sent    <= 1'b0;
       leave_recent <= 1'b0;
     end else begin
       due_q        <= due && !leave;
-      posted_q     <= posted_due;
       head_sent    <= phys_up && !sweeping
                       && !(queue_next[0].drop && seen_read && !queue_next[0].flags[FLAG_FIRST]);
       leave_recent <= leave || leave_q;
@@ -701,10 +703,11 @@ module tx_plan_port
   assign drop_ready    = due_q && !head_sent;
   assign drop_now      = drop_ready && !launch;
   assign due_sent      = due_q && head_sent;
-  assign posted        = posted_q;
+  assign posted_next   = posted_due;
 
   assign dropping      = (launch || leave_recent) ? rejoin_dropping : marked_any;
   assign down          = !up;
+  assign down_next     = !(phys_up && !sweeping);
   assign report_room   = report_free;
 
   // keys for the arbiter
