@@ -180,6 +180,7 @@ def cut_departures(folder):
     options = case_options(folder)
     cut = options.get("launched_before_ns")
     sent_only = options.get("sent_only", False)
+    ended = stream_ends(options)
     for name in ("departures.jsonl", "observed.jsonl"):
         source = folder / name
         if not source.is_file():
@@ -191,8 +192,23 @@ def cut_departures(folder):
                 continue
             if sent_only and record["dropped"]:
                 continue
+            if name == "departures.jsonl" and record["launch_time"] >= ended.get(record["stream"], record["launch_time"] + 1):
+                continue
             kept.append(line)
         (folder / ("compared_" + name)).write_text("".join(item + "\n" for item in kept))
+
+
+def stream_ends(options):
+    """The streams that a sched or mem reset ends, with the launch time from which the
+    model's departures of each are left out. The design's are kept, so that any frame of
+    such a stream after that time is an extra departure."""
+    ended = {}
+    for number, item in enumerate(options.get("cut_streams", [])):
+        if set(item) != {"at_ns", "streams"}:
+            raise CheckError(f"compare.cut_streams[{number}] needs exactly at_ns and streams")
+        for stream in item["streams"]:
+            ended[stream] = item["at_ns"]
+    return ended
 
 
 def check_order_only(folder):
@@ -221,11 +237,11 @@ def check_posts(folder):
     observed = [json.loads(line) for line in (folder / "observed.jsonl").read_text().splitlines()]
     problems = []
     checked = 0
+    by_key = {departure_key(record): record for record in expected}
     for port in range(NUM_PORTS):
-        wanted = [record for record in expected if record["port"] == port]
-        seen = [record for record in observed if record["port"] == port]
-        for model, record in zip(wanted, seen):
-            if (model["stream"], model["seq"]) != (record["stream"], record["seq"]) or model["dropped"]:
+        for record in (record for record in observed if record["port"] == port):
+            model = by_key.get(departure_key(record))
+            if model is None or model["dropped"]:
                 continue
             if "posted" not in record:
                 raise CheckError("observed.jsonl carries no posted times")
@@ -839,9 +855,38 @@ def check_reset_time(folder, wanted):
                if line.split()[1:2] == ["assert"] and line.split()[0] in ("sched", "mem", "tx")]
     if not asserts:
         raise CheckError("the case is timed against a reset and none was seen")
-    print(f"reset_at_ns: first reset asserted at {asserts[0]}, timed for {wanted}")
-    if asserts[0] != wanted:
-        print(f"  mismatch: the reset was asserted at {asserts[0]}, not at {wanted}, so the case must be retimed")
+    wanted = wanted if isinstance(wanted, list) else [wanted]
+    failed = 0
+    for number, time_ns in enumerate(wanted):
+        seen = asserts[number] if number < len(asserts) else None
+        print(f"reset_at_ns: reset {number + 1} asserted at {seen}, timed for {time_ns}")
+        if seen != time_ns:
+            print(f"  mismatch: reset {number + 1} was asserted at {seen}, not at {time_ns}, so the case must be retimed")
+            failed = 1
+    return failed
+
+
+def check_in_flight(folder, key, wanted):
+    """A case timed so that a tx reset meets a port's ring returns (returns_in_flight) or
+    posts (posts_in_flight) on their way holds only while at least that many were."""
+    port, least = wanted
+    path = folder / "sim.log"
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    if key == "returns_in_flight":
+        pattern = re.compile(rf"^tb: tx reset at (\d+) ns: port {port} has (\d+) ring returns in flight")
+    else:
+        pattern = re.compile(r"^tb: tx reset at (\d+) ns: posts queued for the planner" + r" (\d+)" * NUM_PORTS)
+    counts = []
+    for line in path.read_text().splitlines():
+        match = pattern.match(line)
+        if match:
+            counts.append(int(match.group(2 if key == "returns_in_flight" else 2 + port)))
+    if not counts:
+        raise CheckError(f"sim.log shows no tx reset for {key}")
+    print(f"{key}: port {port} had {counts[0]} at the first tx reset, the case needs {least}")
+    if counts[0] < least:
+        print(f"  mismatch: port {port} had {counts[0]} {key.replace('_', ' ')} at the tx reset, so the case must be retimed")
         return 1
     return 0
 
@@ -882,6 +927,9 @@ def check_launches(folder):
         failed |= check_reset_time(folder, options["reset_at_ns"])
     if "ring_full_port" in options:
         failed |= check_ring_full(folder, options["ring_full_port"])
+    for key in ("returns_in_flight", "posts_in_flight"):
+        if key in options:
+            failed |= check_in_flight(folder, key, options[key])
     return 1 if failed else 0
 
 

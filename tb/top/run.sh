@@ -11,8 +11,11 @@ if [ $# -eq 0 ]; then
   exit 2
 fi
 
-# Build once, again only when a source or the flags change.
+# Build once, again only when a source or the flags change. The arguments are
+# the build folder and any parameter options.
 build() {
+  local obj=$1
+  shift
   local filelist=$root/flow/units/top.f
   if [ ! -f "$filelist" ]; then
     echo "tb: $filelist is missing, the design cannot be built" >&2
@@ -23,20 +26,35 @@ build() {
   sources="$sources $root/tb/models/sdram_model.sv $root/tb/models/rgmii_phy.sv"
   sources="$sources $root/tb/models/usb_bridge.sv $root/tb/top/tb_top.sv"
   local flags="--binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD"
-  flags="$flags --top-module tb_top -I$root/tb/top"
+  flags="$flags --top-module tb_top -I$root/tb/top $*"
   local digest
   digest=$( (echo "$flags"; cat $sources "$root/tb/top/tb_probes.svh") | sha256sum | cut -d' ' -f1)
-  if [ -x "$out/obj/tb_top" ] && [ "$(cat "$out/obj/digest" 2>/dev/null)" = "$digest" ]; then
+  if [ -x "$obj/tb_top" ] && [ "$(cat "$obj/digest" 2>/dev/null)" = "$digest" ]; then
     return 0
   fi
-  echo "tb: building into $out/obj"
-  rm -f "$out/obj/digest"
-  if ! verilator $flags -Mdir "$out/obj" -o tb_top $sources > "$out/build.log" 2>&1; then
-    grep -E "%Error" "$out/build.log" | head -20
-    echo "tb: build failed, see $out/build.log" >&2
+  echo "tb: building into $obj"
+  mkdir -p "$obj"
+  rm -f "$obj/digest"
+  if ! verilator $flags -Mdir "$obj" -o tb_top $sources > "$obj.log" 2>&1; then
+    grep -E "%Error" "$obj.log" | head -20
+    echo "tb: build failed, see $obj.log" >&2
     return 1
   fi
-  echo "$digest" > "$out/obj/digest"
+  echo "$digest" > "$obj/digest"
+}
+
+# A case that sets parameters of tb_top in its build table runs on a build of
+# its own, in a folder named after the options, whatever TB_SIM says.
+case_simulator() {
+  local options
+  options=$(python3 "$root/tools/scenario_prepare.py" --build-options "$1") || return 1
+  if [ -z "$options" ]; then
+    echo "$simulator"
+    return 0
+  fi
+  local obj=$out/obj$(echo "$options" | tr -d "'\n" | tr '=' '-')
+  build "$obj" $options >&2 || return 1
+  echo "$obj/tb_top"
 }
 
 # One scenario: prepare, simulate, model, compare.
@@ -53,11 +71,13 @@ run_case() {
 
   python3 "$root/tools/scenario_prepare.py" "$case_file" "$folder" > "$folder/prepare.log" 2>&1 \
     || { cat "$folder/prepare.log"; return 1; }
+  local case_sim
+  case_sim=$(case_simulator "$case_file") || return 1
 
   # Clock-to-pin delay of the SDRAM output registers, the value sdram_ctrl assumes
   local sdram_out=${TB_SDRAM_OUT_NS:-4.0}
   local limit=${TB_TIME_LIMIT:-1800}
-  timeout "$limit" "$simulator" +scenario="$folder" +sdram_out_ns="$sdram_out" > "$folder/sim.log" 2>&1
+  timeout "$limit" "$case_sim" +scenario="$folder" +sdram_out_ns="$sdram_out" > "$folder/sim.log" 2>&1
   local status=$?
   grep -E "ERROR|tb: |initialised" "$folder/sim.log" | head -40
   if [ $status -ne 0 ]; then
@@ -152,7 +172,7 @@ fi
 passed=0
 failed=0
 simulator=${TB_SIM:-$out/obj/tb_top}
-if [ -z "${TB_SIM:-}" ] && ! build; then
+if [ -z "${TB_SIM:-}" ] && ! build "$out/obj"; then
   echo "tb: 0 passed, ${#names[@]} failed"
   exit 1
 fi

@@ -60,4 +60,9 @@
 `define PROBE_RING_CLEAR(p)      `PROBE_TX.g_port[p].port.ring.clear_t
 `define PROBE_RING_READY(p)      `PROBE_TX.g_port[p].port.ring.ready_t
 `define PROBE_WR_GRAY_SYNC(p)    `PROBE_TX.g_port[p].port.ring.write_pointer.to_gray[1]
+`define PROBE_FREE_GRAY(p)       `PROBE_TX.g_port[p].port.ring.read_pointer.from_gray
+`define PROBE_RING_SESSION(p)    `PROBE_SCHED.ring_wr_up[p]
+`define PROBE_RING_SENT(p)       `PROBE_SCHED.sent[p]
+`define PROBE_RING_FREED(p)      `PROBE_SCHED.freed[p]
+`define PROBE_POSTS_QUEUED(p)    (`PROBE_TX.planner.g_plan[p].plan.post_fifo.wr_ptr - `PROBE_TX.planner.g_plan[p].plan.post_fifo.rd_ptr)
 `endif

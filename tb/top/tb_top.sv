@@ -322,7 +322,7 @@ module tb_top #(
     initial begin
       wait (configured);
       if (hold_watermark_to[p] != 0 || hold_pointer_to[p] != 0 || delay_pointer_to[p] != 0 || delay_up[p]
-          || stale_post_value[p] != 0)
+          || stale_post_value[p] != 0 || delay_ring_clear[p] != 0)
         fail($sformatf("port %0d: crossing hooks need the RTL build", p));
     end
 `else
@@ -354,6 +354,46 @@ module tb_top #(
 
     always @(posedge `PROBE_CLK_SCHED)
       if (int'(`PROBE_RING_LEVEL(p)) > ring_level_max) ring_level_max = int'(`PROBE_RING_LEVEL(p));
+
+    // The scheduler's ring credits, the depth less the entries sent in the
+    // session and not yet freed, must stay between 0 and the depth.
+    int credit_max = 0;
+    int credit_errors = 0;
+
+    always @(posedge `PROBE_CLK_SCHED) begin
+      if (`PROBE_RING_SESSION(p)) begin
+        logic [RING_PTR_W:0] held;
+        int                  credits;
+        held    = `PROBE_RING_SENT(p) - `PROBE_RING_FREED(p);
+        credits = RING_DEPTH - int'($signed(held));
+        if (credits > credit_max) credit_max = credits;
+        if (credits > RING_DEPTH || credits < 0) begin
+          if (credit_errors == 0)
+            fail($sformatf("port %0d: the scheduler counts %0d ring credits, the ring holds %0d", p, credits,
+                           RING_DEPTH));
+          credit_errors++;
+        end
+      end
+    end
+
+    // The tx side's published read pointer keeps its value from a sched reset
+    // until delay_ring_clear sched cycles after the release, as a clear of the
+    // tx side that lags the scheduler's release would leave it.
+    initial begin
+      wait (configured);
+      if (delay_ring_clear[p] != 0) begin
+        logic [RING_PTR_W:0] held_free;
+        @(posedge `PROBE_RST_SCHED iff go_time_ns >= 0);
+        held_free = `PROBE_FREE_GRAY(p);
+        force `PROBE_FREE_GRAY(p) = held_free;
+        $display("tb: port %0d: tx read pointer held at Gray %0h from the sched reset at %0d ns", p, held_free, now_ns);
+        @(negedge `PROBE_RST_SCHED);
+        repeat (delay_ring_clear[p]) @(posedge `PROBE_CLK_SCHED);
+        #1;
+        release `PROBE_FREE_GRAY(p);
+        $display("tb: port %0d: tx read pointer released at %0d ns", p, now_ns);
+      end
+    end
 
     // A post for the head is injected from from_ns and held until the head
     // leaves, standing for a bound the slip loop made before a group event.
@@ -574,6 +614,8 @@ module tb_top #(
     freed[3] = int'(`PROBE_FREE_TX(3) - `PROBE_FREE_SCHED(3));
     foreach (freed[p])
       $display("tb: tx reset at %0d ns: port %0d has %0d ring returns in flight", now_ns, p, freed[p]);
+    $display("tb: tx reset at %0d ns: posts queued for the planner %0d %0d %0d %0d", now_ns,
+             `PROBE_POSTS_QUEUED(0), `PROBE_POSTS_QUEUED(1), `PROBE_POSTS_QUEUED(2), `PROBE_POSTS_QUEUED(3));
   endfunction
 `endif
 
@@ -583,9 +625,12 @@ module tb_top #(
   // to the few cycles the flush takes to reach tx qualifies.
   localparam int FLUSH_REACH_CYCLES = 9;
 
+  bit every_decision_reported = 1'b0;
+
   function automatic bit flushed_decision(longint tick);
     longint decided;
     decided = tick * 8;
+    if (every_decision_reported) return 1'b0;
     foreach (flush_asserts[f])
       if (decided >= flush_asserts[f] - 8 * LAUNCH_LEAD && decided <= flush_asserts[f] + 8 * FLUSH_REACH_CYCLES)
         return 1'b1;
@@ -718,6 +763,7 @@ module tb_top #(
   bit     delay_up [NUM_PORTS];
   longint delay_pointer_from [NUM_PORTS], delay_pointer_to [NUM_PORTS];
   longint stale_post_from [NUM_PORTS], stale_post_value [NUM_PORTS];
+  int     delay_ring_clear [NUM_PORTS];
   bit     configured = 1'b0;
 
   // A PLL loses lock at a time base value and regains it after a span of
@@ -767,6 +813,7 @@ module tb_top #(
       case (keyword)
         "END_NS": void'($sscanf(line, "END_NS %d", end_ns));
         "LIMIT_NS": void'($sscanf(line, "LIMIT_NS %d", limit_ns));
+        "EVERY_DECISION_REPORTED": every_decision_reported = 1'b1;
         "SPEED": begin
           void'($sscanf(line, "SPEED %d %d", port, value));
           gigabit[port] = value == 1000;
@@ -788,6 +835,10 @@ module tb_top #(
               $fatal(1, "tb: %s: stale_post needs a posted time", path);
             stale_post_from[port]  = from_ns;
             stale_post_value[port] = value;
+          end else if (action == "delay_ring_clear") begin
+            if ($sscanf(line, "HOOK %d %d %s %d %d", from_ns, to_ns, action, port, value) != 5 || value <= 0)
+              $fatal(1, "tb: %s: delay_ring_clear needs a number of sched cycles", path);
+            delay_ring_clear[port] = int'(value);
           end else if (action == "pll_unlock") begin
             pll_unlock_from  = from_ns;
             pll_unlock_ns    = to_ns - from_ns;
@@ -936,6 +987,7 @@ module tb_top #(
       hold_watermark_to[p] = 0;
       hold_pointer_to[p]   = 0;
       stale_post_value[p]  = 0;
+      delay_ring_clear[p]  = 0;
     end
     read_config({folder, "/tb_config.txt"});
     configured = 1'b1;
@@ -988,6 +1040,10 @@ module tb_top #(
     $fdisplay(fd, "ring_level_max_1 %0d", g_phy[1].ring_level_max);
     $fdisplay(fd, "ring_level_max_2 %0d", g_phy[2].ring_level_max);
     $fdisplay(fd, "ring_level_max_3 %0d", g_phy[3].ring_level_max);
+    $fdisplay(fd, "credit_max_0 %0d", g_phy[0].credit_max);
+    $fdisplay(fd, "credit_max_1 %0d", g_phy[1].credit_max);
+    $fdisplay(fd, "credit_max_2 %0d", g_phy[2].credit_max);
+    $fdisplay(fd, "credit_max_3 %0d", g_phy[3].credit_max);
 `endif
     $fclose(fd);
     fd = $fopen({folder, "/sdram_words.txt"}, "w");
