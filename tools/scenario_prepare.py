@@ -615,7 +615,8 @@ def tb_config(case, speeds):
                 raise CaseError("hook delay_ring_clear needs a whole number of sched cycles above zero")
             lines.append(f"HOOK 0 0 delay_ring_clear {hook['port']} {cycles}")
             continue
-        if hook["kind"] not in ("hold_watermark", "hold_pointer", "delay_up", "delay_pointer", "pll_unlock"):
+        if hook["kind"] not in ("hold_watermark", "hold_pointer", "delay_up", "delay_pointer", "pll_unlock",
+                                "drop_posts"):
             raise CaseError(f"unknown hook {hook['kind']!r}")
         lines.append(f"HOOK {hook.get('from_ns', 0)} {hook.get('to_ns', 0)} {hook['kind']} {hook['port']}")
     for action in sorted(case.get("phy", []), key=lambda item: item["at_ns"]):

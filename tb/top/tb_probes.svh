@@ -64,5 +64,6 @@
 `define PROBE_RING_SESSION(p)    `PROBE_SCHED.ring_wr_up[p]
 `define PROBE_RING_SENT(p)       `PROBE_SCHED.sent[p]
 `define PROBE_RING_FREED(p)      `PROBE_SCHED.freed[p]
+`define PROBE_POST_SEND(p)       tb_top.dut.post_valid[p]
 `define PROBE_POSTS_QUEUED(p)    (`PROBE_TX.planner.g_plan[p].plan.post_fifo.wr_ptr - `PROBE_TX.planner.g_plan[p].plan.post_fifo.rd_ptr)
 `endif

@@ -299,8 +299,11 @@ module tb_top #(
     end
 
     // Posted launch times are kept with their departures and checked against
-    // the model's launch times after the run.
+    // the model's launch times after the run. A tx, sched or mem reset clears
+    // the posts with the rings, and the new entries reuse the ring indexes.
     longint posted [int];
+
+    always @(posedge `PROBE_RST_TX or posedge `PROBE_RST_SCHED or posedge `PROBE_RST_MEM) posted.delete();
 
     always @(posedge `PROBE_CLK_SCHED) begin
       launch_post_t post;
@@ -322,7 +325,7 @@ module tb_top #(
     initial begin
       wait (configured);
       if (hold_watermark_to[p] != 0 || hold_pointer_to[p] != 0 || delay_pointer_to[p] != 0 || delay_up[p]
-          || stale_post_value[p] != 0 || delay_ring_clear[p] != 0)
+          || stale_post_value[p] != 0 || delay_ring_clear[p] != 0 || drop_posts_to[p] != 0)
         fail($sformatf("port %0d: crossing hooks need the RTL build", p));
     end
 `else
@@ -373,6 +376,19 @@ module tb_top #(
                            RING_DEPTH));
           credit_errors++;
         end
+      end
+    end
+
+    // Posts of the slip loop for this port are dropped before the planner's
+    // FIFO from from_ns to to_ns, as a loop too busy to post would leave them.
+    initial begin
+      wait (configured);
+      if (drop_posts_to[p] != 0) begin
+        while (now_ns < 64'(drop_posts_from[p])) #8;
+        force `PROBE_POST_SEND(p) = 1'b0;
+        $display("tb: port %0d: posts dropped from %0d ns", p, now_ns);
+        while (now_ns < 64'(drop_posts_to[p])) #8;
+        release `PROBE_POST_SEND(p);
       end
     end
 
@@ -764,6 +780,7 @@ module tb_top #(
   longint delay_pointer_from [NUM_PORTS], delay_pointer_to [NUM_PORTS];
   longint stale_post_from [NUM_PORTS], stale_post_value [NUM_PORTS];
   int     delay_ring_clear [NUM_PORTS];
+  longint drop_posts_from [NUM_PORTS], drop_posts_to [NUM_PORTS];
   bit     configured = 1'b0;
 
   // A PLL loses lock at a time base value and regains it after a span of
@@ -835,6 +852,9 @@ module tb_top #(
               $fatal(1, "tb: %s: stale_post needs a posted time", path);
             stale_post_from[port]  = from_ns;
             stale_post_value[port] = value;
+          end else if (action == "drop_posts") begin
+            drop_posts_from[port] = from_ns;
+            drop_posts_to[port]   = to_ns;
           end else if (action == "delay_ring_clear") begin
             if ($sscanf(line, "HOOK %d %d %s %d %d", from_ns, to_ns, action, port, value) != 5 || value <= 0)
               $fatal(1, "tb: %s: delay_ring_clear needs a number of sched cycles", path);
@@ -988,6 +1008,7 @@ module tb_top #(
       hold_pointer_to[p]   = 0;
       stale_post_value[p]  = 0;
       delay_ring_clear[p]  = 0;
+      drop_posts_to[p]     = 0;
     end
     read_config({folder, "/tb_config.txt"});
     configured = 1'b1;

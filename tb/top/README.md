@@ -21,6 +21,12 @@ built elsewhere (a copy of the design with a planted fault, for example) and
 skips the build. Each scenario runs in its own folder `NAME` beside `obj`. The last line is
 `tb: N passed, M failed`, and the script exits non-zero on any failure.
 
+A case that sets parameters of `tb_top` in its `build` table (only
+`TX_EXTRA_STAGE` so far) runs on a build of its own, in `obj` followed by the
+options, for example `obj-GTX_EXTRA_STAGE-4b0101`. That build is made from this
+checkout whether or not `TB_SIM` is set, so a planted copy of the design runs
+such a case through its own `run.sh`.
+
 `all` leaves out the full-length `rate_*` scenarios, which take from minutes
 to hours and are run by name (`make full` runs them with a four-hour limit).
 
@@ -39,8 +45,9 @@ is then run with them and with the go time that the scheduler used.
 | Frame for frame | `jcrmodel.compare` | any field of any departure, or a missing or extra one |
 | Group order | `jcrmodel.compare` | a frame leaving before a peer with a smaller or equal key |
 | Counters | `tools/scenario_check.py` | FRAMES_SENT, SHORT_GAPS, DROPPED, PAUSES, LATE_DATA, SLIP_MAX, SLIP_COUNT or REFUSED differing from the model |
-| Pin delay | `tb_top.sv` | first preamble nibble not exactly 5 tx cycles (6 at 100 Mb/s) after `launch_pulse` |
-| Launch report | `tb_top.sv` | reported launch time not the time base of the pulse plus the 4-cycle decision lead |
+| Pin delay | `tb_top.sv` | first preamble nibble not exactly 8 tx cycles (9 at 100 Mb/s) after `launch_pulse` |
+| Launch report | `tb_top.sv` | reported launch time not the time base of the pulse plus the 7-cycle decision lead |
+| Ring credits | `tb_top.sv` | the scheduler's credits for a ring, 512 less the entries sent in the session and not yet freed, outside 0 to 512 in any sched cycle of a session |
 | Posted time | `tools/scenario_check.py` | a posted launch time later than the model's launch time of its departure |
 | Pause response | `tb_top.sv` | a pause taking effect later than 64 byte times after the pause frame, unless at the end of the frame on the wire |
 | Wire format | `rgmii_phy.sv` | preamble, TX_ER, odd nibbles, gaps below 12 byte times, frames slower than the byte rate |
@@ -52,6 +59,9 @@ is then run with them and with the go time that the scheduler used.
 | Wire frames (`wire_frames`) | `tools/scenario_check.py` | any frame on the pins over the whole run, cut or not, with a bad FCS or other bytes than the model's frame at that place |
 | Event timing (`reset_at_ns`, `link_down_at_ns = [port, ns]`) | `tools/scenario_check.py` | the first sched, mem or tx reset, or the port's first logged link drop, away from the time the case was timed for |
 | Full ring (`ring_full_port`) | `tools/scenario_check.py` | that port's ring never reaching 511 entries (the scheduler keeps one spare), or passing 512 |
+| Reset timing (`reset_at_ns = [ns, ...]`) | `tools/scenario_check.py` | the first sched, mem or tx resets asserted away from the times the case was timed for, in order |
+| Work in flight (`returns_in_flight`, `posts_in_flight = [port, count]`) | `tools/scenario_check.py` | fewer ring returns crossing to the scheduler, or fewer posts queued for the planner, on that port at the first tx reset than the case was timed for |
+| Every decision reported (`every_decision_reported`) | `tb_top.sv` | a launch pulse without its report, even within a flush (see Reset scenarios) |
 | Receive side | `tools/scenario_check.py` | a receive counter, bin or LAT_REJECTED read by the host differing from the receive model (see below) |
 
 A check that cannot run fails. A missing output file, a simulation that does
@@ -104,12 +114,13 @@ A scenario is `tests/cases/top/NAME.toml`. Times are time-base values in ns.
 | `ports.N` | PHY settings: `ppm` |
 | `phy` | list of actions: `at_ns`, `port`, `action`, `value`, `count` |
 | `host` | extra host lines: `before` the image, `at_go` before the go, `after` the go, `end` after the final reads |
-| `hook` | list of crossing hooks: `kind`, `port`, and `from_ns`, `to_ns` where the kind needs them |
+| `hook` | list of crossing hooks: `kind`, `port`, and `from_ns`, `to_ns`, `posted_ns` or `cycles` where the kind needs them |
 | `stops` | list of single-stream stops: `stream` and `at_ns`, written as a CTRL write of zero after the host lines of that time. The testbench logs the cycle in which the scheduler takes each stop, the model ends the stream at its stop limit, and the run fails unless exactly these streams were stopped, each within 20 us of its time |
-| `later_go` | list of later gos: `streams` whose arm writes are held back from the image, `at_ns`, host `lines` before the arm writes, `value` of the GO write (default 1) and its expected `status` (default 0) |
+| `later_go` | list of later gos: `streams` whose arm writes are held back from the image, `at_ns`, host `lines` before the arm writes, `value` of the GO write (default 1) and its expected `status` (default 0). With `rewrite = true` every stream table write of those streams is held back and written again before the arm, for a go after a sched reset has cleared the table |
 | `hand_streams` | streams of hand-written descriptors placed above the image: `port`, `start_ns`, `loops`, `lengths`, `delays_ns`, `keep_fcs`, `seq_offset` |
 | `initial` | PORT_CFG (`port_cfg` by port), `group_map` and `rates` (by group) written in place of the image's, for a case that changes them later. The image and the model hold the values after the change |
-| `compare` | `launched_before_ns` cut, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead`, extra `events`, `slip_read_within_cycles`, and the checks `late_launch`, `wire_cycle`, `wire_frames`, `reset_at_ns`, `link_down_at_ns` and `ring_full_port = N` |
+| `compare` | `launched_before_ns` cut, `cut_streams`, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead`, extra `events`, `slip_read_within_cycles`, `every_decision_reported`, and the checks `late_launch`, `wire_cycle`, `wire_frames`, `reset_at_ns`, `link_down_at_ns`, `ring_full_port = N`, `returns_in_flight` and `posts_in_flight` |
+| `build` | parameters of `tb_top` for the case's own build, such as `TX_EXTRA_STAGE = "4'b0101"` |
 | `rates` | measure the run's rates (see below), optional `margin_ns` |
 | `rx` | received frames given byte for byte (see Receive side) |
 | `rx_rules` | match rules: `port`, `rule`, `offset`, `value`, `mask`, `index`, `chain`, `enable` (default true) |
@@ -149,7 +160,9 @@ scenario here.
 | `hold_pointer` | freezes the tx copy of a port's ring write pointer | `mark_before_index` |
 | `delay_up` | lets the tx copy of the scheduler's up bit fall one tx cycle late | `reset_sched_stale_pointer` |
 | `delay_pointer` | makes the tx copy of a port's ring write pointer lag one more tx cycle | `reset_tx_ack_before_pointer` |
-| `stale_post` | holds a post of `posted_ns` on a port's head from `from_ns` until that head leaves | `review_link_drop_post`, `review_zero_quanta_stale_post` |
+| `stale_post` | holds a post of `posted_ns` on a port's head from `from_ns` until that head leaves | `review_link_drop_post`, `review_zero_quanta_stale_post`, `planner_link_drop_post`, `planner_stale_post_zero_quanta` |
+| `drop_posts` | drops the slip loop's posts for a port before the planner's post FIFO from `from_ns` to `to_ns` | `planner_post_across_reset` |
+| `delay_ring_clear` | holds the read pointer that a port's ring publishes from tx at its value from the first sched reset after the go until `cycles` sched cycles after the release | `planner_credit_after_clear` |
 
 The `stale_post` hook stands for a bound that a slip loop made before a group event, which our loop never does for a pause, and its case is compared in full. A hook delays launches on purpose, so these cases are held to the group order
 and to the model's departures per port (`order_only`) rather than to its launch
@@ -178,10 +191,18 @@ are cut. A sched or mem reset ends the traffic, so only departures launched
 before the reset are compared. After a tx reset only frames actually sent are
 compared, and each port's return is moved to one lookahead (100 us) after the
 reset, because the cleared rings held every entry up to that point. An rx reset
-and a stopped receive clock show up as link events and need no cut. A decision that a sched or mem flush reaches before its launch is discarded
-with no report and no frame, so a launch pulse without a report is accepted when it lies
-between four tx cycles before the reset and four after it. At a tx reset the bench prints
-the ring slots freed in tx that the scheduler has not yet seen. The access
+and a stopped receive clock show up as link events and need no cut. A decision that the
+planner makes in the first cycle of its restart is dropped with no report and no frame,
+so a launch pulse without a report is accepted when it lies between seven tx cycles
+before a sched or mem reset and nine after it, unless the case sets
+`every_decision_reported`. At a tx reset the bench prints the ring slots freed in tx that
+the scheduler has not yet seen, and the posts queued in each port's post FIFO.
+
+A case can instead end chosen streams at a reset in the model alone, with
+`cut_streams = [{ at_ns, streams }]`. The model's departures of those streams
+launched at or after `at_ns` are left out, and the design's are kept, so that a
+stale frame of such a stream after the reset is an extra departure. Streams
+released by a later go after the reset are compared in full. The access
 right after a reset ends is a read repeated from inside the reset until the
 domain answers. The repeated reads land about every microsecond, so the first
 one after the release is not exactly in the first cycle.
