@@ -247,15 +247,19 @@ commit named in the README.
        it rests on, and the planner ignores a post of another epoch and every
        post while a port of the group is down or dropping.
      - ``formal/murphi/planner_pipeline.m`` (planted stale post), scenarios
-       ``review_link_drop_post`` (this case, drop logged at 409,992),
-       ``review_zero_quanta`` and ``review_zero_quanta_stale_post`` (the first
-       and last with the stale bound injected on port 0's head), each with the
-       check that no frame leaves later than the model
-     - On the arbiter (125c210) f leaves at 410,008 with a post of 421,304
-       held on its head, and the zero-quanta case passes. With the injected
-       bound it fails as a listed miss, because the arbiter keeps a post
-       across a pause that ends early. Our slip loop never posts a pause, so
-       only the hook reaches it. Planner RTL not yet built.
+       ``review_link_drop_post`` and ``planner_link_drop_post`` (this case, the
+       drop logged at 409,992 and at 410,064, with 421,304 held on f),
+       ``review_zero_quanta``, ``review_zero_quanta_stale_post`` and
+       ``planner_stale_post_zero_quanta`` (the last two with the bound of the
+       first pause injected on port 0's head), each with the check that no
+       frame leaves later than the model
+     - open. On the planner (RTL e6fc38c, testbench TBCOMMIT) f leaves at
+       410,008 and at 410,064, the first cycle in which the drop counts, with
+       421,304 held on its head, and the zero-quanta case passes. With the
+       injected bound both first frames leave at 451,200 instead of 420,176,
+       because the planner has no group epoch, and both stale-post scenarios
+       are listed misses. Our slip loop never posts a pause, so only the hook
+       reaches it.
    * - C2
      - The MACs' copies of the time base drift from the planner's. A copy
        registered through three stages reads 3 cycles late, so a frame named
@@ -267,13 +271,16 @@ commit named in the README.
        that depth added, at power-up, tx PLL lock and every time set. A soft
        reset never clears it.
      - ``formal/murphi/planner_pipeline.m`` (links of 3 and 2 stages, planted
-       copy without depth), scenario ``review_time_copy`` (time set to 10 s
-       and a tx soft reset, every frame's first nibble on the pins checked
-       against the model's launch time)
-     - model-checked without resets. The scenario passes on the arbiter
-       (125c210, 84 frames on four ports, each in its cycle). Ports of unequal
-       link depth need the planner's build parameter, and its RTL is not yet
-       built.
+       copy without depth), scenarios ``review_time_copy`` and
+       ``planner_copy_without_depth`` (time set to 10 s and a tx soft reset,
+       the second built with one more link stage on ports 0 and 2, every
+       frame's first nibble on the pins checked against the model's launch
+       time)
+     - passed on the planner (RTL e6fc38c, testbench TBCOMMIT): 84 frames on
+       four ports each start in the named cycle, with links of 4 registers on
+       ports 0 and 2 and 3 on ports 1 and 3. A copy that adds the depth of 3
+       behind 4 registers fails it, ports 0 and 2 leaving 8 ns late. The
+       pipeline model still has no resets.
    * - C3
      - A decided launch survives a flush. With a lead of 6 cycles, port 2's
        frame is decided at 1,000 for 1,006, a sched reset empties its buffer at
@@ -286,15 +293,17 @@ commit named in the README.
        once the decision link has drained.
      - ``formal/murphi/planner_messages.m`` (planted decision that survives),
        scenarios ``review_sched_flush_lead`` and ``review_mem_flush_lead``
-       (every port launches 1 to 6 cycles after the reset) and
-       ``review_sched_flush_on_wire``, each checking every frame on the pins
-       against the model's frames and its FCS
-     - On the arbiter a sched reset discards the decisions in its lead with
-       no frame and no report. A frame already on the wire, or launched 1 to
-       4 cycles before a mem reset reaches tx, now completes with its own
-       bytes and FCS, because the MAC takes only the tx reset and the port
-       holds its restart until the MAC is idle. All three scenarios pass.
-       Planner RTL not yet built.
+       (every port launches 1 to 6 cycles after the reset),
+       ``review_sched_flush_on_wire`` and ``planner_decision_after_flush`` (a
+       sched and a mem reset 2 cycles after a decision on every port, each
+       decided frame reported, the old streams ended at the reset), each
+       checking every frame on the pins against the model's frames and its FCS
+     - passed on the planner (RTL e6fc38c, testbench TBCOMMIT). The RTL has no
+       flush epoch. A port restarts behind every decision made before its
+       flush, so a decided frame leaves in its named cycle with its own bytes
+       and report, and nothing written before the flush leaves after it. A copy
+       that discards a decision reaching the port after its flush fails
+       ``planner_decision_after_flush``.
    * - C4
      - Credits in flight are counted twice. After a tx soft reset the handshake
        sets port 0's ring credits back to 512 while two returns from before
@@ -306,14 +315,20 @@ commit named in the README.
        of its side, and a word of an older epoch is dropped. A side counts
        steps of its partner's pointer only while it is ready.
      - ``formal/murphi/planner_messages.m`` (planted old credit, one-sided
-       resets), scenario ``review_ring_full_after_tx_reset`` (tx reset with
-       a ring return of port 0 in flight, then a 512 us pause on port 1 that
-       fills port 0's ring), with the check that the ring reaches 511 entries
-       and never passes 512
-     - The scenario passes on the Gray-pointer ring (125c210, 2,854
-       departures in order, one return in flight at the reset) and with the
-       ring credit links of ee32fcc merged in.
-       ``planner_credit_after_clear`` is not yet written.
+       resets), scenarios ``review_ring_full_after_tx_reset`` and
+       ``planner_old_credit`` (a tx reset with a ring return of port 0 in
+       flight, then a pause on port 1 that fills port 0's ring to 511 entries)
+       and ``planner_credit_after_clear`` (the tx read pointer cleared 4 sched
+       cycles after a sched release), with the check in every scenario that the
+       scheduler's credits for each ring stay within 0 to 512
+     - passed on the planner (RTL e6fc38c, testbench TBCOMMIT). The scheduler
+       counts the entries sent in a session less the freed pointer, which it
+       takes only once the handshake has brought the ring up. A copy that
+       counts one return too many after a reset fails ``planner_old_credit``
+       (513 credits, the ring never fills), and one that takes the ring as up
+       at the scheduler's own release fails ``planner_credit_after_clear`` (538
+       credits). A copy that ignores the epoch of the freed pointer passes
+       both, because each session restarts the count from the cleared pointer.
    * - C5
      - The 85 MHz links had no extra stage, but posts, watermarks, reports and
        ring writes run the full height between the scheduler at the top and
@@ -326,4 +341,8 @@ commit named in the README.
        :doc:`launch_protocol`, counted in the credits, and used as the models'
        delays (the message model with two stages a link).
      - routed crossing and clock figures of the whole device on four seeds
-     - specified, RTL not yet built, not run
+     - the planner RTL (e6fc38c) has three-register links to the ports and
+       takes one more stage per port by a parameter, which
+       ``planner_copy_without_depth`` runs on ports 0 and 2 in simulation. No
+       routed run of it yet.
+

@@ -634,9 +634,13 @@ Planner counterexamples and scenarios
 -------------------------------------
 
 Each counterexample below is a rumur error trace, from the first form of a
-model or from a planted bug, and each is to become a top-level scenario under
-the name given. Times in the models are tx cycles, and the scenarios give them
-in ns.
+model or from a planted bug, and each is a top-level scenario under its name.
+Times in the models are tx cycles, and the scenarios give them in ns. The
+scenarios follow the planner as built, so a decision is made in cycle T - 7,
+pause and link events count from the cycles that `Events inside the lead`_
+gives, and a flush lets every decided frame leave with its report. Every run
+also checks in each sched cycle that the scheduler's credits for each ring stay
+between 0 and 512.
 
 planner_credit_after_clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -648,10 +652,14 @@ credits to 2. Before tx has cleared its own read pointer, the sched side syncs
 it, steps its copy to 1 and returns a credit in the new epoch, which raises the
 count to 3 against a ring of 2.
 
-Scenario: sched soft reset in mid-traffic on port 0 after its ring has been
-read past index 0, with a testbench hook that delays the tx-side clear of the
-ring by 4 sched cycles against the sched release. The testbench asserts that
-the scheduler's credit count for each port never exceeds 512.
+Scenario: cyclic sets on all four ports, each port a group of its own, and a
+sched soft reset asserted at 510,392 ns, when port 0 has sent 18 frames. The
+``delay_ring_clear`` hook holds the read pointer that each ring publishes from
+tx at its value from before the reset until 4 sched cycles after the release.
+A later go writes the stream table again and starts new streams on every
+port, which must match the model frame for frame. The scheduler starts a ring
+session only once the handshake has brought the ring up, and takes the freed
+pointer from then on, so the held pointer is never counted.
 
 planner_old_credit
 ~~~~~~~~~~~~~~~~~~
@@ -664,11 +672,23 @@ would raise the count to 3. With the event fixed to a tx reset the trace is the
 same up to the reset, after which the sched side clears for the new tx epoch
 before the return arrives, as in case C4.
 
-Scenario: tx soft reset while port 0 has ring credit returns in flight (port 0
-at line rate with 64-byte frames, reset at 200 us), followed by a 33.6 ms pause
-on its group peer port 1 so that port 0's ring fills. No ring entry may be
-overwritten, and every entry written after the reset must leave or be dropped
-in order.
+Scenario: port 0 sends 60-byte frames back to back (672 ns apart) from
+400 us, in group 0 with port 1, which sends one frame every 8 us. A tx reset
+cuts the frame on the wire, so port 0's link is down from 596 to 606 us and
+its entries are dropped at line rate meanwhile, each freeing its slot. The tx
+soft reset is asserted at 600,272 ns, 16 ns after the drop of the entry at
+600,256, while that return crosses to the scheduler, and the case fails unless
+the testbench counts at least one return in flight there. A pause of 1,000
+quanta on port 1 at 760 us then holds port 0 until its ring fills. The ring
+must reach 511 entries and never pass 512, and every frame sent must match the
+model.
+
+The trace asks for a pause of 33.6 ms (65,535 quanta). A shorter one fills the
+ring just as well, because the heap pops only up to 100 us ahead. With entries
+672 ns apart the 512 entries reach 100 us past the held frame once port 0 has
+been held 512 x 672 ns - 100 us = 244 us, so the 512 us pause fills the ring.
+A longer pause only keeps it full, and would take the run from 2 ms of
+simulated time to about 35 ms.
 
 planner_decision_after_flush
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -679,11 +699,17 @@ sched reset follows, and the tx side flushes its copy and the transmit buffer.
 The decision then reaches the MAC, which starts a frame whose buffer was
 flushed.
 
-Scenario: sched soft reset and, separately, mem soft reset on each port, each
-timed 2 tx cycles after a decision for that port (4 cycles before its launch
-cycle, with the lead of 6). No frame may start after the flush, no report may
-reach the slip loop for it, and the first frame after the reset must be the
-first frame written after it.
+As built, the port restarts only behind the decisions made before the flush,
+so such a frame leaves with its own bytes and its report. Scenario: every port,
+each a group of its own, launches a frame at 510,432 ns, decided at 510,376, and
+a sched soft reset is asserted at 510,392, 2 cycles after the decision. A later
+go writes the stream table again and starts new streams, whose frame on every
+port launches at 700,392, and a mem soft reset is asserted at 700,352, again 2
+cycles after the decision. Each decided frame must leave in its named cycle with
+the model's bytes and its report (``every_decision_reported``). The reset ends
+the old streams in the model alone (``cut_streams``), so any later frame of
+theirs fails as an extra departure, and the first frames after the sched reset
+must be the first frames of the new streams.
 
 planner_post_across_reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -693,10 +719,19 @@ writes entry 0 and the slip loop posts it. A tx reset clears both sides while
 the post is in the post link. The post then enters the planner, the scheduler
 writes a new entry 0, and the planner applies the old post to it.
 
-Scenario: tx soft reset on port 0 with a post in flight (a stream whose frames
-are 1 us apart, reset 200 ns after a ring write), and a first frame after the
-reset whose s lies before the old post's bound. That frame must leave at its
-own launch time.
+Scenario: port 0, a group of its own, has a 1,514-byte frame at s = 330,000 ns
+and a cyclic set of one 60-byte frame every 1 us from 331,000. The heap writes
+the two first frames to ring indexes 0 and 1 at 230,000 and 231,000, and the
+slip loop posts index 1 for the end of the long frame with its gap, 342,304.
+The tx soft reset is asserted at 231,352, while that post waits in the
+planner's post FIFO, and the case fails unless the testbench finds it there.
+The next short frame is popped after the reset, so the frame with s = 333,000
+takes index 1 again. It must leave at 333,000, and every frame sent must match
+the model, whose return is moved one lookahead past the reset. Our slip loop
+posts each new entry as it is written, 100 us ahead, and that post would write
+over a stale one of the same index. The ``drop_posts`` hook therefore drops port
+0's posts from the reset until 240 us, as a loop too busy to post would, so that
+a post from before the reset would be the only one.
 
 planner_stale_post_zero_quanta
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -712,24 +747,29 @@ it because port 0's head still blocks its key.
 
 Scenario: ports 0 and 1 in group 0 at 1000 Mb/s, each with two 60-byte frames
 at s = 400,000 ns. Port 1 receives a pause of 100 quanta whose frame ends at
-399,000 ns and a pause of 0 quanta whose frame ends at 420,000 ns. Both first
-frames must leave together at the launch cycle the testbench records for the
-zero-quanta pause. The RTL slip loop leaves rule 3 out, so its own post cannot
-carry the pause, and a testbench hook must inject a post of 451,200 ns for
-port 0's first frame in the group epoch before the zero-quanta pause. The same
-scenario with a link drop of port 1 instead of the second pause is case C1 of
-:doc:`design_review`.
+399,000 ns and a pause of 0 quanta whose frame ends at 420,000 ns. The RTL slip
+loop leaves rule 3 out, so its own post cannot carry the pause, and the
+``stale_post`` hook holds a post of 451,200 ns on port 0's first frame from
+410,000. Both first frames must leave together at 420,176, the launch cycle the
+testbench records for the zero-quanta pause. The planner has no group epoch and
+waits for a post whenever no port of the group is down or dropping, so both
+leave at 451,200. The scenario is a listed miss, as is
+``review_zero_quanta_stale_post``, its form for the arbiter.
 
 planner_link_drop_post
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Case C1 of :doc:`design_review`, which both decision 4 and the group epoch
-cover. Ports 0 and 1 form a gigabit group. Port 1 has a 1,514-byte frame at
-s = 409,000 ns, which ends with its gap at 421,304, and a 60-byte frame B at
-s = 410,000. Port 0 has a 60-byte frame f at s = 410,004. The slip loop posts
-421,304 for f. Port 1's link drops so that the port logs it at 409,992 ns. B
-is dropped, and f must leave at the first launch cycle of the rule after the
-link drop counts (410,064 by the rule above), not at 421,304.
+Case C1 of :doc:`design_review`, which decision 4 covers. Ports 0 and 1 form a
+gigabit group. Port 1 has a 1,514-byte frame at s = 409,000 ns, which ends with
+its gap at 421,304, and a 60-byte frame B at s = 410,000. Port 0 has a 60-byte
+frame f at s = 410,004. A post of 421,304 is held on f from 409,500 with the
+``stale_post`` hook. Our slip loop posts f again once B's dropped report has
+come back, and its own posts for f in this case never exceeded 410,008, so the
+hook stands for a loop that has not yet heard of the drop. Port 1's link drops
+so that the port logs the drop at 410,064, 60 ns after f's s, and f waits for B
+until then. B is dropped, and f must leave at 410,064, the first launch cycle
+in which the drop counts, not at 421,304. ``review_link_drop_post`` is the same
+case with the drop logged at 409,992, before f's s.
 
 planner_copy_without_depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -739,7 +779,63 @@ ports have frames at s = 10 and 14 cycles. Port 0's copy, loaded through 3
 stages, reads 3 cycles late. Its frame named for 10 is still held at 12, when
 the decision for 14 arrives.
 
-Scenario: every port checks that each frame starts in its named cycle by the
-testbench's own time base, with a tx soft reset in mid-traffic and a time-base
-set before the go, and with the decision and time links of ports 0 and 2 given
-one stage more than those of ports 1 and 3 by a build parameter.
+Scenario: ``review_time_copy`` built with ``TX_EXTRA_STAGE = 4'b0101``, so the
+decision and time links of ports 0 and 2 have 4 registers and those of ports 1
+and 3 have 3. The time base is set to 10 s before the go, and a tx soft reset
+falls in mid-traffic. Every frame's first preamble nibble must reach the pins in
+the cycle the model names, by the time base less the output register.
+``tb/top/run.sh`` builds the case in a build folder of its own.
+
+Planner scenario results
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The results below are from the testbench of commit 9cbc1e0 on the RTL of
+e6fc38c. Each scenario was also run once on a copy of the RTL with the fault
+in the third column, to see its checks fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 30 26
+
+   * - Scenario
+     - Result
+     - Fault planted in a copy
+     - What failed there
+   * - ``planner_credit_after_clear``
+     - passes, 108 frames, 36 s
+     - the scheduler takes a ring as up at its own release once it has been
+       up before
+     - 538 credits counted on every port, and the new streams never start.
+       Without the hook the credit check stays silent.
+   * - ``planner_old_credit``
+     - passes, 1,446 frames, ring at 511 entries, 78 s
+     - one freed slot counted twice in every session after a reset
+     - 513 credits, the ring reaches only 447 entries, frames missing
+   * - ``planner_decision_after_flush``
+     - passes, 308 frames, 33 s
+     - the port discards a decision that reaches it after its flush
+     - the decided frame never reaches the pins, frames differ from the
+       model
+   * - ``planner_post_across_reset``
+     - passes, 29 frames, 15 s
+     - the post FIFO and the post slots keep their posts across a restart
+     - the frames after the reset leave up to 9.3 us late
+   * - ``planner_stale_post_zero_quanta``
+     - fails, listed miss, 24 s
+     - none, the design itself
+     - both first frames leave at 451,200 instead of 420,176
+   * - ``planner_link_drop_post``
+     - passes, 3 departures, 19 s
+     - a post holds its head while a peer is down or dropping
+     - f leaves at 421,304 instead of 410,064
+   * - ``planner_copy_without_depth``
+     - passes, 84 frames, 80 s
+     - a time copy behind 4 registers adds the depth of 3
+     - 42 frames of ports 0 and 2 start 8 ns late on the pins
+
+Two planted faults were not caught. A scheduler that counts freed pointers
+whatever their epoch still passes ``planner_old_credit``, because each session
+restarts its count from the pointer the handshake has cleared, so we planted
+the double count itself. A planner that keeps posts across a restart passed
+``planner_post_across_reset`` until the ``drop_posts`` hook was added, because
+the slip loop's fresh post for the reused index wrote over the stale one.

@@ -38,6 +38,11 @@ fi
 failed=0
 rm -f "$out"/*/coverage.dat
 for name in "${names[@]}"; do
+  # A case that sets parameters of tb_top needs a build of its own, which this one is not
+  if [ -n "$(python3 "$root/tools/scenario_prepare.py" --build-options "$cases/$name.toml")" ]; then
+    echo "coverage: $name: sets build parameters, not run in the coverage build"
+    continue
+  fi
   folder=$out/$name
   rm -rf "$folder"
   mkdir -p "$folder"

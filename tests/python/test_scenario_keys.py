@@ -161,3 +161,46 @@ def test_mistyped_hand_stream_key_is_refused(tmp_path):
     result = prepare(tmp_path, HAND_CASE.replace("delays_ns", "delay_ns"))
     assert result.returncode == 1
     assert "unknown key hand_streams[0].delay_ns" in result.stderr
+
+
+def build_options(tmp_path, text):
+    case = tmp_path / "case.toml"
+    case.write_text(text)
+    return subprocess.run([sys.executable, str(TOOL), "--build-options", str(case)], capture_output=True, text=True)
+
+
+def test_build_parameters_give_verilator_options(tmp_path):
+    result = build_options(tmp_path, SMOKE.read_text() + "\n[build]\nTX_EXTRA_STAGE = \"4'b0101\"\n")
+    assert result.returncode == 0, result.stderr
+    assert result.stdout.split() == ["-GTX_EXTRA_STAGE=4'b0101"]
+    assert build_options(tmp_path, SMOKE.read_text()).stdout == ""
+
+
+def test_bad_build_parameters_are_refused(tmp_path):
+    for table, message in (("TX_EXTRA_STAGES = \"4'b0101\"", "unknown parameter"),
+                           ("TX_EXTRA_STAGE = 5", "4-bit binary literal"),
+                           ("TX_EXTRA_STAGE = \"3'b101\"", "4-bit binary literal"),
+                           ("TX_EXTRA_STAGE = \"4'b01012\"", "4-bit binary literal")):
+        result = build_options(tmp_path, SMOKE.read_text() + f"\n[build]\n{table}\n")
+        assert result.returncode == 1
+        assert message in result.stderr
+
+
+def test_ring_clear_hook_needs_cycles(tmp_path):
+    hook = "\n[[hook]]\nkind = \"delay_ring_clear\"\nport = 0\n"
+    assert prepare(tmp_path, SMOKE.read_text() + hook).returncode == 1
+    result = prepare(tmp_path, SMOKE.read_text() + hook + "cycles = 4\n")
+    assert result.returncode == 0, result.stderr
+    assert "HOOK 0 0 delay_ring_clear 0 4" in (tmp_path / "out" / "tb_config.txt").read_text().splitlines()
+
+
+def test_later_go_rewrites_the_stream_table(tmp_path):
+    text = SMOKE.read_text() + "\n[[later_go]]\nstreams = [1]\nrewrite = true\nlines = [\"AT 500000\"]\n"
+    result = prepare(tmp_path, text)
+    assert result.returncode == 0, result.stdout + result.stderr
+    lines = (tmp_path / "out" / "host.txt").read_text().splitlines()
+    go = lines.index("WL 210000 00000001 GO.2")
+    first_go = lines.index("W 210000 00000001")
+    block = [line for line in lines[first_go + 1:go] if line.startswith("W 2000")]
+    assert [int(line.split()[1], 16) for line in block] == list(range(0x200024, 0x200040, 4)) + [0x200020]
+    assert "W 200020" not in " ".join(lines[:first_go])

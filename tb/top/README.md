@@ -116,7 +116,7 @@ A scenario is `tests/cases/top/NAME.toml`. Times are time-base values in ns.
 | `host` | extra host lines: `before` the image, `at_go` before the go, `after` the go, `end` after the final reads |
 | `hook` | list of crossing hooks: `kind`, `port`, and `from_ns`, `to_ns`, `posted_ns` or `cycles` where the kind needs them |
 | `stops` | list of single-stream stops: `stream` and `at_ns`, written as a CTRL write of zero after the host lines of that time. The testbench logs the cycle in which the scheduler takes each stop, the model ends the stream at its stop limit, and the run fails unless exactly these streams were stopped, each within 20 us of its time |
-| `later_go` | list of later gos: `streams` whose arm writes are held back from the image, `at_ns`, host `lines` before the arm writes, `value` of the GO write (default 1) and its expected `status` (default 0). With `rewrite = true` every stream table write of those streams is held back and written again before the arm, for a go after a sched reset has cleared the table |
+| `later_go` | list of later gos: `streams` whose arm writes are held back from the image, `at_ns`, host `lines` before the arm writes, `value` of the GO write (default 1) and its expected `status` (default 0). With `rewrite = true` every other stream table write of those streams is repeated before the arm, for a go after a sched reset has cleared the table |
 | `hand_streams` | streams of hand-written descriptors placed above the image: `port`, `start_ns`, `loops`, `lengths`, `delays_ns`, `keep_fcs`, `seq_offset` |
 | `initial` | PORT_CFG (`port_cfg` by port), `group_map` and `rates` (by group) written in place of the image's, for a case that changes them later. The image and the model hold the values after the change |
 | `compare` | `launched_before_ns` cut, `cut_streams`, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead`, extra `events`, `slip_read_within_cycles`, `every_decision_reported`, and the checks `late_launch`, `wire_cycle`, `wire_frames`, `reset_at_ns`, `link_down_at_ns`, `ring_full_port = N`, `returns_in_flight` and `posts_in_flight` |
