@@ -31,12 +31,6 @@ module tx_mac
   output logic [3:0]        rgmii_txd
 );
 
-  function automatic logic [15:0] fold_add(input logic [15:0] a, input logic [15:0] b);
-    logic [16:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
-    return sum[15:0] + {15'd0, sum[16]};
-  endfunction
-
   function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
     logic [31:0] c;
     c = crc;
@@ -133,9 +127,13 @@ module tx_mac
 
   assign csum_udp = cfg.csum_kind == CSUM_UDP || cfg.csum_kind == CSUM_IPID_UDP;
   assign csum_ip  = cfg.csum_kind == CSUM_IPID_UDP;
-  assign seq_rel  = LEN_W'(read_index) - cfg.seq_offset;
-  assign time_rel = LEN_W'(read_index) - cfg.time_offset;
-  assign ip_rel   = read_index - {1'b0, cfg.ip_offset};
+  // The offsets from the stamp and header positions are taken a stage early,
+  // from the index of the word being read, so the compares start from registers.
+  always_ff @(posedge clk) begin
+    seq_rel  <= LEN_W'(fetched_index) - cfg.seq_offset;
+    time_rel <= LEN_W'(fetched_index) - cfg.time_offset;
+    ip_rel   <= fetched_index - {1'b0, cfg.ip_offset};
+  end
   // A kept FCS of a frame near 2,047 bytes reaches index 2,048 and up, where
   // the relative positions wrap, so those bytes are never stamped.
   assign time_hit = frame_flags[FLAG_STAMP_TIME] && !read_index[LEN_W] && time_rel[LEN_W-1:3] == '0;
@@ -224,6 +222,11 @@ module tx_mac
   logic [15:0] stored_pair, udp_acc, sum_operand, ip_checksum, udp_checksum;
   logic        udp_carry, udp_none, ip_low, udp_low;
 
+  // The IPv4 checksum takes two cycles, its sum and then the end-around carry.
+  // The header's checksum bytes are at least four bytes into the queue by then.
+  logic        ip_low_q;
+  logic [16:0] ip_sum;
+
   assign stored_pair = {previous_byte, lane_byte};
   assign ip_low      = lane_valid && stamped_tag == TAG_IP_LO;
   assign udp_low     = lane_valid && stamped_tag == TAG_UDP_LO;
@@ -262,7 +265,9 @@ module tx_mac
 
   always_ff @(posedge clk) begin
     if (lane_valid) previous_byte <= lane_byte;
-    if (ip_low)  ip_checksum <= ~fold_add(~stored_pair, stamp_seq[15:0]);
+    ip_low_q <= ip_low;
+    if (ip_low)   ip_sum <= {1'b0, ~stored_pair} + {1'b0, stamp_seq[15:0]};
+    if (ip_low_q) ip_checksum <= ~(ip_sum[15:0] + {15'd0, ip_sum[16]});
     if (udp_low) udp_none    <= stored_pair == 16'd0;
     if (start) {udp_carry, udp_acc} <= '0;
     else       {udp_carry, udp_acc} <= {1'b0, udp_acc} + {1'b0, sum_operand} + {16'd0, udp_carry};

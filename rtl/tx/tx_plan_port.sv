@@ -674,7 +674,6 @@ module tx_plan_port
   logic           report_free;
 
   assign rep_valid = report_count != 3'd0;
-  assign rep       = report_queue[report_head];
 
   // Whether the head is due is registered a cycle ahead from compares against
   // the next decision time, and held off in the cycle after a leave. Whether
@@ -750,8 +749,16 @@ module tx_plan_port
                         launch_time: leave_time_q, length: head_size.length, dropped: dropped_q,
                         short_gap: launched_q && short_gap};
 
+  // The report at the head is held in a register, so the collecting turn
+  // selects among registers. A report written where the head will be next
+  // goes straight into it.
+  logic [1:0] report_head_next;
+
+  assign report_head_next = report_head + 2'(rep_valid && rep_ready);
+
   always_ff @(posedge clk_tx) begin
     if (leave_q) report_queue[report_tail] <= report_new;
+    rep <= leave_q && report_tail == report_head_next ? report_new : report_queue[report_head_next];
   end
 
   // Reports take the tx reset only. Every decision reaches the port, which

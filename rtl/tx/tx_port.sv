@@ -459,8 +459,18 @@ module tx_port
   logic       start, dropped;
   logic       mac_done;
 
-  assign start   = held_valid && next_tick[7:0] == held_cycle;
-  assign dropped = decision.valid && !decision.launch;
+  // The start is registered from the decision arriving or held and the next
+  // cycle of the time copy, so the MAC's strobe logic starts from a register.
+  logic [7:0] start_cycle;
+
+  assign dropped     = decision.valid && !decision.launch;
+  assign start_cycle = decision.valid ? decision.cycle : held_cycle;
+
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) start <= 1'b0;
+    else        start <= ((decision.valid && decision.launch) || (held_valid && !start))
+                         && next_tick[7:0] + 8'd1 == start_cycle;
+  end
 
   always_ff @(posedge clk_tx or posedge rst_tx) begin
     if (rst_tx) held_valid <= 1'b0;
