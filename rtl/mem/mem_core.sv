@@ -73,8 +73,7 @@ module mem_core
   // verilator lint_off PINCONNECTEMPTY
   logic        desc_valid, desc_pop;
   logic [38:0] desc_head;
-  logic        desc_req_link, desc_rsp_link, desc_rsp_push;
-  logic [4:0]  desc_rsp_level;
+  logic        desc_req_link, desc_rsp_link, desc_rsp_push, desc_rsp_room;
   logic [47:0] desc_rsp_word;
   logic        word_valid, word_ready, word_link;
   logic [47:0] word_data;
@@ -95,8 +94,8 @@ module mem_core
   // on with the fourth still in the FIFO's output register.
   async_fifo #(.WIDTH(48), .ADDR_W(4)) desc_rsp_fifo (
     .wr_clk(clk_mem), .wr_rst(rst_mem),
-    .wr_valid(desc_rsp_push), .wr_ready(), .wr_data(desc_rsp_word),
-    .wr_level(desc_rsp_level),
+    .wr_valid(desc_rsp_push), .wr_ready(desc_rsp_room), .wr_data(desc_rsp_word),
+    .wr_level(),
     .rd_clk(clk_sched), .rd_rst(rst_sched),
     .rd_valid(word_valid), .rd_ready(word_ready), .rd_data(word_data),
     .link_up_wr(desc_rsp_link), .link_up_rd(word_link)
@@ -117,21 +116,118 @@ module mem_core
   assign desc_rsp_tag   = word_data[47:32];
   assign desc_rsp_data  = {word_data[31:0], held_words};
 
+  // Line requests. Each port's FIFO sits beside the arbiter, and its
+  // requests reach the write side through tx-domain stages, launched from a
+  // register beside the port. The sender counts the requests it has sent in
+  // the current session and sends only while fewer than the FIFO holds are
+  // unaccounted for. The write side returns the count that the reader has
+  // freed, with its link state and session epoch, through as many stages.
+  // A session starts from zero when the sender sees the link up, and a
+  // request of another session is dropped at the write side, so a mem reset
+  // between send and arrival loses the request, as the FIFO's own clear does.
+  localparam int REQUEST_STAGES = 4;
+  localparam int REQUEST_ROOM   = 16;
+
   logic        port_valid [NUM_PORTS];
   logic        port_pop   [NUM_PORTS];
   logic [39:0] port_head  [NUM_PORTS];
   logic        port_link  [NUM_PORTS];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_line_fifo
+    localparam int LAST = REQUEST_STAGES - 1;
+
+    logic        request_valid [REQUEST_STAGES];
+    logic        request_epoch [REQUEST_STAGES];
+    logic [39:0] request_data  [REQUEST_STAGES];
+    logic        return_up     [REQUEST_STAGES];
+    logic        return_epoch  [REQUEST_STAGES];
+    logic [4:0]  return_freed  [REQUEST_STAGES];
+
+    logic       session, session_epoch, room, send;
+    logic [4:0] sent;
+    logic       write_up, write_epoch, write_link, write_ready, push;
+    logic [4:0] written, level;
+
+    // sender, beside the port
+
+    assign send              = line_req_valid[p] && room;
+    assign line_req_ready[p] = room;
+
+    always_ff @(posedge clk_tx or posedge rst_tx) begin
+      if (rst_tx) begin
+        for (int i = 0; i < REQUEST_STAGES; i++) begin
+          request_valid[i] <= 1'b0;
+          return_up[i]     <= 1'b0;
+        end
+        session <= 1'b0;
+        room    <= 1'b0;
+        sent    <= '0;
+      end else begin
+        request_valid[0] <= send;
+        for (int i = 1; i < REQUEST_STAGES; i++) begin
+          request_valid[i] <= request_valid[i-1];
+          return_up[i]     <= return_up[i-1];
+        end
+        return_up[0] <= write_up;
+
+        if (!return_up[LAST] || (session && return_epoch[LAST] != session_epoch)) begin
+          session <= 1'b0;
+          room    <= 1'b0;
+          sent    <= '0;
+        end else if (!session) begin
+          session <= 1'b1;
+        end else begin
+          sent <= sent + 5'(send);
+          room <= 5'(sent + 5'(send) - return_freed[LAST]) < 5'(REQUEST_ROOM);
+        end
+      end
+    end
+
+    always_ff @(posedge clk_tx) begin
+      if (!session) session_epoch <= return_epoch[LAST];
+      request_epoch[0] <= session_epoch;
+      request_data[0]  <= {line_req_line[p], line_req_first_unit[p], line_req_unit_count[p],
+                           line_req_buf_unit[p], line_req_slot[p]};
+      for (int i = 1; i < REQUEST_STAGES; i++) begin
+        request_epoch[i] <= request_epoch[i-1];
+        request_data[i]  <= request_data[i-1];
+        return_epoch[i]  <= return_epoch[i-1];
+        return_freed[i]  <= return_freed[i-1];
+      end
+    end
+
+    // write side, beside the arbiter
+    assign push = request_valid[LAST] && request_epoch[LAST] == write_epoch && write_up;
+
+    always_ff @(posedge clk_tx or posedge rst_tx) begin
+      if (rst_tx) begin
+        write_up    <= 1'b0;
+        write_epoch <= 1'b0;
+        written     <= '0;
+      end else begin
+        write_up <= write_link;
+        if (write_link && !write_up) write_epoch <= !write_epoch;
+        written  <= write_link ? written + 5'(push && write_ready) : '0;
+      end
+    end
+
+    always_ff @(posedge clk_tx) begin
+      return_epoch[0] <= write_epoch;
+      return_freed[0] <= written - level;
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk_tx)
+      if (push && write_link && !write_ready) $error("mem_core: port %0d line request FIFO overflow", p);
+`endif
+
     async_fifo #(.WIDTH(40), .ADDR_W(4)) line_fifo (
       .wr_clk(clk_tx), .wr_rst(rst_tx),
-      .wr_valid(line_req_valid[p]), .wr_ready(line_req_ready[p]),
-      .wr_data({line_req_line[p], line_req_first_unit[p], line_req_unit_count[p],
-                line_req_buf_unit[p], line_req_slot[p]}),
-      .wr_level(),
+      .wr_valid(push), .wr_ready(write_ready), .wr_data(request_data[LAST]),
+      .wr_level(level),
       .rd_clk(clk_mem), .rd_rst(rst_mem),
       .rd_valid(port_valid[p]), .rd_ready(port_pop[p]), .rd_data(port_head[p]),
-      .link_up_wr(), .link_up_rd(port_link[p])
+      .link_up_wr(write_link), .link_up_rd(port_link[p])
     );
   end
 
@@ -416,13 +512,15 @@ module mem_core
     .done_valid(done_push), .done_ready(done_space)
   );
 
-  // Return routing. Descriptor and loader words are taken at the channel
-  // output as before. Port words leave each channel through a register in its
-  // corner and reach the port through two more stages, with no ready on the way.
-  // A channel sends a port word only on a credit for its own landing FIFO at
-  // that port, and the port returns the credit through the same number of
-  // stages when it writes the word into its buffer. Stale words travel like
-  // the others and lose their write enable at the port.
+  // Return routing. Every word leaves its channel through a register in the
+  // channel's corner and reaches its consumer through registered stages with
+  // no ready on the way. Port and descriptor words are sent only on a credit
+  // for a landing FIFO beside the consumer, and the consumer returns the
+  // credit through as many stages when it takes the word. Loader words need
+  // no credit, because the loader reserves room in its read FIFO before it
+  // requests a burst. Stale words travel like the others and are dropped by
+  // the consumer, which keeps registered copies of its source's link and
+  // epoch.
   localparam int LAND_DEPTH = 16;
   localparam int LAND_AW    = $clog2(LAND_DEPTH);
 
@@ -434,10 +532,22 @@ module mem_core
     logic [31:0] data;
   } port_word_t;
 
-  logic                 ret_stale   [2];
+  typedef struct packed {
+    logic [15:0] tag;
+    logic        last;
+    logic        epoch;
+    logic [31:0] data;
+  } desc_word_t;
+
+  typedef struct packed {
+    logic        last;
+    logic        epoch;
+    logic [31:0] data;
+  } loader_word_t;
+
   logic [SOURCES-1:0]   ret_source  [2];
-  logic                 desc_open   [2];
   logic                 loader_take [2];
+  logic                 desc_credit_ok [2];
   logic [NUM_PORTS-1:0] port_credit_ok [2];
 
   // buffer word address of each channel's head
@@ -446,34 +556,66 @@ module mem_core
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       ret_buf_addr[c] = {ret[c].tag[9:0], 2'b00} + {8'd0, ret[c].beat};
-      ret_stale[c]    = ret[c].epoch != epoch[ret[c].source] || !source_link_q[ret[c].source];
       ret_source[c]   = ret_valid[c] ? ret_onehot[c][SOURCES-1:0] : '0;
+      loader_take[c]  = ret_source[c][SRC_LOADER];
 
-      // room in the read FIFO was reserved before the burst was requested
-      loader_take[c] = ret_source[c][SRC_LOADER];
-
-      // the channel holds its word while the consumer of its source is busy
+      // the channel holds its word while its link has no credit
       source_busy[c]           = '0;
-      source_busy[c][SRC_DESC] = !desc_open[c];
+      source_busy[c][SRC_DESC] = !desc_credit_ok[c];
       for (int p = 0; p < NUM_PORTS; p++) source_busy[c][SRC_PORT0 + p] = !port_credit_ok[c][p];
     end
   end
 
-  // Loader words are registered before the read FIFO, and the burst's done
-  // mark is delayed with them, so the loader still sees its last word pushed
-  // before it looks at the FIFO level.
-  always_ff @(posedge clk_mem or posedge rst_mem) begin
-    if (rst_mem) begin
-      rdata_push       <= 1'b0;
-      loader_read_done <= 1'b0;
-    end else begin
-      rdata_push       <= source_link_q[SRC_LOADER]
-                       && ((loader_take[0] && !ret_stale[0]) || (loader_take[1] && !ret_stale[1]));
-      loader_read_done <= (loader_take[0] && ret[0].last) || (loader_take[1] && ret[1].last);
+  // loader word links
+  // The burst's done mark is taken from the last word where it is pushed, so
+  // the loader sees that word in the FIFO level before it plans the next
+  // burst. Only one burst is in flight, so the two channels never deliver in
+  // one cycle.
+  localparam int LOADER_STAGES = 3;
+
+  logic         loader_valid_stage [2][LOADER_STAGES];
+  loader_word_t loader_stage       [2][LOADER_STAGES];
+  logic         loader_link_local, loader_epoch_local;
+
+  for (genvar c = 0; c < 2; c++) begin : g_loader_link
+    always_ff @(posedge clk_mem or posedge rst_mem) begin
+      if (rst_mem) begin
+        for (int i = 0; i < LOADER_STAGES; i++) loader_valid_stage[c][i] <= 1'b0;
+      end else begin
+        loader_valid_stage[c][0] <= loader_take[c];
+        for (int i = 1; i < LOADER_STAGES; i++) loader_valid_stage[c][i] <= loader_valid_stage[c][i-1];
+      end
+    end
+
+    always_ff @(posedge clk_mem) begin
+      loader_stage[c][0] <= '{last: ret[c].last, epoch: ret[c].epoch, data: ret[c].data};
+      for (int i = 1; i < LOADER_STAGES; i++) loader_stage[c][i] <= loader_stage[c][i-1];
     end
   end
 
-  always_ff @(posedge clk_mem) rdata_word <= loader_take[0] ? ret[0].data : ret[1].data;
+  always_ff @(posedge clk_mem or posedge rst_mem) begin
+    if (rst_mem) begin
+      loader_link_local  <= 1'b0;
+      loader_epoch_local <= 1'b0;
+      rdata_push         <= 1'b0;
+      loader_read_done   <= 1'b0;
+    end else begin
+      loader_link_local  <= source_link_q[SRC_LOADER];
+      loader_epoch_local <= epoch[SRC_LOADER];
+      rdata_push         <= loader_link_local
+                         && ((loader_valid_stage[0][LOADER_STAGES-1]
+                              && loader_stage[0][LOADER_STAGES-1].epoch == loader_epoch_local)
+                          || (loader_valid_stage[1][LOADER_STAGES-1]
+                              && loader_stage[1][LOADER_STAGES-1].epoch == loader_epoch_local));
+      loader_read_done   <= (loader_valid_stage[0][LOADER_STAGES-1] && loader_stage[0][LOADER_STAGES-1].last)
+                         || (loader_valid_stage[1][LOADER_STAGES-1] && loader_stage[1][LOADER_STAGES-1].last);
+    end
+  end
+
+  always_ff @(posedge clk_mem) begin
+    rdata_word <= loader_valid_stage[0][LOADER_STAGES-1] ? loader_stage[0][LOADER_STAGES-1].data
+                                                         : loader_stage[1][LOADER_STAGES-1].data;
+  end
 
   // port word links
   localparam int LINK_STAGES = 3;
@@ -639,56 +781,114 @@ module mem_core
     assign line_retired[p] = retired && link_local;
   end
 
-  // Descriptor words go straight into the response FIFO, one descriptor at
-  // a time. A channel owns the FIFO from a descriptor's first word to its
-  // last, and while neither does, the two channels take turns cycle by
-  // cycle, so desc_open is a register and never depends on what a channel
-  // offers. A descriptor starts only while the FIFO's registered level shows
-  // room for its four words plus the two the level may lag. Stale words are
-  // taken and dropped, and a write lost to a link that has just dropped goes
-  // with the rest of the flushed FIFO.
-  logic desc_take [2];
-  logic desc_fresh [2];
-  logic desc_owned, desc_owner, desc_turn;
-  logic owned_next, owner_next;
+  // Descriptor word links. Each channel's words land in a FIFO of their own
+  // beside the response FIFO's write side. A descriptor crosses as its four
+  // words in order, so the merge stays with one channel from a descriptor's
+  // first word to its last and otherwise takes the channels in turn. A stale
+  // word is taken whether or not the response FIFO has room.
+  localparam int DESC_STAGES = 2;
 
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      desc_take[c]  = ret_source[c][SRC_DESC] && desc_open[c];
-      desc_fresh[c] = desc_take[c] && ret[c].epoch == epoch[SRC_DESC] && source_link_q[SRC_DESC];
+  logic       desc_valid_stage  [2][DESC_STAGES];
+  desc_word_t desc_stage        [2][DESC_STAGES];
+  logic       desc_credit_stage [2][DESC_STAGES];
+  logic       desc_credit_return [2];
+
+  for (genvar c = 0; c < 2; c++) begin : g_desc_link
+    logic             send;
+    logic [LAND_AW:0] credit;
+
+    assign send = ret_source[c][SRC_DESC] && desc_credit_ok[c];
+
+    always_ff @(posedge clk_mem or posedge rst_mem) begin
+      if (rst_mem) begin
+        for (int i = 0; i < DESC_STAGES; i++) begin
+          desc_valid_stage[c][i]  <= 1'b0;
+          desc_credit_stage[c][i] <= 1'b0;
+        end
+        credit            <= (LAND_AW + 1)'(LAND_DEPTH);
+        desc_credit_ok[c] <= 1'b1;
+      end else begin
+        logic [LAND_AW:0] next;
+        desc_valid_stage[c][0]  <= send;
+        desc_credit_stage[c][0] <= desc_credit_return[c];
+        for (int i = 1; i < DESC_STAGES; i++) begin
+          desc_valid_stage[c][i]  <= desc_valid_stage[c][i-1];
+          desc_credit_stage[c][i] <= desc_credit_stage[c][i-1];
+        end
+        next = credit - (LAND_AW + 1)'(send) + (LAND_AW + 1)'(desc_credit_stage[c][DESC_STAGES-1]);
+        credit            <= next;
+        desc_credit_ok[c] <= next != '0;
+      end
     end
 
-    // at most one channel is open
-    owned_next = desc_owned;
-    owner_next = desc_owner;
-    if (desc_take[0] || desc_take[1]) begin
-      owned_next = !(desc_take[1] ? ret[1].last : ret[0].last);
-      owner_next = desc_take[1];
+    always_ff @(posedge clk_mem) begin
+      desc_stage[c][0] <= '{tag: ret[c].tag, last: ret[c].last, epoch: ret[c].epoch, data: ret[c].data};
+      for (int i = 1; i < DESC_STAGES; i++) desc_stage[c][i] <= desc_stage[c][i-1];
     end
-    if (!source_link_q[SRC_DESC]) owned_next = 1'b0;
   end
+
+  // landing FIFOs and merge, beside the response FIFO
+  logic             desc_link_local, desc_epoch_local;
+  logic             desc_arrive      [2];
+  desc_word_t       desc_arrive_word [2];
+  desc_word_t       desc_land_head   [2];
+  logic [LAND_AW:0] desc_land_wr [2], desc_land_rd [2];
+  logic [1:0]       desc_land_ready, desc_pick, desc_take;
+  logic             desc_owned, desc_owner, desc_last_from_b, desc_fresh;
+  desc_word_t       desc_word;
+
+  for (genvar c = 0; c < 2; c++) begin : g_desc_land
+    desc_word_t land_mem [LAND_DEPTH];
+
+    always_ff @(posedge clk_mem or posedge rst_mem) begin
+      if (rst_mem) desc_arrive[c] <= 1'b0;
+      else         desc_arrive[c] <= desc_valid_stage[c][DESC_STAGES-1];
+    end
+
+    always_ff @(posedge clk_mem) begin
+      desc_arrive_word[c] <= desc_stage[c][DESC_STAGES-1];
+      if (desc_arrive[c]) land_mem[desc_land_wr[c][LAND_AW-1:0]] <= desc_arrive_word[c];
+    end
+
+    assign desc_land_head[c]  = land_mem[desc_land_rd[c][LAND_AW-1:0]];
+    assign desc_land_ready[c] = desc_land_wr[c] != desc_land_rd[c];
+  end
+
+  assign desc_pick[1] = desc_land_ready[1] && (desc_owned ? desc_owner : !desc_land_ready[0] || !desc_last_from_b);
+  assign desc_pick[0] = desc_land_ready[0] && (desc_owned ? !desc_owner : !desc_pick[1]);
+
+  assign desc_word     = desc_pick[1] ? desc_land_head[1] : desc_land_head[0];
+  assign desc_fresh    = desc_word.epoch == desc_epoch_local && desc_link_local;
+  assign desc_take     = desc_rsp_room || !desc_fresh ? desc_pick : 2'b00;
+  assign desc_rsp_push = desc_pick != '0 && desc_fresh && desc_rsp_room;
+  assign desc_rsp_word = {desc_word.tag, desc_word.data};
 
   always_ff @(posedge clk_mem or posedge rst_mem) begin
     if (rst_mem) begin
-      desc_owned    <= 1'b0;
-      desc_owner    <= 1'b0;
-      desc_turn     <= 1'b0;
-      desc_open[0]  <= 1'b0;
-      desc_open[1]  <= 1'b0;
-      desc_rsp_push <= 1'b0;
-    end else begin
-      desc_owned    <= owned_next;
-      desc_owner    <= owner_next;
-      desc_turn     <= !desc_turn;
       for (int c = 0; c < 2; c++) begin
-        desc_open[c] <= owned_next ? owner_next == 1'(c) : !desc_turn == 1'(c) && desc_rsp_level <= 5'd10;
+        desc_land_wr[c]       <= '0;
+        desc_land_rd[c]       <= '0;
+        desc_credit_return[c] <= 1'b0;
       end
-      desc_rsp_push <= desc_fresh[0] || desc_fresh[1];
+      desc_owned       <= 1'b0;
+      desc_owner       <= 1'b0;
+      desc_last_from_b <= 1'b0;
+      desc_link_local  <= 1'b0;
+      desc_epoch_local <= 1'b0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (desc_arrive[c]) desc_land_wr[c] <= desc_land_wr[c] + 1'b1;
+        if (desc_take[c])   desc_land_rd[c] <= desc_land_rd[c] + 1'b1;
+        desc_credit_return[c] <= desc_take[c];
+      end
+      if (desc_take != '0) begin
+        desc_owned       <= !desc_word.last;
+        desc_owner       <= desc_take[1];
+        desc_last_from_b <= desc_take[1];
+      end
+      desc_link_local  <= source_link_q[SRC_DESC];
+      desc_epoch_local <= epoch[SRC_DESC];
     end
-  end
-
-  always_ff @(posedge clk_mem) begin
-    desc_rsp_word <= desc_open[1] ? {ret[1].tag, ret[1].data} : {ret[0].tag, ret[0].data};
   end
 
   // registers

@@ -401,8 +401,11 @@ module tb_mem;
   int port_collisions = 0;
 
   always @(negedge clk_mem) begin
-    if (dut.core.g_channel[0].ctrl.ret_take && dut.core.ret_stale[0]) stale_drops++;
-    if (dut.core.g_channel[1].ctrl.ret_take && dut.core.ret_stale[1]) stale_drops++;
+    if (dut.core.g_port[0].pop != '0 && !dut.core.g_port[0].fresh) stale_drops++;
+    if (dut.core.g_port[1].pop != '0 && !dut.core.g_port[1].fresh) stale_drops++;
+    if (dut.core.g_port[2].pop != '0 && !dut.core.g_port[2].fresh) stale_drops++;
+    if (dut.core.g_port[3].pop != '0 && !dut.core.g_port[3].fresh) stale_drops++;
+    if (dut.core.desc_take != '0 && !dut.core.desc_fresh) stale_drops++;
     if (dut.core.g_port[0].land_ready == 2'b11 || dut.core.g_port[1].land_ready == 2'b11
         || dut.core.g_port[2].land_ready == 2'b11 || dut.core.g_port[3].land_ready == 2'b11) port_collisions++;
   end
