@@ -73,7 +73,8 @@ module mem_core
   // verilator lint_off PINCONNECTEMPTY
   logic        desc_valid, desc_pop;
   logic [38:0] desc_head;
-  logic        desc_req_link, desc_rsp_link, desc_rsp_push, desc_rsp_room;
+  logic        desc_req_link, desc_rsp_link, desc_rsp_push;
+  logic [4:0]  desc_rsp_level;
   logic [47:0] desc_rsp_word;
   logic        word_valid, word_ready, word_link;
   logic [47:0] word_data;
@@ -94,8 +95,8 @@ module mem_core
   // on with the fourth still in the FIFO's output register.
   async_fifo #(.WIDTH(48), .ADDR_W(4)) desc_rsp_fifo (
     .wr_clk(clk_mem), .wr_rst(rst_mem),
-    .wr_valid(desc_rsp_push), .wr_ready(desc_rsp_room), .wr_data(desc_rsp_word),
-    .wr_level(),
+    .wr_valid(desc_rsp_push), .wr_ready(), .wr_data(desc_rsp_word),
+    .wr_level(desc_rsp_level),
     .rd_clk(clk_sched), .rd_rst(rst_sched),
     .rd_valid(word_valid), .rd_ready(word_ready), .rd_data(word_data),
     .link_up_wr(desc_rsp_link), .link_up_rd(word_link)
@@ -827,14 +828,16 @@ module mem_core
     end
   end
 
-  // landing FIFOs and merge, beside the response FIFO
-  logic             desc_link_local, desc_epoch_local;
+  // Landing FIFOs and merge, beside the response FIFO. The push is
+  // registered, so the room flag comes from the FIFO's registered level with
+  // room for the three pushes that the level may not show yet.
+  logic             desc_link_local, desc_epoch_local, desc_room;
   logic             desc_arrive      [2];
   desc_word_t       desc_arrive_word [2];
   desc_word_t       desc_land_head   [2];
   logic [LAND_AW:0] desc_land_wr [2], desc_land_rd [2];
   logic [1:0]       desc_land_ready, desc_pick, desc_take;
-  logic             desc_owned, desc_owner, desc_last_from_b, desc_fresh;
+  logic             desc_owned, desc_owner, desc_last_from_b;
   desc_word_t       desc_word;
 
   for (genvar c = 0; c < 2; c++) begin : g_desc_land
@@ -856,12 +859,8 @@ module mem_core
 
   assign desc_pick[1] = desc_land_ready[1] && (desc_owned ? desc_owner : !desc_land_ready[0] || !desc_last_from_b);
   assign desc_pick[0] = desc_land_ready[0] && (desc_owned ? !desc_owner : !desc_pick[1]);
-
-  assign desc_word     = desc_pick[1] ? desc_land_head[1] : desc_land_head[0];
-  assign desc_fresh    = desc_word.epoch == desc_epoch_local && desc_link_local;
-  assign desc_take     = desc_rsp_room || !desc_fresh ? desc_pick : 2'b00;
-  assign desc_rsp_push = desc_pick != '0 && desc_fresh && desc_rsp_room;
-  assign desc_rsp_word = {desc_word.tag, desc_word.data};
+  assign desc_take    = desc_room || !desc_link_local ? desc_pick : 2'b00;
+  assign desc_word    = desc_pick[1] ? desc_land_head[1] : desc_land_head[0];
 
   always_ff @(posedge clk_mem or posedge rst_mem) begin
     if (rst_mem) begin
@@ -875,6 +874,8 @@ module mem_core
       desc_last_from_b <= 1'b0;
       desc_link_local  <= 1'b0;
       desc_epoch_local <= 1'b0;
+      desc_room        <= 1'b0;
+      desc_rsp_push    <= 1'b0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (desc_arrive[c]) desc_land_wr[c] <= desc_land_wr[c] + 1'b1;
@@ -888,8 +889,12 @@ module mem_core
       end
       desc_link_local  <= source_link_q[SRC_DESC];
       desc_epoch_local <= epoch[SRC_DESC];
+      desc_room        <= desc_rsp_level <= 5'd13;
+      desc_rsp_push    <= desc_take != '0 && desc_word.epoch == desc_epoch_local && desc_link_local;
     end
   end
+
+  always_ff @(posedge clk_mem) desc_rsp_word <= {desc_word.tag, desc_word.data};
 
   // registers
   mem_regs regs (

@@ -57,7 +57,7 @@ module sdram_ctrl
   localparam logic [12:0] MODE_WORD = 13'b000_0_00_011_0_111;
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int PIPE_LEN    = READ_CAPTURE + 3;
+  localparam int PIPE_LEN    = READ_CAPTURE + 2;
   localparam int RET_AW      = $clog2(RETURN_DEPTH);
 
   typedef enum logic [2:0] {
@@ -625,21 +625,24 @@ module sdram_ctrl
           if (burst_bank[b])          wait_pre[b] <= pre_after_burst[b];
           else if (wait_pre[b] != '0) wait_pre[b] <= wait_pre[b] - 1'b1;
 
-          // timers at one or below, and the bank untouched this cycle
+          // Timers at one or below, and the bank untouched this cycle. After
+          // a burst the wait is the larger of wait_pre - 1 and the hold, which
+          // is at most one exactly when wait_pre is at most two and the hold
+          // at most one, so the compare of the two stays off this flag.
           act_ok[b] <= plan_enable && !(precharge_bank[b] || cmd_refresh) && wait_act[b] <= 4'd2;
-          pre_ok[b] <= plan_enable && !(precharge_bank[b] || cmd_refresh)
-                    && (burst_bank[b] ? pre_after_burst[b] <= 5'd1 : wait_pre[b] <= 5'd2);
+          pre_ok[b] <= plan_enable && !(precharge_bank[b] || cmd_refresh) && wait_pre[b] <= 5'd2
+                    && !(burst_bank[b] && queue_hold[0] > 5'd1);
         end
       end
 
       if (wait_turn != '0) wait_turn <= wait_turn - 1'b1;
-      if (issue_read || (burst_active && burst_read)) wait_turn <= 3'(READ_TO_WRITE - 1);
+      if (burst_active && burst_read) wait_turn <= 3'(READ_TO_WRITE - 1);
 
       if (burst_left != '0) burst_left <= burst_left - 1'b1;
       burst_end <= burst_active && burst_left == 4'd1;
       if (take_rw) begin
         burst_active <= 1'b1;
-        burst_read   <= issue_read;
+        burst_read   <= !queue[0].write;
         burst_select <= head_select;
         burst_left   <= queue[0].last_word;
         burst_end    <= queue[0].last_word == '0;
@@ -756,12 +759,21 @@ module sdram_ctrl
   // Source, epoch and tag of each READ wait in a small memory until its last
   // word is captured, so only the valid and last bits travel down the capture
   // pipe. READs are at least three cycles apart, which keeps fewer than nine
-  // bursts in flight.
+  // bursts in flight. The pipe starts from read_q and a copy of the head taken
+  // in every cycle, a cycle after the READ and one stage shorter, which keeps
+  // the command choice's fan-out to a few registers.
   logic [PIPE_LEN-1:0] pipe_valid, pipe_last;
   logic                run_valid, run_last;
   logic [3:0]          run_beat, read_last;
   logic [19:0]         flight_mem [16];
   logic [3:0]          flight_wr;
+  logic [19:0]         read_info_q;
+  logic [3:0]          read_last_word_q;
+
+  always_ff @(posedge clk) begin
+    read_info_q      <= {head_source, head_epoch, head_tag};
+    read_last_word_q <= queue[0].last_word;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -769,9 +781,9 @@ module sdram_ctrl
       pipe_valid <= '0;
       flight_wr  <= '0;
     end else begin
-      if (issue_read) begin
+      if (read_q) begin
         pipe_valid[0] <= 1'b1;
-        run_valid     <= queue[0].last_word != '0;
+        run_valid     <= read_last_word_q != '0;
         flight_wr     <= flight_wr + 1'b1;
       end else begin
         pipe_valid[0] <= run_valid;
@@ -782,12 +794,12 @@ module sdram_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (issue_read) begin
-      flight_mem[flight_wr] <= {head_source, head_epoch, head_tag};
-      pipe_last[0] <= queue[0].last_word == '0;
+    if (read_q) begin
+      flight_mem[flight_wr] <= read_info_q;
+      pipe_last[0] <= read_last_word_q == '0;
       run_beat     <= 4'd1;
-      run_last     <= queue[0].last_word == 4'd1;
-      read_last    <= queue[0].last_word;
+      run_last     <= read_last_word_q == 4'd1;
+      read_last    <= read_last_word_q;
     end else begin
       pipe_last[0] <= run_last;
       if (run_valid) begin
@@ -876,7 +888,7 @@ module sdram_ctrl
       stat_activate    <= 1'b0;
       stat_refresh     <= 1'b0;
     end else begin
-      stat_read_words  <= issue_read  ? head_words : '0;
+      stat_read_words  <= read_q ? read_words_q : '0;
       stat_write_words <= issue_write ? head_words : '0;
       stat_activate    <= cmd_activate;
       stat_refresh     <= cmd_refresh;

@@ -405,7 +405,7 @@ module tb_mem;
     if (dut.core.g_port[1].pop != '0 && !dut.core.g_port[1].fresh) stale_drops++;
     if (dut.core.g_port[2].pop != '0 && !dut.core.g_port[2].fresh) stale_drops++;
     if (dut.core.g_port[3].pop != '0 && !dut.core.g_port[3].fresh) stale_drops++;
-    if (dut.core.desc_take != '0 && !dut.core.desc_fresh) stale_drops++;
+    if (dut.core.desc_take != '0 && (dut.core.desc_word.epoch != dut.core.desc_epoch_local || !dut.core.desc_link_local)) stale_drops++;
     if (dut.core.g_port[0].land_ready == 2'b11 || dut.core.g_port[1].land_ready == 2'b11
         || dut.core.g_port[2].land_ready == 2'b11 || dut.core.g_port[3].land_ready == 2'b11) port_collisions++;
   end
