@@ -95,6 +95,31 @@ arrival included.
      - 3
      - none
      - 2 cycles
+   * - line requests, each port to its request FIFO beside the arbiter
+     - tx
+     - 4
+     - 16 requests for each port, counted beside the port
+     - 4 cycles before the FIFO write
+   * - freed count, link state and epoch, each request FIFO to its port
+     - tx
+     - 4
+     - none, the freed count is sent every cycle
+     - 4 cycles before the room flag, which adds one
+   * - descriptor words, each memory channel to the descriptor response FIFO
+     - mem
+     - 3
+     - 16 credits for each channel
+     - 5 cycles before the response FIFO write
+   * - descriptor credit returns, response FIFO to each channel
+     - mem
+     - 3
+     - none
+     - a credit is away for at least 8 cycles
+   * - loader words, each memory channel to the loader read FIFO
+     - mem
+     - 4
+     - none, the loader reserves room before each burst
+     - 4 cycles before the read FIFO write
    * - register requests and responses, each crossing to its target
      - target
      - 3 each way
@@ -141,8 +166,42 @@ request FIFO's link has dropped, long before the link can come back. The retire
 scoreboard of each port takes the accepts of the arbiter through two registers
 and its own, and the done mark of a line from the port's buffer write.
 
-Descriptor and loader words are still taken straight from the channel's return
-register, by the descriptor response FIFO and the loader's read FIFO.
+Descriptor words land in a FIFO of 16 words for each channel beside the
+descriptor response FIFO, with credits as for port words. A descriptor crosses
+to the scheduler as its four words in order, so the merge takes the channels in
+turn but stays with one channel from a descriptor's first word to its last. Its
+push into the response FIFO is registered, so it goes ahead only while the
+FIFO's registered level is 13 or less, which leaves room for the three pushes
+that the level may not show yet. Stale words are taken and dropped, and while
+the link is down they are taken whether or not the FIFO has room.
+
+Loader words need no credit, because the loader asks for a burst only when its
+read FIFO has room for the whole burst. Only one loader burst is in flight, so
+the two channels never deliver loader words in the same cycle. The burst's done
+mark is taken from its last word where that word is pushed, so the loader sees
+the word in the FIFO level before it plans the next burst.
+
+Line requests
+-------------
+
+Each port's line request FIFO sits beside the arbiter that reads it, and its
+write side is in the same place. A request leaves a register beside the port and
+reaches the write side through two middle registers and an arrival register, all
+clocked by clk_tx. The sender counts the requests it has sent in the current
+session, and it accepts a request from the refill DMA only while that count,
+less the freed count that the write side last reported, is below 16, the depth
+of the FIFO. The write side reports the freed count (the requests it has written
+less the FIFO's registered level), its link state and its session epoch through
+four more registers. The room flag is a register, so a request is accepted at
+most five cycles after room appears.
+
+A session starts from a count of zero when the sender sees the link up, and the
+write side steps its epoch each time its link comes up. A request that carries
+another epoch, or that arrives while the link is down, is dropped at the write
+side. A mem reset therefore loses the requests on the way, as it loses those in
+the FIFO, and the port flushes them with the rest of its traffic. A tx reset
+clears both ends and every stage at once. A simulation assertion stops the run
+if a request ever meets a full FIFO with its link up.
 
 The regions guide the placer. ``flow/floorplan.py`` gives them to nextpnr as
 placement regions for slice cells only (LUTs, flip-flops and LUT RAM) and checks

@@ -73,7 +73,7 @@ module async_fifo #(
       full_q  <= 1'b0;
     end else begin
       wr_ptr  <= wr_ptr_next;
-      level_q <= distance + {{ADDR_W{1'b0}}, push};
+      level_q <= push ? distance + 1'b1 : distance;
       full_q  <= push ? distance == DEPTH[ADDR_W:0] - 1'b1 : distance == DEPTH[ADDR_W:0];
     end
   end

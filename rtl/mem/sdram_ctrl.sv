@@ -704,34 +704,31 @@ module sdram_ctrl
   end
 
   // write data: beat 0 is presented while idle, so the word for a WRITE is
-  // already on write_word in the cycle the command is chosen
-  logic       write_run;
+  // already on write_word in the cycle the command is chosen. The last beat
+  // is flagged a cycle ahead, so the WRITE only selects between two values
+  // worked out from registers.
+  logic       write_run, write_final;
   logic [3:0] write_last;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      write_run       <= 1'b0;
-      write_beat      <= '0;
-      write_done      <= 1'b0;
-      pin_dq_oe  <= 1'b0;
+      write_run   <= 1'b0;
+      write_final <= 1'b0;
+      write_beat  <= '0;
+      write_done  <= 1'b0;
+      pin_dq_oe   <= 1'b0;
     end else begin
-      write_done     <= 1'b0;
       pin_dq_oe <= issue_write || write_run;
       if (issue_write) begin
-        if (queue[0].last_word == '0) begin
-          write_done <= 1'b1;
-        end else begin
-          write_run  <= 1'b1;
-          write_beat <= 4'd1;
-        end
-      end else if (write_run) begin
-        if (write_beat == write_last) begin
-          write_run  <= 1'b0;
-          write_beat <= '0;
-          write_done <= 1'b1;
-        end else begin
-          write_beat <= write_beat + 1'b1;
-        end
+        write_run   <= queue[0].last_word != '0;
+        write_final <= queue[0].last_word == 4'd1;
+        write_beat  <= {3'b000, queue[0].last_word != '0};
+        write_done  <= queue[0].last_word == '0;
+      end else begin
+        write_run   <= write_run && !write_final;
+        write_final <= write_beat + 1'b1 == write_last;
+        write_beat  <= write_run && !write_final ? write_beat + 1'b1 : '0;
+        write_done  <= write_run && write_final;
       end
     end
   end
