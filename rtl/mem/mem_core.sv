@@ -828,16 +828,19 @@ module mem_core
     end
   end
 
-  // Landing FIFOs and merge, beside the response FIFO. The push is
-  // registered, so the room flag comes from the FIFO's registered level with
-  // room for the three pushes that the level may not show yet.
+  // Landing FIFOs and merge, beside the response FIFO. As in the arbiter,
+  // the merge picks in one cycle and takes in the next, so it moves at most
+  // one word every two cycles, several times the descriptor rate of four
+  // ports at line rate. The push is registered, so the room flag comes from
+  // the FIFO's registered level with room for the pushes that the level may
+  // not show yet.
   logic             desc_link_local, desc_epoch_local, desc_room;
   logic             desc_arrive      [2];
   desc_word_t       desc_arrive_word [2];
   desc_word_t       desc_land_head   [2];
   logic [LAND_AW:0] desc_land_wr [2], desc_land_rd [2];
-  logic [1:0]       desc_land_ready, desc_pick, desc_take;
-  logic             desc_owned, desc_owner, desc_last_from_b;
+  logic [1:0]       desc_land_ready, desc_pick, desc_pick_q, desc_take;
+  logic             desc_owned, desc_owner, desc_last_from_b, desc_phase;
   desc_word_t       desc_word;
 
   for (genvar c = 0; c < 2; c++) begin : g_desc_land
@@ -859,8 +862,8 @@ module mem_core
 
   assign desc_pick[1] = desc_land_ready[1] && (desc_owned ? desc_owner : !desc_land_ready[0] || !desc_last_from_b);
   assign desc_pick[0] = desc_land_ready[0] && (desc_owned ? !desc_owner : !desc_pick[1]);
-  assign desc_take    = desc_room || !desc_link_local ? desc_pick : 2'b00;
-  assign desc_word    = desc_pick[1] ? desc_land_head[1] : desc_land_head[0];
+  assign desc_take    = desc_room || !desc_link_local ? desc_pick_q : 2'b00;
+  assign desc_word    = desc_pick_q[1] ? desc_land_head[1] : desc_land_head[0];
 
   always_ff @(posedge clk_mem or posedge rst_mem) begin
     if (rst_mem) begin
@@ -872,6 +875,8 @@ module mem_core
       desc_owned       <= 1'b0;
       desc_owner       <= 1'b0;
       desc_last_from_b <= 1'b0;
+      desc_phase       <= 1'b0;
+      desc_pick_q      <= '0;
       desc_link_local  <= 1'b0;
       desc_epoch_local <= 1'b0;
       desc_room        <= 1'b0;
@@ -882,6 +887,8 @@ module mem_core
         if (desc_take[c])   desc_land_rd[c] <= desc_land_rd[c] + 1'b1;
         desc_credit_return[c] <= desc_take[c];
       end
+      desc_phase  <= !desc_phase;
+      desc_pick_q <= desc_phase ? desc_pick : 2'b00;
       if (desc_take != '0) begin
         desc_owned       <= !desc_word.last;
         desc_owner       <= desc_take[1];

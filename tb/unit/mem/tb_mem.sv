@@ -353,6 +353,13 @@ module tb_mem;
     end
   end
 
+  // cycles in which a picked descriptor word waited for room in the response FIFO
+  int desc_full_cycles = 0;
+
+  always @(negedge clk_mem) begin
+    if (dut.core.desc_pick_q != '0 && !dut.core.desc_room && dut.core.desc_link_local) desc_full_cycles++;
+  end
+
   task automatic desc_send(input logic [22:0] addr, input logic [15:0] tag);
     logic [24:0] word_addr;
     word_addr = {addr, 2'b00};
@@ -592,6 +599,30 @@ module tb_mem;
     #5000;
     if (desc_expect.size() != 0) fail($sformatf("%0d descriptor fetches unanswered", desc_expect.size()));
     $display("descriptor fetches done at %0t, errors %0d, received %0d", $time, errors, desc_received);
+
+    // The scheduler stops taking descriptors and then takes one word in four,
+    // so the response FIFO fills and the merge must wait for room.
+    desc_full_cycles = 0;
+    fork
+      for (int i = 0; i < 48; i++) begin
+        desc_send({random_line(1'($urandom_range(0, 1))), 2'($urandom_range(0, 3))}, 16'h2000 + 16'(i));
+        words_read_expected += 4;
+      end
+      begin
+        desc_rsp_ready = 1'b0;
+        #4000;
+        repeat (600) begin
+          @(negedge clk_sched);
+          desc_rsp_ready = $urandom_range(0, 3) == 0;
+        end
+        desc_rsp_ready = 1'b1;
+      end
+    join
+    #5000;
+    if (desc_expect.size() != 0) fail($sformatf("%0d descriptor fetches unanswered after the stall", desc_expect.size()));
+    if (desc_full_cycles == 0) fail("the descriptor response FIFO never filled during the stall");
+    $display("descriptor stall done at %0t, errors %0d, received %0d, cycles with the merge held %0d", $time, errors,
+             desc_received, desc_full_cycles);
 
     // loader writes behind port reads on the same channels, rewriting the
     // same pattern, so writes follow reads closely on the bus
