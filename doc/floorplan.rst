@@ -109,17 +109,17 @@ arrival included.
      - mem
      - 3
      - 16 credits for each channel
-     - 5 cycles before the response FIFO write
+     - 5 or 6 cycles before the response FIFO write
    * - descriptor credit returns, response FIFO to each channel
      - mem
      - 3
      - none
-     - a credit is away for at least 8 cycles
+     - a credit is away for at least 9 cycles
    * - loader words, each memory channel to the loader read FIFO
      - mem
      - 4
      - none, the loader reserves room before each burst
-     - 4 cycles before the read FIFO write
+     - 3 cycles before the read FIFO write
    * - register requests and responses, each crossing to its target
      - target
      - 3 each way
@@ -169,11 +169,14 @@ and its own, and the done mark of a line from the port's buffer write.
 Descriptor words land in a FIFO of 16 words for each channel beside the
 descriptor response FIFO, with credits as for port words. A descriptor crosses
 to the scheduler as its four words in order, so the merge takes the channels in
-turn but stays with one channel from a descriptor's first word to its last. Its
-push into the response FIFO is registered, so it goes ahead only while the
-FIFO's registered level is 13 or less, which leaves room for the three pushes
-that the level may not show yet. Stale words are taken and dropped, and while
-the link is down they are taken whether or not the FIFO has room.
+turn but stays with one channel from a descriptor's first word to its last. Like
+the arbiter, it picks a channel in one cycle and takes the word in the next, so
+it moves one word every two cycles at most. That is 67 million words a second,
+against the 24 million that the descriptors of four ports at line rate need.
+Its push into the response FIFO is registered, so it goes ahead only while the
+FIFO's registered level is 13 or less, which leaves room for the pushes that the
+level may not show yet. Stale words are taken and dropped, and while the link is
+down they are taken whether or not the FIFO has room.
 
 Loader words need no credit, because the loader asks for a burst only when its
 read FIFO has room for the whole burst. Only one loader burst is in flight, so

@@ -721,8 +721,20 @@ module mem_core
         if (arrive[c]) land_mem[land_wr[c][LAND_AW-1:0]] <= arrive_word[c];
       end
 
-      assign land_head[c]  = land_mem[land_rd[c][LAND_AW-1:0]];
-      assign land_ready[c] = land_wr[c] != land_rd[c];
+      assign land_head[c] = land_mem[land_rd[c][LAND_AW-1:0]];
+    end
+
+    // The pointer compare of the next cycle is worked out for both outcomes
+    // of this cycle's pop, so the pop only selects the registered flag.
+    logic [LAND_AW:0] land_wr_next [2];
+    logic [1:0]       ready_if_pop, ready_if_keep;
+
+    always_comb begin
+      for (int c = 0; c < 2; c++) begin
+        land_wr_next[c]  = land_wr[c] + (LAND_AW + 1)'(arrive[c]);
+        ready_if_pop[c]  = land_wr_next[c] != land_rd[c] + 1'b1;
+        ready_if_keep[c] = land_wr_next[c] != land_rd[c];
+      end
     end
 
     // the channels take turns while both have words
@@ -745,13 +757,15 @@ module mem_core
           land_rd[c] <= '0;
           credit_return[c][p] <= 1'b0;
         end
+        land_ready   <= '0;
         last_from_b  <= 1'b0;
         buf_wr_en[p] <= 1'b0;
         line_done    <= 1'b0;
       end else begin
         for (int c = 0; c < 2; c++) begin
-          if (arrive[c]) land_wr[c] <= land_wr[c] + 1'b1;
-          if (pop[c])    land_rd[c] <= land_rd[c] + 1'b1;
+          land_wr[c]    <= land_wr_next[c];
+          land_ready[c] <= pop[c] ? ready_if_pop[c] : ready_if_keep[c];
+          if (pop[c]) land_rd[c] <= land_rd[c] + 1'b1;
           credit_return[c][p] <= pop[c];
         end
         if (pop != '0) last_from_b <= pop[1];
