@@ -470,7 +470,7 @@ module mem_core
 
   // channels
   logic [3:0]  write_beat [2];
-  logic [31:0] write_word;
+  logic [31:0] write_word [2];
   logic        write_done [2];
   logic        ret_valid  [2];
   logic [7:0]  source_busy [2];
@@ -489,13 +489,57 @@ module mem_core
     ) ctrl (
       .clk(clk_mem), .rst(rst_mem),
       .req_valid(chan_req_valid[c]), .req_ready(chan_req_ready[c]), .req(chan_req[c]),
-      .write_beat(write_beat[c]), .write_word(write_word), .write_done(write_done[c]),
+      .write_beat(write_beat[c]), .write_word(write_word[c]), .write_done(write_done[c]),
       .ret_valid(ret_valid[c]), .ret_onehot(ret_onehot[c]), .source_busy(source_busy[c]), .ret(ret[c]),
       .init_done(init_done[c]),
       .stat_read_words(stat_read_words[c]), .stat_write_words(stat_write_words[c]),
       .stat_activate(stat_activate[c]), .stat_refresh(stat_refresh[c]),
       .pins_out(pins_out[c]), .dq_in(dq_in[c])
     );
+  end
+
+  // Loader write words. Each word of a write burst reaches the buffer beside
+  // its channel through three registers before the loader asks for the
+  // burst, so the controller reads its data locally. The end of the burst
+  // returns to the loader through two registers.
+  localparam int FILL_STAGES = 3;
+
+  typedef struct packed {
+    logic [3:0]  index;
+    logic [31:0] data;
+  } fill_word_t;
+
+  logic        fill_valid;
+  logic [3:0]  fill_index;
+  logic [31:0] fill_word;
+  logic        fill_valid_stage [2][FILL_STAGES];
+  fill_word_t  fill_stage       [2][FILL_STAGES];
+  logic [1:0]  write_done_stage;
+
+  for (genvar c = 0; c < 2; c++) begin : g_write_buffer
+    logic [31:0] buffer [16];
+
+    always_ff @(posedge clk_mem or posedge rst_mem) begin
+      if (rst_mem) begin
+        for (int i = 0; i < FILL_STAGES; i++) fill_valid_stage[c][i] <= 1'b0;
+      end else begin
+        fill_valid_stage[c][0] <= fill_valid && loader_channel == 1'(c);
+        for (int i = 1; i < FILL_STAGES; i++) fill_valid_stage[c][i] <= fill_valid_stage[c][i-1];
+      end
+    end
+
+    always_ff @(posedge clk_mem) begin
+      fill_stage[c][0] <= '{index: fill_index, data: fill_word};
+      for (int i = 1; i < FILL_STAGES; i++) fill_stage[c][i] <= fill_stage[c][i-1];
+      if (fill_valid_stage[c][FILL_STAGES-1]) buffer[fill_stage[c][FILL_STAGES-1].index] <= fill_stage[c][FILL_STAGES-1].data;
+    end
+
+    assign write_word[c] = buffer[write_beat[c]];
+  end
+
+  always_ff @(posedge clk_mem or posedge rst_mem) begin
+    if (rst_mem) write_done_stage <= '0;
+    else         write_done_stage <= {write_done_stage[0], write_done[0] || write_done[1]};
   end
 
   // loader
@@ -508,8 +552,8 @@ module mem_core
     .wdata_valid, .wdata_ready, .wdata,
     .rdata_space(6'd32 - rdata_level), .rdata_empty(rdata_level == '0),
     .req_valid(loader_valid), .req_ready(loader_granted), .req(loader_req), .req_channel(loader_channel),
-    .write_beat(write_beat[0] | write_beat[1]), .write_word,
-    .write_done(write_done[0] || write_done[1]), .read_done(loader_read_done),
+    .fill_valid, .fill_index, .fill_word,
+    .write_done(write_done_stage[1]), .read_done(loader_read_done),
     .done_valid(done_push), .done_ready(done_space)
   );
 

@@ -1,7 +1,7 @@
 // Host bulk access: each command is cut at 64-byte line boundaries into single
 // bursts. One burst is outstanding at a time, so read words come back in order
-// from either channel and a write burst can take its words straight from the
-// staging registers.
+// from either channel. A write burst's words go ahead of its request into a
+// buffer beside the channel that will write them.
 module mem_loader
   import jcr_pkg::*;
   import mem_pkg::*;
@@ -29,8 +29,9 @@ module mem_loader
   output chan_req_t   req,
   output logic        req_channel,
 
-  input  logic [3:0]  write_beat,
-  output logic [31:0] write_word,
+  output logic        fill_valid,
+  output logic [3:0]  fill_index,
+  output logic [31:0] fill_word,
   input  logic        write_done,
   input  logic        read_done,
 
@@ -48,8 +49,8 @@ module mem_loader
   logic [4:0]  filled;
   logic        filling;    // FILL with words still to take, kept as a flag for the FIFO's ready
   logic [15:0] count;
-  logic [31:0] stage [16];
   logic        channel;
+  logic [1:0]  settle;
 
   // Registered, because the FIFO level comes through a Gray decode. Space
   // only grows while we wait, so a value one cycle old is safe.
@@ -70,9 +71,11 @@ module mem_loader
 
   assign cmd_ready   = state == IDLE && link_up;
   assign wdata_ready = filling;
-  assign req_valid   = state == ISSUE && (write_mode || space_ok);
+  assign req_valid   = state == ISSUE && (write_mode ? settle == '0 : space_ok);
   assign done_valid  = state == FINISH && (write_mode || drained);
-  assign write_word  = stage[write_beat];
+  assign fill_valid  = wdata_valid && filling;
+  assign fill_index  = filled[3:0];
+  assign fill_word   = wdata;
 
   assign req_channel   = channel;
   assign req.write     = write_mode;
@@ -83,10 +86,6 @@ module mem_loader
   assign req.bank      = word_addr[11:10];
   assign req.column    = {word_addr[9:5], word_addr[3:0]};
   assign req.last_word = 4'(chunk - 5'd1);
-
-  always_ff @(posedge clk) begin
-    if (wdata_valid && wdata_ready) stage[filled[3:0]] <= wdata;
-  end
 
   // command position, read only outside IDLE
   always_ff @(posedge clk) begin
@@ -117,7 +116,10 @@ module mem_loader
       filled     <= '0;
       filling    <= 1'b0;
       count      <= '0;
+      settle     <= '0;
     end else begin
+      if (settle != '0) settle <= settle - 1'b1;
+
       case (state)
         IDLE: if (cmd_valid && cmd_ready) begin
           write_mode <= cmd_write;
@@ -136,7 +138,12 @@ module mem_loader
             filled  <= filled + 1'b1;
             filling <= filled + 1'b1 != chunk;
           end
-          if (filled == chunk)            state <= ISSUE;
+          // the write buffer is three registers away, so the request waits
+          // until the last word has landed
+          if (filled == chunk) begin
+            state  <= ISSUE;
+            settle <= 2'd3;
+          end
         end
 
         ISSUE: if (req_valid && req_ready) begin
