@@ -179,7 +179,7 @@ module sdram_ctrl
   logic [RET_AW:0] credits_next;
   logic            credit_ok;
   logic            read_q;
-  logic [4:0]      read_words_q;
+  logic [4:0]      read_words_q, read_debit;
 
   // init and refresh
   logic        run;
@@ -756,9 +756,11 @@ module sdram_ctrl
   // Source, epoch and tag of each READ wait in a small memory until its last
   // word is captured, so only the valid and last bits travel down the capture
   // pipe. READs are at least three cycles apart, which keeps fewer than nine
-  // bursts in flight. The pipe starts from read_q and a copy of the head taken
-  // in every cycle, a cycle after the READ and one stage shorter, which keeps
-  // the command choice's fan-out to a few registers.
+  // bursts in flight. The pipe starts from a registered copy of the READ and
+  // of the head, a cycle after the READ and one stage shorter, which keeps the
+  // command choice's fan-out to a few registers. The copy has a keep block of
+  // its own, so it is not merged with read_q, which the command choice reads.
+  (* keep *) logic     capture_start;
   logic [PIPE_LEN-1:0] pipe_valid, pipe_last;
   logic                run_valid, run_last;
   logic [3:0]          run_beat, read_last;
@@ -772,13 +774,19 @@ module sdram_ctrl
     read_last_word_q <= queue[0].last_word;
   end
 
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) capture_start <= 1'b0;
+    else     capture_start <= issue_read;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       run_valid  <= 1'b0;
       pipe_valid <= '0;
       flight_wr  <= '0;
     end else begin
-      if (read_q) begin
+      if (capture_start) begin
         pipe_valid[0] <= 1'b1;
         run_valid     <= read_last_word_q != '0;
         flight_wr     <= flight_wr + 1'b1;
@@ -791,7 +799,7 @@ module sdram_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (read_q) begin
+    if (capture_start) begin
       flight_mem[flight_wr] <= read_info_q;
       pipe_last[0] <= read_last_word_q == '0;
       run_beat     <= 4'd1;
@@ -817,8 +825,9 @@ module sdram_ctrl
   localparam int RET_W = $bits(chan_ret_t);
 
   logic [RET_W+5:0] ret_mem [RETURN_DEPTH];
-  logic [RET_AW:0]  ret_wr_ptr, ret_rd_ptr;
+  logic [RET_AW:0]  ret_wr_ptr, ret_rd_ptr, ret_wr_next;
   logic             ret_push, ret_load, ret_load_q;
+  logic             ret_waiting, waiting_if_load, waiting_if_keep;
   logic [3:0]       flight_rd, captured_beat;
   logic [2:0]       captured_source;
   logic             captured_epoch, captured_last;
@@ -836,9 +845,14 @@ module sdram_ctrl
   (* keep *) logic ret_take;
 
   assign ret_take = ret_valid && (ret_onehot & source_busy) == '0;
-  assign ret_load = ret_wr_ptr != ret_rd_ptr && (!ret_valid || ret_take);
+  assign ret_load = ret_waiting && (!ret_valid || ret_take);
 
-  assign credits_next = credits + (RET_AW + 1)'(ret_load_q) - (read_q ? (RET_AW + 1)'(read_words_q) : '0);
+  // whether the RAM holds a word next cycle, for both outcomes of the load
+  assign ret_wr_next     = ret_wr_ptr + (RET_AW + 1)'(ret_push);
+  assign waiting_if_load = ret_wr_next != ret_rd_ptr + 1'b1;
+  assign waiting_if_keep = ret_wr_next != ret_rd_ptr;
+
+  assign credits_next = credits + (RET_AW + 1)'(ret_load_q) - (RET_AW + 1)'(read_debit);
 
   always_ff @(posedge clk) begin
     if (ret_push) begin
@@ -857,13 +871,15 @@ module sdram_ctrl
       flight_rd     <= '0;
       captured_beat <= '0;
       ret_valid     <= 1'b0;
+      ret_waiting   <= 1'b0;
       ret_load_q    <= 1'b0;
-      read_q        <= 1'b0;
+      read_debit    <= '0;
       credits       <= (RET_AW + 1)'(RETURN_DEPTH);
       credit_ok     <= 1'b1;
     end else begin
+      ret_wr_ptr  <= ret_wr_next;
+      ret_waiting <= ret_load ? waiting_if_load : waiting_if_keep;
       if (ret_push) begin
-        ret_wr_ptr    <= ret_wr_ptr + 1'b1;
         captured_beat <= captured_last ? 4'd0 : captured_beat + 1'b1;
         if (captured_last) flight_rd <= flight_rd + 1'b1;
       end
@@ -871,10 +887,16 @@ module sdram_ctrl
       if (ret_load)      ret_valid <= 1'b1;
       else if (ret_take) ret_valid <= 1'b0;
       ret_load_q  <= ret_load;
-      read_q      <= issue_read;
+      read_debit  <= issue_read ? head_words : '0;
       credits     <= credits_next;
       credit_ok   <= credits_next >= (RET_AW + 1)'(16);
     end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) read_q <= 1'b0;
+    else     read_q <= issue_read;
   end
 
   // statistics
