@@ -120,6 +120,16 @@ arrival included.
      - 4
      - none, the loader reserves room before each burst
      - 3 cycles before the read FIFO write
+   * - loader write words, loader to the write buffer beside each channel
+     - mem
+     - 3
+     - none, a burst is requested only after its last word has landed
+     - 3 cycles before the request
+   * - end of a write burst, both channels to the loader
+     - mem
+     - 2
+     - none
+     - 2 cycles before the loader plans the next burst
    * - register requests and responses, each crossing to its target
      - target
      - 3 each way
@@ -147,6 +157,28 @@ starts at a count of zero, and a freed pointer of 300 that was still on the way
 from before the reset cannot lower the new count. The sched unit testbench
 sends such reports after a reset of every ring and checks that the scheduler
 never counts more freed entries than the ring has freed.
+
+Line requests
+-------------
+
+Each port's line request FIFO sits beside the arbiter that reads it, and its
+write side is in the same place. A request leaves a register beside the port and
+reaches the write side through two middle registers and an arrival register, all
+clocked by clk_tx. The sender counts the requests it has sent in the current
+session, and it accepts a request from the refill DMA only while that count,
+less the freed count that the write side last reported, is below 16, the depth
+of the FIFO. The write side reports the freed count (the requests it has written
+less the FIFO's registered level), its link state and its session epoch through
+four more registers, and the room flag is registered once more, so the sender
+sees a freed entry five cycles after the write side does.
+
+A session starts from a count of zero when the sender sees the link up, and the
+write side steps its epoch each time its link comes up. A request that carries
+another epoch, or that arrives while the link is down, is dropped at the write
+side. A mem reset therefore loses the requests on the way, as it loses those in
+the FIFO, and the port flushes them with the rest of its traffic. A tx reset
+clears both ends and every stage at once. A simulation assertion stops the run
+if a request ever meets a full FIFO with its link up.
 
 Memory return
 -------------
@@ -178,33 +210,16 @@ FIFO's registered level is 13 or less, which leaves room for the pushes that the
 level may not show yet. Stale words are taken and dropped, and while the link is
 down they are taken whether or not the FIFO has room.
 
-Loader words need no credit, because the loader asks for a burst only when its
+A loader write burst takes its words from a buffer of 16 words beside the
+channel that writes them. The loader sends each word there as it takes it from
+the host, and it asks for the burst only once the last word has landed, so the
+controller reads its write data in its own corner.
+
+Loader read words need no credit, because the loader asks for a burst only when its
 read FIFO has room for the whole burst. Only one loader burst is in flight, so
 the two channels never deliver loader words in the same cycle. The burst's done
 mark is taken from its last word where that word is pushed, so the loader sees
 the word in the FIFO level before it plans the next burst.
-
-Line requests
--------------
-
-Each port's line request FIFO sits beside the arbiter that reads it, and its
-write side is in the same place. A request leaves a register beside the port and
-reaches the write side through two middle registers and an arrival register, all
-clocked by clk_tx. The sender counts the requests it has sent in the current
-session, and it accepts a request from the refill DMA only while that count,
-less the freed count that the write side last reported, is below 16, the depth
-of the FIFO. The write side reports the freed count (the requests it has written
-less the FIFO's registered level), its link state and its session epoch through
-four more registers. The room flag is a register, so a request is accepted at
-most five cycles after room appears.
-
-A session starts from a count of zero when the sender sees the link up, and the
-write side steps its epoch each time its link comes up. A request that carries
-another epoch, or that arrives while the link is down, is dropped at the write
-side. A mem reset therefore loses the requests on the way, as it loses those in
-the FIFO, and the port flushes them with the rest of its traffic. A tx reset
-clears both ends and every stage at once. A simulation assertion stops the run
-if a request ever meets a full FIFO with its link up.
 
 The regions guide the placer. ``flow/floorplan.py`` gives them to nextpnr as
 placement regions for slice cells only (LUTs, flip-flops and LUT RAM) and checks
