@@ -47,7 +47,7 @@ module mem_loader
   logic [15:0] words_left;
   logic [4:0]  chunk;
   logic [4:0]  filled;
-  logic        filling;    // FILL with words still to take, kept as a flag for the FIFO's ready
+  logic        filling;    // FILL with words still to take
   logic [15:0] count;
   logic        channel;
   logic [1:0]  settle;
@@ -66,14 +66,33 @@ module mem_loader
     end
   end
 
+  // A write word is seen in one cycle and taken in the next, because the
+  // FIFO's valid comes late through its link logic. The FIFO holds the word
+  // until it is taken, and takes are at least two cycles apart, several times
+  // the bridge's word rate. A word seen just before a host reset may be
+  // counted without data, but that burst is then dropped.
+  logic word_seen, took, take;
+
+  assign take = word_seen && filling && !took;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      word_seen <= 1'b0;
+      took      <= 1'b0;
+    end else begin
+      word_seen <= wdata_valid;
+      took      <= take;
+    end
+  end
+
   logic [4:0] line_room;
   assign line_room = 5'd16 - {1'b0, word_addr[3:0]};
 
   assign cmd_ready   = state == IDLE && link_up;
-  assign wdata_ready = filling;
+  assign wdata_ready = take;
   assign req_valid   = state == ISSUE && (write_mode ? settle == '0 : space_ok);
   assign done_valid  = state == FINISH && (write_mode || drained);
-  assign fill_valid  = wdata_valid && filling;
+  assign fill_valid  = take;
   assign fill_index  = filled[3:0];
   assign fill_word   = wdata;
 
@@ -134,7 +153,7 @@ module mem_loader
         end
 
         FILL: begin
-          if (wdata_valid && wdata_ready) begin
+          if (take) begin
             filled  <= filled + 1'b1;
             filling <= filled + 1'b1 != chunk;
           end
