@@ -703,39 +703,47 @@ module sdram_ctrl
     end
   end
 
-  // write data: beat 0 is presented while idle, so the word for a WRITE is
-  // already on write_word in the cycle the command is chosen. The last beat
-  // is flagged a cycle ahead, so the WRITE only selects between two values
-  // worked out from registers.
-  logic       write_run, write_final;
-  logic [3:0] write_last;
+  // Write data. Beat 0 is presented while idle, so the word for a WRITE is
+  // already on write_word in the cycle the command is chosen. The rest of the
+  // burst runs from a kept copy of the WRITE a cycle later, which presents
+  // beat 1 in that cycle, so the command choice only loads that copy, the
+  // output enable and WE. A WRITE of one word reports its end a cycle later
+  // than a longer one would.
+  (* keep *) logic write_start;
+  logic            write_run, write_final, run_now, final_now;
+  logic [3:0]      write_last, head_last_q, beat_q, beat_now, last_now;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) write_start <= 1'b0;
+    else     write_start <= issue_write;
+  end
+
+  always_ff @(posedge clk) head_last_q <= queue[0].last_word;
+
+  assign run_now    = write_start ? head_last_q != '0 : write_run;
+  assign final_now  = write_start ? head_last_q == 4'd1 : write_final;
+  assign beat_now   = write_start ? 4'd1 : beat_q;
+  assign last_now   = write_start ? head_last_q : write_last;
+  assign write_beat = beat_now;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       write_run   <= 1'b0;
       write_final <= 1'b0;
-      write_beat  <= '0;
+      beat_q      <= '0;
       write_done  <= 1'b0;
       pin_dq_oe   <= 1'b0;
     end else begin
-      pin_dq_oe <= issue_write || write_run;
-      if (issue_write) begin
-        write_run   <= queue[0].last_word != '0;
-        write_final <= queue[0].last_word == 4'd1;
-        write_beat  <= {3'b000, queue[0].last_word != '0};
-        write_done  <= queue[0].last_word == '0;
-      end else begin
-        write_run   <= write_run && !write_final;
-        write_final <= write_beat + 1'b1 == write_last;
-        write_beat  <= write_run && !write_final ? write_beat + 1'b1 : '0;
-        write_done  <= write_run && write_final;
-      end
+      pin_dq_oe   <= issue_write || run_now;
+      write_run   <= run_now && !final_now;
+      write_final <= beat_now + 1'b1 == last_now;
+      beat_q      <= run_now && !final_now ? beat_now + 1'b1 : '0;
+      write_done  <= (write_start && head_last_q == '0) || (run_now && final_now);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_write) write_last <= queue[0].last_word;
-  end
+  always_ff @(posedge clk) write_last <= last_now;
 
   always_ff @(posedge clk) pin_dq <= write_word;
 
@@ -908,7 +916,7 @@ module sdram_ctrl
       stat_refresh     <= 1'b0;
     end else begin
       stat_read_words  <= read_q ? read_words_q : '0;
-      stat_write_words <= issue_write ? head_words : '0;
+      stat_write_words <= write_start ? {1'b0, head_last_q} + 5'd1 : '0;
       stat_activate    <= cmd_activate;
       stat_refresh     <= cmd_refresh;
     end
