@@ -41,21 +41,30 @@ kept copy of `read_q` and a registered copy of the head, one stage shorter. The
 turn timer reloads only from the running read burst, which always follows the
 READ. The precharge flag after a burst compares the timer and the hold
 separately instead of through their maximum, whose carry chain had been on the
-seed 1 path. The last write beat is flagged a cycle ahead (f534487). The return
-FIFO keeps whether it holds a word as a register worked out for both outcomes
-of the load, and the credit count subtracts a registered debit (1e52cf3). The
-mem unit testbench gives the same cycle counts before and after each of these.
+seed 1 path (102edbb). The return FIFO keeps whether it holds a word as a
+register worked out for both outcomes of the load, and the credit count
+subtracts a registered debit (1e52cf3). The mem unit testbench gives the same
+cycle counts before and after each of these.
 
-Two paths were structural. The loader's staging registers were read by both
-controllers through the beat number each sent back, so on seed 1 of 2ed4ae1 the
-controller's `issue_write` was drawn towards the loader and the path into
-`pin_we_n` had 2.19 and 2.04 ns of routing. Write words now go to a buffer
+The write side took three steps. The loader's staging registers were read by
+both controllers through the beat number each sent back, so on seed 1 of
+2ed4ae1 the controller's `issue_write` was drawn towards the loader and the path
+into `pin_we_n` had 2.19 and 2.04 ns of routing. Write words now go to a buffer
 beside each channel through three registers before the burst is requested
-(0c7b107). Each port's landing FIFOs compared their pointers in front of the
-pop (seed 2 of 2ed4ae1, 176.27 MHz), and now keep the compare of the next cycle
-in a register (99a36e0). One more change touches a shared file: `async_fifo`
-now selects the level plus one with the push instead of adding the push, which
-took the link-ready term off the level's carry chain (seed 3 of f534487).
+(0c7b107). On seed 1 of 1e52cf3 the write data FIFO's link-ready term then
+reached the loader's fill count enable through the FIFO's valid (five LUTs, 4.4
+ns of routing), so the loader now registers the valid and takes the word a
+cycle later, one word every two cycles at most (1429241). That left
+`issue_write` into `pin_we_n` on seed 1 again, with 2.13 and 1.95 ns of routing,
+because the write state was now drawn to the write buffers. The write burst now
+runs from a kept copy of the WRITE a cycle later, which presents beat 1 itself,
+so the WRITE loads only that copy, the output enable and WE (8d3f34a).
+
+Each port's landing FIFOs compared their pointers in front of the pop (seed 2
+of 2ed4ae1, 176.27 MHz), and now keep the compare of the next cycle in a
+register (99a36e0). One change touches a shared file: `async_fifo` now selects
+the level plus one with the push instead of adding the push, which took the
+link-ready term off the level's carry chain (seed 3 of f534487).
 
 ## Figures
 
@@ -70,44 +79,45 @@ clk_mem of `mem_core` in MHz against the 178 MHz margin target.
 | 2ed4ae1 | descriptor merge in alternate cycles | 154.51 | 176.27 | 186.12 |
 | 99a36e0 | landing FIFO ready flags | 184.03 | 179.82 | 175.81 |
 | 1e52cf3 | loader write buffers, return FIFO flags | 175.78 | 180.15 | 179.50 |
+| 1429241 | loader takes a write word a cycle after seeing it | 167.90 | 185.46 | 178.64 |
+| 8d3f34a | write burst from a kept copy of the WRITE | 187.34 | 187.02 | 185.39 |
 
 ```
-ERROR: Max frequency for clock   'clk_mem': 175.78 MHz (FAIL at 178.03 MHz)
-Info: Max frequency for clock   'clk_mem': 180.15 MHz (PASS at 178.03 MHz)
-Info: Max frequency for clock   'clk_mem': 179.50 MHz (PASS at 178.03 MHz)
+Info: Max frequency for clock   'clk_mem': 187.34 MHz (PASS at 178.03 MHz)
+Info: Max frequency for clock   'clk_mem': 187.02 MHz (PASS at 178.03 MHz)
+Info: Max frequency for clock   'clk_mem': 185.39 MHz (PASS at 178.03 MHz)
 ```
 
-1e52cf3 meets the margin on seeds 2 and 3. The seed-to-seed spread is as large
-as most single changes (2ed4ae1 gave 154.51 and 186.12), so no step above is
-judged on one seed. The worst paths of 1e52cf3 no longer share a cause: on seed
-1 the loader write data FIFO's link-ready term reaches the loader's fill count
-enable through the FIFO's valid (five LUTs, 4.4 ns of routing), on seed 2 a
-port's landing pointer increment feeds the next-cycle compare, and on seed 3 the
-32-bit adder of the counter RAM in `mem_regs` sits between two LUT RAM
-accesses. A loader change that worked out the fill flags a cycle ahead
-(7392ddf, not kept) gave 181.29 on seed 1 but 168.75 on seed 2, where it put
-the chunk size compare of the plan step into the flag, so it was dropped.
+8d3f34a meets the margin on all three seeds. The seed-to-seed spread was as
+large as most single changes (2ed4ae1 gave 154.51 and 186.12), so no step above
+was judged on one seed. The worst paths of 8d3f34a are back inside the
+controller's queue, from a queue entry into the plan choice (seed 1) and into
+the row compare (seed 2), each 1.29 ns of logic and about 4.05 ns of routing, and on
+seed 3 in the 32-bit adder between the two LUT RAM accesses of the counters in
+`mem_regs`. A loader change that worked out the fill flags a cycle ahead
+(7392ddf, not kept) gave 181.29 on seed 1 but 168.75 on seed 2, where it put the
+chunk size compare of the plan step into the flag, so it was dropped.
 
-The other clocks of `mem_core` on 1e52cf3: clk_tx 202.88, 179.08 and 187.58
-against 167 (the line request links are now in it), clk_sched 244.08, 204.58
-and 220.46 against 113, and clk_host 201.37, 242.60 and 234.14 against 80.
+The other clocks of `mem_core` on 8d3f34a: clk_tx 196.04, 204.71 and 189.25
+against 167 (the line request links are now in it), clk_sched 219.83, 223.91
+and 211.51 against 113, and clk_host 225.07, 208.64 and 222.67 against 80.
 
 The links add flip-flops, most of them in the four line request links (four
-stages of 42 bits out and 7 bits back for each port). The loader's 16 staging registers became
-two LUT RAM buffers.
+stages of 42 bits out and 7 bits back for each port). The loader's 16 staging
+registers became two LUT RAM buffers.
 
-| Cells | 737a5d3 | 1e52cf3 |
+| Cells | 737a5d3 | 8d3f34a |
 |---|---|---|
-| TRELLIS_FF | 4,235 | 5,431 |
-| TRELLIS_COMB | 8,586 | 9,109 |
+| TRELLIS_FF | 4,235 | 5,435 |
+| TRELLIS_COMB | 8,586 | 9,167 |
 | TRELLIS_RAMW | 327 | 361 |
 
 ## Checks
 
 The mem unit testbench passes on power-up seeds 1 and 2. It gained a step that
 holds the descriptor response back for 4 us and then takes one word in four,
-which fills the response FIFO (313 cycles with a picked word held for room on
-1e52cf3). Two faults were planted in copies of the tree outside the repository.
+which fills the response FIFO (314 cycles with a picked word held for room on
+8d3f34a). Two faults were planted in copies of the tree outside the repository.
 With the line request sender allowed 24 requests instead of 16 (on 5982b5d),
 the overflow assertion stops the run. With the descriptor merge's room flag
 always set (on 2ed4ae1), the stall step loses descriptors.
@@ -117,10 +127,16 @@ always set (on 2ed4ae1), the stall step loses descriptors.
 ERROR at 504353000 ns: 43 descriptor fetches unanswered after the stall
 ```
 
-On 1e52cf3 lint is clean, every unit testbench passes on power-up seeds 1 and
-2, and `smoke` and 56 of the 57 other top-level scenarios but the full-length
-ones pass. `review_zero_quanta_stale_post` fails as listed in
-`tests/known_misses.tsv`.
+On 8d3f34a lint is clean, the mem unit testbench passes on power-up seeds 1
+and 2, and `smoke` and 56 of the 57 other top-level scenarios but the
+full-length ones pass. `review_zero_quanta_stale_post` fails as listed in
+`tests/known_misses.tsv`. The other unit testbenches, which do not contain the
+memory unit, last ran on 1e52cf3 with the changed `async_fifo` and passed on
+both seeds.
+
+The mem unit testbench offers a write word in every host cycle, four times the bridge's
+rate, so the slower take of 1429241 shows there: its four rows load by 602 us
+instead of 481 us.
 
 ## Not run
 
