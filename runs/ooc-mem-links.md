@@ -127,12 +127,13 @@ always set (on 2ed4ae1), the stall step loses descriptors.
 ERROR at 504353000 ns: 43 descriptor fetches unanswered after the stall
 ```
 
-On 8d3f34a lint is clean, the mem unit testbench passes on power-up seeds 1
-and 2, and `smoke` and 56 of the 57 other top-level scenarios but the
-full-length ones pass. `review_zero_quanta_stale_post` fails as listed in
-`tests/known_misses.tsv`. The other unit testbenches, which do not contain the
-memory unit, last ran on 1e52cf3 with the changed `async_fifo` and passed on
-both seeds.
+The same tests were run again on 421b092, this branch merged with main at
+ceaf885 (the launch planner). Lint is clean, every unit testbench passes on
+power-up seeds 1 and 2, and `smoke` and 56 of the 57 other top-level scenarios
+but the full-length ones pass. `review_zero_quanta_stale_post` fails as listed
+in `tests/known_misses.tsv`. The three out-of-context runs of 421b092 give the
+figures of 8d3f34a to the hundredth, since the memory unit's files did not
+change in the merge.
 
 The mem unit testbench offers a write word in every host cycle, four times the bridge's
 rate, so the slower take of 1429241 shows there: its four rows load by 602 us
