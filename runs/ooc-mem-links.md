@@ -132,8 +132,8 @@ ceaf885 (the launch planner). Lint is clean, every unit testbench passes on
 power-up seeds 1 and 2, and `smoke` and 56 of the 57 other top-level scenarios
 but the full-length ones pass. `review_zero_quanta_stale_post` fails as listed
 in `tests/known_misses.tsv`. The three out-of-context runs of 421b092 give the
-figures of 8d3f34a to the hundredth, since the memory unit's files did not
-change in the merge.
+figures of 8d3f34a to the hundredth, since the merge added only types that the
+memory unit does not use.
 
 The mem unit testbench offers a write word in every host cycle, four times the bridge's
 rate, so the slower take of 1429241 shows there: its four rows load by 602 us
