@@ -57,7 +57,7 @@ module sdram_ctrl
   localparam logic [12:0] MODE_WORD = 13'b000_0_00_011_0_111;
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int PIPE_LEN    = READ_CAPTURE + 3;
+  localparam int PIPE_LEN    = READ_CAPTURE + 2;
   localparam int RET_AW      = $clog2(RETURN_DEPTH);
 
   typedef enum logic [2:0] {
@@ -179,7 +179,7 @@ module sdram_ctrl
   logic [RET_AW:0] credits_next;
   logic            credit_ok;
   logic            read_q;
-  logic [4:0]      read_words_q;
+  logic [4:0]      read_words_q, read_debit;
 
   // init and refresh
   logic        run;
@@ -625,21 +625,24 @@ module sdram_ctrl
           if (burst_bank[b])          wait_pre[b] <= pre_after_burst[b];
           else if (wait_pre[b] != '0) wait_pre[b] <= wait_pre[b] - 1'b1;
 
-          // timers at one or below, and the bank untouched this cycle
+          // Timers at one or below, and the bank untouched this cycle. After
+          // a burst the wait is the larger of wait_pre - 1 and the hold, which
+          // is at most one exactly when wait_pre is at most two and the hold
+          // at most one, so the compare of the two stays off this flag.
           act_ok[b] <= plan_enable && !(precharge_bank[b] || cmd_refresh) && wait_act[b] <= 4'd2;
-          pre_ok[b] <= plan_enable && !(precharge_bank[b] || cmd_refresh)
-                    && (burst_bank[b] ? pre_after_burst[b] <= 5'd1 : wait_pre[b] <= 5'd2);
+          pre_ok[b] <= plan_enable && !(precharge_bank[b] || cmd_refresh) && wait_pre[b] <= 5'd2
+                    && !(burst_bank[b] && queue_hold[0] > 5'd1);
         end
       end
 
       if (wait_turn != '0) wait_turn <= wait_turn - 1'b1;
-      if (issue_read || (burst_active && burst_read)) wait_turn <= 3'(READ_TO_WRITE - 1);
+      if (burst_active && burst_read) wait_turn <= 3'(READ_TO_WRITE - 1);
 
       if (burst_left != '0) burst_left <= burst_left - 1'b1;
       burst_end <= burst_active && burst_left == 4'd1;
       if (take_rw) begin
         burst_active <= 1'b1;
-        burst_read   <= issue_read;
+        burst_read   <= !queue[0].write;
         burst_select <= head_select;
         burst_left   <= queue[0].last_word;
         burst_end    <= queue[0].last_word == '0;
@@ -700,42 +703,47 @@ module sdram_ctrl
     end
   end
 
-  // write data: beat 0 is presented while idle, so the word for a WRITE is
-  // already on write_word in the cycle the command is chosen
-  logic       write_run;
-  logic [3:0] write_last;
+  // Write data. Beat 0 is presented while idle, so the word for a WRITE is
+  // already on write_word in the cycle the command is chosen. The rest of the
+  // burst runs from a kept copy of the WRITE a cycle later, which presents
+  // beat 1 in that cycle, so the command choice only loads that copy, the
+  // output enable and WE. A WRITE of one word reports its end a cycle later
+  // than a longer one would.
+  (* keep *) logic write_start;
+  logic            write_run, write_final, run_now, final_now;
+  logic [3:0]      write_last, head_last_q, beat_q, beat_now, last_now;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) write_start <= 1'b0;
+    else     write_start <= issue_write;
+  end
+
+  always_ff @(posedge clk) head_last_q <= queue[0].last_word;
+
+  assign run_now    = write_start ? head_last_q != '0 : write_run;
+  assign final_now  = write_start ? head_last_q == 4'd1 : write_final;
+  assign beat_now   = write_start ? 4'd1 : beat_q;
+  assign last_now   = write_start ? head_last_q : write_last;
+  assign write_beat = beat_now;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      write_run       <= 1'b0;
-      write_beat      <= '0;
-      write_done      <= 1'b0;
-      pin_dq_oe  <= 1'b0;
+      write_run   <= 1'b0;
+      write_final <= 1'b0;
+      beat_q      <= '0;
+      write_done  <= 1'b0;
+      pin_dq_oe   <= 1'b0;
     end else begin
-      write_done     <= 1'b0;
-      pin_dq_oe <= issue_write || write_run;
-      if (issue_write) begin
-        if (queue[0].last_word == '0) begin
-          write_done <= 1'b1;
-        end else begin
-          write_run  <= 1'b1;
-          write_beat <= 4'd1;
-        end
-      end else if (write_run) begin
-        if (write_beat == write_last) begin
-          write_run  <= 1'b0;
-          write_beat <= '0;
-          write_done <= 1'b1;
-        end else begin
-          write_beat <= write_beat + 1'b1;
-        end
-      end
+      pin_dq_oe   <= issue_write || run_now;
+      write_run   <= run_now && !final_now;
+      write_final <= beat_now + 1'b1 == last_now;
+      beat_q      <= run_now && !final_now ? beat_now + 1'b1 : '0;
+      write_done  <= (write_start && head_last_q == '0) || (run_now && final_now);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_write) write_last <= queue[0].last_word;
-  end
+  always_ff @(posedge clk) write_last <= last_now;
 
   always_ff @(posedge clk) pin_dq <= write_word;
 
@@ -756,12 +764,29 @@ module sdram_ctrl
   // Source, epoch and tag of each READ wait in a small memory until its last
   // word is captured, so only the valid and last bits travel down the capture
   // pipe. READs are at least three cycles apart, which keeps fewer than nine
-  // bursts in flight.
+  // bursts in flight. The pipe starts from a registered copy of the READ and
+  // of the head, a cycle after the READ and one stage shorter, which keeps the
+  // command choice's fan-out to a few registers. The copy has a keep block of
+  // its own, so it is not merged with read_q, which the command choice reads.
+  (* keep *) logic     capture_start;
   logic [PIPE_LEN-1:0] pipe_valid, pipe_last;
   logic                run_valid, run_last;
   logic [3:0]          run_beat, read_last;
   logic [19:0]         flight_mem [16];
   logic [3:0]          flight_wr;
+  logic [19:0]         read_info_q;
+  logic [3:0]          read_last_word_q;
+
+  always_ff @(posedge clk) begin
+    read_info_q      <= {head_source, head_epoch, head_tag};
+    read_last_word_q <= queue[0].last_word;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) capture_start <= 1'b0;
+    else     capture_start <= issue_read;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -769,9 +794,9 @@ module sdram_ctrl
       pipe_valid <= '0;
       flight_wr  <= '0;
     end else begin
-      if (issue_read) begin
+      if (capture_start) begin
         pipe_valid[0] <= 1'b1;
-        run_valid     <= queue[0].last_word != '0;
+        run_valid     <= read_last_word_q != '0;
         flight_wr     <= flight_wr + 1'b1;
       end else begin
         pipe_valid[0] <= run_valid;
@@ -782,12 +807,12 @@ module sdram_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (issue_read) begin
-      flight_mem[flight_wr] <= {head_source, head_epoch, head_tag};
-      pipe_last[0] <= queue[0].last_word == '0;
+    if (capture_start) begin
+      flight_mem[flight_wr] <= read_info_q;
+      pipe_last[0] <= read_last_word_q == '0;
       run_beat     <= 4'd1;
-      run_last     <= queue[0].last_word == 4'd1;
-      read_last    <= queue[0].last_word;
+      run_last     <= read_last_word_q == 4'd1;
+      read_last    <= read_last_word_q;
     end else begin
       pipe_last[0] <= run_last;
       if (run_valid) begin
@@ -808,8 +833,9 @@ module sdram_ctrl
   localparam int RET_W = $bits(chan_ret_t);
 
   logic [RET_W+5:0] ret_mem [RETURN_DEPTH];
-  logic [RET_AW:0]  ret_wr_ptr, ret_rd_ptr;
+  logic [RET_AW:0]  ret_wr_ptr, ret_rd_ptr, ret_wr_next;
   logic             ret_push, ret_load, ret_load_q;
+  logic             ret_waiting, waiting_if_load, waiting_if_keep;
   logic [3:0]       flight_rd, captured_beat;
   logic [2:0]       captured_source;
   logic             captured_epoch, captured_last;
@@ -827,9 +853,14 @@ module sdram_ctrl
   (* keep *) logic ret_take;
 
   assign ret_take = ret_valid && (ret_onehot & source_busy) == '0;
-  assign ret_load = ret_wr_ptr != ret_rd_ptr && (!ret_valid || ret_take);
+  assign ret_load = ret_waiting && (!ret_valid || ret_take);
 
-  assign credits_next = credits + (RET_AW + 1)'(ret_load_q) - (read_q ? (RET_AW + 1)'(read_words_q) : '0);
+  // whether the RAM holds a word next cycle, for both outcomes of the load
+  assign ret_wr_next     = ret_wr_ptr + (RET_AW + 1)'(ret_push);
+  assign waiting_if_load = ret_wr_next != ret_rd_ptr + 1'b1;
+  assign waiting_if_keep = ret_wr_next != ret_rd_ptr;
+
+  assign credits_next = credits + (RET_AW + 1)'(ret_load_q) - (RET_AW + 1)'(read_debit);
 
   always_ff @(posedge clk) begin
     if (ret_push) begin
@@ -848,13 +879,15 @@ module sdram_ctrl
       flight_rd     <= '0;
       captured_beat <= '0;
       ret_valid     <= 1'b0;
+      ret_waiting   <= 1'b0;
       ret_load_q    <= 1'b0;
-      read_q        <= 1'b0;
+      read_debit    <= '0;
       credits       <= (RET_AW + 1)'(RETURN_DEPTH);
       credit_ok     <= 1'b1;
     end else begin
+      ret_wr_ptr  <= ret_wr_next;
+      ret_waiting <= ret_load ? waiting_if_load : waiting_if_keep;
       if (ret_push) begin
-        ret_wr_ptr    <= ret_wr_ptr + 1'b1;
         captured_beat <= captured_last ? 4'd0 : captured_beat + 1'b1;
         if (captured_last) flight_rd <= flight_rd + 1'b1;
       end
@@ -862,10 +895,16 @@ module sdram_ctrl
       if (ret_load)      ret_valid <= 1'b1;
       else if (ret_take) ret_valid <= 1'b0;
       ret_load_q  <= ret_load;
-      read_q      <= issue_read;
+      read_debit  <= issue_read ? head_words : '0;
       credits     <= credits_next;
       credit_ok   <= credits_next >= (RET_AW + 1)'(16);
     end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) read_q <= 1'b0;
+    else     read_q <= issue_read;
   end
 
   // statistics
@@ -876,8 +915,8 @@ module sdram_ctrl
       stat_activate    <= 1'b0;
       stat_refresh     <= 1'b0;
     end else begin
-      stat_read_words  <= issue_read  ? head_words : '0;
-      stat_write_words <= issue_write ? head_words : '0;
+      stat_read_words  <= read_q ? read_words_q : '0;
+      stat_write_words <= write_start ? {1'b0, head_last_q} + 5'd1 : '0;
       stat_activate    <= cmd_activate;
       stat_refresh     <= cmd_refresh;
     end
