@@ -253,7 +253,7 @@ commit named in the README.
        ``planner_stale_post_zero_quanta`` (the last two with the bound of the
        first pause injected on port 0's head), each with the check that no
        frame leaves later than the model
-     - open. On the planner (628187b) f leaves at 410,008 and at 410,064, the
+     - open. On the planner (c645128) f leaves at 410,008 and at 410,064, the
        first cycle in which the drop counts, with 421,304 held on its head, and
        the zero-quanta case passes. With the injected bound both first frames
        leave at 451,200 instead of 420,176, because the planner has no group
@@ -275,7 +275,7 @@ commit named in the README.
        the second built with one more link stage on ports 0 and 2, every
        frame's first nibble on the pins checked against the model's launch
        time)
-     - passed on the planner (628187b): 84 frames on four ports each start in
+     - passed on the planner (c645128): 84 frames on four ports each start in
        the named cycle, with links of 4 registers on ports 0 and 2 and 3 on
        ports 1 and 3. A copy that adds the depth of 3 behind 4 registers fails
        it, ports 0 and 2 leaving 8 ns late. The pipeline model still has no
@@ -297,7 +297,7 @@ commit named in the README.
        sched and a mem reset 2 cycles after a decision on every port, each
        decided frame reported, the old streams ended at the reset), each
        checking every frame on the pins against the model's frames and its FCS
-     - passed on the planner (628187b). The RTL has no flush epoch. A port
+     - passed on the planner (c645128). The RTL has no flush epoch. A port
        restarts behind every decision made before its flush, so a decided frame
        leaves in its named cycle with its own bytes and report, and nothing
        written before the flush leaves after it. A copy that discards a
@@ -320,7 +320,7 @@ commit named in the README.
        and ``planner_credit_after_clear`` (the tx read pointer cleared 4 sched
        cycles after a sched release), with the check in every scenario that the
        scheduler's credits for each ring stay within 0 to 512
-     - passed on the planner (628187b). The scheduler counts the entries sent
+     - passed on the planner (c645128). The scheduler counts the entries sent
        in a session less the freed pointer, which it takes only once the
        handshake has brought the ring up. A copy that counts one return too
        many after a reset fails ``planner_old_credit`` (513 credits, the ring
@@ -340,7 +340,7 @@ commit named in the README.
        :doc:`launch_protocol`, counted in the credits, and used as the models'
        delays (the message model with two stages a link).
      - routed crossing and clock figures of the whole device on four seeds
-     - the planner RTL (628187b) has three-register links to the ports and
+     - the planner RTL (c645128) has three-register links to the ports and
        takes one more stage per port by a parameter, which
        ``planner_copy_without_depth`` runs on ports 0 and 2 in simulation. No
        routed run of it yet.

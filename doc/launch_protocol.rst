@@ -789,7 +789,7 @@ the cycle the model names, by the time base less the output register.
 Planner scenario results
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The results below are from commit 628187b. Each scenario was also run once on
+The results below are from commit c645128. Each scenario was also run once on
 a copy of that commit's RTL with the fault in the third column, to see its
 checks fail.
 
@@ -802,34 +802,34 @@ checks fail.
      - Fault planted in a copy
      - What failed there
    * - ``planner_credit_after_clear``
-     - passes, 108 frames, 36 s
+     - passes, 108 frames, 25 s
      - the scheduler takes a ring as up at its own release once it has been
        up before
      - 538 credits counted on every port, and the new streams never start.
        Without the hook the credit check stays silent.
    * - ``planner_old_credit``
-     - passes, 1,446 frames, ring at 511 entries, 83 s
+     - passes, 1,446 frames, ring at 511 entries, 65 s
      - one freed slot counted twice in every session after a reset
      - 513 credits, the ring reaches only 447 entries, frames missing
    * - ``planner_decision_after_flush``
-     - passes, 308 frames, 35 s
+     - passes, 308 frames, 26 s
      - the port discards a decision that reaches it after its flush
      - the decided frame never reaches the pins, frames differ from the
        model
    * - ``planner_post_across_reset``
-     - passes, 29 frames, 20 s
+     - passes, 29 frames, 13 s
      - the post FIFO and the post slots keep their posts across a restart
      - the frames after the reset leave up to 9.3 us late
    * - ``planner_stale_post_zero_quanta``
-     - fails, listed miss, 23 s
+     - fails, listed miss, 18 s
      - none, the design itself
      - both first frames leave at 451,200 instead of 420,176
    * - ``planner_link_drop_post``
-     - passes, 3 departures, 24 s
+     - passes, 3 departures, 16 s
      - a post holds its head while a peer is down or dropping
      - f leaves at 421,304 instead of 410,064
    * - ``planner_copy_without_depth``
-     - passes, 84 frames, 34 s
+     - passes, 84 frames, 26 s
      - a time copy behind 4 registers adds the depth of 3
      - 42 frames of ports 0 and 2 start 8 ns late on the pins
 
