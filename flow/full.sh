@@ -8,84 +8,124 @@ fi
 out=$1
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$out"
-summary=$out/summary.txt
-: > "$summary"
-failed=0
+record=$out/steps.tsv
+: > "$record"
+steps=()
 
-# Runs one step with its output in OUTDIR/NAME.log and adds a line to the summary.
+# Every step leaves its output in OUTDIR/NAME.log and one line in steps.tsv with its exit
+# status, its time and a note. tools/release_summary.py reads them back for the summary.
 step() {
   local name=$1
   shift
-  local start result
+  local start status
   start=$(date +%s)
-  echo "== $name"
-  if "$@" > "$out/$name.log" 2>&1; then
-    result=pass
-  else
-    result=FAIL
-    failed=1
-  fi
-  tail -5 "$out/$name.log"
-  printf '%-28s %-5s %6d s  %s\n' "$name" "$result" $(( $(date +%s) - start )) "$out/$name.log" >> "$summary"
+  echo "== $name started"
+  "$@" > "$out/$name.log" 2>&1
+  status=$?
+  printf '%s\t%s\t%s\t%s\n' "$name" "$status" "$(( $(date +%s) - start ))" "${note:-}" >> "$record"
+  echo "== $name ended with status $status"
+  return $status
 }
 
-missing() {
-  echo "$1"
-  return 1
+skip() {
+  printf '%s\tnot run\t0\t%s\n' "$1" "$2" >> "$record"
+  echo "== $1 not run: $2"
 }
 
-step synth make -C "$root" synth
-netlist=$root/build/synth/jcr_top.json
-committed_seed=$(cat "$root/flow/seed")
-other_seeds=$(printf '%s\n' 1 2 3 4 5 | grep -vx "$committed_seed" | head -3 | tr '\n' ' ')
+# A failed synthesis can leave an older netlist behind, which must not be used.
+steps+=(synth)
+netlist=""
+step synth bash "$root/flow/synth.sh" "$root/build/synth" && netlist=$root/build/synth/jcr_top.json
 
-# Everything after synthesis runs side by side: each of four seeds placed and routed twice
+# RTL testbench for the rate runs, built once and checked on smoke
+steps+=(smoke)
+step smoke env TB_OUT="$out/tb" bash "$root/tb/top/run.sh" smoke
+simulator=$out/tb/obj/tb_top
+
+# Everything below runs side by side: each of four seeds placed and routed twice
 # (timing-driven, and with timing-driven placement and routing turned off, which is the run that
 # has routed so far), coverage, the netlist smoke run, the four-state run and the full-length rate
-# runs, each rate run in a build folder of its own. A router that does not converge would run on,
-# so each place-and-route run gets three hours and a time-out fails the step. That limit, reached
-# so far by the timing-driven runs, sets the whole step's time; rate_quarter_second_69 takes
-# about 70 minutes.
-pnr_run() {
-  timeout 10800 bash "$root/flow/pnr.sh" "$netlist" "$out/$1" "$2" "${3:-}"
-}
-runs=""
+# runs. A router that does not converge would run on, so each place-and-route run gets three
+# hours and a time-out fails the step. That limit, reached so far by the timing-driven runs, sets
+# the whole step's time. rate_quarter_second_69 takes about 70 minutes.
+committed_seed=$(cat "$root/flow/seed")
+other_seeds=$(printf '%s\n' 1 2 3 4 5 | grep -vx "$committed_seed" | head -3 | tr '\n' ' ')
+runs=()
 for seed in $committed_seed $other_seeds; do
-  step "pnr_seed$seed" pnr_run "seed$seed" "$seed" &
-  step "pnr_seed${seed}_untimed" pnr_run "seed${seed}_untimed" "$seed" --no-tmdriv &
-  runs="$runs seed$seed seed${seed}_untimed"
+  for run in "seed$seed" "seed${seed}_untimed"; do
+    steps+=("pnr_$run")
+    runs+=("$run")
+    options=""
+    [ "$run" = "seed$seed" ] || options=--no-tmdriv
+    if [ -n "$netlist" ]; then
+      step "pnr_$run" timeout 10800 bash "$root/flow/pnr.sh" "$netlist" "$out/$run" "$seed" $options &
+    else
+      skip "pnr_$run" "no netlist, synthesis failed"
+    fi
+  done
 done
 
+steps+=(coverage netlist_smoke fourstate)
 step coverage bash "$root/flow/coverage.sh" "$out/coverage" &
-step netlist_smoke bash "$root/flow/netlist_sim.sh" "$out/netlist" &
+if [ -n "$netlist" ]; then
+  step netlist_smoke env NETLIST="$netlist" bash "$root/flow/netlist_sim.sh" "$out/netlist" &
+else
+  skip netlist_smoke "no netlist, synthesis failed"
+fi
 step fourstate bash "$root/flow/fourstate.sh" "$out/fourstate" &
 
-for name in rate_64_4port rate_68_4port rate_69_4port rate_69_4port_one_bank rate_1024_streams_one_port \
-    rate_aligned_sets rate_quarter_second_69; do
-  if [ -f "$root/tests/cases/top/$name.toml" ]; then
-    step "$name" env TB_TIME_LIMIT=14400 TB_OUT="$out/rates/$name" bash "$root/tb/top/run.sh" "$name" &
+# The named rate runs must exist, and any other rate_* scenario is run as well.
+rates="rate_64_4port rate_68_4port rate_69_4port rate_69_4port_one_bank rate_1024_streams_one_port"
+rates="$rates rate_aligned_sets rate_quarter_second_69"
+for file in "$root"/tests/cases/top/rate_*.toml; do
+  name=$(basename "$file" .toml)
+  [[ " $rates " == *" $name "* ]] || rates="$rates $name"
+done
+for name in $rates; do
+  steps+=("$name")
+  if [ ! -f "$root/tests/cases/top/$name.toml" ]; then
+    skip "$name" "no scenario tests/cases/top/$name.toml"
+  elif [ ! -x "$simulator" ] || [ ! -f "$out/tb/obj/digest" ]; then
+    skip "$name" "no testbench, the smoke step did not build it"
   else
-    step "$name" missing "no scenario tests/cases/top/$name.toml"
+    step "$name" env TB_TIME_LIMIT=14400 TB_OUT="$out/rates" TB_SIM="$simulator" \
+      bash "$root/tb/top/run.sh" "$name" &
   fi
 done
 wait
-# The steps above ran in subshells, so their failures are read back from the summary.
-grep -q " FAIL " "$summary" && failed=1
 
-logs=""
-for run in $runs; do
-  logs="$logs $out/$run/pnr.log"
+# The timing summary takes the committed seed's timing-driven run first.
+steps+=(timing crossings bitstream)
+logs=()
+for run in "${runs[@]}"; do
+  [ -f "$out/$run/pnr.log" ] && logs+=("$out/$run/pnr.log")
 done
-step timing python3 "$root/tools/timing_summary.py" $logs
+if [ -f "$out/seed$committed_seed/pnr.log" ]; then
+  step timing python3 "$root/tools/timing_summary.py" "${logs[@]}"
+else
+  skip timing "no log of the committed seed's timing-driven run"
+fi
 
 # Crossings and bitstream come from the committed seed's timing-driven run if it routed,
 # otherwise from its untimed run.
-chosen=seed$committed_seed
-grep -q "Routing complete" "$out/$chosen/pnr.log" 2>/dev/null || chosen=seed${committed_seed}_untimed
-echo "crossings and bitstream from $chosen" >> "$summary"
-step crossings python3 "$root/tools/crossings.py" "$out/$chosen/report.json" "$netlist"
-step bitstream ecppack --compress "$out/$chosen/jcr_top.config" "$out/jcr_top.bit"
+chosen=""
+for run in "seed$committed_seed" "seed${committed_seed}_untimed"; do
+  if [ -z "$chosen" ] && grep -q "Routing complete" "$out/$run/pnr.log" 2>/dev/null \
+      && [ -f "$out/$run/report.json" ] && [ -f "$out/$run/jcr_top.config" ]; then
+    chosen=$run
+  fi
+done
+if [ -n "$chosen" ]; then
+  note="from $chosen" step crossings python3 "$root/tools/crossings.py" "$out/$chosen/report.json" "$netlist"
+  rm -f "$out/jcr_top.bit"
+  note="from $chosen" step bitstream ecppack --compress "$out/$chosen/jcr_top.config" "$out/jcr_top.bit"
+else
+  skip crossings "no routed run of seed $committed_seed"
+  skip bitstream "no routed run of seed $committed_seed"
+fi
 
-echo "== summary ($summary)"
-cat "$summary"
-exit $failed
+python3 "$root/tools/release_summary.py" "$out" --synth "$root/build/synth" "${steps[@]}" > "$out/summary.md"
+status=$?
+cat "$out/summary.md"
+echo "summary written to $out/summary.md"
+exit $status
