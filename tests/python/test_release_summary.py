@@ -101,6 +101,8 @@ def test_step_that_could_not_run(tmp_path):
     out = full_run(tmp_path)
     with (out / "steps.tsv").open("a") as record:
         record.write("netlist_smoke\t3\t20\t\nbitstream\tnot run\t0\tno routed run of seed 1\n")
+    # a comparison left from an earlier run must not count
+    write(out / "netlist" / "smoke" / "compare.log", COMPARED)
     write(out / "netlist_smoke.log", "gate_probes: 1 probe points are not in the netlist:\n"
           "netlist_sim: not run: the probe points could not be mapped onto the netlist\n")
     result = summarize(out, STEPS + ["netlist_smoke", "bitstream"])
