@@ -30,6 +30,22 @@ def read_points(path):
     return points
 
 
+def cannot_run(message):
+    print(f"coverage: not run: {message}", file=sys.stderr)
+    sys.exit(3)
+
+
+def ranges(numbers):
+    """Line numbers as runs, for example 12, 40-44, 97."""
+    runs = []
+    for number in sorted(numbers):
+        if runs and number == runs[-1][1] + 1:
+            runs[-1][1] = number
+        else:
+            runs.append([number, number])
+    return ", ".join(str(low) if low == high else f"{low}-{high}" for low, high in runs)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("data", type=Path, help="coverage file written by verilator_coverage --write")
@@ -38,11 +54,11 @@ def main():
     args = parser.parse_args()
 
     if not args.data.exists():
-        sys.exit(f"coverage: {args.data} is missing")
+        cannot_run(f"{args.data} is missing")
     try:
         points = read_points(args.data)
     except ValueError as problem:
-        sys.exit(f"coverage: {problem}")
+        cannot_run(problem)
 
     rtl = args.rtl.resolve()
     by_line = defaultdict(list)
@@ -51,17 +67,20 @@ def main():
         if path.is_relative_to(rtl):
             by_line[(path.relative_to(rtl.parent).as_posix(), line)].append(count)
     if not by_line:
-        sys.exit(f"coverage: {args.data} holds no coverage points in {rtl}")
+        cannot_run(f"{args.data} holds no coverage points in {rtl}")
 
     # A line counts as covered only when every point on it was reached, as in
     # the annotation of verilator_coverage.
     files = defaultdict(lambda: [0, 0, 0, 0])
-    for (name, _), counts in by_line.items():
+    missed = defaultdict(list)
+    for (name, line), counts in by_line.items():
         entry = files[name]
         entry[0] += 1
         entry[1] += all(counts)
         entry[2] += len(counts)
         entry[3] += sum(1 for c in counts if c)
+        if not all(counts):
+            missed[name].append(line)
 
     print("| File | Lines | Covered | Line % | Points | Point % |")
     print("|---|---|---|---|---|---|")
@@ -76,6 +95,14 @@ def main():
     percent = 100.0 * covered / lines
     print(f"| total | {lines} | {covered} | {percent:.1f} | {total_points} | "
           f"{100.0 * hit_points / total_points:.1f} |")
+
+    # missed lines of every file under the target
+    print()
+    for name in sorted(files):
+        lines_in_file, covered_in_file = files[name][:2]
+        if 100.0 * covered_in_file / lines_in_file < args.target:
+            print(f"missed in {name} ({100.0 * covered_in_file / lines_in_file:.1f} %): {ranges(missed[name])}")
+
     verdict = "met" if percent >= args.target else "MISSED"
     print(f"coverage: {percent:.1f}% of {lines} RTL lines against a target of {args.target:g}%: {verdict}")
     sys.exit(0 if percent >= args.target else 1)
