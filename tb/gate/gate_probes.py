@@ -65,6 +65,31 @@ def escaped(name):
     return f"\\{name} " if re.search(r"[^\w]", name) else name
 
 
+def from_next_state(path, top, driven):
+    """Bits of a register whose own name lost its driver in mapping, read from the
+    flip-flops loaded from `<path>_next`, as a concatenation with the high bit first."""
+    following = top["netnames"].get(path + "_next")
+    width = len(top["netnames"][path]["bits"])
+    if following is None or len(following["bits"]) != width:
+        return None
+    loaded_from = {}
+    for cell in top["cells"].values():
+        if cell["type"] == "TRELLIS_FF":
+            loaded_from.setdefault(cell["connections"]["DI"][0], cell["connections"]["Q"][0])
+    names = {}
+    for net, entry in sorted(top["netnames"].items(), key=lambda item: (item[1].get("hide_name", 0), len(item[0]))):
+        for index, bit in enumerate(entry["bits"]):
+            names.setdefault(bit, (net, index, len(entry["bits"])))
+    terms = []
+    for bit in reversed(following["bits"]):
+        output = loaded_from.get(bit)
+        if output is None or output not in driven or output not in names:
+            return None
+        net, index, size = names[output]
+        terms.append(f"tb_top.dut.{escaped(net)}" + ("" if size == 1 else f"[{index}]"))
+    return "{" + ", ".join(terms) + "}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", type=Path)
@@ -112,13 +137,20 @@ def main():
                 bits = netnames[place[0]]["bits"][place[2]:place[1] + 1]
                 dangling = sum(1 for bit in bits if bit != "x" and bit not in driven)
                 loose = sum(1 for bit in bits if bit == "x")
+                if dangling and not parameter and place[2] == 0 and len(bits) == len(netnames[place[0]]["bits"]):
+                    recovered = from_next_state(place[0], top, driven)
+                    if recovered:
+                        print(f"gate_probes: {name}: {path} taken from the flip-flops loaded from {path}_next")
+                        lines.append(f"`define {name} ({recovered})")
+                        found = None
+                        break
                 if dangling or loose == len(bits):
                     missing.append(f"{name}: {path} ({dangling + loose} of {len(bits)} bits not driven)")
                     place = None
                 elif loose:
                     undriven.append(f"{name}: {path}, {loose} of {len(bits)} bits")
             found.append(place)
-        if None in found:
+        if found is None or None in found:
             continue
         if parameter:
             choices = [f"tb_top.dut.{escaped(net)}" + ("" if len(netnames[net]["bits"]) == 1 else f"[{high}:{low}]")
