@@ -57,10 +57,12 @@ for seed in $committed_seed $other_seeds; do
     runs+=("$run")
     options=""
     [ "$run" = "seed$seed" ] || options=--no-tmdriv
-    if [ -n "$netlist" ]; then
-      step "pnr_$run" timeout 10800 bash "$root/flow/pnr.sh" "$netlist" "$out/$run" "$seed" $options &
-    else
+    if [ -z "$netlist" ]; then
       skip "pnr_$run" "no netlist, synthesis failed"
+    elif ! command -v nextpnr-ecp5 > /dev/null; then
+      skip "pnr_$run" "nextpnr-ecp5 is not installed"
+    else
+      step "pnr_$run" timeout 10800 bash "$root/flow/pnr.sh" "$netlist" "$out/$run" "$seed" $options &
     fi
   done
 done
@@ -115,10 +117,14 @@ for run in "seed$committed_seed" "seed${committed_seed}_untimed"; do
     chosen=$run
   fi
 done
+rm -f "$out/jcr_top.bit"
 if [ -n "$chosen" ]; then
   note="from $chosen" step crossings python3 "$root/tools/crossings.py" "$out/$chosen/report.json" "$netlist"
-  rm -f "$out/jcr_top.bit"
-  note="from $chosen" step bitstream ecppack --compress "$out/$chosen/jcr_top.config" "$out/jcr_top.bit"
+  if command -v ecppack > /dev/null; then
+    note="from $chosen" step bitstream ecppack --compress "$out/$chosen/jcr_top.config" "$out/jcr_top.bit"
+  else
+    skip bitstream "ecppack is not installed"
+  fi
 else
   skip crossings "no routed run of seed $committed_seed"
   skip bitstream "no routed run of seed $committed_seed"

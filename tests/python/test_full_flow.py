@@ -1,7 +1,10 @@
 import os
 import shutil
 import subprocess
+import sys
 from pathlib import Path
+
+import pytest
 
 ROOT = Path(__file__).resolve().parent.parent.parent
 
@@ -46,6 +49,8 @@ printf '    all             14880  5.9520\\n' > "$TB_OUT/$1/rates.txt"
 raise SystemExit(1)
 """,
     "bin/ecppack": """echo bits > "$3"
+""",
+    "bin/nextpnr-ecp5": """exit 0
 """,
 }
 
@@ -112,3 +117,25 @@ def test_failed_synthesis_stops_what_needs_the_netlist(tmp_path):
     assert "| not run | no netlist, synthesis failed |" in row(summary, "netlist_smoke")
     assert "| not run | no routed run of seed 2 |" in row(summary, "bitstream")
     assert "| pass |" in row(summary, "coverage")
+
+
+@pytest.mark.parametrize("missing, step, reason", [
+    ("nextpnr-ecp5", "pnr_seed1_untimed", "nextpnr-ecp5 is not installed"),
+    ("ecppack", "bitstream", "ecppack is not installed"),
+])
+def test_missing_tool_is_not_run(tmp_path, missing, step, reason):
+    tree = fake_tree(tmp_path)
+    (tree / "bin" / missing).unlink()
+    # Only the stubs and the plain tools that the script and the stubs use are on the path.
+    plain = tmp_path / "plain"
+    plain.mkdir()
+    for tool in ("bash", "env", "cat", "grep", "head", "tr", "date", "mkdir", "rm", "basename", "dirname",
+                 "timeout", "tee", "chmod"):
+        (plain / tool).symlink_to(shutil.which(tool))
+    (plain / "python3").symlink_to(sys.executable)
+    environment = dict(os.environ, PATH=f"{tree / 'bin'}:{plain}")
+    result = subprocess.run(["bash", str(tree / "flow" / "full.sh"), str(tree / "out")], capture_output=True,
+                            text=True, env=environment, timeout=120)
+    summary = (tree / "out" / "summary.md").read_text()
+    assert result.returncode == 3, result.stdout + result.stderr
+    assert f"| not run | {reason} |" in row(summary, step)

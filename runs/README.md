@@ -1,6 +1,6 @@
 # Run records
 
-This folder keeps a short record of every release run that decided something, failed runs included, with the fix that followed. The runs themselves come from `make full`, which writes one line per step to `build/full/summary.txt` and leaves each step's log beside it. Logs, netlists and bitstreams are not committed, so a record quotes the lines it needs.
+This folder keeps a short record of every release run that decided something, failed runs included, with the fix that followed. The runs themselves come from `make full`, which ends with one table of every step in `build/full/summary.md`, giving each step as pass, fail or not run with its figure, and leaves each step's log beside it as `build/full/NAME.log`. It exits 0 when every step passed, 1 when every step ran and one failed, and 3 when a step did not run. Logs, netlists and bitstreams are not committed, so a record quotes the lines it needs.
 
 ## Writing a record
 
@@ -19,14 +19,15 @@ A step that could not run (a missing scenario, tool or report) is recorded as fa
 | Step | Command | Report |
 |---|---|---|
 | synth | `make synth` | `build/synth/stat.txt` |
+| smoke | `tb/top/run.sh smoke`, building the testbench that the rate runs share | `build/full/tb/smoke/compare.log` |
 | pnr_seedN, pnr_seedN_untimed | `flow/pnr.sh` on the committed seed and three others, each timing-driven and with `--no-tmdriv` | `build/full/seedN/pnr.log`, `build/full/seedN_untimed/pnr.log`, `report.json` |
 | timing | `tools/timing_summary.py` | `build/full/timing.log` |
 | crossings | `tools/crossings.py` on the committed seed, its timing-driven run if that routed | `build/full/crossings.log` |
 | bitstream | `ecppack --compress` | `build/full/jcr_top.bit` |
 | coverage | `flow/coverage.sh` over every top-level scenario | `build/full/coverage/coverage.txt` |
-| netlist_smoke | `flow/netlist_sim.sh` | `build/full/netlist_smoke.log` |
+| netlist_smoke | `flow/netlist_sim.sh` | `build/full/netlist/smoke/compare.log` |
 | fourstate | `flow/fourstate.sh` | `build/full/fourstate/fourstate.log` |
-| rate_* | `tb/top/run.sh` with the full-length scenarios, each in a build folder of its own. A run is named by its frame length with the FCS, so `rate_64_4port` stores 60 bytes a frame | `build/full/rates/<scenario>/<scenario>/compare.log` |
+| rate_* | `tb/top/run.sh` with each full-length scenario on the testbench of the smoke step. A run is named by its frame length with the FCS, so `rate_64_4port` stores 60 bytes a frame | `build/full/rates/<scenario>/compare.log`, `rates.txt` |
 
 The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails on a routed delay or Gray-code skew above its bound, on a table row it cannot find in the netlist, and on a crossing that no row covers. Note that data held in a dual-clock RAM has no routed path, so the check lists those RAMs without a delay. Coverage counts a line as covered only when every coverage point on it was reached, and the target is 90% of the lines in `rtl/`.
 
