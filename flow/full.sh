@@ -37,17 +37,14 @@ steps+=(synth)
 netlist=""
 step synth bash "$root/flow/synth.sh" "$root/build/synth" && netlist=$root/build/synth/jcr_top.json
 
-# RTL testbench for the rate runs, built once and checked on smoke
-steps+=(smoke)
-step smoke env TB_OUT="$out/tb" bash "$root/tb/top/run.sh" smoke
-simulator=$out/tb/obj/tb_top
-
 # Everything below runs side by side: each of four seeds placed and routed twice
 # (timing-driven, and with timing-driven placement and routing turned off, which is the run that
-# has routed so far), coverage, the netlist smoke run, the four-state run and the full-length rate
-# runs. A router that does not converge would run on, so each place-and-route run gets three
-# hours and a time-out fails the step. That limit, reached so far by the timing-driven runs, sets
-# the whole step's time. rate_quarter_second_69 takes about 70 minutes.
+# has routed so far), coverage, the netlist smoke run, the four-state run, and the RTL smoke run
+# followed by the full-length rate runs on its testbench. A router that does not converge would
+# run on, so each place-and-route run gets three hours and a time-out fails the step. That limit,
+# reached so far by the timing-driven runs, sets the whole step's time. rate_quarter_second_69
+# takes about 70 minutes.
+steps+=(smoke)
 committed_seed=$(cat "$root/flow/seed")
 other_seeds=$(printf '%s\n' 1 2 3 4 5 | grep -vx "$committed_seed" | head -3 | tr '\n' ' ')
 runs=()
@@ -83,17 +80,24 @@ for file in "$root"/tests/cases/top/rate_*.toml; do
   name=$(basename "$file" .toml)
   [[ " $rates " == *" $name "* ]] || rates="$rates $name"
 done
-for name in $rates; do
-  steps+=("$name")
-  if [ ! -f "$root/tests/cases/top/$name.toml" ]; then
-    skip "$name" "no scenario tests/cases/top/$name.toml"
-  elif [ ! -x "$simulator" ] || [ ! -f "$out/tb/obj/digest" ]; then
-    skip "$name" "no testbench, the smoke step did not build it"
-  else
-    step "$name" env TB_TIME_LIMIT=14400 TB_OUT="$out/rates" TB_SIM="$simulator" \
-      bash "$root/tb/top/run.sh" "$name" &
-  fi
-done
+steps+=($rates)
+
+# RTL testbench, built once, checked on smoke and shared by the rate runs
+(
+  step smoke env TB_OUT="$out/tb" bash "$root/tb/top/run.sh" smoke
+  simulator=$out/tb/obj/tb_top
+  for name in $rates; do
+    if [ ! -f "$root/tests/cases/top/$name.toml" ]; then
+      skip "$name" "no scenario tests/cases/top/$name.toml"
+    elif [ ! -x "$simulator" ] || [ ! -f "$out/tb/obj/digest" ]; then
+      skip "$name" "no testbench, the smoke step did not build it"
+    else
+      step "$name" env TB_TIME_LIMIT=14400 TB_OUT="$out/rates" TB_SIM="$simulator" \
+        bash "$root/tb/top/run.sh" "$name" &
+    fi
+  done
+  wait
+) &
 wait
 
 # The timing summary takes the committed seed's timing-driven run first.
