@@ -62,22 +62,27 @@ def pnr_figure(log):
         return None
     end = text.find("Routing complete")
     if end < 0:
+        errors = [line for line in text.splitlines() if line.startswith("ERROR:") and "Max frequency" not in line]
         progress = ITERATION.findall(text)
+        if errors:
+            return errors[-1]
         if not progress:
             return "placement unfinished"
         iteration, overused = progress[-1]
         return f"routing unfinished at iteration {iteration} with {int(overused):,} overused wires"
     final = {}
-    for net, achieved, verdict, target in FMAX.findall(text[end:]):
+    for net, achieved, _, target in FMAX.findall(text[end:]):
         final[clock_name(net)] = (float(achieved), float(target))
     if not final:
         return None
-    receive = [final.pop(name)[0] for name in sorted(final) if name.startswith("clk_rx[")]
+    receive = [final.pop(name) for name in sorted(final) if name.startswith("clk_rx[")]
     parts = [f"{name} {achieved:.1f}/{target:g}" for name, (achieved, target) in sorted(final.items())]
     if receive:
-        parts.append(f"clk_rx {min(receive):.1f} to {max(receive):.1f}/125")
+        slowest = min(achieved for achieved, _ in receive)
+        fastest = max(achieved for achieved, _ in receive)
+        parts.append(f"clk_rx {slowest:.1f} to {fastest:.1f}/{receive[0][1]:g}")
     holds = sum(int(count) for count in HOLD.findall(text[end:]))
-    return " ".join([", ".join(parts), "MHz,", f"{holds} hold violations"])
+    return f"{', '.join(parts)} MHz, {holds} hold violations"
 
 
 def figure(name, out, synth):

@@ -144,3 +144,10 @@ def test_missing_record_is_refused(tmp_path):
     (out / "steps.tsv").unlink()
     result = summarize(out)
     assert result.returncode != 0 and "steps.tsv is missing" in result.stderr
+
+
+def test_placement_error_is_the_figure(tmp_path):
+    out = full_run(tmp_path)
+    (out / "seed1_untimed" / "pnr.log").write_text("ERROR: Unable to place cell 'transmit.tick_TRELLIS_FF_Q'\n")
+    result = summarize(out)
+    assert "| fail | ERROR: Unable to place cell 'transmit.tick_TRELLIS_FF_Q' |" in row(result.stdout, "pnr_seed1_untimed")
