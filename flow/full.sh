@@ -43,7 +43,8 @@ step synth bash "$root/flow/synth.sh" "$root/build/synth" && netlist=$root/build
 # followed by the full-length rate runs on its testbench. A router that does not converge would
 # run on, so each place-and-route run gets three hours and a time-out fails the step. That limit,
 # reached so far by the timing-driven runs, sets the whole step's time. rate_quarter_second_69
-# takes about 70 minutes.
+# simulates for about 2.5 hours, and the bench's pairing of launches and reports after the run
+# grows with the square of the departures, so it can reach its own four-hour limit.
 steps+=(smoke)
 committed_seed=$(cat "$root/flow/seed")
 other_seeds=$(printf '%s\n' 1 2 3 4 5 | grep -vx "$committed_seed" | head -3 | tr '\n' ' ')
