@@ -94,6 +94,10 @@ memory reset or a time-out during a load, and the discard of a refused write), w
 top-level scenario causes. The lines in `host_cmd`, `tx_refill` and `tx_regs` are mostly function
 branches ending in `return`, which Verilator does not count as hit, and state machine defaults.
 
+After a second merge of main (commit a746d23, which changes the memory unit) we repeated only
+smoke and `rate_64_4port` on the RTL (119 and 11,904 departures frame for frame, 171 s with the
+build) and the four-state run (0 unknown pin values, 243 s).
+
 ## Checks of the checks
 
 Each script was run once on a bad input and failed with its reason: `coverage.sh` without
