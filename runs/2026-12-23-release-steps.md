@@ -53,16 +53,17 @@ testbench of the smoke step instead of building seven copies side by side.
 | `rate_69_4port_one_bank` | 11,392 departures, 5.618 M/s | 100 s | the same | 100 s |
 | `rate_aligned_sets` | 11,920 departures, 5.952 M/s | 94 s | the same | 96 s |
 | `rate_1024_streams_one_port` | 3,072 departures, 1.420 M/s on port 0 | 306 s | the same | 258 s |
-| `rate_quarter_second_69` | unfinished, see below | over 11,000 s | unfinished | over 7,000 s |
+| `rate_quarter_second_69` | stopped unfinished, see below | 12,500 s | stopped unfinished | 7,100 s |
 
 Every short rate run matched the model frame for frame with no order violation, on both
 commits. The quarter second did not finish. On 737a5d3 the bench made its last register read at
-250.57 ms of simulated time about 8,800 s after the start, and 45 minutes later it was still in
-the bench's pairing of launch pulses with launch reports after the run. That pairing, added with
+250.57 ms of simulated time about 8,800 s after the start, and it was still in the bench's
+pairing of launch pulses with launch reports after the run. That pairing, added with
 the flush scenarios in 1708db0, compares every pulse of a port with every report of the port,
 which is about 1.2 x 10^11 comparisons a port for 351,124 departures. A backtrace of the running
-simulator was inside that loop (`VlQueue<VlWide<5>>::at` called from `tb_top`). The run on the
-merged commit was stopped unfinished at the deadline of this record. Note that the simulation
+simulator was inside that loop (`VlQueue<VlWide<5>>::at` called from `tb_top`). We stopped it
+after 12,500 s, 62 minutes after that last read, with no result. The run on the merged commit
+was stopped unfinished after about 7,100 s. Note that the simulation
 itself is slower than on 8f095aa, where the whole run took 4,203 s, because the short runs now
 simulate about 28 us a second.
 
