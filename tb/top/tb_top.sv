@@ -43,7 +43,11 @@ module tb_top #(
 
   always #20 clk_ref = !clk_ref;
 
+`ifdef GATE_NETLIST
+  jcr_top dut (
+`else
   jcr_top #(.TX_EXTRA_STAGE(TX_EXTRA_STAGE)) dut (
+`endif
     .clk_ref(clk_ref), .ref_in(ref_in),
     .usb_clk(usb_clk), .usb_d(usb_d), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
     .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n),
@@ -499,8 +503,8 @@ module tb_top #(
         port_up    <= 1'b0;
         link_event <= 1'b0;
       end else begin
-        port_up    <= `PROBE_PHYS_UP(p) && !`PROBE_SWEEPING(p);
-        link_event <= port_up != (`PROBE_PHYS_UP(p) && !`PROBE_SWEEPING(p));
+        port_up    <= !`PROBE_DOWN_NEXT(p);
+        link_event <= port_up != !`PROBE_DOWN_NEXT(p);
       end
     end
 `else
@@ -546,13 +550,11 @@ module tb_top #(
       // decisions discarded by a flush
       begin
         stamp_t kept[$];
+        bit reported_at [longint];
+        foreach (reports[p][j])
+          if (!reports[p][j].dropped) reported_at[longint'(reports[p][j].launch_time)] = 1'b1;
         foreach (launches[p][i]) begin
-          bit reported;
-          reported = 1'b0;
-          foreach (reports[p][j])
-            if (!reports[p][j].dropped && longint'(reports[p][j].launch_time) == (launches[p][i].tick + LAUNCH_LEAD) * 8)
-              reported = 1'b1;
-          if (!reported && flushed_decision(launches[p][i].tick))
+          if (!reported_at.exists((launches[p][i].tick + LAUNCH_LEAD) * 8) && flushed_decision(launches[p][i].tick))
             $display("tb: port %0d: decision for %0d discarded by a flush, no report", p,
                      (launches[p][i].tick + LAUNCH_LEAD) * 8);
           else
