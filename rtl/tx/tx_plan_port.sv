@@ -110,7 +110,10 @@ module tx_plan_port
     else        restart <= restart_source;
 
   // link state
-  logic phys_up, phys_up_q, sweeping, up;
+  // sweeping is kept by name for the netlist testbench, which rebuilds the
+  // port's up state from it.
+  logic phys_up, phys_up_q, up;
+  (* keep *) logic sweeping;
   logic [9:0] sweep_addr;
 
   assign phys_up = port_in.phys_up;

@@ -27,7 +27,8 @@
 `define PROBE_RING_ENTRY(p)      tb_top.dut.ring_wr_entry[p]
 `define PROBE_POST_PUSH(p)       `PROBE_TX.planner.g_plan[p].plan.post_fifo.push
 `define PROBE_HEAD_INDEX(p)      `PROBE_TX.planner.g_plan[p].plan.head_index
-`define PROBE_DOWN_NEXT(p)       `PROBE_TX.planner.down_next[p]
+`define PROBE_PHYS_UP(p)         `PROBE_TX.planner.g_plan[p].plan.phys_up
+`define PROBE_SWEEPING(p)        `PROBE_TX.planner.g_plan[p].plan.sweeping
 `else
 `define PROBE_LINK_EVENT(p)      `PROBE_TX.link_event[p]
 `define PROBE_PORT_UP(p)         `PROBE_TX.planner.g_plan[p].plan.up

@@ -503,8 +503,8 @@ module tb_top #(
         port_up    <= 1'b0;
         link_event <= 1'b0;
       end else begin
-        port_up    <= !`PROBE_DOWN_NEXT(p);
-        link_event <= port_up != !`PROBE_DOWN_NEXT(p);
+        port_up    <= `PROBE_PHYS_UP(p) && !`PROBE_SWEEPING(p);
+        link_event <= port_up != (`PROBE_PHYS_UP(p) && !`PROBE_SWEEPING(p));
       end
     end
 `else
