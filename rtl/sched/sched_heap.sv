@@ -52,7 +52,8 @@ module sched_heap
 
   logic              st_insert_copy [LEVELS+1];  // for the block RAM stages
 
-  // stage cycle flags
+  // stage cycle flags, and each stage's own copy of the clear flag
+  logic              stage_clear [LEVELS+1];
   logic              st_c1 [LEVELS+1];
   logic              st_c2 [LEVELS+1];
   logic              st_c3 [LEVELS+1];
@@ -174,7 +175,7 @@ module sched_heap
     (* keep *)
     always_ff @(posedge clk or posedge rst) begin
       if (rst) clear_write <= 1'b0;
-      else     clear_write <= clearing;
+      else     clear_write <= stage_clear[level];
     end
 
     (* keep *)
@@ -231,7 +232,7 @@ module sched_heap
       (* keep *)
       always_ff @(posedge clk or posedge rst) begin
         if (rst) hold_right <= 1'b0;
-        else     hold_right <= st_valid[level-1] && !clearing;
+        else     hold_right <= st_valid[level-1] && !stage_clear[level-1];
       end
 
       always_ff @(posedge clk) begin
@@ -264,6 +265,15 @@ module sched_heap
 
   // stages
   for (genvar level = 0; level <= LEVELS; level++) begin : g_stage
+    // The clear flag reached about eight registers in every stage, so each stage
+    // follows it in a copy of its own that sets and ends with it.
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst)                                      stage_clear[level] <= 1'b1;
+      else if (clear)                               stage_clear[level] <= 1'b1;
+      else if (clearing && clear_count == 11'd1023) stage_clear[level] <= 1'b0;
+    end
+
     (* keep *)
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
@@ -271,13 +281,13 @@ module sched_heap
         st_c2[level] <= 1'b0;
         st_c3[level] <= 1'b0;
       end else begin
-        st_c1[level] <= st_valid[level] && !clearing;
-        st_c2[level] <= st_c1[level] && !clearing;
-        st_c3[level] <= st_c2[level] && !clearing;
+        st_c1[level] <= st_valid[level] && !stage_clear[level];
+        st_c2[level] <= st_c1[level] && !stage_clear[level];
+        st_c3[level] <= st_c2[level] && !stage_clear[level];
       end
     end
 
-    assign wr_valid[level] = st_c3[level] && !clearing;
+    assign wr_valid[level] = st_c3[level] && !stage_clear[level];
     assign wr_port[level]  = st_port[level];
     assign wr_idx[level]   = st_idx[level];
 
@@ -411,7 +421,7 @@ module sched_heap
 
       always_ff @(posedge clk or posedge rst) begin
         if (rst) st_valid[level+1] <= 1'b0;
-        else     st_valid[level+1] <= st_c3[level] && descend && !clearing;
+        else     st_valid[level+1] <= st_c3[level] && descend && !stage_clear[level];
       end
 
       always_ff @(posedge clk) begin
@@ -431,7 +441,7 @@ module sched_heap
       (* keep *)
       always_ff @(posedge clk or posedge rst) begin
         if (rst) node_load <= 1'b0;
-        else     node_load <= st_c2[level] && !clearing;
+        else     node_load <= st_c2[level] && !stage_clear[level];
       end
 
       always_ff @(posedge clk) begin

@@ -336,7 +336,18 @@ module sched_top
 
   assign group_map = group_map_q;
 
-  always_ff @(posedge clk) limit <= now_ns + LOOKAHEAD_NS;
+  // Each port's compare and watermark candidate read a copy of their own, so the
+  // limit is not one 64-bit net across the heap tops.
+  logic [TIME_W-1:0] limit_next;
+  logic [TIME_W-1:0] limit_port [NUM_PORTS];
+
+  assign limit_next = now_ns + LOOKAHEAD_NS;
+
+  always_ff @(posedge clk) limit <= limit_next;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_limit
+    (* keep *) always_ff @(posedge clk) limit_port[p] <= limit_next;
+  end
 
   // descriptor request queue
 
@@ -404,6 +415,23 @@ module sched_top
   end
 
   // register front end
+  //
+  // The request and the time-valid level come from other regions, so they land in
+  // registers of our own before any decode reads them.
+  logic     reg_arrived, time_ok;
+  reg_req_t reg_landed;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      reg_arrived <= 1'b0;
+      time_ok     <= 1'b0;
+    end else begin
+      reg_arrived <= reg_valid;
+      time_ok     <= time_valid;
+    end
+  end
+
+  always_ff @(posedge clk) reg_landed <= reg_req;
 
   typedef enum logic [2:0] {
     REG_IDLE, REG_LOCAL, REG_STREAM, REG_SLIP, REG_DONE
@@ -417,9 +445,9 @@ module sched_top
 
   // address ranges as bit patterns, to keep them off carry chains
   logic req_is_cfg, req_is_state, req_is_slip;
-  assign req_is_cfg   = reg_req.addr[19:15] == 5'b00000;                               // below 0x08000
-  assign req_is_state = reg_req.addr[19:14] == 6'b000010;                              // 0x08000 to 0x0BFFF
-  assign req_is_slip  = reg_req.addr[19:13] == 7'b0001000 && reg_req.addr[12:8] != '0;  // 0x10100 to 0x11FFF
+  assign req_is_cfg   = reg_landed.addr[19:15] == 5'b00000;                                  // below 0x08000
+  assign req_is_state = reg_landed.addr[19:14] == 6'b000010;                                 // 0x08000 to 0x0BFFF
+  assign req_is_slip  = reg_landed.addr[19:13] == 7'b0001000 && reg_landed.addr[12:8] != '0;  // 0x10100 to 0x11FFF
 
   logic go_request, stop_request;
   logic in_flight, config_locked_q;
@@ -433,7 +461,7 @@ module sched_top
       reg_resp_valid <= 1'b0;
       slip_reg_valid <= 1'b0;
       case (reg_state)
-        REG_IDLE: if (reg_valid) begin
+        REG_IDLE: if (reg_arrived) begin
           if (req_is_cfg || req_is_state) begin
             reg_state <= REG_STREAM;
           end else if (req_is_slip) begin
@@ -459,10 +487,10 @@ module sched_top
   logic go_write, req_nonzero;
 
   always_ff @(posedge clk) begin
-    if (reg_state == REG_IDLE && reg_valid) begin
-      req_q       <= reg_req;
-      go_write    <= reg_req.write && reg_req.addr == 20'h10000 && reg_req.wdata[0] && !reg_req.wdata[1];
-      req_nonzero <= reg_req.wdata != '0;
+    if (reg_state == REG_IDLE && reg_arrived) begin
+      req_q       <= reg_landed;
+      go_write    <= reg_landed.write && reg_landed.addr == 20'h10000 && reg_landed.wdata[0] && !reg_landed.wdata[1];
+      req_nonzero <= reg_landed.wdata != '0;
     end
   end
 
@@ -539,12 +567,14 @@ module sched_top
   logic [NUM_PORTS-1:0] due, pop_ok, waiting, top_pending, ring_room;
   logic [2:0]           busy [NUM_PORTS];
   logic [1:0]           pop_rr;
+  logic                 ring_send_next [NUM_PORTS];
+  logic                 ring_sending   [NUM_PORTS];
 
   // one compare per port serves the pop and the watermark
   logic [NUM_PORTS-1:0] top_within;
 
   always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) top_within[p] = top_key[p][KEY_W-1 -: TIME_W] <= limit;
+    for (int p = 0; p < NUM_PORTS; p++) top_within[p] = top_key[p][KEY_W-1 -: TIME_W] <= limit_port[p];
   end
 
   always_ff @(posedge clk) begin
@@ -595,7 +625,7 @@ module sched_top
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       top_pending[p] = ev_writes && top_key[p][STREAM_W-1:0] == ev_stream;
-      pop_ok[p]      = due[p] && busy[p] == '0 && !waiting[p] && !ring_wr_valid[p] && ring_room[p]
+      pop_ok[p]      = due[p] && busy[p] == '0 && !waiting[p] && !ring_sending[p] && ring_room[p]
                        && !top_pending[p];
     end
   end
@@ -616,7 +646,7 @@ module sched_top
       rsp_ready  <= rsp_valid && !rsp_pending;
       reg_ready  <= credits >= 5'd2 && reg_state == REG_STREAM && !reg_taken && !reg_pending;
       go_ready   <= go_active && go_drain == '0 && !go_pending && !go_last;
-      pop_ready  <= credits >= 5'd2 && pop_any && time_valid;
+      pop_ready  <= credits >= 5'd2 && pop_any && time_ok;
     end
   end
 
@@ -730,7 +760,7 @@ module sched_top
 
   logic        ring_busy;
 
-  assign ring_busy = ring_wr_valid[0] || ring_wr_valid[1] || ring_wr_valid[2] || ring_wr_valid[3];
+  assign ring_busy = ring_sending[0] || ring_sending[1] || ring_sending[2] || ring_sending[3];
 
   // Configuration stays locked until every entry handed to a ring has been
   // reported back. The read of SCHED_STATUS and the refusal use this one register.
@@ -1187,11 +1217,20 @@ module sched_top
   end
 
   // stop limits, valid only while the stream's stop flag is set
+  //
+  // The block RAM output is copied in the second cycle of the slot, which is
+  // otherwise idle, so the stop compare starts from a register and not from the
+  // slow RAM output.
   (* no_rw_check *) logic [TIME_W-1:0] stop_mem [NUM_STREAMS];
+  logic [TIME_W-1:0] stop_read;
 
   always_ff @(posedge clk) begin
     if (stop_we) stop_mem[wb_stream] <= wb_stop_limit;
-    if (phase == 2'd0) stop_q <= stop_mem[rd_stream];
+    if (phase == 2'd0) stop_read <= stop_mem[rd_stream];
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd1) stop_q <= stop_read;
   end
 
   assign stop_we = wb_phase && wb_stop && !clearing;
@@ -1230,28 +1269,46 @@ module sched_top
   end
 
   // ring entries
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      for (int p = 0; p < NUM_PORTS; p++) ring_wr_valid[p] <= 1'b0;
-    end else begin
-      for (int p = 0; p < NUM_PORTS; p++)
-        ring_wr_valid[p] <= !flush && !clear_req && !clearing && wb_phase && wb_ring && wb_port == 2'(p);
+  //
+  // ring_wr_valid leaves for the ring link and the slip loop, and ring_sending is
+  // the same flag for our own decisions, so neither end of the link pulls the other.
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++)
+      ring_send_next[p] = !flush && !clear_req && !clearing && wb_phase && wb_ring && wb_port == 2'(p);
+  end
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_ring_valid
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) ring_wr_valid[p] <= 1'b0;
+      else     ring_wr_valid[p] <= ring_send_next[p];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) ring_sending[p] <= 1'b0;
+      else     ring_sending[p] <= ring_send_next[p];
     end
   end
 
   // ring credits
   //
   // Each ring reports its link state, session epoch and freed pointer through
-  // registers, and we count the entries sent in the session here. A session
-  // starts when the link is seen up again, from zero, and a report that carries
-  // another epoch is ignored, so frees that were in flight across a tx reset are
-  // not counted twice. The room flag keeps one entry spare because it lags the
-  // count by a cycle.
+  // registers. The report lands in status_* and is registered once more in seen_*
+  // before the count reads it, so the count sits beside the pop choice however far
+  // the landing registers are placed towards the port. We count the entries sent in
+  // the session here. A session starts when the link is seen up again, from zero,
+  // and a report that carries another epoch is ignored, so frees that were in
+  // flight across a tx reset are not counted twice. The room flag keeps one entry
+  // spare because it lags the count by a cycle.
   localparam int PW = RING_PTR_W + 1;
 
   logic          status_up    [NUM_PORTS];
   logic          status_epoch [NUM_PORTS];
   logic [PW-1:0] status_freed [NUM_PORTS];
+  logic          seen_up      [NUM_PORTS];
+  logic          seen_epoch   [NUM_PORTS];
+  logic [PW-1:0] seen_freed   [NUM_PORTS];
   logic          session_epoch [NUM_PORTS];
   logic [PW-1:0] sent [NUM_PORTS];
   logic [PW-1:0] freed [NUM_PORTS];
@@ -1262,6 +1319,9 @@ module sched_top
         status_up[p]     <= 1'b0;
         status_epoch[p]  <= 1'b0;
         status_freed[p]  <= '0;
+        seen_up[p]       <= 1'b0;
+        seen_epoch[p]    <= 1'b0;
+        seen_freed[p]    <= '0;
         ring_wr_up[p]    <= 1'b0;
         session_epoch[p] <= 1'b0;
         sent[p]          <= '0;
@@ -1273,27 +1333,35 @@ module sched_top
         status_up[p]    <= ring_up[p];
         status_epoch[p] <= ring_epoch[p];
         status_freed[p] <= ring_freed[p];
+        seen_up[p]      <= status_up[p];
+        seen_epoch[p]   <= status_epoch[p];
+        seen_freed[p]   <= status_freed[p];
 
-        if (!status_up[p]) begin
+        if (!seen_up[p]) begin
           ring_wr_up[p] <= 1'b0;
         end else if (!ring_wr_up[p]) begin
           ring_wr_up[p]    <= 1'b1;
-          session_epoch[p] <= status_epoch[p];
+          session_epoch[p] <= seen_epoch[p];
           sent[p]          <= '0;
-          freed[p]         <= status_freed[p];
+          freed[p]         <= seen_freed[p];
         end else begin
-          if (status_epoch[p] == session_epoch[p]) freed[p] <= status_freed[p];
-          if (ring_wr_valid[p]) sent[p] <= sent[p] + 1'b1;
+          if (seen_epoch[p] == session_epoch[p]) freed[p] <= seen_freed[p];
+          if (ring_sending[p]) sent[p] <= sent[p] + 1'b1;
         end
 
-        ring_room[p] <= ring_wr_up[p] && status_up[p] && status_epoch[p] == session_epoch[p]
+        ring_room[p] <= ring_wr_up[p] && seen_up[p] && seen_epoch[p] == session_epoch[p]
                         && PW'(sent[p] - freed[p]) < PW'(RING_DEPTH - 1);
       end
     end
   end
 
-  always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) ring_wr_epoch[p] = session_epoch[p];
+  // the epoch that leaves for the ring is a copy of the session's own
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_ring_epoch
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst)                                  ring_wr_epoch[p] <= 1'b0;
+      else if (seen_up[p] && !ring_wr_up[p])    ring_wr_epoch[p] <= seen_epoch[p];
+    end
   end
 
   // All four ports share one entry register. A write is sent in a single cycle,
@@ -1407,37 +1475,51 @@ module sched_top
   logic [NUM_PORTS-1:0] wm_send;
 
   // The port whose turn comes next and the load enable are registered a cycle
-  // ahead, one copy for each half of the candidate and of the sent value, to keep
-  // the 64-bit selects off one net.
+  // ahead, one copy for each half of the candidate, of the sent value and of the
+  // value that leaves for the rings, to keep the 64-bit selects off one net.
   localparam int HALF = TIME_W / 2;
-  logic [1:0] wm_next [4];
-  logic       wm_load [4];
+  logic [1:0] wm_next [6];
+  logic       wm_load [6];
 
   (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 6; i++) begin
         wm_next[i] <= '0;
         wm_load[i] <= 1'b0;
       end
     end else begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 6; i++) begin
         wm_next[i] <= 2'((wm_turn + 3'd2) >> 1);
         wm_load[i] <= !wm_turn[0];
       end
     end
   end
 
-  // a top equal to the limit gives the same candidate either way
+  // Every port's candidate is formed in a stage of its own beside its heap top and
+  // limit copy, so the compare with the limit never meets the port select. The
+  // candidate is then a cycle older, which still bounds every later entry from below.
+  // A top equal to the limit gives the same candidate either way.
+  logic [TIME_W-1:0] wm_top [NUM_PORTS];
+  logic [TIME_W-1:0] wm_link;
+
   always_ff @(posedge clk) begin
-    if (wm_load[0])
-      wm_candidate[HALF-1:0] <= top_within[wm_next[0]] ? top_key[wm_next[0]][KEY_W-HALF-1 -: HALF] : limit[HALF-1:0];
-    if (wm_load[1])
-      wm_candidate[TIME_W-1:HALF] <= top_within[wm_next[1]] ? top_key[wm_next[1]][KEY_W-1 -: HALF] : limit[TIME_W-1:HALF];
-    if (wm_load[2])
-      wm_last[HALF-1:0] <= wm_cleared[wm_next[2]] ? '0 : wm_sent[wm_next[2]][HALF-1:0];
-    if (wm_load[3])
-      wm_last[TIME_W-1:HALF] <= wm_cleared[wm_next[3]] ? '0 : wm_sent[wm_next[3]][TIME_W-1:HALF];
+    for (int p = 0; p < NUM_PORTS; p++)
+      wm_top[p] <= top_within[p] ? top_key[p][KEY_W-1 -: TIME_W] : limit_port[p];
+  end
+
+  always_ff @(posedge clk) begin
+    if (wm_load[0]) wm_candidate[HALF-1:0]      <= wm_top[wm_next[0]][HALF-1:0];
+    if (wm_load[1]) wm_candidate[TIME_W-1:HALF] <= wm_top[wm_next[1]][TIME_W-1:HALF];
+    if (wm_load[2]) wm_last[HALF-1:0]      <= wm_cleared[wm_next[2]] ? '0 : wm_sent[wm_next[2]][HALF-1:0];
+    if (wm_load[3]) wm_last[TIME_W-1:HALF] <= wm_cleared[wm_next[3]] ? '0 : wm_sent[wm_next[3]][TIME_W-1:HALF];
+  end
+
+  // the rings and the slip loop take a copy of the candidate, not the compare's own
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (wm_load[4]) wm_link[HALF-1:0]      <= wm_top[wm_next[4]][HALF-1:0];
+    if (wm_load[5]) wm_link[TIME_W-1:HALF] <= wm_top[wm_next[5]][TIME_W-1:HALF];
   end
 
   // everything but the compare is settled early, so the compare meets one gate
@@ -1448,8 +1530,8 @@ module sched_top
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      wm_gate[p] = wm_turn == 3'(2*p) && !go_busy && time_valid && busy[p] == '0
-                   && !ring_wr_valid[p] && !clearing;
+      wm_gate[p] = wm_turn == 3'(2*p) && !go_busy && time_ok && busy[p] == '0
+                   && !ring_sending[p] && !clearing;
       wm_send[p] = wm_gate[p] && wm_ahead;
     end
   end
@@ -1478,7 +1560,7 @@ module sched_top
   end
 
   always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) wm_value[p] = wm_candidate;
+    for (int p = 0; p < NUM_PORTS; p++) wm_value[p] = wm_link;
   end
 
 endmodule
