@@ -77,9 +77,9 @@ arrival included.
      - 2 cycles before the ring write
    * - ring link state, epoch and freed pointer, ring to scheduler
      - sched
-     - 3
+     - 4
      - none, the freed pointer is sent every cycle
-     - 3 cycles before the room flag, which adds one
+     - 4 cycles before the room flag, which adds one
    * - port words, each memory channel to each port
      - mem
      - 4
@@ -97,9 +97,9 @@ arrival included.
      - 2 cycles
    * - register requests and responses, each crossing to its target
      - target
-     - 3 each way
+     - 3 each way, 4 for requests into the scheduler
      - one access at a time
-     - 4 target cycles an access
+     - 4 target cycles an access, 5 in the scheduler
 
 Ring credits
 ------------
@@ -112,8 +112,14 @@ twice within four slots (16 cycles), and the first pop's write has reached the
 count long before then.
 
 The ring sends its link state, its session epoch and the pointer that tx has
-freed through two registers on the sched side of the ring memory, and the
-scheduler registers them once more before use. The epoch bit steps each time
+freed through two registers on the sched side of the ring memory. The scheduler
+takes them into landing registers and registers them once more before the count
+reads them. With only the landing registers, an untimed placement of b4c1552
+put the count and the room flag beside port 0's ring, and the room flag then
+reached the pop choice over 4.4 ns of routing. The write side works the same
+way in reverse: the ring's valid flag, epoch and the watermark leave from
+registers of their own, and the pop choice, the count and the watermark compare
+read separate copies. The epoch bit steps each time
 the ring's link comes up. A session starts when the scheduler sees the link up
 after it was down, from a count of zero, and a report that carries another
 epoch is ignored. Writes carry the scheduler's epoch too, and the ring drops a

@@ -380,6 +380,14 @@ module tb_sched_top;
       status_stage[p][1] <= status_stage[p][0];
       if (stale_cycles[p] > 0) stale_cycles[p] -= 1;
 
+      // what leaves for the ring must be what the scheduler's own decisions read
+      if (!rst && ring_wr_valid[p] != dut.ring_sending[p])
+        fail($sformatf("port %0d ring valid %0d, its decision copy %0d", p, ring_wr_valid[p], dut.ring_sending[p]));
+      if (!rst && ring_wr_epoch[p] != dut.session_epoch[p])
+        fail($sformatf("port %0d ring epoch %0d, session epoch %0d", p, ring_wr_epoch[p], dut.session_epoch[p]));
+      if (wm_valid[p] && wm_value[p] != dut.wm_sent[p])
+        fail($sformatf("port %0d watermark %0d sent, %0d compared", p, wm_value[p], dut.wm_sent[p]));
+
       if (wm_valid[p]) begin
         if (wm_value[p] < last_wm[p]) fail($sformatf("port %0d watermark went back", p));
         if (wm_value[p] > now_ns + LOOKAHEAD_NS) fail($sformatf("port %0d watermark beyond now + H", p));
