@@ -1537,22 +1537,37 @@ module sched_top
   end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      wm_turn <= '0;
-      for (int p = 0; p < NUM_PORTS; p++) wm_valid[p] <= 1'b0;
-    end else begin
-      wm_turn <= wm_turn + 1'b1;
-      for (int p = 0; p < NUM_PORTS; p++) wm_valid[p] <= wm_send[p];
+    if (rst) wm_turn <= '0;
+    else     wm_turn <= wm_turn + 1'b1;
+  end
+
+  // wm_valid leaves for the rings and wm_sending, the same flag, loads the sent
+  // value, so the compare drives eight flip-flops rather than every sent value.
+  logic [NUM_PORTS-1:0] wm_sending;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_wm_valid
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) wm_valid[p] <= 1'b0;
+      else     wm_valid[p] <= wm_send[p];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) wm_sending[p] <= 1'b0;
+      else     wm_sending[p] <= wm_send[p];
     end
   end
 
   // A sweep marks the sent values as zero rather than clearing 256 flip-flops, and
-  // a reset starts the sweep, so the marks need no reset of their own.
+  // a reset starts the sweep, so the marks need no reset of their own. The sent
+  // value is taken in the cycle after the compare, while the candidate still
+  // holds it, and is next read six cycles later.
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (clearing) begin
         wm_cleared[p] <= 1'b1;
-      end else if (wm_send[p]) begin
+      end else if (wm_sending[p]) begin
         wm_cleared[p] <= 1'b0;
         wm_sent[p]    <= wm_candidate;
       end

@@ -385,8 +385,8 @@ module tb_sched_top;
         fail($sformatf("port %0d ring valid %0d, its decision copy %0d", p, ring_wr_valid[p], dut.ring_sending[p]));
       if (!rst && ring_wr_epoch[p] != dut.session_epoch[p])
         fail($sformatf("port %0d ring epoch %0d, session epoch %0d", p, ring_wr_epoch[p], dut.session_epoch[p]));
-      if (wm_valid[p] && wm_value[p] != dut.wm_sent[p])
-        fail($sformatf("port %0d watermark %0d sent, %0d compared", p, wm_value[p], dut.wm_sent[p]));
+      if (wm_valid[p] && wm_value[p] != dut.wm_candidate)
+        fail($sformatf("port %0d watermark %0d sent, %0d compared", p, wm_value[p], dut.wm_candidate));
 
       if (wm_valid[p]) begin
         if (wm_value[p] < last_wm[p]) fail($sformatf("port %0d watermark went back", p));
