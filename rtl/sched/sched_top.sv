@@ -337,13 +337,15 @@ module sched_top
   assign group_map = group_map_q;
 
   // Each port's compare and watermark candidate read a copy of their own, so the
-  // limit is not one 64-bit net across the heap tops.
-  logic [TIME_W-1:0] limit_next;
-  logic [TIME_W-1:0] limit_port [NUM_PORTS];
+  // limit is not one 64-bit net across the heap tops. The copies are packed
+  // vectors because yosys maps an unpacked array through a memory, which loses the
+  // keep and merges the copies again.
+  logic [TIME_W-1:0]                limit_next;
+  logic [NUM_PORTS-1:0][TIME_W-1:0] limit_port;
 
   assign limit_next = now_ns + LOOKAHEAD_NS;
 
-  always_ff @(posedge clk) limit <= limit_next;
+  (* keep *) always_ff @(posedge clk) limit <= limit_next;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_limit
     (* keep *) always_ff @(posedge clk) limit_port[p] <= limit_next;
@@ -567,8 +569,7 @@ module sched_top
   logic [NUM_PORTS-1:0] due, pop_ok, waiting, top_pending, ring_room;
   logic [2:0]           busy [NUM_PORTS];
   logic [1:0]           pop_rr;
-  logic                 ring_send_next [NUM_PORTS];
-  logic                 ring_sending   [NUM_PORTS];
+  logic [NUM_PORTS-1:0] ring_send_next, ring_sending;
 
   // one compare per port serves the pop and the watermark
   logic [NUM_PORTS-1:0] top_within;
@@ -1272,24 +1273,27 @@ module sched_top
   //
   // ring_wr_valid leaves for the ring link and the slip loop, and ring_sending is
   // the same flag for our own decisions, so neither end of the link pulls the other.
+  // The decision copy has no reset, because yosys merges equal flip-flops despite
+  // keep. It is low after the first cycle of a reset, since wb_phase is.
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++)
       ring_send_next[p] = !flush && !clear_req && !clearing && wb_phase && wb_ring && wb_port == 2'(p);
   end
 
-  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_ring_valid
-    (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) ring_wr_valid[p] <= 1'b0;
-      else     ring_wr_valid[p] <= ring_send_next[p];
-    end
+  logic [NUM_PORTS-1:0] ring_valid_link;
 
-    (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) ring_sending[p] <= 1'b0;
-      else     ring_sending[p] <= ring_send_next[p];
-    end
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) ring_wr_valid[p] = ring_valid_link[p];
   end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) ring_valid_link <= '0;
+    else     ring_valid_link <= ring_send_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) ring_sending <= ring_send_next;
 
   // ring credits
   //
@@ -1309,7 +1313,7 @@ module sched_top
   logic          seen_up      [NUM_PORTS];
   logic          seen_epoch   [NUM_PORTS];
   logic [PW-1:0] seen_freed   [NUM_PORTS];
-  logic          session_epoch [NUM_PORTS];
+  logic [NUM_PORTS-1:0] session_epoch;
   logic [PW-1:0] sent [NUM_PORTS];
   logic [PW-1:0] freed [NUM_PORTS];
 
@@ -1323,7 +1327,6 @@ module sched_top
         seen_epoch[p]    <= 1'b0;
         seen_freed[p]    <= '0;
         ring_wr_up[p]    <= 1'b0;
-        session_epoch[p] <= 1'b0;
         sent[p]          <= '0;
         freed[p]         <= '0;
         ring_room[p]     <= 1'b0;
@@ -1341,7 +1344,6 @@ module sched_top
           ring_wr_up[p] <= 1'b0;
         end else if (!ring_wr_up[p]) begin
           ring_wr_up[p]    <= 1'b1;
-          session_epoch[p] <= seen_epoch[p];
           sent[p]          <= '0;
           freed[p]         <= seen_freed[p];
         end else begin
@@ -1355,13 +1357,24 @@ module sched_top
     end
   end
 
-  // the epoch that leaves for the ring is a copy of the session's own
-  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_ring_epoch
-    (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst)                                  ring_wr_epoch[p] <= 1'b0;
-      else if (seen_up[p] && !ring_wr_up[p])    ring_wr_epoch[p] <= seen_epoch[p];
-    end
+  // A session takes the epoch it starts with, and the epoch that leaves for the
+  // ring is a copy of it. The session's own copy has no reset, for the same reason
+  // as ring_sending, and nothing reads it before the first session starts.
+  logic [NUM_PORTS-1:0] epoch_link;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) ring_wr_epoch[p] = epoch_link[p];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) if (seen_up[p] && !ring_wr_up[p]) session_epoch[p] <= seen_epoch[p];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) epoch_link <= '0;
+    else     for (int p = 0; p < NUM_PORTS; p++) if (seen_up[p] && !ring_wr_up[p]) epoch_link[p] <= seen_epoch[p];
   end
 
   // All four ports share one entry register. A write is sent in a single cycle,

@@ -383,7 +383,7 @@ module tb_sched_top;
       // what leaves for the ring must be what the scheduler's own decisions read
       if (!rst && ring_wr_valid[p] != dut.ring_sending[p])
         fail($sformatf("port %0d ring valid %0d, its decision copy %0d", p, ring_wr_valid[p], dut.ring_sending[p]));
-      if (!rst && ring_wr_epoch[p] != dut.session_epoch[p])
+      if (!rst && dut.ring_wr_up[p] && ring_wr_epoch[p] != dut.session_epoch[p])
         fail($sformatf("port %0d ring epoch %0d, session epoch %0d", p, ring_wr_epoch[p], dut.session_epoch[p]));
       if (wm_valid[p] && wm_value[p] != dut.wm_candidate)
         fail($sformatf("port %0d watermark %0d sent, %0d compared", p, wm_value[p], dut.wm_candidate));
