@@ -119,15 +119,15 @@ put the count and the room flag beside port 0's ring, and the room flag then
 reached the pop choice over 4.4 ns of routing. The write side works the same
 way in reverse: the ring's valid flag, epoch and the watermark leave from
 registers of their own, and the pop choice, the count and the watermark compare
-read separate copies. The epoch bit steps each time
-the ring's link comes up. A session starts when the scheduler sees the link up
-after it was down, from a count of zero, and a report that carries another
-epoch is ignored. Writes carry the scheduler's epoch too, and the ring drops a
-write of another session. For example, after a tx soft reset the new session
-starts at a count of zero, and a freed pointer of 300 that was still on the way
-from before the reset cannot lower the new count. The sched unit testbench
-sends such reports after a reset of every ring and checks that the scheduler
-never counts more freed entries than the ring has freed.
+read separate copies. The epoch bit steps each time the ring's link comes up. A
+session starts when the scheduler sees the link up after it was down, from a
+count of zero, and a report that carries another epoch is ignored. Writes carry
+the scheduler's epoch too, and the ring drops a write of another session. For
+example, after a tx soft reset the new session starts at a count of zero, and a
+freed pointer of 300 that was still on the way from before the reset cannot
+lower the new count. The sched unit testbench sends such reports after a reset
+of every ring and checks that the scheduler never counts more freed entries
+than the ring has freed.
 
 Memory return
 -------------

@@ -410,8 +410,8 @@ time.
 After each heap operation the scheduler publishes a watermark for the port, the
 smaller of the heap's top time and now + H. The top time and the limit are
 sampled two cycles before the watermark is sent, so a watermark can trail a top
-that has just moved up, which only lowers it. All later departures of that port have s at or
-above the watermark. The watermark crosses to tx together with the
+that has just moved up, which only lowers it. All later departures of that port
+have s at or above the watermark. The watermark crosses to tx together with the
 ring write index it belongs to, and tx applies it only once its copy of the
 write pointer has reached that index. A stale watermark can only hold a frame
 longer.
