@@ -1488,21 +1488,21 @@ module sched_top
   logic [NUM_PORTS-1:0] wm_send;
 
   // The port whose turn comes next and the load enable are registered a cycle
-  // ahead, one copy for each half of the candidate, of the sent value and of the
-  // value that leaves for the rings, to keep the 64-bit selects off one net.
+  // ahead, one copy for each half of the candidate and of the sent value, to keep
+  // the 64-bit selects off one net.
   localparam int HALF = TIME_W / 2;
-  logic [1:0] wm_next [6];
-  logic       wm_load [6];
+  logic [1:0] wm_next [4];
+  logic       wm_load [4];
 
   (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 4; i++) begin
         wm_next[i] <= '0;
         wm_load[i] <= 1'b0;
       end
     end else begin
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 4; i++) begin
         wm_next[i] <= 2'((wm_turn + 3'd2) >> 1);
         wm_load[i] <= !wm_turn[0];
       end
@@ -1528,12 +1528,10 @@ module sched_top
     if (wm_load[3]) wm_last[TIME_W-1:HALF] <= wm_cleared[wm_next[3]] ? '0 : wm_sent[wm_next[3]][TIME_W-1:HALF];
   end
 
-  // the rings and the slip loop take a copy of the candidate, not the compare's own
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (wm_load[4]) wm_link[HALF-1:0]      <= wm_top[wm_next[4]][HALF-1:0];
-    if (wm_load[5]) wm_link[TIME_W-1:HALF] <= wm_top[wm_next[5]][TIME_W-1:HALF];
-  end
+  // The rings and the slip loop take a copy of the candidate, not the compare's
+  // own. The copy trails the candidate by a cycle, and the candidate holds for two,
+  // so the copy shows a port's value in the cycle its wm_valid is set.
+  always_ff @(posedge clk) wm_link <= wm_candidate;
 
   // everything but the compare is settled early, so the compare meets one gate
   logic [NUM_PORTS-1:0] wm_gate;
