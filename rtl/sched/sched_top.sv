@@ -1299,7 +1299,7 @@ module sched_top
   //
   // Each ring reports its link state, session epoch and freed pointer through
   // registers. The report lands in status_* and is registered once more in seen_*
-  // before the count reads it, so the count sits beside the pop choice however far
+  // before the count reads it, so the count can sit beside the pop choice however far
   // the landing registers are placed towards the port. We count the entries sent in
   // the session here. A session starts when the link is seen up again, from zero,
   // and a report that carries another epoch is ignored, so frees that were in
