@@ -45,4 +45,4 @@ The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails
 | `2026-12-22-rx-out-of-context.md` | rx_port out of context after the full receive side | 184.7 and 181.4 MHz against 167 on seeds 1 and 2 |
 | `2026-12-22-rate-names-one-bank.md` | rate runs named by frame length, one-bank layout | true 64-byte frames at 5.95 M a second and 69-byte frames with every frame in one bank both match the model at line rate |
 | `ooc-decision-copies.md` | transmit unit out of context and whole device untimed, with per-port decision times | no out-of-context gain beyond the seed spread (clk_tx 110.9 and 124.6 MHz against 132.4 and 122.2 on main, target 167), the whole device still routes untimed |
-| `ooc-sched-close.md` | scheduler out of context with registered ring status, link copies and a watermark stage | clk_sched 128.8, 129.9 and 124.8 MHz against 113 on seeds 1 to 3 (127.1, 127.8 and 128.2 before), departures of every scenario unchanged; the untimed whole-device routes did not finish |
+| `ooc-sched-close.md` | scheduler out of context with registered ring status, link copies and a watermark stage | clk_sched 128.8, 129.9 and 124.8 MHz against 113 on seeds 1 to 3 (127.1, 127.8 and 128.2 before), departures of every scenario unchanged; untimed whole device seed 2 clk_sched 75.3 MHz against 82.1 before, limited by the sched reset into port 3's ring |

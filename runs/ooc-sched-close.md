@@ -3,9 +3,10 @@
 `flow/ooc.sh sched_top flow/units/sched.f 113 OUT SEED` on seeds 1 to 3, with
 the base run on main at 737a5d3 and the final run on 5397f0a (its merge with
 main, 9023e9a, synthesizes to the same `sched_top` netlist). The whole device was
-placed and routed untimed with `flow/pnr.sh NETLIST OUT 1 --no-tmdriv` on
-3874633, which differs from the final tree only in how the watermark copy for
-the rings is loaded.
+placed and routed untimed with `flow/pnr.sh NETLIST OUT SEED --no-tmdriv`, seed 2
+on 5397f0a and seed 1 on 3874633, which differs from it only in how the
+watermark copy for the rings is loaded. Both precede the launch planner that
+main gained at fb3d1a5.
 
 ## Cause
 
@@ -92,24 +93,53 @@ figures of its last record.
 ## Whole device, untimed
 
 `flow/synth.sh` gives 35,249 LUT4 and 43,825 flip-flops on 3874633 and 35,083
-and 43,819 on 5397f0a, against 34,809 and 43,065 on b4c1552. Neither untimed
-route finished in the time we had, so there is no routed clk_sched figure for
-these changes. b4c1552 seed 1 routed in 978 router2 iterations, while ours
-hovered between about 100 and 300 overused wires from iteration 600 on.
+and 43,819 on 5397f0a, against 34,809 and 43,065 on b4c1552. 5397f0a seed 2
+routed in 1,417 router2 iterations (about an hour) with no hold violation
+reported. 3874633 seed 1 was stopped at iteration 2,075 with 59 overused wires,
+after hovering between 100 and 300 from iteration 600 on (b4c1552 seed 1 had
+routed in 978).
 
-| Run | Started | Last iteration seen | Overused wires |
+| Clock | Target | b4c1552 seed 2 | 5397f0a seed 2 |
 |---|---|---|---|
-| 3874633 seed 1 | 00:35 | ITER_A | OVER_A |
-| 5397f0a seed 2 | 01:57 | ITER_B | OVER_B |
+| clk_sched | 85.01 | 82.1 | 75.26 |
+| clk_tx | 125 | 70.1 | 65.98 |
+| clk_mem | 133.33 | 78.4 | 75.29 |
+| clk_host | 60 | 71.1 | 63.01 |
 
-Over the last hundred iterations of the first run, 61 % of the overused wire
+clk_sched got worse. Its worst path is now the sched reset, from its
+synchronizer into port 3's ring write pointer, which these changes do not touch:
+
+```
+Info:   clk-to-q  0.40  0.40 Source gigabit_to_sched.rst_TRELLIS_FF_Q.Q
+Info:    routing  12.60  13.00 Net domain_rst[5] (29,19) -> (94,91)
+Info:      setup  0.29  13.29 Source transmit.g_port[3].port.ring.wr_ptr_TRELLIS_FF_Q_1.LSR
+Info: 0.68 ns logic, 12.60 ns routing
+```
+
+The paths that these changes aimed at did shorten. Latest arrival in ns at
+each group of endpoints, from the detailed net timing of the two seed 2 runs:
+
+| Endpoints | b4c1552 | 5397f0a |
+|---|---|---|
+| `wm_candidate` | 11.38 | 5.16 |
+| `wm_top` (new stage) | | 10.10 |
+| `wm_sent` | 10.42 | 4.66 |
+| `cond_stop_sent` | 10.24 | 6.14 |
+| `pop_hot` | 12.18 | 12.26 |
+
+The pop choice itself stays at 12.3 ns, now without a source outside the
+scheduler, and the scheduler's stream index into the stop limit block RAM
+address (12.59 ns) and the decision into `dyn_r` (12.10 ns) follow it. The
+untimed placer spreads the scheduler across its EBR rows, so these internal
+paths decide clk_sched in an untimed route, and only a timing-driven run with
+the floorplan can show whether the unit closes.
+
+Over the last hundred iterations of the seed 1 run, 61 % of the overused wire
 uses by net were the scheduler's and the slip loop's, about the share that
 b4c1552 had at the same stage (59 %). The heap key and child nets lead as
-before. The heap tops (`top_key`) and the new limit copies (`limit_port`) come
-next, because every top now feeds its own candidate register beside the
-compare, and every limit copy reaches a compare and a candidate. Whether the
-copies help a timing-driven placement, which weighs these paths, is not
-measured.
+before, and the heap tops (`top_key`) and the new limit copies (`limit_port`)
+come next, because every top now feeds its own candidate register and every
+limit copy reaches a compare and a candidate.
 
 ## Scenarios
 
@@ -125,5 +155,8 @@ merge.
 
 ## Not run
 
-No timing-driven whole-device run was made, and seeds 2 to 4 of the whole
-device were not placed. The rate scenarios were not run.
+No timing-driven whole-device run was made. Of the untimed runs, only 5397f0a
+seed 2 routed, 3874633 seed 1 was stopped unfinished, and seeds 3 and 4 were not
+placed, so the seed 2 figures are one placement each and within the spread
+that earlier records show between seeds. Crossing delays were not checked, and
+the rate scenarios were not run.
