@@ -27,8 +27,7 @@
 `define PROBE_RING_ENTRY(p)      tb_top.dut.ring_wr_entry[p]
 `define PROBE_POST_PUSH(p)       `PROBE_TX.planner.g_plan[p].plan.post_fifo.push
 `define PROBE_HEAD_INDEX(p)      `PROBE_TX.planner.g_plan[p].plan.head_index
-`define PROBE_PHYS_UP(p)         `PROBE_TX.planner.g_plan[p].plan.phys_up
-`define PROBE_SWEEPING(p)        `PROBE_TX.planner.g_plan[p].plan.sweeping
+`define PROBE_DOWN_NEXT(p)       `PROBE_TX.planner.down_next[p]
 `else
 `define PROBE_LINK_EVENT(p)      `PROBE_TX.link_event[p]
 `define PROBE_PORT_UP(p)         `PROBE_TX.planner.g_plan[p].plan.up
@@ -60,4 +59,10 @@
 `define PROBE_RING_CLEAR(p)      `PROBE_TX.g_port[p].port.ring.clear_t
 `define PROBE_RING_READY(p)      `PROBE_TX.g_port[p].port.ring.ready_t
 `define PROBE_WR_GRAY_SYNC(p)    `PROBE_TX.g_port[p].port.ring.write_pointer.to_gray[1]
+`define PROBE_FREE_GRAY(p)       `PROBE_TX.g_port[p].port.ring.read_pointer.from_gray
+`define PROBE_RING_SESSION(p)    `PROBE_SCHED.ring_wr_up[p]
+`define PROBE_RING_SENT(p)       `PROBE_SCHED.sent[p]
+`define PROBE_RING_FREED(p)      `PROBE_SCHED.freed[p]
+`define PROBE_POST_SEND(p)       tb_top.dut.post_valid[p]
+`define PROBE_POSTS_QUEUED(p)    (`PROBE_TX.planner.g_plan[p].plan.post_fifo.wr_ptr - `PROBE_TX.planner.g_plan[p].plan.post_fifo.rd_ptr)
 `endif

@@ -1,6 +1,6 @@
 # Run records
 
-This folder keeps a short record of every release run that decided something, failed runs included, with the fix that followed. The runs themselves come from `make full`, which writes one line per step to `build/full/summary.txt` and leaves each step's log beside it. Logs, netlists and bitstreams are not committed, so a record quotes the lines it needs.
+This folder keeps a short record of every release run that decided something, failed runs included, with the fix that followed. The runs themselves come from `make full`, which ends with one table of every step in `build/full/summary.md`, giving each step as pass, fail or not run with its figure, and leaves each step's log beside it as `build/full/NAME.log`. It exits 0 when every step passed, 1 when every step ran and one failed, and 3 when a step did not run. Logs, netlists and bitstreams are not committed, so a record quotes the lines it needs.
 
 ## Writing a record
 
@@ -19,14 +19,15 @@ A step that could not run (a missing scenario, tool or report) is recorded as fa
 | Step | Command | Report |
 |---|---|---|
 | synth | `make synth` | `build/synth/stat.txt` |
+| smoke | `tb/top/run.sh smoke`, building the testbench that the rate runs share | `build/full/tb/smoke/compare.log` |
 | pnr_seedN, pnr_seedN_untimed | `flow/pnr.sh` on the committed seed and three others, each timing-driven and with `--no-tmdriv` | `build/full/seedN/pnr.log`, `build/full/seedN_untimed/pnr.log`, `report.json` |
 | timing | `tools/timing_summary.py` | `build/full/timing.log` |
 | crossings | `tools/crossings.py` on the committed seed, its timing-driven run if that routed | `build/full/crossings.log` |
 | bitstream | `ecppack --compress` | `build/full/jcr_top.bit` |
 | coverage | `flow/coverage.sh` over every top-level scenario | `build/full/coverage/coverage.txt` |
-| netlist_smoke | `flow/netlist_sim.sh` | `build/full/netlist_smoke.log` |
+| netlist_smoke | `flow/netlist_sim.sh` | `build/full/netlist/smoke/compare.log` |
 | fourstate | `flow/fourstate.sh` | `build/full/fourstate/fourstate.log` |
-| rate_* | `tb/top/run.sh` with the full-length scenarios, each in a build folder of its own. A run is named by its frame length with the FCS, so `rate_64_4port` stores 60 bytes a frame | `build/full/rates/<scenario>/<scenario>/compare.log` |
+| rate_* | `tb/top/run.sh` with each full-length scenario on the testbench of the smoke step. A run is named by its frame length with the FCS, so `rate_64_4port` stores 60 bytes a frame | `build/full/rates/<scenario>/compare.log`, `rates.txt` |
 
 The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails on a routed delay or Gray-code skew above its bound, on a table row it cannot find in the netlist, and on a crossing that no row covers. Note that data held in a dual-clock RAM has no routed path, so the check lists those RAMs without a delay. Coverage counts a line as covered only when every coverage point on it was reached, and the target is 90% of the lines in `rtl/`.
 
@@ -46,3 +47,4 @@ The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails
 | `2026-12-22-rate-names-one-bank.md` | rate runs named by frame length, one-bank layout | true 64-byte frames at 5.95 M a second and 69-byte frames with every frame in one bank both match the model at line rate |
 | `ooc-decision-copies.md` | transmit unit out of context and whole device untimed, with per-port decision times | no out-of-context gain beyond the seed spread (clk_tx 110.9 and 124.6 MHz against 132.4 and 122.2 on main, target 167), the whole device still routes untimed |
 | `ooc-sched-close.md` | scheduler out of context with registered ring status, link copies and a watermark stage | clk_sched 128.8, 129.9 and 124.8 MHz against 113 on seeds 1 to 3 (127.1, 127.8 and 128.2 before), departures of every scenario unchanged; untimed whole device seed 2 clk_sched 75.3 MHz against 82.1 before, limited by the sched reset into port 3's ring |
+| `2026-12-23-release-steps.md` | coverage, netlist smoke, four-state and rate runs by hand, summary table of `make full` | coverage 94.5 % (737a5d3) and 94.7 % (merged), netlist smoke passes on 737a5d3 after a probe fix and is not run on the merged commit, four-state and six rate runs pass, the quarter second did not finish |
