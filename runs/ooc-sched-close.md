@@ -149,7 +149,9 @@ main (9023e9a). 56 of 57 scenarios and `smoke` pass, and
 (`tools/known_miss.py`). The observed departures (`observed.jsonl`) of all 58 runs
 on 3874633 are byte for byte those of main at 737a5d3,, and those of the merge are
 those of main at ceaf885, so the added stages delayed no pop far enough to move
-a launch. All unit testbenches pass on power-up seeds 1 and 2, lint is clean,
+a launch. On the last merge with main (a23edf9) 62 of 64 scenarios and
+`smoke` pass, and `review_zero_quanta_stale_post` and
+`planner_stale_post_zero_quanta` fail only on their listed lines. All unit testbenches pass on power-up seeds 1 and 2, lint is clean,
 376 pytest tests pass and the four planted faults are caught, all on the
 merge.
 
