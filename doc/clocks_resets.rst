@@ -172,7 +172,7 @@ their next first-of-set entries or their final departures.
 sched
 -----
 
-All streams stop, and the rings, launch registers, transmit buffers and pending
+All streams stop, and the rings, the planner's copies, transmit buffers and pending
 descriptor fetches are flushed. Late descriptor returns are discarded by the
 memory unit. A frame already leaving completes. The domain 2 registers, the
 stream table and the slip statistics return to their reset values. The

@@ -27,80 +27,95 @@ Outside CI, `make model` runs the four Murphi models (rumur from Debian, compile
 (`python3 tools/known_miss.py NAME` accepts a listed miss), and `make full` runs the
 release checks side by side: place and route of four seeds, each timing-driven and untimed, line
 coverage, the netlist smoke run, the four-state run and the full-length rate runs, then the timing
-summary, crossing delays and the bitstream. It takes up to a little over three hours, set by the
-three-hour limit on each place-and-route run, which the timing-driven runs have so far reached.
-Synthesis and place and route are repeated only when the content of their inputs changes.
+summary, crossing delays and the bitstream, and ends with one table of every step in
+`build/full/summary.md`. It takes up to about four hours, set by the three-hour limit on each
+place-and-route run, which the timing-driven runs have so far reached, and the four-hour limit on
+`rate_quarter_second_69`. Synthesis and place and route are repeated only when the content of
+their inputs changes.
 
 ## Status
 
-The figures below come from commit b4c1552 (its RTL, synthesis, testbench and untimed
-place-and-route runs) unless a row names another run. The whole-device runs are recorded in
-`runs/2026-12-22-eighth-place.md`. Targets are the specification's and have not been eased.
+The figures below come from commit a53a5d3 (RTL, unit testbenches and top-level scenarios)
+unless a row names another run. The launch planner is built and replaces the arbiter's reach
+across the die; no whole-device run of it has routed yet (`runs/2026-12-23-planner-place.md`), so
+the routed figures are still those of b4c1552 (`runs/2026-12-22-eighth-place.md`). Release 1.0
+has not been made. Targets are the specification's and have not been eased.
 
 | Item | Target | State |
 |---|---|---|
 | Specification, interface, clock and reset plan, pin plan, budgets, review table | written | met (`doc/`) |
-| Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 376 pytest tests |
+| Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 399 pytest tests |
 | Murphi models of the launch-order protocol | pass, under 5 minutes each | met: arbiter models 45 s and 24 s, launch planner models 68 s and 78 s, 10 of 10 planted variants caught (`runs/murphi.md`) |
 | Lint of the whole design | clean | met |
-| Unit testbenches (common, host, mem, rx, sched, slip, tx) | pass | met, each from random power-up values on seeds 1 and 2 |
+| Unit testbenches (common, host, mem, planner time copy, rx, sched, slip, tx) | pass | met, each from random power-up values on seeds 1 and 2; the tx testbench also passes on seeds 3, 6 and 9 (ceaf885) |
 | Top-level `smoke` against the model, in CI | pass | met |
-| All top-level scenarios but the full-length ones | pass | 57 of 58 pass on b4c1552; `review_zero_quanta_stale_post` fails as listed in `tests/known_misses.tsv` (known issue 4) |
+| All top-level scenarios but the full-length ones | pass | 63 of 65 (64 and smoke) pass on a53a5d3; `review_zero_quanta_stale_post` and `planner_stale_post_zero_quanta` fail as listed in `tests/known_misses.tsv` (known issue 4) |
 | Receive side at the top level | against the model, every counter read | met: `rx_classes_1000`, `rx_classes_100`, `rx_rules`, `rx_latency` and `rx_back_to_back` (four ports of back-to-back 64-byte frames for 1.008 ms, no count, rule hit or bin lost) pass (`runs/2026-12-22-receive-scenarios.md`) |
-| Closure review cases C1 to C4 at the top level | scenarios on the design | 8 `review_*` scenarios, 7 pass; `review_zero_quanta_stale_post` is a listed miss (known issue 4) |
-| Full-length rate runs | line rate, frame for frame | met: `rate_64_4port` (60 stored bytes and FCS) 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port` and `rate_69_4port_one_bank` 5.62 M, `rate_aligned_sets` and `rate_1024_streams_one_port` frame for frame on 6bcb50c (`runs/2026-12-22-rate-names-one-bank.md`); `rate_quarter_second_69` matched for 1,404,496 departures on 8f095aa and has not been run since |
-| Line coverage of `rtl/` over the scenarios | 90 % | last measured 93.6 % of 1,756 lines on 48f4871; not measured on b4c1552 |
-| Smoke on the synthesized netlist | pass | last passed on 48f4871 (119 of 119 departures); not run on b4c1552 |
-| Four-state run after reset (Icarus) | no unknown control output | last passed on 48f4871; not run on b4c1552 |
+| Closure review cases C1 to C5 and the planner's counterexamples | scenarios on the design | 8 `review_*` and 7 `planner_*` scenarios; 13 pass and the two zero-quanta cases are listed misses (known issue 4). Each planner scenario's check was seen to fail on a planted copy of the RTL (`doc/launch_protocol.rst`). C5 needs a routed run, which has not been made |
+| Full-length rate runs | line rate, frame for frame | the six short runs (`rate_64_4port` 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port`, `rate_69_4port_one_bank`, `rate_aligned_sets`, `rate_1024_streams_one_port`) match frame for frame on 737a5d3 and 77395ec (`runs/2026-12-23-release-steps.md`); `rate_quarter_second_69` did not finish on either (known issue 24) and has not been run since the bench's pairing was fixed (06b5cbd) |
+| Line coverage of `rtl/` over the scenarios | 90 % | met: 94.7 % of 1,934 lines on 77395ec (94.5 % of 1,864 on 737a5d3); eight files below 90 % (known issue 18) |
+| Smoke on the synthesized netlist | pass | met: 119 of 119 departures on 023491f, whose RTL is that of a53a5d3 less the scheduler's registered inputs (737a5d3 too) |
+| Four-state run after reset (Icarus) | no unknown control output | met on 737a5d3, 77395ec and a746d23 (0 unknown pin values) |
 | Planted faults | each caught | 4 of 4 (CI) |
-| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 60,297 of 83,640 LUT cells (72 %), 42,827 FF, 181 of 208 EBR, 6 multipliers, 188 I/O |
-| Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | sched 132.0 and 124.2, host 147.0 and 147.3 (70bb593's units, `runs/ooc-links.md`), slip loop 124.5 and 118.6, rx 184.7 and 181.4 (`runs/2026-12-22-rx-out-of-context.md`): met. mem 166.6, 160.2 and 180.2 (one seed of three), tx 110.9 and 124.6 (`runs/ooc-decision-copies.md`): margin not met |
-| Whole-device place and route, every clock and hold | met on the committed seed and one other | not met: untimed placement and routing of b4c1552 routes seeds 1 and 2 with no hold violation (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4, clk_sched 78.8 and 82.1, receive 95.0 to 118.2 MHz; clk_host and clk_ref met); timing-driven runs do not finish, and seeds 3 and 4 were not run (`runs/2026-12-22-eighth-place.md`) |
-| Crossing delays | every crossing within its bound, setup included | not met: 214 of 218 groups pass on b4c1552 seed 1 and 217 on seed 2; the frame data write side misses its 7.5 ns bound by up to 0.42 ns, and on seed 1 the time valid level and one time base bit miss their 8 ns bound into two receive ports. The ring RAM write side now meets its bound, and the PLL lock rows pass by structure |
-| Bitstream | built from the routed design | built by `ecppack` from b4c1552 seed 2, an untimed route (not committed) |
-| Launch planner (closure structure) | built, every clock met | specified and model-checked (`doc/launch_protocol.rst`), RTL not built |
+| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 63,008 of 83,640 LUT cells (75 %), 49,726 FF, 181 of 208 EBR, 6 multipliers, 188 I/O (023491f, packed) |
+| Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 187.3, 187.0 and 185.4 (8d3f34a, `runs/ooc-mem-links.md`), sched 128.8, 129.9 and 124.8 (5397f0a, `runs/ooc-sched-close.md`), slip loop 124.5 and 118.6, host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 146.4 and 155.2, one port's transmit side 161.5 on seed 2 (ceaf885) |
+| Whole-device place and route, every clock and hold | met on the committed seed and one other | not met: no run of the planner design has routed (ceaf885 timing-driven seeds 1 and 2 and untimed seed 1 stopped unrouted, `runs/2026-12-23-planner-place.md`). The last routed figures are b4c1552's untimed seeds 1 and 2 (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4, clk_sched 78.8 and 82.1, receive 95.0 to 118.2 MHz; clk_host and clk_ref met, no hold violation), and 5397f0a seed 2, untimed and before the planner, routes with clk_sched at 75.3 MHz (`runs/ooc-sched-close.md`) |
+| Crossing delays | every crossing within its bound, setup included | not met: last checked on b4c1552, 214 of 218 groups pass on seed 1 and 217 on seed 2 (the frame data write side misses its 7.5 ns bound by up to 0.42 ns, and on seed 1 the time valid level and one time base bit miss 8 ns into two receive ports). Not checked on the planner design, which has not routed |
+| Bitstream | built from the routed design | built by `ecppack` from b4c1552 seed 2, an untimed route (not committed); none from the planner design |
+| Launch planner (closure structure) | built, every clock met | built (fb3d1a5 to ceaf885): the arbiter and every port's launch state in one region, three-register links, lead of 7 cycles, time copies; every clock not met (no routed run) |
 | Per-stream MAC and VLAN rewrite | later change | not started |
 
 ## Known issues
 
-1. The whole device misses every clock but clk_ref and clk_host, and only untimed placement and
-   routing finish. Commit b4c1552 routes untimed on seeds 1 and 2 (clk_tx 65.8 and 70.1, clk_mem
-   88.2 and 78.4, clk_sched 78.8 and 82.1, the receive clocks 95.0 to 118.2 MHz against 125, 133.33,
-   85 and 125). The worst paths are the launch arbiter's loop (tx), the mem reset used as data by
-   each port's retired-line counter (mem), the ring link's epoch step into the pop choice and the
-   stop limit into the watermark candidate (sched), and the time base decode, the latency rule and
-   the register response in rx (`runs/2026-12-22-eighth-place.md`). The timing-driven router stalls
-   near 1,100 overused wires (18be0be seed 1, 437 iterations in about two hours), two thirds of them in
-   the right-hand ports' region and in the scheduler's heap, where the launch arbiter's loop pulls
-   the ports' logic together. With the registered links (70bb593, seeds 1 and 2) it came down to
-   132 and 138 overused wires and then rose again to about 800 by its two-hour limit.
-2. The launch planner that replaces the launch arbiter to close tx is specified and model-checked in
-   `doc/launch_protocol.rst`, but its RTL is not built, so the design still launches through the
-   arbiter, whose single-cycle loop reads every port's head across the die (clk_tx 61.9 to 72.7 MHz
-   on the routed runs). Its seven counterexample scenarios are written out in that document but not
-   as scenarios, and two need testbench hooks. The planner models leave out more than one port in
-   the message model, the third stage of the sched links, and resets, rejoin and watermarks in the
-   pipeline model, and the time copy across a tx soft reset.
-3. Registered links with credits now carry ring writes, memory port returns, retire accepts and
-   register accesses between regions, but descriptor and loader words are still taken straight from
-   each channel's return register (the descriptor take reads both channels in the same cycle), the
-   line-request FIFOs are written from the tx ports across the die (their write side misses its 8 ns
-   bound), and the mem reset reaches each port's retired-line counter straight from its synchronizer
-   (the worst clk_mem path of one untimed route, 11.73 ns of routing).
-4. The launch arbiter keeps a post across a pause ended early by a zero-quanta frame, because posts
-   carry no group epoch. Our slip loop never puts a pause into a post, so only the bench's
-   `stale_post` hook reaches this (`review_zero_quanta_stale_post`, a listed miss). A post made
-   before the slip loop has seen a dropped report can be later than the rule for about one report
-   round trip until the loop posts the entry again; the arbiter ignores posts after a drop, so no
-   frame is delayed.
-5. The design is larger than the unit estimates: 60,297 LUT cells and 181 block RAMs against 50,300
-   LUTs and 132 block RAMs (20 EBR for the slip loop's four 1,024-entry snoop FIFOs, 4 for
-   per-stream stop limits). The transmit side, the memory unit and the scheduler with its slip loop
-   are the overruns, and the registered ring links add about 2,000 sched flip-flops to the transmit
-   side.
-6. Out-of-context margins missed: the memory core reaches 166.6, 160.2 and 180.2 MHz against 178
-   (seeds 1 to 3), limited inside each controller's next-command choice, and the transmit side 110.9
-   and 124.6 MHz against 167, limited by the launch arbiter's loop.
+1. No whole-device run of the launch planner design has routed. The timing-driven runs of ceaf885
+   (seeds 1 and 2) fell to about 6,500 overused wires in 180 iterations and stayed there, and its
+   untimed seed 1 stayed near 2,500 after 300 (`runs/2026-12-23-planner-place.md`). Over half of the
+   overuse now lies in the planner's region at the bottom centre, which holds the arbiter's key
+   compares, the four head queues with their 64-bit timers and the reports, and the columns just
+   right of the centre line are the fullest. Spreading each port's copy towards its own side and
+   narrowing the key compare matrix were not tried. The last routed figures are those of b4c1552
+   before the planner (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4, clk_sched 78.8 and 82.1, the
+   receive clocks 95.0 to 118.2 MHz against 125, 133.33, 85 and 125), and an untimed route of the
+   scheduler changes before the planner (5397f0a seed 2) gave clk_sched 75.3 MHz, limited by the
+   sched reset into port 3's ring (12.6 ns of routing) and the scheduler's own pop choice and
+   stream-table address (about 12.3 ns). Every clock but clk_ref and clk_host is therefore unmet,
+   and `flow/pnr.sh` gives nextpnr no placement regions, because regions alone did not make the
+   design routable (`doc/floorplan.rst`).
+2. The launch planner is built (`doc/launch_protocol.rst`). It departs from its model-checked
+   specification in two places: a flush holds the port's restart until every decision in flight has
+   left, so decided frames keep their data and reports and no flush epoch is carried, and posts carry
+   no group epoch (known issue 4). The planner's events count 6 cycles later than the arbiter's (a
+   pause 13 cycles after the port reads it, a link change 11 cycles after its in-band state). Out of
+   context the planner reaches 146.4 and 155.2 MHz against 167, limited by the late-data count's
+   enable and the arbiter's 32-bit key compare (`runs/ooc-planner.md`). Its seven counterexamples
+   are top-level scenarios (`planner_*`); `planner_post_across_reset` reaches its fault only with the
+   `drop_posts` hook, because our slip loop posts every new entry again about 100 us ahead, and
+   `planner_link_drop_post` needs the `stale_post` hook, because our loop never posted f above
+   410,008. The planner models leave out more than one port in the message model, the third stage of
+   the sched links, and resets, rejoin and watermarks in the pipeline model.
+3. Registered links with credits now carry ring writes, line requests, memory port, descriptor and
+   loader words, loader write data, retire accepts and register accesses between regions, and the
+   planner's links to the ports. Inside the memory unit each channel's arbiter still picks from and
+   clears the per-source request registers that both corners share in one cycle, and so do the
+   loader's request and grant. The descriptor ready signal from memory and the flush level still
+   enter the scheduler's logic directly. No routed delay of the new links has been measured.
+4. The launch planner, like the arbiter before it, keeps a post across a pause ended early by a
+   zero-quanta frame, because posts carry no group epoch. It waits for a post whenever no port of
+   the group is down, dropping or has just dropped an entry. Our slip loop never puts a pause into a
+   post, so only the bench's `stale_post` hook reaches this (`review_zero_quanta_stale_post` and
+   `planner_stale_post_zero_quanta`, listed misses, where both first frames leave at 451,200 instead
+   of 420,176). A post made before the slip loop has seen a dropped report can be later than the rule
+   for about one report round trip until the loop posts the entry again; posts are ignored after a
+   drop, so no frame is delayed.
+5. The design is larger than the unit estimates: 63,008 LUT cells, 49,726 flip-flops and 181 block
+   RAMs against 50,300 LUTs and 132 block RAMs (20 EBR for the slip loop's four 1,024-entry snoop
+   FIFOs, 4 for per-stream stop limits). The transmit side, the memory unit and the scheduler with
+   its slip loop are the overruns. The registered links add about 2,000 sched flip-flops to the
+   transmit side, the planner's links and copies about 5,500 flip-flops, the memory links about
+   1,200 and the scheduler's copies about 800.
+6. Out-of-context margins missed: the launch planner (146.4 and 155.2 MHz against 167) and, on seed
+   2, one port's transmit side (161.5 MHz, limited by the MAC's header offset compares into the byte
+   tag), both on ceaf885.
 7. Memory budget: the controller opens a row for 0.88 to 1.00 of all requests in the rate runs, so
    the budget now charges a row per request. At the worst stored length (65 bytes) a channel needs
    50.9 % of its cycles for data, 71.4 % with the banks spread and 90.7 % with every frame in one
@@ -140,27 +155,34 @@ place-and-route runs) unless a row names another run. The whole-device runs are 
     launch report of a frame that left just before a sched reset can still reach the slip loop after
     it, because reports carry no flush epoch. During a tx reset the MAC holds TXC low, so the RGMII
     transmit clock stops while the reset lasts.
-15. Power-up values in simulation: the tx unit testbench fails group and dropping checks on some
-    power-up seeds beyond the two it runs (seeds 3 and 6 fail and seed 9 passes on b4c1552). A
-    registered reset copy that powers up high gives the simulator no reset edge, so registers
-    without a reset, such as `tx_port`'s seen-stream counts, take values from the first cycle's
-    unreset inputs. On the device every flip-flop starts from its configuration value, so this is a
-    gap of the test, not a seen fault. A per-port copy of the tx reset made seed 2 fail the same way
-    and was dropped.
+15. Power-up values in simulation: a registered reset copy that powers up high gives the simulator
+    no reset edge, so registers without a reset could take values from the first cycle's unreset
+    inputs. The planner now counts a leave into its seen-stream set only outside a restart, and the
+    tx unit testbench passes on power-up seeds 1, 2, 3, 6 and 9 (ceaf885), where seeds 3 and 6
+    failed before. Other units were run on seeds 1 and 2 only.
 16. The netlist smoke run covers `smoke` only, as a zero-delay simulation; the launch reports'
     stream and length bits do not survive synthesis, so the netlist build takes them from the ring
-    entries.
+    entries. The time base `transmit.tick` loses its driver on 60 of 61 bits in mapping, so
+    `gate_probes.py` reads it from the flip-flops loaded from `tick_next`, and the planner's sweep
+    register is kept by name for the bench.
 17. Icarus rejects some constructs in the memory, receive and scheduler RTL, so the four-state run
     uses the RTL as elaborated by yosys, where a mux with an unknown select gives an unknown output.
-18. The uncovered-line list in `tb/top/README.md` is from 2e2fccf: 54 lines could be reached by
-    scenarios not yet written, 15 need a new action in the PHY or bridge model, and 58 cannot be
-    reached in simulation (28 are function branches ending in `return`, which Verilator never counts
-    as hit). Coverage has not been measured since the scenarios of this release were added.
+18. Line coverage is 94.7 % of 1,934 lines on 77395ec. Below 90 % are `loader_front` (47.6 %, its
+    error exits for a bad address, a reset or time-out during a load, and the discard of a refused
+    write), `tx_regs` (78.7 %), `reg_master` (80.0 %), `host_cmd` (81.8 %), `tx_refill` (82.8 %),
+    `gray_count_sync` (84.6 %), `clocks` (87.5 %) and `rx_port` (89.2 %). Most of their missed lines
+    are function branches ending in `return`, state machine defaults and error paths that no scenario
+    causes. Coverage skips a scenario with build parameters (`planner_copy_without_depth`).
 19. yosys merges registers of equal inputs even when the declaration carries keep, so a register
     copied to split a wide fan-out, and its original, must each carry keep on an always block of
     their own and be a variable or array element of their own. A replicated vector such as `{2{x}}`
-    in a keep block is still merged. nextpnr names `domain_rst` and `clk_rx` by flattened bit, so
-    `clk_rx[3]` and `domain_rst[3]` belong to port 0.
+    in a keep block is still merged. An unpacked array of copies is mapped through a memory and loses
+    its keep, and one-bit copies with an asynchronous reset were merged into their link registers
+    even in keep blocks of their own, so the scheduler's decision copies of the ring valid flag and
+    epoch have no reset. nextpnr names `domain_rst` and `clk_rx` by flattened bit, so `clk_rx[3]`
+    and `domain_rst[3]` belong to port 0. `flow/floorplan.py` assigns cells to regions by name
+    prefix, but yosys names some cells after their input net (93 cells of 5397f0a carry another
+    unit's prefix), so a floorplanned run would hold them in the wrong region.
 20. The scheduler's heap stages 3 to 9 still copy their block RAM outputs into registers and run
     three 74-bit compares each. The DP16KD output register was tried in place of the copies and
     dropped, because a child then goes from one level's block RAM through the write multiplexer into
@@ -168,15 +190,27 @@ place-and-route runs) unless a row names another run. The whole-device runs are 
 21. `sched_rate` reads its operands for four cycles after `in_valid` and relies on the caller to
     hold them, which only a simulation assertion checks; RATE writes are refused while SCHED_STATUS
     bit 4 is set, which is what keeps the rate stable.
-22. Each transmit port counts its own decision times from load values that `tx_top` sends only at a
-    time load; in an untimed route those 122 nets were as congested early on as the shared decision
-    time had been, and no timing-driven route has been made with them.
+22. Each planner copy counts its own decision times from load values that `tx_top` sends only at a
+    time load, and each port's time copy is loaded the same way; no routed run has shown whether
+    these nets are congested.
 23. Scenario gaps: a PLL relock during traffic, a second stop of a stopping stream and a
     configuration write in the measured first allowed cycle (the scenarios write one host poll after
-    the lock bit reads clear) are not covered. The C1 and C3 review scenarios are timed to one cycle
-    against host and PHY timing and fail with "must be retimed" when it moves. The top-level check
-    accepts a post later than the rule after a peer's link drop when the frame still leaves at the
-    model's time.
+    the lock bit reads clear) are not covered. The C1 and C3 review scenarios, `planner_old_credit`,
+    `planner_post_across_reset` and `planner_decision_after_flush` are timed to one cycle against
+    host and PHY timing and fail with "must be retimed" when it moves. The top-level check accepts a
+    post later than the rule after a peer's link drop when the frame still leaves at the model's
+    time. No scenario exercises the epoch compare in the scheduler's ring credit count: a copy
+    without it passes `planner_old_credit`, because each session restarts the count from the freed
+    pointer that the handshake has cleared.
+24. `rate_quarter_second_69` did not finish on 737a5d3 or 77395ec. Its 250.6 ms simulate in about
+    2.5 hours, and the bench then compared every launch pulse with every report of its port; that
+    pairing now goes through a table (06b5cbd), but the run has not been repeated. `make full` gives
+    it four hours.
+25. `make full` has not been run as a whole since its summary table was added. Its table and exit
+    codes were checked on stand-in tools only, and release 1.0 has not been made.
+26. Register accesses to the scheduler take one sched cycle more than to other domains, and its
+    watermark can trail a rising heap top by one cycle. Line requests take 4 more tx cycles,
+    descriptors 5 to 6 more mem cycles and loader bursts 3 more cycles than before the memory links.
 
 ## Layout
 
