@@ -10,7 +10,7 @@ back. The design is described in `doc/specification.rst`, its ports and register
 ## Running the tests
 
 The test command is `make ci`, which `.ci/run` calls after installing pytest and docutils. It
-takes about 17 minutes on this 15-core machine, from a fresh clone (commit 41413db).
+takes about 20 minutes on this 15-core machine, from a fresh clone (commit e6b0e36).
 
 | Target | What it runs |
 |---|---|
@@ -57,7 +57,7 @@ has not been made. Targets are the specification's and have not been eased.
 | Smoke on the synthesized netlist | pass | met: 119 of 119 departures on 023491f, whose RTL is that of a53a5d3 less the scheduler's registered inputs (737a5d3 too) |
 | Four-state run after reset (Icarus) | no unknown control output | met on 737a5d3, 77395ec and a746d23 (0 unknown pin values) |
 | Planted faults | each caught | 4 of 4 (CI) |
-| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 63,008 of 83,640 LUT cells (75 %), 49,726 FF, 181 of 208 EBR, 6 multipliers, 188 I/O (023491f, packed) |
+| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 63,117 of 83,640 LUT cells (75 %), 50,480 FF, 181 of 208 EBR, 6 multipliers, 188 I/O (a53a5d3, packed in CI) |
 | Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 187.3, 187.0 and 185.4 (8d3f34a, `runs/ooc-mem-links.md`), sched 128.8, 129.9 and 124.8 (5397f0a, `runs/ooc-sched-close.md`), slip loop 124.5 and 118.6, host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 146.4 and 155.2, one port's transmit side 161.5 on seed 2 (ceaf885) |
 | Whole-device place and route, every clock and hold | met on the committed seed and one other | not met: no run of the planner design has routed (ceaf885 timing-driven seeds 1 and 2 and untimed seed 1 stopped unrouted, `runs/2026-12-23-planner-place.md`). The last routed figures are b4c1552's untimed seeds 1 and 2 (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4, clk_sched 78.8 and 82.1, receive 95.0 to 118.2 MHz; clk_host and clk_ref met, no hold violation), and 5397f0a seed 2, untimed and before the planner, routes with clk_sched at 75.3 MHz (`runs/ooc-sched-close.md`) |
 | Crossing delays | every crossing within its bound, setup included | not met: last checked on b4c1552, 214 of 218 groups pass on seed 1 and 217 on seed 2 (the frame data write side misses its 7.5 ns bound by up to 0.42 ns, and on seed 1 the time valid level and one time base bit miss 8 ns into two receive ports). Not checked on the planner design, which has not routed |
@@ -107,7 +107,7 @@ has not been made. Targets are the specification's and have not been eased.
    of 420,176). A post made before the slip loop has seen a dropped report can be later than the rule
    for about one report round trip until the loop posts the entry again; posts are ignored after a
    drop, so no frame is delayed.
-5. The design is larger than the unit estimates: 63,008 LUT cells, 49,726 flip-flops and 181 block
+5. The design is larger than the unit estimates: 63,117 LUT cells, 50,480 flip-flops and 181 block
    RAMs against 50,300 LUTs and 132 block RAMs (20 EBR for the slip loop's four 1,024-entry snoop
    FIFOs, 4 for per-stream stop limits). The transmit side, the memory unit and the scheduler with
    its slip loop are the overruns. The registered links add about 2,000 sched flip-flops to the
