@@ -112,11 +112,12 @@ module tx_plan_port
   // link state
   // sweeping is kept by name for the netlist testbench, which rebuilds the
   // port's up state from it.
-  logic phys_up, phys_up_q, up;
+  logic phys_up, phys_up_q, up, up_next;
   (* keep *) logic sweeping;
   logic [9:0] sweep_addr;
 
   assign phys_up = port_in.phys_up;
+  assign up_next = phys_up && !sweeping;
 
   // Every stream is marked dropping by a sweep of the bitmap after the port goes
   // down, and the port stays down until the sweep has finished.
@@ -145,8 +146,8 @@ module tx_plan_port
         sweep_addr <= sweep_addr + 1'b1;
         if (sweep_addr == 10'd1023) sweeping <= 1'b0;
       end
-      up         <= phys_up && !sweeping;
-      link_event <= up != (phys_up && !sweeping);
+      up         <= up_next;
+      link_event <= up != up_next;
     end
   end
 
@@ -696,7 +697,7 @@ module tx_plan_port
       leave_recent <= 1'b0;
     end else begin
       due_q        <= due && !leave;
-      head_sent    <= phys_up && !sweeping
+      head_sent    <= up_next
                       && !(queue_next[0].drop && seen_read && !queue_next[0].flags[FLAG_FIRST]);
       leave_recent <= leave || leave_q;
     end
@@ -709,7 +710,7 @@ module tx_plan_port
 
   assign dropping      = (launch || leave_recent) ? rejoin_dropping : marked_any;
   assign down          = !up;
-  assign down_next     = !(phys_up && !sweeping);
+  assign down_next     = !up_next;
   assign report_room   = report_free;
 
   // keys for the arbiter
