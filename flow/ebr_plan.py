@@ -19,13 +19,14 @@ PLAN = [
     (46, "left", [r"^g_port\[0\]\.receive\.", r"^g_port\[1\]\.receive\."]),
     (46, "right", [r"^g_port\[2\]\.receive\.", r"^g_port\[3\]\.receive\."]),
     (46, "middle", [r"^scheduler\.cfg_mem", r"^scheduler\.desc0_mem", r"^scheduler\.desc1_mem",
-                    r"^scheduler\.dyn_mem", r"^scheduler\.frac_mem"]),
+                    r"^scheduler\.dyn_mem", r"^scheduler\.frac_mem", r"^scheduler\.stop_mem",
+                    r"^slip\.hist"]),
     (70, "left", [r"^transmit\.g_port\[0\]\."]),
     (70, "right", [r"^transmit\.g_port\[2\]\."]),
     (70, "middle", [r"^slip\.g_fifo\[0\]", r"^slip\.g_fifo\[1\]", r"^slip\.g_fifo\[2\]", r"^slip\.g_fifo\[3\]"]),
     (82, "left", [r"^transmit\.g_port\[1\]\."]),
     (82, "right", [r"^transmit\.g_port\[3\]\."]),
-    (82, "middle", [r"^slip\.hist", r"^transmit\.planner\."]),
+    (82, "middle", [r"^transmit\.planner\."]),
 ]
 
 
