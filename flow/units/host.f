@@ -1,5 +1,6 @@
 rtl/pkg/jcr_pkg.sv
 rtl/common/reset_sync.sv
+rtl/common/reset_copy.sv
 rtl/common/sync_bits.sv
 rtl/common/xdom_link_side.sv
 rtl/common/xdom_link.sv

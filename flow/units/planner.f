@@ -1,4 +1,5 @@
 rtl/pkg/jcr_pkg.sv
+rtl/common/reset_copy.sv
 rtl/common/xdom_link_side.sv
 rtl/common/xdom_link.sv
 rtl/common/gray_pointer_sync.sv

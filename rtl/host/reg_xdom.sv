@@ -29,11 +29,15 @@ module reg_xdom
   input  reg_resp_t reg_resp
 );
 
+  logic rst_target;
+
+  reset_copy target_reset (.clk(clk), .rst_in(rst), .rst_out(rst_target));
+
   logic host_ready, host_clear, target_ready, target_clear;
 
   xdom_link link (
-    .clk_a(host_clk), .rst_a(host_rst), .ready_a(host_ready), .clear_a(host_clear),
-    .clk_b(clk),      .rst_b(rst),      .ready_b(target_ready), .clear_b(target_clear)
+    .clk_a(host_clk), .rst_a(host_rst),   .ready_a(host_ready), .clear_a(host_clear),
+    .clk_b(clk),      .rst_b(rst_target), .ready_b(target_ready), .clear_b(target_clear)
   );
 
   assign host_link_ready = host_ready;
@@ -79,10 +83,10 @@ module reg_xdom
   reg_req_t  req_launch_data;
   reg_resp_t resp_arrived_data;
 
-  sync_bits sync_req (.clk(clk), .rst(rst), .d(req_tag), .q(req_at_target));
+  sync_bits sync_req (.clk(clk), .rst(rst_target), .d(req_tag), .q(req_at_target));
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_target) begin
+    if (rst_target) begin
       served_tag <= 1'b0;
       ack_tag    <= 1'b0;
       busy       <= 1'b0;
@@ -120,8 +124,8 @@ module reg_xdom
   logic      resp_valid_stage [LINK_STAGES];
   reg_resp_t resp_data_stage  [LINK_STAGES];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_target) begin
+    if (rst_target) begin
       for (int i = 0; i < LINK_STAGES; i++) begin
         req_valid_stage[i]  <= 1'b0;
         resp_valid_stage[i] <= 1'b0;

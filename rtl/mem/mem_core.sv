@@ -69,6 +69,19 @@ module mem_core
   localparam int SRC_PORT0  = int'(REQ_PORT0);
   localparam int SRC_LOADER = int'(REQ_LOADER);
 
+  // Each channel's blocks and each port's landing logic take a reset copy of
+  // their own. The arrays that several of them drive are waived for
+  // MULTIDRIVEN, which here flags only the different reset nets.
+  logic rst_mem_local, rst_sched_local;
+  logic rst_channel [2];
+
+  reset_copy mem_reset   (.clk(clk_mem),   .rst_in(rst_mem),   .rst_out(rst_mem_local));
+  reset_copy sched_reset (.clk(clk_sched), .rst_in(rst_sched), .rst_out(rst_sched_local));
+
+  for (genvar c = 0; c < 2; c++) begin : g_channel_reset
+    reset_copy channel_reset (.clk(clk_mem), .rst_in(rst_mem), .rst_out(rst_channel[c]));
+  end
+
   // crossings
   // verilator lint_off PINCONNECTEMPTY
   logic        desc_valid, desc_pop;
@@ -82,10 +95,10 @@ module mem_core
   logic [95:0] held_words;
 
   async_fifo #(.WIDTH(39), .ADDR_W(4)) desc_req_fifo (
-    .wr_clk(clk_sched), .wr_rst(rst_sched),
+    .wr_clk(clk_sched), .wr_rst(rst_sched_local),
     .wr_valid(desc_req_valid), .wr_ready(desc_req_ready), .wr_data({desc_req_addr, desc_req_tag}),
     .wr_level(),
-    .rd_clk(clk_mem), .rd_rst(rst_mem),
+    .rd_clk(clk_mem), .rd_rst(rst_mem_local),
     .rd_valid(desc_valid), .rd_ready(desc_pop), .rd_data(desc_head),
     .link_up_wr(), .link_up_rd(desc_req_link)
   );
@@ -94,16 +107,16 @@ module mem_core
   // order. The sched side shifts in the first three and hands the descriptor
   // on with the fourth still in the FIFO's output register.
   async_fifo #(.WIDTH(48), .ADDR_W(4)) desc_rsp_fifo (
-    .wr_clk(clk_mem), .wr_rst(rst_mem),
+    .wr_clk(clk_mem), .wr_rst(rst_mem_local),
     .wr_valid(desc_rsp_push), .wr_ready(), .wr_data(desc_rsp_word),
     .wr_level(desc_rsp_level),
-    .rd_clk(clk_sched), .rd_rst(rst_sched),
+    .rd_clk(clk_sched), .rd_rst(rst_sched_local),
     .rd_valid(word_valid), .rd_ready(word_ready), .rd_data(word_data),
     .link_up_wr(desc_rsp_link), .link_up_rd(word_link)
   );
 
-  always_ff @(posedge clk_sched or posedge rst_sched) begin
-    if (rst_sched)                     word_count <= '0;
+  always_ff @(posedge clk_sched or posedge rst_sched_local) begin
+    if (rst_sched_local)               word_count <= '0;
     else if (!word_link)               word_count <= '0;
     else if (word_valid && word_ready) word_count <= word_count + 1'b1;
   end
@@ -150,12 +163,16 @@ module mem_core
     logic [4:0] written, level;
 
     // sender, beside the port
+    logic rst_sender, rst_writer;
+
+    reset_copy sender_reset (.clk(clk_tx), .rst_in(rst_tx), .rst_out(rst_sender));
+    reset_copy writer_reset (.clk(clk_tx), .rst_in(rst_tx), .rst_out(rst_writer));
 
     assign send              = line_req_valid[p] && room;
     assign line_req_ready[p] = room;
 
-    always_ff @(posedge clk_tx or posedge rst_tx) begin
-      if (rst_tx) begin
+    always_ff @(posedge clk_tx or posedge rst_sender) begin
+      if (rst_sender) begin
         for (int i = 0; i < REQUEST_STAGES; i++) begin
           request_valid[i] <= 1'b0;
           return_up[i]     <= 1'b0;
@@ -200,8 +217,8 @@ module mem_core
     // write side, beside the arbiter
     assign push = request_valid[LAST] && request_epoch[LAST] == write_epoch && write_up;
 
-    always_ff @(posedge clk_tx or posedge rst_tx) begin
-      if (rst_tx) begin
+    always_ff @(posedge clk_tx or posedge rst_writer) begin
+      if (rst_writer) begin
         write_up    <= 1'b0;
         write_epoch <= 1'b0;
         written     <= '0;
@@ -223,10 +240,10 @@ module mem_core
 `endif
 
     async_fifo #(.WIDTH(40), .ADDR_W(4)) line_fifo (
-      .wr_clk(clk_tx), .wr_rst(rst_tx),
+      .wr_clk(clk_tx), .wr_rst(rst_writer),
       .wr_valid(push), .wr_ready(write_ready), .wr_data(request_data[LAST]),
       .wr_level(level),
-      .rd_clk(clk_mem), .rd_rst(rst_mem),
+      .rd_clk(clk_mem), .rd_rst(rst_mem_local),
       .rd_valid(port_valid[p]), .rd_ready(port_pop[p]), .rd_data(port_head[p]),
       .link_up_wr(write_link), .link_up_rd(port_link[p])
     );
@@ -248,7 +265,7 @@ module mem_core
     .wr_valid(loader_cmd_valid), .wr_ready(loader_cmd_ready),
     .wr_data({loader_cmd_write, loader_cmd_word_addr, loader_cmd_words}),
     .wr_level(),
-    .rd_clk(clk_mem), .rd_rst(rst_mem),
+    .rd_clk(clk_mem), .rd_rst(rst_mem_local),
     .rd_valid(cmd_valid), .rd_ready(cmd_ready), .rd_data({cmd_write, cmd_word_addr, cmd_words}),
     .link_up_wr(), .link_up_rd(cmd_link)
   );
@@ -257,7 +274,7 @@ module mem_core
     .wr_clk(clk_host), .wr_rst(rst_host),
     .wr_valid(loader_wdata_valid), .wr_ready(loader_wdata_ready), .wr_data(loader_wdata),
     .wr_level(),
-    .rd_clk(clk_mem), .rd_rst(rst_mem),
+    .rd_clk(clk_mem), .rd_rst(rst_mem_local),
     .rd_valid(wdata_valid), .rd_ready(wdata_ready), .rd_data(wdata),
     .link_up_wr(), .link_up_rd(wdata_link)
   );
@@ -266,7 +283,7 @@ module mem_core
   // A token only follows the words of its own command, and the host takes
   // both kinds in order.
   async_fifo #(.WIDTH(33), .ADDR_W(5)) loader_rdata_fifo (
-    .wr_clk(clk_mem), .wr_rst(rst_mem),
+    .wr_clk(clk_mem), .wr_rst(rst_mem_local),
     .wr_valid(rdata_push || done_push), .wr_ready(rdata_room),
     .wr_data({!rdata_push, rdata_word}),
     .wr_level(rdata_level),
@@ -295,8 +312,8 @@ module mem_core
     for (int p = 0; p < NUM_PORTS; p++) source_link[SRC_PORT0 + p] = port_link[p];
   end
 
-  always_ff @(posedge clk_mem or posedge rst_mem) begin
-    if (rst_mem) begin
+  always_ff @(posedge clk_mem or posedge rst_mem_local) begin
+    if (rst_mem_local) begin
       source_link_q <= '0;
       epoch         <= '0;
     end else begin
@@ -365,8 +382,8 @@ module mem_core
       assign wanted[0][s]    = fifo_valid[s] && !fifo_channel[s];
       assign wanted[1][s]    = fifo_valid[s] && fifo_channel[s];
     end else begin : g_fifo
-      always_ff @(posedge clk_mem or posedge rst_mem) begin
-        if (rst_mem) begin
+      always_ff @(posedge clk_mem or posedge rst_mem_local) begin
+        if (rst_mem_local) begin
           source_valid[s] <= 1'b0;
           wanted[0][s]    <= 1'b0;
           wanted[1][s]    <= 1'b0;
@@ -436,8 +453,8 @@ module mem_core
       for (int s = 0; s < SOURCES; s++) selected = selected | (pick_q[s] ? source_req[s] : '0);
     end
 
-    always_ff @(posedge clk_mem or posedge rst_mem) begin
-      if (rst_mem) begin
+    always_ff @(posedge clk_mem or posedge rst_channel[c]) begin
+      if (rst_channel[c]) begin
         issue  <= 1'b0;
         pick_q <= '0;
       end else begin
@@ -450,8 +467,8 @@ module mem_core
     assign chan_req_valid[c] = chosen != '0;
     assign chan_req[c]       = selected;
 
-    always_ff @(posedge clk_mem or posedge rst_mem) begin
-      if (rst_mem) begin
+    always_ff @(posedge clk_mem or posedge rst_channel[c]) begin
+      if (rst_channel[c]) begin
         at_or_after_turn <= '1;
       end else begin
         for (int p = 0; p < NUM_PORTS; p++) begin
@@ -512,15 +529,17 @@ module mem_core
   logic        fill_valid;
   logic [3:0]  fill_index;
   logic [31:0] fill_word;
+  /* verilator lint_off MULTIDRIVEN */
   logic        fill_valid_stage [2][FILL_STAGES];
+  /* verilator lint_on MULTIDRIVEN */
   fill_word_t  fill_stage       [2][FILL_STAGES];
   logic [1:0]  write_done_stage;
 
   for (genvar c = 0; c < 2; c++) begin : g_write_buffer
     logic [31:0] buffer [16];
 
-    always_ff @(posedge clk_mem or posedge rst_mem) begin
-      if (rst_mem) begin
+    always_ff @(posedge clk_mem or posedge rst_channel[c]) begin
+      if (rst_channel[c]) begin
         for (int i = 0; i < FILL_STAGES; i++) fill_valid_stage[c][i] <= 1'b0;
       end else begin
         fill_valid_stage[c][0] <= fill_valid && loader_channel == 1'(c);
@@ -537,8 +556,8 @@ module mem_core
     assign write_word[c] = buffer[write_beat[c]];
   end
 
-  always_ff @(posedge clk_mem or posedge rst_mem) begin
-    if (rst_mem) write_done_stage <= '0;
+  always_ff @(posedge clk_mem or posedge rst_mem_local) begin
+    if (rst_mem_local) write_done_stage <= '0;
     else         write_done_stage <= {write_done_stage[0], write_done[0] || write_done[1]};
   end
 
@@ -592,8 +611,10 @@ module mem_core
 
   logic [SOURCES-1:0]   ret_source  [2];
   logic                 loader_take [2];
+  /* verilator lint_off MULTIDRIVEN */
   logic                 desc_credit_ok [2];
   logic [NUM_PORTS-1:0] port_credit_ok [2];
+  /* verilator lint_on MULTIDRIVEN */
 
   // buffer word address of each channel's head
   logic [11:0] ret_buf_addr [2];
@@ -618,13 +639,15 @@ module mem_core
   // one cycle.
   localparam int LOADER_STAGES = 3;
 
+  /* verilator lint_off MULTIDRIVEN */
   logic         loader_valid_stage [2][LOADER_STAGES];
+  /* verilator lint_on MULTIDRIVEN */
   loader_word_t loader_stage       [2][LOADER_STAGES];
   logic         loader_link_local, loader_epoch_local;
 
   for (genvar c = 0; c < 2; c++) begin : g_loader_link
-    always_ff @(posedge clk_mem or posedge rst_mem) begin
-      if (rst_mem) begin
+    always_ff @(posedge clk_mem or posedge rst_channel[c]) begin
+      if (rst_channel[c]) begin
         for (int i = 0; i < LOADER_STAGES; i++) loader_valid_stage[c][i] <= 1'b0;
       end else begin
         loader_valid_stage[c][0] <= loader_take[c];
@@ -638,8 +661,8 @@ module mem_core
     end
   end
 
-  always_ff @(posedge clk_mem or posedge rst_mem) begin
-    if (rst_mem) begin
+  always_ff @(posedge clk_mem or posedge rst_mem_local) begin
+    if (rst_mem_local) begin
       loader_link_local  <= 1'b0;
       loader_epoch_local <= 1'b0;
       rdata_push         <= 1'b0;
@@ -665,11 +688,13 @@ module mem_core
   // port word links
   localparam int LINK_STAGES = 3;
 
+  /* verilator lint_off MULTIDRIVEN */
   logic [NUM_PORTS-1:0] word_valid_stage [2][LINK_STAGES];
   port_word_t           word_stage       [2][LINK_STAGES];
   logic [NUM_PORTS-1:0] credit_stage     [2][LINK_STAGES];
   logic                 credit_return    [2][NUM_PORTS];
   logic [LAND_AW:0]     port_credit      [2][NUM_PORTS];
+  /* verilator lint_on MULTIDRIVEN */
 
   for (genvar c = 0; c < 2; c++) begin : g_corner
     logic [NUM_PORTS-1:0] send;
@@ -678,8 +703,8 @@ module mem_core
       for (int p = 0; p < NUM_PORTS; p++) send[p] = ret_source[c][SRC_PORT0 + p] && port_credit_ok[c][p];
     end
 
-    always_ff @(posedge clk_mem or posedge rst_mem) begin
-      if (rst_mem) begin
+    always_ff @(posedge clk_mem or posedge rst_channel[c]) begin
+      if (rst_channel[c]) begin
         for (int i = 0; i < LINK_STAGES; i++) begin
           word_valid_stage[c][i] <= '0;
           credit_stage[c][i]     <= '0;
@@ -714,8 +739,8 @@ module mem_core
   logic [NUM_PORTS-1:0] accept_stage [2];
   logic [4:0]           accept_slot_stage [2][NUM_PORTS];
 
-  always_ff @(posedge clk_mem or posedge rst_mem) begin
-    if (rst_mem) begin
+  always_ff @(posedge clk_mem or posedge rst_mem_local) begin
+    if (rst_mem_local) begin
       accept_stage[0] <= '0;
       accept_stage[1] <= '0;
     end else begin
@@ -732,10 +757,14 @@ module mem_core
   end
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+    logic rst_port_mem;
+
+    reset_copy port_mem_reset (.clk(clk_mem), .rst_in(rst_mem), .rst_out(rst_port_mem));
+
     logic link_local, epoch_local;
 
-    always_ff @(posedge clk_mem or posedge rst_mem) begin
-      if (rst_mem) begin
+    always_ff @(posedge clk_mem or posedge rst_port_mem) begin
+      if (rst_port_mem) begin
         link_local  <= 1'b0;
         epoch_local <= 1'b0;
       end else begin
@@ -755,8 +784,8 @@ module mem_core
     for (genvar c = 0; c < 2; c++) begin : g_land
       port_word_t land_mem [LAND_DEPTH];
 
-      always_ff @(posedge clk_mem or posedge rst_mem) begin
-        if (rst_mem) arrive[c] <= 1'b0;
+      always_ff @(posedge clk_mem or posedge rst_port_mem) begin
+        if (rst_port_mem) arrive[c] <= 1'b0;
         else         arrive[c] <= word_valid_stage[c][LINK_STAGES-1][p];
       end
 
@@ -794,8 +823,8 @@ module mem_core
     logic line_done;
     logic [4:0] line_slot;
 
-    always_ff @(posedge clk_mem or posedge rst_mem) begin
-      if (rst_mem) begin
+    always_ff @(posedge clk_mem or posedge rst_port_mem) begin
+      if (rst_port_mem) begin
         for (int c = 0; c < 2; c++) begin
           land_wr[c] <= '0;
           land_rd[c] <= '0;
@@ -847,9 +876,13 @@ module mem_core
   // word is taken whether or not the response FIFO has room.
   localparam int DESC_STAGES = 2;
 
+  /* verilator lint_off MULTIDRIVEN */
   logic       desc_valid_stage  [2][DESC_STAGES];
+  /* verilator lint_on MULTIDRIVEN */
   desc_word_t desc_stage        [2][DESC_STAGES];
+  /* verilator lint_off MULTIDRIVEN */
   logic       desc_credit_stage [2][DESC_STAGES];
+  /* verilator lint_on MULTIDRIVEN */
   logic       desc_credit_return [2];
 
   for (genvar c = 0; c < 2; c++) begin : g_desc_link
@@ -858,8 +891,8 @@ module mem_core
 
     assign send = ret_source[c][SRC_DESC] && desc_credit_ok[c];
 
-    always_ff @(posedge clk_mem or posedge rst_mem) begin
-      if (rst_mem) begin
+    always_ff @(posedge clk_mem or posedge rst_channel[c]) begin
+      if (rst_channel[c]) begin
         for (int i = 0; i < DESC_STAGES; i++) begin
           desc_valid_stage[c][i]  <= 1'b0;
           desc_credit_stage[c][i] <= 1'b0;
@@ -904,8 +937,8 @@ module mem_core
   for (genvar c = 0; c < 2; c++) begin : g_desc_land
     desc_word_t land_mem [LAND_DEPTH];
 
-    always_ff @(posedge clk_mem or posedge rst_mem) begin
-      if (rst_mem) desc_arrive[c] <= 1'b0;
+    always_ff @(posedge clk_mem or posedge rst_mem_local) begin
+      if (rst_mem_local) desc_arrive[c] <= 1'b0;
       else         desc_arrive[c] <= desc_valid_stage[c][DESC_STAGES-1];
     end
 
@@ -923,8 +956,8 @@ module mem_core
   assign desc_take    = desc_room || !desc_link_local ? desc_pick_q : 2'b00;
   assign desc_word    = desc_pick_q[1] ? desc_land_head[1] : desc_land_head[0];
 
-  always_ff @(posedge clk_mem or posedge rst_mem) begin
-    if (rst_mem) begin
+  always_ff @(posedge clk_mem or posedge rst_mem_local) begin
+    if (rst_mem_local) begin
       for (int c = 0; c < 2; c++) begin
         desc_land_wr[c]       <= '0;
         desc_land_rd[c]       <= '0;

@@ -39,6 +39,10 @@ module mem_loader
   input  logic        done_ready
 );
 
+  logic rst_local;
+
+  reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+
   typedef enum logic [2:0] { IDLE, PLAN, FILL, ISSUE, WAIT, FINISH } state_e;
 
   state_e      state;
@@ -56,8 +60,8 @@ module mem_loader
   // only grows while we wait, so a value one cycle old is safe.
   logic space_ok, drained;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       space_ok <= 1'b0;
       drained  <= 1'b0;
     end else begin
@@ -75,8 +79,8 @@ module mem_loader
 
   assign take = word_seen && filling && !took;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       word_seen <= 1'b0;
       took      <= 1'b0;
     end else begin
@@ -128,8 +132,8 @@ module mem_loader
     endcase
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       state      <= IDLE;
       write_mode <= 1'b0;
       filled     <= '0;

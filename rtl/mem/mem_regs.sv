@@ -25,6 +25,10 @@ module mem_regs
   input  logic       stat_refresh     [2]
 );
 
+  logic rst_local;
+
+  reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+
   // counter index {channel, kind}
   localparam int KIND_READ     = 0;
   localparam int KIND_WRITE    = 1;
@@ -49,8 +53,8 @@ module mem_regs
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       for (int k = 0; k < 8; k++) pending[k] <= '0;
     end else begin
       for (int k = 0; k < 8; k++) begin
@@ -64,8 +68,8 @@ module mem_regs
 
   // The RAM has no reset, so the first round after reset writes every
   // counter from zero.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       turn       <= '0;
       turn_low   <= '0;
       turn_high  <= '0;
@@ -114,8 +118,8 @@ module mem_regs
   logic [2:0]  wanted;
   logic [31:0] high_latch;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       reg_resp_valid <= 1'b0;
       reg_resp       <= '0;
       high_latch     <= '0;

@@ -15,6 +15,10 @@ module mem_retire #(
   output logic                     retired
 );
 
+  logic rst_local;
+
+  reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+
   localparam int SLOT_W = $clog2(SLOTS);
 
   logic [SLOT_W-1:0] order [SLOTS];
@@ -46,8 +50,8 @@ module mem_retire #(
     done_slot_q <= done_slot;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       order_wr      <= '0;
       order_rd      <= '0;
       finished      <= '0;

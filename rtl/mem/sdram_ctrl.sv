@@ -39,6 +39,10 @@ module sdram_ctrl
   input  logic [31:0] dq_in
 );
 
+  logic rst_local;
+
+  reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+
   // part timing in cycles of 7.5 ns
   localparam int T_RCD = 3;
   localparam int T_RP  = 3;
@@ -80,8 +84,8 @@ module sdram_ctrl
   chan_req_t stage;
   logic      stage_valid;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       stage_valid <= 1'b0;
       req_ready   <= 1'b1;
     end else begin
@@ -105,8 +109,8 @@ module sdram_ctrl
     if (req_valid && req_ready) info_mem[info_wr] <= {req.source, req.epoch, req.tag};
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       info_wr <= '0;
       info_rd <= '0;
     end else begin
@@ -136,8 +140,8 @@ module sdram_ctrl
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) queue_valid <= '0;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) queue_valid <= '0;
     else     queue_valid <= valid_next;
   end
 
@@ -234,13 +238,13 @@ module sdram_ctrl
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) act_last <= '0;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) act_last <= '0;
     else     act_last <= activate_bank;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       young <= '0;
     end else begin
       for (int i = 0; i < QUEUE_DEPTH; i++) young[i] <= queue_pop ? insert_if_pop[i] : insert_if_keep[i];
@@ -299,8 +303,8 @@ module sdram_ctrl
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       entry_hit   <= '0;
       entry_first <= '0;
       need_pre    <= '0;
@@ -364,8 +368,8 @@ module sdram_ctrl
     ready_pop  = queue_valid[1] && ready_as_head(queue[1].bank, queue[1].write, entry_hit[1], !queue[0].write);
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) head_go <= 1'b0;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) head_go <= 1'b0;
     else     head_go <= run && (take_rw ? ready_pop : ready_keep);
   end
 
@@ -407,8 +411,8 @@ module sdram_ctrl
 
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       plan_act_sel  <= '0;
       plan_pre_sel  <= '0;
       rrd_ok        <= 1'b1;
@@ -442,8 +446,8 @@ module sdram_ctrl
   // one then is at zero now.
   logic quiet, any_open_q, pre_idle_q, act_idle_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       quiet      <= 1'b0;
       any_open_q <= 1'b0;
       pre_idle_q <= 1'b0;
@@ -500,8 +504,8 @@ module sdram_ctrl
   assign issue_write = take_rw && queue[0].write;
   assign queue_pop   = take_rw;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       rw_ready <= '0;
       blocked <= '0;
     end else begin
@@ -516,8 +520,8 @@ module sdram_ctrl
   // the sequence fires them, which keeps the wait counter off the command
   // path. Every gap of the sequence shifts with them, and the last one still
   // gives tMRD before the first command of normal operation.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       init_precharge <= 1'b0;
       init_refresh   <= 1'b0;
       init_mode      <= 1'b0;
@@ -528,8 +532,8 @@ module sdram_ctrl
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       init_state    <= INIT_WAIT;
       timer         <= 14'(INIT_CYCLES - 1);
       init_second   <= 1'b0;
@@ -570,8 +574,8 @@ module sdram_ctrl
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) run <= 1'b0;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) run <= 1'b0;
     else     run <= run || (init_state == INIT_SETTLE && timer == '0);
   end
 
@@ -588,8 +592,8 @@ module sdram_ctrl
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       for (int b = 0; b < 4; b++) begin
         bank_open[b] <= 1'b0;
         wait_act[b]  <= '0;
@@ -670,8 +674,8 @@ module sdram_ctrl
   assign pins_out = '{cke: pin_cke, ras_n: pin_ras_n, cas_n: pin_cas_n, we_n: pin_we_n,
                       ba: pin_ba, a: pin_a, dqm: pin_dqm, dq: pin_dq, dq_oe: pin_dq_oe};
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       pin_cke   <= 1'b0;
       pin_ras_n <= 1'b1;
       pin_cas_n <= 1'b1;
@@ -714,8 +718,8 @@ module sdram_ctrl
   logic [3:0]      write_last, head_last_q, beat_q, beat_now, last_now;
 
   (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) write_start <= 1'b0;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) write_start <= 1'b0;
     else     write_start <= issue_write;
   end
 
@@ -727,8 +731,8 @@ module sdram_ctrl
   assign last_now   = write_start ? head_last_q : write_last;
   assign write_beat = beat_now;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       write_run   <= 1'b0;
       write_final <= 1'b0;
       beat_q      <= '0;
@@ -783,13 +787,13 @@ module sdram_ctrl
   end
 
   (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) capture_start <= 1'b0;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) capture_start <= 1'b0;
     else     capture_start <= issue_read;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       run_valid  <= 1'b0;
       pipe_valid <= '0;
       flight_wr  <= '0;
@@ -872,8 +876,8 @@ module sdram_ctrl
     read_words_q <= head_words;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       ret_wr_ptr    <= '0;
       ret_rd_ptr    <= '0;
       flight_rd     <= '0;
@@ -902,14 +906,14 @@ module sdram_ctrl
   end
 
   (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) read_q <= 1'b0;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) read_q <= 1'b0;
     else     read_q <= issue_read;
   end
 
   // statistics
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       stat_read_words  <= '0;
       stat_write_words <= '0;
       stat_activate    <= 1'b0;

@@ -19,19 +19,12 @@ module sdram_io
   inout  wire  [31:0] sdr_dq
 );
 
-  // The I/O registers of the two channels sit in opposite corners, so each
-  // channel takes the reset through two registers of its own, which the placer
-  // puts near its pins, instead of one net across the die. The controller's own
-  // reset values reach the pins through the data inputs a cycle after the
-  // reset, so the registers' late reset changes nothing on the pins.
-  (* keep *) logic [1:0] rst_near;
-  logic                  rst_io;
+  // The controller's own reset values reach the pins through the data inputs a
+  // cycle after the reset, so the late reset of the I/O registers changes
+  // nothing on the pins.
+  logic rst_io;
 
-  // verilator lint_off SYNCASYNCNET
-  always_ff @(posedge clk) rst_near <= {rst_near[0], rst};
-  // verilator lint_on SYNCASYNCNET
-
-  assign rst_io = rst_near[1];
+  reset_copy io_reset (.clk(clk), .rst_in(rst), .rst_out(rst_io));
 
 `ifdef IO_CELLS
   // SDRAM clock

@@ -30,6 +30,10 @@ module rx_counters (
   output logic        clear_busy
 );
 
+  logic rst_local;
+
+  reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+
   // Index 0 to 255 are the counters, 256 + b the histogram bins and 288 LAT_REJECTED.
   localparam int SLOTS = 11;
   localparam logic [8:0] REJECTED_INDEX = 9'd288;
@@ -81,8 +85,8 @@ module rx_counters (
     for (int k = 0; k < SLOTS; k++) pending_sum[k] = slot_width(k, pending[k] + slot_add[k]);
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       for (int k = 0; k < SLOTS; k++) pending[k] <= '0;
       pending_nonzero <= '0;
       in_use          <= '0;
@@ -136,8 +140,8 @@ module rx_counters (
     if (push_valid) queue[queue_write[4:0]] <= push_index;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       queue_write <= '0;
       queue_read  <= '0;
       queue_empty <= 1'b1;
@@ -186,8 +190,8 @@ module rx_counters (
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)             host_pending <= 1'b0;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)       host_pending <= 1'b0;
     else if (host_read)  host_pending <= 1'b1;
     else if (issue_host) host_pending <= 1'b0;
   end
@@ -216,8 +220,8 @@ module rx_counters (
     stage_value <= counter_q;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       {s0_valid, s1_valid, s2_valid, s3_valid, s4_valid} <= '0;
       {s0_host, s1_host, s2_host, s3_host}               <= '0;
       host_done <= 1'b0;
@@ -267,8 +271,8 @@ module rx_counters (
 
   logic [8:0] clear_index;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       clearing        <= 1'b0;
       memory_clearing <= 1'b0;
       clear_index     <= '0;

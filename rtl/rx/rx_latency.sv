@@ -35,6 +35,10 @@ module rx_latency (
   output logic [4:0]  push_bin
 );
 
+  logic rst_local;
+
+  reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+
   // LAT_CTRL
   // No reset, so the setting survives a cable pull. The port wipes it before it
   // takes any frame after power-up.
@@ -62,8 +66,8 @@ module rx_latency (
   logic        valid_delayed, gigabit_delayed, sfd_delayed;
   logic        arrival_valid, arrival_gigabit;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       sfd_delayed   <= 1'b0;
       arrival_valid <= 1'b0;
     end else begin
@@ -100,8 +104,8 @@ module rx_latency (
   logic [1:0]  group_position [8];
   logic [4:0]  bin;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       held_enable     <= 1'b0;
       held_time_valid <= 1'b0;
     end else if (snapshot) begin
@@ -145,8 +149,8 @@ module rx_latency (
   logic stamp_hit;
   assign stamp_hit = held_enable && stamp_fits && rule_hits[held_rule];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       stamped    <= 1'b0;
       rejected   <= 1'b0;
       push_valid <= 1'b0;

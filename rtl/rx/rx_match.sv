@@ -37,6 +37,10 @@ module rx_match (
   output logic [15:0] rule_hits
 );
 
+  logic rst_local;
+
+  reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+
   localparam int RULES = 16;
 
   // Cycles of one walk, counted from the cycle after the snapshot. Rules take two
@@ -74,8 +78,8 @@ module rx_match (
     if (rule_clear || (write_now && cfg_addr[1:0] == 2'd2)) mask_ram[write_rule]    <= write_word;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       rule_clear <= 1'b0;
       clear_rule <= '0;
     end else if (wipe) begin
@@ -102,8 +106,8 @@ module rx_match (
   assign read_mask    = mask_ram[compare_rule];
 
   // host access
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       write_pending <= 1'b0;
       read_pending  <= 1'b0;
       cfg_done      <= 1'b0;
@@ -153,8 +157,8 @@ module rx_match (
   end
 
   // A new frame always goes to the half the walker does not own.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       write_half <= 1'b1;
       walk_half  <= 1'b0;
     end else begin
@@ -169,8 +173,8 @@ module rx_match (
 
   assign snapshot = frame_done && !busy;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       busy              <= 1'b0;
       armed             <= 1'b0;
       walking           <= 1'b0;
@@ -239,8 +243,8 @@ module rx_match (
   logic [8:0] base_word;
   logic [1:0] word_step;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       stamp_reading <= 1'b0;
       stamp_step    <= '0;
     end else begin
@@ -275,8 +279,8 @@ module rx_match (
   logic [7:0]  masked_index, check_index;
   logic [31:0] mismatch;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       match_now  <= 1'b0;
       reduce_now <= 1'b0;
     end else begin
@@ -313,8 +317,8 @@ module rx_match (
     for (int k = 0; k < RULES; k++) counted_same[k] = counted_valid[k] && counted[k] == candidate_index;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       candidate_valid <= 1'b0;
       previous_hit    <= 1'b1;
       rule_hits       <= '0;
@@ -355,8 +359,8 @@ module rx_match (
   end
 
   // stamp halves, high first
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       stamp_high_valid <= 1'b0;
       stamp_low_valid  <= 1'b0;
       stamp_fits       <= 1'b0;

@@ -28,6 +28,10 @@ module rx_port
   output logic [15:0] pause_quanta
 );
 
+  logic rst_local;
+
+  reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+
   // ddr capture
   logic       ctl_rise, ctl_fall;
   logic [3:0] data_rise, data_fall;
@@ -47,8 +51,8 @@ module rx_port
 
   assign status_update = !data_valid && !data_error;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       link_up     <= 1'b0;
       gigabit     <= 1'b0;
       full_duplex <= 1'b0;
@@ -66,8 +70,8 @@ module rx_port
   logic [7:0] byte_data;
   logic [3:0] low_nibble;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       byte_strobe  <= 1'b0;
       in_burst     <= 1'b0;
       nibble_phase <= 1'b0;
@@ -135,8 +139,8 @@ module rx_port
     return next;
   endfunction
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       state       <= IDLE;
       byte_count  <= '0;
       symbol_seen <= 1'b0;
@@ -232,8 +236,8 @@ module rx_port
   end
 
   // pause hand-off
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       pause_valid  <= 1'b0;
       pause_quanta <= '0;
     end else begin
@@ -249,10 +253,10 @@ module rx_port
   logic       clears_now, settling, wipe, kept;
   logic [2:0] settle_count;
 
-  sync_bits kind_sync (.clk, .rst, .d(reset_clears), .q(clears_now));
+  sync_bits kind_sync (.clk, .rst(rst_local), .d(reset_clears), .q(clears_now));
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       settling     <= 1'b1;
       settle_count <= '0;
       wipe         <= 1'b0;
@@ -276,8 +280,8 @@ module rx_port
 
   assign frame_accept = frame_done && !settling && !clear_busy;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) frame_valid <= 1'b0;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) frame_valid <= 1'b0;
     else     frame_valid <= frame_accept;
   end
 
@@ -342,8 +346,8 @@ module rx_port
   logic     request_valid, take;
   reg_req_t request;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)            request_valid <= 1'b0;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)      request_valid <= 1'b0;
     else if (reg_valid) request_valid <= 1'b1;
     else if (!settling) request_valid <= 1'b0;
   end
@@ -363,8 +367,8 @@ module rx_port
 
   assign addr = request.addr;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) command_valid <= 1'b0;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) command_valid <= 1'b0;
     else     command_valid <= take;
   end
 
@@ -395,8 +399,8 @@ module rx_port
   assign half_reported = status_update && data_rise[0] && !data_rise[3];
   assign events_write  = command_valid && is_events && command.write;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       link_lost        <= 1'b0;
       half_duplex_seen <= 1'b0;
     end else begin
@@ -407,8 +411,8 @@ module rx_port
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       response_valid  <= 1'b0;
       response        <= '0;
       match_write     <= 1'b0;
@@ -491,8 +495,8 @@ module rx_port
 
   // response register
   // The response leaves from a plain register as well, for the same reason.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       reg_resp_valid <= 1'b0;
       reg_resp       <= '0;
     end else begin

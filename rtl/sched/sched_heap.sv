@@ -27,6 +27,10 @@ module sched_heap
   output logic [KEY_W-1:0] top_key [NUM_PORTS]
 );
 
+  logic rst_local;
+
+  reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+
   localparam int LEVELS = 10;                 // levels 1..10 below the top register
   localparam int CNT_W  = 11;
   localparam int IDX_W  = LEVELS - 1;         // index of a node inside its level
@@ -72,8 +76,8 @@ module sched_heap
   logic [10:0]       clear_count;
   logic              clearing;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       clearing    <= 1'b1;
       clear_count <= '0;
     end else if (clear) begin
@@ -97,8 +101,8 @@ module sched_heap
   logic [NUM_PORTS-1:0] clearing_top;
 
   (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)                                      clearing_top <= '1;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)                                clearing_top <= '1;
     else if (clear)                               clearing_top <= '1;
     else if (clearing && clear_count == 11'd1023) clearing_top <= '0;
   end
@@ -117,8 +121,8 @@ module sched_heap
   end
 
   // op entry
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       st_valid[0] <= 1'b0;
     end else begin
       st_valid[0] <= op_valid && !clearing;
@@ -173,8 +177,8 @@ module sched_heap
     logic [AW-1:0] clear_addr;
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) clear_write <= 1'b0;
+    always_ff @(posedge clk or posedge rst_local) begin
+      if (rst_local) clear_write <= 1'b0;
       else     clear_write <= stage_clear[level];
     end
 
@@ -230,8 +234,8 @@ module sched_heap
       logic         hold_right;
 
       (* keep *)
-      always_ff @(posedge clk or posedge rst) begin
-        if (rst) hold_right <= 1'b0;
+      always_ff @(posedge clk or posedge rst_local) begin
+        if (rst_local) hold_right <= 1'b0;
         else     hold_right <= st_valid[level-1] && !stage_clear[level-1];
       end
 
@@ -268,15 +272,15 @@ module sched_heap
     // The clear flag reached about eight registers in every stage, so each stage
     // follows it in a copy of its own that sets and ends with it.
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst)                                      stage_clear[level] <= 1'b1;
+    always_ff @(posedge clk or posedge rst_local) begin
+      if (rst_local)                                stage_clear[level] <= 1'b1;
       else if (clear)                               stage_clear[level] <= 1'b1;
       else if (clearing && clear_count == 11'd1023) stage_clear[level] <= 1'b0;
     end
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) begin
+    always_ff @(posedge clk or posedge rst_local) begin
+      if (rst_local) begin
         st_c1[level] <= 1'b0;
         st_c2[level] <= 1'b0;
         st_c3[level] <= 1'b0;
@@ -419,8 +423,8 @@ module sched_heap
       assign descend   = insert ? !node.inf : !key_wins;
       assign lift_node = lift_sel[0];
 
-      always_ff @(posedge clk or posedge rst) begin
-        if (rst) st_valid[level+1] <= 1'b0;
+      always_ff @(posedge clk or posedge rst_local) begin
+        if (rst_local) st_valid[level+1] <= 1'b0;
         else     st_valid[level+1] <= st_c3[level] && descend && !stage_clear[level];
       end
 
@@ -439,8 +443,8 @@ module sched_heap
       logic node_load;
 
       (* keep *)
-      always_ff @(posedge clk or posedge rst) begin
-        if (rst) node_load <= 1'b0;
+      always_ff @(posedge clk or posedge rst_local) begin
+        if (rst_local) node_load <= 1'b0;
         else     node_load <= st_c2[level] && !stage_clear[level];
       end
 

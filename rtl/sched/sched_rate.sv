@@ -20,6 +20,10 @@ module sched_rate
   output logic [TIME_W+FRAC_W-1:0] out_time
 );
 
+  logic rst_local;
+
+  reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+
   localparam int ACC_W = TIME_W + FRAC_W;
   localparam int DEPTH = 7;
 
@@ -32,8 +36,8 @@ module sched_rate
   logic [TAG_W-1:0] tag_late;
   logic [ACC_W-1:40] base_high;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       for (int i = 0; i < DEPTH; i++) valid_pipe[i] <= 1'b0;
     end else begin
       valid_pipe[0] <= in_valid;
@@ -93,8 +97,8 @@ module sched_rate
   // operations at least four cycles apart
   logic [2:0] since_last;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       since_last <= 3'd4;
     end else begin
       if (in_valid && since_last < 3'd4) $error("sched_rate: operations %0d cycles apart", since_last);

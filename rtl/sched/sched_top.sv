@@ -53,6 +53,10 @@ module sched_top
   output logic [7:0]          group_map
 );
 
+  logic rst_local;
+
+  reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+
   localparam int KEY_W      = TIME_W + STREAM_W;
   localparam int ACC_W      = TIME_W + FRAC_W;
   localparam int REQ_DEPTH  = 16;
@@ -121,8 +125,8 @@ module sched_top
   logic       clear_wr, clear_swept, clear_done;
   logic [9:0] clear_wr_index, clear_swept_index;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) phase <= '0;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) phase <= '0;
     else     phase <= phase + 2'd1;
   end
 
@@ -136,8 +140,8 @@ module sched_top
   logic       load_cfg_low, load_cfg_high, load_dyn_low, load_dyn_high, load_cond, load_cond_count;
 
   (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) for (int i = 0; i < RINGS; i++) slot_ring[i] <= 4'b0001;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) for (int i = 0; i < RINGS; i++) slot_ring[i] <= 4'b0001;
     else     for (int i = 0; i < RINGS; i++) slot_ring[i] <= {slot_ring[i][2:0], slot_ring[i][3]};
   end
 
@@ -156,8 +160,8 @@ module sched_top
 
   logic stop_all_req;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       flush_q            <= 1'b0;
       clearing           <= 1'b1;
       clear_keep_pending <= 1'b0;
@@ -199,8 +203,8 @@ module sched_top
                       && !heap_clear_busy && !flush;
 
   (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       for (int i = 0; i < 5; i++) clear_reset[i] <= 1'b1;
       for (int i = 0; i < 2; i++) clearing_write[i] <= 1'b1;
     end else if (clear_req) begin
@@ -378,8 +382,8 @@ module sched_top
 
   assign desc_rsp_ready = !rsp_valid || flush;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       rsp_valid <= 1'b0;
     end else if (flush) begin
       rsp_valid <= 1'b0;
@@ -396,14 +400,14 @@ module sched_top
   // arrives with it.
   logic rsp_empty_low, rsp_empty_high;
 
-  (* keep *) always_ff @(posedge clk or posedge rst)
-    if (rst)                                     rsp_empty_low <= 1'b1;
+  (* keep *) always_ff @(posedge clk or posedge rst_local)
+    if (rst_local)                               rsp_empty_low <= 1'b1;
     else if (flush)                              rsp_empty_low <= 1'b1;
     else if (desc_rsp_valid && desc_rsp_ready)   rsp_empty_low <= 1'b0;
     else if (rsp_take)                           rsp_empty_low <= 1'b1;
 
-  (* keep *) always_ff @(posedge clk or posedge rst)
-    if (rst)                                     rsp_empty_high <= 1'b1;
+  (* keep *) always_ff @(posedge clk or posedge rst_local)
+    if (rst_local)                               rsp_empty_high <= 1'b1;
     else if (flush)                              rsp_empty_high <= 1'b1;
     else if (desc_rsp_valid && desc_rsp_ready)   rsp_empty_high <= 1'b0;
     else if (rsp_take)                           rsp_empty_high <= 1'b1;
@@ -423,8 +427,8 @@ module sched_top
   logic     reg_arrived, time_ok;
   reg_req_t reg_landed;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       reg_arrived <= 1'b0;
       time_ok     <= 1'b0;
     end else begin
@@ -454,8 +458,8 @@ module sched_top
   logic go_request, stop_request;
   logic in_flight, config_locked_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       reg_state      <= REG_IDLE;
       reg_resp_valid <= 1'b0;
       slip_reg_valid <= 1'b0;
@@ -539,13 +543,13 @@ module sched_top
                         && req_q.wdata[1] && !clearing;
 
   // The stop is registered before it starts the sweep, which reaches every table.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) stop_all_req <= 1'b0;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) stop_all_req <= 1'b0;
     else     stop_all_req <= stop_request;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       group_map_q <= 8'b11_10_01_00;
       for (int g = 0; g < NUM_GROUPS; g++) rate_q[g] <= 32'h0001_0000;
     end else if (reg_state == REG_LOCAL && local_write && local_known && !local_refused) begin
@@ -637,8 +641,8 @@ module sched_top
   logic       rsp_ready, reg_ready, go_ready, pop_ready;
   logic [1:0] pop_port_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       rsp_ready  <= 1'b0;
       reg_ready  <= 1'b0;
       go_ready   <= 1'b0;
@@ -681,8 +685,8 @@ module sched_top
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       ev_kind <= EV_NONE;
       pop_rr  <= '0;
       for (int p = 0; p < NUM_PORTS; p++) busy[p] <= '0;
@@ -765,8 +769,8 @@ module sched_top
 
   // Configuration stays locked until every entry handed to a ring has been
   // reported back. The read of SCHED_STATUS and the refusal use this one register.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       in_flight       <= 1'b1;
       config_locked_q <= 1'b1;
     end else begin
@@ -1023,8 +1027,8 @@ module sched_top
   logic        wb_phase;
   event_e      wb_kind;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       wb_phase <= 1'b0;
     end else begin
       wb_phase <= phase == 2'd3 && ev_kind != EV_NONE && !clearing;
@@ -1067,8 +1071,8 @@ module sched_top
   end
 
   // port of an insert in the slot before
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       prev_insert      <= 1'b0;
       prev_insert_port <= '0;
     end else if (phase == 2'd0) begin
@@ -1078,8 +1082,8 @@ module sched_top
   end
 
   // counters and the go sweep, updated from the decision
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       refused_count   <= '0;
       desc_wait_count <= '0;
       armed_count     <= '0;
@@ -1287,8 +1291,8 @@ module sched_top
   end
 
   (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) ring_valid_link <= '0;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) ring_valid_link <= '0;
     else     ring_valid_link <= ring_send_next;
   end
 
@@ -1317,8 +1321,8 @@ module sched_top
   logic [PW-1:0] sent [NUM_PORTS];
   logic [PW-1:0] freed [NUM_PORTS];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         status_up[p]     <= 1'b0;
         status_epoch[p]  <= 1'b0;
@@ -1372,8 +1376,8 @@ module sched_top
   end
 
   (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) epoch_link <= '0;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) epoch_link <= '0;
     else     for (int p = 0; p < NUM_PORTS; p++) if (seen_up[p] && !ring_wr_up[p]) epoch_link[p] <= seen_epoch[p];
   end
 
@@ -1384,8 +1388,8 @@ module sched_top
 
   // the load is decided in the third cycle from the same terms as cond_ring_held
   (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) for (int i = 0; i < 2; i++) ring_load[i] <= 1'b0;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) for (int i = 0; i < 2; i++) ring_load[i] <= 1'b0;
     else     for (int i = 0; i < 2; i++) ring_load[i] <= phase == 2'd2 && ev_kind == EV_POP && !ring_busy;
   end
 
@@ -1419,8 +1423,8 @@ module sched_top
   assign req_push_addr   = wb_push_addr;
   assign req_push_stream = wb_stream;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       req_wr_ptr <= '0;
       req_rd_ptr <= '0;
       credits    <= 5'(REQ_DEPTH);
@@ -1495,8 +1499,8 @@ module sched_top
   logic       wm_load [4];
 
   (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       for (int i = 0; i < 4; i++) begin
         wm_next[i] <= '0;
         wm_load[i] <= 1'b0;
@@ -1547,8 +1551,8 @@ module sched_top
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) wm_turn <= '0;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) wm_turn <= '0;
     else     wm_turn <= wm_turn + 1'b1;
   end
 
@@ -1558,14 +1562,14 @@ module sched_top
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_wm_valid
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) wm_valid[p] <= 1'b0;
+    always_ff @(posedge clk or posedge rst_local) begin
+      if (rst_local) wm_valid[p] <= 1'b0;
       else     wm_valid[p] <= wm_send[p];
     end
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) wm_sending[p] <= 1'b0;
+    always_ff @(posedge clk or posedge rst_local) begin
+      if (rst_local) wm_sending[p] <= 1'b0;
       else     wm_sending[p] <= wm_send[p];
     end
   end

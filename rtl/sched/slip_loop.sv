@@ -44,6 +44,10 @@ module slip_loop
   output logic [NUM_PORTS-1:0] ring_idle
 );
 
+  logic rst_local;
+
+  reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+
   localparam int ENTRY_W = TIME_W + LEN_W;
   localparam int DUR_W   = 18;
   localparam int PORT_W  = $clog2(NUM_PORTS);
@@ -158,8 +162,8 @@ module slip_loop
       read_word <= entries[read_addr];
     end
 
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) begin
+    always_ff @(posedge clk or posedge rst_local) begin
+      if (rst_local) begin
         fifo_wr[p] <= '0;
         fifo_rd[p] <= '0;
       end else if (ring_clear[p]) begin
@@ -356,8 +360,8 @@ module slip_loop
 
   logic stats_zero;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) stats_zero <= 1'b1;
+  always_ff @(posedge clk or posedge rst_local)
+    if (rst_local) stats_zero <= 1'b1;
     else     stats_zero <= stats_clear;
 
   always_comb begin
@@ -470,8 +474,8 @@ module slip_loop
     span_row  = stage == S_REP_SPAN ? ROW_SLOT0 : stage == S_REP_APPLY ? ROW_SLOT1 : previous_row;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       stage        <= S_CLEAR;
       rr_next      <= '0;
       any_post_q   <= 1'b0;
@@ -703,8 +707,8 @@ module slip_loop
   assign reg_hist_read = req_pending && !reg_hist_wait && hist_read_req
                          && stage != S_CLEAR && hist_rmw != 2'd1;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       req_pending    <= 1'b0;
       reg_hist_wait  <= 1'b0;
       hi_latch       <= '0;

@@ -115,7 +115,11 @@ module jcr_top
 
     assign now_rx[p] = {tick_rx[p], 3'b000};
 
-    sync_bits valid_to_rx (.clk(clk_rx[p]), .rst(rst_rx[p]), .d(time_valid_tx), .q(time_valid_rx[p]));
+    logic rst_valid_rx;
+
+    reset_copy valid_rx_reset (.clk(clk_rx[p]), .rst_in(rst_rx[p]), .rst_out(rst_valid_rx));
+
+    sync_bits valid_to_rx (.clk(clk_rx[p]), .rst(rst_valid_rx), .d(time_valid_tx), .q(time_valid_rx[p]));
   end
 
   // level crossings
@@ -123,18 +127,22 @@ module jcr_top
   // snooped of them while either reset is seen.
   logic                 flush_sched, flush_tx, rings_cleared;
   logic [NUM_PORTS-1:0] port_gigabit_tx, port_gigabit_sched;
+  logic                 rst_sched_levels, rst_tx_levels;
+
+  reset_copy sched_levels_reset (.clk(clk_sched), .rst_in(rst_sched), .rst_out(rst_sched_levels));
+  reset_copy tx_levels_reset    (.clk(clk_tx),    .rst_in(rst_tx),    .rst_out(rst_tx_levels));
 
   sync_bits #(.WIDTH(3)) sched_levels (
-    .clk(clk_sched), .rst(rst_sched),
+    .clk(clk_sched), .rst(rst_sched_levels),
     .d({flush_sched_ref, time_valid_tx, domain_in_reset[DOMAIN_TX] || domain_in_reset[DOMAIN_MEM]}),
     .q({flush_sched, time_valid_sched, rings_cleared})
   );
 
   sync_bits #(.WIDTH(NUM_PORTS)) gigabit_to_sched (
-    .clk(clk_sched), .rst(rst_sched), .d(port_gigabit_tx), .q(port_gigabit_sched)
+    .clk(clk_sched), .rst(rst_sched_levels), .d(port_gigabit_tx), .q(port_gigabit_sched)
   );
 
-  sync_bits tx_levels (.clk(clk_tx), .rst(rst_tx), .d(flush_tx_ref), .q(flush_tx));
+  sync_bits tx_levels (.clk(clk_tx), .rst(rst_tx_levels), .d(flush_tx_ref), .q(flush_tx));
 
   // register bus
   logic      domain_clk [NUM_REMOTE];
@@ -249,7 +257,9 @@ module jcr_top
   logic [1:0]  line_req_unit_count [NUM_PORTS];
   logic [9:0]  line_req_buf_unit [NUM_PORTS];
   logic [4:0]  line_req_slot [NUM_PORTS];
+  /* verilator lint_off MULTIDRIVEN */
   logic        buf_wr_en [NUM_PORTS];
+  /* verilator lint_on MULTIDRIVEN */
   logic [11:0] buf_wr_addr [NUM_PORTS];
   logic [31:0] buf_wr_data [NUM_PORTS];
   logic        line_retired [NUM_PORTS];

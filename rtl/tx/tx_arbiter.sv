@@ -36,14 +36,18 @@ module tx_arbiter
   output logic [NUM_PORTS-1:0] port_launch_wide
 );
 
+  logic rst_local;
+
+  reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+
   localparam int SPLIT = 32;
   localparam int LOW_W = KEY_W - SPLIT;
 
   // same-group pairs
   logic [NUM_PORTS-1:0] same_group [NUM_PORTS];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       for (int q = 0; q < NUM_PORTS; q++) same_group[q] <= '0;
     end else begin
       for (int q = 0; q < NUM_PORTS; q++)
@@ -150,8 +154,8 @@ module tx_arbiter
     for (int q = 0; q < NUM_PORTS; q++)
       ahead[q] = version_now[q] + 3'(version_step[q]) - version_b[q];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       launched <= '0;
       moved0   <= '0;
       moved1   <= '0;
@@ -167,12 +171,12 @@ module tx_arbiter
   // The ports get copies of launched of their own, one for their control
   // logic and one for the 64-bit selects and enables, so that the copy in the
   // decision loop stays small and close.
-  (* keep *) always_ff @(posedge clk or posedge rst)
-    if (rst) port_launch <= '0;
+  (* keep *) always_ff @(posedge clk or posedge rst_local)
+    if (rst_local) port_launch <= '0;
     else     port_launch <= launch;
 
-  (* keep *) always_ff @(posedge clk or posedge rst)
-    if (rst) port_launch_wide <= '0;
+  (* keep *) always_ff @(posedge clk or posedge rst_local)
+    if (rst_local) port_launch_wide <= '0;
     else     port_launch_wide <= launch;
 
   // Report room and posts. A head is free of its post when the post is due,
@@ -185,8 +189,8 @@ module tx_arbiter
   logic [NUM_PORTS-1:0] apart [NUM_PORTS];
   logic [1:0]           skip [NUM_PORTS];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       group_room <= '0;
       unsettled  <= '1;
       free       <= '1;

@@ -31,6 +31,10 @@ module tx_mac
   output logic [3:0]        rgmii_txd
 );
 
+  logic rst_local;
+
+  reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+
   function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
     logic [31:0] c;
     c = crc;
@@ -92,8 +96,8 @@ module tx_mac
   logic [31:0]    read_word;
   logic [7:0]     lane_byte;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       fetched    <= 1'b0;
       read_valid <= 1'b0;
       lane_valid <= 1'b0;
@@ -250,8 +254,8 @@ module tx_mac
 
   assign sum_operand = udp_low ? ~stored_pair : stamp_operand;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       summing   <= 1'b0;
       sum_index <= '0;
     end else if (start) begin
@@ -287,8 +291,8 @@ module tx_mac
 
   assign read_next = read_ptr + 3'(pop);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       credits     <= '0;
       write_ptr   <= '0;
       read_ptr    <= '0;
@@ -382,8 +386,8 @@ module tx_mac
 
   assign next_phase = phase == 3'd4 ? 3'd0 : phase + 3'd1;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       active          <= 1'b0;
       fetching        <= 1'b0;
       fetch_index     <= '0;

@@ -67,6 +67,13 @@ module tx_plan_port
   output logic                  link_event
 );
 
+  // reset copies
+  logic rst_tx_local, rst_time_local, rst_sched_local;
+
+  reset_copy tx_reset    (.clk(clk_tx),    .rst_in(rst_tx),    .rst_out(rst_tx_local));
+  reset_copy time_reset  (.clk(clk_tx),    .rst_in(rst_time),  .rst_out(rst_time_local));
+  reset_copy sched_reset (.clk(clk_sched), .rst_in(rst_sched), .rst_out(rst_sched_local));
+
   localparam int PW = RING_PTR_W + 1;
 
   // Restart. The port asks for one while its ring is flushed or its link to
@@ -82,8 +89,8 @@ module tx_plan_port
 
   assign restart_source = port_in.restart || forgetting || restart_age != 0;
 
-  always_ff @(posedge clk_tx or posedge rst_tx) begin
-    if (rst_tx) begin
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local) begin
       restart_age <= 5'(MIN_RESTART - 1);
       flush_seen  <= 1'b1;
     end else begin
@@ -93,20 +100,20 @@ module tx_plan_port
     end
   end
 
-  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
-    if (rst_tx) rst_port <= 1'b1;
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx_local)
+    if (rst_tx_local) rst_port <= 1'b1;
     else        rst_port <= restart_source;
 
-  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
-    if (rst_tx) rst_load <= 1'b1;
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx_local)
+    if (rst_tx_local) rst_load <= 1'b1;
     else        rst_load <= restart_source;
 
-  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
-    if (rst_tx) rst_post <= 1'b1;
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx_local)
+    if (rst_tx_local) rst_post <= 1'b1;
     else        rst_post <= restart_source;
 
-  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
-    if (rst_tx) restart <= 1'b1;
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx_local)
+    if (rst_tx_local) restart <= 1'b1;
     else        restart <= restart_source;
 
   // link state
@@ -130,8 +137,8 @@ module tx_plan_port
   logic        clear_valid, clear_valid_q, cleared_since;
   logic [9:0]  clear_stream, clear_stream_q;
 
-  always_ff @(posedge clk_tx or posedge rst_tx) begin
-    if (rst_tx) begin
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local) begin
       phys_up_q  <= 1'b0;
       sweeping   <= 1'b1;
       sweep_addr <= '0;
@@ -404,8 +411,8 @@ module tx_plan_port
 
   // A tx reset shows flush for a few cycles, so only a longer one forgets. The
   // sweep itself runs on through a tx reset to keep the counts consistent.
-  always_ff @(posedge clk_tx or posedge rst_tx) begin
-    if (rst_tx) flush_age <= '0;
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local) flush_age <= '0;
     else        flush_age <= !flush_seen ? 3'd0 : flush_age == 3'd7 ? flush_age : flush_age + 1'b1;
   end
 
@@ -481,7 +488,7 @@ module tx_plan_port
 
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH($bits(launch_post_t)), .ADDR_W(3)) post_fifo (
-    .wr_clk(clk_sched), .wr_rst(rst_sched),
+    .wr_clk(clk_sched), .wr_rst(rst_sched_local),
     .wr_valid(post_valid), .wr_ready(post_ready), .wr_data(post), .wr_level(),
     .rd_clk(clk_tx), .rd_rst(rst_post),
     .rd_valid(post_pop), .rd_ready(1'b1), .rd_data(post_tx),
@@ -524,18 +531,18 @@ module tx_plan_port
   logic [TICK_W-1:0] decide_tick, far_tick;
   logic [TIME_W-1:0] decide_time, decide_far;
 
-  (* keep *) always_ff @(posedge clk_tx or posedge rst_time)
-    if (rst_time)              decide_hold <= 2'd3;
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_time_local)
+    if (rst_time_local)        decide_hold <= 2'd3;
     else if (time_load)        decide_hold <= 2'd3;
     else if (decide_hold != 0) decide_hold <= decide_hold - 1'b1;
 
-  (* keep *) always_ff @(posedge clk_tx or posedge rst_time)
-    if (rst_time)              decide_tick <= DECIDE_START;
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_time_local)
+    if (rst_time_local)        decide_tick <= DECIDE_START;
     else if (time_load)        decide_tick <= decide_load;
     else if (decide_hold == 0) decide_tick <= decide_tick + 1'b1;
 
-  (* keep *) always_ff @(posedge clk_tx or posedge rst_time)
-    if (rst_time)              far_tick <= FAR_START;
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_time_local)
+    if (rst_time_local)        far_tick <= FAR_START;
     else if (time_load)        far_tick <= far_load;
     else if (decide_hold == 0) far_tick <= far_tick + 1'b1;
 
@@ -574,8 +581,8 @@ module tx_plan_port
 
   // A time-base load leaves the stored end times meaningless, so they are cleared.
   // A flush keeps them, as the frame on the wire still sets the next gap.
-  always_ff @(posedge clk_tx or posedge rst_tx) begin
-    if (rst_tx) begin
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local) begin
       last_end_q <= '0;
       gap_end    <= '0;
     end else if (!time_valid) begin
@@ -599,8 +606,8 @@ module tx_plan_port
   logic [15:0]       pause_length;
   logic [28:0]       pause_ns;
 
-  always_ff @(posedge clk_tx or posedge rst_tx) begin
-    if (rst_tx) begin
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local) begin
       pause_arrive        <= 1'b0;
       pause_arrive_quanta <= '0;
       pause_take          <= 1'b0;
@@ -654,8 +661,8 @@ module tx_plan_port
   // cycle before.
   logic pause_busy, pause_zero, pause_ok;
 
-  always_ff @(posedge clk_tx or posedge rst_tx) begin
-    if (rst_tx) begin
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local) begin
       pause_busy <= 1'b0;
       pause_zero <= 1'b1;
     end else begin
@@ -767,8 +774,8 @@ module tx_plan_port
 
   // Reports take the tx reset only. Every decision reaches the port, which
   // sends a launched frame before it restarts, so each decision keeps its report.
-  always_ff @(posedge clk_tx or posedge rst_tx) begin
-    if (rst_tx) begin
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local) begin
       report_head     <= '0;
       report_tail     <= '0;
       report_count    <= '0;
@@ -795,8 +802,8 @@ module tx_plan_port
   logic [2:0] decision_control;
   logic [7:0] decision_cycle;
 
-  always_ff @(posedge clk_tx or posedge rst_tx) begin
-    if (rst_tx) decision_control <= 3'b001;
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local) decision_control <= 3'b001;
     else        decision_control <= {leave && !restart, launch, restart};
   end
 

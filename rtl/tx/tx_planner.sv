@@ -45,6 +45,12 @@ module tx_planner
   output logic [NUM_PORTS-1:0]  link_event
 );
 
+  // reset copies
+  logic rst_tx_local, rst_sched_local;
+
+  reset_copy tx_reset    (.clk(clk_tx),    .rst_in(rst_tx),    .rst_out(rst_tx_local));
+  reset_copy sched_reset (.clk(clk_sched), .rst_in(rst_sched), .rst_out(rst_sched_local));
+
   // arbiter
   logic [KEY_W-1:0]     head_key [NUM_PORTS], second_key [NUM_PORTS];
   logic [KEY_W-1:0]     mark_key [NUM_PORTS];
@@ -105,8 +111,8 @@ module tx_planner
   assign report_moved   = |(report_grant & port_rep_valid_bits);
   assign report_pop     = report_count != 3'd0 && report_ready;
 
-  always_ff @(posedge clk_tx or posedge rst_tx) begin
-    if (rst_tx) begin
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local) begin
       report_grant <= '0;
       report_turn  <= '0;
       report_count <= '0;
@@ -127,8 +133,8 @@ module tx_planner
   launch_report_t report_in;
 
   for (genvar i = 0; i < 5; i++) begin : g_select
-    (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
-      if (rst_tx) report_select[i] <= '0;
+    (* keep *) always_ff @(posedge clk_tx or posedge rst_tx_local)
+      if (rst_tx_local) report_select[i] <= '0;
       else        report_select[i] <= report_turn;
   end
 
@@ -148,9 +154,9 @@ module tx_planner
 
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH($bits(launch_report_t)), .ADDR_W(4)) report_fifo (
-    .wr_clk(clk_tx), .wr_rst(rst_tx),
+    .wr_clk(clk_tx), .wr_rst(rst_tx_local),
     .wr_valid(report_count != 3'd0), .wr_ready(report_ready), .wr_data(report_queue[report_head]), .wr_level(),
-    .rd_clk(clk_sched), .rd_rst(rst_sched),
+    .rd_clk(clk_sched), .rd_rst(rst_sched_local),
     .rd_valid(rep_valid), .rd_ready(rep_ready), .rd_data(rep),
     .link_up_wr(), .link_up_rd()
   );

@@ -65,6 +65,13 @@ module tx_port
 
   localparam int PW = RING_PTR_W + 1;
 
+  // reset copies
+  logic rst_tx_local, rst_rx_local, rst_mem_local;
+
+  reset_copy tx_reset  (.clk(clk_tx),  .rst_in(rst_tx),  .rst_out(rst_tx_local));
+  reset_copy rx_reset  (.clk(clk_rx),  .rst_in(rst_rx),  .rst_out(rst_rx_local));
+  reset_copy mem_reset (.clk(clk_mem), .rst_in(rst_mem), .rst_out(rst_mem_local));
+
   // A flush resets the ring at once and asks the planner for a restart. The
   // port itself restarts only once the planner's restart has come back, after
   // every decision sent before it, and stays so until the MAC has finished the
@@ -80,8 +87,8 @@ module tx_port
   assign restart_source = (plan_restart && !held_valid && !decision.valid)
                           || (restart && (plan_restart || mac_busy || frame_on_wire));
 
-  always_ff @(posedge clk_tx or posedge rst_tx) begin
-    if (rst_tx) begin
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local) begin
       flush_near <= 1'b1;
       rst_ring   <= 1'b1;
       flush_seen <= 1'b1;
@@ -94,20 +101,20 @@ module tx_port
 
   // Between asking and restarting the ring may come up again, with the load
   // pointers still those of before the flush, so nothing is read meanwhile.
-  always_ff @(posedge clk_tx or posedge rst_tx)
-    if (rst_tx) asked <= 1'b1;
+  always_ff @(posedge clk_tx or posedge rst_tx_local)
+    if (rst_tx_local) asked <= 1'b1;
     else        asked <= (asked || flush_seen || !ring_ready) && !restart;
 
-  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
-    if (rst_tx) rst_port <= 1'b1;
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx_local)
+    if (rst_tx_local) rst_port <= 1'b1;
     else        rst_port <= restart_source;
 
-  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
-    if (rst_tx) rst_load <= 1'b1;
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx_local)
+    if (rst_tx_local) rst_load <= 1'b1;
     else        rst_load <= restart_source;
 
-  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx)
-    if (rst_tx) restart <= 1'b1;
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_tx_local)
+    if (rst_tx_local) restart <= 1'b1;
     else        restart <= restart_source;
 
   // ring
@@ -137,7 +144,7 @@ module tx_port
   logic [1:0] in_band_q;
 
   sync_bits #(.WIDTH(3)) link_sync (
-    .clk(clk_tx), .rst(rst_tx), .d({link_up_rx, gigabit_rx, rx_clock_present}),
+    .clk(clk_tx), .rst(rst_tx_local), .d({link_up_rx, gigabit_rx, rx_clock_present}),
     .q({link_up_sync, gigabit_sync, rx_clock_tx})
   );
 
@@ -145,8 +152,8 @@ module tx_port
   // of the synchronizer a cycle before the other. A pair is taken only once it
   // reads the same twice, so a link that comes up at a new speed never shows a
   // one-cycle mismatch that would take the port down.
-  always_ff @(posedge clk_tx or posedge rst_tx) begin
-    if (rst_tx) begin
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local) begin
       in_band_q  <= '0;
       link_up_tx <= 1'b0;
       gigabit_tx <= 1'b0;
@@ -353,25 +360,17 @@ module tx_port
     .lines_retired(lines_retired), .lines_issued(lines_issued), .units_freed(units_freed)
   );
 
-  // Retired lines, counted in mem and carried over in Gray code. The counter
-  // takes the mem reset through two registers of its own, so the reset net
-  // from the centre never reaches it as data in one cycle.
+  // retired lines, counted in mem and carried over in Gray code
   logic [15:0] retired_mem;
 
-  // verilator lint_off SYNCASYNCNET
-  (* keep *) logic [1:0] rst_mem_near;
-
-  always_ff @(posedge clk_mem) rst_mem_near <= {rst_mem_near[0], rst_mem};
-  // verilator lint_on SYNCASYNCNET
-
-  always_ff @(posedge clk_mem or posedge rst_mem_near[1]) begin
-    if (rst_mem_near[1]) retired_mem <= '0;
+  always_ff @(posedge clk_mem or posedge rst_mem_local) begin
+    if (rst_mem_local) retired_mem <= '0;
     else if (line_retired) retired_mem <= retired_mem + 1'b1;
   end
 
   gray_count_sync #(.WIDTH(16)) retired_sync (
-    .src_clk(clk_mem), .src_rst(rst_mem_near[1]), .src_count(retired_mem),
-    .dst_clk(clk_tx), .dst_rst(rst_tx), .dst_count(lines_retired_tx)
+    .src_clk(clk_mem), .src_rst(rst_mem_local), .src_count(retired_mem),
+    .dst_clk(clk_tx), .dst_rst(rst_tx_local), .dst_count(lines_retired_tx)
   );
 
   // Lines still in flight at a flush may retire afterwards, so the count restarts
@@ -397,9 +396,9 @@ module tx_port
 
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH(16), .ADDR_W(2)) pause_fifo (
-    .wr_clk(clk_rx), .wr_rst(rst_rx),
+    .wr_clk(clk_rx), .wr_rst(rst_rx_local),
     .wr_valid(pause_valid_rx), .wr_ready(), .wr_data(pause_quanta_rx), .wr_level(),
-    .rd_clk(clk_tx), .rd_rst(rst_tx),
+    .rd_clk(clk_tx), .rd_rst(rst_tx_local),
     .rd_valid(pause_pop), .rd_ready(1'b1), .rd_data(pause_quanta),
     .link_up_wr(), .link_up_rd()
   );
@@ -412,8 +411,8 @@ module tx_port
   logic [TIME_W-1:0] out_mark;
   logic        out_phys_up;
 
-  always_ff @(posedge clk_tx or posedge rst_tx) begin
-    if (rst_tx) out_control <= 4'b0010;
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local) out_control <= 4'b0010;
     else        out_control <= {sized_valid, watermark != mark_sent && !restart, flush_seen || !ring_ready, pause_pop};
   end
 
@@ -466,14 +465,14 @@ module tx_port
   assign dropped     = decision.valid && !decision.launch;
   assign start_cycle = decision.valid ? decision.cycle : held_cycle;
 
-  always_ff @(posedge clk_tx or posedge rst_tx) begin
-    if (rst_tx) start <= 1'b0;
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local) start <= 1'b0;
     else        start <= ((decision.valid && decision.launch) || (held_valid && !start))
                          && next_tick[7:0] + 8'd1 == start_cycle;
   end
 
-  always_ff @(posedge clk_tx or posedge rst_tx) begin
-    if (rst_tx) held_valid <= 1'b0;
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local) held_valid <= 1'b0;
     else if (decision.valid && decision.launch) held_valid <= 1'b1;
     else if (start) held_valid <= 1'b0;
   end

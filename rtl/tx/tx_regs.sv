@@ -29,6 +29,10 @@ module tx_regs
   input  logic [NUM_PORTS-1:0] sending
 );
 
+  logic rst_local;
+
+  reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+
   localparam int NUM_KINDS    = 6;
   localparam int NUM_COUNTERS = NUM_PORTS * NUM_KINDS;
 
@@ -62,8 +66,8 @@ module tx_regs
   logic        host_read, host_read_q, pending_read;
   logic [4:0]  host_index;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       for (int i = 0; i < NUM_COUNTERS; i++) pending[i] <= '0;
       sweep_index <= '0;
       sweep_hit   <= NUM_COUNTERS'(1);
@@ -165,8 +169,8 @@ module tx_regs
   logic [1:0]  port;
   logic [2:0]  counter_kind;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       reg_valid_q  <= 1'b0;
       write        <= 1'b0;
       high_word    <= 1'b0;
@@ -191,8 +195,8 @@ module tx_regs
   // left. The same register answers PORT_STATUS bit 5 and decides the write.
   logic [NUM_PORTS-1:0] speed_locked;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) speed_locked <= '1;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) speed_locked <= '1;
     else     for (int p = 0; p < NUM_PORTS; p++) speed_locked[p] <= any_enabled || sending[p];
   end
 
@@ -203,13 +207,13 @@ module tx_regs
   assign host_index = {1'b0, port, 2'b00} + {2'b00, port, 1'b0} + 5'(counter_kind);
 
   // A counter read waits one cycle for the RAM, the other accesses answer at once.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) pending_read <= 1'b0;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) pending_read <= 1'b0;
     else     pending_read <= reg_valid_q && access == ACCESS_COUNTER;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       reg_resp_valid <= 1'b0;
       reg_resp       <= '0;
       high_latch     <= '0;

@@ -30,11 +30,17 @@ module tx_ring
 
   localparam int PW = RING_PTR_W + 1;
 
+  // The tx side takes the port's flush reset, already a local register, and
+  // only the sched side needs a copy of its own.
+  logic rst_sched_local;
+
+  reset_copy sched_reset (.clk(clk_sched), .rst_in(rst_sched), .rst_out(rst_sched_local));
+
   logic ready_s, clear_s, ready_t, clear_t;
 
   xdom_link link (
-    .clk_a(clk_sched), .rst_a(rst_sched), .ready_a(ready_s), .clear_a(clear_s),
-    .clk_b(clk_tx),    .rst_b(rst_tx),    .ready_b(ready_t), .clear_b(clear_t)
+    .clk_a(clk_sched), .rst_a(rst_sched_local), .ready_a(ready_s), .clear_a(clear_s),
+    .clk_b(clk_tx),    .rst_b(rst_tx),          .ready_b(ready_t), .clear_b(clear_t)
   );
 
   assign link_ready = ready_t;
@@ -50,8 +56,8 @@ module tx_ring
   write_ctrl_t ctrl_mid, ctrl_near;
   ring_entry_t entry_mid, entry_near;
 
-  always_ff @(posedge clk_sched or posedge rst_sched) begin
-    if (rst_sched) begin
+  always_ff @(posedge clk_sched or posedge rst_sched_local) begin
+    if (rst_sched_local) begin
       ctrl_mid.valid     <= 1'b0;
       ctrl_mid.wm_valid  <= 1'b0;
       ctrl_near.valid    <= 1'b0;
@@ -76,8 +82,8 @@ module tx_ring
   // link sessions
   logic epoch, ready_q;
 
-  always_ff @(posedge clk_sched or posedge rst_sched) begin
-    if (rst_sched) begin
+  always_ff @(posedge clk_sched or posedge rst_sched_local) begin
+    if (rst_sched_local) begin
       epoch   <= 1'b0;
       ready_q <= 1'b0;
     end else begin
@@ -100,8 +106,8 @@ module tx_ring
 
   always_ff @(posedge clk_tx) rd_entry <= entries[rd_index];
 
-  always_ff @(posedge clk_sched or posedge rst_sched) begin
-    if (rst_sched)    wr_ptr <= '0;
+  always_ff @(posedge clk_sched or posedge rst_sched_local) begin
+    if (rst_sched_local) wr_ptr <= '0;
     else if (clear_s) wr_ptr <= '0;
     else              wr_ptr <= wr_ptr_next;
   end
@@ -110,21 +116,21 @@ module tx_ring
   logic [PW-1:0] free_sched;
 
   gray_pointer_sync #(.WIDTH(PW)) write_pointer (
-    .from_clk(clk_sched), .from_rst(rst_sched), .from_clear(clear_s), .from_ptr(wr_ptr_next),
+    .from_clk(clk_sched), .from_rst(rst_sched_local), .from_clear(clear_s), .from_ptr(wr_ptr_next),
     .to_clk(clk_tx), .to_rst(rst_tx), .to_clear(clear_t || !ready_t), .to_ptr(wr_ptr_tx)
   );
 
   gray_pointer_sync #(.WIDTH(PW)) read_pointer (
     .from_clk(clk_tx), .from_rst(rst_tx), .from_clear(clear_t || !ready_t), .from_ptr(free_ptr),
-    .to_clk(clk_sched), .to_rst(rst_sched), .to_clear(clear_s), .to_ptr(free_sched)
+    .to_clk(clk_sched), .to_rst(rst_sched_local), .to_clear(clear_s), .to_ptr(free_sched)
   );
 
   // status link back to the scheduler, with the same two stages
   logic          up_near, up_mid, epoch_near, epoch_mid;
   logic [PW-1:0] freed_near, freed_mid;
 
-  always_ff @(posedge clk_sched or posedge rst_sched) begin
-    if (rst_sched) begin
+  always_ff @(posedge clk_sched or posedge rst_sched_local) begin
+    if (rst_sched_local) begin
       up_near    <= 1'b0;
       up_mid     <= 1'b0;
       epoch_near <= 1'b0;
@@ -153,8 +159,8 @@ module tx_ring
   logic [WM_W-1:0] wm_hold;
   logic            wm_fifo_ready;
 
-  always_ff @(posedge clk_sched or posedge rst_sched) begin
-    if (rst_sched) begin
+  always_ff @(posedge clk_sched or posedge rst_sched_local) begin
+    if (rst_sched_local) begin
       wm_hold_valid <= 1'b0;
       wm_hold       <= '0;
     end else if (clear_s) begin
@@ -172,7 +178,7 @@ module tx_ring
 
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH(WM_W), .ADDR_W(2)) wm_fifo (
-    .wr_clk(clk_sched), .wr_rst(rst_sched),
+    .wr_clk(clk_sched), .wr_rst(rst_sched_local),
     .wr_valid(wm_hold_valid), .wr_ready(wm_fifo_ready), .wr_data(wm_hold), .wr_level(),
     .rd_clk(clk_tx), .rd_rst(rst_tx),
     .rd_valid(wm_rd_valid), .rd_ready(wm_rd_ready), .rd_data(wm_rd_data),

@@ -75,6 +75,12 @@ module tx_top
   output logic                  link_event      [NUM_PORTS]
 );
 
+  // reset copies
+  logic rst_tx_local, rst_time_local;
+
+  reset_copy tx_reset   (.clk(clk_tx), .rst_in(rst_tx),   .rst_out(rst_tx_local));
+  reset_copy time_reset (.clk(clk_tx), .rst_in(rst_time), .rst_out(rst_time_local));
+
   localparam int LEAD  = 7;
   localparam int KEY_W = TIME_W + RANK_W;
 
@@ -83,11 +89,11 @@ module tx_top
   logic [7:0] group_map_tx;
 
   sync_bits #(.WIDTH(9)) config_sync (
-    .clk(clk_tx), .rst(rst_tx), .d({any_enabled, group_map}), .q({any_enabled_tx, group_map_tx})
+    .clk(clk_tx), .rst(rst_tx_local), .d({any_enabled, group_map}), .q({any_enabled_tx, group_map_tx})
   );
 
   logic flush_tx;
-  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) flush_sync (.clk(clk_tx), .rst(rst_tx), .d(flush), .q(flush_tx));
+  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) flush_sync (.clk(clk_tx), .rst(rst_tx_local), .d(flush), .q(flush_tx));
 
   // Time base. It takes rst_time, asserted only at power-up and PLL lock, so a
   // tx soft reset leaves it running. Leaving reset is handled as a load of 0.
@@ -136,8 +142,8 @@ module tx_top
 
   always_ff @(posedge clk_tx) digit_phase <= MOD5[3*digit_total +: 3];
 
-  always_ff @(posedge clk_tx or posedge rst_time) begin
-    if (rst_time) begin
+  always_ff @(posedge clk_tx or posedge rst_time_local) begin
+    if (rst_time_local) begin
       tick       <= '0;
       freeze     <= 2'd3;
       settle     <= '1;
@@ -169,16 +175,23 @@ module tx_top
   // the fan-out local. The next decision time is a 100 Mb/s grid point when
   // tick + LEAD + 1 is a multiple of 5. The copies are marked keep on their
   // blocks, since equal registers are merged otherwise.
+  /* verilator lint_off MULTIDRIVEN */
   logic [2:0] port_phase [NUM_PORTS], plan_phase [NUM_PORTS];
+  /* verilator lint_on MULTIDRIVEN */
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_phase
-    (* keep *) always_ff @(posedge clk_tx or posedge rst_time)
-      if (rst_time) port_phase[p] <= '0;
+    logic rst_port_phase, rst_plan_phase;
+
+    reset_copy port_phase_reset (.clk(clk_tx), .rst_in(rst_time), .rst_out(rst_port_phase));
+    reset_copy plan_phase_reset (.clk(clk_tx), .rst_in(rst_time), .rst_out(rst_plan_phase));
+
+    (* keep *) always_ff @(posedge clk_tx or posedge rst_port_phase)
+      if (rst_port_phase) port_phase[p] <= '0;
       else if (freeze == 2'd1) port_phase[p] <= digit_phase;
       else if (freeze == 0) port_phase[p] <= port_phase[p] == 3'd4 ? 3'd0 : port_phase[p] + 3'd1;
 
-    (* keep *) always_ff @(posedge clk_tx or posedge rst_time)
-      if (rst_time) plan_phase[p] <= '0;
+    (* keep *) always_ff @(posedge clk_tx or posedge rst_plan_phase)
+      if (rst_plan_phase) plan_phase[p] <= '0;
       else if (freeze == 2'd1) plan_phase[p] <= digit_phase;
       else if (freeze == 0) plan_phase[p] <= plan_phase[p] == 3'd4 ? 3'd0 : plan_phase[p] + 3'd1;
   end
@@ -187,8 +200,8 @@ module tx_top
   // reset in which the count steps, with the tick it holds then.
   logic copy_load;
 
-  always_ff @(posedge clk_tx or posedge rst_time)
-    if (rst_time) copy_load <= 1'b0;
+  always_ff @(posedge clk_tx or posedge rst_time_local)
+    if (rst_time_local) copy_load <= 1'b0;
     else          copy_load <= freeze == 2'd1 && !time_load;
 
   // Every port counts its own decision times (decide_time is LEAD cycles and
@@ -262,8 +275,8 @@ module tx_top
     port_word_t port_data [STAGES];
     decision_t  decision_data [STAGES];
 
-    always_ff @(posedge clk_tx or posedge rst_tx) begin
-      if (rst_tx) begin
+    always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+      if (rst_tx_local) begin
         for (int i = 0; i < STAGES; i++) begin
           port_control[i]     <= 4'b0010;
           decision_control[i] <= 2'b01;

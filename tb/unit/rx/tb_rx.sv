@@ -21,6 +21,10 @@ module tb_rx;
 
   // dut
   logic        rst = 1'b1;
+
+  // The port's registers take rst through a two-cycle copy, so the release
+  // they see, and the first cycle after it, come two cycles after rst falls.
+  localparam int COPY_CYCLES = 2;
   logic        reset_clears = 1'b1;
   logic        rx_ctl = 1'b0;
   logic [3:0]  rxd = 4'h0;
@@ -402,6 +406,7 @@ module tb_rx;
     repeat (4) @(posedge clk);
     #1;
     rst = 1'b0;
+    repeat (COPY_CYCLES) @(posedge clk);
   endtask
 
   // single checks of the register map
@@ -855,6 +860,7 @@ module tb_rx;
     repeat (4) @(posedge clk);
     #1;
     rst = 1'b0;
+    repeat (COPY_CYCLES) @(posedge clk);
     read_64(20'h100, value, error);
     check(!error && value == expected[0],
           $sformatf("counter 0 reads %0d (error %0d) right after a cable pull, expected %0d",
@@ -998,6 +1004,7 @@ module tb_rx;
     repeat (3) @(posedge clk);
     #1;
     rst = 1'b0;
+    repeat (COPY_CYCLES) @(posedge clk);
     reg_access(1'b1, 20'h928, 32'hA5A5_0F0F, data, error);
     check(!error, "rule write in the first cycle after a reset");
     reg_access(1'b0, 20'h928, 0, data, error);

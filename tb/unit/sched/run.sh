@@ -5,13 +5,13 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${1:-$root/build/sched/unit}
 mkdir -p "$out"
 
-rtl="$root/rtl/pkg/jcr_pkg.sv $root/rtl/sched/sched_heap.sv $root/rtl/sched/sched_rate.sv $root/rtl/sched/sched_top.sv"
+rtl="$root/rtl/pkg/jcr_pkg.sv $root/rtl/common/reset_copy.sv $root/rtl/sched/sched_heap.sv $root/rtl/sched/sched_rate.sv $root/rtl/sched/sched_top.sv"
 waiver=$root/tb/unit/sched/lint.vlt
 
 verilator --lint-only -Wall "$waiver" $rtl --top-module sched_top
 
 verilator --binary --timing --timescale 1ns/1ps -j 1 --x-initial unique --top-module tb_sched_heap -Mdir "$out/heap" \
-  "$waiver" $root/rtl/pkg/jcr_pkg.sv $root/rtl/sched/sched_heap.sv \
+  "$waiver" $root/rtl/pkg/jcr_pkg.sv $root/rtl/common/reset_copy.sv $root/rtl/sched/sched_heap.sv \
   $root/tb/unit/sched/tb_sched_heap.sv -o tb_sched_heap > "$out/heap.build.log"
 
 verilator --binary --timing --timescale 1ns/1ps -j 1 --x-initial unique --top-module tb_sched_top -Mdir "$out/top" \
