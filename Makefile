@@ -28,6 +28,7 @@ tb:
 # synth.sh decides from the content of its inputs whether the netlist must be made again
 synth:
 	bash flow/synth.sh $(BUILD)/synth
+	python3 tools/reset_fanout.py $(BUILD)/synth/$(TOP).json
 
 # The global check stops nextpnr after packing, before placement
 pack: synth
