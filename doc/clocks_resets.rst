@@ -115,7 +115,8 @@ Resets
 ======
 
 A domain reset is asserted asynchronously and released synchronously by a
-``reset_sync`` in the domain's clock. The reset controller runs on ref and
+``reset_sync`` in the domain's clock, and it reaches the registers through
+local copies (see Distribution below). The reset controller runs on ref and
 holds each reset for at least 32 ref cycles (1.28 us). A clock counts as stopped
 when the ref domain sees no toggle from it for 2 us (50 ref cycles). A domain
 whose clock has stopped stays in reset until the clock returns and the hold has
@@ -150,12 +151,85 @@ passed.
      - ``rst_host``
      - power-up, ``usb_clk`` stopped
 
+Distribution
+------------
+
+The ``reset_sync`` output of a domain drives no register of the domain itself.
+It is passed down the hierarchy as an ordinary signal, and every unit makes a
+local copy of it with a ``reset_copy``: two flip-flops in series in the
+domain's clock, with no asynchronous input and a power-up value of 1. The copy
+drives the reset pins of the unit's registers and of the synchronizers and
+crossing sides that sit with them. A module that has registers and child
+modules takes one copy for its own registers and hands the raw reset to its
+children, so every register sees its domain's reset through exactly one copy.
+
+Every register of a domain therefore sees the reset asserted and released
+exactly two cycles after the ``reset_sync`` output, and all of them in the same
+cycle. Only ``reset_sync`` acts asynchronously. From the first stage of a copy
+on, assertion is synchronous too. Cycle counts from a release in this document
+and in :doc:`interface` start at the cycle in which the registers leave reset,
+two domain cycles after the ``reset_sync`` output.
+
+A copy is made wherever one instance sits in one floorplan region, so that no
+reset net spans the die. For example, the tx reset reaches a port's MAC
+through the MAC's own copy and the rest of the port through the port's copy,
+and neither net leaves the port's region. The small synchronizers at the top
+level share one copy per region. The flush resets of a port (the ring's tx
+side, the refill and the planner copy's load and post resets) are registers
+reset by the port's copy and are not copied again. The host reset drives its
+621 registers directly, because they all sit in the bridge region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Reset
+     - Copies
+     - Units with a copy
+   * - ``rst_tx``
+     - 26
+     - each ``tx_port`` and its ``tx_mac``, each ``tx_plan_port``, the
+       arbiter, the rest of ``tx_planner``, ``tx_top``, ``tx_regs``, each
+       port's line request sender and write side in ``mem_core``, the tx side
+       of the register crossing, the flush synchronizer
+   * - ``rst_time``
+     - 13
+     - the time base, each port's and each planner copy's grid phase, the
+       decision times of each ``tx_plan_port``
+   * - ``rst_sched``
+     - 16
+     - ``sched_top``, the heap, ``sched_rate``, ``slip_loop``, the sched side of
+       each ring, of each post FIFO, of the report FIFO, of the descriptor
+       FIFOs and of the register crossing, the level synchronizers
+   * - ``rst_mem``
+     - 22
+     - each channel's ``sdram_ctrl``, ``sdram_io`` and part of ``mem_core``, the
+       rest of ``mem_core``, ``mem_loader``, ``mem_regs``, each port's landing
+       logic and ``mem_retire``, each port's retired-line counter, the mem side
+       of the register crossing
+   * - ``rst_rx[p]``
+     - 7 each
+     - ``rx_port`` and its matcher, latency and counter units, the time valid
+       synchronizer, the rx side of the pause FIFO and of the register crossing
+
+Every copy of one domain has the same input, so synthesis would merge the
+copies back into one register driving the whole domain. The copies' stages are
+marked keep, and ``flow/synth.sh`` also marks every flip-flop that drives a kept
+wire, because keep on a wire alone does not stop yosys from merging the cells
+that drive it. ``tools/reset_fanout.py`` checks the netlist after every
+synthesis. It fails when a reset net has more than 1,200 flip-flops, or when its
+driver lies in another unit than most of its flip-flops, and it lists the ten
+largest reset nets.
+
+One domain alone
+----------------
+
 A reset of one domain alone does the following. "Cleared" for a crossing means
 that both sides drop what they hold and neither side transfers until both are
 out of reset and the handshake below has completed.
 
 tx
---
+~~
 
 All ports count as down. Nothing leaves, and a frame already leaving is cut
 short. The rings, launch posts, watermarks, launch reports and line requests are
@@ -170,7 +244,7 @@ pop their backlog, and all streams under way are in the dropping state until
 their next first-of-set entries or their final departures.
 
 sched
------
+~~~~~
 
 All streams stop, and the rings, the planner's copies, transmit buffers and pending
 descriptor fetches are flushed. Late descriptor returns are discarded by the
@@ -182,7 +256,7 @@ static synchronizers. The descriptor, ring, post, watermark and report
 crossings are cleared.
 
 mem
----
+~~~
 
 A mem reset acts on traffic as a sched reset does, because it is ORed into the
 stream flush of sched and tx. SDRAM content is lost, because refresh stops, so
@@ -193,7 +267,7 @@ The descriptor, line request, loader and retired-line crossings are cleared.
 Loader commands in progress end with status 1.
 
 rx p
-----
+~~~~
 
 Frames being received are lost without being counted. Port p counts as down for
 the transmitter until its link state has crossed again. Its entries are dropped
@@ -211,7 +285,7 @@ lost. The ref domain records the cause (``rx_reset_kind``), and the port reads
 it through a synchronizer 8 rx cycles after the release.
 
 host
-----
+~~~~
 
 Traffic continues. The domain 0 registers return to their reset values, which
 releases any domain that SOFT_RESET was holding and any PHY that PHY_RESET was
@@ -220,6 +294,21 @@ register and loader crossings are cleared. An access in flight is lost with its
 reply, and a loader command stops after its current line. The command decoder
 starts again at a command byte, and the host must resend the command it was
 sending.
+
+Stopped clock
+-------------
+
+When a domain's clock stops, its ``reset_sync`` output asserts at once, but the
+copies follow only on the next two edges of that clock. The registers of the
+domain keep their last values while the clock is stopped and go into reset two
+cycles after it runs again. The request is held until 32 ref cycles after the
+clock has been seen again (1.28 us, or 32 cycles of a 25 MHz receive clock),
+so every copy asserts well before the release. While the clock is stopped, the
+other domains take the stop from the ref domain's clock monitor (the receive
+clock present level and the domain-in-reset levels), never from the stopped
+domain's registers. A crossing side in the stopped domain keeps its up level
+until the clock returns, and nothing is transferred meanwhile because the
+stopped side neither writes nor reads.
 
 Reset handshake
 ---------------
