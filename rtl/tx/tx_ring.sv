@@ -53,8 +53,10 @@ module tx_ring
     logic [TIME_W-1:0] wm_value;
   } write_ctrl_t;
 
-  write_ctrl_t ctrl_mid, ctrl_near;
-  ring_entry_t entry_mid, entry_near;
+  // Every ring gets the same entry bus, so the stages are kept, or synthesis
+  // merges the four rings' stages into one that drives all of them.
+  (* keep *) write_ctrl_t ctrl_mid, ctrl_near;
+  (* keep *) ring_entry_t entry_mid, entry_near;
 
   always_ff @(posedge clk_sched or posedge rst_sched_local) begin
     if (rst_sched_local) begin

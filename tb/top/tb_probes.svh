@@ -8,12 +8,13 @@
 `define PROBE_PAUSE_APPLIED(p)   `PROBE_TX.pause_applied[p]
 `define PROBE_LAST_END(p)        `PROBE_TX.planner.g_plan[p].plan.last_end
 `define PROBE_LEAVE(p)           `PROBE_TX.planner.g_plan[p].plan.leave
-`define PROBE_RST_TX             tb_top.dut.rst_tx
+// Domain resets as the registers see them, through one of their local copies
+`define PROBE_RST_TX             `PROBE_TX.rst_tx_local
 `define PROBE_PLL_LOCKED         tb_top.dut.pll_locked
-`define PROBE_RST_SCHED          tb_top.dut.rst_sched
-`define PROBE_RST_MEM            tb_top.dut.rst_mem
+`define PROBE_RST_SCHED          `PROBE_SCHED.rst_local
+`define PROBE_RST_MEM            tb_top.dut.memory.core.rst_mem_local
 `define PROBE_RST_HOST           tb_top.dut.rst_host
-`define PROBE_RST_RX(p)          tb_top.dut.rst_rx[p]
+`define PROBE_RST_RX(p)          tb_top.dut.g_port[p].receive.rst_local
 `define PROBE_POST(p)            `PROBE_TX.post[p]
 
 `ifdef GATE_NETLIST

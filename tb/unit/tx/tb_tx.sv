@@ -84,12 +84,12 @@ module tb_tx;
   // decision-time copies
   // Every port's copy must equal, in every cycle, the shared counter that the
   // ports used to read. That counter is rebuilt here from the time base's own
-  // load and hold signals.
+  // reset copy, load and hold signals.
   logic [TIME_W-1:0] shared_decide, shared_far;
   int decide_checks = 0, decide_loads = 0, decide_misses = 0;
 
-  always @(posedge clk_tx or posedge rst_time)
-    if (rst_time) begin
+  always @(posedge clk_tx or posedge dut.rst_time_local)
+    if (dut.rst_time_local) begin
       shared_decide <= TIME_W'(dut.LEAD * 8);
       shared_far    <= TIME_W'(dut.LEAD * 8 + 24);
     end else if (dut.time_load) begin
@@ -105,9 +105,12 @@ module tb_tx;
     if (dut.time_load) decide_loads <= decide_loads + 1;
   end
 
+  // The reset copies power up asserted, so the counters take their reset
+  // values at the first edge and are compared from the second.
   for (genvar p = 0; p < P; p++) begin : g_decide_check
     always @(posedge clk_tx)
-      if (dut.planner.g_plan[p].plan.decide_time != shared_decide || dut.planner.g_plan[p].plan.decide_far != shared_far) begin
+      if (decide_checks != 0 && (dut.planner.g_plan[p].plan.decide_time != shared_decide
+                                 || dut.planner.g_plan[p].plan.decide_far != shared_far)) begin
         decide_misses++;
         if (decide_misses <= 8)
           fail($sformatf("port %0d decision times %0d and %0d, shared %0d and %0d", p,
