@@ -253,12 +253,18 @@ module sched_heap
     assign rd_right[level-1] = '{key: q_right[W-1 -: KEY_W], inf: q_right[CW], count: CNT_W'(q_right[CW-1:0])};
 
 `ifndef SYNTHESIS
-    // a word read on the edge that writes its own address is never used
+    // A word read on the edge that writes its own address is never used. The
+    // check starts at the second edge, because the reset copy powers up
+    // asserted and gives the stages no reset edge before the first.
     logic read_clash;
+    // verilator lint_off PROCASSINIT
+    bit   checking = 1'b0;
+    // verilator lint_on PROCASSINIT
 
     always_ff @(posedge clk) begin
+      checking   <= 1'b1;
       read_clash <= (we_left || we_right) && ram_addr == rd_addr;
-      if (read_clash && (st_c1[level-1] || st_c2[level-1] || st_c3[level-1]))
+      if (checking && read_clash && (st_c1[level-1] || st_c2[level-1] || st_c3[level-1]))
         $error("sched_heap: level %0d read a word in the cycle it was written", level);
     end
 `endif

@@ -113,11 +113,17 @@ module sched_rate
   logic [DELAY_W-1:0] delay_seen;
   logic [RATE_W-1:0]  rate_seen;
   logic               held;
+  // verilator lint_off PROCASSINIT
+  bit                 checking = 1'b0;
+  // verilator lint_on PROCASSINIT
 
   assign held = in_tag == tag_seen && in_base == base_seen && in_scale == scale_seen
                 && (!in_scale || (in_delay == delay_seen && in_rate == rate_seen));
 
+  // The check starts at the second edge, because the reset copy powers up
+  // asserted and gives the pipeline no reset edge before the first.
   always_ff @(posedge clk) begin
+    checking <= 1'b1;
     if (in_valid) begin
       tag_seen   <= in_tag;
       base_seen  <= in_base;
@@ -125,7 +131,7 @@ module sched_rate
       delay_seen <= in_delay;
       rate_seen  <= in_rate;
     end
-    if ((valid_pipe[0] || valid_pipe[1] || valid_pipe[2]) && !held)
+    if (checking && (valid_pipe[0] || valid_pipe[1] || valid_pipe[2]) && !held)
       $error("sched_rate: operand changed within four cycles of in_valid");
   end
 `endif

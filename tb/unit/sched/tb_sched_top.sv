@@ -79,7 +79,7 @@ module tb_sched_top;
   int clear_cycles = 0;
 
   always @(posedge clk) begin
-    if (dut.rst || dut.u_heap.clear) clear_cycles <= 0;
+    if (dut.u_heap.rst_local || dut.u_heap.clear) clear_cycles <= 0;
     else if (dut.u_heap.clear_busy) clear_cycles <= clear_cycles + 1;
     else if (clear_cycles != 0) begin
       if (clear_cycles != 1024) fail($sformatf("heap clear lasted %0d cycles, not 1,024", clear_cycles));
@@ -91,11 +91,11 @@ module tb_sched_top;
   // must never be the same stream. Fractions come from the rate pipeline and must
   // never be written in the cycle the tables are read.
   always @(posedge clk) begin
-    if (!dut.rst && !dut.clearing && dut.wb_phase && dut.ev_kind != dut.EV_NONE
+    if (!dut.rst_local && !dut.clearing && dut.wb_phase && dut.ev_kind != dut.EV_NONE
         && (dut.wb_cfg || dut.wb_dyn || dut.wb_desc) && dut.rd_stream == dut.wb_stream) begin
       fail($sformatf("stream %0d read in the cycle of its own write-back", dut.wb_stream));
     end
-    if (!dut.rst && dut.frac_we && dut.phase == 2'd0)
+    if (!dut.rst_local && dut.frac_we && dut.phase == 2'd0)
       fail($sformatf("stream %0d fraction written in the cycle the table is read", dut.frac_wa));
   end
 
