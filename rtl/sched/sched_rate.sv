@@ -20,6 +20,10 @@ module sched_rate
   output logic [TIME_W+FRAC_W-1:0] out_time
 );
 
+  logic rst_local;
+
+  reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+
   localparam int ACC_W = TIME_W + FRAC_W;
   localparam int DEPTH = 7;
 
@@ -32,8 +36,8 @@ module sched_rate
   logic [TAG_W-1:0] tag_late;
   logic [ACC_W-1:40] base_high;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       for (int i = 0; i < DEPTH; i++) valid_pipe[i] <= 1'b0;
     end else begin
       valid_pipe[0] <= in_valid;
@@ -93,8 +97,8 @@ module sched_rate
   // operations at least four cycles apart
   logic [2:0] since_last;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       since_last <= 3'd4;
     end else begin
       if (in_valid && since_last < 3'd4) $error("sched_rate: operations %0d cycles apart", since_last);
@@ -109,11 +113,17 @@ module sched_rate
   logic [DELAY_W-1:0] delay_seen;
   logic [RATE_W-1:0]  rate_seen;
   logic               held;
+  // verilator lint_off PROCASSINIT
+  bit                 checking = 1'b0;
+  // verilator lint_on PROCASSINIT
 
   assign held = in_tag == tag_seen && in_base == base_seen && in_scale == scale_seen
                 && (!in_scale || (in_delay == delay_seen && in_rate == rate_seen));
 
+  // The check starts at the second edge, because the reset copy powers up
+  // asserted and gives the pipeline no reset edge before the first.
   always_ff @(posedge clk) begin
+    checking <= 1'b1;
     if (in_valid) begin
       tag_seen   <= in_tag;
       base_seen  <= in_base;
@@ -121,7 +131,7 @@ module sched_rate
       delay_seen <= in_delay;
       rate_seen  <= in_rate;
     end
-    if ((valid_pipe[0] || valid_pipe[1] || valid_pipe[2]) && !held)
+    if (checking && (valid_pipe[0] || valid_pipe[1] || valid_pipe[2]) && !held)
       $error("sched_rate: operand changed within four cycles of in_valid");
   end
 `endif
