@@ -1,8 +1,8 @@
 // Launch arbiter for the four ports.
 // A head launches when it is a candidate and every other port of its group blocks
 // only keys above its (s, k) key. Every 64-bit compare runs in a three-stage
-// pipeline over the head, second and watermark keys of each port, tagged
-// with the head version it saw. The decision itself picks one of three registered
+// pipeline over the head key and the next key (second or watermark) of each
+// port, tagged with the head version it saw. The decision itself picks one of three registered
 // answers per port pair by how far that port has moved on since, and whether its
 // head is leaving, so only a few LUT levels remain in the single-cycle loop.
 module tx_arbiter
@@ -56,78 +56,84 @@ module tx_arbiter
     end
   end
 
-  // stage 1: sample keys and versions
-  localparam int KEYS = 3;
-  localparam int HEAD = 0, SECOND = 1, MARK = 2;
+  // Stage 1: sample keys and versions. The second key and the watermark key are
+  // never needed in one cycle, as stage 3 takes the second key when two heads
+  // are visible and the watermark key otherwise, so the pick is made here by
+  // the same count that stage 3 would use and one compare serves both. The
+  // rank bits of a watermark key are zero.
+  localparam int KEY_RANK_W = KEY_W - TIME_W;
 
-  logic [KEY_W-1:0] key_a [NUM_PORTS][KEYS];
+  logic [KEY_W-1:0] head_a [NUM_PORTS], next_a [NUM_PORTS];
   logic [2:0]       count_a [NUM_PORTS];
   logic [2:0]       version_a [NUM_PORTS];
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < NUM_PORTS; q++) begin
-      key_a[q][HEAD]   <= head_key[q];
-      key_a[q][SECOND] <= second_key[q];
-      key_a[q][MARK]   <= mark_key[q];
+      head_a[q] <= head_key[q];
+      next_a[q] <= queue_count[q] > 3'd1 ? second_key[q] : {mark_key[q][KEY_W-1:KEY_RANK_W], KEY_RANK_W'(0)};
     end
     count_a   <= queue_count;
     version_a <= version_keys;
   end
 
-  // stage 2: every key of q against the head of p, in two slices
-  logic [NUM_PORTS-1:0] gt_high [NUM_PORTS][KEYS];
-  logic [NUM_PORTS-1:0] eq_high [NUM_PORTS][KEYS];
-  logic [NUM_PORTS-1:0] gt_low  [NUM_PORTS][KEYS];
+  // Stage 2: the next key of q against the head of p, and each pair of heads
+  // once, in two slices. Every "greater" is written as the other key "less",
+  // because synthesis builds > from the carry and an equality tree, and < from
+  // the carry alone. A port's keys against its own head are never used.
+  localparam int EQ_SPLIT = LOW_W / 2;
+
+  logic [NUM_PORTS-1:0] next_gt_high [NUM_PORTS], next_eq_high [NUM_PORTS], next_gt_low [NUM_PORTS];
+  logic [NUM_PORTS-1:0] head_lt_high [NUM_PORTS], head_eq_high [NUM_PORTS], head_lt_low [NUM_PORTS];
+  logic [NUM_PORTS-1:0] head_eq_low  [NUM_PORTS][2];
   logic [2:0]           count_b [NUM_PORTS];
   logic [2:0]           version_b [NUM_PORTS];
-
-  // Every "greater" is written as the other key "less", because synthesis builds
-  // > from the carry and an equality tree, and < from the carry alone. A port's
-  // keys against its own head are never used. The rank bits of a watermark key
-  // are zero, so its low slice compares the time bits alone.
-  localparam int KEY_RANK_W = KEY_W - TIME_W;
 
   always_ff @(posedge clk) begin
     count_b   <= count_a;
     version_b <= version_a;
     for (int q = 0; q < NUM_PORTS; q++)
-      for (int k = 0; k < KEYS; k++)
-        for (int p = 0; p < NUM_PORTS; p++)
-          if (q == p) begin
-            gt_high[q][k][p] <= 1'b0;
-            eq_high[q][k][p] <= 1'b0;
-            gt_low[q][k][p]  <= 1'b0;
-          end else begin
-            gt_high[q][k][p] <= key_a[p][HEAD][KEY_W-1:LOW_W] <  key_a[q][k][KEY_W-1:LOW_W];
-            eq_high[q][k][p] <= key_a[q][k][KEY_W-1:LOW_W]    == key_a[p][HEAD][KEY_W-1:LOW_W];
-            if (k == MARK)
-              gt_low[q][k][p] <= key_a[p][HEAD][LOW_W-1:KEY_RANK_W] < key_a[q][k][LOW_W-1:KEY_RANK_W];
-            else
-              gt_low[q][k][p] <= key_a[p][HEAD][LOW_W-1:0] < key_a[q][k][LOW_W-1:0];
-          end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        next_gt_high[q][p] <= q != p && head_a[p][KEY_W-1:LOW_W] <  next_a[q][KEY_W-1:LOW_W];
+        next_eq_high[q][p] <= q != p && next_a[q][KEY_W-1:LOW_W] == head_a[p][KEY_W-1:LOW_W];
+        next_gt_low[q][p]  <= q != p && head_a[p][LOW_W-1:0] < next_a[q][LOW_W-1:0];
+
+        // head of q against the head of p, kept for q < p only
+        head_lt_high[q][p]  <= q < p && head_a[q][KEY_W-1:LOW_W] <  head_a[p][KEY_W-1:LOW_W];
+        head_eq_high[q][p]  <= q < p && head_a[q][KEY_W-1:LOW_W] == head_a[p][KEY_W-1:LOW_W];
+        head_lt_low[q][p]   <= q < p && head_a[q][LOW_W-1:0] < head_a[p][LOW_W-1:0];
+        head_eq_low[q][0][p] <= q < p && head_a[q][EQ_SPLIT-1:0] == head_a[p][EQ_SPLIT-1:0];
+        head_eq_low[q][1][p] <= q < p && head_a[q][LOW_W-1:EQ_SPLIT] == head_a[p][LOW_W-1:EQ_SPLIT];
+      end
   end
 
   // stage 3: whether q clears p, for q unmoved or moved on by one head, with
   // its head staying or leaving
-  logic [NUM_PORTS-1:0] above [NUM_PORTS][KEYS];
+  logic [NUM_PORTS-1:0] head_above [NUM_PORTS], next_above [NUM_PORTS];
   logic [NUM_PORTS-1:0] stay0 [NUM_PORTS], leave0 [NUM_PORTS];
   logic [NUM_PORTS-1:0] stay1 [NUM_PORTS];
 
+  // Equal heads are above neither way, as keys can be equal across ports.
   always_comb
     for (int q = 0; q < NUM_PORTS; q++)
-      for (int k = 0; k < KEYS; k++)
-        above[q][k] = gt_high[q][k] | (eq_high[q][k] & gt_low[q][k]);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        logic below, same;
+        below = head_lt_high[q][p] | (head_eq_high[q][p] & head_lt_low[q][p]);
+        same  = head_eq_high[q][p] & head_eq_low[q][0][p] & head_eq_low[q][1][p];
+        next_above[q][p] = next_gt_high[q][p] | (next_eq_high[q][p] & next_gt_low[q][p]);
+        if (q < p)      head_above[q][p] = !below && !same;
+        else if (q > p) head_above[q][p] = head_lt_high[p][q] | (head_eq_high[p][q] & head_lt_low[p][q]);
+        else            head_above[q][p] = 1'b0;
+      end
 
   // A candidate with only its head visible blocks at the larger of its
   // watermark and (s, k + 1) of the head. Key q >= key p is the inverse of
-  // p above q, which stage 2 has as the head pair the other way round.
+  // p above q.
   always_ff @(posedge clk) begin
     for (int q = 0; q < NUM_PORTS; q++)
       for (int p = 0; p < NUM_PORTS; p++) begin
-        stay0[q][p]  <= count_b[q] != 0 ? above[q][HEAD][p] : above[q][MARK][p];
-        leave0[q][p] <= count_b[q] > 1 ? above[q][SECOND][p]
-                      : above[q][MARK][p] || !above[p][HEAD][q];
-        stay1[q][p]  <= count_b[q] > 1 ? above[q][SECOND][p] : above[q][MARK][p];
+        stay0[q][p]  <= count_b[q] != 0 ? head_above[q][p] : next_above[q][p];
+        leave0[q][p] <= next_above[q][p] || (count_b[q] <= 1 && !head_above[p][q]);
+        stay1[q][p]  <= next_above[q][p];
       end
   end
 
