@@ -123,3 +123,20 @@ here marked so, ends like this:
 | rate_quarter_second_69 | not run | unfinished when this table was made |  |
 release steps: 23, 10 pass, 0 fail, 13 not run
 ```
+
+## Quarter-second run on 2ab0bc6
+
+With the bench's pairing of launches and reports done through a table (06b5cbd),
+`rate_quarter_second_69` ran to its end on 2ab0bc6, built once by the smoke step and then run on
+its own (`TB_TIME_LIMIT=14400 bash tb/top/run.sh rate_quarter_second_69`), beside place and route
+runs on the same machine:
+
+```
+compared 1404496 observed with 1404496 expected departures, 0 mismatches, 0 order violations
+rates:     all           1403360  5.6180
+rates:       A      269.7         0.0         7.581    16840604            0    1893826
+tb: rate_quarter_second_69 passed in 9478 s
+```
+
+That is 5.62 M departures a second over 249.8 ms, 269.7 MB/s read per channel, 9,334 s of
+simulation (26.9 us a second) and 2 h 38 min in all, inside the run's four-hour limit.
