@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 source=$(grep -l "^module $module\b" "$root"/rtl/*/*.sv)
 git -C "$root" show "$commit:${source#$root/}" | sed "s/^module $module\b/module ${module}_before/" > "$out/${module}_before.sv"
-common="$root/rtl/pkg/jcr_pkg.sv $root/rtl/common/reset_copy.sv $root/rtl/tx/tx_time_le.sv"
+common=$(sed -e 's/#.*//' -e '/^\s*$/d' -e "s|^|$root/|" "$root/flow/units/planner.f" | grep -v "^$source\$" | tr '\n' ' ')
 
 # Both forms start from all-zero registers and get the same inputs in every
 # cycle. The miter's trigger is asserted in any cycle where an output differs.

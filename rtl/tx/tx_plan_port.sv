@@ -68,9 +68,10 @@ module tx_plan_port
 );
 
   // reset copies
-  logic rst_tx_local, rst_time_local, rst_sched_local;
+  logic rst_tx_local, rst_end, rst_time_local, rst_sched_local;
 
   reset_copy tx_reset    (.clk(clk_tx),    .rst_in(rst_tx),    .rst_out(rst_tx_local));
+  reset_copy end_reset   (.clk(clk_tx),    .rst_in(rst_tx),    .rst_out(rst_end));
   reset_copy time_reset  (.clk(clk_tx),    .rst_in(rst_time),  .rst_out(rst_time_local));
   reset_copy sched_reset (.clk(clk_sched), .rst_in(rst_sched), .rst_out(rst_sched_local));
 
@@ -580,12 +581,13 @@ module tx_plan_port
   assign leave_time = launch_wide ? decide_time_q : decide_time;
 
   // A time-base load leaves the stored end times meaningless, so they are cleared.
-  // A flush keeps them, as the frame on the wire still sets the next gap.
-  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
-    if (rst_tx_local) begin
-      last_end_q <= '0;
-      gap_end    <= '0;
-    end else if (!time_valid) begin
+  // A flush keeps them, as the frame on the wire still sets the next gap. The
+  // tx reset clears them at the clock edge, together with the time-base clear,
+  // so both share the flip-flops' reset input and no LUT per bit is needed.
+  // They clear a cycle later than the registers on rst_tx_local, which the
+  // restart hides, as it holds every decision for at least MIN_RESTART cycles.
+  always_ff @(posedge clk_tx) begin
+    if (rst_end || !time_valid) begin
       last_end_q <= '0;
       gap_end    <= '0;
     end else if (launch_wide) begin
