@@ -53,6 +53,11 @@ def main():
             group = re.sub(r"\[\d+\]$", "", rest.split(".")[0])
             groups[group][kind] += 1
 
+    if not totals:
+        sys.exit(f"cell_groups: no ECP5 cells in {args.top}; is the netlist mapped?")
+    if args.inside and not groups:
+        sys.exit(f"cell_groups: no cells under {args.inside}")
+
     def table(title, rows, limit=None):
         print(f"| {title} | " + " | ".join(COLUMNS) + " |")
         print("|---|" + "---:|" * len(COLUMNS))
