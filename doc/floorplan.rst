@@ -249,6 +249,17 @@ routing iteration needs as many wires as free placement does (about 1.33
 million, 62,000 of them overused), so the regions alone do not make the design
 routable and ``flow/pnr.sh`` does not use them.
 
+With the launch planner the regions no longer place at all. The planner's
+19,212 LUT cells overfill the launch region (97 %), and with the region widened
+to columns 30 to 94 neither placer finished on 2ab0bc6: the static placer's
+legaliser ran for more than 35 minutes on two seeds and the HeAP placer did not
+finish its first legalisation in 30 minutes. The static placer solves without
+the regions and only then moves every held cell into its region, searching
+outwards from where the solution left it, so a large held unit far from its
+region takes very long. Free placement, in turn, spreads a unit far from its
+pins and puts the two ends of a link wherever their other loads pull them, which
+the registered links do not protect against (``runs/2026-12-23-tenth-place.md``).
+
 Block RAM plan
 ==============
 

@@ -35,31 +35,33 @@ their inputs changes.
 
 ## Status
 
-The figures below come from commit a53a5d3 (RTL, unit testbenches and top-level scenarios)
-unless a row names another run. The launch planner is built and replaces the arbiter's reach
-across the die; no whole-device run of it has routed yet (`runs/2026-12-23-planner-place.md`), so
-the routed figures are still those of b4c1552 (`runs/2026-12-22-eighth-place.md`). Release 1.0
-has not been made. Targets are the specification's and have not been eased.
+The figures below come from commit ad93275 (RTL, unit testbenches and top-level scenarios, on the
+branch commit 3f8b5c8 whose RTL it carries) unless a row names another run. The launch planner is
+built and every domain reset now reaches its registers through local copies; no whole-device run
+of the planner design has routed yet (`runs/2026-12-23-tenth-place.md`), so the routed figures are
+still those of b4c1552 (`runs/2026-12-22-eighth-place.md`). Release 1.0 has not been made.
+Targets are the specification's and have not been eased.
 
 | Item | Target | State |
 |---|---|---|
 | Specification, interface, clock and reset plan, pin plan, budgets, review table | written | met (`doc/`) |
-| Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 399 pytest tests |
+| Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 408 pytest tests |
 | Murphi models of the launch-order protocol | pass, under 5 minutes each | met: arbiter models 45 s and 24 s, launch planner models 68 s and 78 s, 10 of 10 planted variants caught (`runs/murphi.md`) |
 | Lint of the whole design | clean | met |
-| Unit testbenches (common, host, mem, planner time copy, rx, sched, slip, tx) | pass | met, each from random power-up values on seeds 1 and 2; the tx testbench also passes on seeds 3, 6 and 9 (ceaf885) |
+| Unit testbenches (common, host, mem, planner time copy, rx, sched, slip, tx) | pass | met, each from random power-up values on seeds 1 and 2 (3f8b5c8); the tx testbench also passed on seeds 3, 6 and 9 on ceaf885, before the reset copies |
 | Top-level `smoke` against the model, in CI | pass | met |
-| All top-level scenarios but the full-length ones | pass | 63 of 65 (64 and smoke) pass on a53a5d3; `review_zero_quanta_stale_post` and `planner_stale_post_zero_quanta` fail as listed in `tests/known_misses.tsv` (known issue 4) |
+| All top-level scenarios but the full-length ones | pass | 63 of 65 (64 and smoke) pass on 3f8b5c8; `review_zero_quanta_stale_post` and `planner_stale_post_zero_quanta` fail as listed in `tests/known_misses.tsv` (known issue 4). Six reset scenarios were retimed for the two-cycle reset copies (known issue 27) |
 | Receive side at the top level | against the model, every counter read | met: `rx_classes_1000`, `rx_classes_100`, `rx_rules`, `rx_latency` and `rx_back_to_back` (four ports of back-to-back 64-byte frames for 1.008 ms, no count, rule hit or bin lost) pass (`runs/2026-12-22-receive-scenarios.md`) |
 | Closure review cases C1 to C5 and the planner's counterexamples | scenarios on the design | 8 `review_*` and 7 `planner_*` scenarios; 13 pass and the two zero-quanta cases are listed misses (known issue 4). Each planner scenario's check was seen to fail on a planted copy of the RTL (`doc/launch_protocol.rst`). C5 needs a routed run, which has not been made |
-| Full-length rate runs | line rate, frame for frame | the six short runs (`rate_64_4port` 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port`, `rate_69_4port_one_bank`, `rate_aligned_sets`, `rate_1024_streams_one_port`) match frame for frame on 737a5d3 and 77395ec (`runs/2026-12-23-release-steps.md`); `rate_quarter_second_69` did not finish on either (known issue 24) and has not been run since the bench's pairing was fixed (06b5cbd) |
+| Full-length rate runs | line rate, frame for frame | the six short runs (`rate_64_4port` 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port`, `rate_69_4port_one_bank`, `rate_aligned_sets`, `rate_1024_streams_one_port`) match frame for frame on 737a5d3 and 77395ec, and `rate_quarter_second_69` matches frame for frame on 2ab0bc6 (1,404,496 departures, 5.62 M a second, 269.7 MB/s per channel, 2 h 38 min; `runs/2026-12-23-release-steps.md`). None has been run since the reset copies (ad93275) |
 | Line coverage of `rtl/` over the scenarios | 90 % | met: 94.7 % of 1,934 lines on 77395ec (94.5 % of 1,864 on 737a5d3); eight files below 90 % (known issue 18) |
 | Smoke on the synthesized netlist | pass | met: 119 of 119 departures on 023491f, whose RTL is that of a53a5d3 less the scheduler's registered inputs (737a5d3 too) |
 | Four-state run after reset (Icarus) | no unknown control output | met on 737a5d3, 77395ec and a746d23 (0 unknown pin values) |
 | Planted faults | each caught | 4 of 4 (CI) |
-| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 63,117 of 83,640 LUT cells (75 %), 50,480 FF, 181 of 208 EBR, 6 multipliers, 188 I/O (a53a5d3, packed in CI) |
+| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 63,152 of 83,640 LUT cells (75 %), 52,431 FF, 181 of 208 EBR, 6 multipliers, 188 I/O (1bbd913, packed) |
+| Reset fan-out | no reset net above 1,200 flip-flops, each driven from its own unit | met: largest 621 (host), 3,369 before the copies (`tools/reset_fanout.py` after every synthesis, in CI) |
 | Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 187.3, 187.0 and 185.4 (8d3f34a, `runs/ooc-mem-links.md`), sched 128.8, 129.9 and 124.8 (5397f0a, `runs/ooc-sched-close.md`), slip loop 124.5 and 118.6, host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 146.4 and 155.2, one port's transmit side 161.5 on seed 2 (ceaf885) |
-| Whole-device place and route, every clock and hold | met on the committed seed and one other | not met: no run of the planner design has routed (ceaf885 timing-driven seeds 1 and 2 and untimed seed 1 stopped unrouted, `runs/2026-12-23-planner-place.md`). The last routed figures are b4c1552's untimed seeds 1 and 2 (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4, clk_sched 78.8 and 82.1, receive 95.0 to 118.2 MHz; clk_host and clk_ref met, no hold violation), and 5397f0a seed 2, untimed and before the planner, routes with clk_sched at 75.3 MHz (`runs/ooc-sched-close.md`) |
+| Whole-device place and route, every clock and hold | met on the committed seed and one other | not met: no run of the planner design has routed (ceaf885 and 2ab0bc6 timing-driven and untimed runs stopped unrouted, and the ad93275 runs were still routing when this was written, `runs/2026-12-23-planner-place.md`, `runs/2026-12-23-tenth-place.md`). The last routed figures are b4c1552's untimed seeds 1 and 2 (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4, clk_sched 78.8 and 82.1, receive 95.0 to 118.2 MHz; clk_host and clk_ref met, no hold violation), and 5397f0a seed 2, untimed and before the planner, routes with clk_sched at 75.3 MHz (`runs/ooc-sched-close.md`) |
 | Crossing delays | every crossing within its bound, setup included | not met: last checked on b4c1552, 214 of 218 groups pass on seed 1 and 217 on seed 2 (the frame data write side misses its 7.5 ns bound by up to 0.42 ns, and on seed 1 the time valid level and one time base bit miss 8 ns into two receive ports). Not checked on the planner design, which has not routed |
 | Bitstream | built from the routed design | built by `ecppack` from b4c1552 seed 2, an untimed route (not committed); none from the planner design |
 | Launch planner (closure structure) | built, every clock met | built (fb3d1a5 to ceaf885): the arbiter and every port's launch state in one region, three-register links, lead of 7 cycles, time copies; every clock not met (no routed run) |
@@ -68,19 +70,22 @@ has not been made. Targets are the specification's and have not been eased.
 ## Known issues
 
 1. No whole-device run of the launch planner design has routed. The timing-driven runs of ceaf885
-   (seeds 1 and 2) fell to about 6,500 overused wires in 180 iterations and stayed there, and its
-   untimed seed 1 stayed near 2,500 after 300 (`runs/2026-12-23-planner-place.md`). Over half of the
-   overuse now lies in the planner's region at the bottom centre, which holds the arbiter's key
-   compares, the four head queues with their 64-bit timers and the reports, and the columns just
-   right of the centre line are the fullest. Spreading each port's copy towards its own side and
-   narrowing the key compare matrix were not tried. The last routed figures are those of b4c1552
-   before the planner (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4, clk_sched 78.8 and 82.1, the
-   receive clocks 95.0 to 118.2 MHz against 125, 133.33, 85 and 125), and an untimed route of the
-   scheduler changes before the planner (5397f0a seed 2) gave clk_sched 75.3 MHz, limited by the
-   sched reset into port 3's ring (12.6 ns of routing) and the scheduler's own pop choice and
-   stream-table address (about 12.3 ns). Every clock but clk_ref and clk_host is therefore unmet,
-   and `flow/pnr.sh` gives nextpnr no placement regions, because regions alone did not make the
-   design routable (`doc/floorplan.rst`).
+   levelled out at about 6,500 overused wires and that of 2ab0bc6 at about 12,000; the untimed
+   runs converge slowly (`runs/2026-12-23-planner-place.md`, `runs/2026-12-23-tenth-place.md`).
+   router2 weighs an arc's congestion by one minus the square of its criticality, so arcs on paths
+   near each clock's worst slack ignore congestion, and the placement gives it thousands of
+   endpoints failing by up to 8 ns (static placement of ad93275, seed 1, nextpnr's estimate: clk_tx
+   85.8, clk_mem 117.7, clk_sched 75.8, receive 77.2 to 101.6 MHz). What causes them, read from
+   the placed netlists with `tools/place_sta.py`: the design fills 75 % of the LUT cells, so the
+   placer fragments each unit; free placement puts both ends of a link wherever their other loads
+   pull them, so a synchronizer's last stage or a FIFO's write side lands tens of tiles from the
+   logic it feeds; and some single-cycle paths still cross regions (the slip loop's engine reads
+   the fill of each planner port's post FIFO, the memory channels' write-done stage feeds each
+   controller, the ring and pause FIFOs' write sides take their handshake from far away). The
+   domain resets were the largest such nets and now reach their registers through local copies.
+   Every clock but clk_ref and clk_host is therefore unmet. The last routed figures are those of
+   b4c1552 before the planner (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4, clk_sched 78.8 and
+   82.1, the receive clocks 95.0 to 118.2 MHz against 125, 133.33, 85 and 125).
 2. The launch planner is built (`doc/launch_protocol.rst`). It departs from its model-checked
    specification in two places: a flush holds the port's restart until every decision in flight has
    left, so decided frames keep their data and reports and no flush epoch is carried, and posts carry
@@ -107,12 +112,14 @@ has not been made. Targets are the specification's and have not been eased.
    of 420,176). A post made before the slip loop has seen a dropped report can be later than the rule
    for about one report round trip until the loop posts the entry again; posts are ignored after a
    drop, so no frame is delayed.
-5. The design is larger than the unit estimates: 63,117 LUT cells, 50,480 flip-flops and 181 block
+5. The design is larger than the unit estimates: 63,152 LUT cells, 52,431 flip-flops and 181 block
    RAMs against 50,300 LUTs and 132 block RAMs (20 EBR for the slip loop's four 1,024-entry snoop
    FIFOs, 4 for per-stream stop limits). The transmit side, the memory unit and the scheduler with
    its slip loop are the overruns. The registered links add about 2,000 sched flip-flops to the
    transmit side, the planner's links and copies about 5,500 flip-flops, the memory links about
-   1,200 and the scheduler's copies about 800.
+   1,200, the scheduler's copies about 800 and the rings' write stages, kept apart per port since
+   ad93275, about 1,500. The launch planner alone is about 17,000 LUT cells (each port's copy about
+   3,300, the arbiter about 3,300).
 6. Out-of-context margins missed: the launch planner (146.4 and 155.2 MHz against 167) and, on seed
    2, one port's transmit side (161.5 MHz, limited by the MAC's header offset compares into the byte
    tag), both on ceaf885.
@@ -173,9 +180,10 @@ has not been made. Targets are the specification's and have not been eased.
     `gray_count_sync` (84.6 %), `clocks` (87.5 %) and `rx_port` (89.2 %). Most of their missed lines
     are function branches ending in `return`, state machine defaults and error paths that no scenario
     causes. Coverage skips a scenario with build parameters (`planner_copy_without_depth`).
-19. yosys merges registers of equal inputs even when the declaration carries keep, so a register
-    copied to split a wide fan-out, and its original, must each carry keep on an always block of
-    their own and be a variable or array element of their own. A replicated vector such as `{2{x}}`
+19. yosys merges registers of equal inputs even when the declaration carries keep, so
+    `flow/synth.sh` now marks every flip-flop that drives a kept wire as kept itself (1,012 cells on
+    1bbd913). Before that, a register copied to split a wide fan-out, and its original, had to
+    carry keep on an always block of their own and be a variable or array element of their own. A replicated vector such as `{2{x}}`
     in a keep block is still merged. An unpacked array of copies is mapped through a memory and loses
     its keep, and one-bit copies with an asynchronous reset were merged into their link registers
     even in keep blocks of their own, so the scheduler's decision copies of the ring valid flag and
@@ -202,15 +210,28 @@ has not been made. Targets are the specification's and have not been eased.
     time. No scenario exercises the epoch compare in the scheduler's ring credit count: a copy
     without it passes `planner_old_credit`, because each session restarts the count from the freed
     pointer that the handshake has cleared.
-24. `rate_quarter_second_69` did not finish on 737a5d3 or 77395ec. Its 250.6 ms simulate in about
-    2.5 hours, and the bench then compared every launch pulse with every report of its port; that
-    pairing now goes through a table (06b5cbd), but the run has not been repeated. `make full` gives
-    it four hours.
+24. `rate_quarter_second_69` finished frame for frame on 2ab0bc6 in 2 h 38 min, within the four
+    hours `make full` gives it. It has not been run on the reset copies (ad93275).
 25. `make full` has not been run as a whole since its summary table was added. Its table and exit
     codes were checked on stand-in tools only, and release 1.0 has not been made.
 26. Register accesses to the scheduler take one sched cycle more than to other domains, and its
     watermark can trail a rising heap top by one cycle. Line requests take 4 more tx cycles,
     descriptors 5 to 6 more mem cycles and loader bursts 3 more cycles than before the memory links.
+27. Every domain reset but the host's reaches its registers through local two-register copies
+    (doc/clocks_resets.rst, "Distribution"), so every register sees it two cycles after its
+    `reset_sync`. Each `reset_sync` output still reaches every first stage of its domain's copies
+    (26 for tx) in one cycle as data, and no routed run has measured that path. While a clock is
+    stopped its registers keep their last values and enter reset two cycles after the clock runs
+    again, within the 32 ref-cycle hold. Six reset scenarios were retimed for the copies (a host
+    write or reset time moved by 8 or 16 ns), and in `review_sched_flush_on_wire` port 0's frame now
+    leaves in the reset cycle instead of one cycle before it. The row of planted fault P1 moved from
+    line 82 to 86 with the copy's lines.
+28. Placement regions cannot be used with nextpnr at this fill: with the floorplan's regions the
+    static placer's legaliser ran for more than 35 minutes without finishing on two seeds, and the
+    HeAP placer did not finish its first legalisation in 30 minutes; holding the four receive ports
+    alone took the static legaliser over 20 minutes as well (`runs/2026-12-23-tenth-place.md`).
+    The static placer solves without the regions and legalises each held cell outwards from where
+    the solution left it.
 
 ## Layout
 

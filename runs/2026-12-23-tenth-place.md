@@ -1,0 +1,77 @@
+# Tenth whole-device placement: why the timing-driven router stalls
+
+The ninth placement (ceaf885) left the timing-driven router at about 6,500
+overused wires. Commit 2ab0bc6 adds the memory links and the scheduler's
+registered inputs to the launch planner, and was run the same way: timing-driven
+on seed 1 and untimed on seed 1 (`flow/pnr.sh`). Before changing anything we
+placed it without routing (`nextpnr-ecp5 --no-route`, static and HeAP placers,
+with and without the floorplan's regions) to find out what the router is given.
+
+## What the router is given
+
+nextpnr writes no critical path for an unrouted placement, so
+`tools/place_sta.py` estimates one from the placed netlist (distance-based net
+delays, same-clock paths only). The placer's own estimate and this one agree on
+the picture:
+
+| Placement of 2ab0bc6 | tx | mem | sched | rx (four ports) | tx endpoints over |
+|---|---|---|---|---|---|
+| static, seed 1, nextpnr estimate | 78.3 | 112.0 | 74.5 | 92.8 to 128.3 | |
+| static, seed 1, `place_sta.py` | 62.3 | 85.6 | 57.1 | 71.8 to 91.0 | 7,112 of 51,931 |
+| static, seed 2, nextpnr estimate | 76.4 | 120.4 | 72.1 | 80.7 to 118.9 | |
+| static, seed 2, `place_sta.py` | 64.1 | 87.7 | 55.7 | 59.7 to 87.8 | 7,350 of 51,931 |
+| HeAP, seed 1, nextpnr estimate | 81.8 | 87.2 | 85.1 | 93.7 to 122.1 | |
+| HeAP, seed 1, `place_sta.py` | 66.7 | 66.6 | 67.8 | 76.4 to 99.6 | 5,149 of 51,931 |
+
+MHz against 125 (tx, rx), 133.33 (mem) and 85 (sched).
+
+Three causes stand out.
+
+1. Every domain reset was one net from one flip-flop to every register of the
+   domain. Synthesis had merged the reset copies of all units into one register
+   (keep on a wire does not stop yosys's opt_merge), so rst_tx reached 3,369
+   reset pins from x = 2 to 124 and y = 11 to 93, and rst_sched 2,189, at 10 to
+   15 ns against 8. The ports' flush_seen and the four rings' write stages were
+   merged across ports in the same way.
+2. Units are spread far from their pins and EBRs. A receive port's registers sit
+   up to 60 tiles from its PHY, pulled towards the register crossings, and the
+   slip loop's histogram and statistics sat at the bottom (EBR row 82) while
+   the scheduler that reads them in one cycle is at the top (17.5 ns against
+   11.76).
+3. Single-cycle paths still cross regions: the slip loop's engine reads the
+   fill state of each planner port's post FIFO, whose write side is in the
+   planner at the bottom (18.0 ns on the EBR-plan placement below), the memory
+   channels' write-done stage into each controller, and the planner's loop
+   through its port copies.
+
+router2 weighs an arc's congestion cost by one minus the square of its
+criticality, so arcs on paths close to the worst slack of their clock ignore
+congestion altogether. With thousands of endpoints failing by up to 8 ns, a
+large set of such arcs keeps sharing wires, which is where every timing-driven
+run has levelled out. The untimed runs, which weigh every arc the same, keep
+converging slowly.
+
+## Regions
+
+With the floorplan's regions (`flow/floorplan.py`, launch region widened to
+columns 30 to 94 because the planner's 19,212 LUT cells filled the old one to
+97 %), neither placer finished: the static placer's legaliser ran for more than
+35 minutes on both seeds and the HeAP placer did not finish its first
+legalisation in 30 minutes, and both were stopped. The static placer ignores
+region constraints until it legalises, so every cell that the analytic solution
+left outside its region is searched for at a growing radius. Placement regions
+therefore stay out of `flow/pnr.sh`.
+
+## Fixes
+
+- Every unit now takes its own two-register copy of each domain reset
+  (`rtl/common/reset_copy.sv`, doc/clocks_resets.rst "Distribution"), and
+  synthesis keeps every flip-flop that drives a kept wire. The largest reset net
+  is now 621 registers (host) and `tools/reset_fanout.py` checks this after
+  synthesis (`runs/synth-reset-copies.md`).
+- The slip histogram and the stop table's EBRs moved into the scheduler's row
+  46. On 2ab0bc6 this gave tx 90.6, mem 99.6, sched 76.2 and rx 88.2 to 133.6
+  MHz (nextpnr estimate, static seed 1), within the spread between seeds; the
+  sched path moved to the post FIFO read (cause 3).
+
+## Runs
