@@ -10,7 +10,7 @@ back. The design is described in `doc/specification.rst`, its ports and register
 ## Running the tests
 
 The test command is `make ci`, which `.ci/run` calls after installing pytest and docutils. It
-takes about 20 minutes on this 15-core machine, from a fresh clone (commit e6b0e36).
+takes about 20 minutes on this 15-core machine, from a fresh clone (19 minutes on commit 53f35d3).
 
 | Target | What it runs |
 |---|---|
@@ -55,8 +55,8 @@ Targets are the specification's and have not been eased.
 | Closure review cases C1 to C5 and the planner's counterexamples | scenarios on the design | 8 `review_*` and 7 `planner_*` scenarios; 13 pass and the two zero-quanta cases are listed misses (known issue 4). Each planner scenario's check was seen to fail on a planted copy of the RTL (`doc/launch_protocol.rst`). C5 needs a routed run, which has not been made |
 | Full-length rate runs | line rate, frame for frame | the six short runs (`rate_64_4port` 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port`, `rate_69_4port_one_bank`, `rate_aligned_sets`, `rate_1024_streams_one_port`) match frame for frame on 737a5d3 and 77395ec, and `rate_quarter_second_69` matches frame for frame on 2ab0bc6 (1,404,496 departures, 5.62 M a second, 269.7 MB/s per channel, 2 h 38 min; `runs/2026-12-23-release-steps.md`). None has been run since the reset copies (ad93275) |
 | Line coverage of `rtl/` over the scenarios | 90 % | met: 94.7 % of 1,934 lines on 77395ec (94.5 % of 1,864 on 737a5d3); eight files below 90 % (known issue 18) |
-| Smoke on the synthesized netlist | pass | met: 119 of 119 departures on 023491f, whose RTL is that of a53a5d3 less the scheduler's registered inputs (737a5d3 too) |
-| Four-state run after reset (Icarus) | no unknown control output | met on 737a5d3, 77395ec and a746d23 (0 unknown pin values) |
+| Smoke on the synthesized netlist | pass | met: 119 of 119 departures on ad93275, with the reset copies (023491f and 737a5d3 too) |
+| Four-state run after reset (Icarus) | no unknown control output | met on ad93275 (0 unknown pin values), and on 737a5d3, 77395ec and a746d23 before it |
 | Planted faults | each caught | 4 of 4 (CI) |
 | Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 63,152 of 83,640 LUT cells (75 %), 52,431 FF, 181 of 208 EBR, 6 multipliers, 188 I/O (1bbd913, packed) |
 | Reset fan-out | no reset net above 1,200 flip-flops, each driven from its own unit | met: largest 621 (host), 3,369 before the copies (`tools/reset_fanout.py` after every synthesis, in CI) |
@@ -220,18 +220,20 @@ Targets are the specification's and have not been eased.
 27. Every domain reset but the host's reaches its registers through local two-register copies
     (doc/clocks_resets.rst, "Distribution"), so every register sees it two cycles after its
     `reset_sync`. Each `reset_sync` output still reaches every first stage of its domain's copies
-    (26 for tx) in one cycle as data, and no routed run has measured that path. While a clock is
-    stopped its registers keep their last values and enter reset two cycles after the clock runs
-    again, within the 32 ref-cycle hold. Six reset scenarios were retimed for the copies (a host
-    write or reset time moved by 8 or 16 ns), and in `review_sched_flush_on_wire` port 0's frame now
-    leaves in the reset cycle instead of one cycle before it. The row of planted fault P1 moved from
-    line 82 to 86 with the copy's lines.
+    (26 for tx) in one cycle as data. No routed run has measured that path, and in the static
+    placement of ad93275 (seed 1) the distance estimate puts it at up to 11.0 ns for tx, 9.9 ns for
+    mem and 10.7 ns for the time base, against 8, 7.5 and 8 ns. While a clock is stopped its
+    registers keep their last values and enter reset two cycles after the clock runs again, within
+    the 32 ref-cycle hold. Six reset scenarios were retimed for the copies (a host write or reset
+    time moved by 8 or 16 ns), and in `review_sched_flush_on_wire` port 0's frame now leaves in the
+    reset cycle instead of one cycle before it. The row of planted fault P1 moved from line 82 to 86
+    with the copy's lines.
 28. Placement regions cannot be used with nextpnr at this fill: with the floorplan's regions the
     static placer's legaliser ran for more than 35 minutes without finishing on two seeds, and the
     HeAP placer did not finish its first legalisation in 30 minutes; holding the four receive ports
-    alone took the static legaliser over 20 minutes as well (`runs/2026-12-23-tenth-place.md`).
-    The static placer solves without the regions and legalises each held cell outwards from where
-    the solution left it.
+    alone, the static legaliser ran for over 25 minutes and was stopped
+    (`runs/2026-12-23-tenth-place.md`). The static placer solves without the regions and legalises
+    each held cell outwards from where the solution left it.
 
 ## Layout
 
