@@ -35,12 +35,12 @@ their inputs changes.
 
 ## Status
 
-The figures below come from commit ad93275 (RTL, unit testbenches and top-level scenarios, on the
-branch commit 3f8b5c8 whose RTL it carries) unless a row names another run. The launch planner is
-built and every domain reset now reaches its registers through local copies; no whole-device run
-of the planner design has routed yet (`runs/2026-12-23-tenth-place.md`), so the routed figures are
-still those of b4c1552 (`runs/2026-12-22-eighth-place.md`). Release 1.0 has not been made.
-Targets are the specification's and have not been eased.
+The figures below come from commit 39b7b39 (unit testbenches and top-level scenarios were run on its
+branch commit cebe7bc, whose RTL it carries) unless a row names another run. The launch planner is
+built, with less logic since cebe7bc, and every domain reset now reaches its registers through local
+copies; no whole-device run of the planner design has routed yet (`runs/2026-12-23-tenth-place.md`),
+so the routed figures are still those of b4c1552 (`runs/2026-12-22-eighth-place.md`). Release 1.0
+has not been made. Targets are the specification's and have not been eased.
 
 | Item | Target | State |
 |---|---|---|
@@ -48,9 +48,9 @@ Targets are the specification's and have not been eased.
 | Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 408 pytest tests |
 | Murphi models of the launch-order protocol | pass, under 5 minutes each | met: arbiter models 45 s and 24 s, launch planner models 68 s and 78 s, 10 of 10 planted variants caught (`runs/murphi.md`) |
 | Lint of the whole design | clean | met |
-| Unit testbenches (common, host, mem, planner time copy, rx, sched, slip, tx) | pass | met, each from random power-up values on seeds 1 and 2 (3f8b5c8); the tx testbench also passed on seeds 3, 6 and 9 on ceaf885, before the reset copies |
+| Unit testbenches (common, host, mem, planner time copy, rx, sched, slip, tx) | pass | met, each from random power-up values on seeds 1 and 2 (cebe7bc, and 3f8b5c8 before it); the tx testbench also passed on seeds 3, 6 and 9 on ceaf885, before the reset copies |
 | Top-level `smoke` against the model, in CI | pass | met |
-| All top-level scenarios but the full-length ones | pass | 63 of 65 (64 and smoke) pass on 3f8b5c8; `review_zero_quanta_stale_post` and `planner_stale_post_zero_quanta` fail as listed in `tests/known_misses.tsv` (known issue 4). Six reset scenarios were retimed for the two-cycle reset copies (known issue 27) |
+| All top-level scenarios but the full-length ones | pass | 63 of 65 (64 and smoke) pass on cebe7bc and on 3f8b5c8; `review_zero_quanta_stale_post` and `planner_stale_post_zero_quanta` fail as listed in `tests/known_misses.tsv` (known issue 4). Six reset scenarios were retimed for the two-cycle reset copies (known issue 27) |
 | Receive side at the top level | against the model, every counter read | met: `rx_classes_1000`, `rx_classes_100`, `rx_rules`, `rx_latency` and `rx_back_to_back` (four ports of back-to-back 64-byte frames for 1.008 ms, no count, rule hit or bin lost) pass (`runs/2026-12-22-receive-scenarios.md`) |
 | Closure review cases C1 to C5 and the planner's counterexamples | scenarios on the design | 8 `review_*` and 7 `planner_*` scenarios; 13 pass and the two zero-quanta cases are listed misses (known issue 4). Each planner scenario's check was seen to fail on a planted copy of the RTL (`doc/launch_protocol.rst`). C5 needs a routed run, which has not been made |
 | Full-length rate runs | line rate, frame for frame | the six short runs (`rate_64_4port` 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port`, `rate_69_4port_one_bank`, `rate_aligned_sets`, `rate_1024_streams_one_port`) match frame for frame on 737a5d3 and 77395ec, and `rate_quarter_second_69` matches frame for frame on 2ab0bc6 (1,404,496 departures, 5.62 M a second, 269.7 MB/s per channel, 2 h 38 min; `runs/2026-12-23-release-steps.md`). None has been run since the reset copies (ad93275) |
@@ -58,9 +58,9 @@ Targets are the specification's and have not been eased.
 | Smoke on the synthesized netlist | pass | met: 119 of 119 departures on ad93275, with the reset copies (023491f and 737a5d3 too) |
 | Four-state run after reset (Icarus) | no unknown control output | met on ad93275 (0 unknown pin values), and on 737a5d3, 77395ec and a746d23 before it |
 | Planted faults | each caught | 4 of 4 (CI) |
-| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 63,152 of 83,640 LUT cells (75 %), 52,431 FF, 181 of 208 EBR, 6 multipliers, 188 I/O (1bbd913, packed) |
+| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 61,642 of 83,640 LUT cells (73 %), 52,147 FF, 181 of 208 EBR, 6 multipliers, 188 I/O (cebe7bc, packed, `runs/planner-logic-cut.md`); 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
 | Reset fan-out | no reset net above 1,200 flip-flops, each driven from its own unit | met: largest 621 (host), 3,369 before the copies (`tools/reset_fanout.py` after every synthesis, in CI) |
-| Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 187.3, 187.0 and 185.4 (8d3f34a, `runs/ooc-mem-links.md`), sched 128.8, 129.9 and 124.8 (5397f0a, `runs/ooc-sched-close.md`), slip loop 124.5 and 118.6, host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 146.4 and 155.2, one port's transmit side 161.5 on seed 2 (ceaf885) |
+| Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 187.3, 187.0 and 185.4 (8d3f34a, `runs/ooc-mem-links.md`), sched 128.8, 129.9 and 124.8 (5397f0a, `runs/ooc-sched-close.md`), slip loop 124.5 and 118.6, host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 148.7 and 148.5 (cebe7bc, `runs/planner-logic-cut.md`; 146.4 and 155.2 on ceaf885), one port's transmit side 161.5 on seed 2 (ceaf885) |
 | Whole-device place and route, every clock and hold | met on the committed seed and one other | not met: no run of the planner design has routed (ceaf885 and 2ab0bc6 timing-driven and untimed runs stopped unrouted, and the ad93275 runs were still routing when this was written, `runs/2026-12-23-planner-place.md`, `runs/2026-12-23-tenth-place.md`). The last routed figures are b4c1552's untimed seeds 1 and 2 (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4, clk_sched 78.8 and 82.1, receive 95.0 to 118.2 MHz; clk_host and clk_ref met, no hold violation), and 5397f0a seed 2, untimed and before the planner, routes with clk_sched at 75.3 MHz (`runs/ooc-sched-close.md`) |
 | Crossing delays | every crossing within its bound, setup included | not met: last checked on b4c1552, 214 of 218 groups pass on seed 1 and 217 on seed 2 (the frame data write side misses its 7.5 ns bound by up to 0.42 ns, and on seed 1 the time valid level and one time base bit miss 8 ns into two receive ports). Not checked on the planner design, which has not routed |
 | Bitstream | built from the routed design | built by `ecppack` from b4c1552 seed 2, an untimed route (not committed); none from the planner design |
@@ -88,16 +88,18 @@ Targets are the specification's and have not been eased.
    82.1, the receive clocks 95.0 to 118.2 MHz against 125, 133.33, 85 and 125).
 2. The launch planner is built (`doc/launch_protocol.rst`). It departs from its model-checked
    specification in two places: a flush holds the port's restart until every decision in flight has
-   left, so decided frames keep their data and reports and no flush epoch is carried, and posts carry
-   no group epoch (known issue 4). The planner's events count 6 cycles later than the arbiter's (a
-   pause 13 cycles after the port reads it, a link change 11 cycles after its in-band state). Out of
-   context the planner reaches 146.4 and 155.2 MHz against 167, limited by the late-data count's
-   enable and the arbiter's 32-bit key compare (`runs/ooc-planner.md`). Its seven counterexamples
-   are top-level scenarios (`planner_*`); `planner_post_across_reset` reaches its fault only with the
-   `drop_posts` hook, because our slip loop posts every new entry again about 100 us ahead, and
-   `planner_link_drop_post` needs the `stale_post` hook, because our loop never posted f above
-   410,008. The planner models leave out more than one port in the message model, the third stage of
-   the sched links, and resets, rejoin and watermarks in the pipeline model.
+   left, so decided frames keep their data and reports and no flush epoch is carried, and posts
+   carry no group epoch (known issue 4). The planner's events count 6 cycles later than the
+   arbiter's (a pause 13 cycles after the port reads it, a link change 11 cycles after its in-band
+   state). Out of context the planner reaches 148.7 and 148.5 MHz against 167 on cebe7bc (144.8 and
+   148.5 on ad93275, 146.4 and 155.2 on ceaf885), limited by the late-data count's enable and the
+   head queue's shift enable, each with about 5.5 ns of routing (`runs/planner-logic-cut.md`). Its
+   seven counterexamples are top-level scenarios (`planner_*`); `planner_post_across_reset` reaches
+   its fault only with the `drop_posts` hook, because our slip loop posts every new entry again
+   about 100 us ahead, and `planner_link_drop_post` needs the `stale_post` hook, because our loop
+   never posted f above 410,008. The planner models leave out more than one port in the message
+   model, the third stage of the sched links, and resets, rejoin and watermarks in the pipeline
+   model.
 3. Registered links with credits now carry ring writes, line requests, memory port, descriptor and
    loader words, loader write data, retire accepts and register accesses between regions, and the
    planner's links to the ports. Inside the memory unit each channel's arbiter still picks from and
@@ -112,17 +114,18 @@ Targets are the specification's and have not been eased.
    of 420,176). A post made before the slip loop has seen a dropped report can be later than the rule
    for about one report round trip until the loop posts the entry again; posts are ignored after a
    drop, so no frame is delayed.
-5. The design is larger than the unit estimates: 63,152 LUT cells, 52,431 flip-flops and 181 block
-   RAMs against 50,300 LUTs and 132 block RAMs (20 EBR for the slip loop's four 1,024-entry snoop
-   FIFOs, 4 for per-stream stop limits). The transmit side, the memory unit and the scheduler with
-   its slip loop are the overruns. The registered links add about 2,000 sched flip-flops to the
-   transmit side, the planner's links and copies about 5,500 flip-flops, the memory links about
-   1,200, the scheduler's copies about 800 and the rings' write stages, kept apart per port since
-   ad93275, about 1,500. The launch planner alone is about 17,000 LUT cells (each port's copy about
-   3,300, the arbiter about 3,300).
-6. Out-of-context margins missed: the launch planner (146.4 and 155.2 MHz against 167) and, on seed
-   2, one port's transmit side (161.5 MHz, limited by the MAC's header offset compares into the byte
-   tag), both on ceaf885.
+5. The design is larger than the unit estimates: 61,642 LUT cells, 52,147 flip-flops and 181 block
+   RAMs (cebe7bc) against 50,300 LUTs and 132 block RAMs (20 EBR for the slip loop's four
+   1,024-entry snoop FIFOs, 4 for per-stream stop limits). The transmit side, the memory unit and
+   the scheduler with its slip loop are the overruns. The registered links add about 2,000 sched
+   flip-flops to the transmit side, the planner's links and copies about 5,500 flip-flops, the
+   memory links about 1,200, the scheduler's copies about 800 and the rings' write stages, kept
+   apart per port since ad93275, about 1,500. The launch planner alone was about 17,000 LUT cells on
+   2ab0bc6 (each port's copy about 3,300, the arbiter about 3,300); the logic cut of cebe7bc took
+   631 LUT4 and 384 carry cells out of it.
+6. Out-of-context margins missed: the launch planner (148.7 and 148.5 MHz against 167 on cebe7bc)
+   and, on seed 2, one port's transmit side (161.5 MHz, limited by the MAC's header offset compares
+   into the byte tag), the latter on ceaf885.
 7. Memory budget: the controller opens a row for 0.88 to 1.00 of all requests in the rate runs, so
    the budget now charges a row per request. At the worst stored length (65 bytes) a channel needs
    50.9 % of its cycles for data, 71.4 % with the banks spread and 90.7 % with every frame in one
@@ -182,15 +185,16 @@ Targets are the specification's and have not been eased.
     causes. Coverage skips a scenario with build parameters (`planner_copy_without_depth`).
 19. yosys merges registers of equal inputs even when the declaration carries keep, so
     `flow/synth.sh` now marks every flip-flop that drives a kept wire as kept itself (1,012 cells on
-    1bbd913). Before that, a register copied to split a wide fan-out, and its original, had to
-    carry keep on an always block of their own and be a variable or array element of their own. A replicated vector such as `{2{x}}`
-    in a keep block is still merged. An unpacked array of copies is mapped through a memory and loses
-    its keep, and one-bit copies with an asynchronous reset were merged into their link registers
-    even in keep blocks of their own, so the scheduler's decision copies of the ring valid flag and
-    epoch have no reset. nextpnr names `domain_rst` and `clk_rx` by flattened bit, so `clk_rx[3]`
-    and `domain_rst[3]` belong to port 0. `flow/floorplan.py` assigns cells to regions by name
-    prefix, but yosys names some cells after their input net (93 cells of 5397f0a carry another
-    unit's prefix), so a floorplanned run would hold them in the wrong region.
+    1bbd913). Before that, a register copied to split a wide fan-out, and its original, had to carry
+    keep on an always block of their own and be a variable or array element of their own. A
+    replicated vector such as `{2{x}}` in a keep block is still merged. An unpacked array of copies
+    is mapped through a memory and loses its keep, and one-bit copies with an asynchronous reset
+    were merged into their link registers even in keep blocks of their own, so the scheduler's
+    decision copies of the ring valid flag and epoch have no reset. nextpnr names `domain_rst` and
+    `clk_rx` by flattened bit, so `clk_rx[3]` and `domain_rst[3]` belong to port 0.
+    `flow/floorplan.py` assigns cells to regions by name prefix, but yosys names some cells after
+    their input net (93 cells of 5397f0a carry another unit's prefix), so a floorplanned run would
+    hold them in the wrong region.
 20. The scheduler's heap stages 3 to 9 still copy their block RAM outputs into registers and run
     three 74-bit compares each. The DP16KD output register was tried in place of the copies and
     dropped, because a child then goes from one level's block RAM through the write multiplexer into
@@ -234,6 +238,12 @@ Targets are the specification's and have not been eased.
     alone, the static legaliser ran for over 25 minutes and was stopped
     (`runs/2026-12-23-tenth-place.md`). The static placer solves without the regions and legalises
     each held cell outwards from where the solution left it.
+29. The planner's logic cut (cebe7bc) was checked by a bounded SAT equivalence of the arbiter over
+    10 cycles from zero registers and by random co-simulation of the port copy against its earlier
+    form (2 million cycles on each of two seeds), besides every testbench, not by a full proof
+    (`runs/planner-logic-cut.md`). The seen bitmap's block RAM output has no output register (4.26 ns
+    clock to output) and limited the planner's out-of-context seed 2 on ad93275 where it was
+    placed far from its reader.
 
 ## Layout
 
