@@ -61,7 +61,7 @@ has not been made. Targets are the specification's and have not been eased.
 | Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 61,642 of 83,640 LUT cells (73 %), 52,147 FF, 181 of 208 EBR, 6 multipliers, 188 I/O (cebe7bc, packed, `runs/planner-logic-cut.md`); 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
 | Reset fan-out | no reset net above 1,200 flip-flops, each driven from its own unit | met: largest 621 (host), 3,369 before the copies (`tools/reset_fanout.py` after every synthesis, in CI) |
 | Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 187.3, 187.0 and 185.4 (8d3f34a, `runs/ooc-mem-links.md`), sched 128.8, 129.9 and 124.8 (5397f0a, `runs/ooc-sched-close.md`), slip loop 124.5 and 118.6, host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 148.7 and 148.5 (cebe7bc, `runs/planner-logic-cut.md`; 146.4 and 155.2 on ceaf885), one port's transmit side 161.5 on seed 2 (ceaf885) |
-| Whole-device place and route, every clock and hold | met on the committed seed and one other | not met: no run of the planner design has routed (ceaf885 and 2ab0bc6 timing-driven and untimed runs stopped unrouted, and the ad93275 runs were still routing when this was written, `runs/2026-12-23-planner-place.md`, `runs/2026-12-23-tenth-place.md`). The last routed figures are b4c1552's untimed seeds 1 and 2 (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4, clk_sched 78.8 and 82.1, receive 95.0 to 118.2 MHz; clk_host and clk_ref met, no hold violation), and 5397f0a seed 2, untimed and before the planner, routes with clk_sched at 75.3 MHz (`runs/ooc-sched-close.md`) |
+| Whole-device place and route, every clock and hold | met on the committed seed and one other | not met: no run of the planner design has routed (ceaf885, 2ab0bc6 and ad93275 timing-driven and untimed runs stopped unrouted; ad93275 timing-driven seeds 1 and 2 at 14,041 and 16,896 overused wires after about 140 iterations and its untimed seed 1 at 5,517 after 157, `runs/2026-12-23-planner-place.md`, `runs/2026-12-23-tenth-place.md`). The last routed figures are b4c1552's untimed seeds 1 and 2 (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4, clk_sched 78.8 and 82.1, receive 95.0 to 118.2 MHz; clk_host and clk_ref met, no hold violation), and 5397f0a seed 2, untimed and before the planner, routes with clk_sched at 75.3 MHz (`runs/ooc-sched-close.md`) |
 | Crossing delays | every crossing within its bound, setup included | not met: last checked on b4c1552, 214 of 218 groups pass on seed 1 and 217 on seed 2 (the frame data write side misses its 7.5 ns bound by up to 0.42 ns, and on seed 1 the time valid level and one time base bit miss 8 ns into two receive ports). Not checked on the planner design, which has not routed |
 | Bitstream | built from the routed design | built by `ecppack` from b4c1552 seed 2, an untimed route (not committed); none from the planner design |
 | Launch planner (closure structure) | built, every clock met | built (fb3d1a5 to ceaf885): the arbiter and every port's launch state in one region, three-register links, lead of 7 cycles, time copies; every clock not met (no routed run) |
@@ -70,22 +70,23 @@ has not been made. Targets are the specification's and have not been eased.
 ## Known issues
 
 1. No whole-device run of the launch planner design has routed. The timing-driven runs of ceaf885
-   levelled out at about 6,500 overused wires and that of 2ab0bc6 at about 12,000; the untimed
-   runs converge slowly (`runs/2026-12-23-planner-place.md`, `runs/2026-12-23-tenth-place.md`).
-   router2 weighs an arc's congestion by one minus the square of its criticality, so arcs on paths
-   near each clock's worst slack ignore congestion, and the placement gives it thousands of
-   endpoints failing by up to 8 ns (static placement of ad93275, seed 1, nextpnr's estimate: clk_tx
-   85.8, clk_mem 117.7, clk_sched 75.8, receive 77.2 to 101.6 MHz). What causes them, read from
-   the placed netlists with `tools/place_sta.py`: the design fills 75 % of the LUT cells, so the
-   placer fragments each unit; free placement puts both ends of a link wherever their other loads
-   pull them, so a synchronizer's last stage or a FIFO's write side lands tens of tiles from the
-   logic it feeds; and some single-cycle paths still cross regions (the slip loop's engine reads
-   the fill of each planner port's post FIFO, the memory channels' write-done stage feeds each
-   controller, the ring and pause FIFOs' write sides take their handshake from far away). The
-   domain resets were the largest such nets and now reach their registers through local copies.
-   Every clock but clk_ref and clk_host is therefore unmet. The last routed figures are those of
-   b4c1552 before the planner (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4, clk_sched 78.8 and
-   82.1, the receive clocks 95.0 to 118.2 MHz against 125, 133.33, 85 and 125).
+   levelled out at about 6,500 overused wires, that of 2ab0bc6 at about 12,000 and those of ad93275
+   (reset copies) at 14,000 and 17,000; the untimed runs converge slowly and none finished within
+   three hours (`runs/2026-12-23-planner-place.md`, `runs/2026-12-23-tenth-place.md`). router2
+   weighs an arc's congestion by one minus the square of its criticality, so arcs on paths near each
+   clock's worst slack ignore congestion, and the placement gives it thousands of endpoints failing
+   by up to 8 ns (static placement of ad93275, seed 1, nextpnr's estimate: clk_tx 85.8, clk_mem
+   117.7, clk_sched 75.8, receive 77.2 to 101.6 MHz). What causes them, read from the placed
+   netlists with `tools/place_sta.py`: the design fills 75 % of the LUT cells, so the placer
+   fragments each unit; free placement puts both ends of a link wherever their other loads pull
+   them, so a synchronizer's last stage or a FIFO's write side lands tens of tiles from the logic it
+   feeds; and some single-cycle paths still cross regions (the slip loop's engine reads the fill of
+   each planner port's post FIFO, the memory channels' write-done stage feeds each controller, the
+   ring and pause FIFOs' write sides take their handshake from far away). The domain resets were the
+   largest such nets and now reach their registers through local copies. Every clock but clk_ref and
+   clk_host is therefore unmet. The last routed figures are those of b4c1552 before the planner
+   (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4, clk_sched 78.8 and 82.1, the receive clocks 95.0 to
+   118.2 MHz against 125, 133.33, 85 and 125).
 2. The launch planner is built (`doc/launch_protocol.rst`). It departs from its model-checked
    specification in two places: a flush holds the port's restart until every decision in flight has
    left, so decided frames keep their data and reports and no flush epoch is carried, and posts

@@ -57,7 +57,10 @@ With the floorplan's regions (`flow/floorplan.py`, launch region widened to
 columns 30 to 94 because the planner's 19,212 LUT cells filled the old one to
 97 %), neither placer finished: the static placer's legaliser ran for more than
 35 minutes on both seeds and the HeAP placer did not finish its first
-legalisation in 30 minutes, and both were stopped. The static placer ignores
+legalisation in 30 minutes, and both were stopped. Holding only the four
+receive ports and their time copies (about 8,000 LUT cells, narrower port
+regions) on ad93275, the static legaliser ran for 26 minutes and was stopped
+too. The static placer ignores
 region constraints until it legalises, so every cell that the analytic solution
 left outside its region is searched for at a growing radius. Placement regions
 therefore stay out of `flow/pnr.sh`.
@@ -75,3 +78,40 @@ therefore stay out of `flow/pnr.sh`.
   sched path moved to the post FIFO read (cause 3).
 
 ## Runs
+
+Place and route with `flow/pnr.sh` (static placer, router2, EBR plan), side by
+side with other work on the machine. MHz are nextpnr's estimates after
+placement, against 125 (tx, rx), 133.33 (mem) and 85 (sched).
+
+| Commit and run | tx | mem | sched | rx | Router | Outcome |
+|---|---|---|---|---|---|---|
+| 2ab0bc6 seed 1, timing-driven | 78.3 | 112.0 | 74.5 | 92.8 to 128.3 | iteration 99, 12,163 overused | stopped at 07:15 |
+| 2ab0bc6 seed 1, untimed | | | | | iteration 225, 4,748 overused | three-hour limit |
+| ad93275 seed 1, timing-driven | 85.8 | 117.7 | 75.8 | 77.2 to 101.6 | iteration 148, 14,041 overused | stopped at 10:03 |
+| ad93275 seed 2, timing-driven | 80.4 | 112.7 | 75.3 | 62.6 to 101.0 | iteration 138, 16,896 overused | stopped at 10:03 |
+| ad93275 seed 1, untimed | 74.3 | 109.7 | 63.4 | 83.8 to 122.4 | iteration 157, 5,517 overused | stopped at 10:03 |
+| 57a0ca1 seed 1, placement only | 83.5 | 113.4 | 82.5 | 90.1 to 113.8 | | |
+| 57a0ca1 seed 2, placement only | 84.8 | 120.0 | 76.1 | 88.7 to 126.9 | | |
+
+```
+ad93275 seed 1 timing-driven: Info:     iter=148 wires=1385150 overused=14041 overuse=14113 archfail=NA
+ad93275 seed 1 untimed:       Info:     iter=157 wires=1363846 overused=5517 overuse=5529 archfail=NA
+```
+
+The reset copies take the reset pins out of the failing endpoints (by
+`tools/place_sta.py`, 1,681 of the 7,112 failing tx endpoints on 2ab0bc6 seed 1
+were reset pins, 113 of 4,742 on ad93275), but the copies and the rings' kept
+write stages add 1,951 flip-flops, and the router starts from more
+overuse than before (32,118 overused wires at the fifth iteration of the
+timing-driven seed 1 run against 27,046 on 2ab0bc6). The planner's logic cut
+(57a0ca1, 61,642 LUT cells) was placed but not routed. `placement.png` now
+shows ad93275 seed 1 placed without routing: blue transmit, orange
+scheduler, yellow slip loop, green memory, purple host, red receive ports. The
+receive ports and the slip loop are spread far from their pins and rows.
+
+## Not run
+
+No run routed, so there is no routed clock, hold or crossing figure and no
+bitstream of the planner design. The crossing check, the C5 review case (85 MHz
+links across the full die height) and the root hops of the reset copies still
+need a routed run.
