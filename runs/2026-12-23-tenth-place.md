@@ -34,7 +34,8 @@ Three causes stand out.
    15 ns against 8. The ports' flush_seen and the four rings' write stages were
    merged across ports in the same way.
 2. Units are spread far from their pins and EBRs. A receive port's registers sit
-   up to 60 tiles from its PHY, pulled towards the register crossings, and the
+   up to 60 columns from its PHY (seed 1 put port 0's EtherType register at
+   column 67, row 17), and the
    slip loop's histogram and statistics sat at the bottom (EBR row 82) while
    the scheduler that reads them in one cycle is at the top (17.5 ns against
    11.76).
@@ -53,7 +54,7 @@ converging slowly.
 
 ## Regions
 
-With the floorplan's regions (`flow/floorplan.py`, launch region widened to
+With the floorplan's regions (`flow/floorplan.py`, with the launch region widened for the trial to
 columns 30 to 94 because the planner's 19,212 LUT cells filled the old one to
 97 %), neither placer finished: the static placer's legaliser ran for more than
 35 minutes on both seeds and the HeAP placer did not finish its first
