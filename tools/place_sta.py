@@ -4,9 +4,9 @@
 place_sta.py PLACED.json [ROWS] [CLOCK=PERIOD_NS ...]
 
 nextpnr writes no critical path for a placement that is not routed, so this
-estimates one: every net arc takes the ECP5 speed 8 distance estimate of
-nextpnr-ecp5 (76 ps times 6 plus twice the first five tiles of each axis plus
-every tile beyond), a LUT 0.25 ns, a carry step 0.05 ns, clock to output
+estimates one: every net arc takes a distance estimate of the form nextpnr-ecp5
+uses (76 ps times 6 plus twice the first five tiles of each axis plus every
+tile beyond, a figure not read from its source), a LUT 0.25 ns, a carry step 0.05 ns, clock to output
 0.4 ns, a block RAM read without output register 4.3 ns and a multiplier
 3.5 ns. Only paths that start and end on the same clock are timed. For each
 clock it prints the estimated worst delay against the period and the worst
@@ -55,7 +55,7 @@ def main():
             if isinstance(bit, int) and (bit not in net_names or len(name) < len(net_names[bit])):
                 net_names[bit] = name
 
-    loc, driver, sinks = {}, {}, defaultdict(list)
+    loc, driver = {}, {}
     for name, cell in cells.items():
         bel = cell["attributes"].get("NEXTPNR_BEL")
         if bel is None:
@@ -64,20 +64,17 @@ def main():
         loc[name] = (int(m.group(1)), int(m.group(2))) if m else (0, 0)
         for port, bits in cell["connections"].items():
             direction = cell["port_directions"][port]
-            for bit in bits:
-                if not isinstance(bit, int):
-                    continue
-                if direction == "output":
-                    driver[bit] = (name, port)
-                else:
-                    sinks[bit].append((name, port))
+            if direction == "output":
+                for bit in bits:
+                    if isinstance(bit, int):
+                        driver[bit] = (name, port)
 
     # clock of every sequential cell
     def clock_of(cell, port):
         bits = cells[cell]["connections"].get(port, [])
         return clock_name(net_names.get(bits[0], "")) if bits and isinstance(bits[0], int) else None
 
-    # arrival at a cell output: {clock: (time, previous (cell, port), input bit)}
+    # arrival at a cell output: {clock: (time, previous (cell, port), input bit, wire delay)}
     arrival = {}
     visiting = set()
 
@@ -116,7 +113,8 @@ def main():
         for in_port, bit in inputs_of(cell):
             if in_port in ("WCK", "CLK") or bit not in driver:
                 continue
-            if kind == "TRELLIS_COMB" and in_port.startswith("WAD") or in_port in ("WD", "WRE"):
+            # LUT RAM write ports end a path, they do not pass one on
+            if in_port.startswith("WAD") or in_port in ("WD", "WRE"):
                 continue
             d_cell, d_port = driver[bit]
             step = CARRY if (in_port == "FCI" and port == "FCO") else (RAMW if kind == "TRELLIS_RAMW" else LUT)
@@ -130,7 +128,7 @@ def main():
         return result
 
     sys.setrecursionlimit(100000)
-    endpoints = defaultdict(list)   # clock -> [(slack, cell, port, time, prev)]
+    endpoints = defaultdict(list)   # clock -> [(slack, cell, port, time, previous output, wire delay)]
     for name, cell in cells.items():
         kind = cell["type"]
         if kind == "TRELLIS_FF":
