@@ -4,8 +4,9 @@ Clocks, resets and crossings
 
 jacinth-pcr runs in nine clock domains. Three PLLs make the internal clocks from
 the 25 MHz oscillator, and the receive and bridge clocks come in on pins. Each
-domain has a separate reset, and a crossing between two domains clears on both
-sides when either side is reset.
+domain has a separate reset. A crossing that carries words (a FIFO, a ring or a
+register access) clears on both sides when either side is reset, and a level or
+count crossing simply follows its source.
 
 
 Clocks
@@ -27,18 +28,20 @@ Clocks
      - 125 MHz
      - PLL, VCO 625 MHz divided by 5
      - time base, rings (read side), refill DMA, transmit buffers (read side),
-       launch planner, stamper, TX MACs
+       launch planner, stamper, TX MACs, line request senders and the write
+       sides of the line request FIFOs
    * - mem
      - 133.33 MHz
      - PLL, 25 x 16 / 3, VCO 666.7 MHz divided by 5
-     - SDRAM controllers, arbiter, transmit buffers (write side). A second,
-       phase-shifted output (``clk_mem_shift``) drives the SDRAM clock pins
-       through an ODDRX1F, with the shift given in :doc:`budgets`.
+     - SDRAM controllers, arbiter, transmit buffers (write side). A second
+       output (``clk_mem_shift``) lags ``clk_mem`` by 2.25 ns (CLKOS one and a
+       half VCO cycles after CLKOP) and drives the SDRAM clock pins through an
+       ODDRX1F. :doc:`budgets` derives the shift.
    * - sched
      - 85 MHz
      - PLL, 25 x 17 / 5, VCO 510 MHz divided by 6
      - stream table, heaps, rate scaling, slip loop, descriptor fetch, rings
-       (write side)
+       (write side), post FIFOs (write side), report FIFO (read side)
    * - rx0 to rx3
      - 125 or 25 MHz
      - PHY RXC on PCLKT6_0, PCLKT6_1, PCLKT3_0 and PCLKT3_1
@@ -47,7 +50,7 @@ Clocks
      - 60 MHz
      - bridge CLKOUT on PCLKT2_0
      - bridge interface, register bus master, loader front end, global
-       registers, MDIO
+       registers, MDIO, the host sides of the loader FIFOs
 
 No VCO in the PLL's range divides to two of 125, 133.33 and 85 MHz, and the
 three clocks take three of the four PLLs.
@@ -63,13 +66,17 @@ inputs, tx, mem, sched and the four rx clocks for block RAM). The host clock and
 pass through explicit DCCA buffers in ``clocks`` so that they are routed last and
 take globals 8 and 9. Without the buffers they took two of the first eight and
 nextpnr left tx and sched on fabric routing without a warning. ``make pack``
-replays the assignment after packing (tools/global_check.py), and the routed
-logs are checked for a promoted clock that got no global.
+replays the assignment after packing (``tools/global_check.py``), and the routed
+logs are checked for a promoted clock that got no global. On f3cbefe the replay
+puts ref, the four rx clocks, mem, sched and tx on globals 0 to 7 and
+``clk_mem_shift`` and the host clock on 8 and 9.
 
 A port at 100 Mb/s does not get a divided clock. Its transmitter stays on tx
 and receives a one-in-five enable at its boundary, high in the tx cycles whose
-time base is a multiple of 40 ns. The enable is shared by all ports and locked to
-the time base, and the 25 MHz TXC is made as data by the ODDRX1F. All of its
+time base is a multiple of 40 ns. Each port and each planner port keeps its own
+register of the grid phase, and all of them count together from the time base,
+so the enable is the same on every port. The 25 MHz TXC is made as data by the
+ODDRX1F. All of its
 paths are therefore timed as ordinary tx paths. The receiver at 100 Mb/s runs on
 the PHY's 25 MHz RXC.
 
@@ -78,11 +85,16 @@ Time base
 
 The time base is a 61-bit count of tx cycles (ns = count x 8), which wraps after
 584 years. It is cleared only at power-up and when the tx PLL loses lock, not by
-a soft reset of tx. The count and the Gray register that carries it out of tx
-therefore take a separate reset, ``rst_time``, not ``rst_tx``. A
-``gray_count_sync`` carries it to sched, host and each rx domain. A Gray code
-only works while the count steps by one, and a jump is covered by a time-valid
-level.
+a soft reset of tx, so the count takes a separate reset, ``rst_time``, not
+``rst_tx``. A ``gray_count_sync`` carries it to sched and one more to each rx
+domain. Each of the five has its own Gray register in tx, without a reset, which
+follows the count. A Gray code only works while the count steps by one, and a
+jump is covered by a time-valid level. No other domain reads the time base.
+
+Inside tx the count is not fanned out to the ports. Each port keeps its own time
+copy and each planner port counts its own decision times, both loaded from the
+time base after power-up, PLL lock and every time set and left alone by a tx
+soft reset (:doc:`launch_protocol`, "Time copies").
 
 While ``rst_time`` is asserted the count is 0, time valid is low and the
 100 Mb/s grid phase is 0. After the release the count starts as after a load of
@@ -117,10 +129,13 @@ Resets
 A domain reset is asserted asynchronously and released synchronously by a
 ``reset_sync`` in the domain's clock, and it reaches the registers through
 local copies (see Distribution below). The reset controller runs on ref and
-holds each reset for at least 32 ref cycles (1.28 us). A clock counts as stopped
-when the ref domain sees no toggle from it for 2 us (50 ref cycles). A domain
-whose clock has stopped stays in reset until the clock returns and the hold has
-passed.
+holds each reset for at least 32 ref cycles (1.28 us) after its last request.
+Each receive clock and the bridge clock divide themselves by 16, and the ref
+domain takes the divided bits through three synchronizer stages. A clock counts
+as stopped when its divided bit has not changed for 58 ref cycles, that is 2 us
+plus the 8 ref cycles that a 25 MHz clock may run between two changes, so a
+stopped clock is found 2.0 to 2.5 us after its last edge. A domain whose clock
+has stopped stays in reset until the clock returns and the hold has passed.
 
 .. list-table::
    :header-rows: 1
@@ -170,14 +185,23 @@ on, assertion is synchronous too. Cycle counts from a release in this document
 and in :doc:`interface` start at the cycle in which the registers leave reset,
 two domain cycles after the ``reset_sync`` output.
 
+One copy is used as a synchronous clear instead. Each planner port clears its
+end times from a second copy of ``rst_tx`` at a clock edge, so they clear and
+release one cycle after the other tx registers. The planner's restart holds
+every decision for longer than that, so the cycle does not show.
+
 A copy is made wherever one instance sits in one floorplan region, so that no
 reset net spans the die. For example, the tx reset reaches a port's MAC
 through the MAC's own copy and the rest of the port through the port's copy,
 and neither net leaves the port's region. The small synchronizers at the top
 level share one copy per region. The flush resets of a port (the ring's tx
 side, the refill and the planner copy's load and post resets) are registers
-reset by the port's copy and are not copied again. The host reset drives its
-621 registers directly, because they all sit in the bridge region.
+reset by the port's copy and are not copied again.
+
+The host reset has no copies. In the synthesis of commit f3cbefe it reaches 621
+registers, 505 in ``host_top`` and 116 on the host side of the loader FIFOs in
+``mem_core``. Those 116 belong to the memory unit, so the net runs from the
+bridge to the top corners, and no routed run has measured it.
 
 .. list-table::
    :header-rows: 1
@@ -187,11 +211,12 @@ reset by the port's copy and are not copied again. The host reset drives its
      - Copies
      - Units with a copy
    * - ``rst_tx``
-     - 26
-     - each ``tx_port`` and its ``tx_mac``, each ``tx_plan_port``, the
-       arbiter, the rest of ``tx_planner``, ``tx_top``, ``tx_regs``, each
-       port's line request sender and write side in ``mem_core``, the tx side
-       of the register crossing, the flush synchronizer
+     - 30
+     - each ``tx_port`` and its ``tx_mac``, each ``tx_plan_port`` twice (its
+       registers and its end-time clear), the arbiter, the rest of
+       ``tx_planner``, ``tx_top``, ``tx_regs``, each port's line request sender
+       and write side in ``mem_core``, the tx side of the register crossing, the
+       flush synchronizer
    * - ``rst_time``
      - 13
      - the time base, each port's and each planner copy's grid phase, the
@@ -216,7 +241,8 @@ Every copy of one domain has the same input, so synthesis would merge the
 copies back into one register driving the whole domain. The copies' stages are
 marked keep, and ``flow/synth.sh`` also marks every flip-flop that drives a kept
 wire, because keep on a wire alone does not stop yosys from merging the cells
-that drive it. ``tools/reset_fanout.py`` checks the netlist after every
+that drive it. The counts in the table are those of the synthesis of f3cbefe,
+in which every copy is a register of its own. ``tools/reset_fanout.py`` checks the netlist after every
 synthesis. It fails when a reset net has more than 1,200 flip-flops, or when its
 driver lies in another unit than most of its flip-flops, and it lists the ten
 largest reset nets.
@@ -236,8 +262,8 @@ short. The rings, launch posts, watermarks, launch reports and line requests are
 cleared. The link and pause crossings from the rx domains are cleared as well,
 and a pause in transit is lost. The scheduler cannot write the rings and its
 heaps stop. The memory unit drops queued line requests of the tx side, lets the
-reads already issued finish into the buffers, and then restarts the
-retired-line count of each port from zero. The domain 1 registers return to
+reads already issued finish into the buffers. Each port counts its retired
+lines afresh from the count it sees after the reset. The domain 1 registers return to
 their reset values, which clears transmit enable in PORT_CFG, and the host must
 enable the ports again. The time base keeps counting. After the reset the heaps
 pop their backlog, and all streams under way are in the dropping state until
@@ -248,7 +274,9 @@ sched
 
 All streams stop, and the rings, the planner's copies, transmit buffers and pending
 descriptor fetches are flushed. Late descriptor returns are discarded by the
-memory unit. A frame already leaving completes. The domain 2 registers, the
+memory unit. A frame already leaving completes, and so does every frame that
+the planner has already decided, with its data and its report
+(:doc:`launch_protocol`, "Flush and restart"). The domain 2 registers, the
 stream table and the slip statistics return to their reset values. The
 clear of the stream table takes 1,024 sched cycles after the release.
 GROUP_MAP and RATE return to their defaults, and tx sees them through its
@@ -263,8 +291,9 @@ stream flush of sched and tx. SDRAM content is lost, because refresh stops, so
 RESET_STATUS bit 16 (MEM_LOST) is set and stays set until the host clears it.
 After the release the controllers run the power-up sequence again (100 us) and
 MEM_STATUS shows when each channel is ready. The domain 3 counters are cleared.
-The descriptor, line request, loader and retired-line crossings are cleared.
-Loader commands in progress end with status 1.
+The descriptor, line request and loader crossings are cleared, and each port
+takes a new base for its retired-line count. Loader commands in progress end
+with status 1.
 
 rx p
 ~~~~
@@ -313,9 +342,8 @@ stopped side neither writes nor reads.
 Reset handshake
 ---------------
 
-Each crossing uses ``xdom_link``, directly or inside ``async_fifo`` and
-``tx_ring``. Each side
-has an epoch bit, which toggles when the side leaves reset, and an
+Each crossing that carries words uses ``xdom_link``, directly in ``reg_xdom``
+or inside ``async_fifo`` and ``tx_ring``. Each side has an epoch bit, which toggles when the side leaves reset, and an
 acknowledge, which holds the last partner epoch it has cleared for. When a side
 sees the partner's epoch change, it pulses ``clear``, drops its crossing state
 and acknowledges the new epoch. A side becomes up once its partner has
@@ -330,9 +358,16 @@ carry the partner's epoch, up and acknowledge must not be cleared by the reset
 of the side they feed. Cleared to zero, they could show the side's new epoch as
 already acknowledged, and the side would become ready before the partner has
 cleared its pointers. For the same reason a side acknowledges a new partner
-epoch only once its crossing state has been cleared, and the partner waits two
-more of its cycles after seeing the acknowledge, until the cleared pointers have
-passed its synchronizers.
+epoch two cycles after its clear, once its cleared pointers are on their way,
+and the partner comes up only after it has seen a matching acknowledge for
+three of its cycles, when the cleared pointers have passed its synchronizers.
+
+The level and count crossings have no handshake. A level synchronizer takes the
+reset of its destination and starts again from the source's level. The time
+base has its time-valid level (above). The retired-line count of each port is
+cleared in mem by a mem reset, and the port takes a new base from the count it
+sees while its restart after the flush lasts, so lines that retire after the
+flush are counted from there and a jump of the Gray count is never used.
 
 
 Clock crossings
@@ -385,7 +420,7 @@ address and enable must arrive within one write-clock period.
    * - tx
      - sched, rx p
      - time valid
-     - ``sync_bits``, 3 stages
+     - ``sync_bits``, 2 stages
      - one destination period
    * - sched
      - tx
@@ -440,12 +475,12 @@ address and enable must arrive within one write-clock period.
    * - mem
      - tx
      - retired-line count, per port
-     - Gray count with ``xdom_link``
+     - ``gray_count_sync``, 16 bits
      - 7.5 ns per bit
    * - rx p
      - tx
      - link state and in-band speed
-     - ``sync_bits`` with ``xdom_link``, the pair taken when steady for two cycles
+     - ``sync_bits``, the pair taken when steady for two cycles
      - 8 ns
    * - rx p
      - tx
@@ -469,7 +504,7 @@ address and enable must arrive within one write-clock period.
      - one destination period
    * - ref
      - sched, tx
-     - stream flush (mem reset)
+     - stream flush and ring clear
      - ``sync_bits``
      - one destination period
    * - ref
@@ -480,7 +515,7 @@ address and enable must arrive within one write-clock period.
    * - host
      - tx, sched, mem, rx p
      - register requests
-     - ``reg_xdom``, tag in 3 stages, request held
+     - ``reg_xdom``, tag in 2 stages, request held
      - tag one destination period, data two
    * - tx, sched, mem, rx p
      - host
@@ -522,7 +557,16 @@ address and enable must arrive within one write-clock period.
      - ``phy_int_n``
      - ``sync_bits``
      - 16.7 ns
+   * - pins
+     - host
+     - MDIO read data
+     - ``sync_bits``
+     - 16.7 ns
 
 The rx bounds are given for 125 MHz, which also covers 25 MHz. The handshake
 bits inside each ``xdom_link`` are single-bit levels and take the single-bit
-bound of their destination.
+bound of their destination. The stream flush into sched is a mem reset and into
+tx a sched or mem reset, and the ring clear tells the slip loop that a tx or mem
+reset has emptied the rings. The MDIO master takes the read data just before a
+rising MDC edge, nearly 400 ns after the PHY began to drive it, so the two
+synchronizer stages only add latency.

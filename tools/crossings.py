@@ -58,7 +58,7 @@ SITES = {
     "clock activity": [("sync_bits", r"sync_divided")],
     "receive clock present": [("sync_bits", r"link_sync")],
     "rx reset kind": [("sync_bits", r"kind_sync")],
-    "stream flush (mem reset)": [("sync_bits", r"sched_levels|tx_levels")],
+    "stream flush and ring clear": [("sync_bits", r"sched_levels|tx_levels")],
     "reset release": [("reset_sync", r"_reset$")],
     "register requests": [("", r"crossing")],
     "register responses": [("", r"crossing")],
@@ -69,6 +69,7 @@ SITES = {
     "PLL locks": [("sync_bits", r"sync_status")],
     "lock outputs": [("sync_bits", r"sync_requests")],
     "phy_int_n": [("sync_bits", r"sync_status")],
+    "MDIO read data": [("sync_bits", r"mdio_unit")],
 }
 
 # Rows whose data is held in a dual-clock RAM, by RAM instance
@@ -451,7 +452,10 @@ class Netlist:
             kind = cell["type"]
             unclocked = kind == "MULT18X18D" and not any(
                 isinstance(b, int) for c in ("CLK0", "CLK1", "CLK2", "CLK3") for b in cell["connections"].get(c, []))
-            if kind in COMBINATIONAL or kind in PADS or unclocked:
+            if kind in PADS and "B" in cell["connections"]:
+                # A bidirectional pad reads its ball, whatever its own output drives.
+                found.add(("pins", name, False))
+            elif kind in COMBINATIONAL or kind in PADS or unclocked:
                 for in_port, bits in cell["connections"].items():
                     if cell["port_directions"].get(in_port) == "input":
                         for in_bit in bits:

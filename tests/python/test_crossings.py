@@ -387,3 +387,49 @@ def test_pll_lock_register_with_two_loads_fails(tmp_path):
     result = run_with_lock(tmp_path, with_lock(second_sink=True))
     assert result.returncode == 1
     assert "the first register drives 2 inputs, not one" in result.stdout
+
+
+MDIO_ROW = """   * - pins
+     - sched
+     - MDIO read data
+     - ``sync_bits``
+     - 11.7 ns
+"""
+
+
+def with_pad():
+    """A bidirectional pad driven from sched whose input side is synchronized into sched."""
+    design = netlist()
+    top = design["modules"]["jcr_top"]
+    top["ports"]["mdio"] = {"direction": "inout", "bits": [70]}
+    cells = top["cells"]
+    cells["mdio_unit.out_TRELLIS_FF_Q"] = flop(3, "0", 71)
+    cells["mdio_unit.pad"] = {"type": "TRELLIS_IO", "attributes": {}, "parameters": {"DIR": "BIDIR"},
+                              "port_directions": {"B": "inout", "I": "input", "T": "input", "O": "output"},
+                              "connections": {"B": [70], "I": [71], "T": [71], "O": [72]}}
+    cells["mdio_unit.sync_in.stage_TRELLIS_FF_Q"] = flop(3, 72, 73, "sync_bits.sv:8.3-11.6")
+    top["netnames"].update({name: {"hide_name": 0, "bits": bits} for name, bits in {
+        "mdio": [70], "mdio_unit.mdio_out": [71], "mdio_unit.mdio_in": [72],
+        "mdio_unit.sync_in.clk": [3], "mdio_unit.sync_in.d": [72], "mdio_unit.sync_in.q": [74],
+        "mdio_unit.sync_in.stage": [73]}.items()})
+    routed = report()
+    routed["detailed_net_timings"].append(
+        {"net": "mdio_unit.mdio_in", "driver": "mdio_unit.pad", "port": "O", "event": "<async>",
+         "endpoints": [endpoint("mdio_unit.sync_in.stage_TRELLIS_FF_Q", "DI", "clk_sched", (1.1, 2.2))]})
+    return design, routed
+
+
+def test_bidirectional_pad_needs_a_row(tmp_path):
+    design, routed = with_pad()
+    result = run(tmp_path, design=design, routed=routed)
+    assert result.returncode == 1
+    assert "crossing pins -> sched at mdio_unit.sync_in.stage_TRELLIS_FF_Q.DI" in result.stdout
+    assert "is covered by no table row" in result.stdout
+
+
+def test_bidirectional_pad_with_row_passes(tmp_path):
+    design, routed = with_pad()
+    result = run(tmp_path, design=design, routed=routed, table_text=TABLE + MDIO_ROW)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "| pins -> sched: MDIO read data | mdio_unit.sync_in | level | sched | 1 | 2.43 |  | 11.70 | pass |" \
+        in result.stdout
