@@ -3,55 +3,83 @@ Floorplan
 =========
 
 The floorplan follows the pins. Each port's logic sits next to its PHY bank, the
-memory controllers sit in the top corners next to their channels, and the logic
-shared by all ports sits on the vertical centre line between them. Pins and
-banks are in :doc:`pins`.
+memory channels sit along the top next to their banks, and the logic shared by
+all ports sits between them. Pins and banks are in :doc:`pins`.
+
+``flow/floorplan.py`` writes the regions for nextpnr as rectangles of tiles (x
+counts from the left edge, y from the top edge, both bounds included) and holds
+the slice cells of each unit to its region by instance name. Neighbouring
+regions overlap, because the legaliser stalls when a region is nearly full.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 14 18 38 30
 
    * - Region
+     - Tiles
      - Units
      - Reason
-   * - left, lower (bank 6)
-     - ports 0 and 1: RX MAC, classifier, counters, histogram, TX MAC,
-       stamper, transmit buffer, refill DMA, ring
+   * - ``ports_left``
+     - x 1 to 70, y 40 to 93
+     - ports 0 and 1: the receive port (RX MAC, classifier, counters,
+       histogram) with its time-base synchronizer, and the transmit port
+       (ring, refill DMA, transmit buffer, MAC and stamper, time copy)
      - the RGMII DDR cells are in bank 6, and the receive clocks enter on
        PCLKT6_0 and PCLKT6_1
-   * - right, lower (bank 3)
+   * - ``ports_right``
+     - x 55 to 124, y 40 to 93
      - ports 2 and 3, as for ports 0 and 1
      - RGMII in bank 3, receive clocks on PCLKT3_0 and PCLKT3_1
-   * - top left (banks 7 and 0)
-     - channel A controller and its side of the arbiter
-     - channel A pins
-   * - top right (banks 1 and 2, upper part)
-     - channel B controller and its side of the arbiter
-     - channel B pins
-   * - right, middle (bank 2, lower part)
-     - bridge interface, command decoder, register master, loader front end
-     - bridge pins and CLKOUT on PCLKT2_0
-   * - top centre
-     - stream table, heaps, rate scaling, slip loop
-     - descriptor fetches come in from both corners, and the launch posts and
-       ring writes fan out to both port halves over similar distances
-   * - bottom centre
-     - launch planner (the arbiter and every port's launch state), time base
-       and its Gray register
-     - the arbiter's loop stays inside one region, and each port and each
-       time-base destination lies within half the die
+   * - ``memory``
+     - x 1 to 124, y 1 to 20
+     - all of ``mem_top``: both controllers and their I/O, the arbiter, the
+       landing and write buffers, the loader and the crossing FIFOs of
+       ``mem_core``
+     - channel A in banks 7 and 0, channel B in banks 0, 1 and 2
+   * - ``sched``
+     - x 1 to 124, y 12 to 52
+     - stream table, heaps, rate scaling, slip loop, the time-base
+       synchronizer into sched
+     - descriptor fetches come in from both corners, and the ring writes and
+       posts fan out to both port halves over similar distances
+   * - ``launch``
+     - x 40 to 85, y 36 to 93
+     - the rest of ``tx_top``: the launch planner (the arbiter and every
+       port's launch state), the time base, ``tx_regs``
+     - the arbiter's loop stays inside one region, and each port lies within
+       half the die
+   * - ``host``
+     - x 96 to 124, y 10 to 52
+     - all of ``host_top``: bridge interface, command decoder, register
+       master, loader front end, global registers, MDIO
+     - bridge pins and CLKOUT on PCLKT2_0 in bank 2
 
-The planner's decisions reach each port through a link of three registers,
-and each MAC starts its frame when its own time copy reaches the named cycle,
-so the links need not be of equal length. The link stages and the time copies'
-first stages are left out of the regions, so the placer spreads them along
-their routes. The
-Gray register of the time base feeds five domains (sched and the four receive clocks) with a bound of 8 ns per bit
-(see :doc:`clocks_resets`), and placing it at the centre keeps its longest route
-to about half the die width. The ring writes are the longest sched paths, from
-the top centre down to each port region, and they cross on a registered link
-(below). Block RAM and multiplier rows run across the whole die, which gives
-each region EBR nearby (the scheduler needs about 40 and each port about 26).
+No region holds the link stages between the planner and the ports or the time
+copies' link stages, so the placer spreads them along their routes, and none
+holds the top-level cells (clock generation, reset controller and the level
+synchronizers of ``jcr_top``). Note that ``mem_core`` also contains each
+port's line request sender, which is meant to sit beside its port (see `Line
+requests`_), and the script holds it in the memory region with the rest.
+
+The planner's decisions reach each port through a link of three registers, and
+each MAC starts its frame when its own time copy reaches the named cycle, so the
+links need not be of equal length. The ring writes are the longest sched paths,
+from the scheduler down to each port region, and they cross on a registered link
+(below).
+
+The time base reaches its five destinations (sched and the four receive clocks)
+through five ``gray_count_sync`` instances, each with a Gray register of its
+own in tx (:doc:`clocks_resets`). The script holds each Gray register with its
+destination, in the sched region or a port half, so the crossing's 8 ns bound
+covers a short route. The count itself then reaches each Gray register from the
+time base in the launch region in one tx cycle, with no register on the way
+out of the launch region, and no routed run of the planner design has measured
+that path.
+
+Block RAM and multiplier rows run across the whole die, which gives each region
+EBR nearby. In the synthesis of f3cbefe the scheduler has 80 EBRs (46 of them in
+its heaps), the slip loop 21, each transmit port 14, each receive port 4 and
+each of the planner's port copies 2.
 
 Links between regions
 =====================
@@ -140,6 +168,10 @@ arrival included.
      - one access at a time
      - 4 target cycles an access, 5 in the scheduler
 
+The links between the launch planner and the ports, and the time links into the
+ports' time copies, are all on tx and are listed in :doc:`launch_protocol`
+("Links and their depth").
+
 Ring credits
 ------------
 
@@ -153,9 +185,10 @@ count long before then.
 The ring sends its link state, its session epoch and the pointer that tx has
 freed through two registers on the sched side of the ring memory. The scheduler
 takes them into landing registers and registers them once more before the count
-reads them. With only the landing registers, an untimed placement of b4c1552
-put the count and the room flag beside port 0's ring, and the room flag then
-reached the pop choice over 4.4 ns of routing. The write side works the same
+reads them. With only the landing registers, the untimed route of b4c1552 on
+seed 2 put a credit register of the count beside port 0's ring, and the path
+from there reached the pop choice over 4.36 ns of routing
+(``runs/ooc-sched-close.md``). The write side works the same
 way in reverse: the ring's valid flag, epoch and the watermark leave from
 registers of their own, and the pop choice, the count and the watermark compare
 read separate copies. The epoch bit steps each time the ring's link comes up. A
@@ -231,48 +264,69 @@ the two channels never deliver loader words in the same cycle. The burst's done
 mark is taken from its last word where that word is pushed, so the loader sees
 the word in the FIFO level before it plans the next burst.
 
-The regions guide the placer. ``flow/floorplan.py`` gives them to nextpnr as
-placement regions for slice cells only (LUTs, flip-flops and LUT RAM) and checks
-each region's fill against its logic slots. Block RAM, multipliers and the I/O
+Regions in the flow
+===================
+
+``flow/floorplan.py`` gives the regions to nextpnr for slice cells only (LUTs,
+flip-flops and LUT RAM) and stops before placement when a region's LUT cells
+would fill more than 88 % of its logic slots. Block RAM, multipliers and the I/O
 registers are left to the placer, because the EBR and multiplier rows do not
-reach every region and the I/O registers are already fixed at their pads. The
-regions overlap by 15 columns or 8 rows at each border, which the table above
-does not show. nextpnr places a carry chain, a LUT with the flip-flops it feeds
-and a LUT RAM with its write port as one cluster, so the script gives every cell
-of such a group the region of most of its named cells.
+reach every region and the I/O registers are already fixed at their pads.
+nextpnr places a carry chain, a LUT with the flip-flops it feeds and a LUT RAM
+with its write port as one cluster, so the script gives every cell of such a
+group the region of most of its named cells.
 
 Both rules come from runs that stalled. With I/O registers held to a region
 that does not contain their pads, or with one cluster split between two
 regions, the cell has no legal place and the placer retries it without end.
-With the rules the whole design places inside the regions, but the first
-routing iteration needs as many wires as free placement does (about 1.33
-million, 62,000 of them overused), so the regions alone do not make the design
-routable and ``flow/pnr.sh`` does not use them.
+With the rules the design of b178849 placed inside the regions, but the router
+started from 62,868 and 61,718 overused wires against 60,077 for free placement
+(``runs/2026-12-22-fifth-place.md``), and on 2e2fccf the regions raised the
+overused wires at the sixth iteration from 9,913 to 25,491
+(``runs/2026-12-22-sixth-place.md``). ``flow/pnr.sh`` therefore places freely
+and uses only the block RAM plan below.
 
-With the launch planner the regions no longer place at all. The planner's
-19,212 LUT cells overfill the launch region (97 %), and with the region widened
-to columns 30 to 94 neither placer finished on 2ab0bc6: the static placer's
+With the launch planner the regions no longer place at all. On 2ab0bc6 the
+planner's 19,212 LUT cells filled the launch region to 97 %, and with the region
+widened to columns 30 to 94 neither placer finished: the static placer's
 legaliser ran for more than 35 minutes on two seeds and the HeAP placer did not
-finish its first legalisation in 30 minutes. The static placer solves without
-the regions and only then moves every held cell into its region, searching
-outwards from where the solution left it, so a large held unit far from its
-region takes very long. Free placement, in turn, spreads a unit far from its
-pins and puts the two ends of a link wherever their other loads pull them, which
-the registered links do not protect against (``runs/2026-12-23-tenth-place.md``).
+finish its first legalisation in 30 minutes (``runs/2026-12-23-tenth-place.md``).
+The static placer solves without the regions and only then moves every held
+cell into its region, searching outwards from where the solution left it, so a
+large held unit far from its region takes very long. On f3cbefe, after the
+planner's logic cut, the script still counts the launch region at 90 %:
+
+.. table:: Region fill on f3cbefe (``flow/floorplan.py`` after packing)
+
+   ===============  =========  ===========  ====
+   Region           LUT cells  Logic slots  Fill
+   ===============  =========  ===========  ====
+   ``ports_left``   9,078      27,600       33 %
+   ``ports_right``  9,128      28,000       33 %
+   ``memory``       9,139      17,712       52 %
+   ``sched``        14,311     37,392       38 %
+   ``launch``       17,865     19,872       90 %
+   ``host``         1,247      9,048        14 %
+   ===============  =========  ===========  ====
+
+Free placement, in turn, spreads a unit far from its pins and puts the two ends
+of a link wherever their other loads pull them, which the registered links do
+not protect against (``runs/2026-12-23-tenth-place.md``).
 
 Block RAM plan
 ==============
 
 Left to itself the placer scattered the EBRs of one memory along a whole row and
 over several rows. In the fifth placement the heap's level 4 sat at columns 44 to
-114 of the upper row, and transmit port 0's sixteen EBRs spread over three rows
-from column 4 to 96, so each memory's 36-bit buses crossed the die.
+114 of the upper row, and transmit port 0's EBRs spread over rows 22 to 70 from
+column 4 to 96, so each memory's 36-bit buses crossed the die.
 ``flow/ebr_plan.py`` therefore fixes every EBR before placement, each memory's
-EBRs side by side:
+EBRs side by side. The counts below are those of f3cbefe, where the plan places
+all 181 EBRs and leaves none to the placer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 60
+   :widths: 10 36 54
 
    * - Row
      - EBRs
@@ -282,16 +336,21 @@ EBRs side by side:
      - the right end, level 4 first, so that each stage sits between the two
        levels it reads and writes
    * - 46
-     - receive ports (16), scheduler tables (30)
+     - receive ports (4 each), scheduler tables and the slip loop's histogram
+       (35)
      - ports 0 and 1 at the left end and ports 2 and 3 at the right end, next to
-       their receive pins in rows 47 to 53, the tables in the middle
+       their receive pins in rows 47 to 53, the tables and the histogram in the
+       middle, beside the scheduler that reads them in one cycle
    * - 70
-     - transmit ports 0 and 2 (32), slip loop FIFOs (20)
+     - transmit ports 0 and 2 (14 each), slip loop FIFOs (20)
      - port 0 at the left end, port 2 at the right end, the FIFOs between them
    * - 82
-     - transmit ports 1 and 3 (32), slip loop histogram (1)
-     - as row 70
+     - transmit ports 1 and 3 (14 each), the planner's port copies (8)
+     - as row 70, the planner in the middle
 
 ``flow/pnr.sh`` runs the plan in every placement. In the sixth placement it cut
 the wires in use by 2 to 3 % at the first routing iteration and by 3 to 4 % at
-the last, and it let router2 finish where free placement levelled out.
+the last, and it let router2 finish where free placement levelled out
+(``runs/2026-12-22-sixth-place.md``). The slip loop's histogram sat in row 82 until
+the tenth placement, which found the scheduler reading it across the die at
+17.5 ns against 11.76 (``runs/2026-12-23-tenth-place.md``).
