@@ -1,10 +1,10 @@
 Budgets
 =======
 
-This document derives the memory bandwidth and capacity, the scheduler load, the resource
-estimates and the I/O timing of each external interface. The tables between the ``generated``
-comments come from ``tools/membudget.py``. ``--write`` refreshes them and ``--check`` fails when
-they no longer match the generator, which the Python tests run.
+The budgets below are the memory bandwidth and capacity, the scheduler load, the resources and
+the I/O timing of each external interface. The tables between the ``generated`` comments come
+from ``tools/membudget.py``. ``--write`` refreshes them and ``--check`` fails when they no longer
+match the generator, which the Python tests run.
 
 Figures marked as assumed come from no datasheet of a chosen part. They stand until the board
 parts are fixed.
@@ -19,6 +19,8 @@ parts are fixed.
    SDRAM output                     tAC 5.4 ns at CAS 3, tOH 2.5 ns
    SDRAM input                      tIS 1.5 ns, tIH 0.8 ns
    Board trace                      0.5 ns each way for SDRAM and bridge signals
+   FPGA output delay, SDRAM pins    4.0 ns from the clock edge on every pin, the SDRAM clock's
+                                    included
    RGMII PHY                        adds 2.0 ns clock delay on RXC and TXC, drives receive
                                     data at least 1.2 ns before and after each RXC edge,
                                     needs 1.0 ns setup and hold on transmit data
@@ -127,10 +129,11 @@ Measured rate runs
 The rate runs count READ words and ACTIVATEs in the controller (the READ_WORDS and ACTIVATES
 registers) over a window from 501 us to the last departure. Every run below is four gigabit
 ports of back-to-back frames of one stored length, four streams a port, and each matched the
-model frame for frame at line rate. The figures come from branch ``tbmem`` at commit 8dbd4cb,
-whose RTL is that of commit 18be0be, and agree with the earlier runs on commit b178849.
-``rate_64_4port`` and ``rate_69_4port_one_bank`` gave the same counts again on merge commit
-b38c914.
+model frame for frame at line rate. The figures come from commit f3cbefe, whose RTL is that of
+cebe7bc, with the launch planner, the registered links and the reset copies
+(``runs/2026-12-23-handoff-checks.md``). Against the runs on commit 18be0be, before those
+changes (``runs/2026-12-22-rate-names-one-bank.md``), the read bandwidth is the same within
+0.1 MB/s and the ACTIVATEs within 0.8 %.
 ``rate_69_4port_one_bank`` is ``rate_69_4port`` with the image builder's ``[layout] bank = 0``,
 which places every frame in bank 0 of each channel (the descriptor tables stay where they are).
 
@@ -141,10 +144,10 @@ which places every frame in bank 0 of each channel (the descriptor tables stay w
    ======================  ======  ========  ==============  =========  ===============  =============  ==================  =====================  =====================
    Run                     Stored  Layout    Departures M/s  Read MB/s  Model read MB/s  ACTIVATEs M/s  Model requests M/s  ACTIVATEs per request  Model share of cycles
    ======================  ======  ========  ==============  =========  ===============  =============  ==================  =====================  =====================
-   rate_64_4port           60      spread    5.952           238.1      238.1            5.957          5.952               1.00                   59.2%
+   rate_64_4port           60      spread    5.952           238.1      238.1            5.956          5.952               1.00                   59.2%
    rate_68_4port           64      spread    5.682           227.2      227.3            5.690          5.682               1.00                   56.6%
-   rate_69_4port           65      spread    5.618           269.6      269.7            7.581          8.427               0.90                   70.7%
-   rate_69_4port_one_bank  65      one bank  5.618           269.6      269.7            7.457          8.427               0.88                   89.6%
+   rate_69_4port           65      spread    5.618           269.6      269.7            7.559          8.427               0.90                   70.7%
+   rate_69_4port_one_bank  65      one bank  5.618           269.6      269.7            7.412          8.427               0.88                   89.6%
    ======================  ======  ========  ==============  =========  ===============  =============  ==================  =====================  =====================
 
 .. generated measured end
@@ -153,8 +156,10 @@ Read bandwidth agrees with the model within 0.1 %. ACTIVATEs come to one per req
 of one line and to 0.88 to 0.90 per request at 65 stored bytes, so the model's charge of a row
 per request is slightly pessimistic. The one-bank run keeps line rate, as the model's 89.6 % of
 cycles predicts, although every reader shares a bank. Loader writes (tWR) do not overlap
-playback and are left out. The quarter second of 65 stored bytes (``rate_quarter_second_69``,
-commit 8f095aa) gave the same 269.7 MB/s and 7.615 M ACTIVATEs a second on channel A.
+playback and are left out. The quarter second of 65 stored bytes (``rate_quarter_second_69``)
+gave the same 269.7 MB/s on channel A, with 7.615 M ACTIVATEs a second on commit 8f095aa
+(``runs/2026-12-22-seventh-place.md``) and 7.581 M on 2ab0bc6
+(``runs/2026-12-23-release-steps.md``).
 
 Capacity
 --------
@@ -217,25 +222,26 @@ Resources
 ---------
 
 The plan columns are the specification's table. The estimates come from the memory sizes of the
-stored formats and the widths of the main datapaths. The LUT estimates are coarse and will be
-replaced by the measured columns from each release's synthesis.
+stored formats and the widths of the main datapaths. The measured figures follow in the next
+table, by RTL unit, because the launch planner and the registered links have no row of their own
+in the plan.
 
 .. generated resources begin
 
-.. table:: Resources per unit (all instances)
+.. table:: Resources per unit (all instances), planned and estimated
 
-   ===============================================  =====  ========  ========  =========  ========  ========  =========  =========  =========  ==========
-   Unit                                             Count  LUT plan  LUT est.  LUT meas.  EBR plan  EBR est.  EBR meas.  Mult plan  Mult est.  Mult meas.
-   ===============================================  =====  ========  ========  =========  ========  ========  =========  =========  =========  ==========
-   MAC with RGMII, FIFOs, counters                  4      8,000     6,400                8         8                    0          0
-   Transmit buffer and stamper                      4      10,000    8,800                32        32                   0          0
-   Descriptor ring and refill DMA                   4      4,800     4,400                32        24                   0          0
-   Heap scheduler, slip correction, rate scaling    1      5,500     7,000                16        40                   8          6
-   Receive classifier, counters, latency histogram  4      16,000    16,000               32        32                   0          0
-   SDRAM controllers and arbiter                    2      3,000     3,200                8         4                    0          0
-   Host bridge, register bus, loader, time base     1      3,000     3,000                4         2                    0          0
-   Total                                                   50,300    48,800               132       142                  8          6
-   ===============================================  =====  ========  ========  =========  ========  ========  =========  =========  =========  ==========
+   ===============================================  =====  ========  ========  ========  ========  =========  =========
+   Unit                                             Count  LUT plan  LUT est.  EBR plan  EBR est.  Mult plan  Mult est.
+   ===============================================  =====  ========  ========  ========  ========  =========  =========
+   MAC with RGMII, FIFOs, counters                  4      8,000     6,400     8         8         0          0
+   Transmit buffer and stamper                      4      10,000    8,800     32        32        0          0
+   Descriptor ring and refill DMA                   4      4,800     4,400     32        24        0          0
+   Heap scheduler, slip correction, rate scaling    1      5,500     7,000     16        40        8          6
+   Receive classifier, counters, latency histogram  4      16,000    16,000    32        32        0          0
+   SDRAM controllers and arbiter                    2      3,000     3,200     8         4         0          0
+   Host bridge, register bus, loader, time base     1      3,000     3,000     4         2         0          0
+   Total                                                   50,300    48,800    132       142       8          6
+   ===============================================  =====  ========  ========  ========  ========  =========  =========
 
 .. generated resources end
 
@@ -257,9 +263,34 @@ replaced by the measured columns from each release's synthesis.
 
 .. generated basis end
 
-The scheduler needs about 40 EBR against 16 planned. The stream table alone is about 330 bits
-for each of 1,024 streams, and the four heaps hold 1,024 keys of 74 bits each. The device has
-208 EBR, so the total stays well inside it.
+The synthesis of f3cbefe (``flow/synth.sh``) gives the figures below, counted by RTL unit with
+``tools/cell_groups.py`` and, for block RAM and multipliers, from the netlist's cells. yosys names
+some cells after a net of a neighbouring unit, so the split between units is close but not exact.
+After packing (``make pack``) the design takes 61,642 of the 83,640 LUT cells (73 %), 52,147
+flip-flops, 181 of the 208 EBR, 6 multipliers and 188 I/O.
+
+.. table:: Cells by unit, synthesis of f3cbefe
+
+   ===================================================  ======  =====  ======  =======  ===  ====
+   Unit                                                 LUT4    CCU2C  FF      LUT RAM  EBR  Mult
+   ===================================================  ======  =====  ======  =======  ===  ====
+   Launch planner                                       7,764   2,775  10,139  468      8    0
+   Transmit ports (four)                                5,844   1,054  11,525  200      56   0
+   Rest of ``tx_top`` (time base, registers, links)     408     122    2,502   32       0    0
+   Scheduler                                            6,716   1,632  7,794   115      80   6
+   Slip loop                                            1,753   387    1,544   101      21   0
+   Memory unit                                          5,420   494    5,717   357      0    0
+   Receive ports (four)                                 5,281   880    8,332   112      16   0
+   Host                                                 976     73     2,971   4        0    0
+   Time-base synchronizers (five)                       584     0      1,526   0        0    0
+   Clocks, resets and level synchronizers               384     55     335     0        0    0
+   Total                                                35,130  7,472  52,385  1,389    181  6
+   ===================================================  ======  =====  ======  =======  ===  ====
+
+The scheduler takes 80 EBR against 16 planned and about 40 estimated. Its four heaps take 46
+(levels 4 to 10), and the stream table with its descriptor, state, fraction and stop tables 34.
+The slip loop adds 21 (four snoop FIFOs of 1,024 entries and its histogram) and the launch
+planner 8, neither of which the plan has. That leaves 27 of the device's 208 EBR.
 
 I/O timing
 ----------
@@ -276,7 +307,7 @@ RGMII receive data arrives with RXC already delayed by the PHY, so the data is v
 either side of each RXC edge at the PHY pins. RXC reaches the IDDRX1F cells through a PCLK pin
 and the clock network, which adds more delay than the data path sees. That offset must stay
 inside the receive window at 1000 Mb/s, so the data inputs may need a DELAYG that matches the
-measured clock insertion. At 100 Mb/s the window after the edge is wide enough for any
+measured clock insertion. The RTL has no delay cell on them yet. At 100 Mb/s the window after the edge is wide enough for any
 insertion delay.
 
 For the SDRAM read, the data at the FPGA pins is valid from 6.4 ns to 11.0 ns after the SDRAM
@@ -285,35 +316,50 @@ shift the SDRAM clock ahead of ``clk_mem`` at the pins by half the difference be
 sides, which centres that window on the next ``clk_mem`` edge. The command and write budget
 uses the same shift, and its upper limit is the one that matters.
 
+The design makes the shift with the mem PLL. ``clk_mem_shift`` lags ``clk_mem`` by 2.25 ns
+(CLKOS one and a half VCO cycles after CLKOP), and its ODDRX1F drives the SDRAM clock pin. With
+the assumed 4 ns output delay on that pin and on the command and data pins alike, the SDRAM clock
+reaches its pin 6.25 ns after a ``clk_mem`` edge, 1.25 ns ahead of the next one, against the
+1.20 ns that centres the window. The controller captures a read word on the fourth ``clk_mem``
+edge after its READ leaves the I/O register (``rtl/mem/sdram_ctrl.sv``). The rows "as built"
+below give the margins of that choice. They hold only while the clock pin and the command pins
+have equal output delays, which no routed report has yet confirmed.
+
 The bridge drives read data within 7.15 ns of CLKOUT, and hold is the risk on that path. The
 bridge may change data right after CLKOUT, so the FPGA's data path from pin to register must not
 be shorter than the clock path from the PCLKT2_0 pin. Write outputs must reach the bridge pins
-early enough to leave its 8 ns setup before the next edge.
+early enough to leave its 8 ns setup before the next edge. The bridge pins go to fabric
+registers, not I/O registers, so both paths depend on placement.
 
 .. generated io begin
 
 .. table:: I/O timing budgets
 
-   =======================  =======================================  =====
-   Interface                Figure                                   ns
-   =======================  =======================================  =====
-   RGMII 1000 transmit      setup at PHY                             0.40
-   RGMII 1000 transmit      hold at PHY                              0.40
-   RGMII 1000 receive       window before RXC edge at FPGA pins      1.10
-   RGMII 1000 receive       window after RXC edge at FPGA pins       1.10
-   RGMII 100 transmit       setup at PHY                             0.40
-   RGMII 100 transmit       hold at PHY                              16.40
-   RGMII 100 receive        window before RXC edge at FPGA pins      1.10
-   RGMII 100 receive        window after RXC edge at FPGA pins       17.10
-   SDRAM read               SDRAM clock shift at the pins            -1.20
-   SDRAM read               setup left for the FPGA input register   2.30
-   SDRAM read               hold left for the FPGA input register    2.30
-   SDRAM command and write  largest clk_mem to pin delay             4.80
-   SDRAM command and write  smallest clk_mem to pin delay            -0.40
-   Bridge read              setup left after data valid              9.52
-   Bridge read              hold left after CLKOUT                   0.00
-   Bridge write             largest CLKOUT pin to output pin delay   7.67
-   Bridge write             smallest CLKOUT pin to output pin delay  -1.00
-   =======================  =======================================  =====
+   =======================  ===========================================  =====
+   Interface                Figure                                       ns
+   =======================  ===========================================  =====
+   RGMII 1000 transmit      setup at PHY                                 0.40
+   RGMII 1000 transmit      hold at PHY                                  0.40
+   RGMII 1000 receive       window before RXC edge at FPGA pins          1.10
+   RGMII 1000 receive       window after RXC edge at FPGA pins           1.10
+   RGMII 100 transmit       setup at PHY                                 0.40
+   RGMII 100 transmit       hold at PHY                                  16.40
+   RGMII 100 receive        window before RXC edge at FPGA pins          1.10
+   RGMII 100 receive        window after RXC edge at FPGA pins           17.10
+   SDRAM read               SDRAM clock shift at the pins                -1.20
+   SDRAM read               setup left for the FPGA input register       2.30
+   SDRAM read               hold left for the FPGA input register        2.30
+   SDRAM command and write  largest clk_mem to pin delay                 4.80
+   SDRAM command and write  smallest clk_mem to pin delay                -0.40
+   SDRAM as built           SDRAM clock shift at the pins                -1.25
+   SDRAM as built           read setup left for the FPGA input register  2.35
+   SDRAM as built           read hold left for the FPGA input register   2.25
+   SDRAM as built           command setup margin at the SDRAM            0.75
+   SDRAM as built           command hold margin at the SDRAM             4.45
+   Bridge read              setup left after data valid                  9.52
+   Bridge read              hold left after CLKOUT                       0.00
+   Bridge write             largest CLKOUT pin to output pin delay       7.67
+   Bridge write             smallest CLKOUT pin to output pin delay      -1.00
+   =======================  ===========================================  =====
 
 .. generated io end

@@ -28,6 +28,11 @@ BUS_BYTES = 4
 PEAK_MBPS = MEM_MHZ * BUS_BYTES
 EFFICIENCY = 0.70
 
+# clk_mem_shift lags clk_mem by one and a half VCO cycles of 1.5 ns (rtl/top/clocks.sv),
+# and the output delay of the SDRAM pins is an assumed figure
+PLL_LAG_NS = 2.25
+PIN_DELAY_NS = 4.0
+
 PORTS = 4
 GIGABIT_BYTE_NS = 8
 PREAMBLE, FCS, GAP = 8, 4, 12
@@ -47,13 +52,13 @@ SPREAD_LOSS = 3
 ONE_BANK_LOSS = T_RCD + T_RP
 REFRESH_CYCLES = T_RP + T_RC
 
-# Rate runs, per channel A and B: departures M/s, read MB/s, ACTIVATEs M/s, all
-# four-port spans of one stored length (tb/top, window from 501 us)
+# Rate runs on f3cbefe, per channel A and B: departures M/s, read MB/s, ACTIVATEs M/s,
+# all four-port spans of one stored length (tb/top, window from 501 us)
 MEASURED = [
-    ("rate_64_4port", 60, "spread", 5.9516, (238.0, 238.1), (5.952, 5.961)),
-    ("rate_68_4port", 64, "spread", 5.6822, (227.4, 227.1), (5.691, 5.689)),
-    ("rate_69_4port", 65, "spread", 5.6183, (269.9, 269.4), (7.597, 7.565)),
-    ("rate_69_4port_one_bank", 65, "one bank", 5.6183, (269.7, 269.6), (7.456, 7.459)),
+    ("rate_64_4port", 60, "spread", 5.9516, (238.0, 238.1), (5.953, 5.959)),
+    ("rate_68_4port", 64, "spread", 5.6822, (227.4, 227.1), (5.697, 5.683)),
+    ("rate_69_4port", 65, "spread", 5.6183, (269.9, 269.3), (7.568, 7.550)),
+    ("rate_69_4port_one_bank", 65, "one bank", 5.6183, (269.7, 269.6), (7.421, 7.404)),
 ]
 
 
@@ -212,6 +217,19 @@ def io_budgets():
     rows.append(("SDRAM command and write", "smallest clk_mem to pin delay",
                  shift + trace + hold_in - trace))
 
+    # As built, CLKOS lags clk_mem by 2.25 ns and every SDRAM pin, the clock's
+    # included, is assumed to leave 4 ns after its clock edge.
+    built = PLL_LAG_NS + PIN_DELAY_NS - MEM_PERIOD_NS
+    rows.append(("SDRAM as built", "SDRAM clock shift at the pins", built))
+    rows.append(("SDRAM as built", "read setup left for the FPGA input register",
+                 MEM_PERIOD_NS - (built + window_open)))
+    rows.append(("SDRAM as built", "read hold left for the FPGA input register",
+                 built + window_close - MEM_PERIOD_NS))
+    rows.append(("SDRAM as built", "command setup margin at the SDRAM",
+                 MEM_PERIOD_NS + built - PIN_DELAY_NS - setup_in))
+    rows.append(("SDRAM as built", "command hold margin at the SDRAM",
+                 PIN_DELAY_NS - built - hold_in))
+
     # Bridge, FT245-style synchronous FIFO at 60 MHz, board 0.5 ns each way (assumed)
     period = 1000 / 60
     data_valid, bridge_setup, bridge_hold = 7.15, 8.0, 0.0
@@ -289,15 +307,14 @@ def render(results):
     rows = []
     totals = [0] * 6
     for unit, count, *figures, basis in RESOURCES:
-        rows.append((unit, count, f"{figures[0]:,}", f"{figures[3]:,}", "", figures[1], figures[4], "",
-                     figures[2], figures[5], ""))
+        rows.append((unit, count, f"{figures[0]:,}", f"{figures[3]:,}", figures[1], figures[4],
+                     figures[2], figures[5]))
         totals = [total + value for total, value in zip(totals, figures)]
-    rows.append(("Total", "", f"{totals[0]:,}", f"{totals[3]:,}", "", totals[1], totals[4], "",
-                 totals[2], totals[5], ""))
+    rows.append(("Total", "", f"{totals[0]:,}", f"{totals[3]:,}", totals[1], totals[4],
+                 totals[2], totals[5]))
     blocks["resources"] = simple_table(
-        "Resources per unit (all instances)",
-        ["Unit", "Count", "LUT plan", "LUT est.", "LUT meas.", "EBR plan", "EBR est.", "EBR meas.",
-         "Mult plan", "Mult est.", "Mult meas."], rows)
+        "Resources per unit (all instances), planned and estimated",
+        ["Unit", "Count", "LUT plan", "LUT est.", "EBR plan", "EBR est.", "Mult plan", "Mult est."], rows)
     blocks["basis"] = simple_table("Basis of the estimates", ["Unit", "Basis"],
                                    [(unit, basis) for unit, *_, basis in RESOURCES])
 

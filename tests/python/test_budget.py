@@ -106,3 +106,25 @@ def test_io_budget_by_hand():
     assert figures[("SDRAM command and write", "largest clk_mem to pin delay")] == pytest.approx(4.8)
     assert figures[("RGMII 1000 transmit", "setup at PHY")] == pytest.approx(0.4)
     assert figures[("Bridge write", "largest CLKOUT pin to output pin delay")] == pytest.approx(1000 / 60 - 9)
+
+
+def test_sdram_clock_as_built():
+    # clk_mem_shift lags by 2.25 ns, and 4 ns of pin delay puts the clock 1.25 ns ahead of the next edge
+    figures = {(name, figure): value for name, figure, value in membudget.io_budgets()}
+    assert figures[("SDRAM as built", "SDRAM clock shift at the pins")] == pytest.approx(-1.25)
+    assert figures[("SDRAM as built", "read setup left for the FPGA input register")] == pytest.approx(2.35)
+    assert figures[("SDRAM as built", "read hold left for the FPGA input register")] == pytest.approx(2.25)
+    assert figures[("SDRAM as built", "command setup margin at the SDRAM")] == pytest.approx(0.75)
+    assert figures[("SDRAM as built", "command hold margin at the SDRAM")] == pytest.approx(4.45)
+
+
+def test_sdram_clock_lag_follows_the_pll():
+    # the lag the budget assumes is the one the mem PLL's phase settings give
+    text = (ROOT / "rtl" / "top" / "clocks.sv").read_text()
+    block = text[text.index("EHXPLLL", text.index("// mem:")):text.index(") pll_mem")]
+    settings = {name: int(value) for name, value in re.findall(r"\.(\w+)\((\d+)\)", block)}
+    vco_ns = 1000 / (25 * settings["CLKFB_DIV"] / settings["CLKI_DIV"] * settings["CLKOP_DIV"])
+    phase = (settings["CLKOS_CPHASE"] + settings["CLKOS_FPHASE"] / 8
+             - settings["CLKOP_CPHASE"] - settings["CLKOP_FPHASE"] / 8)
+    assert settings["CLKOS_DIV"] == settings["CLKOP_DIV"]
+    assert phase * vco_ns == pytest.approx(membudget.PLL_LAG_NS)
