@@ -42,8 +42,11 @@ control in the upper part of bank 2, next to the top-right corner.
 Clock pins
 ----------
 
-The clocks that enter from pins use dedicated clock inputs, so they reach the global network
-without general routing.
+The clocks that enter from pins use dedicated clock inputs. The receive clocks and the bridge
+clock enter on primary clock pins (PCLK), which reach the global network without general
+routing. The oscillator enters on the input of the lower-left PLL, which makes ``clk_tx``.
+nextpnr puts the sched PLL in the upper-left corner and the mem PLL in the lower-right one
+(``make pack`` on f3cbefe), and those two take the reference from the global network.
 
 .. table:: Clock inputs
 
@@ -60,17 +63,19 @@ without general routing.
 
 The receive clocks run at 25 MHz when a port links at 100 Mb/s. The LPF constrains them at
 125 MHz, which covers both cases. ``ref_in`` is a reserved input for an external frequency
-reference and is not used by this release.
+reference and is not used by this release. It has its pin and I/O standard, and nothing inside
+the design reads it.
 
 PHY pins
 --------
 
 In each 2.5 V bank the receive pins of both ports (clock, RX_CTL and four RXD each) sit in rows
 47 to 53, in the DQS group that holds the two PCLK inputs. MDC, MDIO and the two RESET_N outputs
-take the last row of that group. The transmit pins of both ports sit in the lower DQS group
-(from row 77 in bank 6 and from row 83 in bank 3), each port's TXC among its own five signals,
-followed by the two INT_N inputs. In bank 6 the last pins of that group carry ``ref_in`` and
-``clk_ref``. The check requires every RGMII pin to lie within 9 PIO rows of its own clock pin.
+take the last row of that group (row 56). The transmit pins of both ports sit in the lower DQS
+group (rows 83 to 92), each port's TXC among its own five signals, followed by the two INT_N
+inputs. Bank 6 also uses M5 in row 77, the one bonded pin of the DQS group above, for
+``rgmii_txd[0]``, and the last pins of its lower group carry ``ref_in`` and ``clk_ref``. The
+check requires every RGMII pin to lie within 9 PIO rows of its own clock pin.
 
 MDC and MDIO are shared by a PHY pair, so index 0 serves ports 0 and 1 and index 1 serves ports
 2 and 3. The bridge pins fill the lower part of bank 2 with CLKOUT on ``usb_clk``.
@@ -97,6 +102,46 @@ Pull-ups are enabled on ``usb_rxf_n`` and ``usb_txe_n`` so the bridge reads as i
 FT245-style device is unpowered, and on ``phy_int_n`` and ``mdio``, which are open-drain on the
 PHY side. The board is still expected to fit its own MDIO pull-up, because the internal one is
 weak for a 2.5 MHz management clock.
+
+I/O cells
+---------
+
+The RGMII and SDRAM pins are registered in their I/O cells, so their pin timing does not depend
+on placement. The bridge, MDIO and PHY control pins use fabric registers, which leaves the
+bridge's pin timing to the routed design (:doc:`budgets`). The netlist of f3cbefe holds 20
+IDDRX1F and 26 ODDRX1F cells, and after packing it uses 96 IOLOGIC and 60 SIOLOGIC sites, one
+for each of the 156 registered pins.
+
+.. list-table:: I/O cells by interface
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - Pins
+     - Cell
+     - Clock
+   * - RGMII RX_CTL and RXD
+     - IDDRX1F
+     - the port's RXC
+   * - RGMII TXC, TX_CTL and TXD
+     - ODDRX1F, with TXC made as data
+     - ``clk_tx``
+   * - SDRAM command, address and masks
+     - output register (OFS1P3BX or OFS1P3DX)
+     - ``clk_mem``
+   * - SDRAM DQ
+     - output register, registered output enable and input register
+       (IFS1P3DX) in each pad
+     - ``clk_mem``
+   * - SDRAM clock
+     - ODDRX1F
+     - ``clk_mem_shift``
+   * - bridge data and control
+     - fabric registers, bidirectional pads for the data
+     - ``usb_clk``
+   * - MDC, MDIO, RESET_N and INT_N
+     - fabric logic, with MDIO read data and INT_N through two-stage
+       synchronizers
+     - host clock
 
 Pins by bank
 ------------
