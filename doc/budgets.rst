@@ -51,9 +51,10 @@ hits:
 * 4 cycles per unit on the 32-bit bus;
 * 3 cycles per request when neighbouring requests go to different banks, which is what the
   image builder aims at. The ACTIVATE and PRECHARGE of the next bank then run under the current
-  transfer, and the memory unit test loses 2.2 to 3.1 cycles a request in this layout;
+  transfer. The memory unit test of f3cbefe loses 0.5 (65 bytes) to 1.3 (1,514 bytes) cycles a
+  request in this layout, so the charge of 3 is on the safe side;
 * 6 cycles (tRCD + tRP) per request when every request misses in one bank. The memory unit test
-  loses 5.8 to 6.3 cycles a request in this layout;
+  of f3cbefe loses 5.8 (65 bytes) to 6.3 (1,514 bytes) cycles a request in this layout;
 * 12 cycles (tRP + tRC) per refresh, every 7.8 us.
 
 For example, 65 stored bytes leave each port 125 M / 89 = 1.404 M times a second. Stored at a
@@ -118,8 +119,8 @@ The specification assumes 70 % efficiency, and we keep that figure as the target
 still holds where it matters. Four ports at the worst length need 50.9 % of a channel's cycles
 for data, so the needed bandwidth stays 19.1 % below 70 % of the peak. With the banks spread, a
 channel at that length spends 71.4 % of its cycles and 71.3 % of those carry data, just above the
-70 %. With every frame in one bank the efficiency drops to 56.1 % (63.2 % in the saturated
-memory unit test, with its longer requests), below the specification's figure, yet the
+70 %. With every frame in one bank the efficiency drops to 56.1 % (63.3 % for 65 bytes in the
+saturated memory unit test of f3cbefe, whose requests carry no descriptors), below the specification's figure, yet the
 channel still has 9.3 % of its cycles left. The 70 % is therefore met only when concurrent
 streams are spread over the banks, and line rate also holds without that.
 

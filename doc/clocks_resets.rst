@@ -169,8 +169,9 @@ has stopped stays in reset until the clock returns and the hold has passed.
 Distribution
 ------------
 
-The ``reset_sync`` output of a domain drives no register of the domain itself.
-It is passed down the hierarchy as an ordinary signal, and every unit makes a
+The ``reset_sync`` output of a domain drives no register of the domain itself,
+except in the ref and host domains, whose registers take it directly. It is
+passed down the hierarchy as an ordinary signal, and every unit makes a
 local copy of it with a ``reset_copy``: two flip-flops in series in the
 domain's clock, with no asynchronous input and a power-up value of 1. The copy
 drives the reset pins of the unit's registers and of the synchronizers and

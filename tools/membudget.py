@@ -46,8 +46,8 @@ RING_DEPTH = 512
 # The rate runs open a row for nearly every request, so each request is charged
 # its data words plus a loss. When neighbouring requests go to different banks,
 # the ACTIVATE and PRECHARGE run under the other transfers and the memory unit
-# test loses 2.2 to 3.1 cycles a request. When they all miss in one bank, tRCD
-# and tRP are exposed and it loses 5.8 to 6.3.
+# test of f3cbefe loses 0.5 to 1.3 cycles a request, so 3 is a safe charge. When
+# they all miss in one bank, tRCD and tRP are exposed and it loses 5.8 to 6.3.
 SPREAD_LOSS = 3
 ONE_BANK_LOSS = T_RCD + T_RP
 REFRESH_CYCLES = T_RP + T_RC

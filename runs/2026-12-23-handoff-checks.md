@@ -98,6 +98,23 @@ rates:       A      269.7         0.0         7.421      123104            0    
 tb: rate_69_4port_one_bank passed in 107 s
 ```
 
+## Memory unit test
+
+`TB_OUT=build/unit/mem UNIT_SEEDS=1 bash tb/unit/mem/run.sh` passed. Its
+efficiency lines give the loss per request that the memory budget charges. With
+10 words a request at 65 bytes and 16 at 1,514 bytes, the spread layout loses
+0.5 and 1.3 cycles a request and the one-bank layout 5.8 and 6.3, where the
+budget had quoted 2.2 to 3.1 for the spread layout from an earlier run. The
+budget keeps its charge of 3 cycles.
+
+```
+efficiency of 65-byte frames, conflict layout: channel A 0.633, channel B 0.633, both 0.633 (24000 words in 18967 cycles), errors 0
+efficiency of 1514-byte frames, conflict layout: channel A 0.717, channel B 0.717, both 0.717 (30400 words in 21203 cycles), errors 0
+efficiency of 65-byte frames, spread layout: channel A 0.951, channel B 0.947, both 0.949 (24000 words in 12644 cycles), errors 0
+efficiency of 1514-byte frames, spread layout: channel A 0.925, channel B 0.925, both 0.925 (30400 words in 16426 cycles), errors 0
+PASS tb_mem
+```
+
 ## Not checked
 
 No routed run of the planner design exists, so no crossing delay, reset route,
