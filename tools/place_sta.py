@@ -9,8 +9,9 @@ uses (76 ps times 6 plus twice the first five tiles of each axis plus every
 tile beyond, a figure not read from its source), a LUT 0.25 ns, a carry step 0.05 ns, clock to output
 0.4 ns, a block RAM read without output register 4.3 ns and a multiplier
 3.5 ns. Only paths that start and end on the same clock are timed. For each
-clock it prints the estimated worst delay against the period and the worst
-paths by endpoint group, with each path's cells, locations and net delays. It
+clock it prints the estimated worst delay against the period, the worst
+paths by endpoint group, with each path's cells, locations and net delays, and
+the failing endpoints counted by the units their paths start and end in. It
 is a guide to where the paths are, not a timing figure.
 
 A placed netlist without locations, a cell type it does not know, or a
@@ -38,6 +39,12 @@ def clock_name(net_name):
         if name == clock or name.startswith(clock + "$"):
             return clock
     return None
+
+
+def unit_of(cell):
+    # instance path without the cell's own name, at most three levels
+    parts = cell.split("$")[0].split(".")[:-1]
+    return ".".join(parts[:3]) if parts else "(top)"
 
 
 def main():
@@ -188,6 +195,20 @@ def main():
             print(f"      +{wire:.2f} wire")
             if len(shown) >= rows:
                 break
+
+        # failing endpoints by the units their path starts and ends in
+        pairs = defaultdict(lambda: [0, 0.0])
+        for slack, name, port, t, prev, wire in ends:
+            if slack >= 0:
+                continue
+            start = trace(prev)[0][0]
+            pair = pairs[(unit_of(start), unit_of(name))]
+            pair[0] += 1
+            pair[1] = max(pair[1], t)
+        if pairs:
+            print("  over by start and end unit:")
+            for (start, end), (count, t) in sorted(pairs.items(), key=lambda kv: -kv[1][0])[:rows]:
+                print(f"    {count:6d} up to {t:6.2f} ns  {start} -> {end}")
 
 
 if __name__ == "__main__":

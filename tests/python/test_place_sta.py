@@ -55,6 +55,7 @@ def test_long_path_misses(tmp_path):
     result = run(tmp_path, netlist(121))
     assert result.returncode == 0, result.stderr
     assert "1 of 1 endpoints over" in result.stdout
+    assert "1 up to" in result.stdout and "(top) -> (top)" in result.stdout
 
 
 def test_unplaced_netlist_fails(tmp_path):
