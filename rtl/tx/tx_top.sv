@@ -185,16 +185,57 @@ module tx_top
     reset_copy port_phase_reset (.clk(clk_tx), .rst_in(rst_time), .rst_out(rst_port_phase));
     reset_copy plan_phase_reset (.clk(clk_tx), .rst_in(rst_time), .rst_out(rst_plan_phase));
 
+    // Each copy also keeps its own freeze count and digit sum, equal to the
+    // central ones, so that no register of the time base drives all eight.
+    logic [1:0] port_freeze, plan_freeze;
+    logic [2:0] port_digit, plan_digit;
+
+    (* keep *) always_ff @(posedge clk_tx or posedge rst_time_local)
+      if (rst_time_local) port_freeze <= 2'd3;
+      else if (time_load) port_freeze <= 2'd3;
+      else if (port_freeze != 0) port_freeze <= port_freeze - 1'b1;
+
+    (* keep *) always_ff @(posedge clk_tx or posedge rst_time_local)
+      if (rst_time_local) plan_freeze <= 2'd3;
+      else if (time_load) plan_freeze <= 2'd3;
+      else if (plan_freeze != 0) plan_freeze <= plan_freeze - 1'b1;
+
+    (* keep *) always_ff @(posedge clk_tx) port_digit <= MOD5[3*digit_total +: 3];
+    (* keep *) always_ff @(posedge clk_tx) plan_digit <= MOD5[3*digit_total +: 3];
+
     (* keep *) always_ff @(posedge clk_tx or posedge rst_port_phase)
       if (rst_port_phase) port_phase[p] <= '0;
-      else if (freeze == 2'd1) port_phase[p] <= digit_phase;
-      else if (freeze == 0) port_phase[p] <= port_phase[p] == 3'd4 ? 3'd0 : port_phase[p] + 3'd1;
+      else if (port_freeze == 2'd1) port_phase[p] <= port_digit;
+      else if (port_freeze == 0) port_phase[p] <= port_phase[p] == 3'd4 ? 3'd0 : port_phase[p] + 3'd1;
 
     (* keep *) always_ff @(posedge clk_tx or posedge rst_plan_phase)
       if (rst_plan_phase) plan_phase[p] <= '0;
-      else if (freeze == 2'd1) plan_phase[p] <= digit_phase;
-      else if (freeze == 0) plan_phase[p] <= plan_phase[p] == 3'd4 ? 3'd0 : plan_phase[p] + 3'd1;
+      else if (plan_freeze == 2'd1) plan_phase[p] <= plan_digit;
+      else if (plan_freeze == 0) plan_phase[p] <= plan_phase[p] == 3'd4 ? 3'd0 : plan_phase[p] + 3'd1;
   end
+
+  // time valid for each planner copy, equal to time_valid
+  logic [NUM_PORTS-1:0] plan_time_valid;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_time_valid
+    (* keep *) always_ff @(posedge clk_tx or posedge rst_time_local)
+      if (rst_time_local) plan_time_valid[p] <= 1'b0;
+      else if (time_load) plan_time_valid[p] <= 1'b0;
+      else if (freeze == 0 && settle == 0) plan_time_valid[p] <= 1'b1;
+  end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  // the copies must never differ from the time base they stand for
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_copy_check
+    always_ff @(posedge clk_tx)
+      if (!rst_time_local && (plan_time_valid[p] != time_valid
+                              || g_phase[p].port_freeze != freeze || g_phase[p].plan_freeze != freeze
+                              || g_phase[p].port_digit != digit_phase || g_phase[p].plan_digit != digit_phase))
+        $error("tx_top: port %0d time base copy differs", p);
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   // The ports' time copies are loaded in the first cycle after a load or a
   // reset in which the count steps, with the tick it holds then.
@@ -255,7 +296,7 @@ module tx_top
     .post_valid(post_valid), .post_ready(post_ready), .post(post),
     .rep_valid(rep_valid), .rep_ready(rep_ready), .rep(rep),
     .clk_tx(clk_tx), .rst_tx(rst_tx), .rst_time(rst_time), .flush(flush_tx), .group_map(group_map_tx),
-    .time_load(time_load), .decide_load(decide_load), .far_load(far_load), .time_valid(time_valid),
+    .time_load(time_load), .decide_load(decide_load), .far_load(far_load), .time_valid(plan_time_valid),
     .next_on_grid(next_on_grid), .gigabit(gigabit),
     .port_in(port_in), .decision(decision_out),
     .launch_pulse(launch), .sent_event(sent_event), .sent_bytes(sent_bytes),
