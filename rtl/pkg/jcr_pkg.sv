@@ -25,6 +25,7 @@ package jcr_pkg;
   localparam int PREAMBLE_BYTES = 8;
   localparam int MAX_FRAME_LEN = 1518;        // stored bytes without FCS, VLAN tagged
   localparam int RXCLK_LOSS_NS = 2000;
+  localparam int GROUP_EPOCH_W = 5;
 
   // descriptor flags
   localparam int FLAG_STAMP_SEQ  = 0;
@@ -80,6 +81,7 @@ package jcr_pkg;
     logic [LEN_W-1:0]    length;
     logic                dropped;      // port down or waiting for first of set
     logic                short_gap;    // held by the minimum gap
+    logic [GROUP_EPOCH_W-1:0] epoch;   // group epoch of the port at the leave
   } launch_report_t;
 
   // ring entry as the launch planner keeps it, sent by the port after sizing
@@ -121,6 +123,7 @@ package jcr_pkg;
   typedef struct packed {
     logic [RING_PTR_W-1:0] ring_index;
     logic [TIME_W-1:0]     posted_time;
+    logic [GROUP_EPOCH_W-1:0] epoch;     // of the port's last report before the post
   } launch_post_t;
 
   // memory requesters

@@ -202,6 +202,10 @@ module slip_loop
   logic [9:0]       ring_level [NUM_PORTS];
   time_t            watermark [NUM_PORTS];
 
+  // Group epoch of each port's last report. Every post carries it, and the
+  // planner drops a post whose epoch has stepped since.
+  logic [GROUP_EPOCH_W-1:0] report_epoch [NUM_PORTS];
+
   // report in work
   /* verilator lint_off UNUSEDSIGNAL */
   launch_report_t   rep_q;
@@ -493,6 +497,7 @@ module slip_loop
         ring_level[p] <= '0;
         watermark[p]  <= '0;
         post_valid[p] <= 1'b0;
+        report_epoch[p] <= '0;
       end
     end else begin
 
@@ -506,6 +511,7 @@ module slip_loop
           last_sent[p]  <= 1'b0;
           dropping[p]   <= 1'b0;
           post_valid[p] <= 1'b0;
+          report_epoch[p] <= '0;
         end else if (snoop[p] && !level_down[p]) begin
           ring_level[p] <= ring_level[p] + 1'b1;
         end else if (!snoop[p] && level_down[p]) begin
@@ -558,6 +564,7 @@ module slip_loop
             if (out_count[rep_q.port] != 2'd0) out_count[rep_q.port] <= out_count[rep_q.port] - 1'b1;
             last_sent[rep_q.port] <= !rep_q.dropped;
             dropping[rep_q.port]  <= rep_q.dropped;
+            report_epoch[rep_q.port] <= rep_q.epoch;
           end
 
           if (!rep_q.dropped) hist_rmw <= 2'd1;
@@ -662,6 +669,7 @@ module slip_loop
         if (post_ok) begin
           post[work_port].ring_index  <= fifo_rd[work_port][RING_PTR_W-1:0];
           post[work_port].posted_time <= posted_time;
+          post[work_port].epoch       <= report_epoch[work_port];
         end
       end
 

@@ -52,6 +52,8 @@ module tx_plan_port
   output logic                  drop_ready,
   input  logic                  launch,          // decided in the cycle before
   input  logic                  launch_wide,     // the same, for the 64-bit selects
+  output logic                  epoch_event,
+  input  logic                  epoch_step,      // this port's group epoch steps
 
   output logic                  rep_valid,
   input  logic                  rep_ready,
@@ -480,9 +482,27 @@ module tx_plan_port
 
   always_ff @(posedge clk_tx) data_ready <= lines_ahead >= 16'(head_size.lines);
 
+  // Our group epoch, and whether a report of ours has carried it. A post can
+  // only carry the epoch of one of our reports, so none is current after a
+  // step until our next leave reports the new epoch.
+  logic [GROUP_EPOCH_W-1:0] epoch;
+  logic                     epoch_reported;
+
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local) begin
+      epoch          <= '0;
+      epoch_reported <= 1'b1;
+    end else if (epoch_step) begin
+      epoch          <= epoch + 1'b1;
+      epoch_reported <= 1'b0;
+    end else if (leave_q) begin
+      epoch_reported <= 1'b1;
+    end
+  end
+
   // posted launch times, two slots by ring index parity
   launch_post_t post_tx;
-  logic         post_pop;
+  logic         post_pop, post_current;
   logic [1:0]   post_slot_valid;
   launch_post_t post_slot [2];
   logic [TIME_W-1:0] head_posted;
@@ -505,6 +525,11 @@ module tx_plan_port
     for (int i = 0; i < 2; i++)
       slot_match[i] = post_slot_valid[i] && post_slot[i].ring_index == head_index;
 
+  // A post is kept only if it carries the current epoch, and a step empties
+  // both slots, so a held post never outlives its epoch however far the count
+  // wraps.
+  assign post_current = post_tx.epoch == epoch && epoch_reported && !epoch_step;
+
   always_ff @(posedge clk_tx or posedge rst_post) begin
     if (rst_post) begin
       post_slot_valid <= '0;
@@ -512,8 +537,8 @@ module tx_plan_port
       post_slot[1]    <= '0;
     end else begin
       for (int i = 0; i < 2; i++)
-        if (leave_q && slot_match[i]) post_slot_valid[i] <= 1'b0;
-      if (post_pop) begin
+        if ((leave_q && slot_match[i]) || epoch_step) post_slot_valid[i] <= 1'b0;
+      if (post_pop && post_current) begin
         post_slot_valid[post_tx.ring_index[0]] <= 1'b1;
         post_slot[post_tx.ring_index[0]]       <= post_tx;
       end
@@ -675,6 +700,26 @@ module tx_plan_port
 
   assign pause_ok = pause_busy ? pause_zero : pause_due;
 
+  // Group epoch events of this port: a link change, the end of its dropping
+  // state, the start of a restart, and a pause request that can end or shorten
+  // a pause. The pause term is taken from the link word, so that the epoch has
+  // stepped by the first decision that the shorter pause releases.
+  logic epoch_pause, marked_any_q, restart_q;
+
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local) begin
+      epoch_pause  <= 1'b0;
+      marked_any_q <= 1'b0;
+      restart_q    <= 1'b1;
+    end else begin
+      epoch_pause  <= port_in.pause_valid && (port_in.pause_quanta == 16'd0 || pause_busy || !pause_due);
+      marked_any_q <= marked_any;
+      restart_q    <= restart;
+    end
+  end
+
+  assign epoch_event = epoch_pause || link_event || (marked_any_q && !marked_any) || (restart && !restart_q);
+
   // Reports wait in a queue of four until the collecting turn visits the port.
   // One launch can be decided while the count is registered, so two entries
   // are kept free and a launch is never held in normal traffic.
@@ -715,7 +760,7 @@ module tx_plan_port
   assign drop_ready    = due_q && !head_sent;
   assign drop_now      = drop_ready && !launch;
   assign due_sent      = due_q && head_sent;
-  assign posted_next   = posted_due;
+  assign posted_next   = posted_due || !epoch_reported;
 
   assign dropping      = (launch || leave_recent) ? rejoin_dropping : marked_any;
   assign down          = !up;
@@ -760,7 +805,7 @@ module tx_plan_port
 
   assign report_new = '{port: PORT, stream: head.stream, sched_time: head.sched_time,
                         launch_time: leave_time_q, length: head_size.length, dropped: dropped_q,
-                        short_gap: launched_q && short_gap};
+                        short_gap: launched_q && short_gap, epoch: epoch};
 
   // The report at the head is held in a register, so the collecting turn
   // selects among registers. A report written where the head will be next

@@ -73,6 +73,25 @@ module tx_planner
 
   assign launch_pulse = launch;
 
+  // Group epochs. Every port keeps an epoch of its own and steps it with an
+  // event of any port of its group. The loop learns each port's epoch from
+  // that port's reports only, so the ports of a group need not count alike.
+  logic [NUM_PORTS-1:0] epoch_event, epoch_step;
+  logic [NUM_PORTS-1:0] epoch_group [NUM_PORTS];
+
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local) begin
+      for (int p = 0; p < NUM_PORTS; p++) epoch_group[p] <= NUM_PORTS'(1) << p;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++)
+        for (int q = 0; q < NUM_PORTS; q++)
+          epoch_group[p][q] <= group_map[2*q +: 2] == group_map[2*p +: 2];
+    end
+  end
+
+  always_comb
+    for (int p = 0; p < NUM_PORTS; p++) epoch_step[p] = |(epoch_event & epoch_group[p]);
+
   // port copies
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_plan
     tx_plan_port #(.PORT(2'(p)), .KEY_W(KEY_W), .DECIDE_START(DECIDE_START), .FAR_START(FAR_START)) plan (
@@ -88,6 +107,7 @@ module tx_planner
       .leave_recent(leave_recent[p]), .rejoin_dropping(rejoin_dropping[p]), .marked_any(marked_any[p]),
       .down(down[p]), .down_next(down_next[p]), .report_room(report_room[p]), .drop_ready(drop_ready[p]),
       .launch(port_launch[p]), .launch_wide(port_launch_wide[p]),
+      .epoch_event(epoch_event[p]), .epoch_step(epoch_step[p]),
       .rep_valid(port_rep_valid[p]), .rep_ready(port_rep_ready[p]), .rep(port_rep[p]),
       .sent_event(sent_event[p]), .sent_bytes(sent_bytes[p]), .short_gap_event(short_gap_event[p]),
       .dropped_event(dropped_event[p]), .pause_event(pause_event[p]), .late_event(late_event[p]),

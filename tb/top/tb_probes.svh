@@ -51,6 +51,7 @@
 `define PROBE_HEAD_INDEX(p)      `PROBE_TX.planner.g_plan[p].plan.head.ring_index
 `define PROBE_LAUNCH_NOW(p)      `PROBE_TX.planner.g_plan[p].plan.launch
 `define PROBE_HEAD_POSTED(p)     `PROBE_TX.planner.g_plan[p].plan.head_posted
+`define PROBE_EPOCH_REPORTED(p)  `PROBE_TX.planner.g_plan[p].plan.epoch_reported
 `define PROBE_RING_LEVEL(p)      (`PROBE_TX.g_port[p].port.ring.wr_ptr - `PROBE_TX.g_port[p].port.ring.free_ptr)
 `define PROBE_FREE_TX(p)         `PROBE_TX.g_port[p].port.ring.free_ptr
 `define PROBE_FREE_SCHED(p)      `PROBE_TX.g_port[p].port.ring.free_sched

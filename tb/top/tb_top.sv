@@ -417,10 +417,16 @@ module tb_top #(
 
     // A post for the head is injected from from_ns and held until the head
     // leaves, standing for a bound the slip loop made before a group event.
+    // It is current when injected, so the port's epoch is marked as reported,
+    // and only a later step of the group epoch can void it.
     initial begin
       wait (configured);
       if (stale_post_value[p] != 0) begin
         while (now_ns < 64'(stale_post_from[p])) #8;
+        force `PROBE_EPOCH_REPORTED(p) = 1'b1;
+        @(posedge `PROBE_CLK_TX);
+        #1;
+        release `PROBE_EPOCH_REPORTED(p);
         force `PROBE_HEAD_POSTED(p) = 64'(stale_post_value[p]);
         $display("tb: port %0d: post of %0d ns injected at %0d ns", p, stale_post_value[p], now_ns);
         @(posedge `PROBE_CLK_TX iff `PROBE_LEAVE(p));

@@ -146,6 +146,7 @@ module tb_slip_loop;
           item.r.launch_time = tx_time;
           item.r.length      = 11'(f.length);
           item.r.dropped     = f.drop;
+          item.r.epoch       = GROUP_EPOCH_W'(launched[p] * 7 + p + 1);
           item.due           = $realtime + 8.0 * $urandom_range(3, 12);
           reports.push_back(item);
           launched[p]++;
@@ -160,13 +161,24 @@ module tb_slip_loop;
 
   // sched side: ring writes, posts and reports
 
+  // A post carries the epoch of its port's last report, or zero before the first
+  // report after a reset or clear. The engine takes no report between a post's
+  // computation and its valid, so the check is made as the valid rises.
+  logic [GROUP_EPOCH_W-1:0] last_epoch [NUM_PORTS];
+  bit                       post_seen [NUM_PORTS];
+
   always @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
+      if (post_valid[p] && !post_seen[p] && running && post[p].epoch != last_epoch[p])
+        fail($sformatf("port %0d post for index %0d carries epoch %0d, its last report %0d", p,
+                       post[p].ring_index, post[p].epoch, last_epoch[p]));
+      post_seen[p] = post_valid[p];
       if (ring_wr_valid[p] && ring_wr_ready[p]) written[p]++;
       if (post_valid[p] && post_ready[p]) check_post(p, post[p]);
     end
     if (rep_valid && rep_ready) begin
       delivered[rep.port]++;
+      last_epoch[rep.port] = rep.epoch;
       void'(reports.pop_front());
     end
     for (int p = 0; p < NUM_PORTS; p++)
@@ -364,6 +376,7 @@ module tb_slip_loop;
       written[p] = 0;
       launched[p] = 0;
       delivered[p] = 0;
+      last_epoch[p] = '0;
       last_post[p] = -1;
       busy_until[p] = 0;
       pause_until[p] = hold;

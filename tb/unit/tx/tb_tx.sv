@@ -599,10 +599,14 @@ module tb_tx;
   end
 
   // launch reports
+  logic [GROUP_EPOCH_W-1:0] report_epoch [P] = '{default: '0};
+  logic [GROUP_EPOCH_W-1:0] old_epoch;
+
   always @(posedge clk_sched) begin
     if (rep_valid && rep_ready) begin
       frame_t f;
       int found;
+      report_epoch[rep.port] <= rep.epoch;
       found = -1;
       foreach (reports_expected[i])
         if (found < 0 && reports_expected[i].port == int'(rep.port)) found = i;
@@ -653,9 +657,10 @@ module tb_tx;
     while (longint'(tick) * 8 < ns) @(posedge clk_tx);
   endtask
 
+  // A post carries the group epoch of its port's last report, as the slip loop's do.
   task automatic send_post(input int port, input int index, input longint bound);
     @(posedge clk_sched);
-    post[port] <= '{ring_index: RING_PTR_W'(index), posted_time: bound};
+    post[port] <= '{ring_index: RING_PTR_W'(index), posted_time: bound, epoch: report_epoch[port]};
     post_valid[port] <= 1;
     @(posedge clk_sched);
     while (!post_ready[port]) @(posedge clk_sched);
@@ -850,7 +855,7 @@ module tb_tx;
     pause_valid[2] <= 0;
 
     @(posedge clk_sched);
-    post[2] <= '{ring_index: 9'd4, posted_time: 64'd110400};
+    post[2] <= '{ring_index: 9'd4, posted_time: 64'd110400, epoch: report_epoch[2]};
     post_valid[2] <= 1;
     @(posedge clk_sched);
     while (!post_ready[2]) @(posedge clk_sched);
@@ -952,7 +957,8 @@ module tb_tx;
     group_map = 8'b11_10_00_00;
 
     // Posts are ignored for the two entries after a dropped one, and the
-    // third takes its post again.
+    // third takes its post again. Its post is sent after the report of the
+    // second, because the end of port 2's dropping state steps its epoch.
     wait_until(388000);
     link_up[2] = 0;
     add_frame(2, 3, 390000, 0, f, 0, 32'h7200_0002, plain, 1, 0, 0);
@@ -966,7 +972,7 @@ module tb_tx;
     wait_until(397000);
     send_post(2, last_index - 2, 400400);
     send_post(2, last_index - 1, 410400);
-    wait_until(405000);
+    wait_until(412000);
     send_post(2, last_index, 420400);
 
     // A candidate's visible second entry blocks, not its watermark. Port 1's
@@ -1112,6 +1118,31 @@ module tb_tx;
     wait_until(715000);
     reg_access(0, 20'h01204, 0, rdata, error);
     if (rdata[3]) fail("port 2 still dropping after a dropped final entry");
+
+    // A post made before port 2's link drop reaches the planner after port 2
+    // has rejoined and port 0 has reported a frame in the new epoch. It carries
+    // the epoch from before the drop and must not hold port 0's frame at
+    // 726000, which no peer holds by the rule.
+    group_map = 8'b11_00_00_00;
+    old_epoch = report_epoch[0];
+    add_frame(0, 1, 725000, 725000, f, 0, 32'h7900_0001, plain, 0, 0);
+    add_frame(0, 1, 726000, 726000, f, 0, 32'h7900_0002, plain, 0, 0);
+    wait_written(0);
+    wait_until(716000);
+    link_up[2] = 0;
+    wait_until(717000);
+    link_up[2] = 1;
+    wait_until(725200);
+    @(posedge clk_sched);
+    post[0] <= '{ring_index: RING_PTR_W'(last_index), posted_time: 64'd728000, epoch: old_epoch};
+    post_valid[0] <= 1;
+    @(posedge clk_sched);
+    while (!post_ready[0]) @(posedge clk_sched);
+    post_valid[0] <= 0;
+    wait_until(727000);
+    if (report_epoch[0] == old_epoch) fail("port 0 reported no new epoch after port 2's drop and rejoin");
+    expect_launch("post from before a peer's drop and rejoin", 0, 32'h7900_0002, 726000);
+    group_map = 8'b11_10_00_00;
 
     // Frame lengths. Each chain of frames is held by its minimum gap, so every
     // launch follows from the wire time of the frame before. Port 0 runs at
