@@ -253,12 +253,12 @@ commit named in the README.
        ``planner_stale_post_zero_quanta`` (the last two with the bound of the
        first pause injected on port 0's head), each with the check that no
        frame leaves later than the model
-     - open. On the planner (c645128) f leaves at 410,008 and at 410,064, the
+     - fixed. On the planner (c645128) f leaves at 410,008 and at 410,064, the
        first cycle in which the drop counts, with 421,304 held on its head, and
-       the zero-quanta case passes. With the injected bound both first frames
-       leave at 451,200 instead of 420,176, because the planner has no group
-       epoch, and both stale-post scenarios are listed misses. Our slip loop
-       never posts a pause, so only the hook reaches it.
+       the zero-quanta case passes. With the group epoch on posts and reports
+       both first frames of the stale-post scenarios leave at 420,176, and
+       ``planner_rejoin_stale_post`` covers a post held across a peer's drop
+       and rejoin.
    * - C2
      - The MACs' copies of the time base drift from the planner's. A copy
        registered through three stages reads 3 cycles late, so a frame named

@@ -443,13 +443,73 @@ Epochs and posts
 
 The ring writes and ring credits carry the link epoch of the sched side, as in
 the registered links before the planner. The planner has no flush epoch (see
-above) and no group epoch. A post is a lower bound that the planner waits for
-only while it names the head and no port of the group is down, dropping or
-has dropped an entry in the last two leaves. A peer that goes down counts in
-the cycle its clear does, so a post made before a link drop never holds the
-head. A post made before a pause of zero quanta that ends an earlier pause is
-not caught, because that needs the group epoch, and our slip loop never posts
-a pause bound. That case is a listed miss.
+above), but every port's copy keeps a group epoch of 5 bits, and posts carry
+it. The epoch steps in the cycle after any port of the group has one of these
+events:
+
+- a link change, that is a drop, or the link up again after the bitmap sweep,
+- the end of the port's dropping state,
+- the start of a restart,
+- a pause request of zero quanta, or one that arrives while a pause runs or is
+  being taken, since either can end or shorten it.
+
+A pause request that finds no pause running only holds frames longer, so it
+leaves the epoch alone. The pause term is taken from the port's link word, one
+cycle before the planner takes the pause, so the epoch has stepped by the
+first decision that the shorter pause can release.
+
+Each port's copy steps its own count from the events of its group, and the
+ports of a group need not agree, because the slip loop learns a port's epoch
+only from that port's reports. Every launch report carries the port's epoch at
+the leave. The loop keeps the epoch of each port's last report, zero after a
+reset or a ring clear, and writes it into every post of that port. A tx reset
+sets every count back to 0, together with the loop's clear. A sched or mem
+flush leaves the counts running, and the restart steps them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Post field
+     - Bits
+     - Meaning
+   * - ``ring_index``
+     - 9
+     - ring index of the entry the post is for
+   * - ``posted_time``
+     - 64
+     - lower bound of the entry's launch, in ns, on the port's grid
+   * - ``epoch``
+     - 5
+     - group epoch of the port's last report before the post was made
+
+The planner uses a post only while it is current. A post is current when it
+arrives with the port's epoch and the port has reported in that epoch, and it
+stays current until the next step, which empties both post slots. After a step
+no post of the port can be current until its next leave has reported the new
+epoch, so the head ignores its post from the cycle after the step. On top of
+this, the head ignores its post while any port of the group is down or
+dropping, and for the two leaves after a dropped entry, as before. A peer that
+goes down counts in the cycle its clear does, so a post made before a link drop
+never holds the head.
+
+For example, in ``planner_stale_post_zero_quanta`` a post of 451,200 is held on
+port 0's first frame from 410,000, current in its epoch. Port 1's zero-quanta
+pause at 420,000 steps group 0's epoch, port 0's head ignores the post from the
+cycle in which that pause releases it, and both first frames leave together at
+420,176.
+
+The count wraps at 32. A post held in a slot never meets a wrap, because every
+step empties the slots. A post in flight is compared as it arrives, and it
+would be taken wrongly only if the group stepped 32 times between the report
+whose epoch it carries and its arrival while the port reported again after
+the last of those steps. The loop takes one report every 5 sched cycles when
+they queue, so the 36 reports that the tx side can hold (4 in each port's copy,
+4 in the collecting queue and 16 in the crossing FIFO) reach it within about
+2.3 us, one post included, and a post takes about 0.3 us to arrive. Of the
+step events, pause frames come fastest, and back to back on all four ports of
+a group (576 ns each) 32 of them take at least 4.6 us. Link changes, flushes
+and the ends of dropping states are microseconds apart.
 
 Planner message model
 ---------------------
@@ -750,11 +810,11 @@ at s = 400,000 ns. Port 1 receives a pause of 100 quanta whose frame ends at
 399,000 ns and a pause of 0 quanta whose frame ends at 420,000 ns. The RTL slip
 loop leaves rule 3 out, so its own post cannot carry the pause, and the
 ``stale_post`` hook holds a post of 451,200 ns on port 0's first frame from
-410,000. Both first frames must leave together at 420,176, the launch cycle the
-testbench records for the zero-quanta pause. The planner has no group epoch and
-waits for a post whenever no port of the group is down or dropping, so both
-leave at 451,200. The scenario is a listed miss, as is
-``review_zero_quanta_stale_post``, its form for the arbiter.
+410,000, and marks the port's epoch as reported there, so that the post is
+current when it is made. Both first frames must leave together at 420,176, the
+launch cycle the testbench records for the zero-quanta pause, which steps the
+group epoch. ``review_zero_quanta_stale_post`` is the same case timed for the
+arbiter.
 
 planner_link_drop_post
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -770,6 +830,29 @@ so that the port logs the drop at 410,064, 60 ns after f's s, and f waits for B
 until then. B is dropped, and f must leave at 410,064, the first launch cycle
 in which the drop counts, not at 421,304. ``review_link_drop_post`` is the same
 case with the drop logged at 409,992, before f's s.
+
+planner_rejoin_stale_post
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A post that outlives a link drop and rejoin, which only the group epoch
+catches, because the peer is neither down nor dropping by the time the frame
+is due and has dropped no entry. Ports 0 and 1 form a gigabit group. Port 1
+plays a set of one 60-byte frame every 50 us from 400,000 ns, so each of its
+entries is first of its set. Port 0 has one frame f at s = 504,000, which by
+the rule waits only for port 1's frame at 500,000 and leaves at its own s. The
+``stale_post`` hook holds a post of 530,000 on f from 410,000, current in its
+epoch. Port 1's link is down from 420,000 to 440,000, when none of its entries
+is due, and port 1 is dropping after the rejoin until its frame at 450,000
+leaves. The drop, the rejoin and the end of the dropping state each step the
+epoch, and f must leave at 504,000. An earlier form of the case dropped port
+1's entries while it was down, and then port 0 skipped the post for its two
+leaves after the drop whatever the epoch, so a copy without the epoch passed.
+
+The tx unit testbench has the same case with the post in flight: a post for
+port 0's frame at 726,000 that carries the epoch from before port 2's link
+drop reaches the planner after port 2 has rejoined and port 0 has reported a
+frame in the new epoch. The arrival compare must drop it. On a copy that
+keeps a post whatever its epoch, the frame leaves at 728,000, the post's bound.
 
 planner_copy_without_depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -789,9 +872,9 @@ the cycle the model names, by the time base less the output register.
 Planner scenario results
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The results below are from commit c645128. Each scenario was also run once on
-a copy of that commit's RTL with the fault in the third column, to see its
-checks fail.
+The results below are from commit c645128, except where a row names another.
+Each scenario was also run once on a copy of that commit's RTL with the fault
+in the third column, to see its checks fail.
 
 .. list-table::
    :header-rows: 1
@@ -821,9 +904,13 @@ checks fail.
      - the post FIFO and the post slots keep their posts across a restart
      - the frames after the reset leave up to 9.3 us late
    * - ``planner_stale_post_zero_quanta``
-     - fails, listed miss, 18 s
-     - none, the design itself
+     - passes, 4 frames, 22 s (3ea95dc)
+     - the planner ignores the group epoch of posts (3ea95dc)
      - both first frames leave at 451,200 instead of 420,176
+   * - ``planner_rejoin_stale_post``
+     - passes, 5 frames, 27 s (3ea95dc with the case's final form)
+     - as above
+     - f leaves at 530,000 instead of 504,000
    * - ``planner_link_drop_post``
      - passes, 3 departures, 16 s
      - a post holds its head while a peer is down or dropping
