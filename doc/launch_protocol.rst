@@ -654,6 +654,12 @@ What the planner models leave out
 - Link rejoin and the dropping state in the pipeline model. They can only make
   a port hold its peers again, which delays launches and leaves a post a valid
   bound.
+- How the slip loop learns the epoch. The pipeline model's loop tags a post
+  with the current epoch, while ours tags it with the epoch of the port's last
+  report, and the planner also ignores every post of a port that has not
+  reported since the last step (`Epochs and posts`_). That rule only ignores
+  more posts, and posts only hold frames. The wrap of the 5-bit count is not
+  modelled either.
 - The slip loop's own arithmetic, which ``slip_pipeline.m`` covers for the
   arbiter. The pipeline model's loop posts the rule's own prediction, which is
   later than the real loop's bound and the harder case for a stale post.
