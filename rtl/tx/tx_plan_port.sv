@@ -486,17 +486,21 @@ module tx_plan_port
   // only carry the epoch of one of our reports, so none is current after a
   // step until our next leave reports the new epoch.
   logic [GROUP_EPOCH_W-1:0] epoch;
-  logic                     epoch_reported;
+  logic                     epoch_reported, epoch_stepped;
 
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) begin
       epoch          <= '0;
       epoch_reported <= 1'b1;
-    end else if (epoch_step) begin
-      epoch          <= epoch + 1'b1;
-      epoch_reported <= 1'b0;
-    end else if (leave_q) begin
-      epoch_reported <= 1'b1;
+      epoch_stepped  <= 1'b0;
+    end else begin
+      epoch_stepped <= epoch_step;
+      if (epoch_step) begin
+        epoch          <= epoch + 1'b1;
+        epoch_reported <= 1'b0;
+      end else if (leave_q) begin
+        epoch_reported <= 1'b1;
+      end
     end
   end
 
@@ -527,8 +531,10 @@ module tx_plan_port
 
   // A post is kept only if it carries the current epoch, and a step empties
   // both slots, so a held post never outlives its epoch however far the count
-  // wraps.
-  assign post_current = post_tx.epoch == epoch && epoch_reported && !epoch_step;
+  // wraps. The slots are emptied a cycle after the step, which also takes a
+  // post kept in the step's own cycle, and the head ignores its post from the
+  // step on anyway.
+  assign post_current = post_tx.epoch == epoch && epoch_reported;
 
   always_ff @(posedge clk_tx or posedge rst_post) begin
     if (rst_post) begin
@@ -537,7 +543,7 @@ module tx_plan_port
       post_slot[1]    <= '0;
     end else begin
       for (int i = 0; i < 2; i++)
-        if ((leave_q && slot_match[i]) || epoch_step) post_slot_valid[i] <= 1'b0;
+        if ((leave_q && slot_match[i]) || epoch_stepped) post_slot_valid[i] <= 1'b0;
       if (post_pop && post_current) begin
         post_slot_valid[post_tx.ring_index[0]] <= 1'b1;
         post_slot[post_tx.ring_index[0]]       <= post_tx;
