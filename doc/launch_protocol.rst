@@ -910,11 +910,11 @@ in the third column, to see its checks fail.
      - the post FIFO and the post slots keep their posts across a restart
      - the frames after the reset leave up to 9.3 us late
    * - ``planner_stale_post_zero_quanta``
-     - passes, 4 frames, 22 s (3ea95dc)
-     - the planner ignores the group epoch of posts (3ea95dc)
+     - passes, 4 frames (39f7958)
+     - the planner ignores the group epoch of posts (a copy of 3ea95dc)
      - both first frames leave at 451,200 instead of 420,176
    * - ``planner_rejoin_stale_post``
-     - passes, 5 frames, 27 s (3ea95dc with the case's final form)
+     - passes, 5 frames (39f7958)
      - as above
      - f leaves at 530,000 instead of 504,000
    * - ``planner_link_drop_post``
