@@ -38,7 +38,7 @@ their inputs changes.
 The figures below come from commit 39b7b39 (unit testbenches and top-level scenarios were run on its
 branch commit cebe7bc, whose RTL it carries) unless a row names another run. The launch planner is
 built, with less logic since cebe7bc, and every domain reset now reaches its registers through local
-copies; no whole-device run of the planner design has routed yet (`runs/2026-12-23-tenth-place.md`),
+copies; no whole-device run of the planner design has routed yet (`runs/2026-12-23-eleventh-place.md`),
 so the routed figures are still those of b4c1552 (`runs/2026-12-22-eighth-place.md`). Release 1.0
 has not been made. Targets are the specification's and have not been eased.
 
@@ -50,10 +50,10 @@ has not been made. Targets are the specification's and have not been eased.
 | Lint of the whole design | clean | met |
 | Unit testbenches (common, host, mem, planner time copy, rx, sched, slip, tx) | pass | met, each from random power-up values on seeds 1 and 2 (cebe7bc, and 3f8b5c8 before it); the tx testbench also passed on seeds 3, 6 and 9 on ceaf885, before the reset copies |
 | Top-level `smoke` against the model, in CI | pass | met |
-| All top-level scenarios but the full-length ones | pass | 63 of 65 (64 and smoke) pass on cebe7bc and on 3f8b5c8; `review_zero_quanta_stale_post` and `planner_stale_post_zero_quanta` fail as listed in `tests/known_misses.tsv` (known issue 4). Six reset scenarios were retimed for the two-cycle reset copies (known issue 27) |
+| All top-level scenarios but the full-length ones | pass | met: 66 of 66 (65 and smoke) pass on 566f34b, with the group epoch on posts; `tests/known_misses.tsv` lists none. On f3cbefe, before the epoch, 63 of 65 passed with the two zero-quanta misses. Six reset scenarios were retimed for the two-cycle reset copies (known issue 27) |
 | Receive side at the top level | against the model, every counter read | met: `rx_classes_1000`, `rx_classes_100`, `rx_rules`, `rx_latency` and `rx_back_to_back` (four ports of back-to-back 64-byte frames for 1.008 ms, no count, rule hit or bin lost) pass (`runs/2026-12-22-receive-scenarios.md`) |
-| Closure review cases C1 to C5 and the planner's counterexamples | scenarios on the design | 8 `review_*` and 7 `planner_*` scenarios; 13 pass and the two zero-quanta cases are listed misses (known issue 4). Each planner scenario's check was seen to fail on a planted copy of the RTL (`doc/launch_protocol.rst`). C5 needs a routed run, which has not been made |
-| Full-length rate runs | line rate, frame for frame | the six short runs (`rate_64_4port` 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port`, `rate_69_4port_one_bank`, `rate_aligned_sets`, `rate_1024_streams_one_port`) match frame for frame on 737a5d3 and 77395ec, and `rate_quarter_second_69` matches frame for frame on 2ab0bc6 (1,404,496 departures, 5.62 M a second, 269.7 MB/s per channel, 2 h 38 min; `runs/2026-12-23-release-steps.md`). None has been run since the reset copies (ad93275) |
+| Closure review cases C1 to C5 and the planner's counterexamples | scenarios on the design | 8 `review_*` and 8 `planner_*` scenarios, all pass on 566f34b (`planner_rejoin_stale_post` is new). Each planner scenario's check was seen to fail on a planted copy of the RTL (`doc/launch_protocol.rst`). C5 needs a routed run, which has not been made |
+| Full-length rate runs | line rate, frame for frame | the six short runs (`rate_64_4port` 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port`, `rate_69_4port_one_bank`, `rate_aligned_sets`, `rate_1024_streams_one_port`) match frame for frame on f3cbefe (with the reset copies and the planner's logic cut), and `rate_quarter_second_69` matches frame for frame on f3cbefe in 3 h 2 min and on 2ab0bc6 (1,404,496 departures, 5.62 M a second, 269.7 MB/s per channel; `runs/2026-12-23-release-steps.md`). None has been run on the group epoch (566f34b) |
 | Line coverage of `rtl/` over the scenarios | 90 % | met: 94.7 % of 1,934 lines on 77395ec (94.5 % of 1,864 on 737a5d3); eight files below 90 % (known issue 18) |
 | Smoke on the synthesized netlist | pass | met: 119 of 119 departures on ad93275, with the reset copies (023491f and 737a5d3 too) |
 | Four-state run after reset (Icarus) | no unknown control output | met on ad93275 (0 unknown pin values), and on 737a5d3, 77395ec and a746d23 before it |
@@ -61,7 +61,7 @@ has not been made. Targets are the specification's and have not been eased.
 | Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 61,642 of 83,640 LUT cells (73 %), 52,147 FF, 181 of 208 EBR, 6 multipliers, 188 I/O (cebe7bc, packed, `runs/planner-logic-cut.md`); 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
 | Reset fan-out | no reset net above 1,200 flip-flops, each driven from its own unit | met: largest 621 (host), 3,369 before the copies (`tools/reset_fanout.py` after every synthesis, in CI) |
 | Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 187.3, 187.0 and 185.4 (8d3f34a, `runs/ooc-mem-links.md`), sched 128.8, 129.9 and 124.8 (5397f0a, `runs/ooc-sched-close.md`), slip loop 124.5 and 118.6, host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 148.7 and 148.5 (cebe7bc, `runs/planner-logic-cut.md`; 146.4 and 155.2 on ceaf885), one port's transmit side 161.5 on seed 2 (ceaf885) |
-| Whole-device place and route, every clock and hold | met on the committed seed and one other | not met: no run of the planner design has routed (ceaf885, 2ab0bc6 and ad93275 timing-driven and untimed runs stopped unrouted; ad93275 timing-driven seeds 1 and 2 at 14,041 and 16,896 overused wires after about 140 iterations and its untimed seed 1 at 5,517 after 157, `runs/2026-12-23-planner-place.md`, `runs/2026-12-23-tenth-place.md`). The last routed figures are b4c1552's untimed seeds 1 and 2 (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4, clk_sched 78.8 and 82.1, receive 95.0 to 118.2 MHz; clk_host and clk_ref met, no hold violation), and 5397f0a seed 2, untimed and before the planner, routes with clk_sched at 75.3 MHz (`runs/ooc-sched-close.md`) |
+| Whole-device place and route, every clock and hold | met on the committed seed and one other | not met: no run of the planner design has routed (ceaf885, 2ab0bc6, ad93275 and 57a0ca1 timing-driven and untimed runs stopped unrouted; 57a0ca1 static seed 1 timing-driven at 8,693 overused wires after 298 iterations and untimed at 4,144 after 283, both at the 3.5-hour limit, `runs/2026-12-23-eleventh-place.md`; ad93275 timing-driven seeds 1 and 2 at 14,041 and 16,896 overused wires after about 140 iterations and its untimed seed 1 at 5,517 after 157, `runs/2026-12-23-planner-place.md`, `runs/2026-12-23-tenth-place.md`). The last routed figures are b4c1552's untimed seeds 1 and 2 (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4, clk_sched 78.8 and 82.1, receive 95.0 to 118.2 MHz; clk_host and clk_ref met, no hold violation), and 5397f0a seed 2, untimed and before the planner, routes with clk_sched at 75.3 MHz (`runs/ooc-sched-close.md`) |
 | Crossing delays | every crossing within its bound, setup included | not met: last checked on b4c1552, 214 of 218 groups pass on seed 1 and 217 on seed 2 (the frame data write side misses its 7.5 ns bound by up to 0.42 ns, and on seed 1 the time valid level and one time base bit miss 8 ns into two receive ports). Not checked on the planner design, which has not routed |
 | Bitstream | built from the routed design | built by `ecppack` from b4c1552 seed 2, an untimed route (not committed); none from the planner design |
 | Launch planner (closure structure) | built, every clock met | built (fb3d1a5 to ceaf885): the arbiter and every port's launch state in one region, three-register links, lead of 7 cycles, time copies; every clock not met (no routed run) |
@@ -70,27 +70,25 @@ has not been made. Targets are the specification's and have not been eased.
 ## Known issues
 
 1. No whole-device run of the launch planner design has routed. The timing-driven runs of ceaf885
-   levelled out at about 6,500 overused wires, that of 2ab0bc6 at about 12,000 and those of ad93275
-   (reset copies) at 14,000 and 17,000; the untimed runs converge slowly and none finished within
-   three hours (`runs/2026-12-23-planner-place.md`, `runs/2026-12-23-tenth-place.md`). router2
-   weighs an arc's congestion by one minus the square of its criticality, so arcs on paths near each
-   clock's worst slack ignore congestion, and the placement gives it thousands of endpoints failing
-   by up to 8 ns (static placement of ad93275, seed 1, nextpnr's estimate: clk_tx 85.8, clk_mem
-   117.7, clk_sched 75.8, receive 77.2 to 101.6 MHz). What causes them, read from the placed
-   netlists with `tools/place_sta.py`: the design fills 75 % of the LUT cells, so the placer
-   fragments each unit; free placement puts both ends of a link wherever their other loads pull
-   them, so a synchronizer's last stage or a FIFO's write side lands tens of tiles from the logic it
-   feeds; and some single-cycle paths still cross regions (the slip loop's engine reads the fill of
-   each planner port's post FIFO, the memory channels' write-done stage feeds each controller, the
-   ring and pause FIFOs' write sides take their handshake from far away). The domain resets were the
-   largest such nets and now reach their registers through local copies. Every clock but clk_ref and
-   clk_host is therefore unmet. The last routed figures are those of b4c1552 before the planner
-   (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4, clk_sched 78.8 and 82.1, the receive clocks 95.0 to
-   118.2 MHz against 125, 133.33, 85 and 125).
+   levelled out at about 6,500 overused wires, those of ad93275 at 14,000 and 17,000, and those of
+   57a0ca1 at 8,693 (seed 1, 3.5 hours) and 8,145; the untimed run of 57a0ca1 levelled out at 4,144
+   after 283 iterations, so congestion, not only router2's criticality weighting, stops them
+   (`runs/2026-12-23-eleventh-place.md`). The design fills 73 % of the LUT cells but 91 to 93 % of
+   the slices, because 29,666 of its 52,147 flip-flops are fed from routing (link stages, copies,
+   synchronizers); b4c1552, which routed untimed, filled 88.4 % with 21,557 such flip-flops. Most
+   overuse lies in the transmit rows, where the planner (26,729 cells) and the four ports sit, and
+   each planner port copy of about 5,500 cells spreads 30 to 45 tiles, so its own single-cycle
+   paths run 10 to 15 ns by `tools/place_sta.py`. Placement estimates of 57a0ca1: static seed 1
+   clk_tx 83.5, clk_mem 113.4, clk_sched 82.5, receive 90.1 to 113.8 MHz; HeAP seed 1 97.7, 138.6,
+   102.0 and 113.8 to 143.5 MHz. Every clock but clk_ref and clk_host is therefore unmet, and what
+   limits it is the size of the transmit logic against its share of the die. The last routed
+   figures are those of b4c1552 before the planner (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4,
+   clk_sched 78.8 and 82.1, the receive clocks 95.0 to 118.2 MHz against 125, 133.33, 85 and 125).
 2. The launch planner is built (`doc/launch_protocol.rst`). It departs from its model-checked
    specification in two places: a flush holds the port's restart until every decision in flight has
-   left, so decided frames keep their data and reports and no flush epoch is carried, and posts
-   carry no group epoch (known issue 4). The planner's events count 6 cycles later than the
+   left, so decided frames keep their data and reports and no flush epoch is carried, and each
+   post carries the group epoch of its port's last report rather than the current one (known issue
+   4). The planner's events count 6 cycles later than the
    arbiter's (a pause 13 cycles after the port reads it, a link change 11 cycles after its in-band
    state). Out of context the planner reaches 148.7 and 148.5 MHz against 167 on cebe7bc (144.8 and
    148.5 on ad93275, 146.4 and 155.2 on ceaf885), limited by the late-data count's enable and the
@@ -107,14 +105,22 @@ has not been made. Targets are the specification's and have not been eased.
    clears the per-source request registers that both corners share in one cycle, and so do the
    loader's request and grant. The descriptor ready signal from memory and the flush level still
    enter the scheduler's logic directly. No routed delay of the new links has been measured.
-4. The launch planner, like the arbiter before it, keeps a post across a pause ended early by a
-   zero-quanta frame, because posts carry no group epoch. It waits for a post whenever no port of
-   the group is down, dropping or has just dropped an entry. Our slip loop never puts a pause into a
-   post, so only the bench's `stale_post` hook reaches this (`review_zero_quanta_stale_post` and
-   `planner_stale_post_zero_quanta`, listed misses, where both first frames leave at 451,200 instead
-   of 420,176). A post made before the slip loop has seen a dropped report can be later than the rule
-   for about one report round trip until the loop posts the entry again; posts are ignored after a
-   drop, so no frame is delayed.
+4. Posts carry a 5-bit group epoch (566f34b). The planner steps it on a link change, the end of a
+   dropping state, a restart, and a pause request that can end or shorten a pause, and the slip
+   loop learns it from each port's launch reports. A post is used only if it carries its port's
+   epoch and the port has reported since the last step, so after each group event a port's posts
+   are ignored, and its held posts dropped, until its next leave. The 32-step wrap is excluded by a
+   timing argument only (about 2.6 us of report and post latency against at least 4.6 us for 32
+   pause frames on four ports), which no model checks, and the Murphi pipeline model tags posts
+   with the current epoch rather than the last report's. Our slip loop never posts a pause bound,
+   so the zero-quanta cases are reached only through the `stale_post` hook, which marks the port's
+   epoch as reported when it injects. The tx unit testbench no longer exercises the two-leave skip
+   after a dropped entry on its own, because the epoch now ignores those posts first, and no test
+   tells the rejoin and end-of-dropping steps apart from the drop step. The step is an OR of the
+   four copies' events that reaches every copy's epoch register in one cycle; it is the worst
+   clk_tx path of the HeAP placement of the merged tree (13.2 ns estimated) and has not been
+   registered, because the pause term is taken one cycle early to step before the first decision
+   that a shorter pause releases.
 5. The design is larger than the unit estimates: 61,642 LUT cells, 52,147 flip-flops and 181 block
    RAMs (cebe7bc) against 50,300 LUTs and 132 block RAMs (20 EBR for the slip loop's four
    1,024-entry snoop FIFOs, 4 for per-stream stop limits). The transmit side, the memory unit and
@@ -225,7 +231,7 @@ has not been made. Targets are the specification's and have not been eased.
 27. Every domain reset but the host's reaches its registers through local two-register copies
     (doc/clocks_resets.rst, "Distribution"), so every register sees it two cycles after its
     `reset_sync`. Each `reset_sync` output still reaches every first stage of its domain's copies
-    (26 for tx) in one cycle as data. No routed run has measured that path, and in the static
+    (30 for tx) in one cycle as data. No routed run has measured that path, and in the static
     placement of ad93275 (seed 1) the distance estimate puts it at up to 11.0 ns for tx, 9.9 ns for
     mem and 10.7 ns for the time base, against 8, 7.5 and 8 ns. While a clock is stopped its
     registers keep their last values and enter reset two cycles after the clock runs again, within
@@ -245,6 +251,22 @@ has not been made. Targets are the specification's and have not been eased.
     (`runs/planner-logic-cut.md`). The seen bitmap's block RAM output has no output register (4.26 ns
     clock to output) and limited the planner's out-of-context seed 2 on ad93275 where it was
     placed far from its reader.
+30. The time base count reaches each of the five Gray registers of its crossings in one tx cycle
+    from the time base in the launch region, with no register stage between, while
+    `flow/floorplan.py` holds each Gray register with its destination. No routed run of the
+    planner design has measured this path.
+31. The host reset has no copies and reaches 621 registers, 116 of them on the host side of the
+    loader FIFOs in `mem_core`, so it runs from the bridge to the memory unit; no routed run has
+    measured it.
+32. On f3cbefe `flow/floorplan.py` counts the launch region at 90 %, above its 88 % limit, so a
+    run with regions stops before placement (known issue 28 gives why regions are not used). The
+    script also holds each port's line request sender in the memory region instead of beside its
+    port.
+33. The SDRAM margins as built (doc/budgets.rst) assume the same 4 ns output delay on the SDRAM
+    clock and command pins; no routed report has confirmed it.
+34. The time base's freeze count, digit sum and time-valid register are kept in one copy per phase
+    register and per planner copy (d63552a), equal by construction and checked equal only by a
+    simulation assertion in `tx_top`, which the unit and top-level runs exercise.
 
 ## Layout
 
