@@ -80,9 +80,11 @@ module tx_arbiter
   // once, in two slices. Every "greater" is written as the other key "less",
   // because synthesis builds > from the carry and an equality tree, and < from
   // the carry alone. A port's keys against its own head are never used.
-  localparam int EQ_SPLIT = LOW_W / 2;
+  localparam int EQ_SPLIT   = LOW_W / 2;
+  localparam int HIGH_SPLIT = LOW_W + SPLIT / 2;
 
-  logic [NUM_PORTS-1:0] next_gt_high [NUM_PORTS], next_eq_high [NUM_PORTS], next_gt_low [NUM_PORTS];
+  logic [NUM_PORTS-1:0] next_gt_high [NUM_PORTS], next_gt_low [NUM_PORTS];
+  logic [NUM_PORTS-1:0] next_eq_high [NUM_PORTS][2];
   logic [NUM_PORTS-1:0] head_lt_high [NUM_PORTS], head_eq_high [NUM_PORTS], head_lt_low [NUM_PORTS];
   logic [NUM_PORTS-1:0] head_eq_low  [NUM_PORTS][2];
   logic [2:0]           count_b [NUM_PORTS];
@@ -93,9 +95,10 @@ module tx_arbiter
     version_b <= version_a;
     for (int q = 0; q < NUM_PORTS; q++)
       for (int p = 0; p < NUM_PORTS; p++) begin
-        next_gt_high[q][p] <= q != p && head_a[p][KEY_W-1:LOW_W] <  next_a[q][KEY_W-1:LOW_W];
-        next_eq_high[q][p] <= q != p && next_a[q][KEY_W-1:LOW_W] == head_a[p][KEY_W-1:LOW_W];
-        next_gt_low[q][p]  <= q != p && head_a[p][LOW_W-1:0] < next_a[q][LOW_W-1:0];
+        next_gt_high[q][p]    <= q != p && head_a[p][KEY_W-1:LOW_W] <  next_a[q][KEY_W-1:LOW_W];
+        next_eq_high[q][0][p] <= q != p && next_a[q][HIGH_SPLIT-1:LOW_W] == head_a[p][HIGH_SPLIT-1:LOW_W];
+        next_eq_high[q][1][p] <= q != p && next_a[q][KEY_W-1:HIGH_SPLIT] == head_a[p][KEY_W-1:HIGH_SPLIT];
+        next_gt_low[q][p]     <= q != p && head_a[p][LOW_W-1:0] < next_a[q][LOW_W-1:0];
 
         // head of q against the head of p, kept for q < p only
         head_lt_high[q][p]  <= q < p && head_a[q][KEY_W-1:LOW_W] <  head_a[p][KEY_W-1:LOW_W];
@@ -119,7 +122,7 @@ module tx_arbiter
         logic below, same;
         below = head_lt_high[q][p] | (head_eq_high[q][p] & head_lt_low[q][p]);
         same  = head_eq_high[q][p] & head_eq_low[q][0][p] & head_eq_low[q][1][p];
-        next_above[q][p] = next_gt_high[q][p] | (next_eq_high[q][p] & next_gt_low[q][p]);
+        next_above[q][p] = next_gt_high[q][p] | (next_eq_high[q][0][p] & next_eq_high[q][1][p] & next_gt_low[q][p]);
         if (q < p)      head_above[q][p] = !below && !same;
         else if (q > p) head_above[q][p] = head_lt_high[p][q] | (head_eq_high[p][q] & head_lt_low[p][q]);
         else            head_above[q][p] = 1'b0;

@@ -194,25 +194,27 @@ module tx_plan_port
   end
 
   // A watermark applies once every entry that arrived before it has reached
-  // the head queue. Only the newest one waits.
-  logic              mark_waiting;
+  // the head queue. Only the newest one waits. Whether the pushes have
+  // caught up is registered from the counts of the next cycle, which keeps
+  // the subtraction off the watermark's enable.
+  logic              mark_waiting, mark_reached;
   logic [TIME_W-1:0] mark_value, watermark;
-  logic [PW-1:0]     mark_after, mark_distance;
-
-  assign mark_distance = pushed - mark_after;
+  logic [PW-1:0]     mark_after, mark_distance_next;
 
   always_ff @(posedge clk_tx or posedge rst_load) begin
     if (rst_load) begin
       mark_waiting <= 1'b0;
+      mark_reached <= 1'b1;
       mark_value   <= '0;
       mark_after   <= '0;
       watermark    <= '0;
     end else begin
+      mark_reached <= !mark_distance_next[PW-1];
       if (port_in.mark_valid) begin
         mark_waiting <= 1'b1;
         mark_value   <= port_in.mark;
         mark_after   <= arrived;
-      end else if (mark_waiting && !mark_distance[PW-1]) begin
+      end else if (mark_waiting && mark_reached) begin
         mark_waiting <= 1'b0;
         watermark    <= mark_value;
       end
@@ -245,6 +247,7 @@ module tx_plan_port
   logic         got_load, measured_valid, sized_valid;
   plan_entry_t  got, measured, sized;
 
+  assign mark_distance_next = pushed + PW'(sized_valid) - (port_in.mark_valid ? arrived : mark_after);
   assign fifo_pop = fifo_rd != fifo_wr && 3'(queue_count + loads_in_flight) < 3'(QUEUE_DEPTH);
 
   always_ff @(posedge clk_tx or posedge rst_load) begin
@@ -286,13 +289,18 @@ module tx_plan_port
   // Head queue. A leaving head is taken out one cycle after its leave, which
   // keeps the decision off the queue's wide enables. version_now counts head
   // changes from the leave on, version_keys from the shift on.
+  // The fill of an empty queue, a head change and the slot that the next
+  // entry loads into are registered from the count of the next cycle, so the
+  // count's adder stays off the queue's enables.
   logic [1:0] head_age;
-  logic       head_changed, version_step, drop_now;
+  logic       head_changed, version_step, drop_now, fills_empty;
+  logic [2:0] count_after;
+  logic [QUEUE_DEPTH-1:0] load_slot;
 
   assign leave        = launch || drop_now;
-  assign filled_empty = sized_valid && queue_count == 0;
-  assign head_changed = leave_q || filled_empty;
   assign version_step = leave || filled_empty;
+  assign count_after  = queue_count + 3'(sized_valid) - 3'(leave_q);
+  assign fills_empty  = measured_valid && count_after == 0;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
@@ -303,11 +311,18 @@ module tx_plan_port
       leave_q      <= 1'b0;
       launched_q   <= 1'b0;
       dropped_q    <= 1'b0;
+      filled_empty <= 1'b0;
+      head_changed <= 1'b0;
+      load_slot    <= '0;
     end else begin
       leave_q    <= leave;
       launched_q <= launch;
       dropped_q  <= drop_now;
-      queue_count <= queue_count + 3'(sized_valid) - 3'(leave_q);
+      queue_count  <= count_after;
+      filled_empty <= fills_empty;
+      head_changed <= leave || fills_empty;
+      for (int i = 0; i < QUEUE_DEPTH; i++)
+        load_slot[i] <= measured_valid && count_after - 3'(leave) == 3'(i);
       if (version_step) version_now <= version_now + 1'b1;
       if (head_changed) begin
         version_keys <= version_keys + 1'b1;
@@ -320,7 +335,7 @@ module tx_plan_port
 
   queue_entry_t queue_next [QUEUE_DEPTH];
   queue_entry_t sized_entry;
-  logic [2:0]   queue_fill;
+  logic [QUEUE_DEPTH-1:0] clear_match;
 
   // Copies of leave_q drive the shift, one for each slot that takes the
   // next one's entry.
@@ -332,16 +347,19 @@ module tx_plan_port
       else          queue_shift[i] <= leave;
   end
 
-  assign queue_fill  = queue_count - 3'(leave_q);
   assign sized_entry = '{sched_time: sized.sched_time, rank: sized.rank, stream: sized.stream,
                          flags: sized.flags, ring_index: sized.ring_index, drop: push_drop};
 
+  // A clear comes only with leave_q, and so with the shift, so each slot
+  // matches the entry it shifts in against the head without the shift's
+  // select in front of the compare.
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      queue_next[i] = (i < QUEUE_DEPTH - 1 && queue_shift[i]) ? queue[i+1] : queue[i];
+      clear_match[i] = (i < QUEUE_DEPTH - 1 ? queue[i+1].stream : queue[i].stream) == clear_stream;
+      queue_next[i]  = (i < QUEUE_DEPTH - 1 && queue_shift[i]) ? queue[i+1] : queue[i];
       if (!up) queue_next[i].drop = 1'b1;
-      else if (clear_valid && queue_next[i].stream == clear_stream) queue_next[i].drop = 1'b0;
-      if (sized_valid && 3'(i) == queue_fill) queue_next[i] = sized_entry;
+      else if (clear_valid && clear_match[i]) queue_next[i].drop = 1'b0;
+      if (load_slot[i]) queue_next[i] = sized_entry;
     end
   end
 
@@ -380,10 +398,8 @@ module tx_plan_port
   /* verilator lint_off UNUSEDSIGNAL */
   queue_entry_t head;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic         head_valid;
 
-  assign head       = queue[0];
-  assign head_valid = queue_count != 0;
+  assign head = queue[0];
 
   // Streams seen on the port, from the first entry that leaves until the
   // entry flagged final leaves. When the link comes back, the seen streams are
@@ -528,9 +544,15 @@ module tx_plan_port
   // exactly as the time base, held for the three cycles after a load, and
   // cleared only by rst_time. Each copy has a keep block of its own, because
   // synthesis merges the four ports' copies otherwise.
-  logic [1:0]        decide_hold;
-  logic [TICK_W-1:0] decide_tick, far_tick;
-  logic [TIME_W-1:0] decide_time, decide_far;
+  // The upper bits of each counter step from a copy incremented in the
+  // cycle before. It is valid again one cycle after the upper bits change,
+  // and their next step is at least 16 cycles or a load hold later.
+  localparam int TICK_SPLIT = 4;
+
+  logic [1:0]                 decide_hold;
+  logic [TICK_W-1:0]          decide_tick, far_tick;
+  logic [TICK_W-1:TICK_SPLIT] decide_tick_up, far_tick_up;
+  logic [TIME_W-1:0]          decide_time, decide_far;
 
   (* keep *) always_ff @(posedge clk_tx or posedge rst_time_local)
     if (rst_time_local)        decide_hold <= 2'd3;
@@ -540,12 +562,18 @@ module tx_plan_port
   (* keep *) always_ff @(posedge clk_tx or posedge rst_time_local)
     if (rst_time_local)        decide_tick <= DECIDE_START;
     else if (time_load)        decide_tick <= decide_load;
-    else if (decide_hold == 0) decide_tick <= decide_tick + 1'b1;
+    else if (decide_hold == 0) decide_tick <= {&decide_tick[TICK_SPLIT-1:0] ? decide_tick_up : decide_tick[TICK_W-1:TICK_SPLIT],
+                                               decide_tick[TICK_SPLIT-1:0] + 1'b1};
+
+  (* keep *) always_ff @(posedge clk_tx) decide_tick_up <= decide_tick[TICK_W-1:TICK_SPLIT] + 1'b1;
 
   (* keep *) always_ff @(posedge clk_tx or posedge rst_time_local)
     if (rst_time_local)        far_tick <= FAR_START;
     else if (time_load)        far_tick <= far_load;
-    else if (decide_hold == 0) far_tick <= far_tick + 1'b1;
+    else if (decide_hold == 0) far_tick <= {&far_tick[TICK_SPLIT-1:0] ? far_tick_up : far_tick[TICK_W-1:TICK_SPLIT],
+                                            far_tick[TICK_SPLIT-1:0] + 1'b1};
+
+  (* keep *) always_ff @(posedge clk_tx) far_tick_up <= far_tick[TICK_W-1:TICK_SPLIT] + 1'b1;
 
   assign decide_time = {decide_tick, 3'b000};
   assign decide_far  = {far_tick, 3'b000};
@@ -555,6 +583,13 @@ module tx_plan_port
   logic [12:0]       head_wire, head_wire_gap;
   logic [TIME_W-1:0] last_end, gap_end;
   logic [TIME_W-1:0] decide_time_q, end_before, gap_before, last_end_q, leave_time, leave_time_q;
+
+  // The sums are split at END_SPLIT. The lower part adds the units, and its
+  // carry picks the upper bits of decide_time_q or their copy plus one.
+  localparam int END_SPLIT = 19;
+
+  logic [TIME_W-1:END_SPLIT] decide_upper_up;
+  logic [END_SPLIT-3:0]      end_lower, gap_lower;
 
   // Durations are registered from the head, which is steady long before a launch.
   // The byte counts with preamble and gap are summed before the LUT RAM, which
@@ -566,14 +601,20 @@ module tx_plan_port
   // 8 ns. The ends of a launch are summed from decide_time_q, which always
   // equals the next decision time of the cycle before less 8 ns, so the sums
   // carry in one more unit.
+  assign end_lower = {1'b0, decide_time_q[END_SPLIT-1:3]} + (END_SPLIT-2)'(end_units) + 1'b1;
+  assign gap_lower = {1'b0, decide_time_q[END_SPLIT-1:3]} + (END_SPLIT-2)'(gap_units) + 1'b1;
+
   always_ff @(posedge clk_tx) begin
     duration_units <= gigabit ? 15'(head_wire) : (15'(head_wire) << 3) + (15'(head_wire) << 1);
     span_units     <= gigabit ? 15'(head_wire_gap) : (15'(head_wire_gap) << 3) + (15'(head_wire_gap) << 1);
     end_units      <= duration_units;
     gap_units      <= span_units;
-    end_before     <= {decide_time_q[TIME_W-1:3] + (TIME_W-3)'(end_units) + 1'b1, 3'b000};
-    gap_before     <= {decide_time_q[TIME_W-1:3] + (TIME_W-3)'(gap_units) + 1'b1, 3'b000};
+    end_before     <= {end_lower[END_SPLIT-3] ? decide_upper_up : decide_time_q[TIME_W-1:END_SPLIT],
+                       end_lower[END_SPLIT-4:0], 3'b000};
+    gap_before     <= {gap_lower[END_SPLIT-3] ? decide_upper_up : decide_time_q[TIME_W-1:END_SPLIT],
+                       gap_lower[END_SPLIT-4:0], 3'b000};
     decide_time_q  <= decide_time;
+    decide_upper_up <= decide_time[TIME_W-1:END_SPLIT] + 1'b1;
     leave_time_q   <= leave_time;
   end
 
@@ -608,6 +649,13 @@ module tx_plan_port
   logic [15:0]       pause_length;
   logic [28:0]       pause_ns;
 
+  // The end is summed over the lower 32 bits, and the carry picks the upper
+  // half of the start or a copy of it plus one, made when the start was taken.
+  logic [TIME_W-1:32] pause_start_up, pause_decide_up;
+  logic [32:0]        pause_lower;
+
+  assign pause_lower = {1'b0, pause_after_frame ? pause_start[31:0] : pause_decide[31:0]} + 33'(pause_ns);
+
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) begin
       pause_arrive        <= 1'b0;
@@ -622,6 +670,8 @@ module tx_plan_port
       pause_after_frame   <= 1'b0;
       pause_start         <= '0;
       pause_decide        <= '0;
+      pause_start_up      <= 32'd1;
+      pause_decide_up     <= 32'd1;
       pause_end           <= '0;
       pause_event         <= 1'b0;
     end else begin
@@ -637,43 +687,44 @@ module tx_plan_port
         pause_length_zero <= pause_take_zero;
       end
       if (pause_pending[0]) begin
-        pause_start  <= last_end;
-        pause_decide <= decide_time;
-        pause_ns     <= gigabit ? 29'(pause_length) << 9 : (29'(pause_length) << 12) + (29'(pause_length) << 10);
+        pause_start     <= last_end;
+        pause_decide    <= decide_time;
+        pause_start_up  <= last_end[TIME_W-1:32] + 1'b1;
+        pause_decide_up <= decide_time[TIME_W-1:32] + 1'b1;
+        pause_ns        <= gigabit ? 29'(pause_length) << 9 : (29'(pause_length) << 12) + (29'(pause_length) << 10);
       end
       if (pause_pending[1]) pause_after_frame <= pause_decide < pause_start;
       if (!time_valid) pause_end <= '0;
-      else if (pause_pending[2]) pause_end <= (pause_after_frame ? pause_start : pause_decide) + TIME_W'(pause_ns);
+      else if (pause_pending[2])
+        pause_end <= {pause_lower[32] ? (pause_after_frame ? pause_start_up : pause_decide_up)
+                                      : (pause_after_frame ? pause_start[TIME_W-1:32] : pause_decide[TIME_W-1:32]),
+                      pause_lower[31:0]};
     end
   end
 
   // pipelined compares against the decision time
-  logic head_due, gap_due, pause_due, posted_due, gap_sets_start, gap_after_pause;
+  logic pause_due, posted_due, gap_sets_start, gap_after_pause;
 
-  tx_time_le due_head   (.clk(clk_tx), .a(head.sched_time), .b(decide_far), .le(head_due));
-  tx_time_le due_gap    (.clk(clk_tx), .a(gap_end),         .b(decide_far), .le(gap_due));
-  tx_time_le due_pause  (.clk(clk_tx), .a(pause_end),       .b(decide_far), .le(pause_due));
-  tx_time_le due_posted (.clk(clk_tx), .a(head_posted),     .b(decide_far), .le(posted_due));
-  tx_time_le gap_head   (.clk(clk_tx), .a(gap_end),         .b(head.sched_time), .le(gap_sets_start));
-  tx_time_le gap_pause  (.clk(clk_tx), .a(gap_end),         .b(pause_end),       .le(gap_after_pause));
+  logic head_due_next, gap_due_next, pause_due_next;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tx_time_le due_head   (.clk(clk_tx), .a(head.sched_time), .b(decide_far), .le(), .le_next(head_due_next));
+  tx_time_le due_gap    (.clk(clk_tx), .a(gap_end),         .b(decide_far), .le(), .le_next(gap_due_next));
+  tx_time_le due_pause  (.clk(clk_tx), .a(pause_end),       .b(decide_far), .le(pause_due), .le_next(pause_due_next));
+  tx_time_le due_posted (.clk(clk_tx), .a(head_posted),     .b(decide_far), .le(posted_due), .le_next());
+  tx_time_le gap_head   (.clk(clk_tx), .a(gap_end),         .b(head.sched_time), .le(gap_sets_start), .le_next());
+  tx_time_le gap_pause  (.clk(clk_tx), .a(gap_end),         .b(pause_end),       .le(gap_after_pause), .le_next());
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // The pending cycles cover the start, the end and its compare, and hold the
   // port meanwhile. A pause of zero quanta ends any running pause at once, so
-  // it releases the port in those cycles instead. Both are registered from the
-  // cycle before.
-  logic pause_busy, pause_zero, pause_ok;
+  // it releases the port in those cycles instead. This is the state of the
+  // next cycle, which the due test registers.
+  logic pause_busy_next, pause_zero_next, pause_ok_next;
 
-  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
-    if (rst_tx_local) begin
-      pause_busy <= 1'b0;
-      pause_zero <= 1'b1;
-    end else begin
-      pause_busy <= pause_arrive || pause_take || pause_pending != 4'd0;
-      pause_zero <= pause_arrive ? pause_arrive_quanta == 16'd0 : pause_take ? pause_take_zero : pause_length_zero;
-    end
-  end
-
-  assign pause_ok = pause_busy ? pause_zero : pause_due;
+  assign pause_busy_next = pause_arrive || pause_take || pause_pending != 4'd0;
+  assign pause_zero_next = pause_arrive ? pause_arrive_quanta == 16'd0 : pause_take ? pause_take_zero : pause_length_zero;
+  assign pause_ok_next   = pause_busy_next ? pause_zero_next : pause_due_next;
 
   // Reports wait in a queue of four until the collecting turn visits the port.
   // One launch can be decided while the count is registered, so two entries
@@ -686,32 +737,50 @@ module tx_plan_port
   logic [2:0]     report_count;
   logic           report_free;
 
-  assign rep_valid = report_count != 3'd0;
+  // rep_valid is registered from the next count, as the collecting turn
+  // reads it from the far side of the planner.
+  logic report_any;
+
+  assign rep_valid = report_any;
 
   // Whether the head is due is registered a cycle ahead from compares against
   // the next decision time, and held off in the cycle after a leave. Whether
   // the port is up and the head is sent rather than dropped is registered from
   // the next state of the link and the queue. The arbiter forms the candidate
   // and the dropping state from these registers and its own.
-  logic due, due_q, head_dropping, head_sent, dropping;
+  // The timers' part of the due test, which the late count shares, is
+  // registered from the next state of its terms.
+  logic due, due_q, head_dropping, head_sent, dropping, timers_due;
+
+  always_ff @(posedge clk_tx or posedge rst_port) begin
+    if (rst_port) timers_due <= 1'b0;
+    else          timers_due <= count_after != 0 && !head_changed && head_age[1] && head_due_next && gap_due_next
+                                && pause_ok_next;
+  end
 
   assign head_dropping = head.drop && head_seen && !head.flags[FLAG_FIRST];
-  assign due = head_valid && head_age == 2'd3 && head_due && gap_due && pause_ok
-               && next_on_grid && data_ready && report_free && !leave_q;
+  assign due = timers_due && next_on_grid && data_ready && report_free && !leave_q;
+
+  // The seen bit comes straight from the block RAM, late in the cycle, so
+  // both outcomes of the sent test are registered and the registered seen
+  // bit picks between them.
+  logic sent_if_seen, sent_if_unseen;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
-      due_q        <= 1'b0;
-      head_sent    <= 1'b0;
-      leave_recent <= 1'b0;
+      due_q          <= 1'b0;
+      sent_if_seen   <= 1'b0;
+      sent_if_unseen <= 1'b0;
+      leave_recent   <= 1'b0;
     end else begin
-      due_q        <= due && !leave;
-      head_sent    <= up_next
-                      && !(queue_next[0].drop && seen_read && !queue_next[0].flags[FLAG_FIRST]);
-      leave_recent <= leave || leave_q;
+      due_q          <= due && !leave;
+      sent_if_seen   <= up_next && !(queue_next[0].drop && !queue_next[0].flags[FLAG_FIRST]);
+      sent_if_unseen <= up_next;
+      leave_recent   <= leave || leave_q;
     end
   end
 
+  assign head_sent     = head_seen ? sent_if_seen : sent_if_unseen;
   assign drop_ready    = due_q && !head_sent;
   assign drop_now      = drop_ready && !launch;
   assign due_sent      = due_q && head_sent;
@@ -738,8 +807,7 @@ module tx_plan_port
       late_event <= 1'b0;
       if (head_changed) begin
         late_counted <= 1'b0;
-      end else if (head_valid && head_age == 2'd3 && head_due && gap_due && pause_ok
-                   && up && !head_dropping && !data_ready && !late_counted) begin
+      end else if (timers_due && up && !head_dropping && !data_ready && !late_counted) begin
         late_counted <= 1'b1;
         late_event   <= 1'b1;
       end
@@ -769,10 +837,15 @@ module tx_plan_port
 
   assign report_head_next = report_head + 2'(rep_valid && rep_ready);
 
+  // The head register is marked keep. Synthesis otherwise takes the bypass
+  // for a transparent read and registers the read address instead, which
+  // puts the LUT RAM read on the planner's collecting path.
   always_ff @(posedge clk_tx) begin
     if (leave_q) report_queue[report_tail] <= report_new;
-    rep <= leave_q && report_tail == report_head_next ? report_new : report_queue[report_head_next];
   end
+
+  (* keep *) always_ff @(posedge clk_tx)
+    rep <= leave_q && report_tail == report_head_next ? report_new : report_queue[report_head_next];
 
   // Reports take the tx reset only. Every decision reaches the port, which
   // sends a launched frame before it restarts, so each decision keeps its report.
@@ -781,6 +854,7 @@ module tx_plan_port
       report_head     <= '0;
       report_tail     <= '0;
       report_count    <= '0;
+      report_any      <= 1'b0;
       report_free     <= 1'b1;
       sent_event      <= 1'b0;
       sent_bytes      <= '0;
@@ -790,6 +864,7 @@ module tx_plan_port
       if (rep_valid && rep_ready) report_head <= report_head + 1'b1;
       if (leave_q) report_tail <= report_tail + 1'b1;
       report_count <= report_count + 3'(leave_q) - 3'(rep_valid && rep_ready);
+      report_any   <= report_count + 3'(leave_q) - 3'(rep_valid && rep_ready) != 3'd0;
       report_free  <= report_count + 3'(leave_q) - 3'(rep_valid && rep_ready) <= 3'(REPORT_DEPTH - 2);
       sent_event      <= launched_q;
       sent_bytes      <= head_size.wire_bytes;

@@ -3,7 +3,8 @@ module tx_time_le (
   input  logic        clk,
   input  logic [63:0] a,
   input  logic [63:0] b,
-  output logic        le
+  output logic        le,
+  output logic        le_next
 );
 
   logic high_lt, high_eq, low_le;
@@ -14,7 +15,9 @@ module tx_time_le (
     high_lt <= a[63:32] < b[63:32];
     high_eq <= a[63:32] == b[63:32];
     low_le  <= !(b[31:0] < a[31:0]);
-    le      <= high_lt || (high_eq && low_le);
+    le      <= le_next;
   end
+
+  assign le_next = high_lt || (high_eq && low_le);
 
 endmodule
