@@ -153,9 +153,21 @@ module tb_port_equiv;
     post <= '{ring_index: RING_PTR_W'($urandom_range(511)), posted_time: {now + $urandom_range(30), 3'(0)}};
   end
 
-  // compare every output just before each tx edge
+  // Compare every output just before each tx edge. The report word is
+  // compared only while it is valid, as the collecting turn takes no other.
+  outputs_t after_seen, before_seen;
+
+  always_comb begin
+    after_seen  = after_out;
+    before_seen = before_out;
+    if (!before_out.rep_valid) begin
+      after_seen.rep  = '0;
+      before_seen.rep = '0;
+    end
+  end
+
   always @(negedge clk_tx) begin
-    if (after_out !== before_out) begin
+    if (after_seen !== before_seen) begin
       mismatches++;
       if (mismatches <= 5) $display("mismatch at cycle %0d: after %h before %h", cycles, after_out, before_out);
     end

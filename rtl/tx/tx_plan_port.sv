@@ -644,17 +644,28 @@ module tx_plan_port
   logic              pause_arrive, pause_take, pause_take_zero, pause_length_zero;
   logic [15:0]       pause_arrive_quanta, pause_take_quanta;
   logic [3:0]        pause_pending;
-  logic              pause_after_frame;
+  logic              after_upper_less, after_upper_equal, after_lower_less, pause_after_frame;
   logic [TIME_W-1:0] pause_start, pause_end, pause_decide;
   logic [15:0]       pause_length;
   logic [28:0]       pause_ns;
 
-  // The end is summed over the lower 32 bits, and the carry picks the upper
-  // half of the start or a copy of it plus one, made when the start was taken.
-  logic [TIME_W-1:32] pause_start_up, pause_decide_up;
-  logic [32:0]        pause_lower;
+  // The end is summed from both starts over the lower PAUSE_SPLIT bits, and
+  // each carry picks the upper bits or a copy of them plus one, made when the
+  // start was taken. The start is compared with the decision time in halves,
+  // and the comparison picks between the two sums only at the end.
+  localparam int PAUSE_SPLIT = 44;
 
-  assign pause_lower = {1'b0, pause_after_frame ? pause_start[31:0] : pause_decide[31:0]} + 33'(pause_ns);
+  logic [TIME_W-1:PAUSE_SPLIT] pause_start_up, pause_decide_up;
+  logic [PAUSE_SPLIT:0]        after_lower, decide_lower;
+  logic [TIME_W-1:0]           end_after_frame, end_after_decide;
+
+  assign pause_after_frame = after_upper_less || (after_upper_equal && after_lower_less);
+  assign after_lower       = {1'b0, pause_start[PAUSE_SPLIT-1:0]} + (PAUSE_SPLIT+1)'(pause_ns);
+  assign decide_lower      = {1'b0, pause_decide[PAUSE_SPLIT-1:0]} + (PAUSE_SPLIT+1)'(pause_ns);
+  assign end_after_frame   = {after_lower[PAUSE_SPLIT] ? pause_start_up : pause_start[TIME_W-1:PAUSE_SPLIT],
+                              after_lower[PAUSE_SPLIT-1:0]};
+  assign end_after_decide  = {decide_lower[PAUSE_SPLIT] ? pause_decide_up : pause_decide[TIME_W-1:PAUSE_SPLIT],
+                              decide_lower[PAUSE_SPLIT-1:0]};
 
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) begin
@@ -667,11 +678,13 @@ module tx_plan_port
       pause_pending       <= '0;
       pause_length        <= '0;
       pause_ns            <= '0;
-      pause_after_frame   <= 1'b0;
+      after_upper_less    <= 1'b0;
+      after_upper_equal   <= 1'b0;
+      after_lower_less    <= 1'b0;
       pause_start         <= '0;
       pause_decide        <= '0;
-      pause_start_up      <= 32'd1;
-      pause_decide_up     <= 32'd1;
+      pause_start_up      <= (TIME_W-PAUSE_SPLIT)'(1);
+      pause_decide_up     <= (TIME_W-PAUSE_SPLIT)'(1);
       pause_end           <= '0;
       pause_event         <= 1'b0;
     end else begin
@@ -689,16 +702,17 @@ module tx_plan_port
       if (pause_pending[0]) begin
         pause_start     <= last_end;
         pause_decide    <= decide_time;
-        pause_start_up  <= last_end[TIME_W-1:32] + 1'b1;
-        pause_decide_up <= decide_time[TIME_W-1:32] + 1'b1;
+        pause_start_up  <= last_end[TIME_W-1:PAUSE_SPLIT] + 1'b1;
+        pause_decide_up <= decide_time[TIME_W-1:PAUSE_SPLIT] + 1'b1;
         pause_ns        <= gigabit ? 29'(pause_length) << 9 : (29'(pause_length) << 12) + (29'(pause_length) << 10);
       end
-      if (pause_pending[1]) pause_after_frame <= pause_decide < pause_start;
+      if (pause_pending[1]) begin
+        after_upper_less  <= pause_decide[TIME_W-1:32] < pause_start[TIME_W-1:32];
+        after_upper_equal <= pause_decide[TIME_W-1:32] == pause_start[TIME_W-1:32];
+        after_lower_less  <= pause_decide[31:0] < pause_start[31:0];
+      end
       if (!time_valid) pause_end <= '0;
-      else if (pause_pending[2])
-        pause_end <= {pause_lower[32] ? (pause_after_frame ? pause_start_up : pause_decide_up)
-                                      : (pause_after_frame ? pause_start[TIME_W-1:32] : pause_decide[TIME_W-1:32]),
-                      pause_lower[31:0]};
+      else if (pause_pending[2]) pause_end <= pause_after_frame ? end_after_frame : end_after_decide;
     end
   end
 
@@ -733,7 +747,7 @@ module tx_plan_port
 
   launch_report_t report_queue [REPORT_DEPTH];
   launch_report_t report_new;
-  logic [1:0]     report_head, report_tail;
+  logic [1:0]     report_tail;
   logic [2:0]     report_count;
   logic           report_free;
 
@@ -749,14 +763,24 @@ module tx_plan_port
   // the next state of the link and the queue. The arbiter forms the candidate
   // and the dropping state from these registers and its own.
   // The timers' part of the due test, which the late count shares, is
-  // registered from the next state of its terms.
+  // registered from the next state of its terms, in one register beside
+  // each compare.
   logic due, due_q, head_dropping, head_sent, dropping, timers_due;
+  logic head_timer_due, gap_timer_due, pause_timer_ok;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
-    if (rst_port) timers_due <= 1'b0;
-    else          timers_due <= count_after != 0 && !head_changed && head_age[1] && head_due_next && gap_due_next
-                                && pause_ok_next;
+    if (rst_port) begin
+      head_timer_due <= 1'b0;
+      gap_timer_due  <= 1'b0;
+      pause_timer_ok <= 1'b0;
+    end else begin
+      head_timer_due <= count_after != 0 && !head_changed && head_age[1] && head_due_next;
+      gap_timer_due  <= gap_due_next;
+      pause_timer_ok <= pause_ok_next;
+    end
   end
+
+  assign timers_due = head_timer_due && gap_timer_due && pause_timer_ok;
 
   assign head_dropping = head.drop && head_seen && !head.flags[FLAG_FIRST];
   assign due = timers_due && next_on_grid && data_ready && report_free && !leave_q;
@@ -832,26 +856,30 @@ module tx_plan_port
 
   // The report at the head is held in a register, so the collecting turn
   // selects among registers. A report written where the head will be next
-  // goes straight into it.
-  logic [1:0] report_head_next;
+  // goes straight into it. The register reads only the entry after the head,
+  // from an index of its own, and holds while nothing moves, so the LUT RAM
+  // read starts from a register and the grant only picks the result. While
+  // the queue is empty rep may hold an older report than the head slot, which
+  // is never collected, as rep_valid is low.
+  logic       report_pop, report_bypass;
+  logic [1:0] report_after;
+  logic [2:0] report_count_next;
 
-  assign report_head_next = report_head + 2'(rep_valid && rep_ready);
+  assign report_pop        = rep_valid && rep_ready;
+  assign report_count_next = report_count + 3'(leave_q) - 3'(report_pop);
+  assign report_bypass     = leave_q && 2'(report_count) - 2'(report_pop) == 2'd0;
 
-  // The head register is marked keep. Synthesis otherwise takes the bypass
-  // for a transparent read and registers the read address instead, which
-  // puts the LUT RAM read on the planner's collecting path.
   always_ff @(posedge clk_tx) begin
     if (leave_q) report_queue[report_tail] <= report_new;
+    if (report_bypass)   rep <= report_new;
+    else if (report_pop) rep <= report_queue[report_after];
   end
-
-  (* keep *) always_ff @(posedge clk_tx)
-    rep <= leave_q && report_tail == report_head_next ? report_new : report_queue[report_head_next];
 
   // Reports take the tx reset only. Every decision reaches the port, which
   // sends a launched frame before it restarts, so each decision keeps its report.
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) begin
-      report_head     <= '0;
+      report_after    <= 2'd1;
       report_tail     <= '0;
       report_count    <= '0;
       report_any      <= 1'b0;
@@ -861,11 +889,11 @@ module tx_plan_port
       short_gap_event <= 1'b0;
       dropped_event   <= 1'b0;
     end else begin
-      if (rep_valid && rep_ready) report_head <= report_head + 1'b1;
+      if (report_pop) report_after <= report_after + 1'b1;
       if (leave_q) report_tail <= report_tail + 1'b1;
-      report_count <= report_count + 3'(leave_q) - 3'(rep_valid && rep_ready);
-      report_any   <= report_count + 3'(leave_q) - 3'(rep_valid && rep_ready) != 3'd0;
-      report_free  <= report_count + 3'(leave_q) - 3'(rep_valid && rep_ready) <= 3'(REPORT_DEPTH - 2);
+      report_count <= report_count_next;
+      report_any   <= report_count_next != 3'd0;
+      report_free  <= report_count_next <= 3'(REPORT_DEPTH - 2);
       sent_event      <= launched_q;
       sent_bytes      <= head_size.wire_bytes;
       short_gap_event <= launched_q && short_gap;
