@@ -163,13 +163,18 @@ module tx_arbiter
     for (int q = 0; q < NUM_PORTS; q++)
       ahead[q] = version_now[q] + 3'(version_step[q]) - version_b[q];
 
+  // launched has a keep block of its own, because synthesis otherwise
+  // merges it with the ports' copies below and the decision loop then runs
+  // through a register placed among a port's 64-bit selects.
+  (* keep *) always_ff @(posedge clk or posedge rst_local)
+    if (rst_local) launched <= '0;
+    else           launched <= launch;
+
   always_ff @(posedge clk or posedge rst_local) begin
     if (rst_local) begin
-      launched <= '0;
-      moved0   <= '0;
-      moved1   <= '0;
+      moved0 <= '0;
+      moved1 <= '0;
     end else begin
-      launched <= launch;
       for (int q = 0; q < NUM_PORTS; q++) begin
         moved0[q] <= !launch[q] && ahead[q] == 3'd0;
         moved1[q] <= launch[q] ? ahead[q] == 3'd0 : ahead[q] == 3'd1;

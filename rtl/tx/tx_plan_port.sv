@@ -786,9 +786,13 @@ module tx_plan_port
   assign due = timers_due && next_on_grid && data_ready && report_free && !leave_q;
 
   // The seen bit comes straight from the block RAM, late in the cycle, so
-  // both outcomes of the sent test are registered and the registered seen
-  // bit picks between them.
+  // both outcomes of the sent test are registered and a registered copy of
+  // the seen bit, kept apart from head_seen and placed by the arbiter's
+  // loop, picks between them.
   logic sent_if_seen, sent_if_unseen;
+  (* keep *) logic sent_seen;
+
+  (* keep *) always_ff @(posedge clk_tx) sent_seen <= seen_read;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
@@ -804,7 +808,7 @@ module tx_plan_port
     end
   end
 
-  assign head_sent     = head_seen ? sent_if_seen : sent_if_unseen;
+  assign head_sent     = sent_seen ? sent_if_seen : sent_if_unseen;
   assign drop_ready    = due_q && !head_sent;
   assign drop_now      = drop_ready && !launch;
   assign due_sent      = due_q && head_sent;

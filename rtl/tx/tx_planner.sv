@@ -101,27 +101,34 @@ module tx_planner
   // four-entry queue in front of the crossing. A grant is given only while two
   // entries are free without this cycle's pop, so neither the crossing's ready
   // nor a priority search across the ports lies on the path.
-  logic                 report_ready, report_pop, report_moved;
+  // The crossing's ready arrives late, so the count is worked out for both
+  // of its values and ready picks one in the last LUT.
+  logic                 report_ready, report_pop, report_moved, report_any;
   logic [NUM_PORTS-1:0] report_grant;
   logic [1:0]           report_turn, report_head, report_tail;
-  logic [2:0]           report_count;
+  logic [2:0]           report_count, count_kept, count_popped, count_next;
   launch_report_t       report_queue [4];
 
   assign port_rep_ready = report_grant;
   assign report_moved   = |(report_grant & port_rep_valid_bits);
-  assign report_pop     = report_count != 3'd0 && report_ready;
+  assign report_pop     = report_any && report_ready;
+  assign count_kept     = report_count + 3'(report_moved);
+  assign count_popped   = count_kept - 3'(report_any);
+  assign count_next     = report_ready ? count_popped : count_kept;
 
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) begin
       report_grant <= '0;
       report_turn  <= '0;
       report_count <= '0;
+      report_any   <= 1'b0;
       report_head  <= '0;
       report_tail  <= '0;
     end else begin
       report_turn  <= report_turn + 1'b1;
       report_grant <= report_count + 3'(report_moved) < 3'd3 ? NUM_PORTS'(1) << report_turn : '0;
-      report_count <= report_count + 3'(report_moved) - 3'(report_pop);
+      report_count <= count_next;
+      report_any   <= count_next != 3'd0;
       if (report_pop) report_head <= report_head + 1'b1;
       if (report_moved) report_tail <= report_tail + 1'b1;
     end
@@ -155,7 +162,7 @@ module tx_planner
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH($bits(launch_report_t)), .ADDR_W(4)) report_fifo (
     .wr_clk(clk_tx), .wr_rst(rst_tx_local),
-    .wr_valid(report_count != 3'd0), .wr_ready(report_ready), .wr_data(report_queue[report_head]), .wr_level(),
+    .wr_valid(report_any), .wr_ready(report_ready), .wr_data(report_queue[report_head]), .wr_level(),
     .rd_clk(clk_sched), .rd_rst(rst_sched_local),
     .rd_valid(rep_valid), .rd_ready(rep_ready), .rd_data(rep),
     .link_up_wr(), .link_up_rd()
