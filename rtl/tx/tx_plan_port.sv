@@ -159,9 +159,11 @@ module tx_plan_port
     end
   end
 
+  // Each bitmap has one write port, written out here, so that the address
+  // select depends on the sweep alone and the late write enables reach only
+  // the block RAM's enable.
   always_ff @(posedge clk_tx) begin
-    if (sweeping)         bitmap[sweep_addr] <= 1'b1;
-    else if (clear_valid) bitmap[clear_stream] <= 1'b0;
+    if (sweeping || clear_valid) bitmap[sweeping ? sweep_addr : clear_stream] <= sweeping;
     bitmap_bit  <= bitmap[bitmap_read];
     bitmap_held <= bitmap_bit;
   end
@@ -462,8 +464,8 @@ module tx_plan_port
                        : counted_leave && stream_ends  ? seen_count - 1'b1 : seen_count;
 
   always_ff @(posedge clk_tx) begin
-    if (forgetting)                                          seen[forget_addr] <= 1'b0;
-    else if (counted_leave && (stream_joins || stream_ends)) seen[head.stream] <= stream_joins;
+    if (forgetting || (counted_leave && (stream_joins || stream_ends)))
+      seen[forgetting ? forget_addr : head.stream] <= !forgetting && stream_joins;
     seen_read <= seen[head.stream];
     head_seen <= seen_read;
   end
@@ -865,13 +867,25 @@ module tx_plan_port
   // read starts from a register and the grant only picks the result. While
   // the queue is empty rep may hold an older report than the head slot, which
   // is never collected, as rep_valid is low.
-  logic       report_pop, report_bypass;
+  // Whether a new report goes straight into rep is registered for both
+  // outcomes of the grant, which then picks in one LUT.
+  logic       report_pop, report_bypass, new_on_pop, new_on_idle;
   logic [1:0] report_after;
   logic [2:0] report_count_next;
 
   assign report_pop        = rep_valid && rep_ready;
   assign report_count_next = report_count + 3'(leave_q) - 3'(report_pop);
-  assign report_bypass     = leave_q && 2'(report_count) - 2'(report_pop) == 2'd0;
+  assign report_bypass     = report_pop ? new_on_pop : new_on_idle;
+
+  always_ff @(posedge clk_tx or posedge rst_port) begin
+    if (rst_port) begin
+      new_on_pop  <= 1'b0;
+      new_on_idle <= 1'b0;
+    end else begin
+      new_on_pop  <= leave && 2'(report_count_next) == 2'd1;
+      new_on_idle <= leave && 2'(report_count_next) == 2'd0;
+    end
+  end
 
   always_ff @(posedge clk_tx) begin
     if (leave_q) report_queue[report_tail] <= report_new;
