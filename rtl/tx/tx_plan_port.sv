@@ -412,7 +412,7 @@ module tx_plan_port
   logic        seen_read, head_seen, stream_joins, stream_ends, marked_final, marked_first;
   logic        leaves_marked;
   logic [10:0] seen_count, seen_next, marked_count;
-  logic        marked_many;
+  logic        marked_many, marked_nonzero, rejoin_state;
   logic [2:0]  flush_age;
   logic [9:0]  forget_addr;
 
@@ -421,8 +421,9 @@ module tx_plan_port
     for (int i = 0; i < NUM_STREAMS; i++) seen[i] = 1'b0;
     seen_count   = '0;
     marked_count = '0;
-    marked_any   = 1'b0;
-    marked_many  = 1'b0;
+    marked_any     = 1'b0;
+    marked_nonzero = 1'b0;
+    marked_many    = 1'b0;
     forgetting   = 1'b0;
     forget_addr  = '0;
   end
@@ -467,13 +468,16 @@ module tx_plan_port
     if (forgetting || (counted_leave && (stream_joins || stream_ends)))
       seen[forgetting ? forget_addr : head.stream] <= !forgetting && stream_joins;
     seen_read <= seen[head.stream];
-    head_seen <= seen_read;
   end
+
+  // head_seen and the registers below that the arbiter also takes a copy of
+  // are marked keep, as synthesis would otherwise merge each with its copy.
+  (* keep *) always_ff @(posedge clk_tx) head_seen <= seen_read;
 
   // While the port is down every seen stream is marked, so the marked count
   // follows the seen count and is taken as it stands when the link returns.
   // Its compares lag the count by a cycle.
-  always_ff @(posedge clk_tx) begin
+  (* keep *) always_ff @(posedge clk_tx) begin
     if (forgetting) begin
       seen_count   <= '0;
       marked_count <= '0;
@@ -481,14 +485,14 @@ module tx_plan_port
       seen_count   <= seen_next;
       marked_count <= !up ? seen_next : counted_leave && leaves_marked ? marked_count - 1'b1 : marked_count;
     end
-    marked_any  <= marked_count != 11'd0;
-    marked_many <= |marked_count[10:1];
+    marked_nonzero <= marked_count != 11'd0;
+    marked_many    <= |marked_count[10:1];
   end
 
   // The port stops dropping in the cycle after the last marked stream leaves,
   // before the compares have caught up. Leaves are at least five cycles apart,
   // so the count is steady from the decision to the leave.
-  always_ff @(posedge clk_tx) rejoin_dropping <= leaves_marked ? marked_many : marked_any;
+  (* keep *) always_ff @(posedge clk_tx) rejoin_state <= leaves_marked ? marked_many : marked_nonzero;
 
   // data of the head retired
   logic [15:0] lines_taken, lines_ahead;
@@ -788,35 +792,47 @@ module tx_plan_port
   assign due = timers_due && next_on_grid && data_ready && report_free && !leave_q;
 
   // The seen bit comes straight from the block RAM, late in the cycle, so
-  // both outcomes of the sent test are registered and a registered copy of
-  // the seen bit, kept apart from head_seen and placed by the arbiter's
-  // loop, picks between them.
-  logic sent_if_seen, sent_if_unseen;
-  (* keep *) logic sent_seen;
+  // both outcomes of the sent test are registered and the registered seen
+  // bit picks between them.
+  logic sent_if_seen, sent_if_unseen, sent_if_seen_next, left_recently;
 
-  (* keep *) always_ff @(posedge clk_tx) sent_seen <= seen_read;
+  assign sent_if_seen_next = up_next && !(queue_next[0].drop && !queue_next[0].flags[FLAG_FIRST]);
 
-  always_ff @(posedge clk_tx or posedge rst_port) begin
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
       due_q          <= 1'b0;
       sent_if_seen   <= 1'b0;
       sent_if_unseen <= 1'b0;
-      leave_recent   <= 1'b0;
+      left_recently  <= 1'b0;
     end else begin
       due_q          <= due && !leave;
-      sent_if_seen   <= up_next && !(queue_next[0].drop && !queue_next[0].flags[FLAG_FIRST]);
+      sent_if_seen   <= sent_if_seen_next;
       sent_if_unseen <= up_next;
-      leave_recent   <= leave || leave_q;
+      left_recently  <= leave || leave_q;
     end
   end
 
-  assign head_sent     = sent_seen ? sent_if_seen : sent_if_unseen;
+  // The arbiter reads its inputs from us in its single-cycle loop, so they
+  // come from copies of our registers, each kept apart in a block of its own
+  // so that it can sit beside the arbiter.
+  logic arbiter_due, arbiter_seen, arbiter_if_seen, arbiter_if_unseen;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_port)
+    if (rst_port) {arbiter_due, arbiter_if_seen, arbiter_if_unseen, leave_recent} <= '0;
+    else          {arbiter_due, arbiter_if_seen, arbiter_if_unseen, leave_recent}
+                    <= {due && !leave, sent_if_seen_next, up_next, leave || leave_q};
+
+  (* keep *) always_ff @(posedge clk_tx)
+    {arbiter_seen, rejoin_dropping, marked_any}
+      <= {seen_read, leaves_marked ? marked_many : marked_nonzero, marked_count != 11'd0};
+
+  assign head_sent     = head_seen ? sent_if_seen : sent_if_unseen;
   assign drop_ready    = due_q && !head_sent;
   assign drop_now      = drop_ready && !launch;
-  assign due_sent      = due_q && head_sent;
+  assign due_sent      = arbiter_due && (arbiter_seen ? arbiter_if_seen : arbiter_if_unseen);
   assign posted_next   = posted_due;
 
-  assign dropping      = (launch || leave_recent) ? rejoin_dropping : marked_any;
+  assign dropping      = (launch || left_recently) ? rejoin_state : marked_nonzero;
   assign down          = !up;
   assign down_next     = !up_next;
   assign report_room   = report_free;
