@@ -85,7 +85,8 @@ module tx_arbiter
 
   logic [NUM_PORTS-1:0] next_gt_high [NUM_PORTS], next_gt_low [NUM_PORTS];
   logic [NUM_PORTS-1:0] next_eq_high [NUM_PORTS][2];
-  logic [NUM_PORTS-1:0] head_lt_high [NUM_PORTS], head_eq_high [NUM_PORTS], head_lt_low [NUM_PORTS];
+  logic [NUM_PORTS-1:0] head_lt_high [NUM_PORTS], head_lt_low [NUM_PORTS];
+  logic [NUM_PORTS-1:0] head_eq_high [NUM_PORTS][2];
   logic [NUM_PORTS-1:0] head_eq_low  [NUM_PORTS][2];
   logic [2:0]           count_b [NUM_PORTS];
   logic [2:0]           version_b [NUM_PORTS];
@@ -101,9 +102,10 @@ module tx_arbiter
         next_gt_low[q][p]     <= q != p && head_a[p][LOW_W-1:0] < next_a[q][LOW_W-1:0];
 
         // head of q against the head of p, kept for q < p only
-        head_lt_high[q][p]  <= q < p && head_a[q][KEY_W-1:LOW_W] <  head_a[p][KEY_W-1:LOW_W];
-        head_eq_high[q][p]  <= q < p && head_a[q][KEY_W-1:LOW_W] == head_a[p][KEY_W-1:LOW_W];
-        head_lt_low[q][p]   <= q < p && head_a[q][LOW_W-1:0] < head_a[p][LOW_W-1:0];
+        head_lt_high[q][p]    <= q < p && head_a[q][KEY_W-1:LOW_W] <  head_a[p][KEY_W-1:LOW_W];
+        head_eq_high[q][0][p] <= q < p && head_a[q][HIGH_SPLIT-1:LOW_W] == head_a[p][HIGH_SPLIT-1:LOW_W];
+        head_eq_high[q][1][p] <= q < p && head_a[q][KEY_W-1:HIGH_SPLIT] == head_a[p][KEY_W-1:HIGH_SPLIT];
+        head_lt_low[q][p]     <= q < p && head_a[q][LOW_W-1:0] < head_a[p][LOW_W-1:0];
         head_eq_low[q][0][p] <= q < p && head_a[q][EQ_SPLIT-1:0] == head_a[p][EQ_SPLIT-1:0];
         head_eq_low[q][1][p] <= q < p && head_a[q][LOW_W-1:EQ_SPLIT] == head_a[p][LOW_W-1:EQ_SPLIT];
       end
@@ -120,11 +122,12 @@ module tx_arbiter
     for (int q = 0; q < NUM_PORTS; q++)
       for (int p = 0; p < NUM_PORTS; p++) begin
         logic below, same;
-        below = head_lt_high[q][p] | (head_eq_high[q][p] & head_lt_low[q][p]);
-        same  = head_eq_high[q][p] & head_eq_low[q][0][p] & head_eq_low[q][1][p];
+        below = head_lt_high[q][p] | (head_eq_high[q][0][p] & head_eq_high[q][1][p] & head_lt_low[q][p]);
+        same  = head_eq_high[q][0][p] & head_eq_high[q][1][p] & head_eq_low[q][0][p] & head_eq_low[q][1][p];
         next_above[q][p] = next_gt_high[q][p] | (next_eq_high[q][0][p] & next_eq_high[q][1][p] & next_gt_low[q][p]);
         if (q < p)      head_above[q][p] = !below && !same;
-        else if (q > p) head_above[q][p] = head_lt_high[p][q] | (head_eq_high[p][q] & head_lt_low[p][q]);
+        else if (q > p) head_above[q][p] = head_lt_high[p][q] | (head_eq_high[p][0][q] & head_eq_high[p][1][q]
+                                                                 & head_lt_low[p][q]);
         else            head_above[q][p] = 1'b0;
       end
 

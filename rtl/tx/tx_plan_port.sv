@@ -285,8 +285,10 @@ module tx_plan_port
                      || (clear_valid_q && clear_stream_q == measured.stream);
   end
 
-  logic push_drop;
-  assign push_drop = !up || (bitmap_held && !cleared_since && !(clear_valid && clear_stream == sized.stream));
+  // Whether a clear in the push cycle hits the pushed stream is registered
+  // a cycle ahead, from the next head and the entry about to be pushed.
+  logic push_drop, sized_head_match;
+  assign push_drop = !up || (bitmap_held && !cleared_since && !(clear_valid && sized_head_match));
 
   // Head queue. A leaving head is taken out one cycle after its leave, which
   // keeps the decision off the queue's wide enables. version_now counts head
@@ -396,6 +398,8 @@ module tx_plan_port
   (* keep *) logic [RING_PTR_W-1:0] head_index;
 
   always_ff @(posedge clk_tx) head_index <= queue_next[0].ring_index;
+
+  always_ff @(posedge clk_tx) sized_head_match <= queue_next[0].stream == measured.stream;
 
   /* verilator lint_off UNUSEDSIGNAL */
   queue_entry_t head;
@@ -653,25 +657,30 @@ module tx_plan_port
   logic              after_upper_less, after_upper_equal, after_lower_less, pause_after_frame;
   logic [TIME_W-1:0] pause_start, pause_end, pause_decide;
   logic [15:0]       pause_length;
-  logic [28:0]       pause_ns;
+  logic [19:0]       pause_units;
 
-  // The end is summed from both starts over the lower PAUSE_SPLIT bits, and
-  // each carry picks the upper bits or a copy of them plus one, made when the
-  // start was taken. The start is compared with the decision time in halves,
-  // and the comparison picks between the two sums only at the end.
+  // The length is counted in units of 512 ns (a quantum at 1000 Mb/s), so
+  // the end is summed from both starts over bits PAUSE_LOW to PAUSE_SPLIT - 1
+  // only. Each carry picks the upper
+  // bits or a copy of them plus one, made when the start was taken. The start
+  // is compared with the decision time in halves, and the comparison picks
+  // between the two sums only at the end.
   localparam int PAUSE_SPLIT = 44;
+  localparam int PAUSE_LOW   = 9;
 
-  logic [TIME_W-1:PAUSE_SPLIT] pause_start_up, pause_decide_up;
-  logic [PAUSE_SPLIT:0]        after_lower, decide_lower;
-  logic [TIME_W-1:0]           end_after_frame, end_after_decide;
+  logic [TIME_W-1:PAUSE_SPLIT]   pause_start_up, pause_decide_up;
+  logic [PAUSE_SPLIT:PAUSE_LOW]  after_lower, decide_lower;
+  logic [TIME_W-1:0]             end_after_frame, end_after_decide;
 
   assign pause_after_frame = after_upper_less || (after_upper_equal && after_lower_less);
-  assign after_lower       = {1'b0, pause_start[PAUSE_SPLIT-1:0]} + (PAUSE_SPLIT+1)'(pause_ns);
-  assign decide_lower      = {1'b0, pause_decide[PAUSE_SPLIT-1:0]} + (PAUSE_SPLIT+1)'(pause_ns);
+  assign after_lower       = {1'b0, pause_start[PAUSE_SPLIT-1:PAUSE_LOW]}
+                             + (PAUSE_SPLIT-PAUSE_LOW+1)'(pause_units);
+  assign decide_lower      = {1'b0, pause_decide[PAUSE_SPLIT-1:PAUSE_LOW]}
+                             + (PAUSE_SPLIT-PAUSE_LOW+1)'(pause_units);
   assign end_after_frame   = {after_lower[PAUSE_SPLIT] ? pause_start_up : pause_start[TIME_W-1:PAUSE_SPLIT],
-                              after_lower[PAUSE_SPLIT-1:0]};
+                              after_lower[PAUSE_SPLIT-1:PAUSE_LOW], pause_start[PAUSE_LOW-1:0]};
   assign end_after_decide  = {decide_lower[PAUSE_SPLIT] ? pause_decide_up : pause_decide[TIME_W-1:PAUSE_SPLIT],
-                              decide_lower[PAUSE_SPLIT-1:0]};
+                              decide_lower[PAUSE_SPLIT-1:PAUSE_LOW], pause_decide[PAUSE_LOW-1:0]};
 
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) begin
@@ -683,7 +692,7 @@ module tx_plan_port
       pause_length_zero   <= 1'b1;
       pause_pending       <= '0;
       pause_length        <= '0;
-      pause_ns            <= '0;
+      pause_units         <= '0;
       after_upper_less    <= 1'b0;
       after_upper_equal   <= 1'b0;
       after_lower_less    <= 1'b0;
@@ -710,7 +719,7 @@ module tx_plan_port
         pause_decide    <= decide_time;
         pause_start_up  <= last_end[TIME_W-1:PAUSE_SPLIT] + 1'b1;
         pause_decide_up <= decide_time[TIME_W-1:PAUSE_SPLIT] + 1'b1;
-        pause_ns        <= gigabit ? 29'(pause_length) << 9 : (29'(pause_length) << 12) + (29'(pause_length) << 10);
+        pause_units     <= gigabit ? 20'(pause_length) : (20'(pause_length) << 3) + (20'(pause_length) << 1);
       end
       if (pause_pending[1]) begin
         after_upper_less  <= pause_decide[TIME_W-1:32] < pause_start[TIME_W-1:32];
@@ -861,10 +870,16 @@ module tx_plan_port
   end
 
   // leaving heads
-  logic short_gap;
+  // The clears take a copy of leave_q of their own, as leave_q itself
+  // reaches every control register of the port.
+  logic short_gap, clear_leave;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_port)
+    if (rst_port) clear_leave <= 1'b0;
+    else          clear_leave <= leave;
 
   assign short_gap    = !gap_sets_start && !gap_after_pause;
-  assign clear_valid  = leave_q && up && (head.flags[FLAG_FIRST] || !head_seen);
+  assign clear_valid  = clear_leave && up && (head.flags[FLAG_FIRST] || !head_seen);
   assign clear_stream = head.stream;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
