@@ -154,10 +154,12 @@ module tx_planner
     report_in.launch_time = {report_part[4].launch_time[63:32], report_part[3].launch_time[31:0]};
   end
 
-  // the queue is circular, so a pop moves one pointer and no data
-  always_ff @(posedge clk_tx) begin
-    if (report_moved) report_queue[report_tail] <= report_in;
-  end
+  // The queue is circular, so a pop moves one pointer and no data. The slot
+  // at the tail is written in every cycle and kept by moving the tail. The
+  // grant holds the count at three or less, so that slot is never one in use,
+  // and a write with the queue empty reaches the crossing only once the count
+  // shows it. This keeps the collect decision off the LUT RAM's enables.
+  always_ff @(posedge clk_tx) report_queue[report_tail] <= report_in;
 
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH($bits(launch_report_t)), .ADDR_W(4)) report_fifo (
