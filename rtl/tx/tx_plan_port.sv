@@ -824,7 +824,7 @@ module tx_plan_port
   // The arbiter reads its inputs from us in its single-cycle loop, so they
   // come from copies of our registers, each kept apart in a block of its own
   // so that it can sit beside the arbiter.
-  logic arbiter_due, arbiter_seen, arbiter_if_seen, arbiter_if_unseen;
+  logic arbiter_due, arbiter_if_seen, arbiter_if_unseen;
 
   (* keep *) always_ff @(posedge clk_tx or posedge rst_port)
     if (rst_port) {arbiter_due, arbiter_if_seen, arbiter_if_unseen, leave_recent} <= '0;
@@ -832,13 +832,12 @@ module tx_plan_port
                     <= {due && !leave, sent_if_seen_next, up_next, leave || leave_q};
 
   (* keep *) always_ff @(posedge clk_tx)
-    {arbiter_seen, rejoin_dropping, marked_any}
-      <= {seen_read, leaves_marked ? marked_many : marked_nonzero, marked_count != 11'd0};
+    {rejoin_dropping, marked_any} <= {leaves_marked ? marked_many : marked_nonzero, marked_count != 11'd0};
 
   assign head_sent     = head_seen ? sent_if_seen : sent_if_unseen;
   assign drop_ready    = due_q && !head_sent;
   assign drop_now      = drop_ready && !launch;
-  assign due_sent      = arbiter_due && (arbiter_seen ? arbiter_if_seen : arbiter_if_unseen);
+  assign due_sent      = arbiter_due && (head_seen ? arbiter_if_seen : arbiter_if_unseen);
   assign posted_next   = posted_due;
 
   assign dropping      = (launch || left_recently) ? rejoin_state : marked_nonzero;
