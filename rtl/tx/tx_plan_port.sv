@@ -250,6 +250,7 @@ module tx_plan_port
   plan_entry_t  got, measured, sized;
 
   assign mark_distance_next = pushed + PW'(sized_valid) - (port_in.mark_valid ? arrived : mark_after);
+
   assign fifo_pop = fifo_rd != fifo_wr && 3'(queue_count + loads_in_flight) < 3'(QUEUE_DEPTH);
 
   always_ff @(posedge clk_tx or posedge rst_load) begin
@@ -292,10 +293,10 @@ module tx_plan_port
 
   // Head queue. A leaving head is taken out one cycle after its leave, which
   // keeps the decision off the queue's wide enables. version_now counts head
-  // changes from the leave on, version_keys from the shift on.
-  // The fill of an empty queue, a head change and the slot that the next
-  // entry loads into are registered from the count of the next cycle, so the
-  // count's adder stays off the queue's enables.
+  // changes from the leave on, version_keys from the shift on. The fill of an
+  // empty queue, a head change and the slot that the next entry loads into
+  // are registered from the count of the next cycle, so the count's adder
+  // stays off the queue's enables.
   logic [1:0] head_age;
   logic       head_changed, version_step, drop_now, fills_empty;
   logic [2:0] count_after;
@@ -423,13 +424,13 @@ module tx_plan_port
   // verilator lint_off PROCASSINIT
   initial begin
     for (int i = 0; i < NUM_STREAMS; i++) seen[i] = 1'b0;
-    seen_count   = '0;
-    marked_count = '0;
+    seen_count     = '0;
+    marked_count   = '0;
     marked_any     = 1'b0;
     marked_nonzero = 1'b0;
     marked_many    = 1'b0;
-    forgetting   = 1'b0;
-    forget_addr  = '0;
+    forgetting     = 1'b0;
+    forget_addr    = '0;
   end
   // verilator lint_on PROCASSINIT
 
@@ -474,8 +475,10 @@ module tx_plan_port
     seen_read <= seen[head.stream];
   end
 
-  // head_seen and the registers below that the arbiter also takes a copy of
-  // are marked keep, as synthesis would otherwise merge each with its copy.
+  // The block RAM's output is late, so it feeds head_seen alone, and the
+  // arbiter's sent test reads head_seen as well. head_seen and the registers
+  // below that the arbiter takes a copy of are marked keep, as synthesis
+  // would otherwise merge each with its copy.
   (* keep *) always_ff @(posedge clk_tx) head_seen <= seen_read;
 
   // While the port is down every seen stream is marked, so the marked count
@@ -553,10 +556,10 @@ module tx_plan_port
   // reach every port's compares from one place. They are loaded and stepped
   // exactly as the time base, held for the three cycles after a load, and
   // cleared only by rst_time. Each copy has a keep block of its own, because
-  // synthesis merges the four ports' copies otherwise.
-  // The upper bits of each counter step from a copy incremented in the
-  // cycle before. It is valid again one cycle after the upper bits change,
-  // and their next step is at least 16 cycles or a load hold later.
+  // synthesis merges the four ports' copies otherwise. The upper bits of each
+  // counter step from a copy incremented in the cycle before. That copy is
+  // valid again one cycle after the upper bits change, and their next step
+  // is at least 16 cycles or a load hold later.
   localparam int TICK_SPLIT = 4;
 
   logic [1:0]                 decide_hold;
@@ -615,17 +618,17 @@ module tx_plan_port
   assign gap_lower = {1'b0, decide_time_q[END_SPLIT-1:3]} + (END_SPLIT-2)'(gap_units) + 1'b1;
 
   always_ff @(posedge clk_tx) begin
-    duration_units <= gigabit ? 15'(head_wire) : (15'(head_wire) << 3) + (15'(head_wire) << 1);
-    span_units     <= gigabit ? 15'(head_wire_gap) : (15'(head_wire_gap) << 3) + (15'(head_wire_gap) << 1);
-    end_units      <= duration_units;
-    gap_units      <= span_units;
-    end_before     <= {end_lower[END_SPLIT-3] ? decide_upper_up : decide_time_q[TIME_W-1:END_SPLIT],
-                       end_lower[END_SPLIT-4:0], 3'b000};
-    gap_before     <= {gap_lower[END_SPLIT-3] ? decide_upper_up : decide_time_q[TIME_W-1:END_SPLIT],
-                       gap_lower[END_SPLIT-4:0], 3'b000};
-    decide_time_q  <= decide_time;
+    duration_units  <= gigabit ? 15'(head_wire) : (15'(head_wire) << 3) + (15'(head_wire) << 1);
+    span_units      <= gigabit ? 15'(head_wire_gap) : (15'(head_wire_gap) << 3) + (15'(head_wire_gap) << 1);
+    end_units       <= duration_units;
+    gap_units       <= span_units;
+    end_before      <= {end_lower[END_SPLIT-3] ? decide_upper_up : decide_time_q[TIME_W-1:END_SPLIT],
+                        end_lower[END_SPLIT-4:0], 3'b000};
+    gap_before      <= {gap_lower[END_SPLIT-3] ? decide_upper_up : decide_time_q[TIME_W-1:END_SPLIT],
+                        gap_lower[END_SPLIT-4:0], 3'b000};
+    decide_time_q   <= decide_time;
     decide_upper_up <= decide_time[TIME_W-1:END_SPLIT] + 1'b1;
-    leave_time_q   <= leave_time;
+    leave_time_q    <= leave_time;
   end
 
   // A launch arrives a cycle after its decision, a drop in the decision cycle.
@@ -661,10 +664,9 @@ module tx_plan_port
 
   // The length is counted in units of 512 ns (a quantum at 1000 Mb/s), so
   // the end is summed from both starts over bits PAUSE_LOW to PAUSE_SPLIT - 1
-  // only. Each carry picks the upper
-  // bits or a copy of them plus one, made when the start was taken. The start
-  // is compared with the decision time in halves, and the comparison picks
-  // between the two sums only at the end.
+  // only. Each carry picks the upper bits or a copy of them plus one, made
+  // when the start was taken. The start is compared with the decision time
+  // in halves, and the comparison picks between the two sums only at the end.
   localparam int PAUSE_SPLIT = 44;
   localparam int PAUSE_LOW   = 9;
 
@@ -821,9 +823,9 @@ module tx_plan_port
     end
   end
 
-  // The arbiter reads its inputs from us in its single-cycle loop, so they
-  // come from copies of our registers, each kept apart in a block of its own
-  // so that it can sit beside the arbiter.
+  // The arbiter reads these in its single-cycle loop, so they come from
+  // copies of our registers, kept apart in blocks of their own so that they
+  // can sit beside the arbiter.
   logic arbiter_due, arbiter_if_seen, arbiter_if_unseen;
 
   (* keep *) always_ff @(posedge clk_tx or posedge rst_port)

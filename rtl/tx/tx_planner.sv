@@ -100,9 +100,9 @@ module tx_planner
   // Launch reports are collected by a turn that visits one port a cycle, into a
   // four-entry queue in front of the crossing. A grant is given only while two
   // entries are free without this cycle's pop, so neither the crossing's ready
-  // nor a priority search across the ports lies on the path.
-  // The crossing's ready arrives late, so the count is worked out for both
-  // of its values and ready picks one in the last LUT.
+  // nor a priority search across the ports lies on the path. The crossing's
+  // ready arrives late, so the count is worked out for both of its values and
+  // ready picks one in the last LUT.
   logic                 report_ready, report_pop, report_moved, report_any;
   logic [NUM_PORTS-1:0] report_grant;
   logic [1:0]           report_turn, report_head, report_tail;
