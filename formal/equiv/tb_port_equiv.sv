@@ -96,9 +96,9 @@ module tb_port_equiv;
       if (time_left != 0) time_left--;
       else if (chance(15000)) begin
         time_left = $urandom_range(6, 2);
-        // Half of the loads jump to just below a multiple of 2^32 ns, so the
-        // upper words of the times and of their sums carry.
-        if (chance(2)) now = (longint'($urandom_range(1 << 20)) << 29) - longint'($urandom_range(2000));
+        // Half of the loads jump to just below a multiple of 2^44 ns, so the
+        // upper bits of the times and of their split sums carry.
+        if (chance(2)) now = (longint'($urandom_range(1 << 18, 1)) << 41) - longint'($urandom_range(2000));
       end
       time_valid = time_left == 0;
       time_load = time_left == 1;
