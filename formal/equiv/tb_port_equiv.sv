@@ -13,7 +13,7 @@ module tb_port_equiv;
   logic         rst_tx = 1'b1, rst_sched = 1'b1, rst_time = 1'b1, flush = 1'b0;
   logic         time_load = 1'b0, time_valid = 1'b0, next_on_grid = 1'b1, gigabit = 1'b1;
   logic [TICK_W-1:0] decide_load = '0, far_load = '0;
-  logic         post_valid = 1'b0, rep_ready = 1'b0, launch = 1'b0;
+  logic         post_valid = 1'b0, rep_ready = 1'b0, launch = 1'b0, epoch_step = 1'b0;
   launch_post_t post = '0;
   port_word_t   port_in = '0;
 
@@ -45,7 +45,7 @@ module tb_port_equiv;
       .filled_empty(OUT.flags[0]), .due_sent(OUT.flags[1]), .posted_next(OUT.flags[2]), \
       .leave_recent(OUT.flags[3]), .rejoin_dropping(OUT.flags[4]), .marked_any(OUT.flags[5]), \
       .down(OUT.flags[6]), .down_next(OUT.flags[7]), .report_room(OUT.flags[8]), .drop_ready(OUT.flags[9]), \
-      .launch(launch), .launch_wide(launch), \
+      .launch(launch), .launch_wide(launch), .epoch_event(OUT.events[5]), .epoch_step(epoch_step), \
       .rep_valid(OUT.rep_valid), .rep_ready(rep_ready), .rep(OUT.rep), \
       .sent_event(OUT.sent_event), .sent_bytes(OUT.sent_bytes), .short_gap_event(OUT.events[0]), \
       .dropped_event(OUT.events[1]), .pause_event(OUT.events[2]), .late_event(OUT.events[3]), \
@@ -57,8 +57,6 @@ module tb_port_equiv;
 
   assign after_out.flags[13:10]  = '0;
   assign before_out.flags[13:10] = '0;
-  assign after_out.events[5]     = 1'b0;
-  assign before_out.events[5]    = 1'b0;
 
   // stimulus
   int unsigned cycles, mismatches, launches, short_gaps, tx_resets, reports, pauses, drops;
@@ -132,6 +130,7 @@ module tb_port_equiv;
 
       // Launches follow the earlier form's due heads, as the arbiter would.
       launch = before_out.flags[1] && !chance(4);
+      epoch_step = chance(3000);
       launches += launch;
       drops += before_out.flags[9] && !launch;
       rep_ready = !chance(3);
@@ -150,7 +149,9 @@ module tb_port_equiv;
 
   always @(posedge clk_sched) begin
     post_valid <= chance(10);
-    post <= '{ring_index: RING_PTR_W'($urandom_range(511)), posted_time: {now + $urandom_range(30), 3'(0)}};
+    // Most posts carry the port's current group epoch, the rest any epoch.
+    post <= '{ring_index: RING_PTR_W'($urandom_range(511)), posted_time: {now + $urandom_range(30), 3'(0)},
+              epoch: chance(4) ? GROUP_EPOCH_W'($urandom) : before_form.epoch};
   end
 
   // Compare every output just before each tx edge. The report word is
