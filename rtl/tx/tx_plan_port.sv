@@ -795,22 +795,15 @@ module tx_plan_port
   // Group epoch events of this port: a link change, the end of its dropping
   // state, the start of a restart, and a pause request that can end or shorten
   // a pause. The pause term is taken from the link word, so that the epoch has
-  // stepped by the first decision that the shorter pause releases.
-  logic epoch_pause, marked_any_q, restart_q;
-
+  // stepped by the first decision that the shorter pause releases. The event
+  // is registered from the next state of each term, as the planner spreads it
+  // over the ports of the group in the same cycle.
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
-    if (rst_tx_local) begin
-      epoch_pause  <= 1'b0;
-      marked_any_q <= 1'b0;
-      restart_q    <= 1'b1;
-    end else begin
-      epoch_pause  <= port_in.pause_valid && (port_in.pause_quanta == 16'd0 || pause_busy || !pause_due);
-      marked_any_q <= marked_nonzero;
-      restart_q    <= restart;
-    end
+    if (rst_tx_local) epoch_event <= 1'b0;
+    else              epoch_event <= (port_in.pause_valid && (port_in.pause_quanta == 16'd0 || pause_busy || !pause_due))
+                                     || up != up_next || (marked_nonzero && marked_count == 11'd0)
+                                     || (restart_source && !restart);
   end
-
-  assign epoch_event = epoch_pause || link_event || (marked_any_q && !marked_nonzero) || (restart && !restart_q);
 
   // Reports wait in a queue of four until the collecting turn visits the port.
   // One launch can be decided while the count is registered, so two entries
