@@ -9,8 +9,10 @@ bash flow/ooc.sh tx_planner flow/units/planner.f 167 OUT SEED flow/units/planner
 ```
 
 It reached 148.7 and 148.5 MHz on main at f3cbefe, whose planner is that of
-cebe7bc, and now reaches 173.1 and 168.4 MHz on f163825. No decision, no
-decision cycle and no output cycle changed.
+cebe7bc, and 173.1 and 168.4 MHz on f163825. Main then gained the group epoch
+on posts (566f34b), which added a path across the ports, and after the merge
+the planner reaches 162.9 and 167.3 MHz on b35cb14, so 167 MHz is met on
+seed 2 only. No decision, no decision cycle and no output cycle changed.
 
 ## Cause
 
@@ -80,9 +82,7 @@ clk_tx in MHz. clk_sched passed 113 MHz in every run (134 to 197 MHz).
 | f163825 | merge with main, same RTL as 96f71a8 | 173.13 | 168.41 |
 
 The same netlist gives 168.04 and 164.07 MHz on seeds 3 and 4, so the margin
-of a third holds on three of four seeds and is thin. The commits after
-f163825 change only the co-simulation testbench and this record, so their
-planner netlist is that of f163825.
+of a third held on three of four seeds and was thin.
 
 ```
 f163825 seed 1: Max frequency for clock    'clk_tx': 173.13 MHz (PASS at 167.00 MHz)
@@ -91,7 +91,44 @@ seed 1: g_plan[0].plan pause end -> gap_pause upper compare                5.78 
 seed 2: g_plan[1].plan clear_leave -> clear_valid -> queue_next drop -> sent test   5.94 ns (1.29 logic, 4.64 routing)
 ```
 
-The planner alone grew from 6,805 to 7,844 LUT4, 2,563 to 2,575 CCU2C and
+## After the merge with the group epoch
+
+Main's group epoch (3ea95dc to 566f34b) gives each port an epoch that steps
+with an event of any port of its group. The event was a LUT over five port
+registers, the planner spread it over the group with another two LUTs, and
+each port's epoch register and post slots took the result in the same cycle,
+so the path crossed between ports twice. Registering the event from the next
+state of its terms leaves one crossing.
+
+| Commit | Step | Seed 1 | Seed 2 |
+|---|---|---:|---:|
+| a6d2b42 | merge with main at 566f34b | 157.18 | 154.37 |
+| b35cb14 | epoch event registered | 162.87 | 167.34 |
+
+A further try tested the restart term without its age (exact, since a restart
+only starts with the age at zero) and gave 153.96 and 165.48 MHz, so it was
+dropped. The worst paths of b35cb14 and of the runs around it all start in
+the group epoch logic or in the report crossing:
+
+```
+b35cb14 seed 1: g_plan[0] forgetting -> restart_source -> epoch event                    6.14 ns (1.12 logic, 5.03 routing)
+b35cb14 seed 2: g_plan[3] epoch register -> post epoch compare -> post slot enables     5.98 ns (1.12 logic, 4.86 routing)
+a6d2b42 seed 2: report_fifo link ready -> push (beside its LUT RAM) -> write pointer      6.48 ns (1.29 logic, 5.18 routing)
+```
+
+The first starts at a register that also drives the restart copies, so the
+placer keeps it away from the event register. The second is the post epoch
+compare in front of the post slots' enables, which the post FIFO's output
+feeds in the same cycle. The third lies inside `async_fifo`: its push enables
+every cell of the FIFO's LUT RAM, so the placer puts the push LUT among them,
+and the write pointer, beside the link logic, takes push back in the same
+cycle. That one reached 6.0 to 6.5 ns on several placements before the merge
+too. The first two lie in the port's group epoch and post logic, the third in
+`async_fifo`, which this change left alone.
+
+## Cost
+
+On f163825 against f3cbefe, the planner alone grew from 6,805 to 7,844 LUT4, 2,563 to 2,575 CCU2C and
 9,800 to 11,315 flip-flops (15,613 to 16,756 packed LUT cells), about 265 LUT4
 and 370 flip-flops a port, most of them in the report head register with its
 hold select and in the copies of the counters' and sums' upper bits. LUT RAM
@@ -111,18 +148,26 @@ the frame-end start (0 and 261), the far counter without its carry (1,739,406
 and 1,780,574), and the report index starting at the head (32 and 52). Before
 the jumps were moved to 2^44 ns, the first of these went unseen.
 
+After the merge the testbench also drives the epoch step, compares the epoch
+event, and gives three posts in four the port's current epoch.
+`formal/equiv/cosim.sh 566f34b 2000000 OUT` then ran b35cb14's port against
+main's on seeds 1 and 2 with no mismatch (5,314 and 7,826 launches, 474 and
+454 tx resets, 651 and 650 pauses).
+
 `formal/equiv/run.sh tx_arbiter f3cbefe 10 OUT` found no cycle in 10 in which
 a launch output of the arbiter differs. The planner's own collection changes
 were not checked formally. They are covered by the top-level scenarios.
 
-| Check | e58630a |
-|---|---|
-| `make lint` | clean |
-| top-level scenarios (`runall.sh`, build and 64 scenarios with smoke) | 63 of 65 pass; `review_zero_quanta_stale_post` and `planner_stale_post_zero_quanta` fail as listed (`tools/known_miss.py` accepts both) |
-| tx unit testbench, power-up seeds 1 and 2 | pass |
-| planner time-copy and host unit testbenches | pass |
-| `make pytest docs` | 411 tests and 9 documents pass |
+| Check | e58630a (before the merge) | b35cb14 (after the merge) |
+|---|---|---|
+| `make lint` | clean | clean |
+| top-level scenarios (`runall.sh`) | 63 of 65 pass, the two listed zero-quanta misses fail as listed (`tools/known_miss.py` accepts both) | 66 of 66 pass (65 scenarios and smoke, no listed miss left) |
+| tx unit testbench, power-up seeds 1 and 2 | pass | pass |
+| planner time-copy and host unit testbenches | pass | pass |
+| `make pytest docs` | 411 tests and 9 documents pass | 411 tests and 9 documents pass |
 
 Whole-device synthesis, place and route, the netlist smoke run, the four-state
-run and the other unit testbenches (which take no transmit RTL) were not run,
-so the whole design's utilization after this change was not measured.
+run and the unit testbenches that take no transmit RTL were not run, so the
+whole design's utilization after this change was not measured. The out-of-context
+run of main at 566f34b alone was not made, so the cost of the group epoch
+before this change's last step is known only from a6d2b42.
