@@ -80,10 +80,13 @@ module tx_arbiter
   // once, in two slices. Every "greater" is written as the other key "less",
   // because synthesis builds > from the carry and an equality tree, and < from
   // the carry alone. A port's keys against its own head are never used.
-  localparam int EQ_SPLIT = LOW_W / 2;
+  localparam int EQ_SPLIT   = LOW_W / 2;
+  localparam int HIGH_SPLIT = LOW_W + SPLIT / 2;
 
-  logic [NUM_PORTS-1:0] next_gt_high [NUM_PORTS], next_eq_high [NUM_PORTS], next_gt_low [NUM_PORTS];
-  logic [NUM_PORTS-1:0] head_lt_high [NUM_PORTS], head_eq_high [NUM_PORTS], head_lt_low [NUM_PORTS];
+  logic [NUM_PORTS-1:0] next_gt_high [NUM_PORTS], next_gt_low [NUM_PORTS];
+  logic [NUM_PORTS-1:0] next_eq_high [NUM_PORTS][2];
+  logic [NUM_PORTS-1:0] head_lt_high [NUM_PORTS], head_lt_low [NUM_PORTS];
+  logic [NUM_PORTS-1:0] head_eq_high [NUM_PORTS][2];
   logic [NUM_PORTS-1:0] head_eq_low  [NUM_PORTS][2];
   logic [2:0]           count_b [NUM_PORTS];
   logic [2:0]           version_b [NUM_PORTS];
@@ -93,14 +96,16 @@ module tx_arbiter
     version_b <= version_a;
     for (int q = 0; q < NUM_PORTS; q++)
       for (int p = 0; p < NUM_PORTS; p++) begin
-        next_gt_high[q][p] <= q != p && head_a[p][KEY_W-1:LOW_W] <  next_a[q][KEY_W-1:LOW_W];
-        next_eq_high[q][p] <= q != p && next_a[q][KEY_W-1:LOW_W] == head_a[p][KEY_W-1:LOW_W];
-        next_gt_low[q][p]  <= q != p && head_a[p][LOW_W-1:0] < next_a[q][LOW_W-1:0];
+        next_gt_high[q][p]    <= q != p && head_a[p][KEY_W-1:LOW_W] <  next_a[q][KEY_W-1:LOW_W];
+        next_eq_high[q][0][p] <= q != p && next_a[q][HIGH_SPLIT-1:LOW_W] == head_a[p][HIGH_SPLIT-1:LOW_W];
+        next_eq_high[q][1][p] <= q != p && next_a[q][KEY_W-1:HIGH_SPLIT] == head_a[p][KEY_W-1:HIGH_SPLIT];
+        next_gt_low[q][p]     <= q != p && head_a[p][LOW_W-1:0] < next_a[q][LOW_W-1:0];
 
         // head of q against the head of p, kept for q < p only
-        head_lt_high[q][p]  <= q < p && head_a[q][KEY_W-1:LOW_W] <  head_a[p][KEY_W-1:LOW_W];
-        head_eq_high[q][p]  <= q < p && head_a[q][KEY_W-1:LOW_W] == head_a[p][KEY_W-1:LOW_W];
-        head_lt_low[q][p]   <= q < p && head_a[q][LOW_W-1:0] < head_a[p][LOW_W-1:0];
+        head_lt_high[q][p]    <= q < p && head_a[q][KEY_W-1:LOW_W] <  head_a[p][KEY_W-1:LOW_W];
+        head_eq_high[q][0][p] <= q < p && head_a[q][HIGH_SPLIT-1:LOW_W] == head_a[p][HIGH_SPLIT-1:LOW_W];
+        head_eq_high[q][1][p] <= q < p && head_a[q][KEY_W-1:HIGH_SPLIT] == head_a[p][KEY_W-1:HIGH_SPLIT];
+        head_lt_low[q][p]     <= q < p && head_a[q][LOW_W-1:0] < head_a[p][LOW_W-1:0];
         head_eq_low[q][0][p] <= q < p && head_a[q][EQ_SPLIT-1:0] == head_a[p][EQ_SPLIT-1:0];
         head_eq_low[q][1][p] <= q < p && head_a[q][LOW_W-1:EQ_SPLIT] == head_a[p][LOW_W-1:EQ_SPLIT];
       end
@@ -117,11 +122,12 @@ module tx_arbiter
     for (int q = 0; q < NUM_PORTS; q++)
       for (int p = 0; p < NUM_PORTS; p++) begin
         logic below, same;
-        below = head_lt_high[q][p] | (head_eq_high[q][p] & head_lt_low[q][p]);
-        same  = head_eq_high[q][p] & head_eq_low[q][0][p] & head_eq_low[q][1][p];
-        next_above[q][p] = next_gt_high[q][p] | (next_eq_high[q][p] & next_gt_low[q][p]);
+        below = head_lt_high[q][p] | (head_eq_high[q][0][p] & head_eq_high[q][1][p] & head_lt_low[q][p]);
+        same  = head_eq_high[q][0][p] & head_eq_high[q][1][p] & head_eq_low[q][0][p] & head_eq_low[q][1][p];
+        next_above[q][p] = next_gt_high[q][p] | (next_eq_high[q][0][p] & next_eq_high[q][1][p] & next_gt_low[q][p]);
         if (q < p)      head_above[q][p] = !below && !same;
-        else if (q > p) head_above[q][p] = head_lt_high[p][q] | (head_eq_high[p][q] & head_lt_low[p][q]);
+        else if (q > p) head_above[q][p] = head_lt_high[p][q] | (head_eq_high[p][0][q] & head_eq_high[p][1][q]
+                                                                 & head_lt_low[p][q]);
         else            head_above[q][p] = 1'b0;
       end
 
@@ -160,13 +166,18 @@ module tx_arbiter
     for (int q = 0; q < NUM_PORTS; q++)
       ahead[q] = version_now[q] + 3'(version_step[q]) - version_b[q];
 
+  // launched has a keep block of its own, because synthesis otherwise
+  // merges it with the ports' copies below and the decision loop then runs
+  // through a register placed among a port's 64-bit selects.
+  (* keep *) always_ff @(posedge clk or posedge rst_local)
+    if (rst_local) launched <= '0;
+    else           launched <= launch;
+
   always_ff @(posedge clk or posedge rst_local) begin
     if (rst_local) begin
-      launched <= '0;
-      moved0   <= '0;
-      moved1   <= '0;
+      moved0 <= '0;
+      moved1 <= '0;
     end else begin
-      launched <= launch;
       for (int q = 0; q < NUM_PORTS; q++) begin
         moved0[q] <= !launch[q] && ahead[q] == 3'd0;
         moved1[q] <= launch[q] ? ahead[q] == 3'd0 : ahead[q] == 3'd1;

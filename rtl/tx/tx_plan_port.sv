@@ -161,9 +161,11 @@ module tx_plan_port
     end
   end
 
+  // Each bitmap has one write port, written out here, so that the address
+  // select depends on the sweep alone and the late write enables reach only
+  // the block RAM's enable.
   always_ff @(posedge clk_tx) begin
-    if (sweeping)         bitmap[sweep_addr] <= 1'b1;
-    else if (clear_valid) bitmap[clear_stream] <= 1'b0;
+    if (sweeping || clear_valid) bitmap[sweeping ? sweep_addr : clear_stream] <= sweeping;
     bitmap_bit  <= bitmap[bitmap_read];
     bitmap_held <= bitmap_bit;
   end
@@ -196,25 +198,27 @@ module tx_plan_port
   end
 
   // A watermark applies once every entry that arrived before it has reached
-  // the head queue. Only the newest one waits.
-  logic              mark_waiting;
+  // the head queue. Only the newest one waits. Whether the pushes have
+  // caught up is registered from the counts of the next cycle, which keeps
+  // the subtraction off the watermark's enable.
+  logic              mark_waiting, mark_reached;
   logic [TIME_W-1:0] mark_value, watermark;
-  logic [PW-1:0]     mark_after, mark_distance;
-
-  assign mark_distance = pushed - mark_after;
+  logic [PW-1:0]     mark_after, mark_distance_next;
 
   always_ff @(posedge clk_tx or posedge rst_load) begin
     if (rst_load) begin
       mark_waiting <= 1'b0;
+      mark_reached <= 1'b1;
       mark_value   <= '0;
       mark_after   <= '0;
       watermark    <= '0;
     end else begin
+      mark_reached <= !mark_distance_next[PW-1];
       if (port_in.mark_valid) begin
         mark_waiting <= 1'b1;
         mark_value   <= port_in.mark;
         mark_after   <= arrived;
-      end else if (mark_waiting && !mark_distance[PW-1]) begin
+      end else if (mark_waiting && mark_reached) begin
         mark_waiting <= 1'b0;
         watermark    <= mark_value;
       end
@@ -246,6 +250,8 @@ module tx_plan_port
   logic         leave, leave_q, launched_q, dropped_q;
   logic         got_load, measured_valid, sized_valid;
   plan_entry_t  got, measured, sized;
+
+  assign mark_distance_next = pushed + PW'(sized_valid) - (port_in.mark_valid ? arrived : mark_after);
 
   assign fifo_pop = fifo_rd != fifo_wr && 3'(queue_count + loads_in_flight) < 3'(QUEUE_DEPTH);
 
@@ -282,19 +288,26 @@ module tx_plan_port
                      || (clear_valid_q && clear_stream_q == measured.stream);
   end
 
-  logic push_drop;
-  assign push_drop = !up || (bitmap_held && !cleared_since && !(clear_valid && clear_stream == sized.stream));
+  // Whether a clear in the push cycle hits the pushed stream is registered
+  // a cycle ahead, from the next head and the entry about to be pushed.
+  logic push_drop, sized_head_match;
+  assign push_drop = !up || (bitmap_held && !cleared_since && !(clear_valid && sized_head_match));
 
   // Head queue. A leaving head is taken out one cycle after its leave, which
   // keeps the decision off the queue's wide enables. version_now counts head
-  // changes from the leave on, version_keys from the shift on.
+  // changes from the leave on, version_keys from the shift on. The fill of an
+  // empty queue, a head change and the slot that the next entry loads into
+  // are registered from the count of the next cycle, so the count's adder
+  // stays off the queue's enables.
   logic [1:0] head_age;
-  logic       head_changed, version_step, drop_now;
+  logic       head_changed, version_step, drop_now, fills_empty;
+  logic [2:0] count_after;
+  logic [QUEUE_DEPTH-1:0] load_slot;
 
   assign leave        = launch || drop_now;
-  assign filled_empty = sized_valid && queue_count == 0;
-  assign head_changed = leave_q || filled_empty;
   assign version_step = leave || filled_empty;
+  assign count_after  = queue_count + 3'(sized_valid) - 3'(leave_q);
+  assign fills_empty  = measured_valid && count_after == 0;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
@@ -305,11 +318,18 @@ module tx_plan_port
       leave_q      <= 1'b0;
       launched_q   <= 1'b0;
       dropped_q    <= 1'b0;
+      filled_empty <= 1'b0;
+      head_changed <= 1'b0;
+      load_slot    <= '0;
     end else begin
       leave_q    <= leave;
       launched_q <= launch;
       dropped_q  <= drop_now;
-      queue_count <= queue_count + 3'(sized_valid) - 3'(leave_q);
+      queue_count  <= count_after;
+      filled_empty <= fills_empty;
+      head_changed <= leave || fills_empty;
+      for (int i = 0; i < QUEUE_DEPTH; i++)
+        load_slot[i] <= measured_valid && count_after - 3'(leave) == 3'(i);
       if (version_step) version_now <= version_now + 1'b1;
       if (head_changed) begin
         version_keys <= version_keys + 1'b1;
@@ -322,7 +342,7 @@ module tx_plan_port
 
   queue_entry_t queue_next [QUEUE_DEPTH];
   queue_entry_t sized_entry;
-  logic [2:0]   queue_fill;
+  logic [QUEUE_DEPTH-1:0] clear_match;
 
   // Copies of leave_q drive the shift, one for each slot that takes the
   // next one's entry.
@@ -334,16 +354,19 @@ module tx_plan_port
       else          queue_shift[i] <= leave;
   end
 
-  assign queue_fill  = queue_count - 3'(leave_q);
   assign sized_entry = '{sched_time: sized.sched_time, rank: sized.rank, stream: sized.stream,
                          flags: sized.flags, ring_index: sized.ring_index, drop: push_drop};
 
+  // A clear comes only with leave_q, and so with the shift, so each slot
+  // matches the entry it shifts in against the head without the shift's
+  // select in front of the compare.
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      queue_next[i] = (i < QUEUE_DEPTH - 1 && queue_shift[i]) ? queue[i+1] : queue[i];
+      clear_match[i] = (i < QUEUE_DEPTH - 1 ? queue[i+1].stream : queue[i].stream) == clear_stream;
+      queue_next[i]  = (i < QUEUE_DEPTH - 1 && queue_shift[i]) ? queue[i+1] : queue[i];
       if (!up) queue_next[i].drop = 1'b1;
-      else if (clear_valid && queue_next[i].stream == clear_stream) queue_next[i].drop = 1'b0;
-      if (sized_valid && 3'(i) == queue_fill) queue_next[i] = sized_entry;
+      else if (clear_valid && clear_match[i]) queue_next[i].drop = 1'b0;
+      if (load_slot[i]) queue_next[i] = sized_entry;
     end
   end
 
@@ -379,13 +402,13 @@ module tx_plan_port
 
   always_ff @(posedge clk_tx) head_index <= queue_next[0].ring_index;
 
+  always_ff @(posedge clk_tx) sized_head_match <= queue_next[0].stream == measured.stream;
+
   /* verilator lint_off UNUSEDSIGNAL */
   queue_entry_t head;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic         head_valid;
 
-  assign head       = queue[0];
-  assign head_valid = queue_count != 0;
+  assign head = queue[0];
 
   // Streams seen on the port, from the first entry that leaves until the
   // entry flagged final leaves. When the link comes back, the seen streams are
@@ -396,19 +419,20 @@ module tx_plan_port
   logic        seen_read, head_seen, stream_joins, stream_ends, marked_final, marked_first;
   logic        leaves_marked;
   logic [10:0] seen_count, seen_next, marked_count;
-  logic        marked_many;
+  logic        marked_many, marked_nonzero, rejoin_state;
   logic [2:0]  flush_age;
   logic [9:0]  forget_addr;
 
   // verilator lint_off PROCASSINIT
   initial begin
     for (int i = 0; i < NUM_STREAMS; i++) seen[i] = 1'b0;
-    seen_count   = '0;
-    marked_count = '0;
-    marked_any   = 1'b0;
-    marked_many  = 1'b0;
-    forgetting   = 1'b0;
-    forget_addr  = '0;
+    seen_count     = '0;
+    marked_count   = '0;
+    marked_any     = 1'b0;
+    marked_nonzero = 1'b0;
+    marked_many    = 1'b0;
+    forgetting     = 1'b0;
+    forget_addr    = '0;
   end
   // verilator lint_on PROCASSINIT
 
@@ -448,16 +472,21 @@ module tx_plan_port
                        : counted_leave && stream_ends  ? seen_count - 1'b1 : seen_count;
 
   always_ff @(posedge clk_tx) begin
-    if (forgetting)                                          seen[forget_addr] <= 1'b0;
-    else if (counted_leave && (stream_joins || stream_ends)) seen[head.stream] <= stream_joins;
+    if (forgetting || (counted_leave && (stream_joins || stream_ends)))
+      seen[forgetting ? forget_addr : head.stream] <= !forgetting && stream_joins;
     seen_read <= seen[head.stream];
-    head_seen <= seen_read;
   end
+
+  // The block RAM's output is late, so it feeds head_seen alone, and the
+  // arbiter's sent test reads head_seen as well. head_seen and the registers
+  // below that the arbiter takes a copy of are marked keep, as synthesis
+  // would otherwise merge each with its copy.
+  (* keep *) always_ff @(posedge clk_tx) head_seen <= seen_read;
 
   // While the port is down every seen stream is marked, so the marked count
   // follows the seen count and is taken as it stands when the link returns.
   // Its compares lag the count by a cycle.
-  always_ff @(posedge clk_tx) begin
+  (* keep *) always_ff @(posedge clk_tx) begin
     if (forgetting) begin
       seen_count   <= '0;
       marked_count <= '0;
@@ -465,14 +494,14 @@ module tx_plan_port
       seen_count   <= seen_next;
       marked_count <= !up ? seen_next : counted_leave && leaves_marked ? marked_count - 1'b1 : marked_count;
     end
-    marked_any  <= marked_count != 11'd0;
-    marked_many <= |marked_count[10:1];
+    marked_nonzero <= marked_count != 11'd0;
+    marked_many    <= |marked_count[10:1];
   end
 
   // The port stops dropping in the cycle after the last marked stream leaves,
   // before the compares have caught up. Leaves are at least five cycles apart,
   // so the count is steady from the decision to the leave.
-  always_ff @(posedge clk_tx) rejoin_dropping <= leaves_marked ? marked_many : marked_any;
+  (* keep *) always_ff @(posedge clk_tx) rejoin_state <= leaves_marked ? marked_many : marked_nonzero;
 
   // data of the head retired
   logic [15:0] lines_taken, lines_ahead;
@@ -558,10 +587,16 @@ module tx_plan_port
   // reach every port's compares from one place. They are loaded and stepped
   // exactly as the time base, held for the three cycles after a load, and
   // cleared only by rst_time. Each copy has a keep block of its own, because
-  // synthesis merges the four ports' copies otherwise.
-  logic [1:0]        decide_hold;
-  logic [TICK_W-1:0] decide_tick, far_tick;
-  logic [TIME_W-1:0] decide_time, decide_far;
+  // synthesis merges the four ports' copies otherwise. The upper bits of each
+  // counter step from a copy incremented in the cycle before. That copy is
+  // valid again one cycle after the upper bits change, and their next step
+  // is at least 16 cycles or a load hold later.
+  localparam int TICK_SPLIT = 4;
+
+  logic [1:0]                 decide_hold;
+  logic [TICK_W-1:0]          decide_tick, far_tick;
+  logic [TICK_W-1:TICK_SPLIT] decide_tick_up, far_tick_up;
+  logic [TIME_W-1:0]          decide_time, decide_far;
 
   (* keep *) always_ff @(posedge clk_tx or posedge rst_time_local)
     if (rst_time_local)        decide_hold <= 2'd3;
@@ -571,12 +606,18 @@ module tx_plan_port
   (* keep *) always_ff @(posedge clk_tx or posedge rst_time_local)
     if (rst_time_local)        decide_tick <= DECIDE_START;
     else if (time_load)        decide_tick <= decide_load;
-    else if (decide_hold == 0) decide_tick <= decide_tick + 1'b1;
+    else if (decide_hold == 0) decide_tick <= {&decide_tick[TICK_SPLIT-1:0] ? decide_tick_up : decide_tick[TICK_W-1:TICK_SPLIT],
+                                               decide_tick[TICK_SPLIT-1:0] + 1'b1};
+
+  (* keep *) always_ff @(posedge clk_tx) decide_tick_up <= decide_tick[TICK_W-1:TICK_SPLIT] + 1'b1;
 
   (* keep *) always_ff @(posedge clk_tx or posedge rst_time_local)
     if (rst_time_local)        far_tick <= FAR_START;
     else if (time_load)        far_tick <= far_load;
-    else if (decide_hold == 0) far_tick <= far_tick + 1'b1;
+    else if (decide_hold == 0) far_tick <= {&far_tick[TICK_SPLIT-1:0] ? far_tick_up : far_tick[TICK_W-1:TICK_SPLIT],
+                                            far_tick[TICK_SPLIT-1:0] + 1'b1};
+
+  (* keep *) always_ff @(posedge clk_tx) far_tick_up <= far_tick[TICK_W-1:TICK_SPLIT] + 1'b1;
 
   assign decide_time = {decide_tick, 3'b000};
   assign decide_far  = {far_tick, 3'b000};
@@ -586,6 +627,13 @@ module tx_plan_port
   logic [12:0]       head_wire, head_wire_gap;
   logic [TIME_W-1:0] last_end, gap_end;
   logic [TIME_W-1:0] decide_time_q, end_before, gap_before, last_end_q, leave_time, leave_time_q;
+
+  // The sums are split at END_SPLIT. The lower part adds the units, and its
+  // carry picks the upper bits of decide_time_q or their copy plus one.
+  localparam int END_SPLIT = 19;
+
+  logic [TIME_W-1:END_SPLIT] decide_upper_up;
+  logic [END_SPLIT-3:0]      end_lower, gap_lower;
 
   // Durations are registered from the head, which is steady long before a launch.
   // The byte counts with preamble and gap are summed before the LUT RAM, which
@@ -597,15 +645,21 @@ module tx_plan_port
   // 8 ns. The ends of a launch are summed from decide_time_q, which always
   // equals the next decision time of the cycle before less 8 ns, so the sums
   // carry in one more unit.
+  assign end_lower = {1'b0, decide_time_q[END_SPLIT-1:3]} + (END_SPLIT-2)'(end_units) + 1'b1;
+  assign gap_lower = {1'b0, decide_time_q[END_SPLIT-1:3]} + (END_SPLIT-2)'(gap_units) + 1'b1;
+
   always_ff @(posedge clk_tx) begin
-    duration_units <= gigabit ? 15'(head_wire) : (15'(head_wire) << 3) + (15'(head_wire) << 1);
-    span_units     <= gigabit ? 15'(head_wire_gap) : (15'(head_wire_gap) << 3) + (15'(head_wire_gap) << 1);
-    end_units      <= duration_units;
-    gap_units      <= span_units;
-    end_before     <= {decide_time_q[TIME_W-1:3] + (TIME_W-3)'(end_units) + 1'b1, 3'b000};
-    gap_before     <= {decide_time_q[TIME_W-1:3] + (TIME_W-3)'(gap_units) + 1'b1, 3'b000};
-    decide_time_q  <= decide_time;
-    leave_time_q   <= leave_time;
+    duration_units  <= gigabit ? 15'(head_wire) : (15'(head_wire) << 3) + (15'(head_wire) << 1);
+    span_units      <= gigabit ? 15'(head_wire_gap) : (15'(head_wire_gap) << 3) + (15'(head_wire_gap) << 1);
+    end_units       <= duration_units;
+    gap_units       <= span_units;
+    end_before      <= {end_lower[END_SPLIT-3] ? decide_upper_up : decide_time_q[TIME_W-1:END_SPLIT],
+                        end_lower[END_SPLIT-4:0], 3'b000};
+    gap_before      <= {gap_lower[END_SPLIT-3] ? decide_upper_up : decide_time_q[TIME_W-1:END_SPLIT],
+                        gap_lower[END_SPLIT-4:0], 3'b000};
+    decide_time_q   <= decide_time;
+    decide_upper_up <= decide_time[TIME_W-1:END_SPLIT] + 1'b1;
+    leave_time_q    <= leave_time;
   end
 
   // A launch arrives a cycle after its decision, a drop in the decision cycle.
@@ -634,10 +688,32 @@ module tx_plan_port
   logic              pause_arrive, pause_take, pause_take_zero, pause_length_zero;
   logic [15:0]       pause_arrive_quanta, pause_take_quanta;
   logic [3:0]        pause_pending;
-  logic              pause_after_frame;
+  logic              after_upper_less, after_upper_equal, after_lower_less, pause_after_frame;
   logic [TIME_W-1:0] pause_start, pause_end, pause_decide;
   logic [15:0]       pause_length;
-  logic [28:0]       pause_ns;
+  logic [19:0]       pause_units;
+
+  // The length is counted in units of 512 ns (a quantum at 1000 Mb/s), so
+  // the end is summed from both starts over bits PAUSE_LOW to PAUSE_SPLIT - 1
+  // only. Each carry picks the upper bits or a copy of them plus one, made
+  // when the start was taken. The start is compared with the decision time
+  // in halves, and the comparison picks between the two sums only at the end.
+  localparam int PAUSE_SPLIT = 44;
+  localparam int PAUSE_LOW   = 9;
+
+  logic [TIME_W-1:PAUSE_SPLIT]   pause_start_up, pause_decide_up;
+  logic [PAUSE_SPLIT:PAUSE_LOW]  after_lower, decide_lower;
+  logic [TIME_W-1:0]             end_after_frame, end_after_decide;
+
+  assign pause_after_frame = after_upper_less || (after_upper_equal && after_lower_less);
+  assign after_lower       = {1'b0, pause_start[PAUSE_SPLIT-1:PAUSE_LOW]}
+                             + (PAUSE_SPLIT-PAUSE_LOW+1)'(pause_units);
+  assign decide_lower      = {1'b0, pause_decide[PAUSE_SPLIT-1:PAUSE_LOW]}
+                             + (PAUSE_SPLIT-PAUSE_LOW+1)'(pause_units);
+  assign end_after_frame   = {after_lower[PAUSE_SPLIT] ? pause_start_up : pause_start[TIME_W-1:PAUSE_SPLIT],
+                              after_lower[PAUSE_SPLIT-1:PAUSE_LOW], pause_start[PAUSE_LOW-1:0]};
+  assign end_after_decide  = {decide_lower[PAUSE_SPLIT] ? pause_decide_up : pause_decide[TIME_W-1:PAUSE_SPLIT],
+                              decide_lower[PAUSE_SPLIT-1:PAUSE_LOW], pause_decide[PAUSE_LOW-1:0]};
 
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) begin
@@ -649,10 +725,14 @@ module tx_plan_port
       pause_length_zero   <= 1'b1;
       pause_pending       <= '0;
       pause_length        <= '0;
-      pause_ns            <= '0;
-      pause_after_frame   <= 1'b0;
+      pause_units         <= '0;
+      after_upper_less    <= 1'b0;
+      after_upper_equal   <= 1'b0;
+      after_lower_less    <= 1'b0;
       pause_start         <= '0;
       pause_decide        <= '0;
+      pause_start_up      <= (TIME_W-PAUSE_SPLIT)'(1);
+      pause_decide_up     <= (TIME_W-PAUSE_SPLIT)'(1);
       pause_end           <= '0;
       pause_event         <= 1'b0;
     end else begin
@@ -668,63 +748,62 @@ module tx_plan_port
         pause_length_zero <= pause_take_zero;
       end
       if (pause_pending[0]) begin
-        pause_start  <= last_end;
-        pause_decide <= decide_time;
-        pause_ns     <= gigabit ? 29'(pause_length) << 9 : (29'(pause_length) << 12) + (29'(pause_length) << 10);
+        pause_start     <= last_end;
+        pause_decide    <= decide_time;
+        pause_start_up  <= last_end[TIME_W-1:PAUSE_SPLIT] + 1'b1;
+        pause_decide_up <= decide_time[TIME_W-1:PAUSE_SPLIT] + 1'b1;
+        pause_units     <= gigabit ? 20'(pause_length) : (20'(pause_length) << 3) + (20'(pause_length) << 1);
       end
-      if (pause_pending[1]) pause_after_frame <= pause_decide < pause_start;
+      if (pause_pending[1]) begin
+        after_upper_less  <= pause_decide[TIME_W-1:32] < pause_start[TIME_W-1:32];
+        after_upper_equal <= pause_decide[TIME_W-1:32] == pause_start[TIME_W-1:32];
+        after_lower_less  <= pause_decide[31:0] < pause_start[31:0];
+      end
       if (!time_valid) pause_end <= '0;
-      else if (pause_pending[2]) pause_end <= (pause_after_frame ? pause_start : pause_decide) + TIME_W'(pause_ns);
+      else if (pause_pending[2]) pause_end <= pause_after_frame ? end_after_frame : end_after_decide;
     end
   end
 
   // pipelined compares against the decision time
-  logic head_due, gap_due, pause_due, posted_due, gap_sets_start, gap_after_pause;
+  logic pause_due, posted_due, gap_sets_start, gap_after_pause;
 
-  tx_time_le due_head   (.clk(clk_tx), .a(head.sched_time), .b(decide_far), .le(head_due));
-  tx_time_le due_gap    (.clk(clk_tx), .a(gap_end),         .b(decide_far), .le(gap_due));
-  tx_time_le due_pause  (.clk(clk_tx), .a(pause_end),       .b(decide_far), .le(pause_due));
-  tx_time_le due_posted (.clk(clk_tx), .a(head_posted),     .b(decide_far), .le(posted_due));
-  tx_time_le gap_head   (.clk(clk_tx), .a(gap_end),         .b(head.sched_time), .le(gap_sets_start));
-  tx_time_le gap_pause  (.clk(clk_tx), .a(gap_end),         .b(pause_end),       .le(gap_after_pause));
+  logic head_due_next, gap_due_next, pause_due_next;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tx_time_le due_head   (.clk(clk_tx), .a(head.sched_time), .b(decide_far), .le(), .le_next(head_due_next));
+  tx_time_le due_gap    (.clk(clk_tx), .a(gap_end),         .b(decide_far), .le(), .le_next(gap_due_next));
+  tx_time_le due_pause  (.clk(clk_tx), .a(pause_end),       .b(decide_far), .le(pause_due), .le_next(pause_due_next));
+  tx_time_le due_posted (.clk(clk_tx), .a(head_posted),     .b(decide_far), .le(posted_due), .le_next());
+  tx_time_le gap_head   (.clk(clk_tx), .a(gap_end),         .b(head.sched_time), .le(gap_sets_start), .le_next());
+  tx_time_le gap_pause  (.clk(clk_tx), .a(gap_end),         .b(pause_end),       .le(gap_after_pause), .le_next());
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // The pending cycles cover the start, the end and its compare, and hold the
   // port meanwhile. A pause of zero quanta ends any running pause at once, so
-  // it releases the port in those cycles instead. Both are registered from the
-  // cycle before.
-  logic pause_busy, pause_zero, pause_ok;
+  // it releases the port in those cycles instead. The due test registers
+  // the state of the next cycle, the epoch events read it as it stands.
+  logic pause_busy, pause_busy_next, pause_zero_next, pause_ok_next;
 
-  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
-    if (rst_tx_local) begin
-      pause_busy <= 1'b0;
-      pause_zero <= 1'b1;
-    end else begin
-      pause_busy <= pause_arrive || pause_take || pause_pending != 4'd0;
-      pause_zero <= pause_arrive ? pause_arrive_quanta == 16'd0 : pause_take ? pause_take_zero : pause_length_zero;
-    end
-  end
+  assign pause_busy_next = pause_arrive || pause_take || pause_pending != 4'd0;
+  assign pause_zero_next = pause_arrive ? pause_arrive_quanta == 16'd0 : pause_take ? pause_take_zero : pause_length_zero;
+  assign pause_ok_next   = pause_busy_next ? pause_zero_next : pause_due_next;
 
-  assign pause_ok = pause_busy ? pause_zero : pause_due;
+  always_ff @(posedge clk_tx or posedge rst_tx_local)
+    if (rst_tx_local) pause_busy <= 1'b0;
+    else              pause_busy <= pause_busy_next;
 
   // Group epoch events of this port: a link change, the end of its dropping
   // state, the start of a restart, and a pause request that can end or shorten
   // a pause. The pause term is taken from the link word, so that the epoch has
-  // stepped by the first decision that the shorter pause releases.
-  logic epoch_pause, marked_any_q, restart_q;
-
+  // stepped by the first decision that the shorter pause releases. The event
+  // is registered from the next state of each term, as the planner spreads it
+  // over the ports of the group in the same cycle.
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
-    if (rst_tx_local) begin
-      epoch_pause  <= 1'b0;
-      marked_any_q <= 1'b0;
-      restart_q    <= 1'b1;
-    end else begin
-      epoch_pause  <= port_in.pause_valid && (port_in.pause_quanta == 16'd0 || pause_busy || !pause_due);
-      marked_any_q <= marked_any;
-      restart_q    <= restart;
-    end
+    if (rst_tx_local) epoch_event <= 1'b0;
+    else              epoch_event <= (port_in.pause_valid && (port_in.pause_quanta == 16'd0 || pause_busy || !pause_due))
+                                     || up != up_next || (marked_nonzero && marked_count == 11'd0)
+                                     || (restart_source && !restart);
   end
-
-  assign epoch_event = epoch_pause || link_event || (marked_any_q && !marked_any) || (restart && !restart_q);
 
   // Reports wait in a queue of four until the collecting turn visits the port.
   // One launch can be decided while the count is registered, so two entries
@@ -733,42 +812,85 @@ module tx_plan_port
 
   launch_report_t report_queue [REPORT_DEPTH];
   launch_report_t report_new;
-  logic [1:0]     report_head, report_tail;
+  logic [1:0]     report_tail;
   logic [2:0]     report_count;
   logic           report_free;
 
-  assign rep_valid = report_count != 3'd0;
+  // rep_valid is registered from the next count, as the collecting turn
+  // reads it from the far side of the planner.
+  logic report_any;
+
+  assign rep_valid = report_any;
 
   // Whether the head is due is registered a cycle ahead from compares against
   // the next decision time, and held off in the cycle after a leave. Whether
   // the port is up and the head is sent rather than dropped is registered from
   // the next state of the link and the queue. The arbiter forms the candidate
   // and the dropping state from these registers and its own.
-  logic due, due_q, head_dropping, head_sent, dropping;
-
-  assign head_dropping = head.drop && head_seen && !head.flags[FLAG_FIRST];
-  assign due = head_valid && head_age == 2'd3 && head_due && gap_due && pause_ok
-               && next_on_grid && data_ready && report_free && !leave_q;
+  // The timers' part of the due test, which the late count shares, is
+  // registered from the next state of its terms, in one register beside
+  // each compare.
+  logic due, due_q, head_dropping, head_sent, dropping, timers_due;
+  logic head_timer_due, gap_timer_due, pause_timer_ok;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
-      due_q        <= 1'b0;
-      head_sent    <= 1'b0;
-      leave_recent <= 1'b0;
+      head_timer_due <= 1'b0;
+      gap_timer_due  <= 1'b0;
+      pause_timer_ok <= 1'b0;
     end else begin
-      due_q        <= due && !leave;
-      head_sent    <= up_next
-                      && !(queue_next[0].drop && seen_read && !queue_next[0].flags[FLAG_FIRST]);
-      leave_recent <= leave || leave_q;
+      head_timer_due <= count_after != 0 && !head_changed && head_age[1] && head_due_next;
+      gap_timer_due  <= gap_due_next;
+      pause_timer_ok <= pause_ok_next;
     end
   end
 
+  assign timers_due = head_timer_due && gap_timer_due && pause_timer_ok;
+
+  assign head_dropping = head.drop && head_seen && !head.flags[FLAG_FIRST];
+  assign due = timers_due && next_on_grid && data_ready && report_free && !leave_q;
+
+  // The seen bit comes straight from the block RAM, late in the cycle, so
+  // both outcomes of the sent test are registered and the registered seen
+  // bit picks between them.
+  logic sent_if_seen, sent_if_unseen, sent_if_seen_next, left_recently;
+
+  assign sent_if_seen_next = up_next && !(queue_next[0].drop && !queue_next[0].flags[FLAG_FIRST]);
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_port) begin
+    if (rst_port) begin
+      due_q          <= 1'b0;
+      sent_if_seen   <= 1'b0;
+      sent_if_unseen <= 1'b0;
+      left_recently  <= 1'b0;
+    end else begin
+      due_q          <= due && !leave;
+      sent_if_seen   <= sent_if_seen_next;
+      sent_if_unseen <= up_next;
+      left_recently  <= leave || leave_q;
+    end
+  end
+
+  // The arbiter reads these in its single-cycle loop, so they come from
+  // copies of our registers, kept apart in blocks of their own so that they
+  // can sit beside the arbiter.
+  logic arbiter_due, arbiter_if_seen, arbiter_if_unseen;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_port)
+    if (rst_port) {arbiter_due, arbiter_if_seen, arbiter_if_unseen, leave_recent} <= '0;
+    else          {arbiter_due, arbiter_if_seen, arbiter_if_unseen, leave_recent}
+                    <= {due && !leave, sent_if_seen_next, up_next, leave || leave_q};
+
+  (* keep *) always_ff @(posedge clk_tx)
+    {rejoin_dropping, marked_any} <= {leaves_marked ? marked_many : marked_nonzero, marked_count != 11'd0};
+
+  assign head_sent     = head_seen ? sent_if_seen : sent_if_unseen;
   assign drop_ready    = due_q && !head_sent;
   assign drop_now      = drop_ready && !launch;
-  assign due_sent      = due_q && head_sent;
+  assign due_sent      = arbiter_due && (head_seen ? arbiter_if_seen : arbiter_if_unseen);
   assign posted_next   = posted_due || !epoch_reported;
 
-  assign dropping      = (launch || leave_recent) ? rejoin_dropping : marked_any;
+  assign dropping      = (launch || left_recently) ? rejoin_state : marked_nonzero;
   assign down          = !up;
   assign down_next     = !up_next;
   assign report_room   = report_free;
@@ -789,8 +911,7 @@ module tx_plan_port
       late_event <= 1'b0;
       if (head_changed) begin
         late_counted <= 1'b0;
-      end else if (head_valid && head_age == 2'd3 && head_due && gap_due && pause_ok
-                   && up && !head_dropping && !data_ready && !late_counted) begin
+      end else if (timers_due && up && !head_dropping && !data_ready && !late_counted) begin
         late_counted <= 1'b1;
         late_event   <= 1'b1;
       end
@@ -798,10 +919,16 @@ module tx_plan_port
   end
 
   // leaving heads
-  logic short_gap;
+  // The clears take a copy of leave_q of their own, as leave_q itself
+  // reaches every control register of the port.
+  logic short_gap, clear_leave;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_port)
+    if (rst_port) clear_leave <= 1'b0;
+    else          clear_leave <= leave;
 
   assign short_gap    = !gap_sets_start && !gap_after_pause;
-  assign clear_valid  = leave_q && up && (head.flags[FLAG_FIRST] || !head_seen);
+  assign clear_valid  = clear_leave && up && (head.flags[FLAG_FIRST] || !head_seen);
   assign clear_stream = head.stream;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
@@ -815,33 +942,56 @@ module tx_plan_port
 
   // The report at the head is held in a register, so the collecting turn
   // selects among registers. A report written where the head will be next
-  // goes straight into it.
-  logic [1:0] report_head_next;
+  // goes straight into it. The register reads only the entry after the head,
+  // from an index of its own, and holds while nothing moves, so the LUT RAM
+  // read starts from a register and the grant only picks the result. While
+  // the queue is empty rep may hold an older report than the head slot, which
+  // is never collected, as rep_valid is low.
+  // Whether a new report goes straight into rep is registered for both
+  // outcomes of the grant, which then picks in one LUT.
+  logic       report_pop, report_bypass, new_on_pop, new_on_idle;
+  logic [1:0] report_after;
+  logic [2:0] report_count_next;
 
-  assign report_head_next = report_head + 2'(rep_valid && rep_ready);
+  assign report_pop        = rep_valid && rep_ready;
+  assign report_count_next = report_count + 3'(leave_q) - 3'(report_pop);
+  assign report_bypass     = report_pop ? new_on_pop : new_on_idle;
+
+  always_ff @(posedge clk_tx or posedge rst_port) begin
+    if (rst_port) begin
+      new_on_pop  <= 1'b0;
+      new_on_idle <= 1'b0;
+    end else begin
+      new_on_pop  <= leave && 2'(report_count_next) == 2'd1;
+      new_on_idle <= leave && 2'(report_count_next) == 2'd0;
+    end
+  end
 
   always_ff @(posedge clk_tx) begin
     if (leave_q) report_queue[report_tail] <= report_new;
-    rep <= leave_q && report_tail == report_head_next ? report_new : report_queue[report_head_next];
+    if (report_bypass)   rep <= report_new;
+    else if (report_pop) rep <= report_queue[report_after];
   end
 
   // Reports take the tx reset only. Every decision reaches the port, which
   // sends a launched frame before it restarts, so each decision keeps its report.
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) begin
-      report_head     <= '0;
+      report_after    <= 2'd1;
       report_tail     <= '0;
       report_count    <= '0;
+      report_any      <= 1'b0;
       report_free     <= 1'b1;
       sent_event      <= 1'b0;
       sent_bytes      <= '0;
       short_gap_event <= 1'b0;
       dropped_event   <= 1'b0;
     end else begin
-      if (rep_valid && rep_ready) report_head <= report_head + 1'b1;
+      if (report_pop) report_after <= report_after + 1'b1;
       if (leave_q) report_tail <= report_tail + 1'b1;
-      report_count <= report_count + 3'(leave_q) - 3'(rep_valid && rep_ready);
-      report_free  <= report_count + 3'(leave_q) - 3'(rep_valid && rep_ready) <= 3'(REPORT_DEPTH - 2);
+      report_count <= report_count_next;
+      report_any   <= report_count_next != 3'd0;
+      report_free  <= report_count_next <= 3'(REPORT_DEPTH - 2);
       sent_event      <= launched_q;
       sent_bytes      <= head_size.wire_bytes;
       short_gap_event <= launched_q && short_gap;
