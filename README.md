@@ -35,10 +35,9 @@ their inputs changes.
 
 ## Status
 
-The figures below come from commit 39b7b39 (unit testbenches and top-level scenarios were run on its
-branch commit cebe7bc, whose RTL it carries) unless a row names another run. The launch planner is
-built, with less logic since cebe7bc, and every domain reset now reaches its registers through local
-copies; no whole-device run of the planner design has routed yet (`runs/2026-12-23-eleventh-place.md`),
+The figures below come from commit 081fc3a (lint, every unit testbench and all top-level scenarios
+were run on it) unless a row names another run. The launch planner is built, posts carry the group
+epoch, and every domain reset reaches its registers through local copies; no whole-device run of the planner design has routed yet (`runs/2026-12-23-eleventh-place.md`),
 so the routed figures are still those of b4c1552 (`runs/2026-12-22-eighth-place.md`). Release 1.0
 has not been made. Targets are the specification's and have not been eased.
 
@@ -48,9 +47,9 @@ has not been made. Targets are the specification's and have not been eased.
 | Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 408 pytest tests |
 | Murphi models of the launch-order protocol | pass, under 5 minutes each | met: arbiter models 45 s and 24 s, launch planner models 68 s and 78 s, 10 of 10 planted variants caught (`runs/murphi.md`) |
 | Lint of the whole design | clean | met |
-| Unit testbenches (common, host, mem, planner time copy, rx, sched, slip, tx) | pass | met, each from random power-up values on seeds 1 and 2 (cebe7bc, and 3f8b5c8 before it); the tx testbench also passed on seeds 3, 6 and 9 on ceaf885, before the reset copies |
+| Unit testbenches (common, host, mem, planner time copy, rx, sched, slip, tx) | pass | met, each from random power-up values on seeds 1 and 2 (081fc3a, and cebe7bc before it); the tx testbench also passed on seeds 3, 6 and 9 on ceaf885, before the reset copies |
 | Top-level `smoke` against the model, in CI | pass | met |
-| All top-level scenarios but the full-length ones | pass | met: 66 of 66 (65 and smoke) pass on 566f34b, with the group epoch on posts; `tests/known_misses.tsv` lists none. On f3cbefe, before the epoch, 63 of 65 passed with the two zero-quanta misses. Six reset scenarios were retimed for the two-cycle reset copies (known issue 27) |
+| All top-level scenarios but the full-length ones | pass | met: 66 of 66 (65 and smoke) pass on 081fc3a and on 566f34b, with the group epoch on posts; `tests/known_misses.tsv` lists none. On f3cbefe, before the epoch, 63 of 65 passed with the two zero-quanta misses. Six reset scenarios were retimed for the two-cycle reset copies (known issue 27) |
 | Receive side at the top level | against the model, every counter read | met: `rx_classes_1000`, `rx_classes_100`, `rx_rules`, `rx_latency` and `rx_back_to_back` (four ports of back-to-back 64-byte frames for 1.008 ms, no count, rule hit or bin lost) pass (`runs/2026-12-22-receive-scenarios.md`) |
 | Closure review cases C1 to C5 and the planner's counterexamples | scenarios on the design | 8 `review_*` and 8 `planner_*` scenarios, all pass on 566f34b (`planner_rejoin_stale_post` is new). Each planner scenario's check was seen to fail on a planted copy of the RTL (`doc/launch_protocol.rst`). C5 needs a routed run, which has not been made |
 | Full-length rate runs | line rate, frame for frame | the six short runs (`rate_64_4port` 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port`, `rate_69_4port_one_bank`, `rate_aligned_sets`, `rate_1024_streams_one_port`) match frame for frame on f3cbefe (with the reset copies and the planner's logic cut), and `rate_quarter_second_69` matches frame for frame on f3cbefe in 3 h 2 min and on 2ab0bc6 (1,404,496 departures, 5.62 M a second, 269.7 MB/s per channel; `runs/2026-12-23-release-steps.md`). None has been run on the group epoch (566f34b) |
@@ -60,7 +59,7 @@ has not been made. Targets are the specification's and have not been eased.
 | Planted faults | each caught | 4 of 4 (CI) |
 | Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 61,642 of 83,640 LUT cells (73 %), 52,147 FF, 181 of 208 EBR, 6 multipliers, 188 I/O (cebe7bc, packed, `runs/planner-logic-cut.md`); 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
 | Reset fan-out | no reset net above 1,200 flip-flops, each driven from its own unit | met: largest 621 (host), 3,369 before the copies (`tools/reset_fanout.py` after every synthesis, in CI) |
-| Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 187.3, 187.0 and 185.4 (8d3f34a, `runs/ooc-mem-links.md`), sched 128.8, 129.9 and 124.8 (5397f0a, `runs/ooc-sched-close.md`), slip loop 124.5 and 118.6, host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 148.7 and 148.5 (cebe7bc, `runs/planner-logic-cut.md`; 146.4 and 155.2 on ceaf885), one port's transmit side 161.5 on seed 2 (ceaf885) |
+| Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 187.3, 187.0 and 185.4 (8d3f34a, `runs/ooc-mem-links.md`), sched 128.8, 129.9 and 124.8 (5397f0a, `runs/ooc-sched-close.md`), slip loop 124.5 and 118.6, host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 162.9 and 167.3 (e88a185, `runs/ooc-planner-167.md`; 173.1 and 168.4 on f163825 before the group epoch on posts, 148.7 and 148.5 on cebe7bc), one port's transmit side 161.5 on seed 2 (ceaf885) |
 | Whole-device place and route, every clock and hold | met on the committed seed and one other | not met: no run of the planner design has routed (ceaf885, 2ab0bc6, ad93275 and 57a0ca1 timing-driven and untimed runs stopped unrouted; 57a0ca1 static seed 1 timing-driven at 8,693 overused wires after 298 iterations and untimed at 4,144 after 283, both at the 3.5-hour limit, `runs/2026-12-23-eleventh-place.md`; ad93275 timing-driven seeds 1 and 2 at 14,041 and 16,896 overused wires after about 140 iterations and its untimed seed 1 at 5,517 after 157, `runs/2026-12-23-planner-place.md`, `runs/2026-12-23-tenth-place.md`). The last routed figures are b4c1552's untimed seeds 1 and 2 (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4, clk_sched 78.8 and 82.1, receive 95.0 to 118.2 MHz; clk_host and clk_ref met, no hold violation), and 5397f0a seed 2, untimed and before the planner, routes with clk_sched at 75.3 MHz (`runs/ooc-sched-close.md`) |
 | Crossing delays | every crossing within its bound, setup included | not met: last checked on b4c1552, 214 of 218 groups pass on seed 1 and 217 on seed 2 (the frame data write side misses its 7.5 ns bound by up to 0.42 ns, and on seed 1 the time valid level and one time base bit miss 8 ns into two receive ports). Not checked on the planner design, which has not routed |
 | Bitstream | built from the routed design | built by `ecppack` from b4c1552 seed 2, an untimed route (not committed); none from the planner design |
@@ -90,9 +89,8 @@ has not been made. Targets are the specification's and have not been eased.
    post carries the group epoch of its port's last report rather than the current one (known issue
    4). The planner's events count 6 cycles later than the
    arbiter's (a pause 13 cycles after the port reads it, a link change 11 cycles after its in-band
-   state). Out of context the planner reaches 148.7 and 148.5 MHz against 167 on cebe7bc (144.8 and
-   148.5 on ad93275, 146.4 and 155.2 on ceaf885), limited by the late-data count's enable and the
-   head queue's shift enable, each with about 5.5 ns of routing (`runs/planner-logic-cut.md`). Its
+   state). Out of context the planner reaches 162.9 and 167.3 MHz against 167 on e88a185 (148.7
+   and 148.5 on cebe7bc; known issue 6). Its
    seven counterexamples are top-level scenarios (`planner_*`); `planner_post_across_reset` reaches
    its fault only with the `drop_posts` hook, because our slip loop posts every new entry again
    about 100 us ahead, and `planner_link_drop_post` needs the `stale_post` hook, because our loop
@@ -129,10 +127,16 @@ has not been made. Targets are the specification's and have not been eased.
    memory links about 1,200, the scheduler's copies about 800 and the rings' write stages, kept
    apart per port since ad93275, about 1,500. The launch planner alone was about 17,000 LUT cells on
    2ab0bc6 (each port's copy about 3,300, the arbiter about 3,300); the logic cut of cebe7bc took
-   631 LUT4 and 384 carry cells out of it.
-6. Out-of-context margins missed: the launch planner (148.7 and 148.5 MHz against 167 on cebe7bc)
-   and, on seed 2, one port's transmit side (161.5 MHz, limited by the MAC's header offset compares
-   into the byte tag), the latter on ceaf885.
+   631 LUT4 and 384 carry cells out of it. The planner's timing changes of e88a185 added about
+   1,040 LUT4 and 1,515 flip-flops to the planner alone, which adds to the slice fill of known
+   issue 1; the merged design (081fc3a) is counted only by CI's packing step.
+6. Out-of-context margins missed: the launch planner reaches 162.9 MHz on seed 1 and 167.3 on seed
+   2 against 167 (e88a185; 173.1 and 168.4 on f163825 before the group epoch on posts, and 168.0 and
+   164.1 on seeds 3 and 4 of that netlist). Its worst paths are the group epoch's restart term into
+   the epoch event, the post epoch compare in front of the post slots' enables, and the report
+   crossing's write side inside `async_fifo`, where push sits among the FIFO's LUT RAM and the
+   write pointer takes it back in the same cycle (`runs/ooc-planner-167.md`). Also missed, on seed 2 of ceaf885, one
+   port's transmit side (161.5 MHz, limited by the MAC's header offset compares into the byte tag).
 7. Memory budget: the controller opens a row for 0.88 to 1.00 of all requests in the rate runs, so
    the budget now charges a row per request. At the worst stored length (65 bytes) a channel needs
    50.9 % of its cycles for data, 71.4 % with the banks spread and 90.7 % with every frame in one
