@@ -57,7 +57,7 @@ has not been made. Targets are the specification's and have not been eased.
 | Smoke on the synthesized netlist | pass | met: 119 of 119 departures on ad93275, with the reset copies (023491f and 737a5d3 too) |
 | Four-state run after reset (Icarus) | no unknown control output | met on ad93275 (0 unknown pin values), and on 737a5d3, 77395ec and a746d23 before it |
 | Planted faults | each caught | 4 of 4 (CI) |
-| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 61,642 of 83,640 LUT cells (73 %), 52,147 FF, 181 of 208 EBR, 6 multipliers, 188 I/O (cebe7bc, packed, `runs/planner-logic-cut.md`); 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
+| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 62,937 of 83,640 LUT cells (75 %), 53,771 FF, 181 of 208 EBR (081fc3a, packed in CI; 36,245 LUT4, 7,498 CCU2C, 54,009 FF synthesized); 61,642 LUT cells and 52,147 FF on cebe7bc (`runs/planner-logic-cut.md`), 6 multipliers, 188 I/O; 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
 | Reset fan-out | no reset net above 1,200 flip-flops, each driven from its own unit | met: largest 621 (host), 3,369 before the copies (`tools/reset_fanout.py` after every synthesis, in CI) |
 | Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 187.3, 187.0 and 185.4 (8d3f34a, `runs/ooc-mem-links.md`), sched 128.8, 129.9 and 124.8 (5397f0a, `runs/ooc-sched-close.md`), slip loop 124.5 and 118.6, host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 162.9 and 167.3 (e88a185, `runs/ooc-planner-167.md`; 173.1 and 168.4 on f163825 before the group epoch on posts, 148.7 and 148.5 on cebe7bc), one port's transmit side 161.5 on seed 2 (ceaf885) |
 | Whole-device place and route, every clock and hold | met on the committed seed and one other | not met: no run of the planner design has routed (ceaf885, 2ab0bc6, ad93275 and 57a0ca1 timing-driven and untimed runs stopped unrouted; 57a0ca1 static seed 1 timing-driven at 8,693 overused wires after 298 iterations and untimed at 4,144 after 283, both at the 3.5-hour limit, `runs/2026-12-23-eleventh-place.md`; ad93275 timing-driven seeds 1 and 2 at 14,041 and 16,896 overused wires after about 140 iterations and its untimed seed 1 at 5,517 after 157, `runs/2026-12-23-planner-place.md`, `runs/2026-12-23-tenth-place.md`). The last routed figures are b4c1552's untimed seeds 1 and 2 (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4, clk_sched 78.8 and 82.1, receive 95.0 to 118.2 MHz; clk_host and clk_ref met, no hold violation), and 5397f0a seed 2, untimed and before the planner, routes with clk_sched at 75.3 MHz (`runs/ooc-sched-close.md`) |
@@ -129,7 +129,7 @@ has not been made. Targets are the specification's and have not been eased.
    2ab0bc6 (each port's copy about 3,300, the arbiter about 3,300); the logic cut of cebe7bc took
    631 LUT4 and 384 carry cells out of it. The planner's timing changes of e88a185 added about
    1,040 LUT4 and 1,515 flip-flops to the planner alone, which adds to the slice fill of known
-   issue 1; the merged design (081fc3a) is counted only by CI's packing step.
+   issue 1; the merged design (081fc3a) packs to 62,937 LUT cells and 53,771 flip-flops and has not been placed.
 6. Out-of-context margins missed: the launch planner reaches 162.9 MHz on seed 1 and 167.3 on seed
    2 against 167 (e88a185; 173.1 and 168.4 on f163825 before the group epoch on posts, and 168.0 and
    164.1 on seeds 3 and 4 of that netlist). Its worst paths are the group epoch's restart term into
