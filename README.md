@@ -115,10 +115,10 @@ has not been made. Targets are the specification's and have not been eased.
    epoch as reported when it injects. The tx unit testbench no longer exercises the two-leave skip
    after a dropped entry on its own, because the epoch now ignores those posts first, and no test
    tells the rejoin and end-of-dropping steps apart from the drop step. The step is an OR of the
-   four copies' events that reaches every copy's epoch register in one cycle; it is the worst
-   clk_tx path of the HeAP placement of the merged tree (13.2 ns estimated) and has not been
-   registered, because the pause term is taken one cycle early to step before the first decision
-   that a shorter pause releases.
+   four copies' events that reaches every copy's epoch register in one cycle. On 566f34b it was the
+   worst clk_tx path of the HeAP placement (13.2 ns estimated, from a port's restart through the
+   event logic); e88a185 registers each port's event from the next state of its terms, in the same
+   cycle, so the OR now starts from one register per port. 081fc3a has not been placed.
 5. The design is larger than the unit estimates: 61,642 LUT cells, 52,147 flip-flops and 181 block
    RAMs (cebe7bc) against 50,300 LUTs and 132 block RAMs (20 EBR for the slip loop's four
    1,024-entry snoop FIFOs, 4 for per-stream stop limits). The transmit side, the memory unit and

@@ -72,13 +72,13 @@ time-valid register fed 271 pins in all four planner copies (250 endpoints
 over). Each phase copy now keeps its own freeze count and digit sum and each
 planner copy its own time-valid register (d63552a), all equal to the time
 base's and checked equal by a simulation assertion, which was seen to fail on a
-copy whose reset value differs. On the merged tree (with the group epoch on
-posts) the HeAP placement of seed 1 gives:
+copy whose reset value differs. On 566f34b (with the group epoch on
+posts, before the planner's retiming) the HeAP placement of seed 1 gives:
 
 | HeAP seed 1 | tx | mem | sched | rx |
 |---|---:|---:|---:|---|
 | 57a0ca1, nextpnr estimate | 97.7 | 138.6 | 102.0 | 113.8 to 143.5 |
-| merged tree, nextpnr estimate | 94.6 | 121.6 | 87.4 | 90.7 to 146.4 |
+| 566f34b, nextpnr estimate | 94.6 | 121.6 | 87.4 | 90.7 to 146.4 |
 
 The time-base paths are gone from the failing list; the worst clk_tx path is now
 the new group epoch's step, an OR of the four copies' events that reaches every
@@ -87,5 +87,5 @@ figures moved within the spread between placements.
 
 ## Not run
 
-The merged tree was placed only. No run routed, so the crossing check, the C5
+566f34b was placed only, and 081fc3a, which registers each port's epoch event, was not placed. No run routed, so the crossing check, the C5
 review case and the hold figures still wait for a routed design.
