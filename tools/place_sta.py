@@ -41,10 +41,10 @@ def clock_name(net_name):
     return None
 
 
-def unit_of(cell):
-    # instance path without the cell's own name, at most three levels
+def unit_of(cell, depth=3):
+    # instance path without the cell's own name, at most depth levels
     parts = cell.split("$")[0].split(".")[:-1]
-    return ".".join(parts[:3]) if parts else "(top)"
+    return ".".join(parts[:depth]) if parts else "(top)"
 
 
 def main():

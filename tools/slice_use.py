@@ -14,15 +14,14 @@ import json
 import re
 import sys
 from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from place_sta import unit_of  # noqa: E402
 
 SLICE_BEL = re.compile(r"X(\d+)/Y(\d+)/SLICE([A-D])\.(\w+)$")
 TILE = re.compile(r"X(\d+)/Y(\d+)/")
 SLICE_CELLS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
-
-
-def unit_of(cell, depth):
-    parts = cell.split("$")[0].split(".")[:-1]
-    return ".".join(parts[:depth]) if parts else "(top)"
 
 
 def percentile(values, fraction):
