@@ -207,11 +207,15 @@ def io_budgets():
     window_open = trace + access + trace
     window_close = trace + MEM_PERIOD_NS + hold + trace
     shift = (MEM_PERIOD_NS - window_open - (window_close - MEM_PERIOD_NS)) / 2
-    rows.append(("SDRAM read", "SDRAM clock shift at the pins", shift))
-    rows.append(("SDRAM read", "setup left for the FPGA input register",
-                 MEM_PERIOD_NS - (shift + window_open)))
-    rows.append(("SDRAM read", "hold left for the FPGA input register",
-                 shift + window_close - MEM_PERIOD_NS))
+
+    def read_rows(name, shift, prefix):
+        rows.append((name, "SDRAM clock shift at the pins", shift))
+        rows.append((name, f"{prefix}setup left for the FPGA input register",
+                     MEM_PERIOD_NS - (shift + window_open)))
+        rows.append((name, f"{prefix}hold left for the FPGA input register",
+                     shift + window_close - MEM_PERIOD_NS))
+
+    read_rows("SDRAM read", shift, "")
     rows.append(("SDRAM command and write", "largest clk_mem to pin delay",
                  MEM_PERIOD_NS + shift + trace - trace - setup_in))
     rows.append(("SDRAM command and write", "smallest clk_mem to pin delay",
@@ -220,11 +224,7 @@ def io_budgets():
     # As built, CLKOS lags clk_mem by 2.25 ns and every SDRAM pin, the clock's
     # included, is assumed to leave 4 ns after its clock edge.
     built = PLL_LAG_NS + PIN_DELAY_NS - MEM_PERIOD_NS
-    rows.append(("SDRAM as built", "SDRAM clock shift at the pins", built))
-    rows.append(("SDRAM as built", "read setup left for the FPGA input register",
-                 MEM_PERIOD_NS - (built + window_open)))
-    rows.append(("SDRAM as built", "read hold left for the FPGA input register",
-                 built + window_close - MEM_PERIOD_NS))
+    read_rows("SDRAM as built", built, "read ")
     rows.append(("SDRAM as built", "command setup margin at the SDRAM",
                  MEM_PERIOD_NS + built - PIN_DELAY_NS - setup_in))
     rows.append(("SDRAM as built", "command hold margin at the SDRAM",
