@@ -777,12 +777,15 @@ module mem_core
     logic [LAND_AW:0]  land_wr [2], land_rd [2];
     logic [1:0]        land_ready, pop;
     logic              arrive [2];
-    port_word_t        arrive_word [2];
     port_word_t        land_head [2];
     logic              last_from_b;
 
     for (genvar c = 0; c < 2; c++) begin : g_land
       port_word_t land_mem [LAND_DEPTH];
+      // Every port lands the same channel word, so each port's arrival register
+      // is kept, or synthesis merges the four into one that writes all four
+      // landing memories across the die.
+      (* keep *) port_word_t word_here;
 
       always_ff @(posedge clk_mem or posedge rst_port_mem) begin
         if (rst_port_mem) arrive[c] <= 1'b0;
@@ -790,8 +793,8 @@ module mem_core
       end
 
       always_ff @(posedge clk_mem) begin
-        arrive_word[c] <= word_stage[c][LINK_STAGES-1];
-        if (arrive[c]) land_mem[land_wr[c][LAND_AW-1:0]] <= arrive_word[c];
+        word_here <= word_stage[c][LINK_STAGES-1];
+        if (arrive[c]) land_mem[land_wr[c][LAND_AW-1:0]] <= word_here;
       end
 
       assign land_head[c] = land_mem[land_rd[c][LAND_AW-1:0]];
