@@ -3,6 +3,7 @@
 set -euo pipefail
 netlist=$1; out=$2; seed=$3
 extra=${4:-}
+TIMING_WEIGHT=60
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$out"
 
@@ -17,16 +18,16 @@ if [ -f "$out/status" ] && [ "$(cat "$out/digest" 2>/dev/null)" = "$digest" ]; t
 fi
 rm -f "$out/digest" "$out/status"
 
-# router2 because router1 left about 180,000 wires overused after 1,000 s at this fill, and
-# its alternative weights because the default ones lose ground after the ninth iteration.
-# Its congestion maps of every iteration go to heat/ for tools/congestion.py. ebr_plan.py fixes
-# every block RAM before placement (doc/floorplan.rst).
-mkdir -p "$out/heat"
+# The HeAP placer with a timing weight of TIMING_WEIGHT, and router1 (runs/2026-12-23-twelfth-place.md).
+# On 081fc3a the static placer's final legalisation did not finish in 80 minutes; by nextpnr's
+# placement estimate HeAP left the transmit clock at 79 MHz with its default weight, 103 and 107
+# with 30 (seeds 1 and 2) and 110 with 60 (seed 1); router2 levelled out near 9,600 overused wires
+# on these placements, while router1 routed them in 35 to 40 minutes, and the weight-60 placement
+# of seed 1 met every clock. ebr_plan.py fixes every block RAM before placement (doc/floorplan.rst).
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf "$root/constr/jacinth.lpf" \
-  --placer static --pre-place "$root/flow/ebr_plan.py" $extra \
-  --router router2 --router2-alt-weights --seed "$seed" --threads 2 \
-  --router2-heatmap "$out/heat/route" \
+  --placer heap --placer-heap-timingweight "$TIMING_WEIGHT" --pre-place "$root/flow/ebr_plan.py" $extra \
+  --router router1 --seed "$seed" --threads 2 \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/jcr_top.config" --write "$out/routed.json" --log "$out/pnr.log" > /dev/null 2>&1 && status=0 || status=$?
 echo "$status" > "$out/status"

@@ -1,0 +1,99 @@
+# Twelfth whole-device run: HeAP with a timing weight and router1 route the planner design
+
+The netlist of 081fc3a (synthesized from ad8d8d5, whose RTL is the same) was placed with the
+committed flow and with the HeAP placer at several timing weights, and the placements were
+routed with router2 and router1. Runs named a2fc522 use the netlist of that commit, which keeps
+each port's memory landing register (below). Every run used nextpnr-ecp5 0.11.1 with the
+committed constraints and block RAM plan, two threads, and 10 to 14 other jobs on the machine.
+
+## Placement
+
+The static placer of the committed flow did not finish: on seed 1 its final strict legalisation
+of 68,539 cells ran from 16:05 to 17:25 without a line of progress and was stopped, with and
+without placement regions (on 57a0ca1 the whole placement had taken 9 minutes). The HeAP placer
+finished every run that had no regions, in 45 to 60 minutes. Its timing weight changes the result
+more than the seed does. nextpnr's estimates after placement, in MHz:
+
+| Run | Seed | HeAP timing weight | tx | mem | sched | rx 0 to 3 | host |
+|---|---|---|---:|---:|---:|---|---:|
+| hp1 | 1 | default | 79.4 | 124.6 | 78.3 | 137.7, 93.9, 95.5, 91.7 | 106.3 |
+| hp1w | 1 | 30 | 103.5 | 114.3 | 92.3 | 115.5, 115.5, 95.5, 79.9 | 108.1 |
+| hp2w30 | 2 | 30 | 106.8 | 140.3 | 97.3 | 144.2, 134.2, 135.5, 95.6 | 113.0 |
+| hp1w60 | 1 | 60 | 109.7 | 115.1 | 96.1 | 130.4, 126.2, 127.3, 99.7 | 110.0 |
+
+A criticality exponent of 4 beside the weight of 30 gave a placement identical to the weight of
+30 alone. `tools/place_sta.py` counts 2,877 clk_tx endpoints over on hp1, 2,803 on hp1w and 1,654
+on hp1w60; on every placement the worst remain paths inside one planner copy, one transmit port
+or one receive port.
+
+## Placement regions per unit
+
+One region per planner copy, one for the arbiter and report logic and one per transmit port
+(nine, 43 to 69 % full by LUT cells) did not help the placers either. HeAP stopped after its first
+solve with `ERROR: Unable to find legal placement for all cells, design is probably at utilisation
+limit.`, the static placer stalled in its strict legalisation as without regions, and the
+annealing placer stalled in its initial placement at 89,500 of 118,107 cells for 30 minutes.
+
+## Routing
+
+router2 did not converge on these placements either. The untimed route of the static placement
+(seed 1) stood at 10,079 overused wires after 80 iterations, against 4,815 after 90 for 57a0ca1,
+and the untimed route of hp1w at 9,585 after 75:
+
+```
+u1 (static, seed 1, untimed):  Info:     iter=80 wires=1386559 overused=10079 overuse=10107 archfail=NA
+hp1w_u (hp1w, untimed):       Info:     iter=75 wires=1365249 overused=9585 overuse=9635 archfail=NA
+```
+
+router1, which the flow had left after an earlier netlist (about 180,000 wires overused after
+1,000 s), routed every one of these placements in 30 to 46 minutes.
+
+These routes start from a saved placement (`--no-pack --no-place`). Two things differ from a
+single run there, and both were found on the way. The router and timing-driven settings stored in
+the saved netlist override the command line, so they were set in the netlist; and without packing
+nextpnr loses the clock constraints it derives from the PLLs and pins and times every clock at its
+default of 12 MHz. A first router1 route of hp1w ran that way (routed in 1,819 s) and is a
+diagnostic only. The routes below add every clock at its real frequency in a pre-route script
+(tx and rx 0 to 3 at 125 MHz, mem 133.33, sched 85.01, host 60, ref 25, the figures the single runs
+derive) and were timing-driven:
+
+| Placement | tx | mem | sched | rx 0 to 3 | host | ref | Hold | Router1 time | Result |
+|---|---:|---:|---:|---|---:|---:|---|---:|---|
+| hp1w (seed 1, weight 30) | 124.72 | 149.57 | 111.72 | 150.24, 151.45, 124.50, 115.41 | 117.58 | 160.98 | no violation | 2,074 s | tx, rx 2 and rx 3 fail |
+| hp1w60 (seed 1, weight 60) | 129.27 | 142.45 | 104.81 | 155.13, 147.75, 146.84, 129.37 | 127.55 | 225.43 | no violation | 2,172 s | every clock met, exit 0 |
+| hp2w30 (seed 2, weight 30) | 137.76 | 158.96 | 110.83 | 159.13, 156.79, 169.92, 130.43 | 122.71 | 226.14 | no violation | 2,749 s | every clock met, exit 0 |
+
+```
+Info: Max frequency for clock                '$glbnet$clk_tx': 129.27 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock               '$glbnet$clk_mem': 142.45 MHz (PASS at 133.33 MHz)
+Info: Max frequency for clock             '$glbnet$clk_sched': 104.81 MHz (PASS at 85.01 MHz)
+Info: Max frequency for clock             '$glbnet$clk_rx[3]': 129.37 MHz (PASS at 125.00 MHz)
+```
+
+nextpnr prints its hold count only when it is not zero; none of the three logs has a `Hold/min
+time violations` line.
+
+On the hp1w60 and hp2w30 routes `tools/crossings.py` passes every group (1,381 endpoints and 361
+dual-clock RAMs in 219 groups, 219 pass, 0 fail), the PLL lock rows by structure. The review's case C5 had
+measured 13.33 to 13.78 ns on the ring RAM writes against 11.76 ns; on hp1w60 they take 5.78, 7.46,
+6.12 and 6.02 ns on ports 0 to 3 (6.76, 6.56, 5.83 and 5.82 on hp2w30), the watermark FIFO writes
+4.9 ns, and clk_sched is met with 2.2 ns to spare on hp1w60 and 2.7 on hp2w30. `ecppack --compress` made a bitstream of it (1,800,382 bytes, not committed).
+
+`placement.png` now shows the hp1w60 route (blue transmit, orange scheduler, yellow slip loop,
+green memory, purple host, red receive ports).
+
+## Memory landing register
+
+The placement estimates showed 780 clk_mem endpoints over on paths from one register,
+`memory.core.g_port[1].arrive_word[0]`, to the landing memories of all four ports: every port
+lands the same channel word, and synthesis had merged the four ports' registers into one. Each
+port's register is now kept (a2fc522, 306 flip-flops more), and `tools/copy_merge.py`, run after
+every synthesis, fails on a register that drives the same named register or memory in its own
+and another copy of a generate block. It fails on the netlist before the change and passes after
+it. Lint, the memory unit testbench and all 66 scenarios pass on a2fc522.
+
+## Not run
+
+`make full` was not run with the new flow, so four seeds, each timing-driven and untimed, are
+not yet reported by it. The two placements that met every clock were routed from a saved
+placement with the clocks set by script, and at two different weights; the flow now uses 60.
