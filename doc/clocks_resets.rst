@@ -202,7 +202,8 @@ reset by the port's copy and are not copied again.
 The host reset has no copies. In the synthesis of commit f3cbefe it reaches 621
 registers, 505 in ``host_top`` and 116 on the host side of the loader FIFOs in
 ``mem_core``. Those 116 belong to the memory unit, so the net runs from the
-bridge to the top corners, and no routed run has measured it.
+bridge to the top corners. It is within clk_host on the committed seed's route
+of a2fc522, where every clock is met (``runs/2026-12-23-twelfth-place.md``).
 
 .. list-table::
    :header-rows: 1

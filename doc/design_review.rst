@@ -342,5 +342,11 @@ commit named in the README.
      - routed crossing and clock figures of the whole device on four seeds
      - the planner RTL (c645128) has three-register links to the ports and
        takes one more stage per port by a parameter, which
-       ``planner_copy_without_depth`` runs on ports 0 and 2 in simulation. No
-       routed run of it yet.
+       ``planner_copy_without_depth`` runs on ports 0 and 2 in simulation.
+       Routed on two placements of 081fc3a (seed 1 at a HeAP timing weight of
+       60, seed 2 at 30, each routed from its saved placement with the clocks
+       set by script): clk_sched 104.81 and 110.83 MHz against 85.01, the ring
+       RAM writes 5.78 to 7.46 ns and 5.82 to 6.76 ns against 11.76 ns, and all
+       219 crossing groups within their bounds
+       (``runs/2026-12-23-twelfth-place.md``). Four seeds of one ``make full``
+       have not been run.

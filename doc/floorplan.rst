@@ -73,8 +73,8 @@ own in tx (:doc:`clocks_resets`). The script holds each Gray register with its
 destination, in the sched region or a port half, so the crossing's 8 ns bound
 covers a short route. The count itself then reaches each Gray register from the
 time base in the launch region in one tx cycle, with no register on the way
-out of the launch region, and no routed run of the planner design has measured
-that path.
+out of the launch region. That path is within clk_tx on the committed seed's
+route of a2fc522, where every clock is met (``runs/2026-12-23-twelfth-place.md``).
 
 Block RAM and multiplier rows run across the whole die, which gives each region
 EBR nearby. In the synthesis of f3cbefe the scheduler has 80 EBRs (46 of them in

@@ -28,61 +28,57 @@ Outside CI, `make model` runs the four Murphi models (rumur from Debian, compile
 release checks side by side: place and route of four seeds, each timing-driven and untimed, line
 coverage, the netlist smoke run, the four-state run and the full-length rate runs, then the timing
 summary, crossing delays and the bitstream, and ends with one table of every step in
-`build/full/summary.md`. It takes up to about four hours, set by the three-hour limit on each
-place-and-route run, which the timing-driven runs have so far reached, and the four-hour limit on
-`rate_quarter_second_69`. Synthesis and place and route are repeated only when the content of
+`build/full/summary.md`. It takes up to about four hours, set by `rate_quarter_second_69` (3 to
+3.5 hours on this machine, with a four-hour limit); each place-and-route run (HeAP placer, router1)
+took 1.5 to 2 hours beside the others. Synthesis and place and route are repeated only when the content of
 their inputs changes.
 
 ## Status
 
 The figures below come from commit 081fc3a (lint, every unit testbench and all top-level scenarios
-were run on it) unless a row names another run. The launch planner is built, posts carry the group
-epoch, and every domain reset reaches its registers through local copies; no whole-device run of the planner design has routed yet (`runs/2026-12-23-eleventh-place.md`),
-so the routed figures are still those of b4c1552 (`runs/2026-12-22-eighth-place.md`). Release 1.0
-has not been made. Targets are the specification's and have not been eased.
+were run on it; ad8d8d5 has the same RTL) unless a row names another run. The launch planner is
+built, posts carry the group epoch, and every domain reset reaches its registers through local
+copies. With the committed flow now placing with HeAP at a timing weight of 60 and routing with
+router1, the committed seed of a2fc522 meets every clock with no hold violation, passes every
+crossing group and gives a bitstream (`runs/2026-12-23-twelfth-place.md`). `make full` has not
+been run on the new flow, so release 1.0 has not been made. Targets are the specification's and
+have not been eased.
 
 | Item | Target | State |
 |---|---|---|
 | Specification, interface, clock and reset plan, pin plan, budgets, review table | written | met (`doc/`) |
-| Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 408 pytest tests |
+| Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 421 pytest tests with the flow tools' |
 | Murphi models of the launch-order protocol | pass, under 5 minutes each | met: arbiter models 45 s and 24 s, launch planner models 68 s and 78 s, 10 of 10 planted variants caught (`runs/murphi.md`) |
 | Lint of the whole design | clean | met |
 | Unit testbenches (common, host, mem, planner time copy, rx, sched, slip, tx) | pass | met, each from random power-up values on seeds 1 and 2 (081fc3a, and cebe7bc before it); the tx testbench also passed on seeds 3, 6 and 9 on ceaf885, before the reset copies |
 | Top-level `smoke` against the model, in CI | pass | met |
 | All top-level scenarios but the full-length ones | pass | met: 66 of 66 (65 and smoke) pass on 081fc3a and on 566f34b, with the group epoch on posts; `tests/known_misses.tsv` lists none. On f3cbefe, before the epoch, 63 of 65 passed with the two zero-quanta misses. Six reset scenarios were retimed for the two-cycle reset copies (known issue 27) |
 | Receive side at the top level | against the model, every counter read | met: `rx_classes_1000`, `rx_classes_100`, `rx_rules`, `rx_latency` and `rx_back_to_back` (four ports of back-to-back 64-byte frames for 1.008 ms, no count, rule hit or bin lost) pass (`runs/2026-12-22-receive-scenarios.md`) |
-| Closure review cases C1 to C5 and the planner's counterexamples | scenarios on the design | 8 `review_*` and 8 `planner_*` scenarios, all pass on 566f34b (`planner_rejoin_stale_post` is new). Each planner scenario's check was seen to fail on a planted copy of the RTL (`doc/launch_protocol.rst`). C5 needs a routed run, which has not been made |
-| Full-length rate runs | line rate, frame for frame | the six short runs (`rate_64_4port` 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port`, `rate_69_4port_one_bank`, `rate_aligned_sets`, `rate_1024_streams_one_port`) match frame for frame on f3cbefe (with the reset copies and the planner's logic cut), and `rate_quarter_second_69` matches frame for frame on f3cbefe in 3 h 2 min and on 2ab0bc6 (1,404,496 departures, 5.62 M a second, 269.7 MB/s per channel; `runs/2026-12-23-release-steps.md`). None has been run on the group epoch (566f34b) |
-| Line coverage of `rtl/` over the scenarios | 90 % | met: 94.7 % of 1,934 lines on 77395ec (94.5 % of 1,864 on 737a5d3); eight files below 90 % (known issue 18) |
-| Smoke on the synthesized netlist | pass | met: 119 of 119 departures on ad93275, with the reset copies (023491f and 737a5d3 too) |
-| Four-state run after reset (Icarus) | no unknown control output | met on ad93275 (0 unknown pin values), and on 737a5d3, 77395ec and a746d23 before it |
+| Closure review cases C1 to C5 and the planner's counterexamples | scenarios on the design | 8 `review_*` and 8 `planner_*` scenarios, all pass on 566f34b (`planner_rejoin_stale_post` is new). Each planner scenario's check was seen to fail on a planted copy of the RTL (`doc/launch_protocol.rst`). C5's routed figures: clk_sched 104.81 and 110.83 MHz against 85.01 and the ring RAM writes 5.78 to 7.46 ns against 11.76 on two routes of 081fc3a (`runs/2026-12-23-twelfth-place.md`), not yet from four seeds of `make full` |
+| Full-length rate runs | line rate, frame for frame | the six short runs (`rate_64_4port` 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port`, `rate_69_4port_one_bank`, `rate_aligned_sets`, `rate_1024_streams_one_port`) match frame for frame on ad8d8d5 (RTL of 081fc3a, with the group epoch and the planner's retiming) and on f3cbefe, and `rate_quarter_second_69` matches frame for frame on ad8d8d5 in 3 h 35 min beside place-and-route runs, on f3cbefe in 3 h 2 min and on 2ab0bc6 (1,404,496 departures, 5.62 M a second, 269.7 MB/s per channel; `runs/2026-12-23-release-steps.md`) |
+| Line coverage of `rtl/` over the scenarios | 90 % | met: 95.0 % of 2,061 lines on ad8d8d5 (RTL of 081fc3a), 94.7 % of 1,934 lines on 77395ec (94.5 % of 1,864 on 737a5d3); eight files below 90 % (known issue 18) |
+| Smoke on the synthesized netlist | pass | met: 119 of 119 departures on ad8d8d5 and on ad93275, with the reset copies (023491f and 737a5d3 too) |
+| Four-state run after reset (Icarus) | no unknown control output | met on ad8d8d5 and ad93275 (0 unknown pin values), and on 737a5d3, 77395ec and a746d23 before it |
 | Planted faults | each caught | 4 of 4 (CI) |
-| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 62,937 of 83,640 LUT cells (75 %), 53,771 FF, 181 of 208 EBR (081fc3a, packed in CI; 36,245 LUT4, 7,498 CCU2C, 54,009 FF synthesized); 61,642 LUT cells and 52,147 FF on cebe7bc (`runs/planner-logic-cut.md`), 6 multipliers, 188 I/O; 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
+| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 63,016 of 83,640 LUT cells (75 %), 54,077 FF, 181 of 208 EBR (db9c5f0, packed in CI; 36,328 LUT4, 7,496 CCU2C, 54,315 FF synthesized, RTL of a2fc522); 62,937 LUT cells and 53,771 FF on 081fc3a; 61,642 LUT cells and 52,147 FF on cebe7bc (`runs/planner-logic-cut.md`), 6 multipliers, 188 I/O; 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
 | Reset fan-out | no reset net above 1,200 flip-flops, each driven from its own unit | met: largest 621 (host), 3,369 before the copies (`tools/reset_fanout.py` after every synthesis, in CI) |
+| Registers merged across generate copies | none | met on a2fc522: `tools/copy_merge.py` after every synthesis, in CI; it found each port's memory landing register merged into one that wrote all four ports' landing memories, now kept per port (`runs/2026-12-23-twelfth-place.md`) |
 | Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 187.3, 187.0 and 185.4 (8d3f34a, `runs/ooc-mem-links.md`), sched 128.8, 129.9 and 124.8 (5397f0a, `runs/ooc-sched-close.md`), slip loop 124.5 and 118.6, host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 162.9 and 167.3 (e88a185, `runs/ooc-planner-167.md`; 173.1 and 168.4 on f163825 before the group epoch on posts, 148.7 and 148.5 on cebe7bc), one port's transmit side 161.5 on seed 2 (ceaf885) |
-| Whole-device place and route, every clock and hold | met on the committed seed and one other | not met: no run of the planner design has routed (ceaf885, 2ab0bc6, ad93275 and 57a0ca1 timing-driven and untimed runs stopped unrouted; 57a0ca1 static seed 1 timing-driven at 8,693 overused wires after 298 iterations and untimed at 4,144 after 283, both at the 3.5-hour limit, `runs/2026-12-23-eleventh-place.md`; ad93275 timing-driven seeds 1 and 2 at 14,041 and 16,896 overused wires after about 140 iterations and its untimed seed 1 at 5,517 after 157, `runs/2026-12-23-planner-place.md`, `runs/2026-12-23-tenth-place.md`). The last routed figures are b4c1552's untimed seeds 1 and 2 (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4, clk_sched 78.8 and 82.1, receive 95.0 to 118.2 MHz; clk_host and clk_ref met, no hold violation), and 5397f0a seed 2, untimed and before the planner, routes with clk_sched at 75.3 MHz (`runs/ooc-sched-close.md`) |
-| Crossing delays | every crossing within its bound, setup included | not met: last checked on b4c1552, 214 of 218 groups pass on seed 1 and 217 on seed 2 (the frame data write side misses its 7.5 ns bound by up to 0.42 ns, and on seed 1 the time valid level and one time base bit miss 8 ns into two receive ports). Not checked on the planner design, which has not routed |
-| Bitstream | built from the routed design | built by `ecppack` from b4c1552 seed 2, an untimed route (not committed); none from the planner design |
-| Launch planner (closure structure) | built, every clock met | built (fb3d1a5 to ceaf885): the arbiter and every port's launch state in one region, three-register links, lead of 7 cycles, time copies; every clock not met (no routed run) |
+| Whole-device place and route, every clock and hold | met on the committed seed and one other | committed seed met on a2fc522 with the committed flow (HeAP placer at timing weight 60, router1, one nextpnr run): clk_tx 137.04, clk_mem 138.89, clk_sched 113.39, receive 135.26 to 159.57, clk_host 126.42, clk_ref 226.76 MHz against 125, 133.33, 85.01, 125, 60 and 25, no hold violation, exit 0 without `--timing-allow-fail` (`runs/2026-12-23-twelfth-place.md`). Seed 4 with the same flow meets every clock too (clk_tx 126.58, clk_mem 148.81, clk_sched 110.01, receive 126.29 to 165.29, clk_host 129.94 MHz, no hold violation), and `tools/timing_summary.py` passes both; seeds 2 and 3 were still routing when this was written, with placement estimates of clk_tx 86.3 and 101.4 MHz. Two placements of 081fc3a routed from saved placements also met every clock (seed 1 at weight 60, seed 2 at weight 30). Not yet from `make full` on one commit |
+| Crossing delays | every crossing within its bound, setup included | met on the committed seed's route of a2fc522: 219 of 219 groups (1,381 endpoints, 361 dual-clock RAMs), the PLL lock rows by structure, and on both saved-placement routes of 081fc3a (`runs/2026-12-23-twelfth-place.md`). Not yet from `make full` |
+| Bitstream | built from the routed design | built by `ecppack` from the committed seed's route of a2fc522 (1,807,260 bytes, not committed); not yet from `make full` |
+| Launch planner (closure structure) | built, every clock met | built (fb3d1a5 to ceaf885): the arbiter and every port's launch state in one region, three-register links, lead of 7 cycles, time copies; every clock met on the committed seed of a2fc522 |
 | Per-stream MAC and VLAN rewrite | later change | not started |
 
 ## Known issues
 
-1. No whole-device run of the launch planner design has routed. The timing-driven runs of ceaf885
-   levelled out at about 6,500 overused wires, those of ad93275 at 14,000 and 17,000, and those of
-   57a0ca1 at 8,693 (seed 1, 3.5 hours) and 8,145; the untimed run of 57a0ca1 levelled out at 4,144
-   after 283 iterations, so congestion, not only router2's criticality weighting, stops them
-   (`runs/2026-12-23-eleventh-place.md`). The design fills 73 % of the LUT cells but 91 to 93 % of
-   the slices, because 29,666 of its 52,147 flip-flops are fed from routing (link stages, copies,
-   synchronizers); b4c1552, which routed untimed, filled 88.4 % with 21,557 such flip-flops. Most
-   overuse lies in the transmit rows, where the planner (26,729 cells) and the four ports sit, and
-   each planner port copy of about 5,500 cells spreads 30 to 45 tiles, so its own single-cycle
-   paths run 10 to 15 ns by `tools/place_sta.py`. Placement estimates of 57a0ca1: static seed 1
-   clk_tx 83.5, clk_mem 113.4, clk_sched 82.5, receive 90.1 to 113.8 MHz; HeAP seed 1 97.7, 138.6,
-   102.0 and 113.8 to 143.5 MHz. Every clock but clk_ref and clk_host is therefore unmet, and what
-   limits it is the size of the transmit logic against its share of the die. The last routed
-   figures are those of b4c1552 before the planner (clk_tx 65.8 and 70.1, clk_mem 88.2 and 78.4,
-   clk_sched 78.8 and 82.1, the receive clocks 95.0 to 118.2 MHz against 125, 133.33, 85 and 125).
+1. Closure rests on one flow run per seed so far, not on `make full`. The committed seed of a2fc522
+   meets every clock with the committed flow; seed 4 does too, and seeds 2 and 3 had not finished routing (placement estimates of clk_tx 86.3 and 101.4 MHz, against 111.2 and 102.8 for seeds 1 and 4, which met). The placer's timing weight of 60 was chosen
+   from placements of two seeds (by nextpnr's estimate clk_tx 79 MHz at the default weight, 103 and
+   107 at 30, 110 at 60), and at 30 seed 1 missed clk_tx by 0.3 MHz (124.72) and two receive clocks
+   (124.50 and 115.41) after routing, so the margin depends on the placement
+   (`runs/2026-12-23-twelfth-place.md`). The design still fills 75 % of the LUT cells; router2 did
+   not converge on it (about 9,600 overused wires untimed) and router1 takes 30 to 55 minutes.
 2. The launch planner is built (`doc/launch_protocol.rst`). It departs from its model-checked
    specification in two places: a flush holds the port's restart until every decision in flight has
    left, so decided frames keep their data and reports and no flush epoch is carried, and each
@@ -102,7 +98,7 @@ has not been made. Targets are the specification's and have not been eased.
    planner's links to the ports. Inside the memory unit each channel's arbiter still picks from and
    clears the per-source request registers that both corners share in one cycle, and so do the
    loader's request and grant. The descriptor ready signal from memory and the flush level still
-   enter the scheduler's logic directly. No routed delay of the new links has been measured.
+   enter the scheduler's logic directly. Their routed delays are within clk_mem and clk_sched on the committed seed's route of a2fc522, where every clock is met (`runs/2026-12-23-twelfth-place.md`); no separate figure per link has been read.
 4. Posts carry a 5-bit group epoch (566f34b). The planner steps it on a link change, the end of a
    dropping state, a restart, and a pause request that can end or shorten a pause, and the slip
    loop learns it from each port's launch reports. A post is used only if it carries its port's
@@ -215,7 +211,7 @@ has not been made. Targets are the specification's and have not been eased.
     bit 4 is set, which is what keeps the rate stable.
 22. Each planner copy counts its own decision times from load values that `tx_top` sends only at a
     time load, and each port's time copy is loaded the same way; no routed run has shown whether
-    these nets are congested.
+    these nets are congested, beyond clk_tx being met on the committed seed's route of a2fc522, where every clock is met (`runs/2026-12-23-twelfth-place.md`).
 23. Scenario gaps: a PLL relock during traffic, a second stop of a stopping stream and a
     configuration write in the measured first allowed cycle (the scenarios write one host poll after
     the lock bit reads clear) are not covered. The C1 and C3 review scenarios, `planner_old_credit`,
@@ -235,7 +231,7 @@ has not been made. Targets are the specification's and have not been eased.
 27. Every domain reset but the host's reaches its registers through local two-register copies
     (doc/clocks_resets.rst, "Distribution"), so every register sees it two cycles after its
     `reset_sync`. Each `reset_sync` output still reaches every first stage of its domain's copies
-    (30 for tx) in one cycle as data. No routed run has measured that path, and in the static
+    (30 for tx) in one cycle as data. That path is within its clock on the committed seed's route of a2fc522, where every clock is met (`runs/2026-12-23-twelfth-place.md`), and in the static
     placement of ad93275 (seed 1) the distance estimate puts it at up to 11.0 ns for tx, 9.9 ns for
     mem and 10.7 ns for the time base, against 8, 7.5 and 8 ns. While a clock is stopped its
     registers keep their last values and enter reset two cycles after the clock runs again, within
@@ -257,11 +253,11 @@ has not been made. Targets are the specification's and have not been eased.
     placed far from its reader.
 30. The time base count reaches each of the five Gray registers of its crossings in one tx cycle
     from the time base in the launch region, with no register stage between, while
-    `flow/floorplan.py` holds each Gray register with its destination. No routed run of the
-    planner design has measured this path.
+    `flow/floorplan.py` holds each Gray register with its destination. The path is within clk_tx
+    on the committed seed's route of a2fc522, where every clock is met (`runs/2026-12-23-twelfth-place.md`).
 31. The host reset has no copies and reaches 621 registers, 116 of them on the host side of the
-    loader FIFOs in `mem_core`, so it runs from the bridge to the memory unit; no routed run has
-    measured it.
+    loader FIFOs in `mem_core`, so it runs from the bridge to the memory unit; it is within clk_host
+    on the committed seed's route of a2fc522, where every clock is met (`runs/2026-12-23-twelfth-place.md`).
 32. On f3cbefe `flow/floorplan.py` counts the launch region at 90 %, above its 88 % limit, so a
     run with regions stops before placement (known issue 28 gives why regions are not used). The
     script also holds each port's line request sender in the memory region instead of beside its
@@ -271,6 +267,19 @@ has not been made. Targets are the specification's and have not been eased.
 34. The time base's freeze count, digit sum and time-valid register are kept in one copy per phase
     register and per planner copy (d63552a), equal by construction and checked equal only by a
     simulation assertion in `tx_top`, which the unit and top-level runs exercise.
+
+35. The static placer's final legalisation did not finish within 80 minutes on 081fc3a, with and
+    without placement regions, which is why the flow moved to HeAP. HeAP took 45 to 60 minutes a
+    seed beside other jobs, and one region per planner copy and transmit port (43 to 69 % full)
+    stopped it with `Unable to find legal placement for all cells`, so the floorplan's regions are
+    still not used (known issue 28).
+36. Routing a saved placement (`--no-pack --no-place`) drops the clock constraints nextpnr derives
+    from the PLLs and pins and keeps the router settings stored in the netlist, so such a route
+    times every clock at 12 MHz unless the clocks are set again. The saved-placement figures in
+    `runs/2026-12-23-twelfth-place.md` set them in a pre-route script; the flow itself never routes
+    a saved placement.
+37. nextpnr prints its hold count only when it is not zero, so `tools/timing_summary.py` reads the
+    absence of that line as no hold violation.
 
 ## Layout
 

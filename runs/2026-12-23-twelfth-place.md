@@ -20,6 +20,7 @@ more than the seed does. nextpnr's estimates after placement, in MHz:
 | hp1w | 1 | 30 | 103.5 | 114.3 | 92.3 | 115.5, 115.5, 95.5, 79.9 | 108.1 |
 | hp2w30 | 2 | 30 | 106.8 | 140.3 | 97.3 | 144.2, 134.2, 135.5, 95.6 | 113.0 |
 | hp1w60 | 1 | 60 | 109.7 | 115.1 | 96.1 | 130.4, 126.2, 127.3, 99.7 | 110.0 |
+| hp1w100 | 1 | 100 | 110.6 | 115.0 | 88.7 | 134.7, 130.3, 109.9, 89.7 | 110.0 |
 
 A criticality exponent of 4 beside the weight of 30 gave a placement identical to the weight of
 30 alone. `tools/place_sta.py` counts 2,877 clk_tx endpoints over on hp1, 2,803 on hp1w and 1,654
@@ -79,8 +80,46 @@ measured 13.33 to 13.78 ns on the ring RAM writes against 11.76 ns; on hp1w60 th
 6.12 and 6.02 ns on ports 0 to 3 (6.76, 6.56, 5.83 and 5.82 on hp2w30), the watermark FIFO writes
 4.9 ns, and clk_sched is met with 2.2 ns to spare on hp1w60 and 2.7 on hp2w30. `ecppack --compress` made a bitstream of it (1,800,382 bytes, not committed).
 
-`placement.png` now shows the hp1w60 route (blue transmit, orange scheduler, yellow slip loop,
-green memory, purple host, red receive ports).
+## The committed flow on a2fc522
+
+`flow/pnr.sh` now places with HeAP at a timing weight of 60 and routes with router1 in one
+nextpnr run. The same options run on the netlist of a2fc522 (one nextpnr run per seed, no saved
+placement, constraints as nextpnr derives them) give on the committed seed 1:
+
+```
+Info: Max frequency for clock               '$glbnet$clk_mem': 138.89 MHz (PASS at 133.33 MHz)
+Info: Max frequency for clock                      'clk_host': 126.42 MHz (PASS at 60.00 MHz)
+Info: Max frequency for clock             '$glbnet$clk_rx[0]': 159.31 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock             '$glbnet$clk_rx[1]': 138.03 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock             '$glbnet$clk_rx[2]': 159.57 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock             '$glbnet$clk_rx[3]': 135.26 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock                '$glbnet$clk_tx': 137.04 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$clk_ref$TRELLIS_IO_IN': 226.76 MHz (PASS at 25.00 MHz)
+Info: Max frequency for clock             '$glbnet$clk_sched': 113.39 MHz (PASS at 85.01 MHz)
+```
+
+Every clock is met with no hold violation and nextpnr exits 0 without `--timing-allow-fail`
+(HeAP 2,598 s, annealing 504 s, router1 3,192 s; 6,342 s in all beside 9 to 12 other jobs).
+`tools/timing_summary.py` reads it as routed, no clock off the globals, and the committed seed
+meeting every clock. `tools/crossings.py` passes all 219 groups again (ring RAM writes 6.12, 6.75,
+5.31 and 5.18 ns on ports 0 to 3), and `ecppack --compress` made a bitstream of 1,807,260 bytes
+(not committed). `placement.png` now shows this run (blue transmit, orange scheduler, yellow slip
+loop, green memory, purple host, red receive ports).
+
+Seeds 2, 3 and 4 ran beside it with the same options, and seeds 1 and 2 at the weight of 30:
+
+| Seed, weight | Estimate after placement, tx / mem / sched / rx 3 | After routing | Result |
+|---|---|---|---|
+| 1, 60 (committed) | 111.2 / 117.7 / 104.4 / 99.7 | tx 137.04, mem 138.89, sched 113.39, rx 135.26 to 159.57, host 126.42 | every clock met, exit 0 |
+| 4, 60 | 102.8 / 123.1 / 94.4 / 92.7 | tx 126.58, mem 148.81, sched 110.01, rx 126.29 to 165.29, host 129.94 | every clock met, exit 0 |
+| 2, 60 | 86.3 / 100.8 / 88.0 / 76.8 | not finished | still routing at the time of writing |
+| 3, 60 | 101.4 / 109.5 / 106.7 / 93.9 | not finished | still routing at the time of writing |
+| 1, 30 | 92.2 / 103.4 / 99.7 / 91.7 | not finished | still routing at the time of writing |
+| 2, 30 | 100.8 / 105.2 / 96.5 / 73.7 | not finished | still routing at the time of writing |
+
+`tools/timing_summary.py` on seeds 1 and 4: "committed seed meets every clock: yes; another seed
+does: yes". `tools/crossings.py` passes all 219 groups on seed 4 as well. Seed 4 took 3,349 s to
+place and 2,225 s to route.
 
 ## Memory landing register
 
@@ -94,6 +133,6 @@ it. Lint, the memory unit testbench and all 66 scenarios pass on a2fc522.
 
 ## Not run
 
-`make full` was not run with the new flow, so four seeds, each timing-driven and untimed, are
-not yet reported by it. The two placements that met every clock were routed from a saved
-placement with the clocks set by script, and at two different weights; the flow now uses 60.
+`make full` was not run with the new flow, so the four seeds, each timing-driven and untimed,
+with coverage, the netlist smoke, four-state and rate runs beside them on one commit, are not yet
+reported by it, and release 1.0 waits for that run.
