@@ -343,10 +343,10 @@ commit named in the README.
      - the planner RTL (c645128) has three-register links to the ports and
        takes one more stage per port by a parameter, which
        ``planner_copy_without_depth`` runs on ports 0 and 2 in simulation.
-       Routed on two placements of 081fc3a (seed 1 at a HeAP timing weight of
-       60, seed 2 at 30, each routed from its saved placement with the clocks
-       set by script): clk_sched 104.81 and 110.83 MHz against 85.01, the ring
-       RAM writes 5.78 to 7.46 ns and 5.82 to 6.76 ns against 11.76 ns, and all
-       219 crossing groups within their bounds
-       (``runs/2026-12-23-twelfth-place.md``). Four seeds of one ``make full``
-       have not been run.
+       The committed flow on a2fc522 meets clk_sched on seeds 1 and 4 (113.39
+       and 110.01 MHz against 85.01), the ring RAM writes take 5.18 to 6.75 ns
+       against 11.76 ns on seed 1, and all 219 crossing groups are within their
+       bounds on both; two saved placements of 081fc3a gave 104.81 and 110.83
+       MHz (``runs/2026-12-23-twelfth-place.md``). Seeds 2 and 3 had not
+       finished routing, and four seeds of one ``make full`` have not been
+       run.

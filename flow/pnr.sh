@@ -22,8 +22,9 @@ rm -f "$out/digest" "$out/status"
 # On 081fc3a the static placer's final legalisation did not finish in 80 minutes; by nextpnr's
 # placement estimate HeAP left the transmit clock at 79 MHz with its default weight, 103 and 107
 # with 30 (seeds 1 and 2) and 110 with 60 (seed 1); router2 levelled out near 9,600 overused wires
-# on these placements, while router1 routed them in 35 to 40 minutes, and the weight-60 placement
-# of seed 1 met every clock. ebr_plan.py fixes every block RAM before placement (doc/floorplan.rst).
+# on these placements, while router1 routed each in 30 to 55 minutes. With this script's options
+# seeds 1 and 4 of a2fc522 met every clock. ebr_plan.py fixes every block RAM before placement
+# (doc/floorplan.rst).
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf "$root/constr/jacinth.lpf" \
   --placer heap --placer-heap-timingweight "$TIMING_WEIGHT" --pre-place "$root/flow/ebr_plan.py" $extra \

@@ -47,14 +47,14 @@ have not been eased.
 | Item | Target | State |
 |---|---|---|
 | Specification, interface, clock and reset plan, pin plan, budgets, review table | written | met (`doc/`) |
-| Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 421 pytest tests with the flow tools' |
+| Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 421 pytest tests (model, image builder and flow tools) |
 | Murphi models of the launch-order protocol | pass, under 5 minutes each | met: arbiter models 45 s and 24 s, launch planner models 68 s and 78 s, 10 of 10 planted variants caught (`runs/murphi.md`) |
 | Lint of the whole design | clean | met |
 | Unit testbenches (common, host, mem, planner time copy, rx, sched, slip, tx) | pass | met, each from random power-up values on seeds 1 and 2 (081fc3a, and cebe7bc before it); the tx testbench also passed on seeds 3, 6 and 9 on ceaf885, before the reset copies |
 | Top-level `smoke` against the model, in CI | pass | met |
 | All top-level scenarios but the full-length ones | pass | met: 66 of 66 (65 and smoke) pass on 081fc3a and on 566f34b, with the group epoch on posts; `tests/known_misses.tsv` lists none. On f3cbefe, before the epoch, 63 of 65 passed with the two zero-quanta misses. Six reset scenarios were retimed for the two-cycle reset copies (known issue 27) |
 | Receive side at the top level | against the model, every counter read | met: `rx_classes_1000`, `rx_classes_100`, `rx_rules`, `rx_latency` and `rx_back_to_back` (four ports of back-to-back 64-byte frames for 1.008 ms, no count, rule hit or bin lost) pass (`runs/2026-12-22-receive-scenarios.md`) |
-| Closure review cases C1 to C5 and the planner's counterexamples | scenarios on the design | 8 `review_*` and 8 `planner_*` scenarios, all pass on 566f34b (`planner_rejoin_stale_post` is new). Each planner scenario's check was seen to fail on a planted copy of the RTL (`doc/launch_protocol.rst`). C5's routed figures: clk_sched 104.81 and 110.83 MHz against 85.01 and the ring RAM writes 5.78 to 7.46 ns against 11.76 on two routes of 081fc3a (`runs/2026-12-23-twelfth-place.md`), not yet from four seeds of `make full` |
+| Closure review cases C1 to C5 and the planner's counterexamples | scenarios on the design | 8 `review_*` and 8 `planner_*` scenarios, all pass on 566f34b (`planner_rejoin_stale_post` is new). Each planner scenario's check was seen to fail on a planted copy of the RTL (`doc/launch_protocol.rst`). C5's routed figures from the committed flow on a2fc522: clk_sched 113.39 and 110.01 MHz against 85.01 on seeds 1 and 4, the ring RAM writes 5.18 to 6.75 ns against 11.76 on seed 1 (`runs/2026-12-23-twelfth-place.md`); not yet from four seeds of `make full` |
 | Full-length rate runs | line rate, frame for frame | the six short runs (`rate_64_4port` 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port`, `rate_69_4port_one_bank`, `rate_aligned_sets`, `rate_1024_streams_one_port`) match frame for frame on ad8d8d5 (RTL of 081fc3a, with the group epoch and the planner's retiming) and on f3cbefe, and `rate_quarter_second_69` matches frame for frame on ad8d8d5 in 3 h 35 min beside place-and-route runs, on f3cbefe in 3 h 2 min and on 2ab0bc6 (1,404,496 departures, 5.62 M a second, 269.7 MB/s per channel; `runs/2026-12-23-release-steps.md`) |
 | Line coverage of `rtl/` over the scenarios | 90 % | met: 95.0 % of 2,061 lines on ad8d8d5 (RTL of 081fc3a), 94.7 % of 1,934 lines on 77395ec (94.5 % of 1,864 on 737a5d3); eight files below 90 % (known issue 18) |
 | Smoke on the synthesized netlist | pass | met: 119 of 119 departures on ad8d8d5 and on ad93275, with the reset copies (023491f and 737a5d3 too) |
@@ -73,8 +73,9 @@ have not been eased.
 ## Known issues
 
 1. Closure rests on one flow run per seed so far, not on `make full`. The committed seed of a2fc522
-   meets every clock with the committed flow; seed 4 does too, and seeds 2 and 3 had not finished routing (placement estimates of clk_tx 86.3 and 101.4 MHz, against 111.2 and 102.8 for seeds 1 and 4, which met). The placer's timing weight of 60 was chosen
-   from placements of two seeds (by nextpnr's estimate clk_tx 79 MHz at the default weight, 103 and
+   meets every clock with the committed flow; seed 4 does too, and seeds 2 and 3 had not finished
+   routing (placement estimates of clk_tx 86.3 and 101.4 MHz, against 111.2 and 102.8 for seeds 1
+   and 4, which met). The placer's timing weight of 60 was chosen from placements of two seeds (by nextpnr's estimate clk_tx 79 MHz at the default weight, 103 and
    107 at 30, 110 at 60), and at 30 seed 1 missed clk_tx by 0.3 MHz (124.72) and two receive clocks
    (124.50 and 115.41) after routing, so the margin depends on the placement
    (`runs/2026-12-23-twelfth-place.md`). The design still fills 75 % of the LUT cells; router2 did
@@ -267,7 +268,6 @@ have not been eased.
 34. The time base's freeze count, digit sum and time-valid register are kept in one copy per phase
     register and per planner copy (d63552a), equal by construction and checked equal only by a
     simulation assertion in `tx_top`, which the unit and top-level runs exercise.
-
 35. The static placer's final legalisation did not finish within 80 minutes on 081fc3a, with and
     without placement regions, which is why the flow moved to HeAP. HeAP took 45 to 60 minutes a
     seed beside other jobs, and one region per planner copy and transmit port (43 to 69 % full)
