@@ -347,6 +347,6 @@ commit named in the README.
        and 110.01 MHz against 85.01), the ring RAM writes take 5.18 to 6.75 ns
        against 11.76 ns on seed 1, and all 219 crossing groups are within their
        bounds on both; two saved placements of 081fc3a gave 104.81 and 110.83
-       MHz (``runs/2026-12-23-twelfth-place.md``). Seeds 2 and 3 had not
-       finished routing, and four seeds of one ``make full`` have not been
-       run.
+       MHz (``runs/2026-12-23-twelfth-place.md``). Seeds 2 and 3 also meet
+       clk_sched (102.80 and 113.95 MHz) but miss other clocks, and four seeds
+       of one ``make full`` have not been run.

@@ -64,7 +64,7 @@ have not been eased.
 | Reset fan-out | no reset net above 1,200 flip-flops, each driven from its own unit | met: largest 621 (host), 3,369 before the copies (`tools/reset_fanout.py` after every synthesis, in CI) |
 | Registers merged across generate copies | none | met on a2fc522: `tools/copy_merge.py` after every synthesis, in CI; it found each port's memory landing register merged into one that wrote all four ports' landing memories, now kept per port (`runs/2026-12-23-twelfth-place.md`) |
 | Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 187.3, 187.0 and 185.4 (8d3f34a, `runs/ooc-mem-links.md`), sched 128.8, 129.9 and 124.8 (5397f0a, `runs/ooc-sched-close.md`), slip loop 124.5 and 118.6, host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 162.9 and 167.3 (e88a185, `runs/ooc-planner-167.md`; 173.1 and 168.4 on f163825 before the group epoch on posts, 148.7 and 148.5 on cebe7bc), one port's transmit side 161.5 on seed 2 (ceaf885) |
-| Whole-device place and route, every clock and hold | met on the committed seed and one other | committed seed met on a2fc522 with the committed flow (HeAP placer at timing weight 60, router1, one nextpnr run): clk_tx 137.04, clk_mem 138.89, clk_sched 113.39, receive 135.26 to 159.57, clk_host 126.42, clk_ref 226.76 MHz against 125, 133.33, 85.01, 125, 60 and 25, no hold violation, exit 0 without `--timing-allow-fail` (`runs/2026-12-23-twelfth-place.md`). Seed 4 with the same flow meets every clock too (clk_tx 126.58, clk_mem 148.81, clk_sched 110.01, receive 126.29 to 165.29, clk_host 129.94 MHz, no hold violation), and `tools/timing_summary.py` passes both; seeds 2 and 3 were still routing when this was written, with placement estimates of clk_tx 86.3 and 101.4 MHz. Two placements of 081fc3a routed from saved placements also met every clock (seed 1 at weight 60, seed 2 at weight 30). Not yet from `make full` on one commit |
+| Whole-device place and route, every clock and hold | met on the committed seed and one other | committed seed met on a2fc522 with the committed flow (HeAP placer at timing weight 60, router1, one nextpnr run): clk_tx 137.04, clk_mem 138.89, clk_sched 113.39, receive 135.26 to 159.57, clk_host 126.42, clk_ref 226.76 MHz against 125, 133.33, 85.01, 125, 60 and 25, no hold violation, exit 0 without `--timing-allow-fail` (`runs/2026-12-23-twelfth-place.md`). Seed 4 with the same flow meets every clock too (clk_tx 126.58, clk_mem 148.81, clk_sched 110.01, receive 126.29 to 165.29, clk_host 129.94 MHz, no hold violation), and `tools/timing_summary.py` passes both. Seed 3 misses clk_mem (126.37 MHz) and seed 2 misses clk_tx, clk_mem and one receive clock (118.65, 121.36 and 109.83 MHz). Two placements of 081fc3a routed from saved placements also met every clock (seed 1 at weight 60, seed 2 at weight 30). Not yet from `make full` on one commit |
 | Crossing delays | every crossing within its bound, setup included | met on the committed seed's route of a2fc522: 219 of 219 groups (1,381 endpoints, 361 dual-clock RAMs), the PLL lock rows by structure, and on both saved-placement routes of 081fc3a (`runs/2026-12-23-twelfth-place.md`). Not yet from `make full` |
 | Bitstream | built from the routed design | built by `ecppack` from the committed seed's route of a2fc522 (1,807,260 bytes, not committed); not yet from `make full` |
 | Launch planner (closure structure) | built, every clock met | built (fb3d1a5 to ceaf885): the arbiter and every port's launch state in one region, three-register links, lead of 7 cycles, time copies; every clock met on the committed seed of a2fc522 |
@@ -73,11 +73,11 @@ have not been eased.
 ## Known issues
 
 1. Closure rests on one flow run per seed so far, not on `make full`. The committed seed of a2fc522
-   meets every clock with the committed flow; seed 4 does too, and seeds 2 and 3 had not finished
-   routing (placement estimates of clk_tx 86.3 and 101.4 MHz, against 111.2 and 102.8 for seeds 1
-   and 4, which met). The placer's timing weight of 60 was chosen from placements of two seeds (by nextpnr's estimate clk_tx 79 MHz at the default weight, 103 and
-   107 at 30, 110 at 60), and at 30 seed 1 missed clk_tx by 0.3 MHz (124.72) and two receive clocks
-   (124.50 and 115.41) after routing, so the margin depends on the placement
+   meets every clock with the committed flow; seed 4 does too, seed 3 misses clk_mem (126.37 MHz)
+   and seed 2 misses clk_tx, clk_mem and one receive clock (118.65, 121.36 and 109.83 MHz), so two
+   of four seeds close. The placer's timing weight of 60 was chosen from placements of two seeds (by nextpnr's estimate clk_tx 79 MHz at the default weight, 103 and
+   107 at 30, 110 at 60), and at 30 seed 1 missed clk_tx, clk_mem and a receive clock by under 1 MHz
+   (124.16, 133.17 and 124.80) after routing, so the margin depends on the placement
    (`runs/2026-12-23-twelfth-place.md`). The design still fills 75 % of the LUT cells; router2 did
    not converge on it (about 9,600 overused wires untimed) and router1 takes 30 to 55 minutes.
 2. The launch planner is built (`doc/launch_protocol.rst`). It departs from its model-checked

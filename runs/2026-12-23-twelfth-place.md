@@ -8,9 +8,10 @@ committed constraints and block RAM plan, two threads, and 10 to 14 other jobs o
 
 ## Placement
 
-The static placer of the committed flow did not finish: on seed 1 its final strict legalisation
-of 68,539 cells ran from 16:05 to 17:25 without a line of progress and was stopped, with and
-without placement regions (on 57a0ca1 the whole placement had taken 9 minutes). The HeAP placer
+The static placer of the committed flow did not finish timing-driven: on seed 1 its final strict
+legalisation of 68,539 cells ran from 16:05 to 17:25 without a line of progress and was stopped,
+with and without placement regions (on 57a0ca1 the whole placement had taken 9 minutes). Its
+untimed placement of seed 1 did finish and was routed (below). The HeAP placer
 finished every run that had no regions, in 45 to 60 minutes. Its timing weight changes the result
 more than the seed does. nextpnr's estimates after placement, in MHz:
 
@@ -112,14 +113,16 @@ Seeds 2, 3 and 4 ran beside it with the same options, and seeds 1 and 2 at the w
 |---|---|---|---|
 | 1, 60 (committed) | 111.2 / 117.7 / 104.4 / 99.7 | tx 137.04, mem 138.89, sched 113.39, rx 135.26 to 159.57, host 126.42 | every clock met, exit 0 |
 | 4, 60 | 102.8 / 123.1 / 94.4 / 92.7 | tx 126.58, mem 148.81, sched 110.01, rx 126.29 to 165.29, host 129.94 | every clock met, exit 0 |
-| 2, 60 | 86.3 / 100.8 / 88.0 / 76.8 | not finished | still routing at the time of writing |
-| 3, 60 | 101.4 / 109.5 / 106.7 / 93.9 | not finished | still routing at the time of writing |
-| 1, 30 | 92.2 / 103.4 / 99.7 / 91.7 | not finished | still routing at the time of writing |
-| 2, 30 | 100.8 / 105.2 / 96.5 / 73.7 | not finished | still routing at the time of writing |
+| 2, 60 | 86.3 / 100.8 / 88.0 / 76.8 | tx 118.65, mem 121.36, sched 102.80, rx 109.83 to 155.16, host 122.67 | tx, mem and rx 3 fail |
+| 3, 60 | 101.4 / 109.5 / 106.7 / 93.9 | tx 132.28, mem 126.37, sched 113.95, rx 128.04 to 152.98, host 132.71 | mem fails |
+| 1, 30 | 92.2 / 103.4 / 99.7 / 91.7 | tx 124.16, mem 133.17, sched 119.16, rx 124.80 to 152.21, host 126.04 | tx, mem and rx 3 fail |
+| 2, 30 | 100.8 / 105.2 / 96.5 / 73.7 | tx 131.32, mem 138.93, sched 111.57, rx 108.10 to 150.83, host 130.99 | rx 3 fails |
 
+None of the six logs has a hold violation line. So two of the four seeds at the weight of 60 meet
+every clock; seed 3 misses only clk_mem (126.37 against 133.33) and seed 2 misses three clocks.
 `tools/timing_summary.py` on seeds 1 and 4: "committed seed meets every clock: yes; another seed
-does: yes". `tools/crossings.py` passes all 219 groups on seed 4 as well. Seed 4 took 3,349 s to
-place and 2,225 s to route.
+does: yes". `tools/crossings.py` passes all 219 groups on seed 4 as well. On seed 4 HeAP took
+3,349 s and router1 2,225 s.
 
 ## Memory landing register
 
