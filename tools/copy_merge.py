@@ -21,12 +21,10 @@ import re
 import sys
 from collections import defaultdict
 
+from reset_fanout import SUFFIX
+
 REGISTERS = {"TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "OFS1P3DX", "OFS1P3BX", "IFS1P3DX", "IFS1P3BX"}
-# Yosys names a mapped cell after a net it drives, with the cell type appended
-SUFFIX = re.compile(r"_(TRELLIS_FF|TRELLIS_DPR16X4|LUT4|CCU2C|PFUMX|L6MUX21|DP16KD|MULT18X18D|[OI]FS1P3[BD]X)_.*$")
 GENERATE = re.compile(r"^(g_\w+)\[(\d+)\]$")
-
-
 OWN_Q = re.compile(r"_TRELLIS_FF_Q(_\d+)?$")
 
 
@@ -37,7 +35,7 @@ def plain(name):
     after a net further on (..._LUT4_Z_..._TRELLIS_FF_CE) says nothing of its
     place, as yosys takes the name of any net nearby.
     """
-    if name.startswith("$") or "$" in name:
+    if "$" in name:
         return None
     stripped = OWN_Q.sub("", name)
     if SUFFIX.search(stripped):
