@@ -37,32 +37,29 @@ steps+=(synth)
 netlist=""
 step synth bash "$root/flow/synth.sh" "$root/build/synth" && netlist=$root/build/synth/jcr_top.json
 
-# Everything below runs side by side: each of four seeds placed and routed twice
-# (timing-driven, and with timing-driven placement and routing turned off, which is the run that
-# has routed so far), coverage, the netlist smoke run, the four-state run, and the RTL smoke run
-# followed by the full-length rate runs on its testbench. A router that does not converge would
-# run on, so each place-and-route run gets three hours and a time-out fails the step. That limit,
-# reached so far by the timing-driven runs, sets the whole step's time. rate_quarter_second_69
-# simulates for about 2.5 hours, and the bench's pairing of launches and reports after the run
-# grows with the square of the departures, so it can reach its own four-hour limit.
+# Everything below runs side by side: each of four seeds placed and routed timing-driven with the
+# committed flow, coverage, the netlist smoke run, the four-state run, and the RTL smoke run
+# followed by the full-length rate runs on its testbench. An untimed route is a diagnostic, never a
+# closure figure, so none is run here. A router that does not converge would run on, so each
+# place-and-route run gets three hours and a time-out fails the step; each took 1.5 to 2 hours
+# beside the others on a2fc522. rate_quarter_second_69 simulates for 3 to 3.5 hours, and the
+# bench's pairing of launches and reports after the run grows with the square of the departures,
+# so it can reach its own four-hour limit, which sets the whole step's time.
 steps+=(smoke)
 committed_seed=$(cat "$root/flow/seed")
 other_seeds=$(printf '%s\n' 1 2 3 4 5 | grep -vx "$committed_seed" | head -3 | tr '\n' ' ')
 runs=()
 for seed in $committed_seed $other_seeds; do
-  for run in "seed$seed" "seed${seed}_untimed"; do
-    steps+=("pnr_$run")
-    runs+=("$run")
-    options=""
-    [ "$run" = "seed$seed" ] || options=--no-tmdriv
-    if [ -z "$netlist" ]; then
-      skip "pnr_$run" "no netlist, synthesis failed"
-    elif ! command -v nextpnr-ecp5 > /dev/null; then
-      skip "pnr_$run" "nextpnr-ecp5 is not installed"
-    else
-      step "pnr_$run" timeout 10800 bash "$root/flow/pnr.sh" "$netlist" "$out/$run" "$seed" $options &
-    fi
-  done
+  run="seed$seed"
+  steps+=("pnr_$run")
+  runs+=("$run")
+  if [ -z "$netlist" ]; then
+    skip "pnr_$run" "no netlist, synthesis failed"
+  elif ! command -v nextpnr-ecp5 > /dev/null; then
+    skip "pnr_$run" "nextpnr-ecp5 is not installed"
+  else
+    step "pnr_$run" timeout 10800 bash "$root/flow/pnr.sh" "$netlist" "$out/$run" "$seed" &
+  fi
 done
 
 steps+=(coverage netlist_smoke fourstate)
@@ -113,15 +110,13 @@ else
   skip timing "no log of the committed seed's timing-driven run"
 fi
 
-# Crossings and bitstream come from the committed seed's timing-driven run if it routed,
-# otherwise from its untimed run.
+# Crossings and bitstream come from the committed seed's timing-driven run, if it routed.
 chosen=""
-for run in "seed$committed_seed" "seed${committed_seed}_untimed"; do
-  if [ -z "$chosen" ] && grep -q "Routing complete" "$out/$run/pnr.log" 2>/dev/null \
-      && [ -f "$out/$run/report.json" ] && [ -f "$out/$run/jcr_top.config" ]; then
-    chosen=$run
-  fi
-done
+run="seed$committed_seed"
+if grep -q "Routing complete" "$out/$run/pnr.log" 2>/dev/null \
+    && [ -f "$out/$run/report.json" ] && [ -f "$out/$run/jcr_top.config" ]; then
+  chosen=$run
+fi
 rm -f "$out/jcr_top.bit"
 if [ -n "$chosen" ]; then
   note="from $chosen" step crossings python3 "$root/tools/crossings.py" "$out/$chosen/report.json" "$netlist"

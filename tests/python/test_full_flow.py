@@ -17,7 +17,7 @@ printf '    34809   LUT4\\n    43065   TRELLIS_FF\\n      181   DP16KD\\n       
 echo '{}' > "$1/jcr_top.json"
 """,
     "flow/pnr.sh": """mkdir -p "$2"
-if [ "${4:-}" = --no-tmdriv ]; then
+if [ "$3" = 2 ]; then
   printf 'Info: Routing complete.\\nERROR: Max frequency for clock \\x27$glbnet$clk_tx\\x27: 61.85 MHz (FAIL at 125.00 MHz)\\n' > "$2/pnr.log"
   echo '{}' > "$2/report.json"
   echo config > "$2/jcr_top.config"
@@ -90,19 +90,20 @@ def test_every_step_is_in_the_summary(tmp_path):
     assert result.returncode == 3, result.stdout + result.stderr
     steps = [line.split("|")[1].strip() for line in summary.splitlines() if line.startswith("| ")][1:]
     assert steps[:2] == ["synth", "smoke"]
-    assert steps[2:10] == [f"pnr_seed{seed}{kind}" for seed in (2, 1, 3, 4) for kind in ("", "_untimed")]
-    assert steps[10:13] == ["coverage", "netlist_smoke", "fourstate"]
+    assert steps[2:6] == [f"pnr_seed{seed}" for seed in (2, 1, 3, 4)]
+    assert steps[6:9] == ["coverage", "netlist_smoke", "fourstate"]
     assert steps[-3:] == ["timing", "crossings", "bitstream"]
     assert "rate_quarter_second_69" in steps and "rate_extra_one_port" in steps
 
-    assert "| fail | routing unfinished at iteration 650 with 763 overused wires |" in row(summary, "pnr_seed2")
-    assert "clk_tx 61.9/125" in row(summary, "pnr_seed2_untimed")
+    assert "| fail | routing unfinished at iteration 650 with 763 overused wires |" in row(summary, "pnr_seed1")
+    assert "clk_tx 61.9/125" in row(summary, "pnr_seed2")
+    assert not any("untimed" in step for step in steps)
     assert "| not run | netlist_sim: not run: yosys is not installed |" in row(summary, "netlist_smoke")
     assert "| not run | no scenario tests/cases/top/rate_quarter_second_69.toml |" in \
         row(summary, "rate_quarter_second_69")
     assert "| pass | 119 departures frame for frame, 5.952 M a second |" in row(summary, "rate_extra_one_port")
-    assert "| fail | 206 of 209 groups pass, from seed2_untimed |" in row(summary, "crossings")
-    assert "| pass | 5 bytes, from seed2_untimed |" in row(summary, "bitstream")
+    assert "| fail | 206 of 209 groups pass, from seed2 |" in row(summary, "crossings")
+    assert "| pass | 5 bytes, from seed2 |" in row(summary, "bitstream")
     assert "| not run |" in row(summary, "timing")
 
 
@@ -120,7 +121,7 @@ def test_failed_synthesis_stops_what_needs_the_netlist(tmp_path):
 
 
 @pytest.mark.parametrize("missing, step, reason", [
-    ("nextpnr-ecp5", "pnr_seed1_untimed", "nextpnr-ecp5 is not installed"),
+    ("nextpnr-ecp5", "pnr_seed1", "nextpnr-ecp5 is not installed"),
     ("ecppack", "bitstream", "ecppack is not installed"),
 ])
 def test_missing_tool_is_not_run(tmp_path, missing, step, reason):

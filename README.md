@@ -25,7 +25,7 @@ takes about 20 minutes on this 15-core machine, from a fresh clone (19 minutes o
 Outside CI, `make model` runs the four Murphi models (rumur from Debian, compiled with
 `-O2 -mcx16`), `bash tb/top/run.sh all` runs every top-level scenario but the full-length ones
 (`python3 tools/known_miss.py NAME` accepts a listed miss), and `make full` runs the
-release checks side by side: place and route of four seeds, each timing-driven and untimed, line
+release checks side by side: timing-driven place and route of four seeds, line
 coverage, the netlist smoke run, the four-state run and the full-length rate runs, then the timing
 summary, crossing delays and the bitstream, and ends with one table of every step in
 `build/full/summary.md`. It takes up to about four hours, set by `rate_quarter_second_69` (3 to
