@@ -115,7 +115,8 @@ have not been eased.
    four copies' events that reaches every copy's epoch register in one cycle. On 566f34b it was the
    worst clk_tx path of the HeAP placement (13.2 ns estimated, from a port's restart through the
    event logic); e88a185 registers each port's event from the next state of its terms, in the same
-   cycle, so the OR now starts from one register per port. 081fc3a has not been placed.
+   cycle, so the OR now starts from one register per port. That path is within clk_tx on the
+   committed seed's route of a2fc522, where every clock is met.
 5. The design is larger than the unit estimates: 61,642 LUT cells, 52,147 flip-flops and 181 block
    RAMs (cebe7bc) against 50,300 LUTs and 132 block RAMs (20 EBR for the slip loop's four
    1,024-entry snoop FIFOs, 4 for per-stream stop limits). The transmit side, the memory unit and
@@ -126,7 +127,8 @@ have not been eased.
    2ab0bc6 (each port's copy about 3,300, the arbiter about 3,300); the logic cut of cebe7bc took
    631 LUT4 and 384 carry cells out of it. The planner's timing changes of e88a185 added about
    1,040 LUT4 and 1,515 flip-flops to the planner alone, which adds to the slice fill of known
-   issue 1; the merged design (081fc3a) packs to 62,937 LUT cells and 53,771 flip-flops and has not been placed.
+   issue 1. The design as released packs to 63,016 LUT cells (75 %) and 54,077 flip-flops
+   (a2fc522 and later, in CI).
 6. Out-of-context margins missed: the launch planner reaches 162.9 MHz on seed 1 and 167.3 on seed
    2 against 167 (e88a185; 173.1 and 168.4 on f163825 before the group epoch on posts, and 168.0 and
    164.1 on seeds 3 and 4 of that netlist). Its worst paths are the group epoch's restart term into
@@ -264,7 +266,10 @@ have not been eased.
     script also holds each port's line request sender in the memory region instead of beside its
     port.
 33. The SDRAM margins as built (doc/budgets.rst) assume the same 4 ns output delay on the SDRAM
-    clock and command pins; no routed report has confirmed it.
+    clock and command pins; no routed report has confirmed it. The flow cannot read it either:
+    nextpnr's detailed timing report lists no clock net, so it gives neither the insertion delay of
+    `clk_mem` at the command registers nor that of `clk_mem_shift` at the clock pin's ODDRX1F
+    (seen on a small design with one PLL, that ODDRX1F and two command registers on the same pads).
 34. The time base's freeze count, digit sum and time-valid register are kept in one copy per phase
     register and per planner copy (d63552a), equal by construction and checked equal only by a
     simulation assertion in `tx_top`, which the unit and top-level runs exercise.
