@@ -20,9 +20,9 @@ A step that could not run (a missing scenario, tool or report) is recorded as fa
 |---|---|---|
 | synth | `make synth` | `build/synth/stat.txt` |
 | smoke | `tb/top/run.sh smoke`, building the testbench that the rate runs share | `build/full/tb/smoke/compare.log` |
-| pnr_seedN, pnr_seedN_untimed | `flow/pnr.sh` on the committed seed and three others, each timing-driven and with `--no-tmdriv` | `build/full/seedN/pnr.log`, `build/full/seedN_untimed/pnr.log`, `report.json` |
+| pnr_seedN | `flow/pnr.sh` on the committed seed and three others, timing-driven | `build/full/seedN/pnr.log`, `report.json` |
 | timing | `tools/timing_summary.py` | `build/full/timing.log` |
-| crossings | `tools/crossings.py` on the committed seed, its timing-driven run if that routed | `build/full/crossings.log` |
+| crossings | `tools/crossings.py` on the committed seed's run, if it routed | `build/full/crossings.log` |
 | bitstream | `ecppack --compress` | `build/full/jcr_top.bit` |
 | coverage | `flow/coverage.sh` over every top-level scenario | `build/full/coverage/coverage.txt` |
 | netlist_smoke | `flow/netlist_sim.sh` | `build/full/netlist/smoke/compare.log` |
