@@ -2,6 +2,7 @@
 """Steps of a top-level run around the simulation: model input, counter checks, corruption."""
 
 import argparse
+import copy
 import json
 import re
 import shutil
@@ -26,6 +27,22 @@ RING_DEPTH = 512
 # RX_DV falls at the latest.
 RX_LAG_CYCLES = 12
 RX_SETTLE_CYCLES = 128
+# A clear is a pass of 289 rx cycles from the write reaching the port, and
+# after a reset the port reads the reset kind 8 rx cycles after the release.
+RX_CLEAR_CYCLES = 289
+RX_RESET_KIND_CYCLES = 8
+# Time valid is low from the tx cycle of a time-base jump for 66 tx cycles.
+# The rx domain sees the level through the tx register and up to three of
+# its own cycles, so a frame is judged to within that and RX_LAG_CYCLES.
+TIME_INVALID_NS = 66 * 8
+TIME_VALID_CROSSING_CYCLES = 4
+
+RX_OFFSET_LAT_CTRL = 0x004
+RX_OFFSET_CTRL = 0x010
+RX_OFFSET_EVENTS = 0x014
+RX_OFFSET_RULES = 0x900
+RX_OFFSET_RULES_END = 0xA00
+REG_TIME_CTRL = 0x100010
 
 
 class CheckError(Exception):
@@ -580,33 +597,255 @@ def check_rates(folder):
     return 1 if problems else 0
 
 
-def receive_model(folder, bursts):
-    """One receive model per port, with the rule writes of the host program."""
-    sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
-    from jcrmodel.receive import Burst, ReceivePort
-    ports = [ReceivePort() for _ in range(NUM_PORTS)]
+def is_rx_state(offset):
+    """A receive register that the rules or the latency rule are made of."""
+    return offset == RX_OFFSET_LAT_CTRL or RX_OFFSET_RULES <= offset < RX_OFFSET_RULES_END
+
+
+def rx_host_writes(folder):
+    """Receive register writes of the host program. Those before the first AT
+    are returned as (port, offset, value). Those after it must be WL lines,
+    except writes of RX_EVENTS and writes of RX_CTRL without bit 0, which
+    change no count. Each timed write gets the window in which it reached its
+    port, from the later of its AT and the reply before it to its own reply."""
+    host = (folder / "host.txt").read_text().splitlines()
+    early, timed = [], []
     started = False
-    for number, line in enumerate((folder / "host.txt").read_text().splitlines(), 1):
+    needs_replies = False
+    for number, line in enumerate(host, 1):
         fields = line.split()
-        if not fields or fields[0] not in ("W", "AT"):
+        if not fields:
             continue
         if fields[0] == "AT":
             started = True
+        elif fields[0] in ("W", "WL") and 4 <= int(fields[1], 16) >> 20 < 4 + NUM_PORTS:
+            address, value = int(fields[1], 16), int(fields[2], 16)
+            offset = address & 0xFFFFF
+            if not started:
+                early.append(((address >> 20) - 4, offset, value))
+            elif fields[0] == "WL":
+                needs_replies = True
+            elif offset != RX_OFFSET_EVENTS and not (offset == RX_OFFSET_CTRL and not value & 1):
+                raise CheckError(f"host.txt:{number}: a receive register written after the start needs a WL line "
+                                 "to be modelled")
+    if not needs_replies:
+        return early, timed
+
+    # logged lines of the host program and of reads.txt in step
+    replies = []
+    for number, line in enumerate((folder / "reads.txt").read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 5:
+            raise CheckError(f"reads.txt:{number}: cannot read {line!r}")
+        replies.append(int(fields[4]))
+    started = False
+    last_at = last_reply = 0
+    logged = 0
+    for number, line in enumerate(host, 1):
+        fields = line.split()
+        if not fields:
             continue
+        if fields[0] == "AT":
+            started = True
+            last_at = int(fields[1])
+        if fields[0] not in ("L", "WL", "RR"):
+            continue
+        if logged >= len(replies):
+            raise CheckError(f"host.txt:{number}: no logged reply, the host program did not get this far")
+        reply = replies[logged]
+        logged += 1
         address = int(fields[1], 16)
-        domain = address >> 20
-        if 4 <= domain < 4 + NUM_PORTS:
-            if started:
-                raise CheckError(f"host.txt:{number}: a receive register written after the start is not modelled")
-            ports[domain - 4].write(address & 0xFFFFF, int(fields[2], 16))
+        if fields[0] == "WL" and started and 4 <= address >> 20 < 4 + NUM_PORTS:
+            timed.append({"port": (address >> 20) - 4, "offset": address & 0xFFFFF, "value": int(fields[2], 16),
+                          "low": max(last_at, last_reply), "high": reply, "line": number})
+        last_reply = reply
+    return early, timed
+
+
+def rx_clock_stops(folder, case):
+    """Stops of each port's receive clock as (stop, restart, release of its rx reset), in time base ns."""
+    wanted = any(action["action"] == "clockstop" for action in case.get("phy", []))
+    path = folder / "rx_clock.txt"
+    if not path.is_file():
+        if wanted:
+            raise CheckError(f"{path} is missing, the receive clock stops were not logged")
+        return {}
+    releases = {}
+    resets_path = folder / "resets.txt"
+    if resets_path.is_file():
+        for line in resets_path.read_text().splitlines():
+            name, edge, time = line.split()
+            if name.startswith("rx") and edge == "release":
+                releases.setdefault(int(name[2:]), []).append(int(time))
+    stops = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("#"):
+            continue
+        fields = line.split()
+        port, stop, restart = int(fields[0]), int(fields[1]), int(fields[2])
+        if restart < 0:
+            raise CheckError(f"rx_clock.txt:{number}: the receive clock of port {port} never ran again")
+        if float(fields[4]) - float(fields[3]) < 2_500:
+            raise CheckError(f"rx_clock.txt:{number}: a stop shorter than 2.5 us may or may not reset the port, "
+                             "which the receive check does not model")
+        later = [time for time in releases.get(port, []) if time >= restart]
+        if not later:
+            raise CheckError(f"port {port}: its receive clock stopped at {stop} ns and no rx reset was released after "
+                             f"it came back at {restart} ns")
+        stops.setdefault(port, []).append((stop, restart, later[0]))
+    return stops
+
+
+def time_jump(folder, case):
+    """The first jump of the time base after the go as (simulated ns, time base before, after), or None."""
+    wanted = any(line.split()[:1] == ["W"] and int(line.split()[1], 16) == REG_TIME_CTRL
+                 and int(line.split()[2], 16) & 1 for line in case.get("host", {}).get("after", []))
+    path = folder / "time_jumps.txt"
+    if not path.is_file():
+        if wanted:
+            raise CheckError(f"{path} is missing, the time base was set and its jump not logged")
+        return None
+    for line in path.read_text().splitlines():
+        if not line.startswith("#"):
+            sim, before, after = line.split()
+            return float(sim), int(before), int(after)
+    if wanted:
+        raise CheckError("the host set the time base after the go and no jump was seen")
+    return None
+
+
+def burst_fate(record, stops, clears, cycle_ns):
+    """counted, lost or either, by the clock stops and clear passes of its port."""
+    lag = RX_LAG_CYCLES * cycle_ns
+    fate = "counted"
+    for stop, restart, release in stops:
+        if record["start_ns"] < stop < record["end_ns"]:
+            return "lost"
+        if stop - (RX_SETTLE_CYCLES + RX_LAG_CYCLES) * cycle_ns <= record["end_ns"] < stop:
+            fate = "either"
+        if stop <= record["start_ns"] <= release + (RX_RESET_KIND_CYCLES + RX_LAG_CYCLES) * cycle_ns:
+            fate = "either"
+    for clear in clears:
+        first_end = clear["low"] + RX_CLEAR_CYCLES * cycle_ns
+        last_end = clear["high"] + RX_CLEAR_CYCLES * cycle_ns
+        if record["end_ns"] < first_end - lag:
+            return "lost"
+        if record["end_ns"] <= last_end + lag:
+            fate = "either"
+    return fate
+
+
+def time_validity(record, burst, jump):
+    """Whether the time base was valid in the rx domain at the burst's SFD:
+    True, False, or None when the SFD lies too close to an edge of the
+    invalid span to tell."""
+    from jcrmodel.receive import split_burst
+    if jump is None:
+        return True
+    split = split_burst(burst)
+    if split is None:
+        return True
+    byte_ns = 8 if burst.gigabit else 80
+    cycle_ns = 8 if burst.gigabit else 40
+    after = record["start_sim_ns"] + split[3] * byte_ns - jump[0]
+    margin = (RX_LAG_CYCLES + TIME_VALID_CROSSING_CYCLES) * cycle_ns
+    if margin <= after and after + margin < TIME_INVALID_NS:
+        return False
+    if after + margin < 0 or after >= TIME_INVALID_NS + margin:
+        return True
+    return None
+
+
+def result_key(result):
+    return (tuple(sorted(result.counters.items())), result.bins, result.rejected, result.ambiguous)
+
+
+def receive_model(folder, bursts, case=None):
+    """One receive model per port, with the rule writes of the host program,
+    the rule and clear writes made while frames arrive, receive clock stops
+    and a jump of the time base."""
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+    from jcrmodel.receive import Burst, ReceivePort
+    case = case or {}
+    ports = [ReceivePort() for _ in range(NUM_PORTS)]
+    early, timed = rx_host_writes(folder)
+    for port, offset, value in early:
+        ports[port].write(offset, value)
+    stops = rx_clock_stops(folder, case)
+    jump = time_jump(folder, case)
+    if jump is not None and (timed or stops):
+        raise CheckError("a time-base jump together with timed receive writes or clock stops is not modelled")
+    state_writes = [write for write in timed if is_rx_state(write["offset"])]
+    clears = [write for write in timed if write["offset"] == RX_OFFSET_CTRL and write["value"] & 1]
+    for write in timed:
+        if not is_rx_state(write["offset"]) and write["offset"] not in (RX_OFFSET_CTRL, RX_OFFSET_EVENTS):
+            raise CheckError(f"host.txt:{write['line']}: receive offset {write['offset']:#x} is not modelled")
+    if (state_writes or clears or stops or jump) and case.get("rx_reads"):
+        raise CheckError("reads while frames arrive are not modelled together with timed writes, clock stops "
+                         "or a time-base jump")
+
+    summary = {"cut": 0, "open": 0, "lost": 0, "inside": 0, "invalid": 0, "invalid_open": 0}
+    for write in state_writes:
+        summary["inside"] += any(record["port"] == write["port"] and record["start_ns"] < write["low"]
+                                 and write["high"] < record["end_ns"] for record in bursts)
     for record in bursts:
         model = ports[record["port"]]
-        model.lag_ns = RX_LAG_CYCLES * (8 if record["gigabit"] else 40)
-        result = model.receive(Burst(bytes.fromhex(record["data"]), record["gigabit"], record["odd"],
-                                     () if record["error_at"] < 0 else (record["error_at"],),
-                                     record["start_ns"], record["end_ns"], lead_nibble=record["lead"]))
-        record["class"] = result.kind if result else "none"
-    return ports
+        cycle_ns = 8 if record["gigabit"] else 40
+        model.lag_ns = RX_LAG_CYCLES * cycle_ns
+        burst = Burst(bytes.fromhex(record["data"]), record["gigabit"], record["odd"],
+                      () if record["error_at"] < 0 else (record["error_at"],),
+                      record["start_ns"], record["end_ns"], lead_nibble=record["lead"])
+        own_writes = [write for write in state_writes if write["port"] == record["port"]]
+        own_stops = stops.get(record["port"], [])
+        own_clears = [write for write in clears if write["port"] == record["port"]]
+        if not (own_writes or own_stops or own_clears or jump):
+            result = model.receive(burst)
+            record["class"] = result.kind if result else "none"
+            continue
+
+        # the rules in force: writes that reached the port before the frame
+        # began, then any prefix of those that may have reached it before
+        # its walk
+        if jump is not None and "start_sim_ns" not in record:
+            raise CheckError("rx_frames.jsonl gives no simulated start times")
+        walked = record["end_ns"] + (RX_SETTLE_CYCLES + RX_LAG_CYCLES) * cycle_ns
+        before = [write for write in own_writes if write["high"] < record["start_ns"]]
+        during = [write for write in own_writes if write not in before and write["low"] <= walked]
+        validity = time_validity(record, burst, jump)
+        choices = {}
+        for applied in range(len(during) + 1):
+            rules = ReceivePort()
+            rules.rules = [copy.deepcopy(rule) for rule in model.rules]
+            rules.latency = copy.deepcopy(model.latency)
+            for write in before + during[:applied]:
+                rules.write(write["offset"], write["value"])
+            for valid in ((True, False) if validity is None else (validity,)):
+                burst.time_valid = valid
+                result = model.judge(burst, rules.rules, rules.latency)
+                if result is not None:
+                    choices.setdefault(result_key(result), result)
+        burst.time_valid = True
+        first = model.judge(burst)
+        record["class"] = first.kind if first else "none"
+        if not choices:
+            continue
+        if validity is False and first.latency_ns is not None:
+            summary["invalid"] += 1
+        if validity is None and first.latency_ns is not None:
+            summary["invalid_open"] += 1
+
+        fate = burst_fate(record, own_stops, own_clears, cycle_ns)
+        if fate == "lost":
+            summary["lost"] += 1
+            summary["cut"] += any(record["start_ns"] < stop < record["end_ns"] for stop, _, _ in own_stops)
+            continue
+        options = list(choices.values()) + ([None] if fate == "either" else [])
+        if len(options) == 1:
+            model.count(options[0])
+        else:
+            summary["open"] += 1
+            model.receive_open(options)
+    return ports, summary
 
 
 def read_timed(folder):
@@ -654,7 +893,7 @@ def check_receive(folder, changed=None):
         if sent.get(number, 0) != entry.get("count", 1):
             problems.append(f"rx[{number}]: {sent.get(number, 0)} bursts driven, {entry.get('count', 1)} asked for")
 
-    ports = receive_model(folder, bursts)
+    ports, summary = receive_model(folder, bursts, case)
 
     # classes worked by hand in the case
     for record in bursts:
@@ -674,20 +913,36 @@ def check_receive(folder, changed=None):
             problems.append(f"{name} read with status {status}")
         values[name] = value
     compared = 0
+    final = [{} for _ in ports]
     for name in [name for name in values if name.startswith("RX.") and not name.endswith(".HI")]:
         _, port, register = name.split(".", 2)
         if name + ".HI" not in values:
             problems.append(f"{name}.HI was not read")
             continue
-        seen = values[name] | values[name + ".HI"] << 32
-        wanted = ports[int(port)].value(register)
-        if name == changed:
-            wanted += 1
+        final[int(port)][register] = values[name] | values[name + ".HI"] << 32
         compared += 1
-        if seen != wanted:
-            problems.append(f"{name} is {seen}, model {wanted}")
+    for port, model in enumerate(ports):
+        extra = {}
+        if changed and changed.startswith(f"RX.{port}."):
+            extra[changed.split(".", 2)[2]] = 1
+        if model.open:
+            problems += [f"port {port}: {line}" for line in model.settle(final[port], extra)]
+            continue
+        for register, seen in sorted(final[port].items()):
+            wanted = model.value(register) + extra.get(register, 0)
+            if seen != wanted:
+                problems.append(f"RX.{port}.{register} is {seen}, model {wanted}")
     if compared == 0:
         problems.append("no receive register was read at the end")
+
+    # what the case needs to have happened for its checks to mean anything
+    options = case.get("compare", {})
+    for key, name, text in (("rx_cut_frames", "cut", "frames cut by a receive clock stop"),
+                            ("rx_writes_inside_frames", "inside", "rule writes that reached the port inside a frame"),
+                            ("rx_time_invalid_frames", "invalid",
+                             "stamped frames whose SFD came surely while the time was not valid")):
+        if summary[name] < options.get(key, 0):
+            problems.append(f"{summary[name]} {text}, the case needs {options[key]}")
 
     # counter 9 is the bins and LAT_REJECTED together, in the design's own reads
     for port in range(NUM_PORTS):
@@ -727,6 +982,10 @@ def check_receive(folder, changed=None):
     stamped = sum(len([result for result in model.results if result.latency_ns is not None]) for model in ports)
     print(f"receive: {len(bursts)} bursts (" + ", ".join(f"{count} {name}" for name, count in sorted(classes.items()))
           + f"), {stamped} stamped, {compared} registers compared at the end, {live} read while counting")
+    if any(summary.values()):
+        print(f"receive: {summary['lost']} frames lost ({summary['cut']} cut by a clock stop), {summary['open']} "
+              f"that may count in more than one way, {summary['inside']} rule writes inside a frame, "
+              f"{summary['invalid']} stamped frames surely and {summary['invalid_open']} perhaps in an invalid time")
     for line in problems[:40]:
         print(f"  receive: {line}")
     print(f"receive: {len(problems)} differences")

@@ -24,7 +24,7 @@ LATER_GO_KEYS = {"at_ns", "lines", "value", "streams", "status", "rewrite"}
 BUILD_PARAMETERS = {"TX_EXTRA_STAGE": 4}
 HAND_KEYS = {"port", "start_ns", "loops", "lengths", "delays_ns", "keep_fcs", "seq_offset"}
 INITIAL_KEYS = {"port_cfg", "group_map", "rates"}
-PHY_ACTIONS = RX_KINDS + ("link", "ppm", "speed", "clockstop", "loopback")
+PHY_ACTIONS = RX_KINDS + ("link", "duplex", "ppm", "speed", "clockstop", "loopback")
 RX_COUNTER = {"good": 0, "crc": 2, "alignment": 3, "symbol": 4, "dribble": 5, "runt": 6, "oversized": 7}
 
 REG_MEM_STATUS = 0x300000

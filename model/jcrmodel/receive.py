@@ -1,5 +1,6 @@
 """Receive side of one port: error classes, match rules, counters and the latency histogram."""
 
+import itertools
 import zlib
 from dataclasses import dataclass, field
 
@@ -10,6 +11,8 @@ NUM_COUNTERS = 256
 NUM_BINS = 32
 FIRST_RULE_COUNTER = 10
 COUNTER_MASK = (1 << 64) - 1
+# open frames of one port whose choices the reads are checked against
+OPEN_LIMIT = 1 << 16
 
 GOOD, GOOD_BYTES, CRC, ALIGNMENT, SYMBOL, DRIBBLE, RUNT, OVERSIZED, PAUSES, STAMPED = range(10)
 CLASS_COUNTER = {"good": GOOD, "crc": CRC, "alignment": ALIGNMENT, "symbol": SYMBOL, "dribble": DRIBBLE,
@@ -217,6 +220,7 @@ class FrameResult:
     bins: tuple = ()
     rejected: int = 0
     latency_ns: int = None
+    ambiguous: bool = False
 
 
 class ReceivePort:
@@ -238,6 +242,7 @@ class ReceivePort:
         self.lat_rejected = 0
         self.results = []
         self.ambiguous = []
+        self.open = []
 
     def write(self, offset, value):
         """A register write at an rx domain offset."""
@@ -254,45 +259,100 @@ class ReceivePort:
         else:
             self.rules[rule].mask = value
 
-    def _count(self, result, index, amount=1):
-        self.counters[index] = (self.counters[index] + amount) & COUNTER_MASK
-        result.counters[index] = result.counters.get(index, 0) + amount
-
-    def receive(self, burst):
+    def judge(self, burst, rules=None, latency=None):
+        """What a burst does to the port under the given rules and latency
+        rule (the port's own by default), without counting it. None for a
+        carrier event without an SFD."""
+        rules = self.rules if rules is None else rules
+        rule = self.latency if latency is None else latency
         kind, frame = classify(burst)
         if kind is None:
             return None
         result = FrameResult(burst.start_ns, burst.end_ns, kind, len(frame))
-        self.results.append(result)
-        self._count(result, CLASS_COUNTER[kind])
+        result.counters[CLASS_COUNTER[kind]] = 1
         if kind != "good":
             return result
 
-        self._count(result, GOOD_BYTES, len(frame))
+        result.counters[GOOD_BYTES] = len(frame)
         if is_pause(frame):
-            self._count(result, PAUSES)
-        hits = rule_hits(self.rules, frame)
-        for index in sorted({rule.index for rule, hit in zip(self.rules, hits) if hit}):
+            result.counters[PAUSES] = 1
+        hits = rule_hits(rules, frame)
+        for index in sorted({item.index for item, hit in zip(rules, hits) if hit}):
             if index >= FIRST_RULE_COUNTER:
-                self._count(result, index)
+                result.counters[index] = result.counters.get(index, 0) + 1
 
-        rule = self.latency
         if not (rule.enable and hits[rule.rule] and rule.offset + 8 <= len(frame) - 4):
             return result
-        self._count(result, STAMPED)
+        result.counters[STAMPED] = 1
         stamp = int.from_bytes(frame[rule.offset:rule.offset + 8], "big")
         latency = receive_time(burst) - stamp
         result.latency_ns = latency
         low, high = latency - self.lag_ns, latency + self.lag_ns
         if not burst.time_valid or high < 0:
             result.rejected = 1
-            self.lat_rejected += 1
         elif low < 0 or latency_bin(low) != latency_bin(high):
-            self.ambiguous.append(result)
+            result.ambiguous = True
         else:
             result.bins = (latency_bin(latency),)
-            self.histogram[result.bins[0]] += 1
         return result
+
+    def count(self, result):
+        """Add a judged frame to the counters, the histogram and LAT_REJECTED."""
+        self.results.append(result)
+        for index, amount in result.counters.items():
+            self.counters[index] = (self.counters[index] + amount) & COUNTER_MASK
+        for number in result.bins:
+            self.histogram[number] += 1
+        self.lat_rejected += result.rejected
+        if result.ambiguous:
+            self.ambiguous.append(result)
+
+    def receive(self, burst):
+        result = self.judge(burst)
+        if result is not None:
+            self.count(result)
+        return result
+
+    def receive_open(self, choices):
+        """A frame that counts as exactly one of choices, each a judged frame
+        or None for a frame that is not counted at all."""
+        self.open.append(list(choices))
+        for result in choices:
+            if result is not None and result.ambiguous:
+                self.ambiguous.append(result)
+
+    def settle(self, reads, extra=None):
+        """Check reads (register name to value) against the counts, with each
+        open frame taking one of its choices and extra (name to amount) added
+        to the model. Returns the registers that no choice explains, or an
+        empty list when one choice for every open frame explains all of them
+        together."""
+        names = sorted(reads)
+        extra = extra or {}
+        base = [self.value(name) + extra.get(name, 0) for name in names]
+        options = [[tuple(result_amount(result, name) if result else 0 for name in names) for result in choices]
+                   for choices in self.open]
+        size = 1
+        for choices in options:
+            size *= len(choices)
+        if size > OPEN_LIMIT:
+            raise ReceiveError(f"{len(options)} open frames give {size} combinations, more than {OPEN_LIMIT}")
+
+        wanted = [reads[name] for name in names]
+        for combination in itertools.product(*options):
+            if all((base[column] + sum(choice[column] for choice in combination)) & COUNTER_MASK == wanted[column]
+                   for column in range(len(names))):
+                return []
+
+        # report each register against the values it can take alone
+        problems = []
+        for column, name in enumerate(names):
+            reachable = {base[column]}
+            for option in options:
+                reachable = {value + choice[column] for value in reachable for choice in option}
+            if wanted[column] not in reachable:
+                problems.append(f"{name} is {wanted[column]}, model " + " or ".join(str(value) for value in sorted(reachable)))
+        return problems or ["no one choice for the open frames explains every register read together"]
 
     def value(self, name):
         """Value of COUNTER.i, HIST.b or LAT_REJECTED after every burst so far."""

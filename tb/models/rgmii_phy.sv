@@ -24,6 +24,7 @@ module rgmii_phy #(
   // settings, changed by the testbench
   bit  gigabit     = 1'b1;
   bit  link        = 1'b1;
+  bit  full_duplex = 1'b1;
   bit  clock_run   = 1'b1;
   bit  loopback    = 1'b0;
   real ppm         = 0.0;
@@ -34,6 +35,10 @@ module rgmii_phy #(
   int        looped;
   longint    rx_pause_end_tb[$];
   int        rx_pause_quanta[$];
+
+  // time base and simulated time at each stop and restart of RXC
+  longint    clock_stop_ns[$], clock_start_ns[$];
+  real       clock_stop_sim[$], clock_start_sim[$];
 
   // receive stream, one entry per RXC cycle
   typedef struct packed {
@@ -62,6 +67,7 @@ module rgmii_phy #(
     bit     gigabit;
     longint start_ns;
     longint end_ns;
+    real    start_sim;
   } rx_burst_t;
 
   rx_burst_t rx_pending[$];
@@ -77,7 +83,7 @@ module rgmii_phy #(
   end
 
   function automatic logic [3:0] status_nibble();
-    return {1'b1, gigabit ? 2'b10 : 2'b01, link};
+    return {full_duplex, gigabit ? 2'b10 : 2'b01, link};
   endfunction
 
   function automatic real period_ns();
@@ -94,7 +100,11 @@ module rgmii_phy #(
       if (!clock_run) begin
         rxc    = 1'b0;
         rx_ctl = 1'b0;
+        clock_stop_ns.push_back(longint'(now_ns));
+        clock_stop_sim.push_back($realtime);
         wait (clock_run);
+        clock_start_ns.push_back(longint'(now_ns));
+        clock_start_sim.push_back($realtime);
       end
 
       half = period_ns() / 2.0;
@@ -102,7 +112,10 @@ module rgmii_phy #(
       else current = '{first: 1'b0, tail: 1'b0, pause: 1'b0, last: 1'b0, dv: 1'b0, er: 1'b0,
                        rise: status_nibble(), fall: status_nibble()};
       -> rx_popped;
-      if (current.first && rx_pending.size() != 0) rx_pending[0].start_ns = longint'(now_ns);
+      if (current.first && rx_pending.size() != 0) begin
+        rx_pending[0].start_ns  = longint'(now_ns);
+        rx_pending[0].start_sim = $realtime;
+      end
       if (current.tail && rx_pending.size() != 0) begin
         rx_burst_t finished;
         finished = rx_pending.pop_front();
@@ -166,7 +179,8 @@ module rgmii_phy #(
     end
     rx_queue[rx_queue.size() - 1].tail = 1'b1;
 
-    record = '{id: id, data: data, odd: extra_nibble, lead: lead, error_at: -1, gigabit: gigabit, start_ns: -1, end_ns: -1};
+    record = '{id: id, data: data, odd: extra_nibble, lead: lead, error_at: -1, gigabit: gigabit, start_ns: -1, end_ns: -1,
+               start_sim: -1.0};
     if (symbol_at >= 0) record.error_at = gigabit ? symbol_at : symbol_at / 2;
     rx_pending.push_back(record);
 

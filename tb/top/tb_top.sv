@@ -167,6 +167,7 @@ module tb_top #(
   int        forward_to [NUM_PORTS] = '{-1, -1, -1, -1};
   longint    forward_delay [NUM_PORTS];
   string     rx_lines [NUM_PORTS][$];
+  string     rx_clock_lines[$];
   int        rx_collected = 0;
 
   function automatic void fail(string text);
@@ -217,6 +218,7 @@ module tb_top #(
                                          rx_frames[id].lead);
                      end
         "link":      phy.link = item.value != 0;
+        "duplex":    phy.full_duplex = item.value != 0;
         "loopback":  phy.loopback = item.value != 0;
         "ppm":       phy.ppm = real'(item.value);
         "speed":     begin
@@ -257,12 +259,17 @@ module tb_top #(
     // bursts driven on the receive side, for the receive model
     always @(collect) begin
       foreach (phy.rx_driven[i])
-        rx_lines[p].push_back($sformatf("{\"port\": %0d, \"id\": %0d, \"data\": \"%s\", \"odd\": %s, \"lead\": %s, \"error_at\": %0d, \"gigabit\": %s, \"start_ns\": %0d, \"end_ns\": %0d}",
+        rx_lines[p].push_back($sformatf("{\"port\": %0d, \"id\": %0d, \"data\": \"%s\", \"odd\": %s, \"lead\": %s, \"error_at\": %0d, \"gigabit\": %s, \"start_ns\": %0d, \"end_ns\": %0d, \"start_sim_ns\": %0.3f}",
                                         p, phy.rx_driven[i].id, hex_string(phy.rx_driven[i].data),
                                         phy.rx_driven[i].odd ? "true" : "false",
                                         phy.rx_driven[i].lead ? "true" : "false", phy.rx_driven[i].error_at,
                                         phy.rx_driven[i].gigabit ? "true" : "false", phy.rx_driven[i].start_ns,
-                                        phy.rx_driven[i].end_ns));
+                                        phy.rx_driven[i].end_ns, phy.rx_driven[i].start_sim));
+      foreach (phy.clock_stop_ns[i])
+        rx_clock_lines.push_back($sformatf("%0d %0d %0d %0.3f %0.3f", p, phy.clock_stop_ns[i],
+                                           i < phy.clock_start_ns.size() ? phy.clock_start_ns[i] : -1,
+                                           phy.clock_stop_sim[i],
+                                           i < phy.clock_start_sim.size() ? phy.clock_start_sim[i] : -1.0));
       if (phy.rx_pending.size() != 0)
         $display("tb: port %0d: %0d received bursts not yet driven at the end", p, phy.rx_pending.size());
       rx_collected++;
@@ -692,6 +699,18 @@ module tb_top #(
       if (go_time_ns >= 0) reset_lines.push_back($sformatf("%s release %0d", reset_names[r], now_ns));
   end
 
+  // Jumps of the time base after the go, with the simulated time of the tx
+  // cycle that shows the new value. Cycles in which it holds are left out.
+  string  time_jump_lines[$];
+  longint time_before = -1;
+
+  always @(posedge `PROBE_CLK_TX) begin
+    if (go_time_ns >= 0 && time_before >= 0 && longint'(now_ns) != time_before + 8
+        && longint'(now_ns) != time_before)
+      time_jump_lines.push_back($sformatf("%0.3f %0d %0d", $realtime, time_before, now_ns));
+    time_before = longint'(now_ns);
+  end
+
   // Slip register accesses as the slip loop takes them, in sched cycles from
   // the last release of the sched reset (-1 before any)
   string  slip_access_lines[$];
@@ -1054,6 +1073,14 @@ module tb_top #(
     $fclose(fd);
     total = errors + bridge.errors + g_phy[0].phy.errors + g_phy[1].phy.errors + g_phy[2].phy.errors
             + g_phy[3].phy.errors;
+    fd = $fopen({folder, "/rx_clock.txt"}, "w");
+    $fdisplay(fd, "# port stop_ns start_ns stop_sim_ns start_sim_ns");
+    foreach (rx_clock_lines[i]) $fdisplay(fd, "%s", rx_clock_lines[i]);
+    $fclose(fd);
+    fd = $fopen({folder, "/time_jumps.txt"}, "w");
+    $fdisplay(fd, "# sim_ns before_ns after_ns");
+    foreach (time_jump_lines[i]) $fdisplay(fd, "%s", time_jump_lines[i]);
+    $fclose(fd);
     fd = $fopen({folder, "/tb_summary.txt"}, "w");
     $fdisplay(fd, "go_time_ns %0d", go_time_ns);
     $fdisplay(fd, "go_count %0d", go_times.size());

@@ -306,3 +306,29 @@ def test_bounds_between_two_instants():
     assert port.bounds("COUNTER.0", 1700, 2600) == (2, 3)
     assert port.bounds("COUNTER.1", 0, 10_000) == (0, 256)
     assert port.value("COUNTER.0") == 4
+
+
+# frames whose count depends on timing
+
+def test_open_frame_takes_one_choice_for_every_register():
+    port = ReceivePort()
+    port.rules[0] = Rule(0, 0, 0, 20, False, True)
+    port.receive(burst(frame(64)))
+    new_rules = [Rule(0, 0, 0, 21, False, True)] + [Rule() for _ in range(15)]
+    port.receive_open([port.judge(burst(frame(64))), port.judge(burst(frame(64)), new_rules), None])
+    reads = {"COUNTER.0": 2, "COUNTER.20": 1, "COUNTER.21": 1}
+    assert port.settle(reads) == []
+    assert port.settle({"COUNTER.0": 1, "COUNTER.20": 1, "COUNTER.21": 0}) == []
+    # old and new at once
+    assert port.settle({"COUNTER.0": 2, "COUNTER.20": 2, "COUNTER.21": 1}) == [
+        "no one choice for the open frames explains every register read together"]
+
+
+def test_open_frame_counted_in_part_is_refused():
+    port = ReceivePort()
+    port.receive_open([port.judge(burst(frame(64))), None])
+    assert port.settle({"COUNTER.0": 1, "COUNTER.1": 0}) == [
+        "no one choice for the open frames explains every register read together"]
+    assert port.settle({"COUNTER.0": 2, "COUNTER.1": 64}) == ["COUNTER.0 is 2, model 0 or 1"]
+    assert port.settle({"COUNTER.0": 1, "COUNTER.1": 64}, {"COUNTER.0": 1}) == [
+        "no one choice for the open frames explains every register read together"]

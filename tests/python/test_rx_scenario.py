@@ -159,3 +159,27 @@ def test_receive_check_fails_without_the_burst_log(tmp_path):
     (folder / "rx_frames.jsonl").unlink()
     with pytest.raises(scenario_check.CheckError):
         scenario_check.check_receive(folder)
+
+
+def test_clock_stop_and_clear_decide_which_frames_count():
+    stops = [(10_000, 40_000, 41_500)]
+    fate = lambda start, end, clears=(): scenario_check.burst_fate({"start_ns": start, "end_ns": end}, stops,
+                                                                   list(clears), 8)
+    assert fate(1000, 1600) == "counted"
+    assert fate(9000, 9600) == "either"
+    assert fate(9800, 45_000) == "lost"
+    assert fate(41_000, 41_600) == "either"
+    assert fate(50_000, 50_600) == "counted"
+    clear = {"low": 60_000, "high": 61_000}
+    assert fate(61_000, 61_600, [clear]) == "lost"
+    assert fate(62_500, 63_100, [clear]) == "either"
+    assert fate(64_000, 64_600, [clear]) == "counted"
+
+
+def test_time_validity_around_a_jump():
+    data = bytes([0x55] * 7 + [0xD5]) + bytes(60)
+    record = {"start_sim_ns": 0.0}
+    validity = lambda sfd_after_jump: scenario_check.time_validity(
+        dict(record, start_sim_ns=1000.0 + sfd_after_jump - 56), Burst(data), (1000.0, 500, 10_000))
+    assert validity(-200) is True and validity(-100) is None
+    assert validity(200) is False and validity(450) is None and validity(700) is True

@@ -85,7 +85,8 @@ routing. It is 4.0 ns by default, the figure `sdram_ctrl` is written for, and
 The PHY model samples TXD 2 ns after each TXC edge and ignores narrower TXC
 pulses. Its receive side drives in-band status between frames, frames of each
 error class (`good`, `crc`, `alignment`, `symbol`, `dribble`, `runt`,
-`oversized`), pause frames, link loss, a stopped RXC and a clock offset in ppm.
+`oversized`), pause frames, link loss, half duplex (`duplex` 0), a stopped RXC and a clock
+offset in ppm.
 It also drives frames given byte for byte by the scenario, queued while the gap
 after the previous burst is still on the pins, so they follow at exactly the
 minimum gap. In loopback it returns every frame it logs, and `tb_top.sv` can
@@ -119,7 +120,7 @@ A scenario is `tests/cases/top/NAME.toml`. Times are time-base values in ns.
 | `later_go` | list of later gos: `streams` whose arm writes are held back from the image, `at_ns`, host `lines` before the arm writes, `value` of the GO write (default 1) and its expected `status` (default 0). With `rewrite = true` every other stream table write of those streams is repeated before the arm, for a go after a sched reset has cleared the table |
 | `hand_streams` | streams of hand-written descriptors placed above the image: `port`, `start_ns`, `loops`, `lengths`, `delays_ns`, `keep_fcs`, `seq_offset` |
 | `initial` | PORT_CFG (`port_cfg` by port), `group_map` and `rates` (by group) written in place of the image's, for a case that changes them later. The image and the model hold the values after the change |
-| `compare` | `launched_before_ns` cut, `cut_streams`, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead`, extra `events`, `slip_read_within_cycles`, `every_decision_reported`, and the checks `late_launch`, `wire_cycle`, `wire_frames`, `reset_at_ns`, `link_down_at_ns`, `ring_full_port = N`, `returns_in_flight` and `posts_in_flight` |
+| `compare` | `launched_before_ns` cut, `cut_streams`, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead`, extra `events`, `slip_read_within_cycles`, `every_decision_reported`, and the checks `late_launch`, `wire_cycle`, `wire_frames`, `reset_at_ns`, `link_down_at_ns`, `ring_full_port = N`, `returns_in_flight` and `posts_in_flight`, and the receive minimums `rx_cut_frames`, `rx_writes_inside_frames` and `rx_time_invalid_frames` (see Receive side) |
 | `build` | parameters of `tb_top` for the case's own build, such as `TX_EXTRA_STAGE = "4'b0101"` |
 | `rates` | measure the run's rates (see below), optional `margin_ns` |
 | `rx` | received frames given byte for byte (see Receive side) |
@@ -258,8 +259,33 @@ recognition at "a few rx cycles". We judge each latency to within 12 rx cycles
 either way (96 ns at 1000 Mb/s, 480 ns at 100 Mb/s). A stamped frame whose window
 spans a bin edge fails the check rather than being guessed, so the cases place
 their latencies well inside a bin. Bins 0 to 6 are narrower than that window
-(bin 6 only barely wider) and are not used. The model never sees an invalid
-time in the rx domain, because no case sets the time base while frames arrive.
+(bin 6 only barely wider) and are not used.
+
+### Timing-dependent counts
+
+Some frames count or not depending on when an event reaches the port, and the
+specification allows either outcome. The check then keeps every outcome the
+specification allows for such a frame, and passes when one choice for each of
+these open frames explains every register read at the end together. A frame
+counted in part (counter 0 without its bytes, say) therefore fails. The windows
+come from the run itself, never from the design's internal signals.
+
+| Event | Taken from | Frames the model judges |
+|---|---|---|
+| Rule, value, mask or LAT_CTRL write after the first `AT` | a `WL` line. It reached the port between the later of its `AT` and the reply before it, and its own reply | by the new setting when the write's reply came before the frame began, by the old one when the write was issued more than 140 rx cycles after the frame ended, by either otherwise |
+| RX_CTRL bit 0 write | a `WL` line, with the same window | lost when the frame ended before the earliest end of the 289-cycle pass less 12 rx cycles, counted when it ended after the latest end plus 12 cycles, either otherwise. A second write restarts the pass, so each write counts on its own |
+| Receive clock stop of 2.5 us or more | `rx_clock.txt` from the PHY model, and the release of the port's rx reset in `resets.txt` | lost when the stop cuts it, either when it ended within 140 rx cycles before the stop or starts before the release plus 20 rx cycles, counted otherwise |
+| Time-base jump (a TIME_CTRL load) | `time_jumps.txt`, the first jump of the time base after the go | LAT_REJECTED when its SFD lies 16 rx cycles or more inside the 66 tx cycles from the jump in which time valid is low, a bin when it lies 16 rx cycles or more outside them, either otherwise |
+
+Any other receive register written after the first `AT` fails the check, except
+RX_EVENTS and RX_CTRL without bit 0, which change no count. Reads while frames
+arrive (`rx_reads`) cannot be combined with these events. The 16 rx cycles
+around the time-valid span are the 12 of the latency lag and up to four for the
+level's crossing. Because open frames accept more than one outcome, a case says
+in `compare` how many of the events it needs to have hit. The check fails when
+fewer frames were cut by a clock stop than `rx_cut_frames`, fewer rule writes
+reached the port inside a frame than `rx_writes_inside_frames`, or fewer stamped
+frames arrived surely while the time was not valid than `rx_time_invalid_frames`.
 
 | Scenario | What it shows |
 |---|---|
@@ -268,6 +294,10 @@ time in the rx domain, because no case sets the time base while frames arrive.
 | `rx_rules` | all 16 rules of port 1: a chain of three, an index below 10, shared indices, a disabled link, rules that need a longer frame, a masked value, rules skipped on bad frames. Port 2 counts a UDP port as source or destination once per frame |
 | `rx_latency` | port 0 looped to port 1 at 1000 Mb/s (bin 9) and port 2 to port 3 at 100 Mb/s with a chained latency rule (bin 12), injected stamps in bins 7 to 15, negative latencies in LAT_REJECTED, frames that are not stamped |
 | `rx_back_to_back` | 1,500 frames of 64 bytes at the minimum gap (1.008 ms) into all four ports at once, with rules, latencies in four bins and LAT_REJECTED, read while they count |
+| `rx_clock_stop_counters` | port 2's receive clock stops for 30 us 0.3 us into a 1,518-byte frame while ports 2 and 3 transmit and all four ports receive. The cut frame is lost, a frame that ended 0.4 us before the stop may be, every other count of all four ports is kept, and rules and LAT_CTRL still apply afterwards. RX_EVENTS bit 0 is set on port 2 alone, and the status bits show the missing clock |
+| `rx_latency_rejected` | the time base is loaded with 10 s while back-to-back stamped frames arrive on all four ports a quarter frame apart. Frames whose SFD falls in the time-invalid span go to LAT_REJECTED, those before it to bin 10, those after it to bin 31 and new-time stamps to bin 9 |
+| `rx_ctrl_sticky` | RX_CTRL clears port 0 without traffic (reads refused, then zeros, rules kept) and port 1 at 100 Mb/s twice while frames arrive, the second write restarting the pass. RX_EVENTS of port 3 after power-up, on link loss, a short drop, half duplex, a write of 0 or of the other bit, and RX_CTRL |
+| `rx_rule_write_during_frame` | a counter index, a rule value (twice) and LAT_CTRL written on port 2 while 1,518-byte frames arrive. Each frame in progress may take the old or the new setting, and every later frame takes the new one |
 
 ## Line coverage
 
