@@ -12,6 +12,8 @@ from pathlib import Path
 
 NUM_PORTS = 4
 LOOKAHEAD_NS = 100_000
+# The testbench logs a link event at the decision's time base plus the planner's lead
+LAUNCH_LEAD_CYCLES = 7
 FIRST_ANSWER_NS = 2_500
 # A stop write reaches the scheduler within this time of its AT, bridge stalls included
 STOP_TAKEN_NS = 20_000
@@ -74,7 +76,7 @@ def model_input(folder):
         raise CheckError(f"{events} is missing")
     document = json.loads(events.read_text())
     if options.get("rejoin_after_lookahead", False):
-        rejoin_after_tx_reset(folder, document["events"])
+        rejoin_after_tx_reset(folder, document["events"], options.get("time_restart", False))
     check_stop_events(folder, document["events"])
     extra = options.get("events", [])
     document["events"] = sorted(document["events"] + extra, key=lambda item: item["tx_cycle"])
@@ -153,20 +155,42 @@ def check_stop_events(folder, events):
               f"limit {taken + LOOKAHEAD_NS} ns")
 
 
-def rejoin_after_tx_reset(folder, events):
+def rejoin_after_tx_reset(folder, events, time_restart=False):
     """A tx reset clears the rings, which hold every entry up to the lookahead.
 
     The model has no rings, so a port's return after a tx reset is moved to
     the end of the lookahead from the reset, the first point at which the
     scheduler can hand tx a first-of-set entry again.
+
+    With time_restart the reset is a tx PLL relock, after which the time base
+    counts again from zero while the heaps keep their keys. Events logged after
+    the reset carry the new time, so they are told from earlier ones by their
+    place in the log rather than by their time, and the reset's own time is
+    the time base of the tx cycle before it (tx_before in resets.txt).
     """
     path = folder / "resets.txt"
     if not path.is_file():
         raise CheckError(f"{path} is missing")
-    asserts = [int(line.split()[2]) for line in path.read_text().splitlines()
-               if line.startswith("tx assert")]
+    lines = path.read_text().splitlines()
+    asserts = [int(line.split()[2]) for line in lines if line.startswith("tx assert")]
     if not asserts:
         raise CheckError("the case expects a tx reset and none was seen")
+    if time_restart:
+        before = [int(line.split()[1]) for line in lines if line.startswith("tx_before")]
+        if len(asserts) != 1 or len(before) != 1:
+            raise CheckError("time_restart expects exactly one tx reset with its time before the relock")
+        reset_ns = before[0]
+        downs = [index for index, event in enumerate(events) if event["kind"] == "link_down"
+                 and event.get("reset", False)]
+        if len(downs) != NUM_PORTS:
+            raise CheckError("time_restart: the tx reset did not log a link drop on every port")
+        for event in events[downs[0]:downs[-1] + 1]:
+            event["tx_cycle"] = reset_ns // 8 + LAUNCH_LEAD_CYCLES
+        for event in events[downs[-1] + 1:]:
+            event["tx_cycle"] = max(event["tx_cycle"], (reset_ns + LOOKAHEAD_NS) // 8 + 1)
+        print(f"time restart: relock at {reset_ns} ns of the old time base, "
+              f"{len(events) - downs[-1] - 1} later events from {reset_ns + LOOKAHEAD_NS} ns")
+        return
     for event in events:
         if event["kind"] != "link_up":
             continue
@@ -175,12 +199,42 @@ def rejoin_after_tx_reset(folder, events):
                 event["tx_cycle"] = max(event["tx_cycle"], (reset_ns + LOOKAHEAD_NS) // 8 + 1)
 
 
+def frames_cut_by_reset(folder, wanted):
+    """Frames that a tx reset cut on the wire. Each must be a shorter start of the
+    model's frame, and there must be exactly as many as the case expects. Their
+    records then carry the model's bytes, so that the rest of the frame is compared."""
+    model = model_by_key(read_records(folder / "departures.jsonl"))
+    lines = []
+    count = 0
+    for line in (folder / "observed.jsonl").read_text().splitlines():
+        record = json.loads(line)
+        if record.get("cut", False):
+            count += 1
+            wanted_record = model.get(departure_key(record))
+            sent = bytes.fromhex(record["frame"])
+            full = bytes.fromhex(wanted_record["frame"]) if wanted_record else b""
+            if wanted_record is None or wanted_record["dropped"] or not (len(sent) < len(full)
+                                                                           and full.startswith(sent)):
+                raise CheckError(f"{describe_key(record)}: the frame cut by the tx reset is not a shorter start "
+                                 "of the model's frame")
+            print(f"cut by the tx reset: {describe_key(record)} after {len(sent)} of {len(full)} bytes")
+            record["frame"] = wanted_record["frame"]
+            record["cut_after_bytes"] = len(sent)
+            line = json.dumps(record)
+        lines.append(line)
+    if count != wanted:
+        raise CheckError(f"{count} frames were cut by the tx reset, the case expects {wanted}")
+    (folder / "observed.jsonl").write_text("".join(item + "\n" for item in lines))
+
+
 def cut_departures(folder):
     """Keep the departures that the case compares (all, or those launched before a cut)."""
     options = case_options(folder)
     cut = options.get("launched_before_ns")
     sent_only = options.get("sent_only", False)
     ended = stream_ends(options)
+    if "frames_cut_at_reset" in options:
+        frames_cut_by_reset(folder, options["frames_cut_at_reset"])
     for name in ("departures.jsonl", "observed.jsonl"):
         source = folder / name
         if not source.is_file():
@@ -905,6 +959,71 @@ def check_link_drop_time(folder, wanted):
     return 0
 
 
+def read_decisions(folder):
+    path = folder / "decisions.txt"
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    return [line.split() for line in path.read_text().splitlines() if line.strip()]
+
+
+def check_arm_ahead(folder, streams):
+    """Each named stream must have been armed while a go swept the table at an entry
+    below its own, so that the sweep had still to reach it."""
+    arms = {}
+    for fields in read_decisions(folder):
+        if fields[0] == "arm":
+            arms.setdefault(int(fields[3]), []).append(fields)
+    failed = 0
+    for stream in streams:
+        if stream not in arms:
+            raise CheckError(f"arm_ahead_of_sweep: no arm of stream {stream} was logged")
+        _, cycle, time_ns, _, active, index = arms[stream][-1]
+        print(f"arm_ahead_of_sweep: stream {stream} armed at {time_ns} ns with a sweep "
+              f"{'at entry ' + index if active == '1' else 'not running'}")
+        if active != "1" or int(index) >= stream:
+            print(f"  mismatch: stream {stream} was not armed ahead of a running sweep, so the case must be retimed")
+            failed = 1
+    return failed
+
+
+def check_config_cycles(folder, wanted, speed=False):
+    """GROUP_MAP and RATE writes after the go, each decided a given number of sched
+    cycles from the clear of SCHED_STATUS bit 4: 0 is the first clear cycle, -1 the
+    last locked one. With speed, the same for PORT_CFG speed changes in tx cycles
+    from the clear of the port's PORT_STATUS bit 5."""
+    go_time = read_summary(folder)["go_time_ns"]
+    rows = read_decisions(folder)
+    key = "speed_write_cycles" if speed else "config_write_cycles"
+    if speed:
+        clears = {}
+        for fields in rows:
+            if fields[0] == "speed_clear":
+                clears.setdefault(fields[3], []).append(int(fields[1]))
+        writes = [(fields[0], fields[1], fields[2], f"PORT_CFG of port {fields[3]}", fields[4], fields[5],
+                   clears.get(fields[3], [])) for fields in rows if fields[0] == "speed" and int(fields[2]) >= go_time]
+    else:
+        clears = [int(fields[1]) for fields in rows if fields[0] == "lock_clear"]
+        writes = [tuple(fields) + (clears,) for fields in rows if fields[0] == "config" and int(fields[2]) >= go_time]
+    if len(writes) != len(wanted):
+        raise CheckError(f"{key}: {len(writes)} such writes after the go, the case times {len(wanted)}")
+    failed = 0
+    for (_, cycle, time_ns, address, data, locked, clears), offset_wanted in zip(writes, wanted):
+        cycle = int(cycle)
+        if locked == "1":
+            later = [clear for clear in clears if clear > cycle]
+            offset = cycle - later[0] if later else None
+        else:
+            earlier = [clear for clear in clears if clear <= cycle]
+            offset = cycle - earlier[-1] if earlier else None
+        print(f"{key}: write of {data} to {address} at {time_ns} ns decided {offset} "
+              f"{'tx cycles from the clear of bit 5' if speed else 'sched cycles from the clear of bit 4'}, "
+              f"{'locked' if locked == '1' else 'clear'}")
+        if offset != offset_wanted:
+            print(f"  mismatch: timed for {offset_wanted} cycles, so the case must be retimed")
+            failed = 1
+    return failed
+
+
 def check_launches(folder):
     """The launch checks a case asks for: late_launch, wire_cycle, wire_frames, link_down_at_ns,
     reset_at_ns and ring_full_port."""
@@ -930,6 +1049,12 @@ def check_launches(folder):
     for key in ("returns_in_flight", "posts_in_flight"):
         if key in options:
             failed |= check_in_flight(folder, key, options[key])
+    if "arm_ahead_of_sweep" in options:
+        failed |= check_arm_ahead(folder, options["arm_ahead_of_sweep"])
+    if "config_write_cycles" in options:
+        failed |= check_config_cycles(folder, options["config_write_cycles"])
+    if "speed_write_cycles" in options:
+        failed |= check_config_cycles(folder, options["speed_write_cycles"], speed=True)
     return 1 if failed else 0
 
 

@@ -19,6 +19,7 @@ module rgmii_phy #(
     real       end_ns;
     byte       data[$];
     bit        error;
+    bit        cut;
   } tx_frame_t;
 
   // settings, changed by the testbench
@@ -27,6 +28,9 @@ module rgmii_phy #(
   bit  clock_run   = 1'b1;
   bit  loopback    = 1'b0;
   real ppm         = 0.0;
+  // Set by the testbench when a tx reset meets a frame on the wire. TXC stops
+  // for the reset, so that frame ends late and short, and it is logged as cut.
+  bit  tx_reset_cut = 1'b0;
 
   // results
   tx_frame_t sent[$];
@@ -289,7 +293,7 @@ module rgmii_phy #(
     if (rise_ctl) begin
       if (!in_frame) begin
         in_frame = 1'b1;
-        current_frame = '{start_ns: rise_time, end_ns: 0.0, data: '{}, error: 1'b0};
+        current_frame = '{start_ns: rise_time, end_ns: 0.0, data: '{}, error: 1'b0, cut: 1'b0};
         nibble_count = 0;
         if (rise_time - last_end_ns < (gigabit ? 96.0 : 960.0) - 0.01)
           tx_error($sformatf("gap of %0.1f ns before a frame", rise_time - last_end_ns));
@@ -307,7 +311,11 @@ module rgmii_phy #(
       last_end_ns = rise_time;
       current_frame.end_ns = rise_time;
       if (!gigabit && nibble_count[0]) tx_error("odd number of nibbles sent");
-      if (current_frame.end_ns - current_frame.start_ns > current_frame.data.size() * (gigabit ? 8.0 : 80.0) + 0.5)
+      if (tx_reset_cut) begin
+        current_frame.cut = 1'b1;
+        tx_reset_cut      = 1'b0;
+        $display("phy%0d: frame of %0d bytes cut by a tx reset", PORT, current_frame.data.size());
+      end else if (current_frame.end_ns - current_frame.start_ns > current_frame.data.size() * (gigabit ? 8.0 : 80.0) + 0.5)
         tx_error($sformatf("%0d bytes took %0.1f ns on the wire", current_frame.data.size(),
                            current_frame.end_ns - current_frame.start_ns));
       if (current_frame.error) tx_error("TX_ER asserted in a frame");

@@ -44,6 +44,15 @@
 `define PROBE_STOP_STREAM        `PROBE_SCHED.wb_stream
 `define PROBE_STOP_PORT          `PROBE_SCHED.wb_port
 `define PROBE_STOP_LIMIT         `PROBE_SCHED.wb_stop_limit
+// Register decisions: reg_state 1 is REG_LOCAL, where GROUP_MAP and RATE writes
+// are taken or refused, and a stream table write is applied with reg_stream_done.
+`define PROBE_REG_STATE          `PROBE_SCHED.reg_state
+`define PROBE_REG_REQ            `PROBE_SCHED.req_q
+`define PROBE_REG_STREAM_DONE    `PROBE_SCHED.reg_stream_done
+`define PROBE_CONFIG_LOCKED      `PROBE_SCHED.config_locked_q
+`define PROBE_GO_INDEX           `PROBE_SCHED.go_index
+// PORT_CFG writes are decided where access 8 (ACCESS_CONFIG) is valid, against speed_locked
+`define PROBE_TX_REGS            `PROBE_TX.regs
 `define PROBE_DEPART(p)          `PROBE_TX.g_port[p].port.decision.valid
 `define PROBE_DEPART_SEQ(p)      `PROBE_TX.g_port[p].port.next_payload.seq
 `define PROBE_POST_VALID(p)      `PROBE_TX.post_valid[p]

@@ -498,6 +498,10 @@ module tb_top #(
       end
     end
 
+    // A frame on the wire when the tx reset asserts is cut short
+    always @(posedge `PROBE_RST_TX)
+      if (phy.in_frame) phy.tx_reset_cut = 1'b1;
+
     // link state of the port
     logic port_up, link_event;
 
@@ -551,6 +555,7 @@ module tb_top #(
       int     sent_index;
       longint launch_time, wire_time;
       string  frame;
+      bit     cut;
       sent_index = 0;
 
       // decisions discarded by a flush
@@ -586,6 +591,7 @@ module tb_top #(
 `endif
         launch_time = longint'(report.launch_time);
         wire_time   = -1;
+        cut         = 1'b0;
         if (report.port != 2'(p)) fail($sformatf("port %0d carries a report of port %0d", p, report.port));
         if (!report.dropped) begin
           if (sent_index >= launches[p].size()) begin
@@ -598,6 +604,7 @@ module tb_top #(
           if (sent_index < wire_starts.size()) wire_time = wire_starts[sent_index];
           if (sent_index < phy.sent.size()) begin
             frame = hex_string(phy.sent[sent_index].data);
+            cut   = phy.sent[sent_index].cut;
             check_pin_delay(p, launches[p][sent_index].sim_ns, phy.sent[sent_index].start_ns);
           end else begin
             fail($sformatf("port %0d: launch at %0d never reached the pins", p, launch_time));
@@ -609,7 +616,7 @@ module tb_top #(
           break;
         end
         observed_lines[p].push_back(observed_line(p, report, departure_seq[p][i], launch_time, frame,
-                                                  departure_posted[p][i], wire_time));
+                                                  departure_posted[p][i], wire_time, cut));
       end
       if (launches[p].size() != sent_index)
         fail($sformatf("port %0d: %0d launch pulses, %0d reports of sent frames", p, launches[p].size(), sent_index));
@@ -673,17 +680,24 @@ module tb_top #(
   assign reset_level[6] = `PROBE_RST_RX(2);
   assign reset_level[7] = `PROBE_RST_RX(3);
 
+  // The time base of the last tx cycle, for a relock that clears the time base
+  // in the cycle the tx reset asserts
+  longint tx_time_before = 0;
+
+  always @(posedge `PROBE_CLK_TX) tx_time_before = longint'(now_ns);
+
   for (genvar r = 0; r < 8; r++) begin : g_reset
     always @(posedge reset_level[r]) begin
       if (go_time_ns >= 0) begin
         reset_lines.push_back($sformatf("%s assert %0d", reset_names[r], now_ns));
+        if (r == 0) reset_lines.push_back($sformatf("tx_before %0d", tx_time_before));
         if (r == 1 || r == 2) flush_asserts.push_back(longint'(now_ns));
 `ifndef GATE_NETLIST
         if (r == 0) show_returns_in_flight();
 `endif
         if (r == 0)
           for (int p = 0; p < NUM_PORTS; p++)
-            event_lines.push_back($sformatf("{\"port\": %0d, \"tx_cycle\": %0d, \"kind\": \"link_down\"}",
+            event_lines.push_back($sformatf("{\"port\": %0d, \"tx_cycle\": %0d, \"kind\": \"link_down\", \"reset\": true}",
                                             p, (now_ns >> 3) + LAUNCH_LEAD));
       end
     end
@@ -765,6 +779,53 @@ module tb_top #(
       event_lines.push_back($sformatf("{\"port\": %0d, \"tx_cycle\": %0d, \"kind\": \"stop\", \"stream\": %0d}",
                                       `PROBE_STOP_PORT, (longint'(`PROBE_STOP_LIMIT) - 100_000) / 8,
                                       `PROBE_STOP_STREAM));
+  end
+`endif
+
+`ifndef GATE_NETLIST
+  // Register decisions: by sched cycle each clear of SCHED_STATUS bit 4, each
+  // GROUP_MAP or RATE write with the bit in its deciding cycle, and each CTRL
+  // write that arms a stream with the go sweep's position when it is applied; by
+  // tx cycle each clear of a port's PORT_STATUS bit 5 and each PORT_CFG write
+  // that changes the speed, with the bit in its deciding cycle.
+  string  decision_lines[$];
+  longint sched_count = 0;
+  bit     locked_before = 1'b1;
+
+  always @(posedge `PROBE_CLK_SCHED) begin
+    reg_req_t request;
+    bit       locked;
+    request = `PROBE_REG_REQ;
+    locked  = `PROBE_CONFIG_LOCKED;
+    sched_count++;
+    if (!locked && locked_before) decision_lines.push_back($sformatf("lock_clear %0d %0d", sched_count, now_ns));
+    locked_before = locked;
+    if (int'(`PROBE_REG_STATE) == 1 && request.write && (request.addr == 20'h10010 || request.addr[19:4] == 16'h1002))
+      decision_lines.push_back($sformatf("config %0d %0d %05x %08x %0d", sched_count, now_ns, request.addr,
+                                            request.wdata, locked));
+    if (`PROBE_REG_STREAM_DONE && request.write && request.addr[19:15] == '0 && request.addr[4:0] == '0
+        && request.wdata[4])
+      decision_lines.push_back($sformatf("arm %0d %0d %0d %0d %0d", sched_count, now_ns, request.addr[14:5],
+                                            `PROBE_GO_ACTIVE, `PROBE_GO_INDEX));
+  end
+
+  longint                tx_count = 0;
+  logic [NUM_PORTS-1:0]  speed_locked_before = '1;
+
+  always @(posedge `PROBE_CLK_TX) begin
+    logic [NUM_PORTS-1:0] locked;
+    int                   port;
+    locked = `PROBE_TX_REGS.speed_locked;
+    port   = int'(`PROBE_TX_REGS.port);
+    tx_count++;
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (!locked[p] && speed_locked_before[p])
+        decision_lines.push_back($sformatf("speed_clear %0d %0d %0d", tx_count, now_ns, p));
+    speed_locked_before = locked;
+    if (`PROBE_TX_REGS.reg_valid_q && int'(`PROBE_TX_REGS.access) == 8 && `PROBE_TX_REGS.write
+        && `PROBE_TX_REGS.wdata[0] != `PROBE_TX_REGS.gigabit[port])
+      decision_lines.push_back($sformatf("speed %0d %0d %0d %08x %0d", tx_count, now_ns, port,
+                                         `PROBE_TX_REGS.wdata, locked[port]));
   end
 `endif
 
@@ -970,13 +1031,13 @@ module tb_top #(
   endfunction
 
   function automatic string observed_line(int port, launch_report_t report, longint number, longint launch_time,
-                                          string frame, longint posted, longint wire_time);
+                                          string frame, longint posted, longint wire_time, bit cut);
     string dropped, short_gap;
     dropped   = report.dropped ? "true" : "false";
     short_gap = report.short_gap ? "true" : "false";
-    return $sformatf("{\"port\": %0d, \"stream\": %0d, \"seq\": %0d, \"sched_time\": %0d, \"launch_time\": %0d, \"dropped\": %s, \"short_gap\": %s, \"length\": %0d, \"frame\": \"%s\", \"posted\": %0d, \"wire_time\": %0d}",
+    return $sformatf("{\"port\": %0d, \"stream\": %0d, \"seq\": %0d, \"sched_time\": %0d, \"launch_time\": %0d, \"dropped\": %s, \"short_gap\": %s, \"length\": %0d, \"frame\": \"%s\", \"posted\": %0d, \"wire_time\": %0d, \"cut\": %s}",
                      port, report.stream, number, report.sched_time, launch_time, dropped, short_gap,
-                     report.length, frame, posted, wire_time);
+                     report.length, frame, posted, wire_time, cut ? "true" : "false");
   endfunction
 
   // The first preamble nibble must reach the pins a fixed number of tx cycles
@@ -1084,6 +1145,11 @@ module tb_top #(
     $fdisplay(fd, "# address sched_cycles_after_release time_ns");
     foreach (slip_access_lines[i]) $fdisplay(fd, "%s", slip_access_lines[i]);
     $fclose(fd);
+`ifndef GATE_NETLIST
+    fd = $fopen({folder, "/decisions.txt"}, "w");
+    foreach (decision_lines[i]) $fdisplay(fd, "%s", decision_lines[i]);
+    $fclose(fd);
+`endif
     fd = $fopen({folder, "/resets.txt"}, "w");
     foreach (reset_lines[i]) $fdisplay(fd, "%s", reset_lines[i]);
     $fclose(fd);

@@ -61,6 +61,9 @@ is then run with them and with the go time that the scheduler used.
 | Full ring (`ring_full_port`) | `tools/scenario_check.py` | that port's ring never reaching 511 entries (the scheduler keeps one spare), or passing 512 |
 | Reset timing (`reset_at_ns = [ns, ...]`) | `tools/scenario_check.py` | the first sched, mem or tx resets asserted away from the times the case was timed for, in order |
 | Work in flight (`returns_in_flight`, `posts_in_flight = [port, count]`) | `tools/scenario_check.py` | fewer ring returns crossing to the scheduler, or fewer posts queued for the planner, on that port at the first tx reset than the case was timed for |
+| Arm ahead of a sweep (`arm_ahead_of_sweep = [streams]`) | `tools/scenario_check.py` | a named stream's arm applied while no go swept, or with the sweep already at or past its entry |
+| Configuration write cycle (`config_write_cycles`, `speed_write_cycles = [offset, ...]`) | `tools/scenario_check.py` | a GROUP_MAP or RATE write after the go decided another number of sched cycles from the clear of SCHED_STATUS bit 4 than the case was timed for (0 is the first clear cycle, -1 the last locked one), a PORT_CFG speed change likewise in tx cycles from the clear of the port's PORT_STATUS bit 5, or another number of such writes |
+| Frames cut by a tx reset (`frames_cut_at_reset = N`) | `tools/scenario_check.py` | a frame cut on the pins by a tx reset that is not a shorter start of the model's frame, or another number of cut frames than N |
 | Every decision reported (`every_decision_reported`) | `tb_top.sv` | a launch pulse without its report, even within a flush (see Reset scenarios) |
 | Receive side | `tools/scenario_check.py` | a receive counter, bin or LAT_REJECTED read by the host differing from the receive model (see below) |
 
@@ -116,10 +119,11 @@ A scenario is `tests/cases/top/NAME.toml`. Times are time-base values in ns.
 | `host` | extra host lines: `before` the image, `at_go` before the go, `after` the go, `end` after the final reads |
 | `hook` | list of crossing hooks: `kind`, `port`, and `from_ns`, `to_ns`, `posted_ns` or `cycles` where the kind needs them |
 | `stops` | list of single-stream stops: `stream` and `at_ns`, written as a CTRL write of zero after the host lines of that time. The testbench logs the cycle in which the scheduler takes each stop, the model ends the stream at its stop limit, and the run fails unless exactly these streams were stopped, each within 20 us of its time |
-| `later_go` | list of later gos: `streams` whose arm writes are held back from the image, `at_ns`, host `lines` before the arm writes, `value` of the GO write (default 1) and its expected `status` (default 0). With `rewrite = true` every other stream table write of those streams is repeated before the arm, for a go after a sched reset has cleared the table |
+| `later_go` | list of later gos: `streams` whose arm writes are held back from the image, `at_ns`, host `lines` before the arm writes, `value` of the GO write (default 1) and its expected `status` (default 0). With `rewrite = true` every other stream table write of those streams is repeated before the arm, for a go after a sched reset has cleared the table. With `arm_in_first_sweep = true` the arm writes follow the first GO write at once, while its sweep runs |
+| `renumber` | image streams moved to other stream table entries, such as `{ "2" = 700 }`; later keys name the new entries |
 | `hand_streams` | streams of hand-written descriptors placed above the image: `port`, `start_ns`, `loops`, `lengths`, `delays_ns`, `keep_fcs`, `seq_offset` |
 | `initial` | PORT_CFG (`port_cfg` by port), `group_map` and `rates` (by group) written in place of the image's, for a case that changes them later. The image and the model hold the values after the change |
-| `compare` | `launched_before_ns` cut, `cut_streams`, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead`, extra `events`, `slip_read_within_cycles`, `every_decision_reported`, and the checks `late_launch`, `wire_cycle`, `wire_frames`, `reset_at_ns`, `link_down_at_ns`, `ring_full_port = N`, `returns_in_flight` and `posts_in_flight` |
+| `compare` | `launched_before_ns` cut, `cut_streams`, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead` (with `time_restart` for a tx PLL relock), extra `events`, `slip_read_within_cycles`, `every_decision_reported`, and the checks `late_launch`, `wire_cycle`, `wire_frames`, `reset_at_ns`, `link_down_at_ns`, `ring_full_port = N`, `returns_in_flight`, `posts_in_flight`, `arm_ahead_of_sweep`, `config_write_cycles`, `speed_write_cycles` and `frames_cut_at_reset` |
 | `build` | parameters of `tb_top` for the case's own build, such as `TX_EXTRA_STAGE = "4'b0101"` |
 | `rates` | measure the run's rates (see below), optional `margin_ns` |
 | `rx` | received frames given byte for byte (see Receive side) |
@@ -172,6 +176,30 @@ One more hook, `pll_unlock`, is not a crossing. It holds PLL `port` (0 tx, 1
 mem, 2 sched) unlocked from the time base `from_ns` for `to_ns - from_ns` of
 simulated time, since a tx relock restarts the time base from zero
 (`time_base_relock`).
+
+In mid-traffic (`pll_relock_traffic`) the relock also restarts the host's and
+the PHY actions' `AT` times, which then count on the new time base. The heaps
+keep their keys, so the frames after the relock leave at their s on the new
+time base, and the model, which knows one time base, takes them as they are.
+With `time_restart` the events logged after the relock's link drops are moved
+to one lookahead after the relock, by their place in the log, since their times
+are new ones. The relock time is the time base of the tx cycle before the reset
+(`tx_before` in `resets.txt`), because the reset clears the time base in its
+first cycle. A frame on the pins when a tx reset asserts ends once TXC runs
+again, short and slower than the byte rate. The PHY model logs such a frame as
+cut instead of failing on its rate, and `frames_cut_at_reset` compares it with
+the model's frame up to where it stopped.
+
+## Register decisions
+
+`decisions.txt` logs every clear of SCHED_STATUS bit 4 and every GROUP_MAP or
+RATE write with the bit in the sched cycle that decides it, every clear of a
+port's PORT_STATUS bit 5 and every PORT_CFG speed change with the bit in the tx
+cycle that decides it, and every arm with the go sweep's entry when the arm is
+applied. A write in the first allowed cycle is placed by its `AT`. Without
+bridge stalls the latency from an `AT` to the deciding cycle is fixed (368 ns to
+the scheduler on commit c71d661), so such a case is timed from one run and then
+held to the cycle by `config_write_cycles` or `speed_write_cycles`.
 
 ## Later gos
 
