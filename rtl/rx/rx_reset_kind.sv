@@ -3,6 +3,7 @@ module rx_reset_kind
   import jcr_pkg::*;
 (
   input  logic                 clk_ref,
+  input  logic                 power_up,
   input  logic [NUM_PORTS-1:0] soft_reset,
   input  logic [NUM_PORTS-1:0] port_in_reset,
   output logic [NUM_PORTS-1:0] clears
@@ -23,10 +24,13 @@ module rx_reset_kind
 
   // A reset that starts decides afresh, and a SOFT_RESET bit seen at any time
   // during it makes it clear, even when the receive clock stops as well.
+  // Power-up overrides both, because the domain holds rise only after the
+  // first ref edges, and a rise seen then would pass for a stopped clock.
   always_ff @(posedge clk_ref) begin
     in_reset_before <= port_in_reset;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (port_in_reset[p] && !in_reset_before[p]) clears_held[p] <= soft_request[p];
+      if (power_up) clears_held[p] <= 1'b1;
+      else if (port_in_reset[p] && !in_reset_before[p]) clears_held[p] <= soft_request[p];
       else if (port_in_reset[p] && soft_request[p]) clears_held[p] <= 1'b1;
     end
   end

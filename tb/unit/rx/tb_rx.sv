@@ -46,13 +46,14 @@ module tb_rx;
 
   // reset kind on a 25 MHz reference, checked alone at the start of the run
   logic       clk_ref = 1'b0;
+  logic       power_up = 1'b1;
   logic [3:0] soft_reset = '0;
-  logic [3:0] port_in_reset = '1;
+  logic [3:0] port_in_reset = '0;
   logic [3:0] clears;
 
   always #20 clk_ref = ~clk_ref;
 
-  rx_reset_kind kind (.clk_ref, .soft_reset, .port_in_reset, .clears);
+  rx_reset_kind kind (.clk_ref, .power_up, .soft_reset, .port_in_reset, .clears);
 
   // results
   int passed = 0;
@@ -917,7 +918,12 @@ module tb_rx;
 
   // Port 0 is pulled, port 1 soft reset, port 2 pulled with SOFT_RESET set during the
   // hold, port 3 pulled after a soft reset.
+  // As at the top level, the first ref edge still sees the domain holds low.
   task automatic reset_kind_checks();
+    @(posedge clk_ref);
+    #1 port_in_reset = '1;
+    repeat (4) @(posedge clk_ref);
+    power_up = 1'b0;
     repeat (4) @(posedge clk_ref);
     check(clears == 4'b1111, $sformatf("reset kind 0x%0x at power-up", clears));
     port_in_reset = '0;
