@@ -394,8 +394,10 @@ deterministic. The pipeline accepts one replace-top or insert per four cycles,
 A port's heap is popped while its ring has space and its top key is at or below
 now + H. The lookahead keeps a stopped or slow port from running ahead. At line
 rate a gigabit port has at most 149 departures within H (100 us / 672 ns), so
-the 512-entry ring is not the brake in normal operation. A full ring or a paused
-port simply stops popping its heap, and nothing leaves a heap out of order.
+the 512-entry ring is not the brake in normal operation. A full ring stops the
+pops, and nothing leaves a heap out of order. A pause does not enter the pop rule.
+A paused port stops draining its ring, so its heap goes on popping as far as the
+lookahead until the ring is full.
 A stream that has played its loops, or was stopped, is removed at its pop.
 
 For each stream the scheduler holds the next two descriptors, the descriptor
