@@ -73,7 +73,6 @@ module jcr_top
   logic       rst_rx [NUM_PORTS];
   logic [6:0] soft_reset, domain_in_reset;
   logic [3:0] rx_clock_present;
-  logic       power_up;
   logic       flush_sched_ref, flush_tx_ref;
 
   reset_ctrl resets (
@@ -82,14 +81,14 @@ module jcr_top
     .pll_locked(pll_locked), .soft_reset(soft_reset),
     .rst_time(rst_time), .rst_tx(rst_tx), .rst_mem(rst_mem),
     .rst_sched(rst_sched), .rst_host(rst_host), .rst_rx(rst_rx),
-    .power_up(power_up), .domain_in_reset(domain_in_reset), .rx_clock_present(rx_clock_present),
+    .domain_in_reset(domain_in_reset), .rx_clock_present(rx_clock_present),
     .flush_sched(flush_sched_ref), .flush_tx(flush_tx_ref)
   );
 
   logic [NUM_PORTS-1:0] rx_reset_clears;
 
   rx_reset_kind rx_kind (
-    .clk_ref(clk_ref), .power_up(power_up), .soft_reset(soft_reset[DOMAIN_RX0 +: NUM_PORTS]),
+    .clk_ref(clk_ref), .soft_reset(soft_reset[DOMAIN_RX0 +: NUM_PORTS]),
     .port_in_reset(domain_in_reset[DOMAIN_RX0 +: NUM_PORTS]), .clears(rx_reset_clears)
   );
 

@@ -23,7 +23,6 @@ module reset_ctrl
   output logic       rst_host,
   output logic       rst_rx [NUM_PORTS],
 
-  output logic       power_up,
   output logic [6:0] domain_in_reset,
   output logic [3:0] rx_clock_present,
   output logic       flush_sched,
@@ -37,13 +36,9 @@ module reset_ctrl
   localparam int NUM_MONITORED = NUM_PORTS + 1;
 
   // power-up
-  // power_on sets the ref reset chain asynchronously and also tells rx_reset_kind,
-  // on the same clock, that a reset is the power-up one.
   // verilator lint_off PROCASSINIT
-  // verilator lint_off SYNCASYNCNET
   logic [5:0] power_on_count = '0;
   logic       power_on = 1'b1;
-  // verilator lint_on SYNCASYNCNET
   // verilator lint_on PROCASSINIT
   logic       rst_ref;
 
@@ -53,8 +48,6 @@ module reset_ctrl
   end
 
   reset_sync ref_reset (.clk(clk_ref), .rst_in(power_on), .rst_out(rst_ref));
-
-  assign power_up = power_on;
 
   // clock monitors
   // Each monitored clock divides itself by 16 and the reference clock watches

@@ -46,14 +46,13 @@ module tb_rx;
 
   // reset kind on a 25 MHz reference, checked alone at the start of the run
   logic       clk_ref = 1'b0;
-  logic       power_up = 1'b1;
   logic [3:0] soft_reset = '0;
   logic [3:0] port_in_reset = '0;
   logic [3:0] clears;
 
   always #20 clk_ref = ~clk_ref;
 
-  rx_reset_kind kind (.clk_ref, .power_up, .soft_reset, .port_in_reset, .clears);
+  rx_reset_kind kind (.clk_ref, .soft_reset, .port_in_reset, .clears);
 
   // results
   int passed = 0;
@@ -922,9 +921,7 @@ module tb_rx;
   task automatic reset_kind_checks();
     @(posedge clk_ref);
     #1 port_in_reset = '1;
-    repeat (4) @(posedge clk_ref);
-    power_up = 1'b0;
-    repeat (4) @(posedge clk_ref);
+    repeat (24) @(posedge clk_ref);
     check(clears == 4'b1111, $sformatf("reset kind 0x%0x at power-up", clears));
     port_in_reset = '0;
     repeat (4) @(posedge clk_ref);
