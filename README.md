@@ -152,14 +152,21 @@ have not been eased.
     and is latched in RX_EVENTS bit 1, but the transmitter neither defers nor detects collisions.
     MDIO reads were checked only against our own PHY model. A reset caused by a stopped receive
     clock keeps the counters and rules, and only frames that ended in the last 128 rx cycles before
-    it can be lost; this is checked in the rx unit testbench, and no top-level scenario stops a
-    receive clock and then reads the counters. The receive scenarios judge each latency to within 12
-    rx cycles, because the lag of the rx time base is not specified, so bins 0 to 6 are not checked.
-    LAT_REJECTED for an invalid time, RX_CTRL, the sticky status bits and a rule written during a
-    frame are not covered at the top level.
+    it can be lost; `rx_clock_stop_counters` reads every counter after such a reset and accepts
+    either outcome for a frame that ended in that span. The receive scenarios judge each latency to
+    within 12 rx cycles, because the lag of the rx time base is not specified, so bins 0 to 6 are
+    not checked, and `rx_latency_rejected` accepts either outcome for a frame whose SFD lies within
+    16 rx cycles of either end of the invalid span, because the rx cycle in which the SFD is taken
+    is not specified either. `rx_ctrl_sticky` and `rx_rule_write_during_frame` cover RX_CTRL, the
+    sticky RX_EVENTS bits and rule and LAT_CTRL writes inside a frame. Not covered at the top level:
+    an RX_EVENTS write in the rx cycle of a link loss, frames between a receive clock's return and
+    the reset release, clock stops under 2.5 us (the receive check refuses them), rule writes inside
+    a frame at 100 Mb/s, and RX_STATUS bits 1 and 2 while the link is down, which the specification
+    leaves open.
 11. A stream stopped before the end of its last loop gets no FINAL entry, so it stays under way on
     its port; after a later link drop that port counts as dropping and holds no peer until a sched
-    or mem reset. The scheduler's FINAL flag is checked by its unit testbench only. A stopped stream
+    or mem reset. The scheduler's FINAL flag is checked by its unit testbench only. A second stop of
+    a stopping stream keeps the first limit and is answered with status 0 (`stream_stop_twice`). A stopped stream
     stays active, and keeps SCHED_STATUS bit 4 set, until the pop of its first entry above the stop
     limit, so a stream with a long gap holds the configuration lock that long (a stop-all ends it at
     once). Entries in flight on any port lock the speed of every port (PORT_STATUS bit 5).
@@ -167,8 +174,8 @@ have not been eased.
     every length up to 2,047; longer frames need descriptors written by the host.
 13. One GO can wait behind a running go sweep and is judged when its own sweep starts; a further GO
     before that is refused with status 3. The netlist smoke bench takes a go's time from the GO
-    write, so it would judge a waiting go too early. No top-level scenario arms a stream during a
-    sweep at an index the sweep has not reached; the sched unit testbench covers it.
+    write, so it would judge a waiting go too early. `arm_during_sweep` arms two streams while the
+    first sweep runs, at entries it has not reached.
 14. Flushes and resets: a sched flush does not clear the line FIFO from tx to mem, so a line that
     retires after a port's restart would be counted against the new refill (no scenario reaches
     this, because the scheduler writes no ring entry for 1,024 sched cycles after its release). A
@@ -215,11 +222,16 @@ have not been eased.
 22. Each planner copy counts its own decision times from load values that `tx_top` sends only at a
     time load, and each port's time copy is loaded the same way; no routed run has shown whether
     these nets are congested, beyond clk_tx being met on the committed seed's route of a2fc522, where every clock is met (`runs/2026-12-23-twelfth-place.md`).
-23. Scenario gaps: a PLL relock during traffic, a second stop of a stopping stream and a
-    configuration write in the measured first allowed cycle (the scenarios write one host poll after
-    the lock bit reads clear) are not covered. The C1 and C3 review scenarios, `planner_old_credit`,
-    `planner_post_across_reset` and `planner_decision_after_flush` are timed to one cycle against
-    host and PHY timing and fail with "must be retimed" when it moves. The top-level check accepts a
+23. Scenario gaps: `pll_relock_traffic` relocks only the tx PLL, with every port at 1000 Mb/s; no
+    scenario relocks the mem or sched PLL during traffic, and the 66 tx cycles of time valid around
+    the relock are not checked there. After a relock the heaps keep their keys, so streams play on
+    at their scheduled times on the restarted time base; the specification leaves this open.
+    `config_write_first_cycle` and `config_speed_write_first_cycle` write GROUP_MAP and PORT_CFG
+    in the first cycle after the lock bit clears and the two `last_locked_cycle` cases one cycle
+    earlier; RATE writes share GROUP_MAP's decision and are not timed to the cycle. These four,
+    the C1 and C3 review scenarios, `planner_old_credit`, `planner_post_across_reset` and
+    `planner_decision_after_flush` are timed to one cycle against host and PHY timing and fail
+    with "must be retimed" when it moves. The top-level check accepts a
     post later than the rule after a peer's link drop when the frame still leaves at the model's
     time. No scenario exercises the epoch compare in the scheduler's ring credit count: a copy
     without it passes `planner_old_credit`, because each session restarts the count from the freed
