@@ -41,10 +41,12 @@ step synth bash "$root/flow/synth.sh" "$root/build/synth" && netlist=$root/build
 # committed flow, coverage, the netlist smoke run, the four-state run, and the RTL smoke run
 # followed by the full-length rate runs on its testbench. An untimed route is a diagnostic, never a
 # closure figure, so none is run here. A router that does not converge would run on, so each
-# place-and-route run gets three hours and a time-out fails the step; each took 1.5 to 2 hours
-# beside the others on a2fc522. rate_quarter_second_69 simulates for 3 to 3.5 hours, and the
-# bench's pairing of launches and reports after the run grows with the square of the departures,
-# so it can reach its own four-hour limit, which sets the whole step's time.
+# place-and-route run gets four hours and a time-out fails the step. Beside the other steps on
+# c71d661 the HeAP placer alone took 1.0 to 2.2 hours, seeds 1 and 4 finished in 2.6 and 2.7
+# hours, and seeds 2 and 3 were still routing at the three hours allowed then.
+# rate_quarter_second_69 simulates for 3 to 3.5 hours, and the bench's pairing of launches and
+# reports after the run grows with the square of the departures, so it can reach its own
+# four-hour limit as well.
 steps+=(smoke)
 committed_seed=$(cat "$root/flow/seed")
 other_seeds=$(printf '%s\n' 1 2 3 4 5 | grep -vx "$committed_seed" | head -3 | tr '\n' ' ')
@@ -58,7 +60,7 @@ for seed in $committed_seed $other_seeds; do
   elif ! command -v nextpnr-ecp5 > /dev/null; then
     skip "pnr_$run" "nextpnr-ecp5 is not installed"
   else
-    step "pnr_$run" timeout 10800 bash "$root/flow/pnr.sh" "$netlist" "$out/$run" "$seed" &
+    step "pnr_$run" timeout 14400 bash "$root/flow/pnr.sh" "$netlist" "$out/$run" "$seed" &
   fi
 done
 
