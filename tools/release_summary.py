@@ -14,6 +14,9 @@ TIMEOUT_STATUS = 124
 COMPARED = re.compile(r"compared (\d+) observed with (\d+) expected departures, (\d+) mismatches, (\d+) order violations")
 HOLD = re.compile(r"(\d+) Hold/min time violations")
 ITERATION = re.compile(r"iter=(\d+) wires=\d+ overused=(\d+)")
+# router1 prints routed arcs, ripped-up arcs and the arcs still to route
+ROUTER1 = re.compile(r"^Info:\s+(\d+) \|\s+\d+\s+\d+ \|\s+\d+\s+\d+ \|\s+(\d+)\|", re.M)
+SIM_TIMEOUT = "simulation exited with status 124"
 CROSSINGS = re.compile(r"^crossings: .* in (\d+) groups, (\d+) pass, (\d+) fail", re.M)
 COVERAGE = re.compile(r"^coverage: ([\d.]+)% of (\d+) RTL lines against a target of ([\d.]+)%", re.M)
 FOURSTATE = re.compile(r"^fourstate: (\d+) host, (\d+) mem, (\d+) tx samples, (\d+) unknown pin values", re.M)
@@ -66,6 +69,10 @@ def pnr_figure(log):
         progress = ITERATION.findall(text)
         if errors:
             return errors[-1]
+        arcs = ROUTER1.findall(text)
+        if arcs and not progress:
+            count, remaining = arcs[-1]
+            return f"routing unfinished after {int(count):,} router1 iterations with {int(remaining):,} arcs left"
         if not progress:
             return "placement unfinished"
         iteration, overused = progress[-1]
@@ -148,6 +155,8 @@ def judge(name, entry, out, synth):
         return "pass", found, elapsed
     if status == str(TIMEOUT_STATUS):
         return "fail", f"time-out, {found}" if found else "time-out", elapsed
+    if found is None and SIM_TIMEOUT in read(log):
+        return "fail", "time-out of the simulation", elapsed
     if status == str(NOT_RUN_STATUS) or found is None:
         return "not run", last_line(log), elapsed
     return "fail", found, elapsed

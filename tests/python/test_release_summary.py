@@ -151,3 +151,26 @@ def test_placement_error_is_the_figure(tmp_path):
     (out / "seed1_untimed" / "pnr.log").write_text("ERROR: Unable to place cell 'transmit.tick_TRELLIS_FF_Q'\n")
     result = summarize(out)
     assert "| fail | ERROR: Unable to place cell 'transmit.tick_TRELLIS_FF_Q' |" in row(result.stdout, "pnr_seed1_untimed")
+
+
+def test_router1_progress_is_the_figure(tmp_path):
+    out = full_run(tmp_path)
+    (out / "seed1" / "pnr.log").write_text(
+        "Info: HeAP Placer Time: 6320.55s\n"
+        "Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) total(sec)|\n"
+        "Info:     787000 |   261548     518407 |  358   639 |     36046|       6.57    3790.06|\n"
+        "Info:     788000 |   261641     519270 |   93   863 |     35256|       2.83    3792.90|\n")
+    result = summarize(out)
+    assert "| fail | time-out, routing unfinished after 788,000 router1 iterations with 35,256 arcs left |" in \
+        row(result.stdout, "pnr_seed1")
+
+
+def test_simulation_time_out_fails(tmp_path):
+    out = full_run(tmp_path)
+    (out / "rates" / "rate_64_4port" / "compare.log").unlink()
+    write(out / "rate_64_4port.log", "tb: rate_64_4port: simulation exited with status 124\n"
+          "tb: rate_64_4port FAILED in 14443 s\ntb: 0 passed, 1 failed\n")
+    (out / "steps.tsv").write_text((out / "steps.tsv").read_text().replace("rate_64_4port\t0\t120",
+                                                                           "rate_64_4port\t1\t14443"))
+    result = summarize(out)
+    assert "| fail | time-out of the simulation | 14,443 s |" in row(result.stdout, "rate_64_4port")
