@@ -313,7 +313,9 @@ their reset values, so the host must write them again. After a reset caused
 only by the stopped receive clock, all of them keep their values, and only the
 counts of frames that ended in the last 128 rx cycles before the reset can be
 lost. The ref domain records the cause (``rx_reset_kind``), and the port reads
-it through a synchronizer 8 rx cycles after the release.
+it through a synchronizer 8 rx cycles after the release. The holds rise only
+after the first ref edges, so ``rx_reset_kind`` takes no rise as a new reset for
+16 ref cycles after power-up and keeps its power-up value, which clears.
 
 host
 ~~~~

@@ -343,10 +343,11 @@ commit named in the README.
      - the planner RTL (c645128) has three-register links to the ports and
        takes one more stage per port by a parameter, which
        ``planner_copy_without_depth`` runs on ports 0 and 2 in simulation.
-       The committed flow on a2fc522 meets clk_sched on seeds 1 and 4 (113.39
-       and 110.01 MHz against 85.01), the ring RAM writes take 5.18 to 6.75 ns
-       against 11.76 ns on seed 1, and all 219 crossing groups are within their
-       bounds on both; two saved placements of 081fc3a gave 104.81 and 110.83
-       MHz (``runs/2026-12-23-twelfth-place.md``). Seeds 2 and 3 also meet
-       clk_sched (102.80 and 113.95 MHz) but miss other clocks, and four seeds
-       of one ``make full`` have not been run.
+       The release's ``make full`` (c71d661, RTL of a2fc522) meets clk_sched
+       on seeds 1 and 4 (113.39 and 110.01 MHz against 85.01), with every other
+       clock, the ring RAM writes take 5.18 to 6.75 ns against 11.76 ns on seed
+       1, and all 219 crossing groups are within their bounds
+       (``runs/release-1.0.md``). Seeds 2 and 3 did not finish routing in the
+       three hours allowed; their single runs on the same netlist met clk_sched
+       at 102.80 and 113.95 MHz and missed other clocks
+       (``runs/2026-12-23-twelfth-place.md``).

@@ -28,58 +28,67 @@ Outside CI, `make model` runs the four Murphi models (rumur from Debian, compile
 release checks side by side: timing-driven place and route of four seeds, line
 coverage, the netlist smoke run, the four-state run and the full-length rate runs, then the timing
 summary, crossing delays and the bitstream, and ends with one table of every step in
-`build/full/summary.md`. It takes up to about four hours, set by `rate_quarter_second_69` (3 to
-3.5 hours on this machine, with a four-hour limit); each place-and-route run (HeAP placer, router1)
-took 1.5 to 2 hours beside the others. Synthesis and place and route are repeated only when the content of
-their inputs changes.
+`build/full/summary.md`. It takes up to six hours, set by `rate_quarter_second_69`, which has a
+six-hour limit (3 to 3.6 hours on earlier commits, over four on c71d661 beside the other steps);
+each place-and-route run (HeAP placer, router1) has four hours; beside the others on c71d661
+seeds 1 and 4 took 2.6 and 2.7 hours and seeds 2 and 3 more than three. Synthesis and place and route are repeated only when the content of their
+inputs changes.
 
 ## Status
 
-The figures below come from commit 081fc3a (lint, every unit testbench and all top-level scenarios
-were run on it; ad8d8d5 has the same RTL) unless a row names another run. The launch planner is
-built, posts carry the group epoch, and every domain reset reaches its registers through local
-copies. With the committed flow now placing with HeAP at a timing weight of 60 and routing with
-router1, the committed seed of a2fc522 meets every clock with no hold violation, passes every
-crossing group and gives a bitstream (`runs/2026-12-23-twelfth-place.md`). `make full` has not
-been run on the new flow, so release 1.0 has not been made. Targets are the specification's and
-have not been eased.
+**Release 1.0 is commit c71d661** (RTL of a2fc522). `make full` from a fresh clone of it
+(`runs/release-1.0.md`) meets every clock with no hold violation on the committed seed and on
+seed 4, passes all 219 crossing groups, builds the bitstream, and passes coverage, the netlist
+smoke run, the four-state run and the six short rate runs. Three steps reached their time limits
+and are failed, not met: seeds 2 and 3 were still routing at three hours (their earlier single runs
+on the same netlist missed clocks, known issue 1), and `rate_quarter_second_69` did not end within
+its four hours (known issue 24). Targets are the specification's and have not been eased.
+
+Since the release, eleven new scenarios and one RTL change have landed. `rx_ctrl_sticky` found that
+after power-up RX_EVENTS bit 0 read 1 on every port (known issue 38), and ffecef5 fixes it in
+`rx_reset_kind`. Rows below name the commit of each figure; "release" means c71d661 and "head"
+ffecef5 and the commits after it, which change only documents, flow time limits and the summary
+tool.
 
 | Item | Target | State |
 |---|---|---|
 | Specification, interface, clock and reset plan, pin plan, budgets, review table | written | met (`doc/`) |
-| Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 421 pytest tests (model, image builder and flow tools) |
+| Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 427 pytest tests (model, image builder, scenario checks and flow tools) on head |
 | Murphi models of the launch-order protocol | pass, under 5 minutes each | met: arbiter models 45 s and 24 s, launch planner models 68 s and 78 s, 10 of 10 planted variants caught (`runs/murphi.md`) |
 | Lint of the whole design | clean | met |
-| Unit testbenches (common, host, mem, planner time copy, rx, sched, slip, tx) | pass | met, each from random power-up values on seeds 1 and 2 (081fc3a, and cebe7bc before it); the tx testbench also passed on seeds 3, 6 and 9 on ceaf885, before the reset copies |
+| Unit testbenches (common, host, mem, planner time copy, rx, sched, slip, tx) | pass | met, each from random power-up values on seeds 1 and 2 (081fc3a, and cebe7bc before it; the rx testbench again on ffecef5); the tx testbench also passed on seeds 3, 6 and 9 on ceaf885, before the reset copies |
 | Top-level `smoke` against the model, in CI | pass | met |
-| All top-level scenarios but the full-length ones | pass | met: 66 of 66 (65 and smoke) pass on 081fc3a and on 566f34b, with the group epoch on posts; `tests/known_misses.tsv` lists none. On f3cbefe, before the epoch, 63 of 65 passed with the two zero-quanta misses. Six reset scenarios were retimed for the two-cycle reset copies (known issue 27) |
+| All top-level scenarios but the full-length ones | pass | met: 77 of 77 (76 and smoke) pass on ffecef5, eleven of them new since the release; `tests/known_misses.tsv` lists none. On the release RTL 66 of 66 passed (a2fc522) and `rx_ctrl_sticky`, written after it, fails (known issue 38) |
 | Receive side at the top level | against the model, every counter read | met: `rx_classes_1000`, `rx_classes_100`, `rx_rules`, `rx_latency` and `rx_back_to_back` (four ports of back-to-back 64-byte frames for 1.008 ms, no count, rule hit or bin lost) pass (`runs/2026-12-22-receive-scenarios.md`) |
-| Closure review cases C1 to C5 and the planner's counterexamples | scenarios on the design | 8 `review_*` and 8 `planner_*` scenarios, all pass on 566f34b (`planner_rejoin_stale_post` is new). Each planner scenario's check was seen to fail on a planted copy of the RTL (`doc/launch_protocol.rst`). C5's routed figures from the committed flow on a2fc522: clk_sched 113.39 and 110.01 MHz against 85.01 on seeds 1 and 4, the ring RAM writes 5.18 to 6.75 ns against 11.76 on seed 1 (`runs/2026-12-23-twelfth-place.md`); not yet from four seeds of `make full` |
-| Full-length rate runs | line rate, frame for frame | the six short runs (`rate_64_4port` 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port`, `rate_69_4port_one_bank`, `rate_aligned_sets`, `rate_1024_streams_one_port`) match frame for frame on ad8d8d5 (RTL of 081fc3a, with the group epoch and the planner's retiming) and on f3cbefe, and `rate_quarter_second_69` matches frame for frame on ad8d8d5 in 3 h 35 min beside place-and-route runs, on f3cbefe in 3 h 2 min and on 2ab0bc6 (1,404,496 departures, 5.62 M a second, 269.7 MB/s per channel; `runs/2026-12-23-release-steps.md`) |
-| Line coverage of `rtl/` over the scenarios | 90 % | met: 95.0 % of 2,061 lines on ad8d8d5 (RTL of 081fc3a), 94.7 % of 1,934 lines on 77395ec (94.5 % of 1,864 on 737a5d3); eight files below 90 % (known issue 18) |
-| Smoke on the synthesized netlist | pass | met: 119 of 119 departures on ad8d8d5 and on ad93275, with the reset copies (023491f and 737a5d3 too) |
-| Four-state run after reset (Icarus) | no unknown control output | met on ad8d8d5 and ad93275 (0 unknown pin values), and on 737a5d3, 77395ec and a746d23 before it |
+| Closure review cases C1 to C5 and the planner's counterexamples | scenarios on the design | 8 `review_*` and 8 `planner_*` scenarios, all pass on 566f34b and on ffecef5 (`planner_rejoin_stale_post` is new). Each planner scenario's check was seen to fail on a planted copy of the RTL (`doc/launch_protocol.rst`). C5 from the release's `make full`: clk_sched 113.39 and 110.01 MHz against 85.01 on seeds 1 and 4, which meet every clock, ring RAM writes 5.18 to 6.75 ns against 11.76 on seed 1; seeds 2 and 3 did not finish routing, and their single runs on the same netlist met clk_sched at 102.80 and 113.95 MHz (`runs/release-1.0.md`) |
+| Full-length rate runs | line rate, frame for frame | not met on the release: the six short runs match frame for frame on c71d661 (`rate_64_4port` 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port` and `rate_69_4port_one_bank` 5.62 M, `rate_aligned_sets` 5.95 M, `rate_1024_streams_one_port` 1.42 M), and `rate_quarter_second_69` reached its four-hour limit before it ended (known issue 24). It matched frame for frame on ad8d8d5 in 3 h 35 min, f3cbefe in 3 h 2 min and 2ab0bc6 (1,404,496 departures, 5.62 M a second, 269.7 MB/s per channel; `runs/2026-12-23-release-steps.md`), all on earlier RTL |
+| Line coverage of `rtl/` over the scenarios | 90 % | met: 95.0 % of 2,061 lines on the release, 95.4 % of 2,065 on ffecef5 with the new scenarios; eight files below 90 % (known issue 18) |
+| Smoke on the synthesized netlist | pass | met: 119 of 119 departures on the release and on ffecef5 |
+| Four-state run after reset (Icarus) | no unknown control output | met on the release and on ffecef5 (0 unknown pin values) |
 | Planted faults | each caught | 4 of 4 (CI) |
 | Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 63,016 of 83,640 LUT cells (75 %), 54,077 FF, 181 of 208 EBR (db9c5f0, packed in CI; 36,328 LUT4, 7,496 CCU2C, 54,315 FF synthesized, RTL of a2fc522); 62,937 LUT cells and 53,771 FF on 081fc3a; 61,642 LUT cells and 52,147 FF on cebe7bc (`runs/planner-logic-cut.md`), 6 multipliers, 188 I/O; 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
 | Reset fan-out | no reset net above 1,200 flip-flops, each driven from its own unit | met: largest 621 (host), 3,369 before the copies (`tools/reset_fanout.py` after every synthesis, in CI) |
 | Registers merged across generate copies | none | met on a2fc522: `tools/copy_merge.py` after every synthesis, in CI; it found each port's memory landing register merged into one that wrote all four ports' landing memories, now kept per port (`runs/2026-12-23-twelfth-place.md`) |
 | Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 187.3, 187.0 and 185.4 (8d3f34a, `runs/ooc-mem-links.md`), sched 128.8, 129.9 and 124.8 (5397f0a, `runs/ooc-sched-close.md`), slip loop 124.5 and 118.6, host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 162.9 and 167.3 (e88a185, `runs/ooc-planner-167.md`; 173.1 and 168.4 on f163825 before the group epoch on posts, 148.7 and 148.5 on cebe7bc), one port's transmit side 161.5 on seed 2 (ceaf885) |
-| Whole-device place and route, every clock and hold | met on the committed seed and one other | committed seed met on a2fc522 with the committed flow (HeAP placer at timing weight 60, router1, one nextpnr run): clk_tx 137.04, clk_mem 138.89, clk_sched 113.39, receive 135.26 to 159.57, clk_host 126.42, clk_ref 226.76 MHz against 125, 133.33, 85.01, 125, 60 and 25, no hold violation, exit 0 without `--timing-allow-fail` (`runs/2026-12-23-twelfth-place.md`). Seed 4 with the same flow meets every clock too (clk_tx 126.58, clk_mem 148.81, clk_sched 110.01, receive 126.29 to 165.29, clk_host 129.94 MHz, no hold violation), and `tools/timing_summary.py` passes both. Seed 3 misses clk_mem (126.37 MHz) and seed 2 misses clk_tx, clk_mem and one receive clock (118.65, 121.36 and 109.83 MHz). Two placements of 081fc3a routed from saved placements also met every clock (seed 1 at weight 60, seed 2 at weight 30). Not yet from `make full` on one commit |
-| Crossing delays | every crossing within its bound, setup included | met on the committed seed's route of a2fc522: 219 of 219 groups (1,381 endpoints, 361 dual-clock RAMs), the PLL lock rows by structure, and on both saved-placement routes of 081fc3a (`runs/2026-12-23-twelfth-place.md`). Not yet from `make full` |
-| Bitstream | built from the routed design | built by `ecppack` from the committed seed's route of a2fc522 (1,807,260 bytes, not committed); not yet from `make full` |
-| Launch planner (closure structure) | built, every clock met | built (fb3d1a5 to ceaf885): the arbiter and every port's launch state in one region, three-register links, lead of 7 cycles, time copies; every clock met on the committed seed of a2fc522 |
+| Whole-device place and route, every clock and hold | met on the committed seed and one other | met on the release by `make full`: seed 1 (committed) clk_tx 137.04, clk_mem 138.89, clk_sched 113.39, receive 135.26 to 159.57, clk_host 126.42, clk_ref 226.76 MHz against 125, 133.33, 85.01, 125, 60 and 25, and seed 4 clk_tx 126.58, clk_mem 148.81, clk_sched 110.01, receive 126.29 to 165.29, clk_host 129.94 MHz, no hold violation, exit 0 without `--timing-allow-fail`; `tools/timing_summary.py` passes. Seeds 2 and 3 reached the three-hour limit while routing; their single runs on the same netlist missed clocks (known issue 1) (`runs/release-1.0.md`). Head (ffecef5): seeds 1 to 4 were started after the fix and had not finished routing at this commit |
+| Crossing delays | every crossing within its bound, setup included | met on the release's seed 1: 219 of 219 groups (1,381 endpoints, 361 dual-clock RAMs), ring RAM writes 5.18 to 6.75 ns against 11.76, the PLL lock rows by structure (`runs/release-1.0.md`) |
+| Bitstream | built from the routed design | built by `make full` from the release's seed 1 (1,807,260 bytes, not committed) |
+| Launch planner (closure structure) | built, every clock met | built (fb3d1a5 to ceaf885): the arbiter and every port's launch state in one region, three-register links, lead of 7 cycles, time copies; every clock met on seeds 1 and 4 of the release |
 | Per-stream MAC and VLAN rewrite | later change | not started |
 
 ## Known issues
 
-1. Closure rests on one flow run per seed so far, not on `make full`. The committed seed of a2fc522
-   meets every clock with the committed flow; seed 4 does too, seed 3 misses clk_mem (126.37 MHz)
-   and seed 2 misses clk_tx, clk_mem and one receive clock (118.65, 121.36 and 109.83 MHz), so two
-   of four seeds close. The placer's timing weight of 60 was chosen from placements of two seeds (by nextpnr's estimate clk_tx 79 MHz at the default weight, 103 and
-   107 at 30, 110 at 60), and at 30 seed 1 missed clk_tx, clk_mem and a receive clock by under 1 MHz
-   (124.16, 133.17 and 124.80) after routing, so the margin depends on the placement
-   (`runs/2026-12-23-twelfth-place.md`). The design still fills 75 % of the LUT cells; router2 did
-   not converge on it (about 9,600 overused wires untimed) and router1 takes 30 to 55 minutes.
+1. Two of four seeds close. In the release's `make full` seeds 1 and 4 meet every clock, and
+   seeds 2 and 3 were stopped at the three-hour limit while routing (now four hours). They placed
+   exactly as in their single runs of the same netlist on a2fc522, where seed 3 missed clk_mem
+   (126.37 MHz) and seed 2 missed clk_tx, clk_mem and one receive clock (118.65, 121.36 and 109.83
+   MHz). The placer's timing weight of 60 was chosen from placements of two seeds (by nextpnr's
+   estimate clk_tx 79 MHz at the default weight, 103 and 107 at 30, 110 at 60), and at 30 seed 1
+   missed clk_tx, clk_mem and a receive clock by under 1 MHz (124.16, 133.17 and 124.80) after
+   routing, so the margin depends on the placement (`runs/2026-12-23-twelfth-place.md`), and any
+   change of the netlist draws the placements anew. The design still fills 75 % of the LUT cells;
+   router2 did not converge on it (about 9,600 overused wires untimed), and router1 took 1.0 to
+   1.3 hours beside the other release steps.
 2. The launch planner is built (`doc/launch_protocol.rst`). It departs from its model-checked
    specification in two places: a flush holds the port's restart until every decision in flight has
    left, so decided frames keep their data and reports and no flush epoch is carried, and each
@@ -236,10 +245,15 @@ have not been eased.
     time. No scenario exercises the epoch compare in the scheduler's ring credit count: a copy
     without it passes `planner_old_credit`, because each session restarts the count from the freed
     pointer that the handshake has cleared.
-24. `rate_quarter_second_69` finished frame for frame on 2ab0bc6 in 2 h 38 min, within the four
-    hours `make full` gives it. It has not been run on the reset copies (ad93275).
-25. `make full` has not been run as a whole since its summary table was added. Its table and exit
-    codes were checked on stand-in tools only, and release 1.0 has not been made.
+24. `rate_quarter_second_69` has no result on the release: it reached its four-hour limit in the
+    release's `make full`, beside four place-and-route runs on a machine where the placer also ran
+    about 45 % slower than on a2fc522. It matched frame for frame on ad8d8d5 (3 h 35 min), f3cbefe
+    (3 h 2 min) and 2ab0bc6 (2 h 38 min), on earlier RTL; a2fc522 changed the memory landing
+    registers since. `make full` now gives it six hours.
+25. The summary table of the release run called seeds 2 and 3 "placement unfinished" and the
+    quarter-second run "not run", because `tools/release_summary.py` read only router2's progress
+    and gave a simulation time-out no figure. c5dfdd7 fixes both, and `runs/release-1.0.md` quotes
+    the table the fixed tool makes from the same run.
 26. Register accesses to the scheduler take one sched cycle more than to other domains, and its
     watermark can trail a rising heap top by one cycle. Line requests take 4 more tx cycles,
     descriptors 5 to 6 more mem cycles and loader bursts 3 more cycles than before the memory links.
@@ -297,6 +311,17 @@ have not been eased.
     a saved placement.
 37. nextpnr prints its hold count only when it is not zero, so `tools/timing_summary.py` reads the
     absence of that line as no hold violation.
+38. On the release RTL, RX_EVENTS bit 0 reads 1 on every port after power-up in simulation, and
+    the ports skip their power-up clear pass (`rx_ctrl_sticky`). The domain holds rise one ref
+    cycle after power-up begins, and `rx_reset_kind` took that rise for the reset of a stopped
+    receive clock. Whether it shows on the device depends on the power-up values of the reset
+    flip-flops. ffecef5 makes `rx_reset_kind` take no rise as a new reset for 16 ref cycles after
+    power-up; on the device that relies on flip-flop initial values, as the power-up counter in
+    `reset_ctrl` already does. ffecef5's whole-device figures are in the place-and-route row.
+39. The plan says a paused port stops popping its heap; the design, like the pop rule of the
+    specification, lets a pause hold only the ring, so the heap goes on popping as far as the
+    lookahead until the ring is full. Stop limits are judged at the pop, so a stream stopped during
+    a pause can be removed before the pause ends. The specification now says so.
 
 ## Layout
 
