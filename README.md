@@ -70,7 +70,7 @@ tool.
 | Reset fan-out | no reset net above 1,200 flip-flops, each driven from its own unit | met: largest 621 (host), 3,369 before the copies (`tools/reset_fanout.py` after every synthesis, in CI) |
 | Registers merged across generate copies | none | met on a2fc522: `tools/copy_merge.py` after every synthesis, in CI; it found each port's memory landing register merged into one that wrote all four ports' landing memories, now kept per port (`runs/2026-12-23-twelfth-place.md`) |
 | Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 187.3, 187.0 and 185.4 (8d3f34a, `runs/ooc-mem-links.md`), sched 128.8, 129.9 and 124.8 (5397f0a, `runs/ooc-sched-close.md`), slip loop 124.5 and 118.6, host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 162.9 and 167.3 (e88a185, `runs/ooc-planner-167.md`; 173.1 and 168.4 on f163825 before the group epoch on posts, 148.7 and 148.5 on cebe7bc), one port's transmit side 161.5 on seed 2 (ceaf885) |
-| Whole-device place and route, every clock and hold | met on the committed seed and one other | met on the release by `make full`: seed 1 (committed) clk_tx 137.04, clk_mem 138.89, clk_sched 113.39, receive 135.26 to 159.57, clk_host 126.42, clk_ref 226.76 MHz against 125, 133.33, 85.01, 125, 60 and 25, and seed 4 clk_tx 126.58, clk_mem 148.81, clk_sched 110.01, receive 126.29 to 165.29, clk_host 129.94 MHz, no hold violation, exit 0 without `--timing-allow-fail`; `tools/timing_summary.py` passes. Seeds 2 and 3 reached the three-hour limit while routing; their single runs on the same netlist missed clocks (known issue 1) (`runs/release-1.0.md`). Head (ffecef5): seeds 1 to 4 were started after the fix and had not finished routing at this commit |
+| Whole-device place and route, every clock and hold | met on the committed seed and one other | met on the release by `make full`: seed 1 (committed) clk_tx 137.04, clk_mem 138.89, clk_sched 113.39, receive 135.26 to 159.57, clk_host 126.42, clk_ref 226.76 MHz against 125, 133.33, 85.01, 125, 60 and 25, and seed 4 clk_tx 126.58, clk_mem 148.81, clk_sched 110.01, receive 126.29 to 165.29, clk_host 129.94 MHz, no hold violation, exit 0 without `--timing-allow-fail`; `tools/timing_summary.py` passes. Seeds 2 and 3 reached the three-hour limit while routing; their single runs on the same netlist missed clocks (known issue 1) (`runs/release-1.0.md`). Head (ffecef5, with the rx power-up fix, so the placements are drawn anew): seed 4 meets every clock but the receive clock of port 0 (`clk_rx[3]` 122.17 MHz against 125; clk_tx 140.45, clk_mem 153.85, clk_sched 116.74, clk_host 128.42, other receive clocks 151.06 to 160.57 MHz, no hold violation), limited by port 0's rule-check block RAM output (4.26 ns clock to output, no output register) routed 3.92 ns to a register placed 41 columns and 42 rows away. Seeds 1, 2 and 3 were stopped while routing (42,150, 60,867 and 22,520 arcs left) to land this session; seed 1's placement estimate was clk_tx 107.7, clk_mem 104.6 MHz. Not run as `make full` (`runs/release-1.0.md`) |
 | Crossing delays | every crossing within its bound, setup included | met on the release's seed 1: 219 of 219 groups (1,381 endpoints, 361 dual-clock RAMs), ring RAM writes 5.18 to 6.75 ns against 11.76, the PLL lock rows by structure (`runs/release-1.0.md`) |
 | Bitstream | built from the routed design | built by `make full` from the release's seed 1 (1,807,260 bytes, not committed) |
 | Launch planner (closure structure) | built, every clock met | built (fb3d1a5 to ceaf885): the arbiter and every port's launch state in one region, three-register links, lead of 7 cycles, time copies; every clock met on seeds 1 and 4 of the release |

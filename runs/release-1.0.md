@@ -120,7 +120,25 @@ device depends on the power-up values of the reset flip-flops, which simulation 
 ffecef5 makes `rx_reset_kind` ignore rises of the holds for 16 ref cycles after power-up. On it,
 lint, the rx unit testbench (seeds 1 and 2, and it fails with the wait removed), all 77 scenarios,
 synthesis with the reset fan-out and merged-register checks, the netlist smoke run, the four-state
-run and coverage (95.4 % of 2,065 lines) pass. Its whole-device runs are reported in the README.
+run and coverage (95.4 % of 2,065 lines) pass, and CI passed on 3938998 (427 pytest, 63,045 LUT
+cells and 54,082 flip-flops packed, 4 of 4 planted faults caught).
+
+The change draws every placement anew. Four seeds of ffecef5 ran with the committed flow beside
+the end of the release run; seed 4 routed:
+
+```
+Info: Max frequency for clock               '$glbnet$clk_mem': 153.85 MHz (PASS at 133.33 MHz)
+ERROR: Max frequency for clock             '$glbnet$clk_rx[3]': 122.17 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock                '$glbnet$clk_tx': 140.45 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock             '$glbnet$clk_sched': 116.74 MHz (PASS at 85.01 MHz)
+```
+
+Every other clock passes (host 128.42, other receive clocks 151.06 to 160.57 MHz) with no hold
+violation. The failing path runs from port 0's rule-check block RAM, whose output has no register
+(4.26 ns clock to output), 3.92 ns to a register that the placer put 41 columns and 42 rows away
+(`g_port[0].receive.rule_check.buffer_data`). Seeds 1, 2 and 3 were stopped while routing, with
+42,150, 60,867 and 22,520 arcs left, so that the session could land; seed 1's placement estimate
+(clk_tx 107.7, clk_mem 104.6, rx 3 89.3 MHz) was below the release's seed 1.
 
 ## Not run
 
