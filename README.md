@@ -88,7 +88,9 @@ tool.
    routing, so the margin depends on the placement (`runs/2026-12-23-twelfth-place.md`), and any
    change of the netlist draws the placements anew. The design still fills 75 % of the LUT cells;
    router2 did not converge on it (about 9,600 overused wires untimed), and router1 took 1.0 to
-   1.3 hours beside the other release steps.
+   1.3 hours beside the other release steps. On ffecef5, whose rx change draws the placements anew, seed 4 misses
+   only port 0's receive clock (122.17 MHz), on a path from a block RAM output without a register
+   to a register placed across the die, and seeds 1 to 3 were not routed to the end.
 2. The launch planner is built (`doc/launch_protocol.rst`). It departs from its model-checked
    specification in two places: a flush holds the port's restart until every decision in flight has
    left, so decided frames keep their data and reports and no flush epoch is carried, and each
