@@ -46,7 +46,9 @@ its four hours (known issue 24). Targets are the specification's and have not be
 
 Since the release, eleven new scenarios and one RTL change have landed. `rx_ctrl_sticky` found that
 after power-up RX_EVENTS bit 0 read 1 on every port (known issue 38), and ffecef5 fixes it in
-`rx_reset_kind`. Rows below name the commit of each figure; "release" means c71d661 and "head"
+`rx_reset_kind`. The change draws the placements anew, and head has not closed: its seed 4 misses
+port 0's receive clock (122.17 MHz against 125) and seeds 1 to 3 were not routed to the end. Rows
+below name the commit of each figure; "release" means c71d661 and "head"
 ffecef5 and the commits after it, which change only documents, flow time limits and the summary
 tool.
 
