@@ -16,7 +16,7 @@ HOLD = re.compile(r"(\d+) Hold/min time violations")
 ITERATION = re.compile(r"iter=(\d+) wires=\d+ overused=(\d+)")
 # router1 prints routed arcs, ripped-up arcs and the arcs still to route
 ROUTER1 = re.compile(r"^Info:\s+(\d+) \|\s+\d+\s+\d+ \|\s+\d+\s+\d+ \|\s+(\d+)\|", re.M)
-SIM_TIMEOUT = "simulation exited with status 124"
+SIM_TIMEOUT = f"simulation exited with status {TIMEOUT_STATUS}"
 CROSSINGS = re.compile(r"^crossings: .* in (\d+) groups, (\d+) pass, (\d+) fail", re.M)
 COVERAGE = re.compile(r"^coverage: ([\d.]+)% of (\d+) RTL lines against a target of ([\d.]+)%", re.M)
 FOURSTATE = re.compile(r"^fourstate: (\d+) host, (\d+) mem, (\d+) tx samples, (\d+) unknown pin values", re.M)
