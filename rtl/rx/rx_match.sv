@@ -46,7 +46,7 @@ module rx_match (
   // Cycles of one walk, counted from the cycle after the snapshot. Rules take two
   // cycles each and the stamp halves are ready at 37 and 38. The latency rule needs
   // until 42 for its bin, which fixes walk_done.
-  localparam logic [5:0] STAMP_READ = 6'd33;
+  localparam logic [5:0] STAMP_READ = 6'd32;
   localparam logic [5:0] WALK_LAST  = 6'd42;
 
   // rule settings
@@ -131,15 +131,17 @@ module rx_match (
   // frame buffer
   // Only whole words are written. The partial word at the end of a frame holds FCS
   // bytes, which no rule window or stamp that fits can reach. The buffer is kept as
-  // two 16-bit halves so that each maps onto one block RAM without an output mux, and
-  // its output is registered once more in the fabric for timing. The walker never
-  // reads the half being written, so no read-during-write logic is built.
+  // two 16-bit halves so that each maps onto one block RAM without an output mux.
+  // Its output passes two fabric registers, because the block RAM has no output
+  // register here and its users can be placed far from it. The walker presents each
+  // address a cycle early to pay for the second one. It never reads the half being
+  // written, so no read-during-write logic is built.
   (* no_rw_check *) logic [15:0] frame_high [1024];
   (* no_rw_check *) logic [15:0] frame_low  [1024];
   logic        write_half, walk_half;
   logic [23:0] assembly;
   logic [9:0]  buffer_address, word_address;
-  logic [31:0] buffer_q, buffer_data;
+  logic [31:0] buffer_q, buffer_near, buffer_data;
 
   assign word_address = {write_half, byte_position[10:2]};
 
@@ -153,7 +155,8 @@ module rx_match (
       frame_low[word_address]  <= {assembly[7:0], byte_data};
     end
     buffer_q    <= {frame_high[buffer_address], frame_low[buffer_address]};
-    buffer_data <= buffer_q;
+    buffer_near <= buffer_q;
+    buffer_data <= buffer_near;
   end
 
   // A new frame always goes to the half the walker does not own.
@@ -236,8 +239,8 @@ module rx_match (
     end
   end
 
-  // Odd cycles read the first word of a window and even cycles the second. The three
-  // stamp words follow the last rule.
+  // Even cycles read the first word of a window, straight from the rule fetch, and odd
+  // cycles the second. The three stamp words follow the last rule.
   logic       stamp_reading;
   logic [1:0] stamp_step;
   logic [8:0] base_word;
@@ -254,8 +257,9 @@ module rx_match (
     end
   end
 
-  assign base_word      = stamp_reading ? walk_stamp_offset[10:2] : rule_offset[10:2];
-  assign word_step      = stamp_reading ? stamp_step : {1'b0, !walk_count[0]};
+  assign base_word      = stamp_reading ? walk_stamp_offset[10:2]
+                        : walk_count[0] ? rule_offset[10:2] : read_control[10:2];
+  assign word_step      = stamp_reading ? stamp_step : {1'b0, walk_count[0]};
   assign buffer_address = {walk_half, base_word + {7'd0, word_step}};
 
   // byte alignment, shared by the rule windows and the stamp halves
@@ -365,8 +369,8 @@ module rx_match (
       stamp_low_valid  <= 1'b0;
       stamp_fits       <= 1'b0;
     end else begin
-      stamp_high_valid <= walking && walk_count == STAMP_READ + 6'd3;
-      stamp_low_valid  <= walking && walk_count == STAMP_READ + 6'd4;
+      stamp_high_valid <= walking && walk_count == STAMP_READ + 6'd4;
+      stamp_low_valid  <= walking && walk_count == STAMP_READ + 6'd5;
       if (armed) stamp_fits <= {1'b0, walk_stamp_offset} + 12'd12 <= {1'b0, frame_length};
     end
   end
