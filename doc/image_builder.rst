@@ -16,7 +16,7 @@ Nothing is written when the input is bad. The builder prints one line starting w
 Stream definitions
 ------------------
 
-A definition is a TOML file with five tables, and a sixth (``[layout]``, below) for measurements. Paths of captures are relative to the definition.
+A definition is a TOML file with six tables, and a seventh (``[layout]``, below) for measurements. Paths of captures are relative to the definition.
 
 .. code-block:: toml
 
@@ -33,6 +33,10 @@ A definition is a TOML file with five tables, and a sixth (``[layout]``, below) 
 
    [groups.0]
    rate = 1.0
+
+   [profiles.3]
+   destination = "02:00:5e:10:00:01"
+   tci = 0x2064
 
    [[streams]]
    port = 0
@@ -54,6 +58,8 @@ A definition is a TOML file with five tables, and a sixth (``[layout]``, below) 
    period_ns = 1_000_000
    loops = 0
    start_ns = 200_000.5
+   profile = 3
+   vlan = "set"
 
 .. table:: Tables of a definition
 
@@ -68,6 +74,9 @@ A definition is a TOML file with five tables, and a sixth (``[layout]``, below) 
                    ``tx_enable`` (default true)
    ``groups.N``    ``rate`` as a number (1.0 plays at the captured speed) or ``rate_raw`` in
                    16.16 fixed point
+   ``profiles.N``  rewrite profile N (0 to 127): ``destination`` and ``source`` as six
+                   colon-separated hex bytes, each replaced only when given, and ``tci``
+                   (0 to 65,535, default 0)
    ``streams``     an array of stream tables, at most 1,024, numbered in file order
    ==============  ============================================================================
 
@@ -95,6 +104,8 @@ A definition is a TOML file with five tables, and a sixth (``[layout]``, below) 
    ``ip_offset``    0         byte offset of the IPv4 header
    ``checksum``     none      ``none``, ``udp`` or ``ipid_udp`` (checksum kinds 0, 1 and 2)
    ``keep_fcs``     false     store the FCS and send it as stored
+   ``profile``      none      rewrite profile, which ``profiles`` must define
+   ``vlan``         keep      ``keep``, ``set`` or ``strip``
    ===============  ========  ====================================================================
 
 Unknown keys are refused, so a misspelt key never passes silently.
@@ -132,6 +143,12 @@ none. With checksum kind ``none`` the stamp fields are zeroed and no checksum is
 With ``keep_fcs`` the captured FCS is stored unchanged after the frame, so it is wrong on purpose
 when stamps were zeroed. If the capture holds no FCS, the builder stores the CRC-32 of the
 stored frame. The descriptor length never includes the FCS.
+
+The builder sets descriptor bit 6 when stored bytes 12 and 13 are 0x81 0x00 and the frame has at
+least 16 bytes, and bit 7 when the FCS is kept and the stored FCS is not the CRC-32 of the stored
+frame. Stamp and IP offsets are given in the stored frame, and the scheduler moves them for a
+tag that is inserted or removed. A stream whose tag is inserted or removed must not have a stamp
+or its IPv4 header in bytes 12 to 15, and the builder refuses such offsets.
 
 Captures
 --------
@@ -183,14 +200,17 @@ Scenario folder
    =================  ===============================================================================
    ``memory.seg``     records of u32 byte address, u32 length and the data, little-endian, lengths
                       a multiple of 4. The first record is the descriptor tables, then one per stream.
-   ``streams.json``   ports (speed, group, tx_enable), rates per group (16.16), go and stop times,
-                      and one row per stream (id, port, first_desc as byte address / 16, loops,
-                      start_ns, start_frac, seq_offset, time_offset, ip_offset, csum_kind)
+   ``streams.json``   the image format (2), ports (speed, group, tx_enable), rates per group (16.16),
+                      go and stop times, the profiles (index, destination and source as 12 hex
+                      digits or null, tci), and one row per stream (id, port, first_desc as byte
+                      address / 16, loops, start_ns, start_frac, seq_offset, time_offset,
+                      ip_offset, csum_kind, profile or null, vlan_mode 0 to 2)
    ``registers.txt``  lines ``W <address> <data>`` in hex, in the order the host writes them      
    =================  ===============================================================================
 
-``registers.txt`` writes PORT_CFG for each port, GROUP_MAP and the four RATE registers, then for
-each stream FIRST_DESC, LOOPS, START_FRAC, START_LO, START_HI, STAMP_OFFSETS and IP_OFFSET.
+``registers.txt`` writes PORT_CFG for each port, GROUP_MAP, the four RATE registers and
+IMAGE_FORMAT, the four words of each defined profile, then for each stream FIRST_DESC, LOOPS,
+START_FRAC, START_LO, START_HI, STAMP_OFFSETS and IP_OFFSET.
 Each stream's CTRL write comes last and sets the armed bit, because an armed entry refuses
 further writes. The file ends with the go write (GO = 1). It does not set the time base.
 
@@ -203,7 +223,9 @@ Errors
    Input                                               Message contains
    ==================================================  ===============================================
    capture missing, truncated or not pcap or pcapng    the file name and the byte offset or reason
-   frame longer than 1,518 bytes without FCS           the stream, frame number and length
+   frame longer than 2,047 bytes without FCS           the stream, frame number and length
+   profile not defined, or vlan other than the three   the key path
+   stamp or IPv4 header in the tag of an edited frame  the stream and offset
    image larger than 128 MiB                           the bytes needed and the 134,217,728 available
    more than 1,024 streams                             the number of streams defined
    stamp or IPv4 header outside the frame              the stream, frame number and offset

@@ -281,8 +281,12 @@ Domain 0, global (host clock)
 Domain 1, tx
 ------------
 
-Port registers sit at 0x101000 + 0x100 p for ports p = 0 to 3. The 64-bit
-counters are cleared by a tx reset.
+Port registers sit at 0x101000 + 0x100 p for ports p = 0 to 3, and rewrite
+profile n at 0x102000 + 0x10 n for n = 0 to 127. The 64-bit counters are cleared
+by a tx reset. The profile words hold frame bytes in the order they are sent,
+the first byte in bits 31:24, so PROFILE_W0 to W2 are bytes 0 to 11 of a
+rewritten frame. A profile keeps its words through every reset, and a write is
+refused while PORT_STATUS bit 5 of any port is set.
 
 .. list-table::
    :header-rows: 1
@@ -360,6 +364,32 @@ counters are cleared by a tx reset.
      - RO 64
      - 0
      - frames held because their data was not retired
+   * - port + 0x38, 0x3C
+     - TAG_MISMATCH
+     - RO 64
+     - 0
+     - frames sent with VLAN mode set or strip whose stored bytes 12 and 13
+       disagree with descriptor bit 6
+   * - profile + 0x0
+     - PROFILE_W0
+     - RW
+     - none
+     - destination bytes 0 to 3
+   * - profile + 0x4
+     - PROFILE_W1
+     - RW
+     - none
+     - destination bytes 4 and 5, source bytes 0 and 1
+   * - profile + 0x8
+     - PROFILE_W2
+     - RW
+     - none
+     - source bytes 2 to 5
+   * - profile + 0xC
+     - PROFILE_W3
+     - RW
+     - none
+     - 15:0 TCI, 16 replace destination, 17 replace source
 
 Domain 2, sched
 ---------------
@@ -385,7 +415,8 @@ the clear is done.
      - RW
      - 0
      - 1:0 port, 4 armed, 9:8 checksum kind (0 none, 1 UDP, 2 IPv4
-       identification and UDP)
+       identification and UDP), 13:12 VLAN mode (0 keep, 1 set, 2 strip),
+       22:16 profile, 23 profile used
    * - entry + 0x04
      - FIRST_DESC
      - RW
@@ -458,6 +489,12 @@ the clear is done.
      - RW
      - 0x000000E4
      - bits 2p+1:2p group of port p
+   * - 0x210014
+     - IMAGE_FORMAT
+     - RW
+     - 1
+     - 7:0 format of the loaded image, 2 when descriptor bits 6 and 7 are
+       set from the stored bytes
    * - 0x210020 + 4 g
      - RATE g
      - RW
@@ -500,7 +537,9 @@ Writes to a stream entry while it is armed or active are refused, except a CTRL
 write with armed clear, which disarms an armed stream and stops an active one.
 SCHED_STATUS bit 3 is set while a ring write waits or any port's RING_LEVEL is
 not 0. Bit 4 is set while a stream is armed or any of bits 0 to 3 is set.
-GROUP_MAP and RATE writes are refused while bit 4 is set. PORT_STATUS bit 5 is
+GROUP_MAP, RATE and IMAGE_FORMAT writes are refused while bit 4 is set. A CTRL
+write that sets bit 23 or a VLAN mode other than 0 is refused while IMAGE_FORMAT
+is below 2, and one with VLAN mode 3 always. PORT_STATUS bit 5 is
 set while the tx copy of SCHED_STATUS bit 4 is set or a frame of the port is on
 the wire, and a PORT_CFG write that changes bit 0 is refused while it is set.
 The rules are explained in :doc:`specification`, under Configuration changes

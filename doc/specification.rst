@@ -100,7 +100,8 @@ of a cyclic set exact.
    * - 42:35
      - flags
      - bit 0 stamp sequence, 1 stamp time, 2 FCS kept as stored, 3 first of
-       set, 4 last of set, 5 to 7 reserved (zero)
+       set, 4 last of set, 5 reserved (zero), 6 stored frame tagged, 7 stored
+       FCS wrong (see `Address and VLAN rewrite`_)
    * - 90:43
      - delay
      - ns from this frame to the next frame of the stream, before rate scaling
@@ -201,8 +202,9 @@ bytes go out as they are, without padding, so L = 0 sends just the 4 stored
 bytes. A stamp must still lie within the L bytes.
 
 Lengths above 1,518 are sent in full, because a tester is also used to send
-oversized frames to a device under test. The image builder refuses them in
-captures, so such frames come from descriptors written by the host. The largest
+oversized frames to a device under test. The image builder takes captured frames
+up to the 2,047 bytes that the length field holds, so VLAN-tagged frames of 1,522
+bytes and jumbo frames cut to that size can be replayed. The largest
 case, 2,047 bytes with the FCS kept and a start at offset 8 of a unit, needs 129
 units (2,064 bytes) of the 1,024-unit transmit buffer and 33 line reads.
 
@@ -275,7 +277,12 @@ the registers of domain 2 (listed in :doc:`interface`).
        bits)
    * - stamp offsets
      - byte offsets of the sequence stamp, the time stamp and the IPv4 header,
-       counted from the first byte of the destination address
+       counted from the first byte of the destination address, in the stored
+       frame
+   * - profile
+     - rewrite profile 0 to 127, or none
+   * - VLAN mode
+     - keep, set or strip (see `Address and VLAN rewrite`_)
    * - armed
      - set by the host, cleared when the stream finishes, is stopped or refused
 
@@ -433,9 +440,11 @@ enable, though, and one common grid lets equal-time frames of two 100 Mb/s ports
 leave together.
 
 A byte time is 8 ns at 1000 Mb/s and 80 ns at 100 Mb/s. A frame that launches at
-T ends at T + (8 + W + 4) byte times, where W is the number of frame bytes sent
-before the FCS, max(L, 60) normally and L with the FCS kept as stored (the
-stored FCS is then the last 4 bytes). The minimum gap is 12 byte times.
+T ends at T + (8 + W + 4) byte times, where W is the frame's wire length, the
+number of frame bytes sent before the FCS. It is max(L, 60) normally and L with
+the FCS kept as stored (the stored FCS is then the last 4 bytes). A rewrite
+changes it as `Address and VLAN rewrite`_ gives. The minimum gap is 12 byte
+times.
 
 Ordering groups and the key
 ---------------------------
@@ -627,7 +636,101 @@ image builder refuses other offsets.
 With the FCS kept as stored, L + 4 bytes are read and sent as they are, with no
 padding and no FCS added. Stamps are still written if flagged, and the FCS
 is then wrong on purpose. This is how test traffic with CRC errors or runts is
-made.
+made. A rewritten frame is the exception, described next.
+
+
+Address and VLAN rewrite
+========================
+
+Each stream can send its stored frames with a new destination address, a new
+source address and a new VLAN tag, so a capture from one network can be played
+against a device under test on another without a new image. The addresses and
+tags live in a table of 128 rewrite profiles that the streams share, and each
+stream names its own profile, or none, and its own VLAN mode. A replay that needs
+more than 128 address and tag sets is rewritten by the image builder instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - VLAN mode
+     - Effect on the stored frame
+   * - keep (0)
+     - none
+   * - set (1)
+     - a tagged frame gets the profile's TCI in bytes 14 and 15. An untagged
+       frame gets a tag (0x8100 and the TCI) inserted after byte 11.
+   * - strip (2)
+     - a tagged frame loses bytes 12 to 15. An untagged frame is left alone.
+
+A frame counts as tagged when its descriptor has bit 6 set and L is at least
+16. Below 16 bytes no tag is inserted, changed or removed. The profile's
+destination replaces bytes 0 to 5 and its source bytes 6 to 11 of the frame as
+sent, each only when the profile's replace bit for it is set. A frame is
+rewritten when its stream has a profile or its tag is inserted, changed or
+removed. The image builder sets bit 6 when the stored bytes 12 and 13 are 0x81
+0x00, and bit 7 when the FCS is kept and the stored FCS is not the CRC-32 of the
+L stored bytes.
+
+The scheduler settles the wire length at the pop, because every user of a
+length needs it before the frame's data arrives. With d = +4 for an insert, -4
+for a removal and 0 otherwise, the wire length is
+
+- W = L for a frame that keeps its FCS as stored and is not rewritten,
+- W = max(L + d, 60) for every other frame.
+
+It is carried in 12 bits, and the largest value is 2,051 (2,047 stored bytes and
+an inserted tag). No length is refused, since a first-of-set entry that was
+refused could never let its stream rejoin after a link drop. The scheduler also
+moves the sequence, time and IP offsets that are at or above 12 by d, and writes
+W, the moved offsets, the profile and the mode into the ring entry. The memory
+reads and the transmit buffer still hold the stored bytes. Stamps and the IPv4
+header must not overlap bytes 12 to 15 of a frame whose tag is inserted or
+removed.
+
+The stamper makes the edit in the byte stream on its way to the MAC. It
+substitutes the addresses, holds the buffer read for 4 byte times to insert a
+tag, or skips 4 stored bytes to remove one, then pads to W, writes the stamps at
+the moved offsets and fixes the checksums as before. The IP and UDP checksums do
+not cover the edited bytes and stay as they are. A rewritten frame always gets
+an FCS computed over the bytes sent. When the FCS is kept as stored, the stored
+4 bytes are read but not sent, and the computed FCS is inverted if bit 7 is set,
+so a good stored FCS stays good and a bad one stays bad.
+
+For example, a stored 60-byte untagged frame of a stream with mode set goes out
+as 64 bytes and an FCS, with 0x81 0x00 and the TCI at bytes 12 to 15 and the
+stored bytes 12 to 59 at 16 to 63. A stored 64-byte tagged frame with mode strip
+goes out as 60 bytes. A stored 62-byte tagged frame with strip goes out as 58
+bytes padded to 60.
+
+The stamper counts in TAG_MISMATCH each frame it sends with mode set or strip,
+L of 16 or more, whose stored bytes 12 and 13 disagree with bit 6 (0x81 0x00
+without the bit, or other bytes with it). It still makes the edit that bit 6
+calls for, so the frame keeps the length the scheduler planned.
+
+Profiles
+--------
+
+Each side of the die keeps one copy of the profile table for its two ports, one
+block RAM holding 128 profiles of four 32-bit words, with a read port for each
+of its ports. A port reads the profile of its next frame while the frame before
+it is sent. Host writes go to both copies and take a cycle in which neither port
+reads. A profile write is refused while any port has PORT_STATUS bit 5 set, as a
+speed change is, so no frame in flight can see a profile change. Profiles are
+not cleared by a reset. Their content after configuration is zero, which
+replaces nothing and gives a TCI of 0.
+
+Image format
+------------
+
+An image built before bits 6 and 7 had a meaning leaves them clear, so its
+tagged frames look untagged. Strip would then send their tags, and set would
+put a second tag in front of the first. The image therefore carries a format
+version, which the host writes to IMAGE_FORMAT before it arms streams. Images
+with bits 6 and 7 are format 2, and a register left at its reset value of 1
+means an older image. While IMAGE_FORMAT is below 2, a CTRL write that names a
+profile or a VLAN mode other than keep is refused. A CTRL write with VLAN mode 3
+is always refused.
 
 
 Memory reads and return order
@@ -844,6 +947,13 @@ read big-endian, and t_rx is the rx-domain time base in the cycle in which the
 SFD was recognised, less 8 byte times. Both ends then refer to the first
 preamble byte. L includes the PHY and cable delays and the lag of a few rx
 cycles of the rx-domain time base, which are not corrected.
+
+The offset counts in the untagged layout. The receiver adds 4 bytes for each tag
+it finds at byte 12, that is for bytes 12 and 13 holding 0x8100 or 0x88A8, and
+for a second tag, bytes 16 and 17 holding one of them after a first. At most two
+tags are skipped. One setting thus serves a stream that comes back tagged and
+one that comes back untagged, whatever the device under test did to them. The
+length test above uses the offset after the skip.
 
 The histogram has 32 bins of 64 bits. With q = floor(L / 8), bin 0 counts q = 0,
 bin b from 1 to 30 counts q from 2^(b-1) up to 2^b - 1, and bin 31 counts q of

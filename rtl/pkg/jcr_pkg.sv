@@ -24,6 +24,12 @@ package jcr_pkg;
   localparam int IFG_BYTES     = 12;
   localparam int PREAMBLE_BYTES = 8;
   localparam int MAX_FRAME_LEN = 1518;        // stored bytes without FCS, VLAN tagged
+  localparam int WIRE_W        = 12;          // bytes sent before the FCS, up to 2,051
+  localparam int PROFILE_W     = 7;
+  localparam int NUM_PROFILES  = 128;
+  localparam logic [15:0] TPID_CTAG = 16'h8100;
+  localparam logic [15:0] TPID_STAG = 16'h88A8;
+  localparam logic [7:0]  IMAGE_FORMAT_FLAGS = 8'd2;   // first image format with flags 6 and 7
   localparam int RXCLK_LOSS_NS = 2000;
   localparam int GROUP_EPOCH_W = 5;
 
@@ -34,6 +40,8 @@ package jcr_pkg;
   localparam int FLAG_FIRST      = 3;
   localparam int FLAG_LAST       = 4;
   localparam int FLAG_FINAL      = 5;   // ring entries only, set by the scheduler
+  localparam int FLAG_TAGGED     = 6;   // stored frame holds TPID 0x8100 at bytes 12 and 13
+  localparam int FLAG_FCS_BAD    = 7;   // stored FCS is wrong for the stored bytes
 
   // checksum kinds
   typedef enum logic [1:0] {
@@ -41,6 +49,20 @@ package jcr_pkg;
     CSUM_UDP      = 2'd1,   // payload stamps, UDP checksum adjusted
     CSUM_IPID_UDP = 2'd2    // also IPv4 identification = seq[15:0], header checksum adjusted
   } csum_kind_e;
+
+  // VLAN modes
+  typedef enum logic [1:0] {
+    VLAN_KEEP  = 2'd0,
+    VLAN_SET   = 2'd1,
+    VLAN_STRIP = 2'd2
+  } vlan_mode_e;
+
+  // per-stream rewrite choice, stream table and ring entry
+  typedef struct packed {
+    logic                 profile_valid;
+    logic [PROFILE_W-1:0] profile;
+    vlan_mode_e           vlan_mode;
+  } rewrite_cfg_t;
 
   // Descriptor, 16 bytes little-endian in SDRAM (bit 0 = bit 0 of byte 0).
   // Field order here runs from bit 127 down to bit 0.
@@ -68,7 +90,9 @@ package jcr_pkg;
     logic [LEN_W-1:0]        length;
     logic [7:0]              flags;
     logic [SEQ_W-1:0]        seq;
-    stamp_cfg_t              stamp;
+    stamp_cfg_t              stamp;        // offsets as sent, moved for a tag insert or strip
+    logic [WIRE_W-1:0]       wire_length;  // bytes sent before the FCS
+    rewrite_cfg_t            rewrite;
   } ring_entry_t;
   localparam int RING_ENTRY_W = $bits(ring_entry_t);
 

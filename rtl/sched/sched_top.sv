@@ -1401,10 +1401,18 @@ module sched_top
     ring_flags[FLAG_FINAL] = cond_final;
   end
 
+  // wire length without a rewrite
+  logic [WIRE_W-1:0] wire_stored;
+
+  assign wire_stored = cur_desc.flags[FLAG_KEEP_FCS] || cur_desc.length >= LEN_W'(60)
+                     ? WIRE_W'(cur_desc.length) : WIRE_W'(60);
+
   assign ring_next = '{sched_time: ev_time, stream: ev_stream, frame_addr: cur_desc.frame_addr,
                        length: cur_desc.length, flags: ring_flags, seq: dyn_q.seq,
                        stamp: '{seq_offset: cfg_q.seq_offset, time_offset: cfg_q.time_offset,
-                                ip_offset: cfg_q.ip_offset, csum_kind: csum_kind_e'(cfg_q.csum_kind)}};
+                                ip_offset: cfg_q.ip_offset, csum_kind: csum_kind_e'(cfg_q.csum_kind)},
+                       wire_length: wire_stored,
+                       rewrite: '{profile_valid: 1'b0, profile: '0, vlan_mode: VLAN_KEEP}};
 
   localparam int RING_W   = $bits(ring_entry_t);
   localparam int RING_LOW = RING_W / 2;

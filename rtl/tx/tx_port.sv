@@ -191,7 +191,9 @@ module tx_port
   // issue comes from pointer compares at the far side of the port.
   logic        issued_load, issued_fetch, read_load, read_fetch, got_load, got_fetch;
   logic        measured_valid, sized_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
   ring_entry_t got;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [TIME_W-1:0] last_time;
   logic [RANK_W-1:0] last_rank, measured_rank;
   logic              last_seen, got_same, measured_same;
@@ -254,15 +256,6 @@ module tx_port
   // Byte counts of a loaded entry and whether its time equals the entry's
   // before, then its rank and its lines and units from the offset of its last
   // byte. Only adders as wide as the length are used.
-  logic [11:0] got_data;
-
-  // A length below 60 has bits 10:6 clear and bits 5:2 not all set, which
-  // takes a few LUTs instead of a carry chain on constants.
-  logic got_short;
-
-  assign got_short = got.length[10:6] == 5'd0 && got.length[5:2] != 4'hF;
-  assign got_data  = got.flags[FLAG_KEEP_FCS] ? {1'b0, got.length} + 12'd4
-                   : (got_short ? 12'd60 : {1'b0, got.length});
   assign got_same = last_seen && last_time == got.sched_time;
 
   plan_entry_t  measured, sized;
@@ -278,7 +271,7 @@ module tx_port
     measured.flags      <= got.flags;
     measured.ring_index <= got_index;
     measured.lines      <= '0;
-    measured.wire_bytes <= got_data + (got.flags[FLAG_KEEP_FCS] ? 12'd0 : 12'd4);
+    measured.wire_bytes <= got.wire_length + 12'd4;
     measured.length     <= got.length;
     measured_last       <= {1'b0, got.length} + (got.flags[FLAG_KEEP_FCS] ? 12'd3 : 12'hFFF);
     measured_start      <= got.frame_addr[2:0];

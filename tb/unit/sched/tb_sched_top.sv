@@ -241,6 +241,8 @@ module tb_sched_top;
       e.stamp.time_offset = 11'(streams[k].time_offset);
       e.stamp.ip_offset   = 11'(streams[k].ip_offset);
       e.stamp.csum_kind   = csum_kind_e'(streams[k].csum);
+      e.wire_length       = e.flags[FLAG_KEEP_FCS] || e.length >= 60 ? WIRE_W'(e.length) : WIRE_W'(60);
+      e.rewrite           = '0;
       expected[k].push_back(e);
       acc = acc + 80'(streams[k].delay[d]) * 80'(r);
       d++;

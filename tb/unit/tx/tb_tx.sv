@@ -240,6 +240,8 @@ module tb_tx;
     e.flags      = flags;
     e.seq        = seq;
     e.stamp      = stamp;
+    e.wire_length = flags[FLAG_KEEP_FCS] || data.size() >= 60 ? WIRE_W'(data.size()) : WIRE_W'(60);
+    e.rewrite    = '0;
     pending[port].push_back(e);
     last_index = ring_count[port]++;
 
