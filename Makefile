@@ -4,7 +4,7 @@ BUILD := build
 TOP   := jcr_top
 SOURCES = $(shell sed -e 's/\#.*//' -e '/^\s*$$/d' flow/units/top.f)
 
-.PHONY: ci test lint pytest unit tb synth pack planted model full pnr docs clean
+.PHONY: ci test lint pytest unit tb synth pack planted model full pnr docs clean unit-size
 
 ci: lint docs pytest unit tb synth pack planted
 
@@ -44,6 +44,10 @@ planted:
 
 model:
 	$(MAKE) -C formal/murphi model
+
+# cell counts of the transmit, scheduler, slip loop and receive units, each synthesized alone
+unit-size:
+	bash flow/unit_size.sh $(BUILD)/unit_size
 
 full: synth
 	bash flow/full.sh $(BUILD)/full
