@@ -215,6 +215,7 @@ module rx_match (
 
   // rule fetch, one rule per two cycles
   logic [10:0] rule_offset;
+  logic [8:0]  rule_second_word;
   logic [7:0]  rule_index, compare_index;
   logic        rule_chain, rule_enable, compare_chain, compare_enable;
   logic        fetch_now, copy_now, compare_now;
@@ -226,6 +227,7 @@ module rx_match (
   always_ff @(posedge clk) begin
     if (fetch_now) begin
       rule_offset <= read_control[10:0];
+      rule_second_word <= read_control[10:2] + 9'd1;
       rule_index  <= read_control[18:11];
       rule_chain  <= read_control[19];
       rule_enable <= read_control[20];
@@ -240,27 +242,21 @@ module rx_match (
   end
 
   // Even cycles read the first word of a window, straight from the rule fetch, and odd
-  // cycles the second. The three stamp words follow the last rule.
+  // cycles the second. The three stamp words follow the last rule. Every address but
+  // the fetched one is counted ahead, so no adder sits in front of the block RAM.
   logic       stamp_reading;
-  logic [1:0] stamp_step;
-  logic [8:0] base_word;
-  logic [1:0] word_step;
+  logic [8:0] stamp_word;
 
   always_ff @(posedge clk or posedge rst_local) begin
-    if (rst_local) begin
-      stamp_reading <= 1'b0;
-      stamp_step    <= '0;
-    end else begin
-      if (armed) stamp_reading <= 1'b0;
-      else if (walking && walk_count == STAMP_READ - 6'd1) stamp_reading <= 1'b1;
-      stamp_step <= stamp_reading ? stamp_step + 1'b1 : 2'd0;
-    end
+    if (rst_local) stamp_reading <= 1'b0;
+    else if (armed) stamp_reading <= 1'b0;
+    else if (walking && walk_count == STAMP_READ - 6'd1) stamp_reading <= 1'b1;
   end
 
-  assign base_word      = stamp_reading ? walk_stamp_offset[10:2]
-                        : walk_count[0] ? rule_offset[10:2] : read_control[10:2];
-  assign word_step      = stamp_reading ? stamp_step : {1'b0, walk_count[0]};
-  assign buffer_address = {walk_half, base_word + {7'd0, word_step}};
+  always_ff @(posedge clk) stamp_word <= stamp_reading ? stamp_word + 9'd1 : walk_stamp_offset[10:2];
+
+  assign buffer_address = {walk_half, stamp_reading ? stamp_word
+                                    : walk_count[0] ? rule_second_word : read_control[10:2]};
 
   // byte alignment, shared by the rule windows and the stamp halves
   logic [31:0] first_word, window, window_q;
