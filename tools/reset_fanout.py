@@ -41,6 +41,18 @@ def plain(name):
     return SUFFIX.sub("", name)
 
 
+def sink_name(name):
+    """A register's name, or None where yosys named it after a net behind logic.
+
+    Such a name leads through LUTs to whatever the register feeds, which may sit in
+    another copy, so it says nothing of where the register belongs.
+    """
+    match = SUFFIX.search(name)
+    if match and match.group(1) not in RESET_PINS:
+        return None
+    return plain(name)
+
+
 def show(unit):
     return unit[0] + (str(list(unit[1])) if unit[1] else "")
 
@@ -127,7 +139,7 @@ def main():
     failures = []
     for bit, cells in sinks.items():
         names = driver_names(bit)
-        named = [plain(c) for c in cells]
+        named = [sink_name(c) for c in cells]
         named = [unit_of(n) for n in named if n is not None]
         foreign, home = min((sum(1 for u in named if not compatible(u, unit_of(n))), n) for n in names)
         nets.append((len(cells), foreign, len(named), names[0], bit))

@@ -88,3 +88,22 @@ def test_empty_netlist_fails(tmp_path):
     result = run(Netlist().write(tmp_path / "empty.json"))
     assert result.returncode == 1
     assert "no flip-flops" in result.stdout
+
+
+def test_register_named_behind_logic_is_not_placed(tmp_path):
+    # yosys can name a register after a net that its output reaches through LUTs,
+    # here a net of another port, which says nothing of where the register is
+    netlist = Netlist()
+    copy = netlist.flip_flop("transmit.g_port[0].port.post_reset", "0")
+    for index in range(28):
+        netlist.flip_flop(f"transmit.g_port[0].port.post_fifo.state[{index}]", copy)
+    for index in range(149):
+        q = netlist.net(f"transmit.g_port[2].port.epoch_step_LUT4_Z_D_LUT4_B_{index}")
+        netlist.cells[f"transmit.g_port[2].port.epoch_step_LUT4_Z_D_TRELLIS_FF_Q_{index}"] = {
+            "type": "TRELLIS_FF",
+            "port_directions": {"CLK": "input", "DI": "input", "LSR": "input", "Q": "output"},
+            "connections": {"CLK": [2], "DI": [3], "LSR": [copy], "Q": [q]},
+        }
+    result = run(netlist.write(tmp_path / "named_behind_logic.json"))
+    assert result.returncode == 0, result.stdout
+    assert "reset_fanout: pass" in result.stdout
