@@ -345,9 +345,11 @@ module tb_sched_top;
     end
   end
 
+  // The scheduler's outputs hold their power-up values until its local reset
+  // copy acts at the first edge, so nothing it sends is taken while rst is high.
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++)
-      ring_accept[p] = ring_wr_valid[p] && model_up[p] && ring_wr_epoch[p] == model_epoch[p];
+      ring_accept[p] = !rst && ring_wr_valid[p] && model_up[p] && ring_wr_epoch[p] == model_epoch[p];
   end
 
   always @(posedge clk) begin
@@ -365,7 +367,7 @@ module tb_sched_top;
         if (writes_forbidden) fail($sformatf("port %0d ring write during flush or after stop", p));
         if (ring_wr_entry[p].sched_time < last_wm[p])
           fail($sformatf("port %0d entry s=%0d below watermark %0d", p, ring_wr_entry[p].sched_time, last_wm[p]));
-      end else if (ring_wr_valid[p]) begin
+      end else if (ring_wr_valid[p] && !rst) begin
         fail($sformatf("port %0d ring write while the link is down or from another epoch", p));
       end
 
@@ -387,10 +389,10 @@ module tb_sched_top;
         fail($sformatf("port %0d ring valid %0d, its decision copy %0d", p, ring_wr_valid[p], dut.ring_sending[p]));
       if (!rst && dut.ring_wr_up[p] && ring_wr_epoch[p] != dut.session_epoch[p])
         fail($sformatf("port %0d ring epoch %0d, session epoch %0d", p, ring_wr_epoch[p], dut.session_epoch[p]));
-      if (wm_valid[p] && wm_value[p] != dut.wm_candidate)
+      if (!rst && wm_valid[p] && wm_value[p] != dut.wm_candidate)
         fail($sformatf("port %0d watermark %0d sent, %0d compared", p, wm_value[p], dut.wm_candidate));
 
-      if (wm_valid[p]) begin
+      if (!rst && wm_valid[p]) begin
         if (wm_value[p] < last_wm[p]) fail($sformatf("port %0d watermark went back", p));
         if (wm_value[p] > now_ns + LOOKAHEAD_NS) fail($sformatf("port %0d watermark beyond now + H", p));
         last_wm[p] <= wm_value[p];
