@@ -18,7 +18,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -W
 # Registers without a reset start from random values, a different set for
 # each seed, so a register that has lost a reset it needs shows up.
 failed=0
-for seed in ${UNIT_SEEDS:-1 2}; do
+for seed in ${UNIT_SEEDS:-1 2 3 6 9}; do
   echo "== power-up seed $seed"
   options="+verilator+rand+reset+2 +verilator+seed+$seed"
   "$out/obj/tb" $options > "$out/run_$seed.log" 2>&1 || true

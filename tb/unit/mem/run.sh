@@ -15,7 +15,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-s
 # Registers without a reset start from random values, a different set for
 # each seed, so a register that has lost a reset it needs shows up.
 failed=0
-for seed in ${UNIT_SEEDS:-1 2}; do
+for seed in ${UNIT_SEEDS:-1 2 3 6 9}; do
   echo "== power-up seed $seed"
   "$out/obj/tb_mem" +verilator+rand+reset+2 +verilator+seed+$seed "$@" > "$out/run_$seed.log" 2>&1 || true
   grep -E "ERROR|PASS|FAIL|done at|registers:|carry:|efficiency" "$out/run_$seed.log" | head -40

@@ -14,7 +14,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-initial uni
 # Registers without a reset start from random values, a different set for
 # each seed, so a register that has lost a reset it needs shows up.
 failed=0
-for seed in ${UNIT_SEEDS:-1 2}; do
+for seed in ${UNIT_SEEDS:-1 2 3 6 9}; do
   options="+verilator+rand+reset+2 +verilator+seed+$seed"
   log=$out/run_$seed.log
   status=0

@@ -16,7 +16,7 @@ fi
 # Registers without a reset start from random values, a different set for
 # each seed, so a register that has lost a reset it needs shows up.
 failed=0
-for seed in ${UNIT_SEEDS:-1 2}; do
+for seed in ${UNIT_SEEDS:-1 2 3 6 9}; do
   echo "== power-up seed $seed"
   "$out/obj/tb" +verilator+rand+reset+2 +verilator+seed+$seed > "$out/run_$seed.log" 2>&1 || true
   tail -12 "$out/run_$seed.log"

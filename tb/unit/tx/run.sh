@@ -20,7 +20,7 @@ verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
 # Registers without a reset start from random values, a different set for
 # each seed, so a register that has lost a reset it needs shows up.
 failed=0
-for seed in ${UNIT_SEEDS:-1 2}; do
+for seed in ${UNIT_SEEDS:-1 2 3 6 9}; do
   echo "== power-up seed $seed"
   "$out/obj/tb_tx" +verilator+rand+reset+2 +verilator+seed+$seed > "$out/run_$seed.log" 2>&1 || true
   grep "ERROR" "$out/run_$seed.log" | head -40 || true
