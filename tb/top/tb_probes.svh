@@ -76,5 +76,23 @@
 `define PROBE_RING_SENT(p)       `PROBE_SCHED.sent[p]
 `define PROBE_RING_FREED(p)      `PROBE_SCHED.freed[p]
 `define PROBE_POST_SEND(p)       tb_top.dut.post_valid[p]
+// Group epochs: each port's count and step, its reports and posts, and the
+// slip loop's report intake and post writes
+`define PROBE_SLIP               tb_top.dut.slip
+`define PROBE_PLAN(p)            `PROBE_TX.planner.g_plan[p].plan
+`define PROBE_EPOCH(p)           `PROBE_PLAN(p).epoch
+`define PROBE_EPOCH_STEP(p)      `PROBE_TX.planner.epoch_step[p]
+`define PROBE_PLAN_RST(p)        `PROBE_PLAN(p).rst_tx_local
+`define PROBE_REPORT_MADE(p)     `PROBE_PLAN(p).leave_q
+`define PROBE_REPORT_NEW(p)      `PROBE_PLAN(p).report_new
+`define PROBE_POST_ARRIVE(p)     `PROBE_PLAN(p).post_pop
+`define PROBE_POST_ARRIVED(p)    `PROBE_PLAN(p).post_tx
+`define PROBE_LOOP_APPLY         (`PROBE_SLIP.last_we)
+`define PROBE_LOOP_REPORT        `PROBE_SLIP.rep_q
+`define PROBE_LOOP_POST_WRITE    (`PROBE_SLIP.slot1_we || (`PROBE_SLIP.slot0_we && !`PROBE_SLIP.last_we))
+`define PROBE_LOOP_POST_PORT     `PROBE_SLIP.work_port
+`define PROBE_LOOP_CLEAR(p)      `PROBE_SLIP.ring_clear[p]
+`define PROBE_LOOP_RST           `PROBE_SLIP.rst_local
+`define PROBE_LOOP_EPOCH(p)      `PROBE_SLIP.report_epoch[p]
 `define PROBE_POSTS_QUEUED(p)    (`PROBE_TX.planner.g_plan[p].plan.post_fifo.wr_ptr - `PROBE_TX.planner.g_plan[p].plan.post_fifo.rd_ptr)
 `endif

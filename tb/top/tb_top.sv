@@ -186,6 +186,26 @@ module tb_top #(
     longint end_ns;
   } wire_t;
 
+`ifndef GATE_NETLIST
+  // group epoch of a report or post, counted without a wrap
+  localparam longint EPOCH_WRAP = 64'(1) << GROUP_EPOCH_W;
+
+  typedef struct {
+    longint                   count;
+    logic [GROUP_EPOCH_W-1:0] bits;
+    real                      made;
+  } epoch_tag_t;
+
+  function automatic string report_key(launch_report_t report);
+    return $sformatf("%0d %0d %0d %0d %0d", report.stream, report.sched_time, report.launch_time, report.dropped,
+                     report.epoch);
+  endfunction
+
+  function automatic string post_key(launch_post_t post);
+    return $sformatf("%0d %0d %0d", post.ring_index, post.posted_time, post.epoch);
+  endfunction
+`endif
+
   stamp_t         launches [NUM_PORTS][$];
   launch_report_t reports  [NUM_PORTS][$];
   longint         departure_seq [NUM_PORTS][$];
@@ -386,6 +406,111 @@ module tb_top #(
             fail($sformatf("port %0d: the scheduler counts %0d ring credits, the ring holds %0d", p, credits,
                            RING_DEPTH));
           credit_errors++;
+        end
+      end
+    end
+
+    // Group epoch wrap. The bench counts this port's epoch steps without a
+    // wrap and tags every report and post with the count of the epoch it
+    // carries, so that a post can be told how many steps old it is when it
+    // reaches the planner. A loop cleared by a reset carries epoch 0, the
+    // count of the last tx reset.
+    longint     epoch_count = 0, epoch_base = 0;
+    bit         epoch_in_reset = 1'b0;
+    int         epoch_errors = 0;
+    epoch_tag_t report_tags [string];
+    epoch_tag_t post_tags [string][$];
+    epoch_tag_t loop_tag = '{count: 0, bits: '0, made: 0.0};
+    epoch_tag_t post_pending = '{count: 0, bits: '0, made: 0.0};
+    longint     epoch_lag_max = 0, epoch_lag_reported_max = 0;
+    real        report_wait_max = 0.0, post_wait_max = 0.0;
+    int         reports_traced = 0, posts_traced = 0;
+
+    function automatic void epoch_error(string text);
+      if (epoch_errors++ == 0) fail($sformatf("port %0d: %s", p, text));
+    endfunction
+
+    // A post that reaches the planner after the port has reported in its
+    // epoch must be fewer than EPOCH_WRAP steps old, because the planner
+    // compares only the low bits of the count and would take it as current.
+    always @(posedge `PROBE_CLK_TX) begin
+      if (`PROBE_PLAN_RST(p)) begin
+        if (!epoch_in_reset) begin
+          epoch_count++;
+          epoch_base = epoch_count;
+        end
+        epoch_in_reset = 1'b1;
+      end else begin
+        epoch_in_reset = 1'b0;
+        if (GROUP_EPOCH_W'(epoch_count - epoch_base) != `PROBE_EPOCH(p))
+          epoch_error($sformatf("group epoch %0d, the bench counts %0d steps since the tx reset", `PROBE_EPOCH(p),
+                                epoch_count - epoch_base));
+
+        if (`PROBE_REPORT_MADE(p)) begin
+          launch_report_t report;
+          report = `PROBE_REPORT_NEW(p);
+          report_tags[report_key(report)] = '{count: epoch_count, bits: report.epoch, made: $realtime};
+        end
+
+        if (`PROBE_POST_ARRIVE(p)) begin
+          launch_post_t post;
+          string        key;
+          post = `PROBE_POST_ARRIVED(p);
+          key  = post_key(post);
+          if (!post_tags.exists(key) || post_tags[key].size() == 0) begin
+            epoch_error($sformatf("post for ring index %0d reached the planner untraced", post.ring_index));
+          end else begin
+            epoch_tag_t tag;
+            longint     lag;
+            tag = post_tags[key].pop_front();
+            lag = epoch_count - tag.count;
+            posts_traced++;
+            if (lag > epoch_lag_max) epoch_lag_max = lag;
+            if ($realtime - tag.made > post_wait_max) post_wait_max = $realtime - tag.made;
+            if (`PROBE_EPOCH_REPORTED(p)) begin
+              if (lag > epoch_lag_reported_max) epoch_lag_reported_max = lag;
+              if (lag >= EPOCH_WRAP)
+                fail($sformatf("port %0d: post for ring index %0d reached the planner %0d epoch steps old, after the port had reported in its epoch%s",
+                               p, post.ring_index, lag, post.epoch == `PROBE_EPOCH(p) ? ", and was taken as current" : ""));
+            end
+          end
+        end
+
+        if (`PROBE_EPOCH_STEP(p)) epoch_count++;
+      end
+    end
+
+    always @(posedge `PROBE_CLK_SCHED) begin
+      launch_report_t report;
+      report = `PROBE_LOOP_REPORT;
+      if (`PROBE_LOOP_EPOCH(p) != loop_tag.bits && !`PROBE_LOOP_RST)
+        epoch_error($sformatf("slip loop holds epoch %0d, the bench traced %0d", `PROBE_LOOP_EPOCH(p), loop_tag.bits));
+
+      if (`PROBE_LOOP_POST_WRITE && int'(`PROBE_LOOP_POST_PORT) == p)
+        post_pending = '{count: loop_tag.count, bits: loop_tag.bits, made: $realtime};
+
+      if (post_taken) begin
+        launch_post_t post;
+        post = launch_post_t'(`PROBE_POST(p));
+        if (post.epoch != post_pending.bits)
+          epoch_error($sformatf("post for ring index %0d carries epoch %0d, the bench traced %0d", post.ring_index,
+                                post.epoch, post_pending.bits));
+        post_tags[post_key(post)].push_back(post_pending);
+      end
+
+      if (`PROBE_LOOP_RST || `PROBE_LOOP_CLEAR(p)) begin
+        loop_tag = '{count: epoch_base, bits: '0, made: $realtime};
+      end else if (`PROBE_LOOP_APPLY && int'(report.port) == p) begin
+        string key;
+        key = report_key(report);
+        if (!report_tags.exists(key)) begin
+          epoch_error($sformatf("report of stream %0d launched at %0d reached the loop untraced", report.stream,
+                                report.launch_time));
+        end else begin
+          loop_tag = report_tags[key];
+          reports_traced++;
+          if ($realtime - loop_tag.made > report_wait_max) report_wait_max = $realtime - loop_tag.made;
+          report_tags.delete(key);
         end
       end
     end
@@ -627,6 +752,10 @@ module tb_top #(
       end
       if (launches[p].size() != sent_index)
         fail($sformatf("port %0d: %0d launch pulses, %0d reports of sent frames", p, launches[p].size(), sent_index));
+`ifndef GATE_NETLIST
+      $display("tb: port %0d: %0d reports and %0d posts traced, posts at most %0d epoch steps old on arrival (%0d after a report of the epoch), reports in the loop within %0.0f ns, posts in the planner within %0.0f ns",
+               p, reports_traced, posts_traced, epoch_lag_max, epoch_lag_reported_max, report_wait_max, post_wait_max);
+`endif
       if (phy.looped != 0) $display("tb: port %0d looped %0d frames back", p, phy.looped);
       if (phy.sent.size() != sent_index)
         fail($sformatf("port %0d: %0d frames on the pins, %0d launches", p, phy.sent.size(), sent_index));
@@ -1123,6 +1252,10 @@ module tb_top #(
 
   task automatic finish_run();
     int fd, total;
+`ifndef GATE_NETLIST
+    longint epoch_lag_max [NUM_PORTS], epoch_lag_reported_max [NUM_PORTS];
+    longint report_wait_max [NUM_PORTS], post_wait_max [NUM_PORTS];
+`endif
     -> collect;
     wait (collected == NUM_PORTS && rx_collected == NUM_PORTS);
     fd = $fopen({folder, "/observed.jsonl"}, "w");
@@ -1153,6 +1286,14 @@ module tb_top #(
     $fdisplay(fd, "errors %0d", total);
     $fdisplay(fd, "simulated_ns %0d", longint'($realtime));
 `ifndef GATE_NETLIST
+    epoch_lag_max          = '{g_phy[0].epoch_lag_max, g_phy[1].epoch_lag_max, g_phy[2].epoch_lag_max,
+                               g_phy[3].epoch_lag_max};
+    epoch_lag_reported_max = '{g_phy[0].epoch_lag_reported_max, g_phy[1].epoch_lag_reported_max,
+                               g_phy[2].epoch_lag_reported_max, g_phy[3].epoch_lag_reported_max};
+    report_wait_max        = '{longint'(g_phy[0].report_wait_max), longint'(g_phy[1].report_wait_max),
+                               longint'(g_phy[2].report_wait_max), longint'(g_phy[3].report_wait_max)};
+    post_wait_max          = '{longint'(g_phy[0].post_wait_max), longint'(g_phy[1].post_wait_max),
+                               longint'(g_phy[2].post_wait_max), longint'(g_phy[3].post_wait_max)};
     $fdisplay(fd, "ring_level_max_0 %0d", g_phy[0].ring_level_max);
     $fdisplay(fd, "ring_level_max_1 %0d", g_phy[1].ring_level_max);
     $fdisplay(fd, "ring_level_max_2 %0d", g_phy[2].ring_level_max);
@@ -1161,6 +1302,12 @@ module tb_top #(
     $fdisplay(fd, "credit_max_1 %0d", g_phy[1].credit_max);
     $fdisplay(fd, "credit_max_2 %0d", g_phy[2].credit_max);
     $fdisplay(fd, "credit_max_3 %0d", g_phy[3].credit_max);
+    foreach (epoch_lag_max[p]) begin
+      $fdisplay(fd, "epoch_lag_max_%0d %0d", p, epoch_lag_max[p]);
+      $fdisplay(fd, "epoch_lag_reported_max_%0d %0d", p, epoch_lag_reported_max[p]);
+      $fdisplay(fd, "report_wait_max_ns_%0d %0d", p, report_wait_max[p]);
+      $fdisplay(fd, "post_wait_max_ns_%0d %0d", p, post_wait_max[p]);
+    end
 `endif
     $fclose(fd);
     fd = $fopen({folder, "/sdram_words.txt"}, "w");

@@ -49,6 +49,7 @@ is then run with them and with the go time that the scheduler used.
 | Launch report | `tb_top.sv` | reported launch time not the time base of the pulse plus the 7-cycle decision lead |
 | Ring credits | `tb_top.sv` | the scheduler's credits for a ring, 512 less the entries sent in the session and not yet freed, outside 0 to 512 in any sched cycle of a session |
 | Posted time | `tools/scenario_check.py` | a posted launch time later than the model's launch time of its departure |
+| Group epoch wrap | `tb_top.sv` | a post reaching the planner 32 or more group epoch steps after the report whose epoch it carries, while the port has reported in its epoch; a report or post that the bench could not trace, or an epoch register that differs from the bench's count (RTL build only, see the launch protocol's "Wrap check") |
 | Pause response | `tb_top.sv` | a pause taking effect later than 64 byte times after the pause frame, unless at the end of the frame on the wire |
 | Wire format | `rgmii_phy.sv` | preamble, TX_ER, odd nibbles, gaps below 12 byte times, frames slower than the byte rate |
 | SDRAM protocol | `sdram_model.sv` | timing, initialisation, refresh rate, setup and hold, unexpected commands |
