@@ -35,14 +35,20 @@ verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal --x-initial uniq
   tb/unit/host/reset_tb.sv > "$out/reset_build.log" 2>&1 || { tail -20 "$out/reset_build.log"; exit 1; }
 
 # Registers without a reset start from random values, a different set for
-# each seed, so a register that has lost a reset it needs shows up.
-failed=0
-for seed in ${UNIT_SEEDS:-1 2 3 6 9}; do
-  echo "== power-up seed $seed"
+# each seed, so a register that has lost a reset it needs shows up. The seeds
+# run side by side, and their logs are read in order once all have ended.
+seeds=${UNIT_SEEDS:-1 2 3 6 9}
+for seed in $seeds; do
   options="+verilator+rand+reset+2 +verilator+seed+$seed"
-  "$out/host_obj/host_tb" $options > "$out/host_run_$seed.log" 2>&1 || true
+  { "$out/host_obj/host_tb" $options > "$out/host_run_$seed.log" 2>&1 || true
+    "$out/reset_obj/reset_tb" $options > "$out/reset_run_$seed.log" 2>&1 || true; } &
+done
+wait
+
+failed=0
+for seed in $seeds; do
+  echo "== power-up seed $seed"
   grep -E "PASS|FAIL" "$out/host_run_$seed.log" | head -20 || true
-  "$out/reset_obj/reset_tb" $options > "$out/reset_run_$seed.log" 2>&1 || true
   grep -E "PASS|FAIL" "$out/reset_run_$seed.log" | head -20 || true
   grep -q "^PASS host_tb" "$out/host_run_$seed.log" || failed=1
   grep -q "^PASS reset_tb" "$out/reset_run_$seed.log" || failed=1

@@ -12,13 +12,20 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-initial uni
   || { tail -30 "$out/build.log"; exit 1; }
 
 # Registers without a reset start from random values, a different set for
-# each seed, so a register that has lost a reset it needs shows up.
+# each seed, so a register that has lost a reset it needs shows up. The seeds
+# run side by side, and their logs are read in order once all have ended.
+seeds=${UNIT_SEEDS:-1 2 3 6 9}
+for seed in $seeds; do
+  { status=0
+    timeout 600 "$out/obj/tb_rx" +verilator+rand+reset+2 +verilator+seed+$seed > "$out/run_$seed.log" 2>&1 || status=$?
+    echo $status > "$out/status_$seed"; } &
+done
+wait
+
 failed=0
-for seed in ${UNIT_SEEDS:-1 2 3 6 9}; do
-  options="+verilator+rand+reset+2 +verilator+seed+$seed"
+for seed in $seeds; do
   log=$out/run_$seed.log
-  status=0
-  timeout 600 "$out/obj/tb_rx" $options > "$log" 2>&1 || status=$?
+  status=$(cat "$out/status_$seed")
   echo "== power-up seed $seed"
   grep -E "^FAIL" "$log" | head -40 || true
   grep -E "frames sent|^tb_rx:" "$log" || true

@@ -14,11 +14,17 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 1 --x-initia
 fi
 
 # Registers without a reset start from random values, a different set for
-# each seed, so a register that has lost a reset it needs shows up.
+# each seed, so a register that has lost a reset it needs shows up. The seeds
+# run side by side, and their logs are read in order once all have ended.
+seeds=${UNIT_SEEDS:-1 2 3 6 9}
+for seed in $seeds; do
+  "$out/obj/tb" +verilator+rand+reset+2 +verilator+seed+$seed > "$out/run_$seed.log" 2>&1 &
+done
+wait
+
 failed=0
-for seed in ${UNIT_SEEDS:-1 2 3 6 9}; do
+for seed in $seeds; do
   echo "== power-up seed $seed"
-  "$out/obj/tb" +verilator+rand+reset+2 +verilator+seed+$seed > "$out/run_$seed.log" 2>&1 || true
   tail -12 "$out/run_$seed.log"
   grep -q "tb_slip_loop: PASS" "$out/run_$seed.log" || failed=1
 done

@@ -18,11 +18,17 @@ verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
   || { tail -30 "$out/build.log"; exit 1; }
 
 # Registers without a reset start from random values, a different set for
-# each seed, so a register that has lost a reset it needs shows up.
+# each seed, so a register that has lost a reset it needs shows up. The seeds
+# run side by side, and their logs are read in order once all have ended.
+seeds=${UNIT_SEEDS:-1 2 3 6 9}
+for seed in $seeds; do
+  "$out/obj/tb_tx" +verilator+rand+reset+2 +verilator+seed+$seed > "$out/run_$seed.log" 2>&1 &
+done
+wait
+
 failed=0
-for seed in ${UNIT_SEEDS:-1 2 3 6 9}; do
+for seed in $seeds; do
   echo "== power-up seed $seed"
-  "$out/obj/tb_tx" +verilator+rand+reset+2 +verilator+seed+$seed > "$out/run_$seed.log" 2>&1 || true
   grep "ERROR" "$out/run_$seed.log" | head -40 || true
   grep -E "^line requests|^decision times|^PASS|^FAIL" "$out/run_$seed.log" || true
   grep -q "^PASS" "$out/run_$seed.log" || failed=1
