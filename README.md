@@ -11,6 +11,8 @@ back. The design is described in `doc/specification.rst`, its ports and register
 
 The test command is `make ci`, which `.ci/run` calls after installing pytest and docutils. It
 takes about 20 minutes on this 15-core machine, from a fresh clone (19 minutes on commit 53f35d3).
+The unit testbenches run five power-up seeds side by side, and `make unit` with the builds in
+place took 168 s on four cores, against 164 s for the two sequential seeds before (4e80d44).
 
 | Target | What it runs |
 |---|---|
@@ -58,9 +60,9 @@ tool.
 | Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 427 pytest tests (model, image builder, scenario checks and flow tools) on head |
 | Murphi models of the launch-order protocol | pass, under 5 minutes each | met: arbiter models 45 s and 24 s, launch planner models 68 s and 78 s, 10 of 10 planted variants caught (`runs/murphi.md`) |
 | Lint of the whole design | clean | met |
-| Unit testbenches (common, host, mem, planner time copy, rx, sched, slip, tx) | pass | met, each from random power-up values on seeds 1 and 2 (081fc3a, and cebe7bc before it; the rx testbench again on ffecef5); the tx testbench also passed on seeds 3, 6 and 9 on ceaf885, before the reset copies |
+| Unit testbenches (common, host, mem, planner time copy, rx, sched, slip, tx) | pass | met, each from random power-up values on seeds 1, 2, 3, 6 and 9, run side by side (4e80d44, RTL of 9b85775); `tb_sched_top` failed on seeds 3 and 6 until its monitors stopped taking outputs while its reset is applied (known issue 15) |
 | Top-level `smoke` against the model, in CI | pass | met |
-| All top-level scenarios but the full-length ones | pass | met: 77 of 77 (76 and smoke) pass on ffecef5, eleven of them new since the release; `tests/known_misses.tsv` lists none. On the release RTL 66 of 66 passed (a2fc522) and `rx_ctrl_sticky`, written after it, fails (known issue 38) |
+| All top-level scenarios but the full-length ones | pass | not met: 77 of 78 pass with the group epoch wrap check on 2390139 (RTL of 9b85775), and `epoch_wrap_idle_port`, new, fails it as the one listed miss in `tests/known_misses.tsv` (known issue 4). 77 of 77 passed on ffecef5 before. On the release RTL 66 of 66 passed (a2fc522) and `rx_ctrl_sticky`, written after it, fails (known issue 38) |
 | Receive side at the top level | against the model, every counter read | met: `rx_classes_1000`, `rx_classes_100`, `rx_rules`, `rx_latency` and `rx_back_to_back` (four ports of back-to-back 64-byte frames for 1.008 ms, no count, rule hit or bin lost) pass (`runs/2026-12-22-receive-scenarios.md`) |
 | Closure review cases C1 to C5 and the planner's counterexamples | scenarios on the design | 8 `review_*` and 8 `planner_*` scenarios, all pass on 566f34b and on ffecef5 (`planner_rejoin_stale_post` is new). Each planner scenario's check was seen to fail on a planted copy of the RTL (`doc/launch_protocol.rst`). C5 from the release's `make full`: clk_sched 113.39 and 110.01 MHz against 85.01 on seeds 1 and 4, which meet every clock, ring RAM writes 5.18 to 6.75 ns against 11.76 on seed 1; seeds 2 and 3 did not finish routing, and their single runs on the same netlist met clk_sched at 102.80 and 113.95 MHz (`runs/release-1.0.md`) |
 | Full-length rate runs | line rate, frame for frame | not met on the release: the six short runs match frame for frame on c71d661 (`rate_64_4port` 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port` and `rate_69_4port_one_bank` 5.62 M, `rate_aligned_sets` 5.95 M, `rate_1024_streams_one_port` 1.42 M), and `rate_quarter_second_69` reached its four-hour limit before it ended (known issue 24). It matched frame for frame on ad8d8d5 in 3 h 35 min, f3cbefe in 3 h 2 min and 2ab0bc6 (1,404,496 departures, 5.62 M a second, 269.7 MB/s per channel; `runs/2026-12-23-release-steps.md`), all on earlier RTL |
@@ -117,10 +119,16 @@ tool.
    dropping state, a restart, and a pause request that can end or shorten a pause, and the slip
    loop learns it from each port's launch reports. A post is used only if it carries its port's
    epoch and the port has reported since the last step, so after each group event a port's posts
-   are ignored, and its held posts dropped, until its next leave. The 32-step wrap is excluded by a
-   timing argument only (about 2.6 us of report and post latency against at least 4.6 us for 32
-   pause frames on four ports), which no model checks, and the Murphi pipeline model tags posts
-   with the current epoch rather than the last report's. Our slip loop never posts a pause bound,
+   are ignored, and its held posts dropped, until its next leave. The 32-step wrap is not
+   excluded. The timing argument (about 2.6 us of report and post latency against at least 4.6 us
+   for 32 pause frames on four ports) bounds only the steps after a port's latest leave, and
+   `epoch_wrap_idle_port` shows a port that stayed idle while its group stepped 32 times take a
+   post made just before its next leave, 32 steps old, as current (listed miss; its bound was
+   still right, so no frame left late). The top-level bench checks the wrap in every scenario of
+   the RTL build (`doc/launch_protocol.rst`, "Wrap check"); all 77 others pass it. A fix needs a
+   post to say which report it was made after, not only that report's epoch. No model checks the
+   wrap, and the Murphi pipeline model tags posts with the current epoch rather than the last
+   report's. Our slip loop never posts a pause bound,
    so the zero-quanta cases are reached only through the `stale_post` hook, which marks the port's
    epoch as reported when it injects. The tx unit testbench no longer exercises the two-leave skip
    after a dropped entry on its own, because the epoch now ignores those posts first, and no test
@@ -197,9 +205,12 @@ tool.
     transmit clock stops while the reset lasts.
 15. Power-up values in simulation: a registered reset copy that powers up high gives the simulator
     no reset edge, so registers without a reset could take values from the first cycle's unreset
-    inputs. The planner now counts a leave into its seen-stream set only outside a restart, and the
-    tx unit testbench passes on power-up seeds 1, 2, 3, 6 and 9 (ceaf885), where seeds 3 and 6
-    failed before. Other units were run on seeds 1 and 2 only.
+    inputs. The planner now counts a leave into its seen-stream set only outside a restart
+    (ceaf885). Every unit testbench runs power-up seeds 1, 2, 3, 6 and 9 and passes on all five
+    (4e80d44). `tb_sched_top` failed on seeds 3 and 6 because its monitors took the scheduler's
+    ring write and watermark at the first clock edge, before the reset copy had acted, and no RTL
+    change was needed. The seeds randomise only registers that the RTL neither resets nor
+    initialises, and the top-level bench does not randomise power-up values at all.
 16. The netlist smoke run covers `smoke` only, as a zero-delay simulation; the launch reports'
     stream and length bits do not survive synthesis, so the netlist build takes them from the ring
     entries. The time base `transmit.tick` loses its driver on 60 of 61 bits in mapping, so
