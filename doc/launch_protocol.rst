@@ -544,7 +544,9 @@ of 0 belongs. A post that reaches the planner while the port has reported in
 its epoch must be fewer than 32 steps old, or the run fails. The testbench also
 fails the run if its counts disagree with the epoch registers of the port or
 the loop in any cycle, or if a report or post reaches the loop or the planner
-without a tag, so the check cannot go quiet. For each port it prints the oldest
+without a tag, so the check cannot go quiet. A copy of the loop that never
+takes a report's epoch fails ``smoke`` this way at the first report, although
+every departure still matches the model. For each port it prints the oldest
 post on arrival and the longest times from a leave to the loop and from a post
 write to the planner. The planner's and the loop's epoch registers do not
 survive synthesis, so the netlist build leaves the check out.

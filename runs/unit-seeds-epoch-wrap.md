@@ -73,6 +73,15 @@ wrap is reachable. The posts' bounds were right here and every departure matches
 The scenario is listed in `tests/known_misses.tsv`. A first form with 40 pause frames per
 gap and a wider sweep failed the same way on four posts, 40 steps old and not taken.
 
+The tracing was checked on a copy of the RTL whose slip loop never takes a report's epoch
+(`report_epoch` stays 0). `smoke` then fails at the first report of each port, while every
+other check passes:
+
+```
+tb: ERROR at 405.558 us: port 0: slip loop holds epoch 0, the bench traced 1
+compared 119 observed with 119 expected departures, 0 mismatches, 0 order violations
+```
+
 Not checked: the netlist build, where the epoch registers do not survive synthesis; the
 full-length `rate_*` scenarios; a case in which a wrapped post holds a frame late, which
 needs a post made from a peer's stale state.
