@@ -12,7 +12,8 @@ back. The design is described in `doc/specification.rst`, its ports and register
 The test command is `make ci`, which `.ci/run` calls after installing pytest and docutils. It
 takes about 20 minutes on this 15-core machine, from a fresh clone (19 minutes on commit 53f35d3).
 The unit testbenches run five power-up seeds side by side, and `make unit` with the builds in
-place took 168 s on four cores, against 164 s for the two sequential seeds before (4e80d44).
+place took 168 s on four cores, against 164 s for the two sequential seeds before, and
+`make planted` 529 s on three cores against 480 s (4e80d44).
 
 | Target | What it runs |
 |---|---|

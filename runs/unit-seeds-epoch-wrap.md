@@ -38,6 +38,10 @@ machine shared with other jobs:
 | 4e80d44, side by side | 1, 2, 3, 6, 9 | 4 (`taskset`) | 168 s |
 | 4e80d44, side by side | 1, 2 | 4 (`taskset`) | 90 s |
 
+`make planted`, whose unit rows run the rx, sched and host testbenches in copies of the tree,
+took 480 s with the scripts of 8dcfaf0 and 529 s with those of 4e80d44, both on three cores
+(`taskset`), and caught 4 of 4 both times.
+
 One seed of each testbench took 36 s of simulation in all (slip 15 s, mem 8.3 s, tx 5.5 s),
 so three more seeds one after another would add about 110 to 150 s. A planner copy built
 with its time copies off by one still fails every seed with the new script. `make ci` as a
