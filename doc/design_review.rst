@@ -258,8 +258,9 @@ commit named in the README.
        the zero-quanta case passes. With the group epoch on posts and reports
        both first frames of the stale-post scenarios leave at 420,176, and
        ``planner_rejoin_stale_post`` covers a post held across a peer's drop
-       and rejoin. Open: the 5-bit epoch wraps, and ``epoch_wrap_idle_port``
-       shows a post 32 steps old taken as current (listed miss).
+       and rejoin. The 5-bit epoch advances once between two leaves of a
+       port, so ``epoch_wrap_idle_port``, where a post 32 steps old was taken
+       as current, passes, and the wrap check runs in every scenario.
    * - C2
      - The MACs' copies of the time base drift from the planner's. A copy
        registered through three stages reads 3 cycles late, so a frame named

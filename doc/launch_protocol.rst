@@ -500,48 +500,49 @@ cycle in which that pause releases it, and both first frames leave together at
 420,176.
 
 The count wraps at 32. A post held in a slot never meets a wrap, because every
-step empties the slots. A post in flight is compared as it arrives, and it is
-taken wrongly when the port has stepped a multiple of 32 times since the report
-whose epoch it carries and has left again after the last of those steps. The
-loop writes into a post the epoch of the last report it has taken for the
-port, so such a post was made before the loop took the report of the port's
-latest leave, and it reached the planner after that leave.
+step empties the slots. A post in flight is compared as it arrives, and it would
+be taken wrongly if the port's count had advanced a multiple of 32 times since
+the report whose epoch it carries. A port that has nothing to send for a while
+can see any number of group events between two of its leaves, so the count
+advances only at the first step after each leave of the port, or at a step in
+the cycle of a leave. Later steps before the next leave need no advance,
+because every post is stale already and none can carry the new epoch until the
+leave reports it. The epochs of two consecutive reports of a port are then at
+most one apart.
 
-The loop takes one report every 5 sched cycles when they queue, so the 36
-reports that the tx side can hold (4 in each port's copy, 4 in the collecting
-queue and 16 in the crossing FIFO) reach it within about 2.3 us, one post
-included, and a post takes about 0.3 us to arrive. Of the step events, pause
-frames come fastest, and back to back on all four ports of a group (576 ns
-each) 32 of them take at least 4.6 us. Link changes, flushes and the ends of
-dropping states are microseconds apart. This bounds the time from the port's
-latest leave to the post's arrival, and with it the steps in that time, but not
-the steps between that leave and the one before it. A port that has nothing to
-send for a while can see any number of steps between two of its leaves, and the
-loop holds the epoch of the earlier leave until the report of the later one
-arrives. So the wrap is not excluded.
+The loop writes into a post the epoch of the last report it has taken for the
+port. A post is therefore at most as many advances old as the port has made
+leaves since that report, which are the reports still on their way to the loop
+and a leave while the post crosses. A port's reports wait in its own copy (4),
+the collecting queue (4), the crossing FIFO (16) and the loop's intake register
+(1), 25 in all, and a post crosses in about 52 ns, less than the 672 ns of the
+shortest frame, so a post is at most 26 advances old and the wrap cannot be
+reached.
 
-``epoch_wrap_idle_port`` shows the case. Port 0 sends one 60-byte frame about
-every 100 us, and between two of its frames port 1, in its group, takes 32
-pause frames of zero quanta, which step the epoch 32 times in 18.4 us. The loop
-posts port 0's next entry when the scheduler writes it, one lookahead before
-its s, and the gaps are swept so that this happens at different points around
-the leave of the frame before. For five of the 25 gaps (ring indexes 9 to 13)
-the post is made shortly before that leave. It carries the epoch of the leave
-before, 32 steps old, reaches the planner after the leave and is taken as
-current. Its bound is still right there, because port 1 sends nothing, so no
-frame leaves late. A post made from a peer's stale state could hold its frame
-past the rule in the same way.
+``epoch_wrap_idle_port`` is the case that showed the wrap while every step
+advanced the count. Port 0 sends one 60-byte frame about every 100 us, and
+between two of its frames port 1, in its group, takes 32 pause frames of zero
+quanta, which step the epoch 32 times in 18.4 us. The loop posts port 0's next
+entry when the scheduler writes it, one lookahead before its s, and the gaps
+are swept so that this happens at different points around the leave of the
+frame before. For five of the 25 gaps (ring indexes 9 to 13) the post was made
+shortly before that leave, carried the epoch of the leave before, 32 steps
+old, reached the planner after the leave and was taken as current. Its bound
+was still right, because port 1 sends nothing, but a post made from a peer's
+stale state could have held its frame past the rule in the same way. With the
+count advancing once between leaves the scenario passes, and its posts arrive
+at most one advance old.
 
 Wrap check
 ~~~~~~~~~~
 
 Every top-level scenario checks the wrap in ``tb/top/tb_top.sv``. The
-testbench counts each port's epoch steps without a wrap and tags each report
+testbench counts each port's epoch advances without a wrap and tags each report
 with the count at its leave. When the loop takes a report, its tag goes with
 every later post of that port, and after a reset or a ring clear the loop's
 posts carry the count of the port's last tx reset, which is where their epoch
 of 0 belongs. A post that reaches the planner while the port has reported in
-its epoch must be fewer than 32 steps old, or the run fails. The testbench also
+its epoch must be fewer than 32 advances old, or the run fails. The testbench also
 fails the run if its counts disagree with the epoch registers of the port or
 the loop in any cycle, or if a report or post reaches the loop or the planner
 without a tag, so the check cannot go quiet. A copy of the loop that never

@@ -592,8 +592,8 @@ testbench asserts. The loop can speed up the decision but not delay a frame.
 Each post carries the group epoch of its port's last launch report, and the
 planner ignores a post once the epoch has stepped, which it does on every
 event that can bring a launch earlier than the loop assumed. The epoch has 5
-bits, so a post made 32 steps back can be taken again (see "Wrap check" in
-:doc:`launch_protocol`).
+bits and advances only once between two leaves of its port, so no post in
+flight can be 32 advances old (see :doc:`launch_protocol`).
 
 The loop also keeps each port's slip statistics (SLIP_MAX, SLIP_SUM, SLIP_COUNT
 and a 16-bin histogram). With q = floor(slip / 8), bin 0 counts q = 0, bin b

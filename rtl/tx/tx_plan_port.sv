@@ -514,8 +514,14 @@ module tx_plan_port
   // Our group epoch, and whether a report of ours has carried it. A post can
   // only carry the epoch of one of our reports, so none is current after a
   // step until our next leave reports the new epoch.
+  // The count advances only once between two of our leaves. Further steps
+  // find every post stale already, and skipping them keeps the epochs of two
+  // consecutive reports at most one apart, so the 5-bit count cannot wrap onto
+  // the epoch of a report that the loop still holds however long we stay idle.
   logic [GROUP_EPOCH_W-1:0] epoch;
-  logic                     epoch_reported, epoch_stepped;
+  logic                     epoch_reported, epoch_stepped, epoch_advance;
+
+  assign epoch_advance = epoch_step && (epoch_reported || leave_q);
 
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) begin
@@ -524,12 +530,9 @@ module tx_plan_port
       epoch_stepped  <= 1'b0;
     end else begin
       epoch_stepped <= epoch_step;
-      if (epoch_step) begin
-        epoch          <= epoch + 1'b1;
-        epoch_reported <= 1'b0;
-      end else if (leave_q) begin
-        epoch_reported <= 1'b1;
-      end
+      if (epoch_advance) epoch <= epoch + 1'b1;
+      if (epoch_step)    epoch_reported <= 1'b0;
+      else if (leave_q)  epoch_reported <= 1'b1;
     end
   end
 

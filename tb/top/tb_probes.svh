@@ -81,7 +81,7 @@
 `define PROBE_SLIP               tb_top.dut.slip
 `define PROBE_PLAN(p)            `PROBE_TX.planner.g_plan[p].plan
 `define PROBE_EPOCH(p)           `PROBE_PLAN(p).epoch
-`define PROBE_EPOCH_STEP(p)      `PROBE_TX.planner.epoch_step[p]
+`define PROBE_EPOCH_STEP(p)      `PROBE_PLAN(p).epoch_advance
 `define PROBE_PLAN_RST(p)        `PROBE_PLAN(p).rst_tx_local
 `define PROBE_REPORT_MADE(p)     `PROBE_PLAN(p).leave_q
 `define PROBE_REPORT_NEW(p)      `PROBE_PLAN(p).report_new
