@@ -68,17 +68,22 @@ module sched_top
   localparam logic [1:0] SLOT_FULL    = 2'd2;
   localparam logic [1:0] SLOT_USED    = 2'd3;
 
+  // The rewrite choice takes spare bits of two table words, so the table keeps
+  // its 10 and 7 block RAMs. The profile sits in the configuration word, where a
+  // stored loops-nonzero flag gave up its bit, and the VLAN mode in the state
+  // word, which every CTRL write also writes.
   typedef struct packed {
     logic [1:0]              port;
     logic [1:0]              csum_kind;
     logic [DESC_ADDR_W-1:0]  first_desc;
     logic [31:0]             loops;
-    logic                    finite;     // loops != 0, kept beside it for the pop decision
     logic [FRAC_W-1:0]       start_frac;
     logic [TIME_W-1:0]       start;
     logic [OFFSET_W-1:0]     seq_offset;
     logic [OFFSET_W-1:0]     time_offset;
     logic [OFFSET_W-1:0]     ip_offset;
+    logic                    profile_valid;
+    logic [PROFILE_W-1:0]    profile;
   } stream_cfg_t;
 
   typedef struct packed {
@@ -98,6 +103,7 @@ module sched_top
     logic                    last_loop;  // loops_left == 1
     logic                    go_parity;  // arm_parity when armed
     logic                    cur;
+    vlan_mode_e              vlan_mode;
     slot_t [1:0]             slot;
   } stream_dyn_t;
 
@@ -134,10 +140,10 @@ module sched_top
   // group of about a hundred takes its enable from its own one-hot ring, so that no
   // single net spans the unit. Keep sits on the always block because synthesis
   // merges equal registers otherwise.
-  localparam int RINGS = 10;
+  localparam int RINGS = 11;
   logic [3:0] slot_ring [RINGS];
   logic       end_decide, end_decide_low, end_decide_high, end_rate_base, end_rate_delay, end_event;
-  logic       load_cfg_low, load_cfg_high, load_dyn_low, load_dyn_high, load_cond, load_cond_count;
+  logic       load_cfg_low, load_cfg_high, load_dyn_low, load_dyn_high, load_cond, load_cond_count, load_wire;
 
   (* keep *)
   always_ff @(posedge clk or posedge rst_local) begin
@@ -151,6 +157,7 @@ module sched_top
   assign load_dyn_high   = slot_ring[3][1];
   assign load_cond       = slot_ring[4][2];
   assign load_cond_count = slot_ring[5][2];
+  assign load_wire       = slot_ring[10][2];
   assign end_decide      = slot_ring[6][3];
   assign end_decide_low  = slot_ring[7][3];
   assign end_decide_high = slot_ring[8][3];
@@ -304,6 +311,10 @@ module sched_top
     if (load_dyn_low) cur_for_ring <= dyn_rd.cur;
 
   assign start_late = cfg_q.start < go_limit;
+
+  logic loops_finite;
+
+  assign loops_finite = cfg_q.loops != '0;
 
   // heap
 
@@ -488,15 +499,18 @@ module sched_top
     end
   end
 
-  // A go write and a nonzero loop count are decoded as the access arrives, to keep
-  // wide compares out of the go path and the table write.
-  logic go_write, req_nonzero;
+  // A go write and a CTRL value that the image format forbids are decoded as the
+  // access arrives, to keep wide compares out of the go path and the decision.
+  // IMAGE_FORMAT cannot change before the access is answered.
+  logic go_write, rewrite_refused;
+  logic [7:0] image_format;
 
   always_ff @(posedge clk) begin
     if (reg_state == REG_IDLE && reg_arrived) begin
-      req_q       <= reg_landed;
-      go_write    <= reg_landed.write && reg_landed.addr == 20'h10000 && reg_landed.wdata[0] && !reg_landed.wdata[1];
-      req_nonzero <= reg_landed.wdata != '0;
+      req_q           <= reg_landed;
+      go_write        <= reg_landed.write && reg_landed.addr == 20'h10000 && reg_landed.wdata[0] && !reg_landed.wdata[1];
+      rewrite_refused <= &reg_landed.wdata[13:12]
+                         || (image_format[7:1] == '0 && (reg_landed.wdata[23] || |reg_landed.wdata[13:12]));
     end
   end
 
@@ -530,6 +544,10 @@ module sched_top
         local_rdata   = {24'd0, group_map_q};
         local_refused = local_write && config_locked_q;
       end
+      20'h10014: begin
+        local_rdata   = {24'd0, image_format};
+        local_refused = local_write && config_locked_q;
+      end
       20'h10020, 20'h10024, 20'h10028, 20'h1002C: begin
         local_rdata   = rate_q[req_q.addr[3:2]];
         local_refused = local_write && config_locked_q;
@@ -550,10 +568,12 @@ module sched_top
 
   always_ff @(posedge clk or posedge rst_local) begin
     if (rst_local) begin
-      group_map_q <= 8'b11_10_01_00;
+      group_map_q  <= 8'b11_10_01_00;
+      image_format <= 8'd1;
       for (int g = 0; g < NUM_GROUPS; g++) rate_q[g] <= 32'h0001_0000;
     end else if (reg_state == REG_LOCAL && local_write && local_known && !local_refused) begin
       if (req_q.addr == 20'h10010) group_map_q <= req_q.wdata[7:0];
+      if (req_q.addr == 20'h10014) image_format <= req_q.wdata[7:0];
       if (req_q.addr[19:4] == 16'h1002) rate_q[req_q.addr[3:2]] <= req_q.wdata;
     end
   end
@@ -755,7 +775,7 @@ module sched_top
     cur_last    = last_q[dyn_q.cur];
     other_last  = last_q[!dyn_q.cur];
     other_succ  = cond_other_last ? cfg_q.first_desc : slot_next[!dyn_q.cur];
-    final_pop   = cur_last && cfg_q.finite && dyn_q.last_loop;
+    final_pop   = cur_last && loops_finite && dyn_q.last_loop;
 
     rsp_slot_found = dyn_q.slot[0].state == SLOT_PENDING || dyn_q.slot[1].state == SLOT_PENDING;
     rsp_slot       = dyn_q.slot[1].state == SLOT_PENDING;
@@ -793,7 +813,8 @@ module sched_top
 
   // A CTRL write to an active stream is taken only as a disarm. Otherwise a write
   // is refused while the stream is armed, unless it disarms, and an arm is refused
-  // while a descriptor of the previous run is still on its way.
+  // while a descriptor of the previous run is still on its way. Every CTRL write
+  // but a stop stores its rewrite bits, so those are checked for all of them.
   assign reg_disarm = field == 3'd0 && !req_q.wdata[4];
   assign reg_arm    = field == 3'd0 && req_q.wdata[4];
 
@@ -802,7 +823,7 @@ module sched_top
       cond_cur_full   <= cur_state == SLOT_FULL;
       cond_other_full <= other_state == SLOT_FULL;
       cond_final      <= final_pop;
-      cond_loop_end   <= cur_last && cfg_q.finite;
+      cond_loop_end   <= cur_last && loops_finite;
       cond_same       <= other_last ? first_meets[dyn_q.cur] : next_meets[!dyn_q.cur];
       cond_rsp_found  <= rsp_slot_found;
       cond_rsp_slot   <= rsp_slot;
@@ -817,7 +838,8 @@ module sched_top
       cond_field      <= field;
       cond_field_hot  <= 8'(1) << field;
       cond_reg_stop   <= dyn_q.active && reg_disarm;
-      cond_reg_refuse <= dyn_q.active ? !reg_disarm : (dyn_q.armed && !reg_disarm) || (reg_arm && rsp_slot_found);
+      cond_reg_refuse <= dyn_q.active ? !reg_disarm
+                         : (dyn_q.armed && !reg_disarm) || (reg_arm && rsp_slot_found) || (field == 3'd0 && rewrite_refused);
       cond_other_last <= other_last;
       rsp_succ_q      <= rsp_succ;
     end
@@ -965,7 +987,8 @@ module sched_top
           endcase
         end else if (!req_q.write) begin
           case (cond_field)
-            3'd0: dec_resp.rdata = {22'd0, cfg_q.csum_kind, 3'd0, dyn_q.armed, 2'd0, cfg_q.port};
+            3'd0: dec_resp.rdata = {8'd0, cfg_q.profile_valid, cfg_q.profile, 2'd0, dyn_q.vlan_mode,
+                                    2'd0, cfg_q.csum_kind, 3'd0, dyn_q.armed, 2'd0, cfg_q.port};
             3'd1: dec_resp.rdata = {9'd0, cfg_q.first_desc};
             3'd2: dec_resp.rdata = cfg_q.loops;
             3'd3: dec_resp.rdata = {16'd0, cfg_q.start_frac};
@@ -986,6 +1009,7 @@ module sched_top
           case (cond_field)
             3'd0: begin
               dyn_n.armed     = req_q.wdata[4];
+              dyn_n.vlan_mode = vlan_mode_e'(req_q.wdata[13:12]);
               dec_dyn_we      = 1'b1;
               if (!req_q.wdata[4] && dyn_q.armed) dec_armed_delta = -3'sd1;
 
@@ -1202,14 +1226,13 @@ module sched_top
   always_comb begin
     cfg_merge = cfg_q;
     if (cond_field_hot[0]) begin
-      cfg_merge.port      = req_q.wdata[1:0];
-      cfg_merge.csum_kind = req_q.wdata[9:8];
+      cfg_merge.port          = req_q.wdata[1:0];
+      cfg_merge.csum_kind     = req_q.wdata[9:8];
+      cfg_merge.profile_valid = req_q.wdata[23];
+      cfg_merge.profile       = req_q.wdata[22:16];
     end
     if (cond_field_hot[1]) cfg_merge.first_desc   = req_q.wdata[22:0];
-    if (cond_field_hot[2]) begin
-      cfg_merge.loops  = req_q.wdata;
-      cfg_merge.finite = req_nonzero;
-    end
+    if (cond_field_hot[2]) cfg_merge.loops        = req_q.wdata;
     if (cond_field_hot[3]) cfg_merge.start_frac   = req_q.wdata[15:0];
     if (cond_field_hot[4]) cfg_merge.start[31:0]  = req_q.wdata;
     if (cond_field_hot[5]) cfg_merge.start[63:32] = req_q.wdata;
@@ -1401,18 +1424,62 @@ module sched_top
     ring_flags[FLAG_FINAL] = cond_final;
   end
 
-  // wire length without a rewrite
-  logic [WIRE_W-1:0] wire_stored;
+  // wire length and offsets as sent
+  //
+  // They are registered in the third cycle of the slot, a cycle before the entry
+  // loads, so the adders stay off the entry's own path. The sums with +4 and -4
+  // are formed beside the choice of d, and the tests against 60 are written on
+  // the stored length (L + d < 60 is L < 56, L < 60 or L < 64).
+  logic [LEN_W-1:0]  pop_length;
+  logic              pop_long, pop_tagged, pop_insert, pop_remove, pop_rewritten, pop_short;
+  logic [WIRE_W-1:0] pop_grown, pop_shrunk;
+  logic [WIRE_W-1:0] wire_length;
+  logic [OFFSET_W-1:0] seq_moved, time_moved, ip_moved;
 
-  assign wire_stored = cur_desc.flags[FLAG_KEEP_FCS] || cur_desc.length >= LEN_W'(60)
-                     ? WIRE_W'(cur_desc.length) : WIRE_W'(60);
+  function automatic logic [OFFSET_W-1:0] move_offset(input logic [OFFSET_W-1:0] offset,
+                                                      input logic insert, input logic remove);
+    logic past_addresses;
+    past_addresses = |offset[OFFSET_W-1:4] || &offset[3:2];
+    if (past_addresses && insert) return offset + OFFSET_W'(4);
+    if (past_addresses && remove) return offset - OFFSET_W'(4);
+    return offset;
+  endfunction
+
+  assign pop_length    = cur_desc.length;
+  assign pop_long      = |pop_length[LEN_W-1:4];
+  assign pop_tagged    = cur_desc.flags[FLAG_TAGGED] && pop_long;
+  assign pop_insert    = dyn_q.vlan_mode == VLAN_SET && pop_long && !pop_tagged;
+  assign pop_remove    = dyn_q.vlan_mode == VLAN_STRIP && pop_tagged;
+  assign pop_rewritten = cfg_q.profile_valid || (dyn_q.vlan_mode == VLAN_SET && pop_long) || pop_remove;
+  assign pop_grown     = {1'b0, pop_length} + WIRE_W'(4);
+  assign pop_shrunk    = {1'b0, pop_length} - WIRE_W'(4);
+
+  always_comb begin
+    if (pop_insert)      pop_short = pop_length[LEN_W-1:6] == '0 && pop_length[5:3] != 3'b111;
+    else if (pop_remove) pop_short = pop_length[LEN_W-1:6] == '0;
+    else                 pop_short = pop_length[LEN_W-1:6] == '0 && pop_length[5:2] != 4'b1111;
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_wire) begin
+      if (cur_desc.flags[FLAG_KEEP_FCS] && !pop_rewritten) wire_length <= {1'b0, pop_length};
+      else if (pop_short)                                  wire_length <= WIRE_W'(60);
+      else if (pop_insert)                                 wire_length <= pop_grown;
+      else if (pop_remove)                                 wire_length <= pop_shrunk;
+      else                                                 wire_length <= {1'b0, pop_length};
+      seq_moved  <= move_offset(cfg_q.seq_offset, pop_insert, pop_remove);
+      time_moved <= move_offset(cfg_q.time_offset, pop_insert, pop_remove);
+      ip_moved   <= move_offset(cfg_q.ip_offset, pop_insert, pop_remove);
+    end
+  end
 
   assign ring_next = '{sched_time: ev_time, stream: ev_stream, frame_addr: cur_desc.frame_addr,
                        length: cur_desc.length, flags: ring_flags, seq: dyn_q.seq,
-                       stamp: '{seq_offset: cfg_q.seq_offset, time_offset: cfg_q.time_offset,
-                                ip_offset: cfg_q.ip_offset, csum_kind: csum_kind_e'(cfg_q.csum_kind)},
-                       wire_length: wire_stored,
-                       rewrite: '{profile_valid: 1'b0, profile: '0, vlan_mode: VLAN_KEEP}};
+                       stamp: '{seq_offset: seq_moved, time_offset: time_moved,
+                                ip_offset: ip_moved, csum_kind: csum_kind_e'(cfg_q.csum_kind)},
+                       wire_length: wire_length,
+                       rewrite: '{profile_valid: cfg_q.profile_valid, profile: cfg_q.profile,
+                                  vlan_mode: dyn_q.vlan_mode}};
 
   localparam int RING_W   = $bits(ring_entry_t);
   localparam int RING_LOW = RING_W / 2;

@@ -1,6 +1,6 @@
 // Slip-correction loop: launch lower bounds for each port's next two unlaunched entries
 //
-// We snoop the scheduled time and length of every ring write into a per-port FIFO, and
+// We snoop the scheduled time and wire length of every ring write into a per-port FIFO, and
 // post each entry's bound as the first grid point at or after its scheduled time, the
 // predicted end of the previous frame plus the gap, and the bounds of the peers' frames
 // with an earlier scheduled time. Launch reports replace a prediction by the real launch,
@@ -48,7 +48,7 @@ module slip_loop
 
   reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
 
-  localparam int ENTRY_W = TIME_W + LEN_W;
+  localparam int ENTRY_W = TIME_W + WIRE_W;
   localparam int DUR_W   = 18;
   localparam int PORT_W  = $clog2(NUM_PORTS);
 
@@ -65,7 +65,7 @@ module slip_loop
   typedef logic [DUR_W-1:0]  dur_t;
 
   // preamble, FCS and gap around the bytes sent before the FCS, in byte times
-  function automatic dur_t frame_span(input logic [LEN_W-1:0] sent, input logic gigabit);
+  function automatic dur_t frame_span(input logic [WIRE_W-1:0] sent, input logic gigabit);
     dur_t bytes;
     bytes = DUR_W'(sent) + DUR_W'(PREAMBLE_BYTES + 4 + IFG_BYTES);
     return gigabit ? bytes << 3 : (bytes << 6) + (bytes << 4);
@@ -131,18 +131,6 @@ module slip_loop
   logic                  fifo_pop    [NUM_PORTS];
   logic [1:0]            rewind      [NUM_PORTS];
 
-  // Short frames are padded to 60 bytes unless the stored FCS is sent as it is. The
-  // length test is written out by bits (60 is 6'b111100) to keep it off a carry chain.
-  logic [LEN_W-1:0] sent_bytes [NUM_PORTS];
-  logic             min_length [NUM_PORTS];
-
-  always_comb
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      min_length[p] = |ring_wr_entry[p].length[LEN_W-1:6] || &ring_wr_entry[p].length[5:2];
-      sent_bytes[p] = ring_wr_entry[p].flags[FLAG_KEEP_FCS] || min_length[p]
-                      ? ring_wr_entry[p].length : LEN_W'(60);
-    end
-
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_fifo
     // A read of the slot being written may return either value. That happens only
     // while the FIFO is empty and its head holds no entry, so no bypass is built.
@@ -158,7 +146,7 @@ module slip_loop
     assign snoop[p] = ring_wr_valid[p] && ring_wr_ready[p] && !ring_clear[p];
 
     always_ff @(posedge clk) begin
-      if (snoop[p]) entries[write_addr] <= {ring_wr_entry[p].sched_time, sent_bytes[p]};
+      if (snoop[p]) entries[write_addr] <= {ring_wr_entry[p].sched_time, ring_wr_entry[p].wire_length};
       read_word <= entries[read_addr];
     end
 
@@ -450,8 +438,8 @@ module slip_loop
     if (stage == S_IDLE || stage == S_REP_WAIT)
       head_q <= read_data[stage == S_REP_WAIT ? rep_q.port : post_pick_q];
 
-  assign head_s    = head_q[ENTRY_W-1:LEN_W];
-  assign head_span = frame_span(head_q[LEN_W-1:0], stage == S_REP_SPAN ? port_gigabit[rep_q.port]
+  assign head_s    = head_q[ENTRY_W-1:WIRE_W];
+  assign head_span = frame_span(head_q[WIRE_W-1:0], stage == S_REP_SPAN ? port_gigabit[rep_q.port]
                                                                        : work_gigabit);
 
   // The flags are taken in MASK for every peer, as the peer scan reaches the later
@@ -641,8 +629,8 @@ module slip_loop
         end
       end
 
-      // The report carries the stored length only, so the span comes from our own
-      // copy of the entry.
+      // The report carries no wire length, so the span comes from our own copy of
+      // the entry, posted or still at the FIFO head.
       S_REP_SPAN: rep_span <= out_count[rep_q.port] != 2'd0 ? span_read
                               : head_span;
 

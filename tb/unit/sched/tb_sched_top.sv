@@ -9,6 +9,7 @@ module tb_sched_top;
   localparam logic [19:0] REFUSED     = 20'h10008;
   localparam logic [19:0] DESC_WAITS  = 20'h1000C;
   localparam logic [19:0] GROUP_MAP   = 20'h10010;
+  localparam logic [19:0] IMAGE_FORMAT = 20'h10014;
   localparam logic [19:0] RATE        = 20'h10020;
   localparam int MAX_STREAMS = 16;
 
@@ -205,6 +206,9 @@ module tb_sched_top;
     int          frac;
     int          csum;
     int          seq_offset, time_offset, ip_offset;
+    int          vlan;
+    bit          profile_valid;
+    int          profile;
     logic [23:0] frame_addr [8];
     int          length [8];
     logic [7:0]  flags [8];
@@ -219,11 +223,49 @@ module tb_sched_top;
 
   ring_entry_t expected [MAX_STREAMS][$];
 
+  // Wire length and offset moves of the rewrite, written out from the rule rather
+  // than from the scheduler's bit tests.
+  int rewrite_seen [string];
+  string rewrite_cases [10] = '{"insert", "change", "remove", "short, no tag edit", "FCS kept, rewritten",
+                                "FCS kept, not padded", "padded after the edit", "above 2,047",
+                                "offset 11 kept", "offset 12 moved"};
+
+  function automatic void wire_rule(input int length, input logic [7:0] flags, input int vlan,
+                                    input bit profile_valid, output int sent, output int d);
+    bit long_enough = length >= 16;
+    bit has_tag     = flags[FLAG_TAGGED] && long_enough;
+    bit insert      = vlan == 1 && long_enough && !has_tag;
+    bit change      = vlan == 1 && has_tag;
+    bit remove      = vlan == 2 && has_tag;
+    bit rewritten   = profile_valid || insert || change || remove;
+    d = insert ? 4 : remove ? -4 : 0;
+    if (flags[FLAG_KEEP_FCS] && !rewritten) sent = length;
+    else sent = length + d < 60 ? 60 : length + d;
+    if (insert) rewrite_seen["insert"]++;
+    if (change) rewrite_seen["change"]++;
+    if (remove) rewrite_seen["remove"]++;
+    if (vlan != 0 && !long_enough) rewrite_seen["short, no tag edit"]++;
+    if (flags[FLAG_KEEP_FCS] && rewritten) rewrite_seen["FCS kept, rewritten"]++;
+    if (flags[FLAG_KEEP_FCS] && !rewritten && length < 60) rewrite_seen["FCS kept, not padded"]++;
+    if (rewritten && length + d < 60) rewrite_seen["padded after the edit"]++;
+    if (sent > 2047) rewrite_seen["above 2,047"]++;
+  endfunction
+
+  function automatic logic [OFFSET_W-1:0] moved(int offset, int d);
+    return OFFSET_W'(offset >= 12 ? offset + d : offset);
+  endfunction
+
+  function automatic logic [31:0] ctrl_value(int k, bit arm);
+    return 32'(streams[k].port | (arm ? 16 : 0) | (streams[k].csum << 8) | (streams[k].vlan << 12)
+               | (streams[k].profile << 16) | (int'(streams[k].profile_valid) << 23));
+  endfunction
+
   function automatic void build_expected(int k, longint unsigned last_time);
     logic [79:0] acc;
     int          d = 0;
     int          loop = 0;
     logic [31:0] r = rate[map[2*streams[k].port +: 2]];
+    int          sent, move;
     expected[k].delete();
     acc = {streams[k].start, 16'(streams[k].frac)};
     for (int i = 0; i < 5000; i++) begin
@@ -237,12 +279,16 @@ module tb_sched_top;
       e.flags             = streams[k].flags[d];
       e.flags[FLAG_FINAL] = streams[k].loops != 0 && loop == streams[k].loops - 1 && d == streams[k].count - 1;
       e.seq               = 32'(i);
-      e.stamp.seq_offset  = 11'(streams[k].seq_offset);
-      e.stamp.time_offset = 11'(streams[k].time_offset);
-      e.stamp.ip_offset   = 11'(streams[k].ip_offset);
+      wire_rule(streams[k].length[d], streams[k].flags[d], streams[k].vlan, streams[k].profile_valid, sent, move);
+      if (move != 0 && streams[k].seq_offset == 11) rewrite_seen["offset 11 kept"]++;
+      if (move != 0 && streams[k].seq_offset == 12) rewrite_seen["offset 12 moved"]++;
+      e.stamp.seq_offset  = moved(streams[k].seq_offset, move);
+      e.stamp.time_offset = moved(streams[k].time_offset, move);
+      e.stamp.ip_offset   = moved(streams[k].ip_offset, move);
       e.stamp.csum_kind   = csum_kind_e'(streams[k].csum);
-      e.wire_length       = e.flags[FLAG_KEEP_FCS] || e.length >= 60 ? WIRE_W'(e.length) : WIRE_W'(60);
-      e.rewrite           = '0;
+      e.wire_length       = WIRE_W'(sent);
+      e.rewrite           = '{profile_valid: streams[k].profile_valid, profile: PROFILE_W'(streams[k].profile),
+                              vlan_mode: vlan_mode_e'(streams[k].vlan)};
       expected[k].push_back(e);
       acc = acc + 80'(streams[k].delay[d]) * 80'(r);
       d++;
@@ -267,14 +313,20 @@ module tb_sched_top;
     streams[k].start = start;
     streams[k].frac  = frac;
     streams[k].csum  = (id % 3);
-    streams[k].seq_offset  = 42 + id;
-    streams[k].time_offset = 50 + id;
-    streams[k].ip_offset   = 14;
+    streams[k].vlan          = (id / 3) % 3;
+    streams[k].profile_valid = id % 5 < 2;
+    streams[k].profile       = (id * 37) % 128;
+    streams[k].seq_offset    = id % 4 == 0 ? 11 : id % 4 == 1 ? 12 : 42 + id;
+    streams[k].time_offset   = id % 3 == 0 ? 15 : 50 + id;
+    streams[k].ip_offset     = id % 2 == 0 ? 14 : 10;
     for (int i = 0; i < count; i++) begin
       logic [127:0] word = '0;
+      int lengths [20] = '{0, 4, 15, 16, 17, 55, 56, 57, 59, 60, 62, 63, 64, 65, 100, 1514, 1518, 2043, 2046, 2047};
       streams[k].frame_addr[i] = 24'(id * 4096 + i * 200);
-      streams[k].length[i]     = 60 + 37 * i + id;
-      streams[k].flags[i]      = 8'((i == 0 ? 8 : 0) | (i == count - 1 ? 16 : 0) | (id & 3) | ((id & 4) != 0 ? 32 : 0));
+      streams[k].length[i]     = lengths[(id * 3 + i * 7) % 20];
+      streams[k].flags[i]      = 8'((i == 0 ? 8 : 0) | (i == count - 1 ? 16 : 0) | (id & 3) | ((id & 4) != 0 ? 32 : 0)
+                                    | ((id + 2 * i) % 3 == 0 ? 4 : 0) | (((id >> 2) ^ i) % 2 == 1 ? 64 : 0)
+                                    | ((id + i) % 4 == 1 ? 128 : 0));
       streams[k].delay[i]      = base_delay + (spread ? longint'(i * 1373 + id * 17) : 0);
       word[23:0]  = streams[k].frame_addr[i];
       word[34:24] = 11'(streams[k].length[i]);
@@ -294,7 +346,7 @@ module tb_sched_top;
     reg_write(base + 20, streams[k].start[63:32]);
     reg_write(base + 24, 32'(streams[k].seq_offset | (streams[k].time_offset << 16)));
     reg_write(base + 28, 32'(streams[k].ip_offset));
-    reg_write(base + 0,  32'(streams[k].port | (arm ? 16 : 0) | (streams[k].csum << 8)));
+    reg_write(base + 0,  ctrl_value(k, arm));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -493,6 +545,57 @@ module tb_sched_top;
     do reg_read(STATUS, status); while (status[2:1] != 0);
   endtask
 
+  // IMAGE_FORMAT and the CTRL writes that it and VLAN mode 3 refuse. Stream 60 is
+  // never released: it is armed and disarmed again before the first GO.
+  task automatic check_rewrite_registers();
+    logic [19:0] ctrl = stream_reg(60, 0);
+    logic [31:0] data;
+
+    reg_read(IMAGE_FORMAT, data);
+    if (data != 32'd1) fail($sformatf("IMAGE_FORMAT reset value %h", data));
+    reg_write(ctrl, 32'h0000_1001, 1);
+    reg_write(ctrl, 32'h0000_2001, 1);
+    reg_write(ctrl, 32'h0000_3001, 1);
+    reg_write(ctrl, 32'h0080_0001, 1);
+    reg_write(ctrl, 32'h0045_0202);
+    reg_read(ctrl, data);
+    if (data != 32'h0045_0202) fail($sformatf("stream 60 CTRL %h with a profile number only, expected 00450202", data));
+
+    reg_write(IMAGE_FORMAT, 32'hFFFF_FF02);
+    reg_read(IMAGE_FORMAT, data);
+    if (data != 32'd2) fail($sformatf("IMAGE_FORMAT %h, expected 2", data));
+    reg_write(ctrl, 32'h00FF_3103, 1);
+    reg_read(ctrl, data);
+    if (data != 32'h0045_0202) fail($sformatf("stream 60 CTRL %h after a refused write", data));
+    reg_write(ctrl, 32'hFFFF_EDED);
+    reg_read(ctrl, data);
+    if (data != 32'h00FF_2101) fail($sformatf("stream 60 CTRL %h, expected 00FF2101", data));
+    reg_write(ctrl, 32'h0000_2000);
+    reg_read(ctrl, data);
+    if (data != 32'h0000_2000) fail($sformatf("stream 60 CTRL %h, expected 00002000", data));
+
+    // armed: locked, a disarm that names mode 3 is refused, a plain one is taken
+    reg_write(ctrl, 32'h0081_1012);
+    reg_read(STATUS, data);
+    if (!data[4]) fail("SCHED_STATUS bit 4 clear with stream 60 armed");
+    reg_write(IMAGE_FORMAT, 32'd1, 1);
+    reg_read(IMAGE_FORMAT, data);
+    if (data != 32'd2) fail($sformatf("IMAGE_FORMAT %h after a write while locked", data));
+    reg_write(ctrl, 32'h0081_3002, 1);
+    reg_read(ctrl, data);
+    if (data != 32'h0081_1012) fail($sformatf("stream 60 CTRL %h, expected 00811012", data));
+    reg_write(ctrl, 32'h0000_2000);
+    reg_read(ctrl, data);
+    if (data != 32'h0000_2000) fail($sformatf("stream 60 CTRL %h after its disarm", data));
+    do reg_read(STATUS, data); while (data[4]);
+
+    // an older image keeps refusing, and the stored choice stays readable
+    reg_write(IMAGE_FORMAT, 32'd1);
+    reg_write(ctrl, 32'h0000_1000, 1);
+    reg_write(ctrl, 32'h0000_0000);
+    reg_write(IMAGE_FORMAT, 32'd2);
+  endtask
+
   // ---------------------------------------------------------------------------
 
   initial begin
@@ -533,6 +636,8 @@ module tb_sched_top;
     for (int g = 0; g < 4; g++) reg_write(RATE + 20'(4 * g), rate[g]);
     reg_write(GROUP_MAP, {24'd0, map});
 
+    check_rewrite_registers();
+
     // first run
     go_time = now_ns;
     define_stream(0, 3,   0, 100, 3, 0, go_time + 150_000, 0,      5_000);
@@ -544,8 +649,13 @@ module tb_sched_top;
     define_stream(6, 900, 3, 700, 2, 0, go_time + 80_000,  0,      4_000);
     define_stream(7, 1023, 3, 800, 3, 1, go_time + 180_000, 'hFFFF, 7_000);
     for (int k = 0; k < 8; k++) program_stream(k, 1);
-    reg_read(stream_reg(3, 0), data);
-    if (data != 32'h0000_0010) fail($sformatf("CTRL readback %h", data));
+    for (int k = 0; k < 8; k++) begin
+      reg_read(stream_reg(stream_id[k], 0), data);
+      if (data != ctrl_value(k, 1)) fail($sformatf("stream %0d CTRL readback %h, expected %h", stream_id[k], data, ctrl_value(k, 1)));
+    end
+    reg_write(IMAGE_FORMAT, 32'd3, 1);
+    reg_read(IMAGE_FORMAT, data);
+    if (data != 32'd2) fail($sformatf("IMAGE_FORMAT %h after a write while armed", data));
 
     // a stream entry is refused while armed
     reg_write(stream_reg(3, 8), 32'd7, 1);
@@ -720,7 +830,8 @@ module tb_sched_top;
     // stop limit are popped after the stop and must still be written.
     ring_block_port = 3;
     wait_ns(20_000);
-    reg_write(stream_reg(77, 0), 32'd3);
+    // A stop ignores the bits that would refuse a stored CTRL value.
+    reg_write(stream_reg(77, 0), 32'h0080_3003);
     written_at_stop = got[3].size();
     stopped[2] = 1;
     wait_ns(10_000);
@@ -729,7 +840,7 @@ module tb_sched_top;
     reg_read(state_reg(77, 0), data);
     if (data != 32'd0) fail($sformatf("stream 77 STATE %h after stop", data));
     reg_read(stream_reg(77, 0), data);
-    if (data != 32'h0000_0203) fail($sformatf("stream 77 CTRL %h after stop", data));
+    if (data != ctrl_value(2, 0)) fail($sformatf("stream 77 CTRL %h after stop, expected %h", data, ctrl_value(2, 0)));
     for (int k = 0; k < 13; k++) build_expected(k, 64'hFFFF_FFFF_FFFF_FFFF);
     check_ports("after flush", stopped, 1);
     check_stopped("stop behind a blocked ring", 2);
@@ -742,6 +853,20 @@ module tb_sched_top;
 
     reg_read(DESC_WAITS, data);
     $display("descriptor fetches %0d, waits %0d", fetches, data);
+
+    foreach (rewrite_seen[name]) $display("rewrite case %s: %0d entries", name, rewrite_seen[name]);
+    foreach (rewrite_cases[i])
+      if (!rewrite_seen.exists(rewrite_cases[i])) fail($sformatf("no entry of rewrite case %s, the run tests nothing there", rewrite_cases[i]));
+
+    // A sched reset returns IMAGE_FORMAT and the stream table to their reset values.
+    rst = 1;
+    repeat (5) @(posedge clk);
+    rst = 0;
+    wait_idle();
+    reg_read(IMAGE_FORMAT, data);
+    if (data != 32'd1) fail($sformatf("IMAGE_FORMAT %h after a sched reset", data));
+    reg_read(stream_reg(77, 0), data);
+    if (data != 32'd0) fail($sformatf("stream 77 CTRL %h after a sched reset", data));
     if (errors != 0) begin
       $display("tb_sched_top FAILED with %0d errors", errors);
       $fatal(1);

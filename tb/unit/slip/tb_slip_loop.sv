@@ -41,6 +41,7 @@ module tb_slip_loop;
     longint s;
     int     length;
     bit     keep_fcs;
+    int     sent;        // wire length W
     int     k;
     longint launch;
     bit     launched;
@@ -57,7 +58,7 @@ module tb_slip_loop;
   longint busy_until [NUM_PORTS];
   longint pause_until [NUM_PORTS];
   longint tx_time;
-  bit     running, exact, pauses, posts_held;
+  bit     running, exact, pauses, posts_held, rewrites, long_frames;
   int     errors, checks, posts_checked, reposts;
   int     port_mask;
   int     ring_lead, deepest;
@@ -69,8 +70,27 @@ module tb_slip_loop;
   pending_t reports [$];
 
   function automatic longint span_ns(frame_t f, bit gigabit);
-    int sent = f.keep_fcs || f.length >= 60 ? f.length : 60;
-    return longint'(sent + 24) * (gigabit ? 8 : 80);
+    return longint'(f.sent + 24) * (gigabit ? 8 : 80);
+  endfunction
+
+  // W as the scheduler gives it. A tag inserted or removed moves the length by 4
+  // bytes, and a rewritten frame gets a computed FCS, so it is padded to 60.
+  int sized [string];
+
+  function automatic void size_frame(ref frame_t fr);
+    int  d = 0;
+    bit  rewritten = 1'b0;
+    if (rewrites && fr.length >= 16) begin
+      case ($urandom_range(0, 3))
+        0: begin d = 4; rewritten = 1'b1; end
+        1: begin d = -4; rewritten = 1'b1; end
+        2: rewritten = 1'b1;
+        default: ;
+      endcase
+    end
+    fr.sent = fr.keep_fcs && !rewritten ? fr.length : fr.length + d < 60 ? 60 : fr.length + d;
+    if (fr.sent > 2047) sized["above 2,047"]++;
+    if (rewritten && fr.sent != (fr.keep_fcs || fr.length >= 60 ? fr.length : 60)) sized["moved by the rewrite"]++;
   endfunction
 
   function automatic longint grid_up(longint t, bit gigabit);
@@ -194,6 +214,7 @@ module tb_slip_loop;
         ring_wr_entry[p] <= '0;
         ring_wr_entry[p].sched_time <= frames[p][f].s;
         ring_wr_entry[p].length     <= 11'(frames[p][f].length);
+        ring_wr_entry[p].wire_length <= WIRE_W'(frames[p][f].sent);
         ring_wr_entry[p].flags      <= frames[p][f].keep_fcs ? 8'(1 << FLAG_KEEP_FCS) : 8'h0;
         ring_wr_entry[p].seq        <= f;
       end
@@ -390,11 +411,12 @@ module tb_slip_loop;
           fr = '{default: 0};
           fr.s = s;
           case ($urandom_range(0, 7))
-            0, 1:    fr.length = $urandom_range(60, 1514);
+            0, 1:    fr.length = long_frames ? $urandom_range(1519, 2047) : $urandom_range(60, 1514);
             2:       fr.length = $urandom_range(40, 59);
-            default: fr.length = 60;
+            default: fr.length = long_frames ? 2047 - $urandom_range(0, 1) : 60;
           endcase
           fr.keep_fcs = $urandom_range(0, 5) == 0;
+          size_frame(fr);
           fr.k = (f > 0 && frames[p][f-1].s == s) ? frames[p][f-1].k + 1 : 0;
           frames[p].push_back(fr);
           // equal times on several ports are common in tap captures
@@ -459,6 +481,7 @@ module tb_slip_loop;
       fr.drop = run != 0;
       fr.length = fr.drop ? $urandom_range(600, 1514) : $urandom_range(60, 1514);
       fr.keep_fcs = !fr.drop && $urandom_range(0, 5) == 0;
+      size_frame(fr);
       frames[p].push_back(fr);
       if (run != 0) begin
         run--;
@@ -479,6 +502,7 @@ module tb_slip_loop;
       fr = '{default: 0};
       fr.s = frames[0][f].s + (first_drop ? 1000 : 4);
       fr.length = 60;
+      size_frame(fr);
       frames[p].push_back(fr);
     end
   endtask
@@ -522,6 +546,8 @@ module tb_slip_loop;
     port_gigabit = '1;
     running = 1'b0;
     posts_held = 1'b0;
+    rewrites = 1'b1;
+    long_frames = 1'b0;
     reader_on = 1'b0;
     reader_busy = 1'b0;
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -538,6 +564,13 @@ module tb_slip_loop;
     run_phase("one_group_pauses", 80, 900, 1'b0, 1'b1, 4'b1111, 8'b00_00_00_00, 4'b1111);
     run_phase("two_groups_mixed_speed", 40, 9000, 1'b0, 1'b1, 4'b0101, 8'b01_01_00_00, 4'b1111);
     run_phase("slow_single_exact", 30, 30000, 1'b1, 1'b0, 4'b0000, 8'b11_10_01_00, 4'b0010);
+
+    // long frames, rewritten up to W = 2,051, at both speeds
+    long_frames = 1'b1;
+    run_phase("long_exact", 60, 3000, 1'b1, 1'b0, 4'b1111, 8'b11_10_01_00, 4'b0001);
+    run_phase("long_slow_exact", 30, 30000, 1'b1, 1'b0, 4'b0000, 8'b11_10_01_00, 4'b0100);
+    run_phase("long_one_group", 60, 2000, 1'b0, 1'b1, 4'b1111, 8'b00_00_00_00, 4'b1111);
+    long_frames = 1'b0;
 
     // entries leave before their posts, so reports arrive for entries never posted
     posts_held = 1'b1;
@@ -564,6 +597,11 @@ module tb_slip_loop;
     run_phase("after_ring_clear", 40, 900, 1'b0, 1'b0, 4'b1111, 8'b00_00_00_00, 4'b1111, 1'b1);
     check_registers();
 
+    foreach (sized[name]) $display("frames %s: %0d", name, sized[name]);
+    if (!sized.exists("above 2,047") || !sized.exists("moved by the rewrite")) begin
+      errors++;
+      $display("ERROR no frame above 2,047 or none moved by the rewrite, the run tests nothing there");
+    end
     $display("tb_slip_loop: %0d checks, %0d posts, %0d errors", checks, posts_checked, errors);
     if (errors == 0 && checks > 0 && posts_checked > 0) $display("tb_slip_loop: PASS");
     else $display("tb_slip_loop: FAIL");
