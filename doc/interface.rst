@@ -539,7 +539,9 @@ SCHED_STATUS bit 3 is set while a ring write waits or any port's RING_LEVEL is
 not 0. Bit 4 is set while a stream is armed or any of bits 0 to 3 is set.
 GROUP_MAP, RATE and IMAGE_FORMAT writes are refused while bit 4 is set. A CTRL
 write that sets bit 23 or a VLAN mode other than 0 is refused while IMAGE_FORMAT
-is below 2, and one with VLAN mode 3 always. PORT_STATUS bit 5 is
+is below 2, and one with VLAN mode 3 always. These two rules cover every CTRL
+write that stores its bits, a disarm included, but not the write that stops an
+active stream, whose other bits are ignored. PORT_STATUS bit 5 is
 set while the tx copy of SCHED_STATUS bit 4 is set or a frame of the port is on
 the wire, and a PORT_CFG write that changes bit 0 is refused while it is set.
 The rules are explained in :doc:`specification`, under Configuration changes

@@ -352,8 +352,9 @@ After a stop the stream's registers read as follows.
        loop to the end with every entry at or below L, it finishes as usual and
        STATE reads 0x2.
    * - CTRL
-     - bit 4 clear from the stop write on, with port and checksum kind as
-       before. The write's other bits are ignored.
+     - bit 4 clear from the stop write on, with port, checksum kind, profile
+       and VLAN mode as before. The write's other bits are ignored, so it is
+       never refused for them.
    * - SEQ
      - the number of departures of the stream, sent and dropped, which is the
        sequence number the first unsent entry would have had
@@ -730,7 +731,11 @@ version, which the host writes to IMAGE_FORMAT before it arms streams. Images
 with bits 6 and 7 are format 2, and a register left at its reset value of 1
 means an older image. While IMAGE_FORMAT is below 2, a CTRL write that names a
 profile or a VLAN mode other than keep is refused. A CTRL write with VLAN mode 3
-is always refused.
+is always refused. Both rules also apply to a write that disarms an armed
+stream, because it stores its bits, but not to one that stops an active stream.
+A stream can be armed only by a CTRL write, so a stream never plays with a
+profile or mode that its image format forbids, even if IMAGE_FORMAT is lowered
+after the stream was written.
 
 
 Memory reads and return order

@@ -1426,57 +1426,58 @@ module sched_top
 
   // wire length and offsets as sent
   //
-  // They are registered in the third cycle of the slot, a cycle before the entry
-  // loads, so the adders stay off the entry's own path. The sums with +4 and -4
-  // are formed beside the choice of d, and the tests against 60 are written on
-  // the stored length (L + d < 60 is L < 56, L < 60 or L < 64).
-  logic [LEN_W-1:0]  pop_length;
-  logic              pop_long, pop_tagged, pop_insert, pop_remove, pop_rewritten, pop_short;
-  logic [WIRE_W-1:0] pop_grown, pop_shrunk;
-  logic [WIRE_W-1:0] wire_length;
-  logic [OFFSET_W-1:0] seq_moved, time_moved, ip_moved;
+  // The descriptor comes straight from its block RAM output, so only the terms of
+  // the stored frame and the sums are formed from it in the third cycle of the
+  // slot, and the rule itself is decided from registers in the fourth, as the
+  // entry loads. An insert needs mode set and a removal mode strip, so each length
+  // and offset has one sum, +4 or -4 by the mode. The tests against 60 are written
+  // on the stored length (L + d < 60 is L < 56, L < 60 or L < 64).
+  logic [LEN_W-1:0]    pop_length;
+  logic [WIRE_W-1:0]   pop_moved;
+  logic                pop_long, pop_tagged, pop_keep, pop_below_60, pop_below_moved;
+  logic [OFFSET_W-1:0] offset_stored [3];
+  logic [OFFSET_W-1:0] offset_shifted [3];
+  logic [2:0]          offset_past;
 
-  function automatic logic [OFFSET_W-1:0] move_offset(input logic [OFFSET_W-1:0] offset,
-                                                      input logic insert, input logic remove);
-    logic past_addresses;
-    past_addresses = |offset[OFFSET_W-1:4] || &offset[3:2];
-    if (past_addresses && insert) return offset + OFFSET_W'(4);
-    if (past_addresses && remove) return offset - OFFSET_W'(4);
-    return offset;
-  endfunction
-
-  assign pop_length    = cur_desc.length;
-  assign pop_long      = |pop_length[LEN_W-1:4];
-  assign pop_tagged    = cur_desc.flags[FLAG_TAGGED] && pop_long;
-  assign pop_insert    = dyn_q.vlan_mode == VLAN_SET && pop_long && !pop_tagged;
-  assign pop_remove    = dyn_q.vlan_mode == VLAN_STRIP && pop_tagged;
-  assign pop_rewritten = cfg_q.profile_valid || (dyn_q.vlan_mode == VLAN_SET && pop_long) || pop_remove;
-  assign pop_grown     = {1'b0, pop_length} + WIRE_W'(4);
-  assign pop_shrunk    = {1'b0, pop_length} - WIRE_W'(4);
-
-  always_comb begin
-    if (pop_insert)      pop_short = pop_length[LEN_W-1:6] == '0 && pop_length[5:3] != 3'b111;
-    else if (pop_remove) pop_short = pop_length[LEN_W-1:6] == '0;
-    else                 pop_short = pop_length[LEN_W-1:6] == '0 && pop_length[5:2] != 4'b1111;
-  end
+  assign offset_stored = '{cfg_q.seq_offset, cfg_q.time_offset, cfg_q.ip_offset};
 
   always_ff @(posedge clk) begin
     if (load_wire) begin
-      if (cur_desc.flags[FLAG_KEEP_FCS] && !pop_rewritten) wire_length <= {1'b0, pop_length};
-      else if (pop_short)                                  wire_length <= WIRE_W'(60);
-      else if (pop_insert)                                 wire_length <= pop_grown;
-      else if (pop_remove)                                 wire_length <= pop_shrunk;
-      else                                                 wire_length <= {1'b0, pop_length};
-      seq_moved  <= move_offset(cfg_q.seq_offset, pop_insert, pop_remove);
-      time_moved <= move_offset(cfg_q.time_offset, pop_insert, pop_remove);
-      ip_moved   <= move_offset(cfg_q.ip_offset, pop_insert, pop_remove);
+      pop_length      <= cur_desc.length;
+      pop_moved       <= {1'b0, cur_desc.length} + (dyn_q.vlan_mode == VLAN_SET ? WIRE_W'(4) : -WIRE_W'(4));
+      pop_long        <= |cur_desc.length[LEN_W-1:4];
+      pop_tagged      <= cur_desc.flags[FLAG_TAGGED] && |cur_desc.length[LEN_W-1:4];
+      pop_keep        <= cur_desc.flags[FLAG_KEEP_FCS];
+      pop_below_60    <= cur_desc.length[LEN_W-1:6] == '0 && cur_desc.length[5:2] != 4'b1111;
+      pop_below_moved <= cur_desc.length[LEN_W-1:6] == '0
+                         && (dyn_q.vlan_mode != VLAN_SET || cur_desc.length[5:3] != 3'b111);
+      for (int i = 0; i < 3; i++) begin
+        offset_shifted[i] <= offset_stored[i] + (dyn_q.vlan_mode == VLAN_SET ? OFFSET_W'(4) : -OFFSET_W'(4));
+        offset_past[i]    <= |offset_stored[i][OFFSET_W-1:4] || &offset_stored[i][3:2];
+      end
     end
+  end
+
+  logic                pop_insert, pop_remove, pop_rewritten;
+  logic [WIRE_W-1:0]   wire_length;
+  logic [OFFSET_W-1:0] offset_sent [3];
+
+  assign pop_insert    = dyn_q.vlan_mode == VLAN_SET && pop_long && !pop_tagged;
+  assign pop_remove    = dyn_q.vlan_mode == VLAN_STRIP && pop_tagged;
+  assign pop_rewritten = cfg_q.profile_valid || (dyn_q.vlan_mode == VLAN_SET && pop_long) || pop_remove;
+
+  always_comb begin
+    if (pop_keep && !pop_rewritten)          wire_length = {1'b0, pop_length};
+    else if (pop_insert || pop_remove)       wire_length = pop_below_moved ? WIRE_W'(60) : pop_moved;
+    else                                     wire_length = pop_below_60 ? WIRE_W'(60) : {1'b0, pop_length};
+    for (int i = 0; i < 3; i++)
+      offset_sent[i] = offset_past[i] && (pop_insert || pop_remove) ? offset_shifted[i] : offset_stored[i];
   end
 
   assign ring_next = '{sched_time: ev_time, stream: ev_stream, frame_addr: cur_desc.frame_addr,
                        length: cur_desc.length, flags: ring_flags, seq: dyn_q.seq,
-                       stamp: '{seq_offset: seq_moved, time_offset: time_moved,
-                                ip_offset: ip_moved, csum_kind: csum_kind_e'(cfg_q.csum_kind)},
+                       stamp: '{seq_offset: offset_sent[0], time_offset: offset_sent[1],
+                                ip_offset: offset_sent[2], csum_kind: csum_kind_e'(cfg_q.csum_kind)},
                        wire_length: wire_length,
                        rewrite: '{profile_valid: cfg_q.profile_valid, profile: cfg_q.profile,
                                   vlan_mode: dyn_q.vlan_mode}};

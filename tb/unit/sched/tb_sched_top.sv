@@ -251,6 +251,13 @@ module tb_sched_top;
     if (sent > 2047) rewrite_seen["above 2,047"]++;
   endfunction
 
+  function automatic string entry_text(ring_entry_t e);
+    return $sformatf("s=%0d seq=%0d L=%0d flags=%h W=%0d offsets %0d %0d %0d rewrite %0d/%0d/%0d",
+                     e.sched_time, e.seq, e.length, e.flags, e.wire_length, e.stamp.seq_offset,
+                     e.stamp.time_offset, e.stamp.ip_offset, e.rewrite.profile_valid, e.rewrite.profile,
+                     e.rewrite.vlan_mode);
+  endfunction
+
   function automatic logic [OFFSET_W-1:0] moved(int offset, int d);
     return OFFSET_W'(offset >= 12 ? offset + d : offset);
   endfunction
@@ -488,9 +495,8 @@ module tb_sched_top;
           fail($sformatf("%s: port %0d stream %0d has more departures than expected", where, p, e.stream));
         end else begin
           if (e !== expected[k][taken[k]])
-            fail($sformatf("%s: port %0d stream %0d departure %0d got s=%0d seq=%0d len=%0d, expected s=%0d seq=%0d len=%0d",
-                           where, p, e.stream, taken[k], e.sched_time, e.seq, e.length,
-                           expected[k][taken[k]].sched_time, expected[k][taken[k]].seq, expected[k][taken[k]].length));
+            fail($sformatf("%s: port %0d stream %0d departure %0d got %s, expected %s", where, p, e.stream, taken[k],
+                           entry_text(e), entry_text(expected[k][taken[k]])));
           taken[k]++;
         end
       end
