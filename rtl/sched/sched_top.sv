@@ -140,10 +140,10 @@ module sched_top
   // group of about a hundred takes its enable from its own one-hot ring, so that no
   // single net spans the unit. Keep sits on the always block because synthesis
   // merges equal registers otherwise.
-  localparam int RINGS = 11;
+  localparam int RINGS = 12;
   logic [3:0] slot_ring [RINGS];
   logic       end_decide, end_decide_low, end_decide_high, end_rate_base, end_rate_delay, end_event;
-  logic       load_cfg_low, load_cfg_high, load_dyn_low, load_dyn_high, load_cond, load_cond_count, load_wire;
+  logic       load_cfg_low, load_cfg_high, load_dyn_low, load_dyn_high, load_cond, load_cond_count, load_terms, load_wire;
 
   (* keep *)
   always_ff @(posedge clk or posedge rst_local) begin
@@ -157,6 +157,7 @@ module sched_top
   assign load_dyn_high   = slot_ring[3][1];
   assign load_cond       = slot_ring[4][2];
   assign load_cond_count = slot_ring[5][2];
+  assign load_terms      = slot_ring[11][1];
   assign load_wire       = slot_ring[10][2];
   assign end_decide      = slot_ring[6][3];
   assign end_decide_low  = slot_ring[7][3];
@@ -1426,14 +1427,29 @@ module sched_top
 
   // wire length and offsets as sent
   //
-  // The descriptor comes straight from its block RAM output, so only the terms of
-  // the stored frame and the sums are formed from it in the third cycle of the
-  // slot, and the rule itself is decided from registers in the fourth, as the
-  // entry loads. An insert needs mode set and a removal mode strip, so each length
-  // and offset has one sum, +4 or -4 by the mode. The tests against 60 are written
-  // on the stored length (L + d < 60 is L < 56, L < 60 or L < 64).
+  // The descriptors sit in block RAM outputs, which are slow, so the terms of
+  // each stored frame are registered in the second cycle of the slot for both
+  // descriptors, and the current one's are picked in the third. The rule itself
+  // is decided from registers in the fourth, as the entry loads. An insert needs
+  // mode set and a removal mode strip, so each length and offset has one sum, +4
+  // or -4 by the mode. The tests against 60 are written on the stored length
+  // (L + d < 60 is L < 56, L < 60 or L < 64).
+  logic [1:0]          desc_long, desc_tagged, desc_below_56, desc_below_60, desc_below_64;
+
+  always_ff @(posedge clk) begin
+    if (load_terms) begin
+      desc_long     <= {|desc1_q.length[LEN_W-1:4], |desc0_q.length[LEN_W-1:4]};
+      desc_tagged   <= {desc1_q.flags[FLAG_TAGGED] && |desc1_q.length[LEN_W-1:4],
+                        desc0_q.flags[FLAG_TAGGED] && |desc0_q.length[LEN_W-1:4]};
+      desc_below_56 <= {desc1_q.length[LEN_W-1:6] == '0 && desc1_q.length[5:3] != 3'b111,
+                        desc0_q.length[LEN_W-1:6] == '0 && desc0_q.length[5:3] != 3'b111};
+      desc_below_60 <= {desc1_q.length[LEN_W-1:6] == '0 && desc1_q.length[5:2] != 4'b1111,
+                        desc0_q.length[LEN_W-1:6] == '0 && desc0_q.length[5:2] != 4'b1111};
+      desc_below_64 <= {desc1_q.length[LEN_W-1:6] == '0, desc0_q.length[LEN_W-1:6] == '0};
+    end
+  end
+
   logic [LEN_W-1:0]    pop_length;
-  logic [WIRE_W-1:0]   pop_moved;
   logic                pop_long, pop_tagged, pop_keep, pop_below_60, pop_below_moved;
   logic [OFFSET_W-1:0] offset_stored [3];
   logic [OFFSET_W-1:0] offset_shifted [3];
@@ -1444,13 +1460,11 @@ module sched_top
   always_ff @(posedge clk) begin
     if (load_wire) begin
       pop_length      <= cur_desc.length;
-      pop_moved       <= {1'b0, cur_desc.length} + (dyn_q.vlan_mode == VLAN_SET ? WIRE_W'(4) : -WIRE_W'(4));
-      pop_long        <= |cur_desc.length[LEN_W-1:4];
-      pop_tagged      <= cur_desc.flags[FLAG_TAGGED] && |cur_desc.length[LEN_W-1:4];
       pop_keep        <= cur_desc.flags[FLAG_KEEP_FCS];
-      pop_below_60    <= cur_desc.length[LEN_W-1:6] == '0 && cur_desc.length[5:2] != 4'b1111;
-      pop_below_moved <= cur_desc.length[LEN_W-1:6] == '0
-                         && (dyn_q.vlan_mode != VLAN_SET || cur_desc.length[5:3] != 3'b111);
+      pop_long        <= desc_long[cur_for_ring];
+      pop_tagged      <= desc_tagged[cur_for_ring];
+      pop_below_60    <= desc_below_60[cur_for_ring];
+      pop_below_moved <= dyn_q.vlan_mode == VLAN_SET ? desc_below_56[cur_for_ring] : desc_below_64[cur_for_ring];
       for (int i = 0; i < 3; i++) begin
         offset_shifted[i] <= offset_stored[i] + (dyn_q.vlan_mode == VLAN_SET ? OFFSET_W'(4) : -OFFSET_W'(4));
         offset_past[i]    <= |offset_stored[i][OFFSET_W-1:4] || &offset_stored[i][3:2];
@@ -1459,12 +1473,13 @@ module sched_top
   end
 
   logic                pop_insert, pop_remove, pop_rewritten;
-  logic [WIRE_W-1:0]   wire_length;
+  logic [WIRE_W-1:0]   pop_moved, wire_length;
   logic [OFFSET_W-1:0] offset_sent [3];
 
   assign pop_insert    = dyn_q.vlan_mode == VLAN_SET && pop_long && !pop_tagged;
   assign pop_remove    = dyn_q.vlan_mode == VLAN_STRIP && pop_tagged;
   assign pop_rewritten = cfg_q.profile_valid || (dyn_q.vlan_mode == VLAN_SET && pop_long) || pop_remove;
+  assign pop_moved     = {1'b0, pop_length} + (dyn_q.vlan_mode == VLAN_SET ? WIRE_W'(4) : -WIRE_W'(4));
 
   always_comb begin
     if (pop_keep && !pop_rewritten)          wire_length = {1'b0, pop_length};
