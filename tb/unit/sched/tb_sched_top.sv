@@ -226,8 +226,8 @@ module tb_sched_top;
   // Wire length and offset moves of the rewrite, written out from the rule rather
   // than from the scheduler's bit tests.
   int rewrite_seen [string];
-  string rewrite_cases [10] = '{"insert", "change", "remove", "short, no tag edit", "FCS kept, rewritten",
-                                "FCS kept, not padded", "padded after the edit", "above 2,047",
+  string rewrite_cases [11] = '{"insert", "change", "remove", "short, no tag edit", "strip, bit 6 below 16 bytes",
+                                "FCS kept, rewritten", "FCS kept, not padded", "padded after the edit", "above 2,047",
                                 "offset 11 kept", "offset 12 moved"};
 
   function automatic void wire_rule(input int length, input logic [7:0] flags, input int vlan,
@@ -245,6 +245,7 @@ module tb_sched_top;
     if (change) rewrite_seen["change"]++;
     if (remove) rewrite_seen["remove"]++;
     if (vlan != 0 && !long_enough) rewrite_seen["short, no tag edit"]++;
+    if (vlan == 2 && flags[FLAG_TAGGED] && !long_enough) rewrite_seen["strip, bit 6 below 16 bytes"]++;
     if (flags[FLAG_KEEP_FCS] && rewritten) rewrite_seen["FCS kept, rewritten"]++;
     if (flags[FLAG_KEEP_FCS] && !rewritten && length < 60) rewrite_seen["FCS kept, not padded"]++;
     if (rewritten && length + d < 60) rewrite_seen["padded after the edit"]++;
@@ -799,11 +800,14 @@ module tb_sched_top;
     define_stream(9,  5,   1, 1100, 2, 4, go_time + 120_000, 'h4000, 2_500);
     define_stream(10, 6,   2, 1200, 1, 0, go_time + 130_001, 0,        1_999);
     define_stream(11, 900, 3, 1300, 6, 2, go_time + 125_000, 'h0001, 3_100);
-    for (int k = 8; k < 12; k++) program_stream(k, 1);
+    // Mode strip and a 4-byte frame with bit 6, in a set of three, so the frame
+    // comes from both descriptor slots in turn.
+    define_stream(12, 7,   0, 1400, 3, 0, go_time + 122_000, 0,        2_700);
+    for (int k = 8; k < 13; k++) program_stream(k, 1);
     reg_write(GO, 32'd1);
     wait_idle();
     wait_ns(300_000);
-    for (int k = 8; k < 12; k++) build_expected(k, 64'hFFFF_FFFF_FFFF_FFFF);
+    for (int k = 8; k < 13; k++) build_expected(k, 64'hFFFF_FFFF_FFFF_FFFF);
     check_ports("second run", stopped, 0);
 
     @(posedge clk);
