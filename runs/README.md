@@ -47,6 +47,7 @@ The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails
 | `2026-12-22-rate-names-one-bank.md` | rate runs named by frame length, one-bank layout | true 64-byte frames at 5.95 M a second and 69-byte frames with every frame in one bank both match the model at line rate |
 | `ooc-decision-copies.md` | transmit unit out of context and whole device untimed, with per-port decision times | no out-of-context gain beyond the seed spread (clk_tx 110.9 and 124.6 MHz against 132.4 and 122.2 on main, target 167), the whole device still routes untimed |
 | `ooc-sched-close.md` | scheduler out of context with registered ring status, link copies and a watermark stage | clk_sched 128.8, 129.9 and 124.8 MHz against 113 on seeds 1 to 3 (127.1, 127.8 and 128.2 before), departures of every scenario unchanged; untimed whole device seed 2 clk_sched 75.3 MHz against 82.1 before, limited by the sched reset into port 3's ring |
+| `ooc-sched-rewrite.md` | scheduler and slip loop out of context with the wire length, offset moves and rewrite choice settled at the pop | clk_sched 131.8 and 132.0 MHz against 113 on seeds 1 and 2 (126.8 and 118.3 before), 80 block RAMs before and after; slip loop 126.8 and 131.8 MHz (124.7 and 127.0 before) |
 | `2026-12-23-release-steps.md` | coverage, netlist smoke, four-state and rate runs by hand, summary table of `make full` | coverage 94.5 % (737a5d3) and 94.7 % (merged), netlist smoke passes on 737a5d3 after a probe fix and is not run on the merged commit, four-state and six rate runs pass, the quarter second did not finish on those; it passes on 2ab0bc6 (1,404,496 departures, 2 h 38 min) |
 | `ooc-planner.md` | launch planner and one port out of context | planner 146.4 and 155.2 MHz, one port's transmit side 171.6 and 161.5 MHz against 167 (ceaf885); the decision loop is no longer the planner's worst path |
 | `ooc-planner-167.md` | launch planner out of context, paths cut without a change of cycle | 173.1 and 168.4 MHz against 167 on f163825 (148.7 and 148.5 before); after the merge with the group epoch 162.9 and 167.3 MHz on b35cb14, limited by the epoch event, the post epoch compare and the report crossing's write side |
