@@ -552,6 +552,18 @@ module tb_sched_top;
     do reg_read(STATUS, status); while (status[2:1] != 0);
   endtask
 
+  // The sweeps of a stop-all and a flush rewrite every state word, which holds the
+  // VLAN mode, and must leave CTRL as it was apart from bit 4.
+  task automatic check_ctrl_kept(string where, int first, int last);
+    logic [31:0] data;
+    for (int k = first; k <= last; k++) begin
+      if (!used[k]) continue;
+      reg_read(stream_reg(stream_id[k], 0), data);
+      if (data != ctrl_value(k, 0))
+        fail($sformatf("%s: stream %0d CTRL %h, expected %h", where, stream_id[k], data, ctrl_value(k, 0)));
+    end
+  endtask
+
   // IMAGE_FORMAT and the CTRL writes that it and VLAN mode 3 refuse. Stream 60 is
   // never released: it is armed and disarmed again before the first GO.
   task automatic check_rewrite_registers();
@@ -766,6 +778,8 @@ module tb_sched_top;
     writes_forbidden = 0;
     reg_read(STATUS, data);
     if (data[0] != 0) fail("streams still active after stop all");
+    // stream 17 (k = 1) took a plain CTRL write once its stop had ended it
+    check_ctrl_kept("stop all", 2, 11);
     stopped = '1;
     check_ports("stop all", stopped, 0);
 
@@ -820,6 +834,7 @@ module tb_sched_top;
     writes_forbidden = 0;
     reg_read(STATUS, data);
     if (data[0] != 0) fail("streams still active after flush");
+    check_ctrl_kept("flush", 8, 12);
 
     // third run after the flush
     for (int p = 0; p < NUM_PORTS; p++) got[p].delete();
