@@ -11,6 +11,7 @@ rtl/mem/mem_pkg.sv
 rtl/mem/sdram_io.sv
 rtl/mem/sdram_ctrl.sv
 rtl/mem/mem_retire.sv
+rtl/mem/mem_request_link.sv
 rtl/mem/mem_loader.sv
 rtl/mem/mem_regs.sv
 rtl/mem/mem_core.sv

@@ -86,7 +86,7 @@ module mem_core
   // verilator lint_off PINCONNECTEMPTY
   logic        desc_valid, desc_pop;
   logic [38:0] desc_head;
-  logic        desc_req_link, desc_rsp_link, desc_rsp_push;
+  logic        desc_req_up, desc_rsp_link, desc_rsp_push;
   logic [4:0]  desc_rsp_level;
   logic [47:0] desc_rsp_word;
   logic        word_valid, word_ready, word_link;
@@ -94,18 +94,20 @@ module mem_core
   logic [1:0]  word_count;
   logic [95:0] held_words;
 
-  async_fifo #(.WIDTH(39), .ADDR_W(4)) desc_req_fifo (
-    .wr_clk(clk_sched), .wr_rst(rst_sched_local),
-    .wr_valid(desc_req_valid), .wr_ready(desc_req_ready), .wr_data({desc_req_addr, desc_req_tag}),
-    .wr_level(),
+  // The request FIFO sits beside the arbiters, and the scheduler's requests
+  // reach it through a register beside the scheduler and one at the FIFO.
+  mem_request_link #(.WIDTH(39), .STAGES(2)) desc_req_link (
+    .wr_clk(clk_sched), .wr_rst(rst_sched),
+    .in_valid(desc_req_valid), .in_ready(desc_req_ready), .in_data({desc_req_addr, desc_req_tag}),
     .rd_clk(clk_mem), .rd_rst(rst_mem_local),
     .rd_valid(desc_valid), .rd_ready(desc_pop), .rd_data(desc_head),
-    .link_up_wr(), .link_up_rd(desc_req_link)
+    .link_up_rd(desc_req_up)
   );
 
   // A descriptor crosses as its four words, each with the tag, in beat
   // order. The sched side shifts in the first three and hands the descriptor
-  // on with the fourth still in the FIFO's output register.
+  // on with the fourth still in the FIFO's output register. The FIFO sits
+  // beside the scheduler with the landing FIFOs and the merge that fill it.
   async_fifo #(.WIDTH(48), .ADDR_W(4)) desc_rsp_fifo (
     .wr_clk(clk_mem), .wr_rst(rst_mem_local),
     .wr_valid(desc_rsp_push), .wr_ready(), .wr_data(desc_rsp_word),
@@ -130,122 +132,23 @@ module mem_core
   assign desc_rsp_tag   = word_data[47:32];
   assign desc_rsp_data  = {word_data[31:0], held_words};
 
-  // Line requests. Each port's FIFO sits beside the arbiter, and its
+  // Line requests. Each port's FIFO sits beside the arbiters, and its
   // requests reach the write side through tx-domain stages, launched from a
-  // register beside the port. The sender counts the requests it has sent in
-  // the current session and sends only while fewer than the FIFO holds are
-  // unaccounted for. The write side returns the count that the reader has
-  // freed, with its link state and session epoch, through as many stages.
-  // A session starts from zero when the sender sees the link up, and a
-  // request of another session is dropped at the write side, so a mem reset
-  // between send and arrival loses the request, as the FIFO's own clear does.
-  localparam int REQUEST_STAGES = 4;
-  localparam int REQUEST_ROOM   = 16;
-
+  // register beside the port.
   logic        port_valid [NUM_PORTS];
   logic        port_pop   [NUM_PORTS];
   logic [39:0] port_head  [NUM_PORTS];
   logic        port_link  [NUM_PORTS];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_line_fifo
-    localparam int LAST = REQUEST_STAGES - 1;
-
-    logic        request_valid [REQUEST_STAGES];
-    logic        request_epoch [REQUEST_STAGES];
-    logic [39:0] request_data  [REQUEST_STAGES];
-    logic        return_up     [REQUEST_STAGES];
-    logic        return_epoch  [REQUEST_STAGES];
-    logic [4:0]  return_freed  [REQUEST_STAGES];
-
-    logic       session, session_epoch, room, send;
-    logic [4:0] sent;
-    logic       write_up, write_epoch, write_link, write_ready, push;
-    logic [4:0] written, level;
-
-    // sender, beside the port
-    logic rst_sender, rst_writer;
-
-    reset_copy sender_reset (.clk(clk_tx), .rst_in(rst_tx), .rst_out(rst_sender));
-    reset_copy writer_reset (.clk(clk_tx), .rst_in(rst_tx), .rst_out(rst_writer));
-
-    assign send              = line_req_valid[p] && room;
-    assign line_req_ready[p] = room;
-
-    always_ff @(posedge clk_tx or posedge rst_sender) begin
-      if (rst_sender) begin
-        for (int i = 0; i < REQUEST_STAGES; i++) begin
-          request_valid[i] <= 1'b0;
-          return_up[i]     <= 1'b0;
-        end
-        session <= 1'b0;
-        room    <= 1'b0;
-        sent    <= '0;
-      end else begin
-        request_valid[0] <= send;
-        for (int i = 1; i < REQUEST_STAGES; i++) begin
-          request_valid[i] <= request_valid[i-1];
-          return_up[i]     <= return_up[i-1];
-        end
-        return_up[0] <= write_up;
-
-        if (!return_up[LAST] || (session && return_epoch[LAST] != session_epoch)) begin
-          session <= 1'b0;
-          room    <= 1'b0;
-          sent    <= '0;
-        end else if (!session) begin
-          session <= 1'b1;
-        end else begin
-          sent <= sent + 5'(send);
-          room <= 5'(sent + 5'(send) - return_freed[LAST]) < 5'(REQUEST_ROOM);
-        end
-      end
-    end
-
-    always_ff @(posedge clk_tx) begin
-      if (!session) session_epoch <= return_epoch[LAST];
-      request_epoch[0] <= session_epoch;
-      request_data[0]  <= {line_req_line[p], line_req_first_unit[p], line_req_unit_count[p],
-                           line_req_buf_unit[p], line_req_slot[p]};
-      for (int i = 1; i < REQUEST_STAGES; i++) begin
-        request_epoch[i] <= request_epoch[i-1];
-        request_data[i]  <= request_data[i-1];
-        return_epoch[i]  <= return_epoch[i-1];
-        return_freed[i]  <= return_freed[i-1];
-      end
-    end
-
-    // write side, beside the arbiter
-    assign push = request_valid[LAST] && request_epoch[LAST] == write_epoch && write_up;
-
-    always_ff @(posedge clk_tx or posedge rst_writer) begin
-      if (rst_writer) begin
-        write_up    <= 1'b0;
-        write_epoch <= 1'b0;
-        written     <= '0;
-      end else begin
-        write_up <= write_link;
-        if (write_link && !write_up) write_epoch <= !write_epoch;
-        written  <= write_link ? written + 5'(push && write_ready) : '0;
-      end
-    end
-
-    always_ff @(posedge clk_tx) begin
-      return_epoch[0] <= write_epoch;
-      return_freed[0] <= written - level;
-    end
-
-`ifndef SYNTHESIS
-    always_ff @(posedge clk_tx)
-      if (push && write_link && !write_ready) $error("mem_core: port %0d line request FIFO overflow", p);
-`endif
-
-    async_fifo #(.WIDTH(40), .ADDR_W(4)) line_fifo (
-      .wr_clk(clk_tx), .wr_rst(rst_writer),
-      .wr_valid(push), .wr_ready(write_ready), .wr_data(request_data[LAST]),
-      .wr_level(level),
+    mem_request_link #(.WIDTH(40), .STAGES(4)) line_link (
+      .wr_clk(clk_tx), .wr_rst(rst_tx),
+      .in_valid(line_req_valid[p]), .in_ready(line_req_ready[p]),
+      .in_data({line_req_line[p], line_req_first_unit[p], line_req_unit_count[p],
+                line_req_buf_unit[p], line_req_slot[p]}),
       .rd_clk(clk_mem), .rd_rst(rst_mem_local),
       .rd_valid(port_valid[p]), .rd_ready(port_pop[p]), .rd_data(port_head[p]),
-      .link_up_wr(write_link), .link_up_rd(port_link[p])
+      .link_up_rd(port_link[p])
     );
   end
 
@@ -302,12 +205,19 @@ module mem_core
   // verilator lint_on PINCONNECTEMPTY
 
   // Source epochs. The link AND is kept as a net of its own, so synthesis
-  // leaves each FIFO's link logic with the FIFO that uses it.
+  // leaves each FIFO's link logic with the FIFO that uses it. The response
+  // FIFO's link comes from beside the scheduler and lands in a register first.
   (* keep *) logic [SOURCES-1:0] source_link;
   logic [SOURCES-1:0] source_link_q, epoch;
+  logic               desc_rsp_up;
+
+  always_ff @(posedge clk_mem or posedge rst_mem_local) begin
+    if (rst_mem_local) desc_rsp_up <= 1'b0;
+    else               desc_rsp_up <= desc_rsp_link;
+  end
 
   always_comb begin
-    source_link[SRC_DESC]   = desc_req_link && desc_rsp_link;
+    source_link[SRC_DESC]   = desc_req_up && desc_rsp_up;
     source_link[SRC_LOADER] = cmd_link && wdata_link && rdata_link;
     for (int p = 0; p < NUM_PORTS; p++) source_link[SRC_PORT0 + p] = port_link[p];
   end
@@ -324,14 +234,15 @@ module mem_core
 
   // Requests in channel form. Each FIFO head is converted and held in a
   // register with its channel, which keeps the parity and the FIFO read
-  // logic out of the arbiter.
+  // logic out of the arbiters. The loader's request is held the same way.
   chan_req_t          fifo_req       [SOURCES];
   logic [SOURCES-1:0] fifo_valid;
   logic [SOURCES-1:0] fifo_channel;
   chan_req_t          source_req     [SOURCES];
   logic [SOURCES-1:0] source_valid;
-  logic [SOURCES-1:0] grant_any;
-  logic               loader_valid, loader_channel;
+  logic [SOURCES-1:0] source_channel;
+  logic [SOURCES-1:0] request_send;
+  logic               loader_valid, loader_channel, loader_taken;
   chan_req_t          loader_req;
 
   always_comb begin
@@ -357,7 +268,6 @@ module mem_core
                                       last_word: {unit_count, 2'b11}};
     end
 
-    // the loader drives registers already and is not held again
     fifo_valid[SRC_LOADER]   = loader_valid;
     fifo_channel[SRC_LOADER] = loader_channel;
     fifo_req[SRC_LOADER]     = loader_req;
@@ -365,46 +275,63 @@ module mem_core
 
   // A FIFO only looks at its ready while it holds a word and its link is up,
   // so the pops leave the link out.
-  assign desc_pop = source_link_q[SRC_DESC] && !source_valid[SRC_DESC];
+  assign desc_pop     = source_link_q[SRC_DESC] && !source_valid[SRC_DESC];
+  assign loader_taken = source_link_q[SRC_LOADER] && !source_valid[SRC_LOADER];
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) port_pop[p] = source_link_q[SRC_PORT0 + p] && !source_valid[SRC_PORT0 + p];
   end
 
-  // wanted[c] is source_valid split by channel, kept as its own register so
-  // the arbiters start from flags
-  logic [SOURCES-1:0] wanted [2];
-
+  // A FIFO source drops its held request when its link goes down. The
+  // loader's is kept, because the loader waits for every burst it has handed
+  // over, and it hands one over only while its link is up.
   for (genvar s = 0; s < SOURCES; s++) begin : g_hold
-    if (s == SRC_LOADER) begin : g_loader
-      assign source_valid[s] = fifo_valid[s];
-      assign source_req[s]   = fifo_req[s];
-      assign wanted[0][s]    = fifo_valid[s] && !fifo_channel[s];
-      assign wanted[1][s]    = fifo_valid[s] && fifo_channel[s];
-    end else begin : g_fifo
-      always_ff @(posedge clk_mem or posedge rst_mem_local) begin
-        if (rst_mem_local) begin
-          source_valid[s] <= 1'b0;
-          wanted[0][s]    <= 1'b0;
-          wanted[1][s]    <= 1'b0;
-        end else if (!source_link_q[s]) begin
-          source_valid[s] <= 1'b0;
-          wanted[0][s]    <= 1'b0;
-          wanted[1][s]    <= 1'b0;
-        end else if (!source_valid[s]) begin
-          source_valid[s] <= fifo_valid[s];
-          wanted[0][s]    <= fifo_valid[s] && !fifo_channel[s];
-          wanted[1][s]    <= fifo_valid[s] && fifo_channel[s];
-        end else if (grant_any[s]) begin
-          source_valid[s] <= 1'b0;
-          wanted[0][s]    <= 1'b0;
-          wanted[1][s]    <= 1'b0;
-        end
+    always_ff @(posedge clk_mem or posedge rst_mem_local) begin
+      if (rst_mem_local) begin
+        source_valid[s] <= 1'b0;
+      end else if (!source_link_q[s] && s != SRC_LOADER) begin
+        source_valid[s] <= 1'b0;
+      end else if (!source_valid[s]) begin
+        source_valid[s] <= fifo_valid[s] && source_link_q[s];
+      end else if (request_send[s]) begin
+        source_valid[s] <= 1'b0;
       end
+    end
 
-      always_ff @(posedge clk_mem) begin
-        if (!source_valid[s]) source_req[s] <= fifo_req[s];
+    always_ff @(posedge clk_mem) begin
+      if (!source_valid[s]) begin
+        source_req[s]     <= fifo_req[s];
+        source_channel[s] <= fifo_channel[s];
       end
+    end
+  end
+
+  // Request links. Each channel's arbiter sits in its corner and picks from
+  // request slots of its own, one for each source. A held request leaves for
+  // its channel's slot only while that slot is free, as counted here, and it
+  // reaches the slot through a middle register. The grant returns the credit
+  // through two registers and an arrival register. Both ends are in the mem
+  // domain and reset together, so the credits carry no epoch. A request in a
+  // slot stays there until it is granted, even after its link goes down,
+  // because its epoch is old by then and its words are dropped on return.
+  logic [SOURCES-1:0] slot_busy     [2];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [SOURCES-1:0] request_credit [2];
+  /* verilator lint_on MULTIDRIVEN */
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) request_send[s] = source_valid[s] && !slot_busy[source_channel[s]][s];
+  end
+
+  always_ff @(posedge clk_mem or posedge rst_mem_local) begin
+    if (rst_mem_local) begin
+      slot_busy[0] <= '0;
+      slot_busy[1] <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++)
+        for (int s = 0; s < SOURCES; s++)
+          if (request_send[s] && source_channel[s] == 1'(c)) slot_busy[c][s] <= 1'b1;
+          else if (request_credit[c][s])                     slot_busy[c][s] <= 1'b0;
     end
   end
 
@@ -412,46 +339,67 @@ module mem_core
   logic               chan_req_valid [2];
   logic               chan_req_ready [2];
   chan_req_t          chan_req       [2];
-  logic [SOURCES-1:0] grant          [2];
 
   for (genvar c = 0; c < 2; c++) begin : g_arbiter
+    logic [SOURCES-1:0]   middle_valid, slot_valid, grant, grant_q, credit_middle;
+    chan_req_t            middle_req [SOURCES];
+    chan_req_t            slot_req   [SOURCES];
     logic [SOURCES-1:0]   pick, pick_q;
-    logic [SOURCES-1:0]   chosen, live;
-    logic                 issue;
     chan_req_t            selected;
     logic [NUM_PORTS-1:0] ports, upper, ports_pick, upper_pick;
     logic [NUM_PORTS-1:0] at_or_after_turn;
 
+    // link stages
+    always_ff @(posedge clk_mem or posedge rst_channel[c]) begin
+      if (rst_channel[c]) begin
+        middle_valid     <= '0;
+        slot_valid       <= '0;
+        grant_q          <= '0;
+        credit_middle    <= '0;
+        request_credit[c] <= '0;
+      end else begin
+        for (int s = 0; s < SOURCES; s++) middle_valid[s] <= request_send[s] && source_channel[s] == 1'(c);
+        slot_valid       <= (slot_valid & ~grant) | middle_valid;
+        grant_q          <= grant;
+        credit_middle    <= grant_q;
+        request_credit[c] <= credit_middle;
+      end
+    end
+
+    // The enable keeps the two channels' middle registers apart, which would
+    // otherwise be merged into one between the corners.
+    always_ff @(posedge clk_mem) begin
+      for (int s = 0; s < SOURCES; s++) begin
+        if (request_send[s] && source_channel[s] == 1'(c)) middle_req[s] <= source_req[s];
+        if (middle_valid[s])                      slot_req[s]   <= middle_req[s];
+      end
+    end
+
     // Round robin as two priority picks: ports at or after the turn first,
     // then any port. Each channel picks in one cycle and grants in the next,
     // so the pick is a register by the time it selects data and clears its
-    // source. That allows one request every two cycles, half the rate of the
+    // slot. That allows one request every two cycles, half the rate of the
     // shortest read (one 16-byte unit), and a source granted in the issue
-    // cycle is already gone from wanted in the next pick. A held request can
-    // only go away between pick and grant when its link drops, and granting
-    // it then is harmless because its epoch is already old and its retire
-    // scoreboard is being flushed. The loader is checked again, because it
-    // withdraws its request when the host is reset.
+    // cycle is already gone from its slot in the next pick.
     always_comb begin
-      live             = '1;
-      live[SRC_LOADER] = loader_valid;
-
-      ports      = wanted[c][SRC_PORT0 +: NUM_PORTS];
+      ports      = slot_valid[SRC_PORT0 +: NUM_PORTS];
       upper      = ports & at_or_after_turn;
       upper_pick = upper & ~(upper << 1) & ~(upper << 2) & ~(upper << 3);
       ports_pick = ports & ~(ports << 1) & ~(ports << 2) & ~(ports << 3);
 
       pick = '0;
-      if (wanted[c][SRC_DESC])     pick[SRC_DESC] = 1'b1;
-      else if (upper != '0)        pick[SRC_PORT0 +: NUM_PORTS] = upper_pick;
-      else if (ports != '0)        pick[SRC_PORT0 +: NUM_PORTS] = ports_pick;
-      else if (wanted[c][SRC_LOADER]) pick[SRC_LOADER] = 1'b1;
+      if (slot_valid[SRC_DESC])        pick[SRC_DESC] = 1'b1;
+      else if (upper != '0)            pick[SRC_PORT0 +: NUM_PORTS] = upper_pick;
+      else if (ports != '0)            pick[SRC_PORT0 +: NUM_PORTS] = ports_pick;
+      else if (slot_valid[SRC_LOADER]) pick[SRC_LOADER] = 1'b1;
 
-      chosen = chan_req_ready[c] ? pick_q & live : '0;
+      grant = chan_req_ready[c] ? pick_q : '0;
 
       selected = '0;
-      for (int s = 0; s < SOURCES; s++) selected = selected | (pick_q[s] ? source_req[s] : '0);
+      for (int s = 0; s < SOURCES; s++) selected = selected | (pick_q[s] ? slot_req[s] : '0);
     end
+
+    logic issue;
 
     always_ff @(posedge clk_mem or posedge rst_channel[c]) begin
       if (rst_channel[c]) begin
@@ -463,8 +411,7 @@ module mem_core
       end
     end
 
-    assign grant[c]          = chosen;
-    assign chan_req_valid[c] = chosen != '0;
+    assign chan_req_valid[c] = grant != '0;
     assign chan_req[c]       = selected;
 
     always_ff @(posedge clk_mem or posedge rst_channel[c]) begin
@@ -472,18 +419,13 @@ module mem_core
         at_or_after_turn <= '1;
       end else begin
         for (int p = 0; p < NUM_PORTS; p++) begin
-          if (chosen[SRC_PORT0 + p]) begin
+          if (grant[SRC_PORT0 + p]) begin
             at_or_after_turn <= p == NUM_PORTS - 1 ? '1 : NUM_PORTS'('1) << (p + 1);
           end
         end
       end
     end
   end
-
-  logic loader_granted;
-
-  assign grant_any      = grant[0] | grant[1];
-  assign loader_granted = grant_any[SRC_LOADER];
 
   // channels
   logic [3:0]  write_beat [2];
@@ -570,7 +512,7 @@ module mem_core
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_word_addr, .cmd_words,
     .wdata_valid, .wdata_ready, .wdata,
     .rdata_space(6'd32 - rdata_level), .rdata_empty(rdata_level == '0),
-    .req_valid(loader_valid), .req_ready(loader_granted), .req(loader_req), .req_channel(loader_channel),
+    .req_valid(loader_valid), .req_ready(loader_taken), .req(loader_req), .req_channel(loader_channel),
     .fill_valid, .fill_index, .fill_word,
     .write_done(write_done_stage[1]), .read_done(loader_read_done),
     .done_valid(done_push), .done_ready(done_space)
@@ -734,7 +676,9 @@ module mem_core
     end
   end
 
-  // The arbiter's accepts reach each retire scoreboard through two registers,
+  // A port's request is accepted when it leaves for its channel, so the
+  // scoreboard keeps the port's request order whichever channel serves a line
+  // first. The accepts reach each retire scoreboard through two registers,
   // and each port keeps its own registered copy of its link and epoch.
   logic [NUM_PORTS-1:0] accept_stage [2];
   logic [4:0]           accept_slot_stage [2][NUM_PORTS];
@@ -744,7 +688,7 @@ module mem_core
       accept_stage[0] <= '0;
       accept_stage[1] <= '0;
     end else begin
-      accept_stage[0] <= grant_any[SRC_PORT0 +: NUM_PORTS];
+      accept_stage[0] <= request_send[SRC_PORT0 +: NUM_PORTS];
       accept_stage[1] <= accept_stage[0];
     end
   end

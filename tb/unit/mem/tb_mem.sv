@@ -760,7 +760,7 @@ module tb_mem;
     join_none
     wait (desc_expect.size() >= 10);
     rst_sched = 1'b1;
-    wait (dut.core.desc_req_link == 1'b0);
+    wait (dut.core.desc_req_up == 1'b0);
     disable fork;
     desc_req_valid = 1'b0;
     desc_expect.delete();
