@@ -12,7 +12,7 @@ module sched_top
 (
   input  logic                clk,
   input  logic                rst,
-  input  logic                flush,
+  input  logic                flush_level,
   input  logic [TIME_W-1:0]   now_ns,
   input  logic                time_valid,
 
@@ -56,6 +56,15 @@ module sched_top
   logic rst_local;
 
   reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
+
+  // The flush level comes from a synchronizer outside the unit and lands in a
+  // register of our own before any decision reads it.
+  logic flush;
+
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) flush <= 1'b0;
+    else           flush <= flush_level;
+  end
 
   localparam int KEY_W      = TIME_W + STREAM_W;
   localparam int ACC_W      = TIME_W + FRAC_W;

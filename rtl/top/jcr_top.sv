@@ -221,7 +221,7 @@ module jcr_top
   launch_report_t rep;
 
   sched_top scheduler (
-    .clk(clk_sched), .rst(rst_sched), .flush(flush_sched),
+    .clk(clk_sched), .rst(rst_sched), .flush_level(flush_sched),
     .now_ns(now_sched), .time_valid(time_valid_sched),
     .reg_valid(domain_reg_valid[DOMAIN_SCHED]), .reg_req(domain_reg_req[DOMAIN_SCHED]),
     .reg_resp_valid(domain_reg_resp_valid[DOMAIN_SCHED]), .reg_resp(domain_reg_resp[DOMAIN_SCHED]),

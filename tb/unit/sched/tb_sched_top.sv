@@ -66,7 +66,7 @@ module tb_sched_top;
   logic [7:0]  group_map;
   logic [NUM_PORTS-1:0] ring_idle;
 
-  sched_top dut (.*);
+  sched_top dut (.*, .flush_level(flush));
 
   int errors = 0;
 
