@@ -1,7 +1,8 @@
 // Free-running binary count carried into another domain in Gray code.
 // The count may step by one per source cycle only.
 module gray_count_sync #(
-  parameter int WIDTH = 61
+  parameter int WIDTH         = 61,
+  parameter int SOURCE_STAGES = 0
 ) (
   input  logic             src_clk,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -27,7 +28,33 @@ module gray_count_sync #(
   // whose clock stopped stays in reset until the clock has been seen again,
   // far longer than the four edges these registers need. A reset here would
   // only show a false zero for four cycles after release.
-  always_ff @(posedge src_clk) src_gray <= src_count ^ (src_count >> 1);
+  //
+  //
+  // SOURCE_STAGES source registers can stand in front of src_gray. The first
+  // encodes the count beside its source, the others copy it towards the
+  // destination, and src_gray sits with the destination. A copy of a Gray
+  // code still changes one bit per step, and each stage delays the count by
+  // one source cycle.
+  if (SOURCE_STAGES == 0) begin : g_direct
+    always_ff @(posedge src_clk) src_gray <= src_count ^ (src_count >> 1);
+  end else begin : g_staged
+    logic [WIDTH-1:0] launch_gray;
+
+    // no keep, so every copy of one count shares this register
+    always_ff @(posedge src_clk) launch_gray <= src_count ^ (src_count >> 1);
+
+    if (SOURCE_STAGES == 1) begin : g_launch_only
+      always_ff @(posedge src_clk) src_gray <= launch_gray;
+    end else begin : g_middle
+      (* keep *) logic [SOURCE_STAGES-2:0][WIDTH-1:0] middle_gray;
+
+      always_ff @(posedge src_clk) begin
+        middle_gray[0] <= launch_gray;
+        for (int i = 1; i < SOURCE_STAGES - 1; i++) middle_gray[i] <= middle_gray[i-1];
+        src_gray <= middle_gray[SOURCE_STAGES-2];
+      end
+    end
+  end
 
   always_ff @(posedge dst_clk) begin
     dst_gray[0] <= src_gray;

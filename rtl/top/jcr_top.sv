@@ -100,7 +100,10 @@ module jcr_top
   logic [TIME_W-1:0] now_sched;
   logic [TIME_W-1:0] now_rx [NUM_PORTS];
 
-  gray_count_sync #(.WIDTH(TICK_W)) time_to_sched (
+  // The count leaves the time base from one Gray register and passes a middle
+  // register of each crossing's own, so every crossing's last tx register can
+  // sit with its destination. The two stages add two tx cycles to the count.
+  gray_count_sync #(.WIDTH(TICK_W), .SOURCE_STAGES(2)) time_to_sched (
     .src_clk(clk_tx), .src_rst(rst_time), .src_count(tick),
     .dst_clk(clk_sched), .dst_rst(rst_sched), .dst_count(tick_sched)
   );
@@ -108,7 +111,7 @@ module jcr_top
   assign now_sched = {tick_sched, 3'b000};
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_time_rx
-    gray_count_sync #(.WIDTH(TICK_W)) time_to_rx (
+    gray_count_sync #(.WIDTH(TICK_W), .SOURCE_STAGES(2)) time_to_rx (
       .src_clk(clk_tx), .src_rst(rst_time), .src_count(tick),
       .dst_clk(clk_rx[p]), .dst_rst(rst_rx[p]), .dst_count(tick_rx[p])
     );

@@ -2,14 +2,21 @@
 `timescale 1ns/1ps
 module tb_gray_count_sync;
 
-  localparam int WIDTH = 61;
-  localparam int LAG   = 5;
+  localparam int WIDTH  = 61;
+  localparam int LAG    = 5;
+  localparam int STAGES = 2;
 
   logic src_clk = 0, dst_clk = 0, src_rst = 1, dst_rst = 1;
-  logic [WIDTH-1:0] src_count, dst_count;
+  logic [WIDTH-1:0] src_count, dst_count, staged_count;
 
   gray_count_sync #(.WIDTH(WIDTH)) dut (
     .src_clk, .src_rst, .src_count, .dst_clk, .dst_rst, .dst_count
+  );
+
+  // The time base's copy, with two source registers in front of the Gray
+  // register, may trail by two far edges more.
+  gray_count_sync #(.WIDTH(WIDTH), .SOURCE_STAGES(STAGES)) staged (
+    .src_clk, .src_rst, .src_count, .dst_clk, .dst_rst, .dst_count(staged_count)
   );
 
   always #4.0   src_clk = ~src_clk;
@@ -27,13 +34,13 @@ module tb_gray_count_sync;
 
   // Samples of the source count taken at the far edges give the oldest value
   // the far count may still show. Checks pause while the source is in reset
-  // and for LAG far cycles after it.
-  logic [WIDTH-1:0] history [LAG];
-  int quiet = LAG;
+  // and for LAG + 2 far cycles after it.
+  logic [WIDTH-1:0] history [LAG + 2];
+  int quiet = LAG + 2;
   int checks = 0, errors = 0, past_carry = 0;
 
   always @(posedge dst_clk) begin
-    if (src_rst) quiet = LAG;
+    if (src_rst) quiet = LAG + 2;
     else if (quiet > 0) quiet--;
 
     if (!dst_rst && quiet == 0) begin
@@ -44,9 +51,14 @@ module tb_gray_count_sync;
         if (errors <= 10) $display("ERROR %0t: far count %0d outside [%0d, %0d]", $time, dst_count,
                                    history[LAG-1], src_count);
       end
+      if (staged_count < history[LAG+1] || staged_count > dst_count) begin
+        errors++;
+        if (errors <= 10) $display("ERROR %0t: staged count %0d outside [%0d, %0d]", $time, staged_count,
+                                   history[LAG+1], dst_count);
+      end
     end
 
-    for (int i = LAG - 1; i > 0; i--) history[i] = history[i-1];
+    for (int i = LAG + 1; i > 0; i--) history[i] = history[i-1];
     history[0] = src_count;
   end
 
@@ -65,9 +77,10 @@ module tb_gray_count_sync;
     @(posedge dst_clk);
     #1;
     released_checks++;
-    if (dst_count < history[LAG-1]) begin
+    if (dst_count < history[LAG-1] || staged_count < history[LAG+1]) begin
       errors++;
-      $display("ERROR %0t: far count %0d after far reset, source near %0d", $time, dst_count, src_count);
+      $display("ERROR %0t: far counts %0d and %0d after far reset, source near %0d", $time, dst_count,
+               staged_count, src_count);
     end
   endtask
 
