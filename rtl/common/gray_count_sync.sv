@@ -38,9 +38,8 @@ module gray_count_sync #(
   if (SOURCE_STAGES == 0) begin : g_direct
     always_ff @(posedge src_clk) src_gray <= src_count ^ (src_count >> 1);
   end else begin : g_staged
-    logic [WIDTH-1:0] launch_gray;
+    (* keep *) logic [WIDTH-1:0] launch_gray;
 
-    // no keep, so every copy of one count shares this register
     always_ff @(posedge src_clk) launch_gray <= src_count ^ (src_count >> 1);
 
     if (SOURCE_STAGES == 1) begin : g_launch_only

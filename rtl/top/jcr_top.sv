@@ -100,9 +100,9 @@ module jcr_top
   logic [TIME_W-1:0] now_sched;
   logic [TIME_W-1:0] now_rx [NUM_PORTS];
 
-  // The count leaves the time base from one Gray register and passes a middle
-  // register of each crossing's own, so every crossing's last tx register can
-  // sit with its destination. The two stages add two tx cycles to the count.
+  // Each crossing encodes the count in a register beside the time base and
+  // passes it through a middle register, so its last tx register can sit with
+  // its destination. The two stages add two tx cycles to the count.
   gray_count_sync #(.WIDTH(TICK_W), .SOURCE_STAGES(2)) time_to_sched (
     .src_clk(clk_tx), .src_rst(rst_time), .src_count(tick),
     .dst_clk(clk_sched), .dst_rst(rst_sched), .dst_count(tick_sched)
