@@ -87,9 +87,12 @@ The time base is a 61-bit count of tx cycles (ns = count x 8), which wraps after
 584 years. It is cleared only at power-up and when the tx PLL loses lock, not by
 a soft reset of tx, so the count takes a separate reset, ``rst_time``, not
 ``rst_tx``. A ``gray_count_sync`` carries it to sched and one more to each rx
-domain. Each of the five has its own Gray register in tx, without a reset, which
-follows the count. A Gray code only works while the count steps by one, and a
-jump is covered by a time-valid level. No other domain reads the time base.
+domain. Each of the five encodes the count in a Gray register beside the time
+base and copies it through a middle register into its last tx register, which
+sits with its destination (:doc:`floorplan`). None of these
+registers has a reset, and they simply follow the count. A Gray code only works
+while the count steps by one, and a jump is covered by a time-valid level. No
+other domain reads the time base.
 
 Inside tx the count is not fanned out to the ports. Each port keeps its own time
 copy and each planner port counts its own decision times, both loaded from the
@@ -106,13 +109,14 @@ port is down meanwhile and all streams are dropping afterwards.
 TIME_CTRL loads a new value only while no stream is armed or active and no ring
 or launch register holds an entry. Time valid is taken low in the tx cycle of
 the jump and raised 66 tx cycles after it (3 frozen cycles and 63 more). The
-count reaches a destination through four of its registers (two synchronizer
-stages and a decode of two stages) and the level through two, after the tx
-register of each. A synchronizer can add one destination cycle, so the level
-arrives at least one destination cycle before the jumped count. The slowest
-destination (rx at 25 MHz) has taken both within 25 tx cycles, so each domain
-sees the level low before its first sample of the jumped count and high only
-after the count has settled. The count registers of a destination
+count passes three tx registers (the Gray register beside the time base, the
+middle register and the crossing's last one) and then four of the destination's (two
+synchronizer stages and a decode of two stages), while the level passes one tx
+register and two of the destination's. A synchronizer can add one destination
+cycle, so the level arrives at least one destination cycle and two tx cycles
+before the jumped count. The slowest destination (rx at 25 MHz) has taken both
+within 27 tx cycles, so each domain sees the level low before its first sample
+of the jumped count and high only after the count has settled. The count registers of a destination
 carry no reset and follow the count whenever the destination's clock runs, and
 a destination whose clock stopped stays in reset until the clock has been seen
 again, longer than the four cycles the count needs to settle.
@@ -224,10 +228,11 @@ of a2fc522, where every clock is met (``runs/2026-12-23-twelfth-place.md``).
      - the time base, each port's and each planner copy's grid phase, the
        decision times of each ``tx_plan_port``
    * - ``rst_sched``
-     - 16
+     - 18
      - ``sched_top``, the heap, ``sched_rate``, ``slip_loop``, the sched side of
        each ring, of each post FIFO, of the report FIFO, of the descriptor
-       FIFOs and of the register crossing, the level synchronizers
+       response FIFO and of the register crossing, the descriptor request
+       link's sender and write side, the level synchronizers
    * - ``rst_mem``
      - 22
      - each channel's ``sdram_ctrl``, ``sdram_io`` and part of ``mem_core``, the
@@ -244,7 +249,8 @@ copies back into one register driving the whole domain. The copies' stages are
 marked keep, and ``flow/synth.sh`` also marks every flip-flop that drives a kept
 wire, because keep on a wire alone does not stop yosys from merging the cells
 that drive it. The counts in the table are those of the synthesis of f3cbefe,
-in which every copy is a register of its own. ``tools/reset_fanout.py`` checks the netlist after every
+in which every copy is a register of its own, with the two copies of the
+descriptor request link added since. ``tools/reset_fanout.py`` checks the netlist after every
 synthesis. It fails when a reset net has more than 1,200 flip-flops, or when its
 driver lies in another unit than most of its flip-flops, and it lists the ten
 largest reset nets.
@@ -419,8 +425,8 @@ address and enable must arrive within one write-clock period.
    * - tx
      - sched, rx p
      - time base count
-     - ``gray_count_sync``, 61 bits
-     - 8 ns per bit
+     - ``gray_count_sync``, 61 bits, two tx registers in front of the last
+     - 8 ns per bit, from the last tx register
    * - tx
      - sched, rx p
      - time valid
@@ -459,7 +465,7 @@ address and enable must arrive within one write-clock period.
    * - sched
      - mem
      - descriptor requests
-     - ``async_fifo``
+     - ``async_fifo`` in ``mem_request_link``
      - pointers 11.7 and 7.5 ns, data 15 ns
    * - mem
      - sched
@@ -469,7 +475,7 @@ address and enable must arrive within one write-clock period.
    * - tx
      - mem
      - line requests, per port
-     - ``async_fifo``
+     - ``async_fifo`` in ``mem_request_link``
      - pointers 8 and 7.5 ns, data 15 ns
    * - mem
      - tx

@@ -32,14 +32,16 @@ regions overlap, because the legaliser stalls when a region is nearly full.
      - RGMII in bank 3, receive clocks on PCLKT3_0 and PCLKT3_1
    * - ``memory``
      - x 1 to 124, y 1 to 20
-     - all of ``mem_top``: both controllers and their I/O, the arbiter, the
-       landing and write buffers, the loader and the crossing FIFOs of
-       ``mem_core``
+     - ``mem_top`` but its descriptor return: both controllers and their
+       I/O, each channel's arbiter with its request slots, the held requests
+       and request FIFOs, the landing and write buffers, the loader and the
+       other crossing FIFOs of ``mem_core``
      - channel A in banks 7 and 0, channel B in banks 0, 1 and 2
    * - ``sched``
      - x 1 to 124, y 12 to 52
      - stream table, heaps, rate scaling, slip loop, the time-base
-       synchronizer into sched
+       synchronizer into sched, and the descriptor response FIFO of
+       ``mem_core`` with the landing FIFOs and the merge that fill it
      - descriptor fetches come in from both corners, and the ring writes and
        posts fan out to both port halves over similar distances
    * - ``launch``
@@ -54,8 +56,9 @@ regions overlap, because the legaliser stalls when a region is nearly full.
        master, loader front end, global registers, MDIO
      - bridge pins and CLKOUT on PCLKT2_0 in bank 2
 
-No region holds the link stages between the planner and the ports or the time
-copies' link stages, so the placer spreads them along their routes, and none
+No region holds the link stages between the planner and the ports, the time
+copies' link stages, the middle registers of the time base crossings or the
+descriptor request link, so the placer spreads them along their routes, and none
 holds the top-level cells (clock generation, reset controller and the level
 synchronizers of ``jcr_top``). Note that ``mem_core`` also contains each
 port's line request sender, which is meant to sit beside its port (see `Line
@@ -68,13 +71,14 @@ from the scheduler down to each port region, and they cross on a registered link
 (below).
 
 The time base reaches its five destinations (sched and the four receive clocks)
-through five ``gray_count_sync`` instances, each with a Gray register of its
-own in tx (:doc:`clocks_resets`). The script holds each Gray register with its
-destination, in the sched region or a port half, so the crossing's 8 ns bound
-covers a short route. The count itself then reaches each Gray register from the
-time base in the launch region in one tx cycle, with no register on the way
-out of the launch region. That path is within clk_tx on the committed seed's
-route of a2fc522, where every clock is met (``runs/2026-12-23-twelfth-place.md``).
+through five ``gray_count_sync`` instances (:doc:`clocks_resets`). Each of them
+encodes the count in a Gray register of its own, which the script holds with the
+time base in the launch region, copies it into a middle register, which no
+region holds, and then into its last tx register, which the script holds with
+the destination in the sched region or a port half. The crossing's
+8 ns bound therefore covers a short route, and the way out of the launch region
+is a registered link like the others (below). The two stages delay the count by
+two tx cycles at every destination.
 
 Block RAM and multiplier rows run across the whole die, which gives each region
 EBR nearby. In the synthesis of f3cbefe the scheduler has 80 EBRs (46 of them in
@@ -122,7 +126,18 @@ arrival included.
      - 4
      - none
      - a credit is away for at least 9 cycles
-   * - line accepts, arbiter to each port's retire scoreboard
+   * - requests, the held requests to each channel's request slots
+     - mem
+     - 3
+     - one slot for each source and channel, counted beside the held
+       requests
+     - 2 cycles before the arbiter can pick
+   * - request credits, each channel's arbiter to the held requests
+     - mem
+     - 3
+     - none
+     - a slot is taken for at least 7 cycles
+   * - line accepts, held requests to each port's retire scoreboard
      - mem
      - 3
      - none
@@ -162,6 +177,28 @@ arrival included.
      - 2
      - none
      - 2 cycles before the loader plans the next burst
+   * - descriptor requests, scheduler to the request FIFO beside the held
+       requests
+     - sched
+     - 2
+     - 16 requests, counted beside the scheduler
+     - 2 cycles before the FIFO write
+   * - freed count, link state and epoch, descriptor request FIFO to the
+       scheduler
+     - sched
+     - 2
+     - none, the freed count is sent every cycle
+     - 2 cycles before the room flag, which adds one
+   * - flush level, its synchronizer to the scheduler
+     - sched
+     - 2
+     - none
+     - 1 cycle
+   * - time base count, time base to each crossing's last tx register
+     - tx
+     - 3
+     - none
+     - 2 cycles
    * - register requests and responses, each crossing to its target
      - target
      - 3 each way, 4 for requests into the scheduler
@@ -204,8 +241,8 @@ than the ring has freed.
 Line requests
 -------------
 
-Each port's line request FIFO sits beside the arbiter that reads it, and its
-write side is in the same place. A request leaves a register beside the port and
+Each port's line request FIFO sits beside the held requests that feed the
+arbiters, and its write side is in the same place. A request leaves a register beside the port and
 reaches the write side through two middle registers and an arrival register, all
 clocked by clk_tx. The sender counts the requests it has sent in the current
 session, and it accepts a request from the refill DMA only while that count,
@@ -223,6 +260,60 @@ the FIFO, and the port flushes them with the rest of its traffic. A tx reset
 clears both ends and every stage at once. A simulation assertion stops the run
 if a request ever meets a full FIFO with its link up.
 
+Request slots
+-------------
+
+Each memory channel has its own arbiter in its corner, and each arbiter picks
+only from request slots of its own, one for each of the six sources
+(descriptors, the four ports and the loader). The request FIFOs and the loader
+sit between the corners. Each source's next request waits there in a held
+register with its channel, worked out from the address, and it leaves for that
+channel's slot only while the slot is free. The held requests count the slots
+themselves, one credit for each source and channel. A request reaches its slot
+through a middle register, so the arbiter can pick it two cycles after it left.
+The arbiter picks from its slots in one cycle and grants in the next, as
+before, and the grant frees the slot at once and returns the credit through
+two registers and an arrival register. From its send to the next send a slot is
+taken for at least 7 cycles.
+
+One source thus keeps one request in each channel at most, and two requests of
+one source for one channel are served in the order they were asked for. A
+source whose lines alternate between the channels can send a request every
+other cycle. For example, port 0 asks for a line in channel A at cycle 0 and for
+the next line, in channel B, at cycle 2, and channel B may serve its line first.
+The retire scoreboard still retires them in the port's order, because both
+lines were accepted when they left. A full line of four units keeps its channel's data pins busy
+for 16 cycles, longer than its slot is taken, and short reads come only with
+short frames, one or two a frame. Descriptors for four ports at line rate need
+one request every 22 mem cycles, against one every 7 cycles that each channel
+takes from the descriptor source.
+
+Both ends of the request and credit links are in the mem domain and are reset
+together, so the credits carry no epoch. A request stays in its slot until it
+is granted, even after its source's link has gone down, because its epoch is
+old by then and its words are dropped where they land. The loader waits for
+every burst it has handed over, and it hands one over only while its link is up,
+so its held request is not dropped when the host is reset.
+
+Scheduler inputs
+----------------
+
+The descriptor request FIFO sits beside the held requests, and the scheduler's
+requests reach it through a credited link as the line requests do, with a
+launch register beside the scheduler and an arrival register at the FIFO. The
+scheduler sits at the top centre next to the held requests, so no middle
+register is needed at 85 MHz. The sender counts 16 requests, the depth of the
+FIFO, and the write side returns its freed count, link state and epoch through
+two registers. A request of another session, or one that arrives while the
+link is down, is dropped at the write side, as a mem reset drops those in the
+FIFO.
+
+The flush level comes from its synchronizer among the top-level cells and
+lands in a register of the scheduler's own before the clear, the request
+queue, the descriptor holding register and the ring writes read it. A flush
+therefore starts and ends one sched cycle later than before. It lasts at least
+the 32 ref cycles of a mem reset's hold, so the cycle does not show.
+
 Memory return
 -------------
 
@@ -238,11 +329,18 @@ of its source epoch, or that arrives while the port's registered link bit is
 low, is taken without a buffer write. The port's copies lag the arbiter's by a
 cycle, so the buffer can be written for up to four cycles after the line
 request FIFO's link has dropped, long before the link can come back. The retire
-scoreboard of each port takes the accepts of the arbiter through two registers
-and its own, and the done mark of a line from the port's buffer write.
+scoreboard of each port takes the accept of each line through two registers
+and its own, and the done mark of a line from the port's buffer write. A line
+is accepted when its request leaves for its channel's slot (see `Request
+slots`_), so the scoreboard keeps the order in which the port asked, whichever
+channel serves a line first.
 
 Descriptor words land in a FIFO of 16 words for each channel beside the
-descriptor response FIFO, with credits as for port words. A descriptor crosses
+descriptor response FIFO, with credits as for port words. The response FIFO,
+these landing FIFOs and the merge between them sit beside the scheduler, which
+reads the FIFO and hands back its ready in the same cycle. The link state of
+the response FIFO's write side lands in a register beside the held requests
+before it enters the source's epoch. A descriptor crosses
 to the scheduler as its four words in order, so the merge takes the channels in
 turn but stays with one channel from a descriptor's first word to its last. Like
 the arbiter, it picks a channel in one cycle and takes the word in the next, so

@@ -945,8 +945,9 @@ bytes at the offset before its FCS, is a stamped frame. It is counted in counter
 9, and its latency L = t_rx - stamp is entered into the histogram. The stamp is
 read big-endian, and t_rx is the rx-domain time base in the cycle in which the
 SFD was recognised, less 8 byte times. Both ends then refer to the first
-preamble byte. L includes the PHY and cable delays and the lag of a few rx
-cycles of the rx-domain time base, which are not corrected.
+preamble byte. L includes the PHY and cable delays and the lag of the
+rx-domain time base (three tx cycles and a few rx cycles), which are not
+corrected.
 
 The offset counts in the untagged layout. The receiver adds 4 bytes for each tag
 it finds at byte 12, that is for bytes 12 and 13 holding 0x8100 or 0x88A8, and

@@ -22,6 +22,12 @@ REGIONS = {
 
 def region_of(name):
     top = name.split(".")[0]
+    # Each time base crossing's first Gray register stays beside the time base,
+    # and its middle register is left free along the route.
+    if ".launch_gray" in name:
+        return "launch"
+    if ".middle_gray" in name:
+        return None
     if top in ("g_port[0]", "g_port[1]", "g_time_rx[0]", "g_time_rx[1]"):
         return "ports_left"
     if top in ("g_port[2]", "g_port[3]", "g_time_rx[2]", "g_time_rx[3]"):
@@ -38,6 +44,17 @@ def region_of(name):
             return "ports_right"
         return "launch"
     if top == "memory":
+        # The descriptor response FIFO, its landing FIFOs and merge sit beside
+        # the scheduler, and the descriptor request link's stages are free.
+        if any(part in name for part in (".desc_rsp_fifo", ".desc_rsp_push", ".desc_rsp_word",
+                                         ".desc_rsp_level", ".g_desc_land", ".desc_land", ".desc_pick",
+                                         ".desc_take", ".desc_owne", ".desc_last_from_b", ".desc_phase",
+                                         ".desc_link_local", ".desc_epoch_local", ".desc_room",
+                                         ".desc_arrive", ".desc_word", ".desc_credit_return",
+                                         ".word_count", ".held_words")):
+            return "sched"
+        if ".desc_req_link." in name:
+            return None
         return "memory"
     if top in ("scheduler", "slip", "time_to_sched"):
         return "sched"

@@ -49,7 +49,7 @@ SITES = {
     "any_enabled, group_map": [("sync_bits", r"config_sync")],
     "port_gigabit": [("sync_bits", r"gigabit_to_sched")],
     "PORT_CFG speed bit, for the speed check": [("sync_bits", r"speed")],
-    "descriptor requests": [("", r"desc_req_fifo")],
+    "descriptor requests": [("", r"desc_req_link")],
     "descriptor returns": [("", r"desc_rsp_fifo")],
     "line requests, per port": [("", r"line_fifo")],
     "retired-line count, per port": [("gray_count_sync", r"retired_sync")],
