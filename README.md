@@ -58,7 +58,7 @@ tool.
 | Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 427 pytest tests (model, image builder, scenario checks and flow tools) on head |
 | Murphi models of the launch-order protocol | pass, under 5 minutes each | met: arbiter models 45 s and 24 s, launch planner models 68 s and 78 s, 10 of 10 planted variants caught (`runs/murphi.md`) |
 | Lint of the whole design | clean | met |
-| Unit testbenches (common, host, mem, planner time copy, rx, sched, slip, tx) | pass | met, each from random power-up values on seeds 1 and 2 (081fc3a, and cebe7bc before it; the rx testbench again on ffecef5); the tx testbench also passed on seeds 3, 6 and 9 on ceaf885, before the reset copies |
+| Unit testbenches (common, host, mem, planner time copy, rx, sched, slip, tx) | pass | met, each from random power-up values on seeds 1 and 2 (081fc3a, and cebe7bc before it; the rx testbench again on ffecef5; common, mem, sched, slip, tx and planner again on f3a000e); the tx testbench also passed on seeds 3, 6 and 9 on ceaf885, before the reset copies |
 | Top-level `smoke` against the model, in CI | pass | met |
 | All top-level scenarios but the full-length ones | pass | met: 77 of 77 (76 and smoke) pass on ffecef5, eleven of them new since the release; `tests/known_misses.tsv` lists none. On the release RTL 66 of 66 passed (a2fc522) and `rx_ctrl_sticky`, written after it, fails (known issue 38) |
 | Receive side at the top level | against the model, every counter read | met: `rx_classes_1000`, `rx_classes_100`, `rx_rules`, `rx_latency` and `rx_back_to_back` (four ports of back-to-back 64-byte frames for 1.008 ms, no count, rule hit or bin lost) pass (`runs/2026-12-22-receive-scenarios.md`) |
@@ -71,7 +71,7 @@ tool.
 | Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 63,016 of 83,640 LUT cells (75 %), 54,077 FF, 181 of 208 EBR (db9c5f0, packed in CI; 36,328 LUT4, 7,496 CCU2C, 54,315 FF synthesized, RTL of a2fc522); 62,937 LUT cells and 53,771 FF on 081fc3a; 61,642 LUT cells and 52,147 FF on cebe7bc (`runs/planner-logic-cut.md`), 6 multipliers, 188 I/O; 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
 | Reset fan-out | no reset net above 1,200 flip-flops, each driven from its own unit | met: largest 621 (host), 3,369 before the copies (`tools/reset_fanout.py` after every synthesis, in CI) |
 | Registers merged across generate copies | none | met on a2fc522: `tools/copy_merge.py` after every synthesis, in CI; it found each port's memory landing register merged into one that wrote all four ports' landing memories, now kept per port (`runs/2026-12-23-twelfth-place.md`) |
-| Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 187.3, 187.0 and 185.4 (8d3f34a, `runs/ooc-mem-links.md`), sched 128.8, 129.9 and 124.8 (5397f0a, `runs/ooc-sched-close.md`), slip loop 124.5 and 118.6, host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 162.9 and 167.3 (e88a185, `runs/ooc-planner-167.md`; 173.1 and 168.4 on f163825 before the group epoch on posts, 148.7 and 148.5 on cebe7bc), one port's transmit side 161.5 on seed 2 (ceaf885) |
+| Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 182.5, 183.0 and 183.2 with the request slots (f3a000e, `runs/ooc-region-links.md`; 187.3, 187.0 and 185.4 on 8d3f34a, `runs/ooc-mem-links.md`), sched 120.5 and 123.2 (f3a000e; 128.8, 129.9 and 124.8 on 5397f0a, `runs/ooc-sched-close.md`), slip loop 124.7 and 127.0 (f3a000e; 124.5 and 118.6 before), host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 162.9 and 167.3 (e88a185, `runs/ooc-planner-167.md`; 173.1 and 168.4 on f163825 before the group epoch on posts, 148.7 and 148.5 on cebe7bc), one port's transmit side 161.5 on seed 2 (ceaf885), the memory unit's clk_tx 164.6 on seed 1 of f3a000e (known issue 40) |
 | Whole-device place and route, every clock and hold | met on the committed seed and one other | met on the release by `make full`: seed 1 (committed) clk_tx 137.04, clk_mem 138.89, clk_sched 113.39, receive 135.26 to 159.57, clk_host 126.42, clk_ref 226.76 MHz against 125, 133.33, 85.01, 125, 60 and 25, and seed 4 clk_tx 126.58, clk_mem 148.81, clk_sched 110.01, receive 126.29 to 165.29, clk_host 129.94 MHz, no hold violation, exit 0 without `--timing-allow-fail`; `tools/timing_summary.py` passes. Seeds 2 and 3 reached the three-hour limit while routing; their single runs on the same netlist missed clocks (known issue 1) (`runs/release-1.0.md`). Head (ffecef5, with the rx power-up fix, so the placements are drawn anew): seed 4 meets every clock but the receive clock of port 0 (`clk_rx[3]` 122.17 MHz against 125; clk_tx 140.45, clk_mem 153.85, clk_sched 116.74, clk_host 128.42, other receive clocks 151.06 to 160.57 MHz, no hold violation), limited by port 0's rule-check block RAM output (4.26 ns clock to output, no output register) routed 3.92 ns to a register placed 41 columns and 42 rows away. Seeds 1, 2 and 3 were stopped while routing (42,150, 60,867 and 22,520 arcs left) to land this session; seed 1's placement estimate was clk_tx 107.7, clk_mem 104.6 MHz. Not run as `make full` (`runs/release-1.0.md`) |
 | Crossing delays | every crossing within its bound, setup included | met on the release's seed 1: 219 of 219 groups (1,381 endpoints, 361 dual-clock RAMs), ring RAM writes 5.18 to 6.75 ns against 11.76, the PLL lock rows by structure (`runs/release-1.0.md`) |
 | Bitstream | built from the routed design | built by `make full` from the release's seed 1 (1,807,260 bytes, not committed) |
@@ -107,12 +107,15 @@ tool.
    never posted f above 410,008. The planner models leave out more than one port in the message
    model, the third stage of the sched links, and resets, rejoin and watermarks in the pipeline
    model.
-3. Registered links with credits now carry ring writes, line requests, memory port, descriptor and
-   loader words, loader write data, retire accepts and register accesses between regions, and the
-   planner's links to the ports. Inside the memory unit each channel's arbiter still picks from and
-   clears the per-source request registers that both corners share in one cycle, and so do the
-   loader's request and grant. The descriptor ready signal from memory and the flush level still
-   enter the scheduler's logic directly. Their routed delays are within clk_mem and clk_sched on the committed seed's route of a2fc522, where every clock is met (`runs/2026-12-23-twelfth-place.md`); no separate figure per link has been read.
+3. Registered links with credits now carry ring writes, line and descriptor requests, memory
+   requests from the held requests into each channel's request slots and their credits, memory
+   port, descriptor and loader words, loader write data, retire accepts and register accesses
+   between regions, and the planner's links to the ports. The flush level lands in a register of
+   the scheduler's own. The descriptor response FIFO, its landing FIFOs and the merge sit with the
+   scheduler, which still hands its ready back to that FIFO in the same cycle, so the handshake
+   stays inside one region only where the placer keeps them together (regions are not used,
+   known issue 28). These links were timed out of context only (`runs/ooc-region-links.md`); no
+   whole-device route has been made with them and no routed figure per link has been read.
 4. Posts carry a 5-bit group epoch (566f34b). The planner steps it on a link change, the end of a
    dropping state, a restart, and a pause request that can end or shorten a pause, and the slip
    loop learns it from each port's launch reports. A post is used only if it carries its port's
@@ -261,6 +264,14 @@ tool.
 26. Register accesses to the scheduler take one sched cycle more than to other domains, and its
     watermark can trail a rising heap top by one cycle. Line requests take 4 more tx cycles,
     descriptors 5 to 6 more mem cycles and loader bursts 3 more cycles than before the memory links.
+    The request slots add 2 mem cycles between a held request and the arbiter's pick for every
+    source, and a source sends one request per channel every 7 mem cycles at most; descriptor
+    requests take 2 more sched cycles to their FIFO; a flush starts and ends one sched cycle later;
+    and the time base reaches sched and the receive ports two tx cycles later, which adds 16 ns to
+    the uncorrected lag in every latency L. In the mem unit testbench the loader's write and
+    read-back takes 621.8 us instead of 602.5 us, and with every frame in one bank the 65-byte
+    reads reach 0.623 of the cycles instead of 0.633 (spread layouts 0.951 and 0.932, from 0.949
+    and 0.925).
 27. Every domain reset but the host's reaches its registers through local two-register copies
     (doc/clocks_resets.rst, "Distribution"), so every register sees it two cycles after its
     `reset_sync`. Each `reset_sync` output still reaches every first stage of its domain's copies
@@ -284,17 +295,19 @@ tool.
     (`runs/planner-logic-cut.md`). The seen bitmap's block RAM output has no output register (4.26 ns
     clock to output) and limited the planner's out-of-context seed 2 on ad93275 where it was
     placed far from its reader.
-30. The time base count reaches each of the five Gray registers of its crossings in one tx cycle
-    from the time base in the launch region, with no register stage between, while
-    `flow/floorplan.py` holds each Gray register with its destination. The path is within clk_tx
-    on the committed seed's route of a2fc522, where every clock is met (`runs/2026-12-23-twelfth-place.md`).
+30. Each time base crossing encodes the count in a Gray register beside the time base and passes it
+    through a middle register into its last tx register, which `flow/floorplan.py` holds with its
+    destination, so the count leaves the launch region on a registered link, at the cost of 610
+    flip-flops. No whole-device route has measured these stages.
 31. The host reset has no copies and reaches 621 registers, 116 of them on the host side of the
     loader FIFOs in `mem_core`, so it runs from the bridge to the memory unit; it is within clk_host
     on the committed seed's route of a2fc522, where every clock is met (`runs/2026-12-23-twelfth-place.md`).
 32. On f3cbefe `flow/floorplan.py` counts the launch region at 90 %, above its 88 % limit, so a
     run with regions stops before placement (known issue 28 gives why regions are not used). The
     script also holds each port's line request sender in the memory region instead of beside its
-    port.
+    port. It holds the descriptor return with the scheduler by a list of register names, so a
+    register renamed in `mem_core` falls back to the memory region, and it leaves the descriptor
+    request link and the time base's middle registers free.
 33. The SDRAM margins as built (doc/budgets.rst) assume the same 4 ns output delay on the SDRAM
     clock and command pins; no routed report has confirmed it. The flow cannot read it either:
     nextpnr's detailed timing report lists no clock net, so it gives neither the insertion delay of
@@ -326,6 +339,16 @@ tool.
     specification, lets a pause hold only the ring, so the heap goes on popping as far as the
     lookahead until the ring is full. Stop limits are judged at the pop, so a stream stopped during
     a pause can be removed before the pause ends. The specification now says so.
+40. Out of context the memory unit's clk_tx reaches 164.58, 167.70 and 196.89 MHz against 167 on
+    seeds 1 to 3 of f3a000e (191.68, 184.33 and 195.24 on 9b85775), although the line request
+    logic that it times did not change. The worst path of seeds 1 and 2 runs inside a line
+    request FIFO's write side in `async_fifo`, from the link's epoch synchronizer through the
+    ready term and the push into the write pointer's carry chain (1.85 ns of logic and about 4.2
+    ns of routing), the path that was already the worst of base seed 2. It is the same FIFO write
+    side as the planner's report crossing in known issue 6, and it is not fixed.
+41. The request slots, their links and the time base stages add about 1,830 flip-flops
+    (56,417 synthesized on f3a000e against 54,591 on 9b85775) and 99 LUT4, which adds to the slice
+    fill of known issue 1. No whole-device placement has been made with them.
 
 ## Layout
 
