@@ -1,14 +1,11 @@
-// Request link from a sender in another region to a dual-clock FIFO beside its reader.
+// Request link from a sender in one region to a dual-clock FIFO beside its reader.
 //
-// The sender launches each request from a register of its own, and the request
-// reaches the FIFO's write side through STAGES registers in the write clock.
-// The sender counts the requests it has sent in the current session and sends
-// only while fewer than the FIFO holds are unaccounted for. The write side
-// returns the count that the reader has freed, with its link state and session
-// epoch, through as many registers. A session starts from zero when the sender
-// sees the link up, and a request of another session is dropped at the write
-// side, so a reset of the reader between send and arrival loses the request, as
-// the FIFO's own clear does.
+// Requests leave a register beside the sender and reach the FIFO's write side
+// through STAGES registers in the sender's clock. The sender counts the
+// requests of the current session against the FIFO's depth, and the write side
+// returns its freed count, link state and session epoch through as many
+// registers. A request of another session is dropped at the write side, so a
+// reset of the reader loses the requests on the way, as the FIFO's own clear does.
 module mem_request_link #(
   parameter int WIDTH  = 40,
   parameter int STAGES = 4,
