@@ -132,7 +132,11 @@ four `reset_sched*`, the eight `review_*`, `return_order_two_channels`,
 `loader_write_read`, `time_set`, `time_base_relock` and `rate_64_4port` pass, and
 so do `rx_latency`, `rx_latency_rejected`, `rx_reset_latency`,
 `late_start_refused`, `stream_stop_registers` and `stream_stop_paused`, which
-read the time base in sched or rx. The crossing tool's tests pass.
+read the time base in sched or rx. The other 52 scenarios but the full-length
+ones pass too, so all 77 that `tb/top/run.sh all` names pass, with no listed
+miss. The first 21 ran on fd48bd2, whose RTL differs from f3a000e only in a keep
+attribute, and the others on f3a000e. All 427 pytest tests pass, the crossing
+tool's among them.
 
 Two checks were seen to fail on a bad copy. With the held requests ignoring the
 slot credit, the mem unit testbench times out with port reads lost; with four
@@ -147,6 +151,8 @@ tb_gray_count_sync: 5392 checks, 9 after far resets, 3177 errors
 ## Not run
 
 No whole-device placement or route was made, so the routed delays of the new
-links, the crossings and every clock of the whole device are unknown. The other
-top-level scenarios, the full-length rate runs, line coverage, the netlist
-smoke run and the four-state run were not run.
+links, the crossings and every clock of the whole device are unknown. The rate
+runs other than `rate_64_4port`, line coverage, the netlist smoke run and the
+four-state run were not run. `make pack` on 772ac11 (comments changed since
+f3a000e) packs 63,117 LUT cells (75 %) and 56,179 flip-flops with the global
+check passing, and `make planted` catches its four faults.
