@@ -67,7 +67,7 @@ A definition is a TOML file with six tables, and a seventh (``[layout]``, below)
    Table           Keys
    ==============  ============================================================================
    ``scenario``    ``go_time_ns`` (default 0), ``stop_time_ns`` (default none), both passed to
-                   ``streams.json`` for the model
+                   ``streams.json`` for the model, and ``image_format`` (1 or 2, default 2)
    ``captures``    name = file, or name = { ``file``, ``fcs`` }. ``fcs`` overrides whether the
                    captured frames end in an FCS.
    ``ports.N``     ``speed`` (1000 or 100, default 1000), ``group`` (default N),
@@ -150,6 +150,15 @@ frame. Stamp and IP offsets are given in the stored frame, and the scheduler mov
 tag that is inserted or removed. A stream whose tag is inserted or removed must not have a stamp
 or its IPv4 header in bytes 12 to 15, and the builder refuses such offsets.
 
+Older image format
+------------------
+
+With ``image_format = 1`` in ``[scenario]`` the builder writes an image as it was built before
+descriptor bits 6 and 7 had a meaning. Both bits stay clear, ``streams.json`` gives format 1, and
+``registers.txt`` leaves IMAGE_FORMAT at its reset value. Such an image is only for testing the
+host's refusal of a rewrite on an older image, so the builder refuses ``profiles`` tables, the
+``profile`` key and a ``vlan`` other than ``keep`` in it.
+
 Captures
 --------
 
@@ -225,6 +234,7 @@ Errors
    capture missing, truncated or not pcap or pcapng    the file name and the byte offset or reason
    frame longer than 2,047 bytes without FCS           the stream, frame number and length
    profile not defined, or vlan other than the three   the key path
+   profile, or vlan other than keep, in format 1       the key path
    stamp or IPv4 header in the tag of an edited frame  the stream and offset
    image larger than 128 MiB                           the bytes needed and the 134,217,728 available
    more than 1,024 streams                             the number of streams defined

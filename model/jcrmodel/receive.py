@@ -22,6 +22,9 @@ MIN_FRAME = 64
 MAX_FRAME = 1518
 MAX_TAGGED = 1522
 ETHERTYPE_VLAN = 0x8100
+ETHERTYPE_SERVICE_VLAN = 0x88A8
+TAG_TPIDS = (ETHERTYPE_VLAN, ETHERTYPE_SERVICE_VLAN)
+MAX_TAGS = 2
 ETHERTYPE_MAC_CONTROL = 0x8808
 OPCODE_PAUSE = 0x0001
 
@@ -187,6 +190,15 @@ def is_pause(frame):
     return ethertype(frame) == ETHERTYPE_MAC_CONTROL and int.from_bytes(frame[14:16], "big") == OPCODE_PAUSE
 
 
+def tag_bytes(frame):
+    """Bytes of the tags at byte 12 that the latency offset skips, up to two."""
+    skipped = 0
+    while skipped < 4 * MAX_TAGS and len(frame) >= 14 + skipped \
+            and int.from_bytes(frame[12 + skipped:14 + skipped], "big") in TAG_TPIDS:
+        skipped += 4
+    return skipped
+
+
 def rule_hits(rules, frame):
     """Hit of every rule on a good frame, its chain included."""
     hits = []
@@ -281,10 +293,11 @@ class ReceivePort:
             if index >= FIRST_RULE_COUNTER:
                 result.counters[index] = result.counters.get(index, 0) + 1
 
-        if not (rule.enable and hits[rule.rule] and rule.offset + 8 <= len(frame) - 4):
+        offset = rule.offset + tag_bytes(frame)
+        if not (rule.enable and hits[rule.rule] and offset + 8 <= len(frame) - 4):
             return result
         result.counters[STAMPED] = 1
-        stamp = int.from_bytes(frame[rule.offset:rule.offset + 8], "big")
+        stamp = int.from_bytes(frame[offset:offset + 8], "big")
         latency = receive_time(burst) - stamp
         result.latency_ns = latency
         low, high = latency - self.lag_ns, latency + self.lag_ns

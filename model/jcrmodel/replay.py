@@ -49,6 +49,11 @@ Decisions
 - Every length from 0 to 2,047 is sent. A frame shorter than 60 bytes is
   padded with zeros to 60 before the FCS, unless its FCS is kept as stored, and
   BYTES_SENT counts the bytes after the SFD.
+- A rewritten frame takes its wire length W from the stored length, bit 6 and
+  the stream's VLAN mode, and W alone sets its end, its gap and BYTES_SENT. The
+  departure's length stays the stored length, which the launch report carries.
+- A stream with a VLAN mode but no profile is edited as with a profile of zeros,
+  so no address is replaced and set writes a TCI of 0.
 - The command line refuses a scenario whose registers.txt sets up other streams,
   port settings, groups or rates than streams.json. Without registers.txt the
   table in streams.json is used alone.
@@ -61,10 +66,11 @@ from collections import deque
 
 from .scenario import (FLAG_FIRST, FLAG_KEEP_FCS, FLAG_LAST, LOOKAHEAD_NS, MEMORY_BYTES,
                        NUM_PORTS, ScenarioError, unpack_descriptor)
-from .stamp import stamp_frame
+from .stamp import Profile, plan_edit, stamp_frame, tag_mismatch
 
 TICK_NS = 8
 PREAMBLE_BYTES = 8
+FCS_BYTES = 4
 GAP_BYTES = 12
 SLIP_BINS = 16
 FIXED_MASK = (1 << 80) - 1
@@ -215,6 +221,7 @@ class PortState:
 
         self.frames_sent = 0
         self.bytes_sent = 0
+        self.tag_mismatches = 0
         self.short_gaps = 0
         self.dropped = 0
         self.pauses = 0
@@ -303,6 +310,7 @@ class Replay:
         if stop_limits:
             raise ScenarioError(f"stop of stream {min(stop_limits)}, which is not in the table")
         self.rows = {player.id: player.row for player in self.players}
+        self.profiles = {entry["index"]: Profile.from_table(entry) for entry in config["profiles"]}
         self.ports = [PortState(number, config["ports"][number], PortQueue(by_port[number]))
                       for number in range(NUM_PORTS)]
         self.groups = {}
@@ -395,16 +403,24 @@ class Replay:
         short_gap = port.gap_ready > max(entry.s, port.pause_end)
 
         row = self.rows[entry.stream]
+        profile = self.profiles[row["profile"]] if row["profile"] is not None else None
         stored_length = descriptor.length + (4 if descriptor.flags & FLAG_KEEP_FCS else 0)
         stored = self.scenario.memory.read(descriptor.byte_addr, stored_length)
         frame = stamp_frame(stored, descriptor.flags, entry.seq, now, row["seq_offset"],
-                            row["time_offset"], row["ip_offset"], row["csum_kind"])
+                            row["time_offset"], row["ip_offset"], row["csum_kind"],
+                            row["vlan_mode"], profile)
+        wire_bytes = plan_edit(descriptor.length, descriptor.flags, row["vlan_mode"],
+                               profile is not None).wire_length + FCS_BYTES
+        if len(frame) != wire_bytes:
+            raise ScenarioError(f"stream {entry.stream} seq {entry.seq}: {len(frame)} bytes built "
+                                f"for a wire length of {wire_bytes - FCS_BYTES}")
 
-        end = now + (PREAMBLE_BYTES + len(frame)) * port.byte_ns
+        end = now + (PREAMBLE_BYTES + wire_bytes) * port.byte_ns
         port.gap_ready = end + GAP_BYTES * port.byte_ns
         port.frames_sent += 1
-        port.bytes_sent += len(frame)
+        port.bytes_sent += wire_bytes
         port.short_gaps += short_gap
+        port.tag_mismatches += tag_mismatch(stored, descriptor.length, descriptor.flags, row["vlan_mode"])
 
         slip = now - entry.s
         port.slip_max = max(port.slip_max, slip)
@@ -428,7 +444,8 @@ class Replay:
         for port in self.ports:
             ports.append({"FRAMES_SENT": port.frames_sent, "BYTES_SENT": port.bytes_sent,
                           "SHORT_GAPS": port.short_gaps, "DROPPED": port.dropped,
-                          "PAUSES": port.pauses, "LATE_DATA": 0, "SLIP_MAX": port.slip_max,
+                          "PAUSES": port.pauses, "LATE_DATA": 0, "TAG_MISMATCH": port.tag_mismatches,
+                          "SLIP_MAX": port.slip_max,
                           "SLIP_SUM": port.slip_sum, "SLIP_COUNT": port.slip_count,
                           "SLIP_HIST": list(port.slip_hist)})
         streams = []

@@ -17,10 +17,20 @@ FLAG_STAMP_TIME = 1 << 1
 FLAG_KEEP_FCS = 1 << 2
 FLAG_FIRST = 1 << 3
 FLAG_LAST = 1 << 4
+FLAG_TAGGED = 1 << 6
+FLAG_FCS_BAD = 1 << 7
 
 CSUM_NONE = 0
 CSUM_UDP = 1
 CSUM_IPID_UDP = 2
+
+VLAN_KEEP = 0
+VLAN_SET = 1
+VLAN_STRIP = 2
+
+NUM_PROFILES = 128
+FORMAT_OLD = 1
+FORMAT_FLAGS = 2
 
 EVENT_KINDS = ("pause", "link_down", "link_up", "stop")
 
@@ -147,7 +157,44 @@ _STREAM_FIELDS = {
     "time_offset": (0, 0x7FF),
     "ip_offset": (0, 0x7FF),
     "csum_kind": (0, 2),
+    "vlan_mode": (VLAN_KEEP, VLAN_STRIP),
 }
+
+
+def _check_address(where, name, value):
+    if value is None:
+        return None
+    if not isinstance(value, str) or len(value) != 12:
+        raise ScenarioError(f"{where}: {name} must be 12 hex digits or null, got {value!r}")
+    try:
+        return bytes.fromhex(value).hex()
+    except ValueError:
+        raise ScenarioError(f"{where}: {name} must be 12 hex digits or null, got {value!r}") from None
+
+
+def _check_profiles(profiles):
+    if not isinstance(profiles, list):
+        raise ScenarioError("streams.json: profiles must be a list")
+    checked = []
+    seen = set()
+    for profile in profiles:
+        if not isinstance(profile, dict):
+            raise ScenarioError("streams.json: every profile must be an object")
+        where = f"streams.json profile {profile.get('index')!r}"
+        unknown = set(profile) - {"index", "destination", "source", "tci"}
+        if unknown:
+            raise ScenarioError(f"{where}: unknown field {sorted(unknown)[0]}")
+        _check_int(where, "index", profile.get("index"), 0, NUM_PROFILES - 1)
+        if profile["index"] in seen:
+            raise ScenarioError(f"{where}: duplicate profile index")
+        seen.add(profile["index"])
+        tci = profile.get("tci", 0)
+        _check_int(where, "tci", tci, 0, 0xFFFF)
+        checked.append({"index": profile["index"],
+                        "destination": _check_address(where, "destination", profile.get("destination")),
+                        "source": _check_address(where, "source", profile.get("source")),
+                        "tci": tci})
+    return sorted(checked, key=lambda item: item["index"])
 
 
 def _check_int(where, name, value, low, high):
@@ -191,6 +238,12 @@ def validate_streams(config):
     if stop_time is not None:
         _check_int("streams.json", "stop_time_ns", stop_time, 0, (1 << 64) - 1)
 
+    # Folders written before the image format existed hold format 1 images
+    image_format = config.get("format", FORMAT_OLD)
+    _check_int("streams.json", "format", image_format, FORMAT_OLD, FORMAT_FLAGS)
+    profiles = _check_profiles(config.get("profiles", []))
+    defined = {profile["index"] for profile in profiles}
+
     streams = config.get("streams")
     if not isinstance(streams, list):
         raise ScenarioError("streams.json: streams must be a list")
@@ -201,19 +254,25 @@ def validate_streams(config):
             raise ScenarioError("streams.json: every stream must be an object")
         where = f"streams.json stream {row.get('id')!r}"
         entry = {"start_frac": 0, "seq_offset": 0, "time_offset": 0, "ip_offset": 0,
-                 "csum_kind": CSUM_NONE}
+                 "csum_kind": CSUM_NONE, "profile": None, "vlan_mode": VLAN_KEEP}
         entry.update(row)
         for name, (low, high) in _STREAM_FIELDS.items():
             if name not in entry:
                 raise ScenarioError(f"{where}: missing {name}")
             _check_int(where, name, entry[name], low, high)
+        if entry["profile"] is not None:
+            _check_int(where, "profile", entry["profile"], 0, NUM_PROFILES - 1)
+            if entry["profile"] not in defined:
+                raise ScenarioError(f"{where}: profile {entry['profile']} is not defined")
+        if image_format < FORMAT_FLAGS and (entry["profile"] is not None or entry["vlan_mode"] != VLAN_KEEP):
+            raise ScenarioError(f"{where}: a format {image_format} image takes no profile or VLAN mode")
         if entry["id"] in seen:
             raise ScenarioError(f"{where}: duplicate stream id")
         seen.add(entry["id"])
         checked_streams.append(entry)
 
-    return {"ports": checked_ports, "rates": list(rates), "go_time_ns": go_time,
-            "stop_time_ns": stop_time, "streams": checked_streams}
+    return {"format": image_format, "ports": checked_ports, "rates": list(rates), "go_time_ns": go_time,
+            "stop_time_ns": stop_time, "profiles": profiles, "streams": checked_streams}
 
 
 def read_streams(path):
@@ -305,22 +364,51 @@ REG_PORT_CFG = 0x101000
 REG_STREAM = 0x200000
 REG_GO = 0x210000
 REG_GROUP_MAP = 0x210010
+REG_IMAGE_FORMAT = 0x210014
 REG_RATE = 0x210020
+REG_PROFILE = 0x102000
+
+CTRL_ARMED = 1 << 4
+CTRL_PROFILE_USED = 1 << 23
+
+
+def profile_words(profile):
+    """PROFILE_W0 to W3 of a streams.json profile, frame bytes first byte high."""
+    destination, source = profile["destination"], profile["source"]
+    raw = bytes.fromhex(destination or "00" * 6) + bytes.fromhex(source or "00" * 6)
+    words = [int.from_bytes(raw[start:start + 4], "big") for start in (0, 4, 8)]
+    words.append(profile["tci"] | (destination is not None) << 16 | (source is not None) << 17)
+    return words
+
+
+def stream_control(row, armed=True):
+    """CTRL word of a stream table row."""
+    value = row["port"] | row["csum_kind"] << 8 | row.get("vlan_mode", VLAN_KEEP) << 12
+    if row.get("profile") is not None:
+        value |= row["profile"] << 16 | CTRL_PROFILE_USED
+    return value | (CTRL_ARMED if armed else 0)
 
 
 def registers_disagree(config, writes):
     """List where the register writes set up something other than streams.json says."""
     port_cfg = {}
     group_map = 0xE4
+    image_format = FORMAT_OLD
     rates = [0x10000] * NUM_GROUPS
     streams = {}
+    profiles = {}
     for addr, data in writes:
         if REG_PORT_CFG <= addr < REG_PORT_CFG + 0x100 * NUM_PORTS and addr % 0x100 == 0:
             port_cfg[(addr - REG_PORT_CFG) // 0x100] = data
         elif addr == REG_GROUP_MAP:
             group_map = data
+        elif addr == REG_IMAGE_FORMAT:
+            image_format = data & 0xFF
         elif REG_RATE <= addr < REG_RATE + 4 * NUM_GROUPS:
             rates[(addr - REG_RATE) // 4] = data
+        elif REG_PROFILE <= addr < REG_PROFILE + 0x10 * NUM_PROFILES:
+            number, offset = divmod(addr - REG_PROFILE, 0x10)
+            profiles.setdefault(number, [0] * 4)[offset // 4] = data
         elif REG_STREAM <= addr < REG_STREAM + 0x20 * NUM_STREAMS:
             number, offset = divmod(addr - REG_STREAM, 0x20)
             streams.setdefault(number, {})[offset] = data
@@ -339,6 +427,15 @@ def registers_disagree(config, writes):
     for group, rate in enumerate(config["rates"]):
         if rates[group] != rate:
             problems.append(f"RATE {group} is {rates[group]:#x}, not {rate:#x}")
+    if image_format != config["format"]:
+        problems.append(f"IMAGE_FORMAT is {image_format}, the image is format {config['format']}")
+
+    # A profile that is never written keeps its zero words after configuration
+    wanted = {profile["index"]: profile_words(profile) for profile in config["profiles"]}
+    for number in sorted(set(wanted) | set(profiles)):
+        written, table = profiles.get(number, [0] * 4), wanted.get(number, [0] * 4)
+        if written != table:
+            problems.append(f"profile {number}: registers give words {written}, table {table}")
 
     armed = {number for number, fields in streams.items() if fields.get(0, 0) >> 4 & 1}
     rows = {row["id"]: row for row in config["streams"]}
@@ -347,6 +444,8 @@ def registers_disagree(config, writes):
     for number in sorted(armed & set(rows)):
         fields, row = streams[number], rows[number]
         decoded = {"port": fields[0] & 3, "csum_kind": fields[0] >> 8 & 3,
+                   "vlan_mode": fields[0] >> 12 & 3,
+                   "profile": fields[0] >> 16 & 0x7F if fields[0] & CTRL_PROFILE_USED else None,
                    "first_desc": fields.get(0x04, 0) & 0x7FFFFF, "loops": fields.get(0x08, 0),
                    "start_frac": fields.get(0x0C, 0) & 0xFFFF,
                    "start_ns": fields.get(0x10, 0) | fields.get(0x14, 0) << 32,

@@ -61,7 +61,8 @@ def descriptors(memory, row):
 
 def test_streams_json_schema(scenario):
     streams = scenario[0]
-    assert set(streams) == {"ports", "rates", "go_time_ns", "stop_time_ns", "streams"}
+    assert set(streams) == {"format", "ports", "rates", "go_time_ns", "stop_time_ns", "profiles", "streams"}
+    assert streams["format"] == 2 and streams["profiles"] == []
     assert len(streams["ports"]) == 4 and len(streams["rates"]) == 4
     assert streams["ports"][2] == {"speed": 100, "group": 2, "tx_enable": True}
     assert streams["rates"] == [65536, 65536, 32768, 65536]
@@ -69,7 +70,8 @@ def test_streams_json_schema(scenario):
     assert streams["streams"][2]["start_ns"] == 300000
     for row in streams["streams"]:
         assert set(row) == {"id", "port", "first_desc", "loops", "start_ns", "start_frac",
-                            "seq_offset", "time_offset", "ip_offset", "csum_kind"}
+                            "seq_offset", "time_offset", "ip_offset", "csum_kind", "profile", "vlan_mode"}
+        assert (row["profile"], row["vlan_mode"]) == (None, 0)
 
 
 def test_span_delays_and_flags(scenario):
@@ -177,7 +179,7 @@ start_ns = 200000
 ''')
     result = run_builder(definition, tmp_path / "out")
     assert result.returncode != 0
-    assert "1519 bytes" in result.stderr and "1518" in result.stderr
+    assert "2048 bytes" in result.stderr and "2047" in result.stderr
     assert not (tmp_path / "out").exists()
 
 

@@ -10,13 +10,14 @@ MODEL = Path(__file__).resolve().parents[2] / "model"
 if str(MODEL) not in sys.path:
     sys.path.append(str(MODEL))
 
-from jcrmodel.scenario import (ScenarioError, pack_descriptor, validate_streams,  # noqa: E402
-                               write_memory_seg, write_registers, write_streams)
+from jcrmodel.scenario import (ScenarioError, pack_descriptor, profile_words,  # noqa: E402
+                               stream_control, validate_streams, write_memory_seg, write_registers,
+                               write_streams)
 
 from .capture import read_capture
-from .definition import NUM_PORTS, load_definition
+from .definition import FORMAT_FLAGS, NUM_PORTS, VLAN_MODES, load_definition
 from .errors import ImageError
-from .frames import prepare_frame
+from .frames import FLAG_TAGGED, TAG_MIN_LENGTH, check_tag_room, prepare_frame, stored_flags
 from .layout import DESCRIPTOR_BYTES, FRAME_ALIGN, Request, place
 
 DELAY_LIMIT = 1 << 48
@@ -36,9 +37,10 @@ STREAM_BASE = 0x200000
 STREAM_STRIDE = 0x20
 GO = 0x210000
 GROUP_MAP = 0x210010
+IMAGE_FORMAT = 0x210014
 RATE_BASE = 0x210020
-
-CTRL_ARMED = 1 << 4
+PROFILE_BASE = 0x102000
+PROFILE_STRIDE = 0x10
 
 
 @dataclass
@@ -48,6 +50,7 @@ class StreamImage:
     lengths: list
     delays: list
     flags: int
+    frame_flags: list
 
 
 @dataclass
@@ -140,6 +143,13 @@ def _register_writes(definition, streams_json):
     for group, rate in enumerate(definition.rates):
         writes.append((RATE_BASE + 4 * group, rate))
 
+    # An older image leaves IMAGE_FORMAT at its reset value, as an older host did
+    if streams_json["format"] >= FORMAT_FLAGS:
+        writes.append((IMAGE_FORMAT, streams_json["format"]))
+    for profile in streams_json["profiles"]:
+        base = PROFILE_BASE + PROFILE_STRIDE * profile["index"]
+        writes += [(base + 4 * word, value) for word, value in enumerate(profile_words(profile))]
+
     # CTRL goes last for each stream because the entry refuses writes once armed
     for row in streams_json["streams"]:
         base = STREAM_BASE + STREAM_STRIDE * row["id"]
@@ -150,7 +160,7 @@ def _register_writes(definition, streams_json):
         writes.append((base + 0x14, row["start_ns"] >> 32))
         writes.append((base + 0x18, row["seq_offset"] | (row["time_offset"] << 16)))
         writes.append((base + 0x1C, row["ip_offset"]))
-        writes.append((base, row["port"] | CTRL_ARMED | (row["csum_kind"] << 8)))
+        writes.append((base, stream_control(row)))
 
     writes.append((GO, 1))
     return writes
@@ -174,13 +184,20 @@ def build_scenario(definition_path):
         chosen, numbers = _select(stream, captures[stream.capture], where)
         stored = []
         lengths = []
+        frame_flags = []
         for frame, number in zip(chosen, numbers):
             data, length = prepare_frame(frame.data, frame.fcs_bytes, stream, f"{where} frame {number}")
+            flags = stored_flags(data, length, stream.keep_fcs) if definition.image_format >= FORMAT_FLAGS else 0
+            tagged = bool(flags & FLAG_TAGGED)
+            if (stream.vlan_mode == VLAN_MODES["set"] and not tagged and length >= TAG_MIN_LENGTH) \
+                    or (stream.vlan_mode == VLAN_MODES["strip"] and tagged):
+                check_tag_room(stream, f"{where} frame {number}")
             stored.append(data)
             lengths.append(length)
+            frame_flags.append(flags)
         speed = definition.ports[stream.port].speed
         delays = _delays(stream, chosen, lengths, speed, where)
-        images.append(StreamImage(stream, stored, lengths, delays, _stream_flags(stream)))
+        images.append(StreamImage(stream, stored, lengths, delays, _stream_flags(stream), frame_flags))
 
     # Play intervals decide which streams count as concurrent for bank placement
     requests = []
@@ -198,7 +215,7 @@ def build_scenario(definition_path):
     for image, positions in zip(images, placement.positions):
         count = len(image.frames)
         for number, (position, length, delay) in enumerate(zip(positions, image.lengths, image.delays)):
-            flags = image.flags
+            flags = image.flags | image.frame_flags[number]
             if number == 0:
                 flags |= FLAG_FIRST
             if number == count - 1:
@@ -220,13 +237,20 @@ def build_scenario(definition_path):
         rows.append({"id": stream.index, "port": stream.port, "first_desc": address // DESCRIPTOR_BYTES,
                      "loops": stream.loops, "start_ns": stream.start_ns, "start_frac": stream.start_frac,
                      "seq_offset": stream.seq_offset, "time_offset": stream.time_offset,
-                     "ip_offset": stream.ip_offset, "csum_kind": stream.csum_kind})
+                     "ip_offset": stream.ip_offset, "csum_kind": stream.csum_kind,
+                     "profile": stream.profile, "vlan_mode": stream.vlan_mode})
+    profiles = [{"index": profile.index,
+                 "destination": profile.destination.hex() if profile.destination is not None else None,
+                 "source": profile.source.hex() if profile.source is not None else None,
+                 "tci": profile.tci} for profile in definition.profiles]
     streams_json = {
+        "format": definition.image_format,
         "ports": [{"speed": port.speed, "group": port.group, "tx_enable": port.tx_enable}
                   for port in definition.ports[:NUM_PORTS]],
         "rates": list(definition.rates),
         "go_time_ns": definition.go_time_ns,
         "stop_time_ns": definition.stop_time_ns,
+        "profiles": profiles,
         "streams": rows,
     }
 

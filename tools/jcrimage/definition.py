@@ -13,8 +13,12 @@ NUM_GROUPS = 4
 MAX_STREAMS = 1024
 OFFSET_LIMIT = 1 << 11
 RATE_ONE = 1 << 16
+NUM_PROFILES = 128
+FORMAT_OLD = 1
+FORMAT_FLAGS = 2
 
 CHECKSUM_KINDS = {"none": CSUM_NONE, "udp": CSUM_UDP, "ipid_udp": CSUM_IPID_UDP}
+VLAN_MODES = {"keep": 0, "set": 1, "strip": 2}
 
 
 @dataclass
@@ -29,6 +33,14 @@ class Port:
     speed: int = 1000
     group: int = 0
     tx_enable: bool = True
+
+
+@dataclass
+class Profile:
+    index: int
+    destination: bytes | None = None
+    source: bytes | None = None
+    tci: int = 0
 
 
 @dataclass
@@ -54,6 +66,8 @@ class Stream:
     ip_offset: int = 0
     csum_kind: int = CSUM_NONE
     keep_fcs: bool = False
+    profile: int | None = None
+    vlan_mode: int = 0
 
 
 @dataclass
@@ -66,11 +80,13 @@ class Definition:
     stop_time_ns: int | None = None
     source: Path = field(default_factory=Path)
     bank: int | None = None
+    image_format: int = FORMAT_FLAGS
+    profiles: list = field(default_factory=list)
 
 
 STREAM_KEYS = {"port", "kind", "capture", "loops", "start_ns", "first", "count", "interface",
                "frames", "offsets_ns", "period_ns", "last_gap_ns", "stamp", "seq_offset",
-               "time_offset", "ip_offset", "checksum", "keep_fcs"}
+               "time_offset", "ip_offset", "checksum", "keep_fcs", "profile", "vlan"}
 
 
 def _check_keys(table, allowed, where):
@@ -115,7 +131,54 @@ def _rate(table, where):
     return raw
 
 
-def _stream(index, table, captures):
+def _address(value, where):
+    fields = value.split(":") if isinstance(value, str) else []
+    if len(fields) != 6 or not all(len(item) == 2 for item in fields):
+        raise ImageError(f"{where}: six colon-separated hex bytes, such as 02:00:5e:10:00:01, "
+                         f"not {value!r}")
+    try:
+        return bytes(int(item, 16) for item in fields)
+    except ValueError:
+        raise ImageError(f"{where}: {value!r} is not hex") from None
+
+
+def _profiles(tables, image_format):
+    if tables and image_format < FORMAT_FLAGS:
+        raise ImageError(f"profiles: a format {image_format} image takes no rewrite profiles")
+    profiles = {}
+    for key, entry in tables.items():
+        if not key.isdigit() or int(key) >= NUM_PROFILES:
+            raise ImageError(f"profiles.{key}: profiles are numbered 0 to {NUM_PROFILES - 1}")
+        where = f"profiles.{key}"
+        if not isinstance(entry, dict):
+            raise ImageError(f"{where}: expected a table")
+        _check_keys(entry, {"destination", "source", "tci"}, where)
+        profile = Profile(int(key), tci=_integer(entry.get("tci", 0), where + ".tci", 0, 0xFFFF))
+        if "destination" in entry:
+            profile.destination = _address(entry["destination"], where + ".destination")
+        if "source" in entry:
+            profile.source = _address(entry["source"], where + ".source")
+        profiles[profile.index] = profile
+    return profiles
+
+
+def _rewrite(stream, table, where, profiles, image_format):
+    if "profile" in table:
+        if image_format < FORMAT_FLAGS:
+            raise ImageError(f"{where}.profile: a format {image_format} image takes no profile")
+        number = _integer(table["profile"], where + ".profile", 0, NUM_PROFILES - 1)
+        if number not in profiles:
+            raise ImageError(f"{where}.profile: profile {number} is not defined in profiles")
+        stream.profile = number
+    vlan = table.get("vlan", "keep")
+    if not isinstance(vlan, str) or vlan not in VLAN_MODES:
+        raise ImageError(f"{where}.vlan: one of {', '.join(VLAN_MODES)}, not {vlan!r}")
+    if vlan != "keep" and image_format < FORMAT_FLAGS:
+        raise ImageError(f"{where}.vlan: a format {image_format} image only keeps tags")
+    stream.vlan_mode = VLAN_MODES[vlan]
+
+
+def _stream(index, table, captures, profiles, image_format):
     where = f"streams[{index}]"
     _check_keys(table, STREAM_KEYS, where)
     for key in ("port", "kind", "capture", "start_ns"):
@@ -175,6 +238,7 @@ def _stream(index, table, captures):
         raise ImageError(f"{where}.checksum: one of {', '.join(CHECKSUM_KINDS)}")
     stream.csum_kind = CHECKSUM_KINDS[checksum]
     stream.keep_fcs = bool(table.get("keep_fcs", False))
+    _rewrite(stream, table, where, profiles, image_format)
     return stream
 
 
@@ -188,10 +252,13 @@ def load_definition(path):
     except tomllib.TOMLDecodeError as exc:
         raise ImageError(f"{path}: {exc}") from None
 
-    _check_keys(document, {"scenario", "captures", "ports", "groups", "streams", "layout"}, str(path))
+    _check_keys(document, {"scenario", "captures", "ports", "groups", "profiles", "streams", "layout"},
+                str(path))
 
     scenario = document.get("scenario", {})
-    _check_keys(scenario, {"go_time_ns", "stop_time_ns"}, "scenario")
+    _check_keys(scenario, {"go_time_ns", "stop_time_ns", "image_format"}, "scenario")
+    image_format = _integer(scenario.get("image_format", FORMAT_FLAGS), "scenario.image_format",
+                            FORMAT_OLD, FORMAT_FLAGS)
     go_time_ns = _integer(scenario.get("go_time_ns", 0), "scenario.go_time_ns")
     stop_time_ns = scenario.get("stop_time_ns")
     if stop_time_ns is not None:
@@ -225,10 +292,12 @@ def load_definition(path):
             raise ImageError(f"groups.{key}: groups are numbered 0 to {NUM_GROUPS - 1}")
         rates[int(key)] = _rate(entry, f"groups.{key}")
 
+    profiles = _profiles(document.get("profiles", {}), image_format)
+
     tables = document.get("streams", [])
     if len(tables) > MAX_STREAMS:
         raise ImageError(f"{len(tables)} streams defined, the stream table holds {MAX_STREAMS}")
-    streams = [_stream(index, table, captures) for index, table in enumerate(tables)]
+    streams = [_stream(index, table, captures, profiles, image_format) for index, table in enumerate(tables)]
     if not streams:
         raise ImageError(f"{path}: no streams defined")
 
@@ -239,4 +308,5 @@ def load_definition(path):
     if "bank" in layout:
         bank = _integer(layout["bank"], "layout.bank", 0, 3)
 
-    return Definition(captures, ports, rates, streams, go_time_ns, stop_time_ns, path, bank)
+    return Definition(captures, ports, rates, streams, go_time_ns, stop_time_ns, path, bank, image_format,
+                      [profiles[number] for number in sorted(profiles)])

@@ -5,8 +5,15 @@ import zlib
 
 from .errors import ImageError
 
-MAX_STORED_LENGTH = 1518
+MAX_STORED_LENGTH = 2047
 MIN_PADDED_LENGTH = 60
+
+FLAG_TAGGED = 1 << 6
+FLAG_FCS_BAD = 1 << 7
+TPID_CTAG = b"\x81\x00"
+TAG_AT = 12
+TAG_BYTES = 4
+TAG_MIN_LENGTH = 16
 
 CSUM_NONE = 0
 CSUM_UDP = 1
@@ -96,3 +103,29 @@ def _zero_field(frame, offset, size, name, where):
     if offset + size > len(frame):
         raise ImageError(f"{where}: {name} at offset {offset} runs past the {len(frame)}-byte frame")
     frame[offset:offset + size] = bytes(size)
+
+
+def stored_flags(stored, length, keep_fcs):
+    """Descriptor bits 6 and 7, read from the stored bytes."""
+    flags = 0
+    if length >= TAG_MIN_LENGTH and stored[TAG_AT:TAG_AT + 2] == TPID_CTAG:
+        flags |= FLAG_TAGGED
+    if keep_fcs and stored[length:length + 4] != struct.pack("<I", zlib.crc32(stored[:length])):
+        flags |= FLAG_FCS_BAD
+    return flags
+
+
+def check_tag_room(stream, where):
+    """Refuse stamps and an IPv4 header that overlap the tag of a frame whose tag
+    is inserted or removed, because the scheduler only moves offsets at or above 12."""
+    fields = []
+    if stream.stamp_seq:
+        fields.append(("sequence stamp", stream.seq_offset, SEQ_STAMP_BYTES))
+    if stream.stamp_time:
+        fields.append(("time stamp", stream.time_offset, TIME_STAMP_BYTES))
+    if stream.csum_kind != CSUM_NONE:
+        fields.append(("IPv4 header", stream.ip_offset, 20))
+    for name, offset, size in fields:
+        if offset < TAG_AT + TAG_BYTES and offset + size > TAG_AT:
+            raise ImageError(f"{where}: {name} at offset {offset} overlaps bytes 12 to 15, "
+                             "where the tag is inserted or removed")

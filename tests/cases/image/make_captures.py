@@ -108,7 +108,7 @@ def write_all(directory):
 
         # 2^-10 s units, so 2049 units is 2,000,976,562.5 ns and rounds up
         "udp_be_binary.pcapng": pcapng(">", 0x80 | 10, [2048, 2049, 2050, 4096, 1 << 40]),
-        "oversize.pcap": pcap("<", True, [(TIMES_NS[0], udp_frame(0, 1519))]),
+        "oversize.pcap": pcap("<", True, [(TIMES_NS[0], udp_frame(0, 2048))]),
         "truncated.pcap": pcap("<", True, timed)[:-30],
     }
     for name, blob in outputs.items():
