@@ -147,8 +147,11 @@ stored frame. The descriptor length never includes the FCS.
 The builder sets descriptor bit 6 when stored bytes 12 and 13 are 0x81 0x00 and the frame has at
 least 16 bytes, and bit 7 when the FCS is kept and the stored FCS is not the CRC-32 of the stored
 frame. Stamp and IP offsets are given in the stored frame, and the scheduler moves them for a
-tag that is inserted or removed. A stream whose tag is inserted or removed must not have a stamp
-or its IPv4 header in bytes 12 to 15, and the builder refuses such offsets.
+tag that is inserted or removed. The builder refuses a stamp or an IPv4 header (with checksum
+kind ``udp`` or ``ipid_udp``) that would overlap such a tag in any frame of the stream. The tag
+is bytes 12 to 15 of the frame as sent for an insert and of the stored frame for a removal, so
+``ip_offset = 14`` is fine with ``vlan = "set"`` on untagged frames and refused with ``"strip"``
+on tagged ones.
 
 Older image format
 ------------------

@@ -688,8 +688,10 @@ refused could never let its stream rejoin after a link drop. The scheduler also
 moves the sequence, time and IP offsets that are at or above 12 by d, and writes
 W, the moved offsets, the profile and the mode into the ring entry. The memory
 reads and the transmit buffer still hold the stored bytes. Stamps and the IPv4
-header must not overlap bytes 12 to 15 of a frame whose tag is inserted or
-removed.
+header (20 bytes) must not overlap the tag that is inserted or removed, which is
+bytes 12 to 15 as sent for an insert and as stored for a removal. An IPv4
+header at 14 of an untagged frame with set is thus allowed and moves to 18,
+while a stamp at 10 of that frame is not.
 
 The stamper makes the edit in the byte stream on its way to the MAC. It
 substitutes the addresses, holds the buffer read for 4 byte times to insert a

@@ -462,6 +462,11 @@ def check_counters(folder):
             wanted = model["ports"][port][name] & 0xFFFFFFFF
             if reads[key] != wanted:
                 problems.append(f"{key} is {reads[key]}, model {wanted}")
+
+        # read only when a stream sets or strips tags
+        key = f"TAG_MISMATCH.{port}"
+        if key in reads and reads[key] != model["ports"][port]["TAG_MISMATCH"] & 0xFFFFFFFF:
+            problems.append(f"{key} is {reads[key]}, model {model['ports'][port]['TAG_MISMATCH']}")
     refused = model["refused"] + later_refusals(folder)
     if reads.get("REFUSED") != refused:
         problems.append(f"REFUSED is {reads.get('REFUSED')}, model {refused}")

@@ -58,9 +58,10 @@ def build_scenario(case, folder):
     os.makedirs(folder, exist_ok=True)
     write_memory_seg(os.path.join(folder, "memory.seg"), records)
     write_streams(os.path.join(folder, "streams.json"),
-                  {"ports": ports, "rates": case.get("rates", [0x10000] * 4),
+                  {"format": case.get("format", 1), "ports": ports, "rates": case.get("rates", [0x10000] * 4),
                    "go_time_ns": case.get("go_time_ns", 0),
-                   "stop_time_ns": case.get("stop_time_ns"), "streams": rows})
+                   "stop_time_ns": case.get("stop_time_ns"), "profiles": case.get("profiles", []),
+                   "streams": rows})
     if case.get("events"):
         write_events(os.path.join(folder, "events.json"), case["events"])
     return folder

@@ -189,9 +189,10 @@ def build_scenario(definition_path):
             data, length = prepare_frame(frame.data, frame.fcs_bytes, stream, f"{where} frame {number}")
             flags = stored_flags(data, length, stream.keep_fcs) if definition.image_format >= FORMAT_FLAGS else 0
             tagged = bool(flags & FLAG_TAGGED)
-            if (stream.vlan_mode == VLAN_MODES["set"] and not tagged and length >= TAG_MIN_LENGTH) \
-                    or (stream.vlan_mode == VLAN_MODES["strip"] and tagged):
-                check_tag_room(stream, f"{where} frame {number}")
+            if stream.vlan_mode == VLAN_MODES["set"] and not tagged and length >= TAG_MIN_LENGTH:
+                check_tag_room(stream, True, f"{where} frame {number}")
+            if stream.vlan_mode == VLAN_MODES["strip"] and tagged:
+                check_tag_room(stream, False, f"{where} frame {number}")
             stored.append(data)
             lengths.append(length)
             frame_flags.append(flags)

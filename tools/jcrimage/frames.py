@@ -115,9 +115,10 @@ def stored_flags(stored, length, keep_fcs):
     return flags
 
 
-def check_tag_room(stream, where):
-    """Refuse stamps and an IPv4 header that overlap the tag of a frame whose tag
-    is inserted or removed, because the scheduler only moves offsets at or above 12."""
+def check_tag_room(stream, inserted, where):
+    """Refuse stamps and an IPv4 header that overlap the tag inserted (bytes 12 to 15
+    as sent) or removed (bytes 12 to 15 as stored). The scheduler moves only offsets
+    at or above 12, so such a field would be split or land in the tag."""
     fields = []
     if stream.stamp_seq:
         fields.append(("sequence stamp", stream.seq_offset, SEQ_STAMP_BYTES))
@@ -126,6 +127,7 @@ def check_tag_room(stream, where):
     if stream.csum_kind != CSUM_NONE:
         fields.append(("IPv4 header", stream.ip_offset, 20))
     for name, offset, size in fields:
-        if offset < TAG_AT + TAG_BYTES and offset + size > TAG_AT:
-            raise ImageError(f"{where}: {name} at offset {offset} overlaps bytes 12 to 15, "
-                             "where the tag is inserted or removed")
+        start = offset + TAG_BYTES if inserted and offset >= TAG_AT else offset
+        if start < TAG_AT + TAG_BYTES and start + size > TAG_AT:
+            raise ImageError(f"{where}: {name} at offset {offset} overlaps the tag that is "
+                             f"{'inserted' if inserted else 'removed'} at bytes 12 to 15")
