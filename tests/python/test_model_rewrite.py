@@ -95,9 +95,10 @@ def test_keep_with_profile_replaces_only_addresses(run_case):
 
 
 def test_keep_without_profile_is_untouched(run_case):
-    body = tagged(90)
-    frame, _, _, _ = sent(run_case, one_frame(body, FLAG_TAGGED))
-    assert frame == body + crc(body)
+    body = tagged(50)
+    frame, _, second, _ = sent(run_case, one_frame(body, FLAG_TAGGED | FLAG_KEEP_FCS, fcs=bytes(4)))
+    assert frame == body + bytes(4)
+    assert second["launch_time"] == START + (8 + 50 + 4 + 12) * 8
 
 
 def test_set_without_profile_gives_tci_zero(run_case):
@@ -164,6 +165,13 @@ def test_kept_fcs_stays_good_or_bad(run_case, good, mode, is_tagged):
     computed = zlib.crc32(frame[:-4])
     assert int.from_bytes(frame[-4:], "little") == (computed if good else computed ^ 0xFFFFFFFF)
     assert stored_fcs not in frame[-4:] or good
+
+
+def test_bit_7_without_kept_fcs_is_ignored(run_case):
+    body = untagged(100)
+    frame, _, _, _ = sent(run_case, one_frame(body, FLAG_FCS_BAD, VLAN_SET))
+    wanted = body[:12] + bytes.fromhex("81000000") + body[12:]
+    assert frame == wanted + crc(wanted)
 
 
 def test_kept_fcs_without_rewrite_goes_out_as_stored(run_case):
@@ -355,4 +363,14 @@ def test_stamp_at_the_end_of_the_edited_frame(run_case):
     assert len(frame) == 68 and frame[60:64] == bytes(4)
     case["streams"][0]["seq_offset"] = 57
     with pytest.raises(ScenarioError, match="at byte 61 runs past a 64-byte frame"):
+        run_case(case)
+
+
+def test_stamp_in_the_padding_is_refused(run_case):
+    case = one_frame(untagged(40), FLAG_STAMP_SEQ | FLAG_KEEP_FCS, VLAN_SET)
+    case["streams"][0]["seq_offset"] = 36
+    frame = bytes.fromhex(run_case(case)[0][0]["frame"])
+    assert len(frame) == 64 and frame[40:44] == bytes(4)
+    case["streams"][0]["seq_offset"] = 42
+    with pytest.raises(ScenarioError, match="at byte 46 runs past a 44-byte frame"):
         run_case(case)
