@@ -249,6 +249,8 @@ def test_format_1_image(tmp_path):
     ('[profiles.1]\ndestination = "02:00:00:00:00"\n' + stream("tap"), "profiles.1.destination"),
     ('[profiles.1]\nsource = "02:00:00:00:00:0g"\n' + stream("tap"), "profiles.1.source"),
     ('[profiles.1]\nsource = "0200:00:00:00:00:01"\n' + stream("tap"), "profiles.1.source"),
+    ('[profiles.1]\nsource = "+2:00:00:00:00:01"\n' + stream("tap"), "profiles.1.source"),
+    ('[profiles.1]\nsource = 2\n' + stream("tap"), "profiles.1.source"),
     (stream("tap", vlan_mode=1), "streams[0]: unknown key"),
 ])
 def test_rewrite_keys_refused(tmp_path, text, message):

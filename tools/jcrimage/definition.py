@@ -1,5 +1,6 @@
 """Stream definition files (TOML)."""
 
+import string
 import tomllib
 from dataclasses import dataclass, field
 from fractions import Fraction
@@ -19,6 +20,7 @@ FORMAT_FLAGS = 2
 
 CHECKSUM_KINDS = {"none": CSUM_NONE, "udp": CSUM_UDP, "ipid_udp": CSUM_IPID_UDP}
 VLAN_MODES = {"keep": 0, "set": 1, "strip": 2}
+HEX_DIGITS = set(string.hexdigits)
 
 
 @dataclass
@@ -133,13 +135,10 @@ def _rate(table, where):
 
 def _address(value, where):
     fields = value.split(":") if isinstance(value, str) else []
-    if len(fields) != 6 or not all(len(item) == 2 for item in fields):
+    if len(fields) != 6 or not all(len(item) == 2 and set(item) <= HEX_DIGITS for item in fields):
         raise ImageError(f"{where}: six colon-separated hex bytes, such as 02:00:5e:10:00:01, "
                          f"not {value!r}")
-    try:
-        return bytes(int(item, 16) for item in fields)
-    except ValueError:
-        raise ImageError(f"{where}: {value!r} is not hex") from None
+    return bytes(int(item, 16) for item in fields)
 
 
 def _profiles(tables, image_format):
