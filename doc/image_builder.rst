@@ -116,8 +116,8 @@ Delays
 Descriptor i carries the delay from frame i to frame i+1, taken from start to start. For a span
 the delays are the captured gaps, and the last one runs to the first frame of the next pass. It
 is ``last_gap_ns`` when given and otherwise the smallest gap of the span. A span of one frame
-without ``last_gap_ns`` uses the frame's time on the wire at the port's speed (preamble, frame,
-FCS and the 12-byte gap).
+without ``last_gap_ns`` uses the frame's time on the wire at the port's speed (preamble, frame
+as the rewrite sends it, FCS and the 12-byte gap).
 
 For a cyclic set the delays are the differences of the offsets, and the last one is the period
 minus the last offset, so one pass takes exactly the period. For example, ``offsets_ns = [0,

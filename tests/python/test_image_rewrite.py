@@ -317,6 +317,14 @@ def test_ip_header_over_the_tag(inserted, ip_offset, refused):
 
 # Lengths
 
+@pytest.mark.parametrize("keys, wire", [({}, 100), ({"vlan": '"set"'}, 104), ({"vlan": '"strip"'}, 100)])
+def test_one_frame_span_lasts_its_wire_time(tmp_path, keys, wire):
+    scenario = build(tmp_path, stream("one", **keys), {"one": ([frame(100)], False)})
+    assert scenario.images[0].delays == [(8 + wire + 4 + 12) * 8]
+    scenario = build(tmp_path, stream("one", **keys), {"one": ([frame(100, [0x8100])], False)})
+    assert scenario.images[0].delays == [(8 + (96 if keys.get("vlan") == '"strip"' else 100) + 4 + 12) * 8]
+
+
 def test_every_stored_length_up_to_2047(tmp_path):
     frames = [frame(length, [0x8100]) for length in (1518, 1519, 1522, 2043, 2047)]
     scenario = build(tmp_path, stream("long", vlan='"set"'), {"long": (frames, False)})

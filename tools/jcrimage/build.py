@@ -13,6 +13,7 @@ if str(MODEL) not in sys.path:
 from jcrmodel.scenario import (ScenarioError, pack_descriptor, profile_words,  # noqa: E402
                                stream_control, validate_streams, write_memory_seg, write_registers,
                                write_streams)
+from jcrmodel.stamp import plan_edit  # noqa: E402
 
 from .capture import read_capture
 from .definition import FORMAT_FLAGS, NUM_PORTS, VLAN_MODES, load_definition
@@ -63,9 +64,9 @@ class Scenario:
     register_writes: list
 
 
-def _wire_ns(length, speed):
+def _wire_ns(wire_length, speed):
     byte_ns = 8 if speed == 1000 else 80
-    return (PREAMBLE_BYTES + length + FCS_BYTES + GAP_BYTES) * byte_ns
+    return (PREAMBLE_BYTES + wire_length + FCS_BYTES + GAP_BYTES) * byte_ns
 
 
 def _select(stream, frames, where):
@@ -83,7 +84,7 @@ def _select(stream, frames, where):
     return frames[stream.first:last], list(range(stream.first, last))
 
 
-def _delays(stream, frames, lengths, speed, where):
+def _delays(stream, frames, wire_lengths, speed, where):
     if stream.kind == "cyclic" and stream.offsets_ns is not None:
         offsets = stream.offsets_ns
         if len(offsets) != len(frames):
@@ -110,7 +111,7 @@ def _delays(stream, frames, lengths, speed, where):
     elif delays:
         last = min(delays)
     else:
-        last = _wire_ns(lengths[0], speed)
+        last = _wire_ns(wire_lengths[0], speed)
     delays.append(last)
 
     for delay in delays:
@@ -184,6 +185,7 @@ def build_scenario(definition_path):
         chosen, numbers = _select(stream, captures[stream.capture], where)
         stored = []
         lengths = []
+        wire_lengths = []
         frame_flags = []
         for frame, number in zip(chosen, numbers):
             data, length = prepare_frame(frame.data, frame.fcs_bytes, stream, f"{where} frame {number}")
@@ -196,8 +198,10 @@ def build_scenario(definition_path):
             stored.append(data)
             lengths.append(length)
             frame_flags.append(flags)
+            edit = plan_edit(length, flags | _stream_flags(stream), stream.vlan_mode, stream.profile is not None)
+            wire_lengths.append(edit.wire_length)
         speed = definition.ports[stream.port].speed
-        delays = _delays(stream, chosen, lengths, speed, where)
+        delays = _delays(stream, chosen, wire_lengths, speed, where)
         images.append(StreamImage(stream, stored, lengths, delays, _stream_flags(stream), frame_flags))
 
     # Play intervals decide which streams count as concurrent for bank placement
