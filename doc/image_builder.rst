@@ -67,7 +67,7 @@ A definition is a TOML file with six tables, and a seventh (``[layout]``, below)
    Table           Keys
    ==============  ============================================================================
    ``scenario``    ``go_time_ns`` (default 0), ``stop_time_ns`` (default none), both passed to
-                   ``streams.json`` for the model
+                   ``streams.json`` for the model, and ``image_format`` (1 or 2, default 2)
    ``captures``    name = file, or name = { ``file``, ``fcs`` }. ``fcs`` overrides whether the
                    captured frames end in an FCS.
    ``ports.N``     ``speed`` (1000 or 100, default 1000), ``group`` (default N),
@@ -116,8 +116,8 @@ Delays
 Descriptor i carries the delay from frame i to frame i+1, taken from start to start. For a span
 the delays are the captured gaps, and the last one runs to the first frame of the next pass. It
 is ``last_gap_ns`` when given and otherwise the smallest gap of the span. A span of one frame
-without ``last_gap_ns`` uses the frame's time on the wire at the port's speed (preamble, frame,
-FCS and the 12-byte gap).
+without ``last_gap_ns`` uses the frame's time on the wire at the port's speed (preamble, frame
+as the rewrite sends it, FCS and the 12-byte gap).
 
 For a cyclic set the delays are the differences of the offsets, and the last one is the period
 minus the last offset, so one pass takes exactly the period. For example, ``offsets_ns = [0,
@@ -147,8 +147,20 @@ stored frame. The descriptor length never includes the FCS.
 The builder sets descriptor bit 6 when stored bytes 12 and 13 are 0x81 0x00 and the frame has at
 least 16 bytes, and bit 7 when the FCS is kept and the stored FCS is not the CRC-32 of the stored
 frame. Stamp and IP offsets are given in the stored frame, and the scheduler moves them for a
-tag that is inserted or removed. A stream whose tag is inserted or removed must not have a stamp
-or its IPv4 header in bytes 12 to 15, and the builder refuses such offsets.
+tag that is inserted or removed. The builder refuses a stamp or an IPv4 header (with checksum
+kind ``udp`` or ``ipid_udp``) that would overlap such a tag in any frame of the stream. The tag
+is bytes 12 to 15 of the frame as sent for an insert and of the stored frame for a removal, so
+``ip_offset = 14`` is fine with ``vlan = "set"`` on untagged frames and refused with ``"strip"``
+on tagged ones.
+
+Older image format
+------------------
+
+With ``image_format = 1`` in ``[scenario]`` the builder writes an image as it was built before
+descriptor bits 6 and 7 had a meaning. Both bits stay clear, ``streams.json`` gives format 1, and
+``registers.txt`` leaves IMAGE_FORMAT at its reset value. Such an image is only for testing the
+host's refusal of a rewrite on an older image, so the builder refuses ``profiles`` tables, the
+``profile`` key and a ``vlan`` other than ``keep`` in it.
 
 Captures
 --------
@@ -225,6 +237,7 @@ Errors
    capture missing, truncated or not pcap or pcapng    the file name and the byte offset or reason
    frame longer than 2,047 bytes without FCS           the stream, frame number and length
    profile not defined, or vlan other than the three   the key path
+   profile, or vlan other than keep, in format 1       the key path
    stamp or IPv4 header in the tag of an edited frame  the stream and offset
    image larger than 128 MiB                           the bytes needed and the 134,217,728 available
    more than 1,024 streams                             the number of streams defined

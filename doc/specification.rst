@@ -669,7 +669,10 @@ more than 128 address and tag sets is rewritten by the image builder instead.
 A frame counts as tagged when its descriptor has bit 6 set and L is at least
 16. Below 16 bytes no tag is inserted, changed or removed. The profile's
 destination replaces bytes 0 to 5 and its source bytes 6 to 11 of the frame as
-sent, each only when the profile's replace bit for it is set. A frame is
+sent, each only when the profile's replace bit for it is set. They are
+placed in bytes 0 to 11 as sent even when the stored frame is shorter, over
+its padding. A stream without a profile is edited as with a profile of zeros,
+so set gives it a TCI of 0 and no address is replaced. A frame is
 rewritten when its stream has a profile or its tag is inserted, changed or
 removed. The image builder sets bit 6 when the stored bytes 12 and 13 are 0x81
 0x00, and bit 7 when the FCS is kept and the stored FCS is not the CRC-32 of the
@@ -688,8 +691,10 @@ refused could never let its stream rejoin after a link drop. The scheduler also
 moves the sequence, time and IP offsets that are at or above 12 by d, and writes
 W, the moved offsets, the profile and the mode into the ring entry. The memory
 reads and the transmit buffer still hold the stored bytes. Stamps and the IPv4
-header must not overlap bytes 12 to 15 of a frame whose tag is inserted or
-removed.
+header (20 bytes) must not overlap the tag that is inserted or removed, which is
+bytes 12 to 15 as sent for an insert and as stored for a removal. An IPv4
+header at 14 of an untagged frame with set is thus allowed and moves to 18,
+while a stamp at 10 of that frame is not.
 
 The stamper makes the edit in the byte stream on its way to the MAC. It
 substitutes the addresses, holds the buffer read for 4 byte times to insert a
