@@ -669,10 +669,10 @@ more than 128 address and tag sets is rewritten by the image builder instead.
 A frame counts as tagged when its descriptor has bit 6 set and L is at least
 16. Below 16 bytes no tag is inserted, changed or removed. The profile's
 destination replaces bytes 0 to 5 and its source bytes 6 to 11 of the frame as
-sent, each only when the profile's replace bit for it is set. They are
-placed in bytes 0 to 11 as sent even when the stored frame is shorter, over
-its padding. A stream without a profile is edited as with a profile of zeros,
-so set gives it a TCI of 0 and no address is replaced. A frame is
+sent, each only when the profile's replace bit for it is set. Only stored bytes
+are replaced, so a frame shorter than 12 bytes keeps its zero padding. A stream
+without a profile is edited as with a profile of zeros, so set gives it a TCI
+of 0 and no address is replaced. A frame is
 rewritten when its stream has a profile or its tag is inserted, changed or
 removed. The image builder sets bit 6 when the stored bytes 12 and 13 are 0x81
 0x00, and bit 7 when the FCS is kept and the stored FCS is not the CRC-32 of the

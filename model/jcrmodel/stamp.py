@@ -105,12 +105,13 @@ def edit_frame(body, edit, vlan_mode, profile):
         frame[TAG_AT + 2:TAG_AT + 4] = profile.tci.to_bytes(2, "big")
     frame += bytes(edit.wire_length - len(frame))
 
-    # The addresses go into the frame as sent, so a stored frame shorter than
-    # 12 bytes gets them over its padding.
+    # Only stored bytes take the addresses, so a frame shorter than 12 bytes
+    # keeps its zero padding.
+    stored = len(body)
     if profile.destination is not None:
-        frame[0:6] = profile.destination
-    if profile.source is not None:
-        frame[6:12] = profile.source
+        frame[0:min(6, stored)] = profile.destination[:stored]
+    if profile.source is not None and stored > 6:
+        frame[6:min(12, stored)] = profile.source[:stored - 6]
     return frame
 
 

@@ -274,10 +274,10 @@ def test_mismatch_not_counted_below_16_bytes(run_case):
     assert summary["TAG_MISMATCH"] == 0
 
 
-def test_profile_addresses_cover_padding_of_short_frame(run_case):
+def test_profile_addresses_replace_only_stored_bytes_of_short_frame(run_case):
     body = untagged(8)
     frame, _, _, _ = sent(run_case, one_frame(body, FLAG_KEEP_FCS, VLAN_KEEP, [profile()], 3))
-    wanted = NEW_DESTINATION + NEW_SOURCE + bytes(48)
+    wanted = NEW_DESTINATION + NEW_SOURCE[:2] + bytes(52)
     assert frame == wanted + crc(wanted)
 
 
