@@ -286,7 +286,8 @@ profile n at 0x102000 + 0x10 n for n = 0 to 127. The 64-bit counters are cleared
 by a tx reset. The profile words hold frame bytes in the order they are sent,
 the first byte in bits 31:24, so PROFILE_W0 to W2 are bytes 0 to 11 of a
 rewritten frame. A profile keeps its words through every reset, and a write is
-refused while PORT_STATUS bit 5 of any port is set.
+refused while PORT_STATUS bit 5 of any port is set. A profile read returns the
+word as written.
 
 .. list-table::
    :header-rows: 1
@@ -848,6 +849,11 @@ Requests that meet
      - Refused with status 3 while PORT_STATUS bit 5 of the port is set.
        Accepted from the first tx cycle in which it is clear. The other ports
        do not lock it, except through SCHED_STATUS bit 4.
+   * - A profile read or write while frames leave
+     - A write is refused with status 3 while PORT_STATUS bit 5 of any port
+       is set. A read, or a write that is not refused, waits until neither
+       port of each profile table reads it, at most 320 tx cycles, and is
+       then served.
    * - A match rule written while a frame is being received
      - The frame is judged by the old or the new rule. The order is free. The
        next frame uses the new rule. Rules and LAT_CTRL are applied when the

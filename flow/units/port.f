@@ -18,6 +18,7 @@ rtl/tx/tx_ring.sv
 rtl/tx/tx_buffer.sv
 rtl/tx/tx_refill.sv
 rtl/tx/tx_mac.sv
+rtl/tx/tx_profile.sv
 rtl/tx/tx_time_copy.sv
 rtl/tx/tx_port.sv
 flow/units/port_unit.sv

@@ -42,6 +42,17 @@ module port_unit
   input  decision_t             decision,
   output logic [2:0]            status,
   output logic                  sending,
+  output logic                  tag_mismatch,
+
+  input  logic                  profile_valid,
+  input  logic                  profile_write,
+  input  logic [8:0]            profile_word,
+  input  logic [31:0]           profile_wdata,
+  output logic                  profile_answered,
+  output logic [31:0]           profile_rdata,
+  input  logic                  partner_claim,
+  input  logic [9:0]            partner_addr,
+  output logic [15:0]           partner_data,
 
   output logic                  rgmii_txc,
   output logic                  rgmii_tx_ctl,
@@ -62,6 +73,19 @@ module port_unit
 
   logic        link_up, rx_gigabit, pause_valid;
   logic [15:0] pause_quanta;
+
+  // the profile table of the port's side, shared with the partner port
+  logic        profile_claim;
+  logic [9:0]  profile_addr;
+  logic [15:0] profile_data;
+
+  tx_profile profiles (
+    .clk(clk_tx), .rst(rst_tx),
+    .host_valid(profile_valid), .host_write(profile_write), .host_word(profile_word),
+    .host_wdata(profile_wdata), .host_answered(profile_answered), .host_rdata(profile_rdata),
+    .claim({partner_claim, profile_claim}), .read_addr({partner_addr, profile_addr}),
+    .read_data({partner_data, profile_data})
+  );
 
   rx_port receive (
     .clk(clk_rx), .rst(rst_rx), .reset_clears(reset_clears),
@@ -86,7 +110,9 @@ module port_unit
     .line_req_buf_unit(line_req_buf_unit), .line_req_slot(line_req_slot),
     .clk_mem(clk_mem), .rst_mem(rst_mem),
     .buf_wr_en(buf_wr_en), .buf_wr_addr(buf_wr_addr), .buf_wr_data(buf_wr_data), .line_retired(line_retired),
-    .plan_out(plan_out), .decision(decision), .status(status), .sending(sending),
+    .plan_out(plan_out), .decision(decision),
+    .profile_claim(profile_claim), .profile_addr(profile_addr), .profile_data(profile_data),
+    .status(status), .sending(sending), .tag_mismatch(tag_mismatch),
     .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd)
   );
 

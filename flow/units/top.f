@@ -32,6 +32,7 @@ rtl/tx/tx_ring.sv
 rtl/tx/tx_buffer.sv
 rtl/tx/tx_refill.sv
 rtl/tx/tx_mac.sv
+rtl/tx/tx_profile.sv
 rtl/tx/tx_arbiter.sv
 rtl/tx/tx_plan_port.sv
 rtl/tx/tx_planner.sv

@@ -1,9 +1,12 @@
 // Stamper and transmit MAC of one port.
 // We send the preamble from the cycle after start and read the frame a few bytes
-// ahead of the wire into a small queue, where the stamps go in and the IPv4 and
-// UDP checksums are fixed up. The UDP adjustment for the stamps is summed one
-// byte a cycle while the preamble goes out. The FCS covers the bytes as sent.
-// At 100 Mb/s a byte takes ten cycles on the shared one-in-five grid.
+// ahead of the wire into a small queue. On the way in, the addresses and the VLAN
+// tag are edited, the stamps go in and the IPv4 and UDP checksums are fixed up. The
+// read address steps over the stored bytes, holding for an inserted tag and
+// jumping over a stripped one, while the frame index counts the bytes as sent.
+// The UDP adjustment for the stamps is summed one byte a cycle while the preamble
+// goes out. The FCS covers the bytes as sent. At 100 Mb/s a byte takes ten cycles
+// on the shared one-in-five grid.
 module tx_mac
   import jcr_pkg::*;
 (
@@ -19,12 +22,19 @@ module tx_mac
   input  logic [7:0]        flags,
   input  stamp_cfg_t        stamp,
   input  logic [13:0]       start_byte,
+  input  logic [5:0]        wire_low,
+  input  rewrite_cfg_t      rewrite,
 
   output logic [11:0]       buf_addr,
   input  logic [31:0]       buf_data,
 
+  output logic [9:0]        profile_addr,
+  input  logic [15:0]       profile_data,
+  output logic              profile_reading,
+
   output logic              done,
   output logic              busy,
+  output logic              tag_mismatch,
 
   output logic              rgmii_txc,
   output logic              rgmii_tx_ctl,
@@ -49,28 +59,62 @@ module tx_mac
   always_ff @(posedge clk) gigabit_copy <= gigabit;
 
   // frame fields
-  logic [TIME_W-1:0] stamp_time;
-  logic [SEQ_W-1:0]  stamp_seq;
-  logic [7:0]        frame_flags;
-  stamp_cfg_t        cfg;
-  logic [13:0]       base_byte;
-  logic [LEN_W:0]    read_length;
-  logic [5:0]        pad_length;
-  logic              keep_fcs;
+  logic [TIME_W-1:0]    stamp_time;
+  logic [SEQ_W-1:0]     stamp_seq;
+  logic [7:0]           frame_flags;
+  stamp_cfg_t           cfg;
+  logic [5:0]           frame_wire;
+  logic [LEN_W:0]       read_length;
+  logic [5:0]           pad_length;
+  logic                 send_fcs, invert_fcs;
+  logic [PROFILE_W-1:0] profile;
+  logic                 use_profile, insert_tag, change_tag, strip_tag, check_tag;
 
-  assign keep_fcs = frame_flags[FLAG_KEEP_FCS];
+  // The tag edit follows descriptor bit 6, and a frame below 16 bytes is never
+  // edited. A rewritten frame always gets a computed FCS.
+  logic long_frame, stored_tag, inserting, changing, stripping, rewritten;
 
-  // Padding is needed only below 60 bytes, so it fits in six bits.
+  assign long_frame = length[LEN_W-1:4] != '0;
+  assign stored_tag = flags[FLAG_TAGGED] && long_frame;
+  assign inserting  = rewrite.vlan_mode == VLAN_SET && !stored_tag && long_frame;
+  assign changing   = rewrite.vlan_mode == VLAN_SET && stored_tag;
+  assign stripping  = rewrite.vlan_mode == VLAN_STRIP && stored_tag;
+  assign rewritten  = rewrite.profile_valid || inserting || changing || stripping;
+
   always_ff @(posedge clk) begin
     if (start) begin
       stamp_time  <= launch_time;
       stamp_seq   <= seq;
       frame_flags <= flags;
       cfg         <= stamp;
-      base_byte   <= start_byte;
-      read_length <= {1'b0, length} + (flags[FLAG_KEEP_FCS] ? 12'd4 : 12'd0);
-      pad_length  <= !flags[FLAG_KEEP_FCS] && length[10:6] == '0 && length[5:2] != 4'hF ? 6'd60 - length[5:0] : 6'd0;
+      frame_wire  <= wire_low;
+      read_length <= {1'b0, length} + (stripping ? 12'hFFC
+                                       : inserting || (flags[FLAG_KEEP_FCS] && !rewritten) ? 12'd4 : 12'd0);
+      send_fcs    <= !flags[FLAG_KEEP_FCS] || rewritten;
+      invert_fcs  <= flags[FLAG_KEEP_FCS] && flags[FLAG_FCS_BAD] && rewritten;
+      profile     <= rewrite.profile;
+      use_profile <= rewrite.profile_valid;
+      insert_tag  <= inserting;
+      change_tag  <= changing;
+      strip_tag   <= stripping;
+      check_tag   <= (rewrite.vlan_mode == VLAN_SET || rewrite.vlan_mode == VLAN_STRIP) && long_frame;
     end
+  end
+
+  // The start is followed for two cycles. The padding up to the wire length is
+  // worked out in the first, and the profile's replace bits and the stored tag
+  // word arrive in the second. A frame is padded only up to 60 bytes, so the
+  // padding is the difference of the low six bits, and a frame that sends its
+  // stored FCS has none.
+  logic [1:0] started;
+
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) started <= '0;
+    else           started <= {started[0], start};
+  end
+
+  always_ff @(posedge clk) begin
+    if (started[0]) pad_length <= send_fcs ? frame_wire[5:0] - read_length[5:0] : 6'd0;
   end
 
   // fetch with credits so the queue never overflows
@@ -85,8 +129,30 @@ module tx_mac
   logic [3:0]     credits;
   logic           fetch, fetch_more;
 
-  assign fetch    = fetching && fetch_more && !credits[3];
-  assign buf_addr = 12'((base_byte + 14'(fetch_index)) >> 2);
+  assign fetch = fetching && fetch_more && !credits[3];
+
+  // The stored bytes are read from read_byte. An inserted tag holds it for
+  // frame bytes 12 to 15, and a stripped one is jumped over after byte 11. In
+  // the start cycle the buffer reads the word of stored bytes 12 to 15 instead,
+  // for the tag check, since the frame starts on a word boundary.
+  logic [13:0] read_byte;
+  logic        hold_read, skip_tag;
+
+  assign hold_read = insert_tag && fetch_index[LEN_W:4] == '0 && fetch_index[3:2] == 2'b11;
+  assign skip_tag  = strip_tag && fetch_index == 12'd11;
+  assign buf_addr  = start ? {start_byte[13:4] + 10'(start_byte[3]), !start_byte[3], 1'b1} : read_byte[13:2];
+
+  // Profile halfwords 0 to 5 hold the addresses and 7 the TCI, read beside the
+  // bytes they replace. Halfword 6, with the replace bits, is read at the start.
+  assign profile_addr = start ? {rewrite.profile, 3'd6}
+                              : {profile, fetch_index[3:2] == 2'b11 ? 3'd7 : fetch_index[3:1]};
+  assign profile_reading = (start && rewrite.profile_valid)
+                           || (use_profile && fetching && fetch_more && fetch_index[LEN_W:4] == '0);
+
+  always_ff @(posedge clk) begin
+    if (start)      read_byte <= start_byte;
+    else if (fetch) read_byte <= read_byte + (hold_read ? 14'd0 : skip_tag ? 14'd5 : 14'd1);
+  end
 
   // The buffer word is registered once before the lane select, because the
   // block RAM's output without its register takes about 4.3 ns.
@@ -110,7 +176,7 @@ module tx_mac
 
   always_ff @(posedge clk) begin
     fetched_index <= fetch_index;
-    fetched_lane  <= 2'(base_byte + 14'(fetch_index));
+    fetched_lane  <= read_byte[1:0];
     read_index    <= fetched_index;
     read_lane     <= fetched_lane;
     read_word     <= buf_data;
@@ -119,8 +185,7 @@ module tx_mac
 
   // Stamp and checksum positions are found a stage early from read_index and
   // registered next to the byte they apply to.
-  logic [LEN_W-1:0] seq_rel, time_rel;
-  logic [LEN_W:0]   ip_rel;
+  logic [LEN_W:0]   seq_rel, time_rel, ip_rel;
   logic [4:0]       udp_word;
   logic             csum_udp, csum_ip, udp_known;
   logic             at_time, at_seq, at_id_hi, at_id_lo, at_ihl;
@@ -134,14 +199,14 @@ module tx_mac
   // The offsets from the stamp and header positions are taken a stage early,
   // from the index of the word being read, so the compares start from registers.
   always_ff @(posedge clk) begin
-    seq_rel  <= LEN_W'(fetched_index) - cfg.seq_offset;
-    time_rel <= LEN_W'(fetched_index) - cfg.time_offset;
+    seq_rel  <= fetched_index - {1'b0, cfg.seq_offset};
+    time_rel <= fetched_index - {1'b0, cfg.time_offset};
     ip_rel   <= fetched_index - {1'b0, cfg.ip_offset};
   end
-  // A kept FCS of a frame near 2,047 bytes reaches index 2,048 and up, where
-  // the relative positions wrap, so those bytes are never stamped.
-  assign time_hit = frame_flags[FLAG_STAMP_TIME] && !read_index[LEN_W] && time_rel[LEN_W-1:3] == '0;
-  assign seq_hit  = frame_flags[FLAG_STAMP_SEQ] && !read_index[LEN_W] && seq_rel[LEN_W-1:2] == '0;
+  // The positions are one bit wider than the offsets, because a frame with an
+  // inserted tag or a kept FCS reaches index 2,050, and a stamp may end there.
+  assign time_hit = frame_flags[FLAG_STAMP_TIME] && time_rel[LEN_W:3] == '0;
+  assign seq_hit  = frame_flags[FLAG_STAMP_SEQ] && seq_rel[LEN_W:2] == '0;
 
   // The UDP checksum sits at 4 x IHL + 6 from the IPv4 header, so the word
   // number IHL + 1 with the byte in the word is compared, not a full position.
@@ -173,6 +238,49 @@ module tx_mac
     else                                       stamped_tag_ahead <= TAG_DATA;
   end
 
+  // Address and tag edit of frame bytes 0 to 15, decided a stage early like
+  // the stamps. The profile word read beside the byte arrives with it. A frame
+  // without a profile never takes a byte from the table: it replaces no
+  // address, and its TCI is a zero constant like the TPID's second byte.
+  logic        replace_dst, replace_src, tci_edit;
+  logic        edit_profile, edit_constant, constant_high, edit_low;
+  logic [15:0] profile_word;
+  logic [7:0]  profile_byte, edited_byte;
+
+  assign tci_edit = (insert_tag || change_tag) && read_index[3:1] == 3'b111;
+
+  always_ff @(posedge clk) begin
+    if (started[1]) {replace_src, replace_dst} <= use_profile ? profile_data[1:0] : 2'b00;
+    profile_word <= profile_data;
+  end
+
+  always_ff @(posedge clk) begin
+    logic early;
+    early = read_index[LEN_W:4] == '0;
+    edit_profile  <= early && ((replace_dst && read_index[3:0] < 4'd6)
+                               || (replace_src && read_index[3:0] >= 4'd6 && read_index[3:0] < 4'd12)
+                               || (use_profile && tci_edit));
+    edit_constant <= early && ((insert_tag && read_index[3:1] == 3'b110) || (!use_profile && tci_edit));
+    constant_high <= !read_index[0] && !read_index[1];
+    edit_low      <= read_index[0];
+  end
+
+  assign profile_byte = edit_low ? profile_word[7:0] : profile_word[15:8];
+
+  // The constants are the TPID, 0x81 then 0x00, and a zero TCI.
+  always_comb begin
+    edited_byte = lane_byte;
+    if (edit_profile)       edited_byte = profile_byte;
+    else if (edit_constant) edited_byte = {constant_high, 6'd0, constant_high};
+  end
+
+  // Stored bytes 12 and 13, read in the start cycle, against descriptor bit 6
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) tag_mismatch <= 1'b0;
+    else           tag_mismatch <= started[1] && check_tag
+                                   && (read_word[15:0] == {TPID_CTAG[7:0], TPID_CTAG[15:8]}) != frame_flags[FLAG_TAGGED];
+  end
+
   // The UDP adjustment adds the stamp bytes one at a time into the high or low
   // half of the sum by their distance from the IPv4 header. Index bit 3 picks
   // the time, bits 2:0 the byte from the low end. The stamps have their own
@@ -190,7 +298,7 @@ module tx_mac
                                    : stamp_seq[{sum_index[1:0], 3'b000} +: 8];
 
   always_comb begin
-    stamped_byte = lane_byte;
+    stamped_byte = edited_byte;
     if (at_time || at_seq) stamped_byte = stamp_byte;
     else if (at_id_hi)  stamped_byte = stamp_seq[15:8];
     else if (at_id_lo)  stamped_byte = stamp_seq[7:0];
@@ -346,7 +454,7 @@ module tx_mac
         TAG_UDP_LO: send_byte = udp_checksum[7:0];
         default:    send_byte = head_byte;
       endcase
-      SEG_FCS:      send_byte = ~crc[8*fcs_index +: 8];
+      SEG_FCS:      send_byte = ~crc[8*fcs_index +: 8] ^ {8{invert_fcs}};
       default:      send_byte = 8'h00;
     endcase
   end
@@ -372,7 +480,7 @@ module tx_mac
     end else if (segment <= SEG_DATA && pad_length != 0) begin
       following        = SEG_PAD;
       following_length = 12'(pad_length);
-    end else if (segment <= SEG_PAD && !keep_fcs) begin
+    end else if (segment <= SEG_PAD && send_fcs) begin
       following        = SEG_FCS;
       following_length = 12'd4;
     end
@@ -411,7 +519,7 @@ module tx_mac
       if (start) begin
         fetching    <= 1'b1;
         fetch_index <= '0;
-        fetch_more  <= length != 0 || flags[FLAG_KEEP_FCS];
+        fetch_more  <= length != 0 || (flags[FLAG_KEEP_FCS] && !rewrite.profile_valid);
       end else if (fetch) begin
         // the index stops at the read length, so equality ends the fetch
         fetch_index <= fetch_index + 1'b1;

@@ -55,8 +55,13 @@ module tx_port
   output port_word_t            plan_out,
   input  decision_t             decision,
 
+  output logic                  profile_claim,
+  output logic [9:0]            profile_addr,
+  input  logic [15:0]           profile_data,
+
   output logic [2:0]            status,
   output logic                  sending,
+  output logic                  tag_mismatch,
 
   output logic                  rgmii_txc,
   output logic                  rgmii_tx_ctl,
@@ -176,6 +181,8 @@ module tx_port
     logic [7:0]            flags;
     logic [SEQ_W-1:0]      seq;
     stamp_cfg_t            stamp;
+    logic [5:0]            wire_low;
+    rewrite_cfg_t          rewrite;
   } payload_t;
 
   logic [$clog2(CREDITS+1)-1:0] credits;
@@ -191,9 +198,7 @@ module tx_port
   // issue comes from pointer compares at the far side of the port.
   logic        issued_load, issued_fetch, read_load, read_fetch, got_load, got_fetch;
   logic        measured_valid, sized_valid;
-  /* verilator lint_off UNUSEDSIGNAL */
   ring_entry_t got;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [TIME_W-1:0] last_time;
   logic [RANK_W-1:0] last_rank, measured_rank;
   logic              last_seen, got_same, measured_same;
@@ -317,7 +322,8 @@ module tx_port
 
   always_ff @(posedge clk_tx) begin
     if (got_load)
-      payload[payload_write] <= '{odd_half: got.frame_addr[0], length: got.length, flags: got.flags, seq: got.seq, stamp: got.stamp};
+      payload[payload_write] <= '{odd_half: got.frame_addr[0], length: got.length, flags: got.flags, seq: got.seq,
+                                  stamp: got.stamp, wire_low: got.wire_length[5:0], rewrite: got.rewrite};
     if (sized_valid)
       unit_counts[units_write] <= sized_units;
   end
@@ -443,13 +449,15 @@ module tx_port
     stamp_cfg_t        stamp;
     logic [13:0]       start_byte;
     logic [7:0]        units;
+    logic [5:0]        wire_low;
+    rewrite_cfg_t      rewrite;
   } mac_cmd_t;
 
   mac_cmd_t   cmd;
   logic [7:0] held_cycle;
   logic [9:0] unit_ptr;
   logic       start, dropped;
-  logic       mac_done;
+  logic       mac_done, profile_reading;
 
   // The start is registered from the decision arriving or held and the next
   // cycle of the time copy, so the MAC's strobe logic starts from a register.
@@ -472,13 +480,15 @@ module tx_port
 
   always_ff @(posedge clk_tx) begin
     if (decision.valid) begin
-      held_cycle     <= decision.cycle;
-      cmd.seq        <= next_payload.seq;
-      cmd.length     <= next_payload.length;
-      cmd.flags      <= next_payload.flags;
-      cmd.stamp      <= next_payload.stamp;
-      cmd.start_byte <= {unit_ptr, next_payload.odd_half, 3'b000};
-      cmd.units      <= next_units;
+      held_cycle      <= decision.cycle;
+      cmd.seq         <= next_payload.seq;
+      cmd.length      <= next_payload.length;
+      cmd.flags       <= next_payload.flags;
+      cmd.stamp       <= next_payload.stamp;
+      cmd.start_byte  <= {unit_ptr, next_payload.odd_half, 3'b000};
+      cmd.units       <= next_units;
+      cmd.wire_low    <= next_payload.wire_low;
+      cmd.rewrite     <= next_payload.rewrite;
     end
   end
 
@@ -488,10 +498,21 @@ module tx_port
     .launch_time({next_tick, 3'b000}), .seq(cmd.seq),
     .length(cmd.length), .flags(cmd.flags),
     .stamp(cmd.stamp), .start_byte(cmd.start_byte),
+    .wire_low(cmd.wire_low), .rewrite(cmd.rewrite),
     .buf_addr(buf_rd_addr), .buf_data(buf_rd_data),
-    .done(mac_done), .busy(mac_busy),
+    .profile_addr(profile_addr), .profile_data(profile_data), .profile_reading(profile_reading),
+    .done(mac_done), .busy(mac_busy), .tag_mismatch(tag_mismatch),
     .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd)
   );
+
+  // The profile table takes host accesses only in cycles the port leaves free.
+  // The claim starts from a launch decision, ahead of the MAC's first read in
+  // its start cycle, and lasts while the MAC reads.
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local) profile_claim <= 1'b0;
+    else              profile_claim <= (decision.valid && decision.launch && next_payload.rewrite.profile_valid)
+                                       || (held_valid && cmd.rewrite.profile_valid) || profile_reading;
+  end
 
   // Units of a dropped frame are freed behind those of the frame on the wire.
   logic [7:0]  wire_units;

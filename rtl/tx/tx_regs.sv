@@ -1,4 +1,4 @@
-// Registers of the tx domain: time base control, port configuration and counters
+// Registers of the tx domain: time base control, port configuration, counters and profiles
 module tx_regs
   import jcr_pkg::*;
 (
@@ -25,26 +25,38 @@ module tx_regs
   input  logic [NUM_PORTS-1:0] dropped_event,
   input  logic [NUM_PORTS-1:0] pause_event,
   input  logic [NUM_PORTS-1:0] late_event,
+  input  logic [NUM_PORTS-1:0] mismatch_event,
   input  logic [4:0]           status [NUM_PORTS],
-  input  logic [NUM_PORTS-1:0] sending
+  input  logic [NUM_PORTS-1:0] sending,
+
+  output logic                 profile_valid,
+  output logic                 profile_write,
+  output logic [8:0]           profile_word,
+  output logic [31:0]          profile_wdata,
+  input  logic [1:0]           profile_answered,
+  input  logic [31:0]          profile_rdata
 );
 
   logic rst_local;
 
   reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
 
-  localparam int NUM_KINDS    = 6;
-  localparam int NUM_COUNTERS = NUM_PORTS * NUM_KINDS;
+  // Each port has eight counter slots, so a counter's index is {port, kind}.
+  localparam int NUM_KINDS    = 7;
+  localparam int KIND_SLOTS   = 8;
+  localparam int NUM_COUNTERS = NUM_PORTS * KIND_SLOTS;
 
   // Events collect in small pending counts, and a sweep folds one counter per
-  // cycle into block RAM, so every counter is brought up to date within 26
+  // cycle into block RAM, so every counter is brought up to date within 32
   // cycles. A read returns the RAM value, which can lag by that much.
-  // Kinds: 0 frames, 1 bytes, 2 short gaps, 3 dropped, 4 pauses, 5 late data.
-  // Every kind but bytes counts at most one event a cycle, and a host read
-  // holds the sweep one cycle in five at most, so a visit comes within 32
-  // cycles and those counts fit in EVENT_W bits.
-  localparam int KIND_BYTES = 1;
-  localparam int EVENT_W    = 8;
+  // Kinds: 0 frames, 1 bytes, 2 short gaps, 3 dropped, 4 pauses, 5 late data,
+  // 6 tag mismatches. Every kind but bytes counts at most one event a cycle,
+  // and a host read holds the sweep one cycle in five at most, so a visit comes
+  // within 40 cycles and those counts fit in EVENT_W bits. A tag mismatch comes
+  // at most once a frame, 84 cycles or more apart, so one bit holds it.
+  localparam int KIND_BYTES    = 1;
+  localparam int KIND_MISMATCH = 6;
+  localparam int EVENT_W       = 8;
 
   logic [15:0] pending [NUM_COUNTERS];
   logic [63:0] counter_ram [32];
@@ -96,9 +108,9 @@ module tx_regs
           logic [15:0] swept;
           swept = '0;
           for (int k = 0; k < NUM_KINDS; k++)
-            if (sweep_hit[p * NUM_KINDS + k]) swept = swept | pending[p * NUM_KINDS + k];
+            if (sweep_hit[p * KIND_SLOTS + k]) swept = swept | pending[p * KIND_SLOTS + k];
           captured[p]  <= swept;
-          fold_port[p] <= |sweep_hit[p * NUM_KINDS +: NUM_KINDS];
+          fold_port[p] <= |sweep_hit[p * KIND_SLOTS +: KIND_SLOTS];
         end
       end
 
@@ -115,13 +127,16 @@ module tx_regs
         add[3] = 16'(dropped_event[p]);
         add[4] = 16'(pause_event[p]);
         add[5] = 16'(late_event[p]);
+        add[6] = 16'(mismatch_event[p]);
         for (int k = 0; k < NUM_KINDS; k++) begin
-          if (!host_read && !clearing && sweep_hit[p * NUM_KINDS + k])
-            pending[p * NUM_KINDS + k] <= add[k];
+          if (!host_read && !clearing && sweep_hit[p * KIND_SLOTS + k])
+            pending[p * KIND_SLOTS + k] <= add[k];
           else if (k == KIND_BYTES)
-            pending[p * NUM_KINDS + k] <= pending[p * NUM_KINDS + k] + add[k];
+            pending[p * KIND_SLOTS + k] <= pending[p * KIND_SLOTS + k] + add[k];
+          else if (k == KIND_MISMATCH)
+            pending[p * KIND_SLOTS + k] <= 16'(pending[p * KIND_SLOTS + k][0] | add[k][0]);
           else
-            pending[p * NUM_KINDS + k] <= 16'(pending[p * NUM_KINDS + k][EVENT_W-1:0] + add[k][EVENT_W-1:0]);
+            pending[p * KIND_SLOTS + k] <= 16'(pending[p * KIND_SLOTS + k][EVENT_W-1:0] + add[k][EVENT_W-1:0]);
         end
       end
     end
@@ -138,7 +153,7 @@ module tx_regs
   typedef enum logic [3:0] {
     ACCESS_NOW, ACCESS_HIGH, ACCESS_SET_LO, ACCESS_SET_HI, ACCESS_CTRL,
     ACCESS_WRITE_LO, ACCESS_WRITE_HI, ACCESS_LOAD, ACCESS_CONFIG, ACCESS_STATUS,
-    ACCESS_COUNTER, ACCESS_BAD
+    ACCESS_COUNTER, ACCESS_PROFILE, ACCESS_BAD
   } access_e;
 
   function automatic access_e access_kind(input logic write, input logic [19:0] address);
@@ -147,9 +162,10 @@ module tx_regs
     if (address[19:10] == 10'h004) begin
       if (offset == 8'h00)                                 return ACCESS_CONFIG;
       if (offset == 8'h04 && !write)                       return ACCESS_STATUS;
-      if (offset >= 8'h08 && offset <= 8'h34 && !write)    return ACCESS_COUNTER;
+      if (offset >= 8'h08 && offset <= 8'h3C && !write)    return ACCESS_COUNTER;
       return ACCESS_BAD;
     end
+    if (address[19:11] == 9'h004)                          return ACCESS_PROFILE;
     case ({write, address})
       {1'b0, 20'h00000}: return ACCESS_NOW;
       {1'b0, 20'h00004}: return ACCESS_HIGH;
@@ -168,6 +184,7 @@ module tx_regs
   logic [31:0] wdata;
   logic [1:0]  port;
   logic [2:0]  counter_kind;
+  logic [8:0]  word_address;
 
   always_ff @(posedge clk or posedge rst_local) begin
     if (rst_local) begin
@@ -178,6 +195,7 @@ module tx_regs
       wdata        <= '0;
       port         <= '0;
       counter_kind <= '0;
+      word_address <= '0;
     end else begin
       reg_valid_q <= reg_valid;
       if (reg_valid) begin
@@ -187,6 +205,7 @@ module tx_regs
         wdata        <= reg_req.wdata;
         port         <= reg_req.addr[9:8];
         counter_kind <= 3'(reg_req.addr[7:3] - 5'd1);
+        word_address <= reg_req.addr[10:2];
       end
     end
   end
@@ -200,11 +219,48 @@ module tx_regs
     else     for (int p = 0; p < NUM_PORTS; p++) speed_locked[p] <= any_enabled || sending[p];
   end
 
+  // Profile accesses go to both copies and are answered once both have taken
+  // them. A write is refused while any port is locked, as a speed change is.
+  // A new request waits until the answers of the last one have fallen.
+  logic        profile_start, profile_refused, profile_waiting, profile_done;
+  logic [1:0]  answered_q;
+  logic [31:0] profile_rdata_q;
+
+  assign profile_refused = write && speed_locked != '0;
+  assign profile_start   = reg_valid_q && access == ACCESS_PROFILE && !profile_refused;
+  assign profile_done    = profile_valid && answered_q == 2'b11;
+
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
+      answered_q      <= '0;
+      profile_waiting <= 1'b0;
+      profile_valid   <= 1'b0;
+    end else begin
+      answered_q <= profile_answered;
+      if (profile_start) begin
+        profile_waiting <= 1'b1;
+      end else if (profile_waiting && answered_q == 2'b00) begin
+        profile_waiting <= 1'b0;
+        profile_valid   <= 1'b1;
+      end
+      if (profile_done) profile_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    profile_rdata_q <= profile_rdata;
+    if (profile_start) begin
+      profile_write <= write;
+      profile_word  <= word_address;
+      profile_wdata <= wdata;
+    end
+  end
+
   // access
   logic [31:0] high_latch;
 
   assign host_read  = pending_read;
-  assign host_index = {1'b0, port, 2'b00} + {2'b00, port, 1'b0} + 5'(counter_kind);
+  assign host_index = {port, counter_kind};
 
   // A counter read waits one cycle for the RAM, the other accesses answer at once.
   always_ff @(posedge clk or posedge rst_local) begin
@@ -233,7 +289,10 @@ module tx_regs
           reg_resp.rdata <= ram_data[31:0];
           high_latch     <= ram_data[63:32];
         end
-      end else if (reg_valid_q && access != ACCESS_COUNTER) begin
+      end else if (profile_done) begin
+        reg_resp_valid <= 1'b1;
+        reg_resp       <= '{rdata: profile_write ? 32'd0 : profile_rdata_q, error: 1'b0};
+      end else if (reg_valid_q && access != ACCESS_COUNTER && !profile_start) begin
         reg_resp_valid <= 1'b1;
         reg_resp       <= '{rdata: 32'd0, error: 1'b0};
         case (access)

@@ -262,7 +262,12 @@ module tx_top
 
   // registers
   logic [NUM_PORTS-1:0] gigabit, tx_enable;
-  logic [NUM_PORTS-1:0] sent_event, short_gap_event, dropped_event, pause_event, late_event;
+  logic                 profile_valid, profile_write;
+  logic [8:0]           profile_word;
+  logic [31:0]          profile_wdata;
+  logic [1:0]           profile_answered;
+  logic [31:0]          profile_rdata [2];
+  logic [NUM_PORTS-1:0] sent_event, short_gap_event, dropped_event, pause_event, late_event, mismatch_event;
   logic [11:0]          sent_bytes [NUM_PORTS];
   logic [4:0]           status [NUM_PORTS];
   logic [NUM_PORTS-1:0] sending;
@@ -275,8 +280,35 @@ module tx_top
     .gigabit(gigabit), .tx_enable(tx_enable),
     .sent_event(sent_event), .sent_bytes(sent_bytes), .short_gap_event(short_gap_event),
     .dropped_event(dropped_event), .pause_event(pause_event), .late_event(late_event),
-    .status(status), .sending(sending)
+    .mismatch_event(mismatch_event), .status(status), .sending(sending),
+    .profile_valid(profile_valid), .profile_write(profile_write), .profile_word(profile_word),
+    .profile_wdata(profile_wdata), .profile_answered(profile_answered), .profile_rdata(profile_rdata[0])
   );
+
+  // Rewrite profiles, one table on each side of the die for its two ports.
+  // Host accesses go to both, and reads are answered from the first.
+  logic [NUM_PORTS-1:0]       profile_claim;
+  logic [NUM_PORTS-1:0][9:0]  profile_addr;
+  logic [NUM_PORTS-1:0][15:0] profile_data;
+
+  for (genvar side = 0; side < 2; side++) begin : g_profile
+    tx_profile profiles (
+      .clk(clk_tx), .rst(rst_tx),
+      .host_valid(profile_valid), .host_write(profile_write), .host_word(profile_word),
+      .host_wdata(profile_wdata), .host_answered(profile_answered[side]), .host_rdata(profile_rdata[side]),
+      .claim(profile_claim[2*side +: 2]), .read_addr(profile_addr[2*side +: 2]),
+      .read_data(profile_data[2*side +: 2])
+    );
+  end
+
+`ifndef SYNTHESIS
+  // a host access must never take a table in a cycle one of its ports reads it
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_profile_check
+    always_ff @(posedge clk_tx)
+      if (!rst_tx && g_profile[p / 2].profiles.grant && g_port[p].port.profile_reading)
+        $error("tx_top: host access to the profile table while port %0d reads it", p);
+  end
+`endif
 
   assign port_gigabit = gigabit;
 
@@ -375,7 +407,8 @@ module tx_top
       .buf_wr_en(buf_wr_en[p]), .buf_wr_addr(buf_wr_addr[p]), .buf_wr_data(buf_wr_data[p]),
       .line_retired(line_retired[p]),
       .plan_out(port_out[p]), .decision(decision_in[p]),
-      .status(port_status[p]), .sending(sending[p]),
+      .profile_claim(profile_claim[p]), .profile_addr(profile_addr[p]), .profile_data(profile_data[p]),
+      .status(port_status[p]), .sending(sending[p]), .tag_mismatch(mismatch_event[p]),
       .rgmii_txc(rgmii_txc[p]), .rgmii_tx_ctl(rgmii_tx_ctl[p]), .rgmii_txd(rgmii_txd[p])
     );
 
