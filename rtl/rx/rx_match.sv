@@ -26,6 +26,7 @@ module rx_match (
   output logic        snapshot,
 
   input  logic [10:0] stamp_offset,
+  input  logic [1:0]  stamp_tags,
   output logic        stamp_fits,
   output logic        stamp_low_valid,
   output logic        stamp_high_valid,
@@ -172,7 +173,8 @@ module rx_match (
 
   // walk control
   logic        busy, armed;
-  logic [10:0] frame_length, walk_stamp_offset;
+  logic [10:0] frame_length;
+  logic [11:0] walk_stamp_offset;
 
   assign snapshot = frame_done && !busy;
 
@@ -209,7 +211,7 @@ module rx_match (
   always_ff @(posedge clk) begin
     if (snapshot) begin
       frame_length      <= byte_position;
-      walk_stamp_offset <= stamp_offset;
+      walk_stamp_offset <= {1'b0, stamp_offset} + {8'd0, stamp_tags, 2'b00};
     end
   end
 
@@ -371,7 +373,7 @@ module rx_match (
     end else begin
       stamp_high_valid <= walking && walk_count == STAMP_READ + 6'd4;
       stamp_low_valid  <= walking && walk_count == STAMP_READ + 6'd5;
-      if (armed) stamp_fits <= {1'b0, walk_stamp_offset} + 12'd12 <= {1'b0, frame_length};
+      if (armed) stamp_fits <= {1'b0, walk_stamp_offset} + 13'd12 <= {2'b00, frame_length};
     end
   end
 

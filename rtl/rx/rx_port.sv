@@ -129,8 +129,15 @@ module rx_port
   logic [10:0] byte_count;
   logic        symbol_seen, frame_done, frame_odd, odd_error, sfd;
   logic        crc_good, is_runt, is_oversized, is_pause;
+  logic [1:0]  tag_count;
   logic [47:0] destination;
   logic [15:0] ether_type, opcode, quanta_field;
+
+  // The latency offset counts in the untagged layout, so a TPID at bytes 12 and
+  // 13, and a second one at 16 and 17, each move the stamp on by 4 bytes.
+  function automatic logic is_tpid(input logic [15:0] type_field);
+    return type_field == TPID_CTAG || type_field == TPID_STAG;
+  endfunction
 
   function automatic logic [31:0] crc_step(input logic [31:0] c, input logic [7:0] b);
     logic [31:0] next;
@@ -181,8 +188,8 @@ module rx_port
 
   // frame contents
   // These are written from the SFD on and read only at the frame end, which always
-  // follows an SFD, so they need no reset. The size, FCS and pause checks are
-  // registered as RX_DV falls, a cycle ahead of the frame end that reads them.
+  // follows an SFD, so they need no reset. The size, FCS, pause and tag checks
+  // are registered as RX_DV falls, a cycle ahead of the frame end that reads them.
   always_ff @(posedge clk) begin
     if (state == BODY && byte_strobe) begin
       crc <= crc_step(crc, byte_data);
@@ -199,6 +206,7 @@ module rx_port
       is_runt      <= byte_count < 11'd64;
       is_oversized <= byte_count > (ether_type == 16'h8100 ? 11'd1522 : 11'd1518);
       is_pause     <= destination == 48'h0180C2000001 && ether_type == 16'h8808 && opcode == 16'h0001;
+      tag_count    <= !is_tpid(ether_type) ? 2'd0 : is_tpid(quanta_field) ? 2'd2 : 2'd1;
     end
 
     if (state != BODY && byte_strobe && byte_data == 8'hD5) crc <= '1;
@@ -314,7 +322,7 @@ module rx_port
     .cfg_done(match_done), .rules_ready, .cfg_rdata(match_rdata),
     .sfd, .byte_valid(body_byte), .byte_position(byte_count), .byte_data,
     .frame_done(frame_accept), .frame_good, .snapshot,
-    .stamp_offset, .stamp_fits, .stamp_low_valid, .stamp_high_valid, .stamp_half,
+    .stamp_offset, .stamp_tags(tag_count), .stamp_fits, .stamp_low_valid, .stamp_high_valid, .stamp_half,
     .push_valid(match_push), .push_index(match_index), .walk_done, .rule_hits
   );
 

@@ -273,7 +273,7 @@ module tb_rx;
   // reference model of the classes, the rules and the latency rule
   function automatic void expect_frame(input int bytes_sent, input bit bad_fcs, input bit symbol,
                                        input bit extra_nibble, input bit stamped_time_valid,
-                                       input longint latency, input bit stamp_written);
+                                       input longint latency, input bit stamp_written, input int skip);
     int  length;
     bit  vlan, pause;
     bit  hit [16];
@@ -313,7 +313,7 @@ module tb_rx;
         end
       end
 
-      stamp_fits = int'(stamp_offset) + 8 <= bytes_sent;
+      stamp_fits = int'(stamp_offset) + skip + 8 <= bytes_sent;
       if (stamp_enable && stamp_fits && hit[stamp_rule]) begin
         expected[9]++;
         if (!stamp_written) check(0, "stamped frame carries a stamp from the testbench");
@@ -321,6 +321,20 @@ module tb_rx;
         else expected_bin[latency_bin(latency)]++;
       end
     end
+  endfunction
+
+  // The stamp offset counts in the untagged layout. A TPID (0x8100 or 0x88A8) at
+  // bytes 12 and 13 moves the stamp 4 bytes on, and a second one at 16 and 17 another 4.
+  function automatic int tag_skip();
+    int skip;
+    skip = 0;
+    for (int t = 0; t < 2; t++) begin
+      logic [15:0] type_field;
+      if (skip != 4 * t || frame.size() < 14 + 4 * t) break;
+      type_field = {frame[12 + 4 * t], frame[13 + 4 * t]};
+      if (type_field == 16'h8100 || type_field == 16'h88A8) skip += 4;
+    end
+    return skip;
   endfunction
 
   // Sends the frame in `frame` with its FCS. With `stamp` set, the launch time that gives
@@ -334,6 +348,7 @@ module tb_rx;
     bit          time_ok;
     int          byte_ns;
     int          period_ns;
+    int          skip;
 
     if (odd_preamble) drive_cycle(1'b1, 1'b0, 4'h5, 4'h5);
     for (int i = 0; i < preamble; i++) drive_byte(8'h55, 1'b0);
@@ -345,10 +360,11 @@ module tb_rx;
     arrival   = TIME_BASE + 64'(last_rise_time) + 64'(2 * period_ns) - 64'(8 * byte_ns);
     launch    = arrival - 64'(latency);
     time_ok   = time_valid;
+    skip      = tag_skip();
     if (stamp) begin
       for (int i = 0; i < 8; i++) begin
         int position;
-        position = int'(stamp_offset) + i;
+        position = int'(stamp_offset) + skip + i;
         if (position < frame.size()) frame[position] = launch[63 - 8*i -: 8];
       end
     end
@@ -366,7 +382,8 @@ module tb_rx;
 
     if (counted) begin
       frames_sent++;
-      expect_frame(frame.size(), bad_fcs, symbol_at >= 0 || nibble_error, extra_nibble, time_ok, latency, stamp);
+      expect_frame(frame.size(), bad_fcs, symbol_at >= 0 || nibble_error, extra_nibble, time_ok, latency, stamp,
+                   skip);
     end
   endtask
 
@@ -636,6 +653,40 @@ module tb_rx;
     build_udp(90, 16'd5000);
     send(.stamp(1), .latency(100));
     set_latency(1, 4, 42);
+  endtask
+
+  // Stamps behind no, one, two and three tags, a tag at 16 alone and another type
+  // at 12, all caught by one rule on a payload word. The last three frames test
+  // the length against the offset after the skip.
+  task automatic tagged_latency_frames();
+    logic [15:0] tag_lists [8][$];
+    tag_lists[0] = {};
+    tag_lists[1] = {16'h8100};
+    tag_lists[2] = {16'h88A8};
+    tag_lists[3] = {16'h88A8, 16'h8100};
+    tag_lists[4] = {16'h8100, 16'h8100, 16'h8100};
+    tag_lists[5] = {16'h0800, 16'h8100};
+    tag_lists[6] = {16'h9100};
+    tag_lists[7] = {16'h8100, 16'h88A8};
+    clear_rules();
+    set_rule(5, 1, 70, 32'hC0FF_EE00, 32'hFFFF_FF00, 0, 0);
+    set_latency(1, 5, 42);
+    for (int n = 0; n < 11; n++) begin
+      int tags;
+      tags = n < 8 ? n : n == 10 ? 3 : n - 8;
+      build(n < 8 ? 100 : 92, 48'h02_00_00_00_00_09, 16'h0800);
+      for (int t = tag_lists[tags].size() - 1; t >= 0; t--) begin
+        frame.insert(12, 8'(16'h0100 * t + 16'h0064));
+        frame.insert(12, 8'h00);
+        frame.insert(12, tag_lists[tags][t][7:0]);
+        frame.insert(12, tag_lists[tags][t][15:8]);
+      end
+      while (frame.size() > (n < 8 ? 100 : 92)) void'(frame.pop_back());
+      put_32(70, 32'hC0FF_EE00 + n);
+      if (n == 8) set_latency(1, 5, 80);
+      send(.stamp(1), .latency(longint'(1000 + 4000 * n)));
+    end
+    set_latency(0, 0, 0);
   endtask
 
   // back-to-back minimum frames, every rule hitting its own counter and every frame stamped
@@ -1068,6 +1119,7 @@ module tb_rx;
     check_all("long frames at 1000 Mb/s");
 
     latency_frames();
+    tagged_latency_frames();
     check_all("latency at 1000 Mb/s");
 
     burst_rules();
@@ -1091,6 +1143,7 @@ module tb_rx;
     random_rule_frames(30);
     check_all("random rules at 100 Mb/s");
     latency_frames();
+    tagged_latency_frames();
     check_all("latency at 100 Mb/s");
 
     set_speed(1'b1);
