@@ -174,13 +174,23 @@ module tx_mac
     end
   end
 
+  // Bytes 0 to 15 of the frame as sent are edited. The tag constants are put in
+  // here: the TPID (0x81, then 0x00) of an inserted tag and a zero TCI for a
+  // frame without a profile.
+  logic early, tci_edit, constant_now, constant_high;
+
+  assign early         = read_index[LEN_W:4] == '0;
+  assign tci_edit      = (insert_tag || change_tag) && read_index[3:1] == 3'b111;
+  assign constant_now  = early && ((insert_tag && read_index[3:1] == 3'b110) || (!use_profile && tci_edit));
+  assign constant_high = read_index[1:0] == 2'b00;
+
   always_ff @(posedge clk) begin
     fetched_index <= fetch_index;
     fetched_lane  <= read_byte[1:0];
     read_index    <= fetched_index;
     read_lane     <= fetched_lane;
     read_word     <= buf_data;
-    lane_byte     <= read_word[8*read_lane +: 8];
+    lane_byte     <= constant_now ? {constant_high, 6'd0, constant_high} : read_word[8*read_lane +: 8];
   end
 
   // Stamp and checksum positions are found a stage early from read_index and
@@ -238,16 +248,13 @@ module tx_mac
     else                                       stamped_tag_ahead <= TAG_DATA;
   end
 
-  // Address and tag edit of frame bytes 0 to 15, decided a stage early like
-  // the stamps. The profile word read beside the byte arrives with it. A frame
-  // without a profile never takes a byte from the table: it replaces no
-  // address, and its TCI is a zero constant like the TPID's second byte.
-  logic        replace_dst, replace_src, tci_edit;
-  logic        edit_profile, edit_constant, constant_high, edit_low;
+  // Address and TCI bytes from the profile, decided a stage early like the
+  // stamps. The profile word read beside the byte arrives with it. A frame
+  // without a profile never takes a byte from the table.
+  logic        replace_dst, replace_src;
+  logic        edit_profile, edit_low;
   logic [15:0] profile_word;
   logic [7:0]  profile_byte, edited_byte;
-
-  assign tci_edit = (insert_tag || change_tag) && read_index[3:1] == 3'b111;
 
   always_ff @(posedge clk) begin
     if (started[1]) {replace_src, replace_dst} <= use_profile ? profile_data[1:0] : 2'b00;
@@ -255,24 +262,14 @@ module tx_mac
   end
 
   always_ff @(posedge clk) begin
-    logic early;
-    early = read_index[LEN_W:4] == '0;
-    edit_profile  <= early && ((replace_dst && read_index[3:0] < 4'd6)
-                               || (replace_src && read_index[3:0] >= 4'd6 && read_index[3:0] < 4'd12)
-                               || (use_profile && tci_edit));
-    edit_constant <= early && ((insert_tag && read_index[3:1] == 3'b110) || (!use_profile && tci_edit));
-    constant_high <= !read_index[0] && !read_index[1];
-    edit_low      <= read_index[0];
+    edit_profile <= early && ((replace_dst && read_index[3:0] < 4'd6)
+                              || (replace_src && read_index[3:0] >= 4'd6 && read_index[3:0] < 4'd12)
+                              || (use_profile && tci_edit));
+    edit_low     <= read_index[0];
   end
 
   assign profile_byte = edit_low ? profile_word[7:0] : profile_word[15:8];
-
-  // The constants are the TPID, 0x81 then 0x00, and a zero TCI.
-  always_comb begin
-    edited_byte = lane_byte;
-    if (edit_profile)       edited_byte = profile_byte;
-    else if (edit_constant) edited_byte = {constant_high, 6'd0, constant_high};
-  end
+  assign edited_byte  = edit_profile ? profile_byte : lane_byte;
 
   // Stored bytes 12 and 13, read in the start cycle, against descriptor bit 6
   always_ff @(posedge clk or posedge rst_local) begin
