@@ -213,12 +213,12 @@ of a2fc522, where every clock is met (``runs/2026-12-23-twelfth-place.md``).
      - Copies
      - Units with a copy
    * - ``rst_tx``
-     - 30
+     - 32
      - each ``tx_port`` and its ``tx_mac``, each ``tx_plan_port`` twice (its
        registers and its end-time clear), the arbiter, the rest of
-       ``tx_planner``, ``tx_top``, ``tx_regs``, each port's line request sender
-       and write side in ``mem_core``, the tx side of the register crossing, the
-       flush synchronizer
+       ``tx_planner``, ``tx_top``, ``tx_regs``, each ``tx_profile``, each
+       port's line request sender and write side in ``mem_core``, the tx side
+       of the register crossing, the flush synchronizer
    * - ``rst_time``
      - 13
      - the time base, each port's and each planner copy's grid phase, the

@@ -24,7 +24,9 @@ module tx_profile (
 
   reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
 
-  // host request, registered here because the register slave sits far away
+  // Host request, registered here because the register slave sits far away.
+  // The request registers are kept, since the two tables would otherwise share
+  // one set across the die.
   logic        request, served, granted, grant;
   logic        request_write;
   logic [8:0]  request_word;
@@ -46,7 +48,7 @@ module tx_profile (
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     request_write <= host_write;
     request_word  <= host_word;
     request_data  <= host_wdata;

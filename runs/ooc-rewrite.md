@@ -37,6 +37,31 @@ padding was first the full 12-bit difference of the wire length and the data
 length, and now is the difference of the low six bits, since only frames below
 60 bytes are padded.
 
+The whole design (`make synth`) went from 36,304 LUT4, 7,495 CCU2C and 181
+DP16KD on 9b85775 to 36,796 LUT4, 7,535 CCU2C and 183 DP16KD, and packs with
+63,670 of 83,640 TRELLIS_COMB. Its first netlist with the change failed two
+checks. `tools/copy_merge.py` found the two profile tables sharing one set of
+request registers:
+
+```
+copy_merge: transmit.g_profile[1].profiles.request_data: 32 flip-flops also drive transmit.g_profile[0].profiles.words
+```
+
+Those registers are now kept. `tools/reset_fanout.py` failed on the same
+netlist on two reset nets whose sinks yosys had named after nets of another
+unit, although the `src` attribute of every sink points at the driver's own
+module (50 of 50 in `rtl/mem/mem_retire.sv` for port 2's retire reset, the same
+as on 9b85775, where the names differed):
+
+```
+FAIL memory.core.g_port[2].retire.local_reset.rst_out: 35 of 50 reset sinks lie in other units (transmit[2])
+FAIL transmit.planner.g_plan[1].plan.rst_post: 149 of 177 reset sinks lie in other units (transmit[2])
+```
+
+The netlist with the kept registers passes both checks, but only because the
+names came out differently. The check reads units from cell names, so any
+change can trip it again.
+
 ## Timing
 
 Frequencies in MHz against 167. The transmit figure is clk_tx of port_unit,
