@@ -670,9 +670,9 @@ sent, each only when the profile's replace bit for it is set. Only stored bytes
 are replaced, so a frame shorter than 12 bytes keeps its zero padding. A stream
 without a profile is edited as with an all-zero profile, so set gives it a TCI
 of 0. A frame is rewritten when its stream has a profile or its tag is inserted,
-changed or removed. The image builder sets bit 6 when the stored bytes 12 and 13 are 0x81
-0x00, and bit 7 when the FCS is kept and the stored FCS is not the CRC-32 of the
-L stored bytes.
+changed or removed. The image builder sets bit 6 when the stored bytes 12 and 13
+are 0x81 0x00, and bit 7 when the FCS is kept and the stored FCS is not the
+CRC-32 of the L stored bytes.
 
 The scheduler settles the wire length at the pop, because every user of a
 length needs it before the frame's data arrives. With d = +4 for an insert, -4
