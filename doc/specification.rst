@@ -666,11 +666,11 @@ more than 128 address and tag sets is rewritten by the image builder instead.
 A frame counts as tagged when its descriptor has bit 6 set and L is at least
 16. Below 16 bytes no tag is inserted, changed or removed. The profile's
 destination replaces bytes 0 to 5 and its source bytes 6 to 11 of the frame as
-sent, each only when the profile's replace bit for it is set. A frame is
-rewritten when its stream has a profile or its tag is inserted, changed or
-removed. The image builder sets bit 6 when the stored bytes 12 and 13 are 0x81
-0x00, and bit 7 when the FCS is kept and the stored FCS is not the CRC-32 of the
-L stored bytes.
+sent, each only when the profile's replace bit for it is set. A stream with
+mode set and no profile sends a TCI of 0. A frame is rewritten when its stream
+has a profile or its tag is inserted, changed or removed. The image builder
+sets bit 6 when the stored bytes 12 and 13 are 0x81 0x00, and bit 7 when the
+FCS is kept and the stored FCS is not the CRC-32 of the L stored bytes.
 
 The scheduler settles the wire length at the pop, because every user of a
 length needs it before the frame's data arrives. With d = +4 for an insert, -4
