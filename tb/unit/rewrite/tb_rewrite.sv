@@ -200,6 +200,7 @@ module tb_rewrite;
     bit           carries_tag;
     bit           rewritten;
     bit           short_gap;
+    bit           dropped;
     logic [7:0]   stored [$];
   } frame_t;
 
@@ -241,7 +242,7 @@ module tb_rewrite;
   task automatic add_frame(input string name, input int port, input int stream, input longint sched,
                            input longint launch, input logic [7:0] data [$], input logic [7:0] flags,
                            input logic [31:0] seq, input stamp_cfg_t stored_stamp, input rewrite_cfg_t rewrite,
-                           input bit short_gap, output int wire_length);
+                           input bit short_gap, output int wire_length, input bit dropped = 0);
     frame_t f;
     ring_entry_t e;
     logic [7:0] with_fcs [$];
@@ -276,15 +277,18 @@ module tb_rewrite;
     f.carries_tag = carries_tag;
     f.rewritten = rewritten;
     f.short_gap = short_gap;
+    f.dropped   = dropped;
     f.stored    = with_fcs;
-    expected[port].push_back(f);
+    if (!dropped) expected[port].push_back(f);
     reports_expected.push_back(f);
 
     mismatch = (rewrite.vlan_mode == VLAN_SET || rewrite.vlan_mode == VLAN_STRIP) && data.size() >= 16
                && ((data[12] == 8'h81 && data[13] == 8'h00) != flags[FLAG_TAGGED]);
-    want_frames[port]++;
-    want_bytes[port] += wire_length + 4;
-    if (mismatch) want_mismatch[port]++;
+    if (!dropped) begin
+      want_frames[port]++;
+      want_bytes[port] += wire_length + 4;
+      if (mismatch) want_mismatch[port]++;
+    end
 
     e.sched_time  = sched;
     e.stream      = STREAM_W'(stream);
@@ -661,11 +665,12 @@ module tb_rewrite;
       end else begin
         f = reports_expected[found];
         reports_expected.delete(found);
-        if (int'(rep.stream) != f.stream || longint'(rep.sched_time) != f.sched || rep.dropped
-            || int'(rep.length) != f.length || rep.short_gap != f.short_gap || longint'(rep.launch_time) != f.launch)
-          fail($sformatf("report port %0d (%s): stream %0d s %0d launch %0d length %0d dropped %0d short %0d, expected %0d %0d %0d %0d 0 %0d",
+        if (int'(rep.stream) != f.stream || longint'(rep.sched_time) != f.sched || rep.dropped != f.dropped
+            || int'(rep.length) != f.length || rep.short_gap != f.short_gap
+            || (!f.dropped && longint'(rep.launch_time) != f.launch))
+          fail($sformatf("report port %0d (%s): stream %0d s %0d launch %0d length %0d dropped %0d short %0d, expected %0d %0d %0d %0d %0d %0d",
                          rep.port, f.name, rep.stream, rep.sched_time, rep.launch_time, rep.length, rep.dropped,
-                         rep.short_gap, f.stream, f.sched, f.launch, f.length, f.short_gap));
+                         rep.short_gap, f.stream, f.sched, f.launch, f.length, f.dropped, f.short_gap));
       end
     end
   end
@@ -796,7 +801,7 @@ module tb_rewrite;
     if (reports_expected.size() != 0) fail($sformatf("%s: %0d reports missing", phase, reports_expected.size()));
   endtask
 
-  localparam logic [7:0] SEQ = 8'h01, TIME = 8'h02, KEEP = 8'h04, TAGGED = 8'h40, FCS_BAD = 8'h80;
+  localparam logic [7:0] SEQ = 8'h01, TIME = 8'h02, KEEP = 8'h04, FIRST = 8'h08, TAGGED = 8'h40, FCS_BAD = 8'h80;
 
   function automatic rewrite_cfg_t with_profile(input int profile, input vlan_mode_e mode);
     return '{profile_valid: profile >= 0, profile: PROFILE_W'(profile < 0 ? 0 : profile), vlan_mode: mode};
@@ -1066,6 +1071,34 @@ module tb_rewrite;
       wait_until(chains_end() + 20000);
       check_drained("profile refusal");
       check_counters("profile refusal");
+    end
+
+    // Frames dropped while port 1 is down are not counted, also when their
+    // bytes 12 and 13 disagree with bit 6. Stream 2 is under way on the port,
+    // so it rejoins at its next first-of-set entry.
+    begin
+      longint down;
+      int wire_length;
+      start_chains(1);
+      down = ((chain_next[1] + 999) / 1000) * 1000;
+      make_frame(f, 64, 16'h8100, 120, 0);
+      add_frame("dropped, 8100 without bit 6, set", 1, 30, down + 4000, 0, f, 8'h00, seq_next[1], no_stamps,
+                with_profile(3, VLAN_SET), 0, wire_length, 1);
+      seq_next[1] += 32'h0001_0203;
+      add_frame("dropped, 8100 without bit 6, strip", 1, 30, down + 5000, 0, f, 8'h00, seq_next[1], no_stamps,
+                with_profile(-1, VLAN_STRIP), 0, wire_length, 1);
+      seq_next[1] += 32'h0001_0203;
+      chain_next[1] = down + 10000;
+      chain("rejoin, 8100 without bit 6, strip", 1, f, FIRST, no_stamps, with_profile(-1, VLAN_STRIP));
+      chain("rejoin, 8100 without bit 6, set", 1, f, 8'h00, no_stamps, with_profile(4, VLAN_SET));
+      end_chains();
+      wait_until(down);
+      link_up[1] = 0;
+      wait_until(down + 8000);
+      link_up[1] = 1;
+      wait_until(chains_end() + 20000);
+      check_drained("link down");
+      check_counters("link down");
       any_enabled = 0;
     end
 
