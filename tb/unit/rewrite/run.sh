@@ -18,7 +18,7 @@ for seed in ${UNIT_SEEDS:-1 2}; do
   echo "== power-up seed $seed"
   "$out/obj/tb_rewrite" +verilator+rand+reset+2 +verilator+seed+$seed > "$out/run_$seed.log" 2>&1 || true
   grep "ERROR" "$out/run_$seed.log" | head -40 || true
-  grep -E "^line requests|^frames|^PASS|^FAIL" "$out/run_$seed.log" || true
+  grep -E "^line requests|^profile reads|^frames|^PASS|^FAIL" "$out/run_$seed.log" || true
   grep -q "^PASS" "$out/run_$seed.log" || failed=1
 done
 exit $failed

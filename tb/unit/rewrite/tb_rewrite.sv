@@ -130,10 +130,10 @@ module tb_rewrite;
     f[udp + 7] = c[7:0];
   endfunction
 
-  // Stored frame. Bytes 12 and 13 hold the given type, a tagged layout
-  // carries a stored TCI and 0x0800 behind it, and a UDP datagram in IPv4
-  // sits at ip when ip is not 0. Stamp positions ip + 28 to ip + 39 are
-  // stored as zeros, as the image builder stores them.
+  // Stored frame. Bytes 12 and 13 hold the given type, 0x0800 sits before
+  // ip, and a UDP datagram in IPv4 at ip when ip is not 0. The IPv4
+  // identification and the stamp positions ip + 28 to ip + 39 are stored as
+  // zeros, as the image builder stores them.
   function automatic void make_frame(output logic [7:0] f [$], input int length, input logic [15:0] type12,
                                      input int salt, input int ip);
     int udp;
@@ -149,7 +149,7 @@ module tb_rewrite;
     f[ip - 1] = 8'h00;
     f[ip] = 8'h45;  f[ip + 1] = 8'h00;
     f[ip + 2] = 8'((length - ip) >> 8);  f[ip + 3] = 8'(length - ip);
-    f[ip + 4] = 8'(salt);  f[ip + 5] = 8'h5A;
+    f[ip + 4] = 8'h00;  f[ip + 5] = 8'h00;
     f[ip + 6] = 8'h40;  f[ip + 7] = 8'h00;  f[ip + 8] = 8'd64;  f[ip + 9] = 8'd17;
     f[udp] = 8'h30;  f[udp + 1] = 8'h39;  f[udp + 2] = 8'h30;  f[udp + 3] = 8'h3A;
     f[udp + 4] = 8'((length - udp) >> 8);  f[udp + 5] = 8'(length - udp);
@@ -162,9 +162,10 @@ module tb_rewrite;
   typedef struct packed {
     logic [47:0] destination;
     logic [47:0] source;
-    logic [15:0] tci;
-    logic        replace_destination;
+    logic [13:0] spare;
     logic        replace_source;
+    logic        replace_destination;
+    logic [15:0] tci;
   } profile_t;
 
   // Content after configuration is zero.
@@ -179,7 +180,7 @@ module tb_rewrite;
       0:       return v.destination[47:16];
       1:       return {v.destination[15:0], v.source[47:32]};
       2:       return v.source[31:0];
-      default: return {14'd0, v.replace_source, v.replace_destination, v.tci};
+      default: return {v.spare, v.replace_source, v.replace_destination, v.tci};
     endcase
   endfunction
 
@@ -333,11 +334,11 @@ module tb_rewrite;
     if (!f.flags[FLAG_KEEP_FCS] || f.rewritten)
       while (b.size() < 60) b.push_back(8'h00);
 
-    // addresses
+    // addresses, over stored bytes only
     if (f.rewrite.profile_valid)
       for (int i = 0; i < 6; i++) begin
-        if (f.profile.replace_destination) b[i] = f.profile.destination[8*(5-i) +: 8];
-        if (f.profile.replace_source) b[6 + i] = f.profile.source[8*(5-i) +: 8];
+        if (f.profile.replace_destination && i < f.length) b[i] = f.profile.destination[8*(5-i) +: 8];
+        if (f.profile.replace_source && 6 + i < f.length) b[6 + i] = f.profile.source[8*(5-i) +: 8];
       end
 
     // stamps and checksums at the offsets of the ring entry
@@ -585,7 +586,15 @@ module tb_rewrite;
         seen_fcs[8*i +: 8] = frame_bytes[p][8 + w.size() - 4 + i];
         want_fcs[8*i +: 8] = w[w.size() - 4 + i];
       end
-      if (seen_fcs != want_fcs) fail($sformatf("%s: FCS %h, expected %h", where, seen_fcs, want_fcs));
+      if (seen_fcs != want_fcs) begin
+        logic [7:0] sent [$];
+        logic [31:0] over_sent;
+        for (int i = 8; i < frame_bytes[p].size() - 4; i++) sent.push_back(frame_bytes[p][i]);
+        over_sent = fcs_of(sent);
+        fail($sformatf("%s: FCS %h, expected %h (%s)", where, seen_fcs, want_fcs,
+                       seen_fcs == over_sent ? "good for the bytes sent" : seen_fcs == ~over_sent
+                       ? "inverted for the bytes sent" : "neither good nor inverted for the bytes sent"));
+      end
     end
 
     frames_checked++;
@@ -723,17 +732,47 @@ module tb_rewrite;
     profile_table[n] = v;
   endtask
 
-  // Only bits 17:0 of W3 have a meaning.
   task automatic check_profile(input int n, input string when);
-    logic [31:0] rdata, mask;
+    logic [31:0] rdata;
     bit error;
     for (int word = 0; word < 4; word++) begin
-      mask = word == 3 ? 32'h0003_FFFF : 32'hFFFF_FFFF;
       reg_access(0, profile_address(n, word), 0, rdata, error);
       if (error) fail($sformatf("%s: read of profile %0d word %0d refused", when, n, word));
-      else if ((rdata & mask) != profile_word(profile_table[n], word))
-        fail($sformatf("%s: profile %0d word %0d reads %h, expected %h", when, n, word, rdata & mask,
+      else if (rdata != profile_word(profile_table[n], word))
+        fail($sformatf("%s: profile %0d word %0d reads %h, expected %h", when, n, word, rdata,
                        profile_word(profile_table[n], word)));
+    end
+  endtask
+
+  // A profile read waits while ports read their copies, at most 320 tx
+  // cycles beyond the time it takes on an idle port.
+  int idle_read_cycles = -1, busy_read_cycles = 0, busy_reads = 0;
+
+  task automatic timed_profile_read(input int n, input int word, input string when);
+    logic [31:0] rdata;
+    int cycles;
+    @(posedge clk_tx);
+    reg_valid <= 1;
+    reg_req   <= '{write: 1'b0, addr: profile_address(n, word), wdata: 32'd0};
+    @(posedge clk_tx);
+    reg_valid <= 0;
+    cycles = 1;
+    while (!reg_resp_valid) begin
+      @(posedge clk_tx);
+      cycles++;
+    end
+    rdata = reg_resp.rdata;
+    if (reg_resp.error) fail($sformatf("%s: read of profile %0d word %0d refused", when, n, word));
+    else if (rdata != profile_word(profile_table[n], word))
+      fail($sformatf("%s: profile %0d word %0d reads %h, expected %h", when, n, word, rdata,
+                     profile_word(profile_table[n], word)));
+    if (idle_read_cycles < 0) begin
+      idle_read_cycles = cycles;
+    end else begin
+      busy_reads++;
+      if (cycles > busy_read_cycles) busy_read_cycles = cycles;
+      if (cycles > idle_read_cycles + 320)
+        fail($sformatf("%s: profile read answered after %0d cycles, %0d when idle", when, cycles, idle_read_cycles));
     end
   endtask
 
@@ -863,23 +902,24 @@ module tb_rewrite;
 
     // profile readback, and zero content before any write
     check_profile(100, "after configuration");
-    write_profile(1, '{destination: 48'h02_11_22_33_44_55, source: 48'h0A_0B_0C_0D_0E_0F, tci: 16'h6123,
+    write_profile(1, '{destination: 48'h02_11_22_33_44_55, source: 48'h0A_0B_0C_0D_0E_0F, tci: 16'h6123, spare: 14'd0,
                        replace_destination: 1, replace_source: 0});
-    write_profile(2, '{destination: 48'h12_34_56_78_9A_BC, source: 48'h02_AA_BB_CC_DD_EE, tci: 16'hBFFE,
+    write_profile(2, '{destination: 48'h12_34_56_78_9A_BC, source: 48'h02_AA_BB_CC_DD_EE, tci: 16'hBFFE, spare: 14'd0,
                        replace_destination: 0, replace_source: 1});
-    write_profile(3, '{destination: 48'hFF_FF_FF_FF_FF_FF, source: 48'h02_00_5E_10_00_01, tci: 16'h0001,
+    write_profile(3, '{destination: 48'hFF_FF_FF_FF_FF_FF, source: 48'h02_00_5E_10_00_01, tci: 16'h0001, spare: 14'd0,
                        replace_destination: 1, replace_source: 1});
-    write_profile(4, '{destination: 48'h01_80_C2_00_00_0E, source: 48'h00_1B_21_3C_4D_5E, tci: 16'h8765,
+    write_profile(4, '{destination: 48'h01_80_C2_00_00_0E, source: 48'h00_1B_21_3C_4D_5E, tci: 16'h8765, spare: 14'd0,
                        replace_destination: 0, replace_source: 0});
-    write_profile(0, '{destination: 48'h00_00_00_00_00_01, source: 48'h80_00_00_00_00_00, tci: 16'hF000,
+    write_profile(0, '{destination: 48'h00_00_00_00_00_01, source: 48'h80_00_00_00_00_00, tci: 16'hF000, spare: 14'd0,
                        replace_destination: 1, replace_source: 1});
-    write_profile(127, '{destination: 48'hA5_5A_C3_3C_96_69, source: 48'h5A_A5_3C_C3_69_96, tci: 16'h1FFF,
+    write_profile(127, '{destination: 48'hA5_5A_C3_3C_96_69, source: 48'h5A_A5_3C_C3_69_96, tci: 16'h1FFF, spare: 14'h2A5C,
                          replace_destination: 1, replace_source: 1});
-    write_profile(9, '{destination: 48'h02_09_09_09_09_09, source: 48'h02_90_90_90_90_90, tci: 16'h0909,
+    write_profile(9, '{destination: 48'h02_09_09_09_09_09, source: 48'h02_90_90_90_90_90, tci: 16'h0909, spare: 14'd0,
                        replace_destination: 1, replace_source: 1});
     foreach (matrix_profiles[i]) if (matrix_profiles[i] >= 0) check_profile(matrix_profiles[i], "after writing");
     check_profile(9, "after writing");
     check_profile(100, "after writing others");
+    timed_profile_read(3, 1, "idle");
 
     // Stream entries are in flight from here on, as the scheduler reports them.
     wait_until(40000);
@@ -907,7 +947,7 @@ module tb_rewrite;
                 profile = matrix_profiles[rotation % 7];
                 rotation++;
               end
-              kind = csum_kind_e'(salt % 3);
+              kind = csum_kind_e'((mode + with_tag + li + fcs) % 3);
               ip = with_tag ? 18 : 14;
               make_frame(f, lengths[li], with_tag ? 16'h8100 : 16'h0800, salt, ip);
               if (with_tag) begin
@@ -923,6 +963,19 @@ module tb_rewrite;
             end
     end
     end_chains();
+
+    // profile reads while the frames leave
+    begin
+      int n;
+      n = 0;
+      while (longint'(tick) * 8 < chains_end()) begin
+        timed_profile_read(matrix_profiles[1 + n % 6], n % 4, "during the matrix");
+        n++;
+        repeat (37 + n % 50) @(posedge clk_tx);
+      end
+    end
+    $display("profile reads: %0d during traffic, longest %0d cycles, %0d when idle", busy_reads,
+             busy_read_cycles, idle_read_cycles);
 
     wait_until(chains_end() + 20000);
     check_drained("matrix");
@@ -947,6 +1000,18 @@ module tb_rewrite;
       chain("threshold L=16 tagged keep FCS kept", p, f, TAGGED | KEEP, no_stamps, with_profile(-1, VLAN_KEEP));
       make_frame(f, 16, 16'h0800, 73 + p, 0);
       chain("threshold L=16 untagged set profile 3 FCS kept", p, f, KEEP, no_stamps, with_profile(3, VLAN_SET));
+      end_chains();
+
+      // below 12 bytes only the stored bytes take the addresses
+      make_frame(f, 0, 16'h0000, 74 + p, 0);
+      chain("L=0 profile 3", p, f, 8'h00, no_stamps, with_profile(3, VLAN_SET));
+      chain("L=0 profile 3 FCS kept", p, f, KEEP, no_stamps, with_profile(3, VLAN_KEEP));
+      make_frame(f, 5, 16'h0000, 75 + p, 0);
+      chain("L=5 profile 1 FCS kept bad", p, f, KEEP | FCS_BAD, no_stamps, with_profile(1, VLAN_STRIP));
+      make_frame(f, 8, 16'h0000, 76 + p, 0);
+      chain("L=8 profile 127", p, f, 8'h00, no_stamps, with_profile(127, VLAN_KEEP));
+      make_frame(f, 11, 16'h0000, 77 + p, 0);
+      chain("L=11 profile 2 FCS kept", p, f, KEEP, no_stamps, with_profile(2, VLAN_SET));
       end_chains();
 
       // stored bytes 12 and 13 against bit 6
@@ -1011,7 +1076,7 @@ module tb_rewrite;
     begin
       profile_t changed;
       longint start, finish;
-      changed = '{destination: 48'h02_0A_0B_0C_0D_0E, source: 48'h02_E0_D0_C0_B0_A0, tci: 16'h4ABC,
+      changed = '{destination: 48'h02_0A_0B_0C_0D_0E, source: 48'h02_E0_D0_C0_B0_A0, tci: 16'h4ABC, spare: 14'd0,
                   replace_destination: 1, replace_source: 1};
 
       repeat (20) @(posedge clk_tx);
