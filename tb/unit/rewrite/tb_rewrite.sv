@@ -368,11 +368,6 @@ module tb_rewrite;
   endfunction
 
   // ring writes and watermarks
-  task automatic wait_written(input int port);
-    while (pending[port].size() != 0) @(posedge clk_sched);
-    repeat (4) @(posedge clk_sched);
-  endtask
-
   for (genvar p = 0; p < P; p++) begin : g_sched
     initial begin
       ring_wr_valid[p] = 0;
