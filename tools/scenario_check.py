@@ -18,7 +18,7 @@ LAUNCH_LEAD_CYCLES = 7
 FIRST_ANSWER_NS = 2_500
 # A stop write reaches the scheduler within this time of its AT, bridge stalls included
 STOP_TAKEN_NS = 20_000
-COUNTERS = ("FRAMES_SENT", "SHORT_GAPS", "DROPPED", "PAUSES", "LATE_DATA", "SLIP_MAX", "SLIP_COUNT")
+COUNTERS = ("FRAMES_SENT", "SHORT_GAPS", "DROPPED", "PAUSES", "LATE_DATA", "SLIP_MAX", "SLIP_COUNT", "TAG_MISMATCH")
 CHANNELS = "AB"
 SLIP_BINS = 16
 RING_DEPTH = 512
@@ -106,6 +106,11 @@ def later_go_table(folder):
         return tomllib.load(handle).get("later_go", [])
 
 
+def refused_arms(folder):
+    with open(folder / "case.toml", "rb") as handle:
+        return set(tomllib.load(handle).get("refused_arms", []))
+
+
 def apply_later_gos(folder, summary, target, streams):
     """The model knows one go. A stream that a later go releases plays as if the
     first go had released it, unless its start is earlier than that go's time
@@ -119,7 +124,8 @@ def apply_later_gos(folder, summary, target, streams):
     started = summary["go_count"]
     go_times = [summary["go_time_ns"]] + [summary[f"go_time_ns_{number}"] for number in range(2, started + 1)]
 
-    removed = set()
+    # Streams whose arm write the scheduler refuses are never armed.
+    removed = refused_arms(folder)
     refused = 0
     for go in table:
         if go in releasing:
@@ -147,7 +153,7 @@ def apply_later_gos(folder, summary, target, streams):
     (folder / "later_go.json").write_text(json.dumps({"go_times_ns": go_times, "refused": refused,
                                                       "not_played": sorted(removed),
                                                       "expected_gos": 1 + len(releasing)}) + "\n")
-    if table:
+    if table or removed:
         print(f"later gos: judged at {go_times[1:]} ns, {refused} refused, streams {sorted(removed)} not played")
 
 
@@ -1283,6 +1289,31 @@ def check_config_cycles(folder, wanted, speed=False):
     return failed
 
 
+def check_same_cycle(folder, ports):
+    """Frames of the named ports with equal keys (s, k) must launch in one tx cycle,
+    and the case must hold at least one such pair to mean anything."""
+    records = [record for record in read_records(folder / "compared_observed.jsonl")
+               if record["port"] in ports and not record["dropped"]]
+    keyed = {}
+    last = {}
+    for record in records:
+        previous_s, previous_k = last.get(record["port"], (None, -1))
+        k = previous_k + 1 if record["sched_time"] == previous_s else 0
+        last[record["port"]] = (record["sched_time"], k)
+        keyed.setdefault((record["sched_time"], k), {})[record["port"]] = record["launch_time"]
+    pairs = [times for times in keyed.values() if len(times) == len(ports)]
+    split = [times for times in pairs if len(set(times.values())) > 1]
+    for times in split[:10]:
+        print("  mismatch: equal keys launched apart: " + ", ".join(f"port {port} at {time}"
+                                                                    for port, time in sorted(times.items())))
+    print(f"same_cycle: ports {sorted(ports)}, {len(pairs)} frames with equal keys on each, {len(split)} launched "
+          "in different cycles")
+    if not pairs:
+        print("  mismatch: no equal keys on these ports, the case does not test launches in one cycle")
+        return 1
+    return 1 if split else 0
+
+
 def check_launches(folder):
     """The launch checks a case asks for: late_launch, wire_cycle, wire_frames, link_down_at_ns,
     reset_at_ns and ring_full_port."""
@@ -1314,6 +1345,8 @@ def check_launches(folder):
         failed |= check_config_cycles(folder, options["config_write_cycles"])
     if "speed_write_cycles" in options:
         failed |= check_config_cycles(folder, options["speed_write_cycles"], speed=True)
+    for ports in options.get("same_cycle", []):
+        failed |= check_same_cycle(folder, set(ports))
     return 1 if failed else 0
 
 

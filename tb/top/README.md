@@ -44,7 +44,7 @@ is then run with them and with the go time that the scheduler used.
 |---|---|---|
 | Frame for frame | `jcrmodel.compare` | any field of any departure, or a missing or extra one |
 | Group order | `jcrmodel.compare` | a frame leaving before a peer with a smaller or equal key |
-| Counters | `tools/scenario_check.py` | FRAMES_SENT, SHORT_GAPS, DROPPED, PAUSES, LATE_DATA, SLIP_MAX, SLIP_COUNT or REFUSED differing from the model |
+| Counters | `tools/scenario_check.py` | FRAMES_SENT, SHORT_GAPS, DROPPED, PAUSES, LATE_DATA, TAG_MISMATCH, SLIP_MAX, SLIP_COUNT or REFUSED differing from the model |
 | Pin delay | `tb_top.sv` | first preamble nibble not exactly 8 tx cycles (9 at 100 Mb/s) after `launch_pulse` |
 | Launch report | `tb_top.sv` | reported launch time not the time base of the pulse plus the 7-cycle decision lead |
 | Ring credits | `tb_top.sv` | the scheduler's credits for a ring, 512 less the entries sent in the session and not yet freed, outside 0 to 512 in any sched cycle of a session |
@@ -62,6 +62,7 @@ is then run with them and with the go time that the scheduler used.
 | Reset timing (`reset_at_ns = [ns, ...]`) | `tools/scenario_check.py` | the first sched, mem or tx resets asserted away from the times the case was timed for, in order |
 | Work in flight (`returns_in_flight`, `posts_in_flight = [port, count]`) | `tools/scenario_check.py` | fewer ring returns crossing to the scheduler, or fewer posts queued for the planner, on that port at the first tx reset than the case was timed for |
 | Arm ahead of a sweep (`arm_ahead_of_sweep = [streams]`) | `tools/scenario_check.py` | a named stream's arm applied while no go swept, or with the sweep already at or past its entry |
+| Equal keys in one cycle (`same_cycle = [[ports], ...]`) | `tools/scenario_check.py` | frames of the named ports with equal keys (s, k) launched in different tx cycles, or no such frames at all |
 | Configuration write cycle (`config_write_cycles`, `speed_write_cycles = [offset, ...]`) | `tools/scenario_check.py` | a GROUP_MAP or RATE write after the go decided another number of sched cycles from the clear of SCHED_STATUS bit 4 than the case was timed for (0 is the first clear cycle, -1 the last locked one), a PORT_CFG speed change likewise in tx cycles from the clear of the port's PORT_STATUS bit 5, or another number of such writes |
 | Frames cut by a tx reset (`frames_cut_at_reset = N`) | `tools/scenario_check.py` | a frame cut on the pins by a tx reset that is not a shorter start of the model's frame, or another number of cut frames than N |
 | Every decision reported (`every_decision_reported`) | `tb_top.sv` | a launch pulse without its report, even within a flush (see Reset scenarios) |
@@ -113,8 +114,9 @@ A scenario is `tests/cases/top/NAME.toml`. Times are time-base values in ns.
 | `limit_ns` | simulated time after which the run has timed out (default `end_ns` + 2 ms) |
 | `stall_percent` | chance of a bridge flag stall in each cycle |
 | `check_rx` | read the receive counters after the run and expect what the PHY sent (default true) |
-| `captures.NAME` | a generated capture: `lengths`, `gaps_ns` (start to start, both cycled) and `count`. `fcs = true` puts a 4-byte FCS after every frame, and `bad_fcs` lists the frames whose FCS is wrong. Lengths below 60 give frames without an IP header |
-| `image` | the image builder's definition (`scenario`, `ports`, `groups`, `streams`), captures by name |
+| `captures.NAME` | a generated capture: `lengths`, `gaps_ns` (start to start, both cycled) and `count`. `fcs = true` puts a 4-byte FCS after every frame, and `bad_fcs` lists the frames whose FCS is wrong. `tagged` (true or a list of frames) puts a tag of `tpid` (0x8100) and `tci` at bytes 12 to 15, which moves the IP header to 18. Lengths below 60 (64 tagged) give frames without an IP header |
+| `image` | the image builder's definition (`scenario`, `ports`, `groups`, `profiles`, `streams`), captures by name |
+| `refused_arms` | image streams whose arm write (CTRL) must end with status 3. They are left out of the model |
 | `ports.N` | PHY settings: `ppm` |
 | `phy` | list of actions: `at_ns`, `port`, `action`, `value`, `count` |
 | `host` | extra host lines: `before` the image, `at_go` before the go, `after` the go, `end` after the final reads |
@@ -122,9 +124,9 @@ A scenario is `tests/cases/top/NAME.toml`. Times are time-base values in ns.
 | `stops` | list of single-stream stops: `stream` and `at_ns`, written as a CTRL write of zero after the host lines of that time. The testbench logs the cycle in which the scheduler takes each stop, the model ends the stream at its stop limit, and the run fails unless exactly these streams were stopped, each within 20 us of its time |
 | `later_go` | list of later gos: `streams` whose arm writes are held back from the image, `at_ns`, host `lines` before the arm writes, `value` of the GO write (default 1) and its expected `status` (default 0). With `rewrite = true` every other stream table write of those streams is repeated before the arm, for a go after a sched reset has cleared the table. With `arm_in_first_sweep = true` the arm writes follow the first GO write at once, while its sweep runs |
 | `renumber` | image streams moved to other stream table entries, such as `{ "2" = 700 }`; later keys name the new entries |
-| `hand_streams` | streams of hand-written descriptors placed above the image: `port`, `start_ns`, `loops`, `lengths`, `delays_ns`, `keep_fcs`, `seq_offset` |
-| `initial` | PORT_CFG (`port_cfg` by port), `group_map` and `rates` (by group) written in place of the image's, for a case that changes them later. The image and the model hold the values after the change |
-| `compare` | `launched_before_ns` cut, `cut_streams`, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead` (with `time_restart` for a tx PLL relock), extra `events`, `slip_read_within_cycles`, `every_decision_reported`, and the checks `late_launch`, `wire_cycle`, `wire_frames`, `reset_at_ns`, `link_down_at_ns`, `ring_full_port = N`, `returns_in_flight`, `posts_in_flight`, `arm_ahead_of_sweep`, `config_write_cycles`, `speed_write_cycles` and `frames_cut_at_reset`, and the receive minimums `rx_cut_frames`, `rx_writes_inside_frames` and `rx_time_invalid_frames` (see Receive side) |
+| `hand_streams` | streams of hand-written descriptors placed above the image: `port`, `start_ns`, `loops`, `lengths`, `delays_ns`, `keep_fcs`, `seq_offset`, `profile`, `vlan`, and `flags` for descriptor bits 6 and 7 set whatever the bytes hold |
+| `initial` | PORT_CFG (`port_cfg` by port), `group_map`, `rates` (by group), `image_format` and the four words of `profiles` (by profile) written in place of the image's, for a case that changes them later. The image and the model hold the values after the change |
+| `compare` | `launched_before_ns` cut, `cut_streams`, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead` (with `time_restart` for a tx PLL relock), extra `events`, `slip_read_within_cycles`, `every_decision_reported`, and the checks `late_launch`, `wire_cycle`, `wire_frames`, `same_cycle`, `reset_at_ns`, `link_down_at_ns`, `ring_full_port = N`, `returns_in_flight`, `posts_in_flight`, `arm_ahead_of_sweep`, `config_write_cycles`, `speed_write_cycles` and `frames_cut_at_reset`, and the receive minimums `rx_cut_frames`, `rx_writes_inside_frames` and `rx_time_invalid_frames` (see Receive side) |
 | `build` | parameters of `tb_top` for the case's own build, such as `TX_EXTRA_STAGE = "4'b0101"` |
 | `rates` | measure the run's rates (see below), optional `margin_ns` |
 | `rx` | received frames given byte for byte (see Receive side) |
@@ -261,11 +263,12 @@ of 12 byte times.
 |---|---|
 | `at_ns`, `port`, `count` | when and where, and how many copies |
 | `template` | `plain` (EtherType `ethertype`, default 0x88B5), `udp` (IPv4 and UDP, `udp_source`, `udp_port`, `protocol`), `vlan` (tag `vlan_id`) or `pause` (`quanta`) |
+| `tags` | TPIDs of tags put after the source address, each with the TCI `vlan_id`, for example `[0x88A8, 0x8100]` |
 | `length` | N, destination address through FCS (default 64) |
 | `expect` | the class worked out by hand, `none` for a carrier event without SFD. It also sets the fault: a bad FCS for `crc` and `alignment`, a trailing half byte for `dribble` and `alignment`, RX_ER mid-frame for `symbol` |
 | `fcs`, `odd_nibble`, `error_at` | the faults set directly. `error_at` counts bytes from the first byte after the SFD, a negative value lies in the preamble and the value N names the trailing half byte |
 | `preamble`, `sfd`, `lead_nibble` | preamble bytes (default 7), no SFD, one 0x5 nibble ahead of the preamble at 100 Mb/s |
-| `stamp_ns`, `latency_ns`, `stamp_offset` | a launch stamp at the offset (default 46), given directly or as `at_ns` less the latency |
+| `stamp_ns`, `latency_ns`, `stamp_offset` | a launch stamp at the offset (default 46) in the frame as sent, tags included, given directly or as `at_ns` less the latency |
 | `stamp_spacing_ns` | copy i is stamped i spacings later, which gives back-to-back copies one latency each |
 
 `fill`, `udp_port`, `stamp_ns` and `latency_ns` may be lists, which copy i
@@ -326,6 +329,27 @@ frames arrived surely while the time was not valid than `rx_time_invalid_frames`
 | `rx_latency_rejected` | the time base is loaded with 10 s while back-to-back stamped frames arrive on all four ports a quarter frame apart. Frames whose SFD falls in the time-invalid span go to LAT_REJECTED, those before it to bin 10, those after it to bin 31 and new-time stamps to bin 9 |
 | `rx_ctrl_sticky` | RX_CTRL clears port 0 without traffic (reads refused, then zeros, rules kept) and port 1 at 100 Mb/s twice while frames arrive, the second write restarting the pass. RX_EVENTS of port 3 after power-up, on link loss, a short drop, half duplex, a write of 0 or of the other bit, and RX_CTRL |
 | `rx_rule_write_during_frame` | a counter index, a rule value (twice) and LAT_CTRL written on port 2 while 1,518-byte frames arrive. Each frame in progress may take the old or the new setting, and every later frame takes the new one |
+
+## Rewrite scenarios
+
+The address and VLAN rewrite is compared with the model like any other
+departure, bytes on the wire included, so a wrong tag, address, pad, stamp
+offset or FCS shows up as a frame mismatch, and a wrong wire length as a
+launch time. The captures make tagged frames themselves (`tagged`), and the
+image builder sets descriptor bit 6 from them.
+
+| Scenario | What it shows |
+|---|---|
+| `rewrite_modes_one_port` | eleven streams on port 0 with keep, set and strip, profiles replacing both, one or no address, back-to-back frames of different profiles, stored FCS good and bad with set, strip and a profile, an untagged strip that is no rewrite |
+| `rewrite_modes_four_ports` | profiles and modes on all four ports, one profile on both sides of the die, a strip on one port of a group against a set on its peer, a 100 Mb/s port |
+| `rewrite_set_line_rate`, `_100` | back-to-back 64-byte frames on port 0 growing to 68 with a set, SHORT_GAPS on both ports of the group, port 1 launching each equal key in port 0's cycle (`same_cycle`) |
+| `rewrite_strip_min_length`, `_100` | tagged frames of 60 to 66 bytes stripped to 60 and more, padded below, back to back at the stripped length, with stored FCS and moved stamps |
+| `rewrite_stamps_checksums` | sequence and time stamps with `udp` and `ipid_udp` on kept, replaced, inserted and stripped tags, stamps in frames without IP, a stamp over a replaced address |
+| `rewrite_profile_write` | PORT_STATUS bit 5 set on a busy and an idle port, profile and IMAGE_FORMAT writes refused in flight, the profile taken after the drain and used by a later go on both sides, a CTRL with VLAN mode 3 refused |
+| `rewrite_old_image_format` | IMAGE_FORMAT at 1: arms with set, strip or a profile refused with status 3 (`refused_arms`), keep streams played as stored |
+| `rewrite_latency_tags` | set, untagged, kept and stripped stamped streams looped into port 1 under one latency offset, injected frames with two tags (0x88A8 then 0x8100), one, three and an unknown TPID |
+| `rewrite_pause_link_drop` | pauses and a link drop with rejoin on ports that insert tags, with a 2,046-byte first-of-set frame (wire length 2,050) at both speeds and a 2,047-byte one (2,051) |
+| `rate_64_4port_tag` | `rate_64_4port` with a tag set on every frame, inserted or replacing the TCI, 704 ns a frame |
 
 ## Line coverage
 
