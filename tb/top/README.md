@@ -349,6 +349,7 @@ image builder sets descriptor bit 6 from them.
 | `rewrite_old_image_format` | IMAGE_FORMAT at 1: arms with set, strip or a profile refused with status 3 (`refused_arms`), keep streams played as stored |
 | `rewrite_latency_tags` | set, untagged, kept and stripped stamped streams looped into port 1 under one latency offset, injected frames with two tags (0x88A8 then 0x8100), one, three and an unknown TPID |
 | `rewrite_pause_link_drop` | pauses and a link drop with rejoin on ports that insert tags, with a 2,046-byte first-of-set frame (wire length 2,050) at both speeds and a 2,047-byte one (2,051) |
+| `rewrite_tag_mismatch` | hand-written descriptors whose bit 6 or 7 disagrees with the bytes: TAG_MISMATCH with strip and set, the edit made as bit 6 says, frames below 16 bytes never tagged, a good stored FCS sent inverted for bit 7 |
 | `rate_64_4port_tag` | `rate_64_4port` with a tag set on every frame, inserted or replacing the TCI, 704 ns a frame |
 
 ## Line coverage
