@@ -18,7 +18,7 @@ LAUNCH_LEAD_CYCLES = 7
 FIRST_ANSWER_NS = 2_500
 # A stop write reaches the scheduler within this time of its AT, bridge stalls included
 STOP_TAKEN_NS = 20_000
-COUNTERS = ("FRAMES_SENT", "SHORT_GAPS", "DROPPED", "PAUSES", "LATE_DATA", "SLIP_MAX", "SLIP_COUNT", "TAG_MISMATCH")
+COUNTERS = ("FRAMES_SENT", "SHORT_GAPS", "DROPPED", "PAUSES", "LATE_DATA", "SLIP_MAX", "SLIP_COUNT")
 CHANNELS = "AB"
 SLIP_BINS = 16
 RING_DEPTH = 512
@@ -468,6 +468,11 @@ def check_counters(folder):
             wanted = model["ports"][port][name] & 0xFFFFFFFF
             if reads[key] != wanted:
                 problems.append(f"{key} is {reads[key]}, model {wanted}")
+
+        # read only when a stream sets or strips tags
+        key = f"TAG_MISMATCH.{port}"
+        if key in reads and reads[key] != model["ports"][port]["TAG_MISMATCH"] & 0xFFFFFFFF:
+            problems.append(f"{key} is {reads[key]}, model {model['ports'][port]['TAG_MISMATCH']}")
     refused = model["refused"] + later_refusals(folder)
     if reads.get("REFUSED") != refused:
         problems.append(f"REFUSED is {reads.get('REFUSED')}, model {refused}")

@@ -22,11 +22,13 @@ CASE_KEYS = ("end_ns", "limit_ns", "image", "captures", "host", "phy", "hook", "
 LATER_GO_KEYS = {"at_ns", "lines", "value", "streams", "status", "rewrite", "arm_in_first_sweep"}
 # Parameters of tb_top that a case may set, each with its width in bits
 BUILD_PARAMETERS = {"TX_EXTRA_STAGE": 4}
-HAND_KEYS = {"port", "start_ns", "loops", "lengths", "delays_ns", "keep_fcs", "seq_offset", "profile", "vlan",
-             "flags"}
+HAND_KEYS = {"port", "start_ns", "loops", "lengths", "delays_ns", "keep_fcs", "seq_offset", "flags", "vlan_tci",
+             "profile", "vlan"}
+CAPTURE_KEYS = {"lengths", "gaps_ns", "count", "fcs", "bad_fcs", "vlan_tci", "tagged"}
+VLAN_MODES = {"keep": 0, "set": 1, "strip": 2}
+# descriptor bits a hand stream may force against its bytes
+HAND_FLAGS = 0xC0
 INITIAL_KEYS = {"port_cfg", "group_map", "rates", "image_format", "profiles"}
-CAPTURE_KEYS = {"lengths", "gaps_ns", "count", "fcs", "bad_fcs", "tagged", "tpid", "tci"}
-VLAN_MODES = ("keep", "set", "strip")
 PHY_ACTIONS = RX_KINDS + ("link", "duplex", "ppm", "speed", "clockstop", "loopback")
 RX_COUNTER = {"good": 0, "crc": 2, "alignment": 3, "symbol": 4, "dribble": 5, "runt": 6, "oversized": 7}
 
@@ -41,6 +43,7 @@ REG_RATE = 0x210020
 REG_STREAM_CTRL = 0x200000
 REG_IMAGE_FORMAT = 0x210014
 REG_PROFILE = 0x102000
+REG_TAG_MISMATCH = 0x101038
 REG_RX = 0x400000
 RX_DOMAIN = 0x100000
 
@@ -102,13 +105,18 @@ def udp_frame(number, length, port_tag):
     return ethernet + bytes(ip) + bytes(udp)
 
 
-def tagged_frame(number, length, port_tag, tpid, tci):
-    """A frame of length bytes whose bytes 12 to 15 are a tag in front of the
-    untagged frame's EtherType, so its IPv4 header starts at byte 18."""
+def tag_frame(frame, tci):
+    """The frame with a tag (0x8100 and tci) after its source address, 4 bytes longer."""
+    return frame[:12] + struct.pack(">HH", 0x8100, tci) + frame[12:]
+
+
+def capture_frame(number, length, tag, tci):
+    """A frame of length bytes, tagged when tci is given, the tag counted in the length."""
+    if tci is None:
+        return udp_frame(number, length, tag)
     if length < 22:
-        raise CaseError(f"tagged frame length {length} is below 22")
-    inner = udp_frame(number, length - 4, port_tag)
-    return inner[:12] + struct.pack(">HH", tpid, tci) + inner[12:]
+        raise CaseError(f"a tagged frame of {length} bytes is below 22")
+    return tag_frame(udp_frame(number, length - 4, tag), tci)
 
 
 def write_capture(path, table, tag):
@@ -121,21 +129,19 @@ def write_capture(path, table, tag):
         raise CaseError("bad_fcs needs fcs = true")
     if not bad <= set(range(count)):
         raise CaseError(f"bad_fcs names frames outside 0 to {count - 1}")
-    tagged = table.get("tagged", False)
-    tagged = set(range(count)) if tagged is True else set(tagged or [])
-    if not tagged <= set(range(count)):
-        raise CaseError(f"tagged names frames outside 0 to {count - 1}")
-    tpid, tci = table.get("tpid", 0x8100), table.get("tci", 0x0005)
-    if not (0 <= tpid <= 0xFFFF and 0 <= tci <= 0xFFFF):
-        raise CaseError("tpid and tci must fit 16 bits")
+    tci = table.get("vlan_tci")
+    if tci is not None and (isinstance(tci, bool) or not isinstance(tci, int) or not 0 <= tci <= 0xFFFF):
+        raise CaseError(f"vlan_tci = {tci!r} is not a TCI in 0..65535")
+    tagged = set(table.get("tagged", range(count)))
+    if "tagged" in table and tci is None:
+        raise CaseError("tagged needs vlan_tci")
 
     # Link-type word bit 28 with 2 in bits 31:29 marks a 4-byte FCS after every frame.
     network = 1 | (1 << 28 | 2 << 29 if with_fcs else 0)
     time_ns = 1_000_000_000
     blob = bytearray(struct.pack("<IHHiIII", 0xA1B23C4D, 2, 4, 0, 0, 65535, network))
     for number in range(count):
-        length = lengths[number % len(lengths)]
-        frame = tagged_frame(number, length, tag, tpid, tci) if number in tagged else udp_frame(number, length, tag)
+        frame = capture_frame(number, lengths[number % len(lengths)], tag, tci if number in tagged else None)
         if with_fcs:
             frame += struct.pack("<I", zlib.crc32(frame) ^ (0x00000100 if number in bad else 0))
         seconds, fraction = divmod(time_ns, 1_000_000_000)
@@ -194,7 +200,7 @@ def write_definition(path, image, captures):
         lines += ["", "[layout]"]
         lines += [f"{key} = {toml_value(value)}" for key, value in image["layout"].items()]
     for kind in ("ports", "groups", "profiles"):
-        for number, table in sorted(image.get(kind, {}).items(), key=lambda item: int(item[0])):
+        for number, table in sorted(image.get(kind, {}).items()):
             lines += ["", f"[{kind}.{number}]"]
             lines += [f"{key} = {toml_value(value)}" for key, value in table.items()]
     for stream in expand_streams(image.get("streams", [])):
@@ -440,6 +446,17 @@ def check_stops(case):
         seen.add(stop["stream"])
 
 
+def tag_edits(registers):
+    """Whether a stream of the image sets or strips tags, read from its CTRL writes."""
+    for line in registers.read_text().splitlines():
+        fields = line.split()
+        address = int(fields[1], 16)
+        if REG_STREAM_CTRL <= address < REG_STREAM_CTRL + 0x8000 and address % 0x20 == 0 \
+                and int(fields[2], 16) >> 12 & 3:
+            return True
+    return False
+
+
 def host_program(case, registers, speeds):
     host = case.get("host", {})
     lines = ["# generated by tools/scenario_prepare.py", f"STALL {case.get('stall_percent', 0)}",
@@ -476,8 +493,10 @@ def host_program(case, registers, speeds):
     for port in range(NUM_PORTS):
         base = 0x101000 + 0x100 * port
         for name, offset in (("FRAMES_SENT", 0x08), ("SHORT_GAPS", 0x18), ("DROPPED", 0x20),
-                             ("PAUSES", 0x28), ("LATE_DATA", 0x30), ("TAG_MISMATCH", 0x38)):
+                             ("PAUSES", 0x28), ("LATE_DATA", 0x30)):
             lines.append(f"L {base + offset:06x} {name}.{port}")
+        if tag_edits(registers):
+            lines.append(f"L {REG_TAG_MISMATCH + 0x100 * port:06x} TAG_MISMATCH.{port}")
         slip = 0x210100 + 0x40 * port
         lines.append(f"L {slip + 0x10:06x} SLIP_MAX.{port}")
         lines.append(f"L {slip + 0x20:06x} SLIP_COUNT.{port}")
@@ -542,7 +561,7 @@ def add_hand_streams(case, scenario):
         return
     sys.path.insert(0, str(ROOT / "model"))
     from jcrmodel.scenario import (FLAG_FIRST, FLAG_KEEP_FCS, FLAG_LAST, FLAG_STAMP_SEQ, pack_descriptor,
-                                   read_memory_seg, write_memory_seg)
+                                   read_memory_seg, stream_control, write_memory_seg)
     records = read_memory_seg(scenario / "memory.seg")
     address = -(-max(start + len(data) for start, data in records) // 4096) * 4096
     streams = json.loads((scenario / "streams.json").read_text())
@@ -555,20 +574,19 @@ def add_hand_streams(case, scenario):
         if len(lengths) != len(delays) or not lengths:
             raise CaseError(f"hand_streams[{index}]: lengths and delays_ns must be lists of one length")
         keep = hand.get("keep_fcs", False)
-        # Descriptor bits 6 and 7 given by hand may disagree with the bytes, which the image builder never does.
-        extra_flags = hand.get("flags", 0)
-        if extra_flags & ~0xC0:
-            raise CaseError(f"hand_streams[{index}].flags may set only bits 6 and 7")
-        profile, vlan = hand.get("profile"), hand.get("vlan", "keep")
-        if vlan not in VLAN_MODES or not (profile is None or 0 <= profile < 128):
-            raise CaseError(f"hand_streams[{index}]: vlan must be one of {', '.join(VLAN_MODES)} and profile 0 to 127")
-        if profile is not None and str(profile) not in {str(row["index"]) for row in streams.get("profiles", [])}:
-            raise CaseError(f"hand_streams[{index}]: profile {profile} is not defined by the image")
+        forced = hand.get("flags", 0)
+        if isinstance(forced, bool) or not isinstance(forced, int) or forced & ~HAND_FLAGS:
+            raise CaseError(f"hand_streams[{index}].flags may only hold descriptor bits 6 and 7")
+        if hand.get("vlan", "keep") not in VLAN_MODES:
+            raise CaseError(f"hand_streams[{index}].vlan must be one of {', '.join(VLAN_MODES)}")
         table_address = address
         address += 16 * len(lengths)
         table = b""
         for position, (length, delay) in enumerate(zip(lengths, delays)):
-            frame = bytearray(udp_frame(position, length, 0x40 + number) if length >= 18 else bytes(length))
+            if "vlan_tci" in hand:
+                frame = bytearray(capture_frame(position, length, 0x40 + number, hand["vlan_tci"]))
+            else:
+                frame = bytearray(udp_frame(position, length, 0x40 + number) if length >= 18 else bytes(length))
             if "seq_offset" in hand:
                 frame[hand["seq_offset"]:hand["seq_offset"] + 4] = bytes(4)
             if keep:
@@ -577,9 +595,8 @@ def add_hand_streams(case, scenario):
             # Longer frames start 8 bytes into a line, which needs the most buffer units.
             address = -(-address // 64) * 64 + (8 if len(frame) > 64 else 0)
             records.append((address, frame))
-            flags = (FLAG_KEEP_FCS if keep else 0) | (FLAG_STAMP_SEQ if "seq_offset" in hand else 0)
+            flags = (FLAG_KEEP_FCS if keep else 0) | (FLAG_STAMP_SEQ if "seq_offset" in hand else 0) | forced
             flags |= (FLAG_FIRST if position == 0 else 0) | (FLAG_LAST if position == len(lengths) - 1 else 0)
-            flags |= extra_flags
             table += pack_descriptor(address // 8, length, flags, delay)
             address += len(frame)
         records.append((table_address, table))
@@ -587,14 +604,14 @@ def add_hand_streams(case, scenario):
 
         row = {"id": number, "port": hand["port"], "first_desc": table_address // 16, "loops": hand.get("loops", 1),
                "start_ns": hand["start_ns"], "start_frac": 0, "seq_offset": hand.get("seq_offset", 0),
-               "time_offset": 0, "ip_offset": 0, "csum_kind": 0, "profile": profile,
-               "vlan_mode": VLAN_MODES.index(vlan)}
+               "time_offset": 0, "ip_offset": 0, "csum_kind": 0, "profile": hand.get("profile"),
+               "vlan_mode": VLAN_MODES[hand.get("vlan", "keep")]}
         streams["streams"].append(row)
         base = REG_STREAM_CTRL + 0x20 * number
         writes += [f"W {base + 0x04:06x} {row['first_desc']:08x}", f"W {base + 0x08:06x} {row['loops']:08x}",
                    f"W {base + 0x0C:06x} 00000000", f"W {base + 0x10:06x} {row['start_ns'] & 0xFFFFFFFF:08x}",
                    f"W {base + 0x14:06x} {row['start_ns'] >> 32:08x}", f"W {base + 0x18:06x} {row['seq_offset']:08x}",
-                   f"W {base + 0x1C:06x} 00000000", f"W {base:06x} {hand_ctrl(row):08x}"]
+                   f"W {base + 0x1C:06x} 00000000", f"W {base:06x} {stream_control(row):08x}"]
         number += 1
 
     if address > 1 << 27:
@@ -602,14 +619,6 @@ def add_hand_streams(case, scenario):
     write_memory_seg(scenario / "memory.seg", sorted(records, key=lambda item: item[0]))
     (scenario / "streams.json").write_text(json.dumps(streams, indent=1) + "\n")
     (scenario / "registers.txt").write_text("\n".join(writes + [go_line]) + "\n")
-
-
-def hand_ctrl(row):
-    """CTRL of a hand stream: port, armed, VLAN mode and profile."""
-    value = 0x10 | row["port"] | row["vlan_mode"] << 12
-    if row["profile"] is not None:
-        value |= 1 << 23 | row["profile"] << 16
-    return value
 
 
 def renumber_streams(case, scenario):
@@ -776,7 +785,7 @@ def prepare(case_path, folder):
     # A mistyped key would otherwise leave the scenario running without it
     known = {
         "": set(CASE_KEYS),
-        "image.": {"scenario", "ports", "groups", "streams", "layout", "profiles"},
+        "image.": {"scenario", "ports", "groups", "profiles", "streams", "layout"},
         "rates.": {"margin_ns"},
     }
     tables = {"": case, "image.": case["image"], "rates.": case.get("rates", {})}

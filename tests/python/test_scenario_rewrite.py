@@ -1,5 +1,4 @@
-"""Scenario keys for the address and VLAN rewrite: tagged captures, tags on received frames, profile and
-image-format initial values, refused arms and equal keys launched in one cycle."""
+"""Rewrite keys of the top-level case files and the TAG_MISMATCH comparison."""
 
 import json
 import struct
@@ -7,14 +6,61 @@ import subprocess
 import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent.parent
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+TOOL = ROOT / "tools" / "scenario_prepare.py"
 sys.path.insert(0, str(ROOT / "tools"))
+sys.path.insert(0, str(ROOT / "model"))
 
 import scenario_check  # noqa: E402
-import scenario_prepare  # noqa: E402
+from jcrmodel.replay import replay  # noqa: E402
+from jcrmodel.scenario import Scenario, registers_disagree, unpack_descriptor  # noqa: E402
 
-TOOL = ROOT / "tools" / "scenario_prepare.py"
-SMOKE = ROOT / "tests" / "cases" / "top" / "smoke.toml"
+CASE = """end_ns = 600_000
+
+[captures.plain]
+lengths = [60, 1514]
+gaps_ns = [20_000]
+count = 2
+
+[captures.tagged]
+lengths = [64, 1522, 100]
+gaps_ns = [20_000]
+count = 3
+vlan_tci = 0x0064
+tagged = [0, 1]
+
+[image.profiles.3]
+destination = "02:00:5e:10:00:01"
+tci = 0x2064
+
+[[image.streams]]
+port = 0
+kind = "span"
+capture = "plain"
+start_ns = 400_000
+profile = 3
+vlan = "set"
+
+[[image.streams]]
+port = 1
+kind = "span"
+capture = "tagged"
+start_ns = 400_000
+vlan = "strip"
+"""
+
+HAND = """
+[[hand_streams]]
+port = 2
+start_ns = 420_000
+lengths = [100, 100]
+delays_ns = [20_000, 20_000]
+flags = 0x40
+vlan = "set"
+profile = 3
+"""
 
 
 def prepare(tmp_path, text):
@@ -24,7 +70,7 @@ def prepare(tmp_path, text):
                           capture_output=True, text=True)
 
 
-def pcap_frames(path):
+def read_pcap(path):
     blob = path.read_bytes()
     frames, offset = [], 24
     while offset < len(blob):
@@ -34,70 +80,97 @@ def pcap_frames(path):
     return frames
 
 
-def test_tagged_capture_frames(tmp_path):
-    table = {"lengths": [64, 62], "count": 3, "tagged": [0, 1], "tci": 0x2064}
-    scenario_prepare.write_capture(tmp_path / "one.pcap", table, 1)
-    frames = pcap_frames(tmp_path / "one.pcap")
-    assert [len(frame) for frame in frames] == [64, 62, 64]
-    assert frames[0][12:16] == bytes.fromhex("81002064") and frames[0][16:18] == b"\x08\x00"
-    assert frames[0][18] == 0x45
-    assert frames[0][:12] + frames[0][16:] == scenario_prepare.udp_frame(0, 60, 1)
-    assert frames[1][12:16] == bytes.fromhex("81002064") and frames[1][16:18] == b"\x88\xb5"
-    assert frames[2][12:14] == b"\x08\x00"
-
-
-def test_tagged_capture_refuses_frames_outside_it(tmp_path):
-    text = SMOKE.read_text().replace("[captures.", "[captures.", 1)
-    result = prepare(tmp_path, text.replace("\ncount = ", "\ntagged = [99]\ncount = ", 1))
-    assert result.returncode == 1
-    assert "tagged names frames outside" in result.stderr
-
-
-def test_received_frame_with_two_tags():
-    data, _, _ = scenario_prepare.rx_burst({"port": 1, "at_ns": 10_000, "template": "udp", "length": 100,
-                                            "tags": [0x88A8, 0x8100], "vlan_id": 7, "stamp_offset": 54,
-                                            "latency_ns": 3000}, 0)
-    frame = data[8:]
-    assert frame[12:20] == bytes.fromhex("88a8000781000007") and frame[20:22] == b"\x08\x00"
-    assert int.from_bytes(frame[54:62], "big") == 7000
-
-
-def test_initial_profile_and_image_format_words():
-    case = {"initial": {"image_format": 1, "profiles": {"5": [1, 2, 3, 4]}}}
-    assert scenario_prepare.initial_value(case, "W 210014 00000002") == "W 210014 00000001"
-    assert scenario_prepare.initial_value(case, "W 102058 05050555") == "W 102058 00000003"
-    assert scenario_prepare.initial_value(case, "W 102060 05050555") == "W 102060 05050555"
-
-
-def test_refused_arm_expects_status_three(tmp_path):
-    result = prepare(tmp_path, "refused_arms = [1]\n" + SMOKE.read_text())
+def test_tagged_capture_counts_the_tag_in_its_length(tmp_path):
+    result = prepare(tmp_path, CASE)
     assert result.returncode == 0, result.stdout + result.stderr
-    host = (tmp_path / "out" / "host.txt").read_text().splitlines()
-    arms = [line for line in host if line.startswith("W 200020 ")]
-    assert len(arms) == 1 and arms[0].endswith(" 3")
-    assert not any(line.startswith("W 200000 ") and line.endswith(" 3") for line in host)
+    frames = read_pcap(tmp_path / "out" / "captures" / "tagged.pcap")
+    assert [len(frame) for frame in frames] == [64, 1522, 100]
+    assert [frame[12:16].hex() for frame in frames] == ["81000064", "81000064", "08004500"]
+    assert frames[1][16:18] == b"\x08\x00"
 
 
-def test_refused_arm_of_a_stream_not_in_the_image(tmp_path):
-    result = prepare(tmp_path, "refused_arms = [40]\n" + SMOKE.read_text())
+@pytest.mark.parametrize("change, message", [
+    (("vlan_tci = 0x0064", "vlan_tci = 65536"), "not a TCI"),
+    (("vlan_tci = 0x0064\n", ""), "tagged needs vlan_tci"),
+    (("lengths = [64, 1522, 100]", "lengths = [21, 1522, 100]"), "below 22"),
+    (('vlan = "strip"', 'vlan = "pop"'), "streams[1].vlan"),
+    (("[image.profiles.3]", "[image.profile.3]"), "unknown key image.profile"),
+])
+def test_case_errors(tmp_path, change, message):
+    result = prepare(tmp_path, CASE.replace(*change))
     assert result.returncode == 1
-    assert "stream 40 is not armed by the image" in result.stderr
+    assert message in result.stderr
 
 
-def write_observed(folder, records):
-    folder.mkdir(parents=True, exist_ok=True)
-    lines = []
-    for port, s, launch in records:
-        lines.append(json.dumps({"port": port, "stream": port, "seq": 0, "sched_time": s, "launch_time": launch,
-                                 "dropped": False}))
-    (folder / "compared_observed.jsonl").write_text("\n".join(lines) + "\n")
+def test_profiles_reach_the_image_and_mismatch_is_read(tmp_path):
+    result = prepare(tmp_path, CASE)
+    assert result.returncode == 0, result.stdout + result.stderr
+    folder = tmp_path / "out"
+    assert "[profiles.3]" in (folder / "definition.toml").read_text()
+    scenario = Scenario.load(folder / "scenario")
+    assert scenario.config["format"] == 2 and scenario.config["profiles"][0]["tci"] == 0x2064
+    assert registers_disagree(scenario.config, scenario.registers) == []
+    host = (folder / "host.txt").read_text().splitlines()
+    assert [line for line in host if "TAG_MISMATCH" in line] == \
+        [f"L {0x101038 + 0x100 * port:06x} TAG_MISMATCH.{port}" for port in range(4)]
+    assert "W 210014 00000002" in host and "W 10203c 00012064" in host
 
 
-def test_same_cycle_passes_and_fails(tmp_path):
-    write_observed(tmp_path / "good", [(0, 1000, 1096), (1, 1000, 1096), (0, 1672, 1800), (1, 1672, 1800),
-                                       (1, 1672, 1900)])
-    assert scenario_check.check_same_cycle(tmp_path / "good", {0, 1}) == 0
-    write_observed(tmp_path / "split", [(0, 1000, 1096), (1, 1000, 1104)])
-    assert scenario_check.check_same_cycle(tmp_path / "split", {0, 1}) == 1
-    write_observed(tmp_path / "none", [(0, 1000, 1096), (1, 1008, 1104)])
-    assert scenario_check.check_same_cycle(tmp_path / "none", {0, 1}) == 1
+def test_mismatch_not_read_without_set_or_strip(tmp_path):
+    text = CASE.replace('vlan = "set"', 'vlan = "keep"').replace('vlan = "strip"', "")
+    result = prepare(tmp_path, text)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "TAG_MISMATCH" not in (tmp_path / "out" / "host.txt").read_text()
+
+
+def test_hand_stream_forces_bit_6(tmp_path):
+    result = prepare(tmp_path, CASE + HAND)
+    assert result.returncode == 0, result.stdout + result.stderr
+    scenario = Scenario.load(tmp_path / "out" / "scenario")
+    assert registers_disagree(scenario.config, scenario.registers) == []
+    row = scenario.config["streams"][-1]
+    assert (row["id"], row["profile"], row["vlan_mode"]) == (2, 3, 1)
+    assert (0x200040, 0x831012) in scenario.registers
+    first = unpack_descriptor(scenario.memory.read(row["first_desc"] * 16, 16))
+    assert first.flags & 0xC0 == 0x40
+    departures, summary = replay(scenario)
+    sent = [bytes.fromhex(record["frame"]) for record in departures if record["port"] == 2]
+    assert [len(frame) for frame in sent] == [104, 104]
+    assert sent[0][12:16] == bytes.fromhex("08002064")
+    assert [port["TAG_MISMATCH"] for port in summary["ports"]] == [0, 0, 2, 0]
+
+
+@pytest.mark.parametrize("change, message", [
+    (("flags = 0x40", "flags = 0x48"), "bits 6 and 7"),
+    (('vlan = "set"\nprofile', 'vlan = "push"\nprofile'), "hand_streams[0].vlan"),
+    (("flags = 0x40", "flag = 0x40"), "unknown key hand_streams[0].flag"),
+])
+def test_hand_stream_errors(tmp_path, change, message):
+    result = prepare(tmp_path, CASE + HAND.replace(*change))
+    assert result.returncode == 1
+    assert message in result.stderr
+
+
+def fake_counters(tmp_path, tag_mismatch, read):
+    """A run folder whose counters all agree with the model but TAG_MISMATCH."""
+    folder = tmp_path / "run"
+    folder.mkdir(parents=True)
+    (folder / "case.toml").write_text("end_ns = 1\n")
+    ports = [{name: 0 for name in scenario_check.COUNTERS} | {"TAG_MISMATCH": tag_mismatch[port]}
+             for port in range(4)]
+    (folder / "model_summary.json").write_text(json.dumps({"refused": 0, "ports": ports}))
+    lines = [f"{name}.{port} 0 00000000 0 0" for port in range(4) for name in scenario_check.COUNTERS]
+    if read is not None:
+        lines += [f"TAG_MISMATCH.{port} 0 {read[port]:08x} 0 0" for port in range(4)]
+    lines.append("REFUSED 0 00000000 0 0")
+    (folder / "later_go.json").write_text(json.dumps({"refused": 0}))
+    (folder / "reads.txt").write_text("\n".join(lines) + "\n")
+    return folder
+
+
+def test_counters_compare_tag_mismatch_when_read(tmp_path, monkeypatch):
+    for name in ("check_first_answers", "check_posts", "check_later_gos", "check_slip_reads"):
+        monkeypatch.setattr(scenario_check, name, lambda folder: 0)
+    assert scenario_check.check_counters(fake_counters(tmp_path / "a", [0, 2, 0, 0], [0, 2, 0, 0])) == 0
+    assert scenario_check.check_counters(fake_counters(tmp_path / "b", [0, 2, 0, 0], [0, 1, 0, 0])) == 1
+    assert scenario_check.check_counters(fake_counters(tmp_path / "c", [0, 2, 0, 0], None)) == 0

@@ -44,7 +44,7 @@ is then run with them and with the go time that the scheduler used.
 |---|---|---|
 | Frame for frame | `jcrmodel.compare` | any field of any departure, or a missing or extra one |
 | Group order | `jcrmodel.compare` | a frame leaving before a peer with a smaller or equal key |
-| Counters | `tools/scenario_check.py` | FRAMES_SENT, SHORT_GAPS, DROPPED, PAUSES, LATE_DATA, TAG_MISMATCH, SLIP_MAX, SLIP_COUNT or REFUSED differing from the model |
+| Counters | `tools/scenario_check.py` | FRAMES_SENT, SHORT_GAPS, DROPPED, PAUSES, LATE_DATA, SLIP_MAX, SLIP_COUNT or REFUSED differing from the model, and TAG_MISMATCH when a stream sets or strips tags |
 | Pin delay | `tb_top.sv` | first preamble nibble not exactly 8 tx cycles (9 at 100 Mb/s) after `launch_pulse` |
 | Launch report | `tb_top.sv` | reported launch time not the time base of the pulse plus the 7-cycle decision lead |
 | Ring credits | `tb_top.sv` | the scheduler's credits for a ring, 512 less the entries sent in the session and not yet freed, outside 0 to 512 in any sched cycle of a session |
@@ -114,7 +114,7 @@ A scenario is `tests/cases/top/NAME.toml`. Times are time-base values in ns.
 | `limit_ns` | simulated time after which the run has timed out (default `end_ns` + 2 ms) |
 | `stall_percent` | chance of a bridge flag stall in each cycle |
 | `check_rx` | read the receive counters after the run and expect what the PHY sent (default true) |
-| `captures.NAME` | a generated capture: `lengths`, `gaps_ns` (start to start, both cycled) and `count`. `fcs = true` puts a 4-byte FCS after every frame, and `bad_fcs` lists the frames whose FCS is wrong. `tagged` (true or a list of frames) puts a tag of `tpid` (0x8100) and `tci` at bytes 12 to 15, which moves the IP header to 18. Lengths below 60 (64 tagged) give frames without an IP header |
+| `captures.NAME` | a generated capture: `lengths`, `gaps_ns` (start to start, both cycled) and `count`. `fcs = true` puts a 4-byte FCS after every frame, and `bad_fcs` lists the frames whose FCS is wrong. `vlan_tci` puts a tag (0x8100 and that TCI) at bytes 12 to 15 of every frame, or of the frames listed in `tagged`, which moves the IP header to 18. Lengths below 60 (64 tagged) give frames without an IP header |
 | `image` | the image builder's definition (`scenario`, `ports`, `groups`, `profiles`, `streams`), captures by name |
 | `refused_arms` | image streams whose arm write (CTRL) must end with status 3. They are left out of the model |
 | `ports.N` | PHY settings: `ppm` |
@@ -124,7 +124,7 @@ A scenario is `tests/cases/top/NAME.toml`. Times are time-base values in ns.
 | `stops` | list of single-stream stops: `stream` and `at_ns`, written as a CTRL write of zero after the host lines of that time. The testbench logs the cycle in which the scheduler takes each stop, the model ends the stream at its stop limit, and the run fails unless exactly these streams were stopped, each within 20 us of its time |
 | `later_go` | list of later gos: `streams` whose arm writes are held back from the image, `at_ns`, host `lines` before the arm writes, `value` of the GO write (default 1) and its expected `status` (default 0). With `rewrite = true` every other stream table write of those streams is repeated before the arm, for a go after a sched reset has cleared the table. With `arm_in_first_sweep = true` the arm writes follow the first GO write at once, while its sweep runs |
 | `renumber` | image streams moved to other stream table entries, such as `{ "2" = 700 }`; later keys name the new entries |
-| `hand_streams` | streams of hand-written descriptors placed above the image: `port`, `start_ns`, `loops`, `lengths`, `delays_ns`, `keep_fcs`, `seq_offset`, `profile`, `vlan`, and `flags` for descriptor bits 6 and 7 set whatever the bytes hold |
+| `hand_streams` | streams of hand-written descriptors placed above the image: `port`, `start_ns`, `loops`, `lengths`, `delays_ns`, `keep_fcs`, `seq_offset`, `vlan_tci` for tagged frames, `profile`, `vlan`, and `flags` for descriptor bits 6 and 7 set whatever the bytes hold |
 | `initial` | PORT_CFG (`port_cfg` by port), `group_map`, `rates` (by group), `image_format` and the four words of `profiles` (by profile) written in place of the image's, for a case that changes them later. The image and the model hold the values after the change |
 | `compare` | `launched_before_ns` cut, `cut_streams`, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead` (with `time_restart` for a tx PLL relock), extra `events`, `slip_read_within_cycles`, `every_decision_reported`, and the checks `late_launch`, `wire_cycle`, `wire_frames`, `same_cycle`, `reset_at_ns`, `link_down_at_ns`, `ring_full_port = N`, `returns_in_flight`, `posts_in_flight`, `arm_ahead_of_sweep`, `config_write_cycles`, `speed_write_cycles` and `frames_cut_at_reset`, and the receive minimums `rx_cut_frames`, `rx_writes_inside_frames` and `rx_time_invalid_frames` (see Receive side) |
 | `build` | parameters of `tb_top` for the case's own build, such as `TX_EXTRA_STAGE = "4'b0101"` |
@@ -335,7 +335,7 @@ frames arrived surely while the time was not valid than `rx_time_invalid_frames`
 The address and VLAN rewrite is compared with the model like any other
 departure, bytes on the wire included, so a wrong tag, address, pad, stamp
 offset or FCS shows up as a frame mismatch, and a wrong wire length as a
-launch time. The captures make tagged frames themselves (`tagged`), and the
+launch time. The captures make tagged frames themselves (`vlan_tci`), and the
 image builder sets descriptor bit 6 from them.
 
 | Scenario | What it shows |
@@ -344,7 +344,7 @@ image builder sets descriptor bit 6 from them.
 | `rewrite_modes_four_ports` | profiles and modes on all four ports, one profile on both sides of the die, a strip on one port of a group against a set on its peer, a 100 Mb/s port |
 | `rewrite_set_line_rate`, `_100` | back-to-back 64-byte frames on port 0 growing to 68 with a set, SHORT_GAPS on both ports of the group, port 1 launching each equal key in port 0's cycle (`same_cycle`) |
 | `rewrite_strip_min_length`, `_100` | tagged frames of 60 to 66 bytes stripped to 60 and more, padded below, back to back at the stripped length, with stored FCS and moved stamps |
-| `rewrite_stamps_checksums` | sequence and time stamps with `udp` and `ipid_udp` on kept, replaced, inserted and stripped tags, stamps in frames without IP, a stamp over a replaced address |
+| `rewrite_stamps_checksums`, `_insert` | sequence and time stamps with `udp` and `ipid_udp` on kept, replaced and stripped tags, and on inserted ones with the IPv4 header moved from 14 to 18, stamps in frames without IPv4, a stamp over a replaced address |
 | `rewrite_profile_write` | PORT_STATUS bit 5 set on a busy and an idle port, profile and IMAGE_FORMAT writes refused in flight, the profile taken after the drain and used by a later go on both sides, a CTRL with VLAN mode 3 refused |
 | `rewrite_old_image_format` | IMAGE_FORMAT at 1: arms with set, strip or a profile refused with status 3 (`refused_arms`), keep streams played as stored |
 | `rewrite_latency_tags` | set, untagged, kept and stripped stamped streams looped into port 1 under one latency offset, injected frames with two tags (0x88A8 then 0x8100), one, three and an unknown TPID |
