@@ -699,8 +699,9 @@ tag, or skips 4 stored bytes to remove one, then pads to W, writes the stamps at
 the moved offsets and fixes the checksums as before. The IP and UDP checksums do
 not cover the edited bytes and stay as they are. A rewritten frame always gets
 an FCS computed over the bytes sent. When the FCS is kept as stored, the stored
-4 bytes are read but not sent, and the computed FCS is inverted if bit 7 is set,
-so a good stored FCS stays good and a bad one stays bad.
+4 bytes are read into the transmit buffer but not sent, and the computed FCS is
+inverted if bit 7 is set, so a good stored FCS stays good and a bad one stays
+bad.
 
 For example, a stored 60-byte untagged frame of a stream with mode set goes out
 as 64 bytes and an FCS, with 0x81 0x00 and the TCI at bytes 12 to 15 and the
@@ -718,12 +719,23 @@ Profiles
 
 Each side of the die keeps one copy of the profile table for its two ports, one
 block RAM holding 128 profiles of four 32-bit words, with a read port for each
-of its ports. A port reads the profile of its next frame while the frame before
-it is sent. Host writes go to both copies and take a cycle in which neither port
-reads. A profile write is refused while any port has PORT_STATUS bit 5 set, as a
-speed change is, so no frame in flight can see a profile change. Profiles are
-not cleared by a reset. Their content after configuration is zero, which
-replaces nothing and gives a TCI of 0.
+of its ports. The stamper reads its frame's profile as it fetches the frame's
+first 16 bytes, each 16-bit half of a profile word beside the stored bytes that
+it replaces, and the replace bits in the cycle the frame starts. It holds no
+copy of a profile. We do not read the profile ahead, while the frame before is
+sent, because the frame that is sent next is known only from its own launch
+decision, a few tx cycles before it starts. The entries ahead of it may be
+dropped, one per grid point.
+
+A host access to a profile goes to both copies and takes, in each, a cycle in
+which neither of its ports reads, both read ports serving one word. It waits
+while a port reads. A port claims its copy from its launch decision until it has
+fetched byte 15, which is 19 tx cycles at 1000 Mb/s and 154 at 100 Mb/s, so an
+access waits at most 320 tx cycles (2.6 us). A read is answered from the copy of
+ports 0 and 1. A profile write is refused while any port has PORT_STATUS bit 5
+set, as a speed change is, so no frame in flight can see a profile change.
+Profiles are not cleared by a reset. Their content after configuration is zero,
+which replaces nothing and gives a TCI of 0.
 
 Image format
 ------------
