@@ -249,6 +249,8 @@ def test_format_1_image(tmp_path):
     ('[profiles.1]\ndestination = "02:00:00:00:00"\n' + stream("tap"), "profiles.1.destination"),
     ('[profiles.1]\nsource = "02:00:00:00:00:0g"\n' + stream("tap"), "profiles.1.source"),
     ('[profiles.1]\nsource = "0200:00:00:00:00:01"\n' + stream("tap"), "profiles.1.source"),
+    ('[profiles.1]\nsource = "+2:00:00:00:00:01"\n' + stream("tap"), "profiles.1.source"),
+    ('[profiles.1]\nsource = 2\n' + stream("tap"), "profiles.1.source"),
     (stream("tap", vlan_mode=1), "streams[0]: unknown key"),
 ])
 def test_rewrite_keys_refused(tmp_path, text, message):
@@ -314,6 +316,14 @@ def test_ip_header_over_the_tag(inserted, ip_offset, refused):
 
 
 # Lengths
+
+@pytest.mark.parametrize("keys, wire", [({}, 100), ({"vlan": '"set"'}, 104), ({"vlan": '"strip"'}, 100)])
+def test_one_frame_span_lasts_its_wire_time(tmp_path, keys, wire):
+    scenario = build(tmp_path, stream("one", **keys), {"one": ([frame(100)], False)})
+    assert scenario.images[0].delays == [(8 + wire + 4 + 12) * 8]
+    scenario = build(tmp_path, stream("one", **keys), {"one": ([frame(100, [0x8100])], False)})
+    assert scenario.images[0].delays == [(8 + (96 if keys.get("vlan") == '"strip"' else 100) + 4 + 12) * 8]
+
 
 def test_every_stored_length_up_to_2047(tmp_path):
     frames = [frame(length, [0x8100]) for length in (1518, 1519, 1522, 2043, 2047)]
