@@ -470,9 +470,10 @@ def check_counters(folder):
                 problems.append(f"{key} is {reads[key]}, model {wanted}")
 
         # read only when a stream sets or strips tags
-        key = f"TAG_MISMATCH.{port}"
-        if key in reads and reads[key] != model["ports"][port]["TAG_MISMATCH"] & 0xFFFFFFFF:
-            problems.append(f"{key} is {reads[key]}, model {model['ports'][port]['TAG_MISMATCH']}")
+        for name in ("TAG_MISMATCH", "BYTES_SENT"):
+            key = f"{name}.{port}"
+            if key in reads and reads[key] != model["ports"][port][name] & 0xFFFFFFFF:
+                problems.append(f"{key} is {reads[key]}, model {model['ports'][port][name]}")
     refused = model["refused"] + later_refusals(folder)
     if reads.get("REFUSED") != refused:
         problems.append(f"REFUSED is {reads.get('REFUSED')}, model {refused}")

@@ -497,6 +497,7 @@ def host_program(case, registers, speeds):
             lines.append(f"L {base + offset:06x} {name}.{port}")
         if tag_edits(registers):
             lines.append(f"L {REG_TAG_MISMATCH + 0x100 * port:06x} TAG_MISMATCH.{port}")
+            lines.append(f"L {base + 0x10:06x} BYTES_SENT.{port}")
         slip = 0x210100 + 0x40 * port
         lines.append(f"L {slip + 0x10:06x} SLIP_MAX.{port}")
         lines.append(f"L {slip + 0x20:06x} SLIP_COUNT.{port}")

@@ -44,7 +44,7 @@ is then run with them and with the go time that the scheduler used.
 |---|---|---|
 | Frame for frame | `jcrmodel.compare` | any field of any departure, or a missing or extra one |
 | Group order | `jcrmodel.compare` | a frame leaving before a peer with a smaller or equal key |
-| Counters | `tools/scenario_check.py` | FRAMES_SENT, SHORT_GAPS, DROPPED, PAUSES, LATE_DATA, SLIP_MAX, SLIP_COUNT or REFUSED differing from the model, and TAG_MISMATCH when a stream sets or strips tags |
+| Counters | `tools/scenario_check.py` | FRAMES_SENT, SHORT_GAPS, DROPPED, PAUSES, LATE_DATA, SLIP_MAX, SLIP_COUNT or REFUSED differing from the model, and TAG_MISMATCH and BYTES_SENT when a stream sets or strips tags |
 | Pin delay | `tb_top.sv` | first preamble nibble not exactly 8 tx cycles (9 at 100 Mb/s) after `launch_pulse` |
 | Launch report | `tb_top.sv` | reported launch time not the time base of the pulse plus the 7-cycle decision lead |
 | Ring credits | `tb_top.sv` | the scheduler's credits for a ring, 512 less the entries sent in the session and not yet freed, outside 0 to 512 in any sched cycle of a session |
