@@ -59,3 +59,4 @@ The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails
 | `2026-12-23-twelfth-place.md` | HeAP placements at several timing weights, routed with router2 and router1 | static placer stalls; router1 routes every HeAP placement; seed 1 at weight 60 and seed 2 at weight 30 meet every clock with no hold violation, crossings 219 of 219 (saved placements, clocks set by script); flow moved to HeAP at weight 60 with router1; memory landing registers kept per port |
 | `2026-12-23-handoff-checks.md` | pin plan, clock and reset plan, floorplan and budgets against f3cbefe, four short rate runs | crossing table matched to the netlist (MDIO row added, the tool now sees bidirectional pads), 30 tx reset copies, EBR rows and region fills of f3cbefe, rate runs match the model with read bandwidth within 0.1 MB/s and ACTIVATEs within 0.8 % of 18be0be |
 | `release-1.0.md` | `make full` on c71d661, release 1.0 | seeds 1 and 4 meet every clock with no hold violation, crossings 219 of 219, bitstream, coverage 95.0 %, netlist smoke, four-state and six short rate runs pass; seeds 2 and 3 and `rate_quarter_second_69` reached their time limits; the rx power-up fault found after it |
+| `2026-12-24-rewrite-scenarios.md` | the rewrite's top-level scenarios and `rate_64_4port_tag` on the merged rewrite | fourteen cases and the rate run (11,904 departures, 5.682 M a second) match the model; `rewrite_short_frame_profile` fails because the model and the stamper place profile addresses differently in frames below 12 bytes |
