@@ -326,6 +326,11 @@ tool.
     specification, lets a pause hold only the ring, so the heap goes on popping as far as the
     lookahead until the ring is full. Stop limits are judged at the pop, so a stream stopped during
     a pause can be removed before the pause ends. The specification now says so.
+40. In a frame shorter than 12 bytes, the model places a profile's addresses in bytes 0 to 11 as
+    sent, over the padding, as the specification says, while the stamper replaces only stored
+    bytes and leaves the padding zero (`rewrite_short_frame_profile`, listed in
+    `tests/known_misses.tsv`). The two rules were written on separate branches, and one of them
+    must be chosen in the specification. Frames of 12 bytes and more agree.
 
 ## Layout
 
