@@ -80,10 +80,11 @@ with one wrong expectation, and failed as it should.
 | `rewrite_tag_mismatch` | one more TAG_MISMATCH in the model | counters |
 | `rewrite_modes_one_port` | BYTES_SENT 4 bytes short in the model | counters |
 
-## Not checked
+## Older scenarios and what was not checked
 
-`run.sh all` was not run on this commit. Of the older scenarios only `smoke`,
-`rx_latency`, `go_second`, `link_drop_rejoin` and `fcs_stored_wrong` were run
-after the merges, and they pass. TAG_MISMATCH and BYTES_SENT are read only in
-cases whose streams set or strip tags. The netlist smoke and coverage were not
-run.
+Every scenario that `run.sh all` runs was then run on 89159c5 (the same RTL,
+model and tools), by name in four parallel lists rather than with `all`. Of the
+91, 90 pass and `rewrite_short_frame_profile` fails as above, which
+`tools/known_miss.py` accepts as the listed miss. TAG_MISMATCH and BYTES_SENT
+are read only in cases whose streams set or strip tags. The netlist smoke and
+coverage were not run.
