@@ -80,6 +80,14 @@ with one wrong expectation, and failed as it should.
 | `rewrite_tag_mismatch` | one more TAG_MISMATCH in the model | counters |
 | `rewrite_modes_one_port` | BYTES_SENT 4 bytes short in the model | counters |
 
+## After the stamper's last changes
+
+The stamper's profile request registers (3bd50f9) and its other changes up to
+2daca41 were merged as b1e6b94. On that commit the fifteen rewrite cases, the
+rate run, `smoke` and `fcs_stored_wrong` were run again with the same results:
+fourteen rewrite cases and the rate run pass, `rewrite_short_frame_profile`
+fails with the same 18 frames. The older scenarios below were not run again.
+
 ## Older scenarios and what was not checked
 
 Every scenario that `run.sh all` runs was then run on 89159c5 (the same RTL,
