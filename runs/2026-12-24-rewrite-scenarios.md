@@ -85,7 +85,7 @@ with one wrong expectation, and failed as it should.
 The stamper's profile request registers (3bd50f9) and its other changes up to
 2daca41 were merged as b1e6b94. On that commit the fifteen rewrite cases, the
 rate run, `smoke` and `fcs_stored_wrong` were run again with the same results:
-fourteen rewrite cases and the rate run pass, `rewrite_short_frame_profile`
+fourteen rewrite cases and the rate run (180 s this time) pass, `rewrite_short_frame_profile`
 fails with the same 18 frames. The older scenarios below were not run again.
 
 ## Older scenarios and what was not checked
