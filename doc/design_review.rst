@@ -12,8 +12,10 @@ requirements and architecture, done the same way by reading alone. The fixes are
 registered links between regions, which keep the launch arbiter's decision
 inside one region to close timing. Their fixes are in the planner part of
 :doc:`launch_protocol`, which was model-checked before the planner's RTL was
-written, and that part says where the RTL took another way. Any later change to the architecture, such as the
-per-stream MAC and VLAN rewrite, gets the same review and adds its rows here.
+written, and that part says where the RTL took another way. W1 to W5 come from
+the same kind of review of the per-stream MAC and VLAN rewrite, whose first plan
+kept a full address and tag record for every stream. Their fixes are in the
+specification's "Address and VLAN rewrite".
 
 A row says "passed" once every test or run that covers it has passed, and
 says what is still open otherwise. The statuses are from the runs of the
@@ -353,3 +355,64 @@ commit named in the README.
        three hours allowed; their single runs on the same netlist met clk_sched
        at 102.80 and 113.95 MHz and missed other clocks
        (``runs/2026-12-23-twelfth-place.md``).
+   * - W1
+     - Streams A and B stamp at stored offset 42. A sets a VLAN tag and B keeps
+       its frames untagged, so A's stamp leaves at 46 and B's at 42. Both
+       return into port 1, whose one latency offset reads one of the two
+       streams from the wrong bytes.
+     - high
+     - The latency offset counts in the untagged layout, and the receiver adds
+       4 bytes for each tag (0x8100 or 0x88A8, at most two) found at byte 12.
+     - ``rewrite_latency_tags`` (a tagged and an untagged stamped stream and a
+       double-tagged return into one port, histogram against the model), the
+       rx unit testbench's tag cases
+     - passed on 20006b0
+   * - W2
+     - A cyclic set whose first-of-set frame is 2,046 bytes, untagged, with
+       set, has a wire length of 2,050. Refused at the pop on every pass, the
+       stream never carries a first-of-set entry and never rejoins after a
+       link drop.
+     - medium
+     - No length is refused. The wire length is carried in 12 bits up to
+       2,051 through the ring, the planner, the slip loop and the model.
+     - ``tb/unit/rewrite`` (2,043 and 2,047 stored bytes with an inserted tag
+       at both speeds), the sched and slip unit testbenches (wire lengths above
+       2,047), ``rewrite_pause_link_drop`` (a pause and a link drop with rejoin
+       on a 2,050-byte first-of-set frame)
+     - passed on 20006b0, the rewrite unit testbench on the branches merged there
+   * - W3
+     - A 116-bit record for each of 1,024 streams takes 7 block RAMs in the
+       stream table and 12 more in the wider ring entry, against a tenth of
+       the transmit unit (3.2 block RAMs).
+     - medium
+     - 128 shared profiles in one block RAM on each side of the die. Each
+       stream holds a profile, a profile-used bit and a 2-bit VLAN mode in
+       spare bits of its table words, and the ring entry carries them and the
+       wire length in its spare bits.
+     - per-unit synthesis before and after the change
+       (``runs/2026-12-24-rewrite-size.md``)
+     - passed: the change takes 533 LUT positions and 2 block RAMs against 1,000 and 3.2
+   * - W4
+     - Keeping a stored FCS's fault by XOR with its residue needs a second
+       CRC over the stored bytes in every stamper, 235 to 340 LUTs a stamper
+       with the rest of the edit, against 250.
+     - medium
+     - The image builder sets descriptor bit 7 when a kept FCS is wrong, and
+       the stamper inverts the computed FCS for it. The offsets are moved once
+       at the pop.
+     - ``tb/unit/rewrite`` (added, kept good and kept bad FCS in every VLAN
+       mode), the per-unit synthesis figures
+     - passed on the branches merged in 20006b0
+   * - W5
+     - An image built before the change holds priority-tagged frames with bit
+       6 clear. Strip then plans no length change and sends every tag, and set
+       inserts a second tag in front of the first.
+     - medium
+     - The image carries a format version, which the host writes to
+       IMAGE_FORMAT, and a CTRL write that names a profile or a VLAN mode
+       other than keep is refused while it is below 2.
+     - ``test_format_1_image`` (the builder refuses set, strip and profiles
+       in a format 1 image and takes keep), ``rewrite_old_image_format`` (arms
+       with set, strip or a profile refused with status 3 on the design, keep
+       streams played as stored), the sched unit testbench's refusal cases
+     - passed on 20006b0
