@@ -68,6 +68,7 @@ run_case() {
   fi
   rm -rf "$folder"
   mkdir -p "$folder"
+  local mark=$SECONDS times=""
 
   python3 "$root/tools/scenario_prepare.py" "$case_file" "$folder" > "$folder/prepare.log" 2>&1 \
     || { cat "$folder/prepare.log"; return 1; }
@@ -77,8 +78,14 @@ run_case() {
   # Clock-to-pin delay of the SDRAM output registers, the value sdram_ctrl assumes
   local sdram_out=${TB_SDRAM_OUT_NS:-4.0}
   local limit=${TB_TIME_LIMIT:-1800}
-  timeout "$limit" "$case_sim" +scenario="$folder" +sdram_out_ns="$sdram_out" > "$folder/sim.log" 2>&1
+  local progress=${TB_PROGRESS_NS:-0}
+  times="prepare $((SECONDS - mark)) s"
+  mark=$SECONDS
+  timeout "$limit" "$case_sim" +scenario="$folder" +sdram_out_ns="$sdram_out" +progress_ns="$progress" \
+    > "$folder/sim.log" 2>&1
   local status=$?
+  times="$times, simulation $((SECONDS - mark)) s"
+  mark=$SECONDS
   grep -E "ERROR|tb: |initialised" "$folder/sim.log" | head -40
   if [ $status -ne 0 ]; then
     echo "tb: $name: simulation exited with status $status"
@@ -93,6 +100,8 @@ run_case() {
   python3 "$root/tools/scenario_check.py" model-input "$folder" || return 1
   PYTHONPATH=$root/model python3 -m jcrmodel "$folder/model" -o "$folder/departures.jsonl" \
     --summary "$folder/model_summary.json" > "$folder/model.log" 2>&1 || { cat "$folder/model.log"; return 1; }
+  times="$times, model $((SECONDS - mark)) s"
+  mark=$SECONDS
 
   if [ "${TB_CORRUPT:-0}" = 1 ]; then
     python3 "$root/tools/scenario_check.py" corrupt "$folder" || return 1
@@ -110,6 +119,7 @@ run_case() {
   python3 "$root/tools/scenario_check.py" rates "$folder" || failed=1
   python3 "$root/tools/scenario_check.py" receive "$folder" || failed=1
   python3 "$root/tools/scenario_check.py" launches "$folder" || failed=1
+  echo "tb: $name: $times, checks $((SECONDS - mark)) s"
   echo "tb: $name: every check ran"
   return $failed
 }

@@ -1081,6 +1081,8 @@ module tb_top #(
   endtask
 
   // run
+  longint progress_ns = 0, progress_next = 0;
+
   initial begin
     int words_a, words_b;
     if (!$value$plusargs("scenario=%s", folder)) $fatal(1, "tb: +scenario=DIR is required");
@@ -1111,8 +1113,15 @@ module tb_top #(
       bridge.run({folder, "/host.txt"}, {folder, "/reads.txt"});
     join_none
 
+    // +progress_ns=N prints the simulated time every N ns, for runs of hours
+    if ($value$plusargs("progress_ns=%d", progress_ns) && progress_ns > 0) progress_next = progress_ns;
     while (!(bridge.done && now_ns >= 64'(end_ns))) begin
       #1000;
+      if (progress_next > 0 && $realtime >= real'(progress_next)) begin
+        $display("progress: %0d us simulated, time base %0d ns", progress_next / 1000, now_ns);
+        $fflush();
+        progress_next += progress_ns;
+      end
       if ($realtime > real'(limit_ns)) begin
         fail($sformatf("time-out: host program at command %0d, time base %0d ns", bridge.commands, now_ns));
         break;
