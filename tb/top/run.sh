@@ -11,8 +11,13 @@ if [ $# -eq 0 ]; then
   exit 2
 fi
 
-# Build once, again only when a source or the flags change. The arguments are
-# the build folder and any parameter options.
+# Build once, again only when a source, the flags or the training case change.
+# The arguments are the build folder and any parameter options.
+#
+# Verilator's -O3 and C++ at -O2 in place of the default -Os halve the time of a
+# long run. TB_TRAIN=SCENARIO adds a profile-guided second compile, trained on
+# one run of that scenario, which takes a few minutes and pays off only on the
+# full-length runs.
 build() {
   local obj=$1
   shift
@@ -25,22 +30,56 @@ build() {
   sources=$(sed -e 's/#.*//' -e '/^\s*$/d' -e "s|^|$root/|" "$filelist" | tr '\n' ' ')
   sources="$sources $root/tb/models/sdram_model.sv $root/tb/models/rgmii_phy.sv"
   sources="$sources $root/tb/models/usb_bridge.sv $root/tb/top/tb_top.sv"
-  local flags="--binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD"
+  local flags="--binary --timing --timescale 1ns/1ps -O3 -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD"
   flags="$flags --top-module tb_top -I$root/tb/top $*"
+  local train=${TB_TRAIN:-}
   local digest
-  digest=$( (echo "$flags"; cat $sources "$root/tb/top/tb_probes.svh") | sha256sum | cut -d' ' -f1)
+  digest=$( (echo "$flags"; echo "train $train"; cat $sources "$root/tb/top/tb_probes.svh") | sha256sum | cut -d' ' -f1)
   if [ -x "$obj/tb_top" ] && [ "$(cat "$obj/digest" 2>/dev/null)" = "$digest" ]; then
     return 0
   fi
   echo "tb: building into $obj"
   mkdir -p "$obj"
-  rm -f "$obj/digest"
-  if ! verilator $flags -Mdir "$obj" -o tb_top $sources > "$obj.log" 2>&1; then
+  rm -f "$obj/digest" "$obj"/*.gcda
+  local compile="-O2"
+  [ -n "$train" ] && compile="-O2 -fprofile-generate -fprofile-update=single"
+  # Verilator hands each -MAKEFLAGS to make through a shell, so the inner quotes stay.
+  if ! verilator $flags -MAKEFLAGS "OPT_FAST='$compile'" -MAKEFLAGS "OPT_GLOBAL=-O2" \
+      -MAKEFLAGS "USER_LDFLAGS=${train:+-fprofile-generate}" -Mdir "$obj" -o tb_top $sources > "$obj.log" 2>&1; then
     grep -E "%Error" "$obj.log" | head -20
     echo "tb: build failed, see $obj.log" >&2
     return 1
   fi
+  if [ -n "$train" ]; then
+    train_profile "$obj" "$train" || return 1
+  fi
   echo "$digest" > "$obj/digest"
+}
+
+# The instrumented build runs the training scenario once, and the fast classes
+# are compiled again from its profile. The training run is not checked.
+train_profile() {
+  local obj=$1 name=$2
+  local folder=$obj.train/$name
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  echo "tb: training the build on $name"
+  if ! python3 "$root/tools/scenario_prepare.py" "$cases/$name.toml" "$folder" > "$folder/prepare.log" 2>&1; then
+    cat "$folder/prepare.log"
+    echo "tb: training scenario $name could not be prepared" >&2
+    return 1
+  fi
+  if ! timeout "${TB_TIME_LIMIT:-1800}" "$obj/tb_top" +scenario="$folder" +sdram_out_ns=4.0 \
+      > "$folder/sim.log" 2>&1; then
+    echo "tb: training run of $name did not end, see $folder/sim.log" >&2
+    return 1
+  fi
+  rm -f "$obj"/*.o "$obj"/*.a "$obj/tb_top"
+  if ! make -C "$obj" -f Vtb_top.mk -j 2 OPT_FAST="-O2 -fprofile-use -fprofile-correction -Wno-missing-profile" \
+      OPT_GLOBAL=-O2 tb_top >> "$obj.log" 2>&1; then
+    echo "tb: profiled compile failed, see $obj.log" >&2
+    return 1
+  fi
 }
 
 # A case that sets parameters of tb_top in its build table runs on a build of

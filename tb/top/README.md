@@ -15,7 +15,14 @@ tb/top/run.sh selftest           # the models on their own, with planted faults
 ```
 
 The design is built once into `build/tb/obj` from `flow/units/top.f` and
-rebuilt only when a source, the probe list or the flags change. `TB_OUT`
+rebuilt only when a source, the probe list or the flags change. The build
+uses Verilator's `-O3` and compiles at `-O2` in place of Verilator's default
+`-Os`. `TB_TRAIN=SCENARIO` adds a profile-guided compile. The build is
+compiled with instrumentation, runs that scenario once (in `obj.train`, its
+result unchecked) and compiles the model again from the profile. This takes a
+few minutes more and pays off only on long runs, so `make full` trains on
+`rate_64_4port` and CI does not train. A training run that does not end fails
+the build. `TB_OUT`
 moves the build and run folders elsewhere, and `TB_SIM` names a simulator
 built elsewhere (a copy of the design with a planted fault, for example) and
 skips the build. Each scenario runs in its own folder `NAME` beside `obj`. The last line is
