@@ -82,9 +82,10 @@ for file in "$root"/tests/cases/top/rate_*.toml; do
 done
 steps+=($rates)
 
-# RTL testbench, built once, checked on smoke and shared by the rate runs
+# RTL testbench, built once with a profile from one run of rate_64_4port, checked on smoke and
+# shared by the rate runs
 (
-  step smoke env TB_OUT="$out/tb" bash "$root/tb/top/run.sh" smoke
+  step smoke env TB_OUT="$out/tb" TB_TRAIN=rate_64_4port bash "$root/tb/top/run.sh" smoke
   simulator=$out/tb/obj/tb_top
   for name in $rates; do
     if [ ! -f "$root/tests/cases/top/$name.toml" ]; then
@@ -92,7 +93,7 @@ steps+=($rates)
     elif [ ! -x "$simulator" ] || [ ! -f "$out/tb/obj/digest" ]; then
       skip "$name" "no testbench, the smoke step did not build it"
     else
-      step "$name" env TB_TIME_LIMIT=21600 TB_OUT="$out/rates" TB_SIM="$simulator" \
+      step "$name" env TB_TIME_LIMIT=21600 TB_PROGRESS_NS=10000000 TB_OUT="$out/rates" TB_SIM="$simulator" \
         bash "$root/tb/top/run.sh" "$name" &
     fi
   done

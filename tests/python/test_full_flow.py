@@ -35,7 +35,8 @@ exit 3
     "flow/fourstate.sh": """mkdir -p "$1"
 echo 'fourstate: 407 host, 747 mem, 699 tx samples, 0 unknown pin values, end at 11000.0 ns' > "$1/fourstate.log"
 """,
-    "tb/top/run.sh": """if [ "$1" = smoke ]; then
+    "tb/top/run.sh": """echo "$1 train=${TB_TRAIN:-} sim=${TB_SIM:-} limit=${TB_TIME_LIMIT:-}" >> "$(dirname "$TB_OUT")/tb_calls.txt"
+if [ "$1" = smoke ]; then
   mkdir -p "$TB_OUT/obj" "$TB_OUT/smoke"
   printf '#!/bin/sh\\n' > "$TB_OUT/obj/tb_top"
   chmod +x "$TB_OUT/obj/tb_top"
@@ -140,3 +141,14 @@ def test_missing_tool_is_not_run(tmp_path, missing, step, reason):
     summary = (tree / "out" / "summary.md").read_text()
     assert result.returncode == 3, result.stdout + result.stderr
     assert f"| not run | {reason} |" in row(summary, step)
+
+
+def test_rate_runs_share_the_trained_testbench(tmp_path):
+    tree = fake_tree(tmp_path)
+    run_full(tree)
+    calls = sorted((tree / "out" / "tb_calls.txt").read_text().splitlines())
+    simulator = tree / "out" / "tb" / "obj" / "tb_top"
+    assert f"smoke train=rate_64_4port sim= limit=" in calls
+    rates = [call for call in calls if call.startswith("rate_")]
+    assert len(rates) == 2
+    assert all(f"train= sim={simulator} limit=" in call for call in rates)
