@@ -44,9 +44,10 @@ step synth bash "$root/flow/synth.sh" "$root/build/synth" && netlist=$root/build
 # place-and-route run gets four hours and a time-out fails the step. Beside the other steps on
 # c71d661 the HeAP placer alone took 1.0 to 2.2 hours, seeds 1 and 4 finished in 2.6 and 2.7
 # hours, and seeds 2 and 3 were still routing at the three hours allowed then.
-# rate_quarter_second_69 simulated in 3 to 3.6 hours on earlier commits and reached its
-# four-hour limit on c71d661 beside the place-and-route runs, so it gets six hours, which sets
-# the whole step's time.
+# rate_quarter_second_69 took 3 to 3.6 hours with the -Os testbench on earlier commits and
+# reached four beside the place-and-route runs on c71d661. The trained -O3 build simulates it
+# about 1.8 times as fast (2.4 hours in all on 9b85775 on a loaded machine), so the rate runs
+# get the same four hours as place and route.
 steps+=(smoke)
 committed_seed=$(cat "$root/flow/seed")
 other_seeds=$(printf '%s\n' 1 2 3 4 5 | grep -vx "$committed_seed" | head -3 | tr '\n' ' ')
@@ -93,7 +94,7 @@ steps+=($rates)
     elif [ ! -x "$simulator" ] || [ ! -f "$out/tb/obj/digest" ]; then
       skip "$name" "no testbench, the smoke step did not build it"
     else
-      step "$name" env TB_TIME_LIMIT=21600 TB_PROGRESS_NS=10000000 TB_OUT="$out/rates" TB_SIM="$simulator" \
+      step "$name" env TB_TIME_LIMIT=14400 TB_PROGRESS_NS=10000000 TB_OUT="$out/rates" TB_SIM="$simulator" \
         bash "$root/tb/top/run.sh" "$name" &
     fi
   done

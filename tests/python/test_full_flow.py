@@ -151,4 +151,4 @@ def test_rate_runs_share_the_trained_testbench(tmp_path):
     assert f"smoke train=rate_64_4port sim= limit=" in calls
     rates = [call for call in calls if call.startswith("rate_")]
     assert len(rates) == 2
-    assert all(f"train= sim={simulator} limit=" in call for call in rates)
+    assert all(f"train= sim={simulator} limit=14400" in call for call in rates)
