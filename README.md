@@ -28,8 +28,9 @@ Outside CI, `make model` runs the four Murphi models (rumur from Debian, compile
 release checks side by side: timing-driven place and route of four seeds, line
 coverage, the netlist smoke run, the four-state run and the full-length rate runs, then the timing
 summary, crossing delays and the bitstream, and ends with one table of every step in
-`build/full/summary.md`. It takes up to six hours, set by `rate_quarter_second_69`, which has a
-six-hour limit (3 to 3.6 hours on earlier commits, over four on c71d661 beside the other steps);
+`build/full/summary.md`. It takes up to four hours and a few minutes. `rate_quarter_second_69`
+has a four-hour limit and took 2 h 25 min on 9b85775 with the trained testbench build, against
+3 to 3.6 hours with the old build on earlier commits and over four on c71d661 beside the other steps;
 each place-and-route run (HeAP placer, router1) has four hours; beside the others on c71d661
 seeds 1 and 4 took 2.6 and 2.7 hours and seeds 2 and 3 more than three. Synthesis and place and route are repeated only when the content of their
 inputs changes.
@@ -63,7 +64,7 @@ tool.
 | All top-level scenarios but the full-length ones | pass | met: 77 of 77 (76 and smoke) pass on ffecef5, eleven of them new since the release; `tests/known_misses.tsv` lists none. On the release RTL 66 of 66 passed (a2fc522) and `rx_ctrl_sticky`, written after it, fails (known issue 38) |
 | Receive side at the top level | against the model, every counter read | met: `rx_classes_1000`, `rx_classes_100`, `rx_rules`, `rx_latency` and `rx_back_to_back` (four ports of back-to-back 64-byte frames for 1.008 ms, no count, rule hit or bin lost) pass (`runs/2026-12-22-receive-scenarios.md`) |
 | Closure review cases C1 to C5 and the planner's counterexamples | scenarios on the design | 8 `review_*` and 8 `planner_*` scenarios, all pass on 566f34b and on ffecef5 (`planner_rejoin_stale_post` is new). Each planner scenario's check was seen to fail on a planted copy of the RTL (`doc/launch_protocol.rst`). C5 from the release's `make full`: clk_sched 113.39 and 110.01 MHz against 85.01 on seeds 1 and 4, which meet every clock, ring RAM writes 5.18 to 6.75 ns against 11.76 on seed 1; seeds 2 and 3 did not finish routing, and their single runs on the same netlist met clk_sched at 102.80 and 113.95 MHz (`runs/release-1.0.md`) |
-| Full-length rate runs | line rate, frame for frame | not met on the release: the six short runs match frame for frame on c71d661 (`rate_64_4port` 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port` and `rate_69_4port_one_bank` 5.62 M, `rate_aligned_sets` 5.95 M, `rate_1024_streams_one_port` 1.42 M), and `rate_quarter_second_69` reached its four-hour limit before it ended (known issue 24). It matched frame for frame on ad8d8d5 in 3 h 35 min, f3cbefe in 3 h 2 min and 2ab0bc6 (1,404,496 departures, 5.62 M a second, 269.7 MB/s per channel; `runs/2026-12-23-release-steps.md`), all on earlier RTL |
+| Full-length rate runs | line rate, frame for frame | not met on the release: the six short runs match frame for frame on c71d661 (`rate_64_4port` 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port` and `rate_69_4port_one_bank` 5.62 M, `rate_aligned_sets` 5.95 M, `rate_1024_streams_one_port` 1.42 M), and `rate_quarter_second_69` reached its four-hour limit before it ended (known issue 24). It matched frame for frame on ad8d8d5 in 3 h 35 min, f3cbefe in 3 h 2 min and 2ab0bc6 (1,404,496 departures, 5.62 M a second, 269.7 MB/s per channel; `runs/2026-12-23-release-steps.md`), all on earlier RTL, and on 9b85775 in 2 h 25 min with the trained testbench build (`runs/rate_quarter_second_69-build-speed.md`), not yet inside `make full` |
 | Line coverage of `rtl/` over the scenarios | 90 % | met: 95.0 % of 2,061 lines on the release, 95.4 % of 2,065 on ffecef5 with the new scenarios; eight files below 90 % (known issue 18) |
 | Smoke on the synthesized netlist | pass | met: 119 of 119 departures on the release and on ffecef5 |
 | Four-state run after reset (Icarus) | no unknown control output | met on the release and on ffecef5 (0 unknown pin values) |
@@ -253,7 +254,10 @@ tool.
     release's `make full`, beside four place-and-route runs on a machine where the placer also ran
     about 45 % slower than on a2fc522. It matched frame for frame on ad8d8d5 (3 h 35 min), f3cbefe
     (3 h 2 min) and 2ab0bc6 (2 h 38 min), on earlier RTL; a2fc522 changed the memory landing
-    registers since. `make full` now gives it six hours.
+    registers since. With the trained `-O3` testbench build it matched frame for frame on 9b85775
+    in 2 h 25 min on a shared machine, where the old build reached only 195 ms in 3 h 42 min
+    beside it (`runs/rate_quarter_second_69-build-speed.md`). It has not been run as part of
+    `make full` since, and its limit is now four hours.
 25. The summary table of the release run called seeds 2 and 3 "placement unfinished" and the
     quarter-second run "not run", because `tools/release_summary.py` read only router2's progress
     and gave a simulation time-out no figure. c5dfdd7 fixes both, and `runs/release-1.0.md` quotes

@@ -57,4 +57,5 @@ The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails
 | `2026-12-23-eleventh-place.md` | eleventh placement, 57a0ca1 routed on the committed flow and with HeAP, slices counted with `tools/slice_use.py` | not routed, untimed runs level out too: 91 to 93 % of the slices hold a cell, transmit rows carry most overuse; time-base copies made |
 | `2026-12-23-twelfth-place.md` | HeAP placements at several timing weights, routed with router2 and router1 | static placer stalls; router1 routes every HeAP placement; seed 1 at weight 60 and seed 2 at weight 30 meet every clock with no hold violation, crossings 219 of 219 (saved placements, clocks set by script); flow moved to HeAP at weight 60 with router1; memory landing registers kept per port |
 | `2026-12-23-handoff-checks.md` | pin plan, clock and reset plan, floorplan and budgets against f3cbefe, four short rate runs | crossing table matched to the netlist (MDIO row added, the tool now sees bidirectional pads), 30 tx reset copies, EBR rows and region fills of f3cbefe, rate runs match the model with read bandwidth within 0.1 MB/s and ACTIVATEs within 0.8 % of 18be0be |
+| `rate_quarter_second_69-build-speed.md` | where the quarter-second run spends its time, testbench built at Verilator `-O3` and C++ `-O2` with a profile | simulation 1.8 times as fast with the same outputs on six short runs; the quarter second passes in 2 h 25 min (1,404,496 departures); two threads gain nothing |
 | `release-1.0.md` | `make full` on c71d661, release 1.0 | seeds 1 and 4 meet every clock with no hold violation, crossings 219 of 219, bitstream, coverage 95.0 %, netlist smoke, four-state and six short rate runs pass; seeds 2 and 3 and `rate_quarter_second_69` reached their time limits; the rx power-up fault found after it |

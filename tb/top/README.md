@@ -35,7 +35,7 @@ checkout whether or not `TB_SIM` is set, so a planted copy of the design runs
 such a case through its own `run.sh`.
 
 `all` leaves out the full-length `rate_*` scenarios, which take from minutes
-to hours and are run by name (`make full` runs them with a four-hour limit).
+to hours and are run by name (`make full` runs them with a four-hour limit, on a build trained on `rate_64_4port`).
 `TB_PROGRESS_NS=N` makes the simulator print a `progress:` line every N ns of
 simulated time, so a long run can be followed in its `sim.log`. Every scenario
 ends with one line of its times (preparation, simulation, model and checks).
