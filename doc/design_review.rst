@@ -379,7 +379,7 @@ commit named in the README.
        at both speeds), the sched and slip unit testbenches (wire lengths above
        2,047), ``rewrite_pause_link_drop`` (a pause and a link drop with rejoin
        on a 2,050-byte first-of-set frame)
-     - passed on 20006b0, the rewrite unit testbench on the branches merged there
+     - passed on 20006b0 and eea3ed8 (rewrite unit testbench)
    * - W3
      - A 116-bit record for each of 1,024 streams takes 7 block RAMs in the
        stream table and 12 more in the wider ring entry, against a tenth of
@@ -402,7 +402,7 @@ commit named in the README.
        at the pop.
      - ``tb/unit/rewrite`` (added, kept good and kept bad FCS in every VLAN
        mode), the per-unit synthesis figures
-     - passed on the branches merged in 20006b0
+     - passed on eea3ed8 (rewrite unit testbench, 359 frames)
    * - W5
      - An image built before the change holds priority-tagged frames with bit
        6 clear. Strip then plans no length change and sends every tag, and set

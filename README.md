@@ -48,23 +48,27 @@ and are failed, not met: seeds 2 and 3 were still routing at three hours (their 
 on the same netlist missed clocks, known issue 1), and `rate_quarter_second_69` did not end within
 its four hours (known issue 24). Targets are the specification's and have not been eased.
 
-Since the release, eleven new scenarios and one RTL change have landed. `rx_ctrl_sticky` found that
-after power-up RX_EVENTS bit 0 read 1 on every port (known issue 38), and ffecef5 fixes it in
-`rx_reset_kind`. The change draws the placements anew, and head has not closed: its seed 4 misses
-port 0's receive clock (122.17 MHz against 125) and seeds 1 to 3 were not routed to the end. Rows
-below name the commit of each figure; "release" means c71d661 and "head"
-ffecef5 and the commits after it, which change only documents, flow time limits and the summary
-tool.
+Since the release the per-stream MAC and VLAN rewrite has landed: the specification, interface,
+image builder, model, scheduler, stamper, profile tables and receive tag skip, a unit testbench
+and fifteen top-level scenarios written from the specification, and `rate_64_4port_tag`. The
+change takes 533 LUT positions and 2 block RAMs against 1,000 and 3.2
+(`runs/2026-12-24-rewrite-size.md`). The remaining single-cycle links between regions are
+registered, the group epoch no longer wraps, every unit testbench runs five power-up seeds, and
+the top-level bench builds about 1.8 times faster. Release 1.1 is not made: no placement of head
+exists. The last placed RTL (02f15bd, the receive buffer fix before the rewrite) meets every clock
+on seed 4 and misses clk_mem and port 0's receive clock on seed 1. Rows below name the commit of
+each figure; "release" means c71d661, and "head" 20006b0 and the commits after it, which add
+the faster bench build and documents.
 
 | Item | Target | State |
 |---|---|---|
 | Specification, interface, clock and reset plan, pin plan, budgets, review table | written | met (`doc/`) |
-| Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 427 pytest tests (model, image builder, scenario checks and flow tools) on head |
+| Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 597 pytest tests (model, image builder, scenario checks and flow tools) on head |
 | Murphi models of the launch-order protocol | pass, under 5 minutes each | met: arbiter models 45 s and 24 s, launch planner models 68 s and 78 s, 10 of 10 planted variants caught (`runs/murphi.md`) |
 | Lint of the whole design | clean | met |
-| Unit testbenches (common, host, mem, planner time copy, rx, sched, slip, tx) | pass | met, each from random power-up values on seeds 1, 2, 3, 6 and 9, run side by side (4e80d44, RTL of 9b85775); `tb_sched_top` failed on seeds 3 and 6 until its monitors stopped taking outputs while its reset is applied (known issue 15) |
+| Unit testbenches (common, host, mem, planner time copy, rewrite, rx, sched, slip, tx) | pass | met, the rewrite testbench on eea3ed8 and the others on 20006b0 and before, each from random power-up values on seeds 1, 2, 3, 6 and 9, run side by side (4e80d44, RTL of 9b85775); `tb_sched_top` failed on seeds 3 and 6 until its monitors stopped taking outputs while its reset is applied (known issue 15) |
 | Top-level `smoke` against the model, in CI | pass | met |
-| All top-level scenarios but the full-length ones | pass | not met: 77 of 78 pass with the group epoch wrap check on 2390139 (RTL of 9b85775), and `epoch_wrap_idle_port`, new, fails it as the one listed miss in `tests/known_misses.tsv` (known issue 4). 77 of 77 passed on ffecef5 before. On the release RTL 66 of 66 passed (a2fc522) and `rx_ctrl_sticky`, written after it, fails (known issue 38) |
+| All top-level scenarios but the full-length ones | pass | met: 91 of 91 (90 and smoke) pass on 20006b0 with the group epoch wrap check, the rewrite scenarios and `epoch_wrap_idle_port` among them; `tests/known_misses.tsv` lists none. 77 of 77 passed on ffecef5 before. On the release RTL 66 of 66 passed (a2fc522) and `rx_ctrl_sticky`, written after it, fails (known issue 38) |
 | Receive side at the top level | against the model, every counter read | met: `rx_classes_1000`, `rx_classes_100`, `rx_rules`, `rx_latency` and `rx_back_to_back` (four ports of back-to-back 64-byte frames for 1.008 ms, no count, rule hit or bin lost) pass (`runs/2026-12-22-receive-scenarios.md`) |
 | Closure review cases C1 to C5 and the planner's counterexamples | scenarios on the design | 8 `review_*` and 8 `planner_*` scenarios, all pass on 566f34b and on ffecef5 (`planner_rejoin_stale_post` is new). Each planner scenario's check was seen to fail on a planted copy of the RTL (`doc/launch_protocol.rst`). C5 from the release's `make full`: clk_sched 113.39 and 110.01 MHz against 85.01 on seeds 1 and 4, which meet every clock, ring RAM writes 5.18 to 6.75 ns against 11.76 on seed 1; seeds 2 and 3 did not finish routing, and their single runs on the same netlist met clk_sched at 102.80 and 113.95 MHz (`runs/release-1.0.md`) |
 | Full-length rate runs | line rate, frame for frame | not met on the release: the six short runs match frame for frame on c71d661 (`rate_64_4port` 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port` and `rate_69_4port_one_bank` 5.62 M, `rate_aligned_sets` 5.95 M, `rate_1024_streams_one_port` 1.42 M), and `rate_quarter_second_69` reached its four-hour limit before it ended (known issue 24). It matched frame for frame on ad8d8d5 in 3 h 35 min, f3cbefe in 3 h 2 min and 2ab0bc6 (1,404,496 departures, 5.62 M a second, 269.7 MB/s per channel; `runs/2026-12-23-release-steps.md`), all on earlier RTL, and on 9b85775 in 2 h 25 min with the trained testbench build (`runs/rate_quarter_second_69-build-speed.md`), not yet inside `make full` |
@@ -72,15 +76,15 @@ tool.
 | Smoke on the synthesized netlist | pass | met: 119 of 119 departures on the release and on ffecef5 |
 | Four-state run after reset (Icarus) | no unknown control output | met on the release and on ffecef5 (0 unknown pin values) |
 | Planted faults | each caught | 4 of 4 (CI) |
-| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 63,016 of 83,640 LUT cells (75 %), 54,077 FF, 181 of 208 EBR (db9c5f0, packed in CI; 36,328 LUT4, 7,496 CCU2C, 54,315 FF synthesized, RTL of a2fc522); 62,937 LUT cells and 53,771 FF on 081fc3a; 61,642 LUT cells and 52,147 FF on cebe7bc (`runs/planner-logic-cut.md`), 6 multipliers, 188 I/O; 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
+| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 64,049 of 83,640 LUT cells (76 %), 57,099 FF, 183 of 208 EBR on head (20006b0, packed; 37,025 LUT4 and 57,337 FF synthesized), with the rewrite and the region links; 63,016 of 83,640 LUT cells (75 %), 54,077 FF, 181 of 208 EBR (db9c5f0, packed in CI; 36,328 LUT4, 7,496 CCU2C, 54,315 FF synthesized, RTL of a2fc522); 62,937 LUT cells and 53,771 FF on 081fc3a; 61,642 LUT cells and 52,147 FF on cebe7bc (`runs/planner-logic-cut.md`), 6 multipliers, 188 I/O; 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
 | Reset fan-out | no reset net above 1,200 flip-flops, each driven from its own unit | met: largest 621 (host), 3,369 before the copies (`tools/reset_fanout.py` after every synthesis, in CI) |
 | Registers merged across generate copies | none | met on a2fc522: `tools/copy_merge.py` after every synthesis, in CI; it found each port's memory landing register merged into one that wrote all four ports' landing memories, now kept per port (`runs/2026-12-23-twelfth-place.md`) |
 | Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 182.5, 183.0 and 183.2 with the request slots (f3a000e, `runs/ooc-region-links.md`; 187.3, 187.0 and 185.4 on 8d3f34a, `runs/ooc-mem-links.md`), sched 120.5 and 123.2 (f3a000e; 128.8, 129.9 and 124.8 on 5397f0a, `runs/ooc-sched-close.md`), slip loop 124.7 and 127.0 (f3a000e; 124.5 and 118.6 before), host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 162.9 and 167.3 (e88a185, `runs/ooc-planner-167.md`; 173.1 and 168.4 on f163825 before the group epoch on posts, 148.7 and 148.5 on cebe7bc), one port's transmit side 161.5 on seed 2 (ceaf885), the memory unit's clk_tx 164.6 on seed 1 of f3a000e (known issue 40) |
-| Whole-device place and route, every clock and hold | met on the committed seed and one other | met on the release by `make full`: seed 1 (committed) clk_tx 137.04, clk_mem 138.89, clk_sched 113.39, receive 135.26 to 159.57, clk_host 126.42, clk_ref 226.76 MHz against 125, 133.33, 85.01, 125, 60 and 25, and seed 4 clk_tx 126.58, clk_mem 148.81, clk_sched 110.01, receive 126.29 to 165.29, clk_host 129.94 MHz, no hold violation, exit 0 without `--timing-allow-fail`; `tools/timing_summary.py` passes. Seeds 2 and 3 reached the three-hour limit while routing; their single runs on the same netlist missed clocks (known issue 1) (`runs/release-1.0.md`). Head (ffecef5, with the rx power-up fix, so the placements are drawn anew): seed 4 meets every clock but the receive clock of port 0 (`clk_rx[3]` 122.17 MHz against 125; clk_tx 140.45, clk_mem 153.85, clk_sched 116.74, clk_host 128.42, other receive clocks 151.06 to 160.57 MHz, no hold violation), limited by port 0's rule-check block RAM output (4.26 ns clock to output, no output register) routed 3.92 ns to a register placed 41 columns and 42 rows away. Seeds 1, 2 and 3 were stopped while routing (42,150, 60,867 and 22,520 arcs left) to land this session; seed 1's placement estimate was clk_tx 107.7, clk_mem 104.6 MHz. Not run as `make full` (`runs/release-1.0.md`) |
+| Whole-device place and route, every clock and hold | met on the committed seed and one other | met on the release by `make full`: seed 1 (committed) clk_tx 137.04, clk_mem 138.89, clk_sched 113.39, receive 135.26 to 159.57, clk_host 126.42, clk_ref 226.76 MHz against 125, 133.33, 85.01, 125, 60 and 25, and seed 4 clk_tx 126.58, clk_mem 148.81, clk_sched 110.01, receive 126.29 to 165.29, clk_host 129.94 MHz, no hold violation, exit 0 without `--timing-allow-fail`; `tools/timing_summary.py` passes. Seeds 2 and 3 reached the three-hour limit while routing; their single runs on the same netlist missed clocks (known issue 1) (`runs/release-1.0.md`). Head (ffecef5, with the rx power-up fix, so the placements are drawn anew): seed 4 meets every clock but the receive clock of port 0 (`clk_rx[3]` 122.17 MHz against 125; clk_tx 140.45, clk_mem 153.85, clk_sched 116.74, clk_host 128.42, other receive clocks 151.06 to 160.57 MHz, no hold violation), limited by port 0's rule-check block RAM output (4.26 ns clock to output, no output register) routed 3.92 ns to a register placed 41 columns and 42 rows away. Seeds 1, 2 and 3 were stopped while routing (42,150, 60,867 and 22,520 arcs left) to land this session; seed 1's placement estimate was clk_tx 107.7, clk_mem 104.6 MHz. Not run as `make full` (`runs/release-1.0.md`). 02f15bd (receive buffer fix, before the rewrite): seed 4 meets every clock with no hold violation (clk_tx 131.53, clk_mem 153.37, clk_sched 101.92, receive 132.07 to 155.30, clk_host 130.96 MHz), seed 1 misses clk_mem (120.21) and port 0's receive clock (123.85, known issue 42), so the committed seed does not close (`runs/2026-12-24-rewrite-size.md`). Head has not been placed (known issue 44) |
 | Crossing delays | every crossing within its bound, setup included | met on the release's seed 1: 219 of 219 groups (1,381 endpoints, 361 dual-clock RAMs), ring RAM writes 5.18 to 6.75 ns against 11.76, the PLL lock rows by structure (`runs/release-1.0.md`) |
 | Bitstream | built from the routed design | built by `make full` from the release's seed 1 (1,807,260 bytes, not committed) |
 | Launch planner (closure structure) | built, every clock met | built (fb3d1a5 to ceaf885): the arbiter and every port's launch state in one region, three-register links, lead of 7 cycles, time copies; every clock met on seeds 1 and 4 of the release |
-| Per-stream MAC and VLAN rewrite | later change | not started |
+| Per-stream MAC and VLAN rewrite | later change, under a tenth of the transmit unit, closed again on the same pins | built and tested, not closed: 91 of 91 scenarios but the full-length ones pass on 20006b0, fifteen of them the rewrite's, `rate_64_4port_tag` matches the model (5.68 M departures a second), the rewrite unit testbench passes (359 frames, eea3ed8); 533 LUT positions and 2 block RAMs against 1,000 and 3.2; no whole-device placement of it yet, and the pin, bank and I/O lines of the LPF were not changed (`constr/jacinth.lpf` untouched since release 1.0) |
 
 ## Known issues
 
@@ -124,15 +128,11 @@ tool.
    dropping state, a restart, and a pause request that can end or shorten a pause, and the slip
    loop learns it from each port's launch reports. A post is used only if it carries its port's
    epoch and the port has reported since the last step, so after each group event a port's posts
-   are ignored, and its held posts dropped, until its next leave. The 32-step wrap is not
-   excluded. The timing argument (about 2.6 us of report and post latency against at least 4.6 us
-   for 32 pause frames on four ports) bounds only the steps after a port's latest leave, and
-   `epoch_wrap_idle_port` shows a port that stayed idle while its group stepped 32 times take a
-   post made just before its next leave, 32 steps old, as current (listed miss; its bound was
-   still right, so no frame left late). The top-level bench checks the wrap in every scenario of
-   the RTL build (`doc/launch_protocol.rst`, "Wrap check"); all 77 others pass it. A fix needs a
-   post to say which report it was made after, not only that report's epoch. No model checks the
-   wrap, and the Murphi pipeline model tags posts with the current epoch rather than the last
+   are ignored, and its held posts dropped, until its next leave. The count advances only once
+   between two leaves of its port (9c8b937), so a post in flight is at most 26 advances old and
+   the 5-bit wrap cannot be reached; before that, `epoch_wrap_idle_port` showed an idle port take
+   a post 32 steps old as current. The top-level bench checks the wrap in every scenario of the RTL
+   build (`doc/launch_protocol.rst`, "Wrap check"). No model checks the wrap, and the Murphi pipeline model tags posts with the current epoch rather than the last
    report's. Our slip loop never posts a pause bound,
    so the zero-quanta cases are reached only through the `stale_post` hook, which marks the port's
    epoch as reported when it injects. The tx unit testbench no longer exercises the two-leave skip
@@ -196,8 +196,9 @@ tool.
     stays active, and keeps SCHED_STATUS bit 4 set, until the pop of its first entry above the stop
     limit, so a stream with a long gap holds the configuration lock that long (a stop-all ends it at
     once). Entries in flight on any port lock the speed of every port (PORT_STATUS bit 5).
-12. The image builder refuses captured frames over 1,518 bytes, although the transmit side sends
-    every length up to 2,047; longer frames need descriptors written by the host.
+12. The image builder takes captured frames up to 2,047 bytes. The receive side still counts a
+    returned frame above 1,518 bytes as oversized unless it carries one 0x8100 tag (1,522), so a
+    frame with an 0x88A8 tag or two tags above 1,518 is counted as oversized.
 13. One GO can wait behind a running go sweep and is judged when its own sweep starts; a further GO
     before that is refused with status 3. The netlist smoke bench takes a go's time from the GO
     write, so it would judge a waiting go too early. `arm_during_sweep` arms two streams while the
@@ -365,6 +366,24 @@ tool.
 41. The request slots, their links and the time base stages add about 1,830 flip-flops
     (56,417 synthesized on f3a000e against 54,591 on 9b85775) and 99 LUT4, which adds to the slice
     fill of known issue 1. No whole-device placement has been made with them.
+42. Port 0's receive clock on seed 1 of 02f15bd: the frame buffer's block RAM output (4.26 ns
+    clock to output, no output register) was routed 3.81 ns to the first of the two fabric
+    registers behind it, which the placer put far from the RAM, so 123.85 MHz against 125. Two
+    registers do not keep the first beside the RAM. The block RAM's own output register, which
+    yosys does not infer, needs an instantiated DP16KD with a simulation model, or the RAM placed
+    beside the port's logic by `flow/ebr_plan.py`. Seed 1 also misses clk_mem (120.21 MHz) on a
+    path inside channel 1's controller.
+43. The stamper reads each profile during its frame, beside the stored bytes it replaces, and not
+    ahead while the frame before is sent as the plan has it, because the next frame sent is known
+    only from its own launch decision. A host profile access therefore waits while a port reads,
+    at most 320 tx cycles (2.6 us). The two profile block RAMs are not named in
+    `flow/ebr_plan.py`, so the placer places them.
+44. No placement of head (with the rewrite and the region links) has been made, and release 1.1
+    is not made. Its pack gives 64,049 LUT cells (76 %) and 57,099 flip-flops (20006b0), above the
+    63,016 and 54,077 of the release, which adds to the slice fill of known issue 1.
+    `rate_quarter_second_69` passed in 2 h 25 min with the faster bench on 9b85775 but has not run
+    on head, nor have coverage, the netlist smoke run and the four-state run on head.
+
 
 ## Layout
 
