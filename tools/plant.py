@@ -2,7 +2,6 @@
 """Planted-bug runs: draw faults into a committed table, then check that CI catches each."""
 import argparse
 import csv
-import difflib
 import random
 import re
 import shutil
@@ -12,7 +11,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "planted.tsv"
-FIELDS = ["id", "file", "line", "anchor", "operator", "check", "status", "note"]
+FIELDS = ["id", "file", "line", "anchor", "occurrence", "context", "operator", "check", "status", "note"]
 
 # fault operators: name -> (pattern, replacement)
 OPERATORS = {
@@ -70,29 +69,59 @@ def read_table():
 
 def write_table(rows):
     with TABLE.open("w", newline="") as handle:
-        handle.write("# Planted faults, drawn by tools/plant.py draw. Rows are only ever added.\n")
+        handle.write("# Planted faults, drawn by tools/plant.py draw. Rows are only ever added.\n"
+                     "# Status drawn must be caught, missed is a listed miss that must stay missed (note gives\n"
+                     "# the reason), deleted and no-build rows are not run.\n")
         writer = csv.DictWriter(handle, FIELDS, delimiter="\t", lineterminator="\n")
         writer.writeheader()
         writer.writerows(rows)
 
 
+def enclosing(lines, index):
+    """The nearest earlier code line with less indentation, or for a top-level line the one before it."""
+    def code(i):
+        text = lines[i].strip()
+        return text and not text.startswith("//") and not text.startswith("#")
+
+    def indent(i):
+        return len(lines[i]) - len(lines[i].lstrip())
+
+    earlier = [i for i in range(index - 1, -1, -1) if code(i)]
+    for i in earlier:
+        if indent(i) < indent(index):
+            return lines[i].strip()
+    return lines[earlier[0]].strip() if earlier else ""
+
+
+def copies(lines, anchor):
+    return [i for i, line in enumerate(lines) if line.strip() == anchor]
+
+
 def locate(row, root):
-    """Find the row's line in the current file: exact anchor first, then the closest rewrite."""
+    """The row's line in the current file. Its recorded line, its occurrence among the anchor's
+    copies and its enclosing line must all name the same copy, or the row is reported and not run."""
     path = root / row["file"]
     if not path.exists():
         return None, f"file {row['file']} is gone"
     lines = path.read_text().splitlines(keepends=True)
+    found = copies(lines, row["anchor"])
+    if not found:
+        return None, f"anchor not found in {row['file']}"
     recorded = int(row["line"])
-    exact = [i for i, line in enumerate(lines) if line.strip() == row["anchor"]]
-    if exact:
-        return min(exact, key=lambda i: abs(i + 1 - recorded)), None
-    scored = [(difflib.SequenceMatcher(None, line.strip(), row["anchor"]).ratio(), i)
-              for i, line in enumerate(lines) if applicable(line, row["operator"])]
-    if scored:
-        ratio, index = max(scored)
-        if ratio >= 0.75:
-            return index, None
-    return None, f"anchor not found in {row['file']}"
+    occurrence = int(row["occurrence"])
+    by_occurrence = found[occurrence - 1] if 1 <= occurrence <= len(found) else None
+    by_context = [i for i in found if enclosing(lines, i) == row["context"]]
+    distance = sorted(abs(i + 1 - recorded) for i in found)
+    nearest = min(found, key=lambda i: abs(i + 1 - recorded))
+    if len(distance) > 1 and distance[0] == distance[1]:
+        nearest = None
+    if by_occurrence is not None and by_context == [by_occurrence] and nearest == by_occurrence:
+        return by_occurrence, None
+    where = ", ".join(str(i + 1) for i in found)
+    return None, (f"row disagrees with {row['file']}: anchor at lines {where}; "
+                  f"occurrence {occurrence} is line {by_occurrence + 1 if by_occurrence is not None else 'none'}, "
+                  f"context matches lines {[i + 1 for i in by_context]}, "
+                  f"nearest to line {recorded} is {nearest + 1 if nearest is not None else 'a tie'}")
 
 
 def draw(args):
@@ -108,8 +137,10 @@ def draw(args):
         if not candidates:
             sys.exit(f"plant: no line of {file} takes any operator")
         index, op = rng.choice(candidates)
-        rows.append({"id": f"P{next_id}", "file": file, "line": str(index + 1),
-                     "anchor": lines[index].strip(), "operator": op, "check": check,
+        anchor = lines[index].strip()
+        rows.append({"id": f"P{next_id}", "file": file, "line": str(index + 1), "anchor": anchor,
+                     "occurrence": str(copies(lines, anchor).index(index) + 1),
+                     "context": enclosing(lines, index), "operator": op, "check": check,
                      "status": "drawn", "note": ""})
         print(f"P{next_id}: {file}:{index + 1} {op} -> {check}")
         next_id += 1
@@ -124,6 +155,16 @@ CHECKS = {
 }
 
 
+def judge(results):
+    """Caught count, listed misses still missed, and rows that fail the run. A row listed as
+    missed must still be missed; one that is caught now needs its status changed."""
+    caught = sum(1 for _, verdict in results if verdict == "caught")
+    listed = [row["id"] for row, verdict in results if row["status"] == "missed" and verdict == "missed"]
+    failed = [row["id"] for row, verdict in results if verdict not in ("no-build", "deleted")
+              and verdict != ("missed" if row["status"] == "missed" else "caught")]
+    return caught, listed, failed
+
+
 def run(args):
     rows = read_table()
     if not rows:
@@ -132,7 +173,7 @@ def run(args):
     for row in rows:
         if args.only and row["id"] not in args.only:
             continue
-        if row["status"] in ("equivalent", "deleted"):
+        if row["status"] in ("no-build", "deleted"):
             results.append((row, row["status"]))
             continue
         copy = ROOT / "build" / "planted" / row["id"]
@@ -162,16 +203,31 @@ def run(args):
                 status = subprocess.run(command, cwd=copy, stdout=handle, stderr=subprocess.STDOUT,
                                         timeout=args.timeout).returncode
             except subprocess.TimeoutExpired:
-                status = "timed out"
-        verdict = "missed" if status == 0 else "caught"
+                status = None
+        verdict = "error: check timed out" if status is None else "missed" if status == 0 else "caught"
         results.append((row, verdict))
         print(f"{row['id']} {row['file']}:{index + 1} {row['operator']} [{row['check']}]: {verdict}",
               flush=True)
-    caught = sum(1 for _, v in results if v == "caught")
-    missed = [r["id"] for r, v in results if v != "caught" and v not in ("equivalent", "deleted")]
-    print(f"planted: {caught} passed, {len(missed)} failed")
-    if missed:
-        print("not caught or not run: " + " ".join(missed))
+    caught, listed, failed = judge(results)
+    print(f"planted: {caught} caught, {len(listed)} listed misses, {len(failed)} failed")
+    if failed:
+        print("not caught, not run, or caught but listed as missed: " + " ".join(failed))
+        sys.exit(1)
+
+
+def show(args):
+    failed = False
+    for row in read_table():
+        if row["status"] in ("no-build", "deleted"):
+            print(f"{row['id']} {row['status']}")
+            continue
+        index, problem = locate(row, ROOT)
+        if problem:
+            failed = True
+            print(f"{row['id']} error: {problem}")
+        else:
+            print(f"{row['id']} {row['file']}:{index + 1} {row['operator']} [{row['check']}]")
+    if failed:
         sys.exit(1)
 
 
@@ -184,8 +240,9 @@ def main():
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--only", nargs="*")
     run_parser.add_argument("--timeout", type=int, default=1200)
+    sub.add_parser("show", help="where each row lands in the current tree")
     args = parser.parse_args()
-    draw(args) if args.command == "draw" else run(args)
+    {"draw": draw, "run": run, "show": show}[args.command](args)
 
 
 if __name__ == "__main__":
