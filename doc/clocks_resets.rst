@@ -266,7 +266,8 @@ tx
 ~~
 
 All ports count as down. Nothing leaves, and a frame already leaving is cut
-short. The rings, launch posts, watermarks, launch reports and line requests are
+short. Whether the launch report of a frame cut short by the reset is counted in
+the slip statistics is free. The rings, launch posts, watermarks, launch reports and line requests are
 cleared. The link and pause crossings from the rx domains are cleared as well,
 and a pause in transit is lost. The scheduler cannot write the rings and its
 heaps stop. The memory unit drops queued line requests of the tx side, lets the

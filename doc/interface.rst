@@ -200,7 +200,8 @@ Registers
 Registers are 32 bits wide at 4-byte aligned byte addresses. Address bits 23:20
 select the domain and bits 19:0 the register inside it. An unknown or unaligned
 address, a write to a read-only register and a refused write end with status 3.
-Reads of a write-only register return 0.
+Reads of a write-only register return 0. Bits that a register's table does not
+list read 0, and writes to them are ignored.
 
 A 64-bit register is read LO first. The LO read copies the HI half of the same
 value into a latch, one per domain, and a read of any HI address returns that
@@ -245,7 +246,8 @@ Domain 0, global (host clock)
      - BUS_ERRORS
      - RO, write clears
      - 0
-     - accesses that ended with a status other than 0
+     - register accesses that ended with a status other than 0. Memory
+       commands are not counted.
    * - 0x000014
      - BUS_ERROR_ADDR
      - RO
@@ -332,9 +334,12 @@ word as written.
      - PORT_STATUS
      - RO
      - live
-     - 0 link up, 1 rx clock present, 2 paused, 3 dropping, 4 speed
-       mismatch (in-band link up at the speed PORT_CFG does not select),
-       5 speed locked
+     - 0 in-band link up, as the PHY last reported it, 1 rx clock present,
+       2 paused, 3 dropping, 4 speed mismatch (in-band link up at the speed
+       PORT_CFG does not select), 5 speed locked. With the PHY up at the
+       other speed, bits 0 and 4 read 1 and the port is down. The port is up
+       only while bits 0 and 1 are set, bit 4 is clear and transmit is
+       enabled.
    * - port + 0x08, 0x0C
      - FRAMES_SENT
      - RO 64
@@ -359,7 +364,8 @@ word as written.
      - PAUSES
      - RO 64
      - 0
-     - pauses applied
+     - good pause frames received, including those of quanta 0 and those
+       that replace a running pause
    * - port + 0x30, 0x34
      - LATE_DATA
      - RO 64
@@ -399,8 +405,10 @@ Stream n (0 to 1,023) has its table entry at 0x200000 + 0x20 n and its state
 at 0x208000 + 0x10 n. The slip registers (0x210100 to 0x211FFF) are served by
 the slip loop, per port p at 0x210100 + 0x40 p. A sched reset returns all
 registers here to their reset values. Clearing the stream table takes 1,024
-sched cycles after the reset ends, and an access in that time is answered when
-the clear is done.
+sched cycles after the reset ends. An access to a stream's entry or state in
+that time is answered when the clear is done, the other registers of the domain
+answer at once, and a GO write with bit 0 alone is refused with status 3 until
+the clear is done. The same holds during the sweep of a stop-all or a flush.
 
 .. list-table::
    :header-rows: 1

@@ -619,7 +619,9 @@ Offsets count from the first byte after the SFD.
      - the stream's 32-bit sequence number, big-endian, at the sequence offset
    * - launch time (flag bit 1)
      - the 64-bit launch time in ns, big-endian, at the time offset. It is the
-       time base of the cycle in which the first preamble byte leaves the MAC.
+       time base of the tx cycle in which TX_EN rises with the first preamble
+       nibble. At 1000 Mb/s the TXC rising edge that latches it is in the same
+       cycle, at 100 Mb/s one tx cycle (8 ns) later.
    * - IPv4 identification (``CSUM_IPID_UDP``)
      - sequence bits 15:0 at IP offset + 4, and the header checksum at IP offset
        + 10 adjusted for it
