@@ -300,8 +300,8 @@ RESET_STATUS bit 16 (MEM_LOST) is set and stays set until the host clears it.
 After the release the controllers run the power-up sequence again (100 us) and
 MEM_STATUS shows when each channel is ready. The domain 3 counters are cleared.
 The descriptor, line request and loader crossings are cleared, and each port
-takes a new base for its retired-line count. Loader commands in progress end
-with status 1.
+takes a new base for its retired-line count. A loader command in progress ends
+as the bridge protocol states (:doc:`interface`, "Bridge protocol").
 
 rx p
 ~~~~

@@ -720,7 +720,8 @@ status, which keeps the byte stream in step. A memory command is refused
 (status 3) when the address is not 4-aligned, N is 0 or the range passes
 128 MiB. A memory write that meets a mem reset discards the remaining words and
 replies with status 1. A memory read replies with status 1 when the mem domain
-is in reset at its start, and any word it cannot read is sent as zero.
+is in reset at its start or goes into reset before its first word, and any word
+it cannot read is sent as zero.
 RESET_STATUS bit 16 (MEM_LOST) tells the host that this happened.
 
 Examples, host bytes then reply bytes:
@@ -839,9 +840,9 @@ Requests that meet
      - All streams stop and become finished, as after a sched reset. Rings,
        launch registers, transmit buffers and pending descriptor fetches are
        emptied, and entries still queued are not sent or reported. A frame
-       already on the wire completes. MEM_LOST is set, loader commands end with
-       status 1, and SDRAM content must be reloaded before streams are armed
-       again.
+       already on the wire completes. MEM_LOST is set, a memory command in
+       progress ends as under Bridge protocol, and SDRAM content must be
+       reloaded before streams are armed again.
    * - GROUP_MAP or RATE written while entries are in flight
      - Refused with status 3 while SCHED_STATUS bit 4 is set, also after the
        last stream has finished. Accepted from the first sched cycle in which

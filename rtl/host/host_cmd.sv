@@ -82,9 +82,12 @@ module host_cmd (
   assign wword_valid = word_full;
   assign wword       = word;
 
-  assign tx_valid    = state == REPLY || (state == MEM_READ_DATA && rword_valid);
-  assign tx_data     = state == REPLY ? reply[7:0] : rword[8 * byte_index +: 8];
-  assign rword_ready = state == MEM_READ_DATA && tx_ready && byte_index == 2'd3;
+  // A read word is taken with its first byte and its other bytes are sent from
+  // word, so a mem reset that empties the loader in mid-word cannot tear it.
+  assign tx_valid    = state == REPLY || (state == MEM_READ_DATA && (rword_valid || byte_index != 2'd0));
+  assign tx_data     = state == REPLY ? reply[7:0] :
+                       byte_index == 2'd0 ? rword[7:0] : word[8 * byte_index +: 8];
+  assign rword_ready = state == MEM_READ_DATA && tx_ready && byte_index == 2'd0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -159,10 +162,12 @@ module host_cmd (
           end
         end
 
+        // A read's words follow its status whatever the status, because the
+        // loader sends zeros for every word it cannot read.
         MEM_WAIT: begin
           if (mem_status_valid) begin
             reply_left       <= 3'd2;
-            read_after_reply <= mem_status == 2'd0;
+            read_after_reply <= words_left != 16'd0;
             state            <= REPLY;
           end
         end
@@ -175,7 +180,7 @@ module host_cmd (
         end
 
         MEM_READ_DATA: begin
-          if (rword_valid && tx_ready) begin
+          if (tx_valid && tx_ready) begin
             byte_index <= byte_index + 1'b1;
             if (byte_index == 2'd3) begin
               words_left <= words_left - 1'b1;
@@ -201,6 +206,7 @@ module host_cmd (
       end
       MEM_WAIT:       if (mem_status_valid) reply <= {32'd0, 6'd0, mem_status, CMD_MEM_READ | 8'h80};
       REPLY:          if (tx_ready) reply <= reply >> 8;
+      MEM_READ_DATA:  if (rword_valid && rword_ready) word <= rword;
       default: ;
     endcase
   end

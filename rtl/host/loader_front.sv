@@ -70,9 +70,11 @@ module loader_front
 
     rword_valid        = state == READ_DATA && (padding || loader_rdata_valid);
     rword              = padding ? '0 : loader_rdata;
-    // Stale words and tokens of an abandoned command are drained while idle.
-    loader_rdata_ready = state == IDLE || (state == READ_DATA && !padding && rword_ready);
-    loader_done_ready  = state == IDLE || state == WRITE_DONE || state == READ_DONE;
+    // Stale words and tokens of an abandoned command are drained while idle
+    // and while a failed read is padded.
+    loader_rdata_ready = state == IDLE || (state == READ_DATA && (padding || rword_ready));
+    loader_done_ready  = state == IDLE || state == WRITE_DONE || state == READ_DONE ||
+                         (state == READ_DATA && padding);
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -99,12 +101,14 @@ module loader_front
             remaining  <= cmd_words;
             if (cmd_words == 0 || cmd_byte_addr[1:0] != 2'b00 || end_addr > 34'h0800_0000) begin
               final_status <= STATUS_REFUSED;
-              state        <= cmd_write && cmd_words != 0 ? DISCARD : IDLE;
+              state        <= cmd_words == 0 ? IDLE : cmd_write ? DISCARD : READ_DATA;
+              padding      <= 1'b1;
               status_valid <= !cmd_write || cmd_words == 0;
               status       <= STATUS_REFUSED;
             end else if (mem_in_reset) begin
               final_status <= STATUS_RESET;
-              state        <= cmd_write ? DISCARD : IDLE;
+              state        <= cmd_write ? DISCARD : READ_DATA;
+              padding      <= 1'b1;
               status_valid <= !cmd_write;
               status       <= STATUS_RESET;
             end else begin
@@ -127,7 +131,8 @@ module loader_front
             end else begin
               status_valid <= 1'b1;
               status       <= mem_in_reset ? STATUS_RESET : STATUS_TIMEOUT;
-              state        <= IDLE;
+              padding      <= 1'b1;
+              state        <= READ_DATA;
             end
           end
         end
@@ -175,15 +180,18 @@ module loader_front
           end else if (mem_in_reset || timer_expired) begin
             status_valid <= 1'b1;
             status       <= mem_in_reset ? STATUS_RESET : STATUS_TIMEOUT;
-            state        <= IDLE;
+            padding      <= 1'b1;
+            state        <= READ_DATA;
           end
         end
 
-        // The status has already gone out, so a read that fails part way is
-        // completed with zero words.
+        // A read that fails before its first word, or part way after its
+        // status has gone out, is completed with zero words. The time-out runs
+        // only while the memory owes a word, so a host that is slow to take
+        // the reply never has its words replaced by zeros.
         READ_DATA: begin
+          if (loader_rdata_valid) timer <= '0;
           if (rword_valid && rword_ready) begin
-            timer     <= '0;
             remaining <= remaining - 1'b1;
             if (remaining == 16'd1) state <= padding ? IDLE : READ_DONE;
           end else if (!padding && (mem_in_reset || timer_expired)) begin

@@ -299,8 +299,6 @@ module host_tb;
     receive(2, reply);
     if (reply[0] != 8'h84 || int'(reply[1]) != expect_status)
       fail($sformatf("memory read %08h: reply %02h %02h, expected 84 %02h", byte_addr, reply[0], reply[1], expect_status));
-    words = new[0];
-    if (reply[1] != 0) return;
     receive(4 * count, data);
     words = new[count];
     foreach (words[i]) words[i] = {data[4*i+3], data[4*i+2], data[4*i+1], data[4*i]};
