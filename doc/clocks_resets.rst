@@ -383,8 +383,10 @@ flush are counted from there and a jump of the Gray count is never used.
 Clock crossings
 ===============
 
-Each crossing must meet a bound on its routed delay, which the release runs
-check. The bound depends on the synchronizer:
+Every synchronizer takes its input straight from a register of the source
+domain, or from a pin or a PLL output, with no logic in front. Each crossing
+must meet a bound on its routed delay, which the release runs check. The bound
+depends on the synchronizer:
 
 - A Gray-coded pointer (``gray_pointer_sync``, used by ``async_fifo`` and
   ``tx_ring``) or count must have the delay of each bit, from its source
@@ -515,7 +517,8 @@ address and enable must arrive within one write-clock period.
    * - ref
      - sched, tx
      - stream flush and ring clear
-     - ``sync_bits``
+     - ``sync_bits``, from ``held[2]``, ``flush_tx`` and ``ring_clear`` of
+       ``reset_ctrl``
      - one destination period
    * - ref
      - every domain
@@ -577,6 +580,10 @@ The rx bounds are given for 125 MHz, which also covers 25 MHz. The handshake
 bits inside each ``xdom_link`` are single-bit levels and take the single-bit
 bound of their destination. The stream flush into sched is a mem reset and into
 tx a sched or mem reset, and the ring clear tells the slip loop that a tx or mem
-reset has emptied the rings. The MDIO master takes the read data just before a
+reset has emptied the rings. An OR of two holds could pulse low where one hold
+ends in the cycle in which the other begins, so ``flush_tx`` (sched or mem) and
+``ring_clear`` (tx or mem) are registers of their own. Each takes the OR of the
+holds' next values, so it changes in the same ref cycle as the holds and the
+reset order is as if the holds themselves crossed. The MDIO master takes the read data just before a
 rising MDC edge, nearly 400 ns after the PHY began to drive it, so the two
 synchronizer stages only add latency.

@@ -50,18 +50,22 @@ module host_top
 
   // status levels into the host clock
   logic [6:0] domain_in_reset;
-  logic [3:0] rx_clock_present, phy_int;
+  logic [3:0] rx_clock_present, phy_int_n_sync, phy_int;
   logic [2:0] pll_locked;
 
   sync_bits #(.WIDTH(7), .RESET_VALUE(7'h7F)) sync_in_reset (
     .clk(clk), .rst(rst), .d(domain_in_reset_ref), .q(domain_in_reset)
   );
 
-  sync_bits #(.WIDTH(11)) sync_status (
+  // The interrupt pins are inverted after the synchronizer, so that its first
+  // stage takes them with no logic in front.
+  sync_bits #(.WIDTH(11), .RESET_VALUE(11'h00F)) sync_status (
     .clk(clk), .rst(rst),
-    .d({rx_clock_present_ref, pll_locked_async, ~phy_int_n}),
-    .q({rx_clock_present, pll_locked, phy_int})
+    .d({rx_clock_present_ref, pll_locked_async, phy_int_n}),
+    .q({rx_clock_present, pll_locked, phy_int_n_sync})
   );
+
+  assign phy_int = ~phy_int_n_sync;
 
   // byte pipe and decoder
   logic       rx_valid, rx_ready, tx_valid, tx_ready;

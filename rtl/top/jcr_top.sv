@@ -73,7 +73,7 @@ module jcr_top
   logic       rst_rx [NUM_PORTS];
   logic [6:0] soft_reset, domain_in_reset;
   logic [3:0] rx_clock_present;
-  logic       flush_sched_ref, flush_tx_ref;
+  logic       flush_sched_ref, flush_tx_ref, ring_clear_ref;
 
   reset_ctrl resets (
     .clk_ref(clk_ref), .clk_tx(clk_tx), .clk_mem(clk_mem), .clk_sched(clk_sched),
@@ -82,7 +82,7 @@ module jcr_top
     .rst_time(rst_time), .rst_tx(rst_tx), .rst_mem(rst_mem),
     .rst_sched(rst_sched), .rst_host(rst_host), .rst_rx(rst_rx),
     .domain_in_reset(domain_in_reset), .rx_clock_present(rx_clock_present),
-    .flush_sched(flush_sched_ref), .flush_tx(flush_tx_ref)
+    .flush_sched(flush_sched_ref), .flush_tx(flush_tx_ref), .ring_clear(ring_clear_ref)
   );
 
   logic [NUM_PORTS-1:0] rx_reset_clears;
@@ -137,7 +137,7 @@ module jcr_top
 
   sync_bits #(.WIDTH(3)) sched_levels (
     .clk(clk_sched), .rst(rst_sched_levels),
-    .d({flush_sched_ref, time_valid_tx, domain_in_reset[DOMAIN_TX] || domain_in_reset[DOMAIN_MEM]}),
+    .d({flush_sched_ref, time_valid_tx, ring_clear_ref}),
     .q({flush_sched, time_valid_sched, rings_cleared})
   );
 

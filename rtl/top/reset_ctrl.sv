@@ -26,7 +26,8 @@ module reset_ctrl
   output logic [6:0] domain_in_reset,
   output logic [3:0] rx_clock_present,
   output logic       flush_sched,
-  output logic       flush_tx
+  output logic       flush_tx,
+  output logic       ring_clear
 );
 
   localparam int REF_PERIOD_NS = 40;
@@ -104,7 +105,7 @@ module reset_ctrl
   );
 
   // Domain order: tx, sched, mem, rx0..rx3, host, time base.
-  logic [8:0] request, held;
+  logic [8:0] request, held_next, held;
 
   assign request[0] = !locked[0] || soft_request[0];
   assign request[1] = !locked[2] || soft_request[1];
@@ -118,6 +119,8 @@ module reset_ctrl
   for (genvar d = 0; d < 9; d++) begin : g_hold
     logic [5:0] count;
 
+    assign held_next[d] = request[d] || count != 0;
+
     always_ff @(posedge clk_ref or posedge rst_ref) begin
       if (rst_ref) begin
         count   <= 6'(HOLD_CYCLES);
@@ -125,14 +128,27 @@ module reset_ctrl
       end else begin
         if (request[d]) count <= 6'(HOLD_CYCLES);
         else if (count != 0) count <= count - 1'b1;
-        held[d] <= request[d] || count != 0;
+        held[d] <= held_next[d];
       end
     end
   end
 
   assign domain_in_reset = held[6:0];
   assign flush_sched     = held[2];
-  assign flush_tx        = held[1] || held[2];
+
+  // combined holds
+  // An OR of two holds can pulse low when one hold ends as the other begins, and
+  // a synchronizer could take the pulse, so each OR is a register of its own. It
+  // is fed from the next hold values and changes in the same cycle as the holds.
+  always_ff @(posedge clk_ref or posedge rst_ref) begin
+    if (rst_ref) begin
+      flush_tx   <= 1'b1;
+      ring_clear <= 1'b1;
+    end else begin
+      flush_tx   <= held_next[1] || held_next[2];
+      ring_clear <= held_next[0] || held_next[2];
+    end
+  end
 
   // release in each domain
   reset_sync tx_reset    (.clk(clk_tx),    .rst_in(held[0]), .rst_out(rst_tx));

@@ -28,7 +28,7 @@ module reset_tb;
   logic       rst_rx [NUM_PORTS];
   logic [6:0] domain_in_reset;
   logic [3:0] rx_clock_present;
-  logic       flush_sched, flush_tx;
+  logic       flush_sched, flush_tx, ring_clear;
 
   reset_ctrl dut (.*);
 
