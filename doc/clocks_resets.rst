@@ -427,8 +427,9 @@ address and enable must arrive within one write-clock period.
    * - tx
      - sched, rx p
      - time base count
-     - ``gray_count_sync``, 61 bits, two tx registers in front of the last
-     - 8 ns per bit, from the last tx register
+     - ``gray_count_sync``, 61 bits, two tx registers in front of the last,
+       which launches the crossing
+     - 8 ns per bit
    * - tx
      - sched, rx p
      - time valid
