@@ -129,6 +129,7 @@ module host_tb;
   logic [31:0] loader_rdata;
   logic        loader_done_valid, loader_done_ready;
 
+  // The reset controller holds a domain in reset while its SOFT_RESET bit is set
   logic [6:0]  soft_reset;
 
   host_top dut (
@@ -138,7 +139,7 @@ module host_tb;
     .domain_clk(domain_clk), .domain_rst(domain_rst),
     .domain_reg_valid(domain_reg_valid), .domain_reg_req(domain_reg_req),
     .domain_reg_resp_valid(domain_reg_resp_valid), .domain_reg_resp(domain_reg_resp),
-    .domain_in_reset_ref(hold_reset), .rx_clock_present_ref(4'b0101), .pll_locked_async(3'b111),
+    .domain_in_reset_ref(hold_reset | soft_reset), .rx_clock_present_ref(4'b0101), .pll_locked_async(3'b111),
     .soft_reset(soft_reset),
     .phy_reset_n(phy_reset_n), .phy_int_n(phy_int_n), .mdc(mdc), .mdio(mdio),
     .loader_cmd_valid(loader_cmd_valid), .loader_cmd_ready(loader_cmd_ready),
@@ -197,6 +198,7 @@ module host_tb;
   int          loader_left;
   logic        loader_writing, loader_busy;
   int          loader_stall_percent = 30;
+  logic        loader_frozen = 1'b0;
 
   initial begin
     loader_cmd_ready   = 1'b0;
@@ -231,7 +233,7 @@ module host_tb;
     loader_cmd_ready   = !loader_busy && $urandom_range(99) >= loader_stall_percent;
     loader_wdata_ready = loader_busy && loader_writing && loader_left > 0 &&
                          $urandom_range(99) >= loader_stall_percent;
-    loader_rdata_valid = loader_busy && !loader_writing && loader_left > 0 &&
+    loader_rdata_valid = loader_busy && !loader_writing && loader_left > 0 && !loader_frozen &&
                          $urandom_range(99) >= loader_stall_percent;
     loader_rdata       = memory.exists(loader_addr) ? memory[loader_addr] : 32'hDEAD_0000 | 32'(loader_addr[15:0]);
     loader_done_valid  = loader_busy && loader_left == 0;
@@ -291,19 +293,56 @@ module host_tb;
       fail($sformatf("memory write %08h: reply %02h %02h, expected 83 %02h", byte_addr, reply[0], reply[1], expect_status));
   endtask
 
+  // Every memory read reply carries 4N data bytes whatever its status, and a
+  // read that does not end with status 0 here has read no word, so all are zero.
   task automatic mem_read(input logic [31:0] byte_addr, input int count, output logic [31:0] words [],
                           input int expect_status);
     byte unsigned reply [];
-    byte unsigned data [];
+    int           waited = 0;
     send('{8'h04, byte_addr[7:0], byte_addr[15:8], byte_addr[23:16], byte_addr[31:24], 8'(count), 8'(count >> 8)});
     receive(2, reply);
     if (reply[0] != 8'h84 || int'(reply[1]) != expect_status)
       fail($sformatf("memory read %08h: reply %02h %02h, expected 84 %02h", byte_addr, reply[0], reply[1], expect_status));
-    words = new[0];
-    if (reply[1] != 0) return;
-    receive(4 * count, data);
+
+    while (from_fpga.size() < 4 * count && waited < 8000 + 64 * count) begin
+      @(posedge usb_clk);
+      waited++;
+    end
     words = new[count];
-    foreach (words[i]) words[i] = {data[4*i+3], data[4*i+2], data[4*i+1], data[4*i]};
+    if (from_fpga.size() < 4 * count) begin
+      fail($sformatf("memory read %08h (N = %0d), status %0d: %0d data bytes, expected %0d",
+                     byte_addr, count, reply[1], from_fpga.size(), 4 * count));
+      from_fpga.delete();
+      return;
+    end
+    foreach (words[i])
+      for (int b = 0; b < 4; b++) words[i][8*b +: 8] = from_fpga.pop_front();
+    if (expect_status != 0)
+      foreach (words[i]) if (words[i] != 0) begin
+        fail($sformatf("memory read %08h, status %0d: word %0d is %08h, expected 0", byte_addr, expect_status, i,
+                       words[i]));
+        break;
+      end
+  endtask
+
+  // A reply must be followed by nothing but the next command's reply
+  task automatic check_in_step(input string after);
+    byte unsigned reply [];
+    repeat (200) @(posedge usb_clk);
+    if (from_fpga.size() != 0) begin
+      fail($sformatf("%0d stray bytes after %s", from_fpga.size(), after));
+      from_fpga.delete();
+    end
+    send('{8'h02, 8'h00, 8'h00, 8'h00});
+    receive(6, reply);
+    if (reply[0] != 8'h82 || reply[1] != 8'h00 || {reply[5], reply[4], reply[3], reply[2]} != 32'h4A43_5231)
+      fail($sformatf("ID read after %s: reply %02h %02h %02h %02h %02h %02h", after, reply[0], reply[1], reply[2],
+                     reply[3], reply[4], reply[5]));
+    repeat (200) @(posedge usb_clk);
+    if (from_fpga.size() != 0) begin
+      fail($sformatf("%0d stray bytes after the ID read that followed %s", from_fpga.size(), after));
+      from_fpga.delete();
+    end
   endtask
 
   // PHY model on bus 0, answering reads with 16'hA5C3 after the turnaround
@@ -450,18 +489,59 @@ module host_tb;
     end
     few = new[4];
     foreach (few[i]) few[i] = words[i];
+
+    $display("refused memory commands");
     mem_write(32'h0000_4002, few, 3);
+    check_in_step("write of 4 words at 00004002");
+    mem_write(32'h07FF_FFF8, few, 3);
+    check_in_step("write of 4 words at 07fffff8");
+    mem_read(32'h0000_1002, 2, back, 3);
+    check_in_step("read of 2 words at 00001002");
+    mem_read(32'h0800_0000, 1, back, 3);
+    check_in_step("read of 1 word at 08000000");
     mem_read(32'h07FF_FFFC, 2, back, 3);
+    check_in_step("read of 2 words at 07fffffc");
+    mem_read(32'h07FF_FF00, 65, back, 3);
+    check_in_step("read of 65 words at 07ffff00");
+    mem_read(32'h0000_1000, 0, back, 3);
+    check_in_step("read of 0 words at 00001000");
     mem_read(32'h07FF_FFFC, 1, back, 0);
+    check_in_step("read of 1 word at 07fffffc");
+    mem_read(32'h0000_4000, 4, back, 0);
+    foreach (back[i]) if (back[i] != words[i]) fail($sformatf("word %0d read %08h after the refusals", i, back[i]));
     reg_check(24'h000018, 32'h1234_5678);
     if (refused_bytes == 0) fail("no byte was refused by TXE_N");
+
+    $display("memory read time-out");
+    loader_frozen = 1'b1;
+    mem_read(32'h0000_4000, 3, back, 2);
+    check_in_step("timed-out read of 3 words at 00004000");
+    loader_frozen = 1'b0;
+    repeat (200) @(posedge usb_clk);
+    mem_read(32'h0000_4010, 4, back, 0);
+    foreach (back[i]) if (back[i] != words[i + 4]) fail($sformatf("word %0d read %08h after the time-out", i, back[i]));
+    check_in_step("read after the time-out");
 
     $display("memory domain in reset");
     hold_reset = 7'b0000100;
     repeat (10) @(posedge usb_clk);
     mem_write(32'h0000_0100, few, 1);
+    check_in_step("write of 4 words in a mem reset");
     mem_read(32'h0000_0100, 4, back, 1);
+    check_in_step("read of 4 words in a mem reset");
     hold_reset = '0;
+
+    $display("memory read with SOFT_RESET holding the mem domain");
+    reg_write(24'h000008, 32'h0000_0004, 0);
+    repeat (10) @(posedge usb_clk);
+    reg_read(24'h00000C, data, 0);
+    if (data[6:0] != 7'b0000100) fail($sformatf("RESET_STATUS %08h with SOFT_RESET at 4", data));
+    mem_read(32'h0000_1000, 3, back, 1);
+    check_in_step("read of 3 words at 00001000 in a mem reset");
+    reg_write(24'h000008, 32'h0, 0);
+    repeat (10) @(posedge usb_clk);
+    mem_read(32'h0000_4000, 4, back, 0);
+    foreach (back[i]) if (back[i] != words[i]) fail($sformatf("word %0d read %08h after the mem reset", i, back[i]));
     txe_busy_percent = 0;
     rxf_gap_percent  = 0;
 
