@@ -30,6 +30,7 @@ synth:
 	bash flow/synth.sh $(BUILD)/synth
 	python3 tools/reset_fanout.py $(BUILD)/synth/$(TOP).json
 	python3 tools/copy_merge.py $(BUILD)/synth/$(TOP).json
+	python3 tools/sync_inputs.py $(BUILD)/synth/$(TOP).json
 
 # The global check stops nextpnr after packing, before placement
 pack: synth
