@@ -199,6 +199,7 @@ module usb_bridge (
   //   L addr name                    register read, logged for the checks after the run
   //   WL addr data name              register write, its status logged for the checks after the run
   //   MR addr count word...          memory read, checked word for word
+  //   MF addr count status           memory read that ends with that status, 4N zero bytes
   //   MW addr count word...          memory write
   //   AT ns                          wait until the time base reaches ns
   //   DELAY ns                       wait in simulated time
@@ -373,6 +374,23 @@ module usb_bridge (
               if (w < seen.size() && seen[w] != words[w])
                 fail($sformatf("memory read %08x word %0d: %08x, expected %08x", addr, w, seen[w], words[w]));
           end
+        end
+
+        "MF": begin
+          if (fields.size() < 4) fail($sformatf("%s:%0d: bad line", path, line_number));
+          addr          = fields[1].atohex();
+          value         = fields[2].atoi();
+          expect_status = fields[3].atoi();
+          memory_read(addr, value, seen, status);
+          if (status >= 0 && status != expect_status)
+            fail($sformatf("memory read %08x of %0d words: status %0d, expected %0d", addr, value, status,
+                           expect_status));
+          foreach (seen[w])
+            if (seen[w] != 0) begin
+              fail($sformatf("memory read %08x with status %0d: word %0d is %08x, expected 0", addr, status, w,
+                             seen[w]));
+              break;
+            end
         end
 
         "AT": begin
