@@ -163,6 +163,7 @@ Host lines are bridge commands:
 | `L addr name` | read logged to `reads.txt` |
 | `WL addr data name` | write whose status is logged to `reads.txt` |
 | `MR` / `MW addr count word...` | memory read compared word for word, memory write |
+| `MF addr count status` | memory read that must end with that status and carry 4N zero bytes |
 | `AT ns`, `DELAY ns`, `CLOCKSTOP ns`, `STALL percent` | timing and stalls |
 
 ## Crossing hooks
