@@ -97,7 +97,7 @@ class Cone:
 
     def __init__(self, netlist, domain):
         self.netlist, self.domain = netlist, domain
-        self.launches, self.local, self.merges, self.gated = set(), set(), [], False
+        self.local, self.merges, self.gated = set(), [], False
         self.memo = {}
 
     def foreign(self, bit):
@@ -169,8 +169,12 @@ def judge(netlist, name, pin):
     if not launches:
         return None, "fed from its own clock" if cone.local else "tied to a constant"
     (what, source, source_domain), = launches
+    if what == "undriven":
+        return "undriven", None
     if what not in ("register", "pin", "pll"):
         return f"driven by a {what} output ({source}, {source_domain}), not a register", None
+    if source_domain.startswith("unknown"):
+        return f"driven by {source}, a register of no known domain", None
     return None, "gated by registers of its own clock" if cone.gated else None
 
 
