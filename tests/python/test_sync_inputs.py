@@ -178,6 +178,23 @@ def test_ram_output_fails(tmp_path):
     assert "FAIL from_table.stage (sync_bits), input from_table.d: driven by a DP16KD output" in result.stdout
 
 
+def test_undriven_input_fails(tmp_path):
+    netlist = good_netlist()
+    netlist.sync_bits("floating", "tx", netlist.net())
+    result = run(netlist.write(tmp_path / "undriven.json"))
+    assert result.returncode == 1
+    assert "FAIL floating.stage (sync_bits), input floating.d: undriven" in result.stdout
+
+
+def test_source_of_unknown_clock_fails(tmp_path):
+    netlist = good_netlist()
+    netlist.clocks["divided"] = netlist.net("divider.q")
+    netlist.sync_bits("from_divided", "tx", netlist.flip_flop("divider.level", "divided"))
+    result = run(netlist.write(tmp_path / "unknown.json"))
+    assert result.returncode == 1
+    assert "input from_divided.d: driven by divider.level, a register of no known domain" in result.stdout
+
+
 def test_gray_count_without_source_line_is_checked(tmp_path):
     # a stage mapped from an unpacked array keeps only the cell library's source line
     netlist = good_netlist()
