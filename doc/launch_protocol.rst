@@ -47,8 +47,10 @@ The model checks these properties.
    * - Property
      - Check
    * - Group order
-     - When a frame leaves, every frame of an up peer with a smaller or equal
-       key has left in this cycle or before, or was dropped or flushed.
+     - When a frame leaves, every frame with a smaller or equal key of a peer
+       that is not down has left in this cycle or before, or was dropped or
+       flushed, or is one that its dropping port will drop before its next
+       first of set.
    * - Ring ownership
      - The writer never writes a slot that holds an unlaunched entry, and the
        reader never reads or consumes a slot that holds no committed entry.
@@ -118,9 +120,9 @@ liveness properties instead.
      - Time
      - Result
    * - launch_messages
-     - 2,250,217
-     - 11,577,585
-     - 68 s
+     - 1,982,481
+     - 10,218,308
+     - 48 s
      - no error
    * - slip_pipeline
      - 3,471,296
@@ -213,6 +215,12 @@ specification.
     while the ring restarts at 0.
 12. The slip statistics count sent frames only. Dropped entries are reported
     but take no part in SLIP_MAX, SLIP_SUM, SLIP_COUNT or the histogram.
+13. A dropping port takes part in rule 4 with the frames it sends. Its head
+    that will be dropped is passed over, and its block key is taken as for a
+    candidate, from the second frame or the watermark. Exempting the whole
+    port while it is dropping lets a peer leave before a first-of-set frame
+    with a smaller key that the port sends (planted constant
+    ``PLANT_DROPPING_EXEMPT``).
 
 
 Counterexamples and testbench scenarios

@@ -467,9 +467,9 @@ after the latest of:
 
 Rule 4 is the group rule. Frame f launches at the first grid point T at or after
 E_f at which all frames g on other ports of its group, with key(g) at or below
-key(f), have launched at or before T. Ports that are down or dropping take no
-part (see `Link down and rejoin`_). Frames of a group with equal keys
-therefore leave in the same cycle, and a frame may leave in the same cycle as
+key(f), have launched at or before T. Entries that are dropped take no part,
+and a port that is down holds no peer (see `Link down and rejoin`_). Frames of
+a group with equal keys therefore leave in the same cycle, and a frame may leave in the same cycle as
 peers with a smaller s.
 
 The tx side makes this decision one cycle at a time. For cycle T and group G:
@@ -480,7 +480,8 @@ The tx side makes this decision one cycle at a time. For cycle T and group G:
   and q's second frame is visible, it is that frame's key. When cand_q holds
   and only the head is visible, it is the larger of (watermark_q, 0) and
   (s, k + 1) of the head. When cand_q does not hold, it is the key of q's head,
-  or (watermark_q, 0) when q shows no frame. A port that is down or dropping
+  or (watermark_q, 0) when q shows no frame. When q's head will be dropped it
+  is passed over, and block_q is taken as for a candidate. A port that is down
   counts as infinity.
 - The watermark term keeps a peer from passing a frame of q that has not
   crossed yet. It is never taken below the head's own key, because a stale
@@ -549,9 +550,17 @@ A stream leaves that state at its next entry flagged first of set, which plays
 on its original schedule, or at its final departure, which is dropped unless it
 is also first of set. Streams that join the set after the link has returned are
 not dropping. The port counts as dropping (PORT_STATUS bit 3) until the last of
-its streams has left that state. A port that is down or dropping does not hold a
-peer, and frames of streams that have already rejoined are sent but hold no peer
-until the whole port has rejoined.
+its streams has left that state.
+
+A port that is down holds no peer. Once it is up, every frame it sends holds
+its peers by rule 4, whether the port is dropping or not, and only its dropped
+entries take no part. The planner passes over a head that will be dropped, so
+the entry behind it bounds the peers in its place, or the watermark when no
+entry is visible. That entry bounds at its own key even when it will be
+dropped as well, until it is the head itself. The planner sees a new head 6 tx
+cycles after the port's previous launch and 5 after its previous drop, and
+until then a head that will be dropped bounds its peers at its own key.
+
 A link change counts for launch cycles from 11 tx cycles after the port's
 in-band link state changes. A frame decided before then is sent, and its peers
 wait for the port until then.
@@ -561,14 +570,17 @@ For example a 1 ms cyclic set on port 2 whose link is down from 10.2 ms to
 that began at 15 ms, and plays again from 16 ms. If the same set has a pass that
 ends at 10.4 ms and the link is down only from 10.5 ms to 10.7 ms, between two
 passes, the stream is still dropping when the link returns. It rejoins at
-11 ms, and until then port 2 holds no peer. A span played once has only one
-first of set and stays silent after a link drop until its final departure.
+11 ms, and its entries until then are dropped and hold no peer, while the
+frames of port 2's other streams hold their peers as usual. A span played once
+has only one first of set and stays silent after a link drop until its final
+departure.
 
 A stream that is stopped, by CTRL or a stop-all, has no final departure unless
 its last loop ends at or below its stop limit, so it normally stays in the set
 until a sched or mem reset clears it. If the port's link
-then drops and returns, that stream keeps the port dropping until such a reset,
-and the port holds no peer meanwhile. Its other streams rejoin as usual.
+then drops and returns, that stream keeps the port dropping (PORT_STATUS bit 3)
+until such a reset. Its other streams rejoin as usual, and their frames hold
+their peers.
 
 Slip-correction loop and launch planner
 ---------------------------------------

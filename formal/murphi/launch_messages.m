@@ -18,8 +18,9 @@ const
   POINTER_CLEAR_AT_RELEASE: true;
   ACK_AFTER_POINTERS: true;
 
-  -- planted bug, off in the real model
+  -- planted bugs, off in the real model
   PLANT_MARK_EARLY: false;
+  PLANT_DROPPING_EXEMPT: false;
 
 type
   port_t: 0..NUM_PORTS-1;
@@ -167,6 +168,18 @@ function next_mark(p: port_t): time_t;
 begin
   if stopped | next_frame[p] = frames(p) then return INF; end;
   return sched_time(p, next_frame[p]);
+end;
+
+-- A dropping port drops every entry up to its next first of set, so such a
+-- frame of a peer takes no part in the group order.
+function drops_before_rejoin(q: port_t; g: frame_t): boolean;
+begin
+  for h: frame_t do
+    if h <= g & first_of_set(h) & (status[q][h] = UNWRITTEN | status[q][h] = IN_RING) then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 -- handshake
@@ -410,6 +423,7 @@ rule "tx cycle"
 var
   head, second, block: array [port_t] of key_t;
   has_head, has_second, due, cand, go, drop: array [port_t] of boolean;
+  passing: boolean;
   holding: array [port_t] of link_t;
   mark_key: key_t;
   needed: 0..NUM_PORTS;
@@ -435,16 +449,19 @@ begin
     holding[p] := link[p];
   end;
 
-  -- block keys
+  -- Block keys. A down port holds nothing. The head of a dropping port is
+  -- never first of set here, so it will be dropped and is passed over like a
+  -- head that leaves.
   for q: port_t do
     mark_key.s := mark_applied[q];
     mark_key.k := 0;
-    if link[q] != UP then
+    passing := cand[q] | (link[q] = DROPPING & has_head[q]);
+    if link[q] = DOWN | (PLANT_DROPPING_EXEMPT & link[q] = DROPPING) then
       block[q] := key_inf();
     elsif MARK_BEYOND_VISIBLE then
-      if cand[q] & has_second[q] then
+      if passing & has_second[q] then
         block[q] := second[q];
-      elsif cand[q] then
+      elsif passing then
         block[q] := head[q];
         block[q].k := block[q].k + 1;
         block[q] := key_max(block[q], mark_key);
@@ -454,7 +471,7 @@ begin
         block[q] := mark_key;
       end;
     else
-      if cand[q] then
+      if passing then
         block[q] := key_min(second[q], mark_key);
       else
         block[q] := key_min(head[q], mark_key);
@@ -498,10 +515,11 @@ begin
   for p: port_t do
     if go[p] then
       for q: port_t do
-        if q != p & holding[q] = UP then
+        if q != p & holding[q] != DOWN then
           for g: frame_t do
             if g < frames(q) & !key_lt(head[p], key_of(q, g))
-               & (status[q][g] = UNWRITTEN | status[q][g] = IN_RING) then
+               & (status[q][g] = UNWRITTEN | status[q][g] = IN_RING)
+               & !(holding[q] = DROPPING & drops_before_rejoin(q, g)) then
               error "frame leaves before a group peer with a smaller or equal key";
             end;
           end;

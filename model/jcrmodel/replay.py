@@ -20,11 +20,16 @@ Decisions
 - The dropping state after link-up covers the streams of the port that have
   had an entry but not their final one, the last-of-set entry of the last loop
   that the scheduler flags FINAL. A stream leaves it when its first-of-set entry
-  launches or its final entry leaves, and the port holds peers again once no
-  stream is left in it. A stream cut by the stop time or a stop event has no
-  final entry, as a stopped or endless stream has none in the design, so it
-  stays under way. A port with transmit enable off is down for the whole run
-  and link events on it are ignored.
+  launches or its final entry leaves. A stream cut by the stop time or a stop
+  event has no final entry, as a stopped or endless stream has none in the
+  design, so it stays under way. A port with transmit enable off is down for
+  the whole run and link events on it are ignored.
+- A port that is down holds no peer. Every other port holds its peers with its
+  sent frames, dropping or not. A head that will be dropped is passed over and
+  the entry behind it bounds in its place, but only from PASS_CYCLES after the
+  port's previous leave (one cycle less after a drop), because the arbiter's
+  sampled keys show the new head no earlier. Until then the head bounds at its
+  own key.
 - A frame launched before a link-down is counted as sent in full. Pauses run
   on while a port is down, and a pause of 0 quanta ends the running one.
 - A frame is short-gapped when the end of the previous frame plus the minimum
@@ -57,8 +62,8 @@ Decisions
 - The command line refuses a scenario whose registers.txt sets up other streams,
   port settings, groups or rates than streams.json. Without registers.txt the
   table in streams.json is used alone.
-- Every departure carries holds_peers, false when its port was down or dropping
-  at any time from s to launch, because such a frame could not hold its group.
+- Every departure carries holds_peers, false when its port was down at any
+  time from s to launch, because such a frame could not hold its group.
 """
 
 import heapq
@@ -75,6 +80,7 @@ GAP_BYTES = 12
 SLIP_BINS = 16
 FIXED_MASK = (1 << 80) - 1
 NO_KEY = (1 << 80, 0)
+PASS_CYCLES = 6
 
 
 def read_descriptor_set(memory, first_desc):
@@ -216,6 +222,7 @@ class PortState:
         self.pause_end = 0
         self.marked = set()
         self.seen = set()
+        self.pass_from = 0
         self.holding_since = 0
         self.was_holding = self.holding
 
@@ -232,7 +239,10 @@ class PortState:
 
     @property
     def holding(self):
-        return not self.down and not self.marked
+        return not self.down
+
+    def drops(self, entry):
+        return self.down or (entry.stream in self.marked and not entry.first)
 
     def ceil_grid(self, time):
         return -(-time // self.grid) * self.grid
@@ -334,6 +344,8 @@ class Replay:
                 head = port.queue.head()
                 if head is not None and port.number not in blocked:
                     times.append(port.ready_time(head, floor))
+                if head is not None and blocked and port.pass_from >= floor and port.drops(head):
+                    times.append(port.pass_from)
             if not times:
                 break
             now = min(times)
@@ -352,7 +364,7 @@ class Replay:
                 head = port.queue.head()
                 if head is None or port.ready_time(head, now) != now:
                     continue
-                if port.down or (head.stream in port.marked and not head.first):
+                if port.drops(head):
                     drops.append(port)
                 else:
                     candidates.append(port)
@@ -367,7 +379,7 @@ class Replay:
                     peer_head = peer.queue.head()
                     if peer_head is None:
                         continue
-                    if peer in candidates:
+                    if peer in candidates or (peer.drops(peer_head) and now >= peer.pass_from):
                         second = peer.queue.second()
                         block = second.key if second is not None else NO_KEY
                     else:
@@ -391,6 +403,7 @@ class Replay:
     def _drop(self, port, now):
         entry = port.queue.pop()
         port.next_slot = now + port.grid
+        port.pass_from = now + (PASS_CYCLES - 1) * TICK_NS
         port.dropped += 1
         self.emit(self._record(entry, now, True, False, b"", False))
         port.retire(entry)
@@ -399,6 +412,7 @@ class Replay:
     def _launch(self, port, now):
         entry = port.queue.pop()
         descriptor = entry.descriptor
+        port.pass_from = now + PASS_CYCLES * TICK_NS
         holds = port.holding and port.holding_since <= entry.s
         short_gap = port.gap_ready > max(entry.s, port.pause_end)
 

@@ -26,6 +26,7 @@ module tx_arbiter
   input  logic [NUM_PORTS-1:0] leave_recent,
   input  logic [NUM_PORTS-1:0] rejoin_dropping,
   input  logic [NUM_PORTS-1:0] marked_any,
+  input  logic [NUM_PORTS-1:0] head_passed,
   input  logic [NUM_PORTS-1:0] down,
   input  logic [NUM_PORTS-1:0] down_next,
   input  logic [NUM_PORTS-1:0] report_room,
@@ -224,7 +225,7 @@ module tx_arbiter
         peer_down = 1'b0;
         for (int q = 0; q < NUM_PORTS; q++)
           if (same_group[q][p]) begin
-            room      = room && (report_room[q] || down[q] || dropping[q]);
+            room      = room && (report_room[q] || down[q]);
             quiet     = quiet && !down[q] && !dropping[q];
             drop_seen = drop_seen || dropped[q];
             peer_down = peer_down || down_next[q];
@@ -243,16 +244,22 @@ module tx_arbiter
   end
 
   // Decision. Each pair's answer is worked out for a peer that leaves and for
-  // one that stays, and the peer's candidate and dropping state pick in the
-  // last LUTs, as those two arrive late. A peer can leave only unmoved.
+  // one that stays, and the peer's candidate picks in the last LUTs, as it
+  // arrives late. A peer can leave only unmoved. A head that will be dropped
+  // is passed over, so the peer then bounds by its next key as if the head
+  // were leaving. A head that the sampled keys do not show yet stays in
+  // place, which holds the group a few cycles longer after each leave.
   logic [NUM_PORTS-1:0] when_leaving [NUM_PORTS], when_staying [NUM_PORTS], clear [NUM_PORTS];
+  logic [NUM_PORTS-1:0] passing;
+
+  assign passing = candidate | head_passed;
 
   always_comb begin
     for (int q = 0; q < NUM_PORTS; q++) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         when_staying[q][p] = (moved0[q] && stay0[q][p]) || (moved1[q] && stay1[q][p]);
         when_leaving[q][p] = moved0[q] ? leave0[q][p] : moved1[q] && stay1[q][p];
-        clear[q][p] = apart[q][p] || dropping[q] || (candidate[q] ? when_leaving[q][p] : when_staying[q][p]);
+        clear[q][p] = apart[q][p] || (passing[q] ? when_leaving[q][p] : when_staying[q][p]);
       end
     end
 

@@ -46,6 +46,7 @@ module tx_plan_port
   output logic                  leave_recent,
   output logic                  rejoin_dropping,
   output logic                  marked_any,
+  output logic                  head_passed,
   output logic                  down,
   output logic                  down_next,
   output logic                  report_room,
@@ -877,12 +878,13 @@ module tx_plan_port
   // The arbiter reads these in its single-cycle loop, so they come from
   // copies of our registers, kept apart in blocks of their own so that they
   // can sit beside the arbiter.
-  logic arbiter_due, arbiter_if_seen, arbiter_if_unseen;
+  logic arbiter_due, arbiter_if_seen, arbiter_if_unseen, arbiter_pass_if_seen;
 
   (* keep *) always_ff @(posedge clk_tx or posedge rst_port)
-    if (rst_port) {arbiter_due, arbiter_if_seen, arbiter_if_unseen, leave_recent} <= '0;
-    else          {arbiter_due, arbiter_if_seen, arbiter_if_unseen, leave_recent}
-                    <= {due && !leave, sent_if_seen_next, up_next, leave || leave_q};
+    if (rst_port) {arbiter_due, arbiter_if_seen, arbiter_if_unseen, arbiter_pass_if_seen, leave_recent} <= '0;
+    else          {arbiter_due, arbiter_if_seen, arbiter_if_unseen, arbiter_pass_if_seen, leave_recent}
+                    <= {due && !leave, sent_if_seen_next, up_next,
+                        count_after != 0 && up_next && !sent_if_seen_next, leave || leave_q};
 
   (* keep *) always_ff @(posedge clk_tx)
     {rejoin_dropping, marked_any} <= {leaves_marked ? marked_many : marked_nonzero, marked_count != 11'd0};
@@ -891,6 +893,7 @@ module tx_plan_port
   assign drop_ready    = due_q && !head_sent;
   assign drop_now      = drop_ready && !launch;
   assign due_sent      = arbiter_due && (head_seen ? arbiter_if_seen : arbiter_if_unseen);
+  assign head_passed   = head_seen && arbiter_pass_if_seen;
   assign posted_next   = posted_due || !epoch_reported;
 
   assign dropping      = (launch || left_recently) ? rejoin_state : marked_nonzero;

@@ -146,8 +146,26 @@ def test_order_ignores_dropped_and_exempt():
     assert not check_order(records, [0, 0, 2, 3])
 
 
+# Port 1's frame at 110,000 is paused until 114,120, and its link is down from
+# 111,000 to 112,000 in that time, so it holds no peer and port 0's frame at
+# 111,000 leaves at once.
+DOWN_WHILE_PAUSED = {
+    "ports": [{"speed": 1000, "group": 0, "tx_enable": True}, {"speed": 1000, "group": 0, "tx_enable": True},
+              {"speed": 1000, "group": 2, "tx_enable": True}, {"speed": 1000, "group": 3, "tx_enable": True}],
+    "streams": [
+        {"id": 0, "port": 0, "start_ns": 111000, "loops": 1, "frames": [{"length": 60, "delay": 0}]},
+        {"id": 1, "port": 1, "start_ns": 110000, "loops": 1, "frames": [{"length": 60, "delay": 0}]},
+    ],
+    "events": [{"port": 1, "tx_cycle": 13625, "kind": "pause", "quanta": 10},
+               {"port": 1, "tx_cycle": 13875, "kind": "link_down"},
+               {"port": 1, "tx_cycle": 14000, "kind": "link_up"}],
+}
+
+
 def test_order_checks_model_exemption(run_case):
-    departures, _ = run_case(load_case("dropping_no_hold.json"))
+    departures, _ = run_case(DOWN_WHILE_PAUSED)
+    assert [(record["port"], record["launch_time"], record["holds_peers"]) for record in departures] == \
+        [(0, 111000, True), (1, 114120, False)]
     records = [Departure.from_dict(record) for record in departures]
     assert not check_order(records, [0, 0, 2, 3], lambda record: record.holds_peers)
     assert check_order(records, [0, 0, 2, 3])

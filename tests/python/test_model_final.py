@@ -13,8 +13,9 @@ def by_time(departures, port):
 # Stream 0 on port 0 plays three passes of two frames, at 200,000 and 201,000
 # and then every 10 us. Port 0 is down from 202,000 to 204,000, between two
 # passes, so stream 0 is dropping until 210,000. A pause of 12 quanta from
-# 209,000 holds that frame to 215,144. Port 1's frame at 212,000 does not wait
-# for it, because port 0 holds no peer while it is dropping.
+# 209,000 holds that frame to 215,144. The frame is sent, so it holds its
+# peers although port 0 is dropping. Port 1's frame at 212,000 waits for it
+# and for the frame at 211,000 behind it, which its gap holds to 215,816.
 BETWEEN_PASSES = {
     "ports": GIGABIT_GROUP,
     "streams": [
@@ -35,9 +36,9 @@ def test_link_return_between_passes_keeps_stream_dropping(run_case):
     port1 = by_time(departures, 1)
     assert not any(record["dropped"] for record in departures)
     assert port0[210000]["launch_time"] == 215144
-    assert not port0[210000]["holds_peers"]
+    assert port0[210000]["holds_peers"]
     assert port0[220000]["holds_peers"]
-    assert port1[212000]["launch_time"] == 212000
+    assert port1[212000]["launch_time"] == 215816
     assert summary["ports"][0]["FRAMES_SENT"] == 6
 
 

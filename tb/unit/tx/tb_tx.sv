@@ -993,8 +993,10 @@ module tb_tx;
     set_marks(450000);
 
     // Port 1 launches H1 while stream 7, seen before the link drop, is still
-    // dropping. Port 1 then holds no peer, so port 0's frame leaves at its own
-    // time although the entry behind H1 has a smaller key.
+    // dropping. The entry behind H1 is stream 7's and will be dropped, so it is
+    // passed over once the arbiter's keys show it as port 1's head, 6 cycles
+    // after H1's launch. Port 0's frame leaves then, at 470048, and does not
+    // wait for the drop at the end of H1's gap.
     add_frame(1, 7, 442000, 442000, f, FIRST, 32'h7400_0000, plain, 0, 0);
     wait_written(1);
     wait_until(445000);
@@ -1005,7 +1007,7 @@ module tb_tx;
     add_frame(1, 2, 470000, 470000, f, FIRST, 32'h7400_0001, plain, 0, 0);
     add_frame(1, 7, 470000, 0, f, 0, 32'h7400_0002, plain, 1, 0, 0);
     add_frame(1, 2, 471000, 471000, f, 0, 32'h7400_0003, plain, 0, 0);
-    add_frame(0, 1, 470008, 470008, f, 0, 32'h7400_0004, plain, 0, 0);
+    add_frame(0, 1, 470008, 470048, f, 0, 32'h7400_0004, plain, 0, 0);
     for (int p = 0; p < P; p++) wait_written(p);
     set_marks(500000);
     wait_until(458000);
@@ -1017,7 +1019,7 @@ module tb_tx;
     expect_launch("second post after a drop", 2, 32'h7200_0004, 410000);
     expect_launch("third post after a drop", 2, 32'h7200_0005, 420400);
     expect_together("second entry blocks", 0, 32'h7300_0004, 1, 32'h7300_0003);
-    expect_launch("shifting peer", 0, 32'h7400_0004, 470008);
+    expect_launch("shifting peer", 0, 32'h7400_0004, 470048);
     for (int p = 0; p < P; p++)
       if (expected[p].size() != 0) fail($sformatf("port %0d: %0d frames not seen", p, expected[p].size()));
     if (reports_expected.size() != 0) fail($sformatf("%0d reports missing", reports_expected.size()));
@@ -1043,9 +1045,9 @@ module tb_tx;
     wait_until(540000);
     send_pause(2, 16'd0);
 
-    // Port 1 keeps dropping stream 7 after its link returns, so it holds no
-    // peer while stream 2's first-of-set entry waits out a pause. Port 0
-    // leaves at its own time, and port 1 holds again once stream 7 rejoins.
+    // Port 1 keeps dropping stream 7 after its link returns. Stream 2's
+    // first-of-set entry is sent after a pause, and it holds port 0's frame
+    // although port 1 is still dropping, so both leave in the same cycle.
     wait_until(546000);
     add_frame(1, 2, 550000, 550000, f, 0, 32'h7700_0001, plain, 0, 0);
     add_frame(1, 7, 554000, 0, f, 0, 32'h7700_0002, plain, 1, 0, 0);
@@ -1053,7 +1055,7 @@ module tb_tx;
     add_frame(1, 7, 590000, 0, f, 0, 32'h7700_0004, plain, 1, 0, 0);
     add_frame(1, 7, 600000, 600000, f, FIRST, 32'h7700_0005, plain, 0, 0);
     add_frame(1, 2, 610000, 0, f, 0, 32'h7700_0006, plain, 0, 0, 0);
-    add_frame(0, 1, 582000, 582000, f, 0, 32'h7700_0101, plain, 0, 0);
+    add_frame(0, 1, 582000, 0, f, 0, 32'h7700_0101, plain, 0, 0, 0);
     add_frame(0, 1, 612000, 0, f, 0, 32'h7700_0102, plain, 0, 0, 0);
     wait_until(552000);
     link_up[1] = 0;
@@ -1079,7 +1081,7 @@ module tb_tx;
     end else begin
       expect_launch("zero-quanta pause", 2, 32'h7600_0001, pause_effect[2][2]);
     end
-    expect_launch("peer dropping", 0, 32'h7700_0101, 582000);
+    expect_together("peer dropping", 0, 32'h7700_0101, 1, 32'h7700_0003);
     expect_together("peer rejoined", 0, 32'h7700_0102, 1, 32'h7700_0006);
     for (int p = 0; p < P; p++)
       if (expected[p].size() != 0) fail($sformatf("port %0d: %0d frames not seen", p, expected[p].size()));

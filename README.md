@@ -64,7 +64,7 @@ the faster bench build and documents.
 |---|---|---|
 | Specification, interface, clock and reset plan, pin plan, budgets, review table | written | met (`doc/`) |
 | Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 597 pytest tests (model, image builder, scenario checks and flow tools) on head |
-| Murphi models of the launch-order protocol | pass, under 5 minutes each | met: arbiter models 45 s and 24 s, launch planner models 68 s and 78 s, 10 of 10 planted variants caught (`runs/murphi.md`) |
+| Murphi models of the launch-order protocol | pass, under 5 minutes each | met: arbiter models 48 s and 27 s, launch planner models 81 s and 95 s with the dropped-head pass-over, 11 of 11 planted variants caught (`runs/murphi.md`) |
 | Lint of the whole design | clean | met |
 | Unit testbenches (common, host, mem, planner time copy, rewrite, rx, sched, slip, tx) | pass | met, the rewrite testbench on eea3ed8 and the others on 20006b0 and before, each from random power-up values on seeds 1, 2, 3, 6 and 9, run side by side (4e80d44, RTL of 9b85775); `tb_sched_top` failed on seeds 3 and 6 until its monitors stopped taking outputs while its reset is applied (known issue 15) |
 | Top-level `smoke` against the model, in CI | pass | met |
@@ -79,7 +79,7 @@ the faster bench build and documents.
 | Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 64,049 of 83,640 LUT cells (76 %), 57,099 FF, 183 of 208 EBR on head (20006b0, packed; 37,025 LUT4 and 57,337 FF synthesized), with the rewrite and the region links; 63,016 of 83,640 LUT cells (75 %), 54,077 FF, 181 of 208 EBR (db9c5f0, packed in CI; 36,328 LUT4, 7,496 CCU2C, 54,315 FF synthesized, RTL of a2fc522); 62,937 LUT cells and 53,771 FF on 081fc3a; 61,642 LUT cells and 52,147 FF on cebe7bc (`runs/planner-logic-cut.md`), 6 multipliers, 188 I/O; 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
 | Reset fan-out | no reset net above 1,200 flip-flops, each driven from its own unit | met: largest 621 (host), 3,369 before the copies (`tools/reset_fanout.py` after every synthesis, in CI) |
 | Registers merged across generate copies | none | met on a2fc522: `tools/copy_merge.py` after every synthesis, in CI; it found each port's memory landing register merged into one that wrote all four ports' landing memories, now kept per port (`runs/2026-12-23-twelfth-place.md`) |
-| Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 182.5, 183.0 and 183.2 with the request slots (f3a000e, `runs/ooc-region-links.md`; 187.3, 187.0 and 185.4 on 8d3f34a, `runs/ooc-mem-links.md`), sched 120.5 and 123.2 (f3a000e; 128.8, 129.9 and 124.8 on 5397f0a, `runs/ooc-sched-close.md`), slip loop 124.7 and 127.0 (f3a000e; 124.5 and 118.6 before), host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 162.9 and 167.3 (e88a185, `runs/ooc-planner-167.md`; 173.1 and 168.4 on f163825 before the group epoch on posts, 148.7 and 148.5 on cebe7bc), one port's transmit side 161.5 on seed 2 (ceaf885), the memory unit's clk_tx 164.6 on seed 1 of f3a000e (known issue 40) |
+| Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 182.5, 183.0 and 183.2 with the request slots (f3a000e, `runs/ooc-region-links.md`; 187.3, 187.0 and 185.4 on 8d3f34a, `runs/ooc-mem-links.md`), sched 120.5 and 123.2 (f3a000e; 128.8, 129.9 and 124.8 on 5397f0a, `runs/ooc-sched-close.md`), slip loop 124.7 and 127.0 (f3a000e; 124.5 and 118.6 before), host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 154.3, 157.5 and 163.2 with the dropped-head pass-over (164.0, 167.1 and 164.5 on 3801485, `runs/ooc-planner-pass-over.md`; 162.9 and 167.3 on e88a185, `runs/ooc-planner-167.md`; 173.1 and 168.4 on f163825 before the group epoch on posts, 148.7 and 148.5 on cebe7bc), one port's transmit side 161.5 on seed 2 (ceaf885), the memory unit's clk_tx 164.6 on seed 1 of f3a000e (known issue 40) |
 | Whole-device place and route, every clock and hold | met on the committed seed and one other | met on the release by `make full`: seed 1 (committed) clk_tx 137.04, clk_mem 138.89, clk_sched 113.39, receive 135.26 to 159.57, clk_host 126.42, clk_ref 226.76 MHz against 125, 133.33, 85.01, 125, 60 and 25, and seed 4 clk_tx 126.58, clk_mem 148.81, clk_sched 110.01, receive 126.29 to 165.29, clk_host 129.94 MHz, no hold violation, exit 0 without `--timing-allow-fail`; `tools/timing_summary.py` passes. Seeds 2 and 3 reached the three-hour limit while routing; their single runs on the same netlist missed clocks (known issue 1) (`runs/release-1.0.md`). Head (ffecef5, with the rx power-up fix, so the placements are drawn anew): seed 4 meets every clock but the receive clock of port 0 (`clk_rx[3]` 122.17 MHz against 125; clk_tx 140.45, clk_mem 153.85, clk_sched 116.74, clk_host 128.42, other receive clocks 151.06 to 160.57 MHz, no hold violation), limited by port 0's rule-check block RAM output (4.26 ns clock to output, no output register) routed 3.92 ns to a register placed 41 columns and 42 rows away. Seeds 1, 2 and 3 were stopped while routing (42,150, 60,867 and 22,520 arcs left) to land this session; seed 1's placement estimate was clk_tx 107.7, clk_mem 104.6 MHz. Not run as `make full` (`runs/release-1.0.md`). 02f15bd (receive buffer fix, before the rewrite): seed 4 meets every clock with no hold violation (clk_tx 131.53, clk_mem 153.37, clk_sched 101.92, receive 132.07 to 155.30, clk_host 130.96 MHz), seed 1 misses clk_mem (120.21) and port 0's receive clock (123.85, known issue 42), so the committed seed does not close (`runs/2026-12-24-rewrite-size.md`). Head has not been placed (known issue 44) |
 | Crossing delays | every crossing within its bound, setup included | met on the release's seed 1: 219 of 219 groups (1,381 endpoints, 361 dual-clock RAMs), ring RAM writes 5.18 to 6.75 ns against 11.76, the PLL lock rows by structure (`runs/release-1.0.md`) |
 | Bitstream | built from the routed design | built by `make full` from the release's seed 1 (1,807,260 bytes, not committed) |
@@ -155,9 +155,11 @@ the faster bench build and documents.
    1,040 LUT4 and 1,515 flip-flops to the planner alone, which adds to the slice fill of known
    issue 1. The design as released packs to 63,016 LUT cells (75 %) and 54,077 flip-flops
    (a2fc522 and later, in CI).
-6. Out-of-context margins missed: the launch planner reaches 162.9 MHz on seed 1 and 167.3 on seed
-   2 against 167 (e88a185; 173.1 and 168.4 on f163825 before the group epoch on posts, and 168.0 and
-   164.1 on seeds 3 and 4 of that netlist). Its worst paths are the group epoch's restart term into
+6. Out-of-context margins missed: the launch planner reaches 154.3, 157.5 and 163.2 MHz on seeds 1
+   to 3 against 167 with the dropped-head pass-over, against 164.0, 167.1 and 164.5 on 3801485
+   (`runs/ooc-planner-pass-over.md`; 162.9 and 167.3 on seeds 1 and 2 of e88a185, 173.1 and 168.4 on
+   f163825 before the group epoch on posts, and 168.0 and 164.1 on seeds 3 and 4 of that netlist).
+   Its worst paths are the group epoch's restart term into
    the epoch event, the post epoch compare in front of the post slots' enables, and the report
    crossing's write side inside `async_fifo`, where push sits among the FIFO's LUT RAM and the
    write pointer takes it back in the same cycle (`runs/ooc-planner-167.md`). Also missed, on seed 2 of ceaf885, one
@@ -190,8 +192,9 @@ the faster bench build and documents.
     a frame at 100 Mb/s, and RX_STATUS bits 1 and 2 while the link is down, which the specification
     leaves open.
 11. A stream stopped before the end of its last loop gets no FINAL entry, so it stays under way on
-    its port; after a later link drop that port counts as dropping and holds no peer until a sched
-    or mem reset. The scheduler's FINAL flag is checked by its unit testbench only. A second stop of
+    its port; after a later link drop that port reads as dropping (PORT_STATUS bit 3) until a sched
+    or mem reset, and the planner ignores the posts of its group meanwhile. The frames that the port
+    sends still hold their peers, and only its dropped entries take no part. The scheduler's FINAL flag is checked by its unit testbench only. A second stop of
     a stopping stream keeps the first limit and is answered with status 0 (`stream_stop_twice`). A stopped stream
     stays active, and keeps SCHED_STATUS bit 4 set, until the pop of its first entry above the stop
     limit, so a stream with a long gap holds the configuration lock that long (a stop-all ends it at

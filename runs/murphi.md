@@ -168,3 +168,23 @@ on its own, against 5,500 LUTs planned for the whole scheduler unit.
   seed we passed, so every run repeats the same sequence.
 - Nothing here ran the slip loop in the top level, whose instance does not yet
   connect `ring_clear`, `wm_valid` or `wm_value`.
+
+## Dropped entries in the group order
+
+The message model's block rule let a dropping port hold nothing, and its group
+order property skipped every peer that was not up. With the rule that only
+dropped entries take no part, a dropping port's head (never first of set in
+that state) is passed over like a leaving head, and the property exempts only
+a down peer and the frames a dropping peer will drop before its next first of
+set. `make model` then gives, with two threads:
+
+```
+launch_messages:  1982481 states, 10218308 rules fired in 48s.   no error
+slip_pipeline:    3471296 states,  5351183 rules fired in 27s.   no error
+planner_messages: 5833370 states, 30401674 rules fired in 81s.   no error
+planner_pipeline: 8771001 states, 15682663 rules fired in 95s.   no error
+```
+
+The old exemption is kept as the planted constant `PLANT_DROPPING_EXEMPT`,
+caught after 4,491 states with "frame leaves before a group peer with a smaller
+or equal key". `make planted` with one thread caught all 11 variants.
