@@ -21,7 +21,7 @@ class CompareError(Exception):
 class Departure:
     """One departure, holding a digest of its frame to keep full-length runs small."""
 
-    __slots__ = tuple(FIELDS) + ("frame_size", "frame_head", "holds_peers", "key")
+    __slots__ = tuple(FIELDS) + ("frame_size", "frame_head", "key")
 
     @classmethod
     def from_dict(cls, record):
@@ -32,7 +32,6 @@ class Departure:
         departure.frame = hashlib.blake2b(frame, digest_size=16).digest()
         departure.frame_size = len(frame)
         departure.frame_head = frame[:24].hex()
-        departure.holds_peers = record.get("holds_peers", True)
         departure.key = None
         return departure
 
@@ -58,8 +57,6 @@ def parse_line(path, number, line):
         value = record.get(name)
         if not isinstance(value, kind) or (kind is int and isinstance(value, bool)):
             raise CompareError(f"{path}:{number}: field {name} missing or not {kind.__name__}")
-    if not isinstance(record.get("holds_peers", True), bool):
-        raise CompareError(f"{path}:{number}: holds_peers is not true or false")
     if not 0 <= record["port"] < NUM_PORTS:
         raise CompareError(f"{path}:{number}: port {record['port']} out of range")
     try:
@@ -112,8 +109,9 @@ def assign_keys(records):
         record.key = (record.sched_time, k)
 
 
-def check_order(records, port_groups, holds=None):
-    """Order violations in a departure list; holds(record) says whether it held its group."""
+def check_order(records, port_groups):
+    """Order violations in a departure list. Every sent frame holds its group, only
+    dropped entries take no part."""
     violations = []
     assign_keys(records)
     ports = split_ports(records)
@@ -128,12 +126,10 @@ def check_order(records, port_groups, holds=None):
                 violations.append(f"port {port}: {describe(after)} leaves at {after.launch_time}, "
                                   f"not after {describe(before)} at {before.launch_time}")
 
-    # Per port, the latest launch among holding frames with key up to each point.
+    # Per port, the latest launch among sent frames with key up to each point.
     latest = []
     for entries in ports:
-        held = sorted((record for record in entries
-                       if not record.dropped and (holds is None or holds(record))),
-                      key=lambda record: record.key)
+        held = sorted((record for record in entries if not record.dropped), key=lambda record: record.key)
         keys, best = [], []
         for record in held:
             keys.append(record.key)
@@ -204,14 +200,7 @@ def main(argv=None):
         return 1
 
     mismatches = compare_frames(expected, observed)
-
-    # A frame exempt in the model (its port down or dropping) is exempt in the observed list.
-    exempt = set()
-    for port, (wanted, seen) in enumerate(zip(split_ports(expected), split_ports(observed))):
-        for model_record, record in zip(wanted, seen):
-            if not model_record.holds_peers:
-                exempt.add(id(record))
-    violations = check_order(observed, port_groups, lambda record: id(record) not in exempt)
+    violations = check_order(observed, port_groups)
 
     print(slip_table(observed))
     print(f"compared {len(observed)} observed with {len(expected)} expected departures, "

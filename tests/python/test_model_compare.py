@@ -4,6 +4,7 @@ import json
 import os
 import subprocess
 import sys
+from pathlib import Path
 
 import pytest
 
@@ -138,19 +139,34 @@ def test_order_equal_keys_same_cycle():
     assert check_order(apart, [0, 0, 2, 3])
 
 
-def test_order_ignores_dropped_and_exempt():
+def test_order_ignores_dropped():
     records = [departure(0, 111000, 111000), departure(1, 110000, 114120)]
     assert check_order(list(records), [0, 0, 2, 3])
-    assert not check_order(list(records), [0, 0, 2, 3], lambda record: record.port != 1)
     records[1].dropped = True
     assert not check_order(records, [0, 0, 2, 3])
 
 
-def test_order_checks_model_exemption(run_case):
-    departures, _ = run_case(load_case("dropping_no_hold.json"))
-    records = [Departure.from_dict(record) for record in departures]
-    assert not check_order(records, [0, 0, 2, 3], lambda record: record.holds_peers)
-    assert check_order(records, [0, 0, 2, 3])
+# Port 0 is dropping after a link drop, and its rejoined stream sends a 200-byte
+# frame and a 60-byte one at 100,000, the second held by its gap until 101,792.
+# Port 1's frame at 100,008 must wait for it, even though the model marks port
+# 0's frames as holding no peer.
+def test_sent_frame_of_dropping_port_holds_peer(r2_run, tmp_path):
+    folder, _, _ = r2_run
+    lines = []
+    for port, s, launch, length in ((0, 100000, 100000, 200), (0, 100000, 101792, 60), (1, 100008, 100008, 60)):
+        lines.append(json.dumps({"port": port, "stream": port, "seq": 0 if launch != 101792 else 1,
+                                 "sched_time": s, "launch_time": launch, "dropped": False,
+                                 "short_gap": launch == 101792, "length": length, "frame": "",
+                                 "holds_peers": port != 0}))
+    expected = observe(tmp_path, lines)
+    observed = tmp_path / "seen.jsonl"
+    observed.write_text(Path(expected).read_text())
+    assert compare(expected, str(observed), folder) != 0
+    records = [Departure.from_dict(json.loads(line)) for line in lines]
+    violations = check_order(records, [0, 0, 2, 3])
+    assert len(violations) == 1 and "port 1 stream 1 seq 0 s 100008 left at 100008" in violations[0]
+    records[1].dropped = True
+    assert not check_order(records, [0, 0, 2, 3])
 
 
 def test_order_within_port():
