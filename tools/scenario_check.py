@@ -126,6 +126,17 @@ def apply_later_gos(folder, summary, target, streams):
 
     # Streams whose arm write the scheduler refuses are never armed.
     removed = refused_arms(folder)
+
+    # With model_from_go the model starts at that go, and the streams of earlier gos,
+    # played on a time base that a load has since moved, are left out.
+    first = case_options(folder).get("model_from_go", 1)
+    if first > 1:
+        if first > started:
+            raise CheckError(f"model_from_go is {first}, the design started {started} gos")
+        later = {stream for go in table[first - 2:] for stream in go.get("streams", [])}
+        removed.update(row["id"] for row in streams["streams"] if row["id"] not in later)
+        streams["go_time_ns"] = go_times[first - 1]
+        print(f"model from go {first} at {go_times[first - 1]} ns")
     refused = 0
     for go in table:
         if go in releasing:
@@ -255,7 +266,10 @@ def cut_departures(folder):
     options = case_options(folder)
     cut = options.get("launched_before_ns")
     sent_only = options.get("sent_only", False)
-    ended = stream_ends(options)
+    played = None
+    if options.get("model_from_go", 1) > 1:
+        played = {row["id"] for row in json.loads((folder / "model" / "streams.json").read_text())["streams"]}
+    ended, opened = stream_ends(options)
     if "frames_cut_at_reset" in options:
         frames_cut_by_reset(folder, options["frames_cut_at_reset"])
     for name in ("departures.jsonl", "observed.jsonl"):
@@ -269,7 +283,12 @@ def cut_departures(folder):
                 continue
             if sent_only and record["dropped"]:
                 continue
+            if played is not None and record["stream"] not in played:
+                continue
             if name == "departures.jsonl" and record["launch_time"] >= ended.get(record["stream"], record["launch_time"] + 1):
+                continue
+            window = opened.get(record["stream"])
+            if name == "observed.jsonl" and window and window[0] <= record["launch_time"] < window[1]:
                 continue
             kept.append(line)
         (folder / ("compared_" + name)).write_text("".join(item + "\n" for item in kept))
@@ -278,14 +297,18 @@ def cut_departures(folder):
 def stream_ends(options):
     """The streams that a sched or mem reset ends, with the launch time from which the
     model's departures of each are left out. The design's are kept, so that any frame of
-    such a stream after that time is an extra departure."""
-    ended = {}
+    such a stream after that time is an extra departure. With open_ns the design's
+    departures within that time of the cut are left out as well, for a decision that
+    the flush may or may not have discarded."""
+    ended, opened = {}, {}
     for number, item in enumerate(options.get("cut_streams", [])):
-        if set(item) != {"at_ns", "streams"}:
-            raise CheckError(f"compare.cut_streams[{number}] needs exactly at_ns and streams")
+        if not {"at_ns", "streams"} <= set(item) <= {"at_ns", "streams", "open_ns"}:
+            raise CheckError(f"compare.cut_streams[{number}] needs at_ns and streams, and may give open_ns")
         for stream in item["streams"]:
             ended[stream] = item["at_ns"]
-    return ended
+            if "open_ns" in item:
+                opened[stream] = (item["at_ns"], item["at_ns"] + item["open_ns"])
+    return ended, opened
 
 
 def check_order_only(folder):
@@ -450,9 +473,67 @@ def check_slip_reads(folder):
     return 1 if problems else 0
 
 
+def check_watermarks(folder):
+    """Logged WATERMARK reads, named WATERMARK.P.LABEL with WATERMARK.P.LABEL.HI for
+    bits 63:32. Each must be at most the time base at the reply of its low word plus
+    H, and those named in watermark_at_most at most the value given there."""
+    bounds = case_options(folder).get("watermark_at_most", {})
+    reads = {}
+    for line in (folder / "reads.txt").read_text().splitlines():
+        fields = line.split()
+        if fields[0].startswith("WATERMARK."):
+            reads[fields[0]] = (int(fields[2], 16), int(fields[4]))
+    if not reads and not bounds:
+        return 0
+    problems = [f"{name} was not read" for name in sorted(set(bounds) - set(reads))]
+    checked = 0
+    for name, (low, now) in sorted(reads.items()):
+        if name.endswith(".HI"):
+            continue
+        if name + ".HI" not in reads:
+            problems.append(f"{name} was read without its high word")
+            continue
+        value = reads[name + ".HI"][0] << 32 | low
+        checked += 1
+        if value > now + LOOKAHEAD_NS:
+            problems.append(f"{name} reads {value}, above now + H = {now + LOOKAHEAD_NS}")
+        if name in bounds and value > bounds[name]:
+            problems.append(f"{name} reads {value}, above {bounds[name]}")
+    for line in problems:
+        print(f"  counter: {line}")
+    print(f"watermarks: {checked} reads checked, {len(problems)} problems")
+    return 1 if problems else 0
+
+
+def check_wire_counts(folder):
+    """With wire_counters, FRAMES_SENT and BYTES_SENT of every port must count the
+    frames the PHY model saw on the pins over the whole run, and their bytes."""
+    if not case_options(folder).get("wire_counters", False):
+        return 0
+    summary = read_summary(folder)
+    reads = read_registers(folder)
+    problems = []
+    for port in range(NUM_PORTS):
+        for name, key in (("FRAMES_SENT", "wire_frames"), ("BYTES_SENT", "wire_bytes")):
+            if f"{key}_{port}" not in summary:
+                raise CheckError(f"tb_summary.txt gives no {key}_{port}")
+            wanted = summary[f"{key}_{port}"] & 0xFFFFFFFF
+            read = reads.get(f"{name}.{port}")
+            if read is None:
+                problems.append(f"{name}.{port} was not read")
+            elif read != wanted:
+                problems.append(f"{name}.{port} is {read}, the pins carried {wanted}")
+    for line in problems:
+        print(f"  counter: {line}")
+    print(f"wire counters: {' '.join(str(summary[f'wire_frames_{port}']) for port in range(NUM_PORTS))} "
+          f"frames on the pins, {len(problems)} differences")
+    return 1 if problems else 0
+
+
 def check_counters(folder):
     """Counters the host logged at the end against the model's summary."""
     failed = check_first_answers(folder) | check_posts(folder) | check_later_gos(folder) | check_slip_reads(folder)
+    failed |= check_watermarks(folder) | check_wire_counts(folder)
     if not case_options(folder).get("counters", True):
         print("counters: not compared in this case")
         return failed

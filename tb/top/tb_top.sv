@@ -254,6 +254,9 @@ module tb_top #(
       endcase
     end
 
+    // bytes on the pins after the SFD, FCS included
+    longint wire_bytes = 0;
+
     // transmit copied to another port's receive
     int forwarded = 0;
 
@@ -762,6 +765,7 @@ module tb_top #(
       if (wire_starts.size() != phy.sent.size())
         fail($sformatf("port %0d: %0d frame starts seen on the pins, %0d frames logged by the PHY", p,
                        wire_starts.size(), phy.sent.size()));
+      foreach (phy.sent[i]) wire_bytes += longint'(phy.sent[i].data.size());
       collected++;
     end
   end
@@ -1294,6 +1298,14 @@ module tb_top #(
     $fdisplay(fd, "unwritten_reads %0d", sdram_a.reads_unwritten + sdram_b.reads_unwritten);
     $fdisplay(fd, "errors %0d", total);
     $fdisplay(fd, "simulated_ns %0d", longint'($realtime));
+    $fdisplay(fd, "wire_frames_0 %0d", g_phy[0].phy.sent.size());
+    $fdisplay(fd, "wire_frames_1 %0d", g_phy[1].phy.sent.size());
+    $fdisplay(fd, "wire_frames_2 %0d", g_phy[2].phy.sent.size());
+    $fdisplay(fd, "wire_frames_3 %0d", g_phy[3].phy.sent.size());
+    $fdisplay(fd, "wire_bytes_0 %0d", g_phy[0].wire_bytes);
+    $fdisplay(fd, "wire_bytes_1 %0d", g_phy[1].wire_bytes);
+    $fdisplay(fd, "wire_bytes_2 %0d", g_phy[2].wire_bytes);
+    $fdisplay(fd, "wire_bytes_3 %0d", g_phy[3].wire_bytes);
 `ifndef GATE_NETLIST
     epoch_lag_max          = '{g_phy[0].epoch_lag_max, g_phy[1].epoch_lag_max, g_phy[2].epoch_lag_max,
                                g_phy[3].epoch_lag_max};

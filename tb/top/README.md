@@ -53,11 +53,13 @@ is then run with them and with the go time that the scheduler used.
 | Check | Where | Fails on |
 |---|---|---|
 | Frame for frame | `jcrmodel.compare` | any field of any departure, or a missing or extra one |
-| Group order | `jcrmodel.compare` | a frame leaving before a peer with a smaller or equal key |
+| Group order | `jcrmodel.compare` | a frame leaving before a sent peer frame with a smaller or equal key, whatever state either port is in (only dropped entries take no part) |
 | Counters | `tools/scenario_check.py` | FRAMES_SENT, SHORT_GAPS, DROPPED, PAUSES, LATE_DATA, SLIP_MAX, SLIP_COUNT or REFUSED differing from the model, and TAG_MISMATCH and BYTES_SENT when a stream sets or strips tags |
 | Pin delay | `tb_top.sv` | first preamble nibble not exactly 8 tx cycles (9 at 100 Mb/s) after `launch_pulse` |
 | Launch report | `tb_top.sv` | reported launch time not the time base of the pulse plus the 7-cycle decision lead |
 | Ring credits | `tb_top.sv` | the scheduler's credits for a ring, 512 less the entries sent in the session and not yet freed, outside 0 to 512 in any sched cycle of a session |
+| Watermark reads (`watermark_at_most`) | `tools/scenario_check.py` | a read of WATERMARK logged as `WATERMARK.P.LABEL` with `WATERMARK.P.LABEL.HI` above the time base at the reply of its low word plus H, or above the bound the case gives for that name |
+| Wire counters (`wire_counters`) | `tools/scenario_check.py` | FRAMES_SENT or BYTES_SENT of a port other than the frames and bytes its PHY model saw on the pins over the whole run |
 | Posted time | `tools/scenario_check.py` | a posted launch time later than the model's launch time of its departure |
 | Group epoch wrap | `tb_top.sv` | a post reaching the planner 32 or more group epoch steps after the report whose epoch it carries, while the port has reported in its epoch; a report or post that the bench could not trace, or an epoch register that differs from the bench's count (RTL build only, see the launch protocol's "Wrap check") |
 | Pause response | `tb_top.sv` | a pause taking effect later than 64 byte times after the pause frame, unless at the end of the frame on the wire |
@@ -137,7 +139,7 @@ A scenario is `tests/cases/top/NAME.toml`. Times are time-base values in ns.
 | `renumber` | image streams moved to other stream table entries, such as `{ "2" = 700 }`; later keys name the new entries |
 | `hand_streams` | streams of hand-written descriptors placed above the image: `port`, `start_ns`, `loops`, `lengths`, `delays_ns`, `keep_fcs`, `seq_offset`, `vlan_tci` for tagged frames, `profile`, `vlan`, and `flags` for descriptor bits 6 and 7 set whatever the bytes hold |
 | `initial` | PORT_CFG (`port_cfg` by port), `group_map`, `rates` (by group), `image_format` and the four words of `profiles` (by profile) written in place of the image's, for a case that changes them later. The image and the model hold the values after the change |
-| `compare` | `launched_before_ns` cut, `cut_streams`, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead` (with `time_restart` for a tx PLL relock), extra `events`, `slip_read_within_cycles`, `every_decision_reported`, and the checks `late_launch`, `wire_cycle`, `wire_frames`, `same_cycle`, `reset_at_ns`, `link_down_at_ns`, `ring_full_port = N`, `returns_in_flight`, `posts_in_flight`, `arm_ahead_of_sweep`, `config_write_cycles`, `speed_write_cycles` and `frames_cut_at_reset`, and the receive minimums `rx_cut_frames`, `rx_writes_inside_frames` and `rx_time_invalid_frames` (see Receive side) |
+| `compare` | `launched_before_ns` cut, `cut_streams`, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead` (with `time_restart` for a tx PLL relock), extra `events`, `slip_read_within_cycles`, `every_decision_reported`, `model_from_go`, and the checks `late_launch`, `wire_cycle`, `wire_frames`, `same_cycle`, `reset_at_ns`, `link_down_at_ns`, `ring_full_port = N`, `returns_in_flight`, `posts_in_flight`, `arm_ahead_of_sweep`, `config_write_cycles`, `speed_write_cycles`, `frames_cut_at_reset`, `watermark_at_most` and `wire_counters`, and the receive minimums `rx_cut_frames`, `rx_writes_inside_frames` and `rx_time_invalid_frames` (see Receive side) |
 | `build` | parameters of `tb_top` for the case's own build, such as `TX_EXTRA_STAGE = "4'b0101"` |
 | `rates` | measure the run's rates (see below), optional `margin_ns` |
 | `rx` | received frames given byte for byte (see Receive side) |
@@ -222,7 +224,11 @@ time against which it judged the starts, and the model input plays a stream
 released by a later go as if the first go had released it, except that a start
 earlier than that go's time plus H is refused there and counted with REFUSED.
 Streams that no go releases, such as those armed before a GO with both bits
-set, are left out of the model. The check fails unless each later GO write ended
+set, are left out of the model. A case that loads the time base backwards
+between two gos sets `model_from_go = N`. The model then plays the streams of
+later go N and after alone, judged from that go's time, and the departures of
+the earlier streams are left out of the comparison, since the model knows one
+time base. The check fails unless each later GO write ended
 with its expected status and the design started one go for each write of 1 that
 it accepted.
 
@@ -244,7 +250,10 @@ A case can instead end chosen streams at a reset in the model alone, with
 `cut_streams = [{ at_ns, streams }]`. The model's departures of those streams
 launched at or after `at_ns` are left out, and the design's are kept, so that a
 stale frame of such a stream after the reset is an extra departure. Streams
-released by a later go after the reset are compared in full. The access
+released by a later go after the reset are compared in full. An item may add
+`open_ns`, and the design's departures of its streams launched within that
+time from `at_ns` are left out too, for a decision that the flush may or may
+not have discarded. Such a case counts its frames with `wire_counters`. The access
 right after a reset ends is a read repeated from inside the reset until the
 domain answers. The repeated reads land about every microsecond, so the first
 one after the release is not exactly in the first cycle.
