@@ -253,7 +253,11 @@ stale frame of such a stream after the reset is an extra departure. Streams
 released by a later go after the reset are compared in full. An item may add
 `open_ns`, and the design's departures of its streams launched within that
 time from `at_ns` are left out too, for a decision that the flush may or may
-not have discarded. Such a case counts its frames with `wire_counters`. The access
+not have discarded. Such a case counts its frames with `wire_counters`. The
+`reset_sched_counted_N` cases are written by `tools/reset_count_cases.py`,
+which draws three sched reset times and the start of each port within its pass
+from a fixed seed, so that some resets meet a decision at the start of the
+planner's restart or a report still on its way to the slip loop. The access
 right after a reset ends is a read repeated from inside the reset until the
 domain answers. The repeated reads land about every microsecond, so the first
 one after the release is not exactly in the first cycle.
