@@ -25,10 +25,9 @@ rm -f "$out/digest" "$out/status"
 # on these placements, while router1 routed each in 30 to 55 minutes. With this script's options
 # seeds 1 and 4 of a2fc522 met every clock. ebr_plan.py fixes every block RAM before placement
 # (doc/floorplan.rst).
-# nextpnr squares the cell count in a 32-bit int to get HeAP's attempts per cell, and from about
-# 46,000 cells the product wraps, so the limit falls to 10,000 and a legal placement is given up
-# (head: "Unable to find legal placement" for receive flip-flops of port 2 on every seed). A
-# timeout of 0 takes the limit off; the step's own time limit still bounds the run.
+# nextpnr squares the cell count in a 32-bit int to get HeAP's attempts per cell. At this design's
+# size the product wraps and the limit falls to 10,000, which gives up on placements that are
+# legal, so a timeout of 0 takes the limit off. The step's own time limit still bounds the run.
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf "$root/constr/jacinth.lpf" \
   --placer heap --placer-heap-timingweight "$TIMING_WEIGHT" --placer-heap-cell-placement-timeout 0 --pre-place "$root/flow/ebr_plan.py" $extra \
