@@ -132,10 +132,11 @@ module DCCA (input CLKI, CE, output CLKO);
 endmodule
 
 // Block RAM in the modes that yosys maps to: both ports of one width from 1 to
-// 18 bits, or 36 bits written through port A and read through port B. Output
-// registers, chip-select decoding and mixed widths are not modelled, and an
-// instance that asks for them stops the simulation. The content starts at
-// zero, as every INITVAL of the design is zero.
+// 18 bits, or 36 bits written through port A and read through port B. Port B
+// also takes its output register (REGMODE_B "OUTREG") below 36 bits. The output
+// register of port A, chip-select decoding and mixed widths are not modelled,
+// and an instance that asks for them stops the simulation. The content starts
+// at zero, as every INITVAL of the design is zero.
 module DP16KD #(
   parameter DATA_WIDTH_A = 18, DATA_WIDTH_B = 18,
   parameter REGMODE_A = "NOREG", REGMODE_B = "NOREG",
@@ -183,17 +184,21 @@ module DP16KD #(
   wire [13:0] addr_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
   wire [13:0] addr_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
 
+  localparam HELD_B = REGMODE_B == "OUTREG";
+
   reg [35:0] memory [0:DEPTH-1];
   reg [35:0] out_a, out_b;
+  reg [17:0] held_b;
   integer i;
 
   initial begin
-    if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CSDECODE_A != "0b000" || CSDECODE_B != "0b000" ||
-        DATA_WIDTH_A != DATA_WIDTH_B)
+    if (REGMODE_A != "NOREG" || (REGMODE_B != "NOREG" && !HELD_B) || (HELD_B && WIDE) ||
+        CSDECODE_A != "0b000" || CSDECODE_B != "0b000" || DATA_WIDTH_A != DATA_WIDTH_B)
       $fatal(1, "DP16KD %m: mode not modelled");
     for (i = 0; i < DEPTH; i = i + 1) memory[i] = 36'd0;
-    out_a = 36'd0;
-    out_b = 36'd0;
+    out_a  = 36'd0;
+    out_b  = 36'd0;
+    held_b = 18'd0;
   end
 
   // 18-bit words take byte enables on the two lowest address bits, and the
@@ -241,8 +246,15 @@ module DP16KD #(
     end
   end
 
+  // The output register takes the latch on every clock that OCEB enables. RSTB
+  // clears it ahead of OCEB, as it clears the latch ahead of CEB.
+  always @(posedge CLKB or posedge (RESETMODE == "ASYNC" ? RSTB : 1'b0)) begin
+    if (RSTB)      held_b <= 18'd0;
+    else if (OCEB) held_b <= out_b[17:0];
+  end
+
   wire [17:0] read_a = WIDE ? out_b[17:0] : out_a[17:0];
-  wire [17:0] read_b = WIDE ? out_b[35:18] : out_b[17:0];
+  wire [17:0] read_b = WIDE ? out_b[35:18] : HELD_B ? held_b : out_b[17:0];
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1,
           DOA0} = read_a;
