@@ -23,7 +23,7 @@ rm -f "$out/digest"
 # compare_swap.v turns every > and <= into < and >= before mapping, to save their equality trees,
 # and lutram_ties.v drives tied LUT RAM address bits from used ones, off the chip-wide constant net
 yosys -l "$out/synth.log" -p "
-  read_slang -D SYNTHESIS -D IO_CELLS --empty-blackboxes $cells $files --top jcr_top
+  read_slang -D SYNTHESIS -D IO_CELLS -D EBR_CELLS --empty-blackboxes $cells $files --top jcr_top
   proc
   tee -o $out/kept.txt select -count a:keep %ci1 t:\$*dff* %i
   setattr -set keep 1 a:keep %ci1 t:\$*dff* %i

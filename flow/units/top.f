@@ -8,6 +8,7 @@ rtl/common/gray_pointer_sync.sv
 rtl/common/async_fifo.sv
 rtl/common/gray_count_sync.sv
 rtl/common/ddr_in.sv
+rtl/common/ebr_ram.sv
 rtl/common/ddr_out.sv
 
 # memory

@@ -133,32 +133,33 @@ module rx_match (
   // Only whole words are written. The partial word at the end of a frame holds FCS
   // bytes, which no rule window or stamp that fits can reach. The buffer is kept as
   // two 16-bit halves so that each maps onto one block RAM without an output mux.
-  // Its output passes two fabric registers, because the block RAM has no output
-  // register here and its users can be placed far from it. The walker presents each
-  // address a cycle early to pay for the second one. It never reads the half being
-  // written, so no read-during-write logic is built.
-  (* no_rw_check *) logic [15:0] frame_high [1024];
-  (* no_rw_check *) logic [15:0] frame_low  [1024];
-  logic        write_half, walk_half;
+  // Each half is read through its block RAM's output register and then one fabric
+  // register, because the users of the data can be placed far from the RAM. The
+  // walker presents each address a cycle early to pay for the output register. It
+  // never reads the half being written, so the ports never meet on one word.
+  logic        write_half, walk_half, word_write;
   logic [23:0] assembly;
   logic [9:0]  buffer_address, word_address;
-  logic [31:0] buffer_q, buffer_near, buffer_data;
+  logic [31:0] buffer_q, buffer_data;
 
   assign word_address = {write_half, byte_position[10:2]};
+  assign word_write   = byte_valid && byte_position[1:0] == 2'd3;
 
   always_ff @(posedge clk) begin
     if (byte_valid) assembly <= {assembly[15:0], byte_data};
   end
 
-  always_ff @(posedge clk) begin
-    if (byte_valid && byte_position[1:0] == 2'd3) begin
-      frame_high[word_address] <= assembly[23:8];
-      frame_low[word_address]  <= {assembly[7:0], byte_data};
-    end
-    buffer_q    <= {frame_high[buffer_address], frame_low[buffer_address]};
-    buffer_near <= buffer_q;
-    buffer_data <= buffer_near;
-  end
+  ebr_ram frame_high (
+    .clk(clk), .write(word_write), .write_address(word_address), .write_data(assembly[23:8]),
+    .read_address(buffer_address), .read_data(buffer_q[31:16])
+  );
+
+  ebr_ram frame_low (
+    .clk(clk), .write(word_write), .write_address(word_address), .write_data({assembly[7:0], byte_data}),
+    .read_address(buffer_address), .read_data(buffer_q[15:0])
+  );
+
+  always_ff @(posedge clk) buffer_data <= buffer_q;
 
   // A new frame always goes to the half the walker does not own.
   always_ff @(posedge clk or posedge rst_local) begin
