@@ -419,8 +419,8 @@ over several rows. In the fifth placement the heap's level 4 sat at columns 44 t
 114 of the upper row, and transmit port 0's EBRs spread over rows 22 to 70 from
 column 4 to 96, so each memory's 36-bit buses crossed the die.
 ``flow/ebr_plan.py`` therefore fixes every EBR before placement, each memory's
-EBRs side by side. The counts below are those of f3cbefe, where the plan places
-all 181 EBRs and leaves none to the placer.
+EBRs side by side. The plan places all 183 EBRs of the current netlist and
+leaves none to the placer, with the counts below.
 
 .. list-table::
    :header-rows: 1
@@ -443,8 +443,9 @@ all 181 EBRs and leaves none to the placer.
      - transmit ports 0 and 2 (14 each), slip loop FIFOs (20)
      - port 0 at the left end, port 2 at the right end, the FIFOs between them
    * - 82
-     - transmit ports 1 and 3 (14 each), the planner's port copies (8)
-     - as row 70, the planner in the middle
+     - transmit ports 1 and 3 (14 each) with their side's profile table (1
+       each), the planner's port copies (8)
+     - as row 70, each profile table beside its port, the planner in the middle
 
 ``flow/pnr.sh`` runs the plan in every placement. In the sixth placement it cut
 the wires in use by 2 to 3 % at the first routing iteration and by 3 to 4 % at

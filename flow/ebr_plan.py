@@ -4,8 +4,9 @@
 # several rows, so each memory's buses crossed the die. Here every memory's EBRs sit side
 # by side at a planned end of a planned row: the heap levels in order along the upper row,
 # the scheduler tables and receive counters in the second, and each transmit port at its
-# own side of the two lower rows, below its PHY pins. Cells that no group claims are left
-# to the placer.
+# own side of the two lower rows, below its PHY pins. The two profile tables, each read by
+# the transmit ports of one side, sit beside ports 1 and 3. Cells that no group claims are
+# left to the placer.
 import re
 import sys
 from collections import defaultdict
@@ -24,8 +25,8 @@ PLAN = [
     (70, "left", [r"^transmit\.g_port\[0\]\."]),
     (70, "right", [r"^transmit\.g_port\[2\]\."]),
     (70, "middle", [r"^slip\.g_fifo\[0\]", r"^slip\.g_fifo\[1\]", r"^slip\.g_fifo\[2\]", r"^slip\.g_fifo\[3\]"]),
-    (82, "left", [r"^transmit\.g_port\[1\]\."]),
-    (82, "right", [r"^transmit\.g_port\[3\]\."]),
+    (82, "left", [r"^transmit\.g_port\[1\]\.", r"^transmit\.g_profile\[0\]\."]),
+    (82, "right", [r"^transmit\.g_port\[3\]\.", r"^transmit\.g_profile\[1\]\."]),
     (82, "middle", [r"^transmit\.planner\."]),
 ]
 
