@@ -7,8 +7,8 @@ nextpnr writes no critical path for a placement that is not routed, so this
 estimates one: every net arc takes a distance estimate of the form nextpnr-ecp5
 uses (76 ps times 6 plus twice the first five tiles of each axis plus every
 tile beyond, a figure not read from its source), a LUT 0.25 ns, a carry step 0.05 ns, clock to output
-0.4 ns, a block RAM read without output register 4.3 ns and a multiplier
-3.5 ns. Only paths that start and end on the same clock are timed. For each
+0.4 ns, a block RAM read 4.3 ns without its output register and 0.7 ns with
+it, and a multiplier 3.5 ns. Only paths that start and end on the same clock are timed. For each
 clock it prints the estimated worst delay against the period, the worst
 paths by endpoint group, with each path's cells, locations and net delays, and
 the failing endpoints counted by the units their paths start and end in. It
@@ -24,7 +24,7 @@ from collections import defaultdict
 
 PERIODS = {"clk_tx": 8.0, "clk_mem": 7.5, "clk_sched": 11.765, "clk_host": 16.667,
            "clk_rx[0]": 8.0, "clk_rx[1]": 8.0, "clk_rx[2]": 8.0, "clk_rx[3]": 8.0}
-LUT, CARRY, CLK_Q, EBR, MULT, RAMW = 0.25, 0.05, 0.4, 4.3, 3.5, 0.3
+LUT, CARRY, CLK_Q, EBR, EBR_REGISTERED, MULT, RAMW = 0.25, 0.05, 0.4, 4.3, 0.7, 3.5, 0.3
 BEL = re.compile(r"X(\d+)/Y(\d+)/")
 
 
@@ -91,8 +91,10 @@ def main():
             clock = clock_of(cell, "CLK")
             return {clock: (CLK_Q, None, None, 0.0)} if clock else {}
         if kind == "DP16KD":
-            clock = clock_of(cell, "CLKA" if "A" in port[:3] else "CLKB")
-            return {clock: (EBR, None, None, 0.0)} if clock else {}
+            side = "A" if "A" in port[:3] else "B"
+            clock = clock_of(cell, "CLK" + side)
+            registered = cells[cell].get("parameters", {}).get("REGMODE_" + side) == "OUTREG"
+            return {clock: (EBR_REGISTERED if registered else EBR, None, None, 0.0)} if clock else {}
         if kind == "MULT18X18D":
             clock = clock_of(cell, "CLK0")
             return {clock: (MULT, None, None, 0.0)} if clock else {}

@@ -71,3 +71,27 @@ def test_unknown_cell_type_fails(tmp_path):
     data["modules"]["top"]["cells"]["launch"]["type"] = "MYSTERY"
     result = run(tmp_path, data)
     assert result.returncode != 0
+
+
+def ram_to_flop(regmode):
+    # block RAM read port at (10, 10), capture flop 60 tiles away on clk_tx
+    ram = {
+        "type": "DP16KD",
+        "parameters": {"REGMODE_B": regmode},
+        "attributes": {"NEXTPNR_BEL": "X10/Y10/EBR"},
+        "port_directions": {"CLKB": "input", "DOB0": "output"},
+        "connections": {"CLKB": [1], "DOB0": [2]},
+    }
+    cells = {"ram": ram, "capture": flop(70, 10, 2, 3, 1)}
+    names = {"$glbnet$clk_tx": {"bits": [1]}, "a": {"bits": [2]}, "b": {"bits": [3]}}
+    return {"modules": {"top": {"cells": cells, "netnames": names}}}
+
+
+def test_block_ram_output_register(tmp_path):
+    # 60 tiles are about 4.9 ns, which misses 8 ns behind the 4.3 ns read and meets behind 0.7
+    result = run(tmp_path, ram_to_flop("NOREG"))
+    assert result.returncode == 0, result.stderr
+    assert "1 of 1 endpoints over" in result.stdout
+    result = run(tmp_path, ram_to_flop("OUTREG"))
+    assert result.returncode == 0, result.stderr
+    assert "0 of 1 endpoints over" in result.stdout
