@@ -366,18 +366,21 @@ the faster bench build and documents.
 41. The request slots, their links and the time base stages add about 1,830 flip-flops
     (56,417 synthesized on f3a000e against 54,591 on 9b85775) and 99 LUT4, which adds to the slice
     fill of known issue 1. No whole-device placement has been made with them.
-42. Port 0's receive clock on seed 1 of 02f15bd: the frame buffer's block RAM output (4.26 ns
-    clock to output, no output register) was routed 3.81 ns to the first of the two fabric
-    registers behind it, which the placer put far from the RAM, so 123.85 MHz against 125. Two
-    registers do not keep the first beside the RAM. The block RAM's own output register, which
-    yosys does not infer, needs an instantiated DP16KD with a simulation model, or the RAM placed
-    beside the port's logic by `flow/ebr_plan.py`. Seed 1 also misses clk_mem (120.21 MHz) on a
+42. Port 0's receive clock missed on seed 1 of 02f15bd (123.85 MHz against 125), where the frame
+    buffer's block RAM output (4.26 ns clock to output) was routed 3.81 ns to a register that the
+    placer put far from the RAM. The frame buffer is now read through the block RAM's own output
+    register (0.70 ns clock to output) and one fabric register. yosys does not infer that register,
+    so `rtl/common/ebr_ram.sv` instantiates the DP16KD when synthesis defines `EBR_CELLS` and is
+    behavioural otherwise, and the rx unit run compares the two forms on the DP16KD model of the
+    netlist simulation. Out of context, rx_port reaches 170.91 and 177.27 MHz against 167 on seeds
+    1 and 2 (174.37 and 178.13 before), limited by the counter logic, and the buffer's slowest arc
+    on seed 1 fell from 5.13 to 2.20 ns. No whole-device placement has been made with the change,
+    so seed 1 is not yet shown to close. Seed 1 of 02f15bd also missed clk_mem (120.21 MHz) on a
     path inside channel 1's controller.
 43. The stamper reads each profile during its frame, beside the stored bytes it replaces, and not
     ahead while the frame before is sent as the plan has it, because the next frame sent is known
     only from its own launch decision. A host profile access therefore waits while a port reads,
-    at most 320 tx cycles (2.6 us). The two profile block RAMs are not named in
-    `flow/ebr_plan.py`, so the placer places them.
+    at most 320 tx cycles (2.6 us).
 44. No placement of head (with the rewrite and the region links) has been made, and release 1.1
     is not made. Its pack gives 64,049 LUT cells (76 %) and 57,099 flip-flops (20006b0), above the
     63,016 and 54,077 of the release, which adds to the slice fill of known issue 1.
