@@ -23,7 +23,7 @@ place took 168 s on four cores, against 164 s for the two sequential seeds befor
 | `make unit` | the unit testbenches in `tb/unit/` |
 | `make tb` | the top-level `smoke` scenario, compared frame for frame with the model |
 | `make synth pack` | whole-design synthesis with yosys and packing with nextpnr-ecp5 |
-| `make planted` | the planted faults of `tests/planted.tsv`, each of which must be caught |
+| `make planted` | the planted faults of `tests/planted.tsv`: each drawn row must be caught and each listed miss must stay missed |
 
 Outside CI, `make model` runs the four Murphi models (rumur from Debian, compiled with
 `-O2 -mcx16`), `bash tb/top/run.sh all` runs every top-level scenario but the full-length ones
@@ -75,7 +75,7 @@ the faster bench build and documents.
 | Line coverage of `rtl/` over the scenarios | 90 % | met: 95.0 % of 2,061 lines on the release, 95.4 % of 2,065 on ffecef5 with the new scenarios; eight files below 90 % (known issue 18) |
 | Smoke on the synthesized netlist | pass | met: 119 of 119 departures on the release and on ffecef5 |
 | Four-state run after reset (Icarus) | no unknown control output | met on the release and on ffecef5 (0 unknown pin values) |
-| Planted faults | each caught | 4 of 4 (CI) |
+| Planted faults | each caught | not met: 3 of the 4 drawn rows caught by `make planted` on ebc5567 (P2, P3, P4); P5 is not caught and is listed as a miss (known issue 45); P1 was retired because the statement it was drawn on was deleted (`runs/planted-p1-retired.md`) |
 | Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 64,049 of 83,640 LUT cells (76 %), 57,099 FF, 183 of 208 EBR on head (20006b0, packed; 37,025 LUT4 and 57,337 FF synthesized), with the rewrite and the region links; 63,016 of 83,640 LUT cells (75 %), 54,077 FF, 181 of 208 EBR (db9c5f0, packed in CI; 36,328 LUT4, 7,496 CCU2C, 54,315 FF synthesized, RTL of a2fc522); 62,937 LUT cells and 53,771 FF on 081fc3a; 61,642 LUT cells and 52,147 FF on cebe7bc (`runs/planner-logic-cut.md`), 6 multipliers, 188 I/O; 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
 | Reset fan-out | no reset net above 1,200 flip-flops, each driven from its own unit | met: largest 621 (host), 3,369 before the copies (`tools/reset_fanout.py` after every synthesis, in CI) |
 | Registers merged across generate copies | none | met on a2fc522: `tools/copy_merge.py` after every synthesis, in CI; it found each port's memory landing register merged into one that wrote all four ports' landing memories, now kept per port (`runs/2026-12-23-twelfth-place.md`) |
@@ -302,8 +302,7 @@ the faster bench build and documents.
     registers keep their last values and enter reset two cycles after the clock runs again, within
     the 32 ref-cycle hold. Six reset scenarios were retimed for the copies (a host write or reset
     time moved by 8 or 16 ns), and in `review_sched_flush_on_wire` port 0's frame now leaves in the
-    reset cycle instead of one cycle before it. The row of planted fault P1 moved from line 82 to 86
-    with the copy's lines.
+    reset cycle instead of one cycle before it.
 28. Placement regions cannot be used with nextpnr at this fill: with the floorplan's regions the
     static placer's legaliser ran for more than 35 minutes without finishing on two seeds, and the
     HeAP placer did not finish its first legalisation in 30 minutes; holding the four receive ports
@@ -390,6 +389,10 @@ the faster bench build and documents.
     63,016 and 54,077 of the release, which adds to the slice fill of known issue 1.
     `rate_quarter_second_69` passed in 2 h 25 min with the faster bench on 9b85775 but has not run
     on head, nor have coverage, the netlist smoke run and the four-state run on head.
+45. Planted fault P5 (`rtl/rx/rx_port.sv`, reset value of `match_read_open` set to 1) is not caught,
+    and `tests/planted.tsv` lists it as a miss. The flag picks only the data sent with a rule
+    access's response, a rule read sets it before its own response, and the bridge sends no data
+    with a register write reply, so no port shows the fault (`runs/planted-p1-retired.md`).
 
 
 ## Layout
