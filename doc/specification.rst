@@ -536,8 +536,12 @@ PHY reports a speed other than the one PORT_CFG selects, or the tx domain is in
 reset. The heap of a down port keeps popping on time and its ring keeps filling.
 Each entry is dropped at its E, which is at or after s, without being sent. It
 is counted in DROPPED and reported with the dropped flag. A dropped entry takes
-no wire time. Rule 2 then refers to the last frame sent, and a port drops at
-most one entry per grid point.
+no wire time. Rule 2 then refers to the last frame sent. After a drop, the
+port's next leave, sent or dropped, is at the first grid point of the port at
+least 6 tx cycles (48 ns) later. Entries with one s are therefore dropped 48 ns
+apart on a gigabit port and 80 ns apart at 100 Mb/s, and a frame sent behind a
+drop leaves 48 ns after it at the earliest. After a launch, rule 2 always holds
+the next leave longer than that.
 
 The transmitter keeps, for each port, the set of streams that are under way on
 it. An entry that leaves, sent or dropped, adds its stream to the set, unless
@@ -741,7 +745,7 @@ it replaces, and the replace bits in the cycle the frame starts. It holds no
 copy of a profile. We do not read the profile ahead, while the frame before is
 sent, because the frame that is sent next is known only from its own launch
 decision, a few tx cycles before it starts. The entries ahead of it may be
-dropped, one per grid point.
+dropped.
 
 A host access to a profile goes to both copies and takes, in each, a cycle in
 which neither of its ports reads, both read ports serving one word. It waits

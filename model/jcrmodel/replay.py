@@ -14,9 +14,11 @@ Decisions
 - Event tx cycles are time base cycle counts, so an event takes effect at
   time base tx_cycle x 8 ns. Events of one cycle are applied in file order,
   before that cycle's launch decision.
-- A port decides at most one entry per grid point. A dropped entry leaves at
-  the first grid point at or after its E, which counts the gap from the last
-  frame actually sent and any pause, and it never waits for peers.
+- A dropped entry leaves at the first grid point at or after its E, which
+  counts the gap from the last frame actually sent and any pause, and it never
+  waits for peers. The next leave of its port, sent or dropped, is at least
+  DROP_CYCLES tx cycles later and on the grid. After a launch rule 2 always
+  holds the next leave longer than the planner does.
 - The dropping state after link-up covers the streams of the port that have
   had an entry but not their final one, the last-of-set entry of the last loop
   that the scheduler flags FINAL. A stream leaves it when its first-of-set entry
@@ -27,9 +29,9 @@ Decisions
 - A port that is down holds no peer. Every other port holds its peers with its
   sent frames, dropping or not. A head that will be dropped is passed over and
   the entry behind it bounds in its place, but only from PASS_CYCLES after the
-  port's previous leave (one cycle less after a drop), because the arbiter's
-  sampled keys show the new head no earlier. Until then the head bounds at its
-  own key.
+  port's previous launch and PASS_CYCLES - 1 after its previous drop, because
+  the arbiter's sampled keys show the new head no earlier. Until then the head
+  bounds at its own key.
 - A frame launched before a link-down is counted as sent in full. Pauses run
   on while a port is down, and a pause of 0 quanta ends the running one.
 - A frame is short-gapped when the end of the previous frame plus the minimum
@@ -81,6 +83,7 @@ SLIP_BINS = 16
 FIXED_MASK = (1 << 80) - 1
 NO_KEY = (1 << 80, 0)
 PASS_CYCLES = 6
+DROP_CYCLES = 6
 
 
 def read_descriptor_set(memory, first_desc):
@@ -402,7 +405,7 @@ class Replay:
 
     def _drop(self, port, now):
         entry = port.queue.pop()
-        port.next_slot = now + port.grid
+        port.next_slot = now + DROP_CYCLES * TICK_NS
         port.pass_from = now + (PASS_CYCLES - 1) * TICK_NS
         port.dropped += 1
         self.emit(self._record(entry, now, True, False, b"", False))

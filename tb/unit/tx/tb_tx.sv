@@ -1229,6 +1229,63 @@ module tb_tx;
       if (reports_expected.size() != 0) fail($sformatf("sched reset: %0d reports missing", reports_expected.size()));
     end
 
+    // Leave spacing. A drop holds the port's next leave for 6 tx cycles, on
+    // its grid, and a launch for its minimum gap. The arbiter sees the entry
+    // behind a dropped head 5 cycles after the drop, and passes it over from
+    // then if it will be dropped as well.
+    begin
+      longint t0;
+      t0 = ((longint'(tick) * 8 + 10000) / 1000) * 1000;
+      group_map = 8'b11_10_00_00;
+      make_udp(f, 64, 80);
+
+      // Port 2 and port 3 (100 Mb/s) drop three and two entries with one s
+      // while down, port 2 also one held by the gap of a frame just sent.
+      for (int i = 0; i < 3; i++)
+        add_frame(2, 40, t0 + 12000, t0 + 12000 + 48 * i, f, 0, 32'h7B00_0000 + i, plain, 1, 0);
+      for (int i = 0; i < 2; i++)
+        add_frame(3, 41, t0 + 12000, t0 + 12000 + 80 * i, f, 0, 32'h7B00_0010 + i, plain, 1, 0);
+      add_frame(2, 46, t0 + 30000, t0 + 30000, f, FIRST, 32'h7B00_0020, plain, 0, 0);
+      add_frame(2, 46, t0 + 30000, t0 + 30000 + (8 + 68 + 12) * 8, f, 0, 32'h7B00_0021, plain, 1, 0);
+
+      // Port 1 marks streams 42 and 44 at its link drop. Port 0's frame at
+      // t0 + 20008 leaves once the second dropped entry of stream 42 is passed
+      // over, and its frame at t0 + 24008 waits for stream 45's first entry,
+      // which is sent 6 cycles after the drop before it.
+      add_frame(1, 42, t0 + 1000, t0 + 1000, f, FIRST, 32'h7B00_0100, plain, 0, 0);
+      add_frame(1, 44, t0 + 1800, t0 + 1800, f, FIRST, 32'h7B00_0101, plain, 0, 0);
+      add_frame(1, 42, t0 + 20000, t0 + 20000, f, 0, 32'h7B00_0102, plain, 1, 0);
+      add_frame(1, 42, t0 + 20000, t0 + 20048, f, 0, 32'h7B00_0103, plain, 1, 0);
+      add_frame(1, 42, t0 + 22000, t0 + 22000, f, FIRST, 32'h7B00_0104, plain, 0, 0);
+      add_frame(1, 44, t0 + 24000, t0 + 24000, f, 0, 32'h7B00_0105, plain, 1, 0);
+      add_frame(1, 45, t0 + 24000, t0 + 24048, f, FIRST, 32'h7B00_0106, plain, 0, 0);
+      add_frame(0, 43, t0 + 20008, t0 + 20040, f, 0, 32'h7B00_0200, plain, 0, 0);
+      add_frame(0, 43, t0 + 24008, t0 + 24048, f, 0, 32'h7B00_0201, plain, 0, 0);
+      for (int p = 0; p < P; p++) wait_written(p);
+
+      wait_until(t0 + 2500);
+      link_up[1] = 0;
+      link_up[2] = 0;
+      link_up[3] = 0;
+      wait_until(t0 + 4000);
+      link_up[1] = 1;
+      wait_until(t0 + 13000);
+      link_up[2] = 1;
+      link_up[3] = 1;
+      wait_until(t0 + 30200);
+      link_up[2] = 0;
+      wait_until(t0 + 32000);
+      link_up[2] = 1;
+
+      wait_until(t0 + 45000);
+      expect_launch("pass over after a drop", 0, 32'h7B00_0200, t0 + 20040);
+      expect_launch("launch after a drop", 1, 32'h7B00_0106, t0 + 24048);
+      expect_together("peer of a launch after a drop", 0, 32'h7B00_0201, 1, 32'h7B00_0106);
+      for (int p = 0; p < P; p++)
+        if (expected[p].size() != 0) fail($sformatf("leave spacing: port %0d: %0d frames not seen", p, expected[p].size()));
+      if (reports_expected.size() != 0) fail($sformatf("leave spacing: %0d reports missing", reports_expected.size()));
+    end
+
     // PHY speed against PORT_CFG
     rx_gigabit[0] = 0;
     repeat (20) @(posedge clk_tx);
