@@ -556,6 +556,17 @@ is also first of set. Streams that join the set after the link has returned are
 not dropping. The port counts as dropping (PORT_STATUS bit 3) until the last of
 its streams has left that state.
 
+An entry whose port was down at any time between its s and its leave is
+dropped too, at its E, whatever the state of its stream and even when it is
+first of set, because its peers have passed it while the port was down.
+Counted in launch cycles, these are the entries with s before the first cycle
+in which the port is up again. For example port 1's frame at 110,000 is held
+by a pause until 124,120, and the port is down for launch cycles from 111,000
+to 120,000. Port 0's frame at 111,000, in the same group, leaves at 111,000.
+Port 1's frame is dropped at 124,120, and so is a frame of port 1 at 119,999,
+while one at 120,000 is sent at 124,216. A first-of-set entry dropped this way
+still ends its stream's dropping state.
+
 A port that is down holds no peer. Once it is up, every frame it sends holds
 its peers by rule 4, whether the port is dropping or not, and only its dropped
 entries take no part. The planner passes over a head that will be dropped, so
@@ -567,7 +578,9 @@ until then a head that will be dropped bounds its peers at its own key.
 
 A link change counts for launch cycles from 11 tx cycles after the port's
 in-band link state changes. A frame decided before then is sent, and its peers
-wait for the port until then.
+wait for the port until then. A port that goes down stays down for at least
+1,025 tx cycles while the planner marks its streams, so a link that returns
+sooner counts from the end of that time.
 
 For example a 1 ms cyclic set on port 2 whose link is down from 10.2 ms to
 15.2 ms drops its entries from 10.2 ms on, keeps dropping the rest of the pass

@@ -26,8 +26,10 @@ Decisions
   event has no final entry, as a stopped or endless stream has none in the
   design, so it stays under way. A port with transmit enable off is down for
   the whole run and link events on it are ignored.
-- A port that is down holds no peer. Every other port holds its peers with its
-  sent frames, dropping or not. A head that will be dropped is passed over and
+- A port that is down holds no peer. An entry with s before the port's last
+  link-up is dropped whatever its stream's state, because the port was down
+  after its s. Every other port holds its peers with its sent frames, dropping
+  or not. A head that will be dropped is passed over and
   the entry behind it bounds in its place, but only from PASS_CYCLES after the
   port's previous launch and PASS_CYCLES - 1 after its previous drop, because
   the arbiter's sampled keys show the new head no earlier. Until then the head
@@ -64,8 +66,9 @@ Decisions
 - The command line refuses a scenario whose registers.txt sets up other streams,
   port settings, groups or rates than streams.json. Without registers.txt the
   table in streams.json is used alone.
-- Every departure carries holds_peers, false when its port was down at any
-  time from s to launch, because such a frame could not hold its group.
+- Every departure carries holds_peers, true for a sent frame and false for a
+  dropped entry. A frame whose port was down at any time from its s to its
+  leave is dropped, so every sent frame could hold its group.
 """
 
 import heapq
@@ -226,8 +229,7 @@ class PortState:
         self.marked = set()
         self.seen = set()
         self.pass_from = 0
-        self.holding_since = 0
-        self.was_holding = self.holding
+        self.up_since = 0
 
         self.frames_sent = 0
         self.bytes_sent = 0
@@ -245,7 +247,7 @@ class PortState:
         return not self.down
 
     def drops(self, entry):
-        return self.down or (entry.stream in self.marked and not entry.first)
+        return self.down or entry.s < self.up_since or (entry.stream in self.marked and not entry.first)
 
     def ceil_grid(self, time):
         return -(-time // self.grid) * self.grid
@@ -268,6 +270,7 @@ class PortState:
             self.down = True
         elif kind == "link_up" and self.down:
             self.down = False
+            self.up_since = now
             self.marked |= self.seen
 
     def retire(self, entry):
@@ -278,11 +281,6 @@ class PortState:
             self.seen.add(entry.stream)
         if entry.stream in self.marked and entry.first and not self.down:
             self.marked.discard(entry.stream)
-
-    def note_holding(self, now):
-        if self.holding and not self.was_holding:
-            self.holding_since = now
-        self.was_holding = self.holding
 
 
 class Replay:
@@ -357,7 +355,6 @@ class Replay:
                 _, _, event = self.events[event_index]
                 target = self.ports[event["port"]]
                 target.apply(event, now)
-                target.note_holding(now)
                 event_index += 1
 
             # own readiness of every head
@@ -408,15 +405,13 @@ class Replay:
         port.next_slot = now + DROP_CYCLES * TICK_NS
         port.pass_from = now + (PASS_CYCLES - 1) * TICK_NS
         port.dropped += 1
-        self.emit(self._record(entry, now, True, False, b"", False))
+        self.emit(self._record(entry, now, True, False, b""))
         port.retire(entry)
-        port.note_holding(now)
 
     def _launch(self, port, now):
         entry = port.queue.pop()
         descriptor = entry.descriptor
         port.pass_from = now + PASS_CYCLES * TICK_NS
-        holds = port.holding and port.holding_since <= entry.s
         short_gap = port.gap_ready > max(entry.s, port.pause_end)
 
         row = self.rows[entry.stream]
@@ -445,16 +440,15 @@ class Replay:
         port.slip_count += 1
         port.slip_hist[min(SLIP_BINS - 1, (slip >> 3).bit_length())] += 1
 
-        self.emit(self._record(entry, now, False, short_gap, frame, holds))
+        self.emit(self._record(entry, now, False, short_gap, frame))
         port.retire(entry)
-        port.note_holding(now)
 
     @staticmethod
-    def _record(entry, now, dropped, short_gap, frame, holds):
+    def _record(entry, now, dropped, short_gap, frame):
         return {"port": entry.port, "stream": entry.stream, "seq": entry.seq,
                 "sched_time": entry.s, "launch_time": now, "dropped": dropped,
                 "short_gap": short_gap, "length": entry.descriptor.length,
-                "frame": frame.hex(), "holds_peers": holds}
+                "frame": frame.hex(), "holds_peers": not dropped}
 
     def summary(self):
         ports = []

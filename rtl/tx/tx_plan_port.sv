@@ -826,6 +826,39 @@ module tx_plan_port
 
   assign rep_valid = report_any;
 
+  // Entries that waited through a link drop. A head with s before the end of
+  // the port's last down spell is dropped whatever its stream's state, as its
+  // peers passed it while the port was down. down_last holds the decision
+  // time of the last down cycle, and down_ahead the one after it, which
+  // down_last takes if the port is still down in the next cycle. The compares
+  // take two cycles, so the first cycle up reads the one against down_ahead.
+  // down_ahead is right from the second cycle of a down spell, and every spell
+  // lasts at least the bitmap sweep.
+  logic [TIME_W-1:3] far_q, down_ahead, down_last;
+  logic              waited_last, waited_ahead, waited_next, head_waited;
+
+  always_ff @(posedge clk_tx) begin
+    far_q <= decide_far[TIME_W-1:3];
+    if (!time_valid) begin
+      down_ahead <= '0;
+      down_last  <= '0;
+    end else if (!up_next) begin
+      down_ahead <= far_q;
+      down_last  <= down_ahead;
+    end
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tx_time_le waited_end   (.clk(clk_tx), .a(head.sched_time), .b({down_last, 3'b111}),
+                           .le(), .le_next(waited_last));
+  tx_time_le waited_early (.clk(clk_tx), .a(head.sched_time), .b({down_ahead, 3'b111}),
+                           .le(), .le_next(waited_ahead));
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign waited_next = up ? waited_last : waited_ahead;
+
+  always_ff @(posedge clk_tx) head_waited <= waited_next;
+
   // Whether the head is due is registered a cycle ahead from compares against
   // the next decision time, and held off in the cycle after a leave. Whether
   // the port is up and the head is sent rather than dropped is registered from
@@ -851,7 +884,7 @@ module tx_plan_port
 
   assign timers_due = head_timer_due && gap_timer_due && pause_timer_ok;
 
-  assign head_dropping = head.drop && head_seen && !head.flags[FLAG_FIRST];
+  assign head_dropping = (head.drop && head_seen && !head.flags[FLAG_FIRST]) || head_waited;
   assign due = timers_due && next_on_grid && data_ready && report_free && !leave_q;
 
   // The seen bit comes straight from the block RAM, late in the cycle, so
@@ -869,8 +902,8 @@ module tx_plan_port
       left_recently  <= 1'b0;
     end else begin
       due_q          <= due && !leave;
-      sent_if_seen   <= sent_if_seen_next;
-      sent_if_unseen <= up_next;
+      sent_if_seen   <= sent_if_seen_next && !waited_next;
+      sent_if_unseen <= up_next && !waited_next;
       left_recently  <= leave || leave_q;
     end
   end
@@ -878,13 +911,16 @@ module tx_plan_port
   // The arbiter reads these in its single-cycle loop, so they come from
   // copies of our registers, kept apart in blocks of their own so that they
   // can sit beside the arbiter.
-  logic arbiter_due, arbiter_if_seen, arbiter_if_unseen, arbiter_pass_if_seen;
+  logic arbiter_due, arbiter_if_seen, arbiter_if_unseen, arbiter_pass_if_seen, arbiter_pass_waited;
 
   (* keep *) always_ff @(posedge clk_tx or posedge rst_port)
-    if (rst_port) {arbiter_due, arbiter_if_seen, arbiter_if_unseen, arbiter_pass_if_seen, leave_recent} <= '0;
-    else          {arbiter_due, arbiter_if_seen, arbiter_if_unseen, arbiter_pass_if_seen, leave_recent}
-                    <= {due && !leave, sent_if_seen_next, up_next,
-                        count_after != 0 && up_next && !sent_if_seen_next, leave || leave_q};
+    if (rst_port) {arbiter_due, arbiter_if_seen, arbiter_if_unseen, arbiter_pass_if_seen, arbiter_pass_waited,
+                   leave_recent} <= '0;
+    else          {arbiter_due, arbiter_if_seen, arbiter_if_unseen, arbiter_pass_if_seen, arbiter_pass_waited,
+                   leave_recent}
+                    <= {due && !leave, sent_if_seen_next && !waited_next, up_next && !waited_next,
+                        count_after != 0 && up_next && !sent_if_seen_next,
+                        count_after != 0 && up_next && waited_next, leave || leave_q};
 
   (* keep *) always_ff @(posedge clk_tx)
     {rejoin_dropping, marked_any} <= {leaves_marked ? marked_many : marked_nonzero, marked_count != 11'd0};
@@ -893,7 +929,7 @@ module tx_plan_port
   assign drop_ready    = due_q && !head_sent;
   assign drop_now      = drop_ready && !launch;
   assign due_sent      = arbiter_due && (head_seen ? arbiter_if_seen : arbiter_if_unseen);
-  assign head_passed   = head_seen && arbiter_pass_if_seen;
+  assign head_passed   = (head_seen && arbiter_pass_if_seen) || arbiter_pass_waited;
   assign posted_next   = posted_due || !epoch_reported;
 
   assign dropping      = (launch || left_recently) ? rejoin_state : marked_nonzero;

@@ -147,15 +147,18 @@ def test_order_ignores_dropped():
 
 
 # Port 1's frame at 110,000 is paused until 114,120, and its link is down from
-# 111,000 to 112,000 in that time, so it holds no peer and port 0's frame at
-# 111,000 leaves at once. The frame is then sent, so the group leaves out of order
-# (a known weakness of the design), and the check reports it.
+# 111,000 to 112,000 in that time, so port 0's frame at 111,000 leaves at once.
+# Port 1's frame is dropped at the end of the pause, and so is its frame at
+# 111,999, as the port was down after their s. Its frame at 112,000 is sent 6
+# tx cycles after the second drop, and the group keeps its order.
 DOWN_WHILE_PAUSED = {
     "ports": [{"speed": 1000, "group": 0, "tx_enable": True}, {"speed": 1000, "group": 0, "tx_enable": True},
               {"speed": 1000, "group": 2, "tx_enable": True}, {"speed": 1000, "group": 3, "tx_enable": True}],
     "streams": [
         {"id": 0, "port": 0, "start_ns": 111000, "loops": 1, "frames": [{"length": 60, "delay": 0}]},
         {"id": 1, "port": 1, "start_ns": 110000, "loops": 1, "frames": [{"length": 60, "delay": 0}]},
+        {"id": 2, "port": 1, "start_ns": 112000, "loops": 1, "frames": [{"length": 60, "delay": 0}]},
+        {"id": 3, "port": 1, "start_ns": 111999, "loops": 1, "frames": [{"length": 60, "delay": 0}]},
     ],
     "events": [{"port": 1, "tx_cycle": 13625, "kind": "pause", "quanta": 10},
                {"port": 1, "tx_cycle": 13875, "kind": "link_down"},
@@ -163,12 +166,15 @@ DOWN_WHILE_PAUSED = {
 }
 
 
-def test_frame_sent_after_its_port_was_down(run_case):
-    departures, _ = run_case(DOWN_WHILE_PAUSED)
-    assert [(record["port"], record["launch_time"], record["holds_peers"]) for record in departures] == \
-        [(0, 111000, True), (1, 114120, False)]
+def test_frame_dropped_after_its_port_was_down(run_case):
+    departures, summary = run_case(DOWN_WHILE_PAUSED)
+    assert [(record["port"], record["stream"], record["launch_time"], record["dropped"], record["holds_peers"])
+            for record in departures] == \
+        [(0, 0, 111000, False, True), (1, 1, 114120, True, False), (1, 3, 114168, True, False),
+         (1, 2, 114216, False, True)]
+    assert summary["ports"][1]["DROPPED"] == 2 and summary["ports"][1]["FRAMES_SENT"] == 1
     records = [Departure.from_dict(record) for record in departures]
-    assert len(check_order(records, [0, 0, 2, 3])) == 1
+    assert not check_order(records, [0, 0, 2, 3])
 
 
 # Port 0 is dropping after a link drop, and its rejoined stream sends a 200-byte

@@ -1286,6 +1286,51 @@ module tb_tx;
       if (reports_expected.size() != 0) fail($sformatf("leave spacing: %0d reports missing", reports_expected.size()));
     end
 
+    // Entries that wait through a link drop. Port 1 is paused while its link
+    // drops and returns, so its entries with s before the link-up time T are
+    // dropped at the pause's end, also a first of set and one of a stream that
+    // is not dropping. The entry at T is sent, and port 0's frame behind it
+    // waits for it, while its frame at P + 1000 left with port 1 down.
+    begin
+      longint t1, pause_end, link_return, returned_at;
+      int pauses_before;
+      t1 = ((longint'(tick) * 8 + 10000) / 1000) * 1000;
+      make_udp(f, 64, 81);
+      wait_until(t1 - 1000);
+      pauses_before = pause_effect[1].size();
+      send_pause(1, 16'd40);
+      while (pause_effect[1].size() == pauses_before) @(posedge clk_tx);
+      pause_end = pause_effect[1][pauses_before] + 40 * 512;
+      add_frame(1, 50, t1, pause_end, f, FIRST, 32'h7C00_0000, plain, 1, 0);
+      add_frame(0, 51, t1 + 1000, t1 + 1000, f, 0, 32'h7C00_0100, plain, 0, 0);
+      wait_written(0);
+      wait_written(1);
+
+      // The port is up again 1,026 cycles after it first reads down, once its
+      // sweep has ended.
+      wait_until(t1 + 200);
+      link_up[1] = 0;
+      @(negedge clk_tx);
+      while (dut.planner.g_plan[1].plan.up) @(negedge clk_tx);
+      link_return = longint'(dut.planner.g_plan[1].plan.decide_time) + 1025 * 8;
+      add_frame(1, 50, link_return - 1, pause_end + 48, f, 0, 32'h7C00_0001, plain, 1, 0);
+      add_frame(1, 50, link_return, pause_end + 96, f, 0, 32'h7C00_0002, plain, 0, 0);
+      add_frame(0, 51, link_return + 500, pause_end + 96, f, 0, 32'h7C00_0101, plain, 0, 0);
+      wait_until(t1 + 2000);
+      link_up[1] = 1;
+      while (!dut.planner.g_plan[1].plan.up) @(negedge clk_tx);
+      returned_at = longint'(dut.planner.g_plan[1].plan.decide_time);
+      if (returned_at != link_return)
+        fail($sformatf("waited entries: port 1 up from %0d, expected %0d", returned_at, link_return));
+
+      wait_until(pause_end + 3000);
+      expect_launch("peer of a waited port", 0, 32'h7C00_0100, t1 + 1000);
+      expect_together("peer of the first entry after a link-up", 0, 32'h7C00_0101, 1, 32'h7C00_0002);
+      for (int p = 0; p < P; p++)
+        if (expected[p].size() != 0) fail($sformatf("waited entries: port %0d: %0d frames not seen", p, expected[p].size()));
+      if (reports_expected.size() != 0) fail($sformatf("waited entries: %0d reports missing", reports_expected.size()));
+    end
+
     // PHY speed against PORT_CFG
     rx_gigabit[0] = 0;
     repeat (20) @(posedge clk_tx);
