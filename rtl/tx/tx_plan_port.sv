@@ -826,34 +826,36 @@ module tx_plan_port
 
   assign rep_valid = report_any;
 
-  // Entries that waited through a link drop. A head with s before the first
-  // cycle up after a down spell is dropped whatever its stream's state, as its
-  // peers passed it while the port was down. down_last holds the decision time
-  // of the last down cycle, and down_ahead that of the cycle after it. The
-  // compare takes the value that down_last is about to take, so its result
-  // reads the down time of the cycle the sent registers stand for, also in
-  // the first cycle up. down_ahead is right from the second cycle of a down
-  // spell, and every spell lasts at least the bitmap sweep.
-  logic [TIME_W-1:3] far_q, down_ahead, down_last, down_last_next;
-  logic              waited_next, head_waited;
-
-  assign down_last_next = up_next ? down_last : down_ahead;
+  // Entries that waited through a link drop. A head with s before the end of
+  // the port's last down spell is dropped whatever its stream's state, as its
+  // peers passed it while the port was down. down_last holds the decision
+  // time of the last down cycle, and down_ahead the one after it, which
+  // down_last takes if the port is still down in the next cycle. The compares
+  // take two cycles, so the first cycle up reads the one against down_ahead.
+  // down_ahead is right from the second cycle of a down spell, and every spell
+  // lasts at least the bitmap sweep.
+  logic [TIME_W-1:3] far_q, down_ahead, down_last;
+  logic              waited_last, waited_ahead, waited_next, head_waited;
 
   always_ff @(posedge clk_tx) begin
     far_q <= decide_far[TIME_W-1:3];
     if (!time_valid) begin
       down_ahead <= '0;
       down_last  <= '0;
-    end else begin
-      if (!up_next) down_ahead <= far_q;
-      down_last <= down_last_next;
+    end else if (!up_next) begin
+      down_ahead <= far_q;
+      down_last  <= down_ahead;
     end
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
-  tx_time_le waited_test (.clk(clk_tx), .a(head.sched_time), .b({down_last_next, 3'b111}),
-                          .le(), .le_next(waited_next));
+  tx_time_le waited_end   (.clk(clk_tx), .a(head.sched_time), .b({down_last, 3'b111}),
+                           .le(), .le_next(waited_last));
+  tx_time_le waited_early (.clk(clk_tx), .a(head.sched_time), .b({down_ahead, 3'b111}),
+                           .le(), .le_next(waited_ahead));
   /* verilator lint_on PINCONNECTEMPTY */
+
+  assign waited_next = up ? waited_last : waited_ahead;
 
   always_ff @(posedge clk_tx) head_waited <= waited_next;
 
