@@ -536,8 +536,12 @@ PHY reports a speed other than the one PORT_CFG selects, or the tx domain is in
 reset. The heap of a down port keeps popping on time and its ring keeps filling.
 Each entry is dropped at its E, which is at or after s, without being sent. It
 is counted in DROPPED and reported with the dropped flag. A dropped entry takes
-no wire time. Rule 2 then refers to the last frame sent, and a port drops at
-most one entry per grid point.
+no wire time. Rule 2 then refers to the last frame sent. After a drop, the
+port's next leave, sent or dropped, is at the first grid point of the port at
+least 6 tx cycles (48 ns) later. Entries with one s are therefore dropped 48 ns
+apart on a gigabit port and 80 ns apart at 100 Mb/s, and a frame sent behind a
+drop leaves 48 ns after it at the earliest. After a launch, rule 2 always holds
+the next leave longer than that.
 
 The transmitter keeps, for each port, the set of streams that are under way on
 it. An entry that leaves, sent or dropped, adds its stream to the set, unless
@@ -552,6 +556,17 @@ is also first of set. Streams that join the set after the link has returned are
 not dropping. The port counts as dropping (PORT_STATUS bit 3) until the last of
 its streams has left that state.
 
+An entry whose port was down at any time between its s and its leave is
+dropped too, at its E, whatever the state of its stream and even when it is
+first of set, because its peers have passed it while the port was down.
+Counted in launch cycles, these are the entries with s before the first cycle
+in which the port is up again. For example port 1's frame at 110,000 is held
+by a pause until 124,120, and the port is down for launch cycles from 111,000
+to 120,000. Port 0's frame at 111,000, in the same group, leaves at 111,000.
+Port 1's frame is dropped at 124,120, and so is a frame of port 1 at 119,999,
+while one at 120,000 is sent at 124,216. A first-of-set entry dropped this way
+still ends its stream's dropping state.
+
 A port that is down holds no peer. Once it is up, every frame it sends holds
 its peers by rule 4, whether the port is dropping or not, and only its dropped
 entries take no part. The planner passes over a head that will be dropped, so
@@ -563,7 +578,9 @@ until then a head that will be dropped bounds its peers at its own key.
 
 A link change counts for launch cycles from 11 tx cycles after the port's
 in-band link state changes. A frame decided before then is sent, and its peers
-wait for the port until then.
+wait for the port until then. A port that goes down stays down for at least
+1,025 tx cycles while the planner marks its streams, so a link that returns
+sooner counts from the end of that time.
 
 For example a 1 ms cyclic set on port 2 whose link is down from 10.2 ms to
 15.2 ms drops its entries from 10.2 ms on, keeps dropping the rest of the pass
@@ -741,7 +758,7 @@ it replaces, and the replace bits in the cycle the frame starts. It holds no
 copy of a profile. We do not read the profile ahead, while the frame before is
 sent, because the frame that is sent next is known only from its own launch
 decision, a few tx cycles before it starts. The entries ahead of it may be
-dropped, one per grid point.
+dropped.
 
 A host access to a profile goes to both copies and takes, in each, a cycle in
 which neither of its ports reads, both read ports serving one word. It waits
