@@ -121,6 +121,11 @@ carry no reset and follow the count whenever the destination's clock runs, and
 a destination whose clock stopped stays in reset until the clock has been seen
 again, longer than the four cycles the count needs to settle.
 
+Beside the time base, tx keeps a 3-bit Gray count of its loads
+(``time_loads``). The scheduler reads it only while it sees time valid low and
+puts it on its watermarks, so the planner can tell a mark made after a load from
+one made before (:doc:`launch_protocol`, "Time-base loads").
+
 The decode splits the 61 bits into 16-bit chunks: the first stage decodes each
 chunk on its own, the second adds the parity of the chunks above. Each stage is
 then two LUT levels deep, where a one-cycle decode of the whole count puts a
@@ -431,6 +436,11 @@ address and enable must arrive within one write-clock period.
      - sched, rx p
      - time valid
      - ``sync_bits``, 2 stages
+     - one destination period
+   * - tx
+     - sched
+     - time-base loads
+     - ``sync_bits``, 3-bit Gray count, read while time valid is low
      - one destination period
    * - sched
      - tx

@@ -822,6 +822,9 @@ Requests that meet
        been launched or dropped and reported. Otherwise the time base
        takes TIME_SET (bits 2:0 cleared) and time valid is low in every domain
        around the jump. TIME_NOW reads the new time once the reply has come.
+       Every port's WATERMARK reads 0 while the scheduler sees time valid low
+       and then at most now + H of the new time, and at most the heap top's s
+       once an insert is done, whatever it read before the load.
    * - Two ports of a group with equal s
      - Their frames leave in the same tx cycle, on the first point of both
        grids at which both may leave. If a gap or pause holds one, the other

@@ -152,8 +152,9 @@ What the models leave out
 - Skew between the epoch, up and acknowledge bits of one side. They cross
   together, and a reset lasts until the partner has seen it, which stands for
   the 1.28 us minimum reset.
-- Watermarks driven by time (now + H). Marks here come only from ring writes,
-  and a stream that has ended publishes infinity.
+- Watermarks driven by time (now + H), and with them time-base loads, which
+  restart the marks (decision 2). Marks here come only from ring writes, and a
+  stream that has ended publishes infinity.
 - The ring index wrap at 512. Indexes are counts within an epoch.
 
 
@@ -173,7 +174,9 @@ specification.
    it (counterexample ``group_stale_mark_candidate``).
 2. tx applies a watermark only once its copy of the write pointer has reached
    the watermark's index. The newest mark overwrites one still waiting to
-   cross, and a mark never decreases within an epoch.
+   cross, and a mark never decreases within an epoch. A time-base load
+   starts the marks again from 0 on both sides, and the planner drops every
+   mark made before the scheduler saw the load (see `Time-base loads`_).
 3. After a clear, tx holds each port's watermark at 0 until the first mark
    arrives, and sched sends a mark for index 0 whenever its side comes up.
 4. A reader must stop before it can see a partner's reset pointer. The
@@ -388,6 +391,52 @@ lines that arrive late can only hold a frame longer, which counts as late data.
 A watermark is applied once every entry that arrived before it has reached the
 head queue. It travels in the same words as the entries, so it never passes an
 entry loaded before it. None of these inputs can reorder a frame.
+
+Time-base loads
+---------------
+
+A watermark bounds a port by the time base it was computed from, so a load of
+the time base, backwards in particular, makes every mark from before it wrong.
+TIME_CTRL loads only while no entry is in flight, so at a load the rings and
+the planner's queues are empty and no mark waits for an entry. Three things
+cross for a load:
+
+- the load itself, which reaches the planner's copies in the tx cycle it
+  happens, because they sit beside the time base,
+- time valid, low in tx for the 66 cycles after the load and seen low by the
+  scheduler for about 45 of its own cycles through its synchronizer,
+- a 3-bit Gray count of loads, kept beside the time base and taken by the
+  scheduler through a level synchronizer of its own.
+
+The planner sets every port's watermark to 0 in the cycle of the load, and
+drops a mark still waiting for its pushes. The scheduler takes every port's
+last value as 0 while it sees time valid low, sends a mark of 0 at each of the
+port's turns from the second invalid cycle, and takes the count of loads as the
+tag of its marks in the same cycles. The tag then stays fixed while time valid
+is high. Its first mark once time valid is high again is the new smaller of the
+top and now + H. Every mark carries its tag through the ring's mark FIFO, the
+ring and the port, and the planner takes a mark only if the tag equals the
+count of its own latest load.
+
+A mark that the scheduler made before it saw the load therefore carries an
+older count, and it is dropped wherever it still is when it reaches the
+planner: in the crossing FIFO, in the ring's mark register, from which the
+port sends it again after a restart, or in the link. A mark made with a time
+base that had not yet jumped cannot carry the new count, because the scheduler
+takes the count only while time valid is low, and the count settles within 3
+of its cycles of the load. The count wraps after 8 loads. Within about 300 ns
+of a load the zeros have replaced every older mark on the tx side, and 8 loads
+take 8 TIME_CTRL writes of at least 133 ns each at the bridge, so a wrapped
+count never meets an old mark. A go or a table sweep can hold the zeros back,
+but TIME_CTRL is refused while either runs.
+
+For example, a replay runs after a load to 0x1000_0000_0000 ns, and every
+port's watermark is about 17,592,186,449,320 when it ends, the now + H of that
+replay. The time base is then loaded back to 0x1_0000_0000 (4,294,967,296 ns).
+WATERMARK reads 0 for about 530 ns and then follows now + H from about
+4,295,067,296. Once a go has inserted port 0's first entry at 4,295,176,880,
+port 0's watermark is at most that s, and the marks of the first replay never
+bound the port again.
 
 Events inside the lead
 ----------------------

@@ -426,6 +426,16 @@ ring write index it belongs to, and tx applies it only once its copy of the
 write pointer has reached that index. A stale watermark can only hold a frame
 longer.
 
+A port sends a new watermark only when it is above the last one it sent, so
+between two time-base loads a port's watermark never decreases. A load starts
+the watermarks again on both sides. The tx side sets every port's watermark to
+0 at the load, and the scheduler sends 0 while it sees time valid low and then
+the new smaller of the top and now + H, whatever it sent before. Each watermark
+carries the scheduler's count of loads, and tx drops one whose count is not
+that of its latest load. After a load every port's watermark is therefore at
+most now + H, and at most the heap top's s once an insert is done. How the
+count and the marks cross is given in :doc:`launch_protocol`.
+
 
 Launch rule
 ===========

@@ -42,6 +42,7 @@ RETURN_ROLES = ("read pointer", "handshake")
 SITES = {
     "time base count": [("gray_count_sync", r"time_to_(sched|rx|host)")],
     "time valid": [("sync_bits", r"sched_levels|valid_to_rx")],
+    "time-base loads": [("sync_bits", r"loads_to_sched")],
     "ring entries, per port": [("", r"\.ring$")],
     "watermark with ring index, per port": [("", r"wm_fifo")],
     "posted launch times, per port": [("", r"post_fifo")],

@@ -32,6 +32,7 @@ package jcr_pkg;
   localparam logic [7:0]  IMAGE_FORMAT_FLAGS = 8'd2;   // first image format with flags 6 and 7
   localparam int RXCLK_LOSS_NS = 2000;
   localparam int GROUP_EPOCH_W = 5;
+  localparam int LOADS_W       = 3;           // time-base loads, Gray coded
 
   // descriptor flags
   localparam int FLAG_STAMP_SEQ  = 0;
@@ -128,6 +129,7 @@ package jcr_pkg;
     plan_entry_t           entry;
     logic                  mark_valid;
     logic [TIME_W-1:0]     mark;
+    logic [LOADS_W-1:0]    mark_loads;   // time-base loads the scheduler had seen
     logic                  restart;
     logic                  phys_up;
     logic [15:0]           lines_retired;

@@ -15,6 +15,7 @@ module sched_top
   input  logic                flush_level,
   input  logic [TIME_W-1:0]   now_ns,
   input  logic                time_valid,
+  input  logic [LOADS_W-1:0]  time_loads,
 
   input  logic                reg_valid,
   input  reg_req_t            reg_req,
@@ -47,6 +48,7 @@ module sched_top
 
   output logic                wm_valid [NUM_PORTS],
   output logic [TIME_W-1:0]   wm_value [NUM_PORTS],
+  output logic [LOADS_W-1:0]  wm_loads,
   input  logic [NUM_PORTS-1:0] ring_idle,
 
   output logic                config_locked,
@@ -1625,9 +1627,26 @@ module sched_top
       wm_top[p] <= top_within[p] ? top_key[p][KEY_W-1 -: TIME_W] : limit_port[p];
   end
 
+  // While the time base is invalid after a load the candidate is held at 0, and
+  // every port sends it from the second invalid cycle on. The zero replaces any
+  // mark of the old time that tx still holds, in order behind it.
+  logic time_was_ok;
+
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) time_was_ok <= 1'b0;
+    else           time_was_ok <= time_ok;
+  end
+
   always_ff @(posedge clk) begin
-    if (wm_load[0]) wm_candidate[HALF-1:0]      <= wm_top[wm_next[0]][HALF-1:0];
-    if (wm_load[1]) wm_candidate[TIME_W-1:HALF] <= wm_top[wm_next[1]][TIME_W-1:HALF];
+    if (!time_ok) begin
+      wm_candidate <= '0;
+    end else begin
+      if (wm_load[0]) wm_candidate[HALF-1:0]      <= wm_top[wm_next[0]][HALF-1:0];
+      if (wm_load[1]) wm_candidate[TIME_W-1:HALF] <= wm_top[wm_next[1]][TIME_W-1:HALF];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (wm_load[2]) wm_last[HALF-1:0]      <= wm_cleared[wm_next[2]] ? '0 : wm_sent[wm_next[2]][HALF-1:0];
     if (wm_load[3]) wm_last[TIME_W-1:HALF] <= wm_cleared[wm_next[3]] ? '0 : wm_sent[wm_next[3]][TIME_W-1:HALF];
   end
@@ -1645,9 +1664,8 @@ module sched_top
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      wm_gate[p] = wm_turn == 3'(2*p) && !go_busy && time_ok && busy[p] == '0
-                   && !ring_sending[p] && !clearing;
-      wm_send[p] = wm_gate[p] && wm_ahead;
+      wm_gate[p] = wm_turn == 3'(2*p) && !go_busy && busy[p] == '0 && !ring_sending[p] && !clearing;
+      wm_send[p] = wm_gate[p] && (time_ok ? wm_ahead : !time_was_ok);
     end
   end
 
@@ -1678,9 +1696,21 @@ module sched_top
   // a reset starts the sweep, so the marks need no reset of their own. The sent
   // value is taken in the cycle after the compare, while the candidate still
   // holds it, and is next read six cycles later.
+  // A time-base load restarts the marks in the same way, so the first mark
+  // after it is sent whatever the port sent before. Time valid stays low for
+  // about 45 of our cycles after a load, and the count of loads, which settles
+  // within three, is taken then as the tag of every later mark. tx drops a mark
+  // whose tag is not the count of its latest load.
+  logic [LOADS_W-1:0] wm_loads_q;
+
+  always_ff @(posedge clk)
+    if (!time_ok) wm_loads_q <= time_loads;
+
+  assign wm_loads = wm_loads_q;
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (clearing) begin
+      if (clearing || !time_ok) begin
         wm_cleared[p] <= 1'b1;
       end else if (wm_sending[p]) begin
         wm_cleared[p] <= 1'b0;

@@ -24,6 +24,7 @@ module slip_loop
   input  logic                 wm_valid      [NUM_PORTS] = '{default: 1'b0},
   input  logic [TIME_W-1:0]    wm_value      [NUM_PORTS] = '{default: '0},
   input  logic [NUM_PORTS-1:0] ring_clear = '0,
+  input  logic                 time_valid = 1'b1,
 
   input  logic                 rep_valid,
   output logic                 rep_ready,
@@ -189,6 +190,15 @@ module slip_loop
   logic             dropping  [NUM_PORTS];
   logic [9:0]       ring_level [NUM_PORTS];
   time_t            watermark [NUM_PORTS];
+
+  // The scheduler restarts its marks after a time-base load, so the copies read
+  // 0 while the time base is invalid and then follow the new marks.
+  logic time_ok;
+
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) time_ok <= 1'b0;
+    else           time_ok <= time_valid;
+  end
 
   // Group epoch of each port's last report. Every post carries it, and the
   // planner drops a post whose epoch has stepped since.
@@ -491,7 +501,8 @@ module slip_loop
 
       // snooped levels and marks
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (wm_valid[p]) watermark[p] <= wm_value[p];
+        if (!time_ok) watermark[p] <= '0;
+        else if (wm_valid[p]) watermark[p] <= wm_value[p];
         if (post_valid[p] && post_ready[p]) post_valid[p] <= 1'b0;
         if (ring_clear[p]) begin
           ring_level[p] <= '0;

@@ -96,6 +96,7 @@ module jcr_top
   logic [TICK_W-1:0] tick, tick_sched;
   logic [TICK_W-1:0] tick_rx [NUM_PORTS];
   logic              time_valid_tx, time_valid_sched;
+  logic [LOADS_W-1:0] time_loads_tx, time_loads_sched;
   logic              time_valid_rx [NUM_PORTS];
   logic [TIME_W-1:0] now_sched;
   logic [TIME_W-1:0] now_rx [NUM_PORTS];
@@ -139,6 +140,12 @@ module jcr_top
     .clk(clk_sched), .rst(rst_sched_levels),
     .d({flush_sched_ref, time_valid_tx, domain_in_reset[DOMAIN_TX] || domain_in_reset[DOMAIN_MEM]}),
     .q({flush_sched, time_valid_sched, rings_cleared})
+  );
+
+  // The count of time-base loads is read only while time valid is low, long
+  // after the count has settled.
+  sync_bits #(.WIDTH(LOADS_W)) loads_to_sched (
+    .clk(clk_sched), .rst(rst_sched_levels), .d(time_loads_tx), .q(time_loads_sched)
   );
 
   sync_bits #(.WIDTH(NUM_PORTS)) gigabit_to_sched (
@@ -214,6 +221,7 @@ module jcr_top
   logic [RING_PTR_W:0] ring_freed [NUM_PORTS];
   logic         wm_valid [NUM_PORTS];
   logic [TIME_W-1:0] wm_value [NUM_PORTS];
+  logic [LOADS_W-1:0] wm_loads;
   logic         config_locked;
   logic [NUM_PORTS-1:0] ring_idle;
   logic [7:0]   group_map;
@@ -225,7 +233,7 @@ module jcr_top
 
   sched_top scheduler (
     .clk(clk_sched), .rst(rst_sched), .flush_level(flush_sched),
-    .now_ns(now_sched), .time_valid(time_valid_sched),
+    .now_ns(now_sched), .time_valid(time_valid_sched), .time_loads(time_loads_sched),
     .reg_valid(domain_reg_valid[DOMAIN_SCHED]), .reg_req(domain_reg_req[DOMAIN_SCHED]),
     .reg_resp_valid(domain_reg_resp_valid[DOMAIN_SCHED]), .reg_resp(domain_reg_resp[DOMAIN_SCHED]),
     .slip_reg_valid(slip_reg_valid), .slip_reg_req(slip_reg_req),
@@ -236,7 +244,7 @@ module jcr_top
     .desc_rsp_tag(desc_rsp_tag), .desc_rsp_data(desc_rsp_data),
     .ring_wr_valid(ring_wr_valid), .ring_wr_epoch(ring_wr_epoch), .ring_wr_entry(ring_wr_entry),
     .ring_wr_up(ring_wr_up), .ring_up(ring_up), .ring_epoch(ring_epoch), .ring_freed(ring_freed),
-    .wm_valid(wm_valid), .wm_value(wm_value), .ring_idle(ring_idle),
+    .wm_valid(wm_valid), .wm_value(wm_value), .wm_loads(wm_loads), .ring_idle(ring_idle),
     .config_locked(config_locked), .group_map(group_map)
   );
 
@@ -244,6 +252,7 @@ module jcr_top
     .clk(clk_sched), .rst(rst_sched), .now_ns(now_sched),
     .ring_wr_valid(ring_wr_valid), .ring_wr_ready(ring_wr_up), .ring_wr_entry(ring_wr_entry),
     .wm_valid(wm_valid), .wm_value(wm_value), .ring_clear({NUM_PORTS{rings_cleared}}),
+    .time_valid(time_valid_sched),
     .rep_valid(rep_valid), .rep_ready(rep_ready), .rep(rep),
     .group_map(group_map), .port_gigabit(port_gigabit_sched),
     .post_valid(post_valid), .post_ready(post_ready), .post(post),
@@ -322,11 +331,11 @@ module jcr_top
     .clk_tx(clk_tx), .rst_tx(rst_tx), .rst_time(rst_time),
     .reg_valid(domain_reg_valid[DOMAIN_TX]), .reg_req(domain_reg_req[DOMAIN_TX]),
     .reg_resp_valid(domain_reg_resp_valid[DOMAIN_TX]), .reg_resp(domain_reg_resp[DOMAIN_TX]),
-    .tick(tick), .time_valid(time_valid_tx),
+    .tick(tick), .time_valid(time_valid_tx), .time_loads(time_loads_tx),
     .clk_sched(clk_sched), .rst_sched(rst_sched),
     .ring_wr_valid(ring_wr_valid), .ring_wr_epoch(ring_wr_epoch), .ring_wr_entry(ring_wr_entry),
     .ring_up(ring_up), .ring_epoch(ring_epoch), .ring_freed(ring_freed),
-    .wm_valid(wm_valid), .wm_value(wm_value),
+    .wm_valid(wm_valid), .wm_value(wm_value), .wm_loads(wm_loads),
     .post_valid(post_valid), .post_ready(post_ready), .post(post),
     .rep_valid(rep_valid), .rep_ready(rep_ready), .rep(rep),
     .any_enabled(config_locked), .group_map(group_map),

@@ -29,6 +29,7 @@ module tx_plan_port
   input  logic [TICK_W-1:0]     far_load,
   input  logic                  next_on_grid,
   input  logic                  time_valid,
+  input  logic [LOADS_W-1:0]    time_loads,
   input  logic                  gigabit,
 
   input  port_word_t            port_in,
@@ -201,9 +202,15 @@ module tx_plan_port
   // the head queue. Only the newest one waits. Whether the pushes have
   // caught up is registered from the counts of the next cycle, which keeps
   // the subtraction off the watermark's enable.
-  logic              mark_waiting, mark_reached;
+  // A time-base load sets the watermark to 0, and a mark is taken only if it
+  // carries the count of the latest load. A mark that the scheduler made
+  // before it saw the load can still be on its way, and it would bound the
+  // port by the old time.
+  logic              mark_waiting, mark_reached, mark_current;
   logic [TIME_W-1:0] mark_value, watermark;
   logic [PW-1:0]     mark_after, mark_distance_next;
+
+  assign mark_current = port_in.mark_valid && port_in.mark_loads == time_loads;
 
   always_ff @(posedge clk_tx or posedge rst_load) begin
     if (rst_load) begin
@@ -214,7 +221,10 @@ module tx_plan_port
       watermark    <= '0;
     end else begin
       mark_reached <= !mark_distance_next[PW-1];
-      if (port_in.mark_valid) begin
+      if (time_load) begin
+        mark_waiting <= 1'b0;
+        watermark    <= '0;
+      end else if (mark_current) begin
         mark_waiting <= 1'b1;
         mark_value   <= port_in.mark;
         mark_after   <= arrived;
@@ -251,7 +261,7 @@ module tx_plan_port
   logic         got_load, measured_valid, sized_valid;
   plan_entry_t  got, measured, sized;
 
-  assign mark_distance_next = pushed + PW'(sized_valid) - (port_in.mark_valid ? arrived : mark_after);
+  assign mark_distance_next = pushed + PW'(sized_valid) - (mark_current ? arrived : mark_after);
 
   assign fifo_pop = fifo_rd != fifo_wr && 3'(queue_count + loads_in_flight) < 3'(QUEUE_DEPTH);
 

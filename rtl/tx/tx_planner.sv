@@ -28,6 +28,7 @@ module tx_planner
   input  logic [TICK_W-1:0]     decide_load,
   input  logic [TICK_W-1:0]     far_load,
   input  logic [NUM_PORTS-1:0]  time_valid,
+  input  logic [LOADS_W-1:0]    time_loads,
   input  logic [NUM_PORTS-1:0]  next_on_grid,
   input  logic [NUM_PORTS-1:0]  gigabit,
 
@@ -99,7 +100,8 @@ module tx_planner
       .post_valid(post_valid[p]), .post_ready(post_ready[p]), .post(post[p]),
       .clk_tx(clk_tx), .rst_tx(rst_tx), .flush(flush),
       .rst_time(rst_time), .time_load(time_load), .decide_load(decide_load), .far_load(far_load),
-      .next_on_grid(next_on_grid[p]), .time_valid(time_valid[p]), .gigabit(gigabit[p]),
+      .next_on_grid(next_on_grid[p]), .time_valid(time_valid[p]), .time_loads(time_loads),
+      .gigabit(gigabit[p]),
       .port_in(port_in[p]), .decision(decision[p]),
       .head_key(head_key[p]), .second_key(second_key[p]), .mark_key(mark_key[p]),
       .queue_count(queue_count[p]), .version_now(version_now[p]), .version_keys(version_keys[p]),

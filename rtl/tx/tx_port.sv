@@ -19,6 +19,7 @@ module tx_port
   output logic [RING_PTR_W:0]   ring_freed,
   input  logic                  wm_valid,
   input  logic [TIME_W-1:0]     wm_value,
+  input  logic [LOADS_W-1:0]    wm_loads,
 
   input  logic                  clk_tx,
   input  logic                  rst_tx,
@@ -127,16 +128,17 @@ module tx_port
   ring_entry_t           ring_rd_entry;
   logic [PW-1:0]         ring_wr_ptr, ring_free_ptr, load_ptr, load_done_ptr, fetch_ptr;
   logic [TIME_W-1:0]     watermark;
+  logic [LOADS_W-1:0]    watermark_loads;
 
   tx_ring ring (
     .clk_sched(clk_sched), .rst_sched(rst_sched),
     .wr_valid(ring_wr_valid), .wr_epoch(ring_wr_epoch), .wr_entry(ring_wr_entry),
-    .wm_valid(wm_valid), .wm_value(wm_value),
+    .wm_valid(wm_valid), .wm_value(wm_value), .wm_loads(wm_loads),
     .sched_up(ring_up), .sched_epoch(ring_epoch), .sched_freed(ring_freed),
     .clk_tx(clk_tx), .rst_tx(rst_ring),
     .rd_index(ring_read_index), .rd_entry(ring_rd_entry),
     .wr_ptr_tx(ring_wr_ptr), .free_ptr(ring_free_ptr), .load_ptr(load_done_ptr),
-    .watermark(watermark), .link_ready(ring_ready)
+    .watermark(watermark), .watermark_loads(watermark_loads), .link_ready(ring_ready)
   );
 
   logic [PW-1:0] fetch_lead;
@@ -333,11 +335,12 @@ module tx_port
 
   // Watermarks go to the planner on the same link as the entries, so one
   // never passes an entry loaded before it.
-  logic [TIME_W-1:0] mark_sent;
+  logic [TIME_W-1:0]  mark_sent;
+  logic [LOADS_W-1:0] mark_loads_sent;
 
   always_ff @(posedge clk_tx or posedge rst_load) begin
-    if (rst_load) mark_sent <= '0;
-    else          mark_sent <= watermark;
+    if (rst_load) {mark_sent, mark_loads_sent} <= '0;
+    else          {mark_sent, mark_loads_sent} <= {watermark, watermark_loads};
   end
 
   // refill DMA
@@ -408,24 +411,26 @@ module tx_port
   plan_entry_t out_entry;
   logic [15:0] out_lines_retired, out_pause_quanta;
   logic [TIME_W-1:0] out_mark;
+  logic [LOADS_W-1:0] out_mark_loads;
   logic        out_phys_up;
 
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) out_control <= 4'b0010;
-    else        out_control <= {sized_valid, watermark != mark_sent && !restart, flush_seen || !ring_ready, pause_pop};
+    else        out_control <= {sized_valid, {watermark, watermark_loads} != {mark_sent, mark_loads_sent} && !restart, flush_seen || !ring_ready, pause_pop};
   end
 
   always_ff @(posedge clk_tx) begin
     out_entry         <= sized;
     out_mark          <= watermark;
+    out_mark_loads    <= watermark_loads;
     out_phys_up       <= phys_up;
     out_lines_retired <= lines_retired;
     out_pause_quanta  <= pause_quanta;
   end
 
   assign plan_out = '{entry_valid: out_control[3], entry: out_entry, mark_valid: out_control[2], mark: out_mark,
-                      restart: out_control[1], phys_up: out_phys_up, lines_retired: out_lines_retired,
-                      pause_valid: out_control[0], pause_quanta: out_pause_quanta};
+                      mark_loads: out_mark_loads, restart: out_control[1], phys_up: out_phys_up,
+                      lines_retired: out_lines_retired, pause_valid: out_control[0], pause_quanta: out_pause_quanta};
 
   // Time copy, one cycle ahead of the time base, so a launch starts the MAC
   // when the copy reads its named cycle and the stamp is the copy itself.

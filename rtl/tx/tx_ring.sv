@@ -13,6 +13,7 @@ module tx_ring
   input  ring_entry_t           wr_entry,
   input  logic                  wm_valid,
   input  logic [TIME_W-1:0]     wm_value,
+  input  logic [LOADS_W-1:0]    wm_loads,
   output logic                  sched_up,
   output logic                  sched_epoch,
   output logic [RING_PTR_W:0]   sched_freed,
@@ -25,6 +26,7 @@ module tx_ring
   input  logic [RING_PTR_W:0]   free_ptr,
   input  logic [RING_PTR_W:0]   load_ptr,
   output logic [TIME_W-1:0]     watermark,
+  output logic [LOADS_W-1:0]    watermark_loads,
   output logic                  link_ready
 );
 
@@ -51,6 +53,7 @@ module tx_ring
     logic              epoch;
     logic              wm_valid;
     logic [TIME_W-1:0] wm_value;
+    logic [LOADS_W-1:0] wm_loads;
   } write_ctrl_t;
 
   // Every ring gets the same entry bus, so the stages are kept, or synthesis
@@ -75,9 +78,11 @@ module tx_ring
   always_ff @(posedge clk_sched) begin
     ctrl_mid.epoch     <= wr_epoch;
     ctrl_mid.wm_value  <= wm_value;
+    ctrl_mid.wm_loads  <= wm_loads;
     entry_mid          <= wr_entry;
     ctrl_near.epoch    <= ctrl_mid.epoch;
     ctrl_near.wm_value <= ctrl_mid.wm_value;
+    ctrl_near.wm_loads <= ctrl_mid.wm_loads;
     entry_near         <= entry_mid;
   end
 
@@ -155,7 +160,7 @@ module tx_ring
 
   // Watermarks keep only the newest value with the write index that follows it.
   // A value sent while the FIFO is full waits in wm_hold, so none is lost for long.
-  localparam int WM_W = TIME_W + PW;
+  localparam int WM_W = TIME_W + LOADS_W + PW;
 
   logic            wm_hold_valid;
   logic [WM_W-1:0] wm_hold;
@@ -169,7 +174,7 @@ module tx_ring
       wm_hold_valid <= 1'b0;
     end else if (ctrl_near.wm_valid) begin
       wm_hold_valid <= 1'b1;
-      wm_hold       <= {ctrl_near.wm_value, wr_ptr_next};
+      wm_hold       <= {ctrl_near.wm_value, ctrl_near.wm_loads, wr_ptr_next};
     end else if (wm_fifo_ready) begin
       wm_hold_valid <= 1'b0;
     end
@@ -195,9 +200,9 @@ module tx_ring
   assign wm_rd_ready = wm_rd_valid && !wm_distance[PW-1];
 
   always_ff @(posedge clk_tx or posedge rst_tx) begin
-    if (rst_tx) watermark <= '0;
-    else if (!ready_t) watermark <= '0;
-    else if (wm_rd_ready) watermark <= wm_rd_data[WM_W-1:PW];
+    if (rst_tx) {watermark, watermark_loads} <= '0;
+    else if (!ready_t) {watermark, watermark_loads} <= '0;
+    else if (wm_rd_ready) {watermark, watermark_loads} <= wm_rd_data[WM_W-1:PW];
   end
 
 endmodule

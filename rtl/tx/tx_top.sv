@@ -19,6 +19,7 @@ module tx_top
 
   output logic [TICK_W-1:0]     tick,
   output logic                  time_valid,
+  output logic [LOADS_W-1:0]    time_loads,
 
   input  logic                  clk_sched,
   input  logic                  rst_sched,
@@ -30,6 +31,7 @@ module tx_top
   output logic [RING_PTR_W:0]   ring_freed      [NUM_PORTS],
   input  logic                  wm_valid        [NUM_PORTS],
   input  logic [TIME_W-1:0]     wm_value        [NUM_PORTS],
+  input  logic [LOADS_W-1:0]    wm_loads,
   input  logic                  post_valid      [NUM_PORTS],
   output logic                  post_ready      [NUM_PORTS],
   input  launch_post_t          post            [NUM_PORTS],
@@ -170,6 +172,20 @@ module tx_top
   end
 
   assign now_ns = {tick, 3'b000};
+
+  // Loads are counted in Gray code, so the scheduler can take the count through
+  // a level synchronizer and tag its watermarks with it.
+  logic [LOADS_W-1:0] loads_next;
+
+  always_ff @(posedge clk_tx or posedge rst_time_local) begin
+    if (rst_time_local) loads_next <= LOADS_W'(1);
+    else if (time_load) loads_next <= loads_next + 1'b1;
+  end
+
+  always_ff @(posedge clk_tx or posedge rst_time_local) begin
+    if (rst_time_local) time_loads <= '0;
+    else if (time_load) time_loads <= loads_next ^ (loads_next >> 1);
+  end
 
   // Each port and each planner copy gets its own copy of the phase to keep
   // the fan-out local. The next decision time is a 100 Mb/s grid point when
@@ -329,6 +345,7 @@ module tx_top
     .rep_valid(rep_valid), .rep_ready(rep_ready), .rep(rep),
     .clk_tx(clk_tx), .rst_tx(rst_tx), .rst_time(rst_time), .flush(flush_tx), .group_map(group_map_tx),
     .time_load(time_load), .decide_load(decide_load), .far_load(far_load), .time_valid(plan_time_valid),
+    .time_loads(time_loads),
     .next_on_grid(next_on_grid), .gigabit(gigabit),
     .port_in(port_in), .decision(decision_out),
     .launch_pulse(launch), .sent_event(sent_event), .sent_bytes(sent_bytes),
@@ -392,7 +409,7 @@ module tx_top
       .clk_sched(clk_sched), .rst_sched(rst_sched),
       .ring_wr_valid(ring_wr_valid[p]), .ring_wr_epoch(ring_wr_epoch[p]), .ring_wr_entry(ring_wr_entry[p]),
       .ring_up(ring_up[p]), .ring_epoch(ring_epoch[p]), .ring_freed(ring_freed[p]),
-      .wm_valid(wm_valid[p]), .wm_value(wm_value[p]),
+      .wm_valid(wm_valid[p]), .wm_value(wm_value[p]), .wm_loads(wm_loads),
       .clk_tx(clk_tx), .rst_tx(rst_tx), .flush(flush_tx),
       .time_copy_load(copy_load), .time_copy_tick(tick),
       .phase(port_phase[p]), .gigabit(gigabit[p]), .tx_enable(tx_enable[p]),

@@ -32,6 +32,7 @@ module tb_rewrite;
   logic [RING_PTR_W:0]  ring_freed [P];
   logic                 wm_valid [P];
   logic [TIME_W-1:0]    wm_value [P];
+  logic [LOADS_W-1:0]   time_loads, wm_loads;
   logic                 post_valid [P];
   logic                 post_ready [P];
   launch_post_t         post [P];
@@ -71,6 +72,9 @@ module tb_rewrite;
     assign clk_rx[p] = clk_rx_common;
     assign rst_rx[p] = rst_rx_common;
   end
+
+  // marks carry the count of the latest time load, as the scheduler's do once it has seen it
+  assign wm_loads = time_loads;
 
   tx_top dut (.*);
 

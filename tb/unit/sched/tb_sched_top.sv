@@ -20,6 +20,7 @@ module tb_sched_top;
   logic [TIME_W-1:0] tick_ns;
   logic [TIME_W-1:0] now_ns;
   logic time_valid;
+  logic [LOADS_W-1:0] time_loads = '0, wm_loads;
   longint cycle = 0;
 
   initial begin
