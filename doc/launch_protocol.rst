@@ -479,7 +479,8 @@ after the restart would write over that frame's units.
 A decision therefore never meets an emptied buffer, and no decision is
 discarded on the way. Every decided frame leaves with its data and keeps its
 report. Only a decision that the arbiter makes in the cycle in which the
-planner's restart begins is dropped at the planner, with no report, because
+planner's restart begins is dropped at the planner, with no frame, count,
+report or end of frame, because the restart clears it at the next edge and
 its head is gone. The seen-stream set is forgotten after a flush longer than 4
 cycles, as before, and the planner restarts while it is forgotten.
 

@@ -678,23 +678,48 @@ module tx_plan_port
   // A launch arrives a cycle after its decision, a drop in the decision cycle.
   assign leave_time = launch_wide ? decide_time_q : decide_time;
 
+  // The decision and the frame ends take restart_source from two registers,
+  // restart_held standing for the sweep and the age. It is registered from
+  // their next state, and a simulation check keeps it equal to them.
+  logic restart_held, restart_now;
+
+  always_ff @(posedge clk_tx or posedge rst_tx_local)
+    if (rst_tx_local) restart_held <= 1'b1;
+    else              restart_held <= flush_age == 3'd4 || forgetting || port_in.restart || restart_age[4:1] != 0;
+
+  assign restart_now = port_in.restart || restart_held;
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk_tx)
+    if (!rst_tx_local && restart_held != (forgetting || restart_age != 0))
+      $error("tx_plan_port %0d: restart_held differs from the restart it stands for", PORT);
+  /* verilator lint_on SYNCASYNCNET */
+`endif
+
   // A time-base load leaves the stored end times meaningless, so they are cleared.
   // A flush keeps them, as the frame on the wire still sets the next gap. The
   // tx reset clears them at the clock edge, together with the time-base clear,
   // so both share the flip-flops' reset input and no LUT per bit is needed.
   // They clear a cycle later than the registers on rst_tx_local, which the
   // restart hides, as it holds every decision for at least MIN_RESTART cycles.
+  // A launch dropped in the first restart cycle never reaches the wire, so it
+  // sets neither end.
+  logic launch_sent;
+
+  assign launch_sent = launch_wide && !restart_now;
+
   always_ff @(posedge clk_tx) begin
     if (rst_end || !time_valid) begin
       last_end_q <= '0;
       gap_end    <= '0;
-    end else if (launch_wide) begin
+    end else if (launch_sent) begin
       last_end_q <= end_before;
       gap_end    <= gap_before;
     end
   end
 
-  assign last_end = launch_wide ? end_before : last_end_q;
+  assign last_end = launch_sent ? end_before : last_end_q;
 
   // A pause starts at the end of the frame last decided or at the first
   // undecided slot, and holds the port until its end time has been compared.
@@ -1014,13 +1039,15 @@ module tx_plan_port
 
   // Decisions to the port, one register here as the link's first stage. A
   // launch names the cycle of its first preamble nibble. A decision in the
-  // first restart cycle is dropped here with its report, as its head is gone.
+  // first restart cycle is dropped here with its report, because rst_port
+  // clears its leave at the same edge. It is gated by the restart as it stands,
+  // not by restart, or the frame would leave uncounted.
   logic [2:0] decision_control;
   logic [7:0] decision_cycle;
 
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) decision_control <= 3'b001;
-    else        decision_control <= {leave && !restart, launch, restart};
+    else        decision_control <= {leave && !restart_now, launch, restart};
   end
 
   always_ff @(posedge clk_tx) decision_cycle <= leave_time[10:3];
