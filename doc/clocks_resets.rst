@@ -289,10 +289,12 @@ All streams stop, and the rings, the planner's copies, transmit buffers and pend
 descriptor fetches are flushed. Late descriptor returns are discarded by the
 memory unit. A frame already leaving completes, and so does every frame that
 the planner has already decided, with its data, and FRAMES_SENT and BYTES_SENT
-count it (:doc:`launch_protocol`, "Flush and restart"). A decision that the
-planner makes in the first cycle of its restart sends no frame and counts
-nothing. The domain 2 registers, the stream table and the slip statistics
-return to their reset values. The
+count it. A decision that the planner makes in the first cycle of its restart
+sends no frame and counts nothing. The domain 2 registers, the stream table and
+the slip statistics return to their reset values, and no launch report from
+before the reset enters the statistics afterwards, because the planner drops
+the reports it holds while the report crossing is down
+(:doc:`launch_protocol`, "Flush and restart"). The
 clear of the stream table takes 1,024 sched cycles after the release.
 GROUP_MAP and RATE return to their defaults, and tx sees them through its
 static synchronizers. The descriptor, ring, post, watermark and report

@@ -488,6 +488,21 @@ This replaces the flush epoch of the specified planner. An epoch would discard
 the decisions in flight and their reports. Holding the port's restart until
 they are sent keeps them, and keeps the order of the reports without an epoch.
 
+A sched reset clears the report crossing, and with it the slip loop and its
+statistics. While the crossing is down, the planner's report queues empty
+without writing it, so the reports of frames decided before the reset are
+dropped there and none reaches the loop after it. The crossing stays down for
+the whole reset and the handshake after it, at least 1.28 us, and the queues
+drain within about 20 cycles. No report is made meanwhile, because the ring
+links are down too and keep every port in restart, and the rings stay empty
+until the scheduler's table sweep after the reset has ended. After a tx reset
+the report crossing and the ring links come up within a few cycles of each
+other, and the first report follows the write, load and decision of an entry
+written after the ring is up, more than 20 cycles later, so no report of a
+dropped entry is lost there. A mem flush leaves the crossing up, and the loop takes the reports
+of frames decided before it. A mem reset does not clear the statistics, so they
+count those frames as before the flush.
+
 Epochs and posts
 ----------------
 

@@ -609,11 +609,13 @@ flight can be 32 advances old (see :doc:`launch_protocol`).
 The loop also keeps each port's slip statistics (SLIP_MAX, SLIP_SUM, SLIP_COUNT
 and a 16-bin histogram). With q = floor(slip / 8), bin 0 counts q = 0, bin b
 from 1 to 14 counts q from 2^(b-1) to 2^b - 1, and bin 15 counts q of 2^14 and
-above. A frame that the planner has decided before a sched or mem flush
-leaves, and FRAMES_SENT and BYTES_SENT count it once. A decision made in the
-first cycle of the planner's restart sends nothing. The protocol between the
-loop and the planner, and what the Murphi models check of it, is in
-:doc:`launch_protocol`.
+above. A sched reset clears the statistics, and they take no launch report
+from before it afterwards, because the planner drops the reports that have not
+crossed by then while the crossing that the reset clears is down. A frame that
+the planner has decided before a sched or mem flush leaves, and FRAMES_SENT and
+BYTES_SENT count it once. A decision made in the first cycle of the planner's
+restart sends nothing. The protocol between the loop and the planner, and what
+the Murphi models check of it, is in :doc:`launch_protocol`.
 
 
 Stamper

@@ -125,7 +125,15 @@ module tx_planner
   // nor a priority search across the ports lies on the path. The crossing's
   // ready arrives late, so the count is worked out for both of its values and
   // ready picks one in the last LUT.
+  // While the crossing is down the queue empties without writing it, so the
+  // reports made before a sched reset are dropped with the crossing's own
+  // contents. The crossing stays down until the scheduler's reset has ended and
+  // the handshake has run, at least 1.28 us, and the queues drain in about 20
+  // cycles, so none of them is left when the crossing comes up. No report is
+  // made meanwhile, because the ring link is down as well and keeps every port
+  // in restart.
   logic                 report_ready, report_pop, report_moved, report_any;
+  logic                 report_link_up, report_leaves;
   logic [NUM_PORTS-1:0] report_grant;
   logic [1:0]           report_turn, report_head, report_tail;
   logic [2:0]           report_count, count_kept, count_popped, count_next;
@@ -133,10 +141,11 @@ module tx_planner
 
   assign port_rep_ready = report_grant;
   assign report_moved   = |(report_grant & port_rep_valid_bits);
-  assign report_pop     = report_any && report_ready;
+  assign report_leaves  = report_ready || !report_link_up;
+  assign report_pop     = report_any && report_leaves;
   assign count_kept     = report_count + 3'(report_moved);
   assign count_popped   = count_kept - 3'(report_any);
-  assign count_next     = report_ready ? count_popped : count_kept;
+  assign count_next     = report_leaves ? count_popped : count_kept;
 
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) begin
@@ -189,7 +198,7 @@ module tx_planner
     .wr_valid(report_any), .wr_ready(report_ready), .wr_data(report_queue[report_head]), .wr_level(),
     .rd_clk(clk_sched), .rd_rst(rst_sched_local),
     .rd_valid(rep_valid), .rd_ready(rep_ready), .rd_data(rep),
-    .link_up_wr(), .link_up_rd()
+    .link_up_wr(report_link_up), .link_up_rd()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -205,10 +205,9 @@ the faster bench build and documents.
     first sweep runs, at entries it has not reached.
 14. Flushes and resets: a sched flush does not clear the line FIFO from tx to mem, so a line that
     retires after a port's restart would be counted against the new refill (no scenario reaches
-    this, because the scheduler writes no ring entry for 1,024 sched cycles after its release). A
-    launch report of a frame that left just before a sched reset can still reach the slip loop after
-    it, because reports carry no flush epoch. During a tx reset the MAC holds TXC low, so the RGMII
-    transmit clock stops while the reset lasts.
+    this, because the scheduler writes no ring entry for 1,024 sched cycles after its release).
+    During a tx reset the MAC holds TXC low, so the RGMII transmit clock stops while the reset
+    lasts.
 15. Power-up values in simulation: a registered reset copy that powers up high gives the simulator
     no reset edge, so registers without a reset could take values from the first cycle's unreset
     inputs. The planner now counts a leave into its seen-stream set only outside a restart
