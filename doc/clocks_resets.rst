@@ -121,6 +121,11 @@ carry no reset and follow the count whenever the destination's clock runs, and
 a destination whose clock stopped stays in reset until the clock has been seen
 again, longer than the four cycles the count needs to settle.
 
+Beside the time base, tx keeps a 3-bit Gray count of its loads
+(``time_loads``). The scheduler reads it only while it sees time valid low and
+puts it on its watermarks, so the planner can tell a mark made after a load from
+one made before (:doc:`launch_protocol`, "Time-base loads").
+
 The decode splits the 61 bits into 16-bit chunks: the first stage decodes each
 chunk on its own, the second adds the parity of the chunks above. Each stage is
 then two LUT levels deep, where a one-cycle decode of the whole count puts a
@@ -284,9 +289,13 @@ sched
 All streams stop, and the rings, the planner's copies, transmit buffers and pending
 descriptor fetches are flushed. Late descriptor returns are discarded by the
 memory unit. A frame already leaving completes, and so does every frame that
-the planner has already decided, with its data and its report
-(:doc:`launch_protocol`, "Flush and restart"). The domain 2 registers, the
-stream table and the slip statistics return to their reset values. The
+the planner has already decided, with its data, and FRAMES_SENT and BYTES_SENT
+count it. A decision that the planner makes in the first cycle of its restart
+sends no frame and counts nothing. The domain 2 registers, the stream table and
+the slip statistics return to their reset values, and no launch report from
+before the reset enters the statistics afterwards, because the planner drops
+the reports it holds while the report crossing is down
+(:doc:`launch_protocol`, "Flush and restart"). The
 clear of the stream table takes 1,024 sched cycles after the release.
 GROUP_MAP and RATE return to their defaults, and tx sees them through its
 static synchronizers. The descriptor, ring, post, watermark and report
@@ -435,6 +444,11 @@ address and enable must arrive within one write-clock period.
      - sched, rx p
      - time valid
      - ``sync_bits``, 2 stages
+     - one destination period
+   * - tx
+     - sched
+     - time-base loads
+     - ``sync_bits``, 3-bit Gray count, read while time valid is low
      - one destination period
    * - sched
      - tx

@@ -154,8 +154,9 @@ What the models leave out
 - Skew between the epoch, up and acknowledge bits of one side. They cross
   together, and a reset lasts until the partner has seen it, which stands for
   the 1.28 us minimum reset.
-- Watermarks driven by time (now + H). Marks here come only from ring writes,
-  and a stream that has ended publishes infinity.
+- Watermarks driven by time (now + H), and with them time-base loads, which
+  restart the marks (decision 2). Marks here come only from ring writes, and a
+  stream that has ended publishes infinity.
 - The ring index wrap at 512. Indexes are counts within an epoch.
 
 
@@ -175,7 +176,9 @@ specification.
    it (counterexample ``group_stale_mark_candidate``).
 2. tx applies a watermark only once its copy of the write pointer has reached
    the watermark's index. The newest mark overwrites one still waiting to
-   cross, and a mark never decreases within an epoch.
+   cross, and a mark never decreases within an epoch. A time-base load
+   starts the marks again from 0 on both sides, and the planner drops every
+   mark made before the scheduler saw the load (see `Time-base loads`_).
 3. After a clear, tx holds each port's watermark at 0 until the first mark
    arrives, and sched sends a mark for index 0 whenever its side comes up.
 4. A reader must stop before it can see a partner's reset pointer. The
@@ -397,6 +400,52 @@ A watermark is applied once every entry that arrived before it has reached the
 head queue. It travels in the same words as the entries, so it never passes an
 entry loaded before it. None of these inputs can reorder a frame.
 
+Time-base loads
+---------------
+
+A watermark bounds a port by the time base it was computed from, so a load of
+the time base, backwards in particular, makes every mark from before it wrong.
+TIME_CTRL loads only while no entry is in flight, so at a load the rings and
+the planner's queues are empty and no mark waits for an entry. Three things
+cross for a load:
+
+- the load itself, which reaches the planner's copies in the tx cycle it
+  happens, because they sit beside the time base,
+- time valid, low in tx for the 66 cycles after the load and seen low by the
+  scheduler for about 45 of its own cycles through its synchronizer,
+- a 3-bit Gray count of loads, kept beside the time base and taken by the
+  scheduler through a level synchronizer of its own.
+
+The planner sets every port's watermark to 0 in the cycle of the load, and
+drops a mark still waiting for its pushes. The scheduler takes every port's
+last value as 0 while it sees time valid low, sends a mark of 0 at each of the
+port's turns from the second invalid cycle, and takes the count of loads as the
+tag of its marks in the same cycles. The tag then stays fixed while time valid
+is high. Its first mark once time valid is high again is the new smaller of the
+top and now + H. Every mark carries its tag through the ring's mark FIFO, the
+ring and the port, and the planner takes a mark only if the tag equals the
+count of its own latest load.
+
+A mark that the scheduler made before it saw the load therefore carries an
+older count, and it is dropped wherever it still is when it reaches the
+planner: in the crossing FIFO, in the ring's mark register, from which the
+port sends it again after a restart, or in the link. A mark made with a time
+base that had not yet jumped cannot carry the new count, because the scheduler
+takes the count only while time valid is low, and the count settles within 3
+of its cycles of the load. The count wraps after 8 loads. Within about 300 ns
+of a load the zeros have replaced every older mark on the tx side, and 8 loads
+take 8 TIME_CTRL writes of at least 133 ns each at the bridge, so a wrapped
+count never meets an old mark. A go or a table sweep can hold the zeros back,
+but TIME_CTRL is refused while either runs.
+
+For example, a replay runs after a load to 0x1000_0000_0000 ns, and every
+port's watermark is about 17,592,186,449,320 when it ends, the now + H of that
+replay. The time base is then loaded back to 0x1_0000_0000 (4,294,967,296 ns).
+WATERMARK reads 0 for about 530 ns and then follows now + H from about
+4,295,067,296. Once a go has inserted port 0's first entry at 4,295,176,880,
+port 0's watermark is at most that s, and the marks of the first replay never
+bound the port again.
+
 Events inside the lead
 ----------------------
 
@@ -438,13 +487,29 @@ after the restart would write over that frame's units.
 A decision therefore never meets an emptied buffer, and no decision is
 discarded on the way. Every decided frame leaves with its data and keeps its
 report. Only a decision that the arbiter makes in the cycle in which the
-planner's restart begins is dropped at the planner, with no report, because
+planner's restart begins is dropped at the planner, with no frame, count,
+report or end of frame, because the restart clears it at the next edge and
 its head is gone. The seen-stream set is forgotten after a flush longer than 4
 cycles, as before, and the planner restarts while it is forgotten.
 
 This replaces the flush epoch of the specified planner. An epoch would discard
 the decisions in flight and their reports. Holding the port's restart until
 they are sent keeps them, and keeps the order of the reports without an epoch.
+
+A sched reset clears the report crossing, and with it the slip loop and its
+statistics. While the crossing is down, the planner's report queues empty
+without writing it, so the reports of frames decided before the reset are
+dropped there and none reaches the loop after it. The crossing stays down for
+the whole reset and the handshake after it, at least 1.28 us, and the queues
+drain within about 20 cycles. No report is made meanwhile, because the ring
+links are down too and keep every port in restart, and the rings stay empty
+until the scheduler's table sweep after the reset has ended. After a tx reset
+the report crossing and the ring links come up within a few cycles of each
+other, and the first report follows the write, load and decision of an entry
+written after the ring is up, more than 20 cycles later, so no report of a
+dropped entry is lost there. A mem flush leaves the crossing up, and the loop takes the reports
+of frames decided before it. A mem reset does not clear the statistics, so they
+count those frames as before the flush.
 
 Epochs and posts
 ----------------

@@ -426,6 +426,16 @@ ring write index it belongs to, and tx applies it only once its copy of the
 write pointer has reached that index. A stale watermark can only hold a frame
 longer.
 
+A port sends a new watermark only when it is above the last one it sent, so
+between two time-base loads a port's watermark never decreases. A load starts
+the watermarks again on both sides. The tx side sets every port's watermark to
+0 at the load, and the scheduler sends 0 while it sees time valid low and then
+the new smaller of the top and now + H, whatever it sent before. Each watermark
+carries the scheduler's count of loads, and tx drops one whose count is not
+that of its latest load. After a load every port's watermark is therefore at
+most now + H, and at most the heap top's s once an insert is done. How the
+count and the marks cross is given in :doc:`launch_protocol`.
+
 
 Launch rule
 ===========
@@ -628,8 +638,13 @@ flight can be 32 advances old (see :doc:`launch_protocol`).
 The loop also keeps each port's slip statistics (SLIP_MAX, SLIP_SUM, SLIP_COUNT
 and a 16-bin histogram). With q = floor(slip / 8), bin 0 counts q = 0, bin b
 from 1 to 14 counts q from 2^(b-1) to 2^b - 1, and bin 15 counts q of 2^14 and
-above. The protocol between the loop and the planner, and what the Murphi models
-check of it, is in :doc:`launch_protocol`.
+above. A sched reset clears the statistics, and they take no launch report
+from before it afterwards, because the planner drops the reports that have not
+crossed by then while the crossing that the reset clears is down. A frame that
+the planner has decided before a sched or mem flush leaves, and FRAMES_SENT and
+BYTES_SENT count it once. A decision made in the first cycle of the planner's
+restart sends nothing. The protocol between the loop and the planner, and what
+the Murphi models check of it, is in :doc:`launch_protocol`.
 
 
 Stamper
