@@ -519,7 +519,7 @@ the clear is done. The same holds during the sweep of a stop-all or a flush.
    * - slip + 0x08, 0x0C
      - WATERMARK
      - RO 64
-     - 0
+     - live
      - ns
    * - slip + 0x10
      - SLIP_MAX

@@ -417,8 +417,10 @@ sweeps all 1,024 entries in 4,096 sched cycles (48.2 us), or in up to 8,192
 takes eight cycles instead of four. Both are less than H. A stream released with a start of now + H is therefore in its heap in
 time.
 
-After each heap operation the scheduler publishes a watermark for the port, the
-smaller of the heap's top time and now + H. The top time and the limit are
+After each heap operation, and whenever it has risen, the scheduler publishes a
+watermark for the port, the smaller of the heap's top time and now + H. The rise
+is checked at the port's turn, every eighth sched cycle, so an idle port's
+watermark follows now + H. The top time and the limit are
 sampled two cycles before the watermark is sent, so a watermark can trail a top
 that has just moved up, which only lowers it. All later departures of that port
 have s at or above the watermark. The watermark crosses to tx together with the
