@@ -17,13 +17,18 @@ Decisions
 - A port decides at most one entry per grid point. A dropped entry leaves at
   the first grid point at or after its E, which counts the gap from the last
   frame actually sent and any pause, and it never waits for peers.
-- The dropping state after link-up covers the streams of the port that have
-  had an entry but not their final one, the last-of-set entry of the last loop
-  that the scheduler flags FINAL. A stream leaves it when its first-of-set entry
-  launches or its final entry leaves. A stream cut by the stop time or a stop
-  event has no final entry, as a stopped or endless stream has none in the
-  design, so it stays under way. A port with transmit enable off is down for
-  the whole run and link events on it are ignored.
+- The dropping state after link-up covers the streams of the port that are
+  under way, from their first entry until their final one, the last-of-set
+  entry of the last loop that the scheduler flags FINAL, or their end marker.
+  A stream leaves it when its first-of-set entry launches or its final entry
+  or marker leaves. A stream cut by a stop event gets a marker in place of its
+  first entry above the stop limit, with that entry's s and k. The marker
+  leaves at the first grid point its port has free, whatever its s, the gap
+  and a pause, as a drop that is not reported, counted or given a sequence
+  number. Until it is passed over it bounds its peers at its key. The stop time stands for a stop-all and ends the
+  streams without a marker, as nothing that leaves after it is compared. A port
+  with transmit enable off is down for the whole run and link events on it are
+  ignored.
 - A port that is down holds no peer. Every other port holds its peers with its
   sent frames, dropping or not. A head that will be dropped is passed over and
   the entry behind it bounds in its place, but only from PASS_CYCLES after the
@@ -97,9 +102,9 @@ def read_descriptor_set(memory, first_desc):
 
 
 class Entry:
-    __slots__ = ("port", "stream", "seq", "s", "k", "descriptor", "final")
+    __slots__ = ("port", "stream", "seq", "s", "k", "descriptor", "final", "marker")
 
-    def __init__(self, port, stream, seq, s, descriptor, final):
+    def __init__(self, port, stream, seq, s, descriptor, final, marker=False):
         self.port = port
         self.stream = stream
         self.seq = seq
@@ -107,6 +112,7 @@ class Entry:
         self.k = 0
         self.descriptor = descriptor
         self.final = final
+        self.marker = marker
 
     @property
     def key(self):
@@ -114,7 +120,7 @@ class Entry:
 
     @property
     def first(self):
-        return bool(self.descriptor.flags & FLAG_FIRST)
+        return not self.marker and bool(self.descriptor.flags & FLAG_FIRST)
 
 
 class StreamPlayer:
@@ -132,6 +138,7 @@ class StreamPlayer:
         self.seq = 0
         self.state = "active"
         self.more = True
+        self.ending = False
         self._check_end()
 
     @property
@@ -139,6 +146,9 @@ class StreamPlayer:
         return self.cursor >> 16
 
     def take(self):
+        if self.ending:
+            self.more = False
+            return Entry(self.port, self.id, self.seq, self.s, None, False, marker=True)
         descriptor = self.descriptors[self.index]
         entry = Entry(self.port, self.id, self.seq, self.s, descriptor, False)
         self.seq = (self.seq + 1) & 0xFFFFFFFF
@@ -161,11 +171,11 @@ class StreamPlayer:
     def _check_end(self):
         if not self.more:
             return
-        if self.stop_limit is not None and self.s > self.stop_limit:
+        if self.until is not None and self.s >= self.until:
             self.more = False
+        elif self.stop_limit is not None and self.s > self.stop_limit:
+            self.ending = True
             self.state = "stopped"
-        elif self.until is not None and self.s >= self.until:
-            self.more = False
 
 
 class PortQueue:
@@ -242,12 +252,14 @@ class PortState:
         return not self.down
 
     def drops(self, entry):
-        return self.down or (entry.stream in self.marked and not entry.first)
+        return self.down or entry.marker or (entry.stream in self.marked and not entry.first)
 
     def ceil_grid(self, time):
         return -(-time // self.grid) * self.grid
 
     def ready_time(self, entry, floor):
+        if entry.marker:
+            return self.ceil_grid(max(floor, self.next_slot))
         time = self.ceil_grid(max(floor, entry.s, self.gap_ready, self.next_slot))
         if time < self.pause_end:
             time = self.ceil_grid(self.pause_end)
@@ -268,7 +280,7 @@ class PortState:
             self.marked |= self.seen
 
     def retire(self, entry):
-        if entry.final:
+        if entry.final or entry.marker:
             self.seen.discard(entry.stream)
             self.marked.discard(entry.stream)
         else:
@@ -404,8 +416,9 @@ class Replay:
         entry = port.queue.pop()
         port.next_slot = now + port.grid
         port.pass_from = now + (PASS_CYCLES - 1) * TICK_NS
-        port.dropped += 1
-        self.emit(self._record(entry, now, True, False, b"", False))
+        if not entry.marker:
+            port.dropped += 1
+            self.emit(self._record(entry, now, True, False, b"", False))
         port.retire(entry)
         port.note_holding(now)
 

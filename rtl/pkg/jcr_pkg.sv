@@ -43,6 +43,12 @@ package jcr_pkg;
   localparam int FLAG_TAGGED     = 6;   // stored frame holds TPID 0x8100 at bytes 12 and 13
   localparam int FLAG_FCS_BAD    = 7;   // stored FCS is wrong for the stored bytes
 
+  // A ring entry with FINAL but not LAST is an end marker, never a frame. It
+  // takes its stream out of the port's seen set, or with FIRST every stream of
+  // the port. A final departure always carries LAST, so no frame looks like one.
+  localparam logic [7:0] MARKER_STREAM = 8'(1) << FLAG_FINAL;
+  localparam logic [7:0] MARKER_PORT   = MARKER_STREAM | 8'(1) << FLAG_FIRST;
+
   // checksum kinds
   typedef enum logic [1:0] {
     CSUM_NONE     = 2'd0,
@@ -106,6 +112,7 @@ package jcr_pkg;
     logic                dropped;      // port down or waiting for first of set
     logic                short_gap;    // held by the minimum gap
     logic [GROUP_EPOCH_W-1:0] epoch;   // group epoch of the port at the leave
+    logic                marker;       // an end marker left, which the slip loop only counts
   } launch_report_t;
 
   // ring entry as the launch planner keeps it, sent by the port after sizing

@@ -6,7 +6,10 @@
 // whose write-back is still pending. A pop writes the departure into its port's ring
 // and, after the seven-cycle rate pipeline, replaces the heap top with the stream's next
 // time. A stopped or finished stream is replaced by +infinity instead, which sinks like
-// any other key, so a removal never lets a key leave its heap out of order.
+// any other key, so a removal never lets a key leave its heap out of order. A stopped
+// stream's removal writes an end marker into the ring in place of its entry, and the
+// end of a stop-all writes one marker into every ring, so tx learns in ring order that
+// those streams have ended.
 module sched_top
   import jcr_pkg::*;
 (
@@ -124,7 +127,7 @@ module sched_top
   } desc_t;
 
   typedef enum logic [2:0] {
-    EV_NONE, EV_RSP, EV_REG, EV_POP, EV_GO
+    EV_NONE, EV_RSP, EV_REG, EV_POP, EV_GO, EV_MARK
   } event_e;
 
   // slot phase and clear
@@ -600,7 +603,7 @@ module sched_top
 
   // pop eligibility
 
-  logic [NUM_PORTS-1:0] due, pop_ok, waiting, top_pending, ring_room;
+  logic [NUM_PORTS-1:0] due, pop_ok, waiting, top_pending, ring_room, mark_pending, mark_ok;
   logic [2:0]           busy [NUM_PORTS];
   logic [1:0]           pop_rr;
   logic [NUM_PORTS-1:0] ring_send_next, ring_sending;
@@ -661,15 +664,17 @@ module sched_top
     for (int p = 0; p < NUM_PORTS; p++) begin
       top_pending[p] = ev_writes && top_key[p][STREAM_W-1:0] == ev_stream;
       pop_ok[p]      = due[p] && busy[p] == '0 && !waiting[p] && !ring_sending[p] && ring_room[p]
-                       && !top_pending[p];
+                       && !top_pending[p] && !mark_pending[p];
+      mark_ok[p]     = mark_pending[p] && !ring_sending[p] && ring_room[p]
+                       && !(ev_kind == EV_MARK && ev_port == 2'(p));
     end
   end
 
   // Candidates are judged one cycle before the choice, from values that cannot
   // change in that cycle or only in the safe direction. A descriptor or access
   // that arrives in that cycle waits for the next slot.
-  logic       rsp_ready, reg_ready, go_ready, pop_ready;
-  logic [1:0] pop_port_q;
+  logic       rsp_ready, reg_ready, go_ready, pop_ready, mark_ready;
+  logic [1:0] pop_port_q, mark_port_q;
 
   always_ff @(posedge clk or posedge rst_local) begin
     if (rst_local) begin
@@ -677,13 +682,18 @@ module sched_top
       reg_ready  <= 1'b0;
       go_ready   <= 1'b0;
       pop_ready  <= 1'b0;
+      mark_ready <= 1'b0;
     end else if (phase == 2'd2) begin
       rsp_ready  <= rsp_valid && !rsp_pending;
       reg_ready  <= credits >= 5'd2 && reg_state == REG_STREAM && !reg_taken && !reg_pending;
       go_ready   <= go_active && go_drain == '0 && !go_pending && !go_last;
       pop_ready  <= credits >= 5'd2 && pop_any && time_ok;
+      mark_ready <= mark_ok != '0 && time_ok;
     end
   end
+
+  always_ff @(posedge clk)
+    if (phase == 2'd2) mark_port_q <= mark_ok[0] ? 2'd0 : mark_ok[1] ? 2'd1 : mark_ok[2] ? 2'd2 : 2'd3;
 
   // The popped port selects 74 bits of top key and a busy counter, so each group
   // of those gets its own copy of it.
@@ -708,6 +718,8 @@ module sched_top
       next_kind = EV_RSP;
     end else if (reg_ready) begin
       next_kind = EV_REG;
+    end else if (mark_ready) begin
+      next_kind = EV_MARK;
     end else if (go_ready) begin
       next_kind = EV_GO;
     end else if (pop_ready && !go_busy) begin
@@ -738,7 +750,7 @@ module sched_top
         EV_GO:   ev_stream <= go_index[9:0];
         default: ev_stream <= top_key[pop_port_q][STREAM_W-1:0];
       endcase
-      ev_port <= pop_port_q;
+      ev_port <= next_kind == EV_MARK ? mark_port_q : pop_port_q;
       ev_time[TIME_W-1:TIME_W/2] <= top_key[pop_port_high][KEY_W-1 -: TIME_W/2];
       ev_time[TIME_W/2-1:0]      <= top_key[pop_port_low][KEY_W-TIME_W/2-1 -: TIME_W/2];
     end
@@ -815,7 +827,7 @@ module sched_top
   // conditions, registered so that the decision starts from single bits
   logic        cond_cur_full, cond_other_full, cond_final, cond_loop_end, cond_same;
   logic        cond_rsp_found, cond_rsp_slot, cond_rsp_same, cond_late, cond_go_hold, cond_go_take;
-  logic        cond_state_read, cond_reg_stop, cond_reg_refuse, cond_ring_held, cond_stop_sent;
+  logic        cond_state_read, cond_reg_stop, cond_reg_refuse, cond_ring_held, cond_removed;
   logic [2:0]  cond_field;
   logic [7:0]  cond_field_hot;
   logic        reg_disarm, reg_arm;
@@ -844,7 +856,7 @@ module sched_top
       cond_go_take    <= dyn_q.armed && dyn_q.go_parity == sweep_parity;
       cond_state_read <= req_q.addr[15];
       cond_ring_held  <= ring_busy;
-      cond_stop_sent  <= ev_time <= stop_q;
+      cond_removed    <= !dyn_q.active || (dyn_q.stop && !(ev_time <= stop_q));
       cond_field      <= field;
       cond_field_hot  <= 8'(1) << field;
       cond_reg_stop   <= dyn_q.active && reg_disarm;
@@ -888,8 +900,9 @@ module sched_top
         dec_credit_back = 3'd2;
         if (cond_ring_held) begin
           // held while a ring write waits on the shared entry register
-        end else if (!dyn_q.active || (dyn_q.stop && !cond_stop_sent)) begin
-          // first entry past the stop limit: replace the top with +infinity and write nothing
+        end else if (cond_removed) begin
+          // first entry past the stop limit: replace the top with +infinity and write a marker
+          dec_ring          = 1'b1;
           dec_heap          = 1'b1;
           dec_remove        = 1'b1;
           dyn_n.active      = 1'b0;
@@ -1041,6 +1054,10 @@ module sched_top
         end
       end
 
+      EV_MARK: begin
+        if (!cond_ring_held) dec_ring = 1'b1;
+      end
+
       default: ;
     endcase
   end
@@ -1093,7 +1110,7 @@ module sched_top
       wb_armed_delta  <= dec_armed_delta;
       wb_active_delta <= dec_active_delta;
       wb_stream      <= ev_stream;
-      wb_port        <= ev_kind == EV_POP ? ev_port : cfg_q.port;
+      wb_port        <= ev_kind == EV_POP || ev_kind == EV_MARK ? ev_port : cfg_q.port;
     end
   end
 
@@ -1423,8 +1440,40 @@ module sched_top
   (* keep *)
   always_ff @(posedge clk or posedge rst_local) begin
     if (rst_local) for (int i = 0; i < 2; i++) ring_load[i] <= 1'b0;
-    else     for (int i = 0; i < 2; i++) ring_load[i] <= phase == 2'd2 && ev_kind == EV_POP && !ring_busy;
+    else     for (int i = 0; i < 2; i++) ring_load[i] <= phase == 2'd2 && (ev_kind == EV_POP || ev_kind == EV_MARK)
+                                                          && !ring_busy;
   end
+
+  // Markers. A stop-all ends every stream of every port, so once its sweep is
+  // done each port gets one marker, written before anything else is popped
+  // for it. Its s is now + H, which no entry already in the ring exceeds and
+  // every later start does.
+  logic clear_stop_all;
+
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
+      clear_stop_all <= 1'b0;
+      mark_pending   <= '0;
+    end else begin
+      if (flush)             clear_stop_all <= 1'b0;
+      else if (stop_all_req) clear_stop_all <= 1'b1;
+      else if (clear_done)   clear_stop_all <= 1'b0;
+
+      if (flush) begin
+        mark_pending <= '0;
+      end else if (clear_done && clear_stop_all) begin
+        mark_pending <= '1;
+      end else begin
+        for (int p = 0; p < NUM_PORTS; p++)
+          if (ring_send_next[p] && wb_kind == EV_MARK) mark_pending[p] <= 1'b0;
+      end
+    end
+  end
+
+  logic marker_stream, marker_port;
+
+  assign marker_stream = ev_kind == EV_POP && cond_removed;
+  assign marker_port   = ev_kind == EV_MARK;
 
   // Flag bit 5 of a ring entry is ours, whatever the descriptor holds there.
   logic [7:0] ring_flags;
@@ -1432,6 +1481,8 @@ module sched_top
   always_comb begin
     ring_flags             = cur_desc.flags;
     ring_flags[FLAG_FINAL] = cond_final;
+    if (marker_stream) ring_flags = MARKER_STREAM;
+    if (marker_port)   ring_flags = MARKER_PORT;
   end
 
   // wire length and offsets as sent
@@ -1498,8 +1549,14 @@ module sched_top
       offset_sent[i] = offset_past[i] && (pop_insert || pop_remove) ? offset_shifted[i] : offset_stored[i];
   end
 
-  assign ring_next = '{sched_time: ev_time, stream: ev_stream, frame_addr: cur_desc.frame_addr,
-                       length: cur_desc.length, flags: ring_flags, seq: dyn_q.seq,
+  // A marker has no bytes, so it takes no line read and no buffer unit in tx.
+  logic marker_any;
+
+  assign marker_any = marker_stream || marker_port;
+
+  assign ring_next = '{sched_time: marker_port ? limit : ev_time, stream: marker_port ? '0 : ev_stream,
+                       frame_addr: marker_any ? '0 : cur_desc.frame_addr,
+                       length: marker_any ? '0 : cur_desc.length, flags: ring_flags, seq: dyn_q.seq,
                        stamp: '{seq_offset: offset_sent[0], time_offset: offset_sent[1],
                                 ip_offset: offset_sent[2], csum_kind: csum_kind_e'(cfg_q.csum_kind)},
                        wire_length: wire_length,

@@ -4,7 +4,8 @@
 // post each entry's bound as the first grid point at or after its scheduled time, the
 // predicted end of the previous frame plus the gap, and the bounds of the peers' frames
 // with an earlier scheduled time. Launch reports replace a prediction by the real launch,
-// which rebases the entry behind it, and feed the slip statistics. One sequential engine
+// which rebases the entry behind it, and feed the slip statistics. An end marker takes its
+// place in the FIFO but is never posted, and its report only takes it out. One sequential engine
 // serves all four ports and scans the peers one per cycle, so the per-port tables sit in
 // LUT RAM with a single read address each.
 module slip_loop
@@ -48,7 +49,7 @@ module slip_loop
 
   reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
 
-  localparam int ENTRY_W = TIME_W + WIRE_W;
+  localparam int ENTRY_W = 1 + TIME_W + WIRE_W;    // marker, s and wire length
   localparam int DUR_W   = 18;
   localparam int PORT_W  = $clog2(NUM_PORTS);
 
@@ -128,6 +129,8 @@ module slip_loop
   logic [SNOOP_PTR_W:0]  fifo_rd     [NUM_PORTS];
   logic                  fifo_filled [NUM_PORTS];
   logic                  snoop       [NUM_PORTS];
+  logic                  snoop_frame [NUM_PORTS];
+  logic                  head_marker [NUM_PORTS];
   logic                  fifo_pop    [NUM_PORTS];
   logic [1:0]            rewind      [NUM_PORTS];
 
@@ -144,9 +147,11 @@ module slip_loop
 
     assign fifo_filled[p] = fifo_wr[p] != fifo_rd[p];
     assign snoop[p] = ring_wr_valid[p] && ring_wr_ready[p] && !ring_clear[p];
+    assign snoop_frame[p] = snoop[p] && !(ring_wr_entry[p].flags[FLAG_FINAL] && !ring_wr_entry[p].flags[FLAG_LAST]);
+    assign head_marker[p] = read_word[ENTRY_W-1];
 
     always_ff @(posedge clk) begin
-      if (snoop[p]) entries[write_addr] <= {ring_wr_entry[p].sched_time, ring_wr_entry[p].wire_length};
+      if (snoop[p]) entries[write_addr] <= {!snoop_frame[p], ring_wr_entry[p].sched_time, ring_wr_entry[p].wire_length};
       read_word <= entries[read_addr];
     end
 
@@ -218,7 +223,7 @@ module slip_loop
   logic [2:0]       peer_flags      [NUM_PORTS];
   logic [2:0]       peer_flags_held [NUM_PORTS];
   time_t            peer_bound;
-  logic [ENTRY_W-1:0] head_q;       // FIFO head, held from READ to WRITE of a post
+  logic [ENTRY_W-2:0] head_q;       // FIFO head, held from READ to WRITE of a post
   time_t            head_s;
   time_t            work_time;
   logic [5:0]       grid_pad;
@@ -266,16 +271,20 @@ module slip_loop
   assign bound_read = bound_table[{bound_row, bound_addr}];
   assign span_read  = span_table[{span_row, span_addr}];
 
+  // A marker's report leaves the loop's tables and statistics alone.
+  logic rep_frame;
+
   assign rep_ok      = !ring_clear[rep_q.port] && !abort;
+  assign rep_frame   = rep_ok && !rep_q.marker;
   assign rep_diff    = {1'b0, rep_q.launch_time} - {1'b0, rep_q.sched_time};
   assign post_ok     = !ring_clear[work_port] && !abort;
   assign posted_time = work_time + TIME_W'(grid_pad);
 
   always_comb begin
-    slot0_we = stage == S_REP_APPLY ? rep_ok && out_count[rep_q.port] != 2'd0
+    slot0_we = stage == S_REP_APPLY ? rep_frame && out_count[rep_q.port] != 2'd0
                                     : stage == S_POST_WRITE && post_ok && !out_count[work_port][0];
     slot1_we = stage == S_POST_WRITE && post_ok && out_count[work_port][0];
-    last_we  = stage == S_REP_APPLY && rep_ok;
+    last_we  = stage == S_REP_APPLY && rep_frame;
     slot0_waddr   = stage == S_REP_APPLY ? rep_q.port : work_port;
     slot0_s_wdata = stage == S_REP_APPLY ? slot1_s[compare_port] : head_s;
   end
@@ -292,7 +301,7 @@ module slip_loop
     case (stage)
       S_CLEAR: table_we = 1'b1;
       S_REP_CALC: begin
-        table_we    = rep_ok;
+        table_we    = rep_frame;
         table_row   = ROW_LAST;
         table_waddr = rep_q.port;
         bound_wdata = rep_q.launch_time;
@@ -357,7 +366,7 @@ module slip_loop
     else     stats_zero <= stats_clear;
 
   always_comb begin
-    stats_we    = stats_clear || (stage == S_REP_APPLY && !rep_q.dropped);
+    stats_we    = stats_clear || (stage == S_REP_APPLY && !rep_q.dropped && !rep_q.marker);
     stats_waddr = stats_clear ? clear_addr[PORT_W-1:0] : rep_q.port;
     stats_wdata[STATS_W-1 -: 32] = |rep_slip[TIME_W-1:32] ? '1
                                    : rep_slip[31:0] > rep_old_max ? rep_slip[31:0] : rep_old_max;
@@ -382,10 +391,18 @@ module slip_loop
                        peer[q] && !dropping[q] && out_count[q] != 2'd0, peer[q] && last_sent[q]};
 
   // Port choice for the next post, round robin. The choice is registered, so a post
-  // starts only in the second IDLE cycle, when it reflects the last operation.
+  // starts only in the second IDLE cycle, when it reflects the last operation. A
+  // marker at the FIFO head stops the port's posts until its report has taken it
+  // out, so the posted entries always follow each other in the ring and a rewind
+  // by their count lands on the first of them. The FIFO head shows a pop a cycle
+  // late, so the start reads the marker bit again.
+  logic post_start;
+
+  assign post_start = any_post_q && idle_before && !ring_clear[post_pick_q] && !head_marker[post_pick_q];
+
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++)
-      can_post[p] = out_count[p] != 2'd2 && fifo_filled[p] && !post_valid[p] && !ring_clear[p];
+      can_post[p] = out_count[p] != 2'd2 && fifo_filled[p] && !post_valid[p] && !ring_clear[p] && !head_marker[p];
     any_post  = 1'b0;
     post_pick = rr_next;
     for (int i = NUM_PORTS - 1; i >= 0; i--) begin
@@ -405,7 +422,7 @@ module slip_loop
 
   always_comb
     for (int p = 0; p < NUM_PORTS; p++)
-      level_down[p] = stage == S_REP_APPLY && rep_q.port == PORT_W'(p) && ring_level[p] != '0;
+      level_down[p] = stage == S_REP_APPLY && rep_q.port == PORT_W'(p) && !rep_q.marker && ring_level[p] != '0;
 
   // A dropped report means the port is down or dropping, which the rule lets no peer
   // wait for. The first one after a sent frame therefore takes back every post of the
@@ -415,7 +432,7 @@ module slip_loop
   // still in the snoop FIFO, which holds twice the entries that can be outstanding.
   logic rewind_group;
 
-  assign rewind_group = stage == S_REP_APPLY && rep_ok && rep_q.dropped && !dropping[rep_q.port];
+  assign rewind_group = stage == S_REP_APPLY && rep_frame && rep_q.dropped && !dropping[rep_q.port];
 
   always_comb
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -436,9 +453,9 @@ module slip_loop
   // FIFO head of the port to post, taken in IDLE, or of the reported port, taken in WAIT
   always_ff @(posedge clk)
     if (stage == S_IDLE || stage == S_REP_WAIT)
-      head_q <= read_data[stage == S_REP_WAIT ? rep_q.port : post_pick_q];
+      head_q <= read_data[stage == S_REP_WAIT ? rep_q.port : post_pick_q][ENTRY_W-2:0];
 
-  assign head_s    = head_q[ENTRY_W-1:WIRE_W];
+  assign head_s    = head_q[WIRE_W +: TIME_W];
   assign head_span = frame_span(head_q[WIRE_W-1:0], stage == S_REP_SPAN ? port_gigabit[rep_q.port]
                                                                        : work_gigabit);
 
@@ -500,9 +517,9 @@ module slip_loop
           dropping[p]   <= 1'b0;
           post_valid[p] <= 1'b0;
           report_epoch[p] <= '0;
-        end else if (snoop[p] && !level_down[p]) begin
+        end else if (snoop_frame[p] && !level_down[p]) begin
           ring_level[p] <= ring_level[p] + 1'b1;
-        end else if (!snoop[p] && level_down[p]) begin
+        end else if (!snoop_frame[p] && level_down[p]) begin
           ring_level[p] <= ring_level[p] - 1'b1;
         end
       end
@@ -530,7 +547,7 @@ module slip_loop
         S_IDLE: begin
           if (rep_valid) begin
             stage <= S_REP_WAIT;
-          end else if (any_post_q && idle_before && !ring_clear[post_pick_q]) begin
+          end else if (post_start) begin
             rr_next <= post_pick_q + 1'b1;
             stage   <= S_POST_READ;
           end
@@ -545,17 +562,22 @@ module slip_loop
         S_REP_CALC: begin
           rep_unposted   <= out_count[rep_q.port] == 2'd0 && fifo_filled[rep_q.port];
           stage          <= S_REP_APPLY;
+`ifndef SYNTHESIS
+          if (rep_ok && rep_q.marker != (out_count[rep_q.port] == 2'd0 && fifo_filled[rep_q.port]
+                                         && head_marker[rep_q.port]))
+            $error("slip_loop: port %0d report of a marker and the FIFO head disagree", rep_q.port);
+`endif
         end
 
         S_REP_APPLY: begin
-          if (rep_ok) begin
+          if (rep_frame) begin
             if (out_count[rep_q.port] != 2'd0) out_count[rep_q.port] <= out_count[rep_q.port] - 1'b1;
             last_sent[rep_q.port] <= !rep_q.dropped;
             dropping[rep_q.port]  <= rep_q.dropped;
             report_epoch[rep_q.port] <= rep_q.epoch;
           end
 
-          if (!rep_q.dropped) hist_rmw <= 2'd1;
+          if (!rep_q.dropped && !rep_q.marker) hist_rmw <= 2'd1;
           stage <= S_IDLE;
         end
 
@@ -623,7 +645,7 @@ module slip_loop
       S_IDLE: begin
         if (rep_valid) begin
           rep_q <= rep;
-        end else if (any_post_q && idle_before && !ring_clear[post_pick_q]) begin
+        end else if (post_start) begin
           work_port    <= post_pick_q;
           work_gigabit <= port_gigabit[post_pick_q];
         end
@@ -634,7 +656,7 @@ module slip_loop
       S_REP_SPAN: rep_span <= out_count[rep_q.port] != 2'd0 ? span_read
                               : head_span;
 
-      S_REP_APPLY: if (!rep_q.dropped) hist_rmw_addr <= {rep_q.port, hist_bin(rep_slip[TIME_W-1:3])};
+      S_REP_APPLY: if (!rep_q.dropped && !rep_q.marker) hist_rmw_addr <= {rep_q.port, hist_bin(rep_slip[TIME_W-1:3])};
 
       // post: the entry, then the previous end and one peer per cycle into the maximum
       S_POST_READ: work_time <= head_s;

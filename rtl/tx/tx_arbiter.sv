@@ -27,6 +27,7 @@ module tx_arbiter
   input  logic [NUM_PORTS-1:0] rejoin_dropping,
   input  logic [NUM_PORTS-1:0] marked_any,
   input  logic [NUM_PORTS-1:0] head_passed,
+  input  logic [NUM_PORTS-1:0] head_marker,
   input  logic [NUM_PORTS-1:0] down,
   input  logic [NUM_PORTS-1:0] down_next,
   input  logic [NUM_PORTS-1:0] report_room,
@@ -150,7 +151,7 @@ module tx_arbiter
   logic [NUM_PORTS-1:0] launched, free, candidate, dropping, dropped, version_step;
 
   assign candidate    = due_sent & free;
-  assign dropped      = drop_ready & ~launched;
+  assign dropped      = drop_ready & ~launched & ~head_marker;
   assign version_step = launched | drop_ready | filled_empty;
 
   always_comb

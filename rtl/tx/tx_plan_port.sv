@@ -47,6 +47,7 @@ module tx_plan_port
   output logic                  rejoin_dropping,
   output logic                  marked_any,
   output logic                  head_passed,
+  output logic                  head_marker,
   output logic                  down,
   output logic                  down_next,
   output logic                  report_room,
@@ -412,28 +413,36 @@ module tx_plan_port
   assign head = queue[0];
 
   // Streams seen on the port, from the first entry that leaves until the
-  // entry flagged final leaves. When the link comes back, the seen streams are
-  // the ones in the dropping state, and the port counts as dropping until each
-  // has rejoined or ended. The set lives through a tx reset, because the
-  // scheduler's streams run on, and a flush clears it.
-  (* no_rw_check *) logic seen [NUM_STREAMS];
+  // entry flagged final, or a marker of the stream, leaves. When the link comes
+  // back, the seen streams are the ones in the dropping state, and the port
+  // counts as dropping until each has rejoined or ended. The set lives through
+  // a tx reset, because the scheduler's streams run on, and a flush clears it.
+  // The set has two banks. A port marker, which ends every stream, switches to
+  // the other bank, and the old one is cleared behind it in cycles that no
+  // leave writes. A port marker waits at the head until that clear is done.
+  (* no_rw_check *) logic seen [2*NUM_STREAMS];
   logic        seen_read, head_seen, stream_joins, stream_ends, marked_final, marked_first;
-  logic        leaves_marked;
+  logic        leaves_marked, ends_all, head_marker_all, seen_write;
   logic [10:0] seen_count, seen_next, marked_count;
-  logic        marked_many, marked_nonzero, rejoin_state;
+  logic        marked_many, marked_nonzero, rejoin_state, leave_dropping;
   logic [2:0]  flush_age;
   logic [9:0]  forget_addr;
+  logic        bank, bank_clearing;
+  logic [9:0]  bank_clear_addr;
 
   // verilator lint_off PROCASSINIT
   initial begin
-    for (int i = 0; i < NUM_STREAMS; i++) seen[i] = 1'b0;
-    seen_count     = '0;
-    marked_count   = '0;
-    marked_any     = 1'b0;
-    marked_nonzero = 1'b0;
-    marked_many    = 1'b0;
-    forgetting     = 1'b0;
-    forget_addr    = '0;
+    for (int i = 0; i < 2*NUM_STREAMS; i++) seen[i] = 1'b0;
+    seen_count      = '0;
+    marked_count    = '0;
+    marked_any      = 1'b0;
+    marked_nonzero  = 1'b0;
+    marked_many     = 1'b0;
+    forgetting      = 1'b0;
+    forget_addr     = '0;
+    bank            = 1'b0;
+    bank_clearing   = 1'b0;
+    bank_clear_addr = '0;
   end
   // verilator lint_on PROCASSINIT
 
@@ -455,11 +464,15 @@ module tx_plan_port
   end
 
   // What the head's leave will do to the counts, registered while it waits
+  assign head_marker     = head.flags[FLAG_FINAL] && !head.flags[FLAG_LAST];
+  assign head_marker_all = head_marker && head.flags[FLAG_FIRST];
+
   always_ff @(posedge clk_tx) begin
     stream_joins <= !head_seen && !head.flags[FLAG_FINAL];
-    stream_ends  <= head_seen && head.flags[FLAG_FINAL];
-    marked_final <= head_seen && head.drop && head.flags[FLAG_FINAL];
-    marked_first <= head_seen && head.drop && head.flags[FLAG_FIRST];
+    stream_ends  <= head_seen && head.flags[FLAG_FINAL] && !head_marker_all;
+    marked_final <= head_seen && head.drop && head.flags[FLAG_FINAL] && !head_marker_all;
+    marked_first <= head_seen && head.drop && head.flags[FLAG_FIRST] && !head_marker_all;
+    ends_all     <= head_marker_all;
   end
 
   // The counts take a leave only outside a restart. A reset copy that
@@ -469,13 +482,27 @@ module tx_plan_port
 
   assign counted_leave = leave_q && !restart;
   assign leaves_marked = marked_final || (marked_first && up);
-  assign seen_next     = counted_leave && stream_joins ? seen_count + 1'b1
+  assign seen_next     = counted_leave && ends_all     ? '0
+                       : counted_leave && stream_joins ? seen_count + 1'b1
                        : counted_leave && stream_ends  ? seen_count - 1'b1 : seen_count;
+  assign seen_write    = counted_leave && (stream_joins || stream_ends);
 
   always_ff @(posedge clk_tx) begin
-    if (forgetting || (counted_leave && (stream_joins || stream_ends)))
-      seen[forgetting ? forget_addr : head.stream] <= !forgetting && stream_joins;
-    seen_read <= seen[head.stream];
+    if (forgetting || seen_write || bank_clearing)
+      seen[forgetting ? {bank, forget_addr} : seen_write ? {bank, head.stream} : {!bank, bank_clear_addr}]
+        <= !forgetting && seen_write && stream_joins;
+    seen_read <= seen[{bank, head.stream}];
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (counted_leave && ends_all) begin
+      bank            <= !bank;
+      bank_clearing   <= 1'b1;
+      bank_clear_addr <= '0;
+    end else if (bank_clearing && !forgetting && !seen_write) begin
+      bank_clear_addr <= bank_clear_addr + 1'b1;
+      if (bank_clear_addr == 10'd1023) bank_clearing <= 1'b0;
+    end
   end
 
   // The block RAM's output is late, so it feeds head_seen alone, and the
@@ -493,7 +520,8 @@ module tx_plan_port
       marked_count <= '0;
     end else begin
       seen_count   <= seen_next;
-      marked_count <= !up ? seen_next : counted_leave && leaves_marked ? marked_count - 1'b1 : marked_count;
+      marked_count <= !up || (counted_leave && ends_all) ? seen_next
+                    : counted_leave && leaves_marked ? marked_count - 1'b1 : marked_count;
     end
     marked_nonzero <= marked_count != 11'd0;
     marked_many    <= |marked_count[10:1];
@@ -502,7 +530,9 @@ module tx_plan_port
   // The port stops dropping in the cycle after the last marked stream leaves,
   // before the compares have caught up. Leaves are at least five cycles apart,
   // so the count is steady from the decision to the leave.
-  (* keep *) always_ff @(posedge clk_tx) rejoin_state <= leaves_marked ? marked_many : marked_nonzero;
+  assign leave_dropping = ends_all ? 1'b0 : leaves_marked ? marked_many : marked_nonzero;
+
+  (* keep *) always_ff @(posedge clk_tx) rejoin_state <= leave_dropping;
 
   // data of the head retired
   logic [15:0] lines_taken, lines_ahead;
@@ -522,7 +552,8 @@ module tx_plan_port
   logic [GROUP_EPOCH_W-1:0] epoch;
   logic                     epoch_reported, epoch_stepped, epoch_advance;
 
-  assign epoch_advance = epoch_step && (epoch_reported || leave_q);
+  // A marker leaves no frame, so it counts neither as a leave nor as a report here.
+  assign epoch_advance = epoch_step && (epoch_reported || (leave_q && !head_marker));
 
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) begin
@@ -532,8 +563,8 @@ module tx_plan_port
     end else begin
       epoch_stepped <= epoch_step;
       if (epoch_advance) epoch <= epoch + 1'b1;
-      if (epoch_step)    epoch_reported <= 1'b0;
-      else if (leave_q)  epoch_reported <= 1'b1;
+      if (epoch_step)                   epoch_reported <= 1'b0;
+      else if (leave_q && !head_marker) epoch_reported <= 1'b1;
     end
   end
 
@@ -834,32 +865,40 @@ module tx_plan_port
   // The timers' part of the due test, which the late count shares, is
   // registered from the next state of its terms, in one register beside
   // each compare.
+  // A marker is due as soon as the head has settled, whatever its s, the gap
+  // and a pause, so that it takes no wire time from the frames behind it.
   logic due, due_q, head_dropping, head_sent, dropping, timers_due;
-  logic head_timer_due, gap_timer_due, pause_timer_ok;
+  logic head_timer_due, gap_timer_due, pause_timer_ok, marker_due, marker_next;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
       head_timer_due <= 1'b0;
       gap_timer_due  <= 1'b0;
       pause_timer_ok <= 1'b0;
+      marker_due     <= 1'b0;
     end else begin
       head_timer_due <= count_after != 0 && !head_changed && head_age[1] && head_due_next;
       gap_timer_due  <= gap_due_next;
       pause_timer_ok <= pause_ok_next;
+      marker_due     <= count_after != 0 && !head_changed && head_age[1] && marker_next;
     end
   end
 
-  assign timers_due = head_timer_due && gap_timer_due && pause_timer_ok;
+  assign timers_due = (head_timer_due && gap_timer_due && pause_timer_ok) || marker_due;
 
   assign head_dropping = head.drop && head_seen && !head.flags[FLAG_FIRST];
-  assign due = timers_due && next_on_grid && data_ready && report_free && !leave_q;
+  assign due = timers_due && next_on_grid && data_ready && report_free && !leave_q
+               && !(head_marker_all && bank_clearing);
 
   // The seen bit comes straight from the block RAM, late in the cycle, so
   // both outcomes of the sent test are registered and the registered seen
   // bit picks between them.
-  logic sent_if_seen, sent_if_unseen, sent_if_seen_next, left_recently;
+  // A marker is never sent, and is passed over whether its stream is seen or not.
+  logic sent_if_seen, sent_if_unseen, sent_if_seen_next, sent_if_unseen_next, left_recently;
 
-  assign sent_if_seen_next = up_next && !(queue_next[0].drop && !queue_next[0].flags[FLAG_FIRST]);
+  assign marker_next         = queue_next[0].flags[FLAG_FINAL] && !queue_next[0].flags[FLAG_LAST];
+  assign sent_if_unseen_next = up_next && !marker_next;
+  assign sent_if_seen_next   = sent_if_unseen_next && !(queue_next[0].drop && !queue_next[0].flags[FLAG_FIRST]);
 
   (* keep *) always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
@@ -870,7 +909,7 @@ module tx_plan_port
     end else begin
       due_q          <= due && !leave;
       sent_if_seen   <= sent_if_seen_next;
-      sent_if_unseen <= up_next;
+      sent_if_unseen <= sent_if_unseen_next;
       left_recently  <= leave || leave_q;
     end
   end
@@ -878,22 +917,25 @@ module tx_plan_port
   // The arbiter reads these in its single-cycle loop, so they come from
   // copies of our registers, kept apart in blocks of their own so that they
   // can sit beside the arbiter.
-  logic arbiter_due, arbiter_if_seen, arbiter_if_unseen, arbiter_pass_if_seen;
+  logic arbiter_due, arbiter_if_seen, arbiter_if_unseen, arbiter_pass_if_seen, arbiter_pass_if_unseen;
 
   (* keep *) always_ff @(posedge clk_tx or posedge rst_port)
-    if (rst_port) {arbiter_due, arbiter_if_seen, arbiter_if_unseen, arbiter_pass_if_seen, leave_recent} <= '0;
-    else          {arbiter_due, arbiter_if_seen, arbiter_if_unseen, arbiter_pass_if_seen, leave_recent}
-                    <= {due && !leave, sent_if_seen_next, up_next,
-                        count_after != 0 && up_next && !sent_if_seen_next, leave || leave_q};
+    if (rst_port) {arbiter_due, arbiter_if_seen, arbiter_if_unseen, arbiter_pass_if_seen, arbiter_pass_if_unseen,
+                   leave_recent} <= '0;
+    else          {arbiter_due, arbiter_if_seen, arbiter_if_unseen, arbiter_pass_if_seen, arbiter_pass_if_unseen,
+                   leave_recent}
+                    <= {due && !leave, sent_if_seen_next, sent_if_unseen_next,
+                        count_after != 0 && up_next && !sent_if_seen_next,
+                        count_after != 0 && up_next && marker_next, leave || leave_q};
 
   (* keep *) always_ff @(posedge clk_tx)
-    {rejoin_dropping, marked_any} <= {leaves_marked ? marked_many : marked_nonzero, marked_count != 11'd0};
+    {rejoin_dropping, marked_any} <= {leave_dropping, marked_count != 11'd0};
 
   assign head_sent     = head_seen ? sent_if_seen : sent_if_unseen;
   assign drop_ready    = due_q && !head_sent;
   assign drop_now      = drop_ready && !launch;
   assign due_sent      = arbiter_due && (head_seen ? arbiter_if_seen : arbiter_if_unseen);
-  assign head_passed   = head_seen && arbiter_pass_if_seen;
+  assign head_passed   = head_seen ? arbiter_pass_if_seen : arbiter_pass_if_unseen;
   assign posted_next   = posted_due || !epoch_reported;
 
   assign dropping      = (launch || left_recently) ? rejoin_state : marked_nonzero;
@@ -934,7 +976,7 @@ module tx_plan_port
     else          clear_leave <= leave;
 
   assign short_gap    = !gap_sets_start && !gap_after_pause;
-  assign clear_valid  = clear_leave && up && (head.flags[FLAG_FIRST] || !head_seen);
+  assign clear_valid  = clear_leave && up && (head.flags[FLAG_FIRST] || !head_seen) && !head_marker_all;
   assign clear_stream = head.stream;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
@@ -944,7 +986,7 @@ module tx_plan_port
 
   assign report_new = '{port: PORT, stream: head.stream, sched_time: head.sched_time,
                         launch_time: leave_time_q, length: head_size.length, dropped: dropped_q,
-                        short_gap: launched_q && short_gap, epoch: epoch};
+                        short_gap: launched_q && short_gap, epoch: epoch, marker: head_marker};
 
   // The report at the head is held in a register, so the collecting turn
   // selects among registers. A report written where the head will be next
@@ -1001,7 +1043,7 @@ module tx_plan_port
       sent_event      <= launched_q;
       sent_bytes      <= head_size.wire_bytes;
       short_gap_event <= launched_q && short_gap;
-      dropped_event   <= dropped_q;
+      dropped_event   <= dropped_q && !head_marker;
     end
   end
 

@@ -30,6 +30,8 @@
 `define PROBE_HEAD_INDEX(p)      `PROBE_TX.planner.g_plan[p].plan.head_index
 `define PROBE_PHYS_UP(p)         `PROBE_TX.planner.g_plan[p].plan.phys_up
 `define PROBE_SWEEPING(p)        `PROBE_TX.planner.g_plan[p].plan.sweeping
+// no marker is written in a netlist run, see the ring write check
+`define PROBE_HEAD_MARKER(p)     1'b0
 `else
 `define PROBE_LINK_EVENT(p)      `PROBE_TX.link_event[p]
 `define PROBE_PORT_UP(p)         `PROBE_TX.planner.g_plan[p].plan.up
@@ -55,6 +57,8 @@
 `define PROBE_TX_REGS            `PROBE_TX.regs
 `define PROBE_DEPART(p)          `PROBE_TX.g_port[p].port.decision.valid
 `define PROBE_DEPART_SEQ(p)      `PROBE_TX.g_port[p].port.next_payload.seq
+`define PROBE_DEPART_FLAGS(p)    `PROBE_TX.g_port[p].port.next_payload.flags
+`define PROBE_HEAD_MARKER(p)     `PROBE_TX.planner.g_plan[p].plan.head_marker
 `define PROBE_POST_VALID(p)      `PROBE_TX.post_valid[p]
 `define PROBE_POST_READY(p)      `PROBE_TX.post_ready[p]
 `define PROBE_HEAD_INDEX(p)      `PROBE_TX.planner.g_plan[p].plan.head.ring_index

@@ -309,13 +309,18 @@ module tb_top #(
 
     // The netlist drops the report bits that the slip loop does not read, so
     // stream, length and sequence number come from the ring entries, which
-    // leave each port in the order they were written.
+    // leave each port in the order they were written. The leaves of end
+    // markers cannot be told apart there, so a marker fails the run.
     always @(posedge `PROBE_CLK_SCHED) begin
       if (`PROBE_RING_WRITE(p)) begin
         ring_entry_t entry;
         entry = `PROBE_RING_ENTRY(p);
-        ring_entries[p].push_back(entry);
-        departure_seq[p].push_back(longint'(entry.seq));
+        if (entry.flags[FLAG_FINAL] && !entry.flags[FLAG_LAST]) begin
+          fail($sformatf("port %0d: end marker written, which needs the RTL build", p));
+        end else begin
+          ring_entries[p].push_back(entry);
+          departure_seq[p].push_back(longint'(entry.seq));
+        end
       end
     end
 `else
@@ -323,13 +328,16 @@ module tb_top #(
     assign report_taken = `PROBE_REPORT_VALID(p) && `PROBE_REPORT_READY(p);
     assign post_taken   = `PROBE_POST_VALID(p) && `PROBE_POST_READY(p);
 
+    // End markers leave the planner and the port like drops, but are no
+    // departures and have no report that the bench keeps.
     always @(posedge `PROBE_CLK_TX)
-      if (`PROBE_DEPART(p)) departure_seq[p].push_back(longint'(`PROBE_DEPART_SEQ(p)));
+      if (`PROBE_DEPART(p) && !(`PROBE_DEPART_FLAGS(p)[FLAG_FINAL] && !`PROBE_DEPART_FLAGS(p)[FLAG_LAST]))
+        departure_seq[p].push_back(longint'(`PROBE_DEPART_SEQ(p)));
 `endif
 
     always @(posedge `PROBE_CLK_TX) begin
       if (`PROBE_LAUNCH(p)) launches[p].push_back('{tick: longint'(`PROBE_TICK), sim_ns: $realtime});
-      if (report_taken) reports[p].push_back(report_seen);
+      if (report_taken && !report_seen.marker) reports[p].push_back(report_seen);
     end
 
     // Posted launch times are kept with their departures and checked against
@@ -346,7 +354,7 @@ module tb_top #(
     end
 
     always @(posedge `PROBE_CLK_TX) begin
-      if (`PROBE_LEAVE(p)) begin
+      if (`PROBE_LEAVE(p) && !`PROBE_HEAD_MARKER(p)) begin
         int index;
         index = int'(`PROBE_HEAD_INDEX(p));
         departure_posted[p].push_back(posted.exists(index) ? posted[index] : -1);
@@ -452,7 +460,8 @@ module tb_top #(
         if (`PROBE_REPORT_MADE(p)) begin
           launch_report_t report;
           report = `PROBE_REPORT_NEW(p);
-          report_tags[report_key(report)] = '{count: epoch_count, bits: report.epoch, made: $realtime};
+          if (!report.marker)
+            report_tags[report_key(report)] = '{count: epoch_count, bits: report.epoch, made: $realtime};
         end
 
         if (`PROBE_POST_ARRIVE(p)) begin

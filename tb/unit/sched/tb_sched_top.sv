@@ -363,6 +363,12 @@ module tb_sched_top;
   ring_entry_t got [NUM_PORTS][$];
   logic [TIME_W-1:0] last_wm [NUM_PORTS];
   bit          writes_forbidden;
+
+  // End markers, each with the number of entries written to its ring before it.
+  // Only a stop-all may write them while writes are forbidden, one per port.
+  ring_entry_t markers [NUM_PORTS][$];
+  int          marker_place [NUM_PORTS][$];
+  bit          port_markers_allowed = 0;
   int          ring_stall_port;
   int          ring_block_port = -1;
 
@@ -420,11 +426,18 @@ module tb_sched_top;
       end
 
       if (ring_accept[p]) begin
+        automatic bit marker = ring_wr_entry[p].flags[FLAG_FINAL] && !ring_wr_entry[p].flags[FLAG_LAST];
         model_written[p] += 1'b1;
-        got[p].push_back(ring_wr_entry[p]);
+        if (marker) begin
+          markers[p].push_back(ring_wr_entry[p]);
+          marker_place[p].push_back(got[p].size());
+        end else begin
+          got[p].push_back(ring_wr_entry[p]);
+        end
         ring_level[p] += 1;
         if (ring_level[p] > RING_DEPTH - 1) fail($sformatf("port %0d ring holds %0d entries", p, ring_level[p]));
-        if (writes_forbidden) fail($sformatf("port %0d ring write during flush or after stop", p));
+        if (writes_forbidden && !(marker && port_markers_allowed && ring_wr_entry[p].flags == MARKER_PORT))
+          fail($sformatf("port %0d ring write during flush or after stop", p));
         if (ring_wr_entry[p].sched_time < last_wm[p])
           fail($sformatf("port %0d entry s=%0d below watermark %0d", p, ring_wr_entry[p].sched_time, last_wm[p]));
       end else if (ring_wr_valid[p] && !rst) begin
@@ -533,6 +546,42 @@ module tb_sched_top;
     if (sent != expected[k].size())
       fail($sformatf("%s: stream %0d sent %0d entries, %0d lie at or below its stop limit %0d",
                      where, n, sent, expected[k].size(), stop_limit[n]));
+    check_stream_marker(where, port, n, sent, stop_limit[n]);
+  endtask
+
+  // The removal of a stopped stream writes one marker, behind every entry of the
+  // stream, with the s of its first entry above the limit and no sequence number.
+  task automatic check_stream_marker(string where, int port, int n, int sent, longint unsigned limit);
+    int found = 0;
+    int last = -1;
+    foreach (got[port][i]) if (int'(got[port][i].stream) == n) last = i;
+    foreach (markers[port][i]) begin
+      if (int'(markers[port][i].stream) != n || markers[port][i].flags != MARKER_STREAM) continue;
+      found++;
+      if (marker_place[port][i] <= last)
+        fail($sformatf("%s: marker of stream %0d written before its entry %0d", where, n, last));
+      if (markers[port][i].sched_time <= limit)
+        fail($sformatf("%s: marker of stream %0d at s=%0d, not above its stop limit %0d", where, n,
+                       markers[port][i].sched_time, limit));
+      if (markers[port][i].seq != 32'(sent) || markers[port][i].length != 0 || markers[port][i].frame_addr != 0)
+        fail($sformatf("%s: marker of stream %0d is %s", where, n, entry_text(markers[port][i])));
+    end
+    if (found != 1) fail($sformatf("%s: stream %0d has %0d markers, expected 1", where, n, found));
+  endtask
+
+  // A stop-all writes one port marker into every ring, behind every entry.
+  task automatic check_port_markers(string where);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int found = 0;
+      foreach (markers[p][i]) begin
+        if (markers[p][i].flags != MARKER_PORT) continue;
+        found++;
+        if (marker_place[p][i] != got[p].size() || markers[p][i].stream != 0 || markers[p][i].length != 0)
+          fail($sformatf("%s: port %0d marker %s after %0d of %0d entries", where, p, entry_text(markers[p][i]),
+                         marker_place[p][i], got[p].size()));
+      end
+      if (found != 1) fail($sformatf("%s: port %0d has %0d port markers, expected 1", where, p, found));
+    end
   endtask
 
   // go starts as the top-level testbench sees them, with the limit each was judged at
@@ -772,12 +821,15 @@ module tb_sched_top;
     if (data != 32'(expected[1].size())) fail($sformatf("stream 17 SEQ %0d, expected %0d", data, expected[1].size()));
 
     // stop all
+    port_markers_allowed = 1;
     reg_write(GO, 32'd2);
     wait_idle();
     repeat (4) @(posedge clk);
     writes_forbidden = 1;
     wait_ns(50_000);
     writes_forbidden = 0;
+    port_markers_allowed = 0;
+    check_port_markers("stop all");
     reg_read(STATUS, data);
     if (data[0] != 0) fail("streams still active after stop all");
     // stream 17 (k = 1) took a plain CTRL write once its stop had ended it
@@ -807,7 +859,11 @@ module tb_sched_top;
     repeat (60) @(posedge clk);
 
     // second run on clean heaps, then flush in the middle of it
-    for (int p = 0; p < NUM_PORTS; p++) got[p].delete();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      got[p].delete();
+      markers[p].delete();
+      marker_place[p].delete();
+    end
     for (int k = 0; k < MAX_STREAMS; k++) used[k] = 0;
     stopped = '0;
     ring_stall_port = 0;
@@ -839,7 +895,11 @@ module tb_sched_top;
     check_ctrl_kept("flush", 8, 12);
 
     // third run after the flush
-    for (int p = 0; p < NUM_PORTS; p++) got[p].delete();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      got[p].delete();
+      markers[p].delete();
+      marker_place[p].delete();
+    end
     for (int k = 0; k < MAX_STREAMS; k++) used[k] = 0;
     ring_stall_port = -1;
     go_time = now_ns;

@@ -784,7 +784,7 @@ module tb_tx;
     make_udp(f, 64, 6);   fix_checksums(f, 14, 0);
     add_frame(0, 1, 31000, 38192, f, SEQ, 32'h01020306, udp_ipid, 0, 1);
     make_udp(f, 64, 7);   fix_checksums(f, 14, 0);
-    add_frame(1, 2, 31000, 38192, f, TIME | FINAL, 32'h0, udp_odd, 0, 0);
+    add_frame(1, 2, 31000, 38192, f, TIME | LAST | FINAL, 32'h0, udp_odd, 0, 0);
 
     // pause on port 2 during a frame, then a frame held by the gap
     make_udp(f, 1000, 8); fix_checksums(f, 14, 0);
@@ -821,7 +821,7 @@ module tb_tx;
     make_udp(f, 64, 12);  fix_checksums(f, 14, 0);
     add_frame(1, 2, 100003, 100040, f, SEQ | TIME, 32'h5, udp_odd, 0, 0);
     make_udp(f, 70, 13);  fix_checksums(f, 14, 0);
-    add_frame(1, 2, 100050, 100040 + (8 + 68 + 12) * 80, f, SEQ | TIME | FINAL, 32'h6, udp_ipid, 0, 1);
+    add_frame(1, 2, 100050, 100040 + (8 + 68 + 12) * 80, f, SEQ | TIME | LAST | FINAL, 32'h6, udp_ipid, 0, 1);
 
     // late data on port 0
     make_udp(f, 300, 14); fix_checksums(f, 14, 0);
@@ -1039,7 +1039,7 @@ module tb_tx;
 
     // A zero-quanta pause ends the running pause, and port 2's frame leaves in
     // the cycle the second pause takes effect.
-    add_frame(2, 3, 530000, 0, f, FINAL, 32'h7600_0001, plain, 0, 0, 0);
+    add_frame(2, 3, 530000, 0, f, LAST | FINAL, 32'h7600_0001, plain, 0, 0, 0);
     wait_until(525000);
     send_pause(2, 16'd100);
     wait_until(540000);
@@ -1110,7 +1110,7 @@ module tb_tx;
     // dropping state, and its final entry, dropped, does.
     add_frame(2, 11, 680000, 680000, f, FIRST, 32'h7800_0004, plain, 0, 0);
     add_frame(2, 11, 700000, 0, f, LAST, 32'h7800_0005, plain, 1, 0, 0);
-    add_frame(2, 11, 710000, 0, f, FINAL, 32'h7800_0006, plain, 1, 0, 0);
+    add_frame(2, 11, 710000, 0, f, LAST | FINAL, 32'h7800_0006, plain, 1, 0, 0);
     wait_written(2);
     wait_until(683000);
     link_up[2] = 0;
@@ -1182,8 +1182,8 @@ module tb_tx;
       chain_frame(0, 14, f, short_keep[i] ? KEEP : 8'h00, plain, 0);
     end
     f = {};
-    chain_frame(3, 13, f, FINAL, plain, 0);
-    chain_frame(0, 14, f, FINAL, plain, 0);
+    chain_frame(3, 13, f, LAST | FINAL, plain, 0);
+    chain_frame(0, 14, f, LAST | FINAL, plain, 0);
 
     wait_until(chain_launch[3] + 20000);
     for (int p = 0; p < P; p++)
