@@ -221,6 +221,19 @@ specification.
     port while it is dropping lets a peer leave before a first-of-set frame
     with a smaller key that the port sends (planted constant
     ``PLANT_DROPPING_EXEMPT``).
+14. An end marker (see the specification, Stopping a stream) takes a ring
+    index and comes back as a report in ring order like any entry, flagged as
+    a marker. Every ring index thus still has exactly one report, which is the
+    order the message model checks, and the models need no marker of their
+    own. The loop posts nothing past a marker at its FIFO head until that
+    report has taken it out, so the posted entries of a port always have
+    consecutive ring indexes, as the two post slots by index parity and the
+    rewind by the posted count assume. A posted bound can only get later than
+    the rule through a report, and a marker's report changes neither the
+    loop's bounds nor its statistics, its dropping state or the epoch it
+    writes into posts. The planner counts a marker's leave neither as a leave
+    nor as a report for the group epoch, and a marker sets no skip of posts in
+    its group, so the wrap argument of `Epochs and posts`_ holds unchanged.
 
 
 Counterexamples and testbench scenarios

@@ -122,7 +122,13 @@ first of set, which also marks where a port may rejoin after a link drop (see
 
 A ring entry carries the descriptor's flags, except that the scheduler writes
 bit 5 itself, whatever the descriptor holds there. Bit 5 of a ring entry is
-FINAL, set on the stream's final departure (see `Stream table`_).
+FINAL, set on the stream's final departure (see `Stream table`_). A final
+departure is always the last of its set, so an entry with bit 5 set and bit 4
+clear is not a frame but an end marker, which the scheduler writes when a stream
+ends without a final departure. Its length and frame address are zero. With
+bit 3 also set it is a port marker and ends every stream of its port, otherwise
+it ends the stream it names (see `Stopping a stream`_ and `Link down and
+rejoin`_).
 
 
 Frames and memory layout
@@ -300,7 +306,8 @@ FINAL (flag bit 5). A capture span played once has its final departure at its
 last descriptor. A stream with LOOPS at 0 has no final departure, and neither
 has a stopped stream unless it plays its last loop to the end before its stop
 limit, because the scheduler learns that an entry was the last only at the pop
-after it. Writes to an armed or active entry are refused, except a CTRL write
+after it. A stopped stream ends with an end marker instead. Writes to an armed
+or active entry are refused, except a CTRL write
 with armed clear, which disarms an armed stream and stops an active one (see
 `Stopping a stream`_).
 
@@ -326,8 +333,10 @@ below L still departs, and the stream ends before its first entry with s above
 L. Entries up to L may already be in the ring at the stop or may be popped
 after it (for example on a paused port whose ring is full), and both are sent,
 or dropped if the port is down, as usual. The first entry above L is not
-written to a ring. Its pop removes the stream from its heap instead, and no
-sequence number is spent on it.
+written to a ring. Its pop removes the stream from its heap and writes an end
+marker for the stream in its place, with its s, and no sequence number is spent
+on it. The marker needs ring room like an entry, so on a full ring it waits
+behind the entries up to L.
 
 Nothing is popped above now + H, so the boundary does not depend on how far
 the heap has run. For example, a stream with a frame every 20 us from
@@ -370,6 +379,9 @@ entries not yet popped are never sent, whatever their s. The entry waiting in
 the ring's write register at the sweep is dropped. In normal operation (ring
 not full, port not paused) the last entry sent has s close to t + H, but the
 boundary depends on the pop timing, so scenarios keep every s clear of it.
+When the sweep is done, the scheduler writes one port marker into every ring,
+with s = now + H, before it pops anything else for that port. A sched or mem
+reset writes none, as the transmitter forgets every stream at a flush.
 
 
 Schedule
@@ -541,9 +553,10 @@ most one entry per grid point.
 
 The transmitter keeps, for each port, the set of streams that are under way on
 it. An entry that leaves, sent or dropped, adds its stream to the set, unless
-the entry carries FINAL, which takes the stream out. A stream is therefore in
-the set from its first departure until its final one, and between two passes of
-a cyclic set it stays in.
+the entry carries FINAL, which takes the stream out. The end marker of a stopped
+stream takes it out as well, and a port marker empties the set. A stream is
+therefore in the set from its first departure until its final one or its
+marker, and between two passes of a cyclic set it stays in.
 
 When the port comes up again every stream in the set is in the dropping state.
 A stream leaves that state at its next entry flagged first of set, which plays
@@ -575,12 +588,22 @@ frames of port 2's other streams hold their peers as usual. A span played once
 has only one first of set and stays silent after a link drop until its final
 departure.
 
-A stream that is stopped, by CTRL or a stop-all, has no final departure unless
-its last loop ends at or below its stop limit, so it normally stays in the set
-until a sched or mem reset clears it. If the port's link
-then drops and returns, that stream keeps the port dropping (PORT_STATUS bit 3)
-until such a reset. Its other streams rejoin as usual, and their frames hold
-their peers.
+A stream that is stopped, by CTRL or a stop-all, leaves the set at its marker,
+which follows its last entry in the ring. Its entries still in the ring are
+sent, or dropped while the stream is dropping, as before, and the port rejoins
+once its other streams have. For example, a stream on port 0 stopped with its
+entries up to 420,000 in the ring, whose link drops at 462,500 and returns at
+482,500, leaves the set at its marker for 430,000 long before the drop, so the
+port reads as rejoined as soon as its other streams have passed a first of set.
+
+A marker leaves as soon as it is the head of its port's queue, on a grid point
+of the port, whatever its s, the gap and a pause. It is passed over by the peers
+as a head that will be dropped, and it is neither sent nor counted in DROPPED,
+the slip statistics or any report to the host. It takes a grid point as a drop
+does. A port marker switches the port to a second,
+cleared copy of the set and clears the old copy in the background in 1,024 tx
+cycles, or up to 1,280 while leaves write the set. A second port marker that
+reaches the head before that clear is done waits for it.
 
 Slip-correction loop and launch planner
 ---------------------------------------

@@ -192,10 +192,13 @@ the faster bench build and documents.
     the reset release, clock stops under 2.5 us (the receive check refuses them), rule writes inside
     a frame at 100 Mb/s, and RX_STATUS bits 1 and 2 while the link is down, which the specification
     leaves open.
-11. A stream stopped before the end of its last loop gets no FINAL entry, so it stays under way on
-    its port; after a later link drop that port reads as dropping (PORT_STATUS bit 3) until a sched
-    or mem reset, and the planner ignores the posts of its group meanwhile. The frames that the port
-    sends still hold their peers, and only its dropped entries take no part. The scheduler's FINAL flag is checked by its unit testbench only. A second stop of
+11. A stream stopped before the end of its last loop ends with an end marker in its ring instead of
+    a FINAL entry, and a stop-all with one port marker in every ring, so the port rejoins after a
+    later link drop (`link_drop_stopped_stream_rejoins`, `stop_all_link_rejoin`). A marker or FINAL
+    entry still in a ring at a tx reset is lost with the ring, and its streams then stay under way
+    on the port until a sched or mem reset. The model has no port marker, as it stands the stop-all
+    by a stop time after which nothing is compared. The scheduler's FINAL flag and the markers are
+    checked by its unit testbench only. A second stop of
     a stopping stream keeps the first limit and is answered with status 0 (`stream_stop_twice`). A stopped stream
     stays active, and keeps SCHED_STATUS bit 4 set, until the pop of its first entry above the stop
     limit, so a stream with a long gap holds the configuration lock that long (a stop-all ends it at

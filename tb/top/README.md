@@ -46,7 +46,11 @@ A departure is taken from three places. The launch report of the port gives
 stream, scheduled time, length and the dropped and short-gap flags, the
 departing head gives the sequence number, the time base in the cycle of
 `launch_pulse` gives the launch time, and the PHY model gives the bytes after
-the SFD. These go to `observed.jsonl` in the model's format. Pause and link
+the SFD. These go to `observed.jsonl` in the model's format. An end marker (see the
+specification, Stopping a stream) leaves the planner like a drop and has a
+report, but it is no departure, so the bench leaves it out of the reports, the
+departures and the epoch tags. The netlist build cannot tell its leave apart and
+fails the run when one is written. Pause and link
 events go to `events.json` at the tx cycle where they take effect, and the model
 is then run with them and with the go time that the scheduler used.
 
