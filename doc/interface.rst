@@ -515,7 +515,7 @@ the clear is done. The same holds during the sweep of a stop-all or a flush.
      - 0
      - entries written to port p's ring whose launch report has not come
        back, at most 540 (the ring's 512 and what tx holds as loaded heads
-       and queued reports)
+       and queued reports). End markers are not counted.
    * - slip + 0x08, 0x0C
      - WATERMARK
      - RO 64
