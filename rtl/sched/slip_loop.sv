@@ -394,15 +394,40 @@ module slip_loop
   // starts only in the second IDLE cycle, when it reflects the last operation. A
   // marker at the FIFO head stops the port's posts until its report has taken it
   // out, so the posted entries always follow each other in the ring and a rewind
-  // by their count lands on the first of them. The FIFO head shows a pop a cycle
-  // late, so the start reads the marker bit again.
-  logic post_start;
+  // by their count lands on the first of them. The marker bit is registered once
+  // more, because the FIFO's block RAM output is slow, and a port whose head has
+  // just moved waits two cycles for that copy to show it. An entry written into
+  // an empty FIFO gives its bit straight from the snoop, which the RAM output
+  // shows only two cycles later.
+  logic       post_start;
+  logic       marker_held [NUM_PORTS];
+  logic       marker_snooped [NUM_PORTS];
+  logic [1:0] head_settle [NUM_PORTS];
 
-  assign post_start = any_post_q && idle_before && !ring_clear[post_pick_q] && !head_marker[post_pick_q];
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      marker_snooped[p] <= snoop[p] && !fifo_filled[p];
+      if (snoop[p] && !fifo_filled[p]) marker_held[p] <= !snoop_frame[p];
+      else if (!marker_snooped[p])     marker_held[p] <= head_marker[p];
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
+      for (int p = 0; p < NUM_PORTS; p++) head_settle[p] <= 2'd2;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (fifo_pop[p] || rewind[p] != '0 || ring_clear[p]) head_settle[p] <= 2'd2;
+        else if (head_settle[p] != '0) head_settle[p] <= head_settle[p] - 1'b1;
+    end
+  end
+
+  assign post_start = any_post_q && idle_before && !ring_clear[post_pick_q];
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++)
-      can_post[p] = out_count[p] != 2'd2 && fifo_filled[p] && !post_valid[p] && !ring_clear[p] && !head_marker[p];
+      can_post[p] = out_count[p] != 2'd2 && fifo_filled[p] && !post_valid[p] && !ring_clear[p]
+                    && head_settle[p] == '0 && !marker_held[p];
     any_post  = 1'b0;
     post_pick = rr_next;
     for (int i = NUM_PORTS - 1; i >= 0; i--) begin
