@@ -122,10 +122,10 @@ first of set, which also marks where a port may rejoin after a link drop (see
 
 A ring entry carries the descriptor's flags, except that the scheduler writes
 bit 5 itself, whatever the descriptor holds there. Bit 5 of a ring entry is
-FINAL, set on the stream's final departure (see `Stream table`_). A final
-departure is always the last of its set, so an entry with bit 5 set and bit 4
-clear is not a frame but an end marker, which the scheduler writes when a stream
-ends without a final departure. Its length and frame address are zero. With
+FINAL, set on the stream's final entry (see `Stream table`_). A final entry is
+always the last of its set, so an entry with bit 5 set and bit 4 clear is not a
+frame but an end marker, which the scheduler writes when a stream ends without a
+final entry. Its length and frame address are zero. With
 bit 3 also set it is a port marker and ends every stream of its port, otherwise
 it ends the stream it names (see `Stopping a stream`_ and `Link down and
 rejoin`_).
@@ -299,15 +299,18 @@ releases the streams armed at that moment. A released stream whose start is
 earlier than now + H (H = 100 us) is refused and counted in REFUSED, and the
 others become active. All streams of one go are judged against the same time,
 the time base at the cycle in which the GO write reaches the scheduler, or for
-a GO that has to wait, the cycle in which its sweep starts. An
-active stream finishes after the departure of the last-of-set descriptor of its
-last loop. That departure is the stream's final one, and its ring entry carries
-FINAL (flag bit 5). A capture span played once has its final departure at its
-last descriptor. A stream with LOOPS at 0 has no final departure, and neither
-has a stopped stream unless it plays its last loop to the end before its stop
-limit, because the scheduler learns that an entry was the last only at the pop
-after it. A stopped stream ends with an end marker instead. Writes to an armed
-or active entry are refused, except a CTRL write
+a GO that has to wait, the cycle in which its sweep starts.
+
+An active stream finishes at the pop of its final entry, the ring entry of the
+last-of-set descriptor of its last loop, about H before that entry's s. The
+entry carries FINAL (flag bit 5). STATE then reads 0x2 and SCHED_STATUS bit 0
+may clear, while bits 3 and 4 stay set until the entry's launch report is back.
+A capture span played once has its final entry at its last descriptor. A
+stream with LOOPS at 0 has no final entry, and neither has a stopped stream
+unless it plays its last loop to the end before its stop limit, because its
+last entry at or below the limit is popped before the scheduler knows that the
+next one lies above it. A stopped stream ends with an end marker instead.
+Writes to an armed or active entry are refused, except a CTRL write
 with armed clear, which disarms an armed stream and stops an active one (see
 `Stopping a stream`_).
 
@@ -372,9 +375,10 @@ After a stop the stream's registers read as follows.
        cut short is still counted, so a stream with LOOPS = 3 stopped in its
        second pass reads 2. A stream that plays until stopped reads 0.
 
-A stop-all (GO bit 1) works differently. It disarms all armed streams and
-clears the stream states and heaps in one sweep of 1,024 sched cycles, which
-ends every stream at once. Entries already written to a ring still leave, and
+A stop-all (GO bit 1) works differently. In one sweep of 1,024 sched cycles it
+clears every stream's armed and active bits and its heap entry, which disarms
+the armed streams and ends the active ones at once. SEQ, LOOPS_LEFT and the
+finished and refused bits of STATE keep their values. Entries already written to a ring still leave, and
 entries not yet popped are never sent, whatever their s. The entry waiting in
 the ring's write register at the sweep is dropped. In normal operation (ring
 not full, port not paused) the last entry sent has s close to t + H, but the
