@@ -192,7 +192,10 @@ module slip_loop
   time_t            watermark [NUM_PORTS];
 
   // The scheduler restarts its marks after a time-base load, so the copies read
-  // 0 while the time base is invalid and then follow the new marks.
+  // 0 while the time base is invalid and then follow the new marks. The last
+  // report of each port is forgotten then too, because its launch time belongs
+  // to the old time base and would bound the first posts after a load
+  // backwards far above their entries.
   logic time_ok;
 
   always_ff @(posedge clk or posedge rst_local) begin
@@ -591,6 +594,9 @@ module slip_loop
 
       for (int p = 0; p < NUM_PORTS; p++)
         if (rewind[p] != 2'd0 && !ring_clear[p]) out_count[p] <= '0;
+
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (!time_ok) last_sent[p] <= 1'b0;
     end
   end
 
