@@ -577,7 +577,11 @@ module tx_plan_port
   // wraps. The slots are emptied a cycle after the step, which also takes a
   // post kept in the step's own cycle, and the head ignores its post from the
   // step on anyway.
-  assign post_current = post_tx.epoch == epoch && epoch_reported;
+  // Posts are also emptied and refused while the time base is invalid. A post
+  // that arrived after its entry had left stays in its slot until a post of
+  // the same parity replaces it, and after a load backwards its old time would
+  // hold a later entry of the same ring index.
+  assign post_current = post_tx.epoch == epoch && epoch_reported && time_valid;
 
   always_ff @(posedge clk_tx or posedge rst_post) begin
     if (rst_post) begin
@@ -586,7 +590,7 @@ module tx_plan_port
       post_slot[1]    <= '0;
     end else begin
       for (int i = 0; i < 2; i++)
-        if ((leave_q && slot_match[i]) || epoch_stepped) post_slot_valid[i] <= 1'b0;
+        if ((leave_q && slot_match[i]) || epoch_stepped || !time_valid) post_slot_valid[i] <= 1'b0;
       if (post_pop && post_current) begin
         post_slot_valid[post_tx.ring_index[0]] <= 1'b1;
         post_slot[post_tx.ring_index[0]]       <= post_tx;

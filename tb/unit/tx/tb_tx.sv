@@ -1353,6 +1353,31 @@ module tb_tx;
     if (rdata[4] != 1'b0 || !dut.planner.g_plan[0].plan.up)
       fail($sformatf("port 0 status %b after the speeds agree again", rdata[4:0]));
 
+    // A time load empties the post slots. A sched reset first ends every
+    // port's dropping state, in which posts are ignored. Port 0, alone in its
+    // group, then sends a frame and takes a post far in the future for the
+    // ring index after it, as a post that arrived after its entry had left
+    // would wait in its slot.
+    begin
+      longint t2;
+      int index;
+      flush = 1;
+      rst_sched = 1;
+      repeat (400) @(posedge clk_tx);
+      rst_sched = 0;
+      flush = 0;
+      t2 = ((longint'(tick) * 8 + 20000) / 1000) * 1000;
+      group_map = 8'b11_10_01_00;
+      make_udp(f, 64, 81);
+      add_frame(0, 52, t2, t2, f, FIRST, 32'h7D00_0000, plain, 0, 0);
+      wait_written(0);
+      wait_until(t2 - 500);
+      index = int'(dut.planner.g_plan[0].plan.head_index);
+      wait_until(t2 + 3000);
+      expect_launch("frame before a time load", 0, 32'h7D00_0000, t2);
+      send_post(0, index + 1, 64'h0FFF_FFFF_FFFF_0000);
+    end
+
     // time base load is refused while a stream is enabled
     any_enabled = 1;
     repeat (4) @(posedge clk_tx);
@@ -1377,6 +1402,16 @@ module tb_tx;
     #1;
     if (dut.phase != 3'(tick % 5) || dut.port_phase[2] != 3'(tick % 5))
       fail($sformatf("grid phase %0d after a load, tick %0d", dut.phase, tick));
+
+    // The entry written after the load takes that index and leaves at its s.
+    begin
+      longint t3;
+      t3 = ((longint'(tick) * 8 + 20000) / 1000) * 1000;
+      add_frame(0, 52, t3, t3, f, 0, 32'h7D00_0001, plain, 0, 0);
+      wait_written(0);
+      wait_until(t3 + 3000);
+      expect_launch("post from before a time load", 0, 32'h7D00_0001, t3);
+    end
 
     // refill of every frame finished
     for (int p = 0; p < P; p++) begin
