@@ -121,6 +121,18 @@ carry no reset and follow the count whenever the destination's clock runs, and
 a destination whose clock stopped stays in reset until the clock has been seen
 again, longer than the four cycles the count needs to settle.
 
+A time that bounds a launch and was taken before a load belongs to the old
+time base, so every unit that holds one forgets it while it sees time valid
+low. The planner clears each port's end of frame, end of gap, pause end and
+down time and empties its posted times. The slip loop forgets each port's last
+launch report, which it would otherwise take as the port's previous frame and
+as a peer bound, and the watermarks start again on both sides. The first frame
+of a port after a load is therefore held only by its own s and by the frames
+of the new time base. For example, a replay on port 0 ends at
+0x1000_0000_0000 + 300 us, and the time base is loaded back to 0x1_0000_0000.
+The next replay's first frame on port 0, at s = 4,295,187,296 ns, leaves at its
+s, and its post is that s.
+
 Beside the time base, tx keeps a 3-bit Gray count of its loads
 (``time_loads``). The scheduler reads it only while it sees time valid low and
 puts it on its watermarks, so the planner can tell a mark made after a load from

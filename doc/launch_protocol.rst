@@ -155,7 +155,8 @@ What the models leave out
   together, and a reset lasts until the partner has seen it, which stands for
   the 1.28 us minimum reset.
 - Watermarks driven by time (now + H), and with them time-base loads, which
-  restart the marks (decision 2). Marks here come only from ring writes, and a
+  restart the marks (decision 2) and clear the posts and last reports of the old
+  time base (`Time-base loads`_). Marks here come only from ring writes, and a
   stream that has ended publishes infinity.
 - The ring index wrap at 512. Indexes are counts within an epoch.
 
@@ -445,6 +446,16 @@ WATERMARK reads 0 for about 530 ns and then follows now + H from about
 4,295,067,296. Once a go has inserted port 0's first entry at 4,295,176,880,
 port 0's watermark is at most that s, and the marks of the first replay never
 bound the port again.
+
+Posts carry times as well, and two rules keep the old ones out. The slip loop
+forgets every port's last launch report while it sees time valid low, so its
+first post after a load is made from the entry's own s and the bounds of
+entries written since. The planner empties both post slots of every port and
+drops each post it pops while its own time valid is low. No entry is in flight
+at a load, so the posts dropped this way are ones that arrived after their
+entry had left. Such a post waits in its slot until a post of the same parity
+replaces it, and after a load backwards its old time would hold the next entry
+that takes its ring index. The order of posts and reports does not change.
 
 Events inside the lead
 ----------------------
