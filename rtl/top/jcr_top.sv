@@ -131,9 +131,10 @@ module jcr_top
   // snooped of them while either reset is seen.
   logic                 flush_sched, flush_tx, rings_cleared;
   logic [NUM_PORTS-1:0] port_gigabit_tx, port_gigabit_sched;
-  logic                 rst_sched_levels, rst_tx_levels;
+  logic                 rst_sched_levels, rst_tx_levels, rst_loads_sched;
 
   reset_copy sched_levels_reset (.clk(clk_sched), .rst_in(rst_sched), .rst_out(rst_sched_levels));
+  reset_copy loads_reset        (.clk(clk_sched), .rst_in(rst_sched), .rst_out(rst_loads_sched));
   reset_copy tx_levels_reset    (.clk(clk_tx),    .rst_in(rst_tx),    .rst_out(rst_tx_levels));
 
   sync_bits #(.WIDTH(3)) sched_levels (
@@ -145,7 +146,7 @@ module jcr_top
   // The count of time-base loads is read only while time valid is low, long
   // after the count has settled.
   sync_bits #(.WIDTH(LOADS_W)) loads_to_sched (
-    .clk(clk_sched), .rst(rst_sched_levels), .d(time_loads_tx), .q(time_loads_sched)
+    .clk(clk_sched), .rst(rst_loads_sched), .d(time_loads_tx), .q(time_loads_sched)
   );
 
   sync_bits #(.WIDTH(NUM_PORTS)) gigabit_to_sched (
