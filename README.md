@@ -48,17 +48,20 @@ and are failed, not met: seeds 2 and 3 were still routing at three hours (their 
 on the same netlist missed clocks, known issue 1), and `rate_quarter_second_69` did not end within
 its four hours (known issue 24). Targets are the specification's and have not been eased.
 
-Since the release the per-stream MAC and VLAN rewrite has landed: the specification, interface,
-image builder, model, scheduler, stamper, profile tables and receive tag skip, a unit testbench
-and fifteen top-level scenarios written from the specification, and `rate_64_4port_tag`. The
-change takes 533 LUT positions and 2 block RAMs against 1,000 and 3.2
-(`runs/2026-12-24-rewrite-size.md`). The remaining single-cycle links between regions are
-registered, the group epoch no longer wraps, every unit testbench runs five power-up seeds, and
-the top-level bench builds about 1.8 times faster. Release 1.1 is not made: no placement of head
-exists. The last placed RTL (02f15bd, the receive buffer fix before the rewrite) meets every clock
-on seed 4 and misses clk_mem and port 0's receive clock on seed 1. Rows below name the commit of
-each figure; "release" means c71d661, and "head" 20006b0 and the commits after it, which add
-the faster bench build and documents.
+Since the release the per-stream MAC and VLAN rewrite has landed, with its specification,
+model, RTL, unit testbench, fifteen scenarios and `rate_64_4port_tag`, at 533 LUT positions and 2 block RAMs against
+1,000 and 3.2 (`runs/2026-12-24-rewrite-size.md`). After it the defects found at the top-level
+ports of 3801485 are mended, each with a test that fails on 3801485: every memory read carries its
+4N data bytes whatever its status, a sent frame holds its peers whatever its port's state, a
+stopped stream leaves its port's set at an end marker so the port rejoins without a reset, an
+entry whose port was down while it waited is dropped, a time-base load restarts the watermarks,
+posts and last reports, a decision in the first cycle of a restart is dropped whole and no report
+from before a sched reset reaches the statistics, and the ORs of reset holds are registered
+before they cross. Release 1.1 is not made and the release sign-off has not been repeated, because
+head does not place: since the region links were merged (406a25b) HeAP's strict legalisation
+does not end at the committed timing weight (known issue 44). The last placed RTL (02f15bd, before
+the rewrite) meets every clock on seed 4 and misses clk_mem and port 0's receive clock on seed 1.
+Rows below name the commit of each figure; "release" means c71d661 and "head" c6c5c3c.
 
 | Item | Target | State |
 |---|---|---|
@@ -68,7 +71,7 @@ the faster bench build and documents.
 | Lint of the whole design | clean | met |
 | Unit testbenches (common, host, mem, planner time copy, rewrite, rx, sched, slip, tx) | pass | met, the rewrite testbench on eea3ed8 and the others on 20006b0 and before, each from random power-up values on seeds 1, 2, 3, 6 and 9, run side by side (4e80d44, RTL of 9b85775); `tb_sched_top` failed on seeds 3 and 6 until its monitors stopped taking outputs while its reset is applied (known issue 15) |
 | Top-level `smoke` against the model, in CI | pass | met |
-| All top-level scenarios but the full-length ones | pass | met: 91 of 91 (90 and smoke) pass on 20006b0 with the group epoch wrap check, the rewrite scenarios and `epoch_wrap_idle_port` among them; `tests/known_misses.tsv` lists none. 77 of 77 passed on ffecef5 before. On the release RTL 66 of 66 passed (a2fc522) and `rx_ctrl_sticky`, written after it, fails (known issue 38) |
+| All top-level scenarios but the full-length ones | pass | met: 106 of 106 (105 and smoke) pass on 1d48655, among them the tests of the mended defects (`loader_read_refused`, `link_drop_rejoined_stream_holds`, `link_drop_stopped_stream_rejoins`, `stop_all_link_rejoin`, `stream_stop_full_ring`, `link_drop_leave_spacing`, `link_drop_during_pause`, `time_load_back_watermark` and six `reset_sched_counted_*` cases drawn by `tools/reset_count_cases.py`), each seen to fail on 3801485; `tests/known_misses.tsv` lists none. 91 of 91 passed on 20006b0 before, and 66 of 66 on the release RTL (a2fc522), where `rx_ctrl_sticky`, written after it, fails (known issue 38) |
 | Receive side at the top level | against the model, every counter read | met: `rx_classes_1000`, `rx_classes_100`, `rx_rules`, `rx_latency` and `rx_back_to_back` (four ports of back-to-back 64-byte frames for 1.008 ms, no count, rule hit or bin lost) pass (`runs/2026-12-22-receive-scenarios.md`) |
 | Closure review cases C1 to C5 and the planner's counterexamples | scenarios on the design | 8 `review_*` and 8 `planner_*` scenarios, all pass on 566f34b and on ffecef5 (`planner_rejoin_stale_post` is new). Each planner scenario's check was seen to fail on a planted copy of the RTL (`doc/launch_protocol.rst`). C5 from the release's `make full`: clk_sched 113.39 and 110.01 MHz against 85.01 on seeds 1 and 4, which meet every clock, ring RAM writes 5.18 to 6.75 ns against 11.76 on seed 1; seeds 2 and 3 did not finish routing, and their single runs on the same netlist met clk_sched at 102.80 and 113.95 MHz (`runs/release-1.0.md`) |
 | Full-length rate runs | line rate, frame for frame | not met on the release: the six short runs match frame for frame on c71d661 (`rate_64_4port` 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port` and `rate_69_4port_one_bank` 5.62 M, `rate_aligned_sets` 5.95 M, `rate_1024_streams_one_port` 1.42 M), and `rate_quarter_second_69` reached its four-hour limit before it ended (known issue 24). It matched frame for frame on ad8d8d5 in 3 h 35 min, f3cbefe in 3 h 2 min and 2ab0bc6 (1,404,496 departures, 5.62 M a second, 269.7 MB/s per channel; `runs/2026-12-23-release-steps.md`), all on earlier RTL, and on 9b85775 in 2 h 25 min with the trained testbench build (`runs/rate_quarter_second_69-build-speed.md`), not yet inside `make full` |
@@ -79,9 +82,9 @@ the faster bench build and documents.
 | Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 64,049 of 83,640 LUT cells (76 %), 57,099 FF, 183 of 208 EBR on head (20006b0, packed; 37,025 LUT4 and 57,337 FF synthesized), with the rewrite and the region links; 63,016 of 83,640 LUT cells (75 %), 54,077 FF, 181 of 208 EBR (db9c5f0, packed in CI; 36,328 LUT4, 7,496 CCU2C, 54,315 FF synthesized, RTL of a2fc522); 62,937 LUT cells and 53,771 FF on 081fc3a; 61,642 LUT cells and 52,147 FF on cebe7bc (`runs/planner-logic-cut.md`), 6 multipliers, 188 I/O; 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
 | Reset fan-out | no reset net above 1,200 flip-flops, each driven from its own unit | met: largest 621 (host), 3,369 before the copies (`tools/reset_fanout.py` after every synthesis, in CI) |
 | Registers merged across generate copies | none | met on a2fc522: `tools/copy_merge.py` after every synthesis, in CI; it found each port's memory landing register merged into one that wrote all four ports' landing memories, now kept per port (`runs/2026-12-23-twelfth-place.md`) |
-| Synchronizer inputs | every first synchronizer stage takes one register of another domain, a pin or a PLL lock, with no logic that combines two of them | not met on 3801485: `tools/sync_inputs.py` after every synthesis, in CI, reads 926 first stages and fails on `tx_levels` (sched or mem hold) and bit 0 of `sched_levels` (tx or mem hold), each an OR of two ref registers |
-| Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 182.5, 183.0 and 183.2 with the request slots (f3a000e, `runs/ooc-region-links.md`; 187.3, 187.0 and 185.4 on 8d3f34a, `runs/ooc-mem-links.md`), sched 120.5 and 123.2 (f3a000e; 128.8, 129.9 and 124.8 on 5397f0a, `runs/ooc-sched-close.md`), slip loop 124.7 and 127.0 (f3a000e; 124.5 and 118.6 before), host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 154.3, 157.5 and 163.2 with the dropped-head pass-over (164.0, 167.1 and 164.5 on 3801485, `runs/ooc-planner-pass-over.md`; 162.9 and 167.3 on e88a185, `runs/ooc-planner-167.md`; 173.1 and 168.4 on f163825 before the group epoch on posts, 148.7 and 148.5 on cebe7bc), one port's transmit side 161.5 on seed 2 (ceaf885), the memory unit's clk_tx 164.6 on seed 1 of f3a000e (known issue 40) |
-| Whole-device place and route, every clock and hold | met on the committed seed and one other | met on the release by `make full`: seed 1 (committed) clk_tx 137.04, clk_mem 138.89, clk_sched 113.39, receive 135.26 to 159.57, clk_host 126.42, clk_ref 226.76 MHz against 125, 133.33, 85.01, 125, 60 and 25, and seed 4 clk_tx 126.58, clk_mem 148.81, clk_sched 110.01, receive 126.29 to 165.29, clk_host 129.94 MHz, no hold violation, exit 0 without `--timing-allow-fail`; `tools/timing_summary.py` passes. Seeds 2 and 3 reached the three-hour limit while routing; their single runs on the same netlist missed clocks (known issue 1) (`runs/release-1.0.md`). Head (ffecef5, with the rx power-up fix, so the placements are drawn anew): seed 4 meets every clock but the receive clock of port 0 (`clk_rx[3]` 122.17 MHz against 125; clk_tx 140.45, clk_mem 153.85, clk_sched 116.74, clk_host 128.42, other receive clocks 151.06 to 160.57 MHz, no hold violation), limited by port 0's rule-check block RAM output (4.26 ns clock to output, no output register) routed 3.92 ns to a register placed 41 columns and 42 rows away. Seeds 1, 2 and 3 were stopped while routing (42,150, 60,867 and 22,520 arcs left) to land this session; seed 1's placement estimate was clk_tx 107.7, clk_mem 104.6 MHz. Not run as `make full` (`runs/release-1.0.md`). 02f15bd (receive buffer fix, before the rewrite): seed 4 meets every clock with no hold violation (clk_tx 131.53, clk_mem 153.37, clk_sched 101.92, receive 132.07 to 155.30, clk_host 130.96 MHz), seed 1 misses clk_mem (120.21) and port 0's receive clock (123.85, known issue 42), so the committed seed does not close (`runs/2026-12-24-rewrite-size.md`). Head has not been placed (known issue 44) |
+| Synchronizer inputs | every first synchronizer stage takes one register of another domain, a pin or a PLL lock, with no logic that combines two of them | met on head: `tools/sync_inputs.py` after every synthesis, in CI, reads 926 first stages and passes; on 3801485 it failed on `tx_levels` (sched or mem hold) and bit 0 of `sched_levels` (tx or mem hold), each an OR of two ref registers, now registered in `reset_ctrl` |
+| Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 182.5, 183.0 and 183.2 with the request slots (f3a000e, `runs/ooc-region-links.md`; 187.3, 187.0 and 185.4 on 8d3f34a, `runs/ooc-mem-links.md`), sched 124.1, 129.6 and 133.1 with the watermark restart (15bfeba) and 130.6 on seed 1 with the end markers (3beef0d, `runs/ooc-end-markers.md`; 120.5 and 123.2 on f3a000e, 128.8, 129.9 and 124.8 on 5397f0a, `runs/ooc-sched-close.md`), slip loop 129.7 and 128.2 (c467726; 124.7 and 127.0 on f3a000e), host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 148.3 and 153.4 on seeds 1 and 2 of c467726, with the pass-over of dropped heads, the drop of entries whose port was down and the post clear at a time-base load (164.0, 167.1 and 164.5 on 3801485; `runs/ooc-planner-pass-over.md`, `runs/ooc-planner-waited.md`; 162.9 and 167.3 on e88a185, `runs/ooc-planner-167.md`; 173.1 and 168.4 on f163825 before the group epoch on posts, 148.7 and 148.5 on cebe7bc), one port's transmit side 161.5 on seed 2 (ceaf885), the memory unit's clk_tx 164.6 on seed 1 of f3a000e (known issue 40) |
+| Whole-device place and route, every clock and hold | met on the committed seed and one other | met on the release by `make full`: seed 1 (committed) clk_tx 137.04, clk_mem 138.89, clk_sched 113.39, receive 135.26 to 159.57, clk_host 126.42, clk_ref 226.76 MHz against 125, 133.33, 85.01, 125, 60 and 25, and seed 4 clk_tx 126.58, clk_mem 148.81, clk_sched 110.01, receive 126.29 to 165.29, clk_host 129.94 MHz, no hold violation, exit 0 without `--timing-allow-fail`; `tools/timing_summary.py` passes. Seeds 2 and 3 reached the three-hour limit while routing; their single runs on the same netlist missed clocks (known issue 1) (`runs/release-1.0.md`). Head (ffecef5, with the rx power-up fix, so the placements are drawn anew): seed 4 meets every clock but the receive clock of port 0 (`clk_rx[3]` 122.17 MHz against 125; clk_tx 140.45, clk_mem 153.85, clk_sched 116.74, clk_host 128.42, other receive clocks 151.06 to 160.57 MHz, no hold violation), limited by port 0's rule-check block RAM output (4.26 ns clock to output, no output register) routed 3.92 ns to a register placed 41 columns and 42 rows away. Seeds 1, 2 and 3 were stopped while routing (42,150, 60,867 and 22,520 arcs left) to land this session; seed 1's placement estimate was clk_tx 107.7, clk_mem 104.6 MHz. Not run as `make full` (`runs/release-1.0.md`). 02f15bd (receive buffer fix, before the rewrite): seed 4 meets every clock with no hold violation (clk_tx 131.53, clk_mem 153.37, clk_sched 101.92, receive 132.07 to 155.30, clk_host 130.96 MHz), seed 1 misses clk_mem (120.21) and port 0's receive clock (123.85, known issue 42), so the committed seed does not close (`runs/2026-12-24-rewrite-size.md`). Head does not place: from the merge of the region links (406a25b) on, HeAP's first strict legalisation does not end at timing weight 60 once nextpnr's wrapped attempt limit is taken off (`runs/pnr-legalisation-stall.md`, known issue 44) |
 | Crossing delays | every crossing within its bound, setup included | met on the release's seed 1: 219 of 219 groups (1,381 endpoints, 361 dual-clock RAMs), ring RAM writes 5.18 to 6.75 ns against 11.76, the PLL lock rows by structure (`runs/release-1.0.md`) |
 | Bitstream | built from the routed design | built by `make full` from the release's seed 1 (1,807,260 bytes, not committed) |
 | Launch planner (closure structure) | built, every clock met | built (fb3d1a5 to ceaf885): the arbiter and every port's launch state in one region, three-register links, lead of 7 cycles, time copies; every clock met on seeds 1 and 4 of the release |
@@ -156,9 +159,11 @@ the faster bench build and documents.
    1,040 LUT4 and 1,515 flip-flops to the planner alone, which adds to the slice fill of known
    issue 1. The design as released packs to 63,016 LUT cells (75 %) and 54,077 flip-flops
    (a2fc522 and later, in CI).
-6. Out-of-context margins missed: the launch planner reaches 154.3, 157.5 and 163.2 MHz on seeds 1
-   to 3 against 167 with the dropped-head pass-over, against 164.0, 167.1 and 164.5 on 3801485
-   (`runs/ooc-planner-pass-over.md`; 162.9 and 167.3 on seeds 1 and 2 of e88a185, 173.1 and 168.4 on
+6. Out-of-context margins missed: the launch planner reaches 148.3 and 153.4 MHz on seeds 1 and 2
+   of c467726 against 167, with the pass-over of dropped heads (154.3, 157.5 and 163.2), the drop
+   of entries whose port was down while they waited (154.7, 159.6 and 147.9, the select of
+   `waited_next` among the worst paths) and the post clear at a time-base load, against 164.0,
+   167.1 and 164.5 on 3801485 (`runs/ooc-planner-pass-over.md`, `runs/ooc-planner-waited.md`; 162.9 and 167.3 on seeds 1 and 2 of e88a185, 173.1 and 168.4 on
    f163825 before the group epoch on posts, and 168.0 and 164.1 on seeds 3 and 4 of that netlist).
    Its worst paths are the group epoch's restart term into
    the epoch event, the post epoch compare in front of the post slots' enables, and the report
@@ -370,7 +375,7 @@ the faster bench build and documents.
     side as the planner's report crossing in known issue 6, and it is not fixed.
 41. The request slots, their links and the time base stages add about 1,830 flip-flops
     (56,417 synthesized on f3a000e against 54,591 on 9b85775) and 99 LUT4, which adds to the slice
-    fill of known issue 1. No whole-device placement has been made with them.
+    fill of known issue 1. From their merge on the design does not place (known issue 44).
 42. Port 0's receive clock missed on seed 1 of 02f15bd (123.85 MHz against 125), where the frame
     buffer's block RAM output (4.26 ns clock to output) was routed 3.81 ns to a register that the
     placer put far from the RAM. The frame buffer is now read through the block RAM's own output
@@ -386,15 +391,53 @@ the faster bench build and documents.
     ahead while the frame before is sent as the plan has it, because the next frame sent is known
     only from its own launch decision. A host profile access therefore waits while a port reads,
     at most 320 tx cycles (2.6 us).
-44. No placement of head (with the rewrite and the region links) has been made, and release 1.1
-    is not made. Its pack gives 64,049 LUT cells (76 %) and 57,099 flip-flops (20006b0), above the
-    63,016 and 54,077 of the release, which adds to the slice fill of known issue 1.
-    `rate_quarter_second_69` passed in 2 h 25 min with the faster bench on 9b85775 but has not run
-    on head, nor have coverage, the netlist smoke run and the four-state run on head.
+44. Head does not place, so release 1.1 is not made and the release sign-off (four seeds,
+    crossings, bitstream, coverage, netlist smoke, four-state and rate runs) has not been repeated
+    after the mends. nextpnr computes HeAP's attempts per cell from the cell count squared in a
+    32-bit int, which wraps at this size and leaves 10,000, and port 2's receive flip-flops were
+    given up at that limit on seeds 1, 2 and 4 of 3801485. `flow/pnr.sh` now takes the limit off,
+    and then the first strict legalisation does not end: on ebc5567 the legaliser keeps ripping up
+    and placing again the same cells of port 2's receive side, its time-base copy and register
+    crossing, transmit links 2 and 3 and memory landing 3 (a debug log counted 18,000 passes for
+    `g_time_rx[2].time_to_rx.dst_gray` in 200,000). Bisected, ae15b51 legalises in 70 s and the
+    merge of the region links (406a25b, about 1,830 more flip-flops) no longer does; the time-base
+    source stages alone are not the cause. At timing weight 30 and 10 (limit off) ebc5567 passes
+    its first iteration in 371 and 330 s, but had not passed the second after 10 minutes
+    (`runs/pnr-legalisation-stall.md`). Its pack gives more LUT cells and flip-flops than the
+    release, which adds to the slice fill of known issue 1. `rate_quarter_second_69` passed in
+    2 h 25 min with the faster bench on 9b85775 but has not run on head, nor have coverage, the
+    netlist smoke run and the four-state run.
 45. Planted fault P5 (`rtl/rx/rx_port.sv`, reset value of `match_read_open` set to 1) is not caught,
     and `tests/planted.tsv` lists it as a miss. The flag picks only the data sent with a rule
     access's response, a rule read sets it before its own response, and the bridge sends no data
     with a register write reply, so no port shows the fault (`runs/planted-p1-retired.md`).
+46. The Murphi launch models hold the pass-over of dropped heads (the old exemption of a dropping
+    port is their planted variant) but not the drop of entries whose port was down while they
+    waited, nor the end markers. Their order check looks only at peers not yet launched at a
+    launch, so it could not see a frame sent after its peers passed it. Both rules are checked by
+    the tx unit testbench and the top-level scenarios only. The spacing of leaves after a drop
+    (6 tx cycles) and the arbiter's view of a new head (6 cycles after a launch, 5 after a drop)
+    are pinned by the tx unit testbench at 1000 Mb/s; the 5-cycle view after a drop is not tested
+    at 100 Mb/s.
+47. Bridge: a memory write's data time-out also counts a slow host, so a 68.3 us gap in a write's
+    data ends it with status 2 and discards the rest (its 4N bytes are still taken). A time-out in
+    the middle of a read sends zeros under the status 0 already sent, and nothing tells the host.
+    Words of a timed-out read that arrive after the next read has gone to memory could be taken
+    as that read's data; they are discarded only while the loader is idle or padding. `host_cmd`
+    has no time-out while it waits for the memory's status. The status of a read that is both
+    refused and meets a mem reset is not specified.
+48. `tools/sync_inputs.py` accepts a one-input inverter in front of a first stage (the four
+    `phy_int_n` pins and 66 up-copy clears) and gating by registers of the stage's own clock (258
+    Gray pointer clears), as neither can glitch. It requires only that the source clock differs
+    from the stage's, not that it is the one the crossing table names, and it finds first stages
+    by name, printing their count (926) rather than checking it against an expected one.
+49. Time-base loads: the count of loads that tags the watermarks is 3 bits, and its wrap is
+    excluded by timing (the zero marks replace old ones within about 300 ns, while 8 loads need 8
+    TIME_CTRL writes of at least 133 ns each). Reports from before a sched reset are dropped while
+    the report crossing is down, at least 1.28 us against a drain of about 20 cycles, and a mem
+    flush does not clear the slip statistics, so reports from before it still count. The
+    equal-s ordering key of `tx_port` (`last_time`, `last_seen`) survives a load, so a first
+    entry after a load backwards with exactly the s of the last one before it would get k = 1.
 
 
 ## Layout
