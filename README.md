@@ -402,7 +402,8 @@ Rows below name the commit of each figure; "release" means c71d661 and "head" c6
     `g_time_rx[2].time_to_rx.dst_gray` in 200,000). Bisected, ae15b51 legalises in 70 s and the
     merge of the region links (406a25b, about 1,830 more flip-flops) no longer does; the time-base
     source stages alone are not the cause. At timing weight 30 and 10 (limit off) ebc5567 passes
-    its first iteration in 371 and 330 s, but had not passed the second after 10 minutes
+    its first iteration in 371 and 330 s, but had not passed the second after 30 minutes, and head
+    at weight 30 and 20 had not passed the first after 15 minutes
     (`runs/pnr-legalisation-stall.md`). Its pack gives more LUT cells and flip-flops than the
     release, which adds to the slice fill of known issue 1. `rate_quarter_second_69` passed in
     2 h 25 min with the faster bench on 9b85775 but has not run on head, nor have coverage, the

@@ -39,6 +39,12 @@ The first strict legalisation then does not end:
 | 533aa5c, time-base crossings to rx without source stages | 72,471 | limit off | not done after 5 min |
 | 533aa5c, every time-base crossing without source stages | | limit off | not done after 5 min, stopped |
 
+| ebc5567 seed 1 | 71,685 | limit off, timing weight 30 | 371 s; the second not done after 30 min |
+| ebc5567 seed 1 | 71,685 | limit off, timing weight 10 | 330 s; the second not done after 30 min, stopped |
+| c6c5c3c seed 1 | | limit off, timing weight 30 | not done after 15 min |
+| c6c5c3c seed 1 | | limit off, timing weight 30, beta 0.8 | not done after 15 min, stopped |
+| c6c5c3c seed 1 | | limit off, timing weight 20 | not done after 15 min, stopped |
+
 The static placer on ebc5567 reached `Strict legalising 72036 cells...` after 19 minutes of
 spreading (overlap COMB 9.9 %, FF 2.9 %) and had not finished it 25 minutes later.
 
@@ -49,6 +55,26 @@ Gray crossing. Taking the source stages out again does not bring it back. Of the
 flip-flops of ebc5567, 27,688 take their input from another flip-flop, 2,979 from LUT RAM and
 2,783 from block RAM, so more than half have no LUT of their own to share a slice with, and the
 netlist has 1,950 clock, reset and enable sets.
+
+A run of ebc5567 with `--debug` (limit off, weight 60) logged 341,713 legalisations in its
+first five minutes of strict legalisation. Of the last 200,000, the cells placed again most often
+were port 2's receive side and its neighbours, which the legaliser keeps ripping up and placing
+again:
+
+```
+  17963 g_time_rx[2].time_to_rx.dst_gray
+  15283 g_port[2].receive.config_data
+  14965 g_port[2].receive.latency_rule.held_arrival
+  13988 host.g_domain[5].crossing.req_data_stage
+  10195 g_port[2].receive.latency_rule.now_delayed
+   8360 host.g_domain[5].crossing.resp_data_stage
+   5610 host.g_domain[2].crossing.req_hold
+   3165 transmit.g_link[2].port_data
+   2145 memory.core.g_port[3].g_land[1].word_here
+```
+
+These are flip-flops of four clocks (receive port 2, host, tx and mem) in one part of the die,
+most without a LUT of their own.
 
 Not found yet: which cell or cluster the legaliser cannot place once the limit is off, and
 whether the slices around port 2's receive side are filled by the memory unit's corner slots.
