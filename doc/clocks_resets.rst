@@ -293,7 +293,10 @@ lines afresh from the count it sees after the reset. The domain 1 registers retu
 their reset values, which clears transmit enable in PORT_CFG, and the host must
 enable the ports again. The time base keeps counting. After the reset the heaps
 pop their backlog, and all streams under way are in the dropping state until
-their next first-of-set entries or their final departures.
+their next first-of-set entries or their final departures. An end marker or a
+final entry that was still in a ring is lost with it, so its streams stay under
+way on the port, and the port reads as dropping and its group ignores posts,
+until a sched or mem reset.
 
 sched
 ~~~~~

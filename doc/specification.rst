@@ -656,8 +656,12 @@ The slip-correction loop runs in the sched domain. For each port it computes
 posted launch times for the next two unlaunched entries from rules 1, 2 and 4,
 with predicted ends rebased on the launch reports, and posts them to the port's
 launch register. A posted time is a lower bound that the launch register also
-waits for. It must not exceed the launch time the rule gives, which the
-testbench asserts. The loop can speed up the decision but not delay a frame.
+waits for. A post that the launch register takes must not exceed the launch
+time the rule gives, which the testbench asserts. A post assumes that the
+entries before it were sent, so after a drop in the group it can be later than
+the rule, and the launch register then ignores it (decision 9 of
+:doc:`launch_protocol`). The loop can speed up the decision but not delay a
+frame.
 Each post carries the group epoch of its port's last launch report, and the
 planner ignores a post once the epoch has stepped, which it does on every
 event that can bring a launch earlier than the loop assumed. The epoch has 5

@@ -350,7 +350,7 @@ def check_posts(folder):
             checked += 1
             if record["posted"] > model["launch_time"] and ignored_after_drop(folder, model, record):
                 print(f"  posted: port {port} stream {record['stream']} seq {record['seq']}: stale post "
-                      f"{record['posted']} after a peer's link drop, ignored")
+                      f"{record['posted']} after a link drop in its group, ignored")
                 continue
             if record["posted"] > model["launch_time"]:
                 problems.append(f"port {port} stream {record['stream']} seq {record['seq']}: posted "
@@ -362,14 +362,15 @@ def check_posts(folder):
 
 
 def ignored_after_drop(folder, model, record):
-    """A post made before a peer of the group went down can be later than the rule, and the
-    launch side must then ignore it. It passes only if a peer's link drop was logged by the
-    model's launch and the frame still left at the model's launch time."""
+    """A post assumes the entries before it were sent, so after a link drop on any port of
+    the group it can be later than the rule, and the launch side must then ignore it. It
+    passes only if such a drop was logged by the model's launch and the frame still left at
+    the model's launch time."""
     ports = json.loads((folder / "model" / "streams.json").read_text())["ports"]
     events = json.loads((folder / "model" / "events.json").read_text())["events"]
     group = ports[model["port"]]["group"]
-    dropped = any(event["kind"] == "link_down" and event["port"] != model["port"]
-                  and ports[event["port"]]["group"] == group and event["tx_cycle"] * 8 <= model["launch_time"]
+    dropped = any(event["kind"] == "link_down" and ports[event["port"]]["group"] == group
+                  and event["tx_cycle"] * 8 <= model["launch_time"]
                   for event in events)
     return dropped and record["launch_time"] == model["launch_time"]
 
@@ -505,6 +506,30 @@ def check_watermarks(folder):
     return 1 if problems else 0
 
 
+def check_max_slip(folder):
+    """With max_slip_ns, every sent departure of the streams named there must leave at most
+    that many ns after its s (the 16 ns of the requirements for a frame that nothing holds)."""
+    bounds = case_options(folder).get("max_slip_ns", {})
+    if not bounds:
+        return 0
+    observed = [json.loads(line) for line in (folder / "observed.jsonl").read_text().splitlines()]
+    problems, checked = [], 0
+    for record in observed:
+        bound = bounds.get(str(record["stream"]))
+        if bound is None or record["dropped"]:
+            continue
+        checked += 1
+        if record["launch_time"] - record["sched_time"] > bound:
+            problems.append(f"port {record['port']} stream {record['stream']} seq {record['seq']}: left "
+                            f"{record['launch_time'] - record['sched_time']} ns after its s, more than {bound}")
+    if checked == 0:
+        problems.append("no sent departure of the streams in max_slip_ns")
+    for line in problems:
+        print(f"  counter: {line}")
+    print(f"slip bounds: {checked} departures checked, {len(problems)} problems")
+    return 1 if problems else 0
+
+
 def check_wire_counts(folder):
     """With wire_counters, FRAMES_SENT and BYTES_SENT of every port must count the
     frames the PHY model saw on the pins over the whole run, and their bytes."""
@@ -533,7 +558,7 @@ def check_wire_counts(folder):
 def check_counters(folder):
     """Counters the host logged at the end against the model's summary."""
     failed = check_first_answers(folder) | check_posts(folder) | check_later_gos(folder) | check_slip_reads(folder)
-    failed |= check_watermarks(folder) | check_wire_counts(folder)
+    failed |= check_watermarks(folder) | check_wire_counts(folder) | check_max_slip(folder)
     if not case_options(folder).get("counters", True):
         print("counters: not compared in this case")
         return failed

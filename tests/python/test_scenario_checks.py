@@ -76,3 +76,52 @@ def test_open_span_leaves_out_the_designs_departures(tmp_path):
     design = [json.loads(line)["launch_time"] for line in (folder / "compared_observed.jsonl").open()]
     assert model == [400]
     assert design == [400, 1_400]
+
+
+def slip_folder(tmp_path, launches, bound='{ "1" = 16 }'):
+    folder = run_folder(tmp_path, f"max_slip_ns = {bound}", [])
+    records = [{"port": 0, "stream": stream, "seq": 0, "sched_time": s, "launch_time": launch,
+                "dropped": dropped} for stream, s, launch, dropped in launches]
+    (folder / "observed.jsonl").write_text("".join(json.dumps(record) + "\n" for record in records))
+    return folder
+
+
+def test_slip_within_bound_passes(tmp_path):
+    folder = slip_folder(tmp_path, [(0, 460_000, 460_000, True), (1, 460_008, 460_016, False)])
+    assert scenario_check.check_max_slip(folder) == 0
+
+
+def test_slip_above_bound_fails(tmp_path):
+    folder = slip_folder(tmp_path, [(0, 460_000, 460_000, True), (1, 460_008, 460_048, False)])
+    assert scenario_check.check_max_slip(folder) == 1
+
+
+def test_slip_bound_without_sent_departure_fails(tmp_path):
+    folder = slip_folder(tmp_path, [(0, 460_000, 460_000, True), (1, 460_008, 460_008, True)])
+    assert scenario_check.check_max_slip(folder) == 1
+
+
+def post_folder(tmp_path, link_port):
+    folder = run_folder(tmp_path, "", [])
+    (folder / "model").mkdir()
+    ports = [{"group": 0}, {"group": 0}, {"group": 2}, {"group": 3}]
+    (folder / "model" / "streams.json").write_text(json.dumps({"ports": ports}))
+    events = [{"kind": "link_down", "port": link_port, "tx_cycle": 55_000}]
+    (folder / "model" / "events.json").write_text(json.dumps({"events": events}))
+    return folder
+
+
+def test_post_after_own_link_drop_is_ignored(tmp_path):
+    # the port's own drop makes the slip loop's post late; the planner ignores it
+    model = {"port": 0, "launch_time": 460_048}
+    assert scenario_check.ignored_after_drop(post_folder(tmp_path, 0), model, {"launch_time": 460_048})
+
+
+def test_post_after_drop_in_another_group_counts(tmp_path):
+    model = {"port": 0, "launch_time": 460_048}
+    assert not scenario_check.ignored_after_drop(post_folder(tmp_path, 2), model, {"launch_time": 460_048})
+
+
+def test_post_after_drop_that_delayed_the_frame_counts(tmp_path):
+    model = {"port": 0, "launch_time": 460_048}
+    assert not scenario_check.ignored_after_drop(post_folder(tmp_path, 0), model, {"launch_time": 460_672})
