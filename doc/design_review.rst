@@ -15,7 +15,11 @@ inside one region to close timing. Their fixes are in the planner part of
 written, and that part says where the RTL took another way. W1 to W5 come from
 the same kind of review of the per-stream MAC and VLAN rewrite, whose first plan
 kept a full address and tag record for every stream. Their fixes are in the
-specification's "Address and VLAN rewrite".
+specification's "Address and VLAN rewrite". D1 to D7 come from the same kind of
+review of the mends made after the rewrite: end markers for stopped streams,
+the restart of watermarks, posts and reports at a time-base load, the drop of
+entries whose port was down while they waited, and the sched restart. The
+reviewer worked the cases on the top-level testbench as well as by reading.
 
 A row says "passed" once every test or run that covers it has passed, and
 says what is still open otherwise. The statuses are from the runs of the
@@ -416,3 +420,67 @@ commit named in the README.
        with set, strip or a profile refused with status 3 on the design, keep
        streams played as stored), the sched unit testbench's refusal cases
      - passed on 20006b0
+   * - D1
+     - A stopped stream's end marker at s = 600,000 takes rank 0 on port 0, so
+       port 0's frame at 600,000, held by a gap until 607,304, gets k = 1, and
+       its group peer on port 1 at (600,000, 0) leaves 7.3 us before it.
+     - high
+     - A marker takes no rank, and a passed-over marker with nothing visible
+       behind it bounds its peers at its own key.
+     - ``review_marker_rank``, the tx unit testbench
+     - open
+   * - D2
+     - A time-base load while a 2,047-byte frame is still on a 100 Mb/s wire
+       (164.7 us) clears the port's frame end, and the next replay's first
+       frame starts the MAC again in mid-frame: the old frame is cut at 1,735
+       of 2,051 bytes and FRAMES_SENT counts a frame the pins never carried.
+     - high
+     - A TIME_CTRL load is refused while a frame is on the wire of any port.
+     - ``review_load_frame_on_wire``
+     - open
+   * - D3
+     - A first-of-set entry dropped because its port was down while it waited
+       (a pause past the link's return) ended its stream's dropping state, so
+       the rest of that pass was sent without its first frame.
+     - medium
+     - Such a drop leaves the stream dropping until its next first of set.
+     - ``review_waited_first_partial_pass``, ``link_drop_during_pause``
+     - open
+   * - D4
+     - A frame of a stream that is not dropping, 8 ns behind a dropped entry of
+       a dropping stream, leaves 40 ns late and is not counted as a short gap,
+       and two equal-s frames of a group leave 48 ns apart, because a port's
+       next leave waits 6 tx cycles after a drop at the entry's E.
+     - medium
+     - An entry whose drop is already decided (dropping and not first of set,
+       or waited) is dropped as soon as it is the settled head, not at its E.
+       Not made.
+     - ``review_drop_spacing_slip``, ``review_drop_equal_s`` (``max_slip_ns``)
+     - open, known issue 50
+   * - D5
+     - A pause from the link partner of 1,000 quanta is ended by a time-base
+       load 8 us after it starts, and the next replay's first frame leaves
+       373 us inside it.
+     - medium
+     - The pause is kept across the load.
+     - ``review_load_during_pause``
+     - open
+   * - D6
+     - The specification said a post never exceeds the launch time of the
+       rule. After a drop on the port's own link a post of 460,672 came for a
+       frame the rule launches at 460,048, which the planner ignored, and the
+       bench's check failed on a correct design.
+     - low
+     - The specification states the property that holds, a post the launch
+       register takes, and the check also passes a post after a link drop on
+       the port itself when the frame left on time.
+     - ``tests/python/test_scenario_checks.py``, ``review_drop_spacing_slip``
+     - passed on cf8064b (pytest)
+   * - D7
+     - A marker or final entry still in a ring at a tx reset is lost, so the
+       port stays dropping until a sched or mem reset, and the specification
+       did not say so.
+     - low
+     - Stated in :doc:`clocks_resets` (tx). The design is not changed.
+     - none
+     - documented, known issue 11

@@ -439,6 +439,14 @@ Rows below name the commit of each figure; "release" means c71d661 and "head" c6
     flush does not clear the slip statistics, so reports from before it still count. The
     equal-s ordering key of `tx_port` (`last_time`, `last_seen`) survives a load, so a first
     entry after a load backwards with exactly the s of the last one before it would get k = 1.
+50. A port's next leave waits 6 tx cycles after a drop, and an entry is dropped at its E, so a
+    frame of a stream that is not dropping, right behind a dropped entry of a dropping stream,
+    leaves up to 48 ns late without counting as a short gap, and two equal-s frames of a group
+    can leave 48 ns apart (design review D4). `review_drop_spacing_slip` and
+    `review_drop_equal_s` hold those frames to 16 ns with `max_slip_ns` and fail; both are listed
+    in `tests/known_misses.tsv`. The proposed fix, dropping an entry whose drop is already decided
+    as soon as it is the settled head, is not made. The same spacing was in the RTL before the
+    mends.
 
 
 ## Layout
