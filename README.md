@@ -78,7 +78,7 @@ Rows below name the commit of each figure; "release" means c71d661 and "head" c6
 | Line coverage of `rtl/` over the scenarios | 90 % | met: 95.0 % of 2,061 lines on the release, 95.4 % of 2,065 on ffecef5 with the new scenarios; eight files below 90 % (known issue 18) |
 | Smoke on the synthesized netlist | pass | met: 119 of 119 departures on the release and on ffecef5 |
 | Four-state run after reset (Icarus) | no unknown control output | met on the release and on ffecef5 (0 unknown pin values) |
-| Planted faults | each caught | not met: 3 of the 4 drawn rows caught by `make planted` on ebc5567 (P2, P3, P4); P5 is not caught and is listed as a miss (known issue 45); P1 was retired because the statement it was drawn on was deleted (`runs/planted-p1-retired.md`) |
+| Planted faults | each caught | not met: 3 of the 4 drawn rows caught by `make planted` in CI on c6c5c3c and on ebc5567 (P2, P3, P4); P5 is not caught and is listed as a miss (known issue 45); P1 was retired because the statement it was drawn on was deleted (`runs/planted-p1-retired.md`) |
 | Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 64,049 of 83,640 LUT cells (76 %), 57,099 FF, 183 of 208 EBR on head (20006b0, packed; 37,025 LUT4 and 57,337 FF synthesized), with the rewrite and the region links; 63,016 of 83,640 LUT cells (75 %), 54,077 FF, 181 of 208 EBR (db9c5f0, packed in CI; 36,328 LUT4, 7,496 CCU2C, 54,315 FF synthesized, RTL of a2fc522); 62,937 LUT cells and 53,771 FF on 081fc3a; 61,642 LUT cells and 52,147 FF on cebe7bc (`runs/planner-logic-cut.md`), 6 multipliers, 188 I/O; 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
 | Reset fan-out | no reset net above 1,200 flip-flops, each driven from its own unit | met: largest 621 (host), 3,369 before the copies (`tools/reset_fanout.py` after every synthesis, in CI) |
 | Registers merged across generate copies | none | met on a2fc522: `tools/copy_merge.py` after every synthesis, in CI; it found each port's memory landing register merged into one that wrote all four ports' landing memories, now kept per port (`runs/2026-12-23-twelfth-place.md`) |
