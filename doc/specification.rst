@@ -481,7 +481,11 @@ Ordering groups and the key
 GROUP_MAP puts each port into one of four groups, by default port p into group
 p. All frames on the ports of a group form one ordering group. The ordering key
 of a frame is (s, k), where k counts the earlier frames of the same port with
-the same s (0 for the first). Keys compare by s, then k.
+the same s (0 for the first). Keys compare by s, then k. Dropped entries count
+in k like frames that are sent. End markers (see `Stopping a stream`_) do not.
+A marker carries the k that the next frame of its port with the same s will
+take, so a port with two frames at 600,000 and a marker between them ranks the
+frames 0 and 1 and the marker 1.
 
 The rule
 --------
@@ -509,8 +513,10 @@ The tx side makes this decision one cycle at a time. For cycle T and group G:
   and only the head is visible, it is the larger of (watermark_q, 0) and
   (s, k + 1) of the head. When cand_q does not hold, it is the key of q's head,
   or (watermark_q, 0) when q shows no frame. When q's head will be dropped it
-  is passed over, and block_q is taken as for a candidate. A port that is down
-  counts as infinity.
+  is passed over, and block_q is taken as for a candidate, except that a
+  marker with no entry visible behind it gives the larger of (watermark_q, 0)
+  and its own key, as the next frame with its s takes its k. A port that is
+  down counts as infinity.
 - The watermark term keeps a peer from passing a frame of q that has not
   crossed yet. It is never taken below the head's own key, because a stale
   watermark must not hold a peer back while q itself leaves (the Murphi models

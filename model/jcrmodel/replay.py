@@ -23,10 +23,13 @@ Decisions
   under way, from their first entry until their final one, the last-of-set
   entry of the last loop that the scheduler flags FINAL, or their end marker.
   A stream leaves it when its first-of-set entry launches or its final entry
-  or marker leaves. A stream cut by a stop event gets a marker in place of its
-  first entry above the stop limit, with that entry's s and k. The marker
-  leaves at the first grid point its port has free, whatever its s, the gap
-  and a pause, as a drop that is not reported, counted or given a sequence
+  or marker leaves.
+  A stream cut by a stop event gets a marker in place of its first entry above
+  the stop limit, with that entry's s. The marker takes no k of its own. It
+  carries the k that the next frame of its port with the same s will take, and
+  the frames behind it are counted as if it were not there. The marker leaves
+  at the first grid point its port has free, whatever its s, the gap and a
+  pause, as a drop that is not reported, counted or given a sequence
   number. Until it is passed over it bounds its peers at its key. The stop
   time stands for a stop-all and ends the streams without a marker, as nothing
   that leaves after it is compared. A port with transmit enable off is down for
@@ -200,12 +203,11 @@ class PortQueue:
                 heapq.heapreplace(self.heap, (player.s, stream, player))
             else:
                 heapq.heappop(self.heap)
-            if entry.s == self.last_s:
-                self.last_k += 1
-            else:
+            k = self.last_k + 1 if entry.s == self.last_s else 0
+            entry.k = k
+            if not entry.marker:
                 self.last_s = entry.s
-                self.last_k = 0
-            entry.k = self.last_k
+                self.last_k = k
             self.buffer.append(entry)
 
     def head(self):

@@ -68,6 +68,7 @@ module tx_arbiter
   logic [KEY_W-1:0] head_a [NUM_PORTS], next_a [NUM_PORTS];
   logic [2:0]       count_a [NUM_PORTS];
   logic [2:0]       version_a [NUM_PORTS];
+  logic [NUM_PORTS-1:0] marker_a;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < NUM_PORTS; q++) begin
@@ -76,6 +77,7 @@ module tx_arbiter
     end
     count_a   <= queue_count;
     version_a <= version_keys;
+    marker_a  <= head_marker;
   end
 
   // Stage 2: the next key of q against the head of p, and each pair of heads
@@ -92,10 +94,12 @@ module tx_arbiter
   logic [NUM_PORTS-1:0] head_eq_low  [NUM_PORTS][2];
   logic [2:0]           count_b [NUM_PORTS];
   logic [2:0]           version_b [NUM_PORTS];
+  logic [NUM_PORTS-1:0] marker_b;
 
   always_ff @(posedge clk) begin
     count_b   <= count_a;
     version_b <= version_a;
+    marker_b  <= marker_a;
     for (int q = 0; q < NUM_PORTS; q++)
       for (int p = 0; p < NUM_PORTS; p++) begin
         next_gt_high[q][p]    <= q != p && head_a[p][KEY_W-1:LOW_W] <  next_a[q][KEY_W-1:LOW_W];
@@ -135,12 +139,14 @@ module tx_arbiter
 
   // A candidate with only its head visible blocks at the larger of its
   // watermark and (s, k + 1) of the head. Key q >= key p is the inverse of
-  // p above q.
+  // p above q. An end marker passed over in that place blocks at its own
+  // (s, k), because the next frame of q with that s takes the same k.
   always_ff @(posedge clk) begin
     for (int q = 0; q < NUM_PORTS; q++)
       for (int p = 0; p < NUM_PORTS; p++) begin
         stay0[q][p]  <= count_b[q] != 0 ? head_above[q][p] : next_above[q][p];
-        leave0[q][p] <= next_above[q][p] || (count_b[q] <= 1 && !head_above[p][q]);
+        leave0[q][p] <= next_above[q][p]
+                        || (count_b[q] <= 1 && (marker_b[q] ? head_above[q][p] : !head_above[p][q]));
         stay1[q][p]  <= next_above[q][p];
       end
   end

@@ -203,7 +203,7 @@ module tx_port
   ring_entry_t got;
   logic [TIME_W-1:0] last_time;
   logic [RANK_W-1:0] last_rank, measured_rank;
-  logic              last_seen, got_same, measured_same;
+  logic              last_seen, got_same, measured_same, got_marker, measured_marker;
   logic [RING_PTR_W-1:0] read_index, got_index;
 
   always_ff @(posedge clk_tx or posedge rst_load) begin
@@ -242,11 +242,11 @@ module tx_port
       end
       credits <= credits + ($clog2(CREDITS+1))'(decision.valid) - ($clog2(CREDITS+1))'(load_issue);
       if (sized_valid) load_done_ptr <= load_done_ptr + 1'b1;
-      if (got_load) begin
+      if (got_load && !got_marker) begin
         last_seen <= 1'b1;
         last_time <= got.sched_time;
       end
-      if (measured_valid) last_rank <= measured_rank;
+      if (measured_valid && !measured_marker) last_rank <= measured_rank;
     end
   end
 
@@ -263,7 +263,11 @@ module tx_port
   // Byte counts of a loaded entry and whether its time equals the entry's
   // before, then its rank and its lines and units from the offset of its last
   // byte. Only adders as wide as the length are used.
-  assign got_same = last_seen && last_time == got.sched_time;
+  // An end marker is left out of the rank run. It takes the rank that the next
+  // frame with its s will take, so a peer with that key still waits for the
+  // frame, and the frames behind it are ranked as if it were not there.
+  assign got_same   = last_seen && last_time == got.sched_time;
+  assign got_marker = got.flags[FLAG_FINAL] && !got.flags[FLAG_LAST];
 
   plan_entry_t  measured, sized;
   logic [11:0]  measured_last;
@@ -283,6 +287,7 @@ module tx_port
     measured_last       <= {1'b0, got.length} + (got.flags[FLAG_KEEP_FCS] ? 12'd3 : 12'hFFF);
     measured_start      <= got.frame_addr[2:0];
     measured_same       <= got_same;
+    measured_marker     <= got_marker;
     measured_empty      <= got.length == '0 && !got.flags[FLAG_KEEP_FCS] && !got.frame_addr[0];
   end
 

@@ -96,3 +96,27 @@ def test_stop_naming_another_port_is_refused(run_case):
 def test_stop_event_needs_a_stream():
     with pytest.raises(ScenarioError):
         validate_events({"events": [{"port": 0, "tx_cycle": 5, "kind": "stop"}]})
+
+
+# Stream 0, stopped at 450 us, gets its marker at 600,000 on port 0, between
+# the long frame of stream 1, whose gap holds port 0 until 607,304, and the
+# frame of stream 2 at 600,000. The marker takes no k, so stream 2's frame
+# keeps k = 0 and port 1's frame at 600,000 waits for it.
+def test_marker_takes_no_rank(run_case):
+    case = {"ports": [{"speed": 1000, "group": 0, "tx_enable": True},
+                      {"speed": 1000, "group": 0, "tx_enable": True},
+                      {"speed": 1000, "group": 2, "tx_enable": True},
+                      {"speed": 1000, "group": 3, "tx_enable": True}],
+            "events": [stop_at(0, 0, 450_000)],
+            "streams": [{"id": 0, "port": 0, "start_ns": 400_000, "loops": 5,
+                         "frames": [{"length": 60, "delay": 100_000}]},
+                        {"id": 1, "port": 0, "start_ns": 595_000, "loops": 1,
+                         "frames": [{"length": 1514, "delay": 100_000}]},
+                        {"id": 2, "port": 0, "start_ns": 600_000, "loops": 1,
+                         "frames": [{"length": 60, "delay": 100_000}]},
+                        {"id": 3, "port": 1, "start_ns": 600_000, "loops": 1,
+                         "frames": [{"length": 60, "delay": 100_000}]}]}
+    departures, _ = run_case(case)
+    assert times_of(departures, 0) == [400_000, 500_000]
+    launches = {record["stream"]: record["launch_time"] for record in departures if record["sched_time"] == 600_000}
+    assert launches == {2: 607_304, 3: 607_304}

@@ -1335,6 +1335,56 @@ module tb_tx;
       if (reports_expected.size() != 0) fail($sformatf("waited entries: %0d reports missing", reports_expected.size()));
     end
 
+    // End markers take no rank. Port 0's long frame holds its gap until
+    // t4 + 7304, and its frame at t4 behind a marker with the same s keeps
+    // rank 0, so port 1's frame at t4 waits for it.
+    begin
+      longint t4;
+      t4 = ((longint'(tick) * 8 + 20000) / 1000) * 1000;
+      make_udp(f, 1514, 82);
+      add_frame(0, 55, t4 - 5000, t4 - 5000, f, FIRST, 32'h7C00_0200, plain, 0, 0);
+      make_udp(f, 64, 83);
+      add_frame(0, 56, t4, 0, f, FINAL, 32'h7C00_0201, plain, 1, 0, 0);
+      add_frame(0, 57, t4, t4 + 7304, f, FIRST, 32'h7C00_0202, plain, 0, 1);
+      add_frame(1, 58, t4, t4 + 7304, f, FIRST, 32'h7C00_0300, plain, 0, 0);
+      wait_written(0);
+      wait_written(1);
+      wait_until(t4 + 10000);
+      expect_together("frame behind a marker of its s", 0, 32'h7C00_0202, 1, 32'h7C00_0300);
+      for (int p = 0; p < P; p++)
+        if (expected[p].size() != 0) fail($sformatf("marker rank: port %0d: %0d frames not seen", p, expected[p].size()));
+      if (reports_expected.size() != 0) fail($sformatf("marker rank: %0d reports missing", reports_expected.size()));
+    end
+
+    // A marker that is passed over with nothing behind it bounds its peers at
+    // its own key. Port 0's second port marker waits at the head while the
+    // seen set is cleared behind the first, and port 0's watermark is at its
+    // s, so port 1's frame with that s waits for port 0's frame B, written
+    // only after the marker has left.
+    begin
+      longint t5;
+      t5 = ((longint'(tick) * 8 + 6000) / 1000) * 1000;
+      mark_level[0] = t5;
+      repeat (20) @(posedge clk_sched);
+      add_frame(0, 59, t5 - 4000, 0, f, FINAL | FIRST, 32'h7C00_0400, plain, 1, 0, 0);
+      add_frame(0, 59, t5, 0, f, FINAL | FIRST, 32'h7C00_0401, plain, 1, 0, 0);
+      add_frame(1, 58, t5, 0, f, 0, 32'h7C00_0301, plain, 0, 0, 0);
+      wait_written(0);
+      wait_written(1);
+      wait_until(t5 + 5000);
+      if (launch_of(1, 32'h7C00_0301) >= 0)
+        fail($sformatf("marker bound: port 1 left at %0d past port 0's waiting marker", launch_of(1, 32'h7C00_0301)));
+      wait_until(t5 + 9000);
+      add_frame(0, 60, t5, 0, f, FIRST, 32'h7C00_0402, plain, 0, 0, 0);
+      wait_written(0);
+      wait_until(t5 + 12000);
+      expect_together("frame after a waiting marker", 0, 32'h7C00_0402, 1, 32'h7C00_0301);
+      for (int p = 0; p < P; p++)
+        if (expected[p].size() != 0) fail($sformatf("marker bound: port %0d: %0d frames not seen", p, expected[p].size()));
+      if (reports_expected.size() != 0) fail($sformatf("marker bound: %0d reports missing", reports_expected.size()));
+      mark_level[0] = 10_000_000;
+    end
+
     // PHY speed against PORT_CFG
     rx_gigabit[0] = 0;
     repeat (20) @(posedge clk_tx);
