@@ -585,11 +585,11 @@ therefore in the set from its first departure until its final one or its
 marker, and between two passes of a cyclic set it stays in.
 
 When the port comes up again every stream in the set is in the dropping state.
-A stream leaves that state at its next entry flagged first of set, which plays
-on its original schedule, or at its final departure, which is dropped unless it
-is also first of set. Streams that join the set after the link has returned are
-not dropping. The port counts as dropping (PORT_STATUS bit 3) until the last of
-its streams has left that state.
+A stream leaves that state at its next entry flagged first of set that is
+sent, which plays on its original schedule, or at its final departure, which
+is dropped unless it is also first of set. Streams that join the set after the
+link has returned are not dropping. The port counts as dropping (PORT_STATUS
+bit 3) until the last of its streams has left that state.
 
 An entry whose port was down at any time between its s and its leave is
 dropped too, at its E, whatever the state of its stream and even when it is
@@ -599,8 +599,16 @@ in which the port is up again. For example port 1's frame at 110,000 is held
 by a pause until 124,120, and the port is down for launch cycles from 111,000
 to 120,000. Port 0's frame at 111,000, in the same group, leaves at 111,000.
 Port 1's frame is dropped at 124,120, and so is a frame of port 1 at 119,999,
-while one at 120,000 is sent at 124,216. A first-of-set entry dropped this way
-still ends its stream's dropping state.
+while one of another stream at 120,000 is sent at 124,216.
+
+A first-of-set entry dropped this way puts its stream into the dropping state
+after the port is up, whether the stream was in it or had just joined the set,
+so the stream rejoins at its next pass and a span stays silent until its final
+departure. For example a cyclic set of three frames at 0, 20 and 40 us of each
+100 us pass from 400,000 plays on gigabit port 1, a pause holds the port from
+495,752 to 511,112, and the link is down from 498,136 to 506,336. The entry at
+500,000 is dropped at 511,112, those at 520,000 and 540,000 are dropped at
+their s, and the pass from 600,000 is sent.
 
 A port that is down holds no peer. Once it is up, every frame it sends holds
 its peers by rule 4, whether the port is dropping or not, and only its dropped

@@ -23,7 +23,9 @@ Decisions
   under way, from their first entry until their final one, the last-of-set
   entry of the last loop that the scheduler flags FINAL, or their end marker.
   A stream leaves it when its first-of-set entry launches or its final entry
-  or marker leaves.
+  or marker leaves. A first-of-set entry dropped because the port was down
+  after its s puts its stream into the state instead, so the stream stays
+  silent for the rest of that pass.
   A stream cut by a stop event gets a marker in place of its first entry above
   the stop limit, with that entry's s. The marker takes no k of its own. It
   carries the k that the next frame of its port with the same s will take, and
@@ -289,12 +291,15 @@ class PortState:
             self.marked |= self.seen
 
     def retire(self, entry):
+        waited = not self.down and entry.s < self.up_since
         if entry.final or entry.marker:
             self.seen.discard(entry.stream)
             self.marked.discard(entry.stream)
-        else:
-            self.seen.add(entry.stream)
-        if entry.stream in self.marked and entry.first and not self.down:
+            return
+        self.seen.add(entry.stream)
+        if entry.first and waited:
+            self.marked.add(entry.stream)
+        elif entry.first and not self.down:
             self.marked.discard(entry.stream)
 
 

@@ -135,13 +135,13 @@ module tx_plan_port
   // Every stream is marked dropping by a sweep of the bitmap after the port goes
   // down, and the port stays down until the sweep has finished.
   // A read that meets a write of the same address in one cycle may return
-  // either value. Both memories are read again in every cycle, and the clears
+  // either value. Both memories are read again in every cycle, and the writes
   // since a bitmap read are applied at the push, so no bypass is built.
   (* no_rw_check *) logic bitmap [NUM_STREAMS];
   logic        bitmap_bit, bitmap_held;
   logic [9:0]  bitmap_read;
-  logic        clear_valid, clear_valid_q, cleared_since;
-  logic [9:0]  clear_stream, clear_stream_q;
+  logic        bitmap_write, bitmap_write_q, bitmap_value, bitmap_value_q, written_since, written_value;
+  logic [9:0]  bitmap_stream, bitmap_stream_q;
 
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) begin
@@ -168,14 +168,15 @@ module tx_plan_port
   // select depends on the sweep alone and the late write enables reach only
   // the block RAM's enable.
   always_ff @(posedge clk_tx) begin
-    if (sweeping || clear_valid) bitmap[sweeping ? sweep_addr : clear_stream] <= sweeping;
+    if (sweeping || bitmap_write) bitmap[sweeping ? sweep_addr : bitmap_stream] <= sweeping || bitmap_value;
     bitmap_bit  <= bitmap[bitmap_read];
     bitmap_held <= bitmap_bit;
   end
 
   always_ff @(posedge clk_tx) begin
-    clear_valid_q  <= clear_valid;
-    clear_stream_q <= clear_stream;
+    bitmap_write_q  <= bitmap_write;
+    bitmap_stream_q <= bitmap_stream;
+    bitmap_value_q  <= bitmap_value;
   end
 
   // entries from the port
@@ -292,18 +293,21 @@ module tx_plan_port
   end
 
   // The bitmap is read from the loaded entry and its bit held once more, as
-  // the block RAM output is slow. Clears since the read are applied at the push.
+  // the block RAM output is slow. Writes since the read are applied at the
+  // push, the latest one taken.
   assign bitmap_read = got.stream;
 
   always_ff @(posedge clk_tx) begin
-    cleared_since <= (clear_valid && clear_stream == measured.stream)
-                     || (clear_valid_q && clear_stream_q == measured.stream);
+    written_since <= (bitmap_write && bitmap_stream == measured.stream)
+                     || (bitmap_write_q && bitmap_stream_q == measured.stream);
+    written_value <= bitmap_write && bitmap_stream == measured.stream ? bitmap_value : bitmap_value_q;
   end
 
-  // Whether a clear in the push cycle hits the pushed stream is registered
+  // Whether a write in the push cycle hits the pushed stream is registered
   // a cycle ahead, from the next head and the entry about to be pushed.
   logic push_drop, sized_head_match;
-  assign push_drop = !up || (bitmap_held && !cleared_since && !(clear_valid && sized_head_match));
+  assign push_drop = !up || (bitmap_write && sized_head_match ? bitmap_value
+                             : written_since ? written_value : bitmap_held);
 
   // Head queue. A leaving head is taken out one cycle after its leave, which
   // keeps the decision off the queue's wide enables. version_now counts head
@@ -354,7 +358,7 @@ module tx_plan_port
 
   queue_entry_t queue_next [QUEUE_DEPTH];
   queue_entry_t sized_entry;
-  logic [QUEUE_DEPTH-1:0] clear_match;
+  logic [QUEUE_DEPTH-1:0] bitmap_match;
 
   // Copies of leave_q drive the shift, one for each slot that takes the
   // next one's entry.
@@ -369,15 +373,15 @@ module tx_plan_port
   assign sized_entry = '{sched_time: sized.sched_time, rank: sized.rank, stream: sized.stream,
                          flags: sized.flags, ring_index: sized.ring_index, drop: push_drop};
 
-  // A clear comes only with leave_q, and so with the shift, so each slot
-  // matches the entry it shifts in against the head without the shift's
+  // A bitmap write comes only with leave_q, and so with the shift, so each
+  // slot matches the entry it shifts in against the head without the shift's
   // select in front of the compare.
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      clear_match[i] = (i < QUEUE_DEPTH - 1 ? queue[i+1].stream : queue[i].stream) == clear_stream;
-      queue_next[i]  = (i < QUEUE_DEPTH - 1 && queue_shift[i]) ? queue[i+1] : queue[i];
+      bitmap_match[i] = (i < QUEUE_DEPTH - 1 ? queue[i+1].stream : queue[i].stream) == bitmap_stream;
+      queue_next[i]   = (i < QUEUE_DEPTH - 1 && queue_shift[i]) ? queue[i+1] : queue[i];
       if (!up) queue_next[i].drop = 1'b1;
-      else if (clear_valid && clear_match[i]) queue_next[i].drop = 1'b0;
+      else if (bitmap_write && bitmap_match[i]) queue_next[i].drop = bitmap_value;
       if (load_slot[i]) queue_next[i] = sized_entry;
     end
   end
@@ -431,8 +435,8 @@ module tx_plan_port
   // the other bank, and the old one is cleared behind it in cycles that no
   // leave writes. A port marker waits at the head until that clear is done.
   (* no_rw_check *) logic seen [2*NUM_STREAMS];
-  logic        seen_read, head_seen, stream_joins, stream_ends, marked_final, marked_first;
-  logic        leaves_marked, ends_all, head_marker_all, seen_write;
+  logic        seen_read, head_seen, stream_joins, stream_ends, marked_final, marked_first, waited_first;
+  logic        leaves_marked, joins_marked, ends_all, head_marker_all, seen_write, head_waited;
   logic [10:0] seen_count, seen_next, marked_count;
   logic        marked_many, marked_nonzero, rejoin_state, leave_dropping;
   logic [2:0]  flush_age;
@@ -482,6 +486,7 @@ module tx_plan_port
     stream_ends  <= head_seen && head.flags[FLAG_FINAL] && !head_marker_all;
     marked_final <= head_seen && head.drop && head.flags[FLAG_FINAL] && !head_marker_all;
     marked_first <= head_seen && head.drop && head.flags[FLAG_FIRST] && !head_marker_all;
+    waited_first <= head_waited && head.flags[FLAG_FIRST] && !head.flags[FLAG_FINAL];
     ends_all     <= head_marker_all;
   end
 
@@ -491,7 +496,8 @@ module tx_plan_port
   logic counted_leave;
 
   assign counted_leave = leave_q && !restart;
-  assign leaves_marked = marked_final || (marked_first && up);
+  assign leaves_marked = marked_final || (marked_first && up && !waited_first);
+  assign joins_marked  = waited_first && !marked_first && up;
   assign seen_next     = counted_leave && ends_all     ? '0
                        : counted_leave && stream_joins ? seen_count + 1'b1
                        : counted_leave && stream_ends  ? seen_count - 1'b1 : seen_count;
@@ -531,6 +537,7 @@ module tx_plan_port
     end else begin
       seen_count   <= seen_next;
       marked_count <= !up || (counted_leave && ends_all) ? seen_next
+                    : counted_leave && joins_marked  ? marked_count + 1'b1
                     : counted_leave && leaves_marked ? marked_count - 1'b1 : marked_count;
     end
     marked_nonzero <= marked_count != 11'd0;
@@ -540,7 +547,7 @@ module tx_plan_port
   // The port stops dropping in the cycle after the last marked stream leaves,
   // before the compares have caught up. Leaves are at least five cycles apart,
   // so the count is steady from the decision to the leave.
-  assign leave_dropping = ends_all ? 1'b0 : leaves_marked ? marked_many : marked_nonzero;
+  assign leave_dropping = ends_all ? 1'b0 : joins_marked ? 1'b1 : leaves_marked ? marked_many : marked_nonzero;
 
   (* keep *) always_ff @(posedge clk_tx) rejoin_state <= leave_dropping;
 
@@ -905,7 +912,7 @@ module tx_plan_port
   // down_ahead is right from the second cycle of a down spell, and every spell
   // lasts at least the bitmap sweep.
   logic [TIME_W-1:3] far_q, down_ahead, down_last;
-  logic              waited_last, waited_ahead, waited_next, head_waited;
+  logic              waited_last, waited_ahead, waited_next;
 
   always_ff @(posedge clk_tx) begin
     far_q <= decide_far[TIME_W-1:3];
@@ -1041,17 +1048,22 @@ module tx_plan_port
   end
 
   // leaving heads
-  // The clears take a copy of leave_q of their own, as leave_q itself
-  // reaches every control register of the port.
-  logic short_gap, clear_leave;
+  // The bitmap writes take a copy of leave_q of their own, as leave_q itself
+  // reaches every control register of the port. A first of set that leaves
+  // while the port is up ends its stream's dropping state, and so does the
+  // first leave of a stream that is not seen. A first of set dropped because
+  // the port was down after its s marks its stream instead, so the rest of
+  // that pass is dropped too and the stream rejoins at its next pass.
+  logic short_gap, bitmap_leave;
 
   (* keep *) always_ff @(posedge clk_tx or posedge rst_port)
-    if (rst_port) clear_leave <= 1'b0;
-    else          clear_leave <= leave;
+    if (rst_port) bitmap_leave <= 1'b0;
+    else          bitmap_leave <= leave;
 
-  assign short_gap    = !gap_sets_start && !gap_after_pause;
-  assign clear_valid  = clear_leave && up && (head.flags[FLAG_FIRST] || !head_seen) && !head_marker_all;
-  assign clear_stream = head.stream;
+  assign short_gap     = !gap_sets_start && !gap_after_pause;
+  assign bitmap_write  = bitmap_leave && up && (head.flags[FLAG_FIRST] || !head_seen) && !head_marker_all;
+  assign bitmap_stream = head.stream;
+  assign bitmap_value  = waited_first;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) lines_taken <= '0;

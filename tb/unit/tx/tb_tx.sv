@@ -1294,7 +1294,9 @@ module tb_tx;
     // drops and returns, so its entries with s before the link-up time T are
     // dropped at the pause's end, also a first of set and one of a stream that
     // is not dropping. The entry at T is sent, and port 0's frame behind it
-    // waits for it, while its frame at P + 1000 left with port 1 down.
+    // waits for it, while its frame at P + 1000 left with port 1 down. The
+    // waited first of set puts stream 50 into the dropping state, so its next
+    // entry is dropped as well and its next first of set is sent.
     begin
       longint t1, pause_end, link_return, returned_at;
       int pauses_before;
@@ -1317,8 +1319,10 @@ module tb_tx;
       @(negedge clk_tx);
       while (dut.planner.g_plan[1].plan.up) @(negedge clk_tx);
       link_return = longint'(dut.planner.g_plan[1].plan.decide_time) + 1025 * 8;
-      add_frame(1, 50, link_return - 1, pause_end + 48, f, 0, 32'h7C00_0001, plain, 1, 0);
-      add_frame(1, 50, link_return, pause_end + 96, f, 0, 32'h7C00_0002, plain, 0, 0);
+      add_frame(1, 54, link_return - 1, pause_end + 48, f, 0, 32'h7C00_0001, plain, 1, 0);
+      add_frame(1, 53, link_return, pause_end + 96, f, 0, 32'h7C00_0002, plain, 0, 0);
+      add_frame(1, 50, pause_end + 2000, pause_end + 2000, f, 0, 32'h7C00_0003, plain, 1, 0);
+      add_frame(1, 50, pause_end + 4000, pause_end + 4000, f, FIRST, 32'h7C00_0004, plain, 0, 0);
       add_frame(0, 51, link_return + 500, pause_end + 96, f, 0, 32'h7C00_0101, plain, 0, 0);
       wait_until(t1 + 2000);
       link_up[1] = 1;
@@ -1327,7 +1331,7 @@ module tb_tx;
       if (returned_at != link_return)
         fail($sformatf("waited entries: port 1 up from %0d, expected %0d", returned_at, link_return));
 
-      wait_until(pause_end + 3000);
+      wait_until(pause_end + 5000);
       expect_launch("peer of a waited port", 0, 32'h7C00_0100, t1 + 1000);
       expect_together("peer of the first entry after a link-up", 0, 32'h7C00_0101, 1, 32'h7C00_0002);
       for (int p = 0; p < P; p++)
