@@ -1294,7 +1294,9 @@ module tb_tx;
     // drops and returns, so its entries with s before the link-up time T are
     // dropped at the pause's end, also a first of set and one of a stream that
     // is not dropping. The entry at T is sent, and port 0's frame behind it
-    // waits for it, while its frame at P + 1000 left with port 1 down.
+    // waits for it, while its frame at P + 1000 left with port 1 down. The
+    // waited first of set puts stream 50 into the dropping state, so its next
+    // entry is dropped as well and its next first of set is sent.
     begin
       longint t1, pause_end, link_return, returned_at;
       int pauses_before;
@@ -1317,8 +1319,10 @@ module tb_tx;
       @(negedge clk_tx);
       while (dut.planner.g_plan[1].plan.up) @(negedge clk_tx);
       link_return = longint'(dut.planner.g_plan[1].plan.decide_time) + 1025 * 8;
-      add_frame(1, 50, link_return - 1, pause_end + 48, f, 0, 32'h7C00_0001, plain, 1, 0);
-      add_frame(1, 50, link_return, pause_end + 96, f, 0, 32'h7C00_0002, plain, 0, 0);
+      add_frame(1, 54, link_return - 1, pause_end + 48, f, 0, 32'h7C00_0001, plain, 1, 0);
+      add_frame(1, 53, link_return, pause_end + 96, f, 0, 32'h7C00_0002, plain, 0, 0);
+      add_frame(1, 50, pause_end + 2000, pause_end + 2000, f, 0, 32'h7C00_0003, plain, 1, 0);
+      add_frame(1, 50, pause_end + 4000, pause_end + 4000, f, FIRST, 32'h7C00_0004, plain, 0, 0);
       add_frame(0, 51, link_return + 500, pause_end + 96, f, 0, 32'h7C00_0101, plain, 0, 0);
       wait_until(t1 + 2000);
       link_up[1] = 1;
@@ -1327,12 +1331,62 @@ module tb_tx;
       if (returned_at != link_return)
         fail($sformatf("waited entries: port 1 up from %0d, expected %0d", returned_at, link_return));
 
-      wait_until(pause_end + 3000);
+      wait_until(pause_end + 5000);
       expect_launch("peer of a waited port", 0, 32'h7C00_0100, t1 + 1000);
       expect_together("peer of the first entry after a link-up", 0, 32'h7C00_0101, 1, 32'h7C00_0002);
       for (int p = 0; p < P; p++)
         if (expected[p].size() != 0) fail($sformatf("waited entries: port %0d: %0d frames not seen", p, expected[p].size()));
       if (reports_expected.size() != 0) fail($sformatf("waited entries: %0d reports missing", reports_expected.size()));
+    end
+
+    // End markers take no rank. Port 0's long frame holds its gap until
+    // t4 + 7304, and its frame at t4 behind a marker with the same s keeps
+    // rank 0, so port 1's frame at t4 waits for it.
+    begin
+      longint t4;
+      t4 = ((longint'(tick) * 8 + 20000) / 1000) * 1000;
+      make_udp(f, 1514, 82);
+      add_frame(0, 55, t4 - 5000, t4 - 5000, f, FIRST, 32'h7C00_0200, plain, 0, 0);
+      make_udp(f, 64, 83);
+      add_frame(0, 56, t4, 0, f, FINAL, 32'h7C00_0201, plain, 1, 0, 0);
+      add_frame(0, 57, t4, t4 + 7304, f, FIRST, 32'h7C00_0202, plain, 0, 1);
+      add_frame(1, 58, t4, t4 + 7304, f, FIRST, 32'h7C00_0300, plain, 0, 0);
+      wait_written(0);
+      wait_written(1);
+      wait_until(t4 + 10000);
+      expect_together("frame behind a marker of its s", 0, 32'h7C00_0202, 1, 32'h7C00_0300);
+      for (int p = 0; p < P; p++)
+        if (expected[p].size() != 0) fail($sformatf("marker rank: port %0d: %0d frames not seen", p, expected[p].size()));
+      if (reports_expected.size() != 0) fail($sformatf("marker rank: %0d reports missing", reports_expected.size()));
+    end
+
+    // A marker that is passed over with nothing behind it bounds its peers at
+    // its own key. Port 0's second port marker waits at the head while the
+    // seen set is cleared behind the first, and port 0's watermark is at its
+    // s, so port 1's frame with that s waits for port 0's frame B, written
+    // only after the marker has left.
+    begin
+      longint t5;
+      t5 = ((longint'(tick) * 8 + 6000) / 1000) * 1000;
+      mark_level[0] = t5;
+      repeat (20) @(posedge clk_sched);
+      add_frame(0, 59, t5 - 4000, 0, f, FINAL | FIRST, 32'h7C00_0400, plain, 1, 0, 0);
+      add_frame(0, 59, t5, 0, f, FINAL | FIRST, 32'h7C00_0401, plain, 1, 0, 0);
+      add_frame(1, 58, t5, 0, f, 0, 32'h7C00_0301, plain, 0, 0, 0);
+      wait_written(0);
+      wait_written(1);
+      wait_until(t5 + 5000);
+      if (launch_of(1, 32'h7C00_0301) >= 0)
+        fail($sformatf("marker bound: port 1 left at %0d past port 0's waiting marker", launch_of(1, 32'h7C00_0301)));
+      wait_until(t5 + 9000);
+      add_frame(0, 60, t5, 0, f, FIRST, 32'h7C00_0402, plain, 0, 0, 0);
+      wait_written(0);
+      wait_until(t5 + 12000);
+      expect_together("frame after a waiting marker", 0, 32'h7C00_0402, 1, 32'h7C00_0301);
+      for (int p = 0; p < P; p++)
+        if (expected[p].size() != 0) fail($sformatf("marker bound: port %0d: %0d frames not seen", p, expected[p].size()));
+      if (reports_expected.size() != 0) fail($sformatf("marker bound: %0d reports missing", reports_expected.size()));
+      mark_level[0] = 10_000_000;
     end
 
     // PHY speed against PORT_CFG
