@@ -212,6 +212,8 @@ module tx_regs
 
   // A speed change waits until no entry is in flight and the port's own frame has
   // left. The same register answers PORT_STATUS bit 5 and decides the write.
+  // A time-base load waits for every port, because the planner forgets the end
+  // of the frame on the wire at the load and would start the next over it.
   logic [NUM_PORTS-1:0] speed_locked;
 
   always_ff @(posedge clk or posedge rst_local) begin
@@ -307,7 +309,7 @@ module tx_regs
           ACCESS_WRITE_LO: time_set[31:0]  <= wdata;
           ACCESS_WRITE_HI: time_set[63:32] <= wdata;
           ACCESS_LOAD: begin
-            if (wdata[0] && any_enabled) reg_resp.error <= 1'b1;
+            if (wdata[0] && speed_locked != '0) reg_resp.error <= 1'b1;
             else                         time_load      <= wdata[0];
           end
           ACCESS_CONFIG: begin
