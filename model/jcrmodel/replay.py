@@ -41,6 +41,12 @@ Decisions
   bounds at its own key.
 - A frame launched before a link-down is counted as sent in full. Pauses run
   on while a port is down, and a pause of 0 quanta ends the running one.
+- A time_load event gives the decision time of the load cycle (tx_cycle) and
+  of the cycle after it (to_cycle). The new time base holds for 4 cycles, so a
+  pause keeps the time it has left beyond the hold, counted from to_cycle, and
+  one with nothing left ends. The end of the last frame is forgotten, as no
+  frame is on the wire at a load. Times after a load are taken in the new time
+  base, so only a forward load can be played through.
 - A frame is short-gapped when the end of the previous frame plus the minimum
   gap is later than s and later than the end of the last pause that took effect
   before its launch, both taken as they are, not rounded to the grid. A pause
@@ -92,6 +98,7 @@ FIXED_MASK = (1 << 80) - 1
 NO_KEY = (1 << 80, 0)
 PASS_CYCLES = 6
 DROP_CYCLES = 6
+LOAD_HOLD_CYCLES = 4
 
 
 def read_descriptor_set(memory, first_desc):
@@ -273,7 +280,11 @@ class PortState:
 
     def apply(self, event, now):
         kind = event["kind"]
-        if kind == "pause":
+        if kind == "time_load":
+            rest = self.pause_end - now - LOAD_HOLD_CYCLES * TICK_NS
+            self.pause_end = event["to_cycle"] * TICK_NS + rest if 0 <= rest < 1 << 30 else 0
+            self.gap_ready = 0
+        elif kind == "pause":
             # A new pause replaces whatever is left of the current one.
             self.pause_end = now + event["quanta"] * 512 * self.bit_ns
             self.pauses += 1

@@ -32,7 +32,7 @@ NUM_PROFILES = 128
 FORMAT_OLD = 1
 FORMAT_FLAGS = 2
 
-EVENT_KINDS = ("pause", "link_down", "link_up", "stop")
+EVENT_KINDS = ("pause", "link_down", "link_up", "stop", "time_load")
 
 
 class ScenarioError(Exception):
@@ -312,6 +312,9 @@ def validate_events(document):
         elif event["kind"] == "stop":
             _check_int(where, "stream", event.get("stream"), 0, NUM_STREAMS - 1)
             entry["stream"] = event["stream"]
+        elif event["kind"] == "time_load":
+            _check_int(where, "to_cycle", event.get("to_cycle"), 0, (1 << 61) - 1)
+            entry["to_cycle"] = event["to_cycle"]
         checked.append(entry)
     return checked
 

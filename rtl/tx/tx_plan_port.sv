@@ -733,10 +733,12 @@ module tx_plan_port
   /* verilator lint_on SYNCASYNCNET */
 `endif
 
-  // A time-base load leaves the stored end times meaningless, so they are cleared.
-  // A flush keeps them, as the frame on the wire still sets the next gap. The
-  // tx reset clears them at the clock edge, together with the time-base clear,
-  // so both share the flip-flops' reset input and no LUT per bit is needed.
+  // A time-base load leaves the stored end times meaningless, so they are cleared
+  // from the load cycle on. No frame is on the wire then, as the load is refused
+  // while one is. A flush keeps them, as the frame on the wire still sets the
+  // next gap. The tx reset clears them at the clock edge, together with the
+  // time-base clear, so both share the flip-flops' reset input and no LUT per
+  // bit is needed.
   // They clear a cycle later than the registers on rst_tx_local, which the
   // restart hides, as it holds every decision for at least MIN_RESTART cycles.
   // A launch dropped in the first restart cycle never reaches the wire, so it
@@ -746,7 +748,7 @@ module tx_plan_port
   assign launch_sent = launch_wide && !restart_now;
 
   always_ff @(posedge clk_tx) begin
-    if (rst_end || !time_valid) begin
+    if (rst_end || time_load || !time_valid) begin
       last_end_q <= '0;
       gap_end    <= '0;
     end else if (launch_sent) begin
@@ -759,6 +761,8 @@ module tx_plan_port
 
   // A pause starts at the end of the frame last decided or at the first
   // undecided slot, and holds the port until its end time has been compared.
+  // A pause that runs across a time-base load keeps what is left of it, see
+  // the rebase below.
   logic              pause_arrive, pause_take, pause_take_zero, pause_length_zero;
   logic [15:0]       pause_arrive_quanta, pause_take_quanta;
   logic [3:0]        pause_pending;
@@ -833,8 +837,52 @@ module tx_plan_port
         after_upper_equal <= pause_decide[TIME_W-1:32] == pause_start[TIME_W-1:32];
         after_lower_less  <= pause_decide[31:0] < pause_start[31:0];
       end
-      if (!time_valid) pause_end <= '0;
-      else if (pause_pending[2]) pause_end <= pause_after_frame ? end_after_frame : end_after_decide;
+      if (rebase_step[4] && pause_old_base)
+        pause_end <= rebase_keep ? {rebase_low[32] ? rebase_upper_up : rebase_upper, rebase_low[31:0]} : '0;
+      if (pause_pending[2]) pause_end <= pause_after_frame ? end_after_frame : end_after_decide;
+    end
+  end
+
+  // Pause rebase at a time-base load. The end of a running pause is moved to
+  // the new time base with the time it has left, measured from the decision
+  // time of the load cycle, less the 4 cycles in which the new time base holds.
+  // An end worked out from a start taken up to the load cycle is still in the
+  // old time base when it is written, so the move waits until the fifth cycle,
+  // after the last such write. A pause started later is in the new time base
+  // and replaces the old one. What is left stays below 2^30 ns, so the low
+  // words are enough, and a negative rest means the pause ends inside the hold.
+  // pause_due lags the end by two cycles, so a write in those cycles counts
+  // as running too.
+  logic [4:0]  rebase_step;
+  logic        pause_old_base, pause_keep, pause_written_q, rebase_keep;
+  logic [31:0] load_from, pause_rest, rebase_upper, rebase_upper_up;
+  logic [32:0] rebase_low;
+
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local) begin
+      rebase_step     <= '0;
+      pause_old_base  <= 1'b0;
+      pause_written_q <= 1'b0;
+    end else begin
+      rebase_step     <= {rebase_step[3:0], time_load};
+      pause_written_q <= pause_pending[3];
+      if (time_load) pause_old_base <= 1'b1;
+      else if (pause_pending[2]) pause_old_base <= rebase_step[1:0] != 2'b00;
+      else if (rebase_step[4]) pause_old_base <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (time_load) begin
+      load_from  <= decide_time[31:0];
+      pause_keep <= !pause_due || pause_pending != 4'd0 || pause_written_q;
+    end
+    if (rebase_step[2]) pause_rest <= pause_end[31:0] - load_from - 32'd32;
+    if (rebase_step[3]) begin
+      rebase_low      <= {1'b0, decide_load[28:0], 3'b000} + {3'b000, pause_rest[29:0]};
+      rebase_upper    <= 32'(decide_load[TICK_W-1:29]);
+      rebase_upper_up <= 32'(decide_load[TICK_W-1:29]) + 32'd1;
+      rebase_keep     <= pause_keep && pause_rest[31:30] == 2'b00;
     end
   end
 

@@ -4,6 +4,7 @@
 `define PROBE_CLK_TX             `PROBE_TX.clk_tx
 `define PROBE_CLK_SCHED          `PROBE_SCHED.clk
 `define PROBE_TICK               `PROBE_TX.tick
+`define PROBE_TIME_VALID         `PROBE_TX.time_valid
 `define PROBE_LAUNCH(p)          `PROBE_TX.launch_pulse[p]
 `define PROBE_PAUSE_APPLIED(p)   `PROBE_TX.pause_applied[p]
 `define PROBE_LAST_END(p)        `PROBE_TX.planner.g_plan[p].plan.last_end

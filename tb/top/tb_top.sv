@@ -693,6 +693,20 @@ module tb_top #(
       end
     end
 
+    // Time-base loads, as the decision times just before and just after the
+    // jump, so that the model can move a running pause to the new time base.
+    // Time valid also falls at a PLL relock, which is no load.
+    longint tick_before = 0;
+    logic   valid_before = 1'b0;
+
+    always @(posedge `PROBE_CLK_TX) begin
+      if (valid_before && !`PROBE_TIME_VALID && `PROBE_PLL_LOCKED)
+        event_lines.push_back($sformatf("{\"port\": %0d, \"tx_cycle\": %0d, \"kind\": \"time_load\", \"to_cycle\": %0d}",
+                                        p, tick_before + LAUNCH_LEAD, longint'(`PROBE_TICK) + LAUNCH_LEAD));
+      valid_before = `PROBE_TIME_VALID;
+      tick_before  = longint'(`PROBE_TICK);
+    end
+
     // Reports give stream, s and flags, the departing head its sequence
     // number, pulses the launch time and the PHY the bytes.
     always @(collect) begin
