@@ -106,8 +106,9 @@ rises 63 tx cycles after that. The destinations see the jump to 0 as they see a
 load, with time valid low first. A PLL relock also resets tx itself, so every
 port is down meanwhile and all streams are dropping afterwards.
 
-TIME_CTRL loads a new value only while no stream is armed or active and no ring
-or launch register holds an entry. Time valid is taken low in the tx cycle of
+TIME_CTRL loads a new value only while no stream is armed or active, no ring
+or launch register holds an entry and no port has a frame on the wire, that is
+while PORT_STATUS bit 5 reads 0 on every port. Time valid is taken low in the tx cycle of
 the jump and raised 66 tx cycles after it (3 frozen cycles and 63 more). The
 count passes three tx registers (the Gray register beside the time base, the
 middle register and the crossing's last one) and then four of the destination's (two
@@ -123,8 +124,10 @@ again, longer than the four cycles the count needs to settle.
 
 A time that bounds a launch and was taken before a load belongs to the old
 time base, so every unit that holds one forgets it while it sees time valid
-low. The planner clears each port's end of frame, end of gap, pause end and
-down time and empties its posted times. The slip loop forgets each port's last
+low. The planner clears each port's end of frame, end of gap and down time and
+empties its posted times. A running pause is the exception, since the link
+partner's pause goes on in real time, so the planner moves its end into the new
+time base with the time it has left (:doc:`specification`, "Pause"). The slip loop forgets each port's last
 launch report, which it would otherwise take as the port's previous frame and
 as a peer bound, and the watermarks start again on both sides. The first frame
 of a port after a load is therefore held only by its own s and by the frames

@@ -324,7 +324,8 @@ word as written.
      - TIME_CTRL
      - W bit 0, RO bit 1
      - 0x00000002
-     - 0 load TIME_SET into the time base, 1 time valid
+     - 0 load TIME_SET into the time base (refused while PORT_STATUS bit 5 of
+       any port is set), 1 time valid
    * - port + 0x00
      - PORT_CFG
      - RW
@@ -552,7 +553,8 @@ is below 2, and one with VLAN mode 3 always. These two rules cover every CTRL
 write that stores its bits, a disarm included, but not the write that stops an
 active stream, whose other bits are ignored. PORT_STATUS bit 5 is
 set while the tx copy of SCHED_STATUS bit 4 is set or a frame of the port is on
-the wire, and a PORT_CFG write that changes bit 0 is refused while it is set.
+the wire. A PORT_CFG write that changes bit 0 is refused while it is set, and a
+TIME_CTRL load while it is set on any port.
 The rules are explained in :doc:`specification`, under Configuration changes
 and Stopping a stream.
 
@@ -826,11 +828,12 @@ Requests that meet
    * - GO with both bits set
      - The stop is applied first, and nothing is released.
    * - A time-base set
-     - TIME_CTRL bit 0 is refused while the tx copy of SCHED_STATUS bit 4 is
-       set, that is while any stream is armed or active or any entry has not
-       been launched or dropped and reported. Otherwise the time base
-       takes TIME_SET (bits 2:0 cleared) and time valid is low in every domain
-       around the jump. TIME_NOW reads the new time once the reply has come.
+     - TIME_CTRL bit 0 is refused with status 3 while PORT_STATUS bit 5 of any
+       port is set, that is while any stream is armed or active, any entry has
+       not been launched or dropped and reported, or a frame is on the wire.
+       Otherwise the time base takes TIME_SET (bits 2:0 cleared) and time
+       valid is low in every domain around the jump. A running pause ends in
+       the tx cycle it would have ended in without the load. TIME_NOW reads the new time once the reply has come.
        Every port's WATERMARK reads 0 while the scheduler sees time valid low
        and then at most now + H of the new time, and at most the heap top's s
        once an insert is done, whatever it read before the load.

@@ -555,6 +555,19 @@ cycles lie within the 64 byte times. A
 paused port still holds its group, and peers with larger keys wait for it. The
 delay a pause adds is the pause plus at most one frame in progress.
 
+A pause runs its full length across a time-base load. At the load the planner
+takes the time the pause has left, counted from the decision time of the load
+cycle, and places the end that far after the decision time of the cycle after
+the load, less the 4 cycles in which the new time base holds. The pause
+therefore ends in the same tx cycle as it would have without the load. A pause
+with nothing left beyond those 4 cycles has ended, and a pause that takes
+effect while time valid is low is timed in the new time base. For example, port
+0 is paused for 1,000 quanta (512 us) from 401,752, so its pause ends at
+913,752. The load cycle decides at 404,720 and the time base is loaded to
+410,000, so the next cycle decides at 410,056. The 509,000 ns left beyond the
+hold put the end at 919,056 of the new time base, and a frame with s = 540,000
+leaves there.
+
 Link down and rejoin
 --------------------
 
@@ -1120,7 +1133,14 @@ last byte. A PORT_CFG write that changes bit 0 is accepted exactly when bit 5 of
 that port is clear in the tx cycle that decides the write, so a host that reads
 bit 5 clear and then writes PORT_CFG is accepted. A PORT_CFG write that leaves
 bit 0 as it is (transmit enable only) is never refused. A load of the time base
-through TIME_CTRL bit 0 is refused while the copy of bit 4 is set.
+through TIME_CTRL bit 0 is refused while bit 5 of any port is set, because the
+planner forgets the end of the frame on the wire at a load and would start the
+next frame over it. The last frame of a replay is reported at its launch
+decision, so bit 4 can clear while that frame is still being sent, for up to
+164.7 us (2,051 bytes and the preamble at 100 Mb/s). A host that loads right
+after a replay therefore polls bit 5 of every port until it reads 0 and then
+writes TIME_CTRL, and the load is accepted. Nothing but the host can set bit 5
+again once every port reads it clear, so this cannot wait for ever.
 
 How long the drain takes depends on the ports. After the last stream has
 finished, its entries leave within about H of the finish, plus the slip of the
