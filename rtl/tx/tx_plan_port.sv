@@ -770,6 +770,11 @@ module tx_plan_port
   logic [TIME_W-1:0] pause_start, pause_end, pause_decide;
   logic [15:0]       pause_length;
   logic [19:0]       pause_units;
+  logic              pause_due;
+  logic [4:0]        rebase_step;
+  logic              pause_old_base, pause_keep, pause_written_q, rebase_keep;
+  logic [31:0]       load_from, pause_rest, rebase_upper, rebase_upper_up;
+  logic [32:0]       rebase_low;
 
   // The length is counted in units of 512 ns (a quantum at 1000 Mb/s), so
   // the end is summed from both starts over bits PAUSE_LOW to PAUSE_SPLIT - 1
@@ -853,11 +858,6 @@ module tx_plan_port
   // words are enough, and a negative rest means the pause ends inside the hold.
   // pause_due lags the end by two cycles, so a write in those cycles counts
   // as running too.
-  logic [4:0]  rebase_step;
-  logic        pause_old_base, pause_keep, pause_written_q, rebase_keep;
-  logic [31:0] load_from, pause_rest, rebase_upper, rebase_upper_up;
-  logic [32:0] rebase_low;
-
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) begin
       rebase_step     <= '0;
@@ -887,7 +887,7 @@ module tx_plan_port
   end
 
   // pipelined compares against the decision time
-  logic pause_due, posted_due, gap_sets_start, gap_after_pause;
+  logic posted_due, gap_sets_start, gap_after_pause;
 
   logic head_due_next, gap_due_next, pause_due_next;
 
