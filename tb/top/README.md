@@ -52,7 +52,11 @@ report, but it is no departure, so the bench leaves it out of the reports, the
 departures and the epoch tags. The netlist build cannot tell its leave apart and
 fails the run when one is written. Pause and link
 events go to `events.json` at the tx cycle where they take effect, and the model
-is then run with them and with the go time that the scheduler used.
+is then run with them and with the go time that the scheduler used. Each
+time-base load is logged there too, on every port, with the decision times of
+the cycles before and after the jump, so that the model can move a running
+pause to the new time base. The model plays only forward loads through, and a
+case with a backward load sets `model_from_go`.
 
 | Check | Where | Fails on |
 |---|---|---|
