@@ -15,7 +15,9 @@ inside one region to close timing. Their fixes are in the planner part of
 written, and that part says where the RTL took another way. W1 to W5 come from
 the same kind of review of the per-stream MAC and VLAN rewrite, whose first plan
 kept a full address and tag record for every stream. Their fixes are in the
-specification's "Address and VLAN rewrite".
+specification's "Address and VLAN rewrite". M1 to M7 come from a review of
+the mended planner and scheduler, worked through the RTL and the model the same
+way.
 
 A row says "passed" once every test or run that covers it has passed, and
 says what is still open otherwise. The statuses are from the runs of the
@@ -416,3 +418,36 @@ commit named in the README.
        with set, strip or a profile refused with status 3 on the design, keep
        streams played as stored), the sched unit testbench's refusal cases
      - passed on 20006b0
+   * - M2
+     - Port 0 at 100 Mb/s sends a 2,047-byte frame at 400,000, 164.7 us on the
+       wire. SCHED_STATUS reads 0 once the frame is reported, and the host
+       loads the time base to 410,000 while PORT_STATUS bit 5 still reads 1.
+       The planner forgets the frame's end at the load, so the next frame,
+       decided for 540,000, starts over it. The frame is cut after 1,735 of
+       2,051 bytes and its buffer units are never freed.
+     - high
+     - TIME_CTRL bit 0 is refused with status 3 while PORT_STATUS bit 5 of any
+       port is set. Bit 5 clears at most 164.7 us after bit 4, and only the
+       host can set it again, so a host that polls it and then loads is
+       accepted.
+     - scenarios ``review_load_frame_on_wire`` (the load refused, the frame
+       whole, the next one held by its gap) and ``time_load_after_frame`` (the
+       load taken once bit 5 clears)
+     - passed on 6543978. The load of the reviewed case expected status 0 and
+       now expects 3, as the rule requires. Both fail on 0d206dd.
+   * - M5
+     - Port 0 is paused for 1,000 quanta (512 us) from 401,752. The host
+       loads the time base at about 405 us and starts a frame at 540,000,
+       which leaves at 540,000, about 373 us inside the partner's pause. The
+       planner cleared the pause end while time valid was low, and a pause
+       taken in those 66 cycles was lost too.
+     - medium
+     - The planner moves a running pause to the new time base with the time
+       it has left, so it ends in the tx cycle it would have ended in, and a
+       pause taken while time valid is low is timed in the new time base. The
+       bench logs each load, and the model moves its pause the same way.
+     - scenarios ``review_load_during_pause`` (the frame leaves at 919,056 of
+       the new time base) and ``time_load_pause_in_hold`` (a pause taken 25
+       cycles into the window holds the frame to 922,256), model test
+       ``test_model_time_load``
+     - passed on 6543978. Both scenarios fail on 0d206dd.
