@@ -28,6 +28,7 @@ ERROR: Max frequency for clock    'clk_tx': 163.43 MHz (FAIL at 167.00 MHz)
 Neither seed is worse, and 167 MHz is still missed on both. The worst path of
 seed 1 is the group epoch path of known issue 6 (`epoch_step` of port 3, 1.29
 ns of logic and 5.27 ns of routing). On seed 2 it runs from port 2's
-`restart_source` into a LUT of port 0's new `pause_end` write (1.89 ns of
-logic, 4.23 ns of routing), so the rebase now lies among the worst paths there.
+`restart_source` to a register whose input logic takes port 0's new
+`rebase_upper` (1.89 ns of logic, 4.23 ns of routing), so the rebase now lies
+on the worst path there.
 Seed 3 was not run, and the gain on both seeds may come from placement alone.
