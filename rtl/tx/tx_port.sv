@@ -551,6 +551,15 @@ module tx_port
     end
   end
 
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  // a start over a frame still leaving would cut it and lose its units
+  always_ff @(posedge clk_tx)
+    if (!rst_port && start && frame_on_wire && !mac_done)
+      $error("tx_port: start while the last frame is still on the wire");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
+
   // status
   always_ff @(posedge clk_tx) status <= {speed_differs, rx_clock_tx, link_up_tx};
 

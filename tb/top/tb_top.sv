@@ -695,12 +695,12 @@ module tb_top #(
 
     // Time-base loads, as the decision times just before and just after the
     // jump, so that the model can move a running pause to the new time base.
-    // Time valid also falls at a PLL relock, which is no load.
+    // Time valid also falls while a PLL is out of lock, which is no load.
     longint tick_before = 0;
     logic   valid_before = 1'b0;
 
     always @(posedge `PROBE_CLK_TX) begin
-      if (valid_before && !`PROBE_TIME_VALID && `PROBE_PLL_LOCKED)
+      if (valid_before && !`PROBE_TIME_VALID && &`PROBE_PLL_LOCKED)
         event_lines.push_back($sformatf("{\"port\": %0d, \"tx_cycle\": %0d, \"kind\": \"time_load\", \"to_cycle\": %0d}",
                                         p, tick_before + LAUNCH_LEAD, longint'(`PROBE_TICK) + LAUNCH_LEAD));
       valid_before = `PROBE_TIME_VALID;
