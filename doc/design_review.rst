@@ -427,25 +427,34 @@ commit named in the README.
      - high
      - A marker takes no rank, and a passed-over marker with nothing visible
        behind it bounds its peers at its own key.
-     - ``review_marker_rank``, the tx unit testbench
-     - open
+     - ``review_marker_rank``, the tx unit testbench, a model test
+     - passed on f5c071d
    * - D2
-     - A time-base load while a 2,047-byte frame is still on a 100 Mb/s wire
-       (164.7 us) clears the port's frame end, and the next replay's first
-       frame starts the MAC again in mid-frame: the old frame is cut at 1,735
-       of 2,051 bytes and FRAMES_SENT counts a frame the pins never carried.
+     - Port 0 at 100 Mb/s sends a 2,047-byte frame at 400,000, 164.7 us on the
+       wire. SCHED_STATUS reads 0 once the frame is reported, and the host
+       loads the time base to 410,000 while PORT_STATUS bit 5 still reads 1.
+       The planner forgets the frame's end at the load, so the next frame,
+       decided for 540,000, starts over it. The frame is cut after 1,735 of
+       2,051 bytes and its buffer units are never freed.
      - high
-     - A TIME_CTRL load is refused while a frame is on the wire of any port.
-     - ``review_load_frame_on_wire``
-     - open
+     - TIME_CTRL bit 0 is refused with status 3 while PORT_STATUS bit 5 of any
+       port is set. Bit 5 clears at most 164.7 us after bit 4, and only the
+       host can set it again, so a host that polls it and then loads is
+       accepted.
+     - scenarios ``review_load_frame_on_wire`` (the load refused, the frame
+       whole, the next one held by its gap) and ``time_load_after_frame`` (the
+       load taken once bit 5 clears)
+     - passed on 6543978. The load of the reviewed case expected status 0 and
+       now expects 3, as the rule requires. Both fail on 0d206dd.
    * - D3
      - A first-of-set entry dropped because its port was down while it waited
        (a pause past the link's return) ended its stream's dropping state, so
        the rest of that pass was sent without its first frame.
      - medium
      - Such a drop leaves the stream dropping until its next first of set.
-     - ``review_waited_first_partial_pass``, ``link_drop_during_pause``
-     - open
+     - ``review_waited_first_partial_pass``, ``link_drop_during_pause``, the tx
+       unit testbench, a model test
+     - passed on f5c071d
    * - D4
      - A frame of a stream that is not dropping, 8 ns behind a dropped entry of
        a dropping stream, leaves 40 ns late and is not counted as a short gap,
@@ -458,13 +467,21 @@ commit named in the README.
      - ``review_drop_spacing_slip``, ``review_drop_equal_s`` (``max_slip_ns``)
      - open, known issue 50
    * - D5
-     - A pause from the link partner of 1,000 quanta is ended by a time-base
-       load 8 us after it starts, and the next replay's first frame leaves
-       373 us inside it.
+     - Port 0 is paused for 1,000 quanta (512 us) from 401,752. The host
+       loads the time base at about 405 us and starts a frame at 540,000,
+       which leaves at 540,000, about 373 us inside the partner's pause. The
+       planner cleared the pause end while time valid was low, and a pause
+       taken in those 66 cycles was lost too.
      - medium
-     - The pause is kept across the load.
-     - ``review_load_during_pause``
-     - open
+     - The planner moves a running pause to the new time base with the time
+       it has left, so it ends in the tx cycle it would have ended in, and a
+       pause taken while time valid is low is timed in the new time base. The
+       bench logs each load, and the model moves its pause the same way.
+     - scenarios ``review_load_during_pause`` (the frame leaves at 919,056 of
+       the new time base) and ``time_load_pause_in_hold`` (a pause taken 25
+       cycles into the window holds the frame to 922,256), model test
+       ``test_model_time_load``
+     - passed on 6543978. Both scenarios fail on 0d206dd.
    * - D6
      - The specification said a post never exceeds the launch time of the
        rule. After a drop on the port's own link a post of 460,672 came for a
