@@ -39,9 +39,9 @@ The first strict legalisation then does not end:
 | 533aa5c, time-base crossings to rx without source stages | 72,471 | limit off | not done after 5 min |
 | 533aa5c, every time-base crossing without source stages | | limit off | not done after 5 min, stopped |
 
-| ebc5567 seed 1 | 71,685 | limit off, timing weight 30 | 371 s; the second not done after 30 min |
+| ebc5567 seed 1 | 71,685 | limit off, timing weight 30 | 371 s; the second not done after 95 min, stopped |
 | ebc5567 seed 1 | 71,685 | limit off, timing weight 10 | 330 s; the second not done after 30 min, stopped |
-| c6c5c3c seed 1 | | limit off, timing weight 30 | not done after 15 min |
+| c6c5c3c seed 1 | | limit off, timing weight 30 | not done after 80 min, stopped |
 | c6c5c3c seed 1 | | limit off, timing weight 30, beta 0.8 | not done after 15 min, stopped |
 | c6c5c3c seed 1 | | limit off, timing weight 20 | not done after 15 min, stopped |
 
