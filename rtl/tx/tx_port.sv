@@ -558,10 +558,17 @@ module tx_port
 
 `ifndef SYNTHESIS
   /* verilator lint_off SYNCASYNCNET */
-  // a start over a frame still leaving would cut it and lose its units
-  always_ff @(posedge clk_tx)
-    if (!rst_port && start && frame_on_wire && !mac_done)
+  // a start over a frame still leaving would cut it and lose its units; the
+  // check waits for the first reset, as the state powers up at random
+  // verilator lint_off PROCASSINIT
+  logic checked_reset = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk_tx) begin
+    if (rst_port) checked_reset <= 1'b1;
+    if (checked_reset && !rst_port && start && frame_on_wire && !mac_done)
       $error("tx_port: start while the last frame is still on the wire");
+  end
   /* verilator lint_on SYNCASYNCNET */
 `endif
 
