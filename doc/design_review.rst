@@ -428,7 +428,7 @@ commit named in the README.
      - A marker takes no rank, and a passed-over marker with nothing visible
        behind it bounds its peers at its own key.
      - ``review_marker_rank``, the tx unit testbench, a model test
-     - passed on f5c071d
+     - passed on f5c071d and in the run of every scenario on 07d31fa
    * - D2
      - Port 0 at 100 Mb/s sends a 2,047-byte frame at 400,000, 164.7 us on the
        wire. SCHED_STATUS reads 0 once the frame is reported, and the host
@@ -444,7 +444,7 @@ commit named in the README.
      - scenarios ``review_load_frame_on_wire`` (the load refused, the frame
        whole, the next one held by its gap) and ``time_load_after_frame`` (the
        load taken once bit 5 clears)
-     - passed on 6543978. The load of the reviewed case expected status 0 and
+     - passed on 6543978 and on 07d31fa. The load of the reviewed case expected status 0 and
        now expects 3, as the rule requires. Both fail on 0d206dd.
    * - D3
      - A first-of-set entry dropped because its port was down while it waited
@@ -454,7 +454,7 @@ commit named in the README.
      - Such a drop leaves the stream dropping until its next first of set.
      - ``review_waited_first_partial_pass``, ``link_drop_during_pause``, the tx
        unit testbench, a model test
-     - passed on f5c071d
+     - passed on f5c071d and in the run of every scenario on 07d31fa
    * - D4
      - A frame of a stream that is not dropping, 8 ns behind a dropped entry of
        a dropping stream, leaves 40 ns late and is not counted as a short gap,
@@ -465,7 +465,8 @@ commit named in the README.
        or waited) is dropped as soon as it is the settled head, not at its E.
        Not made.
      - ``review_drop_spacing_slip``, ``review_drop_equal_s`` (``max_slip_ns``)
-     - open, known issue 50
+     - open: both scenarios fail on 07d31fa on their slip bound alone and are
+       listed misses (known issue 50)
    * - D5
      - Port 0 is paused for 1,000 quanta (512 us) from 401,752. The host
        loads the time base at about 405 us and starts a frame at 540,000,
@@ -481,7 +482,7 @@ commit named in the README.
        the new time base) and ``time_load_pause_in_hold`` (a pause taken 25
        cycles into the window holds the frame to 922,256), model test
        ``test_model_time_load``
-     - passed on 6543978. Both scenarios fail on 0d206dd.
+     - passed on 6543978 and on 07d31fa. Both scenarios fail on 0d206dd.
    * - D6
      - The specification said a post never exceeds the launch time of the
        rule. After a drop on the port's own link a post of 460,672 came for a
@@ -492,7 +493,8 @@ commit named in the README.
        register takes, and the check also passes a post after a link drop on
        the port itself when the frame left on time.
      - ``tests/python/test_scenario_checks.py``, ``review_drop_spacing_slip``
-     - passed on cf8064b (pytest)
+     - passed on cf8064b (pytest) and on 07d31fa, where both scenarios pass
+       their posted-time check
    * - D7
      - A marker or final entry still in a ring at a tx reset is lost, so the
        port stays dropping until a sched or mem reset, and the specification

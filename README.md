@@ -57,11 +57,14 @@ stopped stream leaves its port's set at an end marker so the port rejoins withou
 entry whose port was down while it waited is dropped, a time-base load restarts the watermarks,
 posts and last reports, a decision in the first cycle of a restart is dropped whole and no report
 from before a sched reset reaches the statistics, and the ORs of reset holds are registered
-before they cross. Release 1.1 is not made and the release sign-off has not been repeated, because
+before they cross. A design review of those mends found seven faults (D1 to D7 of
+`doc/design_review.rst`); five are fixed, one is documented, and one is open with two listed
+misses (known issue 50). Release 1.1 is not made and the release sign-off has not been repeated, because
 head does not place: since the region links were merged (406a25b) HeAP's strict legalisation
 does not end at the committed timing weight (known issue 44). The last placed RTL (02f15bd, before
 the rewrite) meets every clock on seed 4 and misses clk_mem and port 0's receive clock on seed 1.
-Rows below name the commit of each figure; "release" means c71d661 and "head" c6c5c3c.
+Rows below name the commit of each figure; "release" means c71d661 and "head" 7af6687, whose RTL
+differs from 07d31fa only in a simulation check.
 
 | Item | Target | State |
 |---|---|---|
@@ -71,7 +74,7 @@ Rows below name the commit of each figure; "release" means c71d661 and "head" c6
 | Lint of the whole design | clean | met |
 | Unit testbenches (common, host, mem, planner time copy, rewrite, rx, sched, slip, tx) | pass | met, the rewrite testbench on eea3ed8 and the others on 20006b0 and before, each from random power-up values on seeds 1, 2, 3, 6 and 9, run side by side (4e80d44, RTL of 9b85775); `tb_sched_top` failed on seeds 3 and 6 until its monitors stopped taking outputs while its reset is applied (known issue 15) |
 | Top-level `smoke` against the model, in CI | pass | met |
-| All top-level scenarios but the full-length ones | pass | met: 106 of 106 (105 and smoke) pass on 1d48655, among them the tests of the mended defects (`loader_read_refused`, `link_drop_rejoined_stream_holds`, `link_drop_stopped_stream_rejoins`, `stop_all_link_rejoin`, `stream_stop_full_ring`, `link_drop_leave_spacing`, `link_drop_during_pause`, `time_load_back_watermark` and six `reset_sched_counted_*` cases drawn by `tools/reset_count_cases.py`), each seen to fail on 3801485; `tests/known_misses.tsv` lists none. 91 of 91 passed on 20006b0 before, and 66 of 66 on the release RTL (a2fc522), where `rx_ctrl_sticky`, written after it, fails (known issue 38) |
+| All top-level scenarios but the full-length ones | pass | not met: 112 of 114 (111 and smoke) pass on 07d31fa, among them the tests of the mended defects (`loader_read_refused`, `link_drop_rejoined_stream_holds`, `link_drop_stopped_stream_rejoins`, `stop_all_link_rejoin`, `stream_stop_full_ring`, `link_drop_leave_spacing`, `link_drop_during_pause`, `time_load_back_watermark` and six `reset_sched_counted_*` cases drawn by `tools/reset_count_cases.py`), each seen to fail on 3801485, and those of the design review's fixes (`review_marker_rank`, `review_waited_first_partial_pass`, `review_load_frame_on_wire`, `review_load_during_pause`, `time_load_after_frame`, `time_load_pause_in_hold`). `review_drop_spacing_slip` and `review_drop_equal_s` fail on their 16 ns slip bound and are listed in `tests/known_misses.tsv` (known issue 50). 91 of 91 passed on 20006b0 before, and 66 of 66 on the release RTL (a2fc522), where `rx_ctrl_sticky`, written after it, fails (known issue 38) |
 | Receive side at the top level | against the model, every counter read | met: `rx_classes_1000`, `rx_classes_100`, `rx_rules`, `rx_latency` and `rx_back_to_back` (four ports of back-to-back 64-byte frames for 1.008 ms, no count, rule hit or bin lost) pass (`runs/2026-12-22-receive-scenarios.md`) |
 | Closure review cases C1 to C5 and the planner's counterexamples | scenarios on the design | 8 `review_*` and 8 `planner_*` scenarios, all pass on 566f34b and on ffecef5 (`planner_rejoin_stale_post` is new). Each planner scenario's check was seen to fail on a planted copy of the RTL (`doc/launch_protocol.rst`). C5 from the release's `make full`: clk_sched 113.39 and 110.01 MHz against 85.01 on seeds 1 and 4, which meet every clock, ring RAM writes 5.18 to 6.75 ns against 11.76 on seed 1; seeds 2 and 3 did not finish routing, and their single runs on the same netlist met clk_sched at 102.80 and 113.95 MHz (`runs/release-1.0.md`) |
 | Full-length rate runs | line rate, frame for frame | not met on the release: the six short runs match frame for frame on c71d661 (`rate_64_4port` 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port` and `rate_69_4port_one_bank` 5.62 M, `rate_aligned_sets` 5.95 M, `rate_1024_streams_one_port` 1.42 M), and `rate_quarter_second_69` reached its four-hour limit before it ended (known issue 24). It matched frame for frame on ad8d8d5 in 3 h 35 min, f3cbefe in 3 h 2 min and 2ab0bc6 (1,404,496 departures, 5.62 M a second, 269.7 MB/s per channel; `runs/2026-12-23-release-steps.md`), all on earlier RTL, and on 9b85775 in 2 h 25 min with the trained testbench build (`runs/rate_quarter_second_69-build-speed.md`), not yet inside `make full` |
