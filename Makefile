@@ -31,6 +31,7 @@ synth:
 	python3 tools/reset_fanout.py $(BUILD)/synth/$(TOP).json
 	python3 tools/copy_merge.py $(BUILD)/synth/$(TOP).json
 	python3 tools/sync_inputs.py $(BUILD)/synth/$(TOP).json
+	python3 tools/control_sets.py $(BUILD)/synth/$(TOP).json
 
 # The global check stops nextpnr after packing, before placement
 pack: synth

@@ -22,13 +22,18 @@ rm -f "$out/digest"
 # flip-flop driving a kept wire (reset copies, synchronizer stages, per-port copies) is kept itself.
 # compare_swap.v turns every > and <= into < and >= before mapping, to save their equality trees,
 # and lutram_ties.v drives tied LUT RAM address bits from used ones, off the chip-wide constant net
+# The eight flip-flops of a logic tile share one LSR, so a synchronous reset on LSR claims tiles of
+# its own for each condition. Synchronous sets and resets are built in LUTs instead, which leaves LSR
+# to the asynchronous reset copies (doc/floorplan.rst, "Control sets").
 yosys -l "$out/synth.log" -p "
   read_slang -D SYNTHESIS -D IO_CELLS -D EBR_CELLS --empty-blackboxes $cells $files --top jcr_top
   proc
   tee -o $out/kept.txt select -count a:keep %ci1 t:\$*dff* %i
   setattr -set keep 1 a:keep %ci1 t:\$*dff* %i
   techmap -map $root/flow/compare_swap.v
-  synth_ecp5 -nowidelut -top jcr_top
+  synth_ecp5 -nowidelut -top jcr_top -run :map_ffs
+  dfflegalize -cell \$_DFF_?_ 01 -cell \$_DFF_?P?_ r -cell \$_DFFE_??_ 01 -cell \$_DFFE_?P??_ r -cell \$_DLATCH_?_ x
+  synth_ecp5 -nowidelut -top jcr_top -run map_ffs:
   techmap -map $root/flow/lutram_ties.v
   opt_clean
   write_json $out/jcr_top.json
