@@ -453,3 +453,39 @@ the last, and it let router2 finish where free placement levelled out
 (``runs/2026-12-22-sixth-place.md``). The slip loop's histogram sat in row 82 until
 the tenth placement, which found the scheduler reading it across the die at
 17.5 ns against 11.76 (``runs/2026-12-23-tenth-place.md``).
+
+Control sets
+============
+
+The eight flip-flops of a logic tile share one clock and one LSR signal, and the two
+flip-flops of a slice share one clock enable. Every distinct pair of clock and LSR
+therefore claims whole tiles of its own, and the placer's legaliser has to find a tile
+of the right pair, or an empty one, for every flip-flop. Near 70 % of the flip-flops in
+use, that search ran out of tiles when the pairs were many and small.
+
+Most pairs came from synchronous resets, which yosys puts on LSR whenever a register
+clears on a condition, so a counter that clears on its own wrap made a pair of a few
+flip-flops. ``flow/synth.sh`` stops ``synth_ecp5`` before it maps the flip-flops and
+builds every synchronous set and reset in LUT logic, which leaves LSR to the
+asynchronous reset copies (:doc:`clocks_resets`, "Distribution") and the link
+synchronizers. ``tools/control_sets.py`` runs after every synthesis and fails on any
+flip-flop that still takes a synchronous set or reset on LSR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Clock and LSR pairs
+     - Fewest tiles
+     - LUT4
+   * - synchronous resets on LSR
+     - 462
+     - 7,721
+     - 38,551
+   * - synchronous resets in logic
+     - 221
+     - 7,577
+     - 41,276
+
+The fewest tiles assume every tile and slice packed full, against 10,455 logic tiles on
+the device.

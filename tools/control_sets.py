@@ -43,6 +43,13 @@ def net_names(module):
     return names
 
 
+def is_set(value):
+    """Yosys writes an attribute as a binary string or as a number."""
+    if isinstance(value, str):
+        return value.strip("0") != ""
+    return bool(value)
+
+
 def pin(cell, name, cell_name):
     bits = cell["connections"].get(name)
     if bits is None:
@@ -61,8 +68,10 @@ def main():
             design = json.load(handle)
     except (OSError, ValueError) as error:
         fail(f"cannot read {args.netlist}: {error}")
-    modules = design.get("modules", {})
-    tops = [m for m in modules.values() if m.get("attributes", {}).get("top")]
+    modules = design.get("modules") if isinstance(design, dict) else None
+    if not isinstance(modules, dict):
+        fail(f"{args.netlist} has no module table")
+    tops = [m for m in modules.values() if isinstance(m, dict) and is_set(m.get("attributes", {}).get("top"))]
     if len(tops) != 1:
         fail(f"{args.netlist} has {len(tops)} top modules")
     module = tops[0]
@@ -71,7 +80,12 @@ def main():
     pairs = defaultdict(Counter)
     synchronous = []
     flops = 0
-    for cell_name, cell in module.get("cells", {}).items():
+    cells = module.get("cells", {})
+    if not isinstance(cells, dict):
+        fail(f"{args.netlist}: the top module's cells are not a table")
+    for cell_name, cell in cells.items():
+        if not isinstance(cell, dict) or "type" not in cell or not isinstance(cell.get("connections"), dict):
+            fail(f"{cell_name}: no type or connections")
         if cell["type"] != "TRELLIS_FF":
             continue
         flops += 1
@@ -87,10 +101,9 @@ def main():
         driven = isinstance(lsr, int)
         if driven and mode != "ASYNC":
             synchronous.append((names.get(lsr, str(lsr)), cell_name))
-        key = (names.get(clock, str(clock)), names.get(lsr, str(lsr)) if driven else "-",
-               mode if driven else "-", params.get("CLKMUX", "CLK"), params.get("LSRMUX", "LSR"))
-        slice_key = (names.get(enable, str(enable)) if isinstance(enable, int) else str(enable),
-                     params.get("CEMUX", "CE"), params.get("GSR", "ENABLED"))
+        # nextpnr compares the asynchronous mode of every flip-flop in a tile, whatever drives LSR
+        key = (clock, lsr if driven else "-", mode, params.get("CLKMUX", "CLK"), params.get("LSRMUX", "LSR"))
+        slice_key = (enable, params.get("CEMUX", "CE"), params.get("GSR", "ENABLED"))
         pairs[key][slice_key] += 1
     if flops == 0:
         fail(f"{args.netlist} has no TRELLIS_FF cells")
