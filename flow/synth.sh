@@ -24,7 +24,7 @@ rm -f "$out/digest"
 # and lutram_ties.v drives tied LUT RAM address bits from used ones, off the chip-wide constant net
 # The eight flip-flops of a logic tile share one LSR, so a synchronous reset on LSR claims tiles of
 # its own for each condition. Synchronous sets and resets are built in LUTs instead, which leaves LSR
-# to the asynchronous reset copies (doc/floorplan.rst, "Control sets").
+# to the asynchronous reset copies (Floorplan, "Control sets").
 yosys -l "$out/synth.log" -p "
   read_slang -D SYNTHESIS -D IO_CELLS -D EBR_CELLS --empty-blackboxes $cells $files --top jcr_top
   proc

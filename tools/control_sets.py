@@ -5,7 +5,7 @@ The eight flip-flops of an ECP5 logic tile share one clock and one LSR signal, a
 of a slice share one clock enable, so every distinct clock and LSR pair claims whole tiles
 of its own. A synchronous set or reset on LSR makes such a pair out of a condition that
 often holds for a handful of registers, and at this design's size those pairs left the
-placer's legaliser with no tile to put some flip-flops in (doc/floorplan.rst, "Control
+placer's legaliser with no tile to put some flip-flops in (Floorplan, "Control
 sets"). Synthesis therefore builds every synchronous set and reset in LUT logic.
 
 The check fails on any flip-flop whose LSR is driven by a signal and set to the
