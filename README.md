@@ -82,10 +82,11 @@ differs from 07d31fa only in a simulation check.
 | Smoke on the synthesized netlist | pass | met: 119 of 119 departures on the release and on ffecef5 |
 | Four-state run after reset (Icarus) | no unknown control output | met on the release and on ffecef5 (0 unknown pin values) |
 | Planted faults | each caught | not met: 3 of the 4 drawn rows caught by `make planted` in CI on head and on c6c5c3c (P2, P3, P4); P5 is not caught and is listed as a miss (known issue 45); P1 was retired because the statement it was drawn on was deleted (`runs/planted-p1-retired.md`) |
-| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 66,555 of 83,640 LUT cells (79 %), 58,557 FF, 183 of 208 EBR on head (packed in CI; 38,551 LUT4, 8,005 CCU2C, 58,795 FF synthesized); 64,049 LUT cells (76 %) and 57,099 FF on 20006b0 with the rewrite and the region links; 63,016 of 83,640 LUT cells (75 %), 54,077 FF, 181 of 208 EBR (db9c5f0, packed in CI; 36,328 LUT4, 7,496 CCU2C, 54,315 FF synthesized, RTL of a2fc522); 62,937 LUT cells and 53,771 FF on 081fc3a; 61,642 LUT cells and 52,147 FF on cebe7bc (`runs/planner-logic-cut.md`), 6 multipliers, 188 I/O; 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
+| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 69,334 of 83,640 LUT cells (83 %), 58,557 FF, 183 of 208 EBR on 5752962 with the synchronous resets in logic (41,276 LUT4, 8,022 CCU2C, 58,795 FF synthesized); 66,555 LUT cells (79 %) on bb5e125 (38,551 LUT4, 8,005 CCU2C); 64,049 LUT cells (76 %) and 57,099 FF on 20006b0 with the rewrite and the region links; 63,016 of 83,640 LUT cells (75 %), 54,077 FF, 181 of 208 EBR (db9c5f0, packed in CI; 36,328 LUT4, 7,496 CCU2C, 54,315 FF synthesized, RTL of a2fc522); 62,937 LUT cells and 53,771 FF on 081fc3a; 61,642 LUT cells and 52,147 FF on cebe7bc (`runs/planner-logic-cut.md`), 6 multipliers, 188 I/O; 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
 | Reset fan-out | no reset net above 1,200 flip-flops, each driven from its own unit | met: largest 621 (host), 3,369 before the copies (`tools/reset_fanout.py` after every synthesis, in CI) |
 | Registers merged across generate copies | none | met on a2fc522: `tools/copy_merge.py` after every synthesis, in CI; it found each port's memory landing register merged into one that wrote all four ports' landing memories, now kept per port (`runs/2026-12-23-twelfth-place.md`) |
 | Synchronizer inputs | every first synchronizer stage takes one register of another domain, a pin or a PLL lock, with no logic that combines two of them | met on head: `tools/sync_inputs.py` after every synthesis, in CI, reads 929 first stages and passes; on 3801485 it failed on `tx_levels` (sched or mem hold) and bit 0 of `sched_levels` (tx or mem hold), each an OR of two ref registers, now registered in `reset_ctrl` |
+| Control sets | no synchronous set or reset on the tile-wide LSR | met on 5752962: `tools/control_sets.py` after every synthesis, in CI, 58,795 flip-flops in 221 clock and LSR pairs, at least 7,577 of 10,455 tiles; the netlist of bb5e125 fails it (3,276 flip-flops from 240 signals) and did not place (`runs/pnr-control-sets.md`) |
 | Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: mem 182.5, 183.0 and 183.2 with the request slots (f3a000e, `runs/ooc-region-links.md`; 187.3, 187.0 and 185.4 on 8d3f34a, `runs/ooc-mem-links.md`), sched 124.1, 129.6 and 133.1 with the watermark restart (15bfeba) and 130.6 on seed 1 with the end markers (3beef0d, `runs/ooc-end-markers.md`; 120.5 and 123.2 on f3a000e, 128.8, 129.9 and 124.8 on 5397f0a, `runs/ooc-sched-close.md`), slip loop 129.7 and 128.2 (c467726; 124.7 and 127.0 on f3a000e), host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 163.2 and 156.7 on seeds 1 and 2 of f5c071d and 152.3 and 163.4 on 7602801 (`runs/ooc-planner-marker-rank.md`, `runs/ooc-planner-time-load.md`; the merge of the two not timed), 148.3 and 153.4 on seeds 1 and 2 of c467726, with the pass-over of dropped heads, the drop of entries whose port was down and the post clear at a time-base load (164.0, 167.1 and 164.5 on 3801485; `runs/ooc-planner-pass-over.md`, `runs/ooc-planner-waited.md`; 162.9 and 167.3 on e88a185, `runs/ooc-planner-167.md`; 173.1 and 168.4 on f163825 before the group epoch on posts, 148.7 and 148.5 on cebe7bc), one port's transmit side 161.5 on seed 2 (ceaf885), the memory unit's clk_tx 164.6 on seed 1 of f3a000e (known issue 40) |
 | Whole-device place and route, every clock and hold | met on the committed seed and one other | met on the release by `make full`: seed 1 (committed) clk_tx 137.04, clk_mem 138.89, clk_sched 113.39, receive 135.26 to 159.57, clk_host 126.42, clk_ref 226.76 MHz against 125, 133.33, 85.01, 125, 60 and 25, and seed 4 clk_tx 126.58, clk_mem 148.81, clk_sched 110.01, receive 126.29 to 165.29, clk_host 129.94 MHz, no hold violation, exit 0 without `--timing-allow-fail`; `tools/timing_summary.py` passes. Seeds 2 and 3 reached the three-hour limit while routing; their single runs on the same netlist missed clocks (known issue 1) (`runs/release-1.0.md`). Head (ffecef5, with the rx power-up fix, so the placements are drawn anew): seed 4 meets every clock but the receive clock of port 0 (`clk_rx[3]` 122.17 MHz against 125; clk_tx 140.45, clk_mem 153.85, clk_sched 116.74, clk_host 128.42, other receive clocks 151.06 to 160.57 MHz, no hold violation), limited by port 0's rule-check block RAM output (4.26 ns clock to output, no output register) routed 3.92 ns to a register placed 41 columns and 42 rows away. Seeds 1, 2 and 3 were stopped while routing (42,150, 60,867 and 22,520 arcs left) to land this session; seed 1's placement estimate was clk_tx 107.7, clk_mem 104.6 MHz. Not run as `make full` (`runs/release-1.0.md`). 02f15bd (receive buffer fix, before the rewrite): seed 4 meets every clock with no hold violation (clk_tx 131.53, clk_mem 153.37, clk_sched 101.92, receive 132.07 to 155.30, clk_host 130.96 MHz), seed 1 misses clk_mem (120.21) and port 0's receive clock (123.85, known issue 42), so the committed seed does not close (`runs/2026-12-24-rewrite-size.md`). Head does not place: from the merge of the region links (406a25b) on, HeAP's first strict legalisation does not end at timing weight 60 once nextpnr's wrapped attempt limit is taken off (`runs/pnr-legalisation-stall.md`, known issue 44) |
 | Crossing delays | every crossing within its bound, setup included | met on the release's seed 1: 219 of 219 groups (1,381 endpoints, 361 dual-clock RAMs), ring RAM writes 5.18 to 6.75 ns against 11.76, the PLL lock rows by structure (`runs/release-1.0.md`) |
