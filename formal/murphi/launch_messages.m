@@ -21,6 +21,7 @@ const
   -- planted bugs, off in the real model
   PLANT_MARK_EARLY: false;
   PLANT_DROPPING_EXEMPT: false;
+  PLANT_WAITED_SENT: false;
 
 type
   port_t: 0..NUM_PORTS-1;
@@ -96,6 +97,7 @@ var
   rd_ptr: array [port_t] of count_t;
   wr_ptr_seen: array [port_t] of count_t;
   link: array [port_t] of link_t;
+  down_end: array [port_t] of 0..TIME_MAX+1;
   busy: array [port_t] of timer_t;
   paused: array [port_t] of timer_t;
   mark_applied: array [port_t] of time_t;
@@ -170,12 +172,20 @@ begin
   return sched_time(p, next_frame[p]);
 end;
 
--- A dropping port drops every entry up to its next first of set, so such a
--- frame of a peer takes no part in the group order.
+-- An entry whose port was down at any time from its s on is dropped, as its
+-- peers may have passed it meanwhile.
+function waited(q: port_t; g: frame_t): boolean;
+begin
+  return !PLANT_WAITED_SENT & sched_time(q, g) < down_end[q];
+end;
+
+-- A dropping port drops every entry up to its next first of set that has not
+-- waited, so such a frame of a peer takes no part in the group order.
 function drops_before_rejoin(q: port_t; g: frame_t): boolean;
 begin
   for h: frame_t do
-    if h <= g & first_of_set(h) & (status[q][h] = UNWRITTEN | status[q][h] = IN_RING) then
+    if h <= g & first_of_set(h) & !waited(q, h)
+       & (status[q][h] = UNWRITTEN | status[q][h] = IN_RING) then
       return false;
     end;
   end;
@@ -298,6 +308,7 @@ begin
   for p: port_t do
     next_frame[p] := 0;
     link[p] := UP;
+    down_end[p] := 0;
     busy[p] := 0;
     paused[p] := 0;
     for i: slot_t do committed[p][i] := false; end;
@@ -422,7 +433,7 @@ rule "tx cycle"
 ==>
 var
   head, second, block: array [port_t] of key_t;
-  has_head, has_second, due, cand, go, drop: array [port_t] of boolean;
+  has_head, has_second, head_waited, due, cand, go, drop: array [port_t] of boolean;
   passing: boolean;
   holding: array [port_t] of link_t;
   mark_key: key_t;
@@ -435,9 +446,11 @@ begin
     has_second[p] := tx_ready() & visible(p) >= 2;
     head[p] := key_inf();
     second[p] := key_inf();
+    head_waited[p] := false;
     if has_head[p] then
       head[p] := key_of(p, ring_frame(p, rd_ptr[p]));
-      if link[p] = DROPPING & first_of_set(ring_frame(p, rd_ptr[p])) then
+      head_waited[p] := waited(p, ring_frame(p, rd_ptr[p]));
+      if link[p] = DROPPING & first_of_set(ring_frame(p, rd_ptr[p])) & !head_waited[p] then
         link[p] := UP;
       end;
     end;
@@ -445,17 +458,17 @@ begin
       second[p] := key_of(p, ring_frame(p, rd_ptr[p] + 1));
     end;
     due[p] := has_head[p] & now >= head[p].s & busy[p] = 0 & paused[p] = 0;
-    cand[p] := due[p] & link[p] = UP;
+    cand[p] := due[p] & link[p] = UP & !head_waited[p];
     holding[p] := link[p];
   end;
 
   -- Block keys. A down port holds nothing. The head of a dropping port is
-  -- never first of set here, so it will be dropped and is passed over like a
-  -- head that leaves.
+  -- never first of set here, or has waited, so it will be dropped and is
+  -- passed over like a head that leaves.
   for q: port_t do
     mark_key.s := mark_applied[q];
     mark_key.k := 0;
-    passing := cand[q] | (link[q] = DROPPING & has_head[q]);
+    passing := cand[q] | ((link[q] = DROPPING | head_waited[q]) & has_head[q]);
     if link[q] = DOWN | (PLANT_DROPPING_EXEMPT & link[q] = DROPPING) then
       block[q] := key_inf();
     elsif MARK_BEYOND_VISIBLE then
@@ -486,7 +499,7 @@ begin
     for q: port_t do
       if q != p & !key_lt(head[p], block[q]) then go[p] := false; end;
     end;
-    drop[p] := due[p] & link[p] != UP;
+    drop[p] := due[p] & (link[p] != UP | head_waited[p]);
     if go[p] | drop[p] then needed := needed + 1; end;
   end;
 
@@ -495,6 +508,21 @@ begin
     for p: port_t do
       go[p] := false;
       drop[p] := false;
+    end;
+  end;
+
+  -- order over every sent frame, taken before this cycle's launches count
+  for p: port_t do
+    if go[p] then
+      for q: port_t do
+        if q != p then
+          for g: frame_t do
+            if g < frames(q) & status[q][g] = SENT & !key_lt(key_of(q, g), head[p]) then
+              error "frame leaves after a group peer with an equal or larger key";
+            end;
+          end;
+        end;
+      end;
     end;
   end;
 
@@ -518,7 +546,7 @@ begin
         if q != p & holding[q] != DOWN then
           for g: frame_t do
             if g < frames(q) & !key_lt(head[p], key_of(q, g))
-               & (status[q][g] = UNWRITTEN | status[q][g] = IN_RING)
+               & (status[q][g] = UNWRITTEN | status[q][g] = IN_RING) & !waited(q, g)
                & !(holding[q] = DROPPING & drops_before_rejoin(q, g)) then
               error "frame leaves before a group peer with a smaller or equal key";
             end;
@@ -530,6 +558,7 @@ begin
 
   -- timers
   for p: port_t do
+    if link[p] = DOWN then down_end[p] := now + 1; end;
     if busy[p] > 0 then busy[p] := busy[p] - 1; end;
     if paused[p] > 0 then paused[p] := paused[p] - 1; end;
     if go[p] then busy[p] := FRAME_TIME - 1; end;
