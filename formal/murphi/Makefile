@@ -5,9 +5,10 @@ RUMUR ?= rumur
 CC ?= cc
 TIME_LIMIT ?= 300
 
-# launch_messages and slip_pipeline describe the launch arbiter of the current
-# RTL, planner_messages and planner_pipeline the launch planner that replaces it.
-MODELS := launch_messages slip_pipeline planner_messages planner_pipeline
+# launch_messages and slip_pipeline describe the launch arbiter and the slip
+# loop, planner_messages and planner_pipeline the launch planner around the
+# arbiter, and planner_drops the planner's drops, end markers and rejoin.
+MODELS := launch_messages slip_pipeline planner_messages planner_pipeline planner_drops
 
 # Each planted bug is a model name and the constant that switches it on.
 PLANTED := \
@@ -22,7 +23,14 @@ PLANTED := \
   planner_messages:PLANT_DECISION_SURVIVES \
   planner_messages:PLANT_OLD_POST \
   planner_pipeline:PLANT_STALE_POST \
-  planner_pipeline:PLANT_TIME_NO_DEPTH
+  planner_pipeline:PLANT_TIME_NO_DEPTH \
+  planner_drops:PLANT_WAITED_SENT \
+  planner_drops:PLANT_MARKER_SENT \
+  planner_drops:PLANT_MARKER_RANKED \
+  planner_drops:PLANT_MARKER_BLOCKS_NEXT \
+  planner_drops:PLANT_MARKER_KEEPS_DROPPING \
+  planner_drops:PLANT_MARKER_STAYS_SEEN \
+  planner_drops:PLANT_REJOIN_AT_FIRST
 
 # The end state stutters at the time bound, so progress is checked by the
 # liveness properties instead of the stuttering deadlock check.

@@ -1,0 +1,424 @@
+-- Drops, end markers and rejoin in the launch planner's port copies, one decision a tx cycle
+
+const
+  NUM_PORTS: 2;
+  NUM_POSITIONS: 5;
+  NUM_STREAMS: 2;
+  TIME_MAX: 4;
+  INF: 5;
+  RANKS: 6;
+  KEY_INF: (INF + 1) * RANKS;
+  FRAME_SPAN: 2;
+  PAUSE_TIME: 2;
+  LOOKAHEAD: 1;
+
+  -- planted bugs, off in the real model
+  PLANT_WAITED_SENT: false;
+  PLANT_MARKER_SENT: false;
+  PLANT_MARKER_RANKED: false;
+  PLANT_MARKER_BLOCKS_NEXT: false;
+  PLANT_MARKER_KEEPS_DROPPING: false;
+  PLANT_MARKER_STAYS_SEEN: false;
+  PLANT_REJOIN_AT_FIRST: false;
+
+type
+  port_t: 0..NUM_PORTS-1;
+  position_t: 0..NUM_POSITIONS-1;
+  count_t: 0..NUM_POSITIONS;
+  stream_t: 0..NUM_STREAMS-1;
+  time_t: 0..INF;
+  key_t: 0..KEY_INF;
+  timer_t: 0..FRAME_SPAN+PAUSE_TIME;
+  kind_t: enum { FRAME, STREAM_MARKER, PORT_MARKER };
+  stop_t: enum { NO_STOP, STOP_SPAN_FIRST, STOP_SPAN_FINAL, STOP_SET_LAST, STOP_ALL };
+
+  -- A marker has FINAL set and LAST clear, and a port marker FIRST as well.
+  entry_t: record
+    stream: stream_t;
+    s: time_t;
+    kind: kind_t;
+    first: boolean;
+    final: boolean;
+  end;
+
+var
+  stop: stop_t;
+  now: time_t;
+
+  -- each port's copy
+  arrived: array [port_t] of count_t;
+  next: array [port_t] of count_t;
+  busy: array [port_t] of timer_t;
+  paused: array [port_t] of timer_t;
+  up: array [port_t] of boolean;
+  down_end: array [port_t] of 0..TIME_MAX+1;
+
+  -- The seen-stream set, the bitmap of dropping streams, which the sweep
+  -- after a link drop sets for every stream, and the count of seen streams
+  -- with the bit set, which makes the port dropping.
+  seen: array [port_t] of array [stream_t] of boolean;
+  bitmap: array [port_t] of array [stream_t] of boolean;
+  marked: array [port_t] of 0..NUM_STREAMS;
+
+  -- events
+  pause_sent: boolean;
+  link_step: array [port_t] of 0..4;
+
+  -- ghost
+  sent: array [port_t] of array [position_t] of boolean;
+
+-- Entry scripts in ring order. Port 0 carries a cyclic set (stream 0) with
+-- two entries in its first pass and one in its last, and a span (stream 1)
+-- of two entries. A stop replaces the span's first or final entry, or the
+-- set's last pass, by the stream's end marker, and the stop-all replaces the
+-- rest of the ring by a port marker. Port 1 carries one cyclic set of
+-- single-entry passes. Port 0 can lose its link twice and be paused once,
+-- port 1 can lose its link once.
+function script(i: 0..NUM_POSITIONS): entry_t;
+var e: entry_t;
+begin
+  e.kind := FRAME;
+  e.first := false;
+  e.final := false;
+  switch i
+  case 0: e.stream := 0; e.s := 0; e.first := true;
+  case 1: e.stream := 1; e.s := 1; e.first := true;
+  case 2: e.stream := 0; e.s := 1;
+  case 3: e.stream := 1; e.s := 2; e.final := true;
+  else    e.stream := 0; e.s := 3; e.first := true; e.final := true;
+  end;
+  return e;
+end;
+
+function count(p: port_t): count_t;
+begin
+  if p = 1 then return 2; end;
+  if stop = STOP_SPAN_FIRST | stop = STOP_ALL then return 4; end;
+  return 5;
+end;
+
+function entry(p: port_t; i: position_t): entry_t;
+var e: entry_t;
+begin
+  if p = 1 then
+    e.stream := 0;
+    e.s := i + 1;
+    e.kind := FRAME;
+    e.first := true;
+    e.final := i = 1;
+    return e;
+  end;
+
+  if stop = STOP_SPAN_FIRST & i >= 3 then return script(i + 1); end;
+  e := script(i);
+  if (stop = STOP_SPAN_FIRST & i = 1) | (stop = STOP_SPAN_FINAL & i = 3)
+     | (stop = STOP_SET_LAST & i = 4) then
+    e.kind := STREAM_MARKER;
+    e.first := false;
+    e.final := true;
+  elsif stop = STOP_ALL & i = 3 then
+    e.kind := PORT_MARKER;
+    e.stream := 0;
+    e.first := true;
+    e.final := true;
+  end;
+  return e;
+end;
+
+function sched_time(p: port_t; i: position_t): time_t;
+var e: entry_t;
+begin
+  e := entry(p, i);
+  return e.s;
+end;
+
+function is_frame(p: port_t; i: position_t): boolean;
+var e: entry_t;
+begin
+  e := entry(p, i);
+  return e.kind = FRAME;
+end;
+
+-- Keys are s * RANKS + k. Markers take no rank, and a marker's own k is the
+-- one that the next frame of its port with its s takes.
+function rank(p: port_t; i: position_t; with_markers: boolean): 0..RANKS-1;
+var k: 0..RANKS-1;
+begin
+  k := 0;
+  for j: position_t do
+    if j < i & sched_time(p, j) = sched_time(p, i) & (with_markers | is_frame(p, j)) then
+      k := k + 1;
+    end;
+  end;
+  return k;
+end;
+
+function true_key(p: port_t; i: position_t): key_t;
+begin
+  return sched_time(p, i) * RANKS + rank(p, i, false);
+end;
+
+function planner_key(p: port_t; i: position_t): key_t;
+begin
+  return sched_time(p, i) * RANKS + rank(p, i, PLANT_MARKER_RANKED);
+end;
+
+function max_key(a: key_t; b: key_t): key_t;
+begin
+  if a > b then return a; else return b; end;
+end;
+
+function link_changes(p: port_t): 0..4;
+begin
+  if p = 0 then return 4; else return 2; end;
+end;
+
+function seen_count(p: port_t): 0..NUM_STREAMS;
+var n: 0..NUM_STREAMS;
+begin
+  n := 0;
+  for st: stream_t do
+    if seen[p][st] then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function dropping_in_set(p: port_t): boolean;
+begin
+  return exists st: stream_t do seen[p][st] & bitmap[p][st] end;
+end;
+
+-- The watermark bounds the entries that have not reached the copy. A stale
+-- one is lower and only holds peers longer, so the model takes it exact.
+function watermark(p: port_t): time_t;
+begin
+  if arrived[p] = count(p) then return INF; end;
+  return sched_time(p, arrived[p]);
+end;
+
+-- What a leave does to the seen set, the bitmap and the count, as the
+-- planner's copy works them out from the head's flags.
+procedure leave(p: port_t; e: entry_t; waited: boolean);
+var
+  was_seen, bit, all, joins, ends, waited_first: boolean;
+  marked_final, marked_first, leaves_marked, joins_marked: boolean;
+begin
+  was_seen := seen[p][e.stream];
+  bit := bitmap[p][e.stream];
+  all := e.kind = PORT_MARKER;
+  joins := !was_seen & !e.final;
+  ends := was_seen & e.final & !all & !(PLANT_MARKER_STAYS_SEEN & e.kind = STREAM_MARKER);
+  waited_first := waited & e.first & !e.final;
+  marked_final := was_seen & bit & e.final & !all;
+  if (PLANT_MARKER_KEEPS_DROPPING | PLANT_MARKER_STAYS_SEEN) & e.kind = STREAM_MARKER then
+    marked_final := false;
+  end;
+  marked_first := was_seen & bit & e.first & !all;
+  leaves_marked := marked_final | (marked_first & up[p] & !waited_first);
+  joins_marked := waited_first & !marked_first & up[p];
+
+  if all then
+    for st: stream_t do seen[p][st] := false; end;
+  elsif joins then
+    seen[p][e.stream] := true;
+  elsif ends then
+    seen[p][e.stream] := false;
+  end;
+
+  if up[p] & (e.first | !was_seen) & !all then
+    bitmap[p][e.stream] := waited_first;
+  end;
+
+  if !up[p] | all then
+    marked[p] := seen_count(p);
+  elsif PLANT_REJOIN_AT_FIRST & e.first & !waited then
+    marked[p] := 0;
+  elsif joins_marked then
+    marked[p] := marked[p] + 1;
+  elsif leaves_marked then
+    marked[p] := marked[p] - 1;
+  end;
+end;
+
+ruleset st: stop_t do
+startstate "power-up"
+begin
+  stop := st;
+  now := 0;
+  for p: port_t do
+    arrived[p] := 0;
+    next[p] := 0;
+    busy[p] := 0;
+    paused[p] := 0;
+    up[p] := true;
+    down_end[p] := 0;
+    for s: stream_t do
+      seen[p][s] := false;
+      bitmap[p][s] := false;
+    end;
+    marked[p] := 0;
+    link_step[p] := 0;
+    for i: position_t do sent[p][i] := false; end;
+  end;
+  pause_sent := false;
+end;
+end;
+
+-- entries reach the copy in ring order, at most LOOKAHEAD before their s
+
+ruleset p: port_t do
+  rule "entry reaches the planner"
+    arrived[p] < count(p) & sched_time(p, arrived[p]) <= now + LOOKAHEAD
+  ==>
+  begin
+    arrived[p] := arrived[p] + 1;
+  end;
+end;
+
+-- pause and link events
+
+rule "pause on port 0"
+  !pause_sent
+==>
+begin
+  paused[0] := busy[0] + PAUSE_TIME;
+  pause_sent := true;
+end;
+
+ruleset p: port_t do
+  -- The sweep marks every stream before the port can count as up again.
+  rule "link down"
+    up[p] & link_step[p] < link_changes(p)
+  ==>
+  begin
+    up[p] := false;
+    link_step[p] := link_step[p] + 1;
+    for s: stream_t do bitmap[p][s] := true; end;
+    marked[p] := seen_count(p);
+  end;
+
+  rule "link up"
+    !up[p]
+  ==>
+  begin
+    up[p] := true;
+    link_step[p] := link_step[p] + 1;
+  end;
+end;
+
+-- one decision of the planner
+
+rule "tx cycle"
+  true
+==>
+var
+  has_head, has_second, marker, waited, passed, due, cand, go, drop: array [port_t] of boolean;
+  head, block: array [port_t] of key_t;
+  e: entry_t;
+begin
+  -- heads
+  for p: port_t do
+    has_head[p] := next[p] < arrived[p];
+    has_second[p] := next[p] + 1 < arrived[p];
+    head[p] := KEY_INF;
+    marker[p] := false;
+    waited[p] := false;
+    passed[p] := false;
+    due[p] := false;
+    if has_head[p] then
+      e := entry(p, next[p]);
+      head[p] := planner_key(p, next[p]);
+      marker[p] := e.kind != FRAME & !PLANT_MARKER_SENT;
+      waited[p] := e.s < down_end[p] & !PLANT_WAITED_SENT;
+      passed[p] := up[p] & (marker[p] | waited[p] | (seen[p][e.stream] & bitmap[p][e.stream] & !e.first));
+      due[p] := marker[p] | (now >= e.s & busy[p] = 0 & paused[p] = 0);
+    end;
+    cand[p] := due[p] & up[p] & !passed[p];
+    drop[p] := due[p] & !cand[p];
+  end;
+
+  -- Block keys. A head that will be dropped is passed over like a leaving
+  -- one. A marker with no entry visible behind it bounds at its own key, as
+  -- the next frame with its s takes its k.
+  for q: port_t do
+    if !up[q] then
+      block[q] := KEY_INF;
+    elsif cand[q] | passed[q] then
+      if has_second[q] then
+        block[q] := planner_key(q, next[q] + 1);
+      elsif marker[q] & !PLANT_MARKER_BLOCKS_NEXT then
+        block[q] := max_key(watermark(q) * RANKS, head[q]);
+      else
+        block[q] := max_key(watermark(q) * RANKS, head[q] + 1);
+      end;
+    elsif has_head[q] then
+      block[q] := head[q];
+    else
+      block[q] := watermark(q) * RANKS;
+    end;
+  end;
+
+  for p: port_t do
+    go[p] := cand[p];
+    for q: port_t do
+      if q != p & head[p] >= block[q] then go[p] := false; end;
+    end;
+  end;
+
+  -- Group order over every sent frame, taken before this cycle's launches
+  -- count. A frame may leave with peers of an equal key, never after them.
+  for p: port_t do
+    if go[p] then
+      if !is_frame(p, next[p]) then
+        error "an end marker is sent as a frame";
+      end;
+      for q: port_t do
+        if q != p then
+          for g: position_t do
+            if g < count(q) & sent[q][g] & true_key(q, g) >= true_key(p, next[p]) then
+              error "frame leaves after a group peer with an equal or larger key";
+            end;
+          end;
+        end;
+      end;
+    end;
+    if drop[p] & is_frame(p, next[p]) & link_step[p] = 0 then
+      error "an entry is dropped on a port that was never down";
+    end;
+  end;
+
+  -- leaves
+  for p: port_t do
+    if go[p] | drop[p] then
+      leave(p, entry(p, next[p]), waited[p]);
+      if go[p] then sent[p][next[p]] := true; end;
+      next[p] := next[p] + 1;
+    end;
+  end;
+
+  -- timers
+  for p: port_t do
+    if !up[p] then down_end[p] := now + 1; end;
+    if busy[p] > 0 then busy[p] := busy[p] - 1; end;
+    if paused[p] > 0 then paused[p] := paused[p] - 1; end;
+    if go[p] then busy[p] := FRAME_SPAN - 1; end;
+  end;
+
+  if now < TIME_MAX then now := now + 1; end;
+end;
+
+-- properties
+
+invariant "a port is dropping only while a stream of its seen set is"
+  forall p: port_t do marked[p] != 0 -> dropping_in_set(p) end;
+
+invariant "a port has rejoined only once no stream of its seen set is dropping"
+  forall p: port_t do marked[p] = 0 -> !dropping_in_set(p) end;
+
+invariant "a port has rejoined and its seen set is empty once every stream has ended"
+  forall p: port_t do
+    next[p] = count(p) -> marked[p] = 0 & !exists st: stream_t do seen[p][st] end
+  end;
+
+liveness "every entry leaves"
+  forall p: port_t do next[p] = count(p) end;
