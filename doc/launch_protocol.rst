@@ -14,9 +14,10 @@ both. The launch rule itself is in :doc:`specification`.
 We checked this protocol with two Murphi models before the tx and slip-loop RTL
 was written. The launch planner, which keeps the arbiter's decision inside one
 region, has two models of its own, written before its RTL and described in
-`Planner message model`_ and `Planner pipeline model`_.
-``make -C formal/murphi model`` builds and runs all four and fails unless each
-ends with no error. ``make -C formal/murphi planted`` runs the rejected variants
+`Planner message model`_ and `Planner pipeline model`_. A third, described in
+`Planner drop model`_, follows the planner as built through link drops, end
+markers and rejoins. ``make -C formal/murphi model`` builds and runs all five
+and fails unless each ends with no error. ``make -C formal/murphi planted`` runs the rejected variants
 and the planted bugs of both protocols and fails unless each of them ends with
 an error trace.
 
@@ -49,8 +50,11 @@ The model checks these properties.
    * - Group order
      - When a frame leaves, every frame with a smaller or equal key of a peer
        that is not down has left in this cycle or before, or was dropped or
-       flushed, or is one that its dropping port will drop before its next
-       first of set.
+       flushed, or is one that its peer will drop. Those are the entries with
+       s before the end of the peer's last down spell, and the entries that a
+       dropping peer drops before its next first of set that has not waited.
+       No frame leaves after a peer frame with an equal or larger key has left
+       in an earlier cycle.
    * - Ring ownership
      - The writer never writes a slot that holds an unlaunched entry, and the
        reader never reads or consumes a slot that holds no committed entry.
@@ -120,14 +124,14 @@ liveness properties instead.
      - Time
      - Result
    * - launch_messages
-     - 1,982,481
-     - 10,218,308
-     - 48 s
+     - 2,838,702
+     - 14,919,108
+     - 79 s
      - no error
    * - slip_pipeline
      - 3,471,296
      - 5,351,183
-     - 41 s
+     - 30 s
      - no error
 
 
@@ -136,6 +140,8 @@ What the models leave out
 
 - Three and four ports, and several groups. The arbiter rule is per group and
   the models keep one group of two.
+- End markers and more than one stream on a port in the message model. The
+  planner drop model has them.
 - The 100 Mb/s grid. The message model has one grid point per time unit and
   the pipeline model one per tx cycle.
 - Watermarks in the pipeline model. Its rings are written before the first
@@ -238,6 +244,13 @@ specification.
     writes into posts. The planner counts a marker's leave neither as a leave
     nor as a report for the group epoch, and a marker sets no skip of posts in
     its group, so the wrap argument of `Epochs and posts`_ holds unchanged.
+15. An entry whose port was down at any time between its s and its leave is
+    dropped, even as a first of set, and its stream stays dropping (see the
+    specification, Link down and rejoin). Without that drop the message model
+    sends port 0's frame at s = 0 after port 1's frame at s = 1, which left
+    while port 0 was down. Port 0's entry crossed only after its link had come
+    back, and as a first of set it ended the dropping state (planted constant
+    ``PLANT_WAITED_SENT``).
 
 
 Counterexamples and testbench scenarios
@@ -728,10 +741,53 @@ bypasses beyond these.
    * - Progress
      - At the end of the run every frame has been decided and started.
 
+Planner drop model
+------------------
+
+``formal/murphi/planner_drops.m`` runs the planner's decision for two ports
+of one group, one tx cycle at a time, with what each port's copy keeps for
+its drops: the heads, the link state, the end of the last down spell, the
+seen-stream set, the bitmap of dropping streams and the count of seen streams
+whose bit is set. Port 0 carries a cyclic set A and a span B, with entries of
+A, B, A, B and A at s = 0, 1, 1, 2 and 3. The start state picks one of five
+scripts: no stop, B stopped at its first or at its final entry, A stopped
+before its last pass, or a stop-all before the fourth entry. A stop puts the
+stream's end marker in place of that entry, and the stop-all puts a port
+marker in place of the rest. Port 1 carries single-entry passes at s = 1 and
+2.
+
+Port 0 can lose its link twice and be paused once, and port 1 can lose its
+link once, each at any time. A link drop sets every bit of the port's bitmap,
+as the sweep does. Each entry reaches the copy at any time from one time unit
+before its s, and the watermark is the s of the first entry that has not. A
+lower watermark only holds peers longer, so this is the hardest case for the
+order. A sent frame takes 2 time units with its gap and a pause 2, and time
+saturates at 4, which is past every s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Property
+     - Check
+   * - Group order
+     - No frame leaves after a peer frame with an equal or larger key has left
+       in an earlier cycle.
+   * - Markers
+     - No end marker is sent.
+   * - Drops
+     - A port that has never been down drops no entry.
+   * - Rejoin
+     - A port counts as dropping exactly while a stream of its seen set has
+       its bit set, and once every entry of the port has left, its seen set is
+       empty and it has rejoined.
+   * - Progress
+     - From every state, a state is reachable in which every entry has left.
+
 Planner results
 ---------------
 
-Both planner models run with two threads and rumur's stuttering deadlock
+The planner models run with two threads and rumur's stuttering deadlock
 check off, as the arbiter's models do. The figures are recorded in
 ``runs/murphi.md``.
 
@@ -747,12 +803,17 @@ check off, as the arbiter's models do. The figures are recorded in
    * - planner_messages
      - 5,833,370
      - 30,401,674
-     - 68 s
+     - 82 s
      - no error
    * - planner_pipeline
      - 8,771,001
      - 15,682,663
-     - 78 s
+     - 96 s
+     - no error
+   * - planner_drops
+     - 1,586,655
+     - 5,431,369
+     - 47 s
      - no error
 
 .. list-table::
@@ -777,6 +838,28 @@ check off, as the arbiter's models do. The figures are recorded in
    * - planner_pipeline-plant-time-no-depth
      - the time copy is loaded without its link depth
      - decision reaches a MAC still holding one
+   * - planner_drops-plant-waited-sent
+     - an entry whose port was down after its s is sent
+     - frame leaves after a group peer with an equal or larger key
+   * - planner_drops-plant-marker-sent
+     - an end marker is taken as a frame
+     - an end marker is sent as a frame
+   * - planner_drops-plant-marker-ranked
+     - markers take a rank
+     - frame leaves after a group peer with an equal or larger key
+   * - planner_drops-plant-marker-blocks-next
+     - a passed-over marker with nothing behind it bounds at (s, k + 1)
+     - frame leaves after a group peer with an equal or larger key
+   * - planner_drops-plant-marker-keeps-dropping
+     - a marker leaves its stream counted as dropping
+     - a port is dropping only while a stream of its seen set is
+   * - planner_drops-plant-marker-stays-seen
+     - a marker leaves its stream in the seen set
+     - a port has rejoined and its seen set is empty once every stream has
+       ended
+   * - planner_drops-plant-rejoin-at-first
+     - the port rejoins at any first of set it sends
+     - a port has rejoined only once no stream of its seen set is dropping
 
 With the time copy loaded without its depth, the MAC's copy runs 3 cycles
 behind, its first frame is still held when the next decision arrives, and the
@@ -812,6 +895,16 @@ What the planner models leave out
   later than the real loop's bound and the harder case for a stale post.
 - Frames as long as real ones. Frames of 4 cycles with the gap are shorter
   than the lead, so two decisions of one port can be in flight at once.
+- The pipelining of the decision in the drop model, which decides from the
+  state of the cycle. The arbiter's registered inputs, the head versions, the
+  5 and 6 cycles before a new head shows and the spacing of leaves after a
+  drop are not in it. A head that the arbiter does not see yet stays in place
+  and only holds its peers.
+- Posts, restarts, flushes and tx resets in the drop model, and with them the
+  forgetting of the seen set and the epoch steps of a rejoin.
+- New streams after a stop-all, so the bank clear behind a port marker and a
+  second port marker waiting for it. Streams join the seen set only at their
+  first entry, and the DROPPED count is not kept.
 
 Planner decisions
 -----------------
@@ -1079,3 +1172,51 @@ restarts its count from the pointer the handshake has cleared, so we planted
 the double count itself. A planner that keeps posts across a restart passed
 ``planner_post_across_reset`` until the ``drop_posts`` hook was added, because
 the slip loop's fresh post for the reused index wrote over the stale one.
+
+Drop model traces and their tests
+---------------------------------
+
+The traces of the drop model's planted variants, and the message model's trace
+without the drop of waited entries, are the cases of tests written for the RTL
+before these models. One of them has no test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 38 34
+
+   * - Trace
+     - Case
+     - Test
+   * - waited entry sent
+     - A peer with a larger key leaves while the port is down, and the port
+       sends an entry with s before the end of that spell after its return.
+     - ``link_drop_during_pause``, ``review_waited_first_partial_pass`` and
+       the tx unit testbench's waited entries, all with the entry held by a
+       pause. The traces have the entry reach the planner only after the
+       link's return, which no test has. The planner compares the head's s
+       whenever it arrives.
+   * - marker sent
+     - A stopped stream's marker leaves as a frame.
+     - every scenario with a stop, whose frames are compared with the model
+   * - marker ranked
+     - A marker at s = 1 between port 0's frames at s = 0 and 1 gives the
+       frame behind it (1, 1), and port 1's (1, 0) leaves a cycle earlier.
+     - ``review_marker_rank``, the tx unit testbench's marker rank
+   * - lone marker at (s, k + 1)
+     - The same marker with nothing visible behind it lets port 1's (1, 0)
+       pass before port 0's frame at s = 1 has arrived.
+     - the tx unit testbench's marker bound
+   * - marker keeps dropping
+     - A stream seen before a link drop is stopped, and its marker leaves after
+       the return while the stream is dropping.
+     - none. ``link_drop_stopped_stream_rejoins`` has the marker leave before
+       the drop.
+   * - marker stays seen
+     - A marker leaves its stream in the seen set, so the port stays dropping
+       after a later drop.
+     - ``link_drop_stopped_stream_rejoins``, ``stop_all_link_rejoin``
+   * - rejoin at first of set
+     - The port rejoins at a first of set of one stream while another is still
+       dropping.
+     - the tx unit testbench, which reads PORT_STATUS bit 3 set while stream 7
+       of port 1 is still dropping after stream 2 has rejoined

@@ -25,7 +25,7 @@ place took 168 s on four cores, against 164 s for the two sequential seeds befor
 | `make synth pack` | whole-design synthesis with yosys and packing with nextpnr-ecp5 |
 | `make planted` | the planted faults of `tests/planted.tsv`: each drawn row must be caught and each listed miss must stay missed |
 
-Outside CI, `make model` runs the four Murphi models (rumur from Debian, compiled with
+Outside CI, `make model` runs the five Murphi models (rumur from Debian, compiled with
 `-O2 -mcx16`), `bash tb/top/run.sh all` runs every top-level scenario but the full-length ones
 (`python3 tools/known_miss.py NAME` accepts a listed miss), and `make full` runs the
 release checks side by side: timing-driven place and route of four seeds, line
@@ -70,7 +70,7 @@ differs from 07d31fa only in a simulation check.
 |---|---|---|
 | Specification, interface, clock and reset plan, pin plan, budgets, review table | written | met (`doc/`) |
 | Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 638 pytest tests (model, image builder, scenario checks and flow tools) in CI on head |
-| Murphi models of the launch-order protocol | pass, under 5 minutes each | met: arbiter models 48 s and 27 s, launch planner models 81 s and 95 s with the dropped-head pass-over, 11 of 11 planted variants caught (`runs/murphi.md`) |
+| Murphi models of the launch-order protocol | pass, under 5 minutes each | met: arbiter models 79 s and 30 s, launch planner models 82 s and 96 s, planner drop model 47 s, with waited entries, end markers and the order of every sent frame, 19 of 19 planted variants caught (`runs/murphi.md`) |
 | Lint of the whole design | clean | met |
 | Unit testbenches (common, host, mem, planner time copy, rewrite, rx, sched, slip, tx) | pass | met in CI on head, each from random power-up values on seeds 1, 2, 3, 6 and 9 (the rewrite testbench on 1 and 2), with the new checks of the mends and the block RAM wrapper against the DP16KD model; `tb_sched_top` failed on seeds 3 and 6 until its monitors stopped taking outputs while its reset is applied (known issue 15) |
 | Top-level `smoke` against the model, in CI | pass | met |
@@ -419,11 +419,12 @@ differs from 07d31fa only in a simulation check.
     and `tests/planted.tsv` lists it as a miss. The flag picks only the data sent with a rule
     access's response, a rule read sets it before its own response, and the bridge sends no data
     with a register write reply, so no port shows the fault (`runs/planted-p1-retired.md`).
-46. The Murphi launch models hold the pass-over of dropped heads (the old exemption of a dropping
-    port is their planted variant) but not the drop of entries whose port was down while they
-    waited, nor the end markers. Their order check looks only at peers not yet launched at a
-    launch, so it could not see a frame sent after its peers passed it. Both rules are checked by
-    the tx unit testbench and the top-level scenarios only. The spacing of leaves after a drop
+46. The Murphi launch models hold the pass-over of dropped heads, the drop of entries whose port was
+    down after their s, and the end markers (never sent, no rank, a lone marker's bound, the seen
+    set and the rejoin), and check every sent frame against the peer frames sent before it
+    (`launch_messages`, `planner_drops`). The drop model decides from the state of each cycle and
+    has no posts, restarts or second port marker, and the trace of a marker that leaves after the
+    link's return while its stream is dropping is not tested on the RTL. The spacing of leaves after a drop
     (6 tx cycles) and the arbiter's view of a new head (6 cycles after a launch, 5 after a drop)
     are pinned by the tx unit testbench at 1000 Mb/s; the 5-cycle view after a drop is not tested
     at 100 Mb/s.

@@ -188,3 +188,109 @@ planner_pipeline: 8771001 states, 15682663 rules fired in 95s.   no error
 The old exemption is kept as the planted constant `PLANT_DROPPING_EXEMPT`,
 caught after 4,491 states with "frame leaves before a group peer with a smaller
 or equal key". `make planted` with one thread caught all 11 variants.
+
+## Waited entries, end markers and the order of sent frames
+
+Both order checks of the message model looked only at peers not yet launched
+when a frame leaves, so a frame sent after its peers had passed it went
+unseen. We added a check over every sent frame: a frame must not leave after
+a peer frame with an equal or larger key has left in an earlier cycle. The
+message model without the drop of waited entries then failed after 45,284
+states, with two threads:
+
+```
+Rule "ring write", p: 0 fired.            port 0's s = 0 entry, not yet crossed
+Rule "link down on port 0" fired.
+Rule "tx cycle" fired.                    now 1: port 1 sends (1, 0), port 0 down
+Rule "write pointer sync", p: 0 fired.
+Rule "link up on port 0" fired.           port 0 dropping
+Rule "tx cycle" fired.                    now 2: port 0 sends (0, 0) as a first of set
+frame leaves after a group peer with an equal or larger key
+```
+
+The model now drops an entry whose port was down at any time after its s, and
+such an entry no longer ends the dropping state as a first of set, as in
+`tx_plan_port`. The new model `planner_drops.m` adds what the message model
+has no room for: two streams on a port, stream end markers and a port marker,
+the seen-stream set, the bitmap of dropping streams and the count that makes
+the port dropping, with two link drops and a pause on port 0 and one link drop
+on port 1. Its first form, with link drops on both ports and the watermark
+applied in a step of its own, was stopped at five minutes with 17.8 million
+states explored. With one drop a port it took 250 s for 7.4 million. A
+watermark that lags only holds peers longer, so the model now takes it as the
+s of the first entry that has not reached the copy, and keeps two drops on
+port 0.
+
+`make -C formal/murphi model` on this branch, rumur v2025.02.02-1, two
+threads, 5 min 54 s for the five models with compilation:
+
+```
+launch_messages:   2838702 states, 14919108 rules fired in 79s.   no error
+slip_pipeline:     3471296 states,  5351183 rules fired in 30s.   no error
+planner_messages:  5833370 states, 30401674 rules fired in 82s.   no error
+planner_pipeline:  8771001 states, 15682663 rules fired in 96s.   no error
+planner_drops:     1586655 states,  5431369 rules fired in 47s.   no error
+```
+
+| Model | Before | After |
+|---|---|---|
+| launch_messages | 1,982,481 states, 47 s, order checked against unlaunched peers only | 2,838,702 states, 79 s, every sent frame checked, waited entries dropped |
+| planner_drops | none | 1,586,655 states, 47 s |
+
+`make -C formal/murphi planted` caught all 19 variants in 1 min 29 s with
+two threads. With two threads the number of states at the error varies a
+little from run to run. The eight new ones:
+
+| Run | Change | Normal run | Planted run |
+|---|---|---|---|
+| launch_messages-plant-waited-sent | an entry whose port was down after its s is sent | no error | 52,278 states, frame leaves after a group peer with an equal or larger key |
+| planner_drops-plant-waited-sent | the same in the planner's copy | no error | 11,109 states, same message |
+| planner_drops-plant-marker-sent | an end marker is taken as a frame | no error | 3,577 states, an end marker is sent as a frame |
+| planner_drops-plant-marker-ranked | markers take a rank | no error | 7,931 states, frame leaves after a group peer with an equal or larger key |
+| planner_drops-plant-marker-blocks-next | a lone passed-over marker bounds at (s, k + 1) | no error | 9,073 states, same message |
+| planner_drops-plant-marker-keeps-dropping | a marker leaves its stream counted as dropping | no error | 322,076 states, a port is dropping only while a stream of its seen set is |
+| planner_drops-plant-marker-stays-seen | a marker leaves its stream in the seen set | no error | 192,485 states, a port has rejoined and its seen set is empty once every stream has ended |
+| planner_drops-plant-rejoin-at-first | the port rejoins at any first of set it sends | no error | 11,833 states, a port has rejoined only once no stream of its seen set is dropping |
+
+In the waited trace of `planner_drops`, port 0's s = 0 entry reaches the copy
+only after the link has come back, and port 1 has sent (1, 0) while port 0
+was down. The two rank traces stop the span at its first entry, so the marker
+at s = 1 sits between port 0's frames at s = 0 and s = 1. A ranked marker
+gives the frame behind it (1, 1), and a lone marker bounding at (1, 1) lets
+port 1's (1, 0) pass before that frame has arrived. In both, port 1's (1, 0)
+leaves a cycle before port 0's frame with the same key. The dropping traces
+drop the link before the set and the span have left their first entries, and
+bring it back before the stopped stream's marker leaves.
+
+Two checks of `planner_drops` are not met by any planted variant, and we saw
+each fail on a copy once. Taking an entry as waited when its s is at the end
+of the last down spell, which is 0 before any drop, fails "an entry is dropped
+on a port that was never down" after 28 states. A marker that is never due
+fails the liveness property "every entry leaves" after 1,343,009 states and
+122 s.
+
+### What the models hold now, and what they do not
+
+The message model and the drop model now hold both drop rules of the planner
+and check the order of every sent frame across two ports, whatever the link,
+pause and dropping state of each. An entry whose port was down after its s is
+dropped even as a first of set, and its stream stays dropping. A marker is
+never sent, takes no rank, bounds its peers at its own key when nothing is
+visible behind it, and takes its stream out of the seen set and the dropping
+count, and a port counts as dropping exactly while a stream of its seen set
+is. Both models pass, and each rule has a planted variant that ends in an
+error trace.
+
+The drop model decides from the state of the cycle, so the registered inputs
+of the arbiter, the head versions, the 5 and 6 cycles before a new head shows
+and the spacing of leaves after a drop are not in it. It has no posts, no
+restart or flush, so the forgetting of the seen set and the epoch steps of a
+rejoin are not in it either, and no tx reset. A stop-all writes one port
+marker and no streams follow it, so the bank clear and a second port marker
+waiting for it are not modelled. Streams join the set only at their first
+entry, and the DROPPED count, which leaves markers out, is not kept. The
+watermark is exact, so a stale watermark holding a peer is left to the message
+model. Only port 0 is paused. The trace of the marker that leaves its stream
+counted as dropping, where the marker leaves after the link returns while its
+stream is dropping, has no scenario of its own. `link_drop_stopped_stream_rejoins`
+has its marker leave before the drop.
