@@ -1177,8 +1177,9 @@ Drop model traces and their tests
 ---------------------------------
 
 The traces of the drop model's planted variants, and the message model's trace
-without the drop of waited entries, are the cases of tests written for the RTL
-before these models. One of them has no test.
+without the drop of waited entries, are the cases of the tests below. All but
+the tx unit testbench's late waited entry and marker after a return were
+written for the RTL before the drop model.
 
 .. list-table::
    :header-rows: 1
@@ -1192,9 +1193,8 @@ before these models. One of them has no test.
        sends an entry with s before the end of that spell after its return.
      - ``link_drop_during_pause``, ``review_waited_first_partial_pass`` and
        the tx unit testbench's waited entries, all with the entry held by a
-       pause. The traces have the entry reach the planner only after the
-       link's return, which no test has. The planner compares the head's s
-       whenever it arrives.
+       pause, and the tx unit testbench's late waited entry, which is written
+       only after the link's return, as in the traces.
    * - marker sent
      - A stopped stream's marker leaves as a frame.
      - every scenario with a stop, whose frames are compared with the model
@@ -1209,8 +1209,10 @@ before these models. One of them has no test.
    * - marker keeps dropping
      - A stream seen before a link drop is stopped, and its marker leaves after
        the return while the stream is dropping.
-     - none. ``link_drop_stopped_stream_rejoins`` has the marker leave before
-       the drop.
+     - the tx unit testbench's marker after a return, which reads PORT_STATUS
+       bit 3 clear once the marker of port 3's only stream has left.
+       ``link_drop_stopped_stream_rejoins`` has its marker leave before the
+       drop, while its stream is not dropping.
    * - marker stays seen
      - A marker leaves its stream in the seen set, so the port stays dropping
        after a later drop.

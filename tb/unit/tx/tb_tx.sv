@@ -1432,6 +1432,73 @@ module tb_tx;
       send_post(0, index + 1, 64'h0FFF_FFFF_FFFF_0000);
     end
 
+    // A stream stopped while it is dropping leaves that state at its end
+    // marker. After the sched reset above has emptied every seen set, stream
+    // 61, alone on port 3, sends its first entry, the link drops and returns,
+    // and its marker is written only after the return, so the marker is the
+    // stream's last departure and the port rejoins with it.
+    begin
+      longint t6;
+      t6 = ((longint'(tick) * 8 + 20000) / 1000) * 1000;
+      make_udp(f, 64, 84);
+      add_frame(3, 61, t6, t6, f, FIRST, 32'h7C00_0500, plain, 0, 0);
+      wait_written(3);
+      wait_until(t6 + 1000);
+      if (dut.planner.g_plan[3].plan.seen_count != 11'd1)
+        fail($sformatf("marker after a return: port 3 has %0d streams under way, expected stream 61 alone",
+                       dut.planner.g_plan[3].plan.seen_count));
+      link_up[3] = 0;
+      wait_until(t6 + 2000);
+      link_up[3] = 1;
+      wait_until(t6 + 14000);
+      reg_access(0, 20'h01304, 0, rdata, error);
+      if (!rdata[3]) fail("port 3 not dropping after its link returned with stream 61 under way");
+      add_frame(3, 61, t6 + 16000, 0, f, FINAL, 32'h7C00_0501, plain, 1, 0, 0);
+      wait_written(3);
+      wait_until(t6 + 18000);
+      reg_access(0, 20'h01304, 0, rdata, error);
+      if (rdata[3]) fail("port 3 still dropping after the end marker of its only dropping stream");
+      expect_launch("first entry before a stop", 3, 32'h7C00_0500, t6);
+      if (expected[3].size() != 0) fail($sformatf("marker after a return: %0d frames not seen", expected[3].size()));
+      if (reports_expected.size() != 0) fail($sformatf("marker after a return: %0d reports missing", reports_expected.size()));
+    end
+
+    // An entry that reaches the planner only after its port's link has come
+    // back is dropped when its s lies before the return, as its peers passed
+    // it while the port was down. Ports 2 and 3 form a group, and port 2's
+    // watermark stays at t7 meanwhile. Port 3's frame at t7 + 1000 leaves
+    // while port 2 is down, and port 2's first of set at t7, written after the
+    // return, is dropped and leaves its new stream dropping until the next
+    // first of set.
+    begin
+      longint t7;
+      t7 = ((longint'(tick) * 8 + 20000) / 1000) * 1000;
+      group_map = 8'b10_10_01_00;
+      mark_level[2] = t7;
+      make_udp(f, 64, 85);
+      add_frame(3, 62, t7 + 1000, t7 + 1000, f, FIRST | LAST | FINAL, 32'h7C00_0600, plain, 0, 0);
+      wait_written(3);
+      wait_until(t7 - 1000);
+      link_up[2] = 0;
+      wait_until(t7);
+      link_up[2] = 1;
+      @(negedge clk_tx);
+      while (!dut.planner.g_plan[2].plan.up) @(negedge clk_tx);
+      add_frame(2, 63, t7, 0, f, FIRST, 32'h7C00_0700, plain, 1, 0, 0);
+      add_frame(2, 63, t7 + 12000, t7 + 12000, f, FIRST | LAST | FINAL, 32'h7C00_0701, plain, 0, 0);
+      wait_written(2);
+      mark_level[2] = 10_000_000;
+      wait_until(t7 + 15000);
+      expect_launch("peer of a port that was down", 3, 32'h7C00_0600, t7 + 1000);
+      expect_launch("first of set after a waited one", 2, 32'h7C00_0701, t7 + 12000);
+      reg_access(0, 20'h01204, 0, rdata, error);
+      if (rdata[3]) fail("port 2 still dropping after its waited stream rejoined");
+      for (int p = 2; p < P; p++)
+        if (expected[p].size() != 0) fail($sformatf("late waited entry: port %0d: %0d frames not seen", p, expected[p].size()));
+      if (reports_expected.size() != 0) fail($sformatf("late waited entry: %0d reports missing", reports_expected.size()));
+      group_map = 8'b11_10_01_00;
+    end
+
     // time base load is refused while a stream is enabled
     any_enabled = 1;
     repeat (4) @(posedge clk_tx);

@@ -423,8 +423,8 @@ differs from 07d31fa only in a simulation check.
     down after their s, and the end markers (never sent, no rank, a lone marker's bound, the seen
     set and the rejoin), and check every sent frame against the peer frames sent before it
     (`launch_messages`, `planner_drops`). The drop model decides from the state of each cycle and
-    has no posts, restarts or second port marker, and the trace of a marker that leaves after the
-    link's return while its stream is dropping is not tested on the RTL. The spacing of leaves after a drop
+    has no posts, restarts or second port marker. Each of their traces has a test on the RTL
+    (`doc/launch_protocol.rst`, "Drop model traces and their tests"). The spacing of leaves after a drop
     (6 tx cycles) and the arbiter's view of a new head (6 cycles after a launch, 5 after a drop)
     are pinned by the tx unit testbench at 1000 Mb/s; the 5-cycle view after a drop is not tested
     at 100 Mb/s.

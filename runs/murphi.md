@@ -290,7 +290,34 @@ marker and no streams follow it, so the bank clear and a second port marker
 waiting for it are not modelled. Streams join the set only at their first
 entry, and the DROPPED count, which leaves markers out, is not kept. The
 watermark is exact, so a stale watermark holding a peer is left to the message
-model. Only port 0 is paused. The trace of the marker that leaves its stream
-counted as dropping, where the marker leaves after the link returns while its
-stream is dropping, has no scenario of its own. `link_drop_stopped_stream_rejoins`
-has its marker leave before the drop.
+model. Only port 0 is paused.
+
+### Tests for two of the traces
+
+Two traces had no test on the RTL. In the waited traces the entry reaches the
+planner only after its link has come back, where every test held it by a
+pause. In `planner_drops-plant-marker-keeps-dropping` a stopped stream's
+marker leaves after the link's return while the stream is dropping, and
+`link_drop_stopped_stream_rejoins` has its marker leave long before the drop.
+The tx unit testbench now has both cases, after the sched reset that empties
+every seen set. Before that reset, ports 1 to 3 were still dropping from
+earlier cases.
+
+- Marker after a return, on port 3. Stream 61 sends its first entry, the link
+  drops and returns, and the stream's marker is written after the return.
+  PORT_STATUS bit 3 must read set before the marker and clear after it, and
+  stream 61 must be alone in the port's seen set.
+- Late waited entry, on ports 2 and 3 in one group with port 2's watermark at
+  t7. Port 3's frame at t7 + 1000 leaves while port 2 is down, and port 2's
+  first of set at t7, written after the return, must be dropped. Its stream is
+  then dropping until its next first of set at t7 + 12000, which is sent.
+
+| Run | RTL | Result |
+|---|---|---|
+| `UNIT_SEEDS="1" bash tb/unit/tx/run.sh` | this branch | PASS, 163 frames, 769 requests checked |
+| the same, seeds 2 and 3, then 6 and 9 | this branch | PASS on each seed |
+| the same, seed 1 | a copy in which a marker leaves its stream counted as dropping (`marked_final` without markers) | FAIL, 1 error: `port 3 still dropping after the end marker of its only dropping stream` |
+| the same, seed 1 | a copy without the waited drop (`waited_next` tied low) | FAIL, 16 errors, among them `report port 2 stream 63 s 1975000 launch 1982792 dropped 0 ... expected ... dropped 1` and the existing waited entries case |
+
+No other check of the testbench failed on the first copy, so the marker case
+is the only test of that fault.
