@@ -415,8 +415,10 @@ Murphi models and the tx unit testbench.
     but its legaliser still displaces cells (legal wirelength 1.40 times the solved one on seed 1,
     against 1.25 with no LSR at all), and by the placement estimate clk_tx reaches only 84 to 92 MHz against
     125, clk_mem 93 to 115 against 133.33, port 0's receive clock 86 to 100 against 125, and
-    clk_sched misses on seeds 2 and 4. Router1 was stopped after 2 h 19 min with 140,000 to 161,000
-    arcs left on every seed, so there are no routed figures, crossing delays or bitstream on head
+    clk_sched misses on seeds 2 and 4. The release's estimates routed 20 to 37 % faster, so a seed
+    might close clk_tx, but none is likely to meet every clock. Router1 was stopped by hand after
+    2 h 19 min with 140,000 to 161,000 arcs left on every seed (seed 1 needed about another hour at
+    its last rate), so there are no routed figures, crossing delays or bitstream on head
     (`runs/2026-12-25-full.md`). The resets in logic also cost the launch planner 29 MHz on seed 1
     out of context (known issue 6). The static placer's strict legalisation did not finish in
     25 minutes on this netlist either. Not tried yet: fewer flip-flops (the 2,783 behind block RAM

@@ -46,10 +46,12 @@ far from where the analytic solver put them. On seed 1 the legal wirelength was 
 solved one at iteration 21, against 1.25 on the copy of the netlist with every LSR tied off
 (`runs/pnr-control-sets.md`). In the last nine minutes before the stop router1 cut the arcs
 left by 19,800, 13,000, 9,700 and 10,600 on seeds 1 to 4, with 140,000 to 161,000 still to
-route. At those rates seed 1 needed about another hour and the others two to two and a half, against 1 h
-40 min left of the step's four hours, and the placement estimates miss clk_tx by 27 to 33 %, while
-routing has given back about a seventh over the placer's estimate in this flow. They were stopped to leave time for the
-records, which is a judgement, not a time-out.
+route. At those rates seed 1 needed about another hour and the others two to two and a half,
+against 1 h 40 min left of the step's four hours. They were stopped to leave time for the
+records, which is a judgement, not a time-out, and it leaves the routed figures unknown. On the
+release the placement estimates of clk_tx (86.3 to 111.2 MHz) routed 20 to 37 % faster (118.65
+to 137.04, `runs/release-1.0.md`); by that margin head's seeds would reach about 101 to 126 MHz,
+so a seed might close clk_tx, but none is likely to meet every clock.
 
 ## Runs beside it
 
@@ -68,6 +70,21 @@ RTL of 7af6687, first timed here) shows what the resets in logic cost:
 The worst path of seed 1 with the resets in logic runs through five LUTs and three routes of
 1.5 to 1.8 ns from `data_ready` to `head_marker_all`. `flow/ooc.sh` and `flow/unit_size.sh` now
 map flip-flops as the whole-design synthesis does.
+
+## What the diagnostic copies say about timing
+
+The copies of the bb5e125 netlist in `runs/pnr-control-sets.md` that placed also printed
+placement estimates. They do not work as designs, so only their placement quality counts.
+
+| Netlist copy | HeAP time | Final wirelength | clk_tx | clk_mem | clk_sched | Receive clocks | clk_host |
+|---|---|---|---|---|---|---|---|
+| every LSR tied off | 212 s | 602,658 | 91.60 | 132.01 | 93.45 | 133.10 to 167.87 | 130.50 |
+| 5,783 flip-flops bypassed | 1,627 s | 683,545 | 89.97 | 115.89 | 85.71 | 76.74 to 130.29 | 97.93 |
+
+With the legaliser out of the way clk_mem, the receive clocks and clk_host come near or above
+their targets, but clk_tx stays near 90 MHz, as on every seed of the real netlist. So the
+transmit clock is limited by its own logic and spread as well, not by control sets alone. The
+release's seeds had estimates of 86.3 to 111.2 MHz for clk_tx.
 
 ## What follows
 
