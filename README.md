@@ -419,8 +419,8 @@ Murphi models and the tx unit testbench.
     might close clk_tx, but none is likely to meet every clock. Router1 was stopped by hand after
     2 h 19 min with 140,000 to 161,000 arcs left on every seed (seed 1 needed about another hour at
     its last rate), so there are no routed figures, crossing delays or bitstream on head
-    (`runs/2026-12-25-full.md`). The resets in logic also cost the launch planner 29 MHz on seed 1
-    out of context (known issue 6). The static placer's strict legalisation did not finish in
+    (`runs/2026-12-25-full.md`). Out of context on seed 1 the resets in logic cost the launch
+    planner 29 MHz (known issue 6), while the port gained 25 MHz on clk_tx and the scheduler 6. The static placer's strict legalisation did not finish in
     25 minutes on this netlist either. Not tried yet: fewer flip-flops (the 2,783 behind block RAM
     outputs, one shared first write stage for the four rings) and fewer reset pairs (registers
     that need no reset).

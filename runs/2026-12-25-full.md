@@ -67,7 +67,17 @@ RTL of 7af6687, first timed here) shows what the resets in logic cost:
 | synchronous resets on LSR (as before) | 159.69 | 150.67 | 177.71 | 145.18 |
 | synchronous resets in LUTs (committed) | 130.46 | 147.08 | 169.09 | 161.89 |
 
-The worst path of seed 1 with the resets in logic runs through five LUTs and three routes of
+The port (`flow/ooc.sh port_unit flow/units/port.f 167`, its clock file) and the scheduler
+(`flow/ooc.sh sched_top flow/units/sched.f 113`) went the other way on seed 1:
+
+| Synthesis | Port clk_tx | Port receive clock | Scheduler |
+|---|---|---|---|
+| synchronous resets on LSR (as before) | 150.81 | 164.37 | 128.35 |
+| synchronous resets in LUTs (committed) | 175.75 | 181.69 | 134.79 |
+
+These are single seeds, and out-of-context figures have moved by 10 MHz between seeds before,
+so we read them only as showing that the resets in logic do not cost every unit. The worst path of the
+planner's seed 1 with the resets in logic runs through five LUTs and three routes of
 1.5 to 1.8 ns from `data_ready` to `head_marker_all`. `flow/ooc.sh` and `flow/unit_size.sh` now
 map flip-flops as the whole-design synthesis does.
 
