@@ -72,7 +72,7 @@ clk_tx, clk_mem and port 0's receive clock, and router1 had not finished any see
 were stopped (known issue 44). So no crossing delays or bitstream come from this run, and release
 1.1 is not made. Rows below name the commit of each figure. "Release" means c71d661, and "head"
 means 5752962 and the later commits, which change only comments, documents, run records, the
-Murphi models and the tx unit testbench.
+Murphi models, the tx unit testbench and the flip-flop mapping of the out-of-context flows.
 
 | Item | Target | State |
 |---|---|---|
