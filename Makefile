@@ -3,6 +3,7 @@ SHELL := /bin/bash
 BUILD := build
 TOP   := jcr_top
 SOURCES = $(shell sed -e 's/\#.*//' -e '/^\s*$$/d' flow/units/top.f)
+PORT_SOURCES = $(shell sed -e 's/\#.*//' -e '/^\s*$$/d' flow/units/port.f)
 
 .PHONY: ci test lint pytest unit tb synth pack planted model full pnr docs clean unit-size
 
@@ -10,8 +11,10 @@ ci: lint docs pytest unit tb synth pack planted
 
 test: ci
 
+# the port's out-of-context wrapper too, so that a new port of tx_port or rx_port is never left open in it
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME $(SOURCES) --top-module $(TOP)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME $(PORT_SOURCES) --top-module port_unit
 
 docs:
 	python3 tools/doccheck.py doc

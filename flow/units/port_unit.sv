@@ -12,6 +12,7 @@ module port_unit
   output logic [RING_PTR_W:0]   ring_freed,
   input  logic                  wm_valid,
   input  logic [TIME_W-1:0]     wm_value,
+  input  logic [LOADS_W-1:0]    wm_loads,
 
   input  logic                  clk_tx,
   input  logic                  rst_tx,
@@ -99,7 +100,7 @@ module port_unit
     .clk_sched(clk_sched), .rst_sched(rst_sched),
     .ring_wr_valid(ring_wr_valid), .ring_wr_epoch(ring_wr_epoch), .ring_wr_entry(ring_wr_entry),
     .ring_up(ring_up), .ring_epoch(ring_epoch), .ring_freed(ring_freed),
-    .wm_valid(wm_valid), .wm_value(wm_value),
+    .wm_valid(wm_valid), .wm_value(wm_value), .wm_loads(wm_loads),
     .clk_tx(clk_tx), .rst_tx(rst_tx), .flush(flush),
     .time_copy_load(time_copy_load), .time_copy_tick(time_copy_tick),
     .phase(phase), .gigabit(gigabit), .tx_enable(tx_enable),

@@ -95,7 +95,7 @@ Murphi models, the tx unit testbench and the flip-flop mapping of the out-of-con
 | Registers merged across generate copies | none | met on a2fc522: `tools/copy_merge.py` after every synthesis, in CI; it found each port's memory landing register merged into one that wrote all four ports' landing memories, now kept per port (`runs/2026-12-23-twelfth-place.md`) |
 | Synchronizer inputs | every first synchronizer stage takes one register of another domain, a pin or a PLL lock, with no logic that combines two of them | met on head: `tools/sync_inputs.py` after every synthesis, in CI, reads 929 first stages and passes; on 3801485 it failed on `tx_levels` (sched or mem hold) and bit 0 of `sched_levels` (tx or mem hold), each an OR of two ref registers, now registered in `reset_ctrl` |
 | Control sets | no synchronous set or reset on the tile-wide LSR | met on 5752962: `tools/control_sets.py` after every synthesis, in CI, 58,795 flip-flops in 221 clock and LSR pairs, at least 7,577 of 10,455 tiles; the netlist of bb5e125 fails it (3,276 flip-flops from 240 signals) and did not place (`runs/pnr-control-sets.md`) |
-| Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: on head with the committed flip-flop mapping, seed 1: one port's clk_tx 175.8 and receive clock 181.7, the scheduler 134.8 (`runs/2026-12-25-full.md`); before it mem 182.5, 183.0 and 183.2 with the request slots (f3a000e, `runs/ooc-region-links.md`; 187.3, 187.0 and 185.4 on 8d3f34a, `runs/ooc-mem-links.md`), sched 124.1, 129.6 and 133.1 with the watermark restart (15bfeba) and 130.6 on seed 1 with the end markers (3beef0d, `runs/ooc-end-markers.md`; 120.5 and 123.2 on f3a000e, 128.8, 129.9 and 124.8 on 5397f0a, `runs/ooc-sched-close.md`), slip loop 129.7 and 128.2 (c467726; 124.7 and 127.0 on f3a000e), host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 163.2 and 156.7 on seeds 1 and 2 of f5c071d and 152.3 and 163.4 on 7602801 (`runs/ooc-planner-marker-rank.md`, `runs/ooc-planner-time-load.md`), and their merge 159.7 and 150.7 with the synchronous resets on LSR and 130.5 and 147.1 with them in LUTs, as the flow now builds them (`runs/2026-12-25-full.md`), 148.3 and 153.4 on seeds 1 and 2 of c467726, with the pass-over of dropped heads, the drop of entries whose port was down and the post clear at a time-base load (164.0, 167.1 and 164.5 on 3801485; `runs/ooc-planner-pass-over.md`, `runs/ooc-planner-waited.md`; 162.9 and 167.3 on e88a185, `runs/ooc-planner-167.md`; 173.1 and 168.4 on f163825 before the group epoch on posts, 148.7 and 148.5 on cebe7bc), one port's transmit side 161.5 on seed 2 (ceaf885), the memory unit's clk_tx 164.6 on seed 1 of f3a000e (known issue 40) |
+| Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | met: on head with the committed flip-flop mapping: one port's clk_tx 178.6 on seed 1 and its receive clock 181.5 and 174.0 on seeds 1 and 2, the scheduler 134.8 on seed 1 (`runs/2026-12-25-full.md`); before it mem 182.5, 183.0 and 183.2 with the request slots (f3a000e, `runs/ooc-region-links.md`; 187.3, 187.0 and 185.4 on 8d3f34a, `runs/ooc-mem-links.md`), sched 124.1, 129.6 and 133.1 with the watermark restart (15bfeba) and 130.6 on seed 1 with the end markers (3beef0d, `runs/ooc-end-markers.md`; 120.5 and 123.2 on f3a000e, 128.8, 129.9 and 124.8 on 5397f0a, `runs/ooc-sched-close.md`), slip loop 129.7 and 128.2 (c467726; 124.7 and 127.0 on f3a000e), host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Not met: the launch planner 163.2 and 156.7 on seeds 1 and 2 of f5c071d and 152.3 and 163.4 on 7602801 (`runs/ooc-planner-marker-rank.md`, `runs/ooc-planner-time-load.md`), and their merge 159.7 and 150.7 with the synchronous resets on LSR and 130.5 and 147.1 with them in LUTs, as the flow now builds them (`runs/2026-12-25-full.md`), 148.3 and 153.4 on seeds 1 and 2 of c467726, with the pass-over of dropped heads, the drop of entries whose port was down and the post clear at a time-base load (164.0, 167.1 and 164.5 on 3801485; `runs/ooc-planner-pass-over.md`, `runs/ooc-planner-waited.md`; 162.9 and 167.3 on e88a185, `runs/ooc-planner-167.md`; 173.1 and 168.4 on f163825 before the group epoch on posts, 148.7 and 148.5 on cebe7bc), one port's transmit side 161.5 on seed 2 (ceaf885), the memory unit's clk_tx 164.6 on seed 1 of f3a000e (known issue 40) |
 | Whole-device place and route, every clock and hold | met on the committed seed and one other | met on the release by `make full`: seed 1 (committed) clk_tx 137.04, clk_mem 138.89, clk_sched 113.39, receive 135.26 to 159.57, clk_host 126.42, clk_ref 226.76 MHz against 125, 133.33, 85.01, 125, 60 and 25, and seed 4 clk_tx 126.58, clk_mem 148.81, clk_sched 110.01, receive 126.29 to 165.29, clk_host 129.94 MHz, no hold violation, exit 0 without `--timing-allow-fail`; `tools/timing_summary.py` passes. Seeds 2 and 3 reached the three-hour limit while routing; their single runs on the same netlist missed clocks (known issue 1) (`runs/release-1.0.md`). Head (ffecef5, with the rx power-up fix, so the placements are drawn anew): seed 4 meets every clock but the receive clock of port 0 (`clk_rx[3]` 122.17 MHz against 125; clk_tx 140.45, clk_mem 153.85, clk_sched 116.74, clk_host 128.42, other receive clocks 151.06 to 160.57 MHz, no hold violation), limited by port 0's rule-check block RAM output (4.26 ns clock to output, no output register) routed 3.92 ns to a register placed 41 columns and 42 rows away. Seeds 1, 2 and 3 were stopped while routing (42,150, 60,867 and 22,520 arcs left) to land this session; seed 1's placement estimate was clk_tx 107.7, clk_mem 104.6 MHz. Not run as `make full` (`runs/release-1.0.md`). 02f15bd (receive buffer fix, before the rewrite): seed 4 meets every clock with no hold violation (clk_tx 131.53, clk_mem 153.37, clk_sched 101.92, receive 132.07 to 155.30, clk_host 130.96 MHz), seed 1 misses clk_mem (120.21) and port 0's receive clock (123.85, known issue 42), so the committed seed does not close (`runs/2026-12-24-rewrite-size.md`). Head (`make full` on 5752962): not met. HeAP places all four seeds again, but by the placement estimate clk_tx reaches 84.41 to 91.65 MHz, clk_mem 92.70 to 115.14, port 0's receive clock 85.84 to 99.69 and clk_sched 77.25 to 96.13 on seeds 1 to 4, and router1 was stopped after 2 h 19 min with 140,000 to 161,000 arcs left on every seed (`runs/2026-12-25-full.md`, known issue 44) |
 | Crossing delays | every crossing within its bound, setup included | met on the release's seed 1: 219 of 219 groups (1,381 endpoints, 361 dual-clock RAMs), ring RAM writes 5.18 to 6.75 ns against 11.76, the PLL lock rows by structure (`runs/release-1.0.md`). Not run on head, as no seed routed |
 | Bitstream | built from the routed design | built by `make full` from the release's seed 1 (1,807,260 bytes, not committed); not built on head, as no seed routed |
@@ -187,7 +187,8 @@ Murphi models, the tx unit testbench and the flip-flop mapping of the out-of-con
    the epoch event, the post epoch compare in front of the post slots' enables, and the report
    crossing's write side inside `async_fifo`, where push sits among the FIFO's LUT RAM and the
    write pointer takes it back in the same cycle (`runs/ooc-planner-167.md`). Also missed, on seed 2 of ceaf885, one
-   port's transmit side (161.5 MHz, limited by the MAC's header offset compares into the byte tag).
+   port's transmit side (161.5 MHz, limited by the MAC's header offset compares into the byte tag),
+   and on seed 2 of head (151.75 MHz, seed 1 178.57, `runs/2026-12-25-full.md`).
 7. Memory budget: the controller opens a row for 0.88 to 1.00 of all requests in the rate runs, so
    the budget now charges a row per request. At the worst stored length (65 bytes) a channel needs
    50.9 % of its cycles for data, 71.4 % with the banks spread and 90.7 % with every frame in one
@@ -464,9 +465,6 @@ Murphi models, the tx unit testbench and the flip-flop mapping of the out-of-con
     in `tests/known_misses.tsv`. The proposed fix, dropping an entry whose drop is already decided
     as soon as it is the settled head, is not made. The same spacing was in the RTL before the
     mends.
-51. The out-of-context wrapper `flow/units/port_unit.sv` leaves the ring's watermark load count
-    (`wm_loads`) undriven, so the port's out-of-context figures since the time-base load count was
-    added take that input as a constant.
 
 
 ## Layout

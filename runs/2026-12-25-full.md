@@ -76,7 +76,11 @@ The port (`flow/ooc.sh port_unit flow/units/port.f 167`, its clock file) and the
 | synchronous resets in LUTs (committed) | 175.75 | 181.69 | 134.79 |
 
 These are single seeds, and out-of-context figures have moved by 10 MHz between seeds before,
-so we read them only as showing that the resets in logic do not cost every unit. The worst path of the
+so we read them only as showing that the resets in logic do not cost every unit. Both port runs
+had the ring's watermark load count open in the wrapper (`flow/units/port_unit.sv`), which
+`make lint` now lints. With it connected, the committed mapping gives clk_tx 178.57 and 151.75
+MHz and the receive clock 181.49 and 173.97 on seeds 1 and 2, so the port's transmit side
+misses 167 on seed 2. The worst path of the
 planner's seed 1 with the resets in logic runs through five LUTs and three routes of
 1.5 to 1.8 ns from `data_ready` to `head_marker_all`. `flow/ooc.sh` and `flow/unit_size.sh` now
 map flip-flops as the whole-design synthesis does.
