@@ -10,8 +10,8 @@ back. The design is described in `doc/specification.rst`, its ports and register
 ## Running the tests
 
 The test command is `make ci`, which `.ci/run` calls after installing pytest and docutils. It
-takes about 20 minutes on this 15-core machine, from a fresh clone (19 minutes on 7af6687, and 33
-minutes on 725085b beside a `make full`).
+takes 20 to 27 minutes on this 15-core machine, from a fresh clone (19 minutes on 7af6687, 27 on
+304513f, and 33 on 725085b beside a `make full`).
 The unit testbenches run five power-up seeds side by side, and `make unit` with the builds in
 place took 168 s on four cores, against 164 s for the two sequential seeds before, and
 `make planted` 529 s on three cores against 480 s (4e80d44).
