@@ -4,11 +4,12 @@ set -euo pipefail
 top=$1; filelist=$2; mhz=$3; out=$4; seed=${5:-1}
 clocks=${6:+--pre-pack $6}
 root=$(cd "$(dirname "$0")/.." && pwd)
+source "$root/flow/ff_mapping.sh"
 mkdir -p "$out"
 
 cells="$(yosys-config --datdir)/ecp5/cells_bb.v $root/flow/ecp5_cells.sv"
 files=$(sed -e 's/#.*//' -e '/^\s*$/d' -e "s|^|$root/|" "$filelist" | tr '\n' ' ')
-yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS -D EBR_CELLS --empty-blackboxes $cells $files --top $top; proc; techmap -map $root/flow/compare_swap.v; synth_ecp5 -nowidelut -top $top -run :map_ffs; dfflegalize -cell \$_DFF_?_ 01 -cell \$_DFF_?P?_ r -cell \$_DFFE_??_ 01 -cell \$_DFFE_?P??_ r -cell \$_DLATCH_?_ x; synth_ecp5 -nowidelut -top $top -run map_ffs:; techmap -map $root/flow/lutram_ties.v; opt_clean; write_json $out/$top.json; stat" >/dev/null
+yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS -D EBR_CELLS --empty-blackboxes $cells $files --top $top; proc; techmap -map $root/flow/compare_swap.v; $(synth_steps $top); techmap -map $root/flow/lutram_ties.v; opt_clean; write_json $out/$top.json; stat" >/dev/null
 
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
   --json "$out/$top.json" --freq "$mhz" --placer static --seed "$seed" $clocks \
