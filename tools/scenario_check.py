@@ -530,6 +530,38 @@ def check_max_slip(folder):
     return 1 if problems else 0
 
 
+def check_same_instant(folder):
+    """With same_instant, sent frames of the named streams that share one s on different
+    ports must launch within within_ns of each other (8 ns for gigabit ports)."""
+    option = case_options(folder).get("same_instant")
+    if not option:
+        return 0
+    streams = set(option["streams"])
+    bound = option["within_ns"]
+    observed = [json.loads(line) for line in (folder / "observed.jsonl").read_text().splitlines()]
+    instants = {}
+    for record in observed:
+        if record["stream"] in streams and not record["dropped"]:
+            instants.setdefault(record["sched_time"], []).append(record)
+    problems, checked = [], 0
+    for s, records in sorted(instants.items()):
+        if len({record["port"] for record in records}) < 2:
+            continue
+        checked += 1
+        first = min(records, key=lambda record: record["launch_time"])
+        last = max(records, key=lambda record: record["launch_time"])
+        spread = last["launch_time"] - first["launch_time"]
+        if spread > bound:
+            problems.append(f"s {s}: port {last['port']} stream {last['stream']} seq {last['seq']} left {spread} ns "
+                            f"after port {first['port']} stream {first['stream']} seq {first['seq']}, more than {bound}")
+    if checked == 0:
+        problems.append(f"no s with sent frames of streams {sorted(streams)} on two ports")
+    for line in problems:
+        print(f"  counter: {line}")
+    print(f"same instant: {checked} instants checked, {len(problems)} problems")
+    return 1 if problems else 0
+
+
 def check_wire_counts(folder):
     """With wire_counters, FRAMES_SENT and BYTES_SENT of every port must count the
     frames the PHY model saw on the pins over the whole run, and their bytes."""
@@ -559,6 +591,7 @@ def check_counters(folder):
     """Counters the host logged at the end against the model's summary."""
     failed = check_first_answers(folder) | check_posts(folder) | check_later_gos(folder) | check_slip_reads(folder)
     failed |= check_watermarks(folder) | check_wire_counts(folder) | check_max_slip(folder)
+    failed |= check_same_instant(folder)
     if not case_options(folder).get("counters", True):
         print("counters: not compared in this case")
         return failed

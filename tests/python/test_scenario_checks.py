@@ -101,6 +101,30 @@ def test_slip_bound_without_sent_departure_fails(tmp_path):
     assert scenario_check.check_max_slip(folder) == 1
 
 
+def instant_folder(tmp_path, launches, option="{ streams = [1, 2], within_ns = 8 }"):
+    folder = run_folder(tmp_path, f"same_instant = {option}", [])
+    records = [{"port": port, "stream": stream, "seq": 0, "sched_time": 460_000, "launch_time": launch,
+                "dropped": dropped} for port, stream, launch, dropped in launches]
+    (folder / "observed.jsonl").write_text("".join(json.dumps(record) + "\n" for record in records))
+    return folder
+
+
+def test_same_instant_within_bound_passes(tmp_path):
+    folder = instant_folder(tmp_path, [(0, 0, 460_000, True), (0, 1, 460_008, False), (1, 2, 460_000, False)])
+    assert scenario_check.check_same_instant(folder) == 0
+
+
+def test_same_instant_apart_fails(tmp_path):
+    folder = instant_folder(tmp_path, [(0, 0, 460_000, True), (0, 1, 460_048, False), (1, 2, 460_000, False)])
+    assert scenario_check.check_same_instant(folder) == 1
+
+
+def test_same_instant_without_two_ports_fails(tmp_path):
+    # a dropped frame is no departure, so port 0 shows nothing at that s
+    folder = instant_folder(tmp_path, [(0, 1, 460_000, True), (1, 2, 460_000, False)])
+    assert scenario_check.check_same_instant(folder) == 1
+
+
 def post_folder(tmp_path, link_port):
     folder = run_folder(tmp_path, "", [])
     (folder / "model").mkdir()

@@ -83,6 +83,8 @@ case with a backward load sets `model_from_go`.
 | Reset timing (`reset_at_ns = [ns, ...]`) | `tools/scenario_check.py` | the first sched, mem or tx resets asserted away from the times the case was timed for, in order |
 | Work in flight (`returns_in_flight`, `posts_in_flight = [port, count]`) | `tools/scenario_check.py` | fewer ring returns crossing to the scheduler, or fewer posts queued for the planner, on that port at the first tx reset than the case was timed for |
 | Arm ahead of a sweep (`arm_ahead_of_sweep = [streams]`) | `tools/scenario_check.py` | a named stream's arm applied while no go swept, or with the sweep already at or past its entry |
+| Slip bound (`max_slip_ns = { stream = ns }`) | `tools/scenario_check.py` | a sent frame of a named stream leaving more than that many ns after its s, or no sent frame of those streams |
+| One instant (`same_instant = { streams, within_ns }`) | `tools/scenario_check.py` | sent frames of the named streams that share one s on different ports launched more than `within_ns` apart, or no such s in the run |
 | Equal keys in one cycle (`same_cycle = [[ports], ...]`) | `tools/scenario_check.py` | frames of the named ports with equal keys (s, k) launched in different tx cycles, or no such frames at all |
 | Configuration write cycle (`config_write_cycles`, `speed_write_cycles = [offset, ...]`) | `tools/scenario_check.py` | a GROUP_MAP or RATE write after the go decided another number of sched cycles from the clear of SCHED_STATUS bit 4 than the case was timed for (0 is the first clear cycle, -1 the last locked one), a PORT_CFG speed change likewise in tx cycles from the clear of the port's PORT_STATUS bit 5, or another number of such writes |
 | Frames cut by a tx reset (`frames_cut_at_reset = N`) | `tools/scenario_check.py` | a frame cut on the pins by a tx reset that is not a shorter start of the model's frame, or another number of cut frames than N |
@@ -147,7 +149,7 @@ A scenario is `tests/cases/top/NAME.toml`. Times are time-base values in ns.
 | `renumber` | image streams moved to other stream table entries, such as `{ "2" = 700 }`; later keys name the new entries |
 | `hand_streams` | streams of hand-written descriptors placed above the image: `port`, `start_ns`, `loops`, `lengths`, `delays_ns`, `keep_fcs`, `seq_offset`, `vlan_tci` for tagged frames, `profile`, `vlan`, and `flags` for descriptor bits 6 and 7 set whatever the bytes hold |
 | `initial` | PORT_CFG (`port_cfg` by port), `group_map`, `rates` (by group), `image_format` and the four words of `profiles` (by profile) written in place of the image's, for a case that changes them later. The image and the model hold the values after the change |
-| `compare` | `launched_before_ns` cut, `cut_streams`, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead` (with `time_restart` for a tx PLL relock), extra `events`, `slip_read_within_cycles`, `every_decision_reported`, `model_from_go`, and the checks `late_launch`, `wire_cycle`, `wire_frames`, `same_cycle`, `reset_at_ns`, `link_down_at_ns`, `ring_full_port = N`, `returns_in_flight`, `posts_in_flight`, `arm_ahead_of_sweep`, `config_write_cycles`, `speed_write_cycles`, `frames_cut_at_reset`, `watermark_at_most` and `wire_counters`, and the receive minimums `rx_cut_frames`, `rx_writes_inside_frames` and `rx_time_invalid_frames` (see Receive side) |
+| `compare` | `launched_before_ns` cut, `cut_streams`, `sent_only`, `order_only`, `counters = false`, `stop_time_ns`, `rejoin_after_lookahead` (with `time_restart` for a tx PLL relock), extra `events`, `slip_read_within_cycles`, `every_decision_reported`, `model_from_go`, and the checks `late_launch`, `wire_cycle`, `wire_frames`, `same_cycle`, `reset_at_ns`, `link_down_at_ns`, `ring_full_port = N`, `max_slip_ns`, `same_instant`, `returns_in_flight`, `posts_in_flight`, `arm_ahead_of_sweep`, `config_write_cycles`, `speed_write_cycles`, `frames_cut_at_reset`, `watermark_at_most` and `wire_counters`, and the receive minimums `rx_cut_frames`, `rx_writes_inside_frames` and `rx_time_invalid_frames` (see Receive side) |
 | `build` | parameters of `tb_top` for the case's own build, such as `TX_EXTRA_STAGE = "4'b0101"` |
 | `rates` | measure the run's rates (see below), optional `margin_ns` |
 | `rx` | received frames given byte for byte (see Receive side) |
