@@ -16,9 +16,15 @@ Decisions
   before that cycle's launch decision.
 - A dropped entry leaves at the first grid point at or after its E, which
   counts the gap from the last frame actually sent and any pause, and it never
-  waits for peers. The next leave of its port, sent or dropped, is at least
-  DROP_CYCLES tx cycles later and on the grid. After a launch rule 2 always
-  holds the next leave longer than the planner does.
+  waits for peers. An entry whose drop nothing can undo leaves earlier, at the
+  first grid point at or after its s less DROP_LEAD_NS, whatever the gap and
+  a pause. Those are the non-first entries of a stream in the seen set while
+  the port is down or the stream is dropping, and the entries with s before
+  the last link-up once the port is up. Such an entry counts from
+  DOWN_CYCLES after a link-down or UP_CYCLES after a link-up that makes it
+  so. The next leave of a port, sent or dropped, is at least DROP_CYCLES tx
+  cycles after a drop and LAUNCH_CYCLES after a launch, on the grid. After a
+  launch rule 2 holds every frame longer than that.
 - The dropping state after link-up covers the streams of the port that are
   under way, from their first entry until their final one, the last-of-set
   entry of the last loop that the scheduler flags FINAL, or their end marker.
@@ -103,6 +109,10 @@ FIXED_MASK = (1 << 80) - 1
 NO_KEY = (1 << 80, 0)
 PASS_CYCLES = 6
 DROP_CYCLES = 6
+LAUNCH_CYCLES = 7
+DROP_LEAD_NS = 96
+DOWN_CYCLES = 3
+UP_CYCLES = 2
 LOAD_HOLD_CYCLES = 4
 
 
@@ -251,6 +261,7 @@ class PortState:
         self.seen = set()
         self.pass_from = 0
         self.up_since = 0
+        self.down_since = 0
 
         self.frames_sent = 0
         self.bytes_sent = 0
@@ -274,12 +285,26 @@ class PortState:
     def ceil_grid(self, time):
         return -(-time // self.grid) * self.grid
 
+    def certain_from(self, entry):
+        """Time from which the entry is dropped whatever happens next, or None."""
+        if entry.stream in self.seen and not entry.first:
+            if entry.stream in self.marked:
+                return 0
+            if self.down:
+                return self.down_since + DOWN_CYCLES * TICK_NS
+        if not self.down and entry.s < self.up_since:
+            return self.up_since + UP_CYCLES * TICK_NS
+        return None
+
     def ready_time(self, entry, floor):
         if entry.marker:
             return self.ceil_grid(max(floor, self.next_slot))
         time = self.ceil_grid(max(floor, entry.s, self.gap_ready, self.next_slot))
         if time < self.pause_end:
             time = self.ceil_grid(self.pause_end)
+        certain = self.certain_from(entry)
+        if certain is not None:
+            time = min(time, self.ceil_grid(max(floor, entry.s - DROP_LEAD_NS, self.next_slot, certain)))
         return time
 
     def apply(self, event, now):
@@ -295,6 +320,8 @@ class PortState:
         elif not self.enabled:
             return
         elif kind == "link_down":
+            if not self.down:
+                self.down_since = now
             self.down = True
         elif kind == "link_up" and self.down:
             self.down = False
@@ -444,6 +471,7 @@ class Replay:
         entry = port.queue.pop()
         descriptor = entry.descriptor
         port.pass_from = now + PASS_CYCLES * TICK_NS
+        port.next_slot = now + LAUNCH_CYCLES * TICK_NS
         short_gap = port.gap_ready > max(entry.s, port.pause_end)
 
         row = self.rows[entry.stream]

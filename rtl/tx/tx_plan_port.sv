@@ -12,7 +12,8 @@ module tx_plan_port
   parameter int                KEY_W = TIME_W + RANK_W,
   parameter logic [TICK_W-1:0] DECIDE_START = TICK_W'(6),
   parameter logic [TICK_W-1:0] FAR_START    = TICK_W'(9),
-  parameter int                MIN_RESTART  = 24
+  parameter int                MIN_RESTART  = 24,
+  parameter int                DROP_LEAD    = 12
 ) (
   input  logic                  clk_sched,
   input  logic                  rst_sched,
@@ -675,8 +676,30 @@ module tx_plan_port
 
   (* keep *) always_ff @(posedge clk_tx) far_tick_up <= far_tick[TICK_W-1:TICK_SPLIT] + 1'b1;
 
-  assign decide_time = {decide_tick, 3'b000};
-  assign decide_far  = {far_tick, 3'b000};
+  // The early counter runs DROP_LEAD ticks ahead of the far one. A load or
+  // rst_time sets it equal to the far counter, and the lead is added in the
+  // second hold cycle, once its upper copy has caught up, so no wide adder
+  // sits on the load path.
+  logic [TICK_W-1:0]          early_tick;
+  logic [TICK_W-1:TICK_SPLIT] early_tick_up;
+  logic [TICK_SPLIT:0]        early_lower;
+  logic [TIME_W-1:0]          decide_early;
+
+  assign early_lower = {1'b0, early_tick[TICK_SPLIT-1:0]} + (TICK_SPLIT+1)'(DROP_LEAD);
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_time_local)
+    if (rst_time_local)         early_tick <= FAR_START;
+    else if (time_load)         early_tick <= far_load;
+    else if (decide_hold == 2'd2) early_tick <= {early_lower[TICK_SPLIT] ? early_tick_up : early_tick[TICK_W-1:TICK_SPLIT],
+                                                 early_lower[TICK_SPLIT-1:0]};
+    else if (decide_hold == 0)  early_tick <= {&early_tick[TICK_SPLIT-1:0] ? early_tick_up : early_tick[TICK_W-1:TICK_SPLIT],
+                                               early_tick[TICK_SPLIT-1:0] + 1'b1};
+
+  (* keep *) always_ff @(posedge clk_tx) early_tick_up <= early_tick[TICK_W-1:TICK_SPLIT] + 1'b1;
+
+  assign decide_time  = {decide_tick, 3'b000};
+  assign decide_far   = {far_tick, 3'b000};
+  assign decide_early = {early_tick, 3'b000};
 
   // frame length on the wire and the times it sets
   logic [14:0]       duration_units, span_units, end_units, gap_units;
@@ -896,13 +919,14 @@ module tx_plan_port
   // pipelined compares against the decision time
   logic posted_due, gap_sets_start, gap_after_pause;
 
-  logic head_due_next, gap_due_next, pause_due_next;
+  logic head_due_next, gap_due_next, pause_due_next, head_early_next;
 
   /* verilator lint_off PINCONNECTEMPTY */
   tx_time_le due_head   (.clk(clk_tx), .a(head.sched_time), .b(decide_far), .le(), .le_next(head_due_next));
   tx_time_le due_gap    (.clk(clk_tx), .a(gap_end),         .b(decide_far), .le(), .le_next(gap_due_next));
   tx_time_le due_pause  (.clk(clk_tx), .a(pause_end),       .b(decide_far), .le(pause_due), .le_next(pause_due_next));
   tx_time_le due_posted (.clk(clk_tx), .a(head_posted),     .b(decide_far), .le(posted_due), .le_next());
+  tx_time_le due_early  (.clk(clk_tx), .a(head.sched_time), .b(decide_early), .le(), .le_next(head_early_next));
   tx_time_le gap_head   (.clk(clk_tx), .a(gap_end),         .b(head.sched_time), .le(gap_sets_start), .le_next());
   tx_time_le gap_pause  (.clk(clk_tx), .a(gap_end),         .b(pause_end),       .le(gap_after_pause), .le_next());
   /* verilator lint_on PINCONNECTEMPTY */
@@ -994,24 +1018,32 @@ module tx_plan_port
   // each compare.
   // A marker is due as soon as the head has settled, whatever its s, the gap
   // and a pause, so that it takes no wire time from the frames behind it.
-  logic due, due_q, head_dropping, head_sent, dropping, timers_due;
-  logic head_timer_due, gap_timer_due, pause_timer_ok, marker_due, marker_next;
+  // A head whose drop nothing can undo is due DROP_LEAD cycles before s in
+  // the same way, which leaves the next head time to settle before its own s.
+  // That is a non-first entry of a seen stream with its drop bit set, or a
+  // waited entry once the port is up. A waited entry of a port that is still
+  // down waits for its E, because its s may lie after the coming return.
+  logic due, due_q, head_dropping, head_certain, head_sent, dropping, timers_due;
+  logic head_timer_due, gap_timer_due, pause_timer_ok, settled_due, marker_next;
+
+  assign head_certain = (head.drop && head_seen && !head.flags[FLAG_FIRST]) || (up && head_waited);
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
       head_timer_due <= 1'b0;
       gap_timer_due  <= 1'b0;
       pause_timer_ok <= 1'b0;
-      marker_due     <= 1'b0;
+      settled_due    <= 1'b0;
     end else begin
       head_timer_due <= count_after != 0 && !head_changed && head_age[1] && head_due_next;
       gap_timer_due  <= gap_due_next;
       pause_timer_ok <= pause_ok_next;
-      marker_due     <= count_after != 0 && !head_changed && head_age[1] && marker_next;
+      settled_due    <= count_after != 0 && !head_changed && head_age[1]
+                        && (marker_next || (head_early_next && head_certain));
     end
   end
 
-  assign timers_due = (head_timer_due && gap_timer_due && pause_timer_ok) || marker_due;
+  assign timers_due = (head_timer_due && gap_timer_due && pause_timer_ok) || settled_due;
 
   assign head_dropping = (head.drop && head_seen && !head.flags[FLAG_FIRST]) || head_waited;
   assign due = timers_due && next_on_grid && data_ready && report_free && !leave_q

@@ -104,8 +104,9 @@ def test_stopped_stream_stays_under_way(tmp_path):
 # A cyclic set of three frames at 0, 20 and 40 us of each 100 us pass plays on
 # port 1 from 400,000. A pause holds port 1 from 495,752 to 511,112, and its
 # link is down from 498,136 to 506,336. The first of set at 500,000 is dropped
-# because the port was down after its s, so the rest of that pass is dropped
-# too and the stream plays again from 600,000.
+# 16 ns after the return because the port was down after its s, so the rest of
+# that pass is dropped too, 96 ns ahead of each s, and the stream plays again
+# from 600,000.
 WAITED_FIRST = {
     "ports": GIGABIT_GROUP,
     "streams": [
@@ -122,7 +123,8 @@ WAITED_FIRST = {
 def test_waited_first_of_set_drops_its_pass(run_case):
     departures, summary = run_case(WAITED_FIRST)
     port1 = by_time(departures, 1)
-    assert port1[500000]["launch_time"] == 511112
+    assert port1[500000]["launch_time"] == 506352
+    assert [port1[s]["launch_time"] for s in (520000, 540000)] == [519904, 539904]
     assert [port1[s]["dropped"] for s in (500000, 520000, 540000)] == [True, True, True]
     assert [port1[s]["launch_time"] for s in (600000, 620000, 640000)] == [600000, 620000, 640000]
     assert not any(port1[s]["dropped"] for s in (600000, 620000, 640000))

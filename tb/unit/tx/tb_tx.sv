@@ -812,14 +812,15 @@ module tb_tx;
     make_udp(f, 64, 17);  fix_checksums(f, 14, 0);
     add_frame(2, 3, 116000, 117000, f, TIME, 32'd5, udp_ipid, 0, 0, 0);
 
-    // link down on port 3: dropped while down and until the stream's next first of set
+    // Link down on port 3: dropped while down and until the stream's next first
+    // of set. A non-first entry of a seen stream leaves 96 ns ahead of its s.
     make_udp(f, 64, 11);
     add_frame(3, 4, 80000, 80000, f, FIRST, 32'd10, plain, 1, 0);
-    add_frame(3, 4, 81000, 81000, f, 0, 32'd11, plain, 1, 0);
+    add_frame(3, 4, 81000, 80904, f, 0, 32'd11, plain, 1, 0);
     add_frame(3, 5, 84000, 84000, f, FIRST, 32'd0, plain, 1, 0);
     add_frame(3, 4, 90000, 90000, f, FIRST, 32'd12, plain, 0, 0);
     add_frame(3, 4, 91000, 91000, f, 0, 32'd13, plain, 0, 0);
-    add_frame(3, 5, 92000, 92000, f, 0, 32'd1, plain, 1, 0);
+    add_frame(3, 5, 92000, 91904, f, 0, 32'd1, plain, 1, 0);
 
     // 100 Mb/s on port 1: grid points are multiples of 40 ns
     make_udp(f, 64, 12);  fix_checksums(f, 14, 0);
@@ -1236,7 +1237,8 @@ module tb_tx;
     // Leave spacing. A drop holds the port's next leave for 6 tx cycles, on
     // its grid, and a launch for its minimum gap. The arbiter sees the entry
     // behind a dropped head 5 cycles after the drop, and passes it over from
-    // then if it will be dropped as well.
+    // then if it will be dropped as well. An entry that is certain to be
+    // dropped leaves 96 ns ahead of its s, or as soon as the port has a slot.
     begin
       longint t0;
       t0 = ((longint'(tick) * 8 + 10000) / 1000) * 1000;
@@ -1244,24 +1246,28 @@ module tb_tx;
       make_udp(f, 64, 80);
 
       // Port 2 and port 3 (100 Mb/s) drop three and two entries with one s
-      // while down, port 2 also one held by the gap of a frame just sent.
+      // while down, port 2 also one held by the gap of a frame just sent,
+      // which is dropped 3 cycles after the port reads down.
       for (int i = 0; i < 3; i++)
         add_frame(2, 40, t0 + 12000, t0 + 12000 + 48 * i, f, 0, 32'h7B00_0000 + i, plain, 1, 0);
       for (int i = 0; i < 2; i++)
         add_frame(3, 41, t0 + 12000, t0 + 12000 + 80 * i, f, 0, 32'h7B00_0010 + i, plain, 1, 0);
       add_frame(2, 46, t0 + 30000, t0 + 30000, f, FIRST, 32'h7B00_0020, plain, 0, 0);
-      add_frame(2, 46, t0 + 30000, t0 + 30000 + (8 + 68 + 12) * 8, f, 0, 32'h7B00_0021, plain, 1, 0);
+      add_frame(2, 46, t0 + 30000, t0 + 30344, f, 0, 32'h7B00_0021, plain, 1, 0);
 
-      // Port 1 marks streams 42 and 44 at its link drop. Port 0's frame at
-      // t0 + 20008 leaves once the second dropped entry of stream 42 is passed
-      // over, and its frame at t0 + 24008 waits for stream 45's first entry,
-      // which is sent 6 cycles after the drop before it.
+      // Port 1 marks streams 42 and 44 at its link drop. Its four entries of
+      // stream 42 at t0 + 20000 leave from t0 + 19904 on, 48 ns apart, and
+      // port 0's frame at t0 + 20008 leaves once the last of them is passed
+      // over. Stream 45's first entry, behind three of stream 44, is sent
+      // 6 cycles after the last of them, and port 0's frame at t0 + 24008
+      // leaves with it.
       add_frame(1, 42, t0 + 1000, t0 + 1000, f, FIRST, 32'h7B00_0100, plain, 0, 0);
       add_frame(1, 44, t0 + 1800, t0 + 1800, f, FIRST, 32'h7B00_0101, plain, 0, 0);
-      add_frame(1, 42, t0 + 20000, t0 + 20000, f, 0, 32'h7B00_0102, plain, 1, 0);
-      add_frame(1, 42, t0 + 20000, t0 + 20048, f, 0, 32'h7B00_0103, plain, 1, 0);
+      for (int i = 0; i < 4; i++)
+        add_frame(1, 42, t0 + 20000, t0 + 19904 + 48 * i, f, 0, 32'h7B00_0110 + i, plain, 1, 0);
       add_frame(1, 42, t0 + 22000, t0 + 22000, f, FIRST, 32'h7B00_0104, plain, 0, 0);
-      add_frame(1, 44, t0 + 24000, t0 + 24000, f, 0, 32'h7B00_0105, plain, 1, 0);
+      for (int i = 0; i < 3; i++)
+        add_frame(1, 44, t0 + 24000, t0 + 23904 + 48 * i, f, 0, 32'h7B00_0120 + i, plain, 1, 0);
       add_frame(1, 45, t0 + 24000, t0 + 24048, f, FIRST, 32'h7B00_0106, plain, 0, 0);
       add_frame(0, 43, t0 + 20008, t0 + 20040, f, 0, 32'h7B00_0200, plain, 0, 0);
       add_frame(0, 43, t0 + 24008, t0 + 24048, f, 0, 32'h7B00_0201, plain, 0, 0);
@@ -1292,11 +1298,12 @@ module tb_tx;
 
     // Entries that wait through a link drop. Port 1 is paused while its link
     // drops and returns, so its entries with s before the link-up time T are
-    // dropped at the pause's end, also a first of set and one of a stream that
-    // is not dropping. The entry at T is sent, and port 0's frame behind it
-    // waits for it, while its frame at P + 1000 left with port 1 down. The
-    // waited first of set puts stream 50 into the dropping state, so its next
-    // entry is dropped as well and its next first of set is sent.
+    // dropped from 2 cycles after T, 6 cycles apart, without waiting for the
+    // pause's end, also a first of set and one of a stream that is not
+    // dropping. The entry at T is sent at the pause's end, and port 0's frame
+    // behind it waits for it, while its frame at P + 1000 left with port 1
+    // down. The waited first of set puts stream 50 into the dropping state, so
+    // its next entry is dropped as well and its next first of set is sent.
     begin
       longint t1, pause_end, link_return, returned_at;
       int pauses_before;
@@ -1307,7 +1314,7 @@ module tb_tx;
       send_pause(1, 16'd40);
       while (pause_effect[1].size() == pauses_before) @(posedge clk_tx);
       pause_end = pause_effect[1][pauses_before] + 40 * 512;
-      add_frame(1, 50, t1, pause_end, f, FIRST, 32'h7C00_0000, plain, 1, 0);
+      add_frame(1, 50, t1, 0, f, FIRST, 32'h7C00_0000, plain, 1, 0, 0);
       add_frame(0, 51, t1 + 1000, t1 + 1000, f, 0, 32'h7C00_0100, plain, 0, 0);
       wait_written(0);
       wait_written(1);
@@ -1319,11 +1326,16 @@ module tb_tx;
       @(negedge clk_tx);
       while (dut.planner.g_plan[1].plan.up) @(negedge clk_tx);
       link_return = longint'(dut.planner.g_plan[1].plan.decide_time) + 1025 * 8;
-      add_frame(1, 54, link_return - 1, pause_end + 48, f, 0, 32'h7C00_0001, plain, 1, 0);
-      add_frame(1, 53, link_return, pause_end + 96, f, 0, 32'h7C00_0002, plain, 0, 0);
-      add_frame(1, 50, pause_end + 2000, pause_end + 2000, f, 0, 32'h7C00_0003, plain, 1, 0);
+      foreach (reports_expected[i])
+        if (reports_expected[i].seq == 32'h7C00_0000) begin
+          reports_expected[i].launch     = link_return + 16;
+          reports_expected[i].check_time = 1;
+        end
+      add_frame(1, 54, link_return - 1, link_return + 64, f, 0, 32'h7C00_0001, plain, 1, 0);
+      add_frame(1, 53, link_return, pause_end, f, 0, 32'h7C00_0002, plain, 0, 0);
+      add_frame(1, 50, pause_end + 2000, pause_end + 1904, f, 0, 32'h7C00_0003, plain, 1, 0);
       add_frame(1, 50, pause_end + 4000, pause_end + 4000, f, FIRST, 32'h7C00_0004, plain, 0, 0);
-      add_frame(0, 51, link_return + 500, pause_end + 96, f, 0, 32'h7C00_0101, plain, 0, 0);
+      add_frame(0, 51, link_return + 500, pause_end, f, 0, 32'h7C00_0101, plain, 0, 0);
       wait_until(t1 + 2000);
       link_up[1] = 1;
       while (!dut.planner.g_plan[1].plan.up) @(negedge clk_tx);
@@ -1532,6 +1544,40 @@ module tb_tx;
       wait_written(0);
       wait_until(t3 + 3000);
       expect_launch("post from before a time load", 0, 32'h7D00_0001, t3);
+    end
+
+    // A frame right behind a dropped entry leaves at its s. Stream 64 on port 0
+    // is dropping after a link drop, and its entries at t8 + 20000 and
+    // t8 + 30000 leave 96 ns ahead of their s. Stream 65's frame 8 ns behind
+    // the first is sent at its s, and so is stream 66's frame with the s of
+    // the second, in the same cycle as port 2's frame of that s in its group.
+    begin
+      longint t8;
+      t8 = ((longint'(tick) * 8 + 20000) / 1000) * 1000;
+      group_map = 8'b11_00_01_00;
+      mark_level[2] = t8 + 50000;
+      make_udp(f, 64, 86);
+      add_frame(0, 64, t8, t8, f, FIRST, 32'h7E00_0000, plain, 0, 0);
+      add_frame(0, 64, t8 + 20000, t8 + 19904, f, 0, 32'h7E00_0001, plain, 1, 0);
+      add_frame(0, 65, t8 + 20008, t8 + 20008, f, FIRST | LAST | FINAL, 32'h7E00_0100, plain, 0, 0);
+      add_frame(0, 64, t8 + 30000, t8 + 29904, f, 0, 32'h7E00_0002, plain, 1, 0);
+      add_frame(0, 66, t8 + 30000, t8 + 30000, f, FIRST | LAST | FINAL, 32'h7E00_0200, plain, 0, 0);
+      add_frame(0, 64, t8 + 40000, t8 + 40000, f, FIRST | LAST | FINAL, 32'h7E00_0003, plain, 0, 0);
+      add_frame(2, 67, t8 + 30000, t8 + 30000, f, FIRST | LAST | FINAL, 32'h7E00_0300, plain, 0, 0);
+      wait_written(0);
+      wait_written(2);
+      wait_until(t8 + 2000);
+      link_up[0] = 0;
+      wait_until(t8 + 3000);
+      link_up[0] = 1;
+      wait_until(t8 + 42000);
+      expect_launch("frame 8 ns behind a drop", 0, 32'h7E00_0100, t8 + 20008);
+      expect_launch("frame with the s of a drop", 0, 32'h7E00_0200, t8 + 30000);
+      expect_together("peer of a frame with the s of a drop", 0, 32'h7E00_0200, 2, 32'h7E00_0300);
+      for (int p = 0; p < P; p += 2)
+        if (expected[p].size() != 0) fail($sformatf("frame behind a drop: port %0d: %0d frames not seen", p, expected[p].size()));
+      if (reports_expected.size() != 0) fail($sformatf("frame behind a drop: %0d reports missing", reports_expected.size()));
+      group_map = 8'b11_10_01_00;
     end
 
     // refill of every frame finished
