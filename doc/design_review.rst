@@ -461,12 +461,15 @@ commit named in the README.
        and two equal-s frames of a group leave 48 ns apart, because a port's
        next leave waits 6 tx cycles after a drop at the entry's E.
      - medium
-     - An entry whose drop is already decided (dropping and not first of set,
-       or waited) is dropped as soon as it is the settled head, not at its E.
-       Not made.
-     - ``review_drop_spacing_slip``, ``review_drop_equal_s`` (``max_slip_ns``)
-     - open: both scenarios fail on 07d31fa on their slip bound alone and are
-       listed misses (known issue 50)
+     - An entry whose drop nothing can undo (not first of set, of a seen
+       stream while the port is down or the stream dropping, or waited once
+       the port is up) is dropped 96 ns ahead of its s, whatever the gap and a
+       pause. Runs of three or more such drops, and a drop at E just before
+       the link returns, can still delay the frame behind (specification,
+       Link down and rejoin).
+     - ``review_drop_spacing_slip``, ``review_drop_equal_s`` (``max_slip_ns``),
+       the tx unit testbench (a frame behind a drop)
+     - passed on 6c1406b, failed on 07d31fa and 60091b3
    * - D5
      - Port 0 is paused for 1,000 quanta (512 us) from 401,752. The host
        loads the time base at about 405 us and starts a frame at 540,000,

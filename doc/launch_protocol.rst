@@ -762,7 +762,10 @@ as the sweep does. Each entry reaches the copy at any time from one time unit
 before its s, and the watermark is the s of the first entry that has not. A
 lower watermark only holds peers longer, so this is the hardest case for the
 order. A sent frame takes 2 time units with its gap and a pause 2, and time
-saturates at 4, which is past every s.
+saturates at 4, which is past every s. An entry whose drop nothing can undo is
+due one time unit before its s, whatever the gap and a pause, as the planner
+drops it ahead of s (specification, Link down and rejoin). A waited entry
+counts as such only while its port is up.
 
 .. list-table::
    :header-rows: 1
@@ -811,9 +814,9 @@ check off, as the arbiter's models do. The figures are recorded in
      - 96 s
      - no error
    * - planner_drops
-     - 1,586,655
-     - 5,431,369
-     - 47 s
+     - 1,614,086
+     - 5,529,701
+     - 48 s
      - no error
 
 .. list-table::

@@ -581,14 +581,10 @@ A port is down while any of these hold: the PHY's in-band status shows no link,
 its receive clock has stopped for 2 us, PORT_CFG has transmit enable clear, the
 PHY reports a speed other than the one PORT_CFG selects, or the tx domain is in
 reset. The heap of a down port keeps popping on time and its ring keeps filling.
-Each entry is dropped at its E, which is at or after s, without being sent. It
-is counted in DROPPED and reported with the dropped flag. A dropped entry takes
-no wire time. Rule 2 then refers to the last frame sent. After a drop, the
-port's next leave, sent or dropped, is at the first grid point of the port at
-least 6 tx cycles (48 ns) later. Entries with one s are therefore dropped 48 ns
-apart on a gigabit port and 80 ns apart at 100 Mb/s, and a frame sent behind a
-drop leaves 48 ns after it at the earliest. After a launch, rule 2 always holds
-the next leave longer than that.
+A dropped entry is not sent. It is counted in DROPPED and reported with the
+dropped flag, and it takes no wire time, so rule 2 then refers to the last
+frame sent. An entry whose port is down at its E is dropped at its E, which is
+at or after s, because the link may return before then.
 
 The transmitter keeps, for each port, the set of streams that are under way on
 it. An entry that leaves, sent or dropped, adds its stream to the set, unless
@@ -605,23 +601,10 @@ link has returned are not dropping. The port counts as dropping (PORT_STATUS
 bit 3) until the last of its streams has left that state.
 
 An entry whose port was down at any time between its s and its leave is
-dropped too, at its E, whatever the state of its stream and even when it is
-first of set, because its peers have passed it while the port was down.
-Counted in launch cycles, these are the entries with s before the first cycle
-in which the port is up again. For example port 1's frame at 110,000 is held
-by a pause until 124,120, and the port is down for launch cycles from 111,000
-to 120,000. Port 0's frame at 111,000, in the same group, leaves at 111,000.
-Port 1's frame is dropped at 124,120, and so is a frame of port 1 at 119,999,
-while one of another stream at 120,000 is sent at 124,216.
-
-A first-of-set entry dropped this way puts its stream into the dropping state
-after the port is up, whether the stream was in it or had just joined the set,
-so the stream rejoins at its next pass and a span stays silent until its final
-departure. For example a cyclic set of three frames at 0, 20 and 40 us of each
-100 us pass from 400,000 plays on gigabit port 1, a pause holds the port from
-495,752 to 511,112, and the link is down from 498,136 to 506,336. The entry at
-500,000 is dropped at 511,112, those at 520,000 and 540,000 are dropped at
-their s, and the pass from 600,000 is sent.
+dropped too, whatever the state of its stream and even when it is first of
+set, because its peers have passed it while the port was down. Counted in
+launch cycles, these are the entries with s before the first cycle in which
+the port is up again.
 
 A port that is down holds no peer. Once it is up, every frame it sends holds
 its peers by rule 4, whether the port is dropping or not, and only its dropped
@@ -664,6 +647,64 @@ does. A port marker switches the port to a second,
 cleared copy of the set and clears the old copy in the background in 1,024 tx
 cycles, or up to 1,280 while leaves write the set. A second port marker that
 reaches the head before that clear is done waits for it.
+
+Most drops are known long before the entry is due. Two kinds of entry are
+dropped whatever happens before their E:
+
+- an entry that is not first of set, of a stream in the seen set, while the
+  port is down or the stream is dropping,
+- once the port is up, an entry with s before the first cycle up (a waited
+  entry).
+
+Such an entry leaves at the first grid point of its port at or after s - 96 ns,
+whatever the gap and a pause, or as soon as the port can leave again if that is
+later. It waits for its data to be retired, as a frame does. A waited entry
+whose port is still down waits for its E, because its s may lie after the
+coming return. An entry that becomes certain at a link drop counts from 3 tx
+cycles after the drop takes effect, and a waited entry from 2 tx cycles after
+the return.
+
+A leave holds the port's next leave, sent or dropped, until the first grid
+point of the port at least 6 tx cycles (48 ns) after a drop or 7 (56 ns) after
+a launch, the time the planner takes to settle its next head. After a launch
+rule 2 holds every frame longer than that. The 96 ns lead therefore takes up to
+two certain drops out of the way of a frame with the same s or a later one,
+which leaves at its s. For example, stream A on gigabit port 0 is dropping and
+has an entry at 460,000, and stream B, which joined the set after the return,
+has a frame at 460,008. A's entry is dropped at 459,904 and B's frame leaves at
+460,008. With a frame of port 1 at 460,000 in the same group, and B's frame at
+460,000 as well, both frames leave at 460,000.
+
+Entries with s before the return are dropped 48 ns apart from 16 ns after it.
+For example port 1's frame at 110,000 is held by a pause until 124,120, and the
+port is down for launch cycles from 111,000 to 120,000. Port 0's frame at
+111,000, in the same group, leaves at 111,000. Port 1's frame is dropped at
+120,016, and a frame of port 1 at 119,999 at 120,064, while one of another
+stream at 120,000 is sent at 124,120.
+
+A first-of-set entry dropped because it waited puts its stream into the
+dropping state after the port is up, whether the stream was in it or had just
+joined the set, so the stream rejoins at its next pass and a span stays silent
+until its final departure. For example a cyclic set of three frames at 0, 20
+and 40 us of each 100 us pass from 400,000 plays on gigabit port 1, a pause
+holds the port from 495,752 to 511,112, and the link is down from 498,136 to
+506,336. The entry at 500,000 is dropped at 506,352, those at 520,000 and
+540,000 are dropped at 519,904 and 539,904, and the pass from 600,000 is sent.
+
+A frame can still leave late behind drops in these cases, none of them counted
+as a short gap:
+
+- Behind three or more certain drops with s at or below its own. Each drop
+  beyond the first two can take up to 48 ns from the frame.
+- Behind an entry dropped at its E on a port that was down, when the link
+  returns within 48 ns of that drop. The frame behind leaves 48 ns after the
+  drop at the earliest.
+- Behind waited entries at the return, when a pause no longer holds the port.
+  They are dropped 48 ns apart from 16 ns after the return.
+- Behind an end marker that follows a drop at its E or a run of drops, since
+  the frame behind a marker leaves 48 ns after the marker at the earliest.
+- At 100 Mb/s, where the 40 ns grid adds up to 32 ns to the spacing, within
+  the 160 ns bound.
 
 Slip-correction loop and launch planner
 ---------------------------------------

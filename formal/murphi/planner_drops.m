@@ -11,6 +11,7 @@ const
   FRAME_SPAN: 2;
   PAUSE_TIME: 2;
   LOOKAHEAD: 1;
+  DROP_LEAD: 1;
 
   -- planted bugs, off in the real model
   PLANT_WAITED_SENT: false;
@@ -312,7 +313,7 @@ rule "tx cycle"
   true
 ==>
 var
-  has_head, has_second, marker, waited, passed, due, cand, go, drop: array [port_t] of boolean;
+  has_head, has_second, marker, waited, certain, passed, due, cand, go, drop: array [port_t] of boolean;
   head, block: array [port_t] of key_t;
   e: entry_t;
 begin
@@ -323,6 +324,7 @@ begin
     head[p] := KEY_INF;
     marker[p] := false;
     waited[p] := false;
+    certain[p] := false;
     passed[p] := false;
     due[p] := false;
     if has_head[p] then
@@ -331,7 +333,11 @@ begin
       marker[p] := e.kind != FRAME & !PLANT_MARKER_SENT;
       waited[p] := e.s < down_end[p] & !PLANT_WAITED_SENT;
       passed[p] := up[p] & (marker[p] | waited[p] | (seen[p][e.stream] & bitmap[p][e.stream] & !e.first));
-      due[p] := marker[p] | (now >= e.s & busy[p] = 0 & paused[p] = 0);
+      -- A drop that nothing can undo is due DROP_LEAD before s, whatever the
+      -- gap and a pause. A waited entry counts only once the port is up.
+      certain[p] := !marker[p] & ((seen[p][e.stream] & bitmap[p][e.stream] & !e.first) | (up[p] & waited[p]));
+      due[p] := marker[p] | (certain[p] & now + DROP_LEAD >= e.s)
+                | (now >= e.s & busy[p] = 0 & paused[p] = 0);
     end;
     cand[p] := due[p] & up[p] & !passed[p];
     drop[p] := due[p] & !cand[p];
