@@ -129,3 +129,68 @@ def test_waited_first_of_set_drops_its_pass(run_case):
     assert [port1[s]["launch_time"] for s in (600000, 620000, 640000)] == [600000, 620000, 640000]
     assert not any(port1[s]["dropped"] for s in (600000, 620000, 640000))
     assert summary["ports"][1]["DROPPED"] == 3
+
+
+# Stream A on port 0 sends 400,000 and is dropping after the link drop from
+# 440,000, so its entry at 460,000 leaves at 459,904, 96 ns ahead of its s.
+# Stream B joins after the return and leaves at its s, 460,008, and port 1's
+# frame at 460,016 leaves at its s as well.
+BEHIND_A_DROP = {
+    "ports": GIGABIT_GROUP,
+    "streams": [
+        {"id": 0, "port": 0, "start_ns": 400000, "loops": 2,
+         "frames": [{"length": 60, "delay": 60000}, {"length": 60, "delay": 40000}]},
+        {"id": 1, "port": 0, "start_ns": 460008, "loops": 1, "frames": [{"length": 60, "delay": 0}]},
+        {"id": 2, "port": 1, "start_ns": 460016, "loops": 1, "frames": [{"length": 60, "delay": 0}]},
+    ],
+    "events": [{"port": 0, "tx_cycle": 55000, "kind": "link_down"},
+               {"port": 0, "tx_cycle": 56025, "kind": "link_up"}],
+}
+
+
+def test_frame_behind_a_certain_drop_is_on_time(run_case):
+    departures, _ = run_case(BEHIND_A_DROP)
+    port0 = by_time(departures, 0)
+    assert (port0[460000]["launch_time"], port0[460000]["dropped"]) == (459904, True)
+    assert (port0[460008]["launch_time"], port0[460008]["dropped"]) == (460008, False)
+    assert by_time(departures, 1)[460016]["launch_time"] == 460016
+
+
+# Three entries of the dropping stream A share s = 460,000. They leave at
+# 459,904, 459,952 and 460,000, so B's frame at 460,000 waits 48 ns for the third.
+RUN_OF_THREE = {
+    "ports": GIGABIT_GROUP,
+    "streams": [
+        {"id": 0, "port": 0, "start_ns": 400000, "loops": 2,
+         "frames": [{"length": 60, "delay": 60000}, {"length": 60, "delay": 0},
+                    {"length": 60, "delay": 0}, {"length": 60, "delay": 40000}]},
+        {"id": 1, "port": 0, "start_ns": 460000, "loops": 1, "frames": [{"length": 60, "delay": 0}]},
+    ],
+    "events": [{"port": 0, "tx_cycle": 55000, "kind": "link_down"},
+               {"port": 0, "tx_cycle": 56025, "kind": "link_up"}],
+}
+
+
+def test_run_of_three_drops_delays_the_frame_behind(run_case):
+    departures, _ = run_case(RUN_OF_THREE)
+    port0 = [record for record in departures if record["port"] == 0 and record["sched_time"] == 460000]
+    assert [(record["stream"], record["launch_time"], record["dropped"]) for record in port0] == \
+        [(0, 459904, True), (0, 459952, True), (0, 460000, True), (1, 460048, False)]
+
+
+# A link drop that takes effect at 459,960 makes A's entry at 460,000 certain
+# only from 459,984, 3 cycles later, and it leaves there.
+DOWN_NEAR_S = {
+    "ports": GIGABIT_GROUP,
+    "streams": [
+        {"id": 0, "port": 0, "start_ns": 400000, "loops": 1,
+         "frames": [{"length": 60, "delay": 60000}, {"length": 60, "delay": 0}]},
+    ],
+    "events": [{"port": 0, "tx_cycle": 57495, "kind": "link_down"}],
+}
+
+
+def test_certain_from_a_link_drop(run_case):
+    departures, _ = run_case(DOWN_NEAR_S)
+    port0 = by_time(departures, 0)
+    assert (port0[460000]["launch_time"], port0[460000]["dropped"]) == (459984, True)
