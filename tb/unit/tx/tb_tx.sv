@@ -120,6 +120,16 @@ module tb_tx;
           fail($sformatf("port %0d decision times %0d and %0d, shared %0d and %0d", p,
                          dut.planner.g_plan[p].plan.decide_time, dut.planner.g_plan[p].plan.decide_far, shared_decide, shared_far));
       end
+
+    // The early counter takes its lead in the second hold cycle after a load.
+    always @(posedge clk_tx)
+      if (decide_checks != 0 && dut.planner.g_plan[p].plan.decide_hold <= 2'd1
+          && dut.planner.g_plan[p].plan.decide_early != shared_far + 64'd96) begin
+        decide_misses++;
+        if (decide_misses <= 8)
+          fail($sformatf("port %0d early decision time %0d, shared far %0d", p,
+                         dut.planner.g_plan[p].plan.decide_early, shared_far));
+      end
   end
 
   // stored image
