@@ -28,6 +28,11 @@ not have, and could move the end of the dropping state far ahead of s.
 | tx unit testbench with the new case (frame 8 ns behind a drop) | fails, frames 40 and 48 ns late, 34 errors in all on seed 1 | passes on power-up seeds 1, 2, 3, 6 and 9 |
 | 60 scenarios matching link, drop, stop, marker, reset, pause, planner_, review_ and smoke | not run here (the two review scenarios were listed misses) | 60 pass, 0 known misses |
 
+The other 61 scenarios and the new `link_drop_certain_near_s` pass on c342f50's
+RTL as well (the drop takes effect at 439,928 and A's entry leaves at 439,952).
+`rate_quarter_second_69`, a full-length run, was stopped after 10 minutes and
+has no result.
+
 The stale-post note of both review scenarios is still printed. The loop
 re-posts B after the drop report, but that post reaches the planner after B
 has left, so the last post B saw is still the one computed before the drop.
@@ -60,7 +65,9 @@ before), and `make -C formal/murphi planted` caught all 19 variants.
 
 ## Not checked
 
-No full-design synthesis, place and route or netlist run was made. The 100 Mb/s
+No full-design synthesis, place and route or netlist run was made, and of the
+Murphi models only `planner_drops` was run again, as the other four are
+unchanged. The 100 Mb/s
 spacing after a certain drop is covered only by `link_drop_leave_spacing` and
 the unit testbench's port 3 case, and runs of three or more certain drops with
 one s only by the unit testbench.
