@@ -72,6 +72,14 @@ planner. We did not read every line of the 900 without a source.
 | profile tables | 96 | |
 | planner and other scheduler registers | 12 | |
 
+Each receive port's counter memory also carries the collision logic that yosys adds for a read
+of the word being written in the same cycle (the read port is non-transparent to both write
+ports): per port 140 LUT4 and 139 flip-flops, 64 of the LUT4 a mux between the RAM output and
+`stage_value`. That path, 4.26 ns out of the RAM and one LUT, is the receive clock's worst path
+on seeds 1 and 4 of 60091b3 and on seed 3 of the change below. The logic can go only if such a
+read never matters. A host read of a counter whose update is written in the same cycle is one
+that does, so we left it.
+
 ## The rings through the output register
 
 Each ring keeps its 206-bit entries in six DP16KD in the 512 x 36 mode, read into `rd_entry`
