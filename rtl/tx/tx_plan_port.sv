@@ -434,9 +434,16 @@ module tx_plan_port
   // The set has two banks. A port marker, which ends every stream, switches to
   // the other bank, and the old one is cleared behind it in cycles that no
   // leave writes. A port marker waits at the head until that clear is done.
+  // A tx reset loses the final entries and markers in the rings, so it empties
+  // the counts but not the set. The counted bits are cleared with the bitmap
+  // sweep after the reset, and a member's next leave counts it again as a join
+  // does. A member whose end was lost is never counted, so it cannot hold the
+  // port dropping. Leaves in the sweep change the set but not the counts.
   (* no_rw_check *) logic seen [2*NUM_STREAMS];
+  (* no_rw_check *) logic counted [NUM_STREAMS];
   logic        seen_read, head_seen, stream_joins, stream_ends, marked_final, marked_first, waited_first;
   logic        leaves_marked, joins_marked, ends_all, head_marker_all, seen_write, head_waited;
+  logic        counted_read, head_counted, count_joins, count_ends, marked_again, uncounting;
   logic [10:0] seen_count, seen_next, marked_count;
   logic        marked_many, marked_nonzero, rejoin_state, leave_dropping;
   logic [2:0]  flush_age;
@@ -447,6 +454,7 @@ module tx_plan_port
   // verilator lint_off PROCASSINIT
   initial begin
     for (int i = 0; i < 2*NUM_STREAMS; i++) seen[i] = 1'b0;
+    for (int i = 0; i < NUM_STREAMS; i++) counted[i] = 1'b0;
     seen_count      = '0;
     marked_count    = '0;
     marked_any      = 1'b0;
@@ -477,31 +485,40 @@ module tx_plan_port
     end
   end
 
-  // What the head's leave will do to the counts, registered while it waits
+  // What the head's leave will do to the set and the counts, registered while it waits
   assign head_marker     = head.flags[FLAG_FINAL] && !head.flags[FLAG_LAST];
   assign head_marker_all = head_marker && head.flags[FLAG_FIRST];
 
   always_ff @(posedge clk_tx) begin
     stream_joins <= !head_seen && !head.flags[FLAG_FINAL];
     stream_ends  <= head_seen && head.flags[FLAG_FINAL] && !head_marker_all;
-    marked_final <= head_seen && head.drop && head.flags[FLAG_FINAL] && !head_marker_all;
-    marked_first <= head_seen && head.drop && head.flags[FLAG_FIRST] && !head_marker_all;
+    count_joins  <= !(head_seen && head_counted) && !head.flags[FLAG_FINAL];
+    count_ends   <= head_seen && head_counted && head.flags[FLAG_FINAL] && !head_marker_all;
+    marked_final <= head_seen && head_counted && head.drop && head.flags[FLAG_FINAL] && !head_marker_all;
+    marked_first <= head_seen && head_counted && head.drop && head.flags[FLAG_FIRST] && !head_marker_all;
+    marked_again <= head_seen && !head_counted && head.drop && !head.flags[FLAG_FIRST] && !head.flags[FLAG_FINAL];
     waited_first <= head_waited && head.flags[FLAG_FIRST] && !head.flags[FLAG_FINAL];
     ends_all     <= head_marker_all;
   end
 
-  // The counts take a leave only outside a restart. A reset copy that
-  // powers up asserted gives the simulator no reset edge, and the first
-  // cycle's leave_q would otherwise be counted from its power-up value.
-  logic counted_leave;
+  // The set takes a leave only outside a restart, and the counts only outside
+  // the sweep after a tx reset as well. A reset copy that powers up asserted
+  // gives the simulator no reset edge, and the first cycle's leave_q would
+  // otherwise be taken from its power-up value.
+  logic member_leave, counted_leave;
 
-  assign counted_leave = leave_q && !restart;
+  always_ff @(posedge clk_tx or posedge rst_tx_local)
+    if (rst_tx_local)   uncounting <= 1'b1;
+    else if (!sweeping) uncounting <= 1'b0;
+
+  assign member_leave  = leave_q && !restart;
+  assign counted_leave = member_leave && !uncounting;
   assign leaves_marked = marked_final || (marked_first && up && !waited_first);
-  assign joins_marked  = waited_first && !marked_first && up;
-  assign seen_next     = counted_leave && ends_all     ? '0
-                       : counted_leave && stream_joins ? seen_count + 1'b1
-                       : counted_leave && stream_ends  ? seen_count - 1'b1 : seen_count;
-  assign seen_write    = counted_leave && (stream_joins || stream_ends);
+  assign joins_marked  = up && ((waited_first && !marked_first) || marked_again);
+  assign seen_next     = counted_leave && ends_all    ? '0
+                       : counted_leave && count_joins ? seen_count + 1'b1
+                       : counted_leave && count_ends  ? seen_count - 1'b1 : seen_count;
+  assign seen_write    = member_leave && (stream_joins || stream_ends);
 
   always_ff @(posedge clk_tx) begin
     if (forgetting || seen_write || bank_clearing)
@@ -510,8 +527,15 @@ module tx_plan_port
     seen_read <= seen[{bank, head.stream}];
   end
 
+  // Every counted leave sets its stream's bit, as a stream that ends is
+  // counted afresh at its next join whatever its bit holds.
   always_ff @(posedge clk_tx) begin
-    if (counted_leave && ends_all) begin
+    if (uncounting || counted_leave) counted[uncounting ? sweep_addr : head.stream] <= !uncounting;
+    counted_read <= counted[head.stream];
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (member_leave && ends_all) begin
       bank            <= !bank;
       bank_clearing   <= 1'b1;
       bank_clear_addr <= '0;
@@ -527,11 +551,13 @@ module tx_plan_port
   // would otherwise merge each with its copy.
   (* keep *) always_ff @(posedge clk_tx) head_seen <= seen_read;
 
+  always_ff @(posedge clk_tx) head_counted <= counted_read;
+
   // While the port is down every seen stream is marked, so the marked count
   // follows the seen count and is taken as it stands when the link returns.
   // Its compares lag the count by a cycle.
   (* keep *) always_ff @(posedge clk_tx) begin
-    if (forgetting) begin
+    if (forgetting || uncounting) begin
       seen_count   <= '0;
       marked_count <= '0;
     end else begin

@@ -1555,6 +1555,86 @@ module tb_tx;
       rst_tx = 0;
     end
 
+    // Two tx resets in a row clear port 0's ring while the final entry of
+    // stream 70 waits in it, so stream 70 stays in the seen set without an
+    // end. The port must still read as rejoined once stream 71 has sent a
+    // first of set. Stream 72 is counted again at its next leave, a drop, and
+    // ends at its dropped final entry. A later link drop marks stream 71
+    // alone, and its next first of set ends the dropping state.
+    begin
+      longint t8;
+      int lost_addr;
+      t8 = ((longint'(tick) * 8 + 20000) / 1000) * 1000;
+      repeat (20) @(posedge clk_tx);
+      reg_write(20'h01000, 32'h101);
+      make_udp(f, 64, 86);
+      add_frame(0, 70, t8, t8, f, FIRST, 32'h7E00_0000, plain, 0, 0);
+      add_frame(0, 72, t8 + 1000, t8 + 1000, f, FIRST, 32'h7E00_0001, plain, 0, 0);
+      add_frame(0, 71, t8 + 2000, t8 + 2000, f, FIRST | LAST, 32'h7E00_0002, plain, 0, 0);
+      lost_addr = next_addr;
+      add_frame(0, 70, t8 + 5000, 0, f, LAST | FINAL, 32'h7E00_0003, plain, 0, 0, 0);
+      void'(expected[0].pop_back());
+      void'(reports_expected.pop_back());
+      wait_written(0);
+
+      wait_until(t8 + 3000);
+      rst_tx = 1;
+      repeat (250) @(posedge clk_tx);
+      rst_tx = 0;
+      repeat (300) @(posedge clk_tx);
+      rst_tx = 1;
+      repeat (50) @(posedge clk_tx);
+      rst_tx = 0;
+      foreach (refill_frames[0][i])
+        if (refill_frames[0][i].addr == lost_addr) refill_frames[0].delete(i);
+      repeat (20) @(posedge clk_tx);
+      if (dut.planner.g_plan[0].plan.seen_count != 0 || dut.planner.g_plan[0].plan.marked_count != 0)
+        fail($sformatf("lost final: port 0 counts %0d seen and %0d marked after the tx resets",
+                       dut.planner.g_plan[0].plan.seen_count, dut.planner.g_plan[0].plan.marked_count));
+      reg_write(20'h01000, 32'h101);
+
+      add_frame(0, 71, t8 + 22000, t8 + 22000, f, FIRST | LAST, 32'h7E00_0004, plain, 0, 0);
+      add_frame(0, 72, t8 + 26000, t8 + 26000, f, 0, 32'h7E00_0005, plain, 1, 0);
+      add_frame(0, 72, t8 + 30000, t8 + 30000, f, LAST | FINAL, 32'h7E00_0006, plain, 1, 0);
+      add_frame(0, 71, t8 + 42000, t8 + 42000, f, FIRST | LAST, 32'h7E00_0007, plain, 1, 0);
+      add_frame(0, 71, t8 + 62000, t8 + 62000, f, FIRST | LAST, 32'h7E00_0008, plain, 0, 0);
+      add_frame(0, 71, t8 + 82000, t8 + 82000, f, FIRST | LAST | FINAL, 32'h7E00_0009, plain, 0, 0);
+      wait_written(0);
+
+      wait_until(t8 + 25000);
+      reg_access(0, 20'h01004, 0, rdata, error);
+      if (rdata[3]) fail("lost final: port 0 still dropping after stream 71 rejoined");
+      if (dut.planner.g_plan[0].plan.seen_count != 11'd1)
+        fail($sformatf("lost final: port 0 counts %0d streams under way, expected stream 71 alone",
+                       dut.planner.g_plan[0].plan.seen_count));
+      wait_until(t8 + 28000);
+      reg_access(0, 20'h01004, 0, rdata, error);
+      if (!rdata[3]) fail("lost final: port 0 not dropping after the drop of stream 72");
+      wait_until(t8 + 32000);
+      reg_access(0, 20'h01004, 0, rdata, error);
+      if (rdata[3]) fail("lost final: port 0 still dropping after the final entry of stream 72");
+
+      wait_until(t8 + 35000);
+      link_up[0] = 0;
+      wait_until(t8 + 38000);
+      link_up[0] = 1;
+      wait_until(t8 + 50000);
+      reg_access(0, 20'h01004, 0, rdata, error);
+      if (!rdata[3]) fail("lost final: port 0 not dropping after its link returned with stream 71 under way");
+      wait_until(t8 + 65000);
+      reg_access(0, 20'h01004, 0, rdata, error);
+      if (rdata[3]) fail("lost final: port 0 still dropping after stream 71 rejoined at its link return");
+
+      wait_until(t8 + 85000);
+      if (dut.planner.g_plan[0].plan.seen_count != 0 || dut.planner.g_plan[0].plan.marked_count != 0)
+        fail($sformatf("lost final: port 0 counts %0d seen and %0d marked at the end",
+                       dut.planner.g_plan[0].plan.seen_count, dut.planner.g_plan[0].plan.marked_count));
+      expect_launch("first of set after a tx reset", 0, 32'h7E00_0004, t8 + 22000);
+      expect_launch("first of set after a link return", 0, 32'h7E00_0008, t8 + 62000);
+      if (expected[0].size() != 0) fail($sformatf("lost final: %0d frames not seen", expected[0].size()));
+      if (reports_expected.size() != 0) fail($sformatf("lost final: %0d reports missing", reports_expected.size()));
+    end
+
     // A PLL relock clears it, and it runs again from 0 after the release.
     repeat (20) @(posedge clk_tx);
     rst_tx = 1;
