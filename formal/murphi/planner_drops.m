@@ -1,4 +1,4 @@
--- Drops, end markers and rejoin in the launch planner's port copies, one decision a tx cycle
+-- Drops, end markers, rejoin and a tx reset in the launch planner's port copies, one decision a tx cycle
 
 const
   NUM_PORTS: 2;
@@ -20,6 +20,7 @@ const
   PLANT_MARKER_KEEPS_DROPPING: false;
   PLANT_MARKER_STAYS_SEEN: false;
   PLANT_REJOIN_AT_FIRST: false;
+  PLANT_RESET_KEEPS_COUNT: false;
 
 type
   port_t: 0..NUM_PORTS-1;
@@ -54,18 +55,24 @@ var
   down_end: array [port_t] of 0..TIME_MAX+1;
 
   -- The seen-stream set, the bitmap of dropping streams, which the sweep
-  -- after a link drop sets for every stream, and the count of seen streams
-  -- with the bit set, which makes the port dropping.
+  -- after a link drop sets for every stream, and the count of counted seen
+  -- streams with the bit set, which makes the port dropping. A tx reset
+  -- clears every counted bit in its sweep, and a member is counted again at
+  -- its next leave.
   seen: array [port_t] of array [stream_t] of boolean;
   bitmap: array [port_t] of array [stream_t] of boolean;
+  counted: array [port_t] of array [stream_t] of boolean;
   marked: array [port_t] of 0..NUM_STREAMS;
+  sweeping: array [port_t] of boolean;
 
   -- events
   pause_sent: boolean;
   link_step: array [port_t] of 0..4;
+  reset_done: boolean;
 
-  -- ghost
+  -- ghost, and whether a tx reset cleared an entry of the port before it left
   sent: array [port_t] of array [position_t] of boolean;
+  lost: array [port_t] of boolean;
 
 -- Entry scripts in ring order. Port 0 carries a cyclic set (stream 0) with
 -- two entries in its first pass and one in its last, and a span (stream 1)
@@ -168,8 +175,12 @@ begin
   if a > b then return a; else return b; end;
 end;
 
+-- After a tx reset, port 0 can lose its link once in all and port 1 not again.
 function link_changes(p: port_t): 0..4;
 begin
+  if reset_done then
+    if p = 0 then return 2; else return 0; end;
+  end;
   if p = 0 then return 4; else return 2; end;
 end;
 
@@ -183,9 +194,19 @@ begin
   return n;
 end;
 
+function counted_count(p: port_t): 0..NUM_STREAMS;
+var n: 0..NUM_STREAMS;
+begin
+  n := 0;
+  for st: stream_t do
+    if seen[p][st] & counted[p][st] then n := n + 1; end;
+  end;
+  return n;
+end;
+
 function dropping_in_set(p: port_t): boolean;
 begin
-  return exists st: stream_t do seen[p][st] & bitmap[p][st] end;
+  return exists st: stream_t do seen[p][st] & counted[p][st] & bitmap[p][st] end;
 end;
 
 -- The watermark bounds the entries that have not reached the copy. A stale
@@ -197,25 +218,28 @@ begin
 end;
 
 -- What a leave does to the seen set, the bitmap and the count, as the
--- planner's copy works them out from the head's flags.
+-- planner's copy works them out from the head's flags. A leave in the sweep
+-- after a tx reset changes the set only.
 procedure leave(p: port_t; e: entry_t; waited: boolean);
 var
-  was_seen, bit, all, joins, ends, waited_first: boolean;
-  marked_final, marked_first, leaves_marked, joins_marked: boolean;
+  was_seen, was_counted, bit, all, joins, ends, waited_first: boolean;
+  marked_final, marked_first, marked_again, leaves_marked, joins_marked: boolean;
 begin
   was_seen := seen[p][e.stream];
+  was_counted := was_seen & counted[p][e.stream];
   bit := bitmap[p][e.stream];
   all := e.kind = PORT_MARKER;
   joins := !was_seen & !e.final;
   ends := was_seen & e.final & !all & !(PLANT_MARKER_STAYS_SEEN & e.kind = STREAM_MARKER);
   waited_first := waited & e.first & !e.final;
-  marked_final := was_seen & bit & e.final & !all;
+  marked_final := was_counted & bit & e.final & !all;
   if (PLANT_MARKER_KEEPS_DROPPING | PLANT_MARKER_STAYS_SEEN) & e.kind = STREAM_MARKER then
     marked_final := false;
   end;
-  marked_first := was_seen & bit & e.first & !all;
+  marked_first := was_counted & bit & e.first & !all;
+  marked_again := was_seen & !was_counted & bit & !e.first & !e.final;
   leaves_marked := marked_final | (marked_first & up[p] & !waited_first);
-  joins_marked := waited_first & !marked_first & up[p];
+  joins_marked := ((waited_first & !marked_first) | marked_again) & up[p];
 
   if all then
     for st: stream_t do seen[p][st] := false; end;
@@ -229,8 +253,13 @@ begin
     bitmap[p][e.stream] := waited_first;
   end;
 
+  if sweeping[p] then
+    return;
+  end;
+  counted[p][e.stream] := true;
+
   if !up[p] | all then
-    marked[p] := seen_count(p);
+    marked[p] := counted_count(p);
   elsif PLANT_REJOIN_AT_FIRST & e.first & !waited then
     marked[p] := 0;
   elsif joins_marked then
@@ -255,12 +284,16 @@ begin
     for s: stream_t do
       seen[p][s] := false;
       bitmap[p][s] := false;
+      counted[p][s] := false;
     end;
     marked[p] := 0;
+    sweeping[p] := false;
     link_step[p] := 0;
+    lost[p] := false;
     for i: position_t do sent[p][i] := false; end;
   end;
   pause_sent := false;
+  reset_done := false;
 end;
 end;
 
@@ -294,15 +327,60 @@ ruleset p: port_t do
     up[p] := false;
     link_step[p] := link_step[p] + 1;
     for s: stream_t do bitmap[p][s] := true; end;
-    marked[p] := seen_count(p);
+    marked[p] := counted_count(p);
   end;
 
+  -- A down spell that a tx reset began takes no link step.
   rule "link up"
     !up[p]
   ==>
   begin
     up[p] := true;
-    link_step[p] := link_step[p] + 1;
+    sweeping[p] := false;
+    if link_step[p] % 2 = 1 then link_step[p] := link_step[p] + 1; end;
+  end;
+end;
+
+-- A tx reset clears both ports' copies and rings and takes the ports down.
+-- Port 1 loses the entries in its copy, and port 0 those and any further
+-- ones already popped into its ring, up to LOOKAHEAD past now. The sweep that
+-- follows marks every stream and clears the counted bits, and leaves in it
+-- change only the set. Here the sweep lasts until the link returns. To stay
+-- within five minutes, a run has at most one reset, before port 0's link has
+-- returned from a drop and in a run without a pause, and the script with the
+-- span stopped at its first entry has none.
+
+ruleset lost_to: 0..NUM_POSITIONS do
+  rule "tx reset"
+    !reset_done & !pause_sent & link_step[0] <= 1 & stop != STOP_SPAN_FIRST
+    & lost_to >= arrived[0] & lost_to <= count(0)
+    & (lost_to = arrived[0] | sched_time(0, lost_to - 1) <= now + LOOKAHEAD)
+  ==>
+  begin
+    reset_done := true;
+    pause_sent := true;
+    for p: port_t do
+      if p = 0 then arrived[p] := lost_to; end;
+      if next[p] < arrived[p] then lost[p] := true; end;
+      next[p] := arrived[p];
+      up[p] := false;
+      busy[p] := 0;
+      paused[p] := 0;
+      for st: stream_t do
+        bitmap[p][st] := true;
+        if PLANT_RESET_KEEPS_COUNT then
+          counted[p][st] := true;
+        else
+          counted[p][st] := false;
+        end;
+      end;
+      if PLANT_RESET_KEEPS_COUNT then
+        marked[p] := seen_count(p);
+      else
+        marked[p] := 0;
+        sweeping[p] := true;
+      end;
+    end;
   end;
 end;
 
@@ -382,7 +460,7 @@ begin
         end;
       end;
     end;
-    if drop[p] & is_frame(p, next[p]) & link_step[p] = 0 then
+    if drop[p] & is_frame(p, next[p]) & link_step[p] = 0 & !reset_done then
       error "an entry is dropped on a port that was never down";
     end;
   end;
@@ -409,15 +487,15 @@ end;
 
 -- properties
 
-invariant "a port is dropping only while a stream of its seen set is"
+invariant "a port is dropping only while a counted stream of its seen set is"
   forall p: port_t do marked[p] != 0 -> dropping_in_set(p) end;
 
-invariant "a port has rejoined only once no stream of its seen set is dropping"
+invariant "a port has rejoined only once no counted stream of its seen set is dropping"
   forall p: port_t do marked[p] = 0 -> !dropping_in_set(p) end;
 
-invariant "a port has rejoined and its seen set is empty once every stream has ended"
+invariant "a port has rejoined once every entry has left, and its seen set is empty unless a reset lost an entry"
   forall p: port_t do
-    next[p] = count(p) -> marked[p] = 0 & !exists st: stream_t do seen[p][st] end
+    next[p] = count(p) -> marked[p] = 0 & (lost[p] | !exists st: stream_t do seen[p][st] end)
   end;
 
 liveness "every entry leaves"
