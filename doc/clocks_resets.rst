@@ -297,9 +297,12 @@ their reset values, which clears transmit enable in PORT_CFG, and the host must
 enable the ports again. The time base keeps counting. After the reset the heaps
 pop their backlog, and all streams under way are in the dropping state until
 their next first-of-set entries or their final departures. An end marker or a
-final entry that was still in a ring is lost with it, so its streams stay under
-way on the port, and the port reads as dropping and its group ignores posts,
-until a sched or mem reset.
+final entry that was still in a ring is lost with it, so its stream stays in
+the port's seen set. The reset therefore empties the count behind the dropping
+state but keeps the set, and a stream counts again from its next leave (see
+the specification, Link down and rejoin). A stream whose end was lost never
+leaves again, so it never holds the port dropping or makes its group ignore
+posts, and the port rejoins once its other streams have.
 
 sched
 ~~~~~

@@ -503,7 +503,11 @@ its departures stay valid.
   earlier still leaves and is counted as sent. A link coming up makes the port
   dropping, as before.
 - A tx reset resets the planner and the ports together, so a decided frame is
-  lost with the frame on the wire. The time copies keep counting.
+  lost with the frame on the wire. The time copies keep counting. The
+  seen-stream set lives through the reset, but its counts start again from
+  zero. A counted bit for each stream is cleared in the bitmap sweep after the
+  reset, and a stream of the set is counted again at its next leave (see the
+  specification, Link down and rejoin).
 
 The planner's part of the pause response is the 13 cycles (104 ns) from the
 FIFO read, within the 64 byte times of the specification.
@@ -747,9 +751,9 @@ Planner drop model
 ``formal/murphi/planner_drops.m`` runs the planner's decision for two ports
 of one group, one tx cycle at a time, with what each port's copy keeps for
 its drops: the heads, the link state, the end of the last down spell, the
-seen-stream set, the bitmap of dropping streams and the count of seen streams
-whose bit is set. Port 0 carries a cyclic set A and a span B, with entries of
-A, B, A, B and A at s = 0, 1, 1, 2 and 3. The start state picks one of five
+seen-stream set, the bitmap of dropping streams, the counted bits and the
+count of counted seen streams whose bit is set. Port 0 carries a cyclic set A
+and a span B, with entries of A, B, A, B and A at s = 0, 1, 1, 2 and 3. The start state picks one of five
 scripts: no stop, B stopped at its first or at its final entry, A stopped
 before its last pass, or a stop-all before the fourth entry. A stop puts the
 stream's end marker in place of that entry, and the stop-all puts a port
@@ -758,8 +762,12 @@ marker in place of the rest. Port 1 carries single-entry passes at s = 1 and
 
 Port 0 can lose its link twice and be paused once, and port 1 can lose its
 link once, each at any time. A link drop sets every bit of the port's bitmap,
-as the sweep does. Each entry reaches the copy at any time from one time unit
-before its s, and the watermark is the s of the first entry that has not. A
+as the sweep does. A run can instead have one tx reset, in place of the pause,
+of port 0's second link drop and of a link drop of port 1 after the reset.
+The reset takes both ports down, clears both copies and any of port 0's
+entries that can already be in its ring, and clears the counted bits. Leaves
+until the link returns change the set but not the counts. Each entry reaches
+the copy at any time from one time unit before its s, and the watermark is the s of the first entry that has not. A
 lower watermark only holds peers longer, so this is the hardest case for the
 order. A sent frame takes 2 time units with its gap and a pause 2, and time
 saturates at 4, which is past every s.
@@ -778,9 +786,10 @@ saturates at 4, which is past every s.
    * - Drops
      - A port that has never been down drops no entry.
    * - Rejoin
-     - A port counts as dropping exactly while a stream of its seen set has
-       its bit set, and once every entry of the port has left, its seen set is
-       empty and it has rejoined.
+     - A port counts as dropping exactly while a counted stream of its seen
+       set has its bit set. Once every entry of the port has left or been
+       lost, it has rejoined, and its seen set is empty unless a reset lost
+       one of its entries.
    * - Progress
      - From every state, a state is reachable in which every entry has left.
 
@@ -811,9 +820,9 @@ check off, as the arbiter's models do. The figures are recorded in
      - 96 s
      - no error
    * - planner_drops
-     - 1,586,655
-     - 5,431,369
-     - 47 s
+     - 5,194,374
+     - 16,092,881
+     - 147 s
      - no error
 
 .. list-table::
@@ -852,14 +861,19 @@ check off, as the arbiter's models do. The figures are recorded in
      - frame leaves after a group peer with an equal or larger key
    * - planner_drops-plant-marker-keeps-dropping
      - a marker leaves its stream counted as dropping
-     - a port is dropping only while a stream of its seen set is
+     - a port is dropping only while a counted stream of its seen set is
    * - planner_drops-plant-marker-stays-seen
      - a marker leaves its stream in the seen set
-     - a port has rejoined and its seen set is empty once every stream has
-       ended
+     - a port has rejoined only once no counted stream of its seen set is
+       dropping
    * - planner_drops-plant-rejoin-at-first
      - the port rejoins at any first of set it sends
-     - a port has rejoined only once no stream of its seen set is dropping
+     - a port has rejoined only once no counted stream of its seen set is
+       dropping
+   * - planner_drops-plant-reset-keeps-count
+     - a tx reset keeps the counts and counts every stream of the set
+     - a port has rejoined once every entry has left, and its seen set is
+       empty unless a reset lost an entry
 
 With the time copy loaded without its depth, the MAC's copy runs 3 cycles
 behind, its first frame is still held when the next decision arrives, and the
@@ -900,8 +914,13 @@ What the planner models leave out
   5 and 6 cycles before a new head shows and the spacing of leaves after a
   drop are not in it. A head that the arbiter does not see yet stays in place
   and only holds its peers.
-- Posts, restarts, flushes and tx resets in the drop model, and with them the
-  forgetting of the seen set and the epoch steps of a rejoin.
+- Posts, restarts and flushes in the drop model, and with them the forgetting
+  of the seen set and the epoch steps of a rejoin. Its tx reset comes at most
+  once in a run, never in a run with a pause or in the script where the span
+  is stopped at its first entry, and never after port 0's link has returned
+  from a drop. The sweep after the reset lasts until the link returns, so a
+  leave counted while the port is still down after the sweep is left to the
+  link drops.
 - New streams after a stop-all, so the bank clear behind a port marker and a
   second port marker waiting for it. Streams join the seen set only at their
   first entry, and the DROPPED count is not kept.

@@ -385,7 +385,9 @@ not full, port not paused) the last entry sent has s close to t + H, but the
 boundary depends on the pop timing, so scenarios keep every s clear of it.
 When the sweep is done, the scheduler writes one port marker into every ring,
 with s = now + H, before it pops anything else for that port. A sched or mem
-reset writes none, as the transmitter forgets every stream at a flush.
+reset writes none, as the transmitter forgets every stream at a flush. A marker
+that a tx reset clears from a ring is lost, and its streams stay in the port's
+seen set without holding the port dropping (see `Link down and rejoin`_).
 
 
 Schedule
@@ -664,6 +666,30 @@ does. A port marker switches the port to a second,
 cleared copy of the set and clears the old copy in the background in 1,024 tx
 cycles, or up to 1,280 while leaves write the set. A second port marker that
 reaches the head before that clear is done waits for it.
+
+A tx reset keeps the set but empties the count behind the dropping state. The
+reset clears the rings, and a FINAL entry or a marker that was still in one
+never leaves, so its stream stays in the set, and the transmitter cannot tell
+which streams lost their end. Every stream in the set is dropping after the
+reset as after a link drop, but it counts toward PORT_STATUS bit 3 only from
+its next leave, which counts it as a stream joining the set is counted. The
+stream counts as dropping after that leave if the entry is dropped as a
+non-first entry or is a first of set that waited through the down spell, and
+as rejoined if it is a first of set that is sent. Leaves during the sweep of
+1,024 tx cycles that follows the reset, while the port is still down, change
+the set but count no stream. A stream whose end was lost leaves no further
+entry, so it never holds the port dropping. Note that bit 3 can read clear
+while a stream that has left no entry since the reset still has its next
+entry to drop, and it reads set from that drop on.
+
+For example, gigabit port 0 plays stream A, one loop of two 80-byte frames at
+0 and 5,000, and stream B, one 80-byte frame flagged first and last of set
+every 20,000 from 2,000. A tx reset at 3,000, while A's final entry waits in
+the ring, clears B's entries up to about 103,000 as well. B's entry at 122,000
+is the first one popped after the reset, and it is sent and counts B as
+rejoined, so bit 3 reads clear at 125,000 although A is still in the set. If
+the link then drops at 145,000 and returns at 155,000, B alone makes the port
+dropping until its frame at 162,000 leaves.
 
 Slip-correction loop and launch planner
 ---------------------------------------

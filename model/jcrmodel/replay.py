@@ -26,6 +26,12 @@ Decisions
   or marker leaves. A first-of-set entry dropped because the port was down
   after its s puts its stream into the state instead, so the stream stays
   silent for the rest of that pass.
+  A tx reset reaches the model as a link drop on every port, and the set lives
+  through it, as the transmitter's does. The transmitter's rings lose their
+  entries at the reset, a FINAL entry or a marker among them, which the model,
+  having no rings, plays as drops. The transmitter therefore counts a stream
+  toward the port's dropping status only from its first leave after the reset.
+  The model keeps no such status, and neither difference moves a departure.
   A stream cut by a stop event gets a marker in place of its first entry above
   the stop limit, with that entry's s. The marker takes no k of its own. It
   carries the k that the next frame of its port with the same s will take, and
