@@ -419,7 +419,7 @@ over several rows. In the fifth placement the heap's level 4 sat at columns 44 t
 114 of the upper row, and transmit port 0's EBRs spread over rows 22 to 70 from
 column 4 to 96, so each memory's 36-bit buses crossed the die.
 ``flow/ebr_plan.py`` therefore fixes every EBR before placement, each memory's
-EBRs side by side. The plan places all 183 EBRs of the current netlist and
+EBRs side by side. The plan places all 187 EBRs of the netlist of f84bbaf and
 leaves none to the placer, with the counts below.
 
 .. list-table::
@@ -444,7 +444,7 @@ leaves none to the placer, with the counts below.
      - port 0 at the left end, port 2 at the right end, the FIFOs between them
    * - 82
      - transmit ports 1 and 3 (14 each) with their side's profile table (1
-       each), the planner's port copies (8)
+       each), the planner's port copies (12)
      - as row 70, each profile table beside its port, the planner in the middle
 
 ``flow/pnr.sh`` runs the plan in every placement. In the sixth placement it cut

@@ -321,3 +321,49 @@ earlier cases.
 
 No other check of the testbench failed on the first copy, so the marker case
 is the only test of that fault.
+
+## A tx reset in the drop model
+
+The drop model had no tx reset, so nothing checked the counts across one, and
+a stream whose FINAL entry or marker was cleared with its ring kept the port
+dropping. Since 8660b17 a run of `planner_drops` can have one tx reset. It
+takes both ports down, clears both copies and any of port 0's entries that
+can already be in its ring, and clears the counted bits that the planner now
+keeps (f84bbaf). Leaves until the link returns change the set only. The count
+invariants speak of counted members, and the end-state invariant asks that a
+port has rejoined once every entry has left, with its set empty unless the
+reset lost an entry.
+
+The first form let the reset come at any time and ended the sweep in a rule of
+its own. It passed 32.7 million states in five minutes with 6 million in the
+queue, and was stopped. Taking the reset out of runs with a pause brought it to
+about 11 million states, still past five minutes on one thread. The kept form
+also ends the sweep at the link's return, allows the reset only before port 0's
+link has returned from a drop, and leaves out the script with the span stopped
+at its first entry. `make -C formal/murphi model` on 8660b17, two threads:
+
+```
+launch_messages:   2838702 states, 14919108 rules fired in 81s.   no error
+slip_pipeline:     3471296 states,  5351183 rules fired in 31s.   no error
+planner_messages:  5833370 states, 30401674 rules fired in 81s.   no error
+planner_pipeline:  8771001 states, 15682663 rules fired in 89s.   no error
+planner_drops:     5194374 states, 16092881 rules fired in 147s.  no error
+```
+
+`planner_drops` alone took 139 s when run again on 845cf76, whose model
+differs only in comments. `make -C formal/murphi planted` caught all 20
+planted bugs. The traces of two older drop-model plants now end in the renamed
+invariants, and the new one ends as follows.
+
+| Run | Change | Trace ends with |
+|---|---|---|
+| planner_drops-plant-marker-stays-seen | a marker leaves its stream in the seen set | a port has rejoined only once no counted stream of its seen set is dropping |
+| planner_drops-plant-rejoin-at-first | the port rejoins at any first of set it sends | the same |
+| planner_drops-plant-reset-keeps-count | a tx reset keeps the counts and counts every stream of the set | a port has rejoined once every entry has left, and its seen set is empty unless a reset lost an entry (1,158 states) |
+
+The planted trace is a stop-all whose port marker the reset clears. Stream A,
+sent before the reset, stays counted, and the port is still dropping once
+every entry has left. The model still leaves out a leave counted while the
+port is down after the sweep, which the link drops cover, and more than one
+reset in a run, which the tx unit testbench covers with two resets 300 cycles
+apart.
