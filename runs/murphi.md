@@ -336,11 +336,12 @@ reset lost an entry.
 
 The first form let the reset come at any time and ended the sweep in a rule of
 its own. It passed 32.7 million states in five minutes with 6 million in the
-queue, and was stopped. Taking the reset out of runs with a pause brought it to
-about 11 million states, still past five minutes on one thread. The kept form
-also ends the sweep at the link's return, allows the reset only before port 0's
-link has returned from a drop, and leaves out the script with the span stopped
-at its first entry. `make -C formal/murphi model` on 8660b17, two threads:
+queue, and was stopped. Taking the reset out of runs with a pause still left
+more than 11 million states after four minutes on one thread. Ending the sweep
+at the link's return as well gave 6.6 million states, but the liveness check
+had not ended after four minutes. The kept form in addition allows the reset
+only before port 0's link has returned from a drop, and leaves out the script
+with the span stopped at its first entry. `make -C formal/murphi model` on 8660b17, two threads:
 
 ```
 launch_messages:   2838702 states, 14919108 rules fired in 81s.   no error
@@ -352,13 +353,15 @@ planner_drops:     5194374 states, 16092881 rules fired in 147s.  no error
 
 `planner_drops` alone took 139 s when run again on 845cf76, whose model
 differs only in comments. `make -C formal/murphi planted` caught all 20
-planted bugs. The traces of two older drop-model plants now end in the renamed
-invariants, and the new one ends as follows.
+planted bugs. The older drop-model plants that ended in an invariant now end
+in the renamed ones, `marker-stays-seen` in another invariant than before, and
+the new plant ends as follows.
 
 | Run | Change | Trace ends with |
 |---|---|---|
 | planner_drops-plant-marker-stays-seen | a marker leaves its stream in the seen set | a port has rejoined only once no counted stream of its seen set is dropping |
-| planner_drops-plant-rejoin-at-first | the port rejoins at any first of set it sends | the same |
+| planner_drops-plant-marker-keeps-dropping | a marker leaves its stream counted as dropping | a port is dropping only while a counted stream of its seen set is |
+| planner_drops-plant-rejoin-at-first | the port rejoins at any first of set it sends | a port has rejoined only once no counted stream of its seen set is dropping |
 | planner_drops-plant-reset-keeps-count | a tx reset keeps the counts and counts every stream of the set | a port has rejoined once every entry has left, and its seen set is empty unless a reset lost an entry (1,158 states) |
 
 The planted trace is a stop-all whose port marker the reset clears. Stream A,
