@@ -500,6 +500,9 @@ commit named in the README.
        port stays dropping until a sched or mem reset, and the specification
        did not say so.
      - low
-     - Stated in :doc:`clocks_resets` (tx). The design is not changed.
-     - none
-     - documented, known issue 11
+     - A tx reset keeps the seen set but empties its counts, and a stream of
+       the set counts again from its next leave (specification, Link down and
+       rejoin). A stream whose end was lost never counts.
+     - tx unit testbench (two resets with a final entry in the ring),
+       ``planner_drops-plant-reset-keeps-count``
+     - the unit case fails on 60091b3 and passes on f84bbaf
