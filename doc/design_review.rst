@@ -504,5 +504,5 @@ commit named in the README.
        the set counts again from its next leave (specification, Link down and
        rejoin). A stream whose end was lost never counts.
      - tx unit testbench (two resets with a final entry in the ring),
-       ``planner_drops-plant-reset-keeps-count``
-     - the unit case fails on 60091b3 and passes on f84bbaf
+       ``reset_tx_lost_final_rejoins``, ``planner_drops-plant-reset-keeps-count``
+     - both fail on 60091b3 and pass on f84bbaf

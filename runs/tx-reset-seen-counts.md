@@ -34,6 +34,17 @@ row while stream 70's final entry waits in port 0's ring), on a copy of
 
 ## Top-level scenarios
 
+`reset_tx_lost_final_rejoins` plays the specification's example of streams A
+and B (Link down and rejoin) on port 0 from 400,000 and reads PORT_STATUS at
+525,000, 559,000 and 565,000. On 60091b3 both reads that expect bit 3 clear
+fail, and on f84bbaf it passes with 8 departures compared.
+
+```
+bridge: ERROR at 531.070 us: read 101004: 0000002b, expected 00000000 under mask 00000008
+bridge: ERROR at 571.052 us: read 101004: 0000002b, expected 00000000 under mask 00000008
+```
+
+
 `bash tb/top/run.sh smoke` and every scenario of `tests/cases/top` whose name
 contains link, drop, stop, marker, reset, flush or review (51 cases), in three
 batches side by side, on f84bbaf. Smoke and 49 cases passed.
@@ -75,5 +86,4 @@ placed all 187 with 12 in the middle of row 82.
 
 No placement or route of the whole design, so no figure of the release flow
 covers the change. The netlist smoke test, coverage and the four-state run were
-not run. The top-level scenario of this defect itself is not part of this
-record.
+not run.
