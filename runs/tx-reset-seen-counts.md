@@ -50,6 +50,8 @@ contains link, drop, stop, marker, reset, flush or review (51 cases), in three
 batches side by side, on f84bbaf. Smoke and 49 cases passed.
 `review_drop_equal_s` and `review_drop_spacing_slip` failed, and
 `tools/known_miss.py` accepted both as their listed misses (known issue 50).
+The other 62 scenarios that `all` runs passed as well, so every scenario but
+the full-length `rate_*` ones ran on this change.
 
 ## Launch planner out of context
 
