@@ -503,6 +503,9 @@ commit named in the README.
        port stays dropping until a sched or mem reset, and the specification
        did not say so.
      - low
-     - Stated in :doc:`clocks_resets` (tx). The design is not changed.
-     - none
-     - documented, known issue 11
+     - A tx reset keeps the seen set but empties its counts, and a stream of
+       the set counts again from its next leave (specification, Link down and
+       rejoin). A stream whose end was lost never counts.
+     - tx unit testbench (two resets with a final entry in the ring),
+       ``reset_tx_lost_final_rejoins``, ``planner_drops-plant-reset-keeps-count``
+     - both fail on 60091b3 and pass on f84bbaf
