@@ -1650,8 +1650,8 @@ module tb_tx;
       reg_write(20'h01000, 32'h101);
 
       add_frame(0, 71, t8 + 22000, t8 + 22000, f, FIRST | LAST, 32'h7E00_0004, plain, 0, 0);
-      add_frame(0, 72, t8 + 26000, t8 + 26000, f, 0, 32'h7E00_0005, plain, 1, 0);
-      add_frame(0, 72, t8 + 30000, t8 + 30000, f, LAST | FINAL, 32'h7E00_0006, plain, 1, 0);
+      add_frame(0, 72, t8 + 26000, t8 + 26000 - 96, f, 0, 32'h7E00_0005, plain, 1, 0);
+      add_frame(0, 72, t8 + 30000, t8 + 30000 - 96, f, LAST | FINAL, 32'h7E00_0006, plain, 1, 0);
       add_frame(0, 71, t8 + 42000, t8 + 42000, f, FIRST | LAST, 32'h7E00_0007, plain, 1, 0);
       add_frame(0, 71, t8 + 62000, t8 + 62000, f, FIRST | LAST, 32'h7E00_0008, plain, 0, 0);
       add_frame(0, 71, t8 + 82000, t8 + 82000, f, FIRST | LAST | FINAL, 32'h7E00_0009, plain, 0, 0);
