@@ -45,6 +45,7 @@ module tb_port_equiv;
       .filled_empty(OUT.flags[0]), .due_sent(OUT.flags[1]), .posted_next(OUT.flags[2]), \
       .leave_recent(OUT.flags[3]), .rejoin_dropping(OUT.flags[4]), .marked_any(OUT.flags[5]), \
       .down(OUT.flags[6]), .down_next(OUT.flags[7]), .report_room(OUT.flags[8]), .drop_ready(OUT.flags[9]), \
+      .head_passed(OUT.flags[10]), .head_marker(OUT.flags[11]), \
       .launch(launch), .launch_wide(launch), .epoch_event(OUT.events[5]), .epoch_step(epoch_step), \
       .rep_valid(OUT.rep_valid), .rep_ready(rep_ready), .rep(OUT.rep), \
       .sent_event(OUT.sent_event), .sent_bytes(OUT.sent_bytes), .short_gap_event(OUT.events[0]), \
@@ -55,8 +56,8 @@ module tb_port_equiv;
   `PORT_INSTANCE(tx_plan_port, after_form, after_out)
   `PORT_INSTANCE(tx_plan_port_before, before_form, before_out)
 
-  assign after_out.flags[13:10]  = '0;
-  assign before_out.flags[13:10] = '0;
+  assign after_out.flags[13:12]  = '0;
+  assign before_out.flags[13:12] = '0;
 
   // stimulus
   int unsigned cycles, mismatches, launches, short_gaps, tx_resets, reports, pauses, drops;

@@ -141,6 +141,7 @@ module tx_plan_port
   logic        bitmap_bit, bitmap_held;
   logic [9:0]  bitmap_read;
   logic        bitmap_write, bitmap_write_q, bitmap_value, bitmap_value_q, written_since, written_value;
+  logic        bitmap_leave, write_on_leave, write_on_leave_next;
   logic [9:0]  bitmap_stream, bitmap_stream_q;
 
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
@@ -304,10 +305,11 @@ module tx_plan_port
   end
 
   // Whether a write in the push cycle hits the pushed stream is registered
-  // a cycle ahead, from the next head and the entry about to be pushed.
-  logic push_drop, sized_head_match;
-  assign push_drop = !up || (bitmap_write && sized_head_match ? bitmap_value
-                             : written_since ? written_value : bitmap_held);
+  // a cycle ahead, from the next head and the entry about to be pushed. A hit
+  // implies that the port is up, so the down term only joins the held value.
+  logic push_drop, push_held, push_hit;
+  assign push_held = !up || (written_since ? written_value : bitmap_held);
+  assign push_drop = bitmap_leave && push_hit ? bitmap_value : push_held;
 
   // Head queue. A leaving head is taken out one cycle after its leave, which
   // keeps the decision off the queue's wide enables. version_now counts head
@@ -418,7 +420,9 @@ module tx_plan_port
 
   always_ff @(posedge clk_tx) head_index <= queue_next[0].ring_index;
 
-  always_ff @(posedge clk_tx) sized_head_match <= queue_next[0].stream == measured.stream;
+  always_ff @(posedge clk_tx or posedge rst_tx_local)
+    if (rst_tx_local) push_hit <= 1'b0;
+    else              push_hit <= write_on_leave_next && queue_next[0].stream == measured.stream;
 
   /* verilator lint_off UNUSEDSIGNAL */
   queue_entry_t head;
@@ -1102,14 +1106,34 @@ module tx_plan_port
   // first leave of a stream that is not seen. A first of set dropped because
   // the port was down after its s marks its stream instead, so the rest of
   // that pass is dropped too and the stream rejoins at its next pass.
-  logic short_gap, bitmap_leave;
+  logic short_gap;
 
   (* keep *) always_ff @(posedge clk_tx or posedge rst_port)
     if (rst_port) bitmap_leave <= 1'b0;
     else          bitmap_leave <= leave;
 
+  // Whether a leave writes the bitmap is registered in the cycle of the
+  // decision, from the head and its seen bit as they stand then. A head that
+  // leaves has been in place for several cycles, and so has its seen bit, so
+  // the terms are the same in the cycle after. A simulation check holds them
+  // equal.
+  assign write_on_leave_next = up_next && (head.flags[FLAG_FIRST] || !head_seen) && !head_marker_all;
+
+  always_ff @(posedge clk_tx or posedge rst_tx_local)
+    if (rst_tx_local) write_on_leave <= 1'b0;
+    else              write_on_leave <= write_on_leave_next;
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk_tx)
+    if (!rst_tx_local && bitmap_leave
+        && write_on_leave != (up && (head.flags[FLAG_FIRST] || !head_seen) && !head_marker_all))
+      $error("tx_plan_port %0d: the bitmap write of a leave differs from its head's terms", PORT);
+  /* verilator lint_on SYNCASYNCNET */
+`endif
+
   assign short_gap     = !gap_sets_start && !gap_after_pause;
-  assign bitmap_write  = bitmap_leave && up && (head.flags[FLAG_FIRST] || !head_seen) && !head_marker_all;
+  assign bitmap_write  = bitmap_leave && write_on_leave;
   assign bitmap_stream = head.stream;
   assign bitmap_value  = waited_first;
 
