@@ -494,12 +494,15 @@ module tx_plan_port
     ends_all     <= head_marker_all;
   end
 
-  // The counts take a leave only outside a restart. A reset copy that
-  // powers up asserted gives the simulator no reset edge, and the first
-  // cycle's leave_q would otherwise be counted from its power-up value.
+  // The counts take a leave only outside a restart, registered from the
+  // leave and the restart of the cycle before. The register resets on
+  // rst_tx_local, which powers up asserted, because rst_port powers up
+  // unknown in simulation and could let the first cycle's leave be counted.
   logic counted_leave;
 
-  assign counted_leave = leave_q && !restart;
+  always_ff @(posedge clk_tx or posedge rst_tx_local)
+    if (rst_tx_local) counted_leave <= 1'b0;
+    else              counted_leave <= leave && !restart_source;
   assign leaves_marked = marked_final || (marked_first && up && !waited_first);
   assign joins_marked  = waited_first && !marked_first && up;
   assign seen_next     = counted_leave && ends_all     ? '0
