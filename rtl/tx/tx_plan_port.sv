@@ -799,6 +799,22 @@ module tx_plan_port
   localparam int PAUSE_LOW   = 9;
 
   logic [TIME_W-1:PAUSE_SPLIT]   pause_start_up, pause_decide_up;
+
+  // The upper bits of each frame end plus one are kept beside it, so the
+  // pause start takes them through the launch select and no adder. They are
+  // picked by the same carry as the end's own upper bits, from two sums
+  // made a cycle ahead.
+  logic [TIME_W-1:PAUSE_SPLIT]   end_before_up, last_end_up_q, decide_q_up, decide_upper_up_up;
+
+  always_ff @(posedge clk_tx) begin
+    decide_q_up        <= decide_time[TIME_W-1:PAUSE_SPLIT] + 1'b1;
+    decide_upper_up_up <= decide_time[TIME_W-1:PAUSE_SPLIT] + (TIME_W-PAUSE_SPLIT)'(&decide_time[PAUSE_SPLIT-1:END_SPLIT] ? 2 : 1);
+    end_before_up      <= end_lower[END_SPLIT-3] ? decide_upper_up_up : decide_q_up;
+  end
+
+  always_ff @(posedge clk_tx)
+    if (rst_end || time_load || !time_valid) last_end_up_q <= (TIME_W-PAUSE_SPLIT)'(1);
+    else if (launch_sent)                    last_end_up_q <= end_before_up;
   logic [PAUSE_SPLIT:PAUSE_LOW]  after_lower, decide_lower;
   logic [TIME_W-1:0]             end_after_frame, end_after_decide;
 
@@ -847,7 +863,7 @@ module tx_plan_port
       if (pause_pending[0]) begin
         pause_start     <= last_end;
         pause_decide    <= decide_time;
-        pause_start_up  <= last_end[TIME_W-1:PAUSE_SPLIT] + 1'b1;
+        pause_start_up  <= launch_sent ? end_before_up : last_end_up_q;
         pause_decide_up <= decide_time[TIME_W-1:PAUSE_SPLIT] + 1'b1;
         pause_units     <= gigabit ? 20'(pause_length) : (20'(pause_length) << 3) + (20'(pause_length) << 1);
       end
