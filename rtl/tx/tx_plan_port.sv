@@ -983,7 +983,7 @@ module tx_plan_port
   // down_ahead is right from the second cycle of a down spell, and every spell
   // lasts at least the bitmap sweep.
   logic [TIME_W-1:3] far_q, down_ahead, down_last;
-  logic              waited_last, waited_ahead, waited_next;
+  logic              waited_next;
 
   always_ff @(posedge clk_tx) begin
     far_q <= decide_far[TIME_W-1:3];
@@ -996,14 +996,29 @@ module tx_plan_port
     end
   end
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  tx_time_le waited_end   (.clk(clk_tx), .a(head.sched_time), .b({down_last, 3'b111}),
-                           .le(), .le_next(waited_last));
-  tx_time_le waited_early (.clk(clk_tx), .a(head.sched_time), .b({down_ahead, 3'b111}),
-                           .le(), .le_next(waited_ahead));
-  /* verilator lint_on PINCONNECTEMPTY */
+  // Both compares are made in halves as in tx_time_le, and the next up
+  // state picks between their parts ahead of the registers, so the pick is
+  // no LUT of its own behind them. The parts are kept as nets, because
+  // synthesis otherwise moves the pick in front of the compares and up_next
+  // then runs through them. In the first cycle of a tx reset the pick may
+  // differ from up, which the reset holds low, but rst_port holds every
+  // register that reads the result from then on.
+  logic [TIME_W-1:0] waited_end, waited_early;
+  (* keep *) logic [3:0] end_parts, early_parts;
+  logic              waited_high_lt, waited_upper_eq, waited_lower_eq, waited_low_le;
 
-  assign waited_next = up ? waited_last : waited_ahead;
+  assign waited_end   = {down_last, 3'b111};
+  assign waited_early = {down_ahead, 3'b111};
+
+  assign end_parts   = {head.sched_time[63:32] < waited_end[63:32], head.sched_time[63:48] == waited_end[63:48],
+                        head.sched_time[47:32] == waited_end[47:32], !(waited_end[31:0] < head.sched_time[31:0])};
+  assign early_parts = {head.sched_time[63:32] < waited_early[63:32], head.sched_time[63:48] == waited_early[63:48],
+                        head.sched_time[47:32] == waited_early[47:32], !(waited_early[31:0] < head.sched_time[31:0])};
+
+  always_ff @(posedge clk_tx)
+    {waited_high_lt, waited_upper_eq, waited_lower_eq, waited_low_le} <= up_next ? end_parts : early_parts;
+
+  assign waited_next = waited_high_lt || (waited_upper_eq && waited_lower_eq && waited_low_le);
 
   always_ff @(posedge clk_tx) head_waited <= waited_next;
 
