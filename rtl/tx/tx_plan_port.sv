@@ -307,7 +307,8 @@ module tx_plan_port
   // Whether a write in the push cycle hits the pushed stream is registered
   // a cycle ahead, from the next head and the entry about to be pushed. A hit
   // implies that the port is up, so the down term only joins the held value.
-  logic push_drop, push_held, push_hit;
+  (* keep *) logic push_drop;
+  logic push_held, push_hit;
   assign push_held = !up || (written_since ? written_value : bitmap_held);
   assign push_drop = bitmap_leave && push_hit ? bitmap_value : push_held;
 
@@ -378,12 +379,19 @@ module tx_plan_port
   // A bitmap write comes only with leave_q, and so with the shift, so each
   // slot matches the entry it shifts in against the head without the shift's
   // select in front of the compare.
+  // The sent test below takes the head slot's drop without the push, as
+  // push_drop arrives late. Both are kept as nets, so that synthesis does
+  // not build the push into the front of that test.
+  (* keep *) logic head_drop_kept;
+
   always_comb begin
+    head_drop_kept = 1'b0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       bitmap_match[i] = (i < QUEUE_DEPTH - 1 ? queue[i+1].stream : queue[i].stream) == bitmap_stream;
       queue_next[i]   = (i < QUEUE_DEPTH - 1 && queue_shift[i]) ? queue[i+1] : queue[i];
       if (!up) queue_next[i].drop = 1'b1;
       else if (bitmap_write && bitmap_match[i]) queue_next[i].drop = bitmap_value;
+      if (i == 0) head_drop_kept = queue_next[i].drop && !queue_next[i].flags[FLAG_FIRST];
       if (load_slot[i]) queue_next[i] = sized_entry;
     end
   end
@@ -1063,7 +1071,8 @@ module tx_plan_port
 
   assign marker_next         = queue_next[0].flags[FLAG_FINAL] && !queue_next[0].flags[FLAG_LAST];
   assign sent_if_unseen_next = up_next && !marker_next;
-  assign sent_if_seen_next   = sent_if_unseen_next && !(queue_next[0].drop && !queue_next[0].flags[FLAG_FIRST]);
+  assign sent_if_seen_next   = sent_if_unseen_next
+                               && !(load_slot[0] ? push_drop && !sized.flags[FLAG_FIRST] : head_drop_kept);
 
   (* keep *) always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
