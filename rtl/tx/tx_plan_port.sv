@@ -447,7 +447,7 @@ module tx_plan_port
   // the other bank, and the old one is cleared behind it in cycles that no
   // leave writes. A port marker waits at the head until that clear is done.
   (* no_rw_check *) logic seen [2*NUM_STREAMS];
-  logic        seen_read, head_seen, stream_joins, stream_ends, marked_final, marked_first, waited_first;
+  logic        seen_read, head_seen, stream_joins, stream_ends, marked_final, waited_first;
   logic        leaves_marked, joins_marked, ends_all, head_marker_all, seen_write, head_waited;
   logic [10:0] seen_count, seen_next, marked_count;
   logic        marked_many, marked_nonzero, rejoin_state, leave_dropping;
@@ -493,14 +493,26 @@ module tx_plan_port
   assign head_marker     = head.flags[FLAG_FINAL] && !head.flags[FLAG_LAST];
   assign head_marker_all = head_marker && head.flags[FLAG_FIRST];
 
+  logic marked_first_next, waited_first_next, first_leaves_marked, first_joins_marked;
+
+  assign marked_first_next = head_seen && head.drop && head.flags[FLAG_FIRST] && !head_marker_all;
+  assign waited_first_next = head_waited && head.flags[FLAG_FIRST] && !head.flags[FLAG_FINAL];
+
   always_ff @(posedge clk_tx) begin
     stream_joins <= !head_seen && !head.flags[FLAG_FINAL];
     stream_ends  <= head_seen && head.flags[FLAG_FINAL] && !head_marker_all;
     marked_final <= head_seen && head.drop && head.flags[FLAG_FINAL] && !head_marker_all;
-    marked_first <= head_seen && head.drop && head.flags[FLAG_FIRST] && !head_marker_all;
-    waited_first <= head_waited && head.flags[FLAG_FIRST] && !head.flags[FLAG_FINAL];
+    waited_first <= waited_first_next;
     ends_all     <= head_marker_all;
   end
+
+  // The first-of-set terms that read up are registered with up_next beside
+  // the others, which keeps up off the marked count. They reset with up.
+  always_ff @(posedge clk_tx or posedge rst_tx_local)
+    if (rst_tx_local) {first_leaves_marked, first_joins_marked} <= '0;
+    else              {first_leaves_marked, first_joins_marked}
+                        <= {marked_first_next && up_next && !waited_first_next,
+                            waited_first_next && !marked_first_next && up_next};
 
   // The counts take a leave only outside a restart, registered from the
   // leave and the restart of the cycle before. The register resets on
@@ -511,8 +523,9 @@ module tx_plan_port
   always_ff @(posedge clk_tx or posedge rst_tx_local)
     if (rst_tx_local) counted_leave <= 1'b0;
     else              counted_leave <= leave && !restart_source;
-  assign leaves_marked = marked_final || (marked_first && up && !waited_first);
-  assign joins_marked  = waited_first && !marked_first && up;
+
+  assign leaves_marked = marked_final || first_leaves_marked;
+  assign joins_marked  = first_joins_marked;
   assign seen_next     = counted_leave && ends_all     ? '0
                        : counted_leave && stream_joins ? seen_count + 1'b1
                        : counted_leave && stream_ends  ? seen_count - 1'b1 : seen_count;
