@@ -447,7 +447,7 @@ module tx_plan_port
   // the other bank, and the old one is cleared behind it in cycles that no
   // leave writes. A port marker waits at the head until that clear is done.
   (* no_rw_check *) logic seen [2*NUM_STREAMS];
-  logic        seen_read, head_seen, stream_joins, stream_ends, marked_final, waited_first;
+  logic        seen_read, head_seen, stream_joins, marked_final, waited_first;
   logic        leaves_marked, joins_marked, ends_all, head_marker_all, seen_write, head_waited;
   logic [10:0] seen_count, seen_next, marked_count;
   logic        marked_many, marked_nonzero, rejoin_state, leave_dropping;
@@ -493,15 +493,18 @@ module tx_plan_port
   assign head_marker     = head.flags[FLAG_FINAL] && !head.flags[FLAG_LAST];
   assign head_marker_all = head_marker && head.flags[FLAG_FIRST];
 
-  logic marked_first_next, waited_first_next, first_leaves_marked, first_joins_marked;
+  logic stream_joins_next, stream_ends_next, marked_final_next, marked_first_next, waited_first_next;
+  logic first_leaves_marked, first_joins_marked;
 
+  assign stream_joins_next = !head_seen && !head.flags[FLAG_FINAL];
+  assign stream_ends_next  = head_seen && head.flags[FLAG_FINAL] && !head_marker_all;
+  assign marked_final_next = head_seen && head.drop && head.flags[FLAG_FINAL] && !head_marker_all;
   assign marked_first_next = head_seen && head.drop && head.flags[FLAG_FIRST] && !head_marker_all;
   assign waited_first_next = head_waited && head.flags[FLAG_FIRST] && !head.flags[FLAG_FINAL];
 
   always_ff @(posedge clk_tx) begin
-    stream_joins <= !head_seen && !head.flags[FLAG_FINAL];
-    stream_ends  <= head_seen && head.flags[FLAG_FINAL] && !head_marker_all;
-    marked_final <= head_seen && head.drop && head.flags[FLAG_FINAL] && !head_marker_all;
+    stream_joins <= stream_joins_next;
+    marked_final <= marked_final_next;
     waited_first <= waited_first_next;
     ends_all     <= head_marker_all;
   end
@@ -514,22 +517,34 @@ module tx_plan_port
                         <= {marked_first_next && up_next && !waited_first_next,
                             waited_first_next && !marked_first_next && up_next};
 
-  // The counts take a leave only outside a restart, registered from the
-  // leave and the restart of the cycle before. The register resets on
-  // rst_tx_local, which powers up asserted, because rst_port powers up
-  // unknown in simulation and could let the first cycle's leave be counted.
-  logic counted_leave;
+  // The counts take a leave only outside a restart. Each step of the counts
+  // and the seen write is registered from the leave, the restart and the
+  // head's terms of the cycle before, so the count selects start from one
+  // register each. The counts take their first step at the first clock edge,
+  // before any reset edge has cleared these registers, so they start cleared
+  // as the counts do, or a simulation would count a power-up value.
+  logic counted_next, seen_clear, seen_join, seen_end, marked_join, marked_leave;
+
+  // verilator lint_off PROCASSINIT
+  initial {seen_clear, seen_join, seen_end, seen_write, marked_join, marked_leave} = '0;
+  // verilator lint_on PROCASSINIT
+
+  assign counted_next = leave && !restart_source;
 
   always_ff @(posedge clk_tx or posedge rst_tx_local)
-    if (rst_tx_local) counted_leave <= 1'b0;
-    else              counted_leave <= leave && !restart_source;
+    if (rst_tx_local) {seen_clear, seen_join, seen_end, seen_write, marked_join, marked_leave} <= '0;
+    else              {seen_clear, seen_join, seen_end, seen_write, marked_join, marked_leave}
+                        <= {counted_next && head_marker_all,
+                            counted_next && stream_joins_next,
+                            counted_next && stream_ends_next,
+                            counted_next && (stream_joins_next || stream_ends_next),
+                            counted_next && waited_first_next && !marked_first_next && up_next,
+                            counted_next && (marked_final_next
+                                             || (marked_first_next && up_next && !waited_first_next))};
 
   assign leaves_marked = marked_final || first_leaves_marked;
   assign joins_marked  = first_joins_marked;
-  assign seen_next     = counted_leave && ends_all     ? '0
-                       : counted_leave && stream_joins ? seen_count + 1'b1
-                       : counted_leave && stream_ends  ? seen_count - 1'b1 : seen_count;
-  assign seen_write    = counted_leave && (stream_joins || stream_ends);
+  assign seen_next     = seen_clear ? '0 : seen_join ? seen_count + 1'b1 : seen_end ? seen_count - 1'b1 : seen_count;
 
   always_ff @(posedge clk_tx) begin
     if (forgetting || seen_write || bank_clearing)
@@ -539,7 +554,7 @@ module tx_plan_port
   end
 
   always_ff @(posedge clk_tx) begin
-    if (counted_leave && ends_all) begin
+    if (seen_clear) begin
       bank            <= !bank;
       bank_clearing   <= 1'b1;
       bank_clear_addr <= '0;
@@ -564,9 +579,9 @@ module tx_plan_port
       marked_count <= '0;
     end else begin
       seen_count   <= seen_next;
-      marked_count <= !up || (counted_leave && ends_all) ? seen_next
-                    : counted_leave && joins_marked  ? marked_count + 1'b1
-                    : counted_leave && leaves_marked ? marked_count - 1'b1 : marked_count;
+      marked_count <= !up || seen_clear ? seen_next
+                    : marked_join  ? marked_count + 1'b1
+                    : marked_leave ? marked_count - 1'b1 : marked_count;
     end
     marked_nonzero <= marked_count != 11'd0;
     marked_many    <= |marked_count[10:1];
