@@ -376,14 +376,14 @@ module tx_plan_port
   assign sized_entry = '{sched_time: sized.sched_time, rank: sized.rank, stream: sized.stream,
                          flags: sized.flags, ring_index: sized.ring_index, drop: push_drop};
 
-  // A bitmap write comes only with leave_q, and so with the shift, so each
-  // slot matches the entry it shifts in against the head without the shift's
-  // select in front of the compare.
   // The sent test below takes the head slot's drop without the push, as
   // push_drop arrives late. Both are kept as nets, so that synthesis does
   // not build the push into the front of that test.
   (* keep *) logic head_drop_kept;
 
+  // A bitmap write comes only with leave_q, and so with the shift, so each
+  // slot matches the entry it shifts in against the head without the shift's
+  // select in front of the compare.
   always_comb begin
     head_drop_kept = 1'b0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
@@ -787,10 +787,9 @@ module tx_plan_port
   // from the load cycle on. No frame is on the wire then, as the load is refused
   // while one is. A flush keeps them, as the frame on the wire still sets the
   // next gap. The tx reset clears them at the clock edge, together with the
-  // time-base clear, so both share the flip-flops' reset input and no LUT per
-  // bit is needed.
-  // They clear a cycle later than the registers on rst_tx_local, which the
-  // restart hides, as it holds every decision for at least MIN_RESTART cycles.
+  // time-base clear, through a copy of its own. They clear a cycle later than
+  // the registers on rst_tx_local, which the restart hides, as it holds every
+  // decision for at least MIN_RESTART cycles.
   // A launch dropped in the first restart cycle never reaches the wire, so it
   // sets neither end.
   logic launch_sent;
@@ -851,6 +850,7 @@ module tx_plan_port
   always_ff @(posedge clk_tx)
     if (rst_end || time_load || !time_valid) last_end_up_q <= (TIME_W-PAUSE_SPLIT)'(1);
     else if (launch_sent)                    last_end_up_q <= end_before_up;
+
   logic [PAUSE_SPLIT:PAUSE_LOW]  after_lower, decide_lower;
   logic [TIME_W-1:0]             end_after_frame, end_after_decide;
 
