@@ -63,3 +63,4 @@ The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails
 | `ooc-rewrite.md` | transmit side and receive port out of context and per-unit synthesis, before and after the address and VLAN rewrite | 500 LUT4 more on the transmit side (125 a port, a CCU2C counted as two) and 20 a receive port, 2 block RAMs; clk_tx 175.8 and 168.3 MHz against 167 on eb73979; rx_port misses 167 before and after (150.4 and 156.7 MHz), on a path the change does not touch |
 | `2026-12-24-rewrite-scenarios.md` | the rewrite's top-level scenarios and `rate_64_4port_tag` on the merged rewrite | fourteen cases and the rate run (11,904 departures, 5.682 M a second) match the model; `rewrite_short_frame_profile` fails because the model and the stamper place profile addresses differently in frames below 12 bytes |
 | `2026-12-24-rewrite-size.md` | per-unit size of the rewrite, and head placed with the receive buffer fix | 533 LUT positions and 2 block RAMs; seed 4 of 02f15bd meets every clock, seed 1 misses clk_mem and port 0 rx |
+| `ooc-planner-resets-in-luts.md` | launch planner out of context with the synchronous resets in LUTs, paths cut without a change of cycle | 166.64, 153.66 and 163.13 MHz on seeds 1 to 3 of c4d380b (130.46, 147.08 and 134.54 on 60091b3), against 164.0, 167.1 and 164.5 before the mends; limited by the report crossing's write side and the arbiter's loop through the seen select |
