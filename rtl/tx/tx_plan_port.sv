@@ -142,6 +142,7 @@ module tx_plan_port
   logic        bitmap_bit, bitmap_held;
   logic [9:0]  bitmap_read;
   logic        bitmap_write, bitmap_write_q, bitmap_value, bitmap_value_q, written_since, written_value;
+  logic        bitmap_leave, write_on_leave, write_on_leave_next;
   logic [9:0]  bitmap_stream, bitmap_stream_q;
 
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
@@ -305,10 +306,12 @@ module tx_plan_port
   end
 
   // Whether a write in the push cycle hits the pushed stream is registered
-  // a cycle ahead, from the next head and the entry about to be pushed.
-  logic push_drop, sized_head_match;
-  assign push_drop = !up || (bitmap_write && sized_head_match ? bitmap_value
-                             : written_since ? written_value : bitmap_held);
+  // a cycle ahead, from the next head and the entry about to be pushed. A hit
+  // implies that the port is up, so the down term only joins the held value.
+  (* keep *) logic push_drop;
+  logic push_held, push_hit;
+  assign push_held = !up || (written_since ? written_value : bitmap_held);
+  assign push_drop = bitmap_leave && push_hit ? bitmap_value : push_held;
 
   // Head queue. A leaving head is taken out one cycle after its leave, which
   // keeps the decision off the queue's wide enables. version_now counts head
@@ -374,15 +377,22 @@ module tx_plan_port
   assign sized_entry = '{sched_time: sized.sched_time, rank: sized.rank, stream: sized.stream,
                          flags: sized.flags, ring_index: sized.ring_index, drop: push_drop};
 
+  // The sent test below takes the head slot's drop without the push, as
+  // push_drop arrives late. Both are kept as nets, so that synthesis does
+  // not build the push into the front of that test.
+  (* keep *) logic head_drop_kept;
+
   // A bitmap write comes only with leave_q, and so with the shift, so each
   // slot matches the entry it shifts in against the head without the shift's
   // select in front of the compare.
   always_comb begin
+    head_drop_kept = 1'b0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       bitmap_match[i] = (i < QUEUE_DEPTH - 1 ? queue[i+1].stream : queue[i].stream) == bitmap_stream;
       queue_next[i]   = (i < QUEUE_DEPTH - 1 && queue_shift[i]) ? queue[i+1] : queue[i];
       if (!up) queue_next[i].drop = 1'b1;
       else if (bitmap_write && bitmap_match[i]) queue_next[i].drop = bitmap_value;
+      if (i == 0) head_drop_kept = queue_next[i].drop && !queue_next[i].flags[FLAG_FIRST];
       if (load_slot[i]) queue_next[i] = sized_entry;
     end
   end
@@ -419,7 +429,9 @@ module tx_plan_port
 
   always_ff @(posedge clk_tx) head_index <= queue_next[0].ring_index;
 
-  always_ff @(posedge clk_tx) sized_head_match <= queue_next[0].stream == measured.stream;
+  always_ff @(posedge clk_tx or posedge rst_tx_local)
+    if (rst_tx_local) push_hit <= 1'b0;
+    else              push_hit <= write_on_leave_next && queue_next[0].stream == measured.stream;
 
   /* verilator lint_off UNUSEDSIGNAL */
   queue_entry_t head;
@@ -442,9 +454,9 @@ module tx_plan_port
   // port dropping. Leaves in the sweep change the set but not the counts.
   (* no_rw_check *) logic seen [2*NUM_STREAMS];
   (* no_rw_check *) logic counted [NUM_STREAMS];
-  logic        seen_read, head_seen, stream_joins, stream_ends, marked_final, marked_first, waited_first;
+  logic        seen_read, head_seen, stream_joins, marked_final, waited_first;
   logic        leaves_marked, joins_marked, ends_all, head_marker_all, seen_write, head_waited;
-  logic        counted_read, head_counted, count_joins, count_ends, marked_again, uncounting;
+  logic        counted_read, head_counted, uncounting;
   logic [10:0] seen_count, seen_next, marked_count;
   logic        marked_many, marked_nonzero, rejoin_state, leave_dropping;
   logic [2:0]  flush_age;
@@ -490,36 +502,72 @@ module tx_plan_port
   assign head_marker     = head.flags[FLAG_FINAL] && !head.flags[FLAG_LAST];
   assign head_marker_all = head_marker && head.flags[FLAG_FIRST];
 
+  // A member without its counted bit is counted at its next leave as a
+  // stream that joins, and as dropping if that entry is dropped and not first.
+  logic stream_joins_next, stream_ends_next, count_joins_next, count_ends_next;
+  logic marked_final_next, marked_first_next, marked_again_next, waited_first_next;
+  logic up_leaves_marked, up_joins_marked;
+
+  assign stream_joins_next = !head_seen && !head.flags[FLAG_FINAL];
+  assign stream_ends_next  = head_seen && head.flags[FLAG_FINAL] && !head_marker_all;
+  assign count_joins_next  = !(head_seen && head_counted) && !head.flags[FLAG_FINAL];
+  assign count_ends_next   = head_seen && head_counted && head.flags[FLAG_FINAL] && !head_marker_all;
+  assign marked_final_next = head_seen && head_counted && head.drop && head.flags[FLAG_FINAL] && !head_marker_all;
+  assign marked_first_next = head_seen && head_counted && head.drop && head.flags[FLAG_FIRST] && !head_marker_all;
+  assign marked_again_next = head_seen && !head_counted && head.drop && !head.flags[FLAG_FIRST]
+                             && !head.flags[FLAG_FINAL];
+  assign waited_first_next = head_waited && head.flags[FLAG_FIRST] && !head.flags[FLAG_FINAL];
+
   always_ff @(posedge clk_tx) begin
-    stream_joins <= !head_seen && !head.flags[FLAG_FINAL];
-    stream_ends  <= head_seen && head.flags[FLAG_FINAL] && !head_marker_all;
-    count_joins  <= !(head_seen && head_counted) && !head.flags[FLAG_FINAL];
-    count_ends   <= head_seen && head_counted && head.flags[FLAG_FINAL] && !head_marker_all;
-    marked_final <= head_seen && head_counted && head.drop && head.flags[FLAG_FINAL] && !head_marker_all;
-    marked_first <= head_seen && head_counted && head.drop && head.flags[FLAG_FIRST] && !head_marker_all;
-    marked_again <= head_seen && !head_counted && head.drop && !head.flags[FLAG_FIRST] && !head.flags[FLAG_FINAL];
-    waited_first <= head_waited && head.flags[FLAG_FIRST] && !head.flags[FLAG_FINAL];
+    stream_joins <= stream_joins_next;
+    marked_final <= marked_final_next;
+    waited_first <= waited_first_next;
     ends_all     <= head_marker_all;
   end
 
-  // The set takes a leave only outside a restart, and the counts only outside
-  // the sweep after a tx reset as well. A reset copy that powers up asserted
-  // gives the simulator no reset edge, and the first cycle's leave_q would
-  // otherwise be taken from its power-up value.
-  logic member_leave, counted_leave;
+  // The terms that read up are registered with up_next beside the others,
+  // which keeps up off the marked count. They reset with up.
+  always_ff @(posedge clk_tx or posedge rst_tx_local)
+    if (rst_tx_local) {up_leaves_marked, up_joins_marked} <= '0;
+    else              {up_leaves_marked, up_joins_marked}
+                        <= {marked_first_next && up_next && !waited_first_next,
+                            up_next && ((waited_first_next && !marked_first_next) || marked_again_next)};
 
+  // The counts are held at zero from a tx reset until the bitmap sweep after
+  // it ends, and leaves in that time change the set but no count.
   always_ff @(posedge clk_tx or posedge rst_tx_local)
     if (rst_tx_local)   uncounting <= 1'b1;
     else if (!sweeping) uncounting <= 1'b0;
 
-  assign member_leave  = leave_q && !restart;
-  assign counted_leave = member_leave && !uncounting;
-  assign leaves_marked = marked_final || (marked_first && up && !waited_first);
-  assign joins_marked  = up && ((waited_first && !marked_first) || marked_again);
-  assign seen_next     = counted_leave && ends_all    ? '0
-                       : counted_leave && count_joins ? seen_count + 1'b1
-                       : counted_leave && count_ends  ? seen_count - 1'b1 : seen_count;
-  assign seen_write    = member_leave && (stream_joins || stream_ends);
+  // The set and the counts take a leave only outside a restart. Each step of
+  // the counts and the seen write is registered from the leave, the restart
+  // and the head's terms of the cycle before, so the count selects start from
+  // one register each. The counts take their first step at the first clock
+  // edge, before any reset edge has cleared these registers, so they start
+  // cleared as the counts do, or a simulation would count a power-up value.
+  logic counted_next, seen_clear, seen_join, seen_end, marked_join, marked_leave, count_write;
+
+  // verilator lint_off PROCASSINIT
+  initial {seen_clear, seen_join, seen_end, seen_write, marked_join, marked_leave, count_write} = '0;
+  // verilator lint_on PROCASSINIT
+
+  assign counted_next = leave && !restart_source;
+
+  always_ff @(posedge clk_tx or posedge rst_tx_local)
+    if (rst_tx_local) {seen_clear, seen_join, seen_end, seen_write, marked_join, marked_leave, count_write} <= '0;
+    else              {seen_clear, seen_join, seen_end, seen_write, marked_join, marked_leave, count_write}
+                        <= {counted_next && head_marker_all,
+                            counted_next && count_joins_next,
+                            counted_next && count_ends_next,
+                            counted_next && (stream_joins_next || stream_ends_next),
+                            counted_next && up_next && ((waited_first_next && !marked_first_next) || marked_again_next),
+                            counted_next && (marked_final_next
+                                             || (marked_first_next && up_next && !waited_first_next)),
+                            counted_next};
+
+  assign leaves_marked = marked_final || up_leaves_marked;
+  assign joins_marked  = up_joins_marked;
+  assign seen_next     = seen_clear ? '0 : seen_join ? seen_count + 1'b1 : seen_end ? seen_count - 1'b1 : seen_count;
 
   always_ff @(posedge clk_tx) begin
     if (forgetting || seen_write || bank_clearing)
@@ -531,12 +579,12 @@ module tx_plan_port
   // Every counted leave sets its stream's bit, as a stream that ends is
   // counted afresh at its next join whatever its bit holds.
   always_ff @(posedge clk_tx) begin
-    if (uncounting || counted_leave) counted[uncounting ? sweep_addr : head.stream] <= !uncounting;
+    if (uncounting || count_write) counted[uncounting ? sweep_addr : head.stream] <= !uncounting;
     counted_read <= counted[head.stream];
   end
 
   always_ff @(posedge clk_tx) begin
-    if (member_leave && ends_all) begin
+    if (seen_clear) begin
       bank            <= !bank;
       bank_clearing   <= 1'b1;
       bank_clear_addr <= '0;
@@ -563,9 +611,9 @@ module tx_plan_port
       marked_count <= '0;
     end else begin
       seen_count   <= seen_next;
-      marked_count <= !up || (counted_leave && ends_all) ? seen_next
-                    : counted_leave && joins_marked  ? marked_count + 1'b1
-                    : counted_leave && leaves_marked ? marked_count - 1'b1 : marked_count;
+      marked_count <= !up || seen_clear ? seen_next
+                    : marked_join  ? marked_count + 1'b1
+                    : marked_leave ? marked_count - 1'b1 : marked_count;
     end
     marked_nonzero <= marked_count != 11'd0;
     marked_many    <= |marked_count[10:1];
@@ -793,10 +841,9 @@ module tx_plan_port
   // from the load cycle on. No frame is on the wire then, as the load is refused
   // while one is. A flush keeps them, as the frame on the wire still sets the
   // next gap. The tx reset clears them at the clock edge, together with the
-  // time-base clear, so both share the flip-flops' reset input and no LUT per
-  // bit is needed.
-  // They clear a cycle later than the registers on rst_tx_local, which the
-  // restart hides, as it holds every decision for at least MIN_RESTART cycles.
+  // time-base clear, through a copy of its own. They clear a cycle later than
+  // the registers on rst_tx_local, which the restart hides, as it holds every
+  // decision for at least MIN_RESTART cycles.
   // A launch dropped in the first restart cycle never reaches the wire, so it
   // sets neither end.
   logic launch_sent;
@@ -841,6 +888,23 @@ module tx_plan_port
   localparam int PAUSE_LOW   = 9;
 
   logic [TIME_W-1:PAUSE_SPLIT]   pause_start_up, pause_decide_up;
+
+  // The upper bits of each frame end plus one are kept beside it, so the
+  // pause start takes them through the launch select and no adder. They are
+  // picked by the same carry as the end's own upper bits, from two sums
+  // made a cycle ahead.
+  logic [TIME_W-1:PAUSE_SPLIT]   end_before_up, last_end_up_q, decide_q_up, decide_upper_up_up;
+
+  always_ff @(posedge clk_tx) begin
+    decide_q_up        <= decide_time[TIME_W-1:PAUSE_SPLIT] + 1'b1;
+    decide_upper_up_up <= decide_time[TIME_W-1:PAUSE_SPLIT] + (TIME_W-PAUSE_SPLIT)'(&decide_time[PAUSE_SPLIT-1:END_SPLIT] ? 2 : 1);
+    end_before_up      <= end_lower[END_SPLIT-3] ? decide_upper_up_up : decide_q_up;
+  end
+
+  always_ff @(posedge clk_tx)
+    if (rst_end || time_load || !time_valid) last_end_up_q <= (TIME_W-PAUSE_SPLIT)'(1);
+    else if (launch_sent)                    last_end_up_q <= end_before_up;
+
   logic [PAUSE_SPLIT:PAUSE_LOW]  after_lower, decide_lower;
   logic [TIME_W-1:0]             end_after_frame, end_after_decide;
 
@@ -889,7 +953,7 @@ module tx_plan_port
       if (pause_pending[0]) begin
         pause_start     <= last_end;
         pause_decide    <= decide_time;
-        pause_start_up  <= last_end[TIME_W-1:PAUSE_SPLIT] + 1'b1;
+        pause_start_up  <= launch_sent ? end_before_up : last_end_up_q;
         pause_decide_up <= decide_time[TIME_W-1:PAUSE_SPLIT] + 1'b1;
         pause_units     <= gigabit ? 20'(pause_length) : (20'(pause_length) << 3) + (20'(pause_length) << 1);
       end
@@ -1010,7 +1074,7 @@ module tx_plan_port
   // down_ahead is right from the second cycle of a down spell, and every spell
   // lasts at least the bitmap sweep.
   logic [TIME_W-1:3] far_q, down_ahead, down_last;
-  logic              waited_last, waited_ahead, waited_next;
+  logic              waited_next;
 
   always_ff @(posedge clk_tx) begin
     far_q <= decide_far[TIME_W-1:3];
@@ -1023,14 +1087,29 @@ module tx_plan_port
     end
   end
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  tx_time_le waited_end   (.clk(clk_tx), .a(head.sched_time), .b({down_last, 3'b111}),
-                           .le(), .le_next(waited_last));
-  tx_time_le waited_early (.clk(clk_tx), .a(head.sched_time), .b({down_ahead, 3'b111}),
-                           .le(), .le_next(waited_ahead));
-  /* verilator lint_on PINCONNECTEMPTY */
+  // Both compares are made in halves as in tx_time_le, and the next up
+  // state picks between their parts ahead of the registers, so the pick is
+  // no LUT of its own behind them. The parts are kept as nets, because
+  // synthesis otherwise moves the pick in front of the compares and up_next
+  // then runs through them. In the first cycle of a tx reset the pick may
+  // differ from up, which the reset holds low, but rst_port holds every
+  // register that reads the result from then on.
+  logic [TIME_W-1:0] waited_end, waited_early;
+  (* keep *) logic [3:0] end_parts, early_parts;
+  logic              waited_high_lt, waited_upper_eq, waited_lower_eq, waited_low_le;
 
-  assign waited_next = up ? waited_last : waited_ahead;
+  assign waited_end   = {down_last, 3'b111};
+  assign waited_early = {down_ahead, 3'b111};
+
+  assign end_parts   = {head.sched_time[63:32] < waited_end[63:32], head.sched_time[63:48] == waited_end[63:48],
+                        head.sched_time[47:32] == waited_end[47:32], !(waited_end[31:0] < head.sched_time[31:0])};
+  assign early_parts = {head.sched_time[63:32] < waited_early[63:32], head.sched_time[63:48] == waited_early[63:48],
+                        head.sched_time[47:32] == waited_early[47:32], !(waited_early[31:0] < head.sched_time[31:0])};
+
+  always_ff @(posedge clk_tx)
+    {waited_high_lt, waited_upper_eq, waited_lower_eq, waited_low_le} <= up_next ? end_parts : early_parts;
+
+  assign waited_next = waited_high_lt || (waited_upper_eq && waited_lower_eq && waited_low_le);
 
   always_ff @(posedge clk_tx) head_waited <= waited_next;
 
@@ -1083,7 +1162,8 @@ module tx_plan_port
 
   assign marker_next         = queue_next[0].flags[FLAG_FINAL] && !queue_next[0].flags[FLAG_LAST];
   assign sent_if_unseen_next = up_next && !marker_next;
-  assign sent_if_seen_next   = sent_if_unseen_next && !(queue_next[0].drop && !queue_next[0].flags[FLAG_FIRST]);
+  assign sent_if_seen_next   = sent_if_unseen_next
+                               && !(load_slot[0] ? push_drop && !sized.flags[FLAG_FIRST] : head_drop_kept);
 
   (* keep *) always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
@@ -1160,14 +1240,34 @@ module tx_plan_port
   // first leave of a stream that is not seen. A first of set dropped because
   // the port was down after its s marks its stream instead, so the rest of
   // that pass is dropped too and the stream rejoins at its next pass.
-  logic short_gap, bitmap_leave;
+  logic short_gap;
 
   (* keep *) always_ff @(posedge clk_tx or posedge rst_port)
     if (rst_port) bitmap_leave <= 1'b0;
     else          bitmap_leave <= leave;
 
+  // Whether a leave writes the bitmap is registered in the cycle of the
+  // decision, from the head and its seen bit as they stand then. A head that
+  // leaves has been in place for several cycles, and so has its seen bit, so
+  // the terms are the same in the cycle after. A simulation check holds them
+  // equal.
+  assign write_on_leave_next = up_next && (head.flags[FLAG_FIRST] || !head_seen) && !head_marker_all;
+
+  always_ff @(posedge clk_tx or posedge rst_tx_local)
+    if (rst_tx_local) write_on_leave <= 1'b0;
+    else              write_on_leave <= write_on_leave_next;
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk_tx)
+    if (!rst_tx_local && bitmap_leave
+        && write_on_leave != (up && (head.flags[FLAG_FIRST] || !head_seen) && !head_marker_all))
+      $error("tx_plan_port %0d: the bitmap write of a leave differs from its head's terms", PORT);
+  /* verilator lint_on SYNCASYNCNET */
+`endif
+
   assign short_gap     = !gap_sets_start && !gap_after_pause;
-  assign bitmap_write  = bitmap_leave && up && (head.flags[FLAG_FIRST] || !head_seen) && !head_marker_all;
+  assign bitmap_write  = bitmap_leave && write_on_leave;
   assign bitmap_stream = head.stream;
   assign bitmap_value  = waited_first;
 
