@@ -64,3 +64,4 @@ The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails
 | `2026-12-24-rewrite-scenarios.md` | the rewrite's top-level scenarios and `rate_64_4port_tag` on the merged rewrite | fourteen cases and the rate run (11,904 departures, 5.682 M a second) match the model; `rewrite_short_frame_profile` fails because the model and the stamper place profile addresses differently in frames below 12 bytes |
 | `2026-12-24-rewrite-size.md` | per-unit size of the rewrite, and head placed with the receive buffer fix | 533 LUT positions and 2 block RAMs; seed 4 of 02f15bd meets every clock, seed 1 misses clk_mem and port 0 rx |
 | `ooc-planner-resets-in-luts.md` | launch planner out of context with the synchronous resets in LUTs, paths cut without a change of cycle | 166.64, 153.66 and 163.13 MHz on seeds 1 to 3 of c4d380b (130.46, 147.08 and 134.54 on 60091b3), against 164.0, 167.1 and 164.5 before the mends; limited by the report crossing's write side and the arbiter's loop through the seen select |
+| `ooc-planner-second-round.md` | launch planner's clk_tx out of context after the merge of the first round's mends, paths cut without a change of cycle | 157.53, 150.01 and 163.67 MHz on seeds 1 to 3 of 0b6eef3 (156.37, 154.20 and 155.81 on af1dfea), against 164.0, 167.1 and 164.5; limited by the push drop into the due registers, the arbiter's loop through head_passed and the report crossing's write side, and six further cuts did not gain |
