@@ -144,3 +144,9 @@ reset copy flip-flops instead of 6 (14,214 flip-flops in all) and gives
 147.28, 149.63 and 139.00 MHz on seeds 1 to 3, on the post slots and the
 arbiter's kept copies. The script itself was left as it is, so every figure
 above comes from the flow that the earlier records used.
+
+## Outcome
+
+The branch is not merged, because it loses 4.2 MHz on seed 2 against af1dfea
+and merges `head_index` into the queue. The RTL stays that of af1dfea, and the
+commits above stay on the branches `timing2` and `timing2-tried`.
