@@ -219,14 +219,22 @@ Murphi models, the tx unit testbench and the flip-flop mapping of the out-of-con
 11. A stream stopped before the end of its last loop ends with an end marker in its ring instead of
     a FINAL entry, and a stop-all with one port marker in every ring, so the port rejoins after a
     later link drop (`link_drop_stopped_stream_rejoins`, `stop_all_link_rejoin`). A marker or FINAL
-    entry still in a ring at a tx reset is lost with the ring, and its streams then stay under way
-    on the port until a sched or mem reset. The model has no port marker, as it stands the stop-all
+    entry still in a ring at a tx reset is lost with the ring, and its stream stays in the port's
+    seen set until a port marker or a flush. The reset empties the set's counts, and a stream is
+    counted again only from its next leave, so a stream whose end was lost never holds the port
+    dropping and the port rejoins once its other streams have (`tx_reset_lost_final_rejoins`,
+    `tx_reset_lost_marker_rejoins`, `reset_tx_lost_final_rejoins`, each failing on 60091b3). After
+    a tx reset PORT_STATUS bit 3, and the group's rule that ignores posts while a port is dropping,
+    stay clear until such a stream drops its next entry, although its entries are dropped until
+    its next first of set as before. No test re-arms a stream whose end was lost. The model has no
+    port marker, as it stands the stop-all
     by a stop time after which nothing is compared. The scheduler's FINAL flag and the markers are
     checked by its unit testbench only. A second stop of
     a stopping stream keeps the first limit and is answered with status 0 (`stream_stop_twice`). A stopped stream
     stays active, and keeps SCHED_STATUS bit 4 set, until the pop of its first entry above the stop
     limit, so a stream with a long gap holds the configuration lock that long (a stop-all ends it at
     once). Entries in flight on any port lock the speed of every port (PORT_STATUS bit 5).
+
 12. The image builder takes captured frames up to 2,047 bytes. The receive side still counts a
     returned frame above 1,518 bytes as oversized unless it carries one 0x8100 tag (1,522), so a
     frame with an 0x88A8 tag or two tags above 1,518 is counted as oversized.
@@ -433,7 +441,10 @@ Murphi models, the tx unit testbench and the flip-flop mapping of the out-of-con
     down after their s, and the end markers (never sent, no rank, a lone marker's bound, the seen
     set and the rejoin), and check every sent frame against the peer frames sent before it
     (`launch_messages`, `planner_drops`). The drop model decides from the state of each cycle and
-    has no posts, restarts or second port marker. Each of their traces has a test on the RTL
+    has no posts, restarts or second port marker. Its certain drops are due one time unit before
+    s, and it has at most one tx reset per run, which loses ring entries and clears the counted
+    bits, only before port 0's link has returned and never in a run with a pause, to stay under
+    five minutes (5,238,991 states in 141 s on acf5dc2, 20 of 20 planted variants caught). Each of their traces has a test on the RTL
     (`doc/launch_protocol.rst`, "Drop model traces and their tests"). The spacing of leaves after a drop
     (6 tx cycles) and the arbiter's view of a new head (6 cycles after a launch, 5 after a drop)
     are pinned by the tx unit testbench at 1000 Mb/s; the 5-cycle view after a drop is not tested
@@ -457,15 +468,29 @@ Murphi models, the tx unit testbench and the flip-flop mapping of the out-of-con
     flush does not clear the slip statistics, so reports from before it still count. The
     equal-s ordering key of `tx_port` (`last_time`, `last_seen`) survives a load, so a first
     entry after a load backwards with exactly the s of the last one before it would get k = 1.
-50. A port's next leave waits 6 tx cycles after a drop, and an entry is dropped at its E, so a
-    frame of a stream that is not dropping, right behind a dropped entry of a dropping stream,
-    leaves up to 48 ns late without counting as a short gap, and two equal-s frames of a group
-    can leave 48 ns apart (design review D4). `review_drop_spacing_slip` and
-    `review_drop_equal_s` hold those frames to 16 ns with `max_slip_ns` and fail; both are listed
-    in `tests/known_misses.tsv`. The proposed fix, dropping an entry whose drop is already decided
-    as soon as it is the settled head, is not made. The same spacing was in the RTL before the
-    mends.
-
+50. An entry whose drop nothing can undo, a non-first entry of a dropping stream or a waited entry
+    once its port is up, leaves 96 ns ahead of its s, so a frame right behind it leaves at its s
+    (design review D4; `review_drop_spacing_slip`, `review_drop_equal_s`, `drop_behind_8`,
+    `drop_behind_16`, `drop_behind_24`, `drop_behind_equal_s` and `drop_behind_marker`, each
+    failing on 60091b3, and the tx unit testbench). A leave still holds the port's next one for 6
+    tx cycles after a drop and 7 after a launch, so a frame can leave late without counting as a
+    short gap behind three or more certain drops with s at or below its own (up to 48 ns for each
+    beyond two), behind an entry dropped at its E while the port was down when the link returns
+    within 48 ns, behind waited entries at a return that no pause covers, and behind a marker that
+    follows such drops (specification, Link down and rejoin). At 100 Mb/s the 40 ns grid adds up
+    to 32 ns, within that speed's bound. A certain drop waits for its data to be retired 96 ns
+    before s, which the model takes as given. The fourth decision counter and its compare cost
+    each port copy about 240 LUT4 and 120 flip-flops (`runs/planner-early-drops.md`).
+51. `formal/equiv/cosim.sh` prints its PASS line only above one launch per 500 cycles, which the
+    random traffic of its bench no longer reaches on most seeds, so its verdict on the planner's
+    timing changes is read from its mismatch count (0 on seeds 1 to 3 over 4,000,000 cycles of
+    af1dfea against 87612f8, with 972 to 1,001 tx resets each). A wrong carry into the pause end's
+    upper bits is caught only at 4,000,000 cycles (`runs/ooc-planner-resets-in-luts.md`).
+52. Block RAMs with a 36-bit port: yosys's mapping (`lattice/brams_map_16kd.v`) writes data bits
+    0 to 17 on DIA and reads them on DOA of the DP16KD, while nextpnr's lowering of the PDPW16KD
+    primitive, read in its public source (`ecp5/pack.cc`), takes them from DOB. The design uses
+    only yosys's mapping, whose cell model the netlist smoke run simulates, so which order the
+    silicon has is not checked, as there is no board.
 
 ## Layout
 
