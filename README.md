@@ -172,23 +172,22 @@ Murphi models, the tx unit testbench and the flip-flop mapping of the out-of-con
    issue 1. The design as released packs to 63,016 LUT cells (75 %) and 54,077 flip-flops
    (a2fc522, in CI). Head packs to 69,334 LUT cells (83 %) and 58,557 flip-flops; 2,725 of its
    41,276 LUT4 build the synchronous resets that were on LSR before (known issue 44).
-6. Out-of-context margins missed: the launch planner reaches 163.19 and 156.67 MHz on seeds 1 and 2
-   with the marker rank and the waited first of set (f5c071d, `runs/ooc-planner-marker-rank.md`)
-   and 152.30 and 163.43 with the pause rebase at a time-base load (7602801,
-   `runs/ooc-planner-time-load.md`), each on its own branch, against 167. Their merge (RTL of
-   7af6687) reaches 159.69 and 150.67 MHz with the synchronous resets on LSR and 130.46 and 147.08
-   with them built in LUTs, as the flow now does (`runs/2026-12-25-full.md`). Before them it reached 148.3 and 153.4 MHz on seeds 1 and 2
-   of c467726, with the pass-over of dropped heads (154.3, 157.5 and 163.2), the drop
-   of entries whose port was down while they waited (154.7, 159.6 and 147.9, the select of
-   `waited_next` among the worst paths) and the post clear at a time-base load, against 164.0,
-   167.1 and 164.5 on 3801485 (`runs/ooc-planner-pass-over.md`, `runs/ooc-planner-waited.md`; 162.9 and 167.3 on seeds 1 and 2 of e88a185, 173.1 and 168.4 on
-   f163825 before the group epoch on posts, and 168.0 and 164.1 on seeds 3 and 4 of that netlist).
-   Its worst paths are the group epoch's restart term into
-   the epoch event, the post epoch compare in front of the post slots' enables, and the report
-   crossing's write side inside `async_fifo`, where push sits among the FIFO's LUT RAM and the
-   write pointer takes it back in the same cycle (`runs/ooc-planner-167.md`). Also missed, on seed 2 of ceaf885, one
-   port's transmit side (161.5 MHz, limited by the MAC's header offset compares into the byte tag),
-   and on seed 2 of head (151.75 MHz, seed 1 178.57, `runs/2026-12-25-full.md`).
+6. Out-of-context margins missed: the launch planner of head reaches clk_tx 167.62, 155.55 and
+   147.71 MHz on seeds 1 to 3 against 167, with the synchronous resets in LUTs and the flip-flops
+   behind kept wires kept, as the whole design has them (`runs/ooc-planner-kept-copies.md`). On
+   that flow the planner of 3801485, before the mends, reaches 151.95, 156.52 and 158.35, so the
+   mends cost nothing on average (157.0 against 155.6 MHz), and the drop from the figures stated
+   before them (164.0, 167.1 and 164.5 on 3801485) comes from the flow. Out-of-context flows
+   merged the kept copies until 0c12407, so every other unit figure in this README, and the
+   planner's figures in the run records before it, come from netlists with fewer reset copies
+   than the device has. Single seeds move by 10 to 20 MHz between trees of nearly the same logic.
+   Two rounds of timing changes on the planner (`runs/ooc-planner-second-round.md`, the branches
+   `timing2` and `timing2-tried`) moved single paths but gained on no three seeds. Its worst paths
+   are the group epoch's step, fed by every port's link state and marked count, the waited
+   compares from the head queue, the post slots' due test, and the report crossing's write side
+   inside `async_fifo`, with routing 75 to 85 % of each. Also missed, on seed 2 of ceaf885, one
+   port's transmit side (161.5 MHz, limited by the MAC's header offset compares into the byte
+   tag), and on seed 2 of 60091b3 (151.75 MHz, seed 1 178.57, `runs/2026-12-25-full.md`).
 7. Memory budget: the controller opens a row for 0.88 to 1.00 of all requests in the rate runs, so
    the budget now charges a row per request. At the worst stored length (65 bytes) a channel needs
    50.9 % of its cycles for data, 71.4 % with the banks spread and 90.7 % with every frame in one
@@ -226,15 +225,16 @@ Murphi models, the tx unit testbench and the flip-flop mapping of the out-of-con
     `tx_reset_lost_marker_rejoins`, `reset_tx_lost_final_rejoins`, each failing on 60091b3). After
     a tx reset PORT_STATUS bit 3, and the group's rule that ignores posts while a port is dropping,
     stay clear until such a stream drops its next entry, although its entries are dropped until
-    its next first of set as before. No test re-arms a stream whose end was lost. The model has no
-    port marker, as it stands the stop-all
-    by a stop time after which nothing is compared. The scheduler's FINAL flag and the markers are
-    checked by its unit testbench only. A second stop of
-    a stopping stream keeps the first limit and is answered with status 0 (`stream_stop_twice`). A stopped stream
-    stays active, and keeps SCHED_STATUS bit 4 set, until the pop of its first entry above the stop
-    limit, so a stream with a long gap holds the configuration lock that long (a stop-all ends it at
-    once). Entries in flight on any port lock the speed of every port (PORT_STATUS bit 5).
-
+    its next first of set as before. No test re-arms a stream whose end was lost, and a tx reset
+    too short for the sweep of the counted bits to end before the port is up again is not tested;
+    reading the RTL, we think it may step the group epoch once more than a longer reset does. The
+    model has no port marker and stands in for a stop-all with a stop time after which nothing is
+    compared. The scheduler's FINAL flag and the markers are checked by its unit testbench only. A
+    second stop of a stopping stream keeps the first limit and is answered with status 0
+    (`stream_stop_twice`). A stopped stream stays active, and keeps SCHED_STATUS bit 4 set, until
+    the pop of its first entry above the stop limit, so a stream with a long gap holds the
+    configuration lock that long (a stop-all ends it at once). Entries in flight on any port lock
+    the speed of every port (PORT_STATUS bit 5).
 12. The image builder takes captured frames up to 2,047 bytes. The receive side still counts a
     returned frame above 1,518 bytes as oversized unless it carries one 0x8100 tag (1,522), so a
     frame with an 0x88A8 tag or two tags above 1,518 is counted as oversized.
@@ -259,7 +259,9 @@ Murphi models, the tx unit testbench and the flip-flop mapping of the out-of-con
     stream and length bits do not survive synthesis, so the netlist build takes them from the ring
     entries. The time base `transmit.tick` loses its driver on 60 of 61 bits in mapping, so
     `gate_probes.py` reads it from the flip-flops loaded from `tick_next`, and the planner's sweep
-    register is kept by name for the bench.
+    register is kept by name for the bench. `gate_probes.py` prints that 16 of the 159 bits of the
+    report crossing's write data have no driver in the netlist (on 5752962 and c27ba6e), and the
+    run passes with them; we did not check which report fields they belong to.
 17. Icarus rejects some constructs in the memory, receive and scheduler RTL, so the four-state run
     uses the RTL as elaborated by yosys, where a mux with an unknown select gives an unknown output.
 18. Line coverage is 95.6 % of 2,223 lines on 5752962. Below 90 % are `loader_front` (60.5 %, its
