@@ -87,7 +87,9 @@ gives an answer that no narrow difference can reproduce. The design itself
 never meets this, because a load is refused while PORT_STATUS bit 5 is set and
 time valid stays low for 66 cycles after it. The 51 top-level scenarios listed
 below passed with the gap form on a copy of the tree, and its check did not
-fire in any of them. We still dropped it, because the co-simulation must match.
+fire in any of them. On top of a7af6a9 it would have saved 83 CCU2C and 118
+LUT4, or 288 packed LUT cells (69,740 against 70,028). We still dropped it,
+because the co-simulation must match.
 The pause form is worse, as the end stays in the old time base for five
 cycles after every load while `pause_due` drives the port status:
 
