@@ -172,3 +172,8 @@ with 6,412 and 7,249 launches. All 51 scenarios pass. The whole device was
 neither placed nor routed, so whether 745 fewer LUT cells let it route is not
 known. It is about a tenth of the 7,757 cells between 0c12407 and the last
 routed release. The rest of `make ci` (docs, pytest, planted faults) was not run.
+
+## Outcome
+
+a7af6a9 is not merged, because the planner is slower on seeds 1 and 2. It stays on the branch
+`size2` for the layout work, where its 745 cells count against the router's fill.
