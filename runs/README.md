@@ -67,3 +67,5 @@ The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails
 | `ooc-planner-second-round.md` | launch planner's clk_tx out of context after the merge of the first round's mends, paths cut without a change of cycle | 157.53, 150.01 and 163.67 MHz on seeds 1 to 3 of 0b6eef3 (156.37, 154.20 and 155.81 on af1dfea), against 164.0, 167.1 and 164.5; limited by the push drop into the due registers, the arbiter's loop through head_passed and the report crossing's write side, and six further cuts did not gain |
 | `planner-compare-width.md` | launch planner's 64-bit time compares checked for a bound on their operands, decision counters sharing one incrementer | no compare narrowed, as each has an operand that can lag the other by any time, and the gap end's compare with a held result differs under the co-simulation's loads (4, 10 and 18 mismatches); a7af6a9 keeps one incrementer of three per port, 237 CCU2C, 456 flip-flops and 745 packed LUT cells fewer (70,028 of 83,640); planner clk_tx 159.69, 151.45 and 153.14 MHz on seeds 1 to 3 against 167.62, 155.55 and 147.71 |
 | `ooc-planner-kept-copies.md` | launch planner out of context with the flip-flops behind kept wires kept, as in the device, head against 3801485 on one flow | head 167.62, 155.55 and 147.71 MHz on seeds 1 to 3, 3801485 151.95, 156.52 and 158.35; the mends cost nothing on average and the loss against the stated 164.0, 167.1 and 164.5 comes from the flow |
+| `2026-12-25-full.md` | `make full` on 5752962, synchronous resets in LUTs | every simulation step passes; HeAP places all four seeds, router1 stopped by hand after 2 h 19 min with 140,000 to 161,000 arcs left |
+| `2026-12-25-full-c27ba6e.md` | `make full` on c27ba6e (RTL of af1dfea), router2 on seed 1's placement | every simulation step passes; router1 reaches the four-hour limit on every seed with 64,446 to 118,215 arcs left, router2 diverges after 45,839 overused wires; the fill of 84 % stops routing |
