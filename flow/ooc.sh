@@ -9,9 +9,7 @@ mkdir -p "$out"
 
 cells="$(yosys-config --datdir)/ecp5/cells_bb.v $root/flow/ecp5_cells.sv"
 files=$(sed -e 's/#.*//' -e '/^\s*$/d' -e "s|^|$root/|" "$filelist" | tr '\n' ' ')
-# As in flow/synth.sh, every flip-flop that drives a kept wire is kept too, or opt_merge folds the
-# reset copies and per-port copies into one register and the unit times a netlist the device never has
-yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS -D EBR_CELLS --empty-blackboxes $cells $files --top $top; proc; setattr -set keep 1 a:keep %ci1 t:\$*dff* %i; techmap -map $root/flow/compare_swap.v; $(synth_steps $top); techmap -map $root/flow/lutram_ties.v; opt_clean; write_json $out/$top.json; stat" >/dev/null
+yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS -D EBR_CELLS --empty-blackboxes $cells $files --top $top; proc; $(keep_steps) techmap -map $root/flow/compare_swap.v; $(synth_steps $top); techmap -map $root/flow/lutram_ties.v; opt_clean; write_json $out/$top.json; stat" >/dev/null
 
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
   --json "$out/$top.json" --freq "$mhz" --placer static --seed "$seed" $clocks \

@@ -19,15 +19,13 @@ if [ -f "$out/jcr_top.json" ] && [ "$(cat "$out/digest" 2>/dev/null)" = "$digest
 fi
 rm -f "$out/digest"
 
-# keep on a wire does not stop opt_merge from merging the registers that drive it, so every
-# flip-flop driving a kept wire (reset copies, synchronizer stages, per-port copies) is kept itself.
 # compare_swap.v turns every > and <= into < and >= before mapping, to save their equality trees,
 # and lutram_ties.v drives tied LUT RAM address bits from used ones, off the chip-wide constant net
 yosys -l "$out/synth.log" -p "
   read_slang -D SYNTHESIS -D IO_CELLS -D EBR_CELLS --empty-blackboxes $cells $files --top jcr_top
   proc
   tee -o $out/kept.txt select -count a:keep %ci1 t:\$*dff* %i
-  setattr -set keep 1 a:keep %ci1 t:\$*dff* %i
+  $(keep_steps)
   techmap -map $root/flow/compare_swap.v
   $(synth_steps jcr_top)
   techmap -map $root/flow/lutram_ties.v

@@ -13,6 +13,6 @@ units="tx_top:tx sched_top:sched slip_loop:slip rx_port:rx"
 for unit in $units; do
   top=${unit%%:*}
   files=$(sed -e 's/#.*//' -e '/^\s*$/d' -e "s|^|$root/|" "$root/flow/units/${unit##*:}.f" | tr '\n' ' ')
-  yosys -q -l "$out/$top.log" -p "read_slang -D SYNTHESIS -D EBR_CELLS --empty-blackboxes $cells $files --top $top; proc; setattr -set keep 1 a:keep %ci1 t:\$*dff* %i; techmap -map $root/flow/compare_swap.v; $(synth_steps $top); techmap -map $root/flow/lutram_ties.v; opt_clean; tee -o $out/$top.stat stat" > /dev/null &
+  yosys -q -l "$out/$top.log" -p "read_slang -D SYNTHESIS -D EBR_CELLS --empty-blackboxes $cells $files --top $top; proc; $(keep_steps) techmap -map $root/flow/compare_swap.v; $(synth_steps $top); techmap -map $root/flow/lutram_ties.v; opt_clean; tee -o $out/$top.stat stat" > /dev/null &
 done
 wait

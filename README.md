@@ -73,7 +73,8 @@ with clk_tx estimated at 79 to 100 MHz against 125, but at 84 % of the LUT cells
 (four seeds, four hours each) nor router2 (seed 1) comes near a complete route (known issue 44).
 So no crossing delays or bitstream come from it, and release 1.1 is not made. Rows below name
 the commit of each figure. "Release" means c71d661, and "head" means c27ba6e and the later
-commits, which change only the out-of-context flows, run records and this README.
+commits, which change only the synthesis scripts' form (the same whole-design netlist), the
+out-of-context flows, run records and this README.
 
 | Item | Target | State |
 |---|---|---|
@@ -187,11 +188,11 @@ commits, which change only the out-of-context flows, run records and this README
    merged the kept copies until 0c12407, so every other unit figure in this README, and the
    planner's figures in the run records before it, come from netlists with fewer reset copies
    than the device has. Single seeds move by 10 to 20 MHz between trees of nearly the same logic.
-   Two rounds of timing changes on the planner (`runs/ooc-planner-second-round.md`, the branches
-   `timing2` and `timing2-tried`) moved single paths but gained on no three seeds. Its worst paths
+   The second round of timing changes on the planner (`runs/ooc-planner-second-round.md`, the
+   branches `timing2` and `timing2-tried`) moved single paths but gained on no three seeds. Its worst paths
    are the group epoch's step, fed by every port's link state and marked count, the waited
    compares from the head queue, the post slots' due test, and the report crossing's write side
-   inside `async_fifo`, with routing 75 to 85 % of each. Also missed, on seed 2 of ceaf885, one
+   inside `async_fifo`, with routing 64 to 80 % of each. Also missed, on seed 2 of ceaf885, one
    port's transmit side (161.5 MHz, limited by the MAC's header offset compares into the byte
    tag), and on seed 2 of 60091b3 (151.75 MHz, seed 1 178.57, `runs/2026-12-25-full.md`).
 7. Memory budget: the controller opens a row for 0.88 to 1.00 of all requests in the rate runs, so

@@ -51,7 +51,7 @@ head seed 3:    port 1 bitmap_leave -> due_posted                  6.77 ns (1.48
 ```
 
 The group epoch's step, which every port's link state and marked count feed, is the worst path
-on four of the six runs, and routing is 75 to 85 % of every path.
+on four of the six runs, and routing is 64 to 80 % of every path.
 
 ## Not run
 
