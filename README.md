@@ -92,7 +92,7 @@ out-of-context flows, run records and this README.
 | Smoke on the synthesized netlist | pass | met: 119 of 119 departures on head (`make full` on c27ba6e) and on the release |
 | Four-state run after reset (Icarus) | no unknown control output | met on head (`make full` on c27ba6e: 407 host, 747 mem and 699 tx samples, 0 unknown pin values) and on the release |
 | Planted faults | each caught | not met: 3 of the 4 drawn rows caught by `make planted` in CI on head and on c6c5c3c (P2, P3, P4); P5 is not caught and is listed as a miss (known issue 45); P1 was retired because the statement it was drawn on was deleted (`runs/planted-p1-retired.md`) |
-| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 70,773 of 83,640 LUT cells (84 %), 59,389 FF, 187 of 208 EBR on head (c27ba6e, packed in CI; 42,211 LUT4, 8,260 CCU2C, 59,627 FF synthesized; known issue 5); 69,334 LUT cells (83 %), 58,557 FF, 183 EBR on 5752962 with the synchronous resets in logic (41,276 LUT4, 8,022 CCU2C, 58,795 FF synthesized); 66,555 LUT cells (79 %) on bb5e125 (38,551 LUT4, 8,005 CCU2C); 64,049 LUT cells (76 %) and 57,099 FF on 20006b0 with the rewrite and the region links; 63,016 of 83,640 LUT cells (75 %), 54,077 FF, 181 of 208 EBR (db9c5f0, packed in CI; 36,328 LUT4, 7,496 CCU2C, 54,315 FF synthesized, RTL of a2fc522); 62,937 LUT cells and 53,771 FF on 081fc3a; 61,642 LUT cells and 52,147 FF on cebe7bc (`runs/planner-logic-cut.md`), 6 multipliers, 188 I/O; 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
+| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 70,773 of 83,640 LUT cells (84 %), 59,389 FF, 187 of 208 EBR on head (c27ba6e, and packed in CI on 35037ec with the same netlist; 42,211 LUT4, 8,260 CCU2C, 59,627 FF synthesized; known issue 5); 69,334 LUT cells (83 %), 58,557 FF, 183 EBR on 5752962 with the synchronous resets in logic (41,276 LUT4, 8,022 CCU2C, 58,795 FF synthesized); 66,555 LUT cells (79 %) on bb5e125 (38,551 LUT4, 8,005 CCU2C); 64,049 LUT cells (76 %) and 57,099 FF on 20006b0 with the rewrite and the region links; 63,016 of 83,640 LUT cells (75 %), 54,077 FF, 181 of 208 EBR (db9c5f0, packed in CI; 36,328 LUT4, 7,496 CCU2C, 54,315 FF synthesized, RTL of a2fc522); 62,937 LUT cells and 53,771 FF on 081fc3a; 61,642 LUT cells and 52,147 FF on cebe7bc (`runs/planner-logic-cut.md`), 6 multipliers, 188 I/O; 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
 | Reset fan-out | no reset net above 1,200 flip-flops, each driven from its own unit | met: largest 621 (host), 3,369 before the copies (`tools/reset_fanout.py` after every synthesis, in CI) |
 | Registers merged across generate copies | none | met on a2fc522: `tools/copy_merge.py` after every synthesis, in CI; it found each port's memory landing register merged into one that wrote all four ports' landing memories, now kept per port (`runs/2026-12-23-twelfth-place.md`) |
 | Synchronizer inputs | every first synchronizer stage takes one register of another domain, a pin or a PLL lock, with no logic that combines two of them | met on head: `tools/sync_inputs.py` after every synthesis, in CI, reads 929 first stages and passes; on 3801485 it failed on `tx_levels` (sched or mem hold) and bit 0 of `sched_levels` (tx or mem hold), each an OR of two ref registers, now registered in `reset_ctrl` |
@@ -163,8 +163,8 @@ out-of-context flows, run records and this README.
    committed seed's route of a2fc522, where every clock is met.
 5. The design is larger than the unit estimates: 70,773 LUT cells (84 %), 59,389 flip-flops and
    187 block RAMs on c27ba6e, against 50,300 LUTs and 132 block RAMs (20 EBR for the slip loop's
-   four 1,024-entry snoop FIFOs, 4 for per-stream stop limits). The packed cells are about 42,000
-   of logic, 19,600 of carries (8,260 CCU2C, many of them 64-bit time compares and sums) and
+   four 1,024-entry snoop FIFOs, 4 for per-stream stop limits). Split as measured on 60091b3
+   (`runs/synth-size-survey.md`), the packed cells are about 42,000 of logic, 19,600 of carries (8,260 CCU2C, many of them 64-bit time compares and sums) and
    8,460 of LUT RAM with the slots its write ports block (1,410 DPR16X4 in some 40 small
    memories, the largest the planner's report queue at 36 a port, so the 21 free block RAMs could
    take only part of it). The transmit side, the memory unit and the scheduler
@@ -173,8 +173,8 @@ out-of-context flows, run records and this README.
    about 1,200, the scheduler's copies about 800 and the rings' write stages about 1,500. The
    launch planner alone has 11,336 LUT4, 3,255 CCU2C and 13,826 flip-flops out of context, a
    third more than before the mends of 3801485 (8,676, 2,587 and 11,437;
-   `runs/ooc-planner-kept-copies.md`). 2,725 of the LUT4 build the synchronous resets that were
-   on LSR before (known issue 44). The design as released packed to 63,016 LUT cells (75 %) and
+   `runs/ooc-planner-kept-copies.md`). On 60091b3, 2,725 of the LUT4 built the synchronous resets
+   that were on LSR before (known issue 44). The design as released packed to 63,016 LUT cells (75 %) and
    54,077 flip-flops (a2fc522). Its 64-bit time compares cannot be narrowed, since their operands
    can lie any time apart, and the planner's decision counters can share one incrementer per
    port for 745 fewer cells, at a cost in its timing (`runs/planner-compare-width.md`, branch
@@ -442,7 +442,7 @@ out-of-context flows, run records and this README.
     were tried on the stall, not on routing; router1 and router2 on these placements. What limits
     it is the fill, so the design must lose about 7,800 LUT cells before a layout can succeed.
     The largest shares are the launch planner (11,336 LUT4, 3,255 CCU2C, a third more than before
-    the mends of 3801485), the carries of 64-bit times (19,600 cells in all) and the LUT RAM (8,460
+    the mends of 3801485), the carries (19,600 cells on 60091b3, many of them 64-bit times) and the LUT RAM (8,460
     cells with the slots its write ports block). Measured savings so far: the decision counters'
     shared incrementer (745 cells, branch `size2`, slower on two planner seeds) and the rings read
     through the block RAM output register (824 flip-flops, no LUT cells, `runs/synth-size-survey.md`).
