@@ -490,9 +490,15 @@ out-of-context flows, run records and this README.
     short gap behind three or more certain drops with s at or below its own (up to 48 ns for each
     beyond two), behind an entry dropped at its E while the port was down when the link returns
     within 48 ns, behind waited entries at a return that no pause covers, and behind a marker that
-    follows such drops (specification, Link down and rejoin). At 100 Mb/s the 40 ns grid adds up
-    to 32 ns, within that speed's bound. A certain drop waits for its data to be retired 96 ns
-    before s, which the model takes as given. The fourth decision counter and its compare cost
+    follows such drops (specification, Link down and rejoin). These scenarios fail on 0f0378f:
+    `drop_behind_three_certain`, its frame 24 ns late behind three certain drops at one s,
+    `drop_behind_three_certain_equal_s`, its frame 48 ns late with the s of three certain drops,
+    `drop_behind_four_certain`, its frame 72 ns late behind four certain drops,
+    `drop_behind_marker_run`, its frame 32 ns late behind a marker that follows two certain drops,
+    `drop_at_e_link_return`, B 24 ns late in the passes whose link returns 8 to 24 ns after A's s,
+    `drop_behind_waited_return`, its frame 144 ns late behind four waited entries. At 100 Mb/s the
+    40 ns grid adds up to 32 ns, within that speed's bound. A certain drop waits for its data to be
+    retired 96 ns before s, which the model takes as given. The fourth decision counter and its compare cost
     each port copy about 240 LUT4 and 120 flip-flops (`runs/planner-early-drops.md`).
 51. `formal/equiv/cosim.sh` prints its PASS line only above one launch per 500 cycles, which the
     random traffic of its bench no longer reaches on most seeds, so its verdict on the planner's
