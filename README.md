@@ -232,9 +232,12 @@ out-of-context flows, run records and this README.
     `tx_reset_lost_marker_rejoins`, `reset_tx_lost_final_rejoins`, each failing on 60091b3). After
     a tx reset PORT_STATUS bit 3, and the group's rule that ignores posts while a port is dropping,
     stay clear until such a stream drops its next entry, although its entries are dropped until
-    its next first of set as before. No test re-arms a stream whose end was lost, and a tx reset
-    too short for the sweep of the counted bits to end before the port is up again is not tested;
-    reading the RTL, we think it may step the group epoch once more than a longer reset does. The
+    its next first of set as before. Two scenarios fail on 0f0378f for this:
+    `reset_tx_dropping_status`, whose PORT_STATUS reads 0x23 at 460,000 with C's drops still ahead,
+    `reset_tx_lost_final_dropping_status`, the same with a final entry lost in the ring as well.
+    No test re-arms a stream whose end was lost, and a tx reset too short for the sweep of the
+    counted bits to end before the port is up again is not tested; reading the RTL, we think it
+    may step the group epoch once more than a longer reset does. The
     model has no port marker and stands in for a stop-all with a stop time after which nothing is
     compared. The scheduler's FINAL flag and the markers are checked by its unit testbench only. A
     second stop of a stopping stream keeps the first limit and is answered with status 0
