@@ -232,9 +232,12 @@ out-of-context flows, run records and this README.
     `tx_reset_lost_marker_rejoins`, `reset_tx_lost_final_rejoins`, each failing on 60091b3). After
     a tx reset PORT_STATUS bit 3, and the group's rule that ignores posts while a port is dropping,
     stay clear until such a stream drops its next entry, although its entries are dropped until
-    its next first of set as before. No test re-arms a stream whose end was lost, and a tx reset
-    too short for the sweep of the counted bits to end before the port is up again is not tested;
-    reading the RTL, we think it may step the group epoch once more than a longer reset does. The
+    its next first of set as before. Two scenarios fail on 0f0378f for this:
+    `reset_tx_dropping_status`, whose PORT_STATUS reads 0x23 at 460,000 with C's drops still ahead,
+    `reset_tx_lost_final_dropping_status`, the same with a final entry lost in the ring as well.
+    No test re-arms a stream whose end was lost, and a tx reset too short for the sweep of the
+    counted bits to end before the port is up again is not tested; reading the RTL, we think it
+    may step the group epoch once more than a longer reset does. The
     model has no port marker and stands in for a stop-all with a stop time after which nothing is
     compared. The scheduler's FINAL flag and the markers are checked by its unit testbench only. A
     second stop of a stopping stream keeps the first limit and is answered with status 0
@@ -490,9 +493,15 @@ out-of-context flows, run records and this README.
     short gap behind three or more certain drops with s at or below its own (up to 48 ns for each
     beyond two), behind an entry dropped at its E while the port was down when the link returns
     within 48 ns, behind waited entries at a return that no pause covers, and behind a marker that
-    follows such drops (specification, Link down and rejoin). At 100 Mb/s the 40 ns grid adds up
-    to 32 ns, within that speed's bound. A certain drop waits for its data to be retired 96 ns
-    before s, which the model takes as given. The fourth decision counter and its compare cost
+    follows such drops (specification, Link down and rejoin). These scenarios fail on 0f0378f:
+    `drop_behind_three_certain`, its frame 24 ns late behind three certain drops at one s,
+    `drop_behind_three_certain_equal_s`, its frame 48 ns late with the s of three certain drops,
+    `drop_behind_four_certain`, its frame 72 ns late behind four certain drops,
+    `drop_behind_marker_run`, its frame 32 ns late behind a marker that follows two certain drops,
+    `drop_at_e_link_return`, B 24 ns late in the passes whose link returns 8 to 24 ns after A's s,
+    `drop_behind_waited_return`, its frame 144 ns late behind four waited entries. At 100 Mb/s the
+    40 ns grid adds up to 32 ns, within that speed's bound. A certain drop waits for its data to be
+    retired 96 ns before s, which the model takes as given. The fourth decision counter and its compare cost
     each port copy about 240 LUT4 and 120 flip-flops (`runs/planner-early-drops.md`).
 51. `formal/equiv/cosim.sh` prints its PASS line only above one launch per 500 cycles, which the
     random traffic of its bench no longer reaches on most seeds, so its verdict on the planner's
