@@ -499,8 +499,13 @@ out-of-context flows, run records and this README.
     `drop_behind_four_certain`, its frame 72 ns late behind four certain drops,
     `drop_behind_marker_run`, its frame 32 ns late behind a marker that follows two certain drops,
     `drop_at_e_link_return`, B 24 ns late in the passes whose link returns 8 to 24 ns after A's s,
-    `drop_behind_waited_return`, its frame 144 ns late behind four waited entries. At 100 Mb/s the
-    40 ns grid adds up to 32 ns, within that speed's bound. A certain drop waits for its data to be
+    `drop_behind_waited_return`, its frame 144 ns late behind four waited entries,
+    `drop_behind_six_certain_equal_s` and `drop_behind_six_certain`, their frame 192 and 168 ns
+    late with the s of six certain drops and 24 ns behind it, `drop_waited_return_peer_equal_s`,
+    two frames with one key on two ports of a group 24 ns late behind a waited entry dropped at
+    the return, `drop_waited_last_ns_before_return`, a frame due at the return 48 ns late behind
+    a waited entry 1 ns before it. At 100 Mb/s the 40 ns grid adds up to 32 ns, within that
+    speed's bound. A certain drop waits for its data to be
     retired 96 ns before s, which the model takes as given. The fourth decision counter and its compare cost
     each port copy about 240 LUT4 and 120 flip-flops (`runs/planner-early-drops.md`).
 51. `formal/equiv/cosim.sh` prints its PASS line only above one launch per 500 cycles, which the
