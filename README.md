@@ -232,9 +232,14 @@ out-of-context flows, run records and this README.
     `tx_reset_lost_marker_rejoins`, `reset_tx_lost_final_rejoins`, each failing on 60091b3). After
     a tx reset PORT_STATUS bit 3, and the group's rule that ignores posts while a port is dropping,
     stay clear until such a stream drops its next entry, although its entries are dropped until
-    its next first of set as before. Two scenarios fail on 0f0378f for this:
+    its next first of set as before. Three scenarios fail on 0f0378f for this:
     `reset_tx_dropping_status`, whose PORT_STATUS reads 0x23 at 460,000 with C's drops still ahead,
-    `reset_tx_lost_final_dropping_status`, the same with a final entry lost in the ring as well.
+    `reset_tx_lost_final_dropping_status`, the same with a final entry lost in the ring as well,
+    and `reset_tx_marker_left_stream_drops`, whose stream joined the set behind a port marker that
+    left about 150 ns before the reset. A stream whose entries were all still in the ring at the
+    reset, none having left, is not in the seen set, so it is not dropping afterwards and its next
+    entries are sent. `reset_tx_ring_only_stream_drops` fails on 0f0378f for this, with the third
+    and fourth frames of a 200 us pass sent and bit 3 clear.
     No test re-arms a stream whose end was lost, and a tx reset too short for the sweep of the
     counted bits to end before the port is up again is not tested; reading the RTL, we think it
     may step the group epoch once more than a longer reset does. The
