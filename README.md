@@ -232,9 +232,14 @@ out-of-context flows, run records and this README.
     `tx_reset_lost_marker_rejoins`, `reset_tx_lost_final_rejoins`, each failing on 60091b3). After
     a tx reset PORT_STATUS bit 3, and the group's rule that ignores posts while a port is dropping,
     stay clear until such a stream drops its next entry, although its entries are dropped until
-    its next first of set as before. Two scenarios fail on 0f0378f for this:
+    its next first of set as before. Three scenarios fail on 0f0378f for this:
     `reset_tx_dropping_status`, whose PORT_STATUS reads 0x23 at 460,000 with C's drops still ahead,
-    `reset_tx_lost_final_dropping_status`, the same with a final entry lost in the ring as well.
+    `reset_tx_lost_final_dropping_status`, the same with a final entry lost in the ring as well,
+    and `reset_tx_marker_left_stream_drops`, whose stream joined the set behind a port marker that
+    left about 150 ns before the reset. A stream whose entries were all still in the ring at the
+    reset, none having left, is not in the seen set, so it is not dropping afterwards and its next
+    entries are sent. `reset_tx_ring_only_stream_drops` fails on 0f0378f for this, with the third
+    and fourth frames of a 200 us pass sent and bit 3 clear.
     No test re-arms a stream whose end was lost, and a tx reset too short for the sweep of the
     counted bits to end before the port is up again is not tested; reading the RTL, we think it
     may step the group epoch once more than a longer reset does. The
@@ -499,8 +504,13 @@ out-of-context flows, run records and this README.
     `drop_behind_four_certain`, its frame 72 ns late behind four certain drops,
     `drop_behind_marker_run`, its frame 32 ns late behind a marker that follows two certain drops,
     `drop_at_e_link_return`, B 24 ns late in the passes whose link returns 8 to 24 ns after A's s,
-    `drop_behind_waited_return`, its frame 144 ns late behind four waited entries. At 100 Mb/s the
-    40 ns grid adds up to 32 ns, within that speed's bound. A certain drop waits for its data to be
+    `drop_behind_waited_return`, its frame 144 ns late behind four waited entries,
+    `drop_behind_six_certain_equal_s` and `drop_behind_six_certain`, their frame 192 and 168 ns
+    late with the s of six certain drops and 24 ns behind it, `drop_waited_return_peer_equal_s`,
+    two frames with one key on two ports of a group 24 ns late behind a waited entry dropped at
+    the return, `drop_waited_last_ns_before_return`, a frame due at the return 48 ns late behind
+    a waited entry 1 ns before it. At 100 Mb/s the 40 ns grid adds up to 32 ns, within that
+    speed's bound. A certain drop waits for its data to be
     retired 96 ns before s, which the model takes as given. The fourth decision counter and its compare cost
     each port copy about 240 LUT4 and 120 flip-flops (`runs/planner-early-drops.md`).
 51. `formal/equiv/cosim.sh` prints its PASS line only above one launch per 500 cycles, which the
