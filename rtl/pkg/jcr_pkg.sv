@@ -103,6 +103,13 @@ package jcr_pkg;
   } ring_entry_t;
   localparam int RING_ENTRY_W = $bits(ring_entry_t);
 
+  // end of a stream lost with a cleared ring, from the slip loop to the scheduler
+  typedef struct packed {
+    logic [STREAM_W-1:0] stream;
+    logic                all;          // a port marker, which ends every stream of the port
+    logic [TIME_W-1:0]   sched_time;   // s of the lost entry
+  } lost_end_t;
+
   // launch report, tx -> sched
   typedef struct packed {
     logic [1:0]          port;

@@ -7,7 +7,9 @@
 // which rebases the entry behind it, and feed the slip statistics. An end marker takes its
 // place in the FIFO but is never posted, and its report only takes it out. One sequential engine
 // serves all four ports and scans the peers one per cycle, so the per-port tables sit in
-// LUT RAM with a single read address each.
+// LUT RAM with a single read address each. When a ring is cleared, we walk the port's
+// unreported entries once more and hand every stream end among them to the scheduler,
+// which writes it into the ring again as a marker ahead of any new entry.
 module slip_loop
   import jcr_pkg::*;
 (
@@ -43,14 +45,32 @@ module slip_loop
   output logic                 reg_resp_valid,
   output reg_resp_t            reg_resp,
 
-  output logic [NUM_PORTS-1:0] ring_idle
+  output logic [NUM_PORTS-1:0] ring_idle,
+
+  output logic                 lost_valid [NUM_PORTS],
+  output lost_end_t            lost_end   [NUM_PORTS],
+  input  logic                 lost_taken [NUM_PORTS] = '{default: 1'b0},
+  output logic [NUM_PORTS-1:0] lost_busy
 );
 
   logic rst_local;
 
   reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
 
-  localparam int ENTRY_W = 1 + TIME_W + WIRE_W;    // marker, s and wire length
+  // A snoop entry holds what a post needs (s and wire length) in its low bits, and what a
+  // lost entry ends above them. A FINAL frame or a marker ends its stream, and a port
+  // marker every stream of the port.
+  typedef struct packed {
+    logic                marker;
+    logic                ends;
+    logic                ends_all;
+    logic [STREAM_W-1:0] stream;
+    logic [TIME_W-1:0]   sched_time;
+    logic [WIRE_W-1:0]   wire_length;
+  } snoop_entry_t;
+
+  localparam int ENTRY_W = $bits(snoop_entry_t);
+  localparam int HEAD_W  = TIME_W + WIRE_W;
   localparam int DUR_W   = 18;
   localparam int PORT_W  = $clog2(NUM_PORTS);
 
@@ -60,6 +80,8 @@ module slip_loop
   // queued in tx (4 in the port, 4 in the collecting queue and 16 in the report
   // FIFO, behind which the arbiter holds launches) and 1 in this engine. A lost
   // snoop would move every later post onto the wrong entry.
+  // A ring clear leaves the unreported entries in place to be walked, and the new session
+  // starts behind them at base, which is ring index 0.
   localparam int SNOOP_DEPTH = 2 * RING_DEPTH;
   localparam int SNOOP_PTR_W = RING_PTR_W + 1;
 
@@ -125,53 +147,115 @@ module slip_loop
 
   // ring snoop
 
-  logic [ENTRY_W-1:0]    read_data   [NUM_PORTS];
+  snoop_entry_t          read_data   [NUM_PORTS];
   logic [SNOOP_PTR_W:0]  fifo_wr     [NUM_PORTS];
   logic [SNOOP_PTR_W:0]  fifo_rd     [NUM_PORTS];
+  logic [SNOOP_PTR_W:0]  fifo_base   [NUM_PORTS];
   logic                  fifo_filled [NUM_PORTS];
   logic                  snoop       [NUM_PORTS];
   logic                  snoop_frame [NUM_PORTS];
   logic                  head_marker [NUM_PORTS];
+  logic                  head_needed [NUM_PORTS];
   logic                  fifo_pop    [NUM_PORTS];
   logic [1:0]            rewind      [NUM_PORTS];
+  logic [1:0]            out_count   [NUM_PORTS];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_fifo
     // A read of the slot being written may return either value. That happens only
     // while the FIFO is empty and its head holds no entry, so no bypass is built.
-    (* no_rw_check *) logic [ENTRY_W-1:0] entries [SNOOP_DEPTH];
-    logic [SNOOP_PTR_W-1:0] write_addr, read_addr;
-    logic [ENTRY_W-1:0] read_word;
+    (* no_rw_check *) snoop_entry_t entries [SNOOP_DEPTH];
+    snoop_entry_t           snooped, read_word;
+    logic [SNOOP_PTR_W:0]   fifo_wr_next, walk_ptr, walk_end, first_unreported;
+    logic [SNOOP_PTR_W-1:0] write_addr, read_addr, walk_addr;
+    logic                   clear_q, walking, walk_read, walk_issue, walk_last;
 
     assign write_addr = fifo_wr[p][SNOOP_PTR_W-1:0];
-    assign read_addr  = fifo_rd[p][SNOOP_PTR_W-1:0];
     assign read_data[p] = read_word;
 
     assign fifo_filled[p] = fifo_wr[p] != fifo_rd[p];
-    assign snoop[p] = ring_wr_valid[p] && ring_wr_ready[p] && !ring_clear[p];
+    assign fifo_wr_next   = fifo_wr[p] + (SNOOP_PTR_W+1)'(snoop[p]);
+    assign first_unreported = fifo_rd[p] - (SNOOP_PTR_W+1)'(out_count[p]);
+
+    // A write that the scheduler makes while the ring is being cleared is lost as
+    // well, so it is snooped into the entries to walk.
+    assign snoop[p] = ring_wr_valid[p] && ring_wr_ready[p];
     assign snoop_frame[p] = snoop[p] && !(ring_wr_entry[p].flags[FLAG_FINAL] && !ring_wr_entry[p].flags[FLAG_LAST]);
-    assign head_marker[p] = read_word[ENTRY_W-1];
+    assign head_marker[p] = read_word.marker;
+
+    assign snooped = '{marker: !snoop_frame[p], ends: ring_wr_entry[p].flags[FLAG_FINAL],
+                       ends_all: !snoop_frame[p] && ring_wr_entry[p].flags[FLAG_FIRST],
+                       stream: ring_wr_entry[p].stream, sched_time: ring_wr_entry[p].sched_time,
+                       wire_length: ring_wr_entry[p].wire_length};
 
     always_ff @(posedge clk) begin
-      if (snoop[p]) entries[write_addr] <= {!snoop_frame[p], ring_wr_entry[p].sched_time, ring_wr_entry[p].wire_length};
+      if (snoop[p]) entries[write_addr] <= snooped;
       read_word <= entries[read_addr];
     end
 
+    // Walk of the lost entries. From a ring clear on, the entries from the first one
+    // not reported to the last one written are read once more, one a cycle, in the
+    // cycles in which no report of the port reads the FIFO head. Each end found is
+    // held for the scheduler, and the walk goes on once the scheduler has written
+    // its marker. Posted entries lie behind fifo_rd, and a second clear while we
+    // walk carries on from the walk, which takes in the markers already written
+    // again. Those are harmless, as every stream they end has left the set.
+    assign walk_last  = walk_read ? !read_word.ends && walk_ptr + 1'b1 != walk_end : walk_ptr != walk_end;
+    assign walk_issue = walking && !lost_valid[p] && !head_needed[p] && walk_last;
+    assign walk_addr  = walk_read ? SNOOP_PTR_W'(walk_ptr + 1'b1) : walk_ptr[SNOOP_PTR_W-1:0];
+    assign read_addr  = walk_issue ? walk_addr : fifo_rd[p][SNOOP_PTR_W-1:0];
+
+    assign lost_busy[p] = walking;
+
     always_ff @(posedge clk or posedge rst_local) begin
       if (rst_local) begin
-        fifo_wr[p] <= '0;
-        fifo_rd[p] <= '0;
-      end else if (ring_clear[p]) begin
-        fifo_wr[p] <= '0;
-        fifo_rd[p] <= '0;
+        clear_q       <= 1'b0;
+        walking       <= 1'b0;
+        walk_read     <= 1'b0;
+        walk_ptr      <= '0;
+        walk_end      <= '0;
+        lost_valid[p] <= 1'b0;
       end else begin
-        if (snoop[p]) fifo_wr[p] <= fifo_wr[p] + 1'b1;
-        fifo_rd[p] <= fifo_rd[p] + (SNOOP_PTR_W+1)'(fifo_pop[p]) - (SNOOP_PTR_W+1)'(rewind[p]);
+        clear_q   <= ring_clear[p];
+        walk_read <= walk_issue;
+
+        if (ring_clear[p]) begin
+          walking  <= 1'b1;
+          walk_end <= fifo_wr_next;
+          if (!clear_q && !walking) walk_ptr <= first_unreported;
+        end else if (walking && !walk_read && !lost_valid[p] && walk_ptr == walk_end) begin
+          walking <= 1'b0;
+        end
+
+        if (walk_read && read_word.ends) lost_valid[p] <= 1'b1;
+        else if (lost_taken[p])         lost_valid[p] <= 1'b0;
+
+        if ((walk_read && !read_word.ends) || (lost_valid[p] && lost_taken[p])) walk_ptr <= walk_ptr + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk)
+      if (walk_read && read_word.ends)
+        lost_end[p] <= '{stream: read_word.stream, all: read_word.ends_all, sched_time: read_word.sched_time};
+
+    always_ff @(posedge clk or posedge rst_local) begin
+      if (rst_local) begin
+        fifo_wr[p]   <= '0;
+        fifo_rd[p]   <= '0;
+        fifo_base[p] <= '0;
+      end else begin
+        fifo_wr[p] <= fifo_wr_next;
+        if (ring_clear[p]) begin
+          fifo_rd[p]   <= fifo_wr_next;
+          fifo_base[p] <= fifo_wr_next;
+        end else begin
+          fifo_rd[p] <= fifo_rd[p] + (SNOOP_PTR_W+1)'(fifo_pop[p]) - (SNOOP_PTR_W+1)'(rewind[p]);
+        end
       end
     end
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk)
-      if (snoop[p] && fifo_wr[p] - fifo_rd[p] == (SNOOP_PTR_W+1)'(SNOOP_DEPTH))
+      if (snoop[p] && fifo_wr[p] - (walking ? walk_ptr : first_unreported) == (SNOOP_PTR_W+1)'(SNOOP_DEPTH))
         $error("slip_loop: port %0d snoop FIFO overflow", p);
 `endif
   end
@@ -190,7 +274,6 @@ module slip_loop
 
   // per-port flags: posted entries waiting for their report, a sent last report and a
   // dropped one
-  logic [1:0]       out_count [NUM_PORTS];
   logic             last_sent [NUM_PORTS];
   logic             dropping  [NUM_PORTS];
   logic [9:0]       ring_level [NUM_PORTS];
@@ -236,7 +319,7 @@ module slip_loop
   logic [2:0]       peer_flags      [NUM_PORTS];
   logic [2:0]       peer_flags_held [NUM_PORTS];
   time_t            peer_bound;
-  logic [ENTRY_W-2:0] head_q;       // FIFO head, held from READ to WRITE of a post
+  logic [HEAD_W-1:0] head_q;        // FIFO head, held from READ to WRITE of a post
   time_t            head_s;
   time_t            work_time;
   logic [5:0]       grid_pad;
@@ -430,7 +513,7 @@ module slip_loop
       for (int p = 0; p < NUM_PORTS; p++) head_settle[p] <= 2'd2;
     end else begin
       for (int p = 0; p < NUM_PORTS; p++)
-        if (fifo_pop[p] || rewind[p] != '0 || ring_clear[p]) head_settle[p] <= 2'd2;
+        if (fifo_pop[p] || rewind[p] != '0 || ring_clear[p] || lost_busy[p]) head_settle[p] <= 2'd2;
         else if (head_settle[p] != '0) head_settle[p] <= head_settle[p] - 1'b1;
     end
   end
@@ -440,7 +523,7 @@ module slip_loop
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++)
       can_post[p] = out_count[p] != 2'd2 && fifo_filled[p] && !post_valid[p] && !ring_clear[p]
-                    && head_settle[p] == '0 && !marker_held[p];
+                    && !lost_busy[p] && head_settle[p] == '0 && !marker_held[p];
     any_post  = 1'b0;
     post_pick = rr_next;
     for (int i = NUM_PORTS - 1; i >= 0; i--) begin
@@ -452,6 +535,13 @@ module slip_loop
   end
 
   assign rep_ready = stage == S_IDLE;
+
+  // A report reads its port's FIFO head from its arrival to CALC, and the walk of a
+  // cleared port gives way to it. Posts of a port wait until its walk is done.
+  always_comb
+    for (int p = 0; p < NUM_PORTS; p++)
+      head_needed[p] = (stage == S_IDLE && rep_valid && rep.port == PORT_W'(p))
+                       || ((stage == S_REP_WAIT || stage == S_REP_SPAN) && rep_q.port == PORT_W'(p));
 
   always_comb
     for (int p = 0; p < NUM_PORTS; p++) ring_idle[p] = ring_level[p] == '0;
@@ -491,7 +581,7 @@ module slip_loop
   // FIFO head of the port to post, taken in IDLE, or of the reported port, taken in WAIT
   always_ff @(posedge clk)
     if (stage == S_IDLE || stage == S_REP_WAIT)
-      head_q <= read_data[stage == S_REP_WAIT ? rep_q.port : post_pick_q][ENTRY_W-2:0];
+      head_q <= read_data[stage == S_REP_WAIT ? rep_q.port : post_pick_q][HEAD_W-1:0];
 
   assign head_s    = head_q[WIRE_W +: TIME_W];
   assign head_span = frame_span(head_q[WIRE_W-1:0], stage == S_REP_SPAN ? port_gigabit[rep_q.port]
@@ -719,7 +809,7 @@ module slip_loop
 
       S_POST_WRITE: begin
         if (post_ok) begin
-          post[work_port].ring_index  <= fifo_rd[work_port][RING_PTR_W-1:0];
+          post[work_port].ring_index  <= RING_PTR_W'(fifo_rd[work_port] - fifo_base[work_port]);
           post[work_port].posted_time <= posted_time;
           post[work_port].epoch       <= report_epoch[work_port];
         end

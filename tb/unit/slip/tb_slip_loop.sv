@@ -24,6 +24,10 @@ module tb_slip_loop;
   logic                 reg_valid, reg_resp_valid;
   reg_req_t             reg_req;
   reg_resp_t            reg_resp;
+  logic                 lost_valid [NUM_PORTS];
+  lost_end_t            lost_end [NUM_PORTS];
+  logic                 lost_taken [NUM_PORTS];
+  logic [NUM_PORTS-1:0] lost_busy;
 
   slip_loop dut (
     .clk(clk), .rst(rst), .now_ns('0),
@@ -32,7 +36,8 @@ module tb_slip_loop;
     .rep_valid(rep_valid), .rep_ready(rep_ready), .rep(rep),
     .group_map(group_map), .port_gigabit(port_gigabit),
     .post_valid(post_valid), .post_ready(post_ready), .post(post),
-    .reg_valid(reg_valid), .reg_req(reg_req), .reg_resp_valid(reg_resp_valid), .reg_resp(reg_resp)
+    .reg_valid(reg_valid), .reg_req(reg_req), .reg_resp_valid(reg_resp_valid), .reg_resp(reg_resp),
+    .lost_valid(lost_valid), .lost_end(lost_end), .lost_taken(lost_taken), .lost_busy(lost_busy)
   );
 
   // frames of the current phase
@@ -58,7 +63,7 @@ module tb_slip_loop;
   longint busy_until [NUM_PORTS];
   longint pause_until [NUM_PORTS];
   longint tx_time;
-  bit     running, exact, pauses, posts_held, rewrites, long_frames;
+  bit     running, exact, pauses, posts_held, rewrites, long_frames, direct;
   int     errors, checks, posts_checked, reposts;
   int     port_mask;
   int     ring_lead, deepest;
@@ -188,6 +193,10 @@ module tb_slip_loop;
   bit                       post_seen [NUM_PORTS];
 
   always @(posedge clk) begin
+    if (!direct) traffic_cycle();
+  end
+
+  task automatic traffic_cycle();
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (post_valid[p] && !post_seen[p] && running && post[p].epoch != last_epoch[p])
         fail($sformatf("port %0d post for index %0d carries epoch %0d, its last report %0d", p,
@@ -228,7 +237,7 @@ module tb_slip_loop;
         rep       <= item.r;
       end
     end
-  end
+  endtask
 
   // The ring index wraps at the ring depth. After a dropped report the loop may post
   // the last two entries again, so the index names the first entry from the one before
@@ -507,6 +516,254 @@ module tb_slip_loop;
     end
   endtask
 
+
+  // Ends lost with a ring clear. Entries of every kind go into all four rings and the
+  // first ones are reported, then the rings are cleared, with more writes while the
+  // clear lasts and in some runs a second clear in the middle of the walk. We take
+  // each end handed over after a random wait and write its marker into the ring, as
+  // the scheduler does. The ends must come in ring order: those of the entries not
+  // reported at the first clear, of the writes during a clear, and at a second clear
+  // the markers written since the first. Then the markers are reported, and the
+  // posts of the new session must start from ring index 0.
+  typedef struct {
+    logic [7:0] flags;
+    int         stream;
+    longint     s;
+  } written_t;
+
+  written_t walk_ends [NUM_PORTS][$];     // ends the walk still has to hand over
+  written_t session [NUM_PORTS][$];       // written since the last clear, not reported
+  int       session_written [NUM_PORTS];
+  int       ends_taken [NUM_PORTS];
+  longint   next_s [NUM_PORTS];
+  bit       clear_on;
+  int       lost_errors;
+
+  function automatic bit entry_ends(written_t e);
+    return e.flags[FLAG_FINAL];
+  endfunction
+
+  function automatic written_t random_entry(int p);
+    written_t e;
+    case ($urandom_range(0, 5))
+      0:       e.flags = 8'(1 << FLAG_FINAL | 1 << FLAG_LAST);
+      1:       e.flags = MARKER_STREAM;
+      2:       e.flags = $urandom_range(0, 3) == 0 ? MARKER_PORT : 8'(1 << FLAG_FIRST);
+      default: e.flags = $urandom_range(0, 1) ? 8'(1 << FLAG_FIRST) : 8'(1 << FLAG_LAST);
+    endcase
+    e.stream = $urandom_range(0, 1023);
+    next_s[p] += $urandom_range(0, 3) * 700;
+    e.s = next_s[p];
+    return e;
+  endfunction
+
+  // Everything here is driven at the falling edge, where the loop's outputs are
+  // steady, so the loop takes each input at the rising edge that follows.
+  task automatic write_entry(int p, written_t e);
+    ring_wr_valid[p] = 1'b1;
+    ring_wr_entry[p] = '0;
+    ring_wr_entry[p].sched_time  = e.s;
+    ring_wr_entry[p].stream      = 10'(e.stream);
+    ring_wr_entry[p].flags       = e.flags;
+    ring_wr_entry[p].wire_length = WIRE_W'(60);
+    ring_wr_entry[p].length      = 11'd60;
+    if (clear_on) begin
+      if (entry_ends(e)) walk_ends[p].push_back(e);
+    end else begin
+      session[p].push_back(e);
+      session_written[p]++;
+    end
+  endtask
+
+  task automatic start_clear();
+    clear_on = 1'b1;
+    ring_clear = '1;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      foreach (session[p][i]) if (entry_ends(session[p][i])) walk_ends[p].push_back(session[p][i]);
+      session[p].delete();
+      session_written[p] = 0;
+    end
+  endtask
+
+  // Reports in ring order, a marker flagged as one and a frame dropped or sent at its s.
+  task automatic report_entries(int p, int count);
+    for (int i = 0; i < count; i++) begin
+      written_t e;
+      e = session[p].pop_front();
+      @(negedge clk);
+      rep = '0;
+      rep.port        = 2'(p);
+      rep.stream      = 10'(e.stream);
+      rep.sched_time  = e.s;
+      rep.launch_time = e.s;
+      rep.length      = 11'd60;
+      rep.marker      = e.flags[FLAG_FINAL] && !e.flags[FLAG_LAST];
+      rep.dropped     = 1'($urandom_range(0, 1));
+      rep_valid       = 1'b1;
+      while (!rep_ready) @(negedge clk);
+      @(negedge clk);
+      rep_valid = 1'b0;
+      repeat ($urandom_range(0, 3)) @(negedge clk);
+    end
+  endtask
+
+  logic [RING_PTR_W-1:0] posts_seen [NUM_PORTS][$];
+
+  always @(posedge clk)
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (direct && post_valid[p] && post_ready[p]) posts_seen[p].push_back(post[p].ring_index);
+      if (direct && !clear_on && lost_busy[p] && post_valid[p])
+        lost_fail($sformatf("port %0d posts while its lost ends are walked", p));
+    end
+
+  task automatic lost_fail(string what);
+    lost_errors++;
+    fail(what);
+  endtask
+
+  // The scheduler's part: take an end after a random wait and write its marker a
+  // cycle later.
+  task automatic take_ends(int p, int second_after);
+    while (lost_busy[p] || lost_valid[p]) begin
+      @(negedge clk);
+      if (lost_valid[p] && $urandom_range(0, 5) == 0) begin
+        written_t want, marker;
+        if (walk_ends[p].size() == 0) begin
+          lost_fail($sformatf("port %0d hands over stream %0d at s=%0d, no end left", p, lost_end[p].stream,
+                              lost_end[p].sched_time));
+        end else begin
+          want = walk_ends[p].pop_front();
+          if (int'(lost_end[p].stream) != want.stream || longint'(lost_end[p].sched_time) != want.s
+              || lost_end[p].all != (want.flags == MARKER_PORT))
+            lost_fail($sformatf("port %0d hands over stream %0d at s=%0d (all %0d), expected stream %0d at s=%0d flags %h",
+                                p, lost_end[p].stream, lost_end[p].sched_time, lost_end[p].all, want.stream, want.s,
+                                want.flags));
+        end
+        lost_taken[p] = 1'b1;
+        ends_taken[p]++;
+        marker.flags  = lost_end[p].all ? MARKER_PORT : MARKER_STREAM;
+        marker.stream = int'(lost_end[p].stream);
+        marker.s      = lost_end[p].sched_time;
+        @(negedge clk);
+        lost_taken[p] = 1'b0;
+        write_entry(p, marker);
+        @(negedge clk);
+        ring_wr_valid[p] = 1'b0;
+        if (ends_taken[p] == second_after) begin
+          start_clear();
+          repeat ($urandom_range(2, 60)) @(negedge clk);
+          clear_on = 1'b0;
+          ring_clear = '0;
+        end
+      end
+    end
+  endtask
+
+  task automatic lost_phase(int round);
+    int second [NUM_PORTS];
+    int written_before [NUM_PORTS];
+    lost_errors = 0;
+    direct = 1'b1;
+    running = 1'b0;
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    repeat (80) @(posedge clk);
+    @(negedge clk);
+    clear_on = 1'b0;
+    rep_valid = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      ring_wr_valid[p] = 1'b0;
+      ring_wr_ready[p] = 1'b1;
+      post_ready[p] = 1'b1;
+      lost_taken[p] = 1'b0;
+      walk_ends[p].delete();
+      session[p].delete();
+      posts_seen[p].delete();
+      session_written[p] = 0;
+      ends_taken[p] = 0;
+      next_s[p] = 5000;
+    end
+
+    // A first session, with the ring of port 3 near its depth and more entries
+    // outstanding than it holds.
+    for (int p = 0; p < NUM_PORTS; p++) written_before[p] = p == 3 ? 540 : $urandom_range(0, 300);
+    for (int i = 0; i < 540; i++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        ring_wr_valid[p] = 1'b0;
+        if (i < written_before[p]) write_entry(p, random_entry(p));
+      end
+      @(negedge clk);
+    end
+    for (int p = 0; p < NUM_PORTS; p++) ring_wr_valid[p] = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) report_entries(p, $urandom_range(0, session[p].size()));
+    repeat (20) @(negedge clk);
+
+    // the clear, with writes while it lasts
+    start_clear();
+    for (int i = 0; i < 40; i++) begin
+      @(negedge clk);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        ring_wr_valid[p] = 1'b0;
+        if (i % 7 == p) write_entry(p, random_entry(p));
+      end
+    end
+    @(negedge clk);
+    for (int p = 0; p < NUM_PORTS; p++) ring_wr_valid[p] = 1'b0;
+    clear_on = 1'b0;
+    ring_clear = '0;
+    @(negedge clk);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (!lost_busy[p]) lost_fail($sformatf("port %0d not walking after a clear", p));
+      second[p] = round == 1 && walk_ends[p].size() > 2 ? $urandom_range(1, walk_ends[p].size() - 1) : -1;
+    end
+
+    // The clears are common to the ports, so a second one comes from port 0's walk,
+    // and a port whose walk was done then walks again.
+    do begin
+      fork
+        take_ends(0, second[0]);
+        take_ends(1, -1);
+        take_ends(2, -1);
+        take_ends(3, -1);
+      join
+      @(negedge clk);
+    end while (lost_busy != '0);
+    repeat (4) @(posedge clk);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (lost_busy[p] || walk_ends[p].size() != 0)
+        lost_fail($sformatf("port %0d walk ends with %0d ends left", p, walk_ends[p].size()));
+      $display("lost_ends round %0d: port %0d, %0d ends handed over", round, p, ends_taken[p]);
+    end
+
+    // New entries behind the markers, posted once the markers have been reported
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      written_before[p] = session_written[p];
+      posts_seen[p].delete();
+    end
+    for (int i = 0; i < 3; i++) begin
+      written_t e;
+      @(negedge clk);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        e.flags = 8'(1 << FLAG_FIRST);
+        e.stream = 5;
+        next_s[p] += 1000;
+        e.s = next_s[p];
+        write_entry(p, e);
+      end
+    end
+    @(negedge clk);
+    for (int p = 0; p < NUM_PORTS; p++) ring_wr_valid[p] = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) report_entries(p, session[p].size() - 3);
+    repeat (100) @(posedge clk);
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (posts_seen[p].size() == 0 || int'(posts_seen[p][0]) != written_before[p])
+        lost_fail($sformatf("port %0d first post after the walk for ring index %0d, expected %0d", p,
+                            posts_seen[p].size() == 0 ? -1 : int'(posts_seen[p][0]), written_before[p]));
+    direct = 1'b0;
+    $display("lost_ends round %0d: %s", round, lost_errors == 0 ? "pass" : "FAIL");
+  endtask
+
   // register map edges
 
   task automatic check_registers();
@@ -550,7 +807,9 @@ module tb_slip_loop;
     long_frames = 1'b0;
     reader_on = 1'b0;
     reader_busy = 1'b0;
+    direct = 1'b0;
     for (int p = 0; p < NUM_PORTS; p++) begin
+      lost_taken[p] = 1'b0;
       ring_wr_valid[p] = 1'b0;
       ring_wr_ready[p] = 1'b1;
       ring_wr_entry[p] = '0;
@@ -596,6 +855,10 @@ module tb_slip_loop;
     // a ring clear keeps the statistics and restarts the ring indexes
     run_phase("after_ring_clear", 40, 900, 1'b0, 1'b0, 4'b1111, 8'b00_00_00_00, 4'b1111, 1'b1);
     check_registers();
+
+    // ends lost with a ring clear, then with a second clear in the walk
+    lost_phase(0);
+    lost_phase(1);
 
     foreach (sized[name]) $display("frames %s: %0d", name, sized[name]);
     if (!sized.exists("above 2,047") || !sized.exists("moved by the rewrite")) begin
