@@ -9,7 +9,8 @@
 // any other key, so a removal never lets a key leave its heap out of order. A stopped
 // stream's removal writes an end marker into the ring in place of its entry, and the
 // end of a stop-all writes one marker into every ring, so tx learns in ring order that
-// those streams have ended.
+// those streams have ended. The ends that a ring clear lost come back from the slip loop
+// and are written as markers before anything else of their port.
 module sched_top
   import jcr_pkg::*;
 (
@@ -53,6 +54,11 @@ module sched_top
   output logic [TIME_W-1:0]   wm_value [NUM_PORTS],
   output logic [LOADS_W-1:0]  wm_loads,
   input  logic [NUM_PORTS-1:0] ring_idle,
+
+  input  logic                lost_valid [NUM_PORTS],
+  input  lost_end_t           lost_end   [NUM_PORTS],
+  output logic                lost_taken [NUM_PORTS],
+  input  logic [NUM_PORTS-1:0] lost_busy,
 
   output logic                config_locked,
   output logic [7:0]          group_map
@@ -641,6 +647,8 @@ module sched_top
   logic [STREAM_W-1:0] ev_stream;
   logic [1:0]          ev_port;
   logic [TIME_W-1:0]   ev_time;
+  logic                ev_lost;           // a marker event writes a lost end
+  lost_end_t           ev_lost_end;
   logic [STREAM_W-1:0] reg_stream;
   logic                reg_taken;
   logic                choose;
@@ -666,8 +674,8 @@ module sched_top
     for (int p = 0; p < NUM_PORTS; p++) begin
       top_pending[p] = ev_writes && top_key[p][STREAM_W-1:0] == ev_stream;
       pop_ok[p]      = due[p] && busy[p] == '0 && !waiting[p] && !ring_sending[p] && ring_room[p]
-                       && !top_pending[p] && !mark_pending[p];
-      mark_ok[p]     = mark_pending[p] && !ring_sending[p] && ring_room[p]
+                       && !top_pending[p] && !mark_pending[p] && !lost_busy[p];
+      mark_ok[p]     = (lost_valid[p] || (mark_pending[p] && !lost_busy[p])) && !ring_sending[p] && ring_room[p]
                        && !(ev_kind == EV_MARK && ev_port == 2'(p));
     end
   end
@@ -753,6 +761,8 @@ module sched_top
         default: ev_stream <= top_key[pop_port_q][STREAM_W-1:0];
       endcase
       ev_port <= next_kind == EV_MARK ? mark_port_q : pop_port_q;
+      ev_lost     <= lost_valid[mark_port_q];
+      ev_lost_end <= lost_end[mark_port_q];
       ev_time[TIME_W-1:TIME_W/2] <= top_key[pop_port_high][KEY_W-1 -: TIME_W/2];
       ev_time[TIME_W/2-1:0]      <= top_key[pop_port_low][KEY_W-TIME_W/2-1 -: TIME_W/2];
     end
@@ -818,8 +828,8 @@ module sched_top
       in_flight       <= 1'b1;
       config_locked_q <= 1'b1;
     end else begin
-      in_flight       <= ring_busy || !(&ring_idle);
-      config_locked_q <= ring_busy || !(&ring_idle) || armed_count != '0 || active_count != '0
+      in_flight       <= ring_busy || !(&ring_idle) || lost_busy != '0;
+      config_locked_q <= ring_busy || !(&ring_idle) || lost_busy != '0 || armed_count != '0 || active_count != '0
                          || go_busy || clearing;
     end
   end
@@ -1078,6 +1088,7 @@ module sched_top
   logic [ACC_W-1:0] wb_base;
   logic [DELAY_W-1:0] wb_delay;
   logic        wb_phase;
+  logic        wb_lost;
   event_e      wb_kind;
 
   always_ff @(posedge clk or posedge rst_local) begin
@@ -1093,6 +1104,7 @@ module sched_top
     if (end_decide_high) dyn_r[DYN_W-1:DYN_LOW] <= dyn_n[DYN_W-1:DYN_LOW];
     if (end_decide) begin
       wb_kind        <= ev_kind;
+      wb_lost        <= ev_lost;
       wb_cfg         <= dec_cfg_we;
       wb_dyn         <= dec_dyn_we;
       wb_desc        <= dec_desc_we;
@@ -1449,8 +1461,14 @@ module sched_top
   // Markers. A stop-all ends every stream of every port, so once its sweep is
   // done each port gets one marker, written before anything else is popped
   // for it. Its s is now + H, which no entry already in the ring exceeds and
-  // every later start does.
+  // every later start does. The ends that a ring clear lost are written first,
+  // each with the s of its lost entry, which no later entry of the port falls
+  // below, as it was popped before them.
   logic clear_stop_all;
+
+  always_comb
+    for (int p = 0; p < NUM_PORTS; p++)
+      lost_taken[p] = ring_send_next[p] && wb_kind == EV_MARK && wb_lost;
 
   always_ff @(posedge clk or posedge rst_local) begin
     if (rst_local) begin
@@ -1467,15 +1485,16 @@ module sched_top
         mark_pending <= '1;
       end else begin
         for (int p = 0; p < NUM_PORTS; p++)
-          if (ring_send_next[p] && wb_kind == EV_MARK) mark_pending[p] <= 1'b0;
+          if (ring_send_next[p] && wb_kind == EV_MARK && !wb_lost) mark_pending[p] <= 1'b0;
       end
     end
   end
 
-  logic marker_stream, marker_port;
+  logic marker_stream, marker_port, marker_lost;
 
-  assign marker_stream = ev_kind == EV_POP && cond_removed;
-  assign marker_port   = ev_kind == EV_MARK;
+  assign marker_lost   = ev_kind == EV_MARK && ev_lost;
+  assign marker_stream = (ev_kind == EV_POP && cond_removed) || (marker_lost && !ev_lost_end.all);
+  assign marker_port   = ev_kind == EV_MARK && !(ev_lost && !ev_lost_end.all);
 
   // Flag bit 5 of a ring entry is ours, whatever the descriptor holds there.
   logic [7:0] ring_flags;
@@ -1556,7 +1575,8 @@ module sched_top
 
   assign marker_any = marker_stream || marker_port;
 
-  assign ring_next = '{sched_time: marker_port ? limit : ev_time, stream: marker_port ? '0 : ev_stream,
+  assign ring_next = '{sched_time: marker_lost ? ev_lost_end.sched_time : marker_port ? limit : ev_time,
+                       stream: marker_lost ? ev_lost_end.stream : marker_port ? '0 : ev_stream,
                        frame_addr: marker_any ? '0 : cur_desc.frame_addr,
                        length: marker_any ? '0 : cur_desc.length, flags: ring_flags, seq: dyn_q.seq,
                        stamp: '{seq_offset: offset_sent[0], time_offset: offset_sent[1],

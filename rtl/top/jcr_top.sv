@@ -231,6 +231,10 @@ module jcr_top
   launch_post_t post [NUM_PORTS];
   logic         rep_valid, rep_ready;
   launch_report_t rep;
+  logic         lost_valid [NUM_PORTS];
+  lost_end_t    lost_end [NUM_PORTS];
+  logic         lost_taken [NUM_PORTS];
+  logic [NUM_PORTS-1:0] lost_busy;
 
   sched_top scheduler (
     .clk(clk_sched), .rst(rst_sched), .flush_level(flush_sched),
@@ -246,6 +250,7 @@ module jcr_top
     .ring_wr_valid(ring_wr_valid), .ring_wr_epoch(ring_wr_epoch), .ring_wr_entry(ring_wr_entry),
     .ring_wr_up(ring_wr_up), .ring_up(ring_up), .ring_epoch(ring_epoch), .ring_freed(ring_freed),
     .wm_valid(wm_valid), .wm_value(wm_value), .wm_loads(wm_loads), .ring_idle(ring_idle),
+    .lost_valid(lost_valid), .lost_end(lost_end), .lost_taken(lost_taken), .lost_busy(lost_busy),
     .config_locked(config_locked), .group_map(group_map)
   );
 
@@ -259,7 +264,8 @@ module jcr_top
     .post_valid(post_valid), .post_ready(post_ready), .post(post),
     .reg_valid(slip_reg_valid), .reg_req(slip_reg_req),
     .reg_resp_valid(slip_reg_resp_valid), .reg_resp(slip_reg_resp),
-    .ring_idle(ring_idle)
+    .ring_idle(ring_idle),
+    .lost_valid(lost_valid), .lost_end(lost_end), .lost_taken(lost_taken), .lost_busy(lost_busy)
   );
 
   // memory

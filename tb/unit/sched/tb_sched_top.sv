@@ -67,6 +67,10 @@ module tb_sched_top;
   logic        config_locked;
   logic [7:0]  group_map;
   logic [NUM_PORTS-1:0] ring_idle;
+  logic        lost_valid [NUM_PORTS];
+  lost_end_t   lost_end   [NUM_PORTS];
+  logic        lost_taken [NUM_PORTS];
+  logic [NUM_PORTS-1:0] lost_busy;
 
   sched_top dut (.*, .flush_level(flush));
 
@@ -90,10 +94,10 @@ module tb_sched_top;
   end
 
   // The stream tables are written back while the next event reads them, so the two
-  // must never be the same stream. Fractions come from the rate pipeline and must
-  // never be written in the cycle the tables are read.
+  // must never be the same stream. A marker event reads no stream. Fractions come
+  // from the rate pipeline and must never be written in the cycle the tables are read.
   always @(posedge clk) begin
-    if (!dut.rst_local && !dut.clearing && dut.wb_phase && dut.ev_kind != dut.EV_NONE
+    if (!dut.rst_local && !dut.clearing && dut.wb_phase && dut.ev_kind != dut.EV_NONE && dut.ev_kind != dut.EV_MARK
         && (dut.wb_cfg || dut.wb_dyn || dut.wb_desc) && dut.rd_stream == dut.wb_stream) begin
       fail($sformatf("stream %0d read in the cycle of its own write-back", dut.wb_stream));
     end
@@ -439,7 +443,7 @@ module tb_sched_top;
         if (ring_level[p] > RING_DEPTH - 1) fail($sformatf("port %0d ring holds %0d entries", p, ring_level[p]));
         if (writes_forbidden && !(marker && port_markers_allowed && ring_wr_entry[p].flags == MARKER_PORT))
           fail($sformatf("port %0d ring write during flush or after stop", p));
-        if (ring_wr_entry[p].sched_time < last_wm[p])
+        if (ring_wr_entry[p].sched_time < last_wm[p] && lost_due[p] == 0)
           fail($sformatf("port %0d entry s=%0d below watermark %0d", p, ring_wr_entry[p].sched_time, last_wm[p]));
       end else if (ring_wr_valid[p] && !rst) begin
         fail($sformatf("port %0d ring write while the link is down or from another epoch", p));
@@ -490,6 +494,71 @@ module tb_sched_top;
       repeat (8) @(posedge clk);
       stale_cycles[port] = 30;
     end
+  endtask
+
+  // Ends lost with a ring clear, handed over one at a time as the slip loop's walk
+  // does, each after a random wait. The walk is busy from lost_walk on until every
+  // end has been taken. Each end taken must be the next marker of its port, and
+  // no entry and no stop-all marker of the port may be written meanwhile.
+  lost_end_t lost_queue [NUM_PORTS][$];
+  lost_end_t lost_written [NUM_PORTS][$];
+  bit        lost_walk [NUM_PORTS];
+  int        lost_due [NUM_PORTS];
+  int        busy_age [NUM_PORTS];
+  int        lost_checked = 0;
+
+  initial
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      lost_valid[p] = 1'b0;
+      lost_end[p]   = '0;
+      lost_walk[p]  = 1'b0;
+      lost_due[p]   = 0;
+      busy_age[p]   = 0;
+    end
+
+  always_comb for (int p = 0; p < NUM_PORTS; p++) lost_busy[p] = lost_walk[p] || lost_valid[p];
+
+  // The marker of a lost end follows its hand-over by one cycle. lost_due counts
+  // the markers on their way for the watermark check, which they are exempt from.
+  // A write decided before the walk began may still follow it for a few cycles.
+  always @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      automatic bit lost_arrives = ring_accept[p] && lost_written[p].size() != 0;
+      lost_due[p] <= lost_due[p] + int'(lost_valid[p] && lost_taken[p]) - int'(lost_arrives);
+      busy_age[p] <= lost_busy[p] ? busy_age[p] + 1 : 0;
+      if (lost_arrives) begin
+        automatic lost_end_t want = lost_written[p].pop_front();
+        lost_checked++;
+        if (ring_wr_entry[p].flags != (want.all ? MARKER_PORT : MARKER_STREAM) || ring_wr_entry[p].stream != want.stream
+            || ring_wr_entry[p].sched_time != want.sched_time || ring_wr_entry[p].length != 0
+            || ring_wr_entry[p].frame_addr != 0)
+          fail($sformatf("port %0d lost end of stream %0d at s=%0d (all %0d) written as %s, stream %0d", p,
+                         want.stream, want.sched_time, want.all, entry_text(ring_wr_entry[p]), ring_wr_entry[p].stream));
+      end else if (ring_accept[p] && busy_age[p] >= 8) begin
+        fail($sformatf("port %0d writes %s before its lost ends", p, entry_text(ring_wr_entry[p])));
+      end
+
+      if (lost_taken[p] && !lost_valid[p]) fail($sformatf("port %0d takes a lost end while none is offered", p));
+      if (lost_valid[p] && lost_taken[p]) begin
+        lost_written[p].push_back(lost_end[p]);
+        lost_valid[p] <= 1'b0;
+      end else if (!lost_valid[p] && lost_walk[p] && lost_queue[p].size() != 0 && $urandom_range(0, 7) == 0) begin
+        lost_valid[p] <= 1'b1;
+        lost_end[p]   <= lost_queue[p].pop_front();
+      end
+    end
+  end
+
+  task automatic hand_over(input int port, input lost_end_t ends [$]);
+    logic [31:0] status;
+    lost_walk[port] = 1'b1;
+    repeat ($urandom_range(400, 800)) @(posedge clk);
+    reg_read(STATUS, status);
+    if (!status[3] || !status[4]) fail($sformatf("SCHED_STATUS %h while port %0d's lost ends wait", status, port));
+    foreach (ends[i]) lost_queue[port].push_back(ends[i]);
+    while (lost_queue[port].size() != 0 || lost_valid[port] || lost_written[port].size() != 0) @(posedge clk);
+    repeat ($urandom_range(1, 40)) @(posedge clk);
+    lost_walk[port] = 1'b0;
   endtask
 
   // Every port's departures must come in key order, each stream's own ones must
@@ -821,7 +890,9 @@ module tb_sched_top;
     reg_read(state_reg(17, 4), data);
     if (data != 32'(expected[1].size())) fail($sformatf("stream 17 SEQ %0d, expected %0d", data, expected[1].size()));
 
-    // stop all
+    // Stop all while the lost ends of port 2 are still walked. Its port marker
+    // waits for the walk and follows the lost end.
+    lost_walk[2] = 1'b1;
     port_markers_allowed = 1;
     reg_write(GO, 32'd2);
     wait_idle();
@@ -830,6 +901,16 @@ module tb_sched_top;
     wait_ns(50_000);
     writes_forbidden = 0;
     port_markers_allowed = 0;
+    if (markers[2].size() != 0) fail("stop all: port 2 took a marker while its lost ends were walked");
+    begin
+      lost_end_t ends [$];
+      ends.push_back('{stream: 10'd601, all: 1'b0, sched_time: now_ns - 7_000});
+      hand_over(2, ends);
+    end
+    wait_ns(2_000);
+    if (markers[2].size() != 2 || markers[2][0].flags != MARKER_STREAM || markers[2][1].flags != MARKER_PORT)
+      fail($sformatf("stop all: port 2 has %0d markers, expected the lost end and then its port marker",
+                     markers[2].size()));
     check_port_markers("stop all");
     reg_read(STATUS, data);
     if (data[0] != 0) fail("streams still active after stop all");
@@ -879,9 +960,21 @@ module tb_sched_top;
     for (int k = 8; k < 13; k++) program_stream(k, 1);
     reg_write(GO, 32'd1);
     wait_idle();
-    wait_ns(300_000);
+
+    // Ends that a ring clear lost on port 1 are written as markers before its
+    // next entry, each with its own stream and s, a port marker among them.
+    wait_ns(100_000);
+    begin
+      lost_end_t ends [$];
+      ends.push_back('{stream: 10'd3, all: 1'b0, sched_time: now_ns - 5_000});
+      ends.push_back('{stream: 10'd0, all: 1'b1, sched_time: now_ns - 4_000});
+      ends.push_back('{stream: 10'd5, all: 1'b0, sched_time: now_ns + 20_000});
+      hand_over(1, ends);
+    end
+    wait_ns(200_000);
     for (int k = 8; k < 13; k++) build_expected(k, 64'hFFFF_FFFF_FFFF_FFFF);
     check_ports("second run", stopped, 0);
+    if (lost_checked != 4) fail($sformatf("%0d lost ends written, expected 4", lost_checked));
 
     @(posedge clk);
     #1 flush = 1;
