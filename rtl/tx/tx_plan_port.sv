@@ -442,21 +442,17 @@ module tx_plan_port
   // Streams seen on the port, from the first entry that leaves until the
   // entry flagged final, or a marker of the stream, leaves. When the link comes
   // back, the seen streams are the ones in the dropping state, and the port
-  // counts as dropping until each has rejoined or ended. The set lives through
-  // a tx reset, because the scheduler's streams run on, and a flush clears it.
+  // counts as dropping until each has rejoined or ended. The set and its count
+  // live through a tx reset, because the scheduler's streams run on, and a
+  // flush clears them. The final entries and markers that the reset clears
+  // from the ring come back from the scheduler as markers ahead of the new
+  // entries, so every stream of the set still ends with a leave.
   // The set has two banks. A port marker, which ends every stream, switches to
   // the other bank, and the old one is cleared behind it in cycles that no
   // leave writes. A port marker waits at the head until that clear is done.
-  // A tx reset loses the final entries and markers in the rings, so it empties
-  // the counts but not the set. The counted bits are cleared with the bitmap
-  // sweep after the reset, and a member's next leave counts it again as a join
-  // does. A member whose end was lost is never counted, so it cannot hold the
-  // port dropping. Leaves in the sweep change the set but not the counts.
   (* no_rw_check *) logic seen [2*NUM_STREAMS];
-  (* no_rw_check *) logic counted [NUM_STREAMS];
   logic        seen_read, head_seen, stream_joins, marked_final, waited_first;
   logic        leaves_marked, joins_marked, ends_all, head_marker_all, seen_write, head_waited;
-  logic        counted_read, head_counted, uncounting;
   logic [10:0] seen_count, seen_next, marked_count;
   logic        marked_many, marked_nonzero, rejoin_state, leave_dropping;
   logic [2:0]  flush_age;
@@ -467,7 +463,6 @@ module tx_plan_port
   // verilator lint_off PROCASSINIT
   initial begin
     for (int i = 0; i < 2*NUM_STREAMS; i++) seen[i] = 1'b0;
-    for (int i = 0; i < NUM_STREAMS; i++) counted[i] = 1'b0;
     seen_count      = '0;
     marked_count    = '0;
     marked_any      = 1'b0;
@@ -502,20 +497,13 @@ module tx_plan_port
   assign head_marker     = head.flags[FLAG_FINAL] && !head.flags[FLAG_LAST];
   assign head_marker_all = head_marker && head.flags[FLAG_FIRST];
 
-  // A member without its counted bit is counted at its next leave as a
-  // stream that joins, and as dropping if that entry is dropped and not first.
-  logic stream_joins_next, stream_ends_next, count_joins_next, count_ends_next;
-  logic marked_final_next, marked_first_next, marked_again_next, waited_first_next;
+  logic stream_joins_next, stream_ends_next, marked_final_next, marked_first_next, waited_first_next;
   logic up_leaves_marked, up_joins_marked;
 
   assign stream_joins_next = !head_seen && !head.flags[FLAG_FINAL];
   assign stream_ends_next  = head_seen && head.flags[FLAG_FINAL] && !head_marker_all;
-  assign count_joins_next  = !(head_seen && head_counted) && !head.flags[FLAG_FINAL];
-  assign count_ends_next   = head_seen && head_counted && head.flags[FLAG_FINAL] && !head_marker_all;
-  assign marked_final_next = head_seen && head_counted && head.drop && head.flags[FLAG_FINAL] && !head_marker_all;
-  assign marked_first_next = head_seen && head_counted && head.drop && head.flags[FLAG_FIRST] && !head_marker_all;
-  assign marked_again_next = head_seen && !head_counted && head.drop && !head.flags[FLAG_FIRST]
-                             && !head.flags[FLAG_FINAL];
+  assign marked_final_next = head_seen && head.drop && head.flags[FLAG_FINAL] && !head_marker_all;
+  assign marked_first_next = head_seen && head.drop && head.flags[FLAG_FIRST] && !head_marker_all;
   assign waited_first_next = head_waited && head.flags[FLAG_FIRST] && !head.flags[FLAG_FINAL];
 
   always_ff @(posedge clk_tx) begin
@@ -531,13 +519,7 @@ module tx_plan_port
     if (rst_tx_local) {up_leaves_marked, up_joins_marked} <= '0;
     else              {up_leaves_marked, up_joins_marked}
                         <= {marked_first_next && up_next && !waited_first_next,
-                            up_next && ((waited_first_next && !marked_first_next) || marked_again_next)};
-
-  // The counts are held at zero from a tx reset until the bitmap sweep after
-  // it ends, and leaves in that time change the set but no count.
-  always_ff @(posedge clk_tx or posedge rst_tx_local)
-    if (rst_tx_local)   uncounting <= 1'b1;
-    else if (!sweeping) uncounting <= 1'b0;
+                            up_next && waited_first_next && !marked_first_next};
 
   // The set and the counts take a leave only outside a restart. Each step of
   // the counts and the seen write is registered from the leave, the restart
@@ -545,25 +527,24 @@ module tx_plan_port
   // one register each. The counts take their first step at the first clock
   // edge, before any reset edge has cleared these registers, so they start
   // cleared as the counts do, or a simulation would count a power-up value.
-  logic counted_next, seen_clear, seen_join, seen_end, marked_join, marked_leave, count_write;
+  logic counted_next, seen_clear, seen_join, seen_end, marked_join, marked_leave;
 
   // verilator lint_off PROCASSINIT
-  initial {seen_clear, seen_join, seen_end, seen_write, marked_join, marked_leave, count_write} = '0;
+  initial {seen_clear, seen_join, seen_end, seen_write, marked_join, marked_leave} = '0;
   // verilator lint_on PROCASSINIT
 
   assign counted_next = leave && !restart_source;
 
   always_ff @(posedge clk_tx or posedge rst_tx_local)
-    if (rst_tx_local) {seen_clear, seen_join, seen_end, seen_write, marked_join, marked_leave, count_write} <= '0;
-    else              {seen_clear, seen_join, seen_end, seen_write, marked_join, marked_leave, count_write}
+    if (rst_tx_local) {seen_clear, seen_join, seen_end, seen_write, marked_join, marked_leave} <= '0;
+    else              {seen_clear, seen_join, seen_end, seen_write, marked_join, marked_leave}
                         <= {counted_next && head_marker_all,
-                            counted_next && count_joins_next,
-                            counted_next && count_ends_next,
+                            counted_next && stream_joins_next,
+                            counted_next && stream_ends_next,
                             counted_next && (stream_joins_next || stream_ends_next),
-                            counted_next && up_next && ((waited_first_next && !marked_first_next) || marked_again_next),
+                            counted_next && up_next && waited_first_next && !marked_first_next,
                             counted_next && (marked_final_next
-                                             || (marked_first_next && up_next && !waited_first_next)),
-                            counted_next};
+                                             || (marked_first_next && up_next && !waited_first_next))};
 
   assign leaves_marked = marked_final || up_leaves_marked;
   assign joins_marked  = up_joins_marked;
@@ -574,13 +555,6 @@ module tx_plan_port
       seen[forgetting ? {bank, forget_addr} : seen_write ? {bank, head.stream} : {!bank, bank_clear_addr}]
         <= !forgetting && seen_write && stream_joins;
     seen_read <= seen[{bank, head.stream}];
-  end
-
-  // Every counted leave sets its stream's bit, as a stream that ends is
-  // counted afresh at its next join whatever its bit holds.
-  always_ff @(posedge clk_tx) begin
-    if (uncounting || count_write) counted[uncounting ? sweep_addr : head.stream] <= !uncounting;
-    counted_read <= counted[head.stream];
   end
 
   always_ff @(posedge clk_tx) begin
@@ -600,13 +574,12 @@ module tx_plan_port
   // would otherwise merge each with its copy.
   (* keep *) always_ff @(posedge clk_tx) head_seen <= seen_read;
 
-  always_ff @(posedge clk_tx) head_counted <= counted_read;
-
   // While the port is down every seen stream is marked, so the marked count
   // follows the seen count and is taken as it stands when the link returns.
-  // Its compares lag the count by a cycle.
+  // A tx reset takes the port down in the same way. Its compares lag the count
+  // by a cycle.
   (* keep *) always_ff @(posedge clk_tx) begin
-    if (forgetting || uncounting) begin
+    if (forgetting) begin
       seen_count   <= '0;
       marked_count <= '0;
     end else begin

@@ -1612,10 +1612,11 @@ module tb_tx;
     end
 
     // Two tx resets in a row clear port 0's ring while the final entry of
-    // stream 70 waits in it, so stream 70 stays in the seen set without an
-    // end. The port must still read as rejoined once stream 71 has sent a
-    // first of set. Stream 72 is counted again at its next leave, a drop, and
-    // ends at its dropped final entry. A later link drop marks stream 71
+    // stream 70 waits in it. Streams 70, 71 and 72 stay in the seen set and
+    // all count as dropping after the resets. The scheduler's marker for the
+    // lost end, written ahead of the new entries, takes stream 70 out. Stream
+    // 71 rejoins at its first of set while stream 72 still drops, and the port
+    // rejoins at 72's dropped final entry. A later link drop marks stream 71
     // alone, and its next first of set ends the dropping state.
     begin
       longint t8;
@@ -1624,6 +1625,8 @@ module tb_tx;
       repeat (20) @(posedge clk_tx);
       reg_write(20'h01000, 32'h101);
       make_udp(f, 64, 86);
+      // stream 52 of the time-load case is still under way on port 0, and its marker ends it
+      add_frame(0, 52, t8 - 1000, 0, f, FINAL, 32'h7E00_0011, plain, 1, 0, 0);
       add_frame(0, 70, t8, t8, f, FIRST, 32'h7E00_0000, plain, 0, 0);
       add_frame(0, 72, t8 + 1000, t8 + 1000, f, FIRST, 32'h7E00_0001, plain, 0, 0);
       add_frame(0, 71, t8 + 2000, t8 + 2000, f, FIRST | LAST, 32'h7E00_0002, plain, 0, 0);
@@ -1644,11 +1647,12 @@ module tb_tx;
       foreach (refill_frames[0][i])
         if (refill_frames[0][i].addr == lost_addr) refill_frames[0].delete(i);
       repeat (20) @(posedge clk_tx);
-      if (dut.planner.g_plan[0].plan.seen_count != 0 || dut.planner.g_plan[0].plan.marked_count != 0)
-        fail($sformatf("lost final: port 0 counts %0d seen and %0d marked after the tx resets",
+      if (dut.planner.g_plan[0].plan.seen_count != 11'd3 || dut.planner.g_plan[0].plan.marked_count != 11'd3)
+        fail($sformatf("lost final: port 0 counts %0d seen and %0d marked after the tx resets, expected 3 and 3",
                        dut.planner.g_plan[0].plan.seen_count, dut.planner.g_plan[0].plan.marked_count));
       reg_write(20'h01000, 32'h101);
 
+      add_frame(0, 70, t8 + 5000, 0, f, FINAL, 32'h7E00_0010, plain, 1, 0, 0);
       add_frame(0, 71, t8 + 22000, t8 + 22000, f, FIRST | LAST, 32'h7E00_0004, plain, 0, 0);
       add_frame(0, 72, t8 + 26000, t8 + 26000 - 96, f, 0, 32'h7E00_0005, plain, 1, 0);
       add_frame(0, 72, t8 + 30000, t8 + 30000 - 96, f, LAST | FINAL, 32'h7E00_0006, plain, 1, 0);
@@ -1657,12 +1661,15 @@ module tb_tx;
       add_frame(0, 71, t8 + 82000, t8 + 82000, f, FIRST | LAST | FINAL, 32'h7E00_0009, plain, 0, 0);
       wait_written(0);
 
+      wait_until(t8 + 21000);
+      reg_access(0, 20'h01004, 0, rdata, error);
+      if (!rdata[3]) fail("lost final: port 0 not dropping after the tx resets with streams 71 and 72 under way");
+      if (dut.planner.g_plan[0].plan.seen_count != 11'd2)
+        fail($sformatf("lost final: port 0 counts %0d streams under way, expected streams 71 and 72",
+                       dut.planner.g_plan[0].plan.seen_count));
       wait_until(t8 + 25000);
       reg_access(0, 20'h01004, 0, rdata, error);
-      if (rdata[3]) fail("lost final: port 0 still dropping after stream 71 rejoined");
-      if (dut.planner.g_plan[0].plan.seen_count != 11'd1)
-        fail($sformatf("lost final: port 0 counts %0d streams under way, expected stream 71 alone",
-                       dut.planner.g_plan[0].plan.seen_count));
+      if (!rdata[3]) fail("lost final: port 0 not dropping after stream 71 rejoined while stream 72 drops");
       wait_until(t8 + 28000);
       reg_access(0, 20'h01004, 0, rdata, error);
       if (!rdata[3]) fail("lost final: port 0 not dropping after the drop of stream 72");
