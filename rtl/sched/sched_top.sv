@@ -45,7 +45,6 @@ module sched_top
   output logic                ring_wr_valid [NUM_PORTS],
   output logic                ring_wr_epoch [NUM_PORTS],
   output ring_entry_t         ring_wr_entry [NUM_PORTS],
-  output logic                ring_wr_up    [NUM_PORTS],
   input  logic                ring_up       [NUM_PORTS],
   input  logic                ring_epoch    [NUM_PORTS],
   input  logic [RING_PTR_W:0] ring_freed    [NUM_PORTS],
@@ -1382,6 +1381,7 @@ module sched_top
   logic          seen_epoch   [NUM_PORTS];
   logic [PW-1:0] seen_freed   [NUM_PORTS];
   logic [NUM_PORTS-1:0] session_epoch;
+  logic          ring_wr_up   [NUM_PORTS];
   logic [PW-1:0] sent [NUM_PORTS];
   logic [PW-1:0] freed [NUM_PORTS];
 

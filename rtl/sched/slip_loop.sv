@@ -20,7 +20,6 @@ module slip_loop
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                 ring_wr_valid [NUM_PORTS],
-  input  logic                 ring_wr_ready [NUM_PORTS],
   input  ring_entry_t          ring_wr_entry [NUM_PORTS],
 
   // These default to idle, so an instance that leaves them open still elaborates.
@@ -176,9 +175,9 @@ module slip_loop
     assign fifo_wr_next   = fifo_wr[p] + (SNOOP_PTR_W+1)'(snoop[p]);
     assign first_unreported = fifo_rd[p] - (SNOOP_PTR_W+1)'(out_count[p]);
 
-    // A write that the scheduler makes while the ring is being cleared is lost as
-    // well, so it is snooped into the entries to walk.
-    assign snoop[p] = ring_wr_valid[p] && ring_wr_ready[p];
+    // Every write that the scheduler sends is snooped, also one sent as its ring
+    // session goes down. Such a write never reaches the ring and is walked as lost.
+    assign snoop[p] = ring_wr_valid[p];
     assign snoop_frame[p] = snoop[p] && !(ring_wr_entry[p].flags[FLAG_FINAL] && !ring_wr_entry[p].flags[FLAG_LAST]);
     assign head_marker[p] = read_word.marker;
 

@@ -127,8 +127,8 @@ module jcr_top
   end
 
   // level crossings
-  // The rings empty on a tx or mem reset, and the slip loop drops what it
-  // snooped of them while either reset is seen.
+  // The rings empty on a tx or mem reset, and the slip loop walks what it
+  // snooped of them for the stream ends they held.
   logic                 flush_sched, flush_tx, rings_cleared;
   logic [NUM_PORTS-1:0] port_gigabit_tx, port_gigabit_sched;
   logic                 rst_sched_levels, rst_tx_levels, rst_loads_sched;
@@ -215,7 +215,6 @@ module jcr_top
   logic [127:0] desc_rsp_data;
   logic         ring_wr_valid [NUM_PORTS];
   logic         ring_wr_epoch [NUM_PORTS];
-  logic         ring_wr_up [NUM_PORTS];
   ring_entry_t  ring_wr_entry [NUM_PORTS];
   logic         ring_up [NUM_PORTS];
   logic         ring_epoch [NUM_PORTS];
@@ -248,7 +247,7 @@ module jcr_top
     .desc_rsp_valid(desc_rsp_valid), .desc_rsp_ready(desc_rsp_ready),
     .desc_rsp_tag(desc_rsp_tag), .desc_rsp_data(desc_rsp_data),
     .ring_wr_valid(ring_wr_valid), .ring_wr_epoch(ring_wr_epoch), .ring_wr_entry(ring_wr_entry),
-    .ring_wr_up(ring_wr_up), .ring_up(ring_up), .ring_epoch(ring_epoch), .ring_freed(ring_freed),
+    .ring_up(ring_up), .ring_epoch(ring_epoch), .ring_freed(ring_freed),
     .wm_valid(wm_valid), .wm_value(wm_value), .wm_loads(wm_loads), .ring_idle(ring_idle),
     .lost_valid(lost_valid), .lost_end(lost_end), .lost_taken(lost_taken), .lost_busy(lost_busy),
     .config_locked(config_locked), .group_map(group_map)
@@ -256,7 +255,7 @@ module jcr_top
 
   slip_loop slip (
     .clk(clk_sched), .rst(rst_sched), .now_ns(now_sched),
-    .ring_wr_valid(ring_wr_valid), .ring_wr_ready(ring_wr_up), .ring_wr_entry(ring_wr_entry),
+    .ring_wr_valid(ring_wr_valid), .ring_wr_entry(ring_wr_entry),
     .wm_valid(wm_valid), .wm_value(wm_value), .ring_clear({NUM_PORTS{rings_cleared}}),
     .time_valid(time_valid_sched),
     .rep_valid(rep_valid), .rep_ready(rep_ready), .rep(rep),

@@ -58,7 +58,6 @@ module tb_sched_top;
   logic        ring_wr_valid [NUM_PORTS];
   logic        ring_wr_epoch [NUM_PORTS];
   ring_entry_t ring_wr_entry [NUM_PORTS];
-  logic        ring_wr_up    [NUM_PORTS];
   logic        ring_up       [NUM_PORTS];
   logic        ring_epoch    [NUM_PORTS];
   logic [RING_PTR_W:0] ring_freed [NUM_PORTS];

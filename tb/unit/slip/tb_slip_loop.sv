@@ -9,7 +9,7 @@ module tb_slip_loop;
   always #4 clk_tx = ~clk_tx;
 
   logic                 ring_wr_valid [NUM_PORTS];
-  logic                 ring_wr_ready [NUM_PORTS];
+  bit                   ring_room [NUM_PORTS];
   ring_entry_t          ring_wr_entry [NUM_PORTS];
   logic                 wm_valid [NUM_PORTS];
   logic [TIME_W-1:0]    wm_value [NUM_PORTS];
@@ -31,7 +31,7 @@ module tb_slip_loop;
 
   slip_loop dut (
     .clk(clk), .rst(rst), .now_ns('0),
-    .ring_wr_valid(ring_wr_valid), .ring_wr_ready(ring_wr_ready), .ring_wr_entry(ring_wr_entry),
+    .ring_wr_valid(ring_wr_valid), .ring_wr_entry(ring_wr_entry),
     .wm_valid(wm_valid), .wm_value(wm_value), .ring_clear(ring_clear),
     .rep_valid(rep_valid), .rep_ready(rep_ready), .rep(rep),
     .group_map(group_map), .port_gigabit(port_gigabit),
@@ -202,7 +202,7 @@ module tb_slip_loop;
         fail($sformatf("port %0d post for index %0d carries epoch %0d, its last report %0d", p,
                        post[p].ring_index, post[p].epoch, last_epoch[p]));
       post_seen[p] = post_valid[p];
-      if (ring_wr_valid[p] && ring_wr_ready[p]) written[p]++;
+      if (ring_wr_valid[p]) written[p]++;
       if (post_valid[p] && post_ready[p]) check_post(p, post[p]);
     end
     if (rep_valid && rep_ready) begin
@@ -215,9 +215,9 @@ module tb_slip_loop;
 
     for (int p = 0; p < NUM_PORTS; p++) begin
       ring_wr_valid[p] <= 1'b0;
-      ring_wr_ready[p] <= $urandom_range(0, 3) != 0;
+      ring_room[p] = $urandom_range(0, 3) != 0;
       post_ready[p]    <= posts_held ? $urandom_range(0, 250) == 0 : $urandom_range(0, 4) != 0;
-      if (running && written[p] < frames[p].size() && written[p] - launched[p] < ring_lead) begin
+      if (running && ring_room[p] && written[p] < frames[p].size() && written[p] - launched[p] < ring_lead) begin
         automatic int f = written[p];
         ring_wr_valid[p] <= 1'b1;
         ring_wr_entry[p] <= '0;
@@ -674,7 +674,6 @@ module tb_slip_loop;
     rep_valid = 1'b0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       ring_wr_valid[p] = 1'b0;
-      ring_wr_ready[p] = 1'b1;
       post_ready[p] = 1'b1;
       lost_taken[p] = 1'b0;
       walk_ends[p].delete();
@@ -811,7 +810,6 @@ module tb_slip_loop;
     for (int p = 0; p < NUM_PORTS; p++) begin
       lost_taken[p] = 1'b0;
       ring_wr_valid[p] = 1'b0;
-      ring_wr_ready[p] = 1'b1;
       ring_wr_entry[p] = '0;
       post_ready[p] = 1'b1;
       wm_valid[p] = 1'b0;
