@@ -166,7 +166,7 @@ module slip_loop
     snoop_entry_t           snooped, read_word;
     logic [SNOOP_PTR_W:0]   fifo_wr_next, walk_ptr, walk_end, first_unreported;
     logic [SNOOP_PTR_W-1:0] write_addr, read_addr, walk_addr;
-    logic                   clear_q, walking, walk_read, walk_issue, walk_last;
+    logic                   clear_q, walking, walk_read, walk_ahead, walk_issue, walk_last, chained;
 
     assign write_addr = fifo_wr[p][SNOOP_PTR_W-1:0];
     assign read_data[p] = read_word;
@@ -198,10 +198,15 @@ module slip_loop
     // its marker. Posted entries lie behind fifo_rd, and a second clear while we
     // walk carries on from the walk, which takes in the markers already written
     // again. Those are harmless, as every stream they end has left the set.
-    assign walk_last  = walk_read ? !read_word.ends && walk_ptr + 1'b1 != walk_end : walk_ptr != walk_end;
-    assign walk_issue = walking && !lost_valid[p] && !head_needed[p] && walk_last;
-    assign walk_addr  = walk_read ? SNOOP_PTR_W'(walk_ptr + 1'b1) : walk_ptr[SNOOP_PTR_W-1:0];
+    // While an end is held, the entry behind it is read ahead, and an end there
+    // is offered in the cycle the held one is taken. The scheduler can then
+    // write the port's markers every other slot.
+    assign walk_last  = lost_valid[p] ? !lost_taken[p] && walk_ptr + 1'b1 != walk_end
+                      : walk_read ? !read_word.ends && walk_ptr + 1'b1 != walk_end : walk_ptr != walk_end;
+    assign walk_issue = walking && !head_needed[p] && walk_last;
+    assign walk_addr  = walk_read || lost_valid[p] ? SNOOP_PTR_W'(walk_ptr + 1'b1) : walk_ptr[SNOOP_PTR_W-1:0];
     assign read_addr  = walk_issue ? walk_addr : fifo_rd[p][SNOOP_PTR_W-1:0];
+    assign chained    = lost_valid[p] && lost_taken[p] && walk_ahead && read_word.ends;
 
     assign lost_busy[p] = walking;
 
@@ -210,12 +215,14 @@ module slip_loop
         clear_q       <= 1'b0;
         walking       <= 1'b0;
         walk_read     <= 1'b0;
+        walk_ahead    <= 1'b0;
         walk_ptr      <= '0;
         walk_end      <= '0;
         lost_valid[p] <= 1'b0;
       end else begin
-        clear_q   <= ring_clear[p];
-        walk_read <= walk_issue;
+        clear_q    <= ring_clear[p];
+        walk_read  <= walk_issue && !lost_valid[p];
+        walk_ahead <= walk_issue && lost_valid[p];
 
         if (ring_clear[p]) begin
           walking  <= 1'b1;
@@ -225,15 +232,15 @@ module slip_loop
           walking <= 1'b0;
         end
 
-        if (walk_read && read_word.ends) lost_valid[p] <= 1'b1;
-        else if (lost_taken[p])         lost_valid[p] <= 1'b0;
+        if ((walk_read && read_word.ends) || chained) lost_valid[p] <= 1'b1;
+        else if (lost_taken[p])                    lost_valid[p] <= 1'b0;
 
         if ((walk_read && !read_word.ends) || (lost_valid[p] && lost_taken[p])) walk_ptr <= walk_ptr + 1'b1;
       end
     end
 
     always_ff @(posedge clk)
-      if (walk_read && read_word.ends)
+      if ((walk_read && read_word.ends) || chained)
         lost_end[p] <= '{stream: read_word.stream, all: read_word.ends_all, sched_time: read_word.sched_time};
 
     always_ff @(posedge clk or posedge rst_local) begin

@@ -502,6 +502,7 @@ module tb_sched_top;
   lost_end_t lost_queue [NUM_PORTS][$];
   lost_end_t lost_written [NUM_PORTS][$];
   bit        lost_walk [NUM_PORTS];
+  bit        lost_eager [NUM_PORTS];
   int        lost_due [NUM_PORTS];
   int        busy_age [NUM_PORTS];
   int        lost_checked = 0;
@@ -511,6 +512,7 @@ module tb_sched_top;
       lost_valid[p] = 1'b0;
       lost_end[p]   = '0;
       lost_walk[p]  = 1'b0;
+      lost_eager[p] = 1'b0;
       lost_due[p]   = 0;
       busy_age[p]   = 0;
     end
@@ -540,8 +542,10 @@ module tb_sched_top;
       if (lost_taken[p] && !lost_valid[p]) fail($sformatf("port %0d takes a lost end while none is offered", p));
       if (lost_valid[p] && lost_taken[p]) begin
         lost_written[p].push_back(lost_end[p]);
-        lost_valid[p] <= 1'b0;
-      end else if (!lost_valid[p] && lost_walk[p] && lost_queue[p].size() != 0 && $urandom_range(0, 7) == 0) begin
+        if (lost_eager[p] && lost_queue[p].size() != 0) lost_end[p] <= lost_queue[p].pop_front();
+        else lost_valid[p] <= 1'b0;
+      end else if (!lost_valid[p] && lost_walk[p] && lost_queue[p].size() != 0
+                   && (lost_eager[p] || $urandom_range(0, 7) == 0)) begin
         lost_valid[p] <= 1'b1;
         lost_end[p]   <= lost_queue[p].pop_front();
       end
@@ -558,6 +562,34 @@ module tb_sched_top;
     while (lost_queue[port].size() != 0 || lost_valid[port] || lost_written[port].size() != 0) @(posedge clk);
     repeat ($urandom_range(1, 40)) @(posedge clk);
     lost_walk[port] = 1'b0;
+  endtask
+
+  // Ends offered back to back, as the walk offers the ends of adjacent lost
+  // entries, on the ports in the mask at once. The markers must take at most
+  // one slot each and two slots each of one port.
+  task automatic time_hand_over(input logic [NUM_PORTS-1:0] mask, input int count);
+    longint start;
+    int     cycles, total;
+    for (int p = 0; p < NUM_PORTS; p++) if (mask[p]) begin
+      lost_eager[p] = 1'b1;
+      lost_walk[p]  = 1'b1;
+    end
+    repeat (20) @(posedge clk);
+    start = cycle;
+    for (int p = 0; p < NUM_PORTS; p++) if (mask[p])
+      for (int i = 0; i < count; i++) lost_queue[p].push_back('{stream: 10'(100 + i), all: 1'b0, sched_time: 64'(i)});
+    for (int p = 0; p < NUM_PORTS; p++)
+      while (lost_queue[p].size() != 0 || lost_valid[p] || lost_written[p].size() != 0) @(posedge clk);
+    cycles = int'(cycle - start);
+    total  = count * $countones(mask);
+    $display("lost ends back to back: %0d on %0d ports written in %0d sched cycles", total, $countones(mask), cycles);
+    if (cycles > 4 * (total + count) + 16)
+      fail($sformatf("%0d lost ends on %0d ports took %0d sched cycles, more than 4 x (%0d + %0d) + 16", total,
+                     $countones(mask), cycles, total, count));
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      lost_eager[p] = 1'b0;
+      lost_walk[p]  = 1'b0;
+    end
   endtask
 
   // Every port's departures must come in key order, each stream's own ones must
@@ -911,6 +943,8 @@ module tb_sched_top;
       fail($sformatf("stop all: port 2 has %0d markers, expected the lost end and then its port marker",
                      markers[2].size()));
     check_port_markers("stop all");
+    time_hand_over(4'b0001, 60);
+    time_hand_over(4'b1111, 40);
     reg_read(STATUS, data);
     if (data[0] != 0) fail("streams still active after stop all");
     // stream 17 (k = 1) took a plain CTRL write once its stop had ended it
@@ -973,7 +1007,7 @@ module tb_sched_top;
     wait_ns(200_000);
     for (int k = 8; k < 13; k++) build_expected(k, 64'hFFFF_FFFF_FFFF_FFFF);
     check_ports("second run", stopped, 0);
-    if (lost_checked != 4) fail($sformatf("%0d lost ends written, expected 4", lost_checked));
+    if (lost_checked != 224) fail($sformatf("%0d lost ends written, expected 224", lost_checked));
 
     @(posedge clk);
     #1 flush = 1;

@@ -608,6 +608,11 @@ module tb_slip_loop;
   endtask
 
   logic [RING_PTR_W-1:0] posts_seen [NUM_PORTS][$];
+  int ends_ahead [NUM_PORTS];
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_ahead
+    always @(posedge clk) if (direct && dut.g_fifo[p].chained) ends_ahead[p]++;
+  end
 
   always @(posedge clk)
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -681,6 +686,7 @@ module tb_slip_loop;
       posts_seen[p].delete();
       session_written[p] = 0;
       ends_taken[p] = 0;
+      ends_ahead[p] = 0;
       next_s[p] = 5000;
     end
 
@@ -732,7 +738,8 @@ module tb_slip_loop;
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (lost_busy[p] || walk_ends[p].size() != 0)
         lost_fail($sformatf("port %0d walk ends with %0d ends left", p, walk_ends[p].size()));
-      $display("lost_ends round %0d: port %0d, %0d ends handed over", round, p, ends_taken[p]);
+      $display("lost_ends round %0d: port %0d, %0d ends handed over, %0d of them read ahead", round, p,
+               ends_taken[p], ends_ahead[p]);
     end
 
     // New entries behind the markers, posted once the markers have been reported
