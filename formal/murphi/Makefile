@@ -31,7 +31,8 @@ PLANTED := \
   planner_drops:PLANT_MARKER_KEEPS_DROPPING \
   planner_drops:PLANT_MARKER_STAYS_SEEN \
   planner_drops:PLANT_REJOIN_AT_FIRST \
-  planner_drops:PLANT_RESET_KEEPS_COUNT
+  planner_drops:PLANT_END_NOT_REISSUED \
+  planner_drops:PLANT_RESET_EMPTIES_COUNT
 
 # The end state stutters at the time bound, so progress is checked by the
 # liveness properties instead of the stuttering deadlock check.

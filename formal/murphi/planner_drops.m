@@ -21,7 +21,8 @@ const
   PLANT_MARKER_KEEPS_DROPPING: false;
   PLANT_MARKER_STAYS_SEEN: false;
   PLANT_REJOIN_AT_FIRST: false;
-  PLANT_RESET_KEEPS_COUNT: false;
+  PLANT_END_NOT_REISSUED: false;
+  PLANT_RESET_EMPTIES_COUNT: false;
 
 type
   port_t: 0..NUM_PORTS-1;
@@ -56,24 +57,27 @@ var
   down_end: array [port_t] of 0..TIME_MAX+1;
 
   -- The seen-stream set, the bitmap of dropping streams, which the sweep
-  -- after a link drop sets for every stream, and the count of counted seen
-  -- streams with the bit set, which makes the port dropping. A tx reset
-  -- clears every counted bit in its sweep, and a member is counted again at
-  -- its next leave.
+  -- after a link drop sets for every stream, and the count of seen streams
+  -- with the bit set, which makes the port dropping.
   seen: array [port_t] of array [stream_t] of boolean;
   bitmap: array [port_t] of array [stream_t] of boolean;
-  counted: array [port_t] of array [stream_t] of boolean;
   marked: array [port_t] of 0..NUM_STREAMS;
-  sweeping: array [port_t] of boolean;
+
+  -- The ends among the entries that a tx reset cleared unreported, positions
+  -- below lost_to, come back as markers ahead of the new entries. Those of
+  -- positions below lost_at have reached the copy and those below lost_next
+  -- have left. Both point at an end or at lost_to.
+  lost_to: array [port_t] of count_t;
+  lost_at: array [port_t] of count_t;
+  lost_next: array [port_t] of count_t;
 
   -- events
   pause_sent: boolean;
   link_step: array [port_t] of 0..4;
   reset_done: boolean;
 
-  -- ghost, and whether a tx reset cleared an entry of the port before it left
+  -- ghost
   sent: array [port_t] of array [position_t] of boolean;
-  lost: array [port_t] of boolean;
 
 -- Entry scripts in ring order. Port 0 carries a cyclic set (stream 0) with
 -- two entries in its first pass and one in its last, and a span (stream 1)
@@ -185,6 +189,32 @@ begin
   if p = 0 then return 4; else return 2; end;
 end;
 
+-- The end of the entry at position i written again as a marker: a FINAL frame
+-- becomes its stream's marker, and a marker stays as it was.
+function reissued(p: port_t; i: position_t): entry_t;
+var e: entry_t;
+begin
+  e := entry(p, i);
+  if e.kind = FRAME then
+    e.kind := STREAM_MARKER;
+    e.first := false;
+  end;
+  return e;
+end;
+
+-- the first end at or after position i of the lost entries, or lost_to
+function next_end(p: port_t; i: count_t): count_t;
+var e: entry_t;
+begin
+  for j: position_t do
+    if j >= i & j < lost_to[p] then
+      e := entry(p, j);
+      if e.final & !PLANT_END_NOT_REISSUED then return j; end;
+    end;
+  end;
+  return lost_to[p];
+end;
+
 function seen_count(p: port_t): 0..NUM_STREAMS;
 var n: 0..NUM_STREAMS;
 begin
@@ -195,23 +225,15 @@ begin
   return n;
 end;
 
-function counted_count(p: port_t): 0..NUM_STREAMS;
-var n: 0..NUM_STREAMS;
-begin
-  n := 0;
-  for st: stream_t do
-    if seen[p][st] & counted[p][st] then n := n + 1; end;
-  end;
-  return n;
-end;
-
 function dropping_in_set(p: port_t): boolean;
 begin
-  return exists st: stream_t do seen[p][st] & counted[p][st] & bitmap[p][st] end;
+  return exists st: stream_t do seen[p][st] & bitmap[p][st] end;
 end;
 
 -- The watermark bounds the entries that have not reached the copy. A stale
--- one is lower and only holds peers longer, so the model takes it exact.
+-- one is lower and only holds peers longer, so the model takes it exact. A
+-- marker written again has the s of an entry popped before the watermark was
+-- made, so it bounds only the new entries.
 function watermark(p: port_t): time_t;
 begin
   if arrived[p] = count(p) then return INF; end;
@@ -219,28 +241,25 @@ begin
 end;
 
 -- What a leave does to the seen set, the bitmap and the count, as the
--- planner's copy works them out from the head's flags. A leave in the sweep
--- after a tx reset changes the set only.
+-- planner's copy works them out from the head's flags.
 procedure leave(p: port_t; e: entry_t; waited: boolean);
 var
-  was_seen, was_counted, bit, all, joins, ends, waited_first: boolean;
-  marked_final, marked_first, marked_again, leaves_marked, joins_marked: boolean;
+  was_seen, bit, all, joins, ends, waited_first: boolean;
+  marked_final, marked_first, leaves_marked, joins_marked: boolean;
 begin
   was_seen := seen[p][e.stream];
-  was_counted := was_seen & counted[p][e.stream];
   bit := bitmap[p][e.stream];
   all := e.kind = PORT_MARKER;
   joins := !was_seen & !e.final;
   ends := was_seen & e.final & !all & !(PLANT_MARKER_STAYS_SEEN & e.kind = STREAM_MARKER);
   waited_first := waited & e.first & !e.final;
-  marked_final := was_counted & bit & e.final & !all;
+  marked_final := was_seen & bit & e.final & !all;
   if (PLANT_MARKER_KEEPS_DROPPING | PLANT_MARKER_STAYS_SEEN) & e.kind = STREAM_MARKER then
     marked_final := false;
   end;
-  marked_first := was_counted & bit & e.first & !all;
-  marked_again := was_seen & !was_counted & bit & !e.first & !e.final;
+  marked_first := was_seen & bit & e.first & !all;
   leaves_marked := marked_final | (marked_first & up[p] & !waited_first);
-  joins_marked := ((waited_first & !marked_first) | marked_again) & up[p];
+  joins_marked := waited_first & !marked_first & up[p];
 
   if all then
     for st: stream_t do seen[p][st] := false; end;
@@ -254,13 +273,8 @@ begin
     bitmap[p][e.stream] := waited_first;
   end;
 
-  if sweeping[p] then
-    return;
-  end;
-  counted[p][e.stream] := true;
-
   if !up[p] | all then
-    marked[p] := counted_count(p);
+    marked[p] := seen_count(p);
   elsif PLANT_REJOIN_AT_FIRST & e.first & !waited then
     marked[p] := 0;
   elsif joins_marked then
@@ -285,12 +299,12 @@ begin
     for s: stream_t do
       seen[p][s] := false;
       bitmap[p][s] := false;
-      counted[p][s] := false;
     end;
     marked[p] := 0;
-    sweeping[p] := false;
+    lost_to[p] := 0;
+    lost_at[p] := 0;
+    lost_next[p] := 0;
     link_step[p] := 0;
-    lost[p] := false;
     for i: position_t do sent[p][i] := false; end;
   end;
   pause_sent := false;
@@ -298,14 +312,22 @@ begin
 end;
 end;
 
--- entries reach the copy in ring order, at most LOOKAHEAD before their s
+-- Entries reach the copy in ring order, at most LOOKAHEAD before their s, and
+-- behind the markers written again after a tx reset, which reach it at any time.
 
 ruleset p: port_t do
   rule "entry reaches the planner"
-    arrived[p] < count(p) & sched_time(p, arrived[p]) <= now + LOOKAHEAD
+    lost_at[p] = lost_to[p] & arrived[p] < count(p) & sched_time(p, arrived[p]) <= now + LOOKAHEAD
   ==>
   begin
     arrived[p] := arrived[p] + 1;
+  end;
+
+  rule "lost end reaches the planner"
+    lost_at[p] < lost_to[p]
+  ==>
+  begin
+    lost_at[p] := next_end(p, lost_at[p] + 1);
   end;
 end;
 
@@ -328,7 +350,7 @@ ruleset p: port_t do
     up[p] := false;
     link_step[p] := link_step[p] + 1;
     for s: stream_t do bitmap[p][s] := true; end;
-    marked[p] := counted_count(p);
+    marked[p] := seen_count(p);
   end;
 
   -- A down spell that a tx reset began takes no link step.
@@ -337,49 +359,49 @@ ruleset p: port_t do
   ==>
   begin
     up[p] := true;
-    sweeping[p] := false;
     if link_step[p] % 2 = 1 then link_step[p] := link_step[p] + 1; end;
   end;
 end;
 
 -- A tx reset clears both ports' copies and rings and takes the ports down.
 -- Port 1 loses the entries in its copy, and port 0 those and any further
--- ones already popped into its ring, up to LOOKAHEAD past now. The sweep that
--- follows marks every stream and clears the counted bits, and leaves in it
--- change only the set. Here the sweep lasts until the link returns. To stay
--- within five minutes, a run has at most one reset, before port 0's link has
--- returned from a drop and in a run without a pause, and the script with the
--- span stopped at its first entry has none.
+-- ones already popped into its ring, up to LOOKAHEAD past now. The entry
+-- before them may have left with its report lost, and then the walk takes it
+-- in as well. The ends among the lost entries are written again as markers,
+-- and the sweep marks every stream, so the count follows the seen set. To
+-- stay within five minutes, a run has at most one reset, before port 0's link
+-- has returned from a drop and in a run without a pause, and the script with
+-- the span stopped at its first entry has none.
 
-ruleset lost_to: 0..NUM_POSITIONS do
+ruleset lost_end: 0..NUM_POSITIONS; back: 0..1 do
   rule "tx reset"
     !reset_done & !pause_sent & link_step[0] <= 1 & stop != STOP_SPAN_FIRST
-    & lost_to >= arrived[0] & lost_to <= count(0)
-    & (lost_to = arrived[0] | sched_time(0, lost_to - 1) <= now + LOOKAHEAD)
+    & lost_end >= arrived[0] & lost_end <= count(0)
+    & (lost_end = arrived[0] | sched_time(0, lost_end - 1) <= now + LOOKAHEAD)
+    & back <= next[0]
   ==>
+  var walk_from: count_t;
   begin
     reset_done := true;
     pause_sent := true;
     for p: port_t do
-      if p = 0 then arrived[p] := lost_to; end;
-      if next[p] < arrived[p] then lost[p] := true; end;
+      walk_from := next[p];
+      if p = 0 then
+        arrived[p] := lost_end;
+        walk_from := next[p] - back;
+      end;
+      lost_to[p] := arrived[p];
+      lost_next[p] := next_end(p, walk_from);
+      lost_at[p] := lost_next[p];
       next[p] := arrived[p];
       up[p] := false;
       busy[p] := 0;
       paused[p] := 0;
-      for st: stream_t do
-        bitmap[p][st] := true;
-        if PLANT_RESET_KEEPS_COUNT then
-          counted[p][st] := true;
-        else
-          counted[p][st] := false;
-        end;
-      end;
-      if PLANT_RESET_KEEPS_COUNT then
-        marked[p] := seen_count(p);
-      else
+      for st: stream_t do bitmap[p][st] := true; end;
+      if PLANT_RESET_EMPTIES_COUNT then
         marked[p] := 0;
-        sweeping[p] := true;
+      else
+        marked[p] := seen_count(p);
       end;
     end;
   end;
@@ -391,14 +413,31 @@ rule "tx cycle"
   true
 ==>
 var
-  has_head, has_second, marker, waited, certain, passed, due, cand, go, drop: array [port_t] of boolean;
-  head, block: array [port_t] of key_t;
+  has_head, has_second, marker, waited, certain, passed, due, cand, go, drop, again: array [port_t] of boolean;
+  head, block, second: array [port_t] of key_t;
   e: entry_t;
 begin
-  -- heads
+  -- Heads. A marker written again heads its port until it has left, and
+  -- the entry behind it is the next such marker or the first new entry.
   for p: port_t do
-    has_head[p] := next[p] < arrived[p];
-    has_second[p] := next[p] + 1 < arrived[p];
+    again[p] := lost_next[p] < lost_at[p];
+    if again[p] then
+      has_head[p] := true;
+      if next_end(p, lost_next[p] + 1) < lost_at[p] then
+        has_second[p] := true;
+        second[p] := planner_key(p, next_end(p, lost_next[p] + 1));
+      elsif lost_at[p] = lost_to[p] & next[p] < arrived[p] then
+        has_second[p] := true;
+        second[p] := planner_key(p, next[p]);
+      else
+        has_second[p] := false;
+        second[p] := KEY_INF;
+      end;
+    else
+      has_head[p] := next[p] < arrived[p];
+      has_second[p] := next[p] + 1 < arrived[p];
+      if has_second[p] then second[p] := planner_key(p, next[p] + 1); else second[p] := KEY_INF; end;
+    end;
     head[p] := KEY_INF;
     marker[p] := false;
     waited[p] := false;
@@ -406,8 +445,13 @@ begin
     passed[p] := false;
     due[p] := false;
     if has_head[p] then
-      e := entry(p, next[p]);
-      head[p] := planner_key(p, next[p]);
+      if again[p] then
+        e := reissued(p, lost_next[p]);
+        head[p] := planner_key(p, lost_next[p]);
+      else
+        e := entry(p, next[p]);
+        head[p] := planner_key(p, next[p]);
+      end;
       marker[p] := e.kind != FRAME & !PLANT_MARKER_SENT;
       waited[p] := e.s < down_end[p] & !PLANT_WAITED_SENT;
       passed[p] := up[p] & (marker[p] | waited[p] | (seen[p][e.stream] & bitmap[p][e.stream] & !e.first));
@@ -429,7 +473,7 @@ begin
       block[q] := KEY_INF;
     elsif cand[q] | passed[q] then
       if has_second[q] then
-        block[q] := planner_key(q, next[q] + 1);
+        block[q] := second[q];
       elsif marker[q] & !PLANT_MARKER_BLOCKS_NEXT then
         block[q] := max_key(watermark(q) * RANKS, head[q]);
       else
@@ -453,7 +497,9 @@ begin
   -- count. A frame may leave with peers of an equal key, never after them.
   for p: port_t do
     if go[p] then
-      if !is_frame(p, next[p]) then
+      if again[p] then
+        error "an end marker is sent as a frame";
+      elsif !is_frame(p, next[p]) then
         error "an end marker is sent as a frame";
       end;
       for q: port_t do
@@ -466,14 +512,19 @@ begin
         end;
       end;
     end;
-    if drop[p] & is_frame(p, next[p]) & link_step[p] = 0 & !reset_done then
-      error "an entry is dropped on a port that was never down";
+    if drop[p] & !again[p] & link_step[p] = 0 & !reset_done then
+      if is_frame(p, next[p]) then
+        error "an entry is dropped on a port that was never down";
+      end;
     end;
   end;
 
   -- leaves
   for p: port_t do
-    if go[p] | drop[p] then
+    if again[p] & drop[p] then
+      leave(p, reissued(p, lost_next[p]), waited[p]);
+      lost_next[p] := next_end(p, lost_next[p] + 1);
+    elsif go[p] | drop[p] then
       leave(p, entry(p, next[p]), waited[p]);
       if go[p] then sent[p][next[p]] := true; end;
       next[p] := next[p] + 1;
@@ -493,16 +544,16 @@ end;
 
 -- properties
 
-invariant "a port is dropping only while a counted stream of its seen set is"
+invariant "a port is dropping only while a stream of its seen set is"
   forall p: port_t do marked[p] != 0 -> dropping_in_set(p) end;
 
-invariant "a port has rejoined only once no counted stream of its seen set is dropping"
+invariant "a port has rejoined only once no stream of its seen set is dropping"
   forall p: port_t do marked[p] = 0 -> !dropping_in_set(p) end;
 
-invariant "a port has rejoined once every entry has left, and its seen set is empty unless a reset lost an entry"
+invariant "a port has rejoined and its seen set is empty once every entry and marker has left"
   forall p: port_t do
-    next[p] = count(p) -> marked[p] = 0 & (lost[p] | !exists st: stream_t do seen[p][st] end)
+    next[p] = count(p) & lost_next[p] = lost_to[p] -> marked[p] = 0 & !exists st: stream_t do seen[p][st] end
   end;
 
 liveness "every entry leaves"
-  forall p: port_t do next[p] = count(p) end;
+  forall p: port_t do next[p] = count(p) & lost_next[p] = lost_to[p] end;
