@@ -286,23 +286,26 @@ tx
 ~~
 
 All ports count as down. Nothing leaves, and a frame already leaving is cut
-short. Whether the launch report of a frame cut short by the reset is counted in
-the slip statistics is free. The rings, launch posts, watermarks, launch reports and line requests are
-cleared. The link and pause crossings from the rx domains are cleared as well,
-and a pause in transit is lost. The scheduler cannot write the rings and its
-heaps stop. The memory unit drops queued line requests of the tx side, lets the
-reads already issued finish into the buffers. Each port counts its retired
-lines afresh from the count it sees after the reset. The domain 1 registers return to
-their reset values, which clears transmit enable in PORT_CFG, and the host must
-enable the ports again. The time base keeps counting. After the reset the heaps
-pop their backlog, and all streams under way are in the dropping state until
-their next first-of-set entries or their final departures. An end marker or a
-final entry that was still in a ring is lost with it, so its stream stays in
-the port's seen set. The reset therefore empties the count behind the dropping
-state but keeps the set, and a stream counts again from its next leave (see
-the specification, Link down and rejoin). A stream whose end was lost never
-leaves again, so it never holds the port dropping or makes its group ignore
-posts, and the port rejoins once its other streams have.
+short. Whether the launch report of a frame cut short by the reset is counted
+in the slip statistics is free. The rings, launch posts, watermarks, launch
+reports and line requests are cleared. The link and pause crossings from the rx
+domains are cleared as well, and a pause in transit is lost. The scheduler
+cannot write the rings and its heaps stop. The memory unit drops queued line
+requests of the tx side, lets the reads already issued finish into the buffers.
+Each port counts its retired lines afresh from the count it sees after the
+reset. The domain 1 registers return to their reset values, which clears
+transmit enable in PORT_CFG, and the host must enable the ports again. The time
+base keeps counting. The seen-stream sets and their counts live through the
+reset, and all streams under way are in the dropping state until their next
+first-of-set entries or their final departures. Bit 3 of PORT_STATUS reads set
+meanwhile, once the port is up again, and each group ignores posts. After the
+reset the heaps pop their backlog. The slip loop walks the entries that each
+cleared ring held and had not reported, and the scheduler writes every FINAL
+entry and end marker among them again as an end marker, ahead of anything else
+it writes for the port. A stream whose end the reset cleared therefore leaves
+the set at that marker, and the port rejoins once its streams still under way
+have (see the specification, Link down and rejoin, for the markers and the time
+they take).
 
 sched
 ~~~~~

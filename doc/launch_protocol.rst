@@ -222,7 +222,10 @@ specification.
 11. The slip loop clears its tables for a port when that port's ring is
     cleared, which needs the ``ring_clear`` input (the sched-side clear of the
     ring's link). Without it, the loop's ring indexes run on after a tx reset
-    while the ring restarts at 0.
+    while the ring restarts at 0. The entries it snooped and had no report
+    for are kept and walked, and the new session's ring index 0 is the next
+    FIFO slot behind them. The loop snoops every write the scheduler sends,
+    also one sent as the session goes down, which never reaches the ring.
 12. The slip statistics count sent frames only. Dropped entries are reported
     but take no part in SLIP_MAX, SLIP_SUM, SLIP_COUNT or the histogram.
 13. A dropping port takes part in rule 4 with the frames it sends. Its head
@@ -504,10 +507,11 @@ its departures stay valid.
   dropping, as before.
 - A tx reset resets the planner and the ports together, so a decided frame is
   lost with the frame on the wire. The time copies keep counting. The
-  seen-stream set lives through the reset, but its counts start again from
-  zero. A counted bit for each stream is cleared in the bitmap sweep after the
-  reset, and a stream of the set is counted again at its next leave (see the
-  specification, Link down and rejoin).
+  seen-stream set and its counts live through the reset, and the port is down
+  until the bitmap sweep after it has ended, so every stream of the set counts
+  as dropping. The ends that the reset cleared from the ring come back as
+  markers ahead of the new entries (see the specification, Link down and
+  rejoin).
 
 The planner's part of the pause response is the 13 cycles (104 ns) from the
 FIFO read, within the 64 byte times of the specification.
@@ -751,8 +755,8 @@ Planner drop model
 ``formal/murphi/planner_drops.m`` runs the planner's decision for two ports
 of one group, one tx cycle at a time, with what each port's copy keeps for
 its drops: the heads, the link state, the end of the last down spell, the
-seen-stream set, the bitmap of dropping streams, the counted bits and the
-count of counted seen streams whose bit is set. Port 0 carries a cyclic set A
+seen-stream set, the bitmap of dropping streams and the count of seen streams
+whose bit is set. Port 0 carries a cyclic set A
 and a span B, with entries of A, B, A, B and A at s = 0, 1, 1, 2 and 3. The start state picks one of five
 scripts: no stop, B stopped at its first or at its final entry, A stopped
 before its last pass, or a stop-all before the fourth entry. A stop puts the
@@ -764,9 +768,12 @@ Port 0 can lose its link twice and be paused once, and port 1 can lose its
 link once, each at any time. A link drop sets every bit of the port's bitmap,
 as the sweep does. A run can instead have one tx reset, in place of the pause,
 of port 0's second link drop and of a link drop of port 1 after the reset.
-The reset takes both ports down, clears both copies and any of port 0's
-entries that can already be in its ring, and clears the counted bits. Leaves
-until the link returns change the set but not the counts. Each entry reaches
+The reset takes both ports down, as the sweep after it does, and clears both
+copies and any of port 0's entries that can already be in its ring. The entry
+of port 0 before them may have left with its report cut off. The ends among
+these lost entries (a final entry, a stream marker or the port marker) come
+back as markers, in ring order and ahead of the port's new entries, and each
+reaches the copy at any time. Each entry reaches
 the copy at any time from one time unit before its s, and the watermark is the s of the first entry that has not. A
 lower watermark only holds peers longer, so this is the hardest case for the
 order. A sent frame takes 2 time units with its gap and a pause 2, and time
@@ -789,12 +796,12 @@ counts as such only while its port is up.
    * - Drops
      - A port that has never been down drops no entry.
    * - Rejoin
-     - A port counts as dropping exactly while a counted stream of its seen
-       set has its bit set. Once every entry of the port has left or been
-       lost, it has rejoined, and its seen set is empty unless a reset lost
-       one of its entries.
+     - A port counts as dropping exactly while a stream of its seen set has
+       its bit set. Once every entry and every marker written again has left,
+       the port has rejoined and its seen set is empty.
    * - Progress
-     - From every state, a state is reachable in which every entry has left.
+     - From every state, a state is reachable in which every entry and every
+       marker written again has left.
 
 Planner results
 ---------------
@@ -823,9 +830,9 @@ check off, as the arbiter's models do. The figures are recorded in
      - 96 s
      - no error
    * - planner_drops
-     - 5,238,991
-     - 16,242,749
-     - 141 s
+     - 6,378,839
+     - 19,545,728
+     - 194 s
      - no error
 
 .. list-table::
@@ -864,19 +871,21 @@ check off, as the arbiter's models do. The figures are recorded in
      - frame leaves after a group peer with an equal or larger key
    * - planner_drops-plant-marker-keeps-dropping
      - a marker leaves its stream counted as dropping
-     - a port is dropping only while a counted stream of its seen set is
+     - a port is dropping only while a stream of its seen set is
    * - planner_drops-plant-marker-stays-seen
      - a marker leaves its stream in the seen set
-     - a port has rejoined only once no counted stream of its seen set is
-       dropping
+     - a port has rejoined and its seen set is empty once every entry and
+       marker has left
    * - planner_drops-plant-rejoin-at-first
      - the port rejoins at any first of set it sends
-     - a port has rejoined only once no counted stream of its seen set is
-       dropping
-   * - planner_drops-plant-reset-keeps-count
-     - a tx reset keeps the counts and counts every stream of the set
-     - a port has rejoined once every entry has left, and its seen set is
-       empty unless a reset lost an entry
+     - a port has rejoined only once no stream of its seen set is dropping
+   * - planner_drops-plant-end-not-reissued
+     - a tx reset writes no lost end again
+     - a port has rejoined and its seen set is empty once every entry and
+       marker has left
+   * - planner_drops-plant-reset-empties-count
+     - a tx reset empties the counts
+     - a port has rejoined only once no stream of its seen set is dropping
 
 With the time copy loaded without its depth, the MAC's copy runs 3 cycles
 behind, its first frame is still held when the next decision arrives, and the
@@ -921,9 +930,9 @@ What the planner models leave out
   of the seen set and the epoch steps of a rejoin. Its tx reset comes at most
   once in a run, never in a run with a pause or in the script where the span
   is stopped at its first entry, and never after port 0's link has returned
-  from a drop. The sweep after the reset lasts until the link returns, so a
-  leave counted while the port is still down after the sweep is left to the
-  link drops.
+  from a drop. At most one entry that left before the reset has its end
+  written again, and no stream number is armed again, so a marker written
+  again never meets a stream that started anew.
 - New streams after a stop-all, so the bank clear behind a port marker and a
   second port marker waiting for it. Streams join the seen set only at their
   first entry, and the DROPPED count is not kept.
@@ -1244,3 +1253,14 @@ written for the RTL before the drop model.
        dropping.
      - the tx unit testbench, which reads PORT_STATUS bit 3 set while stream 7
        of port 1 is still dropping after stream 2 has rejoined
+   * - end not written again
+     - A stop-all whose port marker a tx reset clears leaves stream A in the
+       seen set for good.
+     - ``tx_reset_lost_final_rejoins``, ``tx_reset_lost_marker_rejoins``,
+       ``reset_tx_lost_final_rejoins``, the slip loop's and the scheduler's
+       unit testbenches (lost ends handed over and written in ring order)
+   * - counts emptied at a tx reset
+     - Stream A is under way and dropping after a tx reset, and the port
+       reads as rejoined.
+     - the tx unit testbench (two tx resets that clear a final entry), which
+       reads PORT_STATUS bit 3 set while stream 72 still drops

@@ -385,9 +385,10 @@ not full, port not paused) the last entry sent has s close to t + H, but the
 boundary depends on the pop timing, so scenarios keep every s clear of it.
 When the sweep is done, the scheduler writes one port marker into every ring,
 with s = now + H, before it pops anything else for that port. A sched or mem
-reset writes none, as the transmitter forgets every stream at a flush. A marker
-that a tx reset clears from a ring is lost, and its streams stay in the port's
-seen set without holding the port dropping (see `Link down and rejoin`_).
+reset writes no port marker of its own, as the transmitter forgets every
+stream at a flush. A marker
+that a tx reset clears from a ring is written again, as every lost end is (see
+`Link down and rejoin`_).
 
 
 Schedule
@@ -708,29 +709,51 @@ as a short gap:
 - At 100 Mb/s, where the 40 ns grid adds up to 32 ns to the spacing, within
   the 160 ns bound.
 
-A tx reset keeps the set but empties the count behind the dropping state. The
-reset clears the rings, and a FINAL entry or a marker that was still in one
-never leaves, so its stream stays in the set, and the transmitter cannot tell
-which streams lost their end. Every stream in the set is dropping after the
-reset as after a link drop, but it counts toward PORT_STATUS bit 3 only from
-its next leave, which counts it as a stream joining the set is counted. The
-stream counts as dropping after that leave if the entry is dropped as a
-non-first entry or is a first of set that waited through the down spell, and
-as rejoined if it is a first of set that is sent. Leaves during the sweep of
-1,024 tx cycles that follows the reset, while the port is still down, change
-the set but count no stream. A stream whose end was lost leaves no further
-entry, so it never holds the port dropping. Note that bit 3 can read clear
-while a stream that has left no entry since the reset still has its next
-entry to drop, and it reads set from that drop on.
+A tx reset keeps the set and its count, and takes every port down, so every
+stream in the set is dropping after the reset as after a link drop and counts
+toward PORT_STATUS bit 3 from the reset on. The reset clears the rings, and a
+FINAL entry or an end marker in one would never leave. The slip loop therefore
+walks, at the ring clear, every entry written to the port's ring and not yet
+reported back, and hands each end among them to the scheduler: a FINAL frame or
+a stream marker ends its stream, and a port marker every stream of the port.
+The scheduler writes each as an end marker with the s of the lost entry, ahead
+of any new entry of the port, and a port marker of a stop-all only after them.
+No later entry of the port has a smaller s, as each was popped after the lost
+entry. Each marker takes its stream out of the set when it leaves, so a stream
+whose end the reset lost counts only until its marker has left, which with a
+few lost ends is before the sweep after the reset lets the port up again. The
+group's rule that ignores posts follows the same state. A lost entry that had
+left before the reset, with its report cut off, has its end written again as
+well, which does nothing, since its stream has left the set. The one exception
+is a stream number armed again whose first entry also left unreported before
+the reset: that new stream leaves the set at the marker and joins it again, not
+dropping, at its next leave. A mem reset clears the rings too, and the markers
+it writes again are harmless in the same way, because the transmitter forgets
+every stream at the flush.
+
+The walk and the markers take a bounded time. A port has at most 540 entries
+unreported at a clear (512 in its ring and 28 loaded or on their way back as
+reports), well within the 1,024 of its snoop FIFO, and the loop reads one of
+them a sched cycle, ahead of the end it holds. The scheduler writes one marker
+a slot of four sched cycles, at most every other slot for one port, and pops
+nothing while a marker waits (descriptor returns and register accesses still
+go first). With E lost ends on all ports and E_p on the busiest one, the first
+new entry of a port therefore follows the ring's return by at most 540 +
+4 x (E + E_p) sched cycles. A stream has at most one end in the rings unless it
+is armed again while that end still waits, so E is at most 1,024 and the bound
+is 540 + 4 x (1,024 + 540) = 6,796 sched cycles (80.0 us), less than the
+lookahead H with which entries are popped. The walk of a port counts as a ring
+write that waits (SCHED_STATUS bit 3).
 
 For example, gigabit port 0 plays stream A, one loop of two 80-byte frames at
 0 and 5,000, and stream B, one 80-byte frame flagged first and last of set
 every 20,000 from 2,000. A tx reset at 3,000, while A's final entry waits in
-the ring, clears B's entries up to about 103,000 as well. B's entry at 122,000
-is the first one popped after the reset, and it is sent and counts B as
-rejoined, so bit 3 reads clear at 125,000 although A is still in the set. If
-the link then drops at 145,000 and returns at 155,000, B alone makes the port
-dropping until its frame at 162,000 leaves.
+the ring, clears B's entries up to about 103,000 as well, and the host enables
+the port again at 10,000. The scheduler writes A's marker with s = 5,000 as
+soon as the ring is back, and A leaves the set with it. B is dropping from the
+port's return until its entry at 122,000, the first one popped after the
+reset, is sent, so bit 3 reads set at 110,000 and clear at 125,000. If the link then drops at 145,000 and returns at 155,000, B
+alone makes the port dropping until its frame at 162,000 leaves.
 
 Slip-correction loop and launch planner
 ---------------------------------------

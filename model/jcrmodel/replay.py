@@ -34,10 +34,10 @@ Decisions
   silent for the rest of that pass.
   A tx reset reaches the model as a link drop on every port, and the set lives
   through it, as the transmitter's does. The transmitter's rings lose their
-  entries at the reset, a FINAL entry or a marker among them, which the model,
-  having no rings, plays as drops. The transmitter therefore counts a stream
-  toward the port's dropping status only from its first leave after the reset.
-  The model keeps no such status, and neither difference moves a departure.
+  entries at the reset, which the model, having no rings, plays as drops. A
+  lost FINAL entry or marker thus takes its stream out of the set, as the
+  marker that the scheduler writes again for it after the reset does in the
+  transmitter.
   A stream cut by a stop event gets a marker in place of its first entry above
   the stop limit, with that entry's s. The marker takes no k of its own. It
   carries the k that the next frame of its port with the same s will take, and

@@ -80,7 +80,7 @@ out-of-context flows, run records and this README.
 |---|---|---|
 | Specification, interface, clock and reset plan, pin plan, budgets, review table | written | met (`doc/`) |
 | Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 673 pytest tests (model, image builder, scenario checks and flow tools) in CI on head |
-| Murphi models of the launch-order protocol | pass, under 5 minutes each | met on head (`make model` on efef28f): arbiter models 75 s and 28 s, launch planner models 88 s and 87 s, planner drop model 142 s (5,238,991 states), with waited entries, end markers, the seen counts after a tx reset and the order of every sent frame; `make -C formal/murphi planted` catches 20 of 20 planted variants (`runs/murphi.md`) |
+| Murphi models of the launch-order protocol | pass, under 5 minutes each | met on head (`make model` on 2402370): arbiter models 71 s and 27 s, launch planner models 76 s and 84 s, planner drop model 194 s (6,378,839 states), with waited entries, end markers, the lost ends written again after a tx reset and the order of every sent frame; `make -C formal/murphi planted` catches 21 of 21 planted variants (`runs/murphi.md`) |
 | Lint of the whole design | clean | met |
 | Unit testbenches (common, host, mem, planner time copy, rewrite, rx, sched, slip, tx) | pass | met in CI on head, each from random power-up values on seeds 1, 2, 3, 6 and 9 (the rewrite testbench on 1 and 2), with the new checks of the mends and the block RAM wrapper against the DP16KD model; `tb_sched_top` failed on seeds 3 and 6 until its monitors stopped taking outputs while its reset is applied (known issue 15) |
 | Top-level `smoke` against the model, in CI | pass | met |
@@ -224,24 +224,24 @@ out-of-context flows, run records and this README.
     leaves open.
 11. A stream stopped before the end of its last loop ends with an end marker in its ring instead of
     a FINAL entry, and a stop-all with one port marker in every ring, so the port rejoins after a
-    later link drop (`link_drop_stopped_stream_rejoins`, `stop_all_link_rejoin`). A marker or FINAL
-    entry still in a ring at a tx reset is lost with the ring, and its stream stays in the port's
-    seen set until a port marker or a flush. The reset empties the set's counts, and a stream is
-    counted again only from its next leave, so a stream whose end was lost never holds the port
-    dropping and the port rejoins once its other streams have (`tx_reset_lost_final_rejoins`,
-    `tx_reset_lost_marker_rejoins`, `reset_tx_lost_final_rejoins`, each failing on 60091b3). After
-    a tx reset PORT_STATUS bit 3, and the group's rule that ignores posts while a port is dropping,
-    stay clear until such a stream drops its next entry, although its entries are dropped until
-    its next first of set as before. No test re-arms a stream whose end was lost, and a tx reset
-    too short for the sweep of the counted bits to end before the port is up again is not tested;
-    reading the RTL, we think it may step the group epoch once more than a longer reset does. The
-    model has no port marker and stands in for a stop-all with a stop time after which nothing is
-    compared. The scheduler's FINAL flag and the markers are checked by its unit testbench only. A
-    second stop of a stopping stream keeps the first limit and is answered with status 0
-    (`stream_stop_twice`). A stopped stream stays active, and keeps SCHED_STATUS bit 4 set, until
-    the pop of its first entry above the stop limit, so a stream with a long gap holds the
-    configuration lock that long (a stop-all ends it at once). Entries in flight on any port lock
-    the speed of every port (PORT_STATUS bit 5).
+    later link drop (`link_drop_stopped_stream_rejoins`, `stop_all_link_rejoin`). A tx reset keeps
+    the seen set and its count, so every stream under way counts as dropping in PORT_STATUS bit 3,
+    and in the group's rule that ignores posts, until it rejoins or ends. The slip loop walks the
+    entries that the reset cleared unreported, and the scheduler writes each FINAL entry and marker
+    among them again as a marker ahead of the port's new entries (specification, Link down and
+    rejoin), so a stream whose end the reset lost stops counting at that marker
+    (`tx_reset_lost_final_rejoins`, `tx_reset_lost_marker_rejoins`, `reset_tx_lost_final_rejoins`).
+    Not handled: a stream number armed again whose first entry left unreported just before the
+    reset, together with the final entry of its previous run, leaves the set at that run's marker
+    and rejoins without dropping. No test re-arms a stream whose end was lost, and the time the
+    markers take is checked in the scheduler's unit testbench alone. The model has no port marker
+    and stands in for a stop-all with a stop time after which nothing is compared. The scheduler's
+    FINAL flag and the markers are checked by its unit testbench only. A second stop of a stopping
+    stream keeps the first limit and is answered with status 0 (`stream_stop_twice`). A stopped
+    stream stays active, and keeps SCHED_STATUS bit 4 set, until the pop of its first entry above
+    the stop limit, so a stream with a long gap holds the configuration lock that long (a stop-all
+    ends it at once). Entries in flight on any port lock the speed of every port (PORT_STATUS bit
+    5).
 12. The image builder takes captured frames up to 2,047 bytes. The receive side still counts a
     returned frame above 1,518 bytes as oversized unless it carries one 0x8100 tag (1,522), so a
     frame with an 0x88A8 tag or two tags above 1,518 is counted as oversized.

@@ -370,3 +370,48 @@ every entry has left. The model still leaves out a leave counted while the
 port is down after the sweep, which the link drops cover, and more than one
 reset in a run, which the tx unit testbench covers with two resets 300 cycles
 apart.
+
+## Lost ends written again after a tx reset
+
+The slip loop now walks the entries a ring clear lost unreported, and the
+scheduler writes every end among them again as a marker ahead of the port's
+new entries (c4e150d, 923fc93), so the planner keeps its set and its count
+through a tx reset and its counted bits are gone (078685a). `planner_drops.m`
+follows in 2402370. The reset takes both ports down and sets every bitmap bit, so the
+count follows the set, and the ends of the lost entries, with that of the
+entry before them on port 0, come back as markers in ring order, ahead of
+the new entries. The rejoin invariants speak of every stream of the set
+again, and the end state asks for an empty set once every entry and marker
+has left, with no exception for a lost entry.
+
+A first form kept the position where the walk began as a state variable and
+took 9,631,670 states in 267 s. The position only picks the first end, so it
+is now local to the reset rule. `make -C formal/murphi model` on 2402370,
+two threads, 7 min 52 s in all:
+
+```
+launch_messages:   2838702 states, 14919108 rules fired in 71s.   no error
+slip_pipeline:     3471296 states,  5351183 rules fired in 27s.   no error
+planner_messages:  5833370 states, 30401674 rules fired in 76s.   no error
+planner_pipeline:  8771001 states, 15682663 rules fired in 84s.   no error
+planner_drops:     6378839 states, 19545728 rules fired in 194s.  no error
+```
+
+The machine ran unit testbenches beside it, so the drop model's 194 s is an
+upper figure. `make -C formal/murphi planted` caught all 21 planted bugs in
+1 min 39 s. PLANT_RESET_KEEPS_COUNT went with the counted bits, and two
+plants replace it:
+
+| Run | Change | Trace ends with |
+|---|---|---|
+| planner_drops-plant-end-not-reissued | a tx reset writes no lost end again | a port has rejoined and its seen set is empty once every entry and marker has left (1,357 states) |
+| planner_drops-plant-reset-empties-count | a tx reset empties the counts | a port has rejoined only once no stream of its seen set is dropping (233 states) |
+| planner_drops-plant-marker-stays-seen | a marker leaves its stream in the seen set | a port has rejoined and its seen set is empty once every entry and marker has left |
+| planner_drops-plant-marker-keeps-dropping | a marker leaves its stream counted as dropping | a port is dropping only while a stream of its seen set is |
+| planner_drops-plant-rejoin-at-first | the port rejoins at any first of set it sends | a port has rejoined only once no stream of its seen set is dropping |
+
+The first trace is a stop-all whose port marker the reset clears, which leaves
+stream A in the set for good. The second is the reported defect itself: stream
+A is under way and dropping after the reset, and the port reads as rejoined.
+The model still has one reset a run and no stream armed again, so a marker
+written again never meets a new stream of the same number.
