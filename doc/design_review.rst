@@ -503,9 +503,12 @@ commit named in the README.
        port stays dropping until a sched or mem reset, and the specification
        did not say so.
      - low
-     - A tx reset keeps the seen set but empties its counts, and a stream of
-       the set counts again from its next leave (specification, Link down and
-       rejoin). A stream whose end was lost never counts.
-     - tx unit testbench (two resets with a final entry in the ring),
-       ``reset_tx_lost_final_rejoins``, ``planner_drops-plant-reset-keeps-count``
-     - both fail on 60091b3 and pass on f84bbaf
+     - The slip loop walks the entries that the reset cleared unreported, and
+       the scheduler writes every end among them again as a marker ahead of
+       the port's new entries. The set and its count live through the reset
+       (specification, Link down and rejoin).
+     - tx unit testbench (two resets with a final entry in the ring), the
+       slip loop's and the scheduler's lost-end cases,
+       ``reset_tx_lost_final_rejoins``, ``tx_reset_lost_final_rejoins``,
+       ``tx_reset_lost_marker_rejoins``, ``planner_drops-plant-end-not-reissued``
+     - the tx unit case fails on 0f0378f, and all pass on 82c1caf

@@ -1,0 +1,119 @@
+# Lost ends written again after a tx reset
+
+On 0f0378f a port read as not dropping (PORT_STATUS bit 3 clear) after a tx
+reset while a stream under way on it still had entries to drop. The planner
+held its counts at zero from the reset until the bitmap sweep ended and then
+counted a stream of its seen set only from its next leave, because the rings
+lose their FINAL entries and end markers at the reset and the transmitter
+cannot tell which streams lost their end. A stream popped again only after the
+reset therefore read as rejoined until it dropped its next entry.
+
+The scheduler side knows which entries were lost: the slip loop's snoop FIFO
+holds every entry written to a ring and not yet reported, from fifo_rd less
+the posted count to fifo_wr. At a ring clear the loop now walks that range and
+hands each end to the scheduler (c4e150d), which writes it again as a marker,
+with the lost entry's s, ahead of the port's new entries and ahead of a
+stop-all's port marker (923fc93). The planner keeps its set and its count
+through the reset, the reset takes the port down so every stream of the set
+counts as dropping, and the counted memory goes (078685a, 4 DP16KD fewer).
+
+Two faults of the first form came out in testing. A marker that the scheduler
+sent as the ring session went down was lost without a trace, because the loop
+snooped only writes with the session up: `reset_tx_lost_final_dropping_status`,
+a scenario written for this defect that lands separately, read 0x2B at 605,000
+instead of 0x23. The loop now snoops every write the scheduler sends (2bf0002).
+And a port's next end was offered one slot after the scheduler could take it,
+so one port's markers went every third slot. The walk now reads the entry
+behind a held end ahead (d0d099d), which with the bound below keeps the worst
+case within the lookahead.
+
+## Bound
+
+A port has at most 540 entries unreported at a clear, the scheduler writes one
+marker a slot and one port's every other slot, so the first new entry of a
+port follows the ring's return by at most 540 + 4 x (E + E_p) sched cycles,
+with E lost ends in all and E_p on the busiest port: 6,796 sched cycles
+(80.0 us) with the ends of all 1,024 streams. The scheduler's unit testbench
+offers ends back to back as the walk does:
+
+```
+lost ends back to back: 60 on 1 ports written in 483 sched cycles
+lost ends back to back: 160 on 4 ports written in 648 sched cycles
+```
+
+## Runs
+
+Unit testbenches on seeds 1, 2, 3, 6 and 9 (82c1caf's RTL):
+
+| Bench | Result |
+|---|---|
+| `tb/unit/slip` | pass; on seed 9 the lost-end rounds hand over 16 to 203 ends a port, 6 to 99 of them from the read-ahead |
+| `tb/unit/sched` | pass; 224 lost ends written with their fields, none behind an entry or a stop-all marker |
+| `tb/unit/tx` | pass |
+| `tb/unit/planner` | pass |
+| `tb/unit/rewrite` (seeds 1 and 2) | pass |
+
+The new checks were seen to fail on copies with a fault each:
+
+| Copy | Bench | What failed |
+|---|---|---|
+| 0f0378f's `tx_plan_port` | tx, seed 1 | `lost final: port 0 counts 0 seen and 0 marked after the tx resets, expected 3 and 3`, bit 3 clear at t8 + 21,000 and + 25,000 |
+| walk from fifo_rd, posted entries left out | slip, seeds 1 and 2 | seed 1, 39 errors (hand-over order); seed 2 passed |
+| snoop gated off during the clear | slip, seeds 1 and 2 | 49 and 57 errors |
+| posts indexed without the session base | slip, seeds 1 and 2 | 88 errors each |
+| pops that ignore the walk | sched, seeds 1 and 2 | `port 1 writes ... before its lost ends` |
+| stop-all marker not waiting for the walk | sched, seed 1 | `stop all: port 2 took a marker while its lost ends were walked` |
+
+`tb/top/run.sh all` on one build of 82c1caf's RTL, in three runners side by
+side: 123 of 123 pass (smoke and 122 scenarios), among them
+`tx_reset_lost_final_rejoins`, `tx_reset_lost_marker_rejoins`,
+`reset_tx_lost_final_rejoins`, `reset_tx`, `reset_tx_ack_before_pointer`,
+`review_ring_full_after_tx_reset`, `reset_mem`, `stream_stop_full_ring` and
+`stop_all_link_rejoin`. The two scenarios written for this defect elsewhere,
+`reset_tx_dropping_status` and `reset_tx_lost_final_dropping_status`, copied
+in for the run and not committed here, pass on the same build.
+
+`formal/equiv/cosim.sh 0f0378f 200000` fails as expected, from cycles 86 and
+59 on seeds 1 and 2: in the down spell after the power-up reset the planner
+counts a join that 0f0378f held back, and `marked_any` differs first. Against 0f0378f's planner with the counted memory tied off
+(uncounting never set, every counted bit read as 1), run by hand with the same
+harness for 2,000,000 cycles, both seeds end with 0 mismatches over 484 and
+477 tx resets (seed 1 prints FAIL for its 2,969 launches, below the harness's
+one in 500, known issue 51).
+
+`make model`, `make -C formal/murphi planted`: see `murphi.md`. `make lint`,
+`make pytest` (673 passed) and `make planted` (3 caught, P5 a listed miss)
+pass.
+
+## Synthesis
+
+`make synth` and `make pack` on 82c1caf, against main's figures as the README
+gives them (netlist of 35037ec, the same RTL as 0f0378f; not run again here):
+
+| | main | 82c1caf |
+|---|---|---|
+| LUT4 | 42,211 | 42,589 |
+| CCU2C | 8,260 | 8,302 |
+| flip-flops | 59,627 | 60,097 |
+| DP16KD | 187 | 183 |
+| packed LUT cells | 70,773 | 71,271 |
+| packed flip-flops | 59,389 | 59,859 |
+
+```
+Info: 	              DP16KD:     183/    208    87%
+Info: 	          TRELLIS_FF:   59859/  83640    71%
+Info: 	        TRELLIS_COMB:   71271/  83640    85%
+```
+
+The walk, the held ends and the scheduler's copy of the end it writes add
+about 470 flip-flops and 380 LUT4, and the counted memory's four DP16KD go.
+
+## Not run
+
+No placement, routing or out-of-context timing of the slip loop or the
+scheduler, so the walk's read-address select in front of the snoop FIFO and
+the scheduler's wider ring-entry select are untimed. No netlist smoke,
+coverage or four-state run. No test re-arms a stream whose end was lost, and
+no top-level scenario loses more than a few ends at once. The change to the
+protocol between the scheduler and the transmitter has had no review by
+anyone outside the work.
