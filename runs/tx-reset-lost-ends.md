@@ -21,7 +21,7 @@ Two faults of the first form came out in testing. A marker that the scheduler
 sent as the ring session went down was lost without a trace, because the loop
 snooped only writes with the session up: `reset_tx_lost_final_dropping_status`,
 a scenario written for this defect that lands separately, read 0x2B at 605,000
-instead of 0x23. The loop now snoops every write the scheduler sends (2bf0002).
+instead of 0x23. The loop now snoops every write the scheduler sends (534a0a4).
 And a port's next end was offered one slot after the scheduler could take it,
 so one port's markers went every third slot. The walk now reads the entry
 behind a held end ahead (d0d099d), which with the bound below keeps the worst
