@@ -521,9 +521,10 @@ module tb_slip_loop;
   // first ones are reported, then the rings are cleared, with more writes while the
   // clear lasts and in some runs a second clear in the middle of the walk. We take
   // each end handed over after a random wait and write its marker into the ring, as
-  // the scheduler does. The ends must come in ring order: those of the entries not
-  // reported at the first clear, of the writes during a clear, and at a second clear
-  // the markers written since the first. Then the markers are reported, and the
+  // the scheduler does, and reports some of those markers while the walk goes on. The
+  // ends must come in ring order: those of the entries not reported at the first
+  // clear, of the writes during a clear, and at a second clear during the walk those
+  // of every marker written since the first. Then the markers are reported, and the
   // posts of the new session must start from ring index 0.
   typedef struct {
     logic [7:0] flags;
@@ -533,6 +534,9 @@ module tb_slip_loop;
 
   written_t walk_ends [NUM_PORTS][$];     // ends the walk still has to hand over
   written_t session [NUM_PORTS][$];       // written since the last clear, not reported
+  written_t since_clear [NUM_PORTS][$];   // written since the last clear
+  semaphore report_bus = new(1);
+  bit       clears_done;          // no further clear in this round, so reports may flow
   int       session_written [NUM_PORTS];
   int       ends_taken [NUM_PORTS];
   longint   next_s [NUM_PORTS];
@@ -571,6 +575,7 @@ module tb_slip_loop;
       if (entry_ends(e)) walk_ends[p].push_back(e);
     end else begin
       session[p].push_back(e);
+      since_clear[p].push_back(e);
       session_written[p]++;
     end
   endtask
@@ -579,8 +584,13 @@ module tb_slip_loop;
     clear_on = 1'b1;
     ring_clear = '1;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      foreach (session[p][i]) if (entry_ends(session[p][i])) walk_ends[p].push_back(session[p][i]);
+      if (lost_busy[p]) foreach (since_clear[p][i]) begin
+        if (entry_ends(since_clear[p][i])) walk_ends[p].push_back(since_clear[p][i]);
+      end else foreach (session[p][i]) begin
+        if (entry_ends(session[p][i])) walk_ends[p].push_back(session[p][i]);
+      end
       session[p].delete();
+      since_clear[p].delete();
       session_written[p] = 0;
     end
   endtask
@@ -589,6 +599,7 @@ module tb_slip_loop;
   task automatic report_entries(int p, int count);
     for (int i = 0; i < count; i++) begin
       written_t e;
+      report_bus.get(1);
       e = session[p].pop_front();
       @(negedge clk);
       rep = '0;
@@ -603,12 +614,14 @@ module tb_slip_loop;
       while (!rep_ready) @(negedge clk);
       @(negedge clk);
       rep_valid = 1'b0;
+      report_bus.put(1);
       repeat ($urandom_range(0, 3)) @(negedge clk);
     end
   endtask
 
   logic [RING_PTR_W-1:0] posts_seen [NUM_PORTS][$];
   int ends_ahead [NUM_PORTS];
+  int walk_reports [NUM_PORTS];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_ahead
     always @(posedge clk) if (direct && dut.g_fifo[p].chained) ends_ahead[p]++;
@@ -617,6 +630,7 @@ module tb_slip_loop;
   always @(posedge clk)
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (direct && post_valid[p] && post_ready[p]) posts_seen[p].push_back(post[p].ring_index);
+      if (direct && rep_valid && rep_ready && rep.port == 2'(p) && lost_busy[p]) walk_reports[p]++;
       if (direct && !clear_on && lost_busy[p] && post_valid[p])
         lost_fail($sformatf("port %0d posts while its lost ends are walked", p));
     end
@@ -654,11 +668,15 @@ module tb_slip_loop;
         write_entry(p, marker);
         @(negedge clk);
         ring_wr_valid[p] = 1'b0;
+        // A report still on its way at a clear would be lost with the crossing, so
+        // markers are reported only once no further clear can come.
+        if (clears_done && session[p].size() != 0 && $urandom_range(0, 2) == 0) report_entries(p, 1);
         if (ends_taken[p] == second_after) begin
           start_clear();
           repeat ($urandom_range(2, 60)) @(negedge clk);
           clear_on = 1'b0;
           ring_clear = '0;
+          clears_done = 1'b1;
         end
       end
     end
@@ -683,10 +701,12 @@ module tb_slip_loop;
       lost_taken[p] = 1'b0;
       walk_ends[p].delete();
       session[p].delete();
+      since_clear[p].delete();
       posts_seen[p].delete();
       session_written[p] = 0;
       ends_taken[p] = 0;
       ends_ahead[p] = 0;
+      walk_reports[p] = 0;
       next_s[p] = 5000;
     end
 
@@ -722,6 +742,7 @@ module tb_slip_loop;
       if (!lost_busy[p]) lost_fail($sformatf("port %0d not walking after a clear", p));
       second[p] = round == 1 && walk_ends[p].size() > 2 ? $urandom_range(1, walk_ends[p].size() - 1) : -1;
     end
+    clears_done = second[0] < 0;
 
     // The clears are common to the ports, so a second one comes from port 0's walk,
     // and a port whose walk was done then walks again.
@@ -738,8 +759,8 @@ module tb_slip_loop;
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (lost_busy[p] || walk_ends[p].size() != 0)
         lost_fail($sformatf("port %0d walk ends with %0d ends left", p, walk_ends[p].size()));
-      $display("lost_ends round %0d: port %0d, %0d ends handed over, %0d of them read ahead", round, p,
-               ends_taken[p], ends_ahead[p]);
+      $display("lost_ends round %0d: port %0d, %0d ends handed over, %0d of them read ahead, %0d reports in the walk",
+               round, p, ends_taken[p], ends_ahead[p], walk_reports[p]);
     end
 
     // New entries behind the markers, posted once the markers have been reported

@@ -47,7 +47,7 @@ Unit testbenches on seeds 1, 2, 3, 6 and 9 (82c1caf's RTL):
 
 | Bench | Result |
 |---|---|
-| `tb/unit/slip` | pass; on seed 9 the lost-end rounds hand over 16 to 203 ends a port, 6 to 99 of them from the read-ahead |
+| `tb/unit/slip` | pass (bench of 9abbf5c); the lost-end rounds hand over up to 204 ends a port, up to 88 of them from the read-ahead, and take up to 39 marker reports a port during a walk on seeds 1 and 2 |
 | `tb/unit/sched` | pass; 224 lost ends written with their fields, none behind an entry or a stop-all marker |
 | `tb/unit/tx` | pass |
 | `tb/unit/planner` | pass |
@@ -61,6 +61,8 @@ The new checks were seen to fail on copies with a fault each:
 | walk from fifo_rd, posted entries left out | slip, seeds 1 and 2 | seed 1, 39 errors (hand-over order); seed 2 passed |
 | snoop gated off during the clear | slip, seeds 1 and 2 | 49 and 57 errors |
 | posts indexed without the session base | slip, seeds 1 and 2 | 88 errors each |
+| walk that does not give way to a report | slip, seeds 1 and 2 | `port 3 report of a marker and the FIFO head disagree` |
+| bench writing 1,030 entries to port 3 with none reported | slip, seed 1 | `port 3 snoop FIFO overflow` |
 | pops that ignore the walk | sched, seeds 1 and 2 | `port 1 writes ... before its lost ends` |
 | stop-all marker not waiting for the walk | sched, seed 1 | `stop all: port 2 took a marker while its lost ends were walked` |
 
