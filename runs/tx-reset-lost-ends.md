@@ -47,7 +47,7 @@ Unit testbenches on seeds 1, 2, 3, 6 and 9 (82c1caf's RTL):
 
 | Bench | Result |
 |---|---|
-| `tb/unit/slip` | pass (bench of 9abbf5c); the lost-end rounds hand over up to 204 ends a port, up to 88 of them from the read-ahead, and take up to 39 marker reports a port during a walk on seeds 1 and 2 |
+| `tb/unit/slip` | pass (bench of f0647bb); the lost-end rounds hand over up to 204 ends a port, up to 88 of them from the read-ahead, and take up to 39 marker reports a port during a walk on seeds 1 and 2 |
 | `tb/unit/sched` | pass; 224 lost ends written with their fields, none behind an entry or a stop-all marker |
 | `tb/unit/tx` | pass |
 | `tb/unit/planner` | pass |
