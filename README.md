@@ -61,9 +61,9 @@ from before a sched reset reaches the statistics, and the ORs of reset holds are
 before they cross. A design review of those mends found seven faults (D1 to D7 of
 `doc/design_review.rst`); six are fixed and one is documented. The last fixed, D4, was a frame
 left up to 48 ns late behind a dropped entry: an entry whose drop nothing can undo now leaves
-96 ns ahead of its s. A tx reset now empties the counts of each port's seen set, so a stream
-whose final entry or end marker was lost with the rings never holds its port dropping. The tests
-of both fail on 60091b3.
+96 ns ahead of its s. After a tx reset the scheduler writes every final entry and end marker lost
+with the rings again as a marker, so a stream whose end was lost leaves its port's seen set while
+the streams still under way count as dropping. The tests of both fail on 60091b3.
 
 The release sign-off was repeated by `make full` from a fresh clone of c27ba6e (RTL of af1dfea,
 `runs/2026-12-25-full-c27ba6e.md`), as on 5752962 before (`runs/2026-12-25-full.md`). Every
