@@ -30,6 +30,7 @@ rtl/sched/slip_loop.sv
 
 # transmit
 rtl/tx/tx_time_le.sv
+rtl/tx/tx_time_le_shift.sv
 rtl/tx/tx_ring.sv
 rtl/tx/tx_buffer.sv
 rtl/tx/tx_refill.sv

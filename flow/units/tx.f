@@ -9,6 +9,7 @@ rtl/common/async_fifo.sv
 rtl/common/gray_count_sync.sv
 rtl/common/ddr_out.sv
 rtl/tx/tx_time_le.sv
+rtl/tx/tx_time_le_shift.sv
 rtl/tx/tx_ring.sv
 rtl/tx/tx_buffer.sv
 rtl/tx/tx_refill.sv

@@ -99,6 +99,7 @@ Decisions
   leave is dropped, so every sent frame could hold its group.
 """
 
+import bisect
 import heapq
 from collections import deque
 
@@ -113,12 +114,12 @@ GAP_BYTES = 12
 SLIP_BINS = 16
 FIXED_MASK = (1 << 80) - 1
 NO_KEY = (1 << 80, 0)
-PASS_CYCLES = 6
-DROP_CYCLES = 6
-LAUNCH_CYCLES = 7
+PASS_CYCLES = 4
+DROP_CYCLES = 3
+LAUNCH_CYCLES = 4
 DROP_LEAD_NS = 96
 DOWN_CYCLES = 3
-UP_CYCLES = 2
+UP_CYCLES = 0
 LOAD_HOLD_CYCLES = 4
 
 
@@ -268,6 +269,7 @@ class PortState:
         self.pass_from = 0
         self.up_since = 0
         self.down_since = 0
+        self.up_times = []
 
         self.frames_sent = 0
         self.bytes_sent = 0
@@ -302,6 +304,21 @@ class PortState:
             return self.up_since + UP_CYCLES * TICK_NS
         return None
 
+    def next_up(self, floor):
+        """Time of the port's first link-up at or after floor, or None."""
+        index = bisect.bisect_left(self.up_times, floor)
+        return self.up_times[index] if index < len(self.up_times) else None
+
+    def window_time(self, entry, floor):
+        """Decision at which a down port drops the entry because any return comes after its s."""
+        if not self.down:
+            return None
+        time = self.ceil_grid(max(floor, self.down_since, entry.s // TICK_NS * TICK_NS - TICK_NS, self.next_slot))
+        back = self.next_up(floor)
+        if back is not None and back <= time + TICK_NS:
+            return None
+        return time
+
     def ready_time(self, entry, floor):
         if entry.marker:
             return self.ceil_grid(max(floor, self.next_slot))
@@ -311,6 +328,9 @@ class PortState:
         certain = self.certain_from(entry)
         if certain is not None:
             time = min(time, self.ceil_grid(max(floor, entry.s - DROP_LEAD_NS, self.next_slot, certain)))
+        window = self.window_time(entry, floor)
+        if window is not None:
+            time = min(time, window)
         return time
 
     def apply(self, event, now):
@@ -394,6 +414,9 @@ class Replay:
         self.events = sorted(((event["tx_cycle"] * TICK_NS, order, event)
                               for order, event in enumerate(scenario.events) if event["kind"] != "stop"),
                              key=lambda item: item[:2])
+        for time, _, event in self.events:
+            if event["kind"] == "link_up":
+                self.ports[event["port"]].up_times.append(time)
 
     def run(self):
         event_index = 0

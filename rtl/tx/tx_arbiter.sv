@@ -2,7 +2,8 @@
 // A head launches when it is a candidate and every other port of its group blocks
 // only keys above its (s, k) key. Every 64-bit compare runs in a three-stage
 // pipeline over the head key and the next key (second or watermark) of each
-// port, tagged with the head version it saw. The decision itself picks one of three registered
+// port, tagged with the head version it saw, and a port that leaves is sampled
+// as it will stand after the leave. The decision itself picks one of three registered
 // answers per port pair by how far that port has moved on since, and whether its
 // head is leaving, so only a few LUT levels remain in the single-cycle loop.
 module tx_arbiter
@@ -16,6 +17,7 @@ module tx_arbiter
 
   input  logic [KEY_W-1:0] head_key   [NUM_PORTS],
   input  logic [KEY_W-1:0] second_key [NUM_PORTS],
+  input  logic [KEY_W-1:0] third_key  [NUM_PORTS],
   input  logic [KEY_W-1:0] mark_key   [NUM_PORTS],
   input  logic [2:0]       queue_count  [NUM_PORTS],
   input  logic [2:0]       version_now  [NUM_PORTS],
@@ -28,6 +30,7 @@ module tx_arbiter
   input  logic [NUM_PORTS-1:0] marked_any,
   input  logic [NUM_PORTS-1:0] head_passed,
   input  logic [NUM_PORTS-1:0] head_marker,
+  input  logic [NUM_PORTS-1:0] second_marker,
   input  logic [NUM_PORTS-1:0] down,
   input  logic [NUM_PORTS-1:0] down_next,
   input  logic [NUM_PORTS-1:0] report_room,
@@ -63,21 +66,38 @@ module tx_arbiter
   // are visible and the watermark key otherwise, so the pick is made here by
   // the same count that stage 3 would use and one compare serves both. The
   // rank bits of a watermark key are zero.
+  // A port that leaves in this cycle is sampled one entry on, so that its
+  // sampled keys are current three cycles after a drop and a port can launch
+  // the head behind a drop then. An entry loaded in the same cycle is not
+  // seen, and a leave that leaves no sampled head is taken as not sampled, so
+  // the keys only ever show fewer entries than the port holds.
   localparam int KEY_RANK_W = KEY_W - TIME_W;
 
   logic [KEY_W-1:0] head_a [NUM_PORTS], next_a [NUM_PORTS];
   logic [2:0]       count_a [NUM_PORTS];
   logic [2:0]       version_a [NUM_PORTS];
-  logic [NUM_PORTS-1:0] marker_a;
+  logic [NUM_PORTS-1:0] marker_a, launched, step_a;
+
+  assign step_a = launched | drop_ready;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < NUM_PORTS; q++) begin
-      head_a[q] <= head_key[q];
-      next_a[q] <= queue_count[q] > 3'd1 ? second_key[q] : {mark_key[q][KEY_W-1:KEY_RANK_W], KEY_RANK_W'(0)};
+      logic [KEY_W-1:0] mark_full;
+      mark_full = {mark_key[q][KEY_W-1:KEY_RANK_W], KEY_RANK_W'(0)};
+      if (step_a[q]) begin
+        head_a[q]    <= second_key[q];
+        next_a[q]    <= queue_count[q] > 3'd2 ? third_key[q] : mark_full;
+        count_a[q]   <= queue_count[q] - 3'd1;
+        version_a[q] <= version_keys[q] + 3'(queue_count[q] > 3'd1);
+        marker_a[q]  <= second_marker[q];
+      end else begin
+        head_a[q]    <= head_key[q];
+        next_a[q]    <= queue_count[q] > 3'd1 ? second_key[q] : mark_full;
+        count_a[q]   <= queue_count[q];
+        version_a[q] <= version_keys[q];
+        marker_a[q]  <= head_marker[q];
+      end
     end
-    count_a   <= queue_count;
-    version_a <= version_keys;
-    marker_a  <= head_marker;
   end
 
   // Stage 2: the next key of q against the head of p, and each pair of heads
@@ -154,7 +174,7 @@ module tx_arbiter
   // Candidate, dropping state, drop and head step of each port, formed here
   // from the port's registers so that the decision loop stays inside the
   // arbiter.
-  logic [NUM_PORTS-1:0] launched, free, candidate, dropping, dropped, version_step;
+  logic [NUM_PORTS-1:0] free, candidate, dropping, dropped, version_step;
 
   assign candidate    = due_sent & free;
   assign dropped      = drop_ready & ~launched & ~head_marker;

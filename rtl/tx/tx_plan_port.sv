@@ -38,6 +38,7 @@ module tx_plan_port
 
   output logic [KEY_W-1:0]      head_key,
   output logic [KEY_W-1:0]      second_key,
+  output logic [KEY_W-1:0]      third_key,
   output logic [KEY_W-1:0]      mark_key,
   output logic [2:0]            queue_count,
   output logic [2:0]            version_now,
@@ -50,6 +51,7 @@ module tx_plan_port
   output logic                  marked_any,
   output logic                  head_passed,
   output logic                  head_marker,
+  output logic                  second_marker,
   output logic                  down,
   output logic                  down_next,
   output logic                  report_room,
@@ -125,13 +127,16 @@ module tx_plan_port
 
   // link state
   // sweeping is kept by name for the netlist testbench, which rebuilds the
-  // port's up state from it.
-  logic phys_up, phys_up_q, up, up_next;
+  // port's up state from it. The link word is held one cycle in phys_up, so
+  // up_ahead gives the state two cycles on, which lets an entry of a port
+  // that stays down be dropped a cycle before its s.
+  logic phys_up, phys_up_q, up, up_next, up_ahead, sweeping_next;
   (* keep *) logic sweeping;
   logic [9:0] sweep_addr;
 
-  assign phys_up = port_in.phys_up;
-  assign up_next = phys_up && !sweeping;
+  assign up_next       = phys_up && !sweeping;
+  assign sweeping_next = (phys_up_q && !phys_up) || (sweeping && sweep_addr != 10'd1023);
+  assign up_ahead      = port_in.phys_up && !sweeping_next;
 
   // Every stream is marked dropping by a sweep of the bitmap after the port goes
   // down, and the port stays down until the sweep has finished.
@@ -147,12 +152,14 @@ module tx_plan_port
 
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) begin
+      phys_up    <= 1'b0;
       phys_up_q  <= 1'b0;
       sweeping   <= 1'b1;
       sweep_addr <= '0;
       up         <= 1'b0;
       link_event <= 1'b0;
     end else begin
+      phys_up   <= port_in.phys_up;
       phys_up_q <= phys_up;
       if (phys_up_q && !phys_up) begin
         sweeping   <= 1'b1;
@@ -240,7 +247,7 @@ module tx_plan_port
     end
   end
 
-  // head queue loads, through the bitmap read
+  // head queue loads, through the bitmap and seen reads
   localparam int QUEUE_DEPTH = 3;
 
   typedef struct packed {
@@ -250,6 +257,7 @@ module tx_plan_port
     logic [7:0]            flags;
     logic [RING_PTR_W-1:0] ring_index;
     logic                  drop;
+    logic                  seen;
   } queue_entry_t;
 
   typedef struct packed {
@@ -261,6 +269,9 @@ module tx_plan_port
   } frame_size_t;
 
   queue_entry_t queue [QUEUE_DEPTH];
+  /* verilator lint_off UNUSEDSIGNAL */
+  queue_entry_t head, left;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]   loads_in_flight;
   logic         leave, leave_q, launched_q, dropped_q;
   logic         got_load, measured_valid, sized_valid;
@@ -306,35 +317,59 @@ module tx_plan_port
   end
 
   // Whether a write in the push cycle hits the pushed stream is registered
-  // a cycle ahead, from the next head and the entry about to be pushed. A hit
-  // implies that the port is up, so the down term only joins the held value.
+  // a cycle ahead, from the leaving head and the entry about to be pushed. A
+  // hit implies that the port is up, so the down term only joins the held value.
   (* keep *) logic push_drop;
   logic push_held, push_hit;
   assign push_held = !up || (written_since ? written_value : bitmap_held);
   assign push_drop = bitmap_leave && push_hit ? bitmap_value : push_held;
 
-  // Head queue. A leaving head is taken out one cycle after its leave, which
-  // keeps the decision off the queue's wide enables. version_now counts head
-  // changes from the leave on, version_keys from the shift on. The fill of an
-  // empty queue, a head change and the slot that the next entry loads into
-  // are registered from the count of the next cycle, so the count's adder
-  // stays off the queue's enables.
-  logic [1:0] head_age;
-  logic       head_changed, version_step, drop_now, fills_empty;
+  // What the head's leave does to the seen set and the bitmap, worked out
+  // with the seen set below
+  logic seen_write, seen_clear, stream_joins, stream_joins_next, stream_ends_next;
+  logic head_marker_all, waited_first_next;
+
+  // The seen bit is read and held the same way. A port marker empties the
+  // set by a switch of banks, which counts as a write of every stream.
+  logic seen_bit, seen_held, seen_since, seen_since_value, seen_push_hit, seen_push;
+  logic seen_write_q, seen_clear_q, stream_joins_q;
+  logic [9:0] seen_stream_q;
+
+  always_ff @(posedge clk_tx) begin
+    seen_write_q     <= seen_write;
+    seen_clear_q     <= seen_clear;
+    seen_stream_q    <= left.stream;
+    stream_joins_q   <= stream_joins;
+    seen_since       <= seen_clear || seen_clear_q || (seen_write && left.stream == measured.stream)
+                        || (seen_write_q && seen_stream_q == measured.stream);
+    seen_since_value <= seen_write && left.stream == measured.stream ? stream_joins
+                        : seen_write_q && seen_stream_q == measured.stream && stream_joins_q;
+    seen_push_hit    <= head.stream == measured.stream;
+  end
+
+  assign seen_push = seen_clear ? 1'b0 : seen_write && seen_push_hit ? stream_joins
+                   : seen_since ? seen_since_value : seen_held;
+
+  // Head queue. A leaving head is taken out at the edge that ends its leave,
+  // and the entry behind it takes the leave's bitmap and seen writes in the
+  // same step, so its terms are settled for a leave three cycles later. The
+  // load slot is registered for a queue that does not shift, and the shift
+  // comes after it in the select, as the leave arrives late. The fill of an
+  // empty queue is registered from the count of the next cycle.
+  logic       head_changed, version_step, drop_now, fills_empty, from_load, sized_head_match;
   logic [2:0] count_after;
   logic [QUEUE_DEPTH-1:0] load_slot;
 
   assign leave        = launch || drop_now;
   assign version_step = leave || filled_empty;
-  assign count_after  = queue_count + 3'(sized_valid) - 3'(leave_q);
+  assign count_after  = queue_count + 3'(sized_valid) - 3'(leave);
   assign fills_empty  = measured_valid && count_after == 0;
+  assign from_load    = sized_valid && (leave ? load_slot[1] : load_slot[0]);
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
       queue_count  <= '0;
       version_now  <= '0;
-      version_keys <= '0;
-      head_age     <= '0;
       leave_q      <= 1'b0;
       launched_q   <= 1'b0;
       dropped_q    <= 1'b0;
@@ -347,53 +382,44 @@ module tx_plan_port
       dropped_q  <= drop_now;
       queue_count  <= count_after;
       filled_empty <= fills_empty;
-      head_changed <= leave || fills_empty;
+      head_changed <= leave || (sized_valid && load_slot[0]);
       for (int i = 0; i < QUEUE_DEPTH; i++)
-        load_slot[i] <= measured_valid && count_after - 3'(leave) == 3'(i);
+        load_slot[i] <= measured_valid && count_after == 3'(i);
       if (version_step) version_now <= version_now + 1'b1;
-      if (head_changed) begin
-        version_keys <= version_keys + 1'b1;
-        head_age     <= '0;
-      end else if (head_age != 2'd3) begin
-        head_age <= head_age + 1'b1;
-      end
     end
   end
 
-  queue_entry_t queue_next [QUEUE_DEPTH];
+  assign version_keys = version_now;
+
+  queue_entry_t queue_next [QUEUE_DEPTH], queue_kept [QUEUE_DEPTH];
   queue_entry_t sized_entry;
-  logic [QUEUE_DEPTH-1:0] bitmap_match;
+  logic [QUEUE_DEPTH-1:0] leave_match;
+  logic effect_drop, effect_seen, effect_clear;
 
-  // Copies of leave_q drive the shift, one for each slot that takes the
-  // next one's entry.
-  logic [QUEUE_DEPTH-2:0] queue_shift;
-
-  for (genvar i = 0; i < QUEUE_DEPTH - 1; i++) begin : g_shift
-    (* keep *) always_ff @(posedge clk_tx or posedge rst_port)
-      if (rst_port) queue_shift[i] <= 1'b0;
-      else          queue_shift[i] <= leave;
-  end
+  always_ff @(posedge clk_tx) sized_head_match <= measured.stream == queue_next[0].stream;
 
   assign sized_entry = '{sched_time: sized.sched_time, rank: sized.rank, stream: sized.stream,
-                         flags: sized.flags, ring_index: sized.ring_index, drop: push_drop};
+                         flags: sized.flags, ring_index: sized.ring_index, drop: push_drop, seen: seen_push};
 
-  // The sent test below takes the head slot's drop without the push, as
-  // push_drop arrives late. Both are kept as nets, so that synthesis does
-  // not build the push into the front of that test.
-  (* keep *) logic head_drop_kept;
+  // what a leave writes for its stream, applied to the entries behind it
+  assign effect_drop  = write_on_leave_next;
+  assign effect_seen  = !restart_source && (stream_joins_next || stream_ends_next);
+  assign effect_clear = !restart_source && head_marker_all;
 
-  // A bitmap write comes only with leave_q, and so with the shift, so each
-  // slot matches the entry it shifts in against the head without the shift's
-  // select in front of the compare.
   always_comb begin
-    head_drop_kept = 1'b0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      bitmap_match[i] = (i < QUEUE_DEPTH - 1 ? queue[i+1].stream : queue[i].stream) == bitmap_stream;
-      queue_next[i]   = (i < QUEUE_DEPTH - 1 && queue_shift[i]) ? queue[i+1] : queue[i];
+      queue_kept[i]  = load_slot[i] ? sized_entry : queue[i];
+      leave_match[i] = load_slot[i] ? sized_head_match : queue[i].stream == head.stream;
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_next[i] = queue_kept[i];
+      if (leave && i < QUEUE_DEPTH - 1) begin
+        queue_next[i] = queue_kept[i+1];
+        if (effect_drop && leave_match[i+1]) queue_next[i].drop = waited_first_next;
+        if (effect_seen && leave_match[i+1]) queue_next[i].seen = stream_joins_next;
+        if (effect_clear)                    queue_next[i].seen = 1'b0;
+      end
       if (!up) queue_next[i].drop = 1'b1;
-      else if (bitmap_write && bitmap_match[i]) queue_next[i].drop = bitmap_value;
-      if (i == 0) head_drop_kept = queue_next[i].drop && !queue_next[i].flags[FLAG_FIRST];
-      if (load_slot[i]) queue_next[i] = sized_entry;
     end
   end
 
@@ -402,6 +428,8 @@ module tx_plan_port
   // Sizes ring of four slots for at most three entries, in load order
   frame_size_t sizes [4];
   frame_size_t head_size;
+  logic [LEN_W-1:0] left_length;
+  logic [11:0]      left_wire_bytes;
   logic [1:0]  size_write, size_read;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
@@ -410,7 +438,7 @@ module tx_plan_port
       size_read  <= '0;
     end else begin
       if (sized_valid) size_write <= size_write + 1'b1;
-      if (leave_q)     size_read  <= size_read + 1'b1;
+      if (leave)       size_read  <= size_read + 1'b1;
     end
   end
 
@@ -431,13 +459,17 @@ module tx_plan_port
 
   always_ff @(posedge clk_tx or posedge rst_tx_local)
     if (rst_tx_local) push_hit <= 1'b0;
-    else              push_hit <= write_on_leave_next && queue_next[0].stream == measured.stream;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  queue_entry_t head;
-  /* verilator lint_on UNUSEDSIGNAL */
+    else              push_hit <= write_on_leave_next && head.stream == measured.stream;
 
   assign head = queue[0];
+
+  // The head of the cycle before, which is the entry that left in the cycles
+  // that follow a leave, for its report and its writes.
+  always_ff @(posedge clk_tx) begin
+    left            <= head;
+    left_length     <= head_size.length;
+    left_wire_bytes <= head_size.wire_bytes;
+  end
 
   // Streams seen on the port, from the first entry that leaves until the
   // entry flagged final, or a marker of the stream, leaves. When the link comes
@@ -454,9 +486,9 @@ module tx_plan_port
   // port dropping. Leaves in the sweep change the set but not the counts.
   (* no_rw_check *) logic seen [2*NUM_STREAMS];
   (* no_rw_check *) logic counted [NUM_STREAMS];
-  logic        seen_read, head_seen, stream_joins, marked_final, waited_first;
-  logic        leaves_marked, joins_marked, ends_all, head_marker_all, seen_write, head_waited;
-  logic        counted_read, head_counted, uncounting;
+  logic        head_seen, marked_final, waited_first;
+  logic        leaves_marked, joins_marked, ends_all, left_marker, head_waited;
+  logic        counted_read, counted_collide, head_counted, uncounting;
   logic [10:0] seen_count, seen_next, marked_count;
   logic        marked_many, marked_nonzero, rejoin_state, leave_dropping;
   logic [2:0]  flush_age;
@@ -501,11 +533,13 @@ module tx_plan_port
   // What the head's leave will do to the set and the counts, registered while it waits
   assign head_marker     = head.flags[FLAG_FINAL] && !head.flags[FLAG_LAST];
   assign head_marker_all = head_marker && head.flags[FLAG_FIRST];
+  assign left_marker     = left.flags[FLAG_FINAL] && !left.flags[FLAG_LAST];
+  assign second_marker   = queue[1].flags[FLAG_FINAL] && !queue[1].flags[FLAG_LAST];
 
   // A member without its counted bit is counted at its next leave as a
   // stream that joins, and as dropping if that entry is dropped and not first.
-  logic stream_joins_next, stream_ends_next, count_joins_next, count_ends_next;
-  logic marked_final_next, marked_first_next, marked_again_next, waited_first_next;
+  logic count_joins_next, count_ends_next;
+  logic marked_final_next, marked_first_next, marked_again_next;
   logic up_leaves_marked, up_joins_marked;
 
   assign stream_joins_next = !head_seen && !head.flags[FLAG_FINAL];
@@ -545,7 +579,7 @@ module tx_plan_port
   // one register each. The counts take their first step at the first clock
   // edge, before any reset edge has cleared these registers, so they start
   // cleared as the counts do, or a simulation would count a power-up value.
-  logic counted_next, seen_clear, seen_join, seen_end, marked_join, marked_leave, count_write;
+  logic counted_next, seen_join, seen_end, marked_join, marked_leave, count_write;
 
   // verilator lint_off PROCASSINIT
   initial {seen_clear, seen_join, seen_end, seen_write, marked_join, marked_leave, count_write} = '0;
@@ -571,15 +605,16 @@ module tx_plan_port
 
   always_ff @(posedge clk_tx) begin
     if (forgetting || seen_write || bank_clearing)
-      seen[forgetting ? {bank, forget_addr} : seen_write ? {bank, head.stream} : {!bank, bank_clear_addr}]
+      seen[forgetting ? {bank, forget_addr} : seen_write ? {bank, left.stream} : {!bank, bank_clear_addr}]
         <= !forgetting && seen_write && stream_joins;
-    seen_read <= seen[{bank, head.stream}];
+    seen_bit  <= seen[{bank, got.stream}];
+    seen_held <= seen_bit;
   end
 
   // Every counted leave sets its stream's bit, as a stream that ends is
   // counted afresh at its next join whatever its bit holds.
   always_ff @(posedge clk_tx) begin
-    if (uncounting || count_write) counted[uncounting ? sweep_addr : head.stream] <= !uncounting;
+    if (uncounting || count_write) counted[uncounting ? sweep_addr : left.stream] <= !uncounting;
     counted_read <= counted[head.stream];
   end
 
@@ -594,13 +629,17 @@ module tx_plan_port
     end
   end
 
-  // The block RAM's output is late, so it feeds head_seen alone, and the
-  // arbiter's sent test reads head_seen as well. head_seen and the registers
-  // below that the arbiter takes a copy of are marked keep, as synthesis
-  // would otherwise merge each with its copy.
-  (* keep *) always_ff @(posedge clk_tx) head_seen <= seen_read;
+  // The arbiter's sent test reads a copy of the head's seen bit. head_seen
+  // and the registers below that the arbiter takes a copy of are marked keep,
+  // as synthesis would otherwise merge each with its copy.
+  (* keep *) always_ff @(posedge clk_tx) head_seen <= queue_next[0].seen;
 
-  always_ff @(posedge clk_tx) head_counted <= counted_read;
+  // The head's counted bit is read in the cycle that the leave before it
+  // writes, so a write of the same stream is taken from the leave.
+  always_ff @(posedge clk_tx) begin
+    counted_collide <= count_write && !uncounting && left.stream == head.stream;
+    head_counted    <= counted_read || counted_collide;
+  end
 
   // While the port is down every seen stream is marked, so the marked count
   // follows the seen count and is taken as it stands when the link returns.
@@ -620,7 +659,7 @@ module tx_plan_port
   end
 
   // The port stops dropping in the cycle after the last marked stream leaves,
-  // before the compares have caught up. Leaves are at least five cycles apart,
+  // before the compares have caught up. Leaves are at least three cycles apart,
   // so the count is steady from the decision to the leave.
   assign leave_dropping = ends_all ? 1'b0 : joins_marked ? 1'b1 : leaves_marked ? marked_many : marked_nonzero;
 
@@ -645,7 +684,7 @@ module tx_plan_port
   logic                     epoch_reported, epoch_stepped, epoch_advance;
 
   // A marker leaves no frame, so it counts neither as a leave nor as a report here.
-  assign epoch_advance = epoch_step && (epoch_reported || (leave_q && !head_marker));
+  assign epoch_advance = epoch_step && (epoch_reported || (leave_q && !left_marker));
 
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) begin
@@ -656,7 +695,7 @@ module tx_plan_port
       epoch_stepped <= epoch_step;
       if (epoch_advance) epoch <= epoch + 1'b1;
       if (epoch_step)                   epoch_reported <= 1'b0;
-      else if (leave_q && !head_marker) epoch_reported <= 1'b1;
+      else if (leave_q && !left_marker) epoch_reported <= 1'b1;
     end
   end
 
@@ -1009,14 +1048,18 @@ module tx_plan_port
   // pipelined compares against the decision time
   logic posted_due, gap_sets_start, gap_after_pause;
 
-  logic head_due_next, gap_due_next, pause_due_next, head_early_next;
+  logic head_due_next, gap_due_next, pause_due_next, head_early_next, window_next;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  tx_time_le due_head   (.clk(clk_tx), .a(head.sched_time), .b(decide_far), .le(), .le_next(head_due_next));
+  tx_time_le_shift due_head (.clk(clk_tx), .shift(leave), .head(head.sched_time), .second(queue[1].sched_time),
+                             .b(decide_far), .le_next(head_due_next));
+  tx_time_le_shift due_early (.clk(clk_tx), .shift(leave), .head(head.sched_time), .second(queue[1].sched_time),
+                              .b(decide_early), .le_next(head_early_next));
+  tx_time_le due_window (.clk(clk_tx), .a(head.sched_time), .b({decide_far[TIME_W-1:3], 3'b111}), .le(),
+                         .le_next(window_next));
   tx_time_le due_gap    (.clk(clk_tx), .a(gap_end),         .b(decide_far), .le(), .le_next(gap_due_next));
   tx_time_le due_pause  (.clk(clk_tx), .a(pause_end),       .b(decide_far), .le(pause_due), .le_next(pause_due_next));
   tx_time_le due_posted (.clk(clk_tx), .a(head_posted),     .b(decide_far), .le(posted_due), .le_next());
-  tx_time_le due_early  (.clk(clk_tx), .a(head.sched_time), .b(decide_early), .le(), .le_next(head_early_next));
   tx_time_le gap_head   (.clk(clk_tx), .a(gap_end),         .b(head.sched_time), .le(gap_sets_start), .le_next());
   tx_time_le gap_pause  (.clk(clk_tx), .a(gap_end),         .b(pause_end),       .le(gap_after_pause), .le_next());
   /* verilator lint_on PINCONNECTEMPTY */
@@ -1048,15 +1091,17 @@ module tx_plan_port
                                      || (restart_source && !restart);
   end
 
-  // Reports wait in a queue of four until the collecting turn visits the port.
-  // One launch can be decided while the count is registered, so two entries
-  // are kept free and a launch is never held in normal traffic.
-  localparam int REPORT_DEPTH = 4;
+  // Reports wait in a queue of eight until the collecting turn visits the
+  // port, which it does every fourth cycle. A leave can follow a drop three
+  // cycles later, so a run of drops fills the queue faster than the turn
+  // empties it, and eight entries hold a run of about twenty. One leave can
+  // be decided while the count is registered, so two entries are kept free.
+  localparam int REPORT_DEPTH = 8;
 
   launch_report_t report_queue [REPORT_DEPTH];
   launch_report_t report_new;
-  logic [1:0]     report_tail;
-  logic [2:0]     report_count;
+  logic [2:0]     report_tail;
+  logic [3:0]     report_count;
   logic           report_free;
 
   // rep_valid is registered from the next count, as the collecting turn
@@ -1087,71 +1132,87 @@ module tx_plan_port
     end
   end
 
-  // Both compares are made in halves as in tx_time_le, and the next up
-  // state picks between their parts ahead of the registers, so the pick is
-  // no LUT of its own behind them. The parts are kept as nets, because
-  // synthesis otherwise moves the pick in front of the compares and up_next
-  // then runs through them. In the first cycle of a tx reset the pick may
-  // differ from up, which the reset holds low, but rst_port holds every
-  // register that reads the result from then on.
+  // Both compares are made in halves as in tx_time_le, for the head and for
+  // the entry behind it, and the next up state and the shift pick between
+  // their parts ahead of the registers, so the pick is no LUT of its own
+  // behind them. The parts are kept as nets, because synthesis otherwise
+  // moves the pick in front of the compares and up_next then runs through
+  // them. In the first cycle of a tx reset the pick may differ from up, which
+  // the reset holds low, but rst_port holds every register that reads the
+  // result from then on.
   logic [TIME_W-1:0] waited_end, waited_early;
-  (* keep *) logic [3:0] end_parts, early_parts;
-  logic              waited_high_lt, waited_upper_eq, waited_lower_eq, waited_low_le;
+  (* keep *) logic [3:0] end_parts, early_parts, second_end_parts, second_early_parts;
+  logic [3:0]        waited_parts;
 
   assign waited_end   = {down_last, 3'b111};
   assign waited_early = {down_ahead, 3'b111};
 
-  assign end_parts   = {head.sched_time[63:32] < waited_end[63:32], head.sched_time[63:48] == waited_end[63:48],
-                        head.sched_time[47:32] == waited_end[47:32], !(waited_end[31:0] < head.sched_time[31:0])};
-  assign early_parts = {head.sched_time[63:32] < waited_early[63:32], head.sched_time[63:48] == waited_early[63:48],
-                        head.sched_time[47:32] == waited_early[47:32], !(waited_early[31:0] < head.sched_time[31:0])};
+  assign end_parts          = {head.sched_time[63:32] < waited_end[63:32], head.sched_time[63:48] == waited_end[63:48],
+                               head.sched_time[47:32] == waited_end[47:32], !(waited_end[31:0] < head.sched_time[31:0])};
+  assign early_parts        = {head.sched_time[63:32] < waited_early[63:32], head.sched_time[63:48] == waited_early[63:48],
+                               head.sched_time[47:32] == waited_early[47:32], !(waited_early[31:0] < head.sched_time[31:0])};
+  assign second_end_parts   = {queue[1].sched_time[63:32] < waited_end[63:32],
+                               queue[1].sched_time[63:48] == waited_end[63:48],
+                               queue[1].sched_time[47:32] == waited_end[47:32],
+                               !(waited_end[31:0] < queue[1].sched_time[31:0])};
+  assign second_early_parts = {queue[1].sched_time[63:32] < waited_early[63:32],
+                               queue[1].sched_time[63:48] == waited_early[63:48],
+                               queue[1].sched_time[47:32] == waited_early[47:32],
+                               !(waited_early[31:0] < queue[1].sched_time[31:0])};
 
   always_ff @(posedge clk_tx)
-    {waited_high_lt, waited_upper_eq, waited_lower_eq, waited_low_le} <= up_next ? end_parts : early_parts;
+    waited_parts <= leave ? (up_next ? second_end_parts : second_early_parts) : (up_next ? end_parts : early_parts);
 
-  assign waited_next = waited_high_lt || (waited_upper_eq && waited_lower_eq && waited_low_le);
+  assign waited_next = waited_parts[3] || (waited_parts[2] && waited_parts[1] && waited_parts[0]);
 
   always_ff @(posedge clk_tx) head_waited <= waited_next;
 
   // Whether the head is due is registered a cycle ahead from compares against
-  // the next decision time, and held off in the cycle after a leave. Whether
-  // the port is up and the head is sent rather than dropped is registered from
-  // the next state of the link and the queue. The arbiter forms the candidate
-  // and the dropping state from these registers and its own.
+  // the next decision time, and held off in the cycle after the head changes.
+  // Whether the port is up and the head is sent rather than dropped is
+  // registered from the next state of the link and the queue. The arbiter
+  // forms the candidate and the dropping state from these registers and its own.
   // The timers' part of the due test, which the late count shares, is
   // registered from the next state of its terms, in one register beside
-  // each compare.
+  // each compare. The head's compares take the parts of the entry behind it
+  // when the queue shifts, so only a head loaded straight into the head slot
+  // waits a cycle for them.
   // A marker is due as soon as the head has settled, whatever its s, the gap
   // and a pause, so that it takes no wire time from the frames behind it.
   // A head whose drop nothing can undo is due DROP_LEAD cycles before s in
-  // the same way, which leaves the next head time to settle before its own s.
-  // That is a non-first entry of a seen stream with its drop bit set, or a
-  // waited entry once the port is up. A waited entry of a port that is still
-  // down waits for its E, because its s may lie after the coming return.
+  // the same way, which leaves the entries behind it time to leave before
+  // their own s. That is a non-first entry of a seen stream with its drop bit
+  // set, or a waited entry once the port is up.
+  // A head is also due at once, whatever the gap and a pause, once its port
+  // is down for the next two decisions and its s lies before the second of
+  // them ends, or once its port is up and it waited, because it is dropped at
+  // any return then.
   logic due, due_q, head_dropping, head_certain, head_sent, dropping, timers_due;
-  logic head_timer_due, gap_timer_due, pause_timer_ok, settled_due, marker_next;
+  logic head_timer_due, gap_timer_due, pause_timer_ok, settled_due, marker_next, certain_now, parts_valid;
 
-  assign head_certain = (head.drop && head_seen && !head.flags[FLAG_FIRST]) || (up && head_waited);
+  assign head_certain = (head.drop && head_seen && !head.flags[FLAG_FIRST]) || (up && waited_next);
+  assign certain_now  = queue_count != 0 && ((!up_next && !up_ahead && window_next) || (up_next && waited_next));
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
+      parts_valid    <= 1'b0;
       head_timer_due <= 1'b0;
       gap_timer_due  <= 1'b0;
       pause_timer_ok <= 1'b0;
       settled_due    <= 1'b0;
     end else begin
-      head_timer_due <= count_after != 0 && !head_changed && head_age[1] && head_due_next;
-      gap_timer_due  <= gap_due_next;
+      parts_valid    <= !from_load;
+      head_timer_due <= count_after != 0 && parts_valid && head_due_next;
+      gap_timer_due  <= gap_due_next && !launch && !launched_q;
       pause_timer_ok <= pause_ok_next;
-      settled_due    <= count_after != 0 && !head_changed && head_age[1]
-                        && (marker_next || (head_early_next && head_certain));
+      settled_due    <= count_after != 0 && parts_valid && (marker_next || (head_early_next && head_certain));
     end
   end
 
-  assign timers_due = (head_timer_due && gap_timer_due && pause_timer_ok) || settled_due;
+  assign timers_due = (head_timer_due && gap_timer_due && pause_timer_ok) || settled_due || certain_now;
 
   assign head_dropping = (head.drop && head_seen && !head.flags[FLAG_FIRST]) || head_waited;
-  assign due = timers_due && next_on_grid && data_ready && report_free && !leave_q
+  assign due = timers_due && next_on_grid && data_ready && report_free && !head_changed
                && !(head_marker_all && bank_clearing);
 
   // The seen bit comes straight from the block RAM, late in the cycle, so
@@ -1162,8 +1223,7 @@ module tx_plan_port
 
   assign marker_next         = queue_next[0].flags[FLAG_FINAL] && !queue_next[0].flags[FLAG_LAST];
   assign sent_if_unseen_next = up_next && !marker_next;
-  assign sent_if_seen_next   = sent_if_unseen_next
-                               && !(load_slot[0] ? push_drop && !sized.flags[FLAG_FIRST] : head_drop_kept);
+  assign sent_if_seen_next   = sent_if_unseen_next && !(queue_next[0].drop && !queue_next[0].flags[FLAG_FIRST]);
 
   (* keep *) always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
@@ -1213,6 +1273,7 @@ module tx_plan_port
   // keys for the arbiter
   assign head_key   = {queue[0].sched_time, queue[0].rank};
   assign second_key = {queue[1].sched_time, queue[1].rank};
+  assign third_key  = {queue[2].sched_time, queue[2].rank};
   assign mark_key   = {watermark, {RANK_W{1'b0}}};
 
   // late data, counted once per head
@@ -1247,38 +1308,26 @@ module tx_plan_port
     else          bitmap_leave <= leave;
 
   // Whether a leave writes the bitmap is registered in the cycle of the
-  // decision, from the head and its seen bit as they stand then. A head that
-  // leaves has been in place for several cycles, and so has its seen bit, so
-  // the terms are the same in the cycle after. A simulation check holds them
-  // equal.
+  // decision, from the head and its seen bit as they stand then.
   assign write_on_leave_next = up_next && (head.flags[FLAG_FIRST] || !head_seen) && !head_marker_all;
 
   always_ff @(posedge clk_tx or posedge rst_tx_local)
     if (rst_tx_local) write_on_leave <= 1'b0;
     else              write_on_leave <= write_on_leave_next;
 
-`ifndef SYNTHESIS
-  /* verilator lint_off SYNCASYNCNET */
-  always_ff @(posedge clk_tx)
-    if (!rst_tx_local && bitmap_leave
-        && write_on_leave != (up && (head.flags[FLAG_FIRST] || !head_seen) && !head_marker_all))
-      $error("tx_plan_port %0d: the bitmap write of a leave differs from its head's terms", PORT);
-  /* verilator lint_on SYNCASYNCNET */
-`endif
-
   assign short_gap     = !gap_sets_start && !gap_after_pause;
   assign bitmap_write  = bitmap_leave && write_on_leave;
-  assign bitmap_stream = head.stream;
+  assign bitmap_stream = left.stream;
   assign bitmap_value  = waited_first;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) lines_taken <= '0;
-    else if (leave_q) lines_taken <= lines_taken + 16'(head_size.lines);
+    else if (leave)   lines_taken <= lines_taken + 16'(head_size.lines);
   end
 
-  assign report_new = '{port: PORT, stream: head.stream, sched_time: head.sched_time,
-                        launch_time: leave_time_q, length: head_size.length, dropped: dropped_q,
-                        short_gap: launched_q && short_gap, epoch: epoch, marker: head_marker};
+  assign report_new = '{port: PORT, stream: left.stream, sched_time: left.sched_time,
+                        launch_time: leave_time_q, length: left_length, dropped: dropped_q,
+                        short_gap: launched_q && short_gap, epoch: epoch, marker: left_marker};
 
   // The report at the head is held in a register, so the collecting turn
   // selects among registers. A report written where the head will be next
@@ -1290,11 +1339,11 @@ module tx_plan_port
   // Whether a new report goes straight into rep is registered for both
   // outcomes of the grant, which then picks in one LUT.
   logic       report_pop, report_bypass, new_on_pop, new_on_idle;
-  logic [1:0] report_after;
-  logic [2:0] report_count_next;
+  logic [2:0] report_after;
+  logic [3:0] report_count_next;
 
   assign report_pop        = rep_valid && rep_ready;
-  assign report_count_next = report_count + 3'(leave_q) - 3'(report_pop);
+  assign report_count_next = report_count + 4'(leave_q) - 4'(report_pop);
   assign report_bypass     = report_pop ? new_on_pop : new_on_idle;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
@@ -1302,8 +1351,8 @@ module tx_plan_port
       new_on_pop  <= 1'b0;
       new_on_idle <= 1'b0;
     end else begin
-      new_on_pop  <= leave && 2'(report_count_next) == 2'd1;
-      new_on_idle <= leave && 2'(report_count_next) == 2'd0;
+      new_on_pop  <= leave && report_count_next == 4'd1;
+      new_on_idle <= leave && report_count_next == 4'd0;
     end
   end
 
@@ -1317,7 +1366,7 @@ module tx_plan_port
   // sends a launched frame before it restarts, so each decision keeps its report.
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) begin
-      report_after    <= 2'd1;
+      report_after    <= 3'd1;
       report_tail     <= '0;
       report_count    <= '0;
       report_any      <= 1'b0;
@@ -1330,12 +1379,12 @@ module tx_plan_port
       if (report_pop) report_after <= report_after + 1'b1;
       if (leave_q) report_tail <= report_tail + 1'b1;
       report_count <= report_count_next;
-      report_any   <= report_count_next != 3'd0;
-      report_free  <= report_count_next <= 3'(REPORT_DEPTH - 2);
+      report_any   <= report_count_next != 4'd0;
+      report_free  <= report_count_next <= 4'(REPORT_DEPTH - 2);
       sent_event      <= launched_q;
-      sent_bytes      <= head_size.wire_bytes;
+      sent_bytes      <= left_wire_bytes;
       short_gap_event <= launched_q && short_gap;
-      dropped_event   <= dropped_q && !head_marker;
+      dropped_event   <= dropped_q && !left_marker;
     end
   end
 

@@ -53,11 +53,11 @@ module tx_planner
   reset_copy sched_reset (.clk(clk_sched), .rst_in(rst_sched), .rst_out(rst_sched_local));
 
   // arbiter
-  logic [KEY_W-1:0]     head_key [NUM_PORTS], second_key [NUM_PORTS];
+  logic [KEY_W-1:0]     head_key [NUM_PORTS], second_key [NUM_PORTS], third_key [NUM_PORTS];
   logic [KEY_W-1:0]     mark_key [NUM_PORTS];
   logic [2:0]           queue_count [NUM_PORTS], version_now [NUM_PORTS], version_keys [NUM_PORTS];
   logic [NUM_PORTS-1:0] filled_empty, due_sent, posted_next, leave_recent, rejoin_dropping, marked_any;
-  logic [NUM_PORTS-1:0] head_passed, head_marker;
+  logic [NUM_PORTS-1:0] head_passed, head_marker, second_marker;
   logic [NUM_PORTS-1:0] down, down_next, report_room, drop_ready, launch, port_launch, port_launch_wide;
   logic                 port_rep_valid [NUM_PORTS];
   logic [NUM_PORTS-1:0] port_rep_valid_bits, port_rep_ready;
@@ -65,11 +65,11 @@ module tx_planner
 
   tx_arbiter #(.KEY_W(KEY_W)) arbiter (
     .clk(clk_tx), .rst(rst_tx), .group_map(group_map),
-    .head_key(head_key), .second_key(second_key), .mark_key(mark_key),
+    .head_key(head_key), .second_key(second_key), .third_key(third_key), .mark_key(mark_key),
     .queue_count(queue_count), .version_now(version_now), .version_keys(version_keys),
     .filled_empty(filled_empty), .due_sent(due_sent), .posted_next(posted_next),
     .leave_recent(leave_recent), .rejoin_dropping(rejoin_dropping), .marked_any(marked_any),
-    .head_passed(head_passed), .head_marker(head_marker), .down(down), .down_next(down_next), .report_room(report_room), .drop_ready(drop_ready),
+    .head_passed(head_passed), .head_marker(head_marker), .second_marker(second_marker), .down(down), .down_next(down_next), .report_room(report_room), .drop_ready(drop_ready),
     .launch(launch), .port_launch(port_launch), .port_launch_wide(port_launch_wide)
   );
 
@@ -104,11 +104,11 @@ module tx_planner
       .next_on_grid(next_on_grid[p]), .time_valid(time_valid[p]), .time_loads(time_loads),
       .gigabit(gigabit[p]),
       .port_in(port_in[p]), .decision(decision[p]),
-      .head_key(head_key[p]), .second_key(second_key[p]), .mark_key(mark_key[p]),
+      .head_key(head_key[p]), .second_key(second_key[p]), .third_key(third_key[p]), .mark_key(mark_key[p]),
       .queue_count(queue_count[p]), .version_now(version_now[p]), .version_keys(version_keys[p]),
       .filled_empty(filled_empty[p]), .due_sent(due_sent[p]), .posted_next(posted_next[p]),
       .leave_recent(leave_recent[p]), .rejoin_dropping(rejoin_dropping[p]), .marked_any(marked_any[p]),
-      .head_passed(head_passed[p]), .head_marker(head_marker[p]), .down(down[p]), .down_next(down_next[p]), .report_room(report_room[p]), .drop_ready(drop_ready[p]),
+      .head_passed(head_passed[p]), .head_marker(head_marker[p]), .second_marker(second_marker[p]), .down(down[p]), .down_next(down_next[p]), .report_room(report_room[p]), .drop_ready(drop_ready[p]),
       .launch(port_launch[p]), .launch_wide(port_launch_wide[p]),
       .epoch_event(epoch_event[p]), .epoch_step(epoch_step[p]),
       .rep_valid(port_rep_valid[p]), .rep_ready(port_rep_ready[p]), .rep(port_rep[p]),
