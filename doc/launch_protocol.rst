@@ -488,9 +488,10 @@ Events inside the lead
 
 A port reads a pause request from its crossing FIFO, or takes a change of its
 in-band link state, in tx cycle t. The planner takes the pause at t + 6 and the
-link change at t + 4, and each counts for the decisions it makes from then on,
-that is for launch cycles from t + 13 and t + 11. That is 6 cycles later than
-with the arbiter alone. The testbench records the cycle in which the planner
+link change at t + 5, and each counts for the decisions it makes from then on,
+that is for launch cycles from t + 13 and t + 12. That is 6 and 7 cycles later
+than with the arbiter alone. The link change waits one cycle more than it needs,
+so that the planner knows two cycles ahead whether the port is still down. The testbench records the cycle in which the planner
 takes the event plus the lead, and the Python model takes the event there, so
 its departures stay valid.
 
@@ -914,7 +915,7 @@ What the planner models leave out
   than the lead, so two decisions of one port can be in flight at once.
 - The pipelining of the decision in the drop model, which decides from the
   state of the cycle. The arbiter's registered inputs, the head versions, the
-  5 and 6 cycles before a new head shows and the spacing of leaves after a
+  3 and 4 cycles before a new head shows and the spacing of leaves after a
   drop are not in it. A head that the arbiter does not see yet stays in place
   and only holds its peers.
 - Posts, restarts and flushes in the drop model, and with them the forgetting

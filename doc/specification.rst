@@ -613,11 +613,11 @@ its peers by rule 4, whether the port is dropping or not, and only its dropped
 entries take no part. The planner passes over a head that will be dropped, so
 the entry behind it bounds the peers in its place, or the watermark when no
 entry is visible. That entry bounds at its own key even when it will be
-dropped as well, until it is the head itself. The planner sees a new head 6 tx
-cycles after the port's previous launch and 5 after its previous drop, and
+dropped as well, until it is the head itself. The planner sees a new head 4 tx
+cycles after the port's previous launch and 3 after its previous drop, and
 until then a head that will be dropped bounds its peers at its own key.
 
-A link change counts for launch cycles from 11 tx cycles after the port's
+A link change counts for launch cycles from 12 tx cycles after the port's
 in-band link state changes. A frame decided before then is sent, and its peers
 wait for the port until then. A port that goes down stays down for at least
 1,025 tx cycles while the planner marks its streams, so a link that returns
@@ -650,63 +650,70 @@ cleared copy of the set and clears the old copy in the background in 1,024 tx
 cycles, or up to 1,280 while leaves write the set. A second port marker that
 reaches the head before that clear is done waits for it.
 
-Most drops are known long before the entry is due. Two kinds of entry are
+Most drops are known before the entry is due. Three kinds of entry are
 dropped whatever happens before their E:
 
 - an entry that is not first of set, of a stream in the seen set, while the
   port is down or the stream is dropping,
 - once the port is up, an entry with s before the first cycle up (a waited
-  entry).
+  entry),
+- while the port is down, an entry whose s lies before the end of the next
+  launch cycle, if the port is down in that cycle too, because it will be a
+  waited entry at any return.
 
-Such an entry leaves at the first grid point of its port at or after s - 96 ns,
-whatever the gap and a pause, or as soon as the port can leave again if that is
-later. It waits for its data to be retired, as a frame does. A waited entry
-whose port is still down waits for its E, because its s may lie after the
-coming return. An entry that becomes certain at a link drop counts from 3 tx
-cycles after the drop takes effect, and a waited entry from 2 tx cycles after
-the return.
+An entry of the first two kinds leaves at the first grid point of its port at
+or after s - 96 ns, whatever the gap and a pause, or as soon as the port can
+leave again if that is later. An entry of the third kind leaves in the first
+launch cycle T in which the port is down in T and in T + 8 ns and s lies before
+T + 16 ns, up to 16 ns ahead of its s, whatever the gap and a pause. Every such
+entry waits for its data to be retired, as a frame does. An entry that becomes
+certain at a link drop counts from 3 tx cycles after the drop takes effect if
+it is of the first kind, and from the drop itself if it is of the third. A
+waited entry counts from the first cycle up.
 
 A leave holds the port's next leave, sent or dropped, until the first grid
-point of the port at least 6 tx cycles (48 ns) after a drop or 7 (56 ns) after
-a launch, the time the planner takes to settle its next head. After a launch
-rule 2 holds every frame longer than that. The 96 ns lead therefore takes up to
-two certain drops out of the way of a frame with the same s or a later one,
-which leaves at its s. For example, stream A on gigabit port 0 is dropping and
-has an entry at 460,000, and stream B, which joined the set after the return,
-has a frame at 460,008. A's entry is dropped at 459,904 and B's frame leaves at
+point of the port at least 3 tx cycles (24 ns) after a drop or a marker, or 4
+(32 ns) after a launch. The planner settles the entry behind the head while the
+head waits, so the next head is ready when the head leaves. After a launch rule
+2 holds every frame longer than that. The 96 ns lead therefore takes up to four
+certain drops out of the way of a frame with the same s or a later one, which
+leaves at its s. For example, stream A on gigabit port 0 is dropping and has an
+entry at 460,000, and stream B, which joined the set after the return, has a
+frame at 460,008. A's entry is dropped at 459,904 and B's frame leaves at
 460,008. With a frame of port 1 at 460,000 in the same group, and B's frame at
-460,000 as well, both frames leave at 460,000.
+460,000 as well, both frames leave at 460,000. If A has three entries at
+460,000, they are dropped at 459,904, 459,928 and 459,952, and B's frame at
+460,000 still leaves at its s.
 
-Entries with s before the return are dropped 48 ns apart from 16 ns after it.
-For example port 1's frame at 110,000 is held by a pause until 124,120, and the
-port is down for launch cycles from 111,000 to 120,000. Port 0's frame at
-111,000, in the same group, leaves at 111,000. Port 1's frame is dropped at
-120,016, and a frame of port 1 at 119,999 at 120,064, while one of another
-stream at 120,000 is sent at 124,120.
+Entries of a port that is down are therefore dropped close to their s, whatever
+a pause, and none is left waiting at the return unless several share its last
+cycles. For example, port 1's frame at 110,000 is held by a pause until
+124,120, and the port is down for launch cycles from 111,000 to 120,000. Port
+0's frame at 111,000, in the same group, leaves at 111,000. Port 1's frame is
+dropped at 111,000 as the link drop takes effect, a frame of port 1 at 119,999
+at 119,984, and one of another stream at 120,000 is sent at 124,120. A frame
+that the port sends once it is up again leaves within 8 ns of its s behind a
+single entry dropped in the last cycles of the down spell.
 
-A first-of-set entry dropped because it waited puts its stream into the
-dropping state after the port is up, whether the stream was in it or had just
-joined the set, so the stream rejoins at its next pass and a span stays silent
-until its final departure. For example a cyclic set of three frames at 0, 20
-and 40 us of each 100 us pass from 400,000 plays on gigabit port 1, a pause
-holds the port from 495,752 to 511,112, and the link is down from 498,136 to
-506,336. The entry at 500,000 is dropped at 506,352, those at 520,000 and
-540,000 are dropped at 519,904 and 539,904, and the pass from 600,000 is sent.
+One leave in three tx cycles after a drop is the limit of the planner, so k
+drops that can leave no earlier than T hold the entry behind them until T + 24k
+ns. A frame behind more than four certain drops with s at or below its own
+therefore leaves up to 24 ns late for each drop beyond the fourth, and so does a
+frame behind two or more entries of a down port whose s lie in the last few
+cycles before the return. Such a frame is not counted as a short gap. For example,
+with five entries of A at 460,000 the drops leave at 459,904 to 460,000 and B's
+frame at 460,000 leaves at 460,024. At 100 Mb/s the 40 ns grid rounds each
+spacing up to 40 ns, within the 160 ns bound.
 
-A frame can still leave late behind drops in these cases, none of them counted
-as a short gap:
-
-- Behind three or more certain drops with s at or below its own. Each drop
-  beyond the first two can take up to 48 ns from the frame.
-- Behind an entry dropped at its E on a port that was down, when the link
-  returns within 48 ns of that drop. The frame behind leaves 48 ns after the
-  drop at the earliest.
-- Behind waited entries at the return, when a pause no longer holds the port.
-  They are dropped 48 ns apart from 16 ns after the return.
-- Behind an end marker that follows a drop at its E or a run of drops, since
-  the frame behind a marker leaves 48 ns after the marker at the earliest.
-- At 100 Mb/s, where the 40 ns grid adds up to 32 ns to the spacing, within
-  the 160 ns bound.
+A first-of-set entry dropped because its port was down after its s puts its
+stream into the dropping state after the port is up, whether the stream was in
+it or had just joined the set, so the stream rejoins at its next pass and a
+span stays silent until its final departure. For example a cyclic set of three
+frames at 0, 20 and 40 us of each 100 us pass from 400,000 plays on gigabit port
+1, a pause holds the port from 495,752 to 511,112, and the link is down from
+498,136 to 506,336. The entry at 500,000 is dropped at 499,992, those at 520,000
+and 540,000 are dropped at 519,904 and 539,904, and the pass from 600,000 is
+sent.
 
 A tx reset keeps the set but empties the count behind the dropping state. The
 reset clears the rings, and a FINAL entry or a marker that was still in one
@@ -741,9 +748,9 @@ link and dropping state and watermark, beside the arbiter that applies the
 rule, and updates that copy from its own decisions. It decides each launch 7 tx
 cycles ahead and names the launch cycle, which each MAC meets with its own copy
 of the time base. Frames decided for one cycle leave in that cycle on all
-ports. The 64-bit compares are kept out of the single-cycle loop. Heads change
-at most once per frame, and the pairwise key relations and the E compares are
-computed ahead in pipelined form. The planner's links, restart and event timing
+ports. The 64-bit compares are kept out of the single-cycle loop. A head changes
+at most once in three cycles, and the pairwise key relations and the E compares
+are computed ahead in pipelined form. The planner's links, restart and event timing
 are in :doc:`launch_protocol`.
 
 The slip-correction loop runs in the sched domain. For each port it computes

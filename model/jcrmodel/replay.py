@@ -22,9 +22,14 @@ Decisions
   the port is down or the stream is dropping, and the entries with s before
   the last link-up once the port is up. Such an entry counts from
   DOWN_CYCLES after a link-down or UP_CYCLES after a link-up that makes it
-  so. The next leave of a port, sent or dropped, is at least DROP_CYCLES tx
-  cycles after a drop and LAUNCH_CYCLES after a launch, on the grid. After a
-  launch rule 2 holds every frame longer than that.
+  so. While a port is down, an entry also leaves, whatever the gap and a
+  pause, at the first grid point T from the link-down on at which s lies
+  before T + 16 and the port is down in T and T + 8, because any return comes
+  after its s then. The model reads the coming link-up from the event list,
+  as the transmitter reads it two cycles ahead. The next leave of a port, sent
+  or dropped, is at least DROP_CYCLES tx cycles after a drop or a marker and
+  LAUNCH_CYCLES after a launch, on the grid. After a launch rule 2 holds every
+  frame longer than that.
 - The dropping state after link-up covers the streams of the port that are
   under way, from their first entry until their final one, the last-of-set
   entry of the last loop that the scheduler flags FINAL, or their end marker.
@@ -415,7 +420,7 @@ class Replay:
                               for order, event in enumerate(scenario.events) if event["kind"] != "stop"),
                              key=lambda item: item[:2])
         for time, _, event in self.events:
-            if event["kind"] == "link_up":
+            if event["kind"] == "link_up" and self.ports[event["port"]].enabled:
                 self.ports[event["port"]].up_times.append(time)
 
     def run(self):

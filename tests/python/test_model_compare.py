@@ -148,9 +148,9 @@ def test_order_ignores_dropped():
 
 # Port 1's frame at 110,000 is paused until 114,120, and its link is down from
 # 111,000 to 112,000 in that time, so port 0's frame at 111,000 leaves at once.
-# Port 1's frame is dropped 16 ns after the return, and its frame at 111,999
-# 48 ns later, as the port was down after their s. Its frame at 112,000 is sent
-# at the end of the pause, and the group keeps its order.
+# Port 1's frame is dropped as the link drop takes effect, whatever the pause,
+# and its frame at 111,999 at 111,984, as the port stays down past both s. Its
+# frame at 112,000 is sent at the end of the pause, and the group keeps its order.
 DOWN_WHILE_PAUSED = {
     "ports": [{"speed": 1000, "group": 0, "tx_enable": True}, {"speed": 1000, "group": 0, "tx_enable": True},
               {"speed": 1000, "group": 2, "tx_enable": True}, {"speed": 1000, "group": 3, "tx_enable": True}],
@@ -170,7 +170,7 @@ def test_frame_dropped_after_its_port_was_down(run_case):
     departures, summary = run_case(DOWN_WHILE_PAUSED)
     assert [(record["port"], record["stream"], record["launch_time"], record["dropped"], record["holds_peers"])
             for record in departures] == \
-        [(0, 0, 111000, False, True), (1, 1, 112016, True, False), (1, 3, 112064, True, False),
+        [(1, 1, 111000, True, False), (0, 0, 111000, False, True), (1, 3, 111984, True, False),
          (1, 2, 114120, False, True)]
     assert summary["ports"][1]["DROPPED"] == 2 and summary["ports"][1]["FRAMES_SENT"] == 1
     records = [Departure.from_dict(record) for record in departures]

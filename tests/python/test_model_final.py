@@ -1,5 +1,7 @@
 """The dropping state after a link drop ends at a first-of-set entry or a stream's final one."""
 
+import copy
+
 GIGABIT_GROUP = [{"speed": 1000, "group": 0, "tx_enable": True},
                  {"speed": 1000, "group": 0, "tx_enable": True},
                  {"speed": 1000, "group": 2, "tx_enable": True},
@@ -104,9 +106,9 @@ def test_stopped_stream_stays_under_way(tmp_path):
 # A cyclic set of three frames at 0, 20 and 40 us of each 100 us pass plays on
 # port 1 from 400,000. A pause holds port 1 from 495,752 to 511,112, and its
 # link is down from 498,136 to 506,336. The first of set at 500,000 is dropped
-# 16 ns after the return because the port was down after its s, so the rest of
-# that pass is dropped too, 96 ns ahead of each s, and the stream plays again
-# from 600,000.
+# at 499,992, as the port stays down past its s, and the rest of that pass is
+# dropped too, 96 ns ahead of each s, as the stream is dropping after the
+# return. The stream plays again from 600,000.
 WAITED_FIRST = {
     "ports": GIGABIT_GROUP,
     "streams": [
@@ -123,7 +125,7 @@ WAITED_FIRST = {
 def test_waited_first_of_set_drops_its_pass(run_case):
     departures, summary = run_case(WAITED_FIRST)
     port1 = by_time(departures, 1)
-    assert port1[500000]["launch_time"] == 506352
+    assert port1[500000]["launch_time"] == 499992
     assert [port1[s]["launch_time"] for s in (520000, 540000)] == [519904, 539904]
     assert [port1[s]["dropped"] for s in (500000, 520000, 540000)] == [True, True, True]
     assert [port1[s]["launch_time"] for s in (600000, 620000, 640000)] == [600000, 620000, 640000]
@@ -157,7 +159,9 @@ def test_frame_behind_a_certain_drop_is_on_time(run_case):
 
 
 # Three entries of the dropping stream A share s = 460,000. They leave at
-# 459,904, 459,952 and 460,000, so B's frame at 460,000 waits 48 ns for the third.
+# 459,904, 459,928 and 459,952, 24 ns apart, so B's frame at 460,000 leaves at
+# its s. Five such entries leave at 459,904 to 460,000, and B then leaves 24 ns
+# late, the bound for a run of more than four.
 RUN_OF_THREE = {
     "ports": GIGABIT_GROUP,
     "streams": [
@@ -171,11 +175,18 @@ RUN_OF_THREE = {
 }
 
 
-def test_run_of_three_drops_delays_the_frame_behind(run_case):
+def test_run_of_drops_and_the_frame_behind(run_case):
     departures, _ = run_case(RUN_OF_THREE)
     port0 = [record for record in departures if record["port"] == 0 and record["sched_time"] == 460000]
     assert [(record["stream"], record["launch_time"], record["dropped"]) for record in port0] == \
-        [(0, 459904, True), (0, 459952, True), (0, 460000, True), (1, 460048, False)]
+        [(0, 459904, True), (0, 459928, True), (0, 459952, True), (1, 460000, False)]
+
+    run_of_five = copy.deepcopy(RUN_OF_THREE)
+    run_of_five["streams"][0]["frames"][1:1] = [{"length": 60, "delay": 0}, {"length": 60, "delay": 0}]
+    departures, _ = run_case(run_of_five)
+    port0 = [record for record in departures if record["port"] == 0 and record["sched_time"] == 460000]
+    assert [record["launch_time"] for record in port0] == [459904, 459928, 459952, 459976, 460000, 460024]
+    assert port0[-1]["stream"] == 1 and not port0[-1]["dropped"]
 
 
 # A link drop that takes effect at 459,960 makes A's entry at 460,000 certain

@@ -123,8 +123,8 @@ out-of-context flows, run records and this README.
    specification in two places: a flush holds the port's restart until every decision in flight has
    left, so decided frames keep their data and reports and no flush epoch is carried, and each
    post carries the group epoch of its port's last report rather than the current one (known issue
-   4). The planner's events count 6 cycles later than the
-   arbiter's (a pause 13 cycles after the port reads it, a link change 11 cycles after its in-band
+   4). The planner's events count 6 and 7 cycles later than the
+   arbiter's (a pause 13 cycles after the port reads it, a link change 12 cycles after its in-band
    state). Out of context the planner reaches 162.9 and 167.3 MHz against 167 on e88a185 (148.7
    and 148.5 on cebe7bc; known issue 6). Its
    seven counterexamples are top-level scenarios (`planner_*`); `planner_post_across_reset` reaches
@@ -481,19 +481,13 @@ out-of-context flows, run records and this README.
     flush does not clear the slip statistics, so reports from before it still count. The
     equal-s ordering key of `tx_port` (`last_time`, `last_seen`) survives a load, so a first
     entry after a load backwards with exactly the s of the last one before it would get k = 1.
-50. An entry whose drop nothing can undo, a non-first entry of a dropping stream or a waited entry
-    once its port is up, leaves 96 ns ahead of its s, so a frame right behind it leaves at its s
-    (design review D4; `review_drop_spacing_slip`, `review_drop_equal_s`, `drop_behind_8`,
-    `drop_behind_16`, `drop_behind_24`, `drop_behind_equal_s` and `drop_behind_marker`, each
-    failing on 60091b3, and the tx unit testbench). A leave still holds the port's next one for 6
-    tx cycles after a drop and 7 after a launch, so a frame can leave late without counting as a
-    short gap behind three or more certain drops with s at or below its own (up to 48 ns for each
-    beyond two), behind an entry dropped at its E while the port was down when the link returns
-    within 48 ns, behind waited entries at a return that no pause covers, and behind a marker that
-    follows such drops (specification, Link down and rejoin). At 100 Mb/s the 40 ns grid adds up
-    to 32 ns, within that speed's bound. A certain drop waits for its data to be retired 96 ns
-    before s, which the model takes as given. The fourth decision counter and its compare cost
-    each port copy about 240 LUT4 and 120 flip-flops (`runs/planner-early-drops.md`).
+50. One leave in three tx cycles after a drop is the planner's limit (specification, Link down and
+    rejoin). A frame behind more than four certain drops with s at or below its own, or behind two
+    or more entries of a down port whose s lie in the last cycles before the return, leaves up to
+    24 ns late for each drop beyond those that fit, without counting as a short gap (the model test
+    `test_run_of_drops_and_the_frame_behind` gives five drops and a frame 24 ns late). At 100 Mb/s
+    the 40 ns grid rounds each spacing up to 40 ns, within that speed's bound. A certain drop waits
+    for its data to be retired up to 96 ns before s, which the model takes as given.
 51. `formal/equiv/cosim.sh` prints its PASS line only above one launch per 500 cycles, which the
     random traffic of its bench no longer reaches on most seeds, so its verdict on the planner's
     timing changes is read from its mismatch count (0 on seeds 1 to 3 over 4,000,000 cycles of
