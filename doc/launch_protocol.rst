@@ -717,7 +717,9 @@ port's first s (10, 11 or 12 cycles) and whether its second frame follows 4
 cycles later or has the same s. It also picks the event script of port 1: none,
 one pause, a pause and then a pause of zero quanta, or a link drop, each logged
 in any cycle up to 12. Frames take 3 cycles on the wire and 4 with the gap, and
-a pause 5 cycles. The lead, the event link and the links of port 0 have their
+a pause 5 cycles. A drop holds the port's next leave for 3 cycles and a launch
+for 4, and a port that is down drops its head at s, whatever the gap and a
+pause. The lead, the event link and the links of port 0 have their
 real depths of 6 and 3 cycles, and port 1's decision and time links are 2
 cycles deep so that the two copies load through links of unequal depth.
 
@@ -774,7 +776,8 @@ order. A sent frame takes 2 time units with its gap and a pause 2, and time
 saturates at 4, which is past every s. An entry whose drop nothing can undo is
 due one time unit before its s, whatever the gap and a pause, as the planner
 drops it ahead of s (specification, Link down and rejoin). A waited entry
-counts as such only while its port is up.
+counts as such once its port is up, and an entry of a port that is down from
+its s on is due at once, as any return comes after its s.
 
 .. list-table::
    :header-rows: 1

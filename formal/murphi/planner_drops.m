@@ -412,8 +412,10 @@ begin
       waited[p] := e.s < down_end[p] & !PLANT_WAITED_SENT;
       passed[p] := up[p] & (marker[p] | waited[p] | (seen[p][e.stream] & bitmap[p][e.stream] & !e.first));
       -- A drop that nothing can undo is due DROP_LEAD before s, whatever the
-      -- gap and a pause. A waited entry counts only once the port is up.
-      certain[p] := !marker[p] & ((seen[p][e.stream] & bitmap[p][e.stream] & !e.first) | (up[p] & waited[p]));
+      -- gap and a pause. A waited entry counts once the port is up, and an
+      -- entry of a port that is down from s on, as any return comes after s.
+      certain[p] := !marker[p] & ((seen[p][e.stream] & bitmap[p][e.stream] & !e.first) | (up[p] & waited[p])
+                                  | (!up[p] & e.s <= now));
       due[p] := marker[p] | (certain[p] & now + DROP_LEAD >= e.s)
                 | (now >= e.s & busy[p] = 0 & paused[p] = 0);
     end;

@@ -11,6 +11,8 @@ const
   PAUSE_TIME: 5;
   LOG_LAST: 12;          -- latest cycle in which an event is logged
   POST_MIN: 2;           -- tx cycles a post needs to reach the planner
+  DROP_SPACING: 3;       -- tx cycles from a drop to the port's next leave
+  LAUNCH_SPACING: 4;     -- the same from a launch
   NO_KEY: 2 * (TIME_MAX + 1);
 
   -- planted bugs, off in the real model
@@ -34,6 +36,7 @@ type
     gap_end: array [port_t] of wide_t;
     last_end: array [port_t] of wide_t;
     pause_end: array [port_t] of wide_t;
+    slot: array [port_t] of wide_t;
     down: array [port_t] of boolean;
     epoch: 0..3;
   end;
@@ -104,11 +107,18 @@ begin
   if a > b then return a; else return b; end;
 end;
 
--- rules 1 to 3 for the head at launch cycle t
+-- rules 1 to 3 for the head at launch cycle t, and the port's leave spacing
 function due(st: plan_t; p: port_t; t: wide_t): boolean;
 begin
   return st.next[p] < NUM_FRAMES & sched_time(p, st.next[p]) <= t
-         & st.gap_end[p] <= t & st.pause_end[p] <= t;
+         & st.gap_end[p] <= t & st.pause_end[p] <= t & st.slot[p] <= t;
+end;
+
+-- A port that is down drops its head at s, whatever the gap and a pause, as
+-- any return comes after s.
+function drop_due(st: plan_t; p: port_t; t: wide_t): boolean;
+begin
+  return st.next[p] < NUM_FRAMES & sched_time(p, st.next[p]) <= t & st.slot[p] <= t;
 end;
 
 -- A post is waited for only while it names the head, carries the group's
@@ -131,7 +141,7 @@ var
 begin
   for p: port_t do
     cand[p] := due(st, p, t) & !st.down[p] & !(use_posts & post_holds(st, p, t));
-    drop[p] := due(st, p, t) & st.down[p];
+    drop[p] := drop_due(st, p, t) & st.down[p];
   end;
   for q: port_t do
     if st.down[q] then block[q] := NO_KEY;
@@ -149,7 +159,9 @@ begin
     if go[p] then
       st.gap_end[p] := t + SPAN;
       st.last_end[p] := t + DURATION;
+      st.slot[p] := t + LAUNCH_SPACING;
     end;
+    if drop[p] then st.slot[p] := t + DROP_SPACING; end;
     if go[p] | drop[p] then st.next[p] := st.next[p] + 1; end;
   end;
 end;
@@ -209,6 +221,7 @@ begin
     plan.gap_end[p] := 0;
     plan.last_end[p] := 0;
     plan.pause_end[p] := 0;
+    plan.slot[p] := 0;
     plan.down[p] := false;
     post_link[p].valid := false;
     undefine post_link[p].index;

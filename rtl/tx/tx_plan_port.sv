@@ -247,8 +247,10 @@ module tx_plan_port
     end
   end
 
-  // head queue loads, through the bitmap and seen reads
-  localparam int QUEUE_DEPTH = 3;
+  // Head queue loads, through the bitmap and seen reads. The queue holds four
+  // entries, so that in a run of drops three cycles apart the arbiter still
+  // sees the entry behind each new head.
+  localparam int QUEUE_DEPTH = 4;
 
   typedef struct packed {
     logic [TIME_W-1:0]     sched_time;
@@ -425,12 +427,12 @@ module tx_plan_port
 
   always_ff @(posedge clk_tx) queue <= queue_next;
 
-  // Sizes ring of four slots for at most three entries, in load order
-  frame_size_t sizes [4];
+  // Sizes ring of eight slots for at most four entries, in load order
+  frame_size_t sizes [8];
   frame_size_t head_size;
   logic [LEN_W-1:0] left_length;
   logic [11:0]      left_wire_bytes;
-  logic [1:0]  size_write, size_read;
+  logic [2:0]  size_write, size_read;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
@@ -742,7 +744,7 @@ module tx_plan_port
       post_slot[1]    <= '0;
     end else begin
       for (int i = 0; i < 2; i++)
-        if ((leave_q && slot_match[i]) || epoch_stepped || !time_valid) post_slot_valid[i] <= 1'b0;
+        if ((leave && slot_match[i]) || epoch_stepped || !time_valid) post_slot_valid[i] <= 1'b0;
       if (post_pop && post_current) begin
         post_slot_valid[post_tx.ring_index[0]] <= 1'b1;
         post_slot[post_tx.ring_index[0]]       <= post_tx;

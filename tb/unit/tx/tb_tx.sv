@@ -823,11 +823,12 @@ module tb_tx;
     add_frame(2, 3, 116000, 117000, f, TIME, 32'd5, udp_ipid, 0, 0, 0);
 
     // Link down on port 3: dropped while down and until the stream's next first
-    // of set. A non-first entry of a seen stream leaves 96 ns ahead of its s.
+    // of set. A non-first entry of a seen stream leaves 96 ns ahead of its s,
+    // and any other entry 8 ns ahead while the port stays down past its s.
     make_udp(f, 64, 11);
-    add_frame(3, 4, 80000, 80000, f, FIRST, 32'd10, plain, 1, 0);
+    add_frame(3, 4, 80000, 79992, f, FIRST, 32'd10, plain, 1, 0);
     add_frame(3, 4, 81000, 80904, f, 0, 32'd11, plain, 1, 0);
-    add_frame(3, 5, 84000, 84000, f, FIRST, 32'd0, plain, 1, 0);
+    add_frame(3, 5, 84000, 83992, f, FIRST, 32'd0, plain, 1, 0);
     add_frame(3, 4, 90000, 90000, f, FIRST, 32'd12, plain, 0, 0);
     add_frame(3, 4, 91000, 91000, f, 0, 32'd13, plain, 0, 0);
     add_frame(3, 5, 92000, 91904, f, 0, 32'd1, plain, 1, 0);
@@ -932,14 +933,16 @@ module tb_tx;
     expect_together("group_stale_mark_candidate", 0, 32'h7000_0002, 1, 32'h7000_0003);
 
     // Report path without room: port 3 drops enough entries to fill the path
-    // to the scheduler, and port 0's reports of its first three frames then
+    // to the scheduler, and port 0's reports of its first seven frames then
     // fill its own queue. The whole group is held, also port 1's frame with the
     // smaller key, until room returns.
     rep_ready = 0;
     link_up[3] = 0;
     make_udp(f, 64, 21);
     for (int i = 0; i < 30; i++)
-      add_frame(3, 4, 345000 + 40 * i, 0, f, 0, 32'h7100_0000 + i, plain, 1, 0, 0);
+      add_frame(3, 4, 344000 + 40 * i, 0, f, 0, 32'h7100_0000 + i, plain, 1, 0, 0);
+    for (int i = 0; i < 4; i++)
+      add_frame(0, 1, 345200 + 800 * i, 345200 + 800 * i, f, 0, 32'h7100_0105 + i, plain, 0, 0);
     add_frame(0, 1, 348400, 348400, f, 0, 32'h7100_0103, plain, 0, 0);
     add_frame(0, 1, 349200, 349200, f, 0, 32'h7100_0104, plain, 0, 0);
     add_frame(0, 1, 350000, 350000, f, 0, 32'h7100_0100, plain, 0, 0);
@@ -1009,8 +1012,8 @@ module tb_tx;
 
     // Port 1 launches H1 while stream 7, seen before the link drop, is still
     // dropping. The entry behind H1 is stream 7's and will be dropped, so it is
-    // passed over once the arbiter's keys show it as port 1's head, 6 cycles
-    // after H1's launch. Port 0's frame leaves then, at 470048, and does not
+    // passed over once the arbiter's keys show it as port 1's head, 4 cycles
+    // after H1's launch. Port 0's frame leaves then, at 470032, and does not
     // wait for the drop at the end of H1's gap.
     add_frame(1, 7, 442000, 442000, f, FIRST, 32'h7400_0000, plain, 0, 0);
     wait_written(1);
@@ -1022,7 +1025,7 @@ module tb_tx;
     add_frame(1, 2, 470000, 470000, f, FIRST, 32'h7400_0001, plain, 0, 0);
     add_frame(1, 7, 470000, 0, f, 0, 32'h7400_0002, plain, 1, 0, 0);
     add_frame(1, 2, 471000, 471000, f, 0, 32'h7400_0003, plain, 0, 0);
-    add_frame(0, 1, 470008, 470048, f, 0, 32'h7400_0004, plain, 0, 0);
+    add_frame(0, 1, 470008, 470032, f, 0, 32'h7400_0004, plain, 0, 0);
     for (int p = 0; p < P; p++) wait_written(p);
     set_marks(500000);
     wait_until(458000);
@@ -1034,7 +1037,7 @@ module tb_tx;
     expect_launch("second post after a drop", 2, 32'h7200_0004, 410000);
     expect_launch("third post after a drop", 2, 32'h7200_0005, 420400);
     expect_together("second entry blocks", 0, 32'h7300_0004, 1, 32'h7300_0003);
-    expect_launch("shifting peer", 0, 32'h7400_0004, 470048);
+    expect_launch("shifting peer", 0, 32'h7400_0004, 470032);
     for (int p = 0; p < P; p++)
       if (expected[p].size() != 0) fail($sformatf("port %0d: %0d frames not seen", p, expected[p].size()));
     if (reports_expected.size() != 0) fail($sformatf("%0d reports missing", reports_expected.size()));
@@ -1244,11 +1247,12 @@ module tb_tx;
       if (reports_expected.size() != 0) fail($sformatf("sched reset: %0d reports missing", reports_expected.size()));
     end
 
-    // Leave spacing. A drop holds the port's next leave for 6 tx cycles, on
+    // Leave spacing. A drop holds the port's next leave for 3 tx cycles, on
     // its grid, and a launch for its minimum gap. The arbiter sees the entry
-    // behind a dropped head 5 cycles after the drop, and passes it over from
+    // behind a dropped head 3 cycles after the drop, and passes it over from
     // then if it will be dropped as well. An entry that is certain to be
-    // dropped leaves 96 ns ahead of its s, or as soon as the port has a slot.
+    // dropped leaves 96 ns ahead of its s, or as soon as the port has a slot,
+    // and an entry of a port that stays down past its s 8 ns ahead of it.
     begin
       longint t0;
       t0 = ((longint'(tick) * 8 + 10000) / 1000) * 1000;
@@ -1256,31 +1260,31 @@ module tb_tx;
       make_udp(f, 64, 80);
 
       // Port 2 and port 3 (100 Mb/s) drop three and two entries with one s
-      // while down, port 2 also one held by the gap of a frame just sent,
-      // which is dropped 3 cycles after the port reads down.
+      // while down, from 8 ns ahead of it, port 2 also one held by the gap of
+      // a frame just sent, which is dropped as the port reads down.
       for (int i = 0; i < 3; i++)
-        add_frame(2, 40, t0 + 12000, t0 + 12000 + 48 * i, f, 0, 32'h7B00_0000 + i, plain, 1, 0);
+        add_frame(2, 40, t0 + 12000, t0 + 11992 + 24 * i, f, 0, 32'h7B00_0000 + i, plain, 1, 0);
       for (int i = 0; i < 2; i++)
-        add_frame(3, 41, t0 + 12000, t0 + 12000 + 80 * i, f, 0, 32'h7B00_0010 + i, plain, 1, 0);
+        add_frame(3, 41, t0 + 12000, t0 + 12000 + 40 * i, f, 0, 32'h7B00_0010 + i, plain, 1, 0);
       add_frame(2, 46, t0 + 30000, t0 + 30000, f, FIRST, 32'h7B00_0020, plain, 0, 0);
-      add_frame(2, 46, t0 + 30000, t0 + 30344, f, 0, 32'h7B00_0021, plain, 1, 0);
+      add_frame(2, 46, t0 + 30000, t0 + 30328, f, 0, 32'h7B00_0021, plain, 1, 0);
 
-      // Port 1 marks streams 42 and 44 at its link drop. Its four entries of
-      // stream 42 at t0 + 20000 leave from t0 + 19904 on, 48 ns apart, and
+      // Port 1 marks streams 42 and 44 at its link drop. Its six entries of
+      // stream 42 at t0 + 20000 leave from t0 + 19904 on, 24 ns apart, and
       // port 0's frame at t0 + 20008 leaves once the last of them is passed
-      // over. Stream 45's first entry, behind three of stream 44, is sent
-      // 6 cycles after the last of them, and port 0's frame at t0 + 24008
-      // leaves with it.
+      // over, 3 cycles after the drop before it. Stream 45's first entry,
+      // behind five of stream 44, is sent 3 cycles after the last of them,
+      // and port 0's frame at t0 + 24008 leaves with it.
       add_frame(1, 42, t0 + 1000, t0 + 1000, f, FIRST, 32'h7B00_0100, plain, 0, 0);
       add_frame(1, 44, t0 + 1800, t0 + 1800, f, FIRST, 32'h7B00_0101, plain, 0, 0);
-      for (int i = 0; i < 4; i++)
-        add_frame(1, 42, t0 + 20000, t0 + 19904 + 48 * i, f, 0, 32'h7B00_0110 + i, plain, 1, 0);
+      for (int i = 0; i < 6; i++)
+        add_frame(1, 42, t0 + 20000, t0 + 19904 + 24 * i, f, 0, 32'h7B00_0110 + i, plain, 1, 0);
       add_frame(1, 42, t0 + 22000, t0 + 22000, f, FIRST, 32'h7B00_0104, plain, 0, 0);
-      for (int i = 0; i < 3; i++)
-        add_frame(1, 44, t0 + 24000, t0 + 23904 + 48 * i, f, 0, 32'h7B00_0120 + i, plain, 1, 0);
-      add_frame(1, 45, t0 + 24000, t0 + 24048, f, FIRST, 32'h7B00_0106, plain, 0, 0);
-      add_frame(0, 43, t0 + 20008, t0 + 20040, f, 0, 32'h7B00_0200, plain, 0, 0);
-      add_frame(0, 43, t0 + 24008, t0 + 24048, f, 0, 32'h7B00_0201, plain, 0, 0);
+      for (int i = 0; i < 5; i++)
+        add_frame(1, 44, t0 + 24000, t0 + 23904 + 24 * i, f, 0, 32'h7B00_0120 + i, plain, 1, 0);
+      add_frame(1, 45, t0 + 24000, t0 + 24024, f, FIRST, 32'h7B00_0106, plain, 0, 0);
+      add_frame(0, 43, t0 + 20008, t0 + 20024, f, 0, 32'h7B00_0200, plain, 0, 0);
+      add_frame(0, 43, t0 + 24008, t0 + 24024, f, 0, 32'h7B00_0201, plain, 0, 0);
       for (int p = 0; p < P; p++) wait_written(p);
 
       wait_until(t0 + 2500);
@@ -1298,8 +1302,8 @@ module tb_tx;
       link_up[2] = 1;
 
       wait_until(t0 + 45000);
-      expect_launch("pass over after a drop", 0, 32'h7B00_0200, t0 + 20040);
-      expect_launch("launch after a drop", 1, 32'h7B00_0106, t0 + 24048);
+      expect_launch("pass over after a drop", 0, 32'h7B00_0200, t0 + 20024);
+      expect_launch("launch after a drop", 1, 32'h7B00_0106, t0 + 24024);
       expect_together("peer of a launch after a drop", 0, 32'h7B00_0201, 1, 32'h7B00_0106);
       for (int p = 0; p < P; p++)
         if (expected[p].size() != 0) fail($sformatf("leave spacing: port %0d: %0d frames not seen", p, expected[p].size()));
@@ -1307,13 +1311,14 @@ module tb_tx;
     end
 
     // Entries that wait through a link drop. Port 1 is paused while its link
-    // drops and returns, so its entries with s before the link-up time T are
-    // dropped from 2 cycles after T, 6 cycles apart, without waiting for the
-    // pause's end, also a first of set and one of a stream that is not
-    // dropping. The entry at T is sent at the pause's end, and port 0's frame
-    // behind it waits for it, while its frame at P + 1000 left with port 1
-    // down. The waited first of set puts stream 50 into the dropping state, so
-    // its next entry is dropped as well and its next first of set is sent.
+    // drops and returns at T. Its entries with s before T are dropped without
+    // waiting for the pause's end: the first of set of stream 50 as the link
+    // drop takes effect, an entry at T - 1 16 ns before T, and a second one
+    // at T - 1, a first of set of stream 52, which waited, 8 ns after T. The
+    // entry at T is sent at the pause's end, and port 0's frame behind it
+    // waits for it, while its frame at P + 1000 left with port 1 down.
+    // Streams 50 and 52 are dropping after the return, so their next entries
+    // are dropped as well and their next first of set is sent.
     begin
       longint t1, pause_end, link_return, returned_at;
       int pauses_before;
@@ -1338,12 +1343,15 @@ module tb_tx;
       link_return = longint'(dut.planner.g_plan[1].plan.decide_time) + 1025 * 8;
       foreach (reports_expected[i])
         if (reports_expected[i].seq == 32'h7C00_0000) begin
-          reports_expected[i].launch     = link_return + 16;
+          reports_expected[i].launch     = link_return - 1025 * 8;
           reports_expected[i].check_time = 1;
         end
-      add_frame(1, 54, link_return - 1, link_return + 64, f, 0, 32'h7C00_0001, plain, 1, 0);
+      add_frame(1, 54, link_return - 1, link_return - 16, f, 0, 32'h7C00_0001, plain, 1, 0);
+      add_frame(1, 52, link_return - 1, link_return + 8, f, FIRST, 32'h7C00_0005, plain, 1, 0);
       add_frame(1, 53, link_return, pause_end, f, 0, 32'h7C00_0002, plain, 0, 0);
+      add_frame(1, 52, pause_end + 1000, pause_end + 904, f, 0, 32'h7C00_0006, plain, 1, 0);
       add_frame(1, 50, pause_end + 2000, pause_end + 1904, f, 0, 32'h7C00_0003, plain, 1, 0);
+      add_frame(1, 52, pause_end + 3000, pause_end + 3000, f, FIRST, 32'h7C00_0007, plain, 0, 0);
       add_frame(1, 50, pause_end + 4000, pause_end + 4000, f, FIRST, 32'h7C00_0004, plain, 0, 0);
       add_frame(0, 51, link_return + 500, pause_end, f, 0, 32'h7C00_0101, plain, 0, 0);
       wait_until(t1 + 2000);
@@ -1652,7 +1660,7 @@ module tb_tx;
       add_frame(0, 71, t8 + 22000, t8 + 22000, f, FIRST | LAST, 32'h7E00_0004, plain, 0, 0);
       add_frame(0, 72, t8 + 26000, t8 + 26000 - 96, f, 0, 32'h7E00_0005, plain, 1, 0);
       add_frame(0, 72, t8 + 30000, t8 + 30000 - 96, f, LAST | FINAL, 32'h7E00_0006, plain, 1, 0);
-      add_frame(0, 71, t8 + 42000, t8 + 42000, f, FIRST | LAST, 32'h7E00_0007, plain, 1, 0);
+      add_frame(0, 71, t8 + 42000, t8 + 41992, f, FIRST | LAST, 32'h7E00_0007, plain, 1, 0);
       add_frame(0, 71, t8 + 62000, t8 + 62000, f, FIRST | LAST, 32'h7E00_0008, plain, 0, 0);
       add_frame(0, 71, t8 + 82000, t8 + 82000, f, FIRST | LAST | FINAL, 32'h7E00_0009, plain, 0, 0);
       wait_written(0);
