@@ -76,9 +76,9 @@ module tx_arbiter
   logic [KEY_W-1:0] head_a [NUM_PORTS], next_a [NUM_PORTS];
   logic [2:0]       count_a [NUM_PORTS];
   logic [2:0]       version_a [NUM_PORTS];
-  logic [NUM_PORTS-1:0] marker_a, launched, step_a;
+  logic [NUM_PORTS-1:0] marker_a, launched, sample_launched, step_a;
 
-  assign step_a = launched | drop_ready;
+  assign step_a = sample_launched | drop_ready;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < NUM_PORTS; q++) begin
@@ -223,6 +223,11 @@ module tx_arbiter
   (* keep *) always_ff @(posedge clk or posedge rst_local)
     if (rst_local) port_launch_wide <= '0;
     else     port_launch_wide <= launch;
+
+  // The sampled keys take a copy of their own, as it selects 150 bits a port.
+  (* keep *) always_ff @(posedge clk or posedge rst_local)
+    if (rst_local) sample_launched <= '0;
+    else           sample_launched <= launch;
 
   // Report room and posts. A head is free of its post when the post is due,
   // when its group is unsettled or has just dropped an entry, or when a peer

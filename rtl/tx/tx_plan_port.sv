@@ -359,13 +359,16 @@ module tx_plan_port
   // comes after it in the select, as the leave arrives late. The fill of an
   // empty queue is registered from the count of the next cycle.
   logic       head_changed, version_step, drop_now, fills_empty, from_load, sized_head_match;
-  logic [2:0] count_after;
+  logic       shift, drop_wide;
+  logic [2:0] count_after, count_kept;
   logic [QUEUE_DEPTH-1:0] load_slot;
 
   assign leave        = launch || drop_now;
+  assign shift        = launch_wide || drop_wide;
   assign version_step = leave || filled_empty;
-  assign count_after  = queue_count + 3'(sized_valid) - 3'(leave);
-  assign fills_empty  = measured_valid && count_after == 0;
+  assign count_kept   = queue_count + 3'(sized_valid);
+  assign count_after  = leave ? count_kept - 3'd1 : count_kept;
+  assign fills_empty  = measured_valid && (leave ? count_kept == 3'd1 : count_kept == 3'd0);
   assign from_load    = sized_valid && (leave ? load_slot[1] : load_slot[0]);
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
@@ -386,7 +389,7 @@ module tx_plan_port
       filled_empty <= fills_empty;
       head_changed <= leave || (sized_valid && load_slot[0]);
       for (int i = 0; i < QUEUE_DEPTH; i++)
-        load_slot[i] <= measured_valid && count_after == 3'(i);
+        load_slot[i] <= measured_valid && (leave ? count_kept == 3'(i + 1) : count_kept == 3'(i));
       if (version_step) version_now <= version_now + 1'b1;
     end
   end
@@ -408,21 +411,23 @@ module tx_plan_port
   assign effect_seen  = !restart_source && (stream_joins_next || stream_ends_next);
   assign effect_clear = !restart_source && head_marker_all;
 
+  // Both outcomes of the shift are formed first, and the shift picks last.
+  queue_entry_t queue_shifted [QUEUE_DEPTH-1];
+
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       queue_kept[i]  = load_slot[i] ? sized_entry : queue[i];
       leave_match[i] = load_slot[i] ? sized_head_match : queue[i].stream == head.stream;
+      if (!up) queue_kept[i].drop = 1'b1;
     end
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      queue_next[i] = queue_kept[i];
-      if (leave && i < QUEUE_DEPTH - 1) begin
-        queue_next[i] = queue_kept[i+1];
-        if (effect_drop && leave_match[i+1]) queue_next[i].drop = waited_first_next;
-        if (effect_seen && leave_match[i+1]) queue_next[i].seen = stream_joins_next;
-        if (effect_clear)                    queue_next[i].seen = 1'b0;
-      end
-      if (!up) queue_next[i].drop = 1'b1;
+    for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
+      queue_shifted[i] = queue_kept[i+1];
+      if (effect_drop && leave_match[i+1]) queue_shifted[i].drop = waited_first_next || !up;
+      if (effect_seen && leave_match[i+1]) queue_shifted[i].seen = stream_joins_next;
+      if (effect_clear)                    queue_shifted[i].seen = 1'b0;
     end
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      queue_next[i] = shift && i < QUEUE_DEPTH - 1 ? queue_shifted[i] : queue_kept[i];
   end
 
   always_ff @(posedge clk_tx) queue <= queue_next;
@@ -1053,9 +1058,9 @@ module tx_plan_port
   logic head_due_next, gap_due_next, pause_due_next, head_early_next, window_next;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  tx_time_le_shift due_head (.clk(clk_tx), .shift(leave), .head(head.sched_time), .second(queue[1].sched_time),
+  tx_time_le_shift due_head (.clk(clk_tx), .shift(shift), .head(head.sched_time), .second(queue[1].sched_time),
                              .b(decide_far), .le_next(head_due_next));
-  tx_time_le_shift due_early (.clk(clk_tx), .shift(leave), .head(head.sched_time), .second(queue[1].sched_time),
+  tx_time_le_shift due_early (.clk(clk_tx), .shift(shift), .head(head.sched_time), .second(queue[1].sched_time),
                               .b(decide_early), .le_next(head_early_next));
   tx_time_le due_window (.clk(clk_tx), .a(head.sched_time), .b({decide_far[TIME_W-1:3], 3'b111}), .le(),
                          .le_next(window_next));
@@ -1163,7 +1168,7 @@ module tx_plan_port
                                !(waited_early[31:0] < queue[1].sched_time[31:0])};
 
   always_ff @(posedge clk_tx)
-    waited_parts <= leave ? (up_next ? second_end_parts : second_early_parts) : (up_next ? end_parts : early_parts);
+    waited_parts <= shift ? (up_next ? second_end_parts : second_early_parts) : (up_next ? end_parts : early_parts);
 
   assign waited_next = waited_parts[3] || (waited_parts[2] && waited_parts[1] && waited_parts[0]);
 
@@ -1189,7 +1194,7 @@ module tx_plan_port
   // is down for the next two decisions and its s lies before the second of
   // them ends, or once its port is up and it waited, because it is dropped at
   // any return then.
-  logic due, due_q, head_dropping, head_certain, head_sent, dropping, timers_due;
+  logic due, drop_due, head_dropping, head_certain, dropping, timers_due;
   logic head_timer_due, gap_timer_due, pause_timer_ok, settled_due, marker_next, certain_now, parts_valid;
 
   assign head_certain = (head.drop && head_seen && !head.flags[FLAG_FIRST]) || (up && waited_next);
@@ -1217,29 +1222,43 @@ module tx_plan_port
   assign due = timers_due && next_on_grid && data_ready && report_free && !head_changed
                && !(head_marker_all && bank_clearing);
 
-  // The seen bit comes straight from the block RAM, late in the cycle, so
-  // both outcomes of the sent test are registered and the registered seen
-  // bit picks between them.
+  // Both outcomes of the sent test are registered for the arbiter, where the
+  // registered seen bit picks between them. The drop of a due head is
+  // registered whole, once for our leave and once for the arbiter, as it
+  // selects the wide queue and the arbiter's sampled keys.
   // A marker is never sent, and is passed over whether its stream is seen or not.
-  logic sent_if_seen, sent_if_unseen, sent_if_seen_next, sent_if_unseen_next, left_recently;
+  logic sent_if_seen_next, sent_if_unseen_next, sent_next, left_recently;
 
   assign marker_next         = queue_next[0].flags[FLAG_FINAL] && !queue_next[0].flags[FLAG_LAST];
   assign sent_if_unseen_next = up_next && !marker_next;
   assign sent_if_seen_next   = sent_if_unseen_next && !(queue_next[0].drop && !queue_next[0].flags[FLAG_FIRST]);
 
+  // The sent test of the next head, for both outcomes of the shift
+  function automatic logic sent_of(input logic [7:0] flags, input logic entry_seen, input logic entry_drop);
+    return !(flags[FLAG_FINAL] && !flags[FLAG_LAST]) && !(entry_seen && entry_drop && !flags[FLAG_FIRST]);
+  endfunction
+
+  assign sent_next = up_next && !waited_next
+                     && (shift ? sent_of(queue_shifted[0].flags, queue_shifted[0].seen, queue_shifted[0].drop)
+                               : sent_of(queue_kept[0].flags, queue_kept[0].seen, queue_kept[0].drop));
+
   (* keep *) always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
-      due_q          <= 1'b0;
-      sent_if_seen   <= 1'b0;
-      sent_if_unseen <= 1'b0;
-      left_recently  <= 1'b0;
+      drop_due      <= 1'b0;
+      left_recently <= 1'b0;
     end else begin
-      due_q          <= due && !leave;
-      sent_if_seen   <= sent_if_seen_next && !waited_next;
-      sent_if_unseen <= sent_if_unseen_next && !waited_next;
-      left_recently  <= leave || leave_q;
+      drop_due      <= due && !leave && !sent_next;
+      left_recently <= leave || leave_q;
     end
   end
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_port)
+    if (rst_port) drop_ready <= 1'b0;
+    else          drop_ready <= due && !leave && !sent_next;
+
+  (* keep *) always_ff @(posedge clk_tx or posedge rst_port)
+    if (rst_port) drop_wide <= 1'b0;
+    else          drop_wide <= due && !leave && !sent_next;
 
   // The arbiter reads these in its single-cycle loop, so they come from
   // copies of our registers, kept apart in blocks of their own so that they
@@ -1260,9 +1279,7 @@ module tx_plan_port
   (* keep *) always_ff @(posedge clk_tx)
     {rejoin_dropping, marked_any} <= {leave_dropping, marked_count != 11'd0};
 
-  assign head_sent     = head_seen ? sent_if_seen : sent_if_unseen;
-  assign drop_ready    = due_q && !head_sent;
-  assign drop_now      = drop_ready && !launch;
+  assign drop_now      = drop_due && !launch;
   assign due_sent      = arbiter_due && (head_seen ? arbiter_if_seen : arbiter_if_unseen);
   assign head_passed   = (head_seen ? arbiter_pass_if_seen : arbiter_pass_if_unseen) || arbiter_pass_waited;
   assign posted_next   = posted_due || !epoch_reported;
