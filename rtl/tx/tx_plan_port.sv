@@ -636,10 +636,14 @@ module tx_plan_port
     end
   end
 
-  // The arbiter's sent test reads a copy of the head's seen bit. head_seen
-  // and the registers below that the arbiter takes a copy of are marked keep,
-  // as synthesis would otherwise merge each with its copy.
+  // The arbiter's sent test reads a copy of the head's seen bit of its own.
+  // head_seen, that copy and the registers below that the arbiter takes a
+  // copy of are marked keep, as synthesis would otherwise merge each with its
+  // copy.
+  logic arbiter_seen;
+
   (* keep *) always_ff @(posedge clk_tx) head_seen <= queue_next[0].seen;
+  (* keep *) always_ff @(posedge clk_tx) arbiter_seen <= queue_next[0].seen;
 
   // The head's counted bit is read in the cycle that the leave before it
   // writes, so a write of the same stream is taken from the leave.
@@ -1195,7 +1199,7 @@ module tx_plan_port
   // them ends, or once its port is up and it waited, because it is dropped at
   // any return then.
   logic due, drop_due, head_dropping, head_certain, dropping, timers_due;
-  logic head_timer_due, gap_timer_due, pause_timer_ok, settled_due, marker_next, certain_now, parts_valid;
+  logic head_timer_due, gap_timer_due, pause_timer_ok, settled_due, marker_next, marker_kept, certain_now, parts_valid;
 
   assign head_certain = (head.drop && head_seen && !head.flags[FLAG_FIRST]) || (up && waited_next);
   assign certain_now  = queue_count != 0 && ((!up_next && !up_ahead && window_next) || (up_next && waited_next));
@@ -1209,10 +1213,10 @@ module tx_plan_port
       settled_due    <= 1'b0;
     end else begin
       parts_valid    <= !from_load;
-      head_timer_due <= count_after != 0 && parts_valid && head_due_next;
+      head_timer_due <= count_kept != 0 && parts_valid && head_due_next;
       gap_timer_due  <= gap_due_next && !launch && !launched_q;
       pause_timer_ok <= pause_ok_next;
-      settled_due    <= count_after != 0 && parts_valid && (marker_next || (head_early_next && head_certain));
+      settled_due    <= count_kept != 0 && parts_valid && (marker_kept || (head_early_next && head_certain));
     end
   end
 
@@ -1230,17 +1234,16 @@ module tx_plan_port
   logic sent_if_seen_next, sent_if_unseen_next, sent_next, left_recently;
 
   assign marker_next         = queue_next[0].flags[FLAG_FINAL] && !queue_next[0].flags[FLAG_LAST];
+  assign marker_kept         = queue_kept[0].flags[FLAG_FINAL] && !queue_kept[0].flags[FLAG_LAST];
   assign sent_if_unseen_next = up_next && !marker_next;
   assign sent_if_seen_next   = sent_if_unseen_next && !(queue_next[0].drop && !queue_next[0].flags[FLAG_FIRST]);
 
-  // The sent test of the next head, for both outcomes of the shift
-  function automatic logic sent_of(input logic [7:0] flags, input logic entry_seen, input logic entry_drop);
-    return !(flags[FLAG_FINAL] && !flags[FLAG_LAST]) && !(entry_seen && entry_drop && !flags[FLAG_FIRST]);
-  endfunction
-
-  assign sent_next = up_next && !waited_next
-                     && (shift ? sent_of(queue_shifted[0].flags, queue_shifted[0].seen, queue_shifted[0].drop)
-                               : sent_of(queue_kept[0].flags, queue_kept[0].seen, queue_kept[0].drop));
+  // The drop registers and the due terms below take the head of the next
+  // cycle as if the queue did not shift, because a leave holds off the drop
+  // and the due test of the cycle after it anyway. That keeps the shift off
+  // their paths.
+  assign sent_next = up_next && !waited_next && !(marker_kept || (queue_kept[0].seen && queue_kept[0].drop
+                                                                  && !queue_kept[0].flags[FLAG_FIRST]));
 
   (* keep *) always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
@@ -1280,8 +1283,8 @@ module tx_plan_port
     {rejoin_dropping, marked_any} <= {leave_dropping, marked_count != 11'd0};
 
   assign drop_now      = drop_due && !launch;
-  assign due_sent      = arbiter_due && (head_seen ? arbiter_if_seen : arbiter_if_unseen);
-  assign head_passed   = (head_seen ? arbiter_pass_if_seen : arbiter_pass_if_unseen) || arbiter_pass_waited;
+  assign due_sent      = arbiter_due && (arbiter_seen ? arbiter_if_seen : arbiter_if_unseen);
+  assign head_passed   = (arbiter_seen ? arbiter_pass_if_seen : arbiter_pass_if_unseen) || arbiter_pass_waited;
   assign posted_next   = posted_due || !epoch_reported;
 
   assign dropping      = (launch || left_recently) ? rejoin_state : marked_nonzero;
