@@ -918,7 +918,7 @@ What the planner models leave out
   than the lead, so two decisions of one port can be in flight at once.
 - The pipelining of the decision in the drop model, which decides from the
   state of the cycle. The arbiter's registered inputs, the head versions, the
-  3 and 4 cycles before a new head shows and the spacing of leaves after a
+  3 and 5 cycles before a new head shows and the spacing of leaves after a
   drop are not in it. A head that the arbiter does not see yet stays in place
   and only holds its peers.
 - Posts, restarts and flushes in the drop model, and with them the forgetting

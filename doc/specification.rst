@@ -613,7 +613,7 @@ its peers by rule 4, whether the port is dropping or not, and only its dropped
 entries take no part. The planner passes over a head that will be dropped, so
 the entry behind it bounds the peers in its place, or the watermark when no
 entry is visible. That entry bounds at its own key even when it will be
-dropped as well, until it is the head itself. The planner sees a new head 4 tx
+dropped as well, until it is the head itself. The planner sees a new head 5 tx
 cycles after the port's previous launch and 3 after its previous drop, and
 until then a head that will be dropped bounds its peers at its own key.
 

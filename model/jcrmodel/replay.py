@@ -58,7 +58,7 @@ Decisions
   after its s. Every other port holds its peers with its sent frames, dropping
   or not. A head that will be dropped is passed over and
   the entry behind it bounds in its place, but only from PASS_CYCLES after the
-  port's previous launch and PASS_CYCLES - 1 after its previous drop, because
+  port's previous launch and PASS_DROP_CYCLES after its previous drop, because
   the arbiter's sampled keys show the new head no earlier. Until then the head
   bounds at its own key.
 - A frame launched before a link-down is counted as sent in full. Pauses run
@@ -119,7 +119,8 @@ GAP_BYTES = 12
 SLIP_BINS = 16
 FIXED_MASK = (1 << 80) - 1
 NO_KEY = (1 << 80, 0)
-PASS_CYCLES = 4
+PASS_CYCLES = 5
+PASS_DROP_CYCLES = 3
 DROP_CYCLES = 3
 LAUNCH_CYCLES = 4
 DROP_LEAD_NS = 96
@@ -495,7 +496,7 @@ class Replay:
     def _drop(self, port, now):
         entry = port.queue.pop()
         port.next_slot = now + DROP_CYCLES * TICK_NS
-        port.pass_from = now + (PASS_CYCLES - 1) * TICK_NS
+        port.pass_from = now + PASS_DROP_CYCLES * TICK_NS
         if not entry.marker:
             port.dropped += 1
             self.emit(self._record(entry, now, True, False, b""))

@@ -66,19 +66,21 @@ module tx_arbiter
   // are visible and the watermark key otherwise, so the pick is made here by
   // the same count that stage 3 would use and one compare serves both. The
   // rank bits of a watermark key are zero.
-  // A port that leaves in this cycle is sampled one entry on, so that its
-  // sampled keys are current three cycles after a drop and a port can launch
-  // the head behind a drop then. An entry loaded in the same cycle is not
-  // seen, and a leave that leaves no sampled head is taken as not sampled, so
-  // the keys only ever show fewer entries than the port holds.
+  // A port that drops its head in this cycle is sampled one entry on, so
+  // that its sampled keys are current three cycles after a drop and a port
+  // can launch the head behind a drop then. An entry loaded in the same cycle
+  // is not seen, and a drop that leaves no sampled head is taken as not
+  // sampled, so the keys only ever show fewer entries than the port holds. A
+  // launch is not sampled ahead, because the decision would then reach 150
+  // selects a port, and the gap holds the next frame far longer anyway.
   localparam int KEY_RANK_W = KEY_W - TIME_W;
 
   logic [KEY_W-1:0] head_a [NUM_PORTS], next_a [NUM_PORTS];
   logic [2:0]       count_a [NUM_PORTS];
   logic [2:0]       version_a [NUM_PORTS];
-  logic [NUM_PORTS-1:0] marker_a, launched, sample_launched, step_a;
+  logic [NUM_PORTS-1:0] marker_a, launched, step_a;
 
-  assign step_a = sample_launched | drop_ready;
+  assign step_a = drop_ready;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < NUM_PORTS; q++) begin
@@ -223,11 +225,6 @@ module tx_arbiter
   (* keep *) always_ff @(posedge clk or posedge rst_local)
     if (rst_local) port_launch_wide <= '0;
     else     port_launch_wide <= launch;
-
-  // The sampled keys take a copy of their own, as it selects 150 bits a port.
-  (* keep *) always_ff @(posedge clk or posedge rst_local)
-    if (rst_local) sample_launched <= '0;
-    else           sample_launched <= launch;
 
   // Report room and posts. A head is free of its post when the post is due,
   // when its group is unsettled or has just dropped an entry, or when a peer

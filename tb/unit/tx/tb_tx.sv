@@ -1012,8 +1012,8 @@ module tb_tx;
 
     // Port 1 launches H1 while stream 7, seen before the link drop, is still
     // dropping. The entry behind H1 is stream 7's and will be dropped, so it is
-    // passed over once the arbiter's keys show it as port 1's head, 4 cycles
-    // after H1's launch. Port 0's frame leaves then, at 470032, and does not
+    // passed over once the arbiter's keys show it as port 1's head, 5 cycles
+    // after H1's launch. Port 0's frame leaves then, at 470040, and does not
     // wait for the drop at the end of H1's gap.
     add_frame(1, 7, 442000, 442000, f, FIRST, 32'h7400_0000, plain, 0, 0);
     wait_written(1);
@@ -1025,7 +1025,7 @@ module tb_tx;
     add_frame(1, 2, 470000, 470000, f, FIRST, 32'h7400_0001, plain, 0, 0);
     add_frame(1, 7, 470000, 0, f, 0, 32'h7400_0002, plain, 1, 0, 0);
     add_frame(1, 2, 471000, 471000, f, 0, 32'h7400_0003, plain, 0, 0);
-    add_frame(0, 1, 470008, 470032, f, 0, 32'h7400_0004, plain, 0, 0);
+    add_frame(0, 1, 470008, 470040, f, 0, 32'h7400_0004, plain, 0, 0);
     for (int p = 0; p < P; p++) wait_written(p);
     set_marks(500000);
     wait_until(458000);
@@ -1037,7 +1037,7 @@ module tb_tx;
     expect_launch("second post after a drop", 2, 32'h7200_0004, 410000);
     expect_launch("third post after a drop", 2, 32'h7200_0005, 420400);
     expect_together("second entry blocks", 0, 32'h7300_0004, 1, 32'h7300_0003);
-    expect_launch("shifting peer", 0, 32'h7400_0004, 470032);
+    expect_launch("shifting peer", 0, 32'h7400_0004, 470040);
     for (int p = 0; p < P; p++)
       if (expected[p].size() != 0) fail($sformatf("port %0d: %0d frames not seen", p, expected[p].size()));
     if (reports_expected.size() != 0) fail($sformatf("%0d reports missing", reports_expected.size()));
