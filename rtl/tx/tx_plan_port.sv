@@ -838,7 +838,8 @@ module tx_plan_port
   logic [TIME_W-1:END_SPLIT] decide_upper_up;
   logic [END_SPLIT-3:0]      end_lower, gap_lower;
 
-  // Durations are registered from the head, which is steady long before a launch.
+  // Durations are registered from the head, which is in place for at least
+  // three cycles before its launch.
   // The byte counts with preamble and gap are summed before the LUT RAM, which
   // keeps the adders off its read path.
   assign head_wire     = head_size.with_preamble;
