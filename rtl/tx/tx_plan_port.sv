@@ -1229,8 +1229,8 @@ module tx_plan_port
 
   // Both outcomes of the sent test are registered for the arbiter, where the
   // registered seen bit picks between them. The drop of a due head is
-  // registered whole, once for our leave and once for the arbiter, as it
-  // selects the wide queue and the arbiter's sampled keys.
+  // registered whole, once for our leave, once for the wide queue selects and
+  // once for the arbiter, which samples our keys one entry on with it.
   // A marker is never sent, and is passed over whether its stream is seen or not.
   logic sent_if_seen_next, sent_if_unseen_next, sent_next, left_recently;
 

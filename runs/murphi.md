@@ -370,3 +370,28 @@ every entry has left. The model still leaves out a leave counted while the
 port is down after the sweep, which the link drops cover, and more than one
 reset in a run, which the tx unit testbench covers with two resets 300 cycles
 apart.
+
+## Leaves three cycles apart, and drops of a port that stays down
+
+With d78bff9 a leave can follow a drop 3 tx cycles later and a launch 4, and a
+port that is down drops an entry whose s lies before any return, whatever its
+gap and a pause (specification, Link down and rejoin). `planner_pipeline.m`
+holds each port's next leave by the spacing, in a slot time beside the gap end,
+and drops the head of a down port at its s without the gap and pause terms.
+`planner_drops.m` takes an entry of a port that is down from its s on as
+certain. The arbiter's sampling of a leaving port one entry on is not in either
+model, as its sampled keys were not before. `make -C formal/murphi model` on
+d78bff9's models, two threads:
+
+```
+launch_messages:   2838702 states, 14919108 rules fired in 70s.   no error
+slip_pipeline:     3471296 states,  5351183 rules fired in 26s.   no error
+planner_messages:  5833370 states, 30401674 rules fired in 78s.   no error
+planner_pipeline:  8809828 states, 15746797 rules fired in 87s.   no error
+planner_drops:     5346446 states, 16567453 rules fired in 151s.  no error
+```
+
+`make -C formal/murphi planted` caught all 20 planted bugs in 1 min 32 s, each
+with the message of the table above. No plant was added, since a planner that
+drops these entries at their E instead keeps every property the models check
+and only leaves the frames behind them later.
