@@ -176,7 +176,8 @@ out-of-context flows, run records and this README.
    `runs/ooc-planner-kept-copies.md`). With leaves three cycles after a drop (d4755c7) it has
    14,524 LUT4, 3,807 CCU2C and 14,678 flip-flops, and the whole design synthesizes to 45,407
    LUT4, 8,801 CCU2C and 60,447 flip-flops against 42,211, 8,260 and 59,627 on 0f0378f
-   (`runs/planner-drop-spacing.md`); it has not been packed or placed. On 60091b3, 2,725 of the LUT4 built the synchronous resets
+   (`runs/planner-drop-spacing.md`); it packs to 75,193 LUT cells (89 %) and has not been
+   placed. On 60091b3, 2,725 of the LUT4 built the synchronous resets
    that were on LSR before (known issue 44). The design as released packed to 63,016 LUT cells (75 %) and
    54,077 flip-flops (a2fc522). Its 64-bit time compares cannot be narrowed, since their operands
    can lie any time apart, and the planner's decision counters can share one incrementer per
@@ -198,9 +199,9 @@ out-of-context flows, run records and this README.
    inside `async_fifo`, with routing 64 to 80 % of each. Also missed, on seed 2 of ceaf885, one
    port's transmit side (161.5 MHz, limited by the MAC's header offset compares into the byte
    tag), and on seed 2 of 60091b3 (151.75 MHz, seed 1 178.57, `runs/2026-12-25-full.md`).
-   With leaves three cycles after a drop (d4755c7) the planner reaches 141.54 and 142.65 MHz on
-   seeds 1 and 2, limited by the arbiter's decision loop with 83 to 90 % of it routing; seed 3
-   was not run (`runs/planner-drop-spacing.md`).
+   With leaves three cycles after a drop (d4755c7) the planner reaches 141.54, 142.65 and 131.56
+   MHz on seeds 1 to 3, limited on seeds 1 and 2 by the arbiter's decision loop with 83 to 90 %
+   of it routing (`runs/planner-drop-spacing.md`).
 7. Memory budget: the controller opens a row for 0.88 to 1.00 of all requests in the rate runs, so
    the budget now charges a row per request. At the worst stored length (65 bytes) a channel needs
    50.9 % of its cycles for data, 71.4 % with the banks spread and 90.7 % with every frame in one

@@ -46,7 +46,8 @@ planner's limit.
 | `drop_at_e_link_return`, passes up by B's s | 24 ns | 0 (A dropped 8 ns before its s) |
 | `drop_behind_waited_return` | 144 ns | 0 (W dropped while down) |
 | model test, five certain drops at one s | not present | frame 24 ns late, as stated |
-| top-level scenarios other than `rate_*` | 123 of 123 | see below |
+| top-level scenarios other than `rate_*` | 123 of 123 (c27ba6e) | 129 of 129 on cb29f6c (RTL of d4755c7), the six above included |
+| tx unit testbench, power-up seeds 1, 2, 3, 6 and 9 | pass | pass on cb29f6c |
 
 The six `drop_*` cases above were written from the specification in another
 branch and run here from copies, which are not committed. Three existing
@@ -70,7 +71,7 @@ clk_tx in MHz against 167. Each row is the tree at that step.
 
 | Tree | Seed 1 | Seed 2 | Worst path |
 |---|---|---|---|
-| 0f0378f (`runs/ooc-planner-kept-copies.md`) | 167.62 | 155.55 | |
+| 0f0378f (`runs/ooc-planner-kept-copies.md`, seed 3 147.71) | 167.62 | 155.55 | |
 | d78bff9 | 120.57 | 113.07 | a port's seen pick through `drop_ready` into the arbiter's sampled-key selects |
 | the same, `drop_ready` registered, the shift from copies of its own | 151.24 | 141.74 | a pause-end adder on seed 1, the count of the next cycle on seed 2 |
 | 8e89c38 (also both outcomes of the shift formed first) | 127.13 | 124.39 | the queue's leave writes into the drop registers |
@@ -83,10 +84,13 @@ d4755c7 seed 1: ERROR: Max frequency for clock    'clk_tx': 141.54 MHz (FAIL at 
 d4755c7 seed 2: ERROR: Max frequency for clock    'clk_tx': 142.65 MHz (FAIL at 167.00 MHz)
 ```
 
-The planner loses 26 and 13 MHz on seeds 1 and 2 against 0f0378f and stays
-above the 125 MHz of clk_tx. Seed 3 was not run. The decision loop itself is
-unchanged, and it now routes longer, as each port copy has grown (a fourth
-queue slot, the second entry's compares, the leaving entry's copy).
+Seed 3 of d4755c7 (cb29f6c, which differs in comments) reaches 131.56 MHz
+against 147.71, its worst path from a port's sweep state through the link's
+next state, the leave's bitmap write and the load of an empty queue, with
+8.33 ns of routing. The planner loses 26, 13 and 16 MHz on seeds 1 to 3
+against 0f0378f and stays above the 125 MHz of clk_tx. The decision loop
+itself is unchanged, and it now routes longer, as each port copy has grown (a
+fourth queue slot, the second entry's compares, the leaving entry's copy).
 
 ## Checks
 
@@ -117,5 +121,20 @@ with its load and shift selects, the second entry's due, early and waited
 compares, the drop-at-s compare of a down port and the leaving entry's copy,
 and the arbiter gains the selects that sample a dropping port one entry on.
 `tools/reset_fanout.py`, `copy_merge.py`, `sync_inputs.py` and
-`control_sets.py` pass on the d4755c7 netlist. The design was not packed,
-placed or routed here.
+`control_sets.py` pass on the netlist of cb29f6c, and `make pack` packs it
+with the global check passing:
+
+```
+Info: 	        TRELLIS_COMB:   75193/  83640    89%
+Info: 	          TRELLIS_FF:   60209/  83640    71%
+Info: 	              DP16KD:     187/    208    89%
+```
+
+That is 4,420 LUT cells more than the 70,773 (84 %) of c27ba6e. The design was
+not placed or routed here.
+
+## Not run
+
+The full-length `rate_*` scenarios, the netlist smoke run, coverage and the
+four-state run were not run, nor was the design placed and routed. `make
+planted` catches 3 planted faults with 1 listed miss, as before.
