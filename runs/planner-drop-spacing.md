@@ -37,7 +37,7 @@ planner's limit.
 
 ## Results
 
-| Check | 0f0378f | part1 |
+| Check | 0f0378f | cb29f6c |
 |---|---|---|
 | `drop_behind_three_certain`, frame's slip | 24 ns | 0 |
 | `drop_behind_three_certain_equal_s` | 48 ns | 0 |
@@ -49,8 +49,9 @@ planner's limit.
 | top-level scenarios other than `rate_*` | 123 of 123 (c27ba6e) | 129 of 129 on cb29f6c (RTL of d4755c7), the six above included |
 | tx unit testbench, power-up seeds 1, 2, 3, 6 and 9 | pass | pass on cb29f6c |
 
-The six `drop_*` cases above were written from the specification in another
-branch and run here from copies, which are not committed. Three existing
+The six `drop_*` cases above were written from the specification apart from
+this change, and were run here from copies of their case files that this
+commit does not contain. Three existing
 scenarios were retimed, since the link word takes one more cycle and drops
 of a down port leave 8 ns earlier: `planner_link_drop_post` and
 `review_link_drop_post` move their link drop 8 ns earlier, and
