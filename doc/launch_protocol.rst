@@ -491,9 +491,10 @@ Events inside the lead
 
 A port reads a pause request from its crossing FIFO, or takes a change of its
 in-band link state, in tx cycle t. The planner takes the pause at t + 6 and the
-link change at t + 4, and each counts for the decisions it makes from then on,
-that is for launch cycles from t + 13 and t + 11. That is 6 cycles later than
-with the arbiter alone. The testbench records the cycle in which the planner
+link change at t + 5, and each counts for the decisions it makes from then on,
+that is for launch cycles from t + 13 and t + 12. That is 6 and 7 cycles later
+than with the arbiter alone. The link change waits one cycle more than it needs,
+so that the planner knows two cycles ahead whether the port is still down. The testbench records the cycle in which the planner
 takes the event plus the lead, and the Python model takes the event there, so
 its departures stay valid.
 
@@ -720,7 +721,9 @@ port's first s (10, 11 or 12 cycles) and whether its second frame follows 4
 cycles later or has the same s. It also picks the event script of port 1: none,
 one pause, a pause and then a pause of zero quanta, or a link drop, each logged
 in any cycle up to 12. Frames take 3 cycles on the wire and 4 with the gap, and
-a pause 5 cycles. The lead, the event link and the links of port 0 have their
+a pause 5 cycles. A drop holds the port's next leave for 3 cycles and a launch
+for 4, and a port that is down drops its head at s, whatever the gap and a
+pause. The lead, the event link and the links of port 0 have their
 real depths of 6 and 3 cycles, and port 1's decision and time links are 2
 cycles deep so that the two copies load through links of unequal depth.
 
@@ -780,7 +783,8 @@ order. A sent frame takes 2 time units with its gap and a pause 2, and time
 saturates at 4, which is past every s. An entry whose drop nothing can undo is
 due one time unit before its s, whatever the gap and a pause, as the planner
 drops it ahead of s (specification, Link down and rejoin). A waited entry
-counts as such only while its port is up.
+counts as such once its port is up, and an entry of a port that is down from
+its s on is due at once, as any return comes after its s.
 
 .. list-table::
    :header-rows: 1
@@ -923,7 +927,7 @@ What the planner models leave out
   than the lead, so two decisions of one port can be in flight at once.
 - The pipelining of the decision in the drop model, which decides from the
   state of the cycle. The arbiter's registered inputs, the head versions, the
-  5 and 6 cycles before a new head shows and the spacing of leaves after a
+  3 and 5 cycles before a new head shows and the spacing of leaves after a
   drop are not in it. A head that the arbiter does not see yet stays in place
   and only holds its peers.
 - Posts, restarts and flushes in the drop model, and with them the forgetting

@@ -22,9 +22,14 @@ Decisions
   the port is down or the stream is dropping, and the entries with s before
   the last link-up once the port is up. Such an entry counts from
   DOWN_CYCLES after a link-down or UP_CYCLES after a link-up that makes it
-  so. The next leave of a port, sent or dropped, is at least DROP_CYCLES tx
-  cycles after a drop and LAUNCH_CYCLES after a launch, on the grid. After a
-  launch rule 2 holds every frame longer than that.
+  so. While a port is down, an entry also leaves, whatever the gap and a
+  pause, at the first grid point T from the link-down on at which s lies
+  before T + 16 and the port is down in T and T + 8, because any return comes
+  after its s then. The model reads the coming link-up from the event list,
+  as the transmitter reads it two cycles ahead. The next leave of a port, sent
+  or dropped, is at least DROP_CYCLES tx cycles after a drop or a marker and
+  LAUNCH_CYCLES after a launch, on the grid. After a launch rule 2 holds every
+  frame longer than that.
 - The dropping state after link-up covers the streams of the port that are
   under way, from their first entry until their final one, the last-of-set
   entry of the last loop that the scheduler flags FINAL, or their end marker.
@@ -53,7 +58,7 @@ Decisions
   after its s. Every other port holds its peers with its sent frames, dropping
   or not. A head that will be dropped is passed over and
   the entry behind it bounds in its place, but only from PASS_CYCLES after the
-  port's previous launch and PASS_CYCLES - 1 after its previous drop, because
+  port's previous launch and PASS_DROP_CYCLES after its previous drop, because
   the arbiter's sampled keys show the new head no earlier. Until then the head
   bounds at its own key.
 - A frame launched before a link-down is counted as sent in full. Pauses run
@@ -99,6 +104,7 @@ Decisions
   leave is dropped, so every sent frame could hold its group.
 """
 
+import bisect
 import heapq
 from collections import deque
 
@@ -113,12 +119,13 @@ GAP_BYTES = 12
 SLIP_BINS = 16
 FIXED_MASK = (1 << 80) - 1
 NO_KEY = (1 << 80, 0)
-PASS_CYCLES = 6
-DROP_CYCLES = 6
-LAUNCH_CYCLES = 7
+PASS_CYCLES = 5
+PASS_DROP_CYCLES = 3
+DROP_CYCLES = 3
+LAUNCH_CYCLES = 4
 DROP_LEAD_NS = 96
 DOWN_CYCLES = 3
-UP_CYCLES = 2
+UP_CYCLES = 0
 LOAD_HOLD_CYCLES = 4
 
 
@@ -268,6 +275,7 @@ class PortState:
         self.pass_from = 0
         self.up_since = 0
         self.down_since = 0
+        self.up_times = []
 
         self.frames_sent = 0
         self.bytes_sent = 0
@@ -302,6 +310,21 @@ class PortState:
             return self.up_since + UP_CYCLES * TICK_NS
         return None
 
+    def next_up(self, floor):
+        """Time of the port's first link-up at or after floor, or None."""
+        index = bisect.bisect_left(self.up_times, floor)
+        return self.up_times[index] if index < len(self.up_times) else None
+
+    def window_time(self, entry, floor):
+        """Decision at which a down port drops the entry because any return comes after its s."""
+        if not self.down:
+            return None
+        time = self.ceil_grid(max(floor, self.down_since, entry.s // TICK_NS * TICK_NS - TICK_NS, self.next_slot))
+        back = self.next_up(floor)
+        if back is not None and back <= time + TICK_NS:
+            return None
+        return time
+
     def ready_time(self, entry, floor):
         if entry.marker:
             return self.ceil_grid(max(floor, self.next_slot))
@@ -311,6 +334,9 @@ class PortState:
         certain = self.certain_from(entry)
         if certain is not None:
             time = min(time, self.ceil_grid(max(floor, entry.s - DROP_LEAD_NS, self.next_slot, certain)))
+        window = self.window_time(entry, floor)
+        if window is not None:
+            time = min(time, window)
         return time
 
     def apply(self, event, now):
@@ -394,6 +420,9 @@ class Replay:
         self.events = sorted(((event["tx_cycle"] * TICK_NS, order, event)
                               for order, event in enumerate(scenario.events) if event["kind"] != "stop"),
                              key=lambda item: item[:2])
+        for time, _, event in self.events:
+            if event["kind"] == "link_up" and self.ports[event["port"]].enabled:
+                self.ports[event["port"]].up_times.append(time)
 
     def run(self):
         event_index = 0
@@ -467,7 +496,7 @@ class Replay:
     def _drop(self, port, now):
         entry = port.queue.pop()
         port.next_slot = now + DROP_CYCLES * TICK_NS
-        port.pass_from = now + (PASS_CYCLES - 1) * TICK_NS
+        port.pass_from = now + PASS_DROP_CYCLES * TICK_NS
         if not entry.marker:
             port.dropped += 1
             self.emit(self._record(entry, now, True, False, b""))

@@ -123,8 +123,8 @@ out-of-context flows, run records and this README.
    specification in two places: a flush holds the port's restart until every decision in flight has
    left, so decided frames keep their data and reports and no flush epoch is carried, and each
    post carries the group epoch of its port's last report rather than the current one (known issue
-   4). The planner's events count 6 cycles later than the
-   arbiter's (a pause 13 cycles after the port reads it, a link change 11 cycles after its in-band
+   4). The planner's events count 6 and 7 cycles later than the
+   arbiter's (a pause 13 cycles after the port reads it, a link change 12 cycles after its in-band
    state). Out of context the planner reaches 162.9 and 167.3 MHz against 167 on e88a185 (148.7
    and 148.5 on cebe7bc; known issue 6). Its
    seven counterexamples are top-level scenarios (`planner_*`); `planner_post_across_reset` reaches
@@ -173,7 +173,11 @@ out-of-context flows, run records and this README.
    about 1,200, the scheduler's copies about 800 and the rings' write stages about 1,500. The
    launch planner alone has 11,336 LUT4, 3,255 CCU2C and 13,826 flip-flops out of context, a
    third more than before the mends of 3801485 (8,676, 2,587 and 11,437;
-   `runs/ooc-planner-kept-copies.md`). On 60091b3, 2,725 of the LUT4 built the synchronous resets
+   `runs/ooc-planner-kept-copies.md`). With leaves three cycles after a drop (d4755c7) it has
+   14,524 LUT4, 3,807 CCU2C and 14,678 flip-flops, and the whole design synthesizes to 45,407
+   LUT4, 8,801 CCU2C and 60,447 flip-flops against 42,211, 8,260 and 59,627 on 0f0378f
+   (`runs/planner-drop-spacing.md`); it packs to 75,193 LUT cells (89 %) and has not been
+   placed. On 60091b3, 2,725 of the LUT4 built the synchronous resets
    that were on LSR before (known issue 44). The design as released packed to 63,016 LUT cells (75 %) and
    54,077 flip-flops (a2fc522). Its 64-bit time compares cannot be narrowed, since their operands
    can lie any time apart, and the planner's decision counters can share one incrementer per
@@ -195,6 +199,9 @@ out-of-context flows, run records and this README.
    inside `async_fifo`, with routing 64 to 80 % of each. Also missed, on seed 2 of ceaf885, one
    port's transmit side (161.5 MHz, limited by the MAC's header offset compares into the byte
    tag), and on seed 2 of 60091b3 (151.75 MHz, seed 1 178.57, `runs/2026-12-25-full.md`).
+   With leaves three cycles after a drop (d4755c7) the planner reaches 141.54, 142.65 and 131.56
+   MHz on seeds 1 to 3, limited on seeds 1 and 2 by the arbiter's decision loop with 83 to 90 %
+   of it routing (`runs/planner-drop-spacing.md`).
 7. Memory budget: the controller opens a row for 0.88 to 1.00 of all requests in the rate runs, so
    the budget now charges a row per request. At the worst stored length (65 bytes) a channel needs
    50.9 % of its cycles for data, 71.4 % with the banks spread and 90.7 % with every frame in one
@@ -487,30 +494,13 @@ out-of-context flows, run records and this README.
     flush does not clear the slip statistics, so reports from before it still count. The
     equal-s ordering key of `tx_port` (`last_time`, `last_seen`) survives a load, so a first
     entry after a load backwards with exactly the s of the last one before it would get k = 1.
-50. An entry whose drop nothing can undo, a non-first entry of a dropping stream or a waited entry
-    once its port is up, leaves 96 ns ahead of its s, so a frame right behind it leaves at its s
-    (design review D4; `review_drop_spacing_slip`, `review_drop_equal_s`, `drop_behind_8`,
-    `drop_behind_16`, `drop_behind_24`, `drop_behind_equal_s` and `drop_behind_marker`, each
-    failing on 60091b3, and the tx unit testbench). A leave still holds the port's next one for 6
-    tx cycles after a drop and 7 after a launch, so a frame can leave late without counting as a
-    short gap behind three or more certain drops with s at or below its own (up to 48 ns for each
-    beyond two), behind an entry dropped at its E while the port was down when the link returns
-    within 48 ns, behind waited entries at a return that no pause covers, and behind a marker that
-    follows such drops (specification, Link down and rejoin). These scenarios fail on 0f0378f:
-    `drop_behind_three_certain`, its frame 24 ns late behind three certain drops at one s,
-    `drop_behind_three_certain_equal_s`, its frame 48 ns late with the s of three certain drops,
-    `drop_behind_four_certain`, its frame 72 ns late behind four certain drops,
-    `drop_behind_marker_run`, its frame 32 ns late behind a marker that follows two certain drops,
-    `drop_at_e_link_return`, B 24 ns late in the passes whose link returns 8 to 24 ns after A's s,
-    `drop_behind_waited_return`, its frame 144 ns late behind four waited entries,
-    `drop_behind_six_certain_equal_s` and `drop_behind_six_certain`, their frame 192 and 168 ns
-    late with the s of six certain drops and 24 ns behind it, `drop_waited_return_peer_equal_s`,
-    two frames with one key on two ports of a group 24 ns late behind a waited entry dropped at
-    the return, `drop_waited_last_ns_before_return`, a frame due at the return 48 ns late behind
-    a waited entry 1 ns before it. At 100 Mb/s the 40 ns grid adds up to 32 ns, within that
-    speed's bound. A certain drop waits for its data to be
-    retired 96 ns before s, which the model takes as given. The fourth decision counter and its compare cost
-    each port copy about 240 LUT4 and 120 flip-flops (`runs/planner-early-drops.md`).
+50. One leave in three tx cycles after a drop is the planner's limit (specification, Link down and
+    rejoin). A frame behind more than four certain drops with s at or below its own, or behind two
+    or more entries of a down port whose s lie in the last cycles before the return, leaves up to
+    24 ns late for each drop beyond those that fit, without counting as a short gap (the model test
+    `test_run_of_drops_and_the_frame_behind` gives five drops and a frame 24 ns late). At 100 Mb/s
+    the 40 ns grid rounds each spacing up to 40 ns, within that speed's bound. A certain drop waits
+    for its data to be retired up to 96 ns before s, which the model takes as given.
 51. `formal/equiv/cosim.sh` prints its PASS line only above one launch per 500 cycles, which the
     random traffic of its bench no longer reaches on most seeds, so its verdict on the planner's
     timing changes is read from its mismatch count (0 on seeds 1 to 3 over 4,000,000 cycles of
