@@ -19,8 +19,9 @@ Decisions
   waits for peers. An entry whose drop nothing can undo leaves earlier, at the
   first grid point at or after its s less DROP_LEAD_NS, whatever the gap and
   a pause. Those are the non-first entries of a stream in the seen set while
-  the port is down or the stream is dropping, and the entries with s before
-  the last link-up once the port is up. Such an entry counts from
+  the port is down or the stream is dropping, the non-first entries of a
+  stream not in the set, and the entries with s before the last link-up once
+  the port is up. Such an entry counts from
   DOWN_CYCLES after a link-down or UP_CYCLES after a link-up that makes it
   so. While a port is down, an entry also leaves, whatever the gap and a
   pause, at the first grid point T from the link-down on at which s lies
@@ -36,13 +37,18 @@ Decisions
   A stream leaves it when its first-of-set entry launches or its final entry
   or marker leaves. A first-of-set entry dropped because the port was down
   after its s puts its stream into the state instead, so the stream stays
-  silent for the rest of that pass.
+  silent for the rest of that pass, and so does a non-first entry of a stream
+  not in the set, which is dropped.
   A tx reset reaches the model as a link drop on every port, and the set lives
   through it, as the transmitter's does. The transmitter's rings lose their
   entries at the reset, which the model, having no rings, plays as drops. A
   lost FINAL entry or marker thus takes its stream out of the set, as the
   marker that the scheduler writes again for it after the reset does in the
-  transmitter.
+  transmitter. A stream whose entries were all lost is in the model's set
+  from its first lost entry, and in the transmitter's from its first entry
+  after the reset, which is not first of set and joins the set dropping, so
+  the departures agree. A stream number armed again is not played, so the
+  model has no end of one run that takes a later run out of the set.
   A stream cut by a stop event gets a marker in place of its first entry above
   the stop limit, with that entry's s. The marker takes no k of its own. It
   carries the k that the next frame of its port with the same s will take, and
@@ -294,13 +300,15 @@ class PortState:
 
     def drops(self, entry):
         return (self.down or entry.marker or entry.s < self.up_since
-                or (entry.stream in self.marked and not entry.first))
+                or (not entry.first and (entry.stream in self.marked or entry.stream not in self.seen)))
 
     def ceil_grid(self, time):
         return -(-time // self.grid) * self.grid
 
     def certain_from(self, entry):
         """Time from which the entry is dropped whatever happens next, or None."""
+        if not entry.first and not entry.marker and entry.stream not in self.seen:
+            return 0
         if entry.stream in self.seen and not entry.first:
             if entry.stream in self.marked:
                 return 0
@@ -366,8 +374,9 @@ class PortState:
             self.seen.discard(entry.stream)
             self.marked.discard(entry.stream)
             return
+        stray = not entry.first and entry.stream not in self.seen
         self.seen.add(entry.stream)
-        if entry.first and waited:
+        if (entry.first and waited) or stray:
             self.marked.add(entry.stream)
         elif entry.first and not self.down:
             self.marked.discard(entry.stream)

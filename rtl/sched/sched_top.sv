@@ -1490,6 +1490,20 @@ module sched_top
     end
   end
 
+  // Port markers are numbered per port in their stream field, which they leave
+  // unused otherwise. A marker written again after a ring clear keeps its number,
+  // so tx can tell one that it has already applied.
+  logic [STREAM_W-1:0] port_marker_number [NUM_PORTS];
+
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
+      for (int p = 0; p < NUM_PORTS; p++) port_marker_number[p] <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (ring_send_next[p] && wb_kind == EV_MARK && !wb_lost) port_marker_number[p] <= port_marker_number[p] + 1'b1;
+    end
+  end
+
   logic marker_stream, marker_port, marker_lost;
 
   assign marker_lost   = ev_kind == EV_MARK && ev_lost;
@@ -1576,7 +1590,7 @@ module sched_top
   assign marker_any = marker_stream || marker_port;
 
   assign ring_next = '{sched_time: marker_lost ? ev_lost_end.sched_time : marker_port ? limit : ev_time,
-                       stream: marker_lost ? ev_lost_end.stream : marker_port ? '0 : ev_stream,
+                       stream: marker_lost ? ev_lost_end.stream : marker_port ? port_marker_number[ev_port] : ev_stream,
                        frame_addr: marker_any ? '0 : cur_desc.frame_addr,
                        length: marker_any ? '0 : cur_desc.length, flags: ring_flags, seq: dyn_q.seq,
                        stamp: '{seq_offset: offset_sent[0], time_offset: offset_sent[1],

@@ -260,6 +260,7 @@ module tx_plan_port
     logic [RING_PTR_W-1:0] ring_index;
     logic                  drop;
     logic                  seen;
+    logic                  stale;
   } queue_entry_t;
 
   typedef struct packed {
@@ -307,6 +308,20 @@ module tx_plan_port
     sized    <= measured;
   end
 
+  // A port marker carries its number in the stream field. One whose number is
+  // among the last STALE_WINDOW up to the last one applied is stale: it left
+  // before a tx reset and is written again with the lost ends, and it must not
+  // empty the set a second time. Numbers rise in ring order, so a marker that
+  // leaves never changes the outcome for one behind it.
+  localparam int STALE_WINDOW = 32;
+
+  logic [STREAM_W-1:0] port_marker_last, stale_distance;
+  logic                port_marker_known, sized_stale;
+
+  assign stale_distance = port_marker_last - measured.stream;
+
+  always_ff @(posedge clk_tx) sized_stale <= port_marker_known && stale_distance < STREAM_W'(STALE_WINDOW);
+
   // The bitmap is read from the loaded entry and its bit held once more, as
   // the block RAM output is slow. Writes since the read are applied at the
   // push, the latest one taken.
@@ -329,7 +344,7 @@ module tx_plan_port
   // What the head's leave does to the seen set and the bitmap, worked out
   // with the seen set below
   logic seen_write, seen_clear, stream_joins, stream_joins_next, stream_ends_next;
-  logic head_marker_all, waited_first_next;
+  logic head_marker_all, head_port_marker, waited_first_next, joins_dropping_next, joins_marked_next;
 
   // The seen bit is read and held the same way. A port marker empties the
   // set by a switch of banks, which counts as a write of every stream.
@@ -404,7 +419,8 @@ module tx_plan_port
   always_ff @(posedge clk_tx) sized_head_match <= measured.stream == queue_next[0].stream;
 
   assign sized_entry = '{sched_time: sized.sched_time, rank: sized.rank, stream: sized.stream,
-                         flags: sized.flags, ring_index: sized.ring_index, drop: push_drop, seen: seen_push};
+                         flags: sized.flags, ring_index: sized.ring_index, drop: push_drop, seen: seen_push,
+                         stale: sized_stale};
 
   // what a leave writes for its stream, applied to the entries behind it
   assign effect_drop  = write_on_leave_next;
@@ -422,7 +438,7 @@ module tx_plan_port
     end
     for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
       queue_shifted[i] = queue_kept[i+1];
-      if (effect_drop && leave_match[i+1]) queue_shifted[i].drop = waited_first_next || !up;
+      if (effect_drop && leave_match[i+1]) queue_shifted[i].drop = joins_dropping_next || !up;
       if (effect_seen && leave_match[i+1]) queue_shifted[i].seen = stream_joins_next;
       if (effect_clear)                    queue_shifted[i].seen = 1'b0;
     end
@@ -490,7 +506,7 @@ module tx_plan_port
   // the other bank, and the old one is cleared behind it in cycles that no
   // leave writes. A port marker waits at the head until that clear is done.
   (* no_rw_check *) logic seen [2*NUM_STREAMS];
-  logic        head_seen, marked_final, waited_first;
+  logic        head_seen, marked_final, joins_dropping;
   logic        leaves_marked, joins_marked, ends_all, left_marker, head_waited;
   logic [10:0] seen_count, seen_next, marked_count;
   logic        marked_many, marked_nonzero, rejoin_state, leave_dropping;
@@ -534,7 +550,8 @@ module tx_plan_port
 
   // What the head's leave will do to the set and the counts, registered while it waits
   assign head_marker     = head.flags[FLAG_FINAL] && !head.flags[FLAG_LAST];
-  assign head_marker_all = head_marker && head.flags[FLAG_FIRST];
+  assign head_port_marker = head_marker && head.flags[FLAG_FIRST];
+  assign head_marker_all  = head_port_marker && !head.stale;
   assign left_marker     = left.flags[FLAG_FINAL] && !left.flags[FLAG_LAST];
   assign second_marker   = queue[1].flags[FLAG_FINAL] && !queue[1].flags[FLAG_LAST];
 
@@ -542,15 +559,21 @@ module tx_plan_port
   logic up_leaves_marked, up_joins_marked;
 
   assign stream_joins_next = !head_seen && !head.flags[FLAG_FINAL];
-  assign stream_ends_next  = head_seen && head.flags[FLAG_FINAL] && !head_marker_all;
-  assign marked_final_next = head_seen && head.drop && head.flags[FLAG_FINAL] && !head_marker_all;
-  assign marked_first_next = head_seen && head.drop && head.flags[FLAG_FIRST] && !head_marker_all;
+  assign stream_ends_next  = head_seen && head.flags[FLAG_FINAL] && !head_port_marker;
+  assign marked_final_next = head_seen && head.drop && head.flags[FLAG_FINAL] && !head_port_marker;
+  assign marked_first_next = head_seen && head.drop && head.flags[FLAG_FIRST] && !head_port_marker;
   assign waited_first_next = head_waited && head.flags[FLAG_FIRST] && !head.flags[FLAG_FINAL];
+
+  // A stream that is not in the set can only reach a later entry than its
+  // first of set if the set lost it at a tx reset, because every stream starts
+  // with a first of set. Such an entry is dropped and its stream joins dropping.
+  assign joins_dropping_next = waited_first_next || (!head_seen && !head.flags[FLAG_FIRST] && !head.flags[FLAG_FINAL]);
+  assign joins_marked_next   = joins_dropping_next && !marked_first_next;
 
   always_ff @(posedge clk_tx) begin
     stream_joins <= stream_joins_next;
     marked_final <= marked_final_next;
-    waited_first <= waited_first_next;
+    joins_dropping <= joins_dropping_next;
     ends_all     <= head_marker_all;
   end
 
@@ -560,7 +583,7 @@ module tx_plan_port
     if (rst_tx_local) {up_leaves_marked, up_joins_marked} <= '0;
     else              {up_leaves_marked, up_joins_marked}
                         <= {marked_first_next && up_next && !waited_first_next,
-                            up_next && waited_first_next && !marked_first_next};
+                            up_next && joins_marked_next};
 
   // The set and the counts take a leave only outside a restart. Each step of
   // the counts and the seen write is registered from the leave, the restart
@@ -583,9 +606,24 @@ module tx_plan_port
                             counted_next && stream_joins_next,
                             counted_next && stream_ends_next,
                             counted_next && (stream_joins_next || stream_ends_next),
-                            counted_next && up_next && waited_first_next && !marked_first_next,
+                            counted_next && up_next && joins_marked_next,
                             counted_next && (marked_final_next
                                              || (marked_first_next && up_next && !waited_first_next))};
+
+  // The last port marker applied lives through a tx reset with the set, and a
+  // flush forgets it, so that the next marker applies whatever its number.
+  // verilator lint_off PROCASSINIT
+  initial {port_marker_known, port_marker_last} = '0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk_tx) begin
+    if (forgetting) begin
+      port_marker_known <= 1'b0;
+    end else if (seen_clear) begin
+      port_marker_known <= 1'b1;
+      port_marker_last  <= left.stream;
+    end
+  end
 
   assign leaves_marked = marked_final || up_leaves_marked;
   assign joins_marked  = up_joins_marked;
@@ -1170,7 +1208,7 @@ module tx_plan_port
   logic due, drop_due, head_dropping, head_certain, dropping, timers_due;
   logic head_timer_due, gap_timer_due, pause_timer_ok, settled_due, marker_next, marker_kept, certain_now, parts_valid;
 
-  assign head_certain = (head.drop && head_seen && !head.flags[FLAG_FIRST]) || (up && waited_next);
+  assign head_certain = (!head.flags[FLAG_FIRST] && (head.drop || !head_seen)) || (up && waited_next);
   assign certain_now  = queue_count != 0 && ((!up_next && !up_ahead && window_next) || (up_next && waited_next));
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
@@ -1191,7 +1229,7 @@ module tx_plan_port
 
   assign timers_due = (head_timer_due && gap_timer_due && pause_timer_ok) || settled_due || certain_now;
 
-  assign head_dropping = (head.drop && head_seen && !head.flags[FLAG_FIRST]) || head_waited;
+  assign head_dropping = (!head.flags[FLAG_FIRST] && (head.drop || !head_seen)) || head_waited;
   assign due = timers_due && next_on_grid && data_ready && report_free && !head_changed
                && !(head_marker_all && bank_clearing);
 
@@ -1200,19 +1238,20 @@ module tx_plan_port
   // registered whole, once for our leave, once for the wide queue selects and
   // once for the arbiter, which samples our keys one entry on with it.
   // A marker is never sent, and is passed over whether its stream is seen or not.
+  // An entry of a stream not in the set is sent only if it is a first of set.
   logic sent_if_seen_next, sent_if_unseen_next, sent_next, left_recently;
 
   assign marker_next         = queue_next[0].flags[FLAG_FINAL] && !queue_next[0].flags[FLAG_LAST];
   assign marker_kept         = queue_kept[0].flags[FLAG_FINAL] && !queue_kept[0].flags[FLAG_LAST];
-  assign sent_if_unseen_next = up_next && !marker_next;
-  assign sent_if_seen_next   = sent_if_unseen_next && !(queue_next[0].drop && !queue_next[0].flags[FLAG_FIRST]);
+  assign sent_if_unseen_next = up_next && !marker_next && queue_next[0].flags[FLAG_FIRST];
+  assign sent_if_seen_next   = up_next && !marker_next && !(queue_next[0].drop && !queue_next[0].flags[FLAG_FIRST]);
 
   // The drop registers and the due terms below take the head of the next
   // cycle as if the queue did not shift, because a leave holds off the drop
   // and the due test of the cycle after it anyway. That keeps the shift off
   // their paths.
-  assign sent_next = up_next && !waited_next && !(marker_kept || (queue_kept[0].seen && queue_kept[0].drop
-                                                                  && !queue_kept[0].flags[FLAG_FIRST]));
+  assign sent_next = up_next && !waited_next && !(marker_kept || (!queue_kept[0].flags[FLAG_FIRST]
+                                                                  && (queue_kept[0].drop || !queue_kept[0].seen)));
 
   (* keep *) always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
@@ -1245,7 +1284,7 @@ module tx_plan_port
                    arbiter_pass_waited, leave_recent}
                     <= {due && !leave, sent_if_seen_next && !waited_next, sent_if_unseen_next && !waited_next,
                         count_after != 0 && up_next && !sent_if_seen_next,
-                        count_after != 0 && up_next && marker_next,
+                        count_after != 0 && up_next && !sent_if_unseen_next,
                         count_after != 0 && up_next && waited_next, leave || leave_q};
 
   (* keep *) always_ff @(posedge clk_tx)
@@ -1300,7 +1339,7 @@ module tx_plan_port
 
   // Whether a leave writes the bitmap is registered in the cycle of the
   // decision, from the head and its seen bit as they stand then.
-  assign write_on_leave_next = up_next && (head.flags[FLAG_FIRST] || !head_seen) && !head_marker_all;
+  assign write_on_leave_next = up_next && (head.flags[FLAG_FIRST] || !head_seen) && !head_port_marker;
 
   always_ff @(posedge clk_tx or posedge rst_tx_local)
     if (rst_tx_local) write_on_leave <= 1'b0;
@@ -1309,7 +1348,7 @@ module tx_plan_port
   assign short_gap     = !gap_sets_start && !gap_after_pause;
   assign bitmap_write  = bitmap_leave && write_on_leave;
   assign bitmap_stream = left.stream;
-  assign bitmap_value  = waited_first;
+  assign bitmap_value  = joins_dropping;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) lines_taken <= '0;

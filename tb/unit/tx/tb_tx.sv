@@ -752,7 +752,7 @@ module tb_tx;
     sent    = flags[2] ? data.size() + 4 : (data.size() < 60 ? 60 : data.size()) + 4;
     launch  = first ? 740000 : chain_launch[port];
     sched   = first ? 740000 : launch - 1000;
-    add_frame(port, stream, sched, launch, data, flags, chain_seq[port], stamp, dropped, !first);
+    add_frame(port, stream, sched, launch, data, first ? flags | 8'h08 : flags, chain_seq[port], stamp, dropped, !first);
     chain_seq[port]++;
     chain_launch[port] = launch + (8 + sent + 12) * byte_ns;
     chain_bytes[port] += sent;
@@ -835,7 +835,7 @@ module tb_tx;
 
     // 100 Mb/s on port 1: grid points are multiples of 40 ns
     make_udp(f, 64, 12);  fix_checksums(f, 14, 0);
-    add_frame(1, 2, 100003, 100040, f, SEQ | TIME, 32'h5, udp_odd, 0, 0);
+    add_frame(1, 2, 100003, 100040, f, FIRST | SEQ | TIME, 32'h5, udp_odd, 0, 0);
     make_udp(f, 70, 13);  fix_checksums(f, 14, 0);
     add_frame(1, 2, 100050, 100040 + (8 + 68 + 12) * 80, f, SEQ | TIME | LAST | FINAL, 32'h6, udp_ipid, 0, 1);
 
@@ -920,7 +920,7 @@ module tb_tx;
     make_udp(f, 64, 20);
     add_frame(0, 1, 300000, 300000, f, 0, 32'h7000_0001, plain, 0, 0);
     add_frame(0, 1, 301000, 301000, f, 0, 32'h7000_0002, plain, 0, 0);
-    add_frame(1, 2, 301000, 301000, f, 0, 32'h7000_0003, plain, 0, 0);
+    add_frame(1, 2, 301000, 301000, f, FIRST, 32'h7000_0003, plain, 0, 0);
     add_frame(1, 2, 301000, 301704, f, 0, 32'h7000_0004, plain, 0, 1);
     wait_written(1);
     mark_level[1] = 340000;
@@ -1263,9 +1263,9 @@ module tb_tx;
       // while down, from 8 ns ahead of it, port 2 also one held by the gap of
       // a frame just sent, which is dropped as the port reads down.
       for (int i = 0; i < 3; i++)
-        add_frame(2, 40, t0 + 12000, t0 + 11992 + 24 * i, f, 0, 32'h7B00_0000 + i, plain, 1, 0);
+        add_frame(2, 40, t0 + 12000, t0 + 11992 + 24 * i, f, i == 0 ? FIRST : 8'h00, 32'h7B00_0000 + i, plain, 1, 0);
       for (int i = 0; i < 2; i++)
-        add_frame(3, 41, t0 + 12000, t0 + 12000 + 40 * i, f, 0, 32'h7B00_0010 + i, plain, 1, 0);
+        add_frame(3, 41, t0 + 12000, t0 + 12000 + 40 * i, f, i == 0 ? FIRST : 8'h00, 32'h7B00_0010 + i, plain, 1, 0);
       add_frame(2, 46, t0 + 30000, t0 + 30000, f, FIRST, 32'h7B00_0020, plain, 0, 0);
       add_frame(2, 46, t0 + 30000, t0 + 30328, f, 0, 32'h7B00_0021, plain, 1, 0);
 
@@ -1283,7 +1283,7 @@ module tb_tx;
       for (int i = 0; i < 5; i++)
         add_frame(1, 44, t0 + 24000, t0 + 23904 + 24 * i, f, 0, 32'h7B00_0120 + i, plain, 1, 0);
       add_frame(1, 45, t0 + 24000, t0 + 24024, f, FIRST, 32'h7B00_0106, plain, 0, 0);
-      add_frame(0, 43, t0 + 20008, t0 + 20024, f, 0, 32'h7B00_0200, plain, 0, 0);
+      add_frame(0, 43, t0 + 20008, t0 + 20024, f, FIRST, 32'h7B00_0200, plain, 0, 0);
       add_frame(0, 43, t0 + 24008, t0 + 24024, f, 0, 32'h7B00_0201, plain, 0, 0);
       for (int p = 0; p < P; p++) wait_written(p);
 
@@ -1330,7 +1330,7 @@ module tb_tx;
       while (pause_effect[1].size() == pauses_before) @(posedge clk_tx);
       pause_end = pause_effect[1][pauses_before] + 40 * 512;
       add_frame(1, 50, t1, 0, f, FIRST, 32'h7C00_0000, plain, 1, 0, 0);
-      add_frame(0, 51, t1 + 1000, t1 + 1000, f, 0, 32'h7C00_0100, plain, 0, 0);
+      add_frame(0, 51, t1 + 1000, t1 + 1000, f, FIRST, 32'h7C00_0100, plain, 0, 0);
       wait_written(0);
       wait_written(1);
 
@@ -1346,9 +1346,9 @@ module tb_tx;
           reports_expected[i].launch     = link_return - 1025 * 8;
           reports_expected[i].check_time = 1;
         end
-      add_frame(1, 54, link_return - 1, link_return - 16, f, 0, 32'h7C00_0001, plain, 1, 0);
+      add_frame(1, 54, link_return - 1, link_return - 16, f, FIRST, 32'h7C00_0001, plain, 1, 0);
       add_frame(1, 52, link_return - 1, link_return + 8, f, FIRST, 32'h7C00_0005, plain, 1, 0);
-      add_frame(1, 53, link_return, pause_end, f, 0, 32'h7C00_0002, plain, 0, 0);
+      add_frame(1, 53, link_return, pause_end, f, FIRST, 32'h7C00_0002, plain, 0, 0);
       add_frame(1, 52, pause_end + 1000, pause_end + 904, f, 0, 32'h7C00_0006, plain, 1, 0);
       add_frame(1, 50, pause_end + 2000, pause_end + 1904, f, 0, 32'h7C00_0003, plain, 1, 0);
       add_frame(1, 52, pause_end + 3000, pause_end + 3000, f, FIRST, 32'h7C00_0007, plain, 0, 0);
@@ -1400,7 +1400,7 @@ module tb_tx;
       t5 = ((longint'(tick) * 8 + 6000) / 1000) * 1000;
       mark_level[0] = t5;
       repeat (20) @(posedge clk_sched);
-      add_frame(0, 59, t5 - 4000, 0, f, FINAL | FIRST, 32'h7C00_0400, plain, 1, 0, 0);
+      add_frame(0, 58, t5 - 4000, 0, f, FINAL | FIRST, 32'h7C00_0400, plain, 1, 0, 0);
       add_frame(0, 59, t5, 0, f, FINAL | FIRST, 32'h7C00_0401, plain, 1, 0, 0);
       add_frame(1, 58, t5, 0, f, 0, 32'h7C00_0301, plain, 0, 0, 0);
       wait_written(0);
@@ -1417,6 +1417,25 @@ module tb_tx;
         if (expected[p].size() != 0) fail($sformatf("marker bound: port %0d: %0d frames not seen", p, expected[p].size()));
       if (reports_expected.size() != 0) fail($sformatf("marker bound: %0d reports missing", reports_expected.size()));
       mark_level[0] = 10_000_000;
+    end
+
+    // A port marker carries its number in the stream field. One whose number
+    // has been applied, as when it is written again after a tx reset, leaves
+    // the set as it is, so stream 60's next entry is sent. A new port marker
+    // empties the set, and stream 60's entry behind it is dropped 96 ns ahead
+    // of its s, as it is not first of set and its stream is no longer in the set.
+    begin
+      longint t6;
+      t6 = ((longint'(tick) * 8 + 6000) / 1000) * 1000;
+      add_frame(0, 59, t6 - 3000, 0, f, FINAL | FIRST, 32'h7C00_0410, plain, 1, 0, 0);
+      add_frame(0, 60, t6, t6, f, 0, 32'h7C00_0411, plain, 0, 0);
+      add_frame(0, 60, t6 + 1000, 0, f, FINAL | FIRST, 32'h7C00_0412, plain, 1, 0, 0);
+      add_frame(0, 60, t6 + 4000, t6 + 3904, f, 0, 32'h7C00_0413, plain, 1, 0);
+      wait_written(0);
+      wait_until(t6 + 6000);
+      for (int p = 0; p < P; p++)
+        if (expected[p].size() != 0) fail($sformatf("stale port marker: port %0d: %0d frames not seen", p, expected[p].size()));
+      if (reports_expected.size() != 0) fail($sformatf("stale port marker: %0d reports missing", reports_expected.size()));
     end
 
     // PHY speed against PORT_CFG
