@@ -32,7 +32,9 @@ PLANTED := \
   planner_drops:PLANT_MARKER_STAYS_SEEN \
   planner_drops:PLANT_REJOIN_AT_FIRST \
   planner_drops:PLANT_END_NOT_REISSUED \
-  planner_drops:PLANT_RESET_EMPTIES_COUNT
+  planner_drops:PLANT_RESET_EMPTIES_COUNT \
+  planner_drops:PLANT_STRAY_SENT \
+  planner_drops:PLANT_STALE_MARKER_APPLIES
 
 # The end state stutters at the time bound, so progress is checked by the
 # liveness properties instead of the stuttering deadlock check.

@@ -2,7 +2,7 @@
 
 const
   NUM_PORTS: 2;
-  NUM_POSITIONS: 5;
+  NUM_POSITIONS: 6;
   NUM_STREAMS: 2;
   TIME_MAX: 4;
   INF: 5;
@@ -23,6 +23,8 @@ const
   PLANT_REJOIN_AT_FIRST: false;
   PLANT_END_NOT_REISSUED: false;
   PLANT_RESET_EMPTIES_COUNT: false;
+  PLANT_STRAY_SENT: false;
+  PLANT_STALE_MARKER_APPLIES: false;
 
 type
   port_t: 0..NUM_PORTS-1;
@@ -71,6 +73,11 @@ var
   lost_at: array [port_t] of count_t;
   lost_next: array [port_t] of count_t;
 
+  -- Whether port 0's port marker has been applied. A port marker written
+  -- again carries the number of the one it stands for, so the planner can
+  -- tell one that left before the reset, and it ignores that one.
+  marker_applied: boolean;
+
   -- events
   pause_sent: boolean;
   link_step: array [port_t] of 0..4;
@@ -79,13 +86,21 @@ var
   -- ghost
   sent: array [port_t] of array [position_t] of boolean;
 
+  -- Streams under way at the tx reset, until their next first of set is sent
+  -- or their end leaves, and of those the ones that must count as dropping:
+  -- every stream of the set at the reset, and every other one from its first
+  -- leave after it.
+  owed: array [port_t] of array [stream_t] of boolean;
+  owed_counted: array [port_t] of array [stream_t] of boolean;
+
 -- Entry scripts in ring order. Port 0 carries a cyclic set (stream 0) with
 -- two entries in its first pass and one in its last, and a span (stream 1)
 -- of two entries. A stop replaces the span's first or final entry, or the
 -- set's last pass, by the stream's end marker, and the stop-all replaces the
--- rest of the ring by a port marker. Port 1 carries one cyclic set of
--- single-entry passes. Port 0 can lose its link twice and be paused once,
--- port 1 can lose its link once.
+-- rest of the ring by a port marker, behind which stream 1 is armed again as
+-- a span of two entries. Port 1 carries one cyclic set of single-entry
+-- passes. Port 0 can lose its link twice and be paused once, port 1 can lose
+-- its link once.
 function script(i: 0..NUM_POSITIONS): entry_t;
 var e: entry_t;
 begin
@@ -97,7 +112,8 @@ begin
   case 1: e.stream := 1; e.s := 1; e.first := true;
   case 2: e.stream := 0; e.s := 1;
   case 3: e.stream := 1; e.s := 2; e.final := true;
-  else    e.stream := 0; e.s := 3; e.first := true; e.final := true;
+  case 4: e.stream := 0; e.s := 3; e.first := true; e.final := true;
+  else    e.stream := 1; e.s := 4; e.final := true;
   end;
   return e;
 end;
@@ -105,7 +121,8 @@ end;
 function count(p: port_t): count_t;
 begin
   if p = 1 then return 2; end;
-  if stop = STOP_SPAN_FIRST | stop = STOP_ALL then return 4; end;
+  if stop = STOP_SPAN_FIRST then return 4; end;
+  if stop = STOP_ALL then return 6; end;
   return 5;
 end;
 
@@ -133,6 +150,10 @@ begin
     e.stream := 0;
     e.first := true;
     e.final := true;
+  elsif stop = STOP_ALL & i = 4 then
+    e.stream := 1;
+    e.first := true;
+    e.final := false;
   end;
   return e;
 end;
@@ -215,6 +236,41 @@ begin
   return lost_to[p];
 end;
 
+-- Whether stream st is under way in the first n entries of port p: it has an
+-- entry among them, and neither its end nor a port marker follows its last.
+function under_way(p: port_t; st: stream_t; n: count_t): boolean;
+var e: entry_t; u: boolean;
+begin
+  u := false;
+  for j: position_t do
+    if j < n then
+      e := entry(p, j);
+      if e.kind = PORT_MARKER then
+        u := false;
+      elsif e.stream = st then
+        u := !e.final;
+      end;
+    end;
+  end;
+  return u;
+end;
+
+-- Whether the run of stream st under way in the first n entries of port p
+-- had begun in the first m, which left before the reset, and so holds the
+-- stream's place in the set.
+function run_left(p: port_t; st: stream_t; m: count_t; n: count_t): boolean;
+var e: entry_t; u: boolean;
+begin
+  u := under_way(p, st, m);
+  for j: position_t do
+    if j >= m & j < n then
+      e := entry(p, j);
+      if e.kind = PORT_MARKER | (e.stream = st & e.final) then u := false; end;
+    end;
+  end;
+  return u;
+end;
+
 function seen_count(p: port_t): 0..NUM_STREAMS;
 var n: 0..NUM_STREAMS;
 begin
@@ -241,39 +297,44 @@ begin
 end;
 
 -- What a leave does to the seen set, the bitmap and the count, as the
--- planner's copy works them out from the head's flags.
-procedure leave(p: port_t; e: entry_t; waited: boolean);
+-- planner's copy works them out from the head's flags. A later entry than the
+-- first of set of a stream not in the set joins it dropping, as a waited first
+-- of set does. A stale port marker does nothing.
+procedure leave(p: port_t; e: entry_t; waited: boolean; stale: boolean);
 var
-  was_seen, bit, all, joins, ends, waited_first: boolean;
+  was_seen, bit, port_marker, all, joins, ends, waited_first, joins_dropping: boolean;
   marked_final, marked_first, leaves_marked, joins_marked: boolean;
 begin
   was_seen := seen[p][e.stream];
   bit := bitmap[p][e.stream];
-  all := e.kind = PORT_MARKER;
+  port_marker := e.kind = PORT_MARKER;
+  all := port_marker & !stale;
   joins := !was_seen & !e.final;
-  ends := was_seen & e.final & !all & !(PLANT_MARKER_STAYS_SEEN & e.kind = STREAM_MARKER);
+  ends := was_seen & e.final & !port_marker & !(PLANT_MARKER_STAYS_SEEN & e.kind = STREAM_MARKER);
   waited_first := waited & e.first & !e.final;
-  marked_final := was_seen & bit & e.final & !all;
+  joins_dropping := waited_first | (!was_seen & !e.first & !e.final);
+  marked_final := was_seen & bit & e.final & !port_marker;
   if (PLANT_MARKER_KEEPS_DROPPING | PLANT_MARKER_STAYS_SEEN) & e.kind = STREAM_MARKER then
     marked_final := false;
   end;
-  marked_first := was_seen & bit & e.first & !all;
+  marked_first := was_seen & bit & e.first & !port_marker;
   leaves_marked := marked_final | (marked_first & up[p] & !waited_first);
-  joins_marked := waited_first & !marked_first & up[p];
+  joins_marked := joins_dropping & !marked_first & up[p];
 
   if all then
     for st: stream_t do seen[p][st] := false; end;
+    if p = 0 then marker_applied := true; end;
   elsif joins then
     seen[p][e.stream] := true;
   elsif ends then
     seen[p][e.stream] := false;
   end;
 
-  if up[p] & (e.first | !was_seen) & !all then
-    bitmap[p][e.stream] := waited_first;
+  if up[p] & (e.first | !was_seen) & !port_marker then
+    bitmap[p][e.stream] := joins_dropping;
   end;
 
-  if !up[p] | all then
+  if (!up[p] | all) & !(port_marker & stale) then
     marked[p] := seen_count(p);
   elsif PLANT_REJOIN_AT_FIRST & e.first & !waited then
     marked[p] := 0;
@@ -306,7 +367,12 @@ begin
     lost_next[p] := 0;
     link_step[p] := 0;
     for i: position_t do sent[p][i] := false; end;
+    for s: stream_t do
+      owed[p][s] := false;
+      owed_counted[p][s] := false;
+    end;
   end;
+  marker_applied := false;
   pause_sent := false;
   reset_done := false;
 end;
@@ -371,26 +437,33 @@ end;
 -- and the sweep marks every stream, so the count follows the seen set. To
 -- stay within five minutes, a run has at most one reset, before port 0's link
 -- has returned from a drop and in a run without a pause, and the script with
--- the span stopped at its first entry has none.
+-- the span stopped at its first entry has none. Only behind the stop-all can
+-- two entries have left with their reports lost, the port marker and the
+-- first entry of the stream armed again behind it.
 
-ruleset lost_end: 0..NUM_POSITIONS; back: 0..1 do
+ruleset lost_end: 0..NUM_POSITIONS; back: 0..2 do
   rule "tx reset"
     !reset_done & !pause_sent & link_step[0] <= 1 & stop != STOP_SPAN_FIRST
     & lost_end >= arrived[0] & lost_end <= count(0)
     & (lost_end = arrived[0] | sched_time(0, lost_end - 1) <= now + LOOKAHEAD)
-    & back <= next[0]
+    & back <= next[0] & (back < 2 | stop = STOP_ALL)
   ==>
-  var walk_from: count_t;
+  var walk_from, left: count_t;
   begin
     reset_done := true;
     pause_sent := true;
     for p: port_t do
+      left := next[p];
       walk_from := next[p];
       if p = 0 then
         arrived[p] := lost_end;
         walk_from := next[p] - back;
       end;
       lost_to[p] := arrived[p];
+      for st: stream_t do
+        owed[p][st] := under_way(p, st, lost_to[p]);
+        owed_counted[p][st] := owed[p][st] & seen[p][st] & run_left(p, st, left, lost_to[p]);
+      end;
       lost_next[p] := next_end(p, walk_from);
       lost_at[p] := lost_next[p];
       next[p] := arrived[p];
@@ -413,7 +486,7 @@ rule "tx cycle"
   true
 ==>
 var
-  has_head, has_second, marker, waited, certain, passed, due, cand, go, drop, again: array [port_t] of boolean;
+  has_head, has_second, marker, waited, stray, stale, certain, passed, due, cand, go, drop, again: array [port_t] of boolean;
   head, block, second: array [port_t] of key_t;
   e: entry_t;
 begin
@@ -441,6 +514,8 @@ begin
     head[p] := KEY_INF;
     marker[p] := false;
     waited[p] := false;
+    stray[p] := false;
+    stale[p] := false;
     certain[p] := false;
     passed[p] := false;
     due[p] := false;
@@ -454,12 +529,15 @@ begin
       end;
       marker[p] := e.kind != FRAME & !PLANT_MARKER_SENT;
       waited[p] := e.s < down_end[p] & !PLANT_WAITED_SENT;
-      passed[p] := up[p] & (marker[p] | waited[p] | (seen[p][e.stream] & bitmap[p][e.stream] & !e.first));
+      stray[p] := e.kind = FRAME & !e.first & !seen[p][e.stream] & !PLANT_STRAY_SENT;
+      stale[p] := again[p] & e.kind = PORT_MARKER & p = 0 & marker_applied & !PLANT_STALE_MARKER_APPLIES;
+      passed[p] := up[p] & (marker[p] | waited[p] | stray[p]
+                            | (seen[p][e.stream] & bitmap[p][e.stream] & !e.first));
       -- A drop that nothing can undo is due DROP_LEAD before s, whatever the
       -- gap and a pause. A waited entry counts once the port is up, and an
       -- entry of a port that is down from s on, as any return comes after s.
-      certain[p] := !marker[p] & ((seen[p][e.stream] & bitmap[p][e.stream] & !e.first) | (up[p] & waited[p])
-                                  | (!up[p] & e.s <= now));
+      certain[p] := !marker[p] & ((seen[p][e.stream] & bitmap[p][e.stream] & !e.first) | stray[p]
+                                  | (up[p] & waited[p]) | (!up[p] & e.s <= now));
       due[p] := marker[p] | (certain[p] & now + DROP_LEAD >= e.s)
                 | (now >= e.s & busy[p] = 0 & paused[p] = 0);
     end;
@@ -504,6 +582,10 @@ begin
       elsif !is_frame(p, next[p]) then
         error "an end marker is sent as a frame";
       end;
+      e := entry(p, next[p]);
+      if owed[p][e.stream] & !e.first then
+        error "a stream under way at the tx reset sends a frame before its next first of set";
+      end;
       for q: port_t do
         if q != p then
           for g: position_t do
@@ -524,12 +606,27 @@ begin
   -- leaves
   for p: port_t do
     if again[p] & drop[p] then
-      leave(p, reissued(p, lost_next[p]), waited[p]);
+      leave(p, reissued(p, lost_next[p]), waited[p], stale[p]);
       lost_next[p] := next_end(p, lost_next[p] + 1);
     elsif go[p] | drop[p] then
-      leave(p, entry(p, next[p]), waited[p]);
+      e := entry(p, next[p]);
+      leave(p, e, waited[p], false);
       if go[p] then sent[p][next[p]] := true; end;
       next[p] := next[p] + 1;
+
+      -- ghost. A port marker written again ends only runs ahead of it, and
+      -- the streams under way at the reset have entries behind it.
+      if e.kind = PORT_MARKER then
+        for st: stream_t do
+          owed[p][st] := false;
+          owed_counted[p][st] := false;
+        end;
+      elsif owed[p][e.stream] & (e.final | (go[p] & e.first)) then
+        owed[p][e.stream] := false;
+        owed_counted[p][e.stream] := false;
+      elsif owed[p][e.stream] then
+        owed_counted[p][e.stream] := true;
+      end;
     end;
   end;
 
@@ -551,6 +648,11 @@ invariant "a port is dropping only while a stream of its seen set is"
 
 invariant "a port has rejoined only once no stream of its seen set is dropping"
   forall p: port_t do marked[p] = 0 -> !dropping_in_set(p) end;
+
+invariant "a stream under way at the tx reset counts as dropping from the reset or its first leave after it"
+  forall p: port_t do
+    forall st: stream_t do owed_counted[p][st] -> seen[p][st] & bitmap[p][st] end
+  end;
 
 invariant "a port has rejoined and its seen set is empty once every entry and marker has left"
   forall p: port_t do
