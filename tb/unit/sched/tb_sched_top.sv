@@ -943,6 +943,17 @@ module tb_sched_top;
       fail($sformatf("stop all: port 2 has %0d markers, expected the lost end and then its port marker",
                      markers[2].size()));
     check_port_markers("stop all");
+
+    // A second stop-all writes each port's next port marker with the number one on.
+    reg_write(GO, 32'd2);
+    wait_idle();
+    wait_ns(2_000);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      automatic int last = markers[p].size() - 1;
+      if (last < 0 || markers[p][last].flags != MARKER_PORT || markers[p][last].stream != STREAM_W'(1))
+        fail($sformatf("second stop all: port %0d last marker %s, expected a port marker numbered 1", p,
+                       last < 0 ? "none" : entry_text(markers[p][last])));
+    end
     time_hand_over(4'b0001, 60);
     time_hand_over(4'b1111, 40);
     reg_read(STATUS, data);
