@@ -304,8 +304,12 @@ cleared ring held and had not reported, and the scheduler writes every FINAL
 entry and end marker among them again as an end marker, ahead of anything else
 it writes for the port. A stream whose end the reset cleared therefore leaves
 the set at that marker, and the port rejoins once its streams still under way
-have (see the specification, Link down and rejoin, for the markers and the time
-they take).
+have. A port marker that had already left before the reset keeps its number
+when it is written again, and the planner ignores it. A stream that had no
+entry leave before the reset is not in the set. Its first entry after the
+reset, unless first of set, is dropped and makes it dropping, so it counts
+toward bit 3 only from then on (see the specification, Link down and rejoin,
+for the markers, their numbers and the time they take).
 
 sched
 ~~~~~

@@ -763,8 +763,9 @@ whose bit is set. Port 0 carries a cyclic set A
 and a span B, with entries of A, B, A, B and A at s = 0, 1, 1, 2 and 3. The start state picks one of five
 scripts: no stop, B stopped at its first or at its final entry, A stopped
 before its last pass, or a stop-all before the fourth entry. A stop puts the
-stream's end marker in place of that entry, and the stop-all puts a port
-marker in place of the rest. Port 1 carries single-entry passes at s = 1 and
+stream's end marker in place of that entry. The stop-all puts a port marker in
+its place and arms B again behind it as a span of two entries at s = 3 and 4,
+in place of A's last pass. Port 1 carries single-entry passes at s = 1 and
 2.
 
 Port 0 can lose its link twice and be paused once, and port 1 can lose its
@@ -773,10 +774,14 @@ as the sweep does. A run can instead have one tx reset, in place of the pause,
 of port 0's second link drop and of a link drop of port 1 after the reset.
 The reset takes both ports down, as the sweep after it does, and clears both
 copies and any of port 0's entries that can already be in its ring. The entry
-of port 0 before them may have left with its report cut off. The ends among
-these lost entries (a final entry, a stream marker or the port marker) come
-back as markers, in ring order and ahead of the port's new entries, and each
-reaches the copy at any time. Each entry reaches
+of port 0 before them may have left with its report cut off, and behind the
+stop-all so may the two before them, the port marker and B's first entry of
+its new run. The ends among these lost entries (a final entry, a stream marker
+or the port marker) come back as markers, in ring order and ahead of the port's
+new entries, and each reaches the copy at any time. A port marker written again
+after the one it stands for has left is ignored, as its number shows. An entry
+that is not first of set, of a stream outside the seen set, is dropped and
+puts its stream in the set dropping. Each entry reaches
 the copy at any time from one time unit before its s, and the watermark is the s of the first entry that has not. A
 lower watermark only holds peers longer, so this is the hardest case for the
 order. A sent frame takes 2 time units with its gap and a pause 2, and time
@@ -803,6 +808,11 @@ its s on is due at once, as any return comes after its s.
      - A port counts as dropping exactly while a stream of its seen set has
        its bit set. Once every entry and every marker written again has left,
        the port has rejoined and its seen set is empty.
+   * - Streams under way at a tx reset
+     - No such stream sends an entry that is not first of set before its next
+       first of set is sent or its end leaves. Each is in the set with its bit
+       set from the reset on if its run had begun leaving before the reset,
+       and otherwise from its first leave after the reset.
    * - Progress
      - From every state, a state is reachable in which every entry and every
        marker written again has left.
@@ -834,9 +844,9 @@ check off, as the arbiter's models do. The figures are recorded in
      - 96 s
      - no error
    * - planner_drops
-     - 6,378,839
-     - 19,545,728
-     - 194 s
+     - 7,673,350
+     - 23,775,307
+     - 256 s
      - no error
 
 .. list-table::
@@ -890,6 +900,14 @@ check off, as the arbiter's models do. The figures are recorded in
    * - planner_drops-plant-reset-empties-count
      - a tx reset empties the counts
      - a port has rejoined only once no stream of its seen set is dropping
+   * - planner_drops-plant-stray-sent
+     - an entry that is not first of set, of a stream outside the set, is sent
+     - a stream under way at the tx reset sends a frame before its next first
+       of set
+   * - planner_drops-plant-stale-marker-applies
+     - a port marker written again empties the set although it had left
+     - a stream under way at the tx reset counts as dropping from the reset or
+       its first leave after it
 
 With the time copy loaded without its depth, the MAC's copy runs 3 cycles
 behind, its first frame is still held when the next decision arrives, and the
@@ -934,12 +952,12 @@ What the planner models leave out
   of the seen set and the epoch steps of a rejoin. Its tx reset comes at most
   once in a run, never in a run with a pause or in the script where the span
   is stopped at its first entry, and never after port 0's link has returned
-  from a drop. At most one entry that left before the reset has its end
-  written again, and no stream number is armed again, so a marker written
-  again never meets a stream that started anew.
-- New streams after a stop-all, so the bank clear behind a port marker and a
-  second port marker waiting for it. Streams join the seen set only at their
-  first entry, and the DROPPED count is not kept.
+  from a drop. At most two entries that left before the reset have their ends
+  written again, and only B is armed again, behind the port marker, so a
+  stream marker written again never meets a stream that started anew, and the
+  port markers carry one number.
+- A second port marker, and with it the bank clear behind a port marker and
+  the wrap of the numbers. The DROPPED count is not kept.
 
 Planner decisions
 -----------------

@@ -384,11 +384,12 @@ the ring's write register at the sweep is dropped. In normal operation (ring
 not full, port not paused) the last entry sent has s close to t + H, but the
 boundary depends on the pop timing, so scenarios keep every s clear of it.
 When the sweep is done, the scheduler writes one port marker into every ring,
-with s = now + H, before it pops anything else for that port. A sched or mem
-reset writes no port marker of its own, as the transmitter forgets every
-stream at a flush. A marker
-that a tx reset clears from a ring is written again, as every lost end is (see
-`Link down and rejoin`_).
+with s = now + H, before it pops anything else for that port. Each port marker
+carries its port's count of port markers in its stream field (see `Link down
+and rejoin`_). A sched or mem reset writes no port marker of its own, as the
+transmitter forgets every stream at a flush. A marker that a tx reset clears
+from a ring is written again, as every lost end is (see `Link down and
+rejoin`_).
 
 
 Schedule
@@ -596,6 +597,19 @@ stream takes it out as well, and a port marker empties the set. A stream is
 therefore in the set from its first departure until its final one or its
 marker, and between two passes of a cyclic set it stays in.
 
+Every stream starts with a first-of-set entry, a stop-all ends every stream
+before its port marker, and a sched or mem reset stops every stream and makes
+the transmitter forget the set. A link drop, a pause, a stop, a stream marker
+and the cycle between two passes leave the set as it is, and entries that
+leave in a restart belong to a ring that the restart has cleared. In normal
+operation, then, an entry that is not first of set always belongs to a stream
+in the set. Such an entry of a stream outside the set can only follow a tx
+reset that cleared the stream's earlier entries before any had left, or a
+marker written again after a tx reset that took the stream out of the set
+(both below). It is dropped, and its stream joins the set in the dropping
+state, as after a waited first of set, so the stream drops until its next
+first of set and counts toward PORT_STATUS bit 3.
+
 When the port comes up again every stream in the set is in the dropping state.
 A stream leaves that state at its next entry flagged first of set that is
 sent, which plays on its original schedule, or at its final departure, which
@@ -654,8 +668,8 @@ reaches the head before that clear is done waits for it.
 Most drops are known before the entry is due. Three kinds of entry are
 dropped whatever happens before their E:
 
-- an entry that is not first of set, of a stream in the seen set, while the
-  port is down or the stream is dropping,
+- an entry that is not first of set, of a stream in the seen set while the
+  port is down or the stream is dropping, or of a stream outside the set,
 - once the port is up, an entry with s before the first cycle up (a waited
   entry),
 - while the port is down, an entry whose s lies before the end of the next
@@ -729,14 +743,32 @@ No later entry of the port has a smaller s, as each was popped after the lost
 entry. Each marker takes its stream out of the set when it leaves, so a stream
 whose end the reset lost counts only until its marker has left, which with a
 few lost ends is before the sweep after the reset lets the port up again. The
-group's rule that ignores posts follows the same state. A lost entry that had
-left before the reset, with its report cut off, has its end written again as
-well, which does nothing, since its stream has left the set. The one exception
-is a stream number armed again whose first entry also left unreported before
-the reset: that new stream leaves the set at the marker and joins it again, not
-dropping, at its next leave. A mem reset clears the rings too, and the markers
-it writes again are harmless in the same way, because the transmitter forgets
-every stream at the flush.
+group's rule that ignores posts follows the same state.
+
+A lost entry that had left before the reset, with its report cut off, has its
+end written again as well. Such a stream marker does nothing, since its stream
+has left the set. A port marker would empty the set a second time and take out
+the streams that joined behind it before the reset, so port markers are
+numbered. The scheduler counts each port's port markers modulo 1,024 and
+writes the count in the marker's stream field, which a port marker does not
+otherwise use, and a marker written again keeps its number. The planner keeps
+the number of the last port marker it applied through a tx reset, and ignores
+a port marker whose number lies within the 32 numbers up to and including that
+one. A port has at most 28 entries loaded or on their way back as reports at a
+clear, so every port marker that was applied before the reset and is written
+again lies within the 32, and every one that had not left lies within the 540
+numbers after the last one applied, outside them. A flush forgets the number,
+and the next port marker applies whatever its number.
+
+A stream whose entries were all still in the ring at the reset, none having
+left, is not in the set. Its first entry after the reset, if not first of set,
+is dropped and makes it dropping, so its frames are right, but it counts toward
+PORT_STATUS bit 3 only from that drop. The same holds for a stream number
+armed again whose previous run's end left before the reset while the first
+entry of the new run also left unreported: the new run leaves the set at the
+end written again and joins it, dropping, at its next entry. A mem reset
+clears the rings too, and the markers it writes again are harmless, because
+the transmitter forgets every stream at the flush.
 
 The walk and the markers take a bounded time. A port has at most 540 entries
 unreported at a clear (512 in its ring and 28 loaded or on their way back as

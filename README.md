@@ -238,15 +238,16 @@ out-of-context flows, run records and this README.
     among them again as a marker ahead of the port's new entries (specification, Link down and
     rejoin), so a stream whose end the reset lost stops counting at that marker
     (`tx_reset_lost_final_rejoins`, `tx_reset_lost_marker_rejoins`, `reset_tx_lost_final_rejoins`).
-    Not handled: a stream number armed again whose first entry left unreported just before the
-    reset, together with the final entry of its previous run, leaves the set at that run's marker
-    and rejoins without dropping. A stream whose entries were all still in the ring at the reset,
-    none having left, is not in the seen set, so it is not dropping afterwards and its next entries
-    are sent (`reset_tx_ring_only_stream_drops`, a listed miss, with the third and fourth frames of
-    a 200 us pass sent and bit 3 clear). A port marker that left before the reset with its report
-    still queued is written again and empties the set once more, so a stream that joined behind it
-    before the reset reads as not dropping (`reset_tx_marker_left_stream_drops`, a listed miss).
-    No test re-arms a stream whose end was lost, and the time the
+    An entry that is not first of set, of a stream outside the set, is dropped and puts its stream
+    in the set dropping, and port markers are numbered, so one that had left before the reset is
+    ignored when it is written again (`reset_tx_marker_left_stream_drops`). Not met: a stream
+    whose entries were all still in the ring at the reset, none having left, drops as it should
+    but counts toward bit 3 only from its first entry after the reset
+    (`reset_tx_ring_only_stream_drops`, a listed miss: bit 3 reads clear at 460,000 and set at
+    560,000). A stream number armed again whose first entry left unreported just before the reset,
+    together with the end of its previous run, leaves the set at that run's marker, and its next
+    entry is dropped and makes it dropping again, so bit 3 misses it in between. No test re-arms a
+    stream whose end was lost, and the time the
     markers take is checked in the scheduler's unit testbench alone. The model has no port marker
     and stands in for a stop-all with a stop time after which nothing is compared. The scheduler's
     FINAL flag and the markers are checked by its unit testbench only. A second stop of a stopping
