@@ -198,9 +198,11 @@ specification.
    (counterexample ``reset_tx_ack_before_pointer``). The current xdom_link
    sends the acknowledge two cycles after the clear and raises up only after
    three cycles of a matching acknowledge.
-6. When the report FIFO has no room for all reports of a cycle, the arbiter
-   holds the whole group for that cycle, so that equal keys still leave
-   together.
+6. When a port that is up has no room in its report queue for the reports of
+   a cycle, the arbiter holds every launch of the port's group for that cycle,
+   so that equal keys still leave together. Drops need only their own port's
+   room. What this costs a peer is given in the specification (Link down and
+   rejoin).
 7. Reports return in ring order per port. A report for an entry that the
    loop has not posted yet advances the post pointer past it, and the entry
    is never posted.
@@ -345,7 +347,7 @@ Launch planner
 The launch planner replaces the arbiter's reach across the die. The arbiter
 itself is unchanged, but it now sits in one block, ``tx_planner`` at the
 bottom centre, beside a copy of every port's launch state (``tx_plan_port``).
-Each copy holds the port's head queue of three entries and its entry FIFO of
+Each copy holds the port's head queue of four entries and its entry FIFO of
 eight, the end of the last frame it decided, the pause end, the link, sweep and
 dropping state, the seen-stream set, the posts and the watermark. The copy is
 updated from the planner's own decisions in the cycle they are made, so the
@@ -399,8 +401,20 @@ placement. The lead of 7 cycles has one cycle of slack for that stage.
 The lead of 7 cycles is one cycle from the arbiter to its launch register,
 one to the planner's decision register, two more to the port's register, one
 into the port's hold register, one of slack and the MAC's start cycle.
-A MAC holds one decision at a time, which is enough while the lead is shorter
-than a minimum frame with its gap (84 cycles at 1000 Mb/s).
+A MAC holds one launch at a time, which is enough while the lead is shorter
+than a minimum frame with its gap (84 cycles at 1000 Mb/s). A drop is not held.
+In the cycle it reaches the port it moves the buffer pointer past the dropped
+frame and frees its units, behind those of a frame on the wire, and it writes
+the hold registers without marking them full. A drop that arrived in the cycle
+before a held launch starts would hide that launch from the start compare, and
+only the spacing of leaves keeps that from happening. A launch for cycle T
+reaches the port at T - 24 ns and starts the MAC at T - 8, while a drop, which
+leaves the planner a cycle earlier against the cycle it names, reaches the port
+32 ns before that cycle. A drop decided for T - 24 or earlier, the closest
+before a launch for T, therefore arrives by T - 56, and one for T + 32 or later,
+the closest after, arrives at T or later, when the MAC has taken the launch. For
+example, a drop for 1,000 and a launch for 1,024 reach port 0 at 968 and 1,000,
+and the MAC starts at 1,016. The extra link stage delays both by a cycle alike.
 
 The port reads an entry for the planner only with a credit. It starts with
 eight, one for each place of the planner's FIFO, and gets one back with every
@@ -547,7 +561,8 @@ statistics. While the crossing is down, the planner's report queues empty
 without writing it, so the reports of frames decided before the reset are
 dropped there and none reaches the loop after it. The crossing stays down for
 the whole reset and the handshake after it, at least 1.28 us, and the queues
-drain within about 20 cycles. No report is made meanwhile, because the ring
+drain within about 35 cycles, as the turn takes one of a port's 8 reports
+every 4 cycles. No report is made meanwhile, because the ring
 links are down too and keep every port in restart, and the rings stay empty
 until the scheduler's table sweep after the reset has ended. After a tx reset
 the report crossing and the ring links come up within a few cycles of each
@@ -630,13 +645,16 @@ leave reports it. The epochs of two consecutive reports of a port are then at
 most one apart.
 
 The loop writes into a post the epoch of the last report it has taken for the
-port. A post is therefore at most as many advances old as the port has made
-leaves since that report, which are the reports still on their way to the loop
-and a leave while the post crosses. A port's reports wait in its own copy (4),
-the collecting queue (4), the crossing FIFO (16) and the loop's intake register
-(1), 25 in all, and a post crosses in about 52 ns, less than the 672 ns of the
-shortest frame, so a post is at most 26 advances old and the wrap cannot be
-reached.
+port. When the post arrives it is therefore at most as many advances old as the
+port has made leaves from that report's own on, because the advance that the
+report's leave allows can come after the report was made. Each of the later
+leaves is a report still on its way to the loop, or one the loop took while the
+post crossed. The port leaves only while its report queue has room, however
+closely its leaves follow each other, so the reports on their way are at most
+those the path holds: 8 in the port's queue, 3 in the collecting queue and 16 in
+the crossing FIFO. A post crosses in about 52 ns, less than the 58.8 ns the loop
+takes for a report, so the loop takes at most one more meanwhile. A post is
+thus at most 1 + 27 + 1 = 29 advances old, and the wrap cannot be reached.
 
 ``epoch_wrap_idle_port`` is the case that showed the wrap while every step
 advanced the count. Port 0 sends one 60-byte frame about every 100 us, and

@@ -648,8 +648,12 @@ as a head that will be dropped, and it is neither sent nor counted in DROPPED,
 the slip statistics or any report to the host. It takes a grid point as a drop
 does. A port marker switches the port to a second,
 cleared copy of the set and clears the old copy in the background in 1,024 tx
-cycles, or up to 1,280 while leaves write the set. A second port marker that
-reaches the head before that clear is done waits for it.
+cycles. A leave that adds a stream to the set or takes one out holds the clear
+for a cycle, and leaves are at least 3 tx cycles apart, so the clear takes up to
+1,536 cycles (12.3 us). A flush that makes the planner forget the set holds it
+for the 1,024 cycles of the forgetting as well. A second port marker that
+reaches the head before that clear is done waits for it, and so do the entries
+behind it.
 
 Most drops are known before the entry is due. Three kinds of entry are
 dropped whatever happens before their E:
@@ -698,13 +702,39 @@ single entry dropped in the last cycles of the down spell.
 
 One leave in three tx cycles after a drop is the limit of the planner, so k
 drops that can leave no earlier than T hold the entry behind them until T + 24k
-ns. A frame behind more than four certain drops with s at or below its own
-therefore leaves up to 24 ns late for each drop beyond the fourth, and so does a
-frame behind two or more entries of a down port whose s lie in the last few
-cycles before the return. Such a frame is not counted as a short gap. For example,
-with five entries of A at 460,000 the drops leave at 459,904 to 460,000 and B's
-frame at 460,000 leaves at 460,024. At 100 Mb/s the 40 ns grid rounds each
-spacing up to 40 ns, within the 160 ns bound.
+ns, for runs that the report path below keeps up with. A frame behind more than
+four certain drops with s at or below its own therefore leaves up to 24 ns late
+for each drop beyond the fourth, and so does a frame behind two or more entries
+of a down port whose s lie in the last few cycles before the return. Such a
+frame is not counted as a short gap. For example, with five entries of A at
+460,000 the drops leave at 459,904 to 460,000 and B's frame at 460,000 leaves at
+460,024. At 100 Mb/s the 40 ns grid rounds each spacing up to 40 ns, within the
+160 ns bound.
+
+Every leave, a marker's included, is reported to the slip loop, and the report
+path paces longer runs. The planner keeps each port's reports in a queue of 8,
+and the port leaves only while at most 6 are held, as one more leave can be on
+its way into the queue. A turn that visits one port a tx cycle moves them into a
+collecting queue of 3 in front of the crossing FIFO of 16, and the loop takes one
+report per 5 sched cycles (58.8 ns) for all four ports together. A run of drops
+on one port alone therefore leaves 24 ns apart for about its first 24 drops, then
+32 ns apart, the pace of the turn, up to about the 48th, and 58.8 ns apart from
+then on, or more slowly while other ports report as well.
+
+While a port that is up holds more than 6 reports, the arbiter holds every
+launch of its group, so that frames with equal keys still leave together.
+Drops need only the room of their own port, and a port that is down holds no
+peer in this way either. A frame of a peer can therefore leave late, outside
+the 16 ns bound, although no key of the port bounds it, until the port's queue
+is collected down to 6. With the path full, the turn hands each place that comes
+free to the first port it reaches that has a report, so the wait depends on the
+other ports' reports. For example, in the scenario ``report_room_holds_peer``
+ports 0 and 1 form a gigabit group, and ports 2 and 3 drop about 290 entries
+each when their links drop at 459,000 behind a pause. Port 2's drops leave 24 ns
+apart for the first 21, then 64 to 160 ns apart. Port 0 has eight certain drops
+at 470,000, of which the eighth waits for room until 470,168, and port 1's frame
+at 470,200 waits until port 0 holds 6 reports again and leaves at 470,520, 320
+ns late.
 
 A first-of-set entry dropped because its port was down after its s puts its
 stream into the dropping state after the port is up, whether the stream was in

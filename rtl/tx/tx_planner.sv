@@ -129,7 +129,7 @@ module tx_planner
   // While the crossing is down the queue empties without writing it, so the
   // reports made before a sched reset are dropped with the crossing's own
   // contents. The crossing stays down until the scheduler's reset has ended and
-  // the handshake has run, at least 1.28 us, and the queues drain in about 20
+  // the handshake has run, at least 1.28 us, and the queues drain in about 35
   // cycles, so none of them is left when the crossing comes up. No report is
   // made meanwhile, because the ring link is down as well and keeps every port
   // in restart.

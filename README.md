@@ -147,9 +147,9 @@ out-of-context flows, run records and this README.
    loop learns it from each port's launch reports. A post is used only if it carries its port's
    epoch and the port has reported since the last step, so after each group event a port's posts
    are ignored, and its held posts dropped, until its next leave. The count advances only once
-   between two leaves of its port (9c8b937), so a post in flight is at most 26 advances old and
-   the 5-bit wrap cannot be reached; before that, `epoch_wrap_idle_port` showed an idle port take
-   a post 32 steps old as current. The top-level bench checks the wrap in every scenario of the RTL
+   between two leaves of its port (9c8b937), and a port leaves only while its report queue has
+   room, so a post in flight is at most 29 advances old and the 5-bit wrap cannot be reached;
+   before that, `epoch_wrap_idle_port` showed an idle port take a post 32 steps old as current. The top-level bench checks the wrap in every scenario of the RTL
    build (`doc/launch_protocol.rst`, "Wrap check"). No model checks the wrap, and the Murphi pipeline model tags posts with the current epoch rather than the last
    report's. Our slip loop never posts a pause bound,
    so the zero-quanta cases are reached only through the `stale_post` hook, which marks the port's
@@ -472,8 +472,8 @@ out-of-context flows, run records and this README.
     bits, only before port 0's link has returned and never in a run with a pause, to stay under
     five minutes (5,238,991 states in 141 s on acf5dc2, 20 of 20 planted variants caught). Each of their traces has a test on the RTL
     (`doc/launch_protocol.rst`, "Drop model traces and their tests"). The spacing of leaves after a drop
-    (6 tx cycles) and the arbiter's view of a new head (6 cycles after a launch, 5 after a drop)
-    are pinned by the tx unit testbench at 1000 Mb/s; the 5-cycle view after a drop is not tested
+    (3 tx cycles) and the arbiter's view of a new head (5 cycles after a launch, 3 after a drop)
+    are pinned by the tx unit testbench at 1000 Mb/s; the 3-cycle view after a drop is not tested
     at 100 Mb/s.
 47. Bridge: a memory write's data time-out also counts a slow host, so a 68.3 us gap in a write's
     data ends it with status 2 and discards the rest (its 4N bytes are still taken). A time-out in
@@ -490,7 +490,7 @@ out-of-context flows, run records and this README.
 49. Time-base loads: the count of loads that tags the watermarks is 3 bits, and its wrap is
     excluded by timing (the zero marks replace old ones within about 300 ns, while 8 loads need 8
     TIME_CTRL writes of at least 133 ns each). Reports from before a sched reset are dropped while
-    the report crossing is down, at least 1.28 us against a drain of about 20 cycles, and a mem
+    the report crossing is down, at least 1.28 us against a drain of about 35 cycles, and a mem
     flush does not clear the slip statistics, so reports from before it still count. The
     equal-s ordering key of `tx_port` (`last_time`, `last_seen`) survives a load, so a first
     entry after a load backwards with exactly the s of the last one before it would get k = 1.
@@ -500,7 +500,16 @@ out-of-context flows, run records and this README.
     24 ns late for each drop beyond those that fit, without counting as a short gap (the model test
     `test_run_of_drops_and_the_frame_behind` gives five drops and a frame 24 ns late). At 100 Mb/s
     the 40 ns grid rounds each spacing up to 40 ns, within that speed's bound. A certain drop waits
-    for its data to be retired up to 96 ns before s, which the model takes as given.
+    for its data to be retired up to 96 ns before s, which the model takes as given. The report
+    path paces longer runs (a port leaves only while at most 6 of its 8 queued reports are held,
+    the turn collects a port's reports every 4 tx cycles and the slip loop takes one report per
+    58.8 ns for all ports), and while a port that is up holds more than 6 reports the arbiter holds
+    every launch of its group, so a peer's frame can leave late although no key of the port bounds
+    it. `drop_behind_six_certain` and `drop_behind_six_certain_equal_s` fail as the limit gives,
+    their frame 24 and 48 ns late. `report_room_holds_peer` fails: port 0 holds 7 reports after
+    eight certain drops while ports 2 and 3 fill the path with their drops at a link drop, and
+    port 1's frame at 470,200 leaves 320 ns late; the drops of ports 0, 2 and 3 leave later than
+    the model, which has no report path, gives them.
 51. `formal/equiv/cosim.sh` prints its PASS line only above one launch per 500 cycles, which the
     random traffic of its bench no longer reaches on most seeds, so its verdict on the planner's
     timing changes is read from its mismatch count (0 on seeds 1 to 3 over 4,000,000 cycles of
