@@ -864,7 +864,7 @@ check off, as the arbiter's models do. The figures are recorded in
    * - planner_drops
      - 7,673,350
      - 23,775,307
-     - 256 s
+     - 262 s
      - no error
 
 .. list-table::

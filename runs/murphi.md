@@ -440,3 +440,40 @@ planner_drops:     5346446 states, 16567453 rules fired in 151s.  no error
 with the message of the table above. No plant was added, since a planner that
 drops these entries at their E instead keeps every property the models check
 and only leaves the frames behind them later.
+
+## Entries of streams outside the set, and numbered port markers
+
+The planner now drops an entry that is not first of set of a stream outside
+the seen set and puts the stream in the set dropping, and ignores a port marker
+written again after a tx reset whose number it has applied already (1dfd3b7).
+`planner_drops.m` follows in b08362b. Its stop-all script arms the span again
+behind the port marker, so the reset can find the port marker and the span's
+new first entry left with their reports cut off, and the model keeps as a ghost
+the streams under way at the reset. None may send an entry that is not first of
+set before its next first of set, and each must be in the set with its bit set
+from the reset on if its run had begun leaving before it, or else from its
+first leave after it. `make -C formal/murphi model` on 4c16243, two threads,
+8 min 58 s in all:
+
+```
+launch_messages:   2838702 states, 14919108 rules fired in 68s.   no error
+slip_pipeline:     3471296 states,  5351183 rules fired in 26s.   no error
+planner_messages:  5833370 states, 30401674 rules fired in 75s.   no error
+planner_pipeline:  8809828 states, 15746797 rules fired in 87s.   no error
+planner_drops:     7673350 states, 23775307 rules fired in 262s.  no error
+```
+
+The drop model grew from 5,346,446 states and 151 s, and now runs within 38 s
+of the five-minute limit. `make -C formal/murphi planted` caught all 23
+planted bugs in 3 min 1 s, the two new ones as follows.
+
+| Run | Change | Trace ends with |
+|---|---|---|
+| planner_drops-plant-stray-sent | an entry not first of set of a stream outside the set is sent | a stream under way at the tx reset sends a frame before its next first of set |
+| planner_drops-plant-stale-marker-applies | a port marker written again empties the set although it had left | a stream under way at the tx reset counts as dropping from the reset or its first leave after it |
+
+A first form of the ghost counted every stream of the set at the reset, and it
+failed at once on the stop-all script: the port marker had not left, B's new
+run had not left either, and B was in the set from its first run. The marker
+written again then rightly ends that run, and the new run counts only from its
+first leave, as the specification states.

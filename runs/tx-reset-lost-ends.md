@@ -119,3 +119,79 @@ coverage or four-state run. No test re-arms a stream whose end was lost, and
 no top-level scenario loses more than a few ends at once. The change to the
 protocol between the scheduler and the transmitter has had no review by
 anyone outside the work.
+
+## Streams outside the set after a tx reset
+
+Two cases still failed on 3aad3a4. In `reset_tx_ring_only_stream_drops` stream
+D had no entry leave before the reset, so it was not in the seen set, and its
+entries at 540,000 and 590,000 were sent. In `reset_tx_marker_left_stream_drops`
+a port marker that had left with its report queued was written again and
+emptied the set a second time, so stream Z, which had joined behind it, was
+sent from its next entry. That case no longer reached its fault on 3aad3a4:
+with drops three cycles apart, E's entries were dropped at the link drop near
+410,000 and the marker's report was back long before the reset, so it passed.
+It was retimed (a601ff6) so that the link drops near 419,650, the marker leaves
+near 420,240, Z's first entry is dropped at 420,392 and the reset comes at
+420,512, and it fails again on 3aad3a4's build.
+
+Every stream starts with a first of set, so the planner now drops an entry
+that is not first of set of a stream outside the set, as certain, and puts the
+stream in the set dropping (1dfd3b7). The scheduler numbers each port's port
+markers in the stream field, and the planner ignores a port marker whose number
+lies within the 32 up to the last one it applied, which it keeps through a tx
+reset. The model drops such an entry in the same way.
+
+| Case | 3aad3a4 | 4c16243 |
+|---|---|---|
+| `reset_tx_ring_only_stream_drops` | bit 3 clear at the reads of 460,000 and 560,000, D's entries at 540,000 and 590,000 sent, 17 mismatches | frames match the model, bit 3 set at the read of 560,000 and clear at that of 460,000 (listed miss) |
+| `reset_tx_marker_left_stream_drops`, retimed | bit 3 clear at the reads of 460,000 and 555,000, Z's entries at 540,400 and 570,400 sent | passes |
+| `drop_waited_first_next_entry` | link drop logged at 420,144, not 420,136 | passes once retimed 8 ns earlier (925bf68), as main did for its two siblings |
+
+```
+bridge: ERROR at 466.073 us: read 101004: 00000023, expected 0000002b under mask ffffffff
+```
+
+That read is what `reset_tx_ring_only_stream_drops` still misses: D counts
+toward bit 3 only from its drop at 539,904.
+
+Runs on 4c16243 (this work merged with main at 0aae2dc):
+
+| Check | Result |
+|---|---|
+| `tb/unit/tx`, seeds 1, 2, 3, 6, 9 | pass; the first entry of each stream now carries first of set, and a stale and a new port marker are checked |
+| `tb/unit/sched`, same seeds | pass, with a second stop-all whose port markers are numbered 1 |
+| `tb/unit/slip`, `tb/unit/planner`, same seeds | pass (RTL of 1dfd3b7, which differs from 4c16243 in neither unit) |
+| `tools/known_miss.py` on smoke and all 138 scenarios, three runners | 134 pass, 4 listed misses, 1 failure (`drop_waited_first_next_entry`, fails on 3aad3a4 as well, passes after 925bf68); `reset_tx_dropping_status` and `reset_tx_lost_final_dropping_status` pass, here and on 3aad3a4, and their rows went (ccfd994) |
+| `make lint`, `make pytest` | pass, 673 passed |
+
+The new checks were seen to fail on copies with a fault each: the planner's
+stale bit tied to 0 (tx, seed 1, `stale port marker: port 0: 1 frames not
+seen`), and the scheduler's count never stepped (sched, seed 1, `second stop
+all: port 0 last marker ... expected a port marker numbered 1`).
+
+`make synth` and `make pack` on 4c16243 against main's netlist and packing of 3aad3a4:
+
+| | main | 4c16243 |
+|---|---|---|
+| LUT4 | 45,813 | 45,891 |
+| CCU2C | 8,860 | 8,903 |
+| flip-flops | 60,913 | 61,017 |
+| DP16KD | 183 | 183 |
+| packed LUT cells | 75,759 | 75,959 |
+| packed flip-flops | 60,675 | 60,779 |
+
+By count, the ten-bit number of each port in the scheduler (40) and the last
+number, its flag and the stale bits of each port's copy (4 x 16) come to the
+104 more flip-flops. `make pack` passes its global check on 4c16243:
+
+```
+Info: 	              DP16KD:     183/    208    87%
+Info: 	          TRELLIS_FF:   60779/  83640    72%
+Info: 	        TRELLIS_COMB:   75959/  83640    90%
+```
+
+Not run: out-of-context timing of the planner, whose certain-drop and sent
+terms and the port marker's due term each gain an input, place and route,
+`formal/equiv/cosim.sh`, the netlist smoke run and coverage. No scenario arms
+a stream again while an end of its previous run waits, and no scenario has two
+stop-alls, so the numbering is checked end to end with one port marker only.
