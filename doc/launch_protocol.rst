@@ -854,12 +854,12 @@ check off, as the arbiter's models do. The figures are recorded in
    * - planner_messages
      - 5,833,370
      - 30,401,674
-     - 82 s
+     - 75 s
      - no error
    * - planner_pipeline
-     - 8,771,001
-     - 15,682,663
-     - 96 s
+     - 8,809,828
+     - 15,746,797
+     - 87 s
      - no error
    * - planner_drops
      - 7,673,350
