@@ -784,11 +784,13 @@ writes the count in the marker's stream field, which a port marker does not
 otherwise use, and a marker written again keeps its number. The planner keeps
 the number of the last port marker it applied through a tx reset, and ignores
 a port marker whose number lies within the 32 numbers up to and including that
-one. A port has at most 28 entries loaded or on their way back as reports at a
-clear, so every port marker that was applied before the reset and is written
-again lies within the 32, and every one that had not left lies within the 540
-numbers after the last one applied, outside them. A flush forgets the number,
-and the next port marker applies whatever its number.
+one. A port leaves only while its report queue has room, so at a clear at most
+28 of its entries have left without their reports reaching the slip loop (8 in
+the port's queue, 3 in the collecting queue, 16 in the crossing FIFO and 1 in
+the loop). Every port marker applied before the reset and written again
+therefore lies within the 32, and the at most 515 that had not left (512 in the
+ring and 3 loaded) follow the last one applied, outside them. A flush forgets
+the number, and the next port marker applies whatever its number.
 
 A stream whose entries were all still in the ring at the reset, none having
 left, is not in the set. Its first entry after the reset, if not first of set,
