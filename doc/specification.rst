@@ -599,9 +599,10 @@ marker, and between two passes of a cyclic set it stays in.
 
 Every stream starts with a first-of-set entry, a stop-all ends every stream
 before its port marker, and a sched or mem reset stops every stream and makes
-the transmitter forget the set. A link drop, a pause, a stop, a stream marker
-and the cycle between two passes leave the set as it is, and entries that
-leave in a restart belong to a ring that the restart has cleared. In normal
+the transmitter forget the set. A link drop, a pause and the turn from one
+pass to the next leave a stream in the set, a FINAL entry or a stream marker
+is the last entry of its stream's run, and entries that leave in a restart
+belong to a ring that the restart has cleared. In normal
 operation, then, an entry that is not first of set always belongs to a stream
 in the set. Such an entry of a stream outside the set can only follow a tx
 reset that cleared the stream's earlier entries before any had left, or a
