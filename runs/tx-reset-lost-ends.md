@@ -190,8 +190,23 @@ Info: 	          TRELLIS_FF:   60779/  83640    72%
 Info: 	        TRELLIS_COMB:   75959/  83640    90%
 ```
 
-Not run: out-of-context timing of the planner, whose certain-drop and sent
-terms and the port marker's due term each gain an input, place and route,
-`formal/equiv/cosim.sh`, the netlist smoke run and coverage. No scenario arms
+The planner's certain-drop and sent terms and a port marker's due term each
+gain an input, so the planner was timed out of context on three seeds, on
+28df0da and on main (0aae2dc, whose planner is 3aad3a4's) side by side, with
+`flow/ooc.sh tx_planner flow/units/planner.f 167 OUT SEED
+flow/units/planner_clocks.py`:
+
+| Tree | clk_tx seed 1 | seed 2 | seed 3 | clk_sched seeds 1 to 3 |
+|---|---|---|---|---|
+| main | 144.30 | 135.63 | 117.29 | 164.34, 161.84, 168.18 |
+| 28df0da | 148.17 | 153.59 | 141.22 | 168.61, 180.60, 162.60 |
+
+Neither meets 167 MHz on any seed (known issue 6), and the seeds spread more
+than the two trees differ. Seed 1's worst clk_tx path on 28df0da runs from
+port 3's push_drop through the bitmap hold to the leave register, 6.75 ns
+(1.48 ns logic, 5.27 ns routing).
+
+Not run: place and route of the whole design, `formal/equiv/cosim.sh`, the
+netlist smoke run and coverage. No scenario arms
 a stream again while an end of its previous run waits, and no scenario has two
 stop-alls, so the numbering is checked end to end with one port marker only.
