@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
 # Random co-simulation of tx_plan_port against its form at an earlier commit:
-# cosim.sh COMMIT CYCLES OUTDIR [SEEDS]
+# cosim.sh COMMIT CYCLES OUTDIR [SEEDS], with DROP_LEAD in ticks for the current form (128)
 set -euo pipefail
 commit=$1; cycles=$2; out=$3; seeds=${4:-1 2}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 mkdir -p "$out"
 
 git -C "$root" show "$commit:rtl/tx/tx_plan_port.sv" | sed "s/^module tx_plan_port\b/module tx_plan_port_before/" > "$out/tx_plan_port_before.sv"
+defines="+define+DROP_LEAD=${DROP_LEAD:-128}"
+grep -q "early_load" "$out/tx_plan_port_before.sv" && defines="$defines +define+BEFORE_EARLY_LOAD"
 sources=$(sed -e 's/#.*//' -e '/^\s*$/d' -e "s|^|$root/|" "$root/flow/units/planner.f" | tr '\n' ' ')
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_port_equiv \
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_port_equiv $defines \
   -Mdir "$out/obj" -o tb $sources "$out/tx_plan_port_before.sv" "$root/formal/equiv/tb_port_equiv.sv" > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 

@@ -4,6 +4,13 @@ module tb_port_equiv;
 
   localparam int KEY_W = TIME_W + RANK_W;
 
+  // Drop lead of the current form, in ticks. The earlier form takes the early
+  // load only when it has that input, and keeps its own lead otherwise.
+`ifndef DROP_LEAD
+  `define DROP_LEAD 128
+`endif
+  localparam logic [TICK_W-1:0] EARLY_START = TICK_W'(9 + `DROP_LEAD);
+
   logic clk_tx = 1'b0, clk_sched = 1'b0;
 
   always #4 clk_tx = !clk_tx;
@@ -12,7 +19,7 @@ module tb_port_equiv;
   // inputs, shared by both forms
   logic         rst_tx = 1'b1, rst_sched = 1'b1, rst_time = 1'b1, flush = 1'b0;
   logic         time_load = 1'b0, time_valid = 1'b0, next_on_grid = 1'b1, gigabit = 1'b1;
-  logic [TICK_W-1:0] decide_load = '0, far_load = '0;
+  logic [TICK_W-1:0] decide_load = '0, far_load = '0, early_load = '0;
   logic         post_valid = 1'b0, rep_ready = 1'b0, launch = 1'b0, epoch_step = 1'b0;
   launch_post_t post = '0;
   port_word_t   port_in = '0;
@@ -34,8 +41,8 @@ module tb_port_equiv;
 
   outputs_t after_out, before_out;
 
-  `define PORT_INSTANCE(MODULE, NAME, OUT) \
-    MODULE #(.PORT(2'd1)) NAME ( \
+  `define PORT_INSTANCE(MODULE, PARAMS, NAME, OUT, EARLY) \
+    MODULE #(.PORT(2'd1) PARAMS) NAME ( \
       .clk_sched(clk_sched), .rst_sched(rst_sched), .post_valid(post_valid), .post_ready(OUT.post_ready), .post(post), \
       .clk_tx(clk_tx), .rst_tx(rst_tx), .flush(flush), .rst_time(rst_time), .time_load(time_load), \
       .decide_load(decide_load), .far_load(far_load), .next_on_grid(next_on_grid), .time_valid(time_valid), \
@@ -50,11 +57,18 @@ module tb_port_equiv;
       .rep_valid(OUT.rep_valid), .rep_ready(rep_ready), .rep(OUT.rep), \
       .sent_event(OUT.sent_event), .sent_bytes(OUT.sent_bytes), .short_gap_event(OUT.events[0]), \
       .dropped_event(OUT.events[1]), .pause_event(OUT.events[2]), .late_event(OUT.events[3]), \
-      .status(OUT.status), .link_event(OUT.events[4]) \
+      .status(OUT.status), .link_event(OUT.events[4]) EARLY \
     );
 
-  `PORT_INSTANCE(tx_plan_port, after_form, after_out)
-  `PORT_INSTANCE(tx_plan_port_before, before_form, before_out)
+  `define EARLY_PARAMS , .EARLY_START(EARLY_START)
+  `define EARLY_PORT   , .early_load(early_load)
+
+  `PORT_INSTANCE(tx_plan_port, `EARLY_PARAMS, after_form, after_out, `EARLY_PORT)
+`ifdef BEFORE_EARLY_LOAD
+  `PORT_INSTANCE(tx_plan_port_before, `EARLY_PARAMS, before_form, before_out, `EARLY_PORT)
+`else
+  `PORT_INSTANCE(tx_plan_port_before, , before_form, before_out, )
+`endif
 
   assign after_out.flags[13:12]  = '0;
   assign before_out.flags[13:12] = '0;
@@ -103,6 +117,7 @@ module tb_port_equiv;
       time_load = time_left == 1;
       decide_load = TICK_W'(now + 6);
       far_load = TICK_W'(now + 9);
+      early_load = TICK_W'(now + 9 + `DROP_LEAD);
       next_on_grid = !chance(8);
       if (chance(50000)) gigabit = !gigabit;
 

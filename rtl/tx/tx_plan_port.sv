@@ -12,8 +12,8 @@ module tx_plan_port
   parameter int                KEY_W = TIME_W + RANK_W,
   parameter logic [TICK_W-1:0] DECIDE_START = TICK_W'(6),
   parameter logic [TICK_W-1:0] FAR_START    = TICK_W'(9),
-  parameter int                MIN_RESTART  = 24,
-  parameter int                DROP_LEAD    = 12
+  parameter logic [TICK_W-1:0] EARLY_START  = TICK_W'(137),
+  parameter int                MIN_RESTART  = 24
 ) (
   input  logic                  clk_sched,
   input  logic                  rst_sched,
@@ -28,6 +28,7 @@ module tx_plan_port
   input  logic                  time_load,
   input  logic [TICK_W-1:0]     decide_load,
   input  logic [TICK_W-1:0]     far_load,
+  input  logic [TICK_W-1:0]     early_load,
   input  logic                  next_on_grid,
   input  logic                  time_valid,
   input  logic [LOADS_W-1:0]    time_loads,
@@ -768,24 +769,17 @@ module tx_plan_port
 
   (* keep *) always_ff @(posedge clk_tx) far_tick_up <= far_tick[TICK_W-1:TICK_SPLIT] + 1'b1;
 
-  // The early counter runs DROP_LEAD ticks ahead of the far one. A load or
-  // rst_time sets it equal to the far counter, and the lead is added in the
-  // second hold cycle, once its upper copy has caught up, so no wide adder
-  // sits on the load path.
+  // The early counter runs the drop lead ahead of the far one. It has a load
+  // value and a start value of its own and steps exactly as the others.
   logic [TICK_W-1:0]          early_tick;
   logic [TICK_W-1:TICK_SPLIT] early_tick_up;
-  logic [TICK_SPLIT:0]        early_lower;
   logic [TIME_W-1:0]          decide_early;
 
-  assign early_lower = {1'b0, early_tick[TICK_SPLIT-1:0]} + (TICK_SPLIT+1)'(DROP_LEAD);
-
   (* keep *) always_ff @(posedge clk_tx or posedge rst_time_local)
-    if (rst_time_local)         early_tick <= FAR_START;
-    else if (time_load)         early_tick <= far_load;
-    else if (decide_hold == 2'd2) early_tick <= {early_lower[TICK_SPLIT] ? early_tick_up : early_tick[TICK_W-1:TICK_SPLIT],
-                                                 early_lower[TICK_SPLIT-1:0]};
-    else if (decide_hold == 0)  early_tick <= {&early_tick[TICK_SPLIT-1:0] ? early_tick_up : early_tick[TICK_W-1:TICK_SPLIT],
-                                               early_tick[TICK_SPLIT-1:0] + 1'b1};
+    if (rst_time_local)        early_tick <= EARLY_START;
+    else if (time_load)        early_tick <= early_load;
+    else if (decide_hold == 0) early_tick <= {&early_tick[TICK_SPLIT-1:0] ? early_tick_up : early_tick[TICK_W-1:TICK_SPLIT],
+                                              early_tick[TICK_SPLIT-1:0] + 1'b1};
 
   (* keep *) always_ff @(posedge clk_tx) early_tick_up <= early_tick[TICK_W-1:TICK_SPLIT] + 1'b1;
 
@@ -1159,7 +1153,7 @@ module tx_plan_port
   // waits a cycle for them.
   // A marker is due as soon as the head has settled, whatever its s, the gap
   // and a pause, so that it takes no wire time from the frames behind it.
-  // A head whose drop nothing can undo is due DROP_LEAD cycles before s in
+  // A head whose drop nothing can undo is due the drop lead before s in
   // the same way, which leaves the entries behind it time to leave before
   // their own s. That is a non-first entry of a seen stream with its drop bit
   // set, or a waited entry once the port is up.

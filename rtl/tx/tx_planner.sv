@@ -8,7 +8,8 @@ module tx_planner
 #(
   parameter int                KEY_W = TIME_W + RANK_W,
   parameter logic [TICK_W-1:0] DECIDE_START = TICK_W'(6),
-  parameter logic [TICK_W-1:0] FAR_START    = TICK_W'(9)
+  parameter logic [TICK_W-1:0] FAR_START    = TICK_W'(9),
+  parameter logic [TICK_W-1:0] EARLY_START  = TICK_W'(137)
 ) (
   input  logic                  clk_sched,
   input  logic                  rst_sched,
@@ -27,6 +28,7 @@ module tx_planner
   input  logic                  time_load,
   input  logic [TICK_W-1:0]     decide_load,
   input  logic [TICK_W-1:0]     far_load,
+  input  logic [TICK_W-1:0]     early_load,
   input  logic [NUM_PORTS-1:0]  time_valid,
   input  logic [LOADS_W-1:0]    time_loads,
   input  logic [NUM_PORTS-1:0]  next_on_grid,
@@ -96,11 +98,13 @@ module tx_planner
 
   // port copies
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_plan
-    tx_plan_port #(.PORT(2'(p)), .KEY_W(KEY_W), .DECIDE_START(DECIDE_START), .FAR_START(FAR_START)) plan (
+    tx_plan_port #(.PORT(2'(p)), .KEY_W(KEY_W), .DECIDE_START(DECIDE_START), .FAR_START(FAR_START),
+                   .EARLY_START(EARLY_START)) plan (
       .clk_sched(clk_sched), .rst_sched(rst_sched),
       .post_valid(post_valid[p]), .post_ready(post_ready[p]), .post(post[p]),
       .clk_tx(clk_tx), .rst_tx(rst_tx), .flush(flush),
       .rst_time(rst_time), .time_load(time_load), .decide_load(decide_load), .far_load(far_load),
+      .early_load(early_load),
       .next_on_grid(next_on_grid[p]), .time_valid(time_valid[p]), .time_loads(time_loads),
       .gigabit(gigabit[p]),
       .port_in(port_in[p]), .decision(decision[p]),

@@ -84,6 +84,8 @@ module tx_top
   reset_copy time_reset (.clk(clk_tx), .rst_in(rst_time), .rst_out(rst_time_local));
 
   localparam int LEAD  = 7;
+  // Certain drops leave from 128 cycles (1,024 ns) before their s.
+  localparam int DROP_LEAD = 128;
   localparam int KEY_W = TIME_W + RANK_W;
 
   // static configuration from sched
@@ -261,18 +263,20 @@ module tx_top
     if (rst_time_local) copy_load <= 1'b0;
     else          copy_load <= freeze == 2'd1 && !time_load;
 
-  // Every port counts its own decision times (decide_time is LEAD cycles and
-  // decide_far LEAD + 3 cycles ahead of the count), so only the load is
-  // broadcast. The load values are summed a cycle ahead, which is safe because
+  // Every port counts its own decision times (decide_time is LEAD cycles,
+  // decide_far LEAD + 3 and decide_early DROP_LEAD more ahead of the count), so
+  // only the load is broadcast. The load values are summed a cycle ahead, which is safe because
   // time_set is written by an access of its own before the one that loads it.
   localparam logic [TICK_W-1:0] DECIDE_AHEAD = TICK_W'(LEAD);
   localparam logic [TICK_W-1:0] FAR_AHEAD    = TICK_W'(LEAD + 3);
+  localparam logic [TICK_W-1:0] EARLY_AHEAD  = FAR_AHEAD + TICK_W'(DROP_LEAD);
 
-  logic [TICK_W-1:0] decide_load, far_load;
+  logic [TICK_W-1:0] decide_load, far_load, early_load;
 
   always_ff @(posedge clk_tx) begin
     decide_load <= time_set[TIME_W-1:3] + DECIDE_AHEAD;
     far_load    <= time_set[TIME_W-1:3] + FAR_AHEAD;
+    early_load  <= time_set[TIME_W-1:3] + EARLY_AHEAD;
   end
 
 
@@ -339,12 +343,13 @@ module tx_top
     assign next_on_grid[p] = gigabit[p] || plan_phase[p] == 3'((9 - LEAD % 5) % 5);
   end
 
-  tx_planner #(.KEY_W(KEY_W), .DECIDE_START(DECIDE_AHEAD), .FAR_START(FAR_AHEAD)) planner (
+  tx_planner #(.KEY_W(KEY_W), .DECIDE_START(DECIDE_AHEAD), .FAR_START(FAR_AHEAD), .EARLY_START(EARLY_AHEAD)) planner (
     .clk_sched(clk_sched), .rst_sched(rst_sched),
     .post_valid(post_valid), .post_ready(post_ready), .post(post),
     .rep_valid(rep_valid), .rep_ready(rep_ready), .rep(rep),
     .clk_tx(clk_tx), .rst_tx(rst_tx), .rst_time(rst_time), .flush(flush_tx), .group_map(group_map_tx),
-    .time_load(time_load), .decide_load(decide_load), .far_load(far_load), .time_valid(plan_time_valid),
+    .time_load(time_load), .decide_load(decide_load), .far_load(far_load), .early_load(early_load),
+    .time_valid(plan_time_valid),
     .time_loads(time_loads),
     .next_on_grid(next_on_grid), .gigabit(gigabit),
     .port_in(port_in), .decision(decision_out),

@@ -107,7 +107,7 @@ def test_stopped_stream_stays_under_way(tmp_path):
 # port 1 from 400,000. A pause holds port 1 from 495,752 to 511,112, and its
 # link is down from 498,136 to 506,336. The first of set at 500,000 is dropped
 # at 499,992, as the port stays down past its s, and the rest of that pass is
-# dropped too, 96 ns ahead of each s, as the stream is dropping after the
+# dropped too, 1,024 ns ahead of each s, as the stream is dropping after the
 # return. The stream plays again from 600,000.
 WAITED_FIRST = {
     "ports": GIGABIT_GROUP,
@@ -126,7 +126,7 @@ def test_waited_first_of_set_drops_its_pass(run_case):
     departures, summary = run_case(WAITED_FIRST)
     port1 = by_time(departures, 1)
     assert port1[500000]["launch_time"] == 499992
-    assert [port1[s]["launch_time"] for s in (520000, 540000)] == [519904, 539904]
+    assert [port1[s]["launch_time"] for s in (520000, 540000)] == [518976, 538976]
     assert [port1[s]["dropped"] for s in (500000, 520000, 540000)] == [True, True, True]
     assert [port1[s]["launch_time"] for s in (600000, 620000, 640000)] == [600000, 620000, 640000]
     assert not any(port1[s]["dropped"] for s in (600000, 620000, 640000))
@@ -134,7 +134,7 @@ def test_waited_first_of_set_drops_its_pass(run_case):
 
 
 # Stream A on port 0 sends 400,000 and is dropping after the link drop from
-# 440,000, so its entry at 460,000 leaves at 459,904, 96 ns ahead of its s.
+# 440,000, so its entry at 460,000 leaves at 458,976, 1,024 ns ahead of its s.
 # Stream B joins after the return and leaves at its s, 460,008, and port 1's
 # frame at 460,016 leaves at its s as well.
 BEHIND_A_DROP = {
@@ -153,15 +153,15 @@ BEHIND_A_DROP = {
 def test_frame_behind_a_certain_drop_is_on_time(run_case):
     departures, _ = run_case(BEHIND_A_DROP)
     port0 = by_time(departures, 0)
-    assert (port0[460000]["launch_time"], port0[460000]["dropped"]) == (459904, True)
+    assert (port0[460000]["launch_time"], port0[460000]["dropped"]) == (458976, True)
     assert (port0[460008]["launch_time"], port0[460008]["dropped"]) == (460008, False)
     assert by_time(departures, 1)[460016]["launch_time"] == 460016
 
 
 # Three entries of the dropping stream A share s = 460,000. They leave at
-# 459,904, 459,928 and 459,952, 24 ns apart, so B's frame at 460,000 leaves at
-# its s. Five such entries leave at 459,904 to 460,000, and B then leaves 24 ns
-# late, the bound for a run of more than four.
+# 458,976, 459,000 and 459,024, 24 ns apart, so B's frame at 460,000 leaves at
+# its s. So does B behind 42 such entries, the last at 459,960. Behind 44 the
+# last leaves at 460,008 and B 32 ns late, 24 ns for each entry beyond 42.
 RUN_OF_THREE = {
     "ports": GIGABIT_GROUP,
     "streams": [
@@ -179,14 +179,16 @@ def test_run_of_drops_and_the_frame_behind(run_case):
     departures, _ = run_case(RUN_OF_THREE)
     port0 = [record for record in departures if record["port"] == 0 and record["sched_time"] == 460000]
     assert [(record["stream"], record["launch_time"], record["dropped"]) for record in port0] == \
-        [(0, 459904, True), (0, 459928, True), (0, 459952, True), (1, 460000, False)]
+        [(0, 458976, True), (0, 459000, True), (0, 459024, True), (1, 460000, False)]
 
-    run_of_five = copy.deepcopy(RUN_OF_THREE)
-    run_of_five["streams"][0]["frames"][1:1] = [{"length": 60, "delay": 0}, {"length": 60, "delay": 0}]
-    departures, _ = run_case(run_of_five)
-    port0 = [record for record in departures if record["port"] == 0 and record["sched_time"] == 460000]
-    assert [record["launch_time"] for record in port0] == [459904, 459928, 459952, 459976, 460000, 460024]
-    assert port0[-1]["stream"] == 1 and not port0[-1]["dropped"]
+    for count, late in ((42, 0), (44, 32)):
+        run = copy.deepcopy(RUN_OF_THREE)
+        run["streams"][0]["frames"][1:1] = [{"length": 60, "delay": 0}] * (count - 3)
+        departures, _ = run_case(run)
+        port0 = [record for record in departures if record["port"] == 0 and record["sched_time"] == 460000]
+        assert [record["launch_time"] for record in port0[:-1]] == [458976 + 24 * i for i in range(count)]
+        assert port0[-1]["stream"] == 1 and not port0[-1]["dropped"]
+        assert port0[-1]["launch_time"] == 460000 + late
 
 
 # A link drop that takes effect at 459,960 makes A's entry at 460,000 certain

@@ -121,10 +121,9 @@ module tb_tx;
                          dut.planner.g_plan[p].plan.decide_time, dut.planner.g_plan[p].plan.decide_far, shared_decide, shared_far));
       end
 
-    // The early counter takes its lead in the second hold cycle after a load.
+    // The early counter is loaded with its lead, so it holds it from the load on.
     always @(posedge clk_tx)
-      if (decide_checks != 0 && dut.planner.g_plan[p].plan.decide_hold <= 2'd1
-          && dut.planner.g_plan[p].plan.decide_early != shared_far + 64'd96) begin
+      if (decide_checks != 0 && dut.planner.g_plan[p].plan.decide_early != shared_far + 64'd1024) begin
         decide_misses++;
         if (decide_misses <= 8)
           fail($sformatf("port %0d early decision time %0d, shared far %0d", p,
@@ -823,15 +822,17 @@ module tb_tx;
     add_frame(2, 3, 116000, 117000, f, TIME, 32'd5, udp_ipid, 0, 0, 0);
 
     // Link down on port 3: dropped while down and until the stream's next first
-    // of set. A non-first entry of a seen stream leaves 96 ns ahead of its s,
-    // and any other entry 8 ns ahead while the port stays down past its s.
+    // of set. A non-first entry of a seen stream leaves 1,024 ns ahead of its
+    // s, or 3 cycles after the port's drop or 4 after its launch before it if
+    // that is later, and any other entry 8 ns ahead while the port stays down
+    // past its s.
     make_udp(f, 64, 11);
     add_frame(3, 4, 80000, 79992, f, FIRST, 32'd10, plain, 1, 0);
-    add_frame(3, 4, 81000, 80904, f, 0, 32'd11, plain, 1, 0);
+    add_frame(3, 4, 81000, 80016, f, 0, 32'd11, plain, 1, 0);
     add_frame(3, 5, 84000, 83992, f, FIRST, 32'd0, plain, 1, 0);
     add_frame(3, 4, 90000, 90000, f, FIRST, 32'd12, plain, 0, 0);
     add_frame(3, 4, 91000, 91000, f, 0, 32'd13, plain, 0, 0);
-    add_frame(3, 5, 92000, 91904, f, 0, 32'd1, plain, 1, 0);
+    add_frame(3, 5, 92000, 91032, f, 0, 32'd1, plain, 1, 0);
 
     // 100 Mb/s on port 1: grid points are multiples of 40 ns
     make_udp(f, 64, 12);  fix_checksums(f, 14, 0);
@@ -1251,7 +1252,7 @@ module tb_tx;
     // its grid, and a launch for its minimum gap. The arbiter sees the entry
     // behind a dropped head 3 cycles after the drop, and passes it over from
     // then if it will be dropped as well. An entry that is certain to be
-    // dropped leaves 96 ns ahead of its s, or as soon as the port has a slot,
+    // dropped leaves 1,024 ns ahead of its s, or as soon as the port has a slot,
     // and an entry of a port that stays down past its s 8 ns ahead of it.
     begin
       longint t0;
@@ -1270,21 +1271,23 @@ module tb_tx;
       add_frame(2, 46, t0 + 30000, t0 + 30328, f, 0, 32'h7B00_0021, plain, 1, 0);
 
       // Port 1 marks streams 42 and 44 at its link drop. Its six entries of
-      // stream 42 at t0 + 20000 leave from t0 + 19904 on, 24 ns apart, and
-      // port 0's frame at t0 + 20008 leaves once the last of them is passed
-      // over, 3 cycles after the drop before it. Stream 45's first entry,
-      // behind five of stream 44, is sent 3 cycles after the last of them,
-      // and port 0's frame at t0 + 24008 leaves with it.
+      // stream 42 at t0 + 20000 follow a frame sent at t0 + 19992, so they
+      // leave from 4 cycles after it, 24 ns apart, and port 0's frame at
+      // t0 + 20008 leaves once the last of them is passed over, 3 cycles
+      // after the drop before it. Five entries of stream 44 at t0 + 24000 leave
+      // from t0 + 22976 on, so stream 45's first entry behind them is sent at
+      // that s and port 0's frame at t0 + 24008 at its own.
       add_frame(1, 42, t0 + 1000, t0 + 1000, f, FIRST, 32'h7B00_0100, plain, 0, 0);
       add_frame(1, 44, t0 + 1800, t0 + 1800, f, FIRST, 32'h7B00_0101, plain, 0, 0);
+      add_frame(1, 47, t0 + 19990, t0 + 19992, f, FIRST | LAST | FINAL, 32'h7B00_0107, plain, 0, 0);
       for (int i = 0; i < 6; i++)
-        add_frame(1, 42, t0 + 20000, t0 + 19904 + 24 * i, f, 0, 32'h7B00_0110 + i, plain, 1, 0);
+        add_frame(1, 42, t0 + 20000, t0 + 20024 + 24 * i, f, 0, 32'h7B00_0110 + i, plain, 1, 0);
       add_frame(1, 42, t0 + 22000, t0 + 22000, f, FIRST, 32'h7B00_0104, plain, 0, 0);
       for (int i = 0; i < 5; i++)
-        add_frame(1, 44, t0 + 24000, t0 + 23904 + 24 * i, f, 0, 32'h7B00_0120 + i, plain, 1, 0);
-      add_frame(1, 45, t0 + 24000, t0 + 24024, f, FIRST, 32'h7B00_0106, plain, 0, 0);
-      add_frame(0, 43, t0 + 20008, t0 + 20024, f, 0, 32'h7B00_0200, plain, 0, 0);
-      add_frame(0, 43, t0 + 24008, t0 + 24024, f, 0, 32'h7B00_0201, plain, 0, 0);
+        add_frame(1, 44, t0 + 24000, t0 + 22976 + 24 * i, f, 0, 32'h7B00_0120 + i, plain, 1, 0);
+      add_frame(1, 45, t0 + 24000, t0 + 24000, f, FIRST, 32'h7B00_0106, plain, 0, 0);
+      add_frame(0, 43, t0 + 20008, t0 + 20144, f, 0, 32'h7B00_0200, plain, 0, 0);
+      add_frame(0, 43, t0 + 24008, t0 + 24008, f, 0, 32'h7B00_0201, plain, 0, 0);
       for (int p = 0; p < P; p++) wait_written(p);
 
       wait_until(t0 + 2500);
@@ -1302,9 +1305,9 @@ module tb_tx;
       link_up[2] = 1;
 
       wait_until(t0 + 45000);
-      expect_launch("pass over after a drop", 0, 32'h7B00_0200, t0 + 20024);
-      expect_launch("launch after a drop", 1, 32'h7B00_0106, t0 + 24024);
-      expect_together("peer of a launch after a drop", 0, 32'h7B00_0201, 1, 32'h7B00_0106);
+      expect_launch("pass over after a drop", 0, 32'h7B00_0200, t0 + 20144);
+      expect_launch("launch behind drops", 1, 32'h7B00_0106, t0 + 24000);
+      expect_launch("peer behind drops", 0, 32'h7B00_0201, t0 + 24008);
       for (int p = 0; p < P; p++)
         if (expected[p].size() != 0) fail($sformatf("leave spacing: port %0d: %0d frames not seen", p, expected[p].size()));
       if (reports_expected.size() != 0) fail($sformatf("leave spacing: %0d reports missing", reports_expected.size()));
@@ -1349,8 +1352,8 @@ module tb_tx;
       add_frame(1, 54, link_return - 1, link_return - 16, f, 0, 32'h7C00_0001, plain, 1, 0);
       add_frame(1, 52, link_return - 1, link_return + 8, f, FIRST, 32'h7C00_0005, plain, 1, 0);
       add_frame(1, 53, link_return, pause_end, f, 0, 32'h7C00_0002, plain, 0, 0);
-      add_frame(1, 52, pause_end + 1000, pause_end + 904, f, 0, 32'h7C00_0006, plain, 1, 0);
-      add_frame(1, 50, pause_end + 2000, pause_end + 1904, f, 0, 32'h7C00_0003, plain, 1, 0);
+      add_frame(1, 52, pause_end + 1000, pause_end + 32, f, 0, 32'h7C00_0006, plain, 1, 0);
+      add_frame(1, 50, pause_end + 2000, pause_end + 976, f, 0, 32'h7C00_0003, plain, 1, 0);
       add_frame(1, 52, pause_end + 3000, pause_end + 3000, f, FIRST, 32'h7C00_0007, plain, 0, 0);
       add_frame(1, 50, pause_end + 4000, pause_end + 4000, f, FIRST, 32'h7C00_0004, plain, 0, 0);
       add_frame(0, 51, link_return + 500, pause_end, f, 0, 32'h7C00_0101, plain, 0, 0);
@@ -1566,7 +1569,7 @@ module tb_tx;
 
     // A frame right behind a dropped entry leaves at its s. Stream 64 on port 0
     // is dropping after a link drop, and its entries at t8 + 20000 and
-    // t8 + 30000 leave 96 ns ahead of their s. Stream 65's frame 8 ns behind
+    // t8 + 30000 leave 1,024 ns ahead of their s. Stream 65's frame 8 ns behind
     // the first is sent at its s, and so is stream 66's frame with the s of
     // the second, in the same cycle as port 2's frame of that s in its group.
     begin
@@ -1576,9 +1579,9 @@ module tb_tx;
       mark_level[2] = t8 + 50000;
       make_udp(f, 64, 86);
       add_frame(0, 64, t8, t8, f, FIRST, 32'h7E00_0000, plain, 0, 0);
-      add_frame(0, 64, t8 + 20000, t8 + 19904, f, 0, 32'h7E00_0001, plain, 1, 0);
+      add_frame(0, 64, t8 + 20000, t8 + 18976, f, 0, 32'h7E00_0001, plain, 1, 0);
       add_frame(0, 65, t8 + 20008, t8 + 20008, f, FIRST | LAST | FINAL, 32'h7E00_0100, plain, 0, 0);
-      add_frame(0, 64, t8 + 30000, t8 + 29904, f, 0, 32'h7E00_0002, plain, 1, 0);
+      add_frame(0, 64, t8 + 30000, t8 + 28976, f, 0, 32'h7E00_0002, plain, 1, 0);
       add_frame(0, 66, t8 + 30000, t8 + 30000, f, FIRST | LAST | FINAL, 32'h7E00_0200, plain, 0, 0);
       add_frame(0, 64, t8 + 40000, t8 + 40000, f, FIRST | LAST | FINAL, 32'h7E00_0003, plain, 0, 0);
       add_frame(2, 67, t8 + 30000, t8 + 30000, f, FIRST | LAST | FINAL, 32'h7E00_0300, plain, 0, 0);
@@ -1662,8 +1665,8 @@ module tb_tx;
 
       add_frame(0, 70, t8 + 5000, 0, f, FINAL, 32'h7E00_0010, plain, 1, 0, 0);
       add_frame(0, 71, t8 + 22000, t8 + 22000, f, FIRST | LAST, 32'h7E00_0004, plain, 0, 0);
-      add_frame(0, 72, t8 + 26000, t8 + 26000 - 96, f, 0, 32'h7E00_0005, plain, 1, 0);
-      add_frame(0, 72, t8 + 30000, t8 + 30000 - 96, f, LAST | FINAL, 32'h7E00_0006, plain, 1, 0);
+      add_frame(0, 72, t8 + 26000, t8 + 26000 - 1024, f, 0, 32'h7E00_0005, plain, 1, 0);
+      add_frame(0, 72, t8 + 30000, t8 + 30000 - 1024, f, LAST | FINAL, 32'h7E00_0006, plain, 1, 0);
       add_frame(0, 71, t8 + 42000, t8 + 41992, f, FIRST | LAST, 32'h7E00_0007, plain, 1, 0);
       add_frame(0, 71, t8 + 62000, t8 + 62000, f, FIRST | LAST, 32'h7E00_0008, plain, 0, 0);
       add_frame(0, 71, t8 + 82000, t8 + 82000, f, FIRST | LAST | FINAL, 32'h7E00_0009, plain, 0, 0);
