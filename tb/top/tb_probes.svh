@@ -78,6 +78,11 @@
 `define PROBE_WR_GRAY_SYNC(p)    `PROBE_TX.g_port[p].port.ring.write_pointer.to_gray[1]
 `define PROBE_FREE_GRAY(p)       `PROBE_TX.g_port[p].port.ring.read_pointer.from_gray
 `define PROBE_RING_SESSION(p)    `PROBE_SCHED.ring_wr_up[p]
+// a head that is due as a certain drop but still waits for its data
+`define PROBE_CERTAIN_DATA_WAIT(p) ((`PROBE_TX.planner.g_plan[p].plan.settled_due \
+                                     || `PROBE_TX.planner.g_plan[p].plan.certain_now) \
+                                    && !`PROBE_TX.planner.g_plan[p].plan.head_changed \
+                                    && !`PROBE_TX.planner.g_plan[p].plan.data_ready)
 `define PROBE_RING_SENT(p)       `PROBE_SCHED.sent[p]
 `define PROBE_RING_FREED(p)      `PROBE_SCHED.freed[p]
 `define PROBE_POST_SEND(p)       tb_top.dut.post_valid[p]

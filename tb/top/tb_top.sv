@@ -400,6 +400,21 @@ module tb_top #(
     always @(posedge `PROBE_CLK_SCHED)
       if (int'(`PROBE_RING_LEVEL(p)) > ring_level_max) ring_level_max = int'(`PROBE_RING_LEVEL(p));
 
+    // Certain drops that wait for their data, counted once each, and the
+    // longest wait. Their lead assumes the refill is that far ahead.
+    int certain_data_waits = 0;
+    int certain_data_wait_max = 0;
+    int certain_data_wait = 0;
+
+    always @(posedge `PROBE_CLK_TX)
+      if (`PROBE_CERTAIN_DATA_WAIT(p)) begin
+        if (certain_data_wait == 0) certain_data_waits++;
+        certain_data_wait++;
+        if (certain_data_wait > certain_data_wait_max) certain_data_wait_max = certain_data_wait;
+      end else begin
+        certain_data_wait = 0;
+      end
+
     // The scheduler's ring credits, the depth less the entries sent in the
     // session and not yet freed, must stay between 0 and the depth.
     int credit_max = 0;
@@ -1346,6 +1361,14 @@ module tb_top #(
     $fdisplay(fd, "credit_max_1 %0d", g_phy[1].credit_max);
     $fdisplay(fd, "credit_max_2 %0d", g_phy[2].credit_max);
     $fdisplay(fd, "credit_max_3 %0d", g_phy[3].credit_max);
+    $fdisplay(fd, "certain_data_waits_0 %0d", g_phy[0].certain_data_waits);
+    $fdisplay(fd, "certain_data_waits_1 %0d", g_phy[1].certain_data_waits);
+    $fdisplay(fd, "certain_data_waits_2 %0d", g_phy[2].certain_data_waits);
+    $fdisplay(fd, "certain_data_waits_3 %0d", g_phy[3].certain_data_waits);
+    $fdisplay(fd, "certain_data_wait_max_ns_0 %0d", g_phy[0].certain_data_wait_max * 8);
+    $fdisplay(fd, "certain_data_wait_max_ns_1 %0d", g_phy[1].certain_data_wait_max * 8);
+    $fdisplay(fd, "certain_data_wait_max_ns_2 %0d", g_phy[2].certain_data_wait_max * 8);
+    $fdisplay(fd, "certain_data_wait_max_ns_3 %0d", g_phy[3].certain_data_wait_max * 8);
     foreach (epoch_lag_max[p]) begin
       $fdisplay(fd, "epoch_lag_max_%0d %0d", p, epoch_lag_max[p]);
       $fdisplay(fd, "epoch_lag_reported_max_%0d %0d", p, epoch_lag_reported_max[p]);
