@@ -10,7 +10,10 @@ Decisions
 ---------
 - Rings and watermarks are never behind. Every entry is in its ring by the time
   it is needed, so no watermark ever holds a frame and no frame waits for data.
-  LATE_DATA is therefore always zero here.
+  LATE_DATA is therefore always zero here. The data of an entry that leaves as
+  a certain drop is taken as retired when it leaves, up to DROP_LEAD_NS before
+  its s, and the model has no report path, so a run of drops is never paced by
+  one.
 - Event tx cycles are time base cycle counts, so an event takes effect at
   time base tx_cycle x 8 ns. Events of one cycle are applied in file order,
   before that cycle's launch decision.
@@ -29,7 +32,9 @@ Decisions
   as the transmitter reads it two cycles ahead. The next leave of a port, sent
   or dropped, is at least DROP_CYCLES tx cycles after a drop or a marker and
   LAUNCH_CYCLES after a launch, on the grid. After a launch rule 2 holds every
-  frame longer than that.
+  frame longer than that. DROP_LEAD_NS is 1,024, so up to 42 certain drops
+  with one s leave before it, 24 ns apart, and the frame behind them leaves at
+  that s.
 - The dropping state after link-up covers the streams of the port that are
   under way, from their first entry until their final one, the last-of-set
   entry of the last loop that the scheduler flags FINAL, or their end marker.
