@@ -799,8 +799,9 @@ the copy at any time from one time unit before its s, and the watermark is the s
 lower watermark only holds peers longer, so this is the hardest case for the
 order. A sent frame takes 2 time units with its gap and a pause 2, and time
 saturates at 4, which is past every s. An entry whose drop nothing can undo is
-due one time unit before its s, whatever the gap and a pause, as the planner
-drops it ahead of s (specification, Link down and rejoin). A waited entry
+due three time units before its s, whatever the gap and a pause, as the planner
+drops it ahead of s by more than a frame (specification, Link down and rejoin),
+so in effect it is due as soon as it reaches the copy. A waited entry
 counts as such once its port is up, and an entry of a port that is down from
 its s on is due at once, as any return comes after its s.
 

@@ -667,11 +667,12 @@ dropped whatever happens before their E:
   waited entry at any return.
 
 An entry of the first two kinds leaves at the first grid point of its port at
-or after s - 96 ns, whatever the gap and a pause, or as soon as the port can
-leave again if that is later. An entry of the third kind leaves in the first
-launch cycle T in which the port is down in T and in T + 8 ns and s lies before
-T + 16 ns, up to 16 ns ahead of its s, whatever the gap and a pause. Every such
-entry waits for its data to be retired, as a frame does. An entry that becomes
+or after s - 1,024 ns (the drop lead of 128 tx cycles), whatever the gap and a
+pause, or as soon as the port can leave again if that is later. An entry of the
+third kind leaves in the first launch cycle T in which the port is down in T
+and in T + 8 ns and s lies before T + 16 ns, up to 16 ns ahead of its s,
+whatever the gap and a pause. Every such entry waits for its data to be
+retired, as a frame does. An entry that becomes
 certain at a link drop counts from 3 tx cycles after the drop takes effect if
 it is of the first kind, and from the drop itself if it is of the third. A
 waited entry counts from the first cycle up.
@@ -680,17 +681,18 @@ A leave holds the port's next leave, sent or dropped, until the first grid
 point of the port at least 3 tx cycles (24 ns) after a drop or a marker, or 4
 (32 ns) after a launch. The planner settles the entry behind the head while the
 head waits, so the next head is ready when the head leaves. After a launch rule
-2 holds every frame longer than that. The 96 ns lead therefore takes up to four
+2 holds every frame longer than that. The lead therefore takes up to 42
 certain drops out of the way of a frame with the same s or a later one, which
-leaves at its s. For example, stream A on gigabit port 0 is dropping and has an
-entry at 460,000, and stream B, which joined the set after the return, has a
-frame at 460,008. A's entry is dropped at 459,904 and B's frame leaves at
-460,008. With a frame of port 1 at 460,000 in the same group, and B's frame at
-460,000 as well, both frames leave at 460,000. If A has three entries at
-460,000, they are dropped at 459,904, 459,928 and 459,952, and B's frame at
-460,000 still leaves at its s.
+leaves at its s, as far as the report path and the refill below keep up with
+them. For example, stream A on gigabit port 0 is dropping and has an entry at
+460,000, and stream B, which joined the set after the return, has a frame at
+460,008. A's entry is dropped at 458,976 and B's frame leaves at 460,008. With
+a frame of port 1 at 460,000 in the same group, and B's frame at 460,000 as
+well, both frames leave at 460,000. If A has three entries at 460,000, they are
+dropped at 458,976, 459,000 and 459,024, and B's frame at 460,000 still leaves
+at its s.
 
-Entries of a port that is down are therefore dropped close to their s, whatever
+Entries of a port that is down are therefore dropped by their s, whatever
 a pause, and none is left waiting at the return unless several share its last
 cycles. For example, port 1's frame at 110,000 is held by a pause until
 124,120, and the port is down for launch cycles from 111,000 to 120,000. Port
@@ -702,14 +704,30 @@ single entry dropped in the last cycles of the down spell.
 
 One leave in three tx cycles after a drop is the limit of the planner, so k
 drops that can leave no earlier than T hold the entry behind them until T + 24k
-ns, for runs that the report path below keeps up with. A frame behind more than
-four certain drops with s at or below its own therefore leaves up to 24 ns late
-for each drop beyond the fourth, and so does a frame behind two or more entries
-of a down port whose s lie in the last few cycles before the return. Such a
-frame is not counted as a short gap. For example, with five entries of A at
-460,000 the drops leave at 459,904 to 460,000 and B's frame at 460,000 leaves at
-460,024. At 100 Mb/s the 40 ns grid rounds each spacing up to 40 ns, within the
-160 ns bound.
+ns. A frame behind more than 42 certain drops with s at or below its own would
+therefore leave 24 ns late for each drop beyond the 42nd, and a frame behind
+two or more entries of a down port whose s lie in the last few cycles before
+the return leaves up to 24 ns late for each of them. Such a frame is not
+counted as a short gap. At 100 Mb/s the 40 ns grid rounds each spacing up to
+40 ns, so the lead covers 25 certain drops with one s there, and four more stay
+within the 160 ns bound.
+
+The report path below bounds a run before the planner does. A port alone
+leaves its first 22 drops 24 ns apart and the following ones 32 ns apart, so
+the lead covers 37 certain drops with one s. With 38 entries of A at 460,000
+the drops leave from 458,976 to 459,992 and B's frame leaves at 460,024, and
+each further drop costs it 32 ns more, or more while other ports report as
+well.
+
+A certain drop also waits for its data, which the refill reads in ring order
+into the port's transmit buffer of 1,024 units of 16 bytes. The data of a
+certain drop is there 1,024 ns ahead of its s unless the frames ahead of it
+that have not left fill the buffer, which takes about ten frames of 1,514 bytes
+or about 200 of 64 bytes. Once a run of drops has used up what the buffer held,
+each further drop waits until the refill has read its frame, about 3 us for
+1,514 bytes. For example, with twelve entries of A of 1,514 bytes at 460,000,
+ten are dropped from 458,976 to 459,192, the eleventh at 462,368 and the
+twelfth at 465,192, and B's frame leaves at 465,240.
 
 Every leave, a marker's included, is reported to the slip loop, and the report
 path paces longer runs. The planner keeps each port's reports in a queue of 8,
@@ -717,7 +735,7 @@ and the port leaves only while at most 6 are held, as one more leave can be on
 its way into the queue. A turn that visits one port a tx cycle moves them into a
 collecting queue of 3 in front of the crossing FIFO of 16, and the loop takes one
 report per 5 sched cycles (58.8 ns) for all four ports together. A run of drops
-on one port alone therefore leaves 24 ns apart for about its first 24 drops, then
+on one port alone therefore leaves 24 ns apart for its first 22 drops, then
 32 ns apart, the pace of the turn, up to about the 48th, and 58.8 ns apart from
 then on, or more slowly while other ports report as well.
 
@@ -732,9 +750,9 @@ other ports' reports. For example, in the scenario ``report_room_holds_peer``
 ports 0 and 1 form a gigabit group, and ports 2 and 3 drop about 290 entries
 each when their links drop at 459,000 behind a pause. Port 2's drops leave 24 ns
 apart for the first 21, then 64 to 160 ns apart. Port 0 has eight certain drops
-at 470,000, of which the eighth waits for room until 470,168, and port 1's frame
-at 470,200 waits until port 0 holds 6 reports again and leaves at 470,520, 320
-ns late.
+at 470,928, which leave from 469,904 on, and the eighth waits for room until
+470,168. Port 1's frame at 470,200 waits until port 0 holds 6 reports again and
+leaves at 470,520, 320 ns late.
 
 A first-of-set entry dropped because its port was down after its s puts its
 stream into the dropping state after the port is up, whether the stream was in
@@ -743,7 +761,7 @@ span stays silent until its final departure. For example a cyclic set of three
 frames at 0, 20 and 40 us of each 100 us pass from 400,000 plays on gigabit port
 1, a pause holds the port from 495,752 to 511,112, and the link is down from
 498,136 to 506,336. The entry at 500,000 is dropped at 499,992, those at 520,000
-and 540,000 are dropped at 519,904 and 539,904, and the pass from 600,000 is
+and 540,000 are dropped at 518,976 and 538,976, and the pass from 600,000 is
 sent.
 
 A tx reset keeps the set and its count, and takes every port down, so every

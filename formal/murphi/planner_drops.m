@@ -11,7 +11,8 @@ const
   FRAME_SPAN: 2;
   PAUSE_TIME: 2;
   LOOKAHEAD: 1;
-  DROP_LEAD: 1;
+  -- longer than a frame, as the transmitter's lead of 1,024 ns is
+  DROP_LEAD: 3;
 
   -- planted bugs, off in the real model
   PLANT_WAITED_SENT: false;

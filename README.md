@@ -61,7 +61,7 @@ from before a sched reset reaches the statistics, and the ORs of reset holds are
 before they cross. A design review of those mends found seven faults (D1 to D7 of
 `doc/design_review.rst`); six are fixed and one is documented. The last fixed, D4, was a frame
 left up to 48 ns late behind a dropped entry: an entry whose drop nothing can undo now leaves
-96 ns ahead of its s. After a tx reset the scheduler writes every final entry and end marker lost
+up to 1,024 ns ahead of its s. After a tx reset the scheduler writes every final entry and end marker lost
 with the rings again as a marker, so a stream whose end was lost leaves its port's seen set while
 the streams still under way count as dropping. The tests of both fail on 60091b3.
 
@@ -495,21 +495,25 @@ out-of-context flows, run records and this README.
     equal-s ordering key of `tx_port` (`last_time`, `last_seen`) survives a load, so a first
     entry after a load backwards with exactly the s of the last one before it would get k = 1.
 50. One leave in three tx cycles after a drop is the planner's limit (specification, Link down and
-    rejoin). A frame behind more than four certain drops with s at or below its own, or behind two
-    or more entries of a down port whose s lie in the last cycles before the return, leaves up to
-    24 ns late for each drop beyond those that fit, without counting as a short gap (the model test
-    `test_run_of_drops_and_the_frame_behind` gives five drops and a frame 24 ns late). At 100 Mb/s
-    the 40 ns grid rounds each spacing up to 40 ns, within that speed's bound. A certain drop waits
-    for its data to be retired up to 96 ns before s, which the model takes as given. The report
-    path paces longer runs (a port leaves only while at most 6 of its 8 queued reports are held,
-    the turn collects a port's reports every 4 tx cycles and the slip loop takes one report per
-    58.8 ns for all ports), and while a port that is up holds more than 6 reports the arbiter holds
-    every launch of its group, so a peer's frame can leave late although no key of the port bounds
-    it. `drop_behind_six_certain` and `drop_behind_six_certain_equal_s` fail as the limit gives,
-    their frame 24 and 48 ns late. `report_room_holds_peer` fails: port 0 holds 7 reports after
-    eight certain drops while ports 2 and 3 fill the path with their drops at a link drop, and
-    port 1's frame at 470,200 leaves 320 ns late; the drops of ports 0, 2 and 3 leave later than
-    the model, which has no report path, gives them.
+    rejoin). Certain drops leave from 1,024 ns before their s, which would keep 42 of them with one
+    s out of the way of the frame behind (25 at 100 Mb/s, the model test
+    `test_run_of_drops_and_the_frame_behind` gives 42 and 44). The report path bounds a run first.
+    A port alone leaves its first 22 drops 24 ns apart and the later ones 32 ns apart, the pace of
+    its turn, so a frame behind more than 37 certain drops with s at or below its own leaves late,
+    24 ns behind 38 and 32 ns more for each further drop, without counting as a short gap. A frame
+    behind two or more entries of a down port whose s lie in the last cycles before the return
+    leaves up to 24 ns late for each. The report path paces longer runs still (a port leaves only
+    while at most 6 of its 8 queued reports are held, the turn collects a port's reports every 4 tx
+    cycles and the slip loop takes one report per 58.8 ns for all ports), and while a port that is
+    up holds more than 6 reports the arbiter holds every launch of its group, so a peer's frame can
+    leave late although no key of the port bounds it. A certain drop also waits for its data,
+    which the model takes as retired. The transmit buffer holds about ten frames of 1,514 bytes,
+    and each drop of a longer run of such frames waits for the refill, about 3 us a frame.
+    `drop_run_38_certain` fails by 24 ns, and `drop_run_long_frames`, twelve drops of 1,514 bytes,
+    by 5,240 ns. `report_room_holds_peer` fails: port 0 holds 7 reports after eight certain drops
+    while ports 2 and 3 fill the path with their drops at a link drop, and port 1's frame at
+    470,200 leaves 320 ns late. In these cases the drops leave later than the model, which has no
+    report path or refill, gives them.
 51. `formal/equiv/cosim.sh` prints its PASS line only above one launch per 500 cycles, which the
     random traffic of its bench no longer reaches on most seeds, so its verdict on the planner's
     timing changes is read from its mismatch count (0 on seeds 1 to 3 over 4,000,000 cycles of
