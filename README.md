@@ -80,7 +80,7 @@ out-of-context flows, run records and this README.
 |---|---|---|
 | Specification, interface, clock and reset plan, pin plan, budgets, review table | written | met (`doc/`) |
 | Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 673 pytest tests (model, image builder, scenario checks and flow tools) in CI on head |
-| Murphi models of the launch-order protocol | pass, under 5 minutes each | met on head (`make model` on 2402370): arbiter models 71 s and 27 s, launch planner models 76 s and 84 s, planner drop model 194 s (6,378,839 states), with waited entries, end markers, the lost ends written again after a tx reset and the order of every sent frame; `make -C formal/murphi planted` catches 21 of 21 planted variants (`runs/murphi.md`) |
+| Murphi models of the launch-order protocol | pass, under 5 minutes each | met on head (`make model` on cfcae8d): arbiter models 69 s and 25 s, launch planner models 79 s and 82 s, planner drop model 193 s (6,539,214 states, its drop lead longer than a frame), with waited entries, end markers, the lost ends written again after a tx reset and the order of every sent frame; `make -C formal/murphi planted` catches 21 of 21 planted variants (`runs/murphi.md`) |
 | Lint of the whole design | clean | met |
 | Unit testbenches (common, host, mem, planner time copy, rewrite, rx, sched, slip, tx) | pass | met in CI on head, each from random power-up values on seeds 1, 2, 3, 6 and 9 (the rewrite testbench on 1 and 2), with the new checks of the mends and the block RAM wrapper against the DP16KD model; `tb_sched_top` failed on seeds 3 and 6 until its monitors stopped taking outputs while its reset is applied (known issue 15) |
 | Top-level `smoke` against the model, in CI | pass | met |
@@ -467,10 +467,10 @@ out-of-context flows, run records and this README.
     down after their s, and the end markers (never sent, no rank, a lone marker's bound, the seen
     set and the rejoin), and check every sent frame against the peer frames sent before it
     (`launch_messages`, `planner_drops`). The drop model decides from the state of each cycle and
-    has no posts, restarts or second port marker. Its certain drops are due one time unit before
-    s, and it has at most one tx reset per run, which loses ring entries and clears the counted
+    has no posts, restarts or second port marker. Its certain drops are due three time units before
+    s, as soon as they reach the copy, and it has at most one tx reset per run, which loses ring entries and clears the counted
     bits, only before port 0's link has returned and never in a run with a pause, to stay under
-    five minutes (5,238,991 states in 141 s on acf5dc2, 20 of 20 planted variants caught). Each of their traces has a test on the RTL
+    five minutes (6,539,214 states in 193 s on cfcae8d, 21 of 21 planted variants caught). Each of their traces has a test on the RTL
     (`doc/launch_protocol.rst`, "Drop model traces and their tests"). The spacing of leaves after a drop
     (3 tx cycles) and the arbiter's view of a new head (5 cycles after a launch, 3 after a drop)
     are pinned by the tx unit testbench at 1000 Mb/s; the 3-cycle view after a drop is not tested

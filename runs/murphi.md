@@ -440,3 +440,23 @@ planner_drops:     5346446 states, 16567453 rules fired in 151s.  no error
 with the message of the table above. No plant was added, since a planner that
 drops these entries at their E instead keeps every property the models check
 and only leaves the frames behind them later.
+
+## A drop lead longer than a frame
+
+The transmitter now drops a certain entry from 1,024 ns before its s, longer
+than the shortest frame with its gap (672 ns), where 96 ns was shorter. In
+`planner_drops.m` a frame takes 2 time units, so DROP_LEAD goes from 1 to 3.
+An entry reaches the copy at most one unit before its s, so a certain entry is
+now due as soon as it is there. `make model` on cfcae8d, two threads:
+
+```
+launch_messages:   2838702 states, 14919108 rules fired in 69s.   no error
+slip_pipeline:     3471296 states,  5351183 rules fired in 25s.   no error
+planner_messages:  5833370 states, 30401674 rules fired in 79s.   no error
+planner_pipeline:  8809828 states, 15746797 rules fired in 82s.   no error
+planner_drops:     6539214 states, 20017794 rules fired in 193s.  no error
+```
+
+`make -C formal/murphi planted` caught all 21 planted bugs. The drop model has
+no report path or refill, which bound a run of drops in the transmitter before
+the lead does.
