@@ -139,3 +139,91 @@ not placed or routed here.
 The full-length `rate_*` scenarios, the netlist smoke run, coverage and the
 four-state run were not run, nor was the design placed and routed. `make
 planted` catches 3 planted faults with 1 listed miss, as before.
+
+## A lead of 1,024 ns
+
+With leaves three cycles apart, the 96 ns lead of a certain drop took four such
+drops out of a frame's way, and `drop_behind_six_certain(_equal_s)` left their
+frame 24 and 48 ns late. The lead is now 128 tx cycles (1,024 ns), enough for
+42 drops of one s at the planner's spacing and more than the report path lets a
+port leave at that spacing. The early counter no longer adds its lead in the
+load's hold, which four bits could not carry. `tx_top` makes an early load
+value beside `decide_load` and `far_load` (`EARLY_AHEAD`, registered a cycle
+ahead like them), and each port copy loads it at a time load and `EARLY_START`
+at `rst_time`, then steps exactly as the far counter, hold cycles included.
+RTL in aacaa82, documents in cfcae8d.
+
+The report path bounds a run before the lead does. In `drop_run_38_certain` a
+port alone drops its first 22 entries 24 ns apart and the rest 32 ns apart, so
+37 drops of one s fit the lead and the frame behind 38 leaves 24 ns late:
+
+```
+  mismatch: port 0 departure 23 (stream 0 seq 23 s 460000): launch_time expected 459504, observed 459512
+  counter: port 0 stream 1 seq 0: left 24 ns after its s, more than 16
+```
+
+A certain drop also waits for its data. The refill reads ring entries in order
+into the port's buffer of 1,024 units of 16 bytes, so the data of a drop is
+there 1 us ahead unless the unlaunched frames ahead of it fill the buffer. The
+top testbench now counts, per port, certain drops that are due but wait for
+their data (`certain_data_waits_P` and `certain_data_wait_max_ns_P` in
+`tb_summary.txt`). Over the whole set only `drop_run_long_frames` shows any:
+of twelve drops of 1,514 bytes at 460,000 the first ten leave from 458,976,
+the eleventh waits 3,152 ns for its data, and the frame behind leaves 5,240 ns
+late. Every other certain drop of the 142 scenarios had its data when it was
+due.
+
+| Check | 0aae2dc | this branch |
+|---|---|---|
+| `drop_behind_six_certain`, frame's slip | 24 ns, listed | 0 |
+| `drop_behind_six_certain_equal_s` | 48 ns, listed | 0 |
+| model, frame behind 5 / 42 / 44 drops of one s | 24 ns / - / - | 0 / 0 / 32 ns |
+| `drop_run_22_certain` (new) | not present | passes |
+| `drop_run_38_certain` (new) | not present | 24 ns, listed |
+| `drop_run_long_frames` (new) | not present | 5,240 ns, listed |
+| `report_room_holds_peer` as written on 0aae2dc | port 1 320 ns late | port 1 at its s, as port 0's drops leave from 468,976 |
+| `report_room_holds_peer`, port 0's drops at s = 470,928 | not run | port 1 320 ns late, listed as before |
+| top-level scenarios but `rate_*`, through `tools/known_miss.py` | not run here | 138 of 142 pass, 4 listed misses, none unlisted |
+| tx unit testbench, seeds 1, 2, 3, 6, 9 | pass | pass |
+| planner out of context, seed 1, clk_tx | 141.54 MHz (d4755c7) | 143.58 MHz |
+| whole design synthesized, LUT4 / CCU2C / FF / DP16KD | 45,813 / 8,860 / 60,913 / 183 | 45,761 / 8,894 / 60,973 / 183 |
+
+`report_room_holds_peer` no longer showed the report-room hold with the longer
+lead, so its eight drops moved to s = 470,928, where they leave from 469,904 as
+before and the same 320 ns wait comes back. `drop_waited_first_next_entry`
+failed on 0aae2dc as well, on the time its link drop is logged (420,144 for
+420,136), and its link actions move 8 ns earlier like the two cases retimed in
+11167c7. The three `reset_tx_*_status` and `reset_tx_marker_left_stream_drops`
+cases with rows under known issue 11 pass on 0aae2dc and here, and their rows
+were left as they are.
+
+## Checks of the lead change
+
+`formal/equiv/cosim.sh` now takes the lead of the current form (`DROP_LEAD`,
+128 by default) and gives the early load to the earlier form only when it has
+that input. Against 0aae2dc with `DROP_LEAD=12` it reports 0 mismatches over
+2,000,000 cycles on each of seeds 1, 2 and 3 (462 to 506 tx resets a seed), so
+the new counter behaves as the old one at the old lead. With the lead of 128
+it reports 35,271 mismatches in 500,000 cycles of seed 1, as it should. The
+PASS line is not printed (known issue 51). Against its own commit it reports 0.
+
+`bash flow/ooc.sh tx_planner flow/units/planner.f 167 OUT 1 flow/units/planner_clocks.py`
+on aacaa82's RTL:
+
+```
+Info: Max frequency for clock 'clk_sched': 178.38 MHz (PASS at 113.01 MHz)
+ERROR: Max frequency for clock    'clk_tx': 143.58 MHz (FAIL at 167.00 MHz)
+```
+
+The worst path is the decision loop, from a port's posted-time compare through
+the arbiter's seen pick and `launch` into `version_step`, with 5.49 ns of its
+6.97 ns in routing. The planner synthesizes to 14,395 LUT4, 3,807 CCU2C and
+14,662 flip-flops (14,524, 3,807 and 14,678 on d4755c7). Only seed 1 was run.
+The whole design gains 60 flip-flops and 34 CCU2C, the early load and its
+adder in `tx_top`, and loses 52 LUT4, the four ports' lead adders and hold
+selects. It was not packed, placed or routed here.
+
+Not run: the full-length `rate_*` scenarios, the netlist smoke run, coverage,
+the four-state run, `make planted` and the planner out of context on other
+seeds. The 100 Mb/s figure (25 drops of one s) comes from the model, not from
+a scenario.
