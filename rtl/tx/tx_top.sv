@@ -264,9 +264,10 @@ module tx_top
     else          copy_load <= freeze == 2'd1 && !time_load;
 
   // Every port counts its own decision times (decide_time is LEAD cycles,
-  // decide_far LEAD + 3 and decide_early DROP_LEAD more ahead of the count), so
-  // only the load is broadcast. The load values are summed a cycle ahead, which is safe because
-  // time_set is written by an access of its own before the one that loads it.
+  // decide_far LEAD + 3 and decide_early DROP_LEAD more ahead of the count),
+  // so only the load is broadcast. The load values are summed a cycle ahead,
+  // which is safe because time_set is written by an access of its own before
+  // the one that loads it.
   localparam logic [TICK_W-1:0] DECIDE_AHEAD = TICK_W'(LEAD);
   localparam logic [TICK_W-1:0] FAR_AHEAD    = TICK_W'(LEAD + 3);
   localparam logic [TICK_W-1:0] EARLY_AHEAD  = FAR_AHEAD + TICK_W'(DROP_LEAD);
