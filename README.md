@@ -61,7 +61,7 @@ from before a sched reset reaches the statistics, and the ORs of reset holds are
 before they cross. A design review of those mends found seven faults (D1 to D7 of
 `doc/design_review.rst`); six are fixed and one is documented. The last fixed, D4, was a frame
 left up to 48 ns late behind a dropped entry: an entry whose drop nothing can undo now leaves
-96 ns ahead of its s. After a tx reset the scheduler writes every final entry and end marker lost
+up to 1,024 ns ahead of its s. After a tx reset the scheduler writes every final entry and end marker lost
 with the rings again as a marker, so a stream whose end was lost leaves its port's seen set while
 the streams still under way count as dropping. The tests of both fail on 60091b3.
 
@@ -80,7 +80,7 @@ out-of-context flows, run records and this README.
 |---|---|---|
 | Specification, interface, clock and reset plan, pin plan, budgets, review table | written | met (`doc/`) |
 | Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 673 pytest tests (model, image builder, scenario checks and flow tools) in CI on head |
-| Murphi models of the launch-order protocol | pass, under 5 minutes each | met on head (`make model` on 2402370): arbiter models 71 s and 27 s, launch planner models 76 s and 84 s, planner drop model 194 s (6,378,839 states), with waited entries, end markers, the lost ends written again after a tx reset and the order of every sent frame; `make -C formal/murphi planted` catches 21 of 21 planted variants (`runs/murphi.md`) |
+| Murphi models of the launch-order protocol | pass, under 5 minutes each | met on head (`make model` on cfcae8d): arbiter models 69 s and 25 s, launch planner models 79 s and 82 s, planner drop model 193 s (6,539,214 states, its drop lead longer than a frame), with waited entries, end markers, the lost ends written again after a tx reset and the order of every sent frame; `make -C formal/murphi planted` catches 21 of 21 planted variants (`runs/murphi.md`) |
 | Lint of the whole design | clean | met |
 | Unit testbenches (common, host, mem, planner time copy, rewrite, rx, sched, slip, tx) | pass | met in CI on head, each from random power-up values on seeds 1, 2, 3, 6 and 9 (the rewrite testbench on 1 and 2), with the new checks of the mends and the block RAM wrapper against the DP16KD model; `tb_sched_top` failed on seeds 3 and 6 until its monitors stopped taking outputs while its reset is applied (known issue 15) |
 | Top-level `smoke` against the model, in CI | pass | met |
@@ -468,10 +468,10 @@ out-of-context flows, run records and this README.
     down after their s, and the end markers (never sent, no rank, a lone marker's bound, the seen
     set and the rejoin), and check every sent frame against the peer frames sent before it
     (`launch_messages`, `planner_drops`). The drop model decides from the state of each cycle and
-    has no posts, restarts or second port marker. Its certain drops are due one time unit before
-    s, and it has at most one tx reset per run, which loses ring entries and clears the counted
+    has no posts, restarts or second port marker. Its certain drops are due three time units before
+    s, as soon as they reach the copy, and it has at most one tx reset per run, which loses ring entries and clears the counted
     bits, only before port 0's link has returned and never in a run with a pause, to stay under
-    five minutes (5,238,991 states in 141 s on acf5dc2, 20 of 20 planted variants caught). Each of their traces has a test on the RTL
+    five minutes (6,539,214 states in 193 s on cfcae8d, 21 of 21 planted variants caught). Each of their traces has a test on the RTL
     (`doc/launch_protocol.rst`, "Drop model traces and their tests"). The spacing of leaves after a drop
     (3 tx cycles) and the arbiter's view of a new head (5 cycles after a launch, 3 after a drop)
     are pinned by the tx unit testbench at 1000 Mb/s; the 3-cycle view after a drop is not tested
@@ -496,21 +496,25 @@ out-of-context flows, run records and this README.
     equal-s ordering key of `tx_port` (`last_time`, `last_seen`) survives a load, so a first
     entry after a load backwards with exactly the s of the last one before it would get k = 1.
 50. One leave in three tx cycles after a drop is the planner's limit (specification, Link down and
-    rejoin). A frame behind more than four certain drops with s at or below its own, or behind two
-    or more entries of a down port whose s lie in the last cycles before the return, leaves up to
-    24 ns late for each drop beyond those that fit, without counting as a short gap (the model test
-    `test_run_of_drops_and_the_frame_behind` gives five drops and a frame 24 ns late). At 100 Mb/s
-    the 40 ns grid rounds each spacing up to 40 ns, within that speed's bound. A certain drop waits
-    for its data to be retired up to 96 ns before s, which the model takes as given. The report
-    path paces longer runs (a port leaves only while at most 6 of its 8 queued reports are held,
-    the turn collects a port's reports every 4 tx cycles and the slip loop takes one report per
-    58.8 ns for all ports), and while a port that is up holds more than 6 reports the arbiter holds
-    every launch of its group, so a peer's frame can leave late although no key of the port bounds
-    it. `drop_behind_six_certain` and `drop_behind_six_certain_equal_s` fail as the limit gives,
-    their frame 24 and 48 ns late. `report_room_holds_peer` fails: port 0 holds 7 reports after
-    eight certain drops while ports 2 and 3 fill the path with their drops at a link drop, and
-    port 1's frame at 470,200 leaves 320 ns late; the drops of ports 0, 2 and 3 leave later than
-    the model, which has no report path, gives them.
+    rejoin). Certain drops leave from 1,024 ns before their s, which would keep 42 of them with one
+    s out of the way of the frame behind (25 at 100 Mb/s, the model test
+    `test_run_of_drops_and_the_frame_behind` gives 42 and 44). The report path bounds a run first.
+    A port alone leaves its first 22 drops 24 ns apart and the later ones 32 ns apart, the pace of
+    its turn, so a frame behind more than 37 certain drops with s at or below its own leaves late,
+    24 ns behind 38 and 32 ns more for each further drop, without counting as a short gap. A frame
+    behind two or more entries of a down port whose s lie in the last cycles before the return
+    leaves up to 24 ns late for each. The report path paces longer runs still (a port leaves only
+    while at most 6 of its 8 queued reports are held, the turn collects a port's reports every 4 tx
+    cycles and the slip loop takes one report per 58.8 ns for all ports), and while a port that is
+    up holds more than 6 reports the arbiter holds every launch of its group, so a peer's frame can
+    leave late although no key of the port bounds it. A certain drop also waits for its data,
+    which the model takes as retired. The transmit buffer holds about ten frames of 1,514 bytes,
+    and each drop of a longer run of such frames waits for the refill, about 3 us a frame.
+    `drop_run_38_certain` fails by 24 ns, and `drop_run_long_frames`, twelve drops of 1,514 bytes,
+    by 5,240 ns. `report_room_holds_peer` fails: port 0 holds 7 reports after eight certain drops
+    while ports 2 and 3 fill the path with their drops at a link drop, and port 1's frame at
+    470,200 leaves 320 ns late. In these cases the drops leave later than the model, which has no
+    report path or refill, gives them.
 51. `formal/equiv/cosim.sh` prints its PASS line only above one launch per 500 cycles, which the
     random traffic of its bench no longer reaches on most seeds, so its verdict on the planner's
     timing changes is read from its mismatch count (0 on seeds 1 to 3 over 4,000,000 cycles of
