@@ -792,6 +792,7 @@ module tb_rewrite;
   longint chain_sched [P] = '{default: 0};
   int     chain_left [P] = '{default: 0};
   logic [31:0] seq_next [P] = '{32'h1000_0000, 32'h2100_0000, 32'h3200_0000, 32'h4300_0000};
+  bit     stream_begun [P] = '{default: 0};
 
   task automatic chain(input string name, input int port, input logic [7:0] data [$], input logic [7:0] flags,
                        input stamp_cfg_t stamp, input rewrite_cfg_t rewrite);
@@ -808,8 +809,10 @@ module tb_rewrite;
       launch = chain_next[port];
       sched  = launch - 1000 > chain_sched[port] ? launch - 1000 : chain_sched[port];
     end
+    // Every stream begins with a first of set, as the scheduler writes it.
     add_frame($sformatf("%s %0d Mb/s", name, gigabit_tb[port] ? 1000 : 100), port, port + 1, sched, launch,
-              data, flags, seq_next[port], stamp, rewrite, !first, wire_length);
+              data, stream_begun[port] ? flags : flags | 8'h08, seq_next[port], stamp, rewrite, !first, wire_length);
+    stream_begun[port] = 1;
     seq_next[port] += 32'h0001_0203;
     chain_left[port]--;
     chain_sched[port] = sched;

@@ -1425,7 +1425,7 @@ module tb_tx;
     // A port marker carries its number in the stream field. One whose number
     // has been applied, as when it is written again after a tx reset, leaves
     // the set as it is, so stream 60's next entry is sent. A new port marker
-    // empties the set, and stream 60's entry behind it is dropped 96 ns ahead
+    // empties the set, and stream 60's entry behind it is dropped 1,024 ns ahead
     // of its s, as it is not first of set and its stream is no longer in the set.
     begin
       longint t6;
@@ -1433,7 +1433,7 @@ module tb_tx;
       add_frame(0, 59, t6 - 3000, 0, f, FINAL | FIRST, 32'h7C00_0410, plain, 1, 0, 0);
       add_frame(0, 60, t6, t6, f, 0, 32'h7C00_0411, plain, 0, 0);
       add_frame(0, 60, t6 + 1000, 0, f, FINAL | FIRST, 32'h7C00_0412, plain, 1, 0, 0);
-      add_frame(0, 60, t6 + 4000, t6 + 3904, f, 0, 32'h7C00_0413, plain, 1, 0);
+      add_frame(0, 60, t6 + 4000, t6 + 2976, f, 0, 32'h7C00_0413, plain, 1, 0);
       wait_written(0);
       wait_until(t6 + 6000);
       for (int p = 0; p < P; p++)
