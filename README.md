@@ -71,20 +71,33 @@ simulation step passes: coverage, the netlist smoke run, the four-state run and 
 runs, `rate_quarter_second_69` among them. Place and route does not. HeAP places all four seeds,
 with clk_tx estimated at 79 to 100 MHz against 125, but at 84 % of the LUT cells neither router1
 (four seeds, four hours each) nor router2 (seed 1) comes near a complete route (known issue 44).
-So no crossing delays or bitstream come from it, and release 1.1 is not made. Rows below name
-the commit of each figure. "Release" means c71d661, and "head" means c27ba6e and the later
-commits, which change only the synthesis scripts' form (the same whole-design netlist), the
-out-of-context flows, run records and this README.
+So no crossing delays or bitstream come from it, and release 1.1 is not made.
+
+Since then a port can leave again 3 tx cycles after a drop or end marker and 4 after a launch (6
+and 7 before), certain drops leave from 1,024 ns before their s, and a port that stays down past
+an entry's s drops it from 8 ns before it, so a frame behind up to 37 certain drops, an entry
+dropped at its E or waited entries at a return leaves at its s (known issue 50 gives the runs that
+the report path and the transmit buffer still bound). After a tx reset every stream of a port's
+seen set counts as dropping at once, the slip loop walks the entries the reset cleared unreported
+and the scheduler writes each end among them again as a marker, a non-first entry of a stream
+outside the set is dropped and makes its stream dropping, and a port marker written again after
+it left is ignored (known issue 11 gives what PORT_STATUS bit 3 still misses). Each of these has
+a top-level case that fails on 0f0378f. They cost the planner 3,600 LUT4 and its margin: head
+(39966a0) packs to 75,957 LUT cells (90 %), and the planner reaches 129.8, 152.8 and 146.1 MHz out
+of context against 167 (known issues 5 and 6, `runs/2026-12-26-merged-head.md`), so the layout
+is further off than before (known issue 44). Rows below name the commit of each figure. "Release" means c71d661, and "head" means
+39966a0 and the later commits, which change only run records and this README. The `make full`
+figures come from c27ba6e, whose RTL the mends above have changed since.
 
 | Item | Target | State |
 |---|---|---|
 | Specification, interface, clock and reset plan, pin plan, budgets, review table | written | met (`doc/`) |
 | Bit-exact model (transmit and receive), image builder, their tests | in CI | met, 673 pytest tests (model, image builder, scenario checks and flow tools) in CI on head |
-| Murphi models of the launch-order protocol | pass, under 5 minutes each | met on head (`make model` on cfcae8d): arbiter models 69 s and 25 s, launch planner models 79 s and 82 s, planner drop model 193 s (6,539,214 states, its drop lead longer than a frame), with waited entries, end markers, the lost ends written again after a tx reset and the order of every sent frame; `make -C formal/murphi planted` catches 21 of 21 planted variants (`runs/murphi.md`) |
+| Murphi models of the launch-order protocol | pass, under 5 minutes each | met on head (`make model` on 39966a0): arbiter models 71 s and 29 s, launch planner models 83 s and 88 s, planner drop model 263 s (7,673,350 states, within 37 s of the limit), with waited entries, end markers, the lost ends written again after a tx reset, entries of streams outside the set, numbered port markers, a drop lead longer than a frame and the order of every sent frame; `make -C formal/murphi planted` catches 23 of 23 planted variants on 39966a0 (`runs/murphi.md`) |
 | Lint of the whole design | clean | met |
-| Unit testbenches (common, host, mem, planner time copy, rewrite, rx, sched, slip, tx) | pass | met in CI on head, each from random power-up values on seeds 1, 2, 3, 6 and 9 (the rewrite testbench on 1 and 2), with the new checks of the mends and the block RAM wrapper against the DP16KD model; `tb_sched_top` failed on seeds 3 and 6 until its monitors stopped taking outputs while its reset is applied (known issue 15) |
+| Unit testbenches (common, host, mem, planner time copy, rewrite, rx, sched, slip, tx) | pass | met on head (`make unit` and the rx, sched, slip and tx runs on 39966a0 and the next commit, whose testbenches of the rewrite and tx give every stream a first of set and the drop lead of 1,024 ns), each from random power-up values on seeds 1, 2, 3, 6 and 9 (the rewrite testbench on 1 and 2), with the new checks of the mends and the block RAM wrapper against the DP16KD model; `tb_sched_top` failed on seeds 3 and 6 until its monitors stopped taking outputs while its reset is applied (known issue 15) |
 | Top-level `smoke` against the model, in CI | pass | met |
-| All top-level scenarios but the full-length ones | pass | met: 123 of 123 (122 and smoke) pass on c27ba6e (RTL of af1dfea), with no listed miss. Among them are the tests of the mended defects of 3801485 (`loader_read_refused`, `link_drop_rejoined_stream_holds`, `link_drop_stopped_stream_rejoins`, `stop_all_link_rejoin`, `stream_stop_full_ring`, `link_drop_leave_spacing`, `link_drop_during_pause`, `time_load_back_watermark` and six `reset_sched_counted_*` cases drawn by `tools/reset_count_cases.py`), each seen to fail on 3801485, those of the design review's fixes (`review_marker_rank`, `review_waited_first_partial_pass`, `review_load_frame_on_wire`, `review_load_during_pause`, `time_load_after_frame`, `time_load_pause_in_hold`, `review_drop_spacing_slip`, `review_drop_equal_s`), and those of the certain drops and the seen counts (`drop_behind_8`, `drop_behind_16`, `drop_behind_24`, `drop_behind_equal_s`, `drop_behind_marker`, `tx_reset_lost_final_rejoins`, `tx_reset_lost_marker_rejoins`, `reset_tx_lost_final_rejoins`), each seen to fail on 60091b3. 66 of 66 passed on the release RTL (a2fc522), where `rx_ctrl_sticky`, written after it, fails (known issue 38) |
+| All top-level scenarios but the full-length ones | pass | not met: on head (39966a0) 138 of 142 pass through `tools/known_miss.py` and 4 are listed misses (`runs/2026-12-26-merged-head.md`), `drop_run_38_certain`, `drop_run_long_frames` and `report_room_holds_peer` (known issue 50) and `reset_tx_ring_only_stream_drops` (known issue 11). The cases of the drops and of the tx reset written for 0f0378f fail on it and pass on head (`drop_behind_three_certain`, `drop_behind_three_certain_equal_s`, `drop_behind_four_certain`, `drop_behind_six_certain`, `drop_behind_six_certain_equal_s`, `drop_behind_marker_run`, `drop_at_e_link_return`, `drop_behind_waited_return`, `drop_waited_return_peer_equal_s`, `drop_waited_last_ns_before_return`, `reset_tx_dropping_status`, `reset_tx_lost_final_dropping_status`, `reset_tx_marker_left_stream_drops`; `drop_waited_first_next_entry` passes on both). 123 of 123 (122 and smoke) passed on c27ba6e (RTL of af1dfea), with no listed miss. Among them are the tests of the mended defects of 3801485 (`loader_read_refused`, `link_drop_rejoined_stream_holds`, `link_drop_stopped_stream_rejoins`, `stop_all_link_rejoin`, `stream_stop_full_ring`, `link_drop_leave_spacing`, `link_drop_during_pause`, `time_load_back_watermark` and six `reset_sched_counted_*` cases drawn by `tools/reset_count_cases.py`), each seen to fail on 3801485, those of the design review's fixes (`review_marker_rank`, `review_waited_first_partial_pass`, `review_load_frame_on_wire`, `review_load_during_pause`, `time_load_after_frame`, `time_load_pause_in_hold`, `review_drop_spacing_slip`, `review_drop_equal_s`), and those of the certain drops and the seen counts (`drop_behind_8`, `drop_behind_16`, `drop_behind_24`, `drop_behind_equal_s`, `drop_behind_marker`, `tx_reset_lost_final_rejoins`, `tx_reset_lost_marker_rejoins`, `reset_tx_lost_final_rejoins`), each seen to fail on 60091b3. 66 of 66 passed on the release RTL (a2fc522), where `rx_ctrl_sticky`, written after it, fails (known issue 38) |
 | Receive side at the top level | against the model, every counter read | met: `rx_classes_1000`, `rx_classes_100`, `rx_rules`, `rx_latency` and `rx_back_to_back` (four ports of back-to-back 64-byte frames for 1.008 ms, no count, rule hit or bin lost) pass (`runs/2026-12-22-receive-scenarios.md`) |
 | Closure review cases C1 to C5 and the planner's counterexamples | scenarios on the design | 8 `review_*` and 8 `planner_*` scenarios, all pass on 566f34b and on ffecef5 (`planner_rejoin_stale_post` is new). Each planner scenario's check was seen to fail on a planted copy of the RTL (`doc/launch_protocol.rst`). C5 from the release's `make full`: clk_sched 113.39 and 110.01 MHz against 85.01 on seeds 1 and 4, which meet every clock, ring RAM writes 5.18 to 6.75 ns against 11.76 on seed 1; seeds 2 and 3 did not finish routing, and their single runs on the same netlist met clk_sched at 102.80 and 113.95 MHz (`runs/release-1.0.md`) |
 | Full-length rate runs | line rate, frame for frame | met on head: all eight rate runs of `make full` on c27ba6e match the model frame for frame (`rate_64_4port` 5.95 M departures a second, `rate_68_4port` 5.68 M, `rate_69_4port` and `rate_69_4port_one_bank` 5.62 M, `rate_aligned_sets` 5.95 M, `rate_1024_streams_one_port` 1.42 M, `rate_64_4port_tag` 5.68 M), and `rate_quarter_second_69` matched 1,404,496 departures (5.62 M a second) in 1 h 35 min (known issue 24); the same on 5752962. On the release the quarter-second run reached its four-hour limit |
@@ -92,12 +105,12 @@ out-of-context flows, run records and this README.
 | Smoke on the synthesized netlist | pass | met: 119 of 119 departures on head (`make full` on c27ba6e) and on the release |
 | Four-state run after reset (Icarus) | no unknown control output | met on head (`make full` on c27ba6e: 407 host, 747 mem and 699 tx samples, 0 unknown pin values) and on the release |
 | Planted faults | each caught | not met: 3 of the 4 drawn rows caught by `make planted` in CI on head and on c6c5c3c (P2, P3, P4); P5 is not caught and is listed as a miss (known issue 45); P1 was retired because the statement it was drawn on was deleted (`runs/planted-p1-retired.md`) |
-| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 70,773 of 83,640 LUT cells (84 %), 59,389 FF, 187 of 208 EBR on head (c27ba6e, and packed in CI on 35037ec with the same netlist; 42,211 LUT4, 8,260 CCU2C, 59,627 FF synthesized; known issue 5); 69,334 LUT cells (83 %), 58,557 FF, 183 EBR on 5752962 with the synchronous resets in logic (41,276 LUT4, 8,022 CCU2C, 58,795 FF synthesized); 66,555 LUT cells (79 %) on bb5e125 (38,551 LUT4, 8,005 CCU2C); 64,049 LUT cells (76 %) and 57,099 FF on 20006b0 with the rewrite and the region links; 63,016 of 83,640 LUT cells (75 %), 54,077 FF, 181 of 208 EBR (db9c5f0, packed in CI; 36,328 LUT4, 7,496 CCU2C, 54,315 FF synthesized, RTL of a2fc522); 62,937 LUT cells and 53,771 FF on 081fc3a; 61,642 LUT cells and 52,147 FF on cebe7bc (`runs/planner-logic-cut.md`), 6 multipliers, 188 I/O; 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
+| Utilization | about 50,300 LUTs, 132 EBR, 8 multipliers | 75,957 of 83,640 LUT cells (90 %), 60,839 FF, 183 of 208 EBR on head (39966a0; 45,833 LUT4, 8,929 CCU2C, 61,077 FF synthesized; known issue 5); 70,773 of 83,640 LUT cells (84 %), 59,389 FF, 187 of 208 EBR on head (c27ba6e, and packed in CI on 35037ec with the same netlist; 42,211 LUT4, 8,260 CCU2C, 59,627 FF synthesized; known issue 5); 69,334 LUT cells (83 %), 58,557 FF, 183 EBR on 5752962 with the synchronous resets in logic (41,276 LUT4, 8,022 CCU2C, 58,795 FF synthesized); 66,555 LUT cells (79 %) on bb5e125 (38,551 LUT4, 8,005 CCU2C); 64,049 LUT cells (76 %) and 57,099 FF on 20006b0 with the rewrite and the region links; 63,016 of 83,640 LUT cells (75 %), 54,077 FF, 181 of 208 EBR (db9c5f0, packed in CI; 36,328 LUT4, 7,496 CCU2C, 54,315 FF synthesized, RTL of a2fc522); 62,937 LUT cells and 53,771 FF on 081fc3a; 61,642 LUT cells and 52,147 FF on cebe7bc (`runs/planner-logic-cut.md`), 6 multipliers, 188 I/O; 63,152 LUT cells with the reset copies before the planner's logic cut (1bbd913) |
 | Reset fan-out | no reset net above 1,200 flip-flops, each driven from its own unit | met: largest 621 (host), 3,369 before the copies (`tools/reset_fanout.py` after every synthesis, in CI) |
 | Registers merged across generate copies | none | met on a2fc522: `tools/copy_merge.py` after every synthesis, in CI; it found each port's memory landing register merged into one that wrote all four ports' landing memories, now kept per port (`runs/2026-12-23-twelfth-place.md`) |
 | Synchronizer inputs | every first synchronizer stage takes one register of another domain, a pin or a PLL lock, with no logic that combines two of them | met on head: `tools/sync_inputs.py` after every synthesis, in CI, reads 929 first stages and passes; on 3801485 it failed on `tx_levels` (sched or mem hold) and bit 0 of `sched_levels` (tx or mem hold), each an OR of two ref registers, now registered in `reset_ctrl` |
 | Control sets | no synchronous set or reset on the tile-wide LSR | met on head: `tools/control_sets.py` after every synthesis, in CI, 59,627 flip-flops in 221 clock and LSR pairs, at least 7,680 of 10,455 tiles (c27ba6e); the netlist of bb5e125 fails it (3,276 flip-flops from 240 signals) and did not place (`runs/pnr-control-sets.md`) |
-| Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | not met: the launch planner reaches 167.6, 155.6 and 147.7 MHz on seeds 1 to 3 of head with the flip-flops behind kept wires kept, as the device has them (`runs/ooc-planner-kept-copies.md`; 152.0, 156.5 and 158.4 on 3801485 on the same flow). Out-of-context flows before 0c12407 merged those copies, and the other figures here come from them: with the committed flip-flop mapping one port's clk_tx 178.6 on seed 1 and its receive clock 181.5 and 174.0 on seeds 1 and 2, the scheduler 134.8 on seed 1 (`runs/2026-12-25-full.md`); before it mem 182.5, 183.0 and 183.2 with the request slots (f3a000e, `runs/ooc-region-links.md`; 187.3, 187.0 and 185.4 on 8d3f34a, `runs/ooc-mem-links.md`), sched 124.1, 129.6 and 133.1 with the watermark restart (15bfeba) and 130.6 on seed 1 with the end markers (3beef0d, `runs/ooc-end-markers.md`; 120.5 and 123.2 on f3a000e, 128.8, 129.9 and 124.8 on 5397f0a, `runs/ooc-sched-close.md`), slip loop 129.7 and 128.2 (c467726; 124.7 and 127.0 on f3a000e), host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Earlier planner figures: 163.2 and 156.7 on seeds 1 and 2 of f5c071d and 152.3 and 163.4 on 7602801 (`runs/ooc-planner-marker-rank.md`, `runs/ooc-planner-time-load.md`), and their merge 159.7 and 150.7 with the synchronous resets on LSR and 130.5 and 147.1 with them in LUTs, as the flow now builds them (`runs/2026-12-25-full.md`), 156.4, 154.2 and 155.8 on af1dfea (`runs/ooc-planner-second-round.md`), 148.3 and 153.4 on seeds 1 and 2 of c467726, with the pass-over of dropped heads, the drop of entries whose port was down and the post clear at a time-base load (164.0, 167.1 and 164.5 on 3801485; `runs/ooc-planner-pass-over.md`, `runs/ooc-planner-waited.md`; 162.9 and 167.3 on e88a185, `runs/ooc-planner-167.md`; 173.1 and 168.4 on f163825 before the group epoch on posts, 148.7 and 148.5 on cebe7bc). Also missed: one port's transmit side 161.5 on seed 2 of ceaf885 and 151.75 on seed 2 of 60091b3, the memory unit's clk_tx 164.6 on seed 1 of f3a000e (known issue 40) |
+| Out-of-context timing, a third over each clock | tx 167, mem 178, sched 113, rx 167, host 80 MHz | not met: the launch planner reaches 129.8, 152.8 and 146.1 MHz on seeds 1 to 3 of head (39966a0), with leaves three cycles after a drop, and 167.6, 155.6 and 147.7 on 0f0378f, with the flip-flops behind kept wires kept, as the device has them (`runs/ooc-planner-kept-copies.md`; 152.0, 156.5 and 158.4 on 3801485 on the same flow). Out-of-context flows before 0c12407 merged those copies, and the other figures here come from them: with the committed flip-flop mapping one port's clk_tx 178.6 on seed 1 and its receive clock 181.5 and 174.0 on seeds 1 and 2, the scheduler 134.8 on seed 1 (`runs/2026-12-25-full.md`); before it mem 182.5, 183.0 and 183.2 with the request slots (f3a000e, `runs/ooc-region-links.md`; 187.3, 187.0 and 185.4 on 8d3f34a, `runs/ooc-mem-links.md`), sched 124.1, 129.6 and 133.1 with the watermark restart (15bfeba) and 130.6 on seed 1 with the end markers (3beef0d, `runs/ooc-end-markers.md`; 120.5 and 123.2 on f3a000e, 128.8, 129.9 and 124.8 on 5397f0a, `runs/ooc-sched-close.md`), slip loop 129.7 and 128.2 (c467726; 124.7 and 127.0 on f3a000e), host 147.0 and 147.3 (`runs/ooc-links.md`), one port's transmit side 171.6 on seed 1 and its receive clock 178.2 to 189.5 (ceaf885, `runs/ooc-planner.md`). Earlier planner figures: 163.2 and 156.7 on seeds 1 and 2 of f5c071d and 152.3 and 163.4 on 7602801 (`runs/ooc-planner-marker-rank.md`, `runs/ooc-planner-time-load.md`), and their merge 159.7 and 150.7 with the synchronous resets on LSR and 130.5 and 147.1 with them in LUTs, as the flow now builds them (`runs/2026-12-25-full.md`), 156.4, 154.2 and 155.8 on af1dfea (`runs/ooc-planner-second-round.md`), 148.3 and 153.4 on seeds 1 and 2 of c467726, with the pass-over of dropped heads, the drop of entries whose port was down and the post clear at a time-base load (164.0, 167.1 and 164.5 on 3801485; `runs/ooc-planner-pass-over.md`, `runs/ooc-planner-waited.md`; 162.9 and 167.3 on e88a185, `runs/ooc-planner-167.md`; 173.1 and 168.4 on f163825 before the group epoch on posts, 148.7 and 148.5 on cebe7bc). Also missed: one port's transmit side 161.5 on seed 2 of ceaf885 and 151.75 on seed 2 of 60091b3, the memory unit's clk_tx 164.6 on seed 1 of f3a000e (known issue 40) |
 | Whole-device place and route, every clock and hold | met on the committed seed and one other | not met on head: `make full` on c27ba6e placed all four seeds, with clk_tx estimated at 79.4 to 100.2 MHz, and router1 reached the four-hour limit on every seed with 64,446 to 118,215 of about 324,000 arcs left, while router2 diverged on seed 1's placement after 45,839 overused wires (`runs/2026-12-25-full-c27ba6e.md`, known issue 44). Met on the release by `make full`: seed 1 (committed) clk_tx 137.04, clk_mem 138.89, clk_sched 113.39, receive 135.26 to 159.57, clk_host 126.42, clk_ref 226.76 MHz against 125, 133.33, 85.01, 125, 60 and 25, and seed 4 clk_tx 126.58, clk_mem 148.81, clk_sched 110.01, receive 126.29 to 165.29, clk_host 129.94 MHz, no hold violation, exit 0 without `--timing-allow-fail`; `tools/timing_summary.py` passes. Seeds 2 and 3 reached the three-hour limit while routing; their single runs on the same netlist missed clocks (known issue 1) (`runs/release-1.0.md`). Head (ffecef5, with the rx power-up fix, so the placements are drawn anew): seed 4 meets every clock but the receive clock of port 0 (`clk_rx[3]` 122.17 MHz against 125; clk_tx 140.45, clk_mem 153.85, clk_sched 116.74, clk_host 128.42, other receive clocks 151.06 to 160.57 MHz, no hold violation), limited by port 0's rule-check block RAM output (4.26 ns clock to output, no output register) routed 3.92 ns to a register placed 41 columns and 42 rows away. Seeds 1, 2 and 3 were stopped while routing (42,150, 60,867 and 22,520 arcs left) to land this session; seed 1's placement estimate was clk_tx 107.7, clk_mem 104.6 MHz. Not run as `make full` (`runs/release-1.0.md`). 02f15bd (receive buffer fix, before the rewrite): seed 4 meets every clock with no hold violation (clk_tx 131.53, clk_mem 153.37, clk_sched 101.92, receive 132.07 to 155.30, clk_host 130.96 MHz), seed 1 misses clk_mem (120.21) and port 0's receive clock (123.85, known issue 42), so the committed seed does not close (`runs/2026-12-24-rewrite-size.md`). Head (`make full` on 5752962): not met. HeAP places all four seeds again, but by the placement estimate clk_tx reaches 84.41 to 91.65 MHz, clk_mem 92.70 to 115.14, port 0's receive clock 85.84 to 99.69 and clk_sched 77.25 to 96.13 on seeds 1 to 4, and router1 was stopped after 2 h 19 min with 140,000 to 161,000 arcs left on every seed (`runs/2026-12-25-full.md`, known issue 44) |
 | Crossing delays | every crossing within its bound, setup included | met on the release's seed 1: 219 of 219 groups (1,381 endpoints, 361 dual-clock RAMs), ring RAM writes 5.18 to 6.75 ns against 11.76, the PLL lock rows by structure (`runs/release-1.0.md`). Not run on head (c27ba6e), as no seed routed |
 | Bitstream | built from the routed design | built by `make full` from the release's seed 1 (1,807,260 bytes, not committed); not built on head (c27ba6e), as no seed routed |
@@ -161,8 +174,8 @@ out-of-context flows, run records and this README.
    event logic); e88a185 registers each port's event from the next state of its terms, in the same
    cycle, so the OR now starts from one register per port. That path is within clk_tx on the
    committed seed's route of a2fc522, where every clock is met.
-5. The design is larger than the unit estimates: 70,773 LUT cells (84 %), 59,389 flip-flops and
-   187 block RAMs on c27ba6e, against 50,300 LUTs and 132 block RAMs (20 EBR for the slip loop's
+5. The design is larger than the unit estimates: 75,957 LUT cells (90 %), 60,839 flip-flops and
+   183 block RAMs on head (39966a0; 70,773 LUT cells, 84 %, on c27ba6e), against 50,300 LUTs and 132 block RAMs (20 EBR for the slip loop's
    four 1,024-entry snoop FIFOs, 4 for per-stream stop limits). Split as measured on 60091b3
    (`runs/synth-size-survey.md`), the packed cells are about 42,000 of logic, 19,600 of carries (8,260 CCU2C, many of them 64-bit time compares and sums) and
    8,460 of LUT RAM with the slots its write ports block (1,410 DPR16X4 in some 40 small
@@ -176,8 +189,9 @@ out-of-context flows, run records and this README.
    `runs/ooc-planner-kept-copies.md`). With leaves three cycles after a drop (d4755c7) it has
    14,524 LUT4, 3,807 CCU2C and 14,678 flip-flops, and the whole design synthesizes to 45,407
    LUT4, 8,801 CCU2C and 60,447 flip-flops against 42,211, 8,260 and 59,627 on 0f0378f
-   (`runs/planner-drop-spacing.md`); it packs to 75,193 LUT cells (89 %) and has not been
-   placed. On 60091b3, 2,725 of the LUT4 built the synchronous resets
+   (`runs/planner-drop-spacing.md`); it packs to 75,193 LUT cells (89 %), and head, with the
+   lost ends written again and the longer drop lead, to 75,957 (45,833 LUT4, 8,929 CCU2C and
+   61,077 flip-flops synthesized). Neither has been placed. On 60091b3, 2,725 of the LUT4 built the synchronous resets
    that were on LSR before (known issue 44). The design as released packed to 63,016 LUT cells (75 %) and
    54,077 flip-flops (a2fc522). Its 64-bit time compares cannot be narrowed, since their operands
    can lie any time apart, and the planner's decision counters can share one incrementer per
@@ -200,7 +214,8 @@ out-of-context flows, run records and this README.
    port's transmit side (161.5 MHz, limited by the MAC's header offset compares into the byte
    tag), and on seed 2 of 60091b3 (151.75 MHz, seed 1 178.57, `runs/2026-12-25-full.md`).
    With leaves three cycles after a drop (d4755c7) the planner reaches 141.54, 142.65 and 131.56
-   MHz on seeds 1 to 3, limited on seeds 1 and 2 by the arbiter's decision loop with 83 to 90 %
+   MHz on seeds 1 to 3, head (39966a0) 129.79, 152.84 and 146.11 (144.30 and 135.63 on seeds 1 and
+   2 of 3aad3a4), limited on seeds 1 and 2 by the arbiter's decision loop with 83 to 90 %
    of it routing (`runs/planner-drop-spacing.md`).
 7. Memory budget: the controller opens a row for 0.88 to 1.00 of all requests in the rate runs, so
    the budget now charges a row per request. At the worst stored length (65 bytes) a channel needs
@@ -438,8 +453,8 @@ out-of-context flows, run records and this README.
     ahead while the frame before is sent as the plan has it, because the next frame sent is known
     only from its own launch decision. A host profile access therefore waits while a port reads,
     at most 320 tx cycles (2.6 us).
-44. Head does not route, so release 1.1 is not made. It fills 84 % of the LUT cells (70,773 on
-    c27ba6e, known issue 5), where the release routed at 75 %. In `make full` on c27ba6e HeAP placed
+44. Head does not route, so release 1.1 is not made. It fills 90 % of the LUT cells (75,957 on
+    39966a0, 84 % and 70,773 on c27ba6e, known issue 5), where the release routed at 75 %. In `make full` on c27ba6e HeAP placed
     all four seeds in 87 to 133 minutes, with estimates of clk_tx 79.4 to 100.2 MHz against 125,
     clk_mem 90.5 to 100.0 against 133.33, port 0's receive clock 82.3 to 89.0 against 125 and
     clk_sched 80.7 to 96.0 against 85.01. Router1 started each seed with about 324,000 arcs and
@@ -454,7 +469,8 @@ out-of-context flows, run records and this README.
     LUTs mended at a cost of 2,725 LUT4 (`runs/pnr-control-sets.md`); the static placer's strict
     legalisation did not finish in 25 minutes; timing weights, density and control-set awareness
     were tried on the stall, not on routing; router1 and router2 on these placements. What limits
-    it is the fill, so the design must lose about 7,800 LUT cells before a layout can succeed.
+    it is the fill, so the design must lose about 7,800 LUT cells from c27ba6e's count, and about
+    12,900 from head's, before a layout can succeed.
     The largest shares are the launch planner (11,336 LUT4, 3,255 CCU2C, a third more than before
     the mends of 3801485), the carries (19,600 cells on 60091b3, many of them 64-bit times) and the LUT RAM (8,460
     cells with the slots its write ports block). Measured savings so far: the decision counters'
