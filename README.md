@@ -263,7 +263,12 @@ figures come from c27ba6e, whose RTL the mends above have changed since.
     together with the end of its previous run, leaves the set at that run's marker, and its next
     entry is dropped and makes it dropping again, so bit 3 misses it in between. No test re-arms a
     stream whose end was lost, and the time the
-    markers take is checked in the scheduler's unit testbench alone. The model has no port marker
+    markers take is checked in the scheduler's unit testbench alone. The figure of 540 unreported
+    entries a port, in the specification (Link down and rejoin), RING_LEVEL's description and the
+    slip loop's comment, predates the head queue of four and the report queue of eight. Counted
+    from the queues it is about 543 to 548, which would move the markers' bound from 80.0 to
+    about 80.4 us, still below H, and stays well within the snoop FIFO's 1,024; it has not been
+    recounted from the RTL line by line. The model has no port marker
     and stands in for a stop-all with a stop time after which nothing is compared. The scheduler's
     FINAL flag and the markers are checked by its unit testbench only. A second stop of a stopping
     stream keeps the first limit and is answered with status 0 (`stream_stop_twice`). A stopped
