@@ -82,11 +82,12 @@ seen set counts as dropping at once, the slip loop walks the entries the reset c
 and the scheduler writes each end among them again as a marker, a non-first entry of a stream
 outside the set is dropped and makes its stream dropping, and a port marker written again after
 it left is ignored (known issue 11 gives what PORT_STATUS bit 3 still misses). Each of these has
-a top-level case that fails on 0f0378f. They cost the planner 3,600 LUT4 and its margin: head
+a top-level case that fails on 0f0378f. They cost about 3,600 LUT4, most of them in the planner, and the planner's margin: head
 (39966a0) packs to 75,957 LUT cells (90 %), and the planner reaches 129.8, 152.8 and 146.1 MHz out
 of context against 167 (known issues 5 and 6, `runs/2026-12-26-merged-head.md`), so the layout
 is further off than before (known issue 44). Rows below name the commit of each figure. "Release" means c71d661, and "head" means
-39966a0 and the later commits, which change only run records and this README. The `make full`
+39966a0 and the later commits, which change only two unit testbenches, run records and this
+README. The `make full`
 figures come from c27ba6e, whose RTL the mends above have changed since.
 
 | Item | Target | State |
