@@ -309,10 +309,11 @@ module tx_port
 
   // Payload and unit rings, in load order. The credits keep at most CREDITS
   // entries between a load and its decision.
+  payload_t   payload [CREDITS];
   logic [7:0] unit_counts [CREDITS];
   payload_t   next_payload;
   logic [7:0] next_units;
-  logic [$clog2(CREDITS)-1:0] payload_write, units_write, payload_read, payload_read_next;
+  logic [$clog2(CREDITS)-1:0] payload_write, units_write, payload_read;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
@@ -327,27 +328,15 @@ module tx_port
   end
 
   always_ff @(posedge clk_tx) begin
+    if (got_load)
+      payload[payload_write] <= '{odd_half: got.frame_addr[0], length: got.length, flags: got.flags, seq: got.seq,
+                                  stamp: got.stamp, wire_low: got.wire_length[5:0], rewrite: got.rewrite};
     if (sized_valid)
       unit_counts[units_write] <= sized_units;
   end
 
-  assign next_units = unit_counts[payload_read];
-
-  // The payload ring is block RAM, read in every cycle at the entry that the
-  // next decision takes, so its word is out in the cycle that decision comes.
-  // An entry's decision comes back over the links to the planner and back, many
-  // cycles after its load, so the word it takes was read after the write and
-  // never with it. A simulation check below stands for that.
-  payload_t payload_word;
-
-  assign payload_read_next = payload_read + ($clog2(CREDITS))'(decision.valid);
-  assign payload_word      = '{odd_half: got.frame_addr[0], length: got.length, flags: got.flags, seq: got.seq,
-                               stamp: got.stamp, wire_low: got.wire_length[5:0], rewrite: got.rewrite};
-
-  ebr_wide_ram #(.WIDTH($bits(payload_t)), .ADDR_W($clog2(CREDITS))) payload (
-    .write_clk(clk_tx), .write(got_load), .write_address(payload_write), .write_data(payload_word),
-    .read_clk(clk_tx), .read_enable(1'b1), .read_address(payload_read_next), .read_data(next_payload)
-  );
+  assign next_payload = payload[payload_read];
+  assign next_units   = unit_counts[payload_read];
 
   // Watermarks go to the planner on the same link as the entries, so one
   // never passes an entry loaded before it.
@@ -579,16 +568,6 @@ module tx_port
     if (rst_port) checked_reset <= 1'b1;
     if (checked_reset && !rst_port && start && frame_on_wire && !mac_done)
       $error("tx_port: start while the last frame is still on the wire");
-  end
-
-  // a decision must never take a payload word read in the cycle it was written,
-  // because the block RAM returns an undefined word then
-  logic payload_collided;
-
-  always_ff @(posedge clk_tx) begin
-    payload_collided <= got_load && payload_write == payload_read_next;
-    if (checked_reset && !rst_port && decision.valid && payload_collided)
-      $error("tx_port: decision takes a payload word read as it was written");
   end
   /* verilator lint_on SYNCASYNCNET */
 `endif
