@@ -163,7 +163,7 @@ module mem_core
   logic        done_push, done_space;
   logic        return_valid, return_done;
 
-  async_fifo #(.WIDTH(42), .ADDR_W(2), .BLOCK_RAM(1'b1)) loader_cmd_fifo (
+  async_fifo #(.WIDTH(42), .ADDR_W(2)) loader_cmd_fifo (
     .wr_clk(clk_host), .wr_rst(rst_host),
     .wr_valid(loader_cmd_valid), .wr_ready(loader_cmd_ready),
     .wr_data({loader_cmd_write, loader_cmd_word_addr, loader_cmd_words}),
@@ -173,7 +173,7 @@ module mem_core
     .link_up_wr(), .link_up_rd(cmd_link)
   );
 
-  async_fifo #(.WIDTH(32), .ADDR_W(4), .BLOCK_RAM(1'b1)) loader_wdata_fifo (
+  async_fifo #(.WIDTH(32), .ADDR_W(4)) loader_wdata_fifo (
     .wr_clk(clk_host), .wr_rst(rst_host),
     .wr_valid(loader_wdata_valid), .wr_ready(loader_wdata_ready), .wr_data(loader_wdata),
     .wr_level(),
