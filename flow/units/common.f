@@ -5,6 +5,5 @@ rtl/common/sync_bits.sv
 rtl/common/xdom_link_side.sv
 rtl/common/xdom_link.sv
 rtl/common/gray_pointer_sync.sv
-rtl/common/ebr_wide_ram.sv
 rtl/common/async_fifo.sv
 rtl/common/gray_count_sync.sv

@@ -3,8 +3,7 @@
 // ready, and a reset on either side empties the FIFO on both sides.
 module async_fifo #(
   parameter int WIDTH = 32,
-  parameter int ADDR_W = 4,
-  parameter bit BLOCK_RAM = 1'b0
+  parameter int ADDR_W = 4
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -33,6 +32,8 @@ module async_fifo #(
 
   assign link_up_wr = link_ready_wr;
   assign link_up_rd = link_ready_rd;
+
+  logic [WIDTH-1:0] mem [DEPTH];
 
   logic [ADDR_W:0] wr_ptr, wr_ptr_next, rd_ptr_at_wr;
   logic [ADDR_W:0] rd_ptr, rd_ptr_next, wr_ptr_at_rd;
@@ -77,6 +78,10 @@ module async_fifo #(
     end
   end
 
+  always_ff @(posedge wr_clk) begin
+    if (wr_valid && wr_ready) mem[wr_ptr[ADDR_W-1:0]] <= wr_data;
+  end
+
   // one output register in front of the synchronous memory read
   // The held word is hidden as soon as the link drops, because it may predate
   // a reset of the write side.
@@ -101,24 +106,8 @@ module async_fifo #(
     end
   end
 
-  // storage
-  // A word is read only after its write pointer has crossed over, so the block
-  // RAM never reads a word in the cycle it is written.
-  if (BLOCK_RAM) begin : g_block
-    ebr_wide_ram #(.WIDTH(WIDTH), .ADDR_W(ADDR_W)) ram (
-      .write_clk(wr_clk), .write(push), .write_address(wr_ptr[ADDR_W-1:0]), .write_data(wr_data),
-      .read_clk(rd_clk), .read_enable(fetch), .read_address(rd_ptr[ADDR_W-1:0]), .read_data(rd_data)
-    );
-  end else begin : g_lut
-    logic [WIDTH-1:0] mem [DEPTH];
-
-    always_ff @(posedge wr_clk) begin
-      if (push) mem[wr_ptr[ADDR_W-1:0]] <= wr_data;
-    end
-
-    always_ff @(posedge rd_clk) begin
-      if (fetch) rd_data <= mem[rd_ptr[ADDR_W-1:0]];
-    end
+  always_ff @(posedge rd_clk) begin
+    if (fetch) rd_data <= mem[rd_ptr[ADDR_W-1:0]];
   end
 
 endmodule

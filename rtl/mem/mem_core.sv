@@ -108,7 +108,7 @@ module mem_core
   // order. The sched side shifts in the first three and hands the descriptor
   // on with the fourth still in the FIFO's output register. The FIFO sits
   // beside the scheduler with the landing FIFOs and the merge that fill it.
-  async_fifo #(.WIDTH(48), .ADDR_W(4), .BLOCK_RAM(1'b1)) desc_rsp_fifo (
+  async_fifo #(.WIDTH(48), .ADDR_W(4)) desc_rsp_fifo (
     .wr_clk(clk_mem), .wr_rst(rst_mem_local),
     .wr_valid(desc_rsp_push), .wr_ready(), .wr_data(desc_rsp_word),
     .wr_level(desc_rsp_level),

@@ -11,23 +11,6 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -W
   "$root/rtl/common/xdom_link_side.sv" "$root/rtl/common/xdom_link.sv" "$root/rtl/common/gray_pointer_sync.sv" "$root/rtl/common/async_fifo.sv" \
   "$root/tb/unit/common/tb_async_fifo.sv" > "$out/build.log"
 
-# The FIFO once more with its block RAM storage, as cells on the DP16KD model of the
-# netlist simulation, and the wrapper's behavioural form beside its cell form,
-# renamed so that one build holds both.
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique \
-  +define+EBR_CELLS -GBLOCK_RAM=1 --top-module tb_async_fifo -Mdir "$out/obj_block" -o tb "$root/rtl/common/sync_bits.sv" \
-  "$root/rtl/common/xdom_link_side.sv" "$root/rtl/common/xdom_link.sv" "$root/rtl/common/gray_pointer_sync.sv" \
-  "$root/rtl/common/ebr_wide_ram.sv" "$root/rtl/common/async_fifo.sv" "$root/tb/gate/ecp5_models.v" \
-  "$root/tb/unit/common/tb_async_fifo.sv" > "$out/build_block.log"
-
-{ echo '`define EBR_CELLS'
-  sed 's/^module ebr_wide_ram\b/module ebr_wide_ram_cells/' "$root/rtl/common/ebr_wide_ram.sv"
-  echo '`undef EBR_CELLS'; } > "$out/ebr_wide_ram_cells.sv"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique \
-  --top-module tb_ebr_wide_ram -Mdir "$out/obj_wide" -o tb "$root/rtl/common/ebr_wide_ram.sv" \
-  "$out/ebr_wide_ram_cells.sv" "$root/tb/gate/ecp5_models.v" "$root/tb/unit/common/tb_ebr_wide_ram.sv" \
-  > "$out/build_wide.log"
-
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique \
   --top-module tb_gray_count_sync -Mdir "$out/obj_gray" -o tb "$gray_source" \
   "$root/tb/unit/common/tb_gray_count_sync.sv" > "$out/build_gray.log"
@@ -39,8 +22,6 @@ seeds=${UNIT_SEEDS:-1 2 3 6 9}
 for seed in $seeds; do
   options="+verilator+rand+reset+2 +verilator+seed+$seed"
   { "$out/obj/tb" $options > "$out/run_$seed.log" 2>&1 || true
-    "$out/obj_block/tb" $options > "$out/run_block_$seed.log" 2>&1 || true
-    "$out/obj_wide/tb" $options > "$out/run_wide_$seed.log" 2>&1 || true
     "$out/obj_gray/tb" $options > "$out/run_gray_$seed.log" 2>&1 || true; } &
 done
 wait
@@ -49,12 +30,8 @@ failed=0
 for seed in $seeds; do
   echo "== power-up seed $seed"
   grep "async_fifo\|ERROR" "$out/run_$seed.log" | head -12 || true
-  grep "async_fifo\|ERROR" "$out/run_block_$seed.log" | sed 's/^/block RAM: /' | head -12 || true
-  grep "^tb_ebr_wide_ram\|^FAIL" "$out/run_wide_$seed.log" | head -12 || true
   grep "^tb_gray\|ERROR" "$out/run_gray_$seed.log" | head -12 || true
   grep -q "tb_async_fifo: 1 passed, 0 failed" "$out/run_$seed.log" || failed=1
-  grep -q "tb_async_fifo: 1 passed, 0 failed" "$out/run_block_$seed.log" || failed=1
-  grep -qE "^tb_ebr_wide_ram: [0-9]+ passed, 0 failed$" "$out/run_wide_$seed.log" || failed=1
   grep -q "^tb_gray_count_sync: passed" "$out/run_gray_$seed.log" || failed=1
 done
 exit $failed

@@ -1,15 +1,13 @@
 // Dual-clock FIFO under one-sided resets: no word from before a reset may come out after it
 `timescale 1ns/1ps
-module tb_async_fifo #(
-  parameter bit BLOCK_RAM = 1'b0
-);
+module tb_async_fifo;
 
   logic wr_clk = 0, rd_clk = 0, wr_rst = 1, rd_rst = 1;
   logic wr_valid, wr_ready, rd_valid, rd_ready, up_wr, up_rd;
   logic [31:0] wr_data, rd_data;
   logic [4:0] wr_level;
 
-  async_fifo #(.WIDTH(32), .ADDR_W(4), .BLOCK_RAM(BLOCK_RAM)) dut (
+  async_fifo #(.WIDTH(32), .ADDR_W(4)) dut (
     .wr_clk, .wr_rst, .wr_valid, .wr_ready, .wr_data, .wr_level,
     .rd_clk, .rd_rst, .rd_valid, .rd_ready, .rd_data, .link_up_wr(up_wr), .link_up_rd(up_rd)
   );
