@@ -18,7 +18,6 @@ RESET_PINS = {
 MAX_SINKS = 1200
 # Yosys names a mapped cell, and nets it makes, after a net it drives
 SUFFIX = re.compile(r"_(TRELLIS_FF|TRELLIS_DPR16X4|LUT4|CCU2C|PFUMX|L6MUX21|DP16KD|MULT18X18D|[OI]FS1P3[BD]X)_.*$")
-CELL = re.compile(r"_(TRELLIS_FF|TRELLIS_DPR16X4|LUT4|CCU2C|PFUMX|L6MUX21|DP16KD|MULT18X18D|[OI]FS1P3[BD]X)_")
 INDEX = re.compile(r"\[(\d+)\]")
 
 
@@ -45,14 +44,11 @@ def plain(name):
 def sink_name(name):
     """A register's name, or None where yosys named it after a net behind logic.
 
-    Such a name leads through LUTs, or through the pins of other registers, to
-    whatever the register feeds, which may sit in another copy, so it says nothing
-    of where the register belongs. It shows as a second cell type in the suffix.
+    Such a name leads through LUTs to whatever the register feeds, which may sit in
+    another copy, so it says nothing of where the register belongs.
     """
     match = SUFFIX.search(name)
     if match and match.group(1) not in RESET_PINS:
-        return None
-    if match and CELL.search(match.group(0)[len(match.group(1)) + 1:]):
         return None
     return plain(name)
 

@@ -107,22 +107,3 @@ def test_register_named_behind_logic_is_not_placed(tmp_path):
     result = run(netlist.write(tmp_path / "named_behind_logic.json"))
     assert result.returncode == 0, result.stdout
     assert "reset_fanout: pass" in result.stdout
-
-
-def test_register_named_through_another_register_is_not_placed(tmp_path):
-    # yosys can also name a register after a net that its output reaches through
-    # the clock enable of a register in another unit and a LUT behind it
-    netlist = Netlist()
-    sender = netlist.flip_flop("memory.core.desc_req_link.rst_sender", "0")
-    for name in ("request_valid", "return_up", "session"):
-        netlist.flip_flop(f"memory.core.desc_req_link.{name}", sender)
-    for index in range(6):
-        q = netlist.net(f"scheduler.req_rd_ptr_TRELLIS_FF_Q_CE_TRELLIS_FF_CE_Q_LUT4_D_Z_{index}")
-        netlist.cells[f"scheduler.req_rd_ptr_TRELLIS_FF_Q_CE_TRELLIS_FF_CE_Q_LUT4_D_Z_TRELLIS_FF_Q_{index}"] = {
-            "type": "TRELLIS_FF",
-            "port_directions": {"CLK": "input", "DI": "input", "LSR": "input", "Q": "output"},
-            "connections": {"CLK": [2], "DI": [3], "LSR": [sender], "Q": [q]},
-        }
-    result = run(netlist.write(tmp_path / "named_through_register.json"))
-    assert result.returncode == 0, result.stdout
-    assert "reset_fanout: pass" in result.stdout

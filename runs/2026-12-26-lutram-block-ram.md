@@ -5,8 +5,7 @@ six cells each. 25 of the 208 block RAMs are free. We tried moving LUT RAMs outs
 the slip loop, the scheduler and the port's buffer accounting into block RAM where the read could
 take the block RAM's cycle. A move had to leave every port's behaviour alone and keep its unit's
 out-of-context clock no slower than on 41cba78 on seeds 1 and 2. None met all of that, so the
-RTL of the branch is that of 41cba78. The only change that lands is a fix to
-`tools/reset_fanout.py`, which one of the tried netlists tripped.
+branch keeps the RTL of 41cba78 and adds only this record.
 
 ## Commands
 
@@ -62,12 +61,21 @@ A clock that reaches a block RAM may only use globals 0 to 7, which ref, tx, mem
 four receive clocks fill (Clocks and resets, "Global clock lines"), and each loader FIFO has one
 port on clk_host. Out of context nothing shows this, since those runs have no global limit.
 
-`tools/reset_fanout.py` failed on the netlist of af3af96. Six credit registers of the descriptor
-request link's sender were named after a scheduler net that they reach through a register's clock
-enable and a LUT (`scheduler.req_rd_ptr_TRELLIS_FF_Q_CE_TRELLIS_FF_CE_Q_LUT4_D_Z_TRELLIS_FF_Q`),
-so 6 of 11 sinks counted as the scheduler's. Such a name now counts as named behind logic, as a
-name through a LUT already did (1132c3e). Its new test fails on the checker of 41cba78, and the
-netlists of 41cba78 and af3af96 pass.
+`tools/reset_fanout.py` failed on the netlist of af3af96, on registers that did not move:
+
+```
+FAIL memory.core.desc_req_link.rst_sender: 6 of 11 reset sinks lie in other units (scheduler)
+```
+
+Six credit registers of the descriptor request link's sender were named after a scheduler net
+that they reach through the clock enable of `req_rd_ptr` and a LUT
+(`scheduler.req_rd_ptr_TRELLIS_FF_Q_CE_TRELLIS_FF_CE_Q_LUT4_D_Z_TRELLIS_FF_Q`), while 41cba78
+names them after `desc_req_link.send`. 1132c3e taught the checker to treat a name with a second
+cell type in its suffix as named behind logic, as it already treats a name through a LUT, with
+a test that fails on the old checker. On 41cba78 that drops some sinks from the count of other
+units (`host.bridge.rst` 90 to 65, `scheduler.local_reset.rst_out` 18 to 13,
+`slip.local_reset.rst_out` 13 to 1), which makes the check less sensitive, so with no block RAM
+move left the branch takes it out again. Any netlist change can draw such a name again.
 
 ## Whole design
 
@@ -83,7 +91,8 @@ The payload ring saves 568 packed LUT cells for 12 block RAMs, 47 a block RAM, a
 its 104 DPR16X4 at six cells. The descriptor response FIFO saves nine DPR16X4, synthesis moves
 LUT4 and CCU2C by more than that, and its tree packs nine cells larger. The branch head has the
 synthesis inputs of 41cba78 (same digest), so `make synth pack` reused that netlist, and its
-reset fan-out, copy merge, synchronizer input, control set and global checks pass.
+reset fan-out, copy merge, synchronizer input, control set and global checks pass (the reset
+fan-out check both as in 41cba78 and as changed in 1132c3e).
 
 ## Out-of-context timing
 
@@ -142,8 +151,8 @@ with the same two listed misses among them before that run was stopped.
 
 ## Not run
 
-The branch head runs the RTL of 41cba78, so beyond `make lint`, `make pytest` (674 passed) and
-`make synth pack` nothing was run on it. The rx and rewrite unit testbenches, place and route,
+The branch head holds the RTL and tools of 41cba78. `make lint`, `make pytest` (673 passed),
+`make docs` and `make synth pack` ran on it, and nothing else. The rx and rewrite unit testbenches, place and route,
 the netlist smoke run (so the 36-bit DP16KD mode was only checked on the cell model in the unit
 testbench), the crossing check and the full-length rate runs were run on no tree. The memory
 unit was timed on seeds 1 and 2 only.

@@ -72,4 +72,4 @@ The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails
 | `tx-reset-lost-ends.md` | the lost ends of a tx reset written again as markers, unit benches, every top-level scenario, co-simulation and synthesis on 82c1caf; then the dropped entry of a stream outside the set and the numbered port markers on 4c16243 | 123 of 123 scenarios and every unit bench pass; 42,589 LUT4, 8,302 CCU2C, 60,097 flip-flops and 183 DP16KD (42,211, 8,260, 59,627 and 187 on main); markers of one reset bounded at 80.0 us; on 4c16243 134 of 139 scenarios pass with 4 listed misses, 45,891 LUT4 and 61,017 flip-flops against 45,813 and 60,913; no place, route or out-of-context timing |
 | `planner-drop-spacing.md` | leaves three tx cycles after a drop: scenarios, unit testbench, co-simulation, synthesis and the launch planner out of context | frames behind four certain drops, a drop of a down port or waited entries leave at their s; planner 141.54, 142.65 and 131.56 MHz against 167 on seeds 1 to 3 (167.62, 155.55 and 147.71 on 0f0378f), 75,193 LUT cells packed (89 %); 45,407 LUT4, 8,801 CCU2C and 60,447 FF synthesized on d4755c7 (42,211, 8,260 and 59,627 on 0f0378f) |
 | `2026-12-26-merged-head.md` | the merged head of the drop spacing, the longer drop lead and the lost ends: scenarios, models, unit testbenches, synthesis, pack and the planner out of context on 39966a0 | 138 of 142 scenarios pass with 4 listed misses; 75,957 LUT cells packed (90 %); planner 129.79, 152.84 and 146.11 MHz against 167 |
-| `2026-12-26-lutram-block-ram.md` | LUT RAM outside the launch planner moved into block RAM, each move with its unit out of context, synthesis and pack | nothing lands: the payload ring saves 568 LUT cells for 12 block RAMs but costs the port 2.2 to 5.7 MHz of clk_tx on four seeds (164.20 and 165.73 against 167 on seeds 1 and 2), the loader FIFOs would take clk_host to a block RAM, the descriptor response FIFO packs no smaller; `tools/reset_fanout.py` no longer places a register by a name through another register's pins |
+| `2026-12-26-lutram-block-ram.md` | LUT RAM outside the launch planner moved into block RAM, each move with its unit out of context, synthesis and pack | nothing lands: the payload ring saves 568 LUT cells for 12 block RAMs but costs the port 2.2 to 5.7 MHz of clk_tx on four seeds (164.20 and 165.73 against 167 on seeds 1 and 2), the loader FIFOs would take clk_host to a block RAM, the descriptor response FIFO packs no smaller; `tools/reset_fanout.py` fails on one tried netlist by a register's name alone |
