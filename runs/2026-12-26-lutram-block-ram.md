@@ -33,8 +33,8 @@ bit 18 wired to the wrong data pin.
 |---|---:|---:|---:|---|
 | transmit port payload ring, 8 x 104 (557d66e) | 4 | 104 | 12 | left out, port clk_tx slower on every seed timed |
 | loader read data FIFO, 32 x 33 | 1 | 18 | 1 | left out, it takes clk_host to a block RAM |
-| loader command FIFO, 4 x 42 | 1 | 11 | 2 | left out, clk_host, and clk_mem slower on seed 2 |
-| loader write data FIFO, 16 x 32 | 1 | 8 | 1 | left out, clk_host, and clk_mem slower on seed 2 |
+| loader command FIFO, 4 x 42 | 1 | 11 | 2 | left out, clk_host, and with the read data FIFO clk_mem slower on seed 2 |
+| loader write data FIFO, 16 x 32 | 1 | 8 | 1 | left out, clk_host, and with the read data FIFO clk_mem slower on seed 2 |
 | descriptor response FIFO, 16 x 48 (e8c0e51) | 1 | 11 | 2 | left out, clk_mem slower on seed 2, no saving after packing |
 
 The payload ring is read in every cycle at the read pointer plus the decision, so its word is out
