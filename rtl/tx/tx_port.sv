@@ -310,9 +310,10 @@ module tx_port
   // Payload and unit rings, in load order. The credits keep at most CREDITS
   // entries between a load and its decision.
   payload_t   payload [CREDITS];
-  logic [7:0] unit_counts [CREDITS];
+  logic [13:0] entry_sizes [CREDITS];
   payload_t   next_payload;
   logic [7:0] next_units;
+  logic [5:0] next_lines;
   logic [$clog2(CREDITS)-1:0] payload_write, units_write, payload_read;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
@@ -332,11 +333,11 @@ module tx_port
       payload[payload_write] <= '{odd_half: got.frame_addr[0], length: got.length, flags: got.flags, seq: got.seq,
                                   stamp: got.stamp, wire_low: got.wire_length[5:0], rewrite: got.rewrite};
     if (sized_valid)
-      unit_counts[units_write] <= sized_units;
+      entry_sizes[units_write] <= {sized.lines, sized_units};
   end
 
   assign next_payload = payload[payload_read];
-  assign next_units   = unit_counts[payload_read];
+  assign {next_lines, next_units} = entry_sizes[payload_read];
 
   // Watermarks go to the planner on the same link as the entries, so one
   // never passes an entry loaded before it.
@@ -353,7 +354,10 @@ module tx_port
   logic [15:0] lines_issued;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] lines_retired_tx, retired_base, lines_retired;
-  logic [10:0] units_freed;
+  logic [17:0] free_unit;
+  logic [PW:0] decided;
+  logic        claim_hold, skip_valid;
+  logic [6:0]  skip_lines;
 
   tx_refill refill (
     .clk(clk_tx), .rst(rst_load),
@@ -364,7 +368,8 @@ module tx_port
     .line_req_line(line_req_line), .line_req_first_unit(line_req_first_unit),
     .line_req_unit_count(line_req_unit_count), .line_req_buf_unit(line_req_buf_unit),
     .line_req_slot(line_req_slot),
-    .lines_retired(lines_retired), .lines_issued(lines_issued), .units_freed(units_freed)
+    .lines_retired(lines_retired), .lines_issued(lines_issued), .free_unit(free_unit),
+    .decided(decided), .claim_hold(claim_hold), .skip_valid(skip_valid), .skip_lines(skip_lines)
   );
 
   // retired lines, counted in mem and carried over in Gray code
@@ -381,9 +386,11 @@ module tx_port
   );
 
   // Lines still in flight at a flush may retire afterwards, so the count restarts
-  // from whatever the mem side shows when the flush ends.
+  // from whatever the mem side shows when the flush ends. The lines of skipped
+  // entries are taken off the base, so they count as retired at once.
   always_ff @(posedge clk_tx) begin
     if (restart || !ring_ready) retired_base <= lines_retired_tx;
+    else if (skip_valid)        retired_base <= retired_base - 16'(skip_lines);
   end
 
   always_ff @(posedge clk_tx) lines_retired <= lines_retired_tx - retired_base;
@@ -458,15 +465,14 @@ module tx_port
     logic [7:0]        flags;
     stamp_cfg_t        stamp;
     logic [13:0]       start_byte;
-    logic [7:0]        units;
     logic [5:0]        wire_low;
     rewrite_cfg_t      rewrite;
   } mac_cmd_t;
 
-  mac_cmd_t   cmd;
-  logic [7:0] held_cycle;
-  logic [9:0] unit_ptr;
-  logic       start, dropped;
+  mac_cmd_t    cmd;
+  logic [7:0]  held_cycle;
+  logic [17:0] unit_next;
+  logic        start, dropped;
   logic       mac_done, profile_reading;
 
   // The start is registered from the decision arriving or held and the next
@@ -495,8 +501,7 @@ module tx_port
       cmd.length      <= next_payload.length;
       cmd.flags       <= next_payload.flags;
       cmd.stamp       <= next_payload.stamp;
-      cmd.start_byte  <= {unit_ptr, next_payload.odd_half, 3'b000};
-      cmd.units       <= next_units;
+      cmd.start_byte  <= {unit_next[9:0], next_payload.odd_half, 3'b000};
       cmd.wire_low    <= next_payload.wire_low;
       cmd.rewrite     <= next_payload.rewrite;
     end
@@ -524,35 +529,61 @@ module tx_port
                                        || (held_valid && cmd.rewrite.profile_valid) || profile_reading;
   end
 
-  // Units of a dropped frame are freed behind those of the frame on the wire.
-  logic [7:0]  wire_units;
-  logic [10:0] waiting_units;
+  // Buffer units are freed by position. unit_next is the first unit of the next
+  // entry to be decided and launch_unit that of the launched frame waiting for
+  // its cycle or on the wire. Every unit below the older of the two is free once
+  // the lines of all decided entries have retired, or been skipped, because a
+  // dropped entry's lines may still be in memory and would land on the units
+  // after their reuse. The target and the line test are registered from the
+  // same cycle, so they cover the same decisions.
+  logic [17:0] launch_unit, free_target;
+  logic [15:0] lines_decided;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] lines_left;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        lines_done;
 
-  assign sending = frame_on_wire || mac_busy;
+  assign sending    = frame_on_wire || mac_busy;
+  assign lines_left = lines_retired - lines_decided;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
-      unit_ptr      <= '0;
+      unit_next     <= '0;
+      launch_unit   <= '0;
+      free_target   <= '0;
+      free_unit     <= '0;
+      lines_decided <= '0;
+      lines_done    <= 1'b0;
       frame_on_wire <= 1'b0;
-      wire_units    <= '0;
-      waiting_units <= '0;
-      units_freed   <= '0;
+      decided       <= '0;
     end else begin
-      units_freed <= '0;
-      if (decision.valid) unit_ptr <= unit_ptr + 10'(next_units);
-
-      if (start) begin
-        frame_on_wire <= 1'b1;
-        wire_units    <= cmd.units;
-        waiting_units <= dropped ? 11'(next_units) : 11'd0;
-      end else if (mac_done) begin
-        frame_on_wire <= 1'b0;
-        units_freed   <= 11'(wire_units) + waiting_units + (dropped ? 11'(next_units) : 11'd0);
-        waiting_units <= '0;
-      end else if (dropped) begin
-        if (frame_on_wire) waiting_units <= waiting_units + 11'(next_units);
-        else               units_freed   <= 11'(next_units);
+      if (decision.valid) begin
+        unit_next     <= unit_next + 18'(next_units);
+        lines_decided <= lines_decided + 16'(next_lines);
+        decided       <= decided + 1'b1;
       end
+      if (decision.valid && decision.launch) launch_unit <= unit_next;
+
+      if (start)         frame_on_wire <= 1'b1;
+      else if (mac_done) frame_on_wire <= 1'b0;
+
+      free_target <= held_valid || frame_on_wire ? launch_unit : unit_next;
+      lines_done  <= !lines_left[15];
+      if (lines_done) free_unit <= free_target;
+    end
+  end
+
+  // A drop run holds back claims for 16 cycles after each drop, which covers
+  // the spacing of drops at both speeds and under report pacing.
+  logic [3:0] drop_age;
+
+  always_ff @(posedge clk_tx or posedge rst_port) begin
+    if (rst_port) begin
+      drop_age   <= '0;
+      claim_hold <= 1'b0;
+    end else begin
+      drop_age   <= dropped ? 4'd15 : drop_age - 4'(drop_age != 4'd0);
+      claim_hold <= dropped || drop_age != 4'd0;
     end
   end
 
@@ -568,6 +599,9 @@ module tx_port
     if (rst_port) checked_reset <= 1'b1;
     if (checked_reset && !rst_port && start && frame_on_wire && !mac_done)
       $error("tx_port: start while the last frame is still on the wire");
+    if (checked_reset && !rst_port && decision.valid && decision.launch
+        && (held_valid || (frame_on_wire && !mac_done)))
+      $error("tx_port: launch decided while the last one is still waiting or on the wire");
   end
   /* verilator lint_on SYNCASYNCNET */
 `endif

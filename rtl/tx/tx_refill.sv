@@ -23,7 +23,11 @@ module tx_refill
   input  logic [15:0]             lines_retired,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]             lines_issued,
-  input  logic [10:0]             units_freed
+  input  logic [17:0]             free_unit,
+  input  logic [RING_PTR_W+1:0]   decided,
+  input  logic                    claim_hold,
+  output logic                    skip_valid,
+  output logic [6:0]              skip_lines
 );
 
   typedef enum logic [2:0] {IDLE, MEASURE, SIZE, ALLOCATE, ISSUE} state_e;
@@ -39,21 +43,44 @@ module tx_refill
   logic [11:0] end_offset;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]  unit_count, units_left;
-  logic [10:0] alloc_ptr, free_ptr, units_room;
+  logic [6:0]  entry_lines;
+  logic [17:0] alloc_ptr, units_room;
   logic [9:0]  buf_unit;
+  logic        room_enough;
 
   assign entry_ready = state == IDLE;
 
-  // Allocation, with the free space registered. The pointers run modulo
-  // 2,048 and stay within 1,024 of each other, so the room is the free pointer
-  // less the allocation pointer with its top bit flipped.
+  // Allocation, with the free space registered. The port frees units by
+  // position, and it frees those of entries dropped ahead of us before we
+  // reach them, so the free pointer can lead the allocation pointer by up to
+  // a ring of frames (513 x 129 units) and trail it after a skip. Both run
+  // modulo 2^18 and the room is read as signed.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) units_room <= '0;
+    else     units_room <= free_unit + 18'd1024 - alloc_ptr;
+  end
+
+  assign room_enough = !units_room[17] && (units_room[16:8] != '0 || units_room[7:0] >= unit_count);
+
+  // Entries the planner has decided before we reach them are drops, as a
+  // launch waits for its data. Such an entry is skipped: no reads, no units
+  // written, and its lines count as retired at once. The compare is
+  // registered, so we may still claim an entry dropped in the cycle before,
+  // which costs only its reads. While the port is dropping a run of entries,
+  // an entry close behind the run waits to be claimed until the run pauses,
+  // as it may be the next drop.
+  logic [RING_PTR_W+1:0] entries_taken, decided_ahead;
+  logic                  entry_dropped, entry_near;
+
+  assign decided_ahead = decided - entries_taken;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      free_ptr   <= '0;
-      units_room <= '0;
+      entry_dropped <= 1'b0;
+      entry_near    <= 1'b0;
     end else begin
-      free_ptr   <= free_ptr + units_freed;
-      units_room <= free_ptr - (alloc_ptr ^ 11'h400);
+      entry_dropped <= !decided_ahead[RING_PTR_W+1];
+      entry_near    <= &decided_ahead[RING_PTR_W+1:5];
     end
   end
 
@@ -63,7 +90,7 @@ module tx_refill
   logic       last_line;
   logic [1:0] request_units;
   logic [7:0] units_after;
-  logic [5:0] outstanding;
+  logic [6:0] outstanding;
   logic       below_limit;
 
   // whether the units left, from the given first unit, end within this line
@@ -99,13 +126,18 @@ module tx_refill
   // units_left - request_units - 1 in one adder
   assign units_after = units_left + {6'h3F, ~request_units};
 
-  // At most 32 lines are outstanding, so six bits of the difference are enough.
-  assign outstanding = 6'(lines_issued) - 6'(lines_retired);
+  // At most 32 lines are outstanding. The retired count includes the lines of
+  // skipped entries, so they are counted here as well, and as they reach the
+  // retired count two cycles later the difference can briefly read up to 33
+  // lines more, so it takes seven bits.
+  logic [6:0] lines_counted;
+
+  assign outstanding = lines_counted - 7'(lines_retired);
 
   // One line may issue while the count is registered, so the limit is 31.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) below_limit <= 1'b0;
-    else     below_limit <= !outstanding[5] && outstanding[4:0] != 5'h1F;
+    else     below_limit <= outstanding[6:5] == 2'd0 && outstanding[4:0] != 5'h1F;
   end
 
   assign line_req_valid      = state == ISSUE && below_limit;
@@ -127,20 +159,29 @@ module tx_refill
       alloc_ptr     <= '0;
       buf_unit      <= '0;
       lines_issued  <= '0;
+      lines_counted <= '0;
+      entries_taken <= '0;
+      entry_lines   <= '0;
+      skip_valid    <= 1'b0;
+      skip_lines    <= '0;
     end else begin
+      skip_valid <= 1'b0;
       case (state)
         IDLE: if (entry_valid) begin
-          next_unit  <= entry_frame_addr[FRAME_ADDR_W-1:1];
-          end_offset <= {1'b0, entry_length} + {7'd0, end_extra(entry_frame_addr[0], entry_keep_fcs)};
-          state      <= MEASURE;
+          next_unit     <= entry_frame_addr[FRAME_ADDR_W-1:1];
+          end_offset    <= {1'b0, entry_length} + {7'd0, end_extra(entry_frame_addr[0], entry_keep_fcs)};
+          entries_taken <= entries_taken + 1'b1;
+          state         <= MEASURE;
         end
 
         MEASURE: state <= SIZE;
 
+        // the lines from the first unit to the last, as the planner counts them
         SIZE: begin
-          unit_count <= end_offset[11:4];
-          units_left <= end_offset[11:4];
-          state      <= ALLOCATE;
+          unit_count  <= end_offset[11:4];
+          units_left  <= end_offset[11:4];
+          entry_lines <= 7'((9'(end_offset[11:4]) + 9'(next_unit[1:0]) + 9'd3) >> 2);
+          state       <= ALLOCATE;
         end
 
         // A frame of no bytes covers no unit at an even half and is skipped.
@@ -149,15 +190,22 @@ module tx_refill
           request_units <= fits_line(units_left, next_unit[1:0]) ? less_one(units_left[1:0]) : ~next_unit[1:0];
           if (unit_count == 8'd0) begin
             state <= IDLE;
-          end else if (units_room >= 11'(unit_count)) begin
+          end else if (entry_dropped) begin
+            alloc_ptr  <= alloc_ptr + 18'(unit_count);
+            skip_valid    <= 1'b1;
+            skip_lines    <= entry_lines;
+            lines_counted <= lines_counted + 7'(entry_lines);
+            state      <= IDLE;
+          end else if (room_enough && !(claim_hold && entry_near)) begin
             buf_unit  <= alloc_ptr[9:0];
-            alloc_ptr <= alloc_ptr + 11'(unit_count);
+            alloc_ptr <= alloc_ptr + 18'(unit_count);
             state     <= ISSUE;
           end
         end
 
         ISSUE: if (line_req_valid && line_req_ready) begin
           lines_issued  <= lines_issued + 1'b1;
+          lines_counted <= lines_counted + 1'b1;
           next_unit     <= {next_unit[22:2] + 21'd1, 2'b00};
           buf_unit      <= buf_unit + 10'(units_taken(request_units));
           units_left    <= units_after;
