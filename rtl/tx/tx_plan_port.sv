@@ -689,7 +689,16 @@ module tx_plan_port
 
   assign lines_ahead = port_in.lines_retired - lines_taken;
 
-  always_ff @(posedge clk_tx) data_ready <= lines_ahead >= 16'(head_size.lines);
+  // Only a launch needs its data. A drop leaves without it, so the count runs
+  // below the lines taken until the port has skipped or read the dropped
+  // entries, and it is compared as signed. A head outside the first of set
+  // whose drop bit is set or whose stream is not seen, or whose port is down
+  // for the next two cycles, is never sent in the cycle that reads this
+  // register. A waited head still waits, because a time load can clear its
+  // waited state.
+  always_ff @(posedge clk_tx)
+    data_ready <= (!lines_ahead[15] && lines_ahead >= 16'(head_size.lines))
+                  || (!head.flags[FLAG_FIRST] && (head.drop || !head_seen)) || (!up_next && !up_ahead);
 
   // Our group epoch, and whether a report of ours has carried it. A post can
   // only carry the epoch of one of our reports, so none is current after a
