@@ -212,6 +212,7 @@ module tb_tx;
   typedef struct {
     int addr;
     int stored_length;
+    bit dropped;
   } refill_t;
 
   refill_t refill_frames [P][$];
@@ -238,7 +239,7 @@ module tb_tx;
     end
     stored_length = with_fcs.size();
     foreach (with_fcs[i]) image[next_addr + i] = with_fcs[i];
-    refill_frames[port].push_back('{addr: next_addr, stored_length: stored_length});
+    refill_frames[port].push_back('{addr: next_addr, stored_length: stored_length, dropped: dropped});
 
     f = '{port: port, stream: stream, sched: sched, launch: launch, length: data.size(), flags: flags,
           seq: seq, stamp: stamp, addr: next_addr, dropped: dropped, short_gap: short_gap,
@@ -411,6 +412,7 @@ module tb_tx;
   int refill_next_buf [P];
   int frames_checked = 0;
   int requests_checked = 0;
+  int frames_skipped [P] = '{default: 0};
 
   // Walk the units from the first byte to the last stored byte and open a new
   // request at the first unit and at every line boundary. The count field is
@@ -435,10 +437,16 @@ module tb_tx;
                      refill_frame[p].stored_length);
   endfunction
 
+  // A dropped entry that the refill reaches after its drop is skipped whole,
+  // with no request at all.
   task automatic check_frame_done(input int p);
-    if (refill_started[p] && refill_lines[p].size() != 0)
-      fail($sformatf("%s: %0d line requests missing from line %0d", refill_name(p), refill_lines[p].size(),
-                     refill_lines[p][0].line));
+    if (refill_started[p] && refill_lines[p].size() != 0) begin
+      if (refill_frame[p].dropped && refill_request[p] == 0)
+        frames_skipped[p]++;
+      else
+        fail($sformatf("%s: %0d line requests missing from line %0d", refill_name(p), refill_lines[p].size(),
+                       refill_lines[p][0].line));
+    end
     refill_lines[p] = {};
   endtask
 
@@ -1620,6 +1628,64 @@ module tb_tx;
       group_map = 8'b11_10_01_00;
     end
 
+    // Dropped entries need no data. Stream 80 on port 0 is dropping after a
+    // link drop and has fourteen entries of 1,514 bytes at t9 + 30000, more
+    // than the buffer holds, which leave from 1,024 ns ahead of their s, 24 ns
+    // apart, whatever their data. The refill skips the four it has not reached
+    // when they are dropped, so stream 81's frame with the same s leaves at its
+    // s and LATE_DATA does not count. Stream 82's dropped entry at t9 + 60000
+    // then leaves 1,024 ns ahead of its s although its lines are held in
+    // memory until after its s, and stream 83's frame behind it still gets
+    // its own data.
+    begin
+      longint t9, late_before, late_after;
+      int skipped_before;
+      t9 = ((longint'(tick) * 8 + 20000) / 1000) * 1000;
+      read_counter(0, 'h30, late_before);
+      skipped_before = frames_skipped[0];
+      make_udp(f, 64, 90);
+      add_frame(0, 80, t9, t9, f, FIRST, 32'h7F00_0000, plain, 0, 0);
+      make_udp(f, 1514, 91);
+      for (int i = 0; i < 14; i++)
+        add_frame(0, 80, t9 + 30000, t9 + 28976 + 24 * i, f, i == 13 ? LAST | FINAL : 8'h00,
+                  32'h7F00_0001 + i, plain, 1, 0);
+      make_udp(f, 60, 92);
+      add_frame(0, 81, t9 + 30000, t9 + 30000, f, FIRST | LAST | FINAL, 32'h7F00_0100, plain, 0, 0);
+      wait_written(0);
+      wait_until(t9 + 2000);
+      link_up[0] = 0;
+      wait_until(t9 + 3000);
+      link_up[0] = 1;
+      wait_until(t9 + 32000);
+      expect_launch("frame behind fourteen long drops", 0, 32'h7F00_0100, t9 + 30000);
+      if (frames_skipped[0] - skipped_before < 4)
+        fail($sformatf("long drops: %0d dropped entries skipped by the refill, expected at least 4",
+                       frames_skipped[0] - skipped_before));
+      read_counter(0, 'h30, late_after);
+      if (late_after != late_before)
+        fail($sformatf("long drops: LATE_DATA counted %0d", late_after - late_before));
+
+      make_udp(f, 64, 93);
+      add_frame(0, 82, t9 + 40000, t9 + 40000, f, FIRST, 32'h7F00_0200, plain, 0, 0);
+      next_addr = ((next_addr + 63) / 64) * 64 + 8;
+      hold_from_addr[0] = next_addr - 8;
+      hold_until[0] = t9 + 61000;
+      make_udp(f, 300, 94);
+      add_frame(0, 82, t9 + 60000, t9 + 58976, f, LAST | FINAL, 32'h7F00_0201, plain, 1, 0);
+      make_udp(f, 300, 95);
+      add_frame(0, 83, t9 + 70000, t9 + 70000, f, FIRST | LAST | FINAL, 32'h7F00_0300, plain, 0, 0);
+      wait_written(0);
+      wait_until(t9 + 42000);
+      link_up[0] = 0;
+      wait_until(t9 + 43000);
+      link_up[0] = 1;
+      wait_until(t9 + 75000);
+      hold_from_addr[0] = -1;
+      expect_launch("frame behind a drop whose data was held", 0, 32'h7F00_0300, t9 + 70000);
+      if (expected[0].size() != 0) fail($sformatf("long drops: %0d frames not seen", expected[0].size()));
+      if (reports_expected.size() != 0) fail($sformatf("long drops: %0d reports missing", reports_expected.size()));
+    end
+
     // refill of every frame finished
     for (int p = 0; p < P; p++) begin
       check_frame_done(p);
@@ -1627,7 +1693,8 @@ module tb_tx;
         fail($sformatf("port %0d: %0d frames never taken by the refill", p, refill_frames[p].size()));
     end
     if (frames_checked == 0) fail("no frame's line requests were checked");
-    $display("line requests: %0d frames, %0d requests checked", frames_checked, requests_checked);
+    $display("line requests: %0d frames, %0d requests checked, %0d dropped frames skipped", frames_checked,
+             requests_checked, frames_skipped[0] + frames_skipped[1] + frames_skipped[2] + frames_skipped[3]);
 
     // A tx soft reset leaves the time base running.
     begin
