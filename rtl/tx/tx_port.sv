@@ -310,10 +310,9 @@ module tx_port
   // Payload and unit rings, in load order. The credits keep at most CREDITS
   // entries between a load and its decision.
   payload_t   payload [CREDITS];
-  logic [13:0] entry_sizes [CREDITS];
+  logic [7:0] unit_counts [CREDITS];
   payload_t   next_payload;
   logic [7:0] next_units;
-  logic [5:0] next_lines;
   logic [$clog2(CREDITS)-1:0] payload_write, units_write, payload_read;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
@@ -333,11 +332,11 @@ module tx_port
       payload[payload_write] <= '{odd_half: got.frame_addr[0], length: got.length, flags: got.flags, seq: got.seq,
                                   stamp: got.stamp, wire_low: got.wire_length[5:0], rewrite: got.rewrite};
     if (sized_valid)
-      entry_sizes[units_write] <= {sized.lines, sized_units};
+      unit_counts[units_write] <= sized_units;
   end
 
   assign next_payload = payload[payload_read];
-  assign {next_lines, next_units} = entry_sizes[payload_read];
+  assign next_units   = unit_counts[payload_read];
 
   // Watermarks go to the planner on the same link as the entries, so one
   // never passes an entry loaded before it.
@@ -531,45 +530,31 @@ module tx_port
 
   // Buffer units are freed by position. unit_next is the first unit of the next
   // entry to be decided and launch_unit that of the launched frame waiting for
-  // its cycle or on the wire. Every unit below the older of the two is free once
-  // the lines of all decided entries have retired, or been skipped, because a
-  // dropped entry's lines may still be in memory and would land on the units
-  // after their reuse. The target and the line test are registered from the
-  // same cycle, so they cover the same decisions.
-  logic [17:0] launch_unit, free_target;
-  logic [15:0] lines_decided;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0] lines_left;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        lines_done;
+  // its cycle or on the wire, and every unit below the older of the two is free.
+  // A dropped frame's lines may still be in memory then. The refill keeps them
+  // from landing on reused units (see tx_refill).
+  logic [17:0] launch_unit;
 
-  assign sending    = frame_on_wire || mac_busy;
-  assign lines_left = lines_retired - lines_decided;
+  assign sending = frame_on_wire || mac_busy;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
       unit_next     <= '0;
       launch_unit   <= '0;
-      free_target   <= '0;
       free_unit     <= '0;
-      lines_decided <= '0;
-      lines_done    <= 1'b0;
       frame_on_wire <= 1'b0;
       decided       <= '0;
     end else begin
       if (decision.valid) begin
-        unit_next     <= unit_next + 18'(next_units);
-        lines_decided <= lines_decided + 16'(next_lines);
-        decided       <= decided + 1'b1;
+        unit_next <= unit_next + 18'(next_units);
+        decided   <= decided + 1'b1;
       end
       if (decision.valid && decision.launch) launch_unit <= unit_next;
 
       if (start)         frame_on_wire <= 1'b1;
       else if (mac_done) frame_on_wire <= 1'b0;
 
-      free_target <= held_valid || frame_on_wire ? launch_unit : unit_next;
-      lines_done  <= !lines_left[15];
-      if (lines_done) free_unit <= free_target;
+      free_unit <= held_valid || frame_on_wire ? launch_unit : unit_next;
     end
   end
 

@@ -69,8 +69,12 @@ module tx_refill
   // which costs only its reads. While the port is dropping a run of entries,
   // an entry close behind the run waits to be claimed until the run pauses,
   // as it may be the next drop.
+  // The port frees a dropped frame's units while its lines may still be in
+  // memory. Without a skip, units come back into use only after some 224
+  // later lines, and at most 32 are outstanding, so those lines have landed.
+  // After a skip the next claim waits until no line is outstanding.
   logic [RING_PTR_W+1:0] entries_taken, decided_ahead;
-  logic                  entry_dropped, entry_near;
+  logic                  entry_dropped, entry_near, skipped, drained;
 
   assign decided_ahead = decided - entries_taken;
 
@@ -136,8 +140,13 @@ module tx_refill
 
   // One line may issue while the count is registered, so the limit is 31.
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) below_limit <= 1'b0;
-    else     below_limit <= outstanding[6:5] == 2'd0 && outstanding[4:0] != 5'h1F;
+    if (rst) begin
+      below_limit <= 1'b0;
+      drained     <= 1'b0;
+    end else begin
+      below_limit <= outstanding[6:5] == 2'd0 && outstanding[4:0] != 5'h1F;
+      drained     <= outstanding == 7'd0;
+    end
   end
 
   assign line_req_valid      = state == ISSUE && below_limit;
@@ -162,6 +171,7 @@ module tx_refill
       lines_counted <= '0;
       entries_taken <= '0;
       entry_lines   <= '0;
+      skipped       <= 1'b0;
       skip_valid    <= 1'b0;
       skip_lines    <= '0;
     end else begin
@@ -193,10 +203,12 @@ module tx_refill
           end else if (entry_dropped) begin
             alloc_ptr  <= alloc_ptr + 18'(unit_count);
             skip_valid    <= 1'b1;
+            skipped       <= 1'b1;
             skip_lines    <= entry_lines;
             lines_counted <= lines_counted + 7'(entry_lines);
             state      <= IDLE;
-          end else if (room_enough && !(claim_hold && entry_near)) begin
+          end else if (room_enough && !(claim_hold && entry_near) && !(skipped && !drained)) begin
+            skipped   <= 1'b0;
             buf_unit  <= alloc_ptr[9:0];
             alloc_ptr <= alloc_ptr + 18'(unit_count);
             state     <= ISSUE;
