@@ -90,7 +90,9 @@ module tx_refill
 
   // Line split. The size and last flag of the next request are registered,
   // from the first unit's offset before the first request and from the units
-  // left after each one.
+  // left after each one. Every request between the first and the last takes
+  // four units, so the units left after the current one are kept registered
+  // and step down by four, which keeps the adder off the request's path.
   logic       last_line;
   logic [1:0] request_units;
   logic [7:0] units_after;
@@ -127,8 +129,6 @@ module tx_refill
     endcase
   endfunction
 
-  // units_left - request_units - 1 in one adder
-  assign units_after = units_left + {6'h3F, ~request_units};
 
   // At most 32 lines are outstanding. The retired count includes the lines of
   // skipped entries, so they are counted here as well, and as they reach the
@@ -163,6 +163,7 @@ module tx_refill
       end_offset    <= '0;
       unit_count    <= '0;
       units_left    <= '0;
+      units_after   <= '0;
       last_line     <= 1'b0;
       request_units <= '0;
       alloc_ptr     <= '0;
@@ -190,6 +191,7 @@ module tx_refill
         SIZE: begin
           unit_count  <= end_offset[11:4];
           units_left  <= end_offset[11:4];
+          units_after <= end_offset[11:4] + 8'(next_unit[1:0]) - 8'd4;
           entry_lines <= 7'((9'(end_offset[11:4]) + 9'(next_unit[1:0]) + 9'd3) >> 2);
           state       <= ALLOCATE;
         end
@@ -220,7 +222,7 @@ module tx_refill
           lines_counted <= lines_counted + 1'b1;
           next_unit     <= {next_unit[22:2] + 21'd1, 2'b00};
           buf_unit      <= buf_unit + 10'(units_taken(request_units));
-          units_left    <= units_after;
+          units_after   <= units_after - 8'd4;
           last_line     <= fits_line(units_after, 2'd0);
           request_units <= fits_line(units_after, 2'd0) ? less_one(units_after[1:0]) : 2'd3;
           if (last_line) state <= IDLE;
