@@ -53,8 +53,11 @@ module tx_refill
   // Allocation, with the free space registered. The port frees units by
   // position, and it frees those of entries dropped ahead of us before we
   // reach them, so the free pointer can lead the allocation pointer by up to
-  // a ring of frames (513 x 129 units) and trail it after a skip. Both run
-  // modulo 2^18 and the room is read as signed.
+  // a ring of frames (513 x 129 units). Skips move the allocation pointer on
+  // without room, and while a launched frame holds the free pointer there is
+  // no bound on how far, so a skip waits while the room is below -65,536.
+  // Both pointers run modulo 2^18 and the room, read as signed, stays within
+  // -65,665 and 67,201.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) units_room <= '0;
     else     units_room <= free_unit + 18'd1024 - alloc_ptr;
@@ -203,12 +206,14 @@ module tx_refill
           if (unit_count == 8'd0) begin
             state <= IDLE;
           end else if (entry_dropped) begin
-            alloc_ptr  <= alloc_ptr + 18'(unit_count);
-            skip_valid    <= 1'b1;
-            skipped       <= 1'b1;
-            skip_lines    <= entry_lines;
-            lines_counted <= lines_counted + 7'(entry_lines);
-            state      <= IDLE;
+            if (!(units_room[17] && !units_room[16])) begin
+              alloc_ptr     <= alloc_ptr + 18'(unit_count);
+              skip_valid    <= 1'b1;
+              skipped       <= 1'b1;
+              skip_lines    <= entry_lines;
+              lines_counted <= lines_counted + 7'(entry_lines);
+              state         <= IDLE;
+            end
           end else if (room_enough && !(claim_hold && entry_near) && !(skipped && !drained)) begin
             skipped   <= 1'b0;
             buf_unit  <= alloc_ptr[9:0];
