@@ -1,4 +1,7 @@
-// Refill DMA of one port: turns ring entries into line reads of the units each frame covers
+// Refill DMA of one port. We take the ring entries in order, allocate each frame's units in the
+// transmit buffer and split the frame into line reads of the units it covers. The planner launches
+// a frame only once its lines have retired, so an entry that it has decided before we reach it is
+// a drop, and we skip it: no reads, no units written, and its lines count as retired at once.
 module tx_refill
   import jcr_pkg::*;
 (
@@ -42,7 +45,7 @@ module tx_refill
   /* verilator lint_off UNUSEDSIGNAL */
   logic [11:0] end_offset;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [7:0]  unit_count, units_left;
+  logic [7:0]  unit_count;
   logic [6:0]  entry_lines;
   logic [17:0] alloc_ptr, units_room;
   logic [9:0]  buf_unit;
@@ -65,13 +68,10 @@ module tx_refill
 
   assign room_enough = !units_room[17] && (units_room[16:8] != '0 || units_room[7:0] >= unit_count);
 
-  // Entries the planner has decided before we reach them are drops, as a
-  // launch waits for its data. Such an entry is skipped: no reads, no units
-  // written, and its lines count as retired at once. The compare is
-  // registered, so we may still claim an entry dropped in the cycle before,
-  // which costs only its reads. While the port is dropping a run of entries,
-  // an entry close behind the run waits to be claimed until the run pauses,
-  // as it may be the next drop.
+  // The drop compare is registered, so we may still claim an entry dropped in
+  // the cycle before, which costs only its reads. While the port drops a run,
+  // an entry within 32 of its decisions waits to be claimed until the run
+  // pauses, as it may be the next drop.
   // The port frees a dropped frame's units while its lines may still be in
   // memory. Without a skip, units come back into use only after some 224
   // later lines, and at most 32 are outstanding, so those lines have landed.
@@ -132,7 +132,6 @@ module tx_refill
     endcase
   endfunction
 
-
   // At most 32 lines are outstanding. The retired count includes the lines of
   // skipped entries, so they are counted here as well, and as they reach the
   // retired count two cycles later the difference can briefly read up to 33
@@ -165,7 +164,6 @@ module tx_refill
       next_unit     <= '0;
       end_offset    <= '0;
       unit_count    <= '0;
-      units_left    <= '0;
       units_after   <= '0;
       last_line     <= 1'b0;
       request_units <= '0;
@@ -193,16 +191,15 @@ module tx_refill
         // the lines from the first unit to the last, as the planner counts them
         SIZE: begin
           unit_count  <= end_offset[11:4];
-          units_left  <= end_offset[11:4];
           units_after <= end_offset[11:4] + 8'(next_unit[1:0]) - 8'd4;
           entry_lines <= 7'((9'(end_offset[11:4]) + 9'(next_unit[1:0]) + 9'd3) >> 2);
           state       <= ALLOCATE;
         end
 
-        // A frame of no bytes covers no unit at an even half and is skipped.
+        // A frame of no bytes covers no unit at an even half and needs nothing.
         ALLOCATE: begin
-          last_line     <= fits_line(units_left, next_unit[1:0]);
-          request_units <= fits_line(units_left, next_unit[1:0]) ? less_one(units_left[1:0]) : ~next_unit[1:0];
+          last_line     <= fits_line(unit_count, next_unit[1:0]);
+          request_units <= fits_line(unit_count, next_unit[1:0]) ? less_one(unit_count[1:0]) : ~next_unit[1:0];
           if (unit_count == 8'd0) begin
             state <= IDLE;
           end else if (entry_dropped) begin
