@@ -45,7 +45,7 @@ module tx_refill
   /* verilator lint_off UNUSEDSIGNAL */
   logic [11:0] end_offset;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [7:0]  unit_count;
+  logic [7:0]  unit_count, units_left;
   logic [6:0]  entry_lines;
   logic [17:0] alloc_ptr, units_room;
   logic [9:0]  buf_unit;
@@ -164,6 +164,7 @@ module tx_refill
       next_unit     <= '0;
       end_offset    <= '0;
       unit_count    <= '0;
+      units_left    <= '0;
       units_after   <= '0;
       last_line     <= 1'b0;
       request_units <= '0;
@@ -191,6 +192,7 @@ module tx_refill
         // the lines from the first unit to the last, as the planner counts them
         SIZE: begin
           unit_count  <= end_offset[11:4];
+          units_left  <= end_offset[11:4];
           units_after <= end_offset[11:4] + 8'(next_unit[1:0]) - 8'd4;
           entry_lines <= 7'((9'(end_offset[11:4]) + 9'(next_unit[1:0]) + 9'd3) >> 2);
           state       <= ALLOCATE;
@@ -198,8 +200,8 @@ module tx_refill
 
         // A frame of no bytes covers no unit at an even half and needs nothing.
         ALLOCATE: begin
-          last_line     <= fits_line(unit_count, next_unit[1:0]);
-          request_units <= fits_line(unit_count, next_unit[1:0]) ? less_one(unit_count[1:0]) : ~next_unit[1:0];
+          last_line     <= fits_line(units_left, next_unit[1:0]);
+          request_units <= fits_line(units_left, next_unit[1:0]) ? less_one(units_left[1:0]) : ~next_unit[1:0];
           if (unit_count == 8'd0) begin
             state <= IDLE;
           end else if (entry_dropped) begin
