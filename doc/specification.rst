@@ -686,8 +686,7 @@ or after s - 1,024 ns (the drop lead of 128 tx cycles), whatever the gap and a
 pause, or as soon as the port can leave again if that is later. An entry of the
 third kind leaves in the first launch cycle T in which the port is down in T
 and in T + 8 ns and s lies before T + 16 ns, up to 16 ns ahead of its s,
-whatever the gap and a pause. Every such entry waits for its data to be
-retired, as a frame does. An entry that becomes
+whatever the gap and a pause. An entry that becomes
 certain at a link drop counts from 3 tx cycles after the drop takes effect if
 it is of the first kind, and from the drop itself if it is of the third. A
 waited entry counts from the first cycle up.
@@ -698,12 +697,12 @@ point of the port at least 3 tx cycles (24 ns) after a drop or a marker, or 4
 head waits, so the next head is ready when the head leaves. After a launch rule
 2 holds every frame longer than that. The lead therefore takes up to 42
 certain drops out of the way of a frame with the same s or a later one, which
-leaves at its s, as far as the report path and the refill below keep up with
-them. For example, stream A on gigabit port 0 is dropping and has an entry at
-460,000, and stream B, which joined the set after the return, has a frame at
-460,008. A's entry is dropped at 458,976 and B's frame leaves at 460,008. With
-a frame of port 1 at 460,000 in the same group, and B's frame at 460,000 as
-well, both frames leave at 460,000. If A has three entries at 460,000, they are
+leaves at its s, as far as the report path below keeps up with them. For
+example, stream A on gigabit port 0 is dropping and has an entry at 460,000,
+and stream B, which joined the set after the return, has a frame at 460,008.
+A's entry is dropped at 458,976 and B's frame leaves at 460,008. With a frame
+of port 1 at 460,000 in the same group, and B's frame at 460,000 as well, both
+frames leave at 460,000. If A has three entries at 460,000, they are
 dropped at 458,976, 459,000 and 459,024, and B's frame at 460,000 still leaves
 at its s.
 
@@ -733,16 +732,6 @@ the lead covers 37 certain drops with one s. With 38 entries of A at 460,000
 the drops leave from 458,976 to 459,992 and B's frame leaves at 460,024, and
 each further drop costs it 32 ns more, or more while other ports report as
 well.
-
-A certain drop also waits for its data, which the refill reads in ring order
-into the port's transmit buffer of 1,024 units of 16 bytes. The data of a
-certain drop is there 1,024 ns ahead of its s unless the frames ahead of it
-that have not left fill the buffer, which takes about ten frames of 1,514 bytes
-or about 200 of 64 bytes. Once a run of drops has used up what the buffer held,
-each further drop waits until the refill has read its frame, about 3 us for
-1,514 bytes. For example, with twelve entries of A of 1,514 bytes at 460,000,
-ten are dropped from 458,976 to 459,192, the eleventh at 462,368 and the
-twelfth at 465,192, and B's frame leaves at 465,240.
 
 Every leave, a marker's included, is reported to the slip loop, and the report
 path paces longer runs. The planner keeps each port's reports in a queue of 8,
@@ -1063,6 +1052,45 @@ Late data must not occur at the specified rates.
 
 The buffer holds ten 1,518-byte frames (96 units each at offset 8, 123 us of
 gigabit wire time) or 204 64-byte frames, well beyond the memory latency.
+
+Only a frame that is sent needs its data. A dropped entry leaves without it,
+except a waited entry that is first of set (see `Link down and rejoin`_), which
+waits for its data as a frame does, and no drop counts in LATE_DATA. An entry
+that the planner has decided before the refill reaches it is therefore always a
+drop, and the refill skips it. It issues no line request and writes no unit,
+its units are passed over in the buffer, and its lines count as retired at
+once, so the planner's count of retired lines stays in step with the lines of
+the entries that have left. A drop whose frame the refill has already begun to
+read lets those reads finish. Units are freed up to the next undecided entry,
+or up to a launched frame that waits for its cycle or is on the wire, so a
+dropped frame's units are free at once, even while its lines are still in
+memory. Without a skip a unit is taken again only after at least 224 later lines
+have been requested, and at most 32 are outstanding, so those lines have landed
+by then. After a skip the refill therefore begins the next frame only once none
+of its lines is outstanding.
+
+While a port drops a run of entries, the units that each drop frees would let
+the refill begin to read the next entry in the ring, which may be the next
+drop. The refill therefore begins to read an entry within 32 entries of the
+port's next decision only once 16 tx cycles have passed since the port's last
+drop, which covers the spacing of a run at both speeds and under the report
+pacing of one or two ports. For example, port 0 sends a frame of stream A at
+400,000, its link is down from 420,000 to 430,000, and A has twelve more
+entries of 1,514 bytes at 460,000, so A is dropping and they are certain drops.
+Stream B, which joined after the return, has a 60-byte frame at 460,000. The
+buffer holds the data of ten of A's entries. All twelve are dropped from
+458,976 to 459,240, 24 ns apart, the refill skips the two it has not reached,
+and B's frame, read after the last drop, leaves at 460,000.
+
+The frame behind such a run is read only after the run's last drop, and its
+data take about 700 ns from there to retire. A run whose frames overflow the
+buffer therefore makes that frame late when its last drop comes less than about
+700 ns before the frame's s, and the frame counts in LATE_DATA. In top-level
+runs of the example on 71138b9, B leaves at its s behind fourteen entries of A,
+112 ns late behind sixteen, 336 ns behind twenty and 904 ns behind thirty.
+While three or four ports report at once their drops come more than 16 tx
+cycles apart, so the refill begins to read the entries it reaches in a run, and
+the frame behind it waits for those reads as well.
 
 
 Receive side

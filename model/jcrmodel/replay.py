@@ -10,10 +10,9 @@ Decisions
 ---------
 - Rings and watermarks are never behind. Every entry is in its ring by the time
   it is needed, so no watermark ever holds a frame and no frame waits for data.
-  LATE_DATA is therefore always zero here. The data of an entry that leaves as
-  a certain drop is taken as retired when it leaves, up to DROP_LEAD_NS before
-  its s, and the model has no report path, so a run of drops is never paced by
-  one.
+  LATE_DATA is therefore always zero here. A dropped entry needs no data, as
+  in the transmitter, and the model has no report path, so a run of drops is
+  never paced by one.
 - Event tx cycles are time base cycle counts, so an event takes effect at
   time base tx_cycle x 8 ns. Events of one cycle are applied in file order,
   before that cycle's launch decision.
