@@ -1064,10 +1064,10 @@ the entries that have left. A drop whose frame the refill has already begun to
 read lets those reads finish. Units are freed up to the next undecided entry,
 or up to a launched frame that waits for its cycle or is on the wire, so a
 dropped frame's units are free at once, even while its lines are still in
-memory. Without a skip a unit is taken again only after at least 224 later lines
-have been requested, and at most 32 are outstanding, so those lines have landed
-by then. After a skip the refill therefore begins the next frame only once none
-of its lines is outstanding.
+memory. Without a skip a unit is taken again only after at least 224 later
+lines have been requested, and at most 32 are outstanding, so those lines have
+landed by then. After a skip the refill therefore begins the next frame only
+once none of its lines is outstanding.
 
 While a port drops a run of entries, the units that each drop frees would let
 the refill begin to read the next entry in the ring, which may be the next
