@@ -1686,6 +1686,50 @@ module tb_tx;
       if (reports_expected.size() != 0) fail($sformatf("long drops: %0d reports missing", reports_expected.size()));
     end
 
+    // A sched reset in the middle of such a run. Stream 84 drops its entries
+    // of 1,514 bytes from t10 + 28976 when the flush clears the ring, the
+    // refill and the buffer. The frames written after it, of 1,514 and 60
+    // bytes, leave with their own bytes, the second held by the gap of the
+    // first, so the retired count, the decisions and the buffer pointers all
+    // start again in step.
+    begin
+      longint t10;
+      t10 = ((longint'(tick) * 8 + 20000) / 1000) * 1000;
+      make_udp(f, 64, 96);
+      add_frame(0, 84, t10, t10, f, FIRST, 32'h7F00_0400, plain, 0, 0);
+      make_udp(f, 1514, 97);
+      for (int i = 0; i < 14; i++)
+        add_frame(0, 84, t10 + 30000, t10 + 28976 + 24 * i, f, i == 13 ? LAST | FINAL : 8'h00,
+                  32'h7F00_0401 + i, plain, 1, 0);
+      wait_written(0);
+      wait_until(t10 + 2000);
+      link_up[0] = 0;
+      wait_until(t10 + 3000);
+      link_up[0] = 1;
+
+      wait_until(t10 + 29100);
+      flush = 1;
+      rst_sched = 1;
+      repeat (400) @(posedge clk_tx);
+      rst_sched = 0;
+      flush = 0;
+      wait_until(t10 + 40000);
+      refill_frames[0] = {};
+      for (int i = reports_expected.size() - 1; i >= 0; i--)
+        if (reports_expected[i].port == 0 && reports_expected[i].stream == 84) reports_expected.delete(i);
+
+      make_udp(f, 1514, 98); fix_checksums(f, 14, 0);
+      add_frame(0, 85, t10 + 50000, t10 + 50000, f, FIRST | LAST | FINAL | SEQ | TIME, 32'h7F00_0500, udp_ipid, 0, 0);
+      make_udp(f, 60, 99);
+      add_frame(0, 86, t10 + 50000, t10 + 50000 + (8 + 1514 + 4 + 12) * 8, f, FIRST | LAST | FINAL,
+                32'h7F00_0600, plain, 0, 1);
+      wait_written(0);
+      wait_until(t10 + 64000);
+      expect_launch("long frame after a flush in a run of drops", 0, 32'h7F00_0500, t10 + 50000);
+      if (expected[0].size() != 0) fail($sformatf("flush in a run: %0d frames not seen", expected[0].size()));
+      if (reports_expected.size() != 0) fail($sformatf("flush in a run: %0d reports missing", reports_expected.size()));
+    end
+
     // refill of every frame finished
     for (int p = 0; p < P; p++) begin
       check_frame_done(p);
