@@ -45,7 +45,7 @@ least 224 later line requests, and at most 32 are outstanding.
 |---|---|---|
 | `drop_run_long_frames`, B's slip and LATE_DATA.0 | 5,240 ns, 1 (listed miss) | 0, 0 (pass; `known_miss.py`: "passes now, its rows in known_misses.tsv can go") |
 | Copies of it with 14, 16, 20 and 30 drops, B's slip | 10,944, 16,664 and 28,064 ns; with 30 B had not left when the run ended (24 of 32 departures seen) | 0, 112, 336 and 904 ns |
-| tx unit testbench, new long-drop checks | 24 errors (drops 11 to 14 of the run 4.1 to 16.6 us late, B dropped at the next link drop, no entry skipped, the held drop 3,216 ns late) | pass on seeds 1, 2, 3, 6 and 9; 4 dropped entries skipped |
+| tx unit testbench, new long-drop checks | 24 errors (drops 11 to 14 of the run 4.1 to 16.6 us late, B dropped at the next link drop, no entry skipped, the held drop 3,216 ns late) | pass on seeds 1, 2, 3, 6 and 9 (71138b9), 4 dropped entries skipped; with the flush in a run of long drops (67e9667) again on all five seeds |
 | rewrite and host unit testbenches | | pass (rewrite seeds 1 and 2, host seeds 1, 2, 3, 6 and 9) |
 | Top-level scenarios but `rate_*` | 138 of 142, 4 listed misses (39966a0) | 139 of 142, 3 listed misses (`drop_run_38_certain`, `report_room_holds_peer`, `reset_tx_ring_only_stream_drops`), each failing only as listed |
 | `make pytest`, `make docs`, `make lint` | | 673 passed, 9 documents, clean |
@@ -99,6 +99,11 @@ one duplicate register moves the placement; it was reverted in 71138b9.
   while three or four ports report at once their drops come more than 16 cycles
   apart, so the refill reads entries that are dropped next; neither has a test.
 - A waited first of set still waits for its data.
+- The unit testbench's flush in the middle of a run of long drops passes, but
+  it was not seen to fail on its own: on 41cba78 it fails only behind the
+  earlier long-drop checks, and a planted port whose decision count keeps its
+  value through a restart (158 errors) is caught first by the older sched
+  reset block.
 - The late write of a dropped frame's line onto a reused unit, which the wait
   after a skip prevents, has no test: the unit testbench's memory returns lines
   in order and no scenario drops a claimed frame ahead of a run of skips.
