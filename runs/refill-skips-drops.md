@@ -81,10 +81,35 @@ tb: 1 passed, 0 failed, 3 known misses
 | b41acd8 and 71138b9 | 172.24 | 171.61 | the MAC's `udp_known` and tag insertion paths |
 | 88eb205, `units_left` read as `unit_count` | 172.32 | 163.69 | seed 2 the port's start compare on the time copy, 3.99 ns of routing |
 
+Two smaller forms were tried on top of 71138b9 and not committed. One
+counted the decisions less the refill's entries in one up-down counter in the
+refill, in place of two counts and their difference (per port 544 CCU2C, 3,157
+LUT4 and 5,438 FF against 562, 3,165 and 5,451, about 180 LUT cells on the
+device): 166.28 and 178.86 MHz, seed 1 limited by the port's start compare on
+the time copy. The same with that compare made against the named cycle less
+one: 168.35 and 168.07 MHz. Both miss a figure of 41cba78 on one seed, so
+neither was taken.
+
 Seed 2 of 792f345 ended at 168.89 MHz on the refill's line split
 (`line_req_unit_count` through the `units_after` adder, 5.92 ns), which
 1e20f7d took off the path. The 88eb205 row shows how far a change that removes
 one duplicate register moves the placement; it was reverted in 71138b9.
+
+## Launch planner out of context
+
+The planner changes in its `data_ready` line only.
+`flow/ooc.sh tx_planner flow/units/planner.f 167 OUT SEED flow/units/planner_clocks.py`, clk_tx in MHz.
+
+| Tree | Seed 1 | Seed 2 |
+|---|---|---|
+| 41cba78 | 129.79 | 152.84 |
+| 71138b9 | 137.67 | 135.06 |
+
+Every worst path of the four runs has 1.48 ns of logic and 5.07 to 6.23 ns of
+routing. On seed 2 of 71138b9 it runs from a head queue register of port 1
+through `push_drop` and the due terms into `leave`, a path that the change
+does not touch, so the loss is of the placement, but it is a loss on a unit
+that already misses its target (known issue 6).
 
 ## Failed or not run
 
