@@ -77,7 +77,7 @@ tb: 1 passed, 0 failed, 3 known misses
 |---|---|---|---|
 | 41cba78 | 167.45 | 171.44 | seed 1 the payload read into the old unit frees, seed 2 the MAC's tag insertion into `txd_fall_high` |
 | abc5f67 | 173.61 | 160.38 | seed 2 the MAC's tag insertion (6.24 ns, 3.8 ns of it routing) |
-| 1e20f7d, line split registered | 168.41 | 171.94 | |
+| 06ed9f0, line split registered | 168.41 | 171.94 | |
 | b41acd8 and 71138b9 | 172.24 | 171.61 | the MAC's `udp_known` and tag insertion paths |
 | 88eb205, `units_left` read as `unit_count` | 172.32 | 163.69 | seed 2 the port's start compare on the time copy, 3.99 ns of routing |
 
@@ -90,9 +90,9 @@ the time copy. The same with that compare made against the named cycle less
 one: 168.35 and 168.07 MHz. Both miss a figure of 41cba78 on one seed, so
 neither was taken.
 
-Seed 2 of 792f345 ended at 168.89 MHz on the refill's line split
+Seed 2 of 2262b9d ended at 168.89 MHz on the refill's line split
 (`line_req_unit_count` through the `units_after` adder, 5.92 ns), which
-1e20f7d took off the path. The 88eb205 row shows how far a change that removes
+06ed9f0 took off the path. The 88eb205 row shows how far a change that removes
 one duplicate register moves the placement; it was reverted in 71138b9.
 
 ## Launch planner out of context
@@ -113,8 +113,9 @@ that already misses its target (known issue 6).
 
 ## Failed or not run
 
-- The synthesis of 792f345 (the form without the line counts, before the line
-  split change) failed `tools/reset_fanout.py`:
+- The synthesis of the tree of 2262b9d with a first form of the planner's
+  line, which read `head_certain` and was not kept, failed
+  `tools/reset_fanout.py`:
   `FAIL memory.core.desc_req_link.rst_sender: 6 of 11 reset sinks lie in other units (scheduler)`.
   Neither the memory unit nor the scheduler changed, and the synthesis of every
   later tree passes, so the check depends on how synthesis happens to merge
