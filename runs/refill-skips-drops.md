@@ -45,7 +45,7 @@ least 224 later line requests, and at most 32 are outstanding.
 |---|---|---|
 | `drop_run_long_frames`, B's slip and LATE_DATA.0 | 5,240 ns, 1 (listed miss) | 0, 0 (pass; `known_miss.py`: "passes now, its rows in known_misses.tsv can go") |
 | Copies of it with 14, 16, 20 and 30 drops, B's slip | 10,944, 16,664 and 28,064 ns; with 30 B had not left when the run ended (24 of 32 departures seen) | 0, 112, 336 and 904 ns |
-| tx unit testbench, new long-drop checks | 24 errors (drops 11 to 14 of the run 4.1 to 16.6 us late, B dropped at the next link drop, no entry skipped, the held drop 3,216 ns late) | pass on seeds 1, 2, 3, 6 and 9 (71138b9), 4 dropped entries skipped; with the flush in a run of long drops (67e9667) again on all five seeds |
+| tx unit testbench, new long-drop checks | 24 errors (drops 11 to 14 of the run 4.1 to 16.6 us late, B dropped at the next link drop, no entry skipped, the held drop 3,216 ns late) | pass on seeds 1, 2, 3, 6 and 9 (71138b9), 4 dropped entries skipped; with the flush in a run of long drops (2b837e9) again on all five seeds |
 | rewrite and host unit testbenches | | pass (rewrite seeds 1 and 2, host seeds 1, 2, 3, 6 and 9) |
 | Top-level scenarios but `rate_*` | 138 of 142, 4 listed misses (39966a0) | 139 of 142, 3 listed misses (`drop_run_38_certain`, `report_room_holds_peer`, `reset_tx_ring_only_stream_drops`), each failing only as listed |
 | `make pytest`, `make docs`, `make lint` | | 673 passed, 9 documents, clean |
