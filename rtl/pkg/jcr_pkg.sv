@@ -44,11 +44,15 @@ package jcr_pkg;
   localparam int FLAG_TAGGED     = 6;   // stored frame holds TPID 0x8100 at bytes 12 and 13
   localparam int FLAG_FCS_BAD    = 7;   // stored FCS is wrong for the stored bytes
 
-  // A ring entry with FINAL but not LAST is an end marker, never a frame. It
-  // takes its stream out of the port's seen set, or with FIRST every stream of
-  // the port. A final departure always carries LAST, so no frame looks like one.
+  // A ring entry with FINAL but not LAST is a marker, never a frame. An end
+  // marker takes its stream out of the port's seen set, or with FIRST every
+  // stream of the port. A join marker, with bit 0 instead, puts a stream that is
+  // not in the set into it, dropping. A final departure always carries LAST, so
+  // no frame looks like a marker.
+  localparam int FLAG_JOIN = 0;
   localparam logic [7:0] MARKER_STREAM = 8'(1) << FLAG_FINAL;
   localparam logic [7:0] MARKER_PORT   = MARKER_STREAM | 8'(1) << FLAG_FIRST;
+  localparam logic [7:0] MARKER_JOIN   = MARKER_STREAM | 8'(1) << FLAG_JOIN;
 
   // checksum kinds
   typedef enum logic [1:0] {
@@ -103,10 +107,11 @@ package jcr_pkg;
   } ring_entry_t;
   localparam int RING_ENTRY_W = $bits(ring_entry_t);
 
-  // end of a stream lost with a cleared ring, from the slip loop to the scheduler
+  // end or join of a stream lost with a cleared ring, from the slip loop to the scheduler
   typedef struct packed {
     logic [STREAM_W-1:0] stream;
     logic                all;          // a port marker, which ends every stream of the port
+    logic                joins;        // a join marker
     logic [TIME_W-1:0]   sched_time;   // s of the lost entry
   } lost_end_t;
 

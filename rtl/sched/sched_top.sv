@@ -9,8 +9,8 @@
 // any other key, so a removal never lets a key leave its heap out of order. A stopped
 // stream's removal writes an end marker into the ring in place of its entry, and the
 // end of a stop-all writes one marker into every ring, so tx learns in ring order that
-// those streams have ended. The ends that a ring clear lost come back from the slip loop
-// and are written as markers before anything else of their port.
+// those streams have ended. The ends and joins that a ring clear lost come back from the
+// slip loop and are written as markers before anything else of their port.
 module sched_top
   import jcr_pkg::*;
 (
@@ -1461,8 +1461,8 @@ module sched_top
   // Markers. A stop-all ends every stream of every port, so once its sweep is
   // done each port gets one marker, written before anything else is popped
   // for it. Its s is now + H, which no entry already in the ring exceeds and
-  // every later start does. The ends that a ring clear lost are written first,
-  // each with the s of its lost entry, which no later entry of the port falls
+  // every later start does. The ends and joins that a ring clear lost are written
+  // first, each with the s of its lost entry, which no later entry of the port falls
   // below, as it was popped before them.
   logic clear_stop_all;
 
@@ -1516,7 +1516,7 @@ module sched_top
   always_comb begin
     ring_flags             = cur_desc.flags;
     ring_flags[FLAG_FINAL] = cond_final;
-    if (marker_stream) ring_flags = MARKER_STREAM;
+    if (marker_stream) ring_flags = marker_lost && ev_lost_end.joins ? MARKER_JOIN : MARKER_STREAM;
     if (marker_port)   ring_flags = MARKER_PORT;
   end
 

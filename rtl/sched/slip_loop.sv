@@ -9,7 +9,8 @@
 // serves all four ports and scans the peers one per cycle, so the per-port tables sit in
 // LUT RAM with a single read address each. When a ring is cleared, we walk the port's
 // unreported entries once more and hand every stream end among them to the scheduler,
-// which writes it into the ring again as a marker ahead of any new entry.
+// which writes it into the ring again as a marker ahead of any new entry, and with it a
+// join for every stream whose last first of set is among them and still under way.
 module slip_loop
   import jcr_pkg::*;
 (
@@ -26,6 +27,7 @@ module slip_loop
   input  logic                 wm_valid      [NUM_PORTS] = '{default: 1'b0},
   input  logic [TIME_W-1:0]    wm_value      [NUM_PORTS] = '{default: '0},
   input  logic [NUM_PORTS-1:0] ring_clear = '0,
+  input  logic                 flush = 1'b0,
   input  logic                 time_valid = 1'b1,
 
   input  logic                 rep_valid,
@@ -57,10 +59,12 @@ module slip_loop
   reset_copy local_reset (.clk(clk), .rst_in(rst), .rst_out(rst_local));
 
   // A snoop entry holds what a post needs (s and wire length) in its low bits, and what a
-  // lost entry ends above them. A FINAL frame or a marker ends its stream, and a port
-  // marker every stream of the port.
+  // lost entry ends or starts above them. A FINAL frame or a marker ends its stream, and a
+  // port marker every stream of the port. A first of set or a join marker may join its
+  // stream to the seen set.
   typedef struct packed {
     logic                marker;
+    logic                joins;
     logic                ends;
     logic                ends_all;
     logic [STREAM_W-1:0] stream;
@@ -166,7 +170,7 @@ module slip_loop
     snoop_entry_t           snooped, read_word;
     logic [SNOOP_PTR_W:0]   fifo_wr_next, walk_ptr, walk_end, first_unreported;
     logic [SNOOP_PTR_W-1:0] write_addr, read_addr, walk_addr;
-    logic                   clear_q, walking, walk_read, walk_ahead, walk_issue, walk_last, chained;
+    logic                   snoop_join, walking, walk_read, walk_ahead, walk_issue, walk_last, chained;
 
     assign write_addr = fifo_wr[p][SNOOP_PTR_W-1:0];
     assign read_data[p] = read_word;
@@ -180,8 +184,11 @@ module slip_loop
     assign snoop[p] = ring_wr_valid[p];
     assign snoop_frame[p] = snoop[p] && !(ring_wr_entry[p].flags[FLAG_FINAL] && !ring_wr_entry[p].flags[FLAG_LAST]);
     assign head_marker[p] = read_word.marker;
+    assign snoop_join     = !snoop_frame[p] && ring_wr_entry[p].flags[FLAG_JOIN];
 
-    assign snooped = '{marker: !snoop_frame[p], ends: ring_wr_entry[p].flags[FLAG_FINAL],
+    assign snooped = '{marker: !snoop_frame[p], ends: ring_wr_entry[p].flags[FLAG_FINAL] && !snoop_join,
+                       joins: snoop_frame[p] ? ring_wr_entry[p].flags[FLAG_FIRST] && !ring_wr_entry[p].flags[FLAG_FINAL]
+                                             : snoop_join,
                        ends_all: !snoop_frame[p] && ring_wr_entry[p].flags[FLAG_FIRST],
                        stream: ring_wr_entry[p].stream, sched_time: ring_wr_entry[p].sched_time,
                        wire_length: ring_wr_entry[p].wire_length};
@@ -191,20 +198,70 @@ module slip_loop
       read_word <= entries[read_addr];
     end
 
-    // Walk of the lost entries. From a ring clear on, the entries from the first one
-    // not reported to the last one written are read once more, one a cycle, in the
-    // cycles in which no report of the port reads the FIFO head. Each end found is
-    // held for the scheduler, and the walk goes on once the scheduler has written
-    // its marker. Posted entries lie behind fifo_rd, and a second clear while we
-    // walk carries on from the walk, which takes in the markers already written
-    // again. Those are harmless, as every stream they end has left the set.
-    // While an end is held, the entry behind it is read ahead, and an end there
+    // Latest first of set of each stream, by FIFO index, and whether an end of the
+    // stream was written after it. Entries written again are left out, so the walk
+    // reads what the scheduler popped. So are the last port marker and the last
+    // flush, as both end every stream written before them. A stop older than the
+    // FIFO depth can stand for no walked entry, and is forgotten before its index
+    // comes round again.
+    (* no_rw_check *) logic [SNOOP_PTR_W+1:0] latest_first [NUM_STREAMS];
+    logic [SNOOP_PTR_W+1:0] latest_read;
+    logic [SNOOP_PTR_W:0]   stop_ptr, stop_distance;
+    logic                   stop_valid, written_again, snoop_original;
+
+    assign snoop_original = snoop[p] && !written_again;
+
+    always_ff @(posedge clk) begin
+      if (snoop_original && (snooped.joins || snooped.ends) && !snooped.ends_all)
+        latest_first[snooped.stream] <= {snooped.joins, fifo_wr[p]};
+      latest_read <= latest_first[read_word.stream];
+    end
+
+    assign stop_distance = stop_ptr + ~walk_ptr;
+
+    always_ff @(posedge clk or posedge rst_local) begin
+      if (rst_local) begin
+        written_again <= 1'b0;
+        stop_valid    <= 1'b0;
+        stop_ptr      <= '0;
+      end else begin
+        written_again <= lost_taken[p];
+        if (flush) begin
+          stop_valid <= 1'b1;
+          stop_ptr   <= fifo_wr_next;
+        end else if (snoop_original && snooped.ends_all) begin
+          stop_valid <= 1'b1;
+          stop_ptr   <= fifo_wr[p];
+        end else if (fifo_wr_next == (stop_ptr ^ (SNOOP_PTR_W+1)'(SNOOP_DEPTH))) begin
+          stop_valid <= 1'b0;
+        end
+      end
+    end
+
+    // Walk of the lost entries. From the end of a ring clear on, the entries from
+    // the first one not reported to the last one written are read once more, one a
+    // cycle, in the cycles in which no report of the port reads the FIFO head. Each
+    // end found is held for the scheduler, and the walk goes on once the scheduler
+    // has written its marker. A first of set is looked up a cycle later and held as
+    // a join if it is its stream's latest, with no end or stop behind it. A join
+    // marker written again is held as a join unless a stop follows it. Posted
+    // entries lie behind fifo_rd. A second clear while we walk starts the walk
+    // again from its first entry and leaves out the markers written since, because
+    // a join must not come to follow a later end of its stream.
+    // While an item is held, the entry behind it is read ahead, and an end there
     // is offered in the cycle the held one is taken. The scheduler can then
     // write the port's markers every other slot.
+    logic [SNOOP_PTR_W:0]   walk_start;
+    logic                   extending, looking, look_marker, look_stopped, join_found;
+
+    assign join_found = !look_stopped && (look_marker || latest_read == {1'b1, walk_ptr});
     assign walk_last  = lost_valid[p] ? !lost_taken[p] && walk_ptr + 1'b1 != walk_end
-                      : walk_read ? !read_word.ends && walk_ptr + 1'b1 != walk_end : walk_ptr != walk_end;
-    assign walk_issue = walking && !head_needed[p] && walk_last;
-    assign walk_addr  = walk_read || lost_valid[p] ? SNOOP_PTR_W'(walk_ptr + 1'b1) : walk_ptr[SNOOP_PTR_W-1:0];
+                      : looking ? walk_ptr + 1'b1 != walk_end
+                      : walk_read ? !read_word.ends && !read_word.joins && walk_ptr + 1'b1 != walk_end
+                      : walk_ptr != walk_end;
+    assign walk_issue = walking && !ring_clear[p] && !head_needed[p] && walk_last;
+    assign walk_addr  = walk_read || looking || lost_valid[p] ? SNOOP_PTR_W'(walk_ptr + 1'b1)
+                                                              : walk_ptr[SNOOP_PTR_W-1:0];
     assign read_addr  = walk_issue ? walk_addr : fifo_rd[p][SNOOP_PTR_W-1:0];
     assign chained    = lost_valid[p] && lost_taken[p] && walk_ahead && read_word.ends;
 
@@ -212,36 +269,56 @@ module slip_loop
 
     always_ff @(posedge clk or posedge rst_local) begin
       if (rst_local) begin
-        clear_q       <= 1'b0;
         walking       <= 1'b0;
         walk_read     <= 1'b0;
         walk_ahead    <= 1'b0;
+        looking       <= 1'b0;
+        extending     <= 1'b0;
         walk_ptr      <= '0;
+        walk_start    <= '0;
         walk_end      <= '0;
         lost_valid[p] <= 1'b0;
       end else begin
-        clear_q    <= ring_clear[p];
-        walk_read  <= walk_issue && !lost_valid[p];
-        walk_ahead <= walk_issue && lost_valid[p];
+        walk_read  <= walk_issue && !lost_valid[p] && !(looking && join_found);
+        walk_ahead <= walk_issue && (lost_valid[p] || (looking && join_found));
+        looking    <= walk_read && read_word.joins && !ring_clear[p];
 
-        if (ring_clear[p]) begin
-          walking  <= 1'b1;
+        if (ring_clear[p] && !walking) begin
+          walking    <= 1'b1;
+          extending  <= 1'b1;
+          walk_ptr   <= first_unreported;
+          walk_start <= first_unreported;
+          walk_end   <= fifo_wr_next;
+        end else if (ring_clear[p] && extending) begin
           walk_end <= fifo_wr_next;
-          if (!clear_q && !walking) walk_ptr <= first_unreported;
-        end else if (walking && !walk_read && !lost_valid[p] && walk_ptr == walk_end) begin
-          walking <= 1'b0;
+        end else if (ring_clear[p]) begin
+          walk_ptr      <= walk_start;
+          lost_valid[p] <= 1'b0;
+        end else begin
+          extending <= 1'b0;
+          if (walking && !walk_read && !looking && !lost_valid[p] && walk_ptr == walk_end) walking <= 1'b0;
+
+          if ((walk_read && read_word.ends) || chained || (looking && join_found)) lost_valid[p] <= 1'b1;
+          else if (lost_taken[p])                                                 lost_valid[p] <= 1'b0;
+
+          if ((walk_read && !read_word.ends && !read_word.joins) || (looking && !join_found)
+              || (lost_valid[p] && lost_taken[p]))
+            walk_ptr <= walk_ptr + 1'b1;
         end
-
-        if ((walk_read && read_word.ends) || chained) lost_valid[p] <= 1'b1;
-        else if (lost_taken[p])                    lost_valid[p] <= 1'b0;
-
-        if ((walk_read && !read_word.ends) || (lost_valid[p] && lost_taken[p])) walk_ptr <= walk_ptr + 1'b1;
       end
     end
 
-    always_ff @(posedge clk)
+    always_ff @(posedge clk) begin
+      if (walk_read) begin
+        look_marker  <= read_word.marker;
+        look_stopped <= stop_valid && !stop_distance[SNOOP_PTR_W];
+      end
       if ((walk_read && read_word.ends) || chained)
-        lost_end[p] <= '{stream: read_word.stream, all: read_word.ends_all, sched_time: read_word.sched_time};
+        lost_end[p] <= '{stream: read_word.stream, all: read_word.ends_all, joins: 1'b0,
+                         sched_time: read_word.sched_time};
+      else if (walk_read)
+        lost_end[p] <= '{stream: read_word.stream, all: 1'b0, joins: 1'b1, sched_time: read_word.sched_time};
+    end
 
     always_ff @(posedge clk or posedge rst_local) begin
       if (rst_local) begin
@@ -261,7 +338,7 @@ module slip_loop
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk)
-      if (snoop[p] && fifo_wr[p] - (walking ? walk_ptr : first_unreported) == (SNOOP_PTR_W+1)'(SNOOP_DEPTH))
+      if (snoop[p] && fifo_wr[p] - (walking ? walk_start : first_unreported) == (SNOOP_PTR_W+1)'(SNOOP_DEPTH))
         $error("slip_loop: port %0d snoop FIFO overflow", p);
 `endif
   end

@@ -257,7 +257,7 @@ module jcr_top
     .clk(clk_sched), .rst(rst_sched), .now_ns(now_sched),
     .ring_wr_valid(ring_wr_valid), .ring_wr_entry(ring_wr_entry),
     .wm_valid(wm_valid), .wm_value(wm_value), .ring_clear({NUM_PORTS{rings_cleared}}),
-    .time_valid(time_valid_sched),
+    .flush(flush_sched), .time_valid(time_valid_sched),
     .rep_valid(rep_valid), .rep_ready(rep_ready), .rep(rep),
     .group_map(group_map), .port_gigabit(port_gigabit_sched),
     .post_valid(post_valid), .post_ready(post_ready), .post(post),

@@ -345,7 +345,7 @@ module tx_plan_port
   // What the head's leave does to the seen set and the bitmap, worked out
   // with the seen set below
   logic seen_write, seen_clear, stream_joins, stream_joins_next, stream_ends_next;
-  logic head_marker_all, head_port_marker, waited_first_next, joins_dropping_next, joins_marked_next;
+  logic head_marker_all, head_port_marker, head_join, waited_first_next, joins_dropping_next, joins_marked_next;
 
   // The seen bit is read and held the same way. A port marker empties the
   // set by a switch of banks, which counts as a write of every stream.
@@ -502,7 +502,10 @@ module tx_plan_port
   // live through a tx reset, because the scheduler's streams run on, and a
   // flush clears them. The final entries and markers that the reset clears
   // from the ring come back from the scheduler as markers ahead of the new
-  // entries, so every stream of the set still ends with a leave.
+  // entries, so every stream of the set still ends with a leave, and so does a
+  // join marker for every stream still under way whose last first of set was
+  // cleared. A join marker puts a stream that is not in the set into it,
+  // dropping, and does nothing to one that is, which is dropping already.
   // The set has two banks. A port marker, which ends every stream, switches to
   // the other bank, and the old one is cleared behind it in cycles that no
   // leave writes. A port marker waits at the head until that clear is done.
@@ -553,22 +556,25 @@ module tx_plan_port
   assign head_marker     = head.flags[FLAG_FINAL] && !head.flags[FLAG_LAST];
   assign head_port_marker = head_marker && head.flags[FLAG_FIRST];
   assign head_marker_all  = head_port_marker && !head.stale;
+  assign head_join        = head_marker && head.flags[FLAG_JOIN];
   assign left_marker     = left.flags[FLAG_FINAL] && !left.flags[FLAG_LAST];
   assign second_marker   = queue[1].flags[FLAG_FINAL] && !queue[1].flags[FLAG_LAST];
 
   logic marked_final_next, marked_first_next;
   logic up_leaves_marked, up_joins_marked;
 
-  assign stream_joins_next = !head_seen && !head.flags[FLAG_FINAL];
-  assign stream_ends_next  = head_seen && head.flags[FLAG_FINAL] && !head_port_marker;
-  assign marked_final_next = head_seen && head.drop && head.flags[FLAG_FINAL] && !head_port_marker;
+  assign stream_joins_next = !head_seen && (!head.flags[FLAG_FINAL] || head_join);
+  assign stream_ends_next  = head_seen && head.flags[FLAG_FINAL] && !head_port_marker && !head_join;
+  assign marked_final_next = head_seen && head.drop && head.flags[FLAG_FINAL] && !head_port_marker && !head_join;
   assign marked_first_next = head_seen && head.drop && head.flags[FLAG_FIRST] && !head_port_marker;
   assign waited_first_next = head_waited && head.flags[FLAG_FIRST] && !head.flags[FLAG_FINAL];
 
   // A stream that is not in the set can only reach a later entry than its
   // first of set if the set lost it at a tx reset, because every stream starts
-  // with a first of set. Such an entry is dropped and its stream joins dropping.
-  assign joins_dropping_next = waited_first_next || (!head_seen && !head.flags[FLAG_FIRST] && !head.flags[FLAG_FINAL]);
+  // with a first of set. Such an entry is dropped and its stream joins dropping,
+  // as with a join marker.
+  assign joins_dropping_next = waited_first_next || (!head_seen && !head.flags[FLAG_FIRST]
+                                                     && (!head.flags[FLAG_FINAL] || head_join));
   assign joins_marked_next   = joins_dropping_next && !marked_first_next;
 
   always_ff @(posedge clk_tx) begin

@@ -14,6 +14,7 @@ module tb_slip_loop;
   logic                 wm_valid [NUM_PORTS];
   logic [TIME_W-1:0]    wm_value [NUM_PORTS];
   logic [NUM_PORTS-1:0] ring_clear;
+  logic                 flush;
   logic                 rep_valid, rep_ready;
   launch_report_t       rep;
   logic [7:0]           group_map;
@@ -32,7 +33,7 @@ module tb_slip_loop;
   slip_loop dut (
     .clk(clk), .rst(rst), .now_ns('0),
     .ring_wr_valid(ring_wr_valid), .ring_wr_entry(ring_wr_entry),
-    .wm_valid(wm_valid), .wm_value(wm_value), .ring_clear(ring_clear),
+    .wm_valid(wm_valid), .wm_value(wm_value), .ring_clear(ring_clear), .flush(flush),
     .rep_valid(rep_valid), .rep_ready(rep_ready), .rep(rep),
     .group_map(group_map), .port_gigabit(port_gigabit),
     .post_valid(post_valid), .post_ready(post_ready), .post(post),
@@ -517,34 +518,78 @@ module tb_slip_loop;
   endtask
 
 
-  // Ends lost with a ring clear. Entries of every kind go into all four rings and the
-  // first ones are reported, then the rings are cleared, with more writes while the
-  // clear lasts and in some runs a second clear in the middle of the walk. We take
-  // each end handed over after a random wait and write its marker into the ring, as
-  // the scheduler does, and reports some of those markers while the walk goes on. The
-  // ends must come in ring order: those of the entries not reported at the first
-  // clear, of the writes during a clear, and at a second clear during the walk those
-  // of every marker written since the first. Then the markers are reported, and the
-  // posts of the new session must start from ring index 0.
+  // Ends and joins lost with a ring clear. Entries of every kind go into all four rings
+  // and the first ones are reported, then the rings are cleared, with more writes while
+  // the clear lasts and in some runs a second clear in the middle of the walk. We take
+  // each item handed over after a random wait and write its marker into the ring, as
+  // the scheduler does, and report some of those markers while the walk goes on. The
+  // items must come in ring order, over the entries not reported at the first clear
+  // and the writes while it lasts: every end, and a join for each first of set that
+  // is its stream's latest among the scheduler's writes, with no end of its stream and
+  // no port marker written after it. A join marker written again is a join unless a
+  // port marker follows it. A second clear during the walk starts it again from the
+  // same first entry, and a port whose walk was done walks the markers written since.
+  // Then the markers are reported, and the posts of the new session must start from
+  // ring index 0.
   typedef struct {
     logic [7:0] flags;
     int         stream;
     longint     s;
+    int         index;     // snoop FIFO index, counted from the reset
+    bit         again;     // a marker written from a handed-over item
   } written_t;
 
-  written_t walk_ends [NUM_PORTS][$];     // ends the walk still has to hand over
+  written_t walk_ends [NUM_PORTS][$];     // items the walk still has to hand over
+  written_t walk_range [NUM_PORTS][$];    // entries of the current walk
   written_t session [NUM_PORTS][$];       // written since the last clear, not reported
-  written_t since_clear [NUM_PORTS][$];   // written since the last clear
   semaphore report_bus = new(1);
   bit       clears_done;          // no further clear in this round, so reports may flow
   int       session_written [NUM_PORTS];
   int       ends_taken [NUM_PORTS];
+  int       joins_taken [NUM_PORTS];
+  int       joins_passed [NUM_PORTS];
+  int       write_index [NUM_PORTS];
+  int       latest_first [NUM_PORTS][int];   // stream to the index of its latest first of set, or -1
+  int       last_stop [NUM_PORTS];
+  bit       restarts [NUM_PORTS];       // walking at the clear, so walking again from the start
   longint   next_s [NUM_PORTS];
   bit       clear_on;
   int       lost_errors;
 
+  function automatic bit entry_marker(written_t e);
+    return e.flags[FLAG_FINAL] && !e.flags[FLAG_LAST];
+  endfunction
+
+  function automatic bit entry_join_marker(written_t e);
+    return entry_marker(e) && e.flags[FLAG_JOIN];
+  endfunction
+
   function automatic bit entry_ends(written_t e);
-    return e.flags[FLAG_FINAL];
+    return e.flags[FLAG_FINAL] && !entry_join_marker(e);
+  endfunction
+
+  function automatic bit entry_joins(written_t e);
+    return entry_join_marker(e) || (e.flags[FLAG_FIRST] && !e.flags[FLAG_FINAL]);
+  endfunction
+
+  // The items that a walk over these entries hands over, from the scheduler's writes so far
+  function automatic void expect_items(int p);
+    walk_ends[p].delete();
+    foreach (walk_range[p][i]) begin
+      written_t e;
+      bit stopped;
+      e = walk_range[p][i];
+      stopped = last_stop[p] > e.index;
+      if (entry_ends(e)) begin
+        walk_ends[p].push_back(e);
+      end else if (entry_joins(e)) begin
+        if (!stopped && (entry_join_marker(e) || (latest_first[p].exists(e.stream)
+                                                  && latest_first[p][e.stream] == e.index)))
+          walk_ends[p].push_back(e);
+        else
+          joins_passed[p]++;
+      end
+    end
   endfunction
 
   function automatic written_t random_entry(int p);
@@ -552,12 +597,13 @@ module tb_slip_loop;
     case ($urandom_range(0, 5))
       0:       e.flags = 8'(1 << FLAG_FINAL | 1 << FLAG_LAST);
       1:       e.flags = MARKER_STREAM;
-      2:       e.flags = $urandom_range(0, 3) == 0 ? MARKER_PORT : 8'(1 << FLAG_FIRST);
+      2:       e.flags = $urandom_range(0, 7) == 0 ? MARKER_PORT : 8'(1 << FLAG_FIRST);
       default: e.flags = $urandom_range(0, 1) ? 8'(1 << FLAG_FIRST) : 8'(1 << FLAG_LAST);
     endcase
-    e.stream = $urandom_range(0, 1023);
+    e.stream = $urandom_range(0, 2) == 0 ? $urandom_range(0, 1023) : $urandom_range(0, 11);
     next_s[p] += $urandom_range(0, 3) * 700;
     e.s = next_s[p];
+    e.again = 1'b0;
     return e;
   endfunction
 
@@ -571,28 +617,41 @@ module tb_slip_loop;
     ring_wr_entry[p].flags       = e.flags;
     ring_wr_entry[p].wire_length = WIRE_W'(60);
     ring_wr_entry[p].length      = 11'd60;
+    e.index = write_index[p]++;
+    if (!e.again) begin
+      if (entry_marker(e) && e.flags[FLAG_FIRST]) last_stop[p] = e.index;
+      else if (entry_ends(e))                     latest_first[p][e.stream] = -1;
+      else if (entry_joins(e))                    latest_first[p][e.stream] = e.index;
+    end
+    // A marker written while a second clear lasts is neither walked nor in the new session.
     if (clear_on) begin
-      if (entry_ends(e)) walk_ends[p].push_back(e);
+      if (!restarts[p]) walk_range[p].push_back(e);
     end else begin
       session[p].push_back(e);
-      since_clear[p].push_back(e);
       session_written[p]++;
     end
   endtask
+
+  // A port that is walking starts again over the same entries, and one that is not
+  // walks its unreported entries and the writes while the clear lasts.
 
   task automatic start_clear();
     clear_on = 1'b1;
     ring_clear = '1;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (lost_busy[p]) foreach (since_clear[p][i]) begin
-        if (entry_ends(since_clear[p][i])) walk_ends[p].push_back(since_clear[p][i]);
-      end else foreach (session[p][i]) begin
-        if (entry_ends(session[p][i])) walk_ends[p].push_back(session[p][i]);
+      restarts[p] = lost_busy[p];
+      if (!restarts[p]) begin
+        walk_range[p] = session[p];
       end
       session[p].delete();
-      since_clear[p].delete();
       session_written[p] = 0;
     end
+  endtask
+
+  task automatic end_clear();
+    clear_on = 1'b0;
+    ring_clear = '0;
+    for (int p = 0; p < NUM_PORTS; p++) expect_items(p);
   endtask
 
   // Reports in ring order, a marker flagged as one and a frame dropped or sent at its s.
@@ -608,7 +667,7 @@ module tb_slip_loop;
       rep.sched_time  = e.s;
       rep.launch_time = e.s;
       rep.length      = 11'd60;
-      rep.marker      = e.flags[FLAG_FINAL] && !e.flags[FLAG_LAST];
+      rep.marker      = entry_marker(e);
       rep.dropped     = 1'($urandom_range(0, 1));
       rep_valid       = 1'b1;
       while (!rep_ready) @(negedge clk);
@@ -640,7 +699,7 @@ module tb_slip_loop;
     fail(what);
   endtask
 
-  // The scheduler's part: take an end after a random wait and write its marker a
+  // The scheduler's part: take an item after a random wait and write its marker a
   // cycle later.
   task automatic take_ends(int p, int second_after);
     while (lost_busy[p] || lost_valid[p]) begin
@@ -648,21 +707,23 @@ module tb_slip_loop;
       if (lost_valid[p] && $urandom_range(0, 5) == 0) begin
         written_t want, marker;
         if (walk_ends[p].size() == 0) begin
-          lost_fail($sformatf("port %0d hands over stream %0d at s=%0d, no end left", p, lost_end[p].stream,
+          lost_fail($sformatf("port %0d hands over stream %0d at s=%0d, no item left", p, lost_end[p].stream,
                               lost_end[p].sched_time));
         end else begin
           want = walk_ends[p].pop_front();
           if (int'(lost_end[p].stream) != want.stream || longint'(lost_end[p].sched_time) != want.s
-              || lost_end[p].all != (want.flags == MARKER_PORT))
-            lost_fail($sformatf("port %0d hands over stream %0d at s=%0d (all %0d), expected stream %0d at s=%0d flags %h",
-                                p, lost_end[p].stream, lost_end[p].sched_time, lost_end[p].all, want.stream, want.s,
-                                want.flags));
+              || lost_end[p].all != (entry_marker(want) && want.flags[FLAG_FIRST])
+              || lost_end[p].joins != entry_joins(want))
+            lost_fail($sformatf("port %0d hands over stream %0d at s=%0d (all %0d, join %0d), expected stream %0d at s=%0d flags %h index %0d", p, lost_end[p].stream, lost_end[p].sched_time,
+                                lost_end[p].all, lost_end[p].joins, want.stream, want.s, want.flags, want.index));
         end
         lost_taken[p] = 1'b1;
-        ends_taken[p]++;
-        marker.flags  = lost_end[p].all ? MARKER_PORT : MARKER_STREAM;
+        if (lost_end[p].joins) joins_taken[p]++;
+        else                   ends_taken[p]++;
+        marker.flags  = lost_end[p].all ? MARKER_PORT : lost_end[p].joins ? MARKER_JOIN : MARKER_STREAM;
         marker.stream = int'(lost_end[p].stream);
         marker.s      = lost_end[p].sched_time;
+        marker.again  = 1'b1;
         @(negedge clk);
         lost_taken[p] = 1'b0;
         write_entry(p, marker);
@@ -671,11 +732,10 @@ module tb_slip_loop;
         // A report still on its way at a clear would be lost with the crossing, so
         // markers are reported only once no further clear can come.
         if (clears_done && session[p].size() != 0 && $urandom_range(0, 2) == 0) report_entries(p, 1);
-        if (ends_taken[p] == second_after) begin
+        if (ends_taken[p] + joins_taken[p] == second_after) begin
           start_clear();
           repeat ($urandom_range(2, 60)) @(negedge clk);
-          clear_on = 1'b0;
-          ring_clear = '0;
+          end_clear();
           clears_done = 1'b1;
         end
       end
@@ -700,11 +760,17 @@ module tb_slip_loop;
       post_ready[p] = 1'b1;
       lost_taken[p] = 1'b0;
       walk_ends[p].delete();
+      walk_range[p].delete();
       session[p].delete();
-      since_clear[p].delete();
       posts_seen[p].delete();
+      latest_first[p].delete();
+      last_stop[p] = -1;
+      restarts[p] = 1'b0;
+      write_index[p] = 0;
       session_written[p] = 0;
       ends_taken[p] = 0;
+      joins_taken[p] = 0;
+      joins_passed[p] = 0;
       ends_ahead[p] = 0;
       walk_reports[p] = 0;
       next_s[p] = 5000;
@@ -721,6 +787,20 @@ module tb_slip_loop;
       @(negedge clk);
     end
     for (int p = 0; p < NUM_PORTS; p++) ring_wr_valid[p] = 1'b0;
+
+    // In round 2 a flush stops every stream written so far, so none of them joins.
+    if (round == 2) begin
+      flush = 1'b1;
+      repeat (3) @(negedge clk);
+      flush = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) last_stop[p] = write_index[p];
+      for (int i = 0; i < 30; i++) begin
+        for (int p = 0; p < NUM_PORTS; p++) write_entry(p, random_entry(p));
+        @(negedge clk);
+      end
+      for (int p = 0; p < NUM_PORTS; p++) ring_wr_valid[p] = 1'b0;
+    end
+
     for (int p = 0; p < NUM_PORTS; p++) report_entries(p, $urandom_range(0, session[p].size()));
     repeat (20) @(negedge clk);
 
@@ -735,8 +815,7 @@ module tb_slip_loop;
     end
     @(negedge clk);
     for (int p = 0; p < NUM_PORTS; p++) ring_wr_valid[p] = 1'b0;
-    clear_on = 1'b0;
-    ring_clear = '0;
+    end_clear();
     @(negedge clk);
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (!lost_busy[p]) lost_fail($sformatf("port %0d not walking after a clear", p));
@@ -758,10 +837,13 @@ module tb_slip_loop;
     repeat (4) @(posedge clk);
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (lost_busy[p] || walk_ends[p].size() != 0)
-        lost_fail($sformatf("port %0d walk ends with %0d ends left", p, walk_ends[p].size()));
-      $display("lost_ends round %0d: port %0d, %0d ends handed over, %0d of them read ahead, %0d reports in the walk",
-               round, p, ends_taken[p], ends_ahead[p], walk_reports[p]);
+        lost_fail($sformatf("port %0d walk ends with %0d items left", p, walk_ends[p].size()));
+      $display("lost_ends round %0d: port %0d, %0d ends and %0d joins handed over, %0d firsts of set passed over, %0d ends read ahead, %0d reports in the walk",
+               round, p, ends_taken[p], joins_taken[p], joins_passed[p], ends_ahead[p], walk_reports[p]);
     end
+    if (joins_taken.sum() == 0 || joins_passed.sum() == 0)
+      lost_fail("no join handed over or none passed over, the round tests nothing there");
+    if (round == 1 && !restarts[0]) lost_fail("port 0 did not walk again from the start");
 
     // New entries behind the markers, posted once the markers have been reported
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -826,6 +908,7 @@ module tb_slip_loop;
     rep_valid = 1'b0;
     rep = '0;
     ring_clear = '0;
+    flush = 1'b0;
     group_map = 8'b11_10_01_00;
     port_gigabit = '1;
     running = 1'b0;
@@ -882,9 +965,11 @@ module tb_slip_loop;
     run_phase("after_ring_clear", 40, 900, 1'b0, 1'b0, 4'b1111, 8'b00_00_00_00, 4'b1111, 1'b1);
     check_registers();
 
-    // ends lost with a ring clear, then with a second clear in the walk
+    // ends and joins lost with a ring clear, then with a second clear in the walk, then
+    // behind a flush
     lost_phase(0);
     lost_phase(1);
+    lost_phase(2);
 
     foreach (sized[name]) $display("frames %s: %0d", name, sized[name]);
     if (!sized.exists("above 2,047") || !sized.exists("moved by the rewrite")) begin
