@@ -300,16 +300,16 @@ reset, and all streams under way are in the dropping state until their next
 first-of-set entries or their final departures. Bit 3 of PORT_STATUS reads set
 meanwhile, once the port is up again, and each group ignores posts. After the
 reset the heaps pop their backlog. The slip loop walks the entries that each
-cleared ring held and had not reported, and the scheduler writes every FINAL
-entry and end marker among them again as an end marker, ahead of anything else
-it writes for the port. A stream whose end the reset cleared therefore leaves
-the set at that marker, and the port rejoins once its streams still under way
-have. A port marker that had already left before the reset keeps its number
-when it is written again, and the planner ignores it. A stream that had no
-entry leave before the reset is not in the set. Its first entry after the
-reset, unless first of set, is dropped and makes it dropping, so it counts
-toward bit 3 only from then on (see the specification, Link down and rejoin,
-for the markers, their numbers and the time they take).
+cleared ring held and had not reported, and the scheduler writes, ahead of
+anything else it writes for the port, every FINAL entry and end marker among
+them again as an end marker, and a join marker for every stream whose latest
+first of set is among them with no end behind it. A stream whose end the reset
+cleared therefore leaves the set at its end marker, a stream whose entries had
+all been in the ring joins the set, dropping, at its join marker, and the port
+rejoins once its streams still under way have. A port marker that had already
+left before the reset keeps its number when it is written again, and the
+planner ignores it (see the specification, Link down and rejoin, for the
+markers, their numbers and the time they take).
 
 sched
 ~~~~~

@@ -336,8 +336,10 @@ word as written.
      - RO
      - live
      - 0 in-band link up, as the PHY last reported it, 1 rx clock present,
-       2 paused, 3 dropping, 4 speed mismatch (in-band link up at the speed
-       PORT_CFG does not select), 5 speed locked. With the PHY up at the
+       2 paused, 3 dropping (a stream under way on the port drops until its
+       next first of set, after a link drop or a tx reset), 4 speed mismatch
+       (in-band link up at the speed PORT_CFG does not select), 5 speed
+       locked. With the PHY up at the
        other speed, bits 0 and 4 read 1 and the port is down. The port is up
        only while bits 0 and 1 are set, bit 4 is clear and transmit is
        enabled.
@@ -515,8 +517,8 @@ the clear is done. The same holds during the sweep of a stop-all or a flush.
      - RO
      - 0
      - entries written to port p's ring whose launch report has not come
-       back, at most 540 (the ring's 512 and what tx holds as loaded heads
-       and queued reports). End markers are not counted.
+       back, at most 548 (the ring's 512, 8 entries loaded in tx and 28
+       reports on their way). Markers are not counted.
    * - slip + 0x08, 0x0C
      - WATERMARK
      - RO 64

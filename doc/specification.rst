@@ -602,14 +602,13 @@ before its port marker, and a sched or mem reset stops every stream and makes
 the transmitter forget the set. A link drop, a pause and the turn from one
 pass to the next leave a stream in the set, a FINAL entry or a stream marker
 is the last entry of its stream's run, and entries that leave in a restart
-belong to a ring that the restart has cleared. In normal
-operation, then, an entry that is not first of set always belongs to a stream
-in the set. Such an entry of a stream outside the set can only follow a tx
-reset that cleared the stream's earlier entries before any had left, or a
-marker written again after a tx reset that took the stream out of the set
-(both below). It is dropped, and its stream joins the set in the dropping
-state, as after a waited first of set, so the stream drops until its next
-first of set and counts toward PORT_STATUS bit 3.
+belong to a ring that the restart has cleared. A tx reset keeps the set
+right with the markers it writes again (below). In normal operation, then, an
+entry that is not first of set always belongs to a stream in the set. Should
+such an entry of a stream outside the set reach the head all the same, it is
+dropped, and its stream joins the set in the dropping state, as after a waited
+first of set, so the stream drops until its next first of set and counts
+toward PORT_STATUS bit 3.
 
 When the port comes up again every stream in the set is in the dropping state.
 A stream leaves that state at its next entry flagged first of set that is
@@ -781,69 +780,103 @@ sent.
 
 A tx reset keeps the set and its count, and takes every port down, so every
 stream in the set is dropping after the reset as after a link drop and counts
-toward PORT_STATUS bit 3 from the reset on. The reset clears the rings, and a
-FINAL entry or an end marker in one would never leave. The slip loop therefore
-walks, at the ring clear, every entry written to the port's ring and not yet
-reported back, and hands each end among them to the scheduler: a FINAL frame or
-a stream marker ends its stream, and a port marker every stream of the port.
-The scheduler writes each as an end marker with the s of the lost entry, ahead
+toward PORT_STATUS bit 3 once the port is up again. The reset clears the rings,
+and with them entries that the set still has to see: a FINAL entry or an end
+marker, without which its stream would stay in the set for good, and the first
+of set of a stream whose entries had all been popped into the ring, without
+which the stream would be under way but outside the set. The slip loop
+therefore walks, at the ring clear, every entry written to the port's ring and
+not yet reported back, and hands two kinds of item to the scheduler:
+
+- an end for each FINAL frame or end marker among them, of its stream, or of
+  every stream of the port for a port marker,
+- a join for each first of set that is its stream's latest one written, with
+  no end of the stream and no port marker written after it, and for each join
+  marker among them with no port marker written after it.
+
+The scheduler writes each item as a marker with the s of the lost entry, ahead
 of any new entry of the port, and a port marker of a stop-all only after them.
 No later entry of the port has a smaller s, as each was popped after the lost
-entry. Each marker takes its stream out of the set when it leaves, so a stream
-whose end the reset lost counts only until its marker has left, which with a
-few lost ends is before the sweep after the reset lets the port up again. The
-group's rule that ignores posts follows the same state.
+entry. An end marker takes its stream out of the set when it leaves. A join
+marker (FINAL and bit 0, neither LAST nor FIRST) puts a stream that is not in
+the set into it in the dropping state, as a waited first of set does, and
+leaves a stream that is in the set as it is, which after the reset is dropping
+already. Every stream under way at the reset is therefore in the set, dropping,
+once the markers have left and before any new entry of the port leaves, and
+every stream whose end the reset cleared is out of it. With a few lost items
+the markers have left before the sweep after the reset lets the port up again,
+so bit 3 reads set from the port's return. The group's rule that ignores posts
+follows the same state.
+
+The walk takes the latest first of set of each stream from a table of the
+slip loop, one block RAM a port, which holds for every stream the FIFO index of
+its latest first of set, or that an end of the stream was written after it,
+from the scheduler's own writes only, never from markers written again. The
+last port marker written and the last mem reset are kept as stops, because
+both end every stream written before them. So a stream armed again, whose old
+run's end and new run's first of set were both cleared, leaves the set at the
+end and joins it again at the join, and a stream whose end follows its lost
+first of set gets its end alone. A join is never written for a stream
+stopped by a port marker or a mem reset.
 
 A lost entry that had left before the reset, with its report cut off, has its
-end written again as well. Such a stream marker does nothing, since its stream
-has left the set. A port marker would empty the set a second time and take out
-the streams that joined behind it before the reset, so port markers are
-numbered. The scheduler counts each port's port markers modulo 1,024 and
-writes the count in the marker's stream field, which a port marker does not
-otherwise use, and a marker written again keeps its number. The planner keeps
-the number of the last port marker it applied through a tx reset, and ignores
-a port marker whose number lies within the 32 numbers up to and including that
-one. A port leaves only while its report queue has room, so at a clear at most
-28 of its entries have left without their reports reaching the slip loop (8 in
-the port's queue, 3 in the collecting queue, 16 in the crossing FIFO and 1 in
-the loop). Every port marker applied before the reset and written again
-therefore lies within the 32, and the at most 515 that had not left (512 in the
-ring and 3 loaded) follow the last one applied, outside them. A flush forgets
-the number, and the next port marker applies whatever its number.
+item written again as well. Such an end marker or join marker does nothing,
+since the set has taken in the entry already. A port marker would empty the
+set a second time and take out the streams that joined behind it before the
+reset, so port markers are numbered. The scheduler counts each port's port
+markers modulo 1,024 and writes the count in the marker's stream field, which
+a port marker does not otherwise use, and a marker written again keeps its
+number. The planner keeps the number of the last port marker it applied
+through a tx reset, and ignores a port marker whose number lies within the 32
+numbers up to and including that one. A port leaves only while its report queue
+has room, so at a clear at most 28 of its entries have left without their
+reports reaching the slip loop (8 in the port's queue, 3 in the collecting
+queue, 16 in the crossing FIFO and 1 in the loop). Every port marker applied
+before the reset and written again therefore lies within the 32, and the at
+most 520 that had not left (512 in the ring and 8 loaded, as the port holds
+8 credits between a load and its decision) follow the last one applied,
+outside them. A flush forgets the number, and the next port marker applies
+whatever its number.
 
-A stream whose entries were all still in the ring at the reset, none having
-left, is not in the set. Its first entry after the reset, if not first of set,
-is dropped and makes it dropping, so its frames are right, but it counts toward
-PORT_STATUS bit 3 only from that drop. The same holds for a stream number
-armed again whose previous run's end left before the reset while the first
-entry of the new run also left unreported: the new run leaves the set at the
-end written again and joins it, dropping, at its next entry. A mem reset
-clears the rings too, and the markers it writes again are harmless, because
-the transmitter forgets every stream at the flush.
+A second ring clear during a walk starts the walk again from its first entry,
+and the markers written since are left out, because a join must never come to
+follow a later end of its stream in the ring. A mem reset clears the rings
+too. It stops every stream, so its walk writes ends alone, which are harmless
+because the transmitter forgets every stream at the flush.
 
-The walk and the markers take a bounded time. A port has at most 540 entries
-unreported at a clear (512 in its ring and 28 loaded or on their way back as
-reports), well within the 1,024 of its snoop FIFO, and the loop reads one of
-them a sched cycle, ahead of the end it holds. The scheduler writes one marker
-a slot of four sched cycles, at most every other slot for one port, and pops
-nothing while a marker waits (descriptor returns and register accesses still
-go first). With E lost ends on all ports and E_p on the busiest one, the first
-new entry of a port therefore follows the ring's return by at most 540 +
-4 x (E + E_p) sched cycles. A stream has at most one end in the rings unless it
-is armed again while that end still waits, so E is at most 1,024 and the bound
-is 540 + 4 x (1,024 + 540) = 6,796 sched cycles (80.0 us), less than the
-lookahead H with which entries are popped. The walk of a port counts as a ring
-write that waits (SCHED_STATUS bit 3).
+The walk and the markers take a bounded time. A port has at most 548 entries
+unreported at a clear (the 520 that had not left and the 28 reports), well
+within the 1,024 of its snoop FIFO. The loop reads one of them a sched cycle
+once the clear has ended, and a first of set takes one more cycle for its
+look-up. The scheduler writes one marker a slot of four sched cycles, at most
+every other slot for one port, and pops nothing while a marker waits
+(descriptor returns and register accesses still go first). With E items on all
+ports and E_p on the busiest one, the first new entry of a port therefore
+follows the end of the clear by at most 2 x 548 + 4 x (E + E_p) sched cycles.
+A stream has at most one item in the rings, its end or its join, unless it is
+armed again while its end still waits, so E is at most 1,024, and E_p at most
+548. The bound is 1,096 + 4 x (1,024 + 548) = 7,384 sched cycles (86.9 us),
+less than the lookahead H with which entries are popped. The walk of a port
+counts as a ring write that waits (SCHED_STATUS bit 3).
 
 For example, gigabit port 0 plays stream A, one loop of two 80-byte frames at
 0 and 5,000, and stream B, one 80-byte frame flagged first and last of set
 every 20,000 from 2,000. A tx reset at 3,000, while A's final entry waits in
 the ring, clears B's entries up to about 103,000 as well, and the host enables
-the port again at 10,000. The scheduler writes A's marker with s = 5,000 as
-soon as the ring is back, and A leaves the set with it. B is dropping from the
-port's return until its entry at 122,000, the first one popped after the
-reset, is sent, so bit 3 reads set at 110,000 and clear at 125,000. If the link then drops at 145,000 and returns at 155,000, B
-alone makes the port dropping until its frame at 162,000 leaves.
+the port again at 10,000. As soon as the ring is back the scheduler writes A's
+end marker with s = 5,000 and a join marker for B with s = 102,000, B's latest
+first of set, which does nothing, as B's entry at 2,000 had put it in the set
+before the reset. A leaves the set, and B is dropping from the port's return
+until its entry at 122,000, the first one popped after the reset, is sent, so
+bit 3 reads set at 110,000 and clear at 125,000. If the link then drops at
+145,000 and returns at 155,000, B alone makes the port dropping until its
+frame at 162,000 leaves. A stream that has had no entry leave needs its join.
+A cyclic set D of two frames at 50 and 130 us of each 200 us pass, started at
+0 on a port reset at 10 us, is under way, but the reset clears its first
+entry from the ring before it has left. D's join marker with s = 50 us puts
+it into the set, so bit 3 reads set from the port's return at about 15 us
+until D's pass from 200 us is sent at 250 us. D's entry at 130 us, the first
+popped after the reset, is dropped.
 
 Slip-correction loop and launch planner
 ---------------------------------------

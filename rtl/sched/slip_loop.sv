@@ -78,11 +78,11 @@ module slip_loop
   localparam int PORT_W  = $clog2(NUM_PORTS);
 
   // The snoop FIFO is twice the ring depth because tx frees a ring slot when it
-  // loads the entry, long before its report gets back here. At most 540 entries
-  // of a port are then outstanding: 512 in the ring, 3 loaded heads, 24 reports
-  // queued in tx (4 in the port, 4 in the collecting queue and 16 in the report
-  // FIFO, behind which the arbiter holds launches) and 1 in this engine. A lost
-  // snoop would move every later post onto the wrong entry.
+  // loads the entry, long before its report gets back here. At most 548 entries
+  // of a port are then outstanding: 512 in the ring, 8 loaded (the port's credits
+  // between a load and its decision), 27 reports queued in tx (8 in the port, 3
+  // in the collecting queue and 16 in the report FIFO) and 1 in this engine. A
+  // lost snoop would move every later post onto the wrong entry.
   // A ring clear leaves the unreported entries in place to be walked, and the new session
   // starts behind them at base, which is ring index 0.
   localparam int SNOOP_DEPTH = 2 * RING_DEPTH;

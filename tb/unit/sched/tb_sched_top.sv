@@ -530,11 +530,13 @@ module tb_sched_top;
       if (lost_arrives) begin
         automatic lost_end_t want = lost_written[p].pop_front();
         lost_checked++;
-        if (ring_wr_entry[p].flags != (want.all ? MARKER_PORT : MARKER_STREAM) || ring_wr_entry[p].stream != want.stream
+        if (ring_wr_entry[p].flags != (want.all ? MARKER_PORT : want.joins ? MARKER_JOIN : MARKER_STREAM)
+            || ring_wr_entry[p].stream != want.stream
             || ring_wr_entry[p].sched_time != want.sched_time || ring_wr_entry[p].length != 0
             || ring_wr_entry[p].frame_addr != 0)
-          fail($sformatf("port %0d lost end of stream %0d at s=%0d (all %0d) written as %s, stream %0d", p,
-                         want.stream, want.sched_time, want.all, entry_text(ring_wr_entry[p]), ring_wr_entry[p].stream));
+          fail($sformatf("port %0d lost item of stream %0d at s=%0d (all %0d, join %0d) written as %s, stream %0d", p,
+                         want.stream, want.sched_time, want.all, want.joins, entry_text(ring_wr_entry[p]),
+                         ring_wr_entry[p].stream));
       end else if (ring_accept[p] && busy_age[p] >= 8) begin
         fail($sformatf("port %0d writes %s before its lost ends", p, entry_text(ring_wr_entry[p])));
       end
@@ -577,7 +579,8 @@ module tb_sched_top;
     repeat (20) @(posedge clk);
     start = cycle;
     for (int p = 0; p < NUM_PORTS; p++) if (mask[p])
-      for (int i = 0; i < count; i++) lost_queue[p].push_back('{stream: 10'(100 + i), all: 1'b0, sched_time: 64'(i)});
+      for (int i = 0; i < count; i++)
+        lost_queue[p].push_back('{stream: 10'(100 + i / 2), all: 1'b0, joins: i % 2 == 0, sched_time: 64'(i)});
     for (int p = 0; p < NUM_PORTS; p++)
       while (lost_queue[p].size() != 0 || lost_valid[p] || lost_written[p].size() != 0) @(posedge clk);
     cycles = int'(cycle - start);
@@ -935,7 +938,7 @@ module tb_sched_top;
     if (markers[2].size() != 0) fail("stop all: port 2 took a marker while its lost ends were walked");
     begin
       lost_end_t ends [$];
-      ends.push_back('{stream: 10'd601, all: 1'b0, sched_time: now_ns - 7_000});
+      ends.push_back('{stream: 10'd601, all: 1'b0, joins: 1'b0, sched_time: now_ns - 7_000});
       hand_over(2, ends);
     end
     wait_ns(2_000);
@@ -1005,20 +1008,23 @@ module tb_sched_top;
     reg_write(GO, 32'd1);
     wait_idle();
 
-    // Ends that a ring clear lost on port 1 are written as markers before its
-    // next entry, each with its own stream and s, a port marker among them.
+    // Ends and joins that a ring clear lost on port 1 are written as markers
+    // before its next entry, each with its own stream and s, a port marker
+    // among them, and a join behind an end of its stream.
     wait_ns(100_000);
     begin
       lost_end_t ends [$];
-      ends.push_back('{stream: 10'd3, all: 1'b0, sched_time: now_ns - 5_000});
-      ends.push_back('{stream: 10'd0, all: 1'b1, sched_time: now_ns - 4_000});
-      ends.push_back('{stream: 10'd5, all: 1'b0, sched_time: now_ns + 20_000});
+      ends.push_back('{stream: 10'd3, all: 1'b0, joins: 1'b0, sched_time: now_ns - 5_000});
+      ends.push_back('{stream: 10'd0, all: 1'b1, joins: 1'b0, sched_time: now_ns - 4_000});
+      ends.push_back('{stream: 10'd3, all: 1'b0, joins: 1'b1, sched_time: now_ns - 3_000});
+      ends.push_back('{stream: 10'd6, all: 1'b0, joins: 1'b1, sched_time: now_ns - 1_000});
+      ends.push_back('{stream: 10'd5, all: 1'b0, joins: 1'b0, sched_time: now_ns + 20_000});
       hand_over(1, ends);
     end
     wait_ns(200_000);
     for (int k = 8; k < 13; k++) build_expected(k, 64'hFFFF_FFFF_FFFF_FFFF);
     check_ports("second run", stopped, 0);
-    if (lost_checked != 224) fail($sformatf("%0d lost ends written, expected 224", lost_checked));
+    if (lost_checked != 226) fail($sformatf("%0d lost items written, expected 226", lost_checked));
 
     @(posedge clk);
     #1 flush = 1;

@@ -1728,6 +1728,86 @@ module tb_tx;
       if (reports_expected.size() != 0) fail($sformatf("lost final: %0d reports missing", reports_expected.size()));
     end
 
+    // A tx reset clears port 0's ring while stream 73 has had no entry leave,
+    // and while stream 76's old run ends and its new run starts. The walk's
+    // markers come ahead of the new entries: a join for 73, an end and a join
+    // for 76, a join for 74, which is in the set already and stays counted
+    // once, and a join and an end for 77, which leaves it out. Streams 73, 74
+    // and 76 count as dropping from the port's return until their firsts of
+    // set, before any new entry of theirs has left.
+    begin
+      longint t9;
+      int lost_addrs [$];
+      t9 = ((longint'(tick) * 8 + 20000) / 1000) * 1000;
+      make_udp(f, 64, 86);
+      add_frame(0, 74, t9 + 1000, t9 + 1000, f, FIRST, 32'h7F00_0000, plain, 0, 0);
+      add_frame(0, 76, t9 + 2000, t9 + 2000, f, FIRST, 32'h7F00_0001, plain, 0, 0);
+      lost_addrs.push_back(next_addr);
+      add_frame(0, 76, t9 + 5000, 0, f, LAST | FINAL, 32'h7F00_0002, plain, 0, 0, 0);
+      lost_addrs.push_back(next_addr);
+      add_frame(0, 76, t9 + 6000, 0, f, FIRST, 32'h7F00_0100, plain, 0, 0, 0);
+      lost_addrs.push_back(next_addr);
+      add_frame(0, 73, t9 + 10000, 0, f, FIRST, 32'h7F00_0200, plain, 0, 0, 0);
+      lost_addrs.push_back(next_addr);
+      add_frame(0, 74, t9 + 11000, 0, f, 0, 32'h7F00_0003, plain, 0, 0, 0);
+      lost_addrs.push_back(next_addr);
+      add_frame(0, 73, t9 + 12000, 0, f, 0, 32'h7F00_0201, plain, 0, 0, 0);
+      repeat (5) begin
+        void'(expected[0].pop_back());
+        void'(reports_expected.pop_back());
+      end
+      wait_written(0);
+
+      wait_until(t9 + 4000);
+      rst_tx = 1;
+      repeat (250) @(posedge clk_tx);
+      rst_tx = 0;
+      foreach (lost_addrs[j])
+        foreach (refill_frames[0][i])
+          if (refill_frames[0][i].addr == lost_addrs[j]) refill_frames[0].delete(i);
+      repeat (20) @(posedge clk_tx);
+      if (dut.planner.g_plan[0].plan.seen_count != 11'd2)
+        fail($sformatf("ring only: port 0 counts %0d seen after the tx reset, expected streams 74 and 76",
+                       dut.planner.g_plan[0].plan.seen_count));
+      reg_write(20'h01000, 32'h101);
+
+      add_frame(0, 74, t9 + 1000, 0, f, FINAL | SEQ, 32'h7F00_0010, plain, 1, 0, 0);
+      add_frame(0, 76, t9 + 5000, 0, f, FINAL, 32'h7F00_0011, plain, 1, 0, 0);
+      add_frame(0, 76, t9 + 6000, 0, f, FINAL | SEQ, 32'h7F00_0012, plain, 1, 0, 0);
+      add_frame(0, 77, t9 + 7000, 0, f, FINAL | SEQ, 32'h7F00_0013, plain, 1, 0, 0);
+      add_frame(0, 77, t9 + 7000, 0, f, FINAL, 32'h7F00_0014, plain, 1, 0, 0);
+      add_frame(0, 73, t9 + 10000, 0, f, FINAL | SEQ, 32'h7F00_0015, plain, 1, 0, 0);
+      add_frame(0, 73, t9 + 30000, t9 + 30000 - 1024, f, 0, 32'h7F00_0202, plain, 1, 0);
+      add_frame(0, 74, t9 + 31000, t9 + 31000 - 1024, f, 0, 32'h7F00_0004, plain, 1, 0);
+      add_frame(0, 76, t9 + 32000, t9 + 32000 - 1024, f, 0, 32'h7F00_0101, plain, 1, 0);
+      add_frame(0, 73, t9 + 40000, t9 + 40000, f, FIRST, 32'h7F00_0203, plain, 0, 0);
+      add_frame(0, 74, t9 + 41000, t9 + 41000, f, FIRST, 32'h7F00_0005, plain, 0, 0);
+      add_frame(0, 76, t9 + 42000, t9 + 42000, f, FIRST | LAST | FINAL, 32'h7F00_0102, plain, 0, 0);
+      add_frame(0, 73, t9 + 50000, t9 + 50000, f, LAST | FINAL, 32'h7F00_0204, plain, 0, 0);
+      add_frame(0, 74, t9 + 51000, t9 + 51000, f, LAST | FINAL, 32'h7F00_0006, plain, 0, 0);
+      wait_written(0);
+
+      wait_until(t9 + 25000);
+      reg_access(0, 20'h01004, 0, rdata, error);
+      if (!rdata[3]) fail("ring only: port 0 not dropping after the tx reset with streams 73, 74 and 76 under way");
+      if (dut.planner.g_plan[0].plan.seen_count != 11'd3 || dut.planner.g_plan[0].plan.marked_count != 11'd3)
+        fail($sformatf("ring only: port 0 counts %0d seen and %0d marked after the markers, expected 3 and 3",
+                       dut.planner.g_plan[0].plan.seen_count, dut.planner.g_plan[0].plan.marked_count));
+      wait_until(t9 + 40500);
+      reg_access(0, 20'h01004, 0, rdata, error);
+      if (!rdata[3]) fail("ring only: port 0 not dropping after stream 73 rejoined while 74 and 76 drop");
+      wait_until(t9 + 43000);
+      reg_access(0, 20'h01004, 0, rdata, error);
+      if (rdata[3]) fail("ring only: port 0 still dropping after streams 73, 74 and 76 rejoined or ended");
+      wait_until(t9 + 53000);
+      if (dut.planner.g_plan[0].plan.seen_count != 0 || dut.planner.g_plan[0].plan.marked_count != 0)
+        fail($sformatf("ring only: port 0 counts %0d seen and %0d marked at the end",
+                       dut.planner.g_plan[0].plan.seen_count, dut.planner.g_plan[0].plan.marked_count));
+      expect_launch("first of set after a join", 0, 32'h7F00_0203, t9 + 40000);
+      if (expected[0].size() != 0) fail($sformatf("ring only: %0d frames not seen", expected[0].size()));
+      if (reports_expected.size() != 0) fail($sformatf("ring only: %0d reports missing", reports_expected.size()));
+    end
+
     // A PLL relock clears it, and it runs again from 0 after the release.
     repeat (20) @(posedge clk_tx);
     rst_tx = 1;
