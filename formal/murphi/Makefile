@@ -34,7 +34,9 @@ PLANTED := \
   planner_drops:PLANT_END_NOT_REISSUED \
   planner_drops:PLANT_RESET_EMPTIES_COUNT \
   planner_drops:PLANT_STRAY_SENT \
-  planner_drops:PLANT_STALE_MARKER_APPLIES
+  planner_drops:PLANT_STALE_MARKER_APPLIES \
+  planner_drops:PLANT_JOIN_NOT_REISSUED \
+  planner_drops:PLANT_JOIN_ENDS
 
 # The end state stutters at the time bound, so progress is checked by the
 # liveness properties instead of the stuttering deadlock check.

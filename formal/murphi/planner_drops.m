@@ -1,4 +1,4 @@
--- Drops, end markers, rejoin and a tx reset in the launch planner's port copies, one decision a tx cycle
+-- Drops, end and join markers, rejoin and a tx reset in the launch planner's port copies, one decision a tx cycle
 
 const
   NUM_PORTS: 2;
@@ -26,6 +26,8 @@ const
   PLANT_RESET_EMPTIES_COUNT: false;
   PLANT_STRAY_SENT: false;
   PLANT_STALE_MARKER_APPLIES: false;
+  PLANT_JOIN_NOT_REISSUED: false;
+  PLANT_JOIN_ENDS: false;
 
 type
   port_t: 0..NUM_PORTS-1;
@@ -35,10 +37,11 @@ type
   time_t: 0..INF;
   key_t: 0..KEY_INF;
   timer_t: 0..FRAME_SPAN+PAUSE_TIME;
-  kind_t: enum { FRAME, STREAM_MARKER, PORT_MARKER };
+  kind_t: enum { FRAME, STREAM_MARKER, PORT_MARKER, JOIN_MARKER };
   stop_t: enum { NO_STOP, STOP_SPAN_FIRST, STOP_SPAN_FINAL, STOP_SET_LAST, STOP_ALL };
 
   -- A marker has FINAL set and LAST clear, and a port marker FIRST as well.
+  -- A join marker has neither FIRST nor an end's meaning.
   entry_t: record
     stream: stream_t;
     s: time_t;
@@ -67,9 +70,10 @@ var
   marked: array [port_t] of 0..NUM_STREAMS;
 
   -- The ends among the entries that a tx reset cleared unreported, positions
-  -- below lost_to, come back as markers ahead of the new entries. Those of
-  -- positions below lost_at have reached the copy and those below lost_next
-  -- have left. Both point at an end or at lost_to.
+  -- below lost_to, come back as markers ahead of the new entries, and so do
+  -- the joins of the streams whose latest first of set is among them. Those
+  -- of positions below lost_at have reached the copy and those below
+  -- lost_next have left. Both point at an end, a join or at lost_to.
   lost_to: array [port_t] of count_t;
   lost_at: array [port_t] of count_t;
   lost_next: array [port_t] of count_t;
@@ -89,8 +93,8 @@ var
 
   -- Streams under way at the tx reset, until their next first of set is sent
   -- or their end leaves, and of those the ones that must count as dropping:
-  -- every stream of the set at the reset, and every other one from its first
-  -- leave after it.
+  -- every stream of the set at the reset, and every one once the markers
+  -- written again have left, which is before any new entry leaves.
   owed: array [port_t] of array [stream_t] of boolean;
   owed_counted: array [port_t] of array [stream_t] of boolean;
 
@@ -211,27 +215,53 @@ begin
   if p = 0 then return 4; else return 2; end;
 end;
 
--- The end of the entry at position i written again as a marker: a FINAL frame
--- becomes its stream's marker, and a marker stays as it was.
+-- Whether the first of set at position j is its stream's latest among the
+-- entries popped before the reset, with no end of its stream and no port
+-- marker behind it, so that the walk hands over a join for it.
+function joins_at(p: port_t; j: position_t): boolean;
+var e, f: entry_t;
+begin
+  e := entry(p, j);
+  if e.kind != FRAME | !e.first | e.final | PLANT_JOIN_NOT_REISSUED then return false; end;
+  for k: position_t do
+    if k > j & k < lost_to[p] then
+      f := entry(p, k);
+      if f.kind = PORT_MARKER | (f.stream = e.stream & (f.first | f.final)) then return false; end;
+    end;
+  end;
+  return true;
+end;
+
+-- The entry at position i written again as a marker: a FINAL frame becomes
+-- its stream's end marker, a first of set its join marker, and a marker stays
+-- as it was.
 function reissued(p: port_t; i: position_t): entry_t;
 var e: entry_t;
 begin
   e := entry(p, i);
   if e.kind = FRAME then
-    e.kind := STREAM_MARKER;
+    if e.final then
+      e.kind := STREAM_MARKER;
+    elsif PLANT_JOIN_ENDS then
+      e.kind := STREAM_MARKER;
+      e.final := true;
+    else
+      e.kind := JOIN_MARKER;
+      e.final := true;
+    end;
     e.first := false;
   end;
   return e;
 end;
 
--- the first end at or after position i of the lost entries, or lost_to
+-- the first end or join at or after position i of the lost entries, or lost_to
 function next_end(p: port_t; i: count_t): count_t;
 var e: entry_t;
 begin
   for j: position_t do
     if j >= i & j < lost_to[p] then
       e := entry(p, j);
-      if e.final & !PLANT_END_NOT_REISSUED then return j; end;
+      if (e.final & !PLANT_END_NOT_REISSUED) | joins_at(p, j) then return j; end;
     end;
   end;
   return lost_to[p];
@@ -300,21 +330,23 @@ end;
 -- What a leave does to the seen set, the bitmap and the count, as the
 -- planner's copy works them out from the head's flags. A later entry than the
 -- first of set of a stream not in the set joins it dropping, as a waited first
--- of set does. A stale port marker does nothing.
+-- of set and a join marker do. A stale port marker does nothing, and so does a
+-- join marker of a stream in the set.
 procedure leave(p: port_t; e: entry_t; waited: boolean; stale: boolean);
 var
-  was_seen, bit, port_marker, all, joins, ends, waited_first, joins_dropping: boolean;
+  was_seen, bit, port_marker, join_marker, all, joins, ends, waited_first, joins_dropping: boolean;
   marked_final, marked_first, leaves_marked, joins_marked: boolean;
 begin
   was_seen := seen[p][e.stream];
   bit := bitmap[p][e.stream];
   port_marker := e.kind = PORT_MARKER;
+  join_marker := e.kind = JOIN_MARKER;
   all := port_marker & !stale;
-  joins := !was_seen & !e.final;
-  ends := was_seen & e.final & !port_marker & !(PLANT_MARKER_STAYS_SEEN & e.kind = STREAM_MARKER);
+  joins := !was_seen & (!e.final | join_marker);
+  ends := was_seen & e.final & !port_marker & !join_marker & !(PLANT_MARKER_STAYS_SEEN & e.kind = STREAM_MARKER);
   waited_first := waited & e.first & !e.final;
-  joins_dropping := waited_first | (!was_seen & !e.first & !e.final);
-  marked_final := was_seen & bit & e.final & !port_marker;
+  joins_dropping := waited_first | (!was_seen & !e.first & (!e.final | join_marker));
+  marked_final := was_seen & bit & e.final & !port_marker & !join_marker;
   if (PLANT_MARKER_KEEPS_DROPPING | PLANT_MARKER_STAYS_SEEN) & e.kind = STREAM_MARKER then
     marked_final := false;
   end;
@@ -431,20 +463,22 @@ ruleset p: port_t do
 end;
 
 -- A tx reset clears both ports' copies and rings and takes the ports down.
--- Port 1 loses the entries in its copy, and port 0 those and any further
--- ones already popped into its ring, up to LOOKAHEAD past now. The entry
+-- Port 0 loses the entries in its copy and any further ones already popped
+-- into its ring, up to LOOKAHEAD past now. The entry
 -- before them may have left with its report lost, and then the walk takes it
 -- in as well. The ends among the lost entries are written again as markers,
+-- and so are the joins of the streams whose latest first of set is among them,
 -- and the sweep marks every stream, so the count follows the seen set. To
 -- stay within five minutes, a run has at most one reset, before port 0's link
--- has returned from a drop and in a run without a pause, and the script with
--- the span stopped at its first entry has none. Only behind the stop-all can
+-- has returned from a drop, in a run without a pause and while port 1's copy
+-- holds no entry, and the script with the span stopped at its first entry has
+-- none. Only behind the stop-all can
 -- two entries have left with their reports lost, the port marker and the
 -- first entry of the stream armed again behind it.
 
 ruleset lost_end: 0..NUM_POSITIONS; back: 0..2 do
   rule "tx reset"
-    !reset_done & !pause_sent & link_step[0] <= 1 & stop != STOP_SPAN_FIRST
+    !reset_done & !pause_sent & link_step[0] <= 1 & stop != STOP_SPAN_FIRST & arrived[1] = next[1]
     & lost_end >= arrived[0] & lost_end <= count(0)
     & (lost_end = arrived[0] | sched_time(0, lost_end - 1) <= now + LOOKAHEAD)
     & back <= next[0] & (back < 2 | stop = STOP_ALL)
@@ -631,6 +665,14 @@ begin
     end;
   end;
 
+  for p: port_t do
+    if reset_done & lost_next[p] = lost_to[p] then
+      for st: stream_t do
+        if owed[p][st] then owed_counted[p][st] := true; end;
+      end;
+    end;
+  end;
+
   -- timers
   for p: port_t do
     if !up[p] then down_end[p] := now + 1; end;
@@ -650,7 +692,7 @@ invariant "a port is dropping only while a stream of its seen set is"
 invariant "a port has rejoined only once no stream of its seen set is dropping"
   forall p: port_t do marked[p] = 0 -> !dropping_in_set(p) end;
 
-invariant "a stream under way at the tx reset counts as dropping from the reset or its first leave after it"
+invariant "a stream under way at the tx reset counts as dropping from the reset or from the last marker written again"
   forall p: port_t do
     forall st: stream_t do owed_counted[p][st] -> seen[p][st] & bitmap[p][st] end
   end;
