@@ -789,17 +789,20 @@ in place of A's last pass. Port 1 carries single-entry passes at s = 1 and
 Port 0 can lose its link twice and be paused once, and port 1 can lose its
 link once, each at any time. A link drop sets every bit of the port's bitmap,
 as the sweep does. A run can instead have one tx reset, in place of the pause,
-of port 0's second link drop and of a link drop of port 1 after the reset.
-The reset takes both ports down, as the sweep after it does, and clears both
-copies and any of port 0's entries that can already be in its ring. The entry
-of port 0 before them may have left with its report cut off, and behind the
-stop-all so may the two before them, the port marker and B's first entry of
-its new run. The ends among these lost entries (a final entry, a stream marker
-or the port marker) come back as markers, in ring order and ahead of the port's
-new entries, and each reaches the copy at any time. A port marker written again
-after the one it stands for has left is ignored, as its number shows. An entry
-that is not first of set, of a stream outside the seen set, is dropped and
-puts its stream in the set dropping. Each entry reaches
+of port 0's second link drop and of a link drop of port 1 after the reset,
+and only while port 1's copy holds no entry. The reset takes both ports down,
+as the sweep after it does, and clears port 0's copy and any of its entries
+that can already be in its ring. The entry of port 0 before them may have left
+with its report cut off, and behind the stop-all so may the two before them,
+the port marker and B's first entry of its new run. The ends among these lost
+entries (a final entry, a stream marker or the port marker) come back as
+markers, in ring order and ahead of the port's new entries, and so does a join
+marker for each first of set that is its stream's latest with no end and no
+port marker behind it. Each reaches the copy at any time. A port marker written
+again after the one it stands for has left is ignored, as its number shows. A
+join marker puts a stream outside the seen set into it dropping and leaves one
+in the set as it is. An entry that is not first of set, of a stream outside
+the seen set, is dropped and puts its stream in the set dropping. Each entry reaches
 the copy at any time from one time unit before its s, and the watermark is the s of the first entry that has not. A
 lower watermark only holds peers longer, so this is the hardest case for the
 order. A sent frame takes 2 time units with its gap and a pause 2, and time
@@ -831,7 +834,8 @@ its s on is due at once, as any return comes after its s.
      - No such stream sends an entry that is not first of set before its next
        first of set is sent or its end leaves. Each is in the set with its bit
        set from the reset on if its run had begun leaving before the reset,
-       and otherwise from its first leave after the reset.
+       and every one is once the last marker written again has left, which
+       is before any new entry of the port leaves.
    * - Progress
      - From every state, a state is reachable in which every entry and every
        marker written again has left.
@@ -863,9 +867,9 @@ check off, as the arbiter's models do. The figures are recorded in
      - 87 s
      - no error
    * - planner_drops
-     - 7,673,350
-     - 23,775,307
-     - 262 s
+     - 6,269,785
+     - 20,120,494
+     - 210 s
      - no error
 
 .. list-table::
@@ -919,14 +923,23 @@ check off, as the arbiter's models do. The figures are recorded in
    * - planner_drops-plant-reset-empties-count
      - a tx reset empties the counts
      - a port has rejoined only once no stream of its seen set is dropping
-   * - planner_drops-plant-stray-sent
-     - an entry that is not first of set, of a stream outside the set, is sent
-     - a stream under way at the tx reset sends a frame before its next first
-       of set
    * - planner_drops-plant-stale-marker-applies
      - a port marker written again empties the set although it had left
      - a stream under way at the tx reset counts as dropping from the reset or
-       its first leave after it
+       from the last marker written again
+   * - planner_drops-plant-join-not-reissued
+     - a tx reset writes no join again
+     - the same
+   * - planner_drops-plant-join-ends
+     - a join is written again as an end marker
+     - the same
+
+``planner_drops-plant-stray-sent`` sends an entry that is not first of set, of
+a stream outside the seen set. No state of the model reaches that case, because
+every stream under way at a tx reset joins the set before a new entry of its
+port leaves, so the plant ends without an error, with as many states as the
+model itself. ``make planted`` runs it and fails should it ever be caught,
+which would mean that the case is reachable again.
 
 With the time copy loaded without its depth, the MAC's copy runs 3 cycles
 behind, its first frame is still held when the next decision arrives, and the
@@ -970,11 +983,15 @@ What the planner models leave out
 - Posts, restarts and flushes in the drop model, and with them the forgetting
   of the seen set and the epoch steps of a rejoin. Its tx reset comes at most
   once in a run, never in a run with a pause or in the script where the span
-  is stopped at its first entry, and never after port 0's link has returned
-  from a drop. At most two entries that left before the reset have their ends
-  written again, and only B is armed again, behind the port marker, so a
-  stream marker written again never meets a stream that started anew, and the
-  port markers carry one number.
+  is stopped at its first entry, never after port 0's link has returned from
+  a drop, and only while port 1's copy holds no entry, so port 1 loses no
+  entry and has nothing written again. At most two entries that left before
+  the reset have their items written again, and only B is armed again, behind
+  the port marker, so a stream marker written again never meets a stream that
+  started anew, and the port markers carry one number. The join markers come
+  from the walk's rule as the slip loop applies it, and the model does not
+  check the table and the stops behind it, which the slip loop's unit
+  testbench does.
 - A second port marker, and with it the bank clear behind a port marker and
   the wrap of the numbers. The DROPPED count is not kept.
 

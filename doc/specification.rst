@@ -847,17 +847,18 @@ because the transmitter forgets every stream at the flush.
 The walk and the markers take a bounded time. A port has at most 548 entries
 unreported at a clear (the 520 that had not left and the 28 reports), well
 within the 1,024 of its snoop FIFO. The loop reads one of them a sched cycle
-once the clear has ended, and a first of set takes one more cycle for its
-look-up. The scheduler writes one marker a slot of four sched cycles, at most
-every other slot for one port, and pops nothing while a marker waits
-(descriptor returns and register accesses still go first). With E items on all
-ports and E_p on the busiest one, the first new entry of a port therefore
-follows the end of the clear by at most 2 x 548 + 4 x (E + E_p) sched cycles.
-A stream has at most one item in the rings, its end or its join, unless it is
-armed again while its end still waits, so E is at most 1,024, and E_p at most
-548. The bound is 1,096 + 4 x (1,024 + 548) = 7,384 sched cycles (86.9 us),
-less than the lookahead H with which entries are popped. The walk of a port
-counts as a ring write that waits (SCHED_STATUS bit 3).
+once the clear has ended, which is before the ring is back, and a first of set
+takes two more cycles for its look-up. The scheduler writes one marker a slot
+of four sched cycles, at most every other slot for one port, and pops nothing
+while a marker waits (descriptor returns and register accesses still go
+first). With E items on all ports and E_p on the busiest one, the first new
+entry of a port therefore follows the ring's return by at most 3 x 548 + 4 x
+(E + E_p) sched cycles. A stream has at most one item in the rings, its end or
+its join, unless it is armed again while its end still waits, so E is at most
+1,024, and E_p at most 548. The bound is 1,644 + 4 x (1,024 + 548) = 7,932
+sched cycles (93.3 us), less than the lookahead H with which entries are
+popped. The walk of a port counts as a ring write that waits (SCHED_STATUS bit
+3).
 
 For example, gigabit port 0 plays stream A, one loop of two 80-byte frames at
 0 and 5,000, and stream B, one 80-byte frame flagged first and last of set

@@ -33,10 +33,16 @@ PLANTED := \
   planner_drops:PLANT_REJOIN_AT_FIRST \
   planner_drops:PLANT_END_NOT_REISSUED \
   planner_drops:PLANT_RESET_EMPTIES_COUNT \
-  planner_drops:PLANT_STRAY_SENT \
   planner_drops:PLANT_STALE_MARKER_APPLIES \
   planner_drops:PLANT_JOIN_NOT_REISSUED \
   planner_drops:PLANT_JOIN_ENDS
+
+# Planted bugs that no state of their model reaches any more. Each must end without an
+# error, so that a change which makes its fault reachable again shows. The stray entry
+# of a stream outside the seen set needs a stream under way at a tx reset that has not
+# joined the set, and the join markers leave none.
+EQUIVALENT := \
+  planner_drops:PLANT_STRAY_SENT
 
 # The end state stutters at the time bound, so progress is checked by the
 # liveness properties instead of the stuttering deadlock check.
@@ -76,6 +82,17 @@ planted: | $(BUILD)
 	  if [ $$status -eq 1 ] && grep -q "error(s) found" $(BUILD)/$$name.log; then \
 	    echo "$$name: caught: $$(grep -A2 'error trace for' $(BUILD)/$$name.log | tail -1 | sed 's/^\s*//')"; \
 	  else echo "$$name: NOT caught (exit $$status)"; fail=1; fi; \
+	done; \
+	for item in $(EQUIVALENT); do \
+	  model=$${item%%:*}; flag=$${item#*:}; name=$$model-$$(echo $$flag | tr 'A-Z_' 'a-z-'); \
+	  sed "s/^\(  $$flag:\) false;/\1 true;/" $$model.m > $(BUILD)/$$name.m; \
+	  if cmp -s $$model.m $(BUILD)/$$name.m; then echo "$$name: constant not found"; fail=1; continue; fi; \
+	  $(RUMUR) $(RUMUR_FLAGS) $(BUILD)/$$name.m -o $(BUILD)/$$name.c && \
+	  $(CC) -O2 -mcx16 -o $(BUILD)/$$name $(BUILD)/$$name.c -lpthread || { echo "$$name: build failed"; fail=1; continue; }; \
+	  timeout $(TIME_LIMIT) $(BUILD)/$$name > $(BUILD)/$$name.log; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "No error found" $(BUILD)/$$name.log; then \
+	    echo "$$name: equivalent, not reached: $$(grep -E '^\s+[0-9]+ states, ' $(BUILD)/$$name.log | sed 's/^\s*//')"; \
+	  else echo "$$name: REACHED or not run (exit $$status)"; fail=1; fi; \
 	done; exit $$fail
 
 $(BUILD):

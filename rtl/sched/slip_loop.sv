@@ -242,8 +242,10 @@ module slip_loop
     // the first one not reported to the last one written are read once more, one a
     // cycle, in the cycles in which no report of the port reads the FIFO head. Each
     // end found is held for the scheduler, and the walk goes on once the scheduler
-    // has written its marker. A first of set is looked up a cycle later and held as
-    // a join if it is its stream's latest, with no end or stop behind it. A join
+    // has written its marker. A first of set is looked up in the table, whose
+    // output is compared into a register because the block RAM output is slow,
+    // and held two cycles later as a join if it is its stream's latest, with no
+    // end or stop behind it. A join
     // marker written again is held as a join unless a stop follows it. Posted
     // entries lie behind fifo_rd. A second clear while we walk starts the walk
     // again from its first entry and leaves out the markers written since, because
@@ -252,16 +254,19 @@ module slip_loop
     // is offered in the cycle the held one is taken. The scheduler can then
     // write the port's markers every other slot.
     logic [SNOOP_PTR_W:0]   walk_start;
-    logic                   extending, looking, look_marker, look_stopped, join_found;
+    logic                   extending, looking, deciding, look_marker, look_match, look_stopped, join_found;
 
-    assign join_found = !look_stopped && (look_marker || latest_read == {1'b1, walk_ptr});
+    // The FIFO's block RAM output is slow, so the entry just read only stops the
+    // next read in the last gate before the read address.
+    assign join_found = !look_stopped && (look_marker || look_match);
     assign walk_last  = lost_valid[p] ? !lost_taken[p] && walk_ptr + 1'b1 != walk_end
-                      : looking ? walk_ptr + 1'b1 != walk_end
-                      : walk_read ? !read_word.ends && !read_word.joins && walk_ptr + 1'b1 != walk_end
+                      : looking ? 1'b0
+                      : walk_read || deciding ? walk_ptr + 1'b1 != walk_end
                       : walk_ptr != walk_end;
-    assign walk_issue = walking && !ring_clear[p] && !head_needed[p] && walk_last;
-    assign walk_addr  = walk_read || looking || lost_valid[p] ? SNOOP_PTR_W'(walk_ptr + 1'b1)
-                                                              : walk_ptr[SNOOP_PTR_W-1:0];
+    assign walk_issue = walking && !ring_clear[p] && !head_needed[p] && walk_last
+                        && !(walk_read && (read_word.ends || read_word.joins));
+    assign walk_addr  = walk_read || deciding || lost_valid[p] ? SNOOP_PTR_W'(walk_ptr + 1'b1)
+                                                               : walk_ptr[SNOOP_PTR_W-1:0];
     assign read_addr  = walk_issue ? walk_addr : fifo_rd[p][SNOOP_PTR_W-1:0];
     assign chained    = lost_valid[p] && lost_taken[p] && walk_ahead && read_word.ends;
 
@@ -273,15 +278,17 @@ module slip_loop
         walk_read     <= 1'b0;
         walk_ahead    <= 1'b0;
         looking       <= 1'b0;
+        deciding      <= 1'b0;
         extending     <= 1'b0;
         walk_ptr      <= '0;
         walk_start    <= '0;
         walk_end      <= '0;
         lost_valid[p] <= 1'b0;
       end else begin
-        walk_read  <= walk_issue && !lost_valid[p] && !(looking && join_found);
-        walk_ahead <= walk_issue && (lost_valid[p] || (looking && join_found));
+        walk_read  <= walk_issue && !lost_valid[p] && !(deciding && join_found);
+        walk_ahead <= walk_issue && (lost_valid[p] || (deciding && join_found));
         looking    <= walk_read && read_word.joins && !ring_clear[p];
+        deciding   <= looking && !ring_clear[p];
 
         if (ring_clear[p] && !walking) begin
           walking    <= 1'b1;
@@ -296,12 +303,13 @@ module slip_loop
           lost_valid[p] <= 1'b0;
         end else begin
           extending <= 1'b0;
-          if (walking && !walk_read && !looking && !lost_valid[p] && walk_ptr == walk_end) walking <= 1'b0;
+          if (walking && !walk_read && !looking && !deciding && !lost_valid[p] && walk_ptr == walk_end)
+            walking <= 1'b0;
 
-          if ((walk_read && read_word.ends) || chained || (looking && join_found)) lost_valid[p] <= 1'b1;
-          else if (lost_taken[p])                                                 lost_valid[p] <= 1'b0;
+          if ((walk_read && read_word.ends) || chained || (deciding && join_found)) lost_valid[p] <= 1'b1;
+          else if (lost_taken[p])                                                  lost_valid[p] <= 1'b0;
 
-          if ((walk_read && !read_word.ends && !read_word.joins) || (looking && !join_found)
+          if ((walk_read && !read_word.ends && !read_word.joins) || (deciding && !join_found)
               || (lost_valid[p] && lost_taken[p]))
             walk_ptr <= walk_ptr + 1'b1;
         end
@@ -309,6 +317,7 @@ module slip_loop
     end
 
     always_ff @(posedge clk) begin
+      look_match <= latest_read == {1'b1, walk_ptr};
       if (walk_read) begin
         look_marker  <= read_word.marker;
         look_stopped <= stop_valid && !stop_distance[SNOOP_PTR_W];
