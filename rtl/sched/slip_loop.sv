@@ -226,10 +226,7 @@ module slip_loop
         stop_ptr      <= '0;
       end else begin
         written_again <= lost_taken[p];
-        if (flush) begin
-          stop_valid <= 1'b1;
-          stop_ptr   <= fifo_wr_next;
-        end else if (snoop_original && snooped.ends_all) begin
+        if (flush || (snoop_original && snooped.ends_all)) begin
           stop_valid <= 1'b1;
           stop_ptr   <= fifo_wr[p];
         end else if (fifo_wr_next == (stop_ptr ^ (SNOOP_PTR_W+1)'(SNOOP_DEPTH))) begin
@@ -257,14 +254,17 @@ module slip_loop
     logic                   extending, looking, deciding, look_marker, look_match, look_stopped, join_found;
 
     // The FIFO's block RAM output is slow, so the entry just read only stops the
-    // next read in the last gate before the read address.
+    // next read in the gate before the read address, and the rest of the test is
+    // kept apart from it.
+    (* keep *) logic walk_open;
+
     assign join_found = !look_stopped && (look_marker || look_match);
     assign walk_last  = lost_valid[p] ? !lost_taken[p] && walk_ptr + 1'b1 != walk_end
                       : looking ? 1'b0
                       : walk_read || deciding ? walk_ptr + 1'b1 != walk_end
                       : walk_ptr != walk_end;
-    assign walk_issue = walking && !ring_clear[p] && !head_needed[p] && walk_last
-                        && !(walk_read && (read_word.ends || read_word.joins));
+    assign walk_open  = walking && !ring_clear[p] && !head_needed[p] && walk_last;
+    assign walk_issue = walk_open && !(walk_read && (read_word.ends || read_word.joins));
     assign walk_addr  = walk_read || deciding || lost_valid[p] ? SNOOP_PTR_W'(walk_ptr + 1'b1)
                                                                : walk_ptr[SNOOP_PTR_W-1:0];
     assign read_addr  = walk_issue ? walk_addr : fifo_rd[p][SNOOP_PTR_W-1:0];

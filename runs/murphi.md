@@ -497,3 +497,39 @@ planner_drops:     6539214 states, 20017794 rules fired in 193s.  no error
 `make -C formal/murphi planted` caught all 21 planted bugs. The drop model has
 no report path or refill, which bound a run of drops in the transmitter before
 the lead does.
+
+## Join markers after a tx reset
+
+The slip loop's walk now also hands over a join for each lost first of set that
+is its stream's latest with no end or stop behind it, and the planner puts a
+stream outside the seen set into it, dropping, at that marker. In
+`planner_drops.m` the walk's items include the joins, a join marker joins a
+stream outside the set, and the ghost for streams under way at the reset now
+requires every one of them in the set, dropping, once the last marker written
+again has left. With that the model grew to 10,974,007 states and 361 s, past
+the limit, so the reset now comes only while port 1's copy holds no entry.
+Restricting it instead to a port 0 that has never been down left about 8.8
+million states. `make model` on 9cad45a, two threads, beside one
+out-of-context run:
+
+```
+launch_messages:   2838702 states, 14919108 rules fired in 58s.   no error
+slip_pipeline:     3471296 states,  5351183 rules fired in 22s.   no error
+planner_messages:  5833370 states, 30401674 rules fired in 69s.   no error
+planner_pipeline:  8809828 states, 15746797 rules fired in 73s.   no error
+planner_drops:     6269785 states, 20120494 rules fired in 210s.  no error
+```
+
+`make -C formal/murphi planted` on f8e628d caught all 24 planted bugs in 6 min
+15 s, the two new ones with the ghost's invariant:
+
+| Run | Change | Trace ends with |
+|---|---|---|
+| planner_drops-plant-join-not-reissued | a tx reset writes no join again | a stream under way at the tx reset counts as dropping from the reset or from the last marker written again |
+| planner_drops-plant-join-ends | a join is written again as an end marker | the same |
+
+`planner_drops-plant-stray-sent` was not caught on 9cad45a. Its run explores
+6,269,785 states, exactly the model's, because with the joins no stream under
+way at the reset is outside the set when its next entry arrives, so the case
+it plants is never reached. It now runs in the Makefile's list of equivalent
+variants, which must end without an error.
