@@ -791,8 +791,8 @@ not yet reported back, and hands two kinds of item to the scheduler:
 - an end for each FINAL frame or end marker among them, of its stream, or of
   every stream of the port for a port marker,
 - a join for each first of set that is its stream's latest one written, with
-  no end of the stream and no port marker written after it, and for each join
-  marker among them with no port marker written after it.
+  no end of the stream and no stop (a port marker or a mem reset) after it,
+  and for each join marker among them with no stop after it.
 
 The scheduler writes each item as a marker with the s of the lost entry, ahead
 of any new entry of the port, and a port marker of a stop-all only after them.
@@ -805,7 +805,9 @@ already. Every stream under way at the reset is therefore in the set, dropping,
 once the markers have left and before any new entry of the port leaves, and
 every stream whose end the reset cleared is out of it. With a few lost items
 the markers have left before the sweep after the reset lets the port up again,
-so bit 3 reads set from the port's return. The group's rule that ignores posts
+so bit 3 reads set from the port's return. With many, and the host quick to
+enable the port, bit 3 can read clear after the return until the join markers
+have left, which the bound below limits. The group's rule that ignores posts
 follows the same state.
 
 The walk takes the latest first of set of each stream from a table of the
