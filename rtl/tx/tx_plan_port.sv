@@ -569,10 +569,10 @@ module tx_plan_port
   assign marked_first_next = head_seen && head.drop && head.flags[FLAG_FIRST] && !head_port_marker;
   assign waited_first_next = head_waited && head.flags[FLAG_FIRST] && !head.flags[FLAG_FINAL];
 
-  // A stream that is not in the set can only reach a later entry than its
-  // first of set if the set lost it at a tx reset, because every stream starts
-  // with a first of set. Such an entry is dropped and its stream joins dropping,
-  // as with a join marker.
+  // A join marker puts a stream outside the set into it dropping. Every stream
+  // starts with a first of set, and the join markers after a tx reset cover
+  // the ones that the reset cleared, so a later entry of a stream outside the
+  // set is not expected. Should one come, it is dropped and joins the same way.
   assign joins_dropping_next = waited_first_next || (!head_seen && !head.flags[FLAG_FIRST]
                                                      && (!head.flags[FLAG_FINAL] || head_join));
   assign joins_marked_next   = joins_dropping_next && !marked_first_next;
