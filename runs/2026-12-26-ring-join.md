@@ -51,7 +51,8 @@ Info: Max frequency for clock 'clk': 119.99 MHz (PASS at 113.00 MHz)     slip_lo
 | `reset_tx_ring_only_stream_drops` | fails, bit 3 reads 0x23 at 460,000 (listed miss) | passes (636c9f2 and 4d268e4) |
 | reset, link drop, stop-all, smoke, planner and review scenarios (50) | 49 pass and the listed miss (head run of 39966a0, not run again) | 50 of 50 on 636c9f2 and on 4d268e4 |
 | tx unit testbench, the ring-only case | 2 errors (bit 3 clear, 0 seen and 0 marked) | passes, seeds 1 and 2 on f347c2d |
-| slip and sched unit testbenches | do not build (no join field) | pass, slip on seeds 1, 2, 3, 6 and 9 of 4d268e4, sched on seed 1 of f347c2d |
+| slip and sched unit testbenches | do not build (no join field) | pass |
+| `make unit` | | every testbench passes on seeds 1 to 3 of 0490ebc, and the slip, sched and tx ones on seeds 6 and 9 of 3169813 |
 | slip testbench against copies with no join, no stop or no latest test | | each fails |
 | `make model` | planner drop model 7,673,350 states, 263 s | 6,269,785 states, 210 s (9cad45a) |
 | `make -C formal/murphi planted` | 23 of 23 caught | 24 of 24 caught, stray-sent equivalent (f8e628d) |
