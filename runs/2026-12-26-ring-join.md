@@ -50,6 +50,7 @@ Info: Max frequency for clock 'clk': 119.99 MHz (PASS at 113.00 MHz)     slip_lo
 |---|---|---|
 | `reset_tx_ring_only_stream_drops` | fails, bit 3 reads 0x23 at 460,000 (listed miss) | passes (636c9f2 and 4d268e4) |
 | reset, link drop, stop-all, smoke, planner and review scenarios (50) | 49 pass and the listed miss (head run of 39966a0, not run again) | 50 of 50 on 636c9f2 and on 4d268e4 |
+| the other 92 scenarios but `rate_*` | 89 pass and 3 listed misses (head run of 39966a0) | 89 pass and 3 listed misses of known issue 50, accepted by `tools/known_miss.py` (3169813) |
 | tx unit testbench, the ring-only case | 2 errors (bit 3 clear, 0 seen and 0 marked) | passes, seeds 1 and 2 on f347c2d |
 | slip and sched unit testbenches | do not build (no join field) | pass |
 | `make unit` | | every testbench passes on seeds 1 to 3 of 0490ebc, and the slip, sched and tx ones on seeds 6 and 9 of 3169813 |
@@ -71,9 +72,7 @@ cells, against a target that asks it to shrink.
 ## Not run or not checked
 
 Place and route of the whole device, coverage, the netlist and four-state runs
-and the full-length rate runs were not run. The other top-level scenarios
-(drops, rewrite, receive, time loads and the rest) were not run on this
-branch; the planner's change is confined to the flags of a marker. The base
+and the full-length rate runs were not run. The base
 slip and scheduler out-of-context seeds 2 and 1 were run for this record, the
 planner's base figures are the head's recorded ones. No design review was made
 of this change. The bound of 93.3 us leaves 6.7 us below H, and a test of the
