@@ -32,7 +32,8 @@ frame lasts 2 time units with its gap, and the lookahead is 1. Time saturates
 at 4, which is past every s, and the timers keep running there, so every run
 can finish. The sched side writes the ring, sends marks and takes reports. The
 tx side syncs the write pointer, takes and applies marks, runs the arbiter and
-sends reports. Each pointer copy, mark and side of the handshake crosses in a
+sends reports. Each port has a report queue of two, and the sched side takes
+from either port's queue. Each pointer copy, mark and side of the handshake crosses in a
 step of its own, so every ordering of the crossings is explored.
 
 Each run has one event, chosen at the start: a pause on port 1, a link drop
@@ -198,11 +199,13 @@ specification.
    (counterexample ``reset_tx_ack_before_pointer``). The current xdom_link
    sends the acknowledge two cycles after the clear and raises up only after
    three cycles of a matching acknowledge.
-6. When a port that is up has no room in its report queue for the reports of
-   a cycle, the arbiter holds every launch of the port's group for that cycle,
-   so that equal keys still leave together. Drops need only their own port's
-   room. What this costs a peer is given in the specification (Link down and
-   rejoin).
+6. A port sends or drops its head only while its own report queue has room.
+   A port without room is no candidate, so its head stays in place and bounds
+   its peers at its own key, and frames with equal keys still leave together.
+   A peer whose key no entry of the port bounds does not wait for that room.
+   The room must be part of the candidate test. Taken after the block keys,
+   it lets a peer pass a head that then stays (planted constant
+   ``PLANT_ROOM_AFTER_BLOCK``).
 7. Reports return in ring order per port. A report for an entry that the
    loop has not posted yet advances the post pointer past it, and the entry
    is never posted.

@@ -511,7 +511,7 @@ peers with a smaller s.
 The tx side makes this decision one cycle at a time. For cycle T and group G:
 
 - cand_p holds when port p has a head frame with E at or before T, T is on p's
-  grid, and the frame's data is retired.
+  grid, the frame's data is retired, and p's report queue has room.
 - block_q bounds the keys that port q may still hold back. When cand_q holds
   and q's second frame is visible, it is that frame's key. When cand_q holds
   and only the head is visible, it is the larger of (watermark_q, 0) and
@@ -754,20 +754,19 @@ on one port alone therefore leaves 24 ns apart for its first 22 drops, then
 32 ns apart, the pace of the turn, up to about the 48th, and 58.8 ns apart from
 then on, or more slowly while other ports report as well.
 
-While a port that is up holds more than 6 reports, the arbiter holds every
-launch of its group, so that frames with equal keys still leave together.
-Drops need only the room of their own port, and a port that is down holds no
-peer in this way either. A frame of a peer can therefore leave late, outside
-the 16 ns bound, although no key of the port bounds it, until the port's queue
-is collected down to 6. With the path full, the turn hands each place that comes
-free to the first port it reaches that has a report, so the wait depends on the
-other ports' reports. For example, in the scenario ``report_room_holds_peer``
-ports 0 and 1 form a gigabit group, and ports 2 and 3 drop about 290 entries
-each when their links drop at 459,000 behind a pause. Port 2's drops leave 24 ns
-apart for the first 21, then 64 to 160 ns apart. Port 0 has eight certain drops
-at 470,928, which leave from 469,904 on, and the eighth waits for room until
-470,168. Port 1's frame at 470,200 waits until port 0 holds 6 reports again and
-leaves at 470,520, 320 ns late.
+A port that waits for room in its report queue is not due, so its head stays
+in place and bounds its peers at its own key, as a head that waits for its s
+does. A peer's frame with a key at or above that head waits with it, and frames
+with equal keys leave together once the port has room. A frame that no key of
+the port bounds leaves at its own time. With the path full, the turn hands each
+place that comes free to the first port it reaches that has a report, so the
+wait depends on the other ports' reports. For example, in the scenario
+``report_room_holds_peer`` ports 0 and 1 form a gigabit group, and ports 2 and 3
+drop about 290 entries each when their links drop at 459,000 behind a pause.
+Port 2's drops leave 24 ns apart for the first 21, then 64 to 160 ns apart.
+Port 0 has eight certain drops at 470,928, which leave from 469,904 on, and the
+eighth waits for room until 470,168. Port 1's frame at 470,200 lies below every
+key of port 0 and leaves at its s.
 
 A first-of-set entry dropped because its port was down after its s puts its
 stream into the dropping state after the port is up, whether the stream was in

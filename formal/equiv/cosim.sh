@@ -9,6 +9,7 @@ mkdir -p "$out"
 git -C "$root" show "$commit:rtl/tx/tx_plan_port.sv" | sed "s/^module tx_plan_port\b/module tx_plan_port_before/" > "$out/tx_plan_port_before.sv"
 defines="+define+DROP_LEAD=${DROP_LEAD:-128}"
 grep -q "early_load" "$out/tx_plan_port_before.sv" && defines="$defines +define+BEFORE_EARLY_LOAD"
+grep -q "report_room" "$out/tx_plan_port_before.sv" && defines="$defines +define+BEFORE_REPORT_ROOM"
 sources=$(sed -e 's/#.*//' -e '/^\s*$/d' -e "s|^|$root/|" "$root/flow/units/planner.f" | tr '\n' ' ')
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_port_equiv $defines \

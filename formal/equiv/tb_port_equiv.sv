@@ -51,7 +51,7 @@ module tb_port_equiv;
       .queue_count(OUT.queue_count), .version_now(OUT.version_now), .version_keys(OUT.version_keys), \
       .filled_empty(OUT.flags[0]), .due_sent(OUT.flags[1]), .posted_next(OUT.flags[2]), \
       .leave_recent(OUT.flags[3]), .rejoin_dropping(OUT.flags[4]), .marked_any(OUT.flags[5]), \
-      .down(OUT.flags[6]), .down_next(OUT.flags[7]), .report_room(OUT.flags[8]), .drop_ready(OUT.flags[9]), \
+      .down(OUT.flags[6]), .down_next(OUT.flags[7]), .drop_ready(OUT.flags[9]), \
       .head_passed(OUT.flags[10]), .head_marker(OUT.flags[11]), \
       .launch(launch), .launch_wide(launch), .epoch_event(OUT.events[5]), .epoch_step(epoch_step), \
       .rep_valid(OUT.rep_valid), .rep_ready(rep_ready), .rep(OUT.rep), \
@@ -63,15 +63,25 @@ module tb_port_equiv;
   `define EARLY_PARAMS , .EARLY_START(EARLY_START)
   `define EARLY_PORT   , .early_load(early_load)
 
+  // The report room output of earlier forms is left open, as the due test
+  // that takes the room is compared anyway.
+`ifdef BEFORE_REPORT_ROOM
+  `define ROOM_PORT , .report_room()
+`else
+  `define ROOM_PORT
+`endif
+
   `PORT_INSTANCE(tx_plan_port, `EARLY_PARAMS, after_form, after_out, `EARLY_PORT)
 `ifdef BEFORE_EARLY_LOAD
-  `PORT_INSTANCE(tx_plan_port_before, `EARLY_PARAMS, before_form, before_out, `EARLY_PORT)
+  `PORT_INSTANCE(tx_plan_port_before, `EARLY_PARAMS, before_form, before_out, `EARLY_PORT `ROOM_PORT)
 `else
-  `PORT_INSTANCE(tx_plan_port_before, , before_form, before_out, )
+  `PORT_INSTANCE(tx_plan_port_before, , before_form, before_out, `ROOM_PORT)
 `endif
 
   assign after_out.flags[13:12]  = '0;
   assign before_out.flags[13:12] = '0;
+  assign after_out.flags[8]      = 1'b0;
+  assign before_out.flags[8]     = 1'b0;
 
   // stimulus
   int unsigned cycles, mismatches, launches, short_gaps, tx_resets, reports, pauses, drops;

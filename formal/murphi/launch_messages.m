@@ -22,6 +22,7 @@ const
   PLANT_MARK_EARLY: false;
   PLANT_DROPPING_EXEMPT: false;
   PLANT_WAITED_SENT: false;
+  PLANT_ROOM_AFTER_BLOCK: false;
 
 type
   port_t: 0..NUM_PORTS-1;
@@ -45,11 +46,6 @@ type
     value: time_t;
   end;
 
-  report_t: record
-    port: port_t;
-    frame: frame_t;
-  end;
-
   handshake_t: record
     epoch: boolean;
     up: boolean;
@@ -66,7 +62,7 @@ type
 
   report_queue_t: record
     fill: fill_t;
-    entry: array [0..QUEUE_DEPTH-1] of report_t;
+    entry: array [0..QUEUE_DEPTH-1] of frame_t;
   end;
 
   held_mark_t: record
@@ -90,7 +86,7 @@ var
 
   -- crossings
   ring: array [port_t] of array [slot_t] of frame_t;
-  report_queue: report_queue_t;
+  report_queue: array [port_t] of report_queue_t;
 
   -- tx side
   tx: side_t;
@@ -225,25 +221,30 @@ end;
 
 procedure push_report(p: port_t; f: frame_t);
 begin
-  assert report_queue.fill < QUEUE_DEPTH "report queue overflow";
-  report_queue.entry[report_queue.fill].port := p;
-  report_queue.entry[report_queue.fill].frame := f;
-  report_queue.fill := report_queue.fill + 1;
+  assert report_queue[p].fill < QUEUE_DEPTH "report queue overflow";
+  report_queue[p].entry[report_queue[p].fill] := f;
+  report_queue[p].fill := report_queue[p].fill + 1;
 end;
 
-procedure pop_report();
+procedure pop_report(p: port_t);
 begin
   for i: 0..QUEUE_DEPTH-2 do
-    report_queue.entry[i] := report_queue.entry[i+1];
+    if i + 1 < report_queue[p].fill then
+      report_queue[p].entry[i] := report_queue[p].entry[i+1];
+    else
+      undefine report_queue[p].entry[i];
+    end;
   end;
-  undefine report_queue.entry[QUEUE_DEPTH-1];
-  report_queue.fill := report_queue.fill - 1;
+  undefine report_queue[p].entry[QUEUE_DEPTH-1];
+  report_queue[p].fill := report_queue[p].fill - 1;
 end;
 
 procedure empty_queues();
 begin
-  report_queue.fill := 0;
-  undefine report_queue.entry;
+  for p: port_t do
+    report_queue[p].fill := 0;
+    undefine report_queue[p].entry;
+  end;
 end;
 
 -- clears
@@ -352,17 +353,21 @@ ruleset p: port_t do
   end;
 end;
 
-rule "report take"
-  sched_ready() & report_queue.fill > 0
-==>
-var r: report_t;
-begin
-  r := report_queue.entry[0];
-  if reported[r.port] >= wr_ptr[r.port] | r.frame != base[r.port] + reported[r.port] then
-    error "sched receives a launch report it does not expect";
+-- Each port has a report queue of its own, and the sched side takes them in
+-- any order across the ports.
+ruleset p: port_t do
+  rule "report take"
+    sched_ready() & report_queue[p].fill > 0
+  ==>
+  var f: frame_t;
+  begin
+    f := report_queue[p].entry[0];
+    if reported[p] >= wr_ptr[p] | f != base[p] + reported[p] then
+      error "sched receives a launch report it does not expect";
+    end;
+    reported[p] := reported[p] + 1;
+    pop_report(p);
   end;
-  reported[r.port] := reported[r.port] + 1;
-  pop_report();
 end;
 
 -- tx: crossings in
@@ -433,11 +438,10 @@ rule "tx cycle"
 ==>
 var
   head, second, block: array [port_t] of key_t;
-  has_head, has_second, head_waited, due, cand, go, drop: array [port_t] of boolean;
+  has_head, has_second, head_waited, room, due, cand, go, drop: array [port_t] of boolean;
   passing: boolean;
   holding: array [port_t] of link_t;
   mark_key: key_t;
-  needed: 0..NUM_PORTS;
   f: frame_t;
 begin
   -- read heads
@@ -457,7 +461,11 @@ begin
     if has_second[p] then
       second[p] := key_of(p, ring_frame(p, rd_ptr[p] + 1));
     end;
-    due[p] := has_head[p] & now >= head[p].s & busy[p] = 0 & paused[p] = 0;
+    -- A port without room for its report is not due, so its head stays in
+    -- place and bounds its peers at its own key.
+    room[p] := report_queue[p].fill < QUEUE_DEPTH;
+    due[p] := has_head[p] & now >= head[p].s & busy[p] = 0 & paused[p] = 0
+              & (room[p] | PLANT_ROOM_AFTER_BLOCK);
     cand[p] := due[p] & link[p] = UP & !head_waited[p];
     holding[p] := link[p];
   end;
@@ -493,19 +501,13 @@ begin
   end;
 
   -- decisions
-  needed := 0;
   for p: port_t do
     go[p] := cand[p];
     for q: port_t do
       if q != p & !key_lt(head[p], block[q]) then go[p] := false; end;
     end;
     drop[p] := due[p] & (link[p] != UP | head_waited[p]);
-    if go[p] | drop[p] then needed := needed + 1; end;
-  end;
-
-  -- a full report queue holds the whole group for this cycle
-  if QUEUE_DEPTH - report_queue.fill < needed then
-    for p: port_t do
+    if PLANT_ROOM_AFTER_BLOCK & !room[p] then
       go[p] := false;
       drop[p] := false;
     end;

@@ -33,7 +33,6 @@ module tx_arbiter
   input  logic [NUM_PORTS-1:0] second_marker,
   input  logic [NUM_PORTS-1:0] down,
   input  logic [NUM_PORTS-1:0] down_next,
-  input  logic [NUM_PORTS-1:0] report_room,
   input  logic [NUM_PORTS-1:0] drop_ready,
 
   output logic [NUM_PORTS-1:0] launch,
@@ -175,7 +174,8 @@ module tx_arbiter
 
   // Candidate, dropping state, drop and head step of each port, formed here
   // from the port's registers so that the decision loop stays inside the
-  // arbiter.
+  // arbiter. The port's due test takes its own report room, so a port without
+  // room is no candidate and its head bounds the peers at its own key.
   logic [NUM_PORTS-1:0] free, candidate, dropping, dropped, version_step;
 
   assign candidate    = due_sent & free;
@@ -226,19 +226,18 @@ module tx_arbiter
     if (rst_local) port_launch_wide <= '0;
     else     port_launch_wide <= launch;
 
-  // Report room and posts. A head is free of its post when the post is due,
-  // when its group is unsettled or has just dropped an entry, or when a peer
-  // is down. A peer that goes down counts in the cycle its clear does, so a
-  // post made before its drop never holds the head longer. Both this and
-  // whether a peer is apart, in another group or down, are registered from
-  // the next state of their inputs, which keeps them one LUT from the decision.
-  logic [NUM_PORTS-1:0] group_room, unsettled;
+  // Posts. A head is free of its post when the post is due, when its group
+  // is unsettled or has just dropped an entry, or when a peer is down. A peer
+  // that goes down counts in the cycle its clear does, so a post made before
+  // its drop never holds the head longer. Both this and whether a peer is
+  // apart, in another group or down, are registered from the next state of
+  // their inputs, which keeps them one LUT from the decision.
+  logic [NUM_PORTS-1:0] unsettled;
   logic [NUM_PORTS-1:0] apart [NUM_PORTS];
   logic [1:0]           skip [NUM_PORTS];
 
   always_ff @(posedge clk or posedge rst_local) begin
     if (rst_local) begin
-      group_room <= '0;
       unsettled  <= '1;
       free       <= '1;
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -247,19 +246,16 @@ module tx_arbiter
       end
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        logic room, quiet, drop_seen, peer_down;
-        room      = report_room[p];
+        logic quiet, drop_seen, peer_down;
         quiet     = !down[p] && !dropping[p];
         drop_seen = dropped[p];
         peer_down = 1'b0;
         for (int q = 0; q < NUM_PORTS; q++)
           if (same_group[q][p]) begin
-            room      = room && (report_room[q] || down[q]);
             quiet     = quiet && !down[q] && !dropping[q];
             drop_seen = drop_seen || dropped[q];
             peer_down = peer_down || down_next[q];
           end
-        group_room[p] <= room;
         unsettled[p]  <= !quiet;
         free[p]       <= posted_next[p] || unsettled[p] || skip[p] != 0 || peer_down;
 
@@ -293,7 +289,7 @@ module tx_arbiter
     end
 
     for (int p = 0; p < NUM_PORTS; p++) begin
-      launch[p] = candidate[p] && moved0[p] && group_room[p];
+      launch[p] = candidate[p] && moved0[p];
       for (int q = 0; q < NUM_PORTS; q++) launch[p] = launch[p] && clear[q][p];
     end
   end

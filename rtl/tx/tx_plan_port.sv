@@ -55,7 +55,6 @@ module tx_plan_port
   output logic                  second_marker,
   output logic                  down,
   output logic                  down_next,
-  output logic                  report_room,
   output logic                  drop_ready,
   input  logic                  launch,          // decided in the cycle before
   input  logic                  launch_wide,     // the same, for the 64-bit selects
@@ -1292,7 +1291,6 @@ module tx_plan_port
   assign dropping      = (launch || left_recently) ? rejoin_state : marked_nonzero;
   assign down          = !up;
   assign down_next     = !up_next;
-  assign report_room   = report_free;
 
   // keys for the arbiter
   assign head_key   = {queue[0].sched_time, queue[0].rank};

@@ -60,7 +60,7 @@ module tx_planner
   logic [2:0]           queue_count [NUM_PORTS], version_now [NUM_PORTS], version_keys [NUM_PORTS];
   logic [NUM_PORTS-1:0] filled_empty, due_sent, posted_next, leave_recent, rejoin_dropping, marked_any;
   logic [NUM_PORTS-1:0] head_passed, head_marker, second_marker;
-  logic [NUM_PORTS-1:0] down, down_next, report_room, drop_ready, launch, port_launch, port_launch_wide;
+  logic [NUM_PORTS-1:0] down, down_next, drop_ready, launch, port_launch, port_launch_wide;
   logic                 port_rep_valid [NUM_PORTS];
   logic [NUM_PORTS-1:0] port_rep_valid_bits, port_rep_ready;
   launch_report_t       port_rep [NUM_PORTS];
@@ -71,7 +71,7 @@ module tx_planner
     .queue_count(queue_count), .version_now(version_now), .version_keys(version_keys),
     .filled_empty(filled_empty), .due_sent(due_sent), .posted_next(posted_next),
     .leave_recent(leave_recent), .rejoin_dropping(rejoin_dropping), .marked_any(marked_any),
-    .head_passed(head_passed), .head_marker(head_marker), .second_marker(second_marker), .down(down), .down_next(down_next), .report_room(report_room), .drop_ready(drop_ready),
+    .head_passed(head_passed), .head_marker(head_marker), .second_marker(second_marker), .down(down), .down_next(down_next), .drop_ready(drop_ready),
     .launch(launch), .port_launch(port_launch), .port_launch_wide(port_launch_wide)
   );
 
@@ -112,7 +112,7 @@ module tx_planner
       .queue_count(queue_count[p]), .version_now(version_now[p]), .version_keys(version_keys[p]),
       .filled_empty(filled_empty[p]), .due_sent(due_sent[p]), .posted_next(posted_next[p]),
       .leave_recent(leave_recent[p]), .rejoin_dropping(rejoin_dropping[p]), .marked_any(marked_any[p]),
-      .head_passed(head_passed[p]), .head_marker(head_marker[p]), .second_marker(second_marker[p]), .down(down[p]), .down_next(down_next[p]), .report_room(report_room[p]), .drop_ready(drop_ready[p]),
+      .head_passed(head_passed[p]), .head_marker(head_marker[p]), .second_marker(second_marker[p]), .down(down[p]), .down_next(down_next[p]), .drop_ready(drop_ready[p]),
       .launch(port_launch[p]), .launch_wide(port_launch_wide[p]),
       .epoch_event(epoch_event[p]), .epoch_step(epoch_step[p]),
       .rep_valid(port_rep_valid[p]), .rep_ready(port_rep_ready[p]), .rep(port_rep[p]),

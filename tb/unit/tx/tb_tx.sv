@@ -935,8 +935,10 @@ module tb_tx;
 
     // Report path without room: port 3 drops enough entries to fill the path
     // to the scheduler, and port 0's reports of its first seven frames then
-    // fill its own queue. The whole group is held, also port 1's frame with the
-    // smaller key, until room returns.
+    // fill its own queue. Port 0 waits for room with an end marker at its
+    // head, which is passed over, and a frame at 351000 behind it. Port 1's
+    // frame at 350200 has the smaller key and leaves at its s, while its frame
+    // at 351000, with port 0's key, waits until both leave together.
     rep_ready = 0;
     link_up[3] = 0;
     make_udp(f, 64, 21);
@@ -947,18 +949,19 @@ module tb_tx;
     add_frame(0, 1, 348400, 348400, f, 0, 32'h7100_0103, plain, 0, 0);
     add_frame(0, 1, 349200, 349200, f, 0, 32'h7100_0104, plain, 0, 0);
     add_frame(0, 1, 350000, 350000, f, 0, 32'h7100_0100, plain, 0, 0);
+    add_frame(0, 9, 350100, 0, f, FINAL, 32'h7100_0109, plain, 1, 0, 0);
     add_frame(0, 1, 351000, 353000, f, 0, 32'h7100_0101, plain, 0, 0, 0);
-    add_frame(1, 2, 350960, 353000, f, 0, 32'h7100_0102, plain, 0, 0, 0);
+    add_frame(1, 2, 350200, 350200, f, 0, 32'h7100_0102, plain, 0, 0);
+    add_frame(1, 2, 351000, 353000, f, 0, 32'h7100_010A, plain, 0, 0, 0);
     for (int p = 0; p < P; p++) wait_written(p);
     set_marks(370000);
     wait_until(353000);
+    if (launch_of(0, 32'h7100_0101) >= 0 || launch_of(1, 32'h7100_010A) >= 0)
+      fail($sformatf("report room: port 0 left at %0d and port 1 at %0d while port 0 had no room",
+                     launch_of(0, 32'h7100_0101), launch_of(1, 32'h7100_010A)));
     rep_ready = 1;
     wait_until(356000);
-    if (launch_of(1, 32'h7100_0102) < 353000)
-      fail($sformatf("report room: port 1 left at %0d while the report path was full",
-                     launch_of(1, 32'h7100_0102)));
-    if (launch_of(0, 32'h7100_0101) < launch_of(1, 32'h7100_0102))
-      fail("report room: port 0 left before the smaller key of port 1");
+    expect_together("report room, equal keys", 0, 32'h7100_0101, 1, 32'h7100_010A);
     wait_until(360000);
     link_up[3] = 1;
 
