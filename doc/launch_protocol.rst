@@ -113,7 +113,8 @@ Results
 
 Both models run with two threads, with rumur's stuttering deadlock check off
 because the last state stutters at the time bound. Progress is checked by the
-liveness properties instead.
+liveness properties instead. The figures below come from ``make model`` on
+92f4157, where the message model has a report queue for each port.
 
 .. list-table::
    :header-rows: 1
@@ -125,14 +126,14 @@ liveness properties instead.
      - Time
      - Result
    * - launch_messages
-     - 2,838,702
-     - 14,919,108
-     - 79 s
+     - 4,094,796
+     - 23,041,035
+     - 94 s
      - no error
    * - slip_pipeline
      - 3,471,296
      - 5,351,183
-     - 30 s
+     - 23 s
      - no error
 
 
