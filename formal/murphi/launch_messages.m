@@ -4,7 +4,7 @@ const
   NUM_PORTS: 2;
   NUM_FRAMES: 3;
   RING_DEPTH: 2;
-  QUEUE_DEPTH: 2;
+  QUEUE_DEPTH: 1;
   TIME_MAX: 4;
   INF: 5;
   FRAME_TIME: 2;
@@ -228,14 +228,13 @@ end;
 
 procedure pop_report(p: port_t);
 begin
-  for i: 0..QUEUE_DEPTH-2 do
+  for i: 0..QUEUE_DEPTH-1 do
     if i + 1 < report_queue[p].fill then
       report_queue[p].entry[i] := report_queue[p].entry[i+1];
     else
       undefine report_queue[p].entry[i];
     end;
   end;
-  undefine report_queue[p].entry[QUEUE_DEPTH-1];
   report_queue[p].fill := report_queue[p].fill - 1;
 end;
 
