@@ -32,9 +32,10 @@ frame lasts 2 time units with its gap, and the lookahead is 1. Time saturates
 at 4, which is past every s, and the timers keep running there, so every run
 can finish. The sched side writes the ring, sends marks and takes reports. The
 tx side syncs the write pointer, takes and applies marks, runs the arbiter and
-sends reports. Each port has a report queue of two, and the sched side takes
-from either port's queue. Each pointer copy, mark and side of the handshake crosses in a
-step of its own, so every ordering of the crossings is explored.
+sends reports. Each port has a report queue of one, and the sched side takes
+from either port's queue, so a port often has no room while its peer does.
+Each pointer copy, mark and side of the handshake crosses in a step of its
+own, so every ordering of the crossings is explored.
 
 Each run has one event, chosen at the start: a pause on port 1, a link drop
 and rejoin on port 0, a sched reset or a tx reset. That keeps the state count a
@@ -114,7 +115,7 @@ Results
 Both models run with two threads, with rumur's stuttering deadlock check off
 because the last state stutters at the time bound. Progress is checked by the
 liveness properties instead. The figures below come from ``make model`` on
-92f4157, where the message model has a report queue for each port.
+6aba9e6, whose message model has a report queue for each port.
 
 .. list-table::
    :header-rows: 1
@@ -126,14 +127,14 @@ liveness properties instead. The figures below come from ``make model`` on
      - Time
      - Result
    * - launch_messages
-     - 4,094,796
-     - 23,041,035
-     - 94 s
+     - 3,095,853
+     - 16,851,204
+     - 67 s
      - no error
    * - slip_pipeline
      - 3,471,296
      - 5,351,183
-     - 23 s
+     - 22 s
      - no error
 
 
@@ -202,8 +203,10 @@ specification.
    three cycles of a matching acknowledge.
 6. A port sends or drops its head only while its own report queue has room.
    A port without room is no candidate, so its head stays in place and bounds
-   its peers at its own key, and frames with equal keys still leave together.
-   A peer whose key no entry of the port bounds does not wait for that room.
+   its peers as any head that is not due, at its own key or, when it will be
+   dropped, by the entry behind it. Frames with equal keys still leave
+   together, and a peer whose key no entry of the port bounds does not wait
+   for that room.
    The room must be part of the candidate test. Taken after the block keys,
    it lets a peer pass a head that then stays (planted constant
    ``PLANT_ROOM_AFTER_BLOCK``).

@@ -755,10 +755,11 @@ on one port alone therefore leaves 24 ns apart for its first 22 drops, then
 then on, or more slowly while other ports report as well.
 
 A port that waits for room in its report queue is not due, so its head stays
-in place and bounds its peers at its own key, as a head that waits for its s
-does. A peer's frame with a key at or above that head waits with it, and frames
-with equal keys leave together once the port has room. A frame that no key of
-the port bounds leaves at its own time. With the path full, the turn hands each
+in place and bounds its peers as a head that waits for its s does, at its own
+key, or by the entry behind it when it will be dropped. A peer's frame with a
+key at or above that bound waits with it, and frames with equal keys leave
+together once the port has room. A frame that no key of the port bounds leaves
+at its own time. With the path full, the turn hands each
 place that comes free to the first port it reaches that has a report, so the
 wait depends on the other ports' reports. For example, in the scenario
 ``report_room_holds_peer`` ports 0 and 1 form a gigabit group, and ports 2 and 3
