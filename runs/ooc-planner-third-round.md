@@ -45,7 +45,7 @@ behaviour is unchanged. They are separate commits:
 ## Figures
 
 clk_tx in MHz against 167, and the planner's cells as the out-of-context flow
-synthesizes them. Rounds 1 to 7 were timed on trees outside the repository
+synthesizes them. Rounds 1 to 8 were timed on trees outside the repository
 that differ from the commits only as the table says.
 
 | Tree | Seed 1 | Seed 2 | Seed 3 | LUT4 | CCU2C | FF |
@@ -60,6 +60,7 @@ that differ from the commits only as the table says.
 | round 5: round 4 without the copy of the waited parts, c6bee17 | 146.26 | 137.16 | 152.11 | 14,508 | 3,887 | 14,742 |
 | round 6: round 5 with the due test built from kept parts | 135.46 | 142.92 | 142.51 | 14,508 | 3,887 | 14,742 |
 | round 7: round 5 without the sum and the registered stream matches | 143.00 | 147.62 | 141.10 | 14,463 | 3,835 | 14,730 |
+| round 8: c6bee17 with a kept copy of `up` for the queue's drop terms | 131.68 | 139.39 | 156.32 | 14,516 | 3,887 | 14,746 |
 
 ```
 c6bee17 seed 1: ERROR: Max frequency for clock    'clk_tx': 146.26 MHz (FAIL at 167.00 MHz)
@@ -67,13 +68,13 @@ c6bee17 seed 2: ERROR: Max frequency for clock    'clk_tx': 137.16 MHz (FAIL at 
 c6bee17 seed 3: ERROR: Max frequency for clock    'clk_tx': 152.11 MHz (FAIL at 167.00 MHz)
 ```
 
-clk_sched passed its 113 MHz in every run (150.29 to 196.77 MHz).
+clk_sched passed its 113 MHz in every run (140.31 to 196.77 MHz).
 
 The target is not met. c6bee17 reaches the figure of 0f0378f on seed 3 only,
 and is 21.4 and 18.4 MHz short on seeds 1 and 2. Against head it gains 16.5
-and 6.0 MHz on seeds 1 and 3 and loses 15.7 MHz on seed 2. The seven rounds
-range over 129 to 149 MHz on seed 1, 133 to 150 on seed 2 and 116 to 152 on
-seed 3 for trees of nearly the same logic, so a single seed moves by about
+and 6.0 MHz on seeds 1 and 3 and loses 15.7 MHz on seed 2. The eight rounds
+and 92f4157 range over 129 to 149 MHz on seed 1, 133 to 150 on seed 2 and 116
+to 156 on seed 3 for trees of nearly the same logic, so a single seed moves by about
 15 MHz with any change, and no round beat head on seed 2. Each change took its
 path off the worst list, and the next path was of the same kind, in another
 port copy or another cone of the same copy:
@@ -90,7 +91,9 @@ registers' path off the worst list, but the copy's own select made the waited
 compares the worst path on seeds 1 and 2 of round 4, so it went. The split
 sent tests of round 3 put the leave's effects in front of a kept net and made
 that path longer on two seeds, and the kept parts of the due test in round 6
-gave a cone of six LUTs behind the shared `waited_next` LUT. Neither was kept.
+gave a cone of six LUTs behind the shared `waited_next` LUT. The copy of `up`
+in round 8, against the long first route from `up` on seed 1 of round 5, lost
+15 and 18 MHz on seeds 1 and 2. None of these was kept.
 
 ## Size
 
@@ -100,8 +103,24 @@ sum of c6bee17 accounts for the CCU2C (a 45-bit chain per port in place of a
 20-bit one and a 25-bit AND), and the registered stream matches for most of the
 LUT4 (five compares of 10 bits per port in place of three). Without those two
 (round 7) the planner has 36 LUT4 and 4 flip-flops more than head and the same
-CCU2C, and reaches 143.00, 147.62 and 141.10 MHz. The whole design was not
-synthesized or packed here.
+CCU2C, and reaches 143.00, 147.62 and 141.10 MHz.
+
+`make pack` on a18cb2a (the RTL of c6bee17) synthesizes the whole design to
+46,045 LUT4, 8,989 CCU2C and 61,093 flip-flops, against 45,833, 8,929 and
+61,077 on head, and packs it to 76,293 LUT cells (91 %) against 75,957 (90 %).
+The reset fan-out, copy merge, synchronizer input, control set and global
+checks pass:
+
+```
+Info: 	        TRELLIS_COMB:   76293/  83640    91%
+Info: 	          TRELLIS_FF:   60855/  83640    72%
+Info: 	              DP16KD:     183/    208    87%
+copy_merge: 61093 flip-flops read, 0 merged across copies
+control_sets: 61093 flip-flops in 221 clock and LSR pairs, at least 7867 tiles
+```
+
+So the design grows by 336 LUT cells where it must shrink. The whole design
+was not packed without the sum and the registered stream matches.
 
 ## How behaviour was checked
 
@@ -126,7 +145,8 @@ fault was seen to reach it.
 
 ## Not run
 
-Whole-device synthesis, packing, place and route, the full-length `rate_*`
-scenarios, the netlist smoke run, coverage and the four-state run. The rounds'
+Place and route of the whole device, the full-length `rate_*` scenarios, the
+netlist smoke run, coverage, the four-state run and the unit testbenches other
+than tx and planner. `make pytest` passed (673 tests). The rounds'
 intermediate trees had lint and out-of-context timing only, and the commits
 between 92f4157 and c6bee17 were not timed or tested one by one.
