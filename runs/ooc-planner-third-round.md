@@ -128,6 +128,7 @@ was not packed without the sum and the registered stream matches.
 |---|---|
 | `make lint` | clean, and on every commit above |
 | tx unit testbench, power-up seeds 1, 2, 3, 6 and 9 | pass |
+| rewrite unit testbench, power-up seeds 1 and 2 | pass, 359 frames |
 | planner unit testbench (time copy), seeds 1, 2, 3, 6 and 9 | pass |
 | `formal/equiv/cosim.sh 92f4157 2000000 OUT`, seeds 1, 2 and 3 | 0 mismatches on each, with 5,722 to 6,955 launches, 32,911 to 39,228 drops and 450 to 513 tx resets a seed |
 | the same against a planted copy whose drop registers ignore the seen bit | 224,962 mismatches in 400,000 cycles, the first at cycle 6,698 |
@@ -136,17 +137,19 @@ was not packed without the sum and the registered stream matches.
 The co-simulation compares every output of the port copy, so it stands for
 each step above only together with the others. Its PASS line is not printed
 (known issue 51). The simulation check of afb6faf did not fire in the tx unit
-testbench on seed 1 of three planted copies (a due test without
-`!head_changed`, the head timer without its count test, and the load slot one
-place too high); each failed the testbench in other ways first, as the due
-gate's other terms keep an empty queue from being due. It fired at 604 ns on a
-copy whose condition leaves out `due`, so it is known to run, but no planted
-fault was seen to reach it.
+testbench on seed 1 of four planted copies: a due test without
+`!head_changed`, the head timer without its count test, the same also without
+`data_ready`, and a load slot one place too high. Each failed the testbench in
+other ways first. With its condition taken on `timers_due` instead of `due` it
+did not fire either and the testbench passed, so the terms of the due gate keep
+a head from being due beside a load. It fired at 604 ns on a copy whose
+condition leaves out `due`, so it is known to run, but no planted fault was
+seen to reach it.
 
 ## Not run
 
 Place and route of the whole device, the full-length `rate_*` scenarios, the
 netlist smoke run, coverage, the four-state run and the unit testbenches other
-than tx and planner. `make pytest` passed (673 tests). The rounds'
+than tx, planner and rewrite. `make pytest` passed (673 tests). The rounds'
 intermediate trees had lint and out-of-context timing only, and the commits
 between 92f4157 and c6bee17 were not timed or tested one by one.
