@@ -137,9 +137,10 @@ was not packed without the sum and the registered stream matches.
 The co-simulation compares every output of the port copy, so it stands for
 each step above only together with the others. Its PASS line is not printed
 (known issue 51). The simulation check of afb6faf did not fire in the tx unit
-testbench on seed 1 of four planted copies: a due test without
+testbench on seed 1 of five planted copies: a due test without
 `!head_changed`, the head timer without its count test, the same also without
-`data_ready`, and a load slot one place too high. Each failed the testbench in
+`data_ready`, a load slot one place too high, and a head due in every cycle
+that does not follow a change. Each failed the testbench in
 other ways first. With its condition taken on `timers_due` instead of `due` it
 did not fire either and the testbench passed, so the terms of the due gate keep
 a head from being due beside a load. It fired at 604 ns on a copy whose
