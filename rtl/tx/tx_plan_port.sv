@@ -966,19 +966,10 @@ module tx_plan_port
   // picked by the same carry as the end's own upper bits, from two sums
   // made a cycle ahead.
   logic [TIME_W-1:PAUSE_SPLIT]   end_before_up, last_end_up_q, decide_q_up, decide_upper_up_up;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [TIME_W-1:END_SPLIT]     decide_upper_twice;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  // The upper bits of decide_upper_up plus one come from one sum over the
-  // bits from END_SPLIT on, whose carry chain stands for the test of the
-  // bits between the splits.
-  assign decide_upper_twice = decide_time[TIME_W-1:END_SPLIT]
-                              + (TIME_W-END_SPLIT)'((64'd1 << (PAUSE_SPLIT - END_SPLIT)) + 64'd1);
 
   always_ff @(posedge clk_tx) begin
     decide_q_up        <= decide_time[TIME_W-1:PAUSE_SPLIT] + 1'b1;
-    decide_upper_up_up <= decide_upper_twice[TIME_W-1:PAUSE_SPLIT];
+    decide_upper_up_up <= decide_time[TIME_W-1:PAUSE_SPLIT] + (TIME_W-PAUSE_SPLIT)'(&decide_time[PAUSE_SPLIT-1:END_SPLIT] ? 2 : 1);
     end_before_up      <= end_lower[END_SPLIT-3] ? decide_upper_up_up : decide_q_up;
   end
 
