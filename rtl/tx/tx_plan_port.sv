@@ -92,12 +92,11 @@ module tx_plan_port
   // it saw our restart arrives while we still drop them. The resets drive reset
   // pins only, and restart is their copy for logic. Each copy has a block of its
   // own marked keep, because synthesis merges equal registers otherwise.
-  // restart_held stands for the sweep and the age (see below).
-  logic restart_source, restart, forgetting, flush_seen, restart_held;
+  logic restart_source, restart, forgetting, flush_seen;
   logic rst_port, rst_load, rst_post;
   logic [4:0] restart_age;
 
-  assign restart_source = port_in.restart || restart_held;
+  assign restart_source = port_in.restart || forgetting || restart_age != 0;
 
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) begin
@@ -894,12 +893,16 @@ module tx_plan_port
   // A launch arrives a cycle after its decision, a drop in the decision cycle.
   assign leave_time = launch_wide ? decide_time_q : decide_time;
 
-  // restart_source is taken from two registers, restart_held standing for
-  // the sweep and the age. It is registered from their next state, and a
-  // simulation check keeps it equal to them.
+  // The decision and the frame ends take restart_source from two registers,
+  // restart_held standing for the sweep and the age. It is registered from
+  // their next state, and a simulation check keeps it equal to them.
+  logic restart_held, restart_now;
+
   always_ff @(posedge clk_tx or posedge rst_tx_local)
     if (rst_tx_local) restart_held <= 1'b1;
     else              restart_held <= flush_age == 3'd4 || forgetting || port_in.restart || restart_age[4:1] != 0;
+
+  assign restart_now = port_in.restart || restart_held;
 
 `ifndef SYNTHESIS
   /* verilator lint_off SYNCASYNCNET */
@@ -920,7 +923,7 @@ module tx_plan_port
   // sets neither end.
   logic launch_sent;
 
-  assign launch_sent = launch_wide && !restart_source;
+  assign launch_sent = launch_wide && !restart_now;
 
   always_ff @(posedge clk_tx) begin
     if (rst_end || time_load || !time_valid) begin
@@ -1453,7 +1456,7 @@ module tx_plan_port
 
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) decision_control <= 3'b001;
-    else        decision_control <= {leave && !restart_source, launch, restart};
+    else        decision_control <= {leave && !restart_now, launch, restart};
   end
 
   always_ff @(posedge clk_tx) decision_cycle <= leave_time[10:3];
