@@ -1267,20 +1267,9 @@ module tx_plan_port
   // The drop registers and the due terms below take the head of the next
   // cycle as if the queue did not shift, because a leave holds off the drop
   // and the due test of the cycle after it anyway. That keeps the shift off
-  // their paths. The drop registers read the head itself, with the drop bit
-  // that a down port forces, because a due head has been in place for a
-  // cycle, so no entry is loaded into the head slot beside it.
-  assign sent_next = up_next && !waited_next
-                     && !((head.flags[FLAG_FINAL] && !head.flags[FLAG_LAST])
-                          || (!head.flags[FLAG_FIRST] && (head.drop || !up || !head.seen)));
-
-`ifndef SYNTHESIS
-  /* verilator lint_off SYNCASYNCNET */
-  always_ff @(posedge clk_tx)
-    if (!rst_port && due && load_slot[0] && sized_valid)
-      $error("tx_plan_port %0d: an entry is loaded into the head slot of a due head", PORT);
-  /* verilator lint_on SYNCASYNCNET */
-`endif
+  // their paths.
+  assign sent_next = up_next && !waited_next && !(marker_kept || (!queue_kept[0].flags[FLAG_FIRST]
+                                                                  && (queue_kept[0].drop || !queue_kept[0].seen)));
 
   (* keep *) always_ff @(posedge clk_tx or posedge rst_port) begin
     if (rst_port) begin
