@@ -421,27 +421,7 @@ module tx_plan_port
   logic [QUEUE_DEPTH-1:0] leave_match;
   logic effect_drop, effect_seen, effect_clear;
 
-  // The loaded entry is compared with both entries that can be the head next,
-  // and the late shift picks between the results. The results are kept as
-  // nets, so that synthesis does not move the pick in front of the compares.
-  (* keep *) logic [1:0] head_match_parts;
-
-  assign head_match_parts = {measured.stream == queue_kept[1].stream, measured.stream == queue_kept[0].stream};
-
-  always_ff @(posedge clk_tx) sized_head_match <= shift ? head_match_parts[1] : head_match_parts[0];
-
-  // Whether each entry behind the head has the head's stream is registered
-  // in the same way, for the queue as it will stand after either outcome.
-  logic [QUEUE_DEPTH-1:0] head_stream_match;
-  (* keep *) logic [QUEUE_DEPTH-1:0] match_kept_parts, match_shifted_parts;
-
-  always_comb
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      match_kept_parts[i]    = queue_kept[i].stream == queue_kept[0].stream;
-      match_shifted_parts[i] = queue_kept[i < QUEUE_DEPTH - 1 ? i + 1 : i].stream == queue_kept[1].stream;
-    end
-
-  always_ff @(posedge clk_tx) head_stream_match <= shift ? match_shifted_parts : match_kept_parts;
+  always_ff @(posedge clk_tx) sized_head_match <= measured.stream == queue_next[0].stream;
 
   assign sized_entry = '{sched_time: sized.sched_time, rank: sized.rank, stream: sized.stream,
                          flags: sized.flags, ring_index: sized.ring_index, drop: push_drop, seen: seen_push,
@@ -458,7 +438,7 @@ module tx_plan_port
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       queue_kept[i]  = load_slot[i] ? sized_entry : queue[i];
-      leave_match[i] = load_slot[i] ? sized_head_match : head_stream_match[i];
+      leave_match[i] = load_slot[i] ? sized_head_match : queue[i].stream == head.stream;
       if (!up) queue_kept[i].drop = 1'b1;
     end
     for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
