@@ -130,14 +130,13 @@ module tx_plan_port
   // port's up state from it. The link word is held one cycle in phys_up, so
   // up_ahead gives the state two cycles on, which lets an entry of a port
   // that stays down be dropped a cycle before its s.
-  // up_next and sweeping_next, the state of the next cycle, are registers of
-  // their own, worked out a cycle ahead, so that the wide fan-out of up_next
-  // starts at a flip-flop and up_ahead is one LUT.
   logic phys_up, phys_up_q, up, up_next, up_ahead, sweeping_next;
   (* keep *) logic sweeping;
   logic [9:0] sweep_addr;
 
-  assign up_ahead = port_in.phys_up && !sweeping_next;
+  assign up_next       = phys_up && !sweeping;
+  assign sweeping_next = (phys_up_q && !phys_up) || (sweeping && sweep_addr != 10'd1023);
+  assign up_ahead      = port_in.phys_up && !sweeping_next;
 
   // Every stream is marked dropping by a sweep of the bitmap after the port goes
   // down, and the port stays down until the sweep has finished.
@@ -153,19 +152,15 @@ module tx_plan_port
 
   always_ff @(posedge clk_tx or posedge rst_tx_local) begin
     if (rst_tx_local) begin
-      phys_up       <= 1'b0;
-      phys_up_q     <= 1'b0;
-      sweeping      <= 1'b1;
-      sweeping_next <= 1'b1;
-      sweep_addr    <= '0;
-      up            <= 1'b0;
-      up_next       <= 1'b0;
-      link_event    <= 1'b0;
+      phys_up    <= 1'b0;
+      phys_up_q  <= 1'b0;
+      sweeping   <= 1'b1;
+      sweep_addr <= '0;
+      up         <= 1'b0;
+      link_event <= 1'b0;
     end else begin
-      phys_up       <= port_in.phys_up;
-      phys_up_q     <= phys_up;
-      up_next       <= up_ahead;
-      sweeping_next <= (phys_up && !port_in.phys_up) || (phys_up_q && !phys_up) || (sweeping && !(&sweep_addr[9:1]));
+      phys_up   <= port_in.phys_up;
+      phys_up_q <= phys_up;
       if (phys_up_q && !phys_up) begin
         sweeping   <= 1'b1;
         sweep_addr <= '0;
