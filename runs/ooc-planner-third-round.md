@@ -154,3 +154,13 @@ netlist smoke run, coverage, the four-state run and the unit testbenches other
 than tx, planner and rewrite. `make pytest` passed (673 tests). The rounds'
 intermediate trees had lint and out-of-context timing only, and the commits
 between 92f4157 and c6bee17 were not timed or tested one by one.
+
+## Not merged
+
+The five timing commits (235e5c7, 8dfad4c, afb6faf, ab48bfb, c6bee17) are reverted before the
+merge, and only the report-room mend (92f4157) and its model and documents go into the main line.
+The final tree gained 16.5 and 6.0 MHz on seeds 1 and 3 and lost 15.7 MHz on seed 2, which is
+within the 15 MHz that a seed moves between nearly equal trees, and it cost 212 LUT4 and 52 CCU2C
+(336 packed LUT cells), while the design must shrink before it can be laid out. The drop runs and
+the join markers also change the planner's port copy, so these paths are timed again on the
+merged tree.
