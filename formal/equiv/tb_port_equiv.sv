@@ -7,7 +7,7 @@ module tb_port_equiv;
   // Drop lead of the current form, in ticks. The earlier form takes the early
   // load only when it has that input, and keeps its own lead otherwise.
 `ifndef DROP_LEAD
-  `define DROP_LEAD 128
+  `define DROP_LEAD 2600
 `endif
   localparam logic [TICK_W-1:0] EARLY_START = TICK_W'(9 + `DROP_LEAD);
 

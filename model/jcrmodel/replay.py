@@ -33,9 +33,9 @@ Decisions
   as the transmitter reads it two cycles ahead. The next leave of a port, sent
   or dropped, is at least DROP_CYCLES tx cycles after a drop or a marker and
   LAUNCH_CYCLES after a launch, on the grid. After a launch rule 2 holds every
-  frame longer than that. DROP_LEAD_NS is 1,024, so up to 42 certain drops
-  with one s leave before it, 24 ns apart, and the frame behind them leaves at
-  that s.
+  frame longer than that. DROP_LEAD_NS is 20,800, so the 520 entries that can
+  be ahead of a frame in its port leave before its s as certain drops, 24 ns
+  apart at 1000 Mb/s and 40 ns at 100 Mb/s, and the frame leaves at that s.
 - The dropping state after link-up covers the streams of the port that are
   under way, from their first entry until their final one, the last-of-set
   entry of the last loop that the scheduler flags FINAL, or their end marker.
@@ -134,7 +134,7 @@ PASS_CYCLES = 5
 PASS_DROP_CYCLES = 3
 DROP_CYCLES = 3
 LAUNCH_CYCLES = 4
-DROP_LEAD_NS = 1024
+DROP_LEAD_NS = 20800
 DOWN_CYCLES = 3
 UP_CYCLES = 0
 LOAD_HOLD_CYCLES = 4

@@ -33,6 +33,7 @@ package jcr_pkg;
   localparam int RXCLK_LOSS_NS = 2000;
   localparam int GROUP_EPOCH_W = 5;
   localparam int LOADS_W       = 3;           // time-base loads, Gray coded
+  localparam int RUN_W         = 3;           // further drops in one launch report
 
   // descriptor flags
   localparam int FLAG_STAMP_SEQ  = 0;
@@ -121,6 +122,7 @@ package jcr_pkg;
     logic                short_gap;    // held by the minimum gap
     logic [GROUP_EPOCH_W-1:0] epoch;   // group epoch of the port at the leave
     logic                marker;       // an end marker left, which the slip loop only counts
+    logic [RUN_W-1:0]    run;          // dropped entries that follow this one in ring order
   } launch_report_t;
 
   // ring entry as the launch planner keeps it, sent by the port after sizing

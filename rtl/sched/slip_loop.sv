@@ -74,11 +74,11 @@ module slip_loop
   localparam int PORT_W  = $clog2(NUM_PORTS);
 
   // The snoop FIFO is twice the ring depth because tx frees a ring slot when it
-  // loads the entry, long before its report gets back here. At most 540 entries
-  // of a port are then outstanding: 512 in the ring, 3 loaded heads, 24 reports
-  // queued in tx (4 in the port, 4 in the collecting queue and 16 in the report
-  // FIFO, behind which the arbiter holds launches) and 1 in this engine. A lost
-  // snoop would move every later post onto the wrong entry.
+  // loads the entry, long before its report gets back here. At most 744 entries
+  // of a port are then outstanding: 512 in the ring, 8 loaded on the planner's
+  // credits and 28 reports of up to 2^RUN_W entries each (8 in the port's
+  // queue, 3 in the collecting queue, 16 in the report FIFO and 1 in this
+  // engine). A lost snoop would move every later post onto the wrong entry.
   // A ring clear leaves the unreported entries in place to be walked, and the new session
   // starts behind them at base, which is ring index 0.
   localparam int SNOOP_DEPTH = 2 * RING_DEPTH;
@@ -254,7 +254,8 @@ module slip_loop
           fifo_rd[p]   <= fifo_wr_next;
           fifo_base[p] <= fifo_wr_next;
         end else begin
-          fifo_rd[p] <= fifo_rd[p] + (SNOOP_PTR_W+1)'(fifo_pop[p]) - (SNOOP_PTR_W+1)'(rewind[p]);
+          fifo_rd[p] <= fifo_rd[p] + (SNOOP_PTR_W+1)'(fifo_pop[p]) - (SNOOP_PTR_W+1)'(rewind[p])
+                        + (SNOOP_PTR_W+1)'(run_skip[p]);
         end
       end
     end
@@ -263,6 +264,12 @@ module slip_loop
     always_ff @(posedge clk)
       if (snoop[p] && fifo_wr[p] - (walking ? walk_ptr : first_unreported) == (SNOOP_PTR_W+1)'(SNOOP_DEPTH))
         $error("slip_loop: port %0d snoop FIFO overflow", p);
+
+    always_ff @(posedge clk)
+      if (!ring_clear[p] && run_skip[p] != '0
+          && fifo_wr[p] - (fifo_rd[p] + (SNOOP_PTR_W+1)'(fifo_pop[p]) - (SNOOP_PTR_W+1)'(rewind[p]))
+             < (SNOOP_PTR_W+1)'(run_skip[p]))
+        $error("slip_loop: port %0d run of %0d drops beyond the entries written", p, run_skip[p]);
 `endif
   end
 
@@ -558,6 +565,18 @@ module slip_loop
     for (int p = 0; p < NUM_PORTS; p++)
       level_down[p] = stage == S_REP_APPLY && rep_q.port == PORT_W'(p) && !rep_q.marker && ring_level[p] != '0;
 
+  // A report of a drop run stands for the drop it names and the run entries
+  // behind it in ring order. The port's posts beyond the first are taken back,
+  // as for a drop after a sent frame, and the FIFO head then moves past the run.
+  logic [RUN_W-1:0] run_skip [NUM_PORTS];
+  logic             run_apply;
+
+  assign run_apply = stage == S_REP_APPLY && rep_frame && rep_q.dropped && rep_q.run != '0;
+
+  always_comb
+    for (int p = 0; p < NUM_PORTS; p++)
+      run_skip[p] = run_apply && rep_q.port == PORT_W'(p) ? rep_q.run : '0;
+
   // A dropped report means the port is down or dropping, which the rule lets no peer
   // wait for. The first one after a sent frame therefore takes back every post of the
   // group still waiting for its report, as each may count that port's unsent entries,
@@ -573,6 +592,8 @@ module slip_loop
       rewind[p] = '0;
       if (rewind_group && group_map[2*p +: 2] == group_map[2*rep_q.port +: 2])
         rewind[p] = PORT_W'(p) == rep_q.port ? {1'b0, out_count[p][1]} : out_count[p];
+      if (run_apply && PORT_W'(p) == rep_q.port)
+        rewind[p] = {1'b0, out_count[p][1]};
     end
 
   always_comb begin
@@ -652,10 +673,9 @@ module slip_loop
           dropping[p]   <= 1'b0;
           post_valid[p] <= 1'b0;
           report_epoch[p] <= '0;
-        end else if (snoop_frame[p] && !level_down[p]) begin
-          ring_level[p] <= ring_level[p] + 1'b1;
-        end else if (!snoop_frame[p] && level_down[p]) begin
-          ring_level[p] <= ring_level[p] - 1'b1;
+        end else begin
+          ring_level[p] <= ring_level[p] + 10'(snoop_frame[p]) - (!level_down[p] ? 10'd0
+                           : ring_level[p] > 10'(run_skip[p]) ? 10'(run_skip[p]) + 10'd1 : ring_level[p]);
         end
       end
 

@@ -12,7 +12,7 @@ module tx_plan_port
   parameter int                KEY_W = TIME_W + RANK_W,
   parameter logic [TICK_W-1:0] DECIDE_START = TICK_W'(6),
   parameter logic [TICK_W-1:0] FAR_START    = TICK_W'(9),
-  parameter logic [TICK_W-1:0] EARLY_START  = TICK_W'(137),
+  parameter logic [TICK_W-1:0] EARLY_START  = TICK_W'(2609),
   parameter int                MIN_RESTART  = 24
 ) (
   input  logic                  clk_sched,
@@ -1104,10 +1104,12 @@ module tx_plan_port
   end
 
   // Reports wait in a queue of eight until the collecting turn visits the
-  // port, which it does every fourth cycle. A leave can follow a drop three
-  // cycles later, so a run of drops fills the queue faster than the turn
-  // empties it, and eight entries hold a run of about twenty. One leave can
-  // be decided while the count is registered, so two entries are kept free.
+  // port, which it does every fourth cycle. One leave can be decided while
+  // the count is registered, so two entries are kept free. A drop that
+  // follows a drop report at the tail of a queue of three or more is counted
+  // in that report's run instead, so a run of drops that leave three cycles
+  // apart holds the queue at three or four, and the loop takes up to
+  // 2^RUN_W drops as one report.
   localparam int REPORT_DEPTH = 8;
 
   launch_report_t report_queue [REPORT_DEPTH];
@@ -1351,7 +1353,19 @@ module tx_plan_port
 
   assign report_new = '{port: PORT, stream: left.stream, sched_time: left.sched_time,
                         launch_time: leave_time_q, length: left_length, dropped: dropped_q,
-                        short_gap: launched_q && short_gap, epoch: epoch, marker: left_marker};
+                        short_gap: launched_q && short_gap, epoch: epoch, marker: left_marker, run: '0};
+
+  // Drop runs. The tail takes a drop only while the turn cannot reach it in
+  // the same cycle, which three reports in the queue make sure of, and never
+  // across a step of the group epoch. A drop after a step is therefore
+  // reported on its own, as it would be without runs, and a post that the
+  // loop makes from an older report never passes for a current one.
+  logic [RUN_W-1:0] report_runs [REPORT_DEPTH];
+  logic [RUN_W-1:0] tail_run;
+  logic             tail_open, report_merge, report_write;
+
+  assign report_merge = leave_q && dropped_q && !left_marker && tail_open && report_count >= 4'd3;
+  assign report_write = leave_q && !report_merge;
 
   // The report at the head is held in a register, so the collecting turn
   // selects among registers. A report written where the head will be next
@@ -1367,7 +1381,7 @@ module tx_plan_port
   logic [3:0] report_count_next;
 
   assign report_pop        = rep_valid && rep_ready;
-  assign report_count_next = report_count + 4'(leave_q) - 4'(report_pop);
+  assign report_count_next = report_count + 4'(report_write) - 4'(report_pop);
   assign report_bypass     = report_pop ? new_on_pop : new_on_idle;
 
   always_ff @(posedge clk_tx or posedge rst_port) begin
@@ -1381,9 +1395,28 @@ module tx_plan_port
   end
 
   always_ff @(posedge clk_tx) begin
-    if (leave_q) report_queue[report_tail] <= report_new;
-    if (report_bypass)   rep <= report_new;
-    else if (report_pop) rep <= report_queue[report_after];
+    if (report_write) report_queue[report_tail] <= report_new;
+    if (report_write)      report_runs[report_tail] <= '0;
+    else if (report_merge) report_runs[report_tail - 3'd1] <= tail_run + 1'b1;
+    if (report_bypass) begin
+      rep <= report_new;
+    end else if (report_pop) begin
+      rep     <= report_queue[report_after];
+      rep.run <= report_runs[report_after];
+    end
+  end
+
+  always_ff @(posedge clk_tx or posedge rst_tx_local) begin
+    if (rst_tx_local) begin
+      tail_open <= 1'b0;
+      tail_run  <= '0;
+    end else begin
+      if (report_write) tail_run <= '0;
+      else if (report_merge) tail_run <= tail_run + 1'b1;
+      if (epoch_step)        tail_open <= 1'b0;
+      else if (report_write) tail_open <= dropped_q && !left_marker;
+      else if (report_merge) tail_open <= tail_run != RUN_W'(2**RUN_W - 2);
+    end
   end
 
   // Reports take the tx reset only. Every decision reaches the port, which
@@ -1401,7 +1434,7 @@ module tx_plan_port
       dropped_event   <= 1'b0;
     end else begin
       if (report_pop) report_after <= report_after + 1'b1;
-      if (leave_q) report_tail <= report_tail + 1'b1;
+      if (report_write) report_tail <= report_tail + 1'b1;
       report_count <= report_count_next;
       report_any   <= report_count_next != 4'd0;
       report_free  <= report_count_next <= 4'(REPORT_DEPTH - 2);

@@ -9,7 +9,7 @@ module tx_planner
   parameter int                KEY_W = TIME_W + RANK_W,
   parameter logic [TICK_W-1:0] DECIDE_START = TICK_W'(6),
   parameter logic [TICK_W-1:0] FAR_START    = TICK_W'(9),
-  parameter logic [TICK_W-1:0] EARLY_START  = TICK_W'(137)
+  parameter logic [TICK_W-1:0] EARLY_START  = TICK_W'(2609)
 ) (
   input  logic                  clk_sched,
   input  logic                  rst_sched,

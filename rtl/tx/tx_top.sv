@@ -84,8 +84,9 @@ module tx_top
   reset_copy time_reset (.clk(clk_tx), .rst_in(rst_time), .rst_out(rst_time_local));
 
   localparam int LEAD  = 7;
-  // Certain drops leave from 128 cycles (1,024 ns) before their s.
-  localparam int DROP_LEAD = 128;
+  // Certain drops leave from 2,600 cycles (20,800 ns) before their s, five
+  // cycles for each of the 520 entries that can be ahead of a frame in its port.
+  localparam int DROP_LEAD = 2600;
   localparam int KEY_W = TIME_W + RANK_W;
 
   // static configuration from sched

@@ -335,9 +335,18 @@ module tb_top #(
         departure_seq[p].push_back(longint'(`PROBE_DEPART_SEQ(p)));
 `endif
 
+    // The RTL build keeps each leave's report as the port makes it, because
+    // the turn collects a run of drops as one report. The netlist has only
+    // the collected reports, so a run fails the run there.
     always @(posedge `PROBE_CLK_TX) begin
       if (`PROBE_LAUNCH(p)) launches[p].push_back('{tick: longint'(`PROBE_TICK), sim_ns: $realtime});
+`ifdef GATE_NETLIST
+      if (report_taken && report_seen.run != '0)
+        fail($sformatf("port %0d: run of %0d drops reported, which needs the RTL build", p, report_seen.run + 1));
       if (report_taken && !report_seen.marker) reports[p].push_back(report_seen);
+`else
+      if (`PROBE_REPORT_MADE(p) && !`PROBE_REPORT_NEW(p).marker) reports[p].push_back(`PROBE_REPORT_NEW(p));
+`endif
     end
 
     // Posted launch times are kept with their departures and checked against

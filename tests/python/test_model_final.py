@@ -107,8 +107,9 @@ def test_stopped_stream_stays_under_way(tmp_path):
 # port 1 from 400,000. A pause holds port 1 from 495,752 to 511,112, and its
 # link is down from 498,136 to 506,336. The first of set at 500,000 is dropped
 # at 499,992, as the port stays down past its s, and the rest of that pass is
-# dropped too, 1,024 ns ahead of each s, as the stream is dropping after the
-# return. The stream plays again from 600,000.
+# dropped too, as the stream is dropping after the return. The entry at 520,000
+# is certain from that drop on and leaves in the next slot, 500,016, and the
+# one at 540,000 20,800 ns ahead of its s. The stream plays again from 600,000.
 WAITED_FIRST = {
     "ports": GIGABIT_GROUP,
     "streams": [
@@ -126,15 +127,16 @@ def test_waited_first_of_set_drops_its_pass(run_case):
     departures, summary = run_case(WAITED_FIRST)
     port1 = by_time(departures, 1)
     assert port1[500000]["launch_time"] == 499992
-    assert [port1[s]["launch_time"] for s in (520000, 540000)] == [518976, 538976]
+    assert [port1[s]["launch_time"] for s in (520000, 540000)] == [500016, 519200]
     assert [port1[s]["dropped"] for s in (500000, 520000, 540000)] == [True, True, True]
     assert [port1[s]["launch_time"] for s in (600000, 620000, 640000)] == [600000, 620000, 640000]
     assert not any(port1[s]["dropped"] for s in (600000, 620000, 640000))
     assert summary["ports"][1]["DROPPED"] == 3
 
 
-# Stream A on port 0 sends 400,000 and is dropping after the link drop from
-# 440,000, so its entry at 460,000 leaves at 458,976, 1,024 ns ahead of its s.
+# Stream A on port 0 sends 400,000, and its entry at 460,000 is certain 3
+# cycles after the link drop at 440,000, within the lead of 20,800 ns, so it
+# leaves at 440,024.
 # Stream B joins after the return and leaves at its s, 460,008, and port 1's
 # frame at 460,016 leaves at its s as well.
 BEHIND_A_DROP = {
@@ -153,15 +155,18 @@ BEHIND_A_DROP = {
 def test_frame_behind_a_certain_drop_is_on_time(run_case):
     departures, _ = run_case(BEHIND_A_DROP)
     port0 = by_time(departures, 0)
-    assert (port0[460000]["launch_time"], port0[460000]["dropped"]) == (458976, True)
+    assert (port0[460000]["launch_time"], port0[460000]["dropped"]) == (440024, True)
     assert (port0[460008]["launch_time"], port0[460008]["dropped"]) == (460008, False)
     assert by_time(departures, 1)[460016]["launch_time"] == 460016
 
 
-# Three entries of the dropping stream A share s = 460,000. They leave at
-# 458,976, 459,000 and 459,024, 24 ns apart, so B's frame at 460,000 leaves at
-# its s. So does B behind 42 such entries, the last at 459,960. Behind 44 the
-# last leaves at 460,008 and B 32 ns late, 24 ns for each entry beyond 42.
+# Three entries of the dropping stream A share s = 460,000, and the link drop
+# from 420,000 to 428,200 makes them certain long before the drop lead begins.
+# They leave at 439,200, 439,224 and 439,248, 20,800 ns ahead of their s and
+# 24 ns apart, so B's frame at 460,000 leaves at its s. So does B behind 866
+# such entries, the last at 459,960, more than the 520 that a port can hold
+# ahead of a frame. Behind 868 the last leaves at 460,008 and B 32 ns late. At
+# 100 Mb/s the drops are 40 ns apart, and B leaves at its s behind 520.
 RUN_OF_THREE = {
     "ports": GIGABIT_GROUP,
     "streams": [
@@ -170,8 +175,8 @@ RUN_OF_THREE = {
                     {"length": 60, "delay": 0}, {"length": 60, "delay": 40000}]},
         {"id": 1, "port": 0, "start_ns": 460000, "loops": 1, "frames": [{"length": 60, "delay": 0}]},
     ],
-    "events": [{"port": 0, "tx_cycle": 55000, "kind": "link_down"},
-               {"port": 0, "tx_cycle": 56025, "kind": "link_up"}],
+    "events": [{"port": 0, "tx_cycle": 52500, "kind": "link_down"},
+               {"port": 0, "tx_cycle": 53525, "kind": "link_up"}],
 }
 
 
@@ -179,14 +184,16 @@ def test_run_of_drops_and_the_frame_behind(run_case):
     departures, _ = run_case(RUN_OF_THREE)
     port0 = [record for record in departures if record["port"] == 0 and record["sched_time"] == 460000]
     assert [(record["stream"], record["launch_time"], record["dropped"]) for record in port0] == \
-        [(0, 458976, True), (0, 459000, True), (0, 459024, True), (1, 460000, False)]
+        [(0, 439200, True), (0, 439224, True), (0, 439248, True), (1, 460000, False)]
 
-    for count, late in ((42, 0), (44, 32)):
+    for speed, spacing, count, late in ((1000, 24, 520, 0), (1000, 24, 866, 0), (1000, 24, 868, 32),
+                                        (100, 40, 520, 0), (100, 40, 521, 40)):
         run = copy.deepcopy(RUN_OF_THREE)
+        run["ports"][0]["speed"] = speed
         run["streams"][0]["frames"][1:1] = [{"length": 60, "delay": 0}] * (count - 3)
         departures, _ = run_case(run)
         port0 = [record for record in departures if record["port"] == 0 and record["sched_time"] == 460000]
-        assert [record["launch_time"] for record in port0[:-1]] == [458976 + 24 * i for i in range(count)]
+        assert [record["launch_time"] for record in port0[:-1]] == [439200 + spacing * i for i in range(count)]
         assert port0[-1]["stream"] == 1 and not port0[-1]["dropped"]
         assert port0[-1]["launch_time"] == 460000 + late
 

@@ -617,25 +617,73 @@ module tb_tx;
   logic [GROUP_EPOCH_W-1:0] report_epoch [P] = '{default: '0};
   logic [GROUP_EPOCH_W-1:0] old_epoch;
 
+  // Each leave's report as its port makes it. A collected report with a run
+  // stands for that many drops more, which are checked one by one from here.
+  launch_report_t made [P][$];
+
+  for (genvar p = 0; p < P; p++) begin : g_made
+    always @(posedge clk_tx)
+      if (dut.planner.g_plan[p].plan.leave_q) made[p].push_back(dut.planner.g_plan[p].plan.report_new);
+  end
+
+  function automatic bit same_report(launch_report_t a, launch_report_t b);
+    return a.stream == b.stream && a.sched_time == b.sched_time && a.launch_time == b.launch_time
+           && a.dropped == b.dropped && a.marker == b.marker && a.epoch == b.epoch;
+  endfunction
+
+  task automatic check_report(launch_report_t r);
+    frame_t f;
+    int found;
+    found = -1;
+    foreach (reports_expected[i])
+      if (found < 0 && reports_expected[i].port == int'(r.port)) found = i;
+    if (found < 0) begin
+      fail($sformatf("unexpected report from port %0d", r.port));
+    end else begin
+      f = reports_expected[found];
+      reports_expected.delete(found);
+      if (int'(r.stream) != f.stream || longint'(r.sched_time) != f.sched || r.dropped != f.dropped
+          || int'(r.length) != f.length || r.short_gap != f.short_gap
+          || (f.check_time && longint'(r.launch_time) != f.launch))
+        fail($sformatf("report port %0d stream %0d s %0d launch %0d dropped %0d short %0d, expected stream %0d s %0d launch %0d dropped %0d short %0d",
+                       r.port, r.stream, r.sched_time, r.launch_time, r.dropped, r.short_gap,
+                       f.stream, f.sched, f.launch, f.dropped, f.short_gap));
+    end
+  endtask
+
+  int runs_seen = 0, run_drops_seen = 0;
+
   always @(posedge clk_sched) begin
     if (rep_valid && rep_ready) begin
-      frame_t f;
-      int found;
+      launch_report_t first;
+      int at;
       report_epoch[rep.port] <= rep.epoch;
-      found = -1;
-      foreach (reports_expected[i])
-        if (found < 0 && reports_expected[i].port == int'(rep.port)) found = i;
-      if (found < 0) begin
-        fail($sformatf("unexpected report from port %0d", rep.port));
+      first     = rep;
+      first.run = '0;
+      at = -1;
+      foreach (made[rep.port][i])
+        if (at < 0 && same_report(made[rep.port][i], first)) at = i;
+      if (at < 0) begin
+        if (rep.run != '0) fail($sformatf("port %0d: run of %0d drops that the port never made", rep.port, rep.run + 1));
+        check_report(first);
       end else begin
-        f = reports_expected[found];
-        reports_expected.delete(found);
-        if (int'(rep.stream) != f.stream || longint'(rep.sched_time) != f.sched || rep.dropped != f.dropped
-            || int'(rep.length) != f.length || rep.short_gap != f.short_gap
-            || (f.check_time && longint'(rep.launch_time) != f.launch))
-          fail($sformatf("report port %0d stream %0d s %0d launch %0d dropped %0d short %0d, expected stream %0d s %0d launch %0d dropped %0d short %0d",
-                         rep.port, rep.stream, rep.sched_time, rep.launch_time, rep.dropped, rep.short_gap,
-                         f.stream, f.sched, f.launch, f.dropped, f.short_gap));
+        repeat (at) void'(made[rep.port].pop_front());
+        if (rep.run != '0) begin
+          runs_seen++;
+          run_drops_seen += int'(rep.run) + 1;
+        end
+        for (int i = 0; i <= int'(rep.run); i++) begin
+          launch_report_t r;
+          if (made[rep.port].size() == 0) begin
+            fail($sformatf("port %0d: run of %0d drops longer than the leaves made", rep.port, rep.run + 1));
+            break;
+          end
+          r = made[rep.port].pop_front();
+          if (rep.run != '0 && (!r.dropped || r.marker || r.epoch != rep.epoch))
+            fail($sformatf("port %0d: run of %0d drops covers stream %0d s %0d, dropped %0d marker %0d epoch %0d",
+                           rep.port, rep.run + 1, r.stream, r.sched_time, r.dropped, r.marker, r.epoch));
+          check_report(r);
+        end
       end
     end
   end
