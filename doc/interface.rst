@@ -515,8 +515,9 @@ the clear is done. The same holds during the sweep of a stop-all or a flush.
      - RO
      - 0
      - entries written to port p's ring whose launch report has not come
-       back, at most 540 (the ring's 512 and what tx holds as loaded heads
-       and queued reports). End markers are not counted.
+       back, at most 744 (the ring's 512, the 8 that tx holds loaded and the
+       entries of 28 queued reports, a run of drops counting up to 8). End
+       markers are not counted.
    * - slip + 0x08, 0x0C
      - WATERMARK
      - RO 64

@@ -7,7 +7,8 @@ scheduler (sched, 85 MHz) writes departures into each port's ring and publishes
 a watermark with the ring index it belongs to. The slip loop (sched) posts a
 launch lower bound for each port's next two unlaunched entries. The launch
 arbiter (tx, 125 MHz) decides every cycle which ring heads leave and sends a
-launch report for each entry it sends or drops. Every crossing between the two
+launch report for each entry it sends and for each entry or run of entries it
+drops. Every crossing between the two
 domains carries the xdom_link reset handshake, so a reset of either side clears
 both. The launch rule itself is in :doc:`specification`.
 
@@ -37,7 +38,10 @@ step of its own, so every ordering of the crossings is explored.
 
 Each run has one event, chosen at the start: a pause on port 1, a link drop
 and rejoin on port 0, a sched reset or a tx reset. That keeps the state count a
-sum over the events instead of a product.
+sum over the events instead of a product. A drop whose port has a drop report
+at the tail of the report queue, with another report ahead of it, joins that
+report's run instead of taking a place of its own, and the sched side counts
+every entry of a run as reported.
 
 The model checks these properties.
 
@@ -62,9 +66,9 @@ The model checks these properties.
      - The entry launched is the entry committed in that slot, and no entry
        leaves twice.
    * - Messages
-     - A report must be for the oldest unreported entry of its port, and a
-       watermark never moves backwards within an epoch. Anything else is an
-       error.
+     - A report must be for the oldest unreported entry of its port, and a run
+       must end at an entry that has been written. A watermark never moves
+       backwards within an epoch. Anything else is an error.
    * - Progress
      - From every state, a state is reachable in which every frame has left,
        been dropped or been flushed, and one in which both sides are up again.
@@ -149,6 +153,14 @@ What the models leave out
 - Link drop and resets in the pipeline model, and with them the case of a post
   computed for the entry after a dropped one (see decision 9).
 - Posts in the message model. The pipeline model covers them.
+- Runs of drops outside the message model. The message model forms runs at
+  the tail of its report queue and checks that each covers its entries once.
+  The slip loop's take-back of posts at a run, the rule of three queued
+  reports and the epoch condition are covered only by the slip and tx unit
+  testbenches, and the pipeline model has no drops.
+- The length of the drop lead. The planner drop model makes a certain drop due
+  as soon as it reaches the copy, which the lead of 2,600 cycles gives for
+  every entry a port can hold.
 - The data-retired condition and late data, which only hold a head longer.
 - The real engine latency. The RTL loop takes 5 sched cycles for a report and
   11 for a post. The pipeline model uses 2 and 3 with frames of 5 to 7 tx
@@ -205,7 +217,18 @@ specification.
    rejoin).
 7. Reports return in ring order per port. A report for an entry that the
    loop has not posted yet advances the post pointer past it, and the entry
-   is never posted.
+   is never posted. A report of a drop can carry a run, the count of further
+   dropped entries behind it in ring order, up to 7. The loop moves its FIFO
+   head past the whole run and takes back the port's posts beyond the first,
+   which it then posts again from behind the run, so every ring index is
+   covered by exactly one report. A drop joins a run only while at least
+   three reports are queued in its port, so that the turn never takes the
+   report it changes in the same cycle, and never after a step of the group
+   epoch, so that a run carries the epoch of each of its drops and the wrap
+   argument of `Epochs and posts`_ holds for runs as for single reports. Runs
+   keep the report path from pacing the drops (specification, Link down and
+   rejoin). The planted constant ``PLANT_RUN_COUNTED_ONCE`` of the message
+   model counts a run as one entry and is caught as an unexpected report.
 8. A launch does not need a post. A post applies only to the launch
    register holding its ring index, and a post for an index that has left is
    discarded. The loop posts an entry only while fewer than two posted
@@ -238,8 +261,8 @@ specification.
     ``PLANT_DROPPING_EXEMPT``).
 14. An end marker (see the specification, Stopping a stream) takes a ring
     index and comes back as a report in ring order like any entry, flagged as
-    a marker. Every ring index thus still has exactly one report, which is the
-    order the message model checks, and the models need no marker of their
+    a marker, and never as part of a run. Every ring index thus still has
+    exactly one report, which is the order the message model checks, and the models need no marker of their
     own. The loop posts nothing past a marker at its FIFO head until that
     report has taken it out, so the posted entries of a port always have
     consecutive ring indexes, as the two post slots by index parity and the

@@ -682,8 +682,8 @@ dropped whatever happens before their E:
   waited entry at any return.
 
 An entry of the first two kinds leaves at the first grid point of its port at
-or after s - 1,024 ns (the drop lead of 128 tx cycles), whatever the gap and a
-pause, or as soon as the port can leave again if that is later. An entry of the
+or after s - 20,800 ns (the drop lead of 2,600 tx cycles), whatever the gap and
+a pause, or as soon as the port can leave again if that is later. An entry of the
 third kind leaves in the first launch cycle T in which the port is down in T
 and in T + 8 ns and s lies before T + 16 ns, up to 16 ns ahead of its s,
 whatever the gap and a pause. Every such entry waits for its data to be
@@ -696,16 +696,24 @@ A leave holds the port's next leave, sent or dropped, until the first grid
 point of the port at least 3 tx cycles (24 ns) after a drop or a marker, or 4
 (32 ns) after a launch. The planner settles the entry behind the head while the
 head waits, so the next head is ready when the head leaves. After a launch rule
-2 holds every frame longer than that. The lead therefore takes up to 42
-certain drops out of the way of a frame with the same s or a later one, which
-leaves at its s, as far as the report path and the refill below keep up with
-them. For example, stream A on gigabit port 0 is dropping and has an entry at
-460,000, and stream B, which joined the set after the return, has a frame at
-460,008. A's entry is dropped at 458,976 and B's frame leaves at 460,008. With
-a frame of port 1 at 460,000 in the same group, and B's frame at 460,000 as
-well, both frames leave at 460,000. If A has three entries at 460,000, they are
-dropped at 458,976, 459,000 and 459,024, and B's frame at 460,000 still leaves
-at its s.
+2 holds every frame longer than that.
+
+The lead is sized so that no run of certain drops delays the frame behind it.
+At most 520 entries can be ahead of a frame in its port, the 512 of its ring
+and the 8 that the planner holds on its credits. A drop holds the next leave
+for 3 tx cycles, which the 40 ns grid rounds up to 5 at 100 Mb/s, so a lead of
+520 x 5 = 2,600 cycles takes every certain drop ahead of a frame with the same
+s or a later one out of its way at either speed, and the frame leaves at its
+s. At 1000 Mb/s the lead would cover 866 drops with one s. For example, stream
+A on gigabit port 0 is dropping after a link drop from 420,000 and has an
+entry at 460,000, and stream B, which joined the set after the return, has a
+frame at 460,008. A's entry is dropped at 439,200 and B's frame leaves at
+460,008. With a frame of port 1 at 460,000 in the same group, and B's frame at
+460,000 as well, both frames leave at 460,000. If A has 520 entries at
+460,000, they are dropped 24 ns apart from 439,200 to 451,656, and B's frame
+at 460,000 still leaves at its s. A certain drop of a FINAL entry ends its
+stream's dropping state when it leaves, so PORT_STATUS bit 3 can clear up to
+the lead before the s of the last dropped entry.
 
 Entries of a port that is down are therefore dropped by their s, whatever
 a pause, and none is left waiting at the return unless several share its last
@@ -717,26 +725,17 @@ at 119,984, and one of another stream at 120,000 is sent at 124,120. A frame
 that the port sends once it is up again leaves within 8 ns of its s behind a
 single entry dropped in the last cycles of the down spell.
 
-One leave in three tx cycles after a drop is the limit of the planner, so k
-drops that can leave no earlier than T hold the entry behind them until T + 24k
-ns. A frame behind more than 42 certain drops with s at or below its own would
-therefore leave 24 ns late for each drop beyond the 42nd, and a frame behind
-two or more entries of a down port whose s lie in the last few cycles before
-the return leaves up to 24 ns late for each of them. Such a frame is not
-counted as a short gap. At 100 Mb/s the 40 ns grid rounds each spacing up to
-40 ns, so the lead covers 25 certain drops with one s there, and four more stay
-within the 160 ns bound.
-
-The report path below bounds a run before the planner does. A port alone
-leaves its first 22 drops 24 ns apart and the following ones 32 ns apart, so
-the lead covers 37 certain drops with one s. With 38 entries of A at 460,000
-the drops leave from 458,976 to 459,992 and B's frame leaves at 460,024, and
-each further drop costs it 32 ns more, or more while other ports report as
-well.
+Entries that become drops only near their s get no lead. One leave in three
+tx cycles after a drop is still the limit of the planner for them, so k such
+drops that can leave no earlier than T hold the entry behind them until
+T + 24k ns. A frame behind two or more entries of a down port whose s lie in
+the last few cycles before the return, or that the port drops at their E
+because it is down there, therefore leaves up to 24 ns late for each of them
+(40 ns at 100 Mb/s). Such a frame is not counted as a short gap.
 
 A certain drop also waits for its data, which the refill reads in ring order
 into the port's transmit buffer of 1,024 units of 16 bytes. The data of a
-certain drop is there 1,024 ns ahead of its s unless the frames ahead of it
+certain drop is there when its lead begins unless the frames ahead of it
 that have not left fill the buffer, which takes about ten frames of 1,514 bytes
 or about 200 of 64 bytes. Once a run of drops has used up what the buffer held,
 each further drop waits until the refill has read its frame, about 3 us for
@@ -744,15 +743,23 @@ each further drop waits until the refill has read its frame, about 3 us for
 ten are dropped from 458,976 to 459,192, the eleventh at 462,368 and the
 twelfth at 465,192, and B's frame leaves at 465,240.
 
-Every leave, a marker's included, is reported to the slip loop, and the report
-path paces longer runs. The planner keeps each port's reports in a queue of 8,
-and the port leaves only while at most 6 are held, as one more leave can be on
-its way into the queue. A turn that visits one port a tx cycle moves them into a
-collecting queue of 3 in front of the crossing FIFO of 16, and the loop takes one
-report per 5 sched cycles (58.8 ns) for all four ports together. A run of drops
-on one port alone therefore leaves 24 ns apart for its first 22 drops, then
-32 ns apart, the pace of the turn, up to about the 48th, and 58.8 ns apart from
-then on, or more slowly while other ports report as well.
+Every leave, a marker's included, is reported to the slip loop. The planner
+keeps each port's reports in a queue of 8, and the port leaves only while at
+most 6 are held, as one more leave can be on its way into the queue. A turn
+that visits one port a tx cycle moves them into a collecting queue of 3 in
+front of the crossing FIFO of 16, and the loop takes one report per 5 sched
+cycles (58.8 ns) for all four ports together. A report can stand for a run of
+up to 8 dropped entries in ring order. A drop is counted in the run of the drop
+report at the tail of its port's queue when the queue holds at least three
+reports, so that the turn cannot take that report in the same cycle, and when
+the port's group epoch has not stepped since that report was made. The loop
+moves past every entry of a run as it applies the report. A run of drops 24 ns
+apart on one port therefore keeps the port's queue at three or four reports,
+and the report path never holds the port back. The loop takes up to 8 drops
+per 58.8 ns, which four ports dropping at once at 24 ns apart exceed, so their
+queues then fill and each port leaves a drop about every 29.4 ns. The lead
+still covers 707 drops at that pace, more than a port can hold ahead of a
+frame.
 
 While a port that is up holds more than 6 reports, the arbiter holds every
 launch of its group, so that frames with equal keys still leave together.
@@ -804,11 +811,12 @@ otherwise use, and a marker written again keeps its number. The planner keeps
 the number of the last port marker it applied through a tx reset, and ignores
 a port marker whose number lies within the 32 numbers up to and including that
 one. A port leaves only while its report queue has room, so at a clear at most
-28 of its entries have left without their reports reaching the slip loop (8 in
-the port's queue, 3 in the collecting queue, 16 in the crossing FIFO and 1 in
-the loop). Every port marker applied before the reset and written again
-therefore lies within the 32, and the at most 515 that had not left (512 in the
-ring and 3 loaded) follow the last one applied, outside them. A flush forgets
+28 of its reports are on their way to the slip loop (8 in the port's queue, 3
+in the collecting queue, 16 in the crossing FIFO and 1 in the loop). A port
+marker is never part of a run, so at most 28 port markers have left
+unreported. Every port marker applied before the reset and written again
+therefore lies within the 32, and the at most 520 that had not left (512 in the
+ring and 8 loaded) follow the last one applied, outside them. A flush forgets
 the number, and the next port marker applies whatever its number.
 
 A stream whose entries were all still in the ring at the reset, none having
@@ -821,17 +829,18 @@ end written again and joins it, dropping, at its next entry. A mem reset
 clears the rings too, and the markers it writes again are harmless, because
 the transmitter forgets every stream at the flush.
 
-The walk and the markers take a bounded time. A port has at most 540 entries
-unreported at a clear (512 in its ring and 28 loaded or on their way back as
-reports), well within the 1,024 of its snoop FIFO, and the loop reads one of
+The walk and the markers take a bounded time. A port has at most 744 entries
+unreported at a clear (512 in its ring, 8 loaded on the planner's credits and
+28 reports of up to 8 entries each on their way back), within the 1,024 of its
+snoop FIFO, and the loop reads one of
 them a sched cycle, ahead of the end it holds. The scheduler writes one marker
 a slot of four sched cycles, at most every other slot for one port, and pops
 nothing while a marker waits (descriptor returns and register accesses still
 go first). With E lost ends on all ports and E_p on the busiest one, the first
-new entry of a port therefore follows the ring's return by at most 540 +
+new entry of a port therefore follows the ring's return by at most 744 +
 4 x (E + E_p) sched cycles. A stream has at most one end in the rings unless it
 is armed again while that end still waits, so E is at most 1,024 and the bound
-is 540 + 4 x (1,024 + 540) = 6,796 sched cycles (80.0 us), less than the
+is 744 + 4 x (1,024 + 744) = 7,816 sched cycles (92.0 us), less than the
 lookahead H with which entries are popped. The walk of a port counts as a ring
 write that waits (SCHED_STATUS bit 3).
 

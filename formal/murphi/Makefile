@@ -15,6 +15,7 @@ PLANTED := \
   launch_messages:PLANT_MARK_EARLY \
   launch_messages:PLANT_DROPPING_EXEMPT \
   launch_messages:PLANT_WAITED_SENT \
+  launch_messages:PLANT_RUN_COUNTED_ONCE \
   launch_messages:!MARK_BEYOND_VISIBLE \
   launch_messages:!POINTER_CLEAR_AT_RELEASE \
   launch_messages:!ACK_AFTER_POINTERS \

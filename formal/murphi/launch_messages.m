@@ -18,10 +18,15 @@ const
   POINTER_CLEAR_AT_RELEASE: true;
   ACK_AFTER_POINTERS: true;
 
+  -- A drop joins the run of a drop report of its port at the queue's tail
+  -- when another report is ahead of it, so it needs no room of its own.
+  DROP_RUNS: true;
+
   -- planted bugs, off in the real model
   PLANT_MARK_EARLY: false;
   PLANT_DROPPING_EXEMPT: false;
   PLANT_WAITED_SENT: false;
+  PLANT_RUN_COUNTED_ONCE: false;
 
 type
   port_t: 0..NUM_PORTS-1;
@@ -48,6 +53,8 @@ type
   report_t: record
     port: port_t;
     frame: frame_t;
+    last: frame_t;       -- last entry of a run of drops, else frame
+    dropped: boolean;
   end;
 
   handshake_t: record
@@ -223,12 +230,28 @@ end;
 
 -- queues
 
-procedure push_report(p: port_t; f: frame_t);
+procedure push_report(p: port_t; f: frame_t; dropped: boolean);
 begin
   assert report_queue.fill < QUEUE_DEPTH "report queue overflow";
   report_queue.entry[report_queue.fill].port := p;
   report_queue.entry[report_queue.fill].frame := f;
+  report_queue.entry[report_queue.fill].last := f;
+  report_queue.entry[report_queue.fill].dropped := dropped;
   report_queue.fill := report_queue.fill + 1;
+end;
+
+-- The tail of the queue as it stood before this cycle's pushes.
+function joins_run(p: port_t): boolean;
+begin
+  return DROP_RUNS & report_queue.fill >= 2
+         & report_queue.entry[report_queue.fill - 1].port = p
+         & report_queue.entry[report_queue.fill - 1].dropped;
+end;
+
+procedure extend_run(at: fill_t; f: frame_t);
+begin
+  assert report_queue.entry[at].last + 1 = f "a drop run skips an entry";
+  report_queue.entry[at].last := f;
 end;
 
 procedure pop_report();
@@ -358,10 +381,14 @@ rule "report take"
 var r: report_t;
 begin
   r := report_queue.entry[0];
-  if reported[r.port] >= wr_ptr[r.port] | r.frame != base[r.port] + reported[r.port] then
+  if reported[r.port] + (r.last - r.frame) >= wr_ptr[r.port] | r.frame != base[r.port] + reported[r.port] then
     error "sched receives a launch report it does not expect";
   end;
-  reported[r.port] := reported[r.port] + 1;
+  if PLANT_RUN_COUNTED_ONCE then
+    reported[r.port] := reported[r.port] + 1;
+  else
+    reported[r.port] := reported[r.port] + (r.last - r.frame) + 1;
+  end;
   pop_report();
 end;
 
@@ -433,7 +460,8 @@ rule "tx cycle"
 ==>
 var
   head, second, block: array [port_t] of key_t;
-  has_head, has_second, head_waited, due, cand, go, drop: array [port_t] of boolean;
+  has_head, has_second, head_waited, due, cand, go, drop, joins: array [port_t] of boolean;
+  tail: 0..QUEUE_DEPTH;
   passing: boolean;
   holding: array [port_t] of link_t;
   mark_key: key_t;
@@ -500,7 +528,8 @@ begin
       if q != p & !key_lt(head[p], block[q]) then go[p] := false; end;
     end;
     drop[p] := due[p] & (link[p] != UP | head_waited[p]);
-    if go[p] | drop[p] then needed := needed + 1; end;
+    joins[p] := drop[p] & joins_run(p);
+    if (go[p] | drop[p]) & !joins[p] then needed := needed + 1; end;
   end;
 
   -- a full report queue holds the whole group for this cycle
@@ -527,6 +556,7 @@ begin
   end;
 
   -- launch and drop
+  if report_queue.fill > 0 then tail := report_queue.fill - 1; else tail := 0; end;
   for p: port_t do
     if go[p] | drop[p] then
       f := ring_frame(p, rd_ptr[p]);
@@ -535,7 +565,11 @@ begin
       committed[p][rd_ptr[p] % RING_DEPTH] := false;
       undefine ring[p][rd_ptr[p] % RING_DEPTH];
       rd_ptr[p] := rd_ptr[p] + 1;
-        push_report(p, f);
+      if joins[p] then
+        extend_run(tail, f);
+      else
+        push_report(p, f, drop[p]);
+      end;
     end;
   end;
 

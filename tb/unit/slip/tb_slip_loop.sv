@@ -63,7 +63,8 @@ module tb_slip_loop;
   longint busy_until [NUM_PORTS];
   longint pause_until [NUM_PORTS];
   longint tx_time;
-  bit     running, exact, pauses, posts_held, rewrites, long_frames, direct;
+  bit     running, exact, pauses, posts_held, rewrites, long_frames, direct, runs;
+  int     run_reports;
   int     errors, checks, posts_checked, reposts;
   int     port_mask;
   int     ring_lead, deepest;
@@ -172,8 +173,15 @@ module tb_slip_loop;
           item.r.length      = 11'(f.length);
           item.r.dropped     = f.drop;
           item.r.epoch       = GROUP_EPOCH_W'(launched[p] * 7 + p + 1);
-          item.due           = $realtime + 8.0 * $urandom_range(3, 12);
-          reports.push_back(item);
+          item.due           = $realtime + 8.0 * $urandom_range(3, 12) + (runs && f.drop ? 400.0 : 0.0);
+          // As the planner does, a drop joins the run of a drop report of its port
+          // that waits behind another one.
+          if (runs && f.drop && reports.size() > 1 && reports[$].r.port == 2'(p) && reports[$].r.dropped
+              && reports[$].r.run != '1) begin
+            reports[$].r.run++;
+          end else begin
+            reports.push_back(item);
+          end
           launched[p]++;
         end else if (pauses && $urandom_range(0, 999) == 0) begin
           automatic longint start = busy_until[p] > tx_time ? busy_until[p] : tx_time;
@@ -206,7 +214,8 @@ module tb_slip_loop;
       if (post_valid[p] && post_ready[p]) check_post(p, post[p]);
     end
     if (rep_valid && rep_ready) begin
-      delivered[rep.port]++;
+      delivered[rep.port] += int'(rep.run) + 1;
+      if (rep.run != '0) run_reports++;
       last_epoch[rep.port] = rep.epoch;
       void'(reports.pop_front());
     end
@@ -478,7 +487,9 @@ module tb_slip_loop;
   // port runs of long frames are dropped, each followed within 2 to 4 us by the next
   // entry, well inside the end the dropped frame would have had. A post that counts the
   // dropped frame as sent then lies past that entry's launch, and the gap leaves room
-  // for the report of the drop to come back and the entry to be posted again.
+  // for the report of the drop to come back and the entry to be posted again. With
+  // runs, a run has 2 to 24 drops 8 to 24 ns apart, reported late enough to be taken
+  // as runs, and the frame behind it follows 3 to 5 us later.
   task automatic drop_frames(int p, int count, bit dropping);
     longint s = 2000 + $urandom_range(0, 400);
     int run = 0;
@@ -486,13 +497,18 @@ module tb_slip_loop;
       frame_t fr;
       fr = '{default: 0};
       fr.s = s;
-      if (dropping && run == 0 && $urandom_range(0, 4) == 0) run = $urandom_range(1, 3);
+      if (runs && dropping && run == 0 && f > 0 && !frames[p][f-1].drop && $urandom_range(0, 1) == 0)
+        run = $urandom_range(2, 24);
+      else if (!runs && dropping && run == 0 && $urandom_range(0, 4) == 0) run = $urandom_range(1, 3);
       fr.drop = run != 0;
       fr.length = fr.drop ? $urandom_range(600, 1514) : $urandom_range(60, 1514);
       fr.keep_fcs = !fr.drop && $urandom_range(0, 5) == 0;
       size_frame(fr);
       frames[p].push_back(fr);
-      if (run != 0) begin
+      if (run != 0 && runs) begin
+        run--;
+        s += run != 0 ? 8 * $urandom_range(1, 3) : $urandom_range(3000, 5000);
+      end else if (run != 0) begin
         run--;
         s += $urandom_range(2000, 4000);
       end else begin
@@ -793,6 +809,14 @@ module tb_slip_loop;
 
   // register map edges
 
+  // Every entry reported, so every ring level is back to zero.
+  task automatic check_ring_levels();
+    expect_reg(20'h10100, '0, "port 0 ring level");
+    expect_reg(20'h10140, '0, "port 1 ring level");
+    expect_reg(20'h10180, '0, "port 2 ring level");
+    expect_reg(20'h101C0, '0, "port 3 ring level");
+  endtask
+
   task automatic check_registers();
     logic [31:0] data;
     bit error;
@@ -835,6 +859,8 @@ module tb_slip_loop;
     reader_on = 1'b0;
     reader_busy = 1'b0;
     direct = 1'b0;
+    runs = 1'b0;
+    run_reports = 0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       lost_taken[p] = 1'b0;
       ring_wr_valid[p] = 1'b0;
@@ -877,6 +903,25 @@ module tb_slip_loop;
               12, 0, 0, 4'b0101);
     run_phase("drops_mixed_speed", 120, 0, 1'b0, 1'b0, 4'b1110, 8'b11_10_00_00, 4'b0011, 1'b0,
               12, 0, 0, 4'b0001, 4'b0010);
+    check_ring_levels();
+
+    // Runs of drops reported as one report each, on one port and on two ports whose
+    // reports interleave. The loop moves past every entry of a run and takes back the
+    // posts beyond its first, so the frame behind is posted exactly and every ring
+    // level returns to zero. The ports are in groups of their own, because a post of
+    // a peer made before a run's report arrives may count its drops as sent, which
+    // the planner ignores (decision 9 of the launch protocol).
+    runs = 1'b1;
+    run_reports = 0;
+    run_phase("drop_runs_one_port", 160, 0, 1'b1, 1'b0, 4'b1111, 8'b11_10_01_00, 4'b0001, 1'b0,
+              40, 0, 0, 4'b0001);
+    check_ring_levels();
+    run_phase("drop_runs_two_ports", 160, 0, 1'b1, 1'b0, 4'b1111, 8'b11_10_01_00, 4'b0101, 1'b0,
+              40, 0, 0, 4'b0101);
+    check_ring_levels();
+    runs = 1'b0;
+    if (run_reports == 0) fail("drop runs: no report of a run reached the loop");
+    $display("drop runs: %0d reports of runs", run_reports);
 
     // a ring clear keeps the statistics and restarts the ring indexes
     run_phase("after_ring_clear", 40, 900, 1'b0, 1'b0, 4'b1111, 8'b00_00_00_00, 4'b1111, 1'b1);

@@ -30,7 +30,7 @@ failed=0
 for seed in $seeds; do
   echo "== power-up seed $seed"
   grep "ERROR" "$out/run_$seed.log" | head -40 || true
-  grep -E "^line requests|^decision times|^PASS|^FAIL" "$out/run_$seed.log" || true
+  grep -E "^line requests|^decision times|^drop runs|^PASS|^FAIL" "$out/run_$seed.log" || true
   grep -q "^PASS" "$out/run_$seed.log" || failed=1
 done
 exit $failed

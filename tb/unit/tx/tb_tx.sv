@@ -123,7 +123,7 @@ module tb_tx;
 
     // The early counter is loaded with its lead, so it holds it from the load on.
     always @(posedge clk_tx)
-      if (decide_checks != 0 && dut.planner.g_plan[p].plan.decide_early != shared_far + 64'd1024) begin
+      if (decide_checks != 0 && dut.planner.g_plan[p].plan.decide_early != shared_far + 64'd20800) begin
         decide_misses++;
         if (decide_misses <= 8)
           fail($sformatf("port %0d early decision time %0d, shared far %0d", p,
@@ -1174,10 +1174,11 @@ module tb_tx;
     if (rdata[3]) fail("port 2 still dropping after its stream rejoined");
 
     // Stream 11 is cut by a link drop. Its last-of-set entry does not end the
-    // dropping state, and its final entry, dropped, does.
+    // dropping state, and its final entry, dropped 20,800 ns ahead of its s at
+    // 709,200, does.
     add_frame(2, 11, 680000, 680000, f, FIRST, 32'h7800_0004, plain, 0, 0);
     add_frame(2, 11, 700000, 0, f, LAST, 32'h7800_0005, plain, 1, 0, 0);
-    add_frame(2, 11, 710000, 0, f, LAST | FINAL, 32'h7800_0006, plain, 1, 0, 0);
+    add_frame(2, 11, 730000, 709200, f, LAST | FINAL, 32'h7800_0006, plain, 1, 0);
     wait_written(2);
     wait_until(683000);
     link_up[2] = 0;
@@ -1323,8 +1324,9 @@ module tb_tx;
       // leave from 4 cycles after it, 24 ns apart, and port 0's frame at
       // t0 + 20008 leaves once the last of them is passed over, 3 cycles
       // after the drop before it. Five entries of stream 44 at t0 + 24000 leave
-      // from t0 + 22976 on, so stream 45's first entry behind them is sent at
-      // that s and port 0's frame at t0 + 24008 at its own.
+      // from 4 cycles after stream 42's frame at t0 + 22000, 24 ns apart, so
+      // stream 45's first entry behind them is sent at that s and port 0's
+      // frame at t0 + 24008 at its own.
       add_frame(1, 42, t0 + 1000, t0 + 1000, f, FIRST, 32'h7B00_0100, plain, 0, 0);
       add_frame(1, 44, t0 + 1800, t0 + 1800, f, FIRST, 32'h7B00_0101, plain, 0, 0);
       add_frame(1, 47, t0 + 19990, t0 + 19992, f, FIRST | LAST | FINAL, 32'h7B00_0107, plain, 0, 0);
@@ -1332,7 +1334,7 @@ module tb_tx;
         add_frame(1, 42, t0 + 20000, t0 + 20024 + 24 * i, f, 0, 32'h7B00_0110 + i, plain, 1, 0);
       add_frame(1, 42, t0 + 22000, t0 + 22000, f, FIRST, 32'h7B00_0104, plain, 0, 0);
       for (int i = 0; i < 5; i++)
-        add_frame(1, 44, t0 + 24000, t0 + 22976 + 24 * i, f, 0, 32'h7B00_0120 + i, plain, 1, 0);
+        add_frame(1, 44, t0 + 24000, t0 + 22032 + 24 * i, f, 0, 32'h7B00_0120 + i, plain, 1, 0);
       add_frame(1, 45, t0 + 24000, t0 + 24000, f, FIRST, 32'h7B00_0106, plain, 0, 0);
       add_frame(0, 43, t0 + 20008, t0 + 20144, f, FIRST, 32'h7B00_0200, plain, 0, 0);
       add_frame(0, 43, t0 + 24008, t0 + 24008, f, 0, 32'h7B00_0201, plain, 0, 0);
@@ -1401,7 +1403,7 @@ module tb_tx;
       add_frame(1, 52, link_return - 1, link_return + 8, f, FIRST, 32'h7C00_0005, plain, 1, 0);
       add_frame(1, 53, link_return, pause_end, f, FIRST, 32'h7C00_0002, plain, 0, 0);
       add_frame(1, 52, pause_end + 1000, pause_end + 32, f, 0, 32'h7C00_0006, plain, 1, 0);
-      add_frame(1, 50, pause_end + 2000, pause_end + 976, f, 0, 32'h7C00_0003, plain, 1, 0);
+      add_frame(1, 50, pause_end + 2000, pause_end + 56, f, 0, 32'h7C00_0003, plain, 1, 0);
       add_frame(1, 52, pause_end + 3000, pause_end + 3000, f, FIRST, 32'h7C00_0007, plain, 0, 0);
       add_frame(1, 50, pause_end + 4000, pause_end + 4000, f, FIRST, 32'h7C00_0004, plain, 0, 0);
       add_frame(0, 51, link_return + 500, pause_end, f, 0, 32'h7C00_0101, plain, 0, 0);
@@ -1473,15 +1475,15 @@ module tb_tx;
     // A port marker carries its number in the stream field. One whose number
     // has been applied, as when it is written again after a tx reset, leaves
     // the set as it is, so stream 60's next entry is sent. A new port marker
-    // empties the set, and stream 60's entry behind it is dropped 1,024 ns ahead
-    // of its s, as it is not first of set and its stream is no longer in the set.
+    // empties the set, and stream 60's entry behind it is dropped 3 cycles after
+    // the marker, as it is not first of set and its stream is no longer in the set.
     begin
       longint t6;
       t6 = ((longint'(tick) * 8 + 6000) / 1000) * 1000;
       add_frame(0, 59, t6 - 3000, 0, f, FINAL | FIRST, 32'h7C00_0410, plain, 1, 0, 0);
       add_frame(0, 60, t6, t6, f, 0, 32'h7C00_0411, plain, 0, 0);
       add_frame(0, 60, t6 + 1000, 0, f, FINAL | FIRST, 32'h7C00_0412, plain, 1, 0, 0);
-      add_frame(0, 60, t6 + 4000, t6 + 2976, f, 0, 32'h7C00_0413, plain, 1, 0);
+      add_frame(0, 60, t6 + 4000, t6 + 56, f, 0, 32'h7C00_0413, plain, 1, 0);
       wait_written(0);
       wait_until(t6 + 6000);
       for (int p = 0; p < P; p++)
@@ -1636,7 +1638,8 @@ module tb_tx;
 
     // A frame right behind a dropped entry leaves at its s. Stream 64 on port 0
     // is dropping after a link drop, and its entries at t8 + 20000 and
-    // t8 + 30000 leave 1,024 ns ahead of their s. Stream 65's frame 8 ns behind
+    // t8 + 30000 are certain drops, the first one left as the drop takes
+    // effect and the second 4 cycles after the frame ahead of it. Stream 65's frame 8 ns behind
     // the first is sent at its s, and so is stream 66's frame with the s of
     // the second, in the same cycle as port 2's frame of that s in its group.
     begin
@@ -1646,9 +1649,9 @@ module tb_tx;
       mark_level[2] = t8 + 50000;
       make_udp(f, 64, 86);
       add_frame(0, 64, t8, t8, f, FIRST, 32'h7E00_0000, plain, 0, 0);
-      add_frame(0, 64, t8 + 20000, t8 + 18976, f, 0, 32'h7E00_0001, plain, 1, 0);
+      add_frame(0, 64, t8 + 20000, t8 + 2152, f, 0, 32'h7E00_0001, plain, 1, 0);
       add_frame(0, 65, t8 + 20008, t8 + 20008, f, FIRST | LAST | FINAL, 32'h7E00_0100, plain, 0, 0);
-      add_frame(0, 64, t8 + 30000, t8 + 28976, f, 0, 32'h7E00_0002, plain, 1, 0);
+      add_frame(0, 64, t8 + 30000, t8 + 20040, f, 0, 32'h7E00_0002, plain, 1, 0);
       add_frame(0, 66, t8 + 30000, t8 + 30000, f, FIRST | LAST | FINAL, 32'h7E00_0200, plain, 0, 0);
       add_frame(0, 64, t8 + 40000, t8 + 40000, f, FIRST | LAST | FINAL, 32'h7E00_0003, plain, 0, 0);
       add_frame(2, 67, t8 + 30000, t8 + 30000, f, FIRST | LAST | FINAL, 32'h7E00_0300, plain, 0, 0);
@@ -1666,6 +1669,35 @@ module tb_tx;
         if (expected[p].size() != 0) fail($sformatf("frame behind a drop: port %0d: %0d frames not seen", p, expected[p].size()));
       if (reports_expected.size() != 0) fail($sformatf("frame behind a drop: %0d reports missing", reports_expected.size()));
       group_map = 8'b11_10_01_00;
+    end
+
+    // A frame behind a long run of certain drops with its own s leaves at that
+    // s. Stream 68 on port 0 is dropping after a link drop, and its 100
+    // entries at t9 + 40000 leave from 20,800 ns ahead of that s, 24 ns apart,
+    // while the report path takes them in runs. Stream 69's frame with the
+    // same s is sent at it.
+    begin
+      longint t9;
+      int runs_before;
+      t9 = ((longint'(tick) * 8 + 20000) / 1000) * 1000;
+      runs_before = runs_seen;
+      make_udp(f, 64, 87);
+      add_frame(0, 68, t9, t9, f, FIRST, 32'h7F00_0000, plain, 0, 0);
+      for (int i = 0; i < 100; i++)
+        add_frame(0, 68, t9 + 40000, t9 + 19200 + 24 * i, f, 0, 32'h7F00_0001 + i, plain, 1, 0);
+      add_frame(0, 69, t9 + 40000, t9 + 40000, f, FIRST | LAST | FINAL, 32'h7F00_0100, plain, 0, 0);
+      add_frame(0, 68, t9 + 50000, t9 + 50000, f, FIRST | LAST | FINAL, 32'h7F00_0200, plain, 0, 0);
+      wait_written(0);
+      wait_until(t9 + 2000);
+      link_up[0] = 0;
+      wait_until(t9 + 3000);
+      link_up[0] = 1;
+      wait_until(t9 + 52000);
+      expect_launch("frame behind 100 certain drops", 0, 32'h7F00_0100, t9 + 40000);
+      if (runs_seen == runs_before) fail("run of drops: no report counted a run");
+      if (expected[0].size() != 0) fail($sformatf("run of drops: %0d frames not seen", expected[0].size()));
+      if (reports_expected.size() != 0) fail($sformatf("run of drops: %0d reports missing", reports_expected.size()));
+      $display("drop runs: %0d reports stood for %0d drops", runs_seen, run_drops_seen);
     end
 
     // refill of every frame finished
@@ -1732,11 +1764,11 @@ module tb_tx;
 
       add_frame(0, 70, t8 + 5000, 0, f, FINAL, 32'h7E00_0010, plain, 1, 0, 0);
       add_frame(0, 71, t8 + 22000, t8 + 22000, f, FIRST | LAST, 32'h7E00_0004, plain, 0, 0);
-      add_frame(0, 72, t8 + 26000, t8 + 26000 - 1024, f, 0, 32'h7E00_0005, plain, 1, 0);
-      add_frame(0, 72, t8 + 30000, t8 + 30000 - 1024, f, LAST | FINAL, 32'h7E00_0006, plain, 1, 0);
-      add_frame(0, 71, t8 + 42000, t8 + 41992, f, FIRST | LAST, 32'h7E00_0007, plain, 1, 0);
-      add_frame(0, 71, t8 + 62000, t8 + 62000, f, FIRST | LAST, 32'h7E00_0008, plain, 0, 0);
-      add_frame(0, 71, t8 + 82000, t8 + 82000, f, FIRST | LAST | FINAL, 32'h7E00_0009, plain, 0, 0);
+      add_frame(0, 72, t8 + 46000, t8 + 46000 - 20800, f, 0, 32'h7E00_0005, plain, 1, 0);
+      add_frame(0, 72, t8 + 50000, t8 + 50000 - 20800, f, LAST | FINAL, 32'h7E00_0006, plain, 1, 0);
+      add_frame(0, 71, t8 + 62000, t8 + 61992, f, FIRST | LAST, 32'h7E00_0007, plain, 1, 0);
+      add_frame(0, 71, t8 + 82000, t8 + 82000, f, FIRST | LAST, 32'h7E00_0008, plain, 0, 0);
+      add_frame(0, 71, t8 + 102000, t8 + 102000, f, FIRST | LAST | FINAL, 32'h7E00_0009, plain, 0, 0);
       wait_written(0);
 
       wait_until(t8 + 21000);
@@ -1755,23 +1787,23 @@ module tb_tx;
       reg_access(0, 20'h01004, 0, rdata, error);
       if (rdata[3]) fail("lost final: port 0 still dropping after the final entry of stream 72");
 
-      wait_until(t8 + 35000);
+      wait_until(t8 + 55000);
       link_up[0] = 0;
-      wait_until(t8 + 38000);
+      wait_until(t8 + 58000);
       link_up[0] = 1;
-      wait_until(t8 + 50000);
+      wait_until(t8 + 70000);
       reg_access(0, 20'h01004, 0, rdata, error);
       if (!rdata[3]) fail("lost final: port 0 not dropping after its link returned with stream 71 under way");
-      wait_until(t8 + 65000);
+      wait_until(t8 + 85000);
       reg_access(0, 20'h01004, 0, rdata, error);
       if (rdata[3]) fail("lost final: port 0 still dropping after stream 71 rejoined at its link return");
 
-      wait_until(t8 + 85000);
+      wait_until(t8 + 105000);
       if (dut.planner.g_plan[0].plan.seen_count != 0 || dut.planner.g_plan[0].plan.marked_count != 0)
         fail($sformatf("lost final: port 0 counts %0d seen and %0d marked at the end",
                        dut.planner.g_plan[0].plan.seen_count, dut.planner.g_plan[0].plan.marked_count));
       expect_launch("first of set after a tx reset", 0, 32'h7E00_0004, t8 + 22000);
-      expect_launch("first of set after a link return", 0, 32'h7E00_0008, t8 + 62000);
+      expect_launch("first of set after a link return", 0, 32'h7E00_0008, t8 + 82000);
       if (expected[0].size() != 0) fail($sformatf("lost final: %0d frames not seen", expected[0].size()));
       if (reports_expected.size() != 0) fail($sformatf("lost final: %0d reports missing", reports_expected.size()));
     end
