@@ -463,14 +463,17 @@ commit named in the README.
      - medium
      - An entry whose drop nothing can undo (not first of set, of a seen
        stream while the port is down or the stream dropping, or waited once
-       the port is up) is dropped 1,024 ns ahead of its s, whatever the gap
-       and a pause. A leave can follow a drop 3 tx cycles later, and an entry
-       of a port that stays down past its s is dropped up to 16 ns before it.
-       Runs of more than 37 drops, which the report path paces, and runs of
-       long frames, which wait for the refill, can still delay the frame
-       behind (specification, Link down and rejoin).
+       the port is up) is dropped up to 20,800 ns ahead of its s, whatever the
+       gap and a pause, which covers every entry a port can hold ahead of a
+       frame. A leave can follow a drop 3 tx cycles later, a report stands for
+       a run of up to 8 drops so that the report path does not pace them, and
+       an entry of a port that stays down past its s is dropped up to 16 ns
+       before it. Runs of long frames, which wait for the refill, and entries
+       that become drops only near their s can still delay the frame behind
+       (specification, Link down and rejoin).
      - ``review_drop_spacing_slip``, ``review_drop_equal_s`` (``max_slip_ns``),
-       the tx unit testbench (a frame behind a drop)
+       ``drop_run_38_certain``, the tx unit testbench (a frame behind a drop,
+       a frame behind 100 certain drops)
      - passed on 6c1406b, failed on 07d31fa and 60091b3
    * - D5
      - Port 0 is paused for 1,000 quanta (512 us) from 401,752. The host
