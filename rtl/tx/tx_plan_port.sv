@@ -1360,12 +1360,18 @@ module tx_plan_port
   // across a step of the group epoch. A drop after a step is therefore
   // reported on its own, as it would be without runs, and a post that the
   // loop makes from an older report never passes for a current one.
+  // Each term of the merge is registered, so that it adds one LUT to the
+  // count's path.
   logic [RUN_W-1:0] report_runs [REPORT_DEPTH];
   logic [RUN_W-1:0] tail_run;
-  logic             tail_open, report_merge, report_write;
+  logic             tail_open, report_merge, report_write, drop_reported, report_many;
 
-  assign report_merge = leave_q && dropped_q && !left_marker && tail_open && report_count >= 4'd3;
+  assign report_merge = leave_q && drop_reported && tail_open && report_many;
   assign report_write = leave_q && !report_merge;
+
+  always_ff @(posedge clk_tx or posedge rst_port)
+    if (rst_port) drop_reported <= 1'b0;
+    else          drop_reported <= drop_now && !head_marker;
 
   // The report at the head is held in a register, so the collecting turn
   // selects among registers. A report written where the head will be next
@@ -1414,7 +1420,7 @@ module tx_plan_port
       if (report_write) tail_run <= '0;
       else if (report_merge) tail_run <= tail_run + 1'b1;
       if (epoch_step)        tail_open <= 1'b0;
-      else if (report_write) tail_open <= dropped_q && !left_marker;
+      else if (report_write) tail_open <= drop_reported;
       else if (report_merge) tail_open <= tail_run != RUN_W'(2**RUN_W - 2);
     end
   end
@@ -1426,6 +1432,7 @@ module tx_plan_port
       report_after    <= 3'd1;
       report_tail     <= '0;
       report_count    <= '0;
+      report_many     <= 1'b0;
       report_any      <= 1'b0;
       report_free     <= 1'b1;
       sent_event      <= 1'b0;
@@ -1436,6 +1443,7 @@ module tx_plan_port
       if (report_pop) report_after <= report_after + 1'b1;
       if (report_write) report_tail <= report_tail + 1'b1;
       report_count <= report_count_next;
+      report_many  <= report_count_next >= 4'd3;
       report_any   <= report_count_next != 4'd0;
       report_free  <= report_count_next <= 4'(REPORT_DEPTH - 2);
       sent_event      <= launched_q;
