@@ -739,9 +739,11 @@ certain drop is there when its lead begins unless the frames ahead of it
 that have not left fill the buffer, which takes about ten frames of 1,514 bytes
 or about 200 of 64 bytes. Once a run of drops has used up what the buffer held,
 each further drop waits until the refill has read its frame, about 3 us for
-1,514 bytes. For example, with twelve entries of A of 1,514 bytes at 460,000,
-ten are dropped from 458,976 to 459,192, the eleventh at 462,368 and the
-twelfth at 465,192, and B's frame leaves at 465,240.
+1,514 bytes. For example, with twelve entries of A of 1,514 bytes at 460,000
+that are certain from a link drop long before, ten are dropped from 439,200 to
+439,416, the eleventh at 442,584 and the twelfth at 445,408, and B's frame
+still leaves at its s. A run long enough to outlast the lead while it waits
+for the refill delays the frame behind it.
 
 Every leave, a marker's included, is reported to the slip loop. The planner
 keeps each port's reports in a queue of 8, and the port leaves only while at
@@ -755,11 +757,13 @@ reports, so that the turn cannot take that report in the same cycle, and when
 the port's group epoch has not stepped since that report was made. The loop
 moves past every entry of a run as it applies the report. A run of drops 24 ns
 apart on one port therefore keeps the port's queue at three or four reports,
-and the report path never holds the port back. The loop takes up to 8 drops
-per 58.8 ns, which four ports dropping at once at 24 ns apart exceed, so their
-queues then fill and each port leaves a drop about every 29.4 ns. The lead
-still covers 707 drops at that pace, more than a port can hold ahead of a
-frame.
+and the report path never holds the port back. While several ports drop at
+once, the reports that entered the path before it filled carry one drop each,
+and a port can wait for room until the loop has taken them. The loop takes up
+to 8 drops per 58.8 ns, which four ports dropping at once at 24 ns apart
+exceed, so their queues then fill and each port leaves a drop about every
+29.4 ns. The lead still covers 707 drops at that pace, more than a port can
+hold ahead of a frame.
 
 While a port that is up holds more than 6 reports, the arbiter holds every
 launch of its group, so that frames with equal keys still leave together.
@@ -768,13 +772,13 @@ peer in this way either. A frame of a peer can therefore leave late, outside
 the 16 ns bound, although no key of the port bounds it, until the port's queue
 is collected down to 6. With the path full, the turn hands each place that comes
 free to the first port it reaches that has a report, so the wait depends on the
-other ports' reports. For example, in the scenario ``report_room_holds_peer``
-ports 0 and 1 form a gigabit group, and ports 2 and 3 drop about 290 entries
-each when their links drop at 459,000 behind a pause. Port 2's drops leave 24 ns
-apart for the first 21, then 64 to 160 ns apart. Port 0 has eight certain drops
-at 470,928, which leave from 469,904 on, and the eighth waits for room until
-470,168. Port 1's frame at 470,200 waits until port 0 holds 6 reports again and
-leaves at 470,520, 320 ns late.
+other ports' reports. As runs keep a dropping port's queue short, a port that
+is up holds 7 reports only while the path is full with several ports' drops.
+For example, in the scenario ``report_room_holds_peer`` ports 0 and 1 form a
+gigabit group, and ports 2 and 3 drop about 290 entries each when their links
+drop at 459,000 behind a pause. Port 0 has eight certain drops at 470,928,
+which leave from 450,128 on, long before that, and port 1's frame at 470,200
+leaves at its s.
 
 A first-of-set entry dropped because its port was down after its s puts its
 stream into the dropping state after the port is up, whether the stream was in
@@ -783,7 +787,7 @@ span stays silent until its final departure. For example a cyclic set of three
 frames at 0, 20 and 40 us of each 100 us pass from 400,000 plays on gigabit port
 1, a pause holds the port from 495,752 to 511,112, and the link is down from
 498,136 to 506,336. The entry at 500,000 is dropped at 499,992, those at 520,000
-and 540,000 are dropped at 518,976 and 538,976, and the pass from 600,000 is
+and 540,000 are dropped at 500,016 and 519,200, and the pass from 600,000 is
 sent.
 
 A tx reset keeps the set and its count, and takes every port down, so every

@@ -157,6 +157,7 @@ module slip_loop
   logic                  head_needed [NUM_PORTS];
   logic                  fifo_pop    [NUM_PORTS];
   logic [1:0]            rewind      [NUM_PORTS];
+  logic [RUN_W-1:0]      run_skip    [NUM_PORTS];
   logic [1:0]            out_count   [NUM_PORTS];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_fifo
@@ -568,8 +569,7 @@ module slip_loop
   // A report of a drop run stands for the drop it names and the run entries
   // behind it in ring order. The port's posts beyond the first are taken back,
   // as for a drop after a sent frame, and the FIFO head then moves past the run.
-  logic [RUN_W-1:0] run_skip [NUM_PORTS];
-  logic             run_apply;
+  logic run_apply;
 
   assign run_apply = stage == S_REP_APPLY && rep_frame && rep_q.dropped && rep_q.run != '0;
 

@@ -870,7 +870,7 @@ module tb_tx;
     add_frame(2, 3, 116000, 117000, f, TIME, 32'd5, udp_ipid, 0, 0, 0);
 
     // Link down on port 3: dropped while down and until the stream's next first
-    // of set. A non-first entry of a seen stream leaves 1,024 ns ahead of its
+    // of set. A non-first entry of a seen stream leaves 20,800 ns ahead of its
     // s, or 3 cycles after the port's drop or 4 after its launch before it if
     // that is later, and any other entry 8 ns ahead while the port stays down
     // past its s.
@@ -1301,7 +1301,7 @@ module tb_tx;
     // its grid, and a launch for its minimum gap. The arbiter sees the entry
     // behind a dropped head 3 cycles after the drop, and passes it over from
     // then if it will be dropped as well. An entry that is certain to be
-    // dropped leaves 1,024 ns ahead of its s, or as soon as the port has a slot,
+    // dropped leaves 20,800 ns ahead of its s, or as soon as the port has a slot,
     // and an entry of a port that stays down past its s 8 ns ahead of it.
     begin
       longint t0;
