@@ -560,11 +560,15 @@ module slip_loop
   always_comb
     for (int p = 0; p < NUM_PORTS; p++) ring_idle[p] = ring_level[p] == '0;
 
-  logic level_down [NUM_PORTS];
+  // A report lowers the level by its entries, taken in CALC and never below
+  // zero, as a report from before a mem flush's ring clear can still come in.
+  // Only the snoops move the level between CALC and APPLY, and only upwards.
+  logic       level_down [NUM_PORTS];
+  logic [9:0] level_step;
 
   always_comb
     for (int p = 0; p < NUM_PORTS; p++)
-      level_down[p] = stage == S_REP_APPLY && rep_q.port == PORT_W'(p) && !rep_q.marker && ring_level[p] != '0;
+      level_down[p] = stage == S_REP_APPLY && rep_q.port == PORT_W'(p) && !rep_q.marker;
 
   // A report of a drop run stands for the drop it names and the run entries
   // behind it in ring order. The port's posts beyond the first are taken back,
@@ -648,6 +652,7 @@ module slip_loop
       abort        <= 1'b0;
       rep_stats_held <= 1'b0;
       rep_unposted <= 1'b0;
+      level_step   <= '0;
       clear_addr   <= '0;
       hist_rmw     <= '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -674,8 +679,7 @@ module slip_loop
           post_valid[p] <= 1'b0;
           report_epoch[p] <= '0;
         end else begin
-          ring_level[p] <= ring_level[p] + 10'(snoop_frame[p]) - (!level_down[p] ? 10'd0
-                           : ring_level[p] > 10'(run_skip[p]) ? 10'(run_skip[p]) + 10'd1 : ring_level[p]);
+          ring_level[p] <= ring_level[p] + 10'(snoop_frame[p]) - (level_down[p] ? level_step : 10'd0);
         end
       end
 
@@ -716,6 +720,7 @@ module slip_loop
 
         S_REP_CALC: begin
           rep_unposted   <= out_count[rep_q.port] == 2'd0 && fifo_filled[rep_q.port];
+          level_step     <= ring_level[rep_q.port] > 10'(rep_q.run) ? 10'(rep_q.run) + 10'd1 : ring_level[rep_q.port];
           stage          <= S_REP_APPLY;
 `ifndef SYNTHESIS
           if (rep_ok && rep_q.marker != (out_count[rep_q.port] == 2'd0 && fifo_filled[rep_q.port]
