@@ -698,22 +698,23 @@ point of the port at least 3 tx cycles (24 ns) after a drop or a marker, or 4
 head waits, so the next head is ready when the head leaves. After a launch rule
 2 holds every frame longer than that.
 
-The lead is sized so that no run of certain drops delays the frame behind it.
-At most 520 entries can be ahead of a frame in its port, the 512 of its ring
-and the 8 that the planner holds on its credits. A drop holds the next leave
-for 3 tx cycles, which the 40 ns grid rounds up to 5 at 100 Mb/s, so a lead of
-520 x 5 = 2,600 cycles takes every certain drop ahead of a frame with the same
-s or a later one out of its way at either speed, and the frame leaves at its
-s. At 1000 Mb/s the lead would cover 866 drops with one s. For example, stream
-A on gigabit port 0 is dropping after a link drop from 420,000 and has an
-entry at 460,000, and stream B, which joined the set after the return, has a
+The lead is sized so that no run of certain drops delays the frame behind it. A
+port holds at most 520 entries, the 512 of its ring and the 8 that the planner
+holds on its credits, so at most 519 can be ahead of a frame. A drop holds the
+next leave for 3 tx cycles, which the 40 ns grid rounds up to 5 at 100 Mb/s, so
+a lead of 520 x 5 = 2,600 cycles takes every certain drop ahead of a frame with
+the same s or a later one out of its way at either speed, and the frame leaves
+at its s. At 1000 Mb/s the lead would cover 866 drops with one s. For example,
+stream A on gigabit port 0 is dropping after a link drop from 420,000 and has
+an entry at 460,000, and stream B, which joined the set after the return, has a
 frame at 460,008. A's entry is dropped at 439,200 and B's frame leaves at
 460,008. With a frame of port 1 at 460,000 in the same group, and B's frame at
-460,000 as well, both frames leave at 460,000. If A has 520 entries at
-460,000, they are dropped 24 ns apart from 439,200 to 451,656, and B's frame
-at 460,000 still leaves at its s. A certain drop of a FINAL entry ends its
-stream's dropping state when it leaves, so PORT_STATUS bit 3 can clear up to
-the lead before the s of the last dropped entry.
+460,000 as well, both frames leave at 460,000. If A has 519 entries at 460,000,
+as many as the port can hold ahead of B, they are dropped 24 ns apart from
+439,200 to 451,632, and B's frame at 460,000 still leaves at its s. A certain
+drop of a FINAL entry ends its stream's dropping state when it leaves, so
+PORT_STATUS bit 3 can clear up to the lead before the s of the last dropped
+entry.
 
 Entries of a port that is down are therefore dropped by their s, whatever
 a pause, and none is left waiting at the return unless several share its last

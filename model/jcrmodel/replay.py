@@ -33,9 +33,10 @@ Decisions
   as the transmitter reads it two cycles ahead. The next leave of a port, sent
   or dropped, is at least DROP_CYCLES tx cycles after a drop or a marker and
   LAUNCH_CYCLES after a launch, on the grid. After a launch rule 2 holds every
-  frame longer than that. DROP_LEAD_NS is 20,800, so the 520 entries that can
-  be ahead of a frame in its port leave before its s as certain drops, 24 ns
-  apart at 1000 Mb/s and 40 ns at 100 Mb/s, and the frame leaves at that s.
+  frame longer than that. DROP_LEAD_NS is 20,800, so the entries that can be
+  ahead of a frame in its port (at most 519) leave before its s as certain
+  drops, 24 ns apart at 1000 Mb/s and 40 ns at 100 Mb/s, and the frame leaves
+  at that s.
 - The dropping state after link-up covers the streams of the port that are
   under way, from their first entry until their final one, the last-of-set
   entry of the last loop that the scheduler flags FINAL, or their end marker.

@@ -85,7 +85,7 @@ module tx_top
 
   localparam int LEAD  = 7;
   // Certain drops leave from 2,600 cycles (20,800 ns) before their s, five
-  // cycles for each of the 520 entries that can be ahead of a frame in its port.
+  // cycles for each of the 520 entries a port can hold.
   localparam int DROP_LEAD = 2600;
   localparam int KEY_W = TIME_W + RANK_W;
 

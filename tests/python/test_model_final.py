@@ -164,8 +164,8 @@ def test_frame_behind_a_certain_drop_is_on_time(run_case):
 # from 420,000 to 428,200 makes them certain long before the drop lead begins.
 # They leave at 439,200, 439,224 and 439,248, 20,800 ns ahead of their s and
 # 24 ns apart, so B's frame at 460,000 leaves at its s. So does B behind 866
-# such entries, the last at 459,960, more than the 520 that a port can hold
-# ahead of a frame. Behind 868 the last leaves at 460,008 and B 32 ns late. At
+# such entries, the last at 459,960, more than a port can hold ahead of a
+# frame. Behind 868 the last leaves at 460,008 and B 32 ns late. At
 # 100 Mb/s the drops are 40 ns apart, and B leaves at its s behind 520.
 RUN_OF_THREE = {
     "ports": GIGABIT_GROUP,

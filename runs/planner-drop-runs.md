@@ -22,8 +22,8 @@ specification and known issue 50 stated both limits as behaviour.
   takes back the port's posts beyond the first entry, and lowers the ring
   level by the whole run.
 - The drop lead grows from 128 to 2,600 tx cycles. A port holds at most 520
-  entries ahead of a frame (512 in its ring, 8 on the planner's credits), and
-  each drop takes 3 cycles, or 5 on the 40 ns grid at 100 Mb/s.
+  entries (512 in its ring, 8 on the planner's credits), and each drop takes 3
+  cycles, or 5 on the 40 ns grid at 100 Mb/s.
 - The model's DROP_LEAD_NS is 20,800. DROP_CYCLES, LAUNCH_CYCLES, PASS_CYCLES
   and PASS_DROP_CYCLES are unchanged, and the model has no report path, as
   before.
@@ -82,6 +82,7 @@ flow/units/planner_clocks.py`):
 |---|---|---|---|
 | clk_tx, seed 1 | 129.79 MHz | 147.30 MHz | 148.92 MHz |
 | clk_tx, seed 2 | 152.84 MHz | 144.36 MHz | 146.46 MHz |
+| clk_tx, seed 3 | 146.11 MHz by the earlier record of head, not run here | not run | 147.47 MHz (on bd1e244, whose planner RTL is 099d89f's) |
 | LUT4 | 14,427 | 14,506 | 14,547 |
 | CCU2C | 3,835 | 3,835 | 3,835 |
 | TRELLIS_FF | 14,726 | 14,757 | 14,765 |
@@ -99,8 +100,27 @@ Info:      setup  0.00  6.93 Source g_plan[3].plan.report_queue.0.33_DO_LUT4_Z_B
 then paths that 41cba78 has as well (seed 1 from `waited_parts` into the
 leave, seed 2 from `phys_up` into the due window compare). Neither seed
 reaches 167 MHz, nor the 167.62 and 155.55 MHz of 0f0378f, as 41cba78 did not.
-Seed 2 is 6.4 MHz below 41cba78 on a path this change does not touch, and
-seed 3 was not run.
+Seed 2 is 6.4 MHz below 41cba78 on a path this change does not touch.
+
+The slip loop, out of context (`flow/ooc.sh slip_loop flow/units/slip.f 113 OUT
+SEED`):
+
+| Figure | 41cba78 | 7770fd5 | bd1e244 |
+|---|---|---|---|
+| clk, seed 1 | 113.68 MHz | 97.26 MHz | 101.34 MHz |
+| clk, seed 2 | 109.10 MHz | 96.67 MHz | 107.98 MHz |
+| clk, seed 3 | 103.23 MHz | not run | 98.97 MHz |
+| LUT4 | 2,894 | 3,000 | 3,058 |
+| CCU2C | 528 | 528 | 513 |
+| TRELLIS_FF | 2,110 | 2,113 | 2,123 |
+
+On 7770fd5 seed 2 ran its worst path through the new saturating step of the
+ring level (10.34 ns, 7.02 ns of it routing), and bd1e244 takes that step in
+CALC. On bd1e244 every seed's worst path is the walk's, from the snoop FIFO's
+output into its read address, as on 41cba78, with 5.16 ns of logic on both
+commits and 0.1 to 1.1 ns more routing. All three seeds stay above the 85 MHz
+of clk_sched and below the 113 MHz out-of-context target, which 41cba78 met on
+seed 1 only.
 
 A debug build (not committed) counted the cycles in which a due head of a
 port waited for its data or for report room. In `report_room_holds_peer`
