@@ -53,7 +53,7 @@ drops only near their s (input (c)) still take a slot each.
 
 ## Results
 
-| Check | 41cba78 | after (099d89f unless named) |
+| Check | 41cba78 | after (bd1e244 unless named) |
 |---|---|---|
 | `drop_run_38_certain`, frame's slip | 24 ns (listed miss) | 0, passes |
 | tx unit testbench, frame behind 100 certain drops with its s | 1,984 ns late | at its s, 24 reports stood for 54 drops |
@@ -62,18 +62,30 @@ drops only near their s (input (c)) still take a slot each.
 | input (c), n = 2 and 3, 58 passes (local cases) | 16 and 40 ns given | 16 and 40 ns, unchanged (abb3795) |
 | `report_room_holds_peer`, port 1's frame | 320 ns late | 0; ports 2 and 3 still drop later than the model while they wait for the refill |
 | `drop_run_long_frames`, frame behind | 5,240 ns late | 0; drops 11 and 12 at 442,584 and 445,408 against 439,440 and 439,464 in the model |
-| slip unit testbench, runs of 2 to 24 drops | not present | pass on seeds 1, 2, 3, 6 and 9 (3b6f479) |
-| tx unit testbench | pass | pass on seeds 1, 2, 3, 6 and 9 (abb3795), seed 1 on 099d89f |
+| slip unit testbench, runs of 2 to 24 drops | not present | pass on seeds 1, 2, 3, 6 and 9 (3b6f479, and in `make unit` on 9adff84) |
+| tx unit testbench | pass | pass on seeds 1, 2, 3, 6 and 9 (abb3795, and in `make unit` on 9adff84) |
 | `launch_messages` Murphi model | 2,250,217 states in the models' earlier record | 2,984,898 states in 67 s, no error (abb3795) |
 | other Murphi models | pass | unchanged, pass: slip_pipeline 23 s, planner_messages 66 s, planner_pipeline 71 s, planner_drops 232 s (7,673,350 states) |
 | `make -C formal/murphi planted` | 23 of 23 caught | 24 of 24 caught, `PLANT_RUN_COUNTED_ONCE` added |
-| the 62 top-level scenarios of drops, markers, link drops, tx resets, planner, review and time-load cases with smoke | 58 pass and 4 listed misses by the record of 39966a0, not run here | 59 pass, `report_room_holds_peer` and `reset_tx_ring_only_stream_drops` fail as listed, `drop_run_long_frames` fails outside its listed lines (the times of its eleventh and twelfth drops) |
-| rewrite unit testbench, seeds 1 and 2 | pass | pass |
+| the 62 top-level scenarios of drops, markers, link drops, tx resets, planner, review and time-load cases with smoke | 58 pass and 4 listed misses by the record of 39966a0, not run here | 59 pass, `report_room_holds_peer` and `reset_tx_ring_only_stream_drops` fail as listed, `drop_run_long_frames` fails outside its listed lines (the times of its eleventh and twelfth drops), on 099d89f and again on bd1e244 |
+| `make unit` (every unit testbench, its power-up seeds) | pass | pass on 9adff84, whose RTL is bd1e244's |
 
 The local cases of inputs (a) and (c) were written from the task text, run
 from files outside the repository, and are not committed. The first ones,
 with A starting at 400,000, were refused at the go (it came at 444 us) and
 count for nothing; the rows above are from cases starting at 700,000.
+
+`make synth pack` on bd1e244 passes its reset fan-out, copy merge, synchronizer
+input, control-set and global checks:
+
+| Figure | 39966a0 (same RTL as 41cba78), by its record | bd1e244 |
+|---|---|---|
+| LUT4, synthesized | 45,833 | 46,145 |
+| CCU2C, synthesized | 8,929 | 8,921 |
+| flip-flops, synthesized | 61,077 | 61,273 |
+| LUT cells, packed | 75,957 (90 %) | 76,361 of 83,640 (91 %) |
+| flip-flops, packed | 60,839 | 61,035 |
+| block RAMs | 183 | 183 |
 
 Out of context (`flow/ooc.sh tx_planner flow/units/planner.f 167 OUT SEED
 flow/units/planner_clocks.py`):
