@@ -38,7 +38,7 @@ a port are unreported (512 + 8 + 28 x 8) against the 1,024 of the snoop FIFO,
 and the walk after a ring clear ends within 744 + 4 x (1,024 + 744) = 7,816
 sched cycles (92.0 us), under the 100 us lookahead. A cap of 16 would give 968
 entries and 105.5 us, over it. With 8 the loop takes 136 drops a microsecond,
-below the 167 that four gigabit ports leave when all drop at once, and then
+below the 167 that four gigabit ports leave when all drop at once 24 ns apart, and then
 each port's drops go about 29.4 ns apart. The lead covers 707 drops at that
 pace.
 
@@ -65,8 +65,8 @@ drops only near their s (input (c)) still take a slot each.
 | slip unit testbench, runs of 2 to 24 drops | not present | pass on seeds 1, 2, 3, 6 and 9 (3b6f479, and in `make unit` on 9adff84) |
 | tx unit testbench | pass | pass on seeds 1, 2, 3, 6 and 9 (abb3795, and in `make unit` on 9adff84) |
 | `launch_messages` Murphi model | 2,250,217 states in the models' earlier record | 2,984,898 states in 67 s, no error (abb3795) |
-| other Murphi models | pass | unchanged, pass: slip_pipeline 23 s, planner_messages 66 s, planner_pipeline 71 s, planner_drops 232 s (7,673,350 states) |
-| `make -C formal/murphi planted` | 23 of 23 caught | 24 of 24 caught, `PLANT_RUN_COUNTED_ONCE` added |
+| other Murphi models | pass | unchanged, pass on abb3795: slip_pipeline 23 s, planner_messages 66 s, planner_pipeline 71 s, planner_drops 232 s (7,673,350 states) |
+| `make -C formal/murphi planted` | 23 of 23 caught | 24 of 24 caught on abb3795, `PLANT_RUN_COUNTED_ONCE` added |
 | the 62 top-level scenarios of drops, markers, link drops, tx resets, planner, review and time-load cases with smoke | 58 pass and 4 listed misses by the record of 39966a0, not run here | 59 pass, `report_room_holds_peer` and `reset_tx_ring_only_stream_drops` fail as listed, `drop_run_long_frames` fails outside its listed lines (the times of its eleventh and twelfth drops), on 099d89f and again on bd1e244 |
 | `make unit` (every unit testbench, its power-up seeds) | pass | pass on 9adff84, whose RTL is bd1e244's |
 
@@ -134,7 +134,7 @@ commits and 0.1 to 1.1 ns more routing. All three seeds stay above the 85 MHz
 of clk_sched and below the 113 MHz out-of-context target, which 41cba78 met on
 seed 1 only.
 
-A debug build (not committed) counted the cycles in which a due head of a
+A debug build of 3b6f479 (not committed) counted the cycles in which a due head of a
 port waited for its data or for report room. In `report_room_holds_peer`
 port 2 waited 481 cycles for data and none for room, and port 3 waited 382
 for data and 98 for room, at the start of the two ports' drops, while the
@@ -144,9 +144,10 @@ room.
 
 ## Not done or not checked
 
-- Input (c): a frame behind two or three entries that its port drops at
-  their E, or waited entries at a return, still leaves 24 ns late for each
-  drop beyond the first, as the specification states.
+- Input (c): entries that the port drops at their E, or waited entries at a
+  return, still take a leave slot each, 24 ns apart. The local cases leave B,
+  24 ns behind their s, 16 ns late behind two such drops and 40 ns late behind
+  three, as on 41cba78.
 - Runs of drops that wait for their data. With 480 drops of 60 or 80 bytes the
   refill gives about one frame per 470 ns once the transmit buffer is used up,
   and the frame behind leaves about 105 us late. The drop waiting for its data
