@@ -69,6 +69,8 @@ drops only near their s (input (c)) still take a slot each.
 | `make -C formal/murphi planted` | 23 of 23 caught | 24 of 24 caught on abb3795, `PLANT_RUN_COUNTED_ONCE` added |
 | the 62 top-level scenarios of drops, markers, link drops, tx resets, planner, review and time-load cases with smoke | 58 pass and 4 listed misses by the record of 39966a0, not run here | 59 pass, `report_room_holds_peer` and `reset_tx_ring_only_stream_drops` fail as listed, `drop_run_long_frames` fails outside its listed lines (the times of its eleventh and twelfth drops), on 099d89f and again on bd1e244 |
 | `make unit` (every unit testbench, its power-up seeds) | pass | pass on 9adff84, whose RTL is bd1e244's |
+| `make planted` | 3 caught, P5 a listed miss | 3 caught, P5 a listed miss (04b3c60) |
+| `flow/netlist_sim.sh`, smoke on the synthesized netlist | 119 of 119 (c27ba6e) | 119 of 119, frame for frame (04b3c60) |
 
 The local cases of inputs (a) and (c) were written from the task text, run
 from files outside the repository, and are not committed. The first ones,
@@ -155,5 +157,6 @@ room.
 - The Murphi planner models and the pipeline model have no runs. The run's
   take-back of posts, the rule of three queued reports and the epoch condition
   are checked by the slip and tx unit testbenches only.
-- The netlist smoke run fails a run report, as it has only the collected
-  reports. The smoke scenario has no drops.
+- The netlist testbench fails a run report, as it has only the collected
+  reports, so a netlist run of a scenario with runs of drops fails. The smoke
+  scenario has no drops and passes.
