@@ -68,6 +68,7 @@ drops only near their s (input (c)) still take a slot each.
 | other Murphi models | pass | unchanged, pass on abb3795: slip_pipeline 23 s, planner_messages 66 s, planner_pipeline 71 s, planner_drops 232 s (7,673,350 states) |
 | `make -C formal/murphi planted` | 23 of 23 caught | 24 of 24 caught on abb3795, `PLANT_RUN_COUNTED_ONCE` added |
 | the 62 top-level scenarios of drops, markers, link drops, tx resets, planner, review and time-load cases with smoke | 58 pass and 4 listed misses by the record of 39966a0, not run here | 59 pass, `report_room_holds_peer` and `reset_tx_ring_only_stream_drops` fail as listed, `drop_run_long_frames` fails outside its listed lines (the times of its eleventh and twelfth drops), on 099d89f and again on bd1e244 |
+| the other 80 top-level scenarios (all but the full-length `rate_*`) | pass by the record of 39966a0, not run here | 80 pass (78c141e) |
 | `make unit` (every unit testbench, its power-up seeds) | pass | pass on 9adff84, whose RTL is bd1e244's |
 | `make planted` | 3 caught, P5 a listed miss | 3 caught, P5 a listed miss (04b3c60) |
 | `flow/netlist_sim.sh`, smoke on the synthesized netlist | 119 of 119 (c27ba6e) | 119 of 119, frame for frame (04b3c60) |
@@ -96,7 +97,7 @@ flow/units/planner_clocks.py`):
 |---|---|---|---|
 | clk_tx, seed 1 | 129.79 MHz | 147.30 MHz | 148.92 MHz |
 | clk_tx, seed 2 | 152.84 MHz | 144.36 MHz | 146.46 MHz |
-| clk_tx, seed 3 | 146.11 MHz by the earlier record of head, not run here | not run | 147.47 MHz (on bd1e244, whose planner RTL is 099d89f's) |
+| clk_tx, seed 3 | 146.11 MHz | not run | 147.47 MHz (on bd1e244, whose planner RTL is 099d89f's) |
 | LUT4 | 14,427 | 14,506 | 14,547 |
 | CCU2C | 3,835 | 3,835 | 3,835 |
 | TRELLIS_FF | 14,726 | 14,757 | 14,765 |
