@@ -18,11 +18,16 @@ const
   POINTER_CLEAR_AT_RELEASE: true;
   ACK_AFTER_POINTERS: true;
 
+  -- A drop joins the run of a drop report of its port at the tail of that
+  -- port's queue, so it needs no room of its own.
+  DROP_RUNS: true;
+
   -- planted bugs, off in the real model
   PLANT_MARK_EARLY: false;
   PLANT_DROPPING_EXEMPT: false;
   PLANT_WAITED_SENT: false;
   PLANT_ROOM_AFTER_BLOCK: false;
+  PLANT_RUN_COUNTED_ONCE: false;
 
 type
   port_t: 0..NUM_PORTS-1;
@@ -60,9 +65,15 @@ type
     view: handshake_t;
   end;
 
+  report_t: record
+    frame: frame_t;
+    last: frame_t;       -- last entry of a run of drops, else frame
+    dropped: boolean;
+  end;
+
   report_queue_t: record
     fill: fill_t;
-    entry: array [0..QUEUE_DEPTH-1] of frame_t;
+    entry: array [0..QUEUE_DEPTH-1] of report_t;
   end;
 
   held_mark_t: record
@@ -219,11 +230,26 @@ end;
 
 -- queues
 
-procedure push_report(p: port_t; f: frame_t);
+procedure push_report(p: port_t; f: frame_t; dropped: boolean);
 begin
   assert report_queue[p].fill < QUEUE_DEPTH "report queue overflow";
-  report_queue[p].entry[report_queue[p].fill] := f;
+  report_queue[p].entry[report_queue[p].fill].frame := f;
+  report_queue[p].entry[report_queue[p].fill].last := f;
+  report_queue[p].entry[report_queue[p].fill].dropped := dropped;
   report_queue[p].fill := report_queue[p].fill + 1;
+end;
+
+-- The tail of the port's queue as it stood before this cycle's pushes.
+function joins_run(p: port_t): boolean;
+begin
+  return DROP_RUNS & report_queue[p].fill >= 1
+         & report_queue[p].entry[report_queue[p].fill - 1].dropped;
+end;
+
+procedure extend_run(p: port_t; f: frame_t);
+begin
+  assert report_queue[p].entry[report_queue[p].fill - 1].last + 1 = f "a drop run skips an entry";
+  report_queue[p].entry[report_queue[p].fill - 1].last := f;
 end;
 
 procedure pop_report(p: port_t);
@@ -358,13 +384,17 @@ ruleset p: port_t do
   rule "report take"
     sched_ready() & report_queue[p].fill > 0
   ==>
-  var f: frame_t;
+  var r: report_t;
   begin
-    f := report_queue[p].entry[0];
-    if reported[p] >= wr_ptr[p] | f != base[p] + reported[p] then
+    r := report_queue[p].entry[0];
+    if reported[p] + (r.last - r.frame) >= wr_ptr[p] | r.frame != base[p] + reported[p] then
       error "sched receives a launch report it does not expect";
     end;
-    reported[p] := reported[p] + 1;
+    if PLANT_RUN_COUNTED_ONCE then
+      reported[p] := reported[p] + 1;
+    else
+      reported[p] := reported[p] + (r.last - r.frame) + 1;
+    end;
     pop_report(p);
   end;
 end;
@@ -437,7 +467,7 @@ rule "tx cycle"
 ==>
 var
   head, second, block: array [port_t] of key_t;
-  has_head, has_second, head_waited, room, due, cand, go, drop: array [port_t] of boolean;
+  has_head, has_second, head_waited, room, due, cand, go, drop, joins: array [port_t] of boolean;
   passing: boolean;
   holding: array [port_t] of link_t;
   mark_key: key_t;
@@ -461,8 +491,10 @@ begin
       second[p] := key_of(p, ring_frame(p, rd_ptr[p] + 1));
     end;
     -- A port without room for its report is not due, so its head stays in
-    -- place and bounds its peers at its own key.
-    room[p] := report_queue[p].fill < QUEUE_DEPTH;
+    -- place and bounds its peers at its own key. A drop that joins the run at
+    -- the tail of its queue needs no room.
+    joins[p] := has_head[p] & (link[p] != UP | head_waited[p]) & joins_run(p);
+    room[p] := report_queue[p].fill < QUEUE_DEPTH | joins[p];
     due[p] := has_head[p] & now >= head[p].s & busy[p] = 0 & paused[p] = 0
               & (room[p] | PLANT_ROOM_AFTER_BLOCK);
     cand[p] := due[p] & link[p] = UP & !head_waited[p];
@@ -536,7 +568,11 @@ begin
       committed[p][rd_ptr[p] % RING_DEPTH] := false;
       undefine ring[p][rd_ptr[p] % RING_DEPTH];
       rd_ptr[p] := rd_ptr[p] + 1;
-        push_report(p, f);
+      if drop[p] & joins[p] then
+        extend_run(p, f);
+      else
+        push_report(p, f, drop[p]);
+      end;
     end;
   end;
 

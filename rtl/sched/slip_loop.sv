@@ -78,11 +78,11 @@ module slip_loop
   localparam int PORT_W  = $clog2(NUM_PORTS);
 
   // The snoop FIFO is twice the ring depth because tx frees a ring slot when it
-  // loads the entry, long before its report gets back here. At most 548 entries
-  // of a port are then outstanding: 512 in the ring, 8 loaded (the port's credits
-  // between a load and its decision), 27 reports queued in tx (8 in the port, 3
-  // in the collecting queue and 16 in the report FIFO) and 1 in this engine. A
-  // lost snoop would move every later post onto the wrong entry.
+  // loads the entry, long before its report gets back here. At most 744 entries
+  // of a port are then outstanding: 512 in the ring, 8 loaded on the planner's
+  // credits and 28 reports of up to 2^RUN_W entries each (8 in the port's
+  // queue, 3 in the collecting queue, 16 in the report FIFO and 1 in this
+  // engine). A lost snoop would move every later post onto the wrong entry.
   // A ring clear leaves the unreported entries in place to be walked, and the new session
   // starts behind them at base, which is ring index 0.
   localparam int SNOOP_DEPTH = 2 * RING_DEPTH;
@@ -161,6 +161,7 @@ module slip_loop
   logic                  head_needed [NUM_PORTS];
   logic                  fifo_pop    [NUM_PORTS];
   logic [1:0]            rewind      [NUM_PORTS];
+  logic [RUN_W-1:0]      run_skip    [NUM_PORTS];
   logic [1:0]            out_count   [NUM_PORTS];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_fifo
@@ -340,7 +341,8 @@ module slip_loop
           fifo_rd[p]   <= fifo_wr_next;
           fifo_base[p] <= fifo_wr_next;
         end else begin
-          fifo_rd[p] <= fifo_rd[p] + (SNOOP_PTR_W+1)'(fifo_pop[p]) - (SNOOP_PTR_W+1)'(rewind[p]);
+          fifo_rd[p] <= fifo_rd[p] + (SNOOP_PTR_W+1)'(fifo_pop[p]) - (SNOOP_PTR_W+1)'(rewind[p])
+                        + (SNOOP_PTR_W+1)'(run_skip[p]);
         end
       end
     end
@@ -349,6 +351,12 @@ module slip_loop
     always_ff @(posedge clk)
       if (snoop[p] && fifo_wr[p] - (walking ? walk_start : first_unreported) == (SNOOP_PTR_W+1)'(SNOOP_DEPTH))
         $error("slip_loop: port %0d snoop FIFO overflow", p);
+
+    always_ff @(posedge clk)
+      if (!ring_clear[p] && run_skip[p] != '0
+          && fifo_wr[p] - (fifo_rd[p] + (SNOOP_PTR_W+1)'(fifo_pop[p]) - (SNOOP_PTR_W+1)'(rewind[p]))
+             < (SNOOP_PTR_W+1)'(run_skip[p]))
+        $error("slip_loop: port %0d run of %0d drops beyond the entries written", p, run_skip[p]);
 `endif
   end
 
@@ -638,11 +646,26 @@ module slip_loop
   always_comb
     for (int p = 0; p < NUM_PORTS; p++) ring_idle[p] = ring_level[p] == '0;
 
-  logic level_down [NUM_PORTS];
+  // A report lowers the level by its entries, taken in CALC and never below
+  // zero, as a report from before a mem flush's ring clear can still come in.
+  // Only the snoops move the level between CALC and APPLY, and only upwards.
+  logic       level_down [NUM_PORTS];
+  logic [9:0] level_step;
 
   always_comb
     for (int p = 0; p < NUM_PORTS; p++)
-      level_down[p] = stage == S_REP_APPLY && rep_q.port == PORT_W'(p) && !rep_q.marker && ring_level[p] != '0;
+      level_down[p] = stage == S_REP_APPLY && rep_q.port == PORT_W'(p) && !rep_q.marker;
+
+  // A report of a drop run stands for the drop it names and the run entries
+  // behind it in ring order. The port's posts beyond the first are taken back,
+  // as for a drop after a sent frame, and the FIFO head then moves past the run.
+  logic run_apply;
+
+  assign run_apply = stage == S_REP_APPLY && rep_frame && rep_q.dropped && rep_q.run != '0;
+
+  always_comb
+    for (int p = 0; p < NUM_PORTS; p++)
+      run_skip[p] = run_apply && rep_q.port == PORT_W'(p) ? rep_q.run : '0;
 
   // A dropped report means the port is down or dropping, which the rule lets no peer
   // wait for. The first one after a sent frame therefore takes back every post of the
@@ -659,6 +682,8 @@ module slip_loop
       rewind[p] = '0;
       if (rewind_group && group_map[2*p +: 2] == group_map[2*rep_q.port +: 2])
         rewind[p] = PORT_W'(p) == rep_q.port ? {1'b0, out_count[p][1]} : out_count[p];
+      if (run_apply && PORT_W'(p) == rep_q.port)
+        rewind[p] = {1'b0, out_count[p][1]};
     end
 
   always_comb begin
@@ -713,6 +738,7 @@ module slip_loop
       abort        <= 1'b0;
       rep_stats_held <= 1'b0;
       rep_unposted <= 1'b0;
+      level_step   <= '0;
       clear_addr   <= '0;
       hist_rmw     <= '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -738,10 +764,8 @@ module slip_loop
           dropping[p]   <= 1'b0;
           post_valid[p] <= 1'b0;
           report_epoch[p] <= '0;
-        end else if (snoop_frame[p] && !level_down[p]) begin
-          ring_level[p] <= ring_level[p] + 1'b1;
-        end else if (!snoop_frame[p] && level_down[p]) begin
-          ring_level[p] <= ring_level[p] - 1'b1;
+        end else begin
+          ring_level[p] <= ring_level[p] + 10'(snoop_frame[p]) - (level_down[p] ? level_step : 10'd0);
         end
       end
 
@@ -782,6 +806,7 @@ module slip_loop
 
         S_REP_CALC: begin
           rep_unposted   <= out_count[rep_q.port] == 2'd0 && fifo_filled[rep_q.port];
+          level_step     <= ring_level[rep_q.port] > 10'(rep_q.run) ? 10'(rep_q.run) + 10'd1 : ring_level[rep_q.port];
           stage          <= S_REP_APPLY;
 `ifndef SYNTHESIS
           if (rep_ok && rep_q.marker != (out_count[rep_q.port] == 2'd0 && fifo_filled[rep_q.port]

@@ -123,7 +123,7 @@ module tb_tx;
 
     // The early counter is loaded with its lead, so it holds it from the load on.
     always @(posedge clk_tx)
-      if (decide_checks != 0 && dut.planner.g_plan[p].plan.decide_early != shared_far + 64'd1024) begin
+      if (decide_checks != 0 && dut.planner.g_plan[p].plan.decide_early != shared_far + 64'd20800) begin
         decide_misses++;
         if (decide_misses <= 8)
           fail($sformatf("port %0d early decision time %0d, shared far %0d", p,
@@ -625,25 +625,73 @@ module tb_tx;
   logic [GROUP_EPOCH_W-1:0] report_epoch [P] = '{default: '0};
   logic [GROUP_EPOCH_W-1:0] old_epoch;
 
+  // Each leave's report as its port makes it. A collected report with a run
+  // stands for that many drops more, which are checked one by one from here.
+  launch_report_t made [P][$];
+
+  for (genvar p = 0; p < P; p++) begin : g_made
+    always @(posedge clk_tx)
+      if (dut.planner.g_plan[p].plan.leave_q) made[p].push_back(dut.planner.g_plan[p].plan.report_new);
+  end
+
+  function automatic bit same_report(launch_report_t a, launch_report_t b);
+    return a.stream == b.stream && a.sched_time == b.sched_time && a.launch_time == b.launch_time
+           && a.dropped == b.dropped && a.marker == b.marker && a.epoch == b.epoch;
+  endfunction
+
+  task automatic check_report(launch_report_t r);
+    frame_t f;
+    int found;
+    found = -1;
+    foreach (reports_expected[i])
+      if (found < 0 && reports_expected[i].port == int'(r.port)) found = i;
+    if (found < 0) begin
+      fail($sformatf("unexpected report from port %0d", r.port));
+    end else begin
+      f = reports_expected[found];
+      reports_expected.delete(found);
+      if (int'(r.stream) != f.stream || longint'(r.sched_time) != f.sched || r.dropped != f.dropped
+          || int'(r.length) != f.length || r.short_gap != f.short_gap
+          || (f.check_time && longint'(r.launch_time) != f.launch))
+        fail($sformatf("report port %0d stream %0d s %0d launch %0d dropped %0d short %0d, expected stream %0d s %0d launch %0d dropped %0d short %0d",
+                       r.port, r.stream, r.sched_time, r.launch_time, r.dropped, r.short_gap,
+                       f.stream, f.sched, f.launch, f.dropped, f.short_gap));
+    end
+  endtask
+
+  int runs_seen = 0, run_drops_seen = 0;
+
   always @(posedge clk_sched) begin
     if (rep_valid && rep_ready) begin
-      frame_t f;
-      int found;
+      launch_report_t first;
+      int at;
       report_epoch[rep.port] <= rep.epoch;
-      found = -1;
-      foreach (reports_expected[i])
-        if (found < 0 && reports_expected[i].port == int'(rep.port)) found = i;
-      if (found < 0) begin
-        fail($sformatf("unexpected report from port %0d", rep.port));
+      first     = rep;
+      first.run = '0;
+      at = -1;
+      foreach (made[rep.port][i])
+        if (at < 0 && same_report(made[rep.port][i], first)) at = i;
+      if (at < 0) begin
+        if (rep.run != '0) fail($sformatf("port %0d: run of %0d drops that the port never made", rep.port, rep.run + 1));
+        check_report(first);
       end else begin
-        f = reports_expected[found];
-        reports_expected.delete(found);
-        if (int'(rep.stream) != f.stream || longint'(rep.sched_time) != f.sched || rep.dropped != f.dropped
-            || int'(rep.length) != f.length || rep.short_gap != f.short_gap
-            || (f.check_time && longint'(rep.launch_time) != f.launch))
-          fail($sformatf("report port %0d stream %0d s %0d launch %0d dropped %0d short %0d, expected stream %0d s %0d launch %0d dropped %0d short %0d",
-                         rep.port, rep.stream, rep.sched_time, rep.launch_time, rep.dropped, rep.short_gap,
-                         f.stream, f.sched, f.launch, f.dropped, f.short_gap));
+        repeat (at) void'(made[rep.port].pop_front());
+        if (rep.run != '0) begin
+          runs_seen++;
+          run_drops_seen += int'(rep.run) + 1;
+        end
+        for (int i = 0; i <= int'(rep.run); i++) begin
+          launch_report_t r;
+          if (made[rep.port].size() == 0) begin
+            fail($sformatf("port %0d: run of %0d drops longer than the leaves made", rep.port, rep.run + 1));
+            break;
+          end
+          r = made[rep.port].pop_front();
+          if (rep.run != '0 && (!r.dropped || r.marker || r.epoch != rep.epoch))
+            fail($sformatf("port %0d: run of %0d drops covers stream %0d s %0d, dropped %0d marker %0d epoch %0d",
+                           rep.port, rep.run + 1, r.stream, r.sched_time, r.dropped, r.marker, r.epoch));
+          check_report(r);
+        end
       end
     end
   end
@@ -830,7 +878,7 @@ module tb_tx;
     add_frame(2, 3, 116000, 117000, f, TIME, 32'd5, udp_ipid, 0, 0, 0);
 
     // Link down on port 3: dropped while down and until the stream's next first
-    // of set. A non-first entry of a seen stream leaves 1,024 ns ahead of its
+    // of set. A non-first entry of a seen stream leaves 20,800 ns ahead of its
     // s, or 3 cycles after the port's drop or 4 after its launch before it if
     // that is later, and any other entry 8 ns ahead while the port stays down
     // past its s.
@@ -1137,10 +1185,11 @@ module tb_tx;
     if (rdata[3]) fail("port 2 still dropping after its stream rejoined");
 
     // Stream 11 is cut by a link drop. Its last-of-set entry does not end the
-    // dropping state, and its final entry, dropped, does.
+    // dropping state, and its final entry, dropped 20,800 ns ahead of its s at
+    // 709,200, does.
     add_frame(2, 11, 680000, 680000, f, FIRST, 32'h7800_0004, plain, 0, 0);
     add_frame(2, 11, 700000, 0, f, LAST, 32'h7800_0005, plain, 1, 0, 0);
-    add_frame(2, 11, 710000, 0, f, LAST | FINAL, 32'h7800_0006, plain, 1, 0, 0);
+    add_frame(2, 11, 730000, 709200, f, LAST | FINAL, 32'h7800_0006, plain, 1, 0);
     wait_written(2);
     wait_until(683000);
     link_up[2] = 0;
@@ -1263,7 +1312,7 @@ module tb_tx;
     // its grid, and a launch for its minimum gap. The arbiter sees the entry
     // behind a dropped head 3 cycles after the drop, and passes it over from
     // then if it will be dropped as well. An entry that is certain to be
-    // dropped leaves 1,024 ns ahead of its s, or as soon as the port has a slot,
+    // dropped leaves 20,800 ns ahead of its s, or as soon as the port has a slot,
     // and an entry of a port that stays down past its s 8 ns ahead of it.
     begin
       longint t0;
@@ -1286,8 +1335,9 @@ module tb_tx;
       // leave from 4 cycles after it, 24 ns apart, and port 0's frame at
       // t0 + 20008 leaves once the last of them is passed over, 3 cycles
       // after the drop before it. Five entries of stream 44 at t0 + 24000 leave
-      // from t0 + 22976 on, so stream 45's first entry behind them is sent at
-      // that s and port 0's frame at t0 + 24008 at its own.
+      // from 4 cycles after stream 42's frame at t0 + 22000, 24 ns apart, so
+      // stream 45's first entry behind them is sent at that s and port 0's
+      // frame at t0 + 24008 at its own.
       add_frame(1, 42, t0 + 1000, t0 + 1000, f, FIRST, 32'h7B00_0100, plain, 0, 0);
       add_frame(1, 44, t0 + 1800, t0 + 1800, f, FIRST, 32'h7B00_0101, plain, 0, 0);
       add_frame(1, 47, t0 + 19990, t0 + 19992, f, FIRST | LAST | FINAL, 32'h7B00_0107, plain, 0, 0);
@@ -1295,7 +1345,7 @@ module tb_tx;
         add_frame(1, 42, t0 + 20000, t0 + 20024 + 24 * i, f, 0, 32'h7B00_0110 + i, plain, 1, 0);
       add_frame(1, 42, t0 + 22000, t0 + 22000, f, FIRST, 32'h7B00_0104, plain, 0, 0);
       for (int i = 0; i < 5; i++)
-        add_frame(1, 44, t0 + 24000, t0 + 22976 + 24 * i, f, 0, 32'h7B00_0120 + i, plain, 1, 0);
+        add_frame(1, 44, t0 + 24000, t0 + 22032 + 24 * i, f, 0, 32'h7B00_0120 + i, plain, 1, 0);
       add_frame(1, 45, t0 + 24000, t0 + 24000, f, FIRST, 32'h7B00_0106, plain, 0, 0);
       add_frame(0, 43, t0 + 20008, t0 + 20144, f, FIRST, 32'h7B00_0200, plain, 0, 0);
       add_frame(0, 43, t0 + 24008, t0 + 24008, f, 0, 32'h7B00_0201, plain, 0, 0);
@@ -1364,7 +1414,7 @@ module tb_tx;
       add_frame(1, 52, link_return - 1, link_return + 8, f, FIRST, 32'h7C00_0005, plain, 1, 0);
       add_frame(1, 53, link_return, pause_end, f, FIRST, 32'h7C00_0002, plain, 0, 0);
       add_frame(1, 52, pause_end + 1000, pause_end + 32, f, 0, 32'h7C00_0006, plain, 1, 0);
-      add_frame(1, 50, pause_end + 2000, pause_end + 976, f, 0, 32'h7C00_0003, plain, 1, 0);
+      add_frame(1, 50, pause_end + 2000, pause_end + 56, f, 0, 32'h7C00_0003, plain, 1, 0);
       add_frame(1, 52, pause_end + 3000, pause_end + 3000, f, FIRST, 32'h7C00_0007, plain, 0, 0);
       add_frame(1, 50, pause_end + 4000, pause_end + 4000, f, FIRST, 32'h7C00_0004, plain, 0, 0);
       add_frame(0, 51, link_return + 500, pause_end, f, 0, 32'h7C00_0101, plain, 0, 0);
@@ -1436,15 +1486,15 @@ module tb_tx;
     // A port marker carries its number in the stream field. One whose number
     // has been applied, as when it is written again after a tx reset, leaves
     // the set as it is, so stream 60's next entry is sent. A new port marker
-    // empties the set, and stream 60's entry behind it is dropped 1,024 ns ahead
-    // of its s, as it is not first of set and its stream is no longer in the set.
+    // empties the set, and stream 60's entry behind it is dropped 3 cycles after
+    // the marker, as it is not first of set and its stream is no longer in the set.
     begin
       longint t6;
       t6 = ((longint'(tick) * 8 + 6000) / 1000) * 1000;
       add_frame(0, 59, t6 - 3000, 0, f, FINAL | FIRST, 32'h7C00_0410, plain, 1, 0, 0);
       add_frame(0, 60, t6, t6, f, 0, 32'h7C00_0411, plain, 0, 0);
       add_frame(0, 60, t6 + 1000, 0, f, FINAL | FIRST, 32'h7C00_0412, plain, 1, 0, 0);
-      add_frame(0, 60, t6 + 4000, t6 + 2976, f, 0, 32'h7C00_0413, plain, 1, 0);
+      add_frame(0, 60, t6 + 4000, t6 + 56, f, 0, 32'h7C00_0413, plain, 1, 0);
       wait_written(0);
       wait_until(t6 + 6000);
       for (int p = 0; p < P; p++)
@@ -1599,7 +1649,8 @@ module tb_tx;
 
     // A frame right behind a dropped entry leaves at its s. Stream 64 on port 0
     // is dropping after a link drop, and its entries at t8 + 20000 and
-    // t8 + 30000 leave 1,024 ns ahead of their s. Stream 65's frame 8 ns behind
+    // t8 + 30000 are certain drops, the first one left as the drop takes
+    // effect and the second 4 cycles after the frame ahead of it. Stream 65's frame 8 ns behind
     // the first is sent at its s, and so is stream 66's frame with the s of
     // the second, in the same cycle as port 2's frame of that s in its group.
     begin
@@ -1609,9 +1660,9 @@ module tb_tx;
       mark_level[2] = t8 + 50000;
       make_udp(f, 64, 86);
       add_frame(0, 64, t8, t8, f, FIRST, 32'h7E00_0000, plain, 0, 0);
-      add_frame(0, 64, t8 + 20000, t8 + 18976, f, 0, 32'h7E00_0001, plain, 1, 0);
+      add_frame(0, 64, t8 + 20000, t8 + 2152, f, 0, 32'h7E00_0001, plain, 1, 0);
       add_frame(0, 65, t8 + 20008, t8 + 20008, f, FIRST | LAST | FINAL, 32'h7E00_0100, plain, 0, 0);
-      add_frame(0, 64, t8 + 30000, t8 + 28976, f, 0, 32'h7E00_0002, plain, 1, 0);
+      add_frame(0, 64, t8 + 30000, t8 + 20040, f, 0, 32'h7E00_0002, plain, 1, 0);
       add_frame(0, 66, t8 + 30000, t8 + 30000, f, FIRST | LAST | FINAL, 32'h7E00_0200, plain, 0, 0);
       add_frame(0, 64, t8 + 40000, t8 + 40000, f, FIRST | LAST | FINAL, 32'h7E00_0003, plain, 0, 0);
       add_frame(2, 67, t8 + 30000, t8 + 30000, f, FIRST | LAST | FINAL, 32'h7E00_0300, plain, 0, 0);
@@ -1631,15 +1682,44 @@ module tb_tx;
       group_map = 8'b11_10_01_00;
     end
 
+    // A frame behind a long run of certain drops with its own s leaves at that
+    // s. Stream 68 on port 0 is dropping after a link drop, and its 100
+    // entries at t9 + 40000 leave from 20,800 ns ahead of that s, 24 ns apart,
+    // while the report path takes them in runs. Stream 69's frame with the
+    // same s is sent at it.
+    begin
+      longint t9;
+      int runs_before;
+      t9 = ((longint'(tick) * 8 + 20000) / 1000) * 1000;
+      runs_before = runs_seen;
+      make_udp(f, 64, 87);
+      add_frame(0, 68, t9, t9, f, FIRST, 32'h7F00_0000, plain, 0, 0);
+      for (int i = 0; i < 100; i++)
+        add_frame(0, 68, t9 + 40000, t9 + 19200 + 24 * i, f, 0, 32'h7F00_0001 + i, plain, 1, 0);
+      add_frame(0, 69, t9 + 40000, t9 + 40000, f, FIRST | LAST | FINAL, 32'h7F00_0100, plain, 0, 0);
+      add_frame(0, 68, t9 + 50000, t9 + 50000, f, FIRST | LAST | FINAL, 32'h7F00_0200, plain, 0, 0);
+      wait_written(0);
+      wait_until(t9 + 2000);
+      link_up[0] = 0;
+      wait_until(t9 + 3000);
+      link_up[0] = 1;
+      wait_until(t9 + 52000);
+      expect_launch("frame behind 100 certain drops", 0, 32'h7F00_0100, t9 + 40000);
+      if (runs_seen == runs_before) fail("run of drops: no report counted a run");
+      if (expected[0].size() != 0) fail($sformatf("run of drops: %0d frames not seen", expected[0].size()));
+      if (reports_expected.size() != 0) fail($sformatf("run of drops: %0d reports missing", reports_expected.size()));
+      $display("drop runs: %0d reports stood for %0d drops", runs_seen, run_drops_seen);
+    end
+
     // Dropped entries need no data. Stream 80 on port 0 is dropping after a
-    // link drop and has fourteen entries of 1,514 bytes at t9 + 30000, more
-    // than the buffer holds, which leave from 1,024 ns ahead of their s, 24 ns
-    // apart, whatever their data. The refill skips the four it has not reached
+    // link drop and has fourteen entries of 1,514 bytes at t9 + 40000, more
+    // than the buffer holds, which leave from 20,800 ns ahead of their s, 24 ns
+    // apart, whatever their data. The refill skips those it has not reached
     // when they are dropped, so stream 81's frame with the same s leaves at its
-    // s and LATE_DATA does not count. Stream 82's dropped entry at t9 + 60000
-    // then leaves 1,024 ns ahead of its s although its lines are held in
-    // memory until after its s, and stream 83's frame behind it still gets
-    // its own data.
+    // s and LATE_DATA does not count. Stream 82's entry at t9 + 70000 becomes a
+    // certain drop at the link drop at t9 + 52000 and leaves then, although its
+    // lines are held in memory until after its s, and stream 83's frame behind
+    // it still gets its own data.
     begin
       longint t9, late_before, late_after;
       int skipped_before;
@@ -1650,17 +1730,17 @@ module tb_tx;
       add_frame(0, 80, t9, t9, f, FIRST, 32'h7F00_0000, plain, 0, 0);
       make_udp(f, 1514, 91);
       for (int i = 0; i < 14; i++)
-        add_frame(0, 80, t9 + 30000, t9 + 28976 + 24 * i, f, i == 13 ? LAST | FINAL : 8'h00,
+        add_frame(0, 80, t9 + 40000, t9 + 19200 + 24 * i, f, i == 13 ? LAST | FINAL : 8'h00,
                   32'h7F00_0001 + i, plain, 1, 0);
       make_udp(f, 60, 92);
-      add_frame(0, 81, t9 + 30000, t9 + 30000, f, FIRST | LAST | FINAL, 32'h7F00_0100, plain, 0, 0);
+      add_frame(0, 81, t9 + 40000, t9 + 40000, f, FIRST | LAST | FINAL, 32'h7F00_0100, plain, 0, 0);
       wait_written(0);
       wait_until(t9 + 2000);
       link_up[0] = 0;
       wait_until(t9 + 3000);
       link_up[0] = 1;
-      wait_until(t9 + 32000);
-      expect_launch("frame behind fourteen long drops", 0, 32'h7F00_0100, t9 + 30000);
+      wait_until(t9 + 42000);
+      expect_launch("frame behind fourteen long drops", 0, 32'h7F00_0100, t9 + 40000);
       if (frames_skipped[0] - skipped_before < 4)
         fail($sformatf("long drops: %0d dropped entries skipped by the refill, expected at least 4",
                        frames_skipped[0] - skipped_before));
@@ -1669,28 +1749,28 @@ module tb_tx;
         fail($sformatf("long drops: LATE_DATA counted %0d", late_after - late_before));
 
       make_udp(f, 64, 93);
-      add_frame(0, 82, t9 + 40000, t9 + 40000, f, FIRST, 32'h7F00_0200, plain, 0, 0);
+      add_frame(0, 82, t9 + 50000, t9 + 50000, f, FIRST, 32'h7F00_0200, plain, 0, 0);
       next_addr = ((next_addr + 63) / 64) * 64 + 8;
       hold_from_addr[0] = next_addr - 8;
-      hold_until[0] = t9 + 61000;
+      hold_until[0] = t9 + 71000;
       make_udp(f, 300, 94);
-      add_frame(0, 82, t9 + 60000, t9 + 58976, f, LAST | FINAL, 32'h7F00_0201, plain, 1, 0);
+      add_frame(0, 82, t9 + 70000, t9 + 52000, f, LAST | FINAL, 32'h7F00_0201, plain, 1, 0, 0);
       make_udp(f, 300, 95);
-      add_frame(0, 83, t9 + 70000, t9 + 70000, f, FIRST | LAST | FINAL, 32'h7F00_0300, plain, 0, 0);
+      add_frame(0, 83, t9 + 80000, t9 + 80000, f, FIRST | LAST | FINAL, 32'h7F00_0300, plain, 0, 0);
       wait_written(0);
-      wait_until(t9 + 42000);
+      wait_until(t9 + 52000);
       link_up[0] = 0;
-      wait_until(t9 + 43000);
+      wait_until(t9 + 53000);
       link_up[0] = 1;
-      wait_until(t9 + 75000);
+      wait_until(t9 + 85000);
       hold_from_addr[0] = -1;
-      expect_launch("frame behind a drop whose data was held", 0, 32'h7F00_0300, t9 + 70000);
+      expect_launch("frame behind a drop whose data was held", 0, 32'h7F00_0300, t9 + 80000);
       if (expected[0].size() != 0) fail($sformatf("long drops: %0d frames not seen", expected[0].size()));
       if (reports_expected.size() != 0) fail($sformatf("long drops: %0d reports missing", reports_expected.size()));
     end
 
     // A sched reset in the middle of such a run. Stream 84 drops its entries
-    // of 1,514 bytes from t10 + 28976 when the flush clears the ring, the
+    // of 1,514 bytes from t10 + 19200 when the flush clears the ring, the
     // refill and the buffer. The frames written after it, of 1,514 and 60
     // bytes, leave with their own bytes, the second held by the gap of the
     // first, so the retired count, the decisions and the buffer pointers all
@@ -1702,7 +1782,7 @@ module tb_tx;
       add_frame(0, 84, t10, t10, f, FIRST, 32'h7F00_0400, plain, 0, 0);
       make_udp(f, 1514, 97);
       for (int i = 0; i < 14; i++)
-        add_frame(0, 84, t10 + 30000, t10 + 28976 + 24 * i, f, i == 13 ? LAST | FINAL : 8'h00,
+        add_frame(0, 84, t10 + 40000, t10 + 19200 + 24 * i, f, i == 13 ? LAST | FINAL : 8'h00,
                   32'h7F00_0401 + i, plain, 1, 0);
       wait_written(0);
       wait_until(t10 + 2000);
@@ -1710,7 +1790,7 @@ module tb_tx;
       wait_until(t10 + 3000);
       link_up[0] = 1;
 
-      wait_until(t10 + 29100);
+      wait_until(t10 + 19300);
       flush = 1;
       rst_sched = 1;
       repeat (400) @(posedge clk_tx);
@@ -1798,11 +1878,11 @@ module tb_tx;
 
       add_frame(0, 70, t8 + 5000, 0, f, FINAL, 32'h7E00_0010, plain, 1, 0, 0);
       add_frame(0, 71, t8 + 22000, t8 + 22000, f, FIRST | LAST, 32'h7E00_0004, plain, 0, 0);
-      add_frame(0, 72, t8 + 26000, t8 + 26000 - 1024, f, 0, 32'h7E00_0005, plain, 1, 0);
-      add_frame(0, 72, t8 + 30000, t8 + 30000 - 1024, f, LAST | FINAL, 32'h7E00_0006, plain, 1, 0);
-      add_frame(0, 71, t8 + 42000, t8 + 41992, f, FIRST | LAST, 32'h7E00_0007, plain, 1, 0);
-      add_frame(0, 71, t8 + 62000, t8 + 62000, f, FIRST | LAST, 32'h7E00_0008, plain, 0, 0);
-      add_frame(0, 71, t8 + 82000, t8 + 82000, f, FIRST | LAST | FINAL, 32'h7E00_0009, plain, 0, 0);
+      add_frame(0, 72, t8 + 46000, t8 + 46000 - 20800, f, 0, 32'h7E00_0005, plain, 1, 0);
+      add_frame(0, 72, t8 + 50000, t8 + 50000 - 20800, f, LAST | FINAL, 32'h7E00_0006, plain, 1, 0);
+      add_frame(0, 71, t8 + 62000, t8 + 61992, f, FIRST | LAST, 32'h7E00_0007, plain, 1, 0);
+      add_frame(0, 71, t8 + 82000, t8 + 82000, f, FIRST | LAST, 32'h7E00_0008, plain, 0, 0);
+      add_frame(0, 71, t8 + 102000, t8 + 102000, f, FIRST | LAST | FINAL, 32'h7E00_0009, plain, 0, 0);
       wait_written(0);
 
       wait_until(t8 + 21000);
@@ -1821,23 +1901,23 @@ module tb_tx;
       reg_access(0, 20'h01004, 0, rdata, error);
       if (rdata[3]) fail("lost final: port 0 still dropping after the final entry of stream 72");
 
-      wait_until(t8 + 35000);
+      wait_until(t8 + 55000);
       link_up[0] = 0;
-      wait_until(t8 + 38000);
+      wait_until(t8 + 58000);
       link_up[0] = 1;
-      wait_until(t8 + 50000);
+      wait_until(t8 + 70000);
       reg_access(0, 20'h01004, 0, rdata, error);
       if (!rdata[3]) fail("lost final: port 0 not dropping after its link returned with stream 71 under way");
-      wait_until(t8 + 65000);
+      wait_until(t8 + 85000);
       reg_access(0, 20'h01004, 0, rdata, error);
       if (rdata[3]) fail("lost final: port 0 still dropping after stream 71 rejoined at its link return");
 
-      wait_until(t8 + 85000);
+      wait_until(t8 + 105000);
       if (dut.planner.g_plan[0].plan.seen_count != 0 || dut.planner.g_plan[0].plan.marked_count != 0)
         fail($sformatf("lost final: port 0 counts %0d seen and %0d marked at the end",
                        dut.planner.g_plan[0].plan.seen_count, dut.planner.g_plan[0].plan.marked_count));
       expect_launch("first of set after a tx reset", 0, 32'h7E00_0004, t8 + 22000);
-      expect_launch("first of set after a link return", 0, 32'h7E00_0008, t8 + 62000);
+      expect_launch("first of set after a link return", 0, 32'h7E00_0008, t8 + 82000);
       if (expected[0].size() != 0) fail($sformatf("lost final: %0d frames not seen", expected[0].size()));
       if (reports_expected.size() != 0) fail($sformatf("lost final: %0d reports missing", reports_expected.size()));
     end
@@ -1891,9 +1971,9 @@ module tb_tx;
       add_frame(0, 77, t9 + 7000, 0, f, FINAL | SEQ, 32'h7F00_0013, plain, 1, 0, 0);
       add_frame(0, 77, t9 + 7000, 0, f, FINAL, 32'h7F00_0014, plain, 1, 0, 0);
       add_frame(0, 73, t9 + 10000, 0, f, FINAL | SEQ, 32'h7F00_0015, plain, 1, 0, 0);
-      add_frame(0, 73, t9 + 30000, t9 + 30000 - 1024, f, 0, 32'h7F00_0202, plain, 1, 0);
-      add_frame(0, 74, t9 + 31000, t9 + 31000 - 1024, f, 0, 32'h7F00_0004, plain, 1, 0);
-      add_frame(0, 76, t9 + 32000, t9 + 32000 - 1024, f, 0, 32'h7F00_0101, plain, 1, 0);
+      add_frame(0, 73, t9 + 30000, t9 + 30000 - 20800, f, 0, 32'h7F00_0202, plain, 1, 0);
+      add_frame(0, 74, t9 + 31000, t9 + 31000 - 20800, f, 0, 32'h7F00_0004, plain, 1, 0);
+      add_frame(0, 76, t9 + 32000, t9 + 32000 - 20800, f, 0, 32'h7F00_0101, plain, 1, 0);
       add_frame(0, 73, t9 + 40000, t9 + 40000, f, FIRST, 32'h7F00_0203, plain, 0, 0);
       add_frame(0, 74, t9 + 41000, t9 + 41000, f, FIRST, 32'h7F00_0005, plain, 0, 0);
       add_frame(0, 76, t9 + 42000, t9 + 42000, f, FIRST | LAST | FINAL, 32'h7F00_0102, plain, 0, 0);
