@@ -336,8 +336,18 @@ module tb_top #(
 `endif
 
     // The RTL build keeps each leave's report as the port makes it, because
-    // the turn collects a run of drops as one report. The netlist has only
-    // the collected reports, so a run fails the run there.
+    // the turn collects a run of drops as one report, and takes them in the
+    // order the turn collects them. Reports that a tx reset cleared before the
+    // turn took them lie ahead of the first one it takes after the reset and
+    // are left out, as the collected reports leave them out. The netlist has
+    // only the collected reports, so a run fails the run there.
+    launch_report_t made [$];
+
+    function automatic bit same_made(launch_report_t a, launch_report_t b);
+      return a.stream == b.stream && a.sched_time == b.sched_time && a.launch_time == b.launch_time
+             && a.dropped == b.dropped && a.marker == b.marker && a.epoch == b.epoch;
+    endfunction
+
     always @(posedge `PROBE_CLK_TX) begin
       if (`PROBE_LAUNCH(p)) launches[p].push_back('{tick: longint'(`PROBE_TICK), sim_ns: $realtime});
 `ifdef GATE_NETLIST
@@ -345,7 +355,32 @@ module tb_top #(
         fail($sformatf("port %0d: run of %0d drops reported, which needs the RTL build", p, report_seen.run + 1));
       if (report_taken && !report_seen.marker) reports[p].push_back(report_seen);
 `else
-      if (`PROBE_REPORT_MADE(p) && !`PROBE_REPORT_NEW(p).marker) reports[p].push_back(`PROBE_REPORT_NEW(p));
+      if (`PROBE_REPORT_MADE(p)) made.push_back(`PROBE_REPORT_NEW(p));
+      if (report_taken) begin
+        launch_report_t first, r;
+        int at;
+        first     = report_seen;
+        first.run = '0;
+        at = -1;
+        foreach (made[i])
+          if (at < 0 && same_made(made[i], first)) at = i;
+        if (at < 0) begin
+          fail($sformatf("port %0d: collected report of stream %0d that the port never made", p, report_seen.stream));
+        end else begin
+          repeat (at) void'(made.pop_front());
+          for (int i = 0; i <= int'(report_seen.run); i++) begin
+            if (made.size() == 0) begin
+              fail($sformatf("port %0d: run of %0d drops longer than the leaves made", p, report_seen.run + 1));
+              break;
+            end
+            r = made.pop_front();
+            if (report_seen.run != '0 && (!r.dropped || r.marker || r.epoch != report_seen.epoch))
+              fail($sformatf("port %0d: run of %0d drops covers stream %0d s %0d, dropped %0d marker %0d",
+                             p, report_seen.run + 1, r.stream, r.sched_time, r.dropped, r.marker));
+            if (!r.marker) reports[p].push_back(r);
+          end
+        end
+      end
 `endif
     end
 
