@@ -628,6 +628,10 @@ reset has emptied the rings. An OR of two holds could pulse low where one hold
 ends in the cycle in which the other begins, so ``flush_tx`` (sched or mem) and
 ``ring_clear`` (tx or mem) are registers of their own. Each takes the OR of the
 holds' next values, so it changes in the same ref cycle as the holds and the
-reset order is as if the holds themselves crossed. The MDIO master takes the read data just before a
+reset order is as if the holds themselves crossed. A flush that overlaps a tx
+hold would reach tx only while the flush synchronizer is still in reset, so
+``flush_tx`` stays set for 7 ref cycles (280 ns) past the end of such a tx hold,
+and the planner forgets its streams after a tx reset together with a sched or mem
+reset as after either alone. The MDIO master takes the read data just before a
 rising MDC edge, nearly 400 ns after the PHY began to drive it, so the two
 synchronizer stages only add latency.

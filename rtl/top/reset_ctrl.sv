@@ -140,12 +140,27 @@ module reset_ctrl
   // An OR of two holds can pulse low when one hold ends as the other begins, and
   // a synchronizer could take the pulse, so each OR is a register of its own. It
   // is fed from the next hold values and changes in the same cycle as the holds.
+  // A flush that overlaps a tx hold reaches tx only while its synchronizer is
+  // still held in reset, and is gone or nearly gone at the release, too briefly
+  // for the planner to forget its streams. The flush is therefore held for
+  // FLUSH_TAIL cycles past the end of any tx hold that it overlapped.
+  localparam int FLUSH_TAIL = 8;
+
+  logic [3:0] flush_tail;
+  logic       flush_overlap;
+
   always_ff @(posedge clk_ref or posedge rst_ref) begin
     if (rst_ref) begin
-      flush_tx   <= 1'b1;
-      ring_clear <= 1'b1;
+      flush_tx      <= 1'b1;
+      flush_tail    <= 4'(FLUSH_TAIL);
+      flush_overlap <= 1'b1;
+      ring_clear    <= 1'b1;
     end else begin
-      flush_tx   <= held_next[1] || held_next[2];
+      flush_overlap <= held_next[0] && (flush_overlap || held_next[1] || held_next[2]);
+      if (held_next[0] && (flush_overlap || held_next[1] || held_next[2])) flush_tail <= 4'(FLUSH_TAIL);
+      else if (flush_tail != 0)                                            flush_tail <= flush_tail - 1'b1;
+      flush_tx   <= held_next[1] || held_next[2] || flush_tail > 4'd1
+                    || (held_next[0] && (flush_overlap || held_next[1] || held_next[2]));
       ring_clear <= held_next[0] || held_next[2];
     end
   end

@@ -102,6 +102,34 @@ module reset_tb;
     soft_reset = '0;
     #3us;
 
+    // A flush that ends with a tx hold must still reach tx after its release,
+    // or the planner would keep the streams of the cleared scheduler.
+    $display("tx and sched soft reset together");
+    soft_reset = 7'b0000011;
+    #500ns;
+    soft_reset = '0;
+    `WAIT_FOR(rst_tx === 1'b0, 5us)
+    begin
+      longint flush_after;
+      flush_after = 0;
+      while (flush_tx && flush_after < 2000) begin
+        #8ns;
+        flush_after += 8;
+      end
+      check(flush_after >= 160, $sformatf("flush_tx ends %0d ns after the tx release", flush_after));
+    end
+    #3us;
+    check(!flush_tx, "flush_tx stuck after the tx and sched reset");
+
+    $display("tx soft reset alone");
+    soft_reset = 7'b0000001;
+    #500ns;
+    check(!flush_tx, "tx reset alone raised flush_tx");
+    soft_reset = '0;
+    `WAIT_FOR(rst_tx === 1'b0, 5us)
+    check(!flush_tx, "flush_tx after a tx reset alone");
+    #3us;
+
     $display("tx lock lost");
     pll_locked = 3'b110;
     #300ns;
