@@ -1107,7 +1107,7 @@ the entries that have left. A drop whose frame the refill has already begun to
 read lets those reads finish. Units are freed up to the next undecided entry,
 or up to a launched frame that waits for its cycle or is on the wire, so a
 dropped frame's units are free at once, even while its lines are still in
-memory. Without a skip a unit is taken again only after at least 224 later
+memory. Without a skip a unit is taken again only after at least 192 later
 lines have been requested, and at most 32 are outstanding, so those lines have
 landed by then. After a skip the refill therefore begins the next frame only
 once none of its lines is outstanding.
@@ -1122,18 +1122,17 @@ pacing of one or two ports. For example, port 0 sends a frame of stream A at
 entries of 1,514 bytes at 460,000, so A is dropping and they are certain drops.
 Stream B, which joined after the return, has a 60-byte frame at 460,000. The
 buffer holds the data of ten of A's entries. All twelve are dropped from
-458,976 to 459,240, 24 ns apart, the refill skips the two it has not reached,
-and B's frame, read after the last drop, leaves at 460,000.
+439,200 to 439,464, 24 ns apart, the refill skips those it has not reached, and
+B's frame, read after the last drop, leaves at 460,000.
 
 The frame behind such a run is read only after the run's last drop, and its
 data take about 700 ns from there to retire. A run whose frames overflow the
-buffer therefore makes that frame late when its last drop comes less than about
-700 ns before the frame's s, and the frame counts in LATE_DATA. In top-level
-runs of the example on 71138b9, B leaves at its s behind fourteen entries of A,
-112 ns late behind sixteen, 336 ns behind twenty and 904 ns behind thirty.
-While three or four ports report at once their drops come more than 16 tx
-cycles apart, so the refill begins to read the entries it reaches in a run, and
-the frame behind it waits for those reads as well.
+buffer therefore makes that frame late only when its last drop comes less than
+about 700 ns before the frame's s, which the drop lead of 20,800 ns leaves to
+runs of entries that become drops near their s. While three or four ports
+report at once their drops come more than 16 tx cycles apart, so the refill
+begins to read the entries it reaches in a run, and the frame behind it waits
+for those reads as well.
 
 
 Receive side

@@ -73,7 +73,7 @@ module tx_refill
   // an entry within 32 of its decisions waits to be claimed until the run
   // pauses, as it may be the next drop.
   // The port frees a dropped frame's units while its lines may still be in
-  // memory. Without a skip, units come back into use only after at least 224
+  // memory. Without a skip, units come back into use only after at least 192
   // later lines, and at most 32 are outstanding, so those lines have landed.
   // After a skip the next claim waits until no line is outstanding.
   logic [RING_PTR_W+1:0] entries_taken, decided_ahead;
