@@ -298,7 +298,10 @@ transmit enable in PORT_CFG, and the host must enable the ports again. The time
 base keeps counting. The seen-stream sets and their counts live through the
 reset, and all streams under way are in the dropping state until their next
 first-of-set entries or their final departures. Bit 3 of PORT_STATUS reads set
-meanwhile, once the port is up again, and each group ignores posts. After the
+meanwhile, once the port is up again and the walk's join markers below have
+left, and each group ignores posts. A host that enables the port at once while
+many markers wait sees bit 3 clear until they have left (see the specification,
+Link down and rejoin). After the
 reset the heaps pop their backlog. The slip loop walks the entries that each
 cleared ring held and had not reported, and the scheduler writes, ahead of
 anything else it writes for the port, every FINAL entry and end marker among

@@ -20,6 +20,9 @@ review of the mends made after the rewrite: end markers for stopped streams,
 the restart of watermarks, posts and reports at a time-base load, the drop of
 entries whose port was down while they waited, and the sched restart. The
 reviewer worked the cases on the top-level testbench as well as by reading.
+J1 to J4 and B1 to B2 come from the same kind of review, from the documents
+alone, of the join markers written after a tx reset and of the refill's skip
+of dropped entries, with each failing case written as a top-level scenario.
 
 A row says "passed" once every test or run that covers it has passed, and
 says what is still open otherwise. The statuses are from the runs of the
@@ -517,3 +520,64 @@ commit named in the README.
        ``reset_tx_lost_final_rejoins``, ``tx_reset_lost_final_rejoins``,
        ``tx_reset_lost_marker_rejoins``, ``planner_drops-plant-end-not-reissued``
      - the tx unit case fails on 0f0378f, and all pass on 82c1caf
+   * - J1
+     - A tx reset released together with a sched or mem reset (SOFT_RESET
+       0x3 or 0x5) left the set of the cleared scheduler in the planner. The
+       flush reached tx only while its synchronizer was still in reset, so
+       the planner never forgot its streams, and no walk ran. PORT_STATUS
+       read 0x0B for good.
+     - medium
+     - The stream flush into tx is held 7 ref cycles past any tx hold that it
+       overlapped (:doc:`clocks_resets`, crossings).
+     - ``review_tx_sched_reset_together``, ``review_tx_mem_reset_together``,
+       ``review_tx_sched_reset_staggered``, the reset unit testbench
+     - open until the runs of the commit named in the README
+   * - J2
+     - 400 lost ends ahead of one stream's join at a tx reset, with the port
+       enabled at once: the port is up before the join marker has left, and
+       bit 3 reads clear at 2,970,000 and 2,980,000, against the clocks and
+       resets document.
+     - low
+     - None yet. The specification states the gap; bit 3 and the rule that
+       ignores posts would have to hold the port's dropping state until the
+       walk's last marker has left.
+     - ``review_tx_reset_join_behind_ends``
+     - open, a listed miss
+   * - J3
+     - Streams armed again while their ends wait give several ends each, so
+       the bound's E of 1,024 does not hold. 1,240 lost ends take every
+       scheduler slot ahead of a running go sweep for about 58 us, and two
+       streams released 102 and 103 us after the go leave 4,424 and 5,424 ns
+       late.
+     - high
+     - None yet. Arming a stream whose previous run has entries unreported
+       could be refused, and the bound must count a running go sweep.
+     - ``review_tx_reset_markers_starve_go``
+     - open, a listed miss
+   * - J4
+     - The walk's own markers are snooped into the FIFO behind the lost
+       entries, so a walk of 519 lost finals needs more than the 1,024 slots,
+       and the slip loop's overflow assertion stops the run. A second clear
+       during such a walk makes the restarted walk read its own markers and
+       lose ends.
+     - high
+     - None yet. The FIFO could take the markers of an interrupted walk back,
+       or grow to 2,048 entries.
+     - ``review_tx_reset_full_ring_walk``, ``review_tx_reset_second_during_walk``
+     - open; both stop at the assertion, so they cannot be listed misses
+   * - B1
+     - Behind 16 certain drops of 1,514 bytes at one s, or 14 at 100 Mb/s,
+       the frame was read only after the last drop and left 112 and 200 ns
+       late with the drop lead of 1,024 ns.
+     - medium
+     - The drop lead of 20,800 ns puts the last drop far ahead of the frame's
+       s, so its data retire in time.
+     - ``review_drop_run_16_long_frames``, ``review_drop_run_long_frames_100``
+     - open until the runs of the commit named in the README
+   * - B2
+     - The specification and the refill said a unit comes back into use only
+       after 224 later lines. A frame of 129 units allows 192.
+     - documentation
+     - Both say 192, still far above the 32 lines that can be outstanding.
+     - reading
+     - fixed
