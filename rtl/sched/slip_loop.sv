@@ -170,8 +170,8 @@ module slip_loop
     (* no_rw_check *) snoop_entry_t entries [SNOOP_DEPTH];
     snoop_entry_t           snooped, read_word;
     logic [SNOOP_PTR_W:0]   fifo_wr_next, walk_ptr, walk_end, first_unreported;
-    logic [SNOOP_PTR_W-1:0] write_addr, read_addr, walk_addr;
-    logic                   snoop_join, walking, walk_read, walk_ahead, walk_issue, walk_last, chained;
+    logic [SNOOP_PTR_W-1:0] write_addr, read_addr;
+    logic                   snoop_join, walking, walk_issue;
 
     assign write_addr = fifo_wr[p][SNOOP_PTR_W-1:0];
     assign read_data[p] = read_word;
@@ -218,7 +218,7 @@ module slip_loop
       latest_read <= latest_first[read_word.stream];
     end
 
-    assign stop_distance = stop_ptr + ~walk_ptr;
+    assign stop_distance = stop_ptr + ~read_index;
 
     always_ff @(posedge clk or posedge rst_local) begin
       if (rst_local) begin
@@ -238,38 +238,29 @@ module slip_loop
 
     // Walk of the lost entries. From the end of a ring clear on, the entries from
     // the first one not reported to the last one written are read once more, one a
-    // cycle, in the cycles in which no report of the port reads the FIFO head. Each
-    // end found is held for the scheduler, and the walk goes on once the scheduler
-    // has written its marker. A first of set is looked up in the table, whose
-    // output is compared into a register because the block RAM output is slow,
-    // and held two cycles later as a join if it is its stream's latest, with no
-    // end or stop behind it. A join
-    // marker written again is held as a join unless a stop follows it. Posted
+    // cycle, in the cycles in which no report of the port reads the FIFO head. The
+    // table's block RAM output is slow, so a first of set is compared into a
+    // register and decided three cycles after its read, with every entry in order
+    // behind it. Each end found, and each first of set that is its stream's latest
+    // with no end or stop behind it, goes to the output for the scheduler. A join
+    // marker written again counts as a join unless a stop follows it. Posted
     // entries lie behind fifo_rd. A second clear while we walk starts the walk
     // again from its first entry and leaves out the markers written since, because
     // a join must not come to follow a later end of its stream.
-    // While an item is held, the entry behind it is read ahead, and an end there
-    // is offered in the cycle the held one is taken. The scheduler can then
-    // write the port's markers every other slot.
-    logic [SNOOP_PTR_W:0]   walk_start;
-    logic                   extending, looking, deciding, look_marker, look_match, look_stopped, join_found;
+    // An item decided while the output still holds one waits in the last stage,
+    // and it is offered in the cycle the held one is taken. The two reads behind
+    // it are dropped and made again, so the reads never wait for a decision while
+    // the output is free.
+    logic [SNOOP_PTR_W:0]   walk_start, read_index, look_index;
+    logic                   extending, walk_read, looking, deciding, decided, hold;
+    logic                   look_ends, look_joins, look_marker, look_stopped;
+    logic                   decide_ends, decide_joins, decide_marker, decide_stopped, decide_match;
+    lost_end_t              look_item, decide_item;
 
-    // The FIFO's block RAM output is slow, so the entry just read only stops the
-    // next read in the gate before the read address, and the rest of the test is
-    // kept apart from it.
-    (* keep *) logic walk_open;
-
-    assign join_found = !look_stopped && (look_marker || look_match);
-    assign walk_last  = lost_valid[p] ? !lost_taken[p] && walk_ptr + 1'b1 != walk_end
-                      : looking ? 1'b0
-                      : walk_read || deciding ? walk_ptr + 1'b1 != walk_end
-                      : walk_ptr != walk_end;
-    assign walk_open  = walking && !ring_clear[p] && !head_needed[p] && walk_last;
-    assign walk_issue = walk_open && !(walk_read && (read_word.ends || read_word.joins));
-    assign walk_addr  = walk_read || deciding || lost_valid[p] ? SNOOP_PTR_W'(walk_ptr + 1'b1)
-                                                               : walk_ptr[SNOOP_PTR_W-1:0];
-    assign read_addr  = walk_issue ? walk_addr : fifo_rd[p][SNOOP_PTR_W-1:0];
-    assign chained    = lost_valid[p] && lost_taken[p] && walk_ahead && read_word.ends;
+    assign walk_issue = walking && !ring_clear[p] && !head_needed[p] && walk_ptr != walk_end;
+    assign read_addr  = walk_issue ? walk_ptr[SNOOP_PTR_W-1:0] : fifo_rd[p][SNOOP_PTR_W-1:0];
+    assign decided    = deciding && (decide_ends || (decide_joins && !decide_stopped && (decide_marker || decide_match)));
+    assign hold       = decided && lost_valid[p] && !lost_taken[p];
 
     assign lost_busy[p] = walking;
 
@@ -277,7 +268,6 @@ module slip_loop
       if (rst_local) begin
         walking       <= 1'b0;
         walk_read     <= 1'b0;
-        walk_ahead    <= 1'b0;
         looking       <= 1'b0;
         deciding      <= 1'b0;
         extending     <= 1'b0;
@@ -285,49 +275,60 @@ module slip_loop
         walk_start    <= '0;
         walk_end      <= '0;
         lost_valid[p] <= 1'b0;
-      end else begin
-        walk_read  <= walk_issue && !lost_valid[p] && !(deciding && join_found);
-        walk_ahead <= walk_issue && (lost_valid[p] || (deciding && join_found));
-        looking    <= walk_read && read_word.joins && !ring_clear[p];
-        deciding   <= looking && !ring_clear[p];
-
-        if (ring_clear[p] && !walking) begin
+      end else if (ring_clear[p]) begin
+        walk_read <= 1'b0;
+        looking   <= 1'b0;
+        deciding  <= 1'b0;
+        if (!walking) begin
           walking    <= 1'b1;
           extending  <= 1'b1;
           walk_ptr   <= first_unreported;
           walk_start <= first_unreported;
           walk_end   <= fifo_wr_next;
-        end else if (ring_clear[p] && extending) begin
+        end else if (extending) begin
           walk_end <= fifo_wr_next;
-        end else if (ring_clear[p]) begin
+        end else begin
           walk_ptr      <= walk_start;
           lost_valid[p] <= 1'b0;
-        end else begin
-          extending <= 1'b0;
-          if (walking && !walk_read && !looking && !deciding && !lost_valid[p] && walk_ptr == walk_end)
-            walking <= 1'b0;
-
-          if ((walk_read && read_word.ends) || chained || (deciding && join_found)) lost_valid[p] <= 1'b1;
-          else if (lost_taken[p])                                                  lost_valid[p] <= 1'b0;
-
-          if ((walk_read && !read_word.ends && !read_word.joins) || (deciding && !join_found)
-              || (lost_valid[p] && lost_taken[p]))
-            walk_ptr <= walk_ptr + 1'b1;
         end
+      end else begin
+        extending <= 1'b0;
+        walk_read <= walk_issue && !hold;
+        looking   <= walk_read && !hold;
+        deciding  <= hold || looking;
+
+        // restart behind the held item
+        if (hold)            walk_ptr <= looking ? look_index : walk_read ? read_index : walk_ptr;
+        else if (walk_issue) walk_ptr <= walk_ptr + 1'b1;
+
+        if (decided && !hold)   lost_valid[p] <= 1'b1;
+        else if (lost_taken[p]) lost_valid[p] <= 1'b0;
+
+        if (walking && !walk_read && !looking && !deciding && !lost_valid[p] && walk_ptr == walk_end)
+          walking <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
-      look_match <= latest_read == {1'b1, walk_ptr};
-      if (walk_read) begin
-        look_marker  <= read_word.marker;
-        look_stopped <= stop_valid && !stop_distance[SNOOP_PTR_W];
+      read_index   <= walk_ptr;
+      look_index   <= read_index;
+      look_ends    <= read_word.ends;
+      look_joins   <= read_word.joins;
+      look_marker  <= read_word.marker;
+      look_stopped <= stop_valid && !stop_distance[SNOOP_PTR_W];
+      look_item    <= '{stream: read_word.stream, all: read_word.ends && read_word.ends_all,
+                        joins: !read_word.ends, sched_time: read_word.sched_time};
+
+      if (!hold) begin
+        decide_ends    <= look_ends;
+        decide_joins   <= look_joins;
+        decide_marker  <= look_marker;
+        decide_stopped <= look_stopped;
+        decide_match   <= latest_read == {1'b1, look_index};
+        decide_item    <= look_item;
       end
-      if ((walk_read && read_word.ends) || chained)
-        lost_end[p] <= '{stream: read_word.stream, all: read_word.ends_all, joins: 1'b0,
-                         sched_time: read_word.sched_time};
-      else if (walk_read)
-        lost_end[p] <= '{stream: read_word.stream, all: 1'b0, joins: 1'b1, sched_time: read_word.sched_time};
+
+      if (decided && !hold) lost_end[p] <= decide_item;
     end
 
     always_ff @(posedge clk or posedge rst_local) begin

@@ -695,11 +695,15 @@ module tb_slip_loop;
   endtask
 
   logic [RING_PTR_W-1:0] posts_seen [NUM_PORTS][$];
-  int ends_ahead [NUM_PORTS];
+  int offered_at_take [NUM_PORTS];
   int walk_reports [NUM_PORTS];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_ahead
-    always @(posedge clk) if (direct && dut.g_fifo[p].chained) ends_ahead[p]++;
+    bit taken_before;
+    always @(posedge clk) begin
+      if (direct && taken_before && lost_valid[p]) offered_at_take[p]++;
+      taken_before = lost_valid[p] && lost_taken[p];
+    end
   end
 
   always @(posedge clk)
@@ -787,7 +791,7 @@ module tb_slip_loop;
       ends_taken[p] = 0;
       joins_taken[p] = 0;
       joins_passed[p] = 0;
-      ends_ahead[p] = 0;
+      offered_at_take[p] = 0;
       walk_reports[p] = 0;
       next_s[p] = 5000;
     end
@@ -854,8 +858,8 @@ module tb_slip_loop;
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (lost_busy[p] || walk_ends[p].size() != 0)
         lost_fail($sformatf("port %0d walk ends with %0d items left", p, walk_ends[p].size()));
-      $display("lost_ends round %0d: port %0d, %0d ends and %0d joins handed over, %0d firsts of set passed over, %0d ends read ahead, %0d reports in the walk",
-               round, p, ends_taken[p], joins_taken[p], joins_passed[p], ends_ahead[p], walk_reports[p]);
+      $display("lost_ends round %0d: port %0d, %0d ends and %0d joins handed over, %0d firsts of set passed over, %0d offered as the one before was taken, %0d reports in the walk",
+               round, p, ends_taken[p], joins_taken[p], joins_passed[p], offered_at_take[p], walk_reports[p]);
     end
     if (joins_taken.sum() == 0 || joins_passed.sum() == 0)
       lost_fail("no join handed over or none passed over, the round tests nothing there");
@@ -887,6 +891,83 @@ module tb_slip_loop;
                             posts_seen[p].size() == 0 ? -1 : int'(posts_seen[p][0]), written_before[p]));
     direct = 1'b0;
     $display("lost_ends round %0d: %s", round, lost_errors == 0 ? "pass" : "FAIL");
+  endtask
+
+  // Walk rate. Each port gets a run of entries, a third of them firsts of set of
+  // a few streams and the rest plain frames, and a flush then stops every stream,
+  // so that the walk after the clear finds no item. The walk must read one entry
+  // a cycle whatever its kind, so it must end within the entry count plus the few
+  // cycles of its pipeline.
+  localparam int WALK_SLACK = 6;
+
+  task automatic walk_rate_phase();
+    int count [NUM_PORTS];
+    int cycles [NUM_PORTS];
+    int firsts [NUM_PORTS];
+    bit offered [NUM_PORTS];
+    int rate_errors;
+    rate_errors = errors;
+    direct = 1'b1;
+    clear_on = 1'b0;
+    running = 1'b0;
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    repeat (80) @(posedge clk);
+    @(negedge clk);
+    rep_valid = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      ring_wr_valid[p] = 1'b0;
+      lost_taken[p] = 1'b0;
+      post_ready[p] = 1'b1;
+      count[p] = p == 3 ? 744 : $urandom_range(40, 700);
+      cycles[p] = 0;
+      firsts[p] = 0;
+      offered[p] = 1'b0;
+    end
+
+    for (int i = 0; i < 744; i++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        ring_wr_valid[p] = i < count[p];
+        ring_wr_entry[p] = '0;
+        ring_wr_entry[p].sched_time  = 64'(5000 + 700 * i);
+        ring_wr_entry[p].stream      = 10'($urandom_range(0, 7));
+        ring_wr_entry[p].flags       = $urandom_range(0, 2) == 0 ? 8'(1 << FLAG_FIRST) : 8'(1 << FLAG_LAST);
+        ring_wr_entry[p].wire_length = WIRE_W'(60);
+        ring_wr_entry[p].length      = 11'd60;
+        if (ring_wr_valid[p] && ring_wr_entry[p].flags[FLAG_FIRST]) firsts[p]++;
+      end
+      @(negedge clk);
+    end
+    for (int p = 0; p < NUM_PORTS; p++) ring_wr_valid[p] = 1'b0;
+    flush = 1'b1;
+    ring_clear = '1;
+    clear_on = 1'b1;
+    repeat (3) @(negedge clk);
+    flush = 1'b0;
+    ring_clear = '0;
+    clear_on = 1'b0;
+
+    // cycles from the end of the clear until the walk is done
+    for (int guard = 0; lost_busy != '0 && guard < 4000; guard++) begin
+      @(negedge clk);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (lost_busy[p]) cycles[p]++;
+        if (lost_valid[p]) offered[p] = 1'b1;
+      end
+    end
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      checks++;
+      $display("walk_rate: port %0d walked %0d entries (%0d firsts of set) in %0d cycles", p, count[p],
+               firsts[p], cycles[p]);
+      if (offered[p]) fail($sformatf("walk_rate: port %0d offered an item, the entries hold none", p));
+      if (cycles[p] > count[p] + WALK_SLACK)
+        fail($sformatf("walk_rate: port %0d walked %0d entries in %0d cycles, above %0d", p, count[p], cycles[p],
+                       count[p] + WALK_SLACK));
+    end
+    direct = 1'b0;
+    $display("walk_rate: %s", errors == rate_errors ? "pass" : "FAIL");
   endtask
 
   // register map edges
@@ -1015,6 +1096,7 @@ module tb_slip_loop;
     lost_phase(0);
     lost_phase(1);
     lost_phase(2);
+    walk_rate_phase();
 
     foreach (sized[name]) $display("frames %s: %0d", name, sized[name]);
     if (!sized.exists("above 2,047") || !sized.exists("moved by the rewrite")) begin
