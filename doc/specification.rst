@@ -843,20 +843,23 @@ because the transmitter forgets every stream at the flush.
 
 The walk and the markers take a bounded time. A port has at most 744 entries
 unreported at a clear (the 520 that had not left and 28 reports of up to 8
-entries each on their way back), within the 1,024 of its snoop FIFO. The loop
-reads one of them a sched cycle once the clear has ended, which is before the
-ring is back, and a first of set takes two more cycles for its look-up. The
-scheduler writes one marker a slot of four sched cycles, at most every other
-slot for one port, and pops nothing while a marker waits (descriptor returns
-and register accesses still go first). With E items on all ports and E_p on
-the busiest one, the first new entry of a port therefore follows the ring's
-return by at most 3 x 744 + 4 x (E + E_p) sched cycles. A stream has at most
-one item in the rings, its end or its join, unless it is armed again while its
-end still waits, so E is at most 1,024, and E_p at most 744. The bound is
-2,232 + 4 x (1,024 + 744) = 9,304 sched cycles (109.4 us), which exceeds the
-lookahead H with which entries are popped by 9.4 us, so in that worst case the
-first entries popped after the walk can be late. The walk of a port counts as a
-ring write that waits (SCHED_STATUS bit 3).
+entries each on their way back), within the 1,024 of its snoop FIFO. Once the
+clear has ended, which is before the ring is back, the loop reads one of them
+every sched cycle, whatever its kind, while no item waits for the scheduler.
+The look-up of a first of set runs in a pipeline behind the reads, and each
+entry is decided three cycles after its read, in ring order. The scheduler
+writes one marker a slot of four sched cycles, at most every other slot for one
+port, and pops nothing while a marker waits (descriptor returns and register
+accesses still go first). With E items on all ports and E_p on the busiest
+one, the first new entry of a port therefore follows the ring's return by at
+most 744 + 4 x (E + E_p) sched cycles, plus the three by which the last
+decision trails its read. A stream has at most one item in the rings, its end or its join,
+unless it is armed again while its end still waits, so E is at most 1,024, and
+E_p at most 744. The bound is 744 + 4 x (1,024 + 744) = 7,816 sched cycles
+(92.0 us). With the last decision it stays 681 cycles (8.0 us) below the
+lookahead H with which entries are popped, so the first entries popped after
+the walk are not late. The walk of a port counts as a ring write that waits
+(SCHED_STATUS bit 3).
 
 For example, gigabit port 0 plays stream A, one loop of two 80-byte frames at
 0 and 5,000, and stream B, one 80-byte frame flagged first and last of set

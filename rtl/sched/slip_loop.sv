@@ -169,7 +169,7 @@ module slip_loop
     // while the FIFO is empty and its head holds no entry, so no bypass is built.
     (* no_rw_check *) snoop_entry_t entries [SNOOP_DEPTH];
     snoop_entry_t           snooped, read_word;
-    logic [SNOOP_PTR_W:0]   fifo_wr_next, walk_ptr, walk_end, first_unreported;
+    logic [SNOOP_PTR_W:0]   fifo_wr_next, walk_ptr, walk_end, walk_start, read_index, look_index, first_unreported;
     logic [SNOOP_PTR_W-1:0] write_addr, read_addr;
     logic                   snoop_join, walking, walk_issue;
 
@@ -251,7 +251,6 @@ module slip_loop
     // and it is offered in the cycle the held one is taken. The two reads behind
     // it are dropped and made again, so the reads never wait for a decision while
     // the output is free.
-    logic [SNOOP_PTR_W:0]   walk_start, read_index, look_index;
     logic                   extending, walk_read, looking, deciding, decided, hold;
     logic                   look_ends, look_joins, look_marker, look_stopped;
     logic                   decide_ends, decide_joins, decide_marker, decide_stopped, decide_match;
