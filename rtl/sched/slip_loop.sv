@@ -238,19 +238,19 @@ module slip_loop
 
     // Walk of the lost entries. From the end of a ring clear on, the entries from
     // the first one not reported to the last one written are read once more, one a
-    // cycle, in the cycles in which no report of the port reads the FIFO head. The
-    // table's block RAM output is slow, so a first of set is compared into a
-    // register and decided three cycles after its read, with every entry in order
-    // behind it. Each end found, and each first of set that is its stream's latest
-    // with no end or stop behind it, goes to the output for the scheduler. A join
-    // marker written again counts as a join unless a stop follows it. Posted
-    // entries lie behind fifo_rd. A second clear while we walk starts the walk
-    // again from its first entry and leaves out the markers written since, because
-    // a join must not come to follow a later end of its stream.
+    // cycle, in the cycles in which no report of the port reads the FIFO head.
+    // Every entry is decided three cycles after its read, in ring order, because
+    // the table's block RAM output is slow and a first of set is compared into a
+    // register before its decision. Each end, and each first of set that is its
+    // stream's latest with no end or stop behind it, goes to the output for the
+    // scheduler. A join marker written again counts as a join unless a stop
+    // follows it. Posted entries lie behind fifo_rd. A second clear while we walk
+    // starts the walk again from its first entry and leaves out the markers
+    // written since, because a join must not come to follow a later end of its
+    // stream.
     // An item decided while the output still holds one waits in the last stage,
     // and it is offered in the cycle the held one is taken. The two reads behind
-    // it are dropped and made again, so the reads never wait for a decision while
-    // the output is free.
+    // it are dropped and made again, so the reads wait only while an item waits.
     logic                   extending, walk_read, looking, deciding, decided, hold;
     logic                   look_ends, look_joins, look_marker, look_stopped;
     logic                   decide_ends, decide_joins, decide_marker, decide_stopped, decide_match;
