@@ -98,9 +98,13 @@ It fails in the same way on 39bb515, and every one of the 24 cases gives the
 same observed departures on both commits (`compared_observed.jsonl` equal).
 `reset_tx_ring_only_stream_drops`, a listed miss, passes on both.
 
+`flow/fourstate.sh` on 8b644c1 (RTL of c430c8a) passes with 0 unknown pin
+values after reset (407 host, 747 mem and 699 tx samples), and `make pytest`
+passes its 673 tests.
+
 ## Not run
 
-No whole-device placement, `make full`, coverage, Murphi model or other
-top-level scenario was run. The walk's rate was measured in the unit testbench
+No whole-device placement, `make full`, coverage, netlist smoke run, Murphi
+model or other top-level scenario was run. The walk's rate was measured in the unit testbench
 only. The bound leaves out the cycles in which a report of the port reads the
 FIFO head during a walk (three for each), as it did before.
