@@ -531,7 +531,8 @@ commit named in the README.
        overlapped (:doc:`clocks_resets`, crossings).
      - ``review_tx_sched_reset_together``, ``review_tx_mem_reset_together``,
        ``review_tx_sched_reset_staggered``, the reset unit testbench
-     - open until the runs of the commit named in the README
+     - passed on a03b0d9; the first two fail on 2b00125, and the reset unit
+       testbench's check fails on the reset control before the mend
    * - J2
      - 400 lost ends ahead of one stream's join at a tx reset, with the port
        enabled at once: the port is up before the join marker has left, and
@@ -573,7 +574,7 @@ commit named in the README.
      - The drop lead of 20,800 ns puts the last drop far ahead of the frame's
        s, so its data retire in time.
      - ``review_drop_run_16_long_frames``, ``review_drop_run_long_frames_100``
-     - open until the runs of the commit named in the README
+     - passed on a03b0d9; both fail on 2b00125
    * - B2
      - The specification and the refill said a unit comes back into use only
        after 224 later lines. A frame of 129 units allows 192.

@@ -74,3 +74,4 @@ The crossing check reads the crossing table of `doc/clocks_resets.rst` and fails
 | `2026-12-26-merged-head.md` | the merged head of the drop spacing, the longer drop lead and the lost ends: scenarios, models, unit testbenches, synthesis, pack and the planner out of context on 39966a0 | 138 of 142 scenarios pass with 4 listed misses; 75,957 LUT cells packed (90 %); planner 129.79, 152.84 and 146.11 MHz against 167 |
 | `2026-12-26-lutram-block-ram.md` | LUT RAM outside the launch planner moved into block RAM, each move with its unit out of context, synthesis and pack | nothing lands: the payload ring saves 568 LUT cells for 12 block RAMs but costs the port 2.2 to 5.7 MHz of clk_tx on four seeds (164.20 and 165.73 against 167 on seeds 1 and 2), the loader FIFOs would take clk_host to a block RAM, the descriptor response FIFO packs no smaller; `tools/reset_fanout.py` fails on one tried netlist by a register's name alone |
 | `slip-walk-rate.md` | slip loop walk after a ring clear pipelined to one entry a sched cycle: unit testbench, the reset and stop-all scenarios, the slip loop out of context, synthesis and pack | a walk of 744 entries with no item takes 747 cycles (1,229 on 39bb515), bound 7,816 sched cycles (92.0 us) against 9,304; slip loop 119.83 and 122.17 MHz against 113 on seeds 1 and 2 (115.47 and 114.69); 716 flip-flops more, 77,223 LUT cells packed (77,278); 23 of 24 scenarios pass, `reset_tx_rearmed_stream_status` fails the same on 39bb515 |
+| `2026-12-26-integrated-head.md` | the merged drop runs, refill skip, join markers, report-room mend, walk rate and flush tail checked together: unit testbenches, scenarios, models, synthesis and pack, the planner out of context | 162 of 168 scenarios pass with 4 listed misses and 2 unlisted failures of the walk's snoop FIFO; 77,213 LUT cells (92 %); planner 143.64, 127.08 and 135.74 MHz against 167 |
