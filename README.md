@@ -108,7 +108,7 @@ The table gives each target as it stands on head, with the run record of each fi
    registered links and time copies add about 9,000 flip-flops. Tried and left out: the planner's
    time compares cannot be narrowed, because a head's s can lie any distance behind the decision
    time (`runs/planner-compare-width.md`); the decision counters' shared incrementer saves 745
-   cells at a cost in the planner's timing (branch `size2`); the rings read through the block RAM
+   cells at a cost in the planner's timing (`runs/planner-compare-width.md`); the rings read through the block RAM
    output register save flip-flops only (`runs/synth-size-survey.md`); the transmit ports' payload
    rings in 12 block RAMs save 568 LUT cells but cost one port's clk_tx 2.2 to 5.7 MHz out of
    context, the loader FIFOs cannot take block RAM because clk_host would need one of globals 0 to
