@@ -147,7 +147,9 @@ module reset_ctrl
   localparam int FLUSH_TAIL = 8;
 
   logic [3:0] flush_tail;
-  logic       flush_overlap;
+  logic       flush_overlap, flush_in_tx_hold;
+
+  assign flush_in_tx_hold = held_next[0] && (flush_overlap || held_next[1] || held_next[2]);
 
   always_ff @(posedge clk_ref or posedge rst_ref) begin
     if (rst_ref) begin
@@ -156,11 +158,10 @@ module reset_ctrl
       flush_overlap <= 1'b1;
       ring_clear    <= 1'b1;
     end else begin
-      flush_overlap <= held_next[0] && (flush_overlap || held_next[1] || held_next[2]);
-      if (held_next[0] && (flush_overlap || held_next[1] || held_next[2])) flush_tail <= 4'(FLUSH_TAIL);
-      else if (flush_tail != 0)                                            flush_tail <= flush_tail - 1'b1;
-      flush_tx   <= held_next[1] || held_next[2] || flush_tail > 4'd1
-                    || (held_next[0] && (flush_overlap || held_next[1] || held_next[2]));
+      flush_overlap <= flush_in_tx_hold;
+      if (flush_in_tx_hold)     flush_tail <= 4'(FLUSH_TAIL);
+      else if (flush_tail != 0) flush_tail <= flush_tail - 1'b1;
+      flush_tx   <= held_next[1] || held_next[2] || flush_tail > 4'd1 || flush_in_tx_hold;
       ring_clear <= held_next[0] || held_next[2];
     end
   end
